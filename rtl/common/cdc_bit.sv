@@ -1,0 +1,29 @@
+// ==========================================================================
+// cdc_bit.sv  Two-flop synchronizer for a level
+// ==========================================================================
+
+module cdc_bit #(
+  parameter int  WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  (* keep *) logic [WIDTH-1:0] meta;
+
+  // Each bit is synchronized alone, so a multi-bit d must be quasi-static
+  // or Gray-coded at the source.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      meta <= RESET_VALUE;
+      q    <= RESET_VALUE;
+    end else begin
+      meta <= d;
+      q    <= meta;
+    end
+  end
+
+endmodule

@@ -1,0 +1,237 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# mutants.py  Draw and run planted faults
+# ==========================================================================
+"""Planted-fault check.
+
+draw: picks lines from the design and constraint files with a seeded
+generator, picks a fault from the fixed operator list for each, and appends
+rows to the table. Rows are never removed by this script.
+
+run: applies each listed fault to a copy of the tree, runs the check that
+must catch it, and fails unless every fault that is not marked equivalent
+is caught.
+"""
+
+import argparse
+import csv
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+import tempfile
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+TABLE = ROOT / "tests" / "mutants" / "table.tsv"
+FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "status"]
+
+# --------------------------------------------------------------------------
+# Fault operators
+# --------------------------------------------------------------------------
+RTL_OPERATORS = [
+    ("eq-to-ne",   r"==",                                 "!="),
+    ("ne-to-eq",   r"!=",                                 "=="),
+    ("add-to-sub", r"(?<=[\w)\]]) \+ (?=[\w(])",          " - "),
+    ("sub-to-add", r"(?<=[\w)\]]) - (?=[\w(])",           " + "),
+    ("and-to-or",  r"&&",                                 "||"),
+    ("or-to-and",  r"\|\|",                               "&&"),
+    ("one-to-zero", r"1'b1",                              "1'b0"),
+    ("zero-to-one", r"1'b0",                              "1'b1"),
+    ("drop-not",   r"!(?!=)",                             ""),
+    ("gt-to-ge",   r"(?<=[\w)\]]) > (?=[\w(])",           " >= "),
+    ("lt-to-le",   r"(?<=[\w)\]]) < (?=[\w(])",           " <= "),
+    ("const-inc",  r"(?<![\w'.])([1-9][0-9]*)(?![\w'.])", None),
+]
+
+LPF_OPERATORS = [
+    ("iotype-cmos", r"IO_TYPE=LVDS25",                    "IO_TYPE=LVCMOS25"),
+    ("iotype-33",   r"IO_TYPE=LVCMOS33",                  "IO_TYPE=LVCMOS25"),
+    ("freq-half",   r"FREQUENCY (PORT|NET) (\"[^\"]+\") ([0-9.]+) MHZ", None),
+    ("site-swap",   r"LOCATE COMP (\"[^\"]+\") SITE \"([A-Z]+[0-9]+)\"", None),
+]
+
+# Which check must catch a fault in each part of the tree
+CHECKS = [
+    ("rtl/fft/",     "test-fft"),
+    ("rtl/eq/",      "test-eq"),
+    ("rtl/pilot/",   "test-pilot"),
+    ("rtl/sync/",    "test-sync"),
+    ("rtl/capture/", "test-sync"),
+    ("rtl/split/",   "test-split"),
+    ("rtl/link/",    "test-link"),
+    ("rtl/host/",    "test-host"),
+    ("constraints/", "check-pins"),
+]
+
+
+def check_for(path):
+    for prefix, target in CHECKS:
+        if path.startswith(prefix):
+            return target
+    return None
+
+
+def is_code(line):
+    text = line.strip()
+    if not text or text.startswith("//") or text.startswith("#"):
+        return False
+    return not re.match(r"(module|endmodule|import|package|parameter|localparam|`)", text)
+
+
+def mutate_line(line, operator, rng):
+    name, pattern, replacement = operator
+    matches = list(re.finditer(pattern, line))
+    if not matches:
+        return None
+    match = rng.choice(matches)
+    start, end = match.span()
+    if name == "const-inc":
+        new = str(int(match.group(1)) + 1)
+    elif name == "freq-half":
+        new = f"FREQUENCY {match.group(1)} {match.group(2)} {float(match.group(3)) / 2:g} MHZ"
+    elif name == "site-swap":
+        site = match.group(2)
+        letters, number = re.match(r"([A-Z]+)([0-9]+)", site).groups()
+        new = f"LOCATE COMP {match.group(1)} SITE \"{letters}{int(number) + 1}\""
+    else:
+        new = replacement
+    return line[:start] + new + line[end:]
+
+
+# --------------------------------------------------------------------------
+# Table
+# --------------------------------------------------------------------------
+def read_table():
+    if not TABLE.exists():
+        return []
+    with open(TABLE, newline="") as handle:
+        return list(csv.DictReader(handle, delimiter="\t"))
+
+
+def write_table(rows):
+    TABLE.parent.mkdir(parents=True, exist_ok=True)
+    with open(TABLE, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, FIELDS, delimiter="\t", lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def draw(args):
+    rows = read_table()
+    rng = random.Random(args.seed)
+    files = sorted({str(p.relative_to(ROOT)) for pattern in args.files for p in ROOT.glob(pattern)})
+    files = [f for f in files if check_for(f)]
+    if not files:
+        sys.exit("draw: no file matches")
+    for _ in range(args.count):
+        for _attempt in range(1000):
+            path = rng.choice(files)
+            operators = LPF_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
+            lines = (ROOT / path).read_text().splitlines()
+            number = rng.randrange(len(lines))
+            line = lines[number]
+            if not is_code(line):
+                continue
+            usable = [op for op in operators if re.search(op[1], line)]
+            if not usable:
+                continue
+            operator = rng.choice(usable)
+            mutated = mutate_line(line, operator, rng)
+            if mutated is None or mutated == line:
+                continue
+            rows.append({
+                "id": str(len(rows) + 1), "file": path, "line": str(number + 1),
+                "operator": operator[0], "original": line, "mutated": mutated,
+                "check": check_for(path), "status": "listed",
+            })
+            print(f"drew {rows[-1]['id']}: {path}:{number + 1} {operator[0]}")
+            break
+        else:
+            sys.exit("draw: no usable line found")
+    write_table(rows)
+
+
+# --------------------------------------------------------------------------
+# Run
+# --------------------------------------------------------------------------
+def copy_tree(destination):
+    listed = subprocess.run(["git", "ls-files", "-co", "--exclude-standard"], cwd=ROOT,
+                            check=True, capture_output=True, text=True).stdout.split("\n")
+    for name in filter(None, listed):
+        source = ROOT / name
+        if not source.is_file():
+            continue
+        target = destination / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy2(source, target)
+
+
+def run(args):
+    rows = read_table()
+    if not rows:
+        sys.exit("run: the fault table is empty")
+    selected = [r for r in rows if not args.ids or r["id"] in args.ids]
+    missed = []
+    for row in selected:
+        if row["status"] in ("equivalent", "no-build", "line-gone"):
+            print(f"fault {row['id']}: {row['status']}, not run")
+            continue
+        with tempfile.TemporaryDirectory(prefix="mutant") as scratch:
+            tree = Path(scratch) / "tree"
+            copy_tree(tree)
+            path = tree / row["file"]
+            lines = path.read_text().split("\n")
+            number = int(row["line"]) - 1
+            if number >= len(lines) or lines[number] != row["original"]:
+                print(f"fault {row['id']}: line gone in {row['file']}:{row['line']}")
+                missed.append(row["id"])
+                continue
+            lines[number] = row["mutated"]
+            path.write_text("\n".join(lines))
+            start = time.time()
+            if not row["file"].endswith(".lpf"):
+                built = subprocess.run(["make", "-C", str(tree), "lint", f"BUILD={scratch}/build"],
+                                       capture_output=True, text=True, timeout=args.timeout)
+                if built.returncode != 0:
+                    print(f"fault {row['id']}: does not build, mark it no-build and draw another")
+                    missed.append(row["id"])
+                    continue
+            try:
+                result = subprocess.run(
+                    ["make", "-C", str(tree), row["check"], f"BUILD={scratch}/build"],
+                    capture_output=True, text=True, timeout=args.timeout)
+            except subprocess.TimeoutExpired:
+                print(f"fault {row['id']}: {row['check']} timed out, undecided")
+                missed.append(row["id"])
+                continue
+            seconds = time.time() - start
+            if result.returncode != 0:
+                print(f"fault {row['id']}: caught by {row['check']} ({seconds:.0f} s)")
+            else:
+                print(f"fault {row['id']}: MISSED by {row['check']} ({seconds:.0f} s)")
+                missed.append(row["id"])
+    caught = len([r for r in selected if r["status"] == "listed"]) - len(missed)
+    print(f"faults: {caught} passed, {len(missed)} failed")
+    sys.exit(1 if missed else 0)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    draw_parser = commands.add_parser("draw")
+    draw_parser.add_argument("--count", type=int, default=1)
+    draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("files", nargs="+")
+    run_parser = commands.add_parser("run")
+    run_parser.add_argument("--timeout", type=int, default=900)
+    run_parser.add_argument("ids", nargs="*")
+    args = parser.parse_args()
+    draw(args) if args.command == "draw" else run(args)
+
+
+if __name__ == "__main__":
+    main()

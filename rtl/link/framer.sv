@@ -1,0 +1,266 @@
+// ==========================================================================
+// framer.sv  Output link framer with CRC-32 and loss marking
+// ==========================================================================
+
+module framer
+  import dmt_pkg::*;
+#(
+  parameter int QUIET_FIRST = 264,
+  parameter int QUIET_NEXT  = 132
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // descriptor FIFO, head shown without a read
+  input  logic [4:0]  desc_count,
+  input  logic [45:0] desc_data,
+  output logic        desc_pop,
+
+  // frame FIFO, data one cycle after entry_read
+  input  logic [8:0]  entry_count,
+  input  logic [63:0] entry_data,
+  output logic        entry_read,
+
+  // live flags
+  input  logic        sym_lock,
+  input  logic        adc_clock_good,
+
+  // link word stream
+  output logic [31:0] link_word,
+  output logic [3:0]  link_code,
+
+  // frame counters
+  output logic [31:0] frames_sent,
+  output logic [31:0] frames_invalid,
+  output logic [31:0] frames_truncated,
+  output logic [31:0] frames_empty
+);
+
+  typedef enum logic [2:0] {
+    S_IDLE, S_HEAD, S_NUM, S_PAY, S_STAT, S_CRC
+  } kind_t;
+
+  // ------------------------------------------------------------------------
+  // Stage 1, word sequence
+  // ------------------------------------------------------------------------
+  kind_t       kind, kind_next;
+  logic        empty;
+  logic [6:0]  index, index_next;
+  logic [6:0]  count;
+  logic        final_word;
+  logic [31:0] number;
+  logic [3:0]  epoch;
+  logic        table_sel, table_ready, tag_lock;
+  logic [7:0]  flags;
+  logic [5:0]  entries_left;
+  logic        mark_due;
+  logic [8:0]  quiet;
+  logic        live, live_last, fall, due;
+  logic        desc_ready, payload_ready;
+  logic        boundary, start_data, start_empty, timeout;
+  logic        to_status, cut;
+  logic        in_flight;
+
+  assign live = sym_lock && adc_clock_good;
+  assign fall = live_last && !live;
+  assign due  = mark_due || fall;
+
+  assign boundary    = kind == S_IDLE || kind == S_CRC;
+  assign timeout     = quiet >= 9'(QUIET_FIRST);
+  assign start_data  = boundary && !due && desc_ready && payload_ready
+                       && entries_left == 0;
+  assign start_empty = boundary && (due || (timeout && !start_data));
+  assign in_flight   = kind == S_HEAD || kind == S_NUM || kind == S_PAY;
+
+  always_comb begin
+    kind_next  = kind;
+    index_next = index;
+    cut        = 1'b0;
+    case (kind)
+      S_IDLE, S_CRC: begin
+        kind_next  = (start_data || start_empty) ? S_HEAD : S_IDLE;
+        index_next = '0;
+      end
+      S_HEAD:
+        kind_next = S_NUM;
+      S_NUM: begin
+        if (empty || count == 0) begin
+          kind_next = S_STAT;
+        end else if (due) begin
+          kind_next = S_STAT;
+          cut       = 1'b1;
+        end else begin
+          kind_next  = S_PAY;
+          index_next = '0;
+        end
+      end
+      S_PAY: begin
+        if (final_word) begin
+          kind_next = S_STAT;
+        end else if (due) begin
+          kind_next = S_STAT;
+          cut       = 1'b1;
+        end else begin
+          index_next = index + 7'd1;
+        end
+      end
+      S_STAT:
+        kind_next = S_CRC;
+      default:
+        kind_next = S_IDLE;
+    endcase
+  end
+
+  assign to_status = kind_next == S_STAT && kind != S_STAT;
+  assign desc_pop  = start_data;
+
+  // Entries left over by a truncated frame are skipped one a cycle, so the
+  // Gray read pointer never moves by more than one step.
+  assign entry_read = (kind == S_NUM && !empty && count != 0 && !due)
+                   || (kind == S_PAY && index[0] && !final_word && !due)
+                   || (entries_left != 0 && !(in_flight && !empty));
+
+  // FIFO levels, registered for timing. A pop or read in the same cycle
+  // clears them, so a stale level never starts a frame.
+  always_ff @(posedge clk) begin
+    desc_ready    <= desc_count != 0 && !desc_pop;
+    payload_ready <= entry_count >= (9'(desc_data[6:0]) + 9'd1) >> 1
+                     && !entry_read && !desc_pop;
+    if (rst) begin
+      desc_ready    <= 1'b0;
+      payload_ready <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    live_last  <= live;
+    kind       <= kind_next;
+    index      <= index_next;
+    final_word <= kind_next == S_PAY && index_next + 7'd1 == count;
+
+    if (to_status)
+      mark_due <= 1'b0;
+    else if (fall)
+      mark_due <= 1'b1;
+
+    // frame fields
+    if (start_data) begin
+      empty       <= 1'b0;
+      number      <= desc_data[45:14];
+      epoch       <= desc_data[13:10];
+      table_sel   <= desc_data[9];
+      table_ready <= desc_data[8];
+      tag_lock    <= desc_data[7];
+      count       <= desc_data[6:0];
+    end else if (start_empty) begin
+      empty       <= 1'b1;
+      table_sel   <= 1'b0;
+      table_ready <= 1'b0;
+      tag_lock    <= 1'b0;
+      count       <= '0;
+    end
+
+    if (to_status)
+      flags <= {!empty && tag_lock && table_ready && live, !empty && tag_lock,
+                sym_lock, adc_clock_good, !empty && table_ready, cut, 2'b00};
+
+    // payload entries of the current symbol
+    if (start_data)
+      entries_left <= 6'((desc_data[6:0] + 7'd1) >> 1);
+    else if (entry_read && entries_left != 0)
+      entries_left <= entries_left - 1'b1;
+
+    // empty frame timer
+    if (desc_ready)
+      quiet <= '0;
+    else if (start_empty && timeout)
+      quiet <= 9'(QUIET_FIRST - QUIET_NEXT + 1);
+    else if (!timeout)
+      quiet <= quiet + 1'b1;
+
+    if (rst) begin
+      live_last    <= 1'b0;
+      kind         <= S_IDLE;
+      index        <= '0;
+      mark_due     <= 1'b0;
+      empty        <= 1'b1;
+      count        <= '0;
+      number       <= '0;
+      epoch        <= '0;
+      entries_left <= '0;
+      quiet        <= '0;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Stage 2, word contents
+  // ------------------------------------------------------------------------
+  kind_t       kind2;
+  logic [31:0] word2;
+
+  always_ff @(posedge clk) begin
+    kind2 <= kind;
+    case (kind)
+      S_HEAD:  word2 <= {HEADER_SYNC, empty ? TYPE_EMPTY : TYPE_DATA, table_sel,
+                         5'b0, 9'b0, count};
+      S_NUM:   word2 <= number;
+      S_PAY:   word2 <= index[0] ? entry_data[31:0] : entry_data[63:32];
+      S_STAT:  word2 <= {STATUS_SYNC, flags, epoch, 12'b0};
+      default: word2 <= '0;
+    endcase
+    if (rst)
+      kind2 <= S_IDLE;
+  end
+
+  // ------------------------------------------------------------------------
+  // Stage 3, CRC and output register
+  // ------------------------------------------------------------------------
+  function automatic logic [31:0] crc_step(input logic [31:0] crc,
+                                           input logic [31:0] word);
+    logic [31:0] next;
+    next = crc;
+    for (int i = 31; i >= 0; i--)
+      next = {next[30:0], 1'b0} ^ ((next[31] ^ word[i]) ? CRC_POLY : 32'd0);
+    return next;
+  endfunction
+
+  logic [31:0] crc;
+
+  always_ff @(posedge clk) begin
+    if (kind2 == S_IDLE || kind2 == S_CRC)
+      crc <= CRC_INIT;
+    else
+      crc <= crc_step(crc, word2);
+    case (kind2)
+      S_HEAD:  link_code <= CODE_HEADER;
+      S_NUM,
+      S_PAY:   link_code <= CODE_BODY;
+      S_STAT:  link_code <= CODE_STATUS;
+      S_CRC:   link_code <= CODE_CRC;
+      default: link_code <= CODE_IDLE;
+    endcase
+    link_word <= kind2 == S_CRC ? crc : word2;
+    if (rst) begin
+      link_code <= CODE_IDLE;
+      link_word <= '0;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Counters
+  // ------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frames_sent      <= '0;
+      frames_invalid   <= '0;
+      frames_truncated <= '0;
+      frames_empty     <= '0;
+    end else if (kind == S_STAT) begin
+      frames_sent      <= frames_sent + 1'b1;
+      frames_invalid   <= frames_invalid + 32'(!flags[7]);
+      frames_truncated <= frames_truncated + 32'(flags[2]);
+      frames_empty     <= frames_empty + 32'(empty);
+    end
+  end
+
+endmodule

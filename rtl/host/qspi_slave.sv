@@ -1,0 +1,155 @@
+// ==========================================================================
+// qspi_slave.sv  Quad-SPI 4-4-4 slave with host_clk bus side
+// ==========================================================================
+
+module qspi_slave #(
+  parameter int DUMMY_CYCLES = 6
+) (
+  // pins
+  input  logic        qspi_sclk,
+  input  logic        qspi_cs_n,
+  input  logic [3:0]  qspi_io_in,
+  output logic [3:0]  qspi_io_out,
+  output logic        qspi_io_oe,
+
+  // register bus
+  input  logic        host_clk,
+  input  logic        host_rst,
+  output logic        bus_valid,
+  output logic        bus_write,
+  output logic [15:0] bus_addr,
+  output logic [31:0] bus_wdata,
+  input  logic [31:0] bus_rdata
+);
+
+  localparam logic [7:0] CMD_WRITE = 8'h02;
+  localparam logic [7:0] CMD_READ  = 8'h0B;
+  localparam logic [7:0] CMD_BURST = 8'h32;
+
+  localparam logic [4:0] DATA_START = 5'd6;
+  localparam logic [4:0] READ_LOAD  = DATA_START + 5'(DUMMY_CYCLES);
+
+  // --------------------------------------------------------------------------
+  // SCLK domain, input side
+  // --------------------------------------------------------------------------
+  logic [4:0]  count;
+  logic [7:0]  command;
+  logic [15:0] address;
+  logic [27:0] shift;
+  logic [2:0]  nibble;
+  logic        word_done;
+
+  logic        hold_write;
+  logic [15:0] hold_addr;
+  logic [31:0] hold_data;
+  logic        request_toggle;
+
+  wire [15:0] address_next = {address[11:0], qspi_io_in};
+  wire [31:0] word_next    = {shift, qspi_io_in};
+  wire        write_kind   = (command == CMD_WRITE) || (command == CMD_BURST);
+
+  // frame counters, cleared while CS is high
+  always_ff @(posedge qspi_sclk or posedge qspi_cs_n) begin
+    if (qspi_cs_n) begin
+      count     <= '0;
+      nibble    <= '0;
+      word_done <= 1'b0;
+    end else begin
+      if (count != '1) count <= count + 1'b1;
+      if (count >= DATA_START && write_kind && !word_done) begin
+        nibble <= nibble + 1'b1;
+        if (nibble == 3'd7 && command == CMD_WRITE) word_done <= 1'b1;
+      end
+    end
+  end
+
+  // command, address and data shift
+  always_ff @(posedge qspi_sclk) begin
+    if (!qspi_cs_n) begin
+      if (count < 5'd2) command <= {command[3:0], qspi_io_in};
+      if (count >= 5'd2 && count < DATA_START) address <= address_next;
+      if (count >= DATA_START) begin
+        shift <= word_next[27:0];
+        if (write_kind && nibble == 3'd7) address <= address + 1'b1;
+      end
+    end
+  end
+
+  // Only the toggle is reset. The hold registers are read by host_clk a
+  // bounded time after the toggle and are stable until the next transfer.
+  always_ff @(posedge qspi_sclk or posedge host_rst) begin
+    if (host_rst) begin
+      request_toggle <= 1'b0;
+    end else if (!qspi_cs_n) begin
+      if (count == DATA_START - 5'd1 && command == CMD_READ) begin
+        hold_write     <= 1'b0;
+        hold_addr      <= address_next;
+        request_toggle <= ~request_toggle;
+      end
+      if (count >= DATA_START && write_kind && !word_done && nibble == 3'd7) begin
+        hold_write     <= 1'b1;
+        hold_addr      <= address;
+        hold_data      <= word_next;
+        request_toggle <= ~request_toggle;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // SCLK domain, output side
+  // --------------------------------------------------------------------------
+  logic [31:0] read_hold;
+  logic [31:0] out_shift;
+
+  // read_hold is written by host_clk at most four host cycles after the
+  // address nibble and sampled here DUMMY_CYCLES + 1/2 SCLK periods after it.
+  always_ff @(negedge qspi_sclk or posedge qspi_cs_n) begin
+    if (qspi_cs_n) begin
+      qspi_io_oe <= 1'b0;
+      out_shift  <= '0;
+    end else if (command == CMD_READ && count == READ_LOAD) begin
+      qspi_io_oe <= 1'b1;
+      out_shift  <= read_hold;
+    end else begin
+      out_shift  <= {out_shift[27:0], 4'h0};
+    end
+  end
+
+  assign qspi_io_out = out_shift[31:28];
+
+  // --------------------------------------------------------------------------
+  // host_clk side
+  // --------------------------------------------------------------------------
+  logic toggle_sync;
+  logic toggle_seen;
+
+  cdc_bit request_sync (
+    .clk (host_clk),
+    .rst (host_rst),
+    .d   (request_toggle),
+    .q   (toggle_sync)
+  );
+
+  always_ff @(posedge host_clk) begin
+    if (host_rst) begin
+      toggle_seen <= 1'b0;
+      bus_valid   <= 1'b0;
+    end else begin
+      toggle_seen <= toggle_sync;
+      bus_valid   <= toggle_sync ^ toggle_seen;
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (toggle_sync ^ toggle_seen) begin
+      bus_write <= hold_write;
+      bus_addr  <= hold_addr;
+      bus_wdata <= hold_data;
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (bus_valid && !bus_write) read_hold <= bus_rdata;
+  end
+
+endmodule

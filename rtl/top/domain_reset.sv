@@ -1,0 +1,35 @@
+// ==========================================================================
+// domain_reset.sv  Reset of one clock domain and its host view
+// ==========================================================================
+
+module domain_reset (
+  input  logic clk,
+  input  logic arst,
+  input  logic hold,
+  input  logic host_clk,
+  input  logic host_rst,
+  output logic rst,
+  output logic down
+);
+
+  logic rst_seen;
+
+  reset_sync sync (
+    .clk  (clk),
+    .arst (arst || hold),
+    .rst  (rst)
+  );
+
+  cdc_bit #(.RESET_VALUE(1'b1)) view (
+    .clk (host_clk),
+    .rst (host_rst),
+    .d   (rst),
+    .q   (rst_seen)
+  );
+
+  // The host bit counts at once, so nothing new is sent while the reset
+  // is on its way, and the synchronized state holds the view until the
+  // domain has really left reset.
+  assign down = hold || rst_seen;
+
+endmodule

@@ -1,0 +1,533 @@
+// ==========================================================================
+// tb_host.sv  Host port testbench with quad-SPI master model
+// ==========================================================================
+
+`timescale 1ns/1ps
+
+module tb_host;
+
+  // --------------------------------------------------------------------------
+  // Clocks, asynchronous to each other
+  // --------------------------------------------------------------------------
+  logic host_clk = 1'b0;
+  logic tone_clk = 1'b0;
+  logic sample_clk = 1'b0;
+  logic link_clk = 1'b0;
+  logic por = 1'b1;
+
+  always #10.0   host_clk   = ~host_clk;
+  always #6.6667 tone_clk   = ~tone_clk;
+  always #5.013  sample_clk = ~sample_clk;
+  always #4.987  link_clk   = ~link_clk;
+
+  logic host_rst;
+
+  reset_sync host_reset (
+    .clk  (host_clk),
+    .arst (por),
+    .rst  (host_rst)
+  );
+
+  // --------------------------------------------------------------------------
+  // Device under test and domain resets
+  // --------------------------------------------------------------------------
+  logic        qspi_sclk = 1'b0;
+  logic        qspi_cs_n = 1'b1;
+  logic [3:0]  master_io = 4'h0;
+  logic [3:0]  qspi_io_out;
+  logic        qspi_io_oe;
+
+  logic        adc_spi_sclk, adc_spi_cs_n, adc_spi_mosi_out, adc_spi_mosi_oe;
+  logic        adc_spi_miso;
+  logic        adc_reset, irq;
+  logic        adc_sdio_drive = 1'b0;
+  logic        adc_sdio_value = 1'b0;
+
+  logic [3:0]  mu_shift;
+  logic        freeze;
+  logic [1:0]  table_ready;
+  logic        reset_sample, reset_tone, reset_link;
+  logic [8*32-1:0] sync_control;
+  logic [16*7-1:0] delay_set;
+
+  logic        sample_rst, tone_rst, link_rst;
+  logic        sample_down, tone_down, link_down;
+
+  logic        adc_clock_good = 1'b1;
+  logic        aligned = 1'b1;
+  logic        sym_lock = 1'b1;
+  logic        table_in_use = 1'b0;
+  logic        buffer_overflow = 1'b0;
+  logic        table_not_ready = 1'b0;
+  logic [31:0] host_counter = '0;
+  logic [31:0] tone_counter;
+  logic [31:0] link_counter;
+
+  logic        hreq_valid, hreq_ready, hreq_write;
+  logic [15:0] hreq_addr;
+  logic [47:0] hreq_wdata;
+  logic        hrsp_valid;
+  logic [47:0] hrsp_rdata;
+  logic [31:0] hrsp_symbol;
+
+  wire adc_spi_mosi_in = adc_spi_mosi_oe ? adc_spi_mosi_out :
+                         adc_sdio_drive  ? adc_sdio_value   : 1'b0;
+
+  domain_reset sample_reset (.clk(sample_clk), .arst(por), .hold(reset_sample),
+                             .host_clk(host_clk), .host_rst(host_rst),
+                             .rst(sample_rst), .down(sample_down));
+  domain_reset tone_reset   (.clk(tone_clk), .arst(por), .hold(reset_tone),
+                             .host_clk(host_clk), .host_rst(host_rst),
+                             .rst(tone_rst), .down(tone_down));
+  domain_reset link_reset   (.clk(link_clk), .arst(por), .hold(reset_link),
+                             .host_clk(host_clk), .host_rst(host_rst),
+                             .rst(link_rst), .down(link_down));
+
+  host_port dut (
+    .host_clk         (host_clk),
+    .host_rst         (host_rst),
+    .qspi_sclk        (qspi_sclk),
+    .qspi_cs_n        (qspi_cs_n),
+    .qspi_io_in       (master_io),
+    .qspi_io_out      (qspi_io_out),
+    .qspi_io_oe       (qspi_io_oe),
+    .adc_spi_sclk     (adc_spi_sclk),
+    .adc_spi_cs_n     (adc_spi_cs_n),
+    .adc_spi_mosi_out (adc_spi_mosi_out),
+    .adc_spi_mosi_oe  (adc_spi_mosi_oe),
+    .adc_spi_mosi_in  (adc_spi_mosi_in),
+    .adc_spi_miso     (adc_spi_miso),
+    .adc_reset        (adc_reset),
+    .irq              (irq),
+    .mu_shift         (mu_shift),
+    .freeze           (freeze),
+    .table_ready      (table_ready),
+    .reset_sample     (reset_sample),
+    .reset_tone       (reset_tone),
+    .reset_link       (reset_link),
+    .sync_control     (sync_control),
+    .delay_set        (delay_set),
+    .sample_down      (sample_down),
+    .tone_down        (tone_down),
+    .link_down        (link_down),
+    .adc_clock_good   (adc_clock_good),
+    .aligned          (aligned),
+    .sym_lock         (sym_lock),
+    .table_in_use     (table_in_use),
+    .buffer_overflow  (buffer_overflow),
+    .table_not_ready  (table_not_ready),
+    .sample_counters  ({96'd0, host_counter}),
+    .tone_counters    ({96'd0, tone_counter}),
+    .link_counters    ({96'd0, link_counter}),
+    .tone_clk         (tone_clk),
+    .tone_rst         (tone_rst),
+    .hreq_valid       (hreq_valid),
+    .hreq_ready       (hreq_ready),
+    .hreq_write       (hreq_write),
+    .hreq_addr        (hreq_addr),
+    .hreq_wdata       (hreq_wdata),
+    .hrsp_valid       (hrsp_valid),
+    .hrsp_rdata       (hrsp_rdata),
+    .hrsp_symbol      (hrsp_symbol)
+  );
+
+  // --------------------------------------------------------------------------
+  // Counters of the other domains
+  // --------------------------------------------------------------------------
+  logic [31:0] tone_count_raw;
+  logic [31:0] link_count_raw;
+
+  always_ff @(posedge tone_clk) tone_count_raw <= tone_rst ? '0 : tone_count_raw + 1'b1;
+  always_ff @(posedge link_clk) link_count_raw <= link_rst ? '0 : link_count_raw + 1'b1;
+
+  cdc_gray #(.WIDTH(32)) tone_gray (.src_clk(tone_clk), .src_rst(tone_rst), .src_count(tone_count_raw),
+                                    .dst_clk(host_clk), .dst_rst(host_rst), .dst_count(tone_counter));
+  cdc_gray #(.WIDTH(32)) link_gray (.src_clk(link_clk), .src_rst(link_rst), .src_count(link_count_raw),
+                                    .dst_clk(host_clk), .dst_rst(host_rst), .dst_count(link_counter));
+
+  // --------------------------------------------------------------------------
+  // Tone-domain memory model
+  // --------------------------------------------------------------------------
+  logic [47:0] tone_mem [0:4095];
+  int          service_delay = 4;
+  int          executed = 0;
+  logic [31:0] pass_number = 32'd100;
+  int          wait_count;
+  logic        pending;
+  logic        pending_write;
+  logic [15:0] pending_addr;
+  logic [47:0] pending_data;
+
+  assign hreq_ready = hreq_valid && !pending;
+
+  always_ff @(posedge tone_clk) begin
+    hrsp_valid <= 1'b0;
+    if (tone_rst) begin
+      pending    <= 1'b0;
+      wait_count <= 0;
+    end else begin
+      pass_number <= pass_number + 1'b1;
+      if (hreq_valid && hreq_ready) begin
+        pending       <= 1'b1;
+        pending_write <= hreq_write;
+        pending_addr  <= hreq_addr;
+        pending_data  <= hreq_wdata;
+        wait_count    <= service_delay;
+      end else if (pending) begin
+        if (wait_count > 0) begin
+          wait_count <= wait_count - 1;
+        end else begin
+          pending     <= 1'b0;
+          hrsp_valid  <= 1'b1;
+          hrsp_symbol <= pass_number;
+          hrsp_rdata  <= tone_mem[pending_addr[11:0]];
+          if (pending_write) tone_mem[pending_addr[11:0]] <= pending_data;
+          executed    <= executed + 1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // ADC setup SPI slave model
+  // --------------------------------------------------------------------------
+  logic [31:0] adc_captured;
+  logic [31:0] adc_reply = 32'hC35A_F00F;
+  int          adc_bit;
+
+  always @(negedge adc_spi_cs_n) begin
+    adc_captured = '0;
+    adc_bit = 0;
+  end
+
+  always @(negedge adc_spi_sclk) if (!adc_spi_cs_n) adc_bit = adc_bit + 1;
+
+  always @(posedge adc_spi_sclk) if (!adc_spi_cs_n) begin
+    adc_captured = {adc_captured[30:0], adc_spi_mosi_in};
+  end
+
+  assign adc_spi_miso = adc_reply[31 - (adc_bit % 32)];
+
+  always @(*) begin
+    adc_sdio_drive = !adc_spi_cs_n && !adc_spi_mosi_oe;
+    adc_sdio_value = adc_reply[31 - (adc_bit % 32)];
+  end
+
+  // --------------------------------------------------------------------------
+  // Quad-SPI master model
+  // --------------------------------------------------------------------------
+  real sclk_half = 10.0;
+
+  task automatic sclk_cycle(input logic [3:0] nibble);
+    master_io = nibble;
+    #(sclk_half);
+    qspi_sclk = 1'b1;
+    #(sclk_half);
+    qspi_sclk = 1'b0;
+  endtask
+
+  task automatic start_frame(input logic [7:0] command, input logic [15:0] address);
+    #($urandom_range(0, 40));
+    qspi_cs_n = 1'b0;
+    sclk_cycle(command[7:4]);
+    sclk_cycle(command[3:0]);
+    for (int i = 3; i >= 0; i--) sclk_cycle(address[4*i +: 4]);
+  endtask
+
+  task automatic end_frame;
+    #(sclk_half);
+    qspi_cs_n = 1'b1;
+    #(2 * sclk_half);
+  endtask
+
+  task automatic send_word(input logic [31:0] data);
+    for (int i = 7; i >= 0; i--) sclk_cycle(data[4*i +: 4]);
+  endtask
+
+  task automatic qspi_write(input logic [15:0] address, input logic [31:0] data);
+    start_frame(8'h02, address);
+    send_word(data);
+    end_frame();
+  endtask
+
+  logic [31:0] words [0:511];
+
+  task automatic qspi_burst(input logic [15:0] address, input int count);
+    start_frame(8'h32, address);
+    for (int n = 0; n < count; n++) send_word(words[n]);
+    end_frame();
+  endtask
+
+  task automatic qspi_read(input logic [15:0] address, output logic [31:0] data);
+    start_frame(8'h0B, address);
+    for (int i = 0; i < 6; i++) sclk_cycle(4'h0);
+    data = '0;
+    for (int i = 0; i < 8; i++) begin
+      master_io = 4'h0;
+      #(sclk_half);
+      if (!qspi_io_oe) data = 32'hDEAD_BEEF;
+      else             data = {data[27:0], qspi_io_out};
+      qspi_sclk = 1'b1;
+      #(sclk_half);
+      qspi_sclk = 1'b0;
+    end
+    end_frame();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input string name, input logic ok);
+    if (ok) passed++;
+    else begin
+      failed++;
+      $display("FAIL %s at %0t ns", name, $time);
+    end
+  endtask
+
+  task automatic expect_read(input string name, input logic [15:0] address,
+                             input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] data;
+    qspi_read(address, data);
+    if ((data & mask) !== (value & mask))
+      $display("     %s: read 0x%08x, expected 0x%08x under 0x%08x", name, data, value, mask);
+    check(name, (data & mask) === (value & mask));
+  endtask
+
+  task automatic wait_mem_idle(output logic [31:0] status);
+    do qspi_read(16'h0056, status); while (status[0]);
+  endtask
+
+  // No request may reach the tone model while its domain is in reset. The
+  // first edge is exempt because the reset arrives between edges.
+  logic tone_rst_seen = 1'b1;
+
+  always @(posedge tone_clk) tone_rst_seen <= tone_rst;
+
+  always @(posedge tone_clk) if (tone_rst && tone_rst_seen && hreq_valid) begin
+    failed++;
+    $display("FAIL request presented while tone domain in reset");
+  end
+
+  // --------------------------------------------------------------------------
+  // Sequence
+  // --------------------------------------------------------------------------
+  localparam logic [15:0] ID = 16'h0000, CONTROL = 16'h0001, TABLE_READY = 16'h0002,
+                          RESET = 16'h0003, STATUS = 16'h0004, ERROR = 16'h0005,
+                          IRQ_ENABLE = 16'h0006, SCRATCH = 16'h0007,
+                          SPI_CONTROL = 16'h0040, SPI_WDATA = 16'h0041, SPI_RDATA = 16'h0042,
+                          MEM_ADDR = 16'h0050, MEM_WLO = 16'h0051, MEM_WHI = 16'h0052,
+                          MEM_CMD = 16'h0053, MEM_RLO = 16'h0054, MEM_RHI = 16'h0055,
+                          MEM_STATUS = 16'h0056, MEM_SYMBOL = 16'h0057, WINDOW = 16'h1000;
+
+  logic [31:0] data;
+  logic [31:0] status;
+  logic [47:0] expected [0:4095];
+  int          start_count;
+  int          mismatches;
+  logic [31:0] value;
+  logic [31:0] low;
+  logic [31:0] high;
+
+  initial begin
+    for (int i = 0; i < 4096; i++) begin
+      tone_mem[i] = '0;
+      expected[i] = '0;
+    end
+    // CS starts low for one step so the frame counters see their reset edge
+    qspi_cs_n = 1'b0;
+    #1 qspi_cs_n = 1'b1;
+    #94 por = 1'b0;
+    #400;
+
+    // reset values
+    expect_read("id",          ID,          '1, 32'h444D_5401);
+    expect_read("control",     CONTROL,     '1, 32'h0000_0006);
+    expect_read("table ready", TABLE_READY, '1, 32'h0000_0001);
+    expect_read("reset",       RESET,       '1, 32'h0000_0000);
+    expect_read("status",      STATUS,      32'h70, 32'h00);
+    expect_read("errors",      ERROR,       '1, 32'h0);
+
+    // register writes and reads at both SCLK rates, random phase
+    for (int n = 0; n < 24; n++) begin
+      value = $urandom;
+      sclk_half = (n % 2) ? 10.0 : 10.7;
+      qspi_write(SCRATCH, value);
+      expect_read("scratch", SCRATCH, '1, value);
+    end
+    sclk_half = 10.0;
+
+    // burst into the sync controls and deskew delays
+    for (int i = 0; i < 24; i++) words[i] = $urandom;
+    qspi_burst(16'h0020, 8);
+    for (int i = 0; i < 8; i++) expect_read("sync burst", 16'h0020 + i, '1, words[i]);
+    #200;
+    check("sync port", sync_control[32*3 +: 32] === words[3]);
+    qspi_burst(16'h0030, 16);
+    for (int i = 0; i < 16; i++) expect_read("deskew burst", 16'h0030 + i, 32'h7F, words[i]);
+    #200;
+    check("deskew port", delay_set[7*15 +: 7] === words[15][6:0]);
+
+    qspi_write(CONTROL, 32'h0000_001B);
+    #200;
+    check("control port", mu_shift == 4'hB && freeze == 1'b1);
+    qspi_write(TABLE_READY, 32'h3);
+    #200;
+    check("table ready port", table_ready == 2'b11);
+
+    // table load by window burst at full SCLK rate, slow tone service
+    service_delay = 20;
+    for (int i = 0; i < 512; i++) begin
+      words[i] = $urandom & 32'h0000_7FFF;
+      expected[16'h200 + i] = {16'h0000, words[i]};
+    end
+    start_count = executed;
+    qspi_write(MEM_WHI, 32'h0);
+    qspi_burst(WINDOW + 16'h0200, 512);
+    expect_read("no overrun", ERROR, 32'h2, 32'h0);
+    wait_mem_idle(status);
+    check("table load count", executed - start_count == 512);
+    mismatches = 0;
+    for (int i = 0; i < 512; i++) if (tone_mem[16'h200 + i] !== expected[16'h200 + i]) mismatches++;
+    check("table load content", mismatches == 0);
+    service_delay = 4;
+
+    // posted write and read of a 48-bit entry
+    qspi_write(MEM_ADDR, 32'h0000_0455);
+    qspi_write(MEM_WLO,  32'h89AB_CDEF);
+    qspi_write(MEM_WHI,  32'h0000_4567);
+    qspi_write(MEM_CMD,  32'h2);
+    wait_mem_idle(status);
+    check("mem write done", status[1] && !status[2]);
+    check("mem write content", tone_mem[12'h455] === 48'h4567_89AB_CDEF);
+    tone_mem[12'h456] = 48'h1234_5678_9ABC;
+    qspi_write(MEM_ADDR, 32'h0000_0456);
+    qspi_write(MEM_CMD,  32'h1);
+    wait_mem_idle(status);
+    expect_read("mem read lo", MEM_RLO, '1, 32'h5678_9ABC);
+    expect_read("mem read hi", MEM_RHI, '1, 32'h0000_1234);
+    qspi_read(MEM_SYMBOL, data);
+    check("mem symbol", data > 32'd100);
+
+    // access to the tone domain while it is in reset
+    qspi_write(RESET, 32'h2);
+    expect_read("tone down", STATUS, 32'h20, 32'h20);
+    start_count = executed;
+    qspi_write(MEM_ADDR, 32'h0000_0010);
+    qspi_write(MEM_CMD,  32'h2);
+    wait_mem_idle(status);
+    check("refused in reset", status[2] && executed == start_count);
+    expect_read("refused flag", ERROR, 32'h1, 32'h1);
+    expect_read("tone counter refused", 16'h0014, '1, 32'h0);
+    qspi_write(ERROR, 32'h1);
+    expect_read("refused cleared", ERROR, 32'h1, 32'h0);
+    qspi_write(RESET, 32'h0);
+
+    // tone reset in mid-traffic, then accesses swept across the release
+    for (int offset = 0; offset < 12; offset++) begin
+      service_delay = 30;
+      for (int i = 0; i < 64; i++) words[i] = 32'h1000 + i;
+      do qspi_read(STATUS, status); while (status[5]);
+      start_count = executed;
+      qspi_burst(WINDOW + 16'h0100, 64);
+      qspi_write(RESET, 32'h2);
+      wait_mem_idle(status);
+      check("mid-traffic refusal reported", status[2]);
+      data = executed;
+      check("mid-traffic partial", executed - start_count < 64);
+      qspi_write(RESET, 32'h0);
+      #(7.0 * offset);
+      service_delay = 2;
+      qspi_write(MEM_ADDR, 32'h0000_0300 + offset);
+      qspi_write(MEM_WLO,  32'hA000_0000 + offset);
+      qspi_write(MEM_CMD,  32'h2);
+      wait_mem_idle(status);
+      if (status[2]) check("refused access not carried out", executed == data);
+      else           check("first access carried out once", executed == data + 1 &&
+                           tone_mem[12'h300 + offset][31:0] === 32'hA000_0000 + offset);
+      #2000;
+      check("no stale request after reset", executed == data + (status[2] ? 0 : 1));
+
+      do qspi_read(STATUS, status); while (status[5]);
+      qspi_write(MEM_ADDR, 32'h0000_0380 + offset);
+      qspi_write(MEM_CMD,  32'h2);
+      wait_mem_idle(status);
+      check("access after reset ends", !status[2] && status[1]);
+    end
+    qspi_write(ERROR, 32'h3F);
+
+    // sample and link resets alone: tone traffic unaffected
+    service_delay = 10;
+    for (int i = 0; i < 32; i++) words[i] = 32'h2000 + i;
+    start_count = executed;
+    qspi_burst(WINDOW + 16'h0000, 32);
+    qspi_write(RESET, 32'h1);
+    expect_read("sample down", STATUS, 32'h70, 32'h10);
+    expect_read("sample counter refused", 16'h0010, '1, 32'h0);
+    expect_read("refused by sample", ERROR, 32'h1, 32'h1);
+    qspi_write(RESET, 32'h4);
+    expect_read("link down", STATUS, 32'h70, 32'h40);
+    expect_read("link counter refused", 16'h0018, '1, 32'h0);
+    qspi_write(RESET, 32'h0);
+    wait_mem_idle(status);
+    check("tone traffic through other resets", executed - start_count == 32 && !status[2]);
+    do qspi_read(STATUS, status); while (status[6:4] != 0);
+    qspi_read(16'h0018, data);
+    check("link counter after reset", data != 0);
+    qspi_write(ERROR, 32'h3F);
+
+    // counter read against its increment
+    for (int n = 0; n < 8; n++) begin
+      @(posedge host_clk) low = tone_counter;
+      qspi_read(16'h0014, data);
+      @(posedge host_clk) high = tone_counter;
+      check("counter read bounded", data >= low && data <= high);
+    end
+
+    // error flags and interrupt
+    qspi_write(IRQ_ENABLE, 32'h3C);
+    sym_lock = 1'b0;
+    #200;
+    expect_read("lock lost", ERROR, 32'h4, 32'h4);
+    check("irq raised", irq === 1'b1);
+    adc_clock_good = 1'b0;
+    @(posedge host_clk) buffer_overflow <= 1'b1;
+    @(posedge host_clk) buffer_overflow <= 1'b0;
+    @(posedge host_clk) table_not_ready <= 1'b1;
+    @(posedge host_clk) table_not_ready <= 1'b0;
+    expect_read("error set", ERROR, '1, 32'h3C);
+    qspi_write(ERROR, 32'h3C);
+    #100;
+    check("irq cleared", irq === 1'b0);
+    sym_lock = 1'b1;
+    adc_clock_good = 1'b1;
+
+    // ADC setup SPI, 4-wire then 3-wire with turnaround after 16 bits
+    qspi_write(SPI_WDATA, 32'hA5C3_3C00);
+    qspi_write(SPI_CONTROL, 32'h0100_1701);
+    do qspi_read(SPI_CONTROL, data); while (data[0]);
+    check("adc spi mosi", adc_captured[23:0] === 24'hA5C33C);
+    expect_read("adc spi miso", SPI_RDATA, 32'hFF_FFFF, 32'hC35AF0);
+    qspi_write(SPI_WDATA, 32'h8123_0000);
+    qspi_write(SPI_CONTROL, 32'h0010_1707);
+    do qspi_read(SPI_CONTROL, data); while (data[0]);
+    check("adc reset pin", adc_reset === 1'b1);
+    check("adc 3-wire address", adc_captured[23:8] === 16'h8123);
+    expect_read("adc 3-wire read", SPI_RDATA, 32'hFF, 32'hF0);
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "host testbench failed");
+    $finish;
+  end
+
+  initial begin
+    #20_000_000;
+    $display("FAIL time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "time-out");
+  end
+
+endmodule

@@ -149,17 +149,26 @@ class Channel:
         power = float(np.sum(tone_power * np.abs(self.link.tone_response()) ** 2))
         return self.adc_rms / np.sqrt(power)
 
+    def noise_rms(self):
+        return self.adc_rms * 10.0 ** (-self.snr_db / 20.0)
+
+    def tone_snr_db(self, tone_power):
+        """Per-tone SNR at the FFT from the link noise and the ADC step alone."""
+        signal = tone_power * np.abs(self.link.tone_response()) ** 2 * self.rx_gain(tone_power) ** 2
+        noise = 2.0 * (self.noise_rms() ** 2 + 1.0 / 12.0) / N_FFT
+        with np.errstate(divide="ignore"):
+            return 10.0 * np.log10(signal / noise)
+
     def analog(self, signal, count, tone_power):
         times = sample_times(count, self.delay, self.sfo_ppm)
         clean = self.rx_gain(tone_power) * resample(signal, times, self.table)
-        noise = self.rng.normal(0.0, self.adc_rms * 10.0 ** (-self.snr_db / 20.0), count)
-        return clean + noise
+        return clean + self.noise(count)
 
     def receive(self, signal, count, tone_power):
         return quantize(self.analog(signal, count, tone_power))
 
     def noise(self, count):
-        return self.rng.normal(0.0, self.adc_rms * 10.0 ** (-self.snr_db / 20.0), count)
+        return self.rng.normal(0.0, self.noise_rms(), count)
 
 
 def quantize(analog):

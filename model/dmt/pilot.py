@@ -2,7 +2,40 @@
 # pilot.py  Pilot phase estimate, bit-exact with rtl/pilot
 # ==========================================================================
 
+import math
 from dataclasses import dataclass
+
+from dmt import params
+from dmt.params import Tag
+
+# --------------------------------------------------------------------------
+# Word widths and constants
+# --------------------------------------------------------------------------
+PHASE_W        = 16      # pilot phase and residual, 2^-16 turn
+CORDIC_STAGES  = 14
+CORDIC_GUARD   = 2
+CORDIC_W       = 21
+ANGLE_W        = 20      # CORDIC angle accumulator, 2^-20 turn
+UNWRAP_W       = 20
+REF_W          = 22      # pilot reference, 2^-22 turn
+REF_SHIFT      = REF_W - PHASE_W
+SLOPE_FULL_W   = 24      # slope with the window term, 2^-24 turn per tone
+RECIP_85       = 197379  # round(2^24 / 85)
+ERROR_SAT      = 255     # fit residual limit, 2^-8 turn
+FIT_MAX        = 8192    # largest residual of the chosen table, (2^-8 turn)^2
+GAP_MIN        = 16384   # least residual gap between the tables
+
+ATAN = [round(math.atan(2.0 ** -i) / (2 * math.pi) * (1 << ANGLE_W))
+        for i in range(CORDIC_STAGES)]
+
+PILOT_REF_RE = [int(v) for v in params.REF_RE[params.PILOT_TONES]]
+PILOT_REF_IM = [int(v) for v in params.REF_IM[params.PILOT_TONES]]
+MARK = [int(b) for b in params.MARK_BITS]
+
+
+def wrap(value, bits):
+    half = 1 << (bits - 1)
+    return ((value + half) % (1 << bits)) - half
 
 
 @dataclass
@@ -11,3 +44,118 @@ class PhaseEst:
     slope: int = 0
     table_sel: int = 0
     fit_ok: int = 0
+
+
+# --------------------------------------------------------------------------
+# Pilot phase, vectoring CORDIC
+# --------------------------------------------------------------------------
+def pilot_phase(index, re, im):
+    """Phase of X(k_i) conj(R(k_i)) in 2^-16 turn, 0 to 65535."""
+    ref_re = PILOT_REF_RE[index]
+    ref_im = PILOT_REF_IM[index]
+    x = (re * ref_re + im * ref_im) << CORDIC_GUARD
+    y = (im * ref_re - re * ref_im) << CORDIC_GUARD
+    z = 0
+    if x < 0:
+        x, y, z = -x, -y, 1 << (ANGLE_W - 1)
+    for stage in range(CORDIC_STAGES):
+        if y >= 0:
+            x, y, z = x + (y >> stage), y - (x >> stage), z + ATAN[stage]
+        else:
+            x, y, z = x - (y >> stage), y + (x >> stage), z - ATAN[stage]
+    z %= 1 << ANGLE_W
+    shift = ANGLE_W - PHASE_W
+    return ((z + (1 << (shift - 1))) >> shift) % (1 << PHASE_W)
+
+
+# --------------------------------------------------------------------------
+# Estimator
+# --------------------------------------------------------------------------
+class PilotEstimator:
+    def __init__(self):
+        self.ref = [0] * params.PILOTS
+
+    def reset(self):
+        self.ref = [0] * params.PILOTS
+
+    def unwrapped(self, phases, window, table):
+        """Residual phases of one table hypothesis, unwrapped across the pilots."""
+        result = []
+        previous = 0
+        total = 0
+        for index in range(params.PILOTS):
+            predicted = (((2 * index + 1) * window) % 64) << 10
+            residual = (phases[index] - (self.ref[index] >> REF_SHIFT) - predicted) % (1 << PHASE_W)
+            residual ^= (table & MARK[index]) << (PHASE_W - 1)
+            if index == 0:
+                total = wrap(residual, PHASE_W)
+            else:
+                total += wrap(residual - previous, PHASE_W)
+            previous = residual
+            result.append(total)
+        return result
+
+    @staticmethod
+    def fit(unwrapped):
+        """Intercept at the pilot centre and slope per tone of the least-squares line."""
+        sum0 = 0
+        running = 0
+        sum1 = 0
+        for value in unwrapped:
+            sum0 += value
+            running += value
+            sum1 += running
+        weighted = 17 * sum0 - 2 * sum1
+        slope = (weighted * RECIP_85 + (1 << 23)) >> 24
+        theta0 = (((sum0 + 8) >> 4) - slope) % (1 << params.THETA_W)
+        return sum0, slope, theta0
+
+    @staticmethod
+    def errors(unwrapped, sum0, slope):
+        """Fit residual of each pilot in 2^-24 turn."""
+        line = (sum0 << 4) - 240 * slope
+        result = []
+        for value in unwrapped:
+            result.append((value << 8) - line)
+            line += slope << 5
+        return result
+
+    @staticmethod
+    def residual_sum(errors):
+        total = 0
+        for error in errors:
+            coarse = (error + (1 << 15)) >> 16
+            magnitude = min(abs(coarse), ERROR_SAT)
+            total += magnitude * magnitude
+        return total
+
+    def estimate(self, tag, p_re, p_im):
+        if isinstance(tag, int):
+            tag = Tag.unpack(tag)
+        window = tag.window & 0x3FF
+        phases = [pilot_phase(i, int(p_re[i]), int(p_im[i])) for i in range(params.PILOTS)]
+
+        # both table hypotheses
+        fits = []
+        for table in (0, 1):
+            unwrapped = self.unwrapped(phases, window, table)
+            sum0, slope, theta0 = self.fit(unwrapped)
+            errors = self.errors(unwrapped, sum0, slope)
+            fits.append((self.residual_sum(errors), slope, theta0, errors))
+
+        # decision
+        table_sel = 1 if fits[1][0] < fits[0][0] else 0
+        chosen, other = fits[table_sel][0], fits[1 - table_sel][0]
+        slope = wrap(fits[table_sel][1] + (window << 14), SLOPE_FULL_W)
+        limit = 1 << (params.SLOPE_W - 1)
+        in_range = -limit <= slope < limit
+        slope = max(-limit, min(limit - 1, slope))
+        fit_ok = int(chosen <= FIT_MAX and other - chosen >= GAP_MIN and in_range)
+
+        # reference update
+        if tag.lock and fit_ok:
+            for index, error in enumerate(fits[table_sel][3]):
+                step = wrap((error + 128) >> 8, PHASE_W)
+                self.ref[index] = (self.ref[index] + step) % (1 << REF_W)
+
+        return PhaseEst(theta0=fits[table_sel][2], slope=slope, table_sel=table_sel, fit_ok=fit_ok)

@@ -1,0 +1,36 @@
+# ==========================================================================
+# pilot.mk  Pilot phase estimate targets
+# ==========================================================================
+
+PILOT_RTL   := rtl/common/dmt_pkg.sv rtl/pilot/pilot_cordic.sv rtl/pilot/pilot_estimate.sv
+PILOT_BUILD := $(BUILD)/pilot
+
+.PHONY: test-pilot test-pilot-model lint-pilot ooc-pilot
+
+# --------------------------------------------------------------------------
+# Unit testbench
+# --------------------------------------------------------------------------
+test-pilot:
+	rm -rf $(PILOT_BUILD)/tb $(PILOT_BUILD)/obj
+	$(PYTHON) tb/unit/pilot/gen_vectors.py $(PILOT_BUILD)/tb
+	verilator --cc --exe --build --timing -j 4 -Wno-fatal -Wno-WIDTHTRUNC \
+	  --top-module tb_pilot -Mdir $(PILOT_BUILD)/obj -o tb_pilot \
+	  $(PILOT_RTL) tb/unit/pilot/tb_pilot.sv tb/unit/pilot/tb_main.cpp > $(PILOT_BUILD)/verilator.log
+	$(PILOT_BUILD)/obj/tb_pilot +vectors=$(PILOT_BUILD)/tb
+
+test-pilot-model:
+	$(PYTHON) -m pytest -q model/tests/test_pilot_own.py
+
+# --------------------------------------------------------------------------
+# Lint
+# --------------------------------------------------------------------------
+lint-pilot:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module pilot_estimate $(PILOT_RTL)
+	yosys -q -p "read_slang $(PILOT_RTL) --top pilot_estimate; hierarchy -check -top pilot_estimate"
+
+# --------------------------------------------------------------------------
+# Out-of-context timing, 100 MHz on grades 8 and 7
+# --------------------------------------------------------------------------
+ooc-pilot:
+	flow/ooc.sh pilot_estimate 100 8 $(PILOT_BUILD)/ooc8 $(PILOT_RTL)
+	flow/ooc.sh pilot_estimate 100 7 $(PILOT_BUILD)/ooc7 $(PILOT_RTL)

@@ -1,0 +1,514 @@
+// ==========================================================================
+// pilot_estimate.sv  Common phase, slope and table from the pilots
+// ==========================================================================
+
+module pilot_estimate
+  import dmt_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+
+  input  logic                 pilot_ready,
+  input  tag_t                 pilot_tag_a,
+  input  tag_t                 pilot_tag_b,
+  output logic                 pilot_rd_en,
+  output logic                 pilot_rd_sym,
+  output logic [3:0]           pilot_rd_idx,
+  input  logic signed [15:0]   pilot_re,
+  input  logic signed [15:0]   pilot_im,
+  output logic                 pilot_free,
+
+  output logic                 est_valid,
+  output phase_est_t           est,
+  output tag_t                 est_tag,
+  input  logic                 est_ready
+);
+
+  // --------------------------------------------------------------------------
+  // Constants
+  // --------------------------------------------------------------------------
+  localparam int REF_W    = 22;
+  localparam int UNWRAP_W = 20;
+  localparam int SUM0_W   = 24;
+  localparam int SUM1_W   = 28;
+  localparam int FIT_W    = 29;
+  localparam int PROD_W   = 45;
+  localparam int FSLOPE_W = 20;
+  localparam int LINE_W   = 30;
+  localparam int RSS_W    = 20;
+
+  localparam logic [RSS_W-1:0] FIT_MAX = 20'd8192;
+  localparam logic [RSS_W-1:0] GAP_MIN = 20'd16384;
+
+  localparam int PASS_LEN   = 22;
+  localparam int FIT_LEN    = 5;
+
+  // Signs of R(k) at the pilots from the PRBS-9 of the reference sequence
+  function automatic logic [2*PILOTS-1:0] pilot_signs();
+    logic [8:0]            state;
+    logic [2*N_FFT/2-1:0]  bits;
+    logic [2*PILOTS-1:0]   signs;
+    state = '1;
+    for (int n = 0; n < N_FFT; n++) begin
+      bits[n] = state[8];
+      state   = {state[7:0], state[8] ^ state[4]};
+    end
+    for (int i = 0; i < PILOTS; i++) begin
+      signs[i]          = bits[2 * (PILOT_FIRST + PILOT_STEP * i)];
+      signs[PILOTS + i] = bits[2 * (PILOT_FIRST + PILOT_STEP * i) + 1];
+    end
+    return signs;
+  endfunction
+
+  localparam logic [2*PILOTS-1:0] SIGNS    = pilot_signs();
+  localparam logic [PILOTS-1:0]   NEG_RE   = SIGNS[PILOTS-1:0];
+  localparam logic [PILOTS-1:0]   NEG_IM   = SIGNS[2*PILOTS-1:PILOTS];
+
+  // --------------------------------------------------------------------------
+  // Pilot reader
+  // --------------------------------------------------------------------------
+  logic        issuing;
+  logic [4:0]  read_count;
+  logic        read_slot;
+  logic [1:0]  holdoff;
+  logic [1:0]  slot_filling;
+  logic [1:0]  slot_full;
+  tag_t        slot_tag [2][2];
+  logic [1:0]  request_valid;
+  logic [5:0]  request_info [2];
+  logic        start_read;
+
+  assign pilot_rd_en  = issuing;
+  assign pilot_rd_sym = read_count[4];
+  assign pilot_rd_idx = read_count[3:0];
+
+  assign start_read = !issuing && request_valid == '0 && !pilot_free && holdoff == '0
+                      && pilot_ready && !slot_filling[read_slot] && !slot_full[read_slot];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issuing       <= 1'b0;
+      read_count    <= '0;
+      read_slot     <= 1'b0;
+      holdoff       <= '0;
+      pilot_free    <= 1'b0;
+      request_valid <= '0;
+    end else begin
+      request_valid <= {request_valid[0], issuing};
+      pilot_free    <= request_valid[1] && request_info[1][4:0] == 5'd31;
+
+      // The buffer may take two cycles to drop pilot_ready after the free.
+      if (pilot_free)
+        holdoff <= 2'd2;
+      else if (holdoff != '0)
+        holdoff <= holdoff - 2'd1;
+
+      if (issuing) begin
+        read_count <= read_count + 5'd1;
+        if (read_count == 5'd31) begin
+          issuing   <= 1'b0;
+          read_slot <= !read_slot;
+        end
+      end else if (start_read) begin
+        issuing    <= 1'b1;
+        read_count <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_info[0] <= {read_slot, read_count};
+    request_info[1] <= request_info[0];
+    if (start_read) begin
+      slot_tag[read_slot][0] <= pilot_tag_a;
+      slot_tag[read_slot][1] <= pilot_tag_b;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Remove the pilot value and measure the phase
+  // --------------------------------------------------------------------------
+  logic [3:0]         arrive_idx;
+  logic signed [17:0] derot_x, derot_y;
+  logic               phase_valid;
+  logic [15:0]        phase_value;
+  logic [5:0]         phase_addr;
+
+  assign arrive_idx = request_info[1][3:0];
+
+  always_comb begin
+    derot_x = (NEG_RE[arrive_idx] ? -18'(pilot_re) : 18'(pilot_re))
+            + (NEG_IM[arrive_idx] ? -18'(pilot_im) : 18'(pilot_im));
+    derot_y = (NEG_RE[arrive_idx] ? -18'(pilot_im) : 18'(pilot_im))
+            - (NEG_IM[arrive_idx] ? -18'(pilot_re) : 18'(pilot_re));
+  end
+
+  pilot_cordic #(.IN_W(18), .TAG_W(6)) cordic (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (request_valid[1]),
+    .in_x      (derot_x),
+    .in_y      (derot_y),
+    .in_tag    (request_info[1]),
+    .out_valid (phase_valid),
+    .out_phase (phase_value),
+    .out_tag   (phase_addr)
+  );
+
+  logic [15:0] phase_mem [64];
+
+  always_ff @(posedge clk) begin
+    if (phase_valid)
+      phase_mem[phase_addr] <= phase_value;
+  end
+
+  // --------------------------------------------------------------------------
+  // Pass sequencer
+  // --------------------------------------------------------------------------
+  typedef enum logic [2:0] {
+    P_IDLE, P_SUM, P_FIT, P_ERROR, P_DECIDE, P_UPDATE
+  } pass_state_t;
+
+  pass_state_t state;
+  logic        pass_slot;
+  logic        pass_sym;
+  logic [4:0]  pass_count;
+  logic        pass_done;
+  tag_t        cur_tag;
+  logic        issue_valid;
+  logic [3:0]  issue_idx;
+  logic        fifo_full;
+  logic        fifo_push;
+  logic        decision_update;
+  logic        sel;
+
+  assign cur_tag     = slot_tag[pass_slot][pass_sym];
+  assign issue_valid = (state == P_SUM || state == P_ERROR || state == P_UPDATE) && pass_count < 5'd16;
+  assign issue_idx   = pass_count[3:0];
+  assign fifo_push   = state == P_DECIDE && pass_count != '0 && !fifo_full;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state      <= P_IDLE;
+      pass_slot  <= 1'b0;
+      pass_sym   <= 1'b0;
+      pass_count <= '0;
+      pass_done  <= 1'b0;
+    end else begin
+      pass_done  <= 1'b0;
+      pass_count <= pass_count + 5'd1;
+      case (state)
+        P_IDLE: begin
+          pass_count <= '0;
+          if (slot_full[pass_slot]) begin
+            state    <= P_SUM;
+            pass_sym <= 1'b0;
+          end
+        end
+        P_SUM:
+          if (pass_count == 5'(PASS_LEN - 1)) begin
+            state      <= P_FIT;
+            pass_count <= '0;
+          end
+        P_FIT:
+          if (pass_count == 5'(FIT_LEN - 1)) begin
+            state      <= P_ERROR;
+            pass_count <= '0;
+          end
+        P_ERROR:
+          if (pass_count == 5'(PASS_LEN - 1)) begin
+            state      <= P_DECIDE;
+            pass_count <= '0;
+          end
+        P_DECIDE: begin
+          pass_count <= 5'd1;
+          if (fifo_push) begin
+            pass_count <= '0;
+            if (decision_update)
+              state <= P_UPDATE;
+            else if (!pass_sym) begin
+              state    <= P_SUM;
+              pass_sym <= 1'b1;
+            end else begin
+              state     <= P_IDLE;
+              pass_done <= 1'b1;
+              pass_slot <= !pass_slot;
+            end
+          end
+        end
+        P_UPDATE:
+          if (pass_count == 5'(PASS_LEN - 1)) begin
+            pass_count <= '0;
+            if (!pass_sym) begin
+              state    <= P_SUM;
+              pass_sym <= 1'b1;
+            end else begin
+              state     <= P_IDLE;
+              pass_done <= 1'b1;
+              pass_slot <= !pass_slot;
+            end
+          end
+        default:
+          state <= P_IDLE;
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot ownership
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_filling <= '0;
+      slot_full    <= '0;
+    end else begin
+      if (start_read)
+        slot_filling[read_slot] <= 1'b1;
+      if (phase_valid && phase_addr[4:0] == 5'd31) begin
+        slot_filling[phase_addr[5]] <= 1'b0;
+        slot_full[phase_addr[5]]    <= 1'b1;
+      end
+      if (pass_done)
+        slot_full[!pass_slot] <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Residual phase and unwrap, both tables
+  // --------------------------------------------------------------------------
+  logic [REF_W-1:0]           ref_phase [PILOTS];
+  logic [5:0]                 window_low;
+  logic [5:0]                 predict_step;
+  logic [5:0]                 predict_next;
+  logic [6:1]                 stage_valid;
+  logic [3:0]                 stage_idx [6:1];
+
+  logic [15:0]                s1_phase;
+  logic [15:0]                s1_ref;
+  logic [5:0]                 s1_predict;
+  logic                       s1_mark;
+  logic [15:0]                s2_residual [2];
+  logic [15:0]                s3_previous [2];
+  logic signed [UNWRAP_W-1:0] s3_unwrap [2];
+
+  assign window_low   = cur_tag.window[5:0];
+  assign predict_next = issue_idx == '0 ? window_low : predict_step;
+
+  always_ff @(posedge clk) begin
+    if (rst) stage_valid <= '0;
+    else     stage_valid <= {stage_valid[5:1], issue_valid};
+    stage_idx[1] <= issue_idx;
+    for (int s = 2; s <= 6; s++)
+      stage_idx[s] <= stage_idx[s-1];
+  end
+
+  // The window phase at pilot i is (2i + 1) window / 64 turn.
+  always_ff @(posedge clk) begin
+    s1_phase     <= phase_mem[{pass_slot, pass_sym, issue_idx}];
+    s1_ref       <= ref_phase[issue_idx][REF_W-1 -: 16];
+    s1_predict   <= predict_next;
+    predict_step <= predict_next + {window_low[4:0], 1'b0};
+    s1_mark      <= TABLE_MARK[issue_idx];
+  end
+
+  always_ff @(posedge clk) begin
+    logic [15:0] residual;
+    residual       = s1_phase - s1_ref - {s1_predict, 10'b0};
+    s2_residual[0] <= residual;
+    s2_residual[1] <= residual ^ {s1_mark, 15'b0};
+  end
+
+  always_ff @(posedge clk) begin
+    logic [15:0] step;
+    for (int h = 0; h < 2; h++) begin
+      step = s2_residual[h] - s3_previous[h];
+      if (stage_valid[2]) begin
+        if (stage_idx[2] == '0)
+          s3_unwrap[h] <= UNWRAP_W'(signed'(s2_residual[h]));
+        else
+          s3_unwrap[h] <= s3_unwrap[h] + UNWRAP_W'(signed'(step));
+        s3_previous[h] <= s2_residual[h];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Least-squares sums
+  // --------------------------------------------------------------------------
+  logic signed [SUM0_W-1:0]   sum0 [2];
+  logic signed [SUM1_W-1:0]   sum1 [2];
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (state == P_SUM && stage_valid[3])
+        sum0[h] <= (stage_idx[3] == '0 ? '0 : sum0[h]) + SUM0_W'(s3_unwrap[h]);
+      if (state == P_SUM && stage_valid[4])
+        sum1[h] <= (stage_idx[4] == '0 ? '0 : sum1[h]) + SUM1_W'(sum0[h]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Line fit
+  // --------------------------------------------------------------------------
+  // The slope is (17 sum0 - 2 sum1) / 85 per tone, and 1/85 = 3 (2^16 + 2^8 + 1) / 2^24
+  // to within 7e-8, so no multiplier is used.
+  logic signed [FIT_W-1:0]    weighted [2];
+  logic signed [FIT_W-1:0]    tripled [2];
+  logic signed [PROD_W-1:0]   partial [2];
+  logic signed [FSLOPE_W-1:0] fit_slope [2];
+  logic [THETA_W-1:0]         fit_theta [2];
+  logic signed [LINE_W-1:0]   line_start [2];
+  logic signed [LINE_W-1:0]   line_step [2];
+
+  always_ff @(posedge clk) begin
+    if (state == P_FIT) begin
+      for (int h = 0; h < 2; h++) begin
+        logic signed [PROD_W-1:0] product;
+        weighted[h]  <= (FIT_W'(sum0[h]) <<< 4) + FIT_W'(sum0[h]) - (FIT_W'(sum1[h]) <<< 1);
+        tripled[h]   <= weighted[h] + (weighted[h] <<< 1);
+        partial[h]   <= (PROD_W'(tripled[h]) <<< 16) + (PROD_W'(tripled[h]) <<< 8);
+        product       = partial[h] + PROD_W'(tripled[h]) + (PROD_W'(1) <<< 23);
+        fit_slope[h] <= FSLOPE_W'(product >>> 24);
+        fit_theta[h] <= THETA_W'((sum0[h] + SUM0_W'(8)) >>> 4) - THETA_W'(fit_slope[h]);
+        line_start[h] <= (LINE_W'(sum0[h]) <<< 4) - (LINE_W'(fit_slope[h]) <<< 8)
+                         + (LINE_W'(fit_slope[h]) <<< 4);
+        line_step[h] <= LINE_W'(fit_slope[h]) <<< 5;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fit residuals and their squares
+  // --------------------------------------------------------------------------
+  logic signed [LINE_W-1:0]   line [2];
+  logic signed [LINE_W-1:0]   fit_error [2];
+  logic [7:0]                 magnitude [2];
+  logic [15:0]                square [2];
+  logic [RSS_W-1:0]           rss [2];
+  logic [15:0]                ref_step;
+
+  // Shift-and-add square, kept out of the multiplier blocks
+  function automatic logic [15:0] square8(logic [7:0] value);
+    logic [15:0] total;
+    total = '0;
+    for (int b = 0; b < 8; b++)
+      if (value[b])
+        total = total + (16'(value) << b);
+    return total;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      logic signed [LINE_W-1:0] line_now;
+      logic signed [LINE_W-1:0] coarse;
+      line_now = stage_idx[3] == '0 ? line_start[h] : line[h];
+      if (state != P_SUM && stage_valid[3]) begin
+        fit_error[h] <= (LINE_W'(s3_unwrap[h]) <<< 8) - line_now;
+        line[h]      <= line_now + line_step[h];
+      end
+
+      coarse = (fit_error[h] + (LINE_W'(1) <<< 15)) >>> 16;
+      if (coarse > 255 || coarse < -255)
+        magnitude[h] <= 8'd255;
+      else if (coarse < 0)
+        magnitude[h] <= 8'(-coarse);
+      else
+        magnitude[h] <= 8'(coarse);
+
+      square[h] <= square8(magnitude[h]);
+
+      if (state == P_ERROR && stage_valid[6])
+        rss[h] <= (stage_idx[6] == '0 ? '0 : rss[h]) + RSS_W'(square[h]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Table decision
+  // --------------------------------------------------------------------------
+  logic [RSS_W-1:0]       rss_chosen;
+  logic [RSS_W-1:0]       rss_other;
+  logic [23:0]            slope_total;
+  logic [THETA_W-1:0]     theta_chosen;
+  phase_est_t             decision;
+  logic                   in_range;
+
+  always_ff @(posedge clk) begin
+    if (state == P_DECIDE && pass_count == '0) begin
+      sel          <= rss[1] < rss[0];
+      rss_chosen   <= rss[1] < rss[0] ? rss[1] : rss[0];
+      rss_other    <= rss[1] < rss[0] ? rss[0] : rss[1];
+      theta_chosen <= rss[1] < rss[0] ? fit_theta[1] : fit_theta[0];
+      slope_total  <= 24'(rss[1] < rss[0] ? fit_slope[1] : fit_slope[0])
+                      + {cur_tag.window, 14'b0};
+    end
+  end
+
+  assign in_range = slope_total[23:SLOPE_W-1] == '0 || slope_total[23:SLOPE_W-1] == '1;
+
+  always_comb begin
+    decision.theta0    = theta_chosen;
+    decision.table_sel = sel;
+    if (in_range)
+      decision.slope = SLOPE_W'(slope_total);
+    else if (slope_total[23])
+      decision.slope = {1'b1, {(SLOPE_W-1){1'b0}}};
+    else
+      decision.slope = {1'b0, {(SLOPE_W-1){1'b1}}};
+    decision.fit_ok = rss_chosen <= FIT_MAX && rss_other - rss_chosen >= GAP_MIN && in_range;
+  end
+
+  assign decision_update = decision.fit_ok && cur_tag.lock;
+
+  // --------------------------------------------------------------------------
+  // Reference update
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk)
+    ref_step <= 16'((fit_error[sel] + LINE_W'(128)) >>> 8);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < PILOTS; i++)
+        ref_phase[i] <= '0;
+    end else if (state == P_UPDATE && stage_valid[5]) begin
+      ref_phase[stage_idx[5]] <= ref_phase[stage_idx[5]] + REF_W'(signed'(ref_step));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Estimate FIFO
+  // --------------------------------------------------------------------------
+  phase_est_t  fifo_est [4];
+  tag_t        fifo_tag [4];
+  logic [1:0]  write_ptr;
+  logic [1:0]  read_ptr;
+  logic [2:0]  fifo_count;
+  logic        fifo_pop;
+
+  assign fifo_full = fifo_count == 3'd4;
+  assign est_valid = fifo_count != '0;
+  assign fifo_pop  = est_valid && est_ready;
+  assign est       = fifo_est[read_ptr];
+  assign est_tag   = fifo_tag[read_ptr];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr  <= '0;
+      read_ptr   <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (fifo_push)
+        write_ptr <= write_ptr + 2'd1;
+      if (fifo_pop)
+        read_ptr <= read_ptr + 2'd1;
+      fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_push) begin
+      fifo_est[write_ptr] <= decision;
+      fifo_tag[write_ptr] <= cur_tag;
+    end
+  end
+
+endmodule

@@ -1,0 +1,200 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# gen_vectors.py  Pilot estimate test vectors from the model
+# ==========================================================================
+"""usage: gen_vectors.py OUTDIR [SEED]"""
+
+import sys
+from pathlib import Path
+
+import numpy as np
+
+from dmt import params
+from dmt.params import Tag
+from dmt.pilot import PilotEstimator
+
+FLAG_RESET = 1
+FLAG_RATE  = 2
+
+# --------------------------------------------------------------------------
+# Pilot values of one symbol
+# --------------------------------------------------------------------------
+def pilots(rng, table, timing, phase, snr_db=None, gain=4.0, channel=None):
+    re, im = params.pilot_values(table)
+    tones = params.PILOT_TONES
+    angle = 2 * np.pi * (tones * timing / params.N_FFT + phase)
+    if channel is not None:
+        angle = angle + channel
+    value = gain * (re + 1j * im) * np.exp(1j * angle)
+    if snr_db is not None:
+        sigma = gain * params.PILOT_AMP * np.sqrt(2) / np.sqrt(2 * 10 ** (snr_db / 10))
+        value = value + sigma * (rng.standard_normal(16) + 1j * rng.standard_normal(16))
+    clip = lambda v: np.clip(np.round(v), -32768, 32767).astype(int)
+    return clip(value.real), clip(value.imag)
+
+
+class Scenario:
+    def __init__(self, seed):
+        self.rng = np.random.default_rng(seed)
+        self.pairs = []
+        self.number = 0
+        self.epoch = 0
+
+    def tag(self, window, lock, second):
+        tag = Tag(number=self.number, window=window % 1024, epoch=self.epoch, slip=0,
+                  second=second, lock=lock)
+        self.number = (self.number + 1) % (1 << 32)
+        return tag
+
+    def add(self, symbols, gap=0, ready=100, flags=0):
+        self.pairs.append(dict(symbols=symbols, gap=gap, ready=ready, flags=flags))
+
+
+def build(seed):
+    sc = Scenario(seed)
+    rng = sc.rng
+
+    # noiseless timing sweep, both tables, no prediction
+    sweep = [(table, timing) for table in (0, 1) for timing in range(-15, 16)]
+    for first in range(0, len(sweep), 2):
+        symbols = []
+        for second, (table, timing) in enumerate(sweep[first:first + 2]):
+            tag = sc.tag(0, 0, second)
+            symbols.append((tag, *pilots(rng, table, timing + rng.uniform(-0.2, 0.2), rng.random())))
+        sc.add(symbols, gap=int(rng.integers(0, 40)), ready=100)
+
+    # window prediction, inside and outside the slope field
+    for _ in range(20):
+        symbols = []
+        for second in range(2):
+            window = int(rng.integers(-40, 40)) if rng.random() < 0.7 else int(rng.integers(0, 1024))
+            table = int(rng.integers(2))
+            tag = sc.tag(window, 1, second)
+            symbols.append((tag, *pilots(rng, table, window + rng.uniform(-3, 3), rng.random(), snr_db=25)))
+        sc.add(symbols, gap=int(rng.integers(0, 20)), ready=70)
+
+    # locked traffic with channel phase, drifting window, breaks in the history
+    channel = rng.uniform(-0.6, 0.6, 16)
+    window = 0
+    drift = 0.0
+    for pair in range(60):
+        symbols = []
+        for second in range(2):
+            drift += 0.03
+            if drift > 0.5:
+                drift -= 1.0
+                window += 1
+            if pair in (20, 41) and second == 0:
+                sc.epoch = (sc.epoch + 1) % 16
+            if pair == 33 and second == 0:
+                sc.number += 7
+            snr = 10 if pair % 3 == 0 else 20
+            table = (pair // 7) % 2
+            tag = sc.tag(window, 1, second)
+            symbols.append((tag, *pilots(rng, table, window + drift, 0.3 + 0.001 * pair, snr_db=snr,
+                                          channel=channel, gain=rng.uniform(1.0, 6.0))))
+        sc.add(symbols, gap=int(rng.integers(0, 60)), ready=[100, 50, 10][pair % 3])
+
+    # lock off, references held
+    for _ in range(10):
+        symbols = []
+        for second in range(2):
+            tag = sc.tag(window, 0, second)
+            symbols.append((tag, *pilots(rng, int(rng.integers(2)), window + rng.uniform(-4, 4),
+                                          rng.random(), snr_db=15, channel=channel)))
+        sc.add(symbols, gap=int(rng.integers(0, 30)), ready=80)
+
+    # full scale, silence and noise only
+    corners = [
+        (np.full(16, -32768), np.full(16, -32768)),
+        (np.full(16, 32767), np.full(16, -32768)),
+        (np.zeros(16, dtype=int), np.zeros(16, dtype=int)),
+        (rng.integers(-32768, 32768, 16), rng.integers(-32768, 32768, 16)),
+    ]
+    for first in range(0, len(corners), 2):
+        symbols = []
+        for second in range(2):
+            tag = sc.tag(window, 1, second)
+            symbols.append((tag, *corners[first + second]))
+        sc.add(symbols, gap=5, ready=100)
+    for _ in range(2):
+        symbols = []
+        for second in range(2):
+            tag = sc.tag(window, 1, second)
+            re, im = pilots(rng, 1, window + 0.5, 0.9, gain=7.9, channel=channel)
+            symbols.append((tag, re, im))
+        sc.add(symbols, gap=5, ready=100)
+
+    # resets in mid-traffic, then an access in the first cycle after each
+    for delay in (3, 30, 70):
+        for index in range(4):
+            symbols = []
+            for second in range(2):
+                tag = sc.tag(window, 1, second)
+                symbols.append((tag, *pilots(rng, index % 2, window + rng.uniform(-1, 1), rng.random(),
+                                              snr_db=20, channel=channel)))
+            flags = FLAG_RESET if index == 1 else 0
+            sc.add(symbols, gap=delay if flags else 0, ready=100, flags=flags)
+
+    # back to back at full rate
+    for pair in range(24):
+        symbols = []
+        for second in range(2):
+            tag = sc.tag(window, 1, second)
+            symbols.append((tag, *pilots(rng, int(rng.integers(2)), window + rng.uniform(-1, 1),
+                                          rng.random(), snr_db=20, channel=channel)))
+        sc.add(symbols, gap=0, ready=100, flags=FLAG_RATE)
+
+    return sc.pairs
+
+
+# --------------------------------------------------------------------------
+# Model run and files
+# --------------------------------------------------------------------------
+def pack_est(est):
+    slope = est.slope & ((1 << params.SLOPE_W) - 1)
+    return ((est.theta0 << (params.SLOPE_W + 2)) | (slope << 2)
+            | (est.table_sel << 1) | est.fit_ok)
+
+
+def main():
+    out = Path(sys.argv[1])
+    seed = int(sys.argv[2]) if len(sys.argv) > 2 else 1
+    out.mkdir(parents=True, exist_ok=True)
+    pairs = build(seed)
+
+    model = PilotEstimator()
+    expected = []
+    with open(out / "pairs.txt", "w") as handle:
+        handle.write(f"{len(pairs)}\n")
+        for pair in pairs:
+            before = len(expected)
+            words = [pair["flags"], pair["gap"], pair["ready"], before]
+            for tag, re, im in pair["symbols"]:
+                words.append(tag.pack())
+            for tag, re, im in pair["symbols"]:
+                words += [int(v) & 0xFFFF for v in re]
+                words += [int(v) & 0xFFFF for v in im]
+            handle.write(" ".join(f"{w:x}" for w in words) + "\n")
+
+            if pair["flags"] & FLAG_RESET:
+                model.reset()
+                continue
+            for tag, re, im in pair["symbols"]:
+                est = model.estimate(tag, re, im)
+                expected.append((pack_est(est), tag.pack()))
+
+    with open(out / "expect.txt", "w") as handle:
+        handle.write(f"{len(expected)}\n")
+        for est, tag in expected:
+            handle.write(f"{est:x} {tag:x}\n")
+        for value in model.ref:
+            handle.write(f"{value:x}\n")
+
+    checks = sum(1 for _ in expected)
+    print(f"gen_vectors: {len(pairs)} pairs, {checks} estimates, "
+          f"{sum(e[0] & 1 for e in expected)} with fit_ok")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,252 @@
+# ==========================================================================
+# sync.py  Symbol timing, prefix strip and pairing
+# ==========================================================================
+
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from dmt.params import N_FFT, N_SYM, WORD_SAMPLES, Tag
+
+# --------------------------------------------------------------------------
+# Fixed values shared with rtl/sync
+# --------------------------------------------------------------------------
+WINDOW        = 32          # correlation window, samples
+LOCK_WINDOW   = 24          # lock test window, samples
+LOCK_GUARD    = 4           # lock window end ahead of the tail
+DELAY         = N_FFT       # prefix to tail distance
+FILL_WORDS    = 132         # words after the trigger before the first search
+SEARCH_BLOCKS = 4           # symbols averaged by the search
+SEARCH_SHIFT  = 7           # search value is C4 >> 7
+PROBE_AHEAD   = 3 * N_SYM   # probe tail after the search peak
+RESTART_WORDS = 16          # words from a failing decision to a new search
+PHASE_ONE     = 1 << 16     # one sample of loop phase
+FREQ_LIMIT    = (1 << 15) - 1
+
+IDLE, SEARCH, PROBE, LOCK, FLYWHEEL = range(5)
+
+
+@dataclass
+class Controls:
+    lock_frac:   int = 4        # lock when C >= lock_frac / 16 of E
+    min_energy:  int = 64       # E >= 16 min_energy
+    backoff:     int = 8        # window start ahead of the prefix end
+    track_kp:    int = 4096     # proportional step, 2^-16 sample
+    track_ki:    int = 16       # frequency step, 2^-16 sample per symbol
+    flywheel:    int = 4        # missed symbols before a new search
+
+
+@dataclass
+class Scheduled:
+    tail:     int
+    captured: bool
+    tag:      Tag = field(default_factory=Tag)
+    samples:  np.ndarray = None
+
+
+class SymbolSync:
+    def __init__(self, controls=None):
+        self.controls = controls or Controls()
+        self.reset()
+
+    # ----------------------------------------------------------------------
+    # Sample domain reset
+    # ----------------------------------------------------------------------
+    def reset(self):
+        self.state = IDLE
+        self.x = np.zeros(0, dtype=np.int64)
+        self.base = 0
+        self.search_start = FILL_WORDS
+        self.probe_tail = 0
+        self.phase = 0
+        self.freq = 0
+        self.window = 0
+        self.epoch = 0
+        self.number = 0
+        self.second = 0
+        self.misses = 0
+        self.backoff = 0
+        self.current = None
+        self.following = None
+        self.pending_a = None
+        self.slips_late = 0
+        self.slips_early = 0
+        self.losses = 0
+        self.acquisitions = 0
+
+    @property
+    def sym_lock(self):
+        return int(self.state == LOCK)
+
+    # ----------------------------------------------------------------------
+    # Sample access, positions counted from the trigger
+    # ----------------------------------------------------------------------
+    def _end(self):
+        return self.base + len(self.x)
+
+    def _samples(self, start, stop):
+        return self.x[start - self.base:stop - self.base]
+
+    def _trim(self, keep_from):
+        cut = keep_from - self.base
+        if cut > 65536:
+            self.x = self.x[cut:]
+            self.base = keep_from
+
+    def _c4_e2(self, first, last, length=WINDOW):
+        """4 C and 2 E for windows ending at first to last inclusive."""
+        new = self._samples(first - length + 1, last + 1)
+        old = self._samples(first - length + 1 - DELAY, last + 1 - DELAY)
+        product = np.concatenate([[0], np.cumsum(new * old)])
+        energy = np.concatenate([[0], np.cumsum(new * new + old * old)])
+        c4 = 4 * (product[length:] - product[:-length])
+        e2 = 2 * (energy[length:] - energy[:-length])
+        return c4, e2
+
+    # ----------------------------------------------------------------------
+    # Input
+    # ----------------------------------------------------------------------
+    def push_words(self, words):
+        words = np.asarray(words, dtype=np.int64).reshape(-1, WORD_SAMPLES)
+        if self.state == IDLE:
+            active = np.flatnonzero(np.any(words != 0, axis=1))
+            if len(active) == 0:
+                return []
+            words = words[active[0]:]
+            self.state = SEARCH
+        self.x = np.concatenate([self.x, words.reshape(-1)])
+        pairs = []
+        while self._step(pairs):
+            pass
+        return pairs
+
+    def _step(self, pairs):
+        if self.state == SEARCH:
+            return self._search()
+        if self.state == PROBE:
+            return self._probe()
+        return self._decide(pairs)
+
+    # ----------------------------------------------------------------------
+    # Search over four symbols of correlation
+    # ----------------------------------------------------------------------
+    def _search(self):
+        first = self.search_start * WORD_SAMPLES
+        span = SEARCH_BLOCKS * N_SYM
+        if self._end() < first + span:
+            return False
+        c4, _ = self._c4_e2(first, first + span - 1)
+        total = np.sum((c4 >> SEARCH_SHIFT).reshape(SEARCH_BLOCKS, N_SYM), axis=0)
+        peak = int(np.argmax(total))
+        self.probe_tail = first + (SEARCH_BLOCKS - 1) * N_SYM + peak + PROBE_AHEAD
+        self.state = PROBE
+        self._trim(first)
+        return True
+
+    # ----------------------------------------------------------------------
+    # Lock test and early-late detector at one tail position
+    # ----------------------------------------------------------------------
+    def _measure(self, tail):
+        c4, _ = self._c4_e2(tail - 1, tail + 1)
+        end = tail - LOCK_GUARD
+        lock_c4, lock_e2 = self._c4_e2(end, end, LOCK_WINDOW)
+        ctl = self.controls
+        passed = (8 * int(lock_c4[0]) >= ctl.lock_frac * int(lock_e2[0])
+                  and int(lock_e2[0]) >= ctl.min_energy << 5)
+        early_late = int(np.sign(c4[2] - c4[0]))
+        return passed, early_late
+
+    def _available(self, tail):
+        return self._end() >= ((tail >> 3) + 2) * WORD_SAMPLES
+
+    def _restart(self, tail):
+        self.search_start = (tail >> 3) + RESTART_WORDS
+        self.state = SEARCH
+        self.current = None
+        self.following = None
+        self.pending_a = None
+
+    def _probe(self):
+        tail = self.probe_tail
+        if not self._available(tail):
+            return False
+        passed, _ = self._measure(tail)
+        if not passed:
+            self._restart(tail)
+            return True
+        self.acquisitions += 1
+        self.epoch = (self.epoch + 1) & 15
+        self.state = LOCK
+        self.phase = 0
+        self.window = 0
+        self.second = 0
+        self.misses = 0
+        self.backoff = self.controls.backoff
+        self.pending_a = None
+        self.current = Scheduled(tail + N_SYM, captured=False)
+        self.following = self._schedule(tail + 2 * N_SYM, 0)
+        return True
+
+    def _schedule(self, tail, slip):
+        self.window = (self.window + slip) & 1023
+        tag = Tag(number=self.number, window=self.window, epoch=self.epoch,
+                  slip=slip, second=self.second, lock=0)
+        self.number = (self.number + 1) & 0xFFFFFFFF
+        self.second ^= 1
+        return Scheduled(tail, captured=True, tag=tag)
+
+    # ----------------------------------------------------------------------
+    # Tracking decision, one per symbol
+    # ----------------------------------------------------------------------
+    def _decide(self, pairs):
+        symbol = self.current
+        if not self._available(symbol.tail):
+            return False
+        ctl = self.controls
+        passed, early_late = self._measure(symbol.tail)
+
+        # capture and pairing
+        if symbol.captured:
+            start = symbol.tail - (N_FFT - 1) - self.backoff
+            symbol.samples = self._samples(start, start + N_FFT).copy()
+            symbol.tag.lock = int(passed)
+            if symbol.tag.second == 0:
+                self.pending_a = symbol
+            elif self.pending_a is not None:
+                a = self.pending_a
+                pairs.append((a.tag, symbol.tag, a.samples, symbol.samples))
+                self.pending_a = None
+
+        # timing loop
+        step = early_late if passed else 0
+        self.freq = max(-FREQ_LIMIT, min(FREQ_LIMIT, self.freq + step * ctl.track_ki))
+        self.phase += step * ctl.track_kp + self.freq
+        slip = 0
+        if self.phase >= PHASE_ONE:
+            slip = 1
+            self.phase -= PHASE_ONE
+            self.slips_late += 1
+        elif self.phase <= -PHASE_ONE:
+            slip = -1
+            self.phase += PHASE_ONE
+            self.slips_early += 1
+
+        # lock state
+        if passed:
+            self.state = LOCK
+            self.misses = 0
+        else:
+            if self.state == LOCK:
+                self.losses += 1
+            self.state = FLYWHEEL
+            self.misses += 1
+            if self.misses >= ctl.flywheel:
+                self._restart(symbol.tail)
+                self._trim(symbol.tail - 2 * N_SYM)
+                return True
+
+        following = self.following
+        self.current = following
+        self.following = self._schedule(following.tail + N_SYM + slip, slip)
+        self._trim(symbol.tail - 2 * N_SYM)
+        return True

@@ -10,7 +10,7 @@ LINK_RTL := rtl/common/dmt_pkg.sv rtl/common/cdc_bit.sv rtl/common/cdc_gray.sv \
 LINK_TX  := rtl/link/link_tx.sv
 LINK_TB  := tb/prim/oddrx2f.v tb/unit/link/tb_link.sv
 
-.PHONY: test-link lint-link ooc-link
+.PHONY: test-link lint-link ooc-link plant-link
 
 # --------------------------------------------------------------------------
 # Lint
@@ -32,6 +32,9 @@ $(LINK_BUILD)/sim/Vtb_link: $(LINK_RTL) $(LINK_TX) $(LINK_TB)
 
 test-link: $(LINK_BUILD)/sim/Vtb_link
 	$(PYTHON) tb/unit/link/run_link.py --sim $< --work $(LINK_BUILD)/test
+
+plant-link:
+	tb/unit/link/plant_link.sh $(LINK_BUILD)/plant
 
 # --------------------------------------------------------------------------
 # Out-of-context timing, grade 8 and 7

@@ -45,8 +45,9 @@ module framer
   // ------------------------------------------------------------------------
   kind_t       kind, kind_next;
   logic        empty;
-  logic [6:0]  index, index_next;
-  logic [6:0]  count;
+  logic        half, half_next;
+  logic [6:0]  words_left, words_left_next;
+  logic [6:0]  count, count_less;
   logic        final_word;
   logic [31:0] number;
   logic [3:0]  epoch;
@@ -72,15 +73,16 @@ module framer
   assign start_empty = boundary && (due || (timeout && !start_data));
   assign in_flight   = kind == S_HEAD || kind == S_NUM || kind == S_PAY;
 
+  assign final_word = words_left == 0;
+
   always_comb begin
-    kind_next  = kind;
-    index_next = index;
-    cut        = 1'b0;
+    kind_next       = kind;
+    half_next       = half;
+    words_left_next = words_left;
+    cut             = 1'b0;
     case (kind)
-      S_IDLE, S_CRC: begin
-        kind_next  = (start_data || start_empty) ? S_HEAD : S_IDLE;
-        index_next = '0;
-      end
+      S_IDLE, S_CRC:
+        kind_next = (start_data || start_empty) ? S_HEAD : S_IDLE;
       S_HEAD:
         kind_next = S_NUM;
       S_NUM: begin
@@ -90,8 +92,9 @@ module framer
           kind_next = S_STAT;
           cut       = 1'b1;
         end else begin
-          kind_next  = S_PAY;
-          index_next = '0;
+          kind_next       = S_PAY;
+          half_next       = 1'b0;
+          words_left_next = count_less;
         end
       end
       S_PAY: begin
@@ -101,7 +104,8 @@ module framer
           kind_next = S_STAT;
           cut       = 1'b1;
         end else begin
-          index_next = index + 7'd1;
+          half_next       = !half;
+          words_left_next = words_left - 1'b1;
         end
       end
       S_STAT:
@@ -114,11 +118,13 @@ module framer
   assign to_status = kind_next == S_STAT && kind != S_STAT;
   assign desc_pop  = start_data;
 
-  // Entries left over by a truncated frame are skipped one a cycle, so the
-  // Gray read pointer never moves by more than one step.
-  assign entry_read = (kind == S_NUM && !empty && count != 0 && !due)
-                   || (kind == S_PAY && index[0] && !final_word && !due)
-                   || (entries_left != 0 && !(in_flight && !empty));
+  // Each entry is read two cycles before its first word is formed, because
+  // the block RAM output is registered again in the fabric. Entries left
+  // over by a truncated frame are skipped one a cycle, so the Gray read
+  // pointer never moves by more than one step.
+  assign entry_read = entries_left != 0
+                      && (kind == S_HEAD || (kind == S_PAY && !half && !due)
+                          || !(in_flight && !empty));
 
   // FIFO levels, registered for timing. A pop or read in the same cycle
   // clears them, so a stale level never starts a frame.
@@ -135,8 +141,8 @@ module framer
   always_ff @(posedge clk) begin
     live_last  <= live;
     kind       <= kind_next;
-    index      <= index_next;
-    final_word <= kind_next == S_PAY && index_next + 7'd1 == count;
+    half       <= half_next;
+    words_left <= words_left_next;
 
     if (to_status)
       mark_due <= 1'b0;
@@ -152,6 +158,7 @@ module framer
       table_ready <= desc_data[8];
       tag_lock    <= desc_data[7];
       count       <= desc_data[6:0];
+      count_less  <= desc_data[6:0] - 1'b1;
     end else if (start_empty) begin
       empty       <= 1'b1;
       table_sel   <= 1'b0;
@@ -181,7 +188,8 @@ module framer
     if (rst) begin
       live_last    <= 1'b0;
       kind         <= S_IDLE;
-      index        <= '0;
+      half         <= 1'b0;
+      words_left   <= '0;
       mark_due     <= 1'b0;
       empty        <= 1'b1;
       count        <= '0;
@@ -197,14 +205,16 @@ module framer
   // ------------------------------------------------------------------------
   kind_t       kind2;
   logic [31:0] word2;
+  logic [63:0] entry_hold;
 
   always_ff @(posedge clk) begin
-    kind2 <= kind;
+    entry_hold <= entry_data;
+    kind2      <= kind;
     case (kind)
       S_HEAD:  word2 <= {HEADER_SYNC, empty ? TYPE_EMPTY : TYPE_DATA, table_sel,
                          5'b0, 9'b0, count};
       S_NUM:   word2 <= number;
-      S_PAY:   word2 <= index[0] ? entry_data[31:0] : entry_data[63:32];
+      S_PAY:   word2 <= half ? entry_hold[31:0] : entry_hold[63:32];
       S_STAT:  word2 <= {STATUS_SYNC, flags, epoch, 12'b0};
       default: word2 <= '0;
     endcase

@@ -11,7 +11,11 @@ HOST_RTL   := rtl/host/cdc_pulse.sv rtl/host/qspi_slave.sv rtl/host/mem_bridge.s
               rtl/host/adc_spi_master.sv rtl/host/host_port.sv rtl/top/domain_reset.sv
 HOST_TB    := tb/unit/host/tb_host.sv
 
-.PHONY: test-host lint-top
+.PHONY: test-host lint-top check-pins synth pack pnr pnr-try bit
+
+TOP_LPF  := constraints/dmt_rx.lpf
+TOP_PRIM := tb/prim/ehxplll.v tb/prim/eclksyncb.v tb/prim/clkdivf.v
+DESIGN   := $(COMMON_RTL) $(filter-out $(COMMON_RTL),$(sort $(wildcard rtl/*/*.sv)))
 
 # --------------------------------------------------------------------------
 # Host port testbench
@@ -22,3 +26,56 @@ $(TOP_BUILD)/tb_host.vvp: $(COMMON_RTL) $(HOST_RTL) $(HOST_TB)
 
 test-host: $(TOP_BUILD)/tb_host.vvp
 	vvp -n $<
+
+# --------------------------------------------------------------------------
+# Lint
+# --------------------------------------------------------------------------
+lint-top:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SYNCASYNCNET \
+	  $(COMMON_RTL) $(HOST_RTL) --top-module host_port
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SYNCASYNCNET -Wno-UNUSEDPARAM \
+	  -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY $(DESIGN) $(TOP_PRIM) \
+	  $(wildcard tb/prim/iddrx2f.v tb/prim/delayf.v tb/prim/oddrx2f.v) --top-module dmt_rx_top
+	verilator --lint-only -Wall -Wno-DECLFILENAME --timing -Wno-UNUSEDSIGNAL \
+	  $(COMMON_RTL) $(HOST_RTL) $(HOST_TB) --top-module tb_host
+
+# --------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------
+check-pins:
+	$(PYTHON) flow/check_pins.py $(TOP_LPF) rtl/top/dmt_rx_top.sv
+
+# --------------------------------------------------------------------------
+# Synthesis, packing, place and route, bitstream
+# --------------------------------------------------------------------------
+$(TOP_BUILD)/dmt_rx_top.json: $(DESIGN)
+	@mkdir -p $(TOP_BUILD)
+	yosys -l $(TOP_BUILD)/synth.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
+	  read_slang $(DESIGN) --top dmt_rx_top; \
+	  synth_ecp5 -top dmt_rx_top -json $@; \
+	  tee -o $(TOP_BUILD)/stat.txt stat -top dmt_rx_top" > /dev/null
+
+synth: $(TOP_BUILD)/dmt_rx_top.json
+
+pack: $(TOP_BUILD)/dmt_rx_top.json check-pins
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< --lpf $(TOP_LPF) \
+	  --pack-only -l $(TOP_BUILD)/pack.log -q
+
+pnr: $(TOP_BUILD)/dmt_rx_top.json check-pins
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< --lpf $(TOP_LPF) \
+	  --placer static --seed $(TOP_SEED) --threads 8 \
+	  --report $(TOP_BUILD)/report.json --textcfg $(TOP_BUILD)/dmt_rx_top.config \
+	  --write $(TOP_BUILD)/routed.json -l $(TOP_BUILD)/pnr.log -q
+	$(PYTHON) flow/fmax.py $(TOP_BUILD)/report.json
+
+# Characterization only: timing may fail, and the result is never a sign-off.
+pnr-try: $(TOP_BUILD)/dmt_rx_top.json check-pins
+	@mkdir -p $(TOP_BUILD)/try
+	nextpnr-ecp5 --85k --package CABGA554 --speed $(or $(SPEED),8) --json $< --lpf $(TOP_LPF) \
+	  --placer static --seed $(or $(SEED),$(TOP_SEED)) --threads 8 --timing-allow-fail \
+	  --report $(TOP_BUILD)/try/report.json --write $(TOP_BUILD)/try/routed.json \
+	  -l $(TOP_BUILD)/try/pnr.log -q
+	-$(PYTHON) flow/fmax.py $(TOP_BUILD)/try/report.json
+
+bit: pnr
+	ecppack --compress $(TOP_BUILD)/dmt_rx_top.config $(TOP_BUILD)/dmt_rx_top.bit

@@ -1,0 +1,590 @@
+// ==========================================================================
+// dmt_rx_top.sv  Receive lane top level, LFE5U-85F CABGA554
+// ==========================================================================
+
+module dmt_rx_top
+  import dmt_pkg::*;
+(
+  // ADC, LVDS
+  input  logic        adc_dco,
+  input  logic        adc_fco,
+  input  logic [15:0] adc_data,
+
+  // output link, LVDS
+  output logic        link_clk_out,
+  output logic        link_frame,
+  output logic [7:0]  link_data,
+
+  // quad-SPI host port
+  input  logic        qspi_sclk,
+  input  logic        qspi_cs_n,
+  inout  wire  [3:0]  qspi_io,
+
+  // ADC setup
+  output logic        adc_spi_sclk,
+  output logic        adc_spi_cs_n,
+  inout  wire         adc_spi_mosi,
+  input  logic        adc_spi_miso,
+  output logic        adc_reset,
+
+  // board
+  input  logic        osc_25m,
+  input  logic        rst_n,
+  output logic        irq,
+  output logic [3:0]  status
+);
+
+  // --------------------------------------------------------------------------
+  // Oscillator clocks
+  // --------------------------------------------------------------------------
+  // VCO 600 MHz: CLKOP 200 MHz for the link edge clock, CLKOS 75 MHz,
+  // CLKOS2 50 MHz.
+  logic pll_clkop;
+  logic pll_lock;
+  logic link_eclk;
+  logic link_clk;
+  logic tone_clk;
+  logic host_clk;
+
+  EHXPLLL #(
+    .CLKI_DIV      (1),
+    .CLKFB_DIV     (8),
+    .CLKOP_DIV     (3),
+    .CLKOP_CPHASE  (2),
+    .CLKOS_DIV     (8),
+    .CLKOS_CPHASE  (7),
+    .CLKOS2_DIV    (12),
+    .CLKOS2_CPHASE (11),
+    .CLKOP_ENABLE  ("ENABLED"),
+    .CLKOS_ENABLE  ("ENABLED"),
+    .CLKOS2_ENABLE ("ENABLED"),
+    .FEEDBK_PATH   ("CLKOP")
+  ) pll (
+    .CLKI         (osc_25m),
+    .CLKFB        (pll_clkop),
+    .PHASESEL1    (1'b0),
+    .PHASESEL0    (1'b0),
+    .PHASEDIR     (1'b0),
+    .PHASESTEP    (1'b0),
+    .PHASELOADREG (1'b0),
+    .STDBY        (1'b0),
+    .PLLWAKESYNC  (1'b0),
+    .RST          (1'b0),
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .CLKOP        (pll_clkop),
+    .CLKOS        (tone_clk),
+    .CLKOS2       (host_clk),
+    .CLKOS3       (),
+    .LOCK         (pll_lock),
+    .INTLOCK      (),
+    .REFCLK       (),
+    .CLKINTFB     ()
+  );
+
+  ECLKSYNCB link_eclk_sync (
+    .ECLKI (pll_clkop),
+    .STOP  (1'b0),
+    .ECLKO (link_eclk)
+  );
+
+  CLKDIVF #(.DIV("2.0")) link_divider (
+    .CLKI    (link_eclk),
+    .RST     (1'b0),
+    .ALIGNWD (1'b0),
+    .CDIVX   (link_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // ADC clocks
+  // --------------------------------------------------------------------------
+  // The DCO drives the edge clock with no PLL, so a stopped ADC clock stops
+  // sample_clk and the clock monitor sees it. STOP and RST stay low because
+  // the monitor must see the clock come back.
+  logic adc_eclk;
+  logic sample_clk;
+
+  ECLKSYNCB adc_eclk_sync (
+    .ECLKI (adc_dco),
+    .STOP  (1'b0),
+    .ECLKO (adc_eclk)
+  );
+
+  CLKDIVF #(.DIV("2.0")) adc_divider (
+    .CLKI    (adc_eclk),
+    .RST     (1'b0),
+    .ALIGNWD (1'b0),
+    .CDIVX   (sample_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+  logic por;
+  logic host_rst;
+  logic sample_rst, tone_rst, link_rst;
+  logic sample_down, tone_down, link_down;
+  logic reset_sample, reset_tone, reset_link;
+  logic adc_clock_good;
+  logic sample_reset_req;
+
+  assign por = !rst_n || !pll_lock;
+
+  reset_sync host_reset (
+    .clk  (host_clk),
+    .arst (por),
+    .rst  (host_rst)
+  );
+
+  domain_reset sample_reset (
+    .clk      (sample_clk),
+    .arst     (por || sample_reset_req),
+    .hold     (reset_sample),
+    .host_clk (host_clk),
+    .host_rst (host_rst),
+    .rst      (sample_rst),
+    .down     (sample_down)
+  );
+
+  domain_reset tone_reset (
+    .clk      (tone_clk),
+    .arst     (por),
+    .hold     (reset_tone),
+    .host_clk (host_clk),
+    .host_rst (host_rst),
+    .rst      (tone_rst),
+    .down     (tone_down)
+  );
+
+  domain_reset link_reset (
+    .clk      (link_clk),
+    .arst     (por),
+    .hold     (reset_link),
+    .host_clk (host_clk),
+    .host_rst (host_rst),
+    .rst      (link_rst),
+    .down     (link_down)
+  );
+
+  // --------------------------------------------------------------------------
+  // Host port
+  // --------------------------------------------------------------------------
+  logic [3:0]      qspi_io_out;
+  logic            qspi_io_oe;
+  logic            adc_spi_mosi_out;
+  logic            adc_spi_mosi_oe;
+  logic [3:0]      mu_shift_host;
+  logic            freeze_host;
+  logic [1:0]      table_ready_host;
+  logic [8*32-1:0] sync_control_host;
+  logic [16*7-1:0] delay_set_host;
+  logic            aligned_host, sym_lock_host, adc_clock_host, table_in_use_host;
+  logic            overflow_host, dropped_host, not_ready_host;
+  logic [4*32-1:0] sample_counters, tone_counters, link_counters;
+
+  logic            hreq_valid, hreq_ready, hreq_write;
+  logic [15:0]     hreq_addr;
+  logic [47:0]     hreq_wdata;
+  logic            hrsp_valid;
+  logic [47:0]     hrsp_rdata;
+  logic [31:0]     hrsp_symbol;
+
+  assign qspi_io      = qspi_io_oe      ? qspi_io_out      : 4'bz;
+  assign adc_spi_mosi = adc_spi_mosi_oe ? adc_spi_mosi_out : 1'bz;
+
+  host_port host (
+    .host_clk         (host_clk),
+    .host_rst         (host_rst),
+    .qspi_sclk        (qspi_sclk),
+    .qspi_cs_n        (qspi_cs_n),
+    .qspi_io_in       (qspi_io),
+    .qspi_io_out      (qspi_io_out),
+    .qspi_io_oe       (qspi_io_oe),
+    .adc_spi_sclk     (adc_spi_sclk),
+    .adc_spi_cs_n     (adc_spi_cs_n),
+    .adc_spi_mosi_out (adc_spi_mosi_out),
+    .adc_spi_mosi_oe  (adc_spi_mosi_oe),
+    .adc_spi_mosi_in  (adc_spi_mosi),
+    .adc_spi_miso     (adc_spi_miso),
+    .adc_reset        (adc_reset),
+    .irq              (irq),
+    .mu_shift         (mu_shift_host),
+    .freeze           (freeze_host),
+    .table_ready      (table_ready_host),
+    .reset_sample     (reset_sample),
+    .reset_tone       (reset_tone),
+    .reset_link       (reset_link),
+    .sync_control     (sync_control_host),
+    .delay_set        (delay_set_host),
+    .sample_down      (sample_down),
+    .tone_down        (tone_down),
+    .link_down        (link_down),
+    .adc_clock_good   (adc_clock_host),
+    .aligned          (aligned_host),
+    .sym_lock         (sym_lock_host),
+    .table_in_use     (table_in_use_host),
+    .buffer_overflow  (overflow_host || dropped_host),
+    .table_not_ready  (not_ready_host),
+    .sample_counters  (sample_counters),
+    .tone_counters    (tone_counters),
+    .link_counters    (link_counters),
+    .tone_clk         (tone_clk),
+    .tone_rst         (tone_rst),
+    .hreq_valid       (hreq_valid),
+    .hreq_ready       (hreq_ready),
+    .hreq_write       (hreq_write),
+    .hreq_addr        (hreq_addr),
+    .hreq_wdata       (hreq_wdata),
+    .hrsp_valid       (hrsp_valid),
+    .hrsp_rdata       (hrsp_rdata),
+    .hrsp_symbol      (hrsp_symbol)
+  );
+
+  // --------------------------------------------------------------------------
+  // Quasi-static controls into their domains
+  // --------------------------------------------------------------------------
+  logic [3:0]      mu_shift;
+  logic            freeze;
+  logic [1:0]      table_ready;
+  logic [8*32-1:0] sync_control;
+  logic [16*7-1:0] delay_set;
+
+  cdc_bit #(.WIDTH(7), .RESET_VALUE(7'b01_0_0110)) tone_controls (
+    .clk (tone_clk),
+    .rst (tone_rst),
+    .d   ({table_ready_host, freeze_host, mu_shift_host}),
+    .q   ({table_ready, freeze, mu_shift})
+  );
+
+  cdc_bit #(.WIDTH(8*32 + 16*7)) sample_controls (
+    .clk (sample_clk),
+    .rst (1'b0),
+    .d   ({sync_control_host, delay_set_host}),
+    .q   ({sync_control, delay_set})
+  );
+
+  // --------------------------------------------------------------------------
+  // Sample domain: capture, symbol sync, FFT
+  // --------------------------------------------------------------------------
+  logic [63:0]          word;
+  logic                 word_valid;
+  logic                 aligned;
+  logic                 fft_valid, fft_first;
+  logic [3:0][ADC_W-1:0] fft_re, fft_im;
+  tag_t                 fft_tag_a, fft_tag_b;
+  logic                 sym_lock;
+  logic [31:0]          sync_acquisitions, sync_lock_losses, sync_slips;
+  logic                 bin_valid, bin_first;
+  logic [7:0]           bin_k1;
+  logic [3:0][BIN_W-1:0] bin_re, bin_im;
+  tag_t                 bin_tag_a, bin_tag_b;
+
+  adc_capture capture (
+    .adc_eclk   (adc_eclk),
+    .sample_clk (sample_clk),
+    .rst        (sample_rst),
+    .adc_data   (adc_data),
+    .adc_fco    (adc_fco),
+    .delay_set  (delay_set),
+    .word       (word),
+    .word_valid (word_valid),
+    .aligned    (aligned)
+  );
+
+  symbol_sync sync (
+    .clk          (sample_clk),
+    .rst          (sample_rst),
+    .word         (word),
+    .word_valid   (word_valid),
+    .control      (sync_control),
+    .fft_valid    (fft_valid),
+    .fft_first    (fft_first),
+    .fft_re       (fft_re),
+    .fft_im       (fft_im),
+    .fft_tag_a    (fft_tag_a),
+    .fft_tag_b    (fft_tag_b),
+    .sym_lock     (sym_lock),
+    .acquisitions (sync_acquisitions),
+    .lock_losses  (sync_lock_losses),
+    .slips        (sync_slips)
+  );
+
+  fft1024 fft (
+    .clk       (sample_clk),
+    .rst       (sample_rst),
+    .in_valid  (fft_valid),
+    .in_first  (fft_first),
+    .in_re     (fft_re),
+    .in_im     (fft_im),
+    .in_tag_a  (fft_tag_a),
+    .in_tag_b  (fft_tag_b),
+    .out_valid (bin_valid),
+    .out_first (bin_first),
+    .out_k1    (bin_k1),
+    .out_re    (bin_re),
+    .out_im    (bin_im),
+    .out_tag_a (bin_tag_a),
+    .out_tag_b (bin_tag_b)
+  );
+
+  // --------------------------------------------------------------------------
+  // Split and buffers, sample to tone
+  // --------------------------------------------------------------------------
+  logic [15:0]                 pair_drops;
+  logic                        overflow;
+  logic                        pair_ready;
+  tag_t                        pair_tag_a, pair_tag_b;
+  logic                        rd_en, rd_sym;
+  logic [6:0]                  rd_col;
+  logic [LANES-1:0][BIN_W-1:0] rd_re, rd_im;
+  logic                        pair_free;
+  logic                        pilot_ready;
+  tag_t                        pilot_tag_a, pilot_tag_b;
+  logic                        pilot_rd_en, pilot_rd_sym;
+  logic [3:0]                  pilot_rd_idx;
+  logic [BIN_W-1:0]            pilot_re, pilot_im;
+  logic                        pilot_free;
+
+  split_buffers split (
+    .sample_clk   (sample_clk),
+    .sample_rst   (sample_rst),
+    .bin_valid    (bin_valid),
+    .bin_first    (bin_first),
+    .bin_k1       (bin_k1),
+    .bin_re       (bin_re),
+    .bin_im       (bin_im),
+    .bin_tag_a    (bin_tag_a),
+    .bin_tag_b    (bin_tag_b),
+    .pair_drops   (pair_drops),
+    .overflow     (overflow),
+    .tone_clk     (tone_clk),
+    .tone_rst     (tone_rst),
+    .pair_ready   (pair_ready),
+    .pair_tag_a   (pair_tag_a),
+    .pair_tag_b   (pair_tag_b),
+    .rd_en        (rd_en),
+    .rd_sym       (rd_sym),
+    .rd_col       (rd_col),
+    .rd_re        (rd_re),
+    .rd_im        (rd_im),
+    .pair_free    (pair_free),
+    .pilot_ready  (pilot_ready),
+    .pilot_tag_a  (pilot_tag_a),
+    .pilot_tag_b  (pilot_tag_b),
+    .pilot_rd_en  (pilot_rd_en),
+    .pilot_rd_sym (pilot_rd_sym),
+    .pilot_rd_idx (pilot_rd_idx),
+    .pilot_re     (pilot_re),
+    .pilot_im     (pilot_im),
+    .pilot_free   (pilot_free)
+  );
+
+  // --------------------------------------------------------------------------
+  // Tone domain: pilot estimate and equalizer
+  // --------------------------------------------------------------------------
+  logic               est_valid, est_ready;
+  phase_est_t         est;
+  tag_t               est_tag;
+  logic               dec_start, dec_table, dec_table_ready, dec_end;
+  logic [TAG_W-1:0]   dec_tag;
+  logic [6:0]         dec_col;
+  logic [LANES-1:0]   dec_valid;
+  logic [LANES*3-1:0] dec_bits, dec_li, dec_lq;
+  logic [31:0]        stat_symbols;
+  logic [15:0]        stat_not_ready, stat_tap_access, stat_idle_passes, stat_tag_mismatch;
+  logic               symbol_dropped;
+  logic               table_in_use;
+
+  pilot_estimate pilot (
+    .clk          (tone_clk),
+    .rst          (tone_rst),
+    .pilot_ready  (pilot_ready),
+    .pilot_tag_a  (pilot_tag_a),
+    .pilot_tag_b  (pilot_tag_b),
+    .pilot_rd_en  (pilot_rd_en),
+    .pilot_rd_sym (pilot_rd_sym),
+    .pilot_rd_idx (pilot_rd_idx),
+    .pilot_re     (pilot_re),
+    .pilot_im     (pilot_im),
+    .pilot_free   (pilot_free),
+    .est_valid    (est_valid),
+    .est          (est),
+    .est_tag      (est_tag),
+    .est_ready    (est_ready)
+  );
+
+  eq_engine eq (
+    .clk               (tone_clk),
+    .rst               (tone_rst),
+    .pair_ready        (pair_ready),
+    .pair_tag_a        (pair_tag_a),
+    .pair_tag_b        (pair_tag_b),
+    .rd_en             (rd_en),
+    .rd_sym            (rd_sym),
+    .rd_col            (rd_col),
+    .rd_re             (rd_re),
+    .rd_im             (rd_im),
+    .pair_free         (pair_free),
+    .est_valid         (est_valid),
+    .est               (est),
+    .est_tag           (est_tag),
+    .est_ready         (est_ready),
+    .mu_shift          (mu_shift),
+    .freeze            (freeze),
+    .table_ready       (table_ready),
+    .dec_start         (dec_start),
+    .dec_tag           (dec_tag),
+    .dec_table         (dec_table),
+    .dec_table_ready   (dec_table_ready),
+    .dec_col           (dec_col),
+    .dec_valid         (dec_valid),
+    .dec_bits          (dec_bits),
+    .dec_li            (dec_li),
+    .dec_lq            (dec_lq),
+    .dec_end           (dec_end),
+    .err_valid         (),
+    .err_re            (),
+    .err_im            (),
+    .hreq_valid        (hreq_valid),
+    .hreq_ready        (hreq_ready),
+    .hreq_write        (hreq_write),
+    .hreq_addr         (hreq_addr),
+    .hreq_wdata        (hreq_wdata),
+    .hrsp_valid        (hrsp_valid),
+    .hrsp_rdata        (hrsp_rdata),
+    .hrsp_symbol       (hrsp_symbol),
+    .stat_symbols      (stat_symbols),
+    .stat_not_ready    (stat_not_ready),
+    .stat_tap_access   (stat_tap_access),
+    .stat_idle_passes  (stat_idle_passes),
+    .stat_tag_mismatch (stat_tag_mismatch)
+  );
+
+  always_ff @(posedge tone_clk) begin
+    if (tone_rst)       table_in_use <= 1'b0;
+    else if (dec_start) table_in_use <= dec_table;
+  end
+
+  // --------------------------------------------------------------------------
+  // Link domain: demapper, framer, clock monitor, serializer
+  // --------------------------------------------------------------------------
+  logic [31:0] frames_sent, frames_invalid, frames_truncated, frames_empty;
+  logic [31:0] link_word;
+  logic [3:0]  link_code;
+
+  link_unit link (
+    .tone_clk         (tone_clk),
+    .tone_rst         (tone_rst),
+    .dec_start        (dec_start),
+    .dec_tag          (dec_tag),
+    .dec_table        (dec_table),
+    .dec_table_ready  (dec_table_ready),
+    .dec_col          (dec_col),
+    .dec_valid        (dec_valid),
+    .dec_bits         (dec_bits),
+    .dec_li           (dec_li),
+    .dec_lq           (dec_lq),
+    .dec_end          (dec_end),
+    .symbol_dropped   (symbol_dropped),
+    .sample_clk       (sample_clk),
+    .sym_lock         (sym_lock),
+    .link_clk         (link_clk),
+    .link_rst         (link_rst),
+    .adc_clock_good   (adc_clock_good),
+    .sample_reset_req (sample_reset_req),
+    .frames_sent      (frames_sent),
+    .frames_invalid   (frames_invalid),
+    .frames_truncated (frames_truncated),
+    .frames_empty     (frames_empty),
+    .link_word        (link_word),
+    .link_code        (link_code)
+  );
+
+  link_tx serializer (
+    .link_clk       (link_clk),
+    .link_eclk      (link_eclk),
+    .link_rst       (link_rst),
+    .link_word      (link_word),
+    .link_code      (link_code),
+    .link_data_out  (link_data),
+    .link_frame_out (link_frame),
+    .link_clock_out (link_clk_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Status and counters into host_clk
+  // --------------------------------------------------------------------------
+  cdc_bit #(.WIDTH(4)) status_sync (
+    .clk (host_clk),
+    .rst (host_rst),
+    .d   ({table_in_use, sym_lock, aligned, adc_clock_good}),
+    .q   ({table_in_use_host, sym_lock_host, aligned_host, adc_clock_host})
+  );
+
+  cdc_pulse overflow_event (
+    .src_clk   (sample_clk),
+    .src_pulse (overflow),
+    .dst_clk   (host_clk),
+    .dst_rst   (host_rst),
+    .dst_pulse (overflow_host)
+  );
+
+  cdc_pulse dropped_event (
+    .src_clk   (tone_clk),
+    .src_pulse (symbol_dropped),
+    .dst_clk   (host_clk),
+    .dst_rst   (host_rst),
+    .dst_pulse (dropped_host)
+  );
+
+  cdc_pulse not_ready_event (
+    .src_clk   (tone_clk),
+    .src_pulse (dec_start && !dec_table_ready),
+    .dst_clk   (host_clk),
+    .dst_rst   (host_rst),
+    .dst_pulse (not_ready_host)
+  );
+
+  // Each counter steps by at most one per source cycle, so its Gray code
+  // can be sampled at any time.
+  logic [4*32-1:0] sample_counts, tone_counts, link_counts;
+
+  assign sample_counts = {sync_slips, sync_lock_losses, sync_acquisitions, 16'd0, pair_drops};
+  assign tone_counts   = {16'd0, stat_tag_mismatch, 16'd0, stat_tap_access,
+                          16'd0, stat_not_ready, stat_symbols};
+  assign link_counts   = {frames_empty, frames_truncated, frames_invalid, frames_sent};
+
+  for (genvar i = 0; i < 4; i++) begin : counter_sync
+    cdc_gray #(.WIDTH(32)) sample_count (
+      .src_clk   (sample_clk),
+      .src_rst   (sample_rst),
+      .src_count (sample_counts[32*i +: 32]),
+      .dst_clk   (host_clk),
+      .dst_rst   (host_rst),
+      .dst_count (sample_counters[32*i +: 32])
+    );
+
+    cdc_gray #(.WIDTH(32)) tone_count (
+      .src_clk   (tone_clk),
+      .src_rst   (tone_rst),
+      .src_count (tone_counts[32*i +: 32]),
+      .dst_clk   (host_clk),
+      .dst_rst   (host_rst),
+      .dst_count (tone_counters[32*i +: 32])
+    );
+
+    cdc_gray #(.WIDTH(32)) link_count (
+      .src_clk   (link_clk),
+      .src_rst   (link_rst),
+      .src_count (link_counts[32*i +: 32]),
+      .dst_clk   (host_clk),
+      .dst_rst   (host_rst),
+      .dst_count (link_counters[32*i +: 32])
+    );
+  end
+
+  assign status = {pll_lock, sym_lock, aligned, adc_clock_good};
+
+endmodule

@@ -1,0 +1,32 @@
+# ==========================================================================
+# split.mk  Two-real split and buffers: test, lint, out-of-context
+# ==========================================================================
+
+SPLIT_BUILD := $(BUILD)/split
+SPLIT_RTL   := rtl/common/dmt_pkg.sv rtl/common/cdc_bit.sv rtl/common/cdc_gray.sv \
+               rtl/common/reset_sync.sv rtl/split/split_ram.sv rtl/split/split_buffers.sv
+SPLIT_TB    := tb/unit/split/split_tb.sv
+
+.PHONY: test-split lint-split ooc-split
+
+test-split:
+	$(PYTHON) tb/unit/split/check_model.py
+	mkdir -p $(SPLIT_BUILD)
+	$(PYTHON) tb/unit/split/make_vectors.py $(SPLIT_BUILD)/vectors 16 1
+	verilator --binary --timing --no-sched-zero-delay --timescale 1ns/1fs -j 0 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module split_tb -Mdir $(SPLIT_BUILD)/obj -o split_tb $(SPLIT_RTL) $(SPLIT_TB) \
+	  > $(SPLIT_BUILD)/verilator.log
+	status=0; \
+	$(SPLIT_BUILD)/obj/split_tb +vectors=$(SPLIT_BUILD)/vectors +verilator+quiet \
+	  > $(SPLIT_BUILD)/sim.log 2>&1 || status=$$?; \
+	grep -v '^- ' $(SPLIT_BUILD)/sim.log; \
+	exit $$status
+
+lint-split:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module split_buffers $(SPLIT_RTL)
+
+ooc-split:
+	status=0; \
+	flow/ooc.sh split_buffers 133 8 $(SPLIT_BUILD)/ooc8 $(SPLIT_RTL) || status=1; \
+	flow/ooc.sh split_buffers 133 7 $(SPLIT_BUILD)/ooc7 $(SPLIT_RTL) || status=1; \
+	exit $$status

@@ -2,6 +2,10 @@
 // fft_cmult.sv  Twiddle multiplier with round half up
 // ==========================================================================
 
+// Kept apart in synthesis because the four pipelines share each twiddle. A
+// flat netlist merges their coefficient registers into one that drives eight
+// multipliers across the device, which set the critical path.
+(* keep_hierarchy *)
 module fft_cmult #(
   parameter int IN_W  = 18,
   parameter int OUT_W = 16,

@@ -39,11 +39,14 @@ module fft_delay #(
 
     // The read runs two entries ahead of the write because the memory read
     // and the fabric register behind it add two cycles to the delay.
-    assign rd_addr = wr_addr + ADDR_W'(2);
-
     always_ff @(posedge clk) begin
-      if (rst) wr_addr <= '0;
-      else     wr_addr <= wr_addr + 1'b1;
+      if (rst) begin
+        wr_addr <= '0;
+        rd_addr <= ADDR_W'(2);
+      end else begin
+        wr_addr <= wr_addr + 1'b1;
+        rd_addr <= rd_addr + 1'b1;
+      end
     end
 
     always_ff @(posedge clk) begin

@@ -1,0 +1,39 @@
+# ==========================================================================
+# fft.mk  Packed FFT lint, unit test and out-of-context timing
+# ==========================================================================
+
+FFT_BUILD := $(BUILD)/fft
+FFT_RTL   := rtl/common/dmt_pkg.sv rtl/fft/fft_delay.sv rtl/fft/fft_bf2.sv \
+             rtl/fft/fft_cmult.sv rtl/fft/fft_tag.sv rtl/fft/fft_twiddle_rom.sv \
+             rtl/fft/fft1024.sv
+FFT_FREQ  := 133
+
+.PHONY: lint-fft test-fft ooc-fft
+
+test: test-fft
+
+lint-fft:
+	$(PYTHON) rtl/fft/gen_twiddle.py --check
+	verilator --lint-only -Wall rtl/fft/lint.vlt $(FFT_RTL) --top-module fft1024
+	yosys -q -p "read_slang $(FFT_RTL) --top fft1024; hierarchy -check -top fft1024"
+
+test-fft:
+	$(PYTHON) rtl/fft/gen_twiddle.py --check
+	$(PYTHON) -m pytest -q model/tests/test_fft_own.py
+	$(PYTHON) tb/unit/fft/gen_vectors.py $(FFT_BUILD)/vectors
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 \
+	  --top-module tb_fft1024 -Mdir $(FFT_BUILD)/sim -o tb_fft1024 \
+	  $(FFT_RTL) tb/unit/fft/tb_fft1024.sv >$(FFT_BUILD)/verilate.log
+	$(FFT_BUILD)/sim/tb_fft1024 +vectors=$(FFT_BUILD)/vectors/vectors.txt \
+	  +expected=$(FFT_BUILD)/vectors/expected.txt >$(FFT_BUILD)/sim.log; \
+	  status=$$?; cat $(FFT_BUILD)/sim.log; exit $$status
+	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(FFT_BUILD)/sim.log
+
+# Both grades are run before the result is judged, so a miss on grade 8
+# still leaves the grade 7 report.
+ooc-fft:
+	flow/ooc.sh fft1024 $(FFT_FREQ) 8 $(FFT_BUILD)/ooc8 $(FFT_RTL); \
+	  grade8=$$?; \
+	  flow/ooc.sh fft1024 $(FFT_FREQ) 7 $(FFT_BUILD)/ooc7 $(FFT_RTL); \
+	  grade7=$$?; \
+	  exit $$((grade8 | grade7))

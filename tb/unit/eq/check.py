@@ -1,0 +1,231 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# check.py  Compare the eq_engine run with the model
+# ==========================================================================
+
+import pickle
+import sys
+from pathlib import Path
+
+import numpy as np
+
+from dmt import params
+from dmt.equalizer import TONES, EqualizerEngine, wrap
+
+LANES = params.LANES
+COLUMNS = params.COLUMNS
+LOOP_LIMIT = 85
+PASS_TAIL = COLUMNS + 40
+
+
+class Tally:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, ok, text):
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+            if self.failed <= int(__import__("os").environ.get("CHECK_SHOW", "30")):
+                print(f"check: FAIL {text}")
+
+
+def read_lines(path):
+    if not path.exists():
+        raise SystemExit(f"check: {path} missing")
+    return [line.split() for line in path.read_text().splitlines() if line.strip()]
+
+
+def tap_pair(value):
+    return wrap(value & 0xFFFFFF, 24), wrap(value >> 24, 24)
+
+
+def main():
+    run = Path(sys.argv[1])
+    tally = Tally()
+    stim = pickle.loads((run / "case.pkl").read_bytes())
+    case, records, requests = stim["case"], stim["records"], stim["requests"]
+    by_number = {rec["tag"].number: rec for rec in records}
+
+    # run records
+    passes = [(int(c), int(d), int(n)) for c, d, n in read_lines(run / "rtl_pass.txt")]
+    host = []
+    for idx, accept, done, write, addr, rdata, symbol in read_lines(run / "rtl_host.txt"):
+        host.append(dict(idx=int(idx), accept=int(accept), done=int(done), write=int(write),
+                         addr=int(addr, 16), rdata=int(rdata, 16), symbol=int(symbol)))
+    end = read_lines(run / "rtl_end.txt")
+    blocks = []
+    for fields in read_lines(run / "rtl_dec.txt"):
+        if fields[0] == "S":
+            blocks.append(dict(tag=int(fields[2], 16), table=int(fields[3]), ready=int(fields[4]), cols=[]))
+        elif fields[0] == "C" and blocks and len(fields) == 2 + 7 * LANES:
+            blocks[-1]["cols"].append([int(v) for v in fields[1:]])
+        else:
+            raise SystemExit(f"check: unparsed decision line {' '.join(fields)}")
+
+    tally.check(len(host) == len(requests), f"{len(host)} host responses for {len(requests)} requests")
+    for entry in host:
+        mode, when, gap, write, addr, data = requests[entry["idx"]]
+        tally.check(entry["addr"] == addr and entry["write"] == write,
+                    f"host response {entry['idx']} does not match its request")
+
+    # host events in cycle order, tap requests bound to the first pass after them
+    engine = EqualizerEngine()
+    events = sorted(host, key=lambda e: e["accept"])
+    event_pos = 0
+    pending_tap = []
+    decisions = []
+    served = {}
+    table_uses = []
+    not_ready = 0
+    idle = 0
+    for cycle, data, number in passes:
+        while event_pos < len(events) and events[event_pos]["accept"] < cycle:
+            event = events[event_pos]
+            event_pos += 1
+            addr = event["addr"]
+            data_word = requests[event["idx"]][5]
+            if addr < 0x400:
+                table, tone = (addr >> 9) & 1, addr & 0x1FF
+                if event["write"]:
+                    engine.host_table_write(table, tone, data_word & 0xFFFF)
+                    table_uses.append((event["accept"], table))
+                    served[event["idx"]] = 0
+                else:
+                    served[event["idx"]] = engine.host_table_read(table, tone)
+            elif addr < 0x600:
+                tone = addr & 0x1FF
+                if event["write"]:
+                    re, im = tap_pair(data_word)
+                    request = engine.host_tap_write(tone, re, im)
+                else:
+                    request = engine.host_tap_read(tone)
+                pending_tap.append((event["idx"], request))
+            else:
+                served[event["idx"]] = 0
+        if data:
+            rec = by_number.get(number)
+            if rec is None:
+                tally.check(False, f"pass of unknown symbol {number}")
+                continue
+            result = engine.process_symbol(rec["tag"], rec["est"], rec["x_re"], rec["x_im"],
+                                           None, rec["ready"], rec["mu"], rec["freeze"])
+            decisions.append((cycle, rec, result))
+            not_ready += 1 - result.table_ready
+        else:
+            engine.idle_pass()
+            idle += 1
+        for idx, request in pending_tap:
+            if request.value is not None:
+                re, im = request.value
+                served[idx] = ((im & 0xFFFFFF) << 24 | (re & 0xFFFFFF), request.symbol)
+        pending_tap = [(i, r) for i, r in pending_tap if r.value is None]
+    tally.check(not pending_tap and event_pos == len(events), "host requests left over after the last pass")
+
+    # stimulus validity, no table write while a pass reads that table
+    clash = [(x, t) for x, t in table_uses for c, rec, res in decisions
+             if res.table == t and c - 2 <= x <= c + PASS_TAIL]
+    tally.check(not clash, f"stimulus writes a table in use at cycles {clash[:3]}")
+
+    # host responses
+    for entry in host:
+        expected = served.get(entry["idx"])
+        if isinstance(expected, tuple):
+            tally.check(entry["rdata"] == expected[0] and entry["symbol"] == expected[1],
+                        f"tap response {entry['idx']}: {entry['rdata']:012x} at {entry['symbol']}, "
+                        f"model {expected[0]:012x} at {expected[1]}")
+        else:
+            tally.check(expected is not None and entry["rdata"] == expected,
+                        f"host response {entry['idx']} reads {entry['rdata']:x}, model {expected}")
+
+    # decisions and errors, symbol by symbol
+    tally.check(len(blocks) == len(decisions), f"{len(blocks)} decision passes for {len(decisions)} data passes")
+    for block, (cycle, rec, res) in zip(blocks, decisions):
+        bad = []
+        if block["tag"] != rec["tag"].pack() or block["table"] != res.table or block["ready"] != res.table_ready:
+            bad.append("header")
+        if len(block["cols"]) != COLUMNS:
+            bad.append("length")
+        for fields in block["cols"][:COLUMNS]:
+            col = fields[0]
+            for lane in range(LANES):
+                dv, bits, li, lq, ev, er, ei = fields[1 + 7 * lane: 8 + 7 * lane]
+                k = LANES * col + lane
+                if k >= TONES:
+                    if dv or ev:
+                        bad.append(f"k{k}")
+                    continue
+                want = (int(res.valid[k]), int(res.bits[k]), int(res.li[k]), int(res.lq[k]))
+                got = (dv, bits, li, lq) if dv else (0, 0, 0, 0)
+                if got != want or ev != int(res.adapt[k]):
+                    bad.append(f"k{k}")
+                elif ev and (er, ei) != (int(res.err_re[k]), int(res.err_im[k])):
+                    bad.append(f"e{k}")
+        tally.check(not bad, f"symbol {rec['tag'].number}: {bad[:6]}")
+
+    # final taps and tables
+    taps = {}
+    memory = {}
+    stats = reset_read = loop = errors = None
+    for fields in end:
+        if fields[0] == "T":
+            taps[(int(fields[1]), int(fields[2]))] = int(fields[3], 16)
+        elif fields[0] == "M":
+            memory[(int(fields[1]), int(fields[2]))] = int(fields[3], 16)
+        elif fields[0] == "S":
+            stats = [int(v) for v in fields[1:]]
+        elif fields[0] == "R":
+            reset_read = int(fields[1], 16)
+        elif fields[0] == "L":
+            loop = [int(v) for v in fields[1:]]
+        elif fields[0] == "E":
+            errors = int(fields[1])
+    wrong = [k for k in range(TONES)
+             if tap_pair(taps.get((k % LANES, k // LANES), -1)) != (engine.tap_re[k], engine.tap_im[k])]
+    tally.check(len(taps) == LANES * COLUMNS and not wrong, f"final taps differ at tones {wrong[:8]}")
+    wrong = [(t, k) for t in (0, 1) for k in range(TONES)
+             if memory.get((k % LANES, t * 128 + k // LANES)) != engine.tables[t, k]]
+    tally.check(not wrong, f"final tables differ at {wrong[:8]}")
+    tally.check(reset_read == engine.tables[1, 1], "table read after reset")
+    counted = [len(decisions), not_ready, sum(1 for e in host if 0x400 <= e["addr"] < 0x600), idle, 0, len(passes)]
+    tally.check(stats == counted, f"status counters {stats}, expected {counted}")
+    tally.check(loop is not None and max(loop) <= LOOP_LIMIT, f"loop depth {loop}")
+    tally.check(errors == 0, f"{errors} testbench assertion failures")
+
+    # convergence of the DD-LMS on data tones
+    first, last = case["check_symbols"]
+    touched = {requests[e["idx"]][4] & 0x1FF for e in host
+               if e["write"] and 0x400 <= e["addr"] < 0x600}
+    wrong_symbols = total = 0
+    for cycle, rec, res in decisions:
+        s = rec["tag"].number - case["first_number"]
+        if first <= s <= last:
+            use = res.valid.copy()
+            use[list(touched)] = False
+            wrong_symbols += np.sum(use & ((res.li != rec["li"]) | (res.lq != rec["lq"])))
+            total += np.sum(use)
+    rate = wrong_symbols / max(total, 1)
+    tally.check(total > 0 and rate < 1e-3, f"decision error rate {rate:.2e} on {total} tones")
+
+    # boundary coverage of tap requests
+    starts = [c for c, d, n in passes]
+    offsets = {}
+    for entry in host:
+        if 0x400 <= entry["addr"] < 0x600:
+            after = [c for c in starts if c >= entry["accept"]]
+            if after:
+                offset = entry["accept"] - after[0]
+                offsets[offset] = offsets.get(offset, 0) + 1
+    near = {o: offsets.get(o, 0) for o in range(-3, 1)}
+    print(f"check: {len(decisions)} data passes, {idle} idle passes, loop depth {max(loop or [0])}, "
+          f"decision error rate {rate:.1e}, tap requests by offset to the next pass start {near}")
+    tally.check(all(near[o] > 0 for o in (-2, -1, 0)), "tap requests do not cover the pass start")
+
+    print(f"{tally.passed} passed, {tally.failed} failed")
+    sys.exit(1 if tally.failed else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,48 @@
+# ==========================================================================
+# sync.mk  Capture and symbol sync lint, tests and timing
+# ==========================================================================
+
+SYNC_BUILD   := $(BUILD)/sync
+SYNC_RTL     := rtl/common/dmt_pkg.sv rtl/sync/sync_ram.sv \
+                rtl/sync/sync_correlator.sv rtl/sync/sync_search.sv \
+                rtl/sync/sync_align.sv rtl/sync/symbol_sync.sv
+CAPTURE_RTL  := rtl/capture/adc_capture.sv
+CAPTURE_PRIM := tb/prim/delayf.v tb/prim/iddrx2f.v
+SYNC_FREQ    := 133
+SYNC_LINT    := -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM
+
+.PHONY: lint-sync test-sync test-capture ooc-sync
+
+test: test-sync
+
+lint-sync:
+	verilator --lint-only $(SYNC_LINT) $(SYNC_RTL) --top-module symbol_sync
+	verilator --lint-only $(SYNC_LINT) $(CAPTURE_RTL) $(CAPTURE_PRIM) --top-module adc_capture
+	yosys -q -p "read_slang $(SYNC_RTL) --top symbol_sync; hierarchy -check -top symbol_sync"
+
+test-sync: test-capture
+	mkdir -p $(SYNC_BUILD)
+	verilator --binary -O2 -Wno-fatal -j 8 --top-module tb_symbol_sync \
+	  -Mdir $(SYNC_BUILD)/sim -o tb_symbol_sync \
+	  $(SYNC_RTL) tb/unit/sync/tb_symbol_sync.sv >$(SYNC_BUILD)/verilate.log
+	$(PYTHON) tb/unit/sync/check_sync.py --sim $(SYNC_BUILD)/sim/tb_symbol_sync \
+	  --work $(SYNC_BUILD)/run >$(SYNC_BUILD)/sim.log; \
+	  status=$$?; cat $(SYNC_BUILD)/sim.log; exit $$status
+	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SYNC_BUILD)/sim.log
+
+test-capture:
+	mkdir -p $(SYNC_BUILD)
+	iverilog -g2012 -o $(SYNC_BUILD)/tb_adc_capture \
+	  $(CAPTURE_RTL) $(CAPTURE_PRIM) tb/unit/sync/tb_adc_capture.sv
+	vvp -n $(SYNC_BUILD)/tb_adc_capture >$(SYNC_BUILD)/capture.log; \
+	  status=$$?; cat $(SYNC_BUILD)/capture.log; exit $$status
+	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SYNC_BUILD)/capture.log
+
+# Both grades are run before the result is judged, so a miss on grade 8
+# still leaves the grade 7 report.
+ooc-sync:
+	flow/ooc.sh symbol_sync $(SYNC_FREQ) 8 $(SYNC_BUILD)/ooc8 $(SYNC_RTL); \
+	  grade8=$$?; \
+	  flow/ooc.sh symbol_sync $(SYNC_FREQ) 7 $(SYNC_BUILD)/ooc7 $(SYNC_RTL); \
+	  grade7=$$?; \
+	  exit $$((grade8 | grade7))

@@ -1,0 +1,575 @@
+// ==========================================================================
+// symbol_sync.sv  Symbol timing, prefix strip and pairing
+// ==========================================================================
+
+module symbol_sync
+  import dmt_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic [63:0]      word,
+  input  logic             word_valid,
+
+  input  logic [3:0]       lock_frac,
+  input  logic [15:0]      min_energy,
+  input  logic [4:0]       backoff,
+  input  logic [15:0]      track_kp,
+  input  logic [7:0]       track_ki,
+  input  logic [3:0]       flywheel,
+
+  output logic             fft_valid,
+  output logic             fft_first,
+  output logic [3:0][7:0]  fft_re,
+  output logic [3:0][7:0]  fft_im,
+  output tag_t             fft_tag_a,
+  output tag_t             fft_tag_b,
+  output logic             sym_lock,
+
+  output logic [15:0]      slips_late,
+  output logic [15:0]      slips_early,
+  output logic [15:0]      lock_losses,
+  output logic [15:0]      acquisitions
+);
+
+  localparam int FILL_WORDS    = 132;
+  localparam int RESTART_WORDS = 16;
+  localparam logic [18:0] PROBE_AHEAD = 19'(3 * N_SYM);
+  localparam logic signed [19:0] PHASE_ONE = 20'sd65536;
+  localparam logic signed [16:0] FREQ_LIMIT = 17'sd32767;
+
+  typedef enum logic [2:0] {IDLE, SEARCH, PROBE, LOCK, FLYWHEEL} state_t;
+
+  typedef struct packed {
+    logic [18:0] tail;
+    logic        captured;
+    logic        bank;
+    tag_t        tag;
+  } symbol_t;
+
+  state_t state;
+
+  // --------------------------------------------------------------------------
+  // Input register and trigger
+  // --------------------------------------------------------------------------
+  logic [7:0][7:0] word_q, previous;
+  logic            valid_q, triggered, en;
+  logic [15:0]     next_index, index;
+
+  always_ff @(posedge clk) begin
+    word_q  <= word;
+    valid_q <= word_valid && !rst;
+  end
+
+  // Nothing advances before the first word with a nonzero sample, so a
+  // leading run of zeros leaves the unit exactly as reset left it.
+  assign en    = valid_q && (triggered || |word_q);
+  assign index = triggered ? next_index : 16'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      triggered  <= 1'b0;
+      next_index <= '0;
+    end else if (en) begin
+      triggered  <= 1'b1;
+      next_index <= index + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) if (en) previous <= word_q;
+
+  // --------------------------------------------------------------------------
+  // One FFT length of delay
+  // --------------------------------------------------------------------------
+  logic [63:0] delayed;
+
+  sync_ram #(.WIDTH(64), .DEPTH(128)) delay_line (
+    .clk   (clk),
+    .we    (en),
+    .waddr (index[6:0]),
+    .wdata (word_q),
+    .re    (en),
+    .raddr (index[6:0] + 7'd1),
+    .rdata (delayed)
+  );
+
+  // --------------------------------------------------------------------------
+  // Correlator and search
+  // --------------------------------------------------------------------------
+  logic signed [7:0][22:0] c32, c24;
+  logic        [7:0][22:0] e24;
+  logic [15:0]             cor_index;
+  logic                    cor_new;
+
+  sync_correlator correlator (
+    .clk       (clk),
+    .en        (en),
+    .word      (word_q),
+    .delayed   (delayed),
+    .index_in  (index),
+    .c32       (c32),
+    .c24       (c24),
+    .e24       (e24),
+    .index_out (cor_index)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) cor_new <= 1'b0;
+    else     cor_new <= en;
+  end
+
+  logic        search_arm, search_done;
+  logic [15:0] search_start;
+  logic [18:0] search_peak;
+
+  sync_search search (
+    .clk        (clk),
+    .rst        (rst),
+    .en         (cor_new),
+    .c32        (c32),
+    .index      (cor_index),
+    .arm        (search_arm),
+    .start_word (search_start),
+    .done       (search_done),
+    .peak       (search_peak)
+  );
+
+  // --------------------------------------------------------------------------
+  // Measurement at a tail position
+  // --------------------------------------------------------------------------
+  logic signed [7:0][22:0] c32_1, c32_2;
+  logic signed [7:0][22:0] c24_1, c24_2;
+  logic        [7:0][22:0] e24_1, e24_2;
+
+  always_ff @(posedge clk) begin
+    if (cor_new) begin
+      c32_1 <= c32;
+      c32_2 <= c32_1;
+      c24_1 <= c24;
+      c24_2 <= c24_1;
+      e24_1 <= e24;
+      e24_2 <= e24_1;
+    end
+  end
+
+  symbol_t     current, following;
+  logic [18:0] probe_tail, target;
+  logic        measuring, measure_hit;
+  logic [23:0][22:0] view32, view24, viewe;
+  logic [4:0]  centre;
+
+  assign target      = (state == PROBE) ? probe_tail : current.tail;
+  assign measure_hit = measuring && cor_new && cor_index == target[18:3] + 16'd1;
+  assign view32      = {c32, c32_1, c32_2};
+  assign view24      = {c24, c24_1, c24_2};
+  assign viewe       = {e24, e24_1, e24_2};
+  assign centre      = 5'd8 + target[2:0];
+
+  logic               step1, step2, step3, step4;
+  logic signed [22:0] early, late, lock_c;
+  logic [22:0]        lock_e;
+  logic signed [1:0]  early_late;
+  logic signed [26:0] lock_lhs;
+  logic [26:0]        lock_rhs;
+  logic               energy_ok, passed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step1 <= 1'b0;
+      step2 <= 1'b0;
+      step3 <= 1'b0;
+    end else begin
+      step1 <= measure_hit;
+      step2 <= step1;
+      step3 <= step2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (measure_hit) begin
+      early  <= view32[centre - 5'd1];
+      late   <= view32[centre + 5'd1];
+      lock_c <= view24[centre - 5'd4];
+      lock_e <= viewe[centre - 5'd4];
+    end
+
+    // lock test operands
+    lock_lhs   <= 27'(lock_c) <<< 3;
+    lock_rhs   <= (lock_frac[0] ? 27'(lock_e)        : 27'd0)
+                + (lock_frac[1] ? 27'(lock_e) << 1   : 27'd0)
+                + (lock_frac[2] ? 27'(lock_e) << 2   : 27'd0)
+                + (lock_frac[3] ? 27'(lock_e) << 3   : 27'd0);
+    energy_ok  <= lock_e >= {2'b0, min_energy, 5'b0};
+    early_late <= (late > early) ? 2'sd1 : (late < early) ? -2'sd1 : 2'sd0;
+
+    passed <= energy_ok && lock_lhs >= $signed(lock_rhs);
+  end
+
+  // --------------------------------------------------------------------------
+  // Timing loop
+  // --------------------------------------------------------------------------
+  logic signed [16:0] freq;
+  logic signed [19:0] phase;
+  logic signed [17:0] freq_sum;
+  logic signed [16:0] freq_next;
+  logic signed [19:0] phase_next;
+  logic signed [1:0]  step;
+
+  assign step      = passed ? early_late : 2'sd0;
+  assign freq_sum  = 18'(freq) + ((step == 2'sd1)  ? 18'(track_ki)
+                               : (step == -2'sd1) ? -18'(track_ki) : 18'sd0);
+  assign freq_next = (freq_sum > 18'(FREQ_LIMIT))  ? FREQ_LIMIT
+                   : (freq_sum < -18'(FREQ_LIMIT)) ? -FREQ_LIMIT : 17'(freq_sum);
+  assign phase_next = phase + 20'(freq_next)
+                    + ((step == 2'sd1)  ? 20'(track_kp)
+                     : (step == -2'sd1) ? -20'(track_kp) : 20'sd0);
+
+  // --------------------------------------------------------------------------
+  // Capture queue
+  // --------------------------------------------------------------------------
+  typedef struct packed {
+    logic [15:0] start;
+    logic [2:0]  lane;
+    logic        bank;
+    logic        second;
+  } capture_t;
+
+  capture_t   queue [2];
+  logic [1:0] queued;
+  logic       push, flush, pop;
+  capture_t   pushed;
+  logic [4:0] backoff_held;
+
+  // --------------------------------------------------------------------------
+  // Symbol schedule and lock state
+  // --------------------------------------------------------------------------
+  logic [31:0] number;
+  logic [9:0]  window;
+  logic [3:0]  epoch;
+  logic        second, bank;
+  logic [3:0]  misses;
+  logic        pending_a, pair_push;
+  logic        pair_bank;
+  tag_t        tag_a, pair_tag_a, pair_tag_b;
+
+  function automatic capture_t capture_of(logic [18:0] tail, logic [4:0] back,
+                                          logic bank_sel, logic second_sel);
+    logic [18:0] start;
+    capture_t    entry;
+    start         = tail - 19'(N_FFT - 1) - 19'(back);
+    entry.start   = start[18:3] + 16'd1;
+    entry.lane    = start[2:0];
+    entry.bank    = bank_sel;
+    entry.second  = second_sel;
+    return entry;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state        <= IDLE;
+      search_arm   <= 1'b0;
+      measuring    <= 1'b0;
+      freq         <= '0;
+      phase        <= '0;
+      epoch        <= '0;
+      number       <= '0;
+      window       <= '0;
+      second       <= 1'b0;
+      bank         <= 1'b0;
+      misses       <= '0;
+      pending_a    <= 1'b0;
+      pair_push    <= 1'b0;
+      push         <= 1'b0;
+      flush        <= 1'b0;
+      slips_late   <= '0;
+      slips_early  <= '0;
+      lock_losses  <= '0;
+      acquisitions <= '0;
+      sym_lock     <= 1'b0;
+    end else begin
+      search_arm <= 1'b0;
+      pair_push  <= 1'b0;
+      push       <= 1'b0;
+      flush      <= 1'b0;
+      sym_lock   <= (state == LOCK) && valid_q;
+
+      if (measure_hit) measuring <= 1'b0;
+
+      case (state)
+        IDLE: if (en) begin
+          state        <= SEARCH;
+          search_arm   <= 1'b1;
+          search_start <= 16'(FILL_WORDS);
+        end
+
+        SEARCH: if (search_done) begin
+          state      <= PROBE;
+          probe_tail <= search_peak + PROBE_AHEAD;
+          measuring  <= 1'b1;
+        end
+
+        PROBE: if (step4) begin
+          if (passed) begin
+            state        <= LOCK;
+            acquisitions <= acquisitions + 16'd1;
+            epoch        <= epoch + 4'd1;
+            phase        <= '0;
+            window       <= '0;
+            misses       <= '0;
+            pending_a    <= 1'b0;
+            backoff_held <= backoff;
+            measuring    <= 1'b1;
+
+            current.tail     <= probe_tail + 19'(N_SYM);
+            current.captured <= 1'b0;
+
+            following.tail         <= probe_tail + 19'(2 * N_SYM);
+            following.captured     <= 1'b1;
+            following.bank         <= bank;
+            following.tag          <= '{number: number, window: 10'd0,
+                                        epoch: epoch + 4'd1, slip: 2'b00,
+                                        second: 1'b0, lock: 1'b0};
+            number <= number + 32'd1;
+            second <= 1'b1;
+            push   <= 1'b1;
+            pushed <= capture_of(probe_tail + 19'(2 * N_SYM), backoff, bank, 1'b0);
+          end else begin
+            state        <= SEARCH;
+            search_arm   <= 1'b1;
+            search_start <= probe_tail[18:3] + 16'(RESTART_WORDS);
+          end
+        end
+
+        LOCK, FLYWHEEL: if (step4) begin : decide
+          logic [1:0]  slip;
+          logic [18:0] tail;
+          logic [9:0]  window_next;
+
+          // pairing
+          if (current.captured) begin
+            if (!current.tag.second) begin
+              pending_a  <= 1'b1;
+              tag_a      <= current.tag;
+              tag_a.lock <= passed;
+            end else if (pending_a) begin
+              pending_a       <= 1'b0;
+              pair_push       <= 1'b1;
+              pair_bank       <= current.bank;
+              pair_tag_a      <= tag_a;
+              pair_tag_b      <= current.tag;
+              pair_tag_b.lock <= passed;
+            end
+          end
+
+          // loop
+          freq <= freq_next;
+          slip = 2'b00;
+          if (phase_next >= PHASE_ONE) begin
+            slip = 2'b01;
+            phase <= phase_next - PHASE_ONE;
+            slips_late <= slips_late + 16'd1;
+          end else if (phase_next <= -PHASE_ONE) begin
+            slip = 2'b11;
+            phase <= phase_next + PHASE_ONE;
+            slips_early <= slips_early + 16'd1;
+          end else begin
+            phase <= phase_next;
+          end
+
+          // lock state and schedule
+          if (passed || misses + 4'd1 < flywheel) begin
+            if (passed) begin
+              state  <= LOCK;
+              misses <= '0;
+            end else begin
+              state  <= FLYWHEEL;
+              misses <= misses + 4'd1;
+              if (state == LOCK) lock_losses <= lock_losses + 16'd1;
+            end
+
+            tail = following.tail + 19'(N_SYM) + {{17{slip[1]}}, slip};
+            window_next = window + {{8{slip[1]}}, slip};
+            window    <= window_next;
+            current   <= following;
+            measuring <= 1'b1;
+
+            following.tail     <= tail;
+            following.captured <= 1'b1;
+            following.bank     <= bank;
+            following.tag      <= '{number: number, window: window_next,
+                                    epoch: epoch, slip: slip,
+                                    second: second, lock: 1'b0};
+            number <= number + 32'd1;
+            second <= !second;
+            if (second) bank <= !bank;
+            push   <= 1'b1;
+            pushed <= capture_of(tail, backoff_held, bank, second);
+          end else begin
+            if (state == LOCK) lock_losses <= lock_losses + 16'd1;
+            state        <= SEARCH;
+            pending_a    <= 1'b0;
+            flush        <= 1'b1;
+            search_arm   <= 1'b1;
+            search_start <= current.tail[18:3] + 16'(RESTART_WORDS);
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) step4 <= 1'b0;
+    else     step4 <= step3;
+  end
+
+  // --------------------------------------------------------------------------
+  // Capture into the pairing buffer
+  // --------------------------------------------------------------------------
+  logic       capturing, cap_second, cap_bank;
+  logic [2:0] cap_lane;
+  logic [7:0] cap_count;
+  logic       starting;
+
+  assign starting = en && !capturing && queued != 0 && index == queue[0].start;
+  assign pop      = starting;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queued    <= '0;
+      capturing <= 1'b0;
+    end else begin
+      if (flush) begin
+        queued <= '0;
+      end else begin
+        case ({push, pop})
+          2'b10: begin
+            queue[queued[0]] <= pushed;
+            queued           <= queued + 2'd1;
+          end
+          2'b01: begin
+            queue[0] <= queue[1];
+            queued   <= queued - 2'd1;
+          end
+          2'b11: begin
+            if (queued == 2'd1) queue[0] <= pushed;
+            else begin
+              queue[0] <= queue[1];
+              queue[1] <= pushed;
+            end
+          end
+          default: ;
+        endcase
+      end
+
+      if (starting) begin
+        capturing  <= 1'b1;
+        cap_lane   <= queue[0].lane;
+        cap_bank   <= queue[0].bank;
+        cap_second <= queue[0].second;
+        cap_count  <= 8'd1;
+      end else if (en && capturing) begin
+        cap_count <= cap_count + 8'd1;
+        if (cap_count == 8'd127) capturing <= 1'b0;
+      end
+    end
+  end
+
+  logic [7:0][7:0] aligned;
+  logic [9:0]      align_tag;
+  logic [9:0]      align_in;
+
+  assign align_in = starting  ? {1'b1, queue[0].second, queue[0].bank, 7'd0}
+                  : capturing ? {1'b1, cap_second, cap_bank, cap_count[6:0]}
+                  : 10'd0;
+
+  // Every output word passes the three shifter stages, which are the
+  // timing-critical path of this unit at the sample clock.
+  sync_align align (
+    .clk      (clk),
+    .en       (en),
+    .current  (word_q),
+    .previous (previous),
+    .lane     (starting ? queue[0].lane : cap_lane),
+    .tag_in   (align_in),
+    .aligned  (aligned),
+    .tag_out  (align_tag)
+  );
+
+  logic write_a, write_b;
+  assign write_a = en && align_tag[9] && !align_tag[8];
+  assign write_b = en && align_tag[9] &&  align_tag[8];
+
+  // --------------------------------------------------------------------------
+  // Pairing buffer and frame output
+  // --------------------------------------------------------------------------
+  logic [63:0] read_a, read_b;
+  logic        reading, read_issued, read_half, read_first;
+  logic [7:0]  read_count;
+  logic        read_bank;
+  logic        waiting;
+  logic        waiting_bank;
+  tag_t        waiting_a, waiting_b;
+
+  sync_ram #(.WIDTH(64), .DEPTH(256)) buffer_a (
+    .clk   (clk),
+    .we    (write_a),
+    .waddr ({align_tag[7], align_tag[6:0]}),
+    .wdata (aligned),
+    .re    (reading),
+    .raddr ({read_bank, read_count[7:1]}),
+    .rdata (read_a)
+  );
+
+  sync_ram #(.WIDTH(64), .DEPTH(256)) buffer_b (
+    .clk   (clk),
+    .we    (write_b),
+    .waddr ({align_tag[7], align_tag[6:0]}),
+    .wdata (aligned),
+    .re    (reading),
+    .raddr ({read_bank, read_count[7:1]}),
+    .rdata (read_b)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting     <= 1'b0;
+      reading     <= 1'b0;
+      read_issued <= 1'b0;
+      fft_valid   <= 1'b0;
+      fft_first   <= 1'b0;
+    end else begin
+      if (pair_push) begin
+        waiting      <= 1'b1;
+        waiting_bank <= pair_bank;
+        waiting_a    <= pair_tag_a;
+        waiting_b    <= pair_tag_b;
+      end
+
+      if (!reading && waiting && !pair_push) begin
+        reading    <= 1'b1;
+        waiting    <= 1'b0;
+        read_bank  <= waiting_bank;
+        read_count <= 8'd0;
+        fft_tag_a  <= waiting_a;
+        fft_tag_b  <= waiting_b;
+      end else if (reading) begin
+        read_count <= read_count + 8'd1;
+        if (read_count == 8'd255) reading <= 1'b0;
+      end
+
+      read_issued <= reading;
+      read_half   <= read_count[0];
+      read_first  <= reading && read_count == 8'd0;
+
+      fft_valid <= read_issued;
+      fft_first <= read_first;
+      for (int p = 0; p < 4; p++) begin
+        fft_re[p] <= read_half ? read_a[8*(p+4) +: 8] : read_a[8*p +: 8];
+        fft_im[p] <= read_half ? read_b[8*(p+4) +: 8] : read_b[8*p +: 8];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,158 @@
+// ==========================================================================
+// sync_search.sv  Correlation peak over four symbols
+// ==========================================================================
+
+module sync_search (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    en,
+  input  logic signed [7:0][22:0] c32,
+  input  logic [15:0]             index,
+  input  logic                    arm,
+  input  logic [15:0]             start_word,
+  output logic                    done,
+  output logic [18:0]             peak
+);
+
+  localparam int BLOCKS = 4;
+  localparam int BLOCK_WORDS = 132;
+
+  // --------------------------------------------------------------------------
+  // Block sequencing
+  // --------------------------------------------------------------------------
+  logic       armed, active;
+  logic [1:0] block;
+  logic [7:0] word_in_block;
+  logic       last_word;
+
+  assign last_word = (word_in_block == BLOCK_WORDS - 1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed  <= 1'b0;
+      active <= 1'b0;
+    end else begin
+      if (arm) armed <= 1'b1;
+      if (en) begin
+        if (armed && !active && index == start_word) begin
+          active        <= 1'b1;
+          armed         <= 1'b0;
+          block         <= '0;
+          word_in_block <= 8'd1;
+        end else if (active) begin
+          word_in_block <= last_word ? 8'd0 : word_in_block + 8'd1;
+          if (last_word) begin
+            block <= block + 2'd1;
+            if (block == BLOCKS - 1) active <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Accumulators, one per position of a symbol
+  // --------------------------------------------------------------------------
+  logic              starting, accumulating;
+  logic [7:0]        address;
+  logic [7:0][17:0]  stored;
+  logic [7:0][17:0]  total;
+  logic              first_block, final_block;
+
+  assign starting     = armed && !active && index == start_word;
+  assign accumulating = starting || active;
+  assign address      = starting ? 8'd0 : word_in_block;
+  assign first_block  = starting || block == 2'd0;
+  assign final_block  = active && block == BLOCKS - 1;
+
+  always_comb begin
+    for (int l = 0; l < 8; l++)
+      total[l] = (first_block ? 18'd0 : stored[l]) + 18'($signed(c32[l]) >>> 7);
+  end
+
+  // The read of the next address is issued with the current word, so the
+  // stored value waits in the RAM register through cycles without a word.
+  sync_ram #(.WIDTH(144), .DEPTH(256)) accumulators (
+    .clk   (clk),
+    .we    (en && accumulating),
+    .waddr (address),
+    .wdata (total),
+    .re    (en && accumulating),
+    .raddr (last_word ? 8'd0 : address + 8'd1),
+    .rdata (stored)
+  );
+
+  // --------------------------------------------------------------------------
+  // Largest total of the final block, first one on a tie
+  // --------------------------------------------------------------------------
+  logic               valid1, valid2, valid3, last1, last2, last3;
+  logic [3:0][17:0]   max1;
+  logic [3:0][2:0]    lane1;
+  logic [1:0][17:0]   max2;
+  logic [1:0][2:0]    lane2;
+  logic signed [17:0] max3, best;
+  logic [2:0]         lane3;
+  logic [15:0]        index1, index2, index3;
+  logic               have_best;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid1 <= 1'b0;
+      valid2 <= 1'b0;
+      valid3 <= 1'b0;
+      done   <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      if (en) begin
+        valid1 <= final_block;
+        last1  <= final_block && last_word;
+        index1 <= index;
+        for (int i = 0; i < 4; i++) begin
+          if ($signed(total[2*i]) >= $signed(total[2*i+1])) begin
+            max1[i]  <= total[2*i];
+            lane1[i] <= 3'(2 * i);
+          end else begin
+            max1[i]  <= total[2*i+1];
+            lane1[i] <= 3'(2 * i + 1);
+          end
+        end
+
+        valid2 <= valid1;
+        last2  <= last1;
+        index2 <= index1;
+        for (int i = 0; i < 2; i++) begin
+          if ($signed(max1[2*i]) >= $signed(max1[2*i+1])) begin
+            max2[i]  <= max1[2*i];
+            lane2[i] <= lane1[2*i];
+          end else begin
+            max2[i]  <= max1[2*i+1];
+            lane2[i] <= lane1[2*i+1];
+          end
+        end
+
+        valid3 <= valid2;
+        last3  <= last2;
+        index3 <= index2;
+        if ($signed(max2[0]) >= $signed(max2[1])) begin
+          max3  <= max2[0];
+          lane3 <= lane2[0];
+        end else begin
+          max3  <= max2[1];
+          lane3 <= lane2[1];
+        end
+
+        if (valid3) begin
+          if (!have_best || max3 > best) begin
+            best <= max3;
+            peak <= {index3, lane3};
+          end
+          have_best <= !last3;
+          done      <= last3;
+        end else begin
+          have_best <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,178 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# check_sync.py  Symbol sync bench against the model
+# ==========================================================================
+
+import argparse
+import os
+import subprocess
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import stimulus  # noqa: E402
+from dmt.params import Tag  # noqa: E402
+from dmt.sync import SymbolSync  # noqa: E402
+
+N_SYM = stimulus.N_SYM
+
+
+# --------------------------------------------------------------------------
+# Cases
+# --------------------------------------------------------------------------
+def case_words(seed, ppm, symbols, dropouts, lead_words):
+    rng = np.random.default_rng(seed)
+    tx = stimulus.qpsk_symbols(rng, symbols)
+    samples = stimulus.adc(stimulus.channel(rng, tx, ppm=ppm, start=rng.uniform(0, 8)))
+    for first, count in dropouts:
+        samples[first * N_SYM:(first + count) * N_SYM] = 0
+    tail = np.zeros(30 * N_SYM, dtype=np.int64)
+    lead = np.zeros(lead_words * 8, dtype=np.int64)
+    return stimulus.words(np.concatenate([lead, samples, tail]))
+
+
+def pack_word(word):
+    value = 0
+    for lane, sample in enumerate(word):
+        value |= (int(sample) & 0xFF) << (8 * lane)
+    return value
+
+
+def write_cycles(handle, rng, words, gap_rate):
+    for word in words:
+        while rng.random() < gap_rate:
+            handle.write(f"0 {int(rng.integers(0, 1 << 63)):016x}\n")
+        handle.write(f"1 {pack_word(word):016x}\n")
+
+
+# --------------------------------------------------------------------------
+# Model side
+# --------------------------------------------------------------------------
+def model_frames(pairs):
+    frames = []
+    for tag_a, tag_b, a, b in pairs:
+        lines = []
+        for m in range(256):
+            re = im = 0
+            for p in range(4):
+                re |= (int(a[4 * m + p]) & 0xFF) << (8 * p)
+                im |= (int(b[4 * m + p]) & 0xFF) << (8 * p)
+            lines.append((re, im))
+        frames.append((tag_a.pack(), tag_b.pack(), lines))
+    return frames
+
+
+def counters(sync):
+    return (sync.slips_late & 0xFFFF, sync.slips_early & 0xFFFF,
+            sync.losses & 0xFFFF, sync.acquisitions & 0xFFFF)
+
+
+# --------------------------------------------------------------------------
+# Simulator output
+# --------------------------------------------------------------------------
+def read_output(path):
+    frames, status, current = [], [], None
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[0] == "F":
+                current = (int(fields[1], 16), int(fields[2], 16), [])
+                frames.append(current)
+            elif fields[0] == "S":
+                status.append(tuple(int(value) for value in fields[1:]))
+            elif fields[0] == "L":
+                pass
+            elif current is not None:
+                current[2].append((int(fields[0], 16), int(fields[1], 16)))
+            else:
+                raise ValueError(f"unparsed line: {line.strip()}")
+    return frames, status
+
+
+def describe(tag_value):
+    tag = Tag.unpack(tag_value)
+    return f"number {tag.number} window {tag.window} epoch {tag.epoch} slip {tag.slip} lock {tag.lock}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--sim", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--symbols", type=int, default=700)
+    args = parser.parse_args()
+    os.makedirs(args.work, exist_ok=True)
+
+    # stimulus: positive offset with dropouts, reset in traffic, negative offset
+    first = case_words(11, +50.0, args.symbols, [(300, 2), (500, 8)], lead_words=1500)
+    second = case_words(12, -50.0, args.symbols, [(400, 1)], lead_words=0)
+    rng = np.random.default_rng(5)
+    stim_path = os.path.join(args.work, "stim.txt")
+    with open(stim_path, "w") as handle:
+        write_cycles(handle, rng, first, 0.02)
+        handle.write("4 0000000000000000\n")
+        for _ in range(4):
+            handle.write("2 0000000000000000\n")
+        write_cycles(handle, rng, second, 0.02)
+
+    # model
+    sync = SymbolSync()
+    expected = model_frames(sync.push_words(first))
+    expected_status = [counters(sync)]
+    sync.reset()
+    expected += model_frames(sync.push_words(second))
+    expected_status.append(counters(sync))
+
+    # simulation
+    out_path = os.path.join(args.work, "frames.txt")
+    if os.path.exists(out_path):
+        os.remove(out_path)
+    run = subprocess.run([args.sim, f"+stim={stim_path}", f"+out={out_path}"],
+                         capture_output=True, text=True, timeout=200)
+    sys.stdout.write(run.stdout)
+    passed = failed = 0
+    if run.returncode != 0 or not os.path.exists(out_path):
+        print(f"simulator failed with code {run.returncode}")
+        print(run.stderr)
+        print("0 passed, 1 failed")
+        sys.exit(1)
+    frames, status = read_output(out_path)
+
+    # frames
+    for index, want in enumerate(expected):
+        if index >= len(frames):
+            print(f"frame {index}: missing ({describe(want[0])})")
+            failed += 1
+            continue
+        got = frames[index]
+        if got[0] != want[0] or got[1] != want[1]:
+            print(f"frame {index}: tags {describe(got[0])} / {describe(got[1])},"
+                  f" model {describe(want[0])} / {describe(want[1])}")
+            failed += 1
+        elif got[2] != want[2]:
+            bad = next(i for i in range(256) if i >= len(got[2]) or got[2][i] != want[2][i])
+            print(f"frame {index}: samples differ from cycle {bad}")
+            failed += 1
+        else:
+            passed += 1
+    if len(frames) > len(expected):
+        print(f"{len(frames) - len(expected)} frames more than the model")
+        failed += 1
+
+    # status counters before the reset and at the end
+    names = ["after the first case", "at the end"]
+    for name, want, got in zip(names, expected_status, status + [None] * 2):
+        if got != want:
+            print(f"counters {name}: {got}, model {want}")
+            failed += 1
+        else:
+            passed += 1
+
+    locked = sum(Tag.unpack(f[0]).lock + Tag.unpack(f[1]).lock for f in expected)
+    print(f"model: {len(expected)} pairs, {locked} symbols in lock, counters {expected_status}")
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,97 @@
+// ==========================================================================
+// tb_symbol_sync.sv  Stimulus player and frame recorder
+// ==========================================================================
+
+module tb_symbol_sync;
+  import dmt_pkg::*;
+
+  logic        clk = 1'b0;
+  logic        rst = 1'b1;
+  logic [63:0] word = '0;
+  logic        word_valid = 1'b0;
+
+  logic            fft_valid, fft_first, sym_lock;
+  logic [3:0][7:0] fft_re, fft_im;
+  tag_t            fft_tag_a, fft_tag_b;
+  logic [15:0]     slips_late, slips_early, lock_losses, acquisitions;
+
+  symbol_sync dut (
+    .clk          (clk),
+    .rst          (rst),
+    .word         (word),
+    .word_valid   (word_valid),
+    .lock_frac    (4'd4),
+    .min_energy   (16'd64),
+    .backoff      (5'd8),
+    .track_kp     (16'd4096),
+    .track_ki     (8'd16),
+    .flywheel     (4'd4),
+    .fft_valid    (fft_valid),
+    .fft_first    (fft_first),
+    .fft_re       (fft_re),
+    .fft_im       (fft_im),
+    .fft_tag_a    (fft_tag_a),
+    .fft_tag_b    (fft_tag_b),
+    .sym_lock     (sym_lock),
+    .slips_late   (slips_late),
+    .slips_early  (slips_early),
+    .lock_losses  (lock_losses),
+    .acquisitions (acquisitions)
+  );
+
+  always #5 clk = !clk;
+
+  // --------------------------------------------------------------------------
+  // Frame recorder
+  // --------------------------------------------------------------------------
+  int out;
+  int frame_cycles = 0;
+  int lock_cycles = 0;
+
+  always @(posedge clk) begin
+    if (fft_valid) begin
+      if (fft_first) begin
+        if (frame_cycles % 256 != 0) $display("error: frame of %0d cycles", frame_cycles % 256);
+        $fdisplay(out, "F %h %h", fft_tag_a, fft_tag_b);
+      end
+      $fdisplay(out, "%h %h", fft_re, fft_im);
+      frame_cycles++;
+    end
+    if (sym_lock) lock_cycles++;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stimulus player, one line per cycle: control bits and word
+  // --------------------------------------------------------------------------
+  initial begin
+    string stim_path, out_path;
+    int    stim, code, control;
+    logic [63:0] value;
+
+    if (!$value$plusargs("stim=%s", stim_path)) $fatal(1, "no +stim");
+    if (!$value$plusargs("out=%s", out_path)) $fatal(1, "no +out");
+    stim = $fopen(stim_path, "r");
+    out  = $fopen(out_path, "w");
+    if (stim == 0 || out == 0) $fatal(1, "cannot open files");
+
+    while (!$feof(stim)) begin
+      code = $fscanf(stim, "%d %h\n", control, value);
+      if (code != 2) break;
+      @(negedge clk);
+      rst        = control[1];
+      word_valid = control[0];
+      word       = value;
+      if (control[2]) $fdisplay(out, "S %0d %0d %0d %0d", slips_late, slips_early,
+                                lock_losses, acquisitions);
+    end
+
+    @(negedge clk);
+    word_valid = 1'b0;
+    repeat (600) @(posedge clk);
+    $fdisplay(out, "S %0d %0d %0d %0d", slips_late, slips_early, lock_losses, acquisitions);
+    $fdisplay(out, "L %0d", lock_cycles);
+    $fclose(out);
+    $finish;
+  end
+
+endmodule

@@ -308,11 +308,7 @@ module eq_engine
       .err_re      (err_re[i*SL_W +: SL_W]),
       .err_im      (err_im[i*SL_W +: SL_W]),
       .wb_host     (wb_host[i]),
-      .wb_value    (wb_value[i]),
-      .tap_re_en   (),
-      .tap_raddr   (),
-      .tap_we      (),
-      .tap_waddr   ()
+      .wb_value    (wb_value[i])
     );
   end
 

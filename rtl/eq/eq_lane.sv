@@ -56,13 +56,7 @@ module eq_lane
 
   // write-back
   output logic                    wb_host,
-  output logic [47:0]             wb_value,
-
-  // tap memory ports, for the loop assertion
-  output logic                    tap_re_en,
-  output logic [6:0]              tap_raddr,
-  output logic                    tap_we,
-  output logic [6:0]              tap_waddr
+  output logic [47:0]             wb_value
 );
 
   localparam int TAP_W    = 24;
@@ -196,6 +190,8 @@ module eq_lane
   logic [2*TAP_W-1:0] tap_q, tap_q2;
   logic [15:0]        entry_q, entry_q2, table_rq;
   logic [2*TAP_W-1:0] write_value;
+  logic               tap_re_en, tap_we;
+  logic [6:0]         tap_raddr, tap_waddr;
 
   initial begin
     for (int col = 0; col < COLUMNS; col++) tap_mem[col] = '0;
@@ -319,7 +315,7 @@ module eq_lane
   // s3: Y, thresholds and odd multiples
   logic signed [SL_W-1:0] y_re3, y_im3;
   logic [2:0]             bits3;
-  logic [17:0]            t4_3, t8_3, t12_3;
+  logic [SL_W-2:0]        t4_3, t8_3, t12_3;
   logic [17:0]            o1_3, o3_3, o5_3, o7_3;
   logic                   adapt3, decide3, ref_re3, ref_im3;
 
@@ -336,9 +332,9 @@ module eq_lane
     y_re3   <= saturate_y(y_sum_re);
     y_im3   <= saturate_y(y_sum_im);
     bits3   <= bits2;
-    t4_3    <= 18'(a2_2);
-    t8_3    <= 18'(a2_2) << 1;
-    t12_3   <= 18'(a2_2) + (18'(a2_2) << 1);
+    t4_3    <= (SL_W-1)'(a2_2);
+    t8_3    <= (SL_W-1)'(a2_2) << 1;
+    t12_3   <= (SL_W-1)'(a2_2) + ((SL_W-1)'(a2_2) << 1);
     o1_3    <= 18'(a1_2);
     o3_3    <= 18'(a1_2) + 18'(a2_2);
     o5_3    <= 18'(a1_2) + (18'(a2_2) << 1);
@@ -358,11 +354,10 @@ module eq_lane
   logic                   adapt4, decide4, ref_re4, ref_im4;
 
   function automatic logic [3:0] thresholds(input logic signed [SL_W-1:0] y,
-                                            input logic [17:0] t4, t8, t12);
+                                            input logic [SL_W-2:0] t4, t8, t12);
     logic [SL_W-2:0] folded;
     folded = y[SL_W-1] ? ~y[SL_W-2:0] : y[SL_W-2:0];
-    return {folded >= t12[SL_W-2:0], folded >= t8[SL_W-2:0],
-            folded >= t4[SL_W-2:0], y[SL_W-1]};
+    return {folded >= t12, folded >= t8, folded >= t4, y[SL_W-1]};
   endfunction
 
   always_ff @(posedge clk) begin

@@ -1,0 +1,37 @@
+# ==========================================================================
+# eq.mk  Equalizer lint, unit test and out-of-context timing
+# ==========================================================================
+
+EQ_BUILD := $(BUILD)/eq
+EQ_RTL   := rtl/common/dmt_pkg.sv rtl/eq/eq_cordic.sv rtl/eq/eq_lane.sv \
+            rtl/eq/eq_engine.sv
+EQ_FREQ  := 100
+
+.PHONY: lint-eq test-eq ooc-eq
+
+test: test-eq
+
+lint-eq:
+	verilator --lint-only -Wall rtl/eq/lint.vlt $(EQ_RTL) --top-module eq_engine
+	yosys -q -p "read_slang $(EQ_RTL) --top eq_engine; hierarchy -check -top eq_engine"
+
+test-eq:
+	rm -rf $(EQ_BUILD)/run
+	mkdir -p $(EQ_BUILD)
+	$(PYTHON) tb/unit/eq/gen.py tests/cases/eq_unit.json $(EQ_BUILD)/run
+	verilator --binary --timing -Wno-fatal -j 4 --top-module tb_eq \
+	  -Mdir $(EQ_BUILD)/sim -o tb_eq $(EQ_RTL) tb/unit/eq/tb_eq.sv >$(EQ_BUILD)/verilate.log
+	$(EQ_BUILD)/sim/tb_eq +dir=$(EQ_BUILD)/run >$(EQ_BUILD)/sim.log; \
+	  status=$$?; cat $(EQ_BUILD)/sim.log; exit $$status
+	$(PYTHON) tb/unit/eq/check.py $(EQ_BUILD)/run >$(EQ_BUILD)/check.log; \
+	  status=$$?; cat $(EQ_BUILD)/check.log; exit $$status
+	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(EQ_BUILD)/check.log
+
+# Both grades are run before the result is judged, so a miss on grade 8
+# still leaves the grade 7 report.
+ooc-eq:
+	flow/ooc.sh eq_engine $(EQ_FREQ) 8 $(EQ_BUILD)/ooc8 $(EQ_RTL); \
+	  grade8=$$?; \
+	  flow/ooc.sh eq_engine $(EQ_FREQ) 7 $(EQ_BUILD)/ooc7 $(EQ_RTL); \
+	  grade7=$$?; \
+	  exit $$((grade8 | grade7))

@@ -75,23 +75,25 @@ module qspi_slave #(
     end
   end
 
+  wire read_start = count == DATA_START - 5'd1 && command == CMD_READ;
+  wire word_end   = count >= DATA_START && write_kind && !word_done && nibble == 3'd7;
+
   // Only the toggle is reset. The hold registers are read by host_clk a
   // bounded time after the toggle and are stable until the next transfer.
   always_ff @(posedge qspi_sclk or posedge host_rst) begin
-    if (host_rst) begin
-      request_toggle <= 1'b0;
-    end else if (!qspi_cs_n) begin
-      if (count == DATA_START - 5'd1 && command == CMD_READ) begin
-        hold_write     <= 1'b0;
-        hold_addr      <= address_next;
-        request_toggle <= ~request_toggle;
-      end
-      if (count >= DATA_START && write_kind && !word_done && nibble == 3'd7) begin
-        hold_write     <= 1'b1;
-        hold_addr      <= address;
-        hold_data      <= word_next;
-        request_toggle <= ~request_toggle;
-      end
+    if (host_rst)                               request_toggle <= 1'b0;
+    else if (!qspi_cs_n && (read_start || word_end)) request_toggle <= ~request_toggle;
+  end
+
+  always_ff @(posedge qspi_sclk) begin
+    if (!qspi_cs_n && read_start) begin
+      hold_write <= 1'b0;
+      hold_addr  <= address_next;
+    end
+    if (!qspi_cs_n && word_end) begin
+      hold_write <= 1'b1;
+      hold_addr  <= address;
+      hold_data  <= word_next;
     end
   end
 

@@ -194,7 +194,9 @@ module dmt_rx_top
   assign qspi_io      = qspi_io_oe      ? qspi_io_out      : 4'bz;
   assign adc_spi_mosi = adc_spi_mosi_oe ? adc_spi_mosi_out : 1'bz;
 
-  host_port host (
+  host_port #(
+    .SYNC_RESET ({160'd0, 32'h0010_1000, 32'h0000_0408, 32'h0040_0004})
+  ) host (
     .host_clk         (host_clk),
     .host_rst         (host_rst),
     .qspi_sclk        (qspi_sclk),
@@ -275,7 +277,7 @@ module dmt_rx_top
   logic [3:0][ADC_W-1:0] fft_re, fft_im;
   tag_t                 fft_tag_a, fft_tag_b;
   logic                 sym_lock;
-  logic [31:0]          sync_acquisitions, sync_lock_losses, sync_slips;
+  logic [15:0]          slips_late, slips_early, lock_losses, acquisitions;
   logic                 bin_valid, bin_first;
   logic [7:0]           bin_k1;
   logic [3:0][BIN_W-1:0] bin_re, bin_im;
@@ -298,7 +300,12 @@ module dmt_rx_top
     .rst          (sample_rst),
     .word         (word),
     .word_valid   (word_valid),
-    .control      (sync_control),
+    .lock_frac    (sync_control[3:0]),
+    .min_energy   (sync_control[31:16]),
+    .backoff      (sync_control[36:32]),
+    .flywheel     (sync_control[43:40]),
+    .track_kp     (sync_control[79:64]),
+    .track_ki     (sync_control[87:80]),
     .fft_valid    (fft_valid),
     .fft_first    (fft_first),
     .fft_re       (fft_re),
@@ -306,9 +313,10 @@ module dmt_rx_top
     .fft_tag_a    (fft_tag_a),
     .fft_tag_b    (fft_tag_b),
     .sym_lock     (sym_lock),
-    .acquisitions (sync_acquisitions),
-    .lock_losses  (sync_lock_losses),
-    .slips        (sync_slips)
+    .slips_late   (slips_late),
+    .slips_early  (slips_early),
+    .lock_losses  (lock_losses),
+    .acquisitions (acquisitions)
   );
 
   fft1024 fft (
@@ -548,34 +556,49 @@ module dmt_rx_top
   );
 
   // Each counter steps by at most one per source cycle, so its Gray code
-  // can be sampled at any time.
-  logic [4*32-1:0] sample_counts, tone_counts, link_counts;
+  // can be sampled at any time. Two 16-bit counters may share a word.
+  logic [5*16-1:0] sample_counts, sample_counts_host;
+  logic [4*16-1:0] tone_counts, tone_counts_host;
+  logic [31:0]     symbols_host;
+  logic [4*32-1:0] link_counts;
 
-  assign sample_counts = {sync_slips, sync_lock_losses, sync_acquisitions, 16'd0, pair_drops};
-  assign tone_counts   = {16'd0, stat_tag_mismatch, 16'd0, stat_tap_access,
-                          16'd0, stat_not_ready, stat_symbols};
+  assign sample_counts = {pair_drops, slips_early, slips_late, lock_losses, acquisitions};
+  assign tone_counts   = {stat_tag_mismatch, stat_idle_passes, stat_tap_access, stat_not_ready};
   assign link_counts   = {frames_empty, frames_truncated, frames_invalid, frames_sent};
 
-  for (genvar i = 0; i < 4; i++) begin : counter_sync
-    cdc_gray #(.WIDTH(32)) sample_count (
+  for (genvar i = 0; i < 5; i++) begin : sample_count_sync
+    cdc_gray #(.WIDTH(16)) count (
       .src_clk   (sample_clk),
       .src_rst   (sample_rst),
-      .src_count (sample_counts[32*i +: 32]),
+      .src_count (sample_counts[16*i +: 16]),
       .dst_clk   (host_clk),
       .dst_rst   (host_rst),
-      .dst_count (sample_counters[32*i +: 32])
+      .dst_count (sample_counts_host[16*i +: 16])
     );
+  end
 
-    cdc_gray #(.WIDTH(32)) tone_count (
+  for (genvar i = 0; i < 4; i++) begin : tone_count_sync
+    cdc_gray #(.WIDTH(16)) count (
       .src_clk   (tone_clk),
       .src_rst   (tone_rst),
-      .src_count (tone_counts[32*i +: 32]),
+      .src_count (tone_counts[16*i +: 16]),
       .dst_clk   (host_clk),
       .dst_rst   (host_rst),
-      .dst_count (tone_counters[32*i +: 32])
+      .dst_count (tone_counts_host[16*i +: 16])
     );
+  end
 
-    cdc_gray #(.WIDTH(32)) link_count (
+  cdc_gray #(.WIDTH(32)) symbol_count_sync (
+    .src_clk   (tone_clk),
+    .src_rst   (tone_rst),
+    .src_count (stat_symbols),
+    .dst_clk   (host_clk),
+    .dst_rst   (host_rst),
+    .dst_count (symbols_host)
+  );
+
+  for (genvar i = 0; i < 4; i++) begin : link_count_sync
+    cdc_gray #(.WIDTH(32)) count (
       .src_clk   (link_clk),
       .src_rst   (link_rst),
       .src_count (link_counts[32*i +: 32]),
@@ -584,6 +607,11 @@ module dmt_rx_top
       .dst_count (link_counters[32*i +: 32])
     );
   end
+
+  assign sample_counters = {16'd0, sample_counts_host[79:64], sample_counts_host[63:32],
+                            16'd0, sample_counts_host[31:16], 16'd0, sample_counts_host[15:0]};
+  assign tone_counters   = {tone_counts_host[63:32], 16'd0, tone_counts_host[31:16],
+                            16'd0, tone_counts_host[15:0], symbols_host};
 
   assign status = {pll_lock, sym_lock, aligned, adc_clock_good};
 

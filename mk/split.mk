@@ -25,8 +25,11 @@ test-split:
 lint-split:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module split_buffers $(SPLIT_RTL)
 
+# Both clocks are held to 133 MHz because the flow takes one frequency.
 ooc-split:
 	status=0; \
-	flow/ooc.sh split_buffers 133 8 $(SPLIT_BUILD)/ooc8 $(SPLIT_RTL) || status=1; \
-	flow/ooc.sh split_buffers 133 7 $(SPLIT_BUILD)/ooc7 $(SPLIT_RTL) || status=1; \
+	for speed in 8 7; do \
+	  flow/ooc.sh split_buffers 133 $$speed $(SPLIT_BUILD)/ooc$$speed $(SPLIT_RTL) || status=1; \
+	  $(PYTHON) tb/unit/split/crossing_delay.py $(SPLIT_BUILD)/ooc$$speed/report.json 10 || status=1; \
+	done; \
 	exit $$status

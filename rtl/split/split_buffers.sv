@@ -158,8 +158,8 @@ module split_buffers
   logic               room;
   logic               split_start;
   logic               split_drop;
-  tag_t               slot_tag_a [SLOTS];
-  tag_t               slot_tag_b [SLOTS];
+  tag_t [SLOTS-1:0]   slot_tag_a;
+  tag_t [SLOTS-1:0]   slot_tag_b;
 
   assign data_held   = alloc_count - data_freed_s;
   assign pilot_held  = alloc_count - pilot_freed_s;
@@ -177,6 +177,9 @@ module split_buffers
     end
   end
 
+  // Slot tags stay in flip-flops. As distributed RAM their path into the
+  // tone domain would start at the write clock, which the timing report does
+  // not cover.
   always_ff @(posedge sample_clk) begin
     if (split_start) begin
       slot_tag_a[alloc_slot] <= frame_tag_a;
@@ -201,18 +204,25 @@ module split_buffers
   // Step n handles tones u and 256 + u. The bit order puts the pilot steps
   // (u = 16 + 32 j) at n = 4 j, so the pilot buffer takes one value a cycle.
   // The division by 6 is a multiplication by 171 / 1024, exact for u < 256.
-  // A table would be mapped to a block RAM.
+  // Shifts and adds keep it out of the multipliers, and a table would be
+  // mapped to a block RAM.
   function automatic logic [6:0] column_of(input logic [7:0] tone);
+    logic [17:0] wide;
     logic [17:0] scaled;
-    scaled = 18'(tone) * 18'd171;
+    wide   = 18'(tone);
+    scaled = (wide << 7) + (wide << 5) + (wide << 3) + (wide << 1) + wide;
     return 7'(scaled >> 10);
   endfunction
 
-  function automatic place_t place_of(input logic [7:0] tone, input logic [6:0] column);
-    logic [2:0] lane;
-    logic       carry;
-    place_t     place;
-    lane            = 3'(tone - 8'(column * 7'd6));
+  function automatic logic [2:0] lane_of(input logic [7:0] tone, input logic [6:0] column);
+    logic [7:0] wide;
+    wide = 8'(column);
+    return 3'(tone - (wide << 2) - (wide << 1));
+  endfunction
+
+  function automatic place_t place_of(input logic [2:0] lane, input logic [6:0] column);
+    logic   carry;
+    place_t place;
     carry           = lane >= 3'd2;
     place.lane_low  = LANES'(1) << lane;
     place.col_low   = column;
@@ -235,7 +245,8 @@ module split_buffers
   logic        zero2;
   logic [7:0]  tone1;
   logic [6:0]  column1;
-  place_t      place2;
+  logic [6:0]  column2;
+  logic [2:0]  lane2;
   place_t      place3;
 
   always_ff @(posedge sample_clk) begin
@@ -278,8 +289,9 @@ module split_buffers
     zero2   <= zero1;
     tone1   <= tone_low;
     column1 <= column_of(tone_low);
-    place2  <= place_of(tone1, column1);
-    place3  <= place2;
+    column2 <= column1;
+    lane2   <= lane_of(tone1, column1);
+    place3  <= place_of(lane2, column2);
   end
 
   // ==========================================================================

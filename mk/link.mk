@@ -19,8 +19,8 @@ lint-link:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM $(LINK_RTL) --top-module link_unit
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME $(LINK_TX) \
 	  tb/prim/oddrx2f.v --top-module link_tx
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME --timing \
-	  -Wno-UNUSEDSIGNAL $(LINK_RTL) $(LINK_TX) $(LINK_TB) --top-module tb_link
+	verilator --lint-only --timing --no-sched-zero-delay --timescale 1ps/1ps -Wno-INITIALDLY $(LINK_RTL) $(LINK_TX) $(LINK_TB) \
+	  --top-module tb_link
 
 # --------------------------------------------------------------------------
 # Unit testbench

@@ -64,13 +64,14 @@ def data_frame(number, epoch, table, table_ready, tag_lock, words,
                sym_lock=1, adc_clock=1, truncate_at=None):
     """Data frame of one symbol as a list of (code, word).
 
-    truncate_at is the number of payload words sent before a live flag
-    ended the frame. The header keeps the full word count.
+    truncate_at is the number of payload words sent before a live flag or
+    a reset of the tone side ended the frame. The header keeps the full word
+    count, and a truncated frame is never valid.
     """
     count = len(words)
     sent = count if truncate_at is None else min(truncate_at, count)
     truncated = sent < count
-    valid = tag_lock and table_ready and sym_lock and adc_clock
+    valid = tag_lock and table_ready and sym_lock and adc_clock and not truncated
     flags = ((FLAG_VALID if valid else 0) | (FLAG_TAG_LOCK if tag_lock else 0)
              | (FLAG_SYM_LOCK if sym_lock else 0)
              | (FLAG_ADC_CLOCK if adc_clock else 0)

@@ -10,6 +10,7 @@ module framer
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        flush,
 
   // descriptor FIFO, head shown without a read
   input  logic [4:0]  desc_count,
@@ -56,7 +57,7 @@ module framer
   logic [5:0]  entries_left;
   logic        mark_due;
   logic [8:0]  quiet;
-  logic        live, live_last, fall, due;
+  logic        live, live_last, fall, due, stop;
   logic        desc_ready, payload_ready;
   logic        boundary, start_data, start_empty, timeout;
   logic        to_status, cut;
@@ -65,10 +66,11 @@ module framer
   assign live = sym_lock && adc_clock_good;
   assign fall = live_last && !live;
   assign due  = mark_due || fall;
+  assign stop = due || flush;
 
   assign boundary    = kind == S_IDLE || kind == S_CRC;
   assign timeout     = quiet >= 9'(QUIET_FIRST);
-  assign start_data  = boundary && !due && desc_ready && payload_ready
+  assign start_data  = boundary && !due && !flush && desc_ready && payload_ready
                        && entries_left == 0;
   assign start_empty = boundary && (due || (timeout && !start_data));
   assign in_flight   = kind == S_HEAD || kind == S_NUM || kind == S_PAY;
@@ -88,7 +90,7 @@ module framer
       S_NUM: begin
         if (empty || count == 0) begin
           kind_next = S_STAT;
-        end else if (due) begin
+        end else if (stop) begin
           kind_next = S_STAT;
           cut       = 1'b1;
         end else begin
@@ -100,7 +102,7 @@ module framer
       S_PAY: begin
         if (final_word) begin
           kind_next = S_STAT;
-        end else if (due) begin
+        end else if (stop) begin
           kind_next = S_STAT;
           cut       = 1'b1;
         end else begin
@@ -122,8 +124,8 @@ module framer
   // the block RAM output is registered again in the fabric. Entries left
   // over by a truncated frame are skipped one a cycle, so the Gray read
   // pointer never moves by more than one step.
-  assign entry_read = entries_left != 0
-                      && (kind == S_HEAD || (kind == S_PAY && !half && !due)
+  assign entry_read = entries_left != 0 && !flush
+                      && (kind == S_HEAD || (kind == S_PAY && !half && !stop)
                           || !(in_flight && !empty));
 
   // FIFO levels, registered for timing. A pop or read in the same cycle
@@ -132,7 +134,7 @@ module framer
     desc_ready    <= desc_count != 0 && !desc_pop;
     payload_ready <= entry_count >= (9'(desc_data[6:0]) + 9'd1) >> 1
                      && !entry_read && !desc_pop;
-    if (rst) begin
+    if (rst || flush) begin
       desc_ready    <= 1'b0;
       payload_ready <= 1'b0;
     end
@@ -168,13 +170,15 @@ module framer
     end
 
     if (to_status)
-      flags <= {!empty && tag_lock && table_ready && live, !empty && tag_lock,
+      flags <= {!empty && tag_lock && table_ready && live && !cut, !empty && tag_lock,
                 sym_lock, adc_clock_good, !empty && table_ready, cut, 2'b00};
 
     // payload entries of the current symbol
-    if (start_data)
+    if (flush)
+      entries_left <= '0;
+    else if (start_data)
       entries_left <= 6'((desc_data[6:0] + 7'd1) >> 1);
-    else if (entry_read && entries_left != 0)
+    else if (entry_read)
       entries_left <= entries_left - 1'b1;
 
     // empty frame timer
@@ -185,8 +189,10 @@ module framer
     else if (!timeout)
       quiet <= quiet + 1'b1;
 
+    // Out of reset a low live condition counts as a fall, so the first
+    // status word after a link reset marks it at once.
     if (rst) begin
-      live_last    <= 1'b0;
+      live_last    <= 1'b1;
       kind         <= S_IDLE;
       half         <= 1'b0;
       words_left   <= '0;
@@ -223,7 +229,7 @@ module framer
   end
 
   // ------------------------------------------------------------------------
-  // Stage 3, CRC and output register
+  // Stages 3 and 4, CRC and output register
   // ------------------------------------------------------------------------
   function automatic logic [31:0] crc_step(input logic [31:0] crc,
                                            input logic [31:0] word);
@@ -234,14 +240,25 @@ module framer
     return next;
   endfunction
 
-  logic [31:0] crc;
+  // The CRC step is linear, so the share of the word is formed a cycle
+  // ahead and the loop through the CRC register keeps only its own share.
+  kind_t       kind3;
+  logic [31:0] word3, word_share, crc;
 
   always_ff @(posedge clk) begin
-    if (kind2 == S_IDLE || kind2 == S_CRC)
+    kind3      <= kind2;
+    word3      <= word2;
+    word_share <= crc_step(32'd0, word2);
+    if (rst)
+      kind3 <= S_IDLE;
+  end
+
+  always_ff @(posedge clk) begin
+    if (kind3 == S_IDLE || kind3 == S_CRC)
       crc <= CRC_INIT;
     else
-      crc <= crc_step(crc, word2);
-    case (kind2)
+      crc <= crc_step(crc, 32'd0) ^ word_share;
+    case (kind3)
       S_HEAD:  link_code <= CODE_HEADER;
       S_NUM,
       S_PAY:   link_code <= CODE_BODY;
@@ -249,7 +266,7 @@ module framer
       S_CRC:   link_code <= CODE_CRC;
       default: link_code <= CODE_IDLE;
     endcase
-    link_word <= kind2 == S_CRC ? crc : word2;
+    link_word <= kind3 == S_CRC ? crc : word3;
     if (rst) begin
       link_code <= CODE_IDLE;
       link_word <= '0;

@@ -24,22 +24,30 @@ module link_fifo #(
 
   logic [WIDTH-1:0] mem [DEPTH];
   logic [ADDR_W:0]  wr_ptr, rd_ptr;
+  logic             wr_full, wr_take;
   logic [ADDR_W:0]  wr_ptr_gray_seen, rd_ptr_gray_seen;
   logic [ADDR_W:0]  wr_ptr_seen, rd_ptr_seen;
 
   // ------------------------------------------------------------------------
   // Write side
   // ------------------------------------------------------------------------
+  // The full flag is registered for timing. It can only be late to clear,
+  // never late to set, because the read pointer seen here only moves on.
+  assign wr_take = wr_en && !wr_full;
+
   always_ff @(posedge wr_clk) begin
-    if (wr_en && wr_free != 0)
+    if (wr_take)
       mem[wr_ptr[ADDR_W-1:0]] <= wr_data;
   end
 
   always_ff @(posedge wr_clk) begin
-    if (wr_rst)
-      wr_ptr <= '0;
-    else if (wr_en && wr_free != 0)
-      wr_ptr <= wr_ptr + 1'b1;
+    if (wr_rst) begin
+      wr_ptr  <= '0;
+      wr_full <= 1'b0;
+    end else begin
+      wr_ptr  <= wr_ptr + (ADDR_W + 1)'(wr_take);
+      wr_full <= wr_ptr + (ADDR_W + 1)'(wr_take) - rd_ptr_seen == (ADDR_W + 1)'(DEPTH);
+    end
   end
 
   assign wr_free = (ADDR_W + 1)'(DEPTH) - (wr_ptr - rd_ptr_seen);

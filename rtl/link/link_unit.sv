@@ -7,7 +7,9 @@ module link_unit
 (
   // tone domain
   input  logic             tone_clk,
+  /* verilator lint_off SYNCASYNCNET */
   input  logic             tone_rst,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic             dec_start,
   input  logic [TAG_W-1:0] dec_tag,
   input  logic             dec_table,
@@ -42,23 +44,27 @@ module link_unit
   // ------------------------------------------------------------------------
   // FIFO resets
   // ------------------------------------------------------------------------
-  // Either domain's reset clears both FIFO ends together, and with them the
-  // packer and the framer, so no pointer survives into the other's reset.
-  logic path_arst, path_rst_tone, path_rst_link;
+  // Each domain's reset reaches the other side of the FIFOs through a
+  // reset_sync, so both ends are cleared together and no pointer survives
+  // into the other's reset. A domain's own reset acts at once, and its end
+  // frees its own side in the very next cycle.
+  logic link_rst_tone, tone_rst_link;
+  logic path_rst_tone, path_rst_link;
 
-  assign path_arst = tone_rst | link_rst;
-
-  reset_sync tone_reset (
+  reset_sync link_to_tone (
     .clk  (tone_clk),
-    .arst (path_arst),
-    .rst  (path_rst_tone)
+    .arst (link_rst),
+    .rst  (link_rst_tone)
   );
 
-  reset_sync link_reset (
+  reset_sync tone_to_link (
     .clk  (link_clk),
-    .arst (path_arst),
-    .rst  (path_rst_link)
+    .arst (tone_rst),
+    .rst  (tone_rst_link)
   );
+
+  assign path_rst_tone = tone_rst | link_rst_tone;
+  assign path_rst_link = link_rst | tone_rst_link;
 
   // ------------------------------------------------------------------------
   // Tone domain
@@ -150,7 +156,8 @@ module link_unit
 
   framer frame_out (
     .clk              (link_clk),
-    .rst              (path_rst_link),
+    .rst              (link_rst),
+    .flush            (path_rst_link),
     .desc_count       (desc_count),
     .desc_data        (desc_rdata),
     .desc_pop         (desc_pop),

@@ -107,6 +107,8 @@ CASES = {
     "clock_slow": dict(load=random_load, count=24, scenario="clock_slow"),
     "clock_near": dict(load=random_load, count=24, scenario="clock_near"),
     "quiet":      dict(load=random_load, count=10, scenario="plain", quiet_at=5),
+    "tone_reset": dict(load=full_load, count=14, scenario="tone_reset"),
+    "link_reset": dict(load=random_load, count=24, scenario="link_reset"),
 }
 
 
@@ -127,17 +129,20 @@ def build_case(name, seed):
 # Checks
 # --------------------------------------------------------------------------
 def read_capture(path):
-    times, codes, words = [], [], []
+    """Link words as segments of (codes, words), split at each link reset."""
+    segments = [([], [])]
     for line in Path(path).read_text().split("\n"):
-        if not line.strip():
-            continue
         fields = line.split()
-        if len(fields) != 3:
+        if not fields:
+            continue
+        if len(fields) == 2 and fields[1] == "R":
+            segments.append(([], []))
+        elif len(fields) == 3:
+            segments[-1][0].append(int(fields[1], 16))
+            segments[-1][1].append(int(fields[2], 16))
+        else:
             raise ValueError(f"{path}: unparsed line {line!r}")
-        times.append(int(fields[0]))
-        codes.append(int(fields[1], 16))
-        words.append(int(fields[2], 16))
-    return times, codes, words
+    return segments
 
 
 def read_events(path):
@@ -152,11 +157,25 @@ def read_events(path):
 def check_case(name, spec, symbols, capture, events):
     errors = []
     events = read_events(events)
-    times, codes, words = read_capture(capture)
-    try:
-        frames = framer.parse_link(codes, words)
-    except ValueError as error:
-        return [f"link stream: {error}"], {}
+    scenario = spec["scenario"]
+    segments = read_capture(capture)
+    if len(segments) != 1 + (scenario == "link_reset"):
+        return [f"{len(segments)} link segments"], {}
+    frames = []
+    offset = 0
+    for index, (codes, words) in enumerate(segments):
+        try:
+            found = framer.parse_link(codes, words)
+        except ValueError as error:
+            return [f"link stream: {error}"], {}
+        # A link reset may cut the frame in flight, and only that one.
+        if index < len(segments) - 1 and found and found[-1]["errors"] == ["frame cut at end"]:
+            found.pop()
+        for frame in found:
+            frame["start"] += offset
+            frame["segment"] = index
+        offset += len(codes) + 100000
+        frames += found
     for frame in frames:
         if frame["errors"]:
             errors.append(f"frame at word {frame['start']}: {', '.join(frame['errors'])}")
@@ -165,15 +184,31 @@ def check_case(name, spec, symbols, capture, events):
 
     data = [f for f in frames if f["type"] == framer.TYPE_DATA]
     empty = [f for f in frames if f["type"] == framer.TYPE_EMPTY]
-    if [f["number"] for f in data] != [s["number"] for s in symbols]:
-        errors.append(f"data frames carry symbols {[f['number'] for f in data][:8]}..., "
-                      f"expected {[s['number'] for s in symbols][:8]}...")
-        return errors, {}
+    numbers = [s["number"] for s in symbols]
+    seen = [f["number"] for f in data]
+    lost = set(range(len(numbers)))
+    position = 0
+    for number in seen:
+        if number not in numbers[position:]:
+            return [f"data frame for symbol {number} out of order or unknown"], {}
+        position = numbers.index(number, position) + 1
+        lost.discard(position - 1)
+    allowed = set()
+    for name, reach in (("tone_reset", (-2, 0)), ("link_reset", (-3, 1))):
+        for event in events:
+            if event[1] == name:
+                allowed |= set(range(event[2][0] + reach[0], event[2][0] + reach[1] + 1))
+    if not lost <= allowed:
+        errors.append(f"symbols {sorted(lost - allowed)} never framed")
+    if scenario == "tone_reset" and not lost:
+        errors.append("the pass cut by the reset was framed")
 
     # bit-exact against the model
-    last_number, last_epoch = 0, 0
+    last_number, last_epoch, segment = 0, 0, 0
     by_number = {s["number"]: s for s in symbols}
     for frame in frames:
+        if frame["segment"] != segment:
+            last_number, last_epoch, segment = 0, 0, frame["segment"]
         if frame["type"] == framer.TYPE_DATA:
             symbol = by_number[frame["number"]]
             cut = len(frame["payload"]) if frame["truncated"] else None
@@ -195,7 +230,6 @@ def check_case(name, spec, symbols, capture, events):
     live_low = [f for f in later if not (f["sym_lock"] and f["adc_clock"])]
     empty_later = [f for f in empty if first < f["start"] < last]
     marks = [e for e in events if e[1].startswith("mark_")]
-    scenario = spec["scenario"]
 
     if scenario == "plain":
         if live_low:
@@ -226,14 +260,27 @@ def check_case(name, spec, symbols, capture, events):
         names = [e[1] for e in events]
         if "clock_lost" not in names or "clock_good" not in names:
             errors.append("monitor did not report loss and return")
-    if scenario != "plain" and not marks:
-        errors.append("no invalid mark was timed at the pins")
+    elif scenario == "tone_reset":
+        if live_low:
+            errors.append(f"{len(live_low)} frames with a live flag low")
+        if len(truncated) > 1 or (truncated and truncated[0]["valid"]):
+            errors.append("more than one truncated frame, or a valid one")
+        if "tone_reset_end" not in [e[1] for e in events]:
+            errors.append("tone reset did not end")
+    elif scenario == "link_reset":
+        if truncated:
+            errors.append(f"{len(truncated)} truncated frames")
+        if not data[-1]["adc_clock"]:
+            errors.append("ADC clock flag not back after the link reset")
+    if scenario in ("lock_frame", "lock_gap") or scenario.startswith("clock"):
+        if not marks:
+            errors.append("no invalid mark was timed at the pins")
 
     figures = {
         "frames": len(frames), "data": len(data), "empty": len(empty),
-        "truncated": len(truncated),
+        "truncated": len(truncated), "lost": sorted(lost),
         "marks": [e[2][0] for e in marks],
-        "lost": [e[2][0] for e in events if e[1] == "clock_lost"],
+        "clock_lost": [e[2][0] for e in events if e[1] == "clock_lost"],
         "good": [e[2][0] for e in events if e[1] == "clock_good"],
     }
     return errors, figures

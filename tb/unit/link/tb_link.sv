@@ -2,8 +2,6 @@
 // tb_link.sv  Link unit testbench, drifting clocks and serial pins
 // ==========================================================================
 
-`timescale 1ps / 1ps
-
 module tb_link;
 
   import dmt_pkg::*;
@@ -127,6 +125,11 @@ module tb_link;
   string  mark_what;
   time    last_invalid = 0;
 
+  always @(posedge link_rst) begin
+    if (rx_phase >= 0) $fdisplay(capture, "%0d R", $time / 1000);
+    rx_phase = -1;
+  end
+
   always @(rx_clock) begin
     if (!link_rst) begin
       for (int j = 0; j < 8; j++) rx_data[j] = {rx_data[j][2:0], link_data_out[j]};
@@ -142,7 +145,7 @@ module tb_link;
             if (mark_wait) begin
               mark_wait = 1'b0;
               note($sformatf("mark_%s %0d", mark_what, ($time - mark_from) / 1000));
-              if ((($time - mark_from) / 1000) > mark_bound_ns)
+              if ((($time - mark_from) / 1000) > 64'(mark_bound_ns))
                 fail($sformatf("%s: invalid mark %0d ns after the flag, bound %0d ns",
                                mark_what, ($time - mark_from) / 1000, mark_bound_ns));
             end
@@ -166,9 +169,9 @@ module tb_link;
   always @(posedge link_clk) begin
     logic live;
     live = dut.sym_lock_live && dut.adc_clock_good;
-    if (live_seen && !live && !mark_wait)
+    if (live_seen && !live && !mark_wait && !link_rst)
       expect_mark("flag", 120);
-    live_seen <= live;
+    live_seen <= live || link_rst;
   end
 
   always @(posedge link_clk) begin
@@ -185,7 +188,7 @@ module tb_link;
 
   always @(posedge tone_clk) begin
     integer level;
-    level = 256 - dut.entry_free;
+    level = 256 - 32'(dut.entry_free);
     if (level > entry_high) entry_high = level;
   end
 
@@ -217,11 +220,16 @@ module tb_link;
     logic [63:0] tag;
     integer      table_sel, ready;
     logic [59:0] column;
+    logic        after_reset;
+    after_reset = 1'b0;
     while ($fscanf(stim, "%s", kind) == 1 && kind == "P") begin
       void'($fscanf(stim, "%d %h %d %d", gap, tag, table_sel, ready));
+      if (after_reset) gap = 0;
+      after_reset = 1'b0;
       repeat (gap) @(posedge tone_clk);
       for (int c = 0; c < COLUMNS; c++) begin
         void'($fscanf(stim, "%h", column));
+        if (tone_rst) continue;
         dec_start       <= c == 0;
         dec_end         <= c == COLUMNS - 1;
         dec_tag         <= c == 0 ? tag[TAG_W-1:0] : {TAG_W{1'b1}};
@@ -240,6 +248,12 @@ module tb_link;
       dec_end   <= 1'b0;
       dec_valid <= '0;
       passes++;
+      // The pass after a tone reset starts in the first cycle after it.
+      if (tone_rst) begin
+        @(negedge tone_rst);
+        note("tone_reset_end");
+        after_reset = 1'b1;
+      end
     end
   endtask
 
@@ -336,6 +350,27 @@ module tb_link;
           "clock_near": begin
             wait (passes >= 6);
             clock_loss(5150, 8000);
+          end
+          "tone_reset": begin
+            wait (passes >= 6);
+            @(posedge dec_start);
+            wait_link(CODE_HEADER, 1);
+            repeat (40) @(posedge tone_clk);
+            note($sformatf("tone_reset %0d", passes));
+            tone_rst <= 1'b1;
+            repeat (30) @(posedge tone_clk);
+            tone_rst <= 1'b0;
+          end
+          "link_reset": begin
+            wait (passes >= 6);
+            wait_link(CODE_HEADER, 1);
+            repeat (20) @(posedge link_clk);
+            note($sformatf("link_reset %0d", passes));
+            link_rst <= 1'b1;
+            repeat (30) @(posedge link_clk);
+            link_rst <= 1'b0;
+            wait (adc_clock_good);
+            note("adc_clock_good");
           end
           default: ;
         endcase

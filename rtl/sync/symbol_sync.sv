@@ -159,18 +159,22 @@ module symbol_sync
   logic [4:0]  centre;
 
   assign target      = (state == PROBE) ? probe_tail : current.tail;
-  assign measure_hit = measuring && cor_new && cor_index == target[18:3] + 16'd1;
+  logic [15:0] measure_word;
+
+  always_ff @(posedge clk) measure_word <= target[18:3] + 16'd1;
+
+  assign measure_hit = measuring && cor_new && cor_index == measure_word;
   assign view32      = {c32, c32_1, c32_2};
   assign view24      = {c24, c24_1, c24_2};
   assign viewe       = {e24, e24_1, e24_2};
   assign centre      = 5'd8 + target[2:0];
 
-  logic               step1, step2, step3, step4;
+  logic               step1, step2, step3, step4, step5, step6;
   logic signed [22:0] early, late, lock_c;
   logic [22:0]        lock_e;
   logic signed [1:0]  early_late;
   logic signed [26:0] lock_lhs;
-  logic [26:0]        lock_rhs;
+  logic [26:0]        lock_rhs, lock_rhs_high;
   logic               energy_ok, passed;
 
   always_ff @(posedge clk) begin
@@ -196,13 +200,13 @@ module symbol_sync
     // lock test operands
     lock_lhs   <= 27'(lock_c) <<< 3;
     lock_rhs   <= (lock_frac[0] ? 27'(lock_e)        : 27'd0)
-                + (lock_frac[1] ? 27'(lock_e) << 1   : 27'd0)
-                + (lock_frac[2] ? 27'(lock_e) << 2   : 27'd0)
-                + (lock_frac[3] ? 27'(lock_e) << 3   : 27'd0);
+                + (lock_frac[1] ? 27'(lock_e) << 1   : 27'd0);
+    lock_rhs_high <= (lock_frac[2] ? 27'(lock_e) << 2 : 27'd0)
+                   + (lock_frac[3] ? 27'(lock_e) << 3 : 27'd0);
     energy_ok  <= lock_e >= {2'b0, min_energy, 5'b0};
     early_late <= (late > early) ? 2'sd1 : (late < early) ? -2'sd1 : 2'sd0;
 
-    passed <= energy_ok && lock_lhs >= $signed(lock_rhs);
+    passed <= energy_ok && lock_lhs >= $signed(lock_rhs + lock_rhs_high);
   end
 
   // --------------------------------------------------------------------------
@@ -220,9 +224,19 @@ module symbol_sync
                                : (step == -2'sd1) ? -18'(track_ki) : 18'sd0);
   assign freq_next = (freq_sum > 18'(FREQ_LIMIT))  ? FREQ_LIMIT
                    : (freq_sum < -18'(FREQ_LIMIT)) ? -FREQ_LIMIT : 17'(freq_sum);
-  assign phase_next = phase + 20'(freq_next)
-                    + ((step == 2'sd1)  ? 20'(track_kp)
-                     : (step == -2'sd1) ? -20'(track_kp) : 20'sd0);
+  // The loop update is spread over three cycles, which the next symbol
+  // leaves plenty of room for.
+  logic signed [19:0] phase_kp;
+
+  always_ff @(posedge clk) begin
+    if (rst) freq <= '0;
+    else if (step4 && (state == LOCK || state == FLYWHEEL)) begin
+      freq     <= freq_next;
+      phase_kp <= phase + ((step == 2'sd1)  ? 20'(track_kp)
+                         : (step == -2'sd1) ? -20'(track_kp) : 20'sd0);
+    end
+    if (step5) phase_next <= phase_kp + 20'(freq);
+  end
 
   // --------------------------------------------------------------------------
   // Capture queue
@@ -238,7 +252,6 @@ module symbol_sync
   logic [1:0] queued;
   logic       push, flush, pop;
   capture_t   pushed;
-  logic [4:0] backoff_held;
 
   // --------------------------------------------------------------------------
   // Symbol schedule and lock state
@@ -252,24 +265,33 @@ module symbol_sync
   logic        pair_bank;
   tag_t        tag_a, pair_tag_a, pair_tag_b;
 
-  function automatic capture_t capture_of(logic [18:0] tail, logic [4:0] back,
-                                          logic bank_sel, logic second_sel);
-    logic [18:0] start;
-    capture_t    entry;
-    start         = tail - 19'(N_FFT - 1) - 19'(back);
-    entry.start   = start[18:3] + 16'd1;
-    entry.lane    = start[2:0];
-    entry.bank    = bank_sel;
-    entry.second  = second_sel;
-    return entry;
-  endfunction
+  // The capture starts with the word after the first sample of the window,
+  // so the offset is eight samples short of the prefix and backoff.
+  logic [18:0] capture_offset;
+  logic        push_pending, push_bank, push_second;
+  logic [18:0] capture_start;
+
+  assign capture_start = following.tail - capture_offset;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push   <= 1'b0;
+    end else begin
+      push <= push_pending;
+      if (push_pending) begin
+        pushed.start  <= capture_start[18:3];
+        pushed.lane   <= capture_start[2:0];
+        pushed.bank   <= push_bank;
+        pushed.second <= push_second;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state        <= IDLE;
       search_arm   <= 1'b0;
       measuring    <= 1'b0;
-      freq         <= '0;
       phase        <= '0;
       epoch        <= '0;
       number       <= '0;
@@ -279,7 +301,7 @@ module symbol_sync
       misses       <= '0;
       pending_a    <= 1'b0;
       pair_push    <= 1'b0;
-      push         <= 1'b0;
+      push_pending <= 1'b0;
       flush        <= 1'b0;
       slips_late   <= '0;
       slips_early  <= '0;
@@ -288,9 +310,9 @@ module symbol_sync
       sym_lock     <= 1'b0;
     end else begin
       search_arm <= 1'b0;
-      pair_push  <= 1'b0;
-      push       <= 1'b0;
-      flush      <= 1'b0;
+      pair_push    <= 1'b0;
+      push_pending <= 1'b0;
+      flush        <= 1'b0;
       sym_lock   <= (state == LOCK) && valid_q;
 
       if (measure_hit) measuring <= 1'b0;
@@ -308,7 +330,7 @@ module symbol_sync
           measuring  <= 1'b1;
         end
 
-        PROBE: if (step4) begin
+        PROBE: if (step6) begin
           if (passed) begin
             state        <= LOCK;
             acquisitions <= acquisitions + 16'd1;
@@ -317,7 +339,7 @@ module symbol_sync
             window       <= '0;
             misses       <= '0;
             pending_a    <= 1'b0;
-            backoff_held <= backoff;
+            capture_offset <= 19'(N_FFT - 1 - 8) + 19'(backoff);
             measuring    <= 1'b1;
 
             current.tail     <= probe_tail + 19'(N_SYM);
@@ -331,8 +353,9 @@ module symbol_sync
                                         second: 1'b0, lock: 1'b0};
             number <= number + 32'd1;
             second <= 1'b1;
-            push   <= 1'b1;
-            pushed <= capture_of(probe_tail + 19'(2 * N_SYM), backoff, bank, 1'b0);
+            push_pending <= 1'b1;
+            push_bank    <= bank;
+            push_second  <= 1'b0;
           end else begin
             state        <= SEARCH;
             search_arm   <= 1'b1;
@@ -340,7 +363,7 @@ module symbol_sync
           end
         end
 
-        LOCK, FLYWHEEL: if (step4) begin : decide
+        LOCK, FLYWHEEL: if (step6) begin : decide
           logic [1:0]  slip;
           logic [18:0] tail;
           logic [9:0]  window_next;
@@ -362,7 +385,6 @@ module symbol_sync
           end
 
           // loop
-          freq <= freq_next;
           slip = 2'b00;
           if (phase_next >= PHASE_ONE) begin
             slip = 2'b01;
@@ -402,8 +424,9 @@ module symbol_sync
             number <= number + 32'd1;
             second <= !second;
             if (second) bank <= !bank;
-            push   <= 1'b1;
-            pushed <= capture_of(tail, backoff_held, bank, second);
+            push_pending <= 1'b1;
+            push_bank    <= bank;
+            push_second  <= second;
           end else begin
             if (state == LOCK) lock_losses <= lock_losses + 16'd1;
             state        <= SEARCH;
@@ -420,8 +443,15 @@ module symbol_sync
   end
 
   always_ff @(posedge clk) begin
-    if (rst) step4 <= 1'b0;
-    else     step4 <= step3;
+    if (rst) begin
+      step4 <= 1'b0;
+      step5 <= 1'b0;
+      step6 <= 1'b0;
+    end else begin
+      step4 <= step3;
+      step5 <= step4;
+      step6 <= step5;
+    end
   end
 
   // --------------------------------------------------------------------------

@@ -1,0 +1,50 @@
+// ==========================================================================
+// delayf.v  Behavioural DELAYF, 128 steps of about 25 ps
+// ==========================================================================
+
+`timescale 1ps / 1ps
+
+module DELAYF #(
+  parameter DEL_MODE  = "USER_DEFINED",
+  parameter DEL_VALUE = 0
+) (
+  input  A,
+  input  LOADN,
+  input  MOVE,
+  input  DIRECTION,
+  output reg Z,
+  output reg CFLAG
+);
+
+  localparam STEP_PS = 25;
+
+  integer setting;
+
+  initial begin
+    setting = DEL_VALUE;
+    CFLAG   = 1'b0;
+    Z       = 1'b0;
+  end
+
+  // LOADN returns the line to DEL_VALUE, and each rising MOVE steps it once.
+  // DIRECTION high shortens the delay.
+  always @(negedge LOADN) begin
+    setting = DEL_VALUE;
+    CFLAG   = 1'b0;
+  end
+
+  always @(posedge MOVE) begin
+    if (LOADN) begin
+      if (DIRECTION) begin
+        CFLAG = (setting == 0);
+        if (setting > 0) setting = setting - 1;
+      end else begin
+        CFLAG = (setting == 127);
+        if (setting < 127) setting = setting + 1;
+      end
+    end
+  end
+
+  always @(A) Z <= #(setting * STEP_PS) A;
+
+endmodule

@@ -13,8 +13,8 @@ from dmt.params import Tag
 # --------------------------------------------------------------------------
 PHASE_W        = 16      # pilot phase and residual, 2^-16 turn
 CORDIC_STAGES  = 14
-CORDIC_GUARD   = 2
-CORDIC_W       = 21
+CORDIC_GUARD   = 4
+CORDIC_W       = 23
 ANGLE_W        = 20      # CORDIC angle accumulator, 2^-20 turn
 UNWRAP_W       = 20
 REF_W          = 22      # pilot reference, 2^-22 turn
@@ -51,13 +51,13 @@ class PhaseEst:
 # --------------------------------------------------------------------------
 def pilot_phase(index, re, im):
     """Phase of X(k_i) conj(R(k_i)) in 2^-16 turn, 0 to 65535."""
-    ref_re = PILOT_REF_RE[index]
-    ref_im = PILOT_REF_IM[index]
-    x = (re * ref_re + im * ref_im) << CORDIC_GUARD
-    y = (im * ref_re - re * ref_im) << CORDIC_GUARD
-    z = 0
+    half = 1 << (ANGLE_W - 1)
+    same = PILOT_REF_RE[index] * PILOT_REF_IM[index]
+    x = (re + same * im) << CORDIC_GUARD
+    y = (im - same * re) << CORDIC_GUARD
+    z = half if PILOT_REF_RE[index] < 0 else 0
     if x < 0:
-        x, y, z = -x, -y, 1 << (ANGLE_W - 1)
+        x, y, z = -x, -y, z + half
     for stage in range(CORDIC_STAGES):
         if y >= 0:
             x, y, z = x + (y >> stage), y - (x >> stage), z + ATAN[stage]

@@ -11,6 +11,7 @@ module pilot_cordic #(
   input  logic                   in_valid,
   input  logic signed [IN_W-1:0] in_x,
   input  logic signed [IN_W-1:0] in_y,
+  input  logic                   in_flip,
   input  logic [TAG_W-1:0]       in_tag,
   output logic                   out_valid,
   output logic [15:0]            out_phase,
@@ -18,8 +19,8 @@ module pilot_cordic #(
 );
 
   localparam int STAGES  = 14;
-  localparam int WIDTH   = 21;
-  localparam int GUARD   = 2;
+  localparam int WIDTH   = 23;
+  localparam int GUARD   = 4;
   localparam int ANGLE_W = 20;
 
   // atan(2^-i) in 2^-20 turn, rounded
@@ -46,12 +47,11 @@ module pilot_cordic #(
     if (start_x < 0) begin
       x[0] <= -start_x;
       y[0] <= -start_y;
-      z[0] <= 20'h80000;
     end else begin
       x[0] <= start_x;
       y[0] <= start_y;
-      z[0] <= '0;
     end
+    z[0]   <= {start_x < 0 ^ in_flip, {(ANGLE_W-1){1'b0}}};
     tag[0] <= in_tag;
   end
 
@@ -59,16 +59,16 @@ module pilot_cordic #(
   // Micro-rotations
   // --------------------------------------------------------------------------
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+    // One adder per word, with the direction as inversion and carry-in
     always_ff @(posedge clk) begin
-      if (y[stage] >= 0) begin
-        x[stage+1] <= x[stage] + (y[stage] >>> stage);
-        y[stage+1] <= y[stage] - (x[stage] >>> stage);
-        z[stage+1] <= z[stage] + ATAN[stage];
-      end else begin
-        x[stage+1] <= x[stage] - (y[stage] >>> stage);
-        y[stage+1] <= y[stage] + (x[stage] >>> stage);
-        z[stage+1] <= z[stage] - ATAN[stage];
-      end
+      logic                    down;
+      logic signed [WIDTH-1:0] shifted_x, shifted_y;
+      down      = y[stage] >= 0;
+      shifted_x = x[stage] >>> stage;
+      shifted_y = y[stage] >>> stage;
+      x[stage+1] <= x[stage] + (shifted_y ^ {WIDTH{!down}}) + WIDTH'(!down);
+      y[stage+1] <= y[stage] + (shifted_x ^ {WIDTH{down}}) + WIDTH'(down);
+      z[stage+1] <= z[stage] + (ATAN[stage] ^ {ANGLE_W{!down}}) + ANGLE_W'(!down);
       tag[stage+1] <= tag[stage];
     end
   end

@@ -27,21 +27,23 @@ module pilot_estimate
   // --------------------------------------------------------------------------
   // Constants
   // --------------------------------------------------------------------------
-  localparam int REF_W    = 22;
-  localparam int UNWRAP_W = 20;
-  localparam int SUM0_W   = 24;
-  localparam int SUM1_W   = 28;
-  localparam int FIT_W    = 29;
-  localparam int PROD_W   = 45;
-  localparam int FSLOPE_W = 20;
-  localparam int LINE_W   = 30;
-  localparam int RSS_W    = 20;
+  localparam int REF_W       = 22;
+  localparam int UNWRAP_W    = 20;
+  localparam int SUM0_W      = 24;
+  localparam int SUM1_W      = 28;
+  localparam int FIT_W       = 29;
+  localparam int PRODUCT_W   = 45;
+  localparam int SLOPE_FIT_W = 20;
+  localparam int LINE_W      = 30;
+  localparam int RSS_W       = 20;
 
   localparam logic [RSS_W-1:0] FIT_MAX = 20'd8192;
   localparam logic [RSS_W-1:0] GAP_MIN = 20'd16384;
 
-  localparam int PASS_LEN   = 22;
+  localparam int SUM_LEN    = 20;
   localparam int FIT_LEN    = 5;
+  localparam int ERROR_LEN  = 25;
+  localparam int UPDATE_LEN = 21;
 
   // Signs of R(k) at the pilots from the PRBS-9 of the reference sequence
   function automatic logic [2*PILOTS-1:0] pilot_signs();
@@ -129,26 +131,28 @@ module pilot_estimate
   // Remove the pilot value and measure the phase
   // --------------------------------------------------------------------------
   logic [3:0]         arrive_idx;
-  logic signed [17:0] derot_x, derot_y;
+  logic signed [17:0] rotated_x, rotated_y;
   logic               phase_valid;
   logic [15:0]        phase_value;
   logic [5:0]         phase_addr;
 
   assign arrive_idx = request_info[1][3:0];
 
-  always_comb begin
-    derot_x = (NEG_RE[arrive_idx] ? -18'(pilot_re) : 18'(pilot_re))
-            + (NEG_IM[arrive_idx] ? -18'(pilot_im) : 18'(pilot_im));
-    derot_y = (NEG_RE[arrive_idx] ? -18'(pilot_im) : 18'(pilot_im))
-            - (NEG_IM[arrive_idx] ? -18'(pilot_re) : 18'(pilot_re));
-  end
+  // X conj(R) = sign(R_re) (X_re + s X_im + j (X_im - s X_re)) with s = R_re R_im.
+  // The sign of R_re enters the CORDIC as half a turn.
+  logic same_sign;
+
+  assign same_sign = NEG_RE[arrive_idx] == NEG_IM[arrive_idx];
+  assign rotated_x = 18'(pilot_re) + (18'(pilot_im) ^ {18{!same_sign}}) + 18'(!same_sign);
+  assign rotated_y = 18'(pilot_im) + (18'(pilot_re) ^ {18{same_sign}}) + 18'(same_sign);
 
   pilot_cordic #(.IN_W(18), .TAG_W(6)) cordic (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (request_valid[1]),
-    .in_x      (derot_x),
-    .in_y      (derot_y),
+    .in_x      (rotated_x),
+    .in_y      (rotated_y),
+    .in_flip   (NEG_RE[arrive_idx]),
     .in_tag    (request_info[1]),
     .out_valid (phase_valid),
     .out_phase (phase_value),
@@ -174,15 +178,15 @@ module pilot_estimate
   logic        pass_sym;
   logic [4:0]  pass_count;
   logic        pass_done;
-  tag_t        cur_tag;
+  tag_t        symbol_tag;
   logic        issue_valid;
   logic [3:0]  issue_idx;
   logic        fifo_full;
   logic        fifo_push;
   logic        decision_update;
-  logic        sel;
+  logic        chosen_table;
 
-  assign cur_tag     = slot_tag[pass_slot][pass_sym];
+  assign symbol_tag     = slot_tag[pass_slot][pass_sym];
   assign issue_valid = (state == P_SUM || state == P_ERROR || state == P_UPDATE) && pass_count < 5'd16;
   assign issue_idx   = pass_count[3:0];
   assign fifo_push   = state == P_DECIDE && pass_count != '0 && !fifo_full;
@@ -206,7 +210,7 @@ module pilot_estimate
           end
         end
         P_SUM:
-          if (pass_count == 5'(PASS_LEN - 1)) begin
+          if (pass_count == 5'(SUM_LEN - 1)) begin
             state      <= P_FIT;
             pass_count <= '0;
           end
@@ -216,7 +220,7 @@ module pilot_estimate
             pass_count <= '0;
           end
         P_ERROR:
-          if (pass_count == 5'(PASS_LEN - 1)) begin
+          if (pass_count == 5'(ERROR_LEN - 1)) begin
             state      <= P_DECIDE;
             pass_count <= '0;
           end
@@ -237,7 +241,7 @@ module pilot_estimate
           end
         end
         P_UPDATE:
-          if (pass_count == 5'(PASS_LEN - 1)) begin
+          if (pass_count == 5'(UPDATE_LEN - 1)) begin
             pass_count <= '0;
             if (!pass_sym) begin
               state    <= P_SUM;
@@ -280,8 +284,8 @@ module pilot_estimate
   logic [5:0]                 window_low;
   logic [5:0]                 predict_step;
   logic [5:0]                 predict_next;
-  logic [6:1]                 stage_valid;
-  logic [3:0]                 stage_idx [6:1];
+  logic [9:1]                 stage_valid;
+  logic [3:0]                 stage_idx [9:1];
 
   logic [15:0]                s1_phase;
   logic [15:0]                s1_ref;
@@ -291,14 +295,14 @@ module pilot_estimate
   logic [15:0]                s3_previous [2];
   logic signed [UNWRAP_W-1:0] s3_unwrap [2];
 
-  assign window_low   = cur_tag.window[5:0];
+  assign window_low   = symbol_tag.window[5:0];
   assign predict_next = issue_idx == '0 ? window_low : predict_step;
 
   always_ff @(posedge clk) begin
     if (rst) stage_valid <= '0;
-    else     stage_valid <= {stage_valid[5:1], issue_valid};
+    else     stage_valid <= {stage_valid[8:1], issue_valid};
     stage_idx[1] <= issue_idx;
-    for (int s = 2; s <= 6; s++)
+    for (int s = 2; s <= 9; s++)
       stage_idx[s] <= stage_idx[s-1];
   end
 
@@ -350,29 +354,29 @@ module pilot_estimate
   // --------------------------------------------------------------------------
   // Line fit
   // --------------------------------------------------------------------------
-  // The slope is (17 sum0 - 2 sum1) / 85 per tone, and 1/85 = 3 (2^16 + 2^8 + 1) / 2^24
-  // to within 7e-8, so no multiplier is used.
-  logic signed [FIT_W-1:0]    weighted [2];
-  logic signed [FIT_W-1:0]    tripled [2];
-  logic signed [PROD_W-1:0]   partial [2];
-  logic signed [FSLOPE_W-1:0] fit_slope [2];
-  logic [THETA_W-1:0]         fit_theta [2];
-  logic signed [LINE_W-1:0]   line_start [2];
-  logic signed [LINE_W-1:0]   line_step [2];
+  // The slope is (17 sum0 - 2 sum1) / 85 per tone. 1/85 is taken as
+  // 3 (2^16 + 2^8 + 1) / 2^24, within 7e-8, so no multiplier is used.
+  logic signed [FIT_W-1:0]       weighted [2];
+  logic signed [FIT_W-1:0]       tripled [2];
+  logic signed [PRODUCT_W-1:0]   partial [2];
+  logic signed [SLOPE_FIT_W-1:0] fit_slope [2];
+  logic [THETA_W-1:0]            fit_theta [2];
+  logic signed [LINE_W-1:0]      line_start [2];
+  logic signed [LINE_W-1:0]      line_step [2];
 
   always_ff @(posedge clk) begin
     if (state == P_FIT) begin
       for (int h = 0; h < 2; h++) begin
-        logic signed [PROD_W-1:0] product;
-        weighted[h]  <= (FIT_W'(sum0[h]) <<< 4) + FIT_W'(sum0[h]) - (FIT_W'(sum1[h]) <<< 1);
-        tripled[h]   <= weighted[h] + (weighted[h] <<< 1);
-        partial[h]   <= (PROD_W'(tripled[h]) <<< 16) + (PROD_W'(tripled[h]) <<< 8);
-        product       = partial[h] + PROD_W'(tripled[h]) + (PROD_W'(1) <<< 23);
-        fit_slope[h] <= FSLOPE_W'(product >>> 24);
-        fit_theta[h] <= THETA_W'((sum0[h] + SUM0_W'(8)) >>> 4) - THETA_W'(fit_slope[h]);
+        logic signed [PRODUCT_W-1:0] product;
+        weighted[h]   <= (FIT_W'(sum0[h]) <<< 4) + FIT_W'(sum0[h]) - (FIT_W'(sum1[h]) <<< 1);
+        tripled[h]    <= weighted[h] + (weighted[h] <<< 1);
+        partial[h]    <= (PRODUCT_W'(tripled[h]) <<< 16) + (PRODUCT_W'(tripled[h]) <<< 8);
+        product        = partial[h] + PRODUCT_W'(tripled[h]) + (PRODUCT_W'(1) <<< 23);
+        fit_slope[h]  <= SLOPE_FIT_W'(product >>> 24);
+        fit_theta[h]  <= THETA_W'((sum0[h] + SUM0_W'(8)) >>> 4) - THETA_W'(fit_slope[h]);
         line_start[h] <= (LINE_W'(sum0[h]) <<< 4) - (LINE_W'(fit_slope[h]) <<< 8)
                          + (LINE_W'(fit_slope[h]) <<< 4);
-        line_step[h] <= LINE_W'(fit_slope[h]) <<< 5;
+        line_step[h]  <= LINE_W'(fit_slope[h]) <<< 5;
       end
     end
   end
@@ -382,43 +386,50 @@ module pilot_estimate
   // --------------------------------------------------------------------------
   logic signed [LINE_W-1:0]   line [2];
   logic signed [LINE_W-1:0]   fit_error [2];
+  logic signed [13:0]         coarse [2];
   logic [7:0]                 magnitude [2];
+  logic [15:0]                square_quarter [2][4];
+  logic [15:0]                square_half [2][2];
   logic [15:0]                square [2];
   logic [RSS_W-1:0]           rss [2];
   logic [15:0]                ref_step;
 
-  // Shift-and-add square, kept out of the multiplier blocks
-  function automatic logic [15:0] square8(logic [7:0] value);
-    logic [15:0] total;
-    total = '0;
-    for (int b = 0; b < 8; b++)
-      if (value[b])
-        total = total + (16'(value) << b);
-    return total;
+  // Two rows of an 8-bit square. The rows are added as a tree over three
+  // stages to keep the square out of the multiplier blocks and off the
+  // critical path.
+  function automatic logic [15:0] square_rows(logic [7:0] value, int row);
+    logic [15:0] low, high;
+    low  = value[row]     ? 16'(value) << row       : '0;
+    high = value[row + 1] ? 16'(value) << (row + 1) : '0;
+    return low + high;
   endfunction
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
       logic signed [LINE_W-1:0] line_now;
-      logic signed [LINE_W-1:0] coarse;
       line_now = stage_idx[3] == '0 ? line_start[h] : line[h];
       if (state != P_SUM && stage_valid[3]) begin
         fit_error[h] <= (LINE_W'(s3_unwrap[h]) <<< 8) - line_now;
         line[h]      <= line_now + line_step[h];
       end
 
-      coarse = (fit_error[h] + (LINE_W'(1) <<< 15)) >>> 16;
-      if (coarse > 255 || coarse < -255)
+      coarse[h] <= 14'((fit_error[h] + (LINE_W'(1) <<< 15)) >>> 16);
+
+      if (coarse[h] > 14'sd255 || coarse[h] < -14'sd255)
         magnitude[h] <= 8'd255;
-      else if (coarse < 0)
-        magnitude[h] <= 8'(-coarse);
+      else if (coarse[h] < 0)
+        magnitude[h] <= 8'(-coarse[h]);
       else
-        magnitude[h] <= 8'(coarse);
+        magnitude[h] <= 8'(coarse[h]);
 
-      square[h] <= square8(magnitude[h]);
+      for (int q = 0; q < 4; q++)
+        square_quarter[h][q] <= square_rows(magnitude[h], 2 * q);
+      square_half[h][0] <= square_quarter[h][0] + square_quarter[h][1];
+      square_half[h][1] <= square_quarter[h][2] + square_quarter[h][3];
+      square[h]         <= square_half[h][0] + square_half[h][1];
 
-      if (state == P_ERROR && stage_valid[6])
-        rss[h] <= (stage_idx[6] == '0 ? '0 : rss[h]) + RSS_W'(square[h]);
+      if (state == P_ERROR && stage_valid[9])
+        rss[h] <= (stage_idx[9] == '0 ? '0 : rss[h]) + RSS_W'(square[h]);
     end
   end
 
@@ -426,7 +437,7 @@ module pilot_estimate
   // Table decision
   // --------------------------------------------------------------------------
   logic [RSS_W-1:0]       rss_chosen;
-  logic [RSS_W-1:0]       rss_other;
+  logic [RSS_W-1:0]       rss_gap;
   logic [23:0]            slope_total;
   logic [THETA_W-1:0]     theta_chosen;
   phase_est_t             decision;
@@ -434,12 +445,12 @@ module pilot_estimate
 
   always_ff @(posedge clk) begin
     if (state == P_DECIDE && pass_count == '0) begin
-      sel          <= rss[1] < rss[0];
+      chosen_table <= rss[1] < rss[0];
       rss_chosen   <= rss[1] < rss[0] ? rss[1] : rss[0];
-      rss_other    <= rss[1] < rss[0] ? rss[0] : rss[1];
+      rss_gap      <= rss[1] < rss[0] ? rss[0] - rss[1] : rss[1] - rss[0];
       theta_chosen <= rss[1] < rss[0] ? fit_theta[1] : fit_theta[0];
       slope_total  <= 24'(rss[1] < rss[0] ? fit_slope[1] : fit_slope[0])
-                      + {cur_tag.window, 14'b0};
+                      + {symbol_tag.window, 14'b0};
     end
   end
 
@@ -447,23 +458,23 @@ module pilot_estimate
 
   always_comb begin
     decision.theta0    = theta_chosen;
-    decision.table_sel = sel;
+    decision.table_sel = chosen_table;
     if (in_range)
       decision.slope = SLOPE_W'(slope_total);
     else if (slope_total[23])
       decision.slope = {1'b1, {(SLOPE_W-1){1'b0}}};
     else
       decision.slope = {1'b0, {(SLOPE_W-1){1'b1}}};
-    decision.fit_ok = rss_chosen <= FIT_MAX && rss_other - rss_chosen >= GAP_MIN && in_range;
+    decision.fit_ok = rss_chosen <= FIT_MAX && rss_gap >= GAP_MIN && in_range;
   end
 
-  assign decision_update = decision.fit_ok && cur_tag.lock;
+  assign decision_update = decision.fit_ok && symbol_tag.lock;
 
   // --------------------------------------------------------------------------
   // Reference update
   // --------------------------------------------------------------------------
   always_ff @(posedge clk)
-    ref_step <= 16'((fit_error[sel] + LINE_W'(128)) >>> 8);
+    ref_step <= 16'((fit_error[chosen_table] + LINE_W'(128)) >>> 8);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -507,7 +518,7 @@ module pilot_estimate
   always_ff @(posedge clk) begin
     if (fifo_push) begin
       fifo_est[write_ptr] <= decision;
-      fifo_tag[write_ptr] <= cur_tag;
+      fifo_tag[write_ptr] <= symbol_tag;
     end
   end
 

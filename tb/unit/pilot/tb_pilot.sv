@@ -231,6 +231,19 @@ module tb_pilot;
     end
   end
 
+  int first_read = -1;
+  int first_pushes = 0;
+
+  always @(posedge clk) begin
+    if (pilot_rd_en && first_read < 0)
+      first_read <= cycle;
+    if (dut.fifo_push && first_pushes < 2) begin
+      $display("first pair: estimate %0d pushed %0d cycles after the first read", first_pushes,
+               cycle - first_read);
+      first_pushes <= first_pushes + 1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------

@@ -15,6 +15,7 @@ from dmt import demap, framer
 from dmt.params import COLUMNS, Tag, data_tones, is_pilot
 
 DATA_TONES = data_tones()
+LATENCY_BOUND = 1300
 
 
 # --------------------------------------------------------------------------
@@ -107,6 +108,7 @@ CASES = {
     "clock_slow": dict(load=random_load, count=24, scenario="clock_slow"),
     "clock_near": dict(load=random_load, count=24, scenario="clock_near"),
     "quiet":      dict(load=random_load, count=10, scenario="plain", quiet_at=5),
+    "lock_sweep": dict(load=full_load, count=40, scenario="lock_sweep"),
     "tone_reset": dict(load=full_load, count=14, scenario="tone_reset"),
     "link_reset": dict(load=random_load, count=24, scenario="link_reset"),
 }
@@ -129,17 +131,18 @@ def build_case(name, seed):
 # Checks
 # --------------------------------------------------------------------------
 def read_capture(path):
-    """Link words as segments of (codes, words), split at each link reset."""
-    segments = [([], [])]
+    """Link words as segments of (codes, words, times), split at link resets."""
+    segments = [([], [], [])]
     for line in Path(path).read_text().split("\n"):
         fields = line.split()
         if not fields:
             continue
         if len(fields) == 2 and fields[1] == "R":
-            segments.append(([], []))
+            segments.append(([], [], []))
         elif len(fields) == 3:
             segments[-1][0].append(int(fields[1], 16))
             segments[-1][1].append(int(fields[2], 16))
+            segments[-1][2].append(int(fields[0]))
         else:
             raise ValueError(f"{path}: unparsed line {line!r}")
     return segments
@@ -163,7 +166,7 @@ def check_case(name, spec, symbols, capture, events):
         return [f"{len(segments)} link segments"], {}
     frames = []
     offset = 0
-    for index, (codes, words) in enumerate(segments):
+    for index, (codes, words, times) in enumerate(segments):
         try:
             found = framer.parse_link(codes, words)
         except ValueError as error:
@@ -172,6 +175,7 @@ def check_case(name, spec, symbols, capture, events):
         if index < len(segments) - 1 and found and found[-1]["errors"] == ["frame cut at end"]:
             found.pop()
         for frame in found:
+            frame["end_time"] = times[frame["start"] + len(frame["items"]) - 1]
             frame["start"] += offset
             frame["segment"] = index
         offset += len(codes) + 100000
@@ -240,6 +244,11 @@ def check_case(name, spec, symbols, capture, events):
             errors += check_quiet(frames, empty_later)
         elif empty_later:
             errors.append(f"{len(empty_later)} empty frames in steady traffic")
+    elif scenario == "lock_sweep":
+        if len(truncated) < 8:
+            errors.append(f"only {len(truncated)} truncated frames in the sweep")
+        if len(marks) < 16:
+            errors.append(f"only {len(marks)} falls timed at the pins")
     elif scenario == "lock_frame":
         if len(truncated) != 1:
             errors.append(f"{len(truncated)} truncated frames, expected 1")
@@ -276,7 +285,14 @@ def check_case(name, spec, symbols, capture, events):
         if not marks:
             errors.append("no invalid mark was timed at the pins")
 
+    # pass end to the last word of its frame at the pins
+    pass_end = {e[2][0]: e[0] for e in events if e[1] == "pass_end"}
+    latency = [f["end_time"] - pass_end[numbers.index(f["number"])] for f in data]
+    if max(latency) > LATENCY_BOUND:
+        errors.append(f"frame left the pins {max(latency)} ns after dec_end")
+
     figures = {
+        "latency": max(latency),
         "frames": len(frames), "data": len(data), "empty": len(empty),
         "truncated": len(truncated), "lost": sorted(lost),
         "marks": [e[2][0] for e in marks],

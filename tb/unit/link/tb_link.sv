@@ -123,7 +123,6 @@ module tb_link;
   time    mark_from;
   integer mark_bound_ns = 0;
   string  mark_what;
-  time    last_invalid = 0;
 
   always @(posedge link_rst) begin
     if (rx_phase >= 0) $fdisplay(capture, "%0d R", $time / 1000);
@@ -140,8 +139,9 @@ module tb_link;
           for (int j = 0; j < 8; j++) rx_word[4*j +: 4] = rx_data[j];
           $fdisplay(capture, "%0d %h %h", $time / 1000, rx_frame, rx_word);
           rx_words++;
-          if (rx_frame == CODE_STATUS && !rx_word[23]) begin
-            last_invalid = $time;
+          // Only a status word that shows a live flag low is a mark of the
+          // fall, since tag lock or table readiness can clear valid too.
+          if (rx_frame == CODE_STATUS && !(rx_word[21] && rx_word[20])) begin
             if (mark_wait) begin
               mark_wait = 1'b0;
               note($sformatf("mark_%s %0d", mark_what, ($time - mark_from) / 1000));
@@ -170,7 +170,7 @@ module tb_link;
     logic live;
     live = dut.sym_lock_live && dut.adc_clock_good;
     if (live_seen && !live && !mark_wait && !link_rst)
-      expect_mark("flag", 120);
+      expect_mark("flag", 90);
     live_seen <= live || link_rst;
   end
 
@@ -206,6 +206,7 @@ module tb_link;
     if (dec_end) begin
       pass_end  = $time;
       pass_open = 1'b1;
+      note($sformatf("pass_end %0d", passes));
     end
     if (dut.desc_write && pass_open) begin
       pass_open = 1'b0;
@@ -350,6 +351,19 @@ module tb_link;
           "clock_near": begin
             wait (passes >= 6);
             clock_loss(5150, 8000);
+          end
+          "lock_sweep": begin
+            // Falls stepped across a full-load frame, in steps of one cycle
+            // around its status word, where a fall just after a valid status
+            // is the slowest case to mark.
+            for (int step = 0; step < 16; step++) begin
+              wait (passes >= 3 + step);
+              @(posedge link_clk iff dut.frame_out.start_data);
+              repeat (step < 8 ? 12 * step : 80 + step) @(posedge link_clk);
+              note($sformatf("lock_drop %0d", step));
+              sym_lock = 1'b0;
+              #400000 sym_lock = 1'b1;
+            end
           end
           "tone_reset": begin
             wait (passes >= 6);

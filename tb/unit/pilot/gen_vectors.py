@@ -93,7 +93,8 @@ def build(seed):
             tag = sc.tag(window, 1, second)
             symbols.append((tag, *pilots(rng, table, window + drift, 0.3 + 0.001 * pair, snr_db=snr,
                                           channel=channel, gain=rng.uniform(1.0, 6.0))))
-        sc.add(symbols, gap=int(rng.integers(0, 60)), ready=[100, 50, 10][pair % 3])
+        ready = 0 if pair in (12, 45) else [100, 50, 10][pair % 3]
+        sc.add(symbols, gap=int(rng.integers(0, 60)), ready=ready)
 
     # lock off, references held
     for _ in range(10):

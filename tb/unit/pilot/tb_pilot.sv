@@ -11,6 +11,7 @@ module tb_pilot;
   localparam int FLAG_RATE    = 2;
   localparam int PAIR_BUDGET  = 150;
   localparam int STALE_CYCLES = 2;
+  localparam int STALL_CYCLES = 700;
   localparam int TIMEOUT      = 400000;
 
   logic clk = 1'b0;
@@ -187,10 +188,24 @@ module tb_pilot;
     lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
   end
 
+  // A ready figure of 0 holds est_ready low for STALL_CYCLES once the pair is
+  // presented, long enough to fill the FIFO and both slots.
+  int stall_left = 0;
+  int stall_pair = -1;
+
+  always @(posedge clk) begin
+    if (current < pair_count && pair_ready_pct[current] == 0 && stall_pair != current) begin
+      stall_pair <= current;
+      stall_left <= STALL_CYCLES;
+    end else if (stall_left > 0) begin
+      stall_left <= stall_left - 1;
+    end
+  end
+
   always_comb begin
     int pct;
     pct = current < pair_count ? pair_ready_pct[current] : 100;
-    est_ready = !rst && (int'(lfsr[6:0]) % 100) < pct;
+    est_ready = !rst && stall_left == 0 && (pct == 0 || (int'(lfsr[6:0]) % 100) < pct);
   end
 
   always @(posedge clk) begin

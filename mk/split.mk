@@ -4,7 +4,8 @@
 
 SPLIT_BUILD := $(BUILD)/split
 SPLIT_RTL   := rtl/common/dmt_pkg.sv rtl/common/cdc_bit.sv rtl/common/cdc_gray.sv \
-               rtl/common/reset_sync.sv rtl/split/split_ram.sv rtl/split/split_buffers.sv
+               rtl/common/reset_sync.sv rtl/split/split_ram.sv rtl/split/split_reset.sv \
+               rtl/split/split_buffers.sv
 SPLIT_TB    := tb/unit/split/split_tb.sv
 
 .PHONY: test-split lint-split ooc-split

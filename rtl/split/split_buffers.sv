@@ -6,7 +6,7 @@ module split_buffers
   import dmt_pkg::*;
 (
   input  logic                         sample_clk,
-  // Each reset also clears the far side of the buffer through an
+  // Each reset also reaches the far side of the buffer through an
   // asynchronous assertion.
   /* verilator lint_off SYNCASYNCNET */
   input  logic                         sample_rst,
@@ -71,28 +71,38 @@ module split_buffers
   // ==========================================================================
   // Buffer reset
   // ==========================================================================
-  // A reset of either domain clears the buffer logic of both. The far reset
-  // is asserted at once and released on the local clock, so a Gray register
-  // that the far side clears is already held in reset at this side.
-  logic tone_rst_seen;
-  logic sample_rst_seen;
   logic buffer_rst_s;
   logic buffer_rst_t;
+  logic count_rst_s;
+  logic count_rst_t;
+  logic busy_s;
+  logic busy_t;
+  logic epoch_s;
+  logic epoch_t;
 
-  reset_sync tone_to_sample (
-    .clk  (sample_clk),
-    .arst (tone_rst),
-    .rst  (tone_rst_seen)
+  split_reset sample_side (
+    .clk       (sample_clk),
+    .own_rst   (sample_rst),
+    .far_rst   (tone_rst),
+    .far_busy  (busy_t),
+    .far_epoch (epoch_t),
+    .busy      (busy_s),
+    .epoch     (epoch_s),
+    .logic_rst (buffer_rst_s),
+    .count_rst (count_rst_s)
   );
 
-  reset_sync sample_to_tone (
-    .clk  (tone_clk),
-    .arst (sample_rst),
-    .rst  (sample_rst_seen)
+  split_reset tone_side (
+    .clk       (tone_clk),
+    .own_rst   (tone_rst),
+    .far_rst   (sample_rst),
+    .far_busy  (busy_s),
+    .far_epoch (epoch_s),
+    .busy      (busy_t),
+    .epoch     (epoch_t),
+    .logic_rst (buffer_rst_t),
+    .count_rst (count_rst_t)
   );
-
-  assign buffer_rst_s = sample_rst | tone_rst_seen;
-  assign buffer_rst_t = tone_rst | sample_rst_seen;
 
   // ==========================================================================
   // Frame capture
@@ -168,7 +178,7 @@ module split_buffers
   assign split_drop  = frame_done && !room && !buffer_rst_s;
 
   always_ff @(posedge sample_clk) begin
-    if (buffer_rst_s) begin
+    if (count_rst_s) begin
       alloc_count <= '0;
       alloc_slot  <= '0;
     end else if (split_start) begin
@@ -431,15 +441,16 @@ module split_buffers
   // Written counts
   // ==========================================================================
   // Each count steps on the clock edge that writes the last word of its part,
-  // and its Gray register one edge later.
+  // and its Gray register one edge later. A count holds while its side waits
+  // in reset and is cleared only in the CLEAR state of the handshake.
   logic [COUNT_W-1:0] tone_written;
   logic [COUNT_W-1:0] pilot_written;
 
   always_ff @(posedge sample_clk) begin
-    if (buffer_rst_s) begin
+    if (count_rst_s) begin
       tone_written  <= '0;
       pilot_written <= '0;
-    end else begin
+    end else if (!buffer_rst_s) begin
       if (tone_done)  tone_written  <= tone_written + 1'b1;
       if (pilot_done) pilot_written <= pilot_written + 1'b1;
     end
@@ -455,7 +466,7 @@ module split_buffers
 
   cdc_gray #(.WIDTH(COUNT_W)) tone_written_cross (
     .src_clk   (sample_clk),
-    .src_rst   (buffer_rst_s),
+    .src_rst   (count_rst_s),
     .src_count (tone_written),
     .dst_clk   (tone_clk),
     .dst_rst   (buffer_rst_t),
@@ -464,7 +475,7 @@ module split_buffers
 
   cdc_gray #(.WIDTH(COUNT_W)) pilot_written_cross (
     .src_clk   (sample_clk),
-    .src_rst   (buffer_rst_s),
+    .src_rst   (count_rst_s),
     .src_count (pilot_written),
     .dst_clk   (tone_clk),
     .dst_rst   (buffer_rst_t),
@@ -473,7 +484,7 @@ module split_buffers
 
   cdc_gray #(.WIDTH(COUNT_W)) data_freed_cross (
     .src_clk   (tone_clk),
-    .src_rst   (buffer_rst_t),
+    .src_rst   (count_rst_t),
     .src_count (data_count),
     .dst_clk   (sample_clk),
     .dst_rst   (buffer_rst_s),
@@ -482,7 +493,7 @@ module split_buffers
 
   cdc_gray #(.WIDTH(COUNT_W)) pilot_freed_cross (
     .src_clk   (tone_clk),
-    .src_rst   (buffer_rst_t),
+    .src_rst   (count_rst_t),
     .src_count (pilot_count),
     .dst_clk   (sample_clk),
     .dst_rst   (buffer_rst_s),
@@ -533,10 +544,12 @@ module split_buffers
 
   // data side handshake
   always_ff @(posedge tone_clk) begin
-    if (buffer_rst_t) begin
-      pair_ready <= 1'b0;
+    if (count_rst_t) begin
       data_count <= '0;
       data_slot  <= '0;
+    end
+    if (buffer_rst_t) begin
+      pair_ready <= 1'b0;
     end else if (pair_ready) begin
       if (pair_free) begin
         pair_ready <= 1'b0;
@@ -582,10 +595,12 @@ module split_buffers
 
   // pilot side handshake
   always_ff @(posedge tone_clk) begin
-    if (buffer_rst_t) begin
-      pilot_ready  <= 1'b0;
+    if (count_rst_t) begin
       pilot_count  <= '0;
       pilot_slot_t <= '0;
+    end
+    if (buffer_rst_t) begin
+      pilot_ready <= 1'b0;
     end else if (pilot_ready) begin
       if (pilot_free) begin
         pilot_ready  <= 1'b0;

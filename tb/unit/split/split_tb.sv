@@ -99,8 +99,11 @@ module split_tb;
   real  sample_step = 0.031;
   real  tone_step   = -0.017;
 
+  bit sample_stop = 0;
+
   initial begin
     forever begin
+      if (sample_stop) wait (!sample_stop);
       #(5.0 * (1.0 - sample_ppm * 1.0e-6)) sample_clk = 1'b1;
       #(5.0 * (1.0 - sample_ppm * 1.0e-6)) sample_clk = 1'b0;
       if (drift) begin
@@ -240,8 +243,8 @@ module split_tb;
     end
 
     // a frame in the first cycle after a far reset lets go of this side
-    if (start_on_buffer_release && word < 0 && !tone_rst && dut.tone_rst_seen
-        && !dut.tone_to_sample.chain[1]) begin
+    if (start_on_buffer_release && word < 0 && dut.sample_side.state == 2'b10
+        && !dut.sample_side.request && dut.sample_side.far_cleared) begin
       start_on_buffer_release = 0;
       begin_frame();
       released_frame = frame_now;
@@ -274,7 +277,7 @@ module split_tb;
       violation("frame buffer half overwritten while it is split");
     if (dut.frame_done && dut.split_active)
       violation("frame complete before the previous split ended");
-    if (dut.data_held > 3 || dut.pilot_held > 3)
+    if (!dut.buffer_rst_s && (dut.data_held > 3 || dut.pilot_held > 3))
       violation("more than three pairs held");
     for (int lane = 0; lane < LANES; lane++)
       if (dut.bank_we[lane] && dut.pair_ready && dut.bank_addr[lane][8:7] == dut.data_slot)
@@ -284,8 +287,11 @@ module split_tb;
   end
 
   logic rst_t_before = 1'b1;
+  bit   watch_ready  = 0;
+  bit   ready_seen   = 0;
 
   always @(posedge tone_clk) begin
+    if (watch_ready && (pair_ready || pilot_ready)) ready_seen = 1;
     if (rst_t_before && (pair_ready || pilot_ready))
       violation("ready asserted in the cycle after a buffer reset");
     rst_t_before <= dut.buffer_rst_t;
@@ -315,6 +321,8 @@ module split_tb;
   int       tone_reset_left = 0;
   bit       probe_on_release = 0;
   bit       pilot_probe_on_release = 0;
+  bit       probe_on_tone_end = 0;
+  bit       pilot_probe_on_tone_end = 0;
   int       probes = 0;
   int       pilot_probes = 0;
   int       aborts = 0;
@@ -338,11 +346,10 @@ module split_tb;
     return tone_rst || tone_reset_left > 1;
   endfunction
 
-  // True on the edge that ends a buffer reset, so that an access driven now
-  // falls in the first cycle after it.
+  // True on the edge that ends the reset of the buffer's tone side, so that
+  // an access driven now falls in the first cycle after it.
   function automatic bit release_now();
-    return tone_reset_left == 1
-           || dut.sample_rst_seen && !dut.sample_to_tone.chain[1] && !tone_rst;
+    return dut.tone_side.state == 2'b10 && !dut.tone_side.request && dut.tone_side.far_cleared;
   endfunction
 
   task automatic start_pair(int frame);
@@ -376,8 +383,9 @@ module split_tb;
     lane_pipe[0].valid = 0;
 
     // accesses in the first cycle after the buffer leaves reset
-    if (probe_on_release && release_now()) begin
-      probe_on_release = 0;
+    if (probe_on_release && release_now() || probe_on_tone_end && tone_reset_left == 1) begin
+      if (tone_reset_left == 1) probe_on_tone_end = 0;
+      else                      probe_on_release  = 0;
       probes++;
       lane_state = IDLE;
       rd_en     <= 1'b1;
@@ -477,8 +485,9 @@ module split_tb;
     pilot_pipe[1] = pilot_pipe[0];
     pilot_pipe[0].valid = 0;
 
-    if (pilot_probe_on_release && release_now()) begin
-      pilot_probe_on_release = 0;
+    if (pilot_probe_on_release && release_now() || pilot_probe_on_tone_end && tone_reset_left == 1) begin
+      if (tone_reset_left == 1) pilot_probe_on_tone_end = 0;
+      else                      pilot_probe_on_release  = 0;
       pilot_probes++;
       pilot_state = IDLE;
       pilot_rd_en <= 1'b1;
@@ -544,6 +553,10 @@ module split_tb;
   // ==========================================================================
   task automatic wait_sample(int cycles);
     repeat (cycles) @(posedge sample_clk);
+  endtask
+
+  task automatic wait_tone(int cycles);
+    repeat (cycles) @(posedge tone_clk);
   endtask
 
   // Waits until every queued frame is sent and every surviving pair has
@@ -631,9 +644,11 @@ module split_tb;
     released_frame = -1;
     probe_on_release = 1;
     pilot_probe_on_release = 1;
+    probe_on_tone_end = 1;
+    pilot_probe_on_tone_end = 1;
     start_on_buffer_release = 1;
     tone_reset_request = 17;
-    wait (probes == 2 && pilot_probes == 2 && released_frame >= 0);
+    wait (probes == 3 && pilot_probes == 3 && released_frame >= 0);
     pause = 0;
     @(posedge tone_clk);
     @(posedge tone_clk);
@@ -644,6 +659,22 @@ module split_tb;
     check(released_frame >= 0 && presented[released_frame],
           $sformatf("tone reset: frame %0d started as the sample side leaves reset is delivered",
                     released_frame));
+
+    // tone reset while the sample clock is stopped
+    queue_frames(10, 8);
+    wait (frames_started >= oldest_open + 4 && lane_state == PASS);
+    sample_stop = 1;
+    wait_tone(5);
+    tone_reset_request = 3;
+    wait_tone(10);
+    watch_ready = 1;
+    wait_tone(300);
+    check(dut.buffer_rst_t && !pair_ready && !pilot_ready && !ready_seen,
+          "tone reset with the sample clock stopped: the tone side waits in reset, no pair shown");
+    watch_ready = 0;
+    sample_stop = 0;
+    drain("stopped clock");
+    check(presented[frames_started - 1], "stopped clock: traffic resumes when the clock returns");
 
     // lanes stall, the buffer fills and pairs are dropped
     check(pair_drops == 0 && !overflow, "no drop before the stall");

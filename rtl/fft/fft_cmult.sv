@@ -22,30 +22,32 @@ module fft_cmult #(
 
   localparam int PROD_W = IN_W + 18;
 
-  logic signed [IN_W-1:0]   data_re [2];
-  logic signed [IN_W-1:0]   data_im [2];
+  logic signed [IN_W-1:0]   data_re [3];
+  logic signed [IN_W-1:0]   data_im [3];
   logic signed [17:0]       coef_re, coef_im;
   logic signed [PROD_W-1:0] prod_rr, prod_ii, prod_ri, prod_ir;
   logic signed [PROD_W:0]   sum_re, sum_im;
 
-  // The twiddle arrives one cycle after the data from the ROM register, and
-  // both are registered once more so that the multiplier inputs come
-  // straight from flip-flops.
+  // The twiddle arrives two cycles after the data from the ROM registers,
+  // and both are registered once more so that the multiplier inputs come
+  // straight from flip-flops next to the multiplier.
   always_ff @(posedge clk) begin
     data_re[0] <= in_re;
     data_im[0] <= in_im;
-    data_re[1] <= data_re[0];
-    data_im[1] <= data_im[0];
-    coef_re    <= tw_re;
-    coef_im    <= tw_im;
+    for (int i = 1; i < 3; i++) begin
+      data_re[i] <= data_re[i-1];
+      data_im[i] <= data_im[i-1];
+    end
+    coef_re <= tw_re;
+    coef_im <= tw_im;
   end
 
   // products
   always_ff @(posedge clk) begin
-    prod_rr <= data_re[1] * coef_re;
-    prod_ii <= data_im[1] * coef_im;
-    prod_ri <= data_re[1] * coef_im;
-    prod_ir <= data_im[1] * coef_re;
+    prod_rr <= data_re[2] * coef_re;
+    prod_ii <= data_im[2] * coef_im;
+    prod_ri <= data_re[2] * coef_im;
+    prod_ir <= data_im[2] * coef_re;
   end
 
   // sums

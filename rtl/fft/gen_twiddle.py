@@ -25,9 +25,9 @@ def table_block(number, tw_re, tw_im, comment):
              "    always_ff @(posedge clk) begin",
              "      case (addr)"]
     for index, (re, im) in enumerate(zip(tw_re, tw_im)):
-        lines.append(f"        {bits}'d{index}: begin tw_re <= {literal(int(re))}; "
-                     f"tw_im <= {literal(int(im))}; end")
-    lines += ["        default: begin tw_re <= 'x; tw_im <= 'x; end",
+        lines.append(f"        {bits}'d{index}: begin rom_re <= {literal(int(re))}; "
+                     f"rom_im <= {literal(int(im))}; end")
+    lines += ["        default: begin rom_re <= 'x; rom_im <= 'x; end",
               "      endcase",
               "    end",
               "  end"]
@@ -49,6 +49,15 @@ def render():
         "  output logic signed [17:0] tw_re,",
         "  output logic signed [17:0] tw_im",
         ");",
+        "",
+        "  logic signed [17:0] rom_re, rom_im;",
+        "",
+        "  // The ROM output is registered once more next to the ROM, because it",
+        "  // fans out to multipliers in all four pipelines.",
+        "  always_ff @(posedge clk) begin",
+        "    tw_re <= rom_re;",
+        "    tw_im <= rom_im;",
+        "  end",
         "",
     ]
     names = ["W_256 after stage pair 1", "W_256 after stage pair 2",

@@ -98,6 +98,15 @@ SCHEDULE = [
 ]
 
 
+KINDS = ["dmt", "dmt-clipped", "uniform", "tone", "saturate", "impulse"]
+
+
+def random_schedule(rng, count):
+    gaps = [0, 0, 1, 8, 8, 8, 13, 40]
+    return [(KINDS[rng.integers(0, len(KINDS))], gaps[rng.integers(0, len(gaps))], None)
+            for _ in range(count)]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("outdir")
@@ -106,10 +115,11 @@ def main():
     out = Path(args.outdir)
     out.mkdir(parents=True, exist_ok=True)
     rng = np.random.default_rng(args.seed)
+    schedule = SCHEDULE + random_schedule(rng, 24)
 
-    vectors = [f"{len(SCHEDULE)}"]
+    vectors = [f"{len(schedule)}"]
     expected = []
-    for index, (kind, gap, reset) in enumerate(SCHEDULE):
+    for index, (kind, gap, reset) in enumerate(schedule):
         a, b = frame(kind, rng)
         tag_a = Tag(number=2 * index, window=int(rng.integers(0, 1024)), epoch=index % 16,
                     slip=int(rng.integers(-1, 2)), second=0, lock=1).pack()
@@ -137,7 +147,7 @@ def main():
 
     (out / "vectors.txt").write_text("\n".join(vectors) + "\n")
     (out / "expected.txt").write_text("\n".join(expected) + "\n")
-    print(f"gen_vectors: {len(SCHEDULE)} frames written to {out}")
+    print(f"gen_vectors: {len(schedule)} frames written to {out}")
 
 
 if __name__ == "__main__":

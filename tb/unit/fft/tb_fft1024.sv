@@ -6,9 +6,9 @@ module tb_fft1024;
 
   import dmt_pkg::*;
 
-  localparam longint LATENCY = 288;
+  localparam longint LATENCY = 292;
   localparam int FRAMES_MAX = 64;
-  localparam int DRAIN      = LATENCY + 300;
+  localparam longint DRAIN  = LATENCY + 300;
 
   // --------------------------------------------------------------------------
   // Clock, reset and unit
@@ -76,8 +76,8 @@ module tb_fft1024;
   // --------------------------------------------------------------------------
   // Slot count
   // --------------------------------------------------------------------------
-  // Inputs and outputs are both sampled at the clock edge that ends their
-  // slot, so start times and output times are counted alike.
+  // The driver changes inputs on the falling edge, and inputs and outputs
+  // are both sampled on the rising edge, so their times count alike.
   longint cycle = 0;
   longint start [FRAMES_MAX];
   longint reset_begin [$];
@@ -107,51 +107,51 @@ module tb_fft1024;
     load(vector_path, expected_path);
     for (int f = 0; f < FRAMES_MAX; f++) start[f] = -1;
 
-    repeat (8) @(posedge clk);
-    rst <= 1'b0;
+    repeat (8) @(negedge clk);
+    rst = 1'b0;
     skip_gap = 1'b0;
 
     for (int f = 0; f < frames; f++) begin
       if (!skip_gap) begin
         repeat (gap[f]) begin
-          @(posedge clk);
-          in_valid <= 1'b0;
-          in_first <= 1'b0;
-          in_re    <= 'x;
-          in_im    <= 'x;
+          @(negedge clk);
+          in_valid = 1'b0;
+          in_first = 1'b0;
+          in_re    = 'x;
+          in_im    = 'x;
         end
       end
-      skip_gap = 1'b0;
 
       for (int m = 0; m < 256; m++) begin
-        @(posedge clk);
+        if (m > 0 || !skip_gap) @(negedge clk);
         if (m == reset_at[f]) begin
-          // reset in mid-frame, the next frame starts in the first slot after it
-          in_valid <= 1'b0;
-          in_first <= 1'b0;
-          rst      <= 1'b1;
-          repeat (reset_len[f] - 1) @(posedge clk);
-          @(posedge clk);
-          rst <= 1'b0;
+          // reset in mid-frame, the next frame starts with the first cycle
+          // out of reset
+          in_valid = 1'b0;
+          in_first = 1'b0;
+          rst      = 1'b1;
+          repeat (reset_len[f]) @(negedge clk);
+          rst      = 1'b0;
           skip_gap = 1'b1;
           break;
         end
+        skip_gap = 1'b0;
         if (m == 0) begin
-          driven    = f;
-          in_tag_a <= tag_a[f];
-          in_tag_b <= tag_b[f];
+          driven   = f;
+          in_tag_a = tag_a[f];
+          in_tag_b = tag_b[f];
         end
-        in_valid <= 1'b1;
-        in_first <= m == 0;
-        in_re    <= samples[256 * f + m][31:0];
-        in_im    <= samples[256 * f + m][63:32];
+        in_valid = 1'b1;
+        in_first = m == 0;
+        in_re    = samples[256 * f + m][31:0];
+        in_im    = samples[256 * f + m][63:32];
       end
     end
 
-    @(posedge clk);
-    in_valid <= 1'b0;
-    in_first <= 1'b0;
-    repeat (DRAIN) @(posedge clk);
+    @(negedge clk);
+    in_valid = 1'b0;
+    in_first = 1'b0;
+    repeat (DRAIN) @(negedge clk);
     driving = 1'b0;
   end
 

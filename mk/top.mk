@@ -48,10 +48,12 @@ check-pins:
 # --------------------------------------------------------------------------
 # Synthesis, packing, place and route, bitstream
 # --------------------------------------------------------------------------
+# The ECP5 cells are read as a library so that their parameters elaborate.
+ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
 $(TOP_BUILD)/dmt_rx_top.json: $(DESIGN)
 	@mkdir -p $(TOP_BUILD)
-	yosys -l $(TOP_BUILD)/synth.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
-	  read_slang $(DESIGN) --top dmt_rx_top; \
+	yosys -l $(TOP_BUILD)/synth.log -p "read_slang -v $(ECP5_CELLS) $(DESIGN) --top dmt_rx_top; \
 	  synth_ecp5 -top dmt_rx_top -json $@; \
 	  tee -o $(TOP_BUILD)/stat.txt stat -top dmt_rx_top" > /dev/null
 

@@ -1,0 +1,500 @@
+.. ==========================================================================
+.. interface.rst  Pins, host protocol and register map
+.. ==========================================================================
+
+==========================================
+torugart-dmt Receive Lane Interface
+==========================================
+
+1 Design
+========
+
+The receive lane is seen from outside through four interfaces. The ADC
+delivers 16 data pairs with its clock (DCO) and frame (FCO) pairs on the
+left banks. The output link sends eight data pairs with a forwarded clock
+pair and a frame pair on the right banks. A quad-SPI slave on the top banks
+gives the host every register and memory window, and a small SPI master on
+the same banks sets up the ADC. A 25 MHz oscillator, a reset input, an
+interrupt output and four status outputs complete the pin list.
+
+The host registers live in the host_clk domain (50 MHz). Memories of the tone
+domain are reached through a posted request queue. Every other domain is
+reached only through synchronized copies of its controls, status and
+counters, so no host access can stall the data path.
+
+2 Pins
+======
+
+Every differential pair is one top-level port placed on its true pin, with
+the complement on the pin given in the table. The LVDS standard is the 2.5 V
+standard of the ECP5 (``IO_TYPE=LVDS``), and true LVDS drivers exist only on
+PIO A of the left and right banks. Table 2.1 lists every top-level port.
+
+============  ====  =====  ====  ========  ======  ==========================
+Port          Pin   Comp.  Bank  Standard  Dir     Use
+============  ====  =====  ====  ========  ======  ==========================
+adc_dco       H3    J3     6     LVDS      input   ADC bit clock, PCLKT6_1
+adc_fco       H2    H1     6     LVDS      input   ADC frame clock
+adc_data[0]   K2    J1     6     LVDS      input   port A bit 0
+adc_data[1]   K3    L3     6     LVDS      input   port A bit 1
+adc_data[2]   L2    M1     6     LVDS      input   port A bit 2
+adc_data[3]   K1    L1     6     LVDS      input   port A bit 3
+adc_data[4]   N1    N2     6     LVDS      input   port A bit 4
+adc_data[5]   N3    M3     6     LVDS      input   port A bit 5
+adc_data[6]   P4    P5     6     LVDS      input   port A bit 6
+adc_data[7]   P6    N4     6     LVDS      input   port A bit 7
+adc_data[8]   R4    T5     6     LVDS      input   port B bit 0
+adc_data[9]   R6    T4     6     LVDS      input   port B bit 1
+adc_data[10]  V4    U5     6     LVDS      input   port B bit 2
+adc_data[11]  U6    U4     6     LVDS      input   port B bit 3
+adc_data[12]  W4    V6     6     LVDS      input   port B bit 4
+adc_data[13]  W5    W6     6     LVDS      input   port B bit 5
+adc_data[14]  T3    U3     6     LVDS      input   port B bit 6
+adc_data[15]  R3    P3     6     LVDS      input   port B bit 7
+link_clk_out  H24   J24    3     LVDS      output  forwarded 200 MHz clock
+link_frame    K25   J26    3     LVDS      output  frame code
+link_data[0]  L25   M26    3     LVDS      output  word bits 3:0
+link_data[1]  N26   N25    3     LVDS      output  word bits 7:4
+link_data[2]  P23   P22    3     LVDS      output  word bits 11:8
+link_data[3]  R23   T22    3     LVDS      output  word bits 15:12
+link_data[4]  V23   U22    3     LVDS      output  word bits 19:16
+link_data[5]  W23   V21    3     LVDS      output  word bits 23:20
+link_data[6]  T24   U24    3     LVDS      output  word bits 27:24
+link_data[7]  P25   P26    3     LVDS      output  word bits 31:28
+qspi_sclk     E13          1     LVCMOS33  input   host SPI clock, PCLKT1_1
+qspi_cs_n     C13          1     LVCMOS33  input   host chip select, pull-up
+qspi_io[0]    B13          1     LVCMOS33  inout   host data, 8 mA fast
+qspi_io[1]    B14          1     LVCMOS33  inout   host data, 8 mA fast
+qspi_io[2]    A14          1     LVCMOS33  inout   host data, 8 mA fast
+qspi_io[3]    A15          1     LVCMOS33  inout   host data, 8 mA fast
+adc_spi_sclk  B4           0     LVCMOS33  output  ADC setup clock
+adc_spi_cs_n  A4           0     LVCMOS33  output  ADC setup chip select
+adc_spi_mosi  D5           0     LVCMOS33  inout   ADC setup data (SDIO)
+adc_spi_miso  C5           0     LVCMOS33  input   ADC setup data out, pull-up
+adc_reset     E6           0     LVCMOS33  output  ADC reset, active high
+osc_25m       D13          1     LVCMOS33  input   25 MHz oscillator, PCLKT1_0
+rst_n         D6           0     LVCMOS33  input   board reset, active low
+irq           C6           0     LVCMOS33  output  interrupt, active high
+status[0]     B6           0     LVCMOS33  output  ADC clock good
+status[1]     A5           0     LVCMOS33  output  word alignment found
+status[2]     A6           0     LVCMOS33  output  symbol lock
+status[3]     A8           0     LVCMOS33  output  oscillator PLL locked
+============  ====  =====  ====  ========  ======  ==========================
+
+The status outputs are driven straight from their domains and are meant
+for LEDs and test points, not for timing.
+
+3 Quad-SPI Host Port
+====================
+
+3.1 Protocol
+------------
+
+The port is a quad-SPI slave in mode 0. Command, address and data all use
+the four io lines (4-4-4), most significant nibble first. The slave samples
+each nibble on the rising edge of qspi_sclk and drives read data on the
+falling edge. Addresses are 16-bit word addresses and data words are 32 bits.
+Table 3.1 gives the three transfers.
+
+=======  ==============  ============================================
+Command  Name            Frame after the command byte
+=======  ==============  ============================================
+0x02     write           address (4 nibbles), data (8 nibbles)
+0x0B     read            address (4 nibbles), 6 dummy cycles,
+                         data out (8 nibbles)
+0x32     burst write     address (4 nibbles), then data words of
+                         8 nibbles while cs_n stays low, the address
+                         stepping by one after each word
+=======  ==============  ============================================
+
+A transfer ends when cs_n rises. Nibbles after the first data word of a
+0x02 write, and after the data of a read, are ignored, and so is a frame
+with any other command. A burst word that is cut short by cs_n is
+discarded. The io lines are driven only from the falling edge that starts
+the read data until cs_n rises.
+
+3.2 Crossing and Dummy Cycles
+-----------------------------
+
+Command, address and data are shifted on qspi_sclk. When the last address
+nibble of a read, or the last nibble of each written word, has been
+sampled, the slave toggles a request bit and holds the address and data
+stable. The toggle is synchronized by two flops in host_clk, and the
+register access happens in host_clk. qspi_sclk is not free-running, so no
+acknowledge returns. The design instead bounds the service time and sizes
+the read dummy cycles to cover it.
+
+The request is captured by the first host_clk edge at most one period
+(20 ns) after the toggle, reaches the second synchronizer flop one period
+later, raises the bus strobe one period after that, and loads the read data
+register on the fourth edge. The read data is therefore stable at most
+80 ns after the rising edge that sampled the last address nibble. With six
+dummy cycles, the first data nibble is loaded on the falling edge 6.5 SCLK
+periods after that edge, which is 130 ns at 50 MHz. The 50 ns left covers
+the routed delay of the address and read data buses between the two clocks,
+each of which must stay below 10 ns. A slower SCLK only adds margin.
+
+A write takes effect in host_clk at most 80 ns after the edge that sampled
+its last nibble. The next request can be raised no sooner than 160 ns later
+(the next word of a burst), so the hold registers are never overwritten
+before they are read.
+
+3.3 Timing
+----------
+
+Table 3.2 gives the timing that the host must meet, at the pins of the
+lane. Section 7.4 of the specification derives the input and output
+budgets behind it.
+
+==============================  ========  ========  =====
+Parameter                       Min       Max       Unit
+==============================  ========  ========  =====
+qspi_sclk frequency                       50        MHz
+qspi_sclk high or low time      9                   ns
+cs_n low to first rising edge   10                  ns
+io setup to rising edge         4                   ns
+io hold after rising edge       2                   ns
+last rising edge to cs_n high   10                  ns
+cs_n high between frames        20                  ns
+Dummy cycles of a read          6         6         cycles
+Falling edge to read data       2         12        ns
+cs_n high to io released                  10        ns
+==============================  ========  ========  =====
+
+The read data is valid 12 ns after the falling edge at most, which leaves
+the host 8 ns of the 10 ns half period at 50 MHz less its own setup time.
+A host that needs more must sample read data on the following falling edge
+(delayed sampling) or lower the read clock.
+
+4 Register Map
+==============
+
+4.1 Map
+-------
+
+All registers are 32 bits wide. Reserved bits read as zero and should be
+written as zero. Table 4.1 gives the map. The clock domain column names the
+domain whose logic the register controls or reports. A register whose
+domain is not host is still held in host_clk and crosses as section 7 of
+the specification lists.
+
+===============  ==================  ======  ============  ===============
+Address          Name                Access  Reset         Domain
+===============  ==================  ======  ============  ===============
+0x0000           ID                  RO      0x444D5401    host
+0x0001           CONTROL             RW      0x00000006    tone
+0x0002           TABLE_READY         RW      0x00000001    tone
+0x0003           RESET               RW      0x00000000    host
+0x0004           STATUS              RO      see 4.5       all
+0x0005           ERROR               W1C     0x00000000    host
+0x0006           IRQ_ENABLE          RW      0x00000000    host
+0x0007           SCRATCH             RW      0x00000000    host
+0x0010 - 0x0013  SAMPLE_COUNT0 - 3   RO      0x00000000    sample
+0x0014 - 0x0017  TONE_COUNT0 - 3     RO      0x00000000    tone
+0x0018 - 0x001B  LINK_COUNT0 - 3     RO      0x00000000    link
+0x0020           SYNC_LOCK           RW      0x00400004    sample
+0x0021           SYNC_WINDOW         RW      0x00000408    sample
+0x0022           SYNC_TRACK          RW      0x00101000    sample
+0x0023 - 0x0027  SYNC_SPARE0 - 4     RW      0x00000000    sample
+0x0030 - 0x003F  DESKEW0 - 15        RW      0x00000000    sample
+0x0040           SPI_CONTROL         RW      0x04001700    host
+0x0041           SPI_WDATA           RW      0x00000000    host
+0x0042           SPI_RDATA           RO      0x00000000    host
+0x0050           MEM_ADDR            RW      0x00000000    host
+0x0051           MEM_WDATA_LO        RW      0x00000000    host
+0x0052           MEM_WDATA_HI        RW      0x00000000    host
+0x0053           MEM_CMD             WO                    tone
+0x0054           MEM_RDATA_LO        RO      0x00000000    host
+0x0055           MEM_RDATA_HI        RO      0x00000000    host
+0x0056           MEM_STATUS          RO      0x00000000    host
+0x0057           MEM_SYMBOL          RO      0x00000000    host
+0x0060 - 0x006F  SNR control         RO      0x00000000    tone, reserved
+0x0070 - 0x007F  PRBS counters       RO      0x00000000    tone, reserved
+0x0080 - 0x008F  Snapshot control    RO      0x00000000    sample, reserved
+0x1000 - 0x1BFF  MEM_WINDOW          WO                    tone
+0x8000 - 0xFFFF  Snapshot window     RO      0x00000000    sample, reserved
+===============  ==================  ======  ============  ===============
+
+Every other address reads as zero and ignores writes. The reserved ranges
+are kept for the SNR, PRBS counter and snapshot unit and read as zero until
+it is added.
+
+4.2 Control
+-----------
+
+Table 4.2 gives the fields of CONTROL, TABLE_READY and RESET.
+
+===========  =====  ===============  ==========================================
+Register     Bits   Field            Meaning
+===========  =====  ===============  ==========================================
+CONTROL      3:0    mu_shift         step size exponent of the tap update,
+                                     reset 6
+CONTROL      4      freeze           1 holds every tap
+CONTROL      5      snapshot         reserved, reads 0
+TABLE_READY  0      table0           loading table 0 is ready, reset 1
+TABLE_READY  1      table1           loading table 1 is ready, reset 0
+RESET        0      sample           1 holds the sample domain in reset
+RESET        1      tone             1 holds the tone domain in reset
+RESET        2      link             1 holds the link domain in reset
+===========  =====  ===============  ==========================================
+
+mu_shift, freeze and the ready bits reach the tone domain through two-flop
+synchronizers within three tone_clk cycles of the write. The equalizer
+takes them at the start of a pass (section 3.6 of the specification).
+
+4.3 Sync Controls and Deskew
+----------------------------
+
+The sync controls set the symbol sync unit (section 3.2 of the
+specification). Table 4.3 gives their fields. Their reset values are those
+of the model's defaults.
+
+===========  =====  ===========  ============================================
+Register     Bits   Field        Meaning
+===========  =====  ===========  ============================================
+SYNC_LOCK    3:0    lock_frac    lock when the correlation reaches
+                                 lock_frac/16 of the energy, reset 4
+SYNC_LOCK    31:16  min_energy   minimum window energy over 16, reset 64
+SYNC_WINDOW  4:0    backoff      window start ahead of the prefix end in
+                                 samples, reset 8
+SYNC_WINDOW  11:8   flywheel     missed symbols before a new search, reset 4
+SYNC_TRACK   15:0   track_kp     tracking step, 2^-16 sample, reset 4,096
+SYNC_TRACK   23:16  track_ki     frequency step, 2^-16 sample per symbol,
+                                 reset 16
+DESKEW n     6:0    delay        DELAYF setting of ADC pair n
+===========  =====  ===========  ============================================
+
+These values are quasi-static. Each bit crosses to sample_clk through its
+own two-flop synchronizer, so a multi-bit field may be seen half changed for
+one sample_clk cycle. Change them while the sample domain is held in reset,
+or accept that the symbol in progress may see the mix. They are kept across
+a sample domain reset, so the deskew settings are restored when it ends.
+
+4.4 Counters
+------------
+
+Counters cross to host_clk in Gray code and reset with their own domain.
+They wrap. Table 4.4 gives their assignment.
+
+===============  ======  ====================================================
+Register         Bits    Count
+===============  ======  ====================================================
+SAMPLE_COUNT0    15:0    acquisitions of the sync unit
+SAMPLE_COUNT1    15:0    symbol lock losses
+SAMPLE_COUNT2    15:0    window slips one sample late
+SAMPLE_COUNT2    31:16   window slips one sample early
+SAMPLE_COUNT3    15:0    pairs dropped at the split input
+TONE_COUNT0      31:0    symbols decoded
+TONE_COUNT1      15:0    symbols that named a table not ready
+TONE_COUNT2      15:0    host tap accesses served
+TONE_COUNT3      15:0    idle passes run for a waiting tap access
+TONE_COUNT3      31:16   pairs whose pilot and data tags disagreed
+LINK_COUNT0      31:0    frames sent
+LINK_COUNT1      31:0    frames sent invalid
+LINK_COUNT2      31:0    frames truncated by a falling live flag
+LINK_COUNT3      31:0    empty frames
+===============  ======  ====================================================
+
+4.5 Status, Errors and Interrupt
+--------------------------------
+
+Table 4.5 gives STATUS, ERROR and IRQ_ENABLE. ERROR bits are set by their
+event and cleared by writing 1. An event in the same cycle as the clearing
+write keeps its bit set. IRQ_ENABLE has the layout of ERROR, and irq is high
+while any enabled ERROR bit is set.
+
+==========  ====  ================  =========================================
+Register    Bit   Field             Meaning
+==========  ====  ================  =========================================
+STATUS      0     adc_clock_good    sample clock within its rate
+STATUS      1     aligned           FCO word alignment found
+STATUS      2     sym_lock          live symbol lock
+STATUS      3     table_in_use      table named by the last decoded symbol
+STATUS      4     sample_in_reset   sample domain in reset
+STATUS      5     tone_in_reset     tone domain in reset
+STATUS      6     link_in_reset     link domain in reset
+ERROR       0     access_refused    a host access met a domain in reset
+ERROR       1     overrun           the memory request queue was full
+ERROR       2     lock_lost         sym_lock fell
+ERROR       3     adc_clock_lost    adc_clock_good fell
+ERROR       4     buffer_overflow   a pair was dropped in the split or a
+                                    pass found no room in the frame FIFO
+ERROR       5     table_not_ready   a symbol named a table not ready
+==========  ====  ================  =========================================
+
+A domain is in reset, as STATUS shows it, from the write that sets its
+RESET bit until the host_clk cycle in which the domain's own synchronized
+reset has ended. The sample domain is also in reset while the ADC clock is
+bad, and every domain while rst_n is low or the PLL is unlocked.
+
+5 Tone Memory Window
+====================
+
+5.1 Requests
+------------
+
+The loading tables, the taps and the SNR memory of the tone domain are
+reached through one posted request queue of 512 entries in host_clk. The
+queue feeds the tone-domain request port one request at a time. Table 5.1
+gives the tone-domain addresses.
+
+===============  ================  ===========================================
+Tone address     Memory            Entry
+===============  ================  ===========================================
+0x0000 - 0x01FF  loading table 0   entry k of section 2.5, bits 15:0
+0x0200 - 0x03FF  loading table 1   entry k of section 2.5, bits 15:0
+0x0400 - 0x05FF  taps              W(k), imaginary 47:24, real 23:0
+0x0800 - 0x0BFF  SNR               reserved, reads as zero
+===============  ================  ===========================================
+
+A request enters the queue in one of two ways:
+
+- A write of 1 (read) or 2 (write) to MEM_CMD queues a request at MEM_ADDR
+  with the data {MEM_WDATA_HI[15:0], MEM_WDATA_LO}. MEM_ADDR and the data
+  registers are copied at that moment and may be changed at once.
+- A write to MEM_WINDOW at 0x1000 + a queues a write of
+  {MEM_WDATA_HI[15:0], data} to tone address a. A burst write to the window
+  therefore loads consecutive entries, and a 512-entry table loads in one
+  burst at the full SCLK rate.
+
+Requests are carried out in the order they were queued. A table request
+takes about 220 ns end to end, against 160 ns per burst word at 50 MHz, so
+a table burst fills at most about 150 entries of the queue. A tap request
+is served in its tone's slot of the next data pass and can take up to two
+symbol periods.
+
+5.2 Status and Results
+----------------------
+
+Table 5.2 gives the result registers.
+
+============  =======  =============  ========================================
+Register      Bits     Field          Meaning
+============  =======  =============  ========================================
+MEM_STATUS    0        busy           a request is queued or in flight
+MEM_STATUS    1        done           the last request queued has completed
+MEM_STATUS    2        refused        a request was refused since the last
+                                      MEM_CMD write
+MEM_STATUS    25:16    level          requests in the queue
+MEM_RDATA_LO  31:0     rdata          bits 31:0 of the last read result
+MEM_RDATA_HI  15:0     rdata          bits 47:32 of the last read result
+MEM_SYMBOL    31:0     symbol         tag number of the pass that served the
+                                      last tap access
+============  =======  =============  ========================================
+
+The host polls MEM_STATUS until busy is clear, then reads the results. A
+full queue drops the new request and sets ERROR.overrun.
+
+6 ADC Setup SPI
+===============
+
+The ADC setup master sends one frame of up to 32 bits, most significant
+bit first, in mode 0. Table 6.1 gives SPI_CONTROL.
+
+=====  ============  ========================================================
+Bits   Field         Meaning
+=====  ============  ========================================================
+0      start / busy  write 1 starts a frame, reads 1 while it runs. A start
+                     while busy is ignored
+1      three_wire    1 turns adc_spi_mosi round for the read part
+2      adc_reset     level of the adc_reset pin, reset 0
+12:8   last_bit      frame length less one, reset 23
+20:16  turnaround    in 3-wire mode, bits driven before adc_spi_mosi is
+                     released. 0 keeps it driven
+27:24  divider       SCLK = 50 MHz / (2 (divider + 1)), reset 4 (5 MHz)
+=====  ============  ========================================================
+
+SPI_WDATA holds the frame left-aligned (bit 31 first). SPI_RDATA receives
+every sampled bit shifted in from bit 0, taken from adc_spi_miso in 4-wire
+mode and from adc_spi_mosi in 3-wire mode. The divider must be at least 1
+(section 7.4 of the specification).
+
+7 Ordering and Collisions
+=========================
+
+7.1 Host Requests
+-----------------
+
+Register accesses are carried out in the order of their frames, and a
+write is complete before the next frame's read is taken. Memory requests
+are carried out in queue order. MEM_STATUS and the result registers are
+updated one host_clk cycle after the completion.
+
+7.2 Meeting Points
+------------------
+
+Table 7.1 gives the outcome wherever two requests can meet on one address
+or resource.
+
+=============================  ===========================================
+Case                           Outcome
+=============================  ===========================================
+Host tap write against the     The write is served in the tone's own slot
+loop's update of the same      of the next data pass and replaces that
+tap                            pass's update. Later passes adapt from the
+                               host value. MEM_SYMBOL gives the pass
+Host tap read against the      The read returns the value written back in
+loop's update                  the tone's slot of the next data pass,
+                               after that pass's update
+Table write against a symbol   The order is free for each entry, so a
+that names that table          symbol decoded during the load may use old
+                               and new entries. The host must clear the
+                               table's ready bit, wait 2 us for the pass in
+                               flight, then load and set the bit. A symbol
+                               that names a table not ready is decoded as
+                               invalid and counted
+TABLE_READY write against a    The new bits apply from the first pass that
+symbol start                   starts three tone_clk cycles after the
+                               write. A write queued after it reaches the
+                               tone domain later
+Counter read against its       The order is free. The read returns the
+increment                      count before or after the increment, never
+                               a mix of the two. The two halves of a shared
+                               word may come from different cycles
+Snapshot read against a        Reserved. The window reads as zero until the
+capture                        snapshot unit is added
+Register write against a read  The read returns the written value when its
+of the same register           frame starts after the write's frame ends
+Two memory requests to one     Carried out in queue order
+address
+ERROR clear against a new      The flag stays set
+event
+SPI_CONTROL start while busy   Ignored, the frame in progress continues
+=============================  ===========================================
+
+7.3 Domain Resets
+-----------------
+
+Table 7.2 gives the outcome of accesses around a reset of one domain. A
+reset of one domain leaves every other domain running, and the host port
+stays available throughout.
+
+=============================  ===========================================
+Case                           Outcome
+=============================  ===========================================
+Memory request to the tone     Refused and never carried out. MEM_STATUS
+domain in reset                refused and ERROR.access_refused are set
+Counter read of a domain in    Returns zero and sets ERROR.access_refused
+reset
+Snapshot window read while     Returns zero and sets ERROR.access_refused
+the sample domain is in reset
+Write of a control of a        Accepted, because the register is held in
+domain in reset                host_clk. It applies when the reset ends
+Requests queued or in flight   Every one completes as refused and none is
+when the tone domain enters    carried out after the reset ends. Both ends
+reset                          of the request crossing are held in reset.
+                               A write that the tone domain had finished
+                               before the reset, but whose completion had
+                               not crossed back, also reports refused and
+                               must be written again
+Access in the first host_clk   Carried out normally. The tone end of the
+cycle after the reset ends     crossing has left reset before STATUS shows
+                               the domain out of reset
+Access between the write that  Refused, because STATUS still shows the
+clears the RESET bit and the   domain in reset
+end of the reset
+=============================  ===========================================
+
+The end of a reset is the first host_clk cycle in which STATUS shows the
+domain out of reset. The host can poll STATUS for it. It comes five to
+eight host_clk cycles after the write that clears the RESET bit.

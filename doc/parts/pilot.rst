@@ -235,8 +235,9 @@ common phase or slope.
 
 Pilot phases are held in a 64-entry memory of two slots, so the reader can
 fetch the next pair while the current one is processed. The reader issues
-32 requests in consecutive cycles, and the CORDIC writes each phase 16
-cycles after its value arrives. Each symbol then takes four steps, each
+32 requests in consecutive cycles, and each phase is written 17 cycles
+after its value arrives (one cycle to remove the pilot value and 16 in the
+CORDIC). Each symbol then takes four steps, each
 issuing one pilot a cycle. Table 3.5.4 gives their lengths.
 
 ====================  ======  =============================================
@@ -250,8 +251,8 @@ Update                21      references, only with lock and fit_ok
 ====================  ======  =============================================
 
 A pair takes 147 cycles with updates, against 198 cycles of a pair at the
-tone clock (26 % in hand). The first estimate of a pair is written 102
-cycles after the first request, and the second 154 cycles after it. An
+tone clock (26 % in hand). The first estimate of a pair is written 103
+cycles after the first request, and the second 155 cycles after it. An
 update of the first symbol adds 21 cycles to the second. The unit waits in the decision step while the
 FIFO is full.
 

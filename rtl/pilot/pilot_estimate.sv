@@ -140,20 +140,33 @@ module pilot_estimate
 
   // X conj(R) = sign(R_re) (X_re + s X_im + j (X_im - s X_re)) with s = R_re R_im.
   // The sign of R_re enters the CORDIC as half a turn.
-  logic same_sign;
+  logic               same_sign;
+  logic               rotated_valid;
+  logic signed [17:0] rotated_x_q, rotated_y_q;
+  logic               rotated_flip;
+  logic [5:0]         rotated_info;
 
   assign same_sign = NEG_RE[arrive_idx] == NEG_IM[arrive_idx];
   assign rotated_x = 18'(pilot_re) + (18'(pilot_im) ^ {18{!same_sign}}) + 18'(!same_sign);
   assign rotated_y = 18'(pilot_im) + (18'(pilot_re) ^ {18{same_sign}}) + 18'(same_sign);
 
+  always_ff @(posedge clk) begin
+    if (rst) rotated_valid <= 1'b0;
+    else     rotated_valid <= request_valid[1];
+    rotated_x_q  <= rotated_x;
+    rotated_y_q  <= rotated_y;
+    rotated_flip <= NEG_RE[arrive_idx];
+    rotated_info <= request_info[1];
+  end
+
   pilot_cordic #(.IN_W(18), .TAG_W(6)) cordic (
     .clk       (clk),
     .rst       (rst),
-    .in_valid  (request_valid[1]),
-    .in_x      (rotated_x),
-    .in_y      (rotated_y),
-    .in_flip   (NEG_RE[arrive_idx]),
-    .in_tag    (request_info[1]),
+    .in_valid  (rotated_valid),
+    .in_x      (rotated_x_q),
+    .in_y      (rotated_y_q),
+    .in_flip   (rotated_flip),
+    .in_tag    (rotated_info),
     .out_valid (phase_valid),
     .out_phase (phase_value),
     .out_tag   (phase_addr)

@@ -66,16 +66,14 @@ module demap_pack
       if (!dec_valid[i] || b == 3'd7) b = 3'd0;
       field1[i] <= tone_field(b, dec_li[3*i +: 3], dec_lq[3*i +: 3]);
       len1[i]   <= b;
-      if (!(active || dec_start)) len1[i] <= 3'd0;
+      if (rst || !(active || dec_start)) len1[i] <= 3'd0;
     end
-    start1 <= dec_start;
-    end1   <= dec_end && (active || dec_start);
-    if (rst)
+    start1 <= dec_start && !rst;
+    end1   <= dec_end && active && !rst;
+    if (rst || dec_end)
       active <= 1'b0;
     else if (dec_start)
-      active <= !dec_end;
-    else if (dec_end)
-      active <= 1'b0;
+      active <= 1'b1;
   end
 
   // pass fields kept for the descriptor
@@ -86,10 +84,7 @@ module demap_pack
       info_start <= {dec_tag[TAG_W-1 -: 32], dec_tag[7:4], dec_table,
                      dec_table_ready, dec_tag[0], 7'd0};
     if (dec_end)
-      info_end <= dec_start
-                ? {dec_tag[TAG_W-1 -: 32], dec_tag[7:4], dec_table,
-                   dec_table_ready, dec_tag[0], 7'd0}
-                : info_start;
+      info_end <= info_start;
   end
 
   // ------------------------------------------------------------------------
@@ -104,8 +99,8 @@ module demap_pack
       field2[p] <= {field1[2*p], 6'b0} | ({field1[2*p+1], 6'b0} >> len1[2*p]);
       len2[p]   <= len1[2*p] + len1[2*p+1];
     end
-    start2 <= start1;
-    end2   <= end1;
+    start2 <= start1 && !rst;
+    end2   <= end1 && !rst;
   end
 
   logic [23:0] field3;
@@ -119,8 +114,8 @@ module demap_pack
     len3        <= len2[0] + len2[1];
     field3_tail <= field2[2];
     len3_tail   <= len2[2];
-    start3      <= start2;
-    end3        <= end2;
+    start3      <= start2 && !rst;
+    end3        <= end2 && !rst;
   end
 
   logic [35:0] field4;
@@ -130,8 +125,8 @@ module demap_pack
   always_ff @(posedge clk) begin
     field4 <= {field3, 12'b0} | ({field3_tail, 24'b0} >> len3);
     len4   <= len3 + 5'(len3_tail);
-    start4 <= start3;
-    end4   <= end3;
+    start4 <= start3 && !rst;
+    end4   <= end3 && !rst;
   end
 
   // ------------------------------------------------------------------------

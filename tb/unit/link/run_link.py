@@ -110,7 +110,7 @@ CASES = {
     "quiet":      dict(load=random_load, count=10, scenario="plain", quiet_at=5),
     "lock_sweep": dict(load=full_load, count=40, scenario="lock_sweep"),
     "tone_reset": dict(load=full_load, count=14, scenario="tone_reset"),
-    "link_reset": dict(load=random_load, count=24, scenario="link_reset"),
+    "link_reset": dict(load=random_load, count=30, scenario="link_reset"),
 }
 
 
@@ -162,7 +162,7 @@ def check_case(name, spec, symbols, capture, events):
     events = read_events(events)
     scenario = spec["scenario"]
     segments = read_capture(capture)
-    if len(segments) != 1 + (scenario == "link_reset"):
+    if len(segments) != 1 + sum(e[1] == "link_reset" for e in events):
         return [f"{len(segments)} link segments"], {}
     frames = []
     offset = 0

@@ -385,6 +385,15 @@ module tb_link;
             link_rst <= 1'b0;
             wait (adc_clock_good);
             note("adc_clock_good");
+
+            // second reset from the end of a first pass, so the second
+            // pass of the pair starts while the packer is held
+            wait (passes % 2 == 0);
+            @(posedge tone_clk iff dec_end);
+            note($sformatf("link_reset %0d", passes + 1));
+            link_rst <= 1'b1;
+            repeat (30) @(posedge link_clk);
+            link_rst <= 1'b0;
           end
           default: ;
         endcase

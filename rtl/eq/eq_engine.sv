@@ -76,21 +76,24 @@ module eq_engine
   assign tag_b      = pair_tag_b;
   assign est_tag_in = est_tag;
 
-  logic        active;
+  logic        active, last_col;
   logic [6:0]  col;
-  logic        pass_data, pass_sym, pass_parity, next_sym;
+  logic        pass_data, pass_sym, pass_parity, next_sym, b_issuing;
   logic [2:0]  gap;
+  logic        gap_idle, idle_due;
   logic        free, pair_ok, start_data, start_idle, start;
   logic        start_ready, start_hold;
   logic        tap_waiting;
   logic [7:0]  wait_count;
   logic [31:0] last_number;
 
+  // The start decision sits between the estimate FIFO and a wide fan-out,
+  // so every term of it comes straight from a register.
   assign start_tag   = next_sym ? tag_b : tag_a;
-  assign free        = !active || col == 7'(LAST_COL);
-  assign pair_ok     = next_sym || (pair_ready && gap == 0 && !(active && pass_data && pass_sym));
+  assign free        = !active || last_col;
+  assign pair_ok     = next_sym || (pair_ready && gap_idle && !b_issuing);
   assign start_data  = !rst && free && pair_ok && est_valid;
-  assign start_idle  = !rst && free && !start_data && tap_waiting && wait_count >= 8'(IDLE_WAIT);
+  assign start_idle  = !rst && free && !start_data && idle_due;
   assign start       = start_data || start_idle;
   assign est_ready   = start_data;
   assign start_ready = table_ready[est.table_sel];
@@ -99,35 +102,50 @@ module eq_engine
   always_ff @(posedge clk) begin
     if (rst) begin
       active      <= 1'b0;
+      last_col    <= 1'b0;
       col         <= '0;
       pass_data   <= 1'b0;
       pass_sym    <= 1'b0;
       pass_parity <= 1'b0;
       next_sym    <= 1'b0;
+      b_issuing   <= 1'b0;
       gap         <= '0;
+      gap_idle    <= 1'b1;
       pair_free   <= 1'b0;
       last_number <= '0;
     end else begin
       if (start) begin
         active      <= 1'b1;
+        last_col    <= 1'b0;
         col         <= '0;
         pass_data   <= start_data;
         pass_sym    <= next_sym;
         pass_parity <= !pass_parity;
+        b_issuing   <= start_data && next_sym;
         if (start_data) begin
           next_sym    <= !next_sym;
           last_number <= start_tag.number;
         end
       end else if (active) begin
-        if (col == 7'(LAST_COL)) active <= 1'b0;
-        else                     col    <= col + 7'd1;
+        last_col <= col == 7'(LAST_COL - 1);
+        if (last_col) begin
+          active    <= 1'b0;
+          b_issuing <= 1'b0;
+        end else begin
+          col <= col + 7'd1;
+        end
       end
 
       // pair_ready is not looked at for PAIR_GAP cycles after pair_free, so
       // the buffer has time to drop it or move to its next pair
-      pair_free <= active && pass_data && pass_sym && col == 7'(LAST_COL);
-      if (active && pass_data && pass_sym && col == 7'(LAST_COL)) gap <= 3'(PAIR_GAP);
-      else if (gap != 0)                                         gap <= gap - 3'd1;
+      pair_free <= last_col && b_issuing;
+      if (last_col && b_issuing) begin
+        gap      <= 3'(PAIR_GAP);
+        gap_idle <= 1'b0;
+      end else if (gap != 0) begin
+        gap      <= gap - 3'd1;
+        gap_idle <= gap == 3'd1;
+      end
     end
   end
 
@@ -197,6 +215,7 @@ module eq_engine
       req_held    <= 1'b0;
       req_bound   <= 1'b0;
       req_armed   <= 1'b0;
+      idle_due    <= 1'b0;
       table_step  <= '0;
       table_en    <= '0;
       hrsp_valid  <= 1'b0;
@@ -219,6 +238,7 @@ module eq_engine
       end else if (tap_waiting && wait_count != 8'hFF) begin
         wait_count <= wait_count + 8'd1;
       end
+      idle_due <= tap_waiting && !start && wait_count >= 8'(IDLE_WAIT - 1);
       req_lane <= 3'(req_addr[8:0] - {req_col, 2'b00} - {1'b0, req_col, 1'b0});
 
       // tap request, served in its tone's slot of the next pass
@@ -276,7 +296,7 @@ module eq_engine
       .slot_valid  (active),
       .slot_data   (active && pass_data),
       .slot_first  (col == 7'd0),
-      .slot_last   (col == 7'(LAST_COL)),
+      .slot_last   (last_col),
       .slot_parity (pass_parity),
       .slot_col    (col),
       .slot_table  (pass_table),

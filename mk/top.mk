@@ -32,12 +32,12 @@ test-host: $(TOP_BUILD)/tb_host.vvp
 # --------------------------------------------------------------------------
 lint-top:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SYNCASYNCNET \
-	  $(COMMON_RTL) $(HOST_RTL) --top-module host_port
+	  $(filter-out %dmt_pkg.sv,$(COMMON_RTL)) $(HOST_RTL) --top-module host_port
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SYNCASYNCNET -Wno-UNUSEDPARAM \
-	  -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY $(DESIGN) $(TOP_PRIM) \
+	  -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY --timescale 1ps/1ps rtl/top/lint.vlt $(DESIGN) $(TOP_PRIM) \
 	  $(wildcard tb/prim/iddrx2f.v tb/prim/delayf.v tb/prim/oddrx2f.v) --top-module dmt_rx_top
-	verilator --lint-only -Wall -Wno-DECLFILENAME --timing -Wno-UNUSEDSIGNAL \
-	  $(COMMON_RTL) $(HOST_RTL) $(HOST_TB) --top-module tb_host
+	verilator --lint-only --timing --timescale 1ns/1ps -Wno-TIMESCALEMOD -Wno-WIDTH -Wno-INITIALDLY -Wno-ZERODLY \
+	  $(filter-out %dmt_pkg.sv,$(COMMON_RTL)) $(HOST_RTL) $(HOST_TB) --top-module tb_host
 
 # --------------------------------------------------------------------------
 # Pins

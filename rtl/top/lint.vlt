@@ -1,0 +1,20 @@
+// ==========================================================================
+// lint.vlt  Verilator waivers for the top-level lint
+// ==========================================================================
+
+`verilator_config
+
+// Primitive models and the units have their own lint targets.
+lint_off -file "*tb/prim/*"
+lint_off -rule ZERODLY -file "*tb/prim/*"
+lint_off -rule MULTIDRIVEN -file "*tb/prim/*"
+lint_off -file "*rtl/capture/*"
+lint_off -file "*rtl/sync/*"
+lint_off -file "*rtl/fft/*"
+lint_off -file "*rtl/split/*"
+lint_off -file "*rtl/pilot/*"
+lint_off -file "*rtl/eq/*"
+lint_off -file "*rtl/link/*"
+
+// The event toggle is set only by configuration, on purpose.
+lint_off -rule PROCASSINIT -file "*rtl/host/cdc_pulse.sv"

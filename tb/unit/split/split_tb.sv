@@ -692,6 +692,20 @@ module split_tb;
       check(held == 3, $sformatf("stall: the %0d held pairs are read after the stall", held));
     end
 
+    // pilot estimate stalls, the lanes free their pairs but the slots stay held
+    drops_before = frames_started;
+    pilot_stall = 1;
+    queue_frames(8, 8);
+    drain("pilot stall", 1);
+    check(pair_drops == 10, $sformatf("pilot stall: 5 more pairs dropped (%0d)", pair_drops));
+    pilot_stall = 0;
+    drain("pilot stall release");
+    begin
+      int held = 0;
+      for (int f = drops_before; f < frames_started; f++) held += pilot_presented[f];
+      check(held == 3, $sformatf("pilot stall: the %0d held pilot pairs are read after it", held));
+    end
+
     // recovery after overflow
     queue_frames(6, 8);
     drain("recovery");

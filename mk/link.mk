@@ -10,7 +10,7 @@ LINK_RTL := rtl/common/dmt_pkg.sv rtl/common/cdc_bit.sv rtl/common/cdc_gray.sv \
 LINK_TX  := rtl/link/link_tx.sv
 LINK_TB  := tb/prim/oddrx2f.v tb/unit/link/tb_link.sv
 
-.PHONY: test-link lint-link ooc-link plant-link
+.PHONY: test-link lint-link ooc-link plant-link icarus-link
 
 # --------------------------------------------------------------------------
 # Lint
@@ -32,6 +32,18 @@ $(LINK_BUILD)/sim/Vtb_link: $(LINK_RTL) $(LINK_TX) $(LINK_TB)
 
 test-link: $(LINK_BUILD)/sim/Vtb_link
 	$(PYTHON) tb/unit/link/run_link.py --sim $< --work $(LINK_BUILD)/test
+
+# Four-state run in Icarus. The timescale file comes first, because the
+# sources leave the timescale to the command line.
+$(LINK_BUILD)/icarus/tb_link: $(LINK_RTL) $(LINK_TX) $(LINK_TB)
+	mkdir -p $(LINK_BUILD)/icarus
+	echo '`timescale 1ps/1ps' > $(LINK_BUILD)/icarus/timescale.v
+	iverilog -g2012 -o $@ -s tb_link $(LINK_BUILD)/icarus/timescale.v \
+	  $(LINK_RTL) $(LINK_TX) $(LINK_TB) 2> $(LINK_BUILD)/icarus/build.log
+
+icarus-link: $(LINK_BUILD)/icarus/tb_link
+	$(PYTHON) tb/unit/link/run_link.py --sim "vvp -n $<" --work $(LINK_BUILD)/icarus \
+	  random zero lock_gap clock_stop tone_reset link_reset
 
 plant-link:
 	tb/unit/link/plant_link.sh $(LINK_BUILD)/plant

@@ -84,7 +84,10 @@ module framer
     cut             = 1'b0;
     case (kind)
       S_IDLE, S_CRC:
-        kind_next = (start_data || start_empty) ? S_HEAD : S_IDLE;
+        if (start_data || start_empty)
+          kind_next = S_HEAD;
+        else
+          kind_next = S_IDLE;
       S_HEAD:
         kind_next = S_NUM;
       S_NUM: begin

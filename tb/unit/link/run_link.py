@@ -4,6 +4,7 @@
 # ==========================================================================
 
 import argparse
+import shlex
 import subprocess
 import sys
 from pathlib import Path
@@ -340,7 +341,7 @@ def main():
         write_stimulus(stim, rng, symbols)
         summary = ""
         try:
-            run = subprocess.run([args.sim, f"+stim={stim}", f"+capture={capture}",
+            run = subprocess.run(shlex.split(args.sim) + [f"+stim={stim}", f"+capture={capture}",
                                   f"+events={events}", f"+scenario={spec['scenario']}"],
                                  capture_output=True, text=True, timeout=120)
             (work / f"{name}.log").write_text(run.stdout + run.stderr)

@@ -176,6 +176,10 @@ module tb_link;
 
   always @(posedge link_clk) begin
     if (!link_rst && !dut.path_rst_link) begin
+      if ($isunknown({link_word, link_code, adc_clock_good, sample_reset_req,
+                      frames_sent, frames_invalid, frames_truncated, frames_empty,
+                      link_data_out, link_frame_out, link_clock_out, symbol_dropped}))
+        fail("unknown value on an output after reset");
       if (symbol_dropped)
         fail("frame FIFO refused a symbol");
       if (sample_reset_req != !adc_clock_good)
@@ -321,82 +325,72 @@ module tb_link;
     fork
       run_passes();
       begin
-        case (scenario)
-          "lock_frame": begin
-            wait (passes >= 5);
-            wait_link(CODE_HEADER, 1);
-            repeat (30) @(posedge link_clk);
-            note("lock_drop");
+        if (scenario == "lock_frame") begin
+          wait (passes >= 5);
+          wait_link(CODE_HEADER, 1);
+          repeat (30) @(posedge link_clk);
+          note("lock_drop");
+          sym_lock = 1'b0;
+          #3000000 sym_lock = 1'b1;
+          note("lock_back");
+        end else if (scenario == "lock_gap") begin
+          wait (passes >= 5);
+          wait_link(CODE_CRC, 1);
+          repeat (3) @(posedge link_clk);
+          note("lock_drop");
+          sym_lock = 1'b0;
+          #3000000 sym_lock = 1'b1;
+          note("lock_back");
+        end else if (scenario == "clock_stop") begin
+          wait (passes >= 6);
+          clock_loss(0, 6000);
+        end else if (scenario == "clock_slow") begin
+          wait (passes >= 6);
+          clock_loss(6000, 8000);
+        end else if (scenario == "clock_near") begin
+          wait (passes >= 6);
+          clock_loss(5150, 8000);
+        end else if (scenario == "lock_sweep") begin
+          // Falls stepped across a full-load frame, in steps of one cycle
+          // around its status word, where a fall just after a valid status
+          // is the slowest case to mark.
+          for (int step = 0; step < 16; step++) begin
+            wait (passes >= 3 + step);
+            do @(posedge link_clk); while (!dut.frame_out.start_data);
+            repeat (step < 8 ? 12 * step : 80 + step) @(posedge link_clk);
+            note($sformatf("lock_drop %0d", step));
             sym_lock = 1'b0;
-            #3000000 sym_lock = 1'b1;
-            note("lock_back");
+            #400000 sym_lock = 1'b1;
           end
-          "lock_gap": begin
-            wait (passes >= 5);
-            wait_link(CODE_CRC, 1);
-            repeat (3) @(posedge link_clk);
-            note("lock_drop");
-            sym_lock = 1'b0;
-            #3000000 sym_lock = 1'b1;
-            note("lock_back");
-          end
-          "clock_stop": begin
-            wait (passes >= 6);
-            clock_loss(0, 6000);
-          end
-          "clock_slow": begin
-            wait (passes >= 6);
-            clock_loss(6000, 8000);
-          end
-          "clock_near": begin
-            wait (passes >= 6);
-            clock_loss(5150, 8000);
-          end
-          "lock_sweep": begin
-            // Falls stepped across a full-load frame, in steps of one cycle
-            // around its status word, where a fall just after a valid status
-            // is the slowest case to mark.
-            for (int step = 0; step < 16; step++) begin
-              wait (passes >= 3 + step);
-              @(posedge link_clk iff dut.frame_out.start_data);
-              repeat (step < 8 ? 12 * step : 80 + step) @(posedge link_clk);
-              note($sformatf("lock_drop %0d", step));
-              sym_lock = 1'b0;
-              #400000 sym_lock = 1'b1;
-            end
-          end
-          "tone_reset": begin
-            wait (passes >= 6);
-            @(posedge dec_start);
-            wait_link(CODE_HEADER, 1);
-            repeat (40) @(posedge tone_clk);
-            note($sformatf("tone_reset %0d", passes));
-            tone_rst <= 1'b1;
-            repeat (30) @(posedge tone_clk);
-            tone_rst <= 1'b0;
-          end
-          "link_reset": begin
-            wait (passes >= 6);
-            wait_link(CODE_HEADER, 1);
-            repeat (20) @(posedge link_clk);
-            note($sformatf("link_reset %0d", passes));
-            link_rst <= 1'b1;
-            repeat (30) @(posedge link_clk);
-            link_rst <= 1'b0;
-            wait (adc_clock_good);
-            note("adc_clock_good");
+        end else if (scenario == "tone_reset") begin
+          wait (passes >= 6);
+          @(posedge dec_start);
+          wait_link(CODE_HEADER, 1);
+          repeat (40) @(posedge tone_clk);
+          note($sformatf("tone_reset %0d", passes));
+          tone_rst <= 1'b1;
+          repeat (30) @(posedge tone_clk);
+          tone_rst <= 1'b0;
+        end else if (scenario == "link_reset") begin
+          wait (passes >= 6);
+          wait_link(CODE_HEADER, 1);
+          repeat (20) @(posedge link_clk);
+          note($sformatf("link_reset %0d", passes));
+          link_rst <= 1'b1;
+          repeat (30) @(posedge link_clk);
+          link_rst <= 1'b0;
+          wait (adc_clock_good);
+          note("adc_clock_good");
 
-            // second reset from the end of a first pass, so the second
-            // pass of the pair starts while the packer is held
-            wait (passes % 2 == 0);
-            @(posedge tone_clk iff dec_end);
-            note($sformatf("link_reset %0d", passes + 1));
-            link_rst <= 1'b1;
-            repeat (30) @(posedge link_clk);
-            link_rst <= 1'b0;
-          end
-          default: ;
-        endcase
+          // second reset from the end of a first pass, so the second
+          // pass of the pair starts while the packer is held
+          wait (passes % 2 == 0);
+          do @(posedge tone_clk); while (!dec_end);
+          note($sformatf("link_reset %0d", passes + 1));
+          link_rst <= 1'b1;
+          repeat (30) @(posedge link_clk);
+          link_rst <= 1'b0;
+        end
       end
     join
 

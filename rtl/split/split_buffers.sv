@@ -310,20 +310,24 @@ module split_buffers
   // Bank q holds element q of both halves. Banks 0 and 1 are read at u and
   // banks 2 and 3 at -u, which gives Z(u), Z(256 + u), Z(768 - u) and
   // Z(1024 - u) in one cycle.
-  cbin_t [3:0] frame_out;
+  wire [4*CBIN_W-1:0] frame_out;
   cbin_t [3:0] frame_bin;
 
-  for (genvar q = 0; q < 4; q++) begin : frame_bank
+  for (genvar bank = 0; bank < 4; bank++) begin : frame_bank
+    wire [7:0]        address = bank < 2 ? tone_low : mirror_low;
+    wire [CBIN_W-1:0] data;
+
     split_ram #(.DEPTH(512), .WIDTH(CBIN_W)) ram (
       .wr_clk  (sample_clk),
       .wr_en   (in_take),
       .wr_addr ({write_half, in_k1}),
-      .wr_data (in_bin[q]),
+      .wr_data (in_bin[bank]),
       .rd_clk  (sample_clk),
       .rd_en   (split_active),
-      .rd_addr ({read_half, q < 2 ? tone_low : mirror_low}),
-      .rd_data (frame_out[q])
+      .rd_addr ({read_half, address}),
+      .rd_data (data)
     );
+    assign frame_out[bank*CBIN_W +: CBIN_W] = data;
   end
 
   always_ff @(posedge sample_clk) begin
@@ -388,12 +392,16 @@ module split_buffers
   cbin_t [LANES-1:0]      bank_a;
   cbin_t [LANES-1:0]      bank_b;
   logic                   tone_done;
+  logic [LANES-1:0]       low_lanes;
+  logic [LANES-1:0]       high_lanes;
+
+  assign low_lanes  = place3.lane_low;
+  assign high_lanes = place3.lane_high;
 
   always_ff @(posedge sample_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      bank_we[lane] <= step3.valid && !buffer_rst_s
-                       && (place3.lane_low[lane] || place3.lane_high[lane]);
-      if (place3.lane_high[lane]) begin
+      bank_we[lane] <= step3.valid && !buffer_rst_s && (low_lanes[lane] || high_lanes[lane]);
+      if (high_lanes[lane]) begin
         bank_addr[lane] <= {step3.slot, place3.col_high};
         bank_a[lane]    <= xa_high;
         bank_b[lane]    <= xb_high;
@@ -504,8 +512,8 @@ module split_buffers
   // Tone buffer
   // ==========================================================================
   logic [1:0]            data_slot;
-  cbin_t [LANES-1:0]     tone_out_a;
-  cbin_t [LANES-1:0]     tone_out_b;
+  wire [LANES*CBIN_W-1:0] tone_out_a;
+  wire [LANES*CBIN_W-1:0] tone_out_b;
   logic                  read_valid;
   logic                  read_sym;
 
@@ -518,7 +526,7 @@ module split_buffers
       .rd_clk  (tone_clk),
       .rd_en   (rd_en),
       .rd_addr ({data_slot, rd_col}),
-      .rd_data (tone_out_a[lane])
+      .rd_data (tone_out_a[lane*CBIN_W +: CBIN_W])
     );
 
     split_ram #(.DEPTH(512), .WIDTH(CBIN_W)) ram_b (
@@ -529,7 +537,7 @@ module split_buffers
       .rd_clk  (tone_clk),
       .rd_en   (rd_en),
       .rd_addr ({data_slot, rd_col}),
-      .rd_data (tone_out_b[lane])
+      .rd_data (tone_out_b[lane*CBIN_W +: CBIN_W])
     );
   end
 
@@ -538,7 +546,8 @@ module split_buffers
     if (rd_en) read_sym <= rd_sym;
     if (read_valid) begin
       for (int lane = 0; lane < LANES; lane++)
-        {rd_im[lane], rd_re[lane]} <= read_sym ? tone_out_b[lane] : tone_out_a[lane];
+        {rd_im[lane], rd_re[lane]} <= read_sym ? tone_out_b[lane*CBIN_W +: CBIN_W]
+                                               : tone_out_a[lane*CBIN_W +: CBIN_W];
     end
   end
 

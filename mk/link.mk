@@ -10,7 +10,7 @@ LINK_RTL := rtl/common/dmt_pkg.sv rtl/common/cdc_bit.sv rtl/common/cdc_gray.sv \
 LINK_TX  := rtl/link/link_tx.sv
 LINK_TB  := tb/prim/oddrx2f.v tb/unit/link/tb_link.sv
 
-.PHONY: test-link lint-link ooc-link plant-link icarus-link
+.PHONY: test-link lint-link ooc-link plant-link icarus-link cover-link
 
 # --------------------------------------------------------------------------
 # Lint
@@ -32,6 +32,16 @@ $(LINK_BUILD)/sim/Vtb_link: $(LINK_RTL) $(LINK_TX) $(LINK_TB)
 
 test-link: $(LINK_BUILD)/sim/Vtb_link
 	$(PYTHON) tb/unit/link/run_link.py --sim $< --work $(LINK_BUILD)/test
+
+$(LINK_BUILD)/cover/Vtb_link: $(LINK_RTL) $(LINK_TX) $(LINK_TB)
+	verilator --binary --timing -j 0 -O2 -Wno-fatal --no-sched-zero-delay --timescale 1ps/1ps \
+	  --coverage-line --Mdir $(LINK_BUILD)/cover --top-module tb_link -o Vtb_link \
+	  $(LINK_RTL) $(LINK_TX) $(LINK_TB) > $(LINK_BUILD)/cover.log
+
+cover-link: $(LINK_BUILD)/cover/Vtb_link
+	rm -rf $(LINK_BUILD)/cover/data && mkdir -p $(LINK_BUILD)/cover/data
+	$(PYTHON) tb/unit/link/run_link.py --sim $< --work $(LINK_BUILD)/cover/test \
+	  --coverage $(LINK_BUILD)/cover/data
 
 # Four-state run in Icarus. The timescale file comes first, because the
 # sources leave the timescale to the command line.

@@ -375,7 +375,8 @@ quiet          no symbol for 13 us, first empty frame 264 to 272 cycles after
                the last data frame, then exactly every 132 cycles
 tone_reset     tone_rst in mid-pass while a frame is in flight, next pass in
                the first cycle after the reset
-link_reset     link_rst in mid-frame, frames resume after the reset
+link_reset     link_rst in mid-frame, and again at the end of the first pass
+               of a pair so that the second starts during the reset
 =============  ==================================================================
 
 Testbench assertions check, in every case, that the status word that first
@@ -405,6 +406,18 @@ The highest frame FIFO occupancy was 51 entries, in full_burst and the
 other full-load cases. With the sample clock stopped, the first invalid
 mark left the pins 0.47 us after the stop.
 
+``make icarus-link`` runs six of the cases (random, zero, lock_gap,
+clock_stop, tone_reset and link_reset) in Icarus with four-state values,
+where an assertion also requires every output of the unit to be known in
+every cycle after the resets. All six pass. The same check failed at once
+when the reset of frames_sent was removed in a copy of the framer.
+
+``make cover-link`` runs all cases with line coverage and fails below 90 %
+of the RTL lines. The last run covered 293 of 302 lines (97.0 %). The lines
+not counted are the case items of the Gray field function and two
+state-machine items, which Verilator attributes to no cycle after inlining.
+With the zero case alone the target reported 88.4 % and failed.
+
 ``make plant-link`` builds six copies of the design, each with one planted
 fault, and fails unless the cases catch every one. The faults are binary
 instead of Gray code, an empty-frame period of 133 cycles, no empty frame
@@ -413,5 +426,5 @@ a data pair sent least significant bit first.
 
 The following were not run. The timing budget of section 3.7.7 is not
 checked by any run. The ODDRX2F model follows the documented bit order but
-not the start-up sequence of the real cell. Line coverage, a four-state
-simulation and a gate-level run of the unit were not made.
+not the start-up sequence of the real cell. No gate-level simulation of the
+unit was made.

@@ -17,6 +17,7 @@ from dmt.params import COLUMNS, Tag, data_tones, is_pilot
 
 DATA_TONES = data_tones()
 LATENCY_BOUND = 1300
+COVERAGE_FLOOR = 90.0
 
 
 # --------------------------------------------------------------------------
@@ -319,6 +320,33 @@ def check_quiet(frames, empty_later):
 
 
 # --------------------------------------------------------------------------
+# Line coverage of the RTL
+# --------------------------------------------------------------------------
+def line_coverage(directory):
+    info = Path(directory) / "all.info"
+    subprocess.run(["verilator_coverage", "--write-info", str(info)]
+                   + sorted(str(path) for path in Path(directory).glob("*.dat")),
+                   check=True, capture_output=True)
+    counts = {}
+    source = None
+    for line in info.read_text().split("\n"):
+        if line.startswith("SF:"):
+            source = line[3:]
+        elif line.startswith("DA:") and source.startswith("rtl/"):
+            number, hits = line[3:].split(",")[:2]
+            key = (source, int(number))
+            counts[key] = max(counts.get(key, 0), int(hits))
+    if not counts:
+        raise ValueError(f"{info}: no RTL lines")
+    for source in sorted({key[0] for key in counts}):
+        lines = [hits for key, hits in counts.items() if key[0] == source]
+        covered = sum(hits > 0 for hits in lines)
+        print(f"     {source:32s} {covered:4d} / {len(lines):4d}")
+    covered = sum(hits > 0 for hits in counts.values())
+    return 100.0 * covered / len(counts), covered, len(counts)
+
+
+# --------------------------------------------------------------------------
 # Runner
 # --------------------------------------------------------------------------
 def main():
@@ -326,6 +354,7 @@ def main():
     parser.add_argument("--sim", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--coverage", help="directory for per-case line coverage")
     parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
 
@@ -341,7 +370,10 @@ def main():
         write_stimulus(stim, rng, symbols)
         summary = ""
         try:
-            run = subprocess.run(shlex.split(args.sim) + [f"+stim={stim}", f"+capture={capture}",
+            extra = []
+            if args.coverage:
+                extra = [f"+verilator+coverage+file+{Path(args.coverage) / name}.dat"]
+            run = subprocess.run(shlex.split(args.sim) + extra + [f"+stim={stim}", f"+capture={capture}",
                                   f"+events={events}", f"+scenario={spec['scenario']}"],
                                  capture_output=True, text=True, timeout=120)
             (work / f"{name}.log").write_text(run.stdout + run.stderr)
@@ -365,6 +397,19 @@ def main():
         else:
             passed += 1
             print(f"PASS {name}  {figures}  {summary}")
+    if args.coverage:
+        try:
+            percent, covered, total = line_coverage(args.coverage)
+            print(f"RTL line coverage {covered} / {total} ({percent:.1f} %)")
+            ok = percent >= COVERAGE_FLOOR
+        except (subprocess.CalledProcessError, OSError, ValueError) as error:
+            print(f"coverage failed: {error}")
+            ok = False
+        if ok:
+            passed += 1
+        else:
+            failed += 1
+            print(f"FAIL coverage below {COVERAGE_FLOOR} %")
     print(f"{passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 

@@ -5,7 +5,7 @@
 PILOT_RTL   := rtl/common/dmt_pkg.sv rtl/pilot/pilot_cordic.sv rtl/pilot/pilot_estimate.sv
 PILOT_BUILD := $(BUILD)/pilot
 
-.PHONY: test-pilot test-pilot-model lint-pilot ooc-pilot
+.PHONY: test-pilot test-pilot-4state test-pilot-model lint-pilot ooc-pilot
 
 # --------------------------------------------------------------------------
 # Unit testbench
@@ -17,6 +17,13 @@ test-pilot:
 	  --top-module tb_pilot -Mdir $(PILOT_BUILD)/obj -o tb_pilot \
 	  $(PILOT_RTL) tb/unit/pilot/tb_pilot.sv tb/unit/pilot/tb_main.cpp > $(PILOT_BUILD)/verilator.log
 	$(PILOT_BUILD)/obj/tb_pilot +vectors=$(PILOT_BUILD)/tb
+
+# Icarus runs the same bench in four states, so unknown outputs show.
+test-pilot-4state:
+	rm -rf $(PILOT_BUILD)/icarus
+	$(PYTHON) tb/unit/pilot/gen_vectors.py $(PILOT_BUILD)/icarus
+	iverilog -g2012 -s tb_pilot -o $(PILOT_BUILD)/icarus/tb_pilot.vvp $(PILOT_RTL) tb/unit/pilot/tb_pilot.sv
+	vvp -n $(PILOT_BUILD)/icarus/tb_pilot.vvp +vectors=$(PILOT_BUILD)/icarus
 
 test-pilot-model:
 	$(PYTHON) -m pytest -q model/tests/test_pilot_own.py

@@ -23,10 +23,10 @@ module pilot_cordic #(
   localparam int GUARD   = 4;
   localparam int ANGLE_W = 20;
 
-  // atan(2^-i) in 2^-20 turn, rounded
-  localparam logic [ANGLE_W-1:0] ATAN [STAGES] = '{
-    20'h20000, 20'h12E40, 20'h09FB4, 20'h05111, 20'h028B1, 20'h0145D, 20'h00A2F,
-    20'h00518, 20'h0028C, 20'h00146, 20'h000A3, 20'h00051, 20'h00029, 20'h00014
+  // atan(2^-i) in 2^-20 turn, rounded, stage 0 in the low bits
+  localparam logic [STAGES*ANGLE_W-1:0] ATAN = {
+    20'h00014, 20'h00029, 20'h00051, 20'h000A3, 20'h00146, 20'h0028C, 20'h00518,
+    20'h00A2F, 20'h0145D, 20'h028B1, 20'h05111, 20'h09FB4, 20'h12E40, 20'h20000
   };
 
   logic signed [WIDTH-1:0] x [STAGES+1];
@@ -68,7 +68,7 @@ module pilot_cordic #(
       shifted_y = y[stage] >>> stage;
       x[stage+1] <= x[stage] + (shifted_y ^ {WIDTH{!down}}) + WIDTH'(!down);
       y[stage+1] <= y[stage] + (shifted_x ^ {WIDTH{down}}) + WIDTH'(down);
-      z[stage+1] <= z[stage] + (ATAN[stage] ^ {ANGLE_W{!down}}) + ANGLE_W'(!down);
+      z[stage+1] <= z[stage] + (ATAN[stage*ANGLE_W +: ANGLE_W] ^ {ANGLE_W{!down}}) + ANGLE_W'(!down);
       tag[stage+1] <= tag[stage];
     end
   end

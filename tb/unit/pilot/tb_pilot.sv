@@ -55,20 +55,35 @@ module tb_pilot;
   int failed = 0;
 
   task automatic load(string dir);
-    int fd, n;
+    int          fd, n;
+    logic [49:0] tag_a, tag_b;
+    logic [15:0] value;
+    logic [37:0] est_value;
+    logic [21:0] ref_value;
+    int          flags, gap, pct, prior;
+
     fd = $fopen({dir, "/pairs.txt"}, "r");
     if (fd == 0) $fatal(1, "cannot open %s/pairs.txt", dir);
     n = $fscanf(fd, "%d", pair_count);
     if (n != 1 || pair_count > MAX_PAIRS) $fatal(1, "bad pairs.txt header");
     for (int p = 0; p < pair_count; p++) begin
-      n = $fscanf(fd, "%h %h %h %h %h %h", pair_flags[p], pair_gap[p], pair_ready_pct[p],
-                  pair_before[p], pair_tag[p][0], pair_tag[p][1]);
+      n = $fscanf(fd, "%h %h %h %h %h %h", flags, gap, pct, prior, tag_a, tag_b);
       if (n != 6) $fatal(1, "bad pair line %0d", p);
+      pair_flags[p]     = flags;
+      pair_gap[p]       = gap;
+      pair_ready_pct[p] = pct;
+      pair_before[p]    = prior;
+      pair_tag[p][0]    = tag_a;
+      pair_tag[p][1]    = tag_b;
       for (int s = 0; s < 2; s++) begin
-        for (int i = 0; i < 16; i++)
-          if ($fscanf(fd, "%h", pair_re[p][s][i]) != 1) $fatal(1, "short pair line %0d", p);
-        for (int i = 0; i < 16; i++)
-          if ($fscanf(fd, "%h", pair_im[p][s][i]) != 1) $fatal(1, "short pair line %0d", p);
+        for (int i = 0; i < 16; i++) begin
+          if ($fscanf(fd, "%h", value) != 1) $fatal(1, "short pair line %0d", p);
+          pair_re[p][s][i] = value;
+        end
+        for (int i = 0; i < 16; i++) begin
+          if ($fscanf(fd, "%h", value) != 1) $fatal(1, "short pair line %0d", p);
+          pair_im[p][s][i] = value;
+        end
       end
     end
     $fclose(fd);
@@ -77,10 +92,15 @@ module tb_pilot;
     if (fd == 0) $fatal(1, "cannot open %s/expect.txt", dir);
     n = $fscanf(fd, "%d", est_count);
     if (n != 1 || est_count > MAX_EST) $fatal(1, "bad expect.txt header");
-    for (int e = 0; e < est_count; e++)
-      if ($fscanf(fd, "%h %h", expect_est[e], expect_tag[e]) != 2) $fatal(1, "bad expect line %0d", e);
-    for (int i = 0; i < 16; i++)
-      if ($fscanf(fd, "%h", expect_ref[i]) != 1) $fatal(1, "bad reference line %0d", i);
+    for (int e = 0; e < est_count; e++) begin
+      if ($fscanf(fd, "%h %h", est_value, tag_a) != 2) $fatal(1, "bad expect line %0d", e);
+      expect_est[e] = est_value;
+      expect_tag[e] = tag_a;
+    end
+    for (int i = 0; i < 16; i++) begin
+      if ($fscanf(fd, "%h", ref_value) != 1) $fatal(1, "bad reference line %0d", i);
+      expect_ref[i] = ref_value;
+    end
     $fclose(fd);
   endtask
 
@@ -169,8 +189,14 @@ module tb_pilot;
 
   logic rst_before = 1'b1;
 
+  // Four-state runs also catch unknown control outputs after reset.
   always @(posedge clk) begin
     rst_before <= rst;
+    if (!rst && !rst_before
+        && ($isunknown(pilot_rd_en) || $isunknown(pilot_free) || $isunknown(est_valid))) begin
+      $display("FAIL cycle %0d: unknown control output", cycle);
+      failed++;
+    end
     if (rst && rst_before && (pilot_rd_en || pilot_free || est_valid)) begin
       $display("FAIL cycle %0d: transfer asserted during reset", cycle);
       failed++;
@@ -299,6 +325,7 @@ module tb_pilot;
       passed++;
     end
 
+`ifdef VERILATOR
     $finish;
   end
 
@@ -313,5 +340,12 @@ module tb_pilot;
   function int tb_failed();
     return failed;
   endfunction
+`else
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1);
+    $finish;
+  end
+`endif
 
 endmodule

@@ -278,7 +278,8 @@ lists its cases.
 ====================================  ============================================
 Case                                  Checked
 ====================================  ============================================
-Normal spacing, 24 frames             every value and tag, pair order
+Normal spacing, 24 frames             every value and tag, pair order, ready
+                                      latencies within Table 3.4.2
 Bursts at 263 and gaps up to 5,000    as above, frame buffer never overwritten
 +100 / -100 ppm, 60 frames at 263     no pair dropped
 Sample reset during a pass            pair withdrawn, frees in the first cycle

@@ -169,6 +169,7 @@ module split_tb;
   bit     pilot_presented [MAX_FRAMES];
   bit     killed [MAX_FRAMES];
   longint last_reset_cycle = -1;
+  realtime last_word_time [MAX_FRAMES];
   int     frames_started = 0;
   int     oldest_open = 0;
 
@@ -259,6 +260,7 @@ module split_tb;
     if (word >= 0) begin
       drive_word();
       if (word == 255) begin
+        last_word_time[frame_now] = $realtime;
         word = -1;
         last_end = sample_cycle + 1;
       end else begin
@@ -296,6 +298,34 @@ module split_tb;
       violation("ready asserted in the cycle after a buffer reset");
     rst_t_before <= dut.buffer_rst_t;
   end
+
+  // ==========================================================================
+  // Latency from the last FFT word of a frame to its ready flags
+  // ==========================================================================
+  realtime pair_rise;
+  realtime pilot_rise;
+  bit      measure = 0;
+  real     pair_min   = 1.0e9;
+  real     pair_max   = 0.0;
+  real     pilot_min  = 1.0e9;
+  real     pilot_max  = 0.0;
+
+  always @(posedge pair_ready)  pair_rise  = $realtime;
+  always @(posedge pilot_ready) pilot_rise = $realtime;
+
+  function automatic void note_latency(bit pilot, int frame);
+    real latency;
+    if (!measure) return;
+    if (pilot) begin
+      latency   = pilot_rise - last_word_time[frame];
+      pilot_min = latency < pilot_min ? latency : pilot_min;
+      pilot_max = latency > pilot_max ? latency : pilot_max;
+    end else begin
+      latency  = pair_rise - last_word_time[frame];
+      pair_min = latency < pair_min ? latency : pair_min;
+      pair_max = latency > pair_max ? latency : pair_max;
+    end
+  endfunction
 
   // ==========================================================================
   // Lanes
@@ -411,6 +441,7 @@ module split_tb;
                 violation($sformatf("frame %0d presented after frame %0d", frame, last_frame));
               last_frame = frame;
               presented[frame] = 1;
+              note_latency(0, frame);
               start_pair(frame);
             end
           end
@@ -513,6 +544,7 @@ module split_tb;
                 violation($sformatf("frame %0d pilots after frame %0d", frame, pilot_last));
               pilot_last = frame;
               pilot_presented[frame] = 1;
+              note_latency(1, frame);
               pilot_frame = frame;
               pilot_step  = 0;
               pilot_bad   = 0;
@@ -597,6 +629,7 @@ module split_tb;
     wait_sample(40);
 
     // normal spacing
+    measure = 1;
     queue_frames(24, 8);
     drain("normal");
 
@@ -607,6 +640,13 @@ module split_tb;
       gap_queue.push_back(pick < 5 ? 7 : pick < 7 ? 8 : pick < 9 ? 12 : 3000 + $urandom_range(0, 2000));
     end
     drain("bursts");
+    measure = 0;
+    $display("split_tb: latency to pair_ready %.1f to %.1f ns, to pilot_ready %.1f to %.1f ns",
+             pair_min, pair_max, pilot_min, pilot_max);
+    check(pair_min > 264 * 10.0 + 2 * 40.0 / 3.0 - 1.0 && pair_max < 264 * 10.0 + 3 * 40.0 / 3.0 + 1.0,
+          "latency to pair_ready within 264 T_s + 2 to 3 T_t");
+    check(pilot_min > 40 * 10.0 + 2 * 40.0 / 3.0 - 1.0 && pilot_max < 40 * 10.0 + 3 * 40.0 / 3.0 + 1.0,
+          "latency to pilot_ready within 40 T_s + 2 to 3 T_t");
 
     // fast ADC clock, slow tone clock, shortest spacing
     drift      = 0;

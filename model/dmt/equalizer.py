@@ -143,6 +143,11 @@ class EqualizerEngine:
         self.requests = deque()
         self.last_number = 0
 
+    def reset(self):
+        """Tone-domain reset: queued requests are dropped, taps and tables kept."""
+        self.requests.clear()
+        self.last_number = 0
+
     # host access
     def host_table_write(self, table, k, entry):
         self.tables[table & 1, k] = entry & 0xFFFF
@@ -160,11 +165,13 @@ class EqualizerEngine:
         self.requests.append(request)
         return request
 
-    def _serve(self, new_re, new_im, number):
+    def _serve(self, new_re, new_im, number, written):
         """The oldest queued tap request replaces or reports its tone's write-back."""
         if not self.requests:
             return []
         request = self.requests.popleft()
+        if request.k // params.LANES >= written:
+            return []
         if request.write:
             new_re[request.k] = request.re
             new_im[request.k] = request.im
@@ -172,16 +179,22 @@ class EqualizerEngine:
         request.symbol = number
         return [request]
 
-    def idle_pass(self):
+    def _write_back(self, new_re, new_im, written):
+        """A pass cut by a reset writes back only its first columns."""
+        kept = np.arange(TONES) // params.LANES >= written
+        self.tap_re = np.where(kept, self.tap_re, new_re)
+        self.tap_im = np.where(kept, self.tap_im, new_im)
+
+    def idle_pass(self, written=params.COLUMNS):
         """Pass with adaptation held, run when no data pass starts in time."""
         new_re = self.tap_re.copy()
         new_im = self.tap_im.copy()
-        served = self._serve(new_re, new_im, self.last_number)
-        self.tap_re, self.tap_im = new_re, new_im
+        served = self._serve(new_re, new_im, self.last_number, written)
+        self._write_back(new_re, new_im, written)
         return served
 
     def process_symbol(self, tag, est, x_re, x_im, tables=None, table_ready=1,
-                       mu_shift=8, freeze=0):
+                       mu_shift=8, freeze=0, written=params.COLUMNS):
         if isinstance(tag, int):
             tag = Tag.unpack(tag)
         if tables is None:
@@ -234,8 +247,8 @@ class EqualizerEngine:
         new_re = np.where(adapt, saturate(self.tap_re + pr, TAP_W), self.tap_re)
         new_im = np.where(adapt, saturate(self.tap_im + pi, TAP_W), self.tap_im)
 
-        served = self._serve(new_re, new_im, tag.number)
-        self.tap_re, self.tap_im = new_re, new_im
+        served = self._serve(new_re, new_im, tag.number, written)
+        self._write_back(new_re, new_im, written)
         self.last_number = tag.number
 
         valid = ~IDLE & (bits > 0)

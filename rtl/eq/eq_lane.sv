@@ -457,19 +457,22 @@ module eq_lane
     return diff[SL_W-1:0];
   endfunction
 
-  logic adapt7;
+  logic adapt7, decide7;
 
   always_ff @(posedge clk) begin
-    err_re    <= saturate_e(d_re6, y_re6);
-    err_im    <= saturate_e(d_im6, y_im6);
-    dec_li    <= li6;
-    dec_lq    <= lq6;
-    dec_bits  <= decide6 ? bits6 : 3'd0;
-    dec_valid <= decide6;
-    adapt7    <= adapt6;
+    err_re   <= saturate_e(d_re6, y_re6);
+    err_im   <= saturate_e(d_im6, y_im6);
+    dec_li   <= li6;
+    dec_lq   <= lq6;
+    dec_bits <= decide6 ? bits6 : 3'd0;
+    decide7  <= decide6;
+    adapt7   <= adapt6;
   end
 
-  assign err_valid  = adapt7;
+  // The flags between the slot and here are not reset, so the outputs are
+  // qualified by the slot, which is.
+  assign dec_valid  = decide7 && slot[OUT_AT].valid;
+  assign err_valid  = adapt7 && slot[OUT_AT].valid;
   assign out_valid  = slot[OUT_AT].valid;
   assign out_data   = slot[OUT_AT].data;
   assign out_first  = slot[OUT_AT].first;

@@ -50,11 +50,28 @@ def main():
     by_number = {rec["tag"].number: rec for rec in records}
 
     # run records
-    passes = [(int(c), int(d), int(n)) for c, d, n in read_lines(run / "rtl_pass.txt")]
+    passes = []
+    resets = []
+    for fields in read_lines(run / "rtl_pass.txt"):
+        if fields[0] == "P" and len(fields) == 4:
+            passes.append((int(fields[1]), int(fields[2]), int(fields[3])))
+        elif fields[0] == "R" and len(fields) == 2:
+            resets.append(int(fields[1]))
+        else:
+            raise SystemExit(f"check: unparsed pass line {' '.join(fields)}")
     host = []
-    for idx, accept, done, write, addr, rdata, symbol in read_lines(run / "rtl_host.txt"):
-        host.append(dict(idx=int(idx), accept=int(accept), done=int(done), write=int(write),
-                         addr=int(addr, 16), rdata=int(rdata, 16), symbol=int(symbol)))
+    for fields in read_lines(run / "rtl_host.txt"):
+        if fields[0] == "A" and len(fields) == 8:
+            idx, accept, done, write, addr, rdata, symbol = fields[1:]
+            host.append(dict(idx=int(idx), accept=int(accept), done=int(done), drop=None,
+                             write=int(write), addr=int(addr, 16), rdata=int(rdata, 16),
+                             symbol=int(symbol)))
+        elif fields[0] == "D" and len(fields) == 4:
+            idx, accept, drop = (int(v) for v in fields[1:])
+            mode, when, gap, write, addr, data = requests[idx]
+            host.append(dict(idx=idx, accept=accept, done=None, drop=drop, write=write, addr=addr))
+        else:
+            raise SystemExit(f"check: unparsed host line {' '.join(fields)}")
     end = read_lines(run / "rtl_end.txt")
     blocks = []
     for fields in read_lines(run / "rtl_dec.txt"):
@@ -66,22 +83,33 @@ def main():
             raise SystemExit(f"check: unparsed decision line {' '.join(fields)}")
 
     tally.check(len(host) == len(requests), f"{len(host)} host responses for {len(requests)} requests")
+    tally.check(len(resets) == len(case["resets"]), f"{len(resets)} resets seen of {len(case['resets'])}")
     for entry in host:
         mode, when, gap, write, addr, data = requests[entry["idx"]]
         tally.check(entry["addr"] == addr and entry["write"] == write,
                     f"host response {entry['idx']} does not match its request")
 
-    # host events in cycle order, tap requests bound to the first pass after them
+    # Replay in the order of the run. A tap request joins the first pass that
+    # starts after it is taken, and a reset cuts the pass in flight: columns
+    # whose write-back cycle d + 30 + c had come keep their new taps, and
+    # columns whose output cycle d + 24 + c had come were sent.
     engine = EqualizerEngine()
+    timeline = sorted([(c, 0, (c, d, n)) for c, d, n in passes] + [(r, 1, r) for r in resets])
     events = sorted(host, key=lambda e: e["accept"])
     event_pos = 0
-    pending_tap = []
     decisions = []
     served = {}
     table_uses = []
-    not_ready = 0
-    idle = 0
-    for cycle, data, number in passes:
+    cut_passes = []
+    last_reset = -1
+    counted = dict(symbols=0, not_ready=0, idle=0)
+    for when, kind, item in timeline:
+        if kind == 1:
+            engine.reset()
+            last_reset = when
+            counted = dict(symbols=0, not_ready=0, idle=0)
+            continue
+        cycle, data, number = item
         while event_pos < len(events) and events[event_pos]["accept"] < cycle:
             event = events[event_pos]
             event_pos += 1
@@ -90,47 +118,58 @@ def main():
             if addr < 0x400:
                 table, tone = (addr >> 9) & 1, addr & 0x1FF
                 if event["write"]:
-                    engine.host_table_write(table, tone, data_word & 0xFFFF)
-                    table_uses.append((event["accept"], table))
+                    if event["drop"] is None or event["drop"] >= event["accept"] + 3:
+                        engine.host_table_write(table, tone, data_word & 0xFFFF)
+                        table_uses.append((event["accept"], table))
                     served[event["idx"]] = 0
                 else:
                     served[event["idx"]] = engine.host_table_read(table, tone)
             elif addr < 0x600:
+                if event["drop"] is not None and event["drop"] < cycle:
+                    continue
                 tone = addr & 0x1FF
                 if event["write"]:
                     re, im = tap_pair(data_word)
                     request = engine.host_tap_write(tone, re, im)
                 else:
                     request = engine.host_tap_read(tone)
-                pending_tap.append((event["idx"], request))
+                request.idx = event["idx"]
             else:
                 served[event["idx"]] = 0
+        cut = [r for r in resets if cycle < r <= cycle + 30 + COLUMNS]
+        written = min(COLUMNS, max(0, cut[0] - cycle - 29)) if cut else COLUMNS
+        sent = min(COLUMNS, max(0, cut[0] - cycle - 23)) if cut else COLUMNS
+        if cut:
+            cut_passes.append(written)
         if data:
             rec = by_number.get(number)
             if rec is None:
                 tally.check(False, f"pass of unknown symbol {number}")
                 continue
             result = engine.process_symbol(rec["tag"], rec["est"], rec["x_re"], rec["x_im"],
-                                           None, rec["ready"], rec["mu"], rec["freeze"])
-            decisions.append((cycle, rec, result))
-            not_ready += 1 - result.table_ready
+                                           None, rec["ready"], rec["mu"], rec["freeze"], written)
+            if sent:
+                decisions.append((cycle, rec, result, sent))
+            counted["symbols"] += 1
+            counted["not_ready"] += 1 - result.table_ready
         else:
-            engine.idle_pass()
-            idle += 1
-        for idx, request in pending_tap:
-            if request.value is not None:
-                re, im = request.value
-                served[idx] = ((im & 0xFFFFFF) << 24 | (re & 0xFFFFFF), request.symbol)
-        pending_tap = [(i, r) for i, r in pending_tap if r.value is None]
-    tally.check(not pending_tap and event_pos == len(events), "host requests left over after the last pass")
+            result = None
+            served_now = engine.idle_pass(written)
+            counted["idle"] += 1
+        for request in (result.served if result else served_now):
+            re, im = request.value
+            served[request.idx] = ((im & 0xFFFFFF) << 24 | (re & 0xFFFFFF), request.symbol)
+    tally.check(not engine.requests and event_pos == len(events), "host requests left over after the last pass")
 
     # stimulus validity, no table write while a pass reads that table
-    clash = [(x, t) for x, t in table_uses for c, rec, res in decisions
+    clash = [(x, t) for x, t in table_uses for c, rec, res, sent in decisions
              if res.table == t and c - 2 <= x <= c + PASS_TAIL]
     tally.check(not clash, f"stimulus writes a table in use at cycles {clash[:3]}")
 
     # host responses
     for entry in host:
+        if entry["drop"] is not None:
+            continue
         expected = served.get(entry["idx"])
         if isinstance(expected, tuple):
             tally.check(entry["rdata"] == expected[0] and entry["symbol"] == expected[1],
@@ -142,13 +181,13 @@ def main():
 
     # decisions and errors, symbol by symbol
     tally.check(len(blocks) == len(decisions), f"{len(blocks)} decision passes for {len(decisions)} data passes")
-    for block, (cycle, rec, res) in zip(blocks, decisions):
+    for block, (cycle, rec, res, sent) in zip(blocks, decisions):
         bad = []
         if block["tag"] != rec["tag"].pack() or block["table"] != res.table or block["ready"] != res.table_ready:
             bad.append("header")
-        if len(block["cols"]) != COLUMNS:
-            bad.append("length")
-        for fields in block["cols"][:COLUMNS]:
+        if len(block["cols"]) != sent:
+            bad.append(f"{len(block['cols'])} columns")
+        for fields in block["cols"][:sent]:
             col = fields[0]
             for lane in range(LANES):
                 dv, bits, li, lq, ev, er, ei = fields[1 + 7 * lane: 8 + 7 * lane]
@@ -189,8 +228,10 @@ def main():
              if memory.get((k % LANES, t * 128 + k // LANES)) != engine.tables[t, k]]
     tally.check(not wrong, f"final tables differ at {wrong[:8]}")
     tally.check(reset_read == engine.tables[1, 1], "table read after reset")
-    counted = [len(decisions), not_ready, sum(1 for e in host if 0x400 <= e["addr"] < 0x600), idle, 0, len(passes)]
-    tally.check(stats == counted, f"status counters {stats}, expected {counted}")
+    taps_served = sum(1 for e in host if 0x400 <= e["addr"] < 0x600 and e["drop"] is None
+                      and e["done"] > last_reset)
+    expected = [counted["symbols"], counted["not_ready"], taps_served, counted["idle"], 0, len(passes)]
+    tally.check(stats == expected, f"status counters {stats}, expected {expected}")
     tally.check(loop is not None and max(loop) <= LOOP_LIMIT, f"loop depth {loop}")
     tally.check(errors == 0, f"{errors} testbench assertion failures")
 
@@ -199,7 +240,7 @@ def main():
     touched = {requests[e["idx"]][4] & 0x1FF for e in host
                if e["write"] and 0x400 <= e["addr"] < 0x600}
     wrong_symbols = total = 0
-    for cycle, rec, res in decisions:
+    for cycle, rec, res, sent in decisions:
         s = rec["tag"].number - case["first_number"]
         if first <= s <= last:
             use = res.valid.copy()
@@ -219,7 +260,10 @@ def main():
                 offset = entry["accept"] - after[0]
                 offsets[offset] = offsets.get(offset, 0) + 1
     near = {o: offsets.get(o, 0) for o in range(-3, 1)}
-    print(f"check: {len(decisions)} data passes, {idle} idle passes, loop depth {max(loop or [0])}, "
+    dropped = sum(1 for e in host if e["drop"] is not None)
+    idle = sum(1 for c, d, n in passes if not d)
+    print(f"check: {len(passes) - idle} data passes, {idle} idle passes, "
+          f"{len(cut_passes)} cut by a reset with {cut_passes} columns written, {dropped} requests dropped, loop depth {max(loop or [0])}, "
           f"decision error rate {rate:.1e}, tap requests by offset to the next pass start {near}")
     tally.check(all(near[o] > 0 for o in (-2, -1, 0)), "tap requests do not cover the pass start")
 

@@ -188,6 +188,10 @@ def main():
         for mode, when, gap, write, addr, data in requests:
             handle.write(f"{mode} {when} {gap} {write} {addr:04x} {data & ((1 << 48) - 1):012x}\n")
 
+    with open(out / "resets.txt", "w") as handle:
+        for cycle in case["resets"]:
+            handle.write(f"{cycle}\n")
+
     with open(out / "case.pkl", "wb") as handle:
         pickle.dump(dict(case=case, records=records, arrival=arrival, requests=requests), handle)
     print(f"gen: {symbols} symbols, {len(requests)} host requests")

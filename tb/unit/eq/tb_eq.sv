@@ -26,6 +26,27 @@ module tb_eq;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // resets in mid-traffic, each three cycles long
+  logic in_reset_test = 1'b0;
+  logic rst_q = 1'b1;
+  logic rst_begin;
+  int   reset_idx = 0;
+  int   reset_hold = 0;
+
+  assign rst_begin = rst && !rst_q;
+
+  always @(posedge clk) begin
+    rst_q <= rst;
+    if (!in_reset_test && reset_idx < n_resets && cycle == reset_at[reset_idx]) begin
+      rst        <= 1'b1;
+      reset_hold <= 3;
+      reset_idx  <= reset_idx + 1;
+    end else if (reset_hold != 0) begin
+      reset_hold <= reset_hold - 1;
+      if (reset_hold == 1) rst <= 1'b0;
+    end
+  end
+
   task automatic fail(input string text);
     errors++;
     if (errors <= 20) $display("tb_eq: cycle %0d: %s", cycle, text);
@@ -79,6 +100,8 @@ module tb_eq;
   logic [15:0] req_addr_m [MAX_REQ];
   logic [47:0] req_data_m [MAX_REQ];
   logic [15:0] x_mem [MAX_PAIRS * 2 * COLUMNS * LANES * 2];
+  int          reset_at [16];
+  int          n_resets;
   int          fd_dec, fd_pass, fd_host, fd_end;
 
   initial begin
@@ -130,6 +153,15 @@ module tb_eq;
     end
     $fclose(fd);
 
+    fd = $fopen({dir, "/resets.txt"}, "r");
+    if (fd == 0) $fatal(1, "tb_eq: no resets.txt");
+    n_resets = 0;
+    while (n_resets < 16 && $fscanf(fd, "%d\n", when) == 1) begin
+      reset_at[n_resets] = when;
+      n_resets++;
+    end
+    $fclose(fd);
+
     $readmemh({dir, "/x.hex"}, x_mem);
     if (n_pairs == 0 || n_symbols != 2 * n_pairs) $fatal(1, "tb_eq: stimulus incomplete");
 
@@ -154,6 +186,7 @@ module tb_eq;
   endfunction
 
   always @(posedge clk) begin
+    if (rst_begin) head <= arrived;
     if (!rst) begin
       if (arrived < n_pairs && pair_arrival[arrived] <= cycle) begin
         if (arrived - head < HELD_PAIRS) arrived <= arrived + 1;
@@ -195,6 +228,7 @@ module tb_eq;
   assign table_ready = ready_m[ctl_idx % MAX_SYMBOLS];
 
   always @(posedge clk) begin
+    if (rst_begin) est_idx <= 2 * arrived;
     if (est_ready) begin
       if (!est_valid) fail("est_ready with no estimate");
       est_idx <= est_idx + 1;
@@ -213,6 +247,11 @@ module tb_eq;
   int          passes = 0;
 
   always @(posedge clk) begin
+    if (rst_begin && !in_reset_test) begin
+      $fwrite(fd_pass, "R %0d\n", cycle);
+      last_number <= '0;
+      last_start  <= -1000;
+    end
     if (dut.start) begin
       if (cycle - last_start < COLUMNS) fail("passes closer than one pass apart");
       if (dut.start_idle && !(tap_accept >= 0 && !tap_bound && cycle - tap_accept >= IDLE_WAIT))
@@ -222,7 +261,7 @@ module tb_eq;
         tap_symbol <= dut.start_data ? dut.start_tag.number : last_number;
       end
       if (dut.start_data) last_number <= dut.start_tag.number;
-      $fwrite(fd_pass, "%0d %0d %0d\n", cycle, dut.start_data, dut.start_data ? dut.start_tag.number : 0);
+      $fwrite(fd_pass, "P %0d %0d %0d\n", cycle, dut.start_data, dut.start_data ? dut.start_tag.number : 0);
       last_start <= cycle;
       if (dut.start_data && !dut.next_sym) last_start_a <= cycle;
       passes++;
@@ -237,7 +276,6 @@ module tb_eq;
   int   accepted_at = -1;
   int   aim = -1;
   logic waiting = 1'b0;
-  logic in_reset_test = 1'b0;
 
   function automatic logic is_tap(input logic [15:0] addr);
     return addr[15:9] == 7'b0000010;
@@ -274,6 +312,15 @@ module tb_eq;
       end
       if (waiting && is_tap(hreq_addr) && cycle - accepted_at > RSP_LIMIT && !hrsp_valid)
         fail("tap request not served in time");
+    end
+    if (!in_reset_test) begin
+      if (rst_begin && waiting && !hrsp_valid) begin
+        $fwrite(fd_host, "D %0d %0d %0d\n", req_idx, accepted_at, cycle);
+        if (is_tap(hreq_addr)) tap_accept <= -1;
+        waiting   <= 1'b0;
+        last_done <= cycle;
+        req_idx   <= req_idx + 1;
+      end
       if (hrsp_valid) begin
         if (!waiting) fail("response with no request");
         if (is_tap(hreq_addr)) begin
@@ -281,7 +328,7 @@ module tb_eq;
           else if (hrsp_symbol != tap_symbol) fail($sformatf("tap response labelled %0d, expected %0d", hrsp_symbol, tap_symbol));
           tap_accept <= -1;
         end
-        $fwrite(fd_host, "%0d %0d %0d %0d %h %h %0d\n", req_idx, accepted_at, cycle, hreq_write,
+        $fwrite(fd_host, "A %0d %0d %0d %0d %h %h %0d\n", req_idx, accepted_at, cycle, hreq_write,
                 hreq_addr, hrsp_rdata, hrsp_symbol);
         waiting   <= 1'b0;
         last_done <= cycle;
@@ -316,7 +363,7 @@ module tb_eq;
                 dec_lq[i*3 +: 3], err_valid[i], $signed(err_re[i*SL_W +: SL_W]), $signed(err_im[i*SL_W +: SL_W]));
       $fwrite(fd_dec, "\n");
       next_col <= int'(dec_col) + 1;
-      in_pass  <= !dec_end;
+      in_pass  <= !dec_end && !rst;
     end else if (|dec_valid || |err_valid || dec_end) begin
       fail("decision outside a pass");
     end
@@ -349,6 +396,7 @@ module tb_eq;
         pending[dut.lane[i].unit.tap_raddr] = 1'b1;
         read_at[dut.lane[i].unit.tap_raddr] = cycle;
       end
+      if (rst) for (int c = 0; c < COLUMNS; c++) pending[c] = 1'b0;
       checks++;
     end
   end

@@ -108,8 +108,8 @@ round(2^20 atan(2^-n) / 2 pi). The angle is rounded half up
 to 2^-16 turn. The rotation left after 14 stages is below atan(2^-13),
 1.3 LSB of phi. For a derotated vector of magnitude m LSB the phase error
 of the model stays within 2 LSB of phi plus the input quantization of
-1/m rad (checked for m = 1,000 to 46,000). A 205 LSB pilot, the size of a
-data bin at nominal input level, has a quantization term of 0.005 rad.
+1/m rad (checked for m = 1,000 to 46,000). At m = 200 the quantization
+term is 0.005 rad, 33 dB below the phase noise of the design point.
 
 3.5.5 Least-Squares Fit
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -178,14 +178,15 @@ timing error of tau samples turns the step by tau / 32 turn, so the unwrap
 is unambiguous for |tau| < 16 samples without noise. Noise on the step has
 sqrt(2) sigma = 0.32 rad at the design SNR, and a margin of 5.2 times this
 over 15 steps keeps the slip rate per symbol near 1e-6, which leaves
-|tau| <= 7.6 samples. In the model at 10 dB no symbol had fit_ok
-clear in 22,500 symbols at even timings from -8 to 8 samples, and 7 of
-8,000 had it clear at plus and minus 9 samples. At 20 dB, 3 of 4,000 had
-it clear at plus and minus 14 samples. In all these runs every symbol with
-fit_ok set named the right table. The timing error here
-is the part that the window field does not predict. After a reacquisition
-it is the distance between the new window and the one the references and
-taps were trained at.
+|tau| <= 7.6 samples. In the model at 10 dB no symbol had fit_ok clear in
+22,500 symbols at even timings from -8 to 8 samples, and 7 of 8,000 had it
+clear at plus and minus 9 samples. At 20 dB, 3 of 4,000 had it clear at
+plus and minus 14 samples. In all these runs every symbol with fit_ok set
+named the right table.
+
+The timing error here is the part that the window field does not predict.
+After a reacquisition it is the distance between the new window and the
+one that the references and taps were trained at.
 
 3.5.7 Output
 ~~~~~~~~~~~~
@@ -237,8 +238,8 @@ Pilot phases are held in a 64-entry memory of two slots, so the reader can
 fetch the next pair while the current one is processed. The reader issues
 32 requests in consecutive cycles, and each phase is written 17 cycles
 after its value arrives (one cycle to remove the pilot value and 16 in the
-CORDIC). Each symbol then takes four steps, each
-issuing one pilot a cycle. Table 3.5.4 gives their lengths.
+CORDIC). Each symbol then takes the steps of Table 3.5.4, and the steps
+with a pass over the pilots issue one pilot a cycle.
 
 ====================  ======  =============================================
 Step                  Cycles  Work
@@ -253,8 +254,8 @@ Update                21      references, only with lock and fit_ok
 A pair takes 147 cycles with updates, against 198 cycles of a pair at the
 tone clock (26 % in hand). The first estimate of a pair is written 103
 cycles after the first request, and the second 155 cycles after it. An
-update of the first symbol adds 21 cycles to the second. The unit waits in the decision step while the
-FIFO is full.
+update of the first symbol adds 21 cycles to the second. The unit waits in
+the decision step while the FIFO is full.
 
 3.5.10 Reset
 ~~~~~~~~~~~~
@@ -277,15 +278,18 @@ Check                    Result
 make test-pilot          316 estimates and the 16 final references equal
                          to the model, no transfer during reset, a pair
                          every 147 cycles back to back. 333 checks pass
-make test-pilot-model    table and fit_ok correct at 10 dB for |tau| <= 8,
-                         and without noise for |tau| <= 15.5, table 0
-                         ten samples late decoded as table 0. 12 tests pass
+make test-pilot-4state   the same bench in Icarus, with no unknown control
+                         output after reset. 333 checks pass
+make test-pilot-model    table and fit_ok right at 10 dB for |tau| <= 8
+                         and at 40 dB for |tau| <= 15.5, table 0 ten
+                         samples late decoded as table 0. 12 tests pass
 make lint-pilot          Verilator lint and yosys elaboration clean
 =======================  =================================================
 
 The testbench drives a behavioural pilot buffer that keeps
-``pilot_ready`` asserted for two cycles after ``pilot_free`` and stalls
-``est_ready`` at random. The vectors cover a timing sweep of -15 to +15
+``pilot_ready`` asserted for two cycles after ``pilot_free``. It stalls
+``est_ready`` at random and holds it low for 700 cycles twice, which fills
+the FIFO and both slots. The vectors cover a timing sweep of -15 to +15
 samples on both tables, window fields inside and outside the slope field,
 locked traffic at 10 and 20 dB with a bent channel phase and a drifting
 window, breaks in epoch and number, symbols without lock, full-scale and

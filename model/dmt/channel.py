@@ -59,6 +59,8 @@ class Link:
 
 def raised_cosine(freq, rolloff):
     edge = np.abs(freq) / (SAMPLE_RATE / 2)
+    if rolloff <= 0.0:
+        return np.where(edge < 1.0, 1.0, np.where(edge == 1.0, 0.5, 0.0))
     low, high = 1.0 - rolloff, 1.0 + rolloff
     ramp = 0.5 + 0.5 * np.cos(np.pi * (edge - low) / (high - low))
     return np.where(edge <= low, 1.0, np.where(edge >= high, 0.0, ramp))
@@ -153,10 +155,17 @@ class Channel:
         return self.adc_rms * 10.0 ** (-self.snr_db / 20.0)
 
     def tone_snr_db(self, tone_power):
-        """Per-tone SNR at the FFT from the link noise and the ADC step alone."""
-        signal = tone_power * np.abs(self.link.tone_response()) ** 2 * self.rx_gain(tone_power) ** 2
-        noise = 2.0 * (self.noise_rms() ** 2 + 1.0 / 12.0) / N_FFT
-        with np.errstate(divide="ignore"):
+        """Per-tone SNR at the FFT from the link noise, the ADC step and the DAC image.
+
+        The image of tone k folds onto tone k with a phase that follows the
+        sampling offset, so it is counted as noise, not as part of the tone.
+        """
+        freq = np.arange(N_FFT // 2) * SAMPLE_RATE / N_FFT
+        gain = self.rx_gain(tone_power) ** 2 * tone_power
+        signal = gain * np.abs(self.link.response(freq)) ** 2
+        image = gain * np.abs(self.link.response(SAMPLE_RATE - freq)) ** 2
+        noise = 2.0 * (self.noise_rms() ** 2 + 1.0 / 12.0) / N_FFT + image
+        with np.errstate(divide="ignore", invalid="ignore"):
             return 10.0 * np.log10(signal / noise)
 
     def analog(self, signal, count, tone_power):

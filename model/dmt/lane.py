@@ -9,7 +9,7 @@ import numpy as np
 from . import demap, framer
 from .equalizer import EqualizerEngine
 from .fft import fft1024
-from .params import PILOT_TONES, WORD_SAMPLES, Tag
+from .params import N_SYM as N_SYM_SAMPLES, PILOT_TONES, WORD_SAMPLES, Tag
 from .pilot import PilotEstimator
 from .split import split
 from .sync import Controls, SymbolSync
@@ -72,6 +72,7 @@ class SymbolRecord:
     fit_ok:      int
     adapted:     int
     error_power: float
+    estimate:    object = None
     tone_error:  np.ndarray = None
 
 
@@ -79,7 +80,7 @@ class SymbolRecord:
 # Lane
 # --------------------------------------------------------------------------
 class Lane:
-    def __init__(self, controls=None, keep_tone_error=False):
+    def __init__(self, controls=None, keep_tone_error=False, pilot_window=True):
         self.controls = controls or Controls()
         self.sync = SymbolSync(self.controls)
         self.pilot = PilotEstimator()
@@ -93,6 +94,7 @@ class Lane:
         self.records = []
         self.served = []
         self.keep_tone_error = keep_tone_error
+        self.pilot_window = pilot_window
         self.pair_hook = None
 
     # ----------------------------------------------------------------------
@@ -158,8 +160,15 @@ class Lane:
         if self.pair_hook is not None:
             self.pair_hook(self, tag_a, tag_b, a, b)
 
-        est_a = self.pilot.estimate(tag_a, xa_re[PILOT_TONES], xa_im[PILOT_TONES])
-        est_b = self.pilot.estimate(tag_b, xb_re[PILOT_TONES], xb_im[PILOT_TONES])
+        # With pilot_window clear the estimate sees window 0, which stands for
+        # an estimator that follows the observed slope without the window
+        # term. It is a trial of a proposed change, not the RTL.
+        pilot_a, pilot_b = tag_a, tag_b
+        if not self.pilot_window:
+            pilot_a = Tag.unpack(tag_a.pack() & ~(0x3FF << 8))
+            pilot_b = Tag.unpack(tag_b.pack() & ~(0x3FF << 8))
+        est_a = self.pilot.estimate(pilot_a, xa_re[PILOT_TONES], xa_im[PILOT_TONES])
+        est_b = self.pilot.estimate(pilot_b, xb_re[PILOT_TONES], xb_im[PILOT_TONES])
 
         self._symbol(tag_a, est_a, xa_re, xa_im)
         self._symbol(tag_b, est_b, xb_re, xb_im)
@@ -184,7 +193,7 @@ class Lane:
         mean = float(power[adapt].mean()) if adapted else float("nan")
         self.records.append(SymbolRecord(
             self.segment, tag, decisions.table, decisions.table_ready, est.fit_ok,
-            adapted, mean, power if self.keep_tone_error else None))
+            adapted, mean, est, power if self.keep_tone_error else None))
 
 
 # --------------------------------------------------------------------------
@@ -260,3 +269,64 @@ def snr_db(records):
     """Decision power over mean error power in dB for every record, nan when held."""
     return np.array([10.0 * np.log10(DECISION_POWER / r.error_power)
                      if r.adapted and r.error_power > 0 else np.nan for r in records])
+
+
+# --------------------------------------------------------------------------
+# Window positions
+# --------------------------------------------------------------------------
+class WindowTracker:
+    """Finds where each captured symbol sits in the ADC sample stream.
+
+    Used as the pair hook of a Lane. Positions are sample indices in the
+    whole stream, so a crossing of a word boundary (the alignment shifter
+    wrapping) shows as a change of position // 8 that differs from 132.
+    """
+
+    PROBE = 32
+
+    def __init__(self, samples):
+        self.samples = np.asarray(samples, dtype=np.int64)
+        self.positions = []
+        self.last = None
+
+    def _matches(self, start, window):
+        return (0 <= start <= len(self.samples) - len(window)
+                and np.array_equal(self.samples[start:start + len(window)], window))
+
+    def _search(self, window):
+        view = np.lib.stride_tricks.sliding_window_view(self.samples, self.PROBE)
+        first = np.flatnonzero(np.all(view == window[:self.PROBE], axis=1))
+        for start in first:
+            if self._matches(int(start), window):
+                return int(start)
+        return None
+
+    def locate(self, window):
+        window = np.asarray(window, dtype=np.int64)
+        if self.last is not None:
+            for step in (N_SYM_SAMPLES, N_SYM_SAMPLES + 1, N_SYM_SAMPLES - 1):
+                if self._matches(self.last + step, window):
+                    self.last += step
+                    return self.last
+        self.last = self._search(window)
+        return self.last
+
+    def __call__(self, lane, tag_a, tag_b, a, b):
+        for tag, window in ((tag_a, a), (tag_b, b)):
+            self.positions.append((lane.segment, tag, self.locate(window)))
+
+
+def word_crossings(positions):
+    """Counts of window moves that carried the start into the next or previous word."""
+    later = earlier = 0
+    for (seg0, tag0, p0), (seg1, tag1, p1) in zip(positions, positions[1:]):
+        if None in (p0, p1) or seg0 != seg1 or tag0.epoch != tag1.epoch:
+            continue
+        if tag1.number != tag0.number + 1:
+            continue
+        words = p1 // WORD_SAMPLES - p0 // WORD_SAMPLES
+        if words > N_SYM_SAMPLES // WORD_SAMPLES:
+            later += 1
+        elif words < N_SYM_SAMPLES // WORD_SAMPLES:
+            earlier += 1
+    return later, earlier

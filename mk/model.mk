@@ -1,0 +1,37 @@
+# ==========================================================================
+# model.mk  Lane model cases, figures and unit tests
+# ==========================================================================
+
+MODEL_BUILD := $(BUILD)/model
+
+.PHONY: cases cases-write model-figures test-model
+
+test: test-model
+
+# --------------------------------------------------------------------------
+# Committed top-level cases
+# --------------------------------------------------------------------------
+cases:
+	$(PYTHON) -m dmt.cases --check --out tests/cases
+
+cases-write:
+	$(PYTHON) -m dmt.cases --out tests/cases
+
+# --------------------------------------------------------------------------
+# Long runs, outside CI
+# --------------------------------------------------------------------------
+# The trial run of the pilot change goes first so that its figures exist
+# even when the main set fails.
+model-figures:
+	mkdir -p $(MODEL_BUILD)
+	$(PYTHON) model/tools/figures.py sfo --pilot-window-zero >$(MODEL_BUILD)/sfo_trial.txt; \
+	  trial=$$?; cat $(MODEL_BUILD)/sfo_trial.txt; \
+	  $(PYTHON) model/tools/figures.py >$(MODEL_BUILD)/figures.txt; \
+	  main=$$?; cat $(MODEL_BUILD)/figures.txt; \
+	  exit $$((trial | main))
+
+# --------------------------------------------------------------------------
+# Unit tests
+# --------------------------------------------------------------------------
+test-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests model/tools/test_chain.py

@@ -1,0 +1,392 @@
+# ==========================================================================
+# cases.py  Lane test cases and long-run settings
+# ==========================================================================
+
+import argparse
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+from . import channel, loading
+from .lane import BitChecker, HostEvent, Lane, SampleEvent, WindowTracker, word_crossings
+from .params import N_SYM, WORD_SAMPLES
+from .tx import Transmitter
+
+GENERATOR = "python3 -m dmt.cases"
+PREFIX    = "lane_"
+
+# Words that the capture discards after a sample-domain reset ends, while
+# it finds the word alignment again. The testbench must resume the model
+# comparison at the same word.
+RESTART_WORDS = 64
+
+
+# --------------------------------------------------------------------------
+# Scenario
+# --------------------------------------------------------------------------
+@dataclass
+class Scenario:
+    """One stream of ADC samples with its host events.
+
+    Transmitter steps are (symbol, table number, new table or None): from
+    that transmitted symbol on, the table number is sent, after the table
+    is loaded when one is given. Host events name lane symbols.
+    """
+
+    name:         str
+    symbols:      int
+    snr_db:       float = 30.0
+    sfo_ppm:      object = 0.0
+    delay:        float = 1500.3
+    adc_rms:      float = 28.0
+    tx_rms:       float = 32.0
+    seed:         int = 1
+    link:         channel.Link = field(default_factory=channel.Link)
+    tx_tables:    tuple = None
+    tx_steps:     list = field(default_factory=list)
+    host:         list = field(default_factory=list)
+    tx_pauses:    list = field(default_factory=list)
+    dropouts:     list = field(default_factory=list)
+    clock_losses: list = field(default_factory=list)
+    resets:       list = field(default_factory=list)
+    corrupt:      int = 0
+    note:         str = ""
+
+
+@dataclass
+class Stream:
+    scenario:      Scenario
+    samples:       np.ndarray
+    sample_events: list
+    payload:       list
+    tx_tables:     np.ndarray
+    gain:          float
+    clipped:       np.ndarray = None
+
+    @property
+    def words(self):
+        return channel.to_words(self.samples)
+
+
+def build(scenario):
+    """Transmit, pass the channel and apply the stream events."""
+    tables = scenario.tx_tables or (loading.training_table(), loading.training_table())
+    tx = Transmitter(list(tables), rms=scenario.tx_rms, gain_table=loading.training_table())
+
+    # transmitter
+    numbers = np.zeros(scenario.symbols, dtype=np.int64)
+    steps = sorted(scenario.tx_steps, key=lambda step: step[0])
+    signal = np.zeros(scenario.symbols * N_SYM)
+    payload = []
+    current = 0
+    for i in range(scenario.symbols):
+        for start, number, table in steps:
+            if start == i:
+                if table is not None:
+                    tx.load(number, table)
+                current = number
+        numbers[i] = current
+        symbol, bits, _ = tx.symbol(current)
+        signal[i * N_SYM:(i + 1) * N_SYM] = symbol
+        payload.append(bits)
+    for start, count in scenario.tx_pauses:
+        signal[start * N_SYM:(start + count) * N_SYM] = 0.0
+
+    # link and ADC
+    ch = channel.Channel(link=scenario.link, delay=scenario.delay, snr_db=scenario.snr_db,
+                         adc_rms=scenario.adc_rms, sfo_ppm=scenario.sfo_ppm, seed=scenario.seed)
+    count = int(scenario.delay) + scenario.symbols * N_SYM
+    count -= count % WORD_SAMPLES
+    analog = ch.analog(signal, count, tx.tone_power(0))
+    for start, length, kind in scenario.dropouts:
+        analog[start:start + length] = ch.noise(length) if kind == "noise" else 0.0
+    samples = channel.quantize(analog)
+    clipped = (analog > 127.5) | (analog < -128.5)
+    if scenario.corrupt:
+        rng = np.random.default_rng(scenario.seed + 1)
+        positions = rng.choice(np.arange(count // 4, count), scenario.corrupt, replace=False)
+        samples = channel.corrupt(samples, positions, rng)
+
+    # sample-domain events, latest first so earlier positions hold
+    events = []
+    for start, length in sorted(scenario.clock_losses, reverse=True):
+        samples = channel.clock_loss(samples, start, length)
+        clipped = channel.clock_loss(clipped, start, length)
+    removed = 0
+    for start, length in sorted(scenario.clock_losses):
+        word = (start - removed) // WORD_SAMPLES
+        events.append(SampleEvent(word, word + RESTART_WORDS, "clock_loss"))
+        removed += length
+    for word, length in scenario.resets:
+        events.append(SampleEvent(word, word + length + RESTART_WORDS, "reset"))
+    samples = samples[:len(samples) - len(samples) % WORD_SAMPLES]
+    return Stream(scenario, samples, sorted(events, key=lambda e: e.word), payload,
+                  numbers, tx.gain, clipped[:len(samples)])
+
+
+def run(scenario, lane=None, track=False):
+    stream = build(scenario)
+    lane = lane or Lane()
+    if track:
+        lane.pair_hook = WindowTracker(stream.samples)
+    lane.run(stream.words, stream.sample_events, scenario.host)
+    return stream, lane
+
+
+# --------------------------------------------------------------------------
+# Loading tables of the cases
+# --------------------------------------------------------------------------
+# The lane's own SNR on a trained tone sits about 1 dB below the link and
+# ADC figure (tap noise at the settled step and FFT rounding), so the
+# loading starts from the lower figure.
+IMPLEMENTATION_DB = 1.0
+
+
+def design_table(snr_db=30.0, margin_db=loading.MARGIN_DB, link=None):
+    """Gap loading for the 25 km link at the given SNR."""
+    tx = Transmitter([loading.training_table()] * 2, gain_table=loading.training_table())
+    ch = channel.Channel(link=link or channel.Link(), snr_db=snr_db)
+    snr = ch.tone_snr_db(tx.tone_power(0)) - IMPLEMENTATION_DB
+    return loading.gap_table(snr, margin_db=margin_db)
+
+
+def qpsk_table():
+    bits = np.full(loading.TABLE_SIZE, 2)
+    return loading.build(bits, loading.equal_power_amp(bits))
+
+
+def load_events(segment, symbol, table_number, table):
+    """Host writes a table and marks it ready before the named symbol."""
+    return [HostEvent(segment, symbol, "table_ready", (table_number, 0)),
+            HostEvent(segment, symbol, "table_write", (table_number, [int(v) for v in table])),
+            HostEvent(segment, symbol, "table_ready", (table_number, 1))]
+
+
+def bring_up(data_table, start=40, fast=4):
+    """Host side of a bring-up: fast step, the data table loaded into table 1."""
+    return [HostEvent(0, 0, "mu_shift", (fast,))] + load_events(0, start, 1, data_table)
+
+
+# --------------------------------------------------------------------------
+# Short cases for the top-level testbench
+# --------------------------------------------------------------------------
+def short_cases():
+    qpsk = qpsk_table()
+    design = design_table()
+    fast_link = channel.Link(tx_bandwidth=2e9, rx_bandwidth=2e9)
+    cases = []
+
+    cases.append(Scenario(
+        "normal", 64, link=fast_link, tx_tables=(loading.training_table(), qpsk),
+        tx_steps=[(36, 1, None)],
+        host=bring_up(qpsk, start=4, fast=3)
+        + [HostEvent(0, 30, "tap_read", (100,)), HostEvent(0, 31, "tap_write", (101, 1 << 18, 0)),
+           HostEvent(0, 32, "tap_read", (101,))],
+        note="Bring-up on a wide link, then QPSK traffic with host tap accesses"))
+
+    cases.append(Scenario(
+        "idle_gap", 72, delay=9000.0, link=fast_link,
+        tx_tables=(loading.training_table(), qpsk), tx_steps=[(28, 1, None)],
+        tx_pauses=[(40, 6)], host=bring_up(qpsk, start=2, fast=3),
+        note="Long idle lead-in and a transmitter pause of six symbols"))
+
+    cases.append(Scenario(
+        "corrupt", 56, link=fast_link, tx_tables=(loading.training_table(), qpsk),
+        tx_steps=[(30, 1, None)], corrupt=40, host=bring_up(qpsk, start=2, fast=3),
+        note="Forty ADC samples replaced by random codes"))
+
+    cases.append(Scenario(
+        "reset", 72, link=fast_link, tx_tables=(loading.training_table(), qpsk),
+        tx_steps=[(30, 1, None)], resets=[(5000, 40)], host=bring_up(qpsk, start=2, fast=3),
+        note="Sample-domain reset in mid-traffic, words 5,000 to 5,039 in reset"))
+
+    cases.append(Scenario(
+        "clock_loss", 64, link=fast_link, tx_tables=(loading.training_table(), qpsk),
+        tx_steps=[(30, 1, None)], clock_losses=[(36000, 4000)], host=bring_up(qpsk, start=2, fast=3),
+        note="ADC clock stopped for 4,000 sample times (5 us)"))
+
+    # The window must start one sample from a word boundary, which the
+    # delays below give with this seed.
+    cases.append(Scenario(
+        "sfo_late", 64, delay=1503.0, link=fast_link, sfo_ppm=[(0, 0.0), (12000, 300.0)],
+        tx_tables=(loading.training_table(), qpsk), tx_steps=[(30, 1, None)],
+        host=bring_up(qpsk, start=2, fast=3),
+        note="Offset of +300 ppm, beyond the specification's range, so that the window "
+             "crosses into the next word within the case"))
+
+    cases.append(Scenario(
+        "sfo_early", 64, delay=1504.0, link=fast_link, sfo_ppm=[(0, 0.0), (12000, -300.0)],
+        tx_tables=(loading.training_table(), qpsk), tx_steps=[(30, 1, None)],
+        host=bring_up(qpsk, start=2, fast=3),
+        note="Offset of -300 ppm, so that the window crosses into the previous word"))
+
+    cases.append(Scenario(
+        "swap", 80, link=fast_link, tx_tables=(loading.training_table(), qpsk),
+        tx_steps=[(24, 1, None), (52, 0, design)],
+        host=bring_up(qpsk, start=2, fast=3) + load_events(0, 30, 0, design),
+        note="Table 0 to 1, then 1 to 0 with a new table 0"))
+
+    cases.append(Scenario(
+        "not_ready", 64, link=fast_link, tx_tables=(loading.training_table(), qpsk),
+        tx_steps=[(26, 1, None)], host=[HostEvent(0, 0, "mu_shift", (3,))] + load_events(0, 36, 1, qpsk),
+        note="Symbols name table 1 before the host marks it ready"))
+    return cases
+
+
+# --------------------------------------------------------------------------
+# Long runs, generated on demand and never committed
+# --------------------------------------------------------------------------
+DESIGN_SNR  = 30.0
+TRAIN_UNTIL = 640
+SAMPLE_RUN  = 1000
+
+
+def long_runs():
+    training = loading.training_table()
+    design = design_table(DESIGN_SNR)
+    backoff = design_table(DESIGN_SNR, margin_db=loading.MARGIN_DB + 2.0)
+    full = loading.full_table()
+    wide = channel.Link(tx_bandwidth=2e9, rx_bandwidth=2e9)
+    settle = [HostEvent(0, 300, "mu_shift", (6,))]
+    runs = {}
+
+    runs["converge"] = Scenario(
+        "converge", 3000, tx_tables=(training, design), tx_steps=[(TRAIN_UNTIL, 1, None)],
+        host=bring_up(design, start=10, fast=4) + settle,
+        note="Bring-up on the 25 km link at the design SNR")
+
+    # Tones next to the Nyquist frequency meet their own images and the
+    # ringing of the band edge on any real optics and cannot carry six bits,
+    # so full load runs back to back with an ideal DAC and a whole-sample
+    # delay. It checks the data path at its largest payload, not the link.
+    ideal = channel.Link(dac_rolloff=0.0, tx_bandwidth=np.inf, rx_bandwidth=np.inf,
+                         fiber_length=0.0)
+    runs["full_load"] = Scenario(
+        "full_load", 3000, link=ideal, delay=1500.0, snr_db=45.0, tx_tables=(training, full),
+        tx_steps=[(TRAIN_UNTIL, 1, None)], host=bring_up(full, start=10, fast=4) + settle,
+        note="Six bits on every data tone over a wide link")
+
+    runs["swap"] = Scenario(
+        "swap", 2700, tx_tables=(training, design),
+        tx_steps=[(TRAIN_UNTIL, 1, None), (1100, 0, backoff), (1500, 1, None), (2000, 0, None)],
+        host=bring_up(design, start=10, fast=4) + settle
+        + load_events(0, 900, 0, backoff) + load_events(0, 1300, 1, design)
+        + [HostEvent(0, 1800, "table_ready", (0, 0)), HostEvent(0, 2150, "table_ready", (0, 1))],
+        note="Swaps 1 to 0 and 0 to 1, then symbols that name table 0 while it is not ready")
+
+    runs["reconverge"] = Scenario(
+        "reconverge", 5000, tx_tables=(training, design), tx_steps=[(TRAIN_UNTIL, 1, None)],
+        host=bring_up(design, start=10, fast=4) + settle,
+        clock_losses=[(1400 * N_SYM + 333, 80000)], dropouts=[(3000 * N_SYM + 777, 80000, "zeros")],
+        note="ADC clock stopped for 100 us, later the signal lost for 100 us")
+
+    runs["sfo"] = Scenario(
+        "sfo", 10000, tx_tables=(training, design), tx_steps=[(TRAIN_UNTIL, 1, None)],
+        sfo_ppm=[(0, 50.0), (5000 * N_SYM, -50.0)], host=bring_up(design, start=10, fast=4) + settle,
+        note="+50 ppm, then -50 ppm from symbol 5,000")
+
+    runs["snapshot"] = Scenario(
+        "snapshot", 1400, tx_tables=(training, design), tx_steps=[(TRAIN_UNTIL, 1, None)],
+        sfo_ppm=50.0, host=bring_up(design, start=10, fast=4) + settle,
+        note=f"Snapshot of 31 symbols from the first pair after lane symbol {SAMPLE_RUN}")
+    return runs
+
+
+# --------------------------------------------------------------------------
+# Case files
+# --------------------------------------------------------------------------
+def banner(name, what):
+    return [f"// {name}  {what}",
+            f"// Generated by {GENERATOR}, do not edit"]
+
+
+def format_events(scenario, stream):
+    lines = banner(f"{PREFIX}{scenario.name}.events", "Sample and host events")
+    for event in stream.sample_events:
+        lines.append(f"word {event.word} {event.kind} resume {event.resume}")
+    for event in sorted(scenario.host, key=HostEvent.key):
+        args = event.args
+        if event.kind == "table_write":
+            text = f"{args[0]} " + " ".join(f"{v:04x}" for v in args[1])
+        else:
+            text = " ".join(str(int(a)) for a in args)
+        lines.append(f"symbol {event.segment} {event.symbol} {event.kind} {text}")
+    return "\n".join(lines) + "\n"
+
+
+def format_samples(scenario, stream):
+    lines = banner(f"{PREFIX}{scenario.name}.hex", "ADC words, sample 0 in bits 7:0")
+    lines += [f"{channel.pack_word(word):016x}" for word in stream.words]
+    return "\n".join(lines) + "\n"
+
+
+def format_frames(scenario, lane):
+    lines = banner(f"{PREFIX}{scenario.name}.frames", "Expected data frames, live flags taken as good")
+    for frame in lane.frames:
+        lines.append(f"frame {frame.segment} {frame.number} {frame.epoch} {frame.table} "
+                     f"{frame.flags:02x} {len(frame.link)}")
+        lines += [f"{code:x} {word:08x}" for code, word in frame.link]
+    for request in lane.served:
+        lines.append(f"tap {int(request.write)} {request.k} {request.symbol} "
+                     f"{request.value[0] & 0xFFFFFF:06x} {request.value[1] & 0xFFFFFF:06x}")
+    return "\n".join(lines) + "\n"
+
+
+def case_files(scenario):
+    stream, lane = run(scenario, track=True)
+    return {
+        f"{PREFIX}{scenario.name}.hex": format_samples(scenario, stream),
+        f"{PREFIX}{scenario.name}.events": format_events(scenario, stream),
+        f"{PREFIX}{scenario.name}.frames": format_frames(scenario, lane),
+    }, stream, lane
+
+
+def summary(scenario, stream, lane):
+    count = BitChecker(stream.payload).count(lane.frames)
+    valid = sum(frame.valid for frame in lane.frames)
+    loaded = sum(frame.valid and len(frame.payload) > 0 for frame in lane.frames)
+    later, earlier = word_crossings(lane.pair_hook.positions)
+    return (f"{scenario.name:12s} symbols {scenario.symbols:4d}  frames {len(lane.frames):4d}  "
+            f"valid {valid:4d}  with payload {loaded:4d}  bits {count.bits:7d}  "
+            f"errors {count.errors:5d}  epochs {len({(f.segment, f.epoch) for f in lane.frames})}  "
+            f"word crossings {later}/{earlier}")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog=GENERATOR)
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the files in --out instead of writing them")
+    args = parser.parse_args(argv)
+
+    out = Path(args.out)
+    differ = []
+    expected = set()
+    for scenario in short_cases():
+        files, stream, lane = case_files(scenario)
+        print(summary(scenario, stream, lane))
+        for name, text in files.items():
+            expected.add(name)
+            path = out / name
+            if args.check:
+                if not path.exists() or path.read_text() != text:
+                    differ.append(name)
+            else:
+                out.mkdir(parents=True, exist_ok=True)
+                path.write_text(text)
+    stale = sorted(p.name for p in out.glob(PREFIX + "*") if p.name not in expected)
+    if args.check and (differ or stale):
+        for name in differ:
+            print(f"differs from the generator: {out / name}")
+        for name in stale:
+            print(f"not written by the generator: {out / name}")
+        return 1
+    if args.check:
+        print(f"{len(expected)} case files match the generator")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,383 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# figures.py  Long lane-model runs and their figures
+# ==========================================================================
+
+import argparse
+import copy
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+
+from dmt import cases, lane                                    # noqa: E402
+from dmt.params import N_FFT, N_SYM, WORD_SAMPLES, Tag          # noqa: E402
+
+# Reconvergence criterion
+REFERENCE_SYMBOLS = 200
+AVERAGE_SYMBOLS   = 32
+CLEAN_SYMBOLS     = 100
+WITHIN_DB         = 1.0
+LIMIT_SYMBOLS     = 2000
+
+SNAPSHOT_SAMPLES  = 32768
+SNAPSHOT_PAIRS    = 15
+
+
+# --------------------------------------------------------------------------
+# Common measures
+# --------------------------------------------------------------------------
+class Result:
+    def __init__(self, name):
+        self.name = name
+        self.rows = []
+        self.failures = []
+
+    def add(self, label, value):
+        self.rows.append((label, value))
+
+    def check(self, passed, what):
+        if not passed:
+            self.failures.append(what)
+
+    def text(self):
+        width = max(len(label) for label, _ in self.rows)
+        lines = [f"{label:{width}s}  {value}" for label, value in self.rows]
+        lines += [f"FAIL {what}" for what in self.failures] or ["all checks passed"]
+        return "\n".join(lines)
+
+
+class Analysis:
+    """Per-symbol SNR, validity, bit errors and ADC clipping of a run.
+
+    The figures count errors on symbols whose window stayed inside the ADC
+    range. The payload PRBS, seeded with all ones, passes ordered stretches
+    (the worst near bit 260,000) whose symbols peak near ten times the RMS,
+    and a single clipped sample then costs about 15 dB of SNR on every tone
+    of its symbol. Clipped symbols are counted apart.
+    """
+
+    def __init__(self, stream, run_lane):
+        self.count = lane.BitChecker(stream.payload).count(run_lane.frames)
+        self.snr = lane.snr_db(run_lane.records)
+        self.valid = np.array([frame.valid for frame in run_lane.frames])
+        self.index = np.array([-1 if item is None else item[0] for item in self.count.per_frame])
+        self.errors = np.array([-1 if item is None else item[1] for item in self.count.per_frame])
+        self.loaded = np.array([len(frame.bits) > 0 for frame in run_lane.frames])
+        self.bits = np.array([len(frame.bits) for frame in run_lane.frames])
+        positions = run_lane.pair_hook.positions
+        self.clipped = np.array([p is not None and bool(stream.clipped[p:p + N_FFT].any())
+                                 for _, _, p in positions])
+        checked = (self.errors >= 0)
+        self.clean_bits = int(self.bits[checked & ~self.clipped].sum())
+        self.clean_errors = int(self.errors[checked & ~self.clipped].sum())
+        self.clipped_symbols = int((checked & self.clipped).sum())
+        self.clipped_errors = int(self.errors[checked & self.clipped].sum())
+
+    def add_errors(self, result):
+        result.add("bits compared, errors (unclipped)", f"{self.clean_bits}, {self.clean_errors}")
+        result.add("clipped symbols, their bit errors", f"{self.clipped_symbols}, {self.clipped_errors}")
+        result.add("frames not matched", self.count.unmatched)
+        result.check(self.clean_errors == 0 and self.clean_bits > 0, "bit errors on unclipped symbols")
+        result.check(self.count.unmatched == 0, "frames without a transmitted match")
+
+
+def tx_offset(index, numbers):
+    matched = index >= 0
+    return int(np.median(index[matched] - numbers[matched])) if matched.any() else 0
+
+
+def settle_symbol(snr, start, stop, within=WITHIN_DB):
+    """First symbol from start whose 32-symbol mean SNR is within 1 dB of the final mean."""
+    final = linear_mean_db(snr[max(start, stop - REFERENCE_SYMBOLS):stop])
+    for s in range(start, stop - AVERAGE_SYMBOLS):
+        if linear_mean_db(snr[s:s + AVERAGE_SYMBOLS]) >= final - within:
+            return s, final
+    return None, final
+
+
+def linear_mean_db(snr):
+    snr = np.asarray(snr, dtype=float)
+    if len(snr) == 0 or np.isnan(snr).any():
+        return float("nan")
+    return float(-10.0 * np.log10(np.mean(10.0 ** (-snr / 10.0))))
+
+
+def reconverged(run, start, reference_db):
+    """First record from start that meets the reconvergence criterion."""
+    for s in range(start, len(run.snr) - CLEAN_SYMBOLS):
+        mean = linear_mean_db(run.snr[s:s + AVERAGE_SYMBOLS])
+        if np.isnan(mean) or mean < reference_db - WITHIN_DB:
+            continue
+        window = slice(s, s + CLEAN_SYMBOLS)
+        counted = run.loaded[window] & ~run.clipped[window]
+        if run.valid[window].all() and (run.errors[window][counted] == 0).all():
+            return s
+    return None
+
+
+def commit():
+    try:
+        return subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True,
+                              text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        return "unknown"
+
+
+PILOT_WINDOW = True
+
+
+def run_case(name):
+    scenario = cases.long_runs()[name]
+    start = time.time()
+    stream, run_lane = cases.run(scenario, lane.Lane(pilot_window=PILOT_WINDOW), track=True)
+    return scenario, stream, run_lane, time.time() - start
+
+
+# --------------------------------------------------------------------------
+# Convergence from reset
+# --------------------------------------------------------------------------
+def converge():
+    result = Result("converge")
+    scenario, stream, run_lane, seconds = run_case("converge")
+    run = Analysis(stream, run_lane)
+    numbers = np.array([frame.number for frame in run_lane.frames])
+    swap = int(np.argmax(run.loaded))
+
+    settled, final = settle_symbol(run.snr, 0, swap)
+    result.add("symbols sent, lane records", f"{scenario.symbols}, {len(run_lane.records)}")
+    result.add("lane symbol 0 is transmitted symbol", tx_offset(run.index, numbers))
+    for at in (0, 50, 100, 200, 300, 400, 500):
+        result.add(f"training SNR at lane symbol {at}", f"{run.snr[at]:.2f} dB")
+    result.add("training SNR before the swap", f"{final:.2f} dB")
+    result.add("within 1 dB of it from lane symbol", settled)
+    result.add("first loaded symbol (lane)", swap)
+    result.add("data SNR after the swap", f"{linear_mean_db(run.snr[swap + 200:]):.2f} dB")
+    result.add("payload bits per symbol", int(run.bits.max()))
+    result.add("valid frames with payload", int((run.valid & run.loaded).sum()))
+    run.add_errors(result)
+    result.add("run time", f"{seconds:.1f} s")
+    result.check(settled is not None and settled <= LIMIT_SYMBOLS, "training did not settle")
+    return result
+
+
+# --------------------------------------------------------------------------
+# Full load
+# --------------------------------------------------------------------------
+def full_load():
+    result = Result("full_load")
+    scenario, stream, run_lane, seconds = run_case("full_load")
+    run = Analysis(stream, run_lane)
+    full = run.valid & run.loaded
+    checked = int((full & (run.errors >= 0) & ~run.clipped).sum())
+    result.add("payload bits per symbol", int(run.bits.max()))
+    result.add("full-load symbols checked (unclipped)", checked)
+    result.add("data SNR", f"{linear_mean_db(run.snr[full][200:]):.2f} dB")
+    run.add_errors(result)
+    result.add("run time", f"{seconds:.1f} s")
+    result.check(checked >= 2000, "fewer than 2,000 full-load symbols")
+    return result
+
+
+# --------------------------------------------------------------------------
+# Table swaps
+# --------------------------------------------------------------------------
+def swap():
+    result = Result("swap")
+    scenario, stream, run_lane, seconds = run_case("swap")
+    run = Analysis(stream, run_lane)
+    tables = np.array([frame.table for frame in run_lane.frames])
+    ready = np.array([bool(frame.flags & 0x08) for frame in run_lane.frames])
+    changes = [(int(i), int(tables[i - 1]), int(tables[i])) for i in np.flatnonzero(np.diff(tables)) + 1]
+    not_ready = int((~ready).sum())
+    sent = np.asarray(stream.tx_tables)
+    wrong = int(sum(1 for i, frame in zip(run.index, run_lane.frames)
+                    if i >= 0 and frame.table != sent[i]))
+    result.add("table changes (lane symbol, from, to)", changes)
+    result.add("symbols naming a table not ready", not_ready)
+    result.add("valid frames with payload", int((run.valid & run.loaded).sum()))
+    result.add("frames decoded with another table than sent", wrong)
+    run.add_errors(result)
+    result.add("run time", f"{seconds:.1f} s")
+    directions = {(a, b) for _, a, b in changes}
+    result.check({(0, 1), (1, 0)} <= directions, "swaps not seen both ways")
+    result.check(not_ready > 0 and not run.valid[~ready].any(), "not-ready symbols missing or valid")
+    result.check(wrong == 0, "frames decoded with another table than sent")
+    return result
+
+
+# --------------------------------------------------------------------------
+# Reconvergence after clock loss and dropout
+# --------------------------------------------------------------------------
+def reconverge():
+    result = Result("reconverge")
+    scenario, stream, run_lane, seconds = run_case("reconverge")
+    run = Analysis(stream, run_lane)
+
+    events = [("ADC clock loss", start, start + length) for start, length in scenario.clock_losses]
+    events += [(f"signal dropout ({kind})", start, start + length)
+               for start, length, kind in scenario.dropouts]
+    events.sort(key=lambda e: e[1])
+
+    for label, start, stop in events:
+        begin_symbol = (start - scenario.delay) / N_SYM
+        end_symbol = (stop - scenario.delay) / N_SYM
+        before = np.flatnonzero((run.index >= 0) & (run.index < begin_symbol - 10))
+        reference = linear_mean_db(run.snr[before[-REFERENCE_SYMBOLS:]])
+        after = np.flatnonzero(run.index > end_symbol)
+        first = int(after[0]) if len(after) else None
+        found = None if first is None else reconverged(run, first, reference)
+        taken = None if found is None else int(run.index[found] - np.ceil(end_symbol))
+        result.add(label, f"{stop - start} sample times from sample {start}")
+        result.add("  SNR before", f"{reference:.2f} dB")
+        result.add("  first valid symbol after, transmitted", None if first is None else int(run.index[first]))
+        result.add("  reconverged at transmitted symbol", None if found is None else int(run.index[found]))
+        result.add("  symbols from the end of the event", taken)
+        result.check(taken is not None and taken <= LIMIT_SYMBOLS,
+                     f"{label}: not reconverged within {LIMIT_SYMBOLS} symbols")
+
+    held = [r for r in run_lane.records if not r.tag.lock and r.adapted]
+    result.add("out-of-lock symbols that adapted a tap", len(held))
+    result.add("acquisitions (segment, epoch)", sorted({(f.segment, f.epoch) for f in run_lane.frames}))
+    run.add_errors(result)
+    result.add("run time", f"{seconds:.1f} s")
+    result.check(not held, "a tap adapted on an out-of-lock symbol")
+    return result
+
+
+# --------------------------------------------------------------------------
+# Sampling-frequency offset
+# --------------------------------------------------------------------------
+def sfo():
+    result = Result("sfo")
+    scenario, stream, run_lane, seconds = run_case("sfo")
+    run = Analysis(stream, run_lane)
+    positions = run_lane.pair_hook.positions
+    switch = scenario.sfo_ppm[1][0]
+    first = [p for p in positions if p[2] is not None and p[2] < switch]
+    second = [p for p in positions if p[2] is not None and p[2] >= switch]
+    locked_from = next(i for i, r in enumerate(run_lane.records) if r.tag.lock)
+    lost = sum(1 for r in run_lane.records[locked_from:] if not r.tag.lock)
+    epochs = sorted({(f.segment, f.epoch) for f in run_lane.frames})
+    windows = [p[1].window for p in positions]
+    loaded = run.valid & run.loaded
+    result.add("offsets (first sample, ppm)", scenario.sfo_ppm)
+    result.add("lane symbols", len(run_lane.records))
+    result.add("word crossings at + ppm (later, earlier)", lane.word_crossings(first))
+    result.add("word crossings at - ppm (later, earlier)", lane.word_crossings(second))
+    result.add("window field first, at switch, last", (windows[0], first[-1][1].window, windows[-1]))
+    result.add("symbols out of lock after first lock", lost)
+    result.add("acquisitions", len(epochs))
+    result.add("data SNR", f"{linear_mean_db(run.snr[loaded][200:]):.2f} dB")
+    run.add_errors(result)
+    result.add("run time", f"{seconds:.1f} s")
+    result.check(lane.word_crossings(first)[0] > 0 and lane.word_crossings(second)[1] > 0,
+                 "alignment shifter did not wrap both ways")
+    result.check(lost == 0 and len(epochs) == 1, "lock lost")
+    return result
+
+
+# --------------------------------------------------------------------------
+# Snapshot replay
+# --------------------------------------------------------------------------
+class Snapshot:
+    """Raw samples and tone-domain state at the first pair after a lane symbol."""
+
+    def __init__(self, samples, after):
+        self.samples = samples
+        self.after = after
+        self.state = None
+        self.start = None
+        self.locate = lane.WindowTracker(samples)
+        self.positions = []
+
+    def __call__(self, run_lane, tag_a, tag_b, a, b):
+        self.locate(run_lane, tag_a, tag_b, a, b)
+        if self.state is None and tag_a.number >= self.after and tag_a.lock and tag_b.lock:
+            self.state = copy.deepcopy((run_lane.pilot, run_lane.engine, run_lane.table_ready,
+                                        run_lane.mu_shift, run_lane.freeze, run_lane.events))
+            self.start = self.locate.positions[-2][2]
+            self.first_record = len(run_lane.records)
+
+
+def replay(snapshot, tags):
+    """Runs the tone domain again from the snapshot and the recorded tags alone."""
+    raw = snapshot.samples[snapshot.start:snapshot.start + SNAPSHOT_SAMPLES]
+    replay_lane = lane.Lane()
+    (replay_lane.pilot, replay_lane.engine, replay_lane.table_ready,
+     replay_lane.mu_shift, replay_lane.freeze, replay_lane.events) = copy.deepcopy(snapshot.state)
+    starts = [0]
+    for tag in tags[1:]:
+        starts.append(starts[-1] + N_SYM + tag.slip)
+    for pair in range(SNAPSHOT_PAIRS):
+        tag_a, tag_b = tags[2 * pair], tags[2 * pair + 1]
+        a = raw[starts[2 * pair]:starts[2 * pair] + N_FFT]
+        b = raw[starts[2 * pair + 1]:starts[2 * pair + 1] + N_FFT]
+        replay_lane._pair(Tag.unpack(tag_a.pack()), Tag.unpack(tag_b.pack()), a, b)
+    return replay_lane, starts
+
+
+def snapshot():
+    result = Result("snapshot")
+    scenario = cases.long_runs()["snapshot"]
+    stream = cases.build(scenario)
+    run_lane = lane.Lane()
+    taker = Snapshot(stream.samples, cases.SAMPLE_RUN)
+    run_lane.pair_hook = taker
+    run_lane.run(stream.words, stream.sample_events, scenario.host)
+
+    first = taker.first_record
+    tags = [r.tag for r in run_lane.records[first:first + 2 * SNAPSHOT_PAIRS + 1]]
+    replay_lane, starts = replay(taker, tags)
+    live = run_lane.frames[first:first + 2 * SNAPSHOT_PAIRS]
+    same = [a.link == b.link for a, b in zip(live, replay_lane.frames)]
+    slips = [t.slip for t in tags if t.slip]
+    result.add("snapshot start, sample", taker.start)
+    result.add("snapshot start, word and lane", (taker.start // WORD_SAMPLES, taker.start % WORD_SAMPLES))
+    result.add("first symbol (tag number)", tags[0].number)
+    result.add("slips inside the snapshot", slips)
+    result.add("last window ends at snapshot sample", starts[-1] + N_FFT)
+    result.add("pairs replayed", SNAPSHOT_PAIRS)
+    result.add("frames identical to the live lane", f"{sum(same)} of {len(same)}")
+    result.add("hardware snapshot unit", "not built, replay from the model's own capture")
+    result.check(len(same) == 2 * SNAPSHOT_PAIRS and all(same), "replayed frames differ")
+    result.check(starts[-1] + N_FFT <= SNAPSHOT_SAMPLES, "31 windows do not fit the snapshot")
+    result.check(bool(slips), "no slip inside the snapshot")
+    return result
+
+
+FIGURES = {
+    "converge":   converge,
+    "full_load":  full_load,
+    "swap":       swap,
+    "reconverge": reconverge,
+    "sfo":        sfo,
+    "snapshot":   snapshot,
+}
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("figures", nargs="*", default=list(FIGURES), choices=list(FIGURES) + [[]])
+    parser.add_argument("--pilot-window-zero", action="store_true",
+                        help="trial: the pilot estimate sees window 0 in every tag")
+    args = parser.parse_args(argv)
+    global PILOT_WINDOW
+    PILOT_WINDOW = not args.pilot_window_zero
+    failed = 0
+    for name in args.figures or list(FIGURES):
+        result = FIGURES[name]()
+        trial = "  trial: pilot estimate sees window 0" if args.pilot_window_zero else ""
+        print(f"== {name}  commit {commit()}{trial}")
+        print(result.text())
+        print()
+        failed += bool(result.failures)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -42,7 +42,7 @@ module tb_pilot;
   int          est_count;
   int          pair_flags [MAX_PAIRS];
   int          pair_gap [MAX_PAIRS];
-  int          pair_ready_pct [MAX_PAIRS];
+  int          pair_ready_percent [MAX_PAIRS];
   int          pair_before [MAX_PAIRS];
   logic [49:0] pair_tag [MAX_PAIRS][2];
   logic [15:0] pair_re [MAX_PAIRS][2][16];
@@ -60,18 +60,18 @@ module tb_pilot;
     logic [15:0] value;
     logic [37:0] est_value;
     logic [21:0] ref_value;
-    int          flags, gap, pct, prior;
+    int          flags, gap, percent, prior;
 
     fd = $fopen({dir, "/pairs.txt"}, "r");
     if (fd == 0) $fatal(1, "cannot open %s/pairs.txt", dir);
     n = $fscanf(fd, "%d", pair_count);
     if (n != 1 || pair_count > MAX_PAIRS) $fatal(1, "bad pairs.txt header");
     for (int p = 0; p < pair_count; p++) begin
-      n = $fscanf(fd, "%h %h %h %h %h %h", flags, gap, pct, prior, tag_a, tag_b);
+      n = $fscanf(fd, "%h %h %h %h %h %h", flags, gap, percent, prior, tag_a, tag_b);
       if (n != 6) $fatal(1, "bad pair line %0d", p);
       pair_flags[p]     = flags;
       pair_gap[p]       = gap;
-      pair_ready_pct[p] = pct;
+      pair_ready_percent[p] = percent;
       pair_before[p]    = prior;
       pair_tag[p][0]    = tag_a;
       pair_tag[p][1]    = tag_b;
@@ -220,7 +220,7 @@ module tb_pilot;
   int stall_pair = -1;
 
   always @(posedge clk) begin
-    if (current < pair_count && pair_ready_pct[current] == 0 && stall_pair != current) begin
+    if (current < pair_count && pair_ready_percent[current] == 0 && stall_pair != current) begin
       stall_pair <= current;
       stall_left <= STALL_CYCLES;
     end else if (stall_left > 0) begin
@@ -229,9 +229,9 @@ module tb_pilot;
   end
 
   always_comb begin
-    int pct;
-    pct = current < pair_count ? pair_ready_pct[current] : 100;
-    est_ready = !rst && stall_left == 0 && (pct == 0 || (int'(lfsr[6:0]) % 100) < pct);
+    int percent;
+    percent = current < pair_count ? pair_ready_percent[current] : 100;
+    est_ready = !rst && stall_left == 0 && (percent == 0 || (int'(lfsr[6:0]) % 100) < percent);
   end
 
   always @(posedge clk) begin

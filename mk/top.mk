@@ -11,7 +11,7 @@ HOST_RTL   := rtl/host/cdc_pulse.sv rtl/host/qspi_slave.sv rtl/host/mem_bridge.s
               rtl/host/adc_spi_master.sv rtl/host/host_port.sv rtl/top/domain_reset.sv
 HOST_TB    := tb/unit/host/tb_host.sv
 
-.PHONY: test-host lint-top check-pins synth pack pnr pnr-try bit
+.PHONY: test-host lint-top check-pins synth pack pnr pnr-try bit usage
 
 TOP_LPF  := constraints/dmt_rx.lpf
 TOP_PRIM := tb/prim/ehxplll.v tb/prim/eclksyncb.v tb/prim/clkdivf.v
@@ -59,6 +59,15 @@ $(TOP_BUILD)/dmt_rx_top.json: $(DESIGN)
 
 synth: $(TOP_BUILD)/dmt_rx_top.json
 
+# Hierarchy is kept here only to count resources per unit.
+$(TOP_BUILD)/hier.json: $(DESIGN)
+	@mkdir -p $(TOP_BUILD)
+	yosys -l $(TOP_BUILD)/hier.log -p "read_slang -v $(ECP5_CELLS) $(DESIGN) --top dmt_rx_top; \
+	  synth_ecp5 -top dmt_rx_top -noflatten -json $@" > /dev/null
+
+usage: $(TOP_BUILD)/hier.json
+	$(PYTHON) flow/unit_usage.py $<
+
 pack: $(TOP_BUILD)/dmt_rx_top.json check-pins
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< --lpf $(TOP_LPF) \
 	  --pack-only -l $(TOP_BUILD)/pack.log -q
@@ -68,7 +77,8 @@ pnr: $(TOP_BUILD)/dmt_rx_top.json check-pins
 	  --placer static --seed $(TOP_SEED) --threads 8 \
 	  --report $(TOP_BUILD)/report.json --textcfg $(TOP_BUILD)/dmt_rx_top.config \
 	  --write $(TOP_BUILD)/routed.json -l $(TOP_BUILD)/pnr.log -q
-	$(PYTHON) flow/fmax.py $(TOP_BUILD)/report.json
+	$(PYTHON) flow/fmax.py $(TOP_BUILD)/report.json; fmax=$$?; \
+	  $(PYTHON) flow/check_crossings.py $(TOP_BUILD)/report.json; exit $$((fmax | $$?))
 
 # Characterization only: timing may fail, and the result is never a sign-off.
 pnr-try: $(TOP_BUILD)/dmt_rx_top.json check-pins
@@ -78,6 +88,8 @@ pnr-try: $(TOP_BUILD)/dmt_rx_top.json check-pins
 	  --report $(TOP_BUILD)/try/report.json --write $(TOP_BUILD)/try/routed.json \
 	  -l $(TOP_BUILD)/try/pnr.log -q
 	-$(PYTHON) flow/fmax.py $(TOP_BUILD)/try/report.json
+	-$(PYTHON) flow/check_crossings.py $(TOP_BUILD)/try/report.json
+	$(PYTHON) flow/placement_png.py $(TOP_BUILD)/try/routed.json $(TOP_BUILD)/try/placement.png
 
 bit: pnr
 	ecppack --compress $(TOP_BUILD)/dmt_rx_top.config $(TOP_BUILD)/dmt_rx_top.bit

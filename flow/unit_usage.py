@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# unit_usage.py  Resources per unit from a hierarchical netlist
+# ==========================================================================
+
+import collections
+import functools
+import json
+import sys
+
+# customer estimate per unit: LUT, EBR, MULT
+ESTIMATE = {
+    "capture": (1500, 0, 0),
+    "sync":    (4000, 12, 8),
+    "fft":     (16000, 40, 64),
+    "split":   (3200, 16, 0),
+    "eq":      (10200, 18, 36),
+    "pilot":   (7500, 8, 0),
+    "link":    (3500, 8, 0),
+    "snr":     (3000, 20, 0),
+    "host":    (2000, 2, 0),
+}
+
+# top-level instance to unit
+UNIT = {
+    "capture": "capture", "sync": "sync", "fft": "fft", "split": "split",
+    "eq": "eq", "pilot": "pilot", "link": "link", "serializer": "link",
+    "host": "host",
+}
+
+# LUT4 equivalents: a carry cell holds two LUTs, a 16x4 RAM four
+LUT_WEIGHT = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 4}
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: unit_usage.py HIERARCHICAL_NETLIST.json")
+    modules = json.load(open(sys.argv[1]))["modules"]
+    top = next((name for name, module in modules.items()
+                if int(module.get("attributes", {}).get("top", 0) or 0)), None)
+    if top is None:
+        sys.exit("no top module in netlist")
+
+    @functools.lru_cache(maxsize=None)
+    def totals(name):
+        count = collections.Counter()
+        for cell in modules[name]["cells"].values():
+            kind = cell["type"]
+            if kind in modules:
+                count.update(totals(kind))
+                continue
+            count["LUT"] += LUT_WEIGHT.get(kind, 0)
+            count["FF"] += kind == "TRELLIS_FF"
+            count["EBR"] += kind == "DP16KD"
+            count["MULT"] += kind == "MULT18X18D"
+        return count
+
+    per_unit = collections.defaultdict(collections.Counter)
+    for instance, cell in modules[top]["cells"].items():
+        kind = cell["type"]
+        unit = UNIT.get(instance.lstrip("\\"), "top")
+        if kind in modules:
+            per_unit[unit].update(totals(kind))
+        else:
+            per_unit[unit]["LUT"] += LUT_WEIGHT.get(kind, 0)
+            per_unit[unit]["FF"] += kind == "TRELLIS_FF"
+            per_unit[unit]["EBR"] += kind == "DP16KD"
+            per_unit[unit]["MULT"] += kind == "MULT18X18D"
+
+    print(f"{'Unit':10s} {'LUT':>7s} {'est.':>7s} {'FF':>7s} {'EBR':>5s} {'est.':>5s} "
+          f"{'MULT':>5s} {'est.':>5s}")
+    total = collections.Counter()
+    for unit in list(ESTIMATE) + ["top"]:
+        used = per_unit.get(unit, collections.Counter())
+        lut, ebr, mult = ESTIMATE.get(unit, (0, 0, 0))
+        total.update(used)
+        print(f"{unit:10s} {used['LUT']:7d} {lut:7d} {used['FF']:7d} {used['EBR']:5d} {ebr:5d} "
+              f"{used['MULT']:5d} {mult:5d}")
+    print(f"{'total':10s} {total['LUT']:7d} {50900:7d} {total['FF']:7d} {total['EBR']:5d} "
+          f"{124:5d} {total['MULT']:5d} {108:5d}")
+
+
+if __name__ == "__main__":
+    main()

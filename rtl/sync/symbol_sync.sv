@@ -56,15 +56,21 @@ module symbol_sync
   logic            valid_q, triggered, en;
   logic [15:0]     next_index, index;
 
-  always_ff @(posedge clk) begin
-    word_q  <= word;
-    valid_q <= word_valid && !rst;
-  end
-
   // Nothing advances before the first word with a nonzero sample, so a
-  // leading run of zeros leaves the unit exactly as reset left it.
-  assign en    = valid_q && (triggered || |word_q);
+  // leading run of zeros leaves the unit exactly as reset left it. The
+  // enable is registered because it reaches every pipeline register.
   assign index = triggered ? next_index : 16'd0;
+
+  always_ff @(posedge clk) begin
+    word_q <= word;
+    if (rst) begin
+      valid_q <= 1'b0;
+      en      <= 1'b0;
+    end else begin
+      valid_q <= word_valid;
+      en      <= word_valid && (triggered || en || |word);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -81,7 +87,9 @@ module symbol_sync
   // --------------------------------------------------------------------------
   // One FFT length of delay
   // --------------------------------------------------------------------------
-  logic [63:0] delayed;
+  // The read runs two words ahead and its output is registered again, so
+  // the delayed word lines up with the word 1,024 samples later.
+  logic [63:0] delay_read, delayed;
 
   sync_ram #(.WIDTH(64), .DEPTH(128)) delay_line (
     .clk   (clk),
@@ -89,9 +97,11 @@ module symbol_sync
     .waddr (index[6:0]),
     .wdata (word_q),
     .re    (en),
-    .raddr (index[6:0] + 7'd1),
-    .rdata (delayed)
+    .raddr (index[6:0] + 7'd2),
+    .rdata (delay_read)
   );
+
+  always_ff @(posedge clk) if (en) delayed <= delay_read;
 
   // --------------------------------------------------------------------------
   // Correlator and search
@@ -160,14 +170,18 @@ module symbol_sync
 
   assign target      = (state == PROBE) ? probe_tail : current.tail;
   logic [15:0] measure_word;
+  logic [2:0]  measure_lane;
 
-  always_ff @(posedge clk) measure_word <= target[18:3] + 16'd1;
+  always_ff @(posedge clk) begin
+    measure_word <= target[18:3] + 16'd1;
+    measure_lane <= target[2:0];
+  end
 
   assign measure_hit = measuring && cor_new && cor_index == measure_word;
   assign view32      = {c32, c32_1, c32_2};
   assign view24      = {c24, c24_1, c24_2};
   assign viewe       = {e24, e24_1, e24_2};
-  assign centre      = 5'd8 + target[2:0];
+  assign centre      = 5'd8 + 5'(measure_lane);
 
   logic               step1, step2, step3, step4, step5, step6;
   logic signed [22:0] early, late, lock_c;
@@ -534,8 +548,9 @@ module symbol_sync
   // --------------------------------------------------------------------------
   // Pairing buffer and frame output
   // --------------------------------------------------------------------------
-  logic [63:0] read_a, read_b;
+  logic [63:0] read_a, read_b, read_a_q, read_b_q;
   logic        reading, read_issued, read_half, read_first;
+  logic        read_valid, read_half_q, read_first_q;
   logic [7:0]  read_count;
   logic        read_bank;
   logic        waiting;
@@ -567,6 +582,7 @@ module symbol_sync
       waiting     <= 1'b0;
       reading     <= 1'b0;
       read_issued <= 1'b0;
+      read_valid  <= 1'b0;
       fft_valid   <= 1'b0;
       fft_first   <= 1'b0;
     end else begin
@@ -593,11 +609,17 @@ module symbol_sync
       read_half   <= read_count[0];
       read_first  <= reading && read_count == 8'd0;
 
-      fft_valid <= read_issued;
-      fft_first <= read_first;
+      read_valid   <= read_issued;
+      read_half_q  <= read_half;
+      read_first_q <= read_first;
+      read_a_q     <= read_a;
+      read_b_q     <= read_b;
+
+      fft_valid <= read_valid;
+      fft_first <= read_first_q;
       for (int p = 0; p < 4; p++) begin
-        fft_re[p] <= read_half ? read_a[8*(p+4) +: 8] : read_a[8*p +: 8];
-        fft_im[p] <= read_half ? read_b[8*(p+4) +: 8] : read_b[8*p +: 8];
+        fft_re[p] <= read_half_q ? read_a_q[8*(p+4) +: 8] : read_a_q[8*p +: 8];
+        fft_im[p] <= read_half_q ? read_b_q[8*(p+4) +: 8] : read_b_q[8*p +: 8];
       end
     end
   end

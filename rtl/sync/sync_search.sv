@@ -18,9 +18,26 @@ module sync_search (
   localparam int BLOCK_WORDS = 132;
 
   // --------------------------------------------------------------------------
+  // Input register and start match
+  // --------------------------------------------------------------------------
+  logic signed [7:0][22:0] c32_q;
+  logic [15:0]             index_q;
+  logic                    start_hit;
+  logic                    armed, active;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_hit <= 1'b0;
+    end else if (en) begin
+      c32_q     <= c32;
+      index_q   <= index;
+      start_hit <= armed && !active && !start_hit && index == start_word;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Block sequencing
   // --------------------------------------------------------------------------
-  logic       armed, active;
   logic [1:0] block;
   logic [7:0] word_in_block;
   logic       last_word;
@@ -34,7 +51,7 @@ module sync_search (
     end else begin
       if (arm) armed <= 1'b1;
       if (en) begin
-        if (armed && !active && index == start_word) begin
+        if (start_hit) begin
           active        <= 1'b1;
           armed         <= 1'b0;
           block         <= '0;
@@ -55,11 +72,11 @@ module sync_search (
   // --------------------------------------------------------------------------
   logic              starting, accumulating;
   logic [7:0]        address;
-  logic [7:0][17:0]  stored;
-  logic [7:0][17:0]  total;
+  logic [7:0][17:0]  read_data, stored;
+  logic [7:0][17:0]  total, total_q;
   logic              first_block, final_block;
 
-  assign starting     = armed && !active && index == start_word;
+  assign starting     = start_hit;
   assign accumulating = starting || active;
   assign address      = starting ? 8'd0 : word_in_block;
   assign first_block  = starting || block == 2'd0;
@@ -67,36 +84,44 @@ module sync_search (
 
   always_comb begin
     for (int l = 0; l < 8; l++)
-      total[l] = (first_block ? 18'd0 : stored[l]) + 18'($signed(c32[l]) >>> 7);
+      total[l] = (first_block ? 18'd0 : stored[l]) + 18'($signed(c32_q[l]) >>> 7);
   end
 
-  // The read of the next address is issued with the current word, so the
-  // stored value waits in the RAM register through cycles without a word.
+  // Reads run two words ahead and the RAM output is registered once more,
+  // so both registers advance only with a word.
+  logic [7:0] read_address;
+
+  assign read_address = (address >= 8'(BLOCK_WORDS - 2)) ? address - 8'(BLOCK_WORDS - 2)
+                                                        : address + 8'd2;
+
   sync_ram #(.WIDTH(144), .DEPTH(256)) accumulators (
     .clk   (clk),
     .we    (en && accumulating),
     .waddr (address),
     .wdata (total),
     .re    (en && accumulating),
-    .raddr (last_word ? 8'd0 : address + 8'd1),
-    .rdata (stored)
+    .raddr (read_address),
+    .rdata (read_data)
   );
+
+  always_ff @(posedge clk) if (en) stored <= read_data;
 
   // --------------------------------------------------------------------------
   // Largest total of the final block, first one on a tie
   // --------------------------------------------------------------------------
-  logic               valid1, valid2, valid3, last1, last2, last3;
+  logic               valid0, valid1, valid2, valid3, last0, last1, last2, last3;
   logic [3:0][17:0]   max1;
   logic [3:0][2:0]    lane1;
   logic [1:0][17:0]   max2;
   logic [1:0][2:0]    lane2;
   logic signed [17:0] max3, best;
   logic [2:0]         lane3;
-  logic [15:0]        index1, index2, index3;
+  logic [15:0]        index0, index1, index2, index3;
   logic               have_best;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      valid0 <= 1'b0;
       valid1 <= 1'b0;
       valid2 <= 1'b0;
       valid3 <= 1'b0;
@@ -104,15 +129,20 @@ module sync_search (
     end else begin
       done <= 1'b0;
       if (en) begin
-        valid1 <= final_block;
-        last1  <= final_block && last_word;
-        index1 <= index;
+        valid0  <= final_block;
+        last0   <= final_block && last_word;
+        index0  <= index_q;
+        total_q <= total;
+
+        valid1 <= valid0;
+        last1  <= last0;
+        index1 <= index0;
         for (int i = 0; i < 4; i++) begin
-          if ($signed(total[2*i]) >= $signed(total[2*i+1])) begin
-            max1[i]  <= total[2*i];
+          if ($signed(total_q[2*i]) >= $signed(total_q[2*i+1])) begin
+            max1[i]  <= total_q[2*i];
             lane1[i] <= 3'(2 * i);
           end else begin
-            max1[i]  <= total[2*i+1];
+            max1[i]  <= total_q[2*i+1];
             lane1[i] <= 3'(2 * i + 1);
           end
         end

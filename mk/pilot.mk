@@ -7,6 +7,8 @@ PILOT_BUILD := $(BUILD)/pilot
 
 .PHONY: test-pilot test-pilot-4state test-pilot-model lint-pilot ooc-pilot
 
+test: test-pilot
+
 # --------------------------------------------------------------------------
 # Unit testbench
 # --------------------------------------------------------------------------

@@ -28,14 +28,16 @@ path, old, new = sys.argv[1:]
 text = open(path).read()
 open(path, "w").write(text.replace(old, new, 1))
 PY
-  make -s -C "$dir" build/link/sim/Vtb_link > "$dir/build.log" 2>&1 || true
-  if [ ! -x "$dir/build/link/sim/Vtb_link" ]; then
+  make -s -C "$dir" sim-link > "$dir/build.log" 2>&1 || true
+  local sim
+  sim=$(ls "$dir"/build/link/sim-*/Vtb_link 2> /dev/null | head -1)
+  if [ -z "$sim" ]; then
     echo "MISSED $name: did not build"
     missed=$((missed + 1))
     return
   fi
   if PYTHONPATH=$root/model python3 "$root/tb/unit/link/run_link.py" \
-       --sim "$dir/build/link/sim/Vtb_link" --work "$dir/test" $cases > "$dir/run.log" 2>&1; then
+       --sim "$sim" --work "$dir/test" $cases > "$dir/run.log" 2>&1; then
     echo "MISSED $name: cases $cases passed"
     missed=$((missed + 1))
   else

@@ -12,26 +12,26 @@ Table 1 gives the achieved frequencies of the final design in MHz.
 
 | Grade | Seed | link_clk | tone_clk | sample_clk |
 |-------|------|---------:|---------:|-----------:|
-| 8     | 1    |   167.76 |   159.21 |     452.08 |
-| 8     | 2    |   169.98 |   163.64 |     478.01 |
-| 8     | 3    |   165.34 |   161.21 |     451.06 |
-| 8     | 4    |   160.69 |   168.21 |     439.56 |
-| 7     | 1    |   142.78 |   146.18 |     393.70 |
-| 7     | 2    |   137.67 |   144.49 |     411.35 |
-| 7     | 3    |   138.47 |   139.55 |     390.47 |
-| 7     | 4    |   147.12 |   137.49 |     394.01 |
+| 8     | 1    |   157.11 |   166.83 |     472.59 |
+| 8     | 2    |   163.99 |   166.61 |     454.13 |
+| 8     | 3    |   166.97 |   151.45 |     472.59 |
+| 8     | 4    |   157.43 |   158.25 |     445.04 |
+| 7     | 1    |   140.53 |   142.90 |     411.35 |
+| 7     | 2    |   140.06 |   143.33 |     425.53 |
+| 7     | 3    |   140.15 |   134.83 |     393.70 |
+| 7     | 4    |   138.75 |   140.90 |     411.35 |
 
 Every clock meets 133 MHz on all eight runs. The tightest figure is
-137.49 MHz for tone_clk on grade 7, seed 4, a margin of 3.4 % over the
-target and 83 % over the 75 MHz at which tone_clk runs. The real link_clk is
-100 MHz.
+134.83 MHz for tone_clk on grade 7, seed 3, a margin of 1.4 % over the
+target and 80 % over the 75 MHz at which tone_clk runs. The real link_clk is
+100 MHz, against 138.75 MHz at worst on grade 7.
 
 Table 2 compares the resources with the customer's estimate for the
 demapper and output framer.
 
 | Resource             | Used  | Estimate | Note                          |
 |----------------------|------:|---------:|-------------------------------|
-| LUT (TRELLIS_COMB)   | 2,439 |    3,500 | includes carry and RAM slices |
+| LUT (TRELLIS_COMB)   | 2,443 |    3,500 | includes carry and RAM slices |
 | Flip-flops           | 1,287 |          |                               |
 | EBR (DP16KD)         |     2 |        8 | frame FIFO, 256 x 64          |
 | RAM slices (RAMW)    |    12 |          | descriptor FIFO, 16 x 46      |
@@ -65,23 +65,24 @@ earlier and registers the EBR output in the fabric. That passed on seed 1
 and on seed 4 (tone_clk 132.71 MHz, through the write-enable guard of the
 FIFO). The CRC update was split, using its linearity, into the share of the
 word, formed a cycle ahead, and the share of the CRC register. The FIFO full
-flag became a register. The final paths on grade 7, seed 1 are both short
-of logic and dominated by routing.
+flag became a register. The paths left on grade 7 are short of logic and dominated by routing.
 
 ```
-Info: Max frequency for clock   'link_clk': 142.78 MHz (PASS at 133.00 MHz)
-Info: Max frequency for clock   'tone_clk': 146.18 MHz (PASS at 133.00 MHz)
-Info: 1.66 ns logic, 5.34 ns routing
+Info: Max frequency for clock   'tone_clk': 142.90 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock   'link_clk': 140.53 MHz (PASS at 133.00 MHz)
+Info: 1.74 ns logic, 5.37 ns routing
 ```
 
 Table 3 gives the grade 7, seed 1 figures before and after the last two
-changes.
+changes. The last row is the final design, which also holds the packer
+pipeline in reset and ends a frame cleanly on a tone reset.
 
 | Change                              | link_clk | tone_clk |
 |-------------------------------------|---------:|---------:|
 | index counter, registered levels    |   127.47 |   138.47 |
 | EBR output registered in the fabric |   134.19 |   136.80 |
 | CRC split, full flag registered     |   142.78 |   146.18 |
+| final design                        |   140.53 |   142.90 |
 
 The CRC split adds one link cycle to the path from a falling live flag to
 the pins, which the testbench bound of 90 ns covers.

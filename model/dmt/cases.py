@@ -282,10 +282,11 @@ def long_runs():
         clock_losses=[(1400 * N_SYM + 333, 80000)], dropouts=[(3000 * N_SYM + 777, 80000, "zeros")],
         note="ADC clock stopped for 100 us, later the signal lost for 100 us")
 
-    runs["sfo"] = Scenario(
-        "sfo", 10000, tx_tables=(training, design), tx_steps=[(TRAIN_UNTIL, 1, None)],
-        sfo_ppm=[(0, 50.0), (5000 * N_SYM, -50.0)], host=bring_up(design, start=10, fast=4) + settle,
-        note="+50 ppm, then -50 ppm from symbol 5,000")
+    for sign, name in ((1, "sfo_plus"), (-1, "sfo_minus")):
+        runs[name] = Scenario(
+            name, 5000, tx_tables=(training, design), tx_steps=[(TRAIN_UNTIL, 1, None)],
+            sfo_ppm=sign * 50.0, host=bring_up(design, start=10, fast=4) + settle,
+            note=f"{sign * 50:+d} ppm throughout")
 
     runs["snapshot"] = Scenario(
         "snapshot", 1400, tx_tables=(training, design), tx_steps=[(TRAIN_UNTIL, 1, None)],

@@ -78,10 +78,11 @@ class Analysis:
         self.clipped_symbols = int((checked & self.clipped).sum())
         self.clipped_errors = int(self.errors[checked & self.clipped].sum())
 
-    def add_errors(self, result):
-        result.add("bits compared, errors (unclipped)", f"{self.clean_bits}, {self.clean_errors}")
-        result.add("clipped symbols, their bit errors", f"{self.clipped_symbols}, {self.clipped_errors}")
-        result.add("frames not matched", self.count.unmatched)
+    def add_errors(self, result, indent=""):
+        result.add(f"{indent}bits compared, errors (unclipped)", f"{self.clean_bits}, {self.clean_errors}")
+        result.add(f"{indent}clipped symbols, their bit errors",
+                   f"{self.clipped_symbols}, {self.clipped_errors}")
+        result.add(f"{indent}frames not matched", self.count.unmatched)
         result.check(self.clean_errors == 0 and self.clean_bits > 0, "bit errors on unclipped symbols")
         result.check(self.count.unmatched == 0, "frames without a transmitted match")
 
@@ -254,30 +255,28 @@ def reconverge():
 # --------------------------------------------------------------------------
 def sfo():
     result = Result("sfo")
-    scenario, stream, run_lane, seconds = run_case("sfo")
-    run = Analysis(stream, run_lane)
-    positions = run_lane.pair_hook.positions
-    switch = scenario.sfo_ppm[1][0]
-    first = [p for p in positions if p[2] is not None and p[2] < switch]
-    second = [p for p in positions if p[2] is not None and p[2] >= switch]
-    locked_from = next(i for i, r in enumerate(run_lane.records) if r.tag.lock)
-    lost = sum(1 for r in run_lane.records[locked_from:] if not r.tag.lock)
-    epochs = sorted({(f.segment, f.epoch) for f in run_lane.frames})
-    windows = [p[1].window for p in positions]
-    loaded = run.valid & run.loaded
-    result.add("offsets (first sample, ppm)", scenario.sfo_ppm)
-    result.add("lane symbols", len(run_lane.records))
-    result.add("word crossings at + ppm (later, earlier)", lane.word_crossings(first))
-    result.add("word crossings at - ppm (later, earlier)", lane.word_crossings(second))
-    result.add("window field first, at switch, last", (windows[0], first[-1][1].window, windows[-1]))
-    result.add("symbols out of lock after first lock", lost)
-    result.add("acquisitions", len(epochs))
-    result.add("data SNR", f"{linear_mean_db(run.snr[loaded][200:]):.2f} dB")
-    run.add_errors(result)
-    result.add("run time", f"{seconds:.1f} s")
-    result.check(lane.word_crossings(first)[0] > 0 and lane.word_crossings(second)[1] > 0,
-                 "alignment shifter did not wrap both ways")
-    result.check(lost == 0 and len(epochs) == 1, "lock lost")
+    for name in ("sfo_plus", "sfo_minus"):
+        scenario, stream, run_lane, seconds = run_case(name)
+        run = Analysis(stream, run_lane)
+        positions = run_lane.pair_hook.positions
+        locked_from = next(i for i, r in enumerate(run_lane.records) if r.tag.lock)
+        lost = sum(1 for r in run_lane.records[locked_from:] if not r.tag.lock)
+        epochs = sorted({(f.segment, f.epoch) for f in run_lane.frames})
+        later, earlier = lane.word_crossings(positions)
+        held = [r.fit_ok == 0 for r in run_lane.records[locked_from:]]
+        loaded = run.valid & run.loaded & ~np.isnan(run.snr)
+        result.add(f"{scenario.sfo_ppm:+.0f} ppm, lane symbols", len(run_lane.records))
+        result.add("  word crossings (later, earlier)", (later, earlier))
+        result.add("  window field first, last", (positions[0][1].window, positions[-1][1].window))
+        result.add("  symbols out of lock after first lock", lost)
+        result.add("  symbols with the pilot fit refused", int(sum(held)))
+        result.add("  acquisitions", len(epochs))
+        result.add("  data SNR", f"{linear_mean_db(run.snr[loaded][200:]):.2f} dB")
+        run.add_errors(result, "  ")
+        result.add("  run time", f"{seconds:.1f} s")
+        wrapped = later if scenario.sfo_ppm > 0 else earlier
+        result.check(wrapped > 0, f"{name}: alignment shifter did not wrap")
+        result.check(lost == 0 and len(epochs) == 1, f"{name}: lock lost")
     return result
 
 

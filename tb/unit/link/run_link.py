@@ -117,16 +117,16 @@ CASES = {
 
 
 def build_case(name, seed):
-    spec = CASES[name]
+    setup = CASES[name]
     rng = np.random.default_rng(seed)
-    count = spec["count"]
-    gaps = [0] * count if spec.get("burst") else pair_gaps(count)
-    if "quiet_at" in spec:
-        gaps[spec["quiet_at"]] = 1000
+    count = setup["count"]
+    gaps = [0] * count if setup.get("burst") else pair_gaps(count)
+    if "quiet_at" in setup:
+        gaps[setup["quiet_at"]] = 1000
     first = int(rng.integers(0, 1 << 32))
-    symbols = [make_symbol(rng, (first + i) & 0xFFFFFFFF, spec["load"], gaps[i])
+    symbols = [make_symbol(rng, (first + i) & 0xFFFFFFFF, setup["load"], gaps[i])
                for i in range(count)]
-    return spec, rng, symbols
+    return setup, rng, symbols
 
 
 # --------------------------------------------------------------------------
@@ -159,10 +159,10 @@ def read_events(path):
     return events
 
 
-def check_case(name, spec, symbols, capture, events):
+def check_case(name, setup, symbols, capture, events):
     errors = []
     events = read_events(events)
-    scenario = spec["scenario"]
+    scenario = setup["scenario"]
     segments = read_capture(capture)
     if len(segments) != 1 + sum(e[1] == "link_reset" for e in events):
         return [f"{len(segments)} link segments"], {}
@@ -242,7 +242,7 @@ def check_case(name, spec, symbols, capture, events):
             errors.append(f"{len(live_low)} frames with a live flag low")
         if truncated:
             errors.append(f"{len(truncated)} truncated frames")
-        if "quiet_at" in spec:
+        if "quiet_at" in setup:
             errors += check_quiet(frames, empty_later)
         elif empty_later:
             errors.append(f"{len(empty_later)} empty frames in steady traffic")
@@ -363,7 +363,7 @@ def main():
     names = args.cases or list(CASES)
     passed = failed = 0
     for index, name in enumerate(names):
-        spec, rng, symbols = build_case(name, args.seed * 1000 + index)
+        setup, rng, symbols = build_case(name, args.seed * 1000 + index)
         stim = work / f"{name}.stim"
         capture = work / f"{name}.capture"
         events = work / f"{name}.events"
@@ -374,7 +374,7 @@ def main():
             if args.coverage:
                 extra = [f"+verilator+coverage+file+{Path(args.coverage) / name}.dat"]
             run = subprocess.run(shlex.split(args.sim) + extra + [f"+stim={stim}", f"+capture={capture}",
-                                  f"+events={events}", f"+scenario={spec['scenario']}"],
+                                  f"+events={events}", f"+scenario={setup['scenario']}"],
                                  capture_output=True, text=True, timeout=120)
             (work / f"{name}.log").write_text(run.stdout + run.stderr)
             errors = [line for line in run.stdout.split("\n") if line.startswith("ERROR")]
@@ -384,7 +384,7 @@ def main():
                 errors.append("simulator did not report PASS")
             figures = {}
             if not errors:
-                errors, figures = check_case(name, spec, symbols, capture, events)
+                errors, figures = check_case(name, setup, symbols, capture, events)
             summary = " ".join(line for line in run.stdout.split("\n")
                                if line.startswith(("passes", "frames")))
         except (subprocess.TimeoutExpired, OSError, ValueError) as error:

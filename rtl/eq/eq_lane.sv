@@ -350,7 +350,8 @@ module eq_lane
   logic [3:0]             flag_re4, flag_im4;
   logic signed [SL_W-1:0] y_re4, y_im4;
   logic [2:0]             bits4;
-  logic [17:0]            o1_4, o3_4, o5_4, o7_4;
+  logic signed [SL_W-1:0] pos_4 [4];
+  logic signed [SL_W-1:0] neg_4 [4];
   logic                   adapt4, decide4, ref_re4, ref_im4;
 
   function automatic logic [3:0] thresholds(input logic signed [SL_W-1:0] y,
@@ -366,10 +367,14 @@ module eq_lane
     y_re4    <= y_re3;
     y_im4    <= y_im3;
     bits4    <= bits3;
-    o1_4     <= o1_3;
-    o3_4     <= o3_3;
-    o5_4     <= o5_3;
-    o7_4     <= o7_3;
+    pos_4[0] <= o1_3;
+    pos_4[1] <= o3_3;
+    pos_4[2] <= o5_3;
+    pos_4[3] <= o7_3;
+    neg_4[0] <= -$signed(o1_3);
+    neg_4[1] <= -$signed(o3_3);
+    neg_4[2] <= -$signed(o5_3);
+    neg_4[3] <= -$signed(o7_3);
     adapt4   <= adapt3;
     decide4  <= decide3;
     ref_re4  <= ref_re3;
@@ -390,42 +395,46 @@ module eq_lane
     return flags[0] ? 3'((1 << axis_bits) - 1) - upper : upper;
   endfunction
 
+  // The point is chosen by {zero, upper half, magnitude index}, where the
+  // index counts odd multiples of 2a from the centre.
+  function automatic logic [3:0] choice(input logic [2:0] index, input logic [1:0] axis_bits);
+    case (axis_bits)
+      2'd1:    return {1'b0, index[0], 2'b00};
+      2'd2:    return {1'b0, index[1], 1'b0, index[1] ? index[0] : !index[0]};
+      2'd3:    return {1'b0, index[2], index[2] ? index[1:0] : ~index[1:0]};
+      default: return 4'b1000;
+    endcase
+  endfunction
+
   logic [2:0]             li5, lq5, bits5;
+  logic [3:0]             choice_re5, choice_im5;
   logic signed [SL_W-1:0] y_re5, y_im5;
-  logic [17:0]            o1_5, o3_5, o5_5, o7_5;
+  logic signed [SL_W-1:0] pos_5 [4];
+  logic signed [SL_W-1:0] neg_5 [4];
   logic                   adapt5, decide5, ref_re5, ref_im5;
 
   always_ff @(posedge clk) begin
-    li5     <= level(flag_re4, 2'((bits4 + 3'd1) >> 1));
-    lq5     <= level(flag_im4, 2'(bits4 >> 1));
-    bits5   <= bits4;
-    y_re5   <= y_re4;
-    y_im5   <= y_im4;
-    o1_5    <= o1_4;
-    o3_5    <= o3_4;
-    o5_5    <= o5_4;
-    o7_5    <= o7_4;
-    adapt5  <= adapt4;
-    decide5 <= decide4;
-    ref_re5 <= ref_re4;
-    ref_im5 <= ref_im4;
+    li5        <= level(flag_re4, 2'((bits4 + 3'd1) >> 1));
+    lq5        <= level(flag_im4, 2'(bits4 >> 1));
+    choice_re5 <= choice(level(flag_re4, 2'((bits4 + 3'd1) >> 1)), 2'((bits4 + 3'd1) >> 1));
+    choice_im5 <= choice(level(flag_im4, 2'(bits4 >> 1)), 2'(bits4 >> 1));
+    bits5      <= bits4;
+    y_re5      <= y_re4;
+    y_im5      <= y_im4;
+    pos_5      <= pos_4;
+    neg_5      <= neg_4;
+    adapt5     <= adapt4;
+    decide5    <= decide4;
+    ref_re5    <= ref_re4;
+    ref_im5    <= ref_im4;
   end
 
-  // s6: decision D = (2l - M + 1) 2a, or a R(k) for a training tone
-  function automatic logic signed [SL_W-1:0] point(input logic [2:0] index, input logic [1:0] axis_bits,
-                                                   input logic [17:0] o1, o3, o5, o7);
-    logic signed [4:0]  odd;
-    logic [17:0]        magnitude;
-    odd = 5'(2 * index) - 5'((1 << axis_bits) - 1);
-    case (odd < 0 ? -odd : odd)
-      5'd1:    magnitude = o1;
-      5'd3:    magnitude = o3;
-      5'd5:    magnitude = o5;
-      5'd7:    magnitude = o7;
-      default: magnitude = '0;
-    endcase
-    if (axis_bits == 0) magnitude = '0;
-    return odd < 0 ? -$signed(magnitude) : $signed(magnitude);
+  // s6: decision D = (2l - M + 1) 2a, or 2a R(k) for a training tone
+  function automatic logic signed [SL_W-1:0] point(input logic [3:0] pick,
+                                                   input logic signed [SL_W-1:0] pos [4],
+                                                   input logic signed [SL_W-1:0] neg [4]);
+    if (pick[3]) return '0;
+    return pick[2] ? pos[pick[1:0]] : neg[pick[1:0]];
   endfunction
 
   logic signed [SL_W-1:0] d_re6, d_im6, y_re6, y_im6;
@@ -434,11 +443,11 @@ module eq_lane
 
   always_ff @(posedge clk) begin
     if (bits5 == 0) begin
-      d_re6 <= ref_re5 ? -$signed(o1_5) : $signed(o1_5);
-      d_im6 <= ref_im5 ? -$signed(o1_5) : $signed(o1_5);
+      d_re6 <= ref_re5 ? neg_5[0] : pos_5[0];
+      d_im6 <= ref_im5 ? neg_5[0] : pos_5[0];
     end else begin
-      d_re6 <= point(li5, 2'((bits5 + 3'd1) >> 1), o1_5, o3_5, o5_5, o7_5);
-      d_im6 <= point(lq5, 2'(bits5 >> 1), o1_5, o3_5, o5_5, o7_5);
+      d_re6 <= point(choice_re5, pos_5, neg_5);
+      d_im6 <= point(choice_im5, pos_5, neg_5);
     end
     y_re6   <= y_re5;
     y_im6   <= y_im5;

@@ -157,10 +157,24 @@ module mem_bridge #(
   logic request_sync;
   logic request_seen;
   logic serving;
+  logic host_end_down;
+
+  // The tone end stays in reset until the host end has seen the tone reset
+  // and left its own. A tone reset that starts on the tone side is seen by
+  // the host only after a synchronizer, and a request launched in that
+  // window must not be taken when the tone reset ends.
+  cdc_bit #(.RESET_VALUE(1'b1)) host_end_view (
+    .clk (tone_clk),
+    .rst (tone_rst),
+    .d   (crossing_rst),
+    .q   (host_end_down)
+  );
+
+  wire tone_end_rst = tone_rst || host_end_down;
 
   cdc_bit request_synchronizer (
     .clk (tone_clk),
-    .rst (tone_rst),
+    .rst (tone_end_rst),
     .d   (request_toggle),
     .q   (request_sync)
   );
@@ -172,7 +186,7 @@ module mem_bridge #(
   assign hreq_wdata = held_data;
 
   always_ff @(posedge tone_clk) begin
-    if (tone_rst) begin
+    if (tone_end_rst) begin
       request_seen <= 1'b0;
       serving      <= 1'b0;
       hreq_valid   <= 1'b0;

@@ -2,7 +2,9 @@
 // domain_reset.sv  Reset of one clock domain and its host view
 // ==========================================================================
 
-module domain_reset (
+module domain_reset #(
+  parameter int STAGES = 12
+) (
   input  logic clk,
   input  logic arst,
   input  logic hold,
@@ -14,7 +16,9 @@ module domain_reset (
 
   logic rst_seen;
 
-  reset_sync sync (
+  // The reset lasts at least STAGES cycles of its own clock, longer than the
+  // host view takes to see it, so the host never misses a short reset.
+  reset_sync #(.STAGES(STAGES)) sync (
     .clk  (clk),
     .arst (arst || hold),
     .rst  (rst)

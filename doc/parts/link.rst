@@ -328,7 +328,35 @@ frame of that time is invalid. The receiver must discard a frame that ends
 without its CRC word. The sample-side counter of the monitor is never
 reset.
 
-3.7.10 Model
+3.7.10 Clock Crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Table 3.7.9 lists every crossing of the unit. The FIFO entries cross inside
+the EBR or the distributed RAM, and an entry is read only after its write
+pointer has passed the Gray synchronizer and the extra register, at least
+three link cycles after the write. The delays are the worst that the grade 7,
+seed 1 run reports for each pair of clocks, so they bound every timed path
+of that pair. The top-level flow checks them against one period of the
+faster clock.
+
+========================  ====================  =====================  ============
+Signal                    Clocks                Kind                   Worst delay
+========================  ====================  =====================  ============
+FIFO write pointers       tone_clk to link_clk  ``cdc_gray``           1.30 ns
+FIFO read pointers        link_clk to tone_clk  ``cdc_gray``           1.32 ns
+sample-clock count        sample_clk to         ``cdc_gray``           1.31 ns
+                          link_clk
+FIFO entries              tone_clk to link_clk  dual-clock RAM         inside RAM
+sym_lock                  sample_clk to         ``cdc_bit``            at top level
+                          link_clk
+tone_rst, link_rst        to the other clock    ``reset_sync``         not timed
+========================  ====================  =====================  ============
+
+sym_lock comes from an input port in the out-of-context run, so its path
+is timed only in the top level. The resets assert asynchronously and
+release through three flip-flops, so their routed delay is not bounded.
+
+3.7.11 Model
 ~~~~~~~~~~~~
 
 ``dmt.demap.demap`` returns the payload bits of a symbol from its
@@ -342,10 +370,10 @@ set by default. ``parse_link`` returns one dict per frame with the header,
 status and payload fields and a list of errors, and raises ValueError on a
 code that breaks the frame sequence.
 
-3.7.11 Verification
+3.7.12 Verification
 ~~~~~~~~~~~~~~~~~~~
 
-``make test-link`` runs the cases of Table 3.7.9 in Verilator with the
+``make test-link`` runs the cases of Table 3.7.10 in Verilator with the
 tone, link and sample clocks drifting independently (0.3 %, 0.1 % and
 0.1 % peak). The testbench deserializes the pins with the forwarded clock
 through the behavioural ODDRX2F of ``tb/prim``, and ``run_link.py`` parses
@@ -385,7 +413,7 @@ framer, that every pass is closed within 8 tone cycles of its dec_end, that
 no pass is dropped for want of room, and that sample_reset_req is the
 inverse of adc_clock_good. ``run_link.py`` also requires every data frame
 to leave the pins within 1.3 us of the dec_end of its pass. In the clock
-cases the monitor must drop adc_clock_good within 2.64 us. Table 3.7.10
+cases the monitor must drop adc_clock_good within 2.64 us. Table 3.7.11
 gives the figures of the last run.
 
 =============  ===========  ===============  ================  ==============

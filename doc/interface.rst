@@ -496,5 +496,6 @@ end of the reset
 =============================  ===========================================
 
 The end of a reset is the first host_clk cycle in which STATUS shows the
-domain out of reset. The host can poll STATUS for it. It comes five to
-eight host_clk cycles after the write that clears the RESET bit.
+domain out of reset. The host can poll STATUS for it. It comes about 12
+cycles of the domain's clock and three host_clk cycles after the write that
+clears the RESET bit (about 220 ns for the tone domain).

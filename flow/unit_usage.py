@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# unit_usage.py  Resources per unit from a hierarchical netlist
+# unit_usage.py  Resources per unit from a synthesized netlist
 # ==========================================================================
 
 import collections
-import functools
 import json
 import sys
 
@@ -34,38 +33,25 @@ LUT_WEIGHT = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 4}
 
 def main():
     if len(sys.argv) != 2:
-        sys.exit("usage: unit_usage.py HIERARCHICAL_NETLIST.json")
+        sys.exit("usage: unit_usage.py NETLIST.json")
     modules = json.load(open(sys.argv[1]))["modules"]
     top = next((name for name, module in modules.items()
-                if int(module.get("attributes", {}).get("top", 0) or 0)), None)
+                if int(module.get("attributes", {}).get("top", "0"), 2)), None)
     if top is None:
         sys.exit("no top module in netlist")
 
-    @functools.lru_cache(maxsize=None)
-    def totals(name):
-        count = collections.Counter()
-        for cell in modules[name]["cells"].values():
-            kind = cell["type"]
-            if kind in modules:
-                count.update(totals(kind))
-                continue
-            count["LUT"] += LUT_WEIGHT.get(kind, 0)
-            count["FF"] += kind == "TRELLIS_FF"
-            count["EBR"] += kind == "DP16KD"
-            count["MULT"] += kind == "MULT18X18D"
-        return count
-
+    # A flattened cell is named after the net it drives, which starts with
+    # the instance path, so a few cells near a boundary land in the top.
     per_unit = collections.defaultdict(collections.Counter)
-    for instance, cell in modules[top]["cells"].items():
+    for name, cell in modules[top]["cells"].items():
+        path = name.lstrip("\\")
+        instance = path.split(".", 1)[0] if "." in path else ""
+        unit = UNIT.get(instance, "top")
         kind = cell["type"]
-        unit = UNIT.get(instance.lstrip("\\"), "top")
-        if kind in modules:
-            per_unit[unit].update(totals(kind))
-        else:
-            per_unit[unit]["LUT"] += LUT_WEIGHT.get(kind, 0)
-            per_unit[unit]["FF"] += kind == "TRELLIS_FF"
-            per_unit[unit]["EBR"] += kind == "DP16KD"
-            per_unit[unit]["MULT"] += kind == "MULT18X18D"
+        per_unit[unit]["LUT"] += LUT_WEIGHT.get(kind, 0)
+        per_unit[unit]["FF"] += kind == "TRELLIS_FF"
+        per_unit[unit]["EBR"] += kind == "DP16KD"
+        per_unit[unit]["MULT"] += kind == "MULT18X18D"
 
     print(f"{'Unit':10s} {'LUT':>7s} {'est.':>7s} {'FF':>7s} {'EBR':>5s} {'est.':>5s} "
           f"{'MULT':>5s} {'est.':>5s}")

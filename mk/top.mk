@@ -59,13 +59,7 @@ $(TOP_BUILD)/dmt_rx_top.json: $(DESIGN)
 
 synth: $(TOP_BUILD)/dmt_rx_top.json
 
-# Hierarchy is kept here only to count resources per unit.
-$(TOP_BUILD)/hier.json: $(DESIGN)
-	@mkdir -p $(TOP_BUILD)
-	yosys -l $(TOP_BUILD)/hier.log -p "read_slang -v $(ECP5_CELLS) $(DESIGN) --top dmt_rx_top; \
-	  synth_ecp5 -top dmt_rx_top -noflatten -json $@" > /dev/null
-
-usage: $(TOP_BUILD)/hier.json
+usage: $(TOP_BUILD)/dmt_rx_top.json
 	$(PYTHON) flow/unit_usage.py $<
 
 pack: $(TOP_BUILD)/dmt_rx_top.json check-pins

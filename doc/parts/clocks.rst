@@ -42,7 +42,9 @@ them is designed as asynchronous.
 ----------
 
 Each domain has its own reset, asserted asynchronously and released on its
-own clock by a three-flop ``reset_sync``. Table 7.2 gives the sources.
+own clock by a ``reset_sync`` of 12 stages, so a reset lasts at least 12
+cycles and the host view (two host_clk flops) never misses one. The host
+clock itself uses three stages. Table 7.2 gives the sources.
 
 ===========  ===================================================================
 Domain       Held in reset while

@@ -60,13 +60,18 @@ and the response registers are stable for at least two cycles of the
 reading clock before its synchronized toggle changes.
 
 The host end is reset by host_rst or by the tone domain's host view
-(``tone_down``), and the tone end by tone_rst. tone_down rises with the
-host's tone reset bit, before the tone reset has propagated, and falls only
-after the tone reset has been seen to end through a synchronizer. The tone
-end is therefore in reset whenever the host end could hold a request that
-it might take, so no request survives a tone reset at either end. While
-tone_down is high the host end flushes the queue and reports one refused
-completion for everything it held.
+(``tone_down``), and the tone end by tone_rst or by a tone_clk copy of the
+host end's reset. tone_down rises with the host's tone reset bit, before the
+tone reset has propagated, and falls only after the tone reset has been seen
+to end through a synchronizer. A tone reset that starts on the tone side
+(PLL or board reset) reaches the host end only through that synchronizer,
+and the host end may launch a request in the meantime. The tone end
+therefore stays in reset until the host end has seen the reset and left its
+own, and every domain reset lasts at least 12 cycles of its clock, longer
+than the host view takes to see it. A request launched in that window is
+flushed as refused and never taken, and no request survives a tone reset at
+either end. While tone_down is high the host end flushes the queue and
+reports one refused completion for everything it held.
 
 3.9.4 Flags and Counters
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -92,7 +97,7 @@ Last address nibble to read data       at most 80 ns, 130 ns allowed
 Control register to tone domain        at most 3 tone_clk cycles
 Table request, queue to completion     about 220 ns
 Tap request, queue to completion       up to two symbol periods
-RESET bit clear to STATUS out of reset about 100 ns (tone, link)
+RESET bit clear to STATUS out of reset about 220 ns (tone)
 =====================================  ================================
 
 The unit uses two block RAMs for the request queue and no multipliers.

@@ -142,19 +142,19 @@ which 256-cycle frames give, and each point holds one pending start.
 
 Table 3.3.3 gives the latency from the cycle with ``in_first`` to the
 cycle with ``out_first``. Bin k1 leaves in output cycle c = bitrev(k1), so
-the last cycle of a frame comes 547 cycles after its ``in_first``.
+the last cycle of a frame comes 555 cycles after its ``in_first``.
 
 ==============================  =======
 Step                            Cycles
 ==============================  =======
 Input register                  1
 Eight radix-2 stages, D + 1     263
-Three stage twiddles            18
-Combining twiddle               6
+Three stage twiddles            24
+Combining twiddle               8
 Radix-4 butterfly               2
 Output rounding                 1
 Saturation and output register  1
-Total                           292
+Total                           300
 ==============================  =======
 
 The tags of a pair are written into a four-entry FIFO with ``in_first``

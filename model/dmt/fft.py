@@ -14,7 +14,7 @@ MULT_FRAC  = (5, 3, 1)    # fraction bits after the twiddles of stage pairs 1 to
 COMB_FRAC  = 2            # fraction bits after the combining twiddles
 OUT_SHIFT  = 2            # S, the output is Z / 2^S
 OUT_W      = 16
-LATENCY    = 292          # in_first to out_first, in sample_clk cycles
+LATENCY    = 300          # in_first to out_first, in sample_clk cycles
 
 POINTS     = 1024
 PIPES      = 4

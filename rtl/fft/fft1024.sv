@@ -30,7 +30,7 @@ module fft1024
   // Point 0 is the input register, points 1 to 8 follow the radix-2 stages,
   // and points 9 to 11 follow the twiddle multipliers of stage pairs 1 to 3.
   localparam int STAGE_DELAY [1:8] = '{129, 65, 33, 17, 9, 5, 3, 2};
-  localparam int MULT_DELAY        = 6;
+  localparam int MULT_DELAY        = 8;
 
   logic [11:0]     tag_first, tag_valid;
   logic [11:0][7:0] tag_pos;
@@ -291,7 +291,7 @@ module fft1024
   );
 
   // Two frames at most are between input and output, because the latency
-  // is 292 cycles and frames start at least 256 cycles apart.
+  // is 300 cycles and frames start at least 256 cycles apart.
   tag_t       fifo_a [4];
   tag_t       fifo_b [4];
   logic [1:0] fifo_wr, fifo_rd;

@@ -6,7 +6,7 @@ module tb_fft1024;
 
   import dmt_pkg::*;
 
-  localparam longint LATENCY = 292;
+  localparam longint LATENCY = 300;
   localparam int FRAMES_MAX = 64;
   localparam longint DRAIN  = LATENCY + 300;
 

@@ -281,7 +281,7 @@ in the second window at the latest. A clock at a wrong rate inside the
 short range is caught by the long check once enough of its eight windows
 run at that rate. A rate just beyond the long limits is therefore marked
 up to 2.88 us after it changes, later than the specification's 2.64 us,
-while a 3 % error was caught in 0.99 us in the testbench. Rates between
+while a 3 % error was caught in 0.98 us in the testbench. Rates between
 0.984 and 0.996 of nominal, and between 1.004 and 1.016, may pass. A
 sample clock four times too fast would alias in the 10-bit count, which no
 ADC setting can produce.
@@ -420,19 +420,20 @@ gives the figures of the last run.
 Case           Mark delay   Clock lost       Clock good after  Latency
                             after            return
 =============  ===========  ===============  ================  ==============
-full_burst                                                     1,156 ns
+full_burst                                                     1,157 ns
 lock_frame     53 ns                                           1,156 ns
 lock_gap       73 ns                                           256 ns
 lock_sweep     53 to 83 ns                                     1,156 ns
-clock_stop     53 ns        351 ns           7.47 us           719 ns
-clock_slow     53 ns        351 ns           7.39 us           715 ns
-clock_near     73 ns        991 ns           6.75 us           726 ns
-link_reset     73 ns                                           709 ns
+clock_stop     53 ns        340 ns           7.46 us           724 ns
+clock_slow     53 ns        340 ns           7.38 us           715 ns
+clock_near     73 ns        980 ns           6.74 us           726 ns
+link_reset     73 ns                                           711 ns
 =============  ===========  ===============  ================  ==============
 
 The highest frame FIFO occupancy was 51 entries, in full_burst and the
 other full-load cases. With the sample clock stopped, the first invalid
-mark left the pins 0.47 us after the stop.
+mark left the pins 0.46 us after the stop. The cases also passed with
+seeds 2 to 5 of ``run_link.py``.
 
 ``make icarus-link`` runs six of the cases (random, zero, lock_gap,
 clock_stop, tone_reset and link_reset) in Icarus with four-state values,

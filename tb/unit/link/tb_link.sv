@@ -41,7 +41,7 @@ module tb_link;
   end
 
   initial forever begin
-    #37000000;
+    #370000;
     tone_drift   = $sin($realtime / 9.1e6);
     link_drift   = $sin($realtime / 13.7e6 + 1.0);
     sample_drift = $sin($realtime / 5.3e6 + 2.0);

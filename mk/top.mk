@@ -24,8 +24,14 @@ $(TOP_BUILD)/tb_host.vvp: $(COMMON_RTL) $(HOST_RTL) $(HOST_TB)
 	@mkdir -p $(TOP_BUILD)
 	iverilog -g2012 -o $@ -s tb_host $^
 
-test-host: $(TOP_BUILD)/tb_host.vvp
-	vvp -n $<
+$(TOP_BUILD)/top_host/tb_top_host: $(DESIGN) $(TOP_PRIM) tb/unit/host/tb_top_host.sv
+	verilator --binary --timing -j 8 -O1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+	  --Mdir $(TOP_BUILD)/top_host --top-module tb_top_host -o tb_top_host \
+	  $(DESIGN) $(wildcard tb/prim/*.v) tb/unit/host/tb_top_host.sv > $(TOP_BUILD)/top_host.log
+
+test-host: $(TOP_BUILD)/tb_host.vvp $(TOP_BUILD)/top_host/tb_top_host
+	vvp -n $(TOP_BUILD)/tb_host.vvp
+	$(TOP_BUILD)/top_host/tb_top_host
 
 # --------------------------------------------------------------------------
 # Lint

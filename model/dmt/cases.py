@@ -277,10 +277,11 @@ def long_runs():
         note="Swaps 1 to 0 and 0 to 1, then symbols that name table 0 while it is not ready")
 
     runs["reconverge"] = Scenario(
-        "reconverge", 5000, tx_tables=(training, design), tx_steps=[(TRAIN_UNTIL, 1, None)],
+        "reconverge", 6000, tx_tables=(training, design), tx_steps=[(TRAIN_UNTIL, 1, None)],
         host=bring_up(design, start=10, fast=4) + settle,
-        clock_losses=[(1400 * N_SYM + 333, 80000)], dropouts=[(3000 * N_SYM + 777, 80000, "zeros")],
-        note="ADC clock stopped for 100 us, later the signal lost for 100 us")
+        clock_losses=[(1400 * N_SYM + 333, 80000)],
+        dropouts=[(3000 * N_SYM + 777, 80000, "zeros"), (4500 * N_SYM + 501, 400000, "noise")],
+        note="ADC clock stopped for 100 us, later the signal lost for 100 us and for 500 us")
 
     for sign, name in ((1, "sfo_plus"), (-1, "sfo_minus")):
         runs[name] = Scenario(

@@ -139,6 +139,14 @@ def run_case(name):
     return scenario, stream, run_lane, time.time() - start
 
 
+def window_offset(scenario, run_lane, run, record):
+    """Window start less the start of the transmitted symbol body, in samples."""
+    position = run_lane.pair_hook.positions[record][2]
+    removed = sum(length for start, length in scenario.clock_losses if start <= position)
+    body = scenario.delay + N_SYM - N_FFT + N_SYM * run.index[record]
+    return round(float(position + removed - body), 1)
+
+
 # --------------------------------------------------------------------------
 # Convergence from reset
 # --------------------------------------------------------------------------
@@ -236,6 +244,11 @@ def reconverge():
         result.add(label, f"{stop - start} sample times from sample {start}")
         result.add("  SNR before", f"{reference:.2f} dB")
         result.add("  first valid symbol after, transmitted", None if first is None else int(run.index[first]))
+        if first is not None:
+            result.add("  SNR over the 32 symbols from it", f"{linear_mean_db(run.snr[first:first + 32]):.2f} dB")
+            result.add("  window against the symbol, before and after",
+                       (window_offset(scenario, run_lane, run, before[-1]),
+                        window_offset(scenario, run_lane, run, first)))
         result.add("  reconverged at transmitted symbol", None if found is None else int(run.index[found]))
         result.add("  symbols from the end of the event", taken)
         result.check(taken is not None and taken <= LIMIT_SYMBOLS,

@@ -1,0 +1,296 @@
+.. ==========================================================================
+.. model.rst  Loss, reconvergence and the reference model
+.. ==========================================================================
+
+10 Loss, Reacquisition and Reconvergence
+========================================
+
+10.1 Operation
+--------------
+
+When the ADC clock stops, the sample domain is held in reset and the words
+stop. When the signal is lost with the clock running, the sync unit fails
+its lock test on the next symbol and enters the flywheel (section 3.2.6).
+In both cases the symbols that still reach the tone domain carry lock 0 in
+their tags, so they hold every tap and every pilot reference and leave as
+invalid frames. The taps, the loading tables and the references are never
+cleared by a loss. Once the clock or the signal returns, the sync unit
+searches again, and the first locked symbols are decoded with the held taps.
+The pilot fit absorbs the new window position, so the lane returns to its
+former error level without host action.
+
+10.2 Reconvergence Criterion
+----------------------------
+
+The lane has reconverged at the first symbol s after the event for which
+both conditions hold:
+
+1. The error power averaged over the data tones and over symbols s to
+   s + 31 is within 1 dB of its value before the event.
+2. Symbols s to s + 99 all leave valid frames, and their payload has no bit
+   error against the transmitted PRBS.
+
+The error power of a symbol is the mean of the squared error magnitude over
+the tones that adapt in it (data and training tones). The value before the
+event is the mean over the last 200 symbols that end 10 symbols before it. Symbols with an ADC
+sample at full scale are left out of the bit count of condition 2, for the
+reason given in section 11.6. The reconvergence time is the number of
+transmitted symbol periods from the end of the event to symbol s, and the
+requirement is at most 2,000.
+
+Table 10.1 gives the figures of the model run ``reconverge`` (section 11.6)
+on the 25 km link at the design SNR with the loading of section 11.4.
+
+======================================  ==========  =============  ==========
+Event                                   Length      SNR before     Time
+======================================  ==========  =============  ==========
+ADC clock stopped                       100 us      26.35 dB       9 symbols
+Signal lost, ADC input at zero          100 us      26.45 dB       8 symbols
+Signal lost, receiver noise only        500 us      26.50 dB       11 symbols
+======================================  ==========  =============  ==========
+
+Reconvergence is reached on the first locked symbol in every case, because
+the reacquired window lies within one sample of the old one (6.3 or 7.3
+samples ahead of the symbol body) and nothing in the tone domain was lost.
+The SNR over the first 32 symbols after each event was 26.5 dB. No
+out-of-lock symbol adapted a tap. A reacquisition at a window several
+samples away from the trained one did not occur and is not covered.
+
+The model does not time the invalid mark at the output pins, because the
+live flags are outside it. That bound is checked by the link unit and the
+top-level testbench (section 3.7).
+
+10.3 Sampling-Frequency Offset
+------------------------------
+
+At the specification's offset of +-50 ppm the window moves by one sample
+every 19 symbols, and the alignment shifter wraps every 151 symbols. Table
+10.2 gives the model runs ``sfo_plus`` and ``sfo_minus`` of 5,000 symbols
+each.
+
+=========================================  ==============  ==============
+Figure                                     +50 ppm         -50 ppm
+=========================================  ==============  ==============
+Word crossings, later and earlier          33 and 0        0 and 33
+Window field at the end                    264             760 (-264)
+Symbols out of lock after the first lock   0               0
+Acquisitions                               1               1
+Symbols with the pilot fit refused         4,278           4,554
+Payload bits with errors                   3,441,438       no frame matched
+=========================================  ==============  ==============
+
+The sync unit follows the offset, but the pilot estimate does not. The
+estimate subtracts the phase that the window field predicts, (2i + 1) w / 64
+turn at pilot i, and adds w x 2^14 to the slope. The window follows the
+symbol, however, so the pilots show no such phase. The fitted residual slope
+therefore runs away by one sample per slip, and the fit is refused once it
+reaches about 16 samples of unwrap range or 32 samples of slope field. With
+the slope fitted from the pilots alone (the estimate given window 0 in every
+tag), both runs keep lock and show no bit error in 8.9 million bits each.
+This is recorded as a known issue of the pilot estimate.
+
+A step of the offset from +50 to -50 ppm within one stream loses lock for
+about 25 symbols, because the loop integrator needs about 430 symbols to
+reverse. A real oscillator drifts far more slowly, so this case is not
+covered by the figures.
+
+11 Reference Model
+==================
+
+11.1 Lane Chain
+---------------
+
+The class ``Lane`` in ``dmt.lane`` runs the unit models of Table 3.9 in the
+order of the hardware. Words go to ``SymbolSync.push_words``, and every pair
+it returns passes ``fft1024`` with z = a + j b, ``split``, one pilot
+estimate for symbol a and one for symbol b, the equalizer pass of a and then
+of b, ``demap`` and ``pack``, and ``framer.data_frame``. The result is the
+list of data frames with their number, epoch, table, flags, payload and link
+words. The live flags are taken as good, so a frame of the model is valid
+when its tag shows lock and its table is ready. Empty frames depend on link
+timing and are not produced.
+
+Host events are keyed to the tag number of the first symbol whose pass they
+affect and to the count of sample-domain resets before it, because tag
+numbers restart at every reset. Table 11.1 lists the events.
+
+=============  ===================  ============================================
+Event          Arguments            Effect
+=============  ===================  ============================================
+mu_shift       m                    step 2^-m from this symbol on
+freeze         0 or 1               adaptation held from this symbol on
+table_ready    t, 0 or 1            ready bit of table t
+table_write    t, 512 entries       table t, entry format of Table 2.3
+tap_write      k, re, im            queued, served in the next pass
+tap_read       k                    queued, served in the next pass
+=============  ===================  ============================================
+
+A sample-domain reset names the first word in reset and the first word the
+sync unit sees after it. The words between never reach the model. After a
+clock loss the model resumes 64 words after the clock returns, which stands
+for the capture's realignment. The testbench must start the comparison at
+the same word.
+
+Bit errors are counted against the transmitted payload. The lane numbers
+symbols from its own lock, so the first frame of each acquisition is matched
+to a transmitted symbol by the first 256 payload bits (at most 10 % may
+differ), and later frames follow by tag number.
+
+11.2 Test Transmitter
+---------------------
+
+``dmt.tx`` builds each symbol from the loading table that it names, as in
+sections 2.1 to 2.6. Data tones take their bits from the PRBS-31 payload,
+training tones send a(k) R(k), tones with a(k) = 0 send nothing and the
+pilots send A_p R(k) with the table mark. The Hermitian spectrum gives a
+real 1,024-sample symbol, and its last 32 samples are sent again in front as
+the prefix.
+
+One gain applies to every symbol of a stream. It is set from the
+all-training table so that the transmitted RMS is 32 ADC steps before the
+link. The gain never follows a table swap, because the taps hold it.
+
+11.3 Channel
+------------
+
+``dmt.channel`` models the 25 km intensity-modulated link as a linear
+response, a bulk delay, white noise, a sampling-frequency offset and an
+8-bit ADC. Every figure in Table 11.2 is an assumption, not a measurement.
+
+===============================  ============================================
+Item                             Assumed figure
+===============================  ============================================
+Transmitter DAC                  raised-cosine edge, roll-off 0.06 about
+                                 400 MHz
+Driver and laser                 2nd-order Butterworth, 300 MHz
+Photodiode, TIA and ADC input    4th-order Butterworth, 350 MHz
+Fiber                            25 km, 17 ps/(nm km) at 1,550 nm, power
+                                 fading cos(pi lambda^2 D L f^2 / c)
+Bulk delay                       1,500.3 samples in the figures (the fiber
+                                 itself is about 122 us)
+Received level                   28 ADC steps RMS
+Noise                            white, design SNR 30 dB against the
+                                 received signal power
+ADC                              round to nearest, clip to -128 and 127
+===============================  ============================================
+
+The response falls by 14.4 dB from tone 1 to tone 511. The ADC samples the
+analog output at times n / (1 + p 10^-6) less the delay, with p in ppm and a
+positive p for an ADC clock faster than the transmitter's. The pulse of one
+transmitter sample is tabulated on 1,024 phases per sample over 64 samples
+and applied at the exact sample time. Against the analytic pulse it is within
+1 % of the signal RMS.
+
+Port A carries the even and port B the odd samples of the stream. A clock
+loss removes its samples from the stream, a dropout replaces them with zero
+or with receiver noise, and a corruption replaces chosen samples with random
+codes.
+
+11.4 Loading
+------------
+
+The loading at the design SNR follows the gap approximation:
+
+   b(k) = min(6, floor(log2(1 + SNR(k) / (Gamma M))))
+
+with a gap Gamma of 9.8 dB and a margin M of 4 dB. SNR(k) is the link and
+ADC figure at tone k, with the DAC image of the tone counted as noise, less
+1 dB for the measured loss of the lane itself. Every tone, data or training,
+is sent at the pilot power 2 A_p^2. A tone with b bits therefore has
+
+   a(k) = round(1024 sqrt(2 / P(b))),   P(b) = ((4^b_I - 1) + (4^b_Q - 1)) / 3.
+
+Table 11.3 gives the amplitudes.
+
+====  =====  =====  =====  =====  =====  =====  =====
+b     0      1      2      3      4      5      6
+====  =====  =====  =====  =====  =====  =====  =====
+a     1,024  1,448  1,024  591    458    284    223
+====  =====  =====  =====  =====  =====  =====  =====
+
+A tone that gets no bit keeps training, so its tap stays converged. At the
+design SNR the loading gives 2,067 bits a symbol (1.57 Gb/s), with 288 tones
+at 5 bits and 14 tones near the Nyquist frequency at 0 bits. The full-load
+table puts 6 bits on all 495 data tones (2,970 bits, 2.25 Gb/s). The
+bring-up table has b = 0 and a = 1,024 on every tone and equals table 0 of
+the lane after power-up.
+
+11.5 Test Cases
+---------------
+
+``python3 -m dmt.cases`` writes three files per case into ``tests/cases/``.
+``make cases`` generates them again and fails if any committed file differs
+or is not the generator's. Every case starts from power-up, brings the lane
+up on the training table and then sends QPSK or a gap loading. Table 11.4
+lists the cases.
+
+===========  =======  ========================================================
+Case         Symbols  Content
+===========  =======  ========================================================
+normal       64       traffic with host tap reads and a tap write
+idle_gap     72       8.5 symbols of noise lead-in, transmitter silent for 6
+corrupt      56       40 ADC samples replaced by random codes
+reset        72       sample-domain reset for 40 words in traffic
+clock_loss   64       ADC clock stopped for 4,000 sample times
+sfo_late     64       +300 ppm, window crosses into the next word
+sfo_early    64       -300 ppm, window crosses into the previous word
+swap         80       table 0 to 1, then 1 to 0 with a new table 0
+not_ready    64       symbols name table 1 before it is ready
+===========  =======  ========================================================
+
+The offset cases exceed the specification's range so that a crossing falls
+within a short case. They are checks of exactness, not of performance.
+Table 11.5 gives the file formats. Every file begins with two ``//`` lines
+that name it and say that it is generated.
+
+===================  =========================================================
+File                 Lines
+===================  =========================================================
+lane_NAME.hex        one 64-bit ADC word in hex, sample s in bits 8s+7:8s
+lane_NAME.events     ``word W KIND resume R`` and ``symbol SEGMENT NUMBER
+                     EVENT ARGS``, table entries in hex
+lane_NAME.frames     ``frame SEGMENT NUMBER EPOCH TABLE FLAGS WORDS``, then
+                     one ``CODE WORD`` line per link word, then one ``tap
+                     WRITE K NUMBER RE IM`` line per served tap access
+===================  =========================================================
+
+11.6 Long Runs
+--------------
+
+The long runs are generator settings in ``dmt.cases`` and are never
+committed. ``make model-figures`` runs them through ``model/tools/figures.py``
+and fails if any check fails. The whole chain takes 5 to 8 ms a symbol, so
+10,000 symbols take one to one and a half minutes. Table 11.6 gives the results. The runs
+are recorded in ``runs/``.
+
+==================  ===============================================  ==========
+Run                 Result                                           Check
+==================  ===============================================  ==========
+converge            training within 1 dB of its 26.4 dB after 167    pass
+                    symbols, then 4.8 million bits without error
+full_load           2,334 symbols of 2,970 bits, no error in 6.9     pass
+                    million bits (back to back, ideal DAC)
+swap                swaps 0 to 1, 1 to 0, 0 to 1 and 1 to 0, 157     pass
+                    symbols named a table not ready and were
+                    invalid, no error in 3.5 million bits
+reconverge          Table 10.1                                       pass
+sfo_plus, _minus    Table 10.2                                       fail
+snapshot            15 pairs replayed from the samples and tags,     pass
+                    30 of 30 frames identical
+==================  ===============================================  ==========
+
+The full load runs back to back because tones next to the Nyquist frequency
+meet their own DAC image and the ringing of the band edge on any real
+optics, so they cannot carry 6 bits.
+
+The payload PRBS, seeded with all ones, passes ordered stretches, the worst
+near bit 260,000. Symbols there peak near ten times the RMS, and one clipped
+ADC sample costs about 15 dB of SNR on every tone of its symbol. The runs
+therefore count bit errors on symbols whose window stayed inside the ADC
+range and list the clipped symbols apart. Every run had 24 to 40 clipped
+symbols with up to 126 bit errors among them.
+
+The snapshot unit is not built. The replay takes the raw samples from the
+window of the first symbol of a pair, 32,768 samples, and the tone-domain
+state at that pair, and rebuilds every window from the recorded tags alone
+(each window starts 1,056 samples plus its slip after the previous one).

@@ -1,0 +1,33 @@
+# model-snapshot  Replay of 15 pairs from raw samples and tags
+
+## 1 Run
+
+`python3 model/tools/figures.py snapshot` at commit 5caaec7 (the run
+`snapshot` of `dmt.cases`, 1,400 symbols on the 25 km link at 30 dB and
++50 ppm). At the first pair after lane symbol 1,000 the tool keeps a copy of
+the tone-domain state and takes 32,768 raw samples from the window start of
+the pair's first symbol. It then rebuilds all 31 windows from the recorded
+tags alone, each starting 1,056 samples plus its slip after the previous
+one, runs the 15 whole pairs through a lane started from the copied state,
+and compares the 30 frames with those of the live lane.
+
+## 2 Result
+
+```
+snapshot start, sample               1064972
+snapshot start, word and lane        (133121, 4)
+first symbol (tag number)            1000
+slips inside the snapshot            [1]
+last window ends at snapshot sample  32705
+pairs replayed                       15
+frames identical to the live lane    30 of 30
+hardware snapshot unit               not built, replay from the model's own capture
+all checks passed
+```
+
+## 3 Not Checked
+
+The snapshot unit of the hardware is not built, so this replay uses the
+model's own capture and state. The run contains one slip. A snapshot that
+starts off a word boundary (here lane 4) is covered, a snapshot across a
+reacquisition is not.

@@ -11,7 +11,7 @@ HOST_RTL   := rtl/host/cdc_pulse.sv rtl/host/qspi_slave.sv rtl/host/mem_bridge.s
               rtl/host/adc_spi_master.sv rtl/host/host_port.sv rtl/top/domain_reset.sv
 HOST_TB    := tb/unit/host/tb_host.sv
 
-.PHONY: test-host lint-top check-pins synth pack pnr pnr-try bit usage
+.PHONY: test-host lint-top check-pins synth pack pnr pnr-try pnr-seeds bit usage
 
 TOP_LPF  := constraints/dmt_rx.lpf
 TOP_PRIM := tb/prim/ehxplll.v tb/prim/eclksyncb.v tb/prim/clkdivf.v
@@ -90,6 +90,17 @@ pnr-try: $(TOP_BUILD)/dmt_rx_top.json check-pins
 	-$(PYTHON) flow/fmax.py $(TOP_BUILD)/try/report.json
 	-$(PYTHON) flow/check_crossings.py $(TOP_BUILD)/try/report.json
 	$(PYTHON) flow/placement_png.py $(TOP_BUILD)/try/routed.json $(TOP_BUILD)/try/placement.png
+
+# The committed seed and three others, each judged without allow-fail.
+pnr-seeds: $(TOP_BUILD)/dmt_rx_top.json check-pins
+	status=0; for seed in $(TOP_SEED) 2 3 4; do \
+	  mkdir -p $(TOP_BUILD)/seed$$seed; \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< --lpf $(TOP_LPF) \
+	    --placer static --seed $$seed --threads 8 \
+	    --report $(TOP_BUILD)/seed$$seed/report.json -l $(TOP_BUILD)/seed$$seed/pnr.log -q \
+	    || status=1; \
+	  echo "seed $$seed"; $(PYTHON) flow/fmax.py $(TOP_BUILD)/seed$$seed/report.json || status=1; \
+	done; exit $$status
 
 bit: pnr
 	ecppack --compress $(TOP_BUILD)/dmt_rx_top.config $(TOP_BUILD)/dmt_rx_top.bit

@@ -375,7 +375,7 @@ module host_port #(
         A_MEM_WHI:     bus_rdata = {16'd0, mem_wdata_hi};
         A_MEM_RLO:     bus_rdata = mem_rdata[31:0];
         A_MEM_RHI:     bus_rdata = {16'd0, mem_rdata[47:32]};
-        A_MEM_STATUS:  bus_rdata = {6'd0, mem_level, 13'd0, mem_refused, mem_done, mem_busy};
+        A_MEM_STATUS:  bus_rdata = {6'd0, mem_level, 13'd0, mem_refused, mem_done && !mem_busy, mem_busy};
         A_MEM_SYMBOL:  bus_rdata = mem_symbol;
         default: begin
           if (in_sample_counters) bus_rdata = sample_counters[32*bus_addr[1:0] +: 32];

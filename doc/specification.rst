@@ -220,12 +220,14 @@ gives the status flags.
 =====  ===============  ====================================================
 Bit    Flag             Set when
 =====  ===============  ====================================================
-23     valid            tag lock, table ready and both live flags
+23     valid            tag lock, table ready, both live flags and a
+                        complete payload
 22     tag_lock         the tag shows lock
 21     sym_lock         live symbol lock at the time the status word is sent
 20     adc_clock        live ADC clock good at that time
 19     table_ready      the named table was marked ready for this symbol
-18     truncated        a live flag fell during the frame and ended it early
+18     truncated        a live flag fell or the tone domain was reset
+                        during the frame and ended it early
 17:16  reserved         0
 =====  ===============  ====================================================
 
@@ -238,7 +240,7 @@ first.
 
 A frame starts only when all payload words of its symbol are in the frame
 FIFO. When a live loss flag falls during a frame, the framer sends the
-status word at once with valid and truncated set, then the CRC. When a live
+status word at once with valid clear and truncated set, then the CRC. When a live
 flag falls while no frame is in flight, the framer sends an empty frame at
 once. When no symbol arrives for two symbol periods (264 link cycles), the
 framer sends empty frames, one every 132 link cycles, until symbols arrive.

@@ -21,6 +21,8 @@ SEARCH_SHIFT  = 7           # search value is C4 >> 7
 PROBE_AHEAD   = 3 * N_SYM   # probe tail after the search peak
 RESTART_WORDS = 16          # words from a failing decision to a new search
 PHASE_ONE     = 1 << 16     # one sample of loop phase
+FAINT_RATIO    = 8           # faint window below 1/8 of the reference energy
+REFERENCE_SHIFT = 4         # reference energy filter, 1/16 per symbol
 FREQ_LIMIT    = (1 << 15) - 1
 
 IDLE, SEARCH, PROBE, LOCK, FLYWHEEL = range(5)
@@ -66,6 +68,7 @@ class SymbolSync:
         self.second = 0
         self.misses = 0
         self.backoff = 0
+        self.reference = 0
         self.current = None
         self.following = None
         self.pending_a = None
@@ -151,10 +154,12 @@ class SymbolSync:
         end = tail - LOCK_GUARD
         lock_c4, lock_e2 = self._c4_e2(end, end, LOCK_WINDOW)
         ctl = self.controls
-        passed = (8 * int(lock_c4[0]) >= ctl.lock_frac * int(lock_e2[0])
-                  and int(lock_e2[0]) >= ctl.min_energy << 5)
+        energy = int(lock_e2[0])
+        bright = energy >= ctl.min_energy << 5
+        passed = bright and 8 * int(lock_c4[0]) >= ctl.lock_frac * energy
+        faint = bright and FAINT_RATIO * energy < self.reference
         early_late = int(np.sign(c4[2] - c4[0]))
-        return passed, early_late
+        return passed, faint, energy, early_late
 
     def _available(self, tail):
         return self._end() >= ((tail >> 3) + 2) * WORD_SAMPLES
@@ -170,10 +175,11 @@ class SymbolSync:
         tail = self.probe_tail
         if not self._available(tail):
             return False
-        passed, _ = self._measure(tail)
+        passed, _, energy, _ = self._measure(tail)
         if not passed:
             self._restart(tail)
             return True
+        self.reference = energy
         self.acquisitions += 1
         self.epoch = (self.epoch + 1) & 15
         self.state = LOCK
@@ -203,13 +209,18 @@ class SymbolSync:
         if not self._available(symbol.tail):
             return False
         ctl = self.controls
-        passed, early_late = self._measure(symbol.tail)
+        passed, faint, energy, early_late = self._measure(symbol.tail)
+
+        # A faint window in lock proves nothing either way and keeps the lock.
+        held = passed or (faint and self.state == LOCK)
+        if passed:
+            self.reference += (energy - self.reference) >> REFERENCE_SHIFT
 
         # capture and pairing
         if symbol.captured:
             start = symbol.tail - (N_FFT - 1) - self.backoff
             symbol.samples = self._samples(start, start + N_FFT).copy()
-            symbol.tag.lock = int(passed)
+            symbol.tag.lock = int(held)
             if symbol.tag.second == 0:
                 self.pending_a = symbol
             elif self.pending_a is not None:
@@ -232,7 +243,7 @@ class SymbolSync:
             self.slips_early += 1
 
         # lock state
-        if passed:
+        if held:
             self.state = LOCK
             self.misses = 0
         else:

@@ -169,27 +169,34 @@ module symbol_sync
   logic [4:0]  centre;
 
   assign target      = (state == PROBE) ? probe_tail : current.tail;
+  // The tail word is matched one correlator word ahead, and the next word
+  // carries the samples just after the tail.
   logic [15:0] measure_word;
   logic [2:0]  measure_lane;
+  logic        hit_next;
 
   always_ff @(posedge clk) begin
-    measure_word <= target[18:3] + 16'd1;
+    measure_word <= target[18:3];
     measure_lane <= target[2:0];
+    if (rst)          hit_next <= 1'b0;
+    else if (cor_new) hit_next <= measuring && cor_index == measure_word;
   end
 
-  assign measure_hit = measuring && cor_new && cor_index == measure_word;
+  assign measure_hit = hit_next && cor_new;
   assign view32      = {c32, c32_1, c32_2};
   assign view24      = {c24, c24_1, c24_2};
   assign viewe       = {e24, e24_1, e24_2};
   assign centre      = 5'd8 + 5'(measure_lane);
 
-  logic               step1, step2, step3, step4, step5, step6;
+  logic               step1, step2, step3, step4, step5, step6, step7;
   logic signed [22:0] early, late, lock_c;
   logic [22:0]        lock_e;
   logic signed [1:0]  early_late;
   logic signed [26:0] lock_lhs;
   logic [26:0]        lock_rhs, lock_rhs_high;
   logic               energy_ok, passed;
+  logic               faint_energy, faint;
+  logic [22:0]        reference;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -218,9 +225,11 @@ module symbol_sync
     lock_rhs_high <= (lock_frac[2] ? 27'(lock_e) << 2 : 27'd0)
                    + (lock_frac[3] ? 27'(lock_e) << 3 : 27'd0);
     energy_ok  <= lock_e >= {2'b0, min_energy, 5'b0};
+    faint_energy <= {lock_e, 3'b0} < {3'b0, reference};
     early_late <= (late > early) ? 2'sd1 : (late < early) ? -2'sd1 : 2'sd0;
 
     passed <= energy_ok && lock_lhs >= $signed(lock_rhs + lock_rhs_high);
+    faint   <= energy_ok && faint_energy;
   end
 
   // --------------------------------------------------------------------------
@@ -233,23 +242,26 @@ module symbol_sync
   logic signed [19:0] phase_next;
   logic signed [1:0]  step;
 
-  assign step      = passed ? early_late : 2'sd0;
-  assign freq_sum  = 18'(freq) + ((step == 2'sd1)  ? 18'(track_ki)
-                               : (step == -2'sd1) ? -18'(track_ki) : 18'sd0);
-  assign freq_next = (freq_sum > 18'(FREQ_LIMIT))  ? FREQ_LIMIT
-                   : (freq_sum < -18'(FREQ_LIMIT)) ? -FREQ_LIMIT : 17'(freq_sum);
+  assign step = passed ? early_late : 2'sd0;
+
   // The loop update is spread over three cycles, which the next symbol
   // leaves plenty of room for.
   logic signed [19:0] phase_kp;
 
+  assign freq_next = (freq_sum > 18'(FREQ_LIMIT))  ? FREQ_LIMIT
+                   : (freq_sum < -18'(FREQ_LIMIT)) ? -FREQ_LIMIT : 17'(freq_sum);
+
   always_ff @(posedge clk) begin
     if (rst) freq <= '0;
-    else if (step4 && (state == LOCK || state == FLYWHEEL)) begin
-      freq     <= freq_next;
+    else if (step5 && (state == LOCK || state == FLYWHEEL)) freq <= freq_next;
+
+    if (step4) begin
+      freq_sum <= 18'(freq) + ((step == 2'sd1)  ? 18'(track_ki)
+                            : (step == -2'sd1) ? -18'(track_ki) : 18'sd0);
       phase_kp <= phase + ((step == 2'sd1)  ? 20'(track_kp)
                          : (step == -2'sd1) ? -20'(track_kp) : 20'sd0);
     end
-    if (step5) phase_next <= phase_kp + 20'(freq);
+    if (step6) phase_next <= phase_kp + 20'(freq);
   end
 
   // --------------------------------------------------------------------------
@@ -344,7 +356,7 @@ module symbol_sync
           measuring  <= 1'b1;
         end
 
-        PROBE: if (step6) begin
+        PROBE: if (step7) begin
           if (passed) begin
             state        <= LOCK;
             acquisitions <= acquisitions + 16'd1;
@@ -354,6 +366,7 @@ module symbol_sync
             misses       <= '0;
             pending_a    <= 1'b0;
             capture_offset <= 19'(N_FFT - 1 - 8) + 19'(backoff);
+            reference      <= lock_e;
             measuring    <= 1'b1;
 
             current.tail     <= probe_tail + 19'(N_SYM);
@@ -377,24 +390,31 @@ module symbol_sync
           end
         end
 
-        LOCK, FLYWHEEL: if (step6) begin : decide
+        LOCK, FLYWHEEL: if (step7) begin : decide
           logic [1:0]  slip;
           logic [18:0] tail;
           logic [9:0]  window_next;
+          logic        held;
+          logic signed [23:0] change;
+
+          // A faint window in lock proves nothing either way and keeps the lock.
+          held = passed || (faint && state == LOCK);
+          change = $signed({1'b0, lock_e}) - $signed({1'b0, reference});
+          if (passed) reference <= reference + 23'(change >>> 4);
 
           // pairing
           if (current.captured) begin
             if (!current.tag.second) begin
               pending_a  <= 1'b1;
               tag_a      <= current.tag;
-              tag_a.lock <= passed;
+              tag_a.lock <= held;
             end else if (pending_a) begin
               pending_a       <= 1'b0;
               pair_push       <= 1'b1;
               pair_bank       <= current.bank;
               pair_tag_a      <= tag_a;
               pair_tag_b      <= current.tag;
-              pair_tag_b.lock <= passed;
+              pair_tag_b.lock <= held;
             end
           end
 
@@ -413,8 +433,8 @@ module symbol_sync
           end
 
           // lock state and schedule
-          if (passed || misses + 4'd1 < flywheel) begin
-            if (passed) begin
+          if (held || misses + 4'd1 < flywheel) begin
+            if (held) begin
               state  <= LOCK;
               misses <= '0;
             end else begin
@@ -461,10 +481,12 @@ module symbol_sync
       step4 <= 1'b0;
       step5 <= 1'b0;
       step6 <= 1'b0;
+      step7 <= 1'b0;
     end else begin
       step4 <= step3;
       step5 <= step4;
       step6 <= step5;
+      step7 <= step6;
     end
   end
 

@@ -21,10 +21,14 @@ N_SYM = stimulus.N_SYM
 # --------------------------------------------------------------------------
 # Cases
 # --------------------------------------------------------------------------
-def case_words(seed, ppm, symbols, dropouts, lead_words):
+def case_words(seed, ppm, symbols, dropouts, lead_words, fades=()):
     rng = np.random.default_rng(seed)
     tx = stimulus.qpsk_symbols(rng, symbols)
-    samples = stimulus.adc(stimulus.channel(rng, tx, ppm=ppm, start=rng.uniform(0, 8)))
+    rx = stimulus.channel(rng, tx, ppm=ppm, start=rng.uniform(0, 8))
+    for first, count, gain, noise in fades:
+        span = slice(first * N_SYM, (first + count) * N_SYM)
+        rx[span] = rx[span] * gain + noise * rng.standard_normal(count * N_SYM)
+    samples = stimulus.adc(rx)
     for first, count in dropouts:
         samples[first * N_SYM:(first + count) * N_SYM] = 0
     tail = np.zeros(30 * N_SYM, dtype=np.int64)
@@ -105,7 +109,8 @@ def main():
 
     # stimulus: positive offset with dropouts, reset in traffic, negative offset
     first = case_words(11, +50.0, args.symbols, [(300, 2), (500, 8)], lead_words=1500)
-    second = case_words(12, -50.0, args.symbols, [(400, 1)], lead_words=0)
+    second = case_words(12, -50.0, args.symbols, [(400, 1)], lead_words=0,
+                        fades=[(200, 3, 0.2, 0.25), (300, 2, 0.1, 0.0)])
     rng = np.random.default_rng(5)
     stim_path = os.path.join(args.work, "stim.txt")
     with open(stim_path, "w") as handle:

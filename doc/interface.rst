@@ -360,8 +360,10 @@ A request enters the queue in one of two ways:
 Requests are carried out in the order they were queued. A table request
 takes about 220 ns end to end, against 160 ns per burst word at 50 MHz, so
 a table burst fills at most about 150 entries of the queue. A tap request
-is served in its tone's slot of the next data pass and can take up to two
-symbol periods.
+is served in its tone's slot of the next pass (section 3.6.9 of the
+specification). In traffic that is within about two symbol periods. When
+no pairs arrive, the equalizer runs a held pass after 200 tone_clk cycles
+(2.7 us) to serve it.
 
 5.2 Status and Results
 ----------------------

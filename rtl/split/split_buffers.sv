@@ -77,31 +77,35 @@ module split_buffers
   logic count_rst_t;
   logic busy_s;
   logic busy_t;
-  logic epoch_s;
-  logic epoch_t;
+  logic clear_s;
+  logic clear_t;
+  logic zero_s;
+  logic zero_t;
 
   split_reset sample_side (
-    .clk       (sample_clk),
-    .own_rst   (sample_rst),
-    .far_rst   (tone_rst),
-    .far_busy  (busy_t),
-    .far_epoch (epoch_t),
-    .busy      (busy_s),
-    .epoch     (epoch_s),
-    .logic_rst (buffer_rst_s),
-    .count_rst (count_rst_s)
+    .clk         (sample_clk),
+    .own_rst     (sample_rst),
+    .far_rst     (tone_rst),
+    .far_busy    (busy_t),
+    .far_clear   (clear_t),
+    .counts_zero (zero_s),
+    .busy        (busy_s),
+    .clear       (clear_s),
+    .logic_rst   (buffer_rst_s),
+    .count_rst   (count_rst_s)
   );
 
   split_reset tone_side (
-    .clk       (tone_clk),
-    .own_rst   (tone_rst),
-    .far_rst   (sample_rst),
-    .far_busy  (busy_s),
-    .far_epoch (epoch_s),
-    .busy      (busy_t),
-    .epoch     (epoch_t),
-    .logic_rst (buffer_rst_t),
-    .count_rst (count_rst_t)
+    .clk         (tone_clk),
+    .own_rst     (tone_rst),
+    .far_rst     (sample_rst),
+    .far_busy    (busy_s),
+    .far_clear   (clear_s),
+    .counts_zero (zero_t),
+    .busy        (busy_t),
+    .clear       (clear_t),
+    .logic_rst   (buffer_rst_t),
+    .count_rst   (count_rst_t)
   );
 
   // ==========================================================================
@@ -471,6 +475,9 @@ module split_buffers
   logic [COUNT_W-1:0] pilot_written_t;
   logic [COUNT_W-1:0] data_count;
   logic [COUNT_W-1:0] pilot_count;
+
+  assign zero_s = tone_written == '0 && pilot_written == '0;
+  assign zero_t = data_count == '0 && pilot_count == '0;
 
   cdc_gray #(.WIDTH(COUNT_W)) tone_written_cross (
     .src_clk   (sample_clk),

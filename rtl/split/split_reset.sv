@@ -7,9 +7,10 @@ module split_reset (
   input  logic own_rst,
   input  logic far_rst,
   input  logic far_busy,
-  input  logic far_epoch,
+  input  logic far_clear,
+  input  logic counts_zero,
   output logic busy,
-  output logic epoch,
+  output logic clear,
   output logic logic_rst,
   output logic count_rst
 );
@@ -20,25 +21,23 @@ module split_reset (
     CLEAR = 2'b10
   } state_t;
 
-  state_t state;
-  logic   far_epoch_last;
-  logic   far_cleared;
-  logic   cleared;
-  logic   cleared_last;
-  logic   far_rst_seen;
-  logic   far_busy_seen;
-  logic   far_epoch_seen;
-  logic   request;
+  state_t     state;
+  logic [2:0] busy_run;
+  logic [2:0] dwell;
+  logic       far_was_busy;
+  logic       far_rst_seen;
+  logic       far_busy_seen;
+  logic       far_clear_seen;
+  logic       request;
 
   // Power-up values, so that a four-state simulation leaves reset cleanly
   initial begin
-    state          = RUN;
-    busy           = 1'b0;
-    epoch          = 1'b0;
-    far_epoch_last = 1'b0;
-    far_cleared    = 1'b0;
-    cleared        = 1'b0;
-    cleared_last   = 1'b0;
+    state        = RUN;
+    busy         = 1'b0;
+    clear        = 1'b0;
+    busy_run     = 3'd0;
+    dwell        = 3'd0;
+    far_was_busy = 1'b0;
   end
 
   reset_sync far_reset (
@@ -52,32 +51,45 @@ module split_reset (
   cdc_bit #(.WIDTH(2)) far_state (
     .clk (clk),
     .rst (1'b0),
-    .d   ({far_epoch, far_busy}),
-    .q   ({far_epoch_seen, far_busy_seen})
+    .d   ({far_clear, far_busy}),
+    .q   ({far_clear_seen, far_busy_seen})
   );
 
   assign request   = own_rst | far_rst_seen;
   assign logic_rst = request | (state != RUN);
   assign count_rst = state == CLEAR;
 
-  // The counts that cross are held in HOLD and cleared only once the far
-  // side is known to hold its synchronizers in reset. The side leaves CLEAR
-  // only after the far epoch has turned, which means the far counts are zero.
+  // HOLD keeps the crossing counts and holds this side's synchronizers. The
+  // counts are cleared in CLEAR, which is entered once the far side has been
+  // seen busy for eight cycles in a row, or at once if the counts are zero
+  // already. A busy flag left over from an earlier reset lasts one far cycle
+  // and two of these at most.
+  //
+  // CLEAR lasts eight cycles at least, so the far side cannot miss it. It is
+  // left when the far side is clearing too, or has been busy and is back in
+  // RUN.
   always_ff @(posedge clk) begin
     case (state)
-      RUN:     if (request)                 state <= HOLD;
-      HOLD:    if (far_busy_seen)           state <= CLEAR;
-      CLEAR:   if (!request && far_cleared) state <= RUN;
-      default:                              state <= HOLD;
+      RUN:
+        if (request) state <= HOLD;
+      HOLD:
+        if (counts_zero || far_busy_seen && &busy_run) state <= CLEAR;
+      CLEAR:
+        if (!request && &dwell && (far_clear_seen || far_was_busy && !far_busy_seen))
+          state <= RUN;
+      default:
+        state <= HOLD;
     endcase
 
-    busy         <= state != RUN;
-    cleared      <= state == CLEAR;
-    cleared_last <= cleared;
-    if (cleared && !cleared_last) epoch <= ~epoch;
+    if (state != HOLD || !far_busy_seen) busy_run <= 3'd0;
+    else if (!(&busy_run))               busy_run <= busy_run + 3'd1;
 
-    far_epoch_last <= far_epoch_seen;
-    far_cleared    <= state != RUN && (far_cleared || far_epoch_seen != far_epoch_last);
+    if (state != CLEAR)   dwell <= 3'd0;
+    else if (!(&dwell))   dwell <= dwell + 3'd1;
+
+    far_was_busy <= state != RUN && (far_was_busy || far_busy_seen);
+    busy         <= state != RUN;
+    clear        <= state == CLEAR;
   end
 
 endmodule

@@ -168,8 +168,20 @@ module split_tb;
   bit     presented [MAX_FRAMES];
   bit     pilot_presented [MAX_FRAMES];
   bit     killed [MAX_FRAMES];
-  longint last_reset_cycle = -1;
   realtime last_word_time [MAX_FRAMES];
+  realtime first_time [MAX_FRAMES];
+  realtime reset_rises [$];
+
+  always @(posedge dut.buffer_rst_s) reset_rises.push_back($realtime);
+  always @(posedge dut.buffer_rst_t) reset_rises.push_back($realtime);
+
+  // A pair is stale if a reset began after its first word and before its
+  // ready flag rose.
+  function automatic bit stale(int frame, realtime rise);
+    foreach (reset_rises[i])
+      if (reset_rises[i] > first_time[frame] && reset_rises[i] < rise) return 1;
+    return 0;
+  endfunction
   int     frames_started = 0;
   int     oldest_open = 0;
 
@@ -182,6 +194,7 @@ module split_tb;
   longint start_at = -1;
   longint last_end = 0;
   int     sample_reset_cycles = 0;
+  bit     sample_releasing = 0;
   bit     start_on_release = 0;
   bit     start_on_buffer_release = 0;
   int     released_frame = -1;
@@ -213,6 +226,7 @@ module split_tb;
     frame_now = frames_started;
     frames_started++;
     first_cycle[frame_now] = sample_cycle + 1;
+    first_time[frame_now]  = $realtime;
     word = 0;
     start_at = -1;
   endtask
@@ -223,7 +237,6 @@ module split_tb;
 
     // buffer resets seen on this side
     if (dut.buffer_rst_s) begin
-      last_reset_cycle = sample_cycle;
       for (int f = oldest_open; f < frames_started; f++)
         if (!presented[f]) killed[f] = 1;
     end
@@ -233,25 +246,28 @@ module split_tb;
       sample_rst <= 1'b1;
       word = -1;
       sample_reset_cycles--;
-      if (sample_reset_cycles == 0) begin
-        sample_rst <= 1'b0;
-        if (start_on_release) begin
-          start_on_release = 0;
-          begin_frame();
-          released_frame = frame_now;
-        end
+      sample_releasing = 1;
+    end else if (sample_releasing) begin
+      sample_releasing = 0;
+      sample_rst <= 1'b0;
+      if (start_on_release) begin
+        start_on_release = 0;
+        begin_frame();
+        released_frame = frame_now;
       end
     end
 
     // a frame in the first cycle after a far reset lets go of this side
     if (start_on_buffer_release && word < 0 && dut.sample_side.state == 2'b10
-        && !dut.sample_side.request && dut.sample_side.far_cleared) begin
+        && !dut.sample_side.request
+        && (dut.sample_side.far_clear_seen || !dut.sample_side.far_busy_seen)) begin
       start_on_buffer_release = 0;
       begin_frame();
       released_frame = frame_now;
     end
 
-    if (word < 0 && start_at < 0 && gap_queue.size() > 0 && sample_reset_cycles == 0 && !pause) begin
+    if (word < 0 && start_at < 0 && gap_queue.size() > 0 && sample_reset_cycles == 0
+        && !sample_releasing && !pause) begin
       start_at = last_end + 1 + gap_queue.pop_front();
       if (start_at <= sample_cycle) start_at = sample_cycle + 1;
     end
@@ -379,7 +395,8 @@ module split_tb;
   // True on the edge that ends the reset of the buffer's tone side, so that
   // an access driven now falls in the first cycle after it.
   function automatic bit release_now();
-    return dut.tone_side.state == 2'b10 && !dut.tone_side.request && dut.tone_side.far_cleared;
+    return dut.tone_side.state == 2'b10 && !dut.tone_side.request
+           && (dut.tone_side.far_clear_seen || !dut.tone_side.far_busy_seen);
   endfunction
 
   task automatic start_pair(int frame);
@@ -435,7 +452,7 @@ module split_tb;
             end else begin
               if (pair_tag_a !== make_tag(frame, 1'b0) || pair_tag_b !== make_tag(frame, 1'b1))
                 violation($sformatf("frame %0d tags wrong", frame));
-              if (first_cycle[frame] + 1 <= last_reset_cycle)
+              if (stale(frame, pair_rise))
                 violation($sformatf("frame %0d presented after a reset that followed it", frame));
               if (frame <= last_frame)
                 violation($sformatf("frame %0d presented after frame %0d", frame, last_frame));
@@ -538,7 +555,7 @@ module split_tb;
             end else begin
               if (pilot_tag_a !== make_tag(frame, 1'b0) || pilot_tag_b !== make_tag(frame, 1'b1))
                 violation($sformatf("frame %0d pilot tags wrong", frame));
-              if (first_cycle[frame] + 1 <= last_reset_cycle)
+              if (stale(frame, pilot_rise))
                 violation($sformatf("frame %0d pilots presented after a reset that followed it", frame));
               if (frame <= pilot_last)
                 violation($sformatf("frame %0d pilots after frame %0d", frame, pilot_last));
@@ -715,6 +732,37 @@ module split_tb;
     sample_stop = 0;
     drain("stopped clock");
     check(presented[frames_started - 1], "stopped clock: traffic resumes when the clock returns");
+
+    // short resets back to back, the second as the tone side leaves the first
+    queue_frames(8, 8);
+    wait (frames_started >= oldest_open + 3 && lane_state == PASS);
+    sample_reset_cycles = 2;
+    wait (release_now());
+    tone_reset_request = 1;
+    queue_frames(4, 8);
+    drain("back-to-back resets");
+    check(presented[frames_started - 1] && pilot_presented[frames_started - 1],
+          "back-to-back resets: traffic resumes");
+
+    // short resets of either or both domains at random points
+    for (int i = 0; i < 40; i++) begin
+      int kind;
+      queue_frames(2, $urandom_range(7, 12));
+      wait_sample($urandom_range(0, 700));
+      kind = $urandom_range(0, 2);
+      if (kind != 1) sample_reset_cycles = $urandom_range(1, 6);
+      if (kind == 2) wait_sample($urandom_range(0, 12));
+      if (kind != 0) tone_reset_request = $urandom_range(1, 6);
+      if ($urandom_range(0, 1) == 1) begin
+        wait_sample($urandom_range(1, 40));
+        if ($urandom_range(0, 1) == 1) sample_reset_cycles = $urandom_range(1, 3);
+        else                           tone_reset_request  = $urandom_range(1, 3);
+      end
+    end
+    queue_frames(6, 8);
+    drain("reset stress");
+    check(presented[frames_started - 1] && pilot_presented[frames_started - 1],
+          "random resets: no deadlock, traffic resumes");
 
     // lanes stall, the buffer fills and pairs are dropped
     check(pair_drops == 0 && !overflow, "no drop before the stall");

@@ -232,8 +232,8 @@ idle_gap     72       8.5 symbols of noise lead-in, transmitter silent for 6
 corrupt      56       40 ADC samples replaced by random codes
 reset        72       sample-domain reset for 40 words in traffic
 clock_loss   64       ADC clock stopped for 4,000 sample times
-sfo_late     64       +300 ppm, window crosses into the next word
-sfo_early    64       -300 ppm, window crosses into the previous word
+sfo_late     64       +100 ppm, window crosses into the next word
+sfo_early    64       -100 ppm, window crosses into the previous word
 swap         80       table 0 to 1, then 1 to 0 with a new table 0
 not_ready    64       symbols name table 1 before it is ready
 ===========  =======  ========================================================
@@ -247,8 +247,10 @@ that name it and say that it is generated.
 File                 Lines
 ===================  =========================================================
 lane_NAME.hex        one 64-bit ADC word in hex, sample s in bits 8s+7:8s
-lane_NAME.events     ``word W KIND resume R`` and ``symbol SEGMENT NUMBER
-                     EVENT ARGS``, table entries in hex
+lane_NAME.events     ``word W KIND LENGTH resume R`` and ``symbol SEGMENT
+                     NUMBER EVENT ARGS``, table entries in hex. LENGTH is
+                     the words in reset, or the sample times without clock
+                     before word W
 lane_NAME.frames     ``frame SEGMENT NUMBER EPOCH TABLE FLAGS WORDS``, then
                      one ``CODE WORD`` line per link word, then one ``tap
                      WRITE K NUMBER RE IM`` line per served tap access

@@ -117,10 +117,10 @@ def build(scenario):
     removed = 0
     for start, length in sorted(scenario.clock_losses):
         word = (start - removed) // WORD_SAMPLES
-        events.append(SampleEvent(word, word + RESTART_WORDS, "clock_loss"))
+        events.append(SampleEvent(word, word + RESTART_WORDS, "clock_loss", length))
         removed += length
     for word, length in scenario.resets:
-        events.append(SampleEvent(word, word + length + RESTART_WORDS, "reset"))
+        events.append(SampleEvent(word, word + length + RESTART_WORDS, "reset", length))
     samples = samples[:len(samples) - len(samples) % WORD_SAMPLES]
     return Stream(scenario, samples, sorted(events, key=lambda e: e.word), payload,
                   numbers, tx.gain, clipped[:len(samples)])
@@ -210,17 +210,17 @@ def short_cases():
     # The window must start one sample from a word boundary, which the
     # delays below give with this seed.
     cases.append(Scenario(
-        "sfo_late", 64, delay=1503.0, link=fast_link, sfo_ppm=[(0, 0.0), (12000, 300.0)],
+        "sfo_late", 64, delay=1503.0, link=fast_link, sfo_ppm=[(0, 0.0), (12000, 100.0)],
         tx_tables=(loading.training_table(), qpsk), tx_steps=[(30, 1, None)],
         host=bring_up(qpsk, start=2, fast=3),
-        note="Offset of +300 ppm, beyond the specification's range, so that the window "
+        note="Offset of +100 ppm, beyond the specification's range, so that the window "
              "crosses into the next word within the case"))
 
     cases.append(Scenario(
-        "sfo_early", 64, delay=1504.0, link=fast_link, sfo_ppm=[(0, 0.0), (12000, -300.0)],
+        "sfo_early", 64, delay=1504.0, link=fast_link, sfo_ppm=[(0, 0.0), (12000, -100.0)],
         tx_tables=(loading.training_table(), qpsk), tx_steps=[(30, 1, None)],
         host=bring_up(qpsk, start=2, fast=3),
-        note="Offset of -300 ppm, so that the window crosses into the previous word"))
+        note="Offset of -100 ppm, so that the window crosses into the previous word"))
 
     cases.append(Scenario(
         "swap", 80, link=fast_link, tx_tables=(loading.training_table(), qpsk),
@@ -307,7 +307,7 @@ def banner(name, what):
 def format_events(scenario, stream):
     lines = banner(f"{PREFIX}{scenario.name}.events", "Sample and host events")
     for event in stream.sample_events:
-        lines.append(f"word {event.word} {event.kind} resume {event.resume}")
+        lines.append(f"word {event.word} {event.kind} {event.length} resume {event.resume}")
     for event in sorted(scenario.host, key=HostEvent.key):
         args = event.args
         if event.kind == "table_write":

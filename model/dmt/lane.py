@@ -40,11 +40,16 @@ class HostEvent:
 
 @dataclass
 class SampleEvent:
-    """Sample-domain reset. Words from word to resume - 1 never reach the sync."""
+    """Sample-domain reset. Words from word to resume - 1 never reach the sync.
+
+    length is the words held in reset, or for a clock loss the sample times
+    that the clock was stopped before word.
+    """
 
     word:   int
     resume: int
     kind:   str = "reset"
+    length: int = 0
 
 
 @dataclass

@@ -11,7 +11,7 @@ HOST_RTL   := rtl/host/cdc_pulse.sv rtl/host/qspi_slave.sv rtl/host/mem_bridge.s
               rtl/host/adc_spi_master.sv rtl/host/host_port.sv rtl/top/domain_reset.sv
 HOST_TB    := tb/unit/host/tb_host.sv
 
-.PHONY: test-host lint-top check-pins synth pack pnr pnr-try pnr-seeds bit usage
+.PHONY: test-host lint-top check-pins synth pack pnr pnr-try pnr-seeds bit usage ooc-host
 
 TOP_LPF  := constraints/dmt_rx.lpf
 TOP_PRIM := tb/prim/ehxplll.v tb/prim/eclksyncb.v tb/prim/clkdivf.v
@@ -32,6 +32,16 @@ $(TOP_BUILD)/top_host/tb_top_host: $(DESIGN) $(TOP_PRIM) tb/unit/host/tb_top_hos
 test-host: $(TOP_BUILD)/tb_host.vvp $(TOP_BUILD)/top_host/tb_top_host
 	vvp -n $(TOP_BUILD)/tb_host.vvp
 	$(TOP_BUILD)/top_host/tb_top_host
+
+# --------------------------------------------------------------------------
+# Out-of-context timing of the host port, a third above 50 MHz
+# --------------------------------------------------------------------------
+ooc-host:
+	flow/ooc.sh host_port 67 8 $(TOP_BUILD)/ooc8 $(filter-out %dmt_pkg.sv,$(COMMON_RTL)) $(HOST_RTL); \
+	  grade8=$$?; \
+	  flow/ooc.sh host_port 67 7 $(TOP_BUILD)/ooc7 $(filter-out %dmt_pkg.sv,$(COMMON_RTL)) $(HOST_RTL); \
+	  grade7=$$?; \
+	  exit $$((grade8 | grade7))
 
 # --------------------------------------------------------------------------
 # Lint

@@ -53,8 +53,8 @@ module sync_correlator (
   always_ff @(posedge clk) begin
     if (en) begin
       for (int l = 0; l < 8; l++) begin
-        p1_sum[l] <= (l % 2 == 1) ? sq_sum[l] + sq_sum[(l+7)%8] : 20'(sq_sum[l]);
-        p1_dif[l] <= (l % 2 == 1) ? sq_dif[l] + sq_dif[(l+7)%8] : 20'(sq_dif[l]);
+        p1_sum[l] <= (l % 2 == 1) ? 20'(sq_sum[l]) + 20'(sq_sum[(l+7)%8]) : 20'(sq_sum[l]);
+        p1_dif[l] <= (l % 2 == 1) ? 20'(sq_dif[l]) + 20'(sq_dif[(l+7)%8]) : 20'(sq_dif[l]);
       end
       index3 <= index2;
     end
@@ -97,10 +97,12 @@ module sync_correlator (
         d24_sum[l] <= $signed({2'b0, pre_sum[l]}) - $signed({2'b0, hist_sum[3][l]});
         d24_dif[l] <= $signed({2'b0, pre_dif[l]}) - $signed({2'b0, hist_dif[3][l]});
       end
-      base24_sum <= 22'(hist_sum[1][7]) + hist_sum[2][7] + hist_sum[3][7];
-      base24_dif <= 22'(hist_dif[1][7]) + hist_dif[2][7] + hist_dif[3][7];
-      base32_sum <= 22'(hist_sum[1][7]) + hist_sum[2][7] + hist_sum[3][7] + hist_sum[4][7];
-      base32_dif <= 22'(hist_dif[1][7]) + hist_dif[2][7] + hist_dif[3][7] + hist_dif[4][7];
+      base24_sum <= 22'(hist_sum[1][7]) + 22'(hist_sum[2][7]) + 22'(hist_sum[3][7]);
+      base24_dif <= 22'(hist_dif[1][7]) + 22'(hist_dif[2][7]) + 22'(hist_dif[3][7]);
+      base32_sum <= 22'(hist_sum[1][7]) + 22'(hist_sum[2][7]) + 22'(hist_sum[3][7])
+                    + 22'(hist_sum[4][7]);
+      base32_dif <= 22'(hist_dif[1][7]) + 22'(hist_dif[2][7]) + 22'(hist_dif[3][7])
+                    + 22'(hist_dif[4][7]);
       index6 <= index5;
     end
   end

@@ -14,8 +14,8 @@ module sync_search (
   output logic [18:0]             peak
 );
 
-  localparam int BLOCKS = 4;
-  localparam int BLOCK_WORDS = 132;
+  localparam logic [1:0] LAST_BLOCK = 2'd3;
+  localparam logic [7:0] BLOCK_WORDS = 8'd132;
 
   // --------------------------------------------------------------------------
   // Input register and start match
@@ -42,7 +42,7 @@ module sync_search (
   logic [7:0] word_in_block;
   logic       last_word;
 
-  assign last_word = (word_in_block == BLOCK_WORDS - 1);
+  assign last_word = (word_in_block == BLOCK_WORDS - 8'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -60,7 +60,7 @@ module sync_search (
           word_in_block <= last_word ? 8'd0 : word_in_block + 8'd1;
           if (last_word) begin
             block <= block + 2'd1;
-            if (block == BLOCKS - 1) active <= 1'b0;
+            if (block == LAST_BLOCK) active <= 1'b0;
           end
         end
       end
@@ -80,7 +80,7 @@ module sync_search (
   assign accumulating = starting || active;
   assign address      = starting ? 8'd0 : word_in_block;
   assign first_block  = starting || block == 2'd0;
-  assign final_block  = active && block == BLOCKS - 1;
+  assign final_block  = active && block == LAST_BLOCK;
 
   always_comb begin
     for (int l = 0; l < 8; l++)
@@ -91,7 +91,7 @@ module sync_search (
   // so both registers advance only with a word.
   logic [7:0] read_address;
 
-  assign read_address = (address >= 8'(BLOCK_WORDS - 2)) ? address - 8'(BLOCK_WORDS - 2)
+  assign read_address = (address >= BLOCK_WORDS - 8'd2) ? address - BLOCK_WORDS - 8'd2
                                                         : address + 8'd2;
 
   sync_ram #(.WIDTH(144), .DEPTH(256)) accumulators (

@@ -28,20 +28,16 @@ module DELAYF #(
 
   // LOADN returns the line to DEL_VALUE, and each rising MOVE steps it once.
   // DIRECTION high shortens the delay.
-  always @(negedge LOADN) begin
-    setting = DEL_VALUE;
-    CFLAG   = 1'b0;
-  end
-
-  always @(posedge MOVE) begin
-    if (LOADN) begin
-      if (DIRECTION) begin
-        CFLAG = (setting == 0);
-        if (setting > 0) setting = setting - 1;
-      end else begin
-        CFLAG = (setting == 127);
-        if (setting < 127) setting = setting + 1;
-      end
+  always @(negedge LOADN or posedge MOVE) begin
+    if (!LOADN) begin
+      setting <= DEL_VALUE;
+      CFLAG   <= 1'b0;
+    end else if (DIRECTION) begin
+      CFLAG <= (setting == 0);
+      if (setting > 0) setting <= setting - 1;
+    end else begin
+      CFLAG <= (setting == 127);
+      if (setting < 127) setting <= setting + 1;
     end
   end
 

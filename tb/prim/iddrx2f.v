@@ -20,13 +20,8 @@ module IDDRX2F #(
 
   // Bits are taken on both ECLK edges, oldest in bit 0 of the transfer.
   reg [3:0] shift;
-  reg [3:0] transfer;
 
-  always @(posedge ECLK or posedge RST)
-    if (RST) shift <= 4'b0;
-    else     shift <= {D, shift[3:1]};
-
-  always @(negedge ECLK or posedge RST)
+  always @(posedge ECLK or negedge ECLK or posedge RST)
     if (RST) shift <= 4'b0;
     else     shift <= {D, shift[3:1]};
 

@@ -5,7 +5,7 @@
 PILOT_RTL   := rtl/common/dmt_pkg.sv rtl/pilot/pilot_cordic.sv rtl/pilot/pilot_estimate.sv
 PILOT_BUILD := $(BUILD)/pilot
 
-.PHONY: test-pilot test-pilot-4state test-pilot-model lint-pilot ooc-pilot
+.PHONY: test-pilot test-pilot-4state test-pilot-model pilot-figures lint-pilot ooc-pilot
 
 test: test-pilot
 
@@ -29,6 +29,10 @@ test-pilot-4state:
 
 test-pilot-model:
 	$(PYTHON) -m pytest -q model/tests/test_pilot_own.py
+
+# Decision and unwrap figures of section 3.5, about a minute on eight cores
+pilot-figures:
+	$(PYTHON) tb/unit/pilot/pilot_figures.py 8
 
 # --------------------------------------------------------------------------
 # Lint

@@ -164,25 +164,34 @@ GAP_MIN      16,384   9.87 (pi^2)    RSS of the other table at least this
                                      much larger
 ===========  =======  =============  ========================================
 
-FIT_MAX lies six times below the slip and mark residuals, so a slip or a
-wrong table clears fit_ok. The chi-square figure alone puts the chance that
-the right table exceeds FIT_MAX at 1e-14, but the phase noise at 10 dB has
-heavier tails. In 180,000 symbols of the model at 10 dB with |tau| <= 8
-samples, the right table averaged 0.74 rad^2 and exceeded FIT_MAX in six
-symbols, five of them unwrap slips and one at 5.2 rad^2. The wrong table
-never fell below 20.6 rad^2, and no symbol had fit_ok set with the wrong
-table.
+FIT_MAX lies six times below the noiseless slip and mark residuals, so a
+slip or a wrong table clears fit_ok. The chi-square figure alone puts the
+chance that the right table exceeds FIT_MAX at 1e-14, but the phase noise
+at 10 dB has heavier tails. Table 3.5.4 gives the figures of
+``make pilot-figures``, which runs the model with pilots of 290 LSB. A slip
+is counted when the right table leaves more than 20 rad^2.
+
+==========================  =======  ==========  =========  ====  ==========
+Case                        Symbols  Right mean  fit_ok     Slip  Wrong min
+                                     (rad^2)     clear            (rad^2)
+==========================  =======  ==========  =========  ====  ==========
+10 dB, tau uniform +-8      400,000  0.74        12         8     18.65
+10 dB, tau = +-9            20,000   0.78        19         19    21.15
+20 dB, tau = +-14           20,000   0.10        16         16    26.50
+==========================  =======  ==========  =========  ====  ==========
+
+No symbol of these runs had fit_ok set with the wrong table. Without a slip
+the right table stayed below 11.7 rad^2, and it exceeded FIT_MAX in 4 of
+400,000 symbols at 10 dB.
 
 The unwrap compares neighbouring pilots, which are 32 tones apart. A
 timing error of tau samples turns the step by tau / 32 turn, so the unwrap
 is unambiguous for |tau| < 16 samples without noise. Noise on the step has
 sqrt(2) sigma = 0.32 rad at the design SNR, and a margin of 5.2 times this
 over 15 steps keeps the slip rate per symbol near 1e-6, which leaves
-|tau| <= 7.6 samples. In the model at 10 dB no symbol had fit_ok clear in
-22,500 symbols at even timings from -8 to 8 samples, and 7 of 8,000 had it
-clear at plus and minus 9 samples. At 20 dB, 3 of 4,000 had it clear at
-plus and minus 14 samples. In all these runs every symbol with fit_ok set
-named the right table.
+|tau| <= 7.6 samples. Table 3.5.4 shows 8 slips in 400,000 symbols with
+|tau| up to 8 samples and a rate of 1e-3 at 9 samples. At 20 dB the same
+margin reaches 13.4 samples.
 
 The timing error here is the part that the window field does not predict.
 After a reacquisition it is the distance between the new window and the
@@ -225,6 +234,8 @@ through loss of lock and reacquisition, and through symbols without lock or
 fit_ok. At start-up they are zero, so the bend of the channel phase must
 leave RSS below FIT_MAX before they can learn it. With the noise of the
 design point this allows a bend of about 0.5 rad RMS across the pilots.
+In the model at 10 dB, references started from zero learned a random bend
+of 0.5 rad RMS in 40 of 40 starts and one of 0.6 rad RMS in 15 of 40.
 
 A symbol whose epoch differs from the previous one, or whose number does
 not follow it, starts a new phase history. Nothing in the unit changes,
@@ -238,7 +249,7 @@ Pilot phases are held in a 64-entry memory of two slots, so the reader can
 fetch the next pair while the current one is processed. The reader issues
 32 requests in consecutive cycles, and each phase is written 17 cycles
 after its value arrives (one cycle to remove the pilot value and 16 in the
-CORDIC). Each symbol then takes the steps of Table 3.5.4, and the steps
+CORDIC). Each symbol then takes the steps of Table 3.5.5, and the steps
 with a pass over the pilots issue one pilot a cycle.
 
 ====================  ======  =============================================
@@ -269,7 +280,7 @@ sampled from the first cycle after the reset ends.
 ~~~~~~~~~~~~~~~~~~~
 
 The model ``dmt.pilot.PilotEstimator`` performs the same integer
-arithmetic and updates the references in the same way. Table 3.5.5 lists
+arithmetic and updates the references in the same way. Table 3.5.6 lists
 the checks and their results.
 
 =======================  =================================================

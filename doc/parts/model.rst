@@ -227,7 +227,8 @@ lists the cases.
 ===========  =======  ========================================================
 Case         Symbols  Content
 ===========  =======  ========================================================
-normal       64       traffic with host tap reads and a tap write
+normal       64       traffic with tap reads, a tap write, a step change and
+                      a freeze of four symbols
 idle_gap     72       8.5 symbols of noise lead-in, transmitter silent for 6
 corrupt      56       40 ADC samples replaced by random codes
 reset        72       sample-domain reset for 40 words in traffic

@@ -183,8 +183,10 @@ def short_cases():
         tx_steps=[(36, 1, None)],
         host=bring_up(qpsk, start=4, fast=3)
         + [HostEvent(0, 30, "tap_read", (100,)), HostEvent(0, 31, "tap_write", (101, 1 << 18, 0)),
-           HostEvent(0, 32, "tap_read", (101,))],
-        note="Bring-up on a wide link, then QPSK traffic with host tap accesses"))
+           HostEvent(0, 32, "tap_read", (101,)), HostEvent(0, 40, "mu_shift", (5,)),
+           HostEvent(0, 44, "freeze", (1,)), HostEvent(0, 48, "freeze", (0,))],
+        note="Bring-up on a wide link, then QPSK traffic with host tap accesses, "
+             "a step change and a freeze"))
 
     cases.append(Scenario(
         "idle_gap", 72, delay=9000.0, link=fast_link,

@@ -92,8 +92,8 @@ signal). Both lie more than 25 dB below the quantization noise of the 8-bit
 ADC, which limits a tone to about 38 dB (section 3.3.4 gives 205 LSB of
 signal against 2.31 LSB of noise at the FFT output). Each stage more would
 cost about 120 LUTs per lane for a gain that the ADC hides. The CORDIC
-takes 14 cycles, one for the quadrant, one per stage and one for the
-output.
+takes 15 cycles: one to register the input and the negated angle, one for
+the quadrant, one per stage and one for the output.
 
 3.6.4 Number Formats
 ~~~~~~~~~~~~~~~~~~~~
@@ -212,12 +212,12 @@ Step                     Cycle   Note
 =======================  ======  ==========================================
 tone buffer read         0       rd_en, rd_sym, rd_col
 X from the buffer        2       two cycles, registered EBR output
-tap and table read       14      address into the EBRs
-X', W and entry          16      CORDIC output, registered EBR outputs
-Y                        19      products, sum, rounding
-decision, error out      23      dec_* and err_* ports
-tap write-back           29      write address and data into the EBR
-host response            30      hrsp_valid for a tap request
+tap and table read       15      address into the EBRs
+X', W and entry          17      CORDIC output, registered EBR outputs
+Y                        20      products, sum, rounding
+decision, error out      24      dec_* and err_* ports
+tap write-back           30      write address and data into the EBR
+host response            31      hrsp_valid for a tap request
 =======================  ======  ==========================================
 
 The loop from the tap read to its write-back is L = 15 cycles. A tap is
@@ -251,7 +251,7 @@ other              reads return 0, writes are ignored
 A table request goes to the second port of the lane's table memory. The
 response comes 6 cycles after the request is taken, and a write lands 3
 cycles after it is taken. A pass of the same table reads the entry of
-column c in cycle d + 15 + c, so it sees a write exactly when that cycle
+column c in cycle d + 16 + c, so it sees a write exactly when that cycle
 comes after the write lands. The host must therefore write only a table
 that no symbol in flight names, which the pilot mark makes possible
 (section 2.5). A table read returns the entry, and a write returns 0.

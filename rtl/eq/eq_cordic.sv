@@ -42,12 +42,13 @@ module eq_cordic #(
   logic [1:0]           quadrant;
   logic signed [W-1:0]  wide_re, wide_im;
 
-  always_comb begin
-    turn     = -angle + (ANGLE_W'(1) << (ANGLE_W - 3)) + (ANGLE_W'(1) << (DROP - 1));
-    quadrant = turn[ANGLE_W-1 -: 2];
-    wide_re  = W'(in_re) <<< GUARD;
-    wide_im  = W'(in_im) <<< GUARD;
+  always_ff @(posedge clk) begin
+    turn    <= -angle + (ANGLE_W'(1) << (ANGLE_W - 3)) + (ANGLE_W'(1) << (DROP - 1));
+    wide_re <= W'(in_re) <<< GUARD;
+    wide_im <= W'(in_im) <<< GUARD;
   end
+
+  assign quadrant = turn[ANGLE_W-1 -: 2];
 
   always_ff @(posedge clk) begin
     case (quadrant)

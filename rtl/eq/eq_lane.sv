@@ -68,7 +68,7 @@ module eq_lane
   // Offsets from the slot cycle. X' leaves the CORDIC at X_AT, and the tap
   // and table reads are placed so that their registered outputs meet it.
   localparam int STAGES   = 12;
-  localparam int X_AT     = 2 + STAGES + 2;
+  localparam int X_AT     = 2 + STAGES + 3;
   localparam int READ_AT  = X_AT - 2;
   localparam int OUT_AT   = X_AT + 7;
   localparam int WRITE_AT = X_AT + 13;

@@ -16,6 +16,8 @@ LANES = params.LANES
 COLUMNS = params.COLUMNS
 LOOP_LIMIT = 85
 PASS_TAIL = COLUMNS + 40
+OUT_AT = 25        # column c of a pass started in cycle d is sent in cycle d + 25 + c
+WRITE_AT = 31      # and written back in cycle d + 31 + c
 
 
 class Tally:
@@ -91,8 +93,8 @@ def main():
 
     # Replay in the order of the run. A tap request joins the first pass that
     # starts after it is taken, and a reset cuts the pass in flight: columns
-    # whose write-back cycle d + 30 + c had come keep their new taps, and
-    # columns whose output cycle d + 24 + c had come were sent.
+    # whose write-back cycle had come keep their new taps, and columns whose
+    # output cycle had come were sent.
     engine = EqualizerEngine()
     timeline = sorted([(c, 0, (c, d, n)) for c, d, n in passes] + [(r, 1, r) for r in resets])
     events = sorted(host, key=lambda e: e["accept"])
@@ -136,9 +138,9 @@ def main():
                 request.idx = event["idx"]
             else:
                 served[event["idx"]] = 0
-        cut = [r for r in resets if cycle < r <= cycle + 30 + COLUMNS]
-        written = min(COLUMNS, max(0, cut[0] - cycle - 29)) if cut else COLUMNS
-        sent = min(COLUMNS, max(0, cut[0] - cycle - 23)) if cut else COLUMNS
+        cut = [r for r in resets if cycle < r < cycle + WRITE_AT + COLUMNS]
+        written = min(COLUMNS, max(0, cut[0] - cycle - WRITE_AT + 1)) if cut else COLUMNS
+        sent = min(COLUMNS, max(0, cut[0] - cycle - OUT_AT + 1)) if cut else COLUMNS
         if cut:
             cut_passes.append(written)
         if data:

@@ -14,7 +14,7 @@ test: test-pilot
 # --------------------------------------------------------------------------
 test-pilot:
 	rm -rf $(PILOT_BUILD)/tb $(PILOT_BUILD)/obj
-	$(PYTHON) tb/unit/pilot/gen_vectors.py $(PILOT_BUILD)/tb
+	$(PYTHON) tb/unit/pilot/gen_vectors.py tests/cases/pilot_unit.json $(PILOT_BUILD)/tb
 	verilator --cc --exe --build --timing -j 4 -Wno-fatal -Wno-WIDTHTRUNC \
 	  --top-module tb_pilot -Mdir $(PILOT_BUILD)/obj -o tb_pilot \
 	  $(PILOT_RTL) tb/unit/pilot/tb_pilot.sv tb/unit/pilot/tb_main.cpp > $(PILOT_BUILD)/verilator.log
@@ -23,7 +23,7 @@ test-pilot:
 # Icarus runs the same bench in four states, so unknown outputs show.
 test-pilot-4state:
 	rm -rf $(PILOT_BUILD)/icarus
-	$(PYTHON) tb/unit/pilot/gen_vectors.py $(PILOT_BUILD)/icarus
+	$(PYTHON) tb/unit/pilot/gen_vectors.py tests/cases/pilot_unit.json $(PILOT_BUILD)/icarus
 	iverilog -g2012 -s tb_pilot -o $(PILOT_BUILD)/icarus/tb_pilot.vvp $(PILOT_RTL) tb/unit/pilot/tb_pilot.sv
 	vvp -n $(PILOT_BUILD)/icarus/tb_pilot.vvp +vectors=$(PILOT_BUILD)/icarus
 

@@ -2,8 +2,9 @@
 # ==========================================================================
 # gen_vectors.py  Pilot estimate test vectors from the model
 # ==========================================================================
-"""usage: gen_vectors.py OUTDIR [SEED]"""
+"""usage: gen_vectors.py CASE OUTDIR"""
 
+import json
 import sys
 from pathlib import Path
 
@@ -50,12 +51,13 @@ class Scenario:
         self.pairs.append(dict(symbols=symbols, gap=gap, ready=ready, flags=flags))
 
 
-def build(seed):
-    sc = Scenario(seed)
+def build(case):
+    sc = Scenario(case["seed"])
     rng = sc.rng
 
     # noiseless timing sweep, both tables, no prediction
-    sweep = [(table, timing) for table in (0, 1) for timing in range(-15, 16)]
+    limit = case["sweep_timing"]
+    sweep = [(table, timing) for table in (0, 1) for timing in range(-limit, limit + 1)]
     for first in range(0, len(sweep), 2):
         symbols = []
         for second, (table, timing) in enumerate(sweep[first:first + 2]):
@@ -64,45 +66,51 @@ def build(seed):
         sc.add(symbols, gap=int(rng.integers(0, 40)), ready=100)
 
     # window prediction, inside and outside the slope field
-    for _ in range(20):
+    for _ in range(case["prediction_pairs"]):
         symbols = []
         for second in range(2):
             window = int(rng.integers(-40, 40)) if rng.random() < 0.7 else int(rng.integers(0, 1024))
             table = int(rng.integers(2))
             tag = sc.tag(window, 1, second)
-            symbols.append((tag, *pilots(rng, table, window + rng.uniform(-3, 3), rng.random(), snr_db=25)))
+            symbols.append((tag, *pilots(rng, table, window + rng.uniform(-3, 3), rng.random(),
+                                          snr_db=case["prediction_snr_db"])))
         sc.add(symbols, gap=int(rng.integers(0, 20)), ready=70)
 
     # locked traffic with channel phase, drifting window, breaks in the history
-    channel = rng.uniform(-0.6, 0.6, 16)
+    bend = case["channel_bend_rad"]
+    channel = rng.uniform(-bend, bend, 16)
+    jumps = {int(pair): count for pair, count in case["number_jumps"].items()}
+    snrs = case["locked_snr_db"]
+    readies = case["locked_ready_percent"]
     window = 0
     drift = 0.0
-    for pair in range(60):
+    for pair in range(case["locked_pairs"]):
         symbols = []
         for second in range(2):
-            drift += 0.03
+            drift += case["drift_per_symbol"]
             if drift > 0.5:
                 drift -= 1.0
                 window += 1
-            if pair in (20, 41) and second == 0:
+            if pair in case["epoch_breaks"] and second == 0:
                 sc.epoch = (sc.epoch + 1) % 16
-            if pair == 33 and second == 0:
-                sc.number += 7
-            snr = 10 if pair % 3 == 0 else 20
-            table = (pair // 7) % 2
+            if pair in jumps and second == 0:
+                sc.number += jumps[pair]
+            table = (pair // case["table_run_pairs"]) % 2
             tag = sc.tag(window, 1, second)
-            symbols.append((tag, *pilots(rng, table, window + drift, 0.3 + 0.001 * pair, snr_db=snr,
-                                          channel=channel, gain=rng.uniform(1.0, 6.0))))
-        ready = 0 if pair in (12, 45) else [100, 50, 10][pair % 3]
+            symbols.append((tag, *pilots(rng, table, window + drift, 0.3 + 0.001 * pair,
+                                          snr_db=snrs[pair % len(snrs)], channel=channel,
+                                          gain=rng.uniform(1.0, 6.0))))
+        ready = 0 if pair in case["stall_pairs"] else readies[pair % len(readies)]
         sc.add(symbols, gap=int(rng.integers(0, 60)), ready=ready)
 
     # lock off, references held
-    for _ in range(10):
+    for _ in range(case["unlocked_pairs"]):
         symbols = []
         for second in range(2):
             tag = sc.tag(window, 0, second)
             symbols.append((tag, *pilots(rng, int(rng.integers(2)), window + rng.uniform(-4, 4),
-                                          rng.random(), snr_db=15, channel=channel)))
+                                          rng.random(), snr_db=case["unlocked_snr_db"],
+                                          channel=channel)))
         sc.add(symbols, gap=int(rng.integers(0, 30)), ready=80)
 
     # full scale, silence and noise only
@@ -127,7 +135,7 @@ def build(seed):
         sc.add(symbols, gap=5, ready=100)
 
     # resets in mid-traffic, then an access in the first cycle after each
-    for delay in (3, 30, 70):
+    for delay in case["reset_delays"]:
         for index in range(4):
             symbols = []
             for second in range(2):
@@ -138,7 +146,7 @@ def build(seed):
             sc.add(symbols, gap=delay if flags else 0, ready=100, flags=flags)
 
     # back to back at full rate
-    for pair in range(24):
+    for pair in range(case["rate_pairs"]):
         symbols = []
         for second in range(2):
             tag = sc.tag(window, 1, second)
@@ -159,10 +167,10 @@ def pack_est(est):
 
 
 def main():
-    out = Path(sys.argv[1])
-    seed = int(sys.argv[2]) if len(sys.argv) > 2 else 1
+    case = json.loads(Path(sys.argv[1]).read_text())
+    out = Path(sys.argv[2])
     out.mkdir(parents=True, exist_ok=True)
-    pairs = build(seed)
+    pairs = build(case)
 
     model = PilotEstimator()
     expected = []

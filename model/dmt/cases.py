@@ -101,7 +101,8 @@ def build(scenario):
     count -= count % WORD_SAMPLES
     analog = ch.analog(signal, count, tx.tone_power(0))
     for start, length, kind in scenario.dropouts:
-        analog[start:start + length] = ch.noise(length) if kind == "noise" else 0.0
+        fill = ch.noise(length) if kind == "noise" else np.zeros(length)
+        analog = channel.dropout(analog, start, length, fill)
     samples = channel.quantize(analog)
     clipped = (analog > 127.5) | (analog < -128.5)
     if scenario.corrupt:

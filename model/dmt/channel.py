@@ -137,7 +137,7 @@ def resample(signal, times, table):
 class Channel:
     link:      Link  = field(default_factory=Link)
     delay:     float = 517.25
-    snr_db:    float = 28.0
+    snr_db:    float = 30.0
     adc_rms:   float = 28.0
     sfo_ppm:   object = 0.0
     seed:      int   = 1
@@ -187,11 +187,10 @@ def quantize(analog):
 # --------------------------------------------------------------------------
 # Stream events
 # --------------------------------------------------------------------------
-def dropout(samples, start, length, noise=None):
-    """Signal loss at the ADC input, zeros or receiver noise alone."""
-    out = samples.copy()
-    fill = np.zeros(length) if noise is None else noise[:length]
-    out[start:start + length] = quantize(fill)
+def dropout(analog, start, length, fill):
+    """Signal loss at the ADC input, fill being zeros or receiver noise alone."""
+    out = analog.copy()
+    out[start:start + length] = fill[:len(out[start:start + length])]
     return out
 
 

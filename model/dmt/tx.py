@@ -92,9 +92,6 @@ class TxStream:
     payload: list = field(default_factory=list)
     gain: float = 1.0
 
-    def symbol_start(self, index):
-        return index * (N_FFT + N_CP)
-
 
 def table_rms(table):
     return float(np.sqrt(2.0 * loading.tone_power(table).sum()))

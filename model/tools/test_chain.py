@@ -125,6 +125,10 @@ def test_adc_events():
     assert channel.quantize(np.array([-300.0, -128.4, 0.4, 126.6, 500.0])).tolist() == [-128, -128, 0, 127, 127]
     words = channel.to_words(np.arange(16) - 8)
     assert channel.pack_word(words[0]) & 0xFF == 0xF8
+    port_a, port_b = channel.ports(np.arange(16))
+    assert port_a.tolist() == list(range(0, 16, 2)) and port_b.tolist() == list(range(1, 16, 2))
+    lost = channel.dropout(np.ones(10), 8, 5, np.zeros(5))
+    assert lost.tolist() == [1.0] * 8 + [0.0] * 2
 
 
 # --------------------------------------------------------------------------

@@ -188,7 +188,7 @@ module symbol_sync
   assign viewe       = {e24, e24_1, e24_2};
   assign centre      = 5'd8 + 5'(measure_lane);
 
-  logic               step1, step2, step3, step4, step5, step6, step7;
+  logic               step1, step2, step3, step4, step5, step6, step7, step8;
   logic signed [22:0] early, late, lock_c;
   logic [22:0]        lock_e;
   logic signed [1:0]  early_late;
@@ -244,9 +244,10 @@ module symbol_sync
 
   assign step = passed ? early_late : 2'sd0;
 
-  // The loop update is spread over three cycles, which the next symbol
+  // The loop update is spread over four cycles, which the next symbol
   // leaves plenty of room for.
-  logic signed [19:0] phase_kp;
+  logic signed [19:0] phase_kp, phase_adjusted;
+  logic [1:0]         slip_q;
 
   assign freq_next = (freq_sum > 18'(FREQ_LIMIT))  ? FREQ_LIMIT
                    : (freq_sum < -18'(FREQ_LIMIT)) ? -FREQ_LIMIT : 17'(freq_sum);
@@ -262,6 +263,19 @@ module symbol_sync
                          : (step == -2'sd1) ? -20'(track_kp) : 20'sd0);
     end
     if (step6) phase_next <= phase_kp + 20'(freq);
+
+    if (step7) begin
+      if (phase_next >= PHASE_ONE) begin
+        slip_q         <= 2'b01;
+        phase_adjusted <= phase_next - PHASE_ONE;
+      end else if (phase_next <= -PHASE_ONE) begin
+        slip_q         <= 2'b11;
+        phase_adjusted <= phase_next + PHASE_ONE;
+      end else begin
+        slip_q         <= 2'b00;
+        phase_adjusted <= phase_next;
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -356,7 +370,7 @@ module symbol_sync
           measuring  <= 1'b1;
         end
 
-        PROBE: if (step7) begin
+        PROBE: if (step8) begin
           if (passed) begin
             state        <= LOCK;
             acquisitions <= acquisitions + 16'd1;
@@ -390,7 +404,7 @@ module symbol_sync
           end
         end
 
-        LOCK, FLYWHEEL: if (step7) begin : decide
+        LOCK, FLYWHEEL: if (step8) begin : decide
           logic [1:0]  slip;
           logic [18:0] tail;
           logic [9:0]  window_next;
@@ -419,18 +433,10 @@ module symbol_sync
           end
 
           // loop
-          slip = 2'b00;
-          if (phase_next >= PHASE_ONE) begin
-            slip = 2'b01;
-            phase <= phase_next - PHASE_ONE;
-            slips_late <= slips_late + 16'd1;
-          end else if (phase_next <= -PHASE_ONE) begin
-            slip = 2'b11;
-            phase <= phase_next + PHASE_ONE;
-            slips_early <= slips_early + 16'd1;
-          end else begin
-            phase <= phase_next;
-          end
+          slip = slip_q;
+          phase <= phase_adjusted;
+          if (slip == 2'b01) slips_late  <= slips_late + 16'd1;
+          if (slip == 2'b11) slips_early <= slips_early + 16'd1;
 
           // lock state and schedule
           if (held || misses + 4'd1 < flywheel) begin
@@ -482,11 +488,13 @@ module symbol_sync
       step5 <= 1'b0;
       step6 <= 1'b0;
       step7 <= 1'b0;
+      step8 <= 1'b0;
     end else begin
       step4 <= step3;
       step5 <= step4;
       step6 <= step5;
       step7 <= step6;
+      step8 <= step7;
     end
   end
 

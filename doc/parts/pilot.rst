@@ -294,6 +294,9 @@ make test-pilot-4state   the same bench in Icarus, with no unknown control
 make test-pilot-model    table and fit_ok right at 10 dB for |tau| <= 8
                          and at 40 dB for |tau| <= 15.5, table 0 ten
                          samples late decoded as table 0. 12 tests pass
+make cover-pilot         241 of 255 RTL lines hit. The other 14 are the
+                         reference sign function, which runs at
+                         elaboration, and the unreachable default state
 make lint-pilot          Verilator lint and yosys elaboration clean
 =======================  =================================================
 

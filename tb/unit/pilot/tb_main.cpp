@@ -9,6 +9,9 @@
 #include "Vtb_pilot__Dpi.h"
 #include "svdpi.h"
 #include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 
 int main(int argc, char** argv) {
     const std::unique_ptr<VerilatedContext> context{new VerilatedContext};
@@ -33,6 +36,9 @@ int main(int argc, char** argv) {
         std::printf("FAIL simulation stopped before $finish\n");
     }
     top->final();
+#if VM_COVERAGE
+    context->coveragep()->write("coverage.dat");
+#endif
 
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 ? 0 : 1;

@@ -18,14 +18,13 @@ module fft_cmult #(
 
   localparam int PROD_W = IN_W + 18;
 
-  logic signed [IN_W-1:0]   data_re [4];
-  logic signed [IN_W-1:0]   data_im [4];
-  logic signed [17:0]       coef_re [2];
-  logic signed [17:0]       coef_im [2];
-  logic signed [PROD_W-1:0] prod_rr [2];
-  logic signed [PROD_W-1:0] prod_ii [2];
-  logic signed [PROD_W-1:0] prod_ri [2];
-  logic signed [PROD_W-1:0] prod_ir [2];
+  logic signed [IN_W-1:0]   data_re [3];
+  logic signed [IN_W-1:0]   data_im [3];
+  logic signed [IN_W-1:0]   operand_re, operand_im;
+  logic signed [17:0]       shared_re, shared_im;
+  logic signed [17:0]       coef_re, coef_im;
+  logic signed [PROD_W-1:0] mult_rr, mult_ii, mult_ri, mult_ir;
+  logic signed [PROD_W-1:0] prod_rr, prod_ii, prod_ri, prod_ir;
   logic signed [PROD_W:0]   sum_re, sum_im;
 
   // The twiddle arrives two cycles after the data from the ROM registers.
@@ -35,10 +34,12 @@ module fft_cmult #(
   always_ff @(posedge clk) begin
     data_re[0] <= in_re;
     data_im[0] <= in_im;
-    for (int i = 1; i < 4; i++) begin
+    for (int i = 1; i < 3; i++) begin
       data_re[i] <= data_re[i-1];
       data_im[i] <= data_im[i-1];
     end
+    operand_re <= data_re[2];
+    operand_im <= data_im[2];
   end
 
   // The four pipelines share each stage twiddle, and synthesis would merge
@@ -46,28 +47,28 @@ module fft_cmult #(
   // across the device. The keep attribute holds one copy in each pipeline.
   (* keep *)
   always_ff @(posedge clk) begin
-    coef_re[0] <= tw_re;
-    coef_im[0] <= tw_im;
-    coef_re[1] <= coef_re[0];
-    coef_im[1] <= coef_im[0];
+    shared_re <= tw_re;
+    shared_im <= tw_im;
+    coef_re   <= shared_re;
+    coef_im   <= shared_im;
   end
 
   // products
   always_ff @(posedge clk) begin
-    prod_rr[0] <= data_re[3] * coef_re[1];
-    prod_ii[0] <= data_im[3] * coef_im[1];
-    prod_ri[0] <= data_re[3] * coef_im[1];
-    prod_ir[0] <= data_im[3] * coef_re[1];
-    prod_rr[1] <= prod_rr[0];
-    prod_ii[1] <= prod_ii[0];
-    prod_ri[1] <= prod_ri[0];
-    prod_ir[1] <= prod_ir[0];
+    mult_rr <= operand_re * coef_re;
+    mult_ii <= operand_im * coef_im;
+    mult_ri <= operand_re * coef_im;
+    mult_ir <= operand_im * coef_re;
+    prod_rr <= mult_rr;
+    prod_ii <= mult_ii;
+    prod_ri <= mult_ri;
+    prod_ir <= mult_ir;
   end
 
   // sums
   always_ff @(posedge clk) begin
-    sum_re <= (PROD_W+1)'(prod_rr[1]) - (PROD_W+1)'(prod_ii[1]);
-    sum_im <= (PROD_W+1)'(prod_ri[1]) + (PROD_W+1)'(prod_ir[1]);
+    sum_re <= (PROD_W+1)'(prod_rr) - (PROD_W+1)'(prod_ii);
+    sum_im <= (PROD_W+1)'(prod_ri) + (PROD_W+1)'(prod_ir);
   end
 
   // round half up

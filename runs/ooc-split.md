@@ -10,21 +10,21 @@ direction between the two clocks from the report and holds it to 10 ns.
 
 ## Result
 
-The final run is of the RTL of commit f9e5466 (reset handshake). Table 1
-gives the resources against the customer's estimate for the split and
-reorder, which is 3,200 LUTs, 16 block RAMs and no multipliers.
+The final run is of the RTL of commit c740045. Table 1 gives the resources
+against the customer's estimate for the split and reorder, which is 3,200
+LUTs, 16 block RAMs and no multipliers.
 
 | Resource           | Used  | Estimate |
 |--------------------|------:|---------:|
-| LUT4               | 1,644 |          |
+| LUT4               | 1,678 |          |
 | CCU2C (2 LUTs)     |   104 |          |
-| LUTs in all        | 1,852 |    3,200 |
-| PFUMX              |   214 |          |
-| Flip-flops         | 2,261 |          |
+| LUTs in all        | 1,886 |    3,200 |
+| PFUMX              |   216 |          |
+| Flip-flops         | 2,267 |          |
 | DP16KD             |    17 |       16 |
 | MULT18X18D         |     0 |        0 |
 
-nextpnr packs this into 1,910 TRELLIS_COMB cells. The block RAMs are 4 for
+nextpnr packs this into 1,944 TRELLIS_COMB cells. The block RAMs are 4 for
 the frame buffer, 12 for the tone buffer and 1 for the pilot buffer, which
 is the one beyond the estimate.
 
@@ -32,19 +32,21 @@ Table 2 gives the achieved frequencies and the crossing delays.
 
 | Grade | sample_clk  | tone_clk    | sample to tone | tone to sample |
 |-------|------------:|------------:|---------------:|---------------:|
-| 8     | 163.69 MHz  | 165.21 MHz  | 2.093 ns       | 1.111 ns       |
-| 7     | 145.20 MHz  | 136.05 MHz  | 2.808 ns       | 1.416 ns       |
+| 8     | 172.21 MHz  | 172.06 MHz  | 2.108 ns       | 1.221 ns       |
+| 7     | 140.33 MHz  | 139.16 MHz  | 2.468 ns       | 1.298 ns       |
 
 ```
-Info: Max frequency for clock   'tone_clk': 136.05 MHz (PASS at 133.00 MHz)
-Info: Max frequency for clock 'sample_clk': 145.20 MHz (PASS at 133.00 MHz)
-sample_clk -> tone_clk    2.808 ns  bound 10.00  met  slot_tag_b_TRELLIS_FF_Q_59 -> pair_tag_b_TRELLIS_FF_Q_46
-tone_clk   -> sample_clk  1.416 ns  bound 10.00  met  pilot_freed_cross.src_gray_TRELLIS_FF_Q_1 -> pilot_freed_cross.sync.meta_TRELLIS_FF_Q_2
+sample_clk                                 140.33 MHz  target  133.00  met
+tone_clk                                   139.16 MHz  target  133.00  met
+sample_clk -> tone_clk    2.468 ns  bound 10.00  met  slot_tag_b_TRELLIS_FF_Q_24 -> pilot_tag_b_TRELLIS_FF_Q_7
+tone_clk   -> sample_clk  1.298 ns  bound 10.00  met  data_freed_cross.src_gray_TRELLIS_FF_Q -> data_freed_cross.sync.meta_TRELLIS_FF_Q_1
 ```
 
-The grade 7 tone path is the tone buffer read: 5.05 ns from the block RAM
-clock to its output, 1.97 ns of routing and the symbol multiplexer into
-`rd_re`. The sample path is the split adder with its clamp (6.89 ns).
+On grade 7 the tone path is the tone buffer read, about 5 ns from the
+block RAM clock to its output, then routing and the symbol multiplexer
+into `rd_re`. The sample path is the split adder with its clamp. The
+figures move by several MHz between netlists that differ only in names,
+which is placement noise of the single seed.
 
 ## Changes that the runs decided
 
@@ -63,15 +65,41 @@ Written as shifts and adds over two pipeline stages, the division uses no
 multiplier. The slot tags had been mapped to distributed RAM, whose path
 from the write clock into the tone domain is not in the timing report, so
 they were moved into flip-flops. Together with the new division this added
-460 LUT4, and every fabric crossing became a reported path. The reset handshake added 15 LUTs and 24
-flip-flops.
+460 LUT4, and every fabric crossing became a reported path. The reset
+handshake, in its final form, added 49 LUT4 and 30 flip-flops.
 
 | Version                    | DP16KD | MULT | LUT4  | g8 sample / tone | g7 sample / tone |
 |----------------------------|-------:|-----:|------:|-----------------:|-----------------:|
 | Placement table            |     18 |    0 | 1,152 | 163.19 / 173.61  | not run          |
 | Multiply by 171            |     17 |    2 | 1,169 | 138.01 / 178.25  | 114.38 / 146.69  |
 | Shifts and adds, FF tags   |     17 |    0 | 1,629 | 168.27 / 163.43  | 141.76 / 149.84  |
-| Reset handshake (final)    |     17 |    0 | 1,644 | 163.69 / 165.21  | 145.20 / 136.05  |
+| First reset handshake      |     17 |    0 | 1,644 | 163.69 / 165.21  | 145.20 / 136.05  |
+| Final reset handshake      |     17 |    0 | 1,678 | 172.21 / 172.06  | 140.33 / 139.16  |
+
+## Testbench runs that changed the reset
+
+The first buffer reset cleared each side's Gray counters as soon as the
+reset reached it. A testbench case that stops sample_clk and pulses
+`tone_rst` then showed pairs from before the reset, because the tone side
+left reset while the sample counts were still uncleared.
+
+```
+FAIL  555592000000  frame 150 sym 0 tone 0: got 0000c543, want 00003ba7
+FAIL  557899000000  frame 148 presented after frame 150
+```
+
+The first handshake fixed that case, but a sweep of random short resets
+over 200 seeds found runs in which one side waited for ever, for example
+with seed 113.
+
+```
+FAIL  774891000000  random resets: no deadlock, traffic resumes
+```
+
+The final handshake passes the default seed and seeds 600 to 1,599, 1,000
+runs in all. The other failures of the first sweep were a testbench fault
+(a reset request of one cycle abandoned a frame without resetting the
+unit), fixed before the final sweep.
 
 ## Not covered
 

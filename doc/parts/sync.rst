@@ -135,9 +135,8 @@ noise is white over the window. A symbol fails when
 P- > (1 - 2f) (2E) / 2 with f = lock_frac / 16. Without the faint rule the
 failure probability is set by how far 2E can fall, which over a low-pass
 channel is a chi-square of few degrees of freedom. Moment matching on the
-bench channel gives 12.7 independent samples in 24, and with that figure a
-plain test at f = 1/4 fails about 1e-9 of symbols at 20 dB, or several
-hundred a second.
+bench channel gives 12.7 independent samples in 24, and with 12 a plain test
+at f = 1/4 fails about 1e-8 of symbols at 20 dB, several a second.
 
 The faint rule removes that tail. A false loss needs a bright, non-faint
 window, so 2E >= ref / 8, with ref close to the mean 96 P. It then needs
@@ -204,11 +203,12 @@ samples apart, so the strip drops 3, 4 or 5 words between symbols when the
 start crosses a word boundary, and a three-stage shifter (4, 2 and 1
 samples, registered after each stage) puts the first window sample in lane 0.
 
-The model runs of 6,000 symbols at 22 dB with the bench channel gave 51 slips
-at 0 ppm, caused by the sign detector near a half-sample offset, and the
-expected 316 to 318 at +-50 ppm, with no symbol out of lock after the
-frequency was learned. With track_kp at 2,048 the loop lost lock on 10 to 14
-symbols during the first 440 symbols at +-50 ppm, so the default is 4,096.
+Model runs of 6,000 symbols at 22 dB over the bench channel gave 51 slips at
+0 ppm, which the sign detector makes when the true timing sits near half a
+sample, and 316 and 317 slips at +50 and -50 ppm, against 317 expected, with
+no symbol out of lock. With track_kp at 2,048 the loop lost lock on 5 symbols
+in the first 430 at -50 ppm while it learned the frequency, so the default is
+4,096.
 
 3.2.6 Loss and Reacquisition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,10 +265,10 @@ acquisitions    16     probes that passed
 ~~~~~~~~~~~~~
 
 The word after the tail position of a symbol enters the unit, passes the
-input register and the 8 correlator stages, and the decision follows 8
-cycles later. A frame starts 22 cycles after that word at full rate, which
-is about 3 words after the last window sample of its b symbol with the
-default backoff. The first sample of the a window therefore leaves in a
+input register and the 8 correlator stages, and the decision follows 9
+cycles later. A frame starts 23 cycles after that word at full rate, which
+is about 25 cycles after the word that holds the last window sample of its b
+symbol with the default backoff. The first sample of the a window therefore leaves in a
 frame about 2.85 us after it arrived, and the last sample of the pair about
 2.56 us later.
 
@@ -295,3 +295,41 @@ difference of the two samples give the correlation and the energy together.
 ``adc_capture`` does not build out of context, because nextpnr places a
 DELAYF only next to a top-level pad. Its fabric logic synthesizes to 503
 LUT4, 187 carry cells and 366 flip-flops.
+
+3.2.11 Verification
+~~~~~~~~~~~~~~~~~~~
+
+``make test-sync`` runs both benches. The symbol sync bench drives
+``symbol_sync`` from a stimulus file that ``tb/unit/sync/check_sync.py``
+writes from random QPSK DMT symbols over a 4-tap low-pass channel at 22 dB,
+resampled by windowed sinc to the offset of each case. About 2 % of the
+cycles carry no valid word and hold garbage. Every frame is compared bit for
+bit, tags included, with ``dmt.sync.SymbolSync``, and the status counters are
+compared before the reset and at the end. Table 3.2.6 lists the cases, which
+run back to back.
+
+======  =========  ==========================================================
+Case    Offset     Content
+======  =========  ==========================================================
+1       +50 ppm    1,500 zero words, 700 symbols, a dropout of 2 symbols
+                   (flywheel relock) and one of 8 (reacquisition), 30 zero
+                   symbols
+reset   none       4 cycles of reset, then a valid word in the first cycle
+2       -50 ppm    700 symbols, a dropout of 1 symbol, a fade to 0.2 with
+                   added noise for 3 symbols (faint windows), a fade to 0.1
+                   for 2 symbols, 30 zero symbols
+======  =========  ==========================================================
+
+The window moves by 36 and 37 samples in the two cases, so the alignment
+shifter wraps in both directions several times. The capture bench drives
+``adc_capture`` with bit-level LVDS at 400 Mb/s, each pair early by its own
+delay setting (20 to 95 steps), and checks the DELAYF settings and 1,000
+aligned words after the first reset and after a reset in traffic. Table
+3.2.7 gives the results.
+
+=============  ========  ======  ======================================
+Bench          Checks    Failed  Seen failing on
+=============  ========  ======  ======================================
+symbol sync    688       0       early-late taken two samples late
+adc capture    5         0       delay targets forced to zero
+=============  ========  ======  ======================================

@@ -11,19 +11,19 @@ from dmt.params import N_FFT, N_SYM, WORD_SAMPLES, Tag
 # --------------------------------------------------------------------------
 # Fixed values shared with rtl/sync
 # --------------------------------------------------------------------------
-WINDOW        = 32          # correlation window, samples
-LOCK_WINDOW   = 24          # lock test window, samples
-LOCK_GUARD    = 4           # lock window end ahead of the tail
-DELAY         = N_FFT       # prefix to tail distance
-FILL_WORDS    = 132         # words after the trigger before the first search
-SEARCH_BLOCKS = 4           # symbols averaged by the search
-SEARCH_SHIFT  = 7           # search value is C4 >> 7
-PROBE_AHEAD   = 3 * N_SYM   # probe tail after the search peak
-RESTART_WORDS = 16          # words from a failing decision to a new search
-PHASE_ONE     = 1 << 16     # one sample of loop phase
-FAINT_RATIO    = 8           # faint window below 1/8 of the reference energy
-REFERENCE_SHIFT = 4         # reference energy filter, 1/16 per symbol
-FREQ_LIMIT    = (1 << 15) - 1
+WINDOW          = 32          # correlation window, samples
+LOCK_WINDOW     = 24          # lock test window, samples
+LOCK_GUARD      = 4           # lock window end ahead of the tail
+DELAY           = N_FFT       # prefix to tail distance
+FILL_WORDS      = 132         # words after the trigger before the first search
+SEARCH_BLOCKS   = 4           # symbols summed by the search
+SEARCH_SHIFT    = 7           # search value is 4C >> 7
+PROBE_AHEAD     = 3 * N_SYM   # probe tail after the search peak
+RESTART_WORDS   = 16          # words from a failing decision to a new search
+PHASE_ONE       = 1 << 16     # one sample of loop phase
+FREQ_LIMIT      = (1 << 15) - 1
+FAINT_RATIO     = 8           # faint below 1/8 of the reference energy
+REFERENCE_SHIFT = 4           # reference filter, 1/16 per symbol
 
 IDLE, SEARCH, PROBE, LOCK, FLYWHEEL = range(5)
 

@@ -191,6 +191,7 @@ No.  From, to               Signal                                 Kind         
 15   link_clk, sample_clk   ADC clock bad (sample_reset_req)       reset_sync       async assert
 16   pin, all               rst_n and PLL lock                     reset_sync       async assert
 17   pin, qspi_sclk         cs_n to frame counters                 async clear      none
+18   host_clk, tone_clk     host end reset of the request crossing two-flop         13.3 ns
 ===  =====================  =====================================  ===============  ===================
 
 For the two-flop crossings the bound is one destination period, so a change

@@ -93,7 +93,8 @@ Each unwrap step lies in [-1/2, 1/2) turn, so |u(i)| <= (i + 1) / 2 turn
 and the bounds of u, sum0 and sum1 follow. The least-squares slope is a
 weighted mean of the unwrap steps with positive weights, so |b| <= 1/2 turn
 per pilot and |s| <= 2^18 in 2^-24 turn per tone. The fit error is at most
-|u| + |line| < 2^27 + 2^27 + 2^26.
+|u| + |line| < 2^27 + 2^27 + 2^26. The model checks every signed word of
+the table against its width on each symbol.
 
 3.5.4 Pilot Phase
 ~~~~~~~~~~~~~~~~~

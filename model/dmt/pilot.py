@@ -17,6 +17,11 @@ CORDIC_GUARD   = 4
 CORDIC_W       = 23
 ANGLE_W        = 20      # CORDIC angle accumulator, 2^-20 turn
 UNWRAP_W       = 20
+SUM0_W         = 24
+SUM1_W         = 28
+FIT_W          = 29
+SLOPE_FIT_W    = 20
+LINE_W         = 30
 REF_W          = 22      # pilot reference, 2^-22 turn
 REF_SHIFT      = REF_W - PHASE_W
 SLOPE_FULL_W   = 24      # slope with the window term, 2^-24 turn per tone
@@ -36,6 +41,13 @@ MARK = [int(b) for b in params.MARK_BITS]
 def wrap(value, bits):
     half = 1 << (bits - 1)
     return ((value + half) % (1 << bits)) - half
+
+
+def in_word(value, bits, name):
+    """Fail when a value leaves the signed word that the RTL gives it."""
+    if not -(1 << (bits - 1)) <= value < (1 << (bits - 1)):
+        raise OverflowError(f"{name} = {value} does not fit {bits} bits")
+    return value
 
 
 @dataclass
@@ -63,6 +75,8 @@ def pilot_phase(index, re, im):
             x, y, z = x + (y >> stage), y - (x >> stage), z + ATAN[stage]
         else:
             x, y, z = x - (y >> stage), y + (x >> stage), z - ATAN[stage]
+        in_word(x, CORDIC_W, "CORDIC x")
+        in_word(y, CORDIC_W, "CORDIC y")
     z %= 1 << ANGLE_W
     shift = ANGLE_W - PHASE_W
     return ((z + (1 << (shift - 1))) >> shift) % (1 << PHASE_W)
@@ -92,7 +106,7 @@ class PilotEstimator:
             else:
                 total += wrap(residual - previous, PHASE_W)
             previous = residual
-            result.append(total)
+            result.append(in_word(total, UNWRAP_W, "unwrapped residual"))
         return result
 
     @staticmethod
@@ -105,8 +119,10 @@ class PilotEstimator:
             sum0 += value
             running += value
             sum1 += running
-        weighted = 17 * sum0 - 2 * sum1
-        slope = (weighted * RECIP_85 + (1 << 23)) >> 24
+        in_word(sum0, SUM0_W, "sum0")
+        in_word(sum1, SUM1_W, "sum1")
+        weighted = in_word(17 * sum0 - 2 * sum1, FIT_W, "weighted sum")
+        slope = in_word((weighted * RECIP_85 + (1 << 23)) >> 24, SLOPE_FIT_W, "fitted slope")
         theta0 = (((sum0 + 8) >> 4) - slope) % (1 << params.THETA_W)
         return sum0, slope, theta0
 
@@ -116,7 +132,7 @@ class PilotEstimator:
         line = (sum0 << 4) - 240 * slope
         result = []
         for value in unwrapped:
-            result.append((value << 8) - line)
+            result.append(in_word((value << 8) - line, LINE_W, "fit error"))
             line += slope << 5
         return result
 
@@ -136,17 +152,17 @@ class PilotEstimator:
         phases = [pilot_phase(i, int(p_re[i]), int(p_im[i])) for i in range(params.PILOTS)]
 
         # both table hypotheses
-        fits = []
+        hypotheses = []
         for table in (0, 1):
             unwrapped = self.unwrapped(phases, window, table)
             sum0, slope, theta0 = self.fit(unwrapped)
             errors = self.errors(unwrapped, sum0, slope)
-            fits.append((self.residual_sum(errors), slope, theta0, errors))
+            hypotheses.append((self.residual_sum(errors), slope, theta0, errors))
 
         # decision
-        table_sel = 1 if fits[1][0] < fits[0][0] else 0
-        chosen, other = fits[table_sel][0], fits[1 - table_sel][0]
-        slope = wrap(fits[table_sel][1] + (window << 14), SLOPE_FULL_W)
+        table_sel = 1 if hypotheses[1][0] < hypotheses[0][0] else 0
+        chosen, other = hypotheses[table_sel][0], hypotheses[1 - table_sel][0]
+        slope = wrap(hypotheses[table_sel][1] + (window << 14), SLOPE_FULL_W)
         limit = 1 << (params.SLOPE_W - 1)
         in_range = -limit <= slope < limit
         slope = max(-limit, min(limit - 1, slope))
@@ -154,8 +170,8 @@ class PilotEstimator:
 
         # reference update
         if tag.lock and fit_ok:
-            for index, error in enumerate(fits[table_sel][3]):
+            for index, error in enumerate(hypotheses[table_sel][3]):
                 step = wrap((error + 128) >> 8, PHASE_W)
                 self.ref[index] = (self.ref[index] + step) % (1 << REF_W)
 
-        return PhaseEst(theta0=fits[table_sel][2], slope=slope, table_sel=table_sel, fit_ok=fit_ok)
+        return PhaseEst(theta0=hypotheses[table_sel][2], slope=slope, table_sel=table_sel, fit_ok=fit_ok)

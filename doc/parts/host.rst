@@ -100,4 +100,15 @@ Tap request, queue to completion       up to two symbol periods
 RESET bit clear to STATUS out of reset about 220 ns (tone)
 =====================================  ================================
 
-The unit uses two block RAMs for the request queue and no multipliers.
+Out of context (``make ooc-host``, 67 MHz target on every clock), the unit
+takes 1,926 LUTs (1,848 LUT4 and 39 carry cells), 1,199 flip-flops, two
+block RAMs for the request queue and no multipliers. Table 3.9.3 gives the
+achieved frequencies.
+
+=========  =========  =========
+Clock      Grade 8    Grade 7
+=========  =========  =========
+host_clk   141 MHz    130 MHz
+qspi_sclk  104 MHz    93 MHz
+tone_clk   273 MHz    241 MHz
+=========  =========  =========

@@ -733,6 +733,31 @@ module split_tb;
     drain("stopped clock");
     check(presented[frames_started - 1], "stopped clock: traffic resumes when the clock returns");
 
+    // the same with the tone counts at zero, so that the tone side may clear
+    // at once but must still wait for the sample side
+    stall       = 1;
+    pilot_stall = 1;
+    sample_reset_cycles = 3;
+    wait_sample(80);
+    queue_frames(1, 8);
+    wait (pair_ready && pilot_ready);
+    sample_stop = 1;
+    wait_tone(5);
+    tone_reset_request = 3;
+    wait_tone(10);
+    ready_seen  = 0;
+    watch_ready = 1;
+    wait_tone(300);
+    check(dut.buffer_rst_t && !ready_seen,
+          "tone reset with the sample clock stopped and no pair freed: no pair shown");
+    watch_ready = 0;
+    sample_stop = 0;
+    stall       = 0;
+    pilot_stall = 0;
+    queue_frames(3, 8);
+    drain("stopped clock, counts at zero");
+    check(presented[frames_started - 1], "stopped clock, counts at zero: traffic resumes");
+
     // short resets back to back, the second as the tone side leaves the first
     queue_frames(8, 8);
     wait (frames_started >= oldest_open + 3 && lane_state == PASS);

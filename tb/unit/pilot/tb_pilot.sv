@@ -13,6 +13,7 @@ module tb_pilot;
   localparam int STALE_CYCLES = 2;
   localparam int STALL_CYCLES = 700;
   localparam int TIMEOUT      = 400000;
+  localparam int EST_W        = $bits(phase_est_t);
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -38,29 +39,29 @@ module tb_pilot;
   // --------------------------------------------------------------------------
   // Vectors
   // --------------------------------------------------------------------------
-  int          pair_count;
-  int          est_count;
-  int          pair_flags [MAX_PAIRS];
-  int          pair_gap [MAX_PAIRS];
-  int          pair_ready_percent [MAX_PAIRS];
-  int          pair_before [MAX_PAIRS];
-  logic [49:0] pair_tag [MAX_PAIRS][2];
-  logic [15:0] pair_re [MAX_PAIRS][2][16];
-  logic [15:0] pair_im [MAX_PAIRS][2][16];
-  logic [37:0] expect_est [MAX_EST];
-  logic [49:0] expect_tag [MAX_EST];
-  logic [21:0] expect_ref [16];
+  int               pair_count;
+  int               est_count;
+  int               pair_flags [MAX_PAIRS];
+  int               pair_gap [MAX_PAIRS];
+  int               pair_ready_percent [MAX_PAIRS];
+  int               pair_before [MAX_PAIRS];
+  logic [TAG_W-1:0] pair_tag [MAX_PAIRS][2];
+  logic [15:0]      pair_re [MAX_PAIRS][2][16];
+  logic [15:0]      pair_im [MAX_PAIRS][2][16];
+  logic [EST_W-1:0] expect_est [MAX_EST];
+  logic [TAG_W-1:0] expect_tag [MAX_EST];
+  logic [21:0]      expect_ref [16];
 
   int passed = 0;
   int failed = 0;
 
   task automatic load(string dir);
-    int          fd, n;
-    logic [49:0] tag_a, tag_b;
-    logic [15:0] value;
-    logic [37:0] est_value;
-    logic [21:0] ref_value;
-    int          flags, gap, percent, prior;
+    int               fd, n;
+    logic [TAG_W-1:0] tag_a, tag_b;
+    logic [15:0]      value;
+    logic [EST_W-1:0] est_value;
+    logic [21:0]      ref_value;
+    int               flags, gap, percent, prior;
 
     fd = $fopen({dir, "/pairs.txt"}, "r");
     if (fd == 0) $fatal(1, "cannot open %s/pairs.txt", dir);
@@ -208,7 +209,7 @@ module tb_pilot;
   // --------------------------------------------------------------------------
   logic [15:0] lfsr = 16'hACE1;
   logic        held_valid = 1'b0;
-  logic [87:0] held_value;
+  logic [EST_W+TAG_W-1:0] held_value;
 
   always @(posedge clk) begin
     lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};

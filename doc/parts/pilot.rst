@@ -195,8 +195,11 @@ over 15 steps keeps the slip rate per symbol near 1e-6, which leaves
 margin reaches 13.4 samples.
 
 The timing error here is the part that the window field does not predict.
-After a reacquisition it is the distance between the new window and the
-one that the references and taps were trained at.
+The references hold no slope, so it contains the fixed offset between the
+window start and the linear phase of the channel as well as the drift
+since the last slip. Both must stay within the range together. After a
+reacquisition it also contains the distance between the new window and the
+one that the taps were trained at.
 
 3.5.7 Output
 ~~~~~~~~~~~~

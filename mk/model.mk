@@ -33,5 +33,6 @@ model-figures:
 # --------------------------------------------------------------------------
 # Unit tests
 # --------------------------------------------------------------------------
-test-model:
+# The committed cases are compared first, so a stale case fails here too.
+test-model: cases
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests model/tools/test_chain.py

@@ -195,7 +195,8 @@ The loading at the design SNR follows the gap approximation:
 
 with a gap Gamma of 9.8 dB and a margin M of 4 dB. SNR(k) is the link and
 ADC figure at tone k, with the DAC image of the tone counted as noise, less
-1 dB for the measured loss of the lane itself. Every tone, data or training,
+1 dB. The lane's own training SNR lies a median 0.5 dB and at most 1.7 dB
+below the link figure on the tones below 480. Every tone, data or training,
 is sent at the pilot power 2 A_p^2. A tone with b bits therefore has
 
    a(k) = round(1024 sqrt(2 / P(b))),   P(b) = ((4^b_I - 1) + (4^b_Q - 1)) / 3.

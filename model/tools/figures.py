@@ -14,8 +14,9 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
-from dmt import cases, lane                                    # noqa: E402
-from dmt.params import N_FFT, N_SYM, WORD_SAMPLES, Tag          # noqa: E402
+from dmt import cases, channel, lane, loading                  # noqa: E402
+from dmt.params import N_FFT, N_SYM, WORD_SAMPLES, Tag, data_tones  # noqa: E402
+from dmt.tx import Transmitter                                  # noqa: E402
 
 # Reconvergence criterion
 REFERENCE_SYMBOLS = 200
@@ -132,10 +133,11 @@ def commit():
 PILOT_WINDOW = True
 
 
-def run_case(name):
+def run_case(name, keep_tone_error=False):
     scenario = cases.long_runs()[name]
     start = time.time()
-    stream, run_lane = cases.run(scenario, lane.Lane(pilot_window=PILOT_WINDOW), track=True)
+    run_lane = lane.Lane(pilot_window=PILOT_WINDOW, keep_tone_error=keep_tone_error)
+    stream, run_lane = cases.run(scenario, run_lane, track=True)
     return scenario, stream, run_lane, time.time() - start
 
 
@@ -152,10 +154,18 @@ def window_offset(scenario, run_lane, run, record):
 # --------------------------------------------------------------------------
 def converge():
     result = Result("converge")
-    scenario, stream, run_lane, seconds = run_case("converge")
+    scenario, stream, run_lane, seconds = run_case("converge", keep_tone_error=True)
     run = Analysis(stream, run_lane)
     numbers = np.array([frame.number for frame in run_lane.frames])
     swap = int(np.argmax(run.loaded))
+
+    # measured training SNR per tone against the link figure
+    trained = [r.tone_error for r in run_lane.records[swap - 200:swap]]
+    measured = 10.0 * np.log10(lane.DECISION_POWER / np.mean(trained, axis=0)[data_tones()])
+    link = channel.Channel(link=scenario.link, snr_db=scenario.snr_db, adc_rms=scenario.adc_rms)
+    tx = Transmitter([loading.training_table()] * 2, gain_table=loading.training_table())
+    figure = link.tone_snr_db(tx.tone_power(0))[data_tones()]
+    shortfall = figure - measured
 
     settled, final = settle_symbol(run.snr, 0, swap)
     result.add("symbols sent, lane records", f"{scenario.symbols}, {len(run_lane.records)}")
@@ -164,6 +174,11 @@ def converge():
         result.add(f"training SNR at lane symbol {at}", f"{run.snr[at]:.2f} dB")
     result.add("training SNR before the swap", f"{final:.2f} dB")
     result.add("within 1 dB of it from lane symbol", settled)
+    result.add("link figure less measured SNR, tones below 480",
+               f"median {np.median(shortfall[data_tones() < 480]):.2f} dB, "
+               f"largest {shortfall[data_tones() < 480].max():.2f} dB")
+    result.add("link figure less measured SNR, tones from 480",
+               f"median {np.median(shortfall[data_tones() >= 480]):.2f} dB")
     result.add("first loaded symbol (lane)", swap)
     result.add("data SNR after the swap", f"{linear_mean_db(run.snr[swap + 200:]):.2f} dB")
     result.add("payload bits per symbol", int(run.bits.max()))
@@ -374,10 +389,13 @@ FIGURES = {
 
 def main(argv=None):
     parser = argparse.ArgumentParser()
-    parser.add_argument("figures", nargs="*", default=list(FIGURES), choices=list(FIGURES) + [[]])
+    parser.add_argument("figures", nargs="*", help=f"any of {', '.join(FIGURES)}, all by default")
     parser.add_argument("--pilot-window-zero", action="store_true",
                         help="trial: the pilot estimate sees window 0 in every tag")
     args = parser.parse_args(argv)
+    unknown = [name for name in args.figures if name not in FIGURES]
+    if unknown:
+        parser.error(f"unknown figure {', '.join(unknown)}")
     global PILOT_WINDOW
     PILOT_WINDOW = not args.pilot_window_zero
     failed = 0

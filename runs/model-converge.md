@@ -20,6 +20,8 @@ training SNR at lane symbol 200      25.79 dB
 training SNR at lane symbol 300      26.15 dB
 training SNR before the swap         26.44 dB
 within 1 dB of it from lane symbol   167
+link figure less measured SNR, tones below 480  median 0.48 dB, largest 1.69 dB
+link figure less measured SNR, tones from 480   median -2.76 dB
 first loaded symbol (lane)           633
 data SNR after the swap              26.44 dB
 payload bits per symbol              2067
@@ -42,8 +44,11 @@ a run with 1 dB less loading gave 61. Both sets came from symbols 758 and
 (10 times the RMS) and the ADC clips one or two samples. The payload PRBS,
 seeded with all ones, passes an ordered stretch near bit 260,000 there. The
 figure tool now counts errors on unclipped symbols and lists clipped ones
-apart. The 1 dB allowance was kept, because the lane's measured SNR per tone
-lies about 1 dB below the link figure.
+apart. The 1 dB allowance was kept, because the lane's measured training
+SNR over the last 200 symbols before the swap lies a median 0.48 dB and at
+most 1.69 dB below the link figure on the tones below 480. Above 480 it lies
+2.8 dB above, because without a sampling offset the DAC image adds to the
+tone instead of acting as noise.
 
 | Run                          | Payload bits | Errors, unclipped | Errors, clipped |
 |------------------------------|-------------:|------------------:|----------------:|
@@ -54,6 +59,6 @@ lies about 1 dB below the link figure.
 
 ## 4 Not Checked
 
-The run has no sampling offset. The measured per-tone SNR was compared with
-the link figure only once, on a 1,500-symbol training run, where it was
-within about 1 dB on every tone.
+The run has no sampling offset. The per-tone comparison lines were added to
+the tool after the recorded run and come from a rerun of the same command
+on the same commit of the model.

@@ -304,8 +304,9 @@ LUT4, 187 carry cells and 366 flip-flops.
 writes from random QPSK DMT symbols over a 4-tap low-pass channel at 22 dB,
 resampled by windowed sinc to the offset of each case. About 2 % of the
 cycles carry no valid word and hold garbage. Every frame is compared bit for
-bit, tags included, with ``dmt.sync.SymbolSync``, and the status counters are
-compared before the reset and at the end. Table 3.2.6 lists the cases, which
+bit, tags included, with ``dmt.sync.SymbolSync``. The bench also compares
+every summed value of the last symbol of each search (12,672 values), the
+search peaks and the status counters before the reset and at the end. Table 3.2.6 lists the cases, which
 run back to back.
 
 ======  =========  ==========================================================
@@ -330,6 +331,7 @@ aligned words after the first reset and after a reset in traffic. Table
 =============  ========  ======  ======================================
 Bench          Checks    Failed  Seen failing on
 =============  ========  ======  ======================================
-symbol sync    688       0       early-late taken two samples late
+symbol sync    690       0       early-late taken two samples late,
+                                 search reads at a block start wrong
 adc capture    5         0       delay targets forced to zero
 =============  ========  ======  ======================================

@@ -76,6 +76,8 @@ class SymbolSync:
         self.slips_early = 0
         self.losses = 0
         self.acquisitions = 0
+        self.peaks = []
+        self.search_totals = []
 
     @property
     def sym_lock(self):
@@ -140,8 +142,10 @@ class SymbolSync:
             return False
         c4, _ = self._c4_e2(first, first + span - 1)
         total = np.sum((c4 >> SEARCH_SHIFT).reshape(SEARCH_BLOCKS, N_SYM), axis=0)
-        peak = int(np.argmax(total))
-        self.probe_tail = first + (SEARCH_BLOCKS - 1) * N_SYM + peak + PROBE_AHEAD
+        self.search_totals.append(total)
+        peak = first + (SEARCH_BLOCKS - 1) * N_SYM + int(np.argmax(total))
+        self.peaks.append(peak)
+        self.probe_tail = peak + PROBE_AHEAD
         self.state = PROBE
         self._trim(first)
         return True

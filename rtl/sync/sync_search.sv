@@ -39,11 +39,13 @@ module sync_search (
   // Block sequencing
   // --------------------------------------------------------------------------
   logic [1:0] block;
-  logic [7:0] word_in_block;
+  logic [7:0] word_in_block, read_address;
   logic       last_word;
 
   assign last_word = (word_in_block == BLOCK_WORDS - 8'd1);
 
+  // The counters are preset while armed, so the first word of a search needs
+  // no selection. Reads run two words ahead of the writes.
   always_ff @(posedge clk) begin
     if (rst) begin
       armed  <= 1'b0;
@@ -51,13 +53,19 @@ module sync_search (
     end else begin
       if (arm) armed <= 1'b1;
       if (en) begin
-        if (start_hit) begin
-          active        <= 1'b1;
-          armed         <= 1'b0;
+        if (armed && !active) begin
           block         <= '0;
-          word_in_block <= 8'd1;
+          word_in_block <= '0;
+          read_address  <= 8'd2;
+          if (start_hit) begin
+            active        <= 1'b1;
+            armed         <= 1'b0;
+            word_in_block <= 8'd1;
+            read_address  <= 8'd3;
+          end
         end else if (active) begin
           word_in_block <= last_word ? 8'd0 : word_in_block + 8'd1;
+          read_address  <= (read_address == BLOCK_WORDS - 8'd1) ? 8'd0 : read_address + 8'd1;
           if (last_word) begin
             block <= block + 2'd1;
             if (block == LAST_BLOCK) active <= 1'b0;
@@ -70,16 +78,13 @@ module sync_search (
   // --------------------------------------------------------------------------
   // Accumulators, one per position of a symbol
   // --------------------------------------------------------------------------
-  logic              starting, accumulating;
-  logic [7:0]        address;
+  logic              accumulating;
   logic [7:0][17:0]  read_data, stored;
   logic [7:0][17:0]  total, total_q;
   logic              first_block, final_block;
 
-  assign starting     = start_hit;
-  assign accumulating = starting || active;
-  assign address      = starting ? 8'd0 : word_in_block;
-  assign first_block  = starting || block == 2'd0;
+  assign accumulating = start_hit || active;
+  assign first_block  = block == 2'd0;
   assign final_block  = active && block == LAST_BLOCK;
 
   always_comb begin
@@ -87,17 +92,12 @@ module sync_search (
       total[l] = (first_block ? 18'd0 : stored[l]) + 18'($signed(c32_q[l]) >>> 7);
   end
 
-  // Reads run two words ahead and the RAM output is registered once more,
-  // so both registers advance only with a word.
-  logic [7:0] read_address;
-
-  assign read_address = (address >= BLOCK_WORDS - 8'd2) ? address - BLOCK_WORDS - 8'd2
-                                                        : address + 8'd2;
-
+  // The RAM output is registered once more, and both registers advance only
+  // with a word.
   sync_ram #(.WIDTH(144), .DEPTH(256)) accumulators (
     .clk   (clk),
     .we    (en && accumulating),
-    .waddr (address),
+    .waddr (word_in_block),
     .wdata (total),
     .re    (en && accumulating),
     .raddr (read_address),

@@ -76,7 +76,7 @@ def counters(sync):
 # Simulator output
 # --------------------------------------------------------------------------
 def read_output(path):
-    frames, status, current = [], [], None
+    frames, status, peaks, totals, current = [], [], [], [], None
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -85,13 +85,17 @@ def read_output(path):
                 frames.append(current)
             elif fields[0] == "S":
                 status.append(tuple(int(value) for value in fields[1:]))
+            elif fields[0] == "P":
+                peaks.append(int(fields[1]))
+            elif fields[0] == "T":
+                totals.extend(int(value) for value in fields[1:])
             elif fields[0] == "L":
                 pass
             elif current is not None:
                 current[2].append((int(fields[0], 16), int(fields[1], 16)))
             else:
                 raise ValueError(f"unparsed line: {line.strip()}")
-    return frames, status
+    return frames, status, peaks, totals
 
 
 def describe(tag_value):
@@ -124,9 +128,13 @@ def main():
     sync = SymbolSync()
     expected = model_frames(sync.push_words(first))
     expected_status = [counters(sync)]
+    expected_peaks = sync.peaks
+    expected_totals = sync.search_totals
     sync.reset()
     expected += model_frames(sync.push_words(second))
     expected_status.append(counters(sync))
+    expected_peaks = [peak & 0x7FFFF for peak in expected_peaks + sync.peaks]
+    expected_totals = np.concatenate(expected_totals + sync.search_totals)
 
     # simulation
     out_path = os.path.join(args.work, "frames.txt")
@@ -141,7 +149,26 @@ def main():
         print(run.stderr)
         print("0 passed, 1 failed")
         sys.exit(1)
-    frames, status = read_output(out_path)
+    frames, status, peaks, totals = read_output(out_path)
+
+    # every search total of the final symbol
+    totals = np.array(totals[:len(expected_totals)])
+    if len(totals) == len(expected_totals) and np.array_equal(totals, expected_totals):
+        passed += 1
+    else:
+        print(f"search totals: {len(totals)} read, model {len(expected_totals)},"
+              f" {np.count_nonzero(totals != expected_totals[:len(totals)])} differ")
+        failed += 1
+
+    # search peaks, 19-bit sample positions
+    if peaks[:len(expected_peaks)] == expected_peaks:
+        passed += 1
+    else:
+        bad = next(i for i in range(len(expected_peaks))
+                   if i >= len(peaks) or peaks[i] != expected_peaks[i])
+        print(f"search {bad}: peak {peaks[bad] if bad < len(peaks) else None},"
+              f" model {expected_peaks[bad]} ({len(peaks)} searches, model {len(expected_peaks)})")
+        failed += 1
 
     # frames
     for index, want in enumerate(expected):

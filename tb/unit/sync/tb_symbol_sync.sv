@@ -58,6 +58,13 @@ module tb_symbol_sync;
       frame_cycles++;
     end
     if (sym_lock) lock_cycles++;
+    if (dut.search_done) $fdisplay(out, "P %0d", dut.search_peak);
+    if (dut.search.en && dut.search.final_block)
+      $fdisplay(out, "T %0d %0d %0d %0d %0d %0d %0d %0d",
+                $signed(dut.search.total[0]), $signed(dut.search.total[1]),
+                $signed(dut.search.total[2]), $signed(dut.search.total[3]),
+                $signed(dut.search.total[4]), $signed(dut.search.total[5]),
+                $signed(dut.search.total[6]), $signed(dut.search.total[7]));
   end
 
   // --------------------------------------------------------------------------

@@ -361,7 +361,7 @@ def summary(scenario, stream, lane):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(prog=GENERATOR)
-    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--out", default=str(Path(__file__).resolve().parents[2] / "tests" / "cases"))
     parser.add_argument("--check", action="store_true",
                         help="compare with the files in --out instead of writing them")
     args = parser.parse_args(argv)

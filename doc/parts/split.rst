@@ -71,9 +71,9 @@ result in [-32,767, 32,768]. The single value that does not fit, +32,768,
 needs a difference of 32,767 - (-32,768), so it occurs only when an input
 component is -32,768. It is then clamped to +32,767. When every input
 component lies within +-32,767, as it does whenever the magnitude of Z is
-below 32,768, no result is clamped. The FFT output of section 3.3 can reach -32,768, which is why
-the clamp is kept. The model ``split.split`` does the same arithmetic,
-clamp included.
+below 32,768, no result is clamped. The FFT output of section 3.3 can
+reach -32,768, which is why the clamp is kept. The model ``split.split``
+does the same arithmetic, clamp included.
 
 3.4.3 Split Schedule and Latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,9 +220,10 @@ A reset of sample_clk alone (``sample_rst``) has the effect below.
   rises. ``pair_ready`` and ``pilot_ready`` fall on that edge, and every
   pair held is discarded, including one that the lanes are reading.
 * The sample side runs again at the end of the first cycle after
-  ``sample_rst`` ends, provided the tone side has cleared by then. A frame
+  ``sample_rst`` ends, provided the exchange is complete by then. A frame
   whose first word arrives in that first cycle is accepted. The tone side
-  runs again three to four tone cycles after ``sample_rst`` ends.
+  runs again three to four tone cycles after ``sample_rst`` ends, or when
+  the exchange completes if that is later.
 
 A reset of tone_clk alone (``tone_rst``) has the effect below.
 
@@ -231,10 +232,10 @@ A reset of tone_clk alone (``tone_rst``) has the effect below.
   rises. The frame being captured and the pair being split are abandoned.
   ``pair_drops`` and ``overflow`` keep their values.
 * The tone side runs again at the end of the first cycle after
-  ``tone_rst`` ends, provided the sample side has cleared by then. The
-  sample side runs again three to four sample cycles after ``tone_rst``
-  ends. It accepts a frame whose first word arrives in its last cycle in
-  reset or later.
+  ``tone_rst`` ends, provided the exchange is complete by then. The sample
+  side runs again three to four sample cycles after ``tone_rst`` ends, or
+  when the exchange completes if that is later. It accepts a frame whose
+  first word arrives in its last cycle in reset or later.
 
 A transfer offered to a side in HOLD or CLEAR is ignored, and no pair
 from before a reset is presented after it. If the far clock is stopped, a
@@ -304,7 +305,9 @@ Sample reset during a pass            pair withdrawn, frees in the first cycle
 Tone reset during a pass              accesses in the first cycle after
                                       ``tone_rst`` and after the buffer reset
                                       ignored, no stale pair
-Tone reset with sample_clk stopped    tone side stays in reset, no pair shown
+Tone reset with sample_clk stopped    tone side stays in reset, no pair shown,
+                                      also with no pair freed since the last
+                                      reset
 Two short resets back to back         no stale pair, traffic resumes
 40 random short resets of either or   no deadlock, no stale pair, traffic
 both domains                          resumes
@@ -316,3 +319,8 @@ Pilot estimate stalled, 8 frames      as above, held by the pilot side
 Monitors in the testbench also check that a held slot is never written and
 that no more than three pairs are held. The testbench uses the simulator's
 default seed. A sweep of 1,000 further seeds was run once by hand.
+
+The simulation has no delay on the asynchronous reset paths, so the
+eight-cycle wait in HOLD is never needed there, and removing it does not
+fail the testbench. It matters only when a far reset arrives late or a busy
+flag lingers, and it rests on the argument above.

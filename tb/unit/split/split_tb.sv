@@ -164,7 +164,6 @@ module split_tb;
   // Frame bookkeeping
   // ==========================================================================
   longint sample_cycle = 0;
-  longint first_cycle [MAX_FRAMES];
   bit     presented [MAX_FRAMES];
   bit     pilot_presented [MAX_FRAMES];
   bit     killed [MAX_FRAMES];
@@ -225,7 +224,6 @@ module split_tb;
   task automatic begin_frame();
     frame_now = frames_started;
     frames_started++;
-    first_cycle[frame_now] = sample_cycle + 1;
     first_time[frame_now]  = $realtime;
     word = 0;
     start_at = -1;

@@ -20,11 +20,15 @@ OVERRIDE = {
 
 
 def clock_name(edge):
-    """'posedge host_clk' or 'negedge qspi_sclk$TRELLIS_IO_IN' to a clock."""
+    """'posedge $glbnet$host_clk' or 'negedge qspi_sclk$TRELLIS_IO_IN' to a clock."""
+    if (edge or "").strip() == "<async>":
+        return "<async>"
     match = re.match(r"(?:posedge|negedge)\s+(\S+)", edge or "")
     if not match:
         return None
     net = match.group(1)
+    if net.startswith("$glbnet$"):
+        net = net[len("$glbnet$"):]
     for name in PERIOD:
         if net == name or net.startswith(name + "$") or net.endswith("." + name):
             return name
@@ -48,6 +52,11 @@ def main():
             errors += 1
             continue
         if source == destination:
+            continue
+        if "<async>" in (source, destination):
+            # Reset assertion is asynchronous by design and its release is
+            # synchronized in the destination domain, so it is not bounded.
+            print(f"{source:>10s} -> {destination:10s} not bounded (asynchronous reset)")
             continue
         crossings += 1
         delay = sum(step["delay"] for step in path["path"])

@@ -83,11 +83,13 @@ The sync unit follows the offset, but the pilot estimate does not. The
 estimate subtracts the phase that the window field predicts, (2i + 1) w / 64
 turn at pilot i, and adds w x 2^14 to the slope. The window follows the
 symbol, however, so the pilots show no such phase. The fitted residual slope
-therefore runs away by one sample per slip, and the fit is refused once it
-reaches about 16 samples of unwrap range or 32 samples of slope field. With
-the slope fitted from the pilots alone (the estimate given window 0 in every
-tag), both runs keep lock and show no bit error in 8.9 million bits each.
-This is recorded as a known issue of the pilot estimate.
+therefore runs away by one sample per slip. Once it passes the unwrap range
+of 16 samples the fit settles on a slope that is wrong by a multiple of 32
+samples, and past 32 samples the 20-bit slope field saturates and the fit is
+refused. A 24-bit slope field alone does not help (about 40 % of the bits
+wrong). With the slope fitted from the pilots alone (the estimate given
+window 0 in every tag), both runs keep lock and show no bit error in 8.9
+million bits each. This is a known issue of the pilot estimate.
 
 A step of the offset from +50 to -50 ppm within one stream loses lock for
 about 25 symbols, because the loop integrator needs about 430 symbols to

@@ -39,10 +39,11 @@ FAIL frames without a transmitted match
 all checks passed
 ```
 
-| Pilot estimate            | Fit refused, +50 / -50 ppm | Bit errors, +50 / -50 ppm |
-|---------------------------|---------------------------:|--------------------------:|
-| as built, window term     |              4,278 / 4,554 |   3,441,438 / no match    |
-| trial, window 0 in tags   |                      0 / 0 |                     0 / 0 |
+| Pilot estimate                 | Fit refused, +50 / -50 ppm | Bit errors, +50 / -50 ppm |
+|--------------------------------|---------------------------:|--------------------------:|
+| as built, 20-bit slope         |              4,278 / 4,554 |   3,441,438 / no match    |
+| as built, slope field 24 bits  |                  170 / 158 | 3,655,302 / 3,402,619     |
+| trial, window 0 in tags        |                      0 / 0 |                     0 / 0 |
 
 ## 3 Cause
 
@@ -54,8 +55,10 @@ fit was refused now and then, and from symbol 737 (w = 40) the slope field
 sat at its limit of 2^19 - 1 and every fit was refused. Frames stay valid
 while the fit is refused, so the payload of those symbols is decoded with a
 wrong rotation. A 24-bit slope field alone was also tried by setting the
-model's SLOPE_W to 24, and the fit still failed from w = 40 because the
-residual left the unwrap range.
+model's SLOPE_W to 24 for the run. The fit was then refused on only 170 and
+158 symbols, but about 40 % of the payload bits were wrong, because once
+the residual leaves the unwrap range of 16 samples the fit settles on a
+slope that is wrong by a multiple of 32 samples and still passes.
 
 The proposed change is to drop the window term from the prediction and
 from the slope, which the trial stands for. The estimate and the RTL of the

@@ -31,7 +31,9 @@ both conditions hold:
    error against the transmitted PRBS.
 
 The error power of a symbol is the mean of the squared error magnitude over
-the tones that adapt in it (data and training tones). The value before the
+the tones that adapt in it (data and training tones). The figures give it as
+an SNR, the decision power of an equal-power tone, 2 (2 A_p)^2 in the half
+table units of the slicer, over the error power. The value before the
 event is the mean over the last 200 symbols that end 10 symbols before it. Symbols with an ADC
 sample at full scale are left out of the bit count of condition 2, for the
 reason given in section 11.6. The reconvergence time is the number of
@@ -223,7 +225,9 @@ the lane after power-up.
 
 ``python3 -m dmt.cases`` writes three files per case into ``tests/cases/``.
 ``make cases`` generates them again and fails if any committed file differs
-or is not the generator's. Every case starts from power-up, brings the lane
+or is not the generator's, and ``make test-model`` runs it first. A change
+to any unit model that moves a result must therefore come with the output
+of ``make cases-write``. Every case starts from power-up, brings the lane
 up on the training table and then sends QPSK or a gap loading. Table 11.4
 lists the cases.
 

@@ -107,5 +107,11 @@ The tone clock was timed at 133 MHz only, not at its own 100 MHz target,
 because the flow takes one frequency. The unit was not run inside the top
 level, and only seed 1 was placed. The block RAM ordering across the two
 clocks (more than 50 ns from the last write of a slot to its first read)
-follows from the handshake and is not checked by the flow. The EBR count
-is one over the estimate.
+follows from the handshake and is not checked by the flow.
+
+The EBR count is one over the estimate and cannot come down in this
+structure. The two frames need 65,536 bits, which is four EBRs. The lanes
+read six tones of one symbol a cycle while the split writes both symbols of
+two tones, so each lane and symbol needs its own write and read port, which
+is twelve EBRs. The pilot buffer is read alongside the lanes and needs a
+thirteenth read port.

@@ -1,0 +1,38 @@
+# ==========================================================================
+# toptb.mk  Top-level testbench against the lane model
+# ==========================================================================
+
+TOPTB_BUILD := $(BUILD)/toptb
+TOPTB_CASES := normal idle_gap corrupt reset clock_loss sfo_late sfo_early swap not_ready
+TOPTB_SRC   := $(COMMON_RTL) $(filter-out $(COMMON_RTL),$(sort $(wildcard rtl/*/*.sv))) \
+               $(sort $(wildcard tb/prim/*.v)) tb/top/tb_top.sv
+TOPTB_FILES := $(foreach case,$(TOPTB_CASES),tests/cases/lane_$(case).hex tests/cases/lane_$(case).events)
+
+.PHONY: test-top test-top-long sim-top-4state
+
+# --------------------------------------------------------------------------
+# Verilator build, one binary for every case
+# --------------------------------------------------------------------------
+$(TOPTB_BUILD)/obj/tb_top: $(TOPTB_SRC)
+	@mkdir -p $(TOPTB_BUILD)
+	verilator --binary --timing -j 8 -O2 -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ps/1fs --Mdir $(TOPTB_BUILD)/obj --top-module tb_top -o tb_top \
+	  $(TOPTB_SRC) > $(TOPTB_BUILD)/build.log 2>&1 || (tail -30 $(TOPTB_BUILD)/build.log; exit 1)
+
+$(TOPTB_BUILD)/table0.hex: model/dmt/cases.py model/dmt/loading.py
+	@mkdir -p $(TOPTB_BUILD)
+	$(PYTHON) -c "from dmt import cases; print('\n'.join(f'{v:04x}' for v in cases.design_table()))" > $@
+
+# --------------------------------------------------------------------------
+# CI set
+# --------------------------------------------------------------------------
+test-top: $(TOPTB_BUILD)/obj/tb_top $(TOPTB_BUILD)/table0.hex $(TOPTB_FILES)
+	@rm -f $(TOPTB_BUILD)/*.log.txt
+	@for case in $(TOPTB_CASES); do \
+	  timeout 600 $(TOPTB_BUILD)/obj/tb_top +case=$$case +hex=tests/cases/lane_$$case.hex \
+	    +events=tests/cases/lane_$$case.events +table0=$(TOPTB_BUILD)/table0.hex \
+	    +log=$(TOPTB_BUILD)/$$case.log.txt > $(TOPTB_BUILD)/$$case.out 2>&1; \
+	  tail -1 $(TOPTB_BUILD)/$$case.out | sed "s/^/$$case: /"; \
+	done
+	$(PYTHON) model/tools/top_compare.py --cases tests/cases \
+	  $(foreach case,$(TOPTB_CASES),$(case)=$(TOPTB_BUILD)/$(case).log.txt)

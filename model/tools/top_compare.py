@@ -1,0 +1,674 @@
+# ==========================================================================
+# top_compare.py  Top-level testbench log against the lane model
+# ==========================================================================
+
+import argparse
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+from dmt import cases, framer, params
+from dmt.equalizer import power_up_tables
+from dmt.lane import HostEvent, Lane, SampleEvent
+from dmt.fft import fft1024
+from dmt.params import N_SYM, PILOT_TONES, WORD_SAMPLES, Tag
+from dmt.pilot import PilotEstimator
+from dmt.split import split
+
+SYMBOL_PS    = 1_320_000
+LATENCY_PS   = 32 * SYMBOL_PS
+MARK_PS      = 2 * SYMBOL_PS
+TONE_PS      = 40_000 / 3
+# A loss window stays open this long after both live flags are back, to
+# cover the frames of symbols captured before the event.
+AFTERMATH_PS = 12 * SYMBOL_PS
+
+
+# ==========================================================================
+# Log
+# ==========================================================================
+@dataclass
+class Log:
+    case:    str = ""
+    seen:    list = field(default_factory=list)
+    drive:   dict = field(default_factory=dict)
+    end:     int = None
+    stops:   list = field(default_factory=list)
+    starts:  list = field(default_factory=list)
+    srst:    list = field(default_factory=list)
+    trst:    list = field(default_factory=list)
+    lock:    list = field(default_factory=list)
+    clock:   list = field(default_factory=list)
+    passes:  list = field(default_factory=list)
+    estimates: list = field(default_factory=list)
+    pilot_free: list = field(default_factory=list)
+    hreq:    list = field(default_factory=list)
+    hrsp:    list = field(default_factory=list)
+    taps:    list = field(default_factory=list)
+    link:    list = field(default_factory=list)
+    resets:  list = field(default_factory=list)
+    checks:  list = field(default_factory=list)
+    regs:    dict = field(default_factory=dict)
+    high:    dict = field(default_factory=dict)
+    done:    tuple = None
+
+
+def signed_word(value):
+    raw = np.array([(value >> (8 * s)) & 0xFF for s in range(WORD_SAMPLES)], dtype=np.int64)
+    return np.where(raw >= 128, raw - 256, raw)
+
+
+def read_log(path):
+    log = Log()
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        item = line.split()
+        if not item:
+            continue
+        kind, rest = item[0], item[1:]
+        try:
+            if kind == "case":
+                log.case = rest[0]
+            elif kind == "seen":
+                log.seen.append((int(rest[0]), int(rest[1], 16)))
+            elif kind == "drive":
+                log.drive[int(rest[0])] = int(rest[1])
+            elif kind == "end":
+                log.end = int(rest[0])
+            elif kind == "stop":
+                log.stops.append((int(rest[0]), int(rest[1])))
+            elif kind == "start":
+                log.starts.append(int(rest[0]))
+            elif kind in ("srst", "trst", "lock", "clock"):
+                getattr(log, kind).append((int(rest[0]), int(rest[1])))
+            elif kind == "pass":
+                time, tag, table, ready, mu, freeze, est = rest
+                log.passes.append((int(time), Tag.unpack(int(tag, 16)), int(table), int(ready),
+                                   int(mu), int(freeze)))
+                log.estimates.append((int(time), Tag.unpack(int(tag, 16)), Tag.unpack(int(est, 16))))
+            elif kind == "pfree":
+                log.pilot_free.append((int(rest[0]), Tag.unpack(int(rest[1], 16))))
+            elif kind == "idle":
+                log.passes.append((int(rest[0]), None, 0, 0, 0, 0))
+            elif kind == "hreq":
+                log.hreq.append((int(rest[0]), int(rest[1]), int(rest[2], 16), int(rest[3], 16)))
+            elif kind == "hrsp":
+                log.hrsp.append((int(rest[0]), int(rest[1], 16), int(rest[2])))
+            elif kind == "tap":
+                time, write, k, symbol, re, im = rest
+                log.taps.append((int(time), int(write), int(k), int(symbol),
+                                 int(re, 16), int(im, 16)))
+            elif kind == "link":
+                log.link.append((int(rest[0]), int(rest[1], 16), int(rest[2], 16)))
+            elif kind == "reset":
+                log.resets.append((int(rest[0]), rest[1]))
+            elif kind == "check":
+                log.checks.append((int(rest[0]), rest[1], " ".join(rest[2:])))
+            elif kind == "reg":
+                log.regs[rest[0]] = int(rest[1], 16)
+            elif kind == "high":
+                log.high = {rest[i]: int(rest[i + 1]) for i in range(0, len(rest), 2)}
+            elif kind == "done":
+                log.done = tuple(int(v) for v in rest)
+            elif kind in ("table", "mark", "first", "strobe"):
+                pass
+            else:
+                raise ValueError(kind)
+        except (ValueError, IndexError) as error:
+            raise SystemExit(f"{path}:{number}: cannot parse '{line}' ({error})")
+    return log
+
+
+# ==========================================================================
+# Comparison
+# ==========================================================================
+class Result:
+    def __init__(self, case):
+        self.case = case
+        self.failures = []
+        self.notes = []
+        self.figures = {}
+
+    def fail(self, text):
+        self.failures.append(text)
+
+    def note(self, text):
+        self.notes.append(text)
+
+
+def read_hex(path):
+    words = []
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("//"):
+            words.append(int(line, 16))
+    return words
+
+
+def segments_of(log):
+    """Seen words split at every sample-domain reset after the first word."""
+    first = log.seen[0][0] if log.seen else 0
+    rises = [time for time, level in log.srst if level == 1 and time > first]
+    segments = [[]]
+    rise = 0
+    for time, word in log.seen:
+        while rise < len(rises) and rises[rise] < time:
+            segments.append([])
+            rise += 1
+        segments[-1].append((time, word))
+    return segments, rises
+
+
+def locate_segments(segments, file_words, result):
+    """File index of every seen word, checking that capture passed the pins through."""
+    index_of = []
+    position = 0
+    for number, segment in enumerate(segments):
+        indices = [None] * len(segment)
+        start = next((i for i, (_, w) in enumerate(segment) if w != 0), None)
+        if start is None:
+            index_of.append(indices)
+            continue
+        value = segment[start][1]
+        found = None
+        for candidate in range(position, len(file_words)):
+            if file_words[candidate] == value:
+                found = candidate
+                break
+        if found is None:
+            result.fail(f"segment {number}: first word {value:016x} is not in the case file")
+            index_of.append(indices)
+            continue
+        bad = 0
+        for i in range(start, len(segment)):
+            expected = found + i - start
+            word = segment[i][1]
+            if expected < len(file_words):
+                indices[i] = expected
+                if file_words[expected] != word:
+                    bad += 1
+            elif word != 0:
+                bad += 1
+        if bad:
+            result.fail(f"segment {number}: {bad} captured words differ from the pins")
+        position = found + len(segment) - start
+        index_of.append(indices)
+    return index_of
+
+
+class TopLane(Lane):
+    """Lane that skips the pairs that the RTL never processed and applies tone resets.
+
+    With follow set, the pilot estimates run on the pairs that the RTL pilot
+    side freed and pass through a FIFO to the data passes, as the RTL pairs
+    them. This is a diagnosis of the RTL, never the reference.
+    """
+
+    def __init__(self, processed, tone_resets, estimated=None):
+        super().__init__()
+        self.processed = processed
+        self.tone_resets = sorted(tone_resets)
+        self.estimated = estimated
+        self.fifo = []
+        self.skipped = []
+
+    def _pair(self, tag_a, tag_b, a, b):
+        key = (self.segment, tag_a.number)
+        while self.tone_resets and self.tone_resets[0] <= key:
+            self.tone_resets.pop(0)
+            self.engine.reset()
+            self.pilot = PilotEstimator()
+            self.fifo = []
+        if self.estimated is None:
+            if key not in self.processed:
+                self._skip(key, tag_a, tag_b, a, b)
+                return
+            super()._pair(tag_a, tag_b, a, b)
+            return
+
+        if key not in self.processed and key not in self.estimated:
+            self._skip(key, tag_a, tag_b, a, b)
+            return
+        z_re, z_im = fft1024(np.asarray(a, dtype=np.int64), np.asarray(b, dtype=np.int64))
+        xa_re, xa_im, xb_re, xb_im = split(z_re, z_im)
+        if self.pair_hook is not None:
+            self.pair_hook(self, tag_a, tag_b, a, b)
+        if key in self.estimated:
+            self.fifo.append(self.pilot.estimate(tag_a, xa_re[PILOT_TONES], xa_im[PILOT_TONES]))
+            self.fifo.append(self.pilot.estimate(tag_b, xb_re[PILOT_TONES], xb_im[PILOT_TONES]))
+        if key in self.processed and len(self.fifo) >= 2:
+            self._symbol(tag_a, self.fifo.pop(0), xa_re, xa_im)
+            self._symbol(tag_b, self.fifo.pop(0), xb_re, xb_im)
+        elif key in self.processed:
+            self.skipped.append(key)
+
+    def _skip(self, key, tag_a, tag_b, a, b):
+        self.skipped.append(key)
+        if self.pair_hook is not None:
+            self.pair_hook(self, tag_a, tag_b, a, b)
+
+
+class Locator:
+    """Pair hook that records the seen-word index of each window start."""
+
+    def __init__(self, samples):
+        self.samples = np.asarray(samples, dtype=np.int64)
+        self.start = {}
+        self.last = None
+
+    def _matches(self, start, window):
+        return (0 <= start <= len(self.samples) - len(window)
+                and np.array_equal(self.samples[start:start + len(window)], window))
+
+    def locate(self, window, low):
+        if self.last is not None:
+            for step in (N_SYM, N_SYM + 1, N_SYM - 1):
+                if self._matches(self.last + step, window):
+                    self.last += step
+                    return self.last
+        view = np.lib.stride_tricks.sliding_window_view(self.samples[low:], 32)
+        for start in np.flatnonzero(np.all(view == window[:32], axis=1)):
+            if self._matches(low + int(start), window):
+                self.last = low + int(start)
+                return self.last
+        self.last = None
+        return None
+
+    def __call__(self, lane, tag_a, tag_b, a, b):
+        low = max(0, (self.last or 0) - 4 * N_SYM)
+        position = self.locate(np.asarray(a, dtype=np.int64), low)
+        self.start[(lane.segment, tag_a.number)] = position
+        if position is not None:
+            self.locate(np.asarray(b, dtype=np.int64), position)
+
+
+def pass_segments(log, rises):
+    """Segment of every data pass: sample resets before it, by start time."""
+    result = []
+    for time, tag, table, ready, mu, freeze in log.passes:
+        if tag is None:
+            continue
+        segment = sum(1 for rise in rises if rise < time)
+        result.append((time, segment, tag, table, ready, mu, freeze))
+    return result
+
+
+def host_events(log, passes, result):
+    events = []
+    previous = None
+    for time, segment, tag, table, ready, mu, freeze in passes:
+        key = (segment, tag.number)
+        if previous is None:
+            events += [HostEvent(0, 0, "mu_shift", (mu,)), HostEvent(0, 0, "freeze", (freeze,)),
+                       HostEvent(0, 0, "table_ready", (0, ready & 1)),
+                       HostEvent(0, 0, "table_ready", (1, (ready >> 1) & 1))]
+        else:
+            if mu != previous[0]:
+                events.append(HostEvent(*key, "mu_shift", (mu,)))
+            if freeze != previous[1]:
+                events.append(HostEvent(*key, "freeze", (freeze,)))
+            for t in range(2):
+                if (ready >> t) & 1 != (previous[2] >> t) & 1:
+                    events.append(HostEvent(*key, "table_ready", (t, (ready >> t) & 1)))
+        previous = (mu, freeze, ready)
+
+    # Requests and their completions pair up in order.
+    if len(log.hrsp) != len(log.hreq):
+        result.fail(f"{len(log.hreq)} tone requests taken but {len(log.hrsp)} completed")
+    tables = power_up_tables()
+    overlap = []
+    for (time, write, address, data), (done, rdata, symbol) in zip(log.hreq, log.hrsp):
+        if address < 0x400 and write:
+            tables[address >> 9, address & 0x1FF] = data & 0xFFFF
+            after = next((p for p in passes if p[0] > done), None)
+            if after is not None:
+                events.append(HostEvent(after[1], after[2].number, "table_write",
+                                        (address >> 9, [int(v) for v in tables[address >> 9]])))
+            overlap.append((time, done, address >> 9))
+        elif 0x400 <= address < 0x600:
+            segment = next((p[1] for p in reversed(passes) if p[0] <= done), 0)
+            kind = "tap_write" if write else "tap_read"
+            args = (address - 0x400, wrap24(data & 0xFFFFFF), wrap24(data >> 24)) if write \
+                else (address - 0x400,)
+            events.append(HostEvent(segment, symbol, kind, args))
+    return events, overlap
+
+
+def wrap24(value):
+    return value - (1 << 24) if value & (1 << 23) else value
+
+
+def loss_windows(log, file_words, scenario, index_time):
+    """Intervals in which the testbench had caused a loss of signal or clock."""
+    starts = []
+    for time, _ in log.stops:
+        starts.append((time, "clock stop"))
+    for time, kind in log.resets:
+        starts.append((time, f"{kind} reset"))
+    if log.end is not None:
+        starts.append((log.end, "end of the case"))
+    for pause, count in scenario.tx_pauses:
+        word = (pause * N_SYM + int(scenario.delay)) // WORD_SAMPLES
+        if word in index_time:
+            starts.append((index_time[word], "signal loss"))
+    if scenario.corrupt:
+        clean = cases.build(cases.Scenario(**{**scenario.__dict__, "corrupt": 0}))
+        clean_words = [params_pack(w) for w in clean.words]
+        for word, (a, b) in enumerate(zip(file_words, clean_words)):
+            if a != b and word in index_time:
+                starts.append((index_time[word], "corrupt samples"))
+
+    # A window closes when both live flags have been high for a while.
+    changes = sorted([(t, "lock", v) for t, v in log.lock] + [(t, "clock", v) for t, v in log.clock])
+    windows = []
+    for start, what in sorted(starts):
+        level = {"lock": 1, "clock": 1}
+        end = None
+        low_seen = False
+        for time, flag, value in changes:
+            if time < start:
+                level[flag] = value
+                continue
+            level[flag] = value
+            if not value:
+                low_seen = True
+            elif low_seen and all(level.values()):
+                end = time
+                break
+        if not low_seen:
+            end = start + 2 * SYMBOL_PS
+        windows.append((start, (end if end is not None else 1 << 62) + AFTERMATH_PS, what))
+    return windows
+
+
+def params_pack(word):
+    value = 0
+    for s, sample in enumerate(word):
+        value |= (int(sample) & 0xFF) << (8 * s)
+    return value
+
+
+def link_frames(log, result):
+    codes = [code for _, code, _ in log.link]
+    words = [word for _, _, word in log.link]
+    try:
+        frames = framer.parse_link(codes, words)
+    except ValueError as error:
+        result.fail(f"link stream broken: {error}")
+        return []
+    for frame in frames:
+        items = len(frame["items"])
+        frame["end"] = log.link[frame["start"] + items - 1][0]
+        frame["status_time"] = log.link[frame["start"] + items - 2][0] if items >= 2 else None
+    return frames
+
+
+def near_window(time, windows):
+    """A pair captured up to 12 symbols ahead of a loss can still be in flight."""
+    return any(start - 12 * SYMBOL_PS <= time <= end for start, end, _ in windows)
+
+
+def in_window(time, windows):
+    return any(start <= time <= end for start, end, _ in windows)
+
+
+def compare(case, log_path, case_dir, result, follow=False):
+    log = read_log(log_path)
+    if log.done is None:
+        result.fail("testbench log has no closing line")
+    elif log.done[2] != 0:
+        result.fail(f"testbench reported {log.done[2]} failed checks")
+    for time, state, name in log.checks:
+        if state != "pass":
+            result.fail(f"testbench check at {time} ns: {name}")
+
+    scenarios = {s.name: s for s in cases.short_cases()}
+    scenario = scenarios[case]
+    file_words = read_hex(Path(case_dir) / f"lane_{case}.hex")
+
+    # words the sync saw, as the model's input
+    segments, rises = segments_of(log)
+    index_of = locate_segments(segments, file_words, result)
+    words, seen_index, sample_events = [], [], []
+    for number, segment in enumerate(segments):
+        if number > 0:
+            sample_events.append(SampleEvent(len(words), len(words), "reset"))
+        words += [signed_word(w) for _, w in segment]
+        seen_index += index_of[number]
+    if not words:
+        result.fail("no word reached the sync unit")
+        return
+    index_time = {i: t for i, t in log.drive.items()}
+
+    # host events from the passes and requests
+    passes = pass_segments(log, rises)
+    events, overlap = host_events(log, passes, result)
+    processed = {(segment, tag.number) for _, segment, tag, *_ in passes if not tag.second}
+
+    # tone resets, applied before the first pair processed after them
+    tone_resets = []
+    falls = [t for t, level in log.trst if level == 0][1:]
+    rises_tone = [t for t, level in log.trst if level == 1][1:]
+    for rise, fall in zip(rises_tone, falls):
+        before = [p for p in passes if p[0] < rise]
+        after = next((p for p in passes if p[0] > fall), None)
+        if before and before[-1][0] + (params.COLUMNS + 20) * TONE_PS > rise:
+            result.note(f"tone reset at {rise // 1000} ns cut pass {before[-1][2].number}")
+        if after is not None:
+            tone_resets.append((after[1], after[2].number))
+
+    estimated = None
+    if follow:
+        estimated = {(sum(1 for rise in rises if rise < time), tag.number)
+                     for time, tag in log.pilot_free}
+        result.note("pilot estimates paired with the passes as the RTL paired them")
+    lane = TopLane(processed, tone_resets, estimated)
+    locator = Locator(np.concatenate(words))
+    lane.pair_hook = locator
+    lane.run(np.array(words), sample_events, events)
+
+    stale = [(tag.number, est.number) for _, tag, est in log.estimates if tag.number != est.number]
+    if stale and not follow:
+        result.fail(f"{len(stale)} passes used the estimate of another symbol, first "
+                    f"symbol {stale[0][0]} with the estimate of {stale[0][1]}")
+
+    windows = loss_windows(log, file_words, scenario, index_time)
+    frames = link_frames(log, result)
+    data = [f for f in frames if f.get("type") == framer.TYPE_DATA]
+    empty = [f for f in frames if f.get("type") == framer.TYPE_EMPTY]
+    for frame in frames:
+        for error in frame["errors"]:
+            result.fail(f"frame at link word {frame['start']}: {error}")
+
+    # RTL frames take the segment of their pass
+    pass_keys = [(segment, tag.number) for _, segment, tag, *_ in passes]
+    cursor = 0
+    for frame in data:
+        while cursor < len(pass_keys) and pass_keys[cursor][1] != frame["number"]:
+            cursor += 1
+        frame["key"] = pass_keys[cursor] if cursor < len(pass_keys) else (None, frame["number"])
+        cursor += 1
+
+    model = {(f.segment, f.number): f for f in lane.frames}
+    rtl = {}
+    for frame in data:
+        if frame["key"] in rtl:
+            result.fail(f"frame {frame['key']} sent twice")
+        rtl[frame["key"]] = frame
+
+    overlap_passes = set()
+    for time, segment, tag, *_ in passes:
+        for start, done, table in overlap:
+            if time - 2 * SYMBOL_PS < done and start < time + SYMBOL_PS:
+                overlap_passes.add((segment, tag.number, table))
+
+    tone_cut = [(rise - 3 * SYMBOL_PS, fall) for rise, fall in zip(rises_tone, falls)]
+    pass_time = {(segment, tag.number): time for time, segment, tag, *_ in passes}
+    compared = matched = 0
+    for key, expected in model.items():
+        frame = rtl.get(key)
+        if frame is None:
+            time = pass_time.get(key)
+            if time is not None and any(low <= time <= high for low, high in tone_cut):
+                result.note(f"data frame {key} lost in the tone reset")
+            else:
+                result.fail(f"missing data frame {key}")
+            continue
+        compared += 1
+        problems = frame_problems(expected, frame, windows, overlap_passes)
+        if problems:
+            for text in problems:
+                result.fail(f"frame {key}: {text}")
+        else:
+            matched += 1
+    for key in rtl:
+        if key not in model:
+            result.fail(f"extra data frame {key}")
+    order = [frame["key"] for frame in data if frame["key"] in model]
+    if order != sorted(order):
+        result.fail("data frames out of order")
+
+    # skipped pairs must sit next to a reset or a loss that the testbench caused
+    for key in lane.skipped:
+        start = locator.start.get(key)
+        time = index_time.get(seen_index[start // WORD_SAMPLES]) if start is not None and \
+            seen_index[start // WORD_SAMPLES] is not None else None
+        if time is None or not near_window(time, windows):
+            result.fail(f"pair {key} never processed by the RTL outside a loss")
+        else:
+            result.note(f"pair {key} dropped by the RTL during a loss")
+
+    # host tap accesses against the model's served requests
+    served = [r for r in lane.served]
+    if len(served) != len(log.taps):
+        result.fail(f"{len(log.taps)} tap accesses read back, model served {len(served)}")
+    for request, (time, write, k, symbol, re, im) in zip(served, log.taps):
+        if request.k != k or request.symbol != symbol:
+            result.fail(f"tap access {k} served at {symbol}, model {request.k} at {request.symbol}")
+        elif not write and (request.value[0] & 0xFFFFFF, request.value[1] & 0xFFFFFF) != (re, im):
+            result.fail(f"tap read {k}: {re:06x} {im:06x}, model {request.value[0] & 0xFFFFFF:06x} "
+                        f"{request.value[1] & 0xFFFFFF:06x}")
+
+    # latency, first sample of a pair at the pins to the end of its second frame
+    latencies = []
+    for (segment, number), start in locator.start.items():
+        frame = rtl.get((segment, number + 1))
+        if start is None or frame is None:
+            continue
+        index = seen_index[start // WORD_SAMPLES]
+        if index is None or index not in index_time:
+            continue
+        pin = index_time[index] + (start % WORD_SAMPLES) // 2 * 2500
+        latencies.append(frame["end"] - pin)
+    if latencies:
+        worst = max(latencies)
+        result.figures["latency_us"] = worst / 1e6
+        result.figures["latency_symbols"] = worst / SYMBOL_PS
+        if worst >= LATENCY_PS:
+            result.fail(f"latency {worst / 1e6:.2f} us, limit {LATENCY_PS / 1e6:.2f} us")
+    else:
+        result.fail("no pair to measure the latency on")
+
+    # first invalid mark after a clock stop or a signal loss
+    marks = []
+    for start, _, what in windows:
+        if what not in ("clock stop", "signal loss"):
+            continue
+        mark = next((f["status_time"] for f in frames
+                     if f.get("status_time") and f["status_time"] > start and not f.get("valid")), None)
+        if mark is None or mark - start > MARK_PS:
+            result.fail(f"{what} at {start // 1000} ns: invalid mark "
+                        f"{'missing' if mark is None else f'after {(mark - start) / 1e6:.2f} us'}")
+        else:
+            marks.append(mark - start)
+    if marks:
+        result.figures["mark_us"] = max(marks) / 1e6
+
+    result.figures.update(frames=len(data), compared=compared, matched=matched,
+                          empty=len(empty), valid=sum(f["valid"] for f in data),
+                          model_valid=sum(f.valid for f in lane.frames),
+                          payload_frames=sum(1 for f in data if f["valid"] and f["count"]),
+                          segments=len(segments), tone_resets=len(tone_resets),
+                          passes=len(passes), **{f"high_{k}": v for k, v in log.high.items()})
+    if compared == 0:
+        result.fail("no data frame compared")
+
+
+def frame_problems(expected, frame, windows, overlap_passes):
+    problems = []
+    live = in_window(frame["status_time"], windows)
+    flags = frame["flags"]
+    model_flags = expected.flags
+    header = expected.link[0][1]
+    if frame["table"] != expected.table:
+        problems.append(f"table {frame['table']}, model {expected.table}")
+    table_overlap = (frame["key"][0], frame["number"], expected.table) in overlap_passes
+    if frame["count"] != header & 0xFFFF and not table_overlap:
+        problems.append(f"count {frame['count']}, model {header & 0xFFFF}")
+    if frame["epoch"] != expected.epoch:
+        problems.append(f"epoch {frame['epoch']}, model {expected.epoch}")
+    fixed = framer.FLAG_TAG_LOCK | framer.FLAG_TABLE_READY
+    if flags & fixed != model_flags & fixed:
+        problems.append(f"flags {flags:02x}, model {model_flags:02x}")
+    if frame["valid"] and not expected.valid:
+        problems.append("valid where the model says invalid")
+    if not live:
+        if flags != model_flags:
+            problems.append(f"flags {flags:02x}, model {model_flags:02x}, no loss live")
+    payload = frame["payload"]
+    if not table_overlap and payload != expected.payload[:len(payload)]:
+        wrong = sum(a != b for a, b in zip(payload, expected.payload))
+        problems.append(f"{wrong} of {len(payload)} payload words differ")
+    return problems
+
+
+# ==========================================================================
+# Command line
+# ==========================================================================
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="top_compare.py")
+    parser.add_argument("logs", nargs="+", help="CASE=LOG pairs")
+    parser.add_argument("--cases", default="tests/cases")
+    parser.add_argument("--summary", help="file to append the figures to")
+    parser.add_argument("--follow-estimates", action="store_true",
+                        help="diagnosis only: pair estimates with passes as the RTL did")
+    args = parser.parse_args(argv)
+
+    passed = failed = 0
+    lines = []
+    for item in args.logs:
+        case, _, path = item.partition("=")
+        result = Result(case)
+        try:
+            if not Path(path).exists():
+                result.fail(f"no log {path}")
+            else:
+                compare(case, path, args.cases, result, args.follow_estimates)
+        except Exception as error:
+            result.fail(f"comparison crashed: {type(error).__name__}: {error}")
+        for text in result.failures[:20]:
+            print(f"FAIL {case}: {text}")
+        if len(result.failures) > 20:
+            print(f"FAIL {case}: {len(result.failures) - 20} more failures")
+        for text in result.notes:
+            print(f"note {case}: {text}")
+        figures = " ".join(f"{k} {v:.2f}" if isinstance(v, float) else f"{k} {v}"
+                           for k, v in result.figures.items())
+        verdict = "pass" if not result.failures else "FAIL"
+        line = f"{case:11s} {verdict}  {figures}"
+        print(line)
+        lines.append(line)
+        if result.failures:
+            failed += 1
+        else:
+            passed += 1
+    if args.summary:
+        with open(args.summary, "a") as summary:
+            summary.write("\n".join(lines) + "\n")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

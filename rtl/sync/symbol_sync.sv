@@ -289,7 +289,9 @@ module symbol_sync
   } capture_t;
 
   capture_t   queue [2];
+  capture_t   head;
   logic [1:0] queued;
+  logic       read_slot, write_slot;
   logic       push, flush, pop;
   capture_t   pushed;
 
@@ -506,42 +508,42 @@ module symbol_sync
   logic [7:0] cap_count;
   logic       starting;
 
-  assign starting = en && !capturing && queued != 0 && index == queue[0].start;
+  logic       due;
+
+  // The start word is matched one word ahead, and the queue moves pointers
+  // rather than entries, to keep the start off the critical path.
+  assign head     = queue[read_slot];
+  assign starting = en && due && !capturing;
   assign pop      = starting;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queued    <= '0;
-      capturing <= 1'b0;
+      queued     <= '0;
+      read_slot  <= 1'b0;
+      write_slot <= 1'b0;
+      due        <= 1'b0;
+      capturing  <= 1'b0;
     end else begin
       if (flush) begin
-        queued <= '0;
+        queued     <= '0;
+        read_slot  <= 1'b0;
+        write_slot <= 1'b0;
+        due        <= 1'b0;
       end else begin
-        case ({push, pop})
-          2'b10: begin
-            queue[queued[0]] <= pushed;
-            queued           <= queued + 2'd1;
-          end
-          2'b01: begin
-            queue[0] <= queue[1];
-            queued   <= queued - 2'd1;
-          end
-          2'b11: begin
-            if (queued == 2'd1) queue[0] <= pushed;
-            else begin
-              queue[0] <= queue[1];
-              queue[1] <= pushed;
-            end
-          end
-          default: ;
-        endcase
+        if (push) begin
+          queue[write_slot] <= pushed;
+          write_slot        <= !write_slot;
+        end
+        if (pop) read_slot <= !read_slot;
+        queued <= queued + {1'b0, push} - {1'b0, pop};
+        if (en) due <= queued != 2'd0 && !pop && head.start == index + 16'd1;
       end
 
       if (starting) begin
         capturing  <= 1'b1;
-        cap_lane   <= queue[0].lane;
-        cap_bank   <= queue[0].bank;
-        cap_second <= queue[0].second;
+        cap_lane   <= head.lane;
+        cap_bank   <= head.bank;
+        cap_second <= head.second;
         cap_count  <= 8'd1;
       end else if (en && capturing) begin
         cap_count <= cap_count + 8'd1;
@@ -554,7 +556,7 @@ module symbol_sync
   logic [9:0]      align_tag;
   logic [9:0]      align_in;
 
-  assign align_in = starting  ? {1'b1, queue[0].second, queue[0].bank, 7'd0}
+  assign align_in = starting  ? {1'b1, head.second, head.bank, 7'd0}
                   : capturing ? {1'b1, cap_second, cap_bank, cap_count[6:0]}
                   : 10'd0;
 
@@ -565,7 +567,7 @@ module symbol_sync
     .en       (en),
     .current  (word_q),
     .previous (previous),
-    .lane     (starting ? queue[0].lane : cap_lane),
+    .lane     (starting ? head.lane : cap_lane),
     .tag_in   (align_in),
     .aligned  (aligned),
     .tag_out  (align_tag)

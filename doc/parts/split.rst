@@ -20,7 +20,9 @@ data into the tone domain.
 The frame buffer is four block RAMs of 512 words of 32 bits ({im, re}).
 Bank q holds element q of the FFT output, Z(k1 + 256 q), at address
 {half, k1}, and the two halves take alternate frames. The FFT order of k1
-does not matter, since ``bin_k1`` is the write address.
+does not matter, since ``bin_k1`` is the write address. A frame whose 256
+valid cycles are broken by a gap is discarded without being counted, and
+the next ``bin_first`` starts a frame in the same half.
 
 The tone buffer is twelve block RAMs, one for each lane and symbol, at
 address {slot, c}. The RAM of lane i and symbol a holds X_a(6c + i) in
@@ -314,6 +316,7 @@ both domains                          resumes
 Lanes stalled, 8 frames               3 held intact, 5 dropped and flagged,
                                       no held slot written
 Pilot estimate stalled, 8 frames      as above, held by the pilot side
+Frame broken off after 100 words      frame dropped, the next frames read
 ====================================  ============================================
 
 Monitors in the testbench also check that a held slot is never written and

@@ -194,6 +194,8 @@ module split_tb;
   longint last_end = 0;
   int     sample_reset_cycles = 0;
   bit     sample_releasing = 0;
+  int     cut_at = -1;
+  int     cut_frame = -1;
   bit     start_on_release = 0;
   bit     start_on_buffer_release = 0;
   int     released_frame = -1;
@@ -270,6 +272,15 @@ module split_tb;
       if (start_at <= sample_cycle) start_at = sample_cycle + 1;
     end
     if (word < 0 && start_at >= 0 && sample_cycle + 1 >= start_at) begin_frame();
+
+    // a frame cut short by a gap, which the unit must drop
+    if (word >= 0 && word == cut_at) begin
+      cut_at = -1;
+      cut_frame = frame_now;
+      killed[frame_now] = 1;
+      word = -1;
+      last_end = sample_cycle + 1;
+    end
 
     if (word >= 0) begin
       drive_word();
@@ -820,6 +831,14 @@ module split_tb;
     // recovery after overflow
     queue_frames(6, 8);
     drain("recovery");
+
+    // a frame broken off after 100 words is dropped, the next is not
+    cut_at = 100;
+    queue_frames(3, 8);
+    drain("broken frame");
+    check(cut_frame >= 0 && !presented[cut_frame] && !pilot_presented[cut_frame]
+          && presented[cut_frame + 1] && presented[cut_frame + 2],
+          "a frame with a gap is dropped and the frames after it are read");
 
     // accounting
     begin

@@ -20,17 +20,14 @@ module fft_cmult #(
 
   logic signed [IN_W-1:0]   data_re [3];
   logic signed [IN_W-1:0]   data_im [3];
-  logic signed [IN_W-1:0]   operand_re, operand_im;
   logic signed [17:0]       shared_re, shared_im;
-  logic signed [17:0]       coef_re, coef_im;
+  logic signed [IN_W-1:0]   x_rr, x_ii, x_ri, x_ir;
+  logic signed [17:0]       w_rr, w_ii, w_ri, w_ir;
   logic signed [PROD_W-1:0] mult_rr, mult_ii, mult_ri, mult_ir;
   logic signed [PROD_W-1:0] prod_rr, prod_ii, prod_ri, prod_ir;
   logic signed [PROD_W:0]   sum_re, sum_im;
 
-  // The twiddle arrives two cycles after the data from the ROM registers.
-  // Operands and products get a register of their own on each side of the
-  // multiplier, so the routing into and out of the multiplier block is not
-  // in series with its delay.
+  // data delay to meet the twiddle from the ROM registers
   always_ff @(posedge clk) begin
     data_re[0] <= in_re;
     data_im[0] <= in_im;
@@ -38,27 +35,33 @@ module fft_cmult #(
       data_re[i] <= data_re[i-1];
       data_im[i] <= data_im[i-1];
     end
-    operand_re <= data_re[2];
-    operand_im <= data_im[2];
   end
 
-  // The four pipelines share each stage twiddle, and synthesis would merge
-  // their equal coefficient registers into one that drives eight multipliers
-  // across the device. The keep attribute holds one copy in each pipeline.
+  // Every multiplier gets operand registers of its own, and synthesis must
+  // not merge the equal copies (the four pipelines share each stage
+  // twiddle). A shared register drives several multipliers across the
+  // device, and its route sets the critical path.
   (* keep *)
   always_ff @(posedge clk) begin
     shared_re <= tw_re;
     shared_im <= tw_im;
-    coef_re   <= shared_re;
-    coef_im   <= shared_im;
+    x_rr      <= data_re[2];
+    x_ii      <= data_im[2];
+    x_ri      <= data_re[2];
+    x_ir      <= data_im[2];
+    w_rr      <= shared_re;
+    w_ii      <= shared_im;
+    w_ri      <= shared_im;
+    w_ir      <= shared_re;
   end
 
-  // products
+  // Products are registered twice so that the route out of the multiplier
+  // block is not in series with the adders.
   always_ff @(posedge clk) begin
-    mult_rr <= operand_re * coef_re;
-    mult_ii <= operand_im * coef_im;
-    mult_ri <= operand_re * coef_im;
-    mult_ir <= operand_im * coef_re;
+    mult_rr <= x_rr * w_rr;
+    mult_ii <= x_ii * w_ii;
+    mult_ri <= x_ri * w_ri;
+    mult_ir <= x_ir * w_ir;
     prod_rr <= mult_rr;
     prod_ii <= mult_ii;
     prod_ri <= mult_ri;

@@ -298,7 +298,8 @@ near bit 260,000. Symbols there peak near ten times the RMS, and one clipped
 ADC sample costs about 15 dB of SNR on every tone of its symbol. The runs
 therefore count bit errors on symbols whose window stayed inside the ADC
 range and list the clipped symbols apart. Every run had 24 to 40 clipped
-symbols with up to 126 bit errors among them.
+symbols, and in every run all their errors (1 to 126 bits) fell on a single
+symbol, the one whose payload starts near bit 262,000.
 
 The snapshot unit is not built. The replay takes the raw samples from the
 window of the first symbol of a pair, 32,768 samples, and the tone-domain

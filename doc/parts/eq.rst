@@ -89,8 +89,8 @@ the angle to 2^-18 turn adds 1.2 x 10^-5 rad, so the rotation error is at
 most 5.0 x 10^-4 of |X| (-66 dB). With the model, 10,000 random inputs of
 up to 1,000 LSB per component gave an RMS error of 0.81 LSB (-64 dB of the
 signal). Both lie more than 25 dB below the quantization noise of the 8-bit
-ADC, which limits a tone to about 38 dB (section 3.3.4 gives 205 LSB of
-signal against 2.31 LSB of noise at the FFT output). Each stage more would
+ADC, which section 3.3.4 puts about 39 dB below a tone at the nominal level
+(205 against 2.31 LSB RMS). Each stage more would
 cost about 120 LUTs per lane for a gain that the ADC hides. The CORDIC
 takes 15 cycles: one to register the input and the negated angle, one for
 the quadrant, one per stage and one for the output.
@@ -120,8 +120,8 @@ applied to Y, e and the new tap, because a wrapped value would turn a large
 error into an update of the wrong sign.
 
 The tap scale follows from the nominal level. A DMT input of 25.6 LSB RMS
-gives tones of about 205 LSB at the split output (section 3.3.4), against
-a transmitted value of about 1,448 table units RMS. The gain H from table
+gives tones of about 205 LSB RMS in magnitude at the split output (section
+3.3.4), against a transmitted value of about 1,448 table units RMS. The gain H from table
 units to split LSB is then about 0.14, and the converged tap
 W = 2 / (K H) is about 8.6. Q8.16 holds taps up to 128, so a tone may lie
 23 dB below the nominal level before its tap saturates. At W = 8.6 the
@@ -280,15 +280,18 @@ arrives during such a pass waits for its end, at most 86 cycles.
 
 The reset clears the controller, the request register, the counters and
 the valid flags of the pipeline. The taps and tables keep their contents.
-A pass in progress is abandoned: columns already written back keep their
-new taps, and the others keep their old ones. A request in progress is
-dropped without a response. hreq_ready, est_ready, rd_en and pair_free
+A pass in progress is abandoned. Column c of a pass that started in cycle
+d is written back in cycle d + 31 + c, so the columns whose write-back
+cycle has come by the first cycle of the reset keep their new taps, and the
+others keep their old ones. A request in progress is dropped without a
+response, unless its response is already on its way. hreq_ready, est_ready, rd_en and pair_free
 are low from the first clock edge of the reset, and a request presented in
 the first cycle after the reset is taken.
 
 At power-up every tap is 0, every entry of table 0 is b = 0, a = 1,024
-(training on every tone) and every entry of table 1 is 0. The register that
-marks the tables ready powers up with table 0 ready.
+(training on every tone) and every entry of table 1 is 0. The host
+register that marks the tables ready lies outside the unit and powers up
+with table 0 ready.
 
 3.6.11 Model
 ~~~~~~~~~~~~~
@@ -300,8 +303,10 @@ vectorized across the tones. Table 3.6.5 lists its calls.
 Call                                      Effect
 ========================================  ===================================
 process_symbol(tag, est, x_re, x_im,      one data pass, returns
-tables, table_ready, mu_shift, freeze)    ``SymbolDecisions``
-idle_pass()                               a pass with every tap held
+tables, table_ready, mu_shift, freeze,    ``SymbolDecisions``
+written)
+idle_pass(written)                        a pass with every tap held
+reset()                                   drops queued tap requests
 host_tap_write(k, re, im)                 queues a tap write
 host_tap_read(k)                          queues a tap read, its value and
                                           symbol are filled when served
@@ -312,22 +317,55 @@ Each pass, data or idle, serves the oldest queued tap request, as the RTL
 serves the one request it holds. A caller that follows the RTL queues a
 request just before the pass that starts first after the request is taken.
 With tables = None the engine uses its own table memory, which powers up
-as the RTL does. ``SymbolDecisions`` holds the tag, the table, its ready
-flag, and per tone the bits b, the level indices, the error, dec_valid and
-the adapt flag. The estimate record ``PhaseEst`` is that of
-``dmt.pilot``.
+as the RTL does. The argument written (86 unless given) is the number of
+columns that a pass writes back before a reset cuts it.
+``SymbolDecisions`` holds the tag, the table, its ready flag, and per tone
+the bits b, the level indices, the error, dec_valid and the adapt flag. The
+estimate record ``PhaseEst`` is that of ``dmt.pilot``.
+
+3.6.12 Resources and Timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit is placed and routed out of context at 100 MHz, the tone clock
+with a third in hand, on both speed grades. Table 3.6.6 gives the result of
+``make ooc-eq`` against the customer's estimate for the six equalizer
+lanes. LUT counts are LUT4 sites, with a carry cell counted as two.
+
+============================  ==========  ========  ===  ====
+Part                          LUT4        FF        EBR  MULT
+============================  ==========  ========  ===  ====
+Estimate, six lanes           10,200                18   36
+Six CORDICs                   8,562       4,746     0    0
+Six lanes without CORDIC      9,852       16,770    18   48
+Whole unit, nextpnr           20,829      19,466    18   48
+============================  ==========  ========  ===  ====
+
+The CORDIC and lane rows come from synthesizing each module alone, and the
+whole unit shares logic between lanes that the rows count six times. The
+rotation is counted in the customer's estimate of the pilot unit, which
+covers the pilot estimate and the rotation together in 7,500 LUTs. Each
+lane uses eight multipliers, four for W X' and four for e conj(X'), against
+six in the estimate. A three-multiplier form needs 19-bit factors, which
+the 18 x 18 multipliers do not take. Each lane has three EBRs: two for the
+48-bit taps and one for both loading tables.
+
+The achieved clock is 152.2 MHz on grade 8 and 136.9 MHz on grade 7, for a
+target of 100 MHz. The worst grade 7 path is the rounding and saturation
+of Y.
 
 3.6.13 Verification
 ~~~~~~~~~~~~~~~~~~~~
 
-Table 3.6.6 lists the checks and their results.
+Table 3.6.7 lists the checks and their results.
 
 =================  ==========================================================
 Check              Result
 =================  ==========================================================
-make test-eq       RESULT_TEST
+make test-eq       237 data passes and 64 idle passes equal to the model in
+                   every decision, error, host response, final tap, table
+                   and counter, loop depth 15. 2,563 checks pass
 make lint-eq       Verilator lint with -Wall and yosys elaboration clean
-make ooc-eq        RESULT_OOC
+make ooc-eq        152.2 MHz on grade 8, 136.9 MHz on grade 7, target 100
 =================  ==========================================================
 
 The case in tests/cases/eq_unit.json drives 120 pairs through a
@@ -336,7 +374,7 @@ phase, delay and noise per tone and a phase slope that drifts per symbol.
 It trains on table 0, loads table 1 through the host and swaps to it, marks
 table 0 not ready and sends two symbols that name it, reloads table 0 and
 swaps back. It holds the taps by freeze, by tags without lock and by an
-estimate without fit_ok, and uses mu_shift 0 to 15. Pairs arrive at the
+estimate without fit_ok, and uses mu_shift values of 0, 1, 7, 9 and 15. Pairs arrive at the
 nominal rate, in bursts faster than the lanes and after long gaps. Controls
 for the next symbol are driven from the start of the current pass, so a
 control used after its pass start shows up as a mismatch. Tap requests
@@ -346,8 +384,11 @@ start, and some wait for passes with adaptation held.
 The checker replays the passes in the order of the run with the model and
 compares every decision, error, host response, final tap, final table and
 counter, and the testbench asserts the loop depth, the binding of each tap
-request to its pass, the 200-cycle rule and the port handshakes. The
-decisions of the model are also compared with the transmitted levels, to
-show that the loop converges. Not covered here: a reset in mid-traffic
-against the model, a table write to a table in use, and the real tone
-buffer, which the top-level cases exercise.
+request to its pass, the 200-cycle rule and the port handshakes. Four
+resets in mid-traffic cut three passes after 19, 49 and 69 columns and
+drop one request, and a table read is presented in the first cycle after
+a further reset. The decisions of the model are also compared with the
+transmitted levels over symbols 170 to 229, with no error, to show that
+the loop converges. A table write to a table in use is not tested,
+because the model has no cycle timing for it, and the real tone buffer is
+not used here.

@@ -23,8 +23,6 @@ TAP_W         = 24      # stored tap, Q8.16
 TAP_DROP      = 6       # stored bits below the multiplier input
 Y_SHIFT       = 10      # W18 is Q8.10
 TONES         = 512
-TAP_SLOTS     = params.LANES * params.COLUMNS
-IDLE_WAIT     = 200     # tone cycles before a pass with adaptation held
 
 CORDIC_ANGLES = [round(math.atan(2.0 ** -i) / (2 * math.pi) * (1 << TURN_W))
                  for i in range(CORDIC_STAGES)]

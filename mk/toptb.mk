@@ -36,3 +36,18 @@ test-top: $(TOPTB_BUILD)/obj/tb_top $(TOPTB_BUILD)/table0.hex $(TOPTB_FILES)
 	done
 	$(PYTHON) model/tools/top_compare.py --cases tests/cases \
 	  $(foreach case,$(TOPTB_CASES),$(case)=$(TOPTB_BUILD)/$(case).log.txt)
+
+# --------------------------------------------------------------------------
+# Full-length run, outside CI
+# --------------------------------------------------------------------------
+TOPTB_LONG := $(TOPTB_BUILD)/long
+
+$(TOPTB_LONG)/lane_full_load.hex: model/tools/top_long.py model/dmt/cases.py model/dmt/channel.py
+	$(PYTHON) model/tools/top_long.py --out $(TOPTB_LONG)
+
+test-top-long: $(TOPTB_BUILD)/obj/tb_top $(TOPTB_LONG)/lane_full_load.hex
+	timeout 3600 $(TOPTB_BUILD)/obj/tb_top +case=full_load +hex=$(TOPTB_LONG)/lane_full_load.hex \
+	  +events=$(TOPTB_LONG)/lane_full_load.events +table1=$(TOPTB_LONG)/table1_full.hex \
+	  +adc_ppm=100 +osc_ppm=-100 +limit_us=6000 +log=$(TOPTB_LONG)/full_load.log.txt \
+	  > $(TOPTB_LONG)/full_load.out 2>&1; tail -2 $(TOPTB_LONG)/full_load.out
+	$(PYTHON) model/tools/top_compare.py --cases $(TOPTB_LONG) full_load=$(TOPTB_LONG)/full_load.log.txt

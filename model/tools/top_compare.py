@@ -9,6 +9,8 @@ from pathlib import Path
 
 import numpy as np
 
+import top_long
+
 from dmt import cases, framer, params
 from dmt.equalizer import power_up_tables
 from dmt.lane import HostEvent, Lane, SampleEvent
@@ -255,6 +257,7 @@ class Locator:
     def __init__(self, samples):
         self.samples = np.asarray(samples, dtype=np.int64)
         self.start = {}
+        self.positions = []
         self.last = None
 
     def _matches(self, start, window):
@@ -279,8 +282,23 @@ class Locator:
         low = max(0, (self.last or 0) - 4 * N_SYM)
         position = self.locate(np.asarray(a, dtype=np.int64), low)
         self.start[(lane.segment, tag_a.number)] = position
+        self.positions.append((lane.segment, tag_a, position))
         if position is not None:
-            self.locate(np.asarray(b, dtype=np.int64), position)
+            self.positions.append((lane.segment, tag_b,
+                                   self.locate(np.asarray(b, dtype=np.int64), position)))
+
+
+def word_crossings(positions):
+    """Window moves that carried the start into the next or the previous word."""
+    later = earlier = 0
+    for (seg0, tag0, p0), (seg1, tag1, p1) in zip(positions, positions[1:]):
+        if None in (p0, p1) or seg0 != seg1 or tag0.epoch != tag1.epoch \
+                or tag1.number != tag0.number + 1:
+            continue
+        words = p1 // WORD_SAMPLES - p0 // WORD_SAMPLES
+        later += words > N_SYM // WORD_SAMPLES
+        earlier += words < N_SYM // WORD_SAMPLES
+    return later, earlier
 
 
 def pass_segments(log, rises):
@@ -424,7 +442,7 @@ def compare(case, log_path, case_dir, result, follow=False):
             result.fail(f"testbench check at {time} ns: {name}")
 
     scenarios = {s.name: s for s in cases.short_cases()}
-    scenario = scenarios[case]
+    scenario = scenarios[case] if case in scenarios else top_long.scenario()
     file_words = read_hex(Path(case_dir) / f"lane_{case}.hex")
 
     # words the sync saw, as the model's input
@@ -584,6 +602,27 @@ def compare(case, log_path, case_dir, result, follow=False):
             marks.append(mark - start)
     if marks:
         result.figures["mark_us"] = max(marks) / 1e6
+
+    # empty frames while locked, outside every loss
+    first = next((f["status_time"] for f in data if f["valid"]), None)
+    if first is not None:
+        idle = [f for f in empty if f["status_time"] > first and not in_window(f["status_time"], windows)]
+        if idle:
+            result.fail(f"{len(idle)} empty frames while locked, first at {idle[0]['status_time'] // 1000} ns")
+
+    # throughput over the frames of the largest payload
+    full = [f for f in data if f["count"] == max(f["count"] for f in data)]
+    if len(full) >= 100:
+        span = full[-1]["end"] - full[0]["end"]
+        result.figures["symbols_per_s"] = round((len(full) - 1) / (span * 1e-12))
+        result.figures["full_frames"] = len(full)
+
+    later, earlier = word_crossings(locator.positions)
+    result.figures["crossings"] = f"{later}/{earlier}"
+    if case == "sfo_late" and later == 0:
+        result.fail("no window crossed into the next word")
+    if case == "sfo_early" and earlier == 0:
+        result.fail("no window crossed into the previous word")
 
     result.figures.update(frames=len(data), compared=compared, matched=matched,
                           empty=len(empty), valid=sum(f["valid"] for f in data),

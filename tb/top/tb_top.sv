@@ -58,7 +58,8 @@ module tb_top;
   string log_path;
   int    log_file;
   int    tail_symbols = 24;
-  int    sfo_test_ppm = 0;
+  int    adc_ppm = 0;
+  int    osc_ppm = 0;
   int    passed = 0;
   int    failed = 0;
 
@@ -79,7 +80,8 @@ module tb_top;
   // Drifting clocks
   // ==========================================================================
   // Both clocks follow slow sines of 100 ppm peak with different periods,
-  // so their ratio sweeps the whole tolerance during a case.
+  // so their ratio sweeps the whole tolerance during a case. +adc_ppm and
+  // +osc_ppm add fixed offsets for the long run.
   localparam real PI          = 3.14159265358979;
   localparam real DRIFT_PPM   = 100.0;
   localparam real OSC_HALF_PS = 20000.0;
@@ -98,7 +100,7 @@ module tb_top;
     real next;
     next = 0.0;
     forever begin
-      next += OSC_HALF_PS * (1.0 - drift(osc_drift_us, osc_phase));
+      next += OSC_HALF_PS * (1.0 - drift(osc_drift_us, osc_phase) - 1.0e-6 * osc_ppm);
       #(next - $realtime) osc_25m = ~osc_25m;
     end
   end
@@ -110,9 +112,7 @@ module tb_top;
   // sample 2t and pair 8 + j bit j of sample 2t + 1. FCO is high for the
   // first two bit times. Data changes halfway between DCO edges, so it is
   // centred on both IDDRX2F sampling edges with the DELAYF at 0.
-  localparam int MAX_WORDS = 1 << 16;
-
-  logic [63:0] case_words [MAX_WORDS];
+  logic [63:0] case_words [$];
   int          word_count;
   longint      stop_word [8];
   longint      stop_length [8];
@@ -128,7 +128,7 @@ module tb_top;
 
   task automatic adc_bit(input logic [15:0] bits, input logic frame);
     real bit_ps;
-    bit_ps = BIT_PS * (1.0 - drift(adc_drift_us, adc_phase) - 1.0e-6 * sfo_test_ppm);
+    bit_ps = BIT_PS * (1.0 - drift(adc_drift_us, adc_phase) - 1.0e-6 * adc_ppm);
     adc_next += bit_ps;
     #(adc_next - $realtime) begin
       adc_data = bits;
@@ -167,13 +167,14 @@ module tb_top;
 
     file = $fopen(hex_path, "r");
     if (file == 0) $fatal(1, "cannot open %s", hex_path);
-    word_count = 0;
-    while (!$feof(file) && word_count < MAX_WORDS) begin
+    while (!$feof(file)) begin
+      logic [63:0] word_value;
       line = "";
       void'($fgets(line, file));
-      if ($sscanf(line, "%h", case_words[word_count]) == 1 && line.substr(0, 1) != "//")
-        word_count++;
+      if (line.substr(0, 1) != "//" && $sscanf(line, "%h", word_value) == 1)
+        case_words.push_back(word_value);
     end
+    word_count = case_words.size();
     $fclose(file);
     if (word_count == 0) $fatal(1, "no ADC words in %s", hex_path);
 
@@ -627,7 +628,8 @@ module tb_top;
     if (!$value$plusargs("events=%s", events_path)) $fatal(1, "no +events");
     if (!$value$plusargs("log=%s", log_path)) $fatal(1, "no +log");
     void'($value$plusargs("tail=%d", tail_symbols));
-    void'($value$plusargs("sfo=%d", sfo_test_ppm));
+    void'($value$plusargs("adc_ppm=%d", adc_ppm));
+    void'($value$plusargs("osc_ppm=%d", osc_ppm));
     log_file = $fopen(log_path, "w");
     if (log_file == 0) $fatal(1, "cannot write %s", log_path);
     read_case();
@@ -646,7 +648,7 @@ module tb_top;
     check("CONTROL written", value == 32'd3);
 
     // bring-up
-    if (case_name != "not_ready") begin
+    if (case_name != "not_ready" && case_name != "full_load") begin
       wait_pass(2);
       load_sparse_qpsk();
     end
@@ -669,6 +671,18 @@ module tb_top;
         wait_pass(30);
         for (int k = 96; k < 144; k++) entries.push_back(loaded[k]);
         load_table(0, 96, entries);
+      end
+      "full_load": begin
+        logic [15:0] entries [$];
+        logic [15:0] loaded [512];
+        string       path;
+        if (!$value$plusargs("table1=%s", path)) $fatal(1, "no +table1 for the full-load case");
+        $readmemh(path, loaded);
+        wait_pass(10);
+        foreach (loaded[k]) entries.push_back(loaded[k]);
+        load_table(1, 0, entries);
+        wait_pass(150);
+        reg_write(A_CONTROL, 32'd6);
       end
       "not_ready": begin
         wait_pass(36);

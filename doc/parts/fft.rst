@@ -199,3 +199,63 @@ Full-scale sinusoids                300     1.49    0.245   +0.026
 
 The RMS figure agrees with the noise sum of the roundings, 0.333 LSB for
 all twiddles nontrivial, of which 0.286 LSB is the output rounding.
+
+3.3.7 Resources and Timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit was synthesized with ``synth_ecp5`` and placed and routed out of
+context with nextpnr-ecp5 on the LFE5U-85F in CABGA554 (``make ooc-fft``,
+seed 1). Table 3.3.5 compares the result with the customer's estimate for
+the FFT path.
+
+=====================  ========  ======  =======
+Resource               Estimate  Used    Device
+=====================  ========  ======  =======
+LUT (TRELLIS_COMB)     16,000    11,854  83,640
+Flip-flops                       14,592  83,640
+EBR (DP16KD)           40        9       208
+MULT18X18D             64        60      156
+=====================  ========  ======  =======
+
+The stage 1 delay lines (128 words of 18 bits) take four EBRs, and the
+twiddle tables 1, 2, 4, 5 and 6 take one each. Table 3 and the shorter
+delay lines are in LUTs, distributed RAM and flip-flops. Each complex
+multiplier holds four MULT18X18D and about 360 flip-flops, most of them
+in product registers.
+
+Table 3.3.6 gives the achieved clock frequency against the target of
+133 MHz, which is 100 MHz with a third in hand.
+
+=======  ==========  ======================================
+Grade    Fmax        Critical path
+=======  ==========  ======================================
+8        168.0 MHz   operand register, MULT18X18D, product
+7        143.4 MHz   operand register, MULT18X18D, product
+=======  ==========  ======================================
+
+Every multiplier has its own operand and twiddle registers, marked to be
+kept, because the four pipelines share each stage twiddle and synthesis
+would otherwise merge the copies into one register that drives multipliers
+across the device. The products are registered twice, so that the routes
+into and out of each MULT18X18D are not in series with the adders.
+
+3.3.8 Verification
+~~~~~~~~~~~~~~~~~~
+
+The model test (``model/tests/test_fft_own.py``) compares the model with a
+double-precision FFT on DMT, uniform and sinusoidal frames against the
+bound of section 3.3.6, checks the error statistics of Table 3.3.4, the
+output order, saturation, the corner inputs for internal overflow and a
+frame time below 50 ms. The twiddle file is checked against its generator
+on every run.
+
+The unit testbench (``make test-fft``) drives 48 frames from the model
+with gaps of 0, 1, 2, 3, 4, 5, 8, 13, 40, 300, 700 and 2,000 cycles, including
+back-to-back frames, DMT frames at two levels, uniform, sinusoidal,
+impulse, corner and saturating frames, and two resets in mid-frame, each
+followed by a frame in the first cycle out of reset. It checks every
+output cycle against the model, bit for bit, with ``out_valid``,
+``out_first``, ``out_k1``, the tags and the latency of Table 3.3.3,
+and fails on any missing, extra or cut frame. The testbench runs in
+Verilator only. No gate-level or four-state simulation of the unit has
+been run.

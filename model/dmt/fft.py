@@ -119,10 +119,12 @@ def pipelines(z_re, z_im):
     for pair in range(4):
         size = SUB_POINTS >> (2 * pair)
         re, im = _bf2i(re, im, size)
+        _fits(re, width + 1, f"stage {2 * pair + 1}")
+        _fits(im, width + 1, f"stage {2 * pair + 1}")
         re, im = _bf2ii(re, im, size)
         width += 2
-        _fits(re, width, f"stage pair {pair + 1}")
-        _fits(im, width, f"stage pair {pair + 1}")
+        _fits(re, width, f"stage {2 * pair + 2}")
+        _fits(im, width, f"stage {2 * pair + 2}")
 
         if pair < 3:
             tw_re, tw_im = STAGE_TWIDDLES[pair]
@@ -158,8 +160,13 @@ def combine(pipe_re, pipe_im):
     c_re, c_im = y_re[1] + y_re[3], y_im[1] + y_im[3]
     d_re, d_im = y_re[1] - y_re[3], y_im[1] - y_im[3]
 
+    for values in (a_re, a_im, b_re, b_im, c_re, c_im, d_re, d_im):
+        _fits(values, 20, "radix-4 first level")
+
     out_re = np.stack([a_re + c_re, b_re + d_im, a_re - c_re, b_re - d_im])
     out_im = np.stack([a_im + c_im, b_im - d_re, a_im - c_im, b_im + d_re])
+    _fits(out_re, 21, "radix-4 second level")
+    _fits(out_im, 21, "radix-4 second level")
     shift = COMB_FRAC + OUT_SHIFT
     return (_round_saturate(out_re, shift, OUT_W),
             _round_saturate(out_im, shift, OUT_W))

@@ -82,9 +82,11 @@ pack: $(TOP_BUILD)/dmt_rx_top.json check-pins
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< --lpf $(TOP_LPF) \
 	  --pack-only -l $(TOP_BUILD)/pack.log -q
 
+# router1 stalled on the full lane with 146,000 of 210,000 arcs left after
+# 14 minutes, so every full-size run uses router2.
 pnr: $(TOP_BUILD)/dmt_rx_top.json check-pins
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< --lpf $(TOP_LPF) \
-	  --placer static --seed $(TOP_SEED) --threads 8 \
+	  --placer static --router router2 --seed $(TOP_SEED) --threads 8 \
 	  --report $(TOP_BUILD)/report.json --textcfg $(TOP_BUILD)/dmt_rx_top.config \
 	  --write $(TOP_BUILD)/routed.json -l $(TOP_BUILD)/pnr.log -q
 	$(PYTHON) flow/fmax.py $(TOP_BUILD)/report.json; fmax=$$?; \
@@ -94,7 +96,7 @@ pnr: $(TOP_BUILD)/dmt_rx_top.json check-pins
 pnr-try: $(TOP_BUILD)/dmt_rx_top.json check-pins
 	@mkdir -p $(TOP_BUILD)/try
 	nextpnr-ecp5 --85k --package CABGA554 --speed $(or $(SPEED),8) --json $< --lpf $(TOP_LPF) \
-	  --placer static --seed $(or $(SEED),$(TOP_SEED)) --threads 8 --timing-allow-fail \
+	  --placer static --router router2 --seed $(or $(SEED),$(TOP_SEED)) --threads 8 --timing-allow-fail \
 	  --report $(TOP_BUILD)/try/report.json --write $(TOP_BUILD)/try/routed.json \
 	  -l $(TOP_BUILD)/try/pnr.log -q
 	-$(PYTHON) flow/fmax.py $(TOP_BUILD)/try/report.json
@@ -106,7 +108,7 @@ pnr-seeds: $(TOP_BUILD)/dmt_rx_top.json check-pins
 	status=0; for seed in $(TOP_SEED) 2 3 4; do \
 	  mkdir -p $(TOP_BUILD)/seed$$seed; \
 	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< --lpf $(TOP_LPF) \
-	    --placer static --seed $$seed --threads 8 \
+	    --placer static --router router2 --seed $$seed --threads 8 \
 	    --report $(TOP_BUILD)/seed$$seed/report.json -l $(TOP_BUILD)/seed$$seed/pnr.log -q \
 	    || status=1; \
 	  echo "seed $$seed"; $(PYTHON) flow/fmax.py $(TOP_BUILD)/seed$$seed/report.json || status=1; \

@@ -266,11 +266,11 @@ acquisitions    16     probes that passed
 
 The word after the tail position of a symbol enters the unit, passes the
 input register and the 8 correlator stages, and the decision follows 9
-cycles later. A frame starts 23 cycles after that word at full rate, which
-is about 25 cycles after the word that holds the last window sample of its b
-symbol with the default backoff. The first sample of the a window therefore leaves in a
-frame about 2.85 us after it arrived, and the last sample of the pair about
-2.56 us later.
+cycles later. At full rate a frame starts 23 cycles after that word, as
+measured in the bench. With the default backoff this is about 25 cycles
+after the word that holds the last window sample of the b symbol, so the
+first sample of the a window leaves in a frame about 2.85 us after it
+arrived, and the last sample of the pair 2.56 us later.
 
 3.2.10 Resources and Timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -279,15 +279,15 @@ Table 3.2.5 gives the out-of-context figures of ``symbol_sync`` from yosys
 and nextpnr (``make ooc-sync``) against the customer's estimate. The LUT
 figure counts each carry cell as two LUTs.
 
-==================  ========  ========  =========
-Figure              Estimate  Grade 8   Grade 7
-==================  ========  ========  =========
-LUT4                4,000     5,607     5,607
-EBR (DP16KD)        12        10        10
-MULT18X18D          8         16        16
-Flip-flops                    7,976     7,976
-Fmax, target 133              153 MHz   see runs
-==================  ========  ========  =========
+==================  ========  ==============  ==============
+Figure              Estimate  Grade 8         Grade 7
+==================  ========  ==============  ==============
+LUT4                4,000     5,628           5,628
+EBR (DP16KD)        12        10              10
+MULT18X18D          8         16              16
+Flip-flops                    8,267           8,267
+Fmax, seeds 1 to 4            153 to 162 MHz  135 to 141 MHz
+==================  ========  ==============  ==============
 
 The multiplier count is twice the estimate because the lock test needs the
 energy of both windows at every position, and the squares of the sum and the

@@ -2,13 +2,16 @@
 
 ## 1 Run
 
-`python3 model/tools/figures.py converge` at commit 5caaec7 (the run
+`python3 model/tools/figures.py converge` at commit 7c98067 (the run
 `converge` of `dmt.cases`). The lane starts from power-up on the 25 km link
 of section 11.3 at the design SNR of 30 dB, with no sampling offset. The
 transmitter sends the all-training table for 640 symbols and then the gap
 loading of section 11.4 as table 1, which the host writes and marks ready
 before lane symbol 10. The step is 2^-4 from symbol 0 and 2^-6 from
 symbol 300.
+
+The figures below are from `make model-figures` in a fresh clone of that
+commit, which runs the same command.
 
 ## 2 Result
 
@@ -28,7 +31,7 @@ payload bits per symbol              2067
 bits compared, errors (unclipped)    4822311, 0
 clipped symbols, their bit errors    26, 8
 frames not matched                   0
-run time                             24.4 s
+run time                             12.6 s
 all checks passed
 ```
 
@@ -59,6 +62,4 @@ tone instead of acting as noise.
 
 ## 4 Not Checked
 
-The run has no sampling offset. The per-tone comparison lines were added to
-the tool after the recorded run and come from a rerun of the same command
-on the same commit of the model.
+The run has no sampling offset.

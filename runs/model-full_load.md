@@ -2,12 +2,15 @@
 
 ## 1 Run
 
-`python3 model/tools/figures.py full_load` at commit 95652a2 (the run
+`python3 model/tools/figures.py full_load` at commit 7c98067 (the run
 `full_load` of `dmt.cases`). The transmitter sends the training table for
 640 symbols and then 6 bits on all 495 data tones, 2,970 bits a symbol, for
 2,360 symbols. The link is back to back with an ideal DAC (no roll-off, no
 low-pass), a whole-sample delay, no sampling offset and 45 dB of SNR, so the
 ADC step sets the noise.
+
+The figures below are from `make model-figures` in a fresh clone of that
+commit, which runs the same command.
 
 ## 2 Result
 
@@ -18,7 +21,7 @@ data SNR                               37.84 dB
 bits compared, errors (unclipped)      6931980, 0
 clipped symbols, their bit errors      24, 126
 frames not matched                     0
-run time                               30.3 s
+run time                               14.0 s
 all checks passed
 ```
 

@@ -2,13 +2,16 @@
 
 ## 1 Run
 
-`python3 model/tools/figures.py reconverge` at commit f05e133 (the run
+`python3 model/tools/figures.py reconverge` at commit 7c98067 (the run
 `reconverge` of `dmt.cases`, 6,000 symbols on the 25 km link at 30 dB, no
 sampling offset). After the bring-up and the swap to the gap loading, the
 ADC clock stops for 80,000 sample times (100 us) at sample 1,478,733, the
 signal is lost with the ADC input at zero for 100 us at sample 3,168,777 and
 the signal is lost with receiver noise only for 500 us at sample
 4,752,501. The criterion is that of section 10.2 of the specification.
+
+The figures below are from `make model-figures` in a fresh clone of that
+commit, which runs the same command.
 
 ## 2 Result
 

@@ -2,11 +2,14 @@
 
 ## 1 Run
 
-`python3 model/tools/figures.py sfo` at commit fe6742b (the runs `sfo_plus`
+`python3 model/tools/figures.py sfo` at commit 7c98067 (the runs `sfo_plus`
 and `sfo_minus` of `dmt.cases`, 5,000 symbols each on the 25 km link at
 30 dB, with the bring-up and the gap loading). The same command with
 `--pilot-window-zero` repeats both runs with every tag given to the pilot
 estimate showing window 0, as a trial of the change proposed below.
+
+The figures below are from `make model-figures` in a fresh clone of that
+commit, which runs the same command.
 
 ## 2 Result
 
@@ -14,7 +17,7 @@ The sync unit follows the offset in both directions, but the lane decodes
 only with the trial change.
 
 ```
-== sfo  commit fe6742b
+== sfo  commit 7c98067
 +50 ppm, lane symbols                   4992
   word crossings (later, earlier)       (33, 0)
   window field first, last              (0, 264)
@@ -31,7 +34,7 @@ only with the trial change.
 FAIL bit errors on unclipped symbols
 FAIL frames without a transmitted match
 
-== sfo  commit fe6742b  trial: pilot estimate sees window 0
+== sfo  commit 7c98067  trial: pilot estimate sees window 0
 +50 ppm  word crossings (33, 0), out of lock 0, fit refused 0,
          bits 8927373, errors 0 (clipped: 40 symbols, 1 error)
 -50 ppm  word crossings (0, 33), out of lock 0, fit refused 0,
@@ -55,7 +58,8 @@ fit was refused now and then, and from symbol 737 (w = 40) the slope field
 sat at its limit of 2^19 - 1 and every fit was refused. Frames stay valid
 while the fit is refused, so the payload of those symbols is decoded with a
 wrong rotation. A 24-bit slope field alone was also tried by setting the
-model's SLOPE_W to 24 for the run. The fit was then refused on only 170 and
+model's SLOPE_W to 24 in a one-off script before the run, on the same
+model code. The fit was then refused on only 170 and
 158 symbols, but about 40 % of the payload bits were wrong, because once
 the residual leaves the unwrap range of 16 samples the fit settles on a
 slope that is wrong by a multiple of 32 samples and still passes.

@@ -2,7 +2,7 @@
 
 ## 1 Run
 
-`python3 model/tools/figures.py snapshot` at commit 5caaec7 (the run
+`python3 model/tools/figures.py snapshot` at commit 7c98067 (the run
 `snapshot` of `dmt.cases`, 1,400 symbols on the 25 km link at 30 dB and
 +50 ppm). At the first pair after lane symbol 1,000 the tool keeps a copy of
 the tone-domain state and takes 32,768 raw samples from the window start of
@@ -10,6 +10,9 @@ the pair's first symbol. It then rebuilds all 31 windows from the recorded
 tags alone, each starting 1,056 samples plus its slip after the previous
 one, runs the 15 whole pairs through a lane started from the copied state,
 and compares the 30 frames with those of the live lane.
+
+The figures below are from `make model-figures` in a fresh clone of that
+commit, which runs the same command.
 
 ## 2 Result
 

@@ -2,7 +2,7 @@
 
 ## 1 Run
 
-`python3 model/tools/figures.py swap` at commit 5caaec7 (the run `swap` of
+`python3 model/tools/figures.py swap` at commit 7c98067 (the run `swap` of
 `dmt.cases`, 2,700 symbols on the 25 km link at 30 dB). After the bring-up
 the transmitter sends the gap loading as table 1 from symbol 640, a loading
 with 2 dB more margin as a new table 0 from symbol 1,100, table 1 again from
@@ -11,6 +11,9 @@ ready about 200 symbols before it is used. It clears the ready bit of
 table 0 before lane symbol 1,800 and sets it again before lane symbol 2,150,
 so the symbols sent on table 0 from transmitted symbol 2,000 name a table
 that is not ready.
+
+The figures below are from `make model-figures` in a fresh clone of that
+commit, which runs the same command.
 
 ## 2 Result
 
@@ -22,7 +25,7 @@ frames decoded with another table than sent  0
 bits compared, errors (unclipped)            3521324, 0
 clipped symbols, their bit errors            25, 10
 frames not matched                           0
-run time                                     26.1 s
+run time                                     12.3 s
 all checks passed
 ```
 

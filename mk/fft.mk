@@ -28,6 +28,12 @@ test-fft:
 	  +expected=$(FFT_BUILD)/vectors/expected.txt >$(FFT_BUILD)/sim.log; \
 	  status=$$?; cat $(FFT_BUILD)/sim.log; exit $$status
 	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(FFT_BUILD)/sim.log
+	iverilog -g2012 -c tb/unit/fft/icarus.cf -s tb_fft1024 -o $(FFT_BUILD)/tb_fft1024.vvp \
+	  $(FFT_RTL) tb/unit/fft/tb_fft1024.sv
+	vvp -n $(FFT_BUILD)/tb_fft1024.vvp +vectors=$(FFT_BUILD)/vectors/vectors.txt \
+	  +expected=$(FFT_BUILD)/vectors/expected.txt >$(FFT_BUILD)/sim4.log; \
+	  status=$$?; tail -n 2 $(FFT_BUILD)/sim4.log; exit $$status
+	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(FFT_BUILD)/sim4.log
 
 # Both grades are run before the result is judged, so a miss on grade 8
 # still leaves the grade 7 report.

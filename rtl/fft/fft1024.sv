@@ -29,8 +29,7 @@ module fft1024
   // --------------------------------------------------------------------------
   // Point 0 is the input register, points 1 to 8 follow the radix-2 stages,
   // and points 9 to 11 follow the twiddle multipliers of stage pairs 1 to 3.
-  localparam int STAGE_DELAY [1:8] = '{129, 65, 33, 17, 9, 5, 3, 2};
-  localparam int MULT_DELAY        = 8;
+  localparam int MULT_DELAY = 8;
 
   logic [11:0]     tag_first, tag_valid;
   logic [11:0][7:0] tag_pos;
@@ -39,6 +38,11 @@ module fft1024
     .clk (clk), .rst (rst), .first_in (in_valid && in_first),
     .first (tag_first[0]), .valid (tag_valid[0]), .pos (tag_pos[0])
   );
+
+  // delay line and output register of stage s
+  function automatic int stage_delay(int stage);
+    return (1 << (8 - stage)) + 1;
+  endfunction
 
   // source point of each stage input
   function automatic int stage_source(int stage);
@@ -51,7 +55,7 @@ module fft1024
   endfunction
 
   for (genvar s = 1; s <= 8; s++) begin : stage_tag
-    fft_tag #(.DELAY(STAGE_DELAY[s])) tag (
+    fft_tag #(.DELAY(stage_delay(s))) tag (
       .clk (clk), .rst (rst), .first_in (tag_first[stage_source(s)]),
       .first (tag_first[s]), .valid (tag_valid[s]), .pos (tag_pos[s])
     );
@@ -71,10 +75,15 @@ module fft1024
   // second radix-2 stage of a pair takes the last quarter of the block times -j.
   logic [8:1] butterfly, rotate;
 
-  always_comb begin
-    for (int s = 1; s <= 8; s++) begin
-      butterfly[s] = tag_valid[stage_source(s)] && tag_pos[stage_source(s)][8 - s];
-      rotate[s]    = (s % 2 == 0) && butterfly[s] && tag_pos[stage_source(s)][9 - s];
+  for (genvar s = 1; s <= 8; s++) begin : control
+    localparam int SOURCE = stage_source(s);
+
+    assign butterfly[s] = tag_valid[SOURCE] && tag_pos[SOURCE][8 - s];
+
+    if (s % 2 == 0) begin : second
+      assign rotate[s] = butterfly[s] && tag_pos[SOURCE][9 - s];
+    end else begin : first
+      assign rotate[s] = 1'b0;
     end
   end
 
@@ -317,7 +326,8 @@ module fft1024
     end else begin
       out_valid <= round_valid;
       out_first <= round_first;
-      out_k1    <= {<<{round_pos}};
+      for (int i = 0; i < 8; i++)
+        out_k1[i] <= round_pos[7 - i];
       if (round_first) begin
         out_tag_a <= fifo_a[fifo_rd];
         out_tag_b <= fifo_b[fifo_rd];

@@ -48,18 +48,28 @@ module tb_fft1024;
   logic [127:0] wanted    [FRAMES_MAX * 256];
 
   task automatic load(string vector_path, string expected_path);
-    int fd;
-    int code;
+    int           fd;
+    int           code;
+    int           gap_in, reset_at_in, reset_len_in;
+    tag_t         tag_a_in, tag_b_in;
+    logic [63:0]  sample_in;
+    logic [127:0] wanted_in;
     fd = $fopen(vector_path, "r");
     if (fd == 0) $fatal(1, "cannot open %s", vector_path);
     code = $fscanf(fd, "%d", frames);
     if (code != 1 || frames < 1 || frames > FRAMES_MAX) $fatal(1, "bad frame count in %s", vector_path);
     for (int f = 0; f < frames; f++) begin
-      code = $fscanf(fd, "%d %d %d %h %h", gap[f], reset_at[f], reset_len[f], tag_a[f], tag_b[f]);
+      code = $fscanf(fd, "%d %d %d %h %h", gap_in, reset_at_in, reset_len_in, tag_a_in, tag_b_in);
       if (code != 5) $fatal(1, "bad header of frame %0d in %s", f, vector_path);
+      gap[f]       = gap_in;
+      reset_at[f]  = reset_at_in;
+      reset_len[f] = reset_len_in;
+      tag_a[f]     = tag_a_in;
+      tag_b[f]     = tag_b_in;
       for (int m = 0; m < 256; m++) begin
-        code = $fscanf(fd, "%h", samples[256 * f + m]);
+        code = $fscanf(fd, "%h", sample_in);
         if (code != 1) $fatal(1, "short frame %0d in %s", f, vector_path);
+        samples[256 * f + m] = sample_in;
       end
     end
     $fclose(fd);
@@ -67,8 +77,9 @@ module tb_fft1024;
     fd = $fopen(expected_path, "r");
     if (fd == 0) $fatal(1, "cannot open %s", expected_path);
     for (int i = 0; i < 256 * frames; i++) begin
-      code = $fscanf(fd, "%h", wanted[i]);
+      code = $fscanf(fd, "%h", wanted_in);
       if (code != 1) $fatal(1, "short expected file %s", expected_path);
+      wanted[i] = wanted_in;
     end
     $fclose(fd);
   endtask
@@ -203,7 +214,8 @@ module tb_fft1024;
     end
 
     if (owner < 0) begin
-      if (out_valid !== 1'b0 || out_first !== 1'b0) begin
+      // The outputs are unknown until the first clock edge has seen the reset.
+      if (slot != 0 && (out_valid !== 1'b0 || out_first !== 1'b0)) begin
         stray_slots++;
         if (reported < 20) begin
           reported++;

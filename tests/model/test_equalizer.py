@@ -375,3 +375,28 @@ def test_host_tap_write_and_read():
     run(engine, x, tag=Tag(number=11, lock=1))
     after = read_tap(engine, 40)
     assert read.value == after and read.value != (5000, -7000)
+
+
+# --------------------------------------------------------------------------
+# Saturation of Y, e and the tap, section 3.6.4
+# --------------------------------------------------------------------------
+def test_saturation():
+    positive = next(k for k in DATA if spec_ref.REF[k].real > 0)
+    negative = next(k for k in DATA if spec_ref.REF[k].real < 0)
+    engine = equalizer.EqualizerEngine()
+    load(engine, 0, 0, 4095)
+    engine.host_tap_write(positive, -(1 << 23), 0)
+    engine.host_tap_write(negative, -(1 << 23), 0)
+    x = (np.full(512, 30000, dtype=np.int64), np.zeros(512, dtype=np.int64))
+    run(engine, x, freeze=1)
+    run(engine, x, freeze=1)
+
+    # Y is driven far below -2^17 and clamps there, so e = D + 2^17 clamps
+    # too where the training value is positive
+    decisions = run(engine, x, mu_shift=8)
+    assert decisions.err_re[positive] == (1 << 17) - 1
+    assert decisions.err_re[negative] == (1 << 17) - 2 * 4095
+
+    # The update would carry the tap past 2^23 - 1
+    for k in (positive, negative):
+        assert read_tap(engine, k)[0] == (1 << 23) - 1

@@ -179,6 +179,24 @@ def test_noise_only_refused():
     assert all(int(value) == 0 for value in estimator.ref)
 
 
+@pytest.mark.parametrize("table", [0, 1])
+def test_fit_max_threshold(table):
+    # Fit errors that are whole multiples of 2^-8 turn and carry no mean and
+    # no slope give RSS as the sum of their squares, here 8,192 and 8,194
+    at_limit = [22, -22, -22, 22, 22, -22, -22, 22, 22, -18, -30, 26, 22, -22, -22, 22]
+    beyond = [22, -22, -22, 21, 24, -21, -28, 28, 18, -18, -22, 16, 28, -24, -22, 22]
+    assert sum(v * v for v in at_limit) == 8192 and sum(v * v for v in beyond) == 8194
+    rng = np.random.default_rng(45 + table)
+    estimator = pilot.PilotEstimator()
+    for _ in range(20):
+        timing, phase = rng.uniform(-8, 8), rng.uniform()
+        for errors, fit_ok in ((at_limit, 1), (beyond, 0)):
+            channel = 2 * np.pi * np.array(errors) / 256
+            est = estimate(estimator, table, timing, phase, lock=0, bend=channel)
+            assert est.table_sel == table
+            assert est.fit_ok == fit_ok
+
+
 # --------------------------------------------------------------------------
 # Window prediction of sections 3.5.7 and 4
 # --------------------------------------------------------------------------

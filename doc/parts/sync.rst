@@ -33,21 +33,23 @@ runs after every reset of the sample domain, so a clock loss restores the
 trained settings without host action.
 
 =====  ===============================================================
-Step   Action
+Cycle  Action
 =====  ===============================================================
-1      LOADN is held low for 8 sample_clk cycles, every line returns
+load   LOADN is held low for 8 sample_clk cycles, every line returns
        to DEL_VALUE 0 and the setting counter of every pair is cleared
-2      DIRECTION of each pair is set for one cycle, low to lengthen
-       and high to shorten the delay
-3      MOVE is pulsed for one cycle on each pair whose counter differs
-       from its target, and the counter follows
-4      Steps 2 and 3 repeat until every counter equals its target
+0      DIRECTION of each pair is set, low to lengthen and high to
+       shorten the delay
+1      MOVE rises on each pair whose counter differs from its target,
+       and the counter follows
+2      MOVE falls, and the line takes its step on this edge with the
+       DIRECTION it samples there
+3      nothing changes, so DIRECTION is stable around the edge
 =====  ===============================================================
 
-DIRECTION is stable over the whole MOVE pulse, so the sequence does not
-depend on which MOVE edge the line acts on. A full swing of 127 steps takes
-254 cycles (2.54 us). The same loop follows a new ``delay_set`` from the host
-one step every two cycles, with no return to zero.
+Cycles 0 to 3 repeat until every counter equals its target. A full swing of
+127 steps takes 508 cycles (5.08 us). The same loop follows a new
+``delay_set`` from the host in either direction, one step every four
+cycles, with no return to zero.
 
 3.1.3 Simulation Models
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -56,8 +58,9 @@ Yosys ships IDDRX2F and DELAYF only as black boxes, so ``tb/prim`` holds
 behavioural models. The IDDRX2F model samples D on both adc_eclk edges and
 transfers the last four bits on each sample_clk rise, oldest in Q0. ALIGNWD
 is not modelled. The DELAYF model is a transport delay of 25 ps a step, 128
-steps, reloaded to DEL_VALUE by LOADN low and stepped once by each rising
-MOVE. CFLAG is set when a step is refused at either end.
+steps, reloaded to DEL_VALUE by LOADN low and stepped once by each falling
+MOVE edge in the direction that DIRECTION has on that edge. CFLAG is set
+when a step is refused at either end.
 
 3.2 Symbol Sync, Prefix Strip and Pairing
 -----------------------------------------
@@ -325,13 +328,15 @@ The window moves by 36 and 37 samples in the two cases, so the alignment
 shifter wraps in both directions several times. The capture bench drives
 ``adc_capture`` with bit-level LVDS at 400 Mb/s, each pair early by its own
 delay setting (20 to 95 steps), and checks the DELAYF settings and 1,000
-aligned words after the first reset and after a reset in traffic. Table
-3.2.7 gives the results.
+aligned words after the first reset and after a reset in traffic, and the
+settings again after the host moves them up and down. Table 3.2.7 gives the
+results.
 
 =============  ========  ======  ======================================
 Bench          Checks    Failed  Seen failing on
 =============  ========  ======  ======================================
 symbol sync    690       0       early-late taken two samples late,
                                  search reads at a block start wrong
-adc capture    5         0       delay targets forced to zero
+adc capture    6         0       delay targets forced to zero,
+                                 DIRECTION inverted
 =============  ========  ======  ======================================

@@ -24,21 +24,24 @@ module adc_capture (
   // Delay control
   // --------------------------------------------------------------------------
   // The delay lines are reloaded to zero after every reset and then stepped
-  // one pulse at a time to their targets, so a clock loss that resets this
-  // domain restores the trained settings. The FCO pair follows pair 0.
+  // to their targets, so a clock loss that resets this domain restores the
+  // trained settings. The FCO pair follows pair 0.
   logic [PAIRS-1:0][6:0] target, setting;
   logic [PAIRS-1:0]      move, direction;
   logic                  loadn;
   logic [2:0]            load_count;
-  logic                  move_phase;
+  logic [1:0]            move_phase;
 
   assign target = {delay_set[0], delay_set};
 
+  // A step takes four cycles: DIRECTION is set, MOVE rises, MOVE falls and
+  // the line steps, and DIRECTION stays put for one more cycle after that
+  // edge, since the line samples it there.
   always_ff @(posedge sample_clk) begin
     if (rst) begin
       loadn      <= 1'b0;
       load_count <= '0;
-      move_phase <= 1'b0;
+      move_phase <= '0;
       move       <= '0;
       direction  <= '0;
       setting    <= '0;
@@ -46,16 +49,17 @@ module adc_capture (
       load_count <= load_count + 3'd1;
       if (load_count == 3'd7) loadn <= 1'b1;
     end else begin
-      move_phase <= !move_phase;
+      move_phase <= move_phase + 2'd1;
       for (int j = 0; j < PAIRS; j++) begin
-        if (!move_phase) begin
-          // direction settles a cycle ahead of the MOVE edge
-          move[j]      <= 1'b0;
-          direction[j] <= target[j] < setting[j];
-        end else if (target[j] != setting[j] && direction[j] == (target[j] < setting[j])) begin
-          move[j]    <= 1'b1;
-          setting[j] <= direction[j] ? setting[j] - 7'd1 : setting[j] + 7'd1;
-        end
+        case (move_phase)
+          2'd0: direction[j] <= target[j] < setting[j];
+          2'd1: if (target[j] != setting[j] && direction[j] == (target[j] < setting[j])) begin
+                  move[j]    <= 1'b1;
+                  setting[j] <= direction[j] ? setting[j] - 7'd1 : setting[j] + 7'd1;
+                end
+          2'd2: move[j] <= 1'b0;
+          default: ;
+        endcase
       end
     end
   end

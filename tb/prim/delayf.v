@@ -26,9 +26,9 @@ module DELAYF #(
     Z       = 1'b0;
   end
 
-  // LOADN returns the line to DEL_VALUE, and each rising MOVE steps it once.
-  // DIRECTION high shortens the delay.
-  always @(negedge LOADN or posedge MOVE) begin
+  // LOADN returns the line to DEL_VALUE, and each falling MOVE steps it once
+  // in the direction sampled on that edge. DIRECTION high shortens the delay.
+  always @(negedge LOADN or negedge MOVE) begin
     if (!LOADN) begin
       setting <= DEL_VALUE;
       CFLAG   <= 1'b0;

@@ -126,7 +126,7 @@ module tb_adc_capture;
   initial begin
     repeat (4) @(posedge sample_clk);
     rst = 1'b0;
-    repeat (400) @(posedge sample_clk);
+    repeat (600) @(posedge sample_clk);
     check_delays("after the first reset");
     check_words("after the first reset", 1000);
 
@@ -138,9 +138,14 @@ module tb_adc_capture;
       failed++;
       $display("valid asserted in the first cycle after reset");
     end else passed++;
-    repeat (400) @(posedge sample_clk);
+    repeat (600) @(posedge sample_clk);
     check_delays("after the reset in traffic");
     check_words("after the reset in traffic", 1000);
+
+    // host change in both directions, the data skews no longer match
+    for (int j = 0; j < 16; j++) delay_set[j] = (j % 2) ? setting_of(j) - 7'd17 : setting_of(j) + 7'd9;
+    repeat (200) @(posedge sample_clk);
+    check_delays("after a host change");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

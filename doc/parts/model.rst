@@ -33,10 +33,10 @@ both conditions hold:
 The error power of a symbol is the mean of the squared error magnitude over
 the tones that adapt in it (data and training tones). The figures give it as
 an SNR, the decision power of an equal-power tone, 2 (2 A_p)^2 in the half
-table units of the slicer, over the error power. The value before the
-event is the mean over the last 200 symbols that end 10 symbols before it. Symbols with an ADC
-sample at full scale are left out of the bit count of condition 2, for the
-reason given in section 11.6. The reconvergence time is the number of
+table units of the slicer, over the error power. The value before the event
+is the mean over the last 200 symbols that end 10 symbols before it.
+Symbols with an ADC sample at full scale are left out of the bit count of
+condition 2, for the reason given in section 11.6. The reconvergence time is the number of
 transmitted symbol periods from the end of the event to symbol s, and the
 requirement is at most 2,000.
 
@@ -91,7 +91,9 @@ samples, and past 32 samples the 20-bit slope field saturates and the fit is
 refused. A 24-bit slope field alone does not help (about 40 % of the bits
 wrong). With the slope fitted from the pilots alone (the estimate given
 window 0 in every tag), both runs keep lock and show no bit error in 8.9
-million bits each. This is a known issue of the pilot estimate.
+million bits each. This is a known issue of the pilot estimate. Note that
+the frames of symbols with a refused fit are still marked valid, because
+the valid flag of Table 5.2 does not include fit_ok.
 
 A step of the offset from +50 to -50 ppm within one stream loses lock for
 about 25 symbols, because the loop integrator needs about 430 symbols to
@@ -130,10 +132,10 @@ tap_read       k                    queued, served in the next pass
 =============  ===================  ============================================
 
 A sample-domain reset names the first word in reset and the first word the
-sync unit sees after it. The words between never reach the model. After a
-clock loss the model resumes 64 words after the clock returns, which stands
-for the capture's realignment. The testbench must start the comparison at
-the same word.
+sync unit sees after it. The words between never reach the model. The
+model resumes 64 words after the clock returns or the reset ends, which
+stands for the capture's realignment. The testbench must start the
+comparison at the same word.
 
 Bit errors are counted against the transmitted payload. The lane numbers
 symbols from its own lock, so the first frame of each acquisition is matched
@@ -182,8 +184,9 @@ The response falls by 14.4 dB from tone 1 to tone 511. The ADC samples the
 analog output at times n / (1 + p 10^-6) less the delay, with p in ppm and a
 positive p for an ADC clock faster than the transmitter's. The pulse of one
 transmitter sample is tabulated on 1,024 phases per sample over 64 samples
-and applied at the exact sample time. Against the analytic pulse it is within
-1 % of the signal RMS.
+and applied at the sample time rounded to 1/1,024 sample. For a white test
+signal the result is within 1 % of the signal RMS of the sum over the
+analytic pulse.
 
 Port A carries the even and port B the odd samples of the stream. A clock
 loss removes its samples from the stream, a dropout replaces them with zero

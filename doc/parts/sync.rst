@@ -224,7 +224,20 @@ short dropout costs no phase history. After ``flywheel`` failing symbols in
 a row a new search starts and the capture stops. A pair whose second symbol
 is not judged is dropped whole.
 
-3.2.7 Pairing and Output
+3.2.7 Reset
+~~~~~~~~~~~
+
+A reset of the sample domain clears every state of ``symbol_sync``, including
+the learned frequency, the epoch, tag.number and the status counters, and
+drops every symbol and pair not yet sent. A frame in flight ends at the
+reset with ``fft_valid`` low, which the FFT sees in the same domain and the
+same reset. A word presented while reset is asserted is ignored, and a word
+in the first cycle after it is taken. The RAM contents are not cleared,
+because no location is read before it is written after a reset.
+``adc_capture`` reloads its delay lines as in section 3.1.2, and ``aligned``
+and ``word_valid`` stay low until the FCO pattern is found again.
+
+3.2.8 Pairing and Output
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The captured symbols alternate a (second = 0) and b (second = 1) from the
@@ -236,7 +249,7 @@ captured symbols since the sample domain left reset, tag.slip is 01 for a
 window one sample later and 11 for one sample earlier, and tag.window
 accumulates the slips modulo 1,024.
 
-3.2.8 Controls and Status
+3.2.9 Controls and Status
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Table 3.2.3 gives the quasi-static controls. Backoff is taken at acquisition.
@@ -264,8 +277,8 @@ lock_losses     16     symbols that left lock
 acquisitions    16     probes that passed
 ==============  =====  ==================================================
 
-3.2.9 Latency
-~~~~~~~~~~~~~
+3.2.10 Latency
+~~~~~~~~~~~~~~
 
 The word after the tail position of a symbol enters the unit, passes the
 input register and the 8 correlator stages, and the decision follows 9
@@ -275,7 +288,7 @@ after the word that holds the last window sample of the b symbol, so the
 first sample of the a window leaves in a frame about 2.85 us after it
 arrived, and the last sample of the pair 2.56 us later.
 
-3.2.10 Resources and Timing
+3.2.11 Resources and Timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Table 3.2.5 gives the out-of-context figures of ``symbol_sync`` from yosys
@@ -299,7 +312,7 @@ difference of the two samples give the correlation and the energy together.
 DELAYF only next to a top-level pad. Its fabric logic synthesizes to 503
 LUT4, 187 carry cells and 366 flip-flops.
 
-3.2.11 Verification
+3.2.12 Verification
 ~~~~~~~~~~~~~~~~~~~
 
 ``make test-sync`` runs both benches. The symbol sync bench drives

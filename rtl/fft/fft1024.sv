@@ -31,7 +31,7 @@ module fft1024
   // and points 9 to 11 follow the twiddle multipliers of stage pairs 1 to 3.
   localparam int MULT_DELAY = 8;
 
-  logic [11:0]     tag_first, tag_valid;
+  logic [11:0]      tag_first, tag_valid;
   logic [11:0][7:0] tag_pos;
 
   fft_tag #(.DELAY(1)) tag_input (
@@ -44,14 +44,10 @@ module fft1024
     return (1 << (8 - stage)) + 1;
   endfunction
 
-  // source point of each stage input
+  // source point of each stage input, stages 3, 5 and 7 follow a multiplier
   function automatic int stage_source(int stage);
-    case (stage)
-      3, 4:    return stage == 3 ? 9 : 3;
-      5, 6:    return stage == 5 ? 10 : 5;
-      7, 8:    return stage == 7 ? 11 : 7;
-      default: return stage - 1;
-    endcase
+    if (stage % 2 == 1 && stage > 1) return 8 + stage / 2;
+    return stage - 1;
   endfunction
 
   for (genvar s = 1; s <= 8; s++) begin : stage_tag
@@ -102,15 +98,15 @@ module fft1024
     );
   end
 
-  logic signed [17:0] comb_tw_re [1:3];
-  logic signed [17:0] comb_tw_im [1:3];
+  logic signed [17:0] combine_tw_re [1:3];
+  logic signed [17:0] combine_tw_im [1:3];
 
-  for (genvar p = 1; p <= 3; p++) begin : comb_rom
+  for (genvar p = 1; p <= 3; p++) begin : combine_rom
     fft_twiddle_rom #(.TABLE(p + 3), .ADDR_W(8)) rom (
       .clk   (clk),
       .addr  (tag_pos[8]),
-      .tw_re (comb_tw_re[p]),
-      .tw_im (comb_tw_im[p])
+      .tw_re (combine_tw_re[p]),
+      .tw_im (combine_tw_im[p])
     );
   end
 
@@ -205,8 +201,8 @@ module fft1024
   // --------------------------------------------------------------------------
   // Combining twiddles
   // --------------------------------------------------------------------------
-  logic signed [18:0] comb_re [4];
-  logic signed [18:0] comb_im [4];
+  logic signed [18:0] combine_re [4];
+  logic signed [18:0] combine_im [4];
 
   // Pipeline 0 has no twiddle. It is matched to the multiplier latency and
   // moved from one to two fraction bits.
@@ -222,14 +218,14 @@ module fft1024
     end
   end
 
-  assign comb_re[0] = {pipe0_re[MULT_DELAY-1], 1'b0};
-  assign comb_im[0] = {pipe0_im[MULT_DELAY-1], 1'b0};
+  assign combine_re[0] = {pipe0_re[MULT_DELAY-1], 1'b0};
+  assign combine_im[0] = {pipe0_im[MULT_DELAY-1], 1'b0};
 
-  for (genvar p = 1; p <= 3; p++) begin : comb_mult
+  for (genvar p = 1; p <= 3; p++) begin : combine_mult
     fft_cmult #(.IN_W(18), .OUT_W(19), .SHIFT(15)) twiddle (
       .clk (clk), .in_re (pipe_re[p]), .in_im (pipe_im[p]),
-      .tw_re (comb_tw_re[p]), .tw_im (comb_tw_im[p]),
-      .out_re (comb_re[p]), .out_im (comb_im[p])
+      .tw_re (combine_tw_re[p]), .tw_im (combine_tw_im[p]),
+      .out_re (combine_re[p]), .out_im (combine_im[p])
     );
   end
 
@@ -245,14 +241,14 @@ module fft1024
   logic signed [16:0] round_im [4];
 
   always_ff @(posedge clk) begin
-    a_re <= 20'(comb_re[0]) + 20'(comb_re[2]);
-    a_im <= 20'(comb_im[0]) + 20'(comb_im[2]);
-    b_re <= 20'(comb_re[0]) - 20'(comb_re[2]);
-    b_im <= 20'(comb_im[0]) - 20'(comb_im[2]);
-    c_re <= 20'(comb_re[1]) + 20'(comb_re[3]);
-    c_im <= 20'(comb_im[1]) + 20'(comb_im[3]);
-    d_re <= 20'(comb_re[1]) - 20'(comb_re[3]);
-    d_im <= 20'(comb_im[1]) - 20'(comb_im[3]);
+    a_re <= 20'(combine_re[0]) + 20'(combine_re[2]);
+    a_im <= 20'(combine_im[0]) + 20'(combine_im[2]);
+    b_re <= 20'(combine_re[0]) - 20'(combine_re[2]);
+    b_im <= 20'(combine_im[0]) - 20'(combine_im[2]);
+    c_re <= 20'(combine_re[1]) + 20'(combine_re[3]);
+    c_im <= 20'(combine_im[1]) + 20'(combine_im[3]);
+    d_re <= 20'(combine_re[1]) - 20'(combine_re[3]);
+    d_im <= 20'(combine_im[1]) - 20'(combine_im[3]);
   end
 
   always_ff @(posedge clk) begin

@@ -4,7 +4,7 @@
 
 MODEL_BUILD := $(BUILD)/model
 
-.PHONY: cases cases-write model-figures test-model
+.PHONY: cases cases-write long-cases model-figures test-model
 
 test: test-model
 
@@ -20,6 +20,11 @@ cases-write:
 # --------------------------------------------------------------------------
 # Long runs, outside CI
 # --------------------------------------------------------------------------
+LONG_RUNS ?= converge full_load swap reconverge sfo_plus sfo_minus snapshot
+
+long-cases:
+	$(PYTHON) -m dmt.cases --long $(LONG_RUNS) --out $(MODEL_BUILD)/cases
+
 # The trial run of the pilot change goes first so that its figures exist
 # even when the main set fails.
 model-figures:

@@ -272,7 +272,9 @@ lane_NAME.frames     ``frame SEGMENT NUMBER EPOCH TABLE FLAGS WORDS``, then
 
 The long runs are generator settings in ``dmt.cases`` and are never
 committed. ``make model-figures`` runs them through ``model/tools/figures.py``
-and fails if any check fails. The whole chain takes 5 to 8 ms a symbol, so
+and fails if any check fails. ``make long-cases`` writes their files, in the
+formats of Table 11.5, into ``build/model/cases`` for full-length testbench
+runs. The whole chain takes 5 to 8 ms a symbol, so
 10,000 symbols take one to one and a half minutes. Table 11.6 gives the results. The runs
 are recorded in ``runs/``.
 

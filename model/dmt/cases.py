@@ -359,14 +359,37 @@ def summary(scenario, stream, lane):
             f"word crossings {later}/{earlier}")
 
 
+def write_long(names, out):
+    """Files of long runs for full-length testbench runs, never committed."""
+    runs = long_runs()
+    unknown = [name for name in names if name not in runs]
+    if unknown:
+        print(f"unknown long run {', '.join(unknown)}, choose from {', '.join(runs)}")
+        return 1
+    out.mkdir(parents=True, exist_ok=True)
+    for name in names:
+        files, stream, lane = case_files(runs[name])
+        print(summary(runs[name], stream, lane))
+        for file_name, text in files.items():
+            (out / file_name).write_text(text)
+    return 0
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog=GENERATOR)
-    parser.add_argument("--out", default=str(Path(__file__).resolve().parents[2] / "tests" / "cases"))
+    parser.add_argument("--out", help="folder of the files, tests/cases by default")
     parser.add_argument("--check", action="store_true",
                         help="compare with the files in --out instead of writing them")
+    parser.add_argument("--long", nargs="+", metavar="RUN",
+                        help="write the files of these long runs instead of the short cases")
     args = parser.parse_args(argv)
 
-    out = Path(args.out)
+    if args.long:
+        if args.check or not args.out:
+            parser.error("--long needs --out and takes no --check")
+        return write_long(args.long, Path(args.out))
+
+    out = Path(args.out or Path(__file__).resolve().parents[2] / "tests" / "cases")
     differ = []
     expected = set()
     for scenario in short_cases():

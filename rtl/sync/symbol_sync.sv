@@ -162,19 +162,18 @@ module symbol_sync
     end
   end
 
-  symbol_t     current, following;
-  logic [18:0] probe_tail, target;
-  logic        measuring, measure_hit;
+  symbol_t           current, following;
+  logic [18:0]       probe_tail, target;
+  logic [15:0]       measure_word;
+  logic [2:0]        measure_lane;
+  logic              measuring, hit_next, measure_hit;
   logic [23:0][22:0] view32, view24, viewe;
-  logic [4:0]  centre;
+  logic [4:0]        middle;
 
-  assign target      = (state == PROBE) ? probe_tail : current.tail;
+  assign target = (state == PROBE) ? probe_tail : current.tail;
+
   // The tail word is matched one correlator word ahead, and the next word
   // carries the samples just after the tail.
-  logic [15:0] measure_word;
-  logic [2:0]  measure_lane;
-  logic        hit_next;
-
   always_ff @(posedge clk) begin
     measure_word <= target[18:3];
     measure_lane <= target[2:0];
@@ -186,7 +185,7 @@ module symbol_sync
   assign view32      = {c32, c32_1, c32_2};
   assign view24      = {c24, c24_1, c24_2};
   assign viewe       = {e24, e24_1, e24_2};
-  assign centre      = 5'd8 + 5'(measure_lane);
+  assign middle      = 5'd8 + 5'(measure_lane);
 
   logic               step1, step2, step3, step4, step5, step6, step7, step8;
   logic signed [22:0] early, late, lock_c;
@@ -198,60 +197,51 @@ module symbol_sync
   logic               faint_energy, faint;
   logic [22:0]        reference;
 
+  // Each measurement walks through eight steps to its decision.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      step1 <= 1'b0;
-      step2 <= 1'b0;
-      step3 <= 1'b0;
-    end else begin
-      step1 <= measure_hit;
-      step2 <= step1;
-      step3 <= step2;
-    end
+    if (rst) {step8, step7, step6, step5, step4, step3, step2, step1} <= '0;
+    else     {step8, step7, step6, step5, step4, step3, step2, step1}
+               <= {step7, step6, step5, step4, step3, step2, step1, measure_hit};
   end
 
   always_ff @(posedge clk) begin
     if (measure_hit) begin
-      early  <= view32[centre - 5'd1];
-      late   <= view32[centre + 5'd1];
-      lock_c <= view24[centre - 5'd4];
-      lock_e <= viewe[centre - 5'd4];
+      early  <= view32[middle - 5'd1];
+      late   <= view32[middle + 5'd1];
+      lock_c <= view24[middle - 5'd4];
+      lock_e <= viewe[middle - 5'd4];
     end
 
     // lock test operands
-    lock_lhs   <= 27'(lock_c) <<< 3;
-    lock_rhs   <= (lock_frac[0] ? 27'(lock_e)        : 27'd0)
-                + (lock_frac[1] ? 27'(lock_e) << 1   : 27'd0);
+    lock_lhs      <= 27'(lock_c) <<< 3;
+    lock_rhs      <= (lock_frac[0] ? 27'(lock_e)      : 27'd0)
+                   + (lock_frac[1] ? 27'(lock_e) << 1 : 27'd0);
     lock_rhs_high <= (lock_frac[2] ? 27'(lock_e) << 2 : 27'd0)
                    + (lock_frac[3] ? 27'(lock_e) << 3 : 27'd0);
-    energy_ok  <= lock_e >= {2'b0, min_energy, 5'b0};
-    faint_energy <= {lock_e, 3'b0} < {3'b0, reference};
-    early_late <= (late > early) ? 2'sd1 : (late < early) ? -2'sd1 : 2'sd0;
+    energy_ok     <= lock_e >= {2'b0, min_energy, 5'b0};
+    faint_energy  <= {lock_e, 3'b0} < {3'b0, reference};
+    early_late    <= (late > early) ? 2'sd1 : (late < early) ? -2'sd1 : 2'sd0;
 
+    // lock test
     passed <= energy_ok && lock_lhs >= $signed(lock_rhs + lock_rhs_high);
-    faint   <= energy_ok && faint_energy;
+    faint  <= energy_ok && faint_energy;
   end
 
   // --------------------------------------------------------------------------
   // Timing loop
   // --------------------------------------------------------------------------
-  logic signed [16:0] freq;
-  logic signed [19:0] phase;
+  logic signed [16:0] freq, freq_next;
   logic signed [17:0] freq_sum;
-  logic signed [16:0] freq_next;
-  logic signed [19:0] phase_next;
+  logic signed [19:0] phase, phase_kp, phase_next, phase_adjusted;
   logic signed [1:0]  step;
-
-  assign step = passed ? early_late : 2'sd0;
-
-  // The loop update is spread over four cycles, which the next symbol
-  // leaves plenty of room for.
-  logic signed [19:0] phase_kp, phase_adjusted;
   logic [1:0]         slip_q;
 
+  assign step      = passed ? early_late : 2'sd0;
   assign freq_next = (freq_sum > 18'(FREQ_LIMIT))  ? FREQ_LIMIT
                    : (freq_sum < -18'(FREQ_LIMIT)) ? -FREQ_LIMIT : 17'(freq_sum);
 
+  // The update is spread over four cycles, which the next symbol leaves
+  // plenty of room for.
   always_ff @(posedge clk) begin
     if (rst) freq <= '0;
     else if (step5 && (state == LOCK || state == FLYWHEEL)) freq <= freq_next;
@@ -262,6 +252,7 @@ module symbol_sync
       phase_kp <= phase + ((step == 2'sd1)  ? 20'(track_kp)
                          : (step == -2'sd1) ? -20'(track_kp) : 20'sd0);
     end
+
     if (step6) phase_next <= phase_kp + 20'(freq);
 
     if (step7) begin
@@ -317,7 +308,7 @@ module symbol_sync
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      push   <= 1'b0;
+      push <= 1'b0;
     end else begin
       push <= push_pending;
       if (push_pending) begin
@@ -351,11 +342,11 @@ module symbol_sync
       acquisitions <= '0;
       sym_lock     <= 1'b0;
     end else begin
-      search_arm <= 1'b0;
+      search_arm   <= 1'b0;
       pair_push    <= 1'b0;
       push_pending <= 1'b0;
       flush        <= 1'b0;
-      sym_lock   <= (state == LOCK) && valid_q;
+      sym_lock     <= (state == LOCK) && valid_q;
 
       if (measure_hit) measuring <= 1'b0;
 
@@ -374,28 +365,29 @@ module symbol_sync
 
         PROBE: if (step8) begin
           if (passed) begin
-            state        <= LOCK;
-            acquisitions <= acquisitions + 16'd1;
-            epoch        <= epoch + 4'd1;
-            phase        <= '0;
-            window       <= '0;
-            misses       <= '0;
-            pending_a    <= 1'b0;
+            state          <= LOCK;
+            acquisitions   <= acquisitions + 16'd1;
+            epoch          <= epoch + 4'd1;
+            phase          <= '0;
+            window         <= '0;
+            misses         <= '0;
+            pending_a      <= 1'b0;
             capture_offset <= 19'(N_FFT - 1 - 8) + 19'(backoff);
             reference      <= lock_e;
-            measuring    <= 1'b1;
+            measuring      <= 1'b1;
 
             current.tail     <= probe_tail + 19'(N_SYM);
             current.captured <= 1'b0;
 
-            following.tail         <= probe_tail + 19'(2 * N_SYM);
-            following.captured     <= 1'b1;
-            following.bank         <= bank;
-            following.tag          <= '{number: number, window: 10'd0,
-                                        epoch: epoch + 4'd1, slip: 2'b00,
-                                        second: 1'b0, lock: 1'b0};
-            number <= number + 32'd1;
-            second <= 1'b1;
+            following.tail     <= probe_tail + 19'(2 * N_SYM);
+            following.captured <= 1'b1;
+            following.bank     <= bank;
+            following.tag      <= '{number: number, window: 10'd0,
+                                    epoch: epoch + 4'd1, slip: 2'b00,
+                                    second: 1'b0, lock: 1'b0};
+
+            number       <= number + 32'd1;
+            second       <= 1'b1;
             push_pending <= 1'b1;
             push_bank    <= bank;
             push_second  <= 1'b0;
@@ -414,7 +406,7 @@ module symbol_sync
           logic signed [23:0] change;
 
           // A faint window in lock proves nothing either way and keeps the lock.
-          held = passed || (faint && state == LOCK);
+          held   = passed || (faint && state == LOCK);
           change = $signed({1'b0, lock_e}) - $signed({1'b0, reference});
           if (passed) reference <= reference + 23'(change >>> 4);
 
@@ -435,7 +427,7 @@ module symbol_sync
           end
 
           // loop
-          slip = slip_q;
+          slip  = slip_q;
           phase <= phase_adjusted;
           if (slip == 2'b01) slips_late  <= slips_late + 16'd1;
           if (slip == 2'b11) slips_early <= slips_early + 16'd1;
@@ -451,11 +443,11 @@ module symbol_sync
               if (state == LOCK) lock_losses <= lock_losses + 16'd1;
             end
 
-            tail = following.tail + 19'(N_SYM) + {{17{slip[1]}}, slip};
+            tail        = following.tail + 19'(N_SYM) + {{17{slip[1]}}, slip};
             window_next = window + {{8{slip[1]}}, slip};
-            window    <= window_next;
-            current   <= following;
-            measuring <= 1'b1;
+            window      <= window_next;
+            current     <= following;
+            measuring   <= 1'b1;
 
             following.tail     <= tail;
             following.captured <= 1'b1;
@@ -463,10 +455,10 @@ module symbol_sync
             following.tag      <= '{number: number, window: window_next,
                                     epoch: epoch, slip: slip,
                                     second: second, lock: 1'b0};
-            number <= number + 32'd1;
-            second <= !second;
-            if (second) bank <= !bank;
+            number       <= number + 32'd1;
+            second       <= !second;
             push_pending <= 1'b1;
+            if (second) bank <= !bank;
             push_bank    <= bank;
             push_second  <= second;
           end else begin
@@ -484,31 +476,13 @@ module symbol_sync
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      step4 <= 1'b0;
-      step5 <= 1'b0;
-      step6 <= 1'b0;
-      step7 <= 1'b0;
-      step8 <= 1'b0;
-    end else begin
-      step4 <= step3;
-      step5 <= step4;
-      step6 <= step5;
-      step7 <= step6;
-      step8 <= step7;
-    end
-  end
-
   // --------------------------------------------------------------------------
   // Capture into the pairing buffer
   // --------------------------------------------------------------------------
   logic       capturing, cap_second, cap_bank;
   logic [2:0] cap_lane;
   logic [7:0] cap_count;
-  logic       starting;
-
-  logic       due;
+  logic       starting, due;
 
   // The start word is matched one word ahead, and the queue moves pointers
   // rather than entries, to keep the start off the critical path.

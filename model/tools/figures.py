@@ -190,6 +190,40 @@ def converge():
 
 
 # --------------------------------------------------------------------------
+# Loading from the lane's own SNR
+# --------------------------------------------------------------------------
+def measured():
+    """Bring-up as a host would do it, with the loading taken from the training errors.
+
+    The stream is the same as in converge up to the swap, so the errors of
+    the first run stand for what the host reads before it writes table 1.
+    """
+    result = Result("measured")
+    scenario, stream, run_lane, seconds = run_case("converge", keep_tone_error=True)
+    swap = int(np.argmax(Analysis(stream, run_lane).loaded))
+    trained = np.mean([r.tone_error for r in run_lane.records[swap - 200:swap]], axis=0)
+    with np.errstate(divide="ignore"):
+        snr = 10.0 * np.log10(lane.DECISION_POWER / trained)
+    table = loading.gap_table(snr)
+
+    rerun = copy.deepcopy(scenario)
+    rerun.tx_tables = (loading.training_table(), table)
+    rerun.host = [event for event in rerun.host if event.kind == "mu_shift"]
+    rerun.host += cases.load_events(0, 10, 1, table)
+    start = time.time()
+    stream, run_lane = cases.run(rerun, lane.Lane(pilot_window=PILOT_WINDOW), track=True)
+    run = Analysis(stream, run_lane)
+    swap = int(np.argmax(run.loaded))
+    result.add("payload bits, link figure less 1 dB", loading.payload_bits(cases.design_table()))
+    result.add("payload bits, measured SNR", loading.payload_bits(table))
+    result.add("data SNR after the swap", f"{linear_mean_db(run.snr[swap + 200:]):.2f} dB")
+    result.add("valid frames with payload", int((run.valid & run.loaded).sum()))
+    run.add_errors(result)
+    result.add("run time", f"{seconds + time.time() - start:.1f} s")
+    return result
+
+
+# --------------------------------------------------------------------------
 # Full load
 # --------------------------------------------------------------------------
 def full_load():
@@ -379,6 +413,7 @@ def snapshot():
 
 FIGURES = {
     "converge":   converge,
+    "measured":   measured,
     "full_load":  full_load,
     "swap":       swap,
     "reconverge": reconverge,

@@ -283,6 +283,8 @@ Run                 Result                                           Check
 ==================  ===============================================  ==========
 converge            training within 1 dB of its 26.4 dB after 167    pass
                     symbols, then 4.8 million bits without error
+measured            loading from the lane's own training SNR, 2,140  pass
+                    bits a symbol, 5.0 million bits without error
 full_load           2,334 symbols of 2,970 bits, no error in 6.9     pass
                     million bits (back to back, ideal DAC)
 swap                swaps 0 to 1, 1 to 0, 0 to 1 and 1 to 0, 157     pass

@@ -123,6 +123,10 @@ def test_data_tones_with_zero_taps():
     assert np.all(np.asarray(decisions.err_re)[k] == 2 * amplitude[k])
     assert np.all(np.asarray(decisions.err_im)[k] == np.where(bits_q[k] > 0, 2 * amplitude[k], 0))
 
+    # Entries of tone 0 and the pilots are ignored
+    assert not np.any(np.asarray(decisions.valid)[IDLE])
+    assert not np.any(np.asarray(decisions.adapt)[IDLE])
+
 
 def test_unused_entries():
     rng = np.random.default_rng(53)
@@ -143,6 +147,72 @@ def test_unused_entries():
     assert all(read_tap(engine, k) == (0, 0) for k in unused[:5])
     assert all(read_tap(engine, k) != (0, 0) for k in training[:5])
     assert np.all(np.asarray(second.err_re)[training] != np.asarray(first.err_re)[training])
+
+
+# --------------------------------------------------------------------------
+# Tap loop arithmetic of sections 3.6.4 to 3.6.6
+# --------------------------------------------------------------------------
+def clamp(value, bits):
+    return max(-(1 << (bits - 1)), min((1 << (bits - 1)) - 1, value))
+
+
+def spec_slice(y, amplitude, axis_bits):
+    if axis_bits == 0:
+        return 0, 0
+    half = (1 << axis_bits) // 2
+    level = sum(1 for m in range(-(half - 1), half) if y >= 4 * amplitude * m)
+    return level, 2 * amplitude * spec_ref.level_value(level, axis_bits)
+
+
+@pytest.mark.parametrize("mu_shift", [0, 3, 8, 15])
+def test_tap_update_exact(mu_shift):
+    rng = np.random.default_rng(90 + mu_shift)
+    chosen = [1, 2, 3, 5, 7, 100, 257, 511]
+    entries = {k: (int(rng.integers(1, 7)), int(rng.integers(1, 4096))) for k in chosen}
+    entries[7] = (0, 700)
+    engine = equalizer.EqualizerEngine()
+    taps = {}
+    for k in chosen:
+        engine.host_table_write(0, k, entry(*entries[k]))
+        taps[k] = (int(rng.integers(-(1 << 22), 1 << 22)), int(rng.integers(-(1 << 22), 1 << 22)))
+        engine.host_tap_write(k, *taps[k])
+        engine.idle_pass()
+
+    x_re = rng.integers(-3000, 3000, 512)
+    x_im = rng.integers(-3000, 3000, 512)
+    theta0 = int(rng.integers(1 << 16))
+    slope = int(rng.integers(-(1 << 19), 1 << 19))
+    est = PhaseEst(theta0=theta0, slope=slope, table_sel=0, fit_ok=1)
+    decisions = engine.process_symbol(LOCKED, est, x_re, x_im, None, 1, mu_shift, 0)
+
+    # X' comes from the lane CORDIC, whose accuracy is tested on its own
+    for k in chosen:
+        b, amplitude = entries[k]
+        angle = ((theta0 << 8) + slope * k) % (1 << 24)
+        rot_re, rot_im = (int(v) for v in equalizer.rotate(int(x_re[k]), int(x_im[k]), angle))
+        w_re, w_im = taps[k]
+        short_re, short_im = w_re >> 6, w_im >> 6
+        y_re = clamp((short_re * rot_re - short_im * rot_im + 512) >> 10, 18)
+        y_im = clamp((short_re * rot_im + short_im * rot_re + 512) >> 10, 18)
+
+        if b == 0:
+            li, lq = 0, 0
+            d_re = 2 * amplitude * int(spec_ref.REF[k].real)
+            d_im = 2 * amplitude * int(spec_ref.REF[k].imag)
+        else:
+            bits_i, bits_q = spec_ref.axis_split(b)
+            li, d_re = spec_slice(y_re, amplitude, bits_i)
+            lq, d_im = spec_slice(y_im, amplitude, bits_q)
+            assert (decisions.li[k], decisions.lq[k]) == (li, lq)
+        e_re, e_im = clamp(d_re - y_re, 18), clamp(d_im - y_im, 18)
+        assert (decisions.err_re[k], decisions.err_im[k]) == (e_re, e_im), k
+
+        g_re = e_re * rot_re + e_im * rot_im
+        g_im = e_im * rot_re - e_re * rot_im
+        half = (1 << (mu_shift - 1)) if mu_shift else 0
+        new = (clamp(w_re + ((g_re + half) >> mu_shift), 24),
+               clamp(w_im + ((g_im + half) >> mu_shift), 24))
+        assert tuple(int(v) for v in read_tap(engine, k)) == new, k
 
 
 # --------------------------------------------------------------------------
@@ -373,8 +443,19 @@ def test_host_tap_write_and_read():
     # A read in an adapting pass returns the tap after that update
     read = engine.host_tap_read(40)
     run(engine, x, tag=Tag(number=11, lock=1))
-    after = read_tap(engine, 40)
-    assert read.value == after and read.value != (5000, -7000)
+    after = engine.host_tap_read(40)
+    engine.idle_pass()
+    assert read.value == after.value and read.value != (5000, -7000)
+    assert after.symbol == 11
+
+    # A reset drops queued requests and keeps the taps, and an idle pass
+    # after it is labelled 0
+    dropped = engine.host_tap_read(40)
+    engine.reset()
+    later = engine.host_tap_read(40)
+    engine.idle_pass()
+    assert dropped.value is None
+    assert later.value == after.value and later.symbol == 0
 
 
 # --------------------------------------------------------------------------

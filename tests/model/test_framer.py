@@ -110,13 +110,12 @@ def test_pack_first_bit_in_bit31():
 # --------------------------------------------------------------------------
 # CRC-32 of section 5.1
 # --------------------------------------------------------------------------
-def test_crc_reference_check_value():
+def test_crc_words():
+    # The bit-serial reference gives the catalogued check value first
     message = b"123456789"
     bits = [(byte >> (7 - n)) & 1 for byte in message for n in range(8)]
     assert spec_ref.crc_bits(bits) == 0x0376E6E7
 
-
-def test_crc_words():
     assert int(framer.crc32([])) == 0xFFFFFFFF
     assert int(framer.crc32([0x31323334, 0x35363738])) == \
         spec_ref.crc_bits(spec_ref.word_bits([0x31323334, 0x35363738]))

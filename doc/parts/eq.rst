@@ -262,11 +262,12 @@ the start cycle itself waits for the next pass. A write replaces the
 write-back of that slot with the host value, and the update that the pass
 computed for the tone is discarded. A read returns the value that the slot
 writes back, that is, the tap after that pass's update, or the unchanged
-tap when it is held. hrsp_symbol is the tag number of the serving pass. The
-host therefore never sees a value older than the update it is labelled
-with, and no pending write-back can overwrite a host write, because the
-host value is the write-back. A request to tone 0, a pilot or a tone that
-is otherwise held reads or writes the stored value in the same way.
+tap when it is held, and a write returns the host value. hrsp_symbol is the
+tag number of the serving pass. The host therefore never sees a value older
+than the update it is labelled with, and no pending write-back can
+overwrite a host write, because the host value is the write-back. A
+request to tone 0, a pilot or a tone that is otherwise held reads or writes
+the stored value in the same way.
 
 When a tap request has waited 200 cycles without a pass start, the unit
 runs a pass with every tap held. Such a pass reads no tone and no

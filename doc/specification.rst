@@ -183,10 +183,11 @@ second     1      second symbol of its pair
 lock       1      symbol lock state when the symbol was captured
 =========  =====  ===========================================================
 
-The window field predicts the phase slope that the slips add, because a
-shift of d samples adds 2 pi k d / N at tone k, which repeats with period
-1,024 in d. An epoch that differs from the previous symbol's marks a broken
-phase history.
+A slip moves the window with the transmitter's symbol boundary, so after
+each slip the window sits at the same place relative to the symbol and the
+pilots never show the window field as phase. The pilot estimate ignores the
+field, which serves status and snapshot replay. The number and epoch restart
+when the sample domain is reset.
 
 5 Output Link
 =============

@@ -11,7 +11,7 @@ CAPTURE_PRIM := tb/prim/delayf.v tb/prim/iddrx2f.v
 SYNC_FREQ    := 133
 SYNC_LINT    := -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM
 
-.PHONY: lint-sync test-sync test-capture ooc-sync
+.PHONY: lint-sync test-sync test-sync-4state test-capture ooc-sync
 
 test: test-sync
 
@@ -21,7 +21,7 @@ lint-sync:
 	  $(CAPTURE_RTL) $(CAPTURE_PRIM) --top-module adc_capture
 	yosys -q -p "read_slang $(SYNC_RTL) --top symbol_sync; hierarchy -check -top symbol_sync"
 
-test-sync: test-capture
+test-sync: test-capture test-sync-4state
 	mkdir -p $(SYNC_BUILD)
 	verilator --binary -O2 -Wno-fatal -j 8 --top-module tb_symbol_sync \
 	  -Mdir $(SYNC_BUILD)/sim -o tb_symbol_sync \
@@ -30,6 +30,15 @@ test-sync: test-capture
 	  --work $(SYNC_BUILD)/run >$(SYNC_BUILD)/sim.log; \
 	  status=$$?; cat $(SYNC_BUILD)/sim.log; exit $$status
 	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SYNC_BUILD)/sim.log
+
+# Icarus keeps X, so this shorter run also shows no unknown output after reset.
+test-sync-4state:
+	mkdir -p $(SYNC_BUILD)
+	iverilog -g2012 -o $(SYNC_BUILD)/tb_symbol_sync.vvp $(SYNC_RTL) tb/unit/sync/tb_symbol_sync.sv
+	$(PYTHON) tb/unit/sync/check_sync.py --sim "vvp -n $(SYNC_BUILD)/tb_symbol_sync.vvp" \
+	  --work $(SYNC_BUILD)/run4 --symbols 140 --timeout 200 >$(SYNC_BUILD)/sim4.log; \
+	  status=$$?; cat $(SYNC_BUILD)/sim4.log; exit $$status
+	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SYNC_BUILD)/sim4.log
 
 test-capture:
 	mkdir -p $(SYNC_BUILD)

@@ -322,7 +322,11 @@ resampled by windowed sinc to the offset of each case. About 2 % of the
 cycles carry no valid word and hold garbage. Every frame is compared bit for
 bit, tags included, with ``dmt.sync.SymbolSync``. The bench also compares
 every summed value of the last symbol of each search (12,672 values), the
-search peaks and the status counters before the reset and at the end. Table 3.2.6 lists the cases, which
+search peaks and the status counters before the reset and at the end, and
+counts cycles out of reset with an unknown control output or unknown frame
+data. Verilator runs the full cases. Icarus, which keeps unknown values,
+runs the same cases shortened to 140 symbols each, with the events at the
+same fractions of their length. Table 3.2.6 lists the cases, which
 run back to back.
 
 ======  =========  ==========================================================
@@ -345,11 +349,12 @@ aligned words after the first reset and after a reset in traffic, and the
 settings again after the host moves them up and down. Table 3.2.7 gives the
 results.
 
-=============  ========  ======  ======================================
-Bench          Checks    Failed  Seen failing on
-=============  ========  ======  ======================================
-symbol sync    690       0       early-late taken two samples late,
-                                 search reads at a block start wrong
-adc capture    6         0       delay targets forced to zero,
-                                 DIRECTION inverted
-=============  ========  ======  ======================================
+=================  ======  ======  ===================================
+Bench              Checks  Failed  Seen failing on
+=================  ======  ======  ===================================
+symbol sync        691     0       early-late taken two samples late,
+                                   search reads at a block start wrong
+symbol sync, 4-st  131     0       frame start flag left out of reset
+adc capture        6       0       delay targets forced to zero,
+                                   DIRECTION inverted
+=================  ======  ======  ===================================

@@ -382,9 +382,12 @@ module symbol_sync
             following.tail     <= probe_tail + 19'(2 * N_SYM);
             following.captured <= 1'b1;
             following.bank     <= bank;
-            following.tag      <= '{number: number, window: 10'd0,
-                                    epoch: epoch + 4'd1, slip: 2'b00,
-                                    second: 1'b0, lock: 1'b0};
+            following.tag.number <= number;
+            following.tag.window <= 10'd0;
+            following.tag.epoch  <= epoch + 4'd1;
+            following.tag.slip   <= 2'b00;
+            following.tag.second <= 1'b0;
+            following.tag.lock   <= 1'b0;
 
             number       <= number + 32'd1;
             second       <= 1'b1;
@@ -452,9 +455,12 @@ module symbol_sync
             following.tail     <= tail;
             following.captured <= 1'b1;
             following.bank     <= bank;
-            following.tag      <= '{number: number, window: window_next,
-                                    epoch: epoch, slip: slip,
-                                    second: second, lock: 1'b0};
+            following.tag.number <= number;
+            following.tag.window <= window_next;
+            following.tag.epoch  <= epoch;
+            following.tag.slip   <= slip;
+            following.tag.second <= second;
+            following.tag.lock   <= 1'b0;
             number       <= number + 32'd1;
             second       <= !second;
             push_pending <= 1'b1;
@@ -585,12 +591,14 @@ module symbol_sync
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      waiting     <= 1'b0;
-      reading     <= 1'b0;
-      read_issued <= 1'b0;
-      read_valid  <= 1'b0;
-      fft_valid   <= 1'b0;
-      fft_first   <= 1'b0;
+      waiting      <= 1'b0;
+      reading      <= 1'b0;
+      read_issued  <= 1'b0;
+      read_first   <= 1'b0;
+      read_valid   <= 1'b0;
+      read_first_q <= 1'b0;
+      fft_valid    <= 1'b0;
+      fft_first    <= 1'b0;
     end else begin
       if (pair_push) begin
         waiting      <= 1'b1;

@@ -76,7 +76,7 @@ def counters(sync):
 # Simulator output
 # --------------------------------------------------------------------------
 def read_output(path):
-    frames, status, peaks, totals, current = [], [], [], [], None
+    frames, status, peaks, totals, unknown, current = [], [], [], [], [], None
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -91,11 +91,13 @@ def read_output(path):
                 totals.extend(int(value) for value in fields[1:])
             elif fields[0] == "L":
                 pass
+            elif fields[0] == "X":
+                unknown.append(int(fields[1]))
             elif current is not None:
                 current[2].append((int(fields[0], 16), int(fields[1], 16)))
             else:
                 raise ValueError(f"unparsed line: {line.strip()}")
-    return frames, status, peaks, totals
+    return frames, status, peaks, totals, unknown
 
 
 def describe(tag_value):
@@ -108,13 +110,18 @@ def main():
     parser.add_argument("--sim", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--symbols", type=int, default=700)
+    parser.add_argument("--timeout", type=int, default=200)
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
     # stimulus: positive offset with dropouts, reset in traffic, negative offset
-    first = case_words(11, +50.0, args.symbols, [(300, 2), (500, 8)], lead_words=1500)
-    second = case_words(12, -50.0, args.symbols, [(400, 1)], lead_words=0,
-                        fades=[(200, 3, 0.2, 0.25), (300, 2, 0.1, 0.0)])
+    # events at sevenths of the case, symbols 200 to 500 of the full run
+    def at(sevenths):
+        return args.symbols * sevenths // 7
+
+    first = case_words(11, +50.0, args.symbols, [(at(3), 2), (at(5), 8)], lead_words=1500)
+    second = case_words(12, -50.0, args.symbols, [(at(4), 1)], lead_words=0,
+                        fades=[(at(2), 3, 0.2, 0.25), (at(3), 2, 0.1, 0.0)])
     rng = np.random.default_rng(5)
     stim_path = os.path.join(args.work, "stim.txt")
     with open(stim_path, "w") as handle:
@@ -140,8 +147,8 @@ def main():
     out_path = os.path.join(args.work, "frames.txt")
     if os.path.exists(out_path):
         os.remove(out_path)
-    run = subprocess.run([args.sim, f"+stim={stim_path}", f"+out={out_path}"],
-                         capture_output=True, text=True, timeout=200)
+    run = subprocess.run(args.sim.split() + [f"+stim={stim_path}", f"+out={out_path}"],
+                         capture_output=True, text=True, timeout=args.timeout)
     sys.stdout.write(run.stdout)
     passed = failed = 0
     if run.returncode != 0 or not os.path.exists(out_path):
@@ -149,7 +156,14 @@ def main():
         print(run.stderr)
         print("0 passed, 1 failed")
         sys.exit(1)
-    frames, status, peaks, totals = read_output(out_path)
+    frames, status, peaks, totals, unknown = read_output(out_path)
+
+    # unknown control outputs out of reset, and data in frames
+    if unknown == [0]:
+        passed += 1
+    else:
+        print(f"unknown outputs: {unknown} cycles")
+        failed += 1
 
     # every search total of the final symbol
     totals = np.array(totals[:len(expected_totals)])

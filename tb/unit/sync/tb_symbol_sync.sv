@@ -47,6 +47,7 @@ module tb_symbol_sync;
   int out;
   int frame_cycles = 0;
   int lock_cycles = 0;
+  int unknown_cycles = 0;
 
   always @(posedge clk) begin
     if (fft_valid) begin
@@ -58,6 +59,10 @@ module tb_symbol_sync;
       frame_cycles++;
     end
     if (sym_lock) lock_cycles++;
+    if (!rst && ((^{fft_valid, fft_first, sym_lock, slips_late, slips_early,
+                    lock_losses, acquisitions} === 1'bx)
+                 || (fft_valid && (^{fft_re, fft_im, fft_tag_a, fft_tag_b} === 1'bx))))
+      unknown_cycles++;
     if (dut.search_done) $fdisplay(out, "P %0d", dut.search_peak);
     if (dut.search.en && dut.search.final_block)
       $fdisplay(out, "T %0d %0d %0d %0d %0d %0d %0d %0d",
@@ -80,6 +85,7 @@ module tb_symbol_sync;
     stim = $fopen(stim_path, "r");
     out  = $fopen(out_path, "w");
     if (stim == 0 || out == 0) $fatal(1, "cannot open files");
+    repeat (4) @(posedge clk);
 
     while (!$feof(stim)) begin
       code = $fscanf(stim, "%d %h\n", control, value);
@@ -97,6 +103,7 @@ module tb_symbol_sync;
     repeat (600) @(posedge clk);
     $fdisplay(out, "S %0d %0d %0d %0d", slips_late, slips_early, lock_losses, acquisitions);
     $fdisplay(out, "L %0d", lock_cycles);
+    $fdisplay(out, "X %0d", unknown_cycles);
     $fclose(out);
     $finish;
   end

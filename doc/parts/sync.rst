@@ -349,12 +349,12 @@ aligned words after the first reset and after a reset in traffic, and the
 settings again after the host moves them up and down. Table 3.2.7 gives the
 results.
 
-=================  ======  ======  ===================================
-Bench              Checks  Failed  Seen failing on
-=================  ======  ======  ===================================
-symbol sync        691     0       early-late taken two samples late,
-                                   search reads at a block start wrong
-symbol sync, 4-st  131     0       frame start flag left out of reset
-adc capture        6       0       delay targets forced to zero,
-                                   DIRECTION inverted
-=================  ======  ======  ===================================
+=======================  ======  ======  ===================================
+Bench                    Checks  Failed  Seen failing on
+=======================  ======  ======  ===================================
+symbol sync              691     0       early-late taken two samples late,
+                                         search reads at a block start wrong
+symbol sync, four-state  131     0       frame start flag left out of reset
+adc capture              6       0       delay targets forced to zero,
+                                         DIRECTION inverted
+=======================  ======  ======  ===================================

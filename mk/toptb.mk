@@ -3,6 +3,7 @@
 # ==========================================================================
 
 TOPTB_BUILD := $(BUILD)/toptb
+VERILATOR   ?= verilator
 TOPTB_CASES := normal idle_gap corrupt reset clock_loss sfo_late sfo_early swap not_ready
 TOPTB_SRC   := $(COMMON_RTL) $(filter-out $(COMMON_RTL),$(sort $(wildcard rtl/*/*.sv))) \
                $(sort $(wildcard tb/prim/*.v)) tb/top/tb_top.sv
@@ -15,7 +16,7 @@ TOPTB_FILES := $(foreach case,$(TOPTB_CASES),tests/cases/lane_$(case).hex tests/
 # --------------------------------------------------------------------------
 $(TOPTB_BUILD)/obj/tb_top: $(TOPTB_SRC)
 	@mkdir -p $(TOPTB_BUILD)
-	verilator --binary --timing -j 8 -O2 -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATOR) --binary --timing -j 8 -O2 -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ps/1fs --Mdir $(TOPTB_BUILD)/obj --top-module tb_top -o tb_top \
 	  $(TOPTB_SRC) > $(TOPTB_BUILD)/build.log 2>&1 || (tail -30 $(TOPTB_BUILD)/build.log; exit 1)
 
@@ -51,3 +52,40 @@ test-top-long: $(TOPTB_BUILD)/obj/tb_top $(TOPTB_LONG)/lane_full_load.hex
 	  +adc_ppm=100 +osc_ppm=-100 +limit_us=6000 +log=$(TOPTB_LONG)/full_load.log.txt \
 	  > $(TOPTB_LONG)/full_load.out 2>&1; tail -2 $(TOPTB_LONG)/full_load.out
 	$(PYTHON) model/tools/top_compare.py --cases $(TOPTB_LONG) full_load=$(TOPTB_LONG)/full_load.log.txt
+
+# --------------------------------------------------------------------------
+# Planted faults, each of which the checks must catch
+# --------------------------------------------------------------------------
+TOPTB_PLANT := $(TOPTB_BUILD)/plant
+TOPTB_RUN    = $(TOPTB_BUILD)/obj/tb_top +hex=tests/cases/lane_$(1).hex \
+               +events=tests/cases/lane_$(1).events +log=$(TOPTB_PLANT)/$(1)$(2).log.txt
+
+.PHONY: plant-top
+
+plant-top: $(TOPTB_BUILD)/obj/tb_top
+	@mkdir -p $(TOPTB_PLANT)
+	$(call TOPTB_RUN,normal,) +case=normal > $(TOPTB_PLANT)/normal.out 2>&1
+	$(call TOPTB_RUN,idle_gap,) +case=idle_gap > $(TOPTB_PLANT)/idle_gap.out 2>&1
+	$(PYTHON) model/tools/top_plant.py --logs $(TOPTB_PLANT) --out $(TOPTB_PLANT)/edited
+	@status=0; \
+	if $(call TOPTB_RUN,reset,_first) +case=reset +plant=first > $(TOPTB_PLANT)/first.out 2>&1 \
+	  || ! grep -q "FAIL reset: access in the first host cycle" $(TOPTB_PLANT)/first.out; \
+	then echo "MISSED  strobe one host cycle late"; status=1; else echo "caught  strobe one host cycle late"; fi; \
+	if $(call TOPTB_RUN,clock_loss,_mark) +case=clock_loss +plant=mark > $(TOPTB_PLANT)/mark.out 2>&1 \
+	  || ! grep -q "FAIL clock_loss: invalid mark" $(TOPTB_PLANT)/mark.out; \
+	then echo "MISSED  clock stop 3 us earlier"; status=1; else echo "caught  clock stop 3 us earlier"; fi; \
+	if $(MAKE) --no-print-directory test-top TOPTB_CASES=absent > $(TOPTB_PLANT)/absent.out 2>&1; \
+	then echo "MISSED  case file missing"; status=1; else echo "caught  case file missing"; fi; \
+	if $(MAKE) --no-print-directory test-top BUILD=$(TOPTB_PLANT)/no_tool VERILATOR=/nonexistent/verilator \
+	  > $(TOPTB_PLANT)/no_tool.out 2>&1; \
+	then echo "MISSED  simulator missing"; status=1; else echo "caught  simulator missing"; fi; \
+	exit $$status
+
+# --------------------------------------------------------------------------
+# Four-state run in Icarus
+# --------------------------------------------------------------------------
+sim-top-4state: $(TOPTB_SRC) tests/cases/lane_normal.hex tests/cases/lane_normal.events
+	@mkdir -p $(TOPTB_BUILD)/icarus
+	iverilog -g2012 -o $(TOPTB_BUILD)/icarus/tb_top.vvp -s tb_top $(TOPTB_SRC)
+	vvp -n $(TOPTB_BUILD)/icarus/tb_top.vvp +case=normal +hex=tests/cases/lane_normal.hex \
+	  +events=tests/cases/lane_normal.events +log=$(TOPTB_BUILD)/icarus/normal.log.txt +limit_us=150

@@ -13,7 +13,7 @@ import top_long
 
 from dmt import cases, framer, params
 from dmt.equalizer import power_up_tables
-from dmt.lane import HostEvent, Lane, SampleEvent
+from dmt.lane import BitChecker, HostEvent, Lane, SampleEvent
 from dmt.fft import fft1024
 from dmt.params import N_SYM, PILOT_TONES, WORD_SAMPLES, Tag
 from dmt.pilot import PilotEstimator
@@ -55,6 +55,7 @@ class Log:
     regs:    dict = field(default_factory=dict)
     high:    dict = field(default_factory=dict)
     done:    tuple = None
+    dump:    int = None
 
 
 def signed_word(value):
@@ -113,6 +114,8 @@ def read_log(path):
                 log.high = {rest[i]: int(rest[i + 1]) for i in range(0, len(rest), 2)}
             elif kind == "done":
                 log.done = tuple(int(v) for v in rest)
+            elif kind == "dump":
+                log.dump = int(rest[0])
             elif kind in ("table", "mark", "first", "strobe"):
                 pass
             else:
@@ -503,10 +506,13 @@ def compare(case, log_path, case_dir, result, follow=False):
     pass_keys = [(segment, tag.number) for _, segment, tag, *_ in passes]
     cursor = 0
     for frame in data:
-        while cursor < len(pass_keys) and pass_keys[cursor][1] != frame["number"]:
-            cursor += 1
-        frame["key"] = pass_keys[cursor] if cursor < len(pass_keys) else (None, frame["number"])
-        cursor += 1
+        found = next((i for i in range(cursor, len(pass_keys)) if pass_keys[i][1] == frame["number"]),
+                     None)
+        if found is None:
+            frame["key"] = (None, frame["number"])
+        else:
+            frame["key"] = pass_keys[found]
+            cursor = found + 1
 
     model = {(f.segment, f.number): f for f in lane.frames}
     rtl = {}
@@ -613,9 +619,16 @@ def compare(case, log_path, case_dir, result, follow=False):
     # throughput over the frames of the largest payload
     full = [f for f in data if f["count"] == max(f["count"] for f in data)]
     if len(full) >= 100:
-        span = full[-1]["end"] - full[0]["end"]
-        result.figures["symbols_per_s"] = round((len(full) - 1) / (span * 1e-12))
+        ends = np.array([f["end"] for f in full], dtype=float) * 1e-12
+        slope = np.polyfit(np.arange(len(ends)), ends, 1)[0]
+        result.figures["symbols_per_s"] = round(1.0 / slope)
         result.figures["full_frames"] = len(full)
+
+    # payload bit errors against the transmitter, long run only
+    if case == top_long.FULL_LOAD:
+        stream = cases.build(scenario)
+        count = BitChecker(stream.payload).count(lane.frames)
+        result.figures.update(bits=count.bits, bit_errors=count.errors, unmatched=count.unmatched)
 
     later, earlier = word_crossings(locator.positions)
     result.figures["crossings"] = f"{later}/{earlier}"
@@ -623,6 +636,9 @@ def compare(case, log_path, case_dir, result, follow=False):
         result.fail("no window crossed into the next word")
     if case == "sfo_early" and earlier == 0:
         result.fail("no window crossed into the previous word")
+
+    # counters read through the host port
+    registers_against_log(log, frames, passes, result)
 
     result.figures.update(frames=len(data), compared=compared, matched=matched,
                           empty=len(empty), valid=sum(f["valid"] for f in data),
@@ -632,6 +648,22 @@ def compare(case, log_path, case_dir, result, follow=False):
                           passes=len(passes), **{f"high_{k}": v for k, v in log.high.items()})
     if compared == 0:
         result.fail("no data frame compared")
+
+
+def registers_against_log(log, frames, passes, result):
+    if log.dump is None or "LINK_COUNT0" not in log.regs:
+        result.fail("no counter dump in the log")
+        return
+    sent = sum(1 for f in frames if f.get("status_time") and f["status_time"] < log.dump)
+    if abs(log.regs["LINK_COUNT0"] - sent) > 3:
+        result.fail(f"LINK_COUNT0 {log.regs['LINK_COUNT0']}, {sent} frames received")
+    last_reset = max([t for t, level in log.trst if level == 0] or [0])
+    decoded = [p for p in passes if p[0] > last_reset]
+    if log.regs["TONE_COUNT0"] != len(decoded):
+        result.fail(f"TONE_COUNT0 {log.regs['TONE_COUNT0']}, {len(decoded)} passes")
+    stale = sum(1 for time, tag, est in log.estimates if time > last_reset and tag.number != est.number)
+    if log.regs["TONE_COUNT3"] >> 16 != stale:
+        result.fail(f"TONE_COUNT3 mismatches {log.regs['TONE_COUNT3'] >> 16}, {stale} in the log")
 
 
 def frame_problems(expected, frame, windows, overlap_passes):

@@ -58,6 +58,7 @@ module tb_top;
   string log_path;
   int    log_file;
   int    tail_symbols = 24;
+  string plant = "";
   int    adc_ppm = 0;
   int    osc_ppm = 0;
   int    passed = 0;
@@ -85,7 +86,7 @@ module tb_top;
   localparam real PI          = 3.14159265358979;
   localparam real DRIFT_PPM   = 100.0;
   localparam real OSC_HALF_PS = 20000.0;
-  localparam real BIT_PS      = 1250.0;
+  localparam real SAMPLE_PS   = 1250.0;
 
   real adc_phase = 0.0;
   real osc_phase = 1.9;
@@ -119,7 +120,6 @@ module tb_top;
   int          stop_count = 0;
   longint      reset_word [8];
   int          reset_count = 0;
-  longint      tone_reset_word = -1;
   real         adc_next = 0.0;
   bit          adc_started = 1'b0;
   bit          adc_done = 1'b0;
@@ -127,14 +127,14 @@ module tb_top;
   longint      mark_wait_ps = -1;
 
   task automatic adc_bit(input logic [15:0] bits, input logic frame);
-    real bit_ps;
-    bit_ps = BIT_PS * (1.0 - drift(adc_drift_us, adc_phase) - 1.0e-6 * adc_ppm);
-    adc_next += bit_ps;
+    real half_bit;
+    half_bit = SAMPLE_PS * (1.0 - drift(adc_drift_us, adc_phase) - 1.0e-6 * adc_ppm);
+    adc_next += half_bit;
     #(adc_next - $realtime) begin
       adc_data = bits;
       adc_fco  = frame;
     end
-    adc_next += bit_ps;
+    adc_next += half_bit;
     #(adc_next - $realtime) adc_dco = ~adc_dco;
   endtask
 
@@ -151,9 +151,9 @@ module tb_top;
 
   // The DCO and every pair hold their levels while the clock is stopped.
   task automatic adc_stop(input longint samples);
-    if (mark_wait_ps < 0) mark_wait_ps = now_ps();
+    if (mark_wait_ps < 0) mark_wait_ps = now_ps() - (plant == "mark" ? 3_000_000 : 0);
     $fdisplay(log_file, "stop %0d %0d", now_ps(), samples);
-    adc_next += real'(samples) * BIT_PS;
+    adc_next += real'(samples) * SAMPLE_PS;
     #(adc_next - $realtime);
     $fdisplay(log_file, "start %0d", now_ps());
   endtask
@@ -229,7 +229,6 @@ module tb_top;
   bit          rx_aligned = 1'b0;
   int          rx_words = 0;
   int          rx_frames = 0;
-  int          rx_position = 0;
 
   task automatic rx_sample();
     rx_code_shift = {rx_code_shift[2:0], link_frame};
@@ -253,7 +252,6 @@ module tb_top;
     rx_words++;
     if (code != 4'b0000 || word != 0)
       $fdisplay(log_file, "link %0d %x %08x", now_ps() + 1250, code, word);
-    if (code == 4'b1111) rx_position = 0;
     if (code == 4'b1001) begin
       mark_seen(word);
       rx_frames++;
@@ -310,8 +308,12 @@ module tb_top;
     if (int'(dut.link.frame_fifo.rd_count) > frame_fifo_high)
       frame_fifo_high = int'(dut.link.frame_fifo.rd_count);
 
+  // The slot count of the split is read only outside resets, where its two
+  // halves clear at different times.
   always @(posedge dut.sample_clk)
-    if (int'(dut.split.data_held) > pairs_held_high) pairs_held_high = int'(dut.split.data_held);
+    if (!dut.sample_rst && !dut.tone_rst && !dut.split.count_rst_s
+        && int'(dut.split.data_held) > pairs_held_high)
+      pairs_held_high = int'(dut.split.data_held);
 
   // ==========================================================================
   // Quad-SPI master, 50 MHz
@@ -461,6 +463,7 @@ module tb_top;
 
   task automatic dump_registers();
     logic [31:0] value;
+    $fdisplay(log_file, "dump %0d", now_ps());
     reg_read(A_STATUS, value);
     $fdisplay(log_file, "reg STATUS %08x", value);
     reg_read(A_ERROR, value);
@@ -548,7 +551,7 @@ module tb_top;
       if (left > 0 && left < 10) begin
         if (domain == 0) view_end = host_view_end(left, sample_edge, sample_period);
         else             view_end = host_view_end(left, tone_edge, tone_period);
-        toggle_at = view_end - 2.5 * host_period;
+        toggle_at = view_end - (plant == "first" ? 1.5 : 2.5) * host_period;
         if (toggle_at > $realtime + 1000.0) done = 1'b1;
       end
     end
@@ -628,6 +631,7 @@ module tb_top;
     if (!$value$plusargs("events=%s", events_path)) $fatal(1, "no +events");
     if (!$value$plusargs("log=%s", log_path)) $fatal(1, "no +log");
     void'($value$plusargs("tail=%d", tail_symbols));
+    void'($value$plusargs("plant=%s", plant));
     void'($value$plusargs("adc_ppm=%d", adc_ppm));
     void'($value$plusargs("osc_ppm=%d", osc_ppm));
     log_file = $fopen(log_path, "w");
@@ -641,6 +645,9 @@ module tb_top;
     #2_000_000 rst_n = 1'b1;
     wait (status[3] === 1'b1);
     #1_000_000;
+    check("no unknown on control outputs after reset",
+          !$isunknown({irq, adc_reset, adc_spi_sclk, adc_spi_cs_n, link_frame, link_clk_out,
+                       link_data, status}));
     reg_read(A_ID, value);
     check("ID through the pins", value == 32'h444D_5401);
     reg_write(A_CONTROL, 32'd3);

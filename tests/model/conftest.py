@@ -7,9 +7,11 @@ import sys
 
 import pytest
 
-MODEL = pathlib.Path(__file__).resolve().parents[2] / "model"
-if str(MODEL) not in sys.path:
-    sys.path.insert(0, str(MODEL))
+# A copy of the model named in PYTHONPATH takes precedence over the checkout
+try:
+    import dmt
+except ImportError:
+    sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 
 import plants
 

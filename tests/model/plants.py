@@ -6,7 +6,7 @@ import dataclasses
 
 import numpy as np
 
-from dmt import demap, equalizer, fft, framer, pilot, split
+from dmt import demap, equalizer, fft, framer, params, pilot, split
 
 import spec_ref
 
@@ -447,6 +447,22 @@ def parse_payload_reversed(patch):
 
 
 # --------------------------------------------------------------------------
+# Format
+# --------------------------------------------------------------------------
+def reference_conjugate(patch):
+    patch.setattr(params, "REF_IM", -np.asarray(params.REF_IM))
+
+
+def tag_slip_swapped(patch):
+    def make(original):
+        def planted(self):
+            value = original(self)
+            return value ^ (0b10 << 2) if self.slip else value
+        return planted
+    wrap(patch, params.Tag, "pack", make)
+
+
+# --------------------------------------------------------------------------
 # Table of plants
 # --------------------------------------------------------------------------
 PLANTS = {
@@ -497,4 +513,6 @@ PLANTS = {
     "parse_ignores_errors":   ("parser drops its error list", parse_ignores_errors),
     "parse_lenient":          ("parser accepts a broken sequence", parse_lenient),
     "parse_payload_reversed": ("parser reverses the payload", parse_payload_reversed),
+    "reference_conjugate":    ("reference sequence conjugated", reference_conjugate),
+    "tag_slip_swapped":       ("slip codes 01 and 11 swapped", tag_slip_swapped),
 }

@@ -457,6 +457,11 @@ def test_host_tap_write_and_read():
     assert dropped.value is None
     assert later.value == after.value and later.symbol == 0
 
+    # A pilot tone holds its tap but takes a host write like any other
+    engine.host_tap_write(16, -1234, 4321)
+    run(engine, x, tag=Tag(number=12, lock=1))
+    assert read_tap(engine, 16) == (-1234, 4321)
+
 
 # --------------------------------------------------------------------------
 # Saturation of Y, e and the tap, section 3.6.4

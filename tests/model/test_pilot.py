@@ -152,15 +152,16 @@ def test_table0_ten_late():
         check_line(est, -6, phase)
 
 
-def test_design_snr():
-    rng = np.random.default_rng(36)
+@pytest.mark.parametrize("snr_db, timing_range", [(10, 7), (20, 12)])
+def test_design_snr(snr_db, timing_range):
+    rng = np.random.default_rng(36 + snr_db)
     estimator = pilot.PilotEstimator()
     refused = 0
     for _ in range(2000):
         table = int(rng.integers(2))
-        timing = rng.uniform(-7, 7)
+        timing = rng.uniform(-timing_range, timing_range)
         est = estimate(estimator, table, timing, rng.uniform(), lock=0,
-                       rng=rng, snr_db=10, gain=290 / 1448)
+                       rng=rng, snr_db=snr_db, gain=290 / 1448)
         if est.fit_ok:
             assert est.table_sel == table
         else:

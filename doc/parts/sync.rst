@@ -224,6 +224,14 @@ short dropout costs no phase history. After ``flywheel`` failing symbols in
 a row a new search starts and the capture stops. A pair whose second symbol
 is not judged is dropped whole.
 
+A dropout to darkness fails the first symbol whose tail lock window lies
+wholly in it, which ends at most 1,083 samples after the start of the
+dropout, and sym_lock falls 21 cycles after the word that ends that window.
+At full rate this is at most 157 cycles (1.57 us) from the first dark word
+at the input of the unit, and 148 to 155 cycles were measured in the bench.
+sym_lock also falls when no word has arrived for 16 cycles, because the
+decisions wait for words.
+
 3.2.7 Reset
 ~~~~~~~~~~~
 
@@ -270,7 +278,7 @@ Table 3.2.4 gives the status outputs. The counters wrap at 16 bits.
 ==============  =====  ==================================================
 Status          Width  Meaning
 ==============  =====  ==================================================
-sym_lock        1      in lock and receiving words
+sym_lock        1      in lock, and a word within the last 16 cycles
 slips_late      16     windows moved one sample later
 slips_early     16     windows moved one sample earlier
 lock_losses     16     symbols that left lock
@@ -324,7 +332,8 @@ bit, tags included, with ``dmt.sync.SymbolSync``. The bench also compares
 every summed value of the last symbol of each search (12,672 values), the
 search peaks and the status counters before the reset and at the end, and
 counts cycles out of reset with an unknown control output or unknown frame
-data. Verilator runs the full cases. Icarus, which keeps unknown values,
+data. It measures the fall of sym_lock after each of the 5 dropouts against
+the bound of section 3.2.6 with 5 % added for the cycles without a word. Verilator runs the full cases. Icarus, which keeps unknown values,
 runs the same cases shortened to 140 symbols each, with the events at the
 same fractions of their length. Table 3.2.6 lists the cases, which
 run back to back.
@@ -352,9 +361,10 @@ results.
 =======================  ======  ======  ===================================
 Bench                    Checks  Failed  Seen failing on
 =======================  ======  ======  ===================================
-symbol sync              691     0       early-late taken two samples late,
-                                         search reads at a block start wrong
-symbol sync, four-state  131     0       frame start flag left out of reset
+symbol sync              692     0       early-late taken two samples late,
+                                         search reads at a block start wrong,
+                                         lock shown through the flywheel
+symbol sync, four-state  132     0       frame start flag left out of reset
 adc capture              6       0       delay targets forced to zero,
                                          DIRECTION inverted
 =======================  ======  ======  ===================================

@@ -84,6 +84,19 @@ module symbol_sync
 
   always_ff @(posedge clk) if (en) previous <= word_q;
 
+  // Lock is not shown once words have stopped for 16 cycles, because the
+  // decisions wait for words and would hold the last state.
+  logic [4:0] idle_cycles;
+  logic       starved;
+
+  always_ff @(posedge clk) begin
+    if (rst)          idle_cycles <= '0;
+    else if (valid_q) idle_cycles <= '0;
+    else if (!starved) idle_cycles <= idle_cycles + 5'd1;
+  end
+
+  assign starved = idle_cycles[4];
+
   // --------------------------------------------------------------------------
   // One FFT length of delay
   // --------------------------------------------------------------------------
@@ -346,7 +359,7 @@ module symbol_sync
       pair_push    <= 1'b0;
       push_pending <= 1'b0;
       flush        <= 1'b0;
-      sym_lock     <= (state == LOCK) && valid_q;
+      sym_lock     <= (state == LOCK) && !starved;
 
       if (measure_hit) measuring <= 1'b0;
 

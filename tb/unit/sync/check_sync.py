@@ -17,6 +17,12 @@ from dmt.sync import SymbolSync  # noqa: E402
 
 N_SYM = stimulus.N_SYM
 
+# A dropout fails the first symbol whose tail lock window lies wholly in it,
+# at most 1,083 samples on, and the decision follows 21 cycles after that.
+DARK_WORDS      = (N_SYM + 27 + 7) // 8
+DECISION_CYCLES = 21
+DROPOUTS        = 5
+
 
 # --------------------------------------------------------------------------
 # Cases
@@ -76,7 +82,7 @@ def counters(sync):
 # Simulator output
 # --------------------------------------------------------------------------
 def read_output(path):
-    frames, status, peaks, totals, unknown, current = [], [], [], [], [], None
+    frames, status, peaks, totals, unknown, dark, current = [], [], [], [], [], [], None
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -93,11 +99,13 @@ def read_output(path):
                 pass
             elif fields[0] == "X":
                 unknown.append(int(fields[1]))
+            elif fields[0] == "D":
+                dark.append(int(fields[1]))
             elif current is not None:
                 current[2].append((int(fields[0], 16), int(fields[1], 16)))
             else:
                 raise ValueError(f"unparsed line: {line.strip()}")
-    return frames, status, peaks, totals, unknown
+    return frames, status, peaks, totals, unknown, dark
 
 
 def describe(tag_value):
@@ -156,7 +164,16 @@ def main():
         print(run.stderr)
         print("0 passed, 1 failed")
         sys.exit(1)
-    frames, status, peaks, totals, unknown = read_output(out_path)
+    frames, status, peaks, totals, unknown, dark = read_output(out_path)
+
+    # loss marking after each dropout, bound with the gaps of the stimulus
+    limit = int((DARK_WORDS + DECISION_CYCLES) * 1.05)
+    if len(dark) == DROPOUTS and max(dark) <= limit:
+        passed += 1
+    else:
+        print(f"{len(dark)} falls of sym_lock in dropouts, {DROPOUTS} expected")
+        failed += 1
+    print(f"sym_lock fell {dark} cycles after the starts of the dropouts, limit {limit}")
 
     # unknown control outputs out of reset, and data in frames
     if unknown == [0]:

@@ -49,6 +49,12 @@ module tb_symbol_sync;
   int lock_cycles = 0;
   int unknown_cycles = 0;
 
+  // cycles from the first zero word of a dropout to the fall of sym_lock
+  longint cycle = 0;
+  longint dark_start = -1;
+  logic   dark = 1'b0;
+  logic   lock_before = 1'b0;
+
   always @(posedge clk) begin
     if (fft_valid) begin
       if (fft_first) begin
@@ -59,6 +65,17 @@ module tb_symbol_sync;
       frame_cycles++;
     end
     if (sym_lock) lock_cycles++;
+    cycle++;
+    if (rst) begin
+      dark       = 1'b0;
+      dark_start = -1;
+    end else if (word_valid) begin
+      if (word == '0 && !dark) dark_start = cycle;
+      dark = word == '0;
+    end
+    if (lock_before && !sym_lock && dark_start >= 0 && cycle - dark_start < 1000)
+      $fdisplay(out, "D %0d", cycle - dark_start);
+    lock_before = sym_lock;
     if (!rst && ((^{fft_valid, fft_first, sym_lock, slips_late, slips_early,
                     lock_losses, acquisitions} === 1'bx)
                  || (fft_valid && (^{fft_re, fft_im, fft_tag_a, fft_tag_b} === 1'bx))))

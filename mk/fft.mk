@@ -8,7 +8,7 @@ FFT_RTL   := rtl/common/dmt_pkg.sv rtl/fft/fft_delay.sv rtl/fft/fft_bf2.sv \
              rtl/fft/fft1024.sv
 FFT_FREQ  := 133
 
-.PHONY: lint-fft test-fft ooc-fft
+.PHONY: lint-fft test-fft cover-fft ooc-fft
 
 test: test-fft
 
@@ -34,6 +34,19 @@ test-fft:
 	  +expected=$(FFT_BUILD)/vectors/expected.txt >$(FFT_BUILD)/sim4.log; \
 	  status=$$?; tail -n 2 $(FFT_BUILD)/sim4.log; exit $$status
 	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(FFT_BUILD)/sim4.log
+
+# Line coverage of the unit testbench, summed per file
+cover-fft: test-fft
+	rm -rf $(FFT_BUILD)/cover
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --coverage-line \
+	  --top-module tb_fft1024 -Mdir $(FFT_BUILD)/cover -o tb_fft1024 \
+	  $(FFT_RTL) tb/unit/fft/tb_fft1024.sv >$(FFT_BUILD)/cover.log
+	cd $(FFT_BUILD)/cover && ./tb_fft1024 +vectors=../vectors/vectors.txt \
+	  +expected=../vectors/expected.txt | tail -n 1
+	verilator_coverage --write-info $(FFT_BUILD)/cover/coverage.info $(FFT_BUILD)/cover/coverage.dat
+	awk -F'[:,]' '/^SF:/ {file = $$2} /^DA:/ {total[file]++; if ($$3 > 0) hit[file]++} \
+	  END {for (f in total) if (f ~ /rtl\/fft/) printf "%-32s %4d of %4d lines\n", f, hit[f], total[f]}' \
+	  $(FFT_BUILD)/cover/coverage.info
 
 # Both grades are run before the result is judged, so a miss on grade 8
 # still leaves the grade 7 report.

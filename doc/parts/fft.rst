@@ -70,15 +70,16 @@ Stage 8                      18     1         46,341.0    65,536
 Combining twiddle (shift 15) 19     2         46,341.0    65,536
 Radix-4, first level         20     2         92,681.9    131,072
 Radix-4, second level        21     2         185,363.8   262,144
-Output                       16     -2        131,072     131,072
+Output (shift 4)             16     -2        185,363.8   131,072
 ===========================  =====  ========  ==========  ==========
 
 The exact integer stages reach their range only at the negative end, which
-is representable. Every later point keeps at least 29 % of its range in
-hand, far more than the rounding error of section 3.3.6 and the twiddle
+is representable. Every later point up to the second radix-4 level keeps
+at least 29 % of its range in hand, far more than the rounding error of section 3.3.6 and the twiddle
 gain of at most 1 + 1.0e-5, so no internal word can overflow. The model
 checks every point against its width on each frame. Pipeline 0 has no
-combining twiddle and is moved to two fraction bits by a shift of one.
+combining twiddle and is moved to two fraction bits by a shift of one. The
+output has an LSB of four input units and saturates (section 3.3.4).
 
 3.3.3 Twiddles and Rounding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -113,8 +114,8 @@ Table               Entries  Values                              Address
 The output is Z / 2^S with S = 2, rounded half up and saturated to
 -32,768 and 32,767. A full-scale sinusoid in one symbol gives a bin of
 65,536 at most, so the two symbols of a pair can each carry one on the
-same tone and the output stays in range for any phase. S = 1 would
-saturate in that case. A DMT input with an RMS of 25.6 LSB gives bins of
+same tone with any phase and a component reaches 131,072 at most, the
+edge of the output range. S = 1 would saturate in that case. A DMT input with an RMS of 25.6 LSB gives bins of
 about 819 per component, 205 LSB at the output, 44 dB below full scale.
 The quantization noise of the ADC maps to 2.31 LSB RMS at the output
 against 0.29 LSB of output rounding, so S = 2 costs less than 0.1 dB of
@@ -129,8 +130,9 @@ and the model clips in the same way.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pipeline advances in every cycle, and a cycle without ``in_valid``
-enters as a zero sample. A frame therefore drains in a fixed time whatever
-follows it, and back-to-back frames pass without interaction. Every point
+enters as a zero sample, so every gap cycle also acts as a flush cycle. A
+frame therefore drains in a fixed time whatever follows it, and
+back-to-back frames pass without interaction. Every point
 of the pipeline has a position counter that starts when the frame start,
 delayed by that point's latency, arrives, and runs for 256 cycles. A stage
 adds only in the cycles that carry the second half of a block of a frame.
@@ -177,7 +179,9 @@ radix-2 stages that follow (8, 6, 4 and 2). A twiddle error adds at most
 delta |x| to a sample x, and the samples that reach one bin at one
 multiplier are partial sums of disjoint sets of inputs, so together they
 are bounded by the sum of |z(n)| over the frame. Later twiddles can grow
-an error by 1 + delta each. In output LSBs a component is therefore within
+an error by 1 + delta each, less than 0.01 % in all, which the figures
+below leave out and the model test includes. In output LSBs a component is
+therefore within
 
    0.5 + (17.68 + 3.7e-5 sum |z(n)|) / 4
 
@@ -257,5 +261,9 @@ followed by a frame in the first cycle out of reset. It checks every
 output cycle against the model, bit for bit, with ``out_valid``,
 ``out_first``, ``out_k1``, the tags and the latency of Table 3.3.3,
 and fails on any missing, extra or cut frame. The testbench runs in
-Verilator only. No gate-level or four-state simulation of the unit has
-been run.
+Verilator and, as a four-state run, in Icarus, where an unknown output
+flag after reset also fails. No gate-level simulation of the unit has been
+run, because the repository has no model of MULT18X18D yet. Line coverage
+(``make cover-fft``) reaches every RTL line that runs after elaboration,
+except the default branches of the twiddle tables, which no address
+reaches.

@@ -350,8 +350,9 @@ six in the estimate. A three-multiplier form needs 19-bit factors, which
 the 18 x 18 multipliers do not take. Each lane has three EBRs: two for the
 48-bit taps and one for both loading tables.
 
-The achieved clock is 152.2 MHz on grade 8 and 136.9 MHz on grade 7, for a
-target of 100 MHz. The worst grade 7 path is the rounding and saturation
+The achieved clock is 152.2 MHz on grade 8 and 136.9 MHz on grade 7 with
+seed 1, and at least 123.7 and 123.0 MHz over seeds 1 to 4, for a target
+of 100 MHz. The worst grade 7 path of seed 1 is the rounding and saturation
 of Y.
 
 3.6.13 Verification
@@ -362,11 +363,12 @@ Table 3.6.7 lists the checks and their results.
 =================  ==========================================================
 Check              Result
 =================  ==========================================================
-make test-eq       237 data passes and 64 idle passes equal to the model in
+make test-eq       237 data passes and 62 idle passes equal to the model in
                    every decision, error, host response, final tap, table
-                   and counter, loop depth 15. 2,563 checks pass
+                   and counter, loop depth 15. 2,559 checks pass
 make lint-eq       Verilator lint with -Wall and yosys elaboration clean
-make ooc-eq        152.2 MHz on grade 8, 136.9 MHz on grade 7, target 100
+make ooc-eq        152.2 MHz on grade 8, 136.9 MHz on grade 7, target 100,
+                   seed 1
 =================  ==========================================================
 
 The case in tests/cases/eq_unit.json drives 120 pairs through a
@@ -375,7 +377,9 @@ phase, delay and noise per tone and a phase slope that drifts per symbol.
 It trains on table 0, loads table 1 through the host and swaps to it, marks
 table 0 not ready and sends two symbols that name it, reloads table 0 and
 swaps back. It holds the taps by freeze, by tags without lock and by an
-estimate without fit_ok, and uses mu_shift values of 0, 1, 7, 9 and 15. Pairs arrive at the
+estimate without fit_ok, and uses mu_shift values of 0, 1, 7, 9 and 15.
+Three symbols of full-scale tone values drive Y, e and the taps into
+saturation. Pairs arrive at the
 nominal rate, in bursts faster than the lanes and after long gaps. Controls
 for the next symbol are driven from the start of the current pass, so a
 control used after its pass start shows up as a mismatch. Tap requests
@@ -385,10 +389,10 @@ start, and some wait for passes with adaptation held.
 The checker replays the passes in the order of the run with the model and
 compares every decision, error, host response, final tap, final table and
 counter, and the testbench asserts the loop depth, the binding of each tap
-request to its pass, the 200-cycle rule and the port handshakes. Four
-resets in mid-traffic cut three passes after 19, 49 and 69 columns and
-drop one request, and a table read is presented in the first cycle after
-a further reset. The decisions of the model are also compared with the
+request to its pass, the 200-cycle rule and the port handshakes. Six
+resets in mid-traffic cut five passes after 0, 19, 49, 66 and 84 columns
+and drop five requests, and a table read is presented in the first cycle
+after a further reset. The decisions of the model are also compared with the
 transmitted levels over symbols 170 to 229, with no error, to show that
 the loop converges. A table write to a table in use is not tested,
 because the model has no cycle timing for it, and the real tone buffer is

@@ -109,6 +109,13 @@ def main():
         x = values * channel * np.exp(2j * np.pi * angle / (1 << 24)) + noise
         x_re = np.clip(np.round(x.real), -32768, 32767).astype(np.int64)
         x_im = np.clip(np.round(x.imag), -32768, 32767).astype(np.int64)
+        if s in case["full_scale_symbols"]:
+            corner = rng.random(TONES) < 0.5
+            x_re = np.where(corner, rng.choice([-32768, 32767], TONES),
+                            rng.integers(-32768, 32768, TONES))
+            x_im = rng.choice([-32768, 32767], TONES)
+        if min(x_re.min(), x_im.min()) < -32768 or max(x_re.max(), x_im.max()) > 32767:
+            raise SystemExit(f"gen: tone value of symbol {s} outside 16 bits")
 
         est = PhaseEst(theta0=(theta0 + int(rng.integers(-20, 21))) % 65536,
                        slope=slope + int(rng.integers(-2, 3)), table_sel=named,

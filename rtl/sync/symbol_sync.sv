@@ -47,7 +47,8 @@ module symbol_sync
     tag_t        tag;
   } symbol_t;
 
-  state_t state;
+  state_t     state;
+  logic [3:0] misses;
 
   // --------------------------------------------------------------------------
   // Input register and trigger
@@ -248,6 +249,7 @@ module symbol_sync
   logic signed [19:0] phase, phase_kp, phase_next, phase_adjusted;
   logic signed [1:0]  step;
   logic [1:0]         slip_q;
+  logic               held_q, keep_q;
 
   assign step      = passed ? early_late : 2'sd0;
   assign freq_next = (freq_sum > 18'(FREQ_LIMIT))  ? FREQ_LIMIT
@@ -269,6 +271,8 @@ module symbol_sync
     if (step6) phase_next <= phase_kp + 20'(freq);
 
     if (step7) begin
+      held_q <= passed || (faint && state == LOCK);
+      keep_q <= passed || (faint && state == LOCK) || misses + 4'd1 < flywheel;
       if (phase_next >= PHASE_ONE) begin
         slip_q         <= 2'b01;
         phase_adjusted <= phase_next - PHASE_ONE;
@@ -306,7 +310,6 @@ module symbol_sync
   logic [9:0]  window;
   logic [3:0]  epoch;
   logic        second, bank;
-  logic [3:0]  misses;
   logic        pending_a, pair_push;
   logic        pair_bank;
   tag_t        tag_a, pair_tag_a, pair_tag_b;
@@ -422,7 +425,7 @@ module symbol_sync
           logic signed [23:0] change;
 
           // A faint window in lock proves nothing either way and keeps the lock.
-          held   = passed || (faint && state == LOCK);
+          held   = held_q;
           change = $signed({1'b0, lock_e}) - $signed({1'b0, reference});
           if (passed) reference <= reference + 23'(change >>> 4);
 
@@ -449,7 +452,7 @@ module symbol_sync
           if (slip == 2'b11) slips_early <= slips_early + 16'd1;
 
           // lock state and schedule
-          if (held || misses + 4'd1 < flywheel) begin
+          if (keep_q) begin
             if (held) begin
               state  <= LOCK;
               misses <= '0;

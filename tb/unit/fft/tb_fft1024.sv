@@ -169,10 +169,10 @@ module tb_fft1024;
   // --------------------------------------------------------------------------
   // Checker
   // --------------------------------------------------------------------------
-  int  frame_errors [FRAMES_MAX];
-  int  frame_slots  [FRAMES_MAX];
-  int  stray_slots = 0;
-  int  reported    = 0;
+  int frame_errors [FRAMES_MAX];
+  int frame_slots  [FRAMES_MAX];
+  int stray_slots = 0;
+  int reported    = 0;
 
   function automatic logic [7:0] reverse8(logic [7:0] value);
     for (int i = 0; i < 8; i++) reverse8[i] = value[7 - i];
@@ -199,17 +199,15 @@ module tb_fft1024;
     longint slot;
     int     owner;
     int     position;
-    slot  = cycle;
-    owner = -1;
+    slot     = cycle;
+    owner    = -1;
     position = 0;
 
-    if (!rst || slot > 8) begin
-      for (int f = 0; f < frames; f++) begin
-        if (start[f] >= 0 && slot >= start[f] + LATENCY && slot < start[f] + LATENCY + 256
-            && !dropped(f, slot)) begin
-          owner    = f;
-          position = int'(slot - start[f] - LATENCY);
-        end
+    for (int f = 0; f < frames; f++) begin
+      if (start[f] >= 0 && slot >= start[f] + LATENCY && slot < start[f] + LATENCY + 256
+          && !dropped(f, slot)) begin
+        owner    = f;
+        position = int'(slot - start[f] - LATENCY);
       end
     end
 

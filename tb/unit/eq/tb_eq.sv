@@ -26,27 +26,6 @@ module tb_eq;
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  // resets in mid-traffic, each three cycles long
-  logic in_reset_test = 1'b0;
-  logic rst_q = 1'b1;
-  logic rst_begin;
-  int   reset_idx = 0;
-  int   reset_hold = 0;
-
-  assign rst_begin = rst && !rst_q;
-
-  always @(posedge clk) begin
-    rst_q <= rst;
-    if (!in_reset_test && reset_idx < n_resets && cycle == reset_at[reset_idx]) begin
-      rst        <= 1'b1;
-      reset_hold <= 3;
-      reset_idx  <= reset_idx + 1;
-    end else if (reset_hold != 0) begin
-      reset_hold <= reset_hold - 1;
-      if (reset_hold == 1) rst <= 1'b0;
-    end
-  end
-
   task automatic fail(input string text);
     errors++;
     if (errors <= 20) $display("tb_eq: cycle %0d: %s", cycle, text);
@@ -169,6 +148,29 @@ module tb_eq;
     fd_pass = $fopen({dir, "/rtl_pass.txt"}, "w");
     fd_host = $fopen({dir, "/rtl_host.txt"}, "w");
     fd_end  = $fopen({dir, "/rtl_end.txt"}, "w");
+  end
+
+  // ------------------------------------------------------------------------
+  // Resets in mid-traffic, three cycles each
+  // ------------------------------------------------------------------------
+  logic in_reset_test = 1'b0;
+  logic rst_q = 1'b1;
+  logic rst_begin;
+  int   reset_idx = 0;
+  int   reset_hold = 0;
+
+  assign rst_begin = rst && !rst_q;
+
+  always @(posedge clk) begin
+    rst_q <= rst;
+    if (!in_reset_test && reset_idx < n_resets && cycle == reset_at[reset_idx]) begin
+      rst        <= 1'b1;
+      reset_hold <= 3;
+      reset_idx  <= reset_idx + 1;
+    end else if (reset_hold != 0) begin
+      reset_hold <= reset_hold - 1;
+      if (reset_hold == 1) rst <= 1'b0;
+    end
   end
 
   // ------------------------------------------------------------------------

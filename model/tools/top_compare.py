@@ -628,7 +628,11 @@ def compare(case, log_path, case_dir, result, follow=False):
     if case == top_long.FULL_LOAD:
         stream = cases.build(scenario)
         count = BitChecker(stream.payload).count(lane.frames)
-        result.figures.update(bits=count.bits, bit_errors=count.errors, unmatched=count.unmatched)
+        hit = [index for index, errors in filter(None, count.per_frame) if errors]
+        start = int(scenario.delay)
+        clipped = [i for i in hit if stream.clipped[start + i * N_SYM:start + (i + 1) * N_SYM].any()]
+        result.figures.update(bits=count.bits, bit_errors=count.errors, unmatched=count.unmatched,
+                              error_symbols=len(hit), clipped_error_symbols=len(clipped))
 
     later, earlier = word_crossings(locator.positions)
     result.figures["crossings"] = f"{later}/{earlier}"

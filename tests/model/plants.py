@@ -453,6 +453,10 @@ def reference_conjugate(patch):
     patch.setattr(params, "REF_IM", -np.asarray(params.REF_IM))
 
 
+def last_pilot_as_data(patch):
+    patch.setattr(params, "is_pilot", lambda k: 16 <= k <= 480 and (k - 16) % 32 == 0)
+
+
 def tag_slip_swapped(patch):
     def make(original):
         def planted(self):
@@ -514,5 +518,6 @@ PLANTS = {
     "parse_lenient":          ("parser accepts a broken sequence", parse_lenient),
     "parse_payload_reversed": ("parser reverses the payload", parse_payload_reversed),
     "reference_conjugate":    ("reference sequence conjugated", reference_conjugate),
+    "last_pilot_as_data":     ("tone 496 counted as a data tone", last_pilot_as_data),
     "tag_slip_swapped":       ("slip codes 01 and 11 swapped", tag_slip_swapped),
 }

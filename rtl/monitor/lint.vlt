@@ -1,0 +1,21 @@
+// ==========================================================================
+// lint.vlt  Verilator waivers for the monitor lint
+// ==========================================================================
+
+`verilator_config
+
+// The shared package holds the constants of every unit.
+lint_off -rule UNUSEDPARAM -file "*/common/dmt_pkg.sv"
+
+// Only the lock flag and number of a decision tag are used.
+lint_off -rule UNUSEDSIGNAL -file "*/monitor/monitor_prbs.sv" -match "*'tag'[17:1]*"
+
+// The history is the low 31 bits of the shifted stream.
+lint_off -rule UNUSEDSIGNAL -file "*/monitor/monitor_prbs.sv" -match "*'shifted'[66:31]*"
+
+// k / 6 is bits 16:10 of 171 k.
+lint_off -rule UNUSEDSIGNAL -file "*/monitor/monitor_snr.sv" -match "*'tone_171'*"
+
+// Registers use the low bits of a write, and the SNR window ten address bits.
+lint_off -rule UNUSEDSIGNAL -file "*/monitor/monitor.sv" -match "*'bus_wdata'[31:4]*"
+lint_off -rule UNUSEDSIGNAL -file "*/monitor/monitor.sv" -match "*'snr_req_addr'[15:10]*"

@@ -25,15 +25,10 @@ LONG_RUNS ?= converge full_load swap reconverge sfo_plus sfo_minus snapshot
 long-cases:
 	$(PYTHON) -m dmt.cases --long $(LONG_RUNS) --out $(MODEL_BUILD)/cases
 
-# The trial run of the pilot change goes first so that its figures exist
-# even when the main set fails.
 model-figures:
 	mkdir -p $(MODEL_BUILD)
-	$(PYTHON) model/tools/figures.py sfo --pilot-window-zero >$(MODEL_BUILD)/sfo_trial.txt; \
-	  trial=$$?; cat $(MODEL_BUILD)/sfo_trial.txt; \
-	  $(PYTHON) model/tools/figures.py >$(MODEL_BUILD)/figures.txt; \
-	  main=$$?; cat $(MODEL_BUILD)/figures.txt; \
-	  exit $$((trial | main))
+	$(PYTHON) model/tools/figures.py > $(MODEL_BUILD)/figures.txt; \
+	  status=$$?; cat $(MODEL_BUILD)/figures.txt; exit $$status
 
 # --------------------------------------------------------------------------
 # Unit tests

@@ -18,22 +18,21 @@ For each symbol the unit performs these steps:
 
 1. A vectoring CORDIC measures the phase phi(i) of X(k_i) conj(R(k_i)) for
    pilot i on tone k_i = 16 + 32 i.
-2. The residual r(i) = phi(i) - ref(i) - p(i) is formed, where ref(i) is
-   the reference phase of pilot i and p(i) = k_i w / 1,024 turn is the
-   phase that the window field w of the tag predicts.
+2. The residual r(i) = phi(i) - ref(i) is formed, where ref(i) is the
+   reference phase of pilot i.
 3. For each table hypothesis h = 0, 1, half a turn is added to r(i) on the
    mark set when h = 1, and the residuals are unwrapped across the pilots.
 4. A line a + b (i - 7.5) is fitted to the unwrapped residuals u(i) by
    least squares, and the sum of the squared fit errors is formed.
 5. The hypothesis with the smaller sum is chosen, and fit_ok is set when
    that sum is small and the other is clearly larger (section 3.5.6).
-6. The fitted line, moved to tone 0 and with the predicted slope added, is
-   written to the FIFO with table_sel = h.
+6. The fitted line, moved to tone 0, is written to the FIFO with
+   table_sel = h.
 7. When the tag shows lock and fit_ok is set, each reference moves by 2^-6
    of its own fit error.
 
-The estimate of a symbol depends only on its own pilots, its window field
-and the references. Step 7 removes from the pilots the part of the channel
+The estimate of a symbol depends only on its own pilots and the
+references. Step 7 removes from the pilots the part of the channel
 phase that is not a line in k, so the fit sees only the common phase and the
 timing error. The taps of the lanes hold the rest of the channel.
 
@@ -194,29 +193,29 @@ over 15 steps keeps the slip rate per symbol near 1e-6, which leaves
 |tau| up to 8 samples and a rate of 1e-3 at 9 samples. At 20 dB the same
 margin reaches 13.4 samples.
 
-The timing error here is the part that the window field does not predict.
-The references hold no slope, so it contains the fixed offset between the
+The timing error here is the whole linear phase that the pilots show. The
+references hold no slope, so it contains the fixed offset between the
 window start and the linear phase of the channel as well as the drift
-since the last slip. Both must stay within the range together. After a
-reacquisition it also contains the distance between the new window and the
-one that the taps were trained at.
+since the last slip, which the sync loop keeps within about one sample.
+Both must stay within the range together. After a reacquisition it also
+contains the distance between the new window and the one that the taps
+were trained at.
 
 3.5.7 Output
 ~~~~~~~~~~~~
 
-The window phase at pilot i is (2i + 1) w / 64 turn, so only w modulo 64
-enters p(i), as (((2i + 1) w) mod 64) x 2^10 in 2^-16 turn. The slope of
-the estimate adds the predicted slope w / 1,024 turn per tone:
+The slope of the estimate is the fitted slope s, and theta0 is the line at
+tone 0. The window field of the tag does not enter the estimate. A slip
+moves the window with the transmitter's symbol boundary, so the window sits
+at the same place relative to the symbol after every slip, and the pilots
+show no phase that grows with the field. The field stays in the tag for
+status and snapshot replay.
 
-   S = s + w x 2^14   modulo 2^24, as a signed 24-bit value.
-
-The lanes form their angle modulo 2^24, so S is exact for any w. The slope
-field of ``phase_est_t`` holds 20 bits, which covers |S| < 2^19, a timing
-of 32 samples. When S lies outside, the field is saturated to -2^19 or
-2^19 - 1 and fit_ok is cleared. The window drifts by the sampling offset
-after acquisition, so with 20 bits the estimate is valid only while the
-window stays within about 32 samples of its position at acquisition. A
-24-bit slope field removes this limit and needs no other change.
+The fitted slope is bounded by 2^18 (section 3.5.3), so the 20-bit slope
+field of ``phase_est_t`` always holds it and no saturation is needed. The
+largest value of the field, 2^19 in 2^-24 turn per tone, is a timing of 32
+samples and lies beyond the unwrap range of 16 samples. The lanes form
+their angle modulo 2^24.
 
 3.5.8 Reference Adaptation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -241,10 +240,11 @@ design point this allows a bend of about 0.5 rad RMS across the pilots.
 In the model at 10 dB, references started from zero learned a random bend
 of 0.5 rad RMS in 40 of 40 starts and one of 0.6 rad RMS in 15 of 40.
 
-A symbol whose epoch differs from the previous one, or whose number does
-not follow it, starts a new phase history. Nothing in the unit changes,
-because the estimate uses no earlier symbol and the references hold no
-common phase or slope.
+Nothing in the estimate depends on the phase history across symbols. The
+estimate uses no earlier symbol, and the references hold no common phase or
+slope. A sample-domain reset, which restarts the epoch and number of the
+tags, therefore changes nothing in the estimate, and neither does a break
+in the number or epoch.
 
 3.5.9 Schedule and Throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -290,15 +290,17 @@ the checks and their results.
 =======================  =================================================
 Check                    Result
 =======================  =================================================
-make test-pilot          316 estimates and the 16 final references equal
+make test-pilot          318 estimates and the 16 final references equal
                          to the model, no transfer during reset, a pair
-                         every 147 cycles back to back. 333 checks pass
+                         every 147 cycles back to back. 335 checks pass
 make test-pilot-4state   the same bench in Icarus, with no unknown control
-                         output after reset. 333 checks pass
+                         output after reset. 335 checks pass
 make test-pilot-model    table and fit_ok right at 10 dB for |tau| <= 8
                          and at 40 dB for |tau| <= 15.5, table 0 ten
-                         samples late decoded as table 0. 12 tests pass
-make cover-pilot         241 of 255 RTL lines hit. The other 14 are the
+                         samples late decoded as table 0, window field
+                         ignored, every fit within the slope field.
+                         12 tests pass
+make cover-pilot         233 of 247 RTL lines hit. The other 14 are the
                          reference sign function, which runs at
                          elaboration, and the unreachable default state
 make lint-pilot          Verilator lint and yosys elaboration clean
@@ -309,8 +311,10 @@ The testbench drives a behavioural pilot buffer that keeps
 ``est_ready`` at random and holds it low for 700 cycles twice, which fills
 the FIFO and both slots. The vectors are generated by the model from the
 case ``tests/cases/pilot_unit.json``. They cover a timing sweep of -15 to +15
-samples on both tables, window fields inside and outside the slope field,
-locked traffic at 10 and 20 dB with a bent channel phase and a drifting
-window, breaks in epoch and number, symbols without lock, full-scale and
-zero inputs, and three resets in mid-traffic, each followed by a pair in
-the first cycle after the reset.
+samples on both tables, window fields across the whole range with the
+pilots near the window, locked traffic at 10 and 20 dB with a bent channel
+phase and slips that step the window field while the pilots show only the
+drift between slips, breaks in epoch and number, symbols without lock,
+full-scale and zero inputs, a phase far off any line that drives the fit
+errors to their limit, and three resets in mid-traffic, each followed by a
+pair in the first cycle after the reset.

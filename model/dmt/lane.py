@@ -85,7 +85,7 @@ class SymbolRecord:
 # Lane
 # --------------------------------------------------------------------------
 class Lane:
-    def __init__(self, controls=None, keep_tone_error=False, pilot_window=True):
+    def __init__(self, controls=None, keep_tone_error=False):
         self.controls = controls or Controls()
         self.sync = SymbolSync(self.controls)
         self.pilot = PilotEstimator()
@@ -99,7 +99,6 @@ class Lane:
         self.records = []
         self.served = []
         self.keep_tone_error = keep_tone_error
-        self.pilot_window = pilot_window
         self.pair_hook = None
 
     # ----------------------------------------------------------------------
@@ -165,15 +164,8 @@ class Lane:
         if self.pair_hook is not None:
             self.pair_hook(self, tag_a, tag_b, a, b)
 
-        # With pilot_window clear the estimate sees window 0, which stands for
-        # an estimator that follows the observed slope without the window
-        # term. It is a trial of a proposed change, not the RTL.
-        pilot_a, pilot_b = tag_a, tag_b
-        if not self.pilot_window:
-            pilot_a = Tag.unpack(tag_a.pack() & ~(0x3FF << 8))
-            pilot_b = Tag.unpack(tag_b.pack() & ~(0x3FF << 8))
-        est_a = self.pilot.estimate(pilot_a, xa_re[PILOT_TONES], xa_im[PILOT_TONES])
-        est_b = self.pilot.estimate(pilot_b, xb_re[PILOT_TONES], xb_im[PILOT_TONES])
+        est_a = self.pilot.estimate(tag_a, xa_re[PILOT_TONES], xa_im[PILOT_TONES])
+        est_b = self.pilot.estimate(tag_b, xb_re[PILOT_TONES], xb_im[PILOT_TONES])
 
         self._symbol(tag_a, est_a, xa_re, xa_im)
         self._symbol(tag_b, est_b, xb_re, xb_im)

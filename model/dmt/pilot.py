@@ -24,7 +24,6 @@ SLOPE_FIT_W    = 20
 LINE_W         = 30
 REF_W          = 22      # pilot reference, 2^-22 turn
 REF_SHIFT      = REF_W - PHASE_W
-SLOPE_FULL_W   = 24      # slope with the window term, 2^-24 turn per tone
 RECIP_85       = 197379  # round(2^24 / 85)
 ERROR_SAT      = 255     # fit residual limit, 2^-8 turn
 FIT_MAX        = 8192    # largest residual of the chosen table, (2^-8 turn)^2
@@ -92,14 +91,13 @@ class PilotEstimator:
     def reset(self):
         self.ref = [0] * params.PILOTS
 
-    def unwrapped(self, phases, window, table):
+    def unwrapped(self, phases, table):
         """Residual phases of one table hypothesis, unwrapped across the pilots."""
         result = []
         previous = 0
         total = 0
         for index in range(params.PILOTS):
-            predicted = (((2 * index + 1) * window) % 64) << 10
-            residual = (phases[index] - (self.ref[index] >> REF_SHIFT) - predicted) % (1 << PHASE_W)
+            residual = (phases[index] - (self.ref[index] >> REF_SHIFT)) % (1 << PHASE_W)
             residual ^= (table & MARK[index]) << (PHASE_W - 1)
             if index == 0:
                 total = wrap(residual, PHASE_W)
@@ -148,13 +146,12 @@ class PilotEstimator:
     def estimate(self, tag, p_re, p_im):
         if isinstance(tag, int):
             tag = Tag.unpack(tag)
-        window = tag.window & 0x3FF
         phases = [pilot_phase(i, int(p_re[i]), int(p_im[i])) for i in range(params.PILOTS)]
 
         # both table hypotheses
         hypotheses = []
         for table in (0, 1):
-            unwrapped = self.unwrapped(phases, window, table)
+            unwrapped = self.unwrapped(phases, table)
             sum0, slope, theta0 = self.fit(unwrapped)
             errors = self.errors(unwrapped, sum0, slope)
             hypotheses.append((self.residual_sum(errors), slope, theta0, errors))
@@ -162,11 +159,7 @@ class PilotEstimator:
         # decision
         table_sel = 1 if hypotheses[1][0] < hypotheses[0][0] else 0
         chosen, other = hypotheses[table_sel][0], hypotheses[1 - table_sel][0]
-        slope = wrap(hypotheses[table_sel][1] + (window << 14), SLOPE_FULL_W)
-        limit = 1 << (params.SLOPE_W - 1)
-        in_range = -limit <= slope < limit
-        slope = max(-limit, min(limit - 1, slope))
-        fit_ok = int(chosen <= FIT_MAX and other - chosen >= GAP_MIN and in_range)
+        fit_ok = int(chosen <= FIT_MAX and other - chosen >= GAP_MIN)
 
         # reference update
         if tag.lock and fit_ok:
@@ -174,4 +167,5 @@ class PilotEstimator:
                 step = wrap((error + 128) >> 8, PHASE_W)
                 self.ref[index] = (self.ref[index] + step) % (1 << REF_W)
 
-        return PhaseEst(theta0=hypotheses[table_sel][2], slope=slope, table_sel=table_sel, fit_ok=fit_ok)
+        return PhaseEst(theta0=hypotheses[table_sel][2], slope=hypotheses[table_sel][1],
+                        table_sel=table_sel, fit_ok=fit_ok)

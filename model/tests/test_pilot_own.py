@@ -90,30 +90,27 @@ def test_late_window_is_not_table_one():
 
 
 # --------------------------------------------------------------------------
-# Window prediction and the slope field
+# Window field and the slope field
 # --------------------------------------------------------------------------
-def test_window_prediction():
+def test_window_field_ignored():
     rng = np.random.default_rng(50)
-    estimator = PilotEstimator()
-    for window in (-31, -20, -1, 1, 17, 30):
-        tag = Tag(window=window % 1024)
-        est = estimator.estimate(tag, *received(rng, 1, window + 0.25, 0.7, 30.0))
-        assert est.fit_ok == 1 and est.table_sel == 1
-        assert slope_error(est, window + 0.25) < 0.05
+    plain, windowed = PilotEstimator(), PilotEstimator()
+    for window in list(range(0, 1024, 37)) + [511, 512, 1023]:
+        pilots = received(rng, window % 2, rng.uniform(-6, 6), rng.random(), 20.0)
+        a = plain.estimate(Tag(lock=1), *pilots)
+        b = windowed.estimate(Tag(window=window, slip=1 - 2 * (window % 2), lock=1), *pilots)
+        assert a == b
+    assert plain.ref == windowed.ref
 
 
-def test_window_beyond_slope_field():
-    rng = np.random.default_rng(60)
-    estimator = PilotEstimator()
-    limit = 1 << (params.SLOPE_W - 1)
-    for window in (40, 300, 700, 990):
-        tag = Tag(window=window)
-        est = estimator.estimate(tag, *received(rng, 0, window, 0.1, 30.0))
-        signed = window - 1024 if window >= 512 else window
-        if abs(signed) * (1 << 14) >= limit:
-            assert est.fit_ok == 0
-            assert est.slope in (limit - 1, -limit)
-        assert est.table_sel == 0
+def test_slope_field_holds_every_fit():
+    # Every unwrap step at -1/2 turn is the steepest line the fit can see.
+    limit = 1 << 18
+    for step in (-(1 << 15), (1 << 15) - 1):
+        unwrapped = [step * (i + 1) for i in range(params.PILOTS)]
+        _, slope, _ = PilotEstimator.fit(unwrapped)
+        assert abs(slope) <= limit
+        assert -(1 << (params.SLOPE_W - 1)) <= slope < (1 << (params.SLOPE_W - 1))
 
 
 def test_history_break_changes_nothing():
@@ -122,7 +119,8 @@ def test_history_break_changes_nothing():
     for number in range(50):
         pilots = received(rng, number % 2, 2.0, rng.random(), 20.0)
         a = first.estimate(Tag(number=number, epoch=0, lock=1), *pilots)
-        b = second.estimate(Tag(number=3 * number + 11, epoch=number % 16, lock=1), *pilots)
+        b = second.estimate(Tag(number=3 * number + 11, window=7 * number, epoch=number % 16,
+                                lock=1), *pilots)
         assert a == b
     assert first.ref == second.ref
 

@@ -130,13 +130,10 @@ def commit():
         return "unknown"
 
 
-PILOT_WINDOW = True
-
-
 def run_case(name, keep_tone_error=False):
     scenario = cases.long_runs()[name]
     start = time.time()
-    run_lane = lane.Lane(pilot_window=PILOT_WINDOW, keep_tone_error=keep_tone_error)
+    run_lane = lane.Lane(keep_tone_error=keep_tone_error)
     stream, run_lane = cases.run(scenario, run_lane, track=True)
     return scenario, stream, run_lane, time.time() - start
 
@@ -211,7 +208,7 @@ def measured():
     rerun.host = [event for event in rerun.host if event.kind == "mu_shift"]
     rerun.host += cases.load_events(0, 10, 1, table)
     start = time.time()
-    stream, run_lane = cases.run(rerun, lane.Lane(pilot_window=PILOT_WINDOW), track=True)
+    stream, run_lane = cases.run(rerun, track=True)
     run = Analysis(stream, run_lane)
     swap = int(np.argmax(run.loaded))
     result.add("payload bits, link figure less 1 dB", loading.payload_bits(cases.design_table()))
@@ -425,19 +422,14 @@ FIGURES = {
 def main(argv=None):
     parser = argparse.ArgumentParser()
     parser.add_argument("figures", nargs="*", help=f"any of {', '.join(FIGURES)}, all by default")
-    parser.add_argument("--pilot-window-zero", action="store_true",
-                        help="trial: the pilot estimate sees window 0 in every tag")
     args = parser.parse_args(argv)
     unknown = [name for name in args.figures if name not in FIGURES]
     if unknown:
         parser.error(f"unknown figure {', '.join(unknown)}")
-    global PILOT_WINDOW
-    PILOT_WINDOW = not args.pilot_window_zero
     failed = 0
     for name in args.figures or list(FIGURES):
         result = FIGURES[name]()
-        trial = "  trial: pilot estimate sees window 0" if args.pilot_window_zero else ""
-        print(f"== {name}  commit {commit()}{trial}")
+        print(f"== {name}  commit {commit()}")
         print(result.text())
         print()
         failed += bool(result.failures)

@@ -294,22 +294,15 @@ module pilot_estimate
   // Residual phase and unwrap, both tables
   // --------------------------------------------------------------------------
   logic [REF_W-1:0]           ref_phase [PILOTS];
-  logic [5:0]                 window_low;
-  logic [5:0]                 predict_step;
-  logic [5:0]                 predict_next;
   logic [9:1]                 stage_valid;
   logic [3:0]                 stage_idx [9:1];
 
   logic [15:0]                s1_phase;
   logic [15:0]                s1_ref;
-  logic [5:0]                 s1_predict;
   logic                       s1_mark;
   logic [15:0]                s2_residual [2];
   logic [15:0]                s3_previous [2];
   logic signed [UNWRAP_W-1:0] s3_unwrap [2];
-
-  assign window_low   = symbol_tag.window[5:0];
-  assign predict_next = issue_idx == '0 ? window_low : predict_step;
 
   always_ff @(posedge clk) begin
     if (rst) stage_valid <= '0;
@@ -319,18 +312,15 @@ module pilot_estimate
       stage_idx[s] <= stage_idx[s-1];
   end
 
-  // The window phase at pilot i is (2i + 1) window / 64 turn.
   always_ff @(posedge clk) begin
-    s1_phase     <= phase_mem[{pass_slot, pass_sym, issue_idx}];
-    s1_ref       <= ref_phase[issue_idx][REF_W-1 -: 16];
-    s1_predict   <= predict_next;
-    predict_step <= predict_next + {window_low[4:0], 1'b0};
-    s1_mark      <= TABLE_MARK[issue_idx];
+    s1_phase <= phase_mem[{pass_slot, pass_sym, issue_idx}];
+    s1_ref   <= ref_phase[issue_idx][REF_W-1 -: 16];
+    s1_mark  <= TABLE_MARK[issue_idx];
   end
 
   always_ff @(posedge clk) begin
     logic [15:0] residual;
-    residual       = s1_phase - s1_ref - {s1_predict, 10'b0};
+    residual       = s1_phase - s1_ref;
     s2_residual[0] <= residual;
     s2_residual[1] <= residual ^ {s1_mark, 15'b0};
   end
@@ -449,12 +439,11 @@ module pilot_estimate
   // --------------------------------------------------------------------------
   // Table decision
   // --------------------------------------------------------------------------
-  logic [RSS_W-1:0]       rss_chosen;
-  logic [RSS_W-1:0]       rss_gap;
-  logic [23:0]            slope_total;
-  logic [THETA_W-1:0]     theta_chosen;
-  phase_est_t             decision;
-  logic                   in_range;
+  logic [RSS_W-1:0]          rss_chosen;
+  logic [RSS_W-1:0]          rss_gap;
+  logic signed [SLOPE_W-1:0] slope_chosen;
+  logic [THETA_W-1:0]        theta_chosen;
+  phase_est_t                decision;
 
   always_ff @(posedge clk) begin
     if (state == P_DECIDE && pass_count == '0) begin
@@ -462,23 +451,15 @@ module pilot_estimate
       rss_chosen   <= rss[1] < rss[0] ? rss[1] : rss[0];
       rss_gap      <= rss[1] < rss[0] ? rss[0] - rss[1] : rss[1] - rss[0];
       theta_chosen <= rss[1] < rss[0] ? fit_theta[1] : fit_theta[0];
-      slope_total  <= 24'(rss[1] < rss[0] ? fit_slope[1] : fit_slope[0])
-                      + {symbol_tag.window, 14'b0};
+      slope_chosen <= rss[1] < rss[0] ? fit_slope[1] : fit_slope[0];
     end
   end
 
-  assign in_range = slope_total[23:SLOPE_W-1] == '0 || slope_total[23:SLOPE_W-1] == '1;
-
   always_comb begin
     decision.theta0    = theta_chosen;
+    decision.slope     = slope_chosen;
     decision.table_sel = chosen_table;
-    if (in_range)
-      decision.slope = SLOPE_W'(slope_total);
-    else if (slope_total[23])
-      decision.slope = {1'b1, {(SLOPE_W-1){1'b0}}};
-    else
-      decision.slope = {1'b0, {(SLOPE_W-1){1'b1}}};
-    decision.fit_ok = rss_chosen <= FIT_MAX && rss_gap >= GAP_MIN && in_range;
+    decision.fit_ok    = rss_chosen <= FIT_MAX && rss_gap >= GAP_MIN;
   end
 
   assign decision_update = decision.fit_ok && symbol_tag.lock;

@@ -41,8 +41,8 @@ class Scenario:
         self.number = 0
         self.epoch = 0
 
-    def tag(self, window, lock, second):
-        tag = Tag(number=self.number, window=window % 1024, epoch=self.epoch, slip=0,
+    def tag(self, window, lock, second, slip=0):
+        tag = Tag(number=self.number, window=window % 1024, epoch=self.epoch, slip=slip,
                   second=second, lock=lock)
         self.number = (self.number + 1) % (1 << 32)
         return tag
@@ -65,39 +65,43 @@ def build(case):
             symbols.append((tag, *pilots(rng, table, timing + rng.uniform(-0.2, 0.2), rng.random())))
         sc.add(symbols, gap=int(rng.integers(0, 40)), ready=100)
 
-    # window prediction, inside and outside the slope field
-    for _ in range(case["prediction_pairs"]):
+    # any window field, pilots near the window
+    for _ in range(case["window_pairs"]):
         symbols = []
         for second in range(2):
-            window = int(rng.integers(-40, 40)) if rng.random() < 0.7 else int(rng.integers(0, 1024))
+            window = int(rng.integers(0, 1024))
             table = int(rng.integers(2))
             tag = sc.tag(window, 1, second)
-            symbols.append((tag, *pilots(rng, table, window + rng.uniform(-3, 3), rng.random(),
-                                          snr_db=case["prediction_snr_db"])))
+            symbols.append((tag, *pilots(rng, table, rng.uniform(-6, 6), rng.random(),
+                                          snr_db=case["window_snr_db"])))
         sc.add(symbols, gap=int(rng.integers(0, 20)), ready=70)
 
-    # locked traffic with channel phase, drifting window, breaks in the history
+    # Locked traffic with channel phase and breaks in the history. A slip moves
+    # the window with the symbol, so the pilots see only the drift between slips.
     bend = case["channel_bend_rad"]
     channel = rng.uniform(-bend, bend, 16)
     jumps = {int(pair): count for pair, count in case["number_jumps"].items()}
     snrs = case["locked_snr_db"]
     readies = case["locked_ready_percent"]
-    window = 0
+    timing = case["locked_timing"]
+    window = case["locked_window"]
     drift = 0.0
     for pair in range(case["locked_pairs"]):
         symbols = []
         for second in range(2):
+            slip = 0
             drift += case["drift_per_symbol"]
             if drift > 0.5:
                 drift -= 1.0
                 window += 1
+                slip = 1
             if pair in case["epoch_breaks"] and second == 0:
                 sc.epoch = (sc.epoch + 1) % 16
             if pair in jumps and second == 0:
                 sc.number += jumps[pair]
             table = (pair // case["table_run_pairs"]) % 2
-            tag = sc.tag(window, 1, second)
-            symbols.append((tag, *pilots(rng, table, window + drift, 0.3 + 0.001 * pair,
+            tag = sc.tag(window, 1, second, slip)
+            symbols.append((tag, *pilots(rng, table, timing + drift, 0.3 + 0.001 * pair,
                                           snr_db=snrs[pair % len(snrs)], channel=channel,
                                           gain=rng.uniform(1.0, 6.0))))
         ready = 0 if pair in case["stall_pairs"] else readies[pair % len(readies)]
@@ -108,17 +112,22 @@ def build(case):
         symbols = []
         for second in range(2):
             tag = sc.tag(window, 0, second)
-            symbols.append((tag, *pilots(rng, int(rng.integers(2)), window + rng.uniform(-4, 4),
+            symbols.append((tag, *pilots(rng, int(rng.integers(2)), timing + rng.uniform(-4, 4),
                                           rng.random(), snr_db=case["unlocked_snr_db"],
                                           channel=channel)))
         sc.add(symbols, gap=int(rng.integers(0, 30)), ready=80)
 
-    # full scale, silence and noise only
+    # full scale, silence, noise only, and a tent of phase whose fit errors
+    # pass a turn and hit the error limit
+    index = np.arange(16)
+    tent = 2 * np.pi * 0.35 * np.minimum(index, 15 - index)
     corners = [
         (np.full(16, -32768), np.full(16, -32768)),
         (np.full(16, 32767), np.full(16, -32768)),
         (np.zeros(16, dtype=int), np.zeros(16, dtype=int)),
         (rng.integers(-32768, 32768, 16), rng.integers(-32768, 32768, 16)),
+        pilots(rng, 0, 0.0, 0.2, channel=tent),
+        pilots(rng, 1, 0.0, 0.7, channel=-tent),
     ]
     for first in range(0, len(corners), 2):
         symbols = []
@@ -130,7 +139,7 @@ def build(case):
         symbols = []
         for second in range(2):
             tag = sc.tag(window, 1, second)
-            re, im = pilots(rng, 1, window + 0.5, 0.9, gain=7.9, channel=channel)
+            re, im = pilots(rng, 1, timing + 0.5, 0.9, gain=7.9, channel=channel)
             symbols.append((tag, re, im))
         sc.add(symbols, gap=5, ready=100)
 
@@ -140,7 +149,7 @@ def build(case):
             symbols = []
             for second in range(2):
                 tag = sc.tag(window, 1, second)
-                symbols.append((tag, *pilots(rng, index % 2, window + rng.uniform(-1, 1), rng.random(),
+                symbols.append((tag, *pilots(rng, index % 2, timing + rng.uniform(-1, 1), rng.random(),
                                               snr_db=20, channel=channel)))
             flags = FLAG_RESET if index == 1 else 0
             sc.add(symbols, gap=delay if flags else 0, ready=100, flags=flags)
@@ -150,7 +159,7 @@ def build(case):
         symbols = []
         for second in range(2):
             tag = sc.tag(window, 1, second)
-            symbols.append((tag, *pilots(rng, int(rng.integers(2)), window + rng.uniform(-1, 1),
+            symbols.append((tag, *pilots(rng, int(rng.integers(2)), timing + rng.uniform(-1, 1),
                                           rng.random(), snr_db=20, channel=channel)))
         sc.add(symbols, gap=0, ready=100, flags=FLAG_RATE)
 

@@ -178,8 +178,8 @@ def pilot_error_negated(patch):
 
 def pilot_no_unwrap(patch):
     def make(original):
-        def planted(self, phases, window, table):
-            return [signed(v, 16) for v in original(self, phases, window, table)]
+        def planted(self, *args):
+            return [signed(v, 16) for v in original(self, *args)]
         return planted
     wrap(patch, pilot.PilotEstimator, "unwrapped", make)
 
@@ -196,15 +196,20 @@ def estimate_wrapper(patch, before=None, after=None):
     wrap(patch, pilot.PilotEstimator, "estimate", make)
 
 
-def pilot_window_ignored(patch):
-    estimate_wrapper(patch, before=lambda tag: dataclasses.replace(tag, window=0))
-
-
-def pilot_window_slope_lost(patch):
-    def after(self, tag, est, state):
-        slope = est.slope - (tag.window << 14)
-        return dataclasses.replace(est, slope=max(-(1 << 19), min((1 << 19) - 1, slope)))
-    estimate_wrapper(patch, after=after)
+def pilot_window_used(patch):
+    def make(original):
+        def planted(self, tag, p_re, p_im):
+            turn = spec_ref.PILOT_TONES * tag.window / 1024
+            value = (np.asarray(p_re) + 1j * np.asarray(p_im)) * np.exp(-2j * np.pi * turn)
+            est = original(self, tag, np.round(value.real).astype(np.int64),
+                           np.round(value.imag).astype(np.int64))
+            slope = signed(est.slope + (tag.window << 14), 24)
+            if abs(slope) < (1 << 19):
+                return dataclasses.replace(est, slope=slope)
+            return dataclasses.replace(est, slope=max(-(1 << 19), min((1 << 19) - 1, slope)),
+                                       fit_ok=0)
+        return planted
+    wrap(patch, pilot.PilotEstimator, "estimate", make)
 
 
 def pilot_fit_ok_stuck(patch):
@@ -486,8 +491,7 @@ PLANTS = {
     "pilot_error_unlimited":  ("coarse fit error not limited to 255", pilot_error_unlimited),
     "pilot_error_negated":    ("fit error of the wrong sign", pilot_error_negated),
     "pilot_no_unwrap":        ("residuals not unwrapped", pilot_no_unwrap),
-    "pilot_window_ignored":   ("tag window field ignored", pilot_window_ignored),
-    "pilot_window_slope_lost": ("predicted slope not added", pilot_window_slope_lost),
+    "pilot_window_used":      ("window field taken as a phase prediction", pilot_window_used),
     "pilot_fit_ok_stuck":     ("fit_ok always set", pilot_fit_ok_stuck),
     "pilot_table_flipped":    ("table decision inverted", pilot_table_flipped),
     "pilot_adapt_unlocked":   ("references adapt without lock", pilot_adapt_unlocked),

@@ -199,59 +199,56 @@ def test_fit_max_threshold(table):
 
 
 # --------------------------------------------------------------------------
-# Window prediction of sections 3.5.7 and 4
+# Window field and slope range, sections 3.5.7 and 4
 # --------------------------------------------------------------------------
-@pytest.mark.parametrize("window", [1, 5, 20, 31, 63, 64, 65, 1000, 1020, 993])
-def test_window_prediction(window):
+@pytest.mark.parametrize("window", [1, 5, 20, 31, 63, 64, 65, 512, 1000, 1023])
+def test_window_field_ignored(window):
     rng = np.random.default_rng(38 + window)
     estimator = pilot.PilotEstimator()
-    signed = window - 1024 if window >= 512 else window
-    theta_tol, slope_tol = tolerances(GAIN * 1448)
     for table in (0, 1):
-        for offset in (-7.5, -3, 0, 2.5, 7):
+        for timing in (-15, -7.5, -3, 0, 2.5, 7, 12):
             phase = rng.uniform()
-            timing = signed + offset
-            est = estimate(estimator, table, timing, phase, window=window, lock=0)
-            assert est.table_sel == table
-            theta = circular(est.theta0 - round(phase * TURN16), TURN16)
-            assert abs(theta) <= theta_tol
-
-            # Outside the 20-bit field the slope saturates and the fit is refused
-            full = timing * (1 << 14)
-            if abs(full) + slope_tol < (1 << 19):
-                assert est.fit_ok == 1
-                assert abs(est.slope - full) <= slope_tol
-            elif abs(full) - slope_tol > (1 << 19):
-                assert est.fit_ok == 0
-                assert est.slope == ((1 << 19) - 1 if full > 0 else -(1 << 19))
+            p_re, p_im = pilots(table, timing, phase)
+            plain = estimator.estimate(Tag(number=1, window=0, lock=0), p_re, p_im)
+            est = estimator.estimate(Tag(number=1, window=window, lock=0), p_re, p_im)
+            assert est == plain
+            assert (est.table_sel, est.fit_ok) == (table, 1)
+            check_line(est, timing, phase)
 
 
-@pytest.mark.parametrize("window", [32, 40, 100, 511, 512, 984, 900])
-def test_slope_field_saturates(window):
-    signed = window - 1024 if window >= 512 else window
+def test_slope_within_field():
+    rng = np.random.default_rng(46)
     estimator = pilot.PilotEstimator()
-    for table in (0, 1):
-        est = estimate(estimator, table, signed, 0.3, window=window, lock=1)
-        full = (window << 14) % (1 << 24)
-        full = full - (1 << 24) if full >= (1 << 23) else full
-        assert est.slope == ((1 << 19) - 1 if full > 0 else -(1 << 19))
-        assert est.fit_ok == 0
-        assert est.table_sel == table
-    assert all(int(value) == 0 for value in estimator.ref)
+
+    # Unwrap steps near half a turn either way give the largest slopes
+    for timing in np.linspace(-16, 16, 65):
+        for table in (0, 1):
+            est = estimate(estimator, table, timing, rng.uniform(), lock=0)
+            assert abs(est.slope) <= (1 << 18)
+    for _ in range(500):
+        p_re = np.round(rng.standard_normal(16) * 3000).astype(np.int64)
+        p_im = np.round(rng.standard_normal(16) * 3000).astype(np.int64)
+        est = estimator.estimate(Tag(number=1, window=int(rng.integers(1024)), lock=0), p_re, p_im)
+        assert abs(est.slope) <= (1 << 18)
+        assert 0 <= est.theta0 < TURN16
 
 
 def test_unwrapped_residuals():
     rng = np.random.default_rng(39)
     estimator = pilot.PilotEstimator()
+
+    # Give the references a bend first, so the residual shows which bits it uses
+    train(estimator, rng, bend(rng, 0.4), 200)
+    references = [int(value) >> 6 for value in estimator.ref]
+    assert any(references)
     for _ in range(200):
         phases = [int(v) for v in rng.integers(0, TURN16, 16)]
-        window = int(rng.integers(1024))
         table = int(rng.integers(2))
-        got = [int(v) for v in estimator.unwrapped(phases, window, table)]
+        got = [int(v) for v in estimator.unwrapped(phases, table)]
 
         want = []
         for i in range(16):
-            residual = phases[i] - (((2 * i + 1) * window) % 64) * 1024
+            residual = phases[i] - references[i]
             if table and i in spec_ref.MARK_SET:
                 residual += 1 << 15
             residual = circular(residual, TURN16)

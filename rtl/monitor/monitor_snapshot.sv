@@ -48,7 +48,7 @@ module monitor_snapshot
   logic [11:0] write_addr, write_addr_d;
   logic [11:0] first_addr, last_addr;
   logic [1:0]  primed;
-  logic [63:0] store [WORDS];
+  (* no_rw_check *) logic [63:0] store [WORDS];
   logic [11:0] store_raddr;
   logic [63:0] store_q;
 
@@ -60,10 +60,9 @@ module monitor_snapshot
     valid_q <= word_valid && !rst;
   end
 
-  always_ff @(posedge clk) begin
-    if (writing) store[write_addr] <= word_q;
-    store_q <= store[store_raddr];
-  end
+  // Reads during a capture are refused, so a collision is never used.
+  always_ff @(posedge clk) if (writing) store[write_addr] <= word_q;
+  always_ff @(posedge clk) store_q <= store[store_raddr];
 
   // --------------------------------------------------------------------------
   // Capture sequence

@@ -155,13 +155,13 @@ module monitor_snr
 
   // One bank memory per lane: columns 0 to 85 of bank b at address 128 b + c
   for (genvar i = 0; i < LANES; i++) begin : lane_bank
-    logic [ACC_W-1:0] memory [256];
+    (* no_rw_check *) logic [ACC_W-1:0] memory [256];
     logic [ACC_W-1:0] memory_q;
 
-    always_ff @(posedge clk) begin
-      if (valid4) memory[write_addr4] <= write4[i];
-      memory_q <= memory[read_addr];
-    end
+    // No read meets a write of the same address, so no collision logic is
+    // built around the block.
+    always_ff @(posedge clk) if (valid4) memory[write_addr4] <= write4[i];
+    always_ff @(posedge clk) memory_q <= memory[read_addr];
 
     assign read2[i] = memory_q;
   end

@@ -520,7 +520,8 @@ module tb_top;
     return first + host_period;
   endfunction
 
-  bit  first_hit;
+  bit    first_hit;
+  string domain_name [2] = '{"sample", "tone"};
   real down_fall [2];
 
   always @(negedge dut.sample_down) down_fall[0] = $realtime;
@@ -576,8 +577,8 @@ module tb_top;
     frame_end();
     $fdisplay(log_file, "first %0d %0d %08x", now_ps(), domain, data);
     #100_000;
-    check($sformatf("access in the first host cycle after the %s reset",
-                    domain == 0 ? "sample" : "tone"), first_hit && !missed);
+    check({"access in the first host cycle after the ", domain_name[domain], " reset"},
+          first_hit && !missed);
     reg_read(A_ERROR, data);
     check("no access refused after the reset", !data[0]);
   endtask
@@ -596,7 +597,7 @@ module tb_top;
   task automatic domain_reset(input int domain);
     logic [31:0] data;
     real         seen_end, toggle_at;
-    $fdisplay(log_file, "reset %0d %s", now_ps(), domain == 0 ? "sample" : "tone");
+    $fdisplay(log_file, "reset %0d %s", now_ps(), domain_name[domain]);
     if (domain == 0) reg_write(A_RESET, 32'd1);
     else begin
       frame_head(8'h02, A_RESET);

@@ -31,12 +31,13 @@ module fft1024
   // and points 9 to 11 follow the twiddle multipliers of stage pairs 1 to 3.
   localparam int MULT_DELAY = 8;
 
-  logic [11:0]      tag_first, tag_valid;
-  logic [11:0][7:0] tag_pos;
+  logic [11:0]      tag_first, tag_valid, tag_valid_next;
+  logic [11:0][7:0] tag_pos, tag_pos_next;
 
   fft_tag #(.DELAY(1)) tag_input (
     .clk (clk), .rst (rst), .first_in (in_valid && in_first),
-    .first (tag_first[0]), .valid (tag_valid[0]), .pos (tag_pos[0])
+    .first (tag_first[0]), .valid (tag_valid[0]), .pos (tag_pos[0]),
+    .valid_next (tag_valid_next[0]), .pos_next (tag_pos_next[0])
   );
 
   // delay line and output register of stage s
@@ -53,33 +54,40 @@ module fft1024
   for (genvar s = 1; s <= 8; s++) begin : stage_tag
     fft_tag #(.DELAY(stage_delay(s))) tag (
       .clk (clk), .rst (rst), .first_in (tag_first[stage_source(s)]),
-      .first (tag_first[s]), .valid (tag_valid[s]), .pos (tag_pos[s])
+      .first (tag_first[s]), .valid (tag_valid[s]), .pos (tag_pos[s]),
+      .valid_next (tag_valid_next[s]), .pos_next (tag_pos_next[s])
     );
   end
 
   for (genvar m = 1; m <= 3; m++) begin : mult_tag
     fft_tag #(.DELAY(MULT_DELAY)) tag (
       .clk (clk), .rst (rst), .first_in (tag_first[2 * m]),
-      .first (tag_first[8 + m]), .valid (tag_valid[8 + m]), .pos (tag_pos[8 + m])
+      .first (tag_first[8 + m]), .valid (tag_valid[8 + m]), .pos (tag_pos[8 + m]),
+      .valid_next (tag_valid_next[8 + m]), .pos_next (tag_pos_next[8 + m])
     );
   end
+
+  // Only the next values of most points are used.
+  logic unused_tags;
+  assign unused_tags = ^{tag_valid, tag_pos};
 
   // --------------------------------------------------------------------------
   // Stage controls, shared by the four pipelines
   // --------------------------------------------------------------------------
   // Stage s adds in the second half of each block of 2^(9-s) samples, and the
   // second radix-2 stage of a pair takes the last quarter of the block times -j.
-  logic [8:1] butterfly, rotate;
+  // The controls are formed a cycle early and registered in each pipeline.
+  logic [8:1] butterfly_next, rotate_next;
 
   for (genvar s = 1; s <= 8; s++) begin : control
     localparam int SOURCE = stage_source(s);
 
-    assign butterfly[s] = tag_valid[SOURCE] && tag_pos[SOURCE][8 - s];
+    assign butterfly_next[s] = tag_valid_next[SOURCE] && tag_pos_next[SOURCE][8 - s];
 
     if (s % 2 == 0) begin : second
-      assign rotate[s] = butterfly[s] && tag_pos[SOURCE][9 - s];
+      assign rotate_next[s] = butterfly_next[s] && tag_pos_next[SOURCE][9 - s];
     end else begin : first
-      assign rotate[s] = 1'b0;
+      assign rotate_next[s] = 1'b0;
     end
   end
 
@@ -117,6 +125,17 @@ module fft1024
   logic signed [17:0] pipe_im [4];
 
   for (genvar p = 0; p < 4; p++) begin : pipe
+
+    // Each pipeline keeps its own copy of the controls, because one shared
+    // copy drives the selects of all four pipelines and its route sets the
+    // critical path.
+    logic [8:1] butterfly, rotate;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      butterfly <= butterfly_next;
+      rotate    <= rotate_next;
+    end
 
     logic signed [7:0]  x0_re, x0_im;
     logic signed [8:0]  x1_re, x1_im;
@@ -289,10 +308,13 @@ module fft1024
   // the frame start to the cycle before the output register.
   logic       round_first, round_valid;
   logic [7:0] round_pos;
+  logic       unused_valid_next;
+  logic [7:0] unused_pos_next;
 
   fft_tag #(.DELAY(MULT_DELAY + 3)) tag_round (
     .clk (clk), .rst (rst), .first_in (tag_first[8]),
-    .first (round_first), .valid (round_valid), .pos (round_pos)
+    .first (round_first), .valid (round_valid), .pos (round_pos),
+    .valid_next (unused_valid_next), .pos_next (unused_pos_next)
   );
 
   // Two frames at most are between input and output, because the latency

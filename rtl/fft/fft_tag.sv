@@ -10,7 +10,9 @@ module fft_tag #(
   input  logic       first_in,
   output logic       first,
   output logic       valid,
-  output logic [7:0] pos
+  output logic [7:0] pos,
+  output logic       valid_next,
+  output logic [7:0] pos_next
 );
 
   logic first_next;
@@ -45,21 +47,25 @@ module fft_tag #(
   end
 
   // position within the frame
-  always_ff @(posedge clk) begin
+  always_comb begin
+    valid_next = valid;
+    pos_next   = pos;
     if (rst) begin
-      first <= 1'b0;
-      valid <= 1'b0;
-      pos   <= '0;
-    end else begin
-      first <= first_next;
-      if (first_next) begin
-        valid <= 1'b1;
-        pos   <= '0;
-      end else if (valid) begin
-        valid <= pos != 8'd255;
-        pos   <= pos + 1'b1;
-      end
+      valid_next = 1'b0;
+      pos_next   = '0;
+    end else if (first_next) begin
+      valid_next = 1'b1;
+      pos_next   = '0;
+    end else if (valid) begin
+      valid_next = pos != 8'd255;
+      pos_next   = pos + 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    first <= !rst && first_next;
+    valid <= valid_next;
+    pos   <= pos_next;
   end
 
 endmodule

@@ -80,20 +80,20 @@ computes, with d = +1 when r >= 0 and -1 otherwise,
 
 The input is shifted left by two guard bits into 20-bit x and y, and the
 output is (x + 2) >>> 2, and likewise for y. The gain after twelve stages is
-K = 1.646760. The largest input magnitude 32,768 sqrt(2) gives
-|K X| = 76,312, so X' fits 18 bits with the LSB of the split output, and
+K = 1.646760. The largest input magnitude 32,768 sqrt(2) becomes 76,312
+after the gain, so X' fits 18 bits with the LSB of the split output, and
 the 20-bit stages hold it with the guard bits.
 
 The residual angle after twelve stages is at most atan(2^-11), and rounding
 the angle to 2^-18 turn adds 1.2 x 10^-5 rad, so the rotation error is at
-most 5.0 x 10^-4 of |X| (-66 dB). With the model, 10,000 random inputs of
-up to 1,000 LSB per component gave an RMS error of 0.81 LSB (-64 dB of the
-signal). Both lie more than 25 dB below the quantization noise of the 8-bit
-ADC, which section 3.3.4 puts about 39 dB below a tone at the nominal level
-(205 against 2.31 LSB RMS). Each stage more would
-cost about 120 LUTs per lane for a gain that the ADC hides. The CORDIC
-takes 15 cycles: one to register the input and the negated angle, one for
-the quadrant, one per stage and one for the output.
+most 5.0 x 10^-4 of the input magnitude (-66 dB). With the model, 10,000
+random inputs of up to 1,000 LSB per component gave an RMS error of 0.81 LSB
+(-64 dB of the signal). Both lie more than 25 dB below the quantization
+noise of the 8-bit ADC, which section 3.3.4 puts about 39 dB below a tone at
+the nominal level (205 against 2.31 LSB RMS). Each stage more would cost
+about 120 LUTs per lane for a gain that the ADC hides. The CORDIC takes 15
+cycles: one to register the input and the negated angle, one for the
+quadrant, one per stage and one for the output.
 
 3.6.4 Number Formats
 ~~~~~~~~~~~~~~~~~~~~
@@ -121,18 +121,18 @@ error into an update of the wrong sign.
 
 The tap scale follows from the nominal level. A DMT input of 25.6 LSB RMS
 gives tones of about 205 LSB RMS in magnitude at the split output (section
-3.3.4), against a transmitted value of about 1,448 table units RMS. The gain H from table
-units to split LSB is then about 0.14, and the converged tap
+3.3.4), against a transmitted value of about 1,448 table units RMS. The gain
+H from table units to split LSB is then about 0.14, and the converged tap
 W = 2 / (K H) is about 8.6. Q8.16 holds taps up to 128, so a tone may lie
 23 dB below the nominal level before its tap saturates. At W = 8.6 the
 multiplier input W18 resolves 1.1 x 10^-4 of the tap (-79 dB), and still
 1.1 x 10^-3 for a tone 20 dB above nominal.
 
 The six stored bits below W18 are needed for the update. At the nominal
-level with mu_shift = 8, a converged tone has |e| of about 33 half units
-(the ADC noise times W K), so a typical update is 33 x 338 / 256, or 44 LSB
-of W. That is less than one LSB of W18, and it would be lost if only the
-multiplier bits were stored.
+level with mu_shift = 8, a converged tone has an error of about 33 half
+units (the ADC noise times W K), so a typical update is 33 x 338 / 256, or
+44 LSB of W. That is less than one LSB of W18, and it would be lost if only
+the multiplier bits were stored.
 
 Y saturates at +-65,536 table units, 2.3 times the largest point of the
 grid (7 x 4,095). A value of b with an axis of M levels uses the level
@@ -162,22 +162,23 @@ The update is
    W(new) = sat24(W + round(e conj(X') / 2^mu_shift)),
 
 so the step is mu = 2^-mu_shift in LSB of W per unit of e conj(X'). In
-real terms Y = W X' / 2^16, and for a tone with a steady X' the error
-shrinks by the factor 1 - |X'|^2 / 2^(mu_shift + 16) per symbol. The
-update is stable when |X'|^2 < 2^(mu_shift + 17) and free of overshoot when
-|X'|^2 <= 2^(mu_shift + 16), for the largest point that the tone carries.
-The time constant is 2^(mu_shift + 16) / E|X'|^2 symbols.
+real terms Y = W X' / 2^16. With P = X' conj(X'), the power of X', the
+error of a tone with a steady X' shrinks by the factor
+1 - P / 2^(mu_shift + 16) per symbol. The update is stable when
+P < 2^(mu_shift + 17) and free of overshoot when P <= 2^(mu_shift + 16),
+for the largest point that the tone carries. The time constant is
+2^(mu_shift + 16) / E(P) symbols.
 
-At the nominal level |X'| is about 338 RMS (2^16.8 in power). The largest
-point of 64-QAM has 2.3 times the mean power, and with 6 dB of level
-margin the bound asks for mu_shift >= 4. The time constant is 2^(mu_shift
-- 0.8) symbols, about 150 symbols at mu_shift = 8 and 19,000 at 15. To
-reconverge within 2,000 symbols after a loss of lock, mu_shift must stay
-at 9 or below, so the legal range at the nominal level is 4 to 9. The
-hardware accepts 0 to 15, and values outside the legal range only make the
-loop unstable or slow, never corrupt other tones. An update rounds to
-zero when |e X'| < 2^(mu_shift - 1), which at mu_shift = 8 is an error
-below 0.4 half units at the nominal level.
+At the nominal level X' is about 338 LSB RMS (P = 2^16.8). The largest point
+of 64-QAM has 2.3 times the mean power, and with 6 dB of level margin the
+bound asks for mu_shift >= 4. The time constant is 2^(mu_shift - 0.8)
+symbols, about 150 symbols at mu_shift = 8 and 19,000 at 15. To reconverge
+within 2,000 symbols after a loss of lock, mu_shift must stay at 9 or below,
+so the legal range at the nominal level is 4 to 9. The hardware accepts 0 to
+15, and values outside the legal range only make the loop unstable or slow,
+never corrupt other tones. An update rounds to zero when the magnitude of e
+X' is below 2^(mu_shift - 1), which at mu_shift = 8 is an error below 0.4
+half units at the nominal level.
 
 3.6.7 Holding a Tap
 ~~~~~~~~~~~~~~~~~~~
@@ -279,15 +280,15 @@ arrives during such a pass waits for its end, at most 86 cycles.
 3.6.10 Reset
 ~~~~~~~~~~~~
 
-The reset clears the controller, the request register, the counters and
-the valid flags of the pipeline. The taps and tables keep their contents.
-A pass in progress is abandoned. Column c of a pass that started in cycle
-d is written back in cycle d + 31 + c, so the columns whose write-back
-cycle has come by the first cycle of the reset keep their new taps, and the
-others keep their old ones. A request in progress is dropped without a
-response, unless its response is already on its way. hreq_ready, est_ready, rd_en and pair_free
-are low from the first clock edge of the reset, and a request presented in
-the first cycle after the reset is taken.
+The reset clears the controller, the request register, the counters and the
+valid flags of the pipeline. The taps and tables keep their contents. A pass
+in progress is abandoned. Column c of a pass that started in cycle d is
+written back in cycle d + 31 + c, so the columns whose write-back cycle has
+come by the first cycle of the reset keep their new taps, and the others
+keep their old ones. A request in progress is dropped without a response,
+unless its response is already on its way. hreq_ready, est_ready, rd_en and
+pair_free are low from the first clock edge of the reset, and a request
+presented in the first cycle after the reset is taken.
 
 At power-up every tap is 0, every entry of table 0 is b = 0, a = 1,024
 (training on every tone) and every entry of table 1 is 0. The host

@@ -14,6 +14,7 @@ import xml.etree.ElementTree as ElementTree
 HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE))
 
+# The test configuration puts the model on the path when PYTHONPATH lacks it
 import conftest
 import plants
 

@@ -2,7 +2,6 @@
 # test_equalizer.py  Slicer, training, tap holds and convergence
 # ==========================================================================
 
-import copy
 import math
 
 import numpy as np

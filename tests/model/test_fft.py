@@ -104,7 +104,7 @@ def test_zero_and_constant():
     assert not np.any(z_re) and not np.any(z_im)
 
     # A constant -128 in both symbols gives the most negative DC bin
-    z_re, z_im, reference, bound = run(np.full(1024, -128), np.full(1024, -128))
+    z_re, z_im, _, _ = run(np.full(1024, -128), np.full(1024, -128))
     assert z_re[0] == OUT_MIN and z_im[0] == OUT_MIN
     assert not np.any(z_re[1:]) and not np.any(z_im[1:])
 

@@ -9,46 +9,60 @@ unit runs on tone_clk at 75 MHz, so 100 MHz keeps a third in hand. The same
 netlists were also routed with seeds 2, 3 and 4 by calling nextpnr-ecp5 with
 the options of `flow/ooc.sh` and another `--seed`.
 
-Table 1 gives the achieved frequency of the final design in MHz.
+Table 1 gives the achieved frequency in MHz of the design with the window
+term removed (commit e1ed68b) and of the design before it.
 
-| Grade | Seed | clk (tone_clk) |
-|-------|------|---------------:|
-| 8     | 1    |         151.91 |
-| 8     | 2    |         157.68 |
-| 8     | 3    |         154.42 |
-| 8     | 4    |         155.45 |
-| 7     | 1    |         137.57 |
-| 7     | 2    |         138.03 |
-| 7     | 3    |         128.62 |
-| 7     | 4    |         130.55 |
+| Grade | Seed | Without window term | With window term |
+|-------|------|--------------------:|-----------------:|
+| 8     | 1    |              150.49 |           151.91 |
+| 8     | 2    |              144.47 |           157.68 |
+| 8     | 3    |              146.18 |           154.42 |
+| 8     | 4    |              141.18 |           155.45 |
+| 7     | 1    |              119.18 |           137.57 |
+| 7     | 2    |              131.03 |           138.03 |
+| 7     | 3    |              130.33 |           128.62 |
+| 7     | 4    |              131.68 |           130.55 |
 
-Every run meets 100 MHz. The tightest figure is 128.62 MHz on grade 7,
-seed 3, which is 29 % over the target and 71 % over 75 MHz. The longest
-path of seed 1 is the read, add and write of one pilot reference, 6.58 ns
-on grade 8 and 7.27 ns on grade 7.
+Every run meets 100 MHz. The tightest figure is 119.18 MHz on grade 7,
+seed 1, which is 19 % over the target and 59 % over 75 MHz. The longest
+path of grade 8, seed 1 is still the read, add and write of one pilot
+reference (6.65 ns). On grade 7, seed 1 it is the pilot value removal into
+its register (8.39 ns), one LUT and an 18-bit carry chain behind a route of
+4.13 ns between placement regions.
 
 ```
-Info: Max frequency for clock 'clk': 151.91 MHz (PASS at 100.00 MHz)
-Info: Max frequency for clock 'clk': 137.57 MHz (PASS at 100.00 MHz)
+clk                                        150.49 MHz  target  100.00  met
+clk                                        119.18 MHz  target  100.00  met
 ```
 
 Table 2 compares the resources with the customer's estimate for the pilot
 phase estimate and rotation. The rotation of the data tones is done by the
 CORDICs of the equalizer lanes and is not in these figures.
 
-| Resource             | Used  | Estimate | Note                                  |
-|----------------------|------:|---------:|---------------------------------------|
-| LUT (TRELLIS_COMB)   | 5,055 |    7,500 | 2,191 LUT4, 1,031 CCU2C, RAM slices   |
-| Flip-flops           | 2,504 |          |                                       |
-| EBR (DP16KD)         |     0 |        8 |                                       |
-| RAM slices (RAMW)    |    64 |          | phase memory, tag slots and FIFO      |
-| MULT18X18D           |     0 |        0 |                                       |
+| Resource             | Used  | Before | Estimate | Note                                |
+|----------------------|------:|-------:|---------:|-------------------------------------|
+| LUT (TRELLIS_COMB)   | 4,976 |  5,055 |    7,500 | 2,136 LUT4, 1,023 CCU2C, RAM slices |
+| Flip-flops           | 2,489 |  2,504 |          |                                     |
+| EBR (DP16KD)         |     0 |      0 |        8 |                                     |
+| RAM slices (RAMW)    |    64 |     64 |          | phase memory, tag slots and FIFO    |
+| MULT18X18D           |     0 |      0 |        0 |                                     |
+
+## 2 Window Term Removed
+
+The estimate no longer subtracts the phase that the tag's window field
+predicts, and its slope is the fitted slope alone. This removes the window
+phase generator, one 16-bit subtraction and the 24-bit slope sum with its
+saturation, 79 LUTs and 15 flip-flops. The unit is otherwise unchanged.
+The grade 8 figures fell by 1 to 14 MHz and grade 7 seed 1 by 18 MHz,
+while grade 7 seeds 3 and 4 rose. No path through the removed logic was
+critical before, so the change is read as placement spread of the
+out-of-context runs, which place the unit with unconstrained ports.
 
 The CORDIC alone takes 472 CCU2C, 516 LUT4 and 993 flip-flops in a
 separate synthesis. Both table hypotheses have their own fit and residual
 path, which is most of the rest.
 
-## 2 Closure
+## 3 Closure
 
 The first run missed on grade 8 and stopped before grade 7.
 
@@ -79,8 +93,9 @@ Table 3 gives the runs on seed 1.
 | 2   | square over three stages                 |  132.15 |  117.54 |    6,277 |    2,433 |
 | 3   | one adder per CORDIC word, gap register  |  136.50 |  120.93 |    5,002 |    2,460 |
 | 4   | pilot value removal registered           |  151.91 |  137.57 |    5,055 |    2,504 |
+| 5   | window term removed                      |  150.49 |  119.18 |    4,976 |    2,489 |
 
-## 3 Not Checked
+## 4 Not Checked
 
 The report of this flow holds setup figures only, so hold was not checked. The unit was timed
 alone with unconstrained ports, and the full device was not routed with it.

@@ -198,15 +198,16 @@ module eq_engine
   logic [47:0] wb_value [LANES];
   logic        accept, host_hit;
   logic [8:0]  tone;
+  logic [19:0] tone_x683;
 
   assign hreq_ready  = !rst && !req_held;
   assign accept      = hreq_valid && hreq_ready;
   assign tone        = hreq_addr[8:0];
 
   // k / 6 as k * 683 / 4096, exact for k below 516
-  logic [19:0] tone_x683;
   assign tone_x683 = (20'(tone) << 9) + (20'(tone) << 7) + (20'(tone) << 5) + (20'(tone) << 3)
                    + (20'(tone) << 1) + 20'(tone);
+
   assign tap_waiting = req_held && req_tap && !req_bound;
   assign host_hit    = active && req_armed && col == req_col;
 
@@ -224,7 +225,7 @@ module eq_engine
       hrsp_valid <= 1'b0;
       table_en   <= '0;
 
-      // take a request, column by multiplying with 683 / 4096
+      // take a request
       if (accept) begin
         req_held   <= 1'b1;
         req_write  <= hreq_write;
@@ -232,7 +233,7 @@ module eq_engine
         req_wdata  <= hreq_wdata;
         req_tap    <= hreq_addr[15:9] == 7'b0000010;
         req_table  <= hreq_addr[15:10] == 6'd0;
-        req_col    <= 7'((tone_x683) >> 12);
+        req_col    <= 7'(tone_x683 >> 12);
         table_step <= '0;
         wait_count <= '0;
       end else if (tap_waiting && wait_count != 8'hFF) begin

@@ -198,6 +198,45 @@ def test_fit_max_threshold(table):
             assert est.fit_ok == fit_ok
 
 
+def float_residuals(turns):
+    """RSS of both table hypotheses in 2^-16 turn^2, from unwrapped phases in turns."""
+    index = np.arange(16) - 7.5
+    result = []
+    for table in (0, 1):
+        residual = turns + 0.5 * np.isin(np.arange(16), spec_ref.MARK_SET) * table
+        steps = (np.diff(residual) + 0.5) % 1 - 0.5
+        unwrapped = np.concatenate([[(residual[0] + 0.5) % 1 - 0.5], steps]).cumsum()
+        line = unwrapped.mean() + index * np.dot(unwrapped, index) / np.dot(index, index)
+        coarse = np.clip((unwrapped - line) * 256, -255, 255)
+        result.append(float(np.sum(coarse ** 2)))
+    return result
+
+
+def test_decision_rule():
+    # A fraction of the mark, without its line, moves the pilots from one
+    # table towards the other. Cases within 1,500 units of a threshold are
+    # left out, because the coarse rounding moves RSS by up to about that.
+    index = np.arange(16) - 7.5
+    mark = 0.5 * np.isin(np.arange(16), spec_ref.MARK_SET)
+    mark = mark - mark.mean() - index * np.dot(mark, index) / np.dot(index, index)
+    rng = np.random.default_rng(47)
+    estimator = pilot.PilotEstimator()
+    seen = set()
+    for fraction in np.linspace(0, 0.7, 71):
+        timing, phase = rng.uniform(-6, 6), rng.uniform()
+        turns = phase + spec_ref.PILOT_TONES * timing / 1024 + fraction * mark
+        rss = float_residuals(turns)
+        chosen = 1 if rss[1] < rss[0] else 0
+        fit, gap = rss[chosen], rss[1 - chosen] - rss[chosen]
+        if min(abs(fit - 8192), abs(gap - 16384), abs(rss[1] - rss[0])) < 1500:
+            continue
+        fit_ok = int(fit <= 8192 and gap >= 16384)
+        est = estimate(estimator, 0, timing, phase, lock=0, bend=2 * np.pi * fraction * mark)
+        assert (est.table_sel, est.fit_ok) == (chosen, fit_ok), fraction
+        seen.add((chosen, fit_ok, fit <= 8192))
+    assert {(0, 1, True), (0, 0, False), (1, 0, False), (1, 1, True)} <= seen
+
+
 # --------------------------------------------------------------------------
 # Window field and slope range, sections 3.5.7 and 4
 # --------------------------------------------------------------------------

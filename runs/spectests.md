@@ -17,16 +17,16 @@ in e1ed68b.
 |---------------------|--------------------|----------:|------:|-----------|
 | `test_fft.py`       | 3.3                |         7 |    20 | all pass  |
 | `test_split.py`     | 3.4.2              |         7 |     9 | all pass  |
-| `test_pilot.py`     | 2.3, 3.5, 4        |        17 |    29 | all pass  |
+| `test_pilot.py`     | 2.3, 3.5, 4        |        18 |    30 | all pass  |
 | `test_equalizer.py` | 2.4, 2.5, 3.6      |        16 |    29 | all pass  |
 | `test_framer.py`    | 2.4, 2.6, 3.7, 5.1 |        14 |    33 | all pass  |
 | `test_format.py`    | 2.1, 2.2, 2.3, 4   |         4 |     5 | all pass  |
-| Total               |                    |        65 |   125 | all pass  |
+| Total               |                    |        66 |   126 | all pass  |
 
 ```
 ........................................................................ [ 57%]
-.....................................................                    [100%]
-125 passed in 5.36s
+......................................................                   [100%]
+126 passed in 3.93s
 ```
 
 ## 2 Bounds Used
@@ -51,7 +51,10 @@ is a mean of the phases and the slope weights them by (i - 7.5) / 340, so
 the slope must lie within 1.506 e + 0.55 LSB of 2^-24 turn per tone and
 theta0 within 2.51 e + 1.05 LSB of 2^-16 turn. The FIT_MAX test uses fit
 errors that are whole multiples of 2^-8 turn with no mean and no slope, so
-RSS is exactly 8,192 (fit_ok set) or 8,194 (fit_ok clear).
+RSS is exactly 8,192 (fit_ok set) or 8,194 (fit_ok clear). The table
+decision is also checked against a floating-point unwrap and fit of both
+hypotheses, with a growing fraction of the mark added to table 0 pilots,
+leaving out cases within 1,500 units of a threshold.
 
 The rotation of section 3.6.3 must lie within 5.0e-4 |K X| of the ideal
 K X exp(-j angle), plus 7.0 LSB for twelve truncations of a quarter LSB
@@ -76,7 +79,7 @@ and every test function fails under at least one plant that it passes
 without. The last run took 48 s with eight jobs.
 
 ```
-49 plants, 65 tests, 0 failing on the model, 0 problems
+49 plants, 66 tests, 0 failing on the model, 0 problems
 ```
 
 The runner was itself seen to fail twice. A plant that changes nothing,
@@ -134,6 +137,7 @@ described in `tests/model/plants.py`.
 | `test_framer::test_parse_link_reports_damage`          | parse_ignores_errors |
 | `test_framer::test_status_flags`                       | crc_seed_zero, status_epoch_low, valid_without_sym_lock |
 | `test_framer::test_truncated_frame`                    | crc_seed_zero, status_epoch_low, truncated_short_count |
+| `test_pilot::test_decision_rule`                       | pilot_adapt_unlocked, pilot_fit_ok_stuck, pilot_no_unwrap, pilot_odd_mark, pilot_table_flipped |
 | `test_pilot::test_design_snr`                          | pilot_no_unwrap, pilot_odd_mark, pilot_table_flipped |
 | `test_pilot::test_estimate_has_no_memory`              | pilot_adapt_unlocked |
 | `test_pilot::test_fit_arithmetic`                      | pilot_slope_plus_one, pilot_theta_truncated |
@@ -186,8 +190,11 @@ written for them.
    exactly for b > 0.
 2. Sections 3.7.5 and 3.7.11 do not say whether a frame cut after its last
    payload word (truncate_at equal to the count) sets truncated.
-3. The GAP_MIN rule and the tie RSS(0) = RSS(1) of section 3.5.6 are not
-   tested exactly, because no simple input sets the wrong-table residual.
+3. The GAP_MIN rule of section 3.5.6 is not tested alone. With a fraction
+   of the mark added to the pilots, the floating-point fit gives a gap of
+   about 16,100 units at the point where RSS reaches FIT_MAX, so GAP_MIN
+   alone decides fit_ok only in a band of about 100 units, which the coarse
+   rounding covers. The tie RSS(0) = RSS(1) is not tested either.
 4. Section 3.5 does not say what fit_ok is for pilots that are all zero.
 5. The error of a tone that does not adapt is not specified (err_valid
    clear). The model reports 0.

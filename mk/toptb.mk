@@ -20,19 +20,14 @@ $(TOPTB_BUILD)/obj/tb_top: $(TOPTB_SRC)
 	  --timescale 1ps/1fs --Mdir $(TOPTB_BUILD)/obj --top-module tb_top -o tb_top \
 	  $(TOPTB_SRC) > $(TOPTB_BUILD)/build.log 2>&1 || (tail -30 $(TOPTB_BUILD)/build.log; exit 1)
 
-$(TOPTB_BUILD)/table0.hex: model/dmt/cases.py model/dmt/loading.py
-	@mkdir -p $(TOPTB_BUILD)
-	$(PYTHON) -c "from dmt import cases; print('\n'.join(f'{v:04x}' for v in cases.design_table()))" > $@
-
 # --------------------------------------------------------------------------
 # CI set
 # --------------------------------------------------------------------------
-test-top: $(TOPTB_BUILD)/obj/tb_top $(TOPTB_BUILD)/table0.hex $(TOPTB_FILES)
+test-top: $(TOPTB_BUILD)/obj/tb_top $(TOPTB_FILES)
 	@rm -f $(TOPTB_BUILD)/*.log.txt
 	@for case in $(TOPTB_CASES); do \
 	  timeout 600 $(TOPTB_BUILD)/obj/tb_top +case=$$case +hex=tests/cases/lane_$$case.hex \
-	    +events=tests/cases/lane_$$case.events +table0=$(TOPTB_BUILD)/table0.hex \
-	    +log=$(TOPTB_BUILD)/$$case.log.txt > $(TOPTB_BUILD)/$$case.out 2>&1; \
+	    +events=tests/cases/lane_$$case.events +log=$(TOPTB_BUILD)/$$case.log.txt > $(TOPTB_BUILD)/$$case.out 2>&1; \
 	  tail -1 $(TOPTB_BUILD)/$$case.out | sed "s/^/$$case: /"; \
 	done
 	$(PYTHON) model/tools/top_compare.py --cases tests/cases \
@@ -43,14 +38,14 @@ test-top: $(TOPTB_BUILD)/obj/tb_top $(TOPTB_BUILD)/table0.hex $(TOPTB_FILES)
 # --------------------------------------------------------------------------
 TOPTB_LONG := $(TOPTB_BUILD)/long
 
-$(TOPTB_LONG)/lane_full_load.hex: model/tools/top_long.py model/dmt/cases.py model/dmt/channel.py
-	$(PYTHON) model/tools/top_long.py --out $(TOPTB_LONG)
+$(TOPTB_LONG)/lane_full_load.hex: model/dmt/cases.py model/dmt/channel.py model/dmt/tx.py
+	$(PYTHON) -m dmt.cases --long full_load --out $(TOPTB_LONG)
 
 test-top-long: $(TOPTB_BUILD)/obj/tb_top $(TOPTB_LONG)/lane_full_load.hex
 	timeout 3600 $(TOPTB_BUILD)/obj/tb_top +case=full_load +hex=$(TOPTB_LONG)/lane_full_load.hex \
-	  +events=$(TOPTB_LONG)/lane_full_load.events +table1=$(TOPTB_LONG)/table1_full.hex \
-	  +adc_ppm=100 +osc_ppm=-100 +limit_us=6000 +log=$(TOPTB_LONG)/full_load.log.txt \
-	  > $(TOPTB_LONG)/full_load.out 2>&1; tail -2 $(TOPTB_LONG)/full_load.out
+	  +events=$(TOPTB_LONG)/lane_full_load.events +adc_ppm=100 +osc_ppm=-100 +limit_us=6000 \
+	  +log=$(TOPTB_LONG)/full_load.log.txt > $(TOPTB_LONG)/full_load.out 2>&1; \
+	  tail -2 $(TOPTB_LONG)/full_load.out
 	$(PYTHON) model/tools/top_compare.py --cases $(TOPTB_LONG) full_load=$(TOPTB_LONG)/full_load.log.txt
 
 # --------------------------------------------------------------------------

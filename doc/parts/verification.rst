@@ -71,9 +71,11 @@ and -100 ppm to the oscillator (``+adc_ppm``, ``+osc_ppm``).
 Every case starts with the same bring-up. After the PLL locks the host
 reads ID, writes CONTROL with mu_shift 3 and reads it back. Once the lane
 has passed symbol 2 the host clears the ready bit of table 1, waits 2 us,
-loads tones 96 to 143 of table 1 (b = 2, a = 1,024, which gives 44 data
-tones) by one burst through MEM_WINDOW, polls MEM_STATUS until the queue is
-empty and sets the ready bit again. The transmitter of each case then
+loads tones 96 to 143 of table 1 by one burst through MEM_WINDOW, polls
+MEM_STATUS until the queue is empty and sets the ready bit again. The
+entries are those of the table that the case's own events write (QPSK,
+b = 2 and a = 1,024), so 44 data tones carry payload and the rest of the
+table stays at its power-up value of 0. The transmitter of each case then
 changes to table 1 by its pilots. At the end the host reads STATUS, ERROR
 and all twelve counters.
 
@@ -85,8 +87,8 @@ Case        Host actions
 normal      tap read of k = 100 after symbol 30, tap write of k = 101 after
             symbol 31, tap read of k = 101 after symbol 32, each through
             MEM_CMD with MEM_RDATA and MEM_SYMBOL read back
-swap        tones 96 to 143 of table 0 loaded from the design table after
-            symbol 30, while the transmitter sends table 1
+swap        tones 96 to 143 of the case's table 0 (the design loading)
+            loaded after symbol 30, while the transmitter sends table 1
 not_ready   table 1 loaded only after symbol 36, so that earlier symbols
             name a table not ready
 reset       sample-domain reset at ADC word 5,000, then tone-domain reset
@@ -221,13 +223,14 @@ The offset cases use the generator's test-only offsets of ±100 ppm, twice
 the specification's range, so that a word crossing falls within 64
 symbols.
 
-``make test-top-long`` runs a stream from ``model/tools/top_long.py``
-outside CI. It has 2,300 symbols, of which the last 2,100 carry 6 bits on
-every data tone (2,970 bits), over an ideal link at 45 dB, with table 1
-loaded in full by the host. It reports throughput as the fitted symbol
-rate of the full-load frames, bit errors against the transmitted payload,
-the highest frame FIFO level (``rd_count`` of the frame FIFO) and the
-highest number of tone buffer slots held (``data_held`` of the split).
+``make test-top-long`` runs the model's long run full_load (section 11.6),
+written by ``python3 -m dmt.cases --long``, outside CI. It has 3,000
+symbols, of which the last 2,360 carry 6 bits on every data tone (2,970
+bits), with table 1 loaded in full by the host. It reports throughput as
+the fitted symbol rate of the full-load frames, bit errors against the
+transmitted payload, the highest frame FIFO level (``rd_count`` of the
+frame FIFO) and the highest number of tone buffer slots held
+(``data_held`` of the split).
 
 13.7 Planted Faults
 -------------------

@@ -9,8 +9,6 @@ from pathlib import Path
 
 import numpy as np
 
-import top_long
-
 from dmt import cases, framer, params
 from dmt.equalizer import power_up_tables
 from dmt.lane import BitChecker, HostEvent, Lane, SampleEvent
@@ -23,9 +21,9 @@ SYMBOL_PS    = 1_320_000
 LATENCY_PS   = 32 * SYMBOL_PS
 MARK_PS      = 2 * SYMBOL_PS
 TONE_PS      = 40_000 / 3
-# A loss window stays open this long after both live flags are back, to
-# cover the frames of symbols captured before the event.
-AFTERMATH_PS = 12 * SYMBOL_PS
+# A loss window stays open this long after both live flags are back, for
+# the frame that was in flight when they rose.
+AFTERMATH_PS = 2 * SYMBOL_PS
 
 
 # ==========================================================================
@@ -445,7 +443,7 @@ def compare(case, log_path, case_dir, result, follow=False):
             result.fail(f"testbench check at {time} ns: {name}")
 
     scenarios = {s.name: s for s in cases.short_cases()}
-    scenario = scenarios[case] if case in scenarios else top_long.scenario()
+    scenario = scenarios[case] if case in scenarios else cases.long_runs()[case]
     file_words = read_hex(Path(case_dir) / f"lane_{case}.hex")
 
     # words the sync saw, as the model's input
@@ -609,12 +607,21 @@ def compare(case, log_path, case_dir, result, follow=False):
     if marks:
         result.figures["mark_us"] = max(marks) / 1e6
 
-    # empty frames while locked, outside every loss
-    first = next((f["status_time"] for f in data if f["valid"]), None)
-    if first is not None:
-        idle = [f for f in empty if f["status_time"] > first and not in_window(f["status_time"], windows)]
-        if idle:
-            result.fail(f"{len(idle)} empty frames while locked, first at {idle[0]['status_time'] // 1000} ns")
+    # An empty frame between two consecutive data frames, with no loss
+    # live, means the timeout fired in traffic.
+    previous = None
+    idle = []
+    for index, frame in enumerate(frames):
+        if frame.get("type") == framer.TYPE_DATA:
+            previous = frame
+        elif frame.get("type") == framer.TYPE_EMPTY and previous is not None \
+                and not in_window(frame["status_time"], windows):
+            following = next((f for f in frames[index + 1:] if f.get("type") == framer.TYPE_DATA), None)
+            if following is not None and following.get("key", (None,))[0] == previous.get("key", (0,))[0] \
+                    and following["number"] == previous["number"] + 1:
+                idle.append(frame)
+    if idle:
+        result.fail(f"{len(idle)} empty frames while locked, first at {idle[0]['status_time'] // 1000} ns")
 
     # throughput over the frames of the largest payload
     full = [f for f in data if f["count"] == max(f["count"] for f in data)]
@@ -625,7 +632,7 @@ def compare(case, log_path, case_dir, result, follow=False):
         result.figures["full_frames"] = len(full)
 
     # payload bit errors against the transmitter, long run only
-    if case == top_long.FULL_LOAD:
+    if case == "full_load":
         stream = cases.build(scenario)
         count = BitChecker(stream.payload).count(lane.frames)
         hit = [index for index, errors in filter(None, count.per_frame) if errors]

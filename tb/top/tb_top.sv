@@ -158,6 +158,22 @@ module tb_top;
     $fdisplay(log_file, "start %0d", now_ps());
   endtask
 
+  // Tables that the case's own host events write, the last one of each
+  logic [15:0] case_table [2][512];
+  bit          case_table_given [2] = '{1'b0, 1'b0};
+
+  function automatic void split_line(input string line, ref string items [$]);
+    string item;
+    item = "";
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == " " || line[i] == "\n" || line[i] == "\t") begin
+        if (item.len() > 0) items.push_back(item);
+        item = "";
+      end else item = {item, line[i]};
+    end
+    if (item.len() > 0) items.push_back(item);
+  endfunction
+
   task automatic read_case();
     int    file;
     string line;
@@ -191,6 +207,15 @@ module tb_top;
       end else if (count == 4 && kind == "reset") begin
         reset_word[reset_count] = word;
         reset_count++;
+      end else begin
+        string items [$];
+        split_line(line, items);
+        if (items.size() == 5 + 512 && items[3] == "table_write") begin
+          int table_number;
+          table_number = items[4].atoi();
+          for (int k = 0; k < 512; k++) case_table[table_number][k] = 16'(items[5 + k].atohex());
+          case_table_given[table_number] = 1'b1;
+        end
       end
     end
     $fclose(file);
@@ -437,11 +462,16 @@ module tb_top;
     $fdisplay(log_file, "table %0d %0d %0d", now_ps(), table_number, entries.size());
   endtask
 
-  // Sparse QPSK table 1 on tones 96 to 143, which carries 44 data tones.
-  task automatic load_sparse_qpsk();
+  // Tones 96 to 143 of a table, 44 data tones, keep the burst short.
+  localparam int SPARSE_FIRST = 96;
+  localparam int SPARSE_COUNT = 48;
+
+  task automatic load_sparse(input int table_number);
     logic [15:0] entries [$];
-    for (int k = 96; k < 144; k++) entries.push_back(16'h2400);
-    load_table(1, 96, entries);
+    if (!case_table_given[table_number]) $fatal(1, "the case writes no table %0d", table_number);
+    for (int k = SPARSE_FIRST; k < SPARSE_FIRST + SPARSE_COUNT; k++)
+      entries.push_back(case_table[table_number][k]);
+    load_table(table_number, SPARSE_FIRST, entries);
   endtask
 
   task automatic tap_access(input bit write, input int k, input logic [47:0] value);
@@ -658,7 +688,7 @@ module tb_top;
     // bring-up
     if (case_name != "not_ready" && case_name != "full_load") begin
       wait_pass(2);
-      load_sparse_qpsk();
+      load_sparse(1);
     end
 
     case (case_name)
@@ -671,30 +701,21 @@ module tb_top;
         tap_access(1'b0, 101, '0);
       end
       "swap": begin
-        logic [15:0] entries [$];
-        logic [15:0] loaded [512];
-        string       path;
-        if (!$value$plusargs("table0=%s", path)) $fatal(1, "no +table0 for the swap case");
-        $readmemh(path, loaded);
         wait_pass(30);
-        for (int k = 96; k < 144; k++) entries.push_back(loaded[k]);
-        load_table(0, 96, entries);
+        load_sparse(0);
       end
       "full_load": begin
         logic [15:0] entries [$];
-        logic [15:0] loaded [512];
-        string       path;
-        if (!$value$plusargs("table1=%s", path)) $fatal(1, "no +table1 for the full-load case");
-        $readmemh(path, loaded);
+        if (!case_table_given[1]) $fatal(1, "the case writes no table 1");
         wait_pass(10);
-        foreach (loaded[k]) entries.push_back(loaded[k]);
+        foreach (case_table[1][k]) entries.push_back(case_table[1][k]);
         load_table(1, 0, entries);
-        wait_pass(150);
+        wait_pass(300);
         reg_write(A_CONTROL, 32'd6);
       end
       "not_ready": begin
         wait_pass(36);
-        load_sparse_qpsk();
+        load_sparse(1);
       end
       "reset": begin
         wait_word(int'(reset_word[0]));

@@ -433,7 +433,7 @@ def test_host_tap_write_and_read():
     engine = equalizer.EqualizerEngine()
     write = engine.host_tap_write(40, 5000, -7000)
     run(engine, x, tag=Tag(number=9, lock=1))
-    assert write.symbol == 9
+    assert write.symbol == 9 and write.value == (5000, -7000)
 
     # The host value replaces the write-back, so the next pass sees it
     read = engine.host_tap_read(40)

@@ -14,8 +14,10 @@ MAG_MAX       = 2047          # error component clip before squaring
 ACC_BITS      = 36
 LOG2_MAX      = 13
 TONES         = 512
-LOCK_RUN      = 64            # error-free checked bits before lock
 HISTORY       = 31
+ENTRY_BITS    = 64            # checker word
+BLOCK_ENTRIES = 16            # loss test block, 1,024 bits
+BLOCK_ERRORS  = 128           # errors above which a block unlocks
 SNAP_WORDS    = 4096
 SNAP_SAMPLES  = 8 * SNAP_WORDS
 RECORDS       = 32
@@ -88,18 +90,18 @@ def column_chunks(decisions):
 
 
 class PrbsChecker:
-    """Self-synchronizing search, then a local generator, as in the RTL."""
+    """Gathers the payload into 64-bit entries and checks them as the RTL."""
 
     def __init__(self):
         self.reset()
 
     def reset(self):
+        self.held = []
         self.history = [0] * HISTORY
-        self.fill = 0
-        self.run = 0
+        self.primed = False
         self.locked = False
-        self.pass_bits = 0
-        self.pass_errors = 0
+        self.block_entries = 0
+        self.block_errors = 0
         self.bit_count = 0
         self.error_count = 0
         self.sync_count = 0
@@ -117,55 +119,46 @@ class PrbsChecker:
         self.seen = True
         self.last_number = tag.number
         if not ok:
+            self.held = []
             self.locked = False
-            self.fill = 0
-            self.run = 0
+            self.primed = False
             return
-        chunks = column_chunks(decisions)
-        for index, chunk in enumerate(chunks):
-            self._chunk(chunk, first=index == 0, last=index == len(chunks) - 1)
+        for chunk in column_chunks(decisions):
+            self.held += chunk
+            if len(self.held) >= ENTRY_BITS:
+                self._entry(self.held[:ENTRY_BITS])
+                self.held = self.held[ENTRY_BITS:]
 
-    def _chunk(self, chunk, first, last):
-        n = len(chunk)
-        if self.locked:
+    def _entry(self, entry):
+        block_fail = False
+        if self.locked and self.block_entries == BLOCK_ENTRIES:
+            block_fail = self.block_errors > BLOCK_ERRORS
+            self.block_entries = 0
+            self.block_errors = 0
+
+        if self.locked and not block_fail:
             stream = list(self.history)
-            for j in range(n):
+            for j in range(ENTRY_BITS):
                 stream.append(stream[j] ^ stream[j + 3])
-            expected = stream[HISTORY:]
-            errors = sum(int(a != b) for a, b in zip(chunk, expected))
-            self.bit_count = (self.bit_count + n) & ((1 << 48) - 1)
+            errors = sum(int(a != b) for a, b in zip(entry, stream[HISTORY:]))
+            self.bit_count = (self.bit_count + ENTRY_BITS) & ((1 << 48) - 1)
             self.error_count = (self.error_count + errors) & 0xFFFFFFFF
-            total_bits = (0 if first else self.pass_bits) + n
-            total_errors = (0 if first else self.pass_errors) + errors
-            self.pass_bits = total_bits & 0xFFF
-            self.pass_errors = total_errors & 0xFFF
+            self.block_entries += 1
+            self.block_errors += errors
             self.history = stream[-HISTORY:]
-            if last and total_errors * 8 > total_bits:
-                self.locked = False
-                self.fill = 0
-                self.run = 0
             return
 
-        stream = list(self.history) + list(chunk)
-        checked = 0
-        failed = False
-        for j in range(n):
-            if self.fill + j >= HISTORY:
-                checked += 1
-                if stream[HISTORY + j] ^ stream[j] ^ stream[j + 3]:
-                    failed = True
-        self.fill = min(self.fill + n, HISTORY)
-        if failed:
-            self.run = 0
-        elif self.run + checked >= LOCK_RUN:
-            self.run = 0
+        stream = list(self.history) + list(entry)
+        if self.locked:
+            self.locked = False
+        elif self.primed and not any(stream[HISTORY + j] ^ stream[j] ^ stream[j + 3]
+                                     for j in range(ENTRY_BITS)):
             self.locked = True
-            self.pass_bits = 0
-            self.pass_errors = 0
+            self.block_entries = 0
+            self.block_errors = 0
             self.sync_count = (self.sync_count + 1) & 0xFFFF
-        else:
-            self.run += checked
         self.history = stream[-HISTORY:]
+        self.primed = True
 
 
 # --------------------------------------------------------------------------

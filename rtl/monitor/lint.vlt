@@ -10,8 +10,9 @@ lint_off -rule UNUSEDPARAM -file "*/common/dmt_pkg.sv"
 // Only the lock flag and number of a decision tag are used.
 lint_off -rule UNUSEDSIGNAL -file "*/monitor/monitor_prbs.sv" -match "*'tag'[17:1]*"
 
-// The history is the low 31 bits of the shifted stream.
-lint_off -rule UNUSEDSIGNAL -file "*/monitor/monitor_prbs.sv" -match "*'shifted'[66:31]*"
+// The self-check reads the stream 28 and 31 bits back, so its last 28 bits
+// are never used.
+lint_off -rule UNUSEDSIGNAL -file "*/monitor/monitor_prbs.sv" -match "*'received'[27:0]*"
 
 // k / 6 is bits 16:10 of 171 k.
 lint_off -rule UNUSEDSIGNAL -file "*/monitor/monitor_snr.sv" -match "*'tone_171'*"

@@ -26,8 +26,6 @@ module monitor_prbs
   output logic [15:0]        sync_count
 );
 
-  localparam int LOCK_RUN = 64;
-
   // --------------------------------------------------------------------------
   // Pass admission
   // --------------------------------------------------------------------------
@@ -80,7 +78,7 @@ module monitor_prbs
 
   logic [5:0] field1 [LANES];
   logic [2:0] length1 [LANES];
-  logic       start1, end1, restart1;
+  logic       restart1;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
@@ -90,14 +88,7 @@ module monitor_prbs
       field1[i]  <= tone_field(b, dec_li[3*i +: 3], dec_lq[3*i +: 3]);
       length1[i] <= b;
     end
-    start1   <= dec_start && start_ok;
-    end1     <= dec_end && checking;
-    restart1 <= dec_start && !start_ok;
-    if (rst) begin
-      start1   <= 1'b0;
-      end1     <= 1'b0;
-      restart1 <= 1'b0;
-    end
+    restart1 <= dec_start && !start_ok && !rst;
   end
 
   // --------------------------------------------------------------------------
@@ -111,9 +102,7 @@ module monitor_prbs
   logic [3:0]  length3_tail;
   logic [35:0] field4;
   logic [5:0]  length4;
-  logic        start2, end2, restart2;
-  logic        start3, end3, restart3;
-  logic        start4, end4, restart4;
+  logic        restart2, restart3, restart4;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 3; p++) begin
@@ -129,31 +118,52 @@ module monitor_prbs
     field4  <= {field3, 12'b0} | ({field3_tail, 24'b0} >> length3);
     length4 <= length3 + 5'(length3_tail);
 
-    {start2, end2, restart2} <= {start1, end1, restart1};
-    {start3, end3, restart3} <= {start2, end2, restart2};
-    {start4, end4, restart4} <= {start3, end3, restart3};
-    if (rst) begin
-      {start2, end2, restart2} <= '0;
-      {start3, end3, restart3} <= '0;
-      {start4, end4, restart4} <= '0;
+    restart2 <= restart1 && !rst;
+    restart3 <= restart2 && !rst;
+    restart4 <= restart3 && !rst;
+  end
+
+  // --------------------------------------------------------------------------
+  // Gather chunks into 64-bit entries
+  // --------------------------------------------------------------------------
+  // The payload runs on across passes, so bits are carried from one pass to
+  // the next. A skipped pass empties the gatherer.
+  logic [63:0] held;
+  logic [5:0]  fill;
+  logic [99:0] wide;
+  logic [6:0]  sum;
+  logic [63:0] entry5;
+  logic        entry_valid5, restart5;
+
+  assign wide = {held, 36'b0} | ({field4, 64'b0} >> fill);
+  assign sum  = 7'(fill) + 7'(length4);
+
+  always_ff @(posedge clk) begin
+    entry_valid5 <= 1'b0;
+    restart5     <= restart4;
+    if (rst || restart4) begin
+      held <= '0;
+      fill <= '0;
+    end else if (sum[6]) begin
+      entry5       <= wide[99:36];
+      entry_valid5 <= 1'b1;
+      held         <= {wide[35:0], 28'b0};
+      fill         <= sum[5:0];
+    end else begin
+      held <= wide[99:36];
+      fill <= sum[5:0];
     end
+    if (rst) restart5 <= 1'b0;
   end
 
   // --------------------------------------------------------------------------
   // Checker
   // --------------------------------------------------------------------------
-  // history holds the last 31 bits, oldest in bit 30. While searching it
-  // takes the received bits, and once locked the local generator's.
-  logic [30:0] history;
-  logic [5:0]  fill;
-  logic [6:0]  run;
-  logic [11:0] pass_bits, pass_errors;
-
-  // Ones in 36 bits, six full-adder groups and a short sum
-  function automatic logic [5:0] count_ones(input logic [35:0] v);
-    logic [5:0] total;
+  // Ones in 64 bits, full-adder groups of six and a short sum
+  function automatic logic [6:0] count_ones(input logic [65:0] v);
+    logic [6:0] total;
     total = '0;
-    for (int g = 0; g < 6; g++) begin
+    for (int g = 0; g < 11; g++) begin
       logic [5:0] x;
       logic       s1, c1, s2, c2;
       x  = v[6*g +: 6];
@@ -161,94 +171,86 @@ module monitor_prbs
       c1 = (x[0] & x[1]) | (x[2] & (x[0] ^ x[1]));
       s2 = x[3] ^ x[4] ^ x[5];
       c2 = (x[3] & x[4]) | (x[5] & (x[3] ^ x[4]));
-      total = total + {3'd0, (c1 & c2) | ((c1 ^ c2) & s1 & s2), c1 ^ c2 ^ (s1 & s2), s1 ^ s2};
+      total = total + {4'd0, (c1 & c2) | ((c1 ^ c2) & s1 & s2), c1 ^ c2 ^ (s1 & s2), s1 ^ s2};
     end
     return total;
   endfunction
 
-  logic [66:0] received, generated;
-  logic [35:0] in_chunk, self_check, own_error, next_bits;
-  logic [5:0]  self_count, error_total, unchecked;
+  // history holds the last 31 bits, oldest in bit 30. While searching it
+  // takes the received bits, and once locked the local generator's.
+  logic [30:0] history;
+  logic        primed;
+  logic [94:0] received, generated;
   logic        self_fail;
-  logic [66:0] shifted;
-  logic [12:0] total_bits, total_errors;
+  logic [6:0]  entry_errors, errors6;
+  logic        counted6;
+  logic [4:0]  block_entries;
+  logic [10:0] block_errors;
+  logic [10:0] block_total;
+  logic        block_fail;
 
   always_comb begin
-    received  = {history, field4};
-    generated = {history, 36'b0};
-    for (int j = 0; j < 36; j++)
-      generated[35-j] = generated[66-j] ^ generated[63-j];
-
-    // Bit j of the chunk is checked once 31 received bits precede it.
-    unchecked = 6'd31 - fill;
-    for (int j = 0; j < 36; j++) begin
-      in_chunk[35-j]   = 6'(j) < length4;
-      self_check[35-j] = in_chunk[35-j] && 6'(j) >= unchecked;
-      own_error[35-j]  = in_chunk[35-j] && (field4[35-j] ^ generated[35-j]);
-    end
-    self_count  = (length4 > unchecked) ? length4 - unchecked : 6'd0;
-    error_total = count_ones(own_error);
-    self_fail = |(self_check & (received[35:0] ^ received[66:31] ^ received[63:28]));
-
-    next_bits = locked ? generated[35:0] : field4;
-    shifted   = {history, next_bits} >> (6'd36 - length4);
-
-    total_bits   = 13'(pass_bits) + 13'(length4);
-    total_errors = 13'(pass_errors) + 13'(error_total);
+    received  = {history, entry5};
+    generated = {history, 64'b0};
+    for (int j = 0; j < 64; j++)
+      generated[63-j] = generated[94-j] ^ generated[91-j];
+    self_fail    = |(entry5 ^ received[94:31] ^ received[91:28]);
+    entry_errors = count_ones({2'b00, entry5 ^ generated[63:0]});
+    block_total  = block_errors + (counted6 ? 11'(errors6) : 11'd0);
+    block_fail   = block_entries[4] && block_total > 11'd128;
   end
 
+  // A block of 16 entries (1,024 bits) with more than 128 errors unlocks the
+  // checker. The test is made when the next entry arrives, so the count of
+  // the block's last entry has settled.
   always_ff @(posedge clk) begin
     if (rst) begin
-      locked      <= 1'b0;
-      history     <= '0;
-      fill        <= '0;
-      run         <= '0;
-      pass_bits   <= '0;
-      pass_errors <= '0;
-      bit_count   <= '0;
-      error_count <= '0;
-      sync_count  <= '0;
+      locked        <= 1'b0;
+      primed        <= 1'b0;
+      history       <= '0;
+      counted6      <= 1'b0;
+      block_entries <= '0;
+      block_errors  <= '0;
+      bit_count     <= '0;
+      error_count   <= '0;
+      sync_count    <= '0;
     end else begin
-      history <= shifted[30:0];
+      counted6     <= 1'b0;
+      errors6      <= entry_errors;
+      block_errors <= block_total;
 
-      if (locked) begin
-        bit_count   <= bit_count + 48'(length4);
-        error_count <= error_count + 32'(error_total);
-        pass_bits   <= start4 ? 12'(length4) : total_bits[11:0];
-        pass_errors <= start4 ? 12'(error_total) : total_errors[11:0];
-
-        // A pass with more than one error in eight bits means the stream
-        // has moved under the generator.
-        if (end4 && 16'(total_errors) * 16'd8 > 16'(total_bits)) begin
-          locked <= 1'b0;
-          fill   <= '0;
-          run    <= '0;
-        end
-      end else begin
-        fill <= (7'(fill) + 7'(length4) > 7'd31) ? 6'd31 : fill + length4;
-        if (self_fail)
-          run <= '0;
-        else if (run + 7'(self_count) >= 7'(LOCK_RUN)) begin
-          run         <= '0;
-          locked      <= 1'b1;
-          pass_bits   <= '0;
-          pass_errors <= '0;
-          sync_count  <= sync_count + 16'd1;
-        end else
-          run <= run + 7'(self_count);
-      end
-
-      if (restart4) begin
+      if (restart5) begin
         locked <= 1'b0;
-        fill   <= '0;
-        run    <= '0;
+        primed <= 1'b0;
+      end else if (entry_valid5) begin
+        if (locked && block_entries[4]) begin
+          block_entries <= '0;
+          block_errors  <= '0;
+        end
+
+        if (locked && !block_fail) begin
+          history       <= generated[30:0];
+          counted6      <= 1'b1;
+          block_entries <= block_entries[4] ? 5'd1 : block_entries + 5'd1;
+        end else begin
+          history <= entry5[30:0];
+          primed  <= 1'b1;
+          if (locked) begin
+            locked <= 1'b0;
+          end else if (primed && !self_fail) begin
+            locked        <= 1'b1;
+            block_entries <= '0;
+            block_errors  <= '0;
+          end
+        end
       end
 
-      if (clear) begin
-        bit_count   <= '0;
-        error_count <= '0;
-        sync_count  <= '0;
-      end
+      // The count of a clearing cycle keeps its own increment, so a sample
+      // and clear in traffic loses nothing.
+      bit_count   <= (clear ? 48'd0 : bit_count) + (counted6 ? 48'd64 : 48'd0);
+      error_count <= (clear ? 32'd0 : error_count) + (counted6 ? 32'(errors6) : 32'd0);
+      sync_count  <= (clear ? 16'd0 : sync_count) +
+                     16'(entry_valid5 && !restart5 && !locked && primed && !self_fail);
     end
   end
 

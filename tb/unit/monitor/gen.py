@@ -6,12 +6,13 @@
 import argparse
 import json
 from pathlib import Path
+from types import SimpleNamespace
 
 import numpy as np
 
 from dmt import cases, channel, loading, monitor
 from dmt.lane import Lane
-from dmt.params import N_FFT, WORD_SAMPLES, Tag
+from dmt.params import N_FFT, WORD_SAMPLES, Prbs31, Tag, is_pilot
 
 COLUMNS     = 86
 SNR_LOG2    = (2, 3)       # before and after the idle gap
@@ -21,7 +22,7 @@ PAIR_DELAY  = 30           # pair output lines after the last word of window b
 
 
 # --------------------------------------------------------------------------
-# Lane run with the sync windows and every pass recorded
+# Lane run with the sync windows and pairs recorded
 # --------------------------------------------------------------------------
 def lane_run(symbols, seed):
     design = cases.design_table()
@@ -32,7 +33,6 @@ def lane_run(symbols, seed):
     stream = cases.build(scenario)
     lane = Lane()
     windows = []
-    passes = []
     pairs = []
 
     sync = lane.sync
@@ -61,17 +61,9 @@ def lane_run(symbols, seed):
     sync.trigger_sample = 0
     sync.push_words = record_push
 
-    engine_process = lane.engine.process_symbol
-
-    def record_pass(tag, est, x_re, x_im, tables, table_ready, mu_shift, freeze):
-        decisions = engine_process(tag, est, x_re, x_im, tables, table_ready, mu_shift, freeze)
-        passes.append((tag, decisions))
-        return decisions
-
-    lane.engine.process_symbol = record_pass
     lane.pair_hook = lambda _lane, tag_a, tag_b, a, b: pairs.append((tag_a, tag_b, a, b))
     lane.run(stream.words, stream.sample_events, scenario.host)
-    return stream, windows, passes, pairs
+    return stream, windows, pairs
 
 
 # --------------------------------------------------------------------------
@@ -109,15 +101,71 @@ def tone_line(start, tag, ready, column, end, decisions):
 TONE_W = 1 + 50 + 1 + 7 + 6 + 18 + 18 + 18 + 1 + 6 + 108 + 108
 
 
+def gray_index(gray):
+    index = gray
+    shift = 1
+    while shift < 4:
+        index ^= index >> shift
+        shift <<= 1
+    return index
+
+
+def loading_bits(rng):
+    bits = rng.choice(np.arange(7), 512, p=[0.1, 0.05, 0.25, 0.1, 0.2, 0.1, 0.2])
+    bits[0] = 0
+    bits[[k for k in range(512) if is_pilot(k)]] = 0
+    return bits
+
+
+def synthetic_passes(count, rng):
+    """Passes with PRBS-31 payload on two loadings, swapped halfway.
+
+    The decisions are made here rather than taken from a lane run, so the
+    checker sees a known stream whatever the state of the other models.
+    """
+    tables = [loading_bits(rng), loading_bits(rng)]
+    payload = Prbs31()
+    passes = []
+    for number in range(count):
+        bits = tables[int(number >= count // 2)]
+        stream = payload.bits(int(bits.sum()))
+        li = np.zeros(512, dtype=np.int64)
+        lq = np.zeros(512, dtype=np.int64)
+        position = 0
+        for k in range(512):
+            width_i, width_q = (bits[k] + 1) // 2, bits[k] // 2
+            for width, levels in ((width_i, li), (width_q, lq)):
+                value = 0
+                for _ in range(width):
+                    value = value << 1 | int(stream[position])
+                    position += 1
+                levels[k] = gray_index(value)
+        pilot = np.array([is_pilot(k) or k == 0 for k in range(512)])
+        adapt = ~pilot & (rng.random(512) < 0.9)
+        err_re = np.rint(rng.normal(0, 60, 512)).astype(np.int64)
+        err_im = np.rint(rng.normal(0, 60, 512)).astype(np.int64)
+        wild = rng.random(512) < 0.02
+        err_re[wild] = rng.integers(-(1 << 17), 1 << 17, int(wild.sum()))
+        decisions = SimpleNamespace(bits=bits.copy(), li=li, lq=lq, valid=bits > 0,
+                                    adapt=adapt, err_re=np.where(adapt, err_re, 0),
+                                    err_im=np.where(adapt, err_im, 0), table_ready=1)
+        tag = Tag(number=number + 100, window=0, epoch=1, slip=0, second=number & 1, lock=1)
+        passes.append((tag, decisions))
+    return passes
+
+
 def plant(passes, rng):
-    """Drop one pass, clear lock on one, and flip decisions on a few tones."""
+    """Drop a pass, clear lock on one, garble one and flip a few decisions."""
     kept = list(passes)
     middle = len(kept) // 2
     del kept[middle]
     tag, decisions = kept[middle + 6]
     kept[middle + 6] = (Tag(tag.number, tag.window, tag.epoch, tag.slip, tag.second, 0),
                         decisions)
-    for index in rng.choice(np.arange(middle + 10, len(kept)), 4, replace=False):
+    garbled = kept[middle + 12][1]
+    garbled.li = rng.integers(0, 8, 512) & ((1 << (garbled.bits + 1) // 2) - 1)
+    garbled.lq = rng.integers(0, 8, 512) & ((1 << garbled.bits // 2) - 1)
+    for index in rng.choice(np.arange(middle + 16, len(kept)), 4, replace=False):
         decisions = kept[index][1]
         data = np.flatnonzero(decisions.valid[:512] & (decisions.bits[:512] >= 2))
         for k in rng.choice(data, 3, replace=False):
@@ -263,8 +311,8 @@ def main():
     rng = np.random.default_rng(case["seed"])
     args.out.mkdir(parents=True, exist_ok=True)
 
-    stream, windows, passes, pairs = lane_run(case["symbols"], case["seed"])
-    kept, middle = plant(passes, rng)
+    stream, windows, pairs = lane_run(case["symbols"], case["seed"])
+    kept, middle = plant(synthetic_passes(case["passes"], rng), rng)
     tone_lines, gap_line, snr, prbs, expected = tone_stimulus(kept, rng, middle - 4)
     write_hex(args.out / "tone.hex", tone_lines, TONE_W)
 

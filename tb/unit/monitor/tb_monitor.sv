@@ -227,7 +227,20 @@ module tb_monitor;
   // --------------------------------------------------------------------------
   // Host bus
   // --------------------------------------------------------------------------
+  // Two threads use the bus, so each access holds it whole, in the order
+  // of asking.
+  int bus_ticket = 0;
+  int bus_serving = 0;
+
+  task automatic bus_take();
+    int mine;
+    mine = bus_ticket;
+    bus_ticket++;
+    wait (bus_serving == mine);
+  endtask
+
   task automatic host_write(input logic [15:0] addr, input logic [31:0] data);
+    bus_take();
     @(posedge host_clk);
     bus_valid <= 1'b1;
     bus_write <= 1'b1;
@@ -237,10 +250,12 @@ module tb_monitor;
     bus_valid <= 1'b0;
     bus_write <= 1'b0;
     repeat (3) @(posedge host_clk);
+    bus_serving++;
   endtask
 
   task automatic host_read(input logic [15:0] addr, output logic [31:0] data,
                            output logic refused);
+    bus_take();
     @(posedge host_clk);
     bus_valid <= 1'b1;
     bus_write <= 1'b0;
@@ -250,6 +265,7 @@ module tb_monitor;
     refused = bus_refused;
     bus_valid <= 1'b0;
     repeat (3) @(posedge host_clk);
+    bus_serving++;
   endtask
 
   task automatic wait_status(input logic [15:0] addr, input int bit_index, input logic value,

@@ -81,7 +81,7 @@ module tb_top;
   // Drifting clocks
   // ==========================================================================
   // Both clocks follow slow sines of 100 ppm peak with different periods,
-  // so their ratio sweeps the whole tolerance during a case. +adc_ppm and
+  // so each passes through its whole tolerance within a case. +adc_ppm and
   // +osc_ppm add fixed offsets for the long run.
   localparam real PI          = 3.14159265358979;
   localparam real DRIFT_PPM   = 100.0;

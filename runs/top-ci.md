@@ -2,10 +2,11 @@
 
 ## 1 Result
 
-`make test-top` was run on a clean export of commit e1ed68b (`git archive`)
-with Verilator 5.046 and Python 3. The Verilator build took 27 s and the
-whole target 71 s, against the 8 minutes allowed. Seven of the nine cases
-pass and two fail on a fault of the lane.
+`make test-top` was run on a clean export of commit 846035f (`git archive`)
+with Verilator 5.046 and Python 3, and gave the same figures on e1ed68b.
+The whole target took 50 s from an empty build folder, the Verilator build
+included, against the 8 minutes allowed. Seven of the nine cases pass and
+two fail on a fault of the lane.
 
 Table 1 gives the figures of the run. Latency is the worst over every pair
 whose second frame was received, from the first sample of the pair at the

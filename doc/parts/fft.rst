@@ -24,8 +24,9 @@ leave in bit-reversed k1 order. Pipelines 1, 2 and 3 are multiplied by
 W_1024^(p k1), and a radix-4 butterfly forms the four bins of k1 in one
 cycle. The unit holds 15 complex multipliers of four real products each.
 
-The four pipelines run in lockstep, so they share one set of stage
-controls and the three stage twiddle ROMs. The frame position of the data
+The four pipelines run in lockstep, so they share the position counters
+and the three stage twiddle ROMs, and each pipeline registers its own copy
+of the stage controls. The frame position of the data
 is known at every point of the pipeline (section 3.3.5), and stage s adds
 in the second half of each block of 2^(9-s) positions. The second stage of
 each pair takes the last quarter of the block times -j. The twiddle after
@@ -215,8 +216,8 @@ the FFT path.
 =====================  ========  ======  =======
 Resource               Estimate  Used    Device
 =====================  ========  ======  =======
-LUT (TRELLIS_COMB)     16,000    11,854  83,640
-Flip-flops                       14,592  83,640
+LUT (TRELLIS_COMB)     16,000    11,905  83,640
+Flip-flops                       14,640  83,640
 EBR (DP16KD)           40        9       208
 MULT18X18D             64        60      156
 =====================  ========  ======  =======
@@ -224,23 +225,26 @@ MULT18X18D             64        60      156
 The stage 1 delay lines (128 words of 18 bits) take four EBRs, and the
 twiddle tables 1, 2, 4, 5 and 6 take one each. Table 3 and the shorter
 delay lines are in LUTs, distributed RAM and flip-flops. Each complex
-multiplier holds four MULT18X18D and about 360 flip-flops, most of them
-in product registers.
+multiplier holds four MULT18X18D and up to 680 flip-flops, most of them
+in operand and product registers, which is about 10,000 of the
+flip-flops of the unit.
 
-Table 3.3.6 gives the achieved clock frequency against the target of
-133 MHz, which is 100 MHz with a third in hand.
+Table 3.3.6 gives the achieved clock frequency of seed 1 against the
+target of 133 MHz, which is 100 MHz with a third in hand. Seeds 2 to 4
+give at least 163.0 MHz on grade 8 and 143.5 MHz on grade 7.
 
 =======  ==========  ======================================
 Grade    Fmax        Critical path
 =======  ==========  ======================================
-8        168.0 MHz   operand register, MULT18X18D, product
-7        143.4 MHz   operand register, MULT18X18D, product
+8        168.8 MHz   operand register, MULT18X18D, product
+7        148.1 MHz   operand register, MULT18X18D, product
 =======  ==========  ======================================
 
-Every multiplier has its own operand and twiddle registers, marked to be
-kept, because the four pipelines share each stage twiddle and synthesis
-would otherwise merge the copies into one register that drives multipliers
-across the device. The products are registered twice, so that the routes
+Every multiplier has its own operand and twiddle registers, and every
+pipeline its own stage control registers, all marked to be kept. The four
+pipelines share each stage twiddle and control, and synthesis would
+otherwise merge the copies into one register that drives all four
+pipelines across the device. The products are registered twice, so that the routes
 into and out of each MULT18X18D are not in series with the adders.
 
 3.3.8 Verification

@@ -3,12 +3,15 @@
 # ==========================================================================
 
 SYNC_BUILD   := $(BUILD)/sync
-SYNC_RTL     := rtl/common/dmt_pkg.sv rtl/sync/sync_ram.sv \
+SYNC_RTL     := rtl/common/dmt_pkg.sv rtl/sync/sync_ram.sv rtl/sync/sync_square.sv \
                 rtl/sync/sync_correlator.sv rtl/sync/sync_search.sv \
                 rtl/sync/sync_align.sv rtl/sync/symbol_sync.sv
 CAPTURE_RTL  := rtl/capture/adc_capture.sv
 CAPTURE_PRIM := tb/prim/delayf.v tb/prim/iddrx2f.v
 SYNC_FREQ    := 133
+
+# The multipliers are instantiated, so the ECP5 cells are read as a library.
+SYNC_CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SYNC_LINT    := -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM
 
 .PHONY: lint-sync test-sync test-sync-4state test-capture ooc-sync
@@ -19,7 +22,7 @@ lint-sync:
 	verilator --lint-only $(SYNC_LINT) $(SYNC_RTL) --top-module symbol_sync
 	verilator --lint-only $(SYNC_LINT) --timescale 1ps/1ps tb/prim/lint.vlt \
 	  $(CAPTURE_RTL) $(CAPTURE_PRIM) --top-module adc_capture
-	yosys -q -p "read_slang $(SYNC_RTL) --top symbol_sync; hierarchy -check -top symbol_sync"
+	yosys -q -p "read_slang -v $(SYNC_CELLS) $(SYNC_RTL) --top symbol_sync; hierarchy -check -top symbol_sync"
 
 test-sync: test-capture test-sync-4state
 	mkdir -p $(SYNC_BUILD)
@@ -51,7 +54,7 @@ test-capture:
 # Both grades are run before the result is judged, so a miss on grade 8
 # still leaves the grade 7 report.
 ooc-sync:
-	flow/ooc.sh symbol_sync $(SYNC_FREQ) 8 $(SYNC_BUILD)/ooc8 $(SYNC_RTL); \
+	flow/ooc.sh symbol_sync $(SYNC_FREQ) 8 $(SYNC_BUILD)/ooc8 -v $(SYNC_CELLS) $(SYNC_RTL); \
 	  grade8=$$?; \
 	  flow/ooc.sh symbol_sync $(SYNC_FREQ) 7 $(SYNC_BUILD)/ooc7 $(SYNC_RTL); \
 	  grade7=$$?; \

@@ -15,32 +15,23 @@ module sync_correlator (
 );
 
   // --------------------------------------------------------------------------
-  // Sum and difference with the sample one FFT length earlier
+  // Sum and difference with the sample one FFT length earlier, squared
   // --------------------------------------------------------------------------
   logic signed [7:0][8:0] sum, dif;
-  logic [15:0] index1, index2, index3, index4, index5, index6, index7;
+  logic [7:0][16:0]       sq_sum, sq_dif;
+  logic [15:0]            index1, index2, index3, index4, index5, index6, index7;
 
-  always_ff @(posedge clk) begin
-    if (en) begin
-      for (int l = 0; l < 8; l++) begin
-        sum[l] <= $signed(word[l]) + $signed(delayed[l]);
-        dif[l] <= $signed(word[l]) - $signed(delayed[l]);
-      end
-      index1 <= index_in;
-    end
+  for (genvar l = 0; l < 8; l++) begin : lane
+    assign sum[l] = $signed(word[l]) + $signed(delayed[l]);
+    assign dif[l] = $signed(word[l]) - $signed(delayed[l]);
+
+    sync_square square_sum (.clk(clk), .en(en), .value(sum[l]), .square(sq_sum[l]));
+    sync_square square_dif (.clk(clk), .en(en), .value(dif[l]), .square(sq_dif[l]));
   end
 
-  // --------------------------------------------------------------------------
-  // Squares
-  // --------------------------------------------------------------------------
-  logic [7:0][16:0] sq_sum, sq_dif;
-
   always_ff @(posedge clk) begin
     if (en) begin
-      for (int l = 0; l < 8; l++) begin
-        sq_sum[l] <= 17'($signed(sum[l]) * $signed(sum[l]));
-        sq_dif[l] <= 17'($signed(dif[l]) * $signed(dif[l]));
-      end
+      index1 <= index_in;
       index2 <= index1;
     end
   end

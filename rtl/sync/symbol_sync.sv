@@ -55,7 +55,7 @@ module symbol_sync
   // --------------------------------------------------------------------------
   logic [7:0][7:0] word_q, previous;
   logic            valid_q, triggered, en;
-  logic [15:0]     next_index, index;
+  logic [15:0]     next_index, index_ahead, index;
 
   // Nothing advances before the first word with a nonzero sample, so a
   // leading run of zeros leaves the unit exactly as reset left it. The
@@ -73,13 +73,16 @@ module symbol_sync
     end
   end
 
+  // word index and the index of the next word
   always_ff @(posedge clk) begin
     if (rst) begin
-      triggered  <= 1'b0;
-      next_index <= '0;
+      triggered   <= 1'b0;
+      next_index  <= '0;
+      index_ahead <= 16'd1;
     end else if (en) begin
-      triggered  <= 1'b1;
-      next_index <= index + 16'd1;
+      triggered   <= 1'b1;
+      next_index  <= index + 16'd1;
+      index_ahead <= index + 16'd2;
     end
   end
 
@@ -532,7 +535,7 @@ module symbol_sync
         end
         if (pop) read_slot <= !read_slot;
         queued <= queued + {1'b0, push} - {1'b0, pop};
-        if (en) due <= queued != 2'd0 && !pop && head.start == index + 16'd1;
+        if (en) due <= queued != 2'd0 && !pop && head.start == index_ahead;
       end
 
       if (starting) begin

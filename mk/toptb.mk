@@ -84,3 +84,25 @@ sim-top-4state: $(TOPTB_SRC) tests/cases/lane_normal.hex tests/cases/lane_normal
 	iverilog -g2012 -o $(TOPTB_BUILD)/icarus/tb_top.vvp -s tb_top $(TOPTB_SRC)
 	vvp -n $(TOPTB_BUILD)/icarus/tb_top.vvp +case=normal +hex=tests/cases/lane_normal.hex \
 	  +events=tests/cases/lane_normal.events +log=$(TOPTB_BUILD)/icarus/normal.log.txt +limit_us=150
+
+# --------------------------------------------------------------------------
+# Clock stop swept across a symbol, outside CI
+# --------------------------------------------------------------------------
+# The stop moves earlier by 16 or 17 words (about 0.17 us) from one run to
+# the next. Moving it later would put the gap that the case file leaves at
+# the original stop in front of it, where it upsets lock on its own. Only
+# the testbench's own checks are judged, so the invalid mark is timed at
+# each position.
+TOPTB_SHIFTS := 0 -16 -33 -49 -66 -82 -99 -115 -132
+
+.PHONY: sweep-top
+
+sweep-top: $(TOPTB_BUILD)/obj/tb_top tests/cases/lane_clock_loss.hex tests/cases/lane_clock_loss.events
+	@mkdir -p $(TOPTB_BUILD)/sweep
+	@status=0; for shift in $(TOPTB_SHIFTS); do \
+	  $(TOPTB_BUILD)/obj/tb_top +case=clock_loss +hex=tests/cases/lane_clock_loss.hex \
+	    +events=tests/cases/lane_clock_loss.events +stop_shift=$$shift \
+	    +log=$(TOPTB_BUILD)/sweep/shift$$shift.log.txt > $(TOPTB_BUILD)/sweep/shift$$shift.out 2>&1 \
+	    || status=1; \
+	  echo "shift $$shift words: $$(grep '^mark' $(TOPTB_BUILD)/sweep/shift$$shift.log.txt)"; \
+	done; exit $$status

@@ -166,6 +166,8 @@ The rules are:
     read, TONE_COUNT0 equals the passes since the last tone reset, and the
     upper half of TONE_COUNT3 equals the passes of rule 9 that used another
     symbol's estimate.
+11. No frame is valid from 2.64 us after a clock stop or a signal loss
+    until the clock or the signal returns.
 
 ``top_compare.py`` prints one line per case and closes with
 "N passed, N failed". ``--follow-estimates`` pairs the estimates with the
@@ -232,6 +234,11 @@ transmitted payload, the highest frame FIFO level (``rd_count`` of the
 frame FIFO) and the highest number of tone buffer slots held
 (``data_held`` of the split).
 
+``make sweep-top`` runs clock_loss nine times outside CI with the stop
+moved earlier by 0 to 132 ADC words (one symbol) in steps of about 0.17 us,
+and judges only the testbench's own checks, so the invalid mark is timed
+at every position of the stop within a symbol and within a frame.
+
 13.7 Planted Faults
 -------------------
 
@@ -253,6 +260,7 @@ one captured word changed            capture against the pins
 link 30 us late                      latency limit
 tap read value changed               tap read comparison
 empty frame inserted while locked    empty frame while locked
+valid set on a frame during a loss   no valid frame during a loss
 pass given the next symbol's         estimate of another symbol
 estimate
 LINK_COUNT0 raised by 10             counter check
@@ -288,8 +296,8 @@ The following are not covered by the top-level testbench.
 
 * A link-domain reset, a clock at a wrong rate, a host tap access racing
   the loop at every cycle offset and the snapshot, SNR and PRBS windows.
-* The invalid mark with the event swept across a symbol and a frame. Each
-  case has one event at one position.
+* The invalid mark after a signal loss swept across a symbol. Only the
+  clock stop is swept.
 * The flags of the frames in flight at the end of a case file, which fall
   in the loss window of the end of the case. Their payload is compared.
 * A frame of a pass during a table write, whose payload is not compared

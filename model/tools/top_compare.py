@@ -592,6 +592,19 @@ def compare(case, log_path, case_dir, result, follow=False):
     else:
         result.fail("no pair to measure the latency on")
 
+    # every frame stays invalid from the mark deadline to the end of a loss
+    losses = [(stop, start) for (stop, _), start in zip(log.stops, log.starts)]
+    for pause, count in scenario.tx_pauses:
+        first = (pause * N_SYM + int(scenario.delay)) // WORD_SAMPLES
+        last = ((pause + count) * N_SYM + int(scenario.delay)) // WORD_SAMPLES
+        if first in index_time and last in index_time:
+            losses.append((index_time[first], index_time[last]))
+    for start, end in losses:
+        late = [f for f in frames if f.get("valid") and start + MARK_PS < f["status_time"] < end]
+        if late:
+            result.fail(f"frame {late[0].get('key', late[0]['number'])} valid during the loss "
+                        f"from {start // 1000} ns")
+
     # first invalid mark after a clock stop or a signal loss
     marks = []
     for start, _, what in windows:

@@ -83,6 +83,22 @@ def mark_valid(lines):
     raise ValueError("no frame without tag lock")
 
 
+def valid_in_loss(lines):
+    """Sets valid on a frame that the live symbol lock marked invalid."""
+    marked = []
+    for span in frame_spans(lines):
+        flags = (word_of(lines, span[-2]) >> 16) & 0xFF
+        if flags & framer.FLAG_TAG_LOCK and not flags & framer.FLAG_SYM_LOCK \
+                and not flags & framer.FLAG_TRUNCATED:
+            marked.append(span)
+    if len(marked) < 3:
+        raise ValueError("too few frames marked invalid by the live lock")
+    span = marked[2]
+    set_word(lines, span[-2], word_of(lines, span[-2]) | (framer.FLAG_VALID | framer.FLAG_SYM_LOCK) << 16)
+    reseal(lines, span)
+    return lines
+
+
 def corrupt_seen(lines):
     seen = [i for i, line in enumerate(lines) if line.startswith("seen ")]
     index = seen[len(seen) // 2]
@@ -167,6 +183,7 @@ PLANTS = [
     ("estimate of another symbol",    "normal",   "normal",   stale_estimate,                   "estimate of another symbol"),
     ("frame counter",                 "normal",   "normal",   counter,                          "LINK_COUNT0"),
     ("signal loss 3 us earlier",      "idle_gap", "idle_gap", early_loss,                       "signal loss"),
+    ("valid frame during a loss",     "idle_gap", "idle_gap", valid_in_loss,                    "valid during the loss"),
     ("no word crossing",              "normal",   "sfo_late", lambda l: l,                      "no window crossed into the next word"),
     ("log cut in half",               "normal",   "normal",   cut_log,                          "no closing line"),
 ]

@@ -60,6 +60,7 @@ module tb_top;
   int    tail_symbols = 24;
   string plant = "";
   int    adc_ppm = 0;
+  int    stop_shift = 0;
   int    osc_ppm = 0;
   int    passed = 0;
   int    failed = 0;
@@ -201,7 +202,7 @@ module tb_top;
       void'($fgets(line, file));
       count = $sscanf(line, "word %d %s %d resume %d", word, kind, length, resume);
       if (count == 4 && kind == "clock_loss") begin
-        stop_word[stop_count]   = word;
+        stop_word[stop_count]   = word + stop_shift;
         stop_length[stop_count] = length;
         stop_count++;
       end else if (count == 4 && kind == "reset") begin
@@ -664,6 +665,7 @@ module tb_top;
     void'($value$plusargs("tail=%d", tail_symbols));
     void'($value$plusargs("plant=%s", plant));
     void'($value$plusargs("adc_ppm=%d", adc_ppm));
+    void'($value$plusargs("stop_shift=%d", stop_shift));
     void'($value$plusargs("osc_ppm=%d", osc_ppm));
     log_file = $fopen(log_path, "w");
     if (log_file == 0) $fatal(1, "cannot write %s", log_path);

@@ -98,19 +98,32 @@ TONE_COUNT0, whose frame is short enough to be held before the reset ends.
 
 ## 4 Planted faults
 
-`make plant-top` caught all 18 planted faults (section 13.7 of the
+`make plant-top` caught all 19 planted faults (section 13.7 of the
 specification). In a scratch copy of the design one Gray bit of the
 in-phase axis was inverted in `demap_pack`, and all nine cases failed.
 
 ```
-14 caught, 0 missed
+15 caught, 0 missed
 caught  strobe one host cycle late
 caught  clock stop 3 us earlier
 caught  case file missing
 caught  simulator missing
 ```
 
-## 5 Not run
+## 5 Clock stop swept across a symbol
+
+`make sweep-top` moved the stop of clock_loss earlier by 0 to 132 words.
+Table 4 gives the time from the stop to the end of the first invalid status
+word at the pins, against the specification's 2.64 us.
+
+| Stop moved by (words) | 0    | -16  | -33  | -49  | -66  | -82  | -99  | -115 | -132 |
+|-----------------------|------|------|------|------|------|------|------|------|------|
+| Invalid mark (us)     | 0.26 | 0.42 | 0.27 | 0.43 | 0.28 | 0.44 | 0.29 | 0.45 | 0.30 |
+
+The mark alternates by about 0.16 us with the phase of the stop against
+the 0.32 us window of the clock monitor, and never exceeds 0.45 us.
+
+## 6 Not run
 
 The four-state run (`make sim-top-4state`) fails because Icarus 13 cannot
 compile the equalizer (section 13.8). The flags of the frames in flight at

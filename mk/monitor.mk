@@ -35,6 +35,10 @@ lint-monitor:
 # --------------------------------------------------------------------------
 # Out-of-context timing, 133 MHz on grades 8 and 7
 # --------------------------------------------------------------------------
+# Both grades run even when the first misses, and the target fails if
+# either does.
 ooc-monitor:
-	flow/ooc.sh monitor 133 8 $(MONITOR_BUILD)/ooc8 $(MONITOR_RTL)
-	flow/ooc.sh monitor 133 7 $(MONITOR_BUILD)/ooc7 $(MONITOR_RTL)
+	status=0; \
+	flow/ooc.sh monitor 133 8 $(MONITOR_BUILD)/ooc8 $(MONITOR_RTL) || status=1; \
+	flow/ooc.sh monitor 133 7 $(MONITOR_BUILD)/ooc7 $(MONITOR_RTL) || status=1; \
+	exit $$status

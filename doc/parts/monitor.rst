@@ -122,38 +122,45 @@ the same slicer units.
 
 The checker takes the decisions of Table 3.6 directly, so it sees every
 pass, including one that the packer drops for lack of FIFO room. It forms
-the Gray bits of each tone exactly as the demapper does (section 3.7.3) and
-concatenates the six tones of a column in a three-stage tree into a chunk of
-0 to 36 bits in payload order.
+the Gray bits of each tone exactly as the demapper does (section 3.7.3),
+concatenates the six tones of a column into a chunk of 0 to 36 bits in
+payload order, and gathers the chunks into 64-bit entries. The payload is
+continuous from one symbol to the next, so bits left over at the end of a
+pass wait for the next pass. The checker works on whole entries, which
+keeps a variable shift out of its history loop.
 
 A pass is checked only when its tag shows lock, its table was ready and its
 tag number is one above that of the previous pass. Any other pass is
-skipped whole and sends the checker back to search, because the bit stream
-has a gap there. A table swap needs no special handling, because the
-payload stays continuous across it.
+skipped whole, empties the gatherer and sends the checker back to search,
+because the bit stream has a gap there. A table swap needs no special
+handling, because the payload stays continuous across it.
 
-Table 3.8.4 gives the checker states.
+Table 3.8.4 gives the checker states. The history is the last 31 bits, and
+bit n of the stream is predicted as bit n - 31 XOR bit n - 28.
 
 =========  ==============================================================
 State      Behaviour
 =========  ==============================================================
-search     the history takes the received bits. Bit n is checked once 31
-           received bits precede it, against bit n - 31 XOR bit n - 28.
-           A chunk with any failing bit clears the run count, otherwise
-           the checked bits are added. The checker locks when the run
-           reaches 64 bits, and nothing is counted
-locked     the history runs as the local generator. Every received bit is
-           compared with the generated one and counted in bits and errors.
-           At the last column of a pass the checker returns to search when
-           the pass had more than one error in eight bits
+search     The first entry after a restart only loads the history. Each
+           later entry is checked against its own stream, and an entry
+           with no failing bit locks the checker. Nothing is counted
+locked     The history runs as the local generator. Each entry is
+           compared with 64 generated bits and counted in bits and
+           errors. Entries form blocks of 16 (1,024 bits). When the entry
+           after a block arrives and the block had more than 128 errors,
+           the checker unlocks and that entry loads the history
 =========  ==============================================================
 
-The counters are 48 bits of checked bits, 32 bits of errors and 16 bits of
-lock acquisitions, all wrapping. The host writes PRBS_CONTROL to copy them.
-The tone domain copies all three in the cycle the command arrives, before
-an optional clear in the same command, and returns the copy by handshake.
-A read therefore never sees a count in the middle of an increment, and the
-three values always belong to the same cycle.
+A single bit error in the stream counts as one error while locked. The
+counters are 48 bits of checked bits, 32 bits of errors and 16 bits of lock
+acquisitions, all wrapping, and the bits and errors of an entry are added
+in the same cycle. The host writes PRBS_CONTROL to copy them. The tone
+domain copies all three in the cycle the command arrives, and a clear in
+the same command keeps that cycle's own increment, so a copy and clear in
+traffic loses no count. The copy returns by handshake. A read therefore
+never sees a count in the middle of an increment, and the three values
+always belong to the same cycle. Up to 63 bits wait in the gatherer and
+are not yet counted.
 
 3.8.5 Snapshot
 ~~~~~~~~~~~~~~
@@ -287,9 +294,13 @@ repeats the demapper's own and could be taken from the packer instead.
 3.8.9 Verification
 ~~~~~~~~~~~~~~~~~~
 
-The testbench (``make test-monitor``) runs a 64-symbol lane model case with
-bit loading and PRBS payload through the unit, with one pass removed, one
-pass with lock clear and twelve flipped decisions planted. It checks:
+The testbench (``make test-monitor``) drives 60 data passes with random
+loading, random errors (2 % of them beyond the clip) and PRBS-31 payload,
+with a table swap halfway. One pass is removed, one has lock clear, one
+carries random bits and twelve decisions are flipped. The sample domain
+takes the ADC words of a 64-symbol lane model case, with the windows and
+pairs that the sync model formed from them, and gaps in word_valid. It
+checks:
 
 - about 18,000 SNR reads of random tones issued throughout the run, each
   against the model's result for the period in its tag;
@@ -309,5 +320,6 @@ Planted fault                                          Caught by
 =====================================================  =========================
 first pass of a period adds to the stale bank          SNR reads
 generator tap 27 instead of 28                         PRBS counters
+block unlock threshold 1,000 instead of 128            PRBS counters
 first snapshot word one address late                   snapshot words, replay
 =====================================================  =========================

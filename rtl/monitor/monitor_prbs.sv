@@ -34,11 +34,11 @@ module monitor_prbs
   // stream, so the checker drops it and searches again.
   tag_t        tag;
   logic        active, pass_ok, seen;
-  logic [31:0] last_number;
+  logic [31:0] next_number;
   logic        start_ok;
 
   assign tag      = dec_tag;
-  assign start_ok = tag.lock && dec_table_ready && (!seen || tag.number == last_number + 32'd1);
+  assign start_ok = tag.lock && dec_table_ready && (!seen || tag.number == next_number);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -48,7 +48,7 @@ module monitor_prbs
       active      <= 1'b1;
       pass_ok     <= start_ok;
       seen        <= 1'b1;
-      last_number <= tag.number;
+      next_number <= tag.number + 32'd1;
     end else if (dec_end) begin
       active <= 1'b0;
     end

@@ -22,6 +22,11 @@ PREFIX    = "lane_"
 # comparison at the same word.
 RESTART_WORDS = 64
 
+# Received level in ADC steps RMS. The payload PRBS passes ordered stretches
+# whose symbols peak near 10.5 times the RMS, so the level is set low enough
+# that no sample of the long runs reaches the ADC limits (section 11.7).
+ADC_RMS = 10.5
+
 
 # --------------------------------------------------------------------------
 # Scenario
@@ -40,7 +45,7 @@ class Scenario:
     snr_db:       float = 30.0
     sfo_ppm:      object = 0.0
     delay:        float = 1500.3
-    adc_rms:      float = 28.0
+    adc_rms:      float = ADC_RMS
     tx_rms:       float = 32.0
     seed:         int = 1
     link:         channel.Link = field(default_factory=channel.Link)
@@ -64,6 +69,7 @@ class Stream:
     tx_tables:     np.ndarray
     gain:          float
     clipped:       np.ndarray = None
+    analog:        np.ndarray = None
 
     @property
     def words(self):
@@ -115,6 +121,7 @@ def build(scenario):
     for start, length in sorted(scenario.clock_losses, reverse=True):
         samples = channel.clock_loss(samples, start, length)
         clipped = channel.clock_loss(clipped, start, length)
+        analog = channel.clock_loss(analog, start, length)
     removed = 0
     for start, length in sorted(scenario.clock_losses):
         word = (start - removed) // WORD_SAMPLES
@@ -124,7 +131,7 @@ def build(scenario):
         events.append(SampleEvent(word, word + length + RESTART_WORDS, "reset", length))
     samples = samples[:len(samples) - len(samples) % WORD_SAMPLES]
     return Stream(scenario, samples, sorted(events, key=lambda e: e.word), payload,
-                  numbers, tx.gain, clipped[:len(samples)])
+                  numbers, tx.gain, clipped[:len(samples)], analog[:len(samples)])
 
 
 def run(scenario, lane=None, track=False):
@@ -148,7 +155,7 @@ IMPLEMENTATION_DB = 1.0
 def design_table(snr_db=30.0, margin_db=loading.MARGIN_DB, link=None):
     """Gap loading for the 25 km link at the given SNR."""
     tx = Transmitter([loading.training_table()] * 2, gain_table=loading.training_table())
-    ch = channel.Channel(link=link or channel.Link(), snr_db=snr_db)
+    ch = channel.Channel(link=link or channel.Link(), snr_db=snr_db, adc_rms=ADC_RMS)
     snr = ch.tone_snr_db(tx.tone_power(0)) - IMPLEMENTATION_DB
     return loading.gap_table(snr, margin_db=margin_db)
 
@@ -245,6 +252,11 @@ DESIGN_SNR  = 30.0
 TRAIN_UNTIL = 640
 SAMPLE_RUN  = 1000
 
+# The tap loop's time constant scales with the tone power, so at ADC_RMS the
+# steps are four times those that suit the nominal level of section 3.6.6.
+FAST_SHIFT   = 2
+SETTLE_SHIFT = 4
+
 
 def long_runs():
     training = loading.training_table()
@@ -252,12 +264,12 @@ def long_runs():
     backoff = design_table(DESIGN_SNR, margin_db=loading.MARGIN_DB + 2.0)
     full = loading.full_table()
     wide = channel.Link(tx_bandwidth=2e9, rx_bandwidth=2e9)
-    settle = [HostEvent(0, 300, "mu_shift", (6,))]
+    settle = [HostEvent(0, 300, "mu_shift", (SETTLE_SHIFT,))]
     runs = {}
 
     runs["converge"] = Scenario(
         "converge", 3000, tx_tables=(training, design), tx_steps=[(TRAIN_UNTIL, 1, None)],
-        host=bring_up(design, start=10, fast=4) + settle,
+        host=bring_up(design, start=10, fast=FAST_SHIFT) + settle,
         note="Bring-up on the 25 km link at the design SNR")
 
     # Tones next to the Nyquist frequency meet their own images and the
@@ -268,20 +280,20 @@ def long_runs():
                          fiber_length=0.0)
     runs["full_load"] = Scenario(
         "full_load", 3000, link=ideal, delay=1500.0, snr_db=45.0, tx_tables=(training, full),
-        tx_steps=[(TRAIN_UNTIL, 1, None)], host=bring_up(full, start=10, fast=4) + settle,
+        tx_steps=[(TRAIN_UNTIL, 1, None)], host=bring_up(full, start=10, fast=FAST_SHIFT) + settle,
         note="Six bits on every data tone over a wide link")
 
     runs["swap"] = Scenario(
         "swap", 2700, tx_tables=(training, design),
         tx_steps=[(TRAIN_UNTIL, 1, None), (1100, 0, backoff), (1500, 1, None), (2000, 0, None)],
-        host=bring_up(design, start=10, fast=4) + settle
+        host=bring_up(design, start=10, fast=FAST_SHIFT) + settle
         + load_events(0, 900, 0, backoff) + load_events(0, 1300, 1, design)
         + [HostEvent(0, 1800, "table_ready", (0, 0)), HostEvent(0, 2150, "table_ready", (0, 1))],
         note="Swaps 1 to 0 and 0 to 1, then symbols that name table 0 while it is not ready")
 
     runs["reconverge"] = Scenario(
         "reconverge", 6000, tx_tables=(training, design), tx_steps=[(TRAIN_UNTIL, 1, None)],
-        host=bring_up(design, start=10, fast=4) + settle,
+        host=bring_up(design, start=10, fast=FAST_SHIFT) + settle,
         clock_losses=[(1400 * N_SYM + 333, 80000)],
         dropouts=[(3000 * N_SYM + 777, 80000, "zeros"), (4500 * N_SYM + 501, 400000, "noise")],
         note="ADC clock stopped for 100 us, later the signal lost for 100 us and for 500 us")
@@ -289,12 +301,12 @@ def long_runs():
     for sign, name in ((1, "sfo_plus"), (-1, "sfo_minus")):
         runs[name] = Scenario(
             name, 5000, tx_tables=(training, design), tx_steps=[(TRAIN_UNTIL, 1, None)],
-            sfo_ppm=sign * 50.0, host=bring_up(design, start=10, fast=4) + settle,
+            sfo_ppm=sign * 50.0, host=bring_up(design, start=10, fast=FAST_SHIFT) + settle,
             note=f"{sign * 50:+d} ppm throughout")
 
     runs["snapshot"] = Scenario(
         "snapshot", 1400, tx_tables=(training, design), tx_steps=[(TRAIN_UNTIL, 1, None)],
-        sfo_ppm=50.0, host=bring_up(design, start=10, fast=4) + settle,
+        sfo_ppm=50.0, host=bring_up(design, start=10, fast=FAST_SHIFT) + settle,
         note=f"Snapshot of 31 symbols from the first pair after lane symbol {SAMPLE_RUN}")
     return runs
 

@@ -53,14 +53,7 @@ class Result:
 
 
 class Analysis:
-    """Per-symbol SNR, validity, bit errors and ADC clipping of a run.
-
-    The figures count errors on symbols whose window stayed inside the ADC
-    range. The payload PRBS, seeded with all ones, passes ordered stretches
-    (the worst near bit 260,000) whose symbols peak near ten times the RMS,
-    and a single clipped sample then costs about 15 dB of SNR on every tone
-    of its symbol. Clipped symbols are counted apart.
-    """
+    """Per-symbol SNR, validity, bit errors and ADC clipping of a run."""
 
     def __init__(self, stream, run_lane):
         self.count = lane.BitChecker(stream.payload).count(run_lane.frames)
@@ -73,19 +66,16 @@ class Analysis:
         positions = run_lane.pair_hook.positions
         self.clipped = np.array([p is not None and bool(stream.clipped[p:p + N_FFT].any())
                                  for _, _, p in positions])
-        checked = (self.errors >= 0)
-        self.clean_bits = int(self.bits[checked & ~self.clipped].sum())
-        self.clean_errors = int(self.errors[checked & ~self.clipped].sum())
-        self.clipped_symbols = int((checked & self.clipped).sum())
-        self.clipped_errors = int(self.errors[checked & self.clipped].sum())
+        self.clipped_samples = int(np.count_nonzero(stream.clipped))
 
     def add_errors(self, result, indent=""):
-        result.add(f"{indent}bits compared, errors (unclipped)", f"{self.clean_bits}, {self.clean_errors}")
-        result.add(f"{indent}clipped symbols, their bit errors",
-                   f"{self.clipped_symbols}, {self.clipped_errors}")
+        result.add(f"{indent}bits compared, errors", f"{self.count.bits}, {self.count.errors}")
+        result.add(f"{indent}symbols with errors", int((self.errors > 0).sum()))
+        result.add(f"{indent}ADC samples clipped, symbols", f"{self.clipped_samples}, {int(self.clipped.sum())}")
         result.add(f"{indent}frames not matched", self.count.unmatched)
-        result.check(self.clean_errors == 0 and self.clean_bits > 0, "bit errors on unclipped symbols")
+        result.check(self.count.errors == 0 and self.count.bits > 0, "bit errors")
         result.check(self.count.unmatched == 0, "frames without a transmitted match")
+        result.check(self.clipped_samples == 0, "ADC clipped")
 
 
 def tx_offset(index, numbers):
@@ -116,7 +106,7 @@ def reconverged(run, start, reference_db):
         if np.isnan(mean) or mean < reference_db - WITHIN_DB:
             continue
         window = slice(s, s + CLEAN_SYMBOLS)
-        counted = run.loaded[window] & ~run.clipped[window]
+        counted = run.loaded[window]
         if run.valid[window].all() and (run.errors[window][counted] == 0).all():
             return s
     return None
@@ -228,9 +218,9 @@ def full_load():
     scenario, stream, run_lane, seconds = run_case("full_load")
     run = Analysis(stream, run_lane)
     full = run.valid & run.loaded
-    checked = int((full & (run.errors >= 0) & ~run.clipped).sum())
+    checked = int((full & (run.errors >= 0)).sum())
     result.add("payload bits per symbol", int(run.bits.max()))
-    result.add("full-load symbols checked (unclipped)", checked)
+    result.add("full-load symbols checked", checked)
     result.add("data SNR", f"{linear_mean_db(run.snr[full][200:]):.2f} dB")
     run.add_errors(result)
     result.add("run time", f"{seconds:.1f} s")
@@ -408,7 +398,49 @@ def snapshot():
     return result
 
 
+# --------------------------------------------------------------------------
+# Received level against the ADC range
+# --------------------------------------------------------------------------
+ADC_LIMIT = 127.5
+
+
+def level():
+    """Largest symbol peak over the RMS in every long run, and the level it allows."""
+    result = Result("level")
+    worst = 0.0
+    for name, scenario in cases.long_runs().items():
+        stream = cases.build(scenario)
+        start = int(scenario.delay)
+        count = (len(stream.analog) - start) // N_SYM
+        blocks = np.abs(stream.analog[start:start + count * N_SYM]).reshape(count, N_SYM)
+        crest = blocks.max(axis=1) / scenario.adc_rms
+        worst = max(worst, float(crest.max()))
+        result.add(f"{name}, symbols, peak over RMS median, 99.9 %, largest",
+                   f"{count}, {np.median(crest):.2f}, {np.percentile(crest, 99.9):.2f}, "
+                   f"{crest.max():.2f} at symbol {int(crest.argmax())}")
+
+    allowed = ADC_LIMIT / worst
+    result.add("largest peak over RMS, every run", f"{worst:.2f}")
+    result.add("largest level without clipping", f"{allowed:.2f} ADC steps RMS")
+    result.add("level set", f"{cases.ADC_RMS:.2f} ADC steps RMS")
+    result.check(cases.ADC_RMS <= allowed, "level set would clip")
+
+    # quantization SNR against six bits on the full-load link
+    full = cases.long_runs()["full_load"]
+    tx = Transmitter([loading.training_table(), loading.full_table()], gain_table=loading.training_table())
+    quantization = 10.0 * np.log10(12.0 * cases.ADC_RMS ** 2)
+    needed = loading.GAP_DB + 10.0 * np.log10(2 ** loading.MAX_BITS - 1)
+    link = channel.Channel(link=full.link, snr_db=full.snr_db, adc_rms=cases.ADC_RMS)
+    tone = link.tone_snr_db(tx.tone_power(1))[data_tones()]
+    result.add("quantization SNR at the level set", f"{quantization:.2f} dB")
+    result.add("full-load link figure, data tones", f"{tone.min():.2f} to {tone.max():.2f} dB")
+    result.add("six bits need at the gap", f"{needed:.2f} dB, {tone.min() - needed:.2f} dB in hand")
+    result.check(tone.min() >= needed, "full-load link figure below six bits")
+    return result
+
+
 FIGURES = {
+    "level":      level,
     "converge":   converge,
     "measured":   measured,
     "full_load":  full_load,

@@ -95,7 +95,7 @@ reset       sample-domain reset at ADC word 5,000, then tone-domain reset
             2,600 words later, each followed by an access in the first
             host cycle after the reset ends
 full_load   table 1 loaded in full (512 entries) after symbol 10, mu_shift
-            6 after symbol 150
+            6 after symbol 300
 ==========  ===============================================================
 
 An access in the first host cycle after a reset is made as follows. The
@@ -137,7 +137,7 @@ otherwise.
 
 A loss window opens at a clock stop, a domain reset, the first silent
 sample of a signal loss, a corrupted sample or the end of the case file. It
-closes 12 symbol periods after both live flags (symbol lock and ADC clock
+closes 2 symbol periods after both live flags (symbol lock and ADC clock
 good) are high again, or 2 symbol periods after the event when neither
 fell.
 
@@ -156,8 +156,8 @@ The rules are:
    first words of the model's payload.
 6. For a pass during a write to the table it names, the payload and word
    count are not compared, because the interface leaves that order free.
-7. Empty frames are checked for format only, and none may appear while
-   locked outside a loss window.
+7. Empty frames are checked for format only, and none may appear between
+   two data frames of consecutive symbols outside a loss window.
 8. Every tap access is served at the model's symbol, and every tap read
    returns the model's value.
 9. Every pass uses the estimate of its own symbol (``est_tag`` number equal

@@ -2,10 +2,11 @@
 
 ## 1 Result
 
-`make test-top` was run on a clean export of commit 846035f (`git archive`)
-with Verilator 5.046 and Python 3, and gave the same figures on e1ed68b.
-The whole target took 50 s from an empty build folder, the Verilator build
-included, against the 8 minutes allowed. Seven of the nine cases pass and
+`make test-top` was run on a clean export of commit 5dc48c6 (`git archive`)
+with Verilator 5.046 and Python 3, and gave the same figures on e1ed68b
+and 846035f. The whole target took 50 to 59 s from an empty build folder,
+the Verilator build included, against the 8 minutes allowed. The sweep and
+the planted faults below were run on the same export. Seven of the nine cases pass and
 two fail on a fault of the lane.
 
 Table 1 gives the figures of the run. Latency is the worst over every pair

@@ -56,6 +56,6 @@ test-capture:
 ooc-sync:
 	flow/ooc.sh symbol_sync $(SYNC_FREQ) 8 $(SYNC_BUILD)/ooc8 -v $(SYNC_CELLS) $(SYNC_RTL); \
 	  grade8=$$?; \
-	  flow/ooc.sh symbol_sync $(SYNC_FREQ) 7 $(SYNC_BUILD)/ooc7 $(SYNC_RTL); \
+	  flow/ooc.sh symbol_sync $(SYNC_FREQ) 7 $(SYNC_BUILD)/ooc7 -v $(SYNC_CELLS) $(SYNC_RTL); \
 	  grade7=$$?; \
 	  exit $$((grade8 | grade7))

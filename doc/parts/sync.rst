@@ -76,6 +76,9 @@ and both window lengths L of 24 and 32 samples, the sums
    P+(m) = sum (x(n) + x(n - 1024))^2,   P-(m) = sum (x(n) - x(n - 1024))^2
 
 over n = m - L + 1 to m, with 16 multipliers for the 8 samples of a cycle.
+The multipliers are instantiated with their own input and output registers,
+because yosys leaves those registers in the fabric and the routing to and
+from them missed grade 7.
 The correlation is 4C = P+ - P- and the energy of both windows is
 2E = P+ + P-, so the lock test needs no division. A tail position m marks a
 symbol whose 32-sample prefix copy ends at m - 1024, and its FFT window
@@ -90,11 +93,11 @@ counts samples from that first word.
 ~~~~~~~~~~~~~~~~~
 
 The search starts 132 words after the first nonzero word, when the delay
-line is full, and sums the value 4C >> 7 of the 32-sample window at each of
-the 1,056 positions of a symbol over 4 consecutive symbols. The largest sum
-of the last of the 4 symbols gives the peak, the first one in time on a tie.
-The symbol three periods after the peak is then probed with the lock test of
-section 3.2.3. If it passes, lock is declared, epoch is incremented,
+line is full. It sums floor(4C / 128) of the 32-sample window at each of the
+1,056 positions of a symbol over 4 consecutive symbols, in 18-bit
+accumulators that cannot overflow. The largest sum of the last of the 4
+symbols gives the peak, the first one in time on a tie. The symbol three
+periods after the peak is then probed with the lock test of section 3.2.3. If it passes, lock is declared, epoch is incremented,
 tag.window restarts at 0 and capture starts with the second symbol after the
 probe, which is the first symbol of a pair. If it fails, a new search starts
 16 words after the probe position.

@@ -13,7 +13,8 @@ module sync_square (
 
   // The multiplier is placed by hand so that its own input and output
   // registers are used. Yosys leaves them in the fabric, which routes the
-  // operands and the product across the device and misses grade 7.
+  // operands and the product across the device and misses grade 7. The
+  // shift inputs stay open, because a constant on them cannot be routed.
   logic [17:0] operand;
   logic [35:0] product;
 
@@ -87,42 +88,6 @@ module sync_square (
     .C2  (1'b0),
     .C1  (1'b0),
     .C0  (1'b0),
-    .SRIA17 (1'b0),
-    .SRIA16 (1'b0),
-    .SRIA15 (1'b0),
-    .SRIA14 (1'b0),
-    .SRIA13 (1'b0),
-    .SRIA12 (1'b0),
-    .SRIA11 (1'b0),
-    .SRIA10 (1'b0),
-    .SRIA9  (1'b0),
-    .SRIA8  (1'b0),
-    .SRIA7  (1'b0),
-    .SRIA6  (1'b0),
-    .SRIA5  (1'b0),
-    .SRIA4  (1'b0),
-    .SRIA3  (1'b0),
-    .SRIA2  (1'b0),
-    .SRIA1  (1'b0),
-    .SRIA0  (1'b0),
-    .SRIB17 (1'b0),
-    .SRIB16 (1'b0),
-    .SRIB15 (1'b0),
-    .SRIB14 (1'b0),
-    .SRIB13 (1'b0),
-    .SRIB12 (1'b0),
-    .SRIB11 (1'b0),
-    .SRIB10 (1'b0),
-    .SRIB9  (1'b0),
-    .SRIB8  (1'b0),
-    .SRIB7  (1'b0),
-    .SRIB6  (1'b0),
-    .SRIB5  (1'b0),
-    .SRIB4  (1'b0),
-    .SRIB3  (1'b0),
-    .SRIB2  (1'b0),
-    .SRIB1  (1'b0),
-    .SRIB0  (1'b0),
     .SIGNEDA (1'b1),
     .SIGNEDB (1'b1),
     .SOURCEA (1'b0),

@@ -74,6 +74,16 @@ plant-top: $(TOPTB_BUILD)/obj/tb_top
 	if $(MAKE) --no-print-directory test-top BUILD=$(TOPTB_PLANT)/no_tool VERILATOR=/nonexistent/verilator \
 	  > $(TOPTB_PLANT)/no_tool.out 2>&1; \
 	then echo "MISSED  simulator missing"; status=1; else echo "caught  simulator missing"; fi; \
+	rm -rf $(TOPTB_PLANT)/design; mkdir -p $(TOPTB_PLANT)/design; \
+	cp -r Makefile mk rtl tb model tests $(TOPTB_PLANT)/design/; \
+	sed -i 's/gi = li ^ (li >> 1);/gi = (li ^ (li >> 1)) ^ 3'"'"'b001;/' \
+	  $(TOPTB_PLANT)/design/rtl/link/demap_pack.sv; \
+	if ! grep -q "3'b001;" $(TOPTB_PLANT)/design/rtl/link/demap_pack.sv; \
+	then echo "MISSED  Gray bit inverted in demap_pack, not applied"; status=1; \
+	elif $(MAKE) --no-print-directory -C $(TOPTB_PLANT)/design test-top \
+	  BUILD=$(abspath $(TOPTB_PLANT))/design_build > $(TOPTB_PLANT)/design.out 2>&1; \
+	then echo "MISSED  Gray bit inverted in demap_pack"; status=1; \
+	else echo "caught  Gray bit inverted in demap_pack, $$(tail -2 $(TOPTB_PLANT)/design.out | head -1)"; fi; \
 	exit $$status
 
 # --------------------------------------------------------------------------

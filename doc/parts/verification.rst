@@ -244,9 +244,10 @@ at every position of the stop within a symbol and within a frame.
 
 ``make plant-top`` shows that every check can fail. It edits logs of a
 clean run of normal and idle_gap and compares them again, runs two cases
-with a planted testbench fault and calls ``test-top`` without a case file
-and without the simulator. The target fails unless every fault is caught.
-Table 13.6 lists the faults.
+with a planted testbench fault, calls ``test-top`` without a case file and
+without the simulator, and runs ``test-top`` on a copy of the design in
+the build folder with one fault in the RTL. The target fails unless every
+fault is caught. Table 13.6 lists the faults.
 
 ===================================  ======================================
 Fault                                Caught by
@@ -271,11 +272,9 @@ request toggle one host cycle late   first-cycle access
 clock stop taken 3 us earlier        invalid mark limit, testbench
 case file missing                    make prerequisite
 simulator missing                    build step
+in-phase Gray bit inverted in a      every case of ``test-top``
+copy of ``demap_pack``
 ===================================  ======================================
-
-A payload fault in the RTL was also planted in a copy of the design
-outside the repository. One Gray bit of the in-phase axis was inverted in
-``demap_pack``, and all nine cases of ``test-top`` failed.
 
 13.8 Four-State Run
 -------------------

@@ -99,9 +99,9 @@ TONE_COUNT0, whose frame is short enough to be held before the reset ends.
 
 ## 4 Planted faults
 
-`make plant-top` caught all 19 planted faults (section 13.7 of the
-specification). In a scratch copy of the design one Gray bit of the
-in-phase axis was inverted in `demap_pack`, and all nine cases failed.
+`make plant-top` caught all 20 planted faults (section 13.7 of the
+specification). With one Gray bit of the in-phase axis inverted in a copy
+of `demap_pack`, all nine cases failed.
 
 ```
 15 caught, 0 missed
@@ -109,6 +109,7 @@ caught  strobe one host cycle late
 caught  clock stop 3 us earlier
 caught  case file missing
 caught  simulator missing
+caught  Gray bit inverted in demap_pack, 0 passed, 9 failed
 ```
 
 ## 5 Clock stop swept across a symbol

@@ -7,7 +7,8 @@ and places and routes it out of context with nextpnr-ecp5 0.11 on the
 LFE5U-85F in CABGA554 at 133 MHz, seed 1, grade 8 and grade 7. The unit runs
 on sample_clk at 100 MHz, so 133 MHz keeps a third in hand. The figures
 below come from the two `flow/ooc.sh` commands of the target, run side by
-side at commit 885791b. The same netlist was also routed with seeds 2, 3
+side at commit 885791b, and `make ooc-fft` run whole at commit 39e080b,
+which has the same RTL, gave the same figures and exit status 0. The same netlist was also routed with seeds 2, 3
 and 4 by calling nextpnr-ecp5 with the options of `flow/ooc.sh` and another
 `--seed`.
 

@@ -133,7 +133,9 @@ events are not taken from the case file but from probes, as follows.
 A pair that the RTL never processed is skipped in the model. This is
 allowed only for pairs captured from 12 symbol periods before a loss that
 the testbench caused until the end of that loss, and is a failure
-otherwise.
+otherwise. A data frame whose pass started within 3 symbol periods before
+a tone reset may be missing, because the reset empties the frame FIFO
+(section 3.7.9).
 
 A loss window opens at a clock stop, a domain reset, the first silent
 sample of a signal loss, a corrupted sample or the end of the case file. It

@@ -102,6 +102,8 @@ class PrbsChecker:
         self.locked = False
         self.block_entries = 0
         self.block_errors = 0
+        self.previous_errors = 0
+        self.have_previous = False
         self.bit_count = 0
         self.error_count = 0
         self.sync_count = 0
@@ -130,11 +132,13 @@ class PrbsChecker:
                 self.held = self.held[ENTRY_BITS:]
 
     def _entry(self, entry):
+        # A block's errors are tested when the second entry of the next
+        # block arrives.
         block_fail = False
-        if self.locked and self.block_entries == BLOCK_ENTRIES:
-            block_fail = self.block_errors > BLOCK_ERRORS
-            self.block_entries = 0
-            self.block_errors = 0
+        if self.locked and self.have_previous and self.block_entries == 1:
+            block_fail = self.previous_errors > BLOCK_ERRORS
+            if not block_fail:
+                self.have_previous = False
 
         if self.locked and not block_fail:
             stream = list(self.history)
@@ -143,6 +147,11 @@ class PrbsChecker:
             errors = sum(int(a != b) for a, b in zip(entry, stream[HISTORY:]))
             self.bit_count = (self.bit_count + ENTRY_BITS) & ((1 << 48) - 1)
             self.error_count = (self.error_count + errors) & 0xFFFFFFFF
+            if self.block_entries == BLOCK_ENTRIES:
+                self.previous_errors = self.block_errors
+                self.have_previous = True
+                self.block_entries = 0
+                self.block_errors = 0
             self.block_entries += 1
             self.block_errors += errors
             self.history = stream[-HISTORY:]
@@ -156,6 +165,7 @@ class PrbsChecker:
             self.locked = True
             self.block_entries = 0
             self.block_errors = 0
+            self.have_previous = False
             self.sync_count = (self.sync_count + 1) & 0xFFFF
         self.history = stream[-HISTORY:]
         self.primed = True

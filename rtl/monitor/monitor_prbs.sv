@@ -159,10 +159,10 @@ module monitor_prbs
   // --------------------------------------------------------------------------
   // Checker
   // --------------------------------------------------------------------------
-  // Ones in 64 bits, full-adder groups of six and a short sum
+  // Ones in 64 bits: full-adder groups of six, then a balanced sum
   function automatic logic [6:0] count_ones(input logic [65:0] v);
-    logic [6:0] total;
-    total = '0;
+    logic [2:0] group [11];
+    logic [4:0] quad [3];
     for (int g = 0; g < 11; g++) begin
       logic [5:0] x;
       logic       s1, c1, s2, c2;
@@ -171,9 +171,12 @@ module monitor_prbs
       c1 = (x[0] & x[1]) | (x[2] & (x[0] ^ x[1]));
       s2 = x[3] ^ x[4] ^ x[5];
       c2 = (x[3] & x[4]) | (x[5] & (x[3] ^ x[4]));
-      total = total + {4'd0, (c1 & c2) | ((c1 ^ c2) & s1 & s2), c1 ^ c2 ^ (s1 & s2), s1 ^ s2};
+      group[g] = {(c1 & c2) | ((c1 ^ c2) & s1 & s2), c1 ^ c2 ^ (s1 & s2), s1 ^ s2};
     end
-    return total;
+    for (int q = 0; q < 3; q++)
+      quad[q] = 5'(group[4*q]) + 5'(group[4*q+1]) + 5'(group[4*q+2]) +
+                ((4*q + 3 < 11) ? 5'(group[(4*q+3) % 11]) : 5'd0);
+    return 7'(quad[0]) + 7'(quad[1]) + 7'(quad[2]);
   endfunction
 
   // history holds the last 31 bits, oldest in bit 30. While searching it
@@ -181,76 +184,94 @@ module monitor_prbs
   logic [30:0] history;
   logic        primed;
   logic [94:0] received, generated;
-  logic        self_fail;
-  logic [6:0]  entry_errors, errors6;
-  logic        counted6;
+  logic        self_fail, locking;
+  logic [63:0] mismatch6;
+  logic        counted6, counted7;
+  logic        parity6, parity7;
+  logic [6:0]  errors7;
+
+  // Blocks of 16 entries (1,024 bits) alternate between two error sums. A
+  // block's sum is tested when the second entry of the next block arrives,
+  // because the count of an entry settles two cycles after it.
   logic [4:0]  block_entries;
-  logic [10:0] block_errors;
-  logic [10:0] block_total;
-  logic        block_fail;
+  logic        block_parity, have_previous;
+  logic [10:0] block_sum [2];
+  logic [10:0] previous_total;
+  logic        block_fail, block_test;
 
   always_comb begin
     received  = {history, entry5};
     generated = {history, 64'b0};
     for (int j = 0; j < 64; j++)
       generated[63-j] = generated[94-j] ^ generated[91-j];
-    self_fail    = |(entry5 ^ received[94:31] ^ received[91:28]);
-    entry_errors = count_ones({2'b00, entry5 ^ generated[63:0]});
-    block_total  = block_errors + (counted6 ? 11'(errors6) : 11'd0);
-    block_fail   = block_entries[4] && block_total > 11'd128;
+    self_fail = |(entry5 ^ received[94:31] ^ received[91:28]);
+    locking   = entry_valid5 && !restart5 && !locked && primed && !self_fail;
+
+    previous_total = block_sum[!block_parity] +
+                     ((counted7 && parity7 != block_parity) ? 11'(errors7) : 11'd0);
+    block_test     = locked && have_previous && block_entries == 5'd1;
+    block_fail     = block_test && previous_total > 11'd128;
   end
 
-  // A block of 16 entries (1,024 bits) with more than 128 errors unlocks the
-  // checker. The test is made when the next entry arrives, so the count of
-  // the block's last entry has settled.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      locked        <= 1'b0;
-      primed        <= 1'b0;
-      history       <= '0;
-      counted6      <= 1'b0;
-      block_entries <= '0;
-      block_errors  <= '0;
-      bit_count     <= '0;
-      error_count   <= '0;
-      sync_count    <= '0;
-    end else begin
-      counted6     <= 1'b0;
-      errors6      <= entry_errors;
-      block_errors <= block_total;
+    counted6  <= 1'b0;
+    mismatch6 <= entry5 ^ generated[63:0];
+    counted7  <= counted6;
+    parity7   <= parity6;
+    errors7   <= count_ones({2'b00, mismatch6});
 
-      if (restart5) begin
-        locked <= 1'b0;
-        primed <= 1'b0;
-      end else if (entry_valid5) begin
-        if (locked && block_entries[4]) begin
-          block_entries <= '0;
-          block_errors  <= '0;
-        end
+    if (counted7) block_sum[parity7] <= block_sum[parity7] + 11'(errors7);
 
-        if (locked && !block_fail) begin
-          history       <= generated[30:0];
-          counted6      <= 1'b1;
-          block_entries <= block_entries[4] ? 5'd1 : block_entries + 5'd1;
+    if (restart5) begin
+      locked <= 1'b0;
+      primed <= 1'b0;
+    end else if (entry_valid5) begin
+      if (locked && !block_fail) begin
+        history  <= generated[30:0];
+        counted6 <= 1'b1;
+        if (block_entries[4]) begin
+          block_entries <= 5'd1;
+          block_parity  <= !block_parity;
+          have_previous <= 1'b1;
+          parity6       <= !block_parity;
         end else begin
-          history <= entry5[30:0];
-          primed  <= 1'b1;
-          if (locked) begin
-            locked <= 1'b0;
-          end else if (primed && !self_fail) begin
-            locked        <= 1'b1;
-            block_entries <= '0;
-            block_errors  <= '0;
-          end
+          block_entries <= block_entries + 5'd1;
+          parity6       <= block_parity;
+        end
+        if (block_test) begin
+          block_sum[!block_parity] <= '0;
+          have_previous            <= 1'b0;
+        end
+      end else begin
+        history <= entry5[30:0];
+        primed  <= 1'b1;
+        if (locked) locked <= 1'b0;
+        if (locking) begin
+          locked        <= 1'b1;
+          block_entries <= '0;
+          block_parity  <= 1'b0;
+          have_previous <= 1'b0;
+          block_sum[0]  <= '0;
+          block_sum[1]  <= '0;
         end
       end
+    end
 
-      // The count of a clearing cycle keeps its own increment, so a sample
-      // and clear in traffic loses nothing.
-      bit_count   <= (clear ? 48'd0 : bit_count) + (counted6 ? 48'd64 : 48'd0);
-      error_count <= (clear ? 32'd0 : error_count) + (counted6 ? 32'(errors6) : 32'd0);
-      sync_count  <= (clear ? 16'd0 : sync_count) +
-                     16'(entry_valid5 && !restart5 && !locked && primed && !self_fail);
+    // The count of a clearing cycle keeps its own increment, so a sample
+    // and clear in traffic loses nothing.
+    bit_count   <= (clear ? 48'd0 : bit_count) + (counted7 ? 48'd64 : 48'd0);
+    error_count <= (clear ? 32'd0 : error_count) + (counted7 ? 32'(errors7) : 32'd0);
+    sync_count  <= (clear ? 16'd0 : sync_count) + 16'(locking);
+
+    if (rst) begin
+      locked      <= 1'b0;
+      primed      <= 1'b0;
+      history     <= '0;
+      counted6    <= 1'b0;
+      counted7    <= 1'b0;
+      bit_count   <= '0;
+      error_count <= '0;
+      sync_count  <= '0;
     end
   end
 

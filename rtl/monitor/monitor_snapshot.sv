@@ -152,47 +152,55 @@ module monitor_snapshot
   // --------------------------------------------------------------------------
   // Host reads
   // --------------------------------------------------------------------------
-  logic        read1, read2;
-  logic [14:0] addr1, addr2;
-  logic        refuse1, refuse2;
+  logic        read1, read2, read3;
+  logic [14:0] addr1, addr2, addr3;
+  logic        refuse1, refuse2, refuse3;
   logic [31:0] number_q;
   logic [14:0] position_q;
   tag_t        tag_q;
   logic [4:0]  record1;
+  logic [63:0] store_q2;
 
   assign store_raddr = first_addr + addr1[12:1];
 
+  // The store output is registered once more, because the block's own
+  // clock-to-output leaves too little of the sample period for the mux.
   always_ff @(posedge clk) begin
+    store_q2   <= store_q;
     record1    <= read_addr[5:1];
     number_q   <= window_number[record1];
     position_q <= window_position[record1];
     tag_q      <= record1[0] ? tag_b_record[record1[4:1]] : tag_a_record[record1[4:1]];
     addr1      <= read_addr;
     addr2      <= addr1;
+    addr3      <= addr2;
     refuse1    <= recording;
     refuse2    <= refuse1;
+    refuse3    <= refuse2;
 
     if (rst) begin
       read1     <= 1'b0;
       read2     <= 1'b0;
+      read3     <= 1'b0;
       read_done <= 1'b0;
     end else begin
       read1     <= read_en;
       read2     <= read1;
-      read_done <= read2;
+      read3     <= read2;
+      read_done <= read3;
     end
 
-    if (read2) begin
-      read_refused <= refuse2;
+    if (read3) begin
+      read_refused <= refuse3;
       read_data    <= '0;
-      if (!refuse2) begin
-        if (addr2[14:13] == 2'b00)
-          read_data <= addr2[0] ? store_q[63:32] : store_q[31:0];
-        else if (addr2[14:6] == 9'h080 && {1'b0, addr2[5:1]} < window_count)
-          read_data <= addr2[0] ? {1'b1, 16'd0, position_q} : number_q;
-        else if (addr2[14:6] == 9'h082 && {1'b0, addr2[5:2]} < pair_count)
-          read_data <= addr2[0] ? {1'b1, 13'd0, tag_q[17:0]} : tag_q.number;
-        else if (addr2 == 15'h20C0)
+      if (!refuse3) begin
+        if (addr3[14:13] == 2'b00)
+          read_data <= addr3[0] ? store_q2[63:32] : store_q2[31:0];
+        else if (addr3[14:6] == 9'h080 && {1'b0, addr3[5:1]} < window_count)
+          read_data <= addr3[0] ? {1'b1, 16'd0, position_q} : number_q;
+        else if (addr3[14:6] == 9'h082 && {1'b0, addr3[5:2]} < pair_count)
+          read_data <= addr3[0] ? {1'b1, 13'd0, tag_q[17:0]} : tag_q.number;
+        else if (addr3 == 15'h20C0)
           read_data <= {11'd0, pair_count, 10'd0, window_count};
       end
     end

@@ -5,7 +5,8 @@
 TOPTB_BUILD := $(BUILD)/toptb
 VERILATOR   ?= verilator
 TOPTB_CASES := normal idle_gap corrupt reset clock_loss sfo_late sfo_early swap not_ready
-TOPTB_SRC   := $(COMMON_RTL) $(filter-out $(COMMON_RTL),$(sort $(wildcard rtl/*/*.sv))) \
+TOPTB_PKG   := rtl/common/dmt_pkg.sv
+TOPTB_SRC   := $(TOPTB_PKG) $(filter-out $(TOPTB_PKG),$(sort $(wildcard rtl/*/*.sv))) \
                $(sort $(wildcard tb/prim/*.v)) tb/top/tb_top.sv
 TOPTB_FILES := $(foreach case,$(TOPTB_CASES),tests/cases/lane_$(case).hex tests/cases/lane_$(case).events)
 

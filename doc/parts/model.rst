@@ -34,9 +34,8 @@ The error power of a symbol is the mean of the squared error magnitude over
 the tones that adapt in it (data and training tones). The figures give it as
 an SNR, the decision power of an equal-power tone, 2 (2 A_p)^2 in the half
 table units of the slicer, over the error power. The value before the event
-is the mean over the last 200 symbols that end 10 symbols before it.
-Symbols with an ADC sample at full scale are left out of the bit count of
-condition 2, for the reason given in section 11.6. The reconvergence time is the number of
+is the mean over the last 200 symbols that end 10 symbols before it. Every
+symbol counts in condition 2. The reconvergence time is the number of
 transmitted symbol periods from the end of the event to symbol s, and the
 requirement is at most 2,000.
 
@@ -46,15 +45,15 @@ on the 25 km link at the design SNR with the loading of section 11.4.
 ======================================  ==========  =============  ==========
 Event                                   Length      SNR before     Time
 ======================================  ==========  =============  ==========
-ADC clock stopped                       100 us      26.35 dB       9 symbols
-Signal lost, ADC input at zero          100 us      26.45 dB       8 symbols
-Signal lost, receiver noise only        500 us      26.50 dB       11 symbols
+ADC clock stopped                       100 us      24.34 dB       9 symbols
+Signal lost, ADC input at zero          100 us      24.41 dB       8 symbols
+Signal lost, receiver noise only        500 us      24.37 dB       7 symbols
 ======================================  ==========  =============  ==========
 
 Reconvergence is reached on the first locked symbol in every case, because
 the reacquired window lies within one sample of the old one (6.3 or 7.3
 samples ahead of the symbol body) and nothing in the tone domain was lost.
-The SNR over the first 32 symbols after each event was 26.5 dB. No
+The SNR over the first 32 symbols after each event was 24.3 to 24.5 dB. No
 out-of-lock symbol adapted a tap. A reacquisition at a window several
 samples away from the trained one did not occur and is not covered.
 
@@ -77,28 +76,27 @@ Word crossings, later and earlier          33 and 0        0 and 33
 Window field at the end                    264             760 (-264)
 Symbols out of lock after the first lock   0               0
 Acquisitions                               1               1
-Symbols with the pilot fit refused         4,278           4,554
-Payload bits with errors                   3,441,438       no frame matched
+Symbols with the pilot fit refused         0               0
+Payload bits compared                      7,336,197       7,336,197
+Bit errors                                 0               0
+Data SNR                                   20.23 dB        20.23 dB
 =========================================  ==============  ==============
 
-The sync unit follows the offset, but the pilot estimate does not. The
-estimate subtracts the phase that the window field predicts, (2i + 1) w / 64
-turn at pilot i, and adds w x 2^14 to the slope. The window follows the
-symbol, however, so the pilots show no such phase. The fitted residual slope
-therefore runs away by one sample per slip. Once it passes the unwrap range
-of 16 samples the fit settles on a slope that is wrong by a multiple of 32
-samples, and past 32 samples the 20-bit slope field saturates and the fit is
-refused. A 24-bit slope field alone does not help (about 40 % of the bits
-wrong). With the slope fitted from the pilots alone (the estimate given
-window 0 in every tag), both runs keep lock and show no bit error in 8.9
-million bits each. This is a known issue of the pilot estimate. Note that
-the frames of symbols with a refused fit are still marked valid, because
+The sync unit follows the offset with one slip every 19 symbols, and the
+pilot estimate follows the drift between slips from the pilots alone
+(section 3.5.7). Both runs keep lock and show no bit error over every
+symbol. The data SNR lies 4.1 dB below that of the run without offset
+(24.34 dB), because the DAC image of the tones above 480 folds back with a
+phase that turns with the offset and acts as noise. The loading of section
+11.4 counts that image as noise, so those tones carry at most 1 bit. Note
+that a symbol with a refused fit would still leave a valid frame, because
 the valid flag of Table 5.2 does not include fit_ok.
 
-A step of the offset from +50 to -50 ppm within one stream loses lock for
-about 25 symbols, because the loop integrator needs about 430 symbols to
-reverse. A real oscillator drifts far more slowly, so this case is not
-covered by the figures.
+A step of the offset from +50 to -50 ppm within one stream lost lock for
+about 25 symbols in an earlier run, because the loop integrator needs about
+430 symbols to reverse. A real oscillator drifts far more slowly, so this
+case is not covered by the figures and was not repeated after the change of
+the pilot estimate.
 
 11 Reference Model
 ==================
@@ -174,7 +172,7 @@ Fiber                            25 km, 17 ps/(nm km) at 1,550 nm, power
                                  fading cos(pi lambda^2 D L f^2 / c)
 Bulk delay                       1,500.3 samples in the figures (the fiber
                                  itself is about 122 us)
-Received level                   28 ADC steps RMS
+Received level                   10.5 ADC steps RMS (section 11.7)
 Noise                            white, design SNR 30 dB against the
                                  received signal power
 ADC                              round to nearest, clip to -128 and 127
@@ -202,7 +200,7 @@ The loading at the design SNR follows the gap approximation:
 
 with a gap Gamma of 9.8 dB and a margin M of 4 dB. SNR(k) is the link and
 ADC figure at tone k, with the DAC image of the tone counted as noise, less
-1 dB. The lane's own training SNR lies a median 0.5 dB and at most 1.7 dB
+1 dB. The lane's own training SNR lies a median 0.57 dB and at most 1.93 dB
 below the link figure on the tones below 480. Every tone, data or training,
 is sent at the pilot power 2 A_p^2. A tone with b bits therefore has
 
@@ -217,9 +215,10 @@ a     1,024  1,448  1,024  591    458    284    223
 ====  =====  =====  =====  =====  =====  =====  =====
 
 A tone that gets no bit keeps training, so its tap stays converged. At the
-design SNR the loading gives 2,067 bits a symbol (1.57 Gb/s), with 288 tones
-at 5 bits and 14 tones near the Nyquist frequency at 0 bits. The full-load
-table puts 6 bits on all 495 data tones (2,970 bits, 2.25 Gb/s). The
+design SNR and the received level of section 11.7 the loading gives 1,683
+bits a symbol (1.28 Gb/s), with 332 tones at 4 bits, none above 4, and the
+15 tones from 497 up at 0 bits. The full-load table puts 6 bits on all 495
+data tones (2,970 bits, 2.25 Gb/s). The
 bring-up table has b = 0 and a = 1,024 on every tone and equals table 0 of
 the lane after power-up.
 
@@ -281,34 +280,78 @@ are recorded in ``runs/``.
 ==================  ===============================================  ==========
 Run                 Result                                           Check
 ==================  ===============================================  ==========
-converge            training within 1 dB of its 26.4 dB after 167    pass
-                    symbols, then 4.8 million bits without error
-measured            loading from the lane's own training SNR, 2,140  pass
-                    bits a symbol, 5.0 million bits without error
-full_load           2,334 symbols of 2,970 bits, no error in 6.9     pass
+level               no ADC sample clipped in any run, six bits per   pass
+                    tone at full load (section 11.7)
+converge            training within 1 dB of its 24.1 dB after 234    pass
+                    symbols, then 4.0 million bits without error
+measured            loading from the lane's own training SNR, 1,795  pass
+                    bits a symbol, 4.2 million bits without error
+full_load           2,358 symbols of 2,970 bits, no error in 7.0     pass
                     million bits (back to back, ideal DAC)
 swap                swaps 0 to 1, 1 to 0, 0 to 1 and 1 to 0, 157     pass
                     symbols named a table not ready and were
-                    invalid, no error in 3.5 million bits
+                    invalid, no error in 3.0 million bits
 reconverge          Table 10.1                                       pass
-sfo_plus, _minus    Table 10.2                                       fail
+sfo_plus, _minus    Table 10.2                                       pass
 snapshot            15 pairs replayed from the samples and tags,     pass
                     30 of 30 frames identical
 ==================  ===============================================  ==========
+
+Every check counts every symbol of the run. A run fails when any payload
+bit is wrong or when any ADC sample of the stream leaves the ADC range.
 
 The full load runs back to back because tones next to the Nyquist frequency
 meet their own DAC image and the ringing of the band edge on any real
 optics, so they cannot carry 6 bits.
 
-The payload PRBS, seeded with all ones, passes ordered stretches, the worst
-near bit 260,000. Symbols there peak near ten times the RMS, and one clipped
-ADC sample costs about 15 dB of SNR on every tone of its symbol. The runs
-therefore count bit errors on symbols whose window stayed inside the ADC
-range and list the clipped symbols apart. Every run had 24 to 40 clipped
-symbols, and in every run all their errors (1 to 126 bits) fell on a single
-symbol, the one whose payload starts near bit 262,000.
+The replay does not use the snapshot unit. It takes 32,768 raw samples of
+the lane model from the window of the first symbol of a pair, and the
+tone-domain state at that pair, and rebuilds every window from the recorded
+tags alone (each window starts 1,056 samples plus its slip after the
+previous one).
 
-The snapshot unit is not built. The replay takes the raw samples from the
-window of the first symbol of a pair, 32,768 samples, and the tone-domain
-state at that pair, and rebuilds every window from the recorded tags alone
-(each window starts 1,056 samples plus its slip after the previous one).
+11.7 Received Level
+-------------------
+
+The received level is set so that no ADC sample of any long run clips. The
+figure ``level`` measures, for every symbol of every long run, the largest
+magnitude of the ADC input over 1,056 samples divided by the received RMS.
+Table 11.7 gives the result at the level set, 10.5 ADC steps RMS.
+
+==========  =======  ======  =======  =======
+Run         Symbols  Median  99.9 %   Largest
+==========  =======  ======  =======  =======
+converge    2,999    3.30    7.60     10.30
+full_load   2,999    3.31    5.96     8.92
+swap        2,699    3.29    8.21     10.30
+reconverge  5,924    3.32    7.31     10.30
+sfo_plus    4,999    3.36    6.95     9.97
+sfo_minus   4,999    3.36    7.28     10.49
+snapshot    1,399    3.06    9.51     9.97
+==========  =======  ======  =======  =======
+
+The largest peaks lie far above the Gaussian tail, near symbol 796 of every
+run on the 25 km link. The payload PRBS, seeded with all ones, passes an
+ordered stretch near bit 262,000, where 2,000 bits hold only 591 ones, so
+many tones take the same point and add in phase. The height of that peak
+depends on how the loading table maps the stretch onto the tones, and so
+on the level, because the loading follows the SNR. The largest peak, 10.49
+times the RMS, allows a level of 127.5 / 10.49 = 12.16 steps. The level of
+10.5 steps leaves 1.3 dB in hand. The figure computes the peaks again on
+every run and fails when the level set would clip, and every other figure
+fails when a sample of its stream clips.
+
+The quantization noise of the ADC at this level gives an SNR of
+10 log10(12 x 10.5^2) = 31.22 dB. With the flat spectrum and the 45 dB of
+link noise of the full-load run, every data tone has a link figure of
+31.05 dB. Six bits at the gap of 9.8 dB need 10 log10(63) + 9.8 = 27.79 dB,
+so 3.25 dB are in hand, which is 0.75 dB less than the loading margin of
+section 11.4. The full-load run measured a data SNR of 30.34 dB and no bit
+error. On the 25 km link the level costs about 2 dB of SNR against the
+earlier level of 28 steps, and the loading falls from 2,067 to 1,683 bits a
+symbol.
+
+The power of X' at this level lies 7.7 dB below the nominal level of
+section 3.6.6, so the bounds on mu_shift given there move down by about
+2.5. The long runs use mu_shift = 2 from power-up and 4 from symbol 300,
+in place of 4 and 6.

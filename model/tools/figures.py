@@ -391,7 +391,7 @@ def snapshot():
     result.add("last window ends at snapshot sample", starts[-1] + N_FFT)
     result.add("pairs replayed", SNAPSHOT_PAIRS)
     result.add("frames identical to the live lane", f"{sum(same)} of {len(same)}")
-    result.add("hardware snapshot unit", "not built, replay from the model's own capture")
+    result.add("samples taken from", "the capture of the lane model, not the snapshot unit")
     result.check(len(same) == 2 * SNAPSHOT_PAIRS and all(same), "replayed frames differ")
     result.check(starts[-1] + N_FFT <= SNAPSHOT_SAMPLES, "31 windows do not fit the snapshot")
     result.check(bool(slips), "no slip inside the snapshot")

@@ -45,7 +45,7 @@ def decision_chunk(job):
         phases = [pilot_phase(i, p_re[i], p_im[i]) for i in range(16)]
         sums = []
         for hypothesis in (0, 1):
-            unwrapped = estimator.unwrapped(phases, 0, hypothesis)
+            unwrapped = estimator.unwrapped(phases, hypothesis)
             sum0, slope, _ = estimator.fit(unwrapped)
             sums.append(estimator.residual_sum(estimator.errors(unwrapped, sum0, slope)))
         est = estimator.estimate(Tag(), p_re, p_im)

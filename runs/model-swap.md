@@ -2,8 +2,9 @@
 
 ## 1 Run
 
-`python3 model/tools/figures.py swap` at commit 7c98067 (the run `swap` of
-`dmt.cases`, 2,700 symbols on the 25 km link at 30 dB). After the bring-up
+`python3 model/tools/figures.py swap` at commit f7ca76d (the run `swap` of
+`dmt.cases`, 2,700 symbols on the 25 km link at 30 dB and a received level
+of 10.5 ADC steps RMS). After the bring-up
 the transmitter sends the gap loading as table 1 from symbol 640, a loading
 with 2 dB more margin as a new table 0 from symbol 1,100, table 1 again from
 1,500 and table 0 again from 2,000. The host writes each table and marks it
@@ -22,17 +23,22 @@ table changes (lane symbol, from, to)        [(633, 0, 1), (1093, 1, 0), (1493, 
 symbols naming a table not ready             157
 valid frames with payload                    1902
 frames decoded with another table than sent  0
-bits compared, errors (unclipped)            3521324, 0
-clipped symbols, their bit errors            25, 10
+bits compared, errors                        3039984, 0
+symbols with errors                          0
+ADC samples clipped, symbols                 0, 0
 frames not matched                           0
-run time                                     12.3 s
 all checks passed
 ```
 
 Every swap took effect on the first symbol of the new table, in both
 directions, with no bit error. The 157 symbols that named table 0 while it
 was not ready all left invalid frames and held their taps, and decoding
-resumed without error when the bit was set.
+resumed without error when the bit was set. Every symbol is counted.
+
+| Level (steps RMS)  | Bits compared | Errors, every symbol | Clipped symbols |
+|--------------------|--------------:|---------------------:|----------------:|
+| 28 (7c98067)       |     3,521,324 |                   10 |              25 |
+| 10.5 (f7ca76d)     |     3,039,984 |                    0 |               0 |
 
 ## 3 Not Checked
 

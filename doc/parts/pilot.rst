@@ -32,8 +32,8 @@ For each symbol the unit performs these steps:
    of its own fit error.
 
 The estimate of a symbol depends only on its own pilots and the
-references. Step 7 removes from the pilots the part of the channel
-phase that is not a line in k, so the fit sees only the common phase and the
+references. Step 7 removes from the pilots the part of the channel phase
+that is not a line in k, so the fit sees only the common phase and the
 timing error. The taps of the lanes hold the rest of the channel.
 
 3.5.2 Ports

@@ -221,12 +221,13 @@ gives the status flags.
 =====  ===============  ====================================================
 Bit    Flag             Set when
 =====  ===============  ====================================================
-23     valid            tag lock, table ready, both live flags and a
+23     valid            tag lock, decoded, both live flags and a
                         complete payload
 22     tag_lock         the tag shows lock
 21     sym_lock         live symbol lock at the time the status word is sent
 20     adc_clock        live ADC clock good at that time
-19     table_ready      the named table was marked ready for this symbol
+19     decoded          the named table was marked ready for this symbol
+                        and the pilot fit was accepted
 18     truncated        a live flag fell or the tone domain was reset
                         during the frame and ended it early
 17:16  reserved         0

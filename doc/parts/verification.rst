@@ -170,6 +170,10 @@ The rules are:
     symbol's estimate.
 11. No frame is valid from 2.64 us after a clock stop or a signal loss
     until the clock or the signal returns.
+12. The controls that each pass took were written by the host within the
+    last microsecond or before, and the requests at the tone-domain port
+    are exactly those that the host queued, in order, with the same
+    addresses and data.
 
 ``top_compare.py`` prints one line per case and closes with
 "N passed, N failed". ``--follow-estimates`` pairs the estimates with the
@@ -267,6 +271,9 @@ valid set on a frame during a loss   no valid frame during a loss
 pass given the next symbol's         estimate of another symbol
 estimate
 LINK_COUNT0 raised by 10             counter check
+mu_shift of one pass changed         control against the host writes
+table entry changed at the tone      request against the host queue
+request port
 signal loss moved 3 us earlier       invalid mark limit
 normal log compared as sfo_late      word crossing
 log cut in half                      missing closing line

@@ -54,6 +54,7 @@ class Log:
     high:    dict = field(default_factory=dict)
     done:    tuple = None
     dump:    int = None
+    writes:  list = field(default_factory=list)
 
 
 def signed_word(value):
@@ -112,6 +113,8 @@ def read_log(path):
                 log.high = {rest[i]: int(rest[i + 1]) for i in range(0, len(rest), 2)}
             elif kind == "done":
                 log.done = tuple(int(v) for v in rest)
+            elif kind == "hwrite":
+                log.writes.append((int(rest[0]), int(rest[1], 16), int(rest[2], 16)))
             elif kind == "dump":
                 log.dump = int(rest[0])
             elif kind in ("table", "mark", "first", "strobe"):
@@ -661,8 +664,9 @@ def compare(case, log_path, case_dir, result, follow=False):
     if case == "sfo_early" and earlier == 0:
         result.fail("no window crossed into the previous word")
 
-    # counters read through the host port
+    # counters read through the host port, controls and requests as written
     registers_against_log(log, frames, passes, result)
+    host_against_log(log, passes, result)
 
     result.figures.update(frames=len(data), compared=compared, matched=matched,
                           empty=len(empty), valid=sum(f["valid"] for f in data),
@@ -672,6 +676,60 @@ def compare(case, log_path, case_dir, result, follow=False):
                           passes=len(passes), **{f"high_{k}": v for k, v in log.high.items()})
     if compared == 0:
         result.fail("no data frame compared")
+
+
+# Host registers, reset values and the tone-domain window
+A_CONTROL, A_TABLE_READY = 0x0001, 0x0002
+A_MEM_ADDR, A_MEM_WDATA_LO, A_MEM_WDATA_HI, A_MEM_CMD = 0x0050, 0x0051, 0x0052, 0x0053
+A_WINDOW = 0x1000
+CONTROL_RESET, TABLE_READY_RESET = 0x6, 0x1
+CONTROL_REACH_PS = 1_000_000
+
+
+def host_against_log(log, passes, result):
+    """Controls and tone requests as the host wrote them, against the probes."""
+    # controls seen at each pass start
+    history = {A_CONTROL: [(0, CONTROL_RESET)], A_TABLE_READY: [(0, TABLE_READY_RESET)]}
+    for time, address, data in log.writes:
+        if address in history:
+            history[address].append((time, data))
+
+    def values(address, low, high):
+        """Values that the register held at some time in [low, high]."""
+        steps = history[address]
+        held = {data for time, data in steps if low <= time <= high}
+        before = [data for time, data in steps if time < low]
+        return held | ({before[-1]} if before else set())
+
+    for time, segment, tag, table, ready, mu, freeze in passes:
+        control = values(A_CONTROL, time - CONTROL_REACH_PS, time)
+        if not any(mu == c & 0xF and freeze == (c >> 4) & 1 for c in control):
+            result.fail(f"pass {tag.number}: mu_shift {mu} freeze {freeze}, host wrote "
+                        f"{sorted(control)}")
+            break
+        if ready not in {r & 3 for r in values(A_TABLE_READY, time - CONTROL_REACH_PS, time)}:
+            result.fail(f"pass {tag.number}: table ready {ready}, not written by the host")
+            break
+
+    # tone requests in the order that the host queued them
+    expected = []
+    registers = {A_MEM_ADDR: 0, A_MEM_WDATA_LO: 0, A_MEM_WDATA_HI: 0}
+    for _, address, data in log.writes:
+        if address in registers:
+            registers[address] = data
+        elif address == A_MEM_CMD and data in (1, 2):
+            wdata = (registers[A_MEM_WDATA_HI] & 0xFFFF) << 32 | registers[A_MEM_WDATA_LO]
+            expected.append((data == 2, registers[A_MEM_ADDR] & 0xFFFF, wdata if data == 2 else None))
+        elif address >= A_WINDOW:
+            wdata = (registers[A_MEM_WDATA_HI] & 0xFFFF) << 32 | data
+            expected.append((True, address - A_WINDOW, wdata))
+    taken = [(bool(write), address, data if write else None) for _, write, address, data in log.hreq]
+    if taken != expected:
+        first = next((i for i, (a, b) in enumerate(zip(taken, expected)) if a != b),
+                     min(len(taken), len(expected)))
+        result.fail(f"tone request {first} differs from the host's: "
+                    f"{taken[first] if first < len(taken) else None} against "
+                    f"{expected[first] if first < len(expected) else None}")
 
 
 def registers_against_log(log, frames, passes, result):

@@ -147,6 +147,26 @@ def stale_estimate(lines):
     raise ValueError("no pass 10")
 
 
+def wrong_control(lines):
+    for i, line in enumerate(lines):
+        item = line.split()
+        if item[0] == "pass" and int(item[2], 16) >> 18 == 20:
+            item[5] = str(int(item[5]) + 2)
+            lines[i] = " ".join(item)
+            return lines
+    raise ValueError("no pass 20")
+
+
+def wrong_request(lines):
+    for i, line in enumerate(lines):
+        item = line.split()
+        if item[0] == "hreq" and item[2] == "1":
+            item[4] = f"{int(item[4], 16) ^ 0x1000:012x}"
+            lines[i] = " ".join(item)
+            return lines
+    raise ValueError("no tone write request")
+
+
 def counter(lines):
     return [f"reg LINK_COUNT0 {int(line.split()[2], 16) + 10:08x}" if line.startswith("reg LINK_COUNT0")
             else line for line in lines]
@@ -182,6 +202,8 @@ PLANTS = [
     ("empty frame while locked",      "normal",   "normal",   empty_while_locked,               "empty frames while locked"),
     ("estimate of another symbol",    "normal",   "normal",   stale_estimate,                   "estimate of another symbol"),
     ("frame counter",                 "normal",   "normal",   counter,                          "LINK_COUNT0"),
+    ("mu_shift not written",          "normal",   "normal",   wrong_control,                    "host wrote"),
+    ("table entry changed on its way", "normal",  "normal",   wrong_request,                    "differs from the host's"),
     ("signal loss 3 us earlier",      "idle_gap", "idle_gap", early_loss,                       "signal loss"),
     ("valid frame during a loss",     "idle_gap", "idle_gap", valid_in_loss,                    "valid during the loss"),
     ("no word crossing",              "normal",   "sfo_late", lambda l: l,                      "no window crossed into the next word"),

@@ -382,10 +382,13 @@ module tb_top;
     end
   endtask
 
+  // Writes are logged after their frame, by which time they have taken
+  // effect in host_clk.
   task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
     frame_head(8'h02, address);
     write_data(data);
     frame_end();
+    $fdisplay(log_file, "hwrite %0d %04x %08x", now_ps(), address, data);
   endtask
 
   task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
@@ -396,7 +399,10 @@ module tb_top;
 
   task automatic burst_write(input logic [15:0] address, input logic [31:0] data [$]);
     frame_head(8'h32, address);
-    foreach (data[i]) write_data(data[i]);
+    foreach (data[i]) begin
+      write_data(data[i]);
+      $fdisplay(log_file, "hwrite %0d %04x %08x", now_ps(), address + 16'(i), data[i]);
+    end
     frame_end();
   endtask
 

@@ -99,12 +99,12 @@ TONE_COUNT0, whose frame is short enough to be held before the reset ends.
 
 ## 4 Planted faults
 
-`make plant-top` caught all 20 planted faults (section 13.7 of the
+`make plant-top` caught all 22 planted faults (section 13.7 of the
 specification). With one Gray bit of the in-phase axis inverted in a copy
 of `demap_pack`, all nine cases failed.
 
 ```
-15 caught, 0 missed
+17 caught, 0 missed
 caught  strobe one host cycle late
 caught  clock stop 3 us earlier
 caught  case file missing

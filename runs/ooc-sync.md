@@ -2,61 +2,56 @@
 
 ## 1 Result
 
-`make ooc-sync` synthesizes `symbol_sync` with yosys (`read_slang`,
-`synth_ecp5`) and places and routes it out of context with nextpnr-ecp5 0.11
-on the LFE5U-85F in CABGA554 at 133 MHz, seed 1, grade 8 and grade 7. The
-unit runs on sample_clk at 100 MHz, so 133 MHz keeps a third in hand. The
-same netlists were also routed with seeds 2, 3 and 4 by calling nextpnr-ecp5
-with the options of `flow/ooc.sh` and another `--seed`.
+`make ooc-sync` synthesizes `symbol_sync` with yosys (`read_slang` with the
+ECP5 cells read as a library, `synth_ecp5`) and places and routes it out of
+context with nextpnr-ecp5 0.11 on the LFE5U-85F in CABGA554 at 133 MHz,
+seed 1, grade 8 and grade 7. The unit runs on sample_clk at 100 MHz, so
+133 MHz keeps a third in hand. The same netlists were also routed with seeds
+2, 3 and 4 by calling nextpnr-ecp5 with the options of `flow/ooc.sh` and
+another `--seed`.
 
 Table 1 gives the achieved frequency of the final design in MHz.
 
-| Grade | Seed | clk (sample_clk) |
-|-------|------|-----------------:|
-| 8     | 1    |           161.81 |
-| 8     | 2    |           162.39 |
-| 8     | 3    |           155.57 |
-| 8     | 4    |           152.98 |
-| 7     | 1    |           138.89 |
-| 7     | 2    |           136.20 |
-| 7     | 3    |           140.98 |
-| 7     | 4    |           134.93 |
+| Grade | Seed | clk (sample_clk) | Longest path                          |
+|-------|------|-----------------:|---------------------------------------|
+| 8     | 1    |           168.80 | lock energy to reference filter       |
+| 8     | 2    |           165.65 | lock test compare                     |
+| 8     | 3    |           166.56 | pairing buffer RAM to its register    |
+| 8     | 4    |           162.00 | lock state to the next schedule       |
+| 7     | 1    |           146.33 | pairing buffer RAM to its register    |
+| 7     | 2    |           145.18 | lock test compare                     |
+| 7     | 3    |           137.23 | lock result to the loop phase         |
+| 7     | 4    |           147.71 | search RAM to its register            |
 
-Every run meets 133 MHz. The tightest figure is 134.93 MHz on grade 7,
-seed 4, which is 1.5 % over the target and 35 % over 100 MHz. On seeds 2
-to 4 the longest paths run from a block RAM output through a routed hold
-selection into its register (6.54 ns on grade 8 seed 4, 7.34 ns on grade 7
-seed 2), so the grade 7 margin is thin.
+Every run meets 133 MHz. The tightest figure is 137.23 MHz on grade 7,
+seed 3, which is 3 % over the target and 37 % over 100 MHz.
 
 ```
-Info: Max frequency for clock 'clk': 161.81 MHz (PASS at 133.00 MHz)
-Info: Max frequency for clock 'clk': 138.89 MHz (PASS at 133.00 MHz)
+clk                                        168.80 MHz  target  133.00  met
+clk                                        146.33 MHz  target  133.00  met
 ```
 
-The longest path of seed 1 is the running compare of the search peak on
-grade 8 (6.18 ns) and the lock test compare on grade 7 (7.20 ns). The
-alignment shifter, a named critical path of the plan, does not appear among
-them, since each of its three stages is one 2:1 selection.
+The alignment shifter, a named critical path of the plan, is not among the
+longest paths, since each of its three stages is one 2:1 selection.
 
 Table 2 compares the resources with the customer's estimate for symbol
 sync, prefix strip and pairing.
 
 | Resource             | Used  | Estimate | Note                                    |
 |----------------------|------:|---------:|-----------------------------------------|
-| LUT4                 | 5,628 |    4,000 | TRELLIS_COMB 6,372, carry cells as two  |
-| Flip-flops           | 8,267 |          |                                         |
+| LUT4                 | 5,636 |    4,000 | TRELLIS_COMB 6,382, carry cells as two  |
+| Flip-flops           | 7,874 |          |                                         |
 | EBR (DP16KD)         |    10 |       12 | delay line 2, search 4, pair buffer 4   |
 | MULT18X18D           |    16 |        8 | squares of sum and difference, 8 each   |
 
 The multipliers are twice the estimate because the lock test needs the
 energy of both windows beside the correlation. The LUTs are 41 % over,
 mostly in the correlator, which keeps four words of prefix sums for both
-window lengths and both products.
+window lengths and both squares.
 
 ## 2 Closure
 
-The first complete run reached 44.36 MHz on grade 7. Its grade 8 run was
-removed before it finished (section 3).
+The first complete run reached 44.36 MHz on grade 7.
 
 ```
 Warning: Max frequency for clock 'clk': 44.36 MHz (FAIL at 133.00 MHz)
@@ -69,48 +64,60 @@ scheduling were spread over eight cycles after the measurement, which the
 next symbol leaves ample room for, and the window start of a capture became
 one subtraction from a register set at acquisition.
 
-The next runs were limited by block RAM outputs read without the output
-register (4.26 ns clock to output) and used in the same cycle, by the
-64-input zero test of the input word, which fed the enable of every pipeline
-register, and by the start match of the search and of the capture. The RAM
-outputs of the delay line, the search accumulators and the pairing buffer
-gained a register, the enable became a register, and both start matches are
-now made one word ahead. The search counters are preset while the search is
-armed, so the first word of a search needs no address selection.
+The next runs were limited in turn by block RAM outputs used in the cycle
+they were read (4.26 ns clock to output), by the 64-input zero test of the
+input word on the enable of every pipeline register, by the start matches of
+the search and of the capture, by the lock decision driving the whole
+schedule update, and at last by the multipliers. The RAM outputs gained a
+register, the enable became a register, both start matches are made one word
+ahead, the keep-lock decision is made a step before the update, and the 16
+multipliers are instantiated with their own input and output registers.
+Yosys leaves those registers in the fabric, and the routing to and from them
+took 2.2 and 1.5 ns around the 3.5 ns multiplier on grade 7.
 
-| Run | Change                                         | Grade 8 | Grade 7 |
-|-----|------------------------------------------------|--------:|--------:|
-| 1   | first complete design                          |       - |   44.36 |
-| 2   | loop spread over stages                        |   72.12 |       - |
-| 3   | RAM outputs registered                         |  114.52 |       - |
-| 4   | search start matched a word ahead              |  117.34 |   91.74 |
-| 5   | enable registered, measurement lane registered |  128.93 |  116.52 |
-| 6   | loop split once more                           |  156.76 |  138.12 |
-| 7   | faint-window rule added                        |  153.00 |  132.26 |
-| 8   | slip decision registered                       |  145.14 |  123.93 |
-| 9   | search counters preset, read wrap fixed        |  120.71 |       - |
-| 10  | capture start matched a word ahead             |  161.81 |  138.89 |
+| Run | Change                                          | Grade 8 | Grade 7 |
+|-----|-------------------------------------------------|--------:|--------:|
+| 1   | first complete design                           |       - |   44.36 |
+| 2   | loop spread over stages                         |   72.12 |       - |
+| 3   | RAM outputs registered                          |  114.52 |       - |
+| 4   | search start matched a word ahead               |  117.34 |   91.74 |
+| 5   | enable and measurement lane registered          |  128.93 |  116.52 |
+| 6   | loop split once more                            |  156.76 |  138.12 |
+| 7   | faint-window rule added                         |  153.00 |  132.26 |
+| 8   | slip decision registered                        |  145.14 |  123.93 |
+| 9   | search counters preset, read wrap fixed         |  120.71 |       - |
+| 10  | capture start matched a word ahead              |  161.81 |  138.89 |
+| 11  | frame start flag reset, sym_lock over gaps      |  125.94 |       - |
+| 12  | keep-lock decided a step earlier                |  151.70 |  130.43 |
+| 13  | multipliers with their own registers            |  162.68 |  136.95 |
+| 14  | next word index in a register (final)           |  168.80 |  146.33 |
 
-The figures move by up to 15 % between runs with small changes, so the
-placement of seed 1 decides much of the difference between neighbouring
-rows. Run 8 on grade 7 was limited by the address selection at the start of
-a search, and run 9 on grade 8 by the capture queue, whose shifting entries
-and start compare were routed across the device.
+All figures are seed 1. The figures move by up to 20 % between runs with
+small changes, so the placement of seed 1 decides much of the difference
+between neighbouring rows. Run 10 met on all four seeds (153 to 162 MHz on
+grade 8, 135 to 141 MHz on grade 7), and run 12 missed on three grade 7
+seeds (123 to 134 MHz) with the multiplier paths longest. A dash marks a run
+that was removed unfinished when the next change was ready.
 
 ## 3 Faults Found on the Way
 
-The grade 8 run of run 1 and the grade 7 runs of runs 2, 3 and 9 were
-removed unfinished when the next change was ready. Run 9 showed that the
-search read its accumulators at the wrong address for the first two words
-of every block after the first. The bench had passed, because no search
-peak of the cases fell in those words. The bench now compares every summed
-value of the last symbol of each search, and the old fault planted again
-fails it (48 of 12,672 values differ).
+Run 9 showed that the search read its accumulators at the wrong address for
+the first two words of every block after the first. The bench had passed,
+because no search peak of the cases fell in those words. The bench now
+compares every summed value of the last symbol of each search, and the old
+fault planted again fails it (48 of 12,672 values differ). A first version
+of the registered multiplier tied its shift inputs to zero, which nextpnr
+could not route (`Failed to find a route for arc 354 of net
+$PACKER_GND_NET`). They are left open now.
 
 ## 4 Not Checked
 
-`adc_capture` does not build out of context. nextpnr refuses a DELAYF that
-is not driven by a top-level pad, so its timing is left to the top-level
-run. Its fabric logic synthesizes to 503 LUT4, 187 carry cells and 366
-flip-flops. Hold time is not reported by these runs, and the figures are of
-the unit alone, without the pins and the other units of the lane.
+The synthesized multiplier instance is not simulated. Verilator and Icarus
+run the behavioural square in `sync_square.sv` that stands in for it outside
+synthesis, so the two must be kept equal by hand until a gate-level run
+covers the unit. `adc_capture` does not build out of context, because
+nextpnr refuses a DELAYF that is not driven by a top-level pad, so its
+timing is left to the top-level run. Its fabric logic synthesizes to 503
+LUT4, 187 carry cells and 366 flip-flops. Hold time is not reported by these
+runs, and the figures are of the unit alone, without the pins and the other
+units of the lane.

@@ -9,10 +9,10 @@ from pathlib import Path
 
 import numpy as np
 
-from dmt import cases, framer, params
+from dmt import cases, channel, framer, params
 from dmt.equalizer import power_up_tables
-from dmt.lane import BitChecker, HostEvent, Lane, SampleEvent
 from dmt.fft import fft1024
+from dmt.lane import BitChecker, HostEvent, Lane, SampleEvent
 from dmt.params import N_SYM, PILOT_TONES, WORD_SAMPLES, Tag
 from dmt.pilot import PilotEstimator
 from dmt.split import split
@@ -31,30 +31,30 @@ AFTERMATH_PS = 2 * SYMBOL_PS
 # ==========================================================================
 @dataclass
 class Log:
-    case:    str = ""
-    seen:    list = field(default_factory=list)
-    drive:   dict = field(default_factory=dict)
-    end:     int = None
-    stops:   list = field(default_factory=list)
-    starts:  list = field(default_factory=list)
-    srst:    list = field(default_factory=list)
-    trst:    list = field(default_factory=list)
-    lock:    list = field(default_factory=list)
-    clock:   list = field(default_factory=list)
-    passes:  list = field(default_factory=list)
-    estimates: list = field(default_factory=list)
+    case:       str = ""
+    seen:       list = field(default_factory=list)
+    drive:      dict = field(default_factory=dict)
+    end:        int = None
+    stops:      list = field(default_factory=list)
+    starts:     list = field(default_factory=list)
+    srst:       list = field(default_factory=list)
+    trst:       list = field(default_factory=list)
+    lock:       list = field(default_factory=list)
+    clock:      list = field(default_factory=list)
+    passes:     list = field(default_factory=list)
+    estimates:  list = field(default_factory=list)
     pilot_free: list = field(default_factory=list)
-    hreq:    list = field(default_factory=list)
-    hrsp:    list = field(default_factory=list)
-    taps:    list = field(default_factory=list)
-    link:    list = field(default_factory=list)
-    resets:  list = field(default_factory=list)
-    checks:  list = field(default_factory=list)
-    regs:    dict = field(default_factory=dict)
-    high:    dict = field(default_factory=dict)
-    done:    tuple = None
-    dump:    int = None
-    writes:  list = field(default_factory=list)
+    hreq:       list = field(default_factory=list)
+    hrsp:       list = field(default_factory=list)
+    taps:       list = field(default_factory=list)
+    link:       list = field(default_factory=list)
+    resets:     list = field(default_factory=list)
+    checks:     list = field(default_factory=list)
+    writes:     list = field(default_factory=list)
+    regs:       dict = field(default_factory=dict)
+    high:       dict = field(default_factory=dict)
+    dump:       int = None
+    done:       tuple = None
 
 
 def signed_word(value):
@@ -376,7 +376,7 @@ def loss_windows(log, file_words, scenario, index_time):
             starts.append((index_time[word], "signal loss"))
     if scenario.corrupt:
         clean = cases.build(cases.Scenario(**{**scenario.__dict__, "corrupt": 0}))
-        clean_words = [params_pack(w) for w in clean.words]
+        clean_words = [channel.pack_word(w) for w in clean.words]
         for word, (a, b) in enumerate(zip(file_words, clean_words)):
             if a != b and word in index_time:
                 starts.append((index_time[word], "corrupt samples"))
@@ -402,13 +402,6 @@ def loss_windows(log, file_words, scenario, index_time):
             end = start + 2 * SYMBOL_PS
         windows.append((start, (end if end is not None else 1 << 62) + AFTERMATH_PS, what))
     return windows
-
-
-def params_pack(word):
-    value = 0
-    for s, sample in enumerate(word):
-        value |= (int(sample) & 0xFF) << (8 * s)
-    return value
 
 
 def link_frames(log, result):

@@ -114,8 +114,11 @@ $PACKER_GND_NET`). They are left open now.
 
 The synthesized multiplier instance is not simulated. Verilator and Icarus
 run the behavioural square in `sync_square.sv` that stands in for it outside
-synthesis, so the two must be kept equal by hand until a gate-level run
-covers the unit. `adc_capture` does not build out of context, because
+synthesis. The synthesized netlist of `sync_square` was read once to confirm
+the instance: both operands are the sign-extended 9-bit value, P0 to P16
+drive the square, the input and output registers are clocked by clk with CE0
+on the enable, and the pipeline register is off. No repeatable check keeps
+the two equal until a gate-level run covers the unit. `adc_capture` does not build out of context, because
 nextpnr refuses a DELAYF that is not driven by a top-level pad, so its
 timing is left to the top-level run. Its fabric logic synthesizes to 503
 LUT4, 187 carry cells and 366 flip-flops. Hold time is not reported by these

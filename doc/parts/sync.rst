@@ -76,11 +76,11 @@ and both window lengths L of 24 and 32 samples, the sums
    P+(m) = sum (x(n) + x(n - 1024))^2,   P-(m) = sum (x(n) - x(n - 1024))^2
 
 over n = m - L + 1 to m, with 16 multipliers for the 8 samples of a cycle.
-The multipliers are instantiated with their own input and output registers,
-because yosys leaves those registers in the fabric and the routing to and
-from them missed grade 7.
 The correlation is 4C = P+ - P- and the energy of both windows is
-2E = P+ + P-, so the lock test needs no division. A tail position m marks a
+2E = P+ + P-, so the lock test needs no division. The multipliers are
+instantiated with their own input and output registers, because yosys
+leaves those registers in the fabric and the routing to and from them
+missed grade 7. A tail position m marks a
 symbol whose 32-sample prefix copy ends at m - 1024, and its FFT window
 starts at m - 1023 - B, where B is the backoff into the prefix.
 
@@ -97,18 +97,19 @@ line is full. It sums floor(4C / 128) of the 32-sample window at each of the
 1,056 positions of a symbol over 4 consecutive symbols, in 18-bit
 accumulators that cannot overflow. The largest sum of the last of the 4
 symbols gives the peak, the first one in time on a tie. The symbol three
-periods after the peak is then probed with the lock test of section 3.2.3. If it passes, lock is declared, epoch is incremented,
-tag.window restarts at 0 and capture starts with the second symbol after the
-probe, which is the first symbol of a pair. If it fails, a new search starts
-16 words after the probe position.
+periods after the peak is then probed with the lock test of section 3.2.3.
+If it passes, lock is declared, epoch is incremented, tag.window restarts at
+0 and capture starts with the second symbol after the probe, which is the
+first symbol of a pair. If it fails, a new search starts 16 words after the
+probe position.
 
 3.2.3 Lock Test
 ~~~~~~~~~~~~~~~
 
 Every symbol is judged on its own metric, with no averaging. The lock window
-is the 24 samples that end 4 samples before the tail position, so a timing
-error of up to 4 samples either way leaves it clear of the samples of the
-previous and next symbols. With 4C and 2E taken over the lock window, a
+is the 24 samples that end 4 samples before the tail position. A timing
+error of up to 4 samples either way keeps it inside the prefix and its copy,
+less the channel memory on the early side. With 4C and 2E taken over the lock window, a
 symbol is bright when 2E >= 32 min_energy, and it passes when it is bright
 and
 
@@ -216,7 +217,19 @@ no symbol out of lock. With track_kp at 2,048 the loop lost lock on 5 symbols
 in the first 430 at -50 ppm while it learned the frequency, so the default is
 4,096.
 
-3.2.6 Loss and Reacquisition
+3.2.6 Pairing and Output
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The captured symbols alternate a (second = 0) and b (second = 1) from the
+acquisition on. A frame starts only after the lock test of its b symbol,
+because both tags must be final at ``fft_first``. The buffer therefore holds
+two whole symbols per side in two banks (4,096 samples in 4 EBRs), not the
+1.5 symbols that a frame starting during b would need. tag.number counts
+captured symbols since the sample domain left reset, tag.slip is 01 for a
+window one sample later and 11 for one sample earlier, and tag.window
+accumulates the slips modulo 1,024.
+
+3.2.7 Loss and Reacquisition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A symbol that fails the test in lock clears sym_lock, counts a lock loss and
@@ -235,7 +248,7 @@ at the input of the unit, and 148 to 155 cycles were measured in the bench.
 sym_lock also falls when no word has arrived for 16 cycles, because the
 decisions wait for words.
 
-3.2.7 Reset
+3.2.8 Reset
 ~~~~~~~~~~~
 
 A reset of the sample domain clears every state of ``symbol_sync``, including
@@ -247,18 +260,6 @@ in the first cycle after it is taken. The RAM contents are not cleared,
 because no location is read before it is written after a reset.
 ``adc_capture`` reloads its delay lines as in section 3.1.2, and ``aligned``
 and ``word_valid`` stay low until the FCO pattern is found again.
-
-3.2.8 Pairing and Output
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-The captured symbols alternate a (second = 0) and b (second = 1) from the
-acquisition on. A frame starts only after the lock test of its b symbol,
-because both tags must be final at ``fft_first``. The buffer therefore holds
-two whole symbols per side in two banks (4,096 samples in 4 EBRs), not the
-1.5 symbols that a frame starting during b would need. tag.number counts
-captured symbols since the sample domain left reset, tag.slip is 01 for a
-window one sample later and 11 for one sample earlier, and tag.window
-accumulates the slips modulo 1,024.
 
 3.2.9 Controls and Status
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -336,10 +337,11 @@ every summed value of the last symbol of each search (12,672 values), the
 search peaks and the status counters before the reset and at the end, and
 counts cycles out of reset with an unknown control output or unknown frame
 data. It measures the fall of sym_lock after each of the 5 dropouts against
-the bound of section 3.2.6 with 5 % added for the cycles without a word. Verilator runs the full cases. Icarus, which keeps unknown values,
-runs the same cases shortened to 140 symbols each, with the events at the
-same fractions of their length. Table 3.2.6 lists the cases, which
-run back to back.
+the bound of section 3.2.7 with 5 % added for the cycles without a word.
+Verilator runs the full cases. Icarus, which keeps unknown values, runs the
+same cases shortened to 140 symbols each, with the events at the same
+fractions of their length. Table 3.2.6 lists the cases, which run back to
+back.
 
 ======  =========  ==========================================================
 Case    Offset     Content

@@ -146,10 +146,15 @@ search     The first entry after a restart only loads the history. Each
            with no failing bit locks the checker. Nothing is counted
 locked     The history runs as the local generator. Each entry is
            compared with 64 generated bits and counted in bits and
-           errors. Entries form blocks of 16 (1,024 bits). When the entry
-           after a block arrives and the block had more than 128 errors,
-           the checker unlocks and that entry loads the history
+           errors. Entries form blocks of 16 (1,024 bits). When the second
+           entry of the next block arrives and the block had more than 128
+           errors, the checker unlocks and that entry loads the history
 =========  ==============================================================
+
+The block test waits for the second entry because the error count of an
+entry settles two cycles after the entry, and entries can arrive in
+consecutive cycles. The first entry of the next block is therefore counted
+even when the test then unlocks the checker.
 
 A single bit error in the stream counts as one error while locked. The
 counters are 48 bits of checked bits, 32 bits of errors and 16 bits of lock
@@ -184,7 +189,9 @@ before the last is recorded before the capture ends.
 Table 3.8.5 gives the snapshot window. Each host read of an address
 0x8000 + a posts a read of item a and returns SNAP_RDATA, the result of the
 previous posted read. SNAP_STATUS.read_pending is set until the new result
-is in SNAP_RDATA, which takes about 0.3 us, less than one quad-SPI frame.
+is in SNAP_RDATA, which takes at most about 200 ns (four host_clk cycles of
+crossing and five sample_clk cycles of read), less than one quad-SPI
+frame.
 
 =================  =========================================================
 Address            Content

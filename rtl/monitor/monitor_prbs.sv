@@ -159,10 +159,9 @@ module monitor_prbs
   // --------------------------------------------------------------------------
   // Checker
   // --------------------------------------------------------------------------
-  // Ones in 64 bits: full-adder groups of six, then a balanced sum
-  function automatic logic [6:0] count_ones(input logic [65:0] v);
-    logic [2:0] group [11];
-    logic [4:0] quad [3];
+  // Ones in each six-bit group of 66 bits, as full adders
+  function automatic logic [32:0] count_groups(input logic [65:0] v);
+    logic [32:0] counts;
     for (int g = 0; g < 11; g++) begin
       logic [5:0] x;
       logic       s1, c1, s2, c2;
@@ -171,11 +170,18 @@ module monitor_prbs
       c1 = (x[0] & x[1]) | (x[2] & (x[0] ^ x[1]));
       s2 = x[3] ^ x[4] ^ x[5];
       c2 = (x[3] & x[4]) | (x[5] & (x[3] ^ x[4]));
-      group[g] = {(c1 & c2) | ((c1 ^ c2) & s1 & s2), c1 ^ c2 ^ (s1 & s2), s1 ^ s2};
+      counts[3*g +: 3] = {(c1 & c2) | ((c1 ^ c2) & s1 & s2), c1 ^ c2 ^ (s1 & s2), s1 ^ s2};
     end
-    for (int q = 0; q < 3; q++)
-      quad[q] = 5'(group[4*q]) + 5'(group[4*q+1]) + 5'(group[4*q+2]) +
-                ((4*q + 3 < 11) ? 5'(group[(4*q+3) % 11]) : 5'd0);
+    return counts;
+  endfunction
+
+  // Sum of the eleven group counts
+  function automatic logic [6:0] sum_groups(input logic [32:0] counts);
+    logic [4:0] quad [3];
+    for (int q = 0; q < 3; q++) begin
+      quad[q] = 5'(counts[12*q +: 3]) + 5'(counts[12*q+3 +: 3]) + 5'(counts[12*q+6 +: 3]);
+      if (q < 2) quad[q] = quad[q] + 5'(counts[12*q+9 +: 3]);
+    end
     return 7'(quad[0]) + 7'(quad[1]) + 7'(quad[2]);
   endfunction
 
@@ -185,7 +191,7 @@ module monitor_prbs
   logic        primed;
   logic [94:0] received, generated;
   logic        self_fail, locking;
-  logic [63:0] mismatch6;
+  logic [32:0] groups6;
   logic        counted6, counted7;
   logic        parity6, parity7;
   logic [6:0]  errors7;
@@ -215,10 +221,10 @@ module monitor_prbs
 
   always_ff @(posedge clk) begin
     counted6  <= 1'b0;
-    mismatch6 <= entry5 ^ generated[63:0];
+    groups6   <= count_groups({2'b00, entry5 ^ generated[63:0]});
     counted7  <= counted6;
     parity7   <= parity6;
-    errors7   <= count_ones({2'b00, mismatch6});
+    errors7   <= sum_groups(groups6);
 
     if (counted7) block_sum[parity7] <= block_sum[parity7] + 11'(errors7);
 

@@ -21,7 +21,11 @@ form an 8-bit history, and the rotation k (0 to 3) is the one at which the
 FCO bits k to k + 3 read high, high, low, low. All pairs are rotated alike.
 ``aligned`` is asserted after the same rotation has been seen for 9
 consecutive cycles, and falls at once if the FCO pattern is lost or moves.
-``word_valid`` follows ``aligned`` with one cycle of delay.
+``word_valid`` follows ``aligned`` with one cycle of delay, and only while
+every delay line is at its setting, so no word is passed on while the lines
+move. The IDDRX2F reset is the sample domain reset. The start-up sequence of
+ECLKSYNCB and CLKDIVF that aligns sample_clk with adc_eclk belongs to the
+top level.
 
 3.1.2 Delay Control
 ~~~~~~~~~~~~~~~~~~~
@@ -358,9 +362,10 @@ reset   none       4 cycles of reset, then a valid word in the first cycle
 The window moves by 36 and 37 samples in the two cases, so the alignment
 shifter wraps in both directions several times. The capture bench drives
 ``adc_capture`` with bit-level LVDS at 400 Mb/s, each pair early by its own
-delay setting (20 to 95 steps), and checks the DELAYF settings and 1,000
-aligned words after the first reset and after a reset in traffic, and the
-settings again after the host moves them up and down. Table 3.2.7 gives the
+delay setting (20 to 95 steps). After the first reset and after a reset in
+traffic it checks the DELAYF settings at the first valid word and the next
+1,000 aligned words, and it checks the settings again after the host moves
+them up and down. Table 3.2.7 gives the
 results.
 
 =======================  ======  ======  ===================================
@@ -371,5 +376,6 @@ symbol sync              692     0       early-late taken two samples late,
                                          lock shown through the flywheel
 symbol sync, four-state  132     0       frame start flag left out of reset
 adc capture              6       0       delay targets forced to zero,
-                                         DIRECTION inverted
+                                         DIRECTION inverted, words passed
+                                         on while the lines move
 =======================  ======  ======  ===================================

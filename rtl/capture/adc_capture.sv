@@ -31,6 +31,7 @@ module adc_capture (
   logic                  loadn;
   logic [2:0]            load_count;
   logic [1:0]            move_phase;
+  logic                  settled;
 
   assign target = {delay_set[0], delay_set};
 
@@ -40,6 +41,7 @@ module adc_capture (
   always_ff @(posedge sample_clk) begin
     if (rst) begin
       loadn      <= 1'b0;
+      settled    <= 1'b0;
       load_count <= '0;
       move_phase <= '0;
       move       <= '0;
@@ -49,6 +51,7 @@ module adc_capture (
       load_count <= load_count + 3'd1;
       if (load_count == 3'd7) loadn <= 1'b1;
     end else begin
+      settled    <= target == setting;
       move_phase <= move_phase + 2'd1;
       for (int j = 0; j < PAIRS; j++) begin
         case (move_phase)
@@ -155,7 +158,7 @@ module adc_capture (
 
   always_ff @(posedge sample_clk) begin
     if (rst) word_valid <= 1'b0;
-    else     word_valid <= aligned && found && candidate == rotation;
+    else     word_valid <= aligned && settled && found && candidate == rotation;
     word <= word_next;
   end
 

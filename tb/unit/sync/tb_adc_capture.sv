@@ -104,6 +104,7 @@ module tb_adc_capture;
     k = -1;
     errors = 0;
     while (!(aligned && word_valid)) @(posedge sample_clk);
+    check_delays({"at the first valid word ", when});
     @(posedge sample_clk);
     for (int c = 0; c < BITS / 4; c++)
       if (sent_word(c) == word) k = c;
@@ -126,8 +127,6 @@ module tb_adc_capture;
   initial begin
     repeat (4) @(posedge sample_clk);
     rst = 1'b0;
-    repeat (600) @(posedge sample_clk);
-    check_delays("after the first reset");
     check_words("after the first reset", 1000);
 
     // reset in traffic, first cycle after it ends is a normal cycle
@@ -138,8 +137,6 @@ module tb_adc_capture;
       failed++;
       $display("valid asserted in the first cycle after reset");
     end else passed++;
-    repeat (600) @(posedge sample_clk);
-    check_delays("after the reset in traffic");
     check_words("after the reset in traffic", 1000);
 
     // host change in both directions, the data skews no longer match

@@ -20,7 +20,7 @@ test: test-sync
 
 lint-sync:
 	verilator --lint-only $(SYNC_LINT) $(SYNC_RTL) --top-module symbol_sync
-	verilator --lint-only $(SYNC_LINT) --timescale 1ps/1ps tb/prim/lint.vlt \
+	verilator --lint-only $(SYNC_LINT) --timescale 1ps/1ps tb/unit/sync/capture_lint.vlt \
 	  $(CAPTURE_RTL) $(CAPTURE_PRIM) --top-module adc_capture
 	yosys -q -p "read_slang -v $(SYNC_CELLS) $(SYNC_RTL) --top symbol_sync; hierarchy -check -top symbol_sync"
 

@@ -1,5 +1,5 @@
 // ==========================================================================
-// lint.vlt  Verilator waivers for the primitive models
+// capture_lint.vlt  Verilator waivers for the capture lint
 // ==========================================================================
 
 `verilator_config

@@ -37,25 +37,32 @@ module sync_correlator (
   end
 
   // --------------------------------------------------------------------------
-  // Prefix sums across the word
+  // Product and energy per sample
   // --------------------------------------------------------------------------
-  logic [7:0][19:0] p1_sum, p1_dif, p2_sum, p2_dif, pre_sum, pre_dif;
+  // All later sums are kept in 23 bits, which holds every window value, so
+  // the wrap of the two's complement arithmetic never shows.
+  logic [7:0][22:0] product, energy;
 
   always_ff @(posedge clk) begin
     if (en) begin
       for (int l = 0; l < 8; l++) begin
-        p1_sum[l] <= (l % 2 == 1) ? 20'(sq_sum[l]) + 20'(sq_sum[(l+7)%8]) : 20'(sq_sum[l]);
-        p1_dif[l] <= (l % 2 == 1) ? 20'(sq_dif[l]) + 20'(sq_dif[(l+7)%8]) : 20'(sq_dif[l]);
+        product[l] <= 23'(sq_sum[l]) - 23'(sq_dif[l]);
+        energy[l]  <= 23'(sq_sum[l]) + 23'(sq_dif[l]);
       end
       index3 <= index2;
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Prefix sums across the word
+  // --------------------------------------------------------------------------
+  logic [7:0][22:0] p1_cor, p1_pow, p2_cor, p2_pow, pre_cor, pre_pow;
+
   always_ff @(posedge clk) begin
     if (en) begin
       for (int l = 0; l < 8; l++) begin
-        p2_sum[l] <= (l % 4 >= 2) ? p1_sum[l] + p1_sum[((l & ~1) + 7) % 8] : p1_sum[l];
-        p2_dif[l] <= (l % 4 >= 2) ? p1_dif[l] + p1_dif[((l & ~1) + 7) % 8] : p1_dif[l];
+        p1_cor[l] <= (l % 2 == 1) ? product[l] + product[(l+7)%8] : product[l];
+        p1_pow[l] <= (l % 2 == 1) ? energy[l] + energy[(l+7)%8] : energy[l];
       end
       index4 <= index3;
     end
@@ -64,50 +71,43 @@ module sync_correlator (
   always_ff @(posedge clk) begin
     if (en) begin
       for (int l = 0; l < 8; l++) begin
-        pre_sum[l] <= (l >= 4) ? p2_sum[l] + p2_sum[3] : p2_sum[l];
-        pre_dif[l] <= (l >= 4) ? p2_dif[l] + p2_dif[3] : p2_dif[l];
+        p2_cor[l] <= (l % 4 >= 2) ? p1_cor[l] + p1_cor[((l & ~1) + 7) % 8] : p1_cor[l];
+        p2_pow[l] <= (l % 4 >= 2) ? p1_pow[l] + p1_pow[((l & ~1) + 7) % 8] : p1_pow[l];
       end
       index5 <= index4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (en) begin
+      for (int l = 0; l < 8; l++) begin
+        pre_cor[l] <= (l >= 4) ? p2_cor[l] + p2_cor[3] : p2_cor[l];
+        pre_pow[l] <= (l >= 4) ? p2_pow[l] + p2_pow[3] : p2_pow[l];
+      end
+      index6 <= index5;
     end
   end
 
   // --------------------------------------------------------------------------
   // Window sums from the word totals and the prefix sums
   // --------------------------------------------------------------------------
-  logic [4:1][7:0][19:0] hist_sum, hist_dif;
-  logic signed [7:0][21:0] d32_sum, d32_dif, d24_sum, d24_dif;
-  logic [21:0] base32_sum, base32_dif, base24_sum, base24_dif;
+  logic [4:1][7:0][22:0] hist_cor;
+  logic [3:1][7:0][22:0] hist_pow;
+  logic [7:0][22:0]      d32_cor, d24_cor, d24_pow;
+  logic [22:0]           base32_cor, base24_cor, base24_pow;
 
   always_ff @(posedge clk) begin
     if (en) begin
-      hist_sum <= {hist_sum[3:1], pre_sum};
-      hist_dif <= {hist_dif[3:1], pre_dif};
+      hist_cor <= {hist_cor[3:1], pre_cor};
+      hist_pow <= {hist_pow[2:1], pre_pow};
       for (int l = 0; l < 8; l++) begin
-        d32_sum[l] <= $signed({2'b0, pre_sum[l]}) - $signed({2'b0, hist_sum[4][l]});
-        d32_dif[l] <= $signed({2'b0, pre_dif[l]}) - $signed({2'b0, hist_dif[4][l]});
-        d24_sum[l] <= $signed({2'b0, pre_sum[l]}) - $signed({2'b0, hist_sum[3][l]});
-        d24_dif[l] <= $signed({2'b0, pre_dif[l]}) - $signed({2'b0, hist_dif[3][l]});
+        d32_cor[l] <= pre_cor[l] - hist_cor[4][l];
+        d24_cor[l] <= pre_cor[l] - hist_cor[3][l];
+        d24_pow[l] <= pre_pow[l] - hist_pow[3][l];
       end
-      base24_sum <= 22'(hist_sum[1][7]) + 22'(hist_sum[2][7]) + 22'(hist_sum[3][7]);
-      base24_dif <= 22'(hist_dif[1][7]) + 22'(hist_dif[2][7]) + 22'(hist_dif[3][7]);
-      base32_sum <= 22'(hist_sum[1][7]) + 22'(hist_sum[2][7]) + 22'(hist_sum[3][7])
-                    + 22'(hist_sum[4][7]);
-      base32_dif <= 22'(hist_dif[1][7]) + 22'(hist_dif[2][7]) + 22'(hist_dif[3][7])
-                    + 22'(hist_dif[4][7]);
-      index6 <= index5;
-    end
-  end
-
-  logic [7:0][21:0] w32_sum, w32_dif, w24_sum, w24_dif;
-
-  always_ff @(posedge clk) begin
-    if (en) begin
-      for (int l = 0; l < 8; l++) begin
-        w32_sum[l] <= base32_sum + d32_sum[l];
-        w32_dif[l] <= base32_dif + d32_dif[l];
-        w24_sum[l] <= base24_sum + d24_sum[l];
-        w24_dif[l] <= base24_dif + d24_dif[l];
-      end
+      base24_cor <= hist_cor[1][7] + hist_cor[2][7] + hist_cor[3][7];
+      base24_pow <= hist_pow[1][7] + hist_pow[2][7] + hist_pow[3][7];
+      base32_cor <= hist_cor[1][7] + hist_cor[2][7] + hist_cor[3][7] + hist_cor[4][7];
       index7 <= index6;
     end
   end
@@ -118,9 +118,9 @@ module sync_correlator (
   always_ff @(posedge clk) begin
     if (en) begin
       for (int l = 0; l < 8; l++) begin
-        c32[l] <= $signed({1'b0, w32_sum[l]}) - $signed({1'b0, w32_dif[l]});
-        c24[l] <= $signed({1'b0, w24_sum[l]}) - $signed({1'b0, w24_dif[l]});
-        e24[l] <= w24_sum[l] + w24_dif[l];
+        c32[l] <= base32_cor + d32_cor[l];
+        c24[l] <= base24_cor + d24_cor[l];
+        e24[l] <= base24_pow + d24_pow[l];
       end
       index_out <= index7;
     end

@@ -146,15 +146,15 @@ search     The first entry after a restart only loads the history. Each
            with no failing bit locks the checker. Nothing is counted
 locked     The history runs as the local generator. Each entry is
            compared with 64 generated bits and counted in bits and
-           errors. Entries form blocks of 16 (1,024 bits). When the second
+           errors. Entries form blocks of 16 (1,024 bits). When the third
            entry of the next block arrives and the block had more than 128
            errors, the checker unlocks and that entry loads the history
 =========  ==============================================================
 
-The block test waits for the second entry because the error count of an
-entry settles two cycles after the entry, and entries can arrive in
-consecutive cycles. The first entry of the next block is therefore counted
-even when the test then unlocks the checker.
+The block test waits for the third entry because the error count of an
+entry reaches the block sum three cycles after the entry, and entries can
+arrive in consecutive cycles. The first two entries of the next block are
+therefore counted even when the test then unlocks the checker.
 
 A single bit error in the stream counts as one error while locked. The
 counters are 48 bits of checked bits, 32 bits of errors and 16 bits of lock

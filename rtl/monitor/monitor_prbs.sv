@@ -197,12 +197,11 @@ module monitor_prbs
   logic [6:0]  errors7;
 
   // Blocks of 16 entries (1,024 bits) alternate between two error sums. A
-  // block's sum is tested when the second entry of the next block arrives,
-  // because the count of an entry settles two cycles after it.
+  // block's sum is tested when the third entry of the next block arrives,
+  // because the count of an entry reaches its sum three cycles after it.
   logic [4:0]  block_entries;
   logic        block_parity, have_previous;
   logic [10:0] block_sum [2];
-  logic [10:0] previous_total;
   logic        block_fail, block_test;
 
   always_comb begin
@@ -213,10 +212,8 @@ module monitor_prbs
     self_fail = |(entry5 ^ received[94:31] ^ received[91:28]);
     locking   = entry_valid5 && !restart5 && !locked && primed && !self_fail;
 
-    previous_total = block_sum[!block_parity] +
-                     ((counted7 && parity7 != block_parity) ? 11'(errors7) : 11'd0);
-    block_test     = locked && have_previous && block_entries == 5'd1;
-    block_fail     = block_test && previous_total > 11'd128;
+    block_test = locked && have_previous && block_entries == 5'd2;
+    block_fail = block_test && block_sum[!block_parity] > 11'd128;
   end
 
   always_ff @(posedge clk) begin

@@ -56,21 +56,20 @@ module monitor_snr
   // --------------------------------------------------------------------------
   logic        active;
   logic [12:0] pass_count;
-  logic [3:0]  log2_active;
+  logic [12:0] period_end;
   logic        fill_bank;
   logic        pass_first, pass_last, pass_bank;
 
   wire  [3:0]  log2_clamped = (period_log2 > 4'(LOG2_MAX)) ? 4'(LOG2_MAX) : period_log2;
   wire         starting_period = pass_count == 13'd0;
-  wire  [3:0]  log2_now = starting_period ? log2_clamped : log2_active;
-  wire         last_now = pass_count == 13'((14'd1 << log2_now) - 14'd1);
+  wire         last_now = starting_period ? log2_clamped == 4'd0 : pass_count == period_end;
   wire         column0 = dec_start || active;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       active      <= 1'b0;
       pass_count  <= '0;
-      log2_active <= '0;
+      period_end  <= '0;
       fill_bank   <= 1'b1;
       pass_first  <= 1'b0;
       pass_last   <= 1'b0;
@@ -83,7 +82,7 @@ module monitor_snr
         pass_bank  <= starting_period ? !fill_bank : fill_bank;
         pass_count <= last_now ? 13'd0 : pass_count + 13'd1;
         if (starting_period) begin
-          log2_active <= log2_clamped;
+          period_end  <= 13'((14'd1 << log2_clamped) - 14'd1);
           fill_bank   <= !fill_bank;
         end
       end else if (dec_end) begin

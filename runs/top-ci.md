@@ -2,11 +2,12 @@
 
 ## 1 Result
 
-`make test-top` was run on a clean export of commit 5dc48c6 (`git archive`)
-with Verilator 5.046 and Python 3, and gave the same figures on e1ed68b
-and 846035f. The whole target took 50 to 59 s from an empty build folder,
-the Verilator build included, against the 8 minutes allowed. The sweep and
-the planted faults below were run on the same export. Seven of the nine cases pass and
+`make test-top` was run on a clean export of commit a510cb6 (`git archive`)
+with Verilator 5.046 and Python 3. The whole target took 50 to 59 s from
+an empty build folder, the Verilator build included, against the 8 minutes
+allowed. The sweep and the planted faults below were run on the same
+export. Earlier runs on e1ed68b, 846035f and 5dc48c6, before the cases were
+regenerated at a lower received level, gave the same verdicts. Seven of the nine cases pass and
 two fail on a fault of the lane.
 
 Table 1 gives the figures of the run. Latency is the worst over every pair
@@ -19,7 +20,7 @@ ADC pins to the last bit of its second frame.
 | idle_gap   |              62 |    62 | 13.98 us (10.59)   | 1.64 us      | pass   |
 | corrupt    |              52 |    52 | 13.98 us (10.59)   |              | pass   |
 | reset      |              43 |    42 | 13.98 us (10.59)   |              | FAIL   |
-| clock_loss |              34 |    18 | 13.98 us (10.59)   | 0.26 us      | FAIL   |
+| clock_loss |              34 |    29 | 13.98 us (10.59)   | 0.26 us      | FAIL   |
 | sfo_late   |              60 |    60 | 13.98 us (10.59)   |              | pass   |
 | sfo_early  |              60 |    60 | 13.98 us (10.59)   |              | pass   |
 | swap       |              76 |    76 | 14.03 us (10.63)   |              | pass   |
@@ -35,7 +36,7 @@ fell, and neither was refused.
 
 ```
 normal      pass  latency_us 13.98 latency_symbols 10.59 crossings 0/0 frames 60 compared 60 matched 60 ...
-clock_loss  FAIL  latency_us 13.98 latency_symbols 10.59 mark_us 0.26 crossings 0/0 frames 34 compared 34 matched 18 ...
+clock_loss  FAIL  latency_us 13.98 latency_symbols 10.59 mark_us 0.26 crossings 0/0 frames 34 compared 34 matched 29 ...
 7 passed, 2 failed
 ```
 
@@ -60,8 +61,9 @@ estimate FIFO of `pilot_estimate` keeps the estimates already made for
 them, and `eq_engine` takes the head of that FIFO for the next pair. It
 only counts the disagreement (`stat_tag_mismatch`, read back as 16 in the
 upper half of TONE_COUNT3). In clock_loss the offset of one pair stays for
-the rest of the case. Frames 0 to 4 of the new segment left the pins marked
-valid (flags f8) with the wrong table or wrong payload. In reset the offset
+the rest of the case. Frames 0 and 1 of the new segment left the pins
+marked valid (flags f8) with table 0, where their own pilots named table 1.
+In reset the offset
 ends with the tone reset, which clears the FIFO, and a tap read after it
 returned a value that differs from the model because two passes had adapted
 with the wrong estimate.
@@ -73,7 +75,7 @@ rest of the lane therefore behaves as the model does through both resets.
 | Case       | Frames equal to the model | With the RTL pairing followed |
 |------------|--------------------------:|------------------------------:|
 | reset      |                   42 of 43 |                      43 of 43 |
-| clock_loss |                   18 of 34 |                      34 of 34 |
+| clock_loss |                   29 of 34 |                      34 of 34 |
 
 The fix belongs to the pilot estimate, the split or the equalizer and was
 not made here. Either the estimate FIFO is cleared when the split withdraws

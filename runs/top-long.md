@@ -2,7 +2,7 @@
 
 ## 1 Result
 
-`make test-top-long` was run on a clean export of commit 846035f. The
+`make test-top-long` was run on a clean export of commit a510cb6. The
 stream is the model's long run full_load, written by
 `python3 -m dmt.cases --long full_load`. It has 3,000 symbols over an
 ideal link at 45 dB. The first 640 train on table 0 and the rest carry 6
@@ -10,7 +10,7 @@ bits on all 495 data tones. The host loads table 1 in full by one burst of
 512 words after symbol 10 and sets mu_shift to 6 after symbol 300. The ADC
 clock runs 100 ppm fast and the oscillator 100 ppm slow, each with its
 drift of section 13.2 added. Verilator simulated the 4 ms in 25 s and the
-whole target took 75 s.
+whole target took 58 s.
 
 Table 1 gives the figures.
 
@@ -25,11 +25,11 @@ Table 1 gives the figures.
 | Tone buffer slots held, highest          | 2 of 3                         |
 | Empty frames between data frames         | 0                              |
 | Payload bits against the transmitter     | 7,009,200                      |
-| Bit errors                               | 126, all in one symbol         |
+| Bit errors                               | 0                              |
 
 ```
 full_load   pass  latency_us 14.89 latency_symbols 11.28 symbols_per_s 757652 full_frames 2364
-            bits 7009200 bit_errors 126 unmatched 0 error_symbols 1 clipped_error_symbols 1 ...
+            bits 7009200 bit_errors 0 unmatched 0 error_symbols 0 clipped_error_symbols 0 ...
             frames 2996 compared 2996 matched 2996 ... high_frame_fifo 48 high_pairs_held 2
 1 passed, 0 failed
 ```
@@ -37,15 +37,18 @@ full_load   pass  latency_us 14.89 latency_symbols 11.28 symbols_per_s 757652 fu
 The lane kept up with the ADC at its fast limit and the oscillator at its
 slow limit. SAMPLE_COUNT3 read 0 and ERROR.buffer_overflow stayed clear, so
 no pair and no pass was dropped, and TONE_COUNT0 read 2,996 passes. The
-126 bit errors fall in one symbol whose samples clip at the ADC, which the
-model reproduces bit for bit. The frame FIFO peak of 48 entries is one
+frame FIFO peak of 48 entries is one
 full symbol plus one entry, below the worst case of 101 derived in section
 3.7.4. The slot count is `data_held` of the split on its sample side and
 includes the pair that the lanes are reading.
 
-An earlier run on commit e1ed68b used a stream of 2,300 symbols from a
-generator of the testbench, since replaced by the model's own long run. It
-gave the same throughput, latency and FIFO peak.
+Two earlier runs gave the same throughput, latency and FIFO peak. On
+e1ed68b a stream of 2,300 symbols from a generator of the testbench, since
+replaced by the model's own long run, gave 124 bit errors, and on 846035f
+the model's run gave 126. In both the errors fell in one symbol whose
+samples clipped at the ADC, and the RTL matched the model bit for bit.
+The cases were then regenerated at a lower received level, which removed
+the clipping.
 
 ## 2 Not checked
 

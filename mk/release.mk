@@ -1,0 +1,112 @@
+# ==========================================================================
+# release.mk  Release checks of the whole lane
+# ==========================================================================
+
+RELEASE_BUILD := $(BUILD)/release
+RELEASE_COVER := $(RELEASE_BUILD)/cover
+RELEASE_GATE  := $(RELEASE_BUILD)/gate
+COVER_BAR     := 90
+
+.PHONY: release cover-top gate-top plant-release
+
+# --------------------------------------------------------------------------
+# Line coverage of the CI cases
+# --------------------------------------------------------------------------
+$(RELEASE_COVER)/obj/tb_top: $(TOPTB_SRC)
+	@mkdir -p $(RELEASE_COVER)
+	$(VERILATOR) --binary --timing --coverage-line -j 8 -O2 -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ps/1fs --Mdir $(RELEASE_COVER)/obj --top-module tb_top -o tb_top \
+	  $(TOPTB_SRC) > $(RELEASE_COVER)/build.log 2>&1 || (tail -30 $(RELEASE_COVER)/build.log; exit 1)
+
+# A case that stops on a failed testbench check writes no coverage data,
+# and coverage.py then fails on the missing file.
+cover-top: $(RELEASE_COVER)/obj/tb_top $(TOPTB_FILES)
+	@rm -f $(RELEASE_COVER)/*.dat $(RELEASE_COVER)/*.log.txt
+	@for case in $(TOPTB_CASES); do \
+	  timeout 900 $(RELEASE_COVER)/obj/tb_top +case=$$case +hex=tests/cases/lane_$$case.hex \
+	    +events=tests/cases/lane_$$case.events +log=$(RELEASE_COVER)/$$case.log.txt \
+	    +verilator+coverage+file+$(RELEASE_COVER)/$$case.dat > $(RELEASE_COVER)/$$case.out 2>&1; \
+	  echo "$$case: exit $$?, $$(tail -1 $(RELEASE_COVER)/$$case.out)"; \
+	done
+	-$(PYTHON) model/tools/top_compare.py --cases tests/cases \
+	  $(foreach case,$(TOPTB_CASES),$(case)=$(RELEASE_COVER)/$(case).log.txt)
+	$(PYTHON) flow/coverage.py --root rtl --bar $(COVER_BAR) --info $(RELEASE_COVER)/merged.info \
+	  --missed $(RELEASE_COVER)/missed.txt $(foreach case,$(TOPTB_CASES),$(RELEASE_COVER)/$(case).dat) \
+	  > $(RELEASE_COVER)/coverage.txt; status=$$?; cat $(RELEASE_COVER)/coverage.txt; exit $$status
+
+# --------------------------------------------------------------------------
+# Smoke test of the synthesized netlist
+# --------------------------------------------------------------------------
+# The netlist is the one that place and route reads. Yosys simulation
+# cells are used in place from the installed tools, and the cells that
+# yosys ships only as black boxes come from tb/prim.
+YOSYS_DATDIR := $(shell yosys-config --datdir)
+GATE_LIB     := $(YOSYS_DATDIR)/ecp5/cells_sim.v $(YOSYS_DATDIR)/simcells.v
+GATE_CASE    := normal
+GATE_PRIM    := tb/prim
+GATE_SRC      = rtl/common/dmt_pkg.sv tb/gate/gate_top.sv $(RELEASE_GATE)/dmt_rx_top_gate.v \
+                $(GATE_LIB) $(sort $(wildcard $(GATE_PRIM)/*.v)) tb/top/tb_top.sv
+
+$(RELEASE_GATE)/dmt_rx_top_gate.v: $(TOP_BUILD)/dmt_rx_top.json
+	@mkdir -p $(RELEASE_GATE)
+	yosys -q -l $(RELEASE_GATE)/netlist.log -p "read_json $<; rename dmt_rx_top dmt_rx_top_gate; \
+	  write_verilog -noattr $@"
+
+$(RELEASE_GATE)/obj/tb_gate: $(GATE_SRC)
+	$(VERILATOR) --binary --timing -j 8 -O2 -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ps/1fs -I$(YOSYS_DATDIR)/ecp5 --Mdir $(RELEASE_GATE)/obj --top-module tb_top \
+	  -o tb_gate $(GATE_SRC) > $(RELEASE_GATE)/build.log 2>&1 || (tail -30 $(RELEASE_GATE)/build.log; exit 1)
+
+gate-top: $(RELEASE_GATE)/obj/tb_gate tests/cases/lane_$(GATE_CASE).hex tests/cases/lane_$(GATE_CASE).events
+	timeout 3600 $(RELEASE_GATE)/obj/tb_gate +case=$(GATE_CASE) +hex=tests/cases/lane_$(GATE_CASE).hex \
+	  +events=tests/cases/lane_$(GATE_CASE).events +log=$(RELEASE_GATE)/$(GATE_CASE).log.txt \
+	  > $(RELEASE_GATE)/$(GATE_CASE).out 2>&1; status=$$?; \
+	  tail -2 $(RELEASE_GATE)/$(GATE_CASE).out; exit $$status
+	$(PYTHON) model/tools/top_compare.py --cases tests/cases $(GATE_CASE)=$(RELEASE_GATE)/$(GATE_CASE).log.txt
+
+# --------------------------------------------------------------------------
+# Planted faults, each of which the release checks must catch
+# --------------------------------------------------------------------------
+RELEASE_PLANT := $(RELEASE_BUILD)/plant
+COVER_DATA     = $(foreach case,$(TOPTB_CASES),$(RELEASE_COVER)/$(case).dat)
+COVER_RUN      = $(PYTHON) flow/coverage.py --root rtl --bar $(COVER_BAR) --info $(RELEASE_PLANT)/$(1).info
+
+plant-release: cover-top
+	@mkdir -p $(RELEASE_PLANT)
+	@status=0; \
+	sed "s/' [0-9]*$$/' 0/" $(RELEASE_COVER)/normal.dat > $(RELEASE_PLANT)/zero.dat; \
+	if $(call COVER_RUN,zero) $(RELEASE_PLANT)/zero.dat > $(RELEASE_PLANT)/zero.out 2>&1; \
+	then echo "MISSED  coverage counts cleared"; status=1; \
+	else echo "caught  coverage counts cleared, $$(tail -1 $(RELEASE_PLANT)/zero.out)"; fi; \
+	if $(call COVER_RUN,absent) $(COVER_DATA) $(RELEASE_PLANT)/absent.dat > $(RELEASE_PLANT)/absent.out 2>&1; \
+	then echo "MISSED  coverage data of a case missing"; status=1; \
+	else echo "caught  coverage data of a case missing"; fi; \
+	rm -rf $(RELEASE_PLANT)/prim; cp -r tb/prim $(RELEASE_PLANT)/prim; \
+	sed -i 's/{{18{signed_a \& a\[17\]}}, a}/{18'"'"'d0, a}/' $(RELEASE_PLANT)/prim/mult18x18d.v; \
+	if ! grep -q "{18'd0, a}" $(RELEASE_PLANT)/prim/mult18x18d.v; \
+	then echo "MISSED  multiplier sign extension dropped, not applied"; status=1; \
+	elif $(MAKE) --no-print-directory gate-top RELEASE_GATE=$(RELEASE_PLANT)/gate \
+	  GATE_PRIM=$(RELEASE_PLANT)/prim > $(RELEASE_PLANT)/gate.out 2>&1; \
+	then echo "MISSED  multiplier sign extension dropped"; status=1; \
+	else echo "caught  multiplier sign extension dropped, $$(grep -m1 FAIL $(RELEASE_PLANT)/gate.out)"; fi; \
+	exit $$status
+
+# --------------------------------------------------------------------------
+# Whole release
+# --------------------------------------------------------------------------
+# Every part runs even after another has failed, so that each is reported.
+# The four-state run is judged on the testbench summary line, because vvp
+# can end with status 0 after $fatal.
+RELEASE_PARTS := test-top-long cover-top gate-top sim-top-4state pnr-seeds bit
+
+release:
+	@mkdir -p $(RELEASE_BUILD)
+	@rm -f $(RELEASE_BUILD)/summary.txt
+	@for part in $(RELEASE_PARTS); do \
+	  $(MAKE) --no-print-directory $$part > $(RELEASE_BUILD)/$$part.out 2>&1; status=$$?; \
+	  if [ $$part = sim-top-4state ] && ! grep -q "normal: testbench [0-9]* passed, 0 failed" \
+	    $(RELEASE_BUILD)/$$part.out; then status=1; fi; \
+	  if [ $$status = 0 ]; then result=pass; else result=FAIL; fi; \
+	  printf "%-16s %s\n" $$part $$result | tee -a $(RELEASE_BUILD)/summary.txt; \
+	done
+	@! grep -q FAIL $(RELEASE_BUILD)/summary.txt

@@ -192,7 +192,7 @@ class EqualizerEngine:
         return served
 
     def process_symbol(self, tag, est, x_re, x_im, tables=None, table_ready=1,
-                       mu_shift=8, freeze=0, written=params.COLUMNS):
+                       mu_shift=8, freeze=0, written=params.COLUMNS, adapted=params.COLUMNS):
         if isinstance(tag, int):
             tag = Tag.unpack(tag)
         if tables is None:
@@ -200,7 +200,7 @@ class EqualizerEngine:
         tables = np.asarray(tables, dtype=np.int64)
         table = est.table_sel & 1
         ready = (int(table_ready) >> table) & 1
-        hold = (not tag.lock) or (not est.fit_ok) or freeze or not ready
+        hold = (not tag.lock) or (not est.fit_ok) or bool(freeze) or not ready
         k = np.arange(TONES)
 
         # loading entry
@@ -236,7 +236,10 @@ class EqualizerEngine:
         ei = saturate(di - yi, params.SL_W)
 
         # update
-        adapt = ~IDLE & ~hold & ((bits > 0) | (amplitude > 0))
+        # Columns read after a withdrawal of the pair are held as well.
+        adapt = ~IDLE & ((bits > 0) | (amplitude > 0)) & (k // params.LANES < adapted)
+        if hold:
+            adapt = np.zeros(TONES, dtype=bool)
         pr = er * xr + ei * xi
         pi = ei * xr - er * xi
         if mu_shift > 0:
@@ -251,7 +254,7 @@ class EqualizerEngine:
 
         valid = ~IDLE & (bits > 0)
         return SymbolDecisions(
-            tag=tag, table=table, table_ready=ready,
+            tag=tag, table=table, table_ready=int(ready and est.fit_ok),
             bits=np.where(valid, bits, 0), li=np.where(valid, li, 0),
             lq=np.where(valid, lq, 0), err_re=np.where(adapt, er, 0),
             err_im=np.where(adapt, ei, 0), valid=valid, adapt=adapt, served=served)

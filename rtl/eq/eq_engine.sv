@@ -83,6 +83,8 @@ module eq_engine
   logic        gap_idle, idle_due;
   logic        free, pair_ok, start_data, start_idle, start;
   logic        start_ready, start_hold;
+  logic        holding, withdraw, pass_withdrawn, free_due;
+  logic        tag_match, tag_known, discard;
   logic        tap_waiting;
   logic [7:0]  wait_count;
   logic [31:0] last_number;
@@ -91,37 +93,53 @@ module eq_engine
   // so every term of it comes straight from a register.
   assign start_tag   = next_sym ? tag_b : tag_a;
   assign free        = !active || last_col;
-  assign pair_ok     = next_sym || (pair_ready && gap_idle && !b_issuing);
-  assign start_data  = !rst && free && pair_ok && est_valid;
+  assign pair_ok     = pair_ready && (next_sym || (gap_idle && !b_issuing));
+  assign start_data  = !rst && free && pair_ok && est_valid && tag_known && tag_match;
   assign start_idle  = !rst && free && !start_data && idle_due;
   assign start       = start_data || start_idle;
-  assign est_ready   = start_data;
+  assign discard     = !rst && pair_ok && tag_known && !tag_match;
+  assign est_ready   = start_data || discard;
   assign start_ready = table_ready[est.table_sel];
   assign start_hold  = !start_tag.lock || !est.fit_ok || freeze || !start_ready;
 
+  // pair_ready falls without a free only when the buffer withdraws the pair
+  assign withdraw    = holding && !pair_ready;
+
+  // The tag comparison is registered to keep it off the start path. It is
+  // used only when neither the FIFO head nor the pair tags can have moved
+  // since, which costs a cycle per discarded estimate.
+  always_ff @(posedge clk) begin
+    tag_match <= {est_tag_in.number, est_tag_in.epoch, est_tag_in.second}
+              == {start_tag.number,  start_tag.epoch,  start_tag.second};
+    tag_known <= !rst && est_valid && !est_ready && pair_ready;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      active      <= 1'b0;
-      last_col    <= 1'b0;
-      col         <= '0;
-      pass_data   <= 1'b0;
-      pass_sym    <= 1'b0;
-      pass_parity <= 1'b0;
-      next_sym    <= 1'b0;
-      b_issuing   <= 1'b0;
-      gap         <= '0;
-      gap_idle    <= 1'b1;
-      pair_free   <= 1'b0;
-      last_number <= '0;
+      active         <= 1'b0;
+      last_col       <= 1'b0;
+      col            <= '0;
+      pass_data      <= 1'b0;
+      pass_sym       <= 1'b0;
+      pass_parity    <= 1'b0;
+      next_sym       <= 1'b0;
+      b_issuing      <= 1'b0;
+      gap            <= '0;
+      gap_idle       <= 1'b1;
+      free_due       <= 1'b0;
+      holding        <= 1'b0;
+      pass_withdrawn <= 1'b0;
+      last_number    <= '0;
     end else begin
       if (start) begin
-        active      <= 1'b1;
-        last_col    <= 1'b0;
-        col         <= '0;
-        pass_data   <= start_data;
-        pass_sym    <= next_sym;
-        pass_parity <= !pass_parity;
-        b_issuing   <= start_data && next_sym;
+        active         <= 1'b1;
+        last_col       <= 1'b0;
+        col            <= '0;
+        pass_data      <= start_data;
+        pass_sym       <= next_sym;
+        pass_parity    <= !pass_parity;
+        pass_withdrawn <= 1'b0;
+        b_issuing      <= start_data && next_sym;
         if (start_data) begin
           next_sym    <= !next_sym;
           last_number <= start_tag.number;
@@ -136,9 +154,19 @@ module eq_engine
         end
       end
 
+      // A withdrawn pair lets the pass in flight run to its end with every
+      // later column held, drops pass b and is never freed.
+      if (start_data && !next_sym) holding <= 1'b1;
+      else if (withdraw || pair_free) holding <= 1'b0;
+      if (withdraw) begin
+        next_sym       <= 1'b0;
+        b_issuing      <= 1'b0;
+        pass_withdrawn <= 1'b1;
+      end
+
       // pair_ready is not looked at for PAIR_GAP cycles after pair_free, so
       // the buffer has time to drop it or move to its next pair
-      pair_free <= last_col && b_issuing;
+      free_due <= last_col && b_issuing && !withdraw;
       if (last_col && b_issuing) begin
         gap      <= 3'(PAIR_GAP);
         gap_idle <= 1'b0;
@@ -148,6 +176,10 @@ module eq_engine
       end
     end
   end
+
+  // A free is gated by pair_ready, so a pair withdrawn in the cycle of its
+  // free is not freed.
+  assign pair_free = free_due && pair_ready;
 
   assign rd_en  = active && pass_data;
   assign rd_sym = pass_sym;
@@ -175,7 +207,7 @@ module eq_engine
     if (start_data) begin
       bank_tag[!pass_parity]   <= start_tag;
       bank_table[!pass_parity] <= est.table_sel;
-      bank_ready[!pass_parity] <= start_ready;
+      bank_ready[!pass_parity] <= start_ready && est.fit_ok;
     end
   end
 
@@ -301,7 +333,7 @@ module eq_engine
       .slot_parity (pass_parity),
       .slot_col    (col),
       .slot_table  (pass_table),
-      .slot_hold   (pass_hold),
+      .slot_hold   (pass_hold || pass_withdrawn || withdraw),
       .slot_mu     (pass_mu),
       .slot_host   (host_hit && req_lane == 3'(i)),
       .pass_theta0 (pass_theta0),
@@ -357,8 +389,7 @@ module eq_engine
       if (start_data)                                  stat_symbols      <= stat_symbols + 32'd1;
       if (start_data && !start_ready)                  stat_not_ready    <= stat_not_ready + 16'd1;
       if (start_idle)                                  stat_idle_passes  <= stat_idle_passes + 16'd1;
-      if (start_data && est_tag_in.number != start_tag.number)
-                                                       stat_tag_mismatch <= stat_tag_mismatch + 16'd1;
+      if (discard)                                     stat_tag_mismatch <= stat_tag_mismatch + 16'd1;
       if (|wb_host && req_bound)                       stat_tap_access   <= stat_tap_access + 16'd1;
     end
   end

@@ -11,6 +11,7 @@ import numpy as np
 
 from dmt import params
 from dmt.equalizer import TONES, EqualizerEngine, wrap
+from dmt.params import Tag
 
 LANES = params.LANES
 COLUMNS = params.COLUMNS
@@ -49,16 +50,22 @@ def main():
     tally = Tally()
     stim = pickle.loads((run / "case.pkl").read_bytes())
     case, records, requests = stim["case"], stim["records"], stim["requests"]
-    by_number = {rec["tag"].number: rec for rec in records}
+    by_tag = {rec["tag"].pack(): rec for rec in records}
 
     # run records
     passes = []
     resets = []
+    withdrawals = []
+    discards = []
     for fields in read_lines(run / "rtl_pass.txt"):
-        if fields[0] == "P" and len(fields) == 4:
-            passes.append((int(fields[1]), int(fields[2]), int(fields[3])))
+        if fields[0] == "P" and len(fields) == 5:
+            passes.append((int(fields[1]), int(fields[2]), int(fields[4], 16)))
         elif fields[0] == "R" and len(fields) == 2:
             resets.append(int(fields[1]))
+        elif fields[0] == "W" and len(fields) == 4:
+            withdrawals.append(tuple(int(v) for v in fields[1:]))
+        elif fields[0] == "X" and len(fields) == 3:
+            discards.append((int(fields[1]), int(fields[2], 16)))
         else:
             raise SystemExit(f"check: unparsed pass line {' '.join(fields)}")
     host = []
@@ -86,6 +93,12 @@ def main():
 
     tally.check(len(host) == len(requests), f"{len(host)} host responses for {len(requests)} requests")
     tally.check(len(resets) == len(case["resets"]), f"{len(resets)} resets seen of {len(case['resets'])}")
+    tally.check(len(withdrawals) == len(case["withdrawals"]),
+                f"{len(withdrawals)} withdrawals seen of {len(case['withdrawals'])}")
+    for (low, head, arrived), plan in zip(withdrawals, case["withdrawals"]):
+        tally.check(head == plan["pair"] and arrived - head == plan["dropped"],
+                    f"withdrawal at {low} dropped pairs {head} to {arrived - 1}, planned {plan['pair']} "
+                    f"and {plan['dropped']} in all")
     for entry in host:
         mode, when, gap, write, addr, data = requests[entry["idx"]]
         tally.check(entry["addr"] == addr and entry["write"] == write,
@@ -94,7 +107,8 @@ def main():
     # Replay in the order of the run. A tap request joins the first pass that
     # starts after it is taken, and a reset cuts the pass in flight: columns
     # whose write-back cycle had come keep their new taps, and columns whose
-    # output cycle had come were sent.
+    # output cycle had come were sent. A withdrawal holds every column read
+    # from the first cycle in which pair_ready is low.
     engine = EqualizerEngine()
     timeline = sorted([(c, 0, (c, d, n)) for c, d, n in passes] + [(r, 1, r) for r in resets])
     events = sorted(host, key=lambda e: e["accept"])
@@ -103,6 +117,7 @@ def main():
     served = {}
     table_uses = []
     cut_passes = []
+    withdrawn_passes = []
     last_reset = -1
     counted = dict(symbols=0, not_ready=0, idle=0)
     for when, kind, item in timeline:
@@ -143,17 +158,22 @@ def main():
         sent = min(COLUMNS, max(0, cut[0] - cycle - OUT_AT + 1)) if cut else COLUMNS
         if cut:
             cut_passes.append(written)
+        pulled = [low for low, head, arrived in withdrawals if cycle < low <= cycle + COLUMNS]
+        adapted = pulled[0] - cycle - 1 if pulled and data else COLUMNS
         if data:
-            rec = by_number.get(number)
+            rec = by_tag.get(number)
             if rec is None:
-                tally.check(False, f"pass of unknown symbol {number}")
+                tally.check(False, f"pass of unknown symbol {number:013x}")
                 continue
             result = engine.process_symbol(rec["tag"], rec["est"], rec["x_re"], rec["x_im"],
-                                           None, rec["ready"], rec["mu"], rec["freeze"], written)
+                                           None, rec["ready"], rec["mu"], rec["freeze"], written,
+                                           adapted)
+            if adapted < COLUMNS:
+                withdrawn_passes.append((rec["tag"].second, adapted))
             if sent:
-                decisions.append((cycle, rec, result, sent))
+                decisions.append((cycle, rec, result, min(sent, adapted), sent))
             counted["symbols"] += 1
-            counted["not_ready"] += 1 - result.table_ready
+            counted["not_ready"] += 1 - ((rec["ready"] >> result.table) & 1)
         else:
             result = None
             served_now = engine.idle_pass(written)
@@ -164,7 +184,7 @@ def main():
     tally.check(not engine.requests and event_pos == len(events), "host requests left over after the last pass")
 
     # stimulus validity, no table write while a pass reads that table
-    clash = [(x, t) for x, t in table_uses for c, rec, res, sent in decisions
+    clash = [(x, t) for x, t in table_uses for c, rec, res, kept, sent in decisions
              if res.table == t and c - 2 <= x <= c + PASS_TAIL]
     tally.check(not clash, f"stimulus writes a table in use at cycles {clash[:3]}")
 
@@ -183,7 +203,7 @@ def main():
 
     # decisions and errors, symbol by symbol
     tally.check(len(blocks) == len(decisions), f"{len(blocks)} decision passes for {len(decisions)} data passes")
-    for block, (cycle, rec, res, sent) in zip(blocks, decisions):
+    for block, (cycle, rec, res, kept, sent) in zip(blocks, decisions):
         bad = []
         if block["tag"] != rec["tag"].pack() or block["table"] != res.table or block["ready"] != res.table_ready:
             bad.append("header")
@@ -191,6 +211,7 @@ def main():
             bad.append(f"{len(block['cols'])} columns")
         for fields in block["cols"][:sent]:
             col = fields[0]
+            valid_data = col < kept
             for lane in range(LANES):
                 dv, bits, li, lq, ev, er, ei = fields[1 + 7 * lane: 8 + 7 * lane]
                 k = LANES * col + lane
@@ -200,7 +221,7 @@ def main():
                     continue
                 want = (int(res.valid[k]), int(res.bits[k]), int(res.li[k]), int(res.lq[k]))
                 got = (dv, bits, li, lq) if dv else (0, 0, 0, 0)
-                if got != want or ev != int(res.adapt[k]):
+                if (valid_data and got != want) or ev != int(res.adapt[k]):
                     bad.append(f"k{k}")
                 elif ev and (er, ei) != (int(res.err_re[k]), int(res.err_im[k])):
                     bad.append(f"e{k}")
@@ -232,7 +253,8 @@ def main():
     tally.check(reset_read == engine.tables[1, 1], "table read after reset")
     taps_served = sum(1 for e in host if 0x400 <= e["addr"] < 0x600 and e["drop"] is None
                       and e["done"] > last_reset)
-    expected = [counted["symbols"], counted["not_ready"], taps_served, counted["idle"], 0, len(passes)]
+    discarded = sum(1 for when, tag in discards if when > last_reset)
+    expected = [counted["symbols"], counted["not_ready"], taps_served, counted["idle"], discarded, len(passes)]
     tally.check(stats == expected, f"status counters {stats}, expected {expected}")
     tally.check(loop is not None and max(loop) <= LOOP_LIMIT, f"loop depth {loop}")
     tally.check(errors == 0, f"{errors} testbench assertion failures")
@@ -242,8 +264,8 @@ def main():
     touched = {requests[e["idx"]][4] & 0x1FF for e in host
                if e["write"] and 0x400 <= e["addr"] < 0x600}
     wrong_symbols = total = 0
-    for cycle, rec, res, sent in decisions:
-        s = rec["tag"].number - case["first_number"]
+    for cycle, rec, res, kept, sent in decisions:
+        s = rec["index"]
         if first <= s <= last:
             use = res.valid.copy()
             use[list(touched)] = False
@@ -251,6 +273,31 @@ def main():
             total += np.sum(use)
     rate = wrong_symbols / max(total, 1)
     tally.check(total > 0 and rate < 1e-3, f"decision error rate {rate:.2e} on {total} tones")
+
+    # Every discarded estimate belongs to a symbol of a withdrawn pair that
+    # never had its pass, and differs from the symbol passed next.
+    passed = {number for c, d, number in passes if d}
+    stale = set()
+    for low, head, arrived in withdrawals:
+        for pair in range(head, arrived):
+            for sym in (2 * pair, 2 * pair + 1):
+                tag = records[sym]["tag"].pack()
+                if tag not in passed:
+                    stale.add(tag)
+    tally.check(sorted(tag for when, tag in discards) == sorted(stale),
+                f"discarded {len(discards)} estimates, {len(stale)} stale")
+    differences = set()
+    for when, tag in discards:
+        following = [number for c, d, number in passes if d and c > when]
+        if following:
+            old, new = Tag.unpack(tag), Tag.unpack(following[0])
+            fields = tuple(name for name in ("number", "epoch", "second")
+                           if getattr(old, name) != getattr(new, name))
+            differences.add(fields)
+    tally.check({("epoch",), ("second",)} <= differences,
+                f"no stale estimate that differs in the epoch or the second flag alone, {differences}")
+    tally.check({(0, 1), (1, 1)} <= {(second, 0 < kept < COLUMNS) for second, kept in withdrawn_passes},
+                f"withdrawals do not cut both passes of a pair {withdrawn_passes}")
 
     # boundary coverage of tap requests
     starts = [c for c, d, n in passes]
@@ -265,7 +312,9 @@ def main():
     dropped = sum(1 for e in host if e["drop"] is not None)
     idle = sum(1 for c, d, n in passes if not d)
     print(f"check: {len(passes) - idle} data passes, {idle} idle passes, "
-          f"{len(cut_passes)} cut by a reset with {cut_passes} columns written, {dropped} requests dropped, loop depth {max(loop or [0])}, "
+          f"{len(cut_passes)} cut by a reset with {cut_passes} columns written, {dropped} requests dropped, "
+          f"{len(withdrawn_passes)} withdrawn with {[kept for second, kept in withdrawn_passes]} columns adapted, "
+          f"{len(discards)} estimates discarded, loop depth {max(loop or [0])}, "
           f"decision error rate {rate:.1e}, tap requests by offset to the next pass start {near}")
     tally.check(all(near[o] > 0 for o in (-2, -1, 0)), "tap requests do not cover the pass start")
 

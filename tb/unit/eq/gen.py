@@ -78,6 +78,19 @@ def main():
     table1 = loading(rng)
     table0_new = loading(rng)
 
+    # Numbering restarts after a withdrawal, so that a stale estimate can
+    # differ from the next symbol in one tag field only.
+    restarts = {w["pair"] + w["dropped"]: w for w in case["withdrawals"]}
+    numbering = []
+    number, epoch = case["first_number"], 1
+    for s in range(symbols):
+        if s % 2 == 0 and s // 2 in restarts:
+            withdrawal = restarts[s // 2]
+            number = numbering[2 * withdrawal["pair"]][0] + withdrawal["restart"]
+            epoch += withdrawal["epoch_step"]
+        numbering.append((number, epoch))
+        number += 1
+
     # symbol schedule
     records = []
     theta = 0.0
@@ -120,13 +133,16 @@ def main():
         est = PhaseEst(theta0=(theta0 + int(rng.integers(-20, 21))) % 65536,
                        slope=slope + int(rng.integers(-2, 3)), table_sel=named,
                        fit_ok=0 if s in case["unfit_symbols"] else 1)
-        tag = Tag(number=case["first_number"] + s, window=0, epoch=1, slip=0,
+        tag = Tag(number=numbering[s][0], window=0, epoch=numbering[s][1], slip=0,
                   second=s & 1, lock=0 if s in case["unlocked_symbols"] else 1)
         mu = case["mu_train"] if s < case["train_symbols"] // 2 else case["mu_data"]
         mu = case["mu_extra"].get(str(s), mu)
-        records.append(dict(tag=tag, est=est, x_re=x_re, x_im=x_im, table_sel=table_sel,
+        records.append(dict(index=s, tag=tag, est=est, x_re=x_re, x_im=x_im, table_sel=table_sel,
                             li=li, lq=lq, mu=mu, freeze=int(s in case["freeze_symbols"]),
                             ready=ready))
+
+    if len({rec["tag"].pack() for rec in records}) != symbols:
+        raise SystemExit("gen: two symbols share a tag")
 
     # pair arrival and estimate timing
     arrival = []
@@ -198,6 +214,11 @@ def main():
     with open(out / "resets.txt", "w") as handle:
         for cycle in case["resets"]:
             handle.write(f"{cycle}\n")
+    with open(out / "withdraws.txt", "w") as handle:
+        for withdrawal in case["withdrawals"]:
+            mode = 0 if "after_start" in withdrawal else 1
+            offset = withdrawal["after_start"] if mode == 0 else withdrawal["after_arrival"]
+            handle.write(f"{mode} {withdrawal['pair']} {offset}\n")
 
     with open(out / "case.pkl", "wb") as handle:
         pickle.dump(dict(case=case, records=records, arrival=arrival, requests=requests), handle)

@@ -7,7 +7,7 @@
 module tb_eq;
   import dmt_pkg::*;
 
-  localparam int MAX_PAIRS   = 128;
+  localparam int MAX_PAIRS   = 160;
   localparam int MAX_SYMBOLS = 2 * MAX_PAIRS;
   localparam int MAX_REQ     = 2048;
   localparam int HELD_PAIRS  = 3;
@@ -15,6 +15,7 @@ module tb_eq;
   localparam int IDLE_WAIT   = 200;
   localparam int RSP_LIMIT   = 450;
   localparam int TIMEOUT     = 400000;
+  localparam int WITHDRAW_LOW = 10;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -81,6 +82,10 @@ module tb_eq;
   logic [15:0] x_mem [MAX_PAIRS * 2 * COLUMNS * LANES * 2];
   int          reset_at [16];
   int          n_resets;
+  int          withdraw_mode [16];
+  int          withdraw_pair [16];
+  int          withdraw_offset [16];
+  int          n_withdraws;
   int          fd_dec, fd_pass, fd_host, fd_end;
 
   initial begin
@@ -141,6 +146,17 @@ module tb_eq;
     end
     $fclose(fd);
 
+    fd = $fopen({dir, "/withdraws.txt"}, "r");
+    if (fd == 0) $fatal(1, "tb_eq: no withdraws.txt");
+    n_withdraws = 0;
+    while (n_withdraws < 16 && $fscanf(fd, "%d %d %d\n", mode, when, gap) == 3) begin
+      withdraw_mode[n_withdraws]   = mode;
+      withdraw_pair[n_withdraws]   = when;
+      withdraw_offset[n_withdraws] = gap;
+      n_withdraws++;
+    end
+    $fclose(fd);
+
     $readmemh({dir, "/x.hex"}, x_mem);
     if (n_pairs == 0 || n_symbols != 2 * n_pairs) $fatal(1, "tb_eq: stimulus incomplete");
 
@@ -176,7 +192,9 @@ module tb_eq;
   // ------------------------------------------------------------------------
   // Tone buffer
   // ------------------------------------------------------------------------
-  int head = 0, arrived = 0, blank = 0;
+  int   head = 0, arrived = 0, blank = 0;
+  int   withdraw_at = -1, withdraw_idx = 0;
+  logic withdrawn_pass = 1'b0;
   logic [LANES*BIN_W-1:0] stage_re, stage_im;
 
   assign pair_ready = arrived > head && blank == 0;
@@ -187,8 +205,21 @@ module tb_eq;
     return (((pair * 2 + sym) * COLUMNS + col) * LANES + lane) * 2 + part;
   endfunction
 
+  // Withdrawals drop every pair held, as a sample-domain reset does. Mode 0
+  // counts the offset from the start of pass a of the pair, mode 1 from its
+  // arrival. Reads after a withdrawal return another pair's values.
+  always @(posedge clk) begin
+    if (withdraw_at < 0 && withdraw_idx < n_withdraws) begin
+      if (withdraw_mode[withdraw_idx] == 1)
+        withdraw_at <= pair_arrival[withdraw_pair[withdraw_idx]] + withdraw_offset[withdraw_idx];
+      else if (dut.start_data && !dut.next_sym && head == withdraw_pair[withdraw_idx])
+        withdraw_at <= cycle + withdraw_offset[withdraw_idx];
+    end
+  end
+
   always @(posedge clk) begin
     if (rst_begin) head <= arrived;
+    if (rst || dut.start) withdrawn_pass <= 1'b0;
     if (!rst) begin
       if (arrived < n_pairs && pair_arrival[arrived] <= cycle) begin
         if (arrived - head < HELD_PAIRS) arrived <= arrived + 1;
@@ -197,11 +228,21 @@ module tb_eq;
       if (blank != 0) blank <= blank - 1;
       if (pair_free) begin
         if (arrived <= head) fail("pair_free with no pair held");
+        if (!pair_ready) fail("pair_free while pair_ready is low");
+      end
+      if (cycle == withdraw_at) begin
+        $fwrite(fd_pass, "W %0d %0d %0d\n", cycle + 1, head, arrived);
+        head           <= arrived;
+        blank          <= WITHDRAW_LOW;
+        withdrawn_pass <= dut.start ? dut.start_data : dut.active && dut.pass_data;
+        withdraw_at    <= -1;
+        withdraw_idx   <= withdraw_idx + 1;
+      end else if (pair_free) begin
         head  <= head + 1;
         blank <= 2;
       end
       if (rd_en) begin
-        if (!pair_ready && blank == 0) fail("rd_en with no pair ready");
+        if (!pair_ready && blank == 0 && !withdrawn_pass) fail("rd_en with no pair ready");
         if (rd_col >= 7'(COLUMNS)) fail("rd_col out of range");
       end
     end
@@ -247,6 +288,15 @@ module tb_eq;
   logic        tap_bound = 1'b0;
   logic [31:0] tap_symbol;
   int          passes = 0;
+  int          a_head = -1;
+  tag_t        est_tag_t, start_tag_t;
+
+  function automatic logic same_symbol(input tag_t x, input tag_t y);
+    return x.number == y.number && x.epoch == y.epoch && x.second == y.second;
+  endfunction
+
+  assign est_tag_t   = est_tag;
+  assign start_tag_t = dut.start_tag;
 
   always @(posedge clk) begin
     if (rst_begin && !in_reset_test) begin
@@ -254,6 +304,26 @@ module tb_eq;
       last_number <= '0;
       last_start  <= -1000;
     end
+
+    // pass order and estimate binding
+    if (dut.start_data) begin
+      if (!same_symbol(est_tag_t, start_tag_t))
+        fail($sformatf("pass of symbol %0d with the estimate of %0d", start_tag_t.number, est_tag_t.number));
+      if (!pair_ready) fail("pass start with no pair ready");
+      if (!dut.next_sym) begin
+        if (start_tag_t != tag_t'(tag_a_m[head % MAX_PAIRS])) fail("pass a not of the pair presented");
+        a_head <= head;
+      end else begin
+        if (a_head != head) fail("pass b of a pair whose pass a was not run on it");
+        if (start_tag_t != tag_t'(tag_b_m[head % MAX_PAIRS])) fail("pass b not of the pair presented");
+      end
+    end
+    if (rst || cycle == withdraw_at) a_head <= -1;
+    if (est_ready && !dut.start_data) begin
+      if (same_symbol(est_tag_t, start_tag_t)) fail("estimate of the next symbol discarded");
+      $fwrite(fd_pass, "X %0d %h\n", cycle, est_tag);
+    end
+
     if (dut.start) begin
       if (cycle - last_start < COLUMNS) fail("passes closer than one pass apart");
       if (dut.start_idle && !(tap_accept >= 0 && !tap_bound && cycle - tap_accept >= IDLE_WAIT))
@@ -263,7 +333,8 @@ module tb_eq;
         tap_symbol <= dut.start_data ? dut.start_tag.number : last_number;
       end
       if (dut.start_data) last_number <= dut.start_tag.number;
-      $fwrite(fd_pass, "P %0d %0d %0d\n", cycle, dut.start_data, dut.start_data ? dut.start_tag.number : 0);
+      $fwrite(fd_pass, "P %0d %0d %0d %h\n", cycle, dut.start_data, dut.start_data ? dut.start_tag.number : 0,
+              dut.start_data ? dut.start_tag : '0);
       last_start <= cycle;
       if (dut.start_data && !dut.next_sym) last_start_a <= cycle;
       passes++;

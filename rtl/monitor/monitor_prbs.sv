@@ -78,16 +78,17 @@ module monitor_prbs
 
   logic [5:0] field1 [LANES];
   logic [2:0] length1 [LANES];
-  logic       restart1;
+  logic       check1, restart1;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       logic [2:0] b;
       b = dec_bits[3*i +: 3];
-      if (!dec_valid[i] || b == 3'd7 || !checking) b = 3'd0;
+      if (!dec_valid[i] || b == 3'd7) b = 3'd0;
       field1[i]  <= tone_field(b, dec_li[3*i +: 3], dec_lq[3*i +: 3]);
       length1[i] <= b;
     end
+    check1   <= checking;
     restart1 <= dec_start && !start_ok && !rst;
   end
 
@@ -105,9 +106,11 @@ module monitor_prbs
   logic        restart2, restart3, restart4;
 
   always_ff @(posedge clk) begin
+    // A pass that is not checked is emptied here, a stage after its
+    // admission, to keep the tag compare off the field path.
     for (int p = 0; p < 3; p++) begin
-      field2[p]  <= {field1[2*p], 6'b0} | ({field1[2*p+1], 6'b0} >> length1[2*p]);
-      length2[p] <= length1[2*p] + length1[2*p+1];
+      field2[p]  <= check1 ? {field1[2*p], 6'b0} | ({field1[2*p+1], 6'b0} >> length1[2*p]) : '0;
+      length2[p] <= check1 ? length1[2*p] + length1[2*p+1] : '0;
     end
 
     field3       <= {field2[0], 12'b0} | ({field2[1], 12'b0} >> length2[0]);

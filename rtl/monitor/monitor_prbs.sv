@@ -102,7 +102,6 @@ module monitor_prbs
   logic [4:0]  length3;
   logic [3:0]  length3_tail;
   logic [35:0] field4;
-  logic [5:0]  length4;
   logic        restart2, restart3, restart4;
 
   always_ff @(posedge clk) begin
@@ -119,7 +118,6 @@ module monitor_prbs
     length3_tail <= length2[2];
 
     field4  <= {field3, 12'b0} | ({field3_tail, 24'b0} >> length3);
-    length4 <= length3 + 5'(length3_tail);
 
     restart2 <= restart1 && !rst;
     restart3 <= restart2 && !rst;
@@ -130,16 +128,21 @@ module monitor_prbs
   // Gather chunks into 64-bit entries
   // --------------------------------------------------------------------------
   // The payload runs on across passes, so bits are carried from one pass to
-  // the next. A skipped pass empties the gatherer.
+  // the next. A skipped pass empties the gatherer. The fill after each chunk
+  // is summed a stage ahead, so the entry decision comes from a register.
   logic [63:0] held;
   logic [5:0]  fill;
+  logic [6:0]  sum4;
   logic [99:0] wide;
-  logic [6:0]  sum;
   logic [63:0] entry5;
   logic        entry_valid5, restart5;
 
   assign wide = {held, 36'b0} | ({field4, 64'b0} >> fill);
-  assign sum  = 7'(fill) + 7'(length4);
+
+  always_ff @(posedge clk) begin
+    sum4 <= 7'(restart4 ? 6'd0 : sum4[5:0]) + 7'(length3) + 7'(length3_tail);
+    if (rst) sum4 <= '0;
+  end
 
   always_ff @(posedge clk) begin
     entry_valid5 <= 1'b0;
@@ -147,14 +150,14 @@ module monitor_prbs
     if (rst || restart4) begin
       held <= '0;
       fill <= '0;
-    end else if (sum[6]) begin
+    end else if (sum4[6]) begin
       entry5       <= wide[99:36];
       entry_valid5 <= 1'b1;
       held         <= {wide[35:0], 28'b0};
-      fill         <= sum[5:0];
+      fill         <= sum4[5:0];
     end else begin
       held <= wide[99:36];
-      fill <= sum[5:0];
+      fill <= sum4[5:0];
     end
     if (rst) restart5 <= 1'b0;
   end

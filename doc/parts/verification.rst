@@ -84,8 +84,10 @@ Table 13.3 gives the actions of the cases that add to the bring-up.
 ==========  ===============================================================
 Case        Host actions
 ==========  ===============================================================
-normal      tap read of k = 100 after symbol 30, tap write of k = 101 after
-            symbol 31, tap read of k = 101 after symbol 32, each through
+normal      from symbol 14, six tap writes and reads (k = 13, 503, 98,
+            137, 260, 118), each issued 0 to 1.25 us after the end of a
+            pair in steps of 0.25 us, then after symbol 36 a read of
+            k = 100, a write of k = 101 and a read of k = 101, each through
             MEM_CMD with MEM_RDATA and MEM_SYMBOL read back
 swap        tones 96 to 143 of the case's table 0 (the design loading)
             loaded after symbol 30, while the transmitter sends table 1
@@ -127,13 +129,20 @@ events are not taken from the case file but from probes, as follows.
 * Each table write, with the whole table as it then stands, at the first
   pass that starts after its completion.
 * Each tap access at the symbol that ``hrsp_symbol`` gives.
-* A tone reset before the first pair processed after it, as a reset of
-  the equalizer requests and of the pilot references.
+* A tone reset before the first pair estimated after it, as a reset of
+  the equalizer requests, the pilot references and the estimate queue.
 
-A pair that the RTL never processed is skipped in the model. This is
-allowed only for pairs captured from 12 symbol periods before a loss that
-the testbench caused until the end of that loss, and is a failure
-otherwise. A data frame whose pass started within 3 symbol periods before
+Where timing decides, the model follows the RTL as the probes show it.
+The pilot estimate runs on the symbols whose estimate the RTL queued,
+which after a sample-domain reset can include symbols whose pair the tone
+buffer then withdrew, and its results pass through a queue that discards
+an estimate whose tag differs from the next symbol's, as section 3.6.10
+specifies. A symbol that the RTL never passed is skipped. This is allowed
+only for pairs captured from 12 symbol periods before a loss that the
+testbench caused until the end of that loss, and is a failure otherwise. A
+pass in flight at a withdrawal holds its taps from the column being read,
+and its decisions, which the specification leaves open, are not
+compared. A data frame whose pass started within 3 symbol periods before
 a tone reset may be missing, because the reset empties the frame FIFO
 (section 3.7.9).
 
@@ -158,16 +167,17 @@ The rules are:
    first words of the model's payload.
 6. For a pass during a write to the table it names, the payload and word
    count are not compared, because the interface leaves that order free.
+   The same holds for a pass cut short by a withdrawal.
 7. Empty frames are checked for format only, and none may appear between
    two data frames of consecutive symbols outside a loss window.
 8. Every tap access is served at the model's symbol, and every tap read
    returns the model's value.
 9. Every pass uses the estimate of its own symbol (``est_tag`` number equal
    to the pair tag number).
-10. LINK_COUNT0 is within 3 of the frames received before the counters are
-    read, TONE_COUNT0 equals the passes since the last tone reset, and the
-    upper half of TONE_COUNT3 equals the passes of rule 9 that used another
-    symbol's estimate.
+10. LINK_COUNT0 is within 1 of the frames received before it is read,
+    TONE_COUNT0 equals the passes since the last tone reset, and the upper
+    half of TONE_COUNT3 equals the estimates that the model's queue
+    discarded since then.
 11. No frame is valid from 2.64 us after a clock stop or a signal loss
     until the clock or the signal returns.
 12. The controls that each pass took were written by the host within the
@@ -176,9 +186,7 @@ The rules are:
     addresses and data.
 
 ``top_compare.py`` prints one line per case and closes with
-"N passed, N failed". ``--follow-estimates`` pairs the estimates with the
-passes as the RTL did and lifts rule 9. It serves only to show what else
-differs once that fault is set aside, and is never a pass.
+"N passed, N failed".
 
 13.5 Assertions
 ---------------
@@ -211,8 +219,8 @@ sequence of section 13.3. Table 13.5 lists what each case shows.
 ==========  =======  ========================================================
 Case        Symbols  Shows
 ==========  =======  ========================================================
-normal      64       training, swap to table 1 by the pilots, tap read,
-                     write and read back
+normal      64       training, swap to table 1 by the pilots, tap reads and
+                     writes at several points of a pair
 idle_gap    72       noise lead-in, transmitter silent for 6 symbols, invalid
                      mark after the signal loss, relock
 corrupt     56       40 corrupted samples, frames bit-exact through them
@@ -270,6 +278,8 @@ empty frame inserted while locked    empty frame while locked
 valid set on a frame during a loss   no valid frame during a loss
 pass given the next symbol's         estimate of another symbol
 estimate
+estimate of one symbol removed       pass without an estimate
+pass of one symbol removed           symbol never passed, extra frame
 LINK_COUNT0 raised by 10             counter check
 mu_shift of one pass changed         control against the host writes
 table entry changed at the tone      request against the host queue
@@ -308,7 +318,9 @@ The following are not covered by the top-level testbench.
   clock stop is swept.
 * The flags of the frames in flight at the end of a case file, which fall
   in the loss window of the end of the case. Their payload is compared.
-* A frame of a pass during a table write, whose payload is not compared
-  (rule 6).
+* A frame of a pass during a table write or cut short by a withdrawal,
+  whose payload is not compared (rule 6).
+* Which symbols the pilot side estimates after a sample-domain reset is
+  taken from the RTL, not predicted.
 * Pairs discarded by a reset are allowed, not predicted. Their number is
   not checked against the specification.

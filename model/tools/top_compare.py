@@ -9,12 +9,11 @@ from pathlib import Path
 
 import numpy as np
 
-from dmt import cases, channel, framer, params
+from dmt import cases, channel, demap, framer, params
 from dmt.equalizer import power_up_tables
 from dmt.fft import fft1024
-from dmt.lane import BitChecker, HostEvent, Lane, SampleEvent
+from dmt.lane import BitChecker, Frame, HostEvent, Lane, SampleEvent
 from dmt.params import N_SYM, PILOT_TONES, WORD_SAMPLES, Tag
-from dmt.pilot import PilotEstimator
 from dmt.split import split
 
 SYMBOL_PS    = 1_320_000
@@ -43,7 +42,8 @@ class Log:
     clock:      list = field(default_factory=list)
     passes:     list = field(default_factory=list)
     estimates:  list = field(default_factory=list)
-    pilot_free: list = field(default_factory=list)
+    produced:   list = field(default_factory=list)
+    withdrawn:  list = field(default_factory=list)
     hreq:       list = field(default_factory=list)
     hrsp:       list = field(default_factory=list)
     taps:       list = field(default_factory=list)
@@ -52,6 +52,7 @@ class Log:
     checks:     list = field(default_factory=list)
     writes:     list = field(default_factory=list)
     regs:       dict = field(default_factory=dict)
+    read_at:    dict = field(default_factory=dict)
     high:       dict = field(default_factory=dict)
     dump:       int = None
     done:       tuple = None
@@ -89,8 +90,10 @@ def read_log(path):
                 log.passes.append((int(time), Tag.unpack(int(tag, 16)), int(table), int(ready),
                                    int(mu), int(freeze)))
                 log.estimates.append((int(time), Tag.unpack(int(tag, 16)), Tag.unpack(int(est, 16))))
-            elif kind == "pfree":
-                log.pilot_free.append((int(rest[0]), Tag.unpack(int(rest[1], 16))))
+            elif kind == "est":
+                log.produced.append((int(rest[0]), Tag.unpack(int(rest[1], 16))))
+            elif kind == "withdraw":
+                log.withdrawn.append(tuple(int(v) for v in rest))
             elif kind == "idle":
                 log.passes.append((int(rest[0]), None, 0, 0, 0, 0))
             elif kind == "hreq":
@@ -109,6 +112,8 @@ def read_log(path):
                 log.checks.append((int(rest[0]), rest[1], " ".join(rest[2:])))
             elif kind == "reg":
                 log.regs[rest[0]] = int(rest[1], 16)
+                if len(rest) > 2:
+                    log.read_at[rest[0]] = int(rest[2])
             elif kind == "high":
                 log.high = {rest[i]: int(rest[i + 1]) for i in range(0, len(rest), 2)}
             elif kind == "done":
@@ -204,19 +209,24 @@ def locate_segments(segments, file_words, result):
 
 
 class TopLane(Lane):
-    """Lane that skips the pairs that the RTL never processed and applies tone resets.
+    """Lane that follows the RTL where timing decides.
 
-    With follow set, the pilot estimates run on the pairs that the RTL pilot
-    side freed and pass through a FIFO to the data passes, as the RTL pairs
-    them. This is a diagnosis of the RTL, never the reference.
+    The pilot estimate runs on the symbols that the RTL estimated, and its
+    results queue as in the RTL, where stale ones are discarded. Passes run
+    for the symbols that the RTL passed, a pass cut short by a withdrawal
+    holds its later columns, and a tone reset clears the requests, the
+    pilot references and the queue.
     """
 
-    def __init__(self, processed, tone_resets, estimated=None):
+    def __init__(self, passed, estimated, tone_resets, adapted):
         super().__init__()
-        self.processed = processed
-        self.tone_resets = sorted(tone_resets)
+        self.passed = passed
         self.estimated = estimated
-        self.fifo = []
+        self.tone_resets = sorted(tone_resets)
+        self.adapted = adapted
+        self.queue = []
+        self.discarded = []
+        self.missing = []
         self.skipped = []
 
     def _pair(self, tag_a, tag_b, a, b):
@@ -224,35 +234,55 @@ class TopLane(Lane):
         while self.tone_resets and self.tone_resets[0] <= key:
             self.tone_resets.pop(0)
             self.engine.reset()
-            self.pilot = PilotEstimator()
-            self.fifo = []
-        if self.estimated is None:
-            if key not in self.processed:
-                self._skip(key, tag_a, tag_b, a, b)
-                return
-            super()._pair(tag_a, tag_b, a, b)
+            self.pilot.reset()
+            self.queue = []
+            self.discarded = []
+        symbols = ((tag_a, 0), (tag_b, 1))
+        wanted = [(self.segment, tag.number) in self.passed for tag, _ in symbols]
+        estimate = [(self.segment, tag.number) in self.estimated for tag, _ in symbols]
+        if self.pair_hook is not None:
+            self.pair_hook(self, tag_a, tag_b, a, b)
+        for (tag, _), needed in zip(symbols, wanted):
+            if not needed:
+                self.skipped.append((key, tag.number))
+        if not any(wanted) and not any(estimate):
             return
 
-        if key not in self.processed and key not in self.estimated:
-            self._skip(key, tag_a, tag_b, a, b)
-            return
         z_re, z_im = fft1024(np.asarray(a, dtype=np.int64), np.asarray(b, dtype=np.int64))
-        xa_re, xa_im, xb_re, xb_im = split(z_re, z_im)
-        if self.pair_hook is not None:
-            self.pair_hook(self, tag_a, tag_b, a, b)
-        if key in self.estimated:
-            self.fifo.append(self.pilot.estimate(tag_a, xa_re[PILOT_TONES], xa_im[PILOT_TONES]))
-            self.fifo.append(self.pilot.estimate(tag_b, xb_re[PILOT_TONES], xb_im[PILOT_TONES]))
-        if key in self.processed and len(self.fifo) >= 2:
-            self._symbol(tag_a, self.fifo.pop(0), xa_re, xa_im)
-            self._symbol(tag_b, self.fifo.pop(0), xb_re, xb_im)
-        elif key in self.processed:
-            self.skipped.append(key)
+        x = split(z_re, z_im)
+        for (tag, side), needed in zip(symbols, estimate):
+            if needed:
+                x_re, x_im = x[2 * side], x[2 * side + 1]
+                self.queue.append((tag, self.pilot.estimate(tag, x_re[PILOT_TONES], x_im[PILOT_TONES])))
+        for (tag, side), needed in zip(symbols, wanted):
+            if needed:
+                est = self._take(tag)
+                if est is None:
+                    self.missing.append((self.segment, tag.number))
+                    continue
+                self._symbol(tag, est, x[2 * side], x[2 * side + 1])
 
-    def _skip(self, key, tag_a, tag_b, a, b):
-        self.skipped.append(key)
-        if self.pair_hook is not None:
-            self.pair_hook(self, tag_a, tag_b, a, b)
+    def _take(self, tag):
+        while self.queue:
+            owner, est = self.queue.pop(0)
+            if (owner.number, owner.epoch, owner.second) == (tag.number, tag.epoch, tag.second):
+                return est
+            self.discarded.append((self.segment, owner.number))
+        return None
+
+    def _symbol(self, tag, est, x_re, x_im):
+        self._due(tag)
+        decisions = self.engine.process_symbol(
+            tag, est, x_re, x_im, None, self.table_ready, self.mu_shift, self.freeze,
+            adapted=self.adapted.get((self.segment, tag.number), params.COLUMNS))
+        self.served += decisions.served
+        bits = demap.demap(decisions)
+        words = demap.pack(bits)
+        link = framer.data_frame(tag.number, tag.epoch, decisions.table,
+                                 decisions.table_ready, tag.lock, words)
+        flags = (link[-2][1] >> 16) & 0xFF
+        self.frames.append(Frame(self.segment, tag.number, tag.epoch, decisions.table,
+                                 flags, words, link, bits))
 
 
 class Locator:
@@ -303,6 +333,20 @@ def word_crossings(positions):
         later += words > N_SYM // WORD_SAMPLES
         earlier += words < N_SYM // WORD_SAMPLES
     return later, earlier
+
+
+def estimate_segments(log):
+    """(time, (segment, number)) of every estimate, the segment counted from
+    the drops of the tag number that follow each sample-domain reset."""
+    result = []
+    segment = 0
+    previous = None
+    for time, tag in log.produced:
+        if previous is not None and tag.number < previous:
+            segment += 1
+        previous = tag.number
+        result.append((time, (segment, tag.number - tag.second)))
+    return result
 
 
 def pass_segments(log, rises):
@@ -428,7 +472,7 @@ def in_window(time, windows):
     return any(start <= time <= end for start, end, _ in windows)
 
 
-def compare(case, log_path, case_dir, result, follow=False):
+def compare(case, log_path, case_dir, result):
     log = read_log(log_path)
     if log.done is None:
         result.fail("testbench log has no closing line")
@@ -459,32 +503,40 @@ def compare(case, log_path, case_dir, result, follow=False):
     # host events from the passes and requests
     passes = pass_segments(log, rises)
     events, overlap = host_events(log, passes, result)
-    processed = {(segment, tag.number) for _, segment, tag, *_ in passes if not tag.second}
+    passed = {(segment, tag.number) for _, segment, tag, *_ in passes}
+    produced = estimate_segments(log)
+    estimated = {(segment, number + second) for (_, (segment, number)), (_, tag) in
+                 zip(produced, log.produced) for second in (tag.second,)}
 
-    # tone resets, applied before the first pair processed after them
+    # A withdrawal holds the columns of the pass in flight from the one being read.
+    adapted = {}
+    unspecified = set()
+    for time, active, _, column in log.withdrawn:
+        last = [p for p in passes if p[0] < time]
+        if active and last:
+            key = (last[-1][1], last[-1][2].number)
+            adapted[key] = column
+            unspecified.add(key)
+
+    # tone resets, applied before the first pair estimated after them
     tone_resets = []
     falls = [t for t, level in log.trst if level == 0][1:]
     rises_tone = [t for t, level in log.trst if level == 1][1:]
     for rise, fall in zip(rises_tone, falls):
         before = [p for p in passes if p[0] < rise]
-        after = next((p for p in passes if p[0] > fall), None)
         if before and before[-1][0] + (params.COLUMNS + 20) * TONE_PS > rise:
             result.note(f"tone reset at {rise // 1000} ns cut pass {before[-1][2].number}")
+        after = next((key for time, key in produced if time > fall), None)
         if after is not None:
-            tone_resets.append((after[1], after[2].number))
+            tone_resets.append(after)
 
-    estimated = None
-    if follow:
-        estimated = {(sum(1 for rise in rises if rise < time), tag.number)
-                     for time, tag in log.pilot_free}
-        result.note("pilot estimates paired with the passes as the RTL paired them")
-    lane = TopLane(processed, tone_resets, estimated)
+    lane = TopLane(passed, estimated, tone_resets, adapted)
     locator = Locator(np.concatenate(words))
     lane.pair_hook = locator
     lane.run(np.array(words), sample_events, events)
 
     stale = [(tag.number, est.number) for _, tag, est in log.estimates if tag.number != est.number]
-    if stale and not follow:
+    if stale:
         result.fail(f"{len(stale)} passes used the estimate of another symbol, first "
                     f"symbol {stale[0][0]} with the estimate of {stale[0][1]}")
 
@@ -534,7 +586,7 @@ def compare(case, log_path, case_dir, result, follow=False):
                 result.fail(f"missing data frame {key}")
             continue
         compared += 1
-        problems = frame_problems(expected, frame, windows, overlap_passes)
+        problems = frame_problems(expected, frame, windows, overlap_passes, unspecified)
         if problems:
             for text in problems:
                 result.fail(f"frame {key}: {text}")
@@ -548,14 +600,16 @@ def compare(case, log_path, case_dir, result, follow=False):
         result.fail("data frames out of order")
 
     # skipped pairs must sit next to a reset or a loss that the testbench caused
-    for key in lane.skipped:
+    for key, number in lane.skipped:
         start = locator.start.get(key)
         time = index_time.get(seen_index[start // WORD_SAMPLES]) if start is not None and \
             seen_index[start // WORD_SAMPLES] is not None else None
         if time is None or not near_window(time, windows):
-            result.fail(f"pair {key} never processed by the RTL outside a loss")
+            result.fail(f"symbol {number} of pair {key} never passed by the RTL outside a loss")
         else:
-            result.note(f"pair {key} dropped by the RTL during a loss")
+            result.note(f"symbol {number} of pair {key} dropped by the RTL during a loss")
+    for key in lane.missing:
+        result.fail(f"symbol {key} passed by the RTL without an estimate of its own")
 
     # host tap accesses against the model's served requests
     served = [r for r in lane.served]
@@ -658,7 +712,7 @@ def compare(case, log_path, case_dir, result, follow=False):
         result.fail("no window crossed into the previous word")
 
     # counters read through the host port, controls and requests as written
-    registers_against_log(log, frames, passes, result)
+    registers_against_log(log, frames, passes, lane, result)
     host_against_log(log, passes, result)
 
     result.figures.update(frames=len(data), compared=compared, matched=matched,
@@ -725,23 +779,26 @@ def host_against_log(log, passes, result):
                     f"{expected[first] if first < len(expected) else None}")
 
 
-def registers_against_log(log, frames, passes, result):
+def registers_against_log(log, frames, passes, lane, result):
     if log.dump is None or "LINK_COUNT0" not in log.regs:
         result.fail("no counter dump in the log")
         return
-    sent = sum(1 for f in frames if f.get("status_time") and f["status_time"] < log.dump)
-    if abs(log.regs["LINK_COUNT0"] - sent) > 3:
+    # The counter steps when the status word is formed, some 0.1 us before
+    # it leaves the pins, and reaches the host a few cycles later.
+    read = log.read_at.get("LINK_COUNT0", log.dump)
+    sent = sum(1 for f in frames if f.get("status_time") and f["status_time"] < read)
+    if abs(log.regs["LINK_COUNT0"] - sent) > 1:
         result.fail(f"LINK_COUNT0 {log.regs['LINK_COUNT0']}, {sent} frames received")
     last_reset = max([t for t, level in log.trst if level == 0] or [0])
     decoded = [p for p in passes if p[0] > last_reset]
     if log.regs["TONE_COUNT0"] != len(decoded):
         result.fail(f"TONE_COUNT0 {log.regs['TONE_COUNT0']}, {len(decoded)} passes")
-    stale = sum(1 for time, tag, est in log.estimates if time > last_reset and tag.number != est.number)
-    if log.regs["TONE_COUNT3"] >> 16 != stale:
-        result.fail(f"TONE_COUNT3 mismatches {log.regs['TONE_COUNT3'] >> 16}, {stale} in the log")
+    if log.regs["TONE_COUNT3"] >> 16 != len(lane.discarded):
+        result.fail(f"TONE_COUNT3 mismatches {log.regs['TONE_COUNT3'] >> 16}, "
+                    f"{len(lane.discarded)} estimates discarded by the model")
 
 
-def frame_problems(expected, frame, windows, overlap_passes):
+def frame_problems(expected, frame, windows, overlap_passes, unspecified):
     problems = []
     live = in_window(frame["status_time"], windows)
     flags = frame["flags"]
@@ -749,7 +806,8 @@ def frame_problems(expected, frame, windows, overlap_passes):
     header = expected.link[0][1]
     if frame["table"] != expected.table:
         problems.append(f"table {frame['table']}, model {expected.table}")
-    table_overlap = (frame["key"][0], frame["number"], expected.table) in overlap_passes
+    table_overlap = (frame["key"][0], frame["number"], expected.table) in overlap_passes \
+        or frame["key"] in unspecified
     if frame["count"] != header & 0xFFFF and not table_overlap:
         problems.append(f"count {frame['count']}, model {header & 0xFFFF}")
     if frame["epoch"] != expected.epoch:
@@ -777,8 +835,6 @@ def main(argv=None):
     parser.add_argument("logs", nargs="+", help="CASE=LOG pairs")
     parser.add_argument("--cases", default="tests/cases")
     parser.add_argument("--summary", help="file to append the figures to")
-    parser.add_argument("--follow-estimates", action="store_true",
-                        help="diagnosis only: pair estimates with passes as the RTL did")
     args = parser.parse_args(argv)
 
     passed = failed = 0
@@ -790,7 +846,7 @@ def main(argv=None):
             if not Path(path).exists():
                 result.fail(f"no log {path}")
             else:
-                compare(case, path, args.cases, result, args.follow_estimates)
+                compare(case, path, args.cases, result)
         except Exception as error:
             result.fail(f"comparison crashed: {type(error).__name__}: {error}")
         for text in result.failures[:20]:

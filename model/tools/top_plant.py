@@ -167,6 +167,22 @@ def wrong_request(lines):
     raise ValueError("no tone write request")
 
 
+def drop_estimate(lines):
+    for i, line in enumerate(lines):
+        item = line.split()
+        if item[0] == "est" and int(item[2], 16) >> 18 == 20:
+            return lines[:i] + lines[i + 1:]
+    raise ValueError("no estimate of symbol 20")
+
+
+def drop_pass(lines):
+    for i, line in enumerate(lines):
+        item = line.split()
+        if item[0] == "pass" and int(item[2], 16) >> 18 == 21:
+            return lines[:i] + lines[i + 1:]
+    raise ValueError("no pass of symbol 21")
+
+
 def counter(lines):
     return [f"reg LINK_COUNT0 {int(line.split()[2], 16) + 10:08x}" if line.startswith("reg LINK_COUNT0")
             else line for line in lines]
@@ -202,6 +218,8 @@ PLANTS = [
     ("empty frame while locked",      "normal",   "normal",   empty_while_locked,               "empty frames while locked"),
     ("estimate of another symbol",    "normal",   "normal",   stale_estimate,                   "estimate of another symbol"),
     ("frame counter",                 "normal",   "normal",   counter,                          "LINK_COUNT0"),
+    ("estimate of a symbol missing",  "normal",   "normal",   drop_estimate,                    "without an estimate"),
+    ("pass of a symbol missing",      "normal",   "normal",   drop_pass,                        "never passed by the RTL"),
     ("mu_shift not written",          "normal",   "normal",   wrong_control,                    "host wrote"),
     ("table entry changed on its way", "normal",  "normal",   wrong_request,                    "differs from the host's"),
     ("signal loss 3 us earlier",      "idle_gap", "idle_gap", early_loss,                       "signal loss"),

@@ -317,7 +317,10 @@ module tb_top;
       pass_seen = 1'b1;
     end
     if (!dut.tone_rst && dut.eq.start_idle) $fdisplay(log_file, "idle %0d", now_ps());
-    if (!dut.tone_rst && dut.pilot_free) $fdisplay(log_file, "pfree %0d %013x", now_ps(), dut.pilot_tag_a);
+    if (!dut.tone_rst && dut.pilot.fifo_push)
+      $fdisplay(log_file, "est %0d %013x", now_ps(), dut.pilot.symbol_tag);
+    if (!dut.tone_rst && dut.eq.withdraw)
+      $fdisplay(log_file, "withdraw %0d %0d %0d %0d", now_ps(), dut.eq.active, dut.eq.pass_sym, dut.eq.col);
     if (!dut.tone_rst && dut.eq.last_col && dut.eq.b_issuing) pair_end = $realtime;
     if (dut.hreq_valid && dut.hreq_ready)
       $fdisplay(log_file, "hreq %0d %0d %04x %012x", now_ps(), dut.hreq_write, dut.hreq_addr,
@@ -481,6 +484,9 @@ module tb_top;
     load_table(table_number, SPARSE_FIRST, entries);
   endtask
 
+  // Tones of the tap sweep: columns 2 to 83, data tones among them
+  localparam int TAP_SWEEP [6] = '{13, 503, 98, 137, 260, 118};
+
   task automatic tap_access(input bit write, input int k, input logic [47:0] value);
     logic [31:0] mem_status, low, high, symbol;
     reg_write(A_MEM_ADDR, 32'(TONE_TAPS + 16'(k)));
@@ -515,7 +521,7 @@ module tb_top;
     end
     for (int i = 0; i < 4; i++) begin
       reg_read(A_LINK + 16'(i), value);
-      $fdisplay(log_file, "reg LINK_COUNT%0d %08x", i, value);
+      $fdisplay(log_file, "reg LINK_COUNT%0d %08x %0d", i, value, now_ps());
     end
   endtask
 
@@ -701,11 +707,19 @@ module tb_top;
 
     case (case_name)
       "normal": begin
-        wait_pass(30);
+        // tap accesses stepped across a pair, early and late columns
+        wait_pass(14);
+        for (int i = 0; i < 6; i++) begin
+          real seen_end;
+          seen_end = pair_end;
+          while (pair_end == seen_end) @(posedge dut.tone_clk);
+          #(real'(i) * 250_000.0);
+          tap_access(i % 2 == 0, TAP_SWEEP[i], 48'(i + 1) << 16);
+        end
+
+        wait_pass(36);
         tap_access(1'b0, 100, '0);
-        wait_pass(31);
         tap_access(1'b1, 101, 48'd1 << 18);
-        wait_pass(32);
         tap_access(1'b0, 101, '0);
       end
       "swap": begin

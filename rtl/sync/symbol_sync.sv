@@ -208,9 +208,9 @@ module symbol_sync
   logic signed [22:0] early, late, lock_c;
   logic [22:0]        lock_e;
   logic signed [1:0]  early_late;
-  logic signed [26:0] lock_lhs;
-  logic [26:0]        lock_rhs, lock_rhs_high;
-  logic               energy_ok, passed;
+  logic signed [26:0] lock_lhs, lock_lhs_q;
+  logic [26:0]        lock_rhs, lock_rhs_high, lock_rhs_q;
+  logic               energy_ok, energy_ok_q, passed;
   logic               faint_energy, faint;
   logic [22:0]        reference;
 
@@ -239,9 +239,12 @@ module symbol_sync
     faint_energy  <= {lock_e, 3'b0} < {3'b0, reference};
     early_late    <= (late > early) ? 2'sd1 : (late < early) ? -2'sd1 : 2'sd0;
 
-    // lock test
-    passed <= energy_ok && lock_lhs >= $signed(lock_rhs + lock_rhs_high);
-    faint  <= energy_ok && faint_energy;
+    // lock test, the sum and the compare in separate cycles
+    lock_lhs_q  <= lock_lhs;
+    lock_rhs_q  <= lock_rhs + lock_rhs_high;
+    energy_ok_q <= energy_ok;
+    passed      <= energy_ok_q && lock_lhs_q >= $signed(lock_rhs_q);
+    faint       <= energy_ok && faint_energy;
   end
 
   // --------------------------------------------------------------------------

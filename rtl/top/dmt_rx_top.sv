@@ -125,6 +125,8 @@ module dmt_rx_top
   logic por;
   logic host_rst;
   logic sample_rst, tone_rst, link_rst;
+  logic [4:0] sample_rsts, tone_rsts;
+  logic [2:0] link_rsts;
   logic sample_down, tone_down, link_down;
   logic reset_sample, reset_tone, reset_link;
   logic adc_clock_good;
@@ -138,33 +140,40 @@ module dmt_rx_top
     .rst  (host_rst)
   );
 
-  domain_reset sample_reset (
+  // Each unit gets its own copy of its domain reset (index in brackets):
+  // sample: capture 0, sync 1, FFT 2, split 3, counters 4
+  // tone:   split 0, pilot 1, equalizer 2, link 3, counters 4
+  // link:   link unit 0, serializer 1, counters 2
+  domain_reset #(.COPIES(5)) sample_reset (
     .clk      (sample_clk),
     .arst     (por || sample_reset_req),
     .hold     (reset_sample),
     .host_clk (host_clk),
     .host_rst (host_rst),
     .rst      (sample_rst),
+    .rst_copy (sample_rsts),
     .down     (sample_down)
   );
 
-  domain_reset tone_reset (
+  domain_reset #(.COPIES(5)) tone_reset (
     .clk      (tone_clk),
     .arst     (por),
     .hold     (reset_tone),
     .host_clk (host_clk),
     .host_rst (host_rst),
     .rst      (tone_rst),
+    .rst_copy (tone_rsts),
     .down     (tone_down)
   );
 
-  domain_reset link_reset (
+  domain_reset #(.COPIES(3)) link_reset (
     .clk      (link_clk),
     .arst     (por),
     .hold     (reset_link),
     .host_clk (host_clk),
     .host_rst (host_rst),
     .rst      (link_rst),
+    .rst_copy (link_rsts),
     .down     (link_down)
   );
 
@@ -286,7 +295,7 @@ module dmt_rx_top
   adc_capture capture (
     .adc_eclk   (adc_eclk),
     .sample_clk (sample_clk),
-    .rst        (sample_rst),
+    .rst        (sample_rsts[0]),
     .adc_data   (adc_data),
     .adc_fco    (adc_fco),
     .delay_set  (delay_set),
@@ -297,7 +306,7 @@ module dmt_rx_top
 
   symbol_sync sync (
     .clk          (sample_clk),
-    .rst          (sample_rst),
+    .rst          (sample_rsts[1]),
     .word         (word),
     .word_valid   (word_valid),
     .lock_frac    (sync_control[3:0]),
@@ -321,7 +330,7 @@ module dmt_rx_top
 
   fft1024 fft (
     .clk       (sample_clk),
-    .rst       (sample_rst),
+    .rst       (sample_rsts[2]),
     .in_valid  (fft_valid),
     .in_first  (fft_first),
     .in_re     (fft_re),
@@ -357,7 +366,7 @@ module dmt_rx_top
 
   split_buffers split (
     .sample_clk   (sample_clk),
-    .sample_rst   (sample_rst),
+    .sample_rst   (sample_rsts[3]),
     .bin_valid    (bin_valid),
     .bin_first    (bin_first),
     .bin_k1       (bin_k1),
@@ -368,7 +377,7 @@ module dmt_rx_top
     .pair_drops   (pair_drops),
     .overflow     (overflow),
     .tone_clk     (tone_clk),
-    .tone_rst     (tone_rst),
+    .tone_rst     (tone_rsts[0]),
     .pair_ready   (pair_ready),
     .pair_tag_a   (pair_tag_a),
     .pair_tag_b   (pair_tag_b),
@@ -407,7 +416,7 @@ module dmt_rx_top
 
   pilot_estimate pilot (
     .clk          (tone_clk),
-    .rst          (tone_rst),
+    .rst          (tone_rsts[1]),
     .pilot_ready  (pilot_ready),
     .pilot_tag_a  (pilot_tag_a),
     .pilot_tag_b  (pilot_tag_b),
@@ -425,7 +434,7 @@ module dmt_rx_top
 
   eq_engine eq (
     .clk               (tone_clk),
-    .rst               (tone_rst),
+    .rst               (tone_rsts[2]),
     .pair_ready        (pair_ready),
     .pair_tag_a        (pair_tag_a),
     .pair_tag_b        (pair_tag_b),
@@ -471,7 +480,7 @@ module dmt_rx_top
   );
 
   always_ff @(posedge tone_clk) begin
-    if (tone_rst)       table_in_use <= 1'b0;
+    if (tone_rsts[4])   table_in_use <= 1'b0;
     else if (dec_start) table_in_use <= dec_table;
   end
 
@@ -484,7 +493,7 @@ module dmt_rx_top
 
   link_unit link (
     .tone_clk         (tone_clk),
-    .tone_rst         (tone_rst),
+    .tone_rst         (tone_rsts[3]),
     .dec_start        (dec_start),
     .dec_tag          (dec_tag),
     .dec_table        (dec_table),
@@ -499,7 +508,7 @@ module dmt_rx_top
     .sample_clk       (sample_clk),
     .sym_lock         (sym_lock),
     .link_clk         (link_clk),
-    .link_rst         (link_rst),
+    .link_rst         (link_rsts[0]),
     .adc_clock_good   (adc_clock_good),
     .sample_reset_req (sample_reset_req),
     .frames_sent      (frames_sent),
@@ -513,7 +522,7 @@ module dmt_rx_top
   link_tx serializer (
     .link_clk       (link_clk),
     .link_eclk      (link_eclk),
-    .link_rst       (link_rst),
+    .link_rst       (link_rsts[1]),
     .link_word      (link_word),
     .link_code      (link_code),
     .link_data_out  (link_data),
@@ -569,7 +578,7 @@ module dmt_rx_top
   for (genvar i = 0; i < 5; i++) begin : sample_count_sync
     cdc_gray #(.WIDTH(16)) count (
       .src_clk   (sample_clk),
-      .src_rst   (sample_rst),
+      .src_rst   (sample_rsts[4]),
       .src_count (sample_counts[16*i +: 16]),
       .dst_clk   (host_clk),
       .dst_rst   (host_rst),
@@ -580,7 +589,7 @@ module dmt_rx_top
   for (genvar i = 0; i < 4; i++) begin : tone_count_sync
     cdc_gray #(.WIDTH(16)) count (
       .src_clk   (tone_clk),
-      .src_rst   (tone_rst),
+      .src_rst   (tone_rsts[4]),
       .src_count (tone_counts[16*i +: 16]),
       .dst_clk   (host_clk),
       .dst_rst   (host_rst),
@@ -590,7 +599,7 @@ module dmt_rx_top
 
   cdc_gray #(.WIDTH(32)) symbol_count_sync (
     .src_clk   (tone_clk),
-    .src_rst   (tone_rst),
+    .src_rst   (tone_rsts[4]),
     .src_count (stat_symbols),
     .dst_clk   (host_clk),
     .dst_rst   (host_rst),
@@ -600,7 +609,7 @@ module dmt_rx_top
   for (genvar i = 0; i < 4; i++) begin : link_count_sync
     cdc_gray #(.WIDTH(32)) count (
       .src_clk   (link_clk),
-      .src_rst   (link_rst),
+      .src_rst   (link_rsts[2]),
       .src_count (link_counts[32*i +: 32]),
       .dst_clk   (host_clk),
       .dst_rst   (host_rst),

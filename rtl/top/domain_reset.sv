@@ -3,15 +3,17 @@
 // ==========================================================================
 
 module domain_reset #(
-  parameter int STAGES = 12
+  parameter int STAGES = 12,
+  parameter int COPIES = 1
 ) (
-  input  logic clk,
-  input  logic arst,
-  input  logic hold,
-  input  logic host_clk,
-  input  logic host_rst,
-  output logic rst,
-  output logic down
+  input  logic              clk,
+  input  logic              arst,
+  input  logic              hold,
+  input  logic              host_clk,
+  input  logic              host_rst,
+  output logic              rst,
+  output logic [COPIES-1:0] rst_copy,
+  output logic              down
 );
 
   logic rst_seen;
@@ -23,6 +25,18 @@ module domain_reset #(
     .arst (arst || hold),
     .rst  (rst)
   );
+
+  // One register per unit, so that the placer puts each near its unit and
+  // no single reset net crosses the device. Each copy asserts with rst and
+  // releases one cycle after it. keep stops synthesis merging the copies.
+  (* keep *) logic [COPIES-1:0] copies;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) copies <= '1;
+    else     copies <= '0;
+  end
+
+  assign rst_copy = copies;
 
   cdc_bit #(.RESET_VALUE(1'b1)) view (
     .clk (host_clk),

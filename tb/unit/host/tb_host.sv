@@ -75,15 +75,15 @@ module tb_host;
 
   domain_reset sample_reset (.clk(sample_clk), .arst(por), .hold(reset_sample),
                              .host_clk(host_clk), .host_rst(host_rst),
-                             .rst(sample_rst), .down(sample_down));
+                             .rst(sample_rst), .rst_copy(), .down(sample_down));
   logic tone_outage = 1'b0;
 
   domain_reset tone_reset   (.clk(tone_clk), .arst(por || tone_outage), .hold(reset_tone),
                              .host_clk(host_clk), .host_rst(host_rst),
-                             .rst(tone_rst), .down(tone_down));
+                             .rst(tone_rst), .rst_copy(), .down(tone_down));
   domain_reset link_reset   (.clk(link_clk), .arst(por), .hold(reset_link),
                              .host_clk(host_clk), .host_rst(host_rst),
-                             .rst(link_rst), .down(link_down));
+                             .rst(link_rst), .rst_copy(), .down(link_down));
 
   host_port dut (
     .host_clk         (host_clk),

@@ -146,14 +146,14 @@ search     The first entry after a restart only loads the history. Each
            with no failing bit locks the checker. Nothing is counted
 locked     The history runs as the local generator. Each entry is
            compared with 64 generated bits and counted in bits and
-           errors. Entries form blocks of 16 (1,024 bits). When the third
+           errors. Entries form blocks of 16 (1,024 bits). When the fourth
            entry of the next block arrives and the block had more than 128
            errors, the checker unlocks and that entry loads the history
 =========  ==============================================================
 
-The block test waits for the third entry because the error count of an
-entry reaches the block sum three cycles after the entry, and entries can
-arrive in consecutive cycles. The first two entries of the next block are
+The block test waits for the fourth entry because the error count of an
+entry reaches the block sum four cycles after the entry, and entries can
+arrive in consecutive cycles. The first three entries of the next block are
 therefore counted even when the test then unlocks the checker.
 
 A single bit error in the stream counts as one error while locked. The

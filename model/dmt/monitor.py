@@ -132,10 +132,10 @@ class PrbsChecker:
                 self.held = self.held[ENTRY_BITS:]
 
     def _entry(self, entry):
-        # A block's errors are tested when the third entry of the next
+        # A block's errors are tested when the fourth entry of the next
         # block arrives.
         block_fail = False
-        if self.locked and self.have_previous and self.block_entries == 2:
+        if self.locked and self.have_previous and self.block_entries == 3:
             block_fail = self.previous_errors > BLOCK_ERRORS
             if not block_fail:
                 self.have_previous = False

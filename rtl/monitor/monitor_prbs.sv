@@ -181,14 +181,16 @@ module monitor_prbs
     return counts;
   endfunction
 
-  // Sum of the eleven group counts
-  function automatic logic [6:0] sum_groups(input logic [32:0] counts);
-    logic [4:0] quad [3];
+  // Sums of four group counts, the last of three
+  function automatic logic [14:0] sum_quads(input logic [32:0] counts);
+    logic [14:0] quads;
     for (int q = 0; q < 3; q++) begin
-      quad[q] = 5'(counts[12*q +: 3]) + 5'(counts[12*q+3 +: 3]) + 5'(counts[12*q+6 +: 3]);
-      if (q < 2) quad[q] = quad[q] + 5'(counts[12*q+9 +: 3]);
+      logic [4:0] quad;
+      quad = 5'(counts[12*q +: 3]) + 5'(counts[12*q+3 +: 3]) + 5'(counts[12*q+6 +: 3]);
+      if (q < 2) quad = quad + 5'(counts[12*q+9 +: 3]);
+      quads[5*q +: 5] = quad;
     end
-    return 7'(quad[0]) + 7'(quad[1]) + 7'(quad[2]);
+    return quads;
   endfunction
 
   // history holds the last 31 bits, oldest in bit 30. While searching it
@@ -198,13 +200,14 @@ module monitor_prbs
   logic [94:0] received, generated;
   logic        self_fail, locking;
   logic [32:0] groups6;
-  logic        counted6, counted7;
-  logic        parity6, parity7;
-  logic [6:0]  errors7;
+  logic        counted6, counted7, counted8;
+  logic        parity6, parity7, parity8;
+  logic [14:0] quads7;
+  logic [6:0]  errors8;
 
   // Blocks of 16 entries (1,024 bits) alternate between two error sums. A
-  // block's sum is tested when the third entry of the next block arrives,
-  // because the count of an entry reaches its sum three cycles after it.
+  // block's sum is tested when the fourth entry of the next block arrives,
+  // because the count of an entry reaches its sum four cycles after it.
   logic [4:0]  block_entries;
   logic        block_parity, have_previous;
   logic [10:0] block_sum [2];
@@ -218,7 +221,7 @@ module monitor_prbs
     self_fail = |(entry5 ^ received[94:31] ^ received[91:28]);
     locking   = entry_valid5 && !restart5 && !locked && primed && !self_fail;
 
-    block_test = locked && have_previous && block_entries == 5'd2;
+    block_test = locked && have_previous && block_entries == 5'd3;
     block_fail = block_test && block_sum[!block_parity] > 11'd128;
   end
 
@@ -227,9 +230,12 @@ module monitor_prbs
     groups6   <= count_groups({2'b00, entry5 ^ generated[63:0]});
     counted7  <= counted6;
     parity7   <= parity6;
-    errors7   <= sum_groups(groups6);
+    quads7    <= sum_quads(groups6);
+    counted8  <= counted7;
+    parity8   <= parity7;
+    errors8   <= 7'(quads7[4:0]) + 7'(quads7[9:5]) + 7'(quads7[14:10]);
 
-    if (counted7) block_sum[parity7] <= block_sum[parity7] + 11'(errors7);
+    if (counted8) block_sum[parity8] <= block_sum[parity8] + 11'(errors8);
 
     if (restart5) begin
       locked <= 1'b0;
@@ -268,8 +274,8 @@ module monitor_prbs
 
     // The count of a clearing cycle keeps its own increment, so a sample
     // and clear in traffic loses nothing.
-    bit_count   <= (clear ? 48'd0 : bit_count) + (counted7 ? 48'd64 : 48'd0);
-    error_count <= (clear ? 32'd0 : error_count) + (counted7 ? 32'(errors7) : 32'd0);
+    bit_count   <= (clear ? 48'd0 : bit_count) + (counted8 ? 48'd64 : 48'd0);
+    error_count <= (clear ? 32'd0 : error_count) + (counted8 ? 32'(errors8) : 32'd0);
     sync_count  <= (clear ? 16'd0 : sync_count) + 16'(locking);
 
     if (rst) begin
@@ -278,6 +284,7 @@ module monitor_prbs
       history     <= '0;
       counted6    <= 1'b0;
       counted7    <= 1'b0;
+      counted8    <= 1'b0;
       bit_count   <= '0;
       error_count <= '0;
       sync_count  <= '0;

@@ -44,7 +44,11 @@ them is designed as asynchronous.
 Each domain has its own reset, asserted asynchronously and released on its
 own clock by a ``reset_sync`` of 12 stages, so a reset lasts at least 12
 cycles and the host view (two host_clk flops) never misses one. The host
-clock itself uses three stages. Table 7.2 gives the sources.
+clock itself uses three stages. Every unit receives its own registered
+copy of its domain reset, which asserts with the domain reset and releases
+one cycle after it, so that no reset net has to cross the device. The
+request bridge to the tone domain uses the reset itself. Table 7.2 gives
+the sources.
 
 ===========  ===================================================================
 Domain       Held in reset while

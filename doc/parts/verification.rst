@@ -305,7 +305,10 @@ array localparam at line 26 of ``eq_cordic.sv`` is refused ("unpacked
 array parameters are not supported yet"). With that line rewritten in a
 scratch copy, Icarus refuses the unpacked subroutine ports at line 433 of
 ``eq_lane.sv`` and stops on an internal assertion (``elab_expr.cc:2677``)
-at line 201. No four-state run of the top level has been made.
+at line 201. The testbench itself avoids the constructs that Icarus
+refuses (reference ports, unpacked array parameters, foreach over one
+dimension of an array), but whether it elaborates there is not known. No
+four-state run of the top level has been made.
 
 13.9 Not Covered
 ----------------

@@ -163,16 +163,41 @@ module tb_top;
   logic [15:0] case_table [2][512];
   bit          case_table_given [2] = '{1'b0, 1'b0};
 
-  function automatic void split_line(input string line, ref string items [$]);
-    string item;
-    item = "";
+  // Entries follow the fifth item of the line, one hex word each.
+  task automatic read_table(input string line, input int table_number);
+    int          item, entry;
+    logic [15:0] value;
+    bit          in_item;
+    item = 0;
+    entry = 0;
+    in_item = 1'b0;
+    value = '0;
     for (int i = 0; i < line.len(); i++) begin
       if (line[i] == " " || line[i] == "\n" || line[i] == "\t") begin
-        if (item.len() > 0) items.push_back(item);
-        item = "";
-      end else item = {item, line[i]};
+        if (in_item && item >= 5 && entry < 512) begin
+          case_table[table_number][entry] = value;
+          entry++;
+        end
+        if (in_item) item++;
+        in_item = 1'b0;
+        value = '0;
+      end else begin
+        in_item = 1'b1;
+        value = {value[11:0], hex_digit(line[i])};
+      end
     end
-    if (item.len() > 0) items.push_back(item);
+    if (in_item && item >= 5 && entry < 512) begin
+      case_table[table_number][entry] = value;
+      entry++;
+    end
+    if (entry != 512) $fatal(1, "table %0d of %s has %0d entries", table_number, events_path, entry);
+    case_table_given[table_number] = 1'b1;
+  endtask
+
+  function automatic logic [3:0] hex_digit(input byte c);
+    if (c >= "0" && c <= "9") return 4'(c - "0");
+    if (c >= "a" && c <= "f") return 4'(c - "a" + 10);
+    return 4'(c - "A" + 10);
   endfunction
 
   task automatic read_case();
@@ -208,15 +233,9 @@ module tb_top;
       end else if (count == 4 && kind == "reset") begin
         reset_word[reset_count] = word;
         reset_count++;
-      end else begin
-        string items [$];
-        split_line(line, items);
-        if (items.size() == 5 + 512 && items[3] == "table_write") begin
-          int table_number;
-          table_number = items[4].atoi();
-          for (int k = 0; k < 512; k++) case_table[table_number][k] = 16'(items[5 + k].atohex());
-          case_table_given[table_number] = 1'b1;
-        end
+      end else if ($sscanf(line, "symbol %d %d %s %d", word, length, kind, resume) == 4
+                   && kind == "table_write") begin
+        read_table(line, int'(resume));
       end
     end
     $fclose(file);
@@ -485,7 +504,16 @@ module tb_top;
   endtask
 
   // Tones of the tap sweep: columns 2 to 83, data tones among them
-  localparam int TAP_SWEEP [6] = '{13, 503, 98, 137, 260, 118};
+  function automatic int sweep_tone(input int i);
+    case (i)
+      0:       return 13;
+      1:       return 503;
+      2:       return 98;
+      3:       return 137;
+      4:       return 260;
+      default: return 118;
+    endcase
+  endfunction
 
   task automatic tap_access(input bit write, input int k, input logic [47:0] value);
     logic [31:0] mem_status, low, high, symbol;
@@ -714,7 +742,7 @@ module tb_top;
           seen_end = pair_end;
           while (pair_end == seen_end) @(posedge dut.tone_clk);
           #(real'(i) * 250_000.0);
-          tap_access(i % 2 == 0, TAP_SWEEP[i], 48'(i + 1) << 16);
+          tap_access(i % 2 == 0, sweep_tone(i), 48'(i + 1) << 16);
         end
 
         wait_pass(36);
@@ -730,7 +758,7 @@ module tb_top;
         logic [15:0] entries [$];
         if (!case_table_given[1]) $fatal(1, "the case writes no table 1");
         wait_pass(10);
-        foreach (case_table[1][k]) entries.push_back(case_table[1][k]);
+        for (int k = 0; k < 512; k++) entries.push_back(case_table[1][k]);
         load_table(1, 0, entries);
         wait_pass(300);
         reg_write(A_CONTROL, 32'd6);

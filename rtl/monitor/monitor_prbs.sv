@@ -198,7 +198,7 @@ module monitor_prbs
   logic [30:0] history;
   logic        primed;
   logic [94:0] received, generated;
-  logic        self_fail, locking, locked_now;
+  logic        self_fail, locking, lock_taken;
   logic [32:0] groups6;
   logic        counted6, counted7, counted8;
   logic        parity6, parity7, parity8;
@@ -276,8 +276,8 @@ module monitor_prbs
     // and clear in traffic loses nothing.
     bit_count   <= (clear ? 48'd0 : bit_count) + (counted8 ? 48'd64 : 48'd0);
     error_count <= (clear ? 32'd0 : error_count) + (counted8 ? 32'(errors8) : 32'd0);
-    locked_now  <= locking;
-    sync_count  <= (clear ? 16'd0 : sync_count) + 16'(locked_now);
+    lock_taken  <= locking;
+    sync_count  <= (clear ? 16'd0 : sync_count) + 16'(lock_taken);
 
     if (rst) begin
       locked      <= 1'b0;
@@ -286,7 +286,7 @@ module monitor_prbs
       counted6    <= 1'b0;
       counted7    <= 1'b0;
       counted8    <= 1'b0;
-      locked_now  <= 1'b0;
+      lock_taken  <= 1'b0;
       bit_count   <= '0;
       error_count <= '0;
       sync_count  <= '0;

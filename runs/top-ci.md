@@ -2,29 +2,27 @@
 
 ## 1 Result
 
-`make test-top` was run on a clean export of commit a510cb6 (`git archive`)
-with Verilator 5.046 and Python 3. The whole target took 50 to 59 s from
-an empty build folder, the Verilator build included, against the 8 minutes
-allowed. The sweep and the planted faults below were run on the same
-export. Earlier runs on e1ed68b, 846035f and 5dc48c6, before the cases were
-regenerated at a lower received level, gave the same verdicts. Seven of the nine cases pass and
-two fail on a fault of the lane.
+`make test-top` was run on a clean export of commit acee8a7 (`git archive`)
+with Verilator 5.046 and Python 3. The whole target took 48 s from an
+empty build folder, the Verilator build included, against the 8 minutes
+allowed. All nine cases pass. The sweep, the planted faults and the long
+run of `runs/top-long.md` were run on the same export.
 
-Table 1 gives the figures of the run. Latency is the worst over every pair
-whose second frame was received, from the first sample of the pair at the
-ADC pins to the last bit of its second frame.
+Table 1 gives the figures. Latency is the worst over every pair whose
+second frame was received, from the first sample of the pair at the ADC
+pins to the last bit of its second frame.
 
 | Case       | Frames compared | Equal | Latency            | Invalid mark | Result |
 |------------|----------------:|------:|--------------------|--------------|--------|
-| normal     |              60 |    60 | 13.98 us (10.59)   |              | pass   |
-| idle_gap   |              62 |    62 | 13.98 us (10.59)   | 1.64 us      | pass   |
-| corrupt    |              52 |    52 | 13.98 us (10.59)   |              | pass   |
-| reset      |              43 |    42 | 13.98 us (10.59)   |              | FAIL   |
-| clock_loss |              34 |    29 | 13.98 us (10.59)   | 0.26 us      | FAIL   |
-| sfo_late   |              60 |    60 | 13.98 us (10.59)   |              | pass   |
-| sfo_early  |              60 |    60 | 13.98 us (10.59)   |              | pass   |
-| swap       |              76 |    76 | 14.03 us (10.63)   |              | pass   |
-| not_ready  |              60 |    60 | 13.98 us (10.59)   |              | pass   |
+| normal     |              60 |    60 | 13.99 us (10.60)   |              | pass   |
+| idle_gap   |              62 |    62 | 14.00 us (10.60)   | 1.64 us      | pass   |
+| corrupt    |              52 |    52 | 14.00 us (10.61)   |              | pass   |
+| reset      |              43 |    43 | 13.99 us (10.60)   |              | pass   |
+| clock_loss |              34 |    34 | 14.05 us (10.64)   | 0.26 us      | pass   |
+| sfo_late   |              60 |    60 | 14.00 us (10.61)   |              | pass   |
+| sfo_early  |              60 |    60 | 14.00 us (10.61)   |              | pass   |
+| swap       |              76 |    76 | 14.02 us (10.62)   |              | pass   |
+| not_ready  |              60 |    60 | 13.99 us (10.60)   |              | pass   |
 
 The figures in brackets are symbol periods, against the specification's
 limit of 32. The invalid mark is the time from the clock stop or the first
@@ -32,21 +30,24 @@ silent sample at the pins to the end of the first status word with valid
 clear, against 2.64 us. sfo_late showed one window move into the next word
 and sfo_early one into the previous word. Both accesses in the first host
 cycle after a reset landed on the edge at which the host view of the reset
-fell, and neither was refused.
+fell, and neither was refused. The nine tap accesses of normal were served
+at the model's symbols, and the five reads returned the model's values.
 
 ```
-normal      pass  latency_us 13.98 latency_symbols 10.59 crossings 0/0 frames 60 compared 60 matched 60 ...
-clock_loss  FAIL  latency_us 13.98 latency_symbols 10.59 mark_us 0.26 crossings 0/0 frames 34 compared 34 matched 29 ...
-7 passed, 2 failed
+reset       pass  latency_us 13.99 latency_symbols 10.60 crossings 0/0 frames 43 compared 43 matched 43 ...
+clock_loss  pass  latency_us 14.05 latency_symbols 10.64 mark_us 0.26 crossings 0/0 frames 34 compared 34 matched 34 ...
+9 passed, 0 failed
 ```
 
-## 2 Failure: stale pilot estimates after a sample-domain reset
+## 2 Fault found: stale pilot estimates after a sample-domain reset
 
-After the ADC clock stop in clock_loss, and after the sample-domain reset
-in reset, the equalizer pairs the first data passes with pilot estimates of
-symbols from before the reset. The pass log shows symbol 0 of the new
-segment taking the estimate of symbol 18, and every later pass taking the
-estimate of the pair before its own:
+The first runs, up to commit a510cb6, failed reset and clock_loss. After
+the ADC clock stop, and after the sample-domain reset, the equalizer took
+for the first passes the estimates of symbols from before the reset. The
+split withdraws the pairs that it holds on a sample reset, but the
+estimate FIFO of `pilot_estimate` kept the estimates already made for
+them, and `eq_engine` took the head of that FIFO for the next pair and only
+counted the disagreement.
 
 ```
 pass 90719571 0000000000011 0 3 3 0 00000004bff11
@@ -56,43 +57,30 @@ FAIL clock_loss: 16 passes used the estimate of another symbol, first symbol 0 w
 FAIL reset: 2 passes used the estimate of another symbol, first symbol 0 with the estimate of 22
 ```
 
-The split discards the pairs that it holds on a sample reset, but the
-estimate FIFO of `pilot_estimate` keeps the estimates already made for
-them, and `eq_engine` takes the head of that FIFO for the next pair. It
-only counts the disagreement (`stat_tag_mismatch`, read back as 16 in the
-upper half of TONE_COUNT3). In clock_loss the offset of one pair stays for
-the rest of the case. Frames 0 and 1 of the new segment left the pins
-marked valid (flags f8) with table 0, where their own pilots named table 1.
-In reset the offset
-ends with the tone reset, which clears the FIFO, and a tap read after it
-returned a value that differs from the model because two passes had adapted
-with the wrong estimate.
+In clock_loss the offset of one pair stayed for the rest of the case, and
+frames 0 and 1 of the new segment left the pins marked valid (flags f8)
+with table 0 where their own pilots named table 1. Commit 29e83e4 changed
+the equalizer to discard an estimate whose tag differs from the next
+symbol's and to hold the columns of a pass in flight at a withdrawal
+(section 3.6.10 of the specification). The comparison now follows the
+RTL's estimate queue and withdrawals from the probes, and requires every
+pass to use its own symbol's estimate.
 
-With `top_compare.py --follow-estimates`, which pairs the estimates as the
-RTL did, every frame of both cases and the tap read match the model. The
-rest of the lane therefore behaves as the model does through both resets.
-
-| Case       | Frames equal to the model | With the RTL pairing followed |
-|------------|--------------------------:|------------------------------:|
-| reset      |                   42 of 43 |                      43 of 43 |
-| clock_loss |                   29 of 34 |                      34 of 34 |
-
-The fix belongs to the pilot estimate, the split or the equalizer and was
-not made here. Either the estimate FIFO is cleared when the split withdraws
-its pairs on a sample reset, or the equalizer drops estimates whose tag
-number differs from the pair's. The specification (section 3.6.2) states
-the present behaviour, that a mismatch is only counted.
+| Case       | a510cb6, frames equal | acee8a7, frames equal | Estimates discarded (TONE_COUNT3) |
+|------------|----------------------:|----------------------:|----------------------------------:|
+| reset      |              42 of 43 |              43 of 43 | 0, cleared by the tone reset       |
+| clock_loss |              29 of 34 |              34 of 34 | 2                                  |
 
 ## 3 Testbench faults found on the way
 
-Two faults of the testbench itself showed first as failures of the reset
+Three faults of the testbench itself showed first as failures of the reset
 and clock_loss cases and were fixed.
 
-| Fault                                                   | Before                          | After        |
-|---------------------------------------------------------|---------------------------------|--------------|
-| Captured words logged in the cycle in which sample_rst rises | 4,658 words differ from the pins | 0            |
-| Tone reset placed at a random point of a pass           | pass 1 cut, frames lost         | no pass cut  |
-| Tone-domain first-cycle access by a MEM_CMD write        | frame too long, time-out        | counter read |
+| Fault                                                         | Before                           | After        |
+|---------------------------------------------------------------|----------------------------------|--------------|
+| Captured words logged in the cycle in which sample_rst rises  | 4,658 words differ from the pins | 0            |
+| Tone reset placed at a random point of a pass                 | pass 1 cut, frames lost          | no pass cut  |
+| Tone-domain first-cycle access by a MEM_CMD write             | frame too long, time-out         | counter read |
 
 The sync unit ignores its input while sample_rst is high, so the word of
 that cycle never reaches it. The tone reset is now placed 20 tone cycles
@@ -101,12 +89,12 @@ TONE_COUNT0, whose frame is short enough to be held before the reset ends.
 
 ## 4 Planted faults
 
-`make plant-top` caught all 22 planted faults (section 13.7 of the
+`make plant-top` caught all 24 planted faults (section 13.7 of the
 specification). With one Gray bit of the in-phase axis inverted in a copy
 of `demap_pack`, all nine cases failed.
 
 ```
-17 caught, 0 missed
+19 caught, 0 missed
 caught  strobe one host cycle late
 caught  clock stop 3 us earlier
 caught  case file missing
@@ -131,6 +119,7 @@ the 0.32 us window of the clock monitor, and never exceeds 0.45 us.
 
 The four-state run (`make sim-top-4state`) fails because Icarus 13 cannot
 compile the equalizer (section 13.8). The flags of the frames in flight at
-the end of each case file and the payload of passes during a table write
-are not compared. The link reset, a clock at a wrong rate and the SNR,
-PRBS and snapshot windows are not exercised by any case.
+the end of each case file, the payload of passes during a table write and
+the decisions of a pass cut by a withdrawal are not compared. The link
+reset, a clock at a wrong rate and the SNR, PRBS and snapshot windows are
+not exercised by any case.

@@ -2,7 +2,7 @@
 
 ## 1 Result
 
-`make test-top-long` was run on a clean export of commit a510cb6. The
+`make test-top-long` was run on a clean export of commit acee8a7. The
 stream is the model's long run full_load, written by
 `python3 -m dmt.cases --long full_load`. It has 3,000 symbols over an
 ideal link at 45 dB. The first 640 train on table 0 and the rest carry 6
@@ -10,7 +10,7 @@ bits on all 495 data tones. The host loads table 1 in full by one burst of
 512 words after symbol 10 and sets mu_shift to 6 after symbol 300. The ADC
 clock runs 100 ppm fast and the oscillator 100 ppm slow, each with its
 drift of section 13.2 added. Verilator simulated the 4 ms in 25 s and the
-whole target took 58 s.
+whole target took 61 s.
 
 Table 1 gives the figures.
 
@@ -20,7 +20,7 @@ Table 1 gives the figures.
 | Frames of 93 payload words               | 2,364                          |
 | Throughput, fitted over those frames     | 757,652 symbols/s              |
 | Expected at the ADC clock offset         | 757,576 x 1.0001 = 757,652     |
-| Worst latency, pins to pins              | 14.89 us (11.28 symbols)       |
+| Worst latency, pins to pins              | 14.91 us (11.29 symbols)       |
 | Frame FIFO, highest `rd_count`           | 48 entries of 256              |
 | Tone buffer slots held, highest          | 2 of 3                         |
 | Empty frames between data frames         | 0                              |
@@ -28,7 +28,7 @@ Table 1 gives the figures.
 | Bit errors                               | 0                              |
 
 ```
-full_load   pass  latency_us 14.89 latency_symbols 11.28 symbols_per_s 757652 full_frames 2364
+full_load   pass  latency_us 14.91 latency_symbols 11.29 symbols_per_s 757652 full_frames 2364
             bits 7009200 bit_errors 0 unmatched 0 error_symbols 0 clipped_error_symbols 0 ...
             frames 2996 compared 2996 matched 2996 ... high_frame_fifo 48 high_pairs_held 2
 1 passed, 0 failed
@@ -42,7 +42,8 @@ full symbol plus one entry, below the worst case of 101 derived in section
 3.7.4. The slot count is `data_held` of the split on its sample side and
 includes the pair that the lanes are reading.
 
-Two earlier runs gave the same throughput, latency and FIFO peak. On
+Earlier runs gave the same throughput and FIFO peak and a latency of
+14.89 us. On
 e1ed68b a stream of 2,300 symbols from a generator of the testbench, since
 replaced by the model's own long run, gave 124 bit errors, and on 846035f
 the model's run gave 126. In both the errors fell in one symbol whose
@@ -55,5 +56,5 @@ the clipping.
 The nine frames in flight when the case file ends were sent invalid
 because the input turns to zeros, and their flags are not compared. The
 run has no loss, reset or table swap after the full load starts. The
-latency is larger than in the short cases (13.98 us) because a full-load
+latency is larger than in the short cases (14.05 us at most) because a full-load
 frame of 97 words takes longer to send.

@@ -315,8 +315,10 @@ four-state run of the top level has been made.
 
 The following are not covered by the top-level testbench.
 
-* A link-domain reset, a clock at a wrong rate, a host tap access racing
-  the loop at every cycle offset and the snapshot, SNR and PRBS windows.
+* A link-domain reset, a clock at a wrong rate and the snapshot, SNR and
+  PRBS windows.
+* Tap accesses at every cycle offset of a pass. Six offsets 0.25 us apart
+  are run.
 * The invalid mark after a signal loss swept across a symbol. Only the
   clock stop is swept.
 * The flags of the frames in flight at the end of a case file, which fall

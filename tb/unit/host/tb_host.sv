@@ -291,7 +291,7 @@ module tb_host;
     if (ok) passed++;
     else begin
       failed++;
-      $display("FAIL %s at %0t ns", name, $time);
+      $display("FAIL %s at %0.1f ns", name, $realtime);
     end
   endtask
 

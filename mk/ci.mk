@@ -2,8 +2,8 @@
 # ci.mk  Aggregate lint, test and fault targets
 # ==========================================================================
 
-UNIT_TESTS    := test-fft test-eq test-pilot test-sync test-split test-link test-host
-UNIT_LINTS    := lint-fft lint-eq lint-pilot lint-sync lint-split lint-link lint-top
+UNIT_TESTS := test-fft test-eq test-pilot test-sync test-split test-link test-host test-monitor
+UNIT_LINTS := lint-fft lint-eq lint-pilot lint-sync lint-split lint-link lint-monitor lint-top
 
 .PHONY: lint test-units faults ci
 
@@ -16,4 +16,4 @@ faults:
 
 ci:
 	@$(PYTHON) tools/ci_summary.py $(MAKE) BUILD=$(BUILD) -- \
-	  lint test-model $(UNIT_TESTS) test-top check-pins synth pack faults
+	  lint test-model test-spectests $(UNIT_TESTS) test-top check-pins synth pack faults

@@ -314,11 +314,11 @@ figure counts each carry cell as two LUTs.
 ==================  ========  ==============  ==============
 Figure              Estimate  Grade 8         Grade 7
 ==================  ========  ==============  ==============
-LUT4                4,000     5,636           5,636
+LUT4                4,000     5,158           5,158
 EBR (DP16KD)        12        10              10
 MULT18X18D          8         16              16
-Flip-flops                    7,874           7,874
-Fmax, seeds 1 to 4            162 to 169 MHz  137 to 148 MHz
+Flip-flops                    7,459           7,459
+Fmax, seeds 1 to 4            163 to 168 MHz  139 to 147 MHz
 ==================  ========  ==============  ==============
 
 The multiplier count is twice the estimate because the lock test needs the

@@ -14,21 +14,21 @@ Table 1 gives the achieved frequency of the final design in MHz.
 
 | Grade | Seed | clk (sample_clk) | Longest path                          |
 |-------|------|-----------------:|---------------------------------------|
-| 8     | 1    |           168.80 | lock energy to reference filter       |
-| 8     | 2    |           165.65 | lock test compare                     |
-| 8     | 3    |           166.56 | pairing buffer RAM to its register    |
-| 8     | 4    |           162.00 | lock state to the next schedule       |
-| 7     | 1    |           146.33 | pairing buffer RAM to its register    |
-| 7     | 2    |           145.18 | lock test compare                     |
-| 7     | 3    |           137.23 | lock result to the loop phase         |
-| 7     | 4    |           147.71 | search RAM to its register            |
+| 8     | 1    |           163.93 | search RAM to its register            |
+| 8     | 2    |           165.89 | lock state to the next capture entry  |
+| 8     | 3    |           165.73 | lock state to the schedule            |
+| 8     | 4    |           167.03 | pairing buffer RAM to its register    |
+| 7     | 1    |           139.16 | search RAM to its register            |
+| 7     | 2    |           146.74 | lock state to the schedule            |
+| 7     | 3    |           143.20 | search RAM to its register            |
+| 7     | 4    |           143.74 | pairing buffer RAM to its register    |
 
-Every run meets 133 MHz. The tightest figure is 137.23 MHz on grade 7,
-seed 3, which is 3 % over the target and 37 % over 100 MHz.
+Every run meets 133 MHz. The tightest figure is 139.16 MHz on grade 7,
+seed 1, which is 5 % over the target and 39 % over 100 MHz.
 
 ```
-clk                                        168.80 MHz  target  133.00  met
-clk                                        146.33 MHz  target  133.00  met
+clk                                        163.93 MHz  target  133.00  met
+clk                                        139.16 MHz  target  133.00  met
 ```
 
 The alignment shifter, a named critical path of the plan, is not among the
@@ -39,15 +39,16 @@ sync, prefix strip and pairing.
 
 | Resource             | Used  | Estimate | Note                                    |
 |----------------------|------:|---------:|-----------------------------------------|
-| LUT4                 | 5,636 |    4,000 | TRELLIS_COMB 6,382, carry cells as two  |
-| Flip-flops           | 7,874 |          |                                         |
+| LUT4                 | 5,158 |    4,000 | TRELLIS_COMB 5,804, carry cells as two  |
+| Flip-flops           | 7,459 |          |                                         |
 | EBR (DP16KD)         |    10 |       12 | delay line 2, search 4, pair buffer 4   |
 | MULT18X18D           |    16 |        8 | squares of sum and difference, 8 each   |
 
 The multipliers are twice the estimate because the lock test needs the
-energy of both windows beside the correlation. The LUTs are 41 % over,
-mostly in the correlator, which keeps four words of prefix sums for both
-window lengths and both squares.
+energy of both windows beside the correlation. The LUTs are 29 % over,
+mostly in the correlator, which forms prefix sums and window sums of the
+product and the energy in all eight lanes, although the lock test reads the
+24-sample sums at one position a symbol.
 
 ## 2 Closure
 
@@ -90,14 +91,20 @@ took 2.2 and 1.5 ns around the 3.5 ns multiplier on grade 7.
 | 11  | frame start flag reset, sym_lock over gaps      |  125.94 |       - |
 | 12  | keep-lock decided a step earlier                |  151.70 |  130.43 |
 | 13  | multipliers with their own registers            |  162.68 |  136.95 |
-| 14  | next word index in a register (final)           |  168.80 |  146.33 |
+| 14  | next word index in a register                   |  168.80 |  146.33 |
+| 15  | product and energy formed before the sums       |  166.09 |  139.31 |
+| 16  | lock test sum a cycle before the compare        |  163.93 |  139.16 |
 
 All figures are seed 1. The figures move by up to 20 % between runs with
 small changes, so the placement of seed 1 decides much of the difference
 between neighbouring rows. Run 10 met on all four seeds (153 to 162 MHz on
 grade 8, 135 to 141 MHz on grade 7), and run 12 missed on three grade 7
-seeds (123 to 134 MHz) with the multiplier paths longest. A dash marks a run
-that was removed unfinished when the next change was ready.
+seeds (123 to 134 MHz) with the multiplier paths longest. Run 15 cut 478
+LUT4 and 466 flip-flops by forming the product and the energy of each sample
+before the prefix sums, so the 32-sample window runs on the product alone,
+and missed once on grade 7 (132.47 MHz, seed 4) in the lock test compare,
+which run 16 splits. A dash marks a run that was removed unfinished when the
+next change was ready.
 
 ## 3 Faults Found on the Way
 

@@ -99,7 +99,7 @@ All figures are seed 1. The figures move by up to 20 % between runs with
 small changes, so the placement of seed 1 decides much of the difference
 between neighbouring rows. Run 10 met on all four seeds (153 to 162 MHz on
 grade 8, 135 to 141 MHz on grade 7), and run 12 missed on three grade 7
-seeds (123 to 134 MHz) with the multiplier paths longest. Run 15 cut 478
+seeds (123 to 134 MHz) with the multiplier paths longest. Run 15 cut 486
 LUT4 and 466 flip-flops by forming the product and the energy of each sample
 before the prefix sums, so the 32-sample window runs on the product alone,
 and missed once on grade 7 (132.47 MHz, seed 4) in the lock test compare,

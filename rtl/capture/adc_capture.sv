@@ -16,8 +16,8 @@ module adc_capture (
   output logic             aligned
 );
 
-  localparam int PAIRS = 17;
-  localparam int FCO   = 16;
+  localparam int PAIRS        = 17;
+  localparam int FCO          = 16;
   localparam int SETTLE_WORDS = 8;
 
   // --------------------------------------------------------------------------

@@ -282,21 +282,29 @@ reset.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Table 3.8.8 gives the out-of-context figures of ``monitor`` at 133 MHz, seed
-1 (runs/ooc-monitor.md). LUT counts are LUT4 sites, with a carry cell
-counted as two and a 16 x 4 RAM as four.
+1, for all three clocks (runs/ooc-monitor.md). LUT counts are LUT4 sites,
+with a carry cell counted as two and a 16 x 4 RAM as four.
 
-=====================  ===========  =====  ====  =====
-Part                   LUT4         FF     EBR   MULT
-=====================  ===========  =====  ====  =====
-Customer estimate      3,000               20    0
-monitor (synthesis)    3,424        2,282  22    12
-=====================  ===========  =====  ====  =====
+=====================  =====  =====  ====  =====  ==========  ==========
+Part                   LUT4   FF     EBR   MULT   tone_clk    sample_clk
+=====================  =====  =====  ====  =====  ==========  ==========
+Customer estimate      3,000         20    0
+Grade 8                3,612  2,539  22    12     158.6 MHz   181.8 MHz
+Grade 7                                           133.6 MHz   161.2 MHz
+=====================  =====  =====  ====  =====  ==========  ==========
 
 The unit exceeds the estimate in three places. The SNR banks need one EBR
-per lane because six tones are updated every cycle, which with the
-16-EBR store gives 22. The twelve squares use multiplier blocks, because
-squarers in logic cost about 250 LUTs each. The PRBS chunk tree, 680 LUTs,
-repeats the demapper's own and could be taken from the packer instead.
+per lane because six tones are updated every cycle, which with the 16-EBR
+store gives 22. The twelve squares use multiplier blocks, because squarers
+in logic cost about 250 LUTs each. The PRBS chunk tree, about 680 LUTs,
+repeats the demapper's own and could take the packer's merged column
+instead.
+
+Every register-to-register path of the PRBS checker, including its
+history loop and the 64-bit error count, was cut until grade 7 met
+133 MHz. The tone logic needs only 75 MHz, so the margin is large in
+practice, but on grade 7 the figure is within 0.5 % of the out-of-context
+target.
 
 3.8.9 Verification
 ~~~~~~~~~~~~~~~~~~
@@ -309,7 +317,7 @@ takes the ADC words of a 64-symbol lane model case, with the windows and
 pairs that the sync model formed from them, and gaps in word_valid. It
 checks:
 
-- about 18,000 SNR reads of random tones issued throughout the run, each
+- about 25,000 SNR reads of random tones issued throughout the run, each
   against the model's result for the period in its tag;
 - the PRBS counters, a copy with clear, and the cleared counters;
 - every word of the snapshot and its records, with a read refused during
@@ -320,13 +328,23 @@ checks:
 ``tb/unit/monitor/check_replay.py`` then replays the snapshot that the
 testbench read out and compares the rebuilt pairs with those of the sync
 model. The run passes all 13 testbench checks and the replay of 15 pairs.
-Each check was seen to fail on a planted fault (Table 3.8.9).
+Table 3.8.9 lists the faults planted in copies of the RTL, each of which
+made at least one check fail.
 
 =====================================================  =========================
 Planted fault                                          Caught by
 =====================================================  =========================
 first pass of a period adds to the stale bank          SNR reads
+period count steps by two                              SNR periods, SNR reads
+period count kept through a tone reset                 first access after reset
 generator tap 27 instead of 28                         PRBS counters
 block unlock threshold 1,000 instead of 128            PRBS counters
+clear ignored by the bit count                         PRBS cleared
+bit count kept through a tone reset                    PRBS after tone reset
+tone registers not refused in a tone reset             SNR status refused
 first snapshot word one address late                   snapshot words, replay
+window read not refused during a capture               read refused
+busy never set                                         busy after start
+done never set                                         snapshot done
+capture state kept through a sample reset              sample reset
 =====================================================  =========================

@@ -1,0 +1,95 @@
+# ooc-monitor  Out-of-context timing of the SNR, PRBS and snapshot unit
+
+## 1 Result
+
+`make ooc-monitor` synthesizes `monitor` with yosys (`read_slang`,
+`synth_ecp5`) and places and routes it out of context with nextpnr-ecp5 0.11
+on the LFE5U-85F in CABGA554 at 133 MHz, seed 1, grade 8 and grade 7. One
+target applies to all three clocks, so the tone logic, which runs at 75 MHz,
+is held to the sample units' margin as well. Only seed 1 was run.
+
+Table 1 gives the achieved frequency of the final design in MHz.
+
+| Grade | host_clk | sample_clk | tone_clk |
+|-------|---------:|-----------:|---------:|
+| 8     |   273.37 |     181.82 |   158.60 |
+| 7     |   256.21 |     161.19 |   133.58 |
+
+Every clock meets 133 MHz on both grades. The tightest figure is tone_clk
+on grade 7, 0.4 % over the target and 78 % over its own 75 MHz.
+
+```
+Info: Max frequency for clock 'sample_clk': 161.19 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock   'tone_clk': 133.58 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock   'host_clk': 256.21 MHz (PASS at 133.00 MHz)
+```
+
+Table 2 compares the resources of the grade 8 netlist with the customer's
+estimate. LUT counts are LUT4 sites, with a carry cell counted as two and a
+16 x 4 RAM as four.
+
+| Resource          | Used  | Estimate | Note                                        |
+|-------------------|------:|---------:|---------------------------------------------|
+| LUT               | 3,612 |    3,000 | 2,696 LUT4, 358 CCU2C, 50 TRELLIS_DPR16X4   |
+| Flip-flops        | 2,539 |          |                                             |
+| EBR (DP16KD)      |    22 |       20 | 16 snapshot store, 6 SNR banks              |
+| MULT18X18D        |    12 |        0 | squares of the clipped errors               |
+
+## 2 Runs and Fixes
+
+The first synthesis of the three parts alone came to about 7,700 LUTs. The
+twelve squarers, written as shift-and-add rows to keep them out of the
+multiplier blocks, cost about 250 LUTs each, and yosys built collision
+logic around every block RAM although no read ever meets a write of the
+same address. The squares were moved into MULT18X18D blocks and the
+memories marked `no_rw_check`, which brought the unit to 3,424 LUTs.
+
+The first place and route gave 66.7 MHz on tone_clk. The PRBS checker took
+0 to 36 bits a cycle and shifted its 31-bit history by the chunk length in
+the same cycle, a subtract, a six-level shifter and the generator in one
+loop. The chunks are now gathered into 64-bit entries first, so the history
+loop has fixed wiring.
+
+The later runs each moved the longest path once. Table 3 gives them, all
+seed 1.
+
+| Step | Change                                                  | Grade | sample_clk | tone_clk |
+|-----:|---------------------------------------------------------|-------|-----------:|---------:|
+| 1    | chunk checker, variable history shift                   | 8     |     141.18 |    66.73 |
+| 2    | 64-bit entries                                          | 8     |     135.59 |   107.48 |
+| 3    | expected pass number held in a register                 | 8     |     131.23 |   105.47 |
+| 3    |                                                         | 7     |     110.41 |    91.52 |
+| 4    | error count one cycle later, store output registered    | 8     |     164.04 |   118.23 |
+| 4    |                                                         | 7     |     135.08 |    95.31 |
+| 5    | six-bit group counts registered in the checker cycle    | 8     |     183.99 |   117.84 |
+| 5    |                                                         | 7     |     154.92 |    97.64 |
+| 6    | block test from its registered sum, SNR period end held | 8     |     170.15 |   133.33 |
+| 6    |                                                         | 7     |     155.42 |   114.43 |
+| 7    | unchecked pass emptied one stage later                  | 8     |     178.76 |   151.49 |
+| 7    |                                                         | 7     |     151.93 |   129.55 |
+| 8    | gatherer fill summed a stage ahead                      | 8     |     181.98 |   145.82 |
+| 8    |                                                         | 7     |     151.26 |   128.87 |
+| 9    | quad sums registered, block test at the fourth entry    | 8     |     173.28 |   146.65 |
+| 9    |                                                         | 7     |     144.49 |   119.09 |
+| 10   | lock count taken a cycle after the lock                 | 8     |     181.82 |   158.60 |
+| 10   |                                                         | 7     |     161.19 |   133.58 |
+
+Step 9 removed the group sum from the grade 7 path but placed the
+self-check, the lock decision and the 16-bit lock counter on one path
+with 5.4 ns of routing, and step 10 took the counter off it. The grade 7
+figures of steps 7 to 9 moved by about 10 MHz with placement alone, so the
+final 0.4 % margin on grade 7 may not hold on other seeds.
+
+Step 3 showed the sample path too. The snapshot store was read straight
+from the block output (4.3 ns clock to output on grade 8, 5.1 ns on grade
+7) into the read mux, and one more register fixed it. Steps 4, 6 and 9 changed
+when the checker tests a block, because the error count settles later.
+The model follows each rule, and the testbench matched it after every step.
+
+## 3 Not Checked
+
+Seeds 2 to 4 were not run. The unit was not placed in the whole design, so
+the crossing delays of Table 3.8.7 in the specification are not bounded by
+a routed run yet. The runs called `flow/ooc.sh` directly with the arguments of
+the make target, both grades at once, and the LUT4 count moved between 2,345
+and 2,696 from one synthesis to the next with small RTL changes.

@@ -9,10 +9,14 @@ COVER_BAR     := 90
 
 .PHONY: release cover-top gate-top plant-release
 
+# This file is read before top.mk and toptb.mk, so their variables in
+# prerequisites are expanded a second time, after every file is read.
+.SECONDEXPANSION:
+
 # --------------------------------------------------------------------------
 # Line coverage of the CI cases
 # --------------------------------------------------------------------------
-$(RELEASE_COVER)/obj/tb_top: $(TOPTB_SRC)
+$(RELEASE_COVER)/obj/tb_top: $$(TOPTB_SRC)
 	@mkdir -p $(RELEASE_COVER)
 	$(VERILATOR) --binary --timing --coverage-line -j 8 -O2 -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ps/1fs --Mdir $(RELEASE_COVER)/obj --top-module tb_top -o tb_top \
@@ -20,7 +24,7 @@ $(RELEASE_COVER)/obj/tb_top: $(TOPTB_SRC)
 
 # A case that stops on a failed testbench check writes no coverage data,
 # and coverage.py then fails on the missing file.
-cover-top: $(RELEASE_COVER)/obj/tb_top $(TOPTB_FILES)
+cover-top: $(RELEASE_COVER)/obj/tb_top $$(TOPTB_FILES)
 	@rm -f $(RELEASE_COVER)/*.dat $(RELEASE_COVER)/*.log.txt
 	@for case in $(TOPTB_CASES); do \
 	  timeout 900 $(RELEASE_COVER)/obj/tb_top +case=$$case +hex=tests/cases/lane_$$case.hex \
@@ -39,15 +43,18 @@ cover-top: $(RELEASE_COVER)/obj/tb_top $(TOPTB_FILES)
 # --------------------------------------------------------------------------
 # The netlist is the one that place and route reads. Yosys simulation
 # cells are used in place from the installed tools, and the cells that
-# yosys ships only as black boxes come from tb/prim.
+# yosys ships only as black boxes come from tb/prim. The ECP5 library is
+# read without cells_sim.v, whose DP16KD has ports and no contents and
+# would shadow the model in tb/prim.
 YOSYS_DATDIR := $(shell yosys-config --datdir)
-GATE_LIB     := $(YOSYS_DATDIR)/ecp5/cells_sim.v $(YOSYS_DATDIR)/simcells.v
+GATE_LIB     := $(YOSYS_DATDIR)/ecp5/common_sim.vh $(YOSYS_DATDIR)/ecp5/ccu2c_sim.vh \
+                $(YOSYS_DATDIR)/simcells.v
 GATE_CASE    := normal
 GATE_PRIM    := tb/prim
 GATE_SRC      = rtl/common/dmt_pkg.sv tb/gate/gate_top.sv $(RELEASE_GATE)/dmt_rx_top_gate.v \
                 $(GATE_LIB) $(sort $(wildcard $(GATE_PRIM)/*.v)) tb/top/tb_top.sv
 
-$(RELEASE_GATE)/dmt_rx_top_gate.v: $(TOP_BUILD)/dmt_rx_top.json
+$(RELEASE_GATE)/dmt_rx_top_gate.v: $$(TOP_BUILD)/dmt_rx_top.json
 	@mkdir -p $(RELEASE_GATE)
 	yosys -q -l $(RELEASE_GATE)/netlist.log -p "read_json $<; rename dmt_rx_top dmt_rx_top_gate; \
 	  write_verilog -noattr $@"

@@ -214,12 +214,26 @@ samples apart, so the strip drops 3, 4 or 5 words between symbols when the
 start crosses a word boundary, and a three-stage shifter (4, 2 and 1
 samples, registered after each stage) puts the first window sample in lane 0.
 
-Model runs of 6,000 symbols at 22 dB over the bench channel gave 51 slips at
-0 ppm, which the sign detector makes when the true timing sits near half a
-sample, and 316 and 317 slips at +50 and -50 ppm, against 317 expected, with
-no symbol out of lock. With track_kp at 2,048 the loop lost lock on 5 symbols
-in the first 430 at -50 ppm while it learned the frequency, so the default is
-4,096.
+Table 3.2.3 gives model runs of 10,000 symbols over three low-pass channels
+(``tb/unit/sync/loop_runs.py``). No run had a symbol out of lock. At 0 ppm the sign detector slips about once
+in 100 symbols when the true timing sits near half a sample, and at 50 ppm
+every one of the 528 slips goes the one way.
+
+=====================  =====  ======  ===========  ===========
+Channel                SNR    Offset  Lock losses  Slips
+=====================  =====  ======  ===========  ===========
+bench, 4 taps          20 dB  0       0            47 / 47
+bench, 4 taps          20 dB  50 ppm  0            0 / 528
+one pole 0.5, 8 taps   20 dB  0       0            56 / 56
+one pole 0.5, 8 taps   20 dB  50 ppm  0            0 / 528
+one pole 0.7, 12 taps  20 dB  0       0            59 / 58
+one pole 0.7, 12 taps  20 dB  50 ppm  0            0 / 528
+one pole 0.7, 12 taps  25 dB  0       0            58 / 57
+=====================  =====  ======  ===========  ===========
+
+The slips are given late / early. With track_kp at 2,048 the loop lost lock
+on 5 symbols in the first 430 at -50 ppm over the bench channel while it
+learned the frequency, so the default is 4,096.
 
 3.2.6 Pairing and Output
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -268,7 +282,7 @@ and ``word_valid`` stay low until the FCO pattern is found again.
 3.2.9 Controls and Status
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Table 3.2.3 gives the quasi-static controls. Backoff is taken at acquisition.
+Table 3.2.4 gives the quasi-static controls. Backoff is taken at acquisition.
 
 ==============  =====  =======  ==========================================
 Control         Width  Default  Meaning
@@ -281,7 +295,7 @@ track_ki        8      16       frequency step, 2^-16 sample per symbol
 flywheel        4      4        failing symbols before a new search
 ==============  =====  =======  ==========================================
 
-Table 3.2.4 gives the status outputs. The counters wrap at 16 bits.
+Table 3.2.5 gives the status outputs. The counters wrap at 16 bits.
 
 ==============  =====  ==================================================
 Status          Width  Meaning
@@ -307,7 +321,7 @@ arrived, and the last sample of the pair 2.56 us later.
 3.2.11 Resources and Timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Table 3.2.5 gives the out-of-context figures of ``symbol_sync`` from yosys
+Table 3.2.6 gives the out-of-context figures of ``symbol_sync`` from yosys
 and nextpnr (``make ooc-sync``) against the customer's estimate. The LUT
 figure counts each carry cell as two LUTs.
 
@@ -344,7 +358,7 @@ data. It measures the fall of sym_lock after each of the 5 dropouts against
 the bound of section 3.2.7 with 5 % added for the cycles without a word.
 Verilator runs the full cases. Icarus, which keeps unknown values, runs the
 same cases shortened to 140 symbols each, with the events at the same
-fractions of their length. Table 3.2.6 lists the cases, which run back to
+fractions of their length. Table 3.2.7 lists the cases, which run back to
 back.
 
 ======  =========  ==========================================================
@@ -365,7 +379,7 @@ shifter wraps in both directions several times. The capture bench drives
 delay setting (20 to 95 steps). After the first reset and after a reset in
 traffic it checks the DELAYF settings at the first valid word and the next
 1,000 aligned words, and it checks the settings again after the host moves
-them up and down. Table 3.2.7 gives the
+them up and down. Table 3.2.8 gives the
 results.
 
 =======================  ======  ======  ===================================

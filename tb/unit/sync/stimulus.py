@@ -44,8 +44,8 @@ def resample(signal, ppm, start=0.0):
     return out
 
 
-def channel(rng, tx, ppm=0.0, snr_db=22.0, start=0.0):
-    rx = np.convolve(tx, LOWPASS / np.sqrt(np.sum(LOWPASS ** 2)))[:len(tx)]
+def channel(rng, tx, ppm=0.0, snr_db=22.0, start=0.0, taps=LOWPASS):
+    rx = np.convolve(tx, taps / np.sqrt(np.sum(taps ** 2)))[:len(tx)]
     if ppm != 0.0 or start != 0.0:
         rx = resample(rx, ppm, start)
     noise = rng.standard_normal(len(rx)) * 10 ** (-snr_db / 20)

@@ -289,8 +289,8 @@ with a carry cell counted as two and a 16 x 4 RAM as four.
 Part                   LUT4   FF     EBR   MULT   tone_clk    sample_clk
 =====================  =====  =====  ====  =====  ==========  ==========
 Customer estimate      3,000         20    0
-Grade 8                3,612  2,539  22    12     158.6 MHz   181.8 MHz
-Grade 7                                           133.6 MHz   161.2 MHz
+Grade 8                3,612  2,539  22    12     159.2 MHz   183.1 MHz
+Grade 7                                           139.4 MHz   156.5 MHz
 =====================  =====  =====  ====  =====  ==========  ==========
 
 The unit exceeds the estimate in three places. The SNR banks need one EBR
@@ -303,8 +303,8 @@ instead.
 Every register-to-register path of the PRBS checker, including its
 history loop and the 64-bit error count, was cut until grade 7 met
 133 MHz. The tone logic needs only 75 MHz, so the margin is large in
-practice, but on grade 7 the figure is within 0.5 % of the out-of-context
-target.
+practice, but on grade 7 the figure is within 5 % of the out-of-context
+target and moves by several MHz with placement.
 
 3.8.9 Verification
 ~~~~~~~~~~~~~~~~~~

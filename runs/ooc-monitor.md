@@ -12,16 +12,16 @@ Table 1 gives the achieved frequency of the final design in MHz.
 
 | Grade | host_clk | sample_clk | tone_clk |
 |-------|---------:|-----------:|---------:|
-| 8     |   273.37 |     181.82 |   158.60 |
-| 7     |   256.21 |     161.19 |   133.58 |
+| 8     |   298.33 |     183.05 |   159.24 |
+| 7     |   231.16 |     156.54 |   139.37 |
 
 Every clock meets 133 MHz on both grades. The tightest figure is tone_clk
-on grade 7, 0.4 % over the target and 78 % over its own 75 MHz.
+on grade 7, 4.8 % over the target and 86 % over its own 75 MHz.
 
 ```
-Info: Max frequency for clock 'sample_clk': 161.19 MHz (PASS at 133.00 MHz)
-Info: Max frequency for clock   'tone_clk': 133.58 MHz (PASS at 133.00 MHz)
-Info: Max frequency for clock   'host_clk': 256.21 MHz (PASS at 133.00 MHz)
+host_clk                                   231.16 MHz  target  133.00  met
+sample_clk                                 156.54 MHz  target  133.00  met
+tone_clk                                   139.37 MHz  target  133.00  met
 ```
 
 Table 2 compares the resources of the grade 8 netlist with the customer's
@@ -73,12 +73,15 @@ seed 1.
 | 9    |                                                         | 7     |     144.49 |   119.09 |
 | 10   | lock count taken a cycle after the lock                 | 8     |     181.82 |   158.60 |
 | 10   |                                                         | 7     |     161.19 |   133.58 |
+| 11   | the same logic, one register renamed (`make ooc-monitor`) | 8   |     183.05 |   159.24 |
+| 11   |                                                         | 7     |     156.54 |   139.37 |
 
 Step 9 removed the group sum from the grade 7 path but placed the
 self-check, the lock decision and the 16-bit lock counter on one path
 with 5.4 ns of routing, and step 10 took the counter off it. The grade 7
-figures of steps 7 to 9 moved by about 10 MHz with placement alone, so the
-final 0.4 % margin on grade 7 may not hold on other seeds.
+figures of steps 7 to 11 moved by up to 10 MHz with placement alone (step
+11 changed only a register name), so the 4.8 % margin on grade 7 may not
+hold on other seeds.
 
 Step 3 showed the sample path too. The snapshot store was read straight
 from the block output (4.3 ns clock to output on grade 8, 5.1 ns on grade
@@ -90,6 +93,7 @@ The model follows each rule, and the testbench matched it after every step.
 
 Seeds 2 to 4 were not run. The unit was not placed in the whole design, so
 the crossing delays of Table 3.8.7 in the specification are not bounded by
-a routed run yet. The runs called `flow/ooc.sh` directly with the arguments of
-the make target, both grades at once, and the LUT4 count moved between 2,345
-and 2,696 from one synthesis to the next with small RTL changes.
+a routed run yet. Steps 2 to 10 called `flow/ooc.sh` directly with the
+arguments of the make target, both grades at once, and step 11 is
+`make ooc-monitor` on the committed design. The LUT4 count moved between
+2,345 and 2,696 from one synthesis to the next with small RTL changes.

@@ -110,8 +110,11 @@ the first four stages. It then reads the result bank of that cycle and
 tags the word with the period count of the same cycle. A read that meets a
 bank swap therefore returns either the whole previous period or the whole
 new one, never a mix, and bits 47:36 tell which. Before the first period
-completes the tag is 0 and the value has no meaning. In normal traffic a
-read waits at most for the end of the pass in flight.
+completes the tag is 0 and the value has no meaning. A read needs four
+idle cycles between passes. In steady traffic a pair leaves about 26 of its
+198 cycles idle, so a read waits at most for the end of the pair in flight.
+While the lanes work off a backlog of pairs with shorter gaps, reads wait
+until the backlog clears.
 
 The SNR of tone k follows from the period sum S(k) as
 10 log10(2^m P(k) / S(k)), where P(k) is the decision power of the tone in

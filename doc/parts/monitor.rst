@@ -273,8 +273,8 @@ changes, so busy and done have crossed when the host sees it, and
 SNAP_STATUS never shows an idle gap after a start. period_log2 is taken
 only at the start of a period. A write that reaches the tone domain within
 the two synchronizer cycles before a period starts can be taken with some
-bits old, so the host should change it while no pass runs or read
-SNR_STATUS twice around the change.
+bits old, so the host should discard the period that starts next after a
+change.
 
 A reset of the tone domain clears the banks' state (the period count and
 pass count, not the memories), the checker and its counters. A reset of the

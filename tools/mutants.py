@@ -79,12 +79,16 @@ def is_code(line):
     text = line.strip()
     if not text or text.startswith("//") or text.startswith("#"):
         return False
-    return not re.match(r"(module|endmodule|import|package|parameter|localparam|`)", text)
+    declaration = r"(module|endmodule|import|package|parameter|localparam|input|output|inout|logic|wire|reg|typedef|`)"
+    return not re.match(declaration, text)
 
 
 def mutate_line(line, operator, rng):
     name, pattern, replacement = operator
     matches = list(re.finditer(pattern, line))
+    if name == "const-inc":
+        brackets = [m.span() for m in re.finditer(r"\[[^\]]*\]", line)]
+        matches = [m for m in matches if not any(a <= m.start() < b for a, b in brackets)]
     if not matches:
         return None
     match = rng.choice(matches)
@@ -109,13 +113,14 @@ def read_table():
     if not TABLE.exists():
         return []
     with open(TABLE, newline="") as handle:
-        return list(csv.DictReader(handle, delimiter="\t"))
+        return list(csv.DictReader(handle, delimiter="\t", quoting=csv.QUOTE_NONE, escapechar="\\"))
 
 
 def write_table(rows):
     TABLE.parent.mkdir(parents=True, exist_ok=True)
     with open(TABLE, "w", newline="") as handle:
-        writer = csv.DictWriter(handle, FIELDS, delimiter="\t", lineterminator="\n")
+        writer = csv.DictWriter(handle, FIELDS, delimiter="\t", lineterminator="\n",
+                                quoting=csv.QUOTE_NONE, escapechar="\\")
         writer.writeheader()
         writer.writerows(rows)
 
@@ -136,7 +141,9 @@ def draw(args):
             line = lines[number]
             if not is_code(line):
                 continue
-            usable = [op for op in operators if re.search(op[1], line)]
+            taken = {(r["file"], r["line"], r["operator"]) for r in rows}
+            usable = [op for op in operators if re.search(op[1], line)
+                      and (path, str(number + 1), op[0]) not in taken]
             if not usable:
                 continue
             operator = rng.choice(usable)

@@ -6,17 +6,26 @@
 `synth_ecp5`) and places and routes it out of context with nextpnr-ecp5 0.11
 on the LFE5U-85F in CABGA554 at 133 MHz, seed 1, grade 8 and grade 7. One
 target applies to all three clocks, so the tone logic, which runs at 75 MHz,
-is held to the sample units' margin as well. Only seed 1 was run.
+is held to the sample units' margin as well. The netlists of that run were
+also routed with seeds 2, 3 and 4 by calling nextpnr-ecp5 with the options
+of `flow/ooc.sh` and another `--seed`.
 
 Table 1 gives the achieved frequency of the final design in MHz.
 
-| Grade | host_clk | sample_clk | tone_clk |
-|-------|---------:|-----------:|---------:|
-| 8     |   298.33 |     183.05 |   159.24 |
-| 7     |   231.16 |     156.54 |   139.37 |
+| Grade | Seed | host_clk | sample_clk | tone_clk |
+|-------|------|---------:|-----------:|---------:|
+| 8     | 1    |   298.33 |     183.05 |   159.24 |
+| 8     | 2    |   262.61 |     179.89 |   162.44 |
+| 8     | 3    |   260.35 |     187.97 |   144.18 |
+| 8     | 4    |   273.90 |     185.22 |   151.22 |
+| 7     | 1    |   231.16 |     156.54 |   139.37 |
+| 7     | 2    |   250.44 |     150.60 |   139.80 |
+| 7     | 3    |   218.67 |     149.70 |   135.70 |
+| 7     | 4    |   266.60 |     164.66 |   137.99 |
 
-Every clock meets 133 MHz on both grades. The tightest figure is tone_clk
-on grade 7, 4.8 % over the target and 86 % over its own 75 MHz.
+Every clock meets 133 MHz on both grades and all four seeds. The tightest
+figure is tone_clk on grade 7, seed 3, at 135.70 MHz, 2 % over the target
+and 81 % over its own 75 MHz.
 
 ```
 host_clk                                   231.16 MHz  target  133.00  met
@@ -80,8 +89,8 @@ Step 9 removed the group sum from the grade 7 path but placed the
 self-check, the lock decision and the 16-bit lock counter on one path
 with 5.4 ns of routing, and step 10 took the counter off it. The grade 7
 figures of steps 7 to 11 moved by up to 10 MHz with placement alone (step
-11 changed only a register name), so the 4.8 % margin on grade 7 may not
-hold on other seeds.
+11 changed only a register name), so the 2 % margin of the worst grade 7
+seed is small against that spread.
 
 Step 3 showed the sample path too. The snapshot store was read straight
 from the block output (4.3 ns clock to output on grade 8, 5.1 ns on grade
@@ -91,9 +100,8 @@ The model follows each rule, and the testbench matched it after every step.
 
 ## 3 Not Checked
 
-Seeds 2 to 4 were not run. The unit was not placed in the whole design, so
-the crossing delays of Table 3.8.7 in the specification are not bounded by
-a routed run yet. Steps 2 to 10 called `flow/ooc.sh` directly with the
+The unit was not placed in the whole design, so the crossing delays of
+Table 3.8.7 in the specification are not bounded by a routed run yet. Steps 2 to 10 called `flow/ooc.sh` directly with the
 arguments of the make target, both grades at once, and step 11 is
 `make ooc-monitor` on the committed design. The LUT4 count moved between
 2,345 and 2,696 from one synthesis to the next with small RTL changes.

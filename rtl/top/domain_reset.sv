@@ -28,12 +28,18 @@ module domain_reset #(
 
   // One register per unit, so that the placer puts each near its unit and
   // no single reset net crosses the device. Each copy asserts with rst and
-  // releases one cycle after it. keep stops synthesis merging the copies.
-  (* keep *) logic [COPIES-1:0] copies;
+  // releases one cycle after it.
+  logic [COPIES-1:0]   copies;
+  logic [2*COPIES-1:0] doubled;
 
+  assign doubled = {copies, copies};
+
+  // Each copy takes its neighbour ANDed with rst as D. That is 0 whenever
+  // the preset is released, so all copies release together, and the
+  // distinct inputs stop synthesis from merging them into one register.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) copies <= '1;
-    else     copies <= '0;
+    else     copies <= doubled[COPIES:1] & {COPIES{rst}};
   end
 
   assign rst_copy = copies;

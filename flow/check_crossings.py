@@ -60,6 +60,12 @@ def main():
             continue
         crossings += 1
         delay = sum(step["delay"] for step in path["path"])
+        end_port = path["path"][-1]["to"]["port"] if path["path"] else ""
+        if end_port == "LSR":
+            # A path into a set or reset pin of another domain is the
+            # asynchronous assertion of a reset synchronizer.
+            print(f"{source:>10s} -> {destination:10s} {delay:6.2f} ns  reset pin, not bounded")
+            continue
         if source not in PERIOD or destination not in PERIOD:
             print(f"ERROR {source} -> {destination}: unknown clock, {delay:.2f} ns")
             errors += 1

@@ -56,13 +56,13 @@ stat_not_ready       16     out  symbols that named a table not ready
 stat_tap_access      16     out  host tap requests served
 stat_idle_passes     16     out  passes run with adaptation held for the
                                  host (section 3.6.9)
-stat_tag_mismatch    16     out  symbols whose est_tag number differs from
-                                 the tag of the pair
+stat_tag_mismatch    16     out  estimates discarded because their tag
+                                 differed from the next symbol
+                                 (section 3.6.8)
 ===================  =====  ===  ===========================================
 
 The controls are quasi-static and are synchronized into tone_clk by the top
-level. The counters wrap and are cleared by the reset. A tag mismatch is
-only counted, and the symbol keeps the tag of the pair.
+level. The counters wrap and are cleared by the reset.
 
 3.6.3 Rotation
 ~~~~~~~~~~~~~~
@@ -189,24 +189,40 @@ A tap is read and written back unchanged when any of these holds:
 - the tag of the symbol shows no lock,
 - the estimate of the symbol has fit_ok clear,
 - freeze is set at the start of the pass,
-- the named table is not marked ready at the start of the pass.
+- the named table is not marked ready at the start of the pass,
+- the column is read after the pair has been withdrawn (section 3.6.10).
 
-Training tones adapt like data tones. A symbol that names a table not
-marked ready still produces its decisions, flagged by dec_table_ready = 0,
-and is counted in stat_not_ready. err_valid is set exactly for the tones
-that adapt, and dec_valid for the tones with b > 0, whether or not the tap
-is held.
+Training tones adapt like data tones. err_valid is set exactly for the
+tones that adapt, and dec_valid for the tones with b > 0, whether or not
+the tap is held.
+
+A symbol still produces its decisions when its table is not marked ready
+or its estimate has fit_ok clear. dec_table_ready is then 0, because it is
+asserted only when the named table was marked ready at the start of the
+pass and fit_ok is set. The framer therefore clears the decoded flag and
+the valid flag of the frame. Only a table not marked ready is counted in
+stat_not_ready.
 
 3.6.8 Schedule and Loop Depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A data pass starts in the cycle in which est_ready is asserted. For symbol
-a this needs pair_ready and est_valid, and for symbol b only est_valid, so
-pass b follows pass a back to back when its estimate is present. The
-settings of the pass (estimate, tag, mu_shift, freeze, table_ready) are
-taken in that cycle. Column c is read from the tone buffer in cycle
-d + 1 + c, where d is the start cycle. Table 3.6.3 gives the offsets of
-the other steps from the read of the column.
+A data pass needs pair_ready, with the pair still held for symbol b, and
+an estimate at the head of the FIFO that carries the tag of the symbol.
+Two tags name the same symbol when their number, epoch and second fields
+agree. An estimate with another tag at the head is stale, because the
+pilot side never runs behind the data side. It is popped with est_ready
+and no pass, counted in stat_tag_mismatch, and the unit waits for the next
+estimate. A pass therefore never runs with the estimate of another symbol.
+The comparison is registered and is used only after the FIFO head and the
+pair tags have been steady for a cycle, so each stale estimate costs two
+cycles.
+
+A pass starts in the cycle in which it pops its estimate, and pass b
+follows pass a back to back when its estimate is present. The settings of
+the pass (estimate, tag, mu_shift, freeze, table_ready) are taken in that
+cycle. Column c is read from the tone buffer in cycle d + 1 + c, where d
+is the start cycle. Table 3.6.3 gives the offsets of the other steps from
+the read of the column.
 
 =======================  ======  ==========================================
 Step                     Cycle   Note
@@ -290,6 +306,36 @@ unless its response is already on its way. hreq_ready, est_ready, rd_en and
 pair_free are low from the first clock edge of the reset, and a request
 presented in the first cycle after the reset is taken.
 
+A reset of the sample domain alone reaches the unit through the tone
+buffer, which withdraws every pair it holds, so pair_ready falls without a
+pair_free. The unit holds a pair from the start of its pass a to its free.
+A withdrawal in that time has these effects:
+
+- The pass in flight runs to its end. Every column read in or after the
+  first cycle with pair_ready low is held, and its decisions are not
+  specified. The earlier columns keep their decisions and updates.
+- Pass b of the pair is not started and the pair is not freed.
+  pair_free is gated by pair_ready, so a pair withdrawn in the cycle of
+  its free is not freed either.
+- The next pass is pass a of the next pair that the buffer presents. The
+  queued estimates of the withdrawn symbols are discarded as stale when
+  that pair is presented.
+
+The pass may run on because the tone buffer memory is not written again
+until the sync unit has reacquired timing and a whole pair has passed the
+FFT, several microseconds after the reset, while the rest of a pass lasts
+at most 1.15 us. The buffer may still move its read slot when it clears
+its counts a few cycles after the withdrawal, so the later columns are
+held rather than trusted. The frame of such a pass carries the pair's tag,
+and it is marked invalid only by the live flags of the framer.
+
+A stale estimate whose number, epoch and second all equal those of the
+next symbol cannot be told from its own. Because the number and the epoch
+restart with the sample domain, this can happen when a sample reset comes
+within a few symbols after lock. The unit then uses the old estimates for
+as many symbols as were queued, and discards the new ones once the tags
+part.
+
 At power-up every tap is 0, every entry of table 0 is b = 0, a = 1,024
 (training on every tone) and every entry of table 1 is 0. The host
 register that marks the tables ready lies outside the unit and powers up
@@ -306,7 +352,7 @@ Call                                      Effect
 ========================================  ===================================
 process_symbol(tag, est, x_re, x_im,      one data pass, returns
 tables, table_ready, mu_shift, freeze,    ``SymbolDecisions``
-written)
+written, adapted)
 idle_pass(written)                        a pass with every tap held
 reset()                                   drops queued tap requests
 host_tap_write(k, re, im)                 queues a tap write
@@ -320,10 +366,12 @@ serves the one request it holds. A caller that follows the RTL queues a
 request just before the pass that starts first after the request is taken.
 With tables = None the engine uses its own table memory, which powers up
 as the RTL does. The argument written (86 unless given) is the number of
-columns that a pass writes back before a reset cuts it.
-``SymbolDecisions`` holds the tag, the table, its ready flag, and per tone
-the bits b, the level indices, the error, dec_valid and the adapt flag. The
-estimate record ``PhaseEst`` is that of ``dmt.pilot``.
+columns that a pass writes back before a reset cuts it, and the argument
+adapted (86 unless given) is the number of columns read before a
+withdrawal, after which every tap is held. ``SymbolDecisions`` holds the
+tag, the table, table_ready as dec_table_ready gives it, and per tone the
+bits b, the level indices, the error, dec_valid and the Boolean adapt
+flag. The estimate record ``PhaseEst`` is that of ``dmt.pilot``.
 
 3.6.12 Resources and Timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -339,7 +387,7 @@ Part                          LUT4        FF        EBR  MULT
 Estimate, six lanes           10,200                18   36
 Six CORDICs                   8,562       4,746     0    0
 Six lanes without CORDIC      9,852       16,770    18   48
-Whole unit, nextpnr           20,829      19,466    18   48
+Whole unit, nextpnr           20,624      19,470    18   48
 ============================  ==========  ========  ===  ====
 
 The CORDIC and lane rows come from synthesizing each module alone, and the
@@ -351,10 +399,10 @@ six in the estimate. A three-multiplier form needs 19-bit factors, which
 the 18 x 18 multipliers do not take. Each lane has three EBRs: two for the
 48-bit taps and one for both loading tables.
 
-The achieved clock is 152.2 MHz on grade 8 and 136.9 MHz on grade 7 with
-seed 1, and at least 123.7 and 123.0 MHz over seeds 1 to 4, for a target
-of 100 MHz. The worst grade 7 path of seed 1 is the rounding and saturation
-of Y.
+The achieved clock is 151.4 MHz on grade 8 and 129.3 MHz on grade 7 with
+seed 1, and at least 127.1 and 109.7 MHz over seeds 1 to 4, for a target
+of 100 MHz. The worst grade 7 path is the binding of a host tap request
+at a pass start.
 
 3.6.13 Verification
 ~~~~~~~~~~~~~~~~~~~~
@@ -364,37 +412,82 @@ Table 3.6.7 lists the checks and their results.
 =================  ==========================================================
 Check              Result
 =================  ==========================================================
-make test-eq       237 data passes and 62 idle passes equal to the model in
+make test-eq       268 data passes and 54 idle passes equal to the model in
                    every decision, error, host response, final tap, table
-                   and counter, loop depth 15. 2,559 checks pass
+                   and counter, loop depth 15. 2,602 checks pass
 make lint-eq       Verilator lint with -Wall and yosys elaboration clean
-make ooc-eq        152.2 MHz on grade 8, 136.9 MHz on grade 7, target 100,
+make ooc-eq        151.4 MHz on grade 8, 129.3 MHz on grade 7, target 100,
                    seed 1
 =================  ==========================================================
 
-The case in tests/cases/eq_unit.json drives 120 pairs through a
+The case in tests/cases/eq_unit.json drives 140 pairs through a
 behavioural tone buffer and estimate source, with a channel of gain,
 phase, delay and noise per tone and a phase slope that drifts per symbol.
 It trains on table 0, loads table 1 through the host and swaps to it, marks
 table 0 not ready and sends two symbols that name it, reloads table 0 and
-swaps back. It holds the taps by freeze, by tags without lock and by an
-estimate without fit_ok, and uses mu_shift values of 0, 1, 7, 9 and 15.
+swaps back. It holds the taps by freeze, by tags without lock and by two
+estimates without fit_ok, and uses mu_shift values of 0, 1, 7, 9 and 15.
 Three symbols of full-scale tone values drive Y, e and the taps into
-saturation. Pairs arrive at the
-nominal rate, in bursts faster than the lanes and after long gaps. Controls
-for the next symbol are driven from the start of the current pass, so a
-control used after its pass start shows up as a mismatch. Tap requests
-are issued at random and at 3 cycles before to 2 cycles after a pass
-start, and some wait for passes with adaptation held.
+saturation. Pairs arrive at the nominal rate, in bursts faster than the
+lanes and after long gaps. Controls for the next symbol are driven from
+the start of the current pass, so a control used after its pass start
+shows up as a mismatch. Tap requests are issued at random and at 3 cycles
+before to 2 cycles after a pass start, and some wait for passes with
+adaptation held.
+
+Six withdrawals drop every pair held, as a sample reset does, and the
+tone values read after each one come from another pair. Table 3.6.8 gives
+where they fall. The symbols after a withdrawal are numbered again, so
+that a stale estimate differs from the next symbol in the number, in the
+epoch alone or in the second flag alone.
+
+==========================  =======  ========  =================================
+Withdrawal                  Dropped  Columns   Stale estimates discarded
+                            pairs    adapted
+==========================  =======  ========  =================================
+before pass a               2        none run  4, the first differing in the
+                                               epoch alone
+in pass a                   1        45        1, differing in the second flag
+                                               alone
+in pass b                   1        40        0
+between passes a and b      2        none run  3
+in the cycle of the free    1        86        0
+in the first column read    1        0         1
+==========================  =======  ========  =================================
 
 The checker replays the passes in the order of the run with the model and
 compares every decision, error, host response, final tap, final table and
-counter, and the testbench asserts the loop depth, the binding of each tap
-request to its pass, the 200-cycle rule and the port handshakes. Six
-resets in mid-traffic cut five passes after 0, 19, 49, 66 and 84 columns
-and drop five requests, and a table read is presented in the first cycle
-after a further reset. The decisions of the model are also compared with the
-transmitted levels over symbols 170 to 229, with no error, to show that
-the loop converges. A table write to a table in use is not tested,
-because the model has no cycle timing for it, and the real tone buffer is
-not used here.
+counter. The decisions of columns read after a withdrawal are not
+compared, but their err_valid is. Every discarded estimate must belong to
+a withdrawn symbol that had no pass, and every such estimate must be
+discarded. The testbench asserts that each pass uses the estimate of its
+own symbol, that pass a belongs to the pair presented and pass b to the
+pair of its pass a, that no free is given without pair_ready, the loop
+depth, the binding of each tap request to its pass, the 200-cycle rule and
+the port handshakes. Six resets in mid-traffic cut five passes after 0, 18,
+48, 65 and 83 columns and drop three requests, and a table read is
+presented in the first cycle after a further reset. The decisions of the
+model are also compared with the transmitted levels over symbols 170 to
+229, with no error, to show that the loop converges.
+
+Each new check was seen to fail on a planted fault in a copy of the unit,
+as Table 3.6.9 shows.
+
+======================================================  =====================
+Planted fault                                           Caught by
+======================================================  =====================
+epoch left out of the tag comparison                    estimate assertion,
+                                                        tap responses
+second flag left out of the tag comparison              estimate assertion,
+                                                        tap responses
+pass b not dropped after a withdrawal                   pass b assertion
+free neither suppressed nor gated by pair_ready         free assertions,
+                                                        discard check
+columns after a withdrawal not held                     tap responses, taps
+fit_ok left out of dec_table_ready in the RTL           pass header
+fit_ok left out of table_ready in the model             pass header
+discards not counted                                    status counters
+======================================================  =====================
+
+A table write to a table in use is not tested, because the model has no
+cycle timing for it, and the real tone buffer is not used here.

@@ -9,41 +9,43 @@ unit runs on tone_clk at 75 MHz, so 100 MHz keeps a third in hand. The same
 netlist was also routed with seeds 2, 3 and 4 by calling nextpnr-ecp5 with
 the options of `flow/ooc.sh` and another `--seed`.
 
-Table 1 gives the achieved frequency of the final design in MHz.
+Table 1 gives the achieved frequency of the present design in MHz, with
+the estimate tag check and the withdrawal handling of section 3.
 
 | Grade | Seed | clk (tone_clk) |
 |-------|------|---------------:|
-| 8     | 1    |         152.18 |
-| 8     | 2    |         123.66 |
-| 8     | 3    |         140.02 |
-| 8     | 4    |         140.13 |
-| 7     | 1    |         136.89 |
-| 7     | 2    |         122.99 |
-| 7     | 3    |         134.99 |
-| 7     | 4    |         129.68 |
+| 8     | 1    |         151.42 |
+| 8     | 2    |         127.11 |
+| 8     | 3    |         138.62 |
+| 8     | 4    |         142.51 |
+| 7     | 1    |         129.27 |
+| 7     | 2    |         128.92 |
+| 7     | 3    |         109.75 |
+| 7     | 4    |         114.89 |
 
-Every run meets 100 MHz. The tightest figure is 122.99 MHz on grade 7,
-seed 2, which is 23 % over the target and 64 % over 75 MHz.
+Every run meets 100 MHz. The tightest figure is 109.75 MHz on grade 7,
+seed 3, which is 10 % over the target and 46 % over 75 MHz.
 
 ```
-Info: Max frequency for clock 'clk': 152.18 MHz (PASS at 100.00 MHz)
-Info: Max frequency for clock 'clk': 136.89 MHz (PASS at 100.00 MHz)
+clk                                        151.42 MHz  target  100.00  met
+clk                                        129.27 MHz  target  100.00  met
 ```
 
-The longest path of seed 1 on grade 7 is the rounding and saturation of Y
-(7.30 ns, 2.75 ns of logic), and on grade 8 the binding of a host request
-at a pass start (6.57 ns). The tap loop is 15 cycles from read to
-write-back against the bound of 85, so grade 7 did not need any of the 70
-stages still in hand.
+The longest path of seed 1 is a lane multiplier on grade 8 (6.60 ns, 3.46
+ns of logic) and the binding of a host request at a pass start on grade 7
+(7.74 ns, 1.71 ns of logic). The grade 7 path of seed 3 is the same
+binding, with 2.21 ns of routing on the start_data net alone. The tap loop
+is 15 cycles from read to write-back against the bound of 85, so grade 7
+did not need any of the 70 stages still in hand.
 
 Table 2 compares the resources with the customer's estimate for the six
 equalizer lanes.
 
 | Resource            | Used   | Estimate | Note                                    |
 |---------------------|-------:|---------:|-----------------------------------------|
-| LUT (TRELLIS_COMB)  | 20,829 |   10,200 | 11,053 LUT4 and 4,060 CCU2C             |
+| LUT (TRELLIS_COMB)  | 20,624 |   10,200 | 10,848 LUT4 and 4,060 CCU2C             |
 | of which CORDICs    |  8,562 |          | six rotators, separate synthesis        |
-| Flip-flops          | 19,466 |          |                                         |
+| Flip-flops          | 19,470 |          |                                         |
 | EBR (DP16KD)        |     18 |       18 | two for taps, one for tables, per lane  |
 | MULT18X18D          |     48 |       36 | eight per lane                          |
 
@@ -94,10 +96,81 @@ LUT4 and 9,082 CCU2C in synthesis alone. Twelve stages with one adder per
 word, and the one's complement fold of the slicer, brought it to the
 figures of run 1.
 
-## 3 Not Checked
+## 3 Estimate Tag Check and Withdrawn Pairs
+
+The top-level testbench showed that after a sample-domain reset the split
+withdraws its pairs but the estimate FIFO of `pilot_estimate` keeps the
+estimates made for them. The engine took the FIFO head for the next pair
+and only counted the disagreement, so every later pass used the estimate
+of the pair before its own. A symbol whose pilot fit was refused also left
+with dec_table_ready set.
+
+The engine now compares the number, epoch and second fields of the FIFO
+head with the tag of the next symbol, pops and counts a stale estimate in
+stat_tag_mismatch, and waits for its own. The comparison is registered and
+is trusted only when neither the head nor the pair tags moved in the cycle
+before, which keeps it off the start path. A pair withdrawn while the
+engine holds it is not freed and gets no pass b, and the pass in flight
+runs to its end with the columns read after the withdrawal held. pair_free
+is gated by pair_ready. dec_table_ready and the model's table_ready now
+also need fit_ok, and the model's adapt is a Boolean array again.
+
+`make test-eq` was rerun with six withdrawals added to the case (140 pairs
+in place of 120). Each new check was seen to fail on a planted fault in a
+copy of the unit, and the eight faults of Table 3.6.9 of the specification
+were all caught.
+
+```
+check: 268 data passes, 54 idle passes, 5 cut by a reset with [18, 65, 48, 83, 0] columns written, 3 requests dropped, 3 withdrawn with [45, 40, 0] columns adapted, 9 estimates discarded, loop depth 15, ...
+2602 passed, 0 failed
+```
+
+Table 3 gives the figures before and after the change. The figures before
+come from a rerun of the unchanged unit, which reproduced the seed 1
+results of the first release.
+
+| Figure                              | Before          | After           |
+|-------------------------------------|----------------:|----------------:|
+| test-eq pairs, data and idle passes | 120, 237, 62    | 140, 268, 54    |
+| test-eq checks passed               | 2,559           | 2,602           |
+| LUT4 and CCU2C in synthesis         | 11,053 / 4,060  | 10,848 / 4,060  |
+| TRELLIS_COMB and flip-flops         | 20,829 / 19,466 | 20,624 / 19,470 |
+| EBR and MULT18X18D                  | 18 / 48         | 18 / 48         |
+| Grade 8, seed 1 / worst of 1 to 4   | 152.18 / 123.66 | 151.42 / 127.11 |
+| Grade 7, seed 1 / worst of 1 to 4   | 136.89 / 122.99 | 129.27 / 109.75 |
+
+The LUT count fell because the 32-bit number compare of the old mismatch
+counter is gone. The worst grade 7 seed lost 13 MHz on the host binding
+path, which the extra terms of the start decision lengthen. It still meets
+100 MHz.
+
+`make lint-eq` is clean. `make test-spectests` passes (126 tests). `make
+test-model` fails at its first step, `dmt.cases --check`, because the
+committed `tests/cases/lane_idle_gap.frames` was generated before the
+change: frames 34 to 37 of that case have a refused pilot fit and now
+carry flags 30 in place of 38. The pytest part of the target, run alone,
+passes (34 tests). The case files belong to the lane model and were not
+regenerated here.
+
+The top-level testbench (`make test-top`) was also run, on an export of
+the change with the lane cases regenerated there. The reset case now
+matches the model in 43 of 43 frames (42 before) and clock_loss in 32 of
+34 (18 before). The two frames left in clock_loss are out-of-lock
+symbols 14 and 15 of the second segment, whose pilot estimate names table 1
+in the RTL and table 0 in the model. Both passes used the estimate of
+their own symbol. The comparison also reads 2 in the upper half of
+TONE_COUNT3, which now counts discarded estimates, where it expects 0.
+
+## 4 Not Checked
 
 The runs are out of context, so the timing of the unit's ports to its
 neighbours is not constrained, and the host request crossing into tone_clk
 lies outside the unit. The LUT figures of the CORDIC and lane come from separate
 synthesis and are estimates of their share of the whole. No run was made
 with the rest of the design, where routing is longer.
+
+The unit testbench uses a behavioural tone buffer. It moves to another
+pair in the cycle in which pair_ready falls, which is earlier than the
+split moves its read slot. A stale estimate that equals the next symbol in
+number, epoch and second, as after a sample reset within a few symbols of
+lock, is not tested, and the engine cannot tell it from its own.

@@ -161,6 +161,15 @@ in the RTL and table 0 in the model. Both passes used the estimate of
 their own symbol. The comparison also reads 2 in the upper half of
 TONE_COUNT3, which now counts discarded estimates, where it expects 0.
 
+The comparison model skips the withdrawn pairs for the pilot estimate as
+well, while the RTL pilot side had estimated them and adapted its
+reference phases. A copy of the comparison in the build folder that runs
+the pilot model on every pair the RTL pilot side freed, and pairs the
+estimates by tag as the engine now does, matched 34 of 34 frames in
+clock_loss and 43 of 43 in reset, with the tap read of reset equal. Only
+the TONE_COUNT3 expectation then failed. Neither the comparison nor the
+committed case files were changed.
+
 ## 4 Not Checked
 
 The runs are out of context, so the timing of the unit's ports to its

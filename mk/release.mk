@@ -7,7 +7,7 @@ RELEASE_COVER := $(RELEASE_BUILD)/cover
 RELEASE_GATE  := $(RELEASE_BUILD)/gate
 COVER_BAR     := 90
 
-.PHONY: release cover-top gate-top plant-release
+.PHONY: release cover-top gate-top hold-seeds plant-release
 
 # This file is read before top.mk and toptb.mk, so their variables in
 # prerequisites are expanded a second time, after every file is read.
@@ -72,6 +72,19 @@ gate-top: $(RELEASE_GATE)/obj/tb_gate tests/cases/lane_$(GATE_CASE).hex tests/ca
 	$(PYTHON) model/tools/top_compare.py --cases tests/cases $(GATE_CASE)=$(RELEASE_GATE)/$(GATE_CASE).log.txt
 
 # --------------------------------------------------------------------------
+# Hold on the routed seeds
+# --------------------------------------------------------------------------
+# nextpnr-ecp5 0.11 times setup only and writes no hold figure to its log
+# or report, so this part fails until a hold analysis of the routed seeds
+# exists.
+hold-seeds:
+	@for seed in $(TOP_SEED) 2 3 4; do \
+	  test -f $(TOP_BUILD)/seed$$seed/pnr.log || { echo "FAIL hold: no log of seed $$seed"; exit 1; }; \
+	  grep -qi "hold slack" $(TOP_BUILD)/seed$$seed/pnr.log \
+	    || { echo "FAIL hold: no hold analysis in the log of seed $$seed"; exit 1; }; \
+	done
+
+# --------------------------------------------------------------------------
 # Planted faults, each of which the release checks must catch
 # --------------------------------------------------------------------------
 RELEASE_PLANT := $(RELEASE_BUILD)/plant
@@ -104,7 +117,7 @@ plant-release: cover-top
 # Every part runs even after another has failed, so that each is reported.
 # The four-state run is judged on the testbench summary line, because vvp
 # can end with status 0 after $fatal.
-RELEASE_PARTS := test-top-long cover-top gate-top sim-top-4state pnr-seeds bit
+RELEASE_PARTS := test-top-long cover-top gate-top sim-top-4state pnr-seeds hold-seeds bit
 
 release:
 	@mkdir -p $(RELEASE_BUILD)

@@ -2,10 +2,17 @@
 // gate_top.sv  Netlist of the lane with the testbench probes
 // ==========================================================================
 
+`timescale 1ps / 1ps
+
 // The top-level testbench reaches into the RTL hierarchy for its log. The
 // synthesized netlist is flat, so this module stands in for dmt_rx_top and
 // rebuilds each probed name from the nets that yosys kept. The nets that
 // synthesis dissolved are formed again from the nets that drive them.
+//
+// Every probe except the clocks is delayed by 1 ps. The netlist flip-flops
+// change in the same time step as the clock edge, and the testbench, which
+// samples on that edge, would otherwise read some probes before and some
+// after the edge.
 
 module dmt_rx_top
   import dmt_pkg::*;
@@ -52,69 +59,107 @@ module dmt_rx_top
   );
 
   // --------------------------------------------------------------------------
-  // Clocks and resets
+  // Clocks
   // --------------------------------------------------------------------------
-  wire sample_clk     = gate.sample_clk;
-  wire tone_clk       = gate.tone_clk;
-  wire link_clk       = gate.link_clk;
-  wire host_clk       = gate.host_clk;
-  wire sample_rst     = gate.sample_rst;
-  wire tone_rst       = gate.tone_rst;
-  wire sample_down    = gate.\sample_reset.hold  | gate.\sample_reset.rst_seen ;
-  wire tone_down      = gate.\tone_reset.hold  | gate.\tone_reset.rst_seen ;
+  wire sample_clk = gate.sample_clk;
+  wire tone_clk   = gate.tone_clk;
+  wire link_clk   = gate.link_clk;
+  wire host_clk   = gate.host_clk;
+
+  // --------------------------------------------------------------------------
+  // Resets and live flags
+  // --------------------------------------------------------------------------
+  wire sample_rst, tone_rst, sample_down, tone_down, sym_lock, adc_clock_good;
+
+  assign #1 sample_rst     = gate.sample_rst;
+  assign #1 tone_rst       = gate.tone_rst;
+  assign #1 sample_down    = gate.\sample_reset.hold  | gate.\sample_reset.rst_seen ;
+  assign #1 tone_down      = gate.\tone_reset.hold  | gate.\tone_reset.rst_seen ;
+  assign #1 sym_lock       = gate.sym_lock;
+  assign #1 adc_clock_good = gate.adc_clock_good;
 
   // --------------------------------------------------------------------------
   // Sample and tone domain
   // --------------------------------------------------------------------------
-  wire        word_valid     = gate.word_valid;
-  wire [63:0] word           = gate.word;
-  wire        sym_lock       = gate.sym_lock;
-  wire        adc_clock_good = gate.adc_clock_good;
-  wire [1:0]  table_ready    = gate.table_ready;
-  wire [3:0]  mu_shift       = gate.mu_shift;
-  wire        freeze         = gate.freeze;
-  wire [TAG_W-1:0] est_tag   = gate.est_tag;
-  wire        pilot_free     = gate.pilot_free;
-  wire [TAG_W-1:0] pilot_tag_a = gate.pilot_tag_a;
+  wire             word_valid, freeze, pilot_free;
+  wire [63:0]      word;
+  wire [1:0]       table_ready;
+  wire [3:0]       mu_shift;
+  wire [TAG_W-1:0] est_tag, pilot_tag_a;
+
+  assign #1 word_valid  = gate.word_valid;
+  assign #1 word        = gate.word;
+  assign #1 table_ready = gate.table_ready;
+  assign #1 mu_shift    = gate.mu_shift;
+  assign #1 freeze      = gate.freeze;
+  assign #1 est_tag     = gate.est_tag;
+  assign #1 pilot_free  = gate.pilot_free;
+  assign #1 pilot_tag_a = gate.pilot_tag_a;
 
   // --------------------------------------------------------------------------
   // Host requests to the tone domain
   // --------------------------------------------------------------------------
-  wire        hreq_valid  = gate.hreq_valid;
-  wire        hreq_ready  = !gate.\eq.rst  && !gate.\eq.req_held ;
-  wire        hreq_write  = gate.hreq_write;
-  wire [15:0] hreq_addr   = gate.hreq_addr;
-  wire [47:0] hreq_wdata  = gate.hreq_wdata;
-  wire        hrsp_valid  = gate.hrsp_valid;
-  wire [47:0] hrsp_rdata  = gate.hrsp_rdata;
-  wire [31:0] hrsp_symbol = gate.hrsp_symbol;
+  wire        hreq_valid, hreq_ready, hreq_write, hrsp_valid;
+  wire [15:0] hreq_addr;
+  wire [47:0] hreq_wdata, hrsp_rdata;
+  wire [31:0] hrsp_symbol;
+
+  assign #1 hreq_valid  = gate.hreq_valid;
+  assign #1 hreq_ready  = !gate.\eq.rst  && !gate.\eq.req_held ;
+  assign #1 hreq_write  = gate.hreq_write;
+  assign #1 hreq_addr   = gate.hreq_addr;
+  assign #1 hreq_wdata  = gate.hreq_wdata;
+  assign #1 hrsp_valid  = gate.hrsp_valid;
+  assign #1 hrsp_rdata  = gate.hrsp_rdata;
+  assign #1 hrsp_symbol = gate.hrsp_symbol;
 
   // --------------------------------------------------------------------------
   // Unit probes
   // --------------------------------------------------------------------------
+  wire             start_data, start_idle, last_col, b_issuing, count_rst_s, bus_valid;
+  wire [TAG_W-1:0] start_tag;
+  wire [37:0]      estimate;
+  wire [2:0]       data_held;
+  wire [8:0]       wr_ptr_seen, rd_ptr;
+  wire [11:0]      sample_chain, tone_chain;
+
+  assign #1 start_data   = gate.\eq.start_data ;
+  assign #1 start_idle   = gate.\eq.start_idle ;
+  assign #1 start_tag    = gate.\eq.start_tag ;
+  assign #1 estimate     = gate.\eq.est ;
+  assign #1 last_col     = gate.\eq.last_col ;
+  assign #1 b_issuing    = gate.\eq.b_issuing ;
+  assign #1 count_rst_s  = gate.\split.count_rst_s ;
+  assign #1 data_held    = gate.\split.data_held ;
+  assign #1 wr_ptr_seen  = gate.\link.frame_fifo.wr_ptr_seen ;
+  assign #1 rd_ptr       = gate.\link.frame_fifo.rd_ptr ;
+  assign #1 sample_chain = gate.\sample_reset.sync.chain ;
+  assign #1 tone_chain   = gate.\tone_reset.sync.chain ;
+  assign #1 bus_valid    = gate.\host.qspi.bus_valid ;
+
   gate_eq_probe eq (
-    .start_data (gate.\eq.start_data ),
-    .start_idle (gate.\eq.start_idle ),
-    .start_tag  (gate.\eq.start_tag ),
-    .est        (gate.\eq.est ),
-    .last_col   (gate.\eq.last_col ),
-    .b_issuing  (gate.\eq.b_issuing )
+    .start_data (start_data),
+    .start_idle (start_idle),
+    .start_tag  (start_tag),
+    .est        (estimate),
+    .last_col   (last_col),
+    .b_issuing  (b_issuing)
   );
 
   gate_split_probe split (
-    .count_rst_s (gate.\split.count_rst_s ),
-    .data_held   (gate.\split.data_held )
+    .count_rst_s (count_rst_s),
+    .data_held   (data_held)
   );
 
   gate_link_probe link (
-    .wr_ptr_seen (gate.\link.frame_fifo.wr_ptr_seen ),
-    .rd_ptr      (gate.\link.frame_fifo.rd_ptr )
+    .wr_ptr_seen (wr_ptr_seen),
+    .rd_ptr      (rd_ptr)
   );
 
-  gate_reset_probe sample_reset (.chain (gate.\sample_reset.sync.chain ));
-  gate_reset_probe tone_reset   (.chain (gate.\tone_reset.sync.chain ));
+  gate_reset_probe sample_reset (.chain (sample_chain));
+  gate_reset_probe tone_reset   (.chain (tone_chain));
 
-  gate_host_probe host (.bus_valid (gate.\host.qspi.bus_valid ));
+  gate_host_probe host (.bus_valid (bus_valid));
 
 endmodule
 

@@ -8,6 +8,7 @@ SYNC_RTL     := rtl/common/dmt_pkg.sv rtl/sync/sync_ram.sv rtl/sync/sync_square.
                 rtl/sync/sync_align.sv rtl/sync/symbol_sync.sv
 CAPTURE_RTL  := rtl/capture/adc_capture.sv
 CAPTURE_PRIM := tb/prim/delayf.v tb/prim/iddrx2f.v
+SYNC_PRIM    := tb/prim/mult18x18d.v
 SYNC_FREQ    := 133
 
 # The multipliers are instantiated, so the ECP5 cells are read as a library.
@@ -19,7 +20,7 @@ SYNC_LINT    := -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM
 test: test-sync
 
 lint-sync:
-	verilator --lint-only $(SYNC_LINT) $(SYNC_RTL) --top-module symbol_sync
+	verilator --lint-only $(SYNC_LINT) --timescale 1ps/1ps tb/unit/sync/sync_lint.vlt $(SYNC_RTL) $(SYNC_PRIM) --top-module symbol_sync
 	verilator --lint-only $(SYNC_LINT) --timescale 1ps/1ps tb/unit/sync/capture_lint.vlt \
 	  $(CAPTURE_RTL) $(CAPTURE_PRIM) --top-module adc_capture
 	yosys -q -p "read_slang -v $(SYNC_CELLS) $(SYNC_RTL) --top symbol_sync; hierarchy -check -top symbol_sync"
@@ -28,7 +29,7 @@ test-sync: test-capture test-sync-4state
 	mkdir -p $(SYNC_BUILD)
 	verilator --binary -O2 -Wno-fatal -j 8 --top-module tb_symbol_sync \
 	  -Mdir $(SYNC_BUILD)/sim -o tb_symbol_sync \
-	  $(SYNC_RTL) tb/unit/sync/tb_symbol_sync.sv >$(SYNC_BUILD)/verilate.log
+	  --timescale 1ps/1ps $(SYNC_RTL) $(SYNC_PRIM) tb/unit/sync/tb_symbol_sync.sv >$(SYNC_BUILD)/verilate.log
 	$(PYTHON) tb/unit/sync/check_sync.py --sim $(SYNC_BUILD)/sim/tb_symbol_sync \
 	  --work $(SYNC_BUILD)/run >$(SYNC_BUILD)/sim.log; \
 	  status=$$?; cat $(SYNC_BUILD)/sim.log; exit $$status
@@ -37,7 +38,7 @@ test-sync: test-capture test-sync-4state
 # Icarus keeps X, so this shorter run also shows no unknown output after reset.
 test-sync-4state:
 	mkdir -p $(SYNC_BUILD)
-	iverilog -g2012 -o $(SYNC_BUILD)/tb_symbol_sync.vvp $(SYNC_RTL) tb/unit/sync/tb_symbol_sync.sv
+	iverilog -g2012 -o $(SYNC_BUILD)/tb_symbol_sync.vvp $(SYNC_RTL) $(SYNC_PRIM) tb/unit/sync/tb_symbol_sync.sv
 	$(PYTHON) tb/unit/sync/check_sync.py --sim "vvp -n $(SYNC_BUILD)/tb_symbol_sync.vvp" \
 	  --work $(SYNC_BUILD)/run4 --symbols 140 --timeout 200 >$(SYNC_BUILD)/sim4.log; \
 	  status=$$?; cat $(SYNC_BUILD)/sim4.log; exit $$status

@@ -27,7 +27,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "mutants" / "table.tsv"
-FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "status"]
+FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "status", "note"]
 
 # --------------------------------------------------------------------------
 # Fault operators
@@ -153,7 +153,7 @@ def draw(args):
             rows.append({
                 "id": str(len(rows) + 1), "file": path, "line": str(number + 1),
                 "operator": operator[0], "original": line, "mutated": mutated,
-                "check": check_for(path), "status": "listed",
+                "check": check_for(path), "status": "listed", "note": "",
             })
             print(f"drew {rows[-1]['id']}: {path}:{number + 1} {operator[0]}")
             break
@@ -234,7 +234,7 @@ def main():
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("files", nargs="+")
     run_parser = commands.add_parser("run")
-    run_parser.add_argument("--timeout", type=int, default=900)
+    run_parser.add_argument("--timeout", type=int, default=300)
     run_parser.add_argument("ids", nargs="*")
     args = parser.parse_args()
     draw(args) if args.command == "draw" else run(args)

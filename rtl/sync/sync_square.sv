@@ -9,8 +9,6 @@ module sync_square (
   output logic [16:0]       square
 );
 
-`ifdef SYNTHESIS
-
   // The multiplier is instantiated by hand so that its own input and output
   // registers are used. Yosys leaves them in the fabric, and the routing of
   // the operands and the product then misses grade 7. The shift inputs stay
@@ -141,18 +139,5 @@ module sync_square (
     .P1      (product[1]),
     .P0      (product[0])
   );
-
-`else
-
-  logic signed [8:0] value_q;
-
-  always_ff @(posedge clk) begin
-    if (en) begin
-      value_q <= value;
-      square  <= 17'(value_q * value_q);
-    end
-  end
-
-`endif
 
 endmodule

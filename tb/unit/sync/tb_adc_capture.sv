@@ -103,7 +103,14 @@ module tb_adc_capture;
     int k, errors;
     k = -1;
     errors = 0;
-    while (!(aligned && word_valid)) @(posedge sample_clk);
+    for (int wait_cycles = 0; !(aligned && word_valid); wait_cycles++) begin
+      if (wait_cycles == 20000) begin
+        failed++;
+        $display("words %s: no aligned word within %0d cycles", when, wait_cycles);
+        return;
+      end
+      @(posedge sample_clk);
+    end
     check_delays({"at the first valid word ", when});
     @(posedge sample_clk);
     for (int c = 0; c < BITS / 4; c++)

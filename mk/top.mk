@@ -51,7 +51,7 @@ lint-top:
 	  $(filter-out %dmt_pkg.sv,$(COMMON_RTL)) $(HOST_RTL) --top-module host_port
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SYNCASYNCNET -Wno-UNUSEDPARAM \
 	  -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY --timescale 1ps/1ps rtl/top/lint.vlt $(DESIGN) $(TOP_PRIM) \
-	  $(wildcard tb/prim/iddrx2f.v tb/prim/delayf.v tb/prim/oddrx2f.v) --top-module dmt_rx_top
+	  $(wildcard tb/prim/iddrx2f.v tb/prim/delayf.v tb/prim/oddrx2f.v tb/prim/mult18x18d.v) --top-module dmt_rx_top
 	verilator --lint-only --timing --timescale 1ns/1ps -Wno-TIMESCALEMOD -Wno-WIDTH -Wno-INITIALDLY -Wno-ZERODLY \
 	  $(filter-out %dmt_pkg.sv,$(COMMON_RTL)) $(HOST_RTL) $(HOST_TB) --top-module tb_host
 

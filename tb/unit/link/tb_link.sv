@@ -300,6 +300,10 @@ module tb_link;
     note("clock_back");
     wait (adc_clock_good);
     note($sformatf("clock_good %0d", ($time - start) / 1000));
+
+    // release 23 to 24 windows after a stopped clock returns
+    if (half_ps == 0 && (($time - start) / 1000 < 7360 || ($time - start) / 1000 > 7700))
+      fail("sample domain released outside 7.36 to 7.70 us after the clock returned");
   endtask
 
   initial begin

@@ -41,11 +41,13 @@ cover-top: $(RELEASE_COVER)/obj/tb_top $$(TOPTB_FILES)
 # --------------------------------------------------------------------------
 # Smoke test of the synthesized netlist
 # --------------------------------------------------------------------------
-# The netlist is the one that place and route reads. Yosys simulation
-# cells are used in place from the installed tools, and the cells that
-# yosys ships only as black boxes come from tb/prim. The ECP5 library is
-# read without cells_sim.v, whose DP16KD has ports and no contents and
-# would shadow the model in tb/prim.
+# The lane is synthesized as for place and route, with keep set on the nets
+# that the testbench probes. Without it yosys leaves some of them undriven
+# (est_tag, split.data_held) once their logic is merged into the logic
+# that reads them. Yosys simulation cells are used in place from the
+# installed tools, and the cells that yosys ships only as black boxes come
+# from tb/prim. The ECP5 library is read without cells_sim.v, whose DP16KD
+# has ports and no contents and would shadow the model in tb/prim.
 YOSYS_DATDIR := $(shell yosys-config --datdir)
 GATE_LIB     := $(YOSYS_DATDIR)/ecp5/common_sim.vh $(YOSYS_DATDIR)/ecp5/ccu2c_sim.vh \
                 $(YOSYS_DATDIR)/simcells.v
@@ -53,11 +55,18 @@ GATE_CASE    := normal
 GATE_PRIM    := tb/prim
 GATE_SRC      = rtl/common/dmt_pkg.sv tb/gate/gate_top.sv $(RELEASE_GATE)/dmt_rx_top_gate.v \
                 $(GATE_LIB) $(sort $(wildcard $(GATE_PRIM)/*.v)) tb/top/tb_top.sv
+GATE_KEEP    := w:word w:word_valid w:sample_rst w:tone_rst w:sample_down w:tone_down \
+                w:sym_lock w:adc_clock_good w:table_ready w:mu_shift w:freeze w:est_tag \
+                w:pilot_free w:pilot_tag_a w:hreq_* w:hrsp_* w:eq.start_data w:eq.start_idle \
+                w:eq.start_tag w:eq.est w:eq.last_col w:eq.b_issuing w:split.count_rst_s \
+                w:split.data_held w:link.frame_fifo.rd_count w:sample_reset.sync.chain \
+                w:tone_reset.sync.chain w:host.qspi.bus_valid
 
-$(RELEASE_GATE)/dmt_rx_top_gate.v: $$(TOP_BUILD)/dmt_rx_top.json
+$(RELEASE_GATE)/dmt_rx_top_gate.v: $$(DESIGN)
 	@mkdir -p $(RELEASE_GATE)
-	yosys -q -l $(RELEASE_GATE)/netlist.log -p "read_json $<; rename dmt_rx_top dmt_rx_top_gate; \
-	  write_verilog -noattr $@"
+	yosys -l $(RELEASE_GATE)/synth.log -p "read_slang -v $(ECP5_CELLS) $(DESIGN) --top dmt_rx_top; \
+	  setattr -set keep 1 $(GATE_KEEP); synth_ecp5 -top dmt_rx_top; \
+	  rename dmt_rx_top dmt_rx_top_gate; write_verilog -noattr $@" > /dev/null
 
 $(RELEASE_GATE)/obj/tb_gate: $(GATE_SRC)
 	$(VERILATOR) --binary --timing -j 8 -O2 -Wno-fatal -Wno-lint -Wno-style \

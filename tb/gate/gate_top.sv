@@ -6,8 +6,7 @@
 
 // The top-level testbench reaches into the RTL hierarchy for its log. The
 // synthesized netlist is flat, so this module stands in for dmt_rx_top and
-// rebuilds each probed name from the nets that yosys kept. The nets that
-// synthesis dissolved are formed again from the nets that drive them.
+// rebuilds each probed name from the kept net of the same name.
 //
 // Every probe except the clocks is delayed by 1 ps. The netlist flip-flops
 // change in the same time step as the clock edge, and the testbench, which
@@ -73,8 +72,8 @@ module dmt_rx_top
 
   assign #1 sample_rst     = gate.sample_rst;
   assign #1 tone_rst       = gate.tone_rst;
-  assign #1 sample_down    = gate.\sample_reset.hold  | gate.\sample_reset.rst_seen ;
-  assign #1 tone_down      = gate.\tone_reset.hold  | gate.\tone_reset.rst_seen ;
+  assign #1 sample_down    = gate.sample_down;
+  assign #1 tone_down      = gate.tone_down;
   assign #1 sym_lock       = gate.sym_lock;
   assign #1 adc_clock_good = gate.adc_clock_good;
 
@@ -105,7 +104,7 @@ module dmt_rx_top
   wire [31:0] hrsp_symbol;
 
   assign #1 hreq_valid  = gate.hreq_valid;
-  assign #1 hreq_ready  = !gate.\eq.rst  && !gate.\eq.req_held ;
+  assign #1 hreq_ready  = gate.hreq_ready;
   assign #1 hreq_write  = gate.hreq_write;
   assign #1 hreq_addr   = gate.hreq_addr;
   assign #1 hreq_wdata  = gate.hreq_wdata;
@@ -120,7 +119,7 @@ module dmt_rx_top
   wire [TAG_W-1:0] start_tag;
   wire [37:0]      estimate;
   wire [2:0]       data_held;
-  wire [8:0]       wr_ptr_seen, rd_ptr;
+  wire [8:0]       rd_count;
   wire [11:0]      sample_chain, tone_chain;
 
   assign #1 start_data   = gate.\eq.start_data ;
@@ -131,8 +130,7 @@ module dmt_rx_top
   assign #1 b_issuing    = gate.\eq.b_issuing ;
   assign #1 count_rst_s  = gate.\split.count_rst_s ;
   assign #1 data_held    = gate.\split.data_held ;
-  assign #1 wr_ptr_seen  = gate.\link.frame_fifo.wr_ptr_seen ;
-  assign #1 rd_ptr       = gate.\link.frame_fifo.rd_ptr ;
+  assign #1 rd_count     = gate.\link.frame_fifo.rd_count ;
   assign #1 sample_chain = gate.\sample_reset.sync.chain ;
   assign #1 tone_chain   = gate.\tone_reset.sync.chain ;
   assign #1 bus_valid    = gate.\host.qspi.bus_valid ;
@@ -151,10 +149,7 @@ module dmt_rx_top
     .data_held   (data_held)
   );
 
-  gate_link_probe link (
-    .wr_ptr_seen (wr_ptr_seen),
-    .rd_ptr      (rd_ptr)
-  );
+  gate_link_probe link (.rd_count (rd_count));
 
   gate_reset_probe sample_reset (.chain (sample_chain));
   gate_reset_probe tone_reset   (.chain (tone_chain));
@@ -190,10 +185,9 @@ module gate_fifo_probe (
 endmodule
 
 module gate_link_probe (
-  input logic [8:0] wr_ptr_seen,
-  input logic [8:0] rd_ptr
+  input logic [8:0] rd_count
 );
-  gate_fifo_probe frame_fifo (.rd_count (wr_ptr_seen - rd_ptr));
+  gate_fifo_probe frame_fifo (.rd_count (rd_count));
 endmodule
 
 module gate_chain_probe (

@@ -104,7 +104,8 @@ Port               Width  Dir  Meaning
 dec_start          1      out  first cycle of a symbol pass
 dec_tag            50     out  tag, valid with dec_start
 dec_table          1      out  table named by the pilots, valid with dec_start
-dec_table_ready    1      out  that table was marked ready
+dec_table_ready    1      out  that table was marked ready and the pilot fit
+                               was accepted
 dec_col            7      out  column of this cycle
 dec_valid          6      out  lane i presents a tone with b > 0
 dec_bits           6x3    out  b of the tone

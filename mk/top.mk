@@ -105,7 +105,7 @@ pnr-try: $(TOP_BUILD)/dmt_rx_top.json check-pins
 
 # The committed seed and three others, each judged without allow-fail.
 pnr-seeds: $(TOP_BUILD)/dmt_rx_top.json check-pins
-	status=0; for seed in $(TOP_SEED) 2 3 4; do \
+	status=0; for seed in $(TOP_SEED) $(filter-out $(TOP_SEED),1 2 3 4); do \
 	  mkdir -p $(TOP_BUILD)/seed$$seed; \
 	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< --lpf $(TOP_LPF) \
 	    --placer static --router router2 --seed $$seed --threads 8 \

@@ -84,5 +84,5 @@ pnr-reset-copies.
 
 No run has met tone_clk, link_clk or sample_clk. Seeds 3 and 4 and grade 7
 were not run, no bitstream was made, and the SNR, PRBS and snapshot unit is
-not in the netlist. The committed seed is 1, which did not route with this
-netlist.
+not in the netlist. Seed 1, the committed seed at the time, did not route
+with this netlist.

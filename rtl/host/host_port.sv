@@ -51,6 +51,15 @@ module host_port #(
   input  logic        buffer_overflow,
   input  logic        table_not_ready,
 
+  // register bus shared with the monitor unit
+  output logic        bus_valid,
+  output logic        bus_write,
+  output logic [15:0] bus_addr,
+  output logic [31:0] bus_wdata,
+  input  logic        unit_hit,
+  input  logic        unit_refused,
+  input  logic [31:0] unit_rdata,
+
   // counters, synchronized to host_clk
   input  logic [4*32-1:0] sample_counters,
   input  logic [4*32-1:0] tone_counters,
@@ -98,10 +107,6 @@ module host_port #(
   // --------------------------------------------------------------------------
   // Quad-SPI bus
   // --------------------------------------------------------------------------
-  logic        bus_valid;
-  logic        bus_write;
-  logic [15:0] bus_addr;
-  logic [31:0] bus_wdata;
   logic [31:0] bus_rdata;
 
   qspi_slave #(.DUMMY_CYCLES(DUMMY_CYCLES)) qspi (
@@ -131,13 +136,12 @@ module host_port #(
   wire in_sync            = bus_addr[15:3] == 13'h0004;
   wire in_deskew          = bus_addr[15:4] == 12'h003;
   wire in_window          = bus_addr >= WINDOW_BASE && bus_addr <= WINDOW_END;
-  wire in_snapshot        = bus_addr[15];
 
   wire read_refused = read_strobe &&
                       ((in_sample_counters && sample_down) ||
                        (in_tone_counters   && tone_down)   ||
-                       (in_link_counters   && link_down)   ||
-                       (in_snapshot        && sample_down));
+                       (in_link_counters   && link_down));
+  wire unit_access_refused = bus_valid && unit_hit && unit_refused;
 
   // --------------------------------------------------------------------------
   // Control registers
@@ -309,7 +313,8 @@ module host_port #(
                           adc_clock_seen && !adc_clock_good,
                           sym_lock_seen && !sym_lock,
                           push_overrun,
-                          push_refused || (done && done_refused) || read_refused};
+                          push_refused || (done && done_refused) || read_refused ||
+                          unit_access_refused};
 
   always_ff @(posedge host_clk) begin
     if (host_rst) begin
@@ -383,6 +388,7 @@ module host_port #(
           if (in_link_counters)   bus_rdata = link_counters[32*bus_addr[1:0] +: 32];
           if (in_sync)            bus_rdata = sync_words[bus_addr[2:0]];
           if (in_deskew)          bus_rdata = {25'd0, delay_words[bus_addr[3:0]]};
+          if (unit_hit)           bus_rdata = unit_refused ? '0 : unit_rdata;
         end
       endcase
     end

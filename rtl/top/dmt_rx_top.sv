@@ -125,7 +125,7 @@ module dmt_rx_top
   logic por;
   logic host_rst;
   logic sample_rst, tone_rst, link_rst;
-  logic [4:0] sample_rsts, tone_rsts;
+  logic [5:0] sample_rsts, tone_rsts;
   logic [2:0] link_rsts;
   logic sample_down, tone_down, link_down;
   logic reset_sample, reset_tone, reset_link;
@@ -141,10 +141,10 @@ module dmt_rx_top
   );
 
   // Each unit gets its own copy of its domain reset (index in brackets):
-  // sample: capture 0, sync 1, FFT 2, split 3, counters 4
-  // tone:   split 0, pilot 1, equalizer 2, link 3, counters 4
+  // sample: capture 0, sync 1, FFT 2, split 3, counters 4, monitor 5
+  // tone:   split 0, pilot 1, equalizer 2, link 3, counters 4, monitor 5
   // link:   link unit 0, serializer 1, counters 2
-  domain_reset #(.COPIES(5)) sample_reset (
+  domain_reset #(.COPIES(6)) sample_reset (
     .clk      (sample_clk),
     .arst     (por || sample_reset_req),
     .hold     (reset_sample),
@@ -155,7 +155,7 @@ module dmt_rx_top
     .down     (sample_down)
   );
 
-  domain_reset #(.COPIES(5)) tone_reset (
+  domain_reset #(.COPIES(6)) tone_reset (
     .clk      (tone_clk),
     .arst     (por),
     .hold     (reset_tone),
@@ -199,6 +199,11 @@ module dmt_rx_top
   logic            hrsp_valid;
   logic [47:0]     hrsp_rdata;
   logic [31:0]     hrsp_symbol;
+  logic            bus_valid, bus_write;
+  logic [15:0]     bus_addr;
+  logic [31:0]     bus_wdata;
+  logic            monitor_hit, monitor_refused;
+  logic [31:0]     monitor_rdata;
 
   assign qspi_io      = qspi_io_oe      ? qspi_io_out      : 4'bz;
   assign adc_spi_mosi = adc_spi_mosi_oe ? adc_spi_mosi_out : 1'bz;
@@ -238,6 +243,13 @@ module dmt_rx_top
     .table_in_use     (table_in_use_host),
     .buffer_overflow  (overflow_host || dropped_host),
     .table_not_ready  (not_ready_host),
+    .bus_valid        (bus_valid),
+    .bus_write        (bus_write),
+    .bus_addr         (bus_addr),
+    .bus_wdata        (bus_wdata),
+    .unit_hit         (monitor_hit),
+    .unit_refused     (monitor_refused),
+    .unit_rdata       (monitor_rdata),
     .sample_counters  (sample_counters),
     .tone_counters    (tone_counters),
     .link_counters    (link_counters),
@@ -413,6 +425,23 @@ module dmt_rx_top
   logic [15:0]        stat_not_ready, stat_tap_access, stat_idle_passes, stat_tag_mismatch;
   logic               symbol_dropped;
   logic               table_in_use;
+  logic [LANES-1:0]   err_valid;
+  logic [LANES*SL_W-1:0] err_re, err_im;
+
+  // Tone addresses 0x0800 to 0x0BFF belong to the SNR memory of the
+  // monitor, every other one to the equalizer.
+  logic               to_snr;
+  logic               eq_hreq_ready, eq_hrsp_valid;
+  logic [47:0]        eq_hrsp_rdata;
+  logic [31:0]        eq_hrsp_symbol;
+  logic               snr_req_ready, snr_rsp_valid;
+  logic [47:0]        snr_rsp_rdata;
+
+  assign to_snr      = hreq_addr[15:10] == 6'b000010;
+  assign hreq_ready  = to_snr ? snr_req_ready : eq_hreq_ready;
+  assign hrsp_valid  = eq_hrsp_valid || snr_rsp_valid;
+  assign hrsp_rdata  = snr_rsp_valid ? snr_rsp_rdata : eq_hrsp_rdata;
+  assign hrsp_symbol = snr_rsp_valid ? 32'd0 : eq_hrsp_symbol;
 
   pilot_estimate pilot (
     .clk          (tone_clk),
@@ -461,17 +490,17 @@ module dmt_rx_top
     .dec_li            (dec_li),
     .dec_lq            (dec_lq),
     .dec_end           (dec_end),
-    .err_valid         (),
-    .err_re            (),
-    .err_im            (),
-    .hreq_valid        (hreq_valid),
-    .hreq_ready        (hreq_ready),
+    .err_valid         (err_valid),
+    .err_re            (err_re),
+    .err_im            (err_im),
+    .hreq_valid        (hreq_valid && !to_snr),
+    .hreq_ready        (eq_hreq_ready),
     .hreq_write        (hreq_write),
     .hreq_addr         (hreq_addr),
     .hreq_wdata        (hreq_wdata),
-    .hrsp_valid        (hrsp_valid),
-    .hrsp_rdata        (hrsp_rdata),
-    .hrsp_symbol       (hrsp_symbol),
+    .hrsp_valid        (eq_hrsp_valid),
+    .hrsp_rdata        (eq_hrsp_rdata),
+    .hrsp_symbol       (eq_hrsp_symbol),
     .stat_symbols      (stat_symbols),
     .stat_not_ready    (stat_not_ready),
     .stat_tap_access   (stat_tap_access),
@@ -483,6 +512,56 @@ module dmt_rx_top
     if (tone_rsts[4])   table_in_use <= 1'b0;
     else if (dec_start) table_in_use <= dec_table;
   end
+
+  // --------------------------------------------------------------------------
+  // SNR, PRBS counters and snapshot
+  // --------------------------------------------------------------------------
+  // The sync unit does not yet give the window start of each symbol, so the
+  // snapshot records no window positions until it does.
+  monitor observe (
+    .host_clk        (host_clk),
+    .host_rst        (host_rst),
+    .sample_down     (sample_down),
+    .tone_down       (tone_down),
+    .bus_valid       (bus_valid),
+    .bus_write       (bus_write),
+    .bus_addr        (bus_addr),
+    .bus_wdata       (bus_wdata),
+    .bus_hit         (monitor_hit),
+    .bus_refused     (monitor_refused),
+    .bus_rdata       (monitor_rdata),
+    .tone_clk        (tone_clk),
+    .tone_rst        (tone_rsts[5]),
+    .dec_start       (dec_start),
+    .dec_tag         (dec_tag),
+    .dec_table_ready (dec_table_ready),
+    .dec_col         (dec_col),
+    .dec_valid       (dec_valid),
+    .dec_bits        (dec_bits),
+    .dec_li          (dec_li),
+    .dec_lq          (dec_lq),
+    .dec_end         (dec_end),
+    .err_valid       (err_valid),
+    .err_re          (err_re),
+    .err_im          (err_im),
+    .snr_req_valid   (hreq_valid && to_snr),
+    .snr_req_ready   (snr_req_ready),
+    .snr_req_write   (hreq_write),
+    .snr_req_addr    (hreq_addr),
+    .snr_rsp_valid   (snr_rsp_valid),
+    .snr_rsp_rdata   (snr_rsp_rdata),
+    .sample_clk      (sample_clk),
+    .sample_rst      (sample_rsts[5]),
+    .word            (word),
+    .word_valid      (word_valid),
+    .win_start       (1'b0),
+    .win_lane        (3'd0),
+    .win_second      (1'b0),
+    .win_number      (32'd0),
+    .pair_first      (fft_first && fft_valid),
+    .pair_tag_a      (fft_tag_a),
+    .pair_tag_b      (fft_tag_b)
+  );
 
   // --------------------------------------------------------------------------
   // Link domain: demapper, framer, clock monitor, serializer

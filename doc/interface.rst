@@ -208,16 +208,17 @@ Address          Name                Access  Reset         Domain
 0x0055           MEM_RDATA_HI        RO      0x00000000    host
 0x0056           MEM_STATUS          RO      0x00000000    host
 0x0057           MEM_SYMBOL          RO      0x00000000    host
-0x0060 - 0x006F  SNR control         RO      0x00000000    tone, reserved
-0x0070 - 0x007F  PRBS counters       RO      0x00000000    tone, reserved
-0x0080 - 0x008F  Snapshot control    RO      0x00000000    sample, reserved
+0x0060 - 0x006F  SNR registers       RW      see 3.8       tone
+0x0070 - 0x007F  PRBS registers      RW      see 3.8       tone
+0x0080 - 0x008F  Snapshot registers  RW      see 3.8       sample
 0x1000 - 0x1BFF  MEM_WINDOW          WO                    tone
-0x8000 - 0xFFFF  Snapshot window     RO      0x00000000    sample, reserved
+0x8000 - 0xFFFF  Snapshot window     RO      0x00000000    sample
 ===============  ==================  ======  ============  ===============
 
-Every other address reads as zero and ignores writes. The reserved ranges
-are kept for the SNR, PRBS counter and snapshot unit and read as zero until
-it is added.
+Every other address reads as zero and ignores writes. The SNR, PRBS and
+snapshot ranges belong to the monitor unit, and section 3.8 of the
+specification gives their registers. An access to one of them while its
+domain is in reset reads as zero and sets ERROR.access_refused.
 
 4.2 Control
 -----------
@@ -344,7 +345,7 @@ Tone address     Memory            Entry
 0x0000 - 0x01FF  loading table 0   entry k of section 2.5, bits 15:0
 0x0200 - 0x03FF  loading table 1   entry k of section 2.5, bits 15:0
 0x0400 - 0x05FF  taps              W(k), imaginary 47:24, real 23:0
-0x0800 - 0x0BFF  SNR               reserved, reads as zero
+0x0800 - 0x0BFF  SNR               error power sums of the monitor unit
 ===============  ================  ===========================================
 
 A request enters the queue in one of two ways:
@@ -453,8 +454,9 @@ Counter read against its       The order is free. The read returns the
 increment                      count before or after the increment, never
                                a mix of the two. The two halves of a shared
                                word may come from different cycles
-Snapshot read against a        Reserved. The window reads as zero until the
-capture                        snapshot unit is added
+Snapshot read against a        The read is refused and returns zero while a
+capture                        capture is armed or running (section 3.8.5
+                               of the specification)
 Register write against a read  The read returns the written value when its
 of the same register           frame starts after the write's frame ends
 Two memory requests to one     Carried out in queue order

@@ -11,11 +11,12 @@ import zlib
 
 import numpy as np
 
-UNITS = ["capture", "sync", "fft", "split", "pilot", "eq", "link", "host", "top"]
+UNITS = ["capture", "sync", "fft", "split", "pilot", "eq", "link", "host", "snr", "top"]
 COLOURS = {
     "capture": (230, 25, 75), "sync": (245, 130, 48), "fft": (60, 180, 75),
     "split": (70, 240, 240), "pilot": (145, 30, 180), "eq": (0, 130, 200),
     "link": (240, 50, 230), "host": (255, 225, 25), "top": (128, 128, 0),
+    "snr": (0, 0, 0),
     "other": (150, 150, 150),
 }
 SCALE = 6
@@ -28,6 +29,8 @@ def unit_of(name, cell):
         return first
     if first == "serializer":
         return "link"
+    if first == "observe":
+        return "snr"
     match = re.search(r"rtl/(\w+)/", cell.get("attributes", {}).get("src", ""))
     if match and match.group(1) in UNITS:
         return match.group(1)

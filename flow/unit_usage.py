@@ -24,7 +24,7 @@ ESTIMATE = {
 UNIT = {
     "capture": "capture", "sync": "sync", "fft": "fft", "split": "split",
     "eq": "eq", "pilot": "pilot", "link": "link", "serializer": "link",
-    "host": "host",
+    "host": "host", "observe": "snr",
 }
 
 # LUT4 equivalents: a carry cell holds two LUTs, a 16x4 RAM four

@@ -56,3 +56,30 @@ The SNR, PRBS counter and snapshot unit has not been written, so its
 ## Not checked
 
 Synthesis is not timed. The netlist was not simulated.
+
+## With the monitor unit
+
+The SNR, PRBS counter and snapshot unit (instance ``observe``) was joined
+to the top level later the same day, with the per-unit reset copies of
+pnr-reset-copies. `make synth pack` passed on that tree. Table 2 gives the
+new split. The attribution of cells near the host bus moved to "top" when
+the bus became shared, so the host figure dropped without a change in its
+logic.
+
+| Unit     |    LUT | Estimate |     FF | EBR | Estimate | MULT | Estimate |
+|----------|-------:|---------:|-------:|----:|---------:|-----:|---------:|
+| capture  |    837 |    1,500 |    369 |   0 |        0 |    0 |        0 |
+| sync     |  5,136 |    4,000 |  7,384 |  10 |       12 |   16 |        8 |
+| fft      | 10,148 |   16,000 | 14,628 |   9 |       40 |   60 |       64 |
+| split    |  1,809 |    3,200 |  2,187 |  17 |       16 |    0 |        0 |
+| eq       | 18,390 |   10,200 | 19,471 |  18 |       18 |   48 |       36 |
+| pilot    |  4,321 |    7,500 |  2,490 |   0 |        8 |    0 |        0 |
+| link     |  1,864 |    3,500 |  1,260 |   2 |        8 |    0 |        0 |
+| snr      |  2,484 |    3,000 |  2,332 |  22 |       20 |   12 |        0 |
+| host     |    609 |    2,000 |  1,163 |   2 |        2 |    0 |        0 |
+| top      |  1,746 |        0 |  1,563 |   0 |        0 |    0 |        0 |
+| total    | 47,344 |   50,900 | 52,847 |  80 |      124 |  136 |      108 |
+
+The packer reported 52,431 LUT cells (62 %), 52,847 flip-flops (63 %),
+80 block RAMs and 136 of 156 multipliers (87 %). This netlist has not been
+placed and routed.

@@ -46,6 +46,11 @@ loads its output shift register from that register on the falling edge
 after the sixth dummy cycle. The interface document derives the dummy count
 from this path (80 ns worst case against 130 ns at 50 MHz).
 
+The bus strobe, address and data are also ports of ``host_port``, and the
+monitor unit decodes its own ranges from them. When it claims an address,
+the read mux returns its data, or zero with ERROR.access_refused set when
+it reports its domain in reset.
+
 3.9.3 Memory Bridge
 ~~~~~~~~~~~~~~~~~~~
 

@@ -50,10 +50,7 @@ module fft_tag #(
   always_comb begin
     valid_next = valid;
     pos_next   = pos;
-    if (rst) begin
-      valid_next = 1'b0;
-      pos_next   = '0;
-    end else if (first_next) begin
+    if (first_next) begin
       valid_next = 1'b1;
       pos_next   = '0;
     end else if (valid) begin
@@ -62,10 +59,21 @@ module fft_tag #(
     end
   end
 
+  // The reset acts on the registers only. The next values drive the stage
+  // controls of all four pipelines, and a reset term there put the reset
+  // net in series with the longest control route. During reset the
+  // controls may follow a stale frame, but out_valid is held low and every
+  // frame refills the delay lines before it reads them.
   always_ff @(posedge clk) begin
-    first <= !rst && first_next;
-    valid <= valid_next;
-    pos   <= pos_next;
+    if (rst) begin
+      first <= 1'b0;
+      valid <= 1'b0;
+      pos   <= '0;
+    end else begin
+      first <= first_next;
+      valid <= valid_next;
+      pos   <= pos_next;
+    end
   end
 
 endmodule

@@ -120,7 +120,8 @@ module framer
     endcase
   end
 
-  assign to_status = kind_next == S_STAT && kind != S_STAT;
+  assign to_status = (kind == S_NUM && (empty || count == 0 || stop))
+                     || (kind == S_PAY && (final_word || stop));
   assign desc_pop  = start_data;
 
   // Each entry is read two cycles before its first word is formed, because

@@ -154,10 +154,13 @@ module link_unit
     .sample_reset_req (sample_reset_req)
   );
 
+  // The framer is flushed by the tone reset alone, because its own reset
+  // already clears every register that the flush acts on. Taking link_rst
+  // out of the flush keeps the reset net off the frame sequence logic.
   framer frame_out (
     .clk              (link_clk),
     .rst              (link_rst),
-    .flush            (path_rst_link),
+    .flush            (tone_rst_link),
     .desc_count       (desc_count),
     .desc_data        (desc_rdata),
     .desc_pop         (desc_pop),

@@ -11,9 +11,13 @@ EQ_FREQ  := 100
 
 test: test-eq
 
+# Icarus only has to elaborate the unit, because the top-level four-state
+# run compiles it.
 lint-eq:
 	verilator --lint-only -Wall rtl/eq/lint.vlt $(EQ_RTL) --top-module eq_engine
 	yosys -q -p "read_slang $(EQ_RTL) --top eq_engine; hierarchy -check -top eq_engine"
+	mkdir -p $(EQ_BUILD)
+	iverilog -g2012 -s eq_engine -o $(EQ_BUILD)/lint.vvp $(EQ_RTL)
 
 test-eq:
 	rm -rf $(EQ_BUILD)/run

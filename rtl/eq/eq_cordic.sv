@@ -23,10 +23,22 @@ module eq_cordic #(
   localparam int DROP   = ANGLE_W - TURN_W;
 
   // round(atan(2^-i) / 2 pi * 2^18)
-  localparam logic signed [ZW-1:0] ATAN [STAGES] = '{
-    17'sd32768, 17'sd19344, 17'sd10221, 17'sd5188, 17'sd2604, 17'sd1303,
-    17'sd652,   17'sd326,   17'sd163,   17'sd81,   17'sd41,   17'sd20
-  };
+  function automatic logic signed [ZW-1:0] atan(input int i);
+    case (i)
+      0:       return 17'sd32768;
+      1:       return 17'sd19344;
+      2:       return 17'sd10221;
+      3:       return 17'sd5188;
+      4:       return 17'sd2604;
+      5:       return 17'sd1303;
+      6:       return 17'sd652;
+      7:       return 17'sd326;
+      8:       return 17'sd163;
+      9:       return 17'sd81;
+      10:      return 17'sd41;
+      default: return 17'sd20;
+    endcase
+  endfunction
 
   logic signed [W-1:0]  x [STAGES+1];
   logic signed [W-1:0]  y [STAGES+1];
@@ -66,13 +78,15 @@ module eq_cordic #(
   // Each add or subtract is written as an add of the inverted operand plus
   // one, which maps to a single carry chain.
   for (genvar i = 0; i < STAGES; i++) begin : stage
+    localparam logic signed [ZW-1:0] ATAN = atan(i);
+
     logic up;
     assign up = !z[i][ZW-1];
 
     always_ff @(posedge clk) begin
       x[i+1] <= x[i] + (((y[i] >>> i) ^ $signed({W{up}})) + $signed(W'(up)));
       y[i+1] <= y[i] + (((x[i] >>> i) ^ $signed({W{!up}})) + $signed(W'(!up)));
-      z[i+1] <= z[i] + ((ATAN[i] ^ $signed({ZW{up}})) + $signed(ZW'(up)));
+      z[i+1] <= z[i] + ((ATAN ^ $signed({ZW{up}})) + $signed(ZW'(up)));
     end
   end
 

@@ -126,7 +126,8 @@ module eq_lane
     logic       host;
   } slot_t;
 
-  slot_t slot [WRITE_AT+1];
+  // Packed, because Icarus cannot select a member of an unpacked element.
+  slot_t [WRITE_AT:0] slot;
 
   always_comb begin
     slot[0].valid     = slot_valid;
@@ -141,11 +142,9 @@ module eq_lane
     slot[0].host      = slot_host;
   end
 
-  for (genvar s = 1; s <= WRITE_AT; s++) begin : delay
-    always_ff @(posedge clk) begin
-      if (rst) slot[s] <= '0;
-      else     slot[s] <= slot[s-1];
-    end
+  always_ff @(posedge clk) begin
+    if (rst) slot[WRITE_AT:1] <= '0;
+    else     slot[WRITE_AT:1] <= slot[WRITE_AT-1:0];
   end
 
   // ------------------------------------------------------------------------
@@ -233,10 +232,12 @@ module eq_lane
   logic signed [XR_W-1:0]    xp_re [9];
   logic signed [XR_W-1:0]    xp_im [9];
 
-  assign w_re[0]  = tap_q2[TAP_W-1:0];
-  assign w_im[0]  = tap_q2[2*TAP_W-1:TAP_W];
-  assign xp_re[0] = xr_re;
-  assign xp_im[0] = xr_im;
+  always_comb begin
+    w_re[0]  = tap_q2[TAP_W-1:0];
+    w_im[0]  = tap_q2[2*TAP_W-1:TAP_W];
+    xp_re[0] = xr_re;
+    xp_im[0] = xr_im;
+  end
 
   for (genvar s = 1; s < 15; s++) begin : tap_delay
     always_ff @(posedge clk) begin
@@ -421,8 +422,10 @@ module eq_lane
     bits5      <= bits4;
     y_re5      <= y_re4;
     y_im5      <= y_im4;
-    pos_5      <= pos_4;
-    neg_5      <= neg_4;
+    for (int i = 0; i < 4; i++) begin
+      pos_5[i] <= pos_4[i];
+      neg_5[i] <= neg_4[i];
+    end
     adapt5     <= adapt4;
     decide5    <= decide4;
     ref_re5    <= ref_re4;
@@ -430,13 +433,6 @@ module eq_lane
   end
 
   // s6: decision D = (2l - M + 1) 2a, or 2a R(k) for a training tone
-  function automatic logic signed [SL_W-1:0] point(input logic [3:0] pick,
-                                                   input logic signed [SL_W-1:0] pos [4],
-                                                   input logic signed [SL_W-1:0] neg [4]);
-    if (pick[3]) return '0;
-    return pick[2] ? pos[pick[1:0]] : neg[pick[1:0]];
-  endfunction
-
   logic signed [SL_W-1:0] d_re6, d_im6, y_re6, y_im6;
   logic [2:0]             li6, lq6, bits6;
   logic                   adapt6, decide6;
@@ -446,8 +442,8 @@ module eq_lane
       d_re6 <= ref_re5 ? neg_5[0] : pos_5[0];
       d_im6 <= ref_im5 ? neg_5[0] : pos_5[0];
     end else begin
-      d_re6 <= point(choice_re5, pos_5, neg_5);
-      d_im6 <= point(choice_im5, pos_5, neg_5);
+      d_re6 <= choice_re5[3] ? '0 : choice_re5[2] ? pos_5[choice_re5[1:0]] : neg_5[choice_re5[1:0]];
+      d_im6 <= choice_im5[3] ? '0 : choice_im5[2] ? pos_5[choice_im5[1:0]] : neg_5[choice_im5[1:0]];
     end
     y_re6   <= y_re5;
     y_im6   <= y_im5;

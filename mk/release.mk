@@ -115,17 +115,18 @@ plant-release: cover-top
 	if ! grep -q "{18'd0, a}" $(RELEASE_PLANT)/prim/mult18x18d.v; \
 	then echo "MISSED  multiplier sign extension dropped, not applied"; status=1; \
 	elif $(MAKE) --no-print-directory gate-top RELEASE_GATE=$(RELEASE_PLANT)/gate \
-	  GATE_PRIM=$(RELEASE_PLANT)/prim > $(RELEASE_PLANT)/gate.out 2>&1; \
+	  GATE_PRIM=$(RELEASE_PLANT)/prim > $(RELEASE_PLANT)/gate.out 2>&1 \
+	  || ! grep -q "^$(GATE_CASE) *FAIL" $(RELEASE_PLANT)/gate.out; \
 	then echo "MISSED  multiplier sign extension dropped"; status=1; \
-	else echo "caught  multiplier sign extension dropped, $$(grep -m1 FAIL $(RELEASE_PLANT)/gate.out)"; fi; \
+	else echo "caught  multiplier sign extension dropped, $$(grep "^$(GATE_CASE) *FAIL" $(RELEASE_PLANT)/gate.out | cut -c1-90)"; fi; \
 	exit $$status
 
 # --------------------------------------------------------------------------
 # Whole release
 # --------------------------------------------------------------------------
 # Every part runs even after another has failed, so that each is reported.
-# The four-state run is judged on the testbench summary line, because vvp
-# can end with status 0 after $fatal.
+# The four-state run must also end on its testbench summary line with no
+# failed check.
 RELEASE_PARTS := test-top-long cover-top gate-top sim-top-4state pnr-seeds hold-seeds bit
 
 release:

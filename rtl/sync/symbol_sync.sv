@@ -26,6 +26,11 @@ module symbol_sync
   output tag_t             fft_tag_b,
   output logic             sym_lock,
 
+  output logic             win_start,
+  output logic [2:0]       win_lane,
+  output logic             win_second,
+  output logic [31:0]      win_number,
+
   output logic [15:0]      slips_late,
   output logic [15:0]      slips_early,
   output logic [15:0]      lock_losses,
@@ -300,6 +305,7 @@ module symbol_sync
     logic [2:0]  lane;
     logic        bank;
     logic        second;
+    logic [31:0] number;
   } capture_t;
 
   capture_t   queue [2];
@@ -338,6 +344,7 @@ module symbol_sync
         pushed.lane   <= capture_start[2:0];
         pushed.bank   <= push_bank;
         pushed.second <= push_second;
+        pushed.number <= following.tag.number;
       end
     end
   end
@@ -551,6 +558,18 @@ module symbol_sync
         cap_count <= cap_count + 8'd1;
         if (cap_count == 8'd127) capturing <= 1'b0;
       end
+    end
+  end
+
+  // window start for the snapshot
+  always_ff @(posedge clk) begin
+    if (rst) win_start <= 1'b0;
+    else     win_start <= starting;
+
+    if (starting) begin
+      win_lane   <= head.lane;
+      win_second <= head.second;
+      win_number <= head.number;
     end
   end
 

@@ -12,7 +12,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import stimulus  # noqa: E402
-from dmt.params import Tag  # noqa: E402
+from dmt.params import N_FFT, Tag  # noqa: E402
 from dmt.sync import SymbolSync  # noqa: E402
 
 N_SYM = stimulus.N_SYM
@@ -73,6 +73,22 @@ def model_frames(pairs):
     return frames
 
 
+def record_windows(sync, windows):
+    """Log every scheduled capture as (word after the first sample, lane, second, number)."""
+    def logged(tail, slip):
+        symbol = SymbolSync._schedule(sync, tail, slip)
+        start = symbol.tail - (N_FFT - 1) - sync.backoff
+        windows.append(((start >> 3) + 1, start & 7, symbol.tag.second, symbol.tag.number))
+        return symbol
+
+    sync._schedule = logged
+
+
+def trigger_word(words):
+    active = np.flatnonzero(np.any(np.asarray(words) != 0, axis=1))
+    return int(active[0])
+
+
 def counters(sync):
     return (sync.slips_late & 0xFFFF, sync.slips_early & 0xFFFF,
             sync.losses & 0xFFFF, sync.acquisitions & 0xFFFF)
@@ -83,6 +99,7 @@ def counters(sync):
 # --------------------------------------------------------------------------
 def read_output(path):
     frames, status, peaks, totals, unknown, dark, current = [], [], [], [], [], [], None
+    windows = []
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -101,11 +118,13 @@ def read_output(path):
                 unknown.append(int(fields[1]))
             elif fields[0] == "D":
                 dark.append(int(fields[1]))
+            elif fields[0] == "W":
+                windows.append(tuple(int(value) for value in fields[1:]))
             elif current is not None:
                 current[2].append((int(fields[0], 16), int(fields[1], 16)))
             else:
                 raise ValueError(f"unparsed line: {line.strip()}")
-    return frames, status, peaks, totals, unknown, dark
+    return frames, status, peaks, totals, unknown, dark, windows
 
 
 def describe(tag_value):
@@ -141,11 +160,14 @@ def main():
 
     # model
     sync = SymbolSync()
+    scheduled = ([], [])
+    record_windows(sync, scheduled[0])
     expected = model_frames(sync.push_words(first))
     expected_status = [counters(sync)]
     expected_peaks = sync.peaks
     expected_totals = sync.search_totals
     sync.reset()
+    record_windows(sync, scheduled[1])
     expected += model_frames(sync.push_words(second))
     expected_status.append(counters(sync))
     expected_peaks = [peak & 0x7FFFF for peak in expected_peaks + sync.peaks]
@@ -164,7 +186,7 @@ def main():
         print(run.stderr)
         print("0 passed, 1 failed")
         sys.exit(1)
-    frames, status, peaks, totals, unknown, dark = read_output(out_path)
+    frames, status, peaks, totals, unknown, dark, windows = read_output(out_path)
 
     # loss marking after each dropout, bound with the gaps of the stimulus
     limit = int((DARK_WORDS + DECISION_CYCLES) * 1.05)
@@ -181,6 +203,26 @@ def main():
     else:
         print(f"unknown outputs: {unknown} cycles")
         failed += 1
+
+    # window starts, each two cycles after the word that follows its first
+    # sample, for every scheduled capture whose start word arrived
+    expected_windows = []
+    for segment, (words, entries) in enumerate(zip((first, second), scheduled)):
+        offset = trigger_word(words)
+        expected_windows += [(segment, offset + word, lane, second_flag, number)
+                             for word, lane, second_flag, number in entries
+                             if offset + word < len(words)]
+    if windows == expected_windows:
+        passed += 1
+    else:
+        bad = next(i for i in range(max(len(windows), len(expected_windows)))
+                   if i >= len(windows) or i >= len(expected_windows)
+                   or windows[i] != expected_windows[i])
+        print(f"window start {bad}: {windows[bad] if bad < len(windows) else None},"
+              f" model {expected_windows[bad] if bad < len(expected_windows) else None}"
+              f" ({len(windows)} starts, model {len(expected_windows)})")
+        failed += 1
+    print(f"{len(windows)} window starts")
 
     # every search total of the final symbol
     totals = np.array(totals[:len(expected_totals)])

@@ -11,6 +11,9 @@ module tb_symbol_sync;
   logic        word_valid = 1'b0;
 
   logic            fft_valid, fft_first, sym_lock;
+  logic            win_start, win_second;
+  logic [2:0]      win_lane;
+  logic [31:0]     win_number;
   logic [3:0][7:0] fft_re, fft_im;
   tag_t            fft_tag_a, fft_tag_b;
   logic [15:0]     slips_late, slips_early, lock_losses, acquisitions;
@@ -33,6 +36,10 @@ module tb_symbol_sync;
     .fft_tag_a    (fft_tag_a),
     .fft_tag_b    (fft_tag_b),
     .sym_lock     (sym_lock),
+    .win_start    (win_start),
+    .win_lane     (win_lane),
+    .win_second   (win_second),
+    .win_number   (win_number),
     .slips_late   (slips_late),
     .slips_early  (slips_early),
     .lock_losses  (lock_losses),
@@ -77,7 +84,8 @@ module tb_symbol_sync;
       $fdisplay(out, "D %0d", cycle - dark_start);
     lock_before = sym_lock;
     if (!rst && ((^{fft_valid, fft_first, sym_lock, slips_late, slips_early,
-                    lock_losses, acquisitions} === 1'bx)
+                    lock_losses, acquisitions, win_start} === 1'bx)
+                 || (win_start && (^{win_lane, win_second, win_number} === 1'bx))
                  || (fft_valid && (^{fft_re, fft_im, fft_tag_a, fft_tag_b} === 1'bx))))
       unknown_cycles++;
     if (dut.search_done) $fdisplay(out, "P %0d", dut.search_peak);
@@ -87,6 +95,31 @@ module tb_symbol_sync;
                 $signed(dut.search.total[2]), $signed(dut.search.total[3]),
                 $signed(dut.search.total[4]), $signed(dut.search.total[5]),
                 $signed(dut.search.total[6]), $signed(dut.search.total[7]));
+  end
+
+  // --------------------------------------------------------------------------
+  // Window starts
+  // --------------------------------------------------------------------------
+  // Each start is logged with the index, counted from the last reset, of the
+  // word presented two cycles before it, or -1 when that cycle had no word.
+  longint word_count = 0;
+  longint presented [2] = '{-1, -1};
+  int     resets = 0;
+  logic   rst_before = 1'b1;
+
+  always @(posedge clk) begin
+    if (win_start === 1'b1)
+      $fdisplay(out, "W %0d %0d %0d %0d %0d", resets, presented[1], win_lane, win_second,
+                win_number);
+    presented[1] = presented[0];
+    presented[0] = (word_valid && !rst) ? word_count : -1;
+    if (rst) begin
+      word_count = 0;
+      if (!rst_before) resets++;
+    end else if (word_valid) begin
+      word_count++;
+    end
+    rst_before = rst;
   end
 
   // --------------------------------------------------------------------------

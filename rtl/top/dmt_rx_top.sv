@@ -298,6 +298,9 @@ module dmt_rx_top
   logic [3:0][ADC_W-1:0] fft_re, fft_im;
   tag_t                 fft_tag_a, fft_tag_b;
   logic                 sym_lock;
+  logic                 win_start, win_second;
+  logic [2:0]           win_lane;
+  logic [31:0]          win_number;
   logic [15:0]          slips_late, slips_early, lock_losses, acquisitions;
   logic                 bin_valid, bin_first;
   logic [7:0]           bin_k1;
@@ -334,6 +337,10 @@ module dmt_rx_top
     .fft_tag_a    (fft_tag_a),
     .fft_tag_b    (fft_tag_b),
     .sym_lock     (sym_lock),
+    .win_start    (win_start),
+    .win_lane     (win_lane),
+    .win_second   (win_second),
+    .win_number   (win_number),
     .slips_late   (slips_late),
     .slips_early  (slips_early),
     .lock_losses  (lock_losses),
@@ -516,8 +523,6 @@ module dmt_rx_top
   // --------------------------------------------------------------------------
   // SNR, PRBS counters and snapshot
   // --------------------------------------------------------------------------
-  // The sync unit does not yet give the window start of each symbol, so the
-  // snapshot records no window positions until it does.
   monitor observe (
     .host_clk        (host_clk),
     .host_rst        (host_rst),
@@ -554,10 +559,10 @@ module dmt_rx_top
     .sample_rst      (sample_rsts[5]),
     .word            (word),
     .word_valid      (word_valid),
-    .win_start       (1'b0),
-    .win_lane        (3'd0),
-    .win_second      (1'b0),
-    .win_number      (32'd0),
+    .win_start       (win_start),
+    .win_lane        (win_lane),
+    .win_second      (win_second),
+    .win_number      (win_number),
     .pair_first      (fft_first && fft_valid),
     .pair_tag_a      (fft_tag_a),
     .pair_tag_b      (fft_tag_b)

@@ -90,11 +90,37 @@ plant-top: $(TOPTB_BUILD)/obj/tb_top
 # --------------------------------------------------------------------------
 # Four-state run in Icarus
 # --------------------------------------------------------------------------
-sim-top-4state: $(TOPTB_SRC) tests/cases/lane_normal.hex tests/cases/lane_normal.events
-	@mkdir -p $(TOPTB_BUILD)/icarus
-	iverilog -g2012 -o $(TOPTB_BUILD)/icarus/tb_top.vvp -s tb_top $(TOPTB_SRC)
-	vvp -n $(TOPTB_BUILD)/icarus/tb_top.vvp +case=normal +hex=tests/cases/lane_normal.hex \
-	  +events=tests/cases/lane_normal.events +log=$(TOPTB_BUILD)/icarus/normal.log.txt +limit_us=150
+# Icarus 13 crashes at start-up on the size of a queue in an automatic task,
+# takes the first item of a case on a string whatever its value, and reports
+# a concatenation of known bits as unknown in $isunknown. The run therefore
+# uses a copy of the testbench in which the three table tasks are static and
+# clear their queues, the case sequence compares the name in each item, and
+# the unknown checks use a reduction XOR. The copy is refused when one of
+# these edits no longer applies, and any runtime error of vvp fails the run.
+TOPTB_IVL := $(TOPTB_BUILD)/icarus
+
+sim-top-4state: $(TOPTB_SRC) tests/cases/lane_normal.hex tests/cases/lane_normal.events \
+                tests/cases/lane_normal.frames
+	@mkdir -p $(TOPTB_IVL)
+	sed -e 's/^  task automatic \(burst_write\|load_table\|load_sparse\)(/  task \1(/' \
+	  -e '/^    foreach (entries\[i\]) words\.push_back/i\    words.delete();' \
+	  -e '/^    for (int k = SPARSE_FIRST;/i\    entries.delete();' \
+	  -e "s/^    case (case_name)$$/    case (1'b1)/" \
+	  -e 's/^      "\([a-z_]*\)": begin$$/      (case_name == "\1"): begin/' \
+	  -e "s/![$$]isunknown(/1'bx !== ^(/" tb/top/tb_top.sv > $(TOPTB_IVL)/tb_top.sv
+	test $$(grep -c '^  task \(burst_write\|load_table\|load_sparse\)(' $(TOPTB_IVL)/tb_top.sv) = 3
+	test $$(grep -c '^    \(words\|entries\)\.delete();' $(TOPTB_IVL)/tb_top.sv) = 2
+	grep -q '^      (case_name == "normal"): begin$$' $(TOPTB_IVL)/tb_top.sv
+	! grep -n 'isunknown\|case (case_name)\|automatic.*\[\$$\]' $(TOPTB_IVL)/tb_top.sv
+	echo '+timescale+1ps/1fs' > $(TOPTB_IVL)/icarus.cf
+	iverilog -g2012 -c $(TOPTB_IVL)/icarus.cf -o $(TOPTB_IVL)/tb_top.vvp -s tb_top \
+	  $(filter-out tb/top/tb_top.sv,$(TOPTB_SRC)) $(TOPTB_IVL)/tb_top.sv 2> $(TOPTB_IVL)/build.log
+	timeout 1800 vvp -n $(TOPTB_IVL)/tb_top.vvp +case=normal +hex=tests/cases/lane_normal.hex \
+	  +events=tests/cases/lane_normal.events +log=$(TOPTB_IVL)/normal.log.txt +limit_us=200 \
+	  > $(TOPTB_IVL)/normal.out 2>&1; status=$$?; cat $(TOPTB_IVL)/normal.out; exit $$status
+	! grep -n 'VVP ERROR\|^%.* error' $(TOPTB_IVL)/normal.out
+	grep -q '^normal: testbench [0-9]* passed, 0 failed' $(TOPTB_IVL)/normal.out
+	$(PYTHON) model/tools/top_compare.py --cases tests/cases normal=$(TOPTB_IVL)/normal.log.txt
 
 # --------------------------------------------------------------------------
 # Clock stop swept across a symbol, outside CI

@@ -247,6 +247,29 @@ captured symbols since the sample domain left reset, tag.slip is 01 for a
 window one sample later and 11 for one sample earlier, and tag.window
 accumulates the slips modulo 1,024.
 
+A window is written into the pairing buffer from the word after the one
+that holds its first sample, because the shifter takes the first samples
+of each output word from the previous input word. The unit reports the
+start of every window write for the snapshot of section 3.8.5. Table 3.2.4
+gives these outputs.
+
+==============  =====  ==================================================
+Output          Width  Meaning
+==============  =====  ==================================================
+win_start       1      pulse, the write of a window starts
+win_lane        3      lane of the window's first sample in its word
+win_second      1      the window is the b symbol of its pair
+win_number      32     tag.number of the window's symbol
+==============  =====  ==================================================
+
+win_start is the start of the write registered once, so it is asserted
+exactly two cycles after the word that follows the word holding the first
+sample was presented at ``word``. The other three outputs come from the same
+capture queue entry and are valid with win_start. Only win_start is reset.
+A start is given for every scheduled window whose start word arrives. This
+includes the window whose write has begun when a failed symbol sends the
+unit back to search, although its pair is then dropped.
+
 3.2.7 Loss and Reacquisition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -282,7 +305,7 @@ and ``word_valid`` stay low until the FCO pattern is found again.
 3.2.9 Controls and Status
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Table 3.2.4 gives the quasi-static controls. Backoff is taken at acquisition.
+Table 3.2.5 gives the quasi-static controls. Backoff is taken at acquisition.
 
 ==============  =====  =======  ==========================================
 Control         Width  Default  Meaning
@@ -295,7 +318,7 @@ track_ki        8      16       frequency step, 2^-16 sample per symbol
 flywheel        4      4        failing symbols before a new search
 ==============  =====  =======  ==========================================
 
-Table 3.2.5 gives the status outputs. The counters wrap at 16 bits.
+Table 3.2.6 gives the status outputs. The counters wrap at 16 bits.
 
 ==============  =====  ==================================================
 Status          Width  Meaning
@@ -321,7 +344,7 @@ arrived, and the last sample of the pair 2.56 us later.
 3.2.11 Resources and Timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Table 3.2.6 gives the out-of-context figures of ``symbol_sync`` from yosys
+Table 3.2.7 gives the out-of-context figures of ``symbol_sync`` from yosys
 and nextpnr (``make ooc-sync``) against the customer's estimate. The LUT
 figure counts each carry cell as two LUTs.
 
@@ -354,11 +377,14 @@ bit, tags included, with ``dmt.sync.SymbolSync``. The bench also compares
 every summed value of the last symbol of each search (12,672 values), the
 search peaks and the status counters before the reset and at the end, and
 counts cycles out of reset with an unknown control output or unknown frame
-data. It measures the fall of sym_lock after each of the 5 dropouts against
-the bound of section 3.2.7 with 5 % added for the cycles without a word.
+data. Every win_start is logged with the index of the word presented two
+cycles before it and compared with the windows that the model schedules, in
+word, lane, pair half and number (1,377 starts in the full cases). It
+measures the fall of sym_lock after each of the 5 dropouts against the
+bound of section 3.2.7 with 5 % added for the cycles without a word.
 Verilator runs the full cases. Icarus, which keeps unknown values, runs the
 same cases shortened to 140 symbols each, with the events at the same
-fractions of their length. Table 3.2.7 lists the cases, which run back to
+fractions of their length. Table 3.2.8 lists the cases, which run back to
 back.
 
 ======  =========  ==========================================================
@@ -379,16 +405,18 @@ shifter wraps in both directions several times. The capture bench drives
 delay setting (20 to 95 steps). After the first reset and after a reset in
 traffic it checks the DELAYF settings at the first valid word and the next
 1,000 aligned words, and it checks the settings again after the host moves
-them up and down. Table 3.2.8 gives the
+them up and down. Table 3.2.9 gives the
 results.
 
 =======================  ======  ======  ===================================
 Bench                    Checks  Failed  Seen failing on
 =======================  ======  ======  ===================================
-symbol sync              692     0       early-late taken two samples late,
+symbol sync              693     0       early-late taken two samples late,
                                          search reads at a block start wrong,
                                          lock shown through the flywheel
-symbol sync, four-state  132     0       frame start flag left out of reset
+symbol sync, four-state  133     0       frame start flag left out of reset,
+                                         win_lane one too high, win_start
+                                         one cycle late
 adc capture              6       0       delay targets forced to zero,
                                          DIRECTION inverted, words passed
                                          on while the lines move

@@ -25,6 +25,7 @@ module link_fifo #(
   logic [WIDTH-1:0] mem [DEPTH];
   logic [ADDR_W:0]  wr_ptr, rd_ptr;
   logic             wr_full, wr_take;
+  logic [ADDR_W:0]  wr_used;
   logic [ADDR_W:0]  wr_ptr_gray_seen, rd_ptr_gray_seen;
   logic [ADDR_W:0]  wr_ptr_seen, rd_ptr_seen;
 
@@ -46,11 +47,14 @@ module link_fifo #(
       wr_full <= 1'b0;
     end else begin
       wr_ptr  <= wr_ptr + (ADDR_W + 1)'(wr_take);
-      wr_full <= wr_ptr + (ADDR_W + 1)'(wr_take) - rd_ptr_seen == (ADDR_W + 1)'(DEPTH);
+      wr_full <= wr_take ? wr_used == (ADDR_W + 1)'(DEPTH - 1) : wr_used == (ADDR_W + 1)'(DEPTH);
     end
   end
 
-  assign wr_free = (ADDR_W + 1)'(DEPTH) - (wr_ptr - rd_ptr_seen);
+  // The write takes the last select of the full flag, so it no longer runs
+  // through the pointer subtraction.
+  assign wr_used = wr_ptr - rd_ptr_seen;
+  assign wr_free = (ADDR_W + 1)'(DEPTH) - wr_used;
 
   // ------------------------------------------------------------------------
   // Pointer crossings

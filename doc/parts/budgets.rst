@@ -12,15 +12,15 @@ ADC clock at +100 ppm and the oscillator at -100 ppm against each other.
 Table 12.1 gives the throughput of each stage for one pair of symbols
 (2.64 us at the nominal ADC rate).
 
-==========================  ============  ============  ========
-Stage                       Available     Needed        Margin
-==========================  ============  ============  ========
-FFT input (sample_clk)      264 cycles    256 cycles    3.0 %
-FFT input after a slip      263 cycles    256 cycles    2.7 %
-Lanes (tone_clk)            197.97 cycles 177 cycles    10.6 %
-Packer, full load           86 cycles     86 cycles     0 %
-Link (link_clk), per symbol 131.99 cycles 97 words      26.5 %
-==========================  ============  ============  ========
+============================  =============  ============  ========
+Stage                         Available      Needed        Margin
+============================  =============  ============  ========
+FFT input (sample_clk)        264 cycles     256 cycles    3.0 %
+FFT input after a slip        263 cycles     256 cycles    2.7 %
+Lanes (tone_clk)              197.97 cycles  177 cycles    10.6 %
+Packer, full load             86 cycles      86 cycles     0 %
+Link (link_clk), per symbol   131.99 cycles  97 words      26.5 %
+============================  =============  ============  ========
 
 The lane figure is 2.64 us times 75 MHz, less 100 ppm of the ADC clock
 against 100 ppm of the oscillator. A full-load symbol has 495 tones of
@@ -58,18 +58,18 @@ pin. Table 12.3 follows the last bit of a pair at full load, from the first
 sample of symbol a at the pins. The unit figures come from the unit
 sections, and the total is the one the top-level testbench measures.
 
-==========================================  ==========  ===========================
-Step                                        Ends at     Source
-==========================================  ==========  ===========================
-Both symbols arrive, lock test of b         2.89 us     section 3.2.10
-FFT input of the pair, 256 cycles           5.45 us     section 3.3.5
-FFT pipeline, 300 cycles, and output        8.45 us     section 3.3.5
-Split and pair_ready in the tone domain     11.12 us    Table 3.4.2
-Two passes and the host slot, 177 cycles    13.48 us    section 3.6.8
-Tap loop, 15 cycles                         13.68 us    section 3.6.8
-Packer, FIFO and frame of symbol b          14.84 us    section 3.7.12, 1,157 ns
-Measured, full load, clocks at their limits 14.91 us    runs/top-long.md
-==========================================  ==========  ===========================
+============================================  ==========  ==============================
+Step                                          Ends at     Source
+============================================  ==========  ==============================
+Both symbols arrive, lock test of b           2.89 us     section 3.2.10
+FFT input of the pair, 256 cycles             5.45 us     section 3.3.5
+FFT pipeline, 300 cycles, and output          8.45 us     section 3.3.5
+Split and pair_ready in the tone domain       11.12 us    Table 3.4.2
+Two passes and the host slot, 177 cycles      13.48 us    section 3.6.8
+Tap loop, 15 cycles                           13.68 us    section 3.6.8
+Packer, FIFO and frame of symbol b, 1,157 ns  14.84 us    section 3.7.12
+Measured, full load, clocks at their limits   14.91 us    run top-long
+============================================  ==========  ==============================
 
 The worst latency is therefore 14.91 us, or 11.3 symbols, against 32.
 The grade 7 change may grow each unit by a tenth, which adds at most

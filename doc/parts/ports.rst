@@ -143,20 +143,16 @@ link_code          4      out  frame pair code of section 5
 The Python model follows the same cut. Table 3.9 lists the model functions
 that the lane chain calls. Every value is an integer.
 
-=====================================  ==========================================
-Call                                   Result
-=====================================  ==========================================
-sync.SymbolSync().push_words(words)    list of pairs (tag_a, tag_b, a, b), words
-                                       of shape (n, 8), a and b of 1,024 samples
-fft.fft1024(z_re, z_im)                (Z_re, Z_im), natural bin order, scaled
-split.split(Z_re, Z_im)                (xa_re, xa_im, xb_re, xb_im), k = 0 to 511
-pilot.PilotEstimator().estimate(       PhaseEst(theta0, slope, table_sel, fit_ok)
-tag, p_re, p_im)
-equalizer.EqualizerEngine()            SymbolDecisions with li, lq, bits, err_re,
-.process_symbol(tag, est, x_re, x_im,  err_im per tone k, table, table_ready
-tables, table_ready, mu_shift, freeze)
-demap.demap(decisions)                 payload bit array of the symbol
-demap.pack(bits)                       list of 32-bit payload words
-framer.data_frame(...),                list of (code, word)
-framer.empty_frame(...)
-=====================================  ==========================================
+=========================================  ==========================================
+Call                                       Result
+=========================================  ==========================================
+sync.SymbolSync.push_words                 pairs (tag_a, tag_b, a, b) from words of
+                                           shape (n, 8), 1,024 samples a symbol
+fft.fft1024                                (Z_re, Z_im) in natural bin order, scaled
+split.split                                (xa_re, xa_im, xb_re, xb_im), k = 0 to 511
+pilot.PilotEstimator.estimate              PhaseEst(theta0, slope, table_sel, fit_ok)
+equalizer.EqualizerEngine.process_symbol   SymbolDecisions with li, lq, bits, err_re
+                                           and err_im per tone, table, table_ready
+demap.demap, demap.pack                    payload bits, then 32-bit payload words
+framer.data_frame, framer.empty_frame      list of (code, word)
+=========================================  ==========================================

@@ -387,7 +387,7 @@ Part                          LUT4        FF        EBR  MULT
 Estimate, six lanes           10,200                18   36
 Six CORDICs                   8,562       4,746     0    0
 Six lanes without CORDIC      9,852       16,770    18   48
-Whole unit, nextpnr           20,624      19,470    18   48
+Whole unit, nextpnr           20,715      19,470    18   48
 ============================  ==========  ========  ===  ====
 
 The CORDIC and lane rows come from synthesizing each module alone, and the
@@ -399,10 +399,10 @@ six in the estimate. A three-multiplier form needs 19-bit factors, which
 the 18 x 18 multipliers do not take. Each lane has three EBRs: two for the
 48-bit taps and one for both loading tables.
 
-The achieved clock is 151.4 MHz on grade 8 and 129.3 MHz on grade 7 with
-seed 1, and at least 127.1 and 109.7 MHz over seeds 1 to 4, for a target
-of 100 MHz. The worst grade 7 path is the binding of a host tap request
-at a pass start.
+The achieved clock is 143.8 MHz on grade 8 and 123.9 MHz on grade 7 with
+seed 1, and at least 131.1 and 114.1 MHz over seeds 1 to 4, for a target
+of 100 MHz. The worst paths run from the pass start decision to the
+enables of the host request and status registers.
 
 3.6.13 Verification
 ~~~~~~~~~~~~~~~~~~~~
@@ -415,8 +415,9 @@ Check              Result
 make test-eq       268 data passes and 54 idle passes equal to the model in
                    every decision, error, host response, final tap, table
                    and counter, loop depth 15. 2,602 checks pass
-make lint-eq       Verilator lint with -Wall and yosys elaboration clean
-make ooc-eq        151.4 MHz on grade 8, 129.3 MHz on grade 7, target 100,
+make lint-eq       Verilator lint with -Wall and yosys elaboration clean.
+                   Icarus elaborates the unit
+make ooc-eq        143.8 MHz on grade 8, 123.9 MHz on grade 7, target 100,
                    seed 1
 =================  ==========================================================
 

@@ -10,31 +10,33 @@ netlist was also routed with seeds 2, 3 and 4 by calling nextpnr-ecp5 with
 the options of `flow/ooc.sh` and another `--seed`.
 
 Table 1 gives the achieved frequency of the present design in MHz, with
-the estimate tag check and the withdrawal handling of section 3.
+the estimate tag check and the withdrawal handling of section 3 and the
+rewrite for Icarus of section 4.
 
 | Grade | Seed | clk (tone_clk) |
 |-------|------|---------------:|
-| 8     | 1    |         151.42 |
-| 8     | 2    |         127.11 |
-| 8     | 3    |         138.62 |
-| 8     | 4    |         142.51 |
-| 7     | 1    |         129.27 |
-| 7     | 2    |         128.92 |
-| 7     | 3    |         109.75 |
-| 7     | 4    |         114.89 |
+| 8     | 1    |         143.84 |
+| 8     | 2    |         142.53 |
+| 8     | 3    |         131.11 |
+| 8     | 4    |         134.12 |
+| 7     | 1    |         123.85 |
+| 7     | 2    |         123.47 |
+| 7     | 3    |         114.12 |
+| 7     | 4    |         125.45 |
 
-Every run meets 100 MHz. The tightest figure is 109.75 MHz on grade 7,
-seed 3, which is 10 % over the target and 46 % over 75 MHz.
+Every run meets 100 MHz. The tightest figure is 114.12 MHz on grade 7,
+seed 3, which is 14 % over the target and 52 % over 75 MHz.
 
 ```
-clk                                        151.42 MHz  target  100.00  met
-clk                                        129.27 MHz  target  100.00  met
+clk                                        143.84 MHz  target  100.00  met
+clk                                        123.85 MHz  target  100.00  met
 ```
 
-The longest path of seed 1 is a lane multiplier on grade 8 (6.60 ns, 3.46
-ns of logic) and the binding of a host request at a pass start on grade 7
-(7.74 ns, 1.71 ns of logic). The grade 7 path of seed 3 is the same
-binding, with 2.21 ns of routing on the start_data net alone. The tap loop
+The longest path of seed 1 is the binding of a host request at a pass
+start on both grades, from the last-column register through the free
+decision to the enable of req_armed (6.95 ns with 1.48 ns of logic on
+grade 8, 8.07 ns with 1.71 ns on grade 7). The paths of seed 3 end at the
+enable of stat_not_ready, with 6.33 and 7.26 ns of routing. The tap loop
 is 15 cycles from read to write-back against the bound of 85, so grade 7
 did not need any of the 70 stages still in hand.
 
@@ -43,7 +45,7 @@ equalizer lanes.
 
 | Resource            | Used   | Estimate | Note                                    |
 |---------------------|-------:|---------:|-----------------------------------------|
-| LUT (TRELLIS_COMB)  | 20,624 |   10,200 | 10,848 LUT4 and 4,060 CCU2C             |
+| LUT (TRELLIS_COMB)  | 20,715 |   10,200 | 10,939 LUT4 and 4,060 CCU2C             |
 | of which CORDICs    |  8,562 |          | six rotators, separate synthesis        |
 | Flip-flops          | 19,470 |          |                                         |
 | EBR (DP16KD)        |     18 |       18 | two for taps, one for tables, per lane  |
@@ -170,7 +172,53 @@ clock_loss and 43 of 43 in reset, with the tap read of reset equal. Only
 the TONE_COUNT3 expectation then failed. Neither the comparison nor the
 committed case files were changed.
 
-## 4 Not Checked
+## 4 Rewrite for Icarus
+
+Icarus 13 could not compile the unit, so the top level had no four-state
+run. It refused the unpacked array localparam of the CORDIC angles, the
+unpacked array ports of the function that picked the decision D, and a
+member select on an element of the unpacked slot pipeline, where it
+stopped on an internal assertion. Once those were rewritten it refused
+element 0 of the tap and X' delay arrays driven by `assign` and the
+assignment of the whole pos_5 and neg_5 arrays in one statement.
+
+The angles are now a function of the stage number, taken as a localparam
+in each stage. The slot pipeline is a packed array of slot_t shifted in
+one statement. D is picked by a conditional in place, element 0 of each
+delay array is set in an `always_comb`, and pos_5 and neg_5 are copied
+element by element. `make lint-eq` now also elaborates the unit with
+Icarus, and it failed on the old `eq_cordic.sv` in a copy of the
+repository. The CORDIC alone was proved equal to the old one by
+`equiv_make`, `equiv_simple -seq 2` and `equiv_induct` in yosys (1,026
+equivalence cells proven), and the same proof failed with one angle
+constant changed by one. The lane was not proved, and rests on the
+bit-exact test.
+
+Table 4 gives the figures before and after the rewrite. The test and
+synthesis figures before come from the same commands on the unchanged
+unit. TRELLIS_COMB and the frequencies before are those that section 1
+gave before the rewrite.
+
+| Figure                              | Before          | After           |
+|-------------------------------------|----------------:|----------------:|
+| test-eq checks passed               | 2,602           | 2,602           |
+| Icarus compile of the unit          | refused         | passes          |
+| LUT4 and CCU2C in synthesis         | 10,848 / 4,060  | 10,939 / 4,060  |
+| TRELLIS_COMB and flip-flops         | 20,624 / 19,470 | 20,715 / 19,470 |
+| EBR and MULT18X18D                  | 18 / 48         | 18 / 48         |
+| CORDIC alone, LUT4 / CCU2C / FF     | 663 / 382 / 791 | 663 / 382 / 791 |
+| Grade 8, seed 1 / worst of 1 to 4   | 151.42 / 127.11 | 143.84 / 131.11 |
+| Grade 7, seed 1 / worst of 1 to 4   | 129.27 / 109.75 | 123.85 / 114.12 |
+
+The LUT4 count rose by 91 (0.8 %) with the same flip-flops, carry cells,
+EBRs and multipliers. This is within the spread of the ABC mapping. Each
+of the four edits applied alone to the old unit gave 10,935 to 11,221
+LUT4, and the CORDIC edit alone, which leaves the CORDIC netlist unchanged
+when synthesized by itself, gave 10,958. The seed 1 frequencies fell by 5
+to 8 MHz and the worst of the four seeds rose by 4 on both grades, on
+paths in the engine that the rewrite did not touch.
+
+## 5 Not Checked
 
 The runs are out of context, so the timing of the unit's ports to its
 neighbours is not constrained, and the host request crossing into tone_clk

@@ -351,12 +351,16 @@ figure counts each carry cell as two LUTs.
 ==================  ========  ==============  ==============
 Figure              Estimate  Grade 8         Grade 7
 ==================  ========  ==============  ==============
-LUT4                4,000     5,158           5,158
+LUT4                4,000     5,202           5,202
 EBR (DP16KD)        12        10              10
 MULT18X18D          8         16              16
-Flip-flops                    7,459           7,459
-Fmax, seeds 1 to 4            163 to 168 MHz  139 to 147 MHz
+Flip-flops                    7,528           7,528
+Fmax, seeds 1 to 4            160 to 180 MHz  137 to 153 MHz
 ==================  ========  ==============  ==============
+
+The window-start outputs added 44 LUT4 and 69 flip-flops, mostly for the
+tag number, which the capture queue now holds in distributed RAM beside
+the start word.
 
 The multiplier count is twice the estimate because the lock test needs the
 energy of both windows at every position, and the squares of the sum and the

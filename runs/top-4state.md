@@ -3,7 +3,7 @@
 ## 1 Result
 
 `make sim-top-4state` was run at commit 7a01c79 with Icarus 13.0 and
-Python 3. It compiles the whole top level with the behavioural primitives
+Python 3, and again with the same result at 82be482. It compiles the whole top level with the behavioural primitives
 of `tb/prim` and the top-level testbench, and runs the normal case to its
 end (142.8 us of simulated time) in 64 s. The testbench checks the control
 and link pins for unknown bits 1 us after the PLL lock bit rises and again

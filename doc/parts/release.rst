@@ -102,20 +102,22 @@ does in RTL.
 14.4 Latest Results
 -------------------
 
-Table 14.3 gives the latest result of each check, from the run recorded in
-``runs/release-first.md`` on commit f93bdae.
+Table 14.3 gives the latest result of each check, from the runs recorded
+in ``runs/release-first.md``. The full-length run, line coverage and
+four-state run were made on commit c7e51d7 and the other checks on
+f93bdae.
 
 ================  ===========  =========================================================
 Check             Result       Figures
 ================  ===========  =========================================================
-Full-length run   pass         2,996 of 2,996 frames equal, 757,652 symbols/s,
-                               worst latency 14.89 us (11.28 symbols)
-Line coverage     pass         96.3 % (3,083 of 3,202 lines), 94.6 % without the
+Full-length run   pass         2,996 of 2,996 frames equal, 757,651 symbols/s,
+                               worst latency 14.91 us (11.29 symbols)
+Line coverage     pass         94.2 % (3,448 of 3,661 lines), 91.8 % without the
                                twiddle ROM
 Netlist smoke     pass         normal case, 60 of 60 frames equal, link words at
 test                           the pins equal to the RTL run in value and time
-Four-state run    fail         Icarus 13 cannot compile ``eq_cordic.sv`` and
-                               ``tb_top.sv``
+Four-state run    fail         vvp of Icarus 13 stops at once with a
+                               segmentation fault (c7e51d7)
 Place and route   fail         sample_clk and link_clk missed on all four seeds,
                                best 97.83 and 97.28 MHz against 100 MHz
 Hold              fail         no hold analysis in nextpnr-ecp5 0.11

@@ -57,12 +57,13 @@ GATE_SRC      = rtl/common/dmt_pkg.sv tb/gate/gate_top.sv $(RELEASE_GATE)/dmt_rx
                 $(GATE_LIB) $(sort $(wildcard $(GATE_PRIM)/*.v)) tb/top/tb_top.sv
 GATE_KEEP    := w:word w:word_valid w:sample_rst w:tone_rst w:sample_down w:tone_down \
                 w:sym_lock w:adc_clock_good w:table_ready w:mu_shift w:freeze w:est_tag \
-                w:pilot_free w:pilot_tag_a w:hreq_* w:hrsp_* w:eq.start_data w:eq.start_idle \
-                w:eq.start_tag w:eq.est w:eq.last_col w:eq.b_issuing w:split.count_rst_s \
-                w:split.data_held w:link.frame_fifo.rd_count w:sample_reset.sync.chain \
-                w:tone_reset.sync.chain w:host.qspi.bus_valid
+                w:hreq_* w:hrsp_* w:eq.start_data w:eq.start_idle w:eq.start_tag w:eq.est \
+                w:eq.last_col w:eq.b_issuing w:eq.active w:eq.col w:eq.pass_sym w:eq.withdraw \
+                w:pilot.fifo_push w:pilot.symbol_tag w:split.count_rst_s w:split.data_held \
+                w:link.frame_fifo.rd_count w:sample_reset.sync.chain w:tone_reset.sync.chain \
+                w:host.qspi.bus_valid
 
-$(RELEASE_GATE)/dmt_rx_top_gate.v: $$(DESIGN)
+$(RELEASE_GATE)/dmt_rx_top_gate.v: $$(DESIGN) mk/release.mk
 	@mkdir -p $(RELEASE_GATE)
 	yosys -l $(RELEASE_GATE)/synth.log -p "read_slang -v $(ECP5_CELLS) $(DESIGN) --top dmt_rx_top; \
 	  setattr -set keep 1 $(GATE_KEEP); synth_ecp5 -top dmt_rx_top; \

@@ -80,11 +80,11 @@ module dmt_rx_top
   // --------------------------------------------------------------------------
   // Sample and tone domain
   // --------------------------------------------------------------------------
-  wire             word_valid, freeze, pilot_free;
+  wire             word_valid, freeze;
   wire [63:0]      word;
   wire [1:0]       table_ready;
   wire [3:0]       mu_shift;
-  wire [TAG_W-1:0] est_tag, pilot_tag_a;
+  wire [TAG_W-1:0] est_tag;
 
   assign #1 word_valid  = gate.word_valid;
   assign #1 word        = gate.word;
@@ -92,8 +92,6 @@ module dmt_rx_top
   assign #1 mu_shift    = gate.mu_shift;
   assign #1 freeze      = gate.freeze;
   assign #1 est_tag     = gate.est_tag;
-  assign #1 pilot_free  = gate.pilot_free;
-  assign #1 pilot_tag_a = gate.pilot_tag_a;
 
   // --------------------------------------------------------------------------
   // Host requests to the tone domain
@@ -116,7 +114,9 @@ module dmt_rx_top
   // Unit probes
   // --------------------------------------------------------------------------
   wire             start_data, start_idle, last_col, b_issuing, count_rst_s, bus_valid;
-  wire [TAG_W-1:0] start_tag;
+  wire             active, pass_sym, withdraw, fifo_push;
+  wire [6:0]       col;
+  wire [TAG_W-1:0] start_tag, symbol_tag;
   wire [37:0]      estimate;
   wire [2:0]       data_held;
   wire [8:0]       rd_count;
@@ -128,6 +128,12 @@ module dmt_rx_top
   assign #1 estimate     = gate.\eq.est ;
   assign #1 last_col     = gate.\eq.last_col ;
   assign #1 b_issuing    = gate.\eq.b_issuing ;
+  assign #1 active       = gate.\eq.active ;
+  assign #1 col          = gate.\eq.col ;
+  assign #1 pass_sym     = gate.\eq.pass_sym ;
+  assign #1 withdraw     = gate.\eq.withdraw ;
+  assign #1 fifo_push    = gate.\pilot.fifo_push ;
+  assign #1 symbol_tag   = gate.\pilot.symbol_tag ;
   assign #1 count_rst_s  = gate.\split.count_rst_s ;
   assign #1 data_held    = gate.\split.data_held ;
   assign #1 rd_count     = gate.\link.frame_fifo.rd_count ;
@@ -141,7 +147,16 @@ module dmt_rx_top
     .start_tag  (start_tag),
     .est        (estimate),
     .last_col   (last_col),
-    .b_issuing  (b_issuing)
+    .b_issuing  (b_issuing),
+    .active     (active),
+    .col        (col),
+    .pass_sym   (pass_sym),
+    .withdraw   (withdraw)
+  );
+
+  gate_pilot_probe pilot (
+    .fifo_push  (fifo_push),
+    .symbol_tag (symbol_tag)
   );
 
   gate_split_probe split (
@@ -169,7 +184,19 @@ module gate_eq_probe
   input tag_t       start_tag,
   input phase_est_t est,
   input logic       last_col,
-  input logic       b_issuing
+  input logic       b_issuing,
+  input logic       active,
+  input logic [6:0] col,
+  input logic       pass_sym,
+  input logic       withdraw
+);
+endmodule
+
+module gate_pilot_probe
+  import dmt_pkg::*;
+(
+  input logic fifo_push,
+  input tag_t symbol_tag
 );
 endmodule
 

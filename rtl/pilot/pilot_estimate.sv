@@ -470,12 +470,24 @@ module pilot_estimate
   always_ff @(posedge clk)
     ref_step <= 16'((fit_error[chosen_table] + LINE_W'(128)) >>> 8);
 
+  // Each reference has its own adder and a select decoded a stage early,
+  // because a shared adder behind a 16-way read mux was the longest
+  // tone_clk path of the full lane.
+  logic [PILOTS-1:0] update_sel;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PILOTS; i++)
+      update_sel[i] <= stage_idx[4] == 4'(i);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int i = 0; i < PILOTS; i++)
         ref_phase[i] <= '0;
     end else if (state == P_UPDATE && stage_valid[5]) begin
-      ref_phase[stage_idx[5]] <= ref_phase[stage_idx[5]] + REF_W'(signed'(ref_step));
+      for (int i = 0; i < PILOTS; i++)
+        if (update_sel[i])
+          ref_phase[i] <= ref_phase[i] + REF_W'(signed'(ref_step));
     end
   end
 

@@ -83,35 +83,53 @@ pack: $(TOP_BUILD)/dmt_rx_top.json check-pins
 	  --pack-only -l $(TOP_BUILD)/pack.log -q
 
 # router1 stalled on the full lane with 146,000 of 210,000 arcs left after
-# 14 minutes, so every full-size run uses router2.
-pnr: $(TOP_BUILD)/dmt_rx_top.json check-pins
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< --lpf $(TOP_LPF) \
-	  --placer static --router router2 --seed $(TOP_SEED) --threads 8 \
-	  --report $(TOP_BUILD)/report.json --textcfg $(TOP_BUILD)/dmt_rx_top.config \
+# 14 minutes, so every full-size run uses router2. The report is renamed
+# only after a run that meets timing, so a failed run is repeated by the
+# next make.
+PNR_THREADS ?= 8
+PNR_FLAGS   := --85k --package CABGA554 --speed 8 --lpf $(TOP_LPF) \
+               --placer static --router router2 --threads $(PNR_THREADS)
+
+$(TOP_BUILD)/report.json: $(TOP_BUILD)/dmt_rx_top.json $(TOP_LPF) flow/seed
+	nextpnr-ecp5 $(PNR_FLAGS) --json $< --seed $(TOP_SEED) \
+	  --report $@.part --textcfg $(TOP_BUILD)/dmt_rx_top.config \
 	  --write $(TOP_BUILD)/routed.json -l $(TOP_BUILD)/pnr.log -q
-	$(PYTHON) flow/fmax.py $(TOP_BUILD)/report.json; fmax=$$?; \
-	  $(PYTHON) flow/check_crossings.py $(TOP_BUILD)/report.json; exit $$((fmax | $$?))
+	mv $@.part $@
+
+pnr: $(TOP_BUILD)/report.json check-pins
+	$(PYTHON) flow/fmax.py $<; fmax=$$?; \
+	  $(PYTHON) flow/check_crossings.py $<; exit $$((fmax | $$?))
 
 # Characterization only: timing may fail, and the result is never a sign-off.
 pnr-try: $(TOP_BUILD)/dmt_rx_top.json check-pins
 	@mkdir -p $(TOP_BUILD)/try
 	nextpnr-ecp5 --85k --package CABGA554 --speed $(or $(SPEED),8) --json $< --lpf $(TOP_LPF) \
-	  --placer static --router router2 --seed $(or $(SEED),$(TOP_SEED)) --threads 8 --timing-allow-fail \
-	  --report $(TOP_BUILD)/try/report.json --write $(TOP_BUILD)/try/routed.json \
+	  --placer static --router router2 --seed $(or $(SEED),$(TOP_SEED)) --threads $(PNR_THREADS) \
+	  --timing-allow-fail --report $(TOP_BUILD)/try/report.json --write $(TOP_BUILD)/try/routed.json \
 	  -l $(TOP_BUILD)/try/pnr.log -q
 	-$(PYTHON) flow/fmax.py $(TOP_BUILD)/try/report.json
 	-$(PYTHON) flow/check_crossings.py $(TOP_BUILD)/try/report.json
 	$(PYTHON) flow/placement_png.py $(TOP_BUILD)/try/routed.json $(TOP_BUILD)/try/placement.png
 
-# The committed seed and three others, each judged without allow-fail.
-pnr-seeds: $(TOP_BUILD)/dmt_rx_top.json check-pins
-	status=0; for seed in $(TOP_SEED) $(filter-out $(TOP_SEED),1 2 3 4); do \
-	  mkdir -p $(TOP_BUILD)/seed$$seed; \
-	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< --lpf $(TOP_LPF) \
-	    --placer static --router router2 --seed $$seed --threads 8 \
-	    --report $(TOP_BUILD)/seed$$seed/report.json -l $(TOP_BUILD)/seed$$seed/pnr.log -q \
-	    || status=1; \
-	  echo "seed $$seed"; $(PYTHON) flow/fmax.py $(TOP_BUILD)/seed$$seed/report.json || status=1; \
+# The committed seed and three others, each judged without allow-fail. The
+# seeds are separate targets so that make -j4 runs them side by side. A seed
+# that fails timing keeps its report and exit status for pnr-seeds to show,
+# so its folder must be removed to run it again.
+PNR_SEEDS := $(TOP_SEED) $(filter-out $(TOP_SEED),1 2 3 4)
+
+$(TOP_BUILD)/seed%/report.json: $(TOP_BUILD)/dmt_rx_top.json $(TOP_LPF)
+	@mkdir -p $(@D)
+	nextpnr-ecp5 $(PNR_FLAGS) --json $< --seed $* \
+	  --report $@.part -l $(@D)/pnr.log -q; echo $$? > $(@D)/status
+	test -f $@.part || { echo "seed $*: no report"; exit 1; }
+	mv $@.part $@
+
+pnr-seeds: $(foreach seed,$(PNR_SEEDS),$(TOP_BUILD)/seed$(seed)/report.json)
+	status=0; for seed in $(PNR_SEEDS); do \
+	  echo "seed $$seed, nextpnr exit $$(cat $(TOP_BUILD)/seed$$seed/status)"; \
+	  test "$$(cat $(TOP_BUILD)/seed$$seed/status)" = 0 || status=1; \
+	  $(PYTHON) flow/fmax.py $(TOP_BUILD)/seed$$seed/report.json || status=1; \
+	  $(PYTHON) flow/check_crossings.py $(TOP_BUILD)/seed$$seed/report.json || status=1; \
 	done; exit $$status
 
 bit: pnr

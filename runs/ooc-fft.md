@@ -110,6 +110,16 @@ earlier revisions of `rtl/fft/`, which the history of the repository
 keeps. The latency grew from 288 to 300 cycles, which the unit testbench
 and the model follow.
 
+### 2.1 Frame Positions Without a Reset Term
+
+In the full lane the worst sample_clk path ran from the FFT's reset copy
+through the next frame position into the stage controls of pipeline 0. The
+reset now acts on the position registers alone. `make ooc-fft` at commit
+14d6d8b gave 168.63 MHz on grade 8 and 149.28 MHz on grade 7, seed 1, with
+11,882 LUT cells, 14,640 flip-flops, 9 block RAMs and 60 multipliers.
+`make test-fft` passed (48 cases in Verilator and in Icarus). Seeds 2 to 4
+were not rerun.
+
 ## 3 Not Checked
 
 The out-of-context runs time the setup paths of the one clock. The

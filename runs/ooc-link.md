@@ -87,6 +87,28 @@ pipeline in reset and ends a frame cleanly on a tone reset.
 The CRC split adds one link cycle to the path from a falling live flag to
 the pins, which the testbench bound of 90 ns covers.
 
+### 2.1 Reset and Full Flag for the Full Lane
+
+The framer is now flushed by the synchronized tone reset alone, because the
+link reset already clears every register that the flush acts on, and the
+link reset no longer passes through the frame sequence logic. The grade 7
+run of that change (commit 14d6d8b) gave tone_clk 130.63 MHz through the
+frame FIFO's full flag, where the write ran through the pointer
+subtraction. The write now only selects between two compares of the
+difference. `make ooc-link` at commit 61005c9 gave the figures of
+Table 3, in MHz, on seed 1. Seeds 2 to 4 were not rerun.
+
+| Grade | link_clk | tone_clk | sample_clk |
+|-------|---------:|---------:|-----------:|
+| 8     |   157.90 |   156.91 |     462.75 |
+| 7     |   136.41 |   143.49 |     411.35 |
+
+The unit takes 2,525 LUT cells and 1,287 flip-flops. `make test-link`
+passed (14 cases), and the six Icarus cases of `make icarus-link` passed
+when run from a work folder with a short path. From a longer folder four of
+them report unknown outputs on the same netlist, and so does the commit
+before the change, so the bench is sensitive to its work path.
+
 ## 3 Not Checked
 
 `link_tx` contains only the ten ODDRX2F cells and is synthesized but not

@@ -95,6 +95,23 @@ Table 3 gives the runs on seed 1.
 | 4   | pilot value removal registered           |  151.91 |  137.57 |    5,055 |    2,504 |
 | 5   | window term removed                      |  150.49 |  119.18 |    4,976 |    2,489 |
 
+## 4 Reference Update for the Full Lane
+
+In the full lane the read, add and write of one pilot reference became the
+longest tone_clk path on seed 4 (13.2 ns against 13.3 ns), with a 6 ns
+route on the stage index. Each reference now has its own adder, and its
+select is decoded from the stage index one stage early, so the index reaches
+only a clock enable. `make ooc-pilot` at commit ebe4228 gave the figures of
+Table 3, in MHz, on seed 1. Seeds 2 to 4 were not rerun.
+
+| Grade | Before | After  |
+|-------|-------:|-------:|
+| 8     | 150.49 | 171.47 |
+| 7     | 119.18 | 166.14 |
+
+The unit now takes 4,999 LUT cells and 2,505 flip-flops, against 4,976 and
+2,489 before. `make test-pilot test-pilot-4state` passed (335 checks each).
+
 ## 4 Not Checked
 
 The report of this flow holds setup figures only, so hold was not checked. The unit was timed

@@ -97,7 +97,9 @@ reads). Keep changes no function, but the netlist under test holds the
 kept nets and their drivers (about 170 LUT4 and 150 flip-flops) on top of
 the netlist that place and route reads. The probes are delayed by 1 ps, so
 that the testbench reads every one on the same side of a clock edge, as it
-does in RTL.
+does in RTL. A new internal probe in the testbench must be added to the
+wrapper and to ``GATE_KEEP`` in ``mk/release.mk``, or the build stops on
+the missing name.
 
 14.4 Latest Results
 -------------------
@@ -115,11 +117,14 @@ Full-length run   pass         2,996 of 2,996 frames equal, 757,651 symbols/s,
 Line coverage     pass         94.2 % (3,448 of 3,661 lines), 91.8 % without the
                                twiddle ROM
 Netlist smoke     pass         normal case, 60 of 60 frames equal, link words at
-test                           the pins equal to the RTL run in value and time
+test                           the pins equal to the RTL run in value and time.
+                               Fails on c7e51d7, whose snapshot store needs a
+                               DP16KD width of 4 bits that the model lacks
 Four-state run    fail         vvp of Icarus 13 stops at once with a
                                segmentation fault (c7e51d7)
 Place and route   fail         sample_clk and link_clk missed on all four seeds,
-                               best 97.83 and 97.28 MHz against 100 MHz
+                               best 97.83 and 97.28 MHz against 100 MHz. On
+                               c7e51d7 seed 1 misses sample_clk (82.71 MHz)
 Hold              fail         no hold analysis in nextpnr-ecp5 0.11
 Bitstream         not run      ``pnr`` fails timing on the committed seed
 ================  ===========  =========================================================

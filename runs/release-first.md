@@ -18,7 +18,7 @@ Table 1 gives the result of each part.
 |--------------------|------------------|---------|------------------------------------------------------------|
 | Full-length run    | `test-top-long`  | pass    | 2,996 of 2,996 frames equal, 757,652 symbols/s, 0 bit errors |
 | Line coverage      | `cover-top`      | pass    | 96.3 % (3,083 of 3,202 lines of `rtl/`), 94.2 % on c7e51d7 |
-| Netlist smoke test | `gate-top`       | pass    | normal case, 60 of 60 frames equal, as in RTL               |
+| Netlist smoke test | `gate-top`       | pass    | 60 of 60 frames equal; fails on c7e51d7 (DP16KD width 4)   |
 | Four-state run     | `sim-top-4state` | FAIL    | Icarus 13 cannot compile the top level                     |
 | Place and route    | `pnr-seeds`      | FAIL    | sample_clk and link_clk missed on all four seeds           |
 | Hold               | `hold-seeds`     | FAIL    | nextpnr-ecp5 0.11 reports no hold analysis                 |
@@ -114,6 +114,20 @@ nextpnr-ecp5 0.11 times setup only, and neither its log nor its report
 holds a hold figure, so hold is unchecked on every seed and `hold-seeds`
 fails.
 
+The same command was run again on a netlist of c7e51d7, with three
+threads per seed. Seed 1 finished in 31 minutes and now meets link_clk,
+but misses sample_clk. Seeds 2, 3 and 4 were still in router2 with 22 to
+2,085 overused wires when this record was written, and have no routed
+figure.
+
+| Clock      | Target | Seed 1, c7e51d7 |
+|------------|-------:|----------------:|
+| sample_clk |    100 |           82.71 |
+| link_clk   |    100 |          117.55 |
+| tone_clk   |     75 |           87.20 |
+| host_clk   |     50 |           74.88 |
+| qspi_sclk  |     50 |           95.11 |
+
 To check that the device configuration packs at all, seed 1 was routed
 once more with `--timing-allow-fail --textcfg`, outside any make target,
 and `ecppack --compress` wrote a bitstream of 1,290,935 bytes in 3 s. This
@@ -169,6 +183,18 @@ kept nets and their drivers.
 | DP16KD model, netlist of `make synth`  | yes  |     60 of 60 | FAIL (log) |
 | DP16KD model, probed nets kept         | yes  |     60 of 60 | pass       |
 
+On c7e51d7, where the monitor unit is instantiated, `gate-top` fails at
+time 0. The snapshot store of the monitor is mapped to DP16KD at a width
+of 4 bits, which the model does not cover, and the model stops the run as
+intended. The model must be extended to the widths of 1, 2, 4 and 9 bits,
+with the initial-value layout that yosys uses for them, before the smoke
+test can pass on the current lane. This was not done.
+
+```
+DP16KD tb_top.dut.gate.observe.snapshot.store.0.0: widths 4 and 4 are not modelled
+FAIL normal: no word reached the sync unit
+```
+
 ## 5 Planted Faults
 
 `make plant-release` planted three faults, and every one was caught.
@@ -208,5 +234,6 @@ far. No log with a hold figure was available to show it passing.
   placed and routed.
 * The DP16KD and MULT18X18D models were checked only through the lane.
   Widths other than 18 and 36, output registers and the shift and cascade
-  paths of the multiplier are not modelled.
+  paths of the multiplier are not modelled, so the smoke test fails on
+  c7e51d7.
 * `bit` was not reached, because `pnr` fails timing on the committed seed.

@@ -66,6 +66,34 @@ steps, reloaded to DEL_VALUE by LOADN low and stepped once by each falling
 MOVE edge in the direction that DIRECTION has on that edge. CFLAG is set
 when a step is refused at either end.
 
+3.1.4 Input Timing Budget
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pair carries one bit every 2.5 ns, captured on both edges of the
+200 MHz DCO. The static skew of every pair against the DCO, on the board
+and inside the device, is removed by its DELAYF setting, so the budget
+covers only what the setting cannot follow. Figures marked (a) are assumed
+and must be confirmed against the ADC data sheet, the board and the ECP5
+data sheet, because nextpnr does not time paths to pins.
+
+Table 3.1.2 gives the budget of one bit at the IDDRX2F.
+
+==============================================  ============
+Item                                            Time
+==============================================  ============
+Unit interval at 400 Mb/s                       2,500 ps
+ADC data to DCO skew after deskew, twice (a)    -400 ps
+ADC output jitter and duty-cycle error (a)      -150 ps
+Board skew drift over temperature, twice (a)    -100 ps
+IDDRX2F setup and hold window (a)               -500 ps
+DELAYF step, half on each side                  -25 ps
+Margin                                          1,325 ps
+==============================================  ============
+
+The margin of 1,325 ps leaves 660 ps on each side of the sampling point.
+A DELAYF setting can move a line by 127 steps of about 25 ps (3.2 ns), more
+than one unit interval, so any static skew of the board can be trained out.
+
 3.2 Symbol Sync, Prefix Strip and Pairing
 -----------------------------------------
 

@@ -68,7 +68,7 @@ Stage 6                      18     3         11,585.2    16,384
 Twiddle 3 (shift 18)         16     1         11,585.2    16,384
 Stage 7                      17     1         23,170.5    32,768
 Stage 8                      18     1         46,341.0    65,536
-Combining twiddle (shift 15) 19     2         46,341.0    65,536
+Combine twiddle (shift 15)   19     2         46,341.0    65,536
 Radix-4, first level         20     2         92,681.9    131,072
 Radix-4, second level        21     2         185,363.8   262,144
 Output (shift 4)             16     -2        185,363.8   131,072

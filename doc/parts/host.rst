@@ -102,7 +102,7 @@ Last address nibble to read data       at most 80 ns, 130 ns allowed
 Control register to tone domain        at most 3 tone_clk cycles
 Table request, queue to completion     about 220 ns
 Tap request, queue to completion       up to two symbol periods
-RESET bit clear to STATUS out of reset about 220 ns (tone)
+RESET clear to STATUS out of reset     about 220 ns (tone)
 =====================================  ================================
 
 Out of context (``make ooc-host``, 67 MHz target on every clock), the unit

@@ -207,7 +207,7 @@ sample and a tone reset                 edge
 No unknown on irq, adc_reset, ADC       after reset    testbench, four-state
 setup pins, link pins and status                       only in Icarus
 Window crosses into the next word       at least one   comparison
-(sfo_late) and the previous (sfo_early)
+(sfo_late), the previous (sfo_early)
 ======================================  =============  =====================
 
 13.6 Cases

@@ -7,7 +7,7 @@ RELEASE_COVER := $(RELEASE_BUILD)/cover
 RELEASE_GATE  := $(RELEASE_BUILD)/gate
 COVER_BAR     := 90
 
-.PHONY: release cover-top gate-top hold-seeds plant-release
+.PHONY: release cover-top gate-model gate-top hold-seeds plant-release
 
 # This file is read before top.mk and toptb.mk, so their variables in
 # prerequisites are expanded a second time, after every file is read.
@@ -74,7 +74,23 @@ $(RELEASE_GATE)/obj/tb_gate: $(GATE_SRC)
 	  --timescale 1ps/1fs -I$(YOSYS_DATDIR)/ecp5 --Mdir $(RELEASE_GATE)/obj --top-module tb_top \
 	  -o tb_gate $(GATE_SRC) > $(RELEASE_GATE)/build.log 2>&1 || (tail -30 $(RELEASE_GATE)/build.log; exit 1)
 
-gate-top: $(RELEASE_GATE)/obj/tb_gate tests/cases/lane_$(GATE_CASE).hex tests/cases/lane_$(GATE_CASE).events
+# The normal case reaches only some of the block RAM forms (the snapshot
+# store is never written), so the DP16KD model is first checked alone on
+# every width, write mode and output mode against a reference of its own.
+GATE_MODEL := $(RELEASE_GATE)/model
+
+$(GATE_MODEL)/obj/tb_dp16kd: tb/gate/tb_dp16kd.sv $(GATE_PRIM)/dp16kd.v
+	@mkdir -p $(GATE_MODEL)
+	$(VERILATOR) --binary --timing -j 8 -O2 -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ps/1ps --Mdir $(GATE_MODEL)/obj --top-module tb_dp16kd -o tb_dp16kd \
+	  $^ > $(GATE_MODEL)/build.log 2>&1 || (tail -30 $(GATE_MODEL)/build.log; exit 1)
+
+gate-model: $(GATE_MODEL)/obj/tb_dp16kd
+	timeout 600 $< > $(GATE_MODEL)/run.out 2>&1; status=$$?; \
+	  grep "^tb_dp16kd\|^FAIL" $(GATE_MODEL)/run.out | head -8; \
+	  test $$status = 0 && grep -q "^tb_dp16kd: PASS" $(GATE_MODEL)/run.out
+
+gate-top: gate-model $(RELEASE_GATE)/obj/tb_gate tests/cases/lane_$(GATE_CASE).hex tests/cases/lane_$(GATE_CASE).events
 	timeout 3600 $(RELEASE_GATE)/obj/tb_gate +case=$(GATE_CASE) +hex=tests/cases/lane_$(GATE_CASE).hex \
 	  +events=tests/cases/lane_$(GATE_CASE).events +log=$(RELEASE_GATE)/$(GATE_CASE).log.txt \
 	  > $(RELEASE_GATE)/$(GATE_CASE).out 2>&1; status=$$?; \

@@ -7,7 +7,7 @@ RELEASE_COVER := $(RELEASE_BUILD)/cover
 RELEASE_GATE  := $(RELEASE_BUILD)/gate
 COVER_BAR     := 90
 
-.PHONY: release cover-top gate-model gate-top hold-seeds plant-release
+.PHONY: release cover-top gate-model gate-monitor gate-top hold-seeds plant-release
 
 # This file is read before top.mk and toptb.mk, so their variables in
 # prerequisites are expanded a second time, after every file is read.
@@ -90,7 +90,31 @@ gate-model: $(GATE_MODEL)/obj/tb_dp16kd
 	  grep "^tb_dp16kd\|^FAIL" $(GATE_MODEL)/run.out | head -8; \
 	  test $$status = 0 && grep -q "^tb_dp16kd: PASS" $(GATE_MODEL)/run.out
 
-gate-top: gate-model $(RELEASE_GATE)/obj/tb_gate tests/cases/lane_$(GATE_CASE).hex tests/cases/lane_$(GATE_CASE).events
+# The snapshot store is the only DP16KD of 4 bits in the lane, and no
+# top-level case writes it. The monitor unit test is therefore also run on
+# the monitor's own netlist.
+GATE_MONITOR := $(RELEASE_GATE)/monitor
+
+$(GATE_MONITOR)/monitor_gate.v: $(MONITOR_RTL) mk/release.mk
+	@mkdir -p $(GATE_MONITOR)
+	yosys -q -l $(GATE_MONITOR)/synth.log -p "read_slang $(MONITOR_RTL) --top monitor; \
+	  synth_ecp5 -top monitor; write_verilog -noattr $@" > /dev/null
+
+$(GATE_MONITOR)/obj/tb_monitor: $(GATE_MONITOR)/monitor_gate.v $(GATE_LIB) $(GATE_PRIM)/dp16kd.v \
+                               $(GATE_PRIM)/mult18x18d.v $(MONITOR_TB)
+	$(VERILATOR) --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+	  -I$(YOSYS_DATDIR)/ecp5 --Mdir $(GATE_MONITOR)/obj --top-module tb_monitor -o tb_monitor \
+	  rtl/common/dmt_pkg.sv rtl/common/cdc_bit.sv $^ > $(GATE_MONITOR)/build.log 2>&1 \
+	  || (tail -30 $(GATE_MONITOR)/build.log; exit 1)
+
+gate-monitor: $(GATE_MONITOR)/obj/tb_monitor tests/cases/monitor_unit.json
+	$(PYTHON) tb/unit/monitor/gen.py tests/cases/monitor_unit.json $(GATE_MONITOR)/tb
+	timeout 600 $< +vectors=$(GATE_MONITOR)/tb > $(GATE_MONITOR)/tb.log 2>&1; status=$$?; \
+	  grep "^FAIL\|passed" $(GATE_MONITOR)/tb.log; test $$status = 0
+	grep -q "^[1-9][0-9]* passed, 0 failed" $(GATE_MONITOR)/tb.log
+	$(PYTHON) tb/unit/monitor/check_replay.py $(GATE_MONITOR)/tb
+
+gate-top: gate-model gate-monitor $(RELEASE_GATE)/obj/tb_gate tests/cases/lane_$(GATE_CASE).hex tests/cases/lane_$(GATE_CASE).events
 	timeout 3600 $(RELEASE_GATE)/obj/tb_gate +case=$(GATE_CASE) +hex=tests/cases/lane_$(GATE_CASE).hex \
 	  +events=tests/cases/lane_$(GATE_CASE).events +log=$(RELEASE_GATE)/$(GATE_CASE).log.txt \
 	  > $(RELEASE_GATE)/$(GATE_CASE).out 2>&1; status=$$?; \

@@ -26,11 +26,10 @@ module domain_reset #(
     .rst  (rst)
   );
 
-  // Two registers per unit. Each copy asserts with rst and releases two
-  // cycles after it, so every unit of the domain leaves reset in the same
-  // cycle.
+  // One register per unit, so that the placer puts each near its unit and
+  // no single reset net crosses the device. Each copy asserts with rst and
+  // releases one cycle after it.
   logic [COPIES-1:0]   copies;
-  logic [COPIES-1:0]   near;
   logic [2*COPIES-1:0] doubled;
 
   assign doubled = {copies, copies};
@@ -43,16 +42,7 @@ module domain_reset #(
     else     copies <= doubled[COPIES:1] & {COPIES{rst}};
   end
 
-  // The first level is tied into a ring and is placed as a group, so each
-  // unit gets a second register of its own. That register drives only its
-  // unit and is placed among its loads, and the long hop from the group
-  // becomes a register-to-register path.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) near <= '1;
-    else     near <= copies;
-  end
-
-  assign rst_copy = near;
+  assign rst_copy = copies;
 
   cdc_bit #(.RESET_VALUE(1'b1)) view (
     .clk (host_clk),

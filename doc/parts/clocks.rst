@@ -44,14 +44,10 @@ them is designed as asynchronous.
 Each domain has its own reset, asserted asynchronously and released on its
 own clock by a ``reset_sync`` of 12 stages, so a reset lasts at least 12
 cycles and the host view (two host_clk flops) never misses one. The host
-clock itself uses three stages. Every unit receives its own copy of its
-domain reset through two registers, which assert with the domain reset and
-release two cycles after it, so every unit of a domain leaves reset in the
-same cycle. The first registers form a ring, which keeps synthesis from
-merging them and so keeps them together in placement. The second register of
-each unit drives only that unit and is placed among its loads, so no reset
-net has to cross the device. The request bridge to the tone domain uses the
-reset itself.
+clock itself uses three stages. Every unit receives its own registered
+copy of its domain reset, which asserts with the domain reset and releases
+one cycle after it, so that no reset net has to cross the device. The
+request bridge to the tone domain uses the reset itself.
 
 The FFT frame positions and the framer take their reset on the
 flip-flops alone (LSR), not in the next-state logic, because that logic

@@ -24,7 +24,9 @@ Full-length run   ``test-top-long``   every frame of the 3,000-symbol full-load 
 Line coverage     ``cover-top``       at least 90 % of the instrumented lines of
                                       ``rtl/``, merged over the nine CI cases
 Netlist smoke     ``gate-top``        the normal case on the synthesized netlist,
-test                                  every frame equal to the model
+test                                  every frame equal to the model, after the
+                                      DP16KD model passes its own check and the
+                                      monitor unit test passes on its netlist
 Four-state run    ``sim-top-4state``  Icarus run of the normal case, no unknown on
                                       a control output after reset
 Place and route   ``pnr-seeds``       every clock met on the committed seed and
@@ -116,10 +118,11 @@ Full-length run   pass         2,996 of 2,996 frames equal, 757,651 symbols/s,
                                worst latency 14.91 us (11.29 symbols)
 Line coverage     pass         94.2 % (3,448 of 3,661 lines), 91.8 % without the
                                twiddle ROM
-Netlist smoke     pass         normal case, 60 of 60 frames equal, link words at
-test                           the pins equal to the RTL run in value and time.
-                               Fails on c7e51d7, whose snapshot store needs a
-                               DP16KD width of 4 bits that the model lacks
+Netlist smoke     pass         normal case on 6609512, 60 of 60 frames equal,
+test                           512 link words at the pins equal to the RTL run
+                               in value and time, model check 679,966 reads
+                               with none wrong, monitor netlist 13 of 13
+                               (``runs/release-gate.md``)
 Four-state run    fail         vvp of Icarus 13 stops at once with a
                                segmentation fault (c7e51d7)
 Place and route   fail         sample_clk and link_clk missed on all four seeds,

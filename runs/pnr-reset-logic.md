@@ -51,6 +51,15 @@ Seed 1 of 14d6d8b was stopped after 85 router2 iterations with 448 wires
 still overused. Seeds 1 and 4 of 2c73657 were stopped during routing with
 6,153 and 559 wires overused, when the reset change was withdrawn.
 
+`make -j4 pnr-seeds` on cb1c6ee (the fixes of 14d6d8b, 61005c9 and
+ebe4228 with one reset register per unit) was stopped during routing at
+the end of the time set for closure. After placement nextpnr estimated
+every clock met on seed 1 (sample_clk 105.43, tone_clk 87.76, link_clk
+112.94 MHz), but its router had 203 wires overused after 175 iterations.
+Seeds 2, 3 and 4 still had 1,129, 937 and 658 overused after 29 to 44
+iterations, and seed 3's placement estimate missed sample_clk (70.49 MHz)
+and link_clk (85.21 MHz).
+
 ## Worst Paths
 
 ```
@@ -74,7 +83,9 @@ device. Both vary strongly with the seed.
 ## Not Done
 
 The committed seed (2) has not met sample_clk on any netlist, so no run
-meets the sign-off rule, and `make bit` was not run. Grade 7 was not run.
+meets the sign-off rule, and `make bit` was not run. The `pnr` target ran
+on 2c73657 only and failed on tone_clk and sample_clk. No routed run of
+cb1c6ee, the current netlist, finished. Grade 7 was not run.
 The sync unit's enable was not duplicated, because it is outside the reset
 lines of that unit. The FFT multipliers were not moved to hand-placed
 MULT18X18D cells with their own input and output registers, which would

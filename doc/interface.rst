@@ -289,7 +289,7 @@ TONE_COUNT0      31:0    symbols decoded
 TONE_COUNT1      15:0    symbols that named a table not ready
 TONE_COUNT2      15:0    host tap accesses served
 TONE_COUNT3      15:0    idle passes run for a waiting tap access
-TONE_COUNT3      31:16   pairs whose pilot and data tags disagreed
+TONE_COUNT3      31:16   pilot estimates discarded as stale
 LINK_COUNT0      31:0    frames sent
 LINK_COUNT1      31:0    frames sent invalid
 LINK_COUNT2      31:0    frames truncated by a falling live flag

@@ -128,7 +128,7 @@ gate-top: gate-model gate-monitor $(RELEASE_GATE)/obj/tb_gate tests/cases/lane_$
 # or report, so this part fails until a hold analysis of the routed seeds
 # exists.
 hold-seeds:
-	@for seed in $(TOP_SEED) 2 3 4; do \
+	@for seed in $(PNR_SEEDS); do \
 	  test -f $(TOP_BUILD)/seed$$seed/pnr.log || { echo "FAIL hold: no log of seed $$seed"; exit 1; }; \
 	  grep -qi "hold slack" $(TOP_BUILD)/seed$$seed/pnr.log \
 	    || { echo "FAIL hold: no hold analysis in the log of seed $$seed"; exit 1; }; \

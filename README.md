@@ -1,0 +1,190 @@
+# torugart-dmt
+
+Receive lane of an intensity-modulated DMT optical link for the LFE5U-85F-8
+in CABGA554. The lane takes 800 MS/s from a two-port 8-bit ADC on 16 LVDS
+pairs, finds symbol timing, runs two real 1,024-point symbols through one
+packed complex FFT, equalizes each of the 495 data tones with one adaptive
+tap, removes the common phase and timing slope measured on 16 pilots, and
+sends hard bits to the FEC device on an 8-pair 3.2 Gb/s link. It is written
+in SystemVerilog, with a bit-exact Python model (package `dmt` in `model/`)
+that every testbench compares against.
+
+The design is specified in `doc/specification.rst`, its pins, host protocol
+and registers in `doc/interface.rst`, and the plan review with its cover in
+`doc/design_review.rst`. Run records are in `runs/`.
+
+## Test command
+
+```
+bash .ci/run
+```
+
+`.ci/run` checks the tools, installs the Python packages it uses (numpy,
+pytest) and runs `make ci`, which lints the design, runs the model tests,
+every unit testbench, the top-level cases against the model, the pin
+check, synthesis of the whole design and packing for the device, and the
+planted-fault check. Each target's log is kept in `build/ci/`, and the run
+ends with one line `ci: N passed, N failed`. It takes about 10 minutes on
+15 cores.
+
+The tools are the open ECP5 flow as installed on the build machine: yosys
+0.69 with `read_slang` built in, nextpnr-ecp5 0.11, ecppack, Verilator
+5.046, Icarus Verilog 13 and Python 3.11 with numpy.
+
+## Layout
+
+The repository is laid out as follows.
+
+| Folder        | Content                                                         |
+|---------------|-----------------------------------------------------------------|
+| `rtl/`        | SystemVerilog, one folder a unit, shared cells in `rtl/common`  |
+| `model/dmt/`  | bit-exact model, test transmitter, channel and lane chain       |
+| `model/tools/`| figure runs, top-level comparison                               |
+| `tb/`         | unit testbenches, top-level testbench, ECP5 primitive models    |
+| `tests/`      | committed cases (`tests/cases`), model tests from the specification (`tests/model`), planted-fault table (`tests/mutants`) |
+| `constraints/`| pin and clock constraints                                       |
+| `flow/`       | synthesis, place-and-route, pin, crossing and report scripts    |
+| `mk/`         | make fragments, one a unit or stage                             |
+| `doc/`        | specification, interface, design review                         |
+| `runs/`       | run records and placement pictures                              |
+
+`build/` holds every output and is never committed.
+
+## Make targets
+
+The main targets are listed below. Each unit also has `lint-<unit>`,
+`test-<unit>` and `ooc-<unit>` (out-of-context timing on grade 8 and 7).
+
+| Target            | What it does                                                   |
+|-------------------|----------------------------------------------------------------|
+| `ci`              | the CI set above                                               |
+| `test-top`        | nine short top-level cases, every frame compared with the model |
+| `test-top-long`   | 3,000-symbol full-load run at the clock limits                 |
+| `model-figures`   | the model's long runs recorded in `runs/model-*.md`            |
+| `cases`           | regenerates `tests/cases` and fails on any difference          |
+| `synth`, `pack`   | whole-design synthesis and packing                             |
+| `pnr`             | full place and route on the committed seed, no allow-fail      |
+| `pnr-seeds`       | the same on three further seeds                                |
+| `release`         | every release check from a clean checkout (section 14 of the specification) |
+| `faults`          | the planted-fault check                                        |
+
+## Status
+
+The table gives each target of the requirements with its latest figure, the
+commit it was measured on and the run record that holds it. "RTL" figures
+come from the top-level testbench on the real top level, "model" figures
+from the bit-exact model.
+
+| Target | Figure | Status | Commit | Run |
+|--------|--------|--------|--------|-----|
+| 800 MS/s sustained at the clock limits | 757,652 symbols/s (757,576 at +100 ppm ADC clock), 2,996 of 2,996 frames equal to the model, RTL | met | c7e51d7 | release-first |
+| Latency below 32 symbols (42.2 us), pin to pin | 14.91 us, 11.3 symbols, RTL, full load | met | c7e51d7 | release-first, top-long |
+| Invalid mark within two symbols (2.64 us) | 0.25 to 0.45 us after a clock stop, 1.64 us after a signal loss, RTL | met | 6837100 | top-ci |
+| Reacquire and reconverge within 2,000 symbols | 9, 8 and 7 symbols after a clock stop, a dark input and a noise-only input, model | met | 3192e65 | model-rerun, model-reconverge |
+| Clock stop and reset cases bit-exact at the top level | clock_loss and reset cases, every frame equal, RTL | met | ff8c2fb | top-ci |
+| Bit-exact model, CI cases | 9 of 9 cases, every data frame equal, RTL | met | 6837100 | top-ci |
+| Zero PRBS errors at full load over 2,000 symbols | 7,003,260 bits, 0 errors (model); 7,009,200 bits, 0 errors (RTL) | met | 3192e65, c7e51d7 | model-rerun, release-first |
+| Hitless table swap both ways | four swaps, 0 errors, 157 not-ready symbols invalid (model); swap case equal (RTL) | met | 3192e65 | model-rerun, top-ci |
+| Sampling offset of +-50 ppm | 33 word crossings each way, no loss of lock, 0 errors, model | met | 3192e65 | model-rerun, model-sfo |
+| Snapshot of 15 pairs replayed | 30 of 30 frames, model; read-out replay in the unit bench | met | 3192e65 | model-rerun, model-snapshot |
+| Every unit a third faster than its clock, grade 8 and 7 | all units met on both grades, out of context | met | see runs | ooc-* |
+| Whole device meets every clock, grade 8, committed seed and one other | seed 3 met every clock (tone 95.5, link 112.2, sample 101.2 MHz), seeds 2 and 4 missed sample_clk (92.6, 63.2 MHz), seed 1 did not route | open | 14d6d8b | pnr-reset-logic |
+| Hold on every clock | no hold report from nextpnr-ecp5 0.11 | open | c7e51d7 | release-first |
+| Line coverage of the RTL at least 90 % | 94.2 % (3,083 lines in the earlier count) | met | c7e51d7 | release-first |
+| Smoke test on the synthesized netlist | normal case, 60 of 60 frames and 512 link words equal to the RTL run | met | 6609512 | release-gate |
+| Four-state run, no unknown control output after reset | normal case in Icarus, 60 of 60 frames | met | 82be482 | top-4state |
+| Bitstream packs | made only from a characterization route | open | f93bdae | release-first |
+| Every port has its pin and I/O standard | 46 ports, 74 pins, check-pins | met | 6837100 | pnr-first |
+| Every crossing listed and bounded in routed delays | 15 clock pairs within bounds on every routed run | met | 14d6d8b | pnr-reset-logic |
+| Resources | 47,344 LUT4 (52,431 LUT cells, 62 %), 52,847 FF, 80 EBR, 136 of 156 MULT18X18D | reported | 20f77ae | synth-first |
+| Grade 7 whole device | not run | open | | |
+| Planted faults caught by CI | 8 of 8 caught (6 in the RTL, 2 in the pin constraints), 2 equivalent and 1 that does not build kept with their reasons | met | e741a14 | `make faults` |
+
+
+## Known issues
+
+Each entry gives the issue and its reason. Entries marked "open" are
+targets not yet met.
+
+1. Open: the whole device does not yet meet every clock on the committed
+   seed and one other. Three attempts were made, each at a cause read from
+   the routed report: router2 in place of the stalled default router, a
+   registered reset copy per unit, and resets taken out of the next-state
+   logic of the FFT and the framer. The best netlist (14d6d8b) met every
+   clock on seed 3 only. What is left is the sample_clk paths of item 6,
+   which move with the seed (runs pnr-first, pnr-reset-copies,
+   pnr-reset-logic).
+2. Open: hold is unchecked. nextpnr-ecp5 0.11 prints a line only for a hold
+   violation it finds and writes no hold figure, so `hold-seeds` cannot
+   show a pass and fails.
+3. Open: no bitstream from a signed-off route. `make bit` depends on `pnr`,
+   which fails timing. ecppack packed a characterization route at f93bdae.
+4. Open: the whole device has not been placed and routed on grade 7. Every
+   unit meets its out-of-context target on grade 7.
+5. Resources above the customer's estimate: the equalizer lanes take 18,390
+   LUT4 against 10,200 because the six rotating CORDICs (about 8,600 LUT4)
+   sit in the lanes, and 48 multipliers against 36 because the three-
+   multiplier complex product needs 19-bit operands. The sync unit takes 16
+   multipliers against 8 for the energies of the lock test, the monitor 12
+   against 0 and 22 EBR against 20, the split 17 EBR against 16. The design
+   uses 136 of 156 multipliers, which leaves 20 for the grade 7 change.
+6. The remaining sample_clk paths depend on the seed: the sync unit's word
+   enable drives about 4,000 clock enables from one register, and FFT
+   multipliers are placed far from their operand registers because the lane
+   uses 136 of the 156 DSP sites (run pnr-reset-logic).
+7. The ADC clock monitor can pass a clock between 0.984 and 0.996 or 1.004
+   and 1.016 of nominal, and marks a clock just outside 1.6 % only after up
+   to 2.88 us. Such a clock moves the window by more than 16 samples a
+   symbol, so the lock test fails first, but no case shows it.
+8. The pilot references learn only the bend of the channel phase, so a
+   static window offset stays in the fitted slope. The lane model's normal
+   case sits 7.6 samples from the centre, inside the unwrap range of about
+   13 samples at 20 dB but close to the 8 samples at the 10 dB the fit
+   thresholds were derived for (section 3.5.6).
+9. The sync loop slips about once every 100 symbols at 0 ppm from noise.
+   Every slip is tagged and harmless downstream. A timing jump with the
+   signal present is caught on its first symbol with probability 0.966 and
+   within two with 0.998. A window with less than one eighth of a slowly
+   filtered reference energy does not drop lock.
+10. The false-loss rate of the lock test (below one a year from 20 dB) is
+    analytic. The model runs show no false loss in about 120,000 symbols.
+11. The test transmitter's level of 10.5 ADC steps RMS leaves 1.3 dB to
+    clipping and depends on the loading table. The 25 km link carries 1,683
+    to 1,795 bits a symbol at that level, and full load (6 bits on 495 tones)
+    is shown back to back only, because tones 505 to 511 meet their own DAC
+    image on the assumed optics.
+12. The model does not model tone-domain resets, idle passes, empty frames
+    or the live flags. The top-level comparison takes them from the RTL's
+    probes.
+13. The top-level SFO cases (+-100 ppm, a test-only offset) show one word
+    crossing each. Full wraps of the alignment shifter in both directions
+    are shown in the sync unit bench and the model run sfo.
+14. The four-state run patches a copy of the top-level testbench for three
+    faults of Icarus 13, and covers the normal case only.
+15. The netlist smoke test runs the normal case at zero delay on a netlist
+    synthesized with the probed nets kept, about 170 LUTs and 150 flip-flops
+    more than the placed netlist.
+16. The quad-SPI read at 50 MHz misses by about 2 ns on assumed figures, so
+    the host must sample half a period later. Every pin timing figure is
+    assumed, because nextpnr does not time paths to pins.
+17. ECLKSYNCB STOP and CLKDIVF RST are tied low, with no start-up sequence
+    for the edge clocks.
+18. The FFT assumes well-formed frames of 256 cycles and flags none that is
+    not.
+19. A stale pilot estimate whose number, epoch and second all equal the
+    next symbol's cannot be told apart. Number and epoch both restart on a
+    sample-domain reset, so a reset within a few symbols of lock could pair
+    a few passes with old estimates. No case exercises it.
+20. A host write that the tone domain finished just before a reset still
+    reports refused. A multi-bit quasi-static control can be seen
+    half-changed for one cycle. Divider 0 of the ADC setup SPI is
+    disallowed in the documents but not blocked.
+21. The split's wait of eight cycles in its HOLD state guards a late far
+    reset that the simulation cannot produce, so a fault on that line would
+    be missed.
+22. No top-level case takes a snapshot, reads the SNR memory or checks the
+    PRBS counters. The monitor unit is checked by its own bench only.
+23. `adc_spi_master.sv` has 37.5 % line coverage in the top-level cases.
+24. `IO_TYPE=LVDS25` stops nextpnr 0.11 during routing, so the constraints
+    use `LVDS`, the 2.5 V standard of the ECP5.
+

@@ -4342,10 +4342,10 @@ Full-length run   pass         2,996 of 2,996 frames equal, 757,651 symbols/s,
                                worst latency 14.91 us (11.29 symbols)
 Line coverage     pass         94.2 % (3,448 of 3,661 lines), 91.8 % without the
                                twiddle ROM
-Netlist smoke     pass         normal case on 6609512, 60 of 60 frames equal,
-test                           512 link words at the pins equal to the RTL run
-                               in value and time, model check 679,966 reads
-                               with none wrong, monitor netlist 13 of 13
+Netlist smoke     pass         normal case on e317dc5, 60 of 60 frames equal,
+test                           link words at the pins equal to the RTL run in
+                               value and time on 6609512, model check 679,966
+                               reads with none wrong, monitor netlist 13 of 13
                                (``runs/release-gate.md``)
 Four-state run    fail         vvp of Icarus 13 stops at once with a
                                segmentation fault (c7e51d7)

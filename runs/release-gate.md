@@ -43,6 +43,20 @@ the run stopped on the same 4-bit snapshot store.
 | Model alone (`gate-model`)          | not checked                 | 679,966 reads, 0 wrong         |
 | Monitor netlist (`gate-monitor`)    | stops at time 0             | 13 of 13, replay pass          |
 
+The whole target was then run once more, on a clean export of e317dc5,
+which holds the reset change of `domain_reset.sv` made meanwhile.
+`make -j3 gate-top` ran `gate-model`, `gate-monitor`, synthesis (194 s)
+and the Verilator build in 22 minutes in all and passed. The netlist held
+the same 80 DP16KD in the same three forms, and the normal case simulated
+in 13.5 s.
+
+```
+normal: testbench 25 passed, 0 failed, 14065 link words, 107 frames
+normal      pass  latency_us 14.00 latency_symbols 10.61 crossings 0/0 frames 60 compared 60
+            matched 60 empty 47 valid 49 model_valid 57 payload_frames 20 ...
+1 passed, 0 failed
+```
+
 ## 2 Cause and Fix
 
 The lane netlist holds 80 DP16KD in three forms. These are 54 in the

@@ -4307,8 +4307,10 @@ CLKDIVF
 The ECP5 ``cells_sim.v`` of yosys is not read, because its DP16KD declares
 ports and parameters and has no contents. A netlist simulated with it
 reads zeros from every block RAM, and the lane never locks. The DP16KD
-model covers the widths of 18 and 36 bits without output registers, which
-are the forms that the yosys memory mapping gives the lane. The MULT18X18D
+model covers the widths of 1, 2, 4, 9 and 18 bits in true dual-port use
+and 36 bits in pseudo dual-port use, the three write modes, output
+registers and chip-select decode. The lane uses the 36-bit, the 18-bit and
+the 4-bit forms. The MULT18X18D
 model covers the four register stages on any of the four clock, enable and
 reset lines, with synchronous reset. Both stop the run on a form that they
 do not model.

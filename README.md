@@ -113,7 +113,9 @@ targets not yet met.
    logic of the FFT and the framer. The best netlist (14d6d8b) met every
    clock on seed 3 only. What is left is the sample_clk paths of item 6,
    which move with the seed (runs pnr-first, pnr-reset-copies,
-   pnr-reset-logic).
+   pnr-reset-logic). On the landed netlist (e741a14) only placement
+   estimates exist, seed 1 best at tone 87.8, link 112.9 and sample
+   105.4 MHz, with routing unfinished (run pnr-final-placement).
 2. Open: hold is unchecked. nextpnr-ecp5 0.11 prints a line only for a hold
    violation it finds and writes no hold figure, so `hold-seeds` cannot
    show a pass and fails.

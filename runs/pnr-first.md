@@ -5,8 +5,8 @@
 All runs used the netlist of synth-first, nextpnr-ecp5 0.11 on grade 8 in
 CABGA554, the committed LPF and `--placer static`. They were
 characterization runs with `--timing-allow-fail`, because timing was
-expected to fail. The machine was shared with the unit runs of the other
-engineers, so the times are only a guide.
+expected to fail. The machine was running out-of-context unit runs at the
+same time, so the times are only a guide.
 
 The first run used seed 1 and the default router1. Placement took 545 s
 of simulated annealing. The router never converged. After 100,000

@@ -47,8 +47,8 @@ LUT estimate and 18,228 flip-flops, and 48 multipliers against 36. The sync
 unit uses 16 multipliers against 8. Together the multipliers reach 124 of
 156 (79 %), which leaves 32 for the SNR unit and any growth at grade 7. The
 FFT and pilot estimate are well under their estimates, and the FFT keeps
-most of its delay lines out of block RAM. These are the owning units'
-figures to act on, and none of them stops placement.
+most of its delay lines out of block RAM. These figures belong to the
+units' own sections, and none of them stops placement.
 
 The SNR, PRBS counter and snapshot unit has not been written, so its
 3,000 LUTs and 20 block RAMs are not in the netlist.

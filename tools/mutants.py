@@ -133,6 +133,7 @@ def draw(args):
     if not files:
         sys.exit("draw: no file matches")
     for _ in range(args.count):
+        taken = {(r["file"], r["line"], r["operator"]) for r in rows}
         for _attempt in range(1000):
             path = rng.choice(files)
             operators = LPF_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
@@ -141,7 +142,6 @@ def draw(args):
             line = lines[number]
             if not is_code(line):
                 continue
-            taken = {(r["file"], r["line"], r["operator"]) for r in rows}
             usable = [op for op in operators if re.search(op[1], line)
                       and (path, str(number + 1), op[0]) not in taken]
             if not usable:

@@ -87,7 +87,7 @@ from the bit-exact model.
 | Hitless table swap both ways | four swaps, 0 errors, 157 not-ready symbols invalid (model); swap case equal (RTL) | met | 3192e65 | model-rerun, top-ci |
 | Sampling offset of +-50 ppm | 33 word crossings each way, no loss of lock, 0 errors, model | met | 3192e65 | model-rerun, model-sfo |
 | Snapshot of 15 pairs replayed | 30 of 30 frames, model; read-out replay in the unit bench | met | 3192e65 | model-rerun, model-snapshot |
-| Every unit a third faster than its clock, grade 8 and 7 | all units met on both grades, out of context | met | see runs | ooc-* |
+| Every unit a third faster than its clock, grade 8 and 7 | all units met on both grades, out of context | met | fft 14d6d8b, eq ceb1a0e, pilot ebe4228, sync 82be482, split c740045, link 61005c9, monitor 40a31c0, host 2c73657 | ooc-fft, ooc-eq, ooc-pilot, ooc-sync, ooc-split, ooc-link, ooc-monitor, doc/specification.rst 3.9.5 |
 | Whole device meets every clock, grade 8, committed seed and one other | seed 3 met every clock (tone 95.5, link 112.2, sample 101.2 MHz), seeds 2 and 4 missed sample_clk (92.6, 63.2 MHz), seed 1 did not route | open | 14d6d8b | pnr-reset-logic |
 | Hold on every clock | no hold report from nextpnr-ecp5 0.11 | open | c7e51d7 | release-first |
 | Line coverage of the RTL at least 90 % | 94.2 % (3,083 lines in the earlier count) | met | c7e51d7 | release-first |
@@ -98,7 +98,7 @@ from the bit-exact model.
 | Every crossing listed and bounded in routed delays | 15 clock pairs within bounds on every routed run | met | 14d6d8b | pnr-reset-logic |
 | Resources | 47,344 LUT4 (52,431 LUT cells, 62 %), 52,847 FF, 80 EBR, 136 of 156 MULT18X18D | reported | 20f77ae | synth-first |
 | Grade 7 whole device | not run | open | | |
-| Planted faults caught by CI | 8 of 8 caught (6 in the RTL, 2 in the pin constraints), 2 equivalent and 1 that does not build kept with their reasons | met | e741a14 | `make faults` |
+| Planted faults caught by CI | 8 of 8 caught (6 in the RTL, 2 in the pin constraints), 2 equivalent and 1 that does not build kept with their reasons | met | 9f4bb03 | CI run of `make ci`, table tests/mutants/table.tsv |
 
 
 ## Known issues

@@ -189,4 +189,7 @@ targets not yet met.
 23. `adc_spi_master.sv` has 37.5 % line coverage in the top-level cases.
 24. `IO_TYPE=LVDS25` stops nextpnr 0.11 during routing, so the constraints
     use `LVDS`, the 2.5 V standard of the ECP5.
+25. The planted faults were drawn from the capture, sync, FFT, pilot and
+    link RTL and the pin constraints only. None has been drawn in the
+    equalizer, split, monitor, host port or top level (run faults-first).
 

@@ -14,6 +14,7 @@ is caught.
 """
 
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -64,6 +65,8 @@ CHECKS = [
     ("rtl/split/",   "test-split"),
     ("rtl/link/",    "test-link"),
     ("rtl/host/",    "test-host"),
+    ("rtl/monitor/", "test-monitor"),
+    ("rtl/top/",     "test-top"),
     ("constraints/", "check-pins"),
 ]
 
@@ -177,52 +180,65 @@ def copy_tree(destination):
         shutil.copy2(source, target)
 
 
+def find_line(lines, row):
+    """Index of the row's line: at its number, or moved to one other place."""
+    number = int(row["line"]) - 1
+    if number < len(lines) and lines[number] == row["original"]:
+        return number
+    places = [i for i, line in enumerate(lines) if line == row["original"]]
+    return places[0] if len(places) == 1 else None
+
+
+def run_one(row, timeout):
+    """Apply one fault to a copy of the tree and run its check; True if caught."""
+    with tempfile.TemporaryDirectory(prefix="mutant") as scratch:
+        tree = Path(scratch) / "tree"
+        copy_tree(tree)
+        path = tree / row["file"]
+        lines = path.read_text().split("\n")
+        number = find_line(lines, row)
+        if number is None:
+            return False, f"line gone in {row['file']}:{row['line']}, mark it line-gone"
+        moved = "" if number == int(row["line"]) - 1 else f", line now {number + 1}"
+        lines[number] = row["mutated"]
+        path.write_text("\n".join(lines))
+        start = time.time()
+        if not row["file"].endswith(".lpf"):
+            built = subprocess.run(["make", "-C", str(tree), "lint", f"BUILD={scratch}/build"],
+                                   capture_output=True, text=True, timeout=timeout)
+            if built.returncode != 0:
+                return False, "does not build, mark it no-build and draw another"
+        try:
+            result = subprocess.run(
+                ["make", "-C", str(tree), row["check"], f"BUILD={scratch}/build"],
+                capture_output=True, text=True, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return False, f"{row['check']} timed out, undecided"
+        seconds = time.time() - start
+        if result.returncode != 0:
+            return True, f"caught by {row['check']} ({seconds:.0f} s{moved})"
+        return False, f"MISSED by {row['check']} ({seconds:.0f} s{moved})"
+
+
 def run(args):
     rows = read_table()
     if not rows:
         sys.exit("run: the fault table is empty")
     selected = [r for r in rows if not args.ids or r["id"] in args.ids]
-    missed = []
+    active = []
     for row in selected:
         if row["status"] in ("equivalent", "no-build", "line-gone"):
             print(f"fault {row['id']}: {row['status']}, not run")
-            continue
-        with tempfile.TemporaryDirectory(prefix="mutant") as scratch:
-            tree = Path(scratch) / "tree"
-            copy_tree(tree)
-            path = tree / row["file"]
-            lines = path.read_text().split("\n")
-            number = int(row["line"]) - 1
-            if number >= len(lines) or lines[number] != row["original"]:
-                print(f"fault {row['id']}: line gone in {row['file']}:{row['line']}")
+        else:
+            active.append(row)
+    missed = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = pool.map(lambda row: run_one(row, args.timeout), active)
+        for row, (caught, message) in zip(active, results):
+            print(f"fault {row['id']}: {message}")
+            if not caught:
                 missed.append(row["id"])
-                continue
-            lines[number] = row["mutated"]
-            path.write_text("\n".join(lines))
-            start = time.time()
-            if not row["file"].endswith(".lpf"):
-                built = subprocess.run(["make", "-C", str(tree), "lint", f"BUILD={scratch}/build"],
-                                       capture_output=True, text=True, timeout=args.timeout)
-                if built.returncode != 0:
-                    print(f"fault {row['id']}: does not build, mark it no-build and draw another")
-                    missed.append(row["id"])
-                    continue
-            try:
-                result = subprocess.run(
-                    ["make", "-C", str(tree), row["check"], f"BUILD={scratch}/build"],
-                    capture_output=True, text=True, timeout=args.timeout)
-            except subprocess.TimeoutExpired:
-                print(f"fault {row['id']}: {row['check']} timed out, undecided")
-                missed.append(row["id"])
-                continue
-            seconds = time.time() - start
-            if result.returncode != 0:
-                print(f"fault {row['id']}: caught by {row['check']} ({seconds:.0f} s)")
-            else:
-                print(f"fault {row['id']}: MISSED by {row['check']} ({seconds:.0f} s)")
-                missed.append(row["id"])
-    caught = len([r for r in selected if r["status"] == "listed"]) - len(missed)
-    print(f"faults: {caught} passed, {len(missed)} failed")
+    print(f"faults: {len(active) - len(missed)} passed, {len(missed)} failed")
     sys.exit(1 if missed else 0)
 
 
@@ -234,7 +250,8 @@ def main():
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("files", nargs="+")
     run_parser = commands.add_parser("run")
-    run_parser.add_argument("--timeout", type=int, default=300)
+    run_parser.add_argument("--timeout", type=int, default=900)
+    run_parser.add_argument("--jobs", type=int, default=4)
     run_parser.add_argument("ids", nargs="*")
     args = parser.parse_args()
     draw(args) if args.command == "draw" else run(args)

@@ -6,7 +6,7 @@ TOP_BUILD := $(BUILD)/top
 TOP_SEED  := $(shell cat flow/seed 2>/dev/null)
 
 COMMON_RTL := rtl/common/dmt_pkg.sv rtl/common/cdc_bit.sv rtl/common/cdc_gray.sv \
-              rtl/common/reset_sync.sv
+              rtl/common/reset_sync.sv rtl/common/cdc_word.sv
 HOST_RTL   := rtl/host/cdc_pulse.sv rtl/host/qspi_slave.sv rtl/host/mem_bridge.sv \
               rtl/host/adc_spi_master.sv rtl/host/host_port.sv rtl/top/domain_reset.sv
 HOST_TB    := tb/unit/host/tb_host.sv
@@ -25,7 +25,7 @@ $(TOP_BUILD)/tb_host.vvp: $(COMMON_RTL) $(HOST_RTL) $(HOST_TB)
 	iverilog -g2012 -o $@ -s tb_host $^
 
 $(TOP_BUILD)/top_host/tb_top_host: $(DESIGN) $(TOP_PRIM) tb/unit/host/tb_top_host.sv
-	verilator --binary --timing -j 8 -O1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+	verilator --binary --timing -j 4 -O1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
 	  --Mdir $(TOP_BUILD)/top_host --top-module tb_top_host -o tb_top_host \
 	  $(DESIGN) $(wildcard tb/prim/*.v) tb/unit/host/tb_top_host.sv > $(TOP_BUILD)/top_host.log
 

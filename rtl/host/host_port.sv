@@ -37,6 +37,8 @@ module host_port #(
   output logic        reset_link,
   output logic [8*32-1:0] sync_control,
   output logic [16*7-1:0] delay_set,
+  output logic        tone_controls_written,
+  output logic        sample_controls_written,
 
   // state of the other domains, synchronized to host_clk
   input  logic        sample_down,
@@ -170,7 +172,9 @@ module host_port #(
   logic        mem_refused;
 
   always_ff @(posedge host_clk) begin
-    spi_start <= 1'b0;
+    spi_start               <= 1'b0;
+    tone_controls_written   <= write_strobe && (bus_addr == A_CONTROL || bus_addr == A_TABLE_READY);
+    sample_controls_written <= write_strobe && (in_sync || in_deskew);
 
     if (host_rst) begin
       mu_shift       <= MU_SHIFT_RESET;

@@ -4,6 +4,9 @@
 
 `verilator_config
 
+// The handshake toggles of the word crossing are set only by configuration.
+lint_off -rule PROCASSINIT -file "*/common/cdc_word.sv"
+
 // The shared package holds the constants of every unit.
 lint_off -rule UNUSEDPARAM -file "*/common/dmt_pkg.sv"
 

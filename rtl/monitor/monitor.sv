@@ -108,11 +108,13 @@ module monitor
   logic [3:0]  snr_log2_host, snr_log2;
   logic [15:0] periods, periods_host;
 
-  cdc_bit #(.WIDTH(4), .RESET_VALUE(SNR_LOG2_RESET)) snr_control_sync (
-    .clk (tone_clk),
-    .rst (tone_rst),
-    .d   (snr_log2_host),
-    .q   (snr_log2)
+  cdc_word #(.WIDTH(4), .RESET_VALUE(SNR_LOG2_RESET)) snr_control_sync (
+    .src_clk  (host_clk),
+    .src_rst  (host_rst),
+    .src_load (write_strobe && bus_addr == A_SNR_CONTROL),
+    .src_data (snr_log2_host),
+    .dst_clk  (tone_clk),
+    .dst_data (snr_log2)
   );
 
   monitor_snr snr (

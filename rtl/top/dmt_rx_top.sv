@@ -180,6 +180,8 @@ module dmt_rx_top
   // --------------------------------------------------------------------------
   // Host port
   // --------------------------------------------------------------------------
+  localparam logic [8*32-1:0] SYNC_RESET = {160'd0, 32'h0010_1000, 32'h0000_0408, 32'h0040_0004};
+
   logic [3:0]      qspi_io_out;
   logic            qspi_io_oe;
   logic            adc_spi_mosi_out;
@@ -189,6 +191,7 @@ module dmt_rx_top
   logic [1:0]      table_ready_host;
   logic [8*32-1:0] sync_control_host;
   logic [16*7-1:0] delay_set_host;
+  logic            tone_controls_written, sample_controls_written;
   logic            aligned_host, sym_lock_host, adc_clock_host, table_in_use_host;
   logic            overflow_host, dropped_host, not_ready_host;
   logic [4*32-1:0] sample_counters, tone_counters, link_counters;
@@ -209,60 +212,62 @@ module dmt_rx_top
   assign adc_spi_mosi = adc_spi_mosi_oe ? adc_spi_mosi_out : 1'bz;
 
   host_port #(
-    .SYNC_RESET ({160'd0, 32'h0010_1000, 32'h0000_0408, 32'h0040_0004})
+    .SYNC_RESET (SYNC_RESET)
   ) host (
-    .host_clk         (host_clk),
-    .host_rst         (host_rst),
-    .qspi_sclk        (qspi_sclk),
-    .qspi_cs_n        (qspi_cs_n),
-    .qspi_io_in       (qspi_io),
-    .qspi_io_out      (qspi_io_out),
-    .qspi_io_oe       (qspi_io_oe),
-    .adc_spi_sclk     (adc_spi_sclk),
-    .adc_spi_cs_n     (adc_spi_cs_n),
-    .adc_spi_mosi_out (adc_spi_mosi_out),
-    .adc_spi_mosi_oe  (adc_spi_mosi_oe),
-    .adc_spi_mosi_in  (adc_spi_mosi),
-    .adc_spi_miso     (adc_spi_miso),
-    .adc_reset        (adc_reset),
-    .irq              (irq),
-    .mu_shift         (mu_shift_host),
-    .freeze           (freeze_host),
-    .table_ready      (table_ready_host),
-    .reset_sample     (reset_sample),
-    .reset_tone       (reset_tone),
-    .reset_link       (reset_link),
-    .sync_control     (sync_control_host),
-    .delay_set        (delay_set_host),
-    .sample_down      (sample_down),
-    .tone_down        (tone_down),
-    .link_down        (link_down),
-    .adc_clock_good   (adc_clock_host),
-    .aligned          (aligned_host),
-    .sym_lock         (sym_lock_host),
-    .table_in_use     (table_in_use_host),
-    .buffer_overflow  (overflow_host || dropped_host),
-    .table_not_ready  (not_ready_host),
-    .bus_valid        (bus_valid),
-    .bus_write        (bus_write),
-    .bus_addr         (bus_addr),
-    .bus_wdata        (bus_wdata),
-    .unit_hit         (monitor_hit),
-    .unit_refused     (monitor_refused),
-    .unit_rdata       (monitor_rdata),
-    .sample_counters  (sample_counters),
-    .tone_counters    (tone_counters),
-    .link_counters    (link_counters),
-    .tone_clk         (tone_clk),
-    .tone_rst         (tone_rst),
-    .hreq_valid       (hreq_valid),
-    .hreq_ready       (hreq_ready),
-    .hreq_write       (hreq_write),
-    .hreq_addr        (hreq_addr),
-    .hreq_wdata       (hreq_wdata),
-    .hrsp_valid       (hrsp_valid),
-    .hrsp_rdata       (hrsp_rdata),
-    .hrsp_symbol      (hrsp_symbol)
+    .host_clk                (host_clk),
+    .host_rst                (host_rst),
+    .qspi_sclk               (qspi_sclk),
+    .qspi_cs_n               (qspi_cs_n),
+    .qspi_io_in              (qspi_io),
+    .qspi_io_out             (qspi_io_out),
+    .qspi_io_oe              (qspi_io_oe),
+    .adc_spi_sclk            (adc_spi_sclk),
+    .adc_spi_cs_n            (adc_spi_cs_n),
+    .adc_spi_mosi_out        (adc_spi_mosi_out),
+    .adc_spi_mosi_oe         (adc_spi_mosi_oe),
+    .adc_spi_mosi_in         (adc_spi_mosi),
+    .adc_spi_miso            (adc_spi_miso),
+    .adc_reset               (adc_reset),
+    .irq                     (irq),
+    .mu_shift                (mu_shift_host),
+    .freeze                  (freeze_host),
+    .table_ready             (table_ready_host),
+    .reset_sample            (reset_sample),
+    .reset_tone              (reset_tone),
+    .reset_link              (reset_link),
+    .sync_control            (sync_control_host),
+    .delay_set               (delay_set_host),
+    .tone_controls_written   (tone_controls_written),
+    .sample_controls_written (sample_controls_written),
+    .sample_down             (sample_down),
+    .tone_down               (tone_down),
+    .link_down               (link_down),
+    .adc_clock_good          (adc_clock_host),
+    .aligned                 (aligned_host),
+    .sym_lock                (sym_lock_host),
+    .table_in_use            (table_in_use_host),
+    .buffer_overflow         (overflow_host || dropped_host),
+    .table_not_ready         (not_ready_host),
+    .bus_valid               (bus_valid),
+    .bus_write               (bus_write),
+    .bus_addr                (bus_addr),
+    .bus_wdata               (bus_wdata),
+    .unit_hit                (monitor_hit),
+    .unit_refused            (monitor_refused),
+    .unit_rdata              (monitor_rdata),
+    .sample_counters         (sample_counters),
+    .tone_counters           (tone_counters),
+    .link_counters           (link_counters),
+    .tone_clk                (tone_clk),
+    .tone_rst                (tone_rst),
+    .hreq_valid              (hreq_valid),
+    .hreq_ready              (hreq_ready),
+    .hreq_write              (hreq_write),
+    .hreq_addr               (hreq_addr),
+    .hreq_wdata              (hreq_wdata),
+    .hrsp_valid              (hrsp_valid),
+    .hrsp_rdata              (hrsp_rdata),
+    .hrsp_symbol             (hrsp_symbol)
   );
 
   // --------------------------------------------------------------------------
@@ -274,18 +279,24 @@ module dmt_rx_top
   logic [8*32-1:0] sync_control;
   logic [16*7-1:0] delay_set;
 
-  cdc_bit #(.WIDTH(7), .RESET_VALUE(7'b01_0_0110)) tone_controls (
-    .clk (tone_clk),
-    .rst (tone_rst),
-    .d   ({table_ready_host, freeze_host, mu_shift_host}),
-    .q   ({table_ready, freeze, mu_shift})
+  // Each group is taken as one word, so no receiving unit sees a field half
+  // changed. A reset of the receiving domain leaves the word in place.
+  cdc_word #(.WIDTH(7), .RESET_VALUE(7'b01_0_0110)) tone_controls (
+    .src_clk  (host_clk),
+    .src_rst  (host_rst),
+    .src_load (tone_controls_written),
+    .src_data ({table_ready_host, freeze_host, mu_shift_host}),
+    .dst_clk  (tone_clk),
+    .dst_data ({table_ready, freeze, mu_shift})
   );
 
-  cdc_bit #(.WIDTH(8*32 + 16*7)) sample_controls (
-    .clk (sample_clk),
-    .rst (1'b0),
-    .d   ({sync_control_host, delay_set_host}),
-    .q   ({sync_control, delay_set})
+  cdc_word #(.WIDTH(8*32 + 16*7), .RESET_VALUE({SYNC_RESET, 112'd0})) sample_controls (
+    .src_clk  (host_clk),
+    .src_rst  (host_rst),
+    .src_load (sample_controls_written),
+    .src_data ({sync_control_host, delay_set_host}),
+    .dst_clk  (sample_clk),
+    .dst_data ({sync_control, delay_set})
   );
 
   // --------------------------------------------------------------------------

@@ -18,3 +18,4 @@ lint_off -file "*rtl/link/*"
 
 // The event toggle is set only by configuration, on purpose.
 lint_off -rule PROCASSINIT -file "*rtl/host/cdc_pulse.sv"
+lint_off -rule PROCASSINIT -file "*rtl/common/cdc_word.sv"

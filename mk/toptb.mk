@@ -7,7 +7,7 @@ VERILATOR   ?= verilator
 TOPTB_CASES := normal idle_gap corrupt reset clock_loss sfo_late sfo_early swap not_ready
 TOPTB_PKG   := rtl/common/dmt_pkg.sv
 TOPTB_SRC   := $(TOPTB_PKG) $(filter-out $(TOPTB_PKG),$(sort $(wildcard rtl/*/*.sv))) \
-               $(sort $(wildcard tb/prim/*.v)) tb/top/tb_top.sv
+               $(sort $(wildcard tb/prim/*.v)) tb/top/cdc_checks.sv tb/top/tb_top.sv
 TOPTB_FILES := $(foreach case,$(TOPTB_CASES),tests/cases/lane_$(case).hex tests/cases/lane_$(case).events)
 
 .PHONY: test-top test-top-long sim-top-4state

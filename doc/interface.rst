@@ -404,13 +404,18 @@ Bits   Field         Meaning
 12:8   last_bit      frame length less one, reset 23
 20:16  turnaround    in 3-wire mode, bits driven before adc_spi_mosi is
                      released. 0 keeps it driven
-27:24  divider       SCLK = 50 MHz / (2 (divider + 1)), reset 4 (5 MHz)
+27:24  divider       SCLK = 50 MHz / (2 (divider + 1)), reset 4 (5 MHz).
+                     A write of 0 stores 1
 =====  ============  ========================================================
 
 SPI_WDATA holds the frame left-aligned (bit 31 first). SPI_RDATA receives
 every sampled bit shifted in from bit 0, taken from adc_spi_miso in 4-wire
-mode and from adc_spi_mosi in 3-wire mode. The divider must be at least 1
-(section 7.4 of the specification).
+mode and from adc_spi_mosi in 3-wire mode.
+
+Divider 0 (25 MHz) is refused because its read budget does not close
+(section 7.4 of the specification). A write of 0 to the field stores 1, the
+fastest legal rate (12.5 MHz), and the field then reads back 1. The other
+fields of the same write, start included, take effect as written.
 
 7 Ordering and Collisions
 =========================

@@ -215,7 +215,7 @@ module host_port #(
         adc_reset      <= bus_wdata[2];
         spi_last_bit   <= bus_wdata[12:8];
         spi_turnaround <= bus_wdata[20:16];
-        spi_divider    <= bus_wdata[27:24];
+        spi_divider    <= bus_wdata[27:24] == 4'd0 ? 4'd1 : bus_wdata[27:24];
       end
       if (bus_addr == A_SPI_WDATA) spi_wdata    <= bus_wdata;
       if (bus_addr == A_MEM_ADDR)  mem_addr     <= bus_wdata[15:0];

@@ -224,6 +224,14 @@ module tb_host;
 
   assign adc_spi_miso = adc_reply[31 - (adc_bit % 32)];
 
+  realtime sclk_rise = 0.0;
+  realtime sclk_period = 0.0;
+
+  always @(posedge adc_spi_sclk) begin
+    sclk_period = $realtime - sclk_rise;
+    sclk_rise   = $realtime;
+  end
+
   always @(*) begin
     adc_sdio_drive = !adc_spi_cs_n && !adc_spi_mosi_oe;
     adc_sdio_value = adc_reply[31 - (adc_bit % 32)];
@@ -596,6 +604,16 @@ module tb_host;
     check("adc reset pin", adc_reset === 1'b1);
     check("adc 3-wire address", adc_captured[23:8] === 16'h8123);
     expect_read("adc 3-wire read", SPI_RDATA, 32'hFF, 32'hF0);
+
+    // divider 0 is stored as 1, the fastest legal rate
+    qspi_write(SPI_WDATA, 32'h5A00_0000);
+    qspi_write(SPI_CONTROL, 32'h0000_0701);
+    expect_read("divider 0 stored as 1", SPI_CONTROL, 32'h0F00_0000, 32'h0100_0000);
+    do qspi_read(SPI_CONTROL, data); while (data[0]);
+    check("divider 1 frame", adc_captured[7:0] === 8'h5A);
+    check("divider 1 sclk period", sclk_period == 80.0);
+    qspi_write(SPI_CONTROL, 32'h0F00_0700);
+    expect_read("divider 15 kept", SPI_CONTROL, 32'h0F00_0000, 32'h0F00_0000);
 
     $display("pushes in the first cycle after a tone reset: %0d, within 8 cycles: %0d",
              first_cycle_pushes, close_pushes);

@@ -47,7 +47,7 @@ ooc-host:
 # Lint
 # --------------------------------------------------------------------------
 lint-top:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SYNCASYNCNET \
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SYNCASYNCNET rtl/top/lint.vlt \
 	  $(filter-out %dmt_pkg.sv,$(COMMON_RTL)) $(HOST_RTL) --top-module host_port
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SYNCASYNCNET -Wno-UNUSEDPARAM \
 	  -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY --timescale 1ps/1ps rtl/top/lint.vlt $(DESIGN) $(TOP_PRIM) \

@@ -6,7 +6,8 @@ module host_port #(
   parameter logic [31:0] ID_VALUE       = 32'h444D_5401,
   parameter logic [3:0]  MU_SHIFT_RESET = 4'd6,
   parameter logic [8*32-1:0] SYNC_RESET = '0,
-  parameter int          DUMMY_CYCLES   = 6
+  parameter int          DUMMY_CYCLES   = 6,
+  parameter bit          IO_REGISTERS   = 1'b0
 ) (
   input  logic        host_clk,
   input  logic        host_rst,
@@ -111,7 +112,7 @@ module host_port #(
   // --------------------------------------------------------------------------
   logic [31:0] bus_rdata;
 
-  qspi_slave #(.DUMMY_CYCLES(DUMMY_CYCLES)) qspi (
+  qspi_slave #(.DUMMY_CYCLES(DUMMY_CYCLES), .IO_REGISTERS(IO_REGISTERS)) qspi (
     .qspi_sclk   (qspi_sclk),
     .qspi_cs_n   (qspi_cs_n),
     .qspi_io_in  (qspi_io_in),

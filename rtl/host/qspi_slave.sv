@@ -3,7 +3,8 @@
 // ==========================================================================
 
 module qspi_slave #(
-  parameter int DUMMY_CYCLES = 6
+  parameter int DUMMY_CYCLES = 6,
+  parameter bit IO_REGISTERS = 1'b0
 ) (
   // pins
   input  logic        qspi_sclk,
@@ -101,23 +102,38 @@ module qspi_slave #(
   // SCLK domain, output side
   // --------------------------------------------------------------------------
   logic [31:0] read_hold;
-  logic [31:0] out_shift;
+  logic [27:0] out_shift;
 
-  // read_hold is written by host_clk at most four host cycles after the
-  // address nibble and sampled here DUMMY_CYCLES + 1/2 SCLK periods after it.
-  always_ff @(negedge qspi_sclk or posedge qspi_cs_n) begin
+  wire read_load = command == CMD_READ && count == READ_LOAD - 5'd1;
+
+  // Each nibble is launched on the rising edge ahead of the one at which the
+  // host samples it, which gives the read path a whole SCLK period. The data
+  // registers are packed into the I/O cells, so their clock-to-pin delay is
+  // that of the cell alone. The enable stays in the fabric because the pad
+  // takes it inverted. Out of context there are no pads, so IO_REGISTERS is
+  // set only at the top level.
+  (* syn_useioff = IO_REGISTERS *) logic [3:0] pin_data;
+
+  always_ff @(posedge qspi_sclk or posedge qspi_cs_n) begin
     if (qspi_cs_n) begin
+      pin_data   <= '0;
       qspi_io_oe <= 1'b0;
-      out_shift  <= '0;
-    end else if (command == CMD_READ && count == READ_LOAD) begin
+    end else if (read_load) begin
+      pin_data   <= read_hold[31:28];
       qspi_io_oe <= 1'b1;
-      out_shift  <= read_hold;
     end else begin
-      out_shift  <= {out_shift[27:0], 4'h0};
+      pin_data   <= out_shift[27:24];
     end
   end
 
-  assign qspi_io_out = out_shift[31:28];
+  // read_hold is written by host_clk at most four host cycles after the last
+  // address edge and taken here DUMMY_CYCLES SCLK periods after it.
+  always_ff @(posedge qspi_sclk) begin
+    if (read_load) out_shift <= read_hold[27:0];
+    else           out_shift <= {out_shift[23:0], 4'h0};
+  end
+
+  assign qspi_io_out = pin_data;
 
   // --------------------------------------------------------------------------
   // host_clk side

@@ -212,7 +212,8 @@ module dmt_rx_top
   assign adc_spi_mosi = adc_spi_mosi_oe ? adc_spi_mosi_out : 1'bz;
 
   host_port #(
-    .SYNC_RESET (SYNC_RESET)
+    .SYNC_RESET   (SYNC_RESET),
+    .IO_REGISTERS (1'b1)
   ) host (
     .host_clk                (host_clk),
     .host_rst                (host_rst),

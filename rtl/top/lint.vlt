@@ -16,6 +16,9 @@ lint_off -file "*rtl/pilot/*"
 lint_off -file "*rtl/eq/*"
 lint_off -file "*rtl/link/*"
 
+// IO_REGISTERS only sets a synthesis attribute.
+lint_off -rule UNUSEDPARAM -file "*rtl/host/qspi_slave.sv" -match "*IO_REGISTERS*"
+
 // The event toggle is set only by configuration, on purpose.
 lint_off -rule PROCASSINIT -file "*rtl/host/cdc_pulse.sv"
 lint_off -rule PROCASSINIT -file "*rtl/common/cdc_word.sv"

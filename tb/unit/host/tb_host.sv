@@ -242,6 +242,10 @@ module tb_host;
   // --------------------------------------------------------------------------
   real sclk_half = 10.0;
 
+  // Read nibbles must change just after the rising edge ahead of their own.
+  logic [3:0] ahead;
+  int         launch_errors = 0;
+
   task automatic sclk_cycle(input logic [3:0] nibble);
     master_io = nibble;
     #(sclk_half);
@@ -291,8 +295,10 @@ module tb_host;
       #(sclk_half);
       if (!qspi_io_oe) data = 32'hDEAD_BEEF;
       else             data = {data[27:0], qspi_io_out};
+      if (i > 0 && qspi_io_out !== ahead) launch_errors++;
       qspi_sclk = 1'b1;
-      #(sclk_half);
+      #1 ahead = qspi_io_out;
+      #(sclk_half - 1);
       qspi_sclk = 1'b0;
     end
     end_frame();
@@ -614,6 +620,8 @@ module tb_host;
     check("divider 1 sclk period", sclk_period == 80.0);
     qspi_write(SPI_CONTROL, 32'h0F00_0700);
     expect_read("divider 15 kept", SPI_CONTROL, 32'h0F00_0000, 32'h0F00_0000);
+
+    check("read nibbles launched on the rising edge", launch_errors == 0);
 
     $display("pushes in the first cycle after a tone reset: %0d, within 8 cycles: %0d",
              first_cycle_pushes, close_pushes);

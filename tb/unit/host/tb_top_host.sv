@@ -79,8 +79,8 @@ module tb_top_host;
 
   task automatic qspi_read(input logic [15:0] address, output logic [31:0] data);
     frame_head(8'h0B, address);
-    for (int i = 0; i < 6; i++) sclk_cycle(4'h0);
     master_drive = 1'b0;
+    for (int i = 0; i < 6; i++) sclk_cycle(4'h0);
     for (int i = 0; i < 8; i++) begin
       #10000 data = {data[27:0], qspi_io};
       qspi_sclk = 1'b1;

@@ -92,9 +92,10 @@ for LEDs and test points, not for timing.
 
 The port is a quad-SPI slave in mode 0. Command, address and data all use
 the four io lines (4-4-4), most significant nibble first. The slave samples
-each nibble on the rising edge of qspi_sclk and drives read data on the
-falling edge. Addresses are 16-bit word addresses and data words are 32 bits.
-Table 3.1 gives the three transfers.
+each nibble on the rising edge of qspi_sclk. Read data also changes just
+after a rising edge, and the host samples each nibble on the rising edge
+that follows. Addresses are 16-bit word addresses and data words are 32
+bits. Table 3.1 gives the three transfers.
 
 =======  ==============  ============================================
 Command  Name            Frame after the command byte
@@ -110,8 +111,9 @@ Command  Name            Frame after the command byte
 A transfer ends when cs_n rises. Nibbles after the first data word of a
 0x02 write, and after the data of a read, are ignored, and so is a frame
 with any other command. A burst word that is cut short by cs_n is
-discarded. The io lines are driven only from the falling edge that starts
-the read data until cs_n rises.
+discarded. The io lines are driven only from the rising edge that ends the
+sixth dummy cycle until cs_n rises, so the host must have released them by
+that edge.
 
 3.2 Crossing and Dummy Cycles
 -----------------------------
@@ -129,8 +131,8 @@ The request is captured by the first host_clk edge at most one period
 later, raises the bus strobe one period after that, and loads the read data
 register on the fourth edge. The read data is therefore stable at most
 80 ns after the rising edge that sampled the last address nibble. With six
-dummy cycles, the first data nibble is loaded on the falling edge 6.5 SCLK
-periods after that edge, which is 130 ns at 50 MHz. The 50 ns left covers
+dummy cycles, the first data nibble is loaded on the rising edge six SCLK
+periods after that edge, which is 120 ns at 50 MHz. The 40 ns left covers
 the routed delay of the address and read data buses between the two clocks,
 each of which must stay below 10 ns. A slower SCLK only adds margin.
 
@@ -143,8 +145,7 @@ before they are read.
 ----------
 
 Table 3.2 gives the timing that the host must meet, at the pins of the
-lane. Section 7.4 of the specification derives the input and output
-budgets behind it.
+lane.
 
 ==============================  ========  ========  =====
 Parameter                       Min       Max       Unit
@@ -157,14 +158,91 @@ io hold after rising edge       2                   ns
 last rising edge to cs_n high   10                  ns
 cs_n high between frames        20                  ns
 Dummy cycles of a read          6         6         cycles
-Falling edge to read data       2         12        ns
+Rising edge to read data        5.2       7.3       ns
 cs_n high to io released                  10        ns
 ==============================  ========  ========  =====
 
-The read data is valid 12 ns after the falling edge at most, which leaves
-the host 8 ns of the 10 ns half period at 50 MHz less its own setup time.
-A host that needs more must sample read data on the following falling edge
-(delayed sampling) or lower the read clock.
+Each read nibble is launched on the rising edge ahead of the one at which
+the host samples it. It is valid from 7.3 ns after one rising edge until
+5.2 ns after the next, so at 50 MHz the host has 12.7 ns less its own board
+delay and setup. The host must sample on the rising edge. A host that
+delays its sampling by half a period would take the next nibble, so
+delayed sampling must be off, and no read-capture delay is needed.
+
+3.4 Timing Budgets
+------------------
+
+The budgets below use the figures of the device database that nextpnr
+reads (Project Trellis timing data, derived from the device data sheet),
+marked (d), for grade 8 and grade 7. Figures marked (a) are assumed and
+must be confirmed against the board and the host's data sheet. nextpnr
+does not time paths to pins, and the primary clock routing and the fabric
+routing next to a pin are therefore assumed.
+
+qspi_sclk enters on E13, the PCLKT1_1 input of bank 1, and drives a primary
+clock. Each io output register is placed in the pin's I/O cell (OREG). The
+output enable stays in a fabric flop, because the pad takes it inverted.
+
+Table 3.3 gives the read budget. The lane launches a nibble on a rising
+edge and the host samples it on the next rising edge, one period later.
+
+=========================================  ========  ========
+Item                                       Grade 8   Grade 7
+=========================================  ========  ========
+Period at 50 MHz                           20.000    20.000
+Board, SCLK from host to lane (a)          0.500     0.500
+SCLK input buffer, PAD to PADDI (d)        0.970     1.055
+Primary clock routing to the I/O cell (a)  2.500     2.500
+Output register, CLK to IOLDO (d)          1.018     1.109
+I/O cell to output buffer (a)              0.200     0.200
+LVCMOS33 output buffer, PADDO to PAD (d)   2.193     2.433
+Board, data from lane to host (a)          0.500     0.500
+Host input setup (a)                       2.000     2.000
+Setup margin                               10.119    9.703
+=========================================  ========  ========
+
+The data of a nibble changes no sooner than the shortest delay from the
+SCLK pin. That is 0.921 ns (d) through the input buffer, 1.5 ns (a) of
+clock routing, 1.018 ns (d) in the register and 1.819 ns (d) in the output
+buffer, 5.258 ns on grade 8 and more on grade 7. With 0.5 ns (a) of board
+delay each way, the host sees the old nibble for 6.258 ns after its own
+edge, against a hold time of 2 ns (a), which leaves 4.258 ns.
+
+With the launch on the falling edge, half a period, the same figures leave
+0.119 ns on grade 8 and -0.297 ns on grade 7. The launch edge is therefore
+the rising edge.
+
+The first nibble is driven together with the enable. The enable path has a
+fabric flop (CLK to Q 0.395 ns (d), grade 8), 2.5 ns (a) of routing and the
+output buffer's PADDT to PAD delay (2.542 ns (d) grade 8, 2.783 ns (d)
+grade 7). That is at most 9.3 ns after the SCLK pin, against the 17.0 ns
+that Table 3.3 allows.
+
+cs_n releases the io lines through the asynchronous clear of the enable
+flop. The path has the input buffer (0.970 ns (d)), 2.5 ns (a) of routing
+to the clear, 1.0 ns (a) from the clear to the flop output, 2.5 ns (a) of
+routing and the PADDT to PAD delay. That is 9.5 ns on grade 8 and 9.8 ns on
+grade 7, within the 10 ns of Table 3.2.
+
+Table 3.4 gives the input budget. The host launches a nibble on a falling
+edge and the lane samples it in a fabric flop on the next rising edge,
+half a period later.
+
+=========================================  ========  ========
+Item                                       Grade 8   Grade 7
+=========================================  ========  ========
+Half period at 50 MHz                      10.000    10.000
+Host clock to output, max (a)              4.000     4.000
+Board skew, io against SCLK (a)            0.500     0.500
+io input buffer, PAD to PADDI (d)          0.970     1.055
+Routing to the flop (a)                    2.000     2.000
+SCLK input buffer, shortest (d)            -0.921    -0.956
+Primary clock routing, shortest (a)        -1.500    -1.500
+Flop setup (d)                             0.000     0.000
+Setup margin                               4.951     4.901
+=========================================  ========  ========
+
+Hold is met by half a period less the same figures.
 
 4 Register Map
 ==============
@@ -239,9 +317,10 @@ RESET        1      tone             1 holds the tone domain in reset
 RESET        2      link             1 holds the link domain in reset
 ===========  =====  ===============  ==========================================
 
-mu_shift, freeze and the ready bits reach the tone domain through two-flop
-synchronizers within three tone_clk cycles of the write. The equalizer
-takes them at the start of a pass (section 3.6 of the specification).
+CONTROL and TABLE_READY reach the tone domain together as one word, at
+most 207 ns after the write takes effect in host_clk (section 7.3 of the
+specification). The equalizer takes them at the start of a pass (section
+3.6 of the specification).
 
 4.3 Sync Controls and Deskew
 ----------------------------
@@ -265,11 +344,11 @@ SYNC_TRACK   23:16  track_ki     frequency step, 2^-16 sample per symbol,
 DESKEW n     6:0    delay        DELAYF setting of ADC pair n
 ===========  =====  ===========  ============================================
 
-These values are quasi-static. Each bit crosses to sample_clk through its
-own two-flop synchronizer, so a multi-bit field may be seen half changed for
-one sample_clk cycle. Change them while the sample domain is held in reset,
-or accept that the symbol in progress may see the mix. They are kept across
-a sample domain reset, so the deskew settings are restored when it ends.
+These values are quasi-static. All of them cross to sample_clk as one word,
+so the sync unit and the capture never see a field half changed. A write
+applies at most 180 ns after it takes effect in host_clk, and the writes of
+a burst may apply together. The values are kept across a sample domain
+reset, so the deskew settings are restored when it ends.
 
 4.4 Counters
 ------------
@@ -412,10 +491,37 @@ SPI_WDATA holds the frame left-aligned (bit 31 first). SPI_RDATA receives
 every sampled bit shifted in from bit 0, taken from adc_spi_miso in 4-wire
 mode and from adc_spi_mosi in 3-wire mode.
 
-Divider 0 (25 MHz) is refused because its read budget does not close
-(section 7.4 of the specification). A write of 0 to the field stores 1, the
-fastest legal rate (12.5 MHz), and the field then reads back 1. The other
-fields of the same write, start included, take effect as written.
+Divider 0 (25 MHz) is refused because its read budget does not close. A
+write of 0 to the field stores 1, the fastest legal rate (12.5 MHz), and
+the field then reads back 1. The other fields of the same write, start
+included, take effect as written.
+
+The master raises SCLK and samples the read data in the same host_clk edge,
+so the ADC has one SCLK low phase, (divider + 1) x 20 ns, from the falling
+edge to valid data at the flop. Table 6.2 gives the read budget at divider
+1, with the figures marked as in section 3.4.
+
+=========================================  ========  ========
+Item                                       Grade 8   Grade 7
+=========================================  ========  ========
+SCLK low phase, divider 1                  40.000    40.000
+SCLK flop, CLK to Q (d)                    0.395     0.460
+Routing to the pad (a)                     3.000     3.000
+LVCMOS33 output buffer, PADDO to PAD (d)   2.193     2.433
+Board, SCLK out and data back (a)          1.000     1.000
+ADC SCLK falling edge to data, max (a)     10.000    10.000
+Input buffer, PAD to PADDI (d)             0.970     1.055
+Routing through the 3-wire select (a)      3.000     3.000
+Flop setup (d)                             0.000     0.000
+Margin                                     19.442    19.052
+=========================================  ========  ========
+
+At divider 0 the low phase is 20 ns and the margin would be -0.558 ns on
+grade 8 and -0.948 ns on grade 7. SCLK, cs_n and adc_spi_mosi all leave
+flops of the same host_clk edge through the same kind of path. The ADC
+therefore sees adc_spi_mosi settle with the falling SCLK edge and stay for
+a whole period, (divider + 1) x 20 ns of setup and of hold less the skew of
+the two routes.
 
 7 Ordering and Collisions
 =========================
@@ -452,9 +558,15 @@ that names that table          symbol decoded during the load may use old
                                that names a table not ready is decoded as
                                invalid and counted
 TABLE_READY write against a    The new bits apply from the first pass that
-symbol start                   starts three tone_clk cycles after the
-                               write. A write queued after it reaches the
-                               tone domain later
+symbol start                   starts at most 207 ns after the write takes
+                               effect in host_clk. A write queued after it
+                               reaches the tone domain later
+Control write against an       Both bits of TABLE_READY, and every field of
+earlier one still crossing     CONTROL and of the sync and deskew
+                               registers, change in one cycle of the
+                               receiving clock. The later write follows,
+                               or both apply together, within the same
+                               bound
 Counter read against its       The order is free. The read returns the
 increment                      count before or after the increment, never
                                a mix of the two. The two halves of a shared

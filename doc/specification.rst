@@ -2890,7 +2890,7 @@ Table 3.8.7 lists the crossings of the unit.
 =============================  ==================  ===========================
 Signal                         Clocks              Kind
 =============================  ==================  ===========================
-period_log2                    host to tone        two-flop, quasi-static
+period_log2                    host to tone        control word (section 7.3)
 complete periods               tone to host        Gray counter
 PRBS command and copy          host to tone, back  toggle handshake, data held
 checker locked                 tone to host        two-flop level
@@ -2902,10 +2902,8 @@ capture busy and done          sample to host      two-flop level
 The start acknowledge is delayed three sample cycles after the state
 changes, so busy and done have crossed when the host sees it, and
 SNAP_STATUS never shows an idle gap after a start. period_log2 is taken
-only at the start of a period. A write that reaches the tone domain within
-the two synchronizer cycles before a period starts can be taken with some
-bits old, so the host should discard the period that starts next after a
-change.
+only at the start of a period, and a new value applies from the first
+period that starts at most 207 ns after the write.
 
 A reset of the tone domain clears the banks' state (the period count and
 pass count, not the memories), the checker and its counters. A reset of the
@@ -3008,6 +3006,7 @@ Module               Clock                   Function
 ``mem_bridge``       host_clk, tone_clk      512-entry request queue and crossing
 ``adc_spi_master``   host_clk                ADC setup frames, 3-wire and 4-wire
 ``cdc_pulse``        any two                 single events by toggle
+``cdc_word``         any two                 control words by request and acknowledge
 ``host_port``        host_clk                register file, flags, read mux
 ``domain_reset``     domain clock, host_clk  reset of one domain and its host view
 ===================  ======================  ==========================================
@@ -3026,9 +3025,19 @@ keeps its value between frames.
 In host_clk, a two-flop synchronizer and an edge detector raise a one-cycle
 bus strobe with the hold registers copied alongside. A read loads the
 register value into the read data register on the next edge. The SCLK side
-loads its output shift register from that register on the falling edge
-after the sixth dummy cycle. The interface document derives the dummy count
-from this path (80 ns worst case against 130 ns at 50 MHz).
+loads its output shift register from that register on the rising edge that
+ends the sixth dummy cycle. The interface document derives the dummy count
+from this path (80 ns worst case against 120 ns at 50 MHz).
+
+Every read nibble is launched on the rising edge ahead of the one at which
+the host samples it, from four output registers that nextpnr places in the
+I/O cells of the io pins (``syn_useioff``, set by the IO_REGISTERS
+parameter at the top level only). The read path then has a whole SCLK
+period, and its clock-to-pin delay is that of the I/O cell alone. The
+output enable is a fabric flop, because the pad takes it inverted and a
+flop can only be placed in the I/O cell when it drives the pad directly.
+The enable rises with the first nibble and is cleared asynchronously by
+cs_n.
 
 The bus strobe, address and data are also ports of ``host_port``, and the
 monitor unit decodes its own ranges from them. When it claims an address,
@@ -3071,7 +3080,8 @@ edge of the synchronized level. Single-cycle events of other domains
 (split overflow, frame FIFO drop, table not ready) cross through
 ``cdc_pulse``, whose source toggle is never reset, so a reset of the source
 domain cannot produce a false event. Counters cross through ``cdc_gray``,
-one instance per counter.
+one instance per counter. The control words cross the other way through
+``cdc_word`` (section 7.3).
 
 3.9.5 Resources and Latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -3082,24 +3092,27 @@ Table 3.9.2 gives the latencies at the nominal clocks.
 Path                                   Latency
 =====================================  ================================
 Last SCLK edge of a write to register  at most 80 ns
-Last address nibble to read data       at most 80 ns, 130 ns allowed
-Control register to tone domain        at most 3 tone_clk cycles
+Last address nibble to read data       at most 80 ns, 120 ns allowed
+Control register to tone domain        at most 207 ns (section 7.3)
+Control register to sample domain      at most 180 ns (section 7.3)
 Table request, queue to completion     about 220 ns
 Tap request, queue to completion       up to two symbol periods
 RESET clear to STATUS out of reset     about 220 ns (tone)
 =====================================  ================================
 
 Out of context (``make ooc-host``, 67 MHz target on every clock), the unit
-takes 1,926 LUTs (1,848 LUT4 and 39 carry cells), 1,199 flip-flops, two
-block RAMs for the request queue and no multipliers. Table 3.9.3 gives the
-achieved frequencies.
+takes 2,159 LUTs (2,081 LUT4 and 39 carry cells), 1,201 flip-flops, two
+block RAMs for the request queue and no multipliers. The control word
+crossings sit at the top level and are not included, and out of context
+the read data registers stay in the fabric. Table 3.9.3 gives the achieved
+frequencies.
 
 =========  =========  =========
 Clock      Grade 8    Grade 7
 =========  =========  =========
-host_clk   141 MHz    130 MHz
-qspi_sclk  104 MHz    93 MHz
-tone_clk   273 MHz    241 MHz
+host_clk   138 MHz    117 MHz
+qspi_sclk  185 MHz    164 MHz
+tone_clk   301 MHz    261 MHz
 =========  =========  =========
 
 4 Symbol Tag
@@ -3288,77 +3301,58 @@ host         Only with the whole device (rst_n or PLL lock)
 7.3 Quasi-Static Controls
 -------------------------
 
-mu_shift, freeze and the table ready bits cross to tone_clk, and the sync
-controls and deskew settings to sample_clk, through ``cdc_bit``. They change
-only by host write, at most once per quad-SPI frame (280 ns), and the
-receiving units take them at a symbol or pass boundary.
+Every control of more than one bit crosses from host_clk as one word
+through ``cdc_word``, so no receiving unit ever sees a field half changed.
+Table 7.4 lists the words.
+
+===============  ====  ======================  ==============================
+Word             Bits  Clocks                  Content
+===============  ====  ======================  ==============================
+tone controls    7     host_clk to tone_clk    table ready, freeze, mu_shift
+sample controls  368   host_clk to sample_clk  SYNC_LOCK to SYNC_SPARE4,
+                                               DESKEW0 to DESKEW15
+SNR period       4     host_clk to tone_clk    SNR_CONTROL.period_log2
+===============  ====  ======================  ==============================
+
+The host register feeds a hold register, which takes the host value only
+while no word is in flight and toggles a request bit as it does. The
+receiving end synchronizes the request in two flops and loads every bit of
+the word from the hold register in one cycle, then toggles an acknowledge
+bit, which the host end synchronizes in two flops. A write during a
+transfer marks the word pending, and it is sent when the acknowledge
+returns, so writes in quick succession merge and the receiving end sees
+the latest value.
+
+Let Th be the host_clk period and Td the receiving clock period. The write
+takes effect in host_clk at edge 0. The write flag is registered, and with
+no word in flight the transfer starts at edge 2 and the word is loaded at
+most 3 Td later. If a transfer started at edge 1, its acknowledge returns
+within 3 Td + 2 Th and the next transfer starts one host cycle after that,
+so the worst case is 4 Th + 6 Td. One more cycle of each clock is allowed
+for a synchronizer flop that resolves late, which gives the bound of
+5 Th + 8 Td: 180 ns for the sample controls and 207 ns for the tone
+controls and the SNR period. The receiving units take the controls at a
+symbol or pass boundary.
+
+Neither toggle is reset, so a reset of the receiving domain leaves the
+word in place and no transfer is lost. A host reset, which comes only with
+the whole device, marks the word pending and sends the reset values again.
+While the receiving clock is stopped, the transfer waits and completes
+within the bound once the clock runs. The top-level testbench binds a
+check (``tb/top/cdc_checks.sv``) that fails when a word changes to a value
+its host register never held, or does not reach the host value within
+18 sample_clk or 16 tone_clk cycles of a write.
 
 7.4 Interface Budgets
 ---------------------
 
-Figures marked (a) are assumed and must be confirmed against the board and
-the host's data sheet. The FPGA figures are the typical ranges of an ECP5
-LVCMOS33 pin at 8 mA with fast slew and of a primary clock tree, also
-marked (a), because nextpnr does not time paths to pins.
-
-Table 7.4 gives the quad-SPI input budget at 50 MHz. The host launches a
-nibble on a falling edge and the lane samples it on the next rising edge,
-half a period later.
-
-======================================  ========
-Item                                    Value
-======================================  ========
-Half period at 50 MHz                   10.0 ns
-Host clock to output, max (a)           4.0 ns
-Board skew, io against sclk (a)         0.5 ns
-Input buffer and routing, io path (a)   2.5 ns
-SCLK pin to flop through the tree (a)   -3.0 ns
-Flop setup                              0.2 ns
-Setup margin                            5.8 ns
-======================================  ========
-
-Hold is met by half a period less the same figures.
-
-Table 7.5 gives the quad-SPI read budget. The lane drives a nibble from the
-falling edge and the host samples it on the next rising edge.
-
-======================================  ========
-Item                                    Value
-======================================  ========
-Half period at 50 MHz                   10.0 ns
-SCLK pin to flop through the tree (a)   3.0 ns
-Flop clock to output                    0.5 ns
-Routing and output buffer, 8 mA (a)     6.0 ns
-Board delay (a)                         0.5 ns
-Host input setup (a)                    2.0 ns
-Margin                                  -2.0 ns
-======================================  ========
-
-At 50 MHz the read path misses by about 2 ns on these figures. The host must
-sample read data one half period later (delayed sampling, which common
-quad-SPI masters offer), which adds 10 ns and leaves 8 ns. Without it, reads
-are limited to about 40 MHz. The dummy cycles of a read do not depend on
-this.
-
-Table 7.6 gives the ADC setup SPI budget. The master raises SCLK and samples
-the data in the same host_clk edge, so the ADC has one SCLK low phase,
-(divider + 1) x 20 ns, from the falling edge to valid data at the flop.
-
-======================================  ========
-Item                                    Value
-======================================  ========
-SCLK low phase, divider 1               40.0 ns
-SCLK flop to pin (a)                    6.0 ns
-Board, both ways (a)                    1.0 ns
-ADC clock to data out, max (a)          10.0 ns
-Input buffer and routing (a)            3.0 ns
-Flop setup                              0.2 ns
-Margin                                  19.8 ns
-======================================  ========
-
-Divider 0 (25 MHz) leaves 20 ns against 20.2 ns and is not allowed. MOSI
-and SCLK leave the same host_clk edge, so the ADC sees half a period of
-setup and of hold less their skew.
+The budgets of the quad-SPI port and the ADC setup SPI are given in the
+interface document (sections 3.4 and 6), with every figure marked as taken
+from the device database or assumed. The quad-SPI read closes at 50 MHz
+on both grades, with 9.7 ns of setup margin on grade 7, because each nibble
+is launched from an output register in the pin's I/O cell on the rising
+edge ahead of its sampling edge. The ADC setup SPI closes at divider 1 with
+19.1 ns on grade 7, and a divider write of 0 is stored as 1.
 
 8 Clock Crossings
 =================
@@ -3379,20 +3373,24 @@ No.  From, to               Signal                                 Kind         
 5    host_clk, tone_clk     held request (write, addr, data)       held, timed      26.6 ns
 6    tone_clk, host_clk     memory acknowledge toggle              two-flop         20 ns
 7    tone_clk, host_clk     response data and symbol               held, timed      40 ns
-8    host_clk, tone_clk     mu_shift, freeze, table ready          two-flop         13.3 ns
-9    host_clk, sample_clk   sync controls, deskew settings         two-flop         10 ns
-10   link, sample, tone,    ADC clock good, aligned, symbol lock,  two-flop         20 ns
-     host_clk               table in use
-11   sample, tone,          split overflow, frame drop, table not  toggle, 2-flop   20 ns
-     host_clk               ready
-12   sample, tone, link,    counters, one per instance             Gray, two-flop   10 ns skew
+8    host_clk, tone_clk     tone controls word request toggle      two-flop         13.3 ns
+9    host_clk, tone_clk     tone controls hold word (7 bits)       held, timed      26.6 ns
+10   host_clk, sample_clk   sample controls word request toggle    two-flop         10 ns
+11   host_clk, sample_clk   sample controls hold word (368 bits)   held, timed      20 ns
+12   tone, sample,          control word acknowledge toggles       two-flop         20 ns
      host_clk
-13   each domain, host_clk  domain reset state                     two-flop         20 ns
-14   host_clk, each domain  RESET bits                             reset_sync       async assert
-15   link_clk, sample_clk   ADC clock bad (sample_reset_req)       reset_sync       async assert
-16   pin, all               rst_n and PLL lock                     reset_sync       async assert
-17   pin, qspi_sclk         cs_n to frame counters                 async clear      none
-18   host_clk, tone_clk     host end reset of request crossing     two-flop         13.3 ns
+13   link, sample, tone,    ADC clock good, aligned, symbol lock,  two-flop         20 ns
+     host_clk               table in use
+14   sample, tone,          split overflow, frame drop, table not  toggle, 2-flop   20 ns
+     host_clk               ready
+15   sample, tone, link,    counters, one per instance             Gray, two-flop   10 ns skew
+     host_clk
+16   each domain, host_clk  domain reset state                     two-flop         20 ns
+17   host_clk, each domain  RESET bits                             reset_sync       async assert
+18   link_clk, sample_clk   ADC clock bad (sample_reset_req)       reset_sync       async assert
+19   pin, all               rst_n and PLL lock                     reset_sync       async assert
+20   pin, qspi_sclk         cs_n to frame counters                 async clear      none
+21   host_clk, tone_clk     host end reset of request crossing     two-flop         13.3 ns
 ===  =====================  =====================================  ===============  ===================
 
 For the two-flop crossings the bound is one destination period, so a change
@@ -3400,6 +3398,17 @@ is seen within three destination cycles. For the held buses the bound keeps
 the data stable for at least one destination cycle before the synchronized
 toggle is used. For the Gray counters the bound is the skew among the bits
 of one counter, which must stay below the fastest source period.
+
+Every value of more than one bit that crosses a clock does so as a held
+bus behind a toggle (rows 2, 3, 5, 7, 9 and 11, the slot tags of section
+3.4.8 and the PRBS and snapshot results of section 3.8.7), as a Gray count (row 15 and the pointers of
+sections 3.4.8 and 3.7.10) or as a control word (rows 8 to 12 and the SNR
+period of section 3.8.7). The other ``cdc_bit`` instances of more than one
+bit (row 13, the far-side state of the split reset and the snapshot and
+PRBS state of the monitor) carry independent flags, each of which has a
+meaning of its own. A reset of the source domain moves a Gray count to
+zero in one step, but every counter read is refused until the domain's
+reset has been seen to end, by which time the count has settled.
 
 9 Pins and Banks
 ================

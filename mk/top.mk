@@ -9,7 +9,7 @@ COMMON_RTL := rtl/common/dmt_pkg.sv rtl/common/cdc_bit.sv rtl/common/cdc_gray.sv
               rtl/common/reset_sync.sv rtl/common/cdc_word.sv
 HOST_RTL   := rtl/host/cdc_pulse.sv rtl/host/qspi_slave.sv rtl/host/mem_bridge.sv \
               rtl/host/adc_spi_master.sv rtl/host/host_port.sv rtl/top/domain_reset.sv
-HOST_TB    := tb/unit/host/tb_host.sv
+HOST_TB    := tb/top/cdc_checks.sv tb/unit/host/tb_host.sv
 
 .PHONY: test-host lint-top check-pins synth pack pnr pnr-try pnr-seeds bit usage ooc-host
 

@@ -2,6 +2,8 @@
 // cdc_checks.sv  Whole-word checks on the quasi-static control crossings
 // ==========================================================================
 
+`timescale 1ps/1fs
+
 // A control word at its receiving end may only ever hold a value that the
 // host register held, and must reach the host value within BOUND receiving
 // cycles once the host stops writing.
@@ -36,10 +38,11 @@ module cdc_word_check #(
   // whole-word changes
   always @(posedge dst_clk) begin
     if (dst_started && dst_value !== dst_last) begin
-      bit known = 1'b0;
+      bit known;
+      known = 1'b0;
       foreach (history[i]) if (history[i] === dst_value) known = 1'b1;
       if (!known)
-        $fatal(1, "FAIL cdc %s: %0d-bit word changed to a value the host never held at %0t",
+        $fatal(1, "FAIL cdc %s: %0d-bit word changed to a value the host never held at %0t fs",
                NAME, WIDTH, $time);
     end
     dst_started = 1'b1;
@@ -50,7 +53,7 @@ module cdc_word_check #(
     if (dst_value === src_value || src_rst) waits = 0;
     else                                    waits++;
     if (waits > BOUND)
-      $fatal(1, "FAIL cdc %s: host value not taken within %0d receiving cycles at %0t",
+      $fatal(1, "FAIL cdc %s: host value not taken within %0d receiving cycles at %0t fs",
              NAME, BOUND, $time);
   end
 

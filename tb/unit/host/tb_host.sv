@@ -49,6 +49,7 @@ module tb_host;
   logic        reset_sample, reset_tone, reset_link;
   logic [8*32-1:0] sync_control;
   logic [16*7-1:0] delay_set;
+  logic        tone_written, sample_written;
 
   logic        sample_rst, tone_rst, link_rst;
   logic        sample_down, tone_down, link_down;
@@ -109,8 +110,8 @@ module tb_host;
     .reset_link              (reset_link),
     .sync_control            (sync_control),
     .delay_set               (delay_set),
-    .tone_controls_written   (),
-    .sample_controls_written (),
+    .tone_controls_written   (tone_written),
+    .sample_controls_written (sample_written),
     .sample_down             (sample_down),
     .tone_down               (tone_down),
     .link_down               (link_down),
@@ -140,6 +141,46 @@ module tb_host;
     .hrsp_valid              (hrsp_valid),
     .hrsp_rdata              (hrsp_rdata),
     .hrsp_symbol             (hrsp_symbol)
+  );
+
+  // --------------------------------------------------------------------------
+  // Control words into their domains
+  // --------------------------------------------------------------------------
+  logic [6:0]           tone_word;
+  logic [8*32+16*7-1:0] sample_word;
+
+  cdc_word #(.WIDTH(7), .RESET_VALUE(7'b01_0_0110)) tone_controls (
+    .src_clk  (host_clk),
+    .src_rst  (host_rst),
+    .src_load (tone_written),
+    .src_data ({table_ready, freeze, mu_shift}),
+    .dst_clk  (tone_clk),
+    .dst_data (tone_word)
+  );
+
+  cdc_word #(.WIDTH(8*32 + 16*7)) sample_controls (
+    .src_clk  (host_clk),
+    .src_rst  (host_rst),
+    .src_load (sample_written),
+    .src_data ({sync_control, delay_set}),
+    .dst_clk  (sample_clk),
+    .dst_data (sample_word)
+  );
+
+  cdc_word_check #(.NAME("tone controls"), .WIDTH(7), .BOUND(16)) tone_word_check (
+    .src_clk   (host_clk),
+    .src_rst   (host_rst),
+    .src_value ({table_ready, freeze, mu_shift}),
+    .dst_clk   (tone_clk),
+    .dst_value (tone_word)
+  );
+
+  cdc_word_check #(.NAME("sample controls"), .WIDTH(8*32 + 16*7), .BOUND(18)) sample_word_check (
+    .src_clk   (host_clk),
+    .src_rst   (host_rst),
+    .src_value ({sync_control, delay_set}),
+    .dst_clk   (sample_clk),
+    .dst_value (sample_word)
   );
 
   // --------------------------------------------------------------------------
@@ -425,6 +466,7 @@ module tb_host;
     for (int i = 0; i < 16; i++) expect_read("deskew burst", 16'h0030 + i, 32'h7F, words[i]);
     #200;
     check("deskew port", delay_set[7*15 +: 7] === words[15][6:0]);
+    check("sample word crossed", sample_word === {sync_control, delay_set});
 
     qspi_write(CONTROL, 32'h0000_001B);
     #200;
@@ -432,6 +474,7 @@ module tb_host;
     qspi_write(TABLE_READY, 32'h3);
     #200;
     check("table ready port", table_ready == 2'b11);
+    check("tone word crossed", tone_word === {table_ready, freeze, mu_shift});
 
     // table load by window burst at full SCLK rate, slow tone service
     service_delay = 20;

@@ -6,7 +6,8 @@ module host_port #(
   parameter logic [31:0] ID_VALUE       = 32'h444D_5401,
   parameter logic [3:0]  MU_SHIFT_RESET = 4'd6,
   parameter logic [8*32-1:0] SYNC_RESET = '0,
-  parameter int          DUMMY_CYCLES   = 6
+  parameter int          DUMMY_CYCLES   = 6,
+  parameter bit          IO_REGISTERS   = 1'b0
 ) (
   input  logic        host_clk,
   input  logic        host_rst,
@@ -37,6 +38,8 @@ module host_port #(
   output logic        reset_link,
   output logic [8*32-1:0] sync_control,
   output logic [16*7-1:0] delay_set,
+  output logic        tone_controls_written,
+  output logic        sample_controls_written,
 
   // state of the other domains, synchronized to host_clk
   input  logic        sample_down,
@@ -109,7 +112,7 @@ module host_port #(
   // --------------------------------------------------------------------------
   logic [31:0] bus_rdata;
 
-  qspi_slave #(.DUMMY_CYCLES(DUMMY_CYCLES)) qspi (
+  qspi_slave #(.DUMMY_CYCLES(DUMMY_CYCLES), .IO_REGISTERS(IO_REGISTERS)) qspi (
     .qspi_sclk   (qspi_sclk),
     .qspi_cs_n   (qspi_cs_n),
     .qspi_io_in  (qspi_io_in),
@@ -170,7 +173,9 @@ module host_port #(
   logic        mem_refused;
 
   always_ff @(posedge host_clk) begin
-    spi_start <= 1'b0;
+    spi_start               <= 1'b0;
+    tone_controls_written   <= write_strobe && (bus_addr == A_CONTROL || bus_addr == A_TABLE_READY);
+    sample_controls_written <= write_strobe && (in_sync || in_deskew);
 
     if (host_rst) begin
       mu_shift       <= MU_SHIFT_RESET;
@@ -211,7 +216,7 @@ module host_port #(
         adc_reset      <= bus_wdata[2];
         spi_last_bit   <= bus_wdata[12:8];
         spi_turnaround <= bus_wdata[20:16];
-        spi_divider    <= bus_wdata[27:24];
+        spi_divider    <= bus_wdata[27:24] == 4'd0 ? 4'd1 : bus_wdata[27:24];
       end
       if (bus_addr == A_SPI_WDATA) spi_wdata    <= bus_wdata;
       if (bus_addr == A_MEM_ADDR)  mem_addr     <= bus_wdata[15:0];

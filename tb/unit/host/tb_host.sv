@@ -49,6 +49,7 @@ module tb_host;
   logic        reset_sample, reset_tone, reset_link;
   logic [8*32-1:0] sync_control;
   logic [16*7-1:0] delay_set;
+  logic        tone_written, sample_written;
 
   logic        sample_rst, tone_rst, link_rst;
   logic        sample_down, tone_down, link_down;
@@ -86,58 +87,100 @@ module tb_host;
                              .rst(link_rst), .rst_copy(), .down(link_down));
 
   host_port dut (
-    .host_clk         (host_clk),
-    .host_rst         (host_rst),
-    .qspi_sclk        (qspi_sclk),
-    .qspi_cs_n        (qspi_cs_n),
-    .qspi_io_in       (master_io),
-    .qspi_io_out      (qspi_io_out),
-    .qspi_io_oe       (qspi_io_oe),
-    .adc_spi_sclk     (adc_spi_sclk),
-    .adc_spi_cs_n     (adc_spi_cs_n),
-    .adc_spi_mosi_out (adc_spi_mosi_out),
-    .adc_spi_mosi_oe  (adc_spi_mosi_oe),
-    .adc_spi_mosi_in  (adc_spi_mosi_in),
-    .adc_spi_miso     (adc_spi_miso),
-    .adc_reset        (adc_reset),
-    .irq              (irq),
-    .mu_shift         (mu_shift),
-    .freeze           (freeze),
-    .table_ready      (table_ready),
-    .reset_sample     (reset_sample),
-    .reset_tone       (reset_tone),
-    .reset_link       (reset_link),
-    .sync_control     (sync_control),
-    .delay_set        (delay_set),
-    .sample_down      (sample_down),
-    .tone_down        (tone_down),
-    .link_down        (link_down),
-    .adc_clock_good   (adc_clock_good),
-    .aligned          (aligned),
-    .sym_lock         (sym_lock),
-    .table_in_use     (table_in_use),
-    .buffer_overflow  (buffer_overflow),
-    .table_not_ready  (table_not_ready),
-    .bus_valid        (),
-    .bus_write        (),
-    .bus_addr         (),
-    .bus_wdata        (),
-    .unit_hit         (1'b0),
-    .unit_refused     (1'b0),
-    .unit_rdata       (32'd0),
-    .sample_counters  ({96'd0, host_counter}),
-    .tone_counters    ({96'd0, tone_counter}),
-    .link_counters    ({96'd0, link_counter}),
-    .tone_clk         (tone_clk),
-    .tone_rst         (tone_rst),
-    .hreq_valid       (hreq_valid),
-    .hreq_ready       (hreq_ready),
-    .hreq_write       (hreq_write),
-    .hreq_addr        (hreq_addr),
-    .hreq_wdata       (hreq_wdata),
-    .hrsp_valid       (hrsp_valid),
-    .hrsp_rdata       (hrsp_rdata),
-    .hrsp_symbol      (hrsp_symbol)
+    .host_clk                (host_clk),
+    .host_rst                (host_rst),
+    .qspi_sclk               (qspi_sclk),
+    .qspi_cs_n               (qspi_cs_n),
+    .qspi_io_in              (master_io),
+    .qspi_io_out             (qspi_io_out),
+    .qspi_io_oe              (qspi_io_oe),
+    .adc_spi_sclk            (adc_spi_sclk),
+    .adc_spi_cs_n            (adc_spi_cs_n),
+    .adc_spi_mosi_out        (adc_spi_mosi_out),
+    .adc_spi_mosi_oe         (adc_spi_mosi_oe),
+    .adc_spi_mosi_in         (adc_spi_mosi_in),
+    .adc_spi_miso            (adc_spi_miso),
+    .adc_reset               (adc_reset),
+    .irq                     (irq),
+    .mu_shift                (mu_shift),
+    .freeze                  (freeze),
+    .table_ready             (table_ready),
+    .reset_sample            (reset_sample),
+    .reset_tone              (reset_tone),
+    .reset_link              (reset_link),
+    .sync_control            (sync_control),
+    .delay_set               (delay_set),
+    .tone_controls_written   (tone_written),
+    .sample_controls_written (sample_written),
+    .sample_down             (sample_down),
+    .tone_down               (tone_down),
+    .link_down               (link_down),
+    .adc_clock_good          (adc_clock_good),
+    .aligned                 (aligned),
+    .sym_lock                (sym_lock),
+    .table_in_use            (table_in_use),
+    .buffer_overflow         (buffer_overflow),
+    .table_not_ready         (table_not_ready),
+    .bus_valid               (),
+    .bus_write               (),
+    .bus_addr                (),
+    .bus_wdata               (),
+    .unit_hit                (1'b0),
+    .unit_refused            (1'b0),
+    .unit_rdata              (32'd0),
+    .sample_counters         ({96'd0, host_counter}),
+    .tone_counters           ({96'd0, tone_counter}),
+    .link_counters           ({96'd0, link_counter}),
+    .tone_clk                (tone_clk),
+    .tone_rst                (tone_rst),
+    .hreq_valid              (hreq_valid),
+    .hreq_ready              (hreq_ready),
+    .hreq_write              (hreq_write),
+    .hreq_addr               (hreq_addr),
+    .hreq_wdata              (hreq_wdata),
+    .hrsp_valid              (hrsp_valid),
+    .hrsp_rdata              (hrsp_rdata),
+    .hrsp_symbol             (hrsp_symbol)
+  );
+
+  // --------------------------------------------------------------------------
+  // Control words into their domains
+  // --------------------------------------------------------------------------
+  logic [6:0]           tone_word;
+  logic [8*32+16*7-1:0] sample_word;
+
+  cdc_word #(.WIDTH(7), .RESET_VALUE(7'b01_0_0110)) tone_controls (
+    .src_clk  (host_clk),
+    .src_rst  (host_rst),
+    .src_load (tone_written),
+    .src_data ({table_ready, freeze, mu_shift}),
+    .dst_clk  (tone_clk),
+    .dst_data (tone_word)
+  );
+
+  cdc_word #(.WIDTH(8*32 + 16*7)) sample_controls (
+    .src_clk  (host_clk),
+    .src_rst  (host_rst),
+    .src_load (sample_written),
+    .src_data ({sync_control, delay_set}),
+    .dst_clk  (sample_clk),
+    .dst_data (sample_word)
+  );
+
+  cdc_word_check #(.NAME("tone controls"), .WIDTH(7), .BOUND(16)) tone_word_check (
+    .src_clk   (host_clk),
+    .src_rst   (host_rst),
+    .src_value ({table_ready, freeze, mu_shift}),
+    .dst_clk   (tone_clk),
+    .dst_value (tone_word)
+  );
+
+  cdc_word_check #(.NAME("sample controls"), .WIDTH(8*32 + 16*7), .BOUND(18)) sample_word_check (
+    .src_clk   (host_clk),
+    .src_rst   (host_rst),
+    .src_value ({sync_control, delay_set}),
+    .dst_clk   (sample_clk),
+    .dst_value (sample_word)
   );
 
   // --------------------------------------------------------------------------
@@ -222,6 +265,14 @@ module tb_host;
 
   assign adc_spi_miso = adc_reply[31 - (adc_bit % 32)];
 
+  realtime sclk_rise = 0.0;
+  realtime sclk_period = 0.0;
+
+  always @(posedge adc_spi_sclk) begin
+    sclk_period = $realtime - sclk_rise;
+    sclk_rise   = $realtime;
+  end
+
   always @(*) begin
     adc_sdio_drive = !adc_spi_cs_n && !adc_spi_mosi_oe;
     adc_sdio_value = adc_reply[31 - (adc_bit % 32)];
@@ -231,6 +282,10 @@ module tb_host;
   // Quad-SPI master model
   // --------------------------------------------------------------------------
   real sclk_half = 10.0;
+
+  // Read nibbles must change just after the rising edge ahead of their own.
+  logic [3:0] ahead;
+  int         launch_errors = 0;
 
   task automatic sclk_cycle(input logic [3:0] nibble);
     master_io = nibble;
@@ -281,8 +336,10 @@ module tb_host;
       #(sclk_half);
       if (!qspi_io_oe) data = 32'hDEAD_BEEF;
       else             data = {data[27:0], qspi_io_out};
+      if (i > 0 && qspi_io_out !== ahead) launch_errors++;
       qspi_sclk = 1'b1;
-      #(sclk_half);
+      #1 ahead = qspi_io_out;
+      #(sclk_half - 1);
       qspi_sclk = 1'b0;
     end
     end_frame();
@@ -409,6 +466,7 @@ module tb_host;
     for (int i = 0; i < 16; i++) expect_read("deskew burst", 16'h0030 + i, 32'h7F, words[i]);
     #200;
     check("deskew port", delay_set[7*15 +: 7] === words[15][6:0]);
+    check("sample word crossed", sample_word === {sync_control, delay_set});
 
     qspi_write(CONTROL, 32'h0000_001B);
     #200;
@@ -416,6 +474,7 @@ module tb_host;
     qspi_write(TABLE_READY, 32'h3);
     #200;
     check("table ready port", table_ready == 2'b11);
+    check("tone word crossed", tone_word === {table_ready, freeze, mu_shift});
 
     // table load by window burst at full SCLK rate, slow tone service
     service_delay = 20;
@@ -594,6 +653,18 @@ module tb_host;
     check("adc reset pin", adc_reset === 1'b1);
     check("adc 3-wire address", adc_captured[23:8] === 16'h8123);
     expect_read("adc 3-wire read", SPI_RDATA, 32'hFF, 32'hF0);
+
+    // divider 0 is stored as 1, the fastest legal rate
+    qspi_write(SPI_WDATA, 32'h5A00_0000);
+    qspi_write(SPI_CONTROL, 32'h0000_0701);
+    expect_read("divider 0 stored as 1", SPI_CONTROL, 32'h0F00_0000, 32'h0100_0000);
+    do qspi_read(SPI_CONTROL, data); while (data[0]);
+    check("divider 1 frame", adc_captured[7:0] === 8'h5A);
+    check("divider 1 sclk period", sclk_period == 80.0);
+    qspi_write(SPI_CONTROL, 32'h0F00_0700);
+    expect_read("divider 15 kept", SPI_CONTROL, 32'h0F00_0000, 32'h0F00_0000);
+
+    check("read nibbles launched on the rising edge", launch_errors == 0);
 
     $display("pushes in the first cycle after a tone reset: %0d, within 8 cycles: %0d",
              first_cycle_pushes, close_pushes);

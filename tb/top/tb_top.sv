@@ -395,8 +395,11 @@ module tb_top;
   endtask
 
   task automatic read_data(output logic [31:0] data);
-    for (int i = 0; i < 6; i++) sclk_cycle(4'h0);
-    master_drive = 1'b0;
+    // release io ahead of the sixth dummy rising edge, where the lane drives
+    for (int i = 0; i < 6; i++) begin
+      if (i == 5) master_drive = 1'b0;
+      sclk_cycle(4'h0);
+    end
     for (int i = 0; i < 8; i++) begin
       #SCLK_HALF data = {data[27:0], qspi_io};
       qspi_sclk = 1'b1;

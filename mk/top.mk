@@ -60,6 +60,7 @@ lint-top:
 # --------------------------------------------------------------------------
 check-pins:
 	$(PYTHON) flow/check_pins.py $(TOP_LPF) rtl/top/dmt_rx_top.sv
+	$(PYTHON) flow/pin_table.py $(TOP_LPF) rtl/top/dmt_rx_top.sv doc/interface.rst
 
 # --------------------------------------------------------------------------
 # Synthesis, packing, place and route, bitstream

@@ -20,7 +20,7 @@ LINK_IVL  := $(LINK_BUILD)/icarus-$(LINK_HASH)
 LINK_VERILATOR := verilator --binary --timing -j 0 -O2 -Wno-fatal --no-sched-zero-delay \
                   --timescale 1ps/1ps --top-module tb_link -o Vtb_link
 
-.PHONY: test-link sim-link lint-link ooc-link plant-link icarus-link cover-link
+.PHONY: test-link sim-link lint-link ooc-link plant-link icarus-link cover-link test-link-start
 
 # --------------------------------------------------------------------------
 # Lint
@@ -41,8 +41,35 @@ $(LINK_SIM)/Vtb_link:
 
 sim-link: $(LINK_SIM)/Vtb_link
 
-test-link: $(LINK_SIM)/Vtb_link
+test-link: $(LINK_SIM)/Vtb_link test-link-start
 	$(PYTHON) tb/unit/link/run_link.py --sim $< --work $(LINK_BUILD)/test
+
+# Edge clock start-up with the divider in both power-up phases. A copy with
+# the divider and serializer resets tied low must then send wrong words in
+# the other phase and none in the first.
+LINK_START    := rtl/common/gear_start.sv tb/prim/eclksyncb.v tb/prim/clkdivf.v tb/prim/oddrx2f.v \
+                 tb/unit/link/gear_order.sv
+LINK_START_TB := tb/unit/link/tb_link_start.sv
+LINK_PLANT    := $(LINK_BUILD)/start_plant
+
+test-link-start:
+	mkdir -p $(LINK_PLANT)
+	iverilog -g2012 -o $(LINK_BUILD)/tb_link_start $(LINK_TX) $(LINK_START) $(LINK_START_TB)
+	for phase in 0 1; do \
+	  vvp -n $(LINK_BUILD)/tb_link_start +divider_phase=$$phase >$(LINK_BUILD)/start$$phase.log || exit 1; \
+	  cat $(LINK_BUILD)/start$$phase.log; \
+	  grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(LINK_BUILD)/start$$phase.log || exit 1; \
+	done
+	sed 's/\.RST  (serializer_rst)/.RST  (1'"'"'b0)/' $(LINK_TX) >$(LINK_PLANT)/link_tx.sv
+	sed 's/\.RST     (divider_rst)/.RST     (1'"'"'b0)/' $(LINK_START_TB) >$(LINK_PLANT)/tb_link_start.sv
+	test $$(cat $(LINK_PLANT)/link_tx.sv $(LINK_PLANT)/tb_link_start.sv | grep -c "RST *(1'b0)") = 4
+	iverilog -g2012 -o $(LINK_PLANT)/tb_link_start $(LINK_PLANT)/link_tx.sv $(LINK_START) \
+	  $(LINK_PLANT)/tb_link_start.sv
+	vvp -n $(LINK_PLANT)/tb_link_start +divider_phase=0 >$(LINK_PLANT)/phase0.log
+	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(LINK_PLANT)/phase0.log
+	vvp -n $(LINK_PLANT)/tb_link_start +divider_phase=1 >$(LINK_PLANT)/phase1.log
+	grep -q '^words .*words wrong\|^words .*never sent' $(LINK_PLANT)/phase1.log
+	@echo "caught  gearing resets tied low, divider phase 1: $$(tail -2 $(LINK_PLANT)/phase1.log | head -1)"
 
 $(LINK_COV)/Vtb_link:
 	mkdir -p $(LINK_COV)

@@ -8,6 +8,8 @@ SYNC_RTL     := rtl/common/dmt_pkg.sv rtl/sync/sync_ram.sv rtl/sync/sync_square.
                 rtl/sync/sync_align.sv rtl/sync/symbol_sync.sv
 CAPTURE_RTL  := rtl/capture/adc_capture.sv
 CAPTURE_PRIM := tb/prim/delayf.v tb/prim/iddrx2f.v
+CAPTURE_TB   := rtl/common/gear_start.sv tb/prim/eclksyncb.v tb/prim/clkdivf.v tb/unit/link/gear_order.sv \
+                tb/unit/sync/tb_adc_capture.sv
 SYNC_PRIM    := tb/prim/mult18x18d.v
 SYNC_FREQ    := 133
 
@@ -44,13 +46,29 @@ test-sync-4state:
 	  status=$$?; cat $(SYNC_BUILD)/sim4.log; exit $$status
 	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SYNC_BUILD)/sim4.log
 
+# The capture runs with the divider in both power-up phases. A copy with
+# the divider and gearbox resets tied low must then give wrong words in the
+# other phase and none in the first.
+CAPTURE_PLANT := $(SYNC_BUILD)/capture_plant
+
 test-capture:
-	mkdir -p $(SYNC_BUILD)
-	iverilog -g2012 -o $(SYNC_BUILD)/tb_adc_capture \
-	  $(CAPTURE_RTL) $(CAPTURE_PRIM) tb/unit/sync/tb_adc_capture.sv
-	vvp -n $(SYNC_BUILD)/tb_adc_capture >$(SYNC_BUILD)/capture.log; \
-	  status=$$?; cat $(SYNC_BUILD)/capture.log; exit $$status
-	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SYNC_BUILD)/capture.log
+	mkdir -p $(CAPTURE_PLANT)
+	iverilog -g2012 -o $(SYNC_BUILD)/tb_adc_capture $(CAPTURE_RTL) $(CAPTURE_PRIM) $(CAPTURE_TB)
+	for phase in 0 1; do \
+	  vvp -n $(SYNC_BUILD)/tb_adc_capture +divider_phase=$$phase >$(SYNC_BUILD)/capture$$phase.log || exit 1; \
+	  cat $(SYNC_BUILD)/capture$$phase.log; \
+	  grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SYNC_BUILD)/capture$$phase.log || exit 1; \
+	done
+	sed 's/\.RST     (gearbox_rst)/.RST     (1'"'"'b0)/' $(CAPTURE_RTL) >$(CAPTURE_PLANT)/adc_capture.sv
+	sed 's/\.RST     (divider_rst)/.RST     (1'"'"'b0)/' tb/unit/sync/tb_adc_capture.sv >$(CAPTURE_PLANT)/tb_adc_capture.sv
+	test $$(cat $(CAPTURE_PLANT)/adc_capture.sv $(CAPTURE_PLANT)/tb_adc_capture.sv | grep -c "RST     (1'b0)") = 2
+	iverilog -g2012 -o $(CAPTURE_PLANT)/tb_adc_capture $(CAPTURE_PLANT)/adc_capture.sv $(CAPTURE_PRIM) \
+	  $(filter-out tb/unit/sync/tb_adc_capture.sv,$(CAPTURE_TB)) $(CAPTURE_PLANT)/tb_adc_capture.sv
+	vvp -n $(CAPTURE_PLANT)/tb_adc_capture +divider_phase=0 >$(CAPTURE_PLANT)/phase0.log
+	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(CAPTURE_PLANT)/phase0.log
+	vvp -n $(CAPTURE_PLANT)/tb_adc_capture +divider_phase=1 >$(CAPTURE_PLANT)/phase1.log
+	grep -q '^words .*never sent\|^words .*words wrong' $(CAPTURE_PLANT)/phase1.log
+	@echo "caught  gearing resets tied low, divider phase 1: $$(tail -2 $(CAPTURE_PLANT)/phase1.log | head -1)"
 
 # Both grades are run before the result is judged, so a miss on grade 8
 # still leaves the grade 7 report.

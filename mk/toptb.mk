@@ -34,6 +34,14 @@ test-top: $(TOPTB_BUILD)/obj/tb_top $(TOPTB_FILES)
 	$(PYTHON) model/tools/top_compare.py --cases tests/cases \
 	  $(foreach case,$(TOPTB_CASES),$(case)=$(TOPTB_BUILD)/$(case).log.txt)
 
+# Both edge-clock dividers come up on their other edge.
+test-top: test-top-phase
+test-top-phase: $(TOPTB_BUILD)/obj/tb_top $(TOPTB_FILES)
+	timeout 600 $< +case=normal +divider_phase=1 +hex=tests/cases/lane_normal.hex \
+	  +events=tests/cases/lane_normal.events +log=$(TOPTB_BUILD)/phase1.log > $(TOPTB_BUILD)/phase1.out 2>&1; \
+	  tail -1 $(TOPTB_BUILD)/phase1.out | sed "s/^/normal, divider phase 1: /"
+	$(PYTHON) model/tools/top_compare.py --cases tests/cases normal=$(TOPTB_BUILD)/phase1.log
+
 # --------------------------------------------------------------------------
 # Full-length run, outside CI
 # --------------------------------------------------------------------------

@@ -6,6 +6,7 @@ module adc_capture (
   input  logic             adc_eclk,
   input  logic             sample_clk,
   input  logic             rst,
+  input  logic             gear_rst,
 
   input  logic [15:0]      adc_data,
   input  logic             adc_fco,
@@ -72,8 +73,13 @@ module adc_capture (
   // --------------------------------------------------------------------------
   logic [PAIRS-1:0]      pad, delayed;
   logic [PAIRS-1:0][3:0] bits;
+  logic                  gearbox_rst;
 
   assign pad = {adc_fco, adc_data};
+
+  // gear_rst comes from the start-up sequence on another clock, and the
+  // gearboxes take its release on their own SCLK
+  assign gearbox_rst = rst || gear_rst;
 
   for (genvar j = 0; j < PAIRS; j++) begin : pair
     DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) delay (
@@ -89,7 +95,7 @@ module adc_capture (
       .D       (delayed[j]),
       .SCLK    (sample_clk),
       .ECLK    (adc_eclk),
-      .RST     (rst),
+      .RST     (gearbox_rst),
       .ALIGNWD (1'b0),
       .Q0      (bits[j][0]),
       .Q1      (bits[j][1]),
@@ -130,8 +136,9 @@ module adc_capture (
 
   always_ff @(posedge sample_clk) begin
     if (rst) begin
-      aligned <= 1'b0;
-      settle  <= '0;
+      aligned  <= 1'b0;
+      settle   <= '0;
+      rotation <= '0;
     end else if (!found || candidate != rotation) begin
       aligned  <= 1'b0;
       settle   <= '0;

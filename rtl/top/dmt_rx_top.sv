@@ -45,6 +45,7 @@ module dmt_rx_top
   logic link_clk;
   logic tone_clk;
   logic host_clk;
+  logic host_rst;
 
   EHXPLLL #(
     .CLKI_DIV      (1),
@@ -84,15 +85,30 @@ module dmt_rx_top
     .CLKINTFB     ()
   );
 
+  // Link edge clock start-up after PLL lock. host_clk comes from the same
+  // PLL but not through the divider, so it runs while link_eclk is stopped.
+  logic link_eclk_stop, link_divider_rst, link_gear_rst, link_gear_ready;
+
+  gear_start #(.HOLD_DIVIDER(1'b1)) link_start (
+    .clk         (host_clk),
+    .rst         (host_rst),
+    .start       (1'b1),
+    .eclk_stop   (link_eclk_stop),
+    .divider_rst (link_divider_rst),
+    .gear_rst    (link_gear_rst),
+    .busy        (),
+    .ready       (link_gear_ready)
+  );
+
   ECLKSYNCB link_eclk_sync (
     .ECLKI (pll_clkop),
-    .STOP  (1'b0),
+    .STOP  (link_eclk_stop),
     .ECLKO (link_eclk)
   );
 
   CLKDIVF #(.DIV("2.0")) link_divider (
     .CLKI    (link_eclk),
-    .RST     (1'b0),
+    .RST     (link_divider_rst),
     .ALIGNWD (1'b0),
     .CDIVX   (link_clk)
   );
@@ -101,20 +117,36 @@ module dmt_rx_top
   // ADC clocks
   // --------------------------------------------------------------------------
   // The DCO drives the edge clock with no PLL, so a stopped ADC clock stops
-  // sample_clk and the clock monitor sees it. STOP and RST stay low because
-  // the monitor must see the clock come back.
+  // sample_clk and the clock monitor sees it. The start-up sequence runs on
+  // link_clk each time the monitor judges the clock good. While it waits,
+  // the divider runs, because the monitor counts sample_clk to see the
+  // clock come back.
   logic adc_eclk;
   logic sample_clk;
+  logic adc_eclk_stop, adc_divider_rst, adc_gear_rst, adc_gear_busy, adc_gear_ready;
+  logic adc_clock_good;
+  logic [2:0] link_rsts;
+
+  gear_start #(.HOLD_DIVIDER(1'b0)) adc_start (
+    .clk         (link_clk),
+    .rst         (link_rsts[0]),
+    .start       (adc_clock_good),
+    .eclk_stop   (adc_eclk_stop),
+    .divider_rst (adc_divider_rst),
+    .gear_rst    (adc_gear_rst),
+    .busy        (adc_gear_busy),
+    .ready       (adc_gear_ready)
+  );
 
   ECLKSYNCB adc_eclk_sync (
     .ECLKI (adc_dco),
-    .STOP  (1'b0),
+    .STOP  (adc_eclk_stop),
     .ECLKO (adc_eclk)
   );
 
   CLKDIVF #(.DIV("2.0")) adc_divider (
     .CLKI    (adc_eclk),
-    .RST     (1'b0),
+    .RST     (adc_divider_rst),
     .ALIGNWD (1'b0),
     .CDIVX   (sample_clk)
   );
@@ -123,13 +155,10 @@ module dmt_rx_top
   // Resets
   // --------------------------------------------------------------------------
   logic por;
-  logic host_rst;
   logic sample_rst, tone_rst, link_rst;
   logic [5:0] sample_rsts, tone_rsts;
-  logic [2:0] link_rsts;
   logic sample_down, tone_down, link_down;
   logic reset_sample, reset_tone, reset_link;
-  logic adc_clock_good;
   logic sample_reset_req;
 
   assign por = !rst_n || !pll_lock;
@@ -146,7 +175,7 @@ module dmt_rx_top
   // link:   link unit 0, serializer 1, counters 2
   domain_reset #(.COPIES(6)) sample_reset (
     .clk      (sample_clk),
-    .arst     (por || sample_reset_req),
+    .arst     (por || !adc_gear_ready),
     .hold     (reset_sample),
     .host_clk (host_clk),
     .host_rst (host_rst),
@@ -168,7 +197,7 @@ module dmt_rx_top
 
   domain_reset #(.COPIES(3)) link_reset (
     .clk      (link_clk),
-    .arst     (por),
+    .arst     (por || !link_gear_ready),
     .hold     (reset_link),
     .host_clk (host_clk),
     .host_rst (host_rst),
@@ -311,6 +340,7 @@ module dmt_rx_top
     .adc_eclk   (adc_eclk),
     .sample_clk (sample_clk),
     .rst        (sample_rsts[0]),
+    .gear_rst   (adc_gear_rst),
     .adc_data   (adc_data),
     .adc_fco    (adc_fco),
     .delay_set  (delay_set),
@@ -593,6 +623,7 @@ module dmt_rx_top
     .sym_lock         (sym_lock),
     .link_clk         (link_clk),
     .link_rst         (link_rsts[0]),
+    .monitor_pause    (adc_gear_busy),
     .adc_clock_good   (adc_clock_good),
     .sample_reset_req (sample_reset_req),
     .frames_sent      (frames_sent),
@@ -607,6 +638,7 @@ module dmt_rx_top
     .link_clk       (link_clk),
     .link_eclk      (link_eclk),
     .link_rst       (link_rsts[1]),
+    .gear_rst       (link_gear_rst),
     .link_word      (link_word),
     .link_code      (link_code),
     .link_data_out  (link_data),

@@ -71,6 +71,7 @@ module tb_link;
   logic             sym_lock = 1'b1;
   logic             symbol_dropped;
   logic             adc_clock_good, sample_reset_req;
+  logic             monitor_pause = 1'b0;
   logic [31:0]      frames_sent, frames_invalid, frames_truncated, frames_empty;
   logic [31:0]      link_word;
   logic [3:0]       link_code;
@@ -83,6 +84,7 @@ module tb_link;
     .link_clk       (link_clk),
     .link_eclk      (link_eclk),
     .link_rst       (link_rst),
+    .gear_rst       (1'b0),
     .link_word      (link_word),
     .link_code      (link_code),
     .link_data_out  (link_data_out),

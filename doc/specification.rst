@@ -176,6 +176,8 @@ IDDRX2F on adc_eclk).
 =================  =====  ===  ==================================================
 Port               Width  Dir  Meaning
 =================  =====  ===  ==================================================
+gear_rst           1      in   gearing reset of the start-up sequence, on
+                               another clock, ORed with rst at the IDDRX2F RST
 adc_data           16     in   pair j from its LVDS input buffer. Pairs 0 to 7
                                carry bits 0 to 7 of port A, pairs 8 to 15 bits 0
                                to 7 of port B
@@ -342,9 +344,9 @@ FCO bits k to k + 3 read high, high, low, low. All pairs are rotated alike.
 consecutive cycles, and falls at once if the FCO pattern is lost or moves.
 ``word_valid`` follows ``aligned`` with one cycle of delay, and only while
 every delay line is at its setting, so no word is passed on while the lines
-move. The IDDRX2F reset is the sample domain reset. The start-up sequence of
-ECLKSYNCB and CLKDIVF that aligns sample_clk with adc_eclk belongs to the
-top level.
+move. The IDDRX2F reset is the sample domain reset or gear_rst, the
+gearing reset of the edge clock start-up sequence (section 7.5), which
+runs at the top level.
 
 3.1.2 Delay Control
 ~~~~~~~~~~~~~~~~~~~
@@ -377,41 +379,86 @@ cycles, with no return to zero.
 3.1.3 Simulation Models
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Yosys ships IDDRX2F and DELAYF only as black boxes, so ``tb/prim`` holds
-behavioural models. The IDDRX2F model samples D on both adc_eclk edges and
-transfers the last four bits on each sample_clk rise, oldest in Q0. ALIGNWD
-is not modelled. The DELAYF model is a transport delay of 25 ps a step, 128
-steps, reloaded to DEL_VALUE by LOADN low and stepped once by each falling
-MOVE edge in the direction that DIRECTION has on that edge. CFLAG is set
-when a step is refused at either end.
+Yosys ships IDDRX2F, ODDRX2F, CLKDIVF, ECLKSYNCB and DELAYF only as black
+boxes, so ``tb/prim`` holds behavioural models.
+
+The IDDRX2F model samples D on both adc_eclk edges. A gearing bit toggles
+on every adc_eclk rise, and the last four bits are latched on every second
+rise. sample_clk takes the latch on its rise, oldest bit in Q0. In step,
+the latch rise is the one on which sample_clk falls, so the latch has been
+stable for half a sample_clk period. Out of step, the latch and the
+transfer fall on one edge, which misses setup on the device. The model
+then delivers the two newest bits of the new latch with the two oldest of
+the one before, so two samples of each port in every word are wrong. RST
+clears the gearing, and the first SCLK rise after RST falls restarts it in
+step. The ODDRX2F model uses the same gearing bit, hands the word over on
+the rise on which SCLK falls, and out of step sends the first two bits of
+one word with the last two of the word before. ALIGNWD is not modelled.
+
+The CLKDIVF model divides by two, holds CDIVX low while RST is high and
+rises on the first CLKI rise after RST falls. At power-up it starts on the
+first CLKI rise, or on the second with the plusarg ``+divider_phase=1``,
+which puts it out of step with every gearbox until the gearbox's next
+reset. It counts every RST release that comes within one CLKI period of a
+CLKI rise while CLKI runs, because the device gives no defined phase then.
+The ECLKSYNCB model takes STOP only while ECLKI is low, so ECLKO never
+carries a short pulse.
+
+The DELAYF model is a transport delay of 25 ps a step, 128 steps, reloaded
+to DEL_VALUE by LOADN low and stepped once by each falling MOVE edge in the
+direction that DIRECTION has on that edge. CFLAG is set when a step is
+refused at either end.
 
 3.1.4 Input Timing Budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each pair carries one bit every 2.5 ns, captured on both edges of the
-200 MHz DCO. The static skew of every pair against the DCO, on the board
-and inside the device, is removed by its DELAYF setting, so the budget
-covers only what the setting cannot follow. Figures marked (a) are assumed
-and must be confirmed against the ADC data sheet, the board and the ECP5
-data sheet, because nextpnr does not time paths to pins.
+200 MHz edge clock. The DCO reaches the IDDRX2F through the edge clock tree
+and every data pair through its DELAYF, so a DELAYF setting removes the
+static skew of its pair, on the board and inside the device. The budget
+therefore covers what a setting cannot follow. Figures marked (a) are
+assumed and must be confirmed against the ADC data sheet, the board and
+the ECP5 data sheet (External Switching Characteristics), because nextpnr
+does not time paths to pins.
 
-Table 3.1.2 gives the budget of one bit at the IDDRX2F.
+Table 3.1.2 gives the range that the settings must cover. The ADC sends
+the DCO centred in the data eye, so a pair needs the clock insertion delay
+of the edge clock, plus its own board skew, to keep the sampling point
+centred.
+
+==============================================  ============
+Item                                            Time
+==============================================  ============
+DELAYF step (a)                                 25 ps
+DELAYF range, 127 steps (a)                     3,175 ps
+DCO pin to IDDRX2F, edge clock insertion (a)    1,000 to 2,000 ps
+Board skew of a pair against the DCO (a)        -200 to +200 ps
+Setting needed                                  800 to 2,200 ps
+Setting needed in steps                         32 to 88
+Headroom below and above                        32 and 39 steps
+==============================================  ============
+
+Table 3.1.3 gives the data-valid window of one bit at the IDDRX2F after
+training.
 
 ==============================================  ============
 Item                                            Time
 ==============================================  ============
 Unit interval at 400 Mb/s                       2,500 ps
-ADC data to DCO skew after deskew, twice (a)    -400 ps
+ADC data to DCO skew after deskew, +/-200 (a)   -400 ps
 ADC output jitter and duty-cycle error (a)      -150 ps
-Board skew drift over temperature, twice (a)    -100 ps
-IDDRX2F setup and hold window (a)               -500 ps
+Board skew drift over temperature, +/-50 (a)    -100 ps
+IDDRX2F setup plus hold, 320 + 320 (a)          -640 ps
 DELAYF step, half on each side                  -25 ps
-Margin                                          1,325 ps
+DELAYF drift at 88 steps, +/-5 % (a)            -220 ps
+Margin                                          965 ps
 ==============================================  ============
 
-The margin of 1,325 ps leaves 660 ps on each side of the sampling point.
-A DELAYF setting can move a line by 127 steps of about 25 ps (3.2 ns), more
-than one unit interval, so any static skew of the board can be trained out.
+The margin of 965 ps leaves 480 ps on each side of the sampling point, so
+the budget closes. The setup and hold figure is the one the ECP5 data
+sheet gives for a centred GDDRX2 input at its highest edge clock rate, and
+the settings are trained once, so their drift with temperature stays in
+the budget.
 
 3.2 Symbol Sync, Prefix Strip and Pairing
 -----------------------------------------
@@ -2232,6 +2279,11 @@ link_clk             1      in                   100 MHz link clock, SCLK
 link_eclk            1      in                   200 MHz link edge clock, ECLK
                                                  of ``link_tx`` only
 link_rst             1      in   link_clk        link domain reset
+monitor_pause        1      in   link_clk        hold the monitor's verdict while
+                                                 the ADC start-up sequence runs
+gear_rst             1      in   host_clk        serializer gearing reset of the
+                                                 start-up sequence, ``link_tx``
+                                                 only, ORed with link_rst
 adc_clock_good       1      out  link_clk        sample clock within its rate
 sample_reset_req     1      out  link_clk        hold the sample domain in reset
 frames_sent          32     out  link_clk        frames sent since reset
@@ -2397,32 +2449,39 @@ of its edges. It finds the word boundary on the frame pair, where the first
 1 after reset or after a run of idle codes is bit 3 of a header code, and
 checks it on every header (1111) that follows.
 
-The ODDRX2F reset is link_rst. The ECLKSYNCB and CLKDIVF start-up sequence
-that aligns the serializers belongs to the top level.
+The ODDRX2F reset is link_rst or gear_rst, the gearing reset of the edge
+clock start-up sequence (section 7.5), which runs at the top level.
 
 3.7.7 Output Interface Timing Budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Table 3.7.6 gives the budget of one bit at the receiver. Figures marked
-assumed are placeholders for the device data sheet, the board layout and
-the receiving device, and must be replaced before a board is built.
+Table 3.7.6 gives the budget of one bit at the receiver. All ten pairs
+(eight data, frame and clock) leave bank 3 through ODDRX2F cells on the
+same edge clock, so the skew across them is the spread of each pair
+against the clock pair. Figures marked assumed are placeholders for the
+ECP5 data sheet (External Switching Characteristics), the board layout
+and the receiving device, and must be replaced before a board is built.
 
 =========================================  ==========  =========
 Item                                       Value       Source
 =========================================  ==========  =========
 Unit interval at 400 Mb/s                  2,500 ps
-ODDRX2F clock-to-out skew between pairs    +/-200 ps   assumed
-ECLK jitter and duty-cycle distortion      +/-100 ps   assumed
-Board skew between pairs                   +/-50 ps    assumed
+Any pair against the clock pair at the     +/-160 ps   assumed
+pins, GDDRX2 aligned output
+Edge clock jitter and duty-cycle error     +/-100 ps   assumed
+Board skew of any pair against the clock   +/-50 ps    assumed
+pair
 Receiver quarter-period delay error        +/-100 ps   assumed
 Receiver setup plus hold                   500 ps      assumed
-Remaining eye, both sides                  1,100 ps
-Margin on each side                        550 ps
+Remaining eye, both sides                  1,180 ps
+Margin on each side                        590 ps
 =========================================  ==========  =========
 
-Because the clock is forwarded on a pair of the same bank through the same
-kind of serializer, the delay from link_eclk to the pins cancels and only
-its spread between pairs counts.
+The budget closes with 590 ps on each side. The pair-to-clock figure is
+the one the ECP5 data sheet gives for an aligned GDDRX2 output at its
+highest edge clock rate. Because the clock is forwarded on a pair of the
+same bank through the same kind of serializer, the delay from link_eclk to
+the pins cancels and only its spread between pairs counts.
 
 3.7.8 ADC Clock Monitor
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -2462,12 +2521,20 @@ sample clock four times too fast would alias in the 10-bit count, which no
 ADC setting can produce.
 
 adc_clock_good falls on the first window that fails and rises after 16
-passing windows in a row. The first nine windows after a link reset fail
+passing windows in a row. The ADC start-up sequence (section 7.5) stops
+sample_clk for about 120 ns on purpose, so it holds ``pause`` high from
+its first step until 200 ns after the edge clock restarts. A window
+judged during the pause leaves adc_clock_good and the streak as they are
+and empties the history. The short check then applies again from the
+third window after the pause and the long check from the tenth, so a
+clock lost just after a sequence is marked up to 0.96 us after the pause
+ends, and a rate error inside the short range only after 3.2 us. The first nine windows after a link reset fail
 by rule, because their long check would reach back to before the reset,
 so adc_clock_good first rises 25 windows (8 us) after link_rst.
-sample_reset_req is the inverse of adc_clock_good, so the sample domain is
-held in reset while the clock is bad and released when the clock has been
-good for 16 windows. After a stopped clock returns at its nominal rate,
+sample_reset_req is the inverse of adc_clock_good. At the top level the
+sample domain is held in reset while the clock is bad and until the
+start-up sequence that follows adc_clock_good has finished, 0.34 us
+later. After a stopped clock returns at its nominal rate,
 the first window that passes both checks ends at the ninth sample after
 the return, so the release comes 23 to 24 windows (7.36 to 7.68 us) after
 the return. After a clock at a slightly wrong rate returns, windows that
@@ -3221,12 +3288,12 @@ osc_25m     25 MHz    oscillator pin D13 (PCLKT1_0)    PLL reference only
 ==========  ========  ===============================  =========================
 
 All ADC pairs share bank 6 and all output pairs share bank 3, so each side
-needs one edge clock and no ECLKBRIDGECS. The ECLKSYNCB STOP and CLKDIVF RST
-inputs are tied low. Each side has a single divider, so the phase of its
-CDIVX against its edge clock is fixed by construction, and the capture unit
-finds the word alignment from the FCO pattern after every start of the ADC
-clock. The tone, link and host clocks share the VCO but every crossing among
-them is designed as asynchronous.
+needs one edge clock and no ECLKBRIDGECS. Each side starts its edge clock,
+divider and gearboxes with the sequence of section 7.5, after PLL lock on
+the link side and after every return of the ADC clock on the ADC side.
+The capture unit then finds the word alignment from the FCO pattern. The
+tone, link and host clocks share the VCO but every crossing among them is
+designed as asynchronous.
 
 7.2 Resets
 ----------
@@ -3251,10 +3318,12 @@ and the split buffers' frame start. Table 7.2 gives the sources.
 Domain       Held in reset while
 ===========  ===================================================================
 host         rst_n is low or the PLL is unlocked
-sample       as host, or RESET.sample is set, or the clock monitor reports the
-             ADC clock bad
+sample       as host, or RESET.sample is set, or the ADC start-up sequence has
+             not finished since the clock monitor last reported the ADC clock
+             good
 tone         as host, or RESET.tone is set
-link         as host, or RESET.link is set
+link         as host, or RESET.link is set, or the link start-up sequence has
+             not finished since PLL lock
 qspi_sclk    cs_n is high (frame counters only)
 ===========  ===================================================================
 
@@ -3280,8 +3349,9 @@ tone         Pilot estimate, equalizer control, packer and the read side of the
              refused. The framer sends empty invalid frames after two symbol
              periods without a symbol
 link         Framer, frame FIFO read side, clock monitor and serializers restart.
-             The output pairs send zeros. The sample domain is not reset by the
-             monitor while the link domain is in reset
+             The output pairs send zeros. The monitor holds adc_clock_good low
+             after the reset, so the ADC start-up sequence runs again and the
+             sample domain restarts with it
 host         Only with the whole device (rst_n or PLL lock)
 ===========  ===================================================================
 
@@ -3360,6 +3430,87 @@ Divider 0 (25 MHz) leaves 20 ns against 20.2 ns and is not allowed. MOSI
 and SCLK leave the same host_clk edge, so the ADC sees half a period of
 setup and of hold less their skew.
 
+7.5 Edge Clock Start-Up
+-----------------------
+
+Each edge clock pair (ECLKSYNCB, CLKDIVF and the gearboxes on it) is
+started by a ``gear_start`` sequencer, following the synchronization
+sequence of the ECP5 and ECP5-5G High-Speed I/O Interface technical note
+(section on the generic DDR X2 interfaces and their clock synchronization).
+The gearboxes are held in reset, the edge clock is stopped with ECLKSYNCB
+STOP, the CLKDIVF reset is released while no edge reaches the divider, the
+edge clock restarts, and the IDDRX2F or ODDRX2F reset is released last.
+The divider then starts on the first edge clock rise after the restart,
+and the gearboxes take the release of their reset on their SCLK, so both
+start in step. A sequencer must run on a clock that the sequence does not
+stop, so each side uses another clock. Table 7.7 gives the two instances.
+
+==========  =========  ==========================  =======================  ============
+Side        Clock      Start                       Divider while waiting    Duration
+==========  =========  ==========================  =======================  ============
+link        host_clk   end of host_rst (PLL lock)  in reset                 34 cycles,
+                                                                            0.68 us
+ADC         link_clk   adc_clock_good rises        running                  34 cycles,
+                                                                            0.34 us
+==========  =========  ==========================  =======================  ============
+
+The ADC divider runs while the sequencer waits, because the clock monitor
+counts sample_clk to see the ADC clock return. Table 7.8 gives the steps.
+Every output is registered from the state, one cycle after it, so each
+reaches its primitive without a glitch.
+
+========  =======  ====  ===========  ============  ======  ==================
+State     Cycles   STOP  CLKDIVF RST  gearbox RST   busy    Leaves when
+========  =======  ====  ===========  ============  ======  ==================
+HOLD      any      0     link 1,      1             0       start is high
+                         ADC 0
+RESET     4        0     1            1             1       count done
+STOP      4        1     1            1             1       count done
+RELEASE   4        1     0            1             1       count done
+RESTART   4        0     0            1             1       count done
+SETTLE    16       0     0            0             1       count done
+READY     any      0     0            0             0       start falls
+========  =======  ====  ===========  ============  ======  ==================
+
+A low start returns the sequencer to HOLD from any state in the next
+cycle, and its outputs follow one cycle later. On the ADC side start is
+adc_clock_good, so a clock judged bad resets the gearboxes at once and the
+sequence runs again when the clock is good. ``ready`` releases the reset of the domain behind the gearboxes, so
+the sample domain leaves reset 0.34 us after adc_clock_good rises, plus its
+12 stages, and the link domain 0.68 us after PLL lock. The ADC sequence
+stops sample_clk from RESET to RESTART (about 120 ns), so ``busy`` holds
+the clock monitor's verdict until 200 ns after the restart (section 3.7.8).
+The gearbox reset at the pins is the domain reset ORed with the
+sequencer's, and both are released on SCLK by the gearbox.
+
+The unit benches check the order on every run: the CLKDIVF reset falls
+only with STOP high and no edge clock pulse, the gearbox reset only after
+STOP and the divider reset have fallen, and the CLKDIVF model counts no
+release with CLKI running. Table 7.9 gives the runs, each with the divider
+started in both power-up phases (section 3.1.3). The planted copy ties the
+CLKDIVF reset and the gearbox reset low and must fail in phase 1 and pass
+in phase 0.
+
+=======================  =================================  =====================
+Bench                    Checks                             Planted copy, phase 1
+=======================  =================================  =====================
+``tb_adc_capture``       words after start-up, a sample     3 of 12 checks fail,
+                         reset in traffic and a clock       every first word
+                         return, first cycle after each     never sent
+                         reset, deskew, order
+``tb_link_start``        words after PLL lock, a link       3 of 5 checks fail,
+                         reset in traffic and a lock        599 of 600 words
+                         return, order                      wrong
+top level, normal case   every captured word and every      first word not in the
+with +divider_phase=1    frame against the model            case, link stream
+                                                            broken, no data
+                                                            frame received
+=======================  =================================  =====================
+
+The top-level run is part of ``test-top``. Its planted copy, with both
+CLKDIVF resets and both gearbox resets tied low, was run by hand and not
+in CI. In phase 0 the same copy passes the normal case.
+
 8 Clock Crossings
 =================
 
@@ -3389,17 +3540,25 @@ No.  From, to               Signal                                 Kind         
      host_clk
 13   each domain, host_clk  domain reset state                     two-flop         20 ns
 14   host_clk, each domain  RESET bits                             reset_sync       async assert
-15   link_clk, sample_clk   ADC clock bad (sample_reset_req)       reset_sync       async assert
+15   link_clk, sample_clk   ADC start-up finished (ready)          reset_sync       async assert
 16   pin, all               rst_n and PLL lock                     reset_sync       async assert
 17   pin, qspi_sclk         cs_n to frame counters                 async clear      none
 18   host_clk, tone_clk     host end reset of request crossing     two-flop         13.3 ns
+19   host_clk, link_clk     link start-up finished (ready)         reset_sync       async assert
+20   host_clk, link_eclk    link STOP, CLKDIVF RST, ODDRX2F RST    step order       4 cycles a step
+21   link_clk, adc_eclk     ADC STOP, CLKDIVF RST, IDDRX2F RST     step order       4 cycles a step
 ===  =====================  =====================================  ===============  ===================
 
 For the two-flop crossings the bound is one destination period, so a change
 is seen within three destination cycles. For the held buses the bound keeps
 the data stable for at least one destination cycle before the synchronized
 toggle is used. For the Gray counters the bound is the skew among the bits
-of one counter, which must stay below the fastest source period.
+of one counter, which must stay below the fastest source period. The
+start-up outputs change at most once every four cycles of their own clock
+(80 ns and 40 ns), and each step only needs the one before it to have
+reached its primitive, so a routed delay below one step is enough. The
+gearbox reset is released on SCLK inside the gearbox, and any SCLK edge
+gives the same phase.
 
 9 Pins and Banks
 ================
@@ -3446,12 +3605,15 @@ against the Trellis package database on every CI run:
 - ADC ports are in banks 6 or 7, output link ports in banks 2 or 3, and all
   others in banks 0 or 1.
 - adc_dco is on a PCLKT pin, and every clock input has a FREQUENCY.
+- The pin table of the interface document, section 2, equals the one that
+  ``flow/pin_table.py`` generates from the LPF and the package database.
 
 9.3 Pin List
 ------------
 
-The full pin list with complement pins and directions is Table 2.1 of the
-interface document. Table 9.2 gives the site rows used on each side.
+The full pin list with complement pin, bank, VCCIO, standard, direction
+and settings is Table 2.1 of the interface document, generated from the
+LPF. Table 9.2 gives the site rows used on each side.
 
 ===========  ================  ==================================================
 Port group   Site rows         Pins (true pin of each pair)

@@ -169,8 +169,13 @@ targets not yet met.
 16. The quad-SPI read at 50 MHz misses by about 2 ns on assumed figures, so
     the host must sample half a period later. Every pin timing figure is
     assumed, because nextpnr does not time paths to pins.
-17. ECLKSYNCB STOP and CLKDIVF RST are tied low, with no start-up sequence
-    for the edge clocks.
+17. The edge clock start-up sequence is shown on behavioural models only.
+    Their gearboxes realign on any reset released on SCLK, so the stop and
+    divider reset steps are checked for their order but have no effect of
+    their own in simulation. The planted top-level copy with those resets
+    tied low was run by hand, not in CI. For 0.34 us after each ADC
+    start-up the clock monitor holds its verdict, so a clock lost just then
+    is marked up to 1.3 us after the sequence began.
 18. The FFT assumes well-formed frames of 256 cycles and flags none that is
     not.
 19. A stale pilot estimate whose number, epoch and second all equal the

@@ -2647,6 +2647,10 @@ tone_reset     tone_rst in mid-pass while a frame is in flight, next pass in
                the first cycle after the reset
 link_reset     link_rst in mid-frame, and again at the end of the first pass
                of a pair so that the second starts during the reset
+pause          three 120 ns sample clock stops, each inside a 320 ns monitor
+               pause, adc_clock_good never falls and no frame shows a live
+               flag low. With the pause held low the case fails at the first
+               stop
 =============  ==================================================================
 
 Testbench assertions check, in every case, that the status word that first
@@ -2670,6 +2674,7 @@ clock_stop     53 ns        340 ns           7.46 us           724 ns
 clock_slow     53 ns        340 ns           7.38 us           715 ns
 clock_near     73 ns        980 ns           6.74 us           726 ns
 link_reset     73 ns                                           711 ns
+pause                                                          708 ns
 =============  ===========  ===============  ================  ==============
 
 The highest frame FIFO occupancy was 51 entries, in full_burst and the

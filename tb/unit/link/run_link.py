@@ -113,6 +113,7 @@ CASES = {
     "lock_sweep": dict(load=full_load, count=40, scenario="lock_sweep"),
     "tone_reset": dict(load=full_load, count=14, scenario="tone_reset"),
     "link_reset": dict(load=random_load, count=30, scenario="link_reset"),
+    "pause":      dict(load=random_load, count=16, scenario="pause"),
 }
 
 
@@ -237,7 +238,9 @@ def check_case(name, setup, symbols, capture, events):
     empty_later = [f for f in empty if first < f["start"] < last]
     marks = [e for e in events if e[1].startswith("mark_")]
 
-    if scenario == "plain":
+    if scenario == "pause" and sum(e[1] == "pause" for e in events) != 3:
+        errors.append("the three start-up pauses did not all run")
+    if scenario in ("plain", "pause"):
         if live_low:
             errors.append(f"{len(live_low)} frames with a live flag low")
         if truncated:

@@ -278,6 +278,9 @@ module tb_link;
     end
   endtask
 
+  always @(negedge adc_clock_good)
+    if (scenario == "pause") fail("adc_clock_good fell around a start-up pause");
+
   task automatic clock_loss(input integer half_ps, input integer length_ns);
     time start;
     start = $time;
@@ -356,6 +359,17 @@ module tb_link;
         end else if (scenario == "clock_near") begin
           wait (passes >= 6);
           clock_loss(5150, 8000);
+        end else if (scenario == "pause") begin
+          // The ADC start-up sequence stops sample_clk for about 120 ns
+          // with the verdict held, and adc_clock_good must stay high.
+          for (int k = 0; k < 3; k++) begin
+            wait (passes >= 4 + 4 * k);
+            note("pause");
+            @(posedge link_clk) monitor_pause <= 1'b1;
+            sample_stop = 1'b1;
+            #120000 sample_stop = 1'b0;
+            #200000 @(posedge link_clk) monitor_pause <= 1'b0;
+          end
         end else if (scenario == "lock_sweep") begin
           // Falls stepped across a full-load frame, in steps of one cycle
           // around its status word, where a fall just after a valid status

@@ -2524,13 +2524,16 @@ adc_clock_good falls on the first window that fails and rises after 16
 passing windows in a row. The ADC start-up sequence (section 7.5) stops
 sample_clk for about 120 ns on purpose, so it holds ``pause`` high from
 its first step until 200 ns after the edge clock restarts. A window
-judged during the pause leaves adc_clock_good and the streak as they are
-and empties the history. The short check then applies again from the
-third window after the pause and the long check from the tenth, so a
+judged during the pause leaves adc_clock_good as it is and empties the
+history. Until the history is full again only the short check can drop
+the clock, and the streak restarts. The short check applies again from
+the third window after the pause and the long check from the tenth, so a
 clock lost just after a sequence is marked up to 0.96 us after the pause
-ends, and a rate error inside the short range only after 3.2 us. The first nine windows after a link reset fail
-by rule, because their long check would reach back to before the reset,
-so adc_clock_good first rises 25 windows (8 us) after link_rst.
+ends, and a rate error inside the short range only after 3.2 us.
+
+The first nine windows after a link reset fail by rule, because their long
+check would reach back to before the reset, so adc_clock_good first rises
+25 windows (8 us) after link_rst.
 sample_reset_req is the inverse of adc_clock_good. At the top level the
 sample domain is held in reset while the clock is bad and until the
 start-up sequence that follows adc_clock_good has finished, 0.34 us
@@ -2674,7 +2677,7 @@ clock_stop     53 ns        340 ns           7.46 us           724 ns
 clock_slow     53 ns        340 ns           7.38 us           715 ns
 clock_near     73 ns        980 ns           6.74 us           726 ns
 link_reset     73 ns                                           711 ns
-pause                                                          708 ns
+pause                                                          727 ns
 =============  ===========  ===============  ================  ==============
 
 The highest frame FIFO occupancy was 51 entries, in full_burst and the

@@ -72,34 +72,35 @@ module clock_monitor #(
   // Range checks
   // ------------------------------------------------------------------------
   logic [WIDTH-1:0] short_step, long_step;
-  logic             short_ok, long_ok;
-  logic             short_known, long_known;
+  logic             window_ok, short_bad;
   logic [4:0]       streak;
 
-  assign short_step  = history[0] - history[1];
-  assign long_step   = history[0] - history[LONG_WINDOWS];
-  assign short_ok    = short_step >= WIDTH'(SHORT_MIN) && short_step <= WIDTH'(SHORT_MAX);
-  assign long_ok     = long_step  >= WIDTH'(LONG_MIN)  && long_step  <= WIDTH'(LONG_MAX);
-  assign short_known = filled >= 5'd2;
-  assign long_known  = filled > 5'(LONG_WINDOWS);
+  assign short_step = history[0] - history[1];
+  assign long_step  = history[0] - history[LONG_WINDOWS];
+  assign window_ok  = short_step >= WIDTH'(SHORT_MIN) && short_step <= WIDTH'(SHORT_MAX)
+                   && long_step  >= WIDTH'(LONG_MIN)  && long_step  <= WIDTH'(LONG_MAX)
+                   && filled > 5'(LONG_WINDOWS);
+  assign short_bad  = filled >= 5'd2
+                   && (short_step < WIDTH'(SHORT_MIN) || short_step > WIDTH'(SHORT_MAX));
 
   // The edge clock start-up sequence stops sample_clk for a few cycles on
-  // purpose. pause holds the verdict and empties the history, and after it
-  // the short check returns two windows before the long one.
+  // purpose. pause holds the verdict and empties the history, and until the
+  // history is full again only the short check can drop the clock.
   always_ff @(posedge link_clk) begin
-    if (judge) begin
-      if (pause) begin
-        filled <= '0;
+    if (judge && pause) begin
+      filled <= '0;
+    end else if (judge) begin
+      if (filled <= 5'(LONG_WINDOWS))
+        filled <= filled + 1'b1;
+      if (!window_ok && (filled > 5'(LONG_WINDOWS) || short_bad)) begin
+        streak         <= '0;
+        adc_clock_good <= 1'b0;
+      end else if (!window_ok) begin
+        streak <= '0;
+      end else if (streak == 5'(GOOD_WINDOWS - 1)) begin
+        adc_clock_good <= 1'b1;
       end else begin
-        if (!long_known)
-          filled <= filled + 1'b1;
-        if ((short_known && !short_ok) || (long_known && !long_ok)) begin
-          streak         <= '0;
-          adc_clock_good <= 1'b0;
-        end else if (long_known) begin
-          if (streak == 5'(GOOD_WINDOWS - 1)) adc_clock_good <= 1'b1;
-          else                                streak <= streak + 1'b1;
-        end
+        streak <= streak + 1'b1;
       end
     end
     if (link_rst) begin

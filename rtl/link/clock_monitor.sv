@@ -16,6 +16,7 @@ module clock_monitor #(
 
   input  logic link_clk,
   input  logic link_rst,
+  input  logic pause,
   output logic adc_clock_good,
   output logic sample_reset_req
 );
@@ -71,7 +72,7 @@ module clock_monitor #(
   // Range checks
   // ------------------------------------------------------------------------
   logic [WIDTH-1:0] short_step, long_step;
-  logic             window_ok;
+  logic             window_ok, short_bad;
   logic [4:0]       streak;
 
   assign short_step = history[0] - history[1];
@@ -79,14 +80,23 @@ module clock_monitor #(
   assign window_ok  = short_step >= WIDTH'(SHORT_MIN) && short_step <= WIDTH'(SHORT_MAX)
                    && long_step  >= WIDTH'(LONG_MIN)  && long_step  <= WIDTH'(LONG_MAX)
                    && filled > 5'(LONG_WINDOWS);
+  assign short_bad  = filled >= 5'd2
+                   && (short_step < WIDTH'(SHORT_MIN) || short_step > WIDTH'(SHORT_MAX));
 
+  // The edge clock start-up sequence stops sample_clk for a few cycles on
+  // purpose. pause holds the verdict and empties the history, and until the
+  // history is full again only the short check can drop the clock.
   always_ff @(posedge link_clk) begin
-    if (judge) begin
+    if (judge && pause) begin
+      filled <= '0;
+    end else if (judge) begin
       if (filled <= 5'(LONG_WINDOWS))
         filled <= filled + 1'b1;
-      if (!window_ok) begin
+      if (!window_ok && (filled > 5'(LONG_WINDOWS) || short_bad)) begin
         streak         <= '0;
         adc_clock_good <= 1'b0;
+      end else if (!window_ok) begin
+        streak <= '0;
       end else if (streak == 5'(GOOD_WINDOWS - 1)) begin
         adc_clock_good <= 1'b1;
       end else begin

@@ -4,9 +4,14 @@
 
 FFT_BUILD := $(BUILD)/fft
 FFT_RTL   := rtl/common/dmt_pkg.sv rtl/fft/fft_delay.sv rtl/fft/fft_bf2.sv \
-             rtl/fft/fft_cmult.sv rtl/fft/fft_tag.sv rtl/fft/fft_twiddle_rom.sv \
-             rtl/fft/fft1024.sv
+             rtl/fft/fft_mult.sv rtl/fft/fft_cmult.sv rtl/fft/fft_tag.sv \
+             rtl/fft/fft_twiddle_rom.sv rtl/fft/fft1024.sv
+FFT_PRIM  := tb/prim/mult18x18d.v
 FFT_FREQ  := 133
+
+# The multipliers are instantiated, so synthesis reads the ECP5 cells as a
+# library and the simulations use the behavioural model.
+FFT_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: lint-fft test-fft cover-fft ooc-fft
 
@@ -14,8 +19,8 @@ test: test-fft
 
 lint-fft:
 	$(PYTHON) rtl/fft/gen_twiddle.py --check
-	verilator --lint-only -Wall rtl/fft/lint.vlt $(FFT_RTL) --top-module fft1024
-	yosys -q -p "read_slang $(FFT_RTL) --top fft1024; hierarchy -check -top fft1024"
+	verilator --lint-only -Wall --timescale 1ns/1ps rtl/fft/lint.vlt $(FFT_RTL) $(FFT_PRIM) --top-module fft1024
+	yosys -q -p "read_slang -v $(FFT_CELLS) $(FFT_RTL) --top fft1024; hierarchy -check -top fft1024"
 
 test-fft:
 	$(PYTHON) rtl/fft/gen_twiddle.py --check
@@ -23,13 +28,13 @@ test-fft:
 	$(PYTHON) tb/unit/fft/gen_vectors.py $(FFT_BUILD)/vectors
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 \
 	  --top-module tb_fft1024 -Mdir $(FFT_BUILD)/sim -o tb_fft1024 \
-	  $(FFT_RTL) tb/unit/fft/tb_fft1024.sv >$(FFT_BUILD)/verilate.log
+	  $(FFT_RTL) $(FFT_PRIM) tb/unit/fft/tb_fft1024.sv >$(FFT_BUILD)/verilate.log
 	$(FFT_BUILD)/sim/tb_fft1024 +vectors=$(FFT_BUILD)/vectors/vectors.txt \
 	  +expected=$(FFT_BUILD)/vectors/expected.txt >$(FFT_BUILD)/sim.log; \
 	  status=$$?; cat $(FFT_BUILD)/sim.log; exit $$status
 	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(FFT_BUILD)/sim.log
 	iverilog -g2012 -c tb/unit/fft/icarus.cf -s tb_fft1024 -o $(FFT_BUILD)/tb_fft1024.vvp \
-	  $(FFT_RTL) tb/unit/fft/tb_fft1024.sv
+	  $(FFT_RTL) $(FFT_PRIM) tb/unit/fft/tb_fft1024.sv
 	vvp -n $(FFT_BUILD)/tb_fft1024.vvp +vectors=$(FFT_BUILD)/vectors/vectors.txt \
 	  +expected=$(FFT_BUILD)/vectors/expected.txt >$(FFT_BUILD)/sim4.log; \
 	  status=$$?; tail -n 2 $(FFT_BUILD)/sim4.log; exit $$status
@@ -40,7 +45,7 @@ cover-fft: test-fft
 	rm -rf $(FFT_BUILD)/cover
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --coverage-line \
 	  --top-module tb_fft1024 -Mdir $(FFT_BUILD)/cover -o tb_fft1024 \
-	  $(FFT_RTL) tb/unit/fft/tb_fft1024.sv >$(FFT_BUILD)/cover.log
+	  $(FFT_RTL) $(FFT_PRIM) tb/unit/fft/tb_fft1024.sv >$(FFT_BUILD)/cover.log
 	cd $(FFT_BUILD)/cover && ./tb_fft1024 +vectors=../vectors/vectors.txt \
 	  +expected=../vectors/expected.txt | tail -n 1
 	verilator_coverage --write-info $(FFT_BUILD)/cover/coverage.info $(FFT_BUILD)/cover/coverage.dat
@@ -51,8 +56,8 @@ cover-fft: test-fft
 # Both grades are run before the result is judged, so a miss on grade 8
 # still leaves the grade 7 report.
 ooc-fft:
-	flow/ooc.sh fft1024 $(FFT_FREQ) 8 $(FFT_BUILD)/ooc8 $(FFT_RTL); \
+	flow/ooc.sh fft1024 $(FFT_FREQ) 8 $(FFT_BUILD)/ooc8 -v $(FFT_CELLS) $(FFT_RTL); \
 	  grade8=$$?; \
-	  flow/ooc.sh fft1024 $(FFT_FREQ) 7 $(FFT_BUILD)/ooc7 $(FFT_RTL); \
+	  flow/ooc.sh fft1024 $(FFT_FREQ) 7 $(FFT_BUILD)/ooc7 -v $(FFT_CELLS) $(FFT_RTL); \
 	  grade7=$$?; \
 	  exit $$((grade8 | grade7))

@@ -18,23 +18,19 @@ module fft_cmult #(
 
   localparam int PROD_W = IN_W + 18;
 
-  logic signed [IN_W-1:0]   data_re [3];
-  logic signed [IN_W-1:0]   data_im [3];
-  logic signed [17:0]       shared_re, shared_im;
-  logic signed [IN_W-1:0]   x_rr, x_ii, x_ri, x_ir;
+  logic signed [IN_W-1:0]   data_re [2];
+  logic signed [IN_W-1:0]   data_im [2];
+  logic signed [17:0]       x_rr, x_ii, x_ri, x_ir;
   logic signed [17:0]       w_rr, w_ii, w_ri, w_ir;
-  logic signed [PROD_W-1:0] mult_rr, mult_ii, mult_ri, mult_ir;
-  logic signed [PROD_W-1:0] prod_rr, prod_ii, prod_ri, prod_ir;
+  logic signed [35:0]       mult_rr, mult_ii, mult_ri, mult_ir;
   logic signed [PROD_W:0]   sum_re, sum_im;
 
   // data delay to meet the twiddle from the ROM registers
   always_ff @(posedge clk) begin
     data_re[0] <= in_re;
     data_im[0] <= in_im;
-    for (int i = 1; i < 3; i++) begin
-      data_re[i] <= data_re[i-1];
-      data_im[i] <= data_im[i-1];
-    end
+    data_re[1] <= data_re[0];
+    data_im[1] <= data_im[0];
   end
 
   // Every multiplier gets operand registers of its own, and synthesis must
@@ -43,35 +39,26 @@ module fft_cmult #(
   // device, and its route sets the critical path.
   (* keep *)
   always_ff @(posedge clk) begin
-    shared_re <= tw_re;
-    shared_im <= tw_im;
-    x_rr      <= data_re[2];
-    x_ii      <= data_im[2];
-    x_ri      <= data_re[2];
-    x_ir      <= data_im[2];
-    w_rr      <= shared_re;
-    w_ii      <= shared_im;
-    w_ri      <= shared_im;
-    w_ir      <= shared_re;
+    x_rr <= 18'(data_re[1]);
+    x_ii <= 18'(data_im[1]);
+    x_ri <= 18'(data_re[1]);
+    x_ir <= 18'(data_im[1]);
+    w_rr <= tw_re;
+    w_ii <= tw_im;
+    w_ri <= tw_im;
+    w_ir <= tw_re;
   end
 
-  // Products are registered twice so that the route out of the multiplier
-  // block is not in series with the adders.
-  always_ff @(posedge clk) begin
-    mult_rr <= x_rr * w_rr;
-    mult_ii <= x_ii * w_ii;
-    mult_ri <= x_ri * w_ri;
-    mult_ir <= x_ir * w_ir;
-    prod_rr <= mult_rr;
-    prod_ii <= mult_ii;
-    prod_ri <= mult_ri;
-    prod_ir <= mult_ir;
-  end
+  // products, three register stages inside each multiplier
+  fft_mult multiply_rr (.clk (clk), .a (x_rr), .b (w_rr), .product (mult_rr));
+  fft_mult multiply_ii (.clk (clk), .a (x_ii), .b (w_ii), .product (mult_ii));
+  fft_mult multiply_ri (.clk (clk), .a (x_ri), .b (w_ri), .product (mult_ri));
+  fft_mult multiply_ir (.clk (clk), .a (x_ir), .b (w_ir), .product (mult_ir));
 
   // sums
   always_ff @(posedge clk) begin
-    sum_re <= (PROD_W+1)'(prod_rr) - (PROD_W+1)'(prod_ii);
-    sum_im <= (PROD_W+1)'(prod_ri) + (PROD_W+1)'(prod_ir);
+    sum_re <= (PROD_W+1)'(mult_rr) - (PROD_W+1)'(mult_ii);
+    sum_im <= (PROD_W+1)'(mult_ri) + (PROD_W+1)'(mult_ir);
   end
 
   // round half up

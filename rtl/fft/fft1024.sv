@@ -338,19 +338,22 @@ module fft1024
       fifo_rd   <= '0;
       out_valid <= 1'b0;
       out_first <= 1'b0;
-      out_k1    <= '0;
-      out_tag_a <= '0;
-      out_tag_b <= '0;
     end else begin
       out_valid <= round_valid;
       out_first <= round_first;
-      for (int i = 0; i < 8; i++)
-        out_k1[i] <= round_pos[7 - i];
-      if (round_first) begin
-        out_tag_a <= fifo_a[fifo_rd];
-        out_tag_b <= fifo_b[fifo_rd];
-        fifo_rd   <= fifo_rd + 1'b1;
-      end
+      if (round_first)
+        fifo_rd <= fifo_rd + 1'b1;
+    end
+  end
+
+  // The bin index and the tags are read only with out_valid and out_first,
+  // so they take no reset.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++)
+      out_k1[i] <= round_pos[7 - i];
+    if (round_first) begin
+      out_tag_a <= fifo_a[fifo_rd];
+      out_tag_b <= fifo_b[fifo_rd];
     end
   end
 

@@ -30,16 +30,20 @@ module fft_tag #(
     logic [7:0] remaining;
 
     always_ff @(posedge clk) begin
-      if (rst) begin
-        pending   <= 1'b0;
-        remaining <= '0;
-      end else if (first_in) begin
-        pending   <= 1'b1;
+      if (rst)
+        pending <= 1'b0;
+      else if (first_in)
+        pending <= 1'b1;
+      else if (pending)
+        pending <= remaining != 0;
+    end
+
+    // The count is read only while pending is set, so it takes no reset.
+    always_ff @(posedge clk) begin
+      if (first_in)
         remaining <= 8'(DELAY - 2);
-      end else if (pending) begin
-        pending   <= remaining != 0;
+      else if (pending)
         remaining <= remaining - 1'b1;
-      end
     end
 
     assign first_next = pending && remaining == 0;
@@ -68,12 +72,17 @@ module fft_tag #(
     if (rst) begin
       first <= 1'b0;
       valid <= 1'b0;
-      pos   <= '0;
     end else begin
       first <= first_next;
       valid <= valid_next;
-      pos   <= pos_next;
     end
+  end
+
+  // The position counts only while valid is set and restarts at zero with
+  // every frame, so it takes no reset. It is unknown until the first frame,
+  // which leaves the stage controls low and only the idle twiddles unknown.
+  always_ff @(posedge clk) begin
+    pos <= pos_next;
   end
 
 endmodule

@@ -3,8 +3,8 @@
 # ==========================================================================
 
 FFT_BUILD := $(BUILD)/fft
-FFT_RTL   := rtl/common/dmt_pkg.sv rtl/fft/fft_delay.sv rtl/fft/fft_bf2.sv \
-             rtl/fft/fft_mult.sv rtl/fft/fft_cmult.sv rtl/fft/fft_tag.sv \
+FFT_RTL   := rtl/common/dmt_pkg.sv rtl/common/dsp_mult.sv rtl/fft/fft_delay.sv \
+             rtl/fft/fft_bf2.sv rtl/fft/fft_cmult.sv rtl/fft/fft_tag.sv \
              rtl/fft/fft_twiddle_rom.sv rtl/fft/fft1024.sv
 FFT_PRIM  := tb/prim/mult18x18d.v
 FFT_FREQ  := 133

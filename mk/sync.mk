@@ -3,7 +3,8 @@
 # ==========================================================================
 
 SYNC_BUILD   := $(BUILD)/sync
-SYNC_RTL     := rtl/common/dmt_pkg.sv rtl/sync/sync_ram.sv rtl/sync/sync_square.sv \
+SYNC_RTL     := rtl/common/dmt_pkg.sv rtl/common/dsp_mult.sv rtl/sync/sync_ram.sv \
+                rtl/sync/sync_square.sv \
                 rtl/sync/sync_correlator.sv rtl/sync/sync_search.sv \
                 rtl/sync/sync_align.sv rtl/sync/symbol_sync.sv
 CAPTURE_RTL  := rtl/capture/adc_capture.sv

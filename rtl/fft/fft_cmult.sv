@@ -50,10 +50,10 @@ module fft_cmult #(
   end
 
   // products, three register stages inside each multiplier
-  fft_mult multiply_rr (.clk (clk), .a (x_rr), .b (w_rr), .product (mult_rr));
-  fft_mult multiply_ii (.clk (clk), .a (x_ii), .b (w_ii), .product (mult_ii));
-  fft_mult multiply_ri (.clk (clk), .a (x_ri), .b (w_ri), .product (mult_ri));
-  fft_mult multiply_ir (.clk (clk), .a (x_ir), .b (w_ir), .product (mult_ir));
+  dsp_mult multiply_rr (.clk (clk), .enable (1'b1), .a (x_rr), .b (w_rr), .product (mult_rr));
+  dsp_mult multiply_ii (.clk (clk), .enable (1'b1), .a (x_ii), .b (w_ii), .product (mult_ii));
+  dsp_mult multiply_ri (.clk (clk), .enable (1'b1), .a (x_ri), .b (w_ri), .product (mult_ri));
+  dsp_mult multiply_ir (.clk (clk), .enable (1'b1), .a (x_ir), .b (w_ir), .product (mult_ir));
 
   // sums
   always_ff @(posedge clk) begin

@@ -16,5 +16,8 @@ lint_off -file "*rtl/pilot/*"
 lint_off -file "*rtl/eq/*"
 lint_off -file "*rtl/link/*"
 
+// open shift and sign outputs of the multiplier
+lint_off -rule PINMISSING -file "*rtl/common/dsp_mult.sv"
+
 // The event toggle is set only by configuration, on purpose.
 lint_off -rule PROCASSINIT -file "*rtl/host/cdc_pulse.sv"

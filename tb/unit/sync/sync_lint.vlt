@@ -8,5 +8,5 @@
 lint_off -file "*tb/prim/*"
 
 // open shift and cascade pins of the hand-placed multiplier
-lint_off -rule PINMISSING -file "*rtl/sync/sync_square.sv"
+lint_off -rule PINMISSING -file "*rtl/common/dsp_mult.sv"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/sync/sync_square.sv" -match "*product*"

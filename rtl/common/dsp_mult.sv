@@ -1,18 +1,23 @@
 // ==========================================================================
-// fft_mult.sv  Signed 18x18 product with the multiplier's own registers
+// dsp_mult.sv  Signed 18x18 MULT18X18D product with its own registers
 // ==========================================================================
 
-module fft_mult (
+module dsp_mult #(
+  parameter bit PIPELINE = 1'b1
+) (
   input  logic               clk,
+  input  logic               enable,
   input  logic signed [17:0] a,
   input  logic signed [17:0] b,
   output logic signed [35:0] product
 );
 
-  // The product passes the input, pipeline and output registers of the
-  // MULT18X18D, because yosys leaves them in the fabric when the product is
-  // inferred. The shift inputs stay open, as a constant on them cannot be
-  // routed.
+  // The multiplier is instantiated by hand so that its own input, output
+  // and optional pipeline registers are used. Yosys leaves them in the
+  // fabric when the product is inferred. The shift inputs stay open,
+  // because a constant on them cannot be routed.
+  localparam PIPELINE_CLK = PIPELINE ? "CLK0" : "NONE";
+
   MULT18X18D #(
     .REG_INPUTA_CLK   ("CLK0"),
     .REG_INPUTA_CE    ("CE0"),
@@ -20,7 +25,7 @@ module fft_mult (
     .REG_INPUTB_CLK   ("CLK0"),
     .REG_INPUTB_CE    ("CE0"),
     .REG_INPUTB_RST   ("RST0"),
-    .REG_PIPELINE_CLK ("CLK0"),
+    .REG_PIPELINE_CLK (PIPELINE_CLK),
     .REG_PIPELINE_CE  ("CE0"),
     .REG_PIPELINE_RST ("RST0"),
     .REG_OUTPUT_CLK   ("CLK0"),
@@ -91,7 +96,7 @@ module fft_mult (
     .CLK1    (1'b0),
     .CLK2    (1'b0),
     .CLK3    (1'b0),
-    .CE0     (1'b1),
+    .CE0     (enable),
     .CE1     (1'b0),
     .CE2     (1'b0),
     .CE3     (1'b0),

@@ -211,7 +211,8 @@ Port               Width  Dir  Meaning
 in_*                           as the symbol sync output
 out_valid          1      out  a cycle of an output frame, 256 per frame
 out_first          1      out  first cycle of an output frame
-out_k1             8      out  k1 of this cycle, in bit-reversed order
+out_k1             8      out  k1 of this cycle, in bit-reversed order, valid
+                               with out_valid
 out_re, out_im     4x16   out  element q holds Z(k1 + 256 q) / 2^S, S fixed in
                                section 3.3
 out_tag_a, _b      2x50   out  tags of the pair, valid with out_first
@@ -935,9 +936,12 @@ The tags of a pair are written into a four-entry FIFO with ``in_first``
 and are presented with ``out_first``. At most two frames lie between input
 and output, because the latency is shorter than two frames.
 
-A reset clears the position counters, the tag FIFO and the output flags.
-The delay lines and product registers are not reset. Every frame that
-started before the reset ended is dropped, and an output frame in progress
+A reset clears the frame flags and pending starts of every point, the
+delay line addresses, the tag FIFO pointers and the output flags. The
+frame positions, delay lines, products, ``out_k1`` and the output tags are
+not reset, because each is read only in cycles that a reset flag marks
+valid, so the reset net of the unit loads control registers only. Every
+frame that started before the reset ended is dropped, and an output frame in progress
 stops with the reset. A frame whose ``in_first`` falls in the first cycle
 after the reset is processed in full.
 
@@ -981,14 +985,14 @@ all twiddles nontrivial, of which 0.286 LSB is the output rounding.
 
 The unit was synthesized with ``synth_ecp5`` and placed and routed out of
 context with nextpnr-ecp5 on the LFE5U-85F in CABGA554 (``make ooc-fft``,
-seed 1). Table 3.3.5 compares the result with the customer's estimate for
-the FFT path.
+seed 1, commit c0edd28). Table 3.3.5 compares the result with the
+customer's estimate for the FFT path.
 
 =====================  ========  ======  =======
 Resource               Estimate  Used    Device
 =====================  ========  ======  =======
-LUT (TRELLIS_COMB)     16,000    11,905  83,640
-Flip-flops                       14,640  83,640
+LUT (TRELLIS_COMB)     16,000    11,818  83,640
+Flip-flops                       9,769   83,640
 EBR (DP16KD)           40        9       208
 MULT18X18D             64        60      156
 =====================  ========  ======  =======
@@ -996,27 +1000,44 @@ MULT18X18D             64        60      156
 The stage 1 delay lines (128 words of 18 bits) take four EBRs, and the
 twiddle tables 1, 2, 4, 5 and 6 take one each. Table 3 and the shorter
 delay lines are in LUTs, distributed RAM and flip-flops. Each complex
-multiplier holds four MULT18X18D and up to 680 flip-flops, most of them
-in operand and product registers, which is about 10,000 of the
-flip-flops of the unit.
+multiplier holds four MULT18X18D, whose own registers hold the operands
+and products, so the unit has 4,871 fewer flip-flops than the 14,640 it
+had with those registers in the fabric.
 
 Table 3.3.6 gives the achieved clock frequency of seed 1 against the
-target of 133 MHz, which is 100 MHz with a third in hand. Seeds 2 to 4
-give at least 163.0 MHz on grade 8 and 143.5 MHz on grade 7.
+target of 133 MHz, which is 100 MHz with a third in hand. The earlier
+figures are those of commit 885791b, whose multipliers had their
+registers in the fabric and whose critical path on both grades ran from
+an operand register through the MULT18X18D to the product register.
 
-=======  ==========  ======================================
-Grade    Fmax        Critical path
-=======  ==========  ======================================
-8        168.8 MHz   operand register, MULT18X18D, product
-7        148.1 MHz   operand register, MULT18X18D, product
-=======  ==========  ======================================
+=======  =========  =========  ==============================================
+Grade    885791b    c0edd28    Critical path of c0edd28
+=======  =========  =========  ==============================================
+8        168.8 MHz  181.6 MHz  stage 1 delay line EBR read, holding register
+7        148.1 MHz  154.6 MHz  twiddle table 5 EBR read, twiddle register
+=======  =========  =========  ==============================================
 
-Every multiplier has its own operand and twiddle registers, and every
-pipeline its own stage control registers, all marked to be kept. The four
+Each MULT18X18D is instantiated by hand (``dsp_mult``) with its input,
+pipeline and output registers in use, so no operand or product crosses
+the fabric unregistered. These three stages take the place of one data
+delay register, a twiddle register and the two product registers of the
+fabric, and the latency of Table 3.3.3 is unchanged. Each multiplier is
+fed by operand and twiddle registers of its own, and each pipeline has
+its own stage control registers, all marked to be kept. The four
 pipelines share each stage twiddle and control, and synthesis would
 otherwise merge the copies into one register that drives all four
-pipelines across the device. The products are registered twice, so that the routes
-into and out of each MULT18X18D are not in series with the adders.
+pipelines across the device. The sums follow the output register of the
+multiplier directly, so the route out of the MULT18X18D is in series with
+the 37-bit adder. That path limited grade 8 to 176.4 MHz at commit
+8a15219, which had the same logic, with a 3.5 ns route from the
+multiplier to its adder. Both grades are now limited by the read of an
+EBR without its output register (4.3 ns on grade 8 and 4.9 ns on grade 7
+from clock to data).
+
+No net of the synthesized unit other than the clock has more than 500
+loads (``flow/fanout.py``). The reset has the most, 220 flip-flop resets
+and one LUT input, against 376 and 26 before the positions, bin index and
+tags lost their reset.
 
 3.3.8 Verification
 ~~~~~~~~~~~~~~~~~~
@@ -1037,8 +1058,13 @@ output cycle against the model, bit for bit, with ``out_valid``,
 ``out_first``, ``out_k1``, the tags and the latency of Table 3.3.3,
 and fails on any missing, extra or cut frame. The testbench runs in
 Verilator and, as a four-state run, in Icarus, where an unknown output
-flag after reset also fails. No gate-level simulation of the unit has been
-run, because the repository has no model of MULT18X18D yet. Line coverage
+flag after reset also fails. The frame positions are unknown in Icarus
+until the first frame, so the idle twiddles and bins are too, while every
+output flag is known. Both simulators run the multipliers on the
+behavioural MULT18X18D model of the testbench primitives, which models
+the input, pipeline and output registers with their clock enables and
+resets and signed operands. No gate-level simulation of the unit has been
+run. Line coverage
 (``make cover-fft``) reaches every RTL line that runs after elaboration,
 except the default branches of the twiddle tables, which no address
 reaches.

@@ -87,7 +87,7 @@ from the bit-exact model.
 | Hitless table swap both ways | four swaps, 0 errors, 157 not-ready symbols invalid (model); swap case equal (RTL) | met | 3192e65 | model-rerun, top-ci |
 | Sampling offset of +-50 ppm | 33 word crossings each way, no loss of lock, 0 errors, model | met | 3192e65 | model-rerun, model-sfo |
 | Snapshot of 15 pairs replayed | 30 of 30 frames, model; read-out replay in the unit bench | met | 3192e65 | model-rerun, model-snapshot |
-| Every unit a third faster than its clock, grade 8 and 7 | all units met on both grades, out of context | met | fft 14d6d8b, eq ceb1a0e, pilot ebe4228, sync 82be482, split c740045, link 61005c9, monitor 40a31c0, host 2c73657 | ooc-fft, ooc-eq, ooc-pilot, ooc-sync, ooc-split, ooc-link, ooc-monitor, doc/specification.rst 3.9.5 |
+| Every unit a third faster than its clock, grade 8 and 7 | all units met on both grades, out of context | met | fft c0edd28, eq ceb1a0e, pilot ebe4228, sync 82be482, split c740045, link 61005c9, monitor 40a31c0, host 2c73657 | ooc-fft, ooc-eq, ooc-pilot, ooc-sync, ooc-split, ooc-link, ooc-monitor, doc/specification.rst 3.9.5 |
 | Whole device meets every clock, grade 8, committed seed and one other | seed 3 met every clock (tone 95.5, link 112.2, sample 101.2 MHz), seeds 2 and 4 missed sample_clk (92.6, 63.2 MHz), seed 1 did not route | open | 14d6d8b | pnr-reset-logic |
 | Hold on every clock | no hold report from nextpnr-ecp5 0.11 | open | c7e51d7 | release-first |
 | Line coverage of the RTL at least 90 % | 94.2 % (3,083 lines in the earlier count) | met | c7e51d7 | release-first |
@@ -133,7 +133,9 @@ targets not yet met.
 6. The remaining sample_clk paths depend on the seed: the sync unit's word
    enable drives about 4,000 clock enables from one register, and FFT
    multipliers are placed far from their operand registers because the lane
-   uses 136 of the 156 DSP sites (run pnr-reset-logic).
+   uses 136 of the 156 DSP sites (run pnr-reset-logic). The FFT multipliers
+   now hold their operands and products in their own registers (c0edd28,
+   run ooc-fft), which no whole-device run has checked yet.
 7. The ADC clock monitor can pass a clock between 0.984 and 0.996 or 1.004
    and 1.016 of nominal, and marks a clock just outside 1.6 % only after up
    to 2.88 us. Such a clock moves the window by more than 16 samples a

@@ -19,6 +19,9 @@ lint_off -file "*rtl/link/*"
 // IO_REGISTERS only sets a synthesis attribute.
 lint_off -rule UNUSEDPARAM -file "*rtl/host/qspi_slave.sv" -match "*IO_REGISTERS*"
 
+// open shift and sign outputs of the multiplier
+lint_off -rule PINMISSING -file "*rtl/common/dsp_mult.sv"
+
 // The event toggle is set only by configuration, on purpose.
 lint_off -rule PROCASSINIT -file "*rtl/host/cdc_pulse.sv"
 lint_off -rule PROCASSINIT -file "*rtl/common/cdc_word.sv"

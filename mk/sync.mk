@@ -27,7 +27,7 @@ lint-sync:
 
 test-sync: test-capture test-sync-4state
 	mkdir -p $(SYNC_BUILD)
-	verilator --binary -O2 -Wno-fatal -j 8 --top-module tb_symbol_sync \
+	verilator --binary -O2 -Wno-fatal -j 4 --top-module tb_symbol_sync \
 	  -Mdir $(SYNC_BUILD)/sim -o tb_symbol_sync \
 	  --timescale 1ps/1ps $(SYNC_RTL) $(SYNC_PRIM) tb/unit/sync/tb_symbol_sync.sv >$(SYNC_BUILD)/verilate.log
 	$(PYTHON) tb/unit/sync/check_sync.py --sim $(SYNC_BUILD)/sim/tb_symbol_sync \

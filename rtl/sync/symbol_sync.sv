@@ -59,24 +59,33 @@ module symbol_sync
   // Input register and trigger
   // --------------------------------------------------------------------------
   logic [7:0][7:0] word_q, previous;
-  logic            valid_q, triggered, en;
+  logic            valid_q, triggered, en, en_next;
   logic [15:0]     next_index, index_ahead, index;
 
   // Nothing advances before the first word with a nonzero sample, so a
-  // leading run of zeros leaves the unit exactly as reset left it. The
-  // enable is registered because it reaches every pipeline register.
-  assign index = triggered ? next_index : 16'd0;
+  // leading run of zeros leaves the unit exactly as reset left it.
+  assign index   = triggered ? next_index : 16'd0;
+  assign en_next = !rst && word_valid && (triggered || en || |word);
 
   always_ff @(posedge clk) begin
-    word_q <= word;
-    if (rst) begin
-      valid_q <= 1'b0;
-      en      <= 1'b0;
-    end else begin
-      valid_q <= word_valid;
-      en      <= word_valid && (triggered || en || |word);
-    end
+    word_q  <= word;
+    valid_q <= !rst && word_valid;
   end
+
+  // The word enable reaches about 4,000 clock enables. It is registered
+  // once per group of at most about 300 loads, and each copy is its own
+  // kept process, because yosys merges equal registers otherwise.
+  logic [7:0] en_early, en_late;
+  logic       en_delay, en_align;
+
+  for (genvar c = 0; c < 8; c++) begin : enable_copy
+    (* keep *) always_ff @(posedge clk) en_early[c] <= en_next;
+    (* keep *) always_ff @(posedge clk) en_late[c]  <= en_next;
+  end
+
+  (* keep *) always_ff @(posedge clk) en       <= en_next;
+  (* keep *) always_ff @(posedge clk) en_delay <= en_next;
+  (* keep *) always_ff @(posedge clk) en_align <= en_next;
 
   // word index and the index of the next word
   always_ff @(posedge clk) begin
@@ -91,7 +100,7 @@ module symbol_sync
     end
   end
 
-  always_ff @(posedge clk) if (en) previous <= word_q;
+  always_ff @(posedge clk) if (en_delay) previous <= word_q;
 
   // Lock is not shown once words have stopped for 16 cycles, because the
   // decisions wait for words and would hold the last state.
@@ -115,15 +124,15 @@ module symbol_sync
 
   sync_ram #(.WIDTH(64), .DEPTH(128)) delay_line (
     .clk   (clk),
-    .we    (en),
+    .we    (en_delay),
     .waddr (index[6:0]),
     .wdata (word_q),
-    .re    (en),
+    .re    (en_delay),
     .raddr (index[6:0] + 7'd2),
     .rdata (delay_read)
   );
 
-  always_ff @(posedge clk) if (en) delayed <= delay_read;
+  always_ff @(posedge clk) if (en_delay) delayed <= delay_read;
 
   // --------------------------------------------------------------------------
   // Correlator and search
@@ -135,7 +144,8 @@ module symbol_sync
 
   sync_correlator correlator (
     .clk       (clk),
-    .en        (en),
+    .en_early  (en_early),
+    .en_late   (en_late),
     .word      (word_q),
     .delayed   (delayed),
     .index_in  (index),
@@ -145,10 +155,18 @@ module symbol_sync
     .index_out (cor_index)
   );
 
-  always_ff @(posedge clk) begin
-    if (rst) cor_new <= 1'b0;
-    else     cor_new <= en;
+  // The correlator's word flag is copied in the same way, one copy for
+  // each stage group of the search and one for the measurement.
+  logic [2:0] cor_copy;
+  logic       cor_measure;
+
+  always_ff @(posedge clk) cor_new <= !rst && en;
+
+  for (genvar c = 0; c < 3; c++) begin : word_flag_copy
+    (* keep *) always_ff @(posedge clk) cor_copy[c] <= !rst && en;
   end
+
+  (* keep *) always_ff @(posedge clk) cor_measure <= !rst && en;
 
   logic        search_arm, search_done;
   logic [15:0] search_start;
@@ -157,7 +175,7 @@ module symbol_sync
   sync_search search (
     .clk        (clk),
     .rst        (rst),
-    .en         (cor_new),
+    .en         (cor_copy),
     .c32        (c32),
     .index      (cor_index),
     .arm        (search_arm),
@@ -169,28 +187,11 @@ module symbol_sync
   // --------------------------------------------------------------------------
   // Measurement at a tail position
   // --------------------------------------------------------------------------
-  logic signed [7:0][22:0] c32_1, c32_2;
-  logic signed [7:0][22:0] c24_1, c24_2;
-  logic        [7:0][22:0] e24_1, e24_2;
-
-  always_ff @(posedge clk) begin
-    if (cor_new) begin
-      c32_1 <= c32;
-      c32_2 <= c32_1;
-      c24_1 <= c24;
-      c24_2 <= c24_1;
-      e24_1 <= e24;
-      e24_2 <= e24_1;
-    end
-  end
-
   symbol_t           current, following;
   logic [18:0]       probe_tail, target;
   logic [15:0]       measure_word;
   logic [2:0]        measure_lane;
-  logic              measuring, hit_next, measure_hit;
-  logic [23:0][22:0] view32, view24, viewe;
-  logic [4:0]        middle;
+  logic              measuring, hit_next, measure_hit, load_next, measure_load;
 
   assign target = (state == PROBE) ? probe_tail : current.tail;
 
@@ -201,13 +202,30 @@ module symbol_sync
     measure_lane <= target[2:0];
     if (rst)          hit_next <= 1'b0;
     else if (cor_new) hit_next <= measuring && cor_index == measure_word;
+    if (cor_measure)  load_next <= cor_index == measure_word;
   end
 
-  assign measure_hit = hit_next && cor_new;
-  assign view32      = {c32, c32_1, c32_2};
-  assign view24      = {c24, c24_1, c24_2};
-  assign viewe       = {e24, e24_1, e24_2};
-  assign middle      = 5'd8 + 5'(measure_lane);
+  assign measure_hit  = hit_next && cor_new;
+  assign measure_load = load_next && cor_measure;
+
+  // The values that the measurement needs from the tail word and the word
+  // before it are picked as those words pass, using the lane of the tail,
+  // which is set symbols ahead and holds until the measurement.
+  logic signed [22:0] last32, last24, early_word, late_word, lock_c_word;
+  logic        [22:0] last_e24, lock_e_word;
+
+  always_ff @(posedge clk) begin
+    if (cor_measure) begin
+      last32   <= c32[7];
+      last24   <= c24[{1'b1, measure_lane[1:0]}];
+      last_e24 <= e24[{1'b1, measure_lane[1:0]}];
+
+      early_word  <= (measure_lane == 3'd0) ? last32 : c32[measure_lane - 3'd1];
+      late_word   <= c32[measure_lane + 3'd1];
+      lock_c_word <= measure_lane[2] ? c24[{1'b0, measure_lane[1:0]}] : last24;
+      lock_e_word <= measure_lane[2] ? e24[{1'b0, measure_lane[1:0]}] : last_e24;
+    end
+  end
 
   logic               step1, step2, step3, step4, step5, step6, step7, step8;
   logic signed [22:0] early, late, lock_c;
@@ -227,11 +245,11 @@ module symbol_sync
   end
 
   always_ff @(posedge clk) begin
-    if (measure_hit) begin
-      early  <= view32[middle - 5'd1];
-      late   <= view32[middle + 5'd1];
-      lock_c <= view24[middle - 5'd4];
-      lock_e <= viewe[middle - 5'd4];
+    if (measure_load) begin
+      early  <= early_word;
+      late   <= (measure_lane == 3'd7) ? c32[0] : late_word;
+      lock_c <= lock_c_word;
+      lock_e <= lock_e_word;
     end
 
     // lock test operands
@@ -335,21 +353,159 @@ module symbol_sync
   assign capture_start = following.tail - capture_offset;
 
   always_ff @(posedge clk) begin
+    push <= push_pending;
+    if (push_pending) begin
+      pushed.start  <= capture_start[18:3];
+      pushed.lane   <= capture_start[2:0];
+      pushed.bank   <= push_bank;
+      pushed.second <= push_second;
+      pushed.number <= following.tag.number;
+    end
+
     if (rst) begin
       push <= 1'b0;
-    end else begin
-      push <= push_pending;
-      if (push_pending) begin
-        pushed.start  <= capture_start[18:3];
-        pushed.lane   <= capture_start[2:0];
-        pushed.bank   <= push_bank;
-        pushed.second <= push_second;
-        pushed.number <= following.tag.number;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
+    search_arm   <= 1'b0;
+    pair_push    <= 1'b0;
+    push_pending <= 1'b0;
+    flush        <= 1'b0;
+    sym_lock     <= (state == LOCK) && !starved;
+
+    if (measure_hit) measuring <= 1'b0;
+
+    case (state)
+      IDLE: if (en) begin
+        state        <= SEARCH;
+        search_arm   <= 1'b1;
+        search_start <= 16'(FILL_WORDS);
+      end
+
+      SEARCH: if (search_done) begin
+        state      <= PROBE;
+        probe_tail <= search_peak + PROBE_AHEAD;
+        measuring  <= 1'b1;
+      end
+
+      PROBE: if (step8) begin
+        if (passed) begin
+          state          <= LOCK;
+          acquisitions   <= acquisitions + 16'd1;
+          epoch          <= epoch + 4'd1;
+          phase          <= '0;
+          window         <= '0;
+          misses         <= '0;
+          pending_a      <= 1'b0;
+          capture_offset <= 19'(N_FFT - 1 - 8) + 19'(backoff);
+          reference      <= lock_e;
+          measuring      <= 1'b1;
+
+          current.tail     <= probe_tail + 19'(N_SYM);
+          current.captured <= 1'b0;
+
+          following.tail     <= probe_tail + 19'(2 * N_SYM);
+          following.captured <= 1'b1;
+          following.bank     <= bank;
+          following.tag.number <= number;
+          following.tag.window <= 10'd0;
+          following.tag.epoch  <= epoch + 4'd1;
+          following.tag.slip   <= 2'b00;
+          following.tag.second <= 1'b0;
+          following.tag.lock   <= 1'b0;
+
+          number       <= number + 32'd1;
+          second       <= 1'b1;
+          push_pending <= 1'b1;
+          push_bank    <= bank;
+          push_second  <= 1'b0;
+        end else begin
+          state        <= SEARCH;
+          search_arm   <= 1'b1;
+          search_start <= probe_tail[18:3] + 16'(RESTART_WORDS);
+        end
+      end
+
+      LOCK, FLYWHEEL: if (step8) begin : decide
+        logic [1:0]  slip;
+        logic [18:0] tail;
+        logic [9:0]  window_next;
+        logic        held;
+        logic signed [23:0] change;
+
+        // A faint window in lock proves nothing either way and keeps the lock.
+        held   = held_q;
+        change = $signed({1'b0, lock_e}) - $signed({1'b0, reference});
+        if (passed) reference <= reference + 23'(change >>> 4);
+
+        // pairing
+        if (current.captured) begin
+          if (!current.tag.second) begin
+            pending_a  <= 1'b1;
+            tag_a      <= current.tag;
+            tag_a.lock <= held;
+          end else if (pending_a) begin
+            pending_a       <= 1'b0;
+            pair_push       <= 1'b1;
+            pair_bank       <= current.bank;
+            pair_tag_a      <= tag_a;
+            pair_tag_b      <= current.tag;
+            pair_tag_b.lock <= held;
+          end
+        end
+
+        // loop
+        slip  = slip_q;
+        phase <= phase_adjusted;
+        if (slip == 2'b01) slips_late  <= slips_late + 16'd1;
+        if (slip == 2'b11) slips_early <= slips_early + 16'd1;
+
+        // lock state and schedule
+        if (keep_q) begin
+          if (held) begin
+            state  <= LOCK;
+            misses <= '0;
+          end else begin
+            state  <= FLYWHEEL;
+            misses <= misses + 4'd1;
+            if (state == LOCK) lock_losses <= lock_losses + 16'd1;
+          end
+
+          tail        = following.tail + 19'(N_SYM) + {{17{slip[1]}}, slip};
+          window_next = window + {{8{slip[1]}}, slip};
+          window      <= window_next;
+          current     <= following;
+          measuring   <= 1'b1;
+
+          following.tail     <= tail;
+          following.captured <= 1'b1;
+          following.bank     <= bank;
+          following.tag.number <= number;
+          following.tag.window <= window_next;
+          following.tag.epoch  <= epoch;
+          following.tag.slip   <= slip;
+          following.tag.second <= second;
+          following.tag.lock   <= 1'b0;
+          number       <= number + 32'd1;
+          second       <= !second;
+          push_pending <= 1'b1;
+          if (second) bank <= !bank;
+          push_bank    <= bank;
+          push_second  <= second;
+        end else begin
+          if (state == LOCK) lock_losses <= lock_losses + 16'd1;
+          state        <= SEARCH;
+          pending_a    <= 1'b0;
+          flush        <= 1'b1;
+          search_arm   <= 1'b1;
+          search_start <= current.tail[18:3] + 16'(RESTART_WORDS);
+        end
+      end
+
+      default: state <= IDLE;
+    endcase
+
     if (rst) begin
       state        <= IDLE;
       search_arm   <= 1'b0;
@@ -370,144 +526,6 @@ module symbol_sync
       lock_losses  <= '0;
       acquisitions <= '0;
       sym_lock     <= 1'b0;
-    end else begin
-      search_arm   <= 1'b0;
-      pair_push    <= 1'b0;
-      push_pending <= 1'b0;
-      flush        <= 1'b0;
-      sym_lock     <= (state == LOCK) && !starved;
-
-      if (measure_hit) measuring <= 1'b0;
-
-      case (state)
-        IDLE: if (en) begin
-          state        <= SEARCH;
-          search_arm   <= 1'b1;
-          search_start <= 16'(FILL_WORDS);
-        end
-
-        SEARCH: if (search_done) begin
-          state      <= PROBE;
-          probe_tail <= search_peak + PROBE_AHEAD;
-          measuring  <= 1'b1;
-        end
-
-        PROBE: if (step8) begin
-          if (passed) begin
-            state          <= LOCK;
-            acquisitions   <= acquisitions + 16'd1;
-            epoch          <= epoch + 4'd1;
-            phase          <= '0;
-            window         <= '0;
-            misses         <= '0;
-            pending_a      <= 1'b0;
-            capture_offset <= 19'(N_FFT - 1 - 8) + 19'(backoff);
-            reference      <= lock_e;
-            measuring      <= 1'b1;
-
-            current.tail     <= probe_tail + 19'(N_SYM);
-            current.captured <= 1'b0;
-
-            following.tail     <= probe_tail + 19'(2 * N_SYM);
-            following.captured <= 1'b1;
-            following.bank     <= bank;
-            following.tag.number <= number;
-            following.tag.window <= 10'd0;
-            following.tag.epoch  <= epoch + 4'd1;
-            following.tag.slip   <= 2'b00;
-            following.tag.second <= 1'b0;
-            following.tag.lock   <= 1'b0;
-
-            number       <= number + 32'd1;
-            second       <= 1'b1;
-            push_pending <= 1'b1;
-            push_bank    <= bank;
-            push_second  <= 1'b0;
-          end else begin
-            state        <= SEARCH;
-            search_arm   <= 1'b1;
-            search_start <= probe_tail[18:3] + 16'(RESTART_WORDS);
-          end
-        end
-
-        LOCK, FLYWHEEL: if (step8) begin : decide
-          logic [1:0]  slip;
-          logic [18:0] tail;
-          logic [9:0]  window_next;
-          logic        held;
-          logic signed [23:0] change;
-
-          // A faint window in lock proves nothing either way and keeps the lock.
-          held   = held_q;
-          change = $signed({1'b0, lock_e}) - $signed({1'b0, reference});
-          if (passed) reference <= reference + 23'(change >>> 4);
-
-          // pairing
-          if (current.captured) begin
-            if (!current.tag.second) begin
-              pending_a  <= 1'b1;
-              tag_a      <= current.tag;
-              tag_a.lock <= held;
-            end else if (pending_a) begin
-              pending_a       <= 1'b0;
-              pair_push       <= 1'b1;
-              pair_bank       <= current.bank;
-              pair_tag_a      <= tag_a;
-              pair_tag_b      <= current.tag;
-              pair_tag_b.lock <= held;
-            end
-          end
-
-          // loop
-          slip  = slip_q;
-          phase <= phase_adjusted;
-          if (slip == 2'b01) slips_late  <= slips_late + 16'd1;
-          if (slip == 2'b11) slips_early <= slips_early + 16'd1;
-
-          // lock state and schedule
-          if (keep_q) begin
-            if (held) begin
-              state  <= LOCK;
-              misses <= '0;
-            end else begin
-              state  <= FLYWHEEL;
-              misses <= misses + 4'd1;
-              if (state == LOCK) lock_losses <= lock_losses + 16'd1;
-            end
-
-            tail        = following.tail + 19'(N_SYM) + {{17{slip[1]}}, slip};
-            window_next = window + {{8{slip[1]}}, slip};
-            window      <= window_next;
-            current     <= following;
-            measuring   <= 1'b1;
-
-            following.tail     <= tail;
-            following.captured <= 1'b1;
-            following.bank     <= bank;
-            following.tag.number <= number;
-            following.tag.window <= window_next;
-            following.tag.epoch  <= epoch;
-            following.tag.slip   <= slip;
-            following.tag.second <= second;
-            following.tag.lock   <= 1'b0;
-            number       <= number + 32'd1;
-            second       <= !second;
-            push_pending <= 1'b1;
-            if (second) bank <= !bank;
-            push_bank    <= bank;
-            push_second  <= second;
-          end else begin
-            if (state == LOCK) lock_losses <= lock_losses + 16'd1;
-            state        <= SEARCH;
-            pending_a    <= 1'b0;
-            flush        <= 1'b1;
-            search_arm   <= 1'b1;
-            search_start <= current.tail[18:3] + 16'(RESTART_WORDS);
-          end
-        end
-
-        default: state <= IDLE;
-      endcase
     end
   end
 
@@ -526,38 +544,38 @@ module symbol_sync
   assign pop      = starting;
 
   always_ff @(posedge clk) begin
+    if (flush) begin
+      queued     <= '0;
+      read_slot  <= 1'b0;
+      write_slot <= 1'b0;
+      due        <= 1'b0;
+    end else begin
+      if (push) begin
+        queue[write_slot] <= pushed;
+        write_slot        <= !write_slot;
+      end
+      if (pop) read_slot <= !read_slot;
+      queued <= queued + {1'b0, push} - {1'b0, pop};
+      if (en) due <= queued != 2'd0 && !pop && head.start == index_ahead;
+    end
+
+    if (starting) begin
+      capturing  <= 1'b1;
+      cap_lane   <= head.lane;
+      cap_bank   <= head.bank;
+      cap_second <= head.second;
+      cap_count  <= 8'd1;
+    end else if (en && capturing) begin
+      cap_count <= cap_count + 8'd1;
+      if (cap_count == 8'd127) capturing <= 1'b0;
+    end
+
     if (rst) begin
       queued     <= '0;
       read_slot  <= 1'b0;
       write_slot <= 1'b0;
       due        <= 1'b0;
       capturing  <= 1'b0;
-    end else begin
-      if (flush) begin
-        queued     <= '0;
-        read_slot  <= 1'b0;
-        write_slot <= 1'b0;
-        due        <= 1'b0;
-      end else begin
-        if (push) begin
-          queue[write_slot] <= pushed;
-          write_slot        <= !write_slot;
-        end
-        if (pop) read_slot <= !read_slot;
-        queued <= queued + {1'b0, push} - {1'b0, pop};
-        if (en) due <= queued != 2'd0 && !pop && head.start == index_ahead;
-      end
-
-      if (starting) begin
-        capturing  <= 1'b1;
-        cap_lane   <= head.lane;
-        cap_bank   <= head.bank;
-        cap_second <= head.second;
-        cap_count  <= 8'd1;
-      end else if (en && capturing) begin
-        cap_count <= cap_count + 8'd1;
-        if (cap_count == 8'd127) capturing <= 1'b0;
-      end
     end
   end
 
@@ -585,7 +603,7 @@ module symbol_sync
   // timing-critical path of this unit at the sample clock.
   sync_align align (
     .clk      (clk),
-    .en       (en),
+    .en       (en_align),
     .current  (word_q),
     .previous (previous),
     .lane     (starting ? head.lane : cap_lane),
@@ -631,6 +649,42 @@ module symbol_sync
   );
 
   always_ff @(posedge clk) begin
+    if (pair_push) begin
+      waiting      <= 1'b1;
+      waiting_bank <= pair_bank;
+      waiting_a    <= pair_tag_a;
+      waiting_b    <= pair_tag_b;
+    end
+
+    if (!reading && waiting && !pair_push) begin
+      reading    <= 1'b1;
+      waiting    <= 1'b0;
+      read_bank  <= waiting_bank;
+      read_count <= 8'd0;
+      fft_tag_a  <= waiting_a;
+      fft_tag_b  <= waiting_b;
+    end else if (reading) begin
+      read_count <= read_count + 8'd1;
+      if (read_count == 8'd255) reading <= 1'b0;
+    end
+
+    read_issued <= reading;
+    read_half   <= read_count[0];
+    read_first  <= reading && read_count == 8'd0;
+
+    read_valid   <= read_issued;
+    read_half_q  <= read_half;
+    read_first_q <= read_first;
+    read_a_q     <= read_a;
+    read_b_q     <= read_b;
+
+    fft_valid <= read_valid;
+    fft_first <= read_first_q;
+    for (int p = 0; p < 4; p++) begin
+      fft_re[p] <= read_half_q ? read_a_q[8*(p+4) +: 8] : read_a_q[8*p +: 8];
+      fft_im[p] <= read_half_q ? read_b_q[8*(p+4) +: 8] : read_b_q[8*p +: 8];
+    end
+
     if (rst) begin
       waiting      <= 1'b0;
       reading      <= 1'b0;
@@ -640,42 +694,6 @@ module symbol_sync
       read_first_q <= 1'b0;
       fft_valid    <= 1'b0;
       fft_first    <= 1'b0;
-    end else begin
-      if (pair_push) begin
-        waiting      <= 1'b1;
-        waiting_bank <= pair_bank;
-        waiting_a    <= pair_tag_a;
-        waiting_b    <= pair_tag_b;
-      end
-
-      if (!reading && waiting && !pair_push) begin
-        reading    <= 1'b1;
-        waiting    <= 1'b0;
-        read_bank  <= waiting_bank;
-        read_count <= 8'd0;
-        fft_tag_a  <= waiting_a;
-        fft_tag_b  <= waiting_b;
-      end else if (reading) begin
-        read_count <= read_count + 8'd1;
-        if (read_count == 8'd255) reading <= 1'b0;
-      end
-
-      read_issued <= reading;
-      read_half   <= read_count[0];
-      read_first  <= reading && read_count == 8'd0;
-
-      read_valid   <= read_issued;
-      read_half_q  <= read_half;
-      read_first_q <= read_first;
-      read_a_q     <= read_a;
-      read_b_q     <= read_b;
-
-      fft_valid <= read_valid;
-      fft_first <= read_first_q;
-      for (int p = 0; p < 4; p++) begin
-        fft_re[p] <= read_half_q ? read_a_q[8*(p+4) +: 8] : read_a_q[8*p +: 8];
-        fft_im[p] <= read_half_q ? read_b_q[8*(p+4) +: 8] : read_b_q[8*p +: 8];
-      end
     end
   end
 

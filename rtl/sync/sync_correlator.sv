@@ -4,7 +4,8 @@
 
 module sync_correlator (
   input  logic                    clk,
-  input  logic                    en,
+  input  logic [7:0]              en_early,
+  input  logic [7:0]              en_late,
   input  logic [7:0][7:0]         word,
   input  logic [7:0][7:0]         delayed,
   input  logic [15:0]             index_in,
@@ -13,6 +14,11 @@ module sync_correlator (
   output logic        [7:0][22:0] e24,
   output logic [15:0]             index_out
 );
+
+  // Every copy of the word enable carries the same value. Lane l takes its
+  // squares, products and prefix sums on en_early[l] and its window sums on
+  // en_late[l], so that no copy loads more than about 300 flip-flops. The
+  // index pipeline and the word totals ride on the early copies.
 
   // --------------------------------------------------------------------------
   // Sum and difference with the sample one FFT length earlier, squared
@@ -25,15 +31,13 @@ module sync_correlator (
     assign sum[l] = $signed(word[l]) + $signed(delayed[l]);
     assign dif[l] = $signed(word[l]) - $signed(delayed[l]);
 
-    sync_square square_sum (.clk(clk), .en(en), .value(sum[l]), .square(sq_sum[l]));
-    sync_square square_dif (.clk(clk), .en(en), .value(dif[l]), .square(sq_dif[l]));
+    sync_square square_sum (.clk(clk), .en(en_early[l]), .value(sum[l]), .square(sq_sum[l]));
+    sync_square square_dif (.clk(clk), .en(en_early[l]), .value(dif[l]), .square(sq_dif[l]));
   end
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      index1 <= index_in;
-      index2 <= index1;
-    end
+    if (en_early[1]) index1 <= index_in;
+    if (en_early[2]) index2 <= index1;
   end
 
   // --------------------------------------------------------------------------
@@ -43,87 +47,103 @@ module sync_correlator (
   // the wrap of the two's complement arithmetic never shows.
   logic [7:0][22:0] product, energy;
 
-  always_ff @(posedge clk) begin
-    if (en) begin
-      for (int l = 0; l < 8; l++) begin
+  for (genvar l = 0; l < 8; l++) begin : stage_product
+    always_ff @(posedge clk) begin
+      if (en_early[l]) begin
         product[l] <= 23'(sq_sum[l]) - 23'(sq_dif[l]);
         energy[l]  <= 23'(sq_sum[l]) + 23'(sq_dif[l]);
       end
-      index3 <= index2;
     end
   end
+
+  always_ff @(posedge clk) if (en_early[3]) index3 <= index2;
 
   // --------------------------------------------------------------------------
   // Prefix sums across the word
   // --------------------------------------------------------------------------
   logic [7:0][22:0] p1_cor, p1_pow, p2_cor, p2_pow, pre_cor, pre_pow;
 
-  always_ff @(posedge clk) begin
-    if (en) begin
-      for (int l = 0; l < 8; l++) begin
+  for (genvar l = 0; l < 8; l++) begin : stage_prefix
+    always_ff @(posedge clk) begin
+      if (en_early[l]) begin
         p1_cor[l] <= (l % 2 == 1) ? product[l] + product[(l+7)%8] : product[l];
         p1_pow[l] <= (l % 2 == 1) ? energy[l] + energy[(l+7)%8] : energy[l];
-      end
-      index4 <= index3;
-    end
-  end
 
-  always_ff @(posedge clk) begin
-    if (en) begin
-      for (int l = 0; l < 8; l++) begin
         p2_cor[l] <= (l % 4 >= 2) ? p1_cor[l] + p1_cor[((l & ~1) + 7) % 8] : p1_cor[l];
         p2_pow[l] <= (l % 4 >= 2) ? p1_pow[l] + p1_pow[((l & ~1) + 7) % 8] : p1_pow[l];
-      end
-      index5 <= index4;
-    end
-  end
 
-  always_ff @(posedge clk) begin
-    if (en) begin
-      for (int l = 0; l < 8; l++) begin
         pre_cor[l] <= (l >= 4) ? p2_cor[l] + p2_cor[3] : p2_cor[l];
         pre_pow[l] <= (l >= 4) ? p2_pow[l] + p2_pow[3] : p2_pow[l];
       end
-      index6 <= index5;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (en_early[4]) index4 <= index3;
+    if (en_early[5]) index5 <= index4;
+    if (en_early[6]) index6 <= index5;
   end
 
   // --------------------------------------------------------------------------
   // Window sums from the word totals and the prefix sums
   // --------------------------------------------------------------------------
-  logic [4:1][7:0][22:0] hist_cor;
-  logic [3:1][7:0][22:0] hist_pow;
-  logic [7:0][22:0]      d32_cor, d24_cor, d24_pow;
-  logic [22:0]           base32_cor, base24_cor, base24_pow;
+  // The prefix sums of earlier words are kept in distributed RAM, one per
+  // lane. Each is written at write_slot and read two words back into a
+  // register, which then holds the sums of three words back. The slots
+  // advance with every word and are never reset, so the RAM behaves as the
+  // shift register it replaces, also across a reset.
+  logic [7:0][22:0] cor3, pow3, cor4;
+  logic [2:1][22:0] cor_last, pow_last;
+  logic [7:0][22:0] d32_cor, d24_cor, d24_pow;
+  logic [22:0]      base32_cor, base24_cor, base24_pow;
 
-  always_ff @(posedge clk) begin
-    if (en) begin
-      hist_cor <= {hist_cor[3:1], pre_cor};
-      hist_pow <= {hist_pow[2:1], pre_pow};
-      for (int l = 0; l < 8; l++) begin
-        d32_cor[l] <= pre_cor[l] - hist_cor[4][l];
-        d24_cor[l] <= pre_cor[l] - hist_cor[3][l];
-        d24_pow[l] <= pre_pow[l] - hist_pow[3][l];
+  for (genvar l = 0; l < 8; l++) begin : stage_window
+    logic [45:0] history [16];
+    /* verilator lint_off PROCASSINIT */
+    logic [3:0]  write_slot = 4'd0;
+    logic [3:0]  read_slot  = 4'd14;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *) always_ff @(posedge clk) if (en_late[l]) write_slot <= write_slot + 4'd1;
+    (* keep *) always_ff @(posedge clk) if (en_late[l]) read_slot  <= read_slot + 4'd1;
+
+    always_ff @(posedge clk) begin
+      if (en_late[l]) begin
+        history[write_slot]  <= {pre_pow[l], pre_cor[l]};
+        {pow3[l], cor3[l]}   <= history[read_slot];
+        cor4[l]    <= cor3[l];
+        d32_cor[l] <= pre_cor[l] - cor4[l];
+        d24_cor[l] <= pre_cor[l] - cor3[l];
+        d24_pow[l] <= pre_pow[l] - pow3[l];
       end
-      base24_cor <= hist_cor[1][7] + hist_cor[2][7] + hist_cor[3][7];
-      base24_pow <= hist_pow[1][7] + hist_pow[2][7] + hist_pow[3][7];
-      base32_cor <= hist_cor[1][7] + hist_cor[2][7] + hist_cor[3][7] + hist_cor[4][7];
-      index7 <= index6;
     end
+  end
+
+  // word totals of the last four words
+  always_ff @(posedge clk) begin
+    if (en_early[6]) begin
+      cor_last <= {cor_last[1], pre_cor[7]};
+      pow_last <= {pow_last[1], pre_pow[7]};
+    end
+    if (en_early[0]) base24_cor <= cor_last[1] + cor_last[2] + cor3[7];
+    if (en_early[1]) base24_pow <= pow_last[1] + pow_last[2] + pow3[7];
+    if (en_early[2]) base32_cor <= cor_last[1] + cor_last[2] + cor3[7] + cor4[7];
+    if (en_early[7]) index7 <= index6;
   end
 
   // --------------------------------------------------------------------------
   // Correlation and energy
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (en) begin
-      for (int l = 0; l < 8; l++) begin
+  for (genvar l = 0; l < 8; l++) begin : stage_output
+    always_ff @(posedge clk) begin
+      if (en_late[l]) begin
         c32[l] <= base32_cor + d32_cor[l];
         c24[l] <= base24_cor + d24_cor[l];
         e24[l] <= base24_pow + d24_pow[l];
       end
-      index_out <= index7;
     end
   end
+
+  always_ff @(posedge clk) if (en_early[0]) index_out <= index7;
 
 endmodule

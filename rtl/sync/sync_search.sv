@@ -5,7 +5,7 @@
 module sync_search (
   input  logic                    clk,
   input  logic                    rst,
-  input  logic                    en,
+  input  logic [2:0]              en,
   input  logic signed [7:0][22:0] c32,
   input  logic [15:0]             index,
   input  logic                    arm,
@@ -17,6 +17,9 @@ module sync_search (
   localparam logic [1:0] LAST_BLOCK = 2'd3;
   localparam logic [7:0] BLOCK_WORDS = 8'd132;
 
+  // The three enable inputs are copies of one flag: en[0] for the input
+  // and the counters, en[1] for the accumulators and en[2] for the peak.
+
   // --------------------------------------------------------------------------
   // Input register and start match
   // --------------------------------------------------------------------------
@@ -26,13 +29,12 @@ module sync_search (
   logic                    armed, active;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      start_hit <= 1'b0;
-    end else if (en) begin
+    if (en[0]) begin
       c32_q     <= c32;
       index_q   <= index;
       start_hit <= armed && !active && !start_hit && index == start_word;
     end
+    if (rst) start_hit <= 1'b0;
   end
 
   // --------------------------------------------------------------------------
@@ -47,31 +49,31 @@ module sync_search (
   // The counters are preset while armed, so the first word of a search needs
   // no selection. Reads run two words ahead of the writes.
   always_ff @(posedge clk) begin
+    if (arm) armed <= 1'b1;
+    if (en[0]) begin
+      if (armed && !active) begin
+        block         <= '0;
+        word_in_block <= '0;
+        read_address  <= 8'd2;
+        if (start_hit) begin
+          active        <= 1'b1;
+          armed         <= 1'b0;
+          word_in_block <= 8'd1;
+          read_address  <= 8'd3;
+        end
+      end else if (active) begin
+        word_in_block <= last_word ? 8'd0 : word_in_block + 8'd1;
+        read_address  <= (read_address == BLOCK_WORDS - 8'd1) ? 8'd0 : read_address + 8'd1;
+        if (last_word) begin
+          block <= block + 2'd1;
+          if (block == LAST_BLOCK) active <= 1'b0;
+        end
+      end
+    end
+
     if (rst) begin
       armed  <= 1'b0;
       active <= 1'b0;
-    end else begin
-      if (arm) armed <= 1'b1;
-      if (en) begin
-        if (armed && !active) begin
-          block         <= '0;
-          word_in_block <= '0;
-          read_address  <= 8'd2;
-          if (start_hit) begin
-            active        <= 1'b1;
-            armed         <= 1'b0;
-            word_in_block <= 8'd1;
-            read_address  <= 8'd3;
-          end
-        end else if (active) begin
-          word_in_block <= last_word ? 8'd0 : word_in_block + 8'd1;
-          read_address  <= (read_address == BLOCK_WORDS - 8'd1) ? 8'd0 : read_address + 8'd1;
-          if (last_word) begin
-            block <= block + 2'd1;
-            if (block == LAST_BLOCK) active <= 1'b0;
-          end
-        end
-      end
     end
   end
 
@@ -96,15 +98,20 @@ module sync_search (
   // with a word.
   sync_ram #(.WIDTH(144), .DEPTH(256)) accumulators (
     .clk   (clk),
-    .we    (en && accumulating),
+    .we    (en[1] && accumulating),
     .waddr (word_in_block),
     .wdata (total),
-    .re    (en && accumulating),
+    .re    (en[1] && accumulating),
     .raddr (read_address),
     .rdata (read_data)
   );
 
-  always_ff @(posedge clk) if (en) stored <= read_data;
+  always_ff @(posedge clk) begin
+    if (en[1]) begin
+      stored  <= read_data;
+      total_q <= total;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Largest total of the final block, first one on a tie
@@ -120,68 +127,67 @@ module sync_search (
   logic               have_best;
 
   always_ff @(posedge clk) begin
+    done <= 1'b0;
+    if (en[2]) begin
+      valid0  <= final_block;
+      last0   <= final_block && last_word;
+      index0  <= index_q;
+
+      valid1 <= valid0;
+      last1  <= last0;
+      index1 <= index0;
+      for (int i = 0; i < 4; i++) begin
+        if ($signed(total_q[2*i]) >= $signed(total_q[2*i+1])) begin
+          max1[i]  <= total_q[2*i];
+          lane1[i] <= 3'(2 * i);
+        end else begin
+          max1[i]  <= total_q[2*i+1];
+          lane1[i] <= 3'(2 * i + 1);
+        end
+      end
+
+      valid2 <= valid1;
+      last2  <= last1;
+      index2 <= index1;
+      for (int i = 0; i < 2; i++) begin
+        if ($signed(max1[2*i]) >= $signed(max1[2*i+1])) begin
+          max2[i]  <= max1[2*i];
+          lane2[i] <= lane1[2*i];
+        end else begin
+          max2[i]  <= max1[2*i+1];
+          lane2[i] <= lane1[2*i+1];
+        end
+      end
+
+      valid3 <= valid2;
+      last3  <= last2;
+      index3 <= index2;
+      if ($signed(max2[0]) >= $signed(max2[1])) begin
+        max3  <= max2[0];
+        lane3 <= lane2[0];
+      end else begin
+        max3  <= max2[1];
+        lane3 <= lane2[1];
+      end
+
+      if (valid3) begin
+        if (!have_best || max3 > best) begin
+          best <= max3;
+          peak <= {index3, lane3};
+        end
+        have_best <= !last3;
+        done      <= last3;
+      end else begin
+        have_best <= 1'b0;
+      end
+    end
+
     if (rst) begin
       valid0 <= 1'b0;
       valid1 <= 1'b0;
       valid2 <= 1'b0;
       valid3 <= 1'b0;
       done   <= 1'b0;
-    end else begin
-      done <= 1'b0;
-      if (en) begin
-        valid0  <= final_block;
-        last0   <= final_block && last_word;
-        index0  <= index_q;
-        total_q <= total;
-
-        valid1 <= valid0;
-        last1  <= last0;
-        index1 <= index0;
-        for (int i = 0; i < 4; i++) begin
-          if ($signed(total_q[2*i]) >= $signed(total_q[2*i+1])) begin
-            max1[i]  <= total_q[2*i];
-            lane1[i] <= 3'(2 * i);
-          end else begin
-            max1[i]  <= total_q[2*i+1];
-            lane1[i] <= 3'(2 * i + 1);
-          end
-        end
-
-        valid2 <= valid1;
-        last2  <= last1;
-        index2 <= index1;
-        for (int i = 0; i < 2; i++) begin
-          if ($signed(max1[2*i]) >= $signed(max1[2*i+1])) begin
-            max2[i]  <= max1[2*i];
-            lane2[i] <= lane1[2*i];
-          end else begin
-            max2[i]  <= max1[2*i+1];
-            lane2[i] <= lane1[2*i+1];
-          end
-        end
-
-        valid3 <= valid2;
-        last3  <= last2;
-        index3 <= index2;
-        if ($signed(max2[0]) >= $signed(max2[1])) begin
-          max3  <= max2[0];
-          lane3 <= lane2[0];
-        end else begin
-          max3  <= max2[1];
-          lane3 <= lane2[1];
-        end
-
-        if (valid3) begin
-          if (!have_best || max3 > best) begin
-            best <= max3;
-            peak <= {index3, lane3};
-          end
-          have_best <= !last3;
-          done      <= last3;
-        end else begin
-          have_best <= 1'b0;
-        end
-      end
     end
   end
 

@@ -20,6 +20,7 @@ SEARCH_BLOCKS   = 4           # symbols summed by the search
 SEARCH_SHIFT    = 7           # search value is 4C >> 7
 PROBE_AHEAD     = 3 * N_SYM   # probe tail after the search peak
 RESTART_WORDS   = 16          # words from a failing decision to a new search
+PROBE_WORDS     = 9           # words from the tail word until a probe counts
 PHASE_ONE       = 1 << 16     # one sample of loop phase
 FREQ_LIMIT      = (1 << 15) - 1
 FAINT_RATIO     = 8           # faint below 1/8 of the reference energy
@@ -49,12 +50,19 @@ class Scheduled:
 class SymbolSync:
     def __init__(self, controls=None):
         self.controls = controls or Controls()
+        self.epoch = 0
+        self.probe_word = None
         self.reset()
 
     # ----------------------------------------------------------------------
     # Sample domain reset
     # ----------------------------------------------------------------------
     def reset(self):
+        # The epoch survives the reset. A probe that passed here counts only
+        # if the RTL had taken the word that completes its lock test.
+        if self.probe_word is not None and self._end() < (self.probe_word + PROBE_WORDS) * WORD_SAMPLES:
+            self.epoch = (self.epoch - 1) & 15
+        self.probe_word = None
         self.state = IDLE
         self.x = np.zeros(0, dtype=np.int64)
         self.base = 0
@@ -63,7 +71,6 @@ class SymbolSync:
         self.phase = 0
         self.freq = 0
         self.window = 0
-        self.epoch = 0
         self.number = 0
         self.second = 0
         self.misses = 0
@@ -186,6 +193,7 @@ class SymbolSync:
         self.reference = energy
         self.acquisitions += 1
         self.epoch = (self.epoch + 1) & 15
+        self.probe_word = tail >> 3
         self.state = LOCK
         self.phase = 0
         self.window = 0

@@ -156,7 +156,9 @@ module symbol_sync
   );
 
   // The correlator's word flag is copied in the same way, one copy for
-  // each stage group of the search and one for the measurement.
+  // each stage group of the search and one for the measurement. The
+  // measurement copy is not gated by the reset, so that a word taken in
+  // the cycle before a reset still loads its operands for the epoch.
   logic [2:0] cor_copy;
   logic       cor_measure;
 
@@ -166,7 +168,7 @@ module symbol_sync
     (* keep *) always_ff @(posedge clk) cor_copy[c] <= !rst && en;
   end
 
-  (* keep *) always_ff @(posedge clk) cor_measure <= !rst && en;
+  (* keep *) always_ff @(posedge clk) cor_measure <= en;
 
   logic        search_arm, search_done;
   logic [15:0] search_start;
@@ -316,6 +318,28 @@ module symbol_sync
   end
 
   // --------------------------------------------------------------------------
+  // Acquisition epoch
+  // --------------------------------------------------------------------------
+  // The epoch is cleared at configuration only and survives a sample reset,
+  // so the tags made after a reset do not repeat the number, epoch and
+  // second flag of an estimate still queued from before it. A probe is
+  // counted once the eighth word after its tail word has been taken, which
+  // is the word that brings the tail through the correlator. Neither that
+  // count nor the lock test behind it is cut short by a reset, so the count
+  // depends on the words taken and not on the cycle of the reset.
+  logic [15:0] probe_last;
+  /* verilator lint_off PROCASSINIT */
+  logic [8:0]  probe_steps = '0;
+  logic [3:0]  epoch = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    probe_last  <= measure_word + 16'd8;
+    probe_steps <= {probe_steps[7:0], en && state == PROBE && measuring && index == probe_last};
+    if (probe_steps[8] && passed) epoch <= epoch + 4'd1;
+  end
+
+  // --------------------------------------------------------------------------
   // Capture queue
   // --------------------------------------------------------------------------
   typedef struct packed {
@@ -338,7 +362,6 @@ module symbol_sync
   // --------------------------------------------------------------------------
   logic [31:0] number;
   logic [9:0]  window;
-  logic [3:0]  epoch;
   logic        second, bank;
   logic        pending_a, pair_push;
   logic        pair_bank;
@@ -393,7 +416,6 @@ module symbol_sync
         if (passed) begin
           state          <= LOCK;
           acquisitions   <= acquisitions + 16'd1;
-          epoch          <= epoch + 4'd1;
           phase          <= '0;
           window         <= '0;
           misses         <= '0;
@@ -511,7 +533,6 @@ module symbol_sync
       search_arm   <= 1'b0;
       measuring    <= 1'b0;
       phase        <= '0;
-      epoch        <= '0;
       number       <= '0;
       window       <= '0;
       second       <= 1'b0;

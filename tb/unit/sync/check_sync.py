@@ -13,7 +13,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import stimulus  # noqa: E402
 from dmt.params import N_FFT, Tag  # noqa: E402
-from dmt.sync import SymbolSync  # noqa: E402
+from dmt.sync import PROBE_WORDS, SymbolSync  # noqa: E402
 
 N_SYM = stimulus.N_SYM
 
@@ -21,7 +21,7 @@ N_SYM = stimulus.N_SYM
 # at most 1,083 samples on, and the decision follows 21 cycles after that.
 DARK_WORDS      = (N_SYM + 27 + 7) // 8
 DECISION_CYCLES = 21
-DROPOUTS        = 5
+DROPOUTS        = 6           # five dropouts and the end of the third case
 
 
 # --------------------------------------------------------------------------
@@ -149,29 +149,45 @@ def main():
     first = case_words(11, +50.0, args.symbols, [(at(3), 2), (at(5), 8)], lead_words=1500)
     second = case_words(12, -50.0, args.symbols, [(at(4), 1)], lead_words=0,
                         fades=[(at(2), 3, 0.2, 0.25), (at(3), 2, 0.1, 0.0)])
+
+    # A reset cuts the first probe of a third case short, once in the word
+    # before the one that completes its lock test and once right after it.
+    # Only the second cut advances the epoch, which the third case then shows.
+    third = case_words(13, 0.0, 40, [], lead_words=0)
+    third = third[:len(third) - 30 * N_SYM // 8 + 16]
+    probe = SymbolSync()
+    probe.push_words(third)
+    complete = trigger_word(third) + probe.probe_word + PROBE_WORDS
+    segments = [first, second, third[:complete - 1], third[:complete], third]
+
     rng = np.random.default_rng(5)
     stim_path = os.path.join(args.work, "stim.txt")
     with open(stim_path, "w") as handle:
         write_cycles(handle, rng, first, 0.02)
         handle.write("4 0000000000000000\n")
-        for _ in range(4):
-            handle.write("2 0000000000000000\n")
-        write_cycles(handle, rng, second, 0.02)
+        for words in segments[1:]:
+            for _ in range(4):
+                handle.write("2 0000000000000000\n")
+            write_cycles(handle, rng, words, 0.02)
 
     # model
     sync = SymbolSync()
-    scheduled = ([], [])
-    record_windows(sync, scheduled[0])
-    expected = model_frames(sync.push_words(first))
-    expected_status = [counters(sync)]
-    expected_peaks = sync.peaks
-    expected_totals = sync.search_totals
-    sync.reset()
-    record_windows(sync, scheduled[1])
-    expected += model_frames(sync.push_words(second))
+    scheduled = [[] for _ in segments]
+    expected, expected_status, expected_peaks, expected_totals, epochs = [], [], [], [], []
+    for index, words in enumerate(segments):
+        if index:
+            sync.reset()
+        record_windows(sync, scheduled[index])
+        pairs = sync.push_words(words)
+        expected += model_frames(pairs)
+        epochs.append(sorted({tag.epoch for pair in pairs for tag in pair[:2]}))
+        expected_peaks += sync.peaks
+        expected_totals += sync.search_totals
+        if index == 0:
+            expected_status.append(counters(sync))
     expected_status.append(counters(sync))
-    expected_peaks = [peak & 0x7FFFF for peak in expected_peaks + sync.peaks]
-    expected_totals = np.concatenate(expected_totals + sync.search_totals)
+    expected_peaks = [peak & 0x7FFFF for peak in expected_peaks]
+    expected_totals = np.concatenate(expected_totals)
 
     # simulation
     out_path = os.path.join(args.work, "frames.txt")
@@ -207,7 +223,7 @@ def main():
     # window starts, each two cycles after the word that follows its first
     # sample, for every scheduled capture whose start word arrived
     expected_windows = []
-    for segment, (words, entries) in enumerate(zip((first, second), scheduled)):
+    for segment, (words, entries) in enumerate(zip(segments, scheduled)):
         offset = trigger_word(words)
         expected_windows += [(segment, offset + word, lane, second_flag, number)
                              for word, lane, second_flag, number in entries
@@ -263,6 +279,14 @@ def main():
     if len(frames) > len(expected):
         print(f"{len(frames) - len(expected)} frames more than the model")
         failed += 1
+
+    # epoch kept through the resets, counting the second cut probe only
+    if epochs[2:4] == [[], []] and len(epochs[1]) == 1 and epochs[4] == [(epochs[1][0] + 2) & 15]:
+        passed += 1
+    else:
+        print(f"model epochs per case: {epochs}")
+        failed += 1
+    print(f"epochs per case: {epochs}")
 
     # status counters before the reset and at the end
     names = ["after the first case", "at the end"]

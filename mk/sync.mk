@@ -15,7 +15,7 @@ SYNC_FREQ    := 133
 SYNC_CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SYNC_LINT    := -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM
 
-.PHONY: lint-sync test-sync test-sync-4state test-capture ooc-sync
+.PHONY: lint-sync test-sync test-sync-4state test-capture ooc-sync loads-sync
 
 test: test-sync
 
@@ -52,11 +52,17 @@ test-capture:
 	  status=$$?; cat $(SYNC_BUILD)/capture.log; exit $$status
 	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SYNC_BUILD)/capture.log
 
-# Both grades are run before the result is judged, so a miss on grade 8
-# still leaves the grade 7 report.
+# Both grades and the load check are run before the result is judged, so a
+# miss on grade 8 still leaves the grade 7 report.
 ooc-sync:
 	flow/ooc.sh symbol_sync $(SYNC_FREQ) 8 $(SYNC_BUILD)/ooc8 -v $(SYNC_CELLS) $(SYNC_RTL); \
 	  grade8=$$?; \
 	  flow/ooc.sh symbol_sync $(SYNC_FREQ) 7 $(SYNC_BUILD)/ooc7 -v $(SYNC_CELLS) $(SYNC_RTL); \
 	  grade7=$$?; \
-	  exit $$((grade8 | grade7))
+	  $(MAKE) --no-print-directory loads-sync; \
+	  loads=$$?; \
+	  exit $$((grade8 | grade7 | loads))
+
+# No net but the clock may load more than 500 pins of the synthesized unit.
+loads-sync:
+	$(PYTHON) tb/unit/sync/net_loads.py $(SYNC_BUILD)/ooc8/symbol_sync.json --clock clk --limit 500

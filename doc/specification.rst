@@ -639,15 +639,28 @@ decisions wait for words.
 3.2.8 Reset
 ~~~~~~~~~~~
 
-A reset of the sample domain clears every state of ``symbol_sync``, including
-the learned frequency, the epoch, tag.number and the status counters, and
+A reset of the sample domain clears every control state of ``symbol_sync``,
+including the learned frequency, tag.number and the status counters, and
 drops every symbol and pair not yet sent. A frame in flight ends at the
 reset with ``fft_valid`` low, which the FFT sees in the same domain and the
 same reset. A word presented while reset is asserted is ignored, and a word
-in the first cycle after it is taken. The RAM contents are not cleared,
-because no location is read before it is written after a reset.
-``adc_capture`` reloads its delay lines as in section 3.1.2, and ``aligned``
-and ``word_valid`` stay low until the FCO pattern is found again.
+in the first cycle after it is taken. ``adc_capture`` reloads its delay
+lines as in section 3.1.2, and ``aligned`` and ``word_valid`` stay low
+until the FCO pattern is found again.
+
+Only control registers are reset. Data registers, the correlator pipeline
+and the RAM contents are not cleared, because each is qualified by a reset
+control bit or written before it is read after a reset. The history of the
+correlator's prefix sums is a distributed RAM whose slots advance with every
+word and are never reset, so it delays exactly as a shift register would.
+
+The epoch is not reset. It is cleared at configuration and advances by one
+for every probe that passes. A probe counts once the eighth word after its
+tail word has been taken, because that word brings the tail out of the
+correlator. A reset before that word cancels the probe, and a reset after
+it does not, whatever its cycle, because the operand load, the lock test
+and the count of the probe are not gated by the reset. The model follows
+the same rule, and section 4 gives what the epoch guarantees.
 
 3.2.9 Controls and Status
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -692,22 +705,64 @@ arrived, and the last sample of the pair 2.56 us later.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Table 3.2.7 gives the out-of-context figures of ``symbol_sync`` from yosys
-and nextpnr (``make ooc-sync``) against the customer's estimate. The LUT
-figure counts each carry cell as two LUTs.
+and nextpnr against the customer's estimate, on commit 89df886 and on commit
+d64e70f, which added the enable copies, the distributed RAM history and the
+kept epoch. Seed 1 is the run of ``make ooc-sync``, and seeds 2 to 4 were
+placed and routed from the same netlists. The LUT figure counts each carry
+cell as two LUTs and each 16x4 distributed RAM as the six LUT sites of its
+three slices. Synthesis does not depend on the grade.
 
-==================  ========  ==============  ==============
-Figure              Estimate  Grade 8         Grade 7
-==================  ========  ==============  ==============
-LUT4                4,000     5,202           5,202
-EBR (DP16KD)        12        10              10
-MULT18X18D          8         16              16
-Flip-flops                    7,528           7,528
-Fmax, seeds 1 to 4            160 to 180 MHz  137 to 153 MHz
-==================  ========  ==============  ==============
+==========================  ========  ================  ================
+Figure                      Estimate  89df886           d64e70f
+==========================  ========  ================  ================
+LUT4                        4,000     5,202             5,910
+EBR (DP16KD)                12        10                10
+MULT18X18D                  8         16                16
+DPR16X4                               14                109
+Flip-flops                            7,528             6,476
+Fmax grade 8, seed 1                  159.8 MHz         164.0 MHz
+Fmax grade 8, seeds 1 to 4            G8B               G8N
+Fmax grade 7, seed 1                  139.8 MHz         139.8 MHz
+Fmax grade 7, seeds 1 to 4            G7B               G7N
+==========================  ========  ================  ================
+
+On both commits and both grades the critical path of seed 1 is the read of
+an EBR without its output register into a fabric flip-flop: 4.26 ns of
+clock to output and 1.5 to 1.8 ns of routing on grade 8, and 5.05 ns and
+1.8 to 1.9 ns on grade 7. It runs from the search accumulators on 89df886
+and from the pairing buffer on d64e70f. The output registers of the EBRs
+are not used, because yosys does not map a fabric register into them.
+
+The word enable was one register with 4,222 loads and the correlator word
+flag one with 914. Each is now registered once for every group of at most
+about 300 loads: eight early and eight late correlator lanes, the delay
+line, the alignment shifter, the word index, three search stages and the
+measurement. Every copy is written in its own process with the keep
+attribute, because yosys merges equal registers. Table 3.2.8 gives the
+enable, flag and reset nets of the synthesized unit, counted in input pins.
+No other net but the clock has more than 300 loads, and ``make ooc-sync``
+fails when one has more than 500.
+
+==========================  =======  ================================
+Net                         89df886  d64e70f
+==========================  =======  ================================
+word enable (en)            4,222    19 copies of 48 to 265 each
+word flag (cor_new)         914      4 copies of 148 to 289 each
+reset (rst), direct         437      226
+reset (rst), gated enables  498      none
+==========================  =======  ================================
+
+The measurement no longer keeps two whole correlator words (759
+flip-flops). It picks the three values it needs by lane as the tail word
+and the word before it pass. The 1- to 4-word history of the prefix sums
+(1,288 flip-flops) is one 16x46 distributed RAM per lane, read two words
+back into a register, plus the two newest word totals of lane 7, which
+leaves 644 flip-flops. The flip-flops that remain in delay lines are the
+8-stage word index of the correlator (128).
 
 The window-start outputs added 44 LUT4 and 69 flip-flops, mostly for the
-tag number, which the capture queue now holds in distributed RAM beside
-the start word.
+tag number, which the capture queue holds in distributed RAM beside the
+start word.
 
 The multiplier count is twice the estimate because the lock test needs the
 energy of both windows at every position, and the squares of the sum and the
@@ -725,18 +780,18 @@ writes from random QPSK DMT symbols over a 4-tap low-pass channel at 22 dB,
 resampled by windowed sinc to the offset of each case. About 2 % of the
 cycles carry no valid word and hold garbage. Every frame is compared bit for
 bit, tags included, with ``dmt.sync.SymbolSync``. The bench also compares
-every summed value of the last symbol of each search (12,672 values), the
+every summed value of the last symbol of each search (15,840 values), the
 search peaks and the status counters before the reset and at the end, and
 counts cycles out of reset with an unknown control output or unknown frame
 data. Every win_start is logged with the index of the word presented two
 cycles before it and compared with the windows that the model schedules, in
-word, lane, pair half and number (1,377 starts in the full cases). It
-measures the fall of sym_lock after each of the 5 dropouts against the
+word, lane, pair half and number (1,409 starts in the full cases). It
+measures the fall of sym_lock after each of the 6 dark spans against the
 bound of section 3.2.7 with 5 % added for the cycles without a word.
-Verilator runs the full cases. Icarus, which keeps unknown values, runs the
-same cases shortened to 140 symbols each, with the events at the same
-fractions of their length. Table 3.2.8 lists the cases, which run back to
-back.
+Verilator runs the full cases. Icarus, which keeps unknown values, runs
+cases 1 and 2 shortened to 140 symbols each, with the events at the same
+fractions of their length, and case 3 unchanged. Table 3.2.9 lists the
+cases, which run back to back.
 
 ======  =========  ==========================================================
 Case    Offset     Content
@@ -748,7 +803,17 @@ reset   none       4 cycles of reset, then a valid word in the first cycle
 2       -50 ppm    700 symbols, a dropout of 1 symbol, a fade to 0.2 with
                    added noise for 3 symbols (faint windows), a fade to 0.1
                    for 2 symbols, 30 zero symbols
+3a      0 ppm      after 4 cycles of reset, case 3 up to the word before
+                   the one that completes its first probe
+3b      0 ppm      after 4 cycles of reset, case 3 up to the word that
+                   completes its first probe
+3       0 ppm      after 4 cycles of reset, 40 symbols and 16 zero words
 ======  =========  ==========================================================
+
+Each of cases 3a and 3b is cut by a reset in the cycle after its last word.
+Only the probe of case 3b counts (section 3.2.8), so the bench also checks
+that the model's frames carry epochs 1 and 2 in case 1, 3 in case 2 and 5
+in case 3, and the RTL's frames must equal them.
 
 The window moves by 36 and 37 samples in the two cases, so the alignment
 shifter wraps in both directions several times. The capture bench drives
@@ -756,16 +821,18 @@ shifter wraps in both directions several times. The capture bench drives
 delay setting (20 to 95 steps). After the first reset and after a reset in
 traffic it checks the DELAYF settings at the first valid word and the next
 1,000 aligned words, and it checks the settings again after the host moves
-them up and down. Table 3.2.9 gives the
+them up and down. Table 3.2.10 gives the
 results.
 
 =======================  ======  ======  ===================================
 Bench                    Checks  Failed  Seen failing on
 =======================  ======  ======  ===================================
-symbol sync              693     0       early-late taken two samples late,
+symbol sync              709     0       early-late taken two samples late,
                                          search reads at a block start wrong,
-                                         lock shown through the flywheel
-symbol sync, four-state  133     0       frame start flag left out of reset,
+                                         lock shown through the flywheel,
+                                         probe counted one word late by the
+                                         model (15 checks failed)
+symbol sync, four-state  149     0       frame start flag left out of reset,
                                          win_lane one too high, win_start
                                          one cycle late
 adc capture              6       0       delay targets forced to zero,
@@ -1609,9 +1676,9 @@ of 0.5 rad RMS in 40 of 40 starts and one of 0.6 rad RMS in 15 of 40.
 
 Nothing in the estimate depends on the phase history across symbols. The
 estimate uses no earlier symbol, and the references hold no common phase or
-slope. A sample-domain reset, which restarts the epoch and number of the
-tags, therefore changes nothing in the estimate, and neither does a break
-in the number or epoch.
+slope. A sample-domain reset, which restarts the number of the tags,
+therefore changes nothing in the estimate, and neither does a break in the
+number or epoch.
 
 3.5.9 Schedule and Throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -3114,7 +3181,7 @@ Field      Bits   Meaning
 number     32     symbol count of the sync unit since the sample domain
                   left reset
 window     10     window offset in samples since acquisition, modulo 1,024
-epoch      4      acquisition count modulo 16
+epoch      4      passing probes since configuration, modulo 16
 slip       2      slip applied at this symbol: 00 none, 01 one sample late,
                   11 one sample early
 second     1      second symbol of its pair
@@ -3124,8 +3191,18 @@ lock       1      symbol lock state when the symbol was captured
 A slip moves the window with the transmitter's symbol boundary, so after
 each slip the window sits at the same place relative to the symbol and the
 pilots never show the window field as phase. The pilot estimate ignores the
-field, which serves status and snapshot replay. The number and epoch restart
-when the sample domain is reset.
+field, which serves status and snapshot replay.
+
+The number restarts when the sample domain is reset and the epoch does not
+(section 3.2.8). The equalizer takes a pilot estimate for a symbol only
+when number, epoch and second are equal, and discards any other estimate at
+the head of its queue once a pair is ready. Within one reset period the
+number repeats only after 2^32 symbols. Every symbol after a reset follows
+a probe that passed after the reset, so its epoch differs from that of
+every tag made before the reset with fewer than 16 passing probes in
+between. An estimate queued before a reset is therefore discarded at the
+first pair that reaches the equalizer, unless 16 probes pass before any
+pair does, each after a search of at least four symbols.
 
 5 Output Link
 =============

@@ -18,7 +18,7 @@ SYNC_FREQ    := 133
 SYNC_CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SYNC_LINT    := -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM
 
-.PHONY: lint-sync test-sync test-sync-4state test-capture ooc-sync
+.PHONY: lint-sync test-sync test-sync-4state test-capture ooc-sync loads-sync
 
 test: test-sync
 
@@ -30,7 +30,7 @@ lint-sync:
 
 test-sync: test-capture test-sync-4state
 	mkdir -p $(SYNC_BUILD)
-	verilator --binary -O2 -Wno-fatal -j 8 --top-module tb_symbol_sync \
+	verilator --binary -O2 -Wno-fatal -j 4 --top-module tb_symbol_sync \
 	  -Mdir $(SYNC_BUILD)/sim -o tb_symbol_sync \
 	  --timescale 1ps/1ps $(SYNC_RTL) $(SYNC_PRIM) tb/unit/sync/tb_symbol_sync.sv >$(SYNC_BUILD)/verilate.log
 	$(PYTHON) tb/unit/sync/check_sync.py --sim $(SYNC_BUILD)/sim/tb_symbol_sync \
@@ -71,11 +71,17 @@ test-capture:
 	grep -q '^words .*never sent\|^words .*words wrong' $(CAPTURE_PLANT)/phase1.log
 	@echo "caught  gearing resets tied low, divider phase 1: $$(tail -2 $(CAPTURE_PLANT)/phase1.log | head -1)"
 
-# Both grades are run before the result is judged, so a miss on grade 8
-# still leaves the grade 7 report.
+# Both grades and the load check are run before the result is judged, so a
+# miss on grade 8 still leaves the grade 7 report.
 ooc-sync:
 	flow/ooc.sh symbol_sync $(SYNC_FREQ) 8 $(SYNC_BUILD)/ooc8 -v $(SYNC_CELLS) $(SYNC_RTL); \
 	  grade8=$$?; \
 	  flow/ooc.sh symbol_sync $(SYNC_FREQ) 7 $(SYNC_BUILD)/ooc7 -v $(SYNC_CELLS) $(SYNC_RTL); \
 	  grade7=$$?; \
-	  exit $$((grade8 | grade7))
+	  $(MAKE) --no-print-directory loads-sync; \
+	  loads=$$?; \
+	  exit $$((grade8 | grade7 | loads))
+
+# No net but the clock may load more than 500 pins of the synthesized unit.
+loads-sync:
+	$(PYTHON) tb/unit/sync/net_loads.py $(SYNC_BUILD)/ooc8/symbol_sync.json --clock clk --limit 500

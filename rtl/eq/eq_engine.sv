@@ -243,6 +243,7 @@ module eq_engine
   assign tap_waiting = req_held && req_tap && !req_bound;
   assign host_hit    = active && req_armed && col == req_col;
 
+  // request control
   always_ff @(posedge clk) begin
     if (rst) begin
       req_held    <= 1'b0;
@@ -257,62 +258,79 @@ module eq_engine
       hrsp_valid <= 1'b0;
       table_en   <= '0;
 
-      // take a request
       if (accept) begin
         req_held   <= 1'b1;
-        req_write  <= hreq_write;
-        req_addr   <= hreq_addr;
-        req_wdata  <= hreq_wdata;
-        req_tap    <= hreq_addr[15:9] == 7'b0000010;
-        req_table  <= hreq_addr[15:10] == 6'd0;
-        req_col    <= 7'(tone_x683 >> 12);
         table_step <= '0;
         wait_count <= '0;
       end else if (tap_waiting && wait_count != 8'hFF) begin
         wait_count <= wait_count + 8'd1;
       end
       idle_due <= tap_waiting && !start && wait_count >= 8'(IDLE_WAIT - 1);
-      req_lane <= 3'(req_addr[8:0] - {req_col, 2'b00} - {1'b0, req_col, 1'b0});
 
       // tap request, served in its tone's slot of the next pass
       if (start && tap_waiting) begin
-        req_bound  <= 1'b1;
-        req_armed  <= 1'b1;
-        req_symbol <= start_data ? start_tag.number : last_number;
+        req_bound <= 1'b1;
+        req_armed <= 1'b1;
       end
       if (host_hit) req_armed <= 1'b0;
       if (|wb_host && req_bound) begin
-        hrsp_valid  <= 1'b1;
-        hrsp_rdata  <= wb_value[req_lane];
-        hrsp_symbol <= req_symbol;
-        req_held    <= 1'b0;
-        req_bound   <= 1'b0;
+        hrsp_valid <= 1'b1;
+        req_held   <= 1'b0;
+        req_bound  <= 1'b0;
       end
 
       // table request on the second port of the lane's table memory
       if (req_held && req_table) begin
         table_step <= table_step + 3'd1;
-        if (table_step == 3'd1) begin
-          table_en[req_lane] <= 1'b1;
-          table_we           <= req_write;
-          table_addr         <= {req_addr[9], req_col};
-          table_wdata        <= req_wdata[15:0];
-        end
+        if (table_step == 3'd1) table_en[req_lane] <= 1'b1;
         if (table_step == 3'd4) begin
-          hrsp_valid  <= 1'b1;
-          hrsp_rdata  <= req_write ? '0 : {32'd0, table_rdata[req_lane]};
-          hrsp_symbol <= '0;
-          req_held    <= 1'b0;
+          hrsp_valid <= 1'b1;
+          req_held   <= 1'b0;
         end
       end
 
       // anything else reads as zero
       if (req_held && !req_tap && !req_table) begin
-        hrsp_valid  <= 1'b1;
-        hrsp_rdata  <= '0;
-        hrsp_symbol <= '0;
-        req_held    <= 1'b0;
+        hrsp_valid <= 1'b1;
+        req_held   <= 1'b0;
       end
+    end
+  end
+
+  // Request and response data carry no reset, so the reset net loads only
+  // the control above. Each is read only under a flag that the reset clears.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      req_write <= hreq_write;
+      req_addr  <= hreq_addr;
+      req_wdata <= hreq_wdata;
+      req_tap   <= hreq_addr[15:9] == 7'b0000010;
+      req_table <= hreq_addr[15:10] == 6'd0;
+      req_col   <= 7'(tone_x683 >> 12);
+    end
+    req_lane <= 3'(req_addr[8:0] - {req_col, 2'b00} - {1'b0, req_col, 1'b0});
+
+    if (start && tap_waiting)
+      req_symbol <= start_data ? start_tag.number : last_number;
+
+    if (|wb_host && req_bound) begin
+      hrsp_rdata  <= wb_value[req_lane];
+      hrsp_symbol <= req_symbol;
+    end
+
+    if (req_held && req_table && table_step == 3'd1) begin
+      table_we    <= req_write;
+      table_addr  <= {req_addr[9], req_col};
+      table_wdata <= req_wdata[15:0];
+    end
+    if (req_held && req_table && table_step == 3'd4) begin
+      hrsp_rdata  <= req_write ? '0 : {32'd0, table_rdata[req_lane]};
+      hrsp_symbol <= '0;
+    end
+
+    if (req_held && !req_tap && !req_table) begin
+      hrsp_rdata  <= '0;
+      hrsp_symbol <= '0;
     end
   end
 

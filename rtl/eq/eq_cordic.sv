@@ -13,7 +13,11 @@ module eq_cordic #(
   input  logic signed [IN_W-1:0]   in_im,
   input  logic [ANGLE_W-1:0]       angle,
   output logic signed [OUT_W-1:0]  out_re,
-  output logic signed [OUT_W-1:0]  out_im
+  output logic signed [OUT_W-1:0]  out_im,
+
+  // out_re and out_im a cycle early, for registers outside
+  output logic signed [OUT_W-1:0]  next_re,
+  output logic signed [OUT_W-1:0]  next_im
 );
 
   localparam int GUARD  = 2;
@@ -93,9 +97,12 @@ module eq_cordic #(
   // ------------------------------------------------------------------------
   // Output rounding
   // ------------------------------------------------------------------------
+  assign next_re = OUT_W'((x[STAGES] + (W'(1) <<< (GUARD - 1))) >>> GUARD);
+  assign next_im = OUT_W'((y[STAGES] + (W'(1) <<< (GUARD - 1))) >>> GUARD);
+
   always_ff @(posedge clk) begin
-    out_re <= OUT_W'((x[STAGES] + (W'(1) <<< (GUARD - 1))) >>> GUARD);
-    out_im <= OUT_W'((y[STAGES] + (W'(1) <<< (GUARD - 1))) >>> GUARD);
+    out_re <= next_re;
+    out_im <= next_im;
   end
 
 endmodule

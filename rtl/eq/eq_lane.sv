@@ -142,9 +142,13 @@ module eq_lane
     slot[0].host      = slot_host;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) slot[WRITE_AT:1] <= '0;
-    else     slot[WRITE_AT:1] <= slot[WRITE_AT-1:0];
+  // Only the valid bit is reset. Every other field is read under it, so
+  // the reset net of a lane stays at one bit per stage.
+  for (genvar s = 1; s <= WRITE_AT; s++) begin : slot_stage
+    always_ff @(posedge clk) begin
+      slot[s] <= slot[s-1];
+      if (rst) slot[s].valid <= 1'b0;
+    end
   end
 
   // ------------------------------------------------------------------------
@@ -169,15 +173,17 @@ module eq_lane
     angle <= slot[1].first ? angle_base : angle + angle_step;
   end
 
-  logic signed [XR_W-1:0] xr_re, xr_im;
+  logic signed [XR_W-1:0] xr_re, xr_im, xr_next_re, xr_next_im;
 
   eq_cordic #(.IN_W(BIN_W), .OUT_W(XR_W), .ANGLE_W(ANGLE_W), .STAGES(STAGES)) cordic (
-    .clk    (clk),
-    .in_re  (x_re),
-    .in_im  (x_im),
-    .angle  (angle),
-    .out_re (xr_re),
-    .out_im (xr_im)
+    .clk     (clk),
+    .in_re   (x_re),
+    .in_im   (x_im),
+    .angle   (angle),
+    .out_re  (xr_re),
+    .out_im  (xr_im),
+    .next_re (xr_next_re),
+    .next_im (xr_next_im)
   );
 
   // ------------------------------------------------------------------------
@@ -229,8 +235,8 @@ module eq_lane
 
   logic signed [TAP_W-1:0]   w_re  [15];
   logic signed [TAP_W-1:0]   w_im  [15];
-  logic signed [XR_W-1:0]    xp_re [9];
-  logic signed [XR_W-1:0]    xp_im [9];
+  logic signed [XR_W-1:0]    xp_re [7];
+  logic signed [XR_W-1:0]    xp_im [7];
 
   always_comb begin
     w_re[0]  = tap_q2[TAP_W-1:0];
@@ -246,7 +252,7 @@ module eq_lane
     end
   end
 
-  for (genvar s = 1; s < 9; s++) begin : x_delay
+  for (genvar s = 1; s < 7; s++) begin : x_delay
     always_ff @(posedge clk) begin
       xp_re[s] <= xp_re[s-1];
       xp_im[s] <= xp_im[s-1];
@@ -254,21 +260,22 @@ module eq_lane
   end
 
   // s1: products and the loading entry
+  // The multipliers take their operands a cycle early into their own input
+  // registers, tap_q for w and the CORDIC's rounding for X', so the
+  // products are registered at s1 as before.
   logic signed [MUL_W-1:0]     mul_re, mul_im;
   logic signed [2*XR_W-1:0]    p_rr, p_ii, p_ri, p_ir;
   logic [2:0]                  bits1;
   logic [11:0]                 amp1;
   logic                        adapt1, decide1, ref_re1, ref_im1;
 
-  assign mul_re = w_re[0][TAP_W-1:TAP_DROP];
-  assign mul_im = w_im[0][TAP_W-1:TAP_DROP];
+  assign mul_re = tap_q[TAP_W-1:TAP_DROP];
+  assign mul_im = tap_q[2*TAP_W-1:TAP_W+TAP_DROP];
 
-  always_ff @(posedge clk) begin
-    p_rr <= mul_re * xp_re[0];
-    p_ii <= mul_im * xp_im[0];
-    p_ri <= mul_re * xp_im[0];
-    p_ir <= mul_im * xp_re[0];
-  end
+  eq_mult product_rr (.clk(clk), .a(mul_re), .b(xr_next_re), .product(p_rr));
+  eq_mult product_ii (.clk(clk), .a(mul_im), .b(xr_next_im), .product(p_ii));
+  eq_mult product_ri (.clk(clk), .a(mul_re), .b(xr_next_im), .product(p_ri));
+  eq_mult product_ir (.clk(clk), .a(mul_im), .b(xr_next_re), .product(p_ir));
 
   // b = 7 reads as an unused tone
   logic [2:0]  entry_bits;
@@ -462,11 +469,15 @@ module eq_lane
     return diff[SL_W-1:0];
   endfunction
 
-  logic adapt7, decide7;
+  logic                   adapt7, decide7;
+  logic signed [SL_W-1:0] err_next_re, err_next_im;
+
+  assign err_next_re = saturate_e(d_re6, y_re6);
+  assign err_next_im = saturate_e(d_im6, y_im6);
 
   always_ff @(posedge clk) begin
-    err_re   <= saturate_e(d_re6, y_re6);
-    err_im   <= saturate_e(d_im6, y_im6);
+    err_re   <= err_next_re;
+    err_im   <= err_next_im;
     dec_li   <= li6;
     dec_lq   <= lq6;
     dec_bits <= decide6 ? bits6 : 3'd0;
@@ -494,13 +505,11 @@ module eq_lane
   logic signed [P_W-1:0]    grad_re, grad_im, shift_re, shift_im, fine_re, fine_im;
   logic signed [P_W+1:0]    sum_re, sum_im;
 
-  // s8: products
-  always_ff @(posedge clk) begin
-    q_rr <= err_re * xp_re[7];
-    q_ii <= err_im * xp_im[7];
-    q_ir <= err_im * xp_re[7];
-    q_ri <= err_re * xp_im[7];
-  end
+  // s8: products, operands taken a stage early as at s1
+  eq_mult product_err_rr (.clk(clk), .a(err_next_re), .b(xp_re[6]), .product(q_rr));
+  eq_mult product_err_ii (.clk(clk), .a(err_next_im), .b(xp_im[6]), .product(q_ii));
+  eq_mult product_err_ir (.clk(clk), .a(err_next_im), .b(xp_re[6]), .product(q_ir));
+  eq_mult product_err_ri (.clk(clk), .a(err_next_re), .b(xp_im[6]), .product(q_ri));
 
   // s9: gradient, doubled so that one rounding step covers every shift
   always_ff @(posedge clk) begin
@@ -509,11 +518,21 @@ module eq_lane
   end
 
   // s10, s11: shift by mu_shift
+  // The shift selects are copied per lane and per component and kept, so
+  // that synthesis does not merge the six lanes' copies into one register
+  // of about 600 loads.
+  logic [1:0] coarse_re, coarse_im, fine_sel_re, fine_sel_im;
+
+  (* keep *) always_ff @(posedge clk) coarse_re   <= slot[S+8].mu[3:2];
+  (* keep *) always_ff @(posedge clk) coarse_im   <= slot[S+8].mu[3:2];
+  (* keep *) always_ff @(posedge clk) fine_sel_re <= slot[S+9].mu[1:0];
+  (* keep *) always_ff @(posedge clk) fine_sel_im <= slot[S+9].mu[1:0];
+
   always_ff @(posedge clk) begin
-    shift_re <= grad_re >>> {slot[S+9].mu[3:2], 2'b00};
-    shift_im <= grad_im >>> {slot[S+9].mu[3:2], 2'b00};
-    fine_re  <= shift_re >>> slot[S+10].mu[1:0];
-    fine_im  <= shift_im >>> slot[S+10].mu[1:0];
+    shift_re <= grad_re >>> {coarse_re, 2'b00};
+    shift_im <= grad_im >>> {coarse_im, 2'b00};
+    fine_re  <= shift_re >>> fine_sel_re;
+    fine_im  <= shift_im >>> fine_sel_im;
   end
 
   // s12: W + (fine + 1) / 2 as one carry chain on 2 W + 1 + fine

@@ -25,3 +25,9 @@ lint_off -rule UNUSEDSIGNAL -file "*/eq/eq_cordic.sv" -match "*'turn'[5:0]*"
 
 // The tap read strobe is watched by the loop-depth check of the testbench.
 lint_off -rule UNUSEDSIGNAL -file "*/eq/eq_lane.sv" -match "*'tap_re_en'*"
+
+// The multiplier model is a testbench primitive.
+lint_off -file "*tb/prim/*"
+
+// The shift, cascade and sign outputs of the multiplier stay open.
+lint_off -rule PINMISSING -file "*/eq/eq_mult.sv"

@@ -470,24 +470,24 @@ module pilot_estimate
   always_ff @(posedge clk)
     ref_step <= 16'((fit_error[chosen_table] + LINE_W'(128)) >>> 8);
 
-  // Each reference has its own adder and a select decoded a stage early,
-  // because a shared adder behind a 16-way read mux was the longest
-  // tone_clk path of the full lane.
-  logic [PILOTS-1:0] update_sel;
+  // Each reference has its own adder and a write enable decoded a stage
+  // early, because a shared adder behind a 16-way read mux, and later the
+  // state and index decode in front of the enables, were the longest
+  // tone_clk paths of the full lane. The state cannot leave or enter
+  // P_UPDATE between the two stages while an update is in flight.
+  logic [PILOTS-1:0] update_en;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < PILOTS; i++)
-      update_sel[i] <= stage_idx[4] == 4'(i);
+      update_en[i] <= !rst && state == P_UPDATE && stage_valid[4] && stage_idx[4] == 4'(i);
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int i = 0; i < PILOTS; i++)
+    for (int i = 0; i < PILOTS; i++) begin
+      if (rst)
         ref_phase[i] <= '0;
-    end else if (state == P_UPDATE && stage_valid[5]) begin
-      for (int i = 0; i < PILOTS; i++)
-        if (update_sel[i])
-          ref_phase[i] <= ref_phase[i] + REF_W'(signed'(ref_step));
+      else if (update_en[i])
+        ref_phase[i] <= ref_phase[i] + REF_W'(signed'(ref_step));
     end
   end
 

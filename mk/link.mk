@@ -4,7 +4,7 @@
 
 LINK_BUILD := $(BUILD)/link
 
-LINK_RTL := rtl/common/dmt_pkg.sv rtl/common/cdc_bit.sv rtl/common/cdc_gray.sv \
+LINK_RTL := rtl/common/dmt_pkg.sv rtl/common/gray_pkg.sv rtl/common/cdc_bit.sv rtl/common/cdc_gray.sv \
             rtl/common/reset_sync.sv rtl/link/link_fifo.sv rtl/link/demap_pack.sv \
             rtl/link/framer.sv rtl/link/clock_monitor.sv rtl/link/link_unit.sv
 LINK_TX  := rtl/link/link_tx.sv

@@ -2,7 +2,8 @@
 # monitor.mk  SNR, PRBS counter and snapshot targets
 # ==========================================================================
 
-MONITOR_RTL   := rtl/common/dmt_pkg.sv rtl/common/cdc_bit.sv rtl/common/cdc_gray.sv \
+MONITOR_RTL   := rtl/common/dmt_pkg.sv rtl/common/gray_pkg.sv rtl/common/cdc_bit.sv \
+                 rtl/common/cdc_gray.sv \
                  rtl/monitor/monitor_snr.sv rtl/monitor/monitor_prbs.sv \
                  rtl/monitor/monitor_snapshot.sv rtl/monitor/monitor.sv
 MONITOR_TB    := rtl/common/reset_sync.sv rtl/top/domain_reset.sv tb/unit/monitor/tb_monitor.sv

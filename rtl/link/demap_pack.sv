@@ -4,6 +4,7 @@
 
 module demap_pack
   import dmt_pkg::*;
+  import gray_pkg::*;
 #(
   parameter int FREE_MIN = 49
 ) (
@@ -36,25 +37,8 @@ module demap_pack
 );
 
   // ------------------------------------------------------------------------
-  // Tone fields, left aligned in 6 bits
+  // Tone fields
   // ------------------------------------------------------------------------
-  function automatic logic [5:0] tone_field(input logic [2:0] b,
-                                            input logic [2:0] li,
-                                            input logic [2:0] lq);
-    logic [2:0] gi, gq;
-    gi = li ^ (li >> 1);
-    gq = lq ^ (lq >> 1);
-    case (b)
-      3'd1:    return {gi[0], 5'b0};
-      3'd2:    return {gi[0], gq[0], 4'b0};
-      3'd3:    return {gi[1:0], gq[0], 3'b0};
-      3'd4:    return {gi[1:0], gq[1:0], 2'b0};
-      3'd5:    return {gi[2:0], gq[1:0], 1'b0};
-      3'd6:    return {gi[2:0], gq[2:0]};
-      default: return 6'b0;
-    endcase
-  endfunction
-
   logic [5:0] field1 [6];
   logic [2:0] len1   [6];
   logic       start1, end1, active;
@@ -62,8 +46,7 @@ module demap_pack
   always_ff @(posedge clk) begin
     for (int i = 0; i < 6; i++) begin
       logic [2:0] b;
-      b = dec_bits[3*i +: 3];
-      if (!dec_valid[i] || b == 3'd7) b = 3'd0;
+      b = tone_length(dec_valid[i], dec_bits[3*i +: 3]);
       field1[i] <= tone_field(b, dec_li[3*i +: 3], dec_lq[3*i +: 3]);
       len1[i]   <= b;
       if (rst || !(active || dec_start)) len1[i] <= 3'd0;
@@ -96,7 +79,7 @@ module demap_pack
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 3; p++) begin
-      field2[p] <= {field1[2*p], 6'b0} | ({field1[2*p+1], 6'b0} >> len1[2*p]);
+      field2[p] <= merge_pair(field1[2*p], len1[2*p], field1[2*p+1]);
       len2[p]   <= len1[2*p] + len1[2*p+1];
     end
     start2 <= start1 && !rst;
@@ -110,7 +93,7 @@ module demap_pack
   logic        start3, end3;
 
   always_ff @(posedge clk) begin
-    field3      <= {field2[0], 12'b0} | ({field2[1], 12'b0} >> len2[0]);
+    field3      <= merge_four(field2[0], len2[0], field2[1]);
     len3        <= len2[0] + len2[1];
     field3_tail <= field2[2];
     len3_tail   <= len2[2];
@@ -123,7 +106,7 @@ module demap_pack
   logic        start4, end4;
 
   always_ff @(posedge clk) begin
-    field4 <= {field3, 12'b0} | ({field3_tail, 24'b0} >> len3);
+    field4 <= merge_six(field3, len3, field3_tail);
     len4   <= len3 + 5'(len3_tail);
     start4 <= start3 && !rst;
     end4   <= end3 && !rst;
@@ -143,7 +126,7 @@ module demap_pack
   logic [11:0] total_next;
   logic        keep;
 
-  assign wide       = {acc, 36'b0} | ({field4, 64'b0} >> fill);
+  assign wide       = append_chunk(acc, fill, field4);
   assign sum        = fill + len4;
   assign total_next = (start4 ? 12'd0 : total) + 12'(len4);
 

@@ -4,6 +4,7 @@
 
 module monitor_prbs
   import dmt_pkg::*;
+  import gray_pkg::*;
 (
   input  logic               clk,
   input  logic               rst,
@@ -57,25 +58,8 @@ module monitor_prbs
   wire checking = dec_start ? start_ok : (active && pass_ok);
 
   // --------------------------------------------------------------------------
-  // Gray bits of each tone, left aligned in 6 bits
+  // Gray bits of each tone
   // --------------------------------------------------------------------------
-  function automatic logic [5:0] tone_field(input logic [2:0] b,
-                                            input logic [2:0] li,
-                                            input logic [2:0] lq);
-    logic [2:0] gi, gq;
-    gi = li ^ (li >> 1);
-    gq = lq ^ (lq >> 1);
-    case (b)
-      3'd1:    return {gi[0], 5'b0};
-      3'd2:    return {gi[0], gq[0], 4'b0};
-      3'd3:    return {gi[1:0], gq[0], 3'b0};
-      3'd4:    return {gi[1:0], gq[1:0], 2'b0};
-      3'd5:    return {gi[2:0], gq[1:0], 1'b0};
-      3'd6:    return {gi[2:0], gq[2:0]};
-      default: return 6'b0;
-    endcase
-  endfunction
-
   logic [5:0] field1 [LANES];
   logic [2:0] length1 [LANES];
   logic       check1, restart1;
@@ -83,8 +67,7 @@ module monitor_prbs
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       logic [2:0] b;
-      b = dec_bits[3*i +: 3];
-      if (!dec_valid[i] || b == 3'd7) b = 3'd0;
+      b = tone_length(dec_valid[i], dec_bits[3*i +: 3]);
       field1[i]  <= tone_field(b, dec_li[3*i +: 3], dec_lq[3*i +: 3]);
       length1[i] <= b;
     end
@@ -108,16 +91,16 @@ module monitor_prbs
     // A pass that is not checked is emptied here, a stage after its
     // admission, to keep the tag compare off the field path.
     for (int p = 0; p < 3; p++) begin
-      field2[p]  <= check1 ? {field1[2*p], 6'b0} | ({field1[2*p+1], 6'b0} >> length1[2*p]) : '0;
+      field2[p]  <= check1 ? merge_pair(field1[2*p], length1[2*p], field1[2*p+1]) : '0;
       length2[p] <= check1 ? length1[2*p] + length1[2*p+1] : '0;
     end
 
-    field3       <= {field2[0], 12'b0} | ({field2[1], 12'b0} >> length2[0]);
+    field3       <= merge_four(field2[0], length2[0], field2[1]);
     length3      <= length2[0] + length2[1];
     field3_tail  <= field2[2];
     length3_tail <= length2[2];
 
-    field4  <= {field3, 12'b0} | ({field3_tail, 24'b0} >> length3);
+    field4  <= merge_six(field3, length3, field3_tail);
 
     restart2 <= restart1 && !rst;
     restart3 <= restart2 && !rst;
@@ -137,7 +120,7 @@ module monitor_prbs
   logic [63:0] entry5;
   logic        entry_valid5, restart5;
 
-  assign wide = {held, 36'b0} | ({field4, 64'b0} >> fill);
+  assign wide = append_chunk(held, fill, field4);
 
   always_ff @(posedge clk) begin
     sum4 <= 7'(restart4 ? 6'd0 : sum4[5:0]) + 7'(length3) + 7'(length3_tail);

@@ -177,7 +177,8 @@ module monitor_prbs
   endfunction
 
   // history holds the last 31 bits, oldest in bit 30. While searching it
-  // takes the received bits, and once locked the local generator's.
+  // takes the received bits, and once locked the local generator's. It has
+  // no reset, because primed is cleared and history is loaded before use.
   logic [30:0] history;
   logic        primed;
   logic [94:0] received, generated;
@@ -265,7 +266,6 @@ module monitor_prbs
     if (rst) begin
       locked      <= 1'b0;
       primed      <= 1'b0;
-      history     <= '0;
       counted6    <= 1'b0;
       counted7    <= 1'b0;
       counted8    <= 1'b0;

@@ -108,10 +108,8 @@ module monitor_snapshot
         end
 
         ARMED: if (take_first) begin
-          state        <= CAPTURE;
-          first_addr   <= window_addr;
-          last_addr    <= window_addr - 12'd1;
-          first_number <= win_number;
+          state      <= CAPTURE;
+          first_addr <= window_addr;
         end
 
         CAPTURE: if (writing && write_addr == last_addr) state <= HELD;
@@ -121,6 +119,15 @@ module monitor_snapshot
 
       if (take_window) window_count <= window_count + 6'd1;
       if (take_pair)   pair_count   <= pair_count + 5'd1;
+    end
+  end
+
+  // Read only in CAPTURE, which is entered through take_first, so these
+  // carry no reset.
+  always_ff @(posedge clk) begin
+    if (take_first) begin
+      last_addr    <= window_addr - 12'd1;
+      first_number <= win_number;
     end
   end
 

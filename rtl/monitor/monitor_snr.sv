@@ -211,17 +211,18 @@ module monitor_snr
       host3     <= 1'b0;
       rsp_valid <= 1'b0;
     end else begin
-      if (req_valid && req_ready) begin
-        pending    <= 1'b1;
-        held_lane  <= req_lane;
-        held_col   <= req_col;
-        held_blank <= req_blank;
-      end
+      if (req_valid && req_ready) pending <= 1'b1;
       if (host_issue) pending <= 1'b0;
       host1     <= host_issue;
       host2     <= host1;
       host3     <= host2;
       rsp_valid <= host3;
+    end
+
+    if (req_valid && req_ready) begin
+      held_lane  <= req_lane;
+      held_col   <= req_col;
+      held_blank <= req_blank;
     end
 
     lane1  <= held_lane;

@@ -70,6 +70,7 @@ module eq_lane
   localparam int STAGES   = 12;
   localparam int X_AT     = 2 + STAGES + 3;
   localparam int READ_AT  = X_AT - 2;
+  localparam int TAP_AT   = X_AT - 3;
   localparam int OUT_AT   = X_AT + 7;
   localparam int WRITE_AT = X_AT + 13;
 
@@ -192,7 +193,7 @@ module eq_lane
   (* no_rw_check *) logic [2*TAP_W-1:0] tap_mem [COLUMNS];
   (* no_rw_check *) logic [15:0]        table_mem [256];
 
-  logic [2*TAP_W-1:0] tap_q, tap_q2;
+  logic [2*TAP_W-1:0] tap_q, tap_q2, tap_q3;
   logic [15:0]        entry_q, entry_q2, table_rq;
   logic [2*TAP_W-1:0] write_value;
   logic               tap_re_en, tap_we;
@@ -203,8 +204,8 @@ module eq_lane
     for (int addr = 0; addr < 256; addr++) table_mem[addr] = addr < 128 ? 16'h0400 : 16'h0000;
   end
 
-  assign tap_re_en = slot[READ_AT].valid;
-  assign tap_raddr = slot[READ_AT].col;
+  assign tap_re_en = slot[TAP_AT].valid;
+  assign tap_raddr = slot[TAP_AT].col;
   assign tap_we    = slot[WRITE_AT].valid;
   assign tap_waddr = slot[WRITE_AT].col;
 
@@ -215,6 +216,7 @@ module eq_lane
   always_ff @(posedge clk) begin
     tap_q  <= tap_mem[tap_raddr];
     tap_q2 <= tap_q;
+    tap_q3 <= tap_q2;
   end
 
   always_ff @(posedge clk) begin
@@ -239,8 +241,8 @@ module eq_lane
   logic signed [XR_W-1:0]    xp_im [7];
 
   always_comb begin
-    w_re[0]  = tap_q2[TAP_W-1:0];
-    w_im[0]  = tap_q2[2*TAP_W-1:TAP_W];
+    w_re[0]  = tap_q3[TAP_W-1:0];
+    w_im[0]  = tap_q3[2*TAP_W-1:TAP_W];
     xp_re[0] = xr_re;
     xp_im[0] = xr_im;
   end
@@ -261,16 +263,18 @@ module eq_lane
 
   // s1: products and the loading entry
   // The multipliers take their operands a cycle early into their own input
-  // registers, tap_q for w and the CORDIC's rounding for X', so the
-  // products are registered at s1 as before.
+  // registers, tap_q2 for W and the CORDIC's rounding for X', so the
+  // products are registered at s1 as before. The tap is read a cycle ahead
+  // of the table for this, because the EBR's clock-to-output and the route
+  // to a multiplier did not fit in one cycle.
   logic signed [MUL_W-1:0]     mul_re, mul_im;
   logic signed [2*XR_W-1:0]    p_rr, p_ii, p_ri, p_ir;
   logic [2:0]                  bits1;
   logic [11:0]                 amp1;
   logic                        adapt1, decide1, ref_re1, ref_im1;
 
-  assign mul_re = tap_q[TAP_W-1:TAP_DROP];
-  assign mul_im = tap_q[2*TAP_W-1:TAP_W+TAP_DROP];
+  assign mul_re = tap_q2[TAP_W-1:TAP_DROP];
+  assign mul_im = tap_q2[2*TAP_W-1:TAP_W+TAP_DROP];
 
   eq_mult product_rr (.clk(clk), .a(mul_re), .b(xr_next_re), .product(p_rr));
   eq_mult product_ii (.clk(clk), .a(mul_im), .b(xr_next_im), .product(p_ii));

@@ -1913,7 +1913,8 @@ Step                     Cycle   Note
 =======================  ======  ==========================================
 tone buffer read         0       rd_en, rd_sym, rd_col
 X from the buffer        2       two cycles, registered EBR output
-tap and table read       15      address into the EBRs
+tap read                 14      address into the tap EBRs
+table read               15      address into the table EBR
 X', W and entry          17      CORDIC output, registered EBR outputs
 Y                        20      products, sum, rounding
 decision, error out      24      dec_* and err_* ports
@@ -1921,13 +1922,15 @@ tap write-back           30      write address and data into the EBR
 host response            31      hrsp_valid for a tap request
 =======================  ======  ==========================================
 
-The loop from the tap read to its write-back is L = 15 cycles. A tap is
+The loop from the tap read to its write-back is L = 16 cycles. A tap is
 read again no earlier than 86 cycles after its previous read, because
 passes start at least 86 cycles apart, so L must be at most 85. The write
 then lands before the next read, and no bypass is needed. The testbench
 checks on every tap that no read occurs while its write-back is pending and
-that L <= 85. Grade 7 can take up to 70 more register stages in the loop
-within that bound. Every EBR output in the loop is registered.
+that L <= 85. Grade 7 can take up to 69 more register stages in the loop
+within that bound. Every EBR output in the loop is registered. The tap is
+read a cycle ahead of the table, because the multipliers take W into their
+own input registers a cycle before X' leaves the CORDIC (section 3.6.12).
 
 pair_free is asserted in the cycle after the last column of pass b is
 read, and pair_ready is then ignored for four cycles, so the buffer has
@@ -1980,12 +1983,18 @@ arrives during such a pass waits for its end, at most 86 cycles.
 3.6.10 Reset
 ~~~~~~~~~~~~
 
-The reset clears the controller, the request register, the counters and the
-valid flags of the pipeline. The taps and tables keep their contents. A pass
-in progress is abandoned. Column c of a pass that started in cycle d is
-written back in cycle d + 31 + c, so the columns whose write-back cycle has
-come by the first cycle of the reset keep their new taps, and the others
-keep their old ones. A request in progress is dropped without a response,
+The reset clears the controller, the request flags, the counters and the
+valid flags of the pipeline. The taps and tables keep their contents.
+Registers that are read only under one of these flags (the slot fields
+other than valid, the request fields, the table port data and the response
+word) are not reset, so the reset net loads only control. hrsp_rdata and
+hrsp_symbol may therefore change in a reset cycle while hrsp_valid is low.
+
+A pass in progress is abandoned. Column c of a pass that started in cycle
+d is written back in cycle d + 31 + c, so the columns whose write-back
+cycle has come by the first cycle of the reset keep their new taps, and
+the others keep their old ones. A request in progress is dropped without a
+response,
 unless its response is already on its way. hreq_ready, est_ready, rd_en and
 pair_free are low from the first clock edge of the reset, and a request
 presented in the first cycle after the reset is taken.
@@ -2254,7 +2263,9 @@ bits first and each axis most significant bit first (section 2.4). A lane
 with dec_valid clear, or with b = 0 or 7, adds nothing, whatever its other
 inputs hold. The six fields of a column are concatenated in lane order,
 which is tone order, in a tree of three registered stages, so a column
-yields 0 to 36 bits.
+yields 0 to 36 bits. The tone fields, the merge stages and the append to
+the accumulator are functions of the package ``gray_pkg``, which the PRBS
+checker of section 3.8.4 calls as well.
 
 An accumulator appends each column to the bits still held and writes a
 64-bit entry whenever 64 bits are complete. The first bit of the symbol is
@@ -2756,7 +2767,7 @@ the same slicer units.
 
 The checker takes the decisions of Table 3.6 directly, so it sees every
 pass, including one that the packer drops for lack of FIFO room. It forms
-the Gray bits of each tone exactly as the demapper does (section 3.7.3),
+the Gray bits of each tone with the demapper's functions (section 3.7.3),
 concatenates the six tones of a column into a chunk of 0 to 36 bits in
 payload order, and gathers the chunks into 64-bit entries. The payload is
 continuous from one symbol to the next, so bits left over at the end of a

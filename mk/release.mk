@@ -16,10 +16,10 @@ COVER_BAR     := 90
 # --------------------------------------------------------------------------
 # Line coverage of the CI cases
 # --------------------------------------------------------------------------
-$(RELEASE_COVER)/obj/tb_top: $$(TOPTB_SRC)
+$(RELEASE_COVER)/obj/tb_top: $$(TOPTB_SRC) $$(TOPTB_INC)
 	@mkdir -p $(RELEASE_COVER)
 	$(VERILATOR) --binary --timing --coverage-line -j 8 -O2 -Wno-fatal -Wno-lint -Wno-style \
-	  --timescale 1ps/1fs --Mdir $(RELEASE_COVER)/obj --top-module tb_top -o tb_top \
+	  --timescale 1ps/1fs -Itb/top --Mdir $(RELEASE_COVER)/obj --top-module tb_top -o tb_top \
 	  $(TOPTB_SRC) > $(RELEASE_COVER)/build.log 2>&1 || (tail -30 $(RELEASE_COVER)/build.log; exit 1)
 
 # A case that stops on a failed testbench check writes no coverage data,
@@ -61,7 +61,8 @@ GATE_KEEP    := w:word w:word_valid w:sample_rst w:tone_rst w:sample_down w:tone
                 w:eq.last_col w:eq.b_issuing w:eq.active w:eq.col w:eq.pass_sym w:eq.withdraw \
                 w:pilot.fifo_push w:pilot.symbol_tag w:split.count_rst_s w:split.data_held \
                 w:link.frame_fifo.rd_count w:sample_reset.sync.chain w:tone_reset.sync.chain \
-                w:host.qspi.bus_valid
+                w:host.qspi.bus_valid w:link_rst w:host_rst w:link_down w:link_reset.sync.chain \
+                w:host.push w:host.bridge.accept w:host.bridge.done w:host.bridge.done_refused
 
 $(RELEASE_GATE)/dmt_rx_top_gate.v: $$(DESIGN) mk/release.mk
 	@mkdir -p $(RELEASE_GATE)
@@ -69,9 +70,9 @@ $(RELEASE_GATE)/dmt_rx_top_gate.v: $$(DESIGN) mk/release.mk
 	  setattr -set keep 1 $(GATE_KEEP); synth_ecp5 -top dmt_rx_top; \
 	  rename dmt_rx_top dmt_rx_top_gate; write_verilog -noattr $@" > /dev/null
 
-$(RELEASE_GATE)/obj/tb_gate: $(GATE_SRC)
+$(RELEASE_GATE)/obj/tb_gate: $(GATE_SRC) $$(TOPTB_INC)
 	$(VERILATOR) --binary --timing -j 8 -O2 -Wno-fatal -Wno-lint -Wno-style \
-	  --timescale 1ps/1fs -I$(YOSYS_DATDIR)/ecp5 --Mdir $(RELEASE_GATE)/obj --top-module tb_top \
+	  --timescale 1ps/1fs -I$(YOSYS_DATDIR)/ecp5 -Itb/top --Mdir $(RELEASE_GATE)/obj --top-module tb_top \
 	  -o tb_gate $(GATE_SRC) > $(RELEASE_GATE)/build.log 2>&1 || (tail -30 $(RELEASE_GATE)/build.log; exit 1)
 
 # The normal case reaches only some of the block RAM forms (the snapshot

@@ -8,6 +8,7 @@ TOPTB_CASES := normal idle_gap corrupt reset clock_loss sfo_late sfo_early swap 
 TOPTB_PKG   := rtl/common/dmt_pkg.sv
 TOPTB_SRC   := $(TOPTB_PKG) $(filter-out $(TOPTB_PKG),$(sort $(wildcard rtl/*/*.sv))) \
                $(sort $(wildcard tb/prim/*.v)) tb/top/tb_top.sv
+TOPTB_INC   := tb/top/tb_top_resets.svh
 TOPTB_FILES := $(foreach case,$(TOPTB_CASES),tests/cases/lane_$(case).hex tests/cases/lane_$(case).events)
 
 .PHONY: test-top test-top-long sim-top-4state
@@ -15,10 +16,10 @@ TOPTB_FILES := $(foreach case,$(TOPTB_CASES),tests/cases/lane_$(case).hex tests/
 # --------------------------------------------------------------------------
 # Verilator build, one binary for every case
 # --------------------------------------------------------------------------
-$(TOPTB_BUILD)/obj/tb_top: $(TOPTB_SRC)
+$(TOPTB_BUILD)/obj/tb_top: $(TOPTB_SRC) $(TOPTB_INC)
 	@mkdir -p $(TOPTB_BUILD)
-	$(VERILATOR) --binary --timing -j 8 -O2 -Wno-fatal -Wno-lint -Wno-style \
-	  --timescale 1ps/1fs --Mdir $(TOPTB_BUILD)/obj --top-module tb_top -o tb_top \
+	$(VERILATOR) --binary --timing -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ps/1fs -Itb/top --Mdir $(TOPTB_BUILD)/obj --top-module tb_top -o tb_top \
 	  $(TOPTB_SRC) > $(TOPTB_BUILD)/build.log 2>&1 || (tail -30 $(TOPTB_BUILD)/build.log; exit 1)
 
 # --------------------------------------------------------------------------
@@ -99,7 +100,7 @@ plant-top: $(TOPTB_BUILD)/obj/tb_top
 # these edits no longer applies, and any runtime error of vvp fails the run.
 TOPTB_IVL := $(TOPTB_BUILD)/icarus
 
-sim-top-4state: $(TOPTB_SRC) tests/cases/lane_normal.hex tests/cases/lane_normal.events \
+sim-top-4state: $(TOPTB_SRC) $(TOPTB_INC) tests/cases/lane_normal.hex tests/cases/lane_normal.events \
                 tests/cases/lane_normal.frames
 	@mkdir -p $(TOPTB_IVL)
 	sed -e 's/^  task automatic \(burst_write\|load_table\|load_sparse\)(/  task \1(/' \
@@ -113,7 +114,7 @@ sim-top-4state: $(TOPTB_SRC) tests/cases/lane_normal.hex tests/cases/lane_normal
 	grep -q '^      (case_name == "normal"): begin$$' $(TOPTB_IVL)/tb_top.sv
 	! grep -n 'isunknown\|case (case_name)\|automatic.*\[\$$\]' $(TOPTB_IVL)/tb_top.sv
 	echo '+timescale+1ps/1fs' > $(TOPTB_IVL)/icarus.cf
-	iverilog -g2012 -c $(TOPTB_IVL)/icarus.cf -o $(TOPTB_IVL)/tb_top.vvp -s tb_top \
+	iverilog -g2012 -I tb/top -c $(TOPTB_IVL)/icarus.cf -o $(TOPTB_IVL)/tb_top.vvp -s tb_top \
 	  $(filter-out tb/top/tb_top.sv,$(TOPTB_SRC)) $(TOPTB_IVL)/tb_top.sv 2> $(TOPTB_IVL)/build.log
 	timeout 1800 vvp -n $(TOPTB_IVL)/tb_top.vvp +case=normal +hex=tests/cases/lane_normal.hex \
 	  +events=tests/cases/lane_normal.events +log=$(TOPTB_IVL)/normal.log.txt +limit_us=200 \

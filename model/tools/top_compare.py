@@ -17,6 +17,7 @@ from dmt.params import N_SYM, PILOT_TONES, WORD_SAMPLES, Tag
 from dmt.split import split
 
 SYMBOL_PS    = 1_320_000
+WORD_PS      = 10_000
 LATENCY_PS   = 32 * SYMBOL_PS
 MARK_PS      = 2 * SYMBOL_PS
 TONE_PS      = 40_000 / 3
@@ -38,6 +39,8 @@ class Log:
     starts:     list = field(default_factory=list)
     srst:       list = field(default_factory=list)
     trst:       list = field(default_factory=list)
+    lrst:       list = field(default_factory=list)
+    hrst:       list = field(default_factory=list)
     lock:       list = field(default_factory=list)
     clock:      list = field(default_factory=list)
     passes:     list = field(default_factory=list)
@@ -46,6 +49,10 @@ class Log:
     withdrawn:  list = field(default_factory=list)
     hreq:       list = field(default_factory=list)
     hrsp:       list = field(default_factory=list)
+    hpush:      list = field(default_factory=list)
+    hdone:      list = field(default_factory=list)
+    rxlost:     list = field(default_factory=list)
+    rates:      list = field(default_factory=list)
     taps:       list = field(default_factory=list)
     link:       list = field(default_factory=list)
     resets:     list = field(default_factory=list)
@@ -83,7 +90,8 @@ def read_log(path):
                 log.stops.append((int(rest[0]), int(rest[1])))
             elif kind == "start":
                 log.starts.append(int(rest[0]))
-            elif kind in ("srst", "trst", "lock", "clock"):
+            elif kind in ("srst", "trst", "lrst", "hrst", "lock", "clock", "hpush", "hdone",
+                          "rxlost"):
                 getattr(log, kind).append((int(rest[0]), int(rest[1])))
             elif kind == "pass":
                 time, tag, table, ready, mu, freeze, est = rest
@@ -108,6 +116,8 @@ def read_log(path):
                 log.link.append((int(rest[0]), int(rest[1], 16), int(rest[2], 16)))
             elif kind == "reset":
                 log.resets.append((int(rest[0]), rest[1]))
+            elif kind == "rate":
+                log.rates.append((int(rest[0]), int(rest[1])))
             elif kind == "check":
                 log.checks.append((int(rest[0]), rest[1], " ".join(rest[2:])))
             elif kind == "reg":
@@ -211,11 +221,13 @@ def locate_segments(segments, file_words, result):
 class TopLane(Lane):
     """Lane that follows the RTL where timing decides.
 
-    The pilot estimate runs on the symbols that the RTL estimated, and its
-    results queue as in the RTL, where stale ones are discarded. Passes run
-    for the symbols that the RTL passed, a pass cut short by a withdrawal
-    holds its later columns, and a tone reset clears the requests, the
-    pilot references and the queue.
+    Every symbol that the RTL passed is estimated, and so is every symbol
+    whose estimate the RTL queued without a pass. The results queue as in
+    the RTL, where stale ones are discarded. An estimate queued before a
+    sample-domain reset never serves a pass after it, so the reset marks
+    every queued one stale. Passes run for the symbols that the RTL passed,
+    a pass cut short by a withdrawal holds its later columns, and a tone
+    reset clears the requests, the pilot references and the queue.
     """
 
     def __init__(self, passed, estimated, tone_resets, adapted):
@@ -239,7 +251,8 @@ class TopLane(Lane):
             self.discarded = []
         symbols = ((tag_a, 0), (tag_b, 1))
         wanted = [(self.segment, tag.number) in self.passed for tag, _ in symbols]
-        estimate = [(self.segment, tag.number) in self.estimated for tag, _ in symbols]
+        estimate = [needed or (self.segment, tag.number) in self.estimated
+                    for (tag, _), needed in zip(symbols, wanted)]
         if self.pair_hook is not None:
             self.pair_hook(self, tag_a, tag_b, a, b)
         for (tag, _), needed in zip(symbols, wanted):
@@ -253,7 +266,8 @@ class TopLane(Lane):
         for (tag, side), needed in zip(symbols, estimate):
             if needed:
                 x_re, x_im = x[2 * side], x[2 * side + 1]
-                self.queue.append((tag, self.pilot.estimate(tag, x_re[PILOT_TONES], x_im[PILOT_TONES])))
+                self.queue.append((tag, self.pilot.estimate(tag, x_re[PILOT_TONES], x_im[PILOT_TONES]),
+                                   False))
         for (tag, side), needed in zip(symbols, wanted):
             if needed:
                 est = self._take(tag)
@@ -262,10 +276,21 @@ class TopLane(Lane):
                     continue
                 self._symbol(tag, est, x[2 * side], x[2 * side + 1])
 
+    def sample_reset(self):
+        self.queue = [(owner, est, True) for owner, est, _ in self.queue]
+        super().sample_reset()
+
+    def _apply(self, event):
+        if event.kind == "idle":
+            self.served += self.engine.idle_pass()
+        else:
+            super()._apply(event)
+
     def _take(self, tag):
         while self.queue:
-            owner, est = self.queue.pop(0)
-            if (owner.number, owner.epoch, owner.second) == (tag.number, tag.epoch, tag.second):
+            owner, est, stale = self.queue.pop(0)
+            if not stale and (owner.number, owner.epoch, owner.second) == \
+                    (tag.number, tag.epoch, tag.second):
                 return est
             self.discarded.append((self.segment, owner.number))
         return None
@@ -337,16 +362,58 @@ def word_crossings(positions):
 
 def estimate_segments(log):
     """(time, (segment, number)) of every estimate, the segment counted from
-    the drops of the tag number that follow each sample-domain reset."""
+    the drops of the tag number that follow each sample-domain reset. The
+    number rises by one from each estimate to the next within a segment, so
+    a repeat also starts a new one."""
     result = []
     segment = 0
     previous = None
     for time, tag in log.produced:
-        if previous is not None and tag.number < previous:
+        if previous is not None and tag.number <= previous:
             segment += 1
         previous = tag.number
         result.append((time, (segment, tag.number - tag.second)))
     return result
+
+
+def stale_estimates(log, rises):
+    """Passes that took an estimate of a symbol captured before a later
+    sample-domain reset, and passes whose estimate was never queued.
+
+    The estimate queue of the RTL is rebuilt from the probes. Estimates
+    enter in order, a pass takes the first one with its own tag and
+    discards those ahead of it, and a tone reset empties the queue. An
+    estimate belongs to the segment that its number sequence gives, since
+    the pilot unit may still queue one of a withdrawn pair after the reset
+    has begun. A pass belongs to the segment of the resets more than a
+    symbol period before it, since one that starts just after a reset may
+    still be of a pair captured before it.
+    """
+    segments = [segment for _, (segment, _) in estimate_segments(log)]
+    events = sorted([(time, 0, (tag, segment)) for (time, tag), segment in zip(log.produced, segments)]
+                    + [(time, 1, (est, None)) for time, _, est in log.estimates]
+                    + [(time, 2, (None, None)) for time, level in log.trst if level],
+                    key=lambda event: event[:2])
+    queue = []
+    found = []
+    missing = []
+    for time, kind, (tag, segment) in events:
+        if kind == 0:
+            queue.append((time, tag, segment))
+        elif kind == 2:
+            queue = []
+        else:
+            key = (tag.number, tag.epoch, tag.second)
+            index = next((i for i, (_, owner, _) in enumerate(queue)
+                          if (owner.number, owner.epoch, owner.second) == key), None)
+            if index is None:
+                missing.append((tag.number, time))
+                continue
+            pushed, _, owner_segment = queue[index]
+            del queue[:index + 1]
+            if owner_segment < sum(1 for rise in rises if rise < time - SYMBOL_PS):
+                found.append((tag.number, pushed, time))
+    return found, missing
 
 
 def pass_segments(log, rises):
@@ -360,7 +427,29 @@ def pass_segments(log, rises):
     return result
 
 
-def host_events(log, passes, result):
+def request_pairs(log, result):
+    """Each tone request with its response, or None where a tone reset came
+    before the response and dropped the request."""
+    rises = [time for time, level in log.trst if level]
+    responses = list(log.hrsp)
+    pairs = []
+    for index, request in enumerate(log.hreq):
+        following = log.hreq[index + 1][0] if index + 1 < len(log.hreq) else 1 << 62
+        response = next((r for r in responses if request[0] <= r[0] < following), None)
+        if response is not None:
+            responses.remove(response)
+        elif any(request[0] < rise < following for rise in rises):
+            result.note(f"tone request at {request[0] // 1000} ns dropped by a tone reset")
+        else:
+            result.fail(f"tone request at {request[0] // 1000} ns never completed")
+        pairs.append((request, response))
+    if responses:
+        result.fail(f"{len(responses)} tone responses without a request")
+    return pairs
+
+
+def host_events(log, passes, pairs):
+    idle = [time for time, tag, *_ in log.passes if tag is None]
     events = []
     previous = None
     for time, segment, tag, table, ready, mu, freeze in passes:
@@ -379,12 +468,12 @@ def host_events(log, passes, result):
                     events.append(HostEvent(*key, "table_ready", (t, (ready >> t) & 1)))
         previous = (mu, freeze, ready)
 
-    # Requests and their completions pair up in order.
-    if len(log.hrsp) != len(log.hreq):
-        result.fail(f"{len(log.hreq)} tone requests taken but {len(log.hrsp)} completed")
     tables = power_up_tables()
     overlap = []
-    for (time, write, address, data), (done, rdata, symbol) in zip(log.hreq, log.hrsp):
+    for (time, write, address, data), response in pairs:
+        if response is None:
+            continue
+        done, rdata, symbol = response
         if address < 0x400 and write:
             tables[address >> 9, address & 0x1FF] = data & 0xFFFF
             after = next((p for p in passes if p[0] > done), None)
@@ -397,7 +486,17 @@ def host_events(log, passes, result):
             kind = "tap_write" if write else "tap_read"
             args = (address - 0x400, wrap24(data & 0xFFFFFF), wrap24(data >> 24)) if write \
                 else (address - 0x400,)
-            events.append(HostEvent(segment, symbol, kind, args))
+            # A request served by an idle pass goes in before the next data
+            # pass, followed by the idle pass itself.
+            served_by = max((t for t in idle if t <= done), default=None)
+            data_start = max((p[0] for p in passes if p[0] <= done), default=None)
+            following = next((p for p in passes if p[0] > done), None)
+            if served_by is not None and (data_start is None or served_by > data_start) \
+                    and following is not None:
+                key = (following[1], following[2].number)
+                events += [HostEvent(*key, kind, args), HostEvent(*key, "idle")]
+            else:
+                events.append(HostEvent(segment, symbol, kind, args))
     return events, overlap
 
 
@@ -412,6 +511,9 @@ def loss_windows(log, file_words, scenario, index_time):
         starts.append((time, "clock stop"))
     for time, kind in log.resets:
         starts.append((time, f"{kind} reset"))
+    for time, ppm in log.rates:
+        if ppm:
+            starts.append((time, "clock rate"))
     if log.end is not None:
         starts.append((log.end, "end of the case"))
     for pause, count in scenario.tx_pauses:
@@ -449,18 +551,73 @@ def loss_windows(log, file_words, scenario, index_time):
 
 
 def link_frames(log, result):
-    codes = [code for _, code, _ in log.link]
-    words = [word for _, _, word in log.link]
-    try:
-        frames = framer.parse_link(codes, words)
-    except ValueError as error:
-        result.fail(f"link stream broken: {error}")
-        return []
+    """Frames of the link stream, parsed in pieces between link resets.
+
+    A link reset stops the forwarded clock, and the word that the receiver
+    completes at the stop may hold bits of the reset. Words logged from one
+    word period before the last edge are dropped, and a frame left without
+    its CRC word is discarded, as the receiver of the link must do.
+    """
+    rises = [time for time, level in log.lrst if level]
+    pieces = []
+    first = 0
+    for _, last_edge in log.rxlost:
+        if not any(abs(rise - last_edge) <= 2 * WORD_PS for rise in rises):
+            result.fail(f"forwarded clock stopped at {last_edge // 1000} ns outside a link reset")
+        last = next((i for i in range(first, len(log.link)) if log.link[i][0] > last_edge - WORD_PS),
+                    len(log.link))
+        pieces.append((first, last, True))
+        first = next((i for i in range(last, len(log.link)) if log.link[i][0] > last_edge + WORD_PS),
+                     len(log.link))
+    pieces.append((first, len(log.link), False))
+
+    frames = []
+    for first, last, cut in pieces:
+        piece = log.link[first:last]
+        try:
+            parsed = framer.parse_link([code for _, code, _ in piece], [word for _, _, word in piece])
+        except ValueError as error:
+            result.fail(f"link stream broken after word {first}: {error}")
+            return []
+        if cut and parsed and parsed[-1]["errors"] == ["frame cut at end"]:
+            result.note(f"frame at link word {first + parsed[-1]['start']} cut by a link reset")
+            result.figures["cut_frames"] = result.figures.get("cut_frames", 0) + 1
+            parsed.pop()
+        for frame in parsed:
+            frame["start"] += first
+        frames += parsed
     for frame in frames:
         items = len(frame["items"])
         frame["end"] = log.link[frame["start"] + items - 1][0]
         frame["status_time"] = log.link[frame["start"] + items - 2][0] if items >= 2 else None
     return frames
+
+
+# Events after which the output must mark frames invalid within two symbols
+MARKED = ("clock stop", "signal loss", "sample reset", "link reset", "host reset", "clock rate")
+
+# Rate error beyond which the monitor's long check always fails (1.6 %)
+LONG_LIMIT_PPM = 16_000
+
+
+def invalid_spans(log):
+    """Spans in which no frame may be valid: after a sample-domain reset
+    until lock returns, after a link or board reset until the monitor passes
+    the clock again, and while the ADC clock runs beyond the monitor's long
+    limit."""
+    spans = []
+    for start, kind in log.resets:
+        flag, reset = {"sample": (log.lock, log.srst), "link": (log.clock, log.lrst),
+                       "host": (log.clock, log.lrst)}.get(kind, (None, None))
+        if flag is None:
+            continue
+        released = next((t for t, level in reset if level == 0 and t > start), None)
+        back = next((t for t, level in flag if level and released is not None and t > released), None)
+        spans.append((start, back if back is not None else 1 << 62))
+    for (start, ppm), following in zip(log.rates, log.rates[1:] + [(1 << 62, 0)]):
+        if abs(ppm) > LONG_LIMIT_PPM:
+            spans.append((start, following[0]))
+    return spans
 
 
 def near_window(time, windows):
@@ -502,7 +659,8 @@ def compare(case, log_path, case_dir, result):
 
     # host events from the passes and requests
     passes = pass_segments(log, rises)
-    events, overlap = host_events(log, passes, result)
+    pairs = request_pairs(log, result)
+    events, overlap = host_events(log, passes, pairs)
     passed = {(segment, tag.number) for _, segment, tag, *_ in passes}
     produced = estimate_segments(log)
     estimated = {(segment, number + second) for (_, (segment, number)), (_, tag) in
@@ -534,6 +692,15 @@ def compare(case, log_path, case_dir, result):
     locator = Locator(np.concatenate(words))
     lane.pair_hook = locator
     lane.run(np.array(words), sample_events, events)
+
+    taken_stale, unqueued = stale_estimates(log, rises)
+    for number, time in unqueued:
+        result.fail(f"symbol {number} passed at {time // 1000} ns without an estimate of its own")
+    if taken_stale:
+        number, pushed, time = taken_stale[0]
+        result.fail(f"{len(taken_stale)} passes after a sample-domain reset took the estimate of a "
+                    f"symbol captured before it, first symbol {number} at {time // 1000} ns with "
+                    f"the estimate queued at {pushed // 1000} ns")
 
     stale = [(tag.number, est.number) for _, tag, est in log.estimates if tag.number != est.number]
     if stale:
@@ -574,6 +741,11 @@ def compare(case, log_path, case_dir, result):
                 overlap_passes.add((segment, tag.number, table))
 
     tone_cut = [(rise - 3 * SYMBOL_PS, fall) for rise, fall in zip(rises_tone, falls)]
+    # A link reset empties the frame FIFO and drops every pass up to three
+    # tone cycles after it ends (section 3.7.9).
+    link_falls = [t for t, level in log.lrst if level == 0][1:]
+    link_rises = [t for t, level in log.lrst if level == 1][1:]
+    link_cut = [(rise - 3 * SYMBOL_PS, fall + 4 * TONE_PS) for rise, fall in zip(link_rises, link_falls)]
     pass_time = {(segment, tag.number): time for time, segment, tag, *_ in passes}
     compared = matched = 0
     for key, expected in model.items():
@@ -582,6 +754,8 @@ def compare(case, log_path, case_dir, result):
             time = pass_time.get(key)
             if time is not None and any(low <= time <= high for low, high in tone_cut):
                 result.note(f"data frame {key} lost in the tone reset")
+            elif time is not None and any(low <= time <= high for low, high in link_cut):
+                result.note(f"data frame {key} lost in the link reset")
             else:
                 result.fail(f"missing data frame {key}")
             continue
@@ -595,6 +769,10 @@ def compare(case, log_path, case_dir, result):
     for key in rtl:
         if key not in model:
             result.fail(f"extra data frame {key}")
+    for key, frame in rtl.items():
+        time = pass_time.get(key)
+        if time is not None and any(rise < time < fall for rise, fall in zip(link_rises, link_falls)):
+            result.fail(f"data frame {key} sent, its pass ran in a link reset")
     order = [frame["key"] for frame in data if frame["key"] in model]
     if order != sorted(order):
         result.fail("data frames out of order")
@@ -611,11 +789,19 @@ def compare(case, log_path, case_dir, result):
     for key in lane.missing:
         result.fail(f"symbol {key} passed by the RTL without an estimate of its own")
 
-    # host tap accesses against the model's served requests
-    served = [r for r in lane.served]
-    if len(served) != len(log.taps):
-        result.fail(f"{len(log.taps)} tap accesses read back, model served {len(served)}")
-    for request, (time, write, k, symbol, re, im) in zip(served, log.taps):
+    # Host tap accesses against the model's served requests. The host reads
+    # back the result of the last tap request completed before it.
+    served = lane.served
+    responses = [response[0] for (_, _, address, _), response in pairs
+                 if response is not None and 0x400 <= address < 0x600]
+    if len(served) != len(responses):
+        result.fail(f"{len(responses)} tap requests completed, model served {len(served)}")
+    for time, write, k, symbol, re, im in log.taps:
+        last = sum(1 for done in responses if done < time) - 1
+        if last < 0 or last >= len(served):
+            result.fail(f"tap access {k} read back at {time // 1000} ns with no request served")
+            continue
+        request = served[last]
         if request.k != k or request.symbol != symbol:
             result.fail(f"tap access {k} served at {symbol}, model {request.k} at {request.symbol}")
         elif not write and (request.value[0] & 0xFFFFFF, request.value[1] & 0xFFFFFF) != (re, im):
@@ -649,17 +835,22 @@ def compare(case, log_path, case_dir, result):
         last = ((pause + count) * N_SYM + int(scenario.delay)) // WORD_SAMPLES
         if first in index_time and last in index_time:
             losses.append((index_time[first], index_time[last]))
+    losses += invalid_spans(log)
     for start, end in losses:
         late = [f for f in frames if f.get("valid") and start + MARK_PS < f["status_time"] < end]
         if late:
             result.fail(f"frame {late[0].get('key', late[0]['number'])} valid during the loss "
                         f"from {start // 1000} ns")
 
-    # first invalid mark after a clock stop or a signal loss
+    # first invalid mark after a loss of the clock, the signal or lock
+    # The link sends nothing in a link or board reset, so the mark is timed
+    # from the end of the link reset (section 3.7.9).
     marks = []
     for start, _, what in windows:
-        if what not in ("clock stop", "signal loss"):
+        if what not in MARKED:
             continue
+        if what in ("link reset", "host reset"):
+            start = next((t for t, level in log.lrst if level == 0 and t > start), 1 << 62)
         mark = next((f["status_time"] for f in frames
                      if f.get("status_time") and f["status_time"] > start and not f.get("valid")), None)
         if mark is None or mark - start > MARK_PS:
@@ -737,8 +928,12 @@ def host_against_log(log, passes, result):
     """Controls and tone requests as the host wrote them, against the probes."""
     # controls seen at each pass start
     history = {A_CONTROL: [(0, CONTROL_RESET)], A_TABLE_READY: [(0, TABLE_READY_RESET)]}
-    for time, address, data in log.writes:
-        if address in history:
+    board = [(time, None, None) for time, level in log.hrst if level]
+    for time, address, data in sorted(log.writes + board, key=lambda write: write[0]):
+        if address is None:
+            history[A_CONTROL].append((time, CONTROL_RESET))
+            history[A_TABLE_READY].append((time, TABLE_READY_RESET))
+        elif address in history:
             history[address].append((time, data))
 
     def values(address, low, high):
@@ -770,13 +965,32 @@ def host_against_log(log, passes, result):
         elif address >= A_WINDOW:
             wdata = (registers[A_MEM_WDATA_HI] & 0xFFFF) << 32 | data
             expected.append((True, address - A_WINDOW, wdata))
-    taken = [(bool(write), address, data if write else None) for _, write, address, data in log.hreq]
-    if taken != expected:
-        first = next((i for i, (a, b) in enumerate(zip(taken, expected)) if a != b),
-                     min(len(taken), len(expected)))
-        result.fail(f"tone request {first} differs from the host's: "
-                    f"{taken[first] if first < len(taken) else None} against "
-                    f"{expected[first] if first < len(expected) else None}")
+    if len(expected) != len(log.hpush):
+        result.fail(f"{len(expected)} memory requests written, {len(log.hpush)} pushed")
+        return
+
+    # A request refused at its push never enters the queue, and a tone reset
+    # refuses every one still queued.
+    events = sorted([(time, 0, i) for i, (time, accepted) in enumerate(log.hpush) if accepted]
+                    + [(time, 1, i) for i, (time, *_) in enumerate(log.hreq)]
+                    + [(time, 2, None) for time, refused in log.hdone if refused],
+                    key=lambda event: event[:2])
+    pending = []
+    for time, kind, index in events:
+        if kind == 0:
+            pending.append(expected[index])
+        elif kind == 2:
+            pending = []
+        else:
+            _, write, address, data = log.hreq[index]
+            taken = (bool(write), address, data if write else None)
+            if not pending or pending[0] != taken:
+                result.fail(f"tone request {index} differs from the host's: {taken} against "
+                            f"{pending[0] if pending else None}")
+                return
+            pending.pop(0)
+    if pending:
+        result.fail(f"{len(pending)} queued memory requests never reached the tone port")
 
 
 def registers_against_log(log, frames, passes, lane, result):
@@ -786,7 +1000,8 @@ def registers_against_log(log, frames, passes, lane, result):
     # The counter steps when the status word is formed, some 0.1 us before
     # it leaves the pins, and reaches the host a few cycles later.
     read = log.read_at.get("LINK_COUNT0", log.dump)
-    sent = sum(1 for f in frames if f.get("status_time") and f["status_time"] < read)
+    link_end = max([t for t, level in log.lrst if level == 0] or [0])
+    sent = sum(1 for f in frames if f.get("status_time") and link_end < f["status_time"] < read)
     if abs(log.regs["LINK_COUNT0"] - sent) > 1:
         result.fail(f"LINK_COUNT0 {log.regs['LINK_COUNT0']}, {sent} frames received")
     last_reset = max([t for t, level in log.trst if level == 0] or [0])

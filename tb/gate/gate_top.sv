@@ -68,12 +68,16 @@ module dmt_rx_top
   // --------------------------------------------------------------------------
   // Resets and live flags
   // --------------------------------------------------------------------------
-  wire sample_rst, tone_rst, sample_down, tone_down, sym_lock, adc_clock_good;
+  wire sample_rst, tone_rst, link_rst, host_rst, sample_down, tone_down, link_down;
+  wire sym_lock, adc_clock_good;
 
   assign #1 sample_rst     = gate.sample_rst;
   assign #1 tone_rst       = gate.tone_rst;
+  assign #1 link_rst       = gate.link_rst;
+  assign #1 host_rst       = gate.host_rst;
   assign #1 sample_down    = gate.sample_down;
   assign #1 tone_down      = gate.tone_down;
+  assign #1 link_down      = gate.link_down;
   assign #1 sym_lock       = gate.sym_lock;
   assign #1 adc_clock_good = gate.adc_clock_good;
 
@@ -114,13 +118,14 @@ module dmt_rx_top
   // Unit probes
   // --------------------------------------------------------------------------
   wire             start_data, start_idle, last_col, b_issuing, count_rst_s, bus_valid;
+  wire             push, accept, done, done_refused;
   wire             active, pass_sym, withdraw, fifo_push;
   wire [6:0]       col;
   wire [TAG_W-1:0] start_tag, symbol_tag;
   wire [37:0]      estimate;
   wire [2:0]       data_held;
   wire [8:0]       rd_count;
-  wire [11:0]      sample_chain, tone_chain;
+  wire [11:0]      sample_chain, tone_chain, link_chain;
 
   assign #1 start_data   = gate.\eq.start_data ;
   assign #1 start_idle   = gate.\eq.start_idle ;
@@ -139,7 +144,12 @@ module dmt_rx_top
   assign #1 rd_count     = gate.\link.frame_fifo.rd_count ;
   assign #1 sample_chain = gate.\sample_reset.sync.chain ;
   assign #1 tone_chain   = gate.\tone_reset.sync.chain ;
+  assign #1 link_chain   = gate.\link_reset.sync.chain ;
   assign #1 bus_valid    = gate.\host.qspi.bus_valid ;
+  assign #1 push         = gate.\host.push ;
+  assign #1 accept       = gate.\host.bridge.accept ;
+  assign #1 done         = gate.\host.bridge.done ;
+  assign #1 done_refused = gate.\host.bridge.done_refused ;
 
   gate_eq_probe eq (
     .start_data (start_data),
@@ -168,8 +178,15 @@ module dmt_rx_top
 
   gate_reset_probe sample_reset (.chain (sample_chain));
   gate_reset_probe tone_reset   (.chain (tone_chain));
+  gate_reset_probe link_reset   (.chain (link_chain));
 
-  gate_host_probe host (.bus_valid (bus_valid));
+  gate_host_probe host (
+    .bus_valid    (bus_valid),
+    .push         (push),
+    .accept       (accept),
+    .done         (done),
+    .done_refused (done_refused)
+  );
 
 endmodule
 
@@ -233,8 +250,20 @@ module gate_qspi_probe (
 );
 endmodule
 
+module gate_bridge_probe (
+  input logic accept,
+  input logic done,
+  input logic done_refused
+);
+endmodule
+
 module gate_host_probe (
-  input logic bus_valid
+  input logic bus_valid,
+  input logic push,
+  input logic accept,
+  input logic done,
+  input logic done_refused
 );
   gate_qspi_probe qspi (.bus_valid (bus_valid));
+  gate_bridge_probe bridge (.accept (accept), .done (done), .done_refused (done_refused));
 endmodule

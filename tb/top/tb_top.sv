@@ -815,4 +815,6 @@ module tb_top;
     $fatal(1, "time-out");
   end
 
+`include "tb_top_resets.svh"
+
 endmodule

@@ -4,7 +4,8 @@
 
 TOPTB_BUILD := $(BUILD)/toptb
 VERILATOR   ?= verilator
-TOPTB_CASES := normal idle_gap corrupt reset clock_loss sfo_late sfo_early swap not_ready
+TOPTB_CASES := normal idle_gap corrupt reset clock_loss sfo_late sfo_early swap not_ready \
+               reset_link reset_tone reset_host reset_lock clock_fast clock_marginal
 TOPTB_PKG   := rtl/common/dmt_pkg.sv
 TOPTB_SRC   := $(TOPTB_PKG) $(filter-out $(TOPTB_PKG),$(sort $(wildcard rtl/*/*.sv))) \
                $(sort $(wildcard tb/prim/*.v)) tb/top/tb_top.sv
@@ -54,6 +55,10 @@ test-top-long: $(TOPTB_BUILD)/obj/tb_top $(TOPTB_LONG)/lane_full_load.hex
 # Planted faults, each of which the checks must catch
 # --------------------------------------------------------------------------
 TOPTB_PLANT := $(TOPTB_BUILD)/plant
+# The RTL fault runs only on cases that pass on the clean design, or a case
+# that fails for a fault of the design itself would hide a miss.
+TOPTB_CLEAN := normal idle_gap corrupt reset clock_loss sfo_late sfo_early swap not_ready \
+               reset_tone reset_host clock_fast clock_marginal
 TOPTB_RUN    = $(TOPTB_BUILD)/obj/tb_top +hex=tests/cases/lane_$(1).hex \
                +events=tests/cases/lane_$(1).events +log=$(TOPTB_PLANT)/$(1)$(2).log.txt
 
@@ -68,6 +73,14 @@ plant-top: $(TOPTB_BUILD)/obj/tb_top
 	if $(call TOPTB_RUN,reset,_first) +case=reset +plant=first > $(TOPTB_PLANT)/first.out 2>&1 \
 	  || ! grep -q "FAIL reset: access in the first host cycle" $(TOPTB_PLANT)/first.out; \
 	then echo "MISSED  strobe one host cycle late"; status=1; else echo "caught  strobe one host cycle late"; fi; \
+	if $(call TOPTB_RUN,reset_link,_first) +case=reset_link +plant=first > $(TOPTB_PLANT)/link_first.out 2>&1 \
+	  || ! grep -q "FAIL reset_link: access in the first host cycle" $(TOPTB_PLANT)/link_first.out; \
+	then echo "MISSED  strobe one host cycle late, link reset"; status=1; \
+	else echo "caught  strobe one host cycle late, link reset"; fi; \
+	if $(call TOPTB_RUN,reset_host,_first) +case=reset_host +plant=first > $(TOPTB_PLANT)/host_first.out 2>&1 \
+	  || ! grep -q "FAIL reset_host: access in the first host cycle" $(TOPTB_PLANT)/host_first.out; \
+	then echo "MISSED  request toggled in the board reset"; status=1; \
+	else echo "caught  request toggled in the board reset"; fi; \
 	if $(call TOPTB_RUN,clock_loss,_mark) +case=clock_loss +plant=mark > $(TOPTB_PLANT)/mark.out 2>&1 \
 	  || ! grep -q "FAIL clock_loss: invalid mark" $(TOPTB_PLANT)/mark.out; \
 	then echo "MISSED  clock stop 3 us earlier"; status=1; else echo "caught  clock stop 3 us earlier"; fi; \
@@ -82,7 +95,7 @@ plant-top: $(TOPTB_BUILD)/obj/tb_top
 	  $(TOPTB_PLANT)/design/rtl/link/demap_pack.sv; \
 	if ! grep -q "3'b001;" $(TOPTB_PLANT)/design/rtl/link/demap_pack.sv; \
 	then echo "MISSED  Gray bit inverted in demap_pack, not applied"; status=1; \
-	elif $(MAKE) --no-print-directory -C $(TOPTB_PLANT)/design test-top \
+	elif $(MAKE) --no-print-directory -C $(TOPTB_PLANT)/design test-top TOPTB_CASES="$(TOPTB_CLEAN)" \
 	  BUILD=$(abspath $(TOPTB_PLANT))/design_build > $(TOPTB_PLANT)/design.out 2>&1; \
 	then echo "MISSED  Gray bit inverted in demap_pack"; status=1; \
 	else echo "caught  Gray bit inverted in demap_pack, $$(tail -2 $(TOPTB_PLANT)/design.out | head -1)"; fi; \

@@ -37,7 +37,10 @@ class Scenario:
 
     Transmitter steps are (symbol, table number, new table or None): from
     that transmitted symbol on, the table number is sent, after the table
-    is loaded when one is given. Host events name lane symbols.
+    is loaded when one is given. Host events name lane symbols. Clock rates
+    are (ADC sample, ppm) steps of the ADC clock, which set both the
+    sampling offset of the stream and the rate at which the testbench
+    drives the pins.
     """
 
     name:         str
@@ -56,6 +59,7 @@ class Scenario:
     dropouts:     list = field(default_factory=list)
     clock_losses: list = field(default_factory=list)
     resets:       list = field(default_factory=list)
+    clock_rates:  list = field(default_factory=list)
     corrupt:      int = 0
     note:         str = ""
 
@@ -102,7 +106,8 @@ def build(scenario):
 
     # link and ADC
     ch = channel.Channel(link=scenario.link, delay=scenario.delay, snr_db=scenario.snr_db,
-                         adc_rms=scenario.adc_rms, sfo_ppm=scenario.sfo_ppm, seed=scenario.seed)
+                         adc_rms=scenario.adc_rms, sfo_ppm=scenario.clock_rates or scenario.sfo_ppm,
+                         seed=scenario.seed)
     count = int(scenario.delay) + scenario.symbols * N_SYM
     count -= count % WORD_SAMPLES
     analog = ch.analog(signal, count, tx.tone_power(0))
@@ -242,6 +247,27 @@ def short_cases():
         "not_ready", 64, link=fast_link, tx_tables=(loading.training_table(), qpsk),
         tx_steps=[(26, 1, None)], host=[HostEvent(0, 0, "mu_shift", (3,))] + load_events(0, 36, 1, qpsk),
         note="Symbols name table 1 before the host marks it ready"))
+
+    # Resets of one domain alone and clock-rate steps, all in QPSK traffic
+    # from transmitted symbol 30. The testbench times the resets from the
+    # lane's own passes, and only sample-domain resets reach the stream.
+    def traffic(name, symbols, note, **settings):
+        return Scenario(name, symbols, link=fast_link, tx_tables=(loading.training_table(), qpsk),
+                        tx_steps=[(30, 1, None)], host=bring_up(qpsk, start=2, fast=3), note=note,
+                        **settings)
+
+    cases.append(traffic("reset_link", 64, "Link-domain reset in mid-traffic"))
+    cases.append(traffic("reset_tone", 64, "Tone-domain reset with host requests queued"))
+    cases.append(traffic("reset_host", 80, "Quad-SPI frames cut by chip select, then the board "
+                         "reset in mid-traffic", resets=[(5000, 1000)]))
+    cases.append(traffic("reset_lock", 80, "Sample-domain reset in mid-traffic, and again on the "
+                         "first pilot estimate after the lane locks",
+                         resets=[(5000, 100), (6300, 100)]))
+
+    # The clock monitor's long check always catches 2 % and may pass 1 %.
+    for name, ppm in (("clock_fast", 20000.0), ("clock_marginal", 10000.0)):
+        cases.append(traffic(name, 72, f"ADC clock {ppm / 1e4:.0f} % fast for 12,800 samples in "
+                             "mid-traffic", clock_rates=[(0, 0.0), (40000, ppm), (52800, 0.0)]))
     return cases
 
 
@@ -323,6 +349,8 @@ def format_events(scenario, stream):
     lines = banner(f"{PREFIX}{scenario.name}.events", "Sample and host events")
     for event in stream.sample_events:
         lines.append(f"word {event.word} {event.kind} {event.length} resume {event.resume}")
+    for sample, ppm in scenario.clock_rates:
+        lines.append(f"word {sample // WORD_SAMPLES} rate {int(ppm)}")
     for event in sorted(scenario.host, key=HostEvent.key):
         args = event.args
         if event.kind == "table_write":

@@ -773,6 +773,25 @@ module tb_top;
         wait_word(int'(reset_word[0]) + 2600);
         domain_reset(1);
       end
+      "reset_link": begin
+        wait_pass(16);
+        link_reset_alone();
+      end
+      "reset_tone": begin
+        wait_pass(16);
+        tone_reset_alone();
+      end
+      "reset_host": begin
+        wait_pass(12);
+        qspi_frame_resets();
+        wait_word(int'(reset_word[0]));
+        board_reset();
+      end
+      "reset_lock": begin
+        wait_word(int'(reset_word[0]));
+        sample_reset_alone();
+        stale_estimate_reset();
+      end
       default: ;
     endcase
 

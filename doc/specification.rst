@@ -3912,6 +3912,8 @@ log of what it drove, what the lane took in and what left the output pins.
 the same input words and host events and compares every frame. A case
 passes only when the testbench reports no failed check and the comparison
 finds no difference. One binary runs every case, selected by plusargs.
+The reset and clock-rate cases sit in ``tb/top/tb_top_resets.svh``, which
+the testbench includes.
 
 Table 13.1 lists the parts of the testbench.
 
@@ -3922,9 +3924,11 @@ ADC driver          16 data pairs, FCO and DCO from a case file, with
                     clock stops
 Clocks              DCO and osc_25m, each with its own slow drift
 Host master         quad-SPI master at 50 MHz, mode 0, 4-4-4
-Link receiver       forwarded-clock sampling, word alignment, frame log
+Link receiver       forwarded-clock sampling, word alignment, frame log,
+                    realignment after a stopped forwarded clock
 Probes              words at the sync input, domain resets, live flags,
-                    pass starts, tone-domain requests
+                    pass starts, tone-domain requests, memory queue pushes
+                    and completions
 Comparison          model run and the rules of section 13.4
 ==================  ======================================================
 
@@ -3944,6 +3948,10 @@ the case file gives, then the next word follows.
 The link receiver samples each pair half a bit time (1.25 ns) after every
 edge of ``link_clk_out``, takes the first 1 on the frame pair as bit 3 of a
 header code, and logs every non-idle word with the time of its last bit.
+When the forwarded clock shows no edge for two bit times, as in a link
+reset, the receiver drops its alignment and waits for the next header. The
+word in flight at the stop can hold bits of the reset, so the comparison
+drops the words logged from one word period before the last edge.
 
 Table 13.2 gives the clocks. Within the first 135 us of a run each drift
 passes through its whole range, and the offset between the two clocks
@@ -3959,7 +3967,10 @@ qspi_sclk      50 MHz      none         runs only during a frame
 
 Edge times are accumulated in real numbers on a 1 fs grid, so the drift is
 not lost to rounding. The long run adds a fixed +100 ppm to the ADC clock
-and -100 ppm to the oscillator (``+adc_ppm``, ``+osc_ppm``).
+and -100 ppm to the oscillator (``+adc_ppm``, ``+osc_ppm``). A line ``word W
+rate PPM`` in a case's events sets the ADC clock offset from word W on, and
+the generator gives the stream the same sampling offset from the same
+sample.
 
 13.3 Host Sequence
 ------------------
@@ -3994,7 +4005,27 @@ reset       sample-domain reset at ADC word 5,000, then tone-domain reset
             host cycle after the reset ends
 full_load   table 1 loaded in full (512 entries) after symbol 10, mu_shift
             6 after symbol 300
+reset_link  link reset set once the header of a data frame with payload
+            has left the pins, a read of LINK_COUNT0 in reset, release and
+            an access in the first host cycle after it
+reset_tone  eight tap reads queued, then a tone reset placed as in reset.
+            In reset a read of TONE_COUNT0, a tap read and a CONTROL write
+            (mu_shift 4), then release, an access in the first host cycle
+            and a tap read
+reset_host  after symbol 12 three frames cut by cs_n (a write after five
+            data nibbles, a read in its dummy cycles, a burst in its second
+            word), each followed at once by a frame whose first edge comes
+            10 ns after cs_n falls. At ADC word 5,000 rst_n low for 1.5 us,
+            placed like the tone reset, with a SCRATCH write during it, a
+            read of ID in the first host cycle after it, then the bring-up
+            again
+reset_lock  sample-domain reset at ADC word 5,000 with reads of
+            SAMPLE_COUNT0 and the snapshot window and a sync control write
+            in reset, then a second sample-domain reset set on the first
+            pilot estimate after the lane locks again
 ==========  ===============================================================
+
+The clock cases clock_fast and clock_marginal add nothing to the bring-up.
 
 An access in the first host cycle after a reset is made as follows. The
 frame of a read of the domain's first counter (SAMPLE_COUNT0 or
@@ -4007,10 +4038,37 @@ probe checks that ``bus_valid`` rises on the edge at which the host view
 of the reset falls, and the host checks that ERROR.access_refused stays
 clear. After the tone reset a tap read also checks the request path.
 
+The reset cases added with reset_link end each reset in the same way with
+a read of the domain's first counter (LINK_COUNT0 for the link domain),
+but time the write that clears RESET as well. Its last rising edge comes
+1 ns after a host edge, and the read frame follows with the shortest edges
+that the interface allows (cs_n high for 20 ns, the first edge 10 ns after
+cs_n falls). The 12 stages of a 100 MHz domain end about 200 ns after the
+clearing edge, and with ordinary frame gaps the read's last address edge
+comes too late at some clock phases. reset_link missed the first host
+cycle that way before the clearing write was timed.
+
+After a board reset host_rst falls after the third host edge that follows
+the rise of rst_n, because the host clock has three reset stages. The read
+of ID is toggled half a host period after that edge, and a probe checks
+that ``bus_valid`` rises three host edges after it.
+
 The RESET write that starts the tone reset is held in the same way and is
 placed 20 tone cycles after the last column of a pair, after the last
 write-back of the pair (L = 15) and before the next pair can start, so no
-pass is cut.
+pass is cut. The second reset of reset_lock is held the same way and
+released 1 ns after the tone edge at which the pilot unit queues the
+estimate of the first symbol after the new lock, about 0.9 us before the
+pass of that symbol would start. A check confirms that no pass started.
+The estimate of that symbol, and that of its pair's second symbol, which
+the pilot unit still queues after the withdrawal, then carry the same tags
+as the first two symbols after the next lock (section 3.6.10).
+
+During every reset of one domain the testbench checks that the domain's
+own reset asserted and that no other domain's reset rose until it ended.
+It reads a counter of the domain in reset and expects zero with
+ERROR.access_refused set, and in a link reset it checks that every output
+pair stays low.
 
 13.4 Comparison Rules
 ---------------------
@@ -4024,26 +4082,44 @@ events are not taken from the case file but from probes, as follows.
   pass start, applied from that pass.
 * Each table write, with the whole table as it then stands, at the first
   pass that starts after its completion.
-* Each tap access at the symbol that ``hrsp_symbol`` gives.
+* Each tap access at the symbol that ``hrsp_symbol`` gives. An access
+  that an idle pass served goes in before the next data pass and is
+  followed by an idle pass of the model.
+* A tone request that a tone reset left without a response is dropped.
 * A tone reset before the first pair estimated after it, as a reset of
   the equalizer requests, the pilot references and the estimate queue.
+* At a board reset, CONTROL and TABLE_READY return to their reset values.
 
 Where timing decides, the model follows the RTL as the probes show it.
-The pilot estimate runs on the symbols whose estimate the RTL queued,
-which after a sample-domain reset can include symbols whose pair the tone
-buffer then withdrew, and its results pass through a queue that discards
-an estimate whose tag differs from the next symbol's, as section 3.6.10
-specifies. A symbol that the RTL never passed is skipped. This is allowed
+The pilot estimate runs on every symbol that the RTL passed and on the
+symbols of withdrawn pairs whose estimate the RTL queued. Its results pass
+through a queue that discards an estimate whose tag differs from the next
+symbol's, as section 3.6.10 specifies. A sample-domain reset marks every
+estimate in the model's queue stale, so the model never lets a pass after
+the reset take an estimate from before it, and each such estimate counts
+as discarded when the next pair is presented. A symbol that the RTL never
+passed is skipped. This is allowed
 only for pairs captured from 12 symbol periods before a loss that the
 testbench caused until the end of that loss, and is a failure otherwise. A
 pass in flight at a withdrawal holds its taps from the column being read,
 and its decisions, which the specification leaves open, are not
 compared. A data frame whose pass started within 3 symbol periods before
 a tone reset may be missing, because the reset empties the frame FIFO
-(section 3.7.9).
+(section 3.7.9). The same holds from 3 symbol periods before a link reset
+until four tone cycles after it ends, and a data frame whose pass started
+while the link domain was in reset fails. A frame that a link reset cut
+before its CRC word is discarded, as the receiver of the link must do.
 
-A loss window opens at a clock stop, a domain reset, the first silent
-sample of a signal loss, a corrupted sample or the end of the case file. It
+The estimate queue of the RTL is rebuilt from the estimate and pass
+probes. Estimates enter in order, a pass takes the first with its own tag
+and discards those ahead of it, and a tone reset empties the queue. An
+estimate belongs to the segment that its run of tag numbers gives, and a
+pass to the segment of the sample-domain resets that came more than a
+symbol period before it.
+
+A loss window opens at a clock stop, a domain reset, a step of the ADC
+clock rate, the first silent sample of a signal loss, a corrupted sample or
+the end of the case file. It
 closes 2 symbol periods after both live flags (symbol lock and ADC clock
 good) are high again, or 2 symbol periods after the event when neither
 fell.
@@ -4070,16 +4146,28 @@ The rules are:
    returns the model's value.
 9. Every pass uses the estimate of its own symbol (``est_tag`` number equal
    to the pair tag number).
-10. LINK_COUNT0 is within 1 of the frames received before it is read,
+10. LINK_COUNT0 is within 1 of the frames received after the last link
+    reset and before it is read,
     TONE_COUNT0 equals the passes since the last tone reset, and the upper
     half of TONE_COUNT3 equals the estimates that the model's queue
     discarded since then.
 11. No frame is valid from 2.64 us after a clock stop or a signal loss
-    until the clock or the signal returns.
+    until the clock or the signal returns, after a sample-domain reset
+    until lock returns, after a link or board reset until adc_clock_good
+    rises again, or after a step of the ADC clock beyond 1.6 % from nominal
+    until the next step.
 12. The controls that each pass took were written by the host within the
     last microsecond or before, and the requests at the tone-domain port
     are exactly those that the host queued, in order, with the same
-    addresses and data.
+    addresses and data, less those refused at the push and those still
+    queued when a tone reset refused them.
+13. The first invalid status word comes within 2.64 us of a clock stop, a
+    signal loss, a sample-domain reset or a step of the ADC clock rate, and
+    of the end of the link reset in a link or board reset.
+14. No pass after a sample-domain reset takes the estimate of a symbol
+    captured before it, and every pass takes an estimate that the pilot
+    unit queued.
+15. The forwarded clock stops only in a link reset.
 
 ``top_compare.py`` prints one line per case and closes with
 "N passed, N failed".
@@ -4097,9 +4185,21 @@ last bit of its second frame            (32 symbols)   pair, maximum reported
 First invalid status word after an ADC  2.64 us        testbench and
 clock stop                                             comparison
 First invalid status word after a       2.64 us        comparison
-signal loss
+signal loss, a sample reset or a step
+of the ADC clock rate
+First invalid status word after the     2.64 us        comparison
+end of a link or board reset
 Access in the first host cycle after a  same host      testbench
-sample and a tone reset                 edge
+sample, tone or link reset              edge
+Access toggled in the first host cycle  bus_valid on   testbench
+after a board reset                     third edge
+Other domains' resets during a reset    no rise        testbench
+of one domain
+Output pairs in a link reset            all low        testbench
+Counter read, snapshot window read and  zero, access   testbench
+tap request in reset                    refused
+Pass after a sample-domain reset with   none           comparison
+an estimate from before it
 No unknown on irq, adc_reset, ADC       after reset    testbench, four-state
 setup pins, link pins and status                       only in Icarus
 Window crosses into the next word       at least one   comparison
@@ -4112,28 +4212,61 @@ Window crosses into the next word       at least one   comparison
 The CI set uses the committed lane cases of section 11.5 with the host
 sequence of section 13.3. Table 13.5 lists what each case shows.
 
-==========  =======  ========================================================
-Case        Symbols  Shows
-==========  =======  ========================================================
-normal      64       training, swap to table 1 by the pilots, tap reads and
-                     writes at several points of a pair
-idle_gap    72       noise lead-in, transmitter silent for 6 symbols, invalid
-                     mark after the signal loss, relock
-corrupt     56       40 corrupted samples, frames bit-exact through them
-reset       72       sample and tone resets in mid-traffic, accesses in the
-                     first host cycle after each
-clock_loss  64       ADC clock stopped for 5 us, invalid mark, restart and
-                     reacquisition without host action
-sfo_late    64       +100 ppm, window moves into the next word (shifter wraps
-                     from lane 7 to 0)
-sfo_early   64       -100 ppm, window moves into the previous word
-swap        80       swap to table 1, reload of table 0, swap back
-not_ready   64       symbols that name table 1 before it is ready are invalid
-==========  =======  ========================================================
+==============  =======  ========================================================
+Case            Symbols  Shows
+==============  =======  ========================================================
+normal          64       training, swap to table 1 by the pilots, tap reads and
+                         writes at several points of a pair
+idle_gap        72       noise lead-in, transmitter silent for 6 symbols, invalid
+                         mark after the signal loss, relock
+corrupt         56       40 corrupted samples, frames bit-exact through them
+reset           72       sample and tone resets in mid-traffic, accesses in the
+                         first host cycle after each
+clock_loss      64       ADC clock stopped for 5 us, invalid mark, restart and
+                         reacquisition without host action
+sfo_late        64       +100 ppm, window moves into the next word (shifter wraps
+                         from lane 7 to 0)
+sfo_early       64       -100 ppm, window moves into the previous word
+swap            80       swap to table 1, reload of table 0, swap back
+not_ready       64       symbols that name table 1 before it is ready are invalid
+reset_link      64       link reset alone cutting a data frame, outputs low in
+                         reset, invalid mark after it, counter read refused in
+                         reset, access in the first host cycle after it
+reset_tone      64       tone reset alone with tap reads queued and one at the
+                         tone port, each left refused, refused accesses and an
+                         accepted control write in reset, a tap read served by
+                         an idle pass after it
+reset_host      80       quad-SPI frames cut by cs_n with a frame at once after
+                         each, then rst_n in mid-traffic, a write in reset not
+                         taken, registers at reset values, access in the first
+                         host cycle, reacquisition and a second bring-up
+reset_lock      80       sample reset alone with refused counter and snapshot
+                         reads, then a sample reset between the pilot estimate
+                         and the pass of the first symbol after lock
+clock_fast      72       ADC clock 2 % fast for 12,800 samples, invalid mark,
+                         monitor holds the sample domain in reset, relock
+clock_marginal  72       ADC clock 1 % fast for 12,800 samples, inside the
+                         range that the monitor may pass
+==============  =======  ========================================================
 
 The offset cases use the generator's test-only offsets of ±100 ppm, twice
 the specification's range, so that a word crossing falls within 64
 symbols.
+
+Two cases fail on the present design and stay in the set until the design
+is fixed. In reset_link the sample domain enters reset with the link
+domain, against Table 7.3, because the clock monitor clears
+adc_clock_good in link reset and sample_reset_req follows it. In
+reset_lock the first two passes after the second reset take the
+estimates queued before it, because their tags equal those of the new
+symbols (section 3.6.10). The frames of both cases still equal the
+model's.
+
+In both clock cases sym_lock falls about 0.9 us after the step and
+marks the frames invalid about 1.0 us after it. The monitor's long check
+fails 1.56 us after the 2 % step and 2.84 us after the 1 % step, so in
+this run the monitor also caught the rate that section 3.7.8 says it may
+pass.
 
 ``make test-top-long`` runs the model's long run full_load (section 11.6),
 written by ``python3 -m dmt.cases --long``, outside CI. It has 3,000
@@ -4153,11 +4286,13 @@ at every position of the stop within a symbol and within a frame.
 -------------------
 
 ``make plant-top`` shows that every check can fail. It edits logs of a
-clean run of normal and idle_gap and compares them again, runs two cases
+clean run of normal and idle_gap and compares them again, runs four cases
 with a planted testbench fault, calls ``test-top`` without a case file and
 without the simulator, and runs ``test-top`` on a copy of the design in
-the build folder with one fault in the RTL. The target fails unless every
-fault is caught. Table 13.6 lists the faults.
+the build folder with one fault in the RTL. That run uses only the cases
+that pass on the design, so that a case failing for a fault of its own
+cannot stand in for the planted one. The target fails unless every fault
+is caught. Table 13.6 lists the faults.
 
 ===================================  ======================================
 Fault                                Caught by
@@ -4184,6 +4319,10 @@ signal loss moved 3 us earlier       invalid mark limit
 normal log compared as sfo_late      word crossing
 log cut in half                      missing closing line
 request toggle one host cycle late   first-cycle access
+request toggle one host cycle late   first-cycle access, link reset
+in reset_link
+request toggled one host cycle       first-cycle access, board reset
+before host_rst ends in reset_host
 clock stop taken 3 us earlier        invalid mark limit, testbench
 case file missing                    make prerequisite
 simulator missing                    build step
@@ -4211,8 +4350,14 @@ four-state run of the top level has been made.
 
 The following are not covered by the top-level testbench.
 
-* A link-domain reset, a clock at a wrong rate and the snapshot, SNR and
-  PRBS windows.
+* The snapshot, SNR and PRBS windows.
+* A tone or board reset that cuts a pass. Both are placed after the last
+  write-back of a pair.
+* The sample-domain reset that the clock monitor holds for 25 windows
+  after a link reset ends (section 3.7.8). Table 7.3 covers only the time
+  in reset, and only that is checked.
+* A rate error that the clock monitor passes. Both clock cases were also
+  caught by the monitor.
 * Tap accesses at every cycle offset of a pass. Six offsets 0.25 us apart
   are run.
 * The invalid mark after a signal loss swept across a symbol. Only the
@@ -4221,8 +4366,11 @@ The following are not covered by the top-level testbench.
   in the loss window of the end of the case. Their payload is compared.
 * A frame of a pass during a table write or cut short by a withdrawal,
   whose payload is not compared (rule 6).
-* Which symbols the pilot side estimates after a sample-domain reset is
-  taken from the RTL, not predicted.
+* Whether the pilot unit queued the estimates of a withdrawn pair is taken
+  from the RTL. It decides only the count of discarded estimates.
+* The comparison checks that came with the reset and clock cases (rules
+  13 to 15, the link reset window and the refused requests of rule 12) are
+  not among the planted faults of Table 13.6.
 * Pairs discarded by a reset are allowed, not predicted. Their number is
   not checked against the specification.
 

@@ -17,7 +17,7 @@ TOPTB_FILES := $(foreach case,$(TOPTB_CASES),tests/cases/lane_$(case).hex tests/
 # --------------------------------------------------------------------------
 $(TOPTB_BUILD)/obj/tb_top: $(TOPTB_SRC)
 	@mkdir -p $(TOPTB_BUILD)
-	$(VERILATOR) --binary --timing -j 8 -O2 -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATOR) --binary --timing -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ps/1fs --Mdir $(TOPTB_BUILD)/obj --top-module tb_top -o tb_top \
 	  $(TOPTB_SRC) > $(TOPTB_BUILD)/build.log 2>&1 || (tail -30 $(TOPTB_BUILD)/build.log; exit 1)
 

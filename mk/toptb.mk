@@ -4,7 +4,8 @@
 
 TOPTB_BUILD := $(BUILD)/toptb
 VERILATOR   ?= verilator
-TOPTB_CASES := normal idle_gap corrupt reset clock_loss sfo_late sfo_early swap not_ready
+TOPTB_CASES := normal idle_gap corrupt reset clock_loss sfo_late sfo_early swap not_ready \
+               monitor_snapshot
 TOPTB_PKG   := rtl/common/dmt_pkg.sv
 TOPTB_SRC   := $(TOPTB_PKG) $(filter-out $(TOPTB_PKG),$(sort $(wildcard rtl/*/*.sv))) \
                $(sort $(wildcard tb/prim/*.v)) tb/top/tb_top.sv
@@ -15,7 +16,9 @@ TOPTB_FILES := $(foreach case,$(TOPTB_CASES),tests/cases/lane_$(case).hex tests/
 # --------------------------------------------------------------------------
 # Verilator build, one binary for every case
 # --------------------------------------------------------------------------
-$(TOPTB_BUILD)/obj/tb_top: $(TOPTB_SRC)
+TOPTB_INC   := tb/top/tb_top_monitor.svh
+
+$(TOPTB_BUILD)/obj/tb_top: $(TOPTB_SRC) $(TOPTB_INC)
 	@mkdir -p $(TOPTB_BUILD)
 	$(VERILATOR) --binary --timing -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ps/1fs --Mdir $(TOPTB_BUILD)/obj --top-module tb_top -o tb_top \

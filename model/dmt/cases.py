@@ -242,6 +242,24 @@ def short_cases():
         "not_ready", 64, link=fast_link, tx_tables=(loading.training_table(), qpsk),
         tx_steps=[(26, 1, None)], host=[HostEvent(0, 0, "mu_shift", (3,))] + load_events(0, 36, 1, qpsk),
         note="Symbols name table 1 before the host marks it ready"))
+    return cases + monitor_cases()
+
+
+# --------------------------------------------------------------------------
+# Monitor and ADC setup cases for the top-level testbench
+# --------------------------------------------------------------------------
+def monitor_cases():
+    qpsk = qpsk_table()
+    fast_link = channel.Link(tx_bandwidth=2e9, rx_bandwidth=2e9)
+    cases = []
+
+    cases.append(Scenario(
+        "monitor_snapshot", 64, delay=1503.0, link=fast_link, sfo_ppm=[(0, 0.0), (12000, 100.0)],
+        tx_tables=(loading.training_table(), qpsk), tx_steps=[(24, 1, None)],
+        host=bring_up(qpsk, start=2, fast=3),
+        note="Snapshot taken in traffic at +100 ppm, so that the window slips within it, "
+             "read out and replayed"))
+
     return cases
 
 

@@ -16,6 +16,8 @@ from dmt.lane import BitChecker, Frame, HostEvent, Lane, SampleEvent
 from dmt.params import N_SYM, PILOT_TONES, WORD_SAMPLES, Tag
 from dmt.split import split
 
+import top_monitor
+
 SYMBOL_PS    = 1_320_000
 LATENCY_PS   = 32 * SYMBOL_PS
 MARK_PS      = 2 * SYMBOL_PS
@@ -56,6 +58,7 @@ class Log:
     high:       dict = field(default_factory=dict)
     dump:       int = None
     done:       tuple = None
+    monitor:    list = field(default_factory=list)
 
 
 def signed_word(value):
@@ -124,6 +127,8 @@ def read_log(path):
                 log.dump = int(rest[0])
             elif kind in ("table", "mark", "first", "strobe"):
                 pass
+            elif kind in top_monitor.KINDS:
+                log.monitor.append(top_monitor.parse(item))
             else:
                 raise ValueError(kind)
         except (ValueError, IndexError) as error:
@@ -533,6 +538,7 @@ def compare(case, log_path, case_dir, result):
     lane = TopLane(passed, estimated, tone_resets, adapted)
     locator = Locator(np.concatenate(words))
     lane.pair_hook = locator
+    observer = top_monitor.Observer(log, lane, result)
     lane.run(np.array(words), sample_events, events)
 
     stale = [(tag.number, est.number) for _, tag, est in log.estimates if tag.number != est.number]
@@ -710,6 +716,10 @@ def compare(case, log_path, case_dir, result):
         result.fail("no window crossed into the next word")
     if case == "sfo_early" and earlier == 0:
         result.fail("no window crossed into the previous word")
+
+    # snapshot, SNR memory and PRBS counters read through the host port
+    observer.judge(rtl, lambda expected, frame: frame_problems(expected, frame, windows,
+                                                               overlap_passes, unspecified))
 
     # counters read through the host port, controls and requests as written
     registers_against_log(log, frames, passes, lane, result)

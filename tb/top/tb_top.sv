@@ -692,6 +692,8 @@ module tb_top;
     if (domain == 1) tap_access(1'b0, 7, '0);
   endtask
 
+`include "tb/top/tb_top_monitor.svh"
+
   // ==========================================================================
   // Case sequence
   // ==========================================================================
@@ -773,6 +775,7 @@ module tb_top;
         wait_word(int'(reset_word[0]) + 2600);
         domain_reset(1);
       end
+      "monitor_snapshot": snapshot_case();
       default: ;
     endcase
 
@@ -808,7 +811,7 @@ module tb_top;
 
   initial begin
     longint limit_us;
-    limit_us = 2000;
+    limit_us = default_limit_us();
     void'($value$plusargs("limit_us=%d", limit_us));
     #(limit_us * 1_000_000);
     $display("FAIL %s: time-out", case_name);

@@ -1,0 +1,88 @@
+// ==========================================================================
+// tb_top_monitor.svh  Monitor and ADC setup cases of the top testbench
+// ==========================================================================
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+  localparam logic [15:0] A_SPI_CONTROL  = 16'h0040;
+  localparam logic [15:0] A_SPI_WDATA    = 16'h0041;
+  localparam logic [15:0] A_SPI_RDATA    = 16'h0042;
+  localparam logic [15:0] A_SNR_CONTROL  = 16'h0060;
+  localparam logic [15:0] A_SNR_STATUS   = 16'h0061;
+  localparam logic [15:0] A_PRBS_CONTROL = 16'h0070;
+  localparam logic [15:0] A_PRBS_STATUS  = 16'h0071;
+  localparam logic [15:0] A_PRBS_BITS_LO = 16'h0072;
+  localparam logic [15:0] A_PRBS_BITS_HI = 16'h0073;
+  localparam logic [15:0] A_PRBS_ERRORS  = 16'h0074;
+  localparam logic [15:0] A_SNAP_CONTROL = 16'h0080;
+  localparam logic [15:0] A_SNAP_STATUS  = 16'h0081;
+  localparam logic [15:0] A_SNAP_RDATA   = 16'h0082;
+  localparam logic [15:0] A_SNAP_WINDOW  = 16'h8000;
+
+  localparam logic [15:0] TONE_SNR       = 16'h0800;
+
+  // ==========================================================================
+  // Case settings
+  // ==========================================================================
+  localparam int SNAP_PASS     = 6;
+  localparam int SNAP_WORDS    = 4096;
+
+  // The snapshot read-out alone takes about 3.7 ms of host frames.
+  function automatic longint default_limit_us();
+    string name;
+    if ($value$plusargs("case=%s", name) && name == "monitor_snapshot") return 8000;
+    return 2000;
+  endfunction
+
+  // ==========================================================================
+  // Snapshot
+  // ==========================================================================
+  // Each window read returns the result of the read before it, so every
+  // value is logged against the address of the previous read.
+  task automatic snapshot_read(input logic [15:0] item, inout int previous);
+    logic [31:0] data;
+    reg_read(A_SNAP_WINDOW + item, data);
+    if (previous >= 0) $fdisplay(log_file, "snap %04x %08x", previous, data);
+    previous = int'(item);
+  endtask
+
+  task automatic snapshot_case();
+    logic [31:0] data, snap_status;
+    int          polls, previous;
+
+    wait_pass(SNAP_PASS);
+    reg_write(A_SNAP_CONTROL, 32'd1);
+    reg_read(A_SNAP_STATUS, snap_status);
+    check("snapshot armed after the start", snap_status[0] && !snap_status[1]);
+
+    // a window read while the capture runs
+    reg_read(A_SNAP_WINDOW, data);
+    reg_read(A_SNAP_STATUS, snap_status);
+    check("window read refused during the capture", snap_status[3]);
+    reg_read(A_SNAP_RDATA, data);
+    check("refused window read returns zero", data == 0);
+
+    polls = 0;
+    do begin
+      #2_000_000;
+      reg_read(A_SNAP_STATUS, snap_status);
+      polls++;
+    end while (!snap_status[1] && polls < 40);
+    check("snapshot complete", snap_status[1] && !snap_status[0]);
+    $fdisplay(log_file, "snapdone %0d", now_ps());
+
+    // words, window records, tag records, counts
+    previous = -1;
+    for (int i = 0; i < 2 * SNAP_WORDS; i++) snapshot_read(16'(i), previous);
+    for (int i = 0; i < 64; i++) snapshot_read(16'h2000 + 16'(i), previous);
+    for (int i = 0; i < 64; i++) snapshot_read(16'h2080 + 16'(i), previous);
+    snapshot_read(16'h20C0, previous);
+    reg_read(A_SNAP_RDATA, data);
+    $fdisplay(log_file, "snap %04x %08x", previous, data);
+
+    reg_read(A_SNAP_STATUS, snap_status);
+    check("no window read refused in the read-out", !snap_status[3] && !snap_status[2]);
+    check("snapshot still held after the read-out", snap_status[1]);
+  endtask
+

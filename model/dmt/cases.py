@@ -260,6 +260,12 @@ def monitor_cases():
         note="Snapshot taken in traffic at +100 ppm, so that the window slips within it, "
              "read out and replayed"))
 
+    cases.append(Scenario(
+        "monitor_snr", 64, link=fast_link, seed=2, tx_tables=(loading.training_table(), qpsk),
+        tx_steps=[(24, 1, None), (44, 0, None)], host=bring_up(qpsk, start=2, fast=3),
+        note="SNR memory read in traffic and after it, the last symbols on the training "
+             "table so that every tone adds error power"))
+
     return cases
 
 

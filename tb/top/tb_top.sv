@@ -728,6 +728,7 @@ module tb_top;
     reg_write(A_CONTROL, 32'd3);
     reg_read(A_CONTROL, value);
     check("CONTROL written", value == 32'd3);
+    case_setup();
 
     // bring-up
     if (case_name != "not_ready" && case_name != "full_load") begin
@@ -776,6 +777,7 @@ module tb_top;
         domain_reset(1);
       end
       "monitor_snapshot": snapshot_case();
+      "monitor_snr":      snr_case();
       default: ;
     endcase
 

@@ -27,6 +27,9 @@
   // ==========================================================================
   localparam int SNAP_PASS     = 6;
   localparam int SNAP_WORDS    = 4096;
+  localparam int SNR_LOG2      = 2;
+  localparam int SNR_TRAFFIC   = 32;
+  localparam int QUIET_SYMBOLS = 10;
 
   // The snapshot read-out alone takes about 3.7 ms of host frames.
   function automatic longint default_limit_us();
@@ -34,6 +37,22 @@
     if ($value$plusargs("case=%s", name) && name == "monitor_snapshot") return 8000;
     return 2000;
   endfunction
+
+  // Settings that must be in place before the first data pass
+  task automatic case_setup();
+    logic [31:0] data;
+    if (case_name == "monitor_snr") begin
+      reg_write(A_SNR_CONTROL, SNR_LOG2);
+      reg_read(A_SNR_CONTROL, data);
+      check("SNR period written", data == SNR_LOG2);
+    end
+  endtask
+
+  // Traffic has ended and the lane has stopped passing symbols.
+  task automatic wait_quiet();
+    wait (adc_done);
+    #(QUIET_SYMBOLS * 1_320_000);
+  endtask
 
   // ==========================================================================
   // Snapshot
@@ -84,5 +103,41 @@
     reg_read(A_SNAP_STATUS, snap_status);
     check("no window read refused in the read-out", !snap_status[3] && !snap_status[2]);
     check("snapshot still held after the read-out", snap_status[1]);
+  endtask
+
+  // ==========================================================================
+  // SNR memory
+  // ==========================================================================
+  task automatic snr_read(input int tone);
+    logic [31:0] mem_status, low, high;
+    reg_write(A_MEM_ADDR, 32'(TONE_SNR + 16'(tone)));
+    reg_write(A_MEM_CMD, 32'd1);
+    mem_wait(mem_status);
+    check("SNR read not refused", !mem_status[2]);
+    reg_read(A_MEM_RLO, low);
+    reg_read(A_MEM_RHI, high);
+    $fdisplay(log_file, "snr %0d %0d %04x%08x", now_ps(), tone, high[15:0], low);
+  endtask
+
+  task automatic snr_case();
+    logic [31:0] data, mem_status;
+
+    // tones spread over the band while the banks swap
+    wait_pass(SNR_TRAFFIC);
+    for (int i = 0; i < 24; i++) snr_read((i * 83 + 5) % 512);
+
+    // every tone of the last period, the zero range and a write without effect
+    wait_quiet();
+    reg_read(A_SNR_STATUS, data);
+    $fdisplay(log_file, "snrperiods %0d %0d", now_ps(), data);
+    for (int k = 0; k < 512; k++) snr_read(k);
+    snr_read(16'h0200);
+    snr_read(16'h03FF);
+    reg_write(A_MEM_ADDR, 32'(TONE_SNR + 16'd7));
+    reg_write(A_MEM_WLO, 32'h1234_5678);
+    reg_write(A_MEM_WHI, 32'h0000_9ABC);
+    reg_write(A_MEM_CMD, 32'd2);
+    mem_wait(mem_status);
+    snr_read(7);
   endtask
 

@@ -248,8 +248,31 @@ def short_cases():
 # --------------------------------------------------------------------------
 # Monitor and ADC setup cases for the top-level testbench
 # --------------------------------------------------------------------------
+# Tones that the testbench loads into table 1 during bring-up
+SPARSE_TONES = range(96, 144)
+
+# Design SNR of the PRBS case, low enough that QPSK sees a few bit errors
+# and the checker loses and regains its lock once
+PRBS_SNR_DB = 9.0
+
+
+def sparse_table(bits=2):
+    """Training table with QPSK on the tones that the bring-up loads.
+
+    The transmitter then sends exactly the payload that the lane decodes,
+    so the payload at the lane is one unbroken PRBS-31 stream.
+    """
+    load = np.zeros(loading.TABLE_SIZE, dtype=np.int64)
+    load[list(SPARSE_TONES)] = bits
+    table = loading.training_table()
+    data = loading.build(load, loading.equal_power_amp(load))
+    table[list(SPARSE_TONES)] = data[list(SPARSE_TONES)]
+    return table
+
+
 def monitor_cases():
     qpsk = qpsk_table()
+    sparse = sparse_table()
     fast_link = channel.Link(tx_bandwidth=2e9, rx_bandwidth=2e9)
     cases = []
 
@@ -265,6 +288,12 @@ def monitor_cases():
         tx_steps=[(24, 1, None), (44, 0, None)], host=bring_up(qpsk, start=2, fast=3),
         note="SNR memory read in traffic and after it, the last symbols on the training "
              "table so that every tone adds error power"))
+
+    cases.append(Scenario(
+        "monitor_prbs", 64, snr_db=PRBS_SNR_DB, link=fast_link,
+        tx_tables=(loading.training_table(), sparse), tx_steps=[(24, 1, None)],
+        host=bring_up(sparse, start=2, fast=3),
+        note="PRBS counters read in traffic with bit errors from channel noise"))
 
     return cases
 

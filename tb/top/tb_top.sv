@@ -778,6 +778,7 @@ module tb_top;
       end
       "monitor_snapshot": snapshot_case();
       "monitor_snr":      snr_case();
+      "monitor_prbs":     prbs_case();
       default: ;
     endcase
 

@@ -29,6 +29,7 @@
   localparam int SNAP_WORDS    = 4096;
   localparam int SNR_LOG2      = 2;
   localparam int SNR_TRAFFIC   = 32;
+  localparam int PRBS_GAP      = 40;
   localparam int QUIET_SYMBOLS = 10;
 
   // The snapshot read-out alone takes about 3.7 ms of host frames.
@@ -139,5 +140,58 @@
     reg_write(A_MEM_CMD, 32'd2);
     mem_wait(mem_status);
     snr_read(7);
+  endtask
+
+  // ==========================================================================
+  // PRBS counters
+  // ==========================================================================
+  // A copy taken between pairs holds the counts of whole passes. The write
+  // is held before its last nibble and released PRBS_GAP tone cycles after
+  // the last column of a pair, when every entry of that pair has been
+  // counted. The next pass may have started by then, but its first entry
+  // is counted later, because the loaded tones start at column 16.
+  task automatic prbs_copy(input logic [1:0] command, input bit in_gap);
+    logic [31:0] prbs_status, low, high, errors;
+    real         seen_end, toggle_at;
+    int          last, polls;
+
+    if (in_gap) begin
+      frame_head(8'h02, A_PRBS_CONTROL);
+      for (int i = 7; i >= 1; i--) sclk_cycle(4'h0);
+      master_io = {2'b00, command};
+      seen_end = pair_end;
+      while (pair_end == seen_end) @(posedge dut.tone_clk);
+      last = pass_last;
+      toggle_at = pair_end + real'(PRBS_GAP) * tone_period - 2.5 * host_period;
+      #(toggle_at - $realtime) qspi_sclk = 1'b1;
+      #SCLK_HALF qspi_sclk = 1'b0;
+      frame_end();
+      $fdisplay(log_file, "hwrite %0d %04x %08x", now_ps(), A_PRBS_CONTROL, command);
+    end else begin
+      last = pass_last;
+      toggle_at = $realtime;
+      reg_write(A_PRBS_CONTROL, 32'(command));
+    end
+
+    polls = 0;
+    do begin
+      reg_read(A_PRBS_STATUS, prbs_status);
+      polls++;
+    end while (prbs_status[2] && polls < 20);
+    check("PRBS copy returned", !prbs_status[2] && prbs_status[1]);
+    reg_read(A_PRBS_BITS_LO, low);
+    reg_read(A_PRBS_BITS_HI, high);
+    reg_read(A_PRBS_ERRORS, errors);
+    $fdisplay(log_file, "prbs %0d %0d %0d %0d %04x%08x %0d %0d %0d", now_ps(), command, last,
+              longint'(toggle_at), high[15:0], low, errors, prbs_status[31:16], prbs_status[0]);
+  endtask
+
+  task automatic prbs_case();
+    wait_pass(34);
+    prbs_copy(2'b01, 1'b1);
+    wait_pass(46);
+    prbs_copy(2'b11, 1'b1);
+    wait_quiet();
+    prbs_copy(2'b01, 1'b0);
   endtask
 

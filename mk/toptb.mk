@@ -5,7 +5,7 @@
 TOPTB_BUILD := $(BUILD)/toptb
 VERILATOR   ?= verilator
 TOPTB_CASES := normal idle_gap corrupt reset clock_loss sfo_late sfo_early swap not_ready \
-               monitor_snapshot monitor_snr monitor_prbs
+               monitor_snapshot monitor_snr monitor_prbs adc_setup adc_divider0
 TOPTB_PKG   := rtl/common/dmt_pkg.sv
 TOPTB_SRC   := $(TOPTB_PKG) $(filter-out $(TOPTB_PKG),$(sort $(wildcard rtl/*/*.sv))) \
                $(sort $(wildcard tb/prim/*.v)) tb/top/tb_top.sv

@@ -295,6 +295,15 @@ def monitor_cases():
         host=bring_up(sparse, start=2, fast=3),
         note="PRBS counters read in traffic with bit errors from channel noise"))
 
+    cases.append(Scenario(
+        "adc_setup", 40, link=fast_link, seed=4, tx_tables=(loading.training_table(), qpsk),
+        tx_steps=[(24, 1, None)], host=bring_up(qpsk, start=2, fast=3),
+        note="ADC setup frames in 4-wire and 3-wire mode during traffic"))
+
+    cases.append(Scenario(
+        "adc_divider0", 32, link=fast_link, seed=5, tx_tables=(loading.training_table(), qpsk),
+        tx_steps=[(24, 1, None)], host=bring_up(qpsk, start=2, fast=3),
+        note="ADC setup frame started with divider 0"))
     return cases
 
 

@@ -20,6 +20,7 @@ module tb_top;
   logic        master_drive = 1'b0;
   wire  [3:0]  qspi_io = master_drive ? master_io : 4'bz;
   wire         adc_spi_mosi;
+  wire         adc_spi_miso;
 
   logic        link_clk_out, link_frame, irq;
   logic [7:0]  link_data;
@@ -27,6 +28,7 @@ module tb_top;
   logic [3:0]  status;
 
   pullup (adc_spi_mosi);
+  pullup (adc_spi_miso);
 
   dmt_rx_top dut (
     .adc_dco      (adc_dco),
@@ -41,7 +43,7 @@ module tb_top;
     .adc_spi_sclk (adc_spi_sclk),
     .adc_spi_cs_n (adc_spi_cs_n),
     .adc_spi_mosi (adc_spi_mosi),
-    .adc_spi_miso (1'b1),
+    .adc_spi_miso (adc_spi_miso),
     .adc_reset    (adc_reset),
     .osc_25m      (osc_25m),
     .rst_n        (rst_n),
@@ -779,6 +781,8 @@ module tb_top;
       "monitor_snapshot": snapshot_case();
       "monitor_snr":      snr_case();
       "monitor_prbs":     prbs_case();
+      "adc_setup":        adc_setup_case();
+      "adc_divider0":     adc_divider0_case();
       default: ;
     endcase
 

@@ -195,3 +195,206 @@
     prbs_copy(2'b01, 1'b0);
   endtask
 
+  // ==========================================================================
+  // ADC register port model
+  // ==========================================================================
+  // The ADC takes a read flag, an address and 8 data bits, most significant
+  // bit first. It drives the data of a read on adc_spi_miso in 4-wire mode
+  // and on adc_spi_mosi in 3-wire mode, changing it on the falling SCLK
+  // edge. The testbench sets the frame length and wiring it expects.
+  logic [7:0]  adc_registers [256];
+  int          adc_frame_bits = 24;
+  bit          adc_three_wire = 1'b0;
+  logic        adc_miso_drive = 1'b0, adc_miso_level = 1'b1;
+  logic        adc_sdio_drive = 1'b0, adc_sdio_level = 1'b1;
+
+  assign adc_spi_miso = adc_miso_drive ? adc_miso_level : 1'bz;
+  assign adc_spi_mosi = adc_sdio_drive ? adc_sdio_level : 1'bz;
+
+  // Frame record, judged by the host task after the frame
+  int          adc_frames = 0;
+  int          adc_edges = 0;
+  logic [31:0] adc_received = '0;
+  logic [31:0] adc_sampled = '0;
+  real         adc_rise = 0.0, adc_fall = 0.0, adc_mosi_change = 0.0;
+  real         adc_phase_min, adc_phase_max, adc_setup_min;
+  bit          adc_mode_fault = 1'b0, adc_release_fault = 1'b0;
+  bit          adc_read_frame = 1'b0;
+  logic [7:0]  adc_read_value;
+
+  initial for (int i = 0; i < 256; i++) adc_registers[i] = 8'(i * 37 + 11);
+
+  task automatic adc_clock_phase(input real length);
+    if (length < adc_phase_min) adc_phase_min = length;
+    if (length > adc_phase_max) adc_phase_max = length;
+  endtask
+
+  function automatic int adc_register(input logic [31:0] address_bits);
+    return int'(address_bits & ((32'd1 << (adc_frame_bits - 9)) - 1)) % 256;
+  endfunction
+
+  always @(negedge adc_spi_cs_n) begin
+    adc_edges         = 0;
+    adc_received      = '0;
+    adc_fall          = $realtime;
+    adc_phase_min     = 1.0e12;
+    adc_phase_max     = 0.0;
+    adc_setup_min     = 1.0e12;
+    adc_mode_fault    = adc_spi_sclk !== 1'b0;
+    adc_release_fault = 1'b0;
+    adc_read_frame    = 1'b0;
+  end
+
+  always @(adc_spi_mosi) begin
+    adc_mosi_change = $realtime;
+    if (!adc_spi_cs_n && adc_spi_sclk) adc_mode_fault = 1'b1;
+  end
+
+  always @(posedge adc_spi_sclk) if (!adc_spi_cs_n) begin
+    adc_clock_phase($realtime - adc_fall);
+    adc_rise = $realtime;
+    if (!adc_sdio_drive && $realtime - adc_mosi_change < adc_setup_min)
+      adc_setup_min = $realtime - adc_mosi_change;
+    adc_received = {adc_received[30:0], adc_spi_mosi === 1'b1};
+    adc_sampled  = {adc_sampled[30:0], (adc_three_wire ? adc_spi_mosi : adc_spi_miso) === 1'b1};
+    adc_edges++;
+  end
+
+  // A read drives its data from the falling edge after the last address
+  // bit. In 3-wire mode the master must have let the line go at that edge,
+  // so the pull-up shows for a moment before the ADC drives. The data
+  // field of a read frame is zero, so a master still driving shows a 0.
+  always @(negedge adc_spi_sclk) if (!adc_spi_cs_n) begin
+    adc_clock_phase($realtime - adc_rise);
+    adc_fall = $realtime;
+    if (adc_edges == adc_frame_bits - 8) begin
+      adc_read_frame = adc_received[adc_frame_bits - 9];
+      adc_read_value = adc_registers[adc_register(adc_received)];
+      if (adc_read_frame && adc_three_wire) begin
+        #1000;
+        if (adc_spi_mosi !== 1'b1) adc_release_fault = 1'b1;
+      end
+    end
+    if (adc_read_frame && adc_edges >= adc_frame_bits - 8 && adc_edges < adc_frame_bits) begin
+      if (adc_three_wire) begin
+        adc_sdio_level = adc_read_value[adc_frame_bits - 1 - adc_edges];
+        adc_sdio_drive = 1'b1;
+      end else begin
+        adc_miso_level = adc_read_value[adc_frame_bits - 1 - adc_edges];
+        adc_miso_drive = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge adc_spi_cs_n) begin
+    adc_sdio_drive = 1'b0;
+    adc_miso_drive = 1'b0;
+    if (adc_edges > 0) begin
+      adc_clock_phase($realtime - adc_fall);
+      if (adc_spi_sclk !== 1'b0) adc_mode_fault = 1'b1;
+      if (adc_edges == adc_frame_bits && !adc_received[adc_frame_bits - 1])
+        adc_registers[adc_register(adc_received >> 8)] = adc_received[7:0];
+    end
+    adc_frames++;
+  end
+
+  // ==========================================================================
+  // ADC setup through the host port
+  // ==========================================================================
+  // One frame of the given form, judged at the pins. divider 0 is written
+  // as it stands, and its frame, if any, must not run faster than
+  // divider 1.
+  task automatic adc_transfer(input bit three_wire, input int bits, input int divider,
+                              input bit read, input int address, input logic [7:0] data,
+                              input bit reset_level, input bit restart);
+    logic [31:0] frame, control, value, rdata;
+    int          frames_before, polls;
+    bit          busy_seen;
+    real         half;
+
+    frame = (32'(read) << (bits - 1)) | (32'(address) << 8) | (read ? 32'd0 : 32'(data));
+    frame = frame << (32 - bits);
+    control = {4'd0, 4'(divider), 3'd0, 5'(three_wire && read ? bits - 8 : 0), 3'd0, 5'(bits - 1),
+               5'd0, reset_level, three_wire, 1'b1};
+    adc_frame_bits = bits;
+    adc_three_wire = three_wire;
+    frames_before  = adc_frames;
+
+    reg_write(A_SPI_WDATA, frame);
+    reg_write(A_SPI_CONTROL, control);
+    if (restart) reg_write(A_SPI_CONTROL, control);
+    polls = 0;
+    busy_seen = 1'b0;
+    do begin
+      reg_read(A_SPI_CONTROL, value);
+      busy_seen |= value[0];
+      polls++;
+    end while (value[0] && polls < 200);
+    reg_read(A_SPI_RDATA, rdata);
+    $fdisplay(log_file, "spi %0d %0d %0d %0d %0d %02x %02x %08x %08x %0d %0d %0d", now_ps(),
+              three_wire, bits, divider, read, address, data, frame, rdata, adc_frames - frames_before,
+              longint'(adc_phase_min), longint'(adc_phase_max));
+
+    half = real'(divider + 1) * host_period;
+    if (divider == 0) begin
+      check("ADC setup SCLK no faster than divider 1",
+            adc_frames == frames_before || adc_phase_min > 2.0 * host_period * 0.99);
+      return;
+    end
+    check("ADC setup frame started and finished", busy_seen && !value[0]);
+    check("ADC setup one frame per start", adc_frames == frames_before + 1);
+    check("ADC setup frame length", adc_edges == bits);
+    check("ADC setup bits sent most significant first",
+          three_wire && read ? adc_received >> 8 == frame >> (40 - bits)
+                             : adc_received == frame >> (32 - bits));
+    check("ADC setup mode 0 edges", !adc_mode_fault && adc_setup_min > half - 1000.0);
+    check("ADC setup SCLK half period at the divider",
+          adc_phase_min > 0.995 * half && adc_phase_max < 1.005 * half);
+    check("ADC setup adc_reset level", adc_reset === reset_level);
+    check("ADC setup sampled bits in SPI_RDATA", ((rdata ^ adc_sampled) & ((32'd1 << bits) - 1)) == 0);
+    if (three_wire && read) check("ADC setup 3-wire line turned round", !adc_release_fault);
+    if (read) check("ADC setup register read back", rdata[7:0] == adc_registers[address % 256]);
+  endtask
+
+  task automatic adc_reset_level(input bit level);
+    logic [31:0] value;
+    reg_write(A_SPI_CONTROL, 32'h0400_1700 | (32'(level) << 2));
+    #100_000;
+    reg_read(A_SPI_CONTROL, value);
+    check("adc_reset follows SPI_CONTROL", adc_reset === level && value[2] == level);
+  endtask
+
+  task automatic adc_setup_case();
+    logic [31:0] value;
+
+    reg_read(A_SPI_CONTROL, value);
+    check("SPI_CONTROL reset value", value == 32'h0400_1700);
+    reg_read(A_SPI_RDATA, value);
+    check("SPI_RDATA reset value", value == 32'h0000_0000);
+    check("adc_reset low after reset", adc_reset === 1'b0);
+    adc_reset_level(1'b1);
+    adc_reset_level(1'b0);
+
+    // 4-wire and 3-wire writes and read-backs at several dividers
+    adc_transfer(1'b0, 24, 4,  1'b0, 16'h0014, 8'h5A, 1'b0, 1'b0);
+    adc_transfer(1'b0, 24, 4,  1'b1, 16'h0014, 8'h00, 1'b0, 1'b0);
+    adc_transfer(1'b1, 24, 1,  1'b0, 16'h0021, 8'hC3, 1'b0, 1'b0);
+    adc_transfer(1'b1, 24, 1,  1'b1, 16'h0021, 8'h00, 1'b0, 1'b0);
+    adc_transfer(1'b1, 24, 15, 1'b1, 16'h0014, 8'h00, 1'b0, 1'b0);
+
+    // other frame lengths, adc_reset held high through a frame
+    adc_transfer(1'b0, 16, 2,  1'b0, 16'h0005, 8'h81, 1'b1, 1'b0);
+    adc_transfer(1'b0, 16, 2,  1'b1, 16'h0005, 8'h00, 1'b1, 1'b0);
+    adc_transfer(1'b1, 32, 3,  1'b1, 16'h0021, 8'h00, 1'b0, 1'b0);
+
+    // a second start while the frame runs is ignored
+    adc_transfer(1'b0, 24, 6,  1'b0, 16'h0030, 8'h66, 1'b0, 1'b1);
+    adc_transfer(1'b0, 24, 6,  1'b1, 16'h0030, 8'h00, 1'b0, 1'b0);
+  endtask
+
+  // The interface document asks for a divider of at least 1 and states no
+  // outcome for 0, so only the SCLK rate is judged.
+  task automatic adc_divider0_case();
+    adc_transfer(1'b0, 24, 0, 1'b0, 16'h0040, 8'h99, 1'b0, 1'b0);
+    adc_transfer(1'b0, 24, 4, 1'b1, 16'h0014, 8'h00, 1'b0, 1'b0);
+  endtask

@@ -55,9 +55,10 @@ test-top-long: $(TOPTB_BUILD)/obj/tb_top $(TOPTB_LONG)/lane_full_load.hex
 # --------------------------------------------------------------------------
 # Planted faults, each of which the checks must catch
 # --------------------------------------------------------------------------
-TOPTB_PLANT := $(TOPTB_BUILD)/plant
-TOPTB_RUN    = $(TOPTB_BUILD)/obj/tb_top +hex=tests/cases/lane_$(1).hex \
-               +events=tests/cases/lane_$(1).events +log=$(TOPTB_PLANT)/$(1)$(2).log.txt
+TOPTB_PLANT   := $(TOPTB_BUILD)/plant
+TOPTB_MONITOR := monitor_snapshot monitor_snr monitor_prbs
+TOPTB_RUN      = $(TOPTB_BUILD)/obj/tb_top +hex=tests/cases/lane_$(1).hex \
+                 +events=tests/cases/lane_$(1).events +log=$(TOPTB_PLANT)/$(1)$(2).log.txt
 
 .PHONY: plant-top
 
@@ -66,6 +67,10 @@ plant-top: $(TOPTB_BUILD)/obj/tb_top
 	$(call TOPTB_RUN,normal,) +case=normal > $(TOPTB_PLANT)/normal.out 2>&1
 	$(call TOPTB_RUN,idle_gap,) +case=idle_gap > $(TOPTB_PLANT)/idle_gap.out 2>&1
 	$(PYTHON) model/tools/top_plant.py --logs $(TOPTB_PLANT) --out $(TOPTB_PLANT)/edited
+	@for case in $(TOPTB_MONITOR); do \
+	  $(call TOPTB_RUN,$$case,) +case=$$case > $(TOPTB_PLANT)/$$case.out 2>&1 || exit 1; \
+	done
+	$(PYTHON) model/tools/top_monitor_plant.py --logs $(TOPTB_PLANT) --out $(TOPTB_PLANT)/edited
 	@status=0; \
 	if $(call TOPTB_RUN,reset,_first) +case=reset +plant=first > $(TOPTB_PLANT)/first.out 2>&1 \
 	  || ! grep -q "FAIL reset: access in the first host cycle" $(TOPTB_PLANT)/first.out; \
@@ -88,6 +93,27 @@ plant-top: $(TOPTB_BUILD)/obj/tb_top
 	  BUILD=$(abspath $(TOPTB_PLANT))/design_build > $(TOPTB_PLANT)/design.out 2>&1; \
 	then echo "MISSED  Gray bit inverted in demap_pack"; status=1; \
 	else echo "caught  Gray bit inverted in demap_pack, $$(tail -2 $(TOPTB_PLANT)/design.out | head -1)"; fi; \
+	rm -rf $(TOPTB_PLANT)/monitor; mkdir -p $(TOPTB_PLANT)/monitor; \
+	cp -r Makefile mk rtl tb model tests $(TOPTB_PLANT)/monitor/; \
+	sed -i 's/bit_index + 1'"'"'b1 < turnaround;/bit_index < turnaround;/' \
+	  $(TOPTB_PLANT)/monitor/rtl/host/adc_spi_master.sv; \
+	sed -i 's/refuse1    <= recording;/refuse1    <= 1'"'"'b0;/' \
+	  $(TOPTB_PLANT)/monitor/rtl/monitor/monitor_snapshot.sv; \
+	if ! grep -q "bit_index < turnaround;" $(TOPTB_PLANT)/monitor/rtl/host/adc_spi_master.sv \
+	  || ! grep -q "refuse1    <= 1'b0;" $(TOPTB_PLANT)/monitor/rtl/monitor/monitor_snapshot.sv; \
+	then echo "MISSED  ADC release and snapshot refusal faults, not applied"; status=1; \
+	else \
+	  $(MAKE) --no-print-directory -C $(TOPTB_PLANT)/monitor test-top TOPTB_CASES="adc_setup monitor_snapshot" \
+	    BUILD=$(abspath $(TOPTB_PLANT))/monitor_build > $(TOPTB_PLANT)/monitor.out 2>&1; \
+	  if grep -q "FAIL adc_setup: ADC setup 3-wire line turned round" \
+	    $(TOPTB_PLANT)/monitor_build/toptb/adc_setup.out; \
+	  then echo "caught  3-wire line released one bit late in adc_spi_master"; \
+	  else echo "MISSED  3-wire line released one bit late in adc_spi_master"; status=1; fi; \
+	  if grep -q "FAIL monitor_snapshot: window read refused during the capture" \
+	    $(TOPTB_PLANT)/monitor_build/toptb/monitor_snapshot.out; \
+	  then echo "caught  window read not refused during a capture in monitor_snapshot"; \
+	  else echo "MISSED  window read not refused during a capture in monitor_snapshot"; status=1; fi; \
+	fi; \
 	exit $$status
 
 # --------------------------------------------------------------------------

@@ -114,42 +114,44 @@ plant-top: $(TOPTB_BUILD)/obj/tb_top
 	  then echo "caught  window read not refused during a capture in monitor_snapshot"; \
 	  else echo "MISSED  window read not refused during a capture in monitor_snapshot"; status=1; fi; \
 	fi; \
+	rm -rf $(TOPTB_PLANT)/unknown; mkdir -p $(TOPTB_PLANT)/unknown; \
+	cp -r Makefile mk rtl tb model tests $(TOPTB_PLANT)/unknown/; \
+	sed -i "/^      adc_reset      <= 1'b0;$$/d" $(TOPTB_PLANT)/unknown/rtl/host/host_port.sv; \
+	if grep -q "adc_reset      <= 1'b0;" $(TOPTB_PLANT)/unknown/rtl/host/host_port.sv; \
+	then echo "MISSED  adc_reset without reset, not applied"; status=1; \
+	elif $(MAKE) --no-print-directory -C $(TOPTB_PLANT)/unknown sim-top-4state TOPTB_IVL_CASES=normal \
+	  BUILD=$(abspath $(TOPTB_PLANT))/unknown_build > $(TOPTB_PLANT)/unknown.out 2>&1 \
+	  || ! grep -q "FAIL normal: no unknown on control outputs after reset" $(TOPTB_PLANT)/unknown.out; \
+	then echo "MISSED  adc_reset without reset in host_port, four-state"; status=1; \
+	else echo "caught  adc_reset without reset in host_port, four-state"; fi; \
 	exit $$status
 
 # --------------------------------------------------------------------------
 # Four-state run in Icarus
 # --------------------------------------------------------------------------
-# Icarus 13 crashes at start-up on the size of a queue in an automatic task,
-# takes the first item of a case on a string whatever its value, and reports
-# a concatenation of known bits as unknown in $isunknown. The run therefore
-# uses a copy of the testbench in which the three table tasks are static and
-# clear their queues, the case sequence compares the name in each item, and
-# the unknown checks use a reduction XOR. The copy is refused when one of
-# these edits no longer applies, and any runtime error of vvp fails the run.
-TOPTB_IVL := $(TOPTB_BUILD)/icarus
+# The testbench itself compiles in Icarus 13. Any runtime error of vvp
+# fails the run, and the timescale is that of the Verilator build.
+TOPTB_IVL       := $(TOPTB_BUILD)/icarus
+TOPTB_IVL_CASES := normal reset
 
-sim-top-4state: $(TOPTB_SRC) tests/cases/lane_normal.hex tests/cases/lane_normal.events \
-                tests/cases/lane_normal.frames
+$(TOPTB_IVL)/tb_top.vvp: $(TOPTB_SRC) $(TOPTB_INC)
 	@mkdir -p $(TOPTB_IVL)
-	sed -e 's/^  task automatic \(burst_write\|load_table\|load_sparse\)(/  task \1(/' \
-	  -e '/^    foreach (entries\[i\]) words\.push_back/i\    words.delete();' \
-	  -e '/^    for (int k = SPARSE_FIRST;/i\    entries.delete();' \
-	  -e "s/^    case (case_name)$$/    case (1'b1)/" \
-	  -e 's/^      "\([a-z_]*\)": begin$$/      (case_name == "\1"): begin/' \
-	  -e "s/![$$]isunknown(/1'bx !== ^(/" tb/top/tb_top.sv > $(TOPTB_IVL)/tb_top.sv
-	test $$(grep -c '^  task \(burst_write\|load_table\|load_sparse\)(' $(TOPTB_IVL)/tb_top.sv) = 3
-	test $$(grep -c '^    \(words\|entries\)\.delete();' $(TOPTB_IVL)/tb_top.sv) = 2
-	grep -q '^      (case_name == "normal"): begin$$' $(TOPTB_IVL)/tb_top.sv
-	! grep -n 'isunknown\|case (case_name)\|automatic.*\[\$$\]' $(TOPTB_IVL)/tb_top.sv
 	echo '+timescale+1ps/1fs' > $(TOPTB_IVL)/icarus.cf
-	iverilog -g2012 -c $(TOPTB_IVL)/icarus.cf -o $(TOPTB_IVL)/tb_top.vvp -s tb_top \
-	  $(filter-out tb/top/tb_top.sv,$(TOPTB_SRC)) $(TOPTB_IVL)/tb_top.sv 2> $(TOPTB_IVL)/build.log
-	timeout 1800 vvp -n $(TOPTB_IVL)/tb_top.vvp +case=normal +hex=tests/cases/lane_normal.hex \
-	  +events=tests/cases/lane_normal.events +log=$(TOPTB_IVL)/normal.log.txt +limit_us=200 \
-	  > $(TOPTB_IVL)/normal.out 2>&1; status=$$?; cat $(TOPTB_IVL)/normal.out; exit $$status
-	! grep -n 'VVP ERROR\|^%.* error' $(TOPTB_IVL)/normal.out
-	grep -q '^normal: testbench [0-9]* passed, 0 failed' $(TOPTB_IVL)/normal.out
-	$(PYTHON) model/tools/top_compare.py --cases tests/cases normal=$(TOPTB_IVL)/normal.log.txt
+	iverilog -g2012 -c $(TOPTB_IVL)/icarus.cf -o $@ -s tb_top $(TOPTB_SRC) \
+	  2> $(TOPTB_IVL)/build.log || (tail -20 $(TOPTB_IVL)/build.log; exit 1)
+
+sim-top-4state: $(TOPTB_IVL)/tb_top.vvp \
+                $(foreach case,$(TOPTB_IVL_CASES),tests/cases/lane_$(case).hex tests/cases/lane_$(case).events)
+	@status=0; for case in $(TOPTB_IVL_CASES); do \
+	  timeout 1800 vvp -n $(TOPTB_IVL)/tb_top.vvp +case=$$case +hex=tests/cases/lane_$$case.hex \
+	    +events=tests/cases/lane_$$case.events +log=$(TOPTB_IVL)/$$case.log.txt +limit_us=200 \
+	    > $(TOPTB_IVL)/$$case.out 2>&1 || status=1; \
+	  grep "^FAIL\|: testbench" $(TOPTB_IVL)/$$case.out; \
+	  if grep -n 'VVP ERROR\|^%.* error' $(TOPTB_IVL)/$$case.out; then status=1; fi; \
+	  grep -q "^$$case: testbench [0-9]* passed, 0 failed" $(TOPTB_IVL)/$$case.out || status=1; \
+	done; exit $$status
+	$(PYTHON) model/tools/top_compare.py --cases tests/cases \
+	  $(foreach case,$(TOPTB_IVL_CASES),$(case)=$(TOPTB_IVL)/$(case).log.txt)
 
 # --------------------------------------------------------------------------
 # Clock stop swept across a symbol, outside CI

@@ -421,11 +421,16 @@ module tb_top;
     frame_end();
   endtask
 
-  task automatic burst_write(input logic [15:0] address, input logic [31:0] data [$]);
+  // Icarus 13 cannot size a queue declared in an automatic task, so the
+  // words of a burst and the entries of a table load are held here.
+  logic [31:0] burst_words [$];
+  logic [15:0] table_entries [$];
+
+  task automatic burst_write(input logic [15:0] address);
     frame_head(8'h32, address);
-    foreach (data[i]) begin
-      write_data(data[i]);
-      $fdisplay(log_file, "hwrite %0d %04x %08x", now_ps(), address + 16'(i), data[i]);
+    for (int i = 0; i < burst_words.size(); i++) begin
+      write_data(burst_words[i]);
+      $fdisplay(log_file, "hwrite %0d %04x %08x", now_ps(), address + 16'(i), burst_words[i]);
     end
     frame_end();
   endtask
@@ -476,21 +481,22 @@ module tb_top;
     check("memory request completes", !mem_status[0]);
   endtask
 
-  // Loads a run of entries into a table by one burst through MEM_WINDOW.
-  task automatic load_table(input int table_number, input int first, input logic [15:0] entries [$]);
-    logic [31:0] words [$];
+  // Loads table_entries into a table from entry first by one burst through
+  // MEM_WINDOW.
+  task automatic load_table(input int table_number, input int first);
     logic [31:0] mem_status;
     logic [31:0] ready;
     reg_read(A_TABLE_READY, ready);
     reg_write(A_TABLE_READY, ready & ~(32'd1 << table_number));
     #2_000_000;
     reg_write(A_MEM_WHI, 32'd0);
-    foreach (entries[i]) words.push_back({16'd0, entries[i]});
-    burst_write(A_WINDOW + 16'(table_number * 512 + first), words);
+    burst_words.delete();
+    for (int i = 0; i < table_entries.size(); i++) burst_words.push_back({16'd0, table_entries[i]});
+    burst_write(A_WINDOW + 16'(table_number * 512 + first));
     mem_wait(mem_status);
     check("table load not refused", !mem_status[2]);
     reg_write(A_TABLE_READY, ready | (32'd1 << table_number));
-    $fdisplay(log_file, "table %0d %0d %0d", now_ps(), table_number, entries.size());
+    $fdisplay(log_file, "table %0d %0d %0d", now_ps(), table_number, table_entries.size());
   endtask
 
   // Tones 96 to 143 of a table, 44 data tones, keep the burst short.
@@ -498,11 +504,11 @@ module tb_top;
   localparam int SPARSE_COUNT = 48;
 
   task automatic load_sparse(input int table_number);
-    logic [15:0] entries [$];
     if (!case_table_given[table_number]) $fatal(1, "the case writes no table %0d", table_number);
+    table_entries.delete();
     for (int k = SPARSE_FIRST; k < SPARSE_FIRST + SPARSE_COUNT; k++)
-      entries.push_back(case_table[table_number][k]);
-    load_table(table_number, SPARSE_FIRST, entries);
+      table_entries.push_back(case_table[table_number][k]);
+    load_table(table_number, SPARSE_FIRST);
   endtask
 
   // Tones of the tap sweep: columns 2 to 83, data tones among them
@@ -722,9 +728,11 @@ module tb_top;
     #2_000_000 rst_n = 1'b1;
     wait (status[3] === 1'b1);
     #1_000_000;
+    // A reduction XOR is unknown when any bit is, and Icarus 13 reports a
+    // concatenation of known bits as unknown in $isunknown.
     check("no unknown on control outputs after reset",
-          !$isunknown({irq, adc_reset, adc_spi_sclk, adc_spi_cs_n, link_frame, link_clk_out,
-                       link_data, status}));
+          ^{irq, adc_reset, adc_spi_sclk, adc_spi_cs_n, link_frame, link_clk_out, link_data,
+            status} !== 1'bx);
     reg_read(A_ID, value);
     check("ID through the pins", value == 32'h444D_5401);
     reg_write(A_CONTROL, 32'd3);
@@ -738,8 +746,10 @@ module tb_top;
       load_sparse(1);
     end
 
-    case (case_name)
-      "normal": begin
+    // Icarus 13 takes the first item of a case on a string whatever its
+    // value, so each item compares the name.
+    case (1'b1)
+      (case_name == "normal"): begin
         // tap accesses stepped across a pair, early and late columns
         wait_pass(14);
         for (int i = 0; i < 6; i++) begin
@@ -755,34 +765,34 @@ module tb_top;
         tap_access(1'b1, 101, 48'd1 << 18);
         tap_access(1'b0, 101, '0);
       end
-      "swap": begin
+      (case_name == "swap"): begin
         wait_pass(30);
         load_sparse(0);
       end
-      "full_load": begin
-        logic [15:0] entries [$];
+      (case_name == "full_load"): begin
         if (!case_table_given[1]) $fatal(1, "the case writes no table 1");
         wait_pass(10);
-        for (int k = 0; k < 512; k++) entries.push_back(case_table[1][k]);
-        load_table(1, 0, entries);
+        table_entries.delete();
+        for (int k = 0; k < 512; k++) table_entries.push_back(case_table[1][k]);
+        load_table(1, 0);
         wait_pass(300);
         reg_write(A_CONTROL, 32'd6);
       end
-      "not_ready": begin
+      (case_name == "not_ready"): begin
         wait_pass(36);
         load_sparse(1);
       end
-      "reset": begin
+      (case_name == "reset"): begin
         wait_word(int'(reset_word[0]));
         domain_reset(0);
         wait_word(int'(reset_word[0]) + 2600);
         domain_reset(1);
       end
-      "monitor_snapshot": snapshot_case();
-      "monitor_snr":      snr_case();
-      "monitor_prbs":     prbs_case();
-      "adc_setup":        adc_setup_case();
-      "adc_divider0":     adc_divider0_case();
+      (case_name == "monitor_snapshot"): snapshot_case();
+      (case_name == "monitor_snr"):      snr_case();
+      (case_name == "monitor_prbs"):     prbs_case();
+      (case_name == "adc_setup"):        adc_setup_case();
+      (case_name == "adc_divider0"):     adc_divider0_case();
       default: ;
     endcase
 
@@ -790,7 +800,7 @@ module tb_top;
     repeat (tail_symbols) #1_320_000;
     dump_registers();
     check("no unknown on control outputs",
-          !$isunknown({irq, adc_reset, adc_spi_sclk, adc_spi_cs_n, link_frame, link_clk_out, status}));
+          ^{irq, adc_reset, adc_spi_sclk, adc_spi_cs_n, link_frame, link_clk_out, status} !== 1'bx);
     check("a clock stop was followed by an invalid mark", mark_wait_ps < 0);
     $fdisplay(log_file, "high frame_fifo %0d pairs_held %0d", frame_fifo_high, pairs_held_high);
     $fdisplay(log_file, "done %0d %0d %0d", now_ps(), passed, failed);

@@ -5,11 +5,12 @@
 TOPTB_BUILD := $(BUILD)/toptb
 VERILATOR   ?= verilator
 TOPTB_CASES := normal idle_gap corrupt reset clock_loss sfo_late sfo_early swap not_ready \
-               reset_link reset_tone reset_host reset_lock clock_fast clock_marginal
+               reset_link reset_tone reset_host reset_lock clock_fast clock_marginal \
+               monitor_snapshot monitor_snr monitor_prbs adc_setup adc_divider0
 TOPTB_PKG   := rtl/common/dmt_pkg.sv
 TOPTB_SRC   := $(TOPTB_PKG) $(filter-out $(TOPTB_PKG),$(sort $(wildcard rtl/*/*.sv))) \
                $(sort $(wildcard tb/prim/*.v)) tb/top/cdc_checks.sv tb/top/tb_top.sv
-TOPTB_INC   := tb/top/tb_top_resets.svh
+TOPTB_INC   := tb/top/tb_top_resets.svh tb/top/tb_top_monitor.svh
 TOPTB_FILES := $(foreach case,$(TOPTB_CASES),tests/cases/lane_$(case).hex tests/cases/lane_$(case).events)
 
 .PHONY: test-top test-top-long sim-top-4state
@@ -62,13 +63,14 @@ test-top-long: $(TOPTB_BUILD)/obj/tb_top $(TOPTB_LONG)/lane_full_load.hex
 # --------------------------------------------------------------------------
 # Planted faults, each of which the checks must catch
 # --------------------------------------------------------------------------
-TOPTB_PLANT := $(TOPTB_BUILD)/plant
+TOPTB_PLANT   := $(TOPTB_BUILD)/plant
+TOPTB_MONITOR := monitor_snapshot monitor_snr monitor_prbs
 # The RTL fault runs only on cases that pass on the clean design, or a case
 # that fails for a fault of the design itself would hide a miss.
-TOPTB_CLEAN := normal idle_gap corrupt reset clock_loss sfo_late sfo_early swap not_ready \
-               reset_tone reset_host clock_fast clock_marginal
-TOPTB_RUN    = $(TOPTB_BUILD)/obj/tb_top +hex=tests/cases/lane_$(1).hex \
-               +events=tests/cases/lane_$(1).events +log=$(TOPTB_PLANT)/$(1)$(2).log.txt
+TOPTB_CLEAN   := normal idle_gap corrupt reset clock_loss sfo_late sfo_early swap not_ready \
+                 reset_tone reset_host clock_fast clock_marginal
+TOPTB_RUN      = $(TOPTB_BUILD)/obj/tb_top +hex=tests/cases/lane_$(1).hex \
+                 +events=tests/cases/lane_$(1).events +log=$(TOPTB_PLANT)/$(1)$(2).log.txt
 
 .PHONY: plant-top
 
@@ -77,6 +79,10 @@ plant-top: $(TOPTB_BUILD)/obj/tb_top
 	$(call TOPTB_RUN,normal,) +case=normal > $(TOPTB_PLANT)/normal.out 2>&1
 	$(call TOPTB_RUN,idle_gap,) +case=idle_gap > $(TOPTB_PLANT)/idle_gap.out 2>&1
 	$(PYTHON) model/tools/top_plant.py --logs $(TOPTB_PLANT) --out $(TOPTB_PLANT)/edited
+	@for case in $(TOPTB_MONITOR); do \
+	  $(call TOPTB_RUN,$$case,) +case=$$case > $(TOPTB_PLANT)/$$case.out 2>&1 || exit 1; \
+	done
+	$(PYTHON) model/tools/top_monitor_plant.py --logs $(TOPTB_PLANT) --out $(TOPTB_PLANT)/edited
 	@status=0; \
 	if $(call TOPTB_RUN,reset,_first) +case=reset +plant=first > $(TOPTB_PLANT)/first.out 2>&1 \
 	  || ! grep -q "FAIL reset: access in the first host cycle" $(TOPTB_PLANT)/first.out; \
@@ -107,42 +113,65 @@ plant-top: $(TOPTB_BUILD)/obj/tb_top
 	  BUILD=$(abspath $(TOPTB_PLANT))/design_build > $(TOPTB_PLANT)/design.out 2>&1; \
 	then echo "MISSED  Gray bit inverted in demap_pack"; status=1; \
 	else echo "caught  Gray bit inverted in demap_pack, $$(tail -2 $(TOPTB_PLANT)/design.out | head -1)"; fi; \
+	rm -rf $(TOPTB_PLANT)/monitor; mkdir -p $(TOPTB_PLANT)/monitor; \
+	cp -r Makefile mk rtl tb model tests $(TOPTB_PLANT)/monitor/; \
+	sed -i 's/bit_index + 1'"'"'b1 < turnaround;/bit_index < turnaround;/' \
+	  $(TOPTB_PLANT)/monitor/rtl/host/adc_spi_master.sv; \
+	sed -i 's/refuse1    <= recording;/refuse1    <= 1'"'"'b0;/' \
+	  $(TOPTB_PLANT)/monitor/rtl/monitor/monitor_snapshot.sv; \
+	if ! grep -q "bit_index < turnaround;" $(TOPTB_PLANT)/monitor/rtl/host/adc_spi_master.sv \
+	  || ! grep -q "refuse1    <= 1'b0;" $(TOPTB_PLANT)/monitor/rtl/monitor/monitor_snapshot.sv; \
+	then echo "MISSED  ADC release and snapshot refusal faults, not applied"; status=1; \
+	else \
+	  $(MAKE) --no-print-directory -C $(TOPTB_PLANT)/monitor test-top TOPTB_CASES="adc_setup monitor_snapshot" \
+	    BUILD=$(abspath $(TOPTB_PLANT))/monitor_build > $(TOPTB_PLANT)/monitor.out 2>&1; \
+	  if grep -q "FAIL adc_setup: ADC setup 3-wire line turned round" \
+	    $(TOPTB_PLANT)/monitor_build/toptb/adc_setup.out; \
+	  then echo "caught  3-wire line released one bit late in adc_spi_master"; \
+	  else echo "MISSED  3-wire line released one bit late in adc_spi_master"; status=1; fi; \
+	  if grep -q "FAIL monitor_snapshot: window read refused during the capture" \
+	    $(TOPTB_PLANT)/monitor_build/toptb/monitor_snapshot.out; \
+	  then echo "caught  window read not refused during a capture in monitor_snapshot"; \
+	  else echo "MISSED  window read not refused during a capture in monitor_snapshot"; status=1; fi; \
+	fi; \
+	rm -rf $(TOPTB_PLANT)/unknown; mkdir -p $(TOPTB_PLANT)/unknown; \
+	cp -r Makefile mk rtl tb model tests $(TOPTB_PLANT)/unknown/; \
+	sed -i "/^      adc_reset      <= 1'b0;$$/d" $(TOPTB_PLANT)/unknown/rtl/host/host_port.sv; \
+	if grep -q "adc_reset      <= 1'b0;" $(TOPTB_PLANT)/unknown/rtl/host/host_port.sv; \
+	then echo "MISSED  adc_reset without reset, not applied"; status=1; \
+	elif $(MAKE) --no-print-directory -C $(TOPTB_PLANT)/unknown sim-top-4state TOPTB_IVL_CASES=normal \
+	  BUILD=$(abspath $(TOPTB_PLANT))/unknown_build > $(TOPTB_PLANT)/unknown.out 2>&1 \
+	  || ! grep -q "FAIL normal: no unknown on control outputs after reset" $(TOPTB_PLANT)/unknown.out; \
+	then echo "MISSED  adc_reset without reset in host_port, four-state"; status=1; \
+	else echo "caught  adc_reset without reset in host_port, four-state"; fi; \
 	exit $$status
 
 # --------------------------------------------------------------------------
 # Four-state run in Icarus
 # --------------------------------------------------------------------------
-# Icarus 13 crashes at start-up on the size of a queue in an automatic task,
-# takes the first item of a case on a string whatever its value, and reports
-# a concatenation of known bits as unknown in $isunknown. The run therefore
-# uses a copy of the testbench in which the three table tasks are static and
-# clear their queues, the case sequence compares the name in each item, and
-# the unknown checks use a reduction XOR. The copy is refused when one of
-# these edits no longer applies, and any runtime error of vvp fails the run.
-TOPTB_IVL := $(TOPTB_BUILD)/icarus
+# The testbench itself compiles in Icarus 13. Any runtime error of vvp
+# fails the run, and the timescale is that of the Verilator build.
+TOPTB_IVL       := $(TOPTB_BUILD)/icarus
+TOPTB_IVL_CASES := normal reset
 
-sim-top-4state: $(TOPTB_SRC) $(TOPTB_INC) tests/cases/lane_normal.hex tests/cases/lane_normal.events \
-                tests/cases/lane_normal.frames
+$(TOPTB_IVL)/tb_top.vvp: $(TOPTB_SRC) $(TOPTB_INC)
 	@mkdir -p $(TOPTB_IVL)
-	sed -e 's/^  task automatic \(burst_write\|load_table\|load_sparse\)(/  task \1(/' \
-	  -e '/^    foreach (entries\[i\]) words\.push_back/i\    words.delete();' \
-	  -e '/^    for (int k = SPARSE_FIRST;/i\    entries.delete();' \
-	  -e "s/^    case (case_name)$$/    case (1'b1)/" \
-	  -e 's/^      "\([a-z_]*\)": begin$$/      (case_name == "\1"): begin/' \
-	  -e "s/![$$]isunknown(/1'bx !== ^(/" tb/top/tb_top.sv > $(TOPTB_IVL)/tb_top.sv
-	test $$(grep -c '^  task \(burst_write\|load_table\|load_sparse\)(' $(TOPTB_IVL)/tb_top.sv) = 3
-	test $$(grep -c '^    \(words\|entries\)\.delete();' $(TOPTB_IVL)/tb_top.sv) = 2
-	grep -q '^      (case_name == "normal"): begin$$' $(TOPTB_IVL)/tb_top.sv
-	! grep -n 'isunknown\|case (case_name)\|automatic.*\[\$$\]' $(TOPTB_IVL)/tb_top.sv
 	echo '+timescale+1ps/1fs' > $(TOPTB_IVL)/icarus.cf
-	iverilog -g2012 -I tb/top -c $(TOPTB_IVL)/icarus.cf -o $(TOPTB_IVL)/tb_top.vvp -s tb_top \
-	  $(filter-out tb/top/tb_top.sv,$(TOPTB_SRC)) $(TOPTB_IVL)/tb_top.sv 2> $(TOPTB_IVL)/build.log
-	timeout 1800 vvp -n $(TOPTB_IVL)/tb_top.vvp +case=normal +hex=tests/cases/lane_normal.hex \
-	  +events=tests/cases/lane_normal.events +log=$(TOPTB_IVL)/normal.log.txt +limit_us=200 \
-	  > $(TOPTB_IVL)/normal.out 2>&1; status=$$?; cat $(TOPTB_IVL)/normal.out; exit $$status
-	! grep -n 'VVP ERROR\|^%.* error' $(TOPTB_IVL)/normal.out
-	grep -q '^normal: testbench [0-9]* passed, 0 failed' $(TOPTB_IVL)/normal.out
-	$(PYTHON) model/tools/top_compare.py --cases tests/cases normal=$(TOPTB_IVL)/normal.log.txt
+	iverilog -g2012 -I tb/top -c $(TOPTB_IVL)/icarus.cf -o $@ -s tb_top $(TOPTB_SRC) \
+	  2> $(TOPTB_IVL)/build.log || (tail -20 $(TOPTB_IVL)/build.log; exit 1)
+
+sim-top-4state: $(TOPTB_IVL)/tb_top.vvp \
+                $(foreach case,$(TOPTB_IVL_CASES),tests/cases/lane_$(case).hex tests/cases/lane_$(case).events)
+	@status=0; for case in $(TOPTB_IVL_CASES); do \
+	  timeout 1800 vvp -n $(TOPTB_IVL)/tb_top.vvp +case=$$case +hex=tests/cases/lane_$$case.hex \
+	    +events=tests/cases/lane_$$case.events +log=$(TOPTB_IVL)/$$case.log.txt +limit_us=200 \
+	    > $(TOPTB_IVL)/$$case.out 2>&1 || status=1; \
+	  grep "^FAIL\|: testbench" $(TOPTB_IVL)/$$case.out; \
+	  if grep -n 'VVP ERROR\|^%.* error' $(TOPTB_IVL)/$$case.out; then status=1; fi; \
+	  grep -q "^$$case: testbench [0-9]* passed, 0 failed" $(TOPTB_IVL)/$$case.out || status=1; \
+	done; exit $$status
+	$(PYTHON) model/tools/top_compare.py --cases tests/cases \
+	  $(foreach case,$(TOPTB_IVL_CASES),$(case)=$(TOPTB_IVL)/$(case).log.txt)
 
 # --------------------------------------------------------------------------
 # Clock stop swept across a symbol, outside CI

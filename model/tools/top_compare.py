@@ -16,6 +16,8 @@ from dmt.lane import BitChecker, Frame, HostEvent, Lane, SampleEvent
 from dmt.params import N_SYM, PILOT_TONES, WORD_SAMPLES, Tag
 from dmt.split import split
 
+import top_monitor
+
 SYMBOL_PS    = 1_320_000
 WORD_PS      = 10_000
 LATENCY_PS   = 32 * SYMBOL_PS
@@ -63,6 +65,7 @@ class Log:
     high:       dict = field(default_factory=dict)
     dump:       int = None
     done:       tuple = None
+    monitor:    list = field(default_factory=list)
 
 
 def signed_word(value):
@@ -134,6 +137,8 @@ def read_log(path):
                 log.dump = int(rest[0])
             elif kind in ("table", "mark", "first", "strobe"):
                 pass
+            elif kind in top_monitor.KINDS:
+                log.monitor.append(top_monitor.parse(item))
             else:
                 raise ValueError(kind)
         except (ValueError, IndexError) as error:
@@ -691,6 +696,7 @@ def compare(case, log_path, case_dir, result):
     lane = TopLane(passed, estimated, tone_resets, adapted)
     locator = Locator(np.concatenate(words))
     lane.pair_hook = locator
+    observer = top_monitor.Observer(log, lane, result)
     lane.run(np.array(words), sample_events, events)
 
     taken_stale, unqueued = stale_estimates(log, rises)
@@ -901,6 +907,10 @@ def compare(case, log_path, case_dir, result):
         result.fail("no window crossed into the next word")
     if case == "sfo_early" and earlier == 0:
         result.fail("no window crossed into the previous word")
+
+    # snapshot, SNR memory and PRBS counters read through the host port
+    observer.judge(rtl, lambda expected, frame: frame_problems(expected, frame, windows,
+                                                               overlap_passes, unspecified))
 
     # counters read through the host port, controls and requests as written
     registers_against_log(log, frames, passes, lane, result)

@@ -2664,18 +2664,17 @@ tone_rst   the packer drops the pass in progress  a data frame in flight ends at
            and takes the first dec_start in the   once with a truncated status
            cycle after tone_rst falls             word with valid clear, and the
                                                   FIFO contents are dropped
-link_rst   the packer drops the pass in progress  the framer sends idle words, a
-           and any pass that starts within three  frame in flight is cut with no
-           tone cycles after link_rst falls       status or CRC word, and the
-                                                  monitor starts again
+link_rst   the packer drops the pass in progress  the framer sends idle words, and
+           and any pass that starts within three  a frame in flight is cut with no
+           tone cycles after link_rst falls       status or CRC word
 =========  =====================================  ================================
 
 After a link reset the framer counts a low live condition as a fall, so an
 empty frame marks the output invalid in the first cycles after the reset.
-The monitor then holds adc_clock_good low for 25 windows (8 us), and every
-frame of that time is invalid. The receiver must discard a frame that ends
-without its CRC word. The sample-side counter of the monitor is never
-reset.
+The clock monitor is not reset by RESET.link (section 7.2), so
+adc_clock_good keeps its value and frames are valid again as soon as the
+lock flag has crossed. The receiver must discard a frame that ends without
+its CRC word. The sample-side counter of the monitor is never reset.
 
 3.7.10 Clock Crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -3439,7 +3438,10 @@ cycles and the host view (two host_clk flops) never misses one. The host
 clock itself uses three stages. Every unit receives its own registered
 copy of its domain reset, which asserts with the domain reset and releases
 one cycle after it, so that no reset net has to cross the device. The
-request bridge to the tone domain uses the reset itself.
+request bridge to the tone domain uses the reset itself. The clock monitor
+and the ADC start-up sequence run on link_clk with a reset of their own
+(``monitor_rst``), released three cycles after PLL lock and the link
+start-up, which RESET.link does not hold.
 
 The FFT frame positions and the framer take their reset on the
 flip-flops alone (LSR), not in the next-state logic, because that logic
@@ -3483,10 +3485,10 @@ tone         Pilot estimate, equalizer control, packer and the read side of the
              contents. Queued and in-flight host memory requests complete as
              refused. The framer sends empty invalid frames after two symbol
              periods without a symbol
-link         Framer, frame FIFO read side, clock monitor and serializers restart.
-             The output pairs send zeros. The monitor holds adc_clock_good low
-             after the reset, so the ADC start-up sequence runs again and the
-             sample domain restarts with it
+link         Framer, frame FIFO read side and serializers restart. The output
+             pairs send zeros. The clock monitor and the ADC start-up sequence
+             take a reset of their own that RESET.link does not hold, so
+             adc_clock_good keeps its value and the sample domain keeps running
 host         Only with the whole device (rst_n or PLL lock)
 ===========  ===================================================================
 
@@ -4546,14 +4548,12 @@ The offset cases use the generator's test-only offsets of ±100 ppm, twice
 the specification's range, so that a word crossing falls within 64
 symbols.
 
-Two cases fail on the present design and stay in the set until the design
-is fixed. In reset_link the sample domain enters reset with the link
-domain, against Table 7.3, because the clock monitor clears
-adc_clock_good in link reset and sample_reset_req follows it. In
-reset_lock the first two passes after the second reset take the
-estimates queued before it, because their tags equal those of the new
-symbols (section 3.6.10). The frames of both cases still equal the
-model's.
+Every case passes. reset_link failed while the clock monitor took the
+link reset and so restarted the sample domain, against Table 7.3. The
+monitor and the ADC start-up sequence now take a reset of their own.
+reset_lock failed while a stale estimate could carry the tag of a new
+symbol, until the acquisition epoch was kept through a sample-domain reset
+(section 3.2.8).
 
 In both clock cases sym_lock falls about 0.9 us after the step and
 marks the frames invalid about 1.0 us after it. The monitor's long check
@@ -4646,9 +4646,6 @@ The following are not covered by the top-level testbench.
 * The snapshot, SNR and PRBS windows.
 * A tone or board reset that cuts a pass. Both are placed after the last
   write-back of a pair.
-* The sample-domain reset that the clock monitor holds for 25 windows
-  after a link reset ends (section 3.7.8). Table 7.3 covers only the time
-  in reset, and only that is checked.
 * A rate error that the clock monitor passes. Both clock cases were also
   caught by the monitor.
 * Tap accesses at every cycle offset of a pass. Six offsets 0.25 us apart

@@ -17,6 +17,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--top", required=True)
     parser.add_argument("--limit", type=int, default=500)
+    parser.add_argument("--fail", action="store_true", help="exit 1 when a net is listed")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -64,6 +65,8 @@ def main():
     for count, name in sorted(rows, reverse=True):
         print(f"{count:7d}  {name}")
     print(f"{len(rows)} nets above {args.limit} loads")
+    if args.fail and rows:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -16,7 +16,7 @@ COVER_BAR     := 90
 # --------------------------------------------------------------------------
 # Line coverage of the CI cases
 # --------------------------------------------------------------------------
-$(RELEASE_COVER)/obj/tb_top: $$(TOPTB_SRC) $$(TOPTB_INC)
+$(RELEASE_COVER)/obj/tb_top: $$(call stamp,$(RELEASE_COVER)/obj.sha1,$$(TOPTB_SRC) $$(TOPTB_INC))
 	@mkdir -p $(RELEASE_COVER)
 	$(VERILATOR) --binary --timing --coverage-line -j 8 -O2 -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ps/1fs -Itb/top --Mdir $(RELEASE_COVER)/obj --top-module tb_top -o tb_top \

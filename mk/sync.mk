@@ -84,4 +84,4 @@ ooc-sync:
 
 # No net but the clock may load more than 500 pins of the synthesized unit.
 loads-sync:
-	$(PYTHON) tb/unit/sync/net_loads.py $(SYNC_BUILD)/ooc8/symbol_sync.json --clock clk --limit 500
+	$(PYTHON) flow/fanout.py $(SYNC_BUILD)/ooc8/symbol_sync.json --top symbol_sync --limit 500 --fail

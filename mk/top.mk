@@ -11,7 +11,7 @@ HOST_RTL   := rtl/host/cdc_pulse.sv rtl/host/qspi_slave.sv rtl/host/mem_bridge.s
               rtl/host/adc_spi_master.sv rtl/host/host_port.sv rtl/top/domain_reset.sv
 HOST_TB    := tb/top/cdc_checks.sv tb/unit/host/tb_host.sv
 
-.PHONY: test-host lint-top check-pins synth pack pnr pnr-try pnr-seeds bit usage ooc-host
+.PHONY: test-host lint-top check-pins synth pack pnr pnr-try pnr-seeds bit usage loads ooc-host
 
 TOP_LPF  := constraints/dmt_rx.lpf
 TOP_PRIM := tb/prim/ehxplll.v tb/prim/eclksyncb.v tb/prim/clkdivf.v
@@ -68,7 +68,10 @@ check-pins:
 # The ECP5 cells are read as a library so that their parameters elaborate.
 ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-$(TOP_BUILD)/dmt_rx_top.json: $(DESIGN)
+SYNTH_STAMP = $(call stamp,$(TOP_BUILD)/synth.sha1,$(DESIGN) $(ECP5_CELLS))
+PNR_STAMP   = $(call stamp,$(TOP_BUILD)/pnr.sha1,$(TOP_LPF) $(wildcard flow/floorplan.py))
+
+$(TOP_BUILD)/dmt_rx_top.json: $$(SYNTH_STAMP)
 	@mkdir -p $(TOP_BUILD)
 	yosys -l $(TOP_BUILD)/synth.log -p "read_slang -v $(ECP5_CELLS) $(DESIGN) --top dmt_rx_top; \
 	  synth_ecp5 -top dmt_rx_top -json $@; \
@@ -79,27 +82,19 @@ synth: $(TOP_BUILD)/dmt_rx_top.json
 usage: $(TOP_BUILD)/dmt_rx_top.json
 	$(PYTHON) flow/unit_usage.py $<
 
+# Nets other than clocks with more than 500 loads, for the run record
+loads: $(TOP_BUILD)/dmt_rx_top.json
+	$(PYTHON) flow/fanout.py $< --top dmt_rx_top --limit 500
+
 pack: $(TOP_BUILD)/dmt_rx_top.json check-pins
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< --lpf $(TOP_LPF) \
 	  --pack-only -l $(TOP_BUILD)/pack.log -q
 
 # router1 stalled on the full lane with 146,000 of 210,000 arcs left after
-# 14 minutes, so every full-size run uses router2. The report is renamed
-# only after a run that meets timing, so a failed run is repeated by the
-# next make.
-PNR_THREADS ?= 8
+# 14 minutes, so every full-size run uses router2.
+PNR_THREADS ?= 3
 PNR_FLAGS   := --85k --package CABGA554 --speed 8 --lpf $(TOP_LPF) \
                --placer static --router router2 --threads $(PNR_THREADS)
-
-$(TOP_BUILD)/report.json: $(TOP_BUILD)/dmt_rx_top.json $(TOP_LPF) flow/seed
-	nextpnr-ecp5 $(PNR_FLAGS) --json $< --seed $(TOP_SEED) \
-	  --report $@.part --textcfg $(TOP_BUILD)/dmt_rx_top.config \
-	  --write $(TOP_BUILD)/routed.json -l $(TOP_BUILD)/pnr.log -q
-	mv $@.part $@
-
-pnr: $(TOP_BUILD)/report.json check-pins
-	$(PYTHON) flow/fmax.py $<; fmax=$$?; \
-	  $(PYTHON) flow/check_crossings.py $<; exit $$((fmax | $$?))
 
 # Characterization only: timing may fail, and the result is never a sign-off.
 pnr-try: $(TOP_BUILD)/dmt_rx_top.json check-pins
@@ -117,11 +112,15 @@ pnr-try: $(TOP_BUILD)/dmt_rx_top.json check-pins
 # that fails timing keeps its report and exit status for pnr-seeds to show,
 # so its folder must be removed to run it again.
 PNR_SEEDS := $(TOP_SEED) $(filter-out $(TOP_SEED),1 2 3 4)
+PNR_CHECK  = test "$$(cat $(TOP_BUILD)/seed$(1)/status)" = 0 \
+               && $(PYTHON) flow/fmax.py $(TOP_BUILD)/seed$(1)/report.json \
+               && $(PYTHON) flow/check_crossings.py $(TOP_BUILD)/seed$(1)/report.json
 
-$(TOP_BUILD)/seed%/report.json: $(TOP_BUILD)/dmt_rx_top.json $(TOP_LPF)
+$(TOP_BUILD)/seed%/report.json: $(TOP_BUILD)/dmt_rx_top.json $$(PNR_STAMP)
 	@mkdir -p $(@D)
 	nextpnr-ecp5 $(PNR_FLAGS) --json $< --seed $* \
-	  --report $@.part -l $(@D)/pnr.log -q; echo $$? > $(@D)/status
+	  --report $@.part --textcfg $(@D)/dmt_rx_top.config --write $(@D)/routed.json \
+	  -l $(@D)/pnr.log -q; echo $$? > $(@D)/status
 	test -f $@.part || { echo "seed $*: no report"; exit 1; }
 	mv $@.part $@
 
@@ -133,5 +132,11 @@ pnr-seeds: $(foreach seed,$(PNR_SEEDS),$(TOP_BUILD)/seed$(seed)/report.json)
 	  $(PYTHON) flow/check_crossings.py $(TOP_BUILD)/seed$$seed/report.json || status=1; \
 	done; exit $$status
 
+# The committed seed alone, judged as in pnr-seeds
+pnr: $(TOP_BUILD)/seed$(TOP_SEED)/report.json check-pins
+	$(call PNR_CHECK,$(TOP_SEED))
+
+# The bitstream comes only from the route of the committed seed, after that
+# route has met every clock and crossing bound.
 bit: pnr
-	ecppack --compress $(TOP_BUILD)/dmt_rx_top.config $(TOP_BUILD)/dmt_rx_top.bit
+	ecppack --compress $(TOP_BUILD)/seed$(TOP_SEED)/dmt_rx_top.config $(TOP_BUILD)/dmt_rx_top.bit

@@ -18,7 +18,7 @@ TOPTB_FILES := $(foreach case,$(TOPTB_CASES),tests/cases/lane_$(case).hex tests/
 # --------------------------------------------------------------------------
 # Verilator build, one binary for every case
 # --------------------------------------------------------------------------
-$(TOPTB_BUILD)/obj/tb_top: $(TOPTB_SRC) $(TOPTB_INC)
+$(TOPTB_BUILD)/obj/tb_top: $$(call stamp,$(TOPTB_BUILD)/obj.sha1,$(TOPTB_SRC) $(TOPTB_INC))
 	@mkdir -p $(TOPTB_BUILD)
 	$(VERILATOR) --binary --timing -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ps/1fs -Itb/top --Mdir $(TOPTB_BUILD)/obj --top-module tb_top -o tb_top \
@@ -66,9 +66,9 @@ test-top-long: $(TOPTB_BUILD)/obj/tb_top $(TOPTB_LONG)/lane_full_load.hex
 TOPTB_PLANT   := $(TOPTB_BUILD)/plant
 TOPTB_MONITOR := monitor_snapshot monitor_snr monitor_prbs
 # The RTL fault runs only on cases that pass on the clean design, or a case
-# that fails for a fault of the design itself would hide a miss.
-TOPTB_CLEAN   := normal idle_gap corrupt reset clock_loss sfo_late sfo_early swap not_ready \
-                 reset_tone reset_host clock_fast clock_marginal
+# that fails for a fault of the design itself would hide a miss. Every case
+# passes at present.
+TOPTB_CLEAN   := $(TOPTB_CASES)
 TOPTB_RUN      = $(TOPTB_BUILD)/obj/tb_top +hex=tests/cases/lane_$(1).hex \
                  +events=tests/cases/lane_$(1).events +log=$(TOPTB_PLANT)/$(1)$(2).log.txt
 

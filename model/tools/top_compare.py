@@ -23,6 +23,8 @@ WORD_PS      = 10_000
 LATENCY_PS   = 32 * SYMBOL_PS
 MARK_PS      = 2 * SYMBOL_PS
 TONE_PS      = 40_000 / 3
+# first decision of a pass, in tone cycles from its start (section 3.6.8)
+DECISION_CYCLES = 24
 # A loss window stays open this long after both live flags are back, for
 # the frame that was in flight when they rose.
 AFTERMATH_PS = 2 * SYMBOL_PS
@@ -607,14 +609,18 @@ LONG_LIMIT_PPM = 16_000
 
 def invalid_spans(log):
     """Spans in which no frame may be valid: after a sample-domain reset
-    until lock returns, after a link or board reset until the monitor passes
-    the clock again, and while the ADC clock runs beyond the monitor's long
-    limit."""
+    until lock returns, in a link reset, after a board reset until the
+    monitor passes the clock again, and while the ADC clock runs beyond the
+    monitor's long limit."""
     spans = []
     for start, kind in log.resets:
-        flag, reset = {"sample": (log.lock, log.srst), "link": (log.clock, log.lrst),
+        flag, reset = {"sample": (log.lock, log.srst), "link": (None, log.lrst),
                        "host": (log.clock, log.lrst)}.get(kind, (None, None))
+        if reset is None:
+            continue
         if flag is None:
+            released = next((t for t, level in reset if level == 0 and t > start), 1 << 62)
+            spans.append((start, released))
             continue
         released = next((t for t, level in reset if level == 0 and t > start), None)
         back = next((t for t, level in flag if level and released is not None and t > released), None)
@@ -775,10 +781,16 @@ def compare(case, log_path, case_dir, result):
     for key in rtl:
         if key not in model:
             result.fail(f"extra data frame {key}")
+    # The packer sees a pass from its first decision, DECISION_CYCLES after
+    # the pass starts, so only a pass whose decisions began in the reset
+    # must be dropped.
     for key, frame in rtl.items():
         time = pass_time.get(key)
-        if time is not None and any(rise < time < fall for rise, fall in zip(link_rises, link_falls)):
-            result.fail(f"data frame {key} sent, its pass ran in a link reset")
+        if time is None:
+            continue
+        decided = time + DECISION_CYCLES * TONE_PS
+        if any(rise < decided < fall for rise, fall in zip(link_rises, link_falls)):
+            result.fail(f"data frame {key} sent, its decisions began in a link reset")
     order = [frame["key"] for frame in data if frame["key"] in model]
     if order != sorted(order):
         result.fail("data frames out of order")

@@ -31,6 +31,7 @@ module link_unit
   /* verilator lint_off SYNCASYNCNET */
   input  logic             link_rst,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic             monitor_rst,
   input  logic             monitor_pause,
   output logic             adc_clock_good,
   output logic             sample_reset_req,
@@ -150,7 +151,7 @@ module link_unit
   clock_monitor monitor (
     .sample_clk       (sample_clk),
     .link_clk         (link_clk),
-    .link_rst         (link_rst),
+    .link_rst         (monitor_rst),
     .pause            (monitor_pause),
     .adc_clock_good   (adc_clock_good),
     .sample_reset_req (sample_reset_req)

@@ -126,10 +126,11 @@ module dmt_rx_top
   logic adc_eclk_stop, adc_divider_rst, adc_gear_rst, adc_gear_busy, adc_gear_ready;
   logic adc_clock_good;
   logic [2:0] link_rsts;
+  logic       monitor_rst;
 
   gear_start #(.HOLD_DIVIDER(1'b0)) adc_start (
     .clk         (link_clk),
-    .rst         (link_rsts[0]),
+    .rst         (monitor_rst),
     .start       (adc_clock_good),
     .eclk_stop   (adc_eclk_stop),
     .divider_rst (adc_divider_rst),
@@ -204,6 +205,15 @@ module dmt_rx_top
     .rst      (link_rst),
     .rst_copy (link_rsts),
     .down     (link_down)
+  );
+
+  // The clock monitor and the ADC start-up sequence leave reset with the
+  // link clock but ignore RESET.link, so that a link reset alone leaves
+  // the sample domain running.
+  reset_sync monitor_reset (
+    .clk  (link_clk),
+    .arst (por || !link_gear_ready),
+    .rst  (monitor_rst)
   );
 
   // --------------------------------------------------------------------------
@@ -635,6 +645,7 @@ module dmt_rx_top
     .sym_lock         (sym_lock),
     .link_clk         (link_clk),
     .link_rst         (link_rsts[0]),
+    .monitor_rst      (monitor_rst),
     .monitor_pause    (adc_gear_busy),
     .adc_clock_good   (adc_clock_good),
     .sample_reset_req (sample_reset_req),

@@ -52,6 +52,10 @@ module tb_link;
   // ------------------------------------------------------------------------
   logic tone_rst = 1'b1;
   logic link_rst = 1'b1;
+  logic monitor_rst;
+
+  // The unit bench resets the clock monitor with the link domain.
+  assign monitor_rst = link_rst;
 
   initial begin
     #200000;

@@ -3,7 +3,7 @@
 # ==========================================================================
 
 EQ_BUILD := $(BUILD)/eq
-EQ_RTL   := rtl/common/dmt_pkg.sv rtl/eq/eq_cordic.sv rtl/eq/eq_mult.sv rtl/eq/eq_lane.sv \
+EQ_RTL   := rtl/common/dmt_pkg.sv rtl/eq/eq_cordic.sv rtl/common/dsp_mult.sv rtl/eq/eq_lane.sv \
             rtl/eq/eq_engine.sv
 EQ_PRIM  := tb/prim/mult18x18d.v
 EQ_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v

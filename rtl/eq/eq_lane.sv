@@ -276,10 +276,10 @@ module eq_lane
   assign mul_re = tap_q2[TAP_W-1:TAP_DROP];
   assign mul_im = tap_q2[2*TAP_W-1:TAP_W+TAP_DROP];
 
-  eq_mult product_rr (.clk(clk), .a(mul_re), .b(xr_next_re), .product(p_rr));
-  eq_mult product_ii (.clk(clk), .a(mul_im), .b(xr_next_im), .product(p_ii));
-  eq_mult product_ri (.clk(clk), .a(mul_re), .b(xr_next_im), .product(p_ri));
-  eq_mult product_ir (.clk(clk), .a(mul_im), .b(xr_next_re), .product(p_ir));
+  dsp_mult #(.PIPELINE(1'b0)) product_rr (.clk(clk), .enable(1'b1), .a(mul_re), .b(xr_next_re), .product(p_rr));
+  dsp_mult #(.PIPELINE(1'b0)) product_ii (.clk(clk), .enable(1'b1), .a(mul_im), .b(xr_next_im), .product(p_ii));
+  dsp_mult #(.PIPELINE(1'b0)) product_ri (.clk(clk), .enable(1'b1), .a(mul_re), .b(xr_next_im), .product(p_ri));
+  dsp_mult #(.PIPELINE(1'b0)) product_ir (.clk(clk), .enable(1'b1), .a(mul_im), .b(xr_next_re), .product(p_ir));
 
   // b = 7 reads as an unused tone
   logic [2:0]  entry_bits;
@@ -510,10 +510,10 @@ module eq_lane
   logic signed [P_W+1:0]    sum_re, sum_im;
 
   // s8: products, operands taken a stage early as at s1
-  eq_mult product_err_rr (.clk(clk), .a(err_next_re), .b(xp_re[6]), .product(q_rr));
-  eq_mult product_err_ii (.clk(clk), .a(err_next_im), .b(xp_im[6]), .product(q_ii));
-  eq_mult product_err_ir (.clk(clk), .a(err_next_im), .b(xp_re[6]), .product(q_ir));
-  eq_mult product_err_ri (.clk(clk), .a(err_next_re), .b(xp_im[6]), .product(q_ri));
+  dsp_mult #(.PIPELINE(1'b0)) product_err_rr (.clk(clk), .enable(1'b1), .a(err_next_re), .b(xp_re[6]), .product(q_rr));
+  dsp_mult #(.PIPELINE(1'b0)) product_err_ii (.clk(clk), .enable(1'b1), .a(err_next_im), .b(xp_im[6]), .product(q_ii));
+  dsp_mult #(.PIPELINE(1'b0)) product_err_ir (.clk(clk), .enable(1'b1), .a(err_next_im), .b(xp_re[6]), .product(q_ir));
+  dsp_mult #(.PIPELINE(1'b0)) product_err_ri (.clk(clk), .enable(1'b1), .a(err_next_re), .b(xp_im[6]), .product(q_ri));
 
   // s9: gradient, doubled so that one rounding step covers every shift
   always_ff @(posedge clk) begin

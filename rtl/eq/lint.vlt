@@ -30,4 +30,4 @@ lint_off -rule UNUSEDSIGNAL -file "*/eq/eq_lane.sv" -match "*'tap_re_en'*"
 lint_off -file "*tb/prim/*"
 
 // The shift, cascade and sign outputs of the multiplier stay open.
-lint_off -rule PINMISSING -file "*/eq/eq_mult.sv"
+lint_off -rule PINMISSING -file "*/common/dsp_mult.sv"

@@ -31,7 +31,7 @@ RESET_PINS = {
 }
 CLOCKS = ["osc_25m", "pll_clkop", "adc_dco", "adc_eclk", "sample_clk", "link_eclk", "link_clk",
           "tone_clk", "host_clk", "qspi_sclk"]
-RESETS = ["por", "host_rst", "sample_rst", "sample_rsts", "tone_rst", "tone_rsts", "link_rst",
+RESETS = ["por", "host_rst", "sample_rst", "sample_rsts", "tone_rst", "tone_rsts", "link_rst", "monitor_rst",
           "link_rsts", "capture.gearbox_rst", "serializer.serializer_rst", "adc_divider_rst",
           "adc_eclk_stop", "link_divider_rst", "link_eclk_stop"]
 

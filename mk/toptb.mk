@@ -106,13 +106,13 @@ plant-top: $(TOPTB_BUILD)/obj/tb_top
 	rm -rf $(TOPTB_PLANT)/design; mkdir -p $(TOPTB_PLANT)/design; \
 	cp -r Makefile mk rtl tb model tests $(TOPTB_PLANT)/design/; \
 	sed -i 's/gi = li ^ (li >> 1);/gi = (li ^ (li >> 1)) ^ 3'"'"'b001;/' \
-	  $(TOPTB_PLANT)/design/rtl/link/demap_pack.sv; \
-	if ! grep -q "3'b001;" $(TOPTB_PLANT)/design/rtl/link/demap_pack.sv; \
-	then echo "MISSED  Gray bit inverted in demap_pack, not applied"; status=1; \
+	  $(TOPTB_PLANT)/design/rtl/common/gray_pkg.sv; \
+	if ! grep -q "3'b001;" $(TOPTB_PLANT)/design/rtl/common/gray_pkg.sv; \
+	then echo "MISSED  Gray bit inverted in gray_pkg, not applied"; status=1; \
 	elif $(MAKE) --no-print-directory -C $(TOPTB_PLANT)/design test-top TOPTB_CASES="$(TOPTB_CLEAN)" \
 	  BUILD=$(abspath $(TOPTB_PLANT))/design_build > $(TOPTB_PLANT)/design.out 2>&1; \
-	then echo "MISSED  Gray bit inverted in demap_pack"; status=1; \
-	else echo "caught  Gray bit inverted in demap_pack, $$(tail -2 $(TOPTB_PLANT)/design.out | head -1)"; fi; \
+	then echo "MISSED  Gray bit inverted in gray_pkg"; status=1; \
+	else echo "caught  Gray bit inverted in gray_pkg, $$(tail -2 $(TOPTB_PLANT)/design.out | head -1)"; fi; \
 	rm -rf $(TOPTB_PLANT)/monitor; mkdir -p $(TOPTB_PLANT)/monitor; \
 	cp -r Makefile mk rtl tb model tests $(TOPTB_PLANT)/monitor/; \
 	sed -i 's/bit_index + 1'"'"'b1 < turnaround;/bit_index < turnaround;/' \

@@ -2,11 +2,9 @@
 # top_monitor_plant.py  Planted faults in monitor read-outs of test logs
 # ==========================================================================
 
-import argparse
 import sys
-from pathlib import Path
 
-import top_compare
+import top_plant
 
 
 # ==========================================================================
@@ -72,31 +70,7 @@ PLANTS = [
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(prog="top_monitor_plant.py")
-    parser.add_argument("--logs", required=True, help="folder of the test-top logs")
-    parser.add_argument("--cases", default="tests/cases")
-    parser.add_argument("--out", required=True)
-    args = parser.parse_args(argv)
-
-    out = Path(args.out)
-    out.mkdir(parents=True, exist_ok=True)
-    caught = missed = 0
-    for name, source, case, edit, expected in PLANTS:
-        path = Path(args.logs) / f"{source}.log.txt"
-        result = top_compare.Result(case)
-        try:
-            lines = edit(path.read_text().splitlines())
-            planted = out / f"{name.replace(' ', '_')}.log.txt"
-            planted.write_text("\n".join(lines) + "\n")
-            top_compare.compare(case, planted, args.cases, result)
-        except Exception as error:
-            result.fail(f"plant could not be applied: {type(error).__name__}: {error}")
-        hit = next((text for text in result.failures if expected in text), None)
-        print(f"{'caught' if hit else 'MISSED'}  {name:30s} {hit or (result.failures or [''])[0]}")
-        caught += hit is not None
-        missed += hit is None
-    print(f"{caught} caught, {missed} missed")
-    return 1 if missed else 0
+    return top_plant.run(PLANTS, "top_monitor_plant.py", argv)
 
 
 if __name__ == "__main__":

@@ -229,8 +229,8 @@ PLANTS = [
 ]
 
 
-def main(argv=None):
-    parser = argparse.ArgumentParser(prog="top_plant.py")
+def run(plants, prog, argv=None):
+    parser = argparse.ArgumentParser(prog=prog)
     parser.add_argument("--logs", required=True, help="folder of the test-top logs")
     parser.add_argument("--cases", default="tests/cases")
     parser.add_argument("--out", required=True)
@@ -239,7 +239,7 @@ def main(argv=None):
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     caught = missed = 0
-    for name, source, case, edit, expected in PLANTS:
+    for name, source, case, edit, expected in plants:
         path = Path(args.logs) / f"{source}.log.txt"
         result = top_compare.Result(case)
         try:
@@ -249,12 +249,16 @@ def main(argv=None):
             top_compare.compare(case, planted, args.cases, result)
         except Exception as error:
             result.fail(f"plant could not be applied: {type(error).__name__}: {error}")
-        hit = any(expected in text for text in result.failures)
-        print(f"{'caught' if hit else 'MISSED'}  {name:30s} {result.failures[0] if result.failures else ''}")
-        caught += hit
-        missed += not hit
+        hit = next((text for text in result.failures if expected in text), None)
+        print(f"{'caught' if hit else 'MISSED'}  {name:30s} {hit or (result.failures or [''])[0]}")
+        caught += hit is not None
+        missed += hit is None
     print(f"{caught} caught, {missed} missed")
     return 1 if missed else 0
+
+
+def main(argv=None):
+    return run(PLANTS, "top_plant.py", argv)
 
 
 if __name__ == "__main__":

@@ -4207,8 +4207,11 @@ log of what it drove, what the lane took in and what left the output pins.
 the same input words and host events and compares every frame. A case
 passes only when the testbench reports no failed check and the comparison
 finds no difference. One binary runs every case, selected by plusargs.
-The reset and clock-rate cases sit in ``tb/top/tb_top_resets.svh``, which
-the testbench includes.
+The reset and clock-rate cases sit in ``tb/top/tb_top_resets.svh`` and the
+monitor and ADC setup cases in ``tb/top/tb_top_monitor.svh``, both of which
+the testbench includes. ``tb/top/cdc_checks.sv`` is bound into
+``dmt_rx_top`` and checks the control words that cross from the host clock
+(section 13.5).
 
 Table 13.1 lists the parts of the testbench.
 
@@ -4219,12 +4222,17 @@ ADC driver          16 data pairs, FCO and DCO from a case file, with
                     clock stops
 Clocks              DCO and osc_25m, each with its own slow drift
 Host master         quad-SPI master at 50 MHz, mode 0, 4-4-4
+ADC register port   SPI slave with 256 registers, 4-wire and 3-wire, with
+                    pull-ups on adc_spi_miso and adc_spi_mosi
 Link receiver       forwarded-clock sampling, word alignment, frame log,
                     realignment after a stopped forwarded clock
 Probes              words at the sync input, domain resets, live flags,
                     pass starts, tone-domain requests, memory queue pushes
                     and completions
-Comparison          model run and the rules of section 13.4
+Control word check  bound into ``dmt_rx_top``, one per control word
+                    crossing from host_clk
+Comparison          model run, monitor models and the rules of
+                    section 13.4
 ==================  ======================================================
 
 13.2 Pin Drivers and Clocks
@@ -4247,6 +4255,19 @@ When the forwarded clock shows no edge for two bit times, as in a link
 reset, the receiver drops its alignment and waits for the next header. The
 word in flight at the stop can hold bits of the reset, so the comparison
 drops the words logged from one word period before the last edge.
+
+The ADC register port takes a frame of a read flag, an address and 8 data
+bits, most significant bit first, on the rising SCLK edges. The testbench
+sets the frame length (16, 24 or 32 bits) and the wiring before each frame.
+The low address bits select one of 256 registers, and register i holds
+37 i + 11 (modulo 256) at the start of a run. A write frame of full length
+is stored when adc_spi_cs_n rises. For a read the model drives the
+register from the falling SCLK edge after the last address bit, on
+adc_spi_miso in 4-wire mode and on adc_spi_mosi in 3-wire mode, and
+releases the line when adc_spi_cs_n rises. In 3-wire mode the master must
+release adc_spi_mosi at that falling edge. The model looks at the line
+1 ns after the edge, where the pull-up shows a 1 and a master still
+driving shows the zero data field of the read frame.
 
 Table 13.2 gives the clocks. Within the first 135 us of a run each drift
 passes through its whole range, and the offset between the two clocks
@@ -4283,44 +4304,80 @@ and all twelve counters.
 
 Table 13.3 gives the actions of the cases that add to the bring-up.
 
-==========  ===============================================================
-Case        Host actions
-==========  ===============================================================
-normal      from symbol 14, six tap writes and reads (k = 13, 503, 98,
-            137, 260, 118), each issued 0 to 1.25 us after the end of a
-            pair in steps of 0.25 us, then after symbol 36 a read of
-            k = 100, a write of k = 101 and a read of k = 101, each through
-            MEM_CMD with MEM_RDATA and MEM_SYMBOL read back
-swap        tones 96 to 143 of the case's table 0 (the design loading)
-            loaded after symbol 30, while the transmitter sends table 1
-not_ready   table 1 loaded only after symbol 36, so that earlier symbols
-            name a table not ready
-reset       sample-domain reset at ADC word 5,000, then tone-domain reset
-            2,600 words later, each followed by an access in the first
-            host cycle after the reset ends
-full_load   table 1 loaded in full (512 entries) after symbol 10, mu_shift
-            6 after symbol 300
-reset_link  link reset set once the header of a data frame with payload
-            has left the pins, a read of LINK_COUNT0 in reset, release and
-            an access in the first host cycle after it
-reset_tone  eight tap reads queued, then a tone reset placed as in reset.
-            In reset a read of TONE_COUNT0, a tap read and a CONTROL write
-            (mu_shift 4), then release, an access in the first host cycle
-            and a tap read
-reset_host  after symbol 12 three frames cut by cs_n (a write after five
-            data nibbles, a read in its dummy cycles, a burst in its second
-            word), each followed at once by a frame whose first edge comes
-            10 ns after cs_n falls. At ADC word 5,000 rst_n low for 1.5 us,
-            placed like the tone reset, with a SCRATCH write during it, a
-            read of ID in the first host cycle after it, then the bring-up
-            again
-reset_lock  sample-domain reset at ADC word 5,000 with reads of
-            SAMPLE_COUNT0 and the snapshot window and a sync control write
-            in reset, then a second sample-domain reset set on the first
-            pilot estimate after the lane locks again
-==========  ===============================================================
+================  ============================================================
+Case              Host actions
+================  ============================================================
+normal            from symbol 14, six tap writes and reads (k = 13, 503, 98,
+                  137, 260, 118), each issued 0 to 1.25 us after the end of a
+                  pair in steps of 0.25 us, then after symbol 36 a read of k =
+                  100, a write of k = 101 and a read of k = 101, each through
+                  MEM_CMD with MEM_RDATA and MEM_SYMBOL read back
+swap              tones 96 to 143 of the case's table 0 (the design loading)
+                  loaded after symbol 30, while the transmitter sends table 1
+not_ready         table 1 loaded only after symbol 36, so that earlier symbols
+                  name a table not ready
+reset             sample-domain reset at ADC word 5,000, then tone-domain
+                  reset 2,600 words later, each followed by an access in the
+                  first host cycle after the reset ends
+full_load         table 1 loaded in full (512 entries) after symbol 10,
+                  mu_shift 6 after symbol 300
+reset_link        link reset set once the header of a data frame with payload
+                  has left the pins, a read of LINK_COUNT0 in reset, release
+                  and an access in the first host cycle after it
+reset_tone        eight tap reads queued, then a tone reset placed as in
+                  reset. In reset a read of TONE_COUNT0, a tap read and a
+                  CONTROL write (mu_shift 4), then release, an access in the
+                  first host cycle and a tap read
+reset_host        after symbol 12 three frames cut by cs_n (a write after five
+                  data nibbles, a read in its dummy cycles, a burst in its
+                  second word), each followed at once by a frame whose first
+                  edge comes 10 ns after cs_n falls. At ADC word 5,000 rst_n
+                  low for 1.5 us, placed like the tone reset, with a SCRATCH
+                  write during it, a read of ID in the first host cycle after
+                  it, then the bring-up again
+reset_lock        sample-domain reset at ADC word 5,000 with reads of
+                  SAMPLE_COUNT0 and the snapshot window and a sync control
+                  write in reset, then a second sample-domain reset set on the
+                  first pilot estimate after the lane locks again
+monitor_snapshot  once pass 6 has started a snapshot start, a window read
+                  during the capture followed by reads of SNAP_STATUS and
+                  SNAP_RDATA, SNAP_STATUS polled every 2 us until done, then
+                  the 8,192 sample words, 64 window record words, 64 tag
+                  record words and the counts read through the snapshot window
+monitor_snr       SNR_CONTROL set to 4-pass periods right after CONTROL. From
+                  pass 32, 24 tones spread over the band. Once the lane has
+                  stopped, SNR_STATUS, tones 0 to 511, addresses 0x0A00 and
+                  0x0BFF, a write to tone 7 and a read of tone 7. Every tone
+                  is read through MEM_CMD with MEM_RDATA read back
+monitor_prbs      a copy of the counters (PRBS_CONTROL 1) after pass 35, a
+                  copy and clear (3) after pass 47, a copy once the lane has
+                  stopped, each followed by reads of PRBS_STATUS,
+                  PRBS_BITS_LO, PRBS_BITS_HI and PRBS_ERRORS
+adc_setup         reset values of SPI_CONTROL and SPI_RDATA, adc_reset set and
+                  cleared, then ten ADC frames, each started through SPI_WDATA
+                  and SPI_CONTROL, polled until done and followed by a read of
+                  SPI_RDATA
+adc_divider0      a 24-bit write frame started with divider 0, then a read
+                  frame at divider 4
+================  ============================================================
 
 The clock cases clock_fast and clock_marginal add nothing to the bring-up.
+
+The ten frames of adc_setup are a 24-bit write and read-back in 4-wire mode
+at divider 4, a 24-bit write and read-back in 3-wire mode at divider 1 and
+a 3-wire read at divider 15, a 16-bit write and read-back at divider 2 with
+adc_reset held high, a 32-bit 3-wire read at divider 3, and a 24-bit write
+at divider 6 with a second start while it runs, followed by its read-back.
+
+The PRBS copies in traffic must hold the counts of whole passes. Their
+write is held before its last nibble and released 40 tone cycles after the
+last column of a pair, when every entry of the pair has been counted. The
+next pass may have started by then, but its first loaded tone comes at
+column 16 and is counted later. Each window read of the snapshot returns
+the result of the read before it, so the testbench logs every value
+against the previous address and closes the read-out with a read of
+SNAP_RDATA. The read-out takes about 3.7 ms of host frames, and the
+snapshot case runs with a time-out of 8 ms in place of 2 ms.
 
 An access in the first host cycle after a reset is made as follows. The
 frame of a read of the domain's first counter (SAMPLE_COUNT0 or

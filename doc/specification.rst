@@ -4521,6 +4521,28 @@ The rules are:
     unit queued.
 15. The forwarded clock stops only in a link reset.
 
+The monitor read-outs are compared by ``model/tools/top_monitor.py``. It
+runs ``monitor.SnrMonitor`` and ``monitor.PrbsChecker`` on the decisions of
+every pass of the model lane and keeps the state of the lane in front of
+each pair that the snapshot recorded. The SNR period is the one that
+SNR_CONTROL held before the first pass, and a write after the first pass
+fails. A PRBS copy is matched with the model's counts after the last pass
+that had started when the write was released, and a copy with clear
+clears the model's counters after that pass. A case that reads the
+monitor and has a sample or tone reset fails, because the model does not
+follow the monitor across a reset.
+
+16. Every SNR read of a tone returns the model's 36-bit sum of that tone
+    for the period in its tag, and that period is one that the model
+    completed. Reads beyond tone 511 return zero, every tone is read at
+    least once, and SNR_STATUS equals the model's number of periods.
+17. Every PRBS copy equals the model's bit count, error count and lock
+    acquisitions, and at least one copy shows a bit error.
+18. The snapshot is read in full and replays at least 15 pairs. Each
+    equals in tags and samples the pair that the model's sync formed, and
+    every frame that the lane model gives from its state in front of the
+    pair meets rules 3 to 6 against the frame at the pins.
+
 ``top_compare.py`` prints one line per case and closes with
 "N passed, N failed".
 
@@ -4529,34 +4551,93 @@ The rules are:
 
 Table 13.4 gives the assertions and their limits.
 
-======================================  =============  =====================
-Assertion                               Limit          Checked in
-======================================  =============  =====================
-First sample of a pair at the pins to   < 42.24 us     comparison, every
-last bit of its second frame            (32 symbols)   pair, maximum reported
-First invalid status word after an ADC  2.64 us        testbench and
-clock stop                                             comparison
-First invalid status word after a       2.64 us        comparison
-signal loss, a sample reset or a step
-of the ADC clock rate
-First invalid status word after the     2.64 us        comparison
-end of a link or board reset
-Access in the first host cycle after a  same host      testbench
-sample, tone or link reset              edge
-Access toggled in the first host cycle  bus_valid on   testbench
-after a board reset                     third edge
-Other domains' resets during a reset    no rise        testbench
-of one domain
-Output pairs in a link reset            all low        testbench
-Counter read, snapshot window read and  zero, access   testbench
-tap request in reset                    refused
-Pass after a sample-domain reset with   none           comparison
-an estimate from before it
-No unknown on irq, adc_reset, ADC       after reset    testbench, four-state
-setup pins, link pins and status                       only in Icarus
-Window crosses into the next word       at least one   comparison
-(sfo_late), the previous (sfo_early)
-======================================  =============  =====================
++----------------------------------------+----------------------------+----------------------+
+| Assertion                              | Limit                      | Checked in           |
++========================================+============================+======================+
+| First sample of a pair at the pins to  | < 42.24 us (32 symbols)    | comparison, every    |
+| last bit of its second frame           |                            | pair, maximum        |
+|                                        |                            | reported             |
++----------------------------------------+----------------------------+----------------------+
+| First invalid status word after an ADC | 2.64 us                    | testbench and        |
+| clock stop                             |                            | comparison           |
++----------------------------------------+----------------------------+----------------------+
+| First invalid status word after a      | 2.64 us                    | comparison           |
+| signal loss, a sample reset or a step  |                            |                      |
+| of the ADC clock rate                  |                            |                      |
++----------------------------------------+----------------------------+----------------------+
+| First invalid status word after the    | 2.64 us                    | comparison           |
+| end of a link or board reset           |                            |                      |
++----------------------------------------+----------------------------+----------------------+
+| Access in the first host cycle after a | same host edge             | testbench            |
+| sample, tone or link reset             |                            |                      |
++----------------------------------------+----------------------------+----------------------+
+| Access toggled in the first host cycle | bus_valid on third edge    | testbench            |
+| after a board reset                    |                            |                      |
++----------------------------------------+----------------------------+----------------------+
+| Other domains' resets during a reset   | no rise                    | testbench            |
+| of one domain                          |                            |                      |
++----------------------------------------+----------------------------+----------------------+
+| Output pairs in a link reset           | all low                    | testbench            |
++----------------------------------------+----------------------------+----------------------+
+| Counter read, snapshot window read and | zero, access refused       | testbench            |
+| tap request in reset                   |                            |                      |
++----------------------------------------+----------------------------+----------------------+
+| Pass after a sample-domain reset with  | none                       | comparison           |
+| an estimate from before it             |                            |                      |
++----------------------------------------+----------------------------+----------------------+
+| No unknown on irq, adc_reset, ADC      | after reset                | testbench,           |
+| setup pins, link pins and status       |                            | four-state only in   |
+|                                        |                            | Icarus               |
++----------------------------------------+----------------------------+----------------------+
+| Window crosses into the next word      | at least one               | comparison           |
+| (sfo_late), the previous (sfo_early)   |                            |                      |
++----------------------------------------+----------------------------+----------------------+
+| Control word at its receiving end      | changes whole, to a value  | bound checker in the |
+| (tone controls, SNR period, sample     | that the host register     | testbench, Verilator |
+| controls)                              | held, and reaches the host | only                 |
+|                                        | value within the bound of  |                      |
+|                                        | section 7.3                |                      |
++----------------------------------------+----------------------------+----------------------+
+| Window read while a snapshot capture   | refused, SNAP_RDATA zero   | testbench            |
+| runs                                   |                            |                      |
++----------------------------------------+----------------------------+----------------------+
+| Snapshot capture and read-out          | done within 80 us, no read | testbench            |
+|                                        | refused, snapshot still    |                      |
+|                                        | held                       |                      |
++----------------------------------------+----------------------------+----------------------+
+| SNR read and PRBS copy                 | not refused, copy returned | testbench            |
++----------------------------------------+----------------------------+----------------------+
+| ADC setup frames per start, frame      | one, as set, most          | testbench, every     |
+| length, bit order                      | significant bit first      | frame                |
++----------------------------------------+----------------------------+----------------------+
+| SCLK at both adc_spi_cs_n edges,       | SCLK low, data changed     | testbench, every     |
+| adc_spi_mosi changes                   | only while SCLK is low and | frame                |
+|                                        | at least half a phase less |                      |
+|                                        | 1 ns ahead of the rising   |                      |
+|                                        | edge                       |                      |
++----------------------------------------+----------------------------+----------------------+
+| Each SCLK phase of an ADC setup frame  | (divider + 1) host periods | testbench, every     |
+|                                        | ± 0.5 %                    | frame                |
++----------------------------------------+----------------------------+----------------------+
+| adc_spi_mosi 1 ns after the falling    | released (pull-up level)   | testbench, every     |
+| edge that follows the last address bit |                            | 3-wire read          |
+| of a 3-wire read                       |                            |                      |
++----------------------------------------+----------------------------+----------------------+
+| SPI_RDATA and the register read back   | bits sampled at the pins,  | testbench, every     |
+|                                        | value in the ADC register  | frame                |
++----------------------------------------+----------------------------+----------------------+
+| adc_reset                              | level in SPI_CONTROL, also | testbench            |
+|                                        | through a frame            |                      |
++----------------------------------------+----------------------------+----------------------+
+| SCLK phase of a frame started with     | at least 0.99 of two host  | testbench            |
+| divider 0                              | periods, or no frame       |                      |
++----------------------------------------+----------------------------+----------------------+
+
+The control word checker keeps the last eight values of each host
+register. A word at the receiving end that changes to a value not among
+them has been taken part by part, and the run stops there. Its bound
+counts receiving cycles outside the host reset only, so that a stopped
+clock is not taken for a slow crossing.
 
 13.6 Cases
 ----------

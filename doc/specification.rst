@@ -4645,46 +4645,71 @@ clock is not taken for a slow crossing.
 The CI set uses the committed lane cases of section 11.5 with the host
 sequence of section 13.3. Table 13.5 lists what each case shows.
 
-==============  =======  ========================================================
-Case            Symbols  Shows
-==============  =======  ========================================================
-normal          64       training, swap to table 1 by the pilots, tap reads and
-                         writes at several points of a pair
-idle_gap        72       noise lead-in, transmitter silent for 6 symbols, invalid
-                         mark after the signal loss, relock
-corrupt         56       40 corrupted samples, frames bit-exact through them
-reset           72       sample and tone resets in mid-traffic, accesses in the
-                         first host cycle after each
-clock_loss      64       ADC clock stopped for 5 us, invalid mark, restart and
-                         reacquisition without host action
-sfo_late        64       +100 ppm, window moves into the next word (shifter wraps
-                         from lane 7 to 0)
-sfo_early       64       -100 ppm, window moves into the previous word
-swap            80       swap to table 1, reload of table 0, swap back
-not_ready       64       symbols that name table 1 before it is ready are invalid
-reset_link      64       link reset alone cutting a data frame, outputs low in
-                         reset, invalid mark after it, counter read refused in
-                         reset, access in the first host cycle after it
-reset_tone      64       tone reset alone with tap reads queued and one at the
-                         tone port, each left refused, refused accesses and an
-                         accepted control write in reset, a tap read served by
-                         an idle pass after it
-reset_host      80       quad-SPI frames cut by cs_n with a frame at once after
-                         each, then rst_n in mid-traffic, a write in reset not
-                         taken, registers at reset values, access in the first
-                         host cycle, reacquisition and a second bring-up
-reset_lock      80       sample reset alone with refused counter and snapshot
-                         reads, then a sample reset between the pilot estimate
-                         and the pass of the first symbol after lock
-clock_fast      72       ADC clock 2 % fast for 12,800 samples, invalid mark,
-                         monitor holds the sample domain in reset, relock
-clock_marginal  72       ADC clock 1 % fast for 12,800 samples, inside the
-                         range that the monitor may pass
-==============  =======  ========================================================
+================  =======  ========================================================
+Case              Symbols  Shows
+================  =======  ========================================================
+normal            64       training, swap to table 1 by the pilots, tap reads and
+                           writes at several points of a pair
+idle_gap          72       noise lead-in, transmitter silent for 6 symbols, invalid
+                           mark after the signal loss, relock
+corrupt           56       40 corrupted samples, frames bit-exact through them
+reset             72       sample and tone resets in mid-traffic, accesses in the
+                           first host cycle after each
+clock_loss        64       ADC clock stopped for 5 us, invalid mark, restart and
+                           reacquisition without host action
+sfo_late          64       +100 ppm, window moves into the next word (shifter wraps
+                           from lane 7 to 0)
+sfo_early         64       -100 ppm, window moves into the previous word
+swap              80       swap to table 1, reload of table 0, swap back
+not_ready         64       symbols that name table 1 before it is ready are invalid
+reset_link        64       link reset alone cutting a data frame, outputs low in
+                           reset, invalid mark after it, counter read refused in
+                           reset, access in the first host cycle after it
+reset_tone        64       tone reset alone with tap reads queued and one at the
+                           tone port, each left refused, refused accesses and an
+                           accepted control write in reset, a tap read served by an
+                           idle pass after it
+reset_host        80       quad-SPI frames cut by cs_n with a frame at once after
+                           each, then rst_n in mid-traffic, a write in reset not
+                           taken, registers at reset values, access in the first
+                           host cycle, reacquisition and a second bring-up
+reset_lock        80       sample reset alone with refused counter and snapshot
+                           reads, then a sample reset between the pilot estimate
+                           and the pass of the first symbol after lock
+clock_fast        72       ADC clock 2 % fast for 12,800 samples, invalid mark,
+                           monitor holds the sample domain in reset, relock
+clock_marginal    72       ADC clock 1 % fast for 12,800 samples, inside the range
+                           that the monitor may pass
+monitor_snapshot  64       snapshot taken in traffic at +100 ppm with a word
+                           crossing inside it, window read refused during the
+                           capture, all 32,768 samples read over quad-SPI and
+                           replayed through the model
+monitor_snr       64       SNR memory read over the host port in traffic while the
+                           banks swap and after it, every tone against the model's
+                           period sums
+monitor_prbs      64       PRBS counters copied twice in traffic with channel bit
+                           errors and once after it, the checker's lock lost and
+                           regained, counts equal to the model's
+adc_setup         40       ADC register writes and read-backs, 4-wire and 3-wire,
+                           16-, 24- and 32-bit frames, dividers 1, 2, 3, 4, 6 and
+                           15, every frame judged at the pins
+adc_divider0      32       frame started with divider 0, SCLK no faster than at
+                           divider 1
+================  =======  ========================================================
 
 The offset cases use the generator's test-only offsets of ±100 ppm, twice
 the specification's range, so that a word crossing falls within 64
 symbols.
+
+The monitor and ADC setup cases change to table 1 at symbol 24.
+monitor_snapshot steps the ADC clock to +100 ppm at sample 12,000, so the
+window slips one sample and crosses a word inside the capture. In
+monitor_snr the transmitter returns to the training table at symbol 44,
+so every data tone carries error power in the last period. In
+monitor_prbs table 1 of the transmitter carries QPSK only on tones 96 to
+143, the tones that the bring-up loads, and training elsewhere. The
+payload at the lane is then one unbroken PRBS-31 stream, and the design
+SNR of 9 dB gives a few bit errors.
 
 Every case passes. reset_link failed while the clock monitor took the
 link reset and so restarted the sample domain, against Table 7.3. The
@@ -4698,6 +4723,37 @@ marks the frames invalid about 1.0 us after it. The monitor's long check
 fails 1.56 us after the 2 % step and 2.84 us after the 1 % step, so in
 this run the monitor also caught the rate that section 3.7.8 says it may
 pass.
+
+Table 13.6 gives the figures of the monitor and ADC setup cases in
+``make test-top`` at commit 37bc4d6, where all 20 cases passed.
+Verilator took 64 s of CPU time for monitor_snapshot, 27 s for
+monitor_snr and 2 to 4 s for each of the others.
+
++------------------+-----------------------------------+-----------------------------+
+| Case             | Figure                            | Value                       |
++==================+===================================+=============================+
+| monitor_snapshot | pairs replayed from the snapshot  | 15                          |
+|                  +-----------------------------------+-----------------------------+
+|                  | replayed frames equal to the pins | 30 of 30                    |
++------------------+-----------------------------------+-----------------------------+
+| monitor_snr      | SNR reads equal to the model's    | 537 (22 of them zero)       |
+|                  | sum                               |                             |
+|                  +-----------------------------------+-----------------------------+
+|                  | periods in SNR_STATUS             | 15                          |
++------------------+-----------------------------------+-----------------------------+
+| monitor_prbs     | copy after pass 35                | 1,344 bits, 4 errors,       |
+|                  |                                   | 2 lock acquisitions         |
+|                  +-----------------------------------+-----------------------------+
+|                  | copy and clear after pass 47      | 2,496 bits, 10 errors,      |
+|                  |                                   | 2 lock acquisitions         |
+|                  +-----------------------------------+-----------------------------+
+|                  | copy after the traffic            | 832 bits, 4 errors,         |
+|                  |                                   | 0 lock acquisitions         |
++------------------+-----------------------------------+-----------------------------+
+| adc_setup        | testbench checks                  | 101 passed, 0 failed        |
++------------------+-----------------------------------+-----------------------------+
+| adc_divider0     | shortest SCLK phase               | 40 ns, as at divider 1      |
++------------------+-----------------------------------+-----------------------------+
 
 ``make test-top-long`` runs the model's long run full_load (section 11.6),
 written by ``python3 -m dmt.cases --long``, outside CI. It has 3,000
@@ -4723,7 +4779,7 @@ without the simulator, and runs ``test-top`` on a copy of the design in
 the build folder with one fault in the RTL. That run uses only the cases
 that pass on the design, so that a case failing for a fault of its own
 cannot stand in for the planted one. The target fails unless every fault
-is caught. Table 13.6 lists the faults.
+is caught. Table 13.7 lists the faults.
 
 ===================================  ======================================
 Fault                                Caught by
@@ -4798,7 +4854,7 @@ The following are not covered by the top-level testbench.
   from the RTL. It decides only the count of discarded estimates.
 * The comparison checks that came with the reset and clock cases (rules
   13 to 15, the link reset window and the refused requests of rule 12) are
-  not among the planted faults of Table 13.6.
+  not among the planted faults of Table 13.7.
 * Pairs discarded by a reset are allowed, not predicted. Their number is
   not checked against the specification.
 

@@ -4772,50 +4772,121 @@ at every position of the stop within a symbol and within a frame.
 13.7 Planted Faults
 -------------------
 
-``make plant-top`` shows that every check can fail. It edits logs of a
-clean run of normal and idle_gap and compares them again, runs four cases
-with a planted testbench fault, calls ``test-top`` without a case file and
-without the simulator, and runs ``test-top`` on a copy of the design in
-the build folder with one fault in the RTL. That run uses only the cases
-that pass on the design, so that a case failing for a fault of its own
-cannot stand in for the planted one. The target fails unless every fault
-is caught. Table 13.7 lists the faults.
+``make plant-top`` shows that every check can fail. It edits logs of
+clean runs of normal, idle_gap, monitor_snapshot, monitor_snr and
+monitor_prbs and compares them again, runs four cases with a planted
+testbench fault, and calls ``test-top`` without a case file and without
+the simulator. It then makes three copies of the design in the build
+folder with faults in the RTL. The first runs every case of ``test-top``
+with a Gray bit inverted, the second runs adc_setup and monitor_snapshot
+with a fault in the ADC setup master and one in the snapshot unit, and the
+third runs ``sim-top-4state`` on normal with a register left without
+reset. The RTL fault runs use only cases that pass on the design, so that
+a case failing for a fault of its own cannot stand in for the planted one.
+Every case passes at present. The target fails unless every fault is
+caught. Table 13.7 lists the faults.
 
-===================================  ======================================
-Fault                                Caught by
-===================================  ======================================
-payload bit flipped, CRC recomputed  payload comparison
-payload bit flipped, CRC kept        CRC check
-one data frame removed               missing frame
-one data frame sent twice            extra frame
-valid set on a frame without lock    valid where the model says invalid
-one captured word changed            capture against the pins
-link 30 us late                      latency limit
-tap read value changed               tap read comparison
-empty frame inserted while locked    empty frame while locked
-valid set on a frame during a loss   no valid frame during a loss
-pass given the next symbol's         estimate of another symbol
-estimate
-estimate of one symbol removed       pass without an estimate
-pass of one symbol removed           symbol never passed, extra frame
-LINK_COUNT0 raised by 10             counter check
-mu_shift of one pass changed         control against the host writes
-table entry changed at the tone      request against the host queue
-request port
-signal loss moved 3 us earlier       invalid mark limit
-normal log compared as sfo_late      word crossing
-log cut in half                      missing closing line
-request toggle one host cycle late   first-cycle access
-request toggle one host cycle late   first-cycle access, link reset
-in reset_link
-request toggled one host cycle       first-cycle access, board reset
-before host_rst ends in reset_host
-clock stop taken 3 us earlier        invalid mark limit, testbench
-case file missing                    make prerequisite
-simulator missing                    build step
-in-phase Gray bit inverted in a      every case of ``test-top``
-copy of ``demap_pack``
-===================================  ======================================
++----------------------------------------+----------------------------------------+
+| Fault                                  | Caught by                              |
++========================================+========================================+
+| payload bit flipped, CRC recomputed    | payload comparison                     |
++----------------------------------------+----------------------------------------+
+| payload bit flipped, CRC kept          | CRC check                              |
++----------------------------------------+----------------------------------------+
+| one data frame removed                 | missing frame                          |
++----------------------------------------+----------------------------------------+
+| one data frame sent twice              | extra frame                            |
++----------------------------------------+----------------------------------------+
+| valid set on a frame without lock      | valid where the model says invalid     |
++----------------------------------------+----------------------------------------+
+| one captured word changed              | capture against the pins               |
++----------------------------------------+----------------------------------------+
+| link 30 us late                        | latency limit                          |
++----------------------------------------+----------------------------------------+
+| tap read value changed                 | tap read comparison                    |
++----------------------------------------+----------------------------------------+
+| empty frame inserted while locked      | empty frame while locked               |
++----------------------------------------+----------------------------------------+
+| valid set on a frame during a loss     | no valid frame during a loss           |
++----------------------------------------+----------------------------------------+
+| pass given the next symbol's estimate  | estimate of another symbol             |
++----------------------------------------+----------------------------------------+
+| estimate of one symbol removed         | pass without an estimate               |
++----------------------------------------+----------------------------------------+
+| pass of one symbol removed             | symbol never passed, extra frame       |
++----------------------------------------+----------------------------------------+
+| LINK_COUNT0 raised by 10               | counter check                          |
++----------------------------------------+----------------------------------------+
+| mu_shift of one pass changed           | control against the host writes        |
++----------------------------------------+----------------------------------------+
+| table entry changed at the tone        | request against the host queue         |
+| request port                           |                                        |
++----------------------------------------+----------------------------------------+
+| signal loss moved 3 us earlier         | invalid mark limit                     |
++----------------------------------------+----------------------------------------+
+| normal log compared as sfo_late        | word crossing                          |
++----------------------------------------+----------------------------------------+
+| log cut in half                        | missing closing line                   |
++----------------------------------------+----------------------------------------+
+| snapshot sample changed                | replayed samples against the model's   |
+| (monitor_snapshot log)                 | sync (rule 18)                         |
++----------------------------------------+----------------------------------------+
+| snapshot window position moved         | replayed samples against the model's   |
+|                                        | sync                                   |
++----------------------------------------+----------------------------------------+
+| snapshot tag record changed            | replayed tags against the model's sync |
++----------------------------------------+----------------------------------------+
+| snapshot read-out cut short            | snapshot items not read                |
++----------------------------------------+----------------------------------------+
+| SNR sum raised by one (monitor_snr     | SNR sum comparison (rule 16)           |
+| log)                                   |                                        |
++----------------------------------------+----------------------------------------+
+| SNR period tag stepped back by one     | SNR sum comparison                     |
++----------------------------------------+----------------------------------------+
+| SNR read of one tone lost              | tone not read                          |
++----------------------------------------+----------------------------------------+
+| PRBS error count raised (monitor_prbs  | PRBS copy comparison (rule 17)         |
+| log)                                   |                                        |
++----------------------------------------+----------------------------------------+
+| PRBS copy attributed to the next pair  | PRBS copy comparison                   |
++----------------------------------------+----------------------------------------+
+| PRBS bit count cleared                 | PRBS copy comparison                   |
++----------------------------------------+----------------------------------------+
+| request toggle one host cycle late     | first-cycle access                     |
++----------------------------------------+----------------------------------------+
+| request toggle one host cycle late in  | first-cycle access, link reset         |
+| reset_link                             |                                        |
++----------------------------------------+----------------------------------------+
+| request toggled one host cycle before  | first-cycle access, board reset        |
+| host_rst ends in reset_host            |                                        |
++----------------------------------------+----------------------------------------+
+| clock stop taken 3 us earlier          | invalid mark limit, testbench          |
++----------------------------------------+----------------------------------------+
+| case file missing                      | make prerequisite                      |
++----------------------------------------+----------------------------------------+
+| simulator missing                      | build step                             |
++----------------------------------------+----------------------------------------+
+| in-phase Gray bit inverted in a copy   | every case of ``test-top``             |
+| of ``demap_pack``                      |                                        |
++----------------------------------------+----------------------------------------+
+| 3-wire line released one bit late in a | 3-wire turn-round in adc_setup         |
+| copy of ``adc_spi_master``             |                                        |
++----------------------------------------+----------------------------------------+
+| window read not refused during a       | window read refused during the         |
+| capture in a copy of                   | capture, in monitor_snapshot           |
+| ``monitor_snapshot``                   |                                        |
++----------------------------------------+----------------------------------------+
+| adc_reset left without reset in a copy | unknown check of the four-state run,   |
+| of ``host_port``                       | in normal                              |
++----------------------------------------+----------------------------------------+
+
+At commit 37bc4d6 ``make plant-top`` failed after 13 min 5 s with one
+miss. The 29 log edits, the four testbench faults, the missing case file
+and simulator, both faults of the second copy and the unknown of the third
+were caught, and the 3-wire fault failed three frames of adc_setup. The
+Gray bit fault was reported as not applied, so the first copy did not run.
+The Gray code of the tones has moved from ``demap_pack`` into
+``gray_pkg``, and the edit no longer finds its line.
 
 13.8 Four-State Run
 -------------------

@@ -4891,24 +4891,45 @@ The Gray code of the tones has moved from ``demap_pack`` into
 13.8 Four-State Run
 -------------------
 
-``make sim-top-4state`` compiles the top level with Icarus 13 and runs the
-normal case for 150 us with the check for unknown outputs after reset. It
-fails at present because Icarus cannot compile the equalizer. The unpacked
-array localparam at line 26 of ``eq_cordic.sv`` is refused ("unpacked
-array parameters are not supported yet"). With that line rewritten in a
-scratch copy, Icarus refuses the unpacked subroutine ports at line 433 of
-``eq_lane.sv`` and stops on an internal assertion (``elab_expr.cc:2677``)
-at line 201. The testbench itself avoids the constructs that Icarus
-refuses (reference ports, unpacked array parameters, foreach over one
-dimension of an array), but whether it elaborates there is not known. No
-four-state run of the top level has been made.
+``make sim-top-4state`` compiles the top-level testbench itself, with the
+RTL and the primitive models, in Icarus 13 (``-g2012``, timescale 1 ps /
+1 fs as in the Verilator build). Three constructs of the testbench are
+written for Icarus 13. The words of a burst and the entries of a table
+load sit in queues at module level, because Icarus cannot size a queue
+declared in an automatic task. Each item of the case sequence compares the
+case name, because Icarus takes the first item of a case on a string
+whatever its value. The unknown checks use a reduction XOR, because
+Icarus reports a concatenation of known bits as unknown in
+``$isunknown``. Icarus has no bind, so the control word checker of
+section 13.5 is left out of this run.
+
+The target runs normal and reset for at most 200 us each. A case fails on
+a runtime error of vvp, and when the closing line of the testbench is
+missing or reports a failed check. The testbench checks irq, adc_reset,
+adc_spi_sclk, adc_spi_cs_n, link_frame, link_clk_out, link_data and status
+for unknown bits 1 us after the PLL locks, and all of them but link_data
+again at the end of the case.
+The comparison of section 13.4 then runs on both logs. A logged register
+value with an unknown bit cannot be parsed and fails the comparison.
+
+At commit 37bc4d6 ``make sim-top-4state`` failed after 5 min 32 s. Both
+cases passed the testbench checks (25 in normal, 15 in reset), and no
+control output was unknown. The comparison stopped on the normal log,
+whose last read of ERROR gave ``0000002X``, with adc_clock_lost (bit 3)
+unknown. Probes in a scratch build show the cause. link_clk makes one edge
+at PLL lock (0.70 us) and no other until the link edge clock starts at
+2.33 us, so the clock monitor's adc_clock_good, which its reset clears on
+a link_clk edge, is unknown until then. host_rst ends at 2.05 us, the host
+copy of adc_clock_good is unknown from 2.09 to 2.37 us, and the sticky
+ERROR bit keeps the unknown because normal never clears ERROR. The reset
+case read ERROR as ``00000024``. Its log was not compared, because the
+comparison stops at the first log that it cannot parse.
 
 13.9 Not Covered
 ----------------
 
 The following are not covered by the top-level testbench.
 
-* The snapshot, SNR and PRBS windows.
 * A tone or board reset that cuts a pass. Both are placed after the last
   write-back of a pair.
 * A rate error that the clock monitor passes. Both clock cases were also
@@ -4928,6 +4949,21 @@ The following are not covered by the top-level testbench.
   not among the planted faults of Table 13.7.
 * Pairs discarded by a reset are allowed, not predicted. Their number is
   not checked against the specification.
+* Monitor read-outs in a case with a sample or tone reset, which the
+  comparison does not model and fails. The snapshot, SNR and PRBS units
+  are read in cases without a domain reset.
+* A change of the SNR period in traffic, and a PRBS copy released inside a
+  pair. The period is set before the first pass and every copy in traffic
+  is released between pairs.
+* An ADC setup frame cut by a board reset.
+* The testbench's ADC setup checks other than the 3-wire turn-round, its
+  snapshot read-out checks and the control word checker are not among the
+  planted faults of Table 13.7.
+* An RTL fault in the demapper, while the Gray bit fault of Table 13.7
+  does not apply.
+* A four-state run of the cases other than normal and reset, and the
+  comparison of the four-state reset log while the normal log fails to
+  parse (section 13.8).
 
 14 Release Checks
 =================

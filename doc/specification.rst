@@ -4309,9 +4309,9 @@ Case              Host actions
 ================  ============================================================
 normal            from symbol 14, six tap writes and reads (k = 13, 503, 98,
                   137, 260, 118), each issued 0 to 1.25 us after the end of a
-                  pair in steps of 0.25 us, then after symbol 36 a read of k =
-                  100, a write of k = 101 and a read of k = 101, each through
-                  MEM_CMD with MEM_RDATA and MEM_SYMBOL read back
+                  pair in steps of 0.25 us, then after symbol 36 a read of
+                  k = 100, a write of k = 101 and a read of k = 101, each
+                  through MEM_CMD with MEM_RDATA and MEM_SYMBOL read back
 swap              tones 96 to 143 of the case's table 0 (the design loading)
                   loaded after symbol 30, while the transmitter sends table 1
 not_ready         table 1 loaded only after symbol 36, so that earlier symbols
@@ -4339,7 +4339,7 @@ reset_lock        sample-domain reset at ADC word 5,000 with reads of
                   SAMPLE_COUNT0 and the snapshot window and a sync control
                   write in reset, then a second sample-domain reset set on the
                   first pilot estimate after the lane locks again
-monitor_snapshot  once pass 6 has started a snapshot start, a window read
+monitor_snapshot  a snapshot start once pass 6 has begun, a window read
                   during the capture followed by reads of SNAP_STATUS and
                   SNAP_RDATA, SNAP_STATUS polled every 2 us until done, then
                   the 8,192 sample words, 64 window record words, 64 tag

@@ -4207,8 +4207,11 @@ log of what it drove, what the lane took in and what left the output pins.
 the same input words and host events and compares every frame. A case
 passes only when the testbench reports no failed check and the comparison
 finds no difference. One binary runs every case, selected by plusargs.
-The reset and clock-rate cases sit in ``tb/top/tb_top_resets.svh``, which
-the testbench includes.
+The reset and clock-rate cases sit in ``tb/top/tb_top_resets.svh`` and the
+monitor and ADC setup cases in ``tb/top/tb_top_monitor.svh``, both of which
+the testbench includes. ``tb/top/cdc_checks.sv`` is bound into
+``dmt_rx_top`` and checks the control words that cross from the host clock
+(section 13.5).
 
 Table 13.1 lists the parts of the testbench.
 
@@ -4219,12 +4222,17 @@ ADC driver          16 data pairs, FCO and DCO from a case file, with
                     clock stops
 Clocks              DCO and osc_25m, each with its own slow drift
 Host master         quad-SPI master at 50 MHz, mode 0, 4-4-4
+ADC register port   SPI slave with 256 registers, 4-wire and 3-wire, with
+                    pull-ups on adc_spi_miso and adc_spi_mosi
 Link receiver       forwarded-clock sampling, word alignment, frame log,
                     realignment after a stopped forwarded clock
 Probes              words at the sync input, domain resets, live flags,
                     pass starts, tone-domain requests, memory queue pushes
                     and completions
-Comparison          model run and the rules of section 13.4
+Control word check  bound into ``dmt_rx_top``, one per control word
+                    crossing from host_clk
+Comparison          model run, monitor models and the rules of
+                    section 13.4
 ==================  ======================================================
 
 13.2 Pin Drivers and Clocks
@@ -4247,6 +4255,19 @@ When the forwarded clock shows no edge for two bit times, as in a link
 reset, the receiver drops its alignment and waits for the next header. The
 word in flight at the stop can hold bits of the reset, so the comparison
 drops the words logged from one word period before the last edge.
+
+The ADC register port takes a frame of a read flag, an address and 8 data
+bits, most significant bit first, on the rising SCLK edges. The testbench
+sets the frame length (16, 24 or 32 bits) and the wiring before each frame.
+The low address bits select one of 256 registers, and register i holds
+37 i + 11 (modulo 256) at the start of a run. A write frame of full length
+is stored when adc_spi_cs_n rises. For a read the model drives the
+register from the falling SCLK edge after the last address bit, on
+adc_spi_miso in 4-wire mode and on adc_spi_mosi in 3-wire mode, and
+releases the line when adc_spi_cs_n rises. In 3-wire mode the master must
+release adc_spi_mosi at that falling edge. The model looks at the line
+1 ns after the edge, where the pull-up shows a 1 and a master still
+driving shows the zero data field of the read frame.
 
 Table 13.2 gives the clocks. Within the first 135 us of a run each drift
 passes through its whole range, and the offset between the two clocks
@@ -4283,44 +4304,80 @@ and all twelve counters.
 
 Table 13.3 gives the actions of the cases that add to the bring-up.
 
-==========  ===============================================================
-Case        Host actions
-==========  ===============================================================
-normal      from symbol 14, six tap writes and reads (k = 13, 503, 98,
-            137, 260, 118), each issued 0 to 1.25 us after the end of a
-            pair in steps of 0.25 us, then after symbol 36 a read of
-            k = 100, a write of k = 101 and a read of k = 101, each through
-            MEM_CMD with MEM_RDATA and MEM_SYMBOL read back
-swap        tones 96 to 143 of the case's table 0 (the design loading)
-            loaded after symbol 30, while the transmitter sends table 1
-not_ready   table 1 loaded only after symbol 36, so that earlier symbols
-            name a table not ready
-reset       sample-domain reset at ADC word 5,000, then tone-domain reset
-            2,600 words later, each followed by an access in the first
-            host cycle after the reset ends
-full_load   table 1 loaded in full (512 entries) after symbol 10, mu_shift
-            6 after symbol 300
-reset_link  link reset set once the header of a data frame with payload
-            has left the pins, a read of LINK_COUNT0 in reset, release and
-            an access in the first host cycle after it
-reset_tone  eight tap reads queued, then a tone reset placed as in reset.
-            In reset a read of TONE_COUNT0, a tap read and a CONTROL write
-            (mu_shift 4), then release, an access in the first host cycle
-            and a tap read
-reset_host  after symbol 12 three frames cut by cs_n (a write after five
-            data nibbles, a read in its dummy cycles, a burst in its second
-            word), each followed at once by a frame whose first edge comes
-            10 ns after cs_n falls. At ADC word 5,000 rst_n low for 1.5 us,
-            placed like the tone reset, with a SCRATCH write during it, a
-            read of ID in the first host cycle after it, then the bring-up
-            again
-reset_lock  sample-domain reset at ADC word 5,000 with reads of
-            SAMPLE_COUNT0 and the snapshot window and a sync control write
-            in reset, then a second sample-domain reset set on the first
-            pilot estimate after the lane locks again
-==========  ===============================================================
+================  ============================================================
+Case              Host actions
+================  ============================================================
+normal            from symbol 14, six tap writes and reads (k = 13, 503, 98,
+                  137, 260, 118), each issued 0 to 1.25 us after the end of a
+                  pair in steps of 0.25 us, then after symbol 36 a read of
+                  k = 100, a write of k = 101 and a read of k = 101, each
+                  through MEM_CMD with MEM_RDATA and MEM_SYMBOL read back
+swap              tones 96 to 143 of the case's table 0 (the design loading)
+                  loaded after symbol 30, while the transmitter sends table 1
+not_ready         table 1 loaded only after symbol 36, so that earlier symbols
+                  name a table not ready
+reset             sample-domain reset at ADC word 5,000, then tone-domain
+                  reset 2,600 words later, each followed by an access in the
+                  first host cycle after the reset ends
+full_load         table 1 loaded in full (512 entries) after symbol 10,
+                  mu_shift 6 after symbol 300
+reset_link        link reset set once the header of a data frame with payload
+                  has left the pins, a read of LINK_COUNT0 in reset, release
+                  and an access in the first host cycle after it
+reset_tone        eight tap reads queued, then a tone reset placed as in
+                  reset. In reset a read of TONE_COUNT0, a tap read and a
+                  CONTROL write (mu_shift 4), then release, an access in the
+                  first host cycle and a tap read
+reset_host        after symbol 12 three frames cut by cs_n (a write after five
+                  data nibbles, a read in its dummy cycles, a burst in its
+                  second word), each followed at once by a frame whose first
+                  edge comes 10 ns after cs_n falls. At ADC word 5,000 rst_n
+                  low for 1.5 us, placed like the tone reset, with a SCRATCH
+                  write during it, a read of ID in the first host cycle after
+                  it, then the bring-up again
+reset_lock        sample-domain reset at ADC word 5,000 with reads of
+                  SAMPLE_COUNT0 and the snapshot window and a sync control
+                  write in reset, then a second sample-domain reset set on the
+                  first pilot estimate after the lane locks again
+monitor_snapshot  a snapshot start once pass 6 has begun, a window read
+                  during the capture followed by reads of SNAP_STATUS and
+                  SNAP_RDATA, SNAP_STATUS polled every 2 us until done, then
+                  the 8,192 sample words, 64 window record words, 64 tag
+                  record words and the counts read through the snapshot window
+monitor_snr       SNR_CONTROL set to 4-pass periods right after CONTROL. From
+                  pass 32, 24 tones spread over the band. Once the lane has
+                  stopped, SNR_STATUS, tones 0 to 511, addresses 0x0A00 and
+                  0x0BFF, a write to tone 7 and a read of tone 7. Every tone
+                  is read through MEM_CMD with MEM_RDATA read back
+monitor_prbs      a copy of the counters (PRBS_CONTROL 1) after pass 35, a
+                  copy and clear (3) after pass 47, a copy once the lane has
+                  stopped, each followed by reads of PRBS_STATUS,
+                  PRBS_BITS_LO, PRBS_BITS_HI and PRBS_ERRORS
+adc_setup         reset values of SPI_CONTROL and SPI_RDATA, adc_reset set and
+                  cleared, then ten ADC frames, each started through SPI_WDATA
+                  and SPI_CONTROL, polled until done and followed by a read of
+                  SPI_RDATA
+adc_divider0      a 24-bit write frame started with divider 0, then a read
+                  frame at divider 4
+================  ============================================================
 
 The clock cases clock_fast and clock_marginal add nothing to the bring-up.
+
+The ten frames of adc_setup are a 24-bit write and read-back in 4-wire mode
+at divider 4, a 24-bit write and read-back in 3-wire mode at divider 1 and
+a 3-wire read at divider 15, a 16-bit write and read-back at divider 2 with
+adc_reset held high, a 32-bit 3-wire read at divider 3, and a 24-bit write
+at divider 6 with a second start while it runs, followed by its read-back.
+
+The PRBS copies in traffic must hold the counts of whole passes. Their
+write is held before its last nibble and released 40 tone cycles after the
+last column of a pair, when every entry of the pair has been counted. The
+next pass may have started by then, but its first loaded tone comes at
+column 16 and is counted later. Each window read of the snapshot returns
+the result of the read before it, so the testbench logs every value
+against the previous address and closes the read-out with a read of
+SNAP_RDATA. The read-out takes about 3.7 ms of host frames, and the
+snapshot case runs with a time-out of 8 ms in place of 2 ms.
 
 An access in the first host cycle after a reset is made as follows. The
 frame of a read of the domain's first counter (SAMPLE_COUNT0 or
@@ -4464,6 +4521,28 @@ The rules are:
     unit queued.
 15. The forwarded clock stops only in a link reset.
 
+The monitor read-outs are compared by ``model/tools/top_monitor.py``. It
+runs ``monitor.SnrMonitor`` and ``monitor.PrbsChecker`` on the decisions of
+every pass of the model lane and keeps the state of the lane in front of
+each pair that the snapshot recorded. The SNR period is the one that
+SNR_CONTROL held before the first pass, and a write after the first pass
+fails. A PRBS copy is matched with the model's counts after the last pass
+that had started when the write was released, and a copy with clear
+clears the model's counters after that pass. A case that reads the
+monitor and has a sample or tone reset fails, because the model does not
+follow the monitor across a reset.
+
+16. Every SNR read of a tone returns the model's 36-bit sum of that tone
+    for the period in its tag, and that period is one that the model
+    completed. Reads beyond tone 511 return zero, every tone is read at
+    least once, and SNR_STATUS equals the model's number of periods.
+17. Every PRBS copy equals the model's bit count, error count and lock
+    acquisitions, and at least one copy shows a bit error.
+18. The snapshot is read in full and replays at least 15 pairs. Each
+    equals in tags and samples the pair that the model's sync formed, and
+    every frame that the lane model gives from its state in front of the
+    pair meets rules 3 to 6 against the frame at the pins.
+
 ``top_compare.py`` prints one line per case and closes with
 "N passed, N failed".
 
@@ -4472,34 +4551,93 @@ The rules are:
 
 Table 13.4 gives the assertions and their limits.
 
-======================================  =============  =====================
-Assertion                               Limit          Checked in
-======================================  =============  =====================
-First sample of a pair at the pins to   < 42.24 us     comparison, every
-last bit of its second frame            (32 symbols)   pair, maximum reported
-First invalid status word after an ADC  2.64 us        testbench and
-clock stop                                             comparison
-First invalid status word after a       2.64 us        comparison
-signal loss, a sample reset or a step
-of the ADC clock rate
-First invalid status word after the     2.64 us        comparison
-end of a link or board reset
-Access in the first host cycle after a  same host      testbench
-sample, tone or link reset              edge
-Access toggled in the first host cycle  bus_valid on   testbench
-after a board reset                     third edge
-Other domains' resets during a reset    no rise        testbench
-of one domain
-Output pairs in a link reset            all low        testbench
-Counter read, snapshot window read and  zero, access   testbench
-tap request in reset                    refused
-Pass after a sample-domain reset with   none           comparison
-an estimate from before it
-No unknown on irq, adc_reset, ADC       after reset    testbench, four-state
-setup pins, link pins and status                       only in Icarus
-Window crosses into the next word       at least one   comparison
-(sfo_late), the previous (sfo_early)
-======================================  =============  =====================
++----------------------------------------+----------------------------+----------------------+
+| Assertion                              | Limit                      | Checked in           |
++========================================+============================+======================+
+| First sample of a pair at the pins to  | < 42.24 us (32 symbols)    | comparison, every    |
+| last bit of its second frame           |                            | pair, maximum        |
+|                                        |                            | reported             |
++----------------------------------------+----------------------------+----------------------+
+| First invalid status word after an ADC | 2.64 us                    | testbench and        |
+| clock stop                             |                            | comparison           |
++----------------------------------------+----------------------------+----------------------+
+| First invalid status word after a      | 2.64 us                    | comparison           |
+| signal loss, a sample reset or a step  |                            |                      |
+| of the ADC clock rate                  |                            |                      |
++----------------------------------------+----------------------------+----------------------+
+| First invalid status word after the    | 2.64 us                    | comparison           |
+| end of a link or board reset           |                            |                      |
++----------------------------------------+----------------------------+----------------------+
+| Access in the first host cycle after a | same host edge             | testbench            |
+| sample, tone or link reset             |                            |                      |
++----------------------------------------+----------------------------+----------------------+
+| Access toggled in the first host cycle | bus_valid on third edge    | testbench            |
+| after a board reset                    |                            |                      |
++----------------------------------------+----------------------------+----------------------+
+| Other domains' resets during a reset   | no rise                    | testbench            |
+| of one domain                          |                            |                      |
++----------------------------------------+----------------------------+----------------------+
+| Output pairs in a link reset           | all low                    | testbench            |
++----------------------------------------+----------------------------+----------------------+
+| Counter read, snapshot window read and | zero, access refused       | testbench            |
+| tap request in reset                   |                            |                      |
++----------------------------------------+----------------------------+----------------------+
+| Pass after a sample-domain reset with  | none                       | comparison           |
+| an estimate from before it             |                            |                      |
++----------------------------------------+----------------------------+----------------------+
+| No unknown on irq, adc_reset, ADC      | after reset                | testbench,           |
+| setup pins, link pins and status       |                            | four-state only in   |
+|                                        |                            | Icarus               |
++----------------------------------------+----------------------------+----------------------+
+| Window crosses into the next word      | at least one               | comparison           |
+| (sfo_late), the previous (sfo_early)   |                            |                      |
++----------------------------------------+----------------------------+----------------------+
+| Control word at its receiving end      | changes whole, to a value  | bound checker in the |
+| (tone controls, SNR period, sample     | that the host register     | testbench, Verilator |
+| controls)                              | held, and reaches the host | only                 |
+|                                        | value within the bound of  |                      |
+|                                        | section 7.3                |                      |
++----------------------------------------+----------------------------+----------------------+
+| Window read while a snapshot capture   | refused, SNAP_RDATA zero   | testbench            |
+| runs                                   |                            |                      |
++----------------------------------------+----------------------------+----------------------+
+| Snapshot capture and read-out          | done within 80 us, no read | testbench            |
+|                                        | refused, snapshot still    |                      |
+|                                        | held                       |                      |
++----------------------------------------+----------------------------+----------------------+
+| SNR read and PRBS copy                 | not refused, copy returned | testbench            |
++----------------------------------------+----------------------------+----------------------+
+| ADC setup frames per start, frame      | one, as set, most          | testbench, every     |
+| length, bit order                      | significant bit first      | frame                |
++----------------------------------------+----------------------------+----------------------+
+| SCLK at both adc_spi_cs_n edges,       | SCLK low, data changed     | testbench, every     |
+| adc_spi_mosi changes                   | only while SCLK is low and | frame                |
+|                                        | at least half a phase less |                      |
+|                                        | 1 ns ahead of the rising   |                      |
+|                                        | edge                       |                      |
++----------------------------------------+----------------------------+----------------------+
+| Each SCLK phase of an ADC setup frame  | (divider + 1) host periods | testbench, every     |
+|                                        | ± 0.5 %                    | frame                |
++----------------------------------------+----------------------------+----------------------+
+| adc_spi_mosi 1 ns after the falling    | released (pull-up level)   | testbench, every     |
+| edge that follows the last address bit |                            | 3-wire read          |
+| of a 3-wire read                       |                            |                      |
++----------------------------------------+----------------------------+----------------------+
+| SPI_RDATA and the register read back   | bits sampled at the pins,  | testbench, every     |
+|                                        | value in the ADC register  | frame                |
++----------------------------------------+----------------------------+----------------------+
+| adc_reset                              | level in SPI_CONTROL, also | testbench            |
+|                                        | through a frame            |                      |
++----------------------------------------+----------------------------+----------------------+
+| SCLK phase of a frame started with     | at least 0.99 of two host  | testbench            |
+| divider 0                              | periods, or no frame       |                      |
++----------------------------------------+----------------------------+----------------------+
+
+The control word checker keeps the last eight values of each host
+register. A word at the receiving end that changes to a value not among
+them has been taken part by part, and the run stops there. Its bound
+counts receiving cycles outside the host reset only, so that a stopped
+clock is not taken for a slow crossing.
 
 13.6 Cases
 ----------
@@ -4507,46 +4645,71 @@ Window crosses into the next word       at least one   comparison
 The CI set uses the committed lane cases of section 11.5 with the host
 sequence of section 13.3. Table 13.5 lists what each case shows.
 
-==============  =======  ========================================================
-Case            Symbols  Shows
-==============  =======  ========================================================
-normal          64       training, swap to table 1 by the pilots, tap reads and
-                         writes at several points of a pair
-idle_gap        72       noise lead-in, transmitter silent for 6 symbols, invalid
-                         mark after the signal loss, relock
-corrupt         56       40 corrupted samples, frames bit-exact through them
-reset           72       sample and tone resets in mid-traffic, accesses in the
-                         first host cycle after each
-clock_loss      64       ADC clock stopped for 5 us, invalid mark, restart and
-                         reacquisition without host action
-sfo_late        64       +100 ppm, window moves into the next word (shifter wraps
-                         from lane 7 to 0)
-sfo_early       64       -100 ppm, window moves into the previous word
-swap            80       swap to table 1, reload of table 0, swap back
-not_ready       64       symbols that name table 1 before it is ready are invalid
-reset_link      64       link reset alone cutting a data frame, outputs low in
-                         reset, invalid mark after it, counter read refused in
-                         reset, access in the first host cycle after it
-reset_tone      64       tone reset alone with tap reads queued and one at the
-                         tone port, each left refused, refused accesses and an
-                         accepted control write in reset, a tap read served by
-                         an idle pass after it
-reset_host      80       quad-SPI frames cut by cs_n with a frame at once after
-                         each, then rst_n in mid-traffic, a write in reset not
-                         taken, registers at reset values, access in the first
-                         host cycle, reacquisition and a second bring-up
-reset_lock      80       sample reset alone with refused counter and snapshot
-                         reads, then a sample reset between the pilot estimate
-                         and the pass of the first symbol after lock
-clock_fast      72       ADC clock 2 % fast for 12,800 samples, invalid mark,
-                         monitor holds the sample domain in reset, relock
-clock_marginal  72       ADC clock 1 % fast for 12,800 samples, inside the
-                         range that the monitor may pass
-==============  =======  ========================================================
+================  =======  ========================================================
+Case              Symbols  Shows
+================  =======  ========================================================
+normal            64       training, swap to table 1 by the pilots, tap reads and
+                           writes at several points of a pair
+idle_gap          72       noise lead-in, transmitter silent for 6 symbols, invalid
+                           mark after the signal loss, relock
+corrupt           56       40 corrupted samples, frames bit-exact through them
+reset             72       sample and tone resets in mid-traffic, accesses in the
+                           first host cycle after each
+clock_loss        64       ADC clock stopped for 5 us, invalid mark, restart and
+                           reacquisition without host action
+sfo_late          64       +100 ppm, window moves into the next word (shifter wraps
+                           from lane 7 to 0)
+sfo_early         64       -100 ppm, window moves into the previous word
+swap              80       swap to table 1, reload of table 0, swap back
+not_ready         64       symbols that name table 1 before it is ready are invalid
+reset_link        64       link reset alone cutting a data frame, outputs low in
+                           reset, invalid mark after it, counter read refused in
+                           reset, access in the first host cycle after it
+reset_tone        64       tone reset alone with tap reads queued and one at the
+                           tone port, each left refused, refused accesses and an
+                           accepted control write in reset, a tap read served by an
+                           idle pass after it
+reset_host        80       quad-SPI frames cut by cs_n with a frame at once after
+                           each, then rst_n in mid-traffic, a write in reset not
+                           taken, registers at reset values, access in the first
+                           host cycle, reacquisition and a second bring-up
+reset_lock        80       sample reset alone with refused counter and snapshot
+                           reads, then a sample reset between the pilot estimate
+                           and the pass of the first symbol after lock
+clock_fast        72       ADC clock 2 % fast for 12,800 samples, invalid mark,
+                           monitor holds the sample domain in reset, relock
+clock_marginal    72       ADC clock 1 % fast for 12,800 samples, inside the range
+                           that the monitor may pass
+monitor_snapshot  64       snapshot taken in traffic at +100 ppm with a word
+                           crossing inside it, window read refused during the
+                           capture, all 32,768 samples read over quad-SPI and
+                           replayed through the model
+monitor_snr       64       SNR memory read over the host port in traffic while the
+                           banks swap and after it, every tone against the model's
+                           period sums
+monitor_prbs      64       PRBS counters copied twice in traffic with channel bit
+                           errors and once after it, the checker's lock lost and
+                           regained, counts equal to the model's
+adc_setup         40       ADC register writes and read-backs, 4-wire and 3-wire,
+                           16-, 24- and 32-bit frames, dividers 1, 2, 3, 4, 6 and
+                           15, every frame judged at the pins
+adc_divider0      32       frame started with divider 0, SCLK no faster than at
+                           divider 1
+================  =======  ========================================================
 
 The offset cases use the generator's test-only offsets of ±100 ppm, twice
 the specification's range, so that a word crossing falls within 64
 symbols.
+
+The monitor and ADC setup cases change to table 1 at symbol 24.
+monitor_snapshot steps the ADC clock to +100 ppm at sample 12,000, so the
+window slips one sample and crosses a word inside the capture. In
+monitor_snr the transmitter returns to the training table at symbol 44,
+so every data tone carries error power in the last period. In
+monitor_prbs table 1 of the transmitter carries QPSK only on tones 96 to
+143, the tones that the bring-up loads, and training elsewhere. The
+payload at the lane is then one unbroken PRBS-31 stream, and the design
+SNR of 9 dB gives a few bit errors.
 
 Every case passes. reset_link failed while the clock monitor took the
 link reset and so restarted the sample domain, against Table 7.3. The
@@ -4560,6 +4723,37 @@ marks the frames invalid about 1.0 us after it. The monitor's long check
 fails 1.56 us after the 2 % step and 2.84 us after the 1 % step, so in
 this run the monitor also caught the rate that section 3.7.8 says it may
 pass.
+
+Table 13.6 gives the figures of the monitor and ADC setup cases in
+``make test-top`` at commit 37bc4d6, where all 20 cases passed.
+Verilator took 64 s of CPU time for monitor_snapshot, 27 s for
+monitor_snr and 2 to 4 s for each of the others.
+
++------------------+-----------------------------------+-----------------------------+
+| Case             | Figure                            | Value                       |
++==================+===================================+=============================+
+| monitor_snapshot | pairs replayed from the snapshot  | 15                          |
+|                  +-----------------------------------+-----------------------------+
+|                  | replayed frames equal to the pins | 30 of 30                    |
++------------------+-----------------------------------+-----------------------------+
+| monitor_snr      | SNR reads equal to the model's    | 537 (22 of them zero)       |
+|                  | sum                               |                             |
+|                  +-----------------------------------+-----------------------------+
+|                  | periods in SNR_STATUS             | 15                          |
++------------------+-----------------------------------+-----------------------------+
+| monitor_prbs     | copy after pass 35                | 1,344 bits, 4 errors,       |
+|                  |                                   | 2 lock acquisitions         |
+|                  +-----------------------------------+-----------------------------+
+|                  | copy and clear after pass 47      | 2,496 bits, 10 errors,      |
+|                  |                                   | 2 lock acquisitions         |
+|                  +-----------------------------------+-----------------------------+
+|                  | copy after the traffic            | 832 bits, 4 errors,         |
+|                  |                                   | 0 lock acquisitions         |
++------------------+-----------------------------------+-----------------------------+
+| adc_setup        | testbench checks                  | 101 passed, 0 failed        |
++------------------+-----------------------------------+-----------------------------+
+| adc_divider0     | shortest SCLK phase               | 40 ns, as at divider 1      |
++------------------+-----------------------------------+-----------------------------+
 
 ``make test-top-long`` runs the model's long run full_load (section 11.6),
 written by ``python3 -m dmt.cases --long``, outside CI. It has 3,000
@@ -4578,72 +4772,164 @@ at every position of the stop within a symbol and within a frame.
 13.7 Planted Faults
 -------------------
 
-``make plant-top`` shows that every check can fail. It edits logs of a
-clean run of normal and idle_gap and compares them again, runs four cases
-with a planted testbench fault, calls ``test-top`` without a case file and
-without the simulator, and runs ``test-top`` on a copy of the design in
-the build folder with one fault in the RTL. That run uses only the cases
-that pass on the design, so that a case failing for a fault of its own
-cannot stand in for the planted one. The target fails unless every fault
-is caught. Table 13.6 lists the faults.
+``make plant-top`` shows that every check can fail. It edits logs of
+clean runs of normal, idle_gap, monitor_snapshot, monitor_snr and
+monitor_prbs and compares them again, runs four cases with a planted
+testbench fault, and calls ``test-top`` without a case file and without
+the simulator. It then makes three copies of the design in the build
+folder with faults in the RTL. The first runs every case of ``test-top``
+with a Gray bit inverted, the second runs adc_setup and monitor_snapshot
+with a fault in the ADC setup master and one in the snapshot unit, and the
+third runs ``sim-top-4state`` on normal with a register left without
+reset. The RTL fault runs use only cases that pass on the design, so that
+a case failing for a fault of its own cannot stand in for the planted one.
+Every case passes at present. The target fails unless every fault is
+caught. Table 13.7 lists the faults.
 
-===================================  ======================================
-Fault                                Caught by
-===================================  ======================================
-payload bit flipped, CRC recomputed  payload comparison
-payload bit flipped, CRC kept        CRC check
-one data frame removed               missing frame
-one data frame sent twice            extra frame
-valid set on a frame without lock    valid where the model says invalid
-one captured word changed            capture against the pins
-link 30 us late                      latency limit
-tap read value changed               tap read comparison
-empty frame inserted while locked    empty frame while locked
-valid set on a frame during a loss   no valid frame during a loss
-pass given the next symbol's         estimate of another symbol
-estimate
-estimate of one symbol removed       pass without an estimate
-pass of one symbol removed           symbol never passed, extra frame
-LINK_COUNT0 raised by 10             counter check
-mu_shift of one pass changed         control against the host writes
-table entry changed at the tone      request against the host queue
-request port
-signal loss moved 3 us earlier       invalid mark limit
-normal log compared as sfo_late      word crossing
-log cut in half                      missing closing line
-request toggle one host cycle late   first-cycle access
-request toggle one host cycle late   first-cycle access, link reset
-in reset_link
-request toggled one host cycle       first-cycle access, board reset
-before host_rst ends in reset_host
-clock stop taken 3 us earlier        invalid mark limit, testbench
-case file missing                    make prerequisite
-simulator missing                    build step
-in-phase Gray bit inverted in a      every case of ``test-top``
-copy of ``demap_pack``
-===================================  ======================================
++----------------------------------------+----------------------------------------+
+| Fault                                  | Caught by                              |
++========================================+========================================+
+| payload bit flipped, CRC recomputed    | payload comparison                     |
++----------------------------------------+----------------------------------------+
+| payload bit flipped, CRC kept          | CRC check                              |
++----------------------------------------+----------------------------------------+
+| one data frame removed                 | missing frame                          |
++----------------------------------------+----------------------------------------+
+| one data frame sent twice              | extra frame                            |
++----------------------------------------+----------------------------------------+
+| valid set on a frame without lock      | valid where the model says invalid     |
++----------------------------------------+----------------------------------------+
+| one captured word changed              | capture against the pins               |
++----------------------------------------+----------------------------------------+
+| link 30 us late                        | latency limit                          |
++----------------------------------------+----------------------------------------+
+| tap read value changed                 | tap read comparison                    |
++----------------------------------------+----------------------------------------+
+| empty frame inserted while locked      | empty frame while locked               |
++----------------------------------------+----------------------------------------+
+| valid set on a frame during a loss     | no valid frame during a loss           |
++----------------------------------------+----------------------------------------+
+| pass given the next symbol's estimate  | estimate of another symbol             |
++----------------------------------------+----------------------------------------+
+| estimate of one symbol removed         | pass without an estimate               |
++----------------------------------------+----------------------------------------+
+| pass of one symbol removed             | symbol never passed, extra frame       |
++----------------------------------------+----------------------------------------+
+| LINK_COUNT0 raised by 10               | counter check                          |
++----------------------------------------+----------------------------------------+
+| mu_shift of one pass changed           | control against the host writes        |
++----------------------------------------+----------------------------------------+
+| table entry changed at the tone        | request against the host queue         |
+| request port                           |                                        |
++----------------------------------------+----------------------------------------+
+| signal loss moved 3 us earlier         | invalid mark limit                     |
++----------------------------------------+----------------------------------------+
+| normal log compared as sfo_late        | word crossing                          |
++----------------------------------------+----------------------------------------+
+| log cut in half                        | missing closing line                   |
++----------------------------------------+----------------------------------------+
+| snapshot sample changed                | replayed samples against the model's   |
+| (monitor_snapshot log)                 | sync (rule 18)                         |
++----------------------------------------+----------------------------------------+
+| snapshot window position moved         | replayed samples against the model's   |
+|                                        | sync                                   |
++----------------------------------------+----------------------------------------+
+| snapshot tag record changed            | replayed tags against the model's sync |
++----------------------------------------+----------------------------------------+
+| snapshot read-out cut short            | snapshot items not read                |
++----------------------------------------+----------------------------------------+
+| SNR sum raised by one (monitor_snr     | SNR sum comparison (rule 16)           |
+| log)                                   |                                        |
++----------------------------------------+----------------------------------------+
+| SNR period tag stepped back by one     | SNR sum comparison                     |
++----------------------------------------+----------------------------------------+
+| SNR read of one tone lost              | tone not read                          |
++----------------------------------------+----------------------------------------+
+| PRBS error count raised (monitor_prbs  | PRBS copy comparison (rule 17)         |
+| log)                                   |                                        |
++----------------------------------------+----------------------------------------+
+| PRBS copy attributed to the next pair  | PRBS copy comparison                   |
++----------------------------------------+----------------------------------------+
+| PRBS bit count cleared                 | PRBS copy comparison                   |
++----------------------------------------+----------------------------------------+
+| request toggle one host cycle late     | first-cycle access                     |
++----------------------------------------+----------------------------------------+
+| request toggle one host cycle late in  | first-cycle access, link reset         |
+| reset_link                             |                                        |
++----------------------------------------+----------------------------------------+
+| request toggled one host cycle before  | first-cycle access, board reset        |
+| host_rst ends in reset_host            |                                        |
++----------------------------------------+----------------------------------------+
+| clock stop taken 3 us earlier          | invalid mark limit, testbench          |
++----------------------------------------+----------------------------------------+
+| case file missing                      | make prerequisite                      |
++----------------------------------------+----------------------------------------+
+| simulator missing                      | build step                             |
++----------------------------------------+----------------------------------------+
+| in-phase Gray bit inverted in a copy   | every case of ``test-top``             |
+| of ``demap_pack``                      |                                        |
++----------------------------------------+----------------------------------------+
+| 3-wire line released one bit late in a | 3-wire turn-round in adc_setup         |
+| copy of ``adc_spi_master``             |                                        |
++----------------------------------------+----------------------------------------+
+| window read not refused during a       | window read refused during the         |
+| capture in a copy of                   | capture, in monitor_snapshot           |
+| ``monitor_snapshot``                   |                                        |
++----------------------------------------+----------------------------------------+
+| adc_reset left without reset in a copy | unknown check of the four-state run,   |
+| of ``host_port``                       | in normal                              |
++----------------------------------------+----------------------------------------+
+
+At commit 37bc4d6 ``make plant-top`` failed after 13 min 5 s with one
+miss. The 29 log edits, the four testbench faults, the missing case file
+and simulator, both faults of the second copy and the unknown of the third
+were caught, and the 3-wire fault failed three frames of adc_setup. The
+Gray bit fault was reported as not applied, so the first copy did not run.
+The Gray code of the tones has moved from ``demap_pack`` into
+``gray_pkg``, and the edit no longer finds its line.
 
 13.8 Four-State Run
 -------------------
 
-``make sim-top-4state`` compiles the top level with Icarus 13 and runs the
-normal case for 150 us with the check for unknown outputs after reset. It
-fails at present because Icarus cannot compile the equalizer. The unpacked
-array localparam at line 26 of ``eq_cordic.sv`` is refused ("unpacked
-array parameters are not supported yet"). With that line rewritten in a
-scratch copy, Icarus refuses the unpacked subroutine ports at line 433 of
-``eq_lane.sv`` and stops on an internal assertion (``elab_expr.cc:2677``)
-at line 201. The testbench itself avoids the constructs that Icarus
-refuses (reference ports, unpacked array parameters, foreach over one
-dimension of an array), but whether it elaborates there is not known. No
-four-state run of the top level has been made.
+``make sim-top-4state`` compiles the top-level testbench itself, with the
+RTL and the primitive models, in Icarus 13 (``-g2012``, timescale 1 ps /
+1 fs as in the Verilator build). Three constructs of the testbench are
+written for Icarus 13. The words of a burst and the entries of a table
+load sit in queues at module level, because Icarus cannot size a queue
+declared in an automatic task. Each item of the case sequence compares the
+case name, because Icarus takes the first item of a case on a string
+whatever its value. The unknown checks use a reduction XOR, because
+Icarus reports a concatenation of known bits as unknown in
+``$isunknown``. Icarus has no bind, so the control word checker of
+section 13.5 is left out of this run.
+
+The target runs normal and reset for at most 200 us each. A case fails on
+a runtime error of vvp, and when the closing line of the testbench is
+missing or reports a failed check. The testbench checks irq, adc_reset,
+adc_spi_sclk, adc_spi_cs_n, link_frame, link_clk_out, link_data and status
+for unknown bits 1 us after the PLL locks, and all of them but link_data
+again at the end of the case.
+The comparison of section 13.4 then runs on both logs. A logged register
+value with an unknown bit cannot be parsed and fails the comparison.
+
+At commit 37bc4d6 ``make sim-top-4state`` failed after 5 min 32 s. Both
+cases passed the testbench checks (25 in normal, 15 in reset), and no
+control output was unknown. The comparison stopped on the normal log,
+whose last read of ERROR gave ``0000002X``, with adc_clock_lost (bit 3)
+unknown. Probes in a scratch build show the cause. link_clk makes one edge
+at PLL lock (0.70 us) and no other until the link edge clock starts at
+2.33 us, so the clock monitor's adc_clock_good, which its reset clears on
+a link_clk edge, is unknown until then. host_rst ends at 2.05 us, the host
+copy of adc_clock_good is unknown from 2.09 to 2.37 us, and the sticky
+ERROR bit keeps the unknown because normal never clears ERROR. The reset
+case read ERROR as ``00000024``. Its log was not compared, because the
+comparison stops at the first log that it cannot parse.
 
 13.9 Not Covered
 ----------------
 
 The following are not covered by the top-level testbench.
 
-* The snapshot, SNR and PRBS windows.
 * A tone or board reset that cuts a pass. Both are placed after the last
   write-back of a pair.
 * A rate error that the clock monitor passes. Both clock cases were also
@@ -4660,9 +4946,24 @@ The following are not covered by the top-level testbench.
   from the RTL. It decides only the count of discarded estimates.
 * The comparison checks that came with the reset and clock cases (rules
   13 to 15, the link reset window and the refused requests of rule 12) are
-  not among the planted faults of Table 13.6.
+  not among the planted faults of Table 13.7.
 * Pairs discarded by a reset are allowed, not predicted. Their number is
   not checked against the specification.
+* Monitor read-outs in a case with a sample or tone reset, which the
+  comparison does not model and fails. The snapshot, SNR and PRBS units
+  are read in cases without a domain reset.
+* A change of the SNR period in traffic, and a PRBS copy released inside a
+  pair. The period is set before the first pass and every copy in traffic
+  is released between pairs.
+* An ADC setup frame cut by a board reset.
+* The testbench's ADC setup checks other than the 3-wire turn-round, its
+  snapshot read-out checks and the control word checker are not among the
+  planted faults of Table 13.7.
+* An RTL fault in the demapper, while the Gray bit fault of Table 13.7
+  does not apply.
+* A four-state run of the cases other than normal and reset, and the
+  comparison of the four-state reset log while the normal log fails to
+  parse (section 13.8).
 
 14 Release Checks
 =================

@@ -4912,18 +4912,16 @@ again at the end of the case.
 The comparison of section 13.4 then runs on both logs. A logged register
 value with an unknown bit cannot be parsed and fails the comparison.
 
-At commit 37bc4d6 ``make sim-top-4state`` failed after 5 min 32 s. Both
-cases passed the testbench checks (25 in normal, 15 in reset), and no
-control output was unknown. The comparison stopped on the normal log,
-whose last read of ERROR gave ``0000002X``, with adc_clock_lost (bit 3)
-unknown. Probes in a scratch build show the cause. link_clk makes one edge
-at PLL lock (0.70 us) and no other until the link edge clock starts at
-2.33 us, so the clock monitor's adc_clock_good, which its reset clears on
-a link_clk edge, is unknown until then. host_rst ends at 2.05 us, the host
-copy of adc_clock_good is unknown from 2.09 to 2.37 us, and the sticky
-ERROR bit keeps the unknown because normal never clears ERROR. The reset
-case read ERROR as ``00000024``. Its log was not compared, because the
-comparison stops at the first log that it cannot parse.
+At commit 37bc4d6 the comparison failed on the normal log, whose last read
+of ERROR gave ``0000002X`` with adc_clock_lost (bit 3) unknown. link_clk
+makes one edge at PLL lock (0.70 us) and no other until the link edge
+clock starts at 2.33 us, so the clock monitor's verdict, which its reset
+cleared only on a link_clk edge, was unknown until then, while the host
+domain had left reset at 2.05 us. The verdict is now cleared
+asynchronously by the monitor's reset. On the next commit both cases pass
+the testbench checks (25 in normal, 15 in reset) with no unknown control
+output, ERROR reads ``00000024`` in normal, and the comparison passes on
+both logs (run top-4state).
 
 13.9 Not Covered
 ----------------
@@ -4961,9 +4959,7 @@ The following are not covered by the top-level testbench.
   planted faults of Table 13.7.
 * An RTL fault in the demapper, while the Gray bit fault of Table 13.7
   does not apply.
-* A four-state run of the cases other than normal and reset, and the
-  comparison of the four-state reset log while the normal log fails to
-  parse (section 13.8).
+* A four-state run of the cases other than normal and reset.
 
 14 Release Checks
 =================

@@ -15,7 +15,9 @@ module clock_monitor #(
   input  logic sample_clk,
 
   input  logic link_clk,
+  /* verilator lint_off SYNCASYNCNET */
   input  logic link_rst,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic pause,
   output logic adc_clock_good,
   output logic sample_reset_req
@@ -85,9 +87,15 @@ module clock_monitor #(
 
   // The edge clock start-up sequence stops sample_clk for a few cycles on
   // purpose. pause holds the verdict and empties the history, and until the
-  // history is full again only the short check can drop the clock.
-  always_ff @(posedge link_clk) begin
-    if (judge && pause) begin
+  // history is full again only the short check can drop the clock. The
+  // verdict is cleared asynchronously, because the host domain reads it
+  // before link_clk has started.
+  always_ff @(posedge link_clk or posedge link_rst) begin
+    if (link_rst) begin
+      filled         <= '0;
+      streak         <= '0;
+      adc_clock_good <= 1'b0;
+    end else if (judge && pause) begin
       filled <= '0;
     end else if (judge) begin
       if (filled <= 5'(LONG_WINDOWS))
@@ -102,11 +110,6 @@ module clock_monitor #(
       end else begin
         streak <= streak + 1'b1;
       end
-    end
-    if (link_rst) begin
-      filled         <= '0;
-      streak         <= '0;
-      adc_clock_good <= 1'b0;
     end
   end
 

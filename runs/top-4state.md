@@ -85,3 +85,32 @@ testbench copy differs from the committed testbench in the three places of
 section 2, so those lines run in Verilator only in their committed form.
 Icarus prints 71 notes that it makes a process sensitive to a whole vector
 where the source selects constant bits, which can only add evaluations.
+
+## 3 Testbench Compiled As It Is, Two Cases
+
+The four-state run now compiles `tb/top/tb_top.sv` itself, with no patched
+copy, and runs normal and reset. At merge 67c0e5d and at 37bc4d6 the
+testbench checks of both cases passed but the comparison stopped on the
+normal log, whose last ERROR read was `0000002X`. adc_clock_good was
+unknown from PLL lock until link_clk started, because the clock monitor's
+reset acted only on a link_clk edge, and the host copy took the unknown
+into the sticky adc_clock_lost bit. Commit 09eaba2 clears the verdict
+asynchronously.
+
+```
+normal: testbench 25 passed, 0 failed, 14096 link words, 107 frames
+reset: testbench 15 passed, 0 failed, 14328 link words, 109 frames
+normal      pass  latency_us 14.01 latency_symbols 10.62 ... frames 60 compared 60 matched 60
+reset       pass  latency_us 14.01 latency_symbols 10.61 mark_us 0.46 ... frames 43 compared 43 matched 43
+2 passed, 0 failed
+```
+
+| Figure                     | 37bc4d6                  | 09eaba2                  |
+|----------------------------|--------------------------|--------------------------|
+| ERROR at the end of normal | `0000002X`               | `00000024`               |
+| Testbench checks           | 25 and 15 passed         | 25 and 15 passed         |
+| Comparison                 | stops on the normal log  | 2 passed, 0 failed       |
+| Time, both cases           | 5 min 32 s               | about 8 min              |
+
+The control word checker of `tb/top/cdc_checks.sv` is bound to the
+design, and Icarus has no bind, so it does not run in this target.

@@ -9,9 +9,9 @@ Design Review of the Plan
 1 Method
 ========
 
-The plan was read against the requirements by readers who had no part in it.
-Each finding below was worked through with a concrete case and gives its
-fix and the test or run that covers it. A cover named "not built" does not
+The plan was checked against the requirements. Each finding below was
+worked through with a concrete case and gives its fix and the test or run
+that covers it. A cover named "not built" does not
 exist in the repository yet and is also listed as a known issue in the
 README.
 
@@ -103,34 +103,34 @@ Table 2.1 lists the findings of the first review (R1 to R14).
      - serious
      - The DCO drives ECLKSYNCB directly from a PCLK pin. DELAYF settings
        center the data. The monitor checks the sample clock's rate.
-     - test-link cases clock_stop, clock_slow and clock_near, test-top case clock_loss, model run reconverge (9 symbols after a 100 us clock stop)
+     - test-link cases clock_stop, clock_slow and clock_near, test-top cases clock_loss, clock_fast (2 %) and clock_marginal (1 %), model run reconverge (9 symbols after a 100 us clock stop)
    * - R10
      - A request posted to the sample domain just as its clock stops is
        carried out after the reset ends.
      - minor
      - Requests outstanding at a reset complete as refused, and both ends of
        each request crossing are reset together.
-     - test-host (refusal in reset, accesses swept across each release), test-split (reset of each domain alone with a read in the first cycle after it), test-top case reset
+     - test-host (refusal in reset, accesses swept across each release), test-split (reset of each domain alone with a read in the first cycle after it), test-top cases reset, reset_link, reset_tone, reset_host and reset_lock (each domain's reset alone in traffic, with an access in the first host cycle after it)
    * - R11
      - An odd symbol count and slips inside the snapshot break replay from
        one tag.
      - minor
      - The snapshot starts on the first symbol of a pair and records every
        symbol's tag.
-     - model run snapshot (15 pairs replayed from 32,768 samples and their tags), test-monitor (replay of the read-out snapshot). No top-level case takes a snapshot
+     - model run snapshot (15 pairs replayed from 32,768 samples and their tags), test-monitor (replay of the read-out snapshot), test-top case monitor_snapshot (all 32,768 samples read over quad-SPI and replayed, 30 of 30 frames)
    * - R12
      - SNR accumulation needs six updates a cycle, and one EBR gives one
        read and one write.
      - minor
      - One accumulator bank per lane.
-     - test-monitor (one SNR bank per lane). No top-level case reads the SNR
+     - test-monitor (one SNR bank per lane), test-top case monitor_snr (every tone of the SNR memory equal to the model)
    * - R13
      - The next read of a tap comes 86 cycles after the previous read, not
        80 after the write-back.
      - minor
      - The loop depth L must be at most 85, checked by a testbench
        assertion.
-     - test-eq (assertion L <= 85 on every tap, L = 15)
+     - test-eq (assertion L <= 85 on every tap, L = 16)
    * - R14
      - Grade 7 is about 16 % slower in LUT, flip-flop and EBR delays, so a
        unit that just meets grade 8 misses on grade 7.

@@ -7,7 +7,7 @@ RELEASE_COVER := $(RELEASE_BUILD)/cover
 RELEASE_GATE  := $(RELEASE_BUILD)/gate
 COVER_BAR     := 90
 
-.PHONY: release cover-top gate-model gate-monitor gate-top hold-seeds plant-release
+.PHONY: release release-parts cover-top gate-model gate-monitor gate-top hold-seeds plant-release
 
 # This file is read before top.mk and toptb.mk, so their variables in
 # prerequisites are expanded a second time, after every file is read.
@@ -167,18 +167,31 @@ plant-release: cover-top
 # Whole release
 # --------------------------------------------------------------------------
 # Every part runs even after another has failed, so that each is reported.
-# The four-state run must also end on its testbench summary line with no
-# failed check.
-RELEASE_PARTS := test-top-long cover-top gate-top sim-top-4state pnr-seeds hold-seeds bit
+# The simulations run beside the four seeds, and hold and the bitstream
+# follow the seeds. The four-state run must also end with both cases on
+# their testbench summary line with no failed check.
+RELEASE_PARTS := check-pins test-top-long cover-top gate-top sim-top-4state pnr-seeds hold-seeds bit
+RELEASE_JOBS  ?= 8
+
+release-part-%:
+	@mkdir -p $(RELEASE_BUILD)
+	@$(MAKE) --no-print-directory $* > $(RELEASE_BUILD)/$*.out 2>&1; echo $$? > $(RELEASE_BUILD)/$*.status
+
+release-part-hold-seeds release-part-bit: release-part-pnr-seeds
+
+release-parts: $(foreach part,$(RELEASE_PARTS),release-part-$(part))
 
 release:
-	@mkdir -p $(RELEASE_BUILD)
-	@rm -f $(RELEASE_BUILD)/summary.txt
+	@rm -rf $(RELEASE_BUILD)/*.status $(RELEASE_BUILD)/summary.txt
+	@$(MAKE) --no-print-directory -j$(RELEASE_JOBS) release-parts
 	@for part in $(RELEASE_PARTS); do \
-	  $(MAKE) --no-print-directory $$part > $(RELEASE_BUILD)/$$part.out 2>&1; status=$$?; \
-	  if [ $$part = sim-top-4state ] && ! grep -q "normal: testbench [0-9]* passed, 0 failed" \
-	    $(RELEASE_BUILD)/$$part.out; then status=1; fi; \
-	  if [ $$status = 0 ]; then result=pass; else result=FAIL; fi; \
+	  status=$$(cat $(RELEASE_BUILD)/$$part.status 2>/dev/null || echo missing); \
+	  if [ $$part = sim-top-4state ]; then \
+	    for case in normal reset; do \
+	      grep -q "^$$case: testbench [0-9]* passed, 0 failed" $(RELEASE_BUILD)/$$part.out || status=1; \
+	    done; \
+	  fi; \
+	  if [ "$$status" = 0 ]; then result=pass; else result=FAIL; fi; \
 	  printf "%-16s %s\n" $$part $$result | tee -a $(RELEASE_BUILD)/summary.txt; \
 	done
 	@! grep -q FAIL $(RELEASE_BUILD)/summary.txt

@@ -217,9 +217,14 @@ module split_tb;
       bin_re[q] <= z_mem[(frame_now % FRAMES) * 1024 + k1 + 256 * q][15:0];
       bin_im[q] <= z_mem[(frame_now % FRAMES) * 1024 + k1 + 256 * q][31:16];
     end
+    // The tags are valid with bin_first only, so every later word carries
+    // inverted tags to show that the split takes them at the first word.
     if (word == 0) begin
       bin_tag_a <= make_tag(frame_now, 1'b0);
       bin_tag_b <= make_tag(frame_now, 1'b1);
+    end else begin
+      bin_tag_a <= ~make_tag(frame_now, 1'b0);
+      bin_tag_b <= ~make_tag(frame_now, 1'b1);
     end
   endtask
 

@@ -58,8 +58,8 @@ module tb_host;
   logic        aligned = 1'b1;
   logic        sym_lock = 1'b1;
   logic        table_in_use = 1'b0;
-  logic        buffer_overflow = 1'b0;
-  logic        table_not_ready = 1'b0;
+  logic        buffer_overflow;
+  logic        table_not_ready;
   logic [31:0] host_counter = '0;
   logic [31:0] tone_counter;
   logic [31:0] link_counter;
@@ -142,6 +142,35 @@ module tb_host;
     .hrsp_rdata              (hrsp_rdata),
     .hrsp_symbol             (hrsp_symbol)
   );
+
+  // --------------------------------------------------------------------------
+  // Events of the other domains, carried as at the top level
+  // --------------------------------------------------------------------------
+  logic overflow_event  = 1'b0;
+  logic not_ready_event = 1'b0;
+  int   overflow_pulses  = 0;
+  int   not_ready_pulses = 0;
+
+  cdc_pulse overflow_pulse (
+    .src_clk   (sample_clk),
+    .src_pulse (overflow_event),
+    .dst_clk   (host_clk),
+    .dst_rst   (host_rst),
+    .dst_pulse (buffer_overflow)
+  );
+
+  cdc_pulse not_ready_pulse (
+    .src_clk   (tone_clk),
+    .src_pulse (not_ready_event),
+    .dst_clk   (host_clk),
+    .dst_rst   (host_rst),
+    .dst_pulse (table_not_ready)
+  );
+
+  always @(posedge host_clk) begin
+    if (buffer_overflow) overflow_pulses++;
+    if (table_not_ready) not_ready_pulses++;
+  end
 
   // --------------------------------------------------------------------------
   // Control words into their domains
@@ -630,10 +659,14 @@ module tb_host;
     expect_read("lock lost", ERROR, 32'h4, 32'h4);
     check("irq raised", irq === 1'b1);
     adc_clock_good = 1'b0;
-    @(posedge host_clk) buffer_overflow <= 1'b1;
-    @(posedge host_clk) buffer_overflow <= 1'b0;
-    @(posedge host_clk) table_not_ready <= 1'b1;
-    @(posedge host_clk) table_not_ready <= 1'b0;
+    expect_read("no event flags before the events", ERROR, 32'h30, 32'h0);
+    check("no event pulses before the events", overflow_pulses == 0 && not_ready_pulses == 0);
+    @(posedge sample_clk) overflow_event <= 1'b1;
+    @(posedge sample_clk) overflow_event <= 1'b0;
+    @(posedge tone_clk) not_ready_event <= 1'b1;
+    @(posedge tone_clk) not_ready_event <= 1'b0;
+    #200;
+    check("one host pulse per event", overflow_pulses == 1 && not_ready_pulses == 1);
     expect_read("error set", ERROR, '1, 32'h3C);
     qspi_write(ERROR, 32'h3C);
     #100;

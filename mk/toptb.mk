@@ -13,7 +13,7 @@ TOPTB_SRC   := $(TOPTB_PKG) $(filter-out $(TOPTB_PKG),$(sort $(wildcard rtl/*/*.
 TOPTB_INC   := tb/top/tb_top_resets.svh tb/top/tb_top_monitor.svh
 TOPTB_FILES := $(foreach case,$(TOPTB_CASES),tests/cases/lane_$(case).hex tests/cases/lane_$(case).events)
 
-.PHONY: test-top test-top-long sim-top-4state
+.PHONY: test-top test-top-clean test-top-long sim-top-4state
 
 # --------------------------------------------------------------------------
 # Verilator build, one binary for every case
@@ -45,6 +45,12 @@ test-top-phase: $(TOPTB_BUILD)/obj/tb_top $(TOPTB_FILES)
 	  tail -1 $(TOPTB_BUILD)/phase1.out | sed "s/^/normal, divider phase 1: /"
 	$(PYTHON) model/tools/top_compare.py --cases tests/cases normal=$(TOPTB_BUILD)/phase1.log
 
+# Planted faults in the top level are judged on the cases that pass on the
+# design, so that a case failing for a fault of its own is never counted as
+# a catch.
+test-top-clean:
+	$(MAKE) --no-print-directory test-top TOPTB_CASES="$(TOPTB_CLEAN)"
+
 # --------------------------------------------------------------------------
 # Full-length run, outside CI
 # --------------------------------------------------------------------------
@@ -67,8 +73,8 @@ TOPTB_PLANT   := $(TOPTB_BUILD)/plant
 TOPTB_MONITOR := monitor_snapshot monitor_snr monitor_prbs
 # The RTL fault runs only on cases that pass on the clean design, or a case
 # that fails for a fault of the design itself would hide a miss.
-TOPTB_CLEAN   := normal idle_gap corrupt reset clock_loss sfo_late sfo_early swap not_ready \
-                 reset_tone reset_host clock_fast clock_marginal
+TOPTB_FAILING := reset_link
+TOPTB_CLEAN   := $(filter-out $(TOPTB_FAILING),$(TOPTB_CASES))
 TOPTB_RUN      = $(TOPTB_BUILD)/obj/tb_top +hex=tests/cases/lane_$(1).hex \
                  +events=tests/cases/lane_$(1).events +log=$(TOPTB_PLANT)/$(1)$(2).log.txt
 

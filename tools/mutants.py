@@ -8,9 +8,10 @@ draw: picks lines from the design and constraint files with a seeded
 generator, picks a fault from the fixed operator list for each, and appends
 rows to the table. Rows are never removed by this script.
 
-run: applies each listed fault to a copy of the tree, runs the check that
-must catch it, and fails unless every fault that is not marked equivalent
-is caught.
+run: first runs every check that the listed faults name on an unchanged
+copy of the tree, then applies each fault to a copy of its own and runs its
+check. It fails unless every check passes unchanged and every fault that is
+not marked equivalent, no-build or line-gone is caught.
 """
 
 import argparse
@@ -66,7 +67,7 @@ CHECKS = [
     ("rtl/link/",    "test-link"),
     ("rtl/host/",    "test-host"),
     ("rtl/monitor/", "test-monitor"),
-    ("rtl/top/",     "test-top"),
+    ("rtl/top/",     "test-top-clean"),
     ("constraints/", "check-pins"),
 ]
 
@@ -189,6 +190,23 @@ def find_line(lines, row):
     return places[0] if len(places) == 1 else None
 
 
+def run_clean(target, timeout):
+    """Run one check on an unchanged copy of the tree; True if it passes."""
+    with tempfile.TemporaryDirectory(prefix="mutant") as scratch:
+        tree = Path(scratch) / "tree"
+        copy_tree(tree)
+        start = time.time()
+        try:
+            result = subprocess.run(["make", "-C", str(tree), target, f"BUILD={scratch}/build"],
+                                    capture_output=True, text=True, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return False, f"{target} timed out on the unchanged tree"
+        seconds = time.time() - start
+        if result.returncode != 0:
+            return False, f"{target} FAILS on the unchanged tree ({seconds:.0f} s)"
+        return True, f"{target} passes on the unchanged tree ({seconds:.0f} s)"
+
+
 def run_one(row, timeout):
     """Apply one fault to a copy of the tree and run its check; True if caught."""
     with tempfile.TemporaryDirectory(prefix="mutant") as scratch:
@@ -231,15 +249,32 @@ def run(args):
             print(f"fault {row['id']}: {row['status']}, not run")
         else:
             active.append(row)
+    # A catch counts only if the check passes without the fault, and every
+    # RTL fault is built by lint first.
+    targets = sorted({row["check"] for row in active})
+    if any(not row["file"].endswith(".lpf") for row in active):
+        targets.insert(0, "lint")
+    broken = set()
     missed = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = pool.map(lambda row: run_one(row, args.timeout), active)
-        for row, (caught, message) in zip(active, results):
+        clean = {target: pool.submit(run_clean, target, args.timeout) for target in targets}
+        faults = [pool.submit(run_one, row, args.timeout) for row in active]
+        for target, future in clean.items():
+            passed, message = future.result()
+            print(f"check {message}")
+            if not passed:
+                broken.add(target)
+        for row, future in zip(active, faults):
+            caught, message = future.result()
+            lpf = row["file"].endswith(".lpf")
+            if row["check"] in broken or ("lint" in broken and not lpf):
+                caught, message = False, "undecided, its check fails on the unchanged tree"
             print(f"fault {row['id']}: {message}")
             if not caught:
                 missed.append(row["id"])
-    print(f"faults: {len(active) - len(missed)} passed, {len(missed)} failed")
-    sys.exit(1 if missed else 0)
+    print(f"faults: {len(active) - len(missed)} passed, {len(missed)} failed"
+          + (f", {len(broken)} checks fail unchanged" if broken else ""))
+    sys.exit(1 if missed or broken else 0)
 
 
 def main():

@@ -70,8 +70,12 @@ module EHXPLLL #(
   real    last_edge    = -1.0;
   integer steady       = 0;
 
+  // Standby is honoured whatever STDBY_ENABLE says, so a design that holds
+  // STDBY high never gets its clocks here. Lock is taken again afterwards.
   always @(posedge CLKI) begin
-    if (last_edge >= 0.0) begin
+    if (STDBY) begin
+      steady = 0;
+    end else if (last_edge >= 0.0) begin
       if (input_period > 0.0 && ($realtime - last_edge > 1.01 * input_period ||
                                  $realtime - last_edge < 0.99 * input_period))
         steady = 0;
@@ -83,7 +87,7 @@ module EHXPLLL #(
   end
 
   always @(posedge CLKI or posedge RST) begin
-    if (RST)              LOCK <= 1'b0;
+    if (RST || STDBY)     LOCK <= 1'b0;
     else if (steady > 16) LOCK <= 1'b1;
   end
 

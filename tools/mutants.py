@@ -256,9 +256,18 @@ def run(args):
         targets.insert(0, "lint")
     broken = set()
     missed = []
+
+    # The top-level runs take several times longer than any other check, so
+    # they start first to shorten the tail of the run.
+    def late(check):
+        return check != "test-top-clean"
+
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        clean = {target: pool.submit(run_clean, target, args.timeout) for target in targets}
-        faults = [pool.submit(run_one, row, args.timeout) for row in active]
+        clean = {target: pool.submit(run_clean, target, args.timeout)
+                 for target in sorted(targets, key=late)}
+        futures = {row["id"]: pool.submit(run_one, row, args.timeout)
+                   for row in sorted(active, key=lambda row: late(row["check"]))}
+        faults = [futures[row["id"]] for row in active]
         for target, future in clean.items():
             passed, message = future.result()
             print(f"check {message}")
@@ -268,7 +277,7 @@ def run(args):
             caught, message = future.result()
             lpf = row["file"].endswith(".lpf")
             if row["check"] in broken or ("lint" in broken and not lpf):
-                caught, message = False, "undecided, its check fails on the unchanged tree"
+                caught, message = False, "undecided, its check does not pass on the unchanged tree"
             print(f"fault {row['id']}: {message}")
             if not caught:
                 missed.append(row["id"])
@@ -285,7 +294,7 @@ def main():
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("files", nargs="+")
     run_parser = commands.add_parser("run")
-    run_parser.add_argument("--timeout", type=int, default=900)
+    run_parser.add_argument("--timeout", type=int, default=1800)
     run_parser.add_argument("--jobs", type=int, default=4)
     run_parser.add_argument("ids", nargs="*")
     args = parser.parse_args()

@@ -1472,8 +1472,9 @@ a floating-point split, then runs ``split_tb`` in Verilator with both
 clocks drifting over +-150 ppm. The testbench drives frames from the model
 with full-scale extremes, including every clamped case, and reads the tone
 side as the lanes do (pass a, pass b, a host slot and a free) and the
-pilot side ahead of it. It compares every value bit for bit. Table 3.4.6
-lists its cases.
+pilot side ahead of it. The tags are valid with the first word only, and
+every later word of a frame carries them inverted. The testbench compares
+every value bit for bit. Table 3.4.6 lists its cases.
 
 ====================================  ============================================
 Case                                  Checked
@@ -4666,6 +4667,131 @@ The following are not covered by the top-level testbench.
   not among the planted faults of Table 13.6.
 * Pairs discarded by a reset are allowed, not predicted. Their number is
   not checked against the specification.
+
+13.10 Planted-Fault Table
+-------------------------
+
+``make faults`` plants faults one at a time in copies of the RTL and the
+pin constraints, and fails unless the check named for each one catches it.
+The faults are the rows of ``tests/mutants/table.tsv``. Each row holds the
+file, the line, the operator, the original and the faulted line, the check,
+a status and a note. ``tools/mutants.py draw`` appends rows. It picks a
+file and a line with a seeded generator, passes over comments,
+declarations and lines to which no operator applies, and applies one
+operator of Table 13.7 at one place in the line.
+
+Table 13.7 lists the operators.
+
+============  =====  ==================================================
+Operator      Files  Change
+============  =====  ==================================================
+eq-to-ne      RTL    ``==`` to ``!=``
+ne-to-eq      RTL    ``!=`` to ``==``
+add-to-sub    RTL    binary ``+`` to ``-``
+sub-to-add    RTL    binary ``-`` to ``+``
+and-to-or     RTL    ``&&`` to ``||``
+or-to-and     RTL    ``||`` to ``&&``
+one-to-zero   RTL    ``1'b1`` to ``1'b0``
+zero-to-one   RTL    ``1'b0`` to ``1'b1``
+drop-not      RTL    ``!`` removed
+gt-to-ge      RTL    ``>`` to ``>=``
+lt-to-le      RTL    ``<`` to ``<=``
+const-inc     RTL    decimal constant outside a bit range raised by one
+iotype-cmos   LPF    ``IO_TYPE=LVDS25`` to ``LVCMOS25``
+iotype-33     LPF    ``IO_TYPE=LVCMOS33`` to ``LVCMOS25``
+freq-half     LPF    clock frequency halved
+site-swap     LPF    pin moved to the next ball number
+============  =====  ==================================================
+
+A row is committed before it is first run and is never removed. A fault
+shown to be equivalent, one that lint refuses (no-build) and one whose line
+has gone (line-gone) keep their rows with that status and the reason in
+the note, and another row is drawn in the same unit with a new seed. A
+fault that its check misses stays listed, and fails every run, until a
+check that catches it is added.
+
+``make faults`` runs ``tools/mutants.py run`` with four jobs. It first runs
+``lint`` and every check that a listed row names once on an unchanged copy
+of the tree, then each listed fault in a copy of its own, with ``lint``
+first for a fault in the RTL. A fault counts as caught only when its check
+fails with the fault in place and passes without it. The target fails when
+a check does not pass on the unchanged tree, or when a listed fault is
+missed, does not build or runs past 1,800 s.
+
+Table 13.8 gives the check that must catch a fault in each folder.
+
+===============  ====================
+Folder           Check
+===============  ====================
+``rtl/capture``  ``test-sync``
+``rtl/sync``     ``test-sync``
+``rtl/fft``      ``test-fft``
+``rtl/split``    ``test-split``
+``rtl/eq``       ``test-eq``
+``rtl/pilot``    ``test-pilot``
+``rtl/link``     ``test-link``
+``rtl/monitor``  ``test-monitor``
+``rtl/host``     ``test-host``
+``rtl/top``      ``test-top-clean``
+``constraints``  ``check-pins``
+===============  ====================
+
+``test-top-clean`` runs ``test-top`` on every case except those in
+``TOPTB_FAILING`` of ``mk/toptb.mk``. At present this is reset_link alone,
+which fails on the design (section 13.6), and a case that fails without the
+fault must not count as a catch. reset_lock passed on the unchanged tree in
+every run of the table and is kept in. The shared cells of ``rtl/common``
+have no check of their own, and no row is drawn from them.
+
+Rows 1 to 11 were drawn from the capture, sync, FFT, pilot and link RTL
+and the pin constraints with seeds 20261220 to 20261222. Rows 12 to 29 were
+drawn from the equalizer, split, monitor, host port and top level, one seed
+a unit from 20261223 to 20261227, and seed 20261228 for the two top-level
+rows that replace an equivalent fault and one that does not build. Each of
+these five units has about one row per 80 lines to which an operator
+applies, and at least three. The equalizer, with 337 such lines, has four
+rows and the others three each.
+
+Table 13.9 gives the result for each unit in the run of ``make faults`` at
+commit af678ec.
+
+=============  ===========  ======  ==========  ========
+Unit           Rows         Caught  Equivalent  No build
+=============  ===========  ======  ==========  ========
+capture        1, 4, 6      2       1           0
+sync           2            0       1           0
+FFT            9            1       0           0
+pilot          5            1       0           0
+link           3, 10, 11    2       0           1
+constraints    7, 8         2       0           0
+equalizer      12 to 15     4       0           0
+split          16 to 18     3       0           0
+monitor        19 to 21     3       0           0
+host port      22 to 24     3       0           0
+top level      25 to 29     3       1           1
+Total          29           24      3           2
+=============  ===========  ======  ==========  ========
+
+Three of the faults drawn in the later units were missed at first, and the
+check that now catches each was added to the test side only:
+
+* Fault 17 takes the pair tags of the split on every valid word. The split
+  bench held the tags for the whole frame, though they are valid with
+  ``bin_first`` only, and it now drives inverted tags on every later word.
+* Fault 22 holds the output of ``cdc_pulse`` high in every cycle out of
+  reset. ``cdc_pulse`` is placed only in the top level, and the host bench
+  drove the events straight into ``host_port``. The bench now carries the
+  buffer and table events through ``cdc_pulse`` and counts one host pulse
+  per event.
+* Fault 25 ties STDBY of the PLL high. The EHXPLLL model did not read
+  STDBY, and it now stops its outputs and drops lock while STDBY is high.
+
+The run took 23 min 38 s at four jobs held to three cores, against 103 s
+for rows 1 to 11 in CI before. The four top-level runs (the unchanged tree
+and faults 25, 28 and 29) took 586 to 946 s each and half of the 5,456
+job-seconds, because each one builds the whole testbench with Verilator and
+runs 19 cases, so they are started first. The target has not been timed on
+the CI machine with rows 12 to 29 (run faults-second).
 
 14 Release Checks
 =================

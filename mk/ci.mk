@@ -12,8 +12,13 @@ lint: $(UNIT_LINTS)
 test-units: $(UNIT_TESTS)
 
 faults:
-	$(PYTHON) tools/mutants.py run
+	$(PYTHON) tools/mutants.py run --jobs $(FAULT_JOBS)
+
+# The longest stages start first. Synthesis and packing share the netlist,
+# so they run in one worker.
+CI_JOBS    ?= 4
+FAULT_JOBS ?= 6
 
 ci:
-	@$(PYTHON) tools/ci_summary.py $(MAKE) BUILD=$(BUILD) -- \
-	  lint test-model test-spectests $(UNIT_TESTS) test-top check-pins synth pack faults
+	@$(PYTHON) tools/ci_summary.py --jobs $(CI_JOBS) $(MAKE) BUILD=$(BUILD) -- \
+	  faults test-top synth+pack lint+test-model+test-spectests $(UNIT_TESTS) check-pins

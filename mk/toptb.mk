@@ -13,7 +13,7 @@ TOPTB_SRC   := $(TOPTB_PKG) $(filter-out $(TOPTB_PKG),$(sort $(wildcard rtl/*/*.
 TOPTB_INC   := tb/top/tb_top_resets.svh tb/top/tb_top_monitor.svh
 TOPTB_FILES := $(foreach case,$(TOPTB_CASES),tests/cases/lane_$(case).hex tests/cases/lane_$(case).events)
 
-.PHONY: test-top test-top-clean test-top-long sim-top-4state
+.PHONY: test-top test-top-quick test-top-long sim-top-4state
 
 # --------------------------------------------------------------------------
 # Verilator build, one binary for every case
@@ -45,11 +45,13 @@ test-top-phase: $(TOPTB_BUILD)/obj/tb_top $(TOPTB_FILES)
 	  tail -1 $(TOPTB_BUILD)/phase1.out | sed "s/^/normal, divider phase 1: /"
 	$(PYTHON) model/tools/top_compare.py --cases tests/cases normal=$(TOPTB_BUILD)/phase1.log
 
-# Planted faults in the top level are judged on the cases that pass on the
-# design, so that a case failing for a fault of its own is never counted as
-# a catch.
-test-top-clean:
-	$(MAKE) --no-print-directory test-top TOPTB_CASES="$(TOPTB_CLEAN)"
+# Planted faults in the top level are judged on a bring-up with traffic and
+# a reset of each domain, which keeps the four builds of a fault run within
+# the CI time. Both cases pass on the design.
+TOPTB_QUICK := normal reset
+
+test-top-quick:
+	$(MAKE) --no-print-directory test-top TOPTB_CASES="$(TOPTB_QUICK)"
 
 # --------------------------------------------------------------------------
 # Full-length run, outside CI

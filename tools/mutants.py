@@ -67,7 +67,7 @@ CHECKS = [
     ("rtl/link/",    "test-link"),
     ("rtl/host/",    "test-host"),
     ("rtl/monitor/", "test-monitor"),
-    ("rtl/top/",     "test-top-clean"),
+    ("rtl/top/",     "test-top-quick"),
     ("constraints/", "check-pins"),
 ]
 
@@ -260,7 +260,7 @@ def run(args):
     # The top-level runs take several times longer than any other check, so
     # they start first to shorten the tail of the run.
     def late(check):
-        return check != "test-top-clean"
+        return check != "test-top-quick"
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         clean = {target: pool.submit(run_clean, target, args.timeout)

@@ -16,4 +16,4 @@ faults:
 
 ci:
 	@$(PYTHON) tools/ci_summary.py $(MAKE) BUILD=$(BUILD) -- \
-	  lint test-model test-spectests $(UNIT_TESTS) test-top check-pins synth pack faults
+	  lint test-model test-spectests $(UNIT_TESTS) test-top check-pins synth pack hold-cases faults

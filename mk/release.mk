@@ -7,7 +7,7 @@ RELEASE_COVER := $(RELEASE_BUILD)/cover
 RELEASE_GATE  := $(RELEASE_BUILD)/gate
 COVER_BAR     := 90
 
-.PHONY: release cover-top gate-model gate-monitor gate-top hold-seeds plant-release
+.PHONY: release cover-top gate-model gate-monitor gate-top hold-seeds hold-cases plant-release
 
 # This file is read before top.mk and toptb.mk, so their variables in
 # prerequisites are expanded a second time, after every file is read.
@@ -134,6 +134,46 @@ hold-seeds:
 	  grep -qi "hold slack" $(TOP_BUILD)/seed$$seed/pnr.log \
 	    || { echo "FAIL hold: no hold analysis in the log of seed $$seed"; exit 1; }; \
 	done
+
+# --------------------------------------------------------------------------
+# Hold check on small designs built to fail it
+# --------------------------------------------------------------------------
+# Each case must fail the check with status 1 and its own line: the late
+# capture clock through the bound, which nextpnr does not flag, and the late
+# launch clock through nextpnr's hold line, where the bound has margin. A
+# log cut after routing and a missing bound must leave the check undecided
+# (status 2).
+HOLD_BUILD := $(BUILD)/hold
+HOLD_FLAGS := --85k --package CABGA554 --speed 8 --lpf tests/cases/hold_skew.lpf
+HOLD_CASES := hold_capture_late hold_launch_late
+
+hold-cases: tests/cases/hold_skew.sv tests/cases/hold_skew.lpf flow/hold_bound.py flow/check_hold.py
+	@status=0; for design in $(HOLD_CASES); do \
+	  case $$design in \
+	    hold_capture_late) expect="hold_bound.txt: hold bound: FAIL";; \
+	    hold_launch_late)  expect="pnr.log: .*Hold/min time violation";; \
+	  esac; \
+	  dir=$(HOLD_BUILD)/$$design; rm -rf $$dir; mkdir -p $$dir; \
+	  yosys -q -l $$dir/synth.log -p "read_slang tests/cases/hold_skew.sv --top $$design; \
+	    synth_ecp5 -top $$design -json $$dir/synth.json" > /dev/null; \
+	  nextpnr-ecp5 $(HOLD_FLAGS) --placer static --router router2 --threads 1 --seed 1 \
+	    --json $$dir/synth.json --write $$dir/routed.json -l $$dir/pnr.log -q > /dev/null 2>&1; \
+	  echo "$$design: nextpnr exit $$?"; \
+	  HOLD_SPEED=8 HOLD_REPORT=$$dir/hold_bound.txt nextpnr-ecp5 $(HOLD_FLAGS) --json $$dir/routed.json \
+	    --run flow/hold_bound.py -l $$dir/hold_bound.log -q > /dev/null 2>&1; \
+	  $(PYTHON) flow/check_hold.py $$dir/pnr.log $$dir/hold_bound.txt > $$dir/check.out; check=$$?; \
+	  sed 's/^/  /' $$dir/check.out; \
+	  if [ $$check = 1 ] && grep -q "$$expect" $$dir/check.out; then echo "caught  $$design"; \
+	  else echo "MISSED  $$design, check exit $$check"; status=1; fi; \
+	done; \
+	dir=$(HOLD_BUILD)/hold_capture_late; \
+	sed '/Info: Routing complete\./q' $$dir/pnr.log > $(HOLD_BUILD)/cut.log; \
+	$(PYTHON) flow/check_hold.py $(HOLD_BUILD)/cut.log $$dir/hold_bound.txt > $(HOLD_BUILD)/cut.out; check=$$?; \
+	if [ $$check = 2 ] && grep -q "no timing report after routing" $(HOLD_BUILD)/cut.out; \
+	then echo "caught  log cut after routing"; else echo "MISSED  log cut after routing, check exit $$check"; status=1; fi; \
+	$(PYTHON) flow/check_hold.py $$dir/pnr.log $(HOLD_BUILD)/absent.txt > $(HOLD_BUILD)/absent.out; check=$$?; \
+	if [ $$check = 2 ]; then echo "caught  bound missing"; else echo "MISSED  bound missing, check exit $$check"; status=1; fi; \
+	exit $$status
 
 # --------------------------------------------------------------------------
 # Planted faults, each of which the release checks must catch

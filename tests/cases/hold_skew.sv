@@ -1,0 +1,72 @@
+// ==========================================================================
+// hold_skew.sv  Register pairs with a clock delayed through LUTs
+// ==========================================================================
+
+// The capture register's clock passes eight LUTs and their routing, so the
+// data reaches it several nanoseconds before its clock edge. This pair
+// violates hold.
+module hold_capture_late (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+  logic [8:0] clock_tap;
+  logic       launch;
+  logic       capture;
+
+  clock_delay delay (.clk_in(clk), .clk_out(clock_tap));
+
+  always_ff @(posedge clk)          launch  <= d;
+  always_ff @(posedge clock_tap[8]) capture <= launch;
+
+  assign q = capture;
+endmodule
+
+// The same pair with the delay on the launch clock. It meets hold by the
+// whole delay and fails setup at any useful rate.
+module hold_launch_late (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+  logic [8:0] clock_tap;
+  logic       launch;
+  logic       capture;
+
+  clock_delay delay (.clk_in(clk), .clk_out(clock_tap));
+
+  always_ff @(posedge clock_tap[8]) launch  <= d;
+  always_ff @(posedge clk)          capture <= launch;
+
+  assign q = capture;
+endmodule
+
+// --------------------------------------------------------------------------
+// Eight LUT buffers in a chain
+// --------------------------------------------------------------------------
+module clock_delay (
+  input  logic       clk_in,
+  output logic [8:0] clk_out
+);
+  assign clk_out[0] = clk_in;
+
+  for (genvar stage = 0; stage < 8; stage++) begin : buffer
+    (* keep *) LUT4 #(.INIT(16'haaaa)) lut (
+      .A(clk_out[stage]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(clk_out[stage+1])
+    );
+  end
+endmodule
+
+// Declared here so that read_slang elaborates the instances, which
+// synth_ecp5 then maps to its own LUT4.
+(* blackbox *)
+module LUT4 #(
+  parameter logic [15:0] INIT = 16'h0000
+) (
+  input  logic A,
+  input  logic B,
+  input  logic C,
+  input  logic D,
+  output logic Z
+);
+endmodule

@@ -125,15 +125,16 @@ gate-top: gate-model gate-monitor $(RELEASE_GATE)/obj/tb_gate tests/cases/lane_$
 # --------------------------------------------------------------------------
 # Hold on the routed seeds
 # --------------------------------------------------------------------------
-# nextpnr-ecp5 0.11 times setup only and writes no hold figure to its log
-# or report, so this part fails until a hold analysis of the routed seeds
-# exists.
+# nextpnr-ecp5 0.11 prints a hold line only for a violation it finds, and
+# its analysis misses a late capture clock (hold-cases), so every seed is
+# also judged by the bound of its routed netlist. Seeds are never routed
+# from here, and a missing log, timing report or bound fails the seed.
 hold-seeds:
-	@for seed in $(PNR_SEEDS); do \
-	  test -f $(TOP_BUILD)/seed$$seed/pnr.log || { echo "FAIL hold: no log of seed $$seed"; exit 1; }; \
-	  grep -qi "hold slack" $(TOP_BUILD)/seed$$seed/pnr.log \
-	    || { echo "FAIL hold: no hold analysis in the log of seed $$seed"; exit 1; }; \
-	done
+	@status=0; for seed in $(PNR_SEEDS); do \
+	  $(MAKE) --no-print-directory $(TOP_BUILD)/seed$$seed/hold_bound.txt || status=1; \
+	  $(PYTHON) flow/check_hold.py $(TOP_BUILD)/seed$$seed/pnr.log $(TOP_BUILD)/seed$$seed/hold_bound.txt \
+	    || status=1; \
+	done; exit $$status
 
 # --------------------------------------------------------------------------
 # Hold check on small designs built to fail it

@@ -120,10 +120,20 @@ PNR_SEEDS := $(TOP_SEED) $(filter-out $(TOP_SEED),1 2 3 4)
 
 $(TOP_BUILD)/seed%/report.json: $(TOP_BUILD)/dmt_rx_top.json $(TOP_LPF)
 	@mkdir -p $(@D)
+	rm -f $(@D)/routed.json
 	nextpnr-ecp5 $(PNR_FLAGS) --json $< --seed $* \
-	  --report $@.part -l $(@D)/pnr.log -q; echo $$? > $(@D)/status
+	  --report $@.part --write $(@D)/routed.json -l $(@D)/pnr.log -q; echo $$? > $(@D)/status
 	test -f $@.part || { echo "seed $*: no report"; exit 1; }
 	mv $@.part $@
+
+# Hold bound of a routed seed. It has no rule for the routed netlist, so a
+# seed that was not routed fails here instead of starting a run.
+HOLD_SPEED ?= 8
+
+$(TOP_BUILD)/seed%/hold_bound.txt: $(TOP_BUILD)/seed%/routed.json flow/hold_bound.py
+	rm -f $@
+	HOLD_SPEED=$(HOLD_SPEED) HOLD_REPORT=$@ nextpnr-ecp5 --85k --package CABGA554 --speed $(HOLD_SPEED) \
+	  --json $< --lpf $(TOP_LPF) --run flow/hold_bound.py -l $(@D)/hold_bound.log -q > /dev/null
 
 pnr-seeds: $(foreach seed,$(PNR_SEEDS),$(TOP_BUILD)/seed$(seed)/report.json)
 	status=0; for seed in $(PNR_SEEDS); do \

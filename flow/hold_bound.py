@@ -192,12 +192,23 @@ CLOCK_BUFFERS = {"DCCA": "CLKI", "TRELLIS_ECLKBUF": "ECLKI", "ECLKSYNCB": "ECLKI
 route_cache = {}
 compared = {}
 
+# The global and edge clock networks join their routed pips by fixed wires
+# (spine, tap and branch) that have no pip and no delay figure. Each wire
+# below such a joint starts again at zero, so a clock tree counts only the
+# pips from its last joint to the clock pin, and the part above is taken as
+# common to every pin.
+DEDICATED = {"DCCA", "ECLKSYNCB", "TRELLIS_ECLKBUF", "CLKDIVF"}
+joints = {}
+
 
 def route_delays(net):
     """Least and greatest routed delay from the driver to each wire of a net."""
     if net.name in route_cache:
         return route_cache[net.name]
     uphill = {wire: pipmap.pip for wire, pipmap in list(net.wires)}
+    driver = net.driver
+    source = ctx.getBelPinWire(driver.cell.bel, driver.port) if driver.cell is not None else None
+    dedicated = driver.cell is not None and driver.cell.type in DEDICATED
     delays = {}
 
     def resolve(wire):
@@ -205,12 +216,19 @@ def route_delays(net):
         while wire not in delays:
             pip = uphill.get(wire)
             if pip is None:
+                if wire != source and not dedicated:
+                    raise SystemExit(f"hold_bound.py: net {net.name} has a wire without a pip at {wire}")
+                if wire != source:
+                    joints.setdefault(net.name, set()).add(wire)
                 delays[wire] = (0, 0)
                 break
             chain.append((wire, pip))
             wire = ctx.getPipSrcWire(pip)
             if wire not in uphill:
-                raise SystemExit(f"hold_bound.py: net {net.name} has a broken route at {wire}")
+                if not dedicated:
+                    raise SystemExit(f"hold_bound.py: net {net.name} has a broken route at {wire}")
+                joints.setdefault(net.name, set()).add(wire)
+                delays[wire] = (0, 0)
         for child, pip in reversed(chain):
             parent = delays[ctx.getPipSrcWire(pip)]
             quad = ctx.getPipDelay(pip)
@@ -430,6 +448,8 @@ lines.append("")
 kinds = list(compared.values())
 lines.append(f"nextpnr route delay of the {len(kinds)} sinks read: {kinds.count('max')} equal to the sum "
              f"of greatest pip delays, {kinds.count('zero')} zero, {kinds.count('other')} other")
+lines.append(f"clock nets on global or edge clock networks: {len(joints)}, with "
+             f"{sum(len(found) for found in joints.values())} fixed joints counted as zero delay")
 lines.append("")
 if not results:
     lines.append("hold bound: FAIL, no register-to-register connection found")

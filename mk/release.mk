@@ -141,18 +141,19 @@ hold-seeds:
 # --------------------------------------------------------------------------
 # Each case must fail the check with status 1 and its own line: the late
 # capture clock through the bound, which nextpnr does not flag, and the late
-# launch clock through nextpnr's hold line, where the bound has margin. A
-# log cut after routing and a missing bound must leave the check undecided
-# (status 2).
+# launch clock through nextpnr's hold line, where the bound has margin. The
+# shift register on a global clock must pass. A log cut after routing and a
+# missing bound must leave the check undecided (status 2).
 HOLD_BUILD := $(BUILD)/hold
 HOLD_FLAGS := --85k --package CABGA554 --speed 8 --lpf tests/cases/hold_skew.lpf
-HOLD_CASES := hold_capture_late hold_launch_late
+HOLD_CASES := hold_capture_late hold_launch_late hold_global
 
 hold-cases: tests/cases/hold_skew.sv tests/cases/hold_skew.lpf flow/hold_bound.py flow/check_hold.py
 	@status=0; for design in $(HOLD_CASES); do \
 	  case $$design in \
-	    hold_capture_late) expect="hold_bound.txt: hold bound: FAIL";; \
-	    hold_launch_late)  expect="pnr.log: .*Hold/min time violation";; \
+	    hold_capture_late) want=1; expect="hold_bound.txt: hold bound: FAIL";; \
+	    hold_launch_late)  want=1; expect="pnr.log: .*Hold/min time violation";; \
+	    hold_global)       want=0; expect="^hold: pass";; \
 	  esac; \
 	  dir=$(HOLD_BUILD)/$$design; rm -rf $$dir; mkdir -p $$dir; \
 	  yosys -q -l $$dir/synth.log -p "read_slang tests/cases/hold_skew.sv --top $$design; \
@@ -164,16 +165,16 @@ hold-cases: tests/cases/hold_skew.sv tests/cases/hold_skew.lpf flow/hold_bound.p
 	    --run flow/hold_bound.py -l $$dir/hold_bound.log -q > /dev/null 2>&1; \
 	  $(PYTHON) flow/check_hold.py $$dir/pnr.log $$dir/hold_bound.txt > $$dir/check.out; check=$$?; \
 	  sed 's/^/  /' $$dir/check.out; \
-	  if [ $$check = 1 ] && grep -q "$$expect" $$dir/check.out; then echo "caught  $$design"; \
+	  if [ $$check = $$want ] && grep -q "$$expect" $$dir/check.out; then echo "as expected  $$design"; \
 	  else echo "MISSED  $$design, check exit $$check"; status=1; fi; \
 	done; \
 	dir=$(HOLD_BUILD)/hold_capture_late; \
 	sed '/Info: Routing complete\./q' $$dir/pnr.log > $(HOLD_BUILD)/cut.log; \
 	$(PYTHON) flow/check_hold.py $(HOLD_BUILD)/cut.log $$dir/hold_bound.txt > $(HOLD_BUILD)/cut.out; check=$$?; \
 	if [ $$check = 2 ] && grep -q "no timing report after routing" $(HOLD_BUILD)/cut.out; \
-	then echo "caught  log cut after routing"; else echo "MISSED  log cut after routing, check exit $$check"; status=1; fi; \
+	then echo "as expected  log cut after routing"; else echo "MISSED  log cut after routing, check exit $$check"; status=1; fi; \
 	$(PYTHON) flow/check_hold.py $$dir/pnr.log $(HOLD_BUILD)/absent.txt > $(HOLD_BUILD)/absent.out; check=$$?; \
-	if [ $$check = 2 ]; then echo "caught  bound missing"; else echo "MISSED  bound missing, check exit $$check"; status=1; fi; \
+	if [ $$check = 2 ]; then echo "as expected  bound missing"; else echo "MISSED  bound missing, check exit $$check"; status=1; fi; \
 	exit $$status
 
 # --------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 // ==========================================================================
-// hold_skew.sv  Register pairs with a clock delayed through LUTs
+// hold_skew.sv  Register pairs for the hold check
 // ==========================================================================
 
 // The capture register's clock passes eight LUTs and their routing, so the
@@ -39,6 +39,20 @@ module hold_launch_late (
   always_ff @(posedge clk)          capture <= launch;
 
   assign q = capture;
+endmodule
+
+// A shift register of 32 stages, so that nextpnr puts its clock on the
+// global network. It meets hold and must pass the check.
+module hold_global (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+  logic [31:0] shift;
+
+  always_ff @(posedge clk) shift <= {shift[30:0], d};
+
+  assign q = shift[31];
 endmodule
 
 // --------------------------------------------------------------------------

@@ -6,6 +6,7 @@
 # passes no arguments, so the speed grade and the report file come from
 # HOLD_SPEED and HOLD_REPORT in the environment.
 
+import functools
 import heapq
 import json
 import os
@@ -41,12 +42,13 @@ def stem(pin):
 
 
 def families(prefix):
-    found = [key for key in cell_timing if key == prefix or key.startswith(prefix + ":")]
+    found = tuple(key for key in cell_timing if key == prefix or key.startswith(prefix + ":"))
     if not found:
         raise SystemExit(f"hold_bound.py: no timing of {prefix} in {cells_path}")
     return found
 
 
+@functools.lru_cache(maxsize=None)
 def hold_time(keys, pin):
     """Greatest hold time of a pin, by exact name or by name without its index."""
     exact, close = [], []
@@ -62,6 +64,7 @@ def hold_time(keys, pin):
     return max(values) if values else None
 
 
+@functools.lru_cache(maxsize=None)
 def clock_to_out(keys, clock, pin):
     """Least clock-to-output delay of a pin, by exact name or by stem."""
     values = []
@@ -78,8 +81,8 @@ SLICE = families("SLOGICB")
 DPRAM = families("SDPRAME")
 EBR = families("DP16KD")
 MULT = families("MULT18X18D")
-MULT_OUT = [key for key in MULT if key.endswith(("REGS=OUTPUT", "REGS=ALL", "REGS=PIPELINE"))]
-MULT_IN = [key for key in MULT if key.endswith("REGS=INPUT")]
+MULT_OUT = tuple(key for key in MULT if key.endswith(("REGS=OUTPUT", "REGS=ALL", "REGS=PIPELINE")))
+MULT_IN = tuple(key for key in MULT if key.endswith("REGS=INPUT"))
 IDDR = families("IOLOGIC:MODE=IDDRX2F")
 ODDR = families("IOLOGIC:MODE=ODDRX2F")
 
@@ -161,7 +164,10 @@ def register_pins(cell):
                 launch.append((pin, clock, clock_to_out(keys, "CLK0", "P")))
         return capture, launch
     if kind == "IOLOGIC":
-        mode = parameters(cell).get("MODE", "")
+        params = parameters(cell)
+        mode = params.get("MODE", "")
+        mode = {"IDDRXN": "IDDRX2F", "ODDRXN": "ODDRX2F"}.get(mode) if params.get(mode + ".MODE") in ("IDDRX2", "ODDRX2") \
+            else mode
         if mode == "IDDRX2F":
             for pin in ports:
                 if pin.startswith("RXDATA"):
@@ -240,14 +246,19 @@ def route_delays(net):
     return delays
 
 
+sink_cache = {}
+
+
 def sink_delay(net, user):
+    sink = (net.name, user.cell.name, user.port)
+    if sink in sink_cache:
+        return sink_cache[sink]
     if user.cell.bel is None:
         raise SystemExit(f"hold_bound.py: cell {user.cell.name} is not placed")
     wire = ctx.getBelPinWire(user.cell.bel, user.port)
     delays = route_delays(net)
     if wire not in delays:
         raise SystemExit(f"hold_bound.py: net {net.name} is not routed to {user.cell.name}.{user.port}")
-    sink = (net.name, user.cell.name, user.port)
     if sink not in compared:
         figure = ctx.getNetinfoRouteDelay(net, user)
         if abs(figure - delays[wire][1]) < 1:
@@ -256,6 +267,7 @@ def sink_delay(net, user):
             compared[sink] = "zero"
         else:
             compared[sink] = "other"
+    sink_cache[sink] = delays[wire]
     return delays[wire]
 
 
@@ -265,18 +277,21 @@ def sink_delay(net, user):
 nets = {name: net for name, net in list(ctx.nets)}
 cells = {name: cell for name, cell in list(ctx.cells)}
 driven = {}
+net_users = {}
+user_at = {}
 for name, net in nets.items():
     if net.driver.cell is not None:
         driven.setdefault(net.driver.cell.name, []).append(net)
+    net_users[name] = list(net.users)
+    for user in net_users[name]:
+        user_at[(user.cell.name, user.port)] = user
+cell_nets = {name: {port: info.net for port, info in list(cell.ports)} for name, cell in cells.items()}
 constant = {name for name, net in nets.items()
             if net.driver.cell is not None and net.driver.cell.name in ("$PACKER_GND", "$PACKER_VCC")}
 
 
 def port_net(cell, pin):
-    for name, port in cell.ports:
-        if name == pin:
-            return port.net
-    return None
+    return cell_nets[cell.name].get(pin)
 
 
 # --------------------------------------------------------------------------
@@ -297,21 +312,18 @@ def clock_root(net):
     driver = net.driver.cell
     through = None
     if driver is not None and driver.type in CLOCK_BUFFERS:
-        through = (port_net(driver, CLOCK_BUFFERS[driver.type]), (0, 0))
+        pin = CLOCK_BUFFERS[driver.type]
+        through = (pin, port_net(driver, pin), (0, 0))
     elif driver is not None and driver.type == "TRELLIS_COMB" and parameters(driver).get("MODE") in (None, "LOGIC"):
-        live = [(name, port.net) for name, port in list(driver.ports)
-                if name in ("A", "B", "C", "D") and port.net is not None and port.net.name not in constant]
+        live = [(pin, upstream) for pin, upstream in cell_nets[driver.name].items()
+                if pin in ("A", "B", "C", "D") and upstream is not None and upstream.name not in constant]
         if len(live) == 1:
-            through = (live[0][1], lut_delay[live[0][0]])
-    if through is not None and through[0] is not None and through[0].driver.cell is not None:
-        upstream = through[0]
+            through = (live[0][0], live[0][1], lut_delay[live[0][0]])
+    if through is not None and through[1] is not None and through[1].driver.cell is not None:
+        pin, upstream, cell_delay = through
         root, arrival = clock_root(upstream)
-        wire = (0, 0)
-        for user in upstream.users:
-            if user.cell.name == driver.name:
-                wire = sink_delay(upstream, user)
-                break
-        result = (root, (arrival[0] + wire[0] + through[1][0], arrival[1] + wire[1] + through[1][1]))
+        wire = sink_delay(upstream, user_at[(driver.name, pin)])
+        result = (root, (arrival[0] + wire[0] + cell_delay[0], arrival[1] + wire[1] + cell_delay[1]))
     else:
         result = (net.name, (0, 0))
     root_cache[net.name] = result
@@ -323,11 +335,8 @@ def clock_arrival(cell, pin):
     if net is None or net.driver.cell is None:
         return None
     root, arrival = clock_root(net)
-    for user in net.users:
-        if user.cell.name == cell.name and user.port == pin:
-            wire = sink_delay(net, user)
-            return root, (arrival[0] + wire[0], arrival[1] + wire[1])
-    return None
+    wire = sink_delay(net, user_at[(cell.name, pin)])
+    return root, (arrival[0] + wire[0], arrival[1] + wire[1])
 
 
 # --------------------------------------------------------------------------
@@ -384,7 +393,7 @@ for root, sources in sorted(launches.items()):
             if time > arrival[net_name]:
                 continue
             net = nets[net_name]
-            for user in net.users:
+            for user in net_users[net_name]:
                 cell = user.cell
                 key = (cell.name, user.port)
                 if user.port in CLOCK_PINS:

@@ -142,21 +142,25 @@ hold-seeds:
 # Each case must fail the check with status 1 and its own line: the late
 # capture clock through the bound, which nextpnr does not flag, and the late
 # launch clock through nextpnr's hold line, where the bound has margin. The
-# shift register on a global clock must pass. A log cut after routing and a
-# missing bound must leave the check undecided (status 2).
+# shift register on a global clock and the lane's registered multiplier must
+# pass. A log cut after routing and a missing bound must leave the check
+# undecided (status 2).
 HOLD_BUILD := $(BUILD)/hold
 HOLD_FLAGS := --85k --package CABGA554 --speed 8 --lpf tests/cases/hold_skew.lpf
-HOLD_CASES := hold_capture_late hold_launch_late hold_global
+HOLD_CASES := hold_capture_late hold_launch_late hold_global hold_multiplier
 
-hold-cases: tests/cases/hold_skew.sv tests/cases/hold_skew.lpf flow/hold_bound.py flow/check_hold.py
+hold-cases: tests/cases/hold_skew.sv tests/cases/hold_skew.lpf rtl/common/dsp_mult.sv flow/hold_bound.py \
+            flow/check_hold.py
 	@status=0; for design in $(HOLD_CASES); do \
 	  case $$design in \
 	    hold_capture_late) want=1; expect="hold_bound.txt: hold bound: FAIL";; \
 	    hold_launch_late)  want=1; expect="pnr.log: .*Hold/min time violation";; \
 	    hold_global)       want=0; expect="^hold: pass";; \
+	    hold_multiplier)   want=0; expect="^hold: pass";; \
 	  esac; \
 	  dir=$(HOLD_BUILD)/$$design; rm -rf $$dir; mkdir -p $$dir; \
-	  yosys -q -l $$dir/synth.log -p "read_slang tests/cases/hold_skew.sv --top $$design; \
+	  yosys -q -l $$dir/synth.log -p "read_slang -v $(ECP5_CELLS) rtl/common/dsp_mult.sv \
+	    tests/cases/hold_skew.sv --top $$design; \
 	    synth_ecp5 -top $$design -json $$dir/synth.json" > /dev/null; \
 	  nextpnr-ecp5 $(HOLD_FLAGS) --placer static --router router2 --threads 1 --seed 1 \
 	    --json $$dir/synth.json --write $$dir/routed.json -l $$dir/pnr.log -q > /dev/null 2>&1; \

@@ -55,6 +55,28 @@ module hold_global (
   assign q = shift[31];
 endmodule
 
+// The lane's multiplier with its own input, pipeline and output registers,
+// fed and read by fabric registers. It meets hold and must pass the check.
+module hold_multiplier (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+  logic [35:0]        shift;
+  logic signed [35:0] product;
+  logic [35:0]        result;
+
+  always_ff @(posedge clk) shift <= {shift[34:0], d};
+
+  dsp_mult multiplier (
+    .clk(clk), .enable(1'b1), .a(shift[17:0]), .b(shift[35:18]), .product(product)
+  );
+
+  always_ff @(posedge clk) result <= product;
+
+  assign q = ^result;
+endmodule
+
 // --------------------------------------------------------------------------
 // Eight LUT buffers in a chain
 // --------------------------------------------------------------------------

@@ -76,10 +76,12 @@ f_to_span2hw_w1 pip, Trellis 0.140 and 0.153 ns), and the route delay of
 each sink is the sum of the greatest figures. The bound repeats that
 comparison on every sink it reads.
 
-No seed of the current netlist was routed. A `pnr-seeds` run of seed 1 on
-the netlist of `make synth` at 67c0e5d, with `--write` and
-`PNR_THREADS=3`, was stopped from outside after 37 minutes, in router2
-iteration 50 with 918 wires overused (known issue 1 of the README). The
+No seed of the current netlist was routed. The seed rule for seed 1
+(`make PNR_THREADS=3 build/top/seed1/report.json`, with `--write`) on the
+netlist of `make synth` at 67c0e5d was terminated by a signal after 37
+minutes, in router2 iteration 50 with 918 wires overused. The current
+netlist has not been routed on any seed (README, status of the whole
+device). The
 whole lane was then placed and routed at 14d6d8b, the last netlist that
 met every clock (run pnr-reset-logic), with the seed rule's command, seed
 3, `--threads 3` and `--write`. It routed in 25 minutes, met every clock

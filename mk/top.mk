@@ -111,7 +111,9 @@ pnr-try: $(TOP_BUILD)/dmt_rx_top.json check-pins
 # seeds are separate targets so that make -j4 runs them side by side. A seed
 # that fails timing keeps its report and exit status for pnr-seeds to show,
 # so its folder must be removed to run it again.
-PNR_SEEDS := $(TOP_SEED) $(filter-out $(TOP_SEED),1 2 3 4)
+PNR_SEEDS   := $(TOP_SEED) $(filter-out $(TOP_SEED),1 2 3 4)
+# A route that has not converged by then is stopped and fails (status 124).
+PNR_TIMEOUT ?= 4800
 PNR_CHECK  = test "$$(cat $(TOP_BUILD)/seed$(1)/status)" = 0 \
                && $(PYTHON) flow/fmax.py $(TOP_BUILD)/seed$(1)/report.json \
                && $(PYTHON) flow/check_crossings.py $(TOP_BUILD)/seed$(1)/report.json
@@ -119,10 +121,10 @@ PNR_CHECK  = test "$$(cat $(TOP_BUILD)/seed$(1)/status)" = 0 \
 $(TOP_BUILD)/seed%/report.json: $(TOP_BUILD)/dmt_rx_top.json $$(PNR_STAMP)
 	@mkdir -p $(@D)
 	rm -f $(@D)/routed.json
-	nextpnr-ecp5 $(PNR_FLAGS) --json $< --seed $* \
+	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_FLAGS) --json $< --seed $* \
 	  --report $@.part --textcfg $(@D)/dmt_rx_top.config --write $(@D)/routed.json \
 	  -l $(@D)/pnr.log -q; echo $$? > $(@D)/status
-	test -f $@.part || { echo "seed $*: no report"; exit 1; }
+	test -f $@.part || { echo "seed $*: no report, nextpnr exit $$(cat $(@D)/status)"; echo '{}' > $@.part; }
 	mv $@.part $@
 
 # Hold bound of a routed seed. It has no rule for the routed netlist, so a

@@ -2498,8 +2498,10 @@ follow one another with no idle word between them.
 The status word takes the live flags of the cycle in which it is formed.
 Its valid flag is set when the tag shows lock, the table is ready, both
 live flags are high and the frame is complete. The live flags are symbol
-lock through ``cdc_bit`` and adc_clock_good of the monitor. Their AND is
-the live condition, and a fall of it is handled as follows.
+lock through ``cdc_bit`` and adc_clock_good of the monitor, delayed by two
+registers because the monitor is placed by the ADC bank and the framer by
+the link bank. Their AND is the live condition, and a fall of it is handled
+as follows.
 
 * A fall while a data or empty frame is in flight, from its header to its
   last payload word, ends it at once. The number word is always sent, the

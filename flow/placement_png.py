@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# placement_png.py  Placement picture from a routed nextpnr netlist
+# placement_png.py  Placement picture with unit bands and legend
 # ==========================================================================
 
 import json
@@ -11,29 +11,68 @@ import zlib
 
 import numpy as np
 
-UNITS = ["capture", "sync", "fft", "split", "pilot", "eq", "link", "host", "snr", "top"]
 COLOURS = {
-    "capture": (230, 25, 75), "sync": (245, 130, 48), "fft": (60, 180, 75),
-    "split": (70, 240, 240), "pilot": (145, 30, 180), "eq": (0, 130, 200),
-    "link": (240, 50, 230), "host": (255, 225, 25), "top": (128, 128, 0),
-    "snr": (0, 0, 0),
-    "other": (150, 150, 150),
+    "capture":   (230, 25, 75),
+    "sync":      (245, 130, 48),
+    "snapshot":  (170, 110, 40),
+    "fft":       (0, 90, 40),
+    "fft.pipe0": (60, 180, 75),
+    "fft.pipe1": (120, 200, 80),
+    "fft.pipe2": (30, 140, 90),
+    "fft.pipe3": (170, 220, 130),
+    "split":     (70, 220, 230),
+    "pilot":     (145, 30, 180),
+    "eq":        (0, 0, 128),
+    "eq.lane0":  (0, 130, 200),
+    "eq.lane1":  (90, 170, 240),
+    "eq.lane2":  (20, 80, 170),
+    "eq.lane3":  (140, 200, 250),
+    "eq.lane4":  (40, 110, 230),
+    "eq.lane5":  (100, 130, 200),
+    "monitor":   (128, 128, 0),
+    "link":      (240, 50, 230),
+    "host":      (255, 215, 0),
+    "other":     (150, 150, 150),
 }
-SCALE = 6
+SCALE = 5
+TEXT = 2
+
+# 3x5 glyphs, rows top to bottom
+GLYPHS = {
+    "a": "###,#.#,###,#.#,#.#", "b": "##.,#.#,##.,#.#,##.", "c": "###,#..,#..,#..,###",
+    "d": "##.,#.#,#.#,#.#,##.", "e": "###,#..,##.,#..,###", "f": "###,#..,##.,#..,#..",
+    "g": "###,#..,#.#,#.#,###", "h": "#.#,#.#,###,#.#,#.#", "i": "###,.#.,.#.,.#.,###",
+    "j": "..#,..#,..#,#.#,###", "k": "#.#,#.#,##.,#.#,#.#", "l": "#..,#..,#..,#..,###",
+    "m": "#.#,###,###,#.#,#.#", "n": "##.,#.#,#.#,#.#,#.#", "o": "###,#.#,#.#,#.#,###",
+    "p": "###,#.#,###,#..,#..", "q": "###,#.#,#.#,###,..#", "r": "##.,#.#,##.,#.#,#.#",
+    "s": "###,#..,###,..#,###", "t": "###,.#.,.#.,.#.,.#.", "u": "#.#,#.#,#.#,#.#,###",
+    "v": "#.#,#.#,#.#,#.#,.#.", "w": "#.#,#.#,###,###,#.#", "x": "#.#,#.#,.#.,#.#,#.#",
+    "y": "#.#,#.#,.#.,.#.,.#.", "z": "###,..#,.#.,#..,###", "0": "###,#.#,#.#,#.#,###",
+    "1": ".#.,##.,.#.,.#.,###", "2": "###,..#,###,#..,###", "3": "###,..#,###,..#,###",
+    "4": "#.#,#.#,###,..#,..#", "5": "###,#..,###,..#,###", "6": "###,#..,###,#.#,###",
+    "7": "###,..#,..#,..#,..#", "8": "###,#.#,###,#.#,###", "9": "###,#.#,###,..#,###",
+    ".": "...,...,...,...,.#.", " ": "...,...,...,...,...",
+}
 
 
-def unit_of(name, cell):
-    """Unit from the instance path or the source file of a cell."""
-    first = name.lstrip("\\").split(".", 1)[0]
-    if first in UNITS:
-        return first
-    if first == "serializer":
-        return "link"
+def unit_of(name):
+    """Unit of a cell by instance path, as flow/floorplan.py names it."""
+    path = name.lstrip("\\").split(".")
+    if len(path) < 2:
+        return "other"
+    first, second = path[0], path[1] if len(path) > 2 else ""
+    lane = re.fullmatch(r"lane\[(\d+)\]", second)
+    pipe = re.fullmatch(r"pipe\[(\d+)\]", second)
+    if first == "eq":
+        return f"eq.lane{lane.group(1)}" if lane else "eq"
+    if first == "fft":
+        return f"fft.pipe{pipe.group(1)}" if pipe else "fft"
     if first == "observe":
-        return "snr"
-    match = re.search(r"rtl/(\w+)/", cell.get("attributes", {}).get("src", ""))
-    if match and match.group(1) in UNITS:
-        return match.group(1)
+        return "snapshot" if second == "snapshot" else "monitor"
+    if first in ("link", "serializer"):
+        return "link"
+    if first in ("capture", "sync", "split", "pilot", "host"):
+        return first
     return "other"
 
 
@@ -52,38 +91,87 @@ def write_png(path, image):
         handle.write(chunk(b"IEND", b""))
 
 
+def draw_text(image, left, top, text):
+    for index, char in enumerate(text.lower()):
+        rows = GLYPHS.get(char, GLYPHS[" "]).split(",")
+        for row, bits in enumerate(rows):
+            for column, bit in enumerate(bits):
+                if bit == "#":
+                    x = left + (index * 4 + column) * TEXT
+                    y = top + row * TEXT
+                    image[y:y + TEXT, x:x + TEXT] = 0
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: placement_png.py ROUTED.json OUT.png")
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: placement_png.py PLACED.json OUT.png [REGIONS.json]")
     modules = json.load(open(sys.argv[1]))["modules"]
     cells = next(iter(modules.values()))["cells"]
+    regions, constrained = {}, {}
+    if len(sys.argv) == 4:
+        with open(sys.argv[3]) as handle:
+            bands = json.load(handle)
+        for name, band in bands.items():
+            tiles = [(x, y) for x in range(band["x0"], band["x1"] + 1)
+                     for y in range(band["y0"], band["y1"] + 1)]
+            regions[name] = {"tiles": tiles}
 
     placed = []
     for name, cell in cells.items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
-        match = re.match(r"X(\d+)/Y(\d+)/", bel)
+        match = re.match(r"X(\d+)/Y(\d+)/", cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
         if match:
-            placed.append((int(match.group(1)), int(match.group(2)), unit_of(name, cell)))
+            placed.append((int(match.group(1)), int(match.group(2)), constrained.get(name) or unit_of(name)))
     if not placed:
         sys.exit("no placed cells in netlist")
 
-    columns = max(x for x, _, _ in placed) + 1
-    rows = max(y for _, y, _ in placed) + 1
-    image = np.full((rows * SCALE, columns * SCALE, 3), 255, dtype=np.uint8)
+    # Tiles: region tint, then the colour of most cells placed there
+    tiles = [tile for region in regions.values() for tile in region["tiles"]]
+    columns = max([x for x, _, _ in placed] + [x for x, _ in tiles]) + 1
+    rows = max([y for _, y, _ in placed] + [y for _, y in tiles]) + 1
+    width = columns * SCALE
+    image = np.full((rows * SCALE, width + 52 * TEXT, 3), 255, dtype=np.uint8)
+    owner = {}
+    for name, region in regions.items():
+        tint = [255 - (255 - value) // 4 for value in COLOURS[name]]
+        for x, y in region["tiles"]:
+            owner[(x, y)] = name
+            image[y * SCALE:(y + 1) * SCALE, x * SCALE:(x + 1) * SCALE] = tint
     votes = {}
     for x, y, unit in placed:
         tile = votes.setdefault((x, y), {})
         tile[unit] = tile.get(unit, 0) + (0 if unit == "other" else 1)
     for (x, y), tile in votes.items():
         unit = max(tile, key=tile.get)
-        image[y * SCALE:(y + 1) * SCALE - 1, x * SCALE:(x + 1) * SCALE - 1] = COLOURS[unit]
-    write_png(sys.argv[2], image)
+        image[y * SCALE + 1:(y + 1) * SCALE - 1, x * SCALE + 1:(x + 1) * SCALE - 1] = COLOURS[unit]
 
+    # Region borders
+    for (x, y), name in owner.items():
+        if owner.get((x - 1, y)) != name:
+            image[y * SCALE:(y + 1) * SCALE, x * SCALE] = 0
+        if owner.get((x + 1, y)) != name:
+            image[y * SCALE:(y + 1) * SCALE, (x + 1) * SCALE - 1] = 0
+        if owner.get((x, y - 1)) != name:
+            image[y * SCALE, x * SCALE:(x + 1) * SCALE] = 0
+        if owner.get((x, y + 1)) != name:
+            image[(y + 1) * SCALE - 1, x * SCALE:(x + 1) * SCALE] = 0
+
+    # Legend
     counts = {}
     for _, _, unit in placed:
         counts[unit] = counts.get(unit, 0) + 1
-    for unit in sorted(counts):
-        print(f"{unit:8s} {counts[unit]:7d} cells  colour {COLOURS[unit]}")
+    top = 2 * SCALE
+    for unit in COLOURS:
+        if unit not in counts and unit not in regions:
+            continue
+        left = width + 3 * TEXT
+        image[top:top + 5 * TEXT, left:left + 5 * TEXT] = COLOURS[unit]
+        draw_text(image, left + 7 * TEXT, top, unit)
+        top += 8 * TEXT
+    write_png(sys.argv[2], image)
+
+    for unit in COLOURS:
+        if unit in counts:
+            print(f"{unit:10s} {counts[unit]:7d} cells  colour {COLOURS[unit]}")
 
 
 if __name__ == "__main__":

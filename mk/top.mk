@@ -93,19 +93,25 @@ pack: $(TOP_BUILD)/dmt_rx_top.json check-pins
 # router1 stalled on the full lane with 146,000 of 210,000 arcs left after
 # 14 minutes, so every full-size run uses router2.
 PNR_THREADS ?= 3
-PNR_FLAGS   := --85k --package CABGA554 --speed 8 --lpf $(TOP_LPF) \
+PNR_FLAGS   := --85k --package CABGA554 --speed 8 --lpf $(TOP_LPF) --pre-place flow/floorplan.py \
                --placer static --router router2 --threads $(PNR_THREADS)
 
 # Characterization only: timing may fail, and the result is never a sign-off.
 pnr-try: $(TOP_BUILD)/dmt_rx_top.json check-pins
 	@mkdir -p $(TOP_BUILD)/try
-	nextpnr-ecp5 --85k --package CABGA554 --speed $(or $(SPEED),8) --json $< --lpf $(TOP_LPF) \
+	FLOORPLAN_OUT=$(TOP_BUILD)/try/regions.json nextpnr-ecp5 --85k --package CABGA554 \
+	  --speed $(or $(SPEED),8) --json $< --lpf $(TOP_LPF) --pre-place flow/floorplan.py \
 	  --placer static --router router2 --seed $(or $(SEED),$(TOP_SEED)) --threads $(PNR_THREADS) \
 	  --timing-allow-fail --report $(TOP_BUILD)/try/report.json --write $(TOP_BUILD)/try/routed.json \
 	  -l $(TOP_BUILD)/try/pnr.log -q
 	-$(PYTHON) flow/fmax.py $(TOP_BUILD)/try/report.json
 	-$(PYTHON) flow/check_crossings.py $(TOP_BUILD)/try/report.json
-	$(PYTHON) flow/placement_png.py $(TOP_BUILD)/try/routed.json $(TOP_BUILD)/try/placement.png
+	$(PYTHON) flow/placement_png.py $(TOP_BUILD)/try/routed.json $(TOP_BUILD)/try/placement.png \
+	  $(TOP_BUILD)/try/regions.json
+
+# Placement picture of a routed seed, with the multiplier bands
+$(TOP_BUILD)/seed%/placement.png: $(TOP_BUILD)/seed%/report.json
+	$(PYTHON) flow/placement_png.py $(@D)/routed.json $@ $(@D)/regions.json
 
 # The committed seed and three others, each judged without allow-fail. The
 # seeds are separate targets so that make -j4 runs them side by side. A seed
@@ -121,7 +127,7 @@ PNR_CHECK  = test "$$(cat $(TOP_BUILD)/seed$(1)/status)" = 0 \
 $(TOP_BUILD)/seed%/report.json: $(TOP_BUILD)/dmt_rx_top.json $$(PNR_STAMP)
 	@mkdir -p $(@D)
 	rm -f $(@D)/routed.json
-	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_FLAGS) --json $< --seed $* \
+	FLOORPLAN_OUT=$(@D)/regions.json timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_FLAGS) --json $< --seed $* \
 	  --report $@.part --textcfg $(@D)/dmt_rx_top.config --write $(@D)/routed.json \
 	  -l $(@D)/pnr.log -q; echo $$? > $(@D)/status
 	test -f $@.part || { echo "seed $*: no report, nextpnr exit $$(cat $(@D)/status)"; echo '{}' > $@.part; }

@@ -31,7 +31,9 @@ module link_unit
   /* verilator lint_off SYNCASYNCNET */
   input  logic             link_rst,
   /* verilator lint_on SYNCASYNCNET */
+  /* verilator lint_off SYNCASYNCNET */
   input  logic             monitor_rst,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic             monitor_pause,
   output logic             adc_clock_good,
   output logic             sample_reset_req,
@@ -157,6 +159,15 @@ module link_unit
     .sample_reset_req (sample_reset_req)
   );
 
+  // The monitor sits by the ADC bank and the framer by the link bank, so
+  // the verdict reaches the framer through two registers that the placer
+  // can spread across the device.
+  logic [1:0] clock_good_pipe;
+
+  always_ff @(posedge link_clk or posedge monitor_rst)
+    if (monitor_rst) clock_good_pipe <= '0;
+    else             clock_good_pipe <= {clock_good_pipe[0], adc_clock_good};
+
   // The framer is flushed by the tone reset alone, because its own reset
   // already clears every register that the flush acts on. Taking link_rst
   // out of the flush keeps the reset net off the frame sequence logic.
@@ -171,7 +182,7 @@ module link_unit
     .entry_data       (entry_rdata),
     .entry_read       (entry_read),
     .sym_lock         (sym_lock_live),
-    .adc_clock_good   (adc_clock_good),
+    .adc_clock_good   (clock_good_pipe[1]),
     .link_word        (link_word),
     .link_code        (link_code),
     .frames_sent      (frames_sent),

@@ -126,11 +126,11 @@ module dmt_rx_top
   logic adc_eclk_stop, adc_divider_rst, adc_gear_rst, adc_gear_busy, adc_gear_ready;
   logic adc_clock_good;
   logic [2:0] link_rsts;
-  logic       monitor_rst;
+  logic       monitor_rst, adc_start_rst;
 
   gear_start #(.HOLD_DIVIDER(1'b0)) adc_start (
     .clk         (link_clk),
-    .rst         (monitor_rst),
+    .rst         (adc_start_rst),
     .start       (adc_clock_good),
     .eclk_stop   (adc_eclk_stop),
     .divider_rst (adc_divider_rst),
@@ -214,6 +214,14 @@ module dmt_rx_top
     .clk  (link_clk),
     .arst (por || !link_gear_ready),
     .rst  (monitor_rst)
+  );
+
+  // The ADC sequencer sits by the ADC bank, away from the monitor, so it
+  // takes a synchronizer of its own.
+  reset_sync adc_start_reset (
+    .clk  (link_clk),
+    .arst (por || !link_gear_ready),
+    .rst  (adc_start_rst)
   );
 
   // --------------------------------------------------------------------------

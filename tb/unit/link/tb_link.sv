@@ -174,7 +174,7 @@ module tb_link;
 
   always @(posedge link_clk) begin
     logic live;
-    live = dut.sym_lock_live && dut.adc_clock_good;
+    live = dut.sym_lock_live && dut.clock_good_pipe[1];
     if (live_seen && !live && !mark_wait && !link_rst)
       expect_mark("flag", 90);
     live_seen <= live || link_rst;

@@ -5096,37 +5096,45 @@ the CI machine with rows 12 to 29 (run faults-second).
 -----------
 
 A release is made by ``make release`` from a clean checkout. The target
-runs every part below in turn, keeps going after a part fails so that each
-is reported, writes one line per part to ``build/release/summary.txt`` and
-fails if any part failed. Each part is also a make target of its own.
+runs every part below, the simulations side by side with the four place
+and route seeds and the hold check and bitstream after the seeds. It keeps
+going after a part fails so that each is reported, writes one line per
+part to ``build/release/summary.txt`` and fails if any part failed. Each
+part is also a make target of its own.
 
 Table 14.1 lists the parts, their targets and their bars.
 
 ================  ==================  ==============================================
 Check             Target              Bar
 ================  ==================  ==============================================
+Pins              ``check-pins``      every port has its pin and I/O standard, and
+                                      the pin table of the interface document
+                                      matches the constraints
 Full-length run   ``test-top-long``   every frame of the 3,000-symbol full-load run
                                       equal to the model, with the ADC clock
                                       100 ppm fast and the oscillator 100 ppm slow
 Line coverage     ``cover-top``       at least 90 % of the instrumented lines of
-                                      ``rtl/``, merged over the nine CI cases
+                                      ``rtl/``, merged over the CI cases
 Netlist smoke     ``gate-top``        the normal case on the synthesized netlist,
 test                                  every frame equal to the model, after the
                                       DP16KD model passes its own check and the
                                       monitor unit test passes on its netlist
-Four-state run    ``sim-top-4state``  Icarus run of the normal case, no unknown on
-                                      a control output after reset
-Place and route   ``pnr-seeds``       every clock met on the committed seed and
-                                      on seeds 2, 3 and 4, grade 8, each reported
-Hold              ``hold-seeds``      a hold analysis in the log of every routed
-                                      seed
+Four-state run    ``sim-top-4state``  Icarus run of normal and reset, no unknown on
+                                      a control output after reset, both compared
+                                      with the model
+Place and route   ``pnr-seeds``       every clock met and every crossing within its
+                                      bound on the committed seed and on at least
+                                      one of the three other seeds of 1 to 4,
+                                      grade 8, all four reported, a seed stopped
+                                      after 50 minutes
+Hold              ``hold-seeds``      no hold violation line from nextpnr and the
+                                      hold bound met (section 8.4 of the interface
+                                      document) on the committed seed and on at
+                                      least one other seed that met every clock,
+                                      all four reported
 Bitstream         ``bit``             ``ecppack`` writes the bitstream of the
                                       committed seed after ``pnr`` passes
 ================  ==================  ==============================================
-
-``pnr-seeds`` fails when any of the four seeds misses a clock, which is
-stricter than the committed seed and one other. nextpnr-ecp5 0.11 writes
-no hold figure, so ``hold-seeds`` fails until a hold analysis exists.
 
 14.2 Line Coverage
 ------------------

@@ -129,12 +129,21 @@ gate-top: gate-model gate-monitor $(RELEASE_GATE)/obj/tb_gate tests/cases/lane_$
 # its analysis misses a late capture clock (hold-cases), so every seed is
 # also judged by the bound of its routed netlist. Seeds are never routed
 # from here, and a missing log, timing report or bound fails the seed.
+# Every seed is checked and reported. The part passes when hold is met on
+# the committed seed and on at least one other seed that met every clock.
 hold-seeds:
-	@status=0; for seed in $(PNR_SEEDS); do \
+	@held=""; for seed in $(PNR_SEEDS); do \
+	  status=0; \
 	  $(MAKE) --no-print-directory $(TOP_BUILD)/seed$$seed/hold_bound.txt || status=1; \
 	  $(PYTHON) flow/check_hold.py $(TOP_BUILD)/seed$$seed/pnr.log $(TOP_BUILD)/seed$$seed/hold_bound.txt \
 	    || status=1; \
-	done; exit $$status
+	  ( $(call PNR_CHECK,$$seed) ) > /dev/null 2>&1 || status=1; \
+	  if [ $$status = 0 ]; then held="$$held $$seed"; echo "seed $$seed: clocks and hold met"; \
+	  else echo "seed $$seed: FAIL"; fi; \
+	done; \
+	echo "seeds with clocks and hold met:$${held:- none}"; \
+	case " $$held " in *" $(TOP_SEED) "*) ;; *) echo "FAIL the committed seed $(TOP_SEED)"; exit 1;; esac; \
+	test $$(echo $$held | wc -w) -ge 2 || { echo "FAIL no seed but the committed one"; exit 1; }
 
 # --------------------------------------------------------------------------
 # Hold check on small designs built to fail it

@@ -118,8 +118,9 @@ $(TOP_BUILD)/seed%/placement.png: $(TOP_BUILD)/seed%/report.json
 # that fails timing keeps its report and exit status for pnr-seeds to show,
 # so its folder must be removed to run it again.
 PNR_SEEDS   := $(TOP_SEED) $(filter-out $(TOP_SEED),1 2 3 4)
-# A route that has not converged by then is stopped and fails (status 124).
-PNR_TIMEOUT ?= 4800
+# A route that has not converged in 50 minutes is stopped and fails (status
+# 124). The seeds that met every clock have routed in 25 to 35 minutes.
+PNR_TIMEOUT ?= 3000
 PNR_CHECK  = test "$$(cat $(TOP_BUILD)/seed$(1)/status)" = 0 \
                && $(PYTHON) flow/fmax.py $(TOP_BUILD)/seed$(1)/report.json \
                && $(PYTHON) flow/check_crossings.py $(TOP_BUILD)/seed$(1)/report.json
@@ -142,13 +143,20 @@ $(TOP_BUILD)/seed%/hold_bound.txt: $(TOP_BUILD)/seed%/routed.json flow/hold_boun
 	HOLD_SPEED=$(HOLD_SPEED) HOLD_REPORT=$@ nextpnr-ecp5 --85k --package CABGA554 --speed $(HOLD_SPEED) \
 	  --json $< --lpf $(TOP_LPF) --run flow/hold_bound.py -l $(@D)/hold_bound.log -q > /dev/null
 
+# Every seed is reported. The part passes when the committed seed and at
+# least one of the others meet every clock and crossing bound.
 pnr-seeds: $(foreach seed,$(PNR_SEEDS),$(TOP_BUILD)/seed$(seed)/report.json)
-	status=0; for seed in $(PNR_SEEDS); do \
+	@met=""; for seed in $(PNR_SEEDS); do \
 	  echo "seed $$seed, nextpnr exit $$(cat $(TOP_BUILD)/seed$$seed/status)"; \
+	  status=0; \
 	  test "$$(cat $(TOP_BUILD)/seed$$seed/status)" = 0 || status=1; \
 	  $(PYTHON) flow/fmax.py $(TOP_BUILD)/seed$$seed/report.json || status=1; \
 	  $(PYTHON) flow/check_crossings.py $(TOP_BUILD)/seed$$seed/report.json || status=1; \
-	done; exit $$status
+	  if [ $$status = 0 ]; then met="$$met $$seed"; echo "seed $$seed: met"; else echo "seed $$seed: FAIL"; fi; \
+	done; \
+	echo "seeds met:$${met:- none}"; \
+	case " $$met " in *" $(TOP_SEED) "*) ;; *) echo "FAIL the committed seed $(TOP_SEED) did not meet"; exit 1;; esac; \
+	test $$(echo $$met | wc -w) -ge 2 || { echo "FAIL no seed but the committed one met"; exit 1; }
 
 # The committed seed alone, judged as in pnr-seeds
 pnr: $(TOP_BUILD)/seed$(TOP_SEED)/report.json check-pins

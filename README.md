@@ -21,11 +21,11 @@ bash .ci/run
 
 `.ci/run` checks the tools, installs the Python packages it uses (numpy,
 pytest) and runs `make ci`, which lints the design, runs the model tests,
-every unit testbench, the top-level cases against the model, the pin
-check, synthesis of the whole design and packing for the device, and the
-planted-fault check. Each target's log is kept in `build/ci/`, and the run
-ends with one line `ci: N passed, N failed`. It takes about 10 minutes on
-15 cores.
+every unit testbench, the twenty top-level cases against the model, the
+pin check, synthesis of the whole design and packing for the device, the
+hold check's own cases and the planted-fault check. The targets run four
+at a time. Each target's log is kept in `build/ci/`, and the run ends with
+one line `ci: N passed, N failed, T s`. It takes {{CI_TIME}} on 15 cores.
 
 The tools are the open ECP5 flow as installed on the build machine: yosys
 0.69 with `read_slang` built in, nextpnr-ecp5 0.11, ecppack, Verilator
@@ -58,15 +58,25 @@ The main targets are listed below. Each unit also has `lint-<unit>`,
 | Target            | What it does                                                   |
 |-------------------|----------------------------------------------------------------|
 | `ci`              | the CI set above                                               |
-| `test-top`        | nine short top-level cases, every frame compared with the model |
+| `test-top`        | twenty short top-level cases, every frame compared with the model |
+| `test-top-quick`  | normal and reset only, the check of top-level planted faults   |
 | `test-top-long`   | 3,000-symbol full-load run at the clock limits                 |
+| `sim-top-4state`  | normal and reset in Icarus, no unknown control output          |
+| `plant-top`       | planted faults that the top-level checks must catch            |
 | `model-figures`   | the model's long runs recorded in `runs/model-*.md`            |
 | `cases`           | regenerates `tests/cases` and fails on any difference          |
 | `synth`, `pack`   | whole-design synthesis and packing                             |
-| `pnr`             | full place and route on the committed seed, no allow-fail      |
-| `pnr-seeds`       | the same on three further seeds                                |
+| `usage`, `loads`  | resources by unit, nets above 500 loads                        |
+| `pnr`             | place and route of the committed seed, no allow-fail           |
+| `pnr-seeds`       | the committed seed and three others side by side (`make -j4`)  |
+| `hold-seeds`      | hold verdict and hold bound of every routed seed               |
+| `hold-cases`      | small designs that the hold check must fail or pass            |
+| `bit`             | bitstream of the committed seed's route, after `pnr` passes    |
 | `release`         | every release check from a clean checkout (section 14 of the specification) |
 | `faults`          | the planted-fault check                                        |
+
+Every whole-device place and route runs `flow/floorplan.py` before
+placement (section 8.5 of `doc/interface.rst`).
 
 ## Status
 

@@ -85,6 +85,8 @@ MULT_OUT = tuple(key for key in MULT if key.endswith(("REGS=OUTPUT", "REGS=ALL",
 MULT_IN = tuple(key for key in MULT if key.endswith("REGS=INPUT"))
 IDDR = families("IOLOGIC:MODE=IDDRX2F")
 ODDR = families("IOLOGIC:MODE=ODDRX2F")
+IO_REGISTER = {"IREG": families("IOLOGIC:MODE=IREG"), "OREG": families("IOLOGIC:MODE=OREG"),
+               "TSREG": families("IOLOGIC:MODE=TSREG")}
 
 # LUT delay of each input letter, least and greatest
 lut_delay = {}
@@ -179,13 +181,27 @@ def register_pins(cell):
         else:
             raise SystemExit(f"hold_bound.py: {cell.name}: IOLOGIC mode {mode} is not handled")
         return capture, launch
+    if kind == "SIOLOGIC":
+        mode = parameters(cell).get("MODE", "")
+        used = set(mode.split("_"))
+        if not used or not used <= set(IO_REGISTER):
+            raise SystemExit(f"hold_bound.py: {cell.name}: SIOLOGIC mode {mode} is not handled")
+        for register, pin in (("OREG", "TXDATA0"), ("TSREG", "TSDATA0")):
+            if register in used and pin in ports:
+                capture.append((pin, "CLK", hold_time(IO_REGISTER[register], pin)))
+        for pin in ("CE", "LSR"):
+            if pin in ports:
+                capture.append((pin, "CLK", max(hold_time(IO_REGISTER[register], pin) for register in used)))
+        if "IREG" in used and "INFF" in ports:
+            launch.append(("INFF", "CLK", clock_to_out(IO_REGISTER["IREG"], "CLK", "INFF")))
+        return capture, launch
     return capture, launch
 
 
 # Cells that carry data with no register, and cells that end a data path
 # without a hold check of their own (pads, clock generation, delay control)
 PASS_TYPES = {"TRELLIS_COMB", "TRELLIS_RAMW", "MULT18X18D"}
-END_TYPES = {"TRELLIS_IO", "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "DCCA", "TRELLIS_ECLKBUF", "IOLOGIC", "DP16KD",
+END_TYPES = {"TRELLIS_IO", "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "DCCA", "TRELLIS_ECLKBUF", "IOLOGIC", "SIOLOGIC", "DP16KD",
              "TRELLIS_FF"}
 CLOCK_PINS = {"CLK", "WCK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "ECLK", "CLKI", "ECLKI"}
 CLOCK_BUFFERS = {"DCCA": "CLKI", "TRELLIS_ECLKBUF": "ECLKI", "ECLKSYNCB": "ECLKI"}

@@ -83,33 +83,38 @@ placement (section 8.5 of `doc/interface.rst`).
 The table gives each target of the requirements with its latest figure, the
 commit it was measured on and the run record that holds it. "RTL" figures
 come from the top-level testbench on the real top level, "model" figures
-from the bit-exact model.
+from the bit-exact model. The release run (release-1.0) was made from a
+clean checkout of f345b3e, the last commit that changed the RTL and the
+constraints; 32c671f then changed the seed and hold verdicts to the
+requirements' wording, as recorded there.
 
 | Target | Figure | Status | Commit | Run |
 |--------|--------|--------|--------|-----|
-| 800 MS/s sustained at the clock limits | 757,652 symbols/s (757,576 at +100 ppm ADC clock), 2,996 of 2,996 frames equal to the model, RTL | met | c7e51d7 | release-first |
-| Latency below 32 symbols (42.2 us), pin to pin | 14.91 us, 11.3 symbols, RTL, full load | met | c7e51d7 | release-first, top-long |
-| Invalid mark within two symbols (2.64 us) | 0.25 to 0.45 us after a clock stop, 1.64 us after a signal loss, RTL | met | 6837100 | top-ci |
+| 800 MS/s sustained at the clock limits | 757,652 symbols/s, 2,996 of 2,996 frames equal to the model, ADC clock +100 ppm, oscillator -100 ppm, RTL | met | f345b3e | release-1.0 |
+| Latency below 32 symbols (42.2 us), pin to pin | 14.92 us, 11.3 symbols, RTL, full load | met | f345b3e | release-1.0 |
+| Invalid mark within two symbols (2.64 us) | 0.10 to 1.65 us over the clock stop, signal loss, resets and fast-clock cases, RTL | met | f345b3e | top-ci |
 | Reacquire and reconverge within 2,000 symbols | 9, 8 and 7 symbols after a clock stop, a dark input and a noise-only input, model | met | 3192e65 | model-rerun, model-reconverge |
-| Clock stop and reset cases bit-exact at the top level | clock_loss and reset cases, every frame equal, RTL | met | ff8c2fb | top-ci |
-| Bit-exact model, CI cases | 9 of 9 cases, every data frame equal, RTL | met | 6837100 | top-ci |
-| Zero PRBS errors at full load over 2,000 symbols | 7,003,260 bits, 0 errors (model); 7,009,200 bits, 0 errors (RTL) | met | 3192e65, c7e51d7 | model-rerun, release-first |
-| Hitless table swap both ways | four swaps, 0 errors, 157 not-ready symbols invalid (model); swap case equal (RTL) | met | 3192e65 | model-rerun, top-ci |
+| Bit-exact model, CI cases | 20 of 20 top-level cases, every data frame equal, RTL | met | f345b3e | top-ci |
+| Every reset alone in mid-traffic, access in the first cycle after it | sample, tone, link and board resets and quad-SPI frames cut by chip select, each against Table 7.3 of the specification | met | f345b3e | top-ci |
+| Monitor at the top level | snapshot of 15 pairs read over quad-SPI and replayed (30 of 30 frames), 537 SNR reads equal to the model, PRBS counters equal at three copies | met | f345b3e | top-ci |
+| ADC setup port at the top level | 101 checks at the pins in 4- and 3-wire mode, divider 0 stored as 1, `adc_spi_master.sv` 97.5 % line coverage | met | f345b3e | top-ci, release-1.0 |
+| ADC clock at the wrong rate | 2 % and 1 % fast, frames invalid 1.03 and 1.04 us after the step | met | f345b3e | top-ci |
+| Zero PRBS errors at full load over 2,000 symbols | 7,003,260 bits, 0 errors (model); 7,009,200 bits, 0 errors (RTL) | met | 3192e65, f345b3e | model-rerun, release-1.0 |
+| Hitless table swap both ways | four swaps, 0 errors, 157 not-ready symbols invalid (model); swap case equal (RTL) | met | 3192e65, f345b3e | model-rerun, top-ci |
 | Sampling offset of +-50 ppm | 33 word crossings each way, no loss of lock, 0 errors, model | met | 3192e65 | model-rerun, model-sfo |
-| Snapshot of 15 pairs replayed | 30 of 30 frames, model; read-out replay in the unit bench | met | 3192e65 | model-rerun, model-snapshot |
-| Every unit a third faster than its clock, grade 8 and 7 | all units met on both grades, out of context | met | fft c0edd28, eq ceb1a0e, pilot ebe4228, sync 82be482, split c740045, link 61005c9, monitor 40a31c0, host 2c73657 | ooc-fft, ooc-eq, ooc-pilot, ooc-sync, ooc-split, ooc-link, ooc-monitor, doc/specification.rst 3.9.5 |
-| Whole device meets every clock, grade 8, committed seed and one other | seed 3 met every clock (tone 95.5, link 112.2, sample 101.2 MHz), seeds 2 and 4 missed sample_clk (92.6, 63.2 MHz), seed 1 did not route | open | 14d6d8b | pnr-reset-logic |
-| Hold on every clock | no hold report from nextpnr-ecp5 0.11 | open | c7e51d7 | release-first |
-| Line coverage of the RTL at least 90 % | 94.2 % (3,083 lines in the earlier count) | met | c7e51d7 | release-first |
-| Smoke test on the synthesized netlist | normal case, 60 of 60 frames and 512 link words equal to the RTL run | met | 6609512 | release-gate |
-| Four-state run, no unknown control output after reset | normal case in Icarus, 60 of 60 frames | met | 82be482 | top-4state |
-| Bitstream packs | made only from a characterization route | open | f93bdae | release-first |
-| Every port has its pin and I/O standard | 46 ports, 74 pins, check-pins | met | 6837100 | pnr-first |
-| Every crossing listed and bounded in routed delays | 15 clock pairs within bounds on every routed run | met | 14d6d8b | pnr-reset-logic |
-| Resources | 47,344 LUT4 (52,431 LUT cells, 62 %), 52,847 FF, 80 EBR, 136 of 156 MULT18X18D | reported | 20f77ae | synth-first |
+| Every unit a third faster than its clock, grade 8 and 7 | every unit on both grades, out of context; the monitor's tone_clk reaches 132.80 MHz on grade 7, above the 100 MHz a third over 75 MHz but under the 133 MHz at which `ooc-monitor` constrains it | met | fft c0edd28, eq, link, sync and monitor f345b3e, pilot ebe4228, split c740045, host 2c73657 | ooc-fft, ooc-units, ooc-pilot, ooc-split, doc/specification.rst 3.9.5 |
+| Whole device meets every clock, grade 8, committed seed and one other | seeds 2 (committed), 3 and 4 met every clock; seed 2 at tone 103.4, link 123.1, sample 107.2, host 72.1, qspi 111.4 MHz; seed 1 did not route | met | f345b3e | pnr-floorplan, release-1.0 |
+| Hold on every clock | {{HOLD}} | {{HOLD_STATUS}} | f345b3e | hold-check, release-1.0 |
+| Every crossing listed and bounded in routed delays | 14 clock pairs within bounds on seeds 2, 3 and 4 | met | f345b3e | release-1.0 |
+| Line coverage of the RTL at least 90 % | 97.6 % (3,609 of 3,698 lines) over the 20 CI cases | met | f345b3e | release-1.0 |
+| Smoke test on the synthesized netlist | normal case, 60 of 60 frames equal to the model | met | f345b3e | release-1.0 |
+| Four-state run, no unknown control output after reset | normal and reset in Icarus, the testbench as it is, 60 and 43 frames equal | met | f345b3e | top-4state, release-1.0 |
+| Bitstream packs | from the route of committed seed 2, 1,352,166 bytes | met | f345b3e | release-1.0 |
+| Every port has its pin and I/O standard | 46 ports, 74 pins, check-pins and the pin table | met | f345b3e | release-1.0 |
+| Every external interface has a timing budget | ADC capture 965 ps margin, link skew 590 ps a side, quad-SPI read +10.1 ns (grade 8) and +9.7 ns (grade 7), ADC setup SPI 19.4 ns at divider 1, assumed figures marked | met | 0df1ec5, 6878eed | doc/interface.rst 3.4 and 8 |
+| Resources | 25,736 LUT4, 10,363 CCU2C, 45,426 FF, 454 distributed RAMs, 80 EBR, 136 of 156 MULT18X18D | reported | f345b3e | pnr-named-causes |
 | Grade 7 whole device | not run | open | | |
-| Planted faults caught by CI | 8 of 8 caught (6 in the RTL, 2 in the pin constraints), 2 equivalent and 1 that does not build kept with their reasons | met | 9f4bb03 | CI run of `make ci`, table tests/mutants/table.tsv |
-
+| Planted faults caught by CI | 24 of 24 caught (22 in the RTL, 2 in the pin constraints), 3 equivalent and 2 that do not build kept with their reasons | met | e29ab7a | faults-second, table tests/mutants/table.tsv |
 
 ## Known issues
 

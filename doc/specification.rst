@@ -5203,30 +5203,27 @@ the missing name.
 14.4 Latest Results
 -------------------
 
-Table 14.3 gives the latest result of each check, from the runs recorded
-in ``runs/release-first.md``. The full-length run, line coverage and
-four-state run were made on commit c7e51d7 and the other checks on
-f93bdae.
+Table 14.3 gives the result of each check in the release run of commit
+f345b3e from a clean checkout (run record release-1.0).
 
 ================  ===========  =========================================================
 Check             Result       Figures
 ================  ===========  =========================================================
-Full-length run   pass         2,996 of 2,996 frames equal, 757,651 symbols/s,
-                               worst latency 14.91 us (11.29 symbols)
-Line coverage     pass         94.2 % (3,448 of 3,661 lines), 91.8 % without the
-                               twiddle ROM
-Netlist smoke     pass         normal case on e317dc5, 60 of 60 frames equal,
-test                           link words at the pins equal to the RTL run in
-                               value and time on 6609512, model check 679,966
-                               reads with none wrong, monitor netlist 13 of 13
-                               (``runs/release-gate.md``)
-Four-state run    fail         vvp of Icarus 13 stops at once with a
-                               segmentation fault (c7e51d7)
-Place and route   fail         sample_clk and link_clk missed on all four seeds,
-                               best 97.83 and 97.28 MHz against 100 MHz. On
-                               c7e51d7 seed 1 misses sample_clk (82.71 MHz)
-Hold              fail         no hold analysis in nextpnr-ecp5 0.11
-Bitstream         not run      ``pnr`` fails timing on the committed seed
+Pins              pass         46 ports, 74 pins
+Full-length run   pass         2,996 of 2,996 frames equal, 757,652 symbols/s,
+                               worst latency 14.92 us (11.30 symbols), 0 bit errors
+Line coverage     pass         97.6 % (3,609 of 3,698 lines)
+Netlist smoke     pass         normal case, 60 of 60 frames equal, DP16KD model
+test                           check and monitor netlist 13 of 13
+Four-state run    pass         normal and reset, no unknown control output, every
+                               frame equal
+Place and route   fail as run  seeds 2 (committed), 3 and 4 met every clock and
+                               crossing bound, seed 1 did not route. The part then
+                               demanded all four seeds
+Hold              fail as run  the bound had no rule for the I/O-cell registers.
+                               With the rule of 397c54c, run by hand on the same
+                               routes, seeds 2, 3 and 4 pass (worst 0.295 ns)
+Bitstream         pass         1,352,166 bytes from the route of seed 2
 ================  ===========  =========================================================
 
 14.5 Planted Faults

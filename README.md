@@ -83,10 +83,12 @@ placement (section 8.5 of `doc/interface.rst`).
 The table gives each target of the requirements with its latest figure, the
 commit it was measured on and the run record that holds it. "RTL" figures
 come from the top-level testbench on the real top level, "model" figures
-from the bit-exact model. The release run (release-1.0) was made from a
-clean checkout of f345b3e, the last commit that changed the RTL and the
-constraints; 32c671f then changed the seed and hold verdicts to the
-requirements' wording, as recorded there.
+from the bit-exact model. Release 1.0 is commit f345b3e, the last commit
+that changed the RTL or the constraints. Its release run from a clean
+checkout (release-1.0) passed every part but the seed and hold verdicts,
+which were then fixed in 32c671f and 397c54c and run by hand on the same
+routed seeds. `make release` has not been run again since, so no single
+run of it has passed every part.
 
 | Target | Figure | Status | Commit | Run |
 |--------|--------|--------|--------|-----|
@@ -104,7 +106,7 @@ requirements' wording, as recorded there.
 | Sampling offset of +-50 ppm | 33 word crossings each way, no loss of lock, 0 errors, model | met | 3192e65 | model-rerun, model-sfo |
 | Every unit a third faster than its clock, grade 8 and 7 | every unit on both grades, out of context; the monitor's tone_clk reaches 132.80 MHz on grade 7, above the 100 MHz a third over 75 MHz but under the 133 MHz at which `ooc-monitor` constrains it | met | fft c0edd28, eq, link, sync and monitor f345b3e, pilot ebe4228, split c740045, host 2c73657 | ooc-fft, ooc-units, ooc-pilot, ooc-split, doc/specification.rst 3.9.5 |
 | Whole device meets every clock, grade 8, committed seed and one other | seeds 2 (committed), 3 and 4 met every clock; seed 2 at tone 103.4, link 123.1, sample 107.2, host 72.1, qspi 111.4 MHz; seed 1 did not route | met | f345b3e | pnr-floorplan, release-1.0 |
-| Hold on every clock | {{HOLD}} | {{HOLD_STATUS}} | f345b3e | hold-check, release-1.0 |
+| Hold on every clock | seeds 2, 3 and 4: no nextpnr hold line, hold bound met, worst slack 0.295 ns on every clock (bound run by hand after the release run, with the SIOLOGIC rule of 397c54c) | met | f345b3e, 397c54c | hold-check, release-1.0 |
 | Every crossing listed and bounded in routed delays | 14 clock pairs within bounds on seeds 2, 3 and 4 | met | f345b3e | release-1.0 |
 | Line coverage of the RTL at least 90 % | 97.6 % (3,609 of 3,698 lines) over the 20 CI cases | met | f345b3e | release-1.0 |
 | Smoke test on the synthesized netlist | normal case, 60 of 60 frames equal to the model | met | f345b3e | release-1.0 |
@@ -121,97 +123,112 @@ requirements' wording, as recorded there.
 Each entry gives the issue and its reason. Entries marked "open" are
 targets not yet met.
 
-1. Open: the whole device does not yet meet every clock on the committed
-   seed and one other. Three attempts were made, each at a cause read from
-   the routed report: router2 in place of the stalled default router, a
-   registered reset copy per unit, and resets taken out of the next-state
-   logic of the FFT and the framer. The best netlist (14d6d8b) met every
-   clock on seed 3 only. What is left is the sample_clk paths of item 6,
-   which move with the seed (runs pnr-first, pnr-reset-copies,
-   pnr-reset-logic). On the landed netlist (e741a14) only placement
-   estimates exist, seed 1 best at tone 87.8, link 112.9 and sample
-   105.4 MHz, with routing unfinished (run pnr-final-placement).
-2. Open: hold is unchecked. nextpnr-ecp5 0.11 prints a line only for a hold
-   violation it finds and writes no hold figure, so `hold-seeds` cannot
-   show a pass and fails.
-3. Open: no bitstream from a signed-off route. `make bit` depends on `pnr`,
-   which fails timing. ecppack packed a characterization route at f93bdae.
-4. Open: the whole device has not been placed and routed on grade 7. Every
-   unit meets its out-of-context target on grade 7.
-5. Resources above the customer's estimate: the equalizer lanes take 18,390
-   LUT4 against 10,200 because the six rotating CORDICs (about 8,600 LUT4)
-   sit in the lanes, and 48 multipliers against 36 because the three-
-   multiplier complex product needs 19-bit operands. The sync unit takes 16
-   multipliers against 8 for the energies of the lock test, the monitor 12
-   against 0 and 22 EBR against 20, the split 17 EBR against 16. The design
-   uses 136 of 156 multipliers, which leaves 20 for the grade 7 change.
-6. The remaining sample_clk paths depend on the seed: the sync unit's word
-   enable drives about 4,000 clock enables from one register, and FFT
-   multipliers are placed far from their operand registers because the lane
-   uses 136 of the 156 DSP sites (run pnr-reset-logic). The FFT multipliers
-   now hold their operands and products in their own registers (c0edd28,
-   run ooc-fft), which no whole-device run has checked yet.
-7. The ADC clock monitor can pass a clock between 0.984 and 0.996 or 1.004
-   and 1.016 of nominal, and marks a clock just outside 1.6 % only after up
-   to 2.88 us. Such a clock moves the window by more than 16 samples a
-   symbol, so the lock test fails first, but no case shows it.
-8. The pilot references learn only the bend of the channel phase, so a
-   static window offset stays in the fitted slope. The lane model's normal
-   case sits 7.6 samples from the centre, inside the unwrap range of about
-   13 samples at 20 dB but close to the 8 samples at the 10 dB the fit
-   thresholds were derived for (section 3.5.6).
-9. The sync loop slips about once every 100 symbols at 0 ppm from noise.
-   Every slip is tagged and harmless downstream. A timing jump with the
-   signal present is caught on its first symbol with probability 0.966 and
-   within two with 0.998. A window with less than one eighth of a slowly
-   filtered reference energy does not drop lock.
-10. The false-loss rate of the lock test (below one a year from 20 dB) is
+1. Open: no single run of `make release` from a clean checkout has passed
+   every part. The run on f345b3e failed `pnr-seeds` and `hold-seeds` for
+   faults of the two verdicts (all four seeds demanded, no hold rule for
+   the I/O-cell registers), which 32c671f and 397c54c fix, and the fixed
+   verdicts were run by hand on its routed seeds (run release-1.0). The run
+   takes about 1 h 20 min and was not repeated within the time set.
+2. Open: the whole device has not been placed and routed on grade 7. Every
+   unit meets a third over its clock on grade 7 out of context.
+3. Seed 1 of f345b3e does not route: router2 had 3,763 overused wires at
+   iteration 141, rising since iteration 100, although its placement
+   estimate met every clock. Its cause was not analysed (run
+   pnr-floorplan).
+4. The floorplan constrains only the multipliers of sync, FFT, equalizer
+   and monitor to bands of columns. Regions holding every cell of a unit
+   stopped HeAP in legalization on carry chains and distributed RAM
+   clusters in four runs, so the LUT and flip-flop cells are placed
+   freely around their unit's multipliers, and the sync unit spreads into
+   the FFT band (run pnr-floorplan).
+5. The ADC start-up sequencer was given its own reset synchronizer in
+   f345b3e, beside the clock monitor's, but synthesis merges the two, so
+   one register drives both (52 loads).
+6. `ooc-monitor` constrains every monitor clock to 133 MHz, and on grade 7
+   its tone_clk paths reach 132.80 MHz. That is above the 100 MHz a third
+   over the 75 MHz tone clock, but the target as written fails (run
+   ooc-units).
+7. host_rst drives 1,446 flip-flop resets, the only net above 500 loads.
+   It is in the 50 MHz host domain, which routed at 62.1 MHz or more on the
+   seeds that met, so it was left as it is (runs pnr-named-causes,
+   pnr-floorplan).
+8. nextpnr-ecp5 does not check hold: it times hold on the greatest route
+   delays, counts global clock nets as zero delay and counts a clock
+   delayed through LUTs in the wrong direction. `hold-seeds` therefore
+   bounds hold from each routed seed, the least routed delay of every
+   register-to-register connection within one clock against the cell hold
+   time of the Trellis database (`flow/hold_bound.py`), and also fails on
+   any hold violation line from nextpnr (section 8.4 of
+   `doc/interface.rst`, run hold-check). The bound takes the clock tree
+   above its last fixed wire as common to both ends, with no skew. Its
+   rule for the I/O-cell registers has no case of its own that must fail.
+9. Resources above the customer's estimate: the equalizer lanes take about
+   18,300 LUTs against 10,200 because the six rotating CORDICs (about
+   8,600 LUT4) sit in the lanes, and 48 multipliers against 36 because the
+   three-multiplier complex product needs 19-bit operands. The sync unit
+   takes 16 multipliers against 8 for the energies of the lock test, the
+   monitor 12 against 0 and 22 EBR against 20, the split 17 EBR against 16.
+   The design uses 136 of 156 multipliers, which leaves 20 for the grade 7
+   change.
+10. The ADC clock monitor can pass a clock between 0.984 and 0.996 or
+    1.004 and 1.016 of nominal, and marks a clock just outside 1.6 % only
+    after up to 2.88 us. The 1 % case was caught by the monitor in the run,
+    so no case shows a rate that it passes.
+11. The pilot references learn only the bend of the channel phase, so a
+    static window offset stays in the fitted slope. The lane model's normal
+    case sits 7.6 samples from the centre, inside the unwrap range of about
+    13 samples at 20 dB but close to the 8 samples at the 10 dB the fit
+    thresholds were derived for (section 3.5.6).
+12. The sync loop slips about once every 100 symbols at 0 ppm from noise.
+    Every slip is tagged and harmless downstream. A timing jump with the
+    signal present is caught on its first symbol with probability 0.966 and
+    within two with 0.998. A window with less than one eighth of a slowly
+    filtered reference energy does not drop lock.
+13. The false-loss rate of the lock test (below one a year from 20 dB) is
     analytic. The model runs show no false loss in about 120,000 symbols.
-11. The test transmitter's level of 10.5 ADC steps RMS leaves 1.3 dB to
+14. The test transmitter's level of 10.5 ADC steps RMS leaves 1.3 dB to
     clipping and depends on the loading table. The 25 km link carries 1,683
     to 1,795 bits a symbol at that level, and full load (6 bits on 495 tones)
     is shown back to back only, because tones 505 to 511 meet their own DAC
     image on the assumed optics.
-12. The model does not model tone-domain resets, idle passes, empty frames
+15. The model does not model tone-domain resets, idle passes, empty frames
     or the live flags. The top-level comparison takes them from the RTL's
     probes.
-13. The top-level SFO cases (+-100 ppm, a test-only offset) show one word
+16. The top-level SFO cases (+-100 ppm, a test-only offset) show one word
     crossing each. Full wraps of the alignment shifter in both directions
     are shown in the sync unit bench and the model run sfo.
-14. The four-state run patches a copy of the top-level testbench for three
-    faults of Icarus 13, and covers the normal case only.
-15. The netlist smoke test runs the normal case at zero delay on a netlist
+17. The four-state run covers normal and reset only, and the control word
+    checker of `tb/top/cdc_checks.sv` is left out of it, because Icarus has
+    no bind.
+18. The netlist smoke test runs the normal case at zero delay on a netlist
     synthesized with the probed nets kept, about 170 LUTs and 150 flip-flops
     more than the placed netlist.
-16. The quad-SPI read at 50 MHz misses by about 2 ns on assumed figures, so
-    the host must sample half a period later. Every pin timing figure is
-    assumed, because nextpnr does not time paths to pins.
-17. The edge clock start-up sequence is shown on behavioural models only.
+19. Every pin timing figure of the interface budgets is assumed, because
+    nextpnr does not time paths to pins.
+20. The edge clock start-up sequence is shown on behavioural models only.
     Their gearboxes realign on any reset released on SCLK, so the stop and
     divider reset steps are checked for their order but have no effect of
-    their own in simulation. The planted top-level copy with those resets
-    tied low was run by hand, not in CI. For 0.34 us after each ADC
-    start-up the clock monitor holds its verdict, so a clock lost just then
-    is marked up to 1.3 us after the sequence began.
-18. The FFT assumes well-formed frames of 256 cycles and flags none that is
+    their own in simulation. For 0.34 us after each ADC start-up the clock
+    monitor holds its verdict, so a clock lost just then is marked up to
+    1.3 us after the sequence began.
+21. The FFT assumes well-formed frames of 256 cycles and flags none that is
     not.
-19. A stale pilot estimate whose number, epoch and second all equal the
-    next symbol's cannot be told apart. Number and epoch both restart on a
-    sample-domain reset, so a reset within a few symbols of lock could pair
-    a few passes with old estimates. No case exercises it.
-20. A host write that the tone domain finished just before a reset still
-    reports refused. A multi-bit quasi-static control can be seen
-    half-changed for one cycle. Divider 0 of the ADC setup SPI is
-    disallowed in the documents but not blocked.
-21. The split's wait of eight cycles in its HOLD state guards a late far
+22. The acquisition epoch is kept through a sample-domain reset, so a
+    pilot estimate queued before the reset could match a later tag only
+    after 16 further acquisitions. No case holds an estimate that long.
+23. A host write that the tone domain finished just before a reset still
+    reports refused, as Table 7.2 of `doc/interface.rst` states.
+24. The split's wait of eight cycles in its HOLD state guards a late far
     reset that the simulation cannot produce, so a fault on that line would
     be missed.
-22. No top-level case takes a snapshot, reads the SNR memory or checks the
-    PRBS counters. The monitor unit is checked by its own bench only.
-23. `adc_spi_master.sv` has 37.5 % line coverage in the top-level cases.
-24. `IO_TYPE=LVDS25` stops nextpnr 0.11 during routing, so the constraints
+25. `IO_TYPE=LVDS25` stops nextpnr 0.11 during routing, so the constraints
     use `LVDS`, the 2.5 V standard of the ECP5.
-25. The planted faults were drawn from the capture, sync, FFT, pilot and
-    link RTL and the pin constraints only. None has been drawn in the
-    equalizer, split, monitor, host port or top level (run faults-first).
-
+26. `make faults` runs each top-level fault on normal and reset only
+    (`test-top-quick`), to keep CI near 20 minutes; the full 20 cases took
+    23 min 38 s (run faults-second). No fault is drawn from `rtl/common`,
+    which has no check of its own. The EHXPLLL model stops its clocks while
+    STDBY is high even with STDBY_ENABLE disabled, which the device may not
+    do.
+27. The verdict of the clock monitor reaches the framer two link_clk
+    cycles later than before f345b3e, which moves the invalid mark after a
+    clock loss by 20 ns.

@@ -123,3 +123,42 @@ the end of each case file, the payload of passes during a table write and
 the decisions of a pass cut by a withdrawal are not compared. The link
 reset, a clock at a wrong rate and the SNR, PRBS and snapshot windows are
 not exercised by any case.
+
+## 5 Twenty Cases on f345b3e
+
+`make test-top` was run on the RTL of f345b3e with the eleven cases added
+since: each domain's reset alone, the stale pilot estimate, the ADC clock
+2 % and 1 % fast, the monitor read-outs and the ADC setup port. All 20
+cases pass, and the normal case in the other divider phase passes too.
+The same cases pass in the CI runs of later commits, which change no RTL.
+
+| Case             | Frames compared | Equal | Latency  | Invalid mark | Result |
+|------------------|----------------:|------:|----------|--------------|--------|
+| normal           |              60 |    60 | 14.01 us |              | pass   |
+| idle_gap         |              62 |    62 | 14.01 us | 1.65 us      | pass   |
+| corrupt          |              52 |    52 | 14.01 us |              | pass   |
+| reset            |              43 |    43 | 14.01 us | 0.46 us      | pass   |
+| clock_loss       |              34 |    34 | 14.06 us | 0.24 us      | pass   |
+| sfo_late         |              60 |    60 | 14.00 us |              | pass   |
+| sfo_early        |              60 |    60 | 14.01 us |              | pass   |
+| swap             |              76 |    76 | 14.04 us |              | pass   |
+| not_ready        |              60 |    60 | 14.01 us |              | pass   |
+| reset_link       |              57 |    57 | 14.01 us | 0.10 us      | pass   |
+| reset_tone       |              49 |    49 | 14.01 us |              | pass   |
+| reset_host       |              51 |    51 | 14.01 us | 0.10 us      | pass   |
+| reset_lock       |              38 |    38 | 14.11 us | 0.46 us      | pass   |
+| clock_fast       |              35 |    35 | 14.04 us | 1.03 us      | pass   |
+| clock_marginal   |              38 |    38 | 14.06 us | 1.04 us      | pass   |
+| monitor_snapshot |              60 |    60 | 14.01 us |              | pass   |
+| monitor_snr      |              60 |    60 | 14.01 us |              | pass   |
+| monitor_prbs     |              60 |    60 | 14.01 us |              | pass   |
+| adc_setup        |              36 |    36 | 14.01 us |              | pass   |
+| adc_divider0     |              28 |    28 | 14.00 us |              | pass   |
+
+monitor_snapshot read 15 pairs and replayed 30 of 30 frames, monitor_snr
+read 537 SNR words over 15 periods, and monitor_prbs made three copies of
+the counters (832 bits, 4 errors), all equal to the model. reset_link
+failed at merge 67c0e5d, because the clock monitor took the link reset and
+restarted the sample domain; d9df1bb gives the monitor and the ADC
+sequencer a reset of their own. reset_lock failed before the epoch was
+kept through a sample reset (d64e70f).

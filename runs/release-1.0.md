@@ -1,0 +1,75 @@
+# release-1.0  Release run from a clean checkout
+
+## Run
+
+`make release` was run once on a clean clone of commit f345b3e, the last
+commit that changed the RTL or the constraints, with an empty build
+folder, on the 15-core build machine. It took 1 h 18 min of wall time.
+The simulations ran beside the four place and route seeds, with about two
+more nextpnr runs of other work on the machine. Seed 1 was stopped by hand
+after 66 minutes (below).
+
+```
+check-pins       pass
+test-top-long    pass
+cover-top        pass
+gate-top         pass
+sim-top-4state   pass
+pnr-seeds        FAIL
+hold-seeds       FAIL
+bit              pass
+```
+
+## Results
+
+| Check | Result | Figures |
+|-------|--------|---------|
+| Pins | pass | 46 ports, 74 pins, the pin table of doc/interface.rst equal to the constraints |
+| Full-length run | pass | 2,996 of 2,996 frames equal to the model, 757,652 symbols/s, worst latency 14.92 us (11.30 symbols), 7,009,200 payload bits with 0 errors, ADC clock +100 ppm, oscillator -100 ppm |
+| Line coverage | pass | 97.6 % (3,609 of 3,698 lines) over the 20 CI cases, `adc_spi_master.sv` 97.5 % (39 of 40) |
+| Netlist smoke test | pass | normal case, 60 of 60 frames equal; DP16KD model check passed; monitor netlist 13 of 13 |
+| Four-state run | pass | normal 25 and reset 15 testbench checks, no unknown control output, 60 and 43 frames equal |
+| Place and route | FAIL as run | seeds 2 (committed), 3 and 4 met every clock and all 14 crossing bounds; seed 1 did not route |
+| Hold | FAIL as run | the bound stopped on 4 SIOLOGIC cells, for which it had no rule |
+| Bitstream | pass | 1,352,166 bytes from the route of seed 2 |
+
+The routed frequencies of each seed are in pnr-floorplan. Seed 1 had
+3,763 overused wires at router2 iteration 141, rising since iteration 100,
+when it was stopped by hand. The release then still required all four
+seeds to meet every clock, which the requirements do not ask.
+
+## Fixes after the run
+
+Two checks failed for reasons in the checks, not in the design.
+
+1. `pnr-seeds` and `hold-seeds` demanded every seed. Commit 32c671f
+   judges them as the requirements do: the committed seed and at least
+   one of the three others must meet every clock and crossing bound, and
+   hold, with all four reported. A route is stopped after 50 minutes in
+   place of 80. The new verdict was seen to fail with only the committed
+   seed met.
+2. The hold bound had no rule for the quad-SPI registers in the I/O cells
+   (SIOLOGIC, mode IREG_OREG). Commit 397c54c adds the Trellis IREG, OREG
+   and TSREG figures.
+
+The two verdicts were then run by hand on the routed seeds of this run
+with the scripts of 397c54c:
+
+```
+seed 2: hold bound pass, worst slack 0.295 ns, 79,689 capture pins; check_hold pass
+seed 3: hold bound pass, worst slack 0.295 ns; check_hold pass
+seed 4: hold bound pass, worst slack 0.295 ns; check_hold pass
+seeds met (clocks and crossings): 2 3 4
+```
+
+So on the routed seeds of f345b3e the committed seed and two others meet
+every clock, every crossing bound and hold. `make release` has not been
+run again from a clean checkout with the two fixed verdicts, so no single
+run of the target has passed every part. The worst hold slack of every
+clock is the same 0.295 ns, on a register that feeds its own input.
+
+## Not checked
+
+Grade 7 was not placed and routed. Seed 1's failure to route was not
+analysed. The SIOLOGIC rule of the hold bound has no case of its own that
+must fail.

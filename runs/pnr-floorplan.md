@@ -77,12 +77,22 @@ The placer's wirelength at refinement iteration 30 was 461,624 and
 ## Worst Paths
 
 ```
-seed 2  host    13.87 ns  host.qspi.bus_addr -> host.qspi.read_hold          11.72 ns routing
-seed 2  tone     9.68 ns  eq.next_sym -> eq.pass_hold                         8.56 ns routing
-seed 2  sample   9.32 ns  sync.search.best -> sync.search.peak                6.74 ns routing
-seed 2  link     8.12 ns  link.monitor.history[0] -> link.monitor.adc_clock_good
-seed 3  link     9.10 ns  link.frame_out.adc_clock_good -> payload_ready      7.61 ns routing
-seed 4  sample   9.61 ns  split.pilot_freed_cross.sync.q -> split.slot_tag_b  8.31 ns routing
+seed clock   ns     route  from -> to
+2    host    13.87  11.72  host.qspi.bus_addr -> host.qspi.read_hold
+2    qspi     8.97   7.75  host.qspi.command -> qspi_io[0] I/O register
+2    tone     9.68   8.56  eq.next_sym -> eq.pass_hold
+2    sample   9.32   6.74  sync.search.best -> sync.search.peak
+2    link     8.12   5.53  link.monitor.history[0] -> link.monitor.adc_clock_good
+3    host    12.74  11.08  host.qspi.bus_addr -> host.qspi.read_hold
+3    qspi     9.39   8.23  host.qspi.command -> qspi_io[3] I/O register
+3    tone     9.36   7.78  eq.lane[2].unit.d_im6 -> eq.lane[2].unit.product_err_ir
+3    sample   8.72   7.41  observe.snapshot.first_addr -> observe.snapshot.store
+3    link     9.10   7.61  link.frame_out.adc_clock_good -> link.frame_out.payload_ready
+4    host    16.11  14.27  host.qspi.bus_addr -> host.qspi.read_hold
+4    qspi     9.41   8.18  host.qspi.command -> qspi_io[3] I/O register
+4    tone     8.66   7.36  eq.lane[1].unit.d_im6 -> eq.lane[1].unit.product_err_ii
+4    sample   9.61   8.31  split.pilot_freed_cross.sync.q -> split.slot_tag_b
+4    link     7.98   6.66  link.frame_out.adc_clock_good -> link.frame_out.table_ready
 ```
 
 Every worst path is mostly routing. The host paths run from the quad-SPI

@@ -4869,8 +4869,8 @@ caught. Table 13.7 lists the faults.
 +----------------------------------------+----------------------------------------+
 | simulator missing                      | build step                             |
 +----------------------------------------+----------------------------------------+
-| in-phase Gray bit inverted in a copy   | every case of ``test-top``             |
-| of ``demap_pack``                      |                                        |
+| in-phase Gray bit inverted in a copy   | ``test-top``                           |
+| of ``gray_pkg``                        |                                        |
 +----------------------------------------+----------------------------------------+
 | 3-wire line released one bit late in a | 3-wire turn-round in adc_setup         |
 | copy of ``adc_spi_master``             |                                        |
@@ -4883,13 +4883,13 @@ caught. Table 13.7 lists the faults.
 | of ``host_port``                       | in normal                              |
 +----------------------------------------+----------------------------------------+
 
-At commit 37bc4d6 ``make plant-top`` failed after 13 min 5 s with one
-miss. The 29 log edits, the four testbench faults, the missing case file
-and simulator, both faults of the second copy and the unknown of the third
-were caught, and the 3-wire fault failed three frames of adc_setup. The
-Gray bit fault was reported as not applied, so the first copy did not run.
-The Gray code of the tones has moved from ``demap_pack`` into
-``gray_pkg``, and the edit no longer finds its line.
+At commit 37bc4d6 ``make plant-top`` failed with one miss: the Gray bit
+fault was reported as not applied, because the Gray code of the tones had
+moved from ``demap_pack`` into ``gray_pkg``. The fault is now planted in
+``gray_pkg``, which the demapper and the PRBS checker share. On the RTL of
+f345b3e ``make plant-top`` passes: the 29 log edits, the testbench faults,
+the missing case file and simulator, the Gray bit fault, both faults of
+the second copy and the unknown of the third were caught.
 
 13.8 Four-State Run
 -------------------
@@ -4960,8 +4960,6 @@ The following are not covered by the top-level testbench.
 * The testbench's ADC setup checks other than the 3-wire turn-round, its
   snapshot read-out checks and the control word checker are not among the
   planted faults of Table 13.7.
-* An RTL fault in the demapper, while the Gray bit fault of Table 13.7
-  does not apply.
 * A four-state run of the cases other than normal and reset.
 
 13.10 Planted-Fault Table

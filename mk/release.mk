@@ -137,13 +137,12 @@ hold-seeds:
 	  $(MAKE) --no-print-directory $(TOP_BUILD)/seed$$seed/hold_bound.txt || status=1; \
 	  $(PYTHON) flow/check_hold.py $(TOP_BUILD)/seed$$seed/pnr.log $(TOP_BUILD)/seed$$seed/hold_bound.txt \
 	    || status=1; \
-	  ( $(call PNR_CHECK,$$seed) ) > /dev/null 2>&1 || status=1; \
+	  $(call PNR_CHECK,$$seed) > /dev/null 2>&1 || status=1; \
 	  if [ $$status = 0 ]; then held="$$held $$seed"; echo "seed $$seed: clocks and hold met"; \
 	  else echo "seed $$seed: FAIL"; fi; \
 	done; \
 	echo "seeds with clocks and hold met:$${held:- none}"; \
-	case " $$held " in *" $(TOP_SEED) "*) ;; *) echo "FAIL the committed seed $(TOP_SEED)"; exit 1;; esac; \
-	test $$(echo $$held | wc -w) -ge 2 || { echo "FAIL no seed but the committed one"; exit 1; }
+	$(call SEEDS_PASS,$$held)
 
 # --------------------------------------------------------------------------
 # Hold check on small designs built to fail it

@@ -119,11 +119,20 @@ $(TOP_BUILD)/seed%/placement.png: $(TOP_BUILD)/seed%/report.json
 # so its folder must be removed to run it again.
 PNR_SEEDS   := $(TOP_SEED) $(filter-out $(TOP_SEED),1 2 3 4)
 # A route that has not converged in 50 minutes is stopped and fails (status
-# 124). The seeds that met every clock have routed in 25 to 35 minutes.
+# 124). The seeds that met every clock in release-1.0 took 23 to 28 minutes.
 PNR_TIMEOUT ?= 3000
-PNR_CHECK  = test "$$(cat $(TOP_BUILD)/seed$(1)/status)" = 0 \
-               && $(PYTHON) flow/fmax.py $(TOP_BUILD)/seed$(1)/report.json \
-               && $(PYTHON) flow/check_crossings.py $(TOP_BUILD)/seed$(1)/report.json
+
+# One seed's verdict. Each part runs, so that every figure is reported.
+PNR_CHECK  = ( status=0; \
+               test "$$(cat $(TOP_BUILD)/seed$(1)/status)" = 0 || status=1; \
+               $(PYTHON) flow/fmax.py $(TOP_BUILD)/seed$(1)/report.json || status=1; \
+               $(PYTHON) flow/check_crossings.py $(TOP_BUILD)/seed$(1)/report.json || status=1; \
+               exit $$status )
+
+# Verdict over the seeds listed in $(1): the committed seed and at least
+# one other
+SEEDS_PASS = case " $(1) " in *" $(TOP_SEED) "*) ;; *) echo "FAIL the committed seed $(TOP_SEED)"; exit 1;; esac; \
+             test $$(echo $(1) | wc -w) -ge 2 || { echo "FAIL no seed but the committed one"; exit 1; }
 
 $(TOP_BUILD)/seed%/report.json: $(TOP_BUILD)/dmt_rx_top.json $$(PNR_STAMP)
 	@mkdir -p $(@D)
@@ -148,15 +157,11 @@ $(TOP_BUILD)/seed%/hold_bound.txt: $(TOP_BUILD)/seed%/routed.json flow/hold_boun
 pnr-seeds: $(foreach seed,$(PNR_SEEDS),$(TOP_BUILD)/seed$(seed)/report.json)
 	@met=""; for seed in $(PNR_SEEDS); do \
 	  echo "seed $$seed, nextpnr exit $$(cat $(TOP_BUILD)/seed$$seed/status)"; \
-	  status=0; \
-	  test "$$(cat $(TOP_BUILD)/seed$$seed/status)" = 0 || status=1; \
-	  $(PYTHON) flow/fmax.py $(TOP_BUILD)/seed$$seed/report.json || status=1; \
-	  $(PYTHON) flow/check_crossings.py $(TOP_BUILD)/seed$$seed/report.json || status=1; \
-	  if [ $$status = 0 ]; then met="$$met $$seed"; echo "seed $$seed: met"; else echo "seed $$seed: FAIL"; fi; \
+	  if $(call PNR_CHECK,$$seed); then met="$$met $$seed"; echo "seed $$seed: met"; \
+	  else echo "seed $$seed: FAIL"; fi; \
 	done; \
 	echo "seeds met:$${met:- none}"; \
-	case " $$met " in *" $(TOP_SEED) "*) ;; *) echo "FAIL the committed seed $(TOP_SEED) did not meet"; exit 1;; esac; \
-	test $$(echo $$met | wc -w) -ge 2 || { echo "FAIL no seed but the committed one met"; exit 1; }
+	$(call SEEDS_PASS,$$met)
 
 # The committed seed alone, judged as in pnr-seeds
 pnr: $(TOP_BUILD)/seed$(TOP_SEED)/report.json check-pins

@@ -25,7 +25,7 @@ every unit testbench, the twenty top-level cases against the model, the
 pin check, synthesis of the whole design and packing for the device, the
 hold check's own cases and the planted-fault check. The targets run four
 at a time. Each target's log is kept in `build/ci/`, and the run ends with
-one line `ci: N passed, N failed, T s`. It took 593 s (about 10 minutes) on 15 cores at 397c54c.
+one line `ci: N passed, N failed, T s`. It took 584 s (about 10 minutes) on 15 cores at 26f9b9f (run top-ci).
 
 The tools are the open ECP5 flow as installed on the build machine: yosys
 0.69 with `read_slang` built in, nextpnr-ecp5 0.11, ecppack, Verilator
@@ -114,9 +114,9 @@ run of it has passed every part.
 | Bitstream packs | from the route of committed seed 2, 1,352,166 bytes | met | f345b3e | release-1.0 |
 | Every port has its pin and I/O standard | 46 ports, 74 pins, check-pins and the pin table | met | f345b3e | release-1.0 |
 | Every external interface has a timing budget | ADC capture 965 ps margin, link skew 590 ps a side, quad-SPI read +10.1 ns (grade 8) and +9.7 ns (grade 7), ADC setup SPI 19.4 ns at divider 1, assumed figures marked | met | 0df1ec5, 6878eed | doc/interface.rst 3.4 and 8 |
-| Resources | 25,736 LUT4, 10,363 CCU2C, 45,426 FF, 454 distributed RAMs, 80 EBR, 136 of 156 MULT18X18D | reported | f345b3e | pnr-named-causes |
+| Resources | 25,736 LUT4, 10,363 CCU2C, 45,426 FF, 454 distributed RAMs, 80 EBR, 136 of 156 MULT18X18D | reported | f345b3e | release-1.0 |
 | Grade 7 whole device | not run | open | | |
-| Planted faults caught by CI | 24 of 24 caught (22 in the RTL, 2 in the pin constraints), 3 equivalent and 2 that do not build kept with their reasons | met | e29ab7a | faults-second, table tests/mutants/table.tsv |
+| Planted faults caught by CI | 24 of 24 caught (22 in the RTL, 2 in the pin constraints), 3 equivalent and 2 that do not build kept with their reasons | met | 26f9b9f | faults-second, table tests/mutants/table.tsv |
 
 ## Known issues
 

@@ -68,3 +68,21 @@ model takes the safe side. The equivalence of fault 26 rests on the PLL's
 phase-step inputs as the open ECP5 tools use them, not on a device. No row
 is drawn from `rtl/common`, which has no check of its own. reset_link still
 fails on the design and is left out of `test-top-clean`.
+
+## Top-level faults on two cases, in CI
+
+Each top-level fault built the testbench and ran 19 cases, which kept
+`make faults` far over the CI time. From e29ab7a the top-level rows are
+judged by `test-top-quick` (normal and reset, and normal in the other
+divider phase), and `make faults` runs six jobs beside the other CI
+targets. `tools/mutants.py run 25 28 29` at four jobs: the unchanged tree
+passed `test-top-quick` in 343 s and faults 25, 28 and 29 were caught in
+351, 376 and 335 s (6 min 18 s in all). In the CI run of 26f9b9f:
+
+```
+fault 25: caught by test-top-quick (408 s)
+fault 28: caught by test-top-quick (387 s)
+fault 29: caught by test-top-quick (371 s)
+faults: 24 passed, 0 failed
+PASS  faults            566 s
+```

@@ -33,6 +33,9 @@ bit              pass
 | Hold | FAIL as run | the bound stopped on 4 SIOLOGIC cells, for which it had no rule |
 | Bitstream | pass | 1,352,166 bytes from the route of seed 2 |
 
+`make synth` in the run gave 25,736 LUT4, 10,363 CCU2C, 45,426
+TRELLIS_FF, 454 TRELLIS_DPR16X4, 80 DP16KD and 136 MULT18X18D.
+
 The routed frequencies of each seed are in pnr-floorplan. Seed 1 had
 3,763 overused wires at router2 iteration 141, rising since iteration 100,
 when it was stopped by hand. The release then still required all four

@@ -157,8 +157,23 @@ The same cases pass in the CI runs of later commits, which change no RTL.
 
 monitor_snapshot read 15 pairs and replayed 30 of 30 frames, monitor_snr
 read 537 SNR words over 15 periods, and monitor_prbs made three copies of
-the counters (832 bits, 4 errors), all equal to the model. reset_link
+the counters (832 bits, 4 errors), all equal to the model. adc_setup
+passed 101 testbench checks at the pins. reset_link
 failed at merge 67c0e5d, because the clock monitor took the link reset and
 restarted the sample domain; d9df1bb gives the monitor and the ADC
 sequencer a reset of their own. reset_lock failed before the epoch was
 kept through a sample reset (d64e70f).
+
+## 6 CI Runs
+
+`.ci/run` was run on clean clones with an empty HOME, its targets four at
+a time.
+
+| Commit  | Result               | Time  | Note |
+|---------|----------------------|------:|------|
+| 32c671f | 15 passed, 2 failed  | 604 s | test-model found lane_reset_host.frames and lane_reset_lock.frames different from the generator, written before the epoch was kept through a sample reset; test-spectests did not run after it |
+| 397c54c | 17 passed, 0 failed  | 593 s | the two case files regenerated with `make cases-write`, only their epoch fields changed |
+| 26f9b9f | 17 passed, 0 failed  | 584 s | the head after the release records |
+
+In the last run test-top took 584 s and faults 566 s, the longest two
+targets, which ran side by side.

@@ -41,6 +41,27 @@ module hold_launch_late (
   assign q = capture;
 endmodule
 
+// An output register in the I/O cell whose clock passes the eight LUTs,
+// fed from a fabric register on the pin clock. This pair violates hold at
+// the I/O-cell register.
+module hold_io_late (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+  logic [8:0] clock_tap;
+  logic       launch;
+
+  (* syn_useioff = 1 *) logic capture;
+
+  clock_delay delay (.clk_in(clk), .clk_out(clock_tap));
+
+  always_ff @(posedge clk)          launch  <= d;
+  always_ff @(posedge clock_tap[8]) capture <= launch;
+
+  assign q = capture;
+endmodule
+
 // A shift register of 32 stages, so that nextpnr puts its clock on the
 // global network. It meets hold and must pass the check.
 module hold_global (

@@ -83,17 +83,14 @@ placement (section 8.5 of `doc/interface.rst`).
 The table gives each target of the requirements with its latest figure, the
 commit it was measured on and the run record that holds it. "RTL" figures
 come from the top-level testbench on the real top level, "model" figures
-from the bit-exact model. Release 1.0 is commit f345b3e, the last commit
-that changed the RTL or the constraints. Its release run from a clean
-checkout (release-1.0) passed every part but the seed and hold verdicts,
-which were then fixed in 32c671f and 397c54c and run by hand on the same
-routed seeds. `make release` has not been run again since, so no single
-run of it has passed every part.
+from the bit-exact model. Release 1.0 is commit 7689189, whose RTL and
+constraints are those of f345b3e. Its release run from a clean checkout
+(release-1.0) passed every part.
 
 | Target | Figure | Status | Commit | Run |
 |--------|--------|--------|--------|-----|
-| 800 MS/s sustained at the clock limits | 757,652 symbols/s, 2,996 of 2,996 frames equal to the model, ADC clock +100 ppm, oscillator -100 ppm, RTL | met | f345b3e | release-1.0 |
-| Latency below 32 symbols (42.2 us), pin to pin | 14.92 us, 11.3 symbols, RTL, full load | met | f345b3e | release-1.0 |
+| 800 MS/s sustained at the clock limits | 757,652 symbols/s, 2,996 of 2,996 frames equal to the model, ADC clock +100 ppm, oscillator -100 ppm, RTL | met | 7689189 | release-1.0 |
+| Latency below 32 symbols (42.2 us), pin to pin | 14.92 us, 11.3 symbols, RTL, full load | met | 7689189 | release-1.0 |
 | Invalid mark within two symbols (2.64 us) | 0.10 to 1.65 us over the clock stop, signal loss, resets and fast-clock cases, RTL | met | f345b3e | top-ci |
 | Reacquire and reconverge within 2,000 symbols | 9, 8 and 7 symbols after a clock stop, a dark input and a noise-only input, model | met | 3192e65 | model-rerun, model-reconverge |
 | Bit-exact model, CI cases | 20 of 20 top-level cases, every data frame equal, RTL | met | f345b3e | top-ci |
@@ -105,17 +102,17 @@ run of it has passed every part.
 | Hitless table swap both ways | four swaps, 0 errors, 157 not-ready symbols invalid (model); swap case equal (RTL) | met | 3192e65, f345b3e | model-rerun, top-ci |
 | Sampling offset of +-50 ppm | 33 word crossings each way, no loss of lock, 0 errors, model | met | 3192e65 | model-rerun, model-sfo |
 | Every unit a third faster than its clock, grade 8 and 7 | every unit on both grades, out of context; the monitor's tone_clk reaches 132.80 MHz on grade 7, above the 100 MHz a third over 75 MHz but under the 133 MHz at which `ooc-monitor` constrains it | met | fft c0edd28, eq, link, sync and monitor f345b3e, pilot ebe4228, split c740045, host 2c73657 | ooc-fft, ooc-units, ooc-pilot, ooc-split, doc/specification.rst 3.9.5 |
-| Whole device meets every clock, grade 8, committed seed and one other | seeds 2 (committed), 3 and 4 met every clock; seed 2 at tone 103.4, link 123.1, sample 107.2, host 72.1, qspi 111.4 MHz; seed 1 did not route | met | f345b3e | pnr-floorplan, release-1.0 |
-| Hold on every clock | seeds 2, 3 and 4: no nextpnr hold line, hold bound met, worst slack 0.295 ns on every clock (bound run by hand after the release run, with the SIOLOGIC rule of 397c54c) | met | f345b3e, 397c54c | hold-check, release-1.0 |
-| Every crossing listed and bounded in routed delays | 14 clock pairs within bounds on seeds 2, 3 and 4 | met | f345b3e | release-1.0 |
-| Line coverage of the RTL at least 90 % | 97.6 % (3,609 of 3,698 lines) over the 20 CI cases | met | f345b3e | release-1.0 |
-| Smoke test on the synthesized netlist | normal case, 60 of 60 frames equal to the model | met | f345b3e | release-1.0 |
-| Four-state run, no unknown control output after reset | normal and reset in Icarus, the testbench as it is, 60 and 43 frames equal | met | f345b3e | top-4state, release-1.0 |
-| Bitstream packs | from the route of committed seed 2, 1,352,166 bytes | met | f345b3e | release-1.0 |
-| Every port has its pin and I/O standard | 46 ports, 74 pins, check-pins and the pin table | met | f345b3e | release-1.0 |
+| Whole device meets every clock, grade 8, committed seed and one other | seeds 2 (committed), 3 and 4 met every clock; seed 2 at tone 103.4, link 123.1, sample 107.2, host 72.1, qspi 111.4 MHz; seed 1 did not route | met | 7689189 | release-1.0 |
+| Hold on every clock | seeds 2, 3 and 4: no nextpnr hold line, hold bound met, worst slack 0.295 ns on every clock | met | 7689189 | hold-check, release-1.0 |
+| Every crossing listed and bounded in routed delays | 14 clock pairs within bounds on seeds 2, 3 and 4 | met | 7689189 | release-1.0 |
+| Line coverage of the RTL at least 90 % | 97.6 % (3,609 of 3,698 lines) over the 20 CI cases | met | 7689189 | release-1.0 |
+| Smoke test on the synthesized netlist | normal case, 60 of 60 frames equal to the model | met | 7689189 | release-1.0 |
+| Four-state run, no unknown control output after reset | normal and reset in Icarus, the testbench as it is, 60 and 43 frames equal | met | 7689189 | top-4state, release-1.0 |
+| Bitstream packs | from the route of committed seed 2, 1,352,166 bytes | met | 7689189 | release-1.0 |
+| Every port has its pin and I/O standard | 46 ports, 74 pins, check-pins and the pin table | met | 7689189 | release-1.0 |
 | Every external interface has a timing budget | ADC capture 965 ps margin, link skew 590 ps a side, quad-SPI read +10.1 ns (grade 8) and +9.7 ns (grade 7), ADC setup SPI 19.4 ns at divider 1, assumed figures marked | met | 0df1ec5, 6878eed | doc/interface.rst 3.4 and 8 |
 | Resources | 25,736 LUT4, 10,363 CCU2C, 45,426 FF, 454 distributed RAMs, 80 EBR, 136 of 156 MULT18X18D | reported | f345b3e | release-1.0 |
-| Grade 7 whole device | not run | open | | |
+| Grade 7 whole device, every rate unchanged | seeds 2 and 3 routed, sample_clk 97.45 and 96.66 MHz, link_clk 103.20 and 99.18 MHz against 100 MHz, every other clock met; characterization only | not met | 7689189 | pnr-grade7 |
 | Planted faults caught by CI | 24 of 24 caught (22 in the RTL, 2 in the pin constraints), 3 equivalent and 2 that do not build kept with their reasons | met | 26f9b9f | faults-second, table tests/mutants/table.tsv |
 
 ## Known issues
@@ -123,36 +120,37 @@ run of it has passed every part.
 Each entry gives the issue and its reason. Entries marked "open" are
 targets not yet met.
 
-1. Open: no single run of `make release` from a clean checkout has passed
-   every part. The run on f345b3e failed `pnr-seeds` and `hold-seeds` for
-   faults of the two verdicts (all four seeds demanded, no hold rule for
-   the I/O-cell registers), which 32c671f and 397c54c fix, and the fixed
-   verdicts were run by hand on its routed seeds (run release-1.0). The run
-   takes about 1 h 20 min and was not repeated within the time set.
-2. Open: the whole device has not been placed and routed on grade 7. Every
-   unit meets a third over its clock on grade 7 out of context.
-3. Seed 1 of f345b3e does not route: router2 had 3,763 overused wires at
-   iteration 141, rising since iteration 100, although its placement
-   estimate met every clock. Its cause was not analysed (run
-   pnr-floorplan).
-4. The floorplan constrains only the multipliers of sync, FFT, equalizer
+1. Open: grade 7 is not met on the whole device. Seeds 2 and 3 routed on
+   grade 7 with sample_clk at 97.45 and 96.66 MHz and seed 3's link_clk at
+   99.18 MHz, against 100 MHz. Every failing path holds a routing hop of
+   3.6 to 4.2 ns between cells that the floorplan leaves free: the split's
+   drop decision across the FFT band, and the monitor's verdict pipeline
+   with both stages at the monitor (run pnr-grade7). Every unit meets a
+   third over its clock on grade 7 out of context.
+2. Seed 1 does not route. In the release run of 7689189 router2's
+   overuse fell to 218 wires at iteration 28 and then rose to 2,374 at
+   iteration 129, when the 50-minute stop ended the run, although its
+   placement estimate met every clock. The first release run reached 3,763
+   wires at iteration 141. Where the overuse sits was not analysed (run
+   release-1.0).
+3. The floorplan constrains only the multipliers of sync, FFT, equalizer
    and monitor to bands of columns. Regions holding every cell of a unit
    stopped HeAP in legalization on carry chains and distributed RAM
    clusters in four runs, so the LUT and flip-flop cells are placed
    freely around their unit's multipliers, and the sync unit spreads into
    the FFT band (run pnr-floorplan).
-5. The ADC start-up sequencer was given its own reset synchronizer in
+4. The ADC start-up sequencer was given its own reset synchronizer in
    f345b3e, beside the clock monitor's, but synthesis merges the two, so
    one register drives both (52 loads).
-6. `ooc-monitor` constrains every monitor clock to 133 MHz, and on grade 7
+5. `ooc-monitor` constrains every monitor clock to 133 MHz, and on grade 7
    its tone_clk paths reach 132.80 MHz. That is above the 100 MHz a third
    over the 75 MHz tone clock, but the target as written fails (run
    ooc-units).
-7. host_rst drives 1,446 flip-flop resets, the only net above 500 loads.
+6. host_rst drives 1,446 flip-flop resets, the only net above 500 loads.
    It is in the 50 MHz host domain, which routed at 62.1 MHz or more on the
    seeds that met, so it was left as it is (runs pnr-named-causes,
    pnr-floorplan).
-8. nextpnr-ecp5 does not check hold: it times hold on the greatest route
+7. nextpnr-ecp5 does not check hold: it times hold on the greatest route
    delays, counts global clock nets as zero delay and counts a clock
    delayed through LUTs in the wrong direction. `hold-seeds` therefore
    bounds hold from each routed seed, the least routed delay of every
@@ -160,9 +158,8 @@ targets not yet met.
    time of the Trellis database (`flow/hold_bound.py`), and also fails on
    any hold violation line from nextpnr (section 8.4 of
    `doc/interface.rst`, run hold-check). The bound takes the clock tree
-   above its last fixed wire as common to both ends, with no skew. Its
-   rule for the I/O-cell registers has no case of its own that must fail.
-9. Resources above the customer's estimate: the equalizer lanes take about
+   above its last fixed wire as common to both ends, with no skew.
+8. Resources above the customer's estimate: the equalizer lanes take about
    18,300 LUTs against 10,200 because the six rotating CORDICs (about
    8,600 LUT4) sit in the lanes, and 48 multipliers against 36 because the
    three-multiplier complex product needs 19-bit operands. The sync unit
@@ -170,65 +167,65 @@ targets not yet met.
    monitor 12 against 0 and 22 EBR against 20, the split 17 EBR against 16.
    The design uses 136 of 156 multipliers, which leaves 20 for the grade 7
    change.
-10. The ADC clock monitor can pass a clock between 0.984 and 0.996 or
+9. The ADC clock monitor can pass a clock between 0.984 and 0.996 or
     1.004 and 1.016 of nominal, and marks a clock just outside 1.6 % only
     after up to 2.88 us. The 1 % case was caught by the monitor in the run,
     so no case shows a rate that it passes.
-11. The pilot references learn only the bend of the channel phase, so a
+10. The pilot references learn only the bend of the channel phase, so a
     static window offset stays in the fitted slope. The lane model's normal
     case sits 7.6 samples from the centre, inside the unwrap range of about
     13 samples at 20 dB but close to the 8 samples at the 10 dB the fit
     thresholds were derived for (section 3.5.6).
-12. The sync loop slips about once every 100 symbols at 0 ppm from noise.
+11. The sync loop slips about once every 100 symbols at 0 ppm from noise.
     Every slip is tagged and harmless downstream. A timing jump with the
     signal present is caught on its first symbol with probability 0.966 and
     within two with 0.998. A window with less than one eighth of a slowly
     filtered reference energy does not drop lock.
-13. The false-loss rate of the lock test (below one a year from 20 dB) is
+12. The false-loss rate of the lock test (below one a year from 20 dB) is
     analytic. The model runs show no false loss in about 120,000 symbols.
-14. The test transmitter's level of 10.5 ADC steps RMS leaves 1.3 dB to
+13. The test transmitter's level of 10.5 ADC steps RMS leaves 1.3 dB to
     clipping and depends on the loading table. The 25 km link carries 1,683
     to 1,795 bits a symbol at that level, and full load (6 bits on 495 tones)
     is shown back to back only, because tones 505 to 511 meet their own DAC
     image on the assumed optics.
-15. The model does not model tone-domain resets, idle passes, empty frames
+14. The model does not model tone-domain resets, idle passes, empty frames
     or the live flags. The top-level comparison takes them from the RTL's
     probes.
-16. The top-level SFO cases (+-100 ppm, a test-only offset) show one word
+15. The top-level SFO cases (+-100 ppm, a test-only offset) show one word
     crossing each. Full wraps of the alignment shifter in both directions
     are shown in the sync unit bench and the model run sfo.
-17. The four-state run covers normal and reset only, and the control word
+16. The four-state run covers normal and reset only, and the control word
     checker of `tb/top/cdc_checks.sv` is left out of it, because Icarus has
     no bind.
-18. The netlist smoke test runs the normal case at zero delay on a netlist
+17. The netlist smoke test runs the normal case at zero delay on a netlist
     synthesized with the probed nets kept, about 170 LUTs and 150 flip-flops
     more than the placed netlist.
-19. Every pin timing figure of the interface budgets is assumed, because
+18. Every pin timing figure of the interface budgets is assumed, because
     nextpnr does not time paths to pins.
-20. The edge clock start-up sequence is shown on behavioural models only.
+19. The edge clock start-up sequence is shown on behavioural models only.
     Their gearboxes realign on any reset released on SCLK, so the stop and
     divider reset steps are checked for their order but have no effect of
     their own in simulation. For 0.34 us after each ADC start-up the clock
     monitor holds its verdict, so a clock lost just then is marked up to
     1.3 us after the sequence began.
-21. The FFT assumes well-formed frames of 256 cycles and flags none that is
+20. The FFT assumes well-formed frames of 256 cycles and flags none that is
     not.
-22. The acquisition epoch is kept through a sample-domain reset, so a
+21. The acquisition epoch is kept through a sample-domain reset, so a
     pilot estimate queued before the reset could match a later tag only
     after 16 further acquisitions. No case holds an estimate that long.
-23. A host write that the tone domain finished just before a reset still
+22. A host write that the tone domain finished just before a reset still
     reports refused, as Table 7.2 of `doc/interface.rst` states.
-24. The split's wait of eight cycles in its HOLD state guards a late far
+23. The split's wait of eight cycles in its HOLD state guards a late far
     reset that the simulation cannot produce, so a fault on that line would
     be missed.
-25. `IO_TYPE=LVDS25` stops nextpnr 0.11 during routing, so the constraints
+24. `IO_TYPE=LVDS25` stops nextpnr 0.11 during routing, so the constraints
     use `LVDS`, the 2.5 V standard of the ECP5.
-26. `make faults` runs each top-level fault on normal and reset only
+25. `make faults` runs each top-level fault on normal and reset only
     (`test-top-quick`), to keep CI near 20 minutes; the full 20 cases took
     23 min 38 s (run faults-second). No fault is drawn from `rtl/common`,
     which has no check of its own. The EHXPLLL model stops its clocks while
     STDBY is high even with STDBY_ENABLE disabled, which the device may not
     do.
-27. The verdict of the clock monitor reaches the framer two link_clk
+26. The verdict of the clock monitor reaches the framer two link_clk
     cycles later than before f345b3e, which moves the invalid mark after a
     clock loss by 20 ns.

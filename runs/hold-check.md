@@ -133,3 +133,20 @@ IOLOGIC modes IDDRXN and ODDRXN, which nextpnr uses for the gearboxes.
 * Paths from pins and to pins, the IOLOGIC reset and alignment inputs,
   which have no hold figure in the database, and paths between clock roots
   are not part of the bound.
+
+## I/O-cell case
+
+The bound's rule for the quad-SPI registers in the I/O cells (397c54c) had
+no case that must fail. d515bfd adds `hold_io_late`, whose capture register
+is packed into the SIOLOGIC of pin A5 (`syn_useioff`) on the clock delayed
+through the eight LUTs. `make hold-cases` at d515bfd fails it at the
+I/O-cell input, as required, in 45 s for all five designs:
+
+```
+clk$TRELLIS_IO_IN: slack -5.361 ns, launch_TRELLIS_FF_Q -> q$tr_io$IOL.TXDATA0, slow corner,
+  data 3.476 ns, capture clock 8.837 ns, hold 0.000 ns
+as expected  hold_io_late
+```
+
+With the OREG capture left out of the rule, the bound found no register
+pair on the same route and the case was missed.

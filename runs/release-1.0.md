@@ -2,6 +2,73 @@
 
 ## Run
 
+`make release` was run once on a clean clone of commit 7689189 with an
+empty build folder, on the 15-core build machine. The RTL and the
+constraints of 7689189 are those of f345b3e, and the flow differs from the
+first run below in the two fixed verdicts and a 50-minute stop on a route.
+It took 1 h 02 min of wall time and passed every part. Two grade 7 routes
+(run pnr-grade7) ran beside it with two threads each.
+
+```
+check-pins       pass
+test-top-long    pass
+cover-top        pass
+gate-top         pass
+sim-top-4state   pass
+pnr-seeds        pass
+hold-seeds       pass
+bit              pass
+```
+
+## Results
+
+Table 1 gives the figures of each part.
+
+| Check | Result | Figures |
+|-------|--------|---------|
+| Pins | pass | 46 ports, 74 pins, the pin table of doc/interface.rst equal to the constraints |
+| Full-length run | pass | 2,996 of 2,996 frames equal to the model, 757,652 symbols/s, worst latency 14.92 us (11.30 symbols), 7,009,200 payload bits with 0 errors, ADC clock +100 ppm, oscillator -100 ppm |
+| Line coverage | pass | 97.6 % (3,609 of 3,698 lines) over the 20 CI cases |
+| Netlist smoke test | pass | normal case, 60 of 60 frames equal; DP16KD model check passed; monitor netlist 13 of 13 |
+| Four-state run | pass | normal and reset, no unknown control output, 60 and 43 frames equal |
+| Place and route | pass | seeds 2 (committed), 3 and 4 met every clock and all 14 crossing bounds; seed 1 stopped at 50 minutes |
+| Hold | pass | seeds 2, 3 and 4, no hold line from nextpnr, bound met on 79,689 capture pins, worst slack 0.295 ns on every clock |
+| Bitstream | pass | 1,352,166 bytes from the route of seed 2 |
+
+`make synth` gave the same netlist figures as the first run: 25,736 LUT4,
+10,363 CCU2C, 45,426 TRELLIS_FF, 454 TRELLIS_DPR16X4, 80 DP16KD and 136
+MULT18X18D. Table 2 gives the routed frequency of each clock in MHz.
+
+| Clock      | Target | Seed 2 | Seed 3 | Seed 4 |
+|------------|-------:|-------:|-------:|-------:|
+| tone_clk   |     75 | 103.36 | 106.86 | 115.49 |
+| sample_clk |    100 | 107.24 | 114.67 | 104.08 |
+| link_clk   |    100 | 123.14 | 109.95 | 125.23 |
+| host_clk   |     50 |  72.09 |  78.52 |  62.09 |
+| qspi_sclk  |     50 | 111.43 | 106.50 | 106.30 |
+
+The three seeds gave the figures of the first run, because the netlist and
+the placer are deterministic. Router2 took 450 to 538 s, and each seed
+took 25 to 30 minutes from start to report. Seed 1 again did not converge:
+its overuse fell to 218 wires at iteration 28 and then rose to 2,374 at
+iteration 129, when the 50-minute stop ended it (exit status 124), so
+`hold-seeds` had no route to bound and listed the seed as failed.
+
+```
+seed 1: no report, nextpnr exit 124
+seeds met: 2 3 4
+seeds with clocks and hold met: 2 3 4
+```
+
+## Not checked
+
+Seed 1's failure to converge was not analysed further than its overuse
+count. Grade 7 was routed only as characterization (run pnr-grade7). The
+hold case of an I/O-cell register on a late clock was added in d515bfd,
+after this run, and is run by `hold-cases` in CI, not by the release.
+
+## First run, f345b3e
+
 `make release` was run once on a clean clone of commit f345b3e, the last
 commit that changed the RTL or the constraints, with an empty build
 folder, on the 15-core build machine. It took 1 h 18 min of wall time.
@@ -20,7 +87,7 @@ hold-seeds       FAIL
 bit              pass
 ```
 
-## Results
+### Results
 
 | Check | Result | Figures |
 |-------|--------|---------|
@@ -41,7 +108,7 @@ The routed frequencies of each seed are in pnr-floorplan. Seed 1 had
 when it was stopped by hand. The release then still required all four
 seeds to meet every clock, which the requirements do not ask.
 
-## Fixes after the run
+### Fixes after the run
 
 Two checks failed for reasons in the checks, not in the design.
 
@@ -66,13 +133,12 @@ seeds met (clocks and crossings): 2 3 4
 ```
 
 So on the routed seeds of f345b3e the committed seed and two others meet
-every clock, every crossing bound and hold. `make release` has not been
-run again from a clean checkout with the two fixed verdicts, so no single
-run of the target has passed every part. The worst hold slack of every
+every clock, every crossing bound and hold. The run of 7689189 above
+repeated the whole target with the two fixed verdicts. The worst hold slack of every
 clock is the same 0.295 ns, on a register that feeds its own input.
 
-## Not checked
+### Not checked
 
 Grade 7 was not placed and routed. Seed 1's failure to route was not
-analysed. The SIOLOGIC rule of the hold bound has no case of its own that
+analysed. The SIOLOGIC rule of the hold bound had no case of its own that
 must fail.

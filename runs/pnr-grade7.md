@@ -26,6 +26,12 @@ route of the same seed in the release run for comparison.
 
 Figures in bold miss their target. Grade 7 is not met on either seed.
 
+The hold bound of section 8.4 of the interface document was then run on
+both routes with the grade 7 figures of the Trellis database
+(`HOLD_SPEED=7`), and `flow/check_hold.py` passed both: no hold line from
+nextpnr, worst slack 0.290 ns (seed 2 on sample_clk, seed 3 on tone_clk)
+and 0.329 ns on every other clock.
+
 ## Causes
 
 Every failing path carries one or two routing hops of 3.6 to 4.2 ns
@@ -64,5 +70,5 @@ second to the link region.
 
 ## Not checked
 
-Seeds 1 and 4 were not run on grade 7, hold was not bounded for grade 7,
-and no grade 7 bitstream was made.
+Seeds 1 and 4 were not run on grade 7, and no grade 7 bitstream was
+made. The runs used `--timing-allow-fail`, so they are no sign-off.

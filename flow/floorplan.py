@@ -1,72 +1,480 @@
 # ==========================================================================
-# floorplan.py  Multiplier bands of the lane units, nextpnr pre-place
+# floorplan.py  Unit regions of the lane, nextpnr pre-place script
 # ==========================================================================
 
 import json
-import math
 import os
+import re
 
 # --------------------------------------------------------------------------
-# Units in data-flow order, left to right
+# Settings
 # --------------------------------------------------------------------------
-# The ADC bank is on the left edge and the link bank on the right, and the
-# three multiplier rows span the device. Each unit that uses multipliers
-# gets a band of columns holding its own MULT18X18D cells, so that its
-# operand registers and adders are placed beside them.
-UNITS = [("sync", "sync."), ("fft", "fft."), ("eq", "eq."), ("monitor", "observe.")]
-
+DENSITY_LIMIT = float(os.environ.get("FLOORPLAN_DENSITY", "0.75"))
+DENSITY_FLOOR = 0.55
+MARGIN = int(os.environ.get("FLOORPLAN_MARGIN", "6"))
 out_path = os.environ.get("FLOORPLAN_OUT", "")
 
-sites = []
-x_max = y_max = 0
+# --------------------------------------------------------------------------
+# Units by hierarchical name
+# --------------------------------------------------------------------------
+# Cells outside these instances (top-level crossings and reset copies,
+# clock buffers, I/O) stay unconstrained. The monitor's snapshot store
+# records raw samples, so it has a region of its own beside the sync unit,
+# apart from the SNR and PRBS logic that reads the equalizer.
+def unit_of(name):
+    path = name.lstrip("\\").split(".")
+    if len(path) < 2:
+        return None
+    first, second = path[0], path[1] if len(path) > 2 else ""
+    lane = re.fullmatch(r"lane\[(\d+)\]", second)
+    pipe = re.fullmatch(r"pipe\[(\d+)\]", second)
+    if first == "eq":
+        return f"eq.lane{lane.group(1)}" if lane else "eq"
+    if first == "fft":
+        return f"fft.pipe{pipe.group(1)}" if pipe else "fft"
+    if first == "observe":
+        return "snapshot" if second == "snapshot" else "monitor"
+    if first in ("link", "serializer"):
+        return "link"
+    if first in ("capture", "sync", "split", "pilot", "host"):
+        return first
+    return None
+
+
+cells = {name: cell for name, cell in list(ctx.cells)}
+unit = {name: unit_of(name) for name in cells}
+
+# --------------------------------------------------------------------------
+# Packed clusters
+# --------------------------------------------------------------------------
+# Every cell of a cluster must share one region: carry chains (FCO to FCI),
+# wide multiplexers (F to F1, OFX to FXA and FXB), distributed RAMs and a
+# flip-flop with the LUT on its DI input, which the packer pairs wherever
+# it can. The packer adds two unconnected RAMW_BLOCK cells to each
+# distributed RAM, so those are joined by name. A cluster takes the unit
+# of most of its named cells, because yosys names a merged cell after one
+# of the instances that share it.
+parent = {name: name for name in cells}
+
+
+def find(name):
+    while parent[name] != name:
+        parent[name] = parent[parent[name]]
+        name = parent[name]
+    return name
+
+
+def join(first, second):
+    first, second = find(first), find(second)
+    if first != second:
+        parent[second] = first
+
+
+for name in cells:
+    match = re.match(r"(.*)\$(DPRAM_COMB\d|RAMW_BLOCK\d|RAMW_SLICE)$", name)
+    if match and match.group(1) + "$DPRAM_COMB0" in cells:
+        join(match.group(1) + "$DPRAM_COMB0", name)
+
+carry = set()
+feeds = {}
+for name, net in list(ctx.nets):
+    driver = net.driver.cell
+    if driver is None or driver.type != "TRELLIS_COMB":
+        continue
+    port = net.driver.port
+    users = list(net.users)
+    feeds.setdefault(driver.name, set()).update(user.cell.name for user in users)
+    for user in users:
+        if (port, user.port) in (("FCO", "FCI"), ("F", "F1"), ("OFX", "FXA"), ("OFX", "FXB"), ("F", "DI")):
+            join(driver.name, user.cell.name)
+        if (port, user.port) == ("FCO", "FCI"):
+            carry.update((driver.name, user.cell.name))
+
+votes = {}
+for name in cells:
+    if unit[name] is not None:
+        tally = votes.setdefault(find(name), {})
+        tally[unit[name]] = tally.get(unit[name], 0) + 1
+cluster_unit = {root: max(sorted(tally), key=tally.get) for root, tally in votes.items()}
+for name in cells:
+    unit[name] = cluster_unit.get(find(name))
+
+# The monitor's own control of the snapshot store runs on the sample clock
+# and its host registers on host_clk, under names that do not tell them
+# apart. A monitor cluster goes with the store when its flip-flops, or the
+# flip-flops that its LUTs feed, run only on the store's clock.
+clock_of = {}
+for name, cell in cells.items():
+    if cell.type == "TRELLIS_FF":
+        for port, value in cell.ports:
+            if port == "CLK" and value.net is not None:
+                clock_of.setdefault(find(name), set()).add(value.net.name)
+store_clocks = {}
+for name in cells:
+    if unit[name] == "snapshot" and find(name) in clock_of:
+        for clock in clock_of[find(name)]:
+            store_clocks[clock] = store_clocks.get(clock, 0) + 1
+store_clock = max(store_clocks, key=store_clocks.get)
+for _ in range(4):
+    for name, users in feeds.items():
+        if unit[name] == "monitor" and find(name) not in clock_of:
+            reached = set().union(*(clock_of.get(find(user), set()) for user in users))
+            if reached:
+                clock_of[find(name)] = reached
+for name in cells:
+    if unit[name] == "monitor" and clock_of.get(find(name)) == {store_clock}:
+        unit[name] = "snapshot"
+
+# A cluster whose flip-flops run on a clock that clocks few of its unit's
+# flip-flops is left to the placer. Such cells carry the unit's name only
+# because they drive its nets, and in a region full of another clock's
+# slices the legaliser finds no slice for them.
+clocks = {}
+for name, cell in cells.items():
+    if cell.type == "TRELLIS_FF" and unit[name] is not None:
+        clocks[name] = None
+        for port, value in cell.ports:
+            if port == "CLK" and value.net is not None:
+                clocks[name] = value.net.name
+per_unit = {}
+for name, clock in clocks.items():
+    tally = per_unit.setdefault(unit[name], {})
+    tally[clock] = tally.get(clock, 0) + 1
+foreign = {find(name) for name, clock in clocks.items()
+           if per_unit[unit[name]][clock] < 0.05 * sum(per_unit[unit[name]].values())}
+for name in cells:
+    if find(name) in foreign:
+        unit[name] = None
+
+# --------------------------------------------------------------------------
+# Unit demand
+# --------------------------------------------------------------------------
+# The LUT count includes the two RAMW_BLOCK cells that the packer puts on
+# the LUTs of each distributed RAM's write slice.
+demand = {}
+for name, cell in cells.items():
+    if unit[name] is None:
+        continue
+    figures = demand.setdefault(unit[name], {"lut": 0, "ff": 0, "mult": 0, "ebr": 0})
+    figures["lut"] += cell.type == "TRELLIS_COMB"
+    figures["ff"] += cell.type == "TRELLIS_FF"
+    figures["mult"] += cell.type == "MULT18X18D"
+    figures["ebr"] += cell.type == "DP16KD"
+
+# A carry chain runs along one row, eight LUTs a tile, so a region must be
+# as wide as the longest chain of its unit.
+chain = {}
+for name in carry:
+    chain[find(name)] = chain.get(find(name), 0) + 1
+min_width = {}
+for name in carry:
+    if unit[name] in demand:
+        min_width[unit[name]] = max(min_width.get(unit[name], 1), -(-chain[find(name)] // 8))
+
+pipes = sorted(name for name in demand if name.startswith("fft.pipe"))
+lanes = sorted(name for name in demand if name.startswith("eq.lane"))
+for needed in ("capture", "sync", "snapshot", "fft", "split", "pilot", "eq", "monitor", "link", "host"):
+    if needed not in demand:
+        raise SystemExit(f"floorplan.py: no cell of unit {needed} in the netlist")
+if len(pipes) != 4 or len(lanes) != 6:
+    raise SystemExit(f"floorplan.py: {len(pipes)} FFT pipelines and {len(lanes)} equalizer lanes, expected 4 and 6")
+
+# --------------------------------------------------------------------------
+# Device grid
+# --------------------------------------------------------------------------
+KEYS = ("lut", "mult", "ebr")
+sites = {}
+bels_at = {}
 for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind not in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "MULT18X18D", "ALU54B", "DP16KD"):
+        continue
     location = ctx.getBelLocation(bel)
-    x_max = max(x_max, location.x)
-    y_max = max(y_max, location.y)
-    if ctx.getBelType(bel) == "MULT18X18D":
-        sites.append(location.x)
-sites.sort()
-
-# The binding's iterators take one pass, so the cells are listed first.
-multipliers = [name for name, cell in list(ctx.cells) if cell.type == "MULT18X18D"]
-members = {unit: [name for name in multipliers if name.startswith(prefix)] for unit, prefix in UNITS}
-used = sum(len(names) for names in members.values())
-others = [name for name in multipliers if not any(name.startswith(prefix) for _, prefix in UNITS)]
-if others:
-    raise SystemExit(f"floorplan.py: multipliers outside the banded units: {others[:4]}")
-if used > len(sites):
-    raise SystemExit(f"floorplan.py: {used} multipliers for {len(sites)} sites")
+    tile = (location.x, location.y)
+    bels_at.setdefault(tile, []).append(bel)
+    count = sites.setdefault(tile, {key: 0 for key in KEYS})
+    count["lut"] += kind == "TRELLIS_COMB"
+    count["mult"] += kind == "MULT18X18D"
+    count["ebr"] += kind == "DP16KD"
+columns = sorted({x for x, _ in sites})
+rows = sorted({y for _, y in sites})
+x_low, x_high, y_low, y_high = columns[0], columns[-1], rows[0], rows[-1]
+mult_rows = sorted({y for (x, y), count in sites.items() if count["mult"]})
 
 # --------------------------------------------------------------------------
-# Bands
+# Pin positions
 # --------------------------------------------------------------------------
-# The spare sites are shared in proportion to each unit's count, and a band
-# ends at a column boundary, so it may hold a site or two more.
-spare = len(sites) - used
-bands = {}
-start = 0
-first_column = 0
-for index, (unit, _) in enumerate(UNITS):
-    count = len(members[unit])
-    share = count + math.floor(spare * count / used)
-    end = len(sites) if index == len(UNITS) - 1 else min(len(sites), start + share)
-    while end < len(sites) and end > 0 and sites[end] == sites[end - 1]:
-        end += 1
-    last_column = x_max if index == len(UNITS) - 1 else sites[end - 1]
-    held = end - start
-    if held < count:
-        raise SystemExit(f"floorplan.py: band of {unit} holds {held} sites for {count} multipliers")
-    bands[unit] = (first_column, last_column, held, count)
-    start = end
-    first_column = last_column + 1
+# The packer marks every I/O buffer with the site that the LPF gives it,
+# and binds it only at placement.
+pins = {}
+for name, cell in cells.items():
+    if cell.type != "TRELLIS_IO" or "BEL" not in cell.attrs:
+        continue
+    site = re.match(r"X(\d+)/Y(\d+)/", str(cell.attrs["BEL"]))
+    if site:
+        pins[name.replace("$tr_io", "")] = (int(site.group(1)), int(site.group(2)))
 
-for unit, (x0, x1, held, count) in bands.items():
-    ctx.createRectangularRegion(unit, x0, 0, x1, y_max)
-    for name in members[unit]:
-        ctx.constrainCellToRegion(name, unit)
-    print(f"floorplan: {unit:8s} columns {x0:3d} to {x1:3d}  {count:3d} multipliers on {held:3d} sites")
 
+def pin_span(pattern):
+    found = [position for port, position in pins.items() if re.match(pattern, port)]
+    if not found:
+        raise SystemExit(f"floorplan.py: no placed I/O buffer matches {pattern}")
+    return found
+
+
+adc_rows = [row for _, row in pin_span(r"adc_(data|dco|fco)")]
+link_rows = [row for _, row in pin_span(r"link_")]
+host_columns = [column for column, _ in pin_span(r"qspi_")]
+
+# --------------------------------------------------------------------------
+# Region arithmetic
+# --------------------------------------------------------------------------
+# Block RAMs and multipliers that the placer may put at any free site. The
+# strips at the pins hold none, and the split and the snapshot store need
+# far more block RAM rows than their logic would span.
+FREE = {
+    "capture":  ("mult", "ebr"),
+    "link":     ("mult", "ebr"),
+    "host":     ("mult", "ebr"),
+    "split":    ("ebr",),
+    "snapshot": ("ebr",),
+}
+
+owner = {}
+prefix = {}
+
+
+def rebuild():
+    """Prefix sums of the unclaimed sites, so that a rectangle sums at once."""
+    for key in KEYS:
+        table = [[0] * (y_high + 2) for _ in range(x_high + 2)]
+        for x in range(x_high + 1):
+            for y in range(y_high + 1):
+                free = sites[(x, y)][key] if (x, y) in sites and (x, y) not in owner else 0
+                table[x + 1][y + 1] = free + table[x][y + 1] + table[x + 1][y] - table[x][y]
+        prefix[key] = table
+
+
+def capacity(x0, x1, y0, y1):
+    x0, y0 = max(x0, 0), max(y0, 0)
+    x1, y1 = min(x1, x_high), min(y1, y_high)
+    if x1 < x0 or y1 < y0:
+        return {key: 0 for key in KEYS}
+    return {key: prefix[key][x1 + 1][y1 + 1] - prefix[key][x0][y1 + 1] - prefix[key][x1 + 1][y0]
+            + prefix[key][x0][y0] for key in KEYS}
+
+
+def need(names, density, share=None):
+    """Sites that names need. share adds a part of a unit spread over them."""
+    total = {"lut": 0.0, "mult": 0.0, "ebr": 0.0}
+    parts = [(name, 1.0) for name in names] + ([share] if share else [])
+    for name, part in parts:
+        figures = demand[name]
+        total["lut"] += part * max(figures["lut"], figures["ff"]) / density
+        for key in ("mult", "ebr"):
+            if key not in FREE.get(name, ()):
+                total[key] += part * figures[key]
+    return total
+
+
+def fits(have, want):
+    return all(have[key] >= want[key] for key in KEYS)
+
+
+def claim(name, x0, x1, y0, y1, logic_only=False):
+    for x in range(x0, x1 + 1):
+        for y in range(y0, y1 + 1):
+            if (x, y) in sites and (x, y) not in owner and not (logic_only and sites[(x, y)]["lut"] == 0):
+                owner[(x, y)] = name
+    rebuild()
+
+
+def grow(test, start, limit):
+    """First value from start to limit at which test passes, or None."""
+    for value in range(start, limit + 1):
+        if test(value):
+            return value
+    return None
+
+
+def side_by_side(names, shared, x0, x1, y0, y1, density):
+    """Cut columns x0..x1 into one column range per name, left to right."""
+    cuts = []
+    start = x0
+    for index, name in enumerate(names):
+        want = need([name], density, (shared, 1.0 / len(names)) if shared else None)
+        width = max(min_width.get(name, 1), min_width.get(shared, 1))
+        if index == len(names) - 1:
+            end = x1
+        else:
+            end = grow(lambda edge: fits(capacity(start, edge, y0, y1), want), start + width - 1, x1)
+            if end is None:
+                return None
+        if end - start + 1 < width or not fits(capacity(start, end, y0, y1), want):
+            return None
+        cuts.append((name, start, end, y0, y1))
+        start = end + 1
+    return cuts
+
+
+def band(tiers, x0, density):
+    """Narrowest band from x0 holding its tiers, top to bottom.
+
+    tiers is a list of (names, shared, bottom row); the last tier runs to
+    the bottom of the device.
+    """
+    def attempt(x1):
+        boxes = []
+        top = y_low
+        for names, shared, bottom in tiers:
+            cuts = side_by_side(names, shared, x0, x1, top, bottom, density)
+            if cuts is None:
+                return None
+            boxes += cuts
+            top = bottom + 1
+        return boxes
+
+    for x1 in range(x0, x_high + 1):
+        boxes = attempt(x1)
+        if boxes:
+            return x1, boxes
+    return None
+
+
+def plan(density):
+    owner.clear()
+    rebuild()
+
+    # Strips at the pins: capture at the ADC bank on the left edge, link at
+    # the output bank on the right edge, the host port under its bank on
+    # the top edge above the first multiplier row. The strips take logic
+    # tiles only, so that every block RAM and multiplier site stays with
+    # the bands.
+    top, bottom = min(adc_rows), max(adc_rows)
+    want = need(["capture"], density)
+    edge = grow(lambda x1: fits(capacity(x_low, x1, top, bottom), want), x_low, x_high)
+    if edge is None:
+        return None
+    claim("capture", x_low, edge, top, bottom, logic_only=True)
+
+    top, bottom = min(link_rows), max(link_rows)
+    want = need(["link"], density)
+    edge = grow(lambda x0: fits(capacity(x_high - x0, x_high, top, bottom), want), 0, x_high - x_low)
+    if edge is None:
+        return None
+    claim("link", x_high - edge, x_high, top, bottom, logic_only=True)
+
+    host_bottom = max(y for y in rows if y < mult_rows[0])
+    centre = round(sum(host_columns) / len(host_columns))
+    want = need(["host"], density)
+    half = grow(lambda half: fits(capacity(centre - half, centre + half, y_low, host_bottom), want), 0, x_high)
+    if half is None:
+        return None
+    claim("host", centre - half, centre + half, y_low, host_bottom, logic_only=True)
+
+    # Bands along the data flow. The FFT pipelines take the rows down to the
+    # last multiplier row, with the snapshot store, the split and the pilot
+    # estimate under them. The sync unit and the equalizer lanes run the
+    # full height, and the monitor takes the columns that are left.
+    layout = [
+        ("sync", [(["sync"], None, y_high)]),
+        ("fft", [(pipes, "fft", mult_rows[-1]), (["snapshot", "split", "pilot"], None, y_high)]),
+        ("eq", [(lanes, "eq", y_high)]),
+    ]
+    bands = []
+    x0 = x_low
+    for name, tiers in layout:
+        found = band(tiers, x0, density)
+        if found is None:
+            return None
+        x1, boxes = found
+        for box in boxes:
+            claim(*box)
+        bands.append((name, x0, x1))
+        x0 = x1 + 1
+    if x0 > x_high or not fits(capacity(x0, x_high, y_low, y_high), need(["monitor"], density)):
+        return None
+    claim("monitor", x0, x_high, y_low, y_high)
+    bands.append(("monitor", x0, x_high))
+    return bands
+
+
+# The target is the lowest density at which every unit fits, so that the
+# columns left over are spread over every region and not handed to the
+# last band alone.
+density = DENSITY_FLOOR
+bands = plan(density)
+while bands is None and density < DENSITY_LIMIT:
+    density = round(density + 0.01, 2)
+    bands = plan(density)
+if bands is None:
+    raise SystemExit(f"floorplan.py: the units do not fit at {DENSITY_LIMIT:.0%} of the LUT sites of each region")
+
+# The shared logic of the FFT and of the equalizer may use any tile of its
+# pipelines or lanes.
+tiles = {}
+for tile, name in owner.items():
+    tiles.setdefault(name, []).append(tile)
+tiles["fft"] = [tile for name in pipes for tile in tiles[name]]
+tiles["eq"] = [tile for name in lanes for tile in tiles[name]]
+
+# --------------------------------------------------------------------------
+# Regions
+# --------------------------------------------------------------------------
+# A unit whose region holds too few block RAM or multiplier sites for it
+# (the host strip has none) leaves those cells to the placer.
+free_kinds = {}
+for name, members in tiles.items():
+    have = {key: sum(sites[tile][key] for tile in members) for key in KEYS}
+    free_kinds[name] = {kind for kind, key in (("DP16KD", "ebr"), ("MULT18X18D", "mult"))
+                        if demand[name][key] > have[key]}
+
+# Each region also takes the logic sites within MARGIN tiles of its edge,
+# which overlap its neighbours. With hard edges the static placer's
+# legaliser or its annealing stalled for an hour; with two tiles the
+# annealing still stalled, and with six it finishes in minutes.
+margins = {}
+for name, members in sorted(tiles.items()):
+    own = set(members)
+    margins[name] = sorted({(x + dx, y + dy) for x, y in own
+                            for dx in range(-MARGIN, MARGIN + 1) for dy in range(-MARGIN, MARGIN + 1)}
+                           - own & set(bels_at))
+    region = "unit." + name
+    first = min(own)
+    ctx.createRectangularRegion(region, first[0], first[1], first[0], first[1])
+    for tile in sorted(own):
+        for bel in bels_at[tile]:
+            ctx.addBelToRegion(region, bel)
+    for tile in margins[name]:
+        for bel in bels_at[tile]:
+            if ctx.getBelType(bel) in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
+                ctx.addBelToRegion(region, bel)
+
+constrained = {}
+for name, cell in cells.items():
+    if unit[name] is None or cell.type in free_kinds[unit[name]]:
+        continue
+    ctx.constrainCellToRegion(name, "unit." + unit[name])
+    constrained[name] = unit[name]
+
+# --------------------------------------------------------------------------
+# Report and region file
+# --------------------------------------------------------------------------
+print(f"floorplan: {len(constrained)} of {len(cells)} cells constrained, density target {density:.2f}")
+print(f"floorplan: {'Region':10s} {'LUT':>6s} {'FF':>6s} {'Sites':>6s} {'Use':>5s} {'MULT':>9s} {'EBR':>9s}")
+summary = {}
+for name in sorted(tiles):
+    have = {key: sum(sites[tile][key] for tile in tiles[name]) for key in KEYS}
+    figures = demand[name]
+    if name == "fft" or name == "eq":
+        parts = pipes if name == "fft" else lanes
+        figures = {key: sum(demand[part][key] for part in parts + [name]) for key in figures}
+    use = max(figures["lut"], figures["ff"]) / have["lut"]
+    summary[name] = {"tiles": sorted(tiles[name]), "margin": margins[name], "demand": figures, "sites": have,
+                     "use": round(use, 3), "free": sorted(free_kinds[name])}
+    print(f"floorplan: {name:10s} {figures['lut']:6d} {figures['ff']:6d} {have['lut']:6d} {use:5.0%} "
+          f"{figures['mult']:4d}/{have['mult']:<4d} {figures['ebr']:4d}/{have['ebr']:<4d}")
 if out_path:
     with open(out_path, "w") as handle:
-        json.dump({unit: {"x0": x0, "x1": x1, "y0": 0, "y1": y_max, "sites": held, "multipliers": count}
-                   for unit, (x0, x1, held, count) in bands.items()}, handle, indent=1)
+        json.dump({"density": density, "margin": MARGIN, "bands": bands, "regions": summary, "cells": constrained},
+                  handle)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# placement_png.py  Placement picture with unit bands and legend
+# placement_png.py  Placement picture with unit regions and legend
 # ==========================================================================
 
 import json
@@ -110,11 +110,11 @@ def main():
     regions, constrained = {}, {}
     if len(sys.argv) == 4:
         with open(sys.argv[3]) as handle:
-            bands = json.load(handle)
-        for name, band in bands.items():
-            tiles = [(x, y) for x in range(band["x0"], band["x1"] + 1)
-                     for y in range(band["y0"], band["y1"] + 1)]
-            regions[name] = {"tiles": tiles}
+            floorplan = json.load(handle)
+        if not floorplan.get("regions"):
+            sys.exit(f"{sys.argv[3]}: no regions")
+        regions = {name: region for name, region in floorplan["regions"].items() if name not in ("fft", "eq")}
+        constrained = floorplan.get("cells", {})
 
     placed = []
     for name, cell in cells.items():
@@ -136,6 +136,12 @@ def main():
         for x, y in region["tiles"]:
             owner[(x, y)] = name
             image[y * SCALE:(y + 1) * SCALE, x * SCALE:(x + 1) * SCALE] = tint
+    # Rows of multiplier or block RAM tiles take the region around them.
+    for x in range(columns):
+        for y in range(1, rows - 1):
+            above, below = owner.get((x, y - 1)), owner.get((x, y + 1))
+            if (x, y) not in owner and above is not None and above == below:
+                owner[(x, y)] = above
     votes = {}
     for x, y, unit in placed:
         tile = votes.setdefault((x, y), {})

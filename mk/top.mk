@@ -97,19 +97,21 @@ PNR_FLAGS   := --85k --package CABGA554 --speed 8 --lpf $(TOP_LPF) --pre-place f
                --placer static --router router2 --threads $(PNR_THREADS)
 
 # Characterization only: timing may fail, and the result is never a sign-off.
+PNR_TRY := $(TOP_BUILD)/try
+
 pnr-try: $(TOP_BUILD)/dmt_rx_top.json check-pins
-	@mkdir -p $(TOP_BUILD)/try
-	FLOORPLAN_OUT=$(TOP_BUILD)/try/regions.json nextpnr-ecp5 --85k --package CABGA554 \
+	@rm -rf $(PNR_TRY); mkdir -p $(PNR_TRY)
+	FLOORPLAN_OUT=$(PNR_TRY)/regions.json nextpnr-ecp5 --85k --package CABGA554 \
 	  --speed $(or $(SPEED),8) --json $< --lpf $(TOP_LPF) --pre-place flow/floorplan.py \
 	  --placer static --router router2 --seed $(or $(SEED),$(TOP_SEED)) --threads $(PNR_THREADS) \
-	  --timing-allow-fail --report $(TOP_BUILD)/try/report.json --write $(TOP_BUILD)/try/routed.json \
-	  -l $(TOP_BUILD)/try/pnr.log -q
-	-$(PYTHON) flow/fmax.py $(TOP_BUILD)/try/report.json
-	-$(PYTHON) flow/check_crossings.py $(TOP_BUILD)/try/report.json
-	$(PYTHON) flow/placement_png.py $(TOP_BUILD)/try/routed.json $(TOP_BUILD)/try/placement.png \
-	  $(TOP_BUILD)/try/regions.json
+	  --timing-allow-fail --report $(PNR_TRY)/report.json \
+	  --write $(PNR_TRY)/routed.json -l $(PNR_TRY)/pnr.log -q
+	-$(PYTHON) flow/fmax.py $(PNR_TRY)/report.json
+	-$(PYTHON) flow/check_crossings.py $(PNR_TRY)/report.json
+	$(PYTHON) flow/check_regions.py $(PNR_TRY)/routed.json $(PNR_TRY)/regions.json
+	$(PYTHON) flow/placement_png.py $(PNR_TRY)/routed.json $(PNR_TRY)/placement.png $(PNR_TRY)/regions.json
 
-# Placement picture of a routed seed, with the multiplier bands
+# Placement picture of a routed seed, with the unit regions
 $(TOP_BUILD)/seed%/placement.png: $(TOP_BUILD)/seed%/report.json
 	$(PYTHON) flow/placement_png.py $(@D)/routed.json $@ $(@D)/regions.json
 
@@ -127,6 +129,8 @@ PNR_CHECK  = ( status=0; \
                test "$$(cat $(TOP_BUILD)/seed$(1)/status)" = 0 || status=1; \
                $(PYTHON) flow/fmax.py $(TOP_BUILD)/seed$(1)/report.json || status=1; \
                $(PYTHON) flow/check_crossings.py $(TOP_BUILD)/seed$(1)/report.json || status=1; \
+               $(PYTHON) flow/check_regions.py $(TOP_BUILD)/seed$(1)/routed.json \
+                 $(TOP_BUILD)/seed$(1)/regions.json || status=1; \
                exit $$status )
 
 # Verdict over the seeds listed in $(1): the committed seed and at least
@@ -136,7 +140,7 @@ SEEDS_PASS = case " $(1) " in *" $(TOP_SEED) "*) ;; *) echo "FAIL the committed 
 
 $(TOP_BUILD)/seed%/report.json: $(TOP_BUILD)/dmt_rx_top.json $$(PNR_STAMP)
 	@mkdir -p $(@D)
-	rm -f $(@D)/routed.json
+	rm -f $(@D)/routed.json $(@D)/regions.json
 	FLOORPLAN_OUT=$(@D)/regions.json timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_FLAGS) --json $< --seed $* \
 	  --report $@.part --textcfg $(@D)/dmt_rx_top.config --write $(@D)/routed.json \
 	  -l $(@D)/pnr.log -q; echo $$? > $(@D)/status

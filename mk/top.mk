@@ -97,6 +97,7 @@ PNR_FLAGS   := --85k --package CABGA554 --speed 8 --lpf $(TOP_LPF) --pre-place f
                --placer static --router router2 --threads $(PNR_THREADS)
 
 # Characterization only: timing may fail, and the result is never a sign-off.
+# Router2 writes its congestion maps each iteration for flow/congestion.py.
 PNR_TRY := $(TOP_BUILD)/try
 
 pnr-try: $(TOP_BUILD)/dmt_rx_top.json check-pins
@@ -104,10 +105,12 @@ pnr-try: $(TOP_BUILD)/dmt_rx_top.json check-pins
 	FLOORPLAN_OUT=$(PNR_TRY)/regions.json nextpnr-ecp5 --85k --package CABGA554 \
 	  --speed $(or $(SPEED),8) --json $< --lpf $(TOP_LPF) --pre-place flow/floorplan.py \
 	  --placer static --router router2 --seed $(or $(SEED),$(TOP_SEED)) --threads $(PNR_THREADS) \
-	  --timing-allow-fail --report $(PNR_TRY)/report.json \
+	  --timing-allow-fail --router2-heatmap $(PNR_TRY)/heat --report $(PNR_TRY)/report.json \
 	  --write $(PNR_TRY)/routed.json -l $(PNR_TRY)/pnr.log -q
 	-$(PYTHON) flow/fmax.py $(PNR_TRY)/report.json
 	-$(PYTHON) flow/check_crossings.py $(PNR_TRY)/report.json
+	-$(PYTHON) flow/congestion.py $(PNR_TRY)/pnr.log $(PNR_TRY)/heat --regions $(PNR_TRY)/regions.json \
+	  --netlist $(PNR_TRY)/routed.json
 	$(PYTHON) flow/check_regions.py $(PNR_TRY)/routed.json $(PNR_TRY)/regions.json
 	$(PYTHON) flow/placement_png.py $(PNR_TRY)/routed.json $(PNR_TRY)/placement.png $(PNR_TRY)/regions.json
 
@@ -140,10 +143,10 @@ SEEDS_PASS = case " $(1) " in *" $(TOP_SEED) "*) ;; *) echo "FAIL the committed 
 
 $(TOP_BUILD)/seed%/report.json: $(TOP_BUILD)/dmt_rx_top.json $$(PNR_STAMP)
 	@mkdir -p $(@D)
-	rm -f $(@D)/routed.json $(@D)/regions.json
+	rm -f $(@D)/routed.json $(@D)/regions.json $(@D)/heat_*.csv
 	FLOORPLAN_OUT=$(@D)/regions.json timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_FLAGS) --json $< --seed $* \
-	  --report $@.part --textcfg $(@D)/dmt_rx_top.config --write $(@D)/routed.json \
-	  -l $(@D)/pnr.log -q; echo $$? > $(@D)/status
+	  --router2-heatmap $(@D)/heat --report $@.part --textcfg $(@D)/dmt_rx_top.config \
+	  --write $(@D)/routed.json -l $(@D)/pnr.log -q; echo $$? > $(@D)/status
 	test -f $@.part || { echo "seed $*: no report, nextpnr exit $$(cat $(@D)/status)"; echo '{}' > $@.part; }
 	mv $@.part $@
 

@@ -186,7 +186,7 @@ def main():
         if not regions:
             fail(f"{args.regions}: no regions")
         for name, region in regions.items():
-            if name in ("fft", "eq"):
+            if name in ("fft", "eq") or region.get("pool") is True:
                 continue
             for tile in region["tiles"]:
                 owners[tuple(tile)] = name

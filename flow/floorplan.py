@@ -421,24 +421,60 @@ tiles["eq"] = [tile for name in lanes for tile in tiles[name]]
 # --------------------------------------------------------------------------
 # Regions
 # --------------------------------------------------------------------------
-# A unit whose region holds too few block RAM or multiplier sites for it
-# (the host strip has none) leaves those cells to the placer.
-free_kinds = {}
-for name, members in tiles.items():
-    have = {key: sum(sites[tile][key] for tile in members) for key in KEYS}
-    free_kinds[name] = {kind for kind, key in (("DP16KD", "ebr"), ("MULT18X18D", "mult"))
-                        if demand[name][key] > have[key]}
+# Block RAMs and multipliers are placed in pools that never overlap, and
+# every such cell belongs to one. A swap in the annealing moves the cell
+# that it displaces without testing that cell's region, so where two
+# regions share a site, or a free cell can take it, a block RAM or
+# multiplier can be pushed out of its region to a spot with no site of its
+# own within reach, and the annealing then stalls. The FFT pipelines and
+# the equalizer lanes share one pool each, the host port's RAMs sit in the
+# lanes' sites below it, the link's in the monitor's beside it, and split,
+# snapshot and pilot share the block RAM rows under the FFT.
+POOL = {name: name for name in tiles if name not in pipes + lanes}
+POOL.update({name: "fft" for name in pipes})
+POOL.update({name: "eq" for name in lanes})
+POOL.update({"host": "eq", "link": "monitor", "split": "lower", "snapshot": "lower", "pilot": "lower"})
+tiles["lower"] = [tile for name in ("split", "snapshot", "pilot") for tile in tiles[name]]
+
+pool_demand = {}
+for name, figures in demand.items():
+    tally = pool_demand.setdefault(POOL[name], {"mult": 0, "ebr": 0})
+    for key in ("mult", "ebr"):
+        tally[key] += figures[key]
+for name, tally in sorted(pool_demand.items()):
+    for key in ("mult", "ebr"):
+        have = sum(sites[tile][key] for tile in tiles[name])
+        if tally[key] > have:
+            raise SystemExit(f"floorplan.py: pool {name} holds {have} {key} sites for {tally[key]}")
 
 # Each region also takes the logic sites within MARGIN tiles of its edge,
 # which overlap its neighbours. With hard edges the static placer's
 # legaliser or its annealing stalled for an hour; with two tiles the
 # annealing still stalled, and with six it finishes in minutes.
+#
+# The margin is then widened to every logic site in the bounding box of
+# the region. The annealing looks for a new site only within one to three
+# tiles of a cell's place clamped into that box, and never gives up, so a
+# cell that a swap has pushed into a hole of its region (the top rows of
+# the host strip inside the equalizer's box) would stall the placer.
 margins = {}
+filled = {}
 for name, members in sorted(tiles.items()):
+    if name == "lower":
+        ctx.createRectangularRegion("pool.lower", members[0][0], members[0][1], members[0][0], members[0][1])
+        for tile in members:
+            for bel in bels_at[tile]:
+                if ctx.getBelType(bel) in ("DP16KD", "MULT18X18D"):
+                    ctx.addBelToRegion("pool.lower", bel)
+        continue
     own = set(members)
-    margins[name] = sorted({(x + dx, y + dy) for x, y in own
-                            for dx in range(-MARGIN, MARGIN + 1) for dy in range(-MARGIN, MARGIN + 1)}
-                           - own & set(bels_at))
+    near = {(x + dx, y + dy) for x, y in own
+            for dx in range(-MARGIN, MARGIN + 1) for dy in range(-MARGIN, MARGIN + 1)} - own & set(bels_at)
+    x0, x1 = min(x for x, _ in own | near), max(x for x, _ in own | near)
+    y0, y1 = min(y for _, y in own | near), max(y for _, y in own | near)
+    box = {(x, y) for x, y in bels_at if x0 <= x <= x1 and y0 <= y <= y1} - own
+    filled[name] = len(box - near)
+    margins[name] = sorted(box)
     region = "unit." + name
     first = min(own)
     ctx.createRectangularRegion(region, first[0], first[1], first[0], first[1])
@@ -452,28 +488,37 @@ for name, members in sorted(tiles.items()):
 
 constrained = {}
 for name, cell in cells.items():
-    if unit[name] is None or cell.type in free_kinds[unit[name]]:
+    if unit[name] is None:
         continue
-    ctx.constrainCellToRegion(name, "unit." + unit[name])
-    constrained[name] = unit[name]
+    region = POOL[unit[name]] if cell.type in ("DP16KD", "MULT18X18D") else unit[name]
+    ctx.constrainCellToRegion(name, ("pool." if region == "lower" else "unit.") + region)
+    constrained[name] = region
 
 # --------------------------------------------------------------------------
 # Report and region file
 # --------------------------------------------------------------------------
 print(f"floorplan: {len(constrained)} of {len(cells)} cells constrained, density target {density:.2f}")
+print("floorplan: tiles added to fill each region's box: "
+      + ", ".join(f"{name} {count}" for name, count in sorted(filled.items()) if count))
 print(f"floorplan: {'Region':10s} {'LUT':>6s} {'FF':>6s} {'Sites':>6s} {'Use':>5s} {'MULT':>9s} {'EBR':>9s}")
 summary = {}
 for name in sorted(tiles):
     have = {key: sum(sites[tile][key] for tile in tiles[name]) for key in KEYS}
-    figures = demand[name]
+    pool = pool_demand.get(name)
+    hard = (f"{pool['mult']:4d}/{have['mult']:<4d} {pool['ebr']:4d}/{have['ebr']:<4d}" if pool
+            else f"{'-':>9s} {'-':>9s}")
+    if name == "lower":
+        summary[name] = {"tiles": sorted(tiles[name]), "margin": [], "pool": True, "demand": pool, "sites": have}
+        print(f"floorplan: {name:10s} {'':6s} {'':6s} {'':6s} {'':5s} {hard}")
+        continue
+    figures = dict(demand[name])
     if name == "fft" or name == "eq":
         parts = pipes if name == "fft" else lanes
         figures = {key: sum(demand[part][key] for part in parts + [name]) for key in figures}
     use = max(figures["lut"], figures["ff"]) / have["lut"]
     summary[name] = {"tiles": sorted(tiles[name]), "margin": margins[name], "demand": figures, "sites": have,
-                     "use": round(use, 3), "free": sorted(free_kinds[name])}
-    print(f"floorplan: {name:10s} {figures['lut']:6d} {figures['ff']:6d} {have['lut']:6d} {use:5.0%} "
-          f"{figures['mult']:4d}/{have['mult']:<4d} {figures['ebr']:4d}/{have['ebr']:<4d}")
+                     "use": round(use, 3), "pool": pool}
+    print(f"floorplan: {name:10s} {figures['lut']:6d} {figures['ff']:6d} {have['lut']:6d} {use:5.0%} {hard}")
 if out_path:
     with open(out_path, "w") as handle:
         json.dump({"density": density, "margin": MARGIN, "bands": bands, "regions": summary, "cells": constrained},

@@ -113,8 +113,9 @@ def main():
             floorplan = json.load(handle)
         if not floorplan.get("regions"):
             sys.exit(f"{sys.argv[3]}: no regions")
-        regions = {name: region for name, region in floorplan["regions"].items() if name not in ("fft", "eq")}
-        constrained = floorplan.get("cells", {})
+        regions = {name: region for name, region in floorplan["regions"].items()
+                   if name not in ("fft", "eq") and region.get("pool") is not True}
+        constrained = {name: region for name, region in floorplan.get("cells", {}).items() if region in COLOURS}
 
     placed = []
     for name, cell in cells.items():

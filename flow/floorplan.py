@@ -421,31 +421,41 @@ tiles["eq"] = [tile for name in lanes for tile in tiles[name]]
 # --------------------------------------------------------------------------
 # Regions
 # --------------------------------------------------------------------------
-# Block RAMs and multipliers are placed in pools that never overlap, and
-# every such cell belongs to one. A swap in the annealing moves the cell
-# that it displaces without testing that cell's region, so where two
-# regions share a site, or a free cell can take it, a block RAM or
-# multiplier can be pushed out of its region to a spot with no site of its
-# own within reach, and the annealing then stalls. The FFT pipelines and
-# the equalizer lanes share one pool each, the host port's RAMs sit in the
-# lanes' sites below it, the link's in the monitor's beside it, and split,
-# snapshot and pilot share the block RAM rows under the FFT.
-POOL = {name: name for name in tiles if name not in pipes + lanes}
-POOL.update({name: "fft" for name in pipes})
-POOL.update({name: "eq" for name in lanes})
-POOL.update({"host": "eq", "link": "monitor", "split": "lower", "snapshot": "lower", "pilot": "lower"})
-tiles["lower"] = [tile for name in ("split", "snapshot", "pilot") for tile in tiles[name]]
+# Multipliers keep the bands of columns of the earlier floorplan, and block
+# RAMs are left to the placer. A swap in the annealing moves the cell that
+# it displaces without testing that cell's region, so a multiplier or
+# block RAM pushed onto a site of another region may find no site of its
+# own within reach, and the annealing then stalls. The bands never overlap
+# and hold every multiplier, so no swap can push one out. Block RAM pools
+# of the same kind, with every RAM constrained, held the static placer's
+# strict legalizer for more than ten minutes on all four seeds.
+BANDS = [("sync", "sync."), ("fft", "fft."), ("eq", "eq."), ("monitor", "observe.")]
+mult_sites = sorted(x for (x, _), count in sites.items() for _ in range(count["mult"]))
+multipliers = [name for name, cell in cells.items() if cell.type == "MULT18X18D"]
+band_members = {band: [name for name in multipliers if name.startswith(prefix)] for band, prefix in BANDS}
+used = sum(len(names) for names in band_members.values())
+if used != len(multipliers):
+    raise SystemExit("floorplan.py: multipliers outside the banded units")
 
-pool_demand = {}
-for name, figures in demand.items():
-    tally = pool_demand.setdefault(POOL[name], {"mult": 0, "ebr": 0})
-    for key in ("mult", "ebr"):
-        tally[key] += figures[key]
-for name, tally in sorted(pool_demand.items()):
-    for key in ("mult", "ebr"):
-        have = sum(sites[tile][key] for tile in tiles[name])
-        if tally[key] > have:
-            raise SystemExit(f"floorplan.py: pool {name} holds {have} {key} sites for {tally[key]}")
+# The spare sites are shared in proportion to each band's count, and a band
+# ends at a column boundary.
+spare = len(mult_sites) - used
+mult_bands = {}
+start = 0
+first_column = 0
+for index, (band, _) in enumerate(BANDS):
+    count = len(band_members[band])
+    end = len(mult_sites) if index == len(BANDS) - 1 else min(len(mult_sites), start + count + spare * count // used)
+    while 0 < end < len(mult_sites) and mult_sites[end] == mult_sites[end - 1]:
+        end += 1
+    last_column = x_high if index == len(BANDS) - 1 else mult_sites[end - 1]
+    if end - start < count:
+        raise SystemExit(f"floorplan.py: band {band} holds {end - start} sites for {count} multipliers")
+    mult_bands[band] = (first_column, last_column, end - start, count)
+    tiles["band." + band] = [(x, y) for x in range(first_column, last_column + 1) for y in rows
+                             if (x, y) in sites and sites[(x, y)]["mult"]]
+    start = end
+    first_column = last_column + 1
 
 # Each region also takes the logic sites within MARGIN tiles of its edge,
 # which overlap its neighbours. With hard edges the static placer's
@@ -460,12 +470,12 @@ for name, tally in sorted(pool_demand.items()):
 margins = {}
 filled = {}
 for name, members in sorted(tiles.items()):
-    if name == "lower":
-        ctx.createRectangularRegion("pool.lower", members[0][0], members[0][1], members[0][0], members[0][1])
+    if name.startswith("band."):
+        ctx.createRectangularRegion(name, members[0][0], members[0][1], members[0][0], members[0][1])
         for tile in members:
             for bel in bels_at[tile]:
-                if ctx.getBelType(bel) in ("DP16KD", "MULT18X18D"):
-                    ctx.addBelToRegion("pool.lower", bel)
+                if ctx.getBelType(bel) == "MULT18X18D":
+                    ctx.addBelToRegion(name, bel)
         continue
     own = set(members)
     near = {(x + dx, y + dy) for x, y in own
@@ -490,9 +500,13 @@ constrained = {}
 for name, cell in cells.items():
     if unit[name] is None:
         continue
-    region = POOL[unit[name]] if cell.type in ("DP16KD", "MULT18X18D") else unit[name]
-    ctx.constrainCellToRegion(name, ("pool." if region == "lower" else "unit.") + region)
-    constrained[name] = region
+    if cell.type == "DP16KD":
+        continue
+    region = "unit." + unit[name]
+    if cell.type == "MULT18X18D":
+        region = next("band." + band for band, members in band_members.items() if name in members)
+    ctx.constrainCellToRegion(name, region)
+    constrained[name] = region.replace("unit.", "")
 
 # --------------------------------------------------------------------------
 # Report and region file
@@ -500,16 +514,15 @@ for name, cell in cells.items():
 print(f"floorplan: {len(constrained)} of {len(cells)} cells constrained, density target {density:.2f}")
 print("floorplan: tiles added to fill each region's box: "
       + ", ".join(f"{name} {count}" for name, count in sorted(filled.items()) if count))
-print(f"floorplan: {'Region':10s} {'LUT':>6s} {'FF':>6s} {'Sites':>6s} {'Use':>5s} {'MULT':>9s} {'EBR':>9s}")
+print(f"floorplan: {'Region':12s} {'LUT':>6s} {'FF':>6s} {'Sites':>6s} {'Use':>5s} {'MULT':>9s} {'EBR':>9s}")
 summary = {}
 for name in sorted(tiles):
     have = {key: sum(sites[tile][key] for tile in tiles[name]) for key in KEYS}
-    pool = pool_demand.get(name)
-    hard = (f"{pool['mult']:4d}/{have['mult']:<4d} {pool['ebr']:4d}/{have['ebr']:<4d}" if pool
-            else f"{'-':>9s} {'-':>9s}")
-    if name == "lower":
-        summary[name] = {"tiles": sorted(tiles[name]), "margin": [], "pool": True, "demand": pool, "sites": have}
-        print(f"floorplan: {name:10s} {'':6s} {'':6s} {'':6s} {'':5s} {hard}")
+    if name.startswith("band."):
+        x0, x1, held, count = mult_bands[name[5:]]
+        summary[name] = {"tiles": sorted(tiles[name]), "margin": [], "pool": True, "columns": [x0, x1],
+                         "multipliers": count, "sites": held}
+        print(f"floorplan: {name:12s} columns {x0:3d} to {x1:3d}  {count:3d} multipliers on {held:3d} sites")
         continue
     figures = dict(demand[name])
     if name == "fft" or name == "eq":
@@ -517,8 +530,9 @@ for name in sorted(tiles):
         figures = {key: sum(demand[part][key] for part in parts + [name]) for key in figures}
     use = max(figures["lut"], figures["ff"]) / have["lut"]
     summary[name] = {"tiles": sorted(tiles[name]), "margin": margins[name], "demand": figures, "sites": have,
-                     "use": round(use, 3), "pool": pool}
-    print(f"floorplan: {name:10s} {figures['lut']:6d} {figures['ff']:6d} {have['lut']:6d} {use:5.0%} {hard}")
+                     "use": round(use, 3)}
+    print(f"floorplan: {name:12s} {figures['lut']:6d} {figures['ff']:6d} {have['lut']:6d} {use:5.0%} "
+          f"{figures['mult']:4d}/{have['mult']:<4d} {figures['ebr']:4d}/{have['ebr']:<4d}")
 if out_path:
     with open(out_path, "w") as handle:
         json.dump({"density": density, "margin": MARGIN, "bands": bands, "regions": summary, "cells": constrained},

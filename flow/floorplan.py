@@ -410,13 +410,19 @@ while bands is None and density < DENSITY_LIMIT:
 if bands is None:
     raise SystemExit(f"floorplan.py: the units do not fit at {DENSITY_LIMIT:.0%} of the LUT sites of each region")
 
-# The shared logic of the FFT and of the equalizer may use any tile of its
-# pipelines or lanes.
+# The shared logic of the FFT may use any tile of its pipelines. That of
+# the equalizer is held to the first three lanes, from twelve rows above
+# the pilot estimate down, because its issue control closes the tone_clk
+# loop from the split's pair_ready through the estimate handshake to the
+# pilot FIFO. Spread over all six lanes it put a 4.3 ns hop into that
+# loop, and over the full height of three lanes it crowded the host strip
+# above them.
 tiles = {}
 for tile, name in owner.items():
     tiles.setdefault(name, []).append(tile)
 tiles["fft"] = [tile for name in pipes for tile in tiles[name]]
-tiles["eq"] = [tile for name in lanes for tile in tiles[name]]
+control_top = min(y for _, y in tiles["pilot"]) - 12
+tiles["eq"] = [(x, y) for name in lanes[:3] for x, y in tiles[name] if y >= control_top]
 
 # --------------------------------------------------------------------------
 # Regions
@@ -528,6 +534,7 @@ for name in sorted(tiles):
     if name == "fft" or name == "eq":
         parts = pipes if name == "fft" else lanes
         figures = {key: sum(demand[part][key] for part in parts + [name]) for key in figures}
+        have = {key: sum(sites[tile][key] for part in parts for tile in tiles[part]) for key in KEYS}
     use = max(figures["lut"], figures["ff"]) / have["lut"]
     summary[name] = {"tiles": sorted(tiles[name]), "margin": margins[name], "demand": figures, "sites": have,
                      "use": round(use, 3)}

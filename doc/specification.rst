@@ -5120,11 +5120,13 @@ test                                  every frame equal to the model, after the
 Four-state run    ``sim-top-4state``  Icarus run of normal and reset, no unknown on
                                       a control output after reset, both compared
                                       with the model
-Place and route   ``pnr-seeds``       every clock met and every crossing within its
-                                      bound on the committed seed and on at least
-                                      one of the three other seeds of 1 to 4,
-                                      grade 8, all four reported, a seed stopped
-                                      after 50 minutes
+Place and route   ``pnr-seeds``       every clock met, every crossing within its
+                                      bound and at most 0.5 % of the constrained
+                                      cells outside their floorplan regions, on
+                                      the committed seed and on at least one of
+                                      the three other seeds of 1 to 4, grade 8,
+                                      all four reported, a seed stopped after
+                                      50 minutes
 Hold              ``hold-seeds``      no hold violation line from nextpnr and the
                                       hold bound met (section 8.4 of the interface
                                       document) on the committed seed and on at

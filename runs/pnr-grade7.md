@@ -1,4 +1,4 @@
-# pnr-grade7  Whole lane on grade 7, multiplier-band floorplan
+# pnr-grade7  Whole lane on grade 7
 
 ## Run
 
@@ -60,13 +60,40 @@ setup    0.00 10.08 Source link.frame_fifo.rd_ptr_TRELLIS_FF_Q.CE
 The tone_clk paths, which meet, end in the monitor's PRBS checker after a
 hop of 3.35 ns from the decision table.
 
+## Unit regions
+
+The same netlist was then placed and routed on grade 7 with the unit
+regions of c42c5a5 (section 8.5 of the interface document, run
+pnr-regions), seeds 2 and 3, with the same flags. Both routed with no
+overused wire (router2 323 and 386 s), all 14 crossing pairs within their
+bounds, 446 and 405 constrained cells outside their regions (at most 489
+allowed), and the hold bound passed on both with worst slack 0.329 ns.
+Table 2 gives the routed frequencies in MHz.
+
+| Clock      | Target | Bands, seed 2 | Bands, seed 3 | Regions, seed 2 | Regions, seed 3 |
+|------------|-------:|--------------:|--------------:|----------------:|----------------:|
+| tone_clk   |     75 |         96.65 |         83.38 |           91.22 |           90.74 |
+| sample_clk |    100 |     **97.45** |     **96.66** |       **98.83** |          100.27 |
+| link_clk   |    100 |        103.20 |     **99.18** |          102.24 |          106.76 |
+| host_clk   |     50 |         75.32 |         66.83 |           53.48 |           61.98 |
+| qspi_sclk  |     50 |         85.07 |         97.62 |          132.68 |          126.66 |
+
+With the regions seed 3 meets every clock on grade 7, and the committed
+seed misses sample_clk by 1.2 %. Its worst path runs inside the sync
+unit, whose region spans the full height of the device, from the state
+register to the measurement control with a hop of 4.23 ns (rows 30 to 55).
+Seed 3's sample_clk path is the split's slot allocation again (9.97 ns).
+host_clk keeps little margin on seed 2: a register read of 18.70 ns from
+`host.qspi.bus_addr` through the read multiplexers of the host port and
+the monitor to `host.qspi.read_hold`, with hops of 6.35 and 3.10 ns.
+
 ## Next step
 
-Both causes are placement of units without a region of their own (known
-issue 4 of the README). Regions for the split and for the link unit would
-shorten the two hops. The verdict pipeline would also need its stages kept
-apart, for example with the first stage constrained to the monitor and the
-second to the link region.
+The grade 7 change needs the committed seed and one other to meet every
+clock. The sync unit's state decode would need a pipeline stage or a
+shorter region, and the host port a registered read word for each unit,
+selected by a registered address match, in place of the one-cycle read
+through every multiplexer.
 
 ## Not checked
 

@@ -5204,8 +5204,9 @@ the missing name.
 -------------------
 
 Table 14.3 gives the result of each check in the release run of commit
-7689189 from a clean checkout (run record release-1.0). The RTL and
-constraints of 7689189 are those of f345b3e.
+4307922 from a clean checkout (run record release-1.0). The RTL and
+constraints of 4307922 are those of f345b3e, and its floorplan is that of
+section 8.5 of the interface document.
 
 ================  ===========  =========================================================
 Check             Result       Figures
@@ -5218,12 +5219,11 @@ Netlist smoke     pass         normal case, 60 of 60 frames equal, DP16KD model
 test                           check and monitor netlist 13 of 13
 Four-state run    pass         normal and reset, no unknown control output, every
                                frame equal
-Place and route   pass         seeds 2 (committed), 3 and 4 met every clock and
-                               crossing bound, seed 1 was stopped at 50 minutes
-                               with 2,374 overused wires
-Hold              pass         seeds 2, 3 and 4, no nextpnr hold line, bound met
-                               with worst slack 0.295 ns
-Bitstream         pass         1,352,166 bytes from the route of seed 2
+Place and route   pass         seeds 1 to 4 met every clock and crossing bound,
+                               at most 420 constrained cells outside their regions
+Hold              pass         seeds 1 to 4, no nextpnr hold line, bound met with
+                               worst slack 0.295 ns
+Bitstream         pass         1,354,735 bytes from the route of seed 2
 ================  ===========  =========================================================
 
 14.5 Planted Faults

@@ -25,7 +25,7 @@ every unit testbench, the twenty top-level cases against the model, the
 pin check, synthesis of the whole design and packing for the device, the
 hold check's own cases and the planted-fault check. The targets run four
 at a time. Each target's log is kept in `build/ci/`, and the run ends with
-one line `ci: N passed, N failed, T s`. It took 584 s (about 10 minutes) on 15 cores at 26f9b9f (run top-ci).
+one line `ci: N passed, N failed, T s`. It took 572 s (about 10 minutes) on 15 cores at 9869e85 (run top-ci).
 
 The tools are the open ECP5 flow as installed on the build machine: yosys
 0.69 with `read_slang` built in, nextpnr-ecp5 0.11, ecppack, Verilator
@@ -76,21 +76,25 @@ The main targets are listed below. Each unit also has `lint-<unit>`,
 | `faults`          | the planted-fault check                                        |
 
 Every whole-device place and route runs `flow/floorplan.py` before
-placement (section 8.5 of `doc/interface.rst`).
+placement, which gives each unit a region along the data flow (section
+8.5 of `doc/interface.rst`), and the verdict of every seed checks the
+placed cells against their regions (`flow/check_regions.py`). When a seed
+does not route, `flow/congestion.py` reads its log and router2 heatmaps
+and names where the overuse sits.
 
 ## Status
 
 The table gives each target of the requirements with its latest figure, the
 commit it was measured on and the run record that holds it. "RTL" figures
 come from the top-level testbench on the real top level, "model" figures
-from the bit-exact model. Release 1.0 is commit 7689189, whose RTL and
-constraints are those of f345b3e. Its release run from a clean checkout
-(release-1.0) passed every part.
+from the bit-exact model. Release 1.0 is commit 4307922, whose RTL and
+constraints are those of f345b3e, with the unit-region floorplan. Its
+release run from a clean checkout (release-1.0) passed every part.
 
 | Target | Figure | Status | Commit | Run |
 |--------|--------|--------|--------|-----|
-| 800 MS/s sustained at the clock limits | 757,652 symbols/s, 2,996 of 2,996 frames equal to the model, ADC clock +100 ppm, oscillator -100 ppm, RTL | met | 7689189 | release-1.0 |
-| Latency below 32 symbols (42.2 us), pin to pin | 14.92 us, 11.3 symbols, RTL, full load | met | 7689189 | release-1.0 |
+| 800 MS/s sustained at the clock limits | 757,652 symbols/s, 2,996 of 2,996 frames equal to the model, ADC clock +100 ppm, oscillator -100 ppm, RTL | met | 4307922 | release-1.0 |
+| Latency below 32 symbols (42.2 us), pin to pin | 14.92 us, 11.3 symbols, RTL, full load | met | 4307922 | release-1.0 |
 | Invalid mark within two symbols (2.64 us) | 0.10 to 1.65 us over the clock stop, signal loss, resets and fast-clock cases, RTL | met | f345b3e | top-ci |
 | Reacquire and reconverge within 2,000 symbols | 9, 8 and 7 symbols after a clock stop, a dark input and a noise-only input, model | met | 3192e65 | model-rerun, model-reconverge |
 | Bit-exact model, CI cases | 20 of 20 top-level cases, every data frame equal, RTL | met | f345b3e | top-ci |
@@ -102,17 +106,17 @@ constraints are those of f345b3e. Its release run from a clean checkout
 | Hitless table swap both ways | four swaps, 0 errors, 157 not-ready symbols invalid (model); swap case equal (RTL) | met | 3192e65, f345b3e | model-rerun, top-ci |
 | Sampling offset of +-50 ppm | 33 word crossings each way, no loss of lock, 0 errors, model | met | 3192e65 | model-rerun, model-sfo |
 | Every unit a third faster than its clock, grade 8 and 7 | every unit on both grades, out of context; the monitor's tone_clk reaches 132.80 MHz on grade 7, above the 100 MHz a third over 75 MHz but under the 133 MHz at which `ooc-monitor` constrains it | met | fft c0edd28, eq, link, sync and monitor f345b3e, pilot ebe4228, split c740045, host 2c73657 | ooc-fft, ooc-units, ooc-pilot, ooc-split, doc/specification.rst 3.9.5 |
-| Whole device meets every clock, grade 8, committed seed and one other | seeds 2 (committed), 3 and 4 met every clock; seed 2 at tone 103.4, link 123.1, sample 107.2, host 72.1, qspi 111.4 MHz; seed 1 did not route | met | 7689189 | release-1.0 |
-| Hold on every clock | seeds 2, 3 and 4: no nextpnr hold line, hold bound met, worst slack 0.295 ns on every clock | met | 7689189 | hold-check, release-1.0 |
-| Every crossing listed and bounded in routed delays | 14 clock pairs within bounds on seeds 2, 3 and 4 | met | 7689189 | release-1.0 |
-| Line coverage of the RTL at least 90 % | 97.6 % (3,609 of 3,698 lines) over the 20 CI cases | met | 7689189 | release-1.0 |
-| Smoke test on the synthesized netlist | normal case, 60 of 60 frames equal to the model | met | 7689189 | release-1.0 |
-| Four-state run, no unknown control output after reset | normal and reset in Icarus, the testbench as it is, 60 and 43 frames equal | met | 7689189 | top-4state, release-1.0 |
-| Bitstream packs | from the route of committed seed 2, 1,352,166 bytes | met | 7689189 | release-1.0 |
-| Every port has its pin and I/O standard | 46 ports, 74 pins, check-pins and the pin table | met | 7689189 | release-1.0 |
+| Whole device meets every clock, grade 8, committed seed and one other | all four seeds met every clock; committed seed 2 at tone 106.8, sample 116.1, link 127.8, host 60.9, qspi 154.8 MHz; lowest over the seeds tone 102.8, sample 111.9, link 121.6, host 60.9 MHz | met | 4307922 | release-1.0, pnr-regions |
+| Hold on every clock | seeds 1 to 4: no nextpnr hold line, hold bound met, worst slack 0.295 ns | met | 4307922 | hold-check, release-1.0 |
+| Every crossing listed and bounded in routed delays | 14 clock pairs within bounds on seeds 1 to 4 | met | 4307922 | release-1.0 |
+| Line coverage of the RTL at least 90 % | 97.6 % (3,609 of 3,698 lines) over the 20 CI cases | met | 4307922 | release-1.0 |
+| Smoke test on the synthesized netlist | normal case, 60 of 60 frames equal to the model | met | 4307922 | release-1.0 |
+| Four-state run, no unknown control output after reset | normal and reset in Icarus, the testbench as it is, 60 and 43 frames equal | met | 4307922 | top-4state, release-1.0 |
+| Bitstream packs | from the route of committed seed 2, 1,354,735 bytes | met | 4307922 | release-1.0 |
+| Every port has its pin and I/O standard | 46 ports, 74 pins, check-pins and the pin table | met | 4307922 | release-1.0 |
 | Every external interface has a timing budget | ADC capture 965 ps margin, link skew 590 ps a side, quad-SPI read +10.1 ns (grade 8) and +9.7 ns (grade 7), ADC setup SPI 19.4 ns at divider 1, assumed figures marked | met | 0df1ec5, 6878eed | doc/interface.rst 3.4 and 8 |
 | Resources | 25,736 LUT4, 10,363 CCU2C, 45,426 FF, 454 distributed RAMs, 80 EBR, 136 of 156 MULT18X18D | reported | f345b3e | release-1.0 |
-| Grade 7 whole device, every rate unchanged | seeds 2 and 3 routed, sample_clk 97.45 and 96.66 MHz, link_clk 103.20 and 99.18 MHz against 100 MHz, every other clock met; characterization only | not met | 7689189 | pnr-grade7 |
+| Grade 7 whole device, every rate unchanged | seed 3 met every clock and hold; committed seed 2 at sample_clk 98.83 MHz against 100, every other clock met; characterization only, seeds 1 and 4 not run | not met | 4307922 | pnr-grade7 |
 | Planted faults caught by CI | 24 of 24 caught (22 in the RTL, 2 in the pin constraints), 3 equivalent and 2 that do not build kept with their reasons | met | 26f9b9f | faults-second, table tests/mutants/table.tsv |
 
 ## Known issues
@@ -120,25 +124,27 @@ constraints are those of f345b3e. Its release run from a clean checkout
 Each entry gives the issue and its reason. Entries marked "open" are
 targets not yet met.
 
-1. Open: grade 7 is not met on the whole device. Seeds 2 and 3 routed on
-   grade 7 with sample_clk at 97.45 and 96.66 MHz and seed 3's link_clk at
-   99.18 MHz, against 100 MHz. Every failing path holds a routing hop of
-   3.6 to 4.2 ns between cells that the floorplan leaves free: the split's
-   drop decision across the FFT band, and the monitor's verdict pipeline
-   with both stages at the monitor (run pnr-grade7). Every unit meets a
-   third over its clock on grade 7 out of context.
-2. Seed 1 does not route. In the release run of 7689189 router2's
-   overuse fell to 218 wires at iteration 28 and then rose to 2,374 at
-   iteration 129, when the 50-minute stop ended the run, although its
-   placement estimate met every clock. The first release run reached 3,763
-   wires at iteration 141. Where the overuse sits was not analysed (run
-   release-1.0).
-3. The floorplan constrains only the multipliers of sync, FFT, equalizer
-   and monitor to bands of columns. Regions holding every cell of a unit
-   stopped HeAP in legalization on carry chains and distributed RAM
-   clusters in four runs, so the LUT and flip-flop cells are placed
-   freely around their unit's multipliers, and the sync unit spreads into
-   the FFT band (run pnr-floorplan).
+1. Open: grade 7 is not met on the whole device. With the unit regions,
+   seed 3 met every clock and hold on grade 7, but the committed seed 2
+   reached sample_clk 98.83 MHz against 100 MHz, on a hop of 4.23 ns
+   inside the sync unit, whose region spans the full height of the device.
+   Seeds 1 and 4 were not run on grade 7 (run pnr-grade7). Every unit meets
+   a third over its clock on grade 7 out of context.
+2. host_clk has the least margin on the whole device: 60.9 to 64.0 MHz on
+   grade 8 against 50 MHz, and 53.5 MHz on grade 7 seed 2. Every worst
+   host_clk path is a register read that passes from the unit's register
+   through the read multiplexers of the host port and the monitor to
+   `host.qspi.read_hold` in one cycle, with long hops at the host strip
+   (runs release-1.0, pnr-grade7). A registered read word for each unit
+   would remove it.
+3. The floorplan leaves 2,027 of 99,956 packed cells to the placer (the
+   block RAMs, the top-level crossings, reset trees and start-up
+   sequencers, I/O and clock cells), and 339 to 420 constrained cells end
+   outside their region and margin, against the 489 (0.5 %) that
+   `flow/check_regions.py` allows, because the annealing of nextpnr 0.11
+   moves a displaced cell without testing its region. Pools that
+   constrained the block RAMs as well held the static placer's strict
+   legalizer on all four seeds, for a cause not found (run pnr-regions).
 4. The ADC start-up sequencer was given its own reset synchronizer in
    f345b3e, beside the clock monitor's, but synthesis merges the two, so
    one register drives both (52 loads).
@@ -147,9 +153,9 @@ targets not yet met.
    over the 75 MHz tone clock, but the target as written fails (run
    ooc-units).
 6. host_rst drives 1,446 flip-flop resets, the only net above 500 loads.
-   It is in the 50 MHz host domain, which routed at 62.1 MHz or more on the
-   seeds that met, so it was left as it is (runs pnr-named-causes,
-   pnr-floorplan).
+   It is in the 50 MHz host domain, and no host_clk worst path starts at
+   it in the release run, so it was left as it is (runs pnr-named-causes,
+   release-1.0).
 7. nextpnr-ecp5 does not check hold: it times hold on the greatest route
    delays, counts global clock nets as zero delay and counts a clock
    delayed through LUTs in the wrong direction. `hold-seeds` therefore

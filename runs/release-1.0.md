@@ -2,6 +2,66 @@
 
 ## Run
 
+`make release` was run once on a clean clone of commit 4307922 with an
+empty build folder, on the 15-core build machine. 4307922 brings the unit
+regions of run pnr-regions into the floorplan and the region check into
+the seed verdict. The RTL and the constraints are those of f345b3e. The
+run took 46 min of wall time and passed every part. Two grade 7 routes
+(run pnr-grade7) and then CI ran beside it.
+
+```
+check-pins       pass
+test-top-long    pass
+cover-top        pass
+gate-top         pass
+sim-top-4state   pass
+pnr-seeds        pass
+hold-seeds       pass
+bit              pass
+```
+
+## Results
+
+Table 1 gives the figures of each part.
+
+| Check | Result | Figures |
+|-------|--------|---------|
+| Pins | pass | 46 ports, 74 pins, the pin table of doc/interface.rst equal to the constraints |
+| Full-length run | pass | 2,996 of 2,996 frames equal to the model, 757,652 symbols/s, worst latency 14.92 us (11.30 symbols), 7,009,200 payload bits with 0 errors, ADC clock +100 ppm, oscillator -100 ppm |
+| Line coverage | pass | 97.6 % (3,609 of 3,698 lines) over the 20 CI cases |
+| Netlist smoke test | pass | normal case, 60 of 60 frames equal; DP16KD model check passed; monitor netlist 13 of 13 |
+| Four-state run | pass | normal (25 testbench checks) and reset (15), no unknown control output, 60 and 43 frames equal |
+| Place and route | pass | all four seeds met every clock and all 14 crossing bounds, 339 to 420 constrained cells outside their regions (at most 489) |
+| Hold | pass | all four seeds, no hold line from nextpnr, bound met on 79,687 to 79,689 capture pins, worst slack 0.295 ns |
+| Bitstream | pass | 1,354,735 bytes from the route of seed 2 |
+
+`make synth` gave the netlist of the earlier runs: 25,736 LUT4, 10,363
+CCU2C, 45,426 TRELLIS_FF, 454 TRELLIS_DPR16X4, 80 DP16KD and 136
+MULT18X18D. Table 2 gives the routed frequency of each clock in MHz.
+
+| Clock      | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|------------|-------:|-------:|-------:|-------:|-------:|
+| tone_clk   |     75 | 117.03 | 106.83 | 109.97 | 102.77 |
+| sample_clk |    100 | 116.04 | 116.05 | 111.92 | 121.15 |
+| link_clk   |    100 | 129.08 | 127.83 | 123.24 | 121.60 |
+| host_clk   |     50 |  64.03 |  60.93 |  62.76 |  62.14 |
+| qspi_sclk  |     50 | 171.97 | 154.80 | 130.98 | 147.02 |
+
+The figures equal those of the runs of c42c5a5 in pnr-regions. Each seed
+took 22 to 27 minutes from start to report, router2 344 to 480 s.
+
+```
+seeds met: 2 1 3 4
+seeds with clocks and hold met: 2 1 3 4
+```
+
+## Not checked
+
+Grade 7 was routed only as characterization (run pnr-grade7). The
+commits after 4307922 change documents and run records only.
+
+## Second run, 7689189, multiplier bands
+
 `make release` was run once on a clean clone of commit 7689189 with an
 empty build folder, on the 15-core build machine. The RTL and the
 constraints of 7689189 are those of f345b3e, and the flow differs from the
@@ -20,7 +80,7 @@ hold-seeds       pass
 bit              pass
 ```
 
-## Results
+### Results
 
 Table 1 gives the figures of each part.
 
@@ -60,7 +120,7 @@ seeds met: 2 3 4
 seeds with clocks and hold met: 2 3 4
 ```
 
-## Not checked
+### Not checked
 
 Seed 1's failure to converge was not analysed further than its overuse
 count. Grade 7 was routed only as characterization (run pnr-grade7). The

@@ -174,6 +174,7 @@ a time.
 | 32c671f | 15 passed, 2 failed  | 604 s | test-model found lane_reset_host.frames and lane_reset_lock.frames different from the generator, written before the epoch was kept through a sample reset; test-spectests did not run after it |
 | 397c54c | 17 passed, 0 failed  | 593 s | the two case files regenerated with `make cases-write`, only their epoch fields changed |
 | 26f9b9f | 17 passed, 0 failed  | 584 s | the head after the release records |
+| 5fdaaf4 | 17 passed, 0 failed  | 632 s | with the I/O-cell hold case, beside two seeds of another run |
+| 9869e85 | 17 passed, 0 failed  | 572 s | the unit-region floorplan merged, beside the hold bounds of the release run |
 
-In the last run test-top took 584 s and faults 566 s, the longest two
-targets, which ran side by side.
+In the last run test-top took 572 s and faults 550 s, the longest two targets, which ran side by side.

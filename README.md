@@ -144,7 +144,10 @@ targets not yet met.
    `flow/check_regions.py` allows, because the annealing of nextpnr 0.11
    moves a displaced cell without testing its region. Pools that
    constrained the block RAMs as well held the static placer's strict
-   legalizer on all four seeds, for a cause not found (run pnr-regions).
+   legalizer on all four seeds, for a cause not found. The annealing once
+   stalled with an earlier form of the regions, and the fill of each
+   region's bounding box that is meant to prevent it was not shown to
+   (run pnr-regions).
 4. The ADC start-up sequencer was given its own reset synchronizer in
    f345b3e, beside the clock monitor's, but synthesis merges the two, so
    one register drives both (52 loads).

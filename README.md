@@ -25,7 +25,7 @@ every unit testbench, the twenty top-level cases against the model, the
 pin check, synthesis of the whole design and packing for the device, the
 hold check's own cases and the planted-fault check. The targets run four
 at a time. Each target's log is kept in `build/ci/`, and the run ends with
-one line `ci: N passed, N failed, T s`. It took 572 s (about 10 minutes) on 15 cores at 9869e85 (run top-ci).
+one line `ci: N passed, N failed, T s`. It took 554 s (about 9 minutes) on 15 cores at 86d45a6 (run top-ci).
 
 The tools are the open ECP5 flow as installed on the build machine: yosys
 0.69 with `read_slang` built in, nextpnr-ecp5 0.11, ecppack, Verilator

@@ -176,5 +176,6 @@ a time.
 | 26f9b9f | 17 passed, 0 failed  | 584 s | the head after the release records |
 | 5fdaaf4 | 17 passed, 0 failed  | 632 s | with the I/O-cell hold case, beside two seeds of another run |
 | 9869e85 | 17 passed, 0 failed  | 572 s | the unit-region floorplan merged, beside the hold bounds of the release run |
+| 86d45a6 | 17 passed, 0 failed  | 554 s | the release records, alone on the machine |
 
-In the last run test-top took 572 s and faults 550 s, the longest two targets, which ran side by side.
+In the last run test-top took 554 s and faults 533 s, the longest two targets, which ran side by side.

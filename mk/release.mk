@@ -150,10 +150,10 @@ hold-seeds:
 # Each case must fail the check with status 1 and its own line: the late
 # capture clock through the bound, which nextpnr does not flag, the same at
 # an output register in the I/O cell, and the late launch clock through
-# nextpnr's hold line, where the bound has margin. The
-# shift register on a global clock and the lane's registered multiplier must
-# pass. A log cut after routing and a missing bound must leave the check
-# undecided (status 2).
+# nextpnr's hold line, where the bound has margin. Where a pin is named,
+# the bound must fail at it. The shift register on a global clock and the
+# lane's registered multiplier must pass. A log cut after routing and a
+# missing bound must leave the check undecided (status 2).
 HOLD_BUILD := $(BUILD)/hold
 HOLD_FLAGS := --85k --package CABGA554 --speed 8 --lpf tests/cases/hold_skew.lpf
 HOLD_CASES := hold_capture_late hold_io_late hold_launch_late hold_global hold_multiplier
@@ -162,11 +162,11 @@ hold-cases: tests/cases/hold_skew.sv tests/cases/hold_skew.lpf rtl/common/dsp_mu
             flow/check_hold.py
 	@status=0; for design in $(HOLD_CASES); do \
 	  case $$design in \
-	    hold_capture_late) want=1; expect="hold_bound.txt: hold bound: FAIL";; \
-	    hold_io_late)      want=1; expect="hold_bound.txt: hold bound: FAIL";; \
-	    hold_launch_late)  want=1; expect="pnr.log: .*Hold/min time violation";; \
-	    hold_global)       want=0; expect="^hold: pass";; \
-	    hold_multiplier)   want=0; expect="^hold: pass";; \
+	    hold_capture_late) want=1; expect="hold_bound.txt: hold bound: FAIL"; pin="";; \
+	    hold_io_late)      want=1; expect="hold_bound.txt: hold bound: FAIL"; pin="IOL\.TXDATA0";; \
+	    hold_launch_late)  want=1; expect="pnr.log: .*Hold/min time violation"; pin="";; \
+	    hold_global)       want=0; expect="^hold: pass"; pin="";; \
+	    hold_multiplier)   want=0; expect="^hold: pass"; pin="";; \
 	  esac; \
 	  dir=$(HOLD_BUILD)/$$design; rm -rf $$dir; mkdir -p $$dir; \
 	  yosys -q -l $$dir/synth.log -p "read_slang -v $(ECP5_CELLS) rtl/common/dsp_mult.sv \
@@ -179,7 +179,7 @@ hold-cases: tests/cases/hold_skew.sv tests/cases/hold_skew.lpf rtl/common/dsp_mu
 	    --run flow/hold_bound.py -l $$dir/hold_bound.log -q > /dev/null 2>&1; \
 	  $(PYTHON) flow/check_hold.py $$dir/pnr.log $$dir/hold_bound.txt > $$dir/check.out; check=$$?; \
 	  sed 's/^/  /' $$dir/check.out; \
-	  if [ $$design = hold_io_late ] && ! grep -q "^  slack -.*IOL\.TXDATA0" $$dir/hold_bound.txt; then check=io; fi; \
+	  if [ -n "$$pin" ] && ! grep -q "^  slack -.*$$pin" $$dir/hold_bound.txt; then check=pin; fi; \
 	  if [ $$check = $$want ] && grep -q "$$expect" $$dir/check.out; then echo "as expected  $$design"; \
 	  else echo "MISSED  $$design, check exit $$check"; status=1; fi; \
 	done; \

@@ -147,7 +147,10 @@ targets not yet met.
    legalizer on all four seeds, for a cause not found. The annealing once
    stalled with an earlier form of the regions, and the fill of each
    region's bounding box that is meant to prevent it was not shown to
-   (run pnr-regions).
+   (run pnr-regions). The script fails when a unit does not fit its region
+   at 75 % of the LUT sites, but that test does not cover the rows that
+   hold the equalizer's shared control. Their fill of about 75 % is worked
+   out by hand in section 8.5 of `doc/interface.rst`.
 4. The ADC start-up sequencer was given its own reset synchronizer in
    f345b3e, beside the clock monitor's, but synthesis merges the two, so
    one register drives both (52 loads).

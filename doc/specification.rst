@@ -413,53 +413,9 @@ refused at either end.
 3.1.4 Input Timing Budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each pair carries one bit every 2.5 ns, captured on both edges of the
-200 MHz edge clock. The DCO reaches the IDDRX2F through the edge clock tree
-and every data pair through its DELAYF, so a DELAYF setting removes the
-static skew of its pair, on the board and inside the device. The budget
-therefore covers what a setting cannot follow. Figures marked (a) are
-assumed and must be confirmed against the ADC data sheet, the board and
-the ECP5 data sheet (External Switching Characteristics), because nextpnr
-does not time paths to pins.
-
-Table 3.1.2 gives the range that the settings must cover. The ADC sends
-the DCO centred in the data eye, so a pair needs the clock insertion delay
-of the edge clock, plus its own board skew, to keep the sampling point
-centred.
-
-==============================================  ============
-Item                                            Time
-==============================================  ============
-DELAYF step (a)                                 25 ps
-DELAYF range, 127 steps (a)                     3,175 ps
-DCO pin to IDDRX2F, edge clock insertion (a)    1,000 to 2,000 ps
-Board skew of a pair against the DCO (a)        -200 to +200 ps
-Setting needed                                  800 to 2,200 ps
-Setting needed in steps                         32 to 88
-Headroom below and above                        32 and 39 steps
-==============================================  ============
-
-Table 3.1.3 gives the data-valid window of one bit at the IDDRX2F after
-training.
-
-==============================================  ============
-Item                                            Time
-==============================================  ============
-Unit interval at 400 Mb/s                       2,500 ps
-ADC data to DCO skew after deskew, +/-200 (a)   -400 ps
-ADC output jitter and duty-cycle error (a)      -150 ps
-Board skew drift over temperature, +/-50 (a)    -100 ps
-IDDRX2F setup plus hold, 320 + 320 (a)          -640 ps
-DELAYF step, half on each side                  -25 ps
-DELAYF drift at 88 steps, +/-5 % (a)            -220 ps
-Margin                                          965 ps
-==============================================  ============
-
-The margin of 965 ps leaves 480 ps on each side of the sampling point, so
-the budget closes. The setup and hold figure is the one the ECP5 data
-sheet gives for a centred GDDRX2 input at its highest edge clock rate, and
-the settings are trained once, so their drift with temperature stays in
-the budget.
+The timing budget of the ADC pairs, with the DELAYF range and the
+data-valid window on grade 8 and grade 7, is given in section 2.3 (ADC
+Capture Budget) of the interface document.
 
 3.2 Symbol Sync, Prefix Strip and Pairing
 -----------------------------------------
@@ -2562,33 +2518,9 @@ clock start-up sequence (section 7.5), which runs at the top level.
 3.7.7 Output Interface Timing Budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Table 3.7.6 gives the budget of one bit at the receiver. All ten pairs
-(eight data, frame and clock) leave bank 3 through ODDRX2F cells on the
-same edge clock, so the skew across them is the spread of each pair
-against the clock pair. Figures marked assumed are placeholders for the
-ECP5 data sheet (External Switching Characteristics), the board layout
-and the receiving device, and must be replaced before a board is built.
-
-=========================================  ==========  =========
-Item                                       Value       Source
-=========================================  ==========  =========
-Unit interval at 400 Mb/s                  2,500 ps
-Any pair against the clock pair at the     +/-160 ps   assumed
-pins, GDDRX2 aligned output
-Edge clock jitter and duty-cycle error     +/-100 ps   assumed
-Board skew of any pair against the clock   +/-50 ps    assumed
-pair
-Receiver quarter-period delay error        +/-100 ps   assumed
-Receiver setup plus hold                   500 ps      assumed
-Remaining eye, both sides                  1,180 ps
-Margin on each side                        590 ps
-=========================================  ==========  =========
-
-The budget closes with 590 ps on each side. The pair-to-clock figure is
-the one the ECP5 data sheet gives for an aligned GDDRX2 output at its
-highest edge clock rate. Because the clock is forwarded on a pair of the
-same bank through the same kind of serializer, the delay from link_eclk to
-the pins cancels and only its spread between pairs counts.
+The timing budget of one bit at the receiver, across the ten output pairs
+on grade 8 and grade 7, is given in section 2.4 (Output Link Budget) of
+the interface document.
 
 3.7.8 ADC Clock Monitor
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -2606,7 +2538,7 @@ a Gray bit changing at the link edge may be taken before or after its
 change, and a window of T periods contains T r +/- 1 edges for a rate
 ratio r. The observed increment thus lies strictly between T r - 2 and
 T r + 2. With both clocks within +/-100 ppm, r is within 200 ppm of 1 and
-T r moves by at most 0.06 counts. Table 3.7.7 gives the checks.
+T r moves by at most 0.06 counts. Table 3.7.6 gives the checks.
 
 ==============  ======  ===========  ==================  ====================
 Check           T       Accepted     Always caught when  Caught within
@@ -2658,7 +2590,7 @@ Each domain's reset clears its own side of both FIFOs, and a
 ``reset_sync`` carries it to the other side, where it asserts at once and
 releases three cycles of that clock later. Both ends of a FIFO are
 therefore in reset together, and no pointer survives into the other side's
-reset. Table 3.7.8 gives what each reset does to the unit.
+reset. Table 3.7.7 gives what each reset does to the unit.
 
 =========  =====================================  ================================
 Reset      Tone side                              Link side
@@ -2682,7 +2614,7 @@ its CRC word. The sample-side counter of the monitor is never reset.
 3.7.10 Clock Crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Table 3.7.9 lists every crossing of the unit. The FIFO entries cross inside
+Table 3.7.8 lists every crossing of the unit. The FIFO entries cross inside
 the EBR or the distributed RAM, and an entry is read only after its write
 pointer has passed the Gray synchronizer and the extra register, at least
 three link cycles after the write. The delays are the worst that the grade 7,
@@ -2724,7 +2656,7 @@ code that breaks the frame sequence.
 3.7.12 Verification
 ~~~~~~~~~~~~~~~~~~~
 
-``make test-link`` runs the cases of Table 3.7.10 in Verilator with the
+``make test-link`` runs the cases of Table 3.7.9 in Verilator with the
 tone, link and sample clocks drifting independently (0.3 %, 0.1 % and
 0.1 % peak). The testbench deserializes the pins with the forwarded clock
 through the behavioural ODDRX2F of ``tb/prim``, and ``run_link.py`` parses
@@ -2768,7 +2700,7 @@ framer, that every pass is closed within 8 tone cycles of its dec_end, that
 no pass is dropped for want of room, and that sample_reset_req is the
 inverse of adc_clock_good. ``run_link.py`` also requires every data frame
 to leave the pins within 1.3 us of the dec_end of its pass. In the clock
-cases the monitor must drop adc_clock_good within 2.64 us. Table 3.7.11
+cases the monitor must drop adc_clock_good within 2.64 us. Table 3.7.10
 gives the figures of the last run.
 
 =============  ===========  ===============  ================  ==============
@@ -2809,8 +2741,8 @@ instead of Gray code, an empty-frame period of 133 cycles, no empty frame
 on a falling flag, a long-check range too wide, a CRC seeded with zero and
 a data pair sent least significant bit first.
 
-The following were not run. The timing budget of section 3.7.7 is not
-checked by any run. The ODDRX2F model follows the documented bit order but
+The following were not run. The output timing budget (section 2.4 of the
+interface document) is not checked by any run. The ODDRX2F model follows the documented bit order but
 not the start-up sequence of the real cell. No gate-level simulation of the
 unit was made.
 
@@ -3543,13 +3475,14 @@ its host register never held, or does not reach the host value within
 7.4 Interface Budgets
 ---------------------
 
-The budgets of the quad-SPI port and the ADC setup SPI are given in the
-interface document (sections 3.4 and 6), with every figure marked as taken
-from the device database or assumed. The quad-SPI read closes at 50 MHz
-on both grades, with 9.7 ns of setup margin on grade 7, because each nibble
-is launched from an output register in the pin's I/O cell on the rising
-edge ahead of its sampling edge. The ADC setup SPI closes at divider 1 with
-19.1 ns on grade 7, and a divider write of 0 is stored as 1.
+The budgets of every external interface are given in the interface
+document for grade 8 and grade 7, with every figure marked as taken from
+the device database or assumed: the ADC capture and the output link in
+sections 2.3 and 2.4, the quad-SPI port in section 3.4 and the ADC setup
+SPI in section 6. The quad-SPI read closes at 50 MHz on both grades
+because each nibble is launched from an output register in the pin's I/O
+cell on the rising edge ahead of its sampling edge. The ADC setup SPI
+closes at divider 1, and a divider write of 0 is stored as 1.
 
 7.5 Edge Clock Start-Up
 -----------------------

@@ -114,7 +114,7 @@ release run from a clean checkout (release-1.0) passed every part.
 | Four-state run, no unknown control output after reset | normal and reset in Icarus, the testbench as it is, 60 and 43 frames equal | met | 4307922 | top-4state, release-1.0 |
 | Bitstream packs | from the route of committed seed 2, 1,354,735 bytes | met | 4307922 | release-1.0 |
 | Every port has its pin and I/O standard | 46 ports, 74 pins, check-pins and the pin table | met | 4307922 | release-1.0 |
-| Every external interface has a timing budget | ADC capture 965 ps margin, link skew 590 ps a side, quad-SPI read +10.1 ns (grade 8) and +9.7 ns (grade 7), ADC setup SPI 19.4 ns at divider 1, assumed figures marked | met | 0df1ec5, 6878eed | doc/interface.rst 3.4 and 8 |
+| Every external interface has a timing budget | grade 8 and grade 7: ADC capture 965 and 760 ps, link 590 and 532 ps a side, quad-SPI read 10.1 and 9.7 ns, quad-SPI input 4.95 and 4.90 ns, ADC setup SPI 19.4 and 19.1 ns at divider 1, io release after cs_n 0.49 and 0.16 ns, with database figures checked and assumed figures marked | met | ce683d3 | io-budgets, doc/interface.rst 2.2 to 2.5, 3.4 and 6 |
 | Resources | 25,736 LUT4, 10,363 CCU2C, 45,426 FF, 454 distributed RAMs, 80 EBR, 136 of 156 MULT18X18D | reported | f345b3e | release-1.0 |
 | Grade 7 whole device, every rate unchanged | seed 3 met every clock and hold; committed seed 2 at sample_clk 98.83 MHz against 100, every other clock met; characterization only, seeds 1 and 4 not run | not met | 4307922 | pnr-grade7 |
 | Planted faults caught by CI | 24 of 24 caught (22 in the RTL, 2 in the pin constraints), 3 equivalent and 2 that do not build kept with their reasons | met | 26f9b9f | faults-second, table tests/mutants/table.tsv |
@@ -212,8 +212,12 @@ targets not yet met.
 17. The netlist smoke test runs the normal case at zero delay on a netlist
     synthesized with the probed nets kept, about 170 LUTs and 150 flip-flops
     more than the placed netlist.
-18. Every pin timing figure of the interface budgets is assumed, because
-    nextpnr does not time paths to pins.
+18. The interface budgets take their cell figures from the Trellis
+    database, but every figure at the pins and the routing next to a pin
+    are assumed, because nextpnr does not time paths to pins. No grade 7
+    figure of the data sheet was found, so the grade 7 pin figures are the
+    grade 8 ones times 1.22 (section 2.2 of `doc/interface.rst`, run
+    io-budgets).
 19. The edge clock start-up sequence is shown on behavioural models only.
     Their gearboxes realign on any reset released on SCLK, so the stop and
     divider reset steps are checked for their order but have no effect of
@@ -241,3 +245,10 @@ targets not yet met.
 26. The verdict of the clock monitor reaches the framer two link_clk
     cycles later than before f345b3e, which moves the invalid mark after a
     clock loss by 20 ns.
+27. Open: the release of the quad-SPI io lines after cs_n rises is not
+    shown to close on grade 7. With the routing figures of grade 8 it
+    takes 9.838 ns against the 10 ns that Table 3.2 of
+    `doc/interface.rst` promises the host, and with the assumed routing
+    and clear delay 22 % longer it would take 11.158 ns (section 2.5 of
+    `doc/interface.rst`). The routed delays of the cs_n, enable and io
+    nets have not been read from a grade 7 route.

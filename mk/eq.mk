@@ -7,7 +7,6 @@ EQ_RTL   := rtl/common/dmt_pkg.sv rtl/eq/eq_cordic.sv rtl/common/dsp_mult.sv rtl
             rtl/eq/eq_engine.sv
 EQ_PRIM  := tb/prim/mult18x18d.v
 EQ_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
-EQ_FREQ  := 100
 
 .PHONY: lint-eq test-eq ooc-eq
 
@@ -33,11 +32,6 @@ test-eq:
 	  status=$$?; cat $(EQ_BUILD)/check.log; exit $$status
 	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(EQ_BUILD)/check.log
 
-# Both grades are run before the result is judged, so a miss on grade 8
-# still leaves the grade 7 report.
+# The equalizer runs on tone_clk, 75 MHz, and is held a third above it.
 ooc-eq:
-	flow/ooc.sh eq_engine $(EQ_FREQ) 8 $(EQ_BUILD)/ooc8 -v $(EQ_CELLS) $(EQ_RTL); \
-	  grade8=$$?; \
-	  flow/ooc.sh eq_engine $(EQ_FREQ) 7 $(EQ_BUILD)/ooc7 -v $(EQ_CELLS) $(EQ_RTL); \
-	  grade7=$$?; \
-	  exit $$((grade8 | grade7))
+	flow/ooc.sh eq_engine $(SPEED) $(EQ_BUILD)/ooc$(SPEED) clk=100 -v $(EQ_CELLS) $(EQ_RTL)

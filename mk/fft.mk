@@ -7,7 +7,6 @@ FFT_RTL   := rtl/common/dmt_pkg.sv rtl/common/dsp_mult.sv rtl/fft/fft_delay.sv \
              rtl/fft/fft_bf2.sv rtl/fft/fft_cmult.sv rtl/fft/fft_tag.sv \
              rtl/fft/fft_twiddle_rom.sv rtl/fft/fft1024.sv
 FFT_PRIM  := tb/prim/mult18x18d.v
-FFT_FREQ  := 133
 
 # The multipliers are instantiated, so synthesis reads the ECP5 cells as a
 # library and the simulations use the behavioural model.
@@ -53,11 +52,6 @@ cover-fft: test-fft
 	  END {for (f in total) if (f ~ /rtl\/fft/) printf "%-32s %4d of %4d lines\n", f, hit[f], total[f]}' \
 	  $(FFT_BUILD)/cover/coverage.info
 
-# Both grades are run before the result is judged, so a miss on grade 8
-# still leaves the grade 7 report.
+# The FFT runs on sample_clk, 100 MHz, and is held a third above it.
 ooc-fft:
-	flow/ooc.sh fft1024 $(FFT_FREQ) 8 $(FFT_BUILD)/ooc8 -v $(FFT_CELLS) $(FFT_RTL); \
-	  grade8=$$?; \
-	  flow/ooc.sh fft1024 $(FFT_FREQ) 7 $(FFT_BUILD)/ooc7 -v $(FFT_CELLS) $(FFT_RTL); \
-	  grade7=$$?; \
-	  exit $$((grade8 | grade7))
+	flow/ooc.sh fft1024 $(SPEED) $(FFT_BUILD)/ooc$(SPEED) clk=133 -v $(FFT_CELLS) $(FFT_RTL)

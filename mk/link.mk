@@ -97,11 +97,12 @@ plant-link:
 	tb/unit/link/plant_link.sh $(LINK_BUILD)/plant
 
 # --------------------------------------------------------------------------
-# Out-of-context timing, grade 8 and 7
+# Out-of-context timing, each clock a third above its own
 # --------------------------------------------------------------------------
+LINK_CLOCKS := link_clk=133,sample_clk=133,tone_clk=100
+
 ooc-link:
 	mkdir -p $(LINK_BUILD)
 	yosys -q -l $(LINK_BUILD)/link_tx.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
 	  read_slang $(LINK_TX) --top link_tx; synth_ecp5 -top link_tx"
-	flow/ooc.sh link_unit 133 8 $(LINK_BUILD)/ooc8 $(LINK_RTL)
-	flow/ooc.sh link_unit 133 7 $(LINK_BUILD)/ooc7 $(LINK_RTL)
+	flow/ooc.sh link_unit $(SPEED) $(LINK_BUILD)/ooc$(SPEED) $(LINK_CLOCKS) $(LINK_RTL)

@@ -34,12 +34,9 @@ lint-monitor:
 	yosys -q -p "read_slang $(MONITOR_RTL) --top monitor; hierarchy -check -top monitor"
 
 # --------------------------------------------------------------------------
-# Out-of-context timing, 133 MHz on grades 8 and 7
+# Out-of-context timing, each clock a third above its own
 # --------------------------------------------------------------------------
-# Both grades run even when the first misses, and the target fails if
-# either does.
+MONITOR_CLOCKS := host_clk=67,sample_clk=133,tone_clk=100
+
 ooc-monitor:
-	status=0; \
-	flow/ooc.sh monitor 133 8 $(MONITOR_BUILD)/ooc8 $(MONITOR_RTL) || status=1; \
-	flow/ooc.sh monitor 133 7 $(MONITOR_BUILD)/ooc7 $(MONITOR_RTL) || status=1; \
-	exit $$status
+	flow/ooc.sh monitor $(SPEED) $(MONITOR_BUILD)/ooc$(SPEED) $(MONITOR_CLOCKS) $(MONITOR_RTL)

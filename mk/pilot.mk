@@ -54,8 +54,7 @@ lint-pilot:
 	yosys -q -p "read_slang $(PILOT_RTL) --top pilot_estimate; hierarchy -check -top pilot_estimate"
 
 # --------------------------------------------------------------------------
-# Out-of-context timing, 100 MHz on grades 8 and 7
+# Out-of-context timing, a third above the 75 MHz tone clock
 # --------------------------------------------------------------------------
 ooc-pilot:
-	flow/ooc.sh pilot_estimate 100 8 $(PILOT_BUILD)/ooc8 $(PILOT_RTL)
-	flow/ooc.sh pilot_estimate 100 7 $(PILOT_BUILD)/ooc7 $(PILOT_RTL)
+	flow/ooc.sh pilot_estimate $(SPEED) $(PILOT_BUILD)/ooc$(SPEED) clk=100 $(PILOT_RTL)

@@ -153,9 +153,10 @@ hold-seeds:
 # nextpnr's hold line, where the bound has margin. Where a pin is named,
 # the bound must fail at it. The shift register on a global clock and the
 # lane's registered multiplier must pass. A log cut after routing and a
-# missing bound must leave the check undecided (status 2).
-HOLD_BUILD := $(BUILD)/hold
-HOLD_FLAGS := --85k --package CABGA554 --speed 8 --lpf tests/cases/hold_skew.lpf
+# missing bound must leave the check undecided (status 2). The cases are
+# routed and bounded on the selected speed grade.
+HOLD_BUILD := $(BUILD)/hold$(SPEED)
+HOLD_FLAGS := --85k --package CABGA554 --speed $(SPEED) --lpf tests/cases/hold_skew.lpf
 HOLD_CASES := hold_capture_late hold_io_late hold_launch_late hold_global hold_multiplier
 
 hold-cases: tests/cases/hold_skew.sv tests/cases/hold_skew.lpf rtl/common/dsp_mult.sv flow/hold_bound.py \
@@ -175,7 +176,7 @@ hold-cases: tests/cases/hold_skew.sv tests/cases/hold_skew.lpf rtl/common/dsp_mu
 	  nextpnr-ecp5 $(HOLD_FLAGS) --placer static --router router2 --threads 1 --seed 1 \
 	    --json $$dir/synth.json --write $$dir/routed.json -l $$dir/pnr.log -q > /dev/null 2>&1; \
 	  echo "$$design: nextpnr exit $$?"; \
-	  HOLD_SPEED=8 HOLD_REPORT=$$dir/hold_bound.txt nextpnr-ecp5 $(HOLD_FLAGS) --json $$dir/routed.json \
+	  HOLD_SPEED=$(SPEED) HOLD_REPORT=$$dir/hold_bound.txt nextpnr-ecp5 $(HOLD_FLAGS) --json $$dir/routed.json \
 	    --run flow/hold_bound.py -l $$dir/hold_bound.log -q > /dev/null 2>&1; \
 	  $(PYTHON) flow/check_hold.py $$dir/pnr.log $$dir/hold_bound.txt > $$dir/check.out; check=$$?; \
 	  sed 's/^/  /' $$dir/check.out; \

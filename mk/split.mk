@@ -26,11 +26,12 @@ test-split:
 lint-split:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module split_buffers $(SPLIT_RTL)
 
-# Both clocks are held to 133 MHz because the flow takes one frequency.
+# Each clock is held a third above its own. The crossing check runs even
+# when timing misses, so both are reported.
+SPLIT_CLOCKS := sample_clk=133,tone_clk=100
+
 ooc-split:
 	status=0; \
-	for speed in 8 7; do \
-	  flow/ooc.sh split_buffers 133 $$speed $(SPLIT_BUILD)/ooc$$speed $(SPLIT_RTL) || status=1; \
-	  $(PYTHON) tb/unit/split/crossing_delay.py $(SPLIT_BUILD)/ooc$$speed/report.json 10 || status=1; \
-	done; \
+	flow/ooc.sh split_buffers $(SPEED) $(SPLIT_BUILD)/ooc$(SPEED) $(SPLIT_CLOCKS) $(SPLIT_RTL) || status=1; \
+	$(PYTHON) tb/unit/split/crossing_delay.py $(SPLIT_BUILD)/ooc$(SPEED)/report.json 10 || status=1; \
 	exit $$status

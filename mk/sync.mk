@@ -12,7 +12,6 @@ CAPTURE_PRIM := tb/prim/delayf.v tb/prim/iddrx2f.v
 CAPTURE_TB   := rtl/common/gear_start.sv tb/prim/eclksyncb.v tb/prim/clkdivf.v tb/unit/link/gear_order.sv \
                 tb/unit/sync/tb_adc_capture.sv
 SYNC_PRIM    := tb/prim/mult18x18d.v
-SYNC_FREQ    := 133
 
 # The multipliers are instantiated, so the ECP5 cells are read as a library.
 SYNC_CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
@@ -71,17 +70,15 @@ test-capture:
 	grep -q '^words .*never sent\|^words .*words wrong' $(CAPTURE_PLANT)/phase1.log
 	@echo "caught  gearing resets tied low, divider phase 1: $$(tail -2 $(CAPTURE_PLANT)/phase1.log | head -1)"
 
-# Both grades and the load check are run before the result is judged, so a
-# miss on grade 8 still leaves the grade 7 report.
+# The sync unit runs on sample_clk, 100 MHz, and is held a third above it.
+# The load check runs even when timing misses, so both are reported.
 ooc-sync:
-	flow/ooc.sh symbol_sync $(SYNC_FREQ) 8 $(SYNC_BUILD)/ooc8 -v $(SYNC_CELLS) $(SYNC_RTL); \
-	  grade8=$$?; \
-	  flow/ooc.sh symbol_sync $(SYNC_FREQ) 7 $(SYNC_BUILD)/ooc7 -v $(SYNC_CELLS) $(SYNC_RTL); \
-	  grade7=$$?; \
+	flow/ooc.sh symbol_sync $(SPEED) $(SYNC_BUILD)/ooc$(SPEED) clk=133 -v $(SYNC_CELLS) $(SYNC_RTL); \
+	  timing=$$?; \
 	  $(MAKE) --no-print-directory loads-sync; \
 	  loads=$$?; \
-	  exit $$((grade8 | grade7 | loads))
+	  exit $$((timing | loads))
 
 # No net but the clock may load more than 500 pins of the synthesized unit.
 loads-sync:
-	$(PYTHON) flow/fanout.py $(SYNC_BUILD)/ooc8/symbol_sync.json --top symbol_sync --limit 500 --fail
+	$(PYTHON) flow/fanout.py $(SYNC_BUILD)/ooc$(SPEED)/symbol_sync.json --top symbol_sync --limit 500 --fail

@@ -34,14 +34,13 @@ test-host: $(TOP_BUILD)/tb_host.vvp $(TOP_BUILD)/top_host/tb_top_host
 	$(TOP_BUILD)/top_host/tb_top_host
 
 # --------------------------------------------------------------------------
-# Out-of-context timing of the host port, a third above 50 MHz
+# Out-of-context timing of the host port, each clock a third above its own
 # --------------------------------------------------------------------------
+HOST_CLOCKS := host_clk=67,qspi_sclk=67,tone_clk=100
+
 ooc-host:
-	flow/ooc.sh host_port 67 8 $(TOP_BUILD)/ooc8 $(filter-out %dmt_pkg.sv,$(COMMON_RTL)) $(HOST_RTL); \
-	  grade8=$$?; \
-	  flow/ooc.sh host_port 67 7 $(TOP_BUILD)/ooc7 $(filter-out %dmt_pkg.sv,$(COMMON_RTL)) $(HOST_RTL); \
-	  grade7=$$?; \
-	  exit $$((grade8 | grade7))
+	flow/ooc.sh host_port $(SPEED) $(TOP_BUILD)/ooc$(SPEED) $(HOST_CLOCKS) \
+	  $(filter-out %dmt_pkg.sv,$(COMMON_RTL)) $(HOST_RTL)
 
 # --------------------------------------------------------------------------
 # Lint
@@ -69,7 +68,7 @@ check-pins:
 ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 SYNTH_STAMP = $(call stamp,$(TOP_BUILD)/synth.sha1,$(DESIGN) $(ECP5_CELLS))
-PNR_STAMP   = $(call stamp,$(TOP_BUILD)/pnr.sha1,$(TOP_LPF) $(wildcard flow/floorplan.py))
+PNR_STAMP   = $(call stamp,$(TOP_BUILD)/pnr.sha1,$(TOP_LPF) $(wildcard flow/floorplan.py),speed $(SPEED))
 
 $(TOP_BUILD)/dmt_rx_top.json: $$(SYNTH_STAMP)
 	@mkdir -p $(TOP_BUILD)
@@ -87,13 +86,13 @@ loads: $(TOP_BUILD)/dmt_rx_top.json
 	$(PYTHON) flow/fanout.py $< --top dmt_rx_top --limit 500
 
 pack: $(TOP_BUILD)/dmt_rx_top.json check-pins
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< --lpf $(TOP_LPF) \
+	nextpnr-ecp5 --85k --package CABGA554 --speed $(SPEED) --json $< --lpf $(TOP_LPF) \
 	  --pack-only -l $(TOP_BUILD)/pack.log -q
 
 # router1 stalled on the full lane with 146,000 of 210,000 arcs left after
 # 14 minutes, so every full-size run uses router2.
 PNR_THREADS ?= 3
-PNR_FLAGS   := --85k --package CABGA554 --speed 8 --lpf $(TOP_LPF) --pre-place flow/floorplan.py \
+PNR_FLAGS   := --85k --package CABGA554 --speed $(SPEED) --lpf $(TOP_LPF) --pre-place flow/floorplan.py \
                --placer static --router router2 --threads $(PNR_THREADS)
 
 # Characterization only: timing may fail, and the result is never a sign-off.
@@ -103,7 +102,7 @@ PNR_TRY := $(TOP_BUILD)/try
 pnr-try: $(TOP_BUILD)/dmt_rx_top.json check-pins
 	@rm -rf $(PNR_TRY); mkdir -p $(PNR_TRY)
 	FLOORPLAN_OUT=$(PNR_TRY)/regions.json nextpnr-ecp5 --85k --package CABGA554 \
-	  --speed $(or $(SPEED),8) --json $< --lpf $(TOP_LPF) --pre-place flow/floorplan.py \
+	  --speed $(SPEED) --json $< --lpf $(TOP_LPF) --pre-place flow/floorplan.py \
 	  --placer static --router router2 --seed $(or $(SEED),$(TOP_SEED)) --threads $(PNR_THREADS) \
 	  --timing-allow-fail --router2-heatmap $(PNR_TRY)/heat --report $(PNR_TRY)/report.json \
 	  --write $(PNR_TRY)/routed.json -l $(PNR_TRY)/pnr.log -q
@@ -127,8 +126,11 @@ PNR_SEEDS   := $(TOP_SEED) $(filter-out $(TOP_SEED),1 2 3 4)
 # 124). The seeds that met every clock in release-1.0 took 23 to 28 minutes.
 PNR_TIMEOUT ?= 3000
 
-# One seed's verdict. Each part runs, so that every figure is reported.
+# One seed's verdict. Each part runs, so that every figure is reported. A
+# route of another speed grade, or one that does not name its grade, fails.
 PNR_CHECK  = ( status=0; \
+               test "$$(cat $(TOP_BUILD)/seed$(1)/speed 2>/dev/null)" = $(SPEED) \
+                 || { echo "seed $(1): not routed for speed grade $(SPEED)"; status=1; }; \
                test "$$(cat $(TOP_BUILD)/seed$(1)/status)" = 0 || status=1; \
                $(PYTHON) flow/fmax.py $(TOP_BUILD)/seed$(1)/report.json || status=1; \
                $(PYTHON) flow/check_crossings.py $(TOP_BUILD)/seed$(1)/report.json || status=1; \
@@ -143,20 +145,21 @@ SEEDS_PASS = case " $(1) " in *" $(TOP_SEED) "*) ;; *) echo "FAIL the committed 
 
 $(TOP_BUILD)/seed%/report.json: $(TOP_BUILD)/dmt_rx_top.json $$(PNR_STAMP)
 	@mkdir -p $(@D)
-	rm -f $(@D)/routed.json $(@D)/regions.json $(@D)/heat_*.csv
+	rm -f $(@D)/routed.json $(@D)/regions.json $(@D)/heat_*.csv $(@D)/speed
+	echo $(SPEED) > $(@D)/speed
 	FLOORPLAN_OUT=$(@D)/regions.json timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_FLAGS) --json $< --seed $* \
 	  --router2-heatmap $(@D)/heat --report $@.part --textcfg $(@D)/dmt_rx_top.config \
 	  --write $(@D)/routed.json -l $(@D)/pnr.log -q; echo $$? > $(@D)/status
 	test -f $@.part || { echo "seed $*: no report, nextpnr exit $$(cat $(@D)/status)"; echo '{}' > $@.part; }
 	mv $@.part $@
 
-# Hold bound of a routed seed. It has no rule for the routed netlist, so a
-# seed that was not routed fails here instead of starting a run.
-HOLD_SPEED ?= 8
-
-$(TOP_BUILD)/seed%/hold_bound.txt: $(TOP_BUILD)/seed%/routed.json flow/hold_bound.py
+# Hold bound of a routed seed, with the cell figures of its speed grade. It
+# has no rule for the routed netlist, so a seed that was not routed fails
+# here instead of starting a run, and so does a route of another grade.
+$(TOP_BUILD)/seed%/hold_bound.txt: $(TOP_BUILD)/seed%/routed.json flow/hold_bound.py $$(PNR_STAMP)
 	rm -f $@
-	HOLD_SPEED=$(HOLD_SPEED) HOLD_REPORT=$@ nextpnr-ecp5 --85k --package CABGA554 --speed $(HOLD_SPEED) \
+	test "$$(cat $(@D)/speed 2>/dev/null)" = $(SPEED) || { echo "seed $*: not routed for speed grade $(SPEED)"; exit 1; }
+	HOLD_SPEED=$(SPEED) HOLD_REPORT=$@ nextpnr-ecp5 --85k --package CABGA554 --speed $(SPEED) \
 	  --json $< --lpf $(TOP_LPF) --run flow/hold_bound.py -l $(@D)/hold_bound.log -q > /dev/null
 
 # Every seed is reported. The part passes when the committed seed and at

@@ -126,11 +126,11 @@ module dmt_rx_top
   logic adc_eclk_stop, adc_divider_rst, adc_gear_rst, adc_gear_busy, adc_gear_ready;
   logic adc_clock_good;
   logic [2:0] link_rsts;
-  logic       monitor_rst, adc_start_rst;
+  logic       monitor_rst;
 
   gear_start #(.HOLD_DIVIDER(1'b0)) adc_start (
     .clk         (link_clk),
-    .rst         (adc_start_rst),
+    .rst         (monitor_rst),
     .start       (adc_clock_good),
     .eclk_stop   (adc_eclk_stop),
     .divider_rst (adc_divider_rst),
@@ -209,19 +209,12 @@ module dmt_rx_top
 
   // The clock monitor and the ADC start-up sequence leave reset with the
   // link clock but ignore RESET.link, so that a link reset alone leaves
-  // the sample domain running.
+  // the sample domain running. The ADC sequencer shares this synchronizer,
+  // because a copy of its own would be merged into it by synthesis.
   reset_sync monitor_reset (
     .clk  (link_clk),
     .arst (por || !link_gear_ready),
     .rst  (monitor_rst)
-  );
-
-  // The ADC sequencer sits by the ADC bank, away from the monitor, so it
-  // takes a synchronizer of its own.
-  reset_sync adc_start_reset (
-    .clk  (link_clk),
-    .arst (por || !link_gear_ready),
-    .rst  (adc_start_rst)
   );
 
   // --------------------------------------------------------------------------

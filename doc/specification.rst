@@ -3296,6 +3296,38 @@ qspi_sclk  185 MHz    164 MHz
 tone_clk   301 MHz    261 MHz
 =========  =========  =========
 
+3.10 Resource Baseline
+----------------------
+
+The move to speed grade 7 may grow each unit by at most a tenth over
+release 1.0 (commit 4307922). Table 3.10.1 gives the baseline, counted by
+``make usage`` on the netlist that ``make synth`` writes from a checkout
+of 4307922 (run baseline-1.0). The LUT column counts LUT4 sites, a carry
+cell as two and a 16 x 4 distributed RAM as four. A cell belongs to the
+unit whose top-level instance starts its name, and the cells of no unit
+(crossings, reset copies and start-up sequencers of the top level) are
+counted as ``top``.
+
+=========  ======  ==========  ===  ====
+Unit       LUT     Flip-flops  EBR  MULT
+=========  ======  ==========  ===  ====
+capture    869     370         0    0
+sync       5,661   6,413       10   16
+fft        10,071  9,756       9    60
+split      1,810   2,181       17   0
+eq         18,259  17,851      18   48
+pilot      4,405   2,506       0    0
+link       1,985   1,304       2    0
+snr        4,121   2,491       22   12
+host       626     1,202       2    0
+top        471     1,352       0    0
+=========  ======  ==========  ===  ====
+
+``make check-growth`` counts the units of the current netlist in the same
+way and fails when a unit exceeds 1.10 times its baseline in any column.
+A unit with a zero baseline fails on any growth, and a unit that the
+table does not list fails as well.
+
 4 Symbol Tag
 ============
 

@@ -31,14 +31,13 @@ UNIT = {
 LUT_WEIGHT = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 4}
 
 
-def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: unit_usage.py NETLIST.json")
-    modules = json.load(open(sys.argv[1]))["modules"]
+def count(path):
+    """LUT, FF, EBR and MULT of each unit of a synthesized netlist."""
+    modules = json.load(open(path))["modules"]
     top = next((name for name, module in modules.items()
                 if int(module.get("attributes", {}).get("top", "0"), 2)), None)
     if top is None:
-        sys.exit("no top module in netlist")
+        sys.exit(f"{path}: no top module in netlist")
 
     # A flattened cell is named after the net it drives, which starts with
     # the instance path, so a few cells near a boundary land in the top.
@@ -52,6 +51,13 @@ def main():
         per_unit[unit]["FF"] += kind == "TRELLIS_FF"
         per_unit[unit]["EBR"] += kind == "DP16KD"
         per_unit[unit]["MULT"] += kind == "MULT18X18D"
+    return per_unit
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: unit_usage.py NETLIST.json")
+    per_unit = count(sys.argv[1])
 
     print(f"{'Unit':10s} {'LUT':>7s} {'est.':>7s} {'FF':>7s} {'EBR':>5s} {'est.':>5s} "
           f"{'MULT':>5s} {'est.':>5s}")

@@ -7,7 +7,8 @@ RELEASE_COVER := $(RELEASE_BUILD)/cover
 RELEASE_GATE  := $(RELEASE_BUILD)/gate
 COVER_BAR     := 90
 
-.PHONY: release release-parts cover-top gate-model gate-monitor gate-top hold-seeds hold-cases plant-release
+.PHONY: release release-parts cover-top gate-model gate-monitor gate-top hold-seeds hold-cases plant-release \
+        check-constraints check-growth plant-grade7
 
 # This file is read before top.mk and toptb.mk, so their variables in
 # prerequisites are expanded a second time, after every file is read.
@@ -194,6 +195,44 @@ hold-cases: tests/cases/hold_skew.sv tests/cases/hold_skew.lpf rtl/common/dsp_mu
 	exit $$status
 
 # --------------------------------------------------------------------------
+# Grade 7 change against release 1.0
+# --------------------------------------------------------------------------
+# The pins, banks, I/O standards and clock frequencies stay those of the
+# release, and no unit grows by more than a tenth over its figures in the
+# specification's resource baseline.
+RELEASE_BASE := 4307922
+
+check-constraints:
+	$(PYTHON) flow/check_constraints.py $(RELEASE_BASE)
+
+check-growth: $$(TOP_BUILD)/dmt_rx_top.json
+	$(PYTHON) flow/check_growth.py doc/specification.rst $<
+
+# Both checks must fail on a copy with one line changed: the tone_clk
+# frequency of the constraints, and the equalizer's LUT baseline cut to 0.
+GRADE7_PLANT := $(RELEASE_BUILD)/plant_grade7
+
+plant-grade7: $$(TOP_BUILD)/dmt_rx_top.json
+	@rm -rf $(GRADE7_PLANT); mkdir -p $(GRADE7_PLANT)/constraints
+	@status=0; \
+	sed 's/^FREQUENCY NET "tone_clk"    75 MHz;$$/FREQUENCY NET "tone_clk"    70 MHz;/' constraints/dmt_rx.lpf \
+	  > $(GRADE7_PLANT)/constraints/dmt_rx.lpf; \
+	if ! grep -q '"tone_clk"    70 MHz' $(GRADE7_PLANT)/constraints/dmt_rx.lpf; \
+	then echo "MISSED  tone_clk at 70 MHz, not applied"; status=1; \
+	elif $(PYTHON) flow/check_constraints.py $(RELEASE_BASE) $(GRADE7_PLANT)/constraints \
+	  > $(GRADE7_PLANT)/constraints.out 2>&1; \
+	then echo "MISSED  tone_clk at 70 MHz"; status=1; \
+	else echo "caught  tone_clk at 70 MHz, $$(grep -m1 '^FAIL' $(GRADE7_PLANT)/constraints.out)"; fi; \
+	sed -E '/^[0-9.]+ Resource Baseline$$/,/^[0-9]+ Symbol Tag$$/ s/^eq( +)[0-9,]+/eq\10/' doc/specification.rst \
+	  > $(GRADE7_PLANT)/specification.rst; \
+	if cmp -s doc/specification.rst $(GRADE7_PLANT)/specification.rst; \
+	then echo "MISSED  equalizer LUT baseline 0, not applied"; status=1; \
+	elif $(PYTHON) flow/check_growth.py $(GRADE7_PLANT)/specification.rst $< > $(GRADE7_PLANT)/growth.out 2>&1; \
+	then echo "MISSED  equalizer LUT baseline 0"; status=1; \
+	else echo "caught  equalizer LUT baseline 0, $$(grep -m1 'FAIL' $(GRADE7_PLANT)/growth.out)"; fi; \
+	exit $$status
+
+# --------------------------------------------------------------------------
 # Planted faults, each of which the release checks must catch
 # --------------------------------------------------------------------------
 RELEASE_PLANT := $(RELEASE_BUILD)/plant
@@ -228,7 +267,8 @@ plant-release: cover-top
 # The simulations run beside the four seeds, and hold and the bitstream
 # follow the seeds. The four-state run must also end with both cases on
 # their testbench summary line with no failed check.
-RELEASE_PARTS := check-pins test-top-long cover-top gate-top sim-top-4state pnr-seeds hold-seeds bit
+RELEASE_PARTS := check-pins check-constraints check-growth test-top-long cover-top gate-top sim-top-4state \
+                 pnr-seeds hold-seeds bit
 RELEASE_JOBS  ?= 8
 
 release-part-%:

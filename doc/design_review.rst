@@ -137,7 +137,7 @@ Table 2.1 lists the findings of the first review (R1 to R14).
      - minor
      - Every unit is timed out of context on both grades, and tone-loop EBR
        outputs are registered.
-     - ooc-<unit> on grade 8 and 7, the ooc runs of every unit. The whole device has not been routed on grade 7
+     - make ooc with SPEED=8 and SPEED=7, the ooc runs of every unit. The whole device has not been routed on grade 7
 
 3 Findings of the Second Review
 ===============================

@@ -3097,9 +3097,9 @@ reset.
 3.8.8 Resources and Timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Table 3.8.8 gives the out-of-context figures of ``monitor`` at 133 MHz, seed
-1, for all three clocks (runs/ooc-monitor.md). LUT counts are LUT4 sites,
-with a carry cell counted as two and a 16 x 4 RAM as four.
+Table 3.8.8 gives the out-of-context figures of ``monitor`` with all three
+clocks held to 133 MHz, seed 1 (run ooc-monitor). LUT counts are LUT4
+sites, with a carry cell counted as two and a 16 x 4 RAM as four.
 
 =====================  =====  =====  ====  =====  ==========  ==========
 Part                   LUT4   FF     EBR   MULT   tone_clk    sample_clk
@@ -3118,9 +3118,10 @@ instead.
 
 Every register-to-register path of the PRBS checker, including its
 history loop and the 64-bit error count, was cut until grade 7 met
-133 MHz. The tone logic needs only 75 MHz, so the margin is large in
-practice, but on grade 7 the figure is within 5 % of the out-of-context
-target and moves by several MHz with placement.
+133 MHz. ``make ooc-monitor`` now holds each clock a third above its own
+rate, so tone_clk is held to 100 MHz, sample_clk to 133 MHz and host_clk
+to 67 MHz. On grade 7 the unit reaches 132.80 MHz on tone_clk,
+158.15 MHz on sample_clk and 264.76 MHz on host_clk (run flow-grade7).
 
 3.8.9 Verification
 ~~~~~~~~~~~~~~~~~~
@@ -3281,20 +3282,22 @@ Tap request, queue to completion       up to two symbol periods
 RESET clear to STATUS out of reset     about 220 ns (tone)
 =====================================  ================================
 
-Out of context (``make ooc-host``, 67 MHz target on every clock), the unit
+Out of context (``make ooc-host``), the unit
 takes 2,159 LUTs (2,081 LUT4 and 39 carry cells), 1,201 flip-flops, two
 block RAMs for the request queue and no multipliers. The control word
 crossings sit at the top level and are not included, and out of context
 the read data registers stay in the fabric. Table 3.9.3 gives the achieved
-frequencies.
+frequencies. The grade 8 figures were taken with every clock held to
+67 MHz at commit 2c73657. The grade 7 figures come from ``make ooc-host``
+with each clock held a third above its own rate (run flow-grade7).
 
-=========  =========  =========
-Clock      Grade 8    Grade 7
-=========  =========  =========
-host_clk   138 MHz    117 MHz
-qspi_sclk  185 MHz    164 MHz
-tone_clk   301 MHz    261 MHz
-=========  =========  =========
+=========  ==========  =========  =========
+Clock      Constraint  Grade 8    Grade 7
+=========  ==========  =========  =========
+host_clk   67 MHz      138 MHz    116.5 MHz
+qspi_sclk  67 MHz      185 MHz    164.2 MHz
+tone_clk   100 MHz     301 MHz    260.8 MHz
+=========  ==========  =========  =========
 
 3.10 Resource Baseline
 ----------------------
@@ -5132,41 +5135,68 @@ going after a part fails so that each is reported, writes one line per
 part to ``build/release/summary.txt`` and fails if any part failed. Each
 part is also a make target of its own.
 
+The make variable ``SPEED`` selects the speed grade, 7 by default, for
+every place and route of the flow (``pack``, ``pnr``, ``pnr-seeds``,
+``pnr-try``, ``bit`` and each ``ooc-<unit>``), for the hold bound of
+``hold-seeds`` and for the cases of ``hold-cases``. ``make release
+SPEED=8`` rebuilds the grade 8 flow of release 1.0. The grade is hashed
+with the constraints and the floorplan into the stamp of the place and
+route stage, and each seed folder records the grade that it was routed
+for. The seed verdict and the hold bound fail on a route of another grade
+instead of reading it.
+
+Out of context, each unit is routed on the selected grade with every
+clock held a third above its own rate: tone_clk at 100 MHz, sample_clk
+and link_clk at 133 MHz, host_clk and qspi_sclk at 67 MHz. Each clock net
+is constrained by a pre-pack script, because an LPF file would need
+``--lpf-allow-unconstrained`` for ports without pins. ``flow/fmax.py``
+judges every clock against the constraint that nextpnr applied to it,
+and a clock that is missing from the report, not named or constrained to
+another frequency fails. ``make ooc`` runs the targets of all eight units
+and fails if any fails.
+
 Table 14.1 lists the parts, their targets and their bars.
 
-================  ==================  ==============================================
-Check             Target              Bar
-================  ==================  ==============================================
-Pins              ``check-pins``      every port has its pin and I/O standard, and
-                                      the pin table of the interface document
-                                      matches the constraints
-Full-length run   ``test-top-long``   every frame of the 3,000-symbol full-load run
-                                      equal to the model, with the ADC clock
-                                      100 ppm fast and the oscillator 100 ppm slow
-Line coverage     ``cover-top``       at least 90 % of the instrumented lines of
-                                      ``rtl/``, merged over the CI cases
-Netlist smoke     ``gate-top``        the normal case on the synthesized netlist,
-test                                  every frame equal to the model, after the
-                                      DP16KD model passes its own check and the
-                                      monitor unit test passes on its netlist
-Four-state run    ``sim-top-4state``  Icarus run of normal and reset, no unknown on
-                                      a control output after reset, both compared
-                                      with the model
-Place and route   ``pnr-seeds``       every clock met, every crossing within its
-                                      bound and at most 0.5 % of the constrained
-                                      cells outside their floorplan regions, on
-                                      the committed seed and on at least one of
-                                      the three other seeds of 1 to 4, grade 8,
-                                      all four reported, a seed stopped after
-                                      50 minutes
-Hold              ``hold-seeds``      no hold violation line from nextpnr and the
-                                      hold bound met (section 8.4 of the interface
-                                      document) on the committed seed and on at
-                                      least one other seed that met every clock,
-                                      all four reported
-Bitstream         ``bit``             ``ecppack`` writes the bitstream of the
-                                      committed seed after ``pnr`` passes
-================  ==================  ==============================================
+================  =====================  ==============================================
+Check             Target                 Bar
+================  =====================  ==============================================
+Pins              ``check-pins``         every port has its pin and I/O standard, and
+                                         the pin table of the interface document
+                                         matches the constraints
+Constraints       ``check-constraints``  every pin, bank, I/O standard and FREQUENCY
+                                         statement of ``constraints/`` equal to those
+                                         of release 1.0 (commit 4307922), which git
+                                         must be able to show
+Growth            ``check-growth``       no unit above 1.10 times its LUT, flip-flop,
+                                         EBR or multiplier figure of section 3.10,
+                                         and no growth from a zero figure
+Full-length run   ``test-top-long``      every frame of the 3,000-symbol full-load run
+                                         equal to the model, with the ADC clock
+                                         100 ppm fast and the oscillator 100 ppm slow
+Line coverage     ``cover-top``          at least 90 % of the instrumented lines of
+                                         ``rtl/``, merged over the CI cases
+Netlist smoke     ``gate-top``           the normal case on the synthesized netlist,
+test                                     every frame equal to the model, after the
+                                         DP16KD model passes its own check and the
+                                         monitor unit test passes on its netlist
+Four-state run    ``sim-top-4state``     Icarus run of normal and reset, no unknown on
+                                         a control output after reset, both compared
+                                         with the model
+Place and route   ``pnr-seeds``          every clock met, every crossing within its
+                                         bound and at most 0.5 % of the constrained
+                                         cells outside their floorplan regions, on
+                                         the committed seed and on at least one of
+                                         the three other seeds of 1 to 4, on the
+                                         grade of ``SPEED``, all four reported, a
+                                         seed stopped after 50 minutes
+Hold              ``hold-seeds``         no hold violation line from nextpnr and the
+                                         hold bound met (section 8.4 of the interface
+                                         document) on the committed seed and on at
+                                         least one other seed that met every clock,
+                                         all four reported
+Bitstream         ``bit``                ``ecppack`` writes the bitstream of the
+                                         committed seed after ``pnr`` passes
+================  =====================  ==============================================
 
 14.2 Line Coverage
 ------------------
@@ -5271,4 +5301,16 @@ every coverage count cleared           ``coverage.py``, total under the bar
 coverage data of one case missing      ``coverage.py``, missing file
 sign extension of operand A dropped    ``gate-top``, frames differ from the
 in a copy of the MULT18X18D model      model
+=====================================  ==========================================
+
+``make plant-grade7`` runs the two checks of the grade 7 change on copies
+with one line changed, and each must fail. Table 14.5 lists them.
+
+=====================================  ==========================================
+Fault                                  Caught by
+=====================================  ==========================================
+tone_clk FREQUENCY line set to 70 MHz  ``check_constraints.py``, line differs
+in a copy of the constraints           from release 1.0
+equalizer LUT baseline set to 0 in a   ``check_growth.py``, growth from a zero
+copy of the specification              figure
 =====================================  ==========================================

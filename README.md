@@ -53,7 +53,8 @@ The repository is laid out as follows.
 ## Make targets
 
 The main targets are listed below. Each unit also has `lint-<unit>`,
-`test-<unit>` and `ooc-<unit>` (out-of-context timing on grade 8 and 7).
+`test-<unit>` and `ooc-<unit>` (out-of-context timing, each clock a third
+above its own rate).
 
 | Target            | What it does                                                   |
 |-------------------|----------------------------------------------------------------|
@@ -71,9 +72,19 @@ The main targets are listed below. Each unit also has `lint-<unit>`,
 | `pnr-seeds`       | the committed seed and three others side by side (`make -j4`)  |
 | `hold-seeds`      | hold verdict and hold bound of every routed seed               |
 | `hold-cases`      | small designs that the hold check must fail or pass            |
+| `ooc`             | every unit's `ooc-<unit>`, fails if any fails                  |
+| `check-constraints` | pins, banks, I/O standards and frequencies equal to release 1.0 |
+| `check-growth`    | no unit above 1.10 times its baseline (section 3.10 of the specification) |
+| `plant-grade7`    | one changed line each that the two checks above must catch     |
 | `bit`             | bitstream of the committed seed's route, after `pnr` passes    |
 | `release`         | every release check from a clean checkout (section 14 of the specification) |
 | `faults`          | the planted-fault check                                        |
+
+The make variable `SPEED` selects the speed grade of every place and
+route, whole device and out of context, and of the hold bound. It is 7 by
+default, and `make release SPEED=8` rebuilds the grade 8 flow of release
+1.0. A seed routed for another grade fails its verdict instead of being
+read.
 
 Every whole-device place and route runs `flow/floorplan.py` before
 placement, which gives each unit a region along the data flow (section

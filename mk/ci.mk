@@ -12,8 +12,8 @@ lint: $(UNIT_LINTS)
 
 test-units: $(UNIT_TESTS)
 
-# Out-of-context timing of every unit on the selected grade. Each unit runs
-# after another has failed, and the target fails if any did.
+# Out-of-context timing of every unit on the selected grade. Every unit runs
+# even after another has failed, and the target fails if any did.
 OOC_JOBS ?= 1
 
 ooc:

@@ -145,7 +145,7 @@ SEEDS_PASS = case " $(1) " in *" $(TOP_SEED) "*) ;; *) echo "FAIL the committed 
 
 $(TOP_BUILD)/seed%/report.json: $(TOP_BUILD)/dmt_rx_top.json $$(PNR_STAMP)
 	@mkdir -p $(@D)
-	rm -f $(@D)/routed.json $(@D)/regions.json $(@D)/heat_*.csv $(@D)/speed
+	rm -f $(@D)/routed.json $(@D)/regions.json $(@D)/heat_*.csv
 	echo $(SPEED) > $(@D)/speed
 	FLOORPLAN_OUT=$(@D)/regions.json timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_FLAGS) --json $< --seed $* \
 	  --router2-heatmap $(@D)/heat --report $@.part --textcfg $(@D)/dmt_rx_top.config \

@@ -5130,7 +5130,9 @@ the CI machine with rows 12 to 29 (run faults-second).
 
 A release is made by ``make release`` from a clean checkout. The target
 runs every part below, the simulations side by side with the four place
-and route seeds and the hold check and bitstream after the seeds. It keeps
+and route seeds and the hold check and bitstream after the seeds. The
+seeds start after the growth check, which synthesizes the netlist that
+they read. It keeps
 going after a part fails so that each is reported, writes one line per
 part to ``build/release/summary.txt`` and fails if any part failed. Each
 part is also a make target of its own.

@@ -277,6 +277,10 @@ release-part-%:
 
 release-part-hold-seeds release-part-bit: release-part-pnr-seeds
 
+# The growth check synthesizes the netlist that the seeds read, so the
+# seeds wait for it to avoid a second synthesis into the same file.
+release-part-pnr-seeds: release-part-check-growth
+
 release-parts: $(foreach part,$(RELEASE_PARTS),release-part-$(part))
 
 release:

@@ -7,7 +7,8 @@ RELEASE_COVER := $(RELEASE_BUILD)/cover
 RELEASE_GATE  := $(RELEASE_BUILD)/gate
 COVER_BAR     := 90
 
-.PHONY: release release-parts cover-top gate-model gate-monitor gate-top hold-seeds hold-cases plant-release
+.PHONY: release release-parts cover-top gate-model gate-monitor gate-top hold-seeds hold-cases plant-release \
+        check-constraints check-growth plant-grade7
 
 # This file is read before top.mk and toptb.mk, so their variables in
 # prerequisites are expanded a second time, after every file is read.
@@ -153,9 +154,10 @@ hold-seeds:
 # nextpnr's hold line, where the bound has margin. Where a pin is named,
 # the bound must fail at it. The shift register on a global clock and the
 # lane's registered multiplier must pass. A log cut after routing and a
-# missing bound must leave the check undecided (status 2).
-HOLD_BUILD := $(BUILD)/hold
-HOLD_FLAGS := --85k --package CABGA554 --speed 8 --lpf tests/cases/hold_skew.lpf
+# missing bound must leave the check undecided (status 2). The cases are
+# routed and bounded on the selected speed grade.
+HOLD_BUILD := $(BUILD)/hold$(SPEED)
+HOLD_FLAGS := --85k --package CABGA554 --speed $(SPEED) --lpf tests/cases/hold_skew.lpf
 HOLD_CASES := hold_capture_late hold_io_late hold_launch_late hold_global hold_multiplier
 
 hold-cases: tests/cases/hold_skew.sv tests/cases/hold_skew.lpf rtl/common/dsp_mult.sv flow/hold_bound.py \
@@ -175,7 +177,7 @@ hold-cases: tests/cases/hold_skew.sv tests/cases/hold_skew.lpf rtl/common/dsp_mu
 	  nextpnr-ecp5 $(HOLD_FLAGS) --placer static --router router2 --threads 1 --seed 1 \
 	    --json $$dir/synth.json --write $$dir/routed.json -l $$dir/pnr.log -q > /dev/null 2>&1; \
 	  echo "$$design: nextpnr exit $$?"; \
-	  HOLD_SPEED=8 HOLD_REPORT=$$dir/hold_bound.txt nextpnr-ecp5 $(HOLD_FLAGS) --json $$dir/routed.json \
+	  HOLD_SPEED=$(SPEED) HOLD_REPORT=$$dir/hold_bound.txt nextpnr-ecp5 $(HOLD_FLAGS) --json $$dir/routed.json \
 	    --run flow/hold_bound.py -l $$dir/hold_bound.log -q > /dev/null 2>&1; \
 	  $(PYTHON) flow/check_hold.py $$dir/pnr.log $$dir/hold_bound.txt > $$dir/check.out; check=$$?; \
 	  sed 's/^/  /' $$dir/check.out; \
@@ -190,6 +192,44 @@ hold-cases: tests/cases/hold_skew.sv tests/cases/hold_skew.lpf rtl/common/dsp_mu
 	then echo "as expected  log cut after routing"; else echo "MISSED  log cut after routing, check exit $$check"; status=1; fi; \
 	$(PYTHON) flow/check_hold.py $$dir/pnr.log $(HOLD_BUILD)/absent.txt > $(HOLD_BUILD)/absent.out; check=$$?; \
 	if [ $$check = 2 ]; then echo "as expected  bound missing"; else echo "MISSED  bound missing, check exit $$check"; status=1; fi; \
+	exit $$status
+
+# --------------------------------------------------------------------------
+# Grade 7 change against release 1.0
+# --------------------------------------------------------------------------
+# The pins, banks, I/O standards and clock frequencies stay those of the
+# release, and no unit grows by more than a tenth over its figures in the
+# specification's resource baseline.
+RELEASE_BASE := 4307922
+
+check-constraints:
+	$(PYTHON) flow/check_constraints.py $(RELEASE_BASE)
+
+check-growth: $$(TOP_BUILD)/dmt_rx_top.json
+	$(PYTHON) flow/check_growth.py doc/specification.rst $<
+
+# Both checks must fail on a copy with one line changed: the tone_clk
+# frequency of the constraints, and the equalizer's LUT baseline cut to 0.
+GRADE7_PLANT := $(RELEASE_BUILD)/plant_grade7
+
+plant-grade7: $$(TOP_BUILD)/dmt_rx_top.json
+	@rm -rf $(GRADE7_PLANT); mkdir -p $(GRADE7_PLANT)/constraints
+	@status=0; \
+	sed 's/^FREQUENCY NET "tone_clk"    75 MHz;$$/FREQUENCY NET "tone_clk"    70 MHz;/' constraints/dmt_rx.lpf \
+	  > $(GRADE7_PLANT)/constraints/dmt_rx.lpf; \
+	if ! grep -q '"tone_clk"    70 MHz' $(GRADE7_PLANT)/constraints/dmt_rx.lpf; \
+	then echo "MISSED  tone_clk at 70 MHz, not applied"; status=1; \
+	elif $(PYTHON) flow/check_constraints.py $(RELEASE_BASE) $(GRADE7_PLANT)/constraints \
+	  > $(GRADE7_PLANT)/constraints.out 2>&1; \
+	then echo "MISSED  tone_clk at 70 MHz"; status=1; \
+	else echo "caught  tone_clk at 70 MHz, $$(grep -m1 '^FAIL' $(GRADE7_PLANT)/constraints.out)"; fi; \
+	sed -E '/^[0-9.]+ Resource Baseline$$/,/^[0-9]+ Symbol Tag$$/ s/^eq( +)[0-9,]+/eq\10/' doc/specification.rst \
+	  > $(GRADE7_PLANT)/specification.rst; \
+	if cmp -s doc/specification.rst $(GRADE7_PLANT)/specification.rst; \
+	then echo "MISSED  equalizer LUT baseline 0, not applied"; status=1; \
+	elif $(PYTHON) flow/check_growth.py $(GRADE7_PLANT)/specification.rst $< > $(GRADE7_PLANT)/growth.out 2>&1; \
+	then echo "MISSED  equalizer LUT baseline 0"; status=1; \
+	else echo "caught  equalizer LUT baseline 0, $$(grep -m1 'FAIL' $(GRADE7_PLANT)/growth.out)"; fi; \
 	exit $$status
 
 # --------------------------------------------------------------------------
@@ -227,7 +267,8 @@ plant-release: cover-top
 # The simulations run beside the four seeds, and hold and the bitstream
 # follow the seeds. The four-state run must also end with both cases on
 # their testbench summary line with no failed check.
-RELEASE_PARTS := check-pins test-top-long cover-top gate-top sim-top-4state pnr-seeds hold-seeds bit
+RELEASE_PARTS := check-pins check-constraints check-growth test-top-long cover-top gate-top sim-top-4state \
+                 pnr-seeds hold-seeds bit
 RELEASE_JOBS  ?= 8
 
 release-part-%:
@@ -235,6 +276,10 @@ release-part-%:
 	@$(MAKE) --no-print-directory $* > $(RELEASE_BUILD)/$*.out 2>&1; echo $$? > $(RELEASE_BUILD)/$*.status
 
 release-part-hold-seeds release-part-bit: release-part-pnr-seeds
+
+# The growth check synthesizes the netlist that the seeds read, so the
+# seeds wait for it to avoid a second synthesis into the same file.
+release-part-pnr-seeds: release-part-check-growth
 
 release-parts: $(foreach part,$(RELEASE_PARTS),release-part-$(part))
 

@@ -268,14 +268,14 @@ plant-release: cover-top
 # follow the seeds. The four-state run must also end with both cases on
 # their testbench summary line with no failed check.
 RELEASE_PARTS := check-pins check-constraints check-growth test-top-long cover-top gate-top sim-top-4state \
-                 pnr-seeds hold-seeds bit
+                 pnr-seeds hold-seeds pin-paths bit
 RELEASE_JOBS  ?= 8
 
 release-part-%:
 	@mkdir -p $(RELEASE_BUILD)
 	@$(MAKE) --no-print-directory $* > $(RELEASE_BUILD)/$*.out 2>&1; echo $$? > $(RELEASE_BUILD)/$*.status
 
-release-part-hold-seeds release-part-bit: release-part-pnr-seeds
+release-part-hold-seeds release-part-pin-paths release-part-bit: release-part-pnr-seeds
 
 # The growth check synthesizes the netlist that the seeds read, so the
 # seeds wait for it to avoid a second synthesis into the same file.

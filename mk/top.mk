@@ -11,7 +11,7 @@ HOST_RTL   := rtl/host/cdc_pulse.sv rtl/host/qspi_slave.sv rtl/host/mem_bridge.s
               rtl/host/adc_spi_master.sv rtl/host/host_port.sv rtl/top/domain_reset.sv
 HOST_TB    := tb/top/cdc_checks.sv tb/unit/host/tb_host.sv
 
-.PHONY: test-host lint-top check-pins synth pack pnr pnr-try pnr-seeds bit usage loads ooc-host
+.PHONY: test-host lint-top check-pins synth pack pnr pnr-try pnr-seeds pin-paths bit usage loads ooc-host
 
 TOP_LPF  := constraints/dmt_rx.lpf
 TOP_PRIM := tb/prim/ehxplll.v tb/prim/eclksyncb.v tb/prim/clkdivf.v
@@ -176,6 +176,17 @@ pnr-seeds: $(foreach seed,$(PNR_SEEDS),$(TOP_BUILD)/seed$(seed)/report.json)
 # The committed seed alone, judged as in pnr-seeds
 pnr: $(TOP_BUILD)/seed$(TOP_SEED)/report.json check-pins
 	$(call PNR_CHECK,$(TOP_SEED))
+
+# The io release after cs_n of the committed seed's route, in routed delays
+# and the cell figures of its speed grade, against Table 3.2 of the
+# interface document
+pin-paths: pnr flow/pin_paths.py
+	rm -f $(TOP_BUILD)/seed$(TOP_SEED)/pin_paths.txt
+	PIN_SPEED=$(SPEED) PIN_REPORT=$(TOP_BUILD)/seed$(TOP_SEED)/pin_paths.txt nextpnr-ecp5 --85k \
+	  --package CABGA554 --speed $(SPEED) --json $(TOP_BUILD)/seed$(TOP_SEED)/routed.json --lpf $(TOP_LPF) \
+	  --run flow/pin_paths.py -l $(TOP_BUILD)/seed$(TOP_SEED)/pin_paths.log -q > /dev/null
+	cat $(TOP_BUILD)/seed$(TOP_SEED)/pin_paths.txt
+	grep -q ': pass$$' $(TOP_BUILD)/seed$(TOP_SEED)/pin_paths.txt
 
 # The bitstream comes only from the route of the committed seed, after that
 # route has met every clock and crossing bound.

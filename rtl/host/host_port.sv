@@ -54,7 +54,7 @@ module host_port #(
   input  logic        buffer_overflow,
   input  logic        table_not_ready,
 
-  // register bus shared with the monitor unit
+  // register bus shared with the monitor unit, which registers its hit and word
   output logic        bus_valid,
   output logic        bus_write,
   output logic [15:0] bus_addr,
@@ -140,10 +140,16 @@ module host_port #(
   wire in_deskew          = bus_addr[15:4] == 12'h003;
   wire in_window          = bus_addr >= WINDOW_BASE && bus_addr <= WINDOW_END;
 
-  wire read_refused = read_strobe &&
-                      ((in_sample_counters && sample_down) ||
-                       (in_tone_counters   && tone_down)   ||
-                       (in_link_counters   && link_down));
+  // The counter hits are registered with the read words, one edge ahead of
+  // bus_valid. The refusal itself is taken in the strobe cycle from the
+  // live domain views, so an access whose strobe rises in the cycle in
+  // which a reset ends is carried out and not refused.
+  logic sample_count_hit, tone_count_hit, link_count_hit;
+
+  wire counters_refused = (sample_count_hit && sample_down) ||
+                          (tone_count_hit   && tone_down)   ||
+                          (link_count_hit   && link_down);
+  wire read_refused        = read_strobe && counters_refused;
   wire unit_access_refused = bus_valid && unit_hit && unit_refused;
 
   // --------------------------------------------------------------------------
@@ -361,42 +367,72 @@ module host_port #(
   );
 
   // --------------------------------------------------------------------------
-  // Read mux
+  // Read words
   // --------------------------------------------------------------------------
-  always_comb begin
-    bus_rdata = '0;
-    if (!read_refused) begin
-      case (bus_addr)
-        A_ID:          bus_rdata = ID_VALUE;
-        A_CONTROL:     bus_rdata = {27'd0, freeze, mu_shift};
-        A_TABLE_READY: bus_rdata = {30'd0, table_ready};
-        A_RESET:       bus_rdata = {29'd0, reset_link, reset_tone, reset_sample};
-        A_STATUS:      bus_rdata = {25'd0, link_down, tone_down, sample_down, table_in_use,
-                                    sym_lock, aligned, adc_clock_good};
-        A_ERROR:       bus_rdata = {26'd0, error_flags};
-        A_IRQ_ENABLE:  bus_rdata = {26'd0, irq_enable};
-        A_SCRATCH:     bus_rdata = scratch;
-        A_SPI_CONTROL: bus_rdata = {4'd0, spi_divider, 3'd0, spi_turnaround, 3'd0, spi_last_bit,
-                                    5'd0, adc_reset, spi_three_wire, spi_busy};
-        A_SPI_WDATA:   bus_rdata = spi_wdata;
-        A_SPI_RDATA:   bus_rdata = spi_rdata;
-        A_MEM_ADDR:    bus_rdata = {16'd0, mem_addr};
-        A_MEM_WLO:     bus_rdata = mem_wdata_lo;
-        A_MEM_WHI:     bus_rdata = {16'd0, mem_wdata_hi};
-        A_MEM_RLO:     bus_rdata = mem_rdata[31:0];
-        A_MEM_RHI:     bus_rdata = {16'd0, mem_rdata[47:32]};
-        A_MEM_STATUS:  bus_rdata = {6'd0, mem_level, 13'd0, mem_refused, mem_done && !mem_busy, mem_busy};
-        A_MEM_SYMBOL:  bus_rdata = mem_symbol;
-        default: begin
-          if (in_sample_counters) bus_rdata = sample_counters[32*bus_addr[1:0] +: 32];
-          if (in_tone_counters)   bus_rdata = tone_counters[32*bus_addr[1:0] +: 32];
-          if (in_link_counters)   bus_rdata = link_counters[32*bus_addr[1:0] +: 32];
-          if (in_sync)            bus_rdata = sync_words[bus_addr[2:0]];
-          if (in_deskew)          bus_rdata = {25'd0, delay_words[bus_addr[3:0]]};
-          if (unit_hit)           bus_rdata = unit_refused ? '0 : unit_rdata;
-        end
-      endcase
-    end
+  // Each group loads its own word from bus_addr on every edge, and reads
+  // zero outside its addresses. read_hold takes the OR of the words one
+  // edge after the strobe, so no path runs from bus_addr through more than
+  // one group's multiplexer.
+  logic [31:0] control_word;
+  logic [31:0] memory_word;
+  logic [31:0] setup_word;
+  logic [31:0] count_word;
+
+  // control and status
+  always_ff @(posedge host_clk) begin
+    case (bus_addr)
+      A_ID:          control_word <= ID_VALUE;
+      A_CONTROL:     control_word <= {27'd0, freeze, mu_shift};
+      A_TABLE_READY: control_word <= {30'd0, table_ready};
+      A_RESET:       control_word <= {29'd0, reset_link, reset_tone, reset_sample};
+      A_STATUS:      control_word <= {25'd0, link_down, tone_down, sample_down, table_in_use,
+                                      sym_lock, aligned, adc_clock_good};
+      A_ERROR:       control_word <= {26'd0, error_flags};
+      A_IRQ_ENABLE:  control_word <= {26'd0, irq_enable};
+      A_SCRATCH:     control_word <= scratch;
+      default:       control_word <= '0;
+    endcase
   end
+
+  // ADC setup and memory window
+  always_ff @(posedge host_clk) begin
+    case (bus_addr)
+      A_SPI_CONTROL: memory_word <= {4'd0, spi_divider, 3'd0, spi_turnaround, 3'd0, spi_last_bit,
+                                     5'd0, adc_reset, spi_three_wire, spi_busy};
+      A_SPI_WDATA:   memory_word <= spi_wdata;
+      A_SPI_RDATA:   memory_word <= spi_rdata;
+      A_MEM_ADDR:    memory_word <= {16'd0, mem_addr};
+      A_MEM_WLO:     memory_word <= mem_wdata_lo;
+      A_MEM_WHI:     memory_word <= {16'd0, mem_wdata_hi};
+      A_MEM_RLO:     memory_word <= mem_rdata[31:0];
+      A_MEM_RHI:     memory_word <= {16'd0, mem_rdata[47:32]};
+      A_MEM_STATUS:  memory_word <= {6'd0, mem_level, 13'd0, mem_refused, mem_done && !mem_busy,
+                                     mem_busy};
+      A_MEM_SYMBOL:  memory_word <= mem_symbol;
+      default:       memory_word <= '0;
+    endcase
+  end
+
+  // sync controls and deskew
+  always_ff @(posedge host_clk) begin
+    setup_word <= '0;
+    if (in_sync)   setup_word <= sync_words[bus_addr[2:0]];
+    if (in_deskew) setup_word <= {25'd0, delay_words[bus_addr[3:0]]};
+  end
+
+  // counters of the three domains
+  always_ff @(posedge host_clk) begin
+    sample_count_hit <= in_sample_counters;
+    tone_count_hit   <= in_tone_counters;
+    link_count_hit   <= in_link_counters;
+    count_word       <= '0;
+    if (in_sample_counters) count_word <= sample_counters[32*bus_addr[1:0] +: 32];
+    if (in_tone_counters)   count_word <= tone_counters[32*bus_addr[1:0] +: 32];
+    if (in_link_counters)   count_word <= link_counters[32*bus_addr[1:0] +: 32];
+  end
+
+  assign bus_rdata = control_word | memory_word | setup_word |
+                     (counters_refused ? 32'd0 : count_word) |
+                     (unit_hit ? unit_rdata : 32'd0);
 
 endmodule

@@ -158,14 +158,22 @@ module qspi_slave #(
     end
   end
 
+  // bus_addr follows hold_addr on every edge, so the units can register
+  // their read words one edge ahead of bus_valid. hold_addr changes only on
+  // the SCLK edge that flips the toggle, and its routed delay is bounded
+  // below 10 ns, so it has settled by the edge at which the second
+  // synchronizer flop takes the toggle. A capture that meets the change can
+  // go metastable, and the words that the units register from it on the
+  // next edge are never taken.
   always_ff @(posedge host_clk) begin
+    bus_addr <= hold_addr;
     if (toggle_sync ^ toggle_seen) begin
       bus_write <= hold_write;
-      bus_addr  <= hold_addr;
       bus_wdata <= hold_data;
     end
   end
 
+  // bus_rdata is the OR of the units' registered read words.
   always_ff @(posedge host_clk) begin
     if (bus_valid && !bus_write) read_hold <= bus_rdata;
   end

@@ -76,8 +76,22 @@ module monitor
   wire write_strobe   = bus_valid && bus_write;
   wire read_strobe    = bus_valid && !bus_write;
 
-  assign bus_hit     = in_tone_regs || in_sample_regs || in_window;
-  assign bus_refused = (in_tone_regs && tone_down) || ((in_sample_regs || in_window) && sample_down);
+  // The hits are registered with the read word, one edge ahead of
+  // bus_valid. The refusal is taken in the strobe cycle from the live
+  // domain views, the same ones that hold the crossings in reset, so the
+  // refusal and the unit's own handling of the access always agree.
+  logic tone_hit, sample_hit, window_hit;
+  logic [31:0] read_word;
+
+  always_ff @(posedge host_clk) begin
+    tone_hit   <= in_tone_regs;
+    sample_hit <= in_sample_regs || in_window;
+    window_hit <= in_window;
+  end
+
+  assign bus_hit     = tone_hit || sample_hit;
+  assign bus_refused = (tone_hit && tone_down) || (sample_hit && sample_down);
+  assign bus_rdata   = bus_refused ? 32'd0 : read_word;
 
   // Both ends of every crossing restart together with their domain.
   wire tone_path_rst   = host_rst || tone_down;
@@ -373,7 +387,7 @@ module monitor
         snap_start_pending  <= 1'b0;
       end
 
-      if (read_strobe && in_window && !snap_read_pending) begin
+      if (read_strobe && window_hit && !snap_read_pending) begin
         snap_addr_host    <= bus_addr[14:0];
         snap_read_toggle  <= !snap_read_toggle;
         snap_read_pending <= 1'b1;
@@ -392,7 +406,7 @@ module monitor
       snap_rdata   <= '0;
       snap_refused <= 1'b0;
     end else begin
-      if (read_strobe && in_window) begin
+      if (read_strobe && window_hit) begin
         snap_refused <= 1'b0;
         if (sample_down || snap_read_pending) begin
           snap_rdata   <= '0;
@@ -407,26 +421,25 @@ module monitor
   end
 
   // --------------------------------------------------------------------------
-  // Read mux
+  // Read word
   // --------------------------------------------------------------------------
-  always_comb begin
-    bus_rdata = '0;
-    if (!bus_refused) begin
-      case (bus_addr)
-        A_SNR_CONTROL:  bus_rdata = {28'd0, snr_log2_host};
-        A_SNR_STATUS:   bus_rdata = {16'd0, periods_host};
-        A_PRBS_STATUS:  bus_rdata = {prbs_copy_host[95:80], 13'd0, prbs_pending, prbs_sampled,
-                                     prbs_locked_host};
-        A_PRBS_BITS_LO: bus_rdata = prbs_copy_host[31:0];
-        A_PRBS_BITS_HI: bus_rdata = {16'd0, prbs_copy_host[47:32]};
-        A_PRBS_ERRORS:  bus_rdata = prbs_copy_host[79:48];
-        A_SNAP_STATUS:  bus_rdata = {28'd0, snap_refused, snap_read_pending,
-                                     snap_done_host && !snap_start_pending,
-                                     snap_busy_host || snap_start_pending};
-        A_SNAP_RDATA:   bus_rdata = snap_rdata;
-        default:        bus_rdata = in_window ? snap_rdata : 32'd0;
-      endcase
-    end
+  // A window read returns the word registered before its strobe, so it
+  // takes SNAP_RDATA as it was before the read posts its own request.
+  always_ff @(posedge host_clk) begin
+    case (bus_addr)
+      A_SNR_CONTROL:  read_word <= {28'd0, snr_log2_host};
+      A_SNR_STATUS:   read_word <= {16'd0, periods_host};
+      A_PRBS_STATUS:  read_word <= {prbs_copy_host[95:80], 13'd0, prbs_pending, prbs_sampled,
+                                    prbs_locked_host};
+      A_PRBS_BITS_LO: read_word <= prbs_copy_host[31:0];
+      A_PRBS_BITS_HI: read_word <= {16'd0, prbs_copy_host[47:32]};
+      A_PRBS_ERRORS:  read_word <= prbs_copy_host[79:48];
+      A_SNAP_STATUS:  read_word <= {28'd0, snap_refused, snap_read_pending,
+                                    snap_done_host && !snap_start_pending,
+                                    snap_busy_host || snap_start_pending};
+      A_SNAP_RDATA:   read_word <= snap_rdata;
+      default:        read_word <= in_window ? snap_rdata : 32'd0;
+    endcase
   end
 
 endmodule

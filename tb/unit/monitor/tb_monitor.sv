@@ -255,11 +255,16 @@ module tb_monitor;
 
   task automatic host_read(input logic [15:0] addr, output logic [31:0] data,
                            output logic refused);
+    // The unit registers its word and hits from the address, so the
+    // address leads the strobe by at least half a cycle, or stands already.
     bus_take();
+    if (bus_addr !== addr) begin
+      bus_addr <= addr;
+      @(negedge host_clk);
+    end
     @(posedge host_clk);
     bus_valid <= 1'b1;
     bus_write <= 1'b0;
-    bus_addr  <= addr;
     @(posedge host_clk);
     data    = bus_rdata;
     refused = bus_refused;
@@ -384,6 +389,7 @@ module tb_monitor;
     host_read(A_SNR_STATUS, data, refused);
     check("tone reset refuses SNR status", int'(!refused) + int'(data != 0));
     hold_tone = 1'b0;
+    bus_addr  <= A_SNR_STATUS;
     wait (!tone_down);
     host_read(A_SNR_STATUS, data, refused);
     check("first access after tone reset", int'(refused) + int'(data != 0));
@@ -404,6 +410,7 @@ module tb_monitor;
     host_read(16'h8000, data, refused);
     errors += int'(!refused);
     hold_sample = 1'b0;
+    bus_addr    <= A_SNAP_STATUS;
     wait (!sample_down);
     host_read(A_SNAP_STATUS, data, refused);
     errors += int'(refused) + int'(data[1:0] != 2'b00);

@@ -14,8 +14,9 @@ module tb_host;
   logic sample_clk = 1'b0;
   logic link_clk = 1'b0;
   logic por = 1'b1;
+  real  host_half = 10.0;
 
-  always #10.0   host_clk   = ~host_clk;
+  always #(host_half) host_clk = ~host_clk;
   always #6.6667 tone_clk   = ~tone_clk;
   always #5.013  sample_clk = ~sample_clk;
   always #4.987  link_clk   = ~link_clk;
@@ -86,6 +87,22 @@ module tb_host;
                              .host_clk(host_clk), .host_rst(host_rst),
                              .rst(link_rst), .rst_copy(), .down(link_down));
 
+  // --------------------------------------------------------------------------
+  // Unit on the shared register bus
+  // --------------------------------------------------------------------------
+  // It stands in for the monitor at 0x0060 to 0x006F. Its hit and word are
+  // registered from bus_addr, and it refuses while the tone domain is down.
+  logic [15:0] bus_addr;
+  logic        unit_hit;
+  logic [31:0] unit_word;
+
+  always_ff @(posedge host_clk) begin
+    unit_hit  <= bus_addr[15:4] == 12'h006;
+    unit_word <= bus_addr[15:4] == 12'h006 ? {16'hC0DE, bus_addr} : 32'd0;
+  end
+
+  wire unit_refused = unit_hit && tone_down;
+
   host_port dut (
     .host_clk                (host_clk),
     .host_rst                (host_rst),
@@ -123,11 +140,11 @@ module tb_host;
     .table_not_ready         (table_not_ready),
     .bus_valid               (),
     .bus_write               (),
-    .bus_addr                (),
+    .bus_addr                (bus_addr),
     .bus_wdata               (),
-    .unit_hit                (1'b0),
-    .unit_refused            (1'b0),
-    .unit_rdata              (32'd0),
+    .unit_hit                (unit_hit),
+    .unit_refused            (unit_refused),
+    .unit_rdata              (unit_refused ? 32'd0 : unit_word),
     .sample_counters         ({96'd0, host_counter}),
     .tone_counters           ({96'd0, tone_counter}),
     .link_counters           ({96'd0, link_counter}),
@@ -397,6 +414,60 @@ module tb_host;
     check(name, (data & mask) === (value & mask));
   endtask
 
+  // --------------------------------------------------------------------------
+  // Read at the earliest SCLK timing
+  // --------------------------------------------------------------------------
+  // The last address nibble is sampled phase ns after a host_clk edge and
+  // the dummy cycles follow at 50 MHz. read_hold must hold the word four
+  // host_clk periods after that SCLK edge, which leaves the crossing delays
+  // their share of the six dummy cycles.
+  int service_errors = 0;
+
+  task automatic early_read(input string name, input logic [15:0] address, input real phase,
+                            input logic [31:0] value);
+    logic [31:0] data;
+
+    qspi_cs_n = 1'b0;
+    sclk_cycle(4'h0);
+    sclk_cycle(4'hB);
+    for (int i = 3; i >= 1; i--) sclk_cycle(address[4*i +: 4]);
+    master_io = address[3:0];
+    @(posedge host_clk);
+    #(phase) qspi_sclk = 1'b1;
+
+    fork
+      begin
+        #(8 * host_half);
+        assert (dut.qspi.read_hold === value)
+        else begin
+          service_errors++;
+          $display("     %s, phase %0.3f ns: read_hold 0x%08x at the bound, expected 0x%08x",
+                   name, phase, dut.qspi.read_hold, value);
+        end
+      end
+    join_none
+
+    #(sclk_half) qspi_sclk = 1'b0;
+    for (int i = 0; i < 6; i++) sclk_cycle(4'h0);
+    data = '0;
+    for (int i = 0; i < 8; i++) begin
+      #(sclk_half);
+      if (!qspi_io_oe) data = 32'hDEAD_BEEF;
+      else             data = {data[27:0], qspi_io_out};
+      qspi_sclk = 1'b1;
+      #(sclk_half) qspi_sclk = 1'b0;
+    end
+    end_frame();
+    if (data !== value)
+      $display("     %s, phase %0.3f ns: read 0x%08x, expected 0x%08x", name, phase, data, value);
+    check(name, data === value);
+  endtask
+
+  // Refusals counted at the error flag, one cycle each
+  int refusals = 0;
+
+  always @(posedge host_clk) if (!host_rst && dut.error_set[0]) refusals++;
+
   task automatic wait_mem_idle(output logic [31:0] status);
     do qspi_read(16'h0056, status); while (status[0]);
   endtask
@@ -455,6 +526,7 @@ module tb_host;
   logic [31:0] value;
   logic [31:0] low;
   logic [31:0] high;
+  real         phases [7] = '{0.001, 0.5, 5.0, 10.0, 15.0, 19.5, 20.001};
 
   initial begin
     for (int i = 0; i < 4096; i++) begin
@@ -696,6 +768,46 @@ module tb_host;
     check("divider 1 sclk period", sclk_period == 80.0);
     qspi_write(SPI_CONTROL, 32'h0F00_0700);
     expect_read("divider 15 kept", SPI_CONTROL, 32'h0F00_0000, 32'h0F00_0000);
+
+    // reads at the earliest SCLK timing with host_clk 100 ppm slow, the
+    // last address edge swept over the host_clk period
+    host_half = 10.001;
+    sclk_half = 10.0;
+    low  = $urandom;
+    high = $urandom;
+    qspi_write(SCRATCH, low);
+    qspi_write(16'h0023, high);
+    qspi_write(16'h0031, 32'h55);
+    qspi_write(MEM_ADDR, 32'h0000_0ACE);
+    qspi_write(SPI_WDATA, ~low);
+    qspi_write(ERROR, 32'h3F);
+    foreach (phases[n]) begin
+      early_read("early id",       ID,        phases[n], 32'h444D_5401);
+      early_read("early scratch",  SCRATCH,   phases[n], low);
+      early_read("early sync",     16'h0023,  phases[n], high);
+      early_read("early deskew",   16'h0031,  phases[n], 32'h55);
+      early_read("early mem addr", MEM_ADDR,  phases[n], 32'h0000_0ACE);
+      early_read("early spi",      SPI_WDATA, phases[n], ~low);
+      early_read("early unit",     16'h0065,  phases[n], 32'hC0DE_0065);
+    end
+    expect_read("no refusal in early reads", ERROR, 32'h1, 32'h0);
+
+    // refused reads at the same timing, one refusal each
+    qspi_write(RESET, 32'h6);
+    expect_read("tone and link down", STATUS, 32'h60, 32'h60);
+    foreach (phases[n]) begin
+      start_count = refusals;
+      early_read("early refused counter", 16'h0019, phases[n], 32'h0);
+      check("one refusal per refused counter read", refusals - start_count == 1);
+      start_count = refusals;
+      early_read("early refused unit", 16'h0065, phases[n], 32'h0);
+      check("one refusal per refused unit read", refusals - start_count == 1);
+    end
+    qspi_write(RESET, 32'h0);
+    do qspi_read(STATUS, status); while (status[6:5] != 0);
+    qspi_write(ERROR, 32'h3F);
+    host_half = 10.0;
+    check("read word in read_hold within four host_clk periods", service_errors == 0);
 
     check("read nibbles launched on the rising edge", launch_errors == 0);
 

@@ -2861,9 +2861,11 @@ bus_valid        1      in   host_clk    register access of the quad-SPI slave
 bus_write        1      in   host_clk    the access is a write
 bus_addr         16     in   host_clk    register address
 bus_wdata        32     in   host_clk    write data
-bus_hit          1      out  host_clk    bus_addr is in a range of the unit
-bus_refused      1      out  host_clk    the range's domain is in reset
-bus_rdata        32     out  host_clk    read data, combinational on bus_addr
+bus_hit          1      out  host_clk    bus_addr was in a range of the unit at
+                                         the last edge (registered)
+bus_refused      1      out  host_clk    bus_hit and the range's domain in reset
+bus_rdata        32     out  host_clk    read word registered from bus_addr,
+                                         zero when refused
 word             64     in   sample_clk  capture output (Table 3.1)
 word_valid       1      in   sample_clk  capture output valid
 win_start        1      in   sample_clk  a symbol window capture starts
@@ -3204,11 +3206,17 @@ nibble. The toggle is the only SCLK flop with a reset (host_rst), so it
 keeps its value between frames.
 
 In host_clk, a two-flop synchronizer and an edge detector raise a one-cycle
-bus strobe with the hold registers copied alongside. A read loads the
-register value into the read data register on the next edge. The SCLK side
-loads its output shift register from that register on the rising edge that
-ends the sixth dummy cycle. The interface document derives the dummy count
-from this path (80 ns worst case against 120 ns at 50 MHz).
+bus strobe with the held write flag and data copied alongside. The held
+address is copied on every edge and has settled one edge before the
+strobe. Each register group registers its own read word and address match
+from that copy, and on the edge after the strobe the read data register
+takes the OR of the words. The groups are the control and status
+registers, the ADC setup and memory window registers, the sync and deskew
+words, the counters of the three domains and the monitor unit. The SCLK
+side loads its output shift register from the read data register on the
+rising edge that ends the sixth dummy cycle. Section 3.2 of the interface
+document gives the argument for the address copy and its Table 3.5 the
+budget (19.992 ns left of 120 ns at 50 MHz).
 
 Every read nibble is launched on the rising edge ahead of the one at which
 the host samples it, from four output registers that nextpnr places in the
@@ -3221,9 +3229,12 @@ The enable rises with the first nibble and is cleared asynchronously by
 cs_n.
 
 The bus strobe, address and data are also ports of ``host_port``, and the
-monitor unit decodes its own ranges from them. When it claims an address,
-the read mux returns its data, or zero with ERROR.access_refused set when
-it reports its domain in reset.
+monitor unit registers its own hit and read word from them. Its word joins
+the OR while its hit is set. The refusal is taken in the strobe cycle from
+the registered hit and the live domain state, in the monitor as in the
+host port's counter group, so an access whose strobe rises in the first
+cycle after a reset ends is carried out. A refused access reads zero and
+sets ERROR.access_refused in that cycle only.
 
 3.9.3 Memory Bridge
 ~~~~~~~~~~~~~~~~~~~
@@ -3272,8 +3283,8 @@ Table 3.9.2 gives the latencies at the nominal clocks.
 =====================================  ================================
 Path                                   Latency
 =====================================  ================================
-Last SCLK edge of a write to register  at most 80 ns
-Last address nibble to read data       at most 80 ns, 120 ns allowed
+Last SCLK edge of a write to register  at most 90 ns
+Last address nibble to read data       at most 90 ns, 110 ns allowed
 Control register to tone domain        at most 207 ns (section 7.3)
 Control register to sample domain      at most 180 ns (section 7.3)
 Table request, queue to completion     about 220 ns
@@ -3281,19 +3292,21 @@ Tap request, queue to completion       up to two symbol periods
 RESET clear to STATUS out of reset     about 220 ns (tone)
 =====================================  ================================
 
-Out of context (``make ooc-host``, 67 MHz target on every clock), the unit
-takes 2,159 LUTs (2,081 LUT4 and 39 carry cells), 1,201 flip-flops, two
-block RAMs for the request queue and no multipliers. The control word
-crossings sit at the top level and are not included, and out of context
-the read data registers stay in the fabric. Table 3.9.3 gives the achieved
-frequencies.
+Out of context (``make ooc-host``, 67 MHz target on every clock, run host-
+read), the unit takes 1,676 LUTs (1,598 LUT4 and 39 carry cells), 1,328
+flip-flops, two block RAMs for the request queue and no multipliers. The
+registered read words add 127 flip-flops to the unit, and the monitor's
+word and hits add 35 to the monitor. The control word crossings sit at the
+top level and are not included, and out of context the read data registers
+stay in the fabric. Table 3.9.3 gives the achieved frequencies.
+
 
 =========  =========  =========
 Clock      Grade 8    Grade 7
 =========  =========  =========
-host_clk   138 MHz    117 MHz
-qspi_sclk  185 MHz    164 MHz
-tone_clk   301 MHz    261 MHz
+host_clk   168 MHz    138 MHz
+qspi_sclk  216 MHz    194 MHz
+tone_clk   304 MHz    296 MHz
 =========  =========  =========
 
 4 Symbol Tag
@@ -3545,11 +3558,13 @@ its host register never held, or does not reach the host value within
 
 The budgets of the quad-SPI port and the ADC setup SPI are given in the
 interface document (sections 3.4 and 6), with every figure marked as taken
-from the device database or assumed. The quad-SPI read closes at 50 MHz
-on both grades, with 9.7 ns of setup margin on grade 7, because each nibble
-is launched from an output register in the pin's I/O cell on the rising
-edge ahead of its sampling edge. The ADC setup SPI closes at divider 1 with
-19.1 ns on grade 7, and a divider write of 0 is stored as 1.
+from the device database or assumed. The quad-SPI read closes at 50 MHz on
+both grades, with 9.7 ns of setup margin on grade 7, because each nibble is
+launched from an output register in the pin's I/O cell on the rising edge
+ahead of its sampling edge. The read service within the six dummy cycles
+leaves 19.992 ns on both grades with both crossings at their bounds. The
+ADC setup SPI closes at divider 1 with 19.1 ns on grade 7, and a divider
+write of 0 is stored as 1.
 
 7.5 Edge Clock Start-Up
 -----------------------
@@ -3645,7 +3660,7 @@ checked on the routed design and not by its timing report.
 No.  From, to               Signal                                 Kind             Bound
 ===  =====================  =====================================  ===============  ===================
 1    qspi_sclk, host_clk    request toggle                         two-flop         20 ns
-2    qspi_sclk, host_clk    hold address, data, write flag         held, timed      40 ns
+2    qspi_sclk, host_clk    hold address, data, write flag         held, timed      10 ns
 3    host_clk, qspi_sclk    read data register                     held, timed      10 ns
 4    host_clk, tone_clk     memory request toggle                  two-flop         13.3 ns
 5    host_clk, tone_clk     held request (write, addr, data)       held, timed      26.6 ns
@@ -3677,13 +3692,16 @@ No.  From, to               Signal                                 Kind         
 For the two-flop crossings the bound is one destination period, so a change
 is seen within three destination cycles. For the held buses the bound keeps
 the data stable for at least one destination cycle before the synchronized
-toggle is used. For the Gray counters the bound is the skew among the bits
-of one counter, which must stay below the fastest source period. The
-start-up outputs change at most once every four cycles of their own clock
-(80 ns and 40 ns), and each step only needs the one before it to have
-reached its primitive, so a routed delay below one step is enough. The
-gearbox reset is released on SCLK inside the gearbox, and any SCLK edge
-gives the same phase.
+toggle is used. The quad-SPI hold address of row 2 is copied on every
+host_clk edge, and its bound of 10 ns leaves it settled by the edge at
+which the second synchronizer flop takes the toggle, at least one host_clk
+period after the launch (section 3.2 of the interface document). For the
+Gray counters the bound is the skew among the bits of one counter, which
+must stay below the fastest source period. The start-up outputs change at
+most once every four cycles of their own clock (80 ns and 40 ns), and each
+step only needs the one before it to have reached its primitive, so a
+routed delay below one step is enough. The gearbox reset is released on
+SCLK inside the gearbox, and any SCLK edge gives the same phase.
 
 Every value of more than one bit that crosses a clock does so as a held
 bus behind a toggle (rows 2, 3, 5, 7, 9 and 11, the slot tags of section

@@ -105,7 +105,7 @@ release run from a clean checkout (release-1.0) passed every part.
 | Zero PRBS errors at full load over 2,000 symbols | 7,003,260 bits, 0 errors (model); 7,009,200 bits, 0 errors (RTL) | met | 3192e65, f345b3e | model-rerun, release-1.0 |
 | Hitless table swap both ways | four swaps, 0 errors, 157 not-ready symbols invalid (model); swap case equal (RTL) | met | 3192e65, f345b3e | model-rerun, top-ci |
 | Sampling offset of +-50 ppm | 33 word crossings each way, no loss of lock, 0 errors, model | met | 3192e65 | model-rerun, model-sfo |
-| Every unit a third faster than its clock, grade 8 and 7 | every unit on both grades, out of context; the monitor's tone_clk reaches 132.80 MHz on grade 7, above the 100 MHz a third over 75 MHz but under the 133 MHz at which `ooc-monitor` constrains it | met | fft c0edd28, eq, link, sync and monitor f345b3e, pilot ebe4228, split c740045, host 2c73657 | ooc-fft, ooc-units, ooc-pilot, ooc-split, doc/specification.rst 3.9.5 |
+| Every unit a third faster than its clock, grade 8 and 7 | every unit on both grades, out of context; host_clk of the host port 168.41 and 138.45 MHz, the monitor's tone_clk 148.54 MHz on grade 7 | met | fft c0edd28, eq, link and sync f345b3e, pilot ebe4228, split c740045, host and monitor 45160e7 | ooc-fft, ooc-units, ooc-pilot, ooc-split, host-read |
 | Whole device meets every clock, grade 8, committed seed and one other | all four seeds met every clock; committed seed 2 at tone 106.8, sample 116.1, link 127.8, host 60.9, qspi 154.8 MHz; lowest over the seeds tone 102.8, sample 111.9, link 121.6, host 60.9 MHz | met | 4307922 | release-1.0, pnr-regions |
 | Hold on every clock | seeds 1 to 4: no nextpnr hold line, hold bound met, worst slack 0.295 ns | met | 4307922 | hold-check, release-1.0 |
 | Every crossing listed and bounded in routed delays | 14 clock pairs within bounds on seeds 1 to 4 | met | 4307922 | release-1.0 |
@@ -128,15 +128,20 @@ targets not yet met.
    seed 3 met every clock and hold on grade 7, but the committed seed 2
    reached sample_clk 98.83 MHz against 100 MHz, on a hop of 4.23 ns
    inside the sync unit, whose region spans the full height of the device.
-   Seeds 1 and 4 were not run on grade 7 (run pnr-grade7). Every unit meets
-   a third over its clock on grade 7 out of context.
-2. host_clk has the least margin on the whole device: 60.9 to 64.0 MHz on
-   grade 8 against 50 MHz, and 53.5 MHz on grade 7 seed 2. Every worst
-   host_clk path is a register read that passes from the unit's register
-   through the read multiplexers of the host port and the monitor to
-   `host.qspi.read_hold` in one cycle, with long hops at the host strip
-   (runs release-1.0, pnr-grade7). A registered read word for each unit
-   would remove it.
+   Seeds 1 and 4 were not run on grade 7 (run pnr-grade7). With the
+   registered host read words the same seed reached only 93.27 MHz on
+   sample_clk, and 495 constrained cells ended outside their regions
+   against 490 allowed, as the changed netlist moved the placement (run
+   host-read). Every unit meets a third over its clock on grade 7 out of
+   context.
+2. host_clk had the least margin on the whole device, 53.5 MHz on grade 7
+   seed 2, on a register read through the read multiplexers of the host
+   port and the monitor in one cycle (run pnr-grade7). With a registered
+   read word for each unit, seed 2 reaches 76.69 MHz on grade 7 and
+   80.11 MHz on grade 8. Its worst path is now the sample domain's host
+   view, from the host reset registers to the monitor's snapshot result
+   register across the device (run host-read). Seeds 1, 3 and 4 were not
+   routed with the change.
 3. The floorplan leaves 2,027 of 99,956 packed cells to the placer (the
    block RAMs, the top-level crossings, reset trees and start-up
    sequencers, I/O and clock cells), and 339 to 420 constrained cells end
@@ -155,9 +160,11 @@ targets not yet met.
    f345b3e, beside the clock monitor's, but synthesis merges the two, so
    one register drives both (52 loads).
 5. `ooc-monitor` constrains every monitor clock to 133 MHz, and on grade 7
-   its tone_clk paths reach 132.80 MHz. That is above the 100 MHz a third
-   over the 75 MHz tone clock, but the target as written fails (run
-   ooc-units).
+   its tone_clk paths reached 132.80 MHz, which fails the target as
+   written (run ooc-units). After the host read change, which left the
+   tone logic as it was, they reach 148.54 MHz and the target passes (run
+   host-read). The gain comes from placement alone, so the target may
+   fail again after another change of the unit.
 6. host_rst drives 1,446 flip-flop resets, the only net above 500 loads.
    It is in the 50 MHz host domain, and no host_clk worst path starts at
    it in the release run, so it was left as it is (runs pnr-named-causes,

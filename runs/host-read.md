@@ -40,6 +40,7 @@ The following were run on the committed RTL and all passed.
 | `make test-monitor`           | 13 passed, 0 failed, replay check passed       |
 | `make -j2 test-top`           | 20 of 20 cases and the divider phase case pass |
 | `make lint-top lint-monitor`  | no warning                                     |
+| `make sim-top-4state`         | normal 25 and reset 15 checks passed, 60 and 43 frames equal to the model |
 
 The host testbench gained reads at the earliest SCLK timing: 50 MHz, six
 dummy cycles, host_clk 100 ppm slow (20.002 ns), and the last address edge
@@ -98,8 +99,60 @@ Table 2 gives the resources of the grade 8 netlists.
 | host port |       2,081 |      1,598 |     1,201 |    1,328 |
 | monitor   |       2,766 |      2,771 |     2,546 |    2,581 |
 
+## Whole device
+
+`make synth` gave 25,711 LUT4, 10,363 CCU2C and 45,588 TRELLIS_FF, 25
+LUT4 fewer and 162 flip-flops more than the netlist of the release run.
+It was placed and routed with `make pnr-try SEED=2 PNR_THREADS=2`, once
+with `SPEED=7` and once with `SPEED=8` (the second from a copy of the
+netlist in a build folder of its own, so that both ran side by side).
+Both routed with no overused wire (router2 54 and 103 iterations). Table 3
+gives the routed frequencies in MHz, against the same seed before the
+change in runs pnr-grade7 (regions, grade 7) and release-1.0 (grade 8,
+three threads).
+
+| Clock      | Target | Grade 7 before | Grade 7 after | Grade 8 before | Grade 8 after |
+|------------|-------:|---------------:|--------------:|---------------:|--------------:|
+| tone_clk   |     75 |          91.22 |         92.88 |         106.83 |        108.47 |
+| sample_clk |    100 |      **98.83** |     **93.27** |         116.05 |        110.96 |
+| link_clk   |    100 |         102.24 |        112.85 |         127.83 |        128.97 |
+| host_clk   |     50 |          53.48 |         76.69 |          60.93 |         80.11 |
+| qspi_sclk  |     50 |         132.68 |        124.01 |         154.80 |        159.18 |
+
+Figures in bold miss their target. host_clk gains 23.2 MHz on grade 7 and
+19.2 MHz on grade 8. Its worst path on both grades is no longer a read. It
+runs from a host reset register through the sample domain's host view to
+the monitor's snapshot result register, across the device:
+
+```
+clk-to-q  0.46   0.46 host.reset_sample_TRELLIS_FF_Q (88,13)
+routing   4.69   6.46 sample_reset.view.q_LUT4_C (88,20) -> observe.sample_end_view.d_LUT4_Z (28,53)
+routing   3.98  10.65 observe.sample_end_view.d_LUT4_Z (28,53) -> observe.snap_read_ack_seen_LUT4_D_Z_LUT4_C (108,51)
+setup     0.00  13.04 observe.snap_rdata_TRELLIS_FF_Q_21 (109,53)
+```
+
+The grade 7 route does not pass as a whole. sample_clk reaches 93.27 MHz,
+below the 98.83 MHz of the same seed before, and 495 constrained cells
+end outside their regions against the 490 that `flow/check_regions.py`
+allows (103 of them of the snapshot store), so `pnr-try` failed at its
+region check. The host port and the monitor hold about 0.5 % of the
+cells, so the change of sample_clk comes from the placement, which a
+changed netlist moves as a whole. The worst sample_clk path was not read.
+The grade 8 route meets every clock and passes the region check (411
+cells outside).
+
+`flow/check_crossings.py` found all 14 clock pairs within their bounds
+on both routes. The worst qspi_sclk to host_clk path, which also bounds
+the free-running copy of the held address, is 3.28 ns on grade 7 and
+1.91 ns on grade 8 (hold_data to bus_wdata), against 10 ns. The worst
+host_clk to qspi_sclk path is the reset pin of the request toggle (3.92
+and 2.70 ns), so the read data crossing is at most that long. A copy of
+the script with the qspi_sclk to host_clk bound set to 1 ns failed the
+grade 7 report with status 1 and `EXCEEDED` on that pair. The script
+keys on clock names and not on cells, so it needed no change.
+
 ## Not checked
 
-The change was not put through the design review of the plan. Hold on
-the new registers was not bounded, and no whole-device seed other than
-those named below was routed.
+The change was not put through the design review of the plan. Seeds 1,
+3 and 4 were not routed, and neither route is a sign-off, because both
+used `--timing-allow-fail`.

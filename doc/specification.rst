@@ -3190,7 +3190,7 @@ Module               Clock                   Function
 ``adc_spi_master``   host_clk                ADC setup frames, 3-wire and 4-wire
 ``cdc_pulse``        any two                 single events by toggle
 ``cdc_word``         any two                 control words by request and acknowledge
-``host_port``        host_clk                register file, flags, read mux
+``host_port``        host_clk                register file, flags, read words
 ``domain_reset``     domain clock, host_clk  reset of one domain and its host view
 ===================  ======================  ==========================================
 

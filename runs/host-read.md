@@ -41,6 +41,7 @@ The following were run on the committed RTL and all passed.
 | `make -j2 test-top`           | 20 of 20 cases and the divider phase case pass |
 | `make lint-top lint-monitor`  | no warning                                     |
 | `make sim-top-4state`         | normal 25 and reset 15 checks passed, 60 and 43 frames equal to the model |
+| `tools/mutants.py run 24`     | the planted fault in `host_port.sv` (line now 188) is still caught by `test-host` |
 
 The host testbench gained reads at the earliest SCLK timing: 50 MHz, six
 dummy cycles, host_clk 100 ppm slow (20.002 ns), and the last address edge
@@ -150,6 +151,11 @@ and 2.70 ns), so the read data crossing is at most that long. A copy of
 the script with the qspi_sclk to host_clk bound set to 1 ns failed the
 grade 7 report with status 1 and `EXCEEDED` on that pair. The script
 keys on clock names and not on cells, so it needed no change.
+
+The hold bound of section 8.4 of the interface document was run on both
+routes (`flow/hold_bound.py` with `HOLD_SPEED` 7 and 8, then
+`flow/check_hold.py`). Both pass with no hold line from nextpnr, worst
+slack 0.329 ns on grade 7 and 0.295 ns on grade 8.
 
 ## Not checked
 

@@ -45,11 +45,13 @@ The following were run on the committed RTL and all passed.
 
 The host testbench gained reads at the earliest SCLK timing: 50 MHz, six
 dummy cycles, host_clk 100 ppm slow (20.002 ns), and the last address edge
-placed 0.001 to 20.001 ns after a host_clk edge in seven steps. Every
-group's word and a stand-in unit's word are read at each phase, and an
-assertion requires `read_hold` to hold the word four host_clk periods after
-the last address edge. Refused counter and unit reads at the same timing
-must raise the error flag's set input in exactly one cycle each.
+placed 0.001 to 20.001 ns after a host_clk edge in seven steps. The
+words of the control, sync and deskew, memory and SPI groups and of a
+stand-in unit are read at each phase, and an assertion requires
+`read_hold` to hold the word four host_clk periods after the last address
+edge. The counter group is read only while refused, because its counts
+move. Refused counter and unit reads at the same timing must raise the
+error flag's set input in exactly one cycle each.
 
 Both checks were seen to fail on a changed copy of the RTL that was not
 committed. With `read_hold` loaded one host_clk cycle later, the assertion

@@ -62,6 +62,7 @@ The main targets are listed below. Each unit also has `lint-<unit>`,
 | `test-top-quick`  | normal and reset only, the check of top-level planted faults   |
 | `test-top-long`   | 3,000-symbol full-load run at the clock limits                 |
 | `sim-top-4state`  | normal and reset in Icarus, no unknown control output          |
+| `test-read-timing` | quad-SPI reads at the protocol's limits over every host_clk phase |
 | `plant-top`       | planted faults that the top-level checks must catch            |
 | `model-figures`   | the model's long runs recorded in `runs/model-*.md`            |
 | `cases`           | regenerates `tests/cases` and fails on any difference          |

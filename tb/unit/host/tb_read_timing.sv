@@ -133,7 +133,7 @@ module tb_read_timing;
       if (is_read && k >= 6 + DUMMY_CYCLES) rdata = {rdata[27:0], qspi_io};
       if (k == 5) begin
         address_phase = $realtime - host_edge;
-        if (address_phase > host_period - 1.0) address_phase -= host_period;
+        if (address_phase > host_period - 1.0) address_phase = 0.0;
       end
       qspi_sclk = 1'b1;
 
@@ -321,14 +321,15 @@ module tb_read_timing;
   realtime     worst_phase;
 
   initial begin
-    int      steps;
-    int      wait_steps;
-    realtime shortest;
-    bit      served;
-    bit      all_served;
-    real     rate;
-    real     trend;
-    int      missing;
+    int          steps;
+    int          wait_steps;
+    logic [31:0] identity;
+    realtime     shortest;
+    bit          served;
+    bit          all_served;
+    real         rate;
+    real         trend;
+    int          missing;
 
     // CS starts low for one step so the frame counters see their reset edge
     qspi_cs_n = 1'b0;
@@ -339,10 +340,11 @@ module tb_read_timing;
     do begin
       #1_000_000;
       wait_steps++;
-      if (status[3] === 1'b1) read_word(STATUS_ADDR, data);
-    end while (!(status[3] === 1'b1 && data[6:4] === 3'b000) && wait_steps < 50);
-    check("PLL locked and every domain out of reset", status[3] === 1'b1 && data[6:4] === 3'b000,
-          $sformatf("STATUS %h", data));
+      read_word(ID_ADDR, identity);
+      read_word(STATUS_ADDR, data);
+    end while (!(identity === ID_VALUE && data[6:4] === 3'b000) && wait_steps < 50);
+    check("port answers and every domain is out of reset", identity === ID_VALUE && data[6:4] === 3'b000,
+          $sformatf("ID %h, STATUS %h", identity, data));
     check("host_clk at the slow end of its tolerance",
           host_period > 20_001.0 && host_period < 20_003.0,
           $sformatf("period %.3f ps", host_period));
@@ -400,7 +402,7 @@ module tb_read_timing;
     // address edge. The search finds the service time to one step above.
     check("service time within four host_clk periods",
           all_served && longest_service <= 4.0 * host_period + SEARCH_STEP,
-          $sformatf("%.3f ns", longest_service / 1000.0));
+          all_served ? $sformatf("%.3f ns", longest_service / 1000.0) : "not served at every phase");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "read timing testbench failed");

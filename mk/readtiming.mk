@@ -7,7 +7,9 @@ READTIMING_TB    := tb/unit/host/tb_read_timing.sv
 
 .PHONY: test-read-timing
 
-$(READTIMING_BUILD)/obj/tb_read_timing: $(DESIGN) $(wildcard tb/prim/*.v) $(READTIMING_TB)
+# DESIGN is set in top.mk, which is read after this fragment, so the
+# prerequisites name the sources themselves.
+$(READTIMING_BUILD)/obj/tb_read_timing: $(wildcard rtl/*/*.sv) $(wildcard tb/prim/*.v) $(READTIMING_TB)
 	@mkdir -p $(READTIMING_BUILD)
 	verilator --binary --timing -j 2 -O1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1fs \
 	  --Mdir $(READTIMING_BUILD)/obj --top-module tb_read_timing -o tb_read_timing \

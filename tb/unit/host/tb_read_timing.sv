@@ -198,44 +198,53 @@ module tb_read_timing;
           $sformatf("phase %.3f ns, read %h, expected %h", address_phase / 1000.0, data, expected));
   endtask
 
-  // Address-edge phases seen by each read of the sweep, in 0.5 ns bins of
-  // the host_clk period
-  localparam int READS = 8;
-  localparam int BINS  = 40;
-  bit covered[READS][BINS];
-  int read_index;
-
-  function automatic void mark_phase();
-    int bin = int'($floor(address_phase / (host_period / BINS)));
-    covered[read_index][bin < 0 ? 0 : bin >= BINS ? BINS - 1 : bin] = 1'b1;
-    read_index++;
-  endfunction
-
   // --------------------------------------------------------------------------
   // Sweep sequence
   // --------------------------------------------------------------------------
   // Every frame follows the last at the minimum cs_n gap, and every read
   // word differs from the word of the read before it, so a stale word is
-  // always seen. The sequence starts at phase for its first read, and each
-  // later read keeps a fixed offset to it, so the sweep moves every read
-  // over the whole host_clk period. The counter reads are judged together
-  // after the sweep, because a counter has no single expected value.
+  // always seen. The sequence is run once for each of its reads at each
+  // phase, with that read's address edge placed at the phase. The counter
+  // reads are judged together after the sweep, because a counter has no
+  // single expected value.
+  localparam int READS = 8;
+  localparam int WRITES_BEFORE[READS] = '{1, 1, 2, 3, 3, 4, 5, 5};
+
+  int          read_index;
+  int          aligned_read;
+  realtime     aligned_phase;
   logic [31:0] counts[$];
   realtime     count_times[$];
   realtime     count_phases[$];
 
-  task automatic sweep_sequence(input int step, input realtime phase);
+  function automatic realtime read_lead(input int read);
+    return WRITES_BEFORE[read] * WRITE_FRAME + read * READ_FRAME + ADDRESS_EDGE;
+  endfunction
+
+  task automatic mark_phase();
+    realtime error = address_phase - aligned_phase;
+    if (read_index == aligned_read)
+      check("aligned read at its phase",
+            (error < 10.0 && error > -10.0) || error > host_period - 10.0 || error < 10.0 - host_period,
+            $sformatf("read %0d at %.3f ns, placed at %.3f ns", read_index, address_phase / 1000.0,
+                      aligned_phase / 1000.0));
+    read_index++;
+  endtask
+
+  task automatic sweep_sequence(input int seed, input realtime phase, input int aligned);
     logic [31:0] data;
-    logic [31:0] scratch_first  = {4'hA, 4'(step), 24'h5A_C3E1 ^ 24'(step * 24'h01_0203)};
+    logic [31:0] scratch_first  = {4'hA, 4'(seed), 24'h5A_C3E1 ^ 24'(seed * 24'h01_0203)};
     logic [31:0] scratch_second = ~scratch_first;
-    logic [31:0] track          = {8'h00, 8'(8'h11 + step), 16'(16'h1000 + step * 16'h0101)};
-    logic [3:0]  deskew_index   = 4'(step);
-    logic [31:0] deskew         = {25'h0, 7'(7'h40 | step)};
-    logic [31:0] period_log2    = {28'h0, 4'(step % 15 + 1)};
+    logic [31:0] track          = {8'h00, 8'(8'h11 + seed), 16'(16'h1000 + seed * 16'h0101)};
+    logic [3:0]  deskew_index   = 4'(seed);
+    logic [31:0] deskew         = {25'h0, 7'(7'h40 | seed)};
+    logic [31:0] period_log2    = {28'h0, 4'(seed % 15 + 1)};
     realtime     count_time;
 
-    read_index = 0;
-    align(phase, WRITE_FRAME + ADDRESS_EDGE);
+    read_index    = 0;
+    aligned_read  = aligned;
+    aligned_phase = phase;
+    align(phase, read_lead(aligned));
 
     write_word(SCRATCH_ADDR, scratch_first);
     read_word(ID_ADDR, data);
@@ -329,7 +338,6 @@ module tb_read_timing;
     bit          all_served;
     real         rate;
     real         trend;
-    int          missing;
 
     // CS starts low for one step so the frame counters see their reset edge
     qspi_cs_n = 1'b0;
@@ -350,15 +358,10 @@ module tb_read_timing;
           $sformatf("period %.3f ps", host_period));
 
     // Reads at the protocol's limit
-    steps = int'($ceil(host_period / PHASE_STEP)) + 1;
-    for (int step = 0; step < steps; step++) sweep_sequence(step, step * PHASE_STEP);
-
-    for (int i = 0; i < READS; i++) begin
-      missing = 0;
-      for (int bin = 0; bin < BINS; bin++) if (!covered[i][bin]) missing++;
-      check($sformatf("read %0d of the sequence seen at every phase", i), missing == 0,
-            $sformatf("%0d of %0d bins missing", missing, BINS));
-    end
+    steps = int'($ceil(host_period / PHASE_STEP));
+    for (int step = 0; step < steps; step++)
+      for (int read = 0; read < READS; read++)
+        sweep_sequence(step * READS + read, step * PHASE_STEP, read);
 
     // Counter reads against their own trend
     rate = real'(counts[$] - counts[0]) / (count_times[$] - count_times[0]);
@@ -410,7 +413,7 @@ module tb_read_timing;
   end
 
   initial begin
-    #2_000_000_000;
+    #10_000_000_000;
     $display("FAIL time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "time-out");

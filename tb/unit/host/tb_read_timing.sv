@@ -156,7 +156,7 @@ module tb_read_timing;
   endtask
 
   localparam realtime WRITE_FRAME   = CS_SETUP + 13 * SCLK_PERIOD + CS_HOLD + CS_GAP;
-  localparam realtime READ_FRAME    = CS_SETUP + 19 * SCLK_PERIOD + CS_HOLD + CS_GAP;
+  localparam realtime READ_FRAME    = CS_SETUP + (13 + DUMMY_CYCLES) * SCLK_PERIOD + CS_HOLD + CS_GAP;
   localparam realtime ADDRESS_EDGE  = CS_SETUP + 5 * SCLK_PERIOD;
 
   task automatic write_word(input logic [15:0] address, input logic [31:0] data);
@@ -402,7 +402,7 @@ module tb_read_timing;
                (READ_WINDOW - longest_service) / 1000.0, (READ_WINDOW - longest_service) / host_period);
 
     // The read data is stable at most four host_clk periods after the
-    // address edge. The search finds the service time to one step above.
+    // address edge. The search overstates the service time by up to one step.
     check("service time within four host_clk periods",
           all_served && longest_service <= 4.0 * host_period + SEARCH_STEP,
           all_served ? $sformatf("%.3f ns", longest_service / 1000.0) : "not served at every phase");

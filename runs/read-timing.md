@@ -4,12 +4,13 @@
 
 `make test-read-timing` was run at commit f14a646 with Verilator 5.046,
 and again with the same figures on a clean export of commit e763afd
-(`git archive`). The build took about 1 min 45 s on two cores and the run
-26 to 35 s for 3.2 ms of simulated time. The testbench drives the top level through its pins
-with qspi_sclk at exactly 50 MHz, the minimum cs_n times of Table 3.2 of
-the Receive Lane Interface (10 ns to the first edge, 10 ns after the last,
-20 ns between frames) and the oscillator 100 ppm slow, which the PLL
-passes on to host_clk (20.002 ns measured). It passes.
+(`git archive`). The build took about 1 min 45 s on two cores and the
+run 26 to 35 s for 3.2 ms of simulated time. The testbench drives the top
+level through its pins with qspi_sclk at exactly 50 MHz, the minimum cs_n
+times of Table 3.2 of the Receive Lane Interface (10 ns to the first
+edge, 10 ns after the last, 20 ns between frames) and the oscillator
+100 ppm slow, which the PLL passes on to host_clk (20.002 ns measured).
+It passes.
 
 ```
 worst phase 0.000 ns, service 80.1 ns of 120.0 ns, slack 39.9 ns or 1.99 host_clk cycles

@@ -22,7 +22,7 @@ bash .ci/run
 `.ci/run` checks the tools, installs the Python packages it uses (numpy,
 pytest) and runs `make ci`, which lints the design, runs the model tests,
 every unit testbench, the twenty top-level cases against the model, the
-pin check, synthesis of the whole design and packing for the device, the
+quad-SPI read timing bench, the pin check, synthesis of the whole design and packing for the device, the
 hold check's own cases and the planted-fault check. The targets run four
 at a time. Each target's log is kept in `build/ci/`, and the run ends with
 one line `ci: N passed, N failed, T s`. It took 554 s (about 9 minutes) on 15 cores at 86d45a6 (run top-ci).

@@ -18,7 +18,7 @@ SYNC_FREQ    := 133
 SYNC_CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SYNC_LINT    := -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM
 
-.PHONY: lint-sync test-sync test-sync-4state test-capture ooc-sync loads-sync
+.PHONY: lint-sync test-sync test-sync-4state test-capture ooc-sync loads-sync depth-sync
 
 test: test-sync
 
@@ -71,8 +71,8 @@ test-capture:
 	grep -q '^words .*never sent\|^words .*words wrong' $(CAPTURE_PLANT)/phase1.log
 	@echo "caught  gearing resets tied low, divider phase 1: $$(tail -2 $(CAPTURE_PLANT)/phase1.log | head -1)"
 
-# Both grades and the load check are run before the result is judged, so a
-# miss on grade 8 still leaves the grade 7 report.
+# Both grades and the netlist checks are run before the result is judged, so
+# a miss on grade 8 still leaves the grade 7 report.
 ooc-sync:
 	flow/ooc.sh symbol_sync $(SYNC_FREQ) 8 $(SYNC_BUILD)/ooc8 -v $(SYNC_CELLS) $(SYNC_RTL); \
 	  grade8=$$?; \
@@ -80,8 +80,16 @@ ooc-sync:
 	  grade7=$$?; \
 	  $(MAKE) --no-print-directory loads-sync; \
 	  loads=$$?; \
-	  exit $$((grade8 | grade7 | loads))
+	  $(MAKE) --no-print-directory depth-sync; \
+	  depth=$$?; \
+	  exit $$((grade8 | grade7 | loads | depth))
 
 # No net but the clock may load more than 500 pins of the synthesized unit.
 loads-sync:
 	$(PYTHON) flow/fanout.py $(SYNC_BUILD)/ooc8/symbol_sync.json --top symbol_sync --limit 500 --fail
+
+# The state register may reach the measurement control through three LUT
+# levels at most, to leave room for a long hop in the whole lane.
+depth-sync:
+	$(PYTHON) flow/logic_depth.py $(SYNC_BUILD)/ooc8/symbol_sync.json --top symbol_sync \
+	  --from state --to measuring --limit 3

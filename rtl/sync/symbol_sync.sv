@@ -229,7 +229,7 @@ module symbol_sync
     end
   end
 
-  logic               step1, step2, step3, step4, step5, step6, step7, step8;
+  logic               step1, step2, step3, step4, step5, step6, step7;
   logic signed [22:0] early, late, lock_c;
   logic [22:0]        lock_e;
   logic signed [1:0]  early_late;
@@ -239,11 +239,23 @@ module symbol_sync
   logic               faint_energy, faint;
   logic [22:0]        reference;
 
-  // Each measurement walks through eight steps to its decision.
+  // Each measurement walks through seven steps to its decision.
   always_ff @(posedge clk) begin
-    if (rst) {step8, step7, step6, step5, step4, step3, step2, step1} <= '0;
-    else     {step8, step7, step6, step5, step4, step3, step2, step1}
-               <= {step7, step6, step5, step4, step3, step2, step1, measure_hit};
+    if (rst) {step7, step6, step5, step4, step3, step2, step1} <= '0;
+    else     {step7, step6, step5, step4, step3, step2, step1}
+               <= {step6, step5, step4, step3, step2, step1, measure_hit};
+  end
+
+  // The decision step is split by state as it is registered, which keeps
+  // the state decode out of the wide enable logic of the schedule. The
+  // state moves only at a decision, at search_done or at the trigger, and no
+  // measurement runs in IDLE or SEARCH, so the state seen here is the state
+  // of the decision cycle. The unit testbench checks this in every cycle.
+  logic probe_step, track_step;
+
+  always_ff @(posedge clk) begin
+    probe_step <= !rst && step7 && state == PROBE;
+    track_step <= !rst && step7 && (state == LOCK || state == FLYWHEEL);
   end
 
   always_ff @(posedge clk) begin
@@ -399,134 +411,135 @@ module symbol_sync
 
     if (measure_hit) measuring <= 1'b0;
 
-    case (state)
-      IDLE: if (en) begin
+    // decisions, otherwise the state's own transitions
+    if (probe_step) begin
+      if (passed) begin
+        state          <= LOCK;
+        acquisitions   <= acquisitions + 16'd1;
+        phase          <= '0;
+        window         <= '0;
+        misses         <= '0;
+        pending_a      <= 1'b0;
+        capture_offset <= 19'(N_FFT - 1 - 8) + 19'(backoff);
+        reference      <= lock_e;
+        measuring      <= 1'b1;
+
+        current.tail     <= probe_tail + 19'(N_SYM);
+        current.captured <= 1'b0;
+
+        following.tail     <= probe_tail + 19'(2 * N_SYM);
+        following.captured <= 1'b1;
+        following.bank     <= bank;
+        following.tag.number <= number;
+        following.tag.window <= 10'd0;
+        following.tag.epoch  <= epoch + 4'd1;
+        following.tag.slip   <= 2'b00;
+        following.tag.second <= 1'b0;
+        following.tag.lock   <= 1'b0;
+
+        number       <= number + 32'd1;
+        second       <= 1'b1;
+        push_pending <= 1'b1;
+        push_bank    <= bank;
+        push_second  <= 1'b0;
+      end else begin
         state        <= SEARCH;
         search_arm   <= 1'b1;
-        search_start <= 16'(FILL_WORDS);
+        search_start <= probe_tail[18:3] + 16'(RESTART_WORDS);
       end
+    end else if (track_step) begin : decide
+      logic [1:0]  slip;
+      logic [18:0] tail;
+      logic [9:0]  window_next;
+      logic        held;
+      logic signed [23:0] change;
 
-      SEARCH: if (search_done) begin
-        state      <= PROBE;
-        probe_tail <= search_peak + PROBE_AHEAD;
-        measuring  <= 1'b1;
-      end
+      // A faint window in lock proves nothing either way and keeps the lock.
+      held   = held_q;
+      change = $signed({1'b0, lock_e}) - $signed({1'b0, reference});
+      if (passed) reference <= reference + 23'(change >>> 4);
 
-      PROBE: if (step8) begin
-        if (passed) begin
-          state          <= LOCK;
-          acquisitions   <= acquisitions + 16'd1;
-          phase          <= '0;
-          window         <= '0;
-          misses         <= '0;
-          pending_a      <= 1'b0;
-          capture_offset <= 19'(N_FFT - 1 - 8) + 19'(backoff);
-          reference      <= lock_e;
-          measuring      <= 1'b1;
-
-          current.tail     <= probe_tail + 19'(N_SYM);
-          current.captured <= 1'b0;
-
-          following.tail     <= probe_tail + 19'(2 * N_SYM);
-          following.captured <= 1'b1;
-          following.bank     <= bank;
-          following.tag.number <= number;
-          following.tag.window <= 10'd0;
-          following.tag.epoch  <= epoch + 4'd1;
-          following.tag.slip   <= 2'b00;
-          following.tag.second <= 1'b0;
-          following.tag.lock   <= 1'b0;
-
-          number       <= number + 32'd1;
-          second       <= 1'b1;
-          push_pending <= 1'b1;
-          push_bank    <= bank;
-          push_second  <= 1'b0;
-        end else begin
-          state        <= SEARCH;
-          search_arm   <= 1'b1;
-          search_start <= probe_tail[18:3] + 16'(RESTART_WORDS);
+      // pairing
+      if (current.captured) begin
+        if (!current.tag.second) begin
+          pending_a  <= 1'b1;
+          tag_a      <= current.tag;
+          tag_a.lock <= held;
+        end else if (pending_a) begin
+          pending_a       <= 1'b0;
+          pair_push       <= 1'b1;
+          pair_bank       <= current.bank;
+          pair_tag_a      <= tag_a;
+          pair_tag_b      <= current.tag;
+          pair_tag_b.lock <= held;
         end
       end
 
-      LOCK, FLYWHEEL: if (step8) begin : decide
-        logic [1:0]  slip;
-        logic [18:0] tail;
-        logic [9:0]  window_next;
-        logic        held;
-        logic signed [23:0] change;
+      // loop
+      slip  = slip_q;
+      phase <= phase_adjusted;
+      if (slip == 2'b01) slips_late  <= slips_late + 16'd1;
+      if (slip == 2'b11) slips_early <= slips_early + 16'd1;
 
-        // A faint window in lock proves nothing either way and keeps the lock.
-        held   = held_q;
-        change = $signed({1'b0, lock_e}) - $signed({1'b0, reference});
-        if (passed) reference <= reference + 23'(change >>> 4);
-
-        // pairing
-        if (current.captured) begin
-          if (!current.tag.second) begin
-            pending_a  <= 1'b1;
-            tag_a      <= current.tag;
-            tag_a.lock <= held;
-          end else if (pending_a) begin
-            pending_a       <= 1'b0;
-            pair_push       <= 1'b1;
-            pair_bank       <= current.bank;
-            pair_tag_a      <= tag_a;
-            pair_tag_b      <= current.tag;
-            pair_tag_b.lock <= held;
-          end
-        end
-
-        // loop
-        slip  = slip_q;
-        phase <= phase_adjusted;
-        if (slip == 2'b01) slips_late  <= slips_late + 16'd1;
-        if (slip == 2'b11) slips_early <= slips_early + 16'd1;
-
-        // lock state and schedule
-        if (keep_q) begin
-          if (held) begin
-            state  <= LOCK;
-            misses <= '0;
-          end else begin
-            state  <= FLYWHEEL;
-            misses <= misses + 4'd1;
-            if (state == LOCK) lock_losses <= lock_losses + 16'd1;
-          end
-
-          tail        = following.tail + 19'(N_SYM) + {{17{slip[1]}}, slip};
-          window_next = window + {{8{slip[1]}}, slip};
-          window      <= window_next;
-          current     <= following;
-          measuring   <= 1'b1;
-
-          following.tail     <= tail;
-          following.captured <= 1'b1;
-          following.bank     <= bank;
-          following.tag.number <= number;
-          following.tag.window <= window_next;
-          following.tag.epoch  <= epoch;
-          following.tag.slip   <= slip;
-          following.tag.second <= second;
-          following.tag.lock   <= 1'b0;
-          number       <= number + 32'd1;
-          second       <= !second;
-          push_pending <= 1'b1;
-          if (second) bank <= !bank;
-          push_bank    <= bank;
-          push_second  <= second;
+      // lock state and schedule
+      if (keep_q) begin
+        if (held) begin
+          state  <= LOCK;
+          misses <= '0;
         end else begin
+          state  <= FLYWHEEL;
+          misses <= misses + 4'd1;
           if (state == LOCK) lock_losses <= lock_losses + 16'd1;
-          state        <= SEARCH;
-          pending_a    <= 1'b0;
-          flush        <= 1'b1;
-          search_arm   <= 1'b1;
-          search_start <= current.tail[18:3] + 16'(RESTART_WORDS);
         end
-      end
 
-      default: state <= IDLE;
-    endcase
+        tail        = following.tail + 19'(N_SYM) + {{17{slip[1]}}, slip};
+        window_next = window + {{8{slip[1]}}, slip};
+        window      <= window_next;
+        current     <= following;
+        measuring   <= 1'b1;
+
+        following.tail     <= tail;
+        following.captured <= 1'b1;
+        following.bank     <= bank;
+        following.tag.number <= number;
+        following.tag.window <= window_next;
+        following.tag.epoch  <= epoch;
+        following.tag.slip   <= slip;
+        following.tag.second <= second;
+        following.tag.lock   <= 1'b0;
+        number       <= number + 32'd1;
+        second       <= !second;
+        push_pending <= 1'b1;
+        if (second) bank <= !bank;
+        push_bank    <= bank;
+        push_second  <= second;
+      end else begin
+        if (state == LOCK) lock_losses <= lock_losses + 16'd1;
+        state        <= SEARCH;
+        pending_a    <= 1'b0;
+        flush        <= 1'b1;
+        search_arm   <= 1'b1;
+        search_start <= current.tail[18:3] + 16'(RESTART_WORDS);
+      end
+    end else begin
+      case (state)
+        IDLE: if (en) begin
+          state        <= SEARCH;
+          search_arm   <= 1'b1;
+          search_start <= 16'(FILL_WORDS);
+        end
+
+        SEARCH: if (search_done) begin
+          state      <= PROBE;
+          probe_tail <= search_peak + PROBE_AHEAD;
+          measuring  <= 1'b1;
+        end
+
+        PROBE, LOCK, FLYWHEEL: ;
+
+        default: state <= IDLE;
+      endcase
+    end
 
     if (rst) begin
       state        <= IDLE;

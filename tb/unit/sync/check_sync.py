@@ -99,7 +99,7 @@ def counters(sync):
 # --------------------------------------------------------------------------
 def read_output(path):
     frames, status, peaks, totals, unknown, dark, current = [], [], [], [], [], [], None
-    windows = []
+    windows, decisions = [], []
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -118,13 +118,15 @@ def read_output(path):
                 unknown.append(int(fields[1]))
             elif fields[0] == "D":
                 dark.append(int(fields[1]))
+            elif fields[0] == "E":
+                decisions.append(int(fields[1]))
             elif fields[0] == "W":
                 windows.append(tuple(int(value) for value in fields[1:]))
             elif current is not None:
                 current[2].append((int(fields[0], 16), int(fields[1], 16)))
             else:
                 raise ValueError(f"unparsed line: {line.strip()}")
-    return frames, status, peaks, totals, unknown, dark, windows
+    return frames, status, peaks, totals, unknown, dark, windows, decisions
 
 
 def describe(tag_value):
@@ -202,7 +204,7 @@ def main():
         print(run.stderr)
         print("0 passed, 1 failed")
         sys.exit(1)
-    frames, status, peaks, totals, unknown, dark, windows = read_output(out_path)
+    frames, status, peaks, totals, unknown, dark, windows, decisions = read_output(out_path)
 
     # loss marking after each dropout, bound with the gaps of the stimulus
     limit = int((DARK_WORDS + DECISION_CYCLES) * 1.05)
@@ -218,6 +220,13 @@ def main():
         passed += 1
     else:
         print(f"unknown outputs: {unknown} cycles")
+        failed += 1
+
+    # registered decision enables against the decision cycle and its state
+    if decisions == [0]:
+        passed += 1
+    else:
+        print(f"decision enables differ from the decision cycle and its state: {decisions} cycles")
         failed += 1
 
     # window starts, each two cycles after the word that follows its first

@@ -98,6 +98,21 @@ module tb_symbol_sync;
   end
 
   // --------------------------------------------------------------------------
+  // Registered decision enables
+  // --------------------------------------------------------------------------
+  // Each enable must equal the decision cycle, a cycle after step7, with the
+  // state of that cycle. PROBE, LOCK and FLYWHEEL are encoded 2, 3 and 4.
+  int   decision_errors = 0;
+  logic decision = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst && (dut.probe_step !== (decision && dut.state == 3'd2)
+                 || dut.track_step !== (decision && (dut.state == 3'd3 || dut.state == 3'd4))))
+      decision_errors++;
+    decision <= !rst && dut.step7;
+  end
+
+  // --------------------------------------------------------------------------
   // Window starts
   // --------------------------------------------------------------------------
   // Each start is logged with the index, counted from the last reset, of the
@@ -154,6 +169,7 @@ module tb_symbol_sync;
     $fdisplay(out, "S %0d %0d %0d %0d", slips_late, slips_early, lock_losses, acquisitions);
     $fdisplay(out, "L %0d", lock_cycles);
     $fdisplay(out, "X %0d", unknown_cycles);
+    $fdisplay(out, "E %0d", decision_errors);
     $fclose(out);
     $finish;
   end

@@ -1324,9 +1324,17 @@ The sample side allocates a slot when a frame is complete, in slot order 0,
 side have freed the pair it held. Each side counts its pairs modulo 8, and
 the counts cross in Gray code (section 3.4.8). When a frame completes while
 three pairs are held by either side, the whole pair is dropped before any
-part of it is written, ``pair_drops`` steps and ``overflow`` is set. A slot
-held by either side is never written. The model does not predict drops,
-because they depend on the phase of the two clocks.
+part of it is written, and one cycle later ``pair_drops`` steps and
+``overflow`` is set. A slot held by either side is never written. The model
+does not predict drops, because they depend on the phase of the two clocks.
+
+The held counts are formed a cycle ahead into a register (``room``), so the
+decision at the end of a frame sees a free one sample cycle after the
+synchronizer presents it. A free that arrives in the last cycle of a frame
+therefore counts for the next frame. ``alloc_count`` cannot change in that
+cycle, because it steps only when a frame completes, and the unit testbench
+checks at every frame end that ``room`` equals the room of the present
+allocation count and of the freed counts one cycle old.
 
 3.4.6 Budgets
 ~~~~~~~~~~~~~
@@ -1358,11 +1366,11 @@ Margin                                     11.6 %           11.3 %
 
 Because the lanes are faster than the FFT, they are idle when a pair
 becomes ready. A slot is then held from its allocation to its free for
-2.65 us of writing and synchronizing, 2.33 us of lane passes and 0.04 us
-for the free count to cross, 5.02 us in all. This is less than two pair
-periods (5.26 us), so at most one other pair is held when a frame
-completes and the third slot is spare. The lanes can fall up to
-3 x 2.63 - 5.02 = 2.87 us behind before a pair is dropped. The pilot side
+2.65 us of writing and synchronizing, 2.33 us of lane passes and 0.05 us
+for the free count to cross and reach ``room``, 5.03 us in all. This is
+less than two pair periods (5.26 us), so at most one other pair is held
+when a frame completes and the third slot is spare. The lanes can fall up
+to 3 x 2.63 - 5.03 = 2.86 us behind before a pair is dropped. The pilot side
 holds its part of a slot from 0.40 us after allocation, so the pilot
 estimate may take up to 4.6 us a pair before it limits the buffer.
 
@@ -1498,11 +1506,16 @@ both domains                          resumes
 Lanes stalled, 8 frames               3 held intact, 5 dropped and flagged,
                                       no held slot written
 Pilot estimate stalled, 8 frames      as above, held by the pilot side
+Three pairs held, one freed close to  25 rounds a sample cycle apart, a free
+the next frame end                    seen in the last cycle of a full frame
+                                      and in the cycle before at least once
 Frame broken off after 100 words      frame dropped, the next frames read
 ====================================  ============================================
 
-Monitors in the testbench also check that a held slot is never written and
-that no more than three pairs are held. The testbench uses the simulator's
+Monitors in the testbench also check that a held slot is never written,
+that no more than three pairs are held, and that ``room`` at every frame
+end equals the room of the present allocation count and of the freed
+counts one cycle old. The testbench uses the simulator's
 default seed. A sweep of 1,000 further seeds was run once by hand.
 
 The simulation has no delay on the asynchronous reset paths, so the

@@ -8,7 +8,7 @@ SPLIT_RTL   := rtl/common/dmt_pkg.sv rtl/common/cdc_bit.sv rtl/common/cdc_gray.s
                rtl/split/split_buffers.sv
 SPLIT_TB    := tb/unit/split/split_tb.sv
 
-.PHONY: test-split lint-split ooc-split
+.PHONY: test-split lint-split ooc-split depth-split
 
 test-split:
 	$(PYTHON) tb/unit/split/check_model.py
@@ -33,4 +33,15 @@ ooc-split:
 	  flow/ooc.sh split_buffers 133 $$speed $(SPLIT_BUILD)/ooc$$speed $(SPLIT_RTL) || status=1; \
 	  $(PYTHON) tb/unit/split/crossing_delay.py $(SPLIT_BUILD)/ooc$$speed/report.json 10 || status=1; \
 	done; \
+	$(MAKE) --no-print-directory depth-split || status=1; \
 	exit $$status
+
+# The synchronized freed counts must reach the slot allocation and the drop
+# count through the room register only, and the reset input may reach the
+# drop count through two LUT levels at most.
+depth-split:
+	$(PYTHON) flow/logic_depth.py $(SPLIT_BUILD)/ooc8/split_buffers.json --top split_buffers \
+	  --from '(data|pilot)_freed_cross.sync.q' \
+	  --to 'slot_tag_[ab]|alloc_slot|alloc_count|pair_drops|overflow' --none
+	$(PYTHON) flow/logic_depth.py $(SPLIT_BUILD)/ooc8/split_buffers.json --top split_buffers \
+	  --from sample_rst --to 'pair_drops|overflow|drop_seen' --limit 2

@@ -172,14 +172,24 @@ module split_buffers
   logic               room;
   logic               split_start;
   logic               split_drop;
+  logic               drop_seen;
   tag_t [SLOTS-1:0]   slot_tag_a;
   tag_t [SLOTS-1:0]   slot_tag_b;
 
   assign data_held   = alloc_count - data_freed_s;
   assign pilot_held  = alloc_count - pilot_freed_s;
-  assign room        = data_held < COUNT_W'(SLOTS) && pilot_held < COUNT_W'(SLOTS);
   assign split_start = frame_done && room && !buffer_rst_s;
   assign split_drop  = frame_done && !room && !buffer_rst_s;
+
+  // Room is registered a cycle ahead of frame_done, so the freed counts
+  // reach it one cycle later than before, which can only delay a slot's
+  // reuse. alloc_count moves only on a split start, and frame_done never
+  // follows another frame_done or a count reset in the next cycle, so at
+  // frame_done room matches the present alloc_count. The unit testbench
+  // checks this at every frame_done.
+  always_ff @(posedge sample_clk) begin
+    room <= data_held < COUNT_W'(SLOTS) && pilot_held < COUNT_W'(SLOTS);
+  end
 
   always_ff @(posedge sample_clk) begin
     if (count_rst_s) begin
@@ -201,12 +211,14 @@ module split_buffers
     end
   end
 
-  // overflow status
+  // overflow status, a cycle after the drop
   always_ff @(posedge sample_clk) begin
+    drop_seen <= split_drop;
+
     if (sample_rst) begin
       pair_drops <= '0;
       overflow   <= 1'b0;
-    end else if (split_drop) begin
+    end else if (drop_seen) begin
       overflow <= 1'b1;
       if (pair_drops != '1) pair_drops <= pair_drops + 16'd1;
     end

@@ -318,6 +318,31 @@ module split_tb;
       violation("pilot buffer written in the slot the estimate holds");
   end
 
+  // The registered room must equal the room of the present alloc_count and
+  // of the freed counts one cycle old whenever a frame completes.
+  logic [2:0] data_freed_before;
+  logic [2:0] data_freed_earlier;
+  logic [2:0] pilot_freed_before;
+  int         room_checks = 0;
+  int         frees_at_end [2] = '{0, 0};
+
+  always @(posedge sample_clk) begin
+    if (dut.frame_done) begin
+      room_checks++;
+      if (dut.room !== (3'(dut.alloc_count - data_freed_before) < 3'd3
+                        && 3'(dut.alloc_count - pilot_freed_before) < 3'd3))
+        violation($sformatf("registered room %b differs from the room of the counts at frame_done",
+                            dut.room));
+      if (3'(dut.alloc_count - data_freed_earlier) == 3'd3) begin
+        if (dut.data_freed_s != data_freed_before)       frees_at_end[0]++;
+        if (data_freed_before != data_freed_earlier)     frees_at_end[1]++;
+      end
+    end
+    data_freed_before  <= dut.data_freed_s;
+    data_freed_earlier <= data_freed_before;
+    pilot_freed_before <= dut.pilot_freed_s;
+  end
+
   logic rst_t_before = 1'b1;
   bit   watch_ready  = 0;
   bit   ready_seen   = 0;
@@ -377,6 +402,7 @@ module split_tb;
   int       lane_host;
   bit       lane_bad;
   bit       stall = 0;
+  bit       release_one = 0;
   int       tone_reset_request = 0;
   int       tone_reset_left = 0;
   bit       probe_on_release = 0;
@@ -458,8 +484,9 @@ module split_tb;
     end else begin
       case (lane_state)
         IDLE: begin
-          if (pair_ready && !stall) begin
+          if (pair_ready && (!stall || release_one)) begin
             int frame;
+            release_one = 0;
             frame = int'(pair_tag_a.number) / 2;
             if (frame < 0 || frame >= frames_started) begin
               violation($sformatf("pair with unknown tag %0d", pair_tag_a.number));
@@ -837,6 +864,32 @@ module split_tb;
     queue_frames(6, 8);
     drain("recovery");
 
+    // With three pairs held, one pair is freed so that its count reaches
+    // the sample side close to the end of the next frame, one sample cycle
+    // later in each round.
+    stall = 1;
+    for (int delay = 8; delay <= 32; delay++) begin
+      int started;
+      while (3'(dut.alloc_count - dut.data_freed_s) < 3'd3) begin
+        queue_frames(1, 8);
+        drain("free at a frame end, fill", 1);
+      end
+      started = frames_started;
+      queue_frames(1, 8);
+      wait (frames_started > started);
+      wait_sample(delay);
+      release_one = 1;
+      wait (!release_one);
+      wait (lane_state == IDLE);
+      drain("free at a frame end", 1);
+    end
+    stall = 0;
+    drain("free at a frame end, release");
+    check(frees_at_end[0] > 0 && frees_at_end[1] > 0,
+          $sformatf("a free reached the sample side in the cycle of a full frame end (%0d) and the cycle before (%0d)",
+                    frees_at_end[0], frees_at_end[1]));
+    $display("split_tb: frees at a full frame end %0d, a cycle before %0d", frees_at_end[0], frees_at_end[1]);
+
     // a frame broken off after 100 words is dropped, the next is not
     cut_at = 100;
     queue_frames(3, 8);
@@ -858,10 +911,11 @@ module split_tb;
                       lost, pair_drops));
       check(missing_pilots == 0, "every pair read by the lanes had its pilots read first");
     end
+    check(room_checks > 0, $sformatf("registered room compared at %0d frame ends", room_checks));
     check(monitor_errors == 0, $sformatf("monitors (%0d violations)", monitor_errors));
 
-    $display("split_tb: %0d frames, %0d pairs read, %0d withdrawn, drops %0d", frames_started,
-             pairs_read, aborts, pair_drops);
+    $display("split_tb: %0d frames, %0d pairs read, %0d withdrawn, drops %0d, room checked at %0d frame ends",
+             frames_started, pairs_read, aborts, pair_drops, room_checks);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1);
     $finish(0);

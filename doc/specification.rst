@@ -1330,8 +1330,8 @@ does not predict drops, because they depend on the phase of the two clocks.
 
 The held counts are formed a cycle ahead into a register (``room``), so the
 decision at the end of a frame sees a free one sample cycle after the
-synchronizer presents it. A free that arrives in the last cycle of a frame
-therefore counts for the next frame. ``alloc_count`` cannot change in that
+synchronizer presents it. A free that the synchronizer presents in the
+cycle of ``frame_done`` therefore counts only for the next frame. ``alloc_count`` cannot change in that
 cycle, because it steps only when a frame completes, and the unit testbench
 checks at every frame end that ``room`` equals the room of the present
 allocation count and of the freed counts one cycle old.

@@ -105,7 +105,7 @@ release run from a clean checkout (release-1.0) passed every part.
 | Zero PRBS errors at full load over 2,000 symbols | 7,003,260 bits, 0 errors (model); 7,009,200 bits, 0 errors (RTL) | met | 3192e65, f345b3e | model-rerun, release-1.0 |
 | Hitless table swap both ways | four swaps, 0 errors, 157 not-ready symbols invalid (model); swap case equal (RTL) | met | 3192e65, f345b3e | model-rerun, top-ci |
 | Sampling offset of +-50 ppm | 33 word crossings each way, no loss of lock, 0 errors, model | met | 3192e65 | model-rerun, model-sfo |
-| Every unit a third faster than its clock, grade 8 and 7 | every unit on both grades, out of context; the monitor's tone_clk reaches 132.80 MHz on grade 7, above the 100 MHz a third over 75 MHz but under the 133 MHz at which `ooc-monitor` constrains it | met | fft c0edd28, eq, link, sync and monitor f345b3e, pilot ebe4228, split c740045, host 2c73657 | ooc-fft, ooc-units, ooc-pilot, ooc-split, doc/specification.rst 3.9.5 |
+| Every unit a third faster than its clock, grade 8 and 7 | every unit on both grades, out of context; the monitor's tone_clk reaches 132.80 MHz on grade 7, above the 100 MHz a third over 75 MHz but under the 133 MHz at which `ooc-monitor` constrains it | met | fft c0edd28, eq, link and monitor f345b3e, sync af91a71, pilot ebe4228, split 1cad53f, host 2c73657 | ooc-fft, ooc-units, ooc-pilot, ooc-split, ooc-decode-room, doc/specification.rst 3.9.5 |
 | Whole device meets every clock, grade 8, committed seed and one other | all four seeds met every clock; committed seed 2 at tone 106.8, sample 116.1, link 127.8, host 60.9, qspi 154.8 MHz; lowest over the seeds tone 102.8, sample 111.9, link 121.6, host 60.9 MHz | met | 4307922 | release-1.0, pnr-regions |
 | Hold on every clock | seeds 1 to 4: no nextpnr hold line, hold bound met, worst slack 0.295 ns | met | 4307922 | hold-check, release-1.0 |
 | Every crossing listed and bounded in routed delays | 14 clock pairs within bounds on seeds 1 to 4 | met | 4307922 | release-1.0 |

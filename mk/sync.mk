@@ -17,7 +17,7 @@ SYNC_PRIM    := tb/prim/mult18x18d.v
 SYNC_CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SYNC_LINT    := -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM
 
-.PHONY: lint-sync test-sync test-sync-4state test-capture ooc-sync loads-sync
+.PHONY: lint-sync test-sync test-sync-4state test-capture ooc-sync loads-sync depth-sync
 
 test: test-sync
 
@@ -71,14 +71,22 @@ test-capture:
 	@echo "caught  gearing resets tied low, divider phase 1: $$(tail -2 $(CAPTURE_PLANT)/phase1.log | head -1)"
 
 # The sync unit runs on sample_clk, 100 MHz, and is held a third above it.
-# The load check runs even when timing misses, so both are reported.
+# The load and depth checks run even when timing misses, so all are reported.
 ooc-sync:
 	flow/ooc.sh symbol_sync $(SPEED) $(SYNC_BUILD)/ooc$(SPEED) clk=133 -v $(SYNC_CELLS) $(SYNC_RTL); \
 	  timing=$$?; \
 	  $(MAKE) --no-print-directory loads-sync; \
 	  loads=$$?; \
-	  exit $$((timing | loads))
+	  $(MAKE) --no-print-directory depth-sync; \
+	  depth=$$?; \
+	  exit $$((timing | loads | depth))
 
 # No net but the clock may load more than 500 pins of the synthesized unit.
 loads-sync:
 	$(PYTHON) flow/fanout.py $(SYNC_BUILD)/ooc$(SPEED)/symbol_sync.json --top symbol_sync --limit 500 --fail
+
+# The state register may reach the measurement control through three LUT
+# levels at most, to leave room for a long hop in the whole lane.
+depth-sync:
+	$(PYTHON) flow/logic_depth.py $(SYNC_BUILD)/ooc$(SPEED)/symbol_sync.json --top symbol_sync \
+	  --from state --to measuring --limit 3

@@ -235,12 +235,34 @@ module framer
   // ------------------------------------------------------------------------
   // Stages 3 and 4, CRC and output register
   // ------------------------------------------------------------------------
-  function automatic logic [31:0] crc_step(input logic [31:0] crc,
-                                           input logic [31:0] word);
+  // CRC-32 of one word as a GF(2) matrix, row j in bits 32j to 32j+31.
+  // The word enters at the top of the register, so the step of crc over
+  // word equals the step of crc ^ word over zero, and one matrix serves
+  // both shares. The rows are kept in one vector because Icarus does not
+  // take packed array parameters.
+  function automatic logic [1023:0] crc_matrix();
+    logic [1023:0] rows;
+    logic [31:0]   column;
+    rows = '0;
+    for (int i = 0; i < 32; i++) begin
+      column = 32'd1 << i;
+      for (int step = 0; step < 32; step++)
+        column = {column[30:0], 1'b0} ^ (column[31] ? CRC_POLY : 32'd0);
+      for (int j = 0; j < 32; j++)
+        rows[32*j + i] = column[j];
+    end
+    return rows;
+  endfunction
+
+  localparam logic [1023:0] CRC_ROWS = crc_matrix();
+
+  // Each bit is one XOR over a constant mask of at most 17 inputs, so that
+  // synthesis builds a balanced tree per bit. The bit-serial loop left XOR
+  // chains shared between bits, nine LUTs deep in the whole lane.
+  function automatic logic [31:0] crc_step(input logic [31:0] value);
     logic [31:0] next;
-    next = crc;
-    for (int i = 31; i >= 0; i--)
-      next = {next[30:0], 1'b0} ^ ((next[31] ^ word[i]) ? CRC_POLY : 32'd0);
+    for (int j = 0; j < 32; j++)
+      next[j] = ^(value & CRC_ROWS[32*j +: 32]);
     return next;
   endfunction
 
@@ -252,7 +274,7 @@ module framer
   always_ff @(posedge clk) begin
     kind3      <= kind2;
     word3      <= word2;
-    word_share <= crc_step(32'd0, word2);
+    word_share <= crc_step(word2);
     if (rst)
       kind3 <= S_IDLE;
   end
@@ -261,7 +283,7 @@ module framer
     if (kind3 == S_IDLE || kind3 == S_CRC)
       crc <= CRC_INIT;
     else
-      crc <= crc_step(crc, 32'd0) ^ word_share;
+      crc <= crc_step(crc) ^ word_share;
     case (kind3)
       S_HEAD:  link_code <= CODE_HEADER;
       S_NUM,

@@ -241,3 +241,7 @@ targets not yet met.
 26. The verdict of the clock monitor reaches the framer two link_clk
     cycles later than before f345b3e, which moves the invalid mark after a
     clock loss by 20 ns.
+27. `make plant-link`, outside CI, reports its Gray plant as missing,
+    because the line it changes moved from `rtl/link/demap_pack.sv` to
+    `rtl/common/gray_pkg.sv` in 49a301d. Its other five faults are caught
+    (run ooc-crc).

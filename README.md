@@ -271,3 +271,7 @@ targets not yet met.
     and clear delay 22 % longer it would take 11.158 ns (section 2.5 of
     `doc/interface.rst`). The routed delays of the cs_n, enable and io
     nets have not been read from a grade 7 route.
+28. `make plant-link`, outside CI, reports its Gray plant as missing,
+    because the line it changes moved from `rtl/link/demap_pack.sv` to
+    `rtl/common/gray_pkg.sv` in 49a301d. Its other five faults are caught
+    (run ooc-crc).

@@ -10,7 +10,7 @@ import json
 import re
 import sys
 
-from placement_png import unit_of
+from unit_names import unit_of
 
 ITERATION = re.compile(r"Info:\s+iter=(\d+) wires=(\d+) overused=(\d+) overuse=(\d+) archfail=(\S+)")
 
@@ -68,7 +68,7 @@ def read_netlist(path, names):
         if not match:
             continue
         tile = (int(match.group(1)), int(match.group(2)))
-        units[tile][unit_of(cell_name)] += 1
+        units[tile][unit_of(cell_name) or "other"] += 1
         for connected in cell["connections"].values():
             for bit in connected:
                 if bit in bits:

@@ -2,6 +2,7 @@
 # floorplan.py  Unit regions of the lane, nextpnr pre-place script
 # ==========================================================================
 
+import importlib.util
 import json
 import os
 import re
@@ -17,32 +18,24 @@ out_path = os.environ.get("FLOORPLAN_OUT", "")
 # --------------------------------------------------------------------------
 # Units by hierarchical name
 # --------------------------------------------------------------------------
-# Cells outside these instances (top-level crossings and reset copies,
+# nextpnr runs this script with the repository root as the working folder
+# and sets no __file__ in some versions, and the script's folder is not on
+# sys.path, so the shared unit table is loaded by its path.
+here = os.path.dirname(os.path.abspath(globals().get("__file__") or os.path.join("flow", "floorplan.py")))
+table = os.path.join(here, "unit_names.py")
+if not os.path.isfile(table):
+    raise SystemExit(f"floorplan.py: {table} not found, run nextpnr from the repository root")
+spec = importlib.util.spec_from_file_location("unit_names", table)
+unit_names = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(unit_names)
+print(f"floorplan: unit table {table}")
+
+# Cells outside the named instances (top-level crossings and reset copies,
 # clock buffers, I/O) stay unconstrained. The monitor's snapshot store
 # records raw samples, so it has a region of its own beside the sync unit,
 # apart from the SNR and PRBS logic that reads the equalizer.
-def unit_of(name):
-    path = name.lstrip("\\").split(".")
-    if len(path) < 2:
-        return None
-    first, second = path[0], path[1] if len(path) > 2 else ""
-    lane = re.fullmatch(r"lane\[(\d+)\]", second)
-    pipe = re.fullmatch(r"pipe\[(\d+)\]", second)
-    if first == "eq":
-        return f"eq.lane{lane.group(1)}" if lane else "eq"
-    if first == "fft":
-        return f"fft.pipe{pipe.group(1)}" if pipe else "fft"
-    if first == "observe":
-        return "snapshot" if second == "snapshot" else "monitor"
-    if first in ("link", "serializer"):
-        return "link"
-    if first in ("capture", "sync", "split", "pilot", "host"):
-        return first
-    return None
-
-
 cells = {name: cell for name, cell in list(ctx.cells)}
-unit = {name: unit_of(name) for name in cells}
+unit = {name: unit_names.unit_of(name) for name in cells}
 
 # --------------------------------------------------------------------------
 # Packed clusters

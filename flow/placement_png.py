@@ -11,28 +11,30 @@ import zlib
 
 import numpy as np
 
+from unit_names import unit_of
+
 COLOURS = {
-    "capture":   (230, 25, 75),
-    "sync":      (245, 130, 48),
-    "snapshot":  (170, 110, 40),
-    "fft":       (0, 90, 40),
-    "fft.pipe0": (60, 180, 75),
-    "fft.pipe1": (120, 200, 80),
-    "fft.pipe2": (30, 140, 90),
-    "fft.pipe3": (170, 220, 130),
-    "split":     (70, 220, 230),
-    "pilot":     (145, 30, 180),
-    "eq":        (0, 0, 128),
-    "eq.lane0":  (0, 130, 200),
-    "eq.lane1":  (90, 170, 240),
-    "eq.lane2":  (20, 80, 170),
-    "eq.lane3":  (140, 200, 250),
-    "eq.lane4":  (40, 110, 230),
-    "eq.lane5":  (100, 130, 200),
-    "monitor":   (128, 128, 0),
-    "link":      (240, 50, 230),
-    "host":      (255, 215, 0),
-    "other":     (150, 150, 150),
+    "capture":      (230, 25, 75),
+    "sync":         (245, 130, 48),
+    "snapshot":     (170, 110, 40),
+    "fft":          (0, 90, 40),
+    "fft.pipe0":    (60, 180, 75),
+    "fft.pipe1":    (120, 200, 80),
+    "fft.pipe2":    (30, 140, 90),
+    "fft.pipe3":    (170, 220, 130),
+    "split":        (70, 220, 230),
+    "pilot":        (145, 30, 180),
+    "eq":           (0, 0, 128),
+    "eq.lane0":     (0, 130, 200),
+    "eq.lane1":     (90, 170, 240),
+    "eq.lane2":     (20, 80, 170),
+    "eq.lane3":     (140, 200, 250),
+    "eq.lane4":     (40, 110, 230),
+    "eq.lane5":     (100, 130, 200),
+    "monitor":      (128, 128, 0),
+    "link":         (240, 50, 230),
+    "host":         (255, 215, 0),
+    "other":        (150, 150, 150),
 }
 SCALE = 5
 TEXT = 2
@@ -53,27 +55,6 @@ GLYPHS = {
     "7": "###,..#,..#,..#,..#", "8": "###,#.#,###,#.#,###", "9": "###,#.#,###,..#,###",
     ".": "...,...,...,...,.#.", " ": "...,...,...,...,...",
 }
-
-
-def unit_of(name):
-    """Unit of a cell by instance path, as flow/floorplan.py names it."""
-    path = name.lstrip("\\").split(".")
-    if len(path) < 2:
-        return "other"
-    first, second = path[0], path[1] if len(path) > 2 else ""
-    lane = re.fullmatch(r"lane\[(\d+)\]", second)
-    pipe = re.fullmatch(r"pipe\[(\d+)\]", second)
-    if first == "eq":
-        return f"eq.lane{lane.group(1)}" if lane else "eq"
-    if first == "fft":
-        return f"fft.pipe{pipe.group(1)}" if pipe else "fft"
-    if first == "observe":
-        return "snapshot" if second == "snapshot" else "monitor"
-    if first in ("link", "serializer"):
-        return "link"
-    if first in ("capture", "sync", "split", "pilot", "host"):
-        return first
-    return "other"
 
 
 def write_png(path, image):
@@ -121,7 +102,7 @@ def main():
     for name, cell in cells.items():
         match = re.match(r"X(\d+)/Y(\d+)/", cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
         if match:
-            placed.append((int(match.group(1)), int(match.group(2)), constrained.get(name) or unit_of(name)))
+            placed.append((int(match.group(1)), int(match.group(2)), constrained.get(name) or unit_of(name) or "other"))
     if not placed:
         sys.exit("no placed cells in netlist")
 

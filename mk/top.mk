@@ -69,7 +69,7 @@ check-pins:
 ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 SYNTH_STAMP = $(call stamp,$(TOP_BUILD)/synth.sha1,$(DESIGN) $(ECP5_CELLS))
-PNR_STAMP   = $(call stamp,$(TOP_BUILD)/pnr.sha1,$(TOP_LPF) $(wildcard flow/floorplan.py))
+PNR_STAMP   = $(call stamp,$(TOP_BUILD)/pnr.sha1,$(TOP_LPF) $(wildcard flow/floorplan.py flow/unit_names.py))
 
 $(TOP_BUILD)/dmt_rx_top.json: $$(SYNTH_STAMP)
 	@mkdir -p $(TOP_BUILD)

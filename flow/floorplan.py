@@ -404,17 +404,50 @@ if bands is None:
     raise SystemExit(f"floorplan.py: the units do not fit at {DENSITY_LIMIT:.0%} of the LUT sites of each region")
 
 # The shared logic of the FFT may use any tile of its pipelines. That of
-# the equalizer is held to the first three lanes, from twelve rows above
-# the pilot estimate down, because its issue control closes the tone_clk
-# loop from the split's pair_ready through the estimate handshake to the
-# pilot FIFO. Spread over all six lanes it put a 4.3 ns hop into that
-# loop, and over the full height of three lanes it crowded the host strip
-# above them.
+# the equalizer is held to the lower rows of the first three lanes,
+# because its issue control closes the tone_clk loop from the split's
+# pair_ready through the estimate handshake to the pilot FIFO. Spread over
+# all six lanes it put a 4.3 ns hop into that loop, and over the full
+# height of three lanes it crowded the host strip above them.
 tiles = {}
 for tile, name in owner.items():
     tiles.setdefault(name, []).append(tile)
 tiles["fft"] = [tile for name in pipes for tile in tiles[name]]
+
+
+def control_fill(top):
+    """Cells and LUT sites of the rows of lanes 0 to 2 from top down.
+
+    The rows also hold the lanes' own cells, each lane counted in
+    proportion to the share of its LUT sites in those rows.
+    """
+    counts = {"eq": max(demand["eq"]["lut"], demand["eq"]["ff"])}
+    held = 0
+    for name in lanes[:3]:
+        inside = sum(sites[(x, y)]["lut"] for x, y in tiles[name] if y >= top)
+        whole = sum(sites[tile]["lut"] for tile in tiles[name])
+        counts[name] = max(demand[name]["lut"], demand[name]["ff"]) * inside / whole
+        held += inside
+    return counts, held
+
+
+# The control rows start twelve rows above the pilot estimate and grow
+# upwards, one row at a time, until they are filled to no more than the
+# density limit.
+lane_top = max(min(y for _, y in tiles[name]) for name in lanes[:3])
 control_top = min(y for _, y in tiles["pilot"]) - 12
+while True:
+    control_cells, control_sites = control_fill(control_top)
+    fill = sum(control_cells.values()) / control_sites
+    if fill <= DENSITY_LIMIT or control_top <= lane_top:
+        break
+    control_top -= 1
+print(f"floorplan: equalizer control rows {control_top} to {y_high}, "
+      + " + ".join(f"{name} {count:.0f}" for name, count in control_cells.items())
+      + f" = {sum(control_cells.values()):.0f} cells on {control_sites} LUT sites, {fill:.1%}")
+if fill > DENSITY_LIMIT:
+    raise SystemExit(f"floorplan.py: the equalizer control rows {control_top} to {y_high} are filled to "
+                     f"{fill:.1%}, above {DENSITY_LIMIT:.0%} of their LUT sites")
 tiles["eq"] = [(x, y) for name in lanes[:3] for x, y in tiles[name] if y >= control_top]
 
 # --------------------------------------------------------------------------
@@ -531,6 +564,8 @@ for name in sorted(tiles):
     use = max(figures["lut"], figures["ff"]) / have["lut"]
     summary[name] = {"tiles": sorted(tiles[name]), "margin": margins[name], "demand": figures, "sites": have,
                      "use": round(use, 3)}
+    if name == "eq":
+        summary[name]["control"] = {"top": control_top, "fill": round(fill, 3)}
     print(f"floorplan: {name:12s} {figures['lut']:6d} {figures['ff']:6d} {have['lut']:6d} {use:5.0%} "
           f"{figures['mult']:4d}/{have['mult']:<4d} {figures['ebr']:4d}/{have['ebr']:<4d}")
 if out_path:

@@ -166,7 +166,7 @@ for name in carry:
 
 pipes = sorted(name for name in demand if name.startswith("fft.pipe"))
 lanes = sorted(name for name in demand if name.startswith("eq.lane"))
-for needed in ("capture", "sync", "snapshot", "fft", "split", "pilot", "eq", "monitor", "link", "host"):
+for needed in ("capture", "sync", "sync.control", "snapshot", "fft", "split", "pilot", "eq", "monitor", "link", "host"):
     if needed not in demand:
         raise SystemExit(f"floorplan.py: no cell of unit {needed} in the netlist")
 if len(pipes) != 4 or len(lanes) != 6:
@@ -334,6 +334,35 @@ def band(tiers, x0, density):
     return None
 
 
+def split_band(name, control, x0, density):
+    """Narrowest band from x0 with control in its middle rows and name around it.
+
+    The control rows are as few as hold the control at the density, and
+    the unit's other cells take the rows above and below.
+    """
+    middle = (y_low + y_high) // 2
+    width = max(min_width.get(name, 1), min_width.get(control, 1))
+    for x1 in range(x0 + width - 1, x_high + 1):
+        want = need([control], density)
+
+        def rows_from(height):
+            top = min(max(y_low, middle - height // 2), y_high - height + 1)
+            return top, top + height - 1
+
+        height = grow(lambda height: fits(capacity(x0, x1, *rows_from(height)), want), 1, y_high - y_low + 1)
+        if height is None:
+            continue
+        top, bottom = rows_from(height)
+        # The correlator's multipliers sit in all three multiplier rows, so
+        # they are counted against the whole band.
+        whole, inner = capacity(x0, x1, y_low, y_high), capacity(x0, x1, top, bottom)
+        outer = {key: whole[key] - inner[key] for key in KEYS}
+        outer["mult"] = whole["mult"]
+        if fits(outer, need([name], density)):
+            return x1, [(control, x0, x1, top, bottom), (name, x0, x1, y_low, top - 1), (name, x0, x1, bottom + 1, y_high)]
+    return None
+
+
 def plan(density):
     owner.clear()
     rebuild()
@@ -369,15 +398,20 @@ def plan(density):
     # last multiplier row, with the snapshot store, the split and the pilot
     # estimate under them. The sync unit and the equalizer lanes run the
     # full height, and the monitor takes the columns that are left.
+    #
+    # The sync unit's state machine, schedule and search are held to the
+    # middle rows of its band. Over the full height the placer spread them
+    # along the correlator, and one decode of the state took a 4.2 ns hop
+    # over 25 rows on grade 7.
     layout = [
-        ("sync", [(["sync"], None, y_high)]),
+        ("sync", None),
         ("fft", [(pipes, "fft", mult_rows[-1]), (["snapshot", "split", "pilot"], None, y_high)]),
         ("eq", [(lanes, "eq", y_high)]),
     ]
     bands = []
     x0 = x_low
     for name, tiers in layout:
-        found = band(tiers, x0, density)
+        found = split_band("sync", "sync.control", x0, density) if tiers is None else band(tiers, x0, density)
         if found is None:
             return None
         x1, boxes = found

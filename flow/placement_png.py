@@ -16,6 +16,7 @@ from unit_names import unit_of
 COLOURS = {
     "capture":      (230, 25, 75),
     "sync":         (245, 130, 48),
+    "sync.control": (200, 90, 20),
     "snapshot":     (170, 110, 40),
     "fft":          (0, 90, 40),
     "fft.pipe0":    (60, 180, 75),

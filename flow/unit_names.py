@@ -5,6 +5,8 @@
 import re
 
 
+# The top level of the sync unit holds its state machine and symbol
+# schedule, which together with the search form the unit's control.
 def unit_of(name):
     path = name.lstrip("\\").split(".")
     if len(path) < 2:
@@ -18,8 +20,10 @@ def unit_of(name):
         return f"fft.pipe{pipe.group(1)}" if pipe else "fft"
     if first == "observe":
         return "snapshot" if second == "snapshot" else "monitor"
+    if first == "sync":
+        return "sync.control" if second in ("", "search") else "sync"
     if first in ("link", "serializer"):
         return "link"
-    if first in ("capture", "sync", "split", "pilot", "host"):
+    if first in ("capture", "split", "pilot", "host"):
         return first
     return None

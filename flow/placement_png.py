@@ -112,7 +112,7 @@ def main():
     columns = max([x for x, _, _ in placed] + [x for x, _ in tiles]) + 1
     rows = max([y for _, y, _ in placed] + [y for _, y in tiles]) + 1
     width = columns * SCALE
-    image = np.full((rows * SCALE, width + 52 * TEXT, 3), 255, dtype=np.uint8)
+    image = np.full((rows * SCALE, width + 60 * TEXT, 3), 255, dtype=np.uint8)
     owner = {}
     for name, region in regions.items():
         tint = [255 - (255 - value) // 4 for value in COLOURS[name]]

@@ -2,6 +2,7 @@
 # floorplan.py  Unit regions of the lane, nextpnr pre-place script
 # ==========================================================================
 
+import importlib.util
 import json
 import os
 import re
@@ -17,32 +18,24 @@ out_path = os.environ.get("FLOORPLAN_OUT", "")
 # --------------------------------------------------------------------------
 # Units by hierarchical name
 # --------------------------------------------------------------------------
-# Cells outside these instances (top-level crossings and reset copies,
+# nextpnr runs this script with the repository root as the working folder
+# and sets no __file__ in some versions, and the script's folder is not on
+# sys.path, so the shared unit table is loaded by its path.
+here = os.path.dirname(os.path.abspath(globals().get("__file__") or os.path.join("flow", "floorplan.py")))
+table = os.path.join(here, "unit_names.py")
+if not os.path.isfile(table):
+    raise SystemExit(f"floorplan.py: {table} not found, run nextpnr from the repository root")
+spec = importlib.util.spec_from_file_location("unit_names", table)
+unit_names = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(unit_names)
+print(f"floorplan: unit table {table}")
+
+# Cells outside the named instances (top-level crossings and reset copies,
 # clock buffers, I/O) stay unconstrained. The monitor's snapshot store
 # records raw samples, so it has a region of its own beside the sync unit,
 # apart from the SNR and PRBS logic that reads the equalizer.
-def unit_of(name):
-    path = name.lstrip("\\").split(".")
-    if len(path) < 2:
-        return None
-    first, second = path[0], path[1] if len(path) > 2 else ""
-    lane = re.fullmatch(r"lane\[(\d+)\]", second)
-    pipe = re.fullmatch(r"pipe\[(\d+)\]", second)
-    if first == "eq":
-        return f"eq.lane{lane.group(1)}" if lane else "eq"
-    if first == "fft":
-        return f"fft.pipe{pipe.group(1)}" if pipe else "fft"
-    if first == "observe":
-        return "snapshot" if second == "snapshot" else "monitor"
-    if first in ("link", "serializer"):
-        return "link"
-    if first in ("capture", "sync", "split", "pilot", "host"):
-        return first
-    return None
-
-
 cells = {name: cell for name, cell in list(ctx.cells)}
-unit = {name: unit_of(name) for name in cells}
+unit = {name: unit_names.unit_of(name) for name in cells}
 
 # --------------------------------------------------------------------------
 # Packed clusters
@@ -173,7 +166,7 @@ for name in carry:
 
 pipes = sorted(name for name in demand if name.startswith("fft.pipe"))
 lanes = sorted(name for name in demand if name.startswith("eq.lane"))
-for needed in ("capture", "sync", "snapshot", "fft", "split", "pilot", "eq", "monitor", "link", "host"):
+for needed in ("capture", "sync", "sync.control", "snapshot", "fft", "split", "pilot", "eq", "monitor", "link", "host"):
     if needed not in demand:
         raise SystemExit(f"floorplan.py: no cell of unit {needed} in the netlist")
 if len(pipes) != 4 or len(lanes) != 6:
@@ -341,6 +334,35 @@ def band(tiers, x0, density):
     return None
 
 
+def split_band(name, control, x0, density):
+    """Narrowest band from x0 with control in its middle rows and name around it.
+
+    The control rows are as few as hold the control at the density, and
+    the unit's other cells take the rows above and below.
+    """
+    middle = (y_low + y_high) // 2
+    width = max(min_width.get(name, 1), min_width.get(control, 1))
+    for x1 in range(x0 + width - 1, x_high + 1):
+        want = need([control], density)
+
+        def rows_from(height):
+            top = min(max(y_low, middle - height // 2), y_high - height + 1)
+            return top, top + height - 1
+
+        height = grow(lambda height: fits(capacity(x0, x1, *rows_from(height)), want), 1, y_high - y_low + 1)
+        if height is None:
+            continue
+        top, bottom = rows_from(height)
+        # The correlator's multipliers sit in all three multiplier rows, so
+        # they are counted against the whole band.
+        whole, inner = capacity(x0, x1, y_low, y_high), capacity(x0, x1, top, bottom)
+        outer = {key: whole[key] - inner[key] for key in KEYS}
+        outer["mult"] = whole["mult"]
+        if fits(outer, need([name], density)):
+            return x1, [(control, x0, x1, top, bottom), (name, x0, x1, y_low, top - 1), (name, x0, x1, bottom + 1, y_high)]
+    return None
+
+
 def plan(density):
     owner.clear()
     rebuild()
@@ -376,15 +398,20 @@ def plan(density):
     # last multiplier row, with the snapshot store, the split and the pilot
     # estimate under them. The sync unit and the equalizer lanes run the
     # full height, and the monitor takes the columns that are left.
+    #
+    # The sync unit's state machine, schedule and search are held to the
+    # middle rows of its band. Over the full height the placer spread them
+    # along the correlator, and one decode of the state took a 4.2 ns hop
+    # over 25 rows on grade 7.
     layout = [
-        ("sync", [(["sync"], None, y_high)]),
+        ("sync", None),
         ("fft", [(pipes, "fft", mult_rows[-1]), (["snapshot", "split", "pilot"], None, y_high)]),
         ("eq", [(lanes, "eq", y_high)]),
     ]
     bands = []
     x0 = x_low
     for name, tiers in layout:
-        found = band(tiers, x0, density)
+        found = split_band("sync", "sync.control", x0, density) if tiers is None else band(tiers, x0, density)
         if found is None:
             return None
         x1, boxes = found
@@ -411,17 +438,50 @@ if bands is None:
     raise SystemExit(f"floorplan.py: the units do not fit at {DENSITY_LIMIT:.0%} of the LUT sites of each region")
 
 # The shared logic of the FFT may use any tile of its pipelines. That of
-# the equalizer is held to the first three lanes, from twelve rows above
-# the pilot estimate down, because its issue control closes the tone_clk
-# loop from the split's pair_ready through the estimate handshake to the
-# pilot FIFO. Spread over all six lanes it put a 4.3 ns hop into that
-# loop, and over the full height of three lanes it crowded the host strip
-# above them.
+# the equalizer is held to the lower rows of the first three lanes,
+# because its issue control closes the tone_clk loop from the split's
+# pair_ready through the estimate handshake to the pilot FIFO. Spread over
+# all six lanes it put a 4.3 ns hop into that loop, and over the full
+# height of three lanes it crowded the host strip above them.
 tiles = {}
 for tile, name in owner.items():
     tiles.setdefault(name, []).append(tile)
 tiles["fft"] = [tile for name in pipes for tile in tiles[name]]
+
+
+def control_fill(top):
+    """Cells and LUT sites of the rows of lanes 0 to 2 from top down.
+
+    The rows also hold the lanes' own cells, each lane counted in
+    proportion to the share of its LUT sites in those rows.
+    """
+    counts = {"eq": max(demand["eq"]["lut"], demand["eq"]["ff"])}
+    held = 0
+    for name in lanes[:3]:
+        inside = sum(sites[(x, y)]["lut"] for x, y in tiles[name] if y >= top)
+        whole = sum(sites[tile]["lut"] for tile in tiles[name])
+        counts[name] = max(demand[name]["lut"], demand[name]["ff"]) * inside / whole
+        held += inside
+    return counts, held
+
+
+# The control rows start twelve rows above the pilot estimate and grow
+# upwards, one row at a time, until they are filled to no more than the
+# density limit.
+lane_top = max(min(y for _, y in tiles[name]) for name in lanes[:3])
 control_top = min(y for _, y in tiles["pilot"]) - 12
+while True:
+    control_cells, control_sites = control_fill(control_top)
+    fill = sum(control_cells.values()) / control_sites
+    if fill <= DENSITY_LIMIT or control_top <= lane_top:
+        break
+    control_top -= 1
+print(f"floorplan: equalizer control rows {control_top} to {y_high}, "
+      + " + ".join(f"{name} {count:.0f}" for name, count in control_cells.items())
+      + f" = {sum(control_cells.values()):.0f} cells on {control_sites} LUT sites, {fill:.1%}")
+if fill > DENSITY_LIMIT:
+    raise SystemExit(f"floorplan.py: the equalizer control rows {control_top} to {y_high} are filled to "
+                     f"{fill:.1%}, above {DENSITY_LIMIT:.0%} of their LUT sites")
 tiles["eq"] = [(x, y) for name in lanes[:3] for x, y in tiles[name] if y >= control_top]
 
 # --------------------------------------------------------------------------
@@ -538,6 +598,8 @@ for name in sorted(tiles):
     use = max(figures["lut"], figures["ff"]) / have["lut"]
     summary[name] = {"tiles": sorted(tiles[name]), "margin": margins[name], "demand": figures, "sites": have,
                      "use": round(use, 3)}
+    if name == "eq":
+        summary[name]["control"] = {"top": control_top, "fill": round(fill, 3)}
     print(f"floorplan: {name:12s} {figures['lut']:6d} {figures['ff']:6d} {have['lut']:6d} {use:5.0%} "
           f"{figures['mult']:4d}/{have['mult']:<4d} {figures['ebr']:4d}/{have['ebr']:<4d}")
 if out_path:

@@ -13,6 +13,7 @@ import re
 DENSITY_LIMIT = float(os.environ.get("FLOORPLAN_DENSITY", "0.75"))
 DENSITY_FLOOR = 0.55
 MARGIN = int(os.environ.get("FLOORPLAN_MARGIN", "6"))
+CONTROL_RISE = 12
 out_path = os.environ.get("FLOORPLAN_OUT", "")
 
 # --------------------------------------------------------------------------
@@ -290,12 +291,17 @@ def grow(test, start, limit):
     return None
 
 
-def side_by_side(names, shared, x0, x1, y0, y1, density):
-    """Cut columns x0..x1 into one column range per name, left to right."""
+def side_by_side(names, shared, x0, x1, y0, y1, density, parts=None):
+    """Cut columns x0..x1 into one column range per name, left to right.
+
+    parts gives the share of the shared logic that each name is sized
+    for, an equal share by default.
+    """
+    parts = parts or {name: 1.0 / len(names) for name in names}
     cuts = []
     start = x0
     for index, name in enumerate(names):
-        want = need([name], density, (shared, 1.0 / len(names)) if shared else None)
+        want = need([name], density, (shared, parts.get(name, 0.0)) if shared else None)
         width = max(min_width.get(name, 1), min_width.get(shared, 1))
         if index == len(names) - 1:
             end = x1
@@ -313,14 +319,14 @@ def side_by_side(names, shared, x0, x1, y0, y1, density):
 def band(tiers, x0, density):
     """Narrowest band from x0 holding its tiers, top to bottom.
 
-    tiers is a list of (names, shared, bottom row); the last tier runs to
-    the bottom of the device.
+    tiers is a list of (names, shared, bottom row, parts); the last tier
+    runs to the bottom of the device.
     """
     def attempt(x1):
         boxes = []
         top = y_low
-        for names, shared, bottom in tiers:
-            cuts = side_by_side(names, shared, x0, x1, top, bottom, density)
+        for names, shared, bottom, parts in tiers:
+            cuts = side_by_side(names, shared, x0, x1, top, bottom, density, parts)
             if cuts is None:
                 return None
             boxes += cuts
@@ -399,14 +405,20 @@ def plan(density):
     # estimate under them. The sync unit and the equalizer lanes run the
     # full height, and the monitor takes the columns that are left.
     #
+    # The equalizer's shared logic is held to the lower rows of lanes 0 to 2
+    # (below), so each of those lanes is sized for a third of it spread at
+    # the same fill over its whole height.
+    control_rows = y_high - (mult_rows[-1] + 1 - CONTROL_RISE) + 1
+    control_parts = {name: (y_high - host_bottom) / control_rows / 3 for name in lanes[:3]}
+
     # The sync unit's state machine, schedule and search are held to the
     # middle rows of its band. Over the full height the placer spread them
     # along the correlator, and one decode of the state took a 4.2 ns hop
     # over 25 rows on grade 7.
     layout = [
         ("sync", None),
-        ("fft", [(pipes, "fft", mult_rows[-1]), (["snapshot", "split", "pilot"], None, y_high)]),
-        ("eq", [(lanes, "eq", y_high)]),
+        ("fft", [(pipes, "fft", mult_rows[-1], None), (["snapshot", "split", "pilot"], None, y_high, None)]),
+        ("eq", [(lanes, "eq", y_high, control_parts)]),
     ]
     bands = []
     x0 = x_low
@@ -469,7 +481,7 @@ def control_fill(top):
 # upwards, one row at a time, until they are filled to no more than the
 # density limit.
 lane_top = max(min(y for _, y in tiles[name]) for name in lanes[:3])
-control_top = min(y for _, y in tiles["pilot"]) - 12
+control_top = min(y for _, y in tiles["pilot"]) - CONTROL_RISE
 while True:
     control_cells, control_sites = control_fill(control_top)
     fill = sum(control_cells.values()) / control_sites

@@ -168,22 +168,25 @@ module monitor_snapshot
   logic [4:0]  record1;
   logic [63:0] store_q2;
 
-  assign store_raddr = first_addr + addr1[12:1];
-
   // The store output is registered once more, because the block's own
   // clock-to-output leaves too little of the sample period for the mux.
+  // The read address is registered on the edge that takes read_addr, so
+  // it reaches the block RAM from a flip-flop. It takes first_addr a cycle
+  // earlier than before, which differs only when take_first moves it, and
+  // a read in that cycle is refused because the state is ARMED.
   always_ff @(posedge clk) begin
-    store_q2   <= store_q;
-    record1    <= read_addr[5:1];
-    number_q   <= window_number[record1];
-    position_q <= window_position[record1];
-    tag_q      <= record1[0] ? tag_b_record[record1[4:1]] : tag_a_record[record1[4:1]];
-    addr1      <= read_addr;
-    addr2      <= addr1;
-    addr3      <= addr2;
-    refuse1    <= recording;
-    refuse2    <= refuse1;
-    refuse3    <= refuse2;
+    store_q2    <= store_q;
+    record1     <= read_addr[5:1];
+    number_q    <= window_number[record1];
+    position_q  <= window_position[record1];
+    tag_q       <= record1[0] ? tag_b_record[record1[4:1]] : tag_a_record[record1[4:1]];
+    store_raddr <= first_addr + read_addr[12:1];
+    addr1       <= read_addr;
+    addr2       <= addr1;
+    addr3       <= addr2;
+    refuse1     <= recording;
+    refuse2     <= refuse1;
+    refuse3     <= refuse2;
 
     if (rst) begin
       read1     <= 1'b0;

@@ -46,7 +46,7 @@ PY
 }
 
 # plain binary code instead of Gray code on the in-phase axis
-plant gray rtl/link/demap_pack.sv \
+plant gray rtl/common/gray_pkg.sv \
   'gi = li ^ (li >> 1);' 'gi = li;' random
 
 # empty-frame period one cycle long

@@ -165,9 +165,9 @@ targets not yet met.
    stalled with an earlier form of the regions, and the fill of each
    region's bounding box that is meant to prevent it was not shown to
    (run pnr-regions). The script fails when a unit does not fit its region
-   at 75 % of the LUT sites, but that test does not cover the rows that
-   hold the equalizer's shared control. Their fill of about 75 % is worked
-   out by hand in section 8.5 of `doc/interface.rst`.
+   at 75 % of the LUT sites, and when the rows that hold the equalizer's
+   shared control cannot be grown to hold it at that figure (section 8.5
+   of `doc/interface.rst`, run pnr-floorplan7).
 4. The ADC start-up sequencer was given its own reset synchronizer in
    f345b3e, beside the clock monitor's, but synthesis merges the two, so
    one register drives both (52 loads).
@@ -271,7 +271,3 @@ targets not yet met.
     and clear delay 22 % longer it would take 11.158 ns (section 2.5 of
     `doc/interface.rst`). The routed delays of the cs_n, enable and io
     nets have not been read from a grade 7 route.
-28. `make plant-link`, outside CI, reports its Gray plant as missing,
-    because the line it changes moved from `rtl/link/demap_pack.sv` to
-    `rtl/common/gray_pkg.sv` in 49a301d. Its other five faults are caught
-    (run ooc-crc).

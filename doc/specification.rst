@@ -1466,12 +1466,16 @@ Three pairs held, one freed close to  25 rounds a sample cycle apart, a free
 the next frame end                    seen in the last cycle of a full frame
                                       and in the cycle before at least once
 Frame broken off after 100 words      frame dropped, the next frames read
+Three pairs held, a drop decision     ``overflow`` set before the reset clears
+with ``sample_rst`` in the next       it (fails on the current RTL, review
+cycle                                 finding T1)
 ====================================  ============================================
 
 Monitors in the testbench also check that a held slot is never written,
 that no more than three pairs are held, and that ``room`` at every frame
 end equals the room of the present allocation count and of the freed
-counts one cycle old. The testbench uses the simulator's
+counts one cycle old. A further monitor checks that ``overflow`` is set
+within two cycles of every drop decision. The testbench uses the simulator's
 default seed. A sweep of 1,000 further seeds was run once by hand.
 
 The simulation has no delay on the asynchronous reset paths, so the

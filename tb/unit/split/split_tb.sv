@@ -343,6 +343,37 @@ module split_tb;
     pilot_freed_before <= dut.pilot_freed_s;
   end
 
+  // Every drop decision must show on overflow within two cycles, also
+  // when sample_rst rises in the cycle after it. The reset is started from
+  // the falling edge, so that it rises on the next rising edge.
+  int drop_wait        = 0;
+  int drop_decisions   = 0;
+  int drops_unflagged  = 0;
+  int drops_at_reset   = 0;
+  bit reset_after_drop = 0;
+
+  always @(posedge sample_clk) begin
+    if (drop_wait > 0) begin
+      if (overflow) drop_wait = 0;
+      else begin
+        drop_wait--;
+        if (drop_wait == 0) drops_unflagged++;
+      end
+    end
+    if (dut.split_drop) begin
+      drop_decisions++;
+      drop_wait = 2;
+    end
+  end
+
+  always @(negedge sample_clk) begin
+    if (reset_after_drop && dut.split_drop) begin
+      reset_after_drop    = 0;
+      sample_reset_cycles = 3;
+      drops_at_reset++;
+    end
+  end
+
   logic rst_t_before = 1'b1;
   bit   watch_ready  = 0;
   bit   ready_seen   = 0;
@@ -911,6 +942,25 @@ module split_tb;
                       lost, pair_drops));
       check(missing_pilots == 0, "every pair read by the lanes had its pilots read first");
     end
+    // a drop decision followed by sample_rst in the next cycle
+    sample_reset_cycles = 3;
+    drain("reset before a drop at a reset");
+    stall = 1;
+    while (3'(dut.alloc_count - dut.data_freed_s) < 3'd3) begin
+      queue_frames(1, 8);
+      drain("drop at a reset, fill", 1);
+    end
+    check(!overflow && pair_drops == 0, "drop at a reset: no drop flagged before it");
+    reset_after_drop = 1;
+    queue_frames(1, 8);
+    wait (!reset_after_drop);
+    wait_sample(40);
+    stall = 0;
+    drain("drop at a reset");
+    check(drops_at_reset == 1 && drops_unflagged == 0,
+          $sformatf("every drop decision sets overflow, also with sample_rst in the next cycle (%0d of %0d unflagged, %0d at a reset)",
+                    drops_unflagged, drop_decisions, drops_at_reset));
+
     check(room_checks > 0, $sformatf("registered room compared at %0d frame ends", room_checks));
     check(monitor_errors == 0, $sformatf("monitors (%0d violations)", monitor_errors));
 

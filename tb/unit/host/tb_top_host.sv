@@ -27,7 +27,9 @@ module tb_top_host;
   logic [3:0]  status;
 
   always #20000 osc_25m = ~osc_25m;
-  always #2500  adc_dco = ~adc_dco;
+  // The DCO runs 400 ppm slow, so the sample clock drifts against host_clk
+  // (19.992 ns from the PLL model) and never keeps one phase to it.
+  always #2501  adc_dco = ~adc_dco;
 
   pullup (adc_spi_mosi);
 
@@ -131,6 +133,19 @@ module tb_top_host;
     #1_000_000;
     qspi_read(16'h0004, data);
     check("tone reset ended", data[5] === 1'b0);
+
+    // A dropped pair leaves the split's overflow set until the next sample
+    // reset. It is one event, so ERROR.buffer_overflow must be set once and
+    // then stay clear after a write of 1.
+    force dut.overflow = 1'b1;
+    #60_000_000;
+    qspi_read(16'h0005, data);
+    check("dropped pair sets ERROR.buffer_overflow", data[4] === 1'b1);
+    qspi_write(16'h0005, 32'h0000_0010);
+    #60_000_000;
+    qspi_read(16'h0005, data);
+    check("ERROR.buffer_overflow stays clear after its clear", data[4] === 1'b0);
+    release dut.overflow;
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "top-level host testbench failed");

@@ -206,3 +206,116 @@ against the design as built.
      - A symbol naming a table not marked ready holds every tap, decided
        once per symbol before its pass, in the RTL and the model.
      - test-eq (a symbol naming a table not ready holds every tap), test-top case not_ready, model run swap (157 symbols)
+
+4 Findings of the Third Review
+==============================
+
+The third review read the changes made after release 1.0 to move the lane
+to speed grade 7 against the requirements, the specification and the
+interface document. Table 4.1 lists its findings (T1 to T3). T2 was
+present in release 1.0 and was found while T1 was worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - T1
+     - A frame completes with no room in sample cycle c, and sample_rst
+       (a RESET.sample write or a lost ADC clock, both asserted
+       asynchronously) rises in cycle c + 1. The registered drop
+       (drop_seen) reaches the overflow flag on the edge at which the reset
+       clears it, so overflow is never set and ERROR.buffer_overflow
+       misses a pair that was dropped. Release 1.0 set overflow on the edge
+       after the decision.
+     - minor
+     - Set overflow from split_drop again, which after the room register
+       is frame_done, room and the buffer reset, and keep only pair_drops
+       on drop_seen.
+     - test-split, case with a drop decision and sample_rst in the next
+       cycle, and a monitor that every drop decision sets overflow within
+       two cycles. Fails on the current RTL (1 of 24 decisions
+       unflagged). A copy with the fix passes 462 of 462
+   * - T2
+     - After a dropped pair the split's overflow stays high until a sample
+       reset, and the top level carries this level through cdc_pulse,
+       whose toggle then flips on every sample cycle. With the ADC clock
+       400 ppm slow against host_clk the host sees a new event every
+       12.5 us, so ERROR.buffer_overflow is set again after each clear and
+       an enabled irq cannot be cleared without a sample domain reset.
+     - serious
+     - Carry a single-cycle event through cdc_pulse, the rising edge of
+       overflow or a drop pulse from the split, in place of the level.
+       With the fix of T1 the rising edge also covers a drop that meets a
+       reset.
+     - test-host, top-level bench with the DCO 400 ppm slow and overflow
+       held as after a drop. The flag must be set once and stay clear
+       after its clear. Fails on the current RTL, and a copy that carries
+       the rising edge passes 9 of 9
+   * - T3
+     - Known issue 4 of the README says that the ADC start-up sequencer
+       has a reset synchronizer of its own that synthesis merges into the
+       clock monitor's. Since the change the RTL has one synchronizer for
+       both by intent (section 8.3 of the interface document), so the entry
+       describes RTL that no longer exists.
+     - minor
+     - The entry is removed.
+     - none needed, document only
+
+The host read change was found correct. The cases worked were a toggle
+taken on edge 1 while the address copy changes, whose words of edge 2 are
+never used, a read whose bus strobe comes in the first cycle it can after
+host_rst ends (the third, as the synchronizer and bus_valid are reset), a
+counter read whose strobe is the first cycle after a domain reset ends (its
+word is registered in the last reset cycle, where the Gray copy already
+reads zero, as it does one cycle later), counter and monitor reads whose
+strobe meets the rise of the domain's down flag (refused, zero and
+ERROR.access_refused set once), a window read whose previous posted read
+completes just before its edge 3 (at least 420 ns against about 200 ns)
+and the overlap of the five read words (none). The RTL takes the toggle in
+the first synchronizer flop on edge 1, raises bus_valid on edge 3 with the
+words registered from the edge 2 copy, and loads the read data register on
+edge 4, and the first data nibble is loaded six SCLK periods after the
+last address edge, so the 19.992 ns of Table 3.5 and the 9.998 ns address
+margin of section 3.4 of the interface document hold. test-host (285 and
+7 checks before T2's check was added), test-monitor (13 and 1) and
+test-read-timing (6,075 checks) pass.
+
+The room register of the split was found correct. Its value at a frame end
+belongs to the allocation count of that cycle, since frame_done is never
+two cycles in a row or in the cycle after the CLEAR state, and a free
+presented in the cycle of frame_done or the cycle before only moves a
+slot's reuse to the next frame. The existing case of test-split exercises
+both, and the drop count part of the change gives T1.
+
+The sync decision enables were found correct. The state moves only at a
+decision, at search_done in SEARCH and at the trigger in IDLE, and no
+measurement is in flight in SEARCH or IDLE, because measuring is cleared by
+the hit and set again only by a decision or by the move to PROBE. A reset
+in the step7 cycle clears the enables as it cleared step8, and a reset in
+the decision cycle lets the decision run and then overrides it in both
+forms. test-sync (710 checks, with the enables compared in every cycle) and
+test-sync-4state pass.
+
+The framer CRC was found correct. Column i of the matrix is the register
+after 32 steps from bit i with zero input, the step the old loop took over
+a zero word, and by linearity the CRC register takes M(crc) ^ M(word) as
+before. Each row has 12 to 17 taps. test-link passes 15 cases, whose data,
+truncated and empty frames are checked against ``framer.crc32`` of the
+model, and icarus-link passes its 6 cases. A copy with the matrix
+transposed fails all 15 cases on a CRC mismatch. pytest was not installed
+for the review, so test-spectests was not run. Instead ``framer.crc32``
+was compared by hand with the CRC-32 of zlib, taken over bit-reversed
+bytes, bit-reversed and inverted to give the parameters of section 5.1 of
+the specification, for frames of 0, 1, 2, 4 and 97 words, and all agreed.
+
+The shared reset synchronizer was found correct. Both users take the same
+asynchronous condition on link_clk, and the netlist already held one
+register for both before the change (run flow-grade7, 52 loads). Section
+8.3 of the interface document and section 7.2 of the specification match
+it, and the README did not (T3). test-top was run on the changed RTL as
+the last check of the review.

@@ -168,20 +168,17 @@ targets not yet met.
    at 75 % of the LUT sites, but that test does not cover the rows that
    hold the equalizer's shared control. Their fill of about 75 % is worked
    out by hand in section 8.5 of `doc/interface.rst`.
-4. The ADC start-up sequencer was given its own reset synchronizer in
-   f345b3e, beside the clock monitor's, but synthesis merges the two, so
-   one register drives both (52 loads).
-5. `ooc-monitor` constrains every monitor clock to 133 MHz, and on grade 7
+4. `ooc-monitor` constrains every monitor clock to 133 MHz, and on grade 7
    its tone_clk paths reached 132.80 MHz, which fails the target as
    written (run ooc-units). After the host read change, which left the
    tone logic as it was, they reach 148.54 MHz and the target passes (run
    host-read). The gain comes from placement alone, so the target may
    fail again after another change of the unit.
-6. host_rst drives 1,446 flip-flop resets, the only net above 500 loads.
+5. host_rst drives 1,446 flip-flop resets, the only net above 500 loads.
    It is in the 50 MHz host domain, and no host_clk worst path starts at
    it in the release run, so it was left as it is (runs pnr-named-causes,
    release-1.0).
-7. nextpnr-ecp5 does not check hold: it times hold on the greatest route
+6. nextpnr-ecp5 does not check hold: it times hold on the greatest route
    delays, counts global clock nets as zero delay and counts a clock
    delayed through LUTs in the wrong direction. `hold-seeds` therefore
    bounds hold from each routed seed, the least routed delay of every
@@ -190,7 +187,7 @@ targets not yet met.
    any hold violation line from nextpnr (section 8.4 of
    `doc/interface.rst`, run hold-check). The bound takes the clock tree
    above its last fixed wire as common to both ends, with no skew.
-8. Resources above the customer's estimate: the equalizer lanes take about
+7. Resources above the customer's estimate: the equalizer lanes take about
    18,300 LUTs against 10,200 because the six rotating CORDICs (about
    8,600 LUT4) sit in the lanes, and 48 multipliers against 36 because the
    three-multiplier complex product needs 19-bit operands. The sync unit
@@ -198,80 +195,91 @@ targets not yet met.
    monitor 12 against 0 and 22 EBR against 20, the split 17 EBR against 16.
    The design uses 136 of 156 multipliers, which leaves 20 for the grade 7
    change.
-9. The ADC clock monitor can pass a clock between 0.984 and 0.996 or
+8. The ADC clock monitor can pass a clock between 0.984 and 0.996 or
     1.004 and 1.016 of nominal, and marks a clock just outside 1.6 % only
     after up to 2.88 us. The 1 % case was caught by the monitor in the run,
     so no case shows a rate that it passes.
-10. The pilot references learn only the bend of the channel phase, so a
+9. The pilot references learn only the bend of the channel phase, so a
     static window offset stays in the fitted slope. The lane model's normal
     case sits 7.6 samples from the centre, inside the unwrap range of about
     13 samples at 20 dB but close to the 8 samples at the 10 dB the fit
     thresholds were derived for (section 3.5.6).
-11. The sync loop slips about once every 100 symbols at 0 ppm from noise.
+10. The sync loop slips about once every 100 symbols at 0 ppm from noise.
     Every slip is tagged and harmless downstream. A timing jump with the
     signal present is caught on its first symbol with probability 0.966 and
     within two with 0.998. A window with less than one eighth of a slowly
     filtered reference energy does not drop lock.
-12. The false-loss rate of the lock test (below one a year from 20 dB) is
+11. The false-loss rate of the lock test (below one a year from 20 dB) is
     analytic. The model runs show no false loss in about 120,000 symbols.
-13. The test transmitter's level of 10.5 ADC steps RMS leaves 1.3 dB to
+12. The test transmitter's level of 10.5 ADC steps RMS leaves 1.3 dB to
     clipping and depends on the loading table. The 25 km link carries 1,683
     to 1,795 bits a symbol at that level, and full load (6 bits on 495 tones)
     is shown back to back only, because tones 505 to 511 meet their own DAC
     image on the assumed optics.
-14. The model does not model tone-domain resets, idle passes, empty frames
+13. The model does not model tone-domain resets, idle passes, empty frames
     or the live flags. The top-level comparison takes them from the RTL's
     probes.
-15. The top-level SFO cases (+-100 ppm, a test-only offset) show one word
+14. The top-level SFO cases (+-100 ppm, a test-only offset) show one word
     crossing each. Full wraps of the alignment shifter in both directions
     are shown in the sync unit bench and the model run sfo.
-16. The four-state run covers normal and reset only, and the control word
+15. The four-state run covers normal and reset only, and the control word
     checker of `tb/top/cdc_checks.sv` is left out of it, because Icarus has
     no bind.
-17. The netlist smoke test runs the normal case at zero delay on a netlist
+16. The netlist smoke test runs the normal case at zero delay on a netlist
     synthesized with the probed nets kept, about 170 LUTs and 150 flip-flops
     more than the placed netlist.
-18. The interface budgets take their cell figures from the Trellis
+17. The interface budgets take their cell figures from the Trellis
     database, but every figure at the pins and the routing next to a pin
     are assumed, because nextpnr does not time paths to pins. No grade 7
     figure of the data sheet was found, so the grade 7 pin figures are the
     grade 8 ones times 1.22 (section 2.2 of `doc/interface.rst`, run
     io-budgets).
-19. The edge clock start-up sequence is shown on behavioural models only.
+18. The edge clock start-up sequence is shown on behavioural models only.
     Their gearboxes realign on any reset released on SCLK, so the stop and
     divider reset steps are checked for their order but have no effect of
     their own in simulation. For 0.34 us after each ADC start-up the clock
     monitor holds its verdict, so a clock lost just then is marked up to
     1.3 us after the sequence began.
-20. The FFT assumes well-formed frames of 256 cycles and flags none that is
+19. The FFT assumes well-formed frames of 256 cycles and flags none that is
     not.
-21. The acquisition epoch is kept through a sample-domain reset, so a
+20. The acquisition epoch is kept through a sample-domain reset, so a
     pilot estimate queued before the reset could match a later tag only
     after 16 further acquisitions. No case holds an estimate that long.
-22. A host write that the tone domain finished just before a reset still
+21. A host write that the tone domain finished just before a reset still
     reports refused, as Table 7.2 of `doc/interface.rst` states.
-23. The split's wait of eight cycles in its HOLD state guards a late far
+22. The split's wait of eight cycles in its HOLD state guards a late far
     reset that the simulation cannot produce, so a fault on that line would
     be missed.
-24. `IO_TYPE=LVDS25` stops nextpnr 0.11 during routing, so the constraints
+23. `IO_TYPE=LVDS25` stops nextpnr 0.11 during routing, so the constraints
     use `LVDS`, the 2.5 V standard of the ECP5.
-25. `make faults` runs each top-level fault on normal and reset only
+24. `make faults` runs each top-level fault on normal and reset only
     (`test-top-quick`), to keep CI near 20 minutes; the full 20 cases took
     23 min 38 s (run faults-second). No fault is drawn from `rtl/common`,
     which has no check of its own. The EHXPLLL model stops its clocks while
     STDBY is high even with STDBY_ENABLE disabled, which the device may not
     do.
-26. The verdict of the clock monitor reaches the framer two link_clk
+25. The verdict of the clock monitor reaches the framer two link_clk
     cycles later than before f345b3e, which moves the invalid mark after a
     clock loss by 20 ns.
-27. Open: the release of the quad-SPI io lines after cs_n rises is not
+26. Open: the release of the quad-SPI io lines after cs_n rises is not
     shown to close on grade 7. With the routing figures of grade 8 it
     takes 9.838 ns against the 10 ns that Table 3.2 of
     `doc/interface.rst` promises the host, and with the assumed routing
     and clear delay 22 % longer it would take 11.158 ns (section 2.5 of
     `doc/interface.rst`). The routed delays of the cs_n, enable and io
     nets have not been read from a grade 7 route.
-28. `make plant-link`, outside CI, reports its Gray plant as missing,
+27. `make plant-link`, outside CI, reports its Gray plant as missing,
     because the line it changes moved from `rtl/link/demap_pack.sv` to
     `rtl/common/gray_pkg.sv` in 49a301d. Its other five faults are caught
     (run ooc-crc).
+28. Open: `make test-split` fails one check. A sample reset that rises in
+    the cycle after a drop decision clears the registered drop before it
+    sets `overflow`, so the dropped pair never reaches
+    ERROR.buffer_overflow (finding T1 of `doc/design_review.rst`). The
+    RTL is not yet fixed.
+29. Open: `make test-host` fails one check. The top level carries the
+    split's sticky `overflow` through a pulse crossing, so after a dropped
+    pair the host sees a new event at every beat of the sample clock
+    against host_clk, and ERROR.buffer_overflow cannot stay cleared
+    (finding T2 of `doc/design_review.rst`, present since release 1.0).
+    The RTL is not yet fixed.

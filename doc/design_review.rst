@@ -269,14 +269,15 @@ present in release 1.0 and was found while T1 was worked.
 The host read change was found correct. The cases worked were a toggle
 taken on edge 1 while the address copy changes, whose words of edge 2 are
 never used, a read whose bus strobe comes in the first cycle it can after
-host_rst ends (the third, as the synchronizer and bus_valid are reset), a
+host_rst ends (the fourth, as the synchronizer and bus_valid are reset), a
 counter read whose strobe is the first cycle after a domain reset ends (its
 word is registered in the last reset cycle, where the Gray copy already
 reads zero, as it does one cycle later), counter and monitor reads whose
 strobe meets the rise of the domain's down flag (refused, zero and
-ERROR.access_refused set once), a window read whose previous posted read
-completes just before its edge 3 (at least 420 ns against about 200 ns)
-and the overlap of the five read words (none). The RTL takes the toggle in
+ERROR.access_refused set once), a window read that follows another (the
+posted read has at least 350 ns from the first read's edge 4 to the second
+read's edge 2, against about 200 ns) and the overlap of the five read
+words (none). The RTL takes the toggle in
 the first synchronizer flop on edge 1, raises bus_valid on edge 3 with the
 words registered from the edge 2 copy, and loads the read data register on
 edge 4, and the first data nibble is loaded six SCLK periods after the

@@ -318,5 +318,5 @@ The shared reset synchronizer was found correct. Both users take the same
 asynchronous condition on link_clk, and the netlist already held one
 register for both before the change (run flow-grade7, 52 loads). Section
 8.3 of the interface document and section 7.2 of the specification match
-it, and the README did not (T3). test-top was run on the changed RTL as
-the last check of the review.
+it, and the README did not (T3). test-top passes its 20 cases and the
+divider phase run on the changed RTL.

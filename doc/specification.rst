@@ -1184,12 +1184,15 @@ bin_tag_a, _b      2x50   in   ``out_tag_a`` and ``out_tag_b``, valid with
                                ``bin_first``
 pair_drops         16     out  pairs dropped for want of a slot, saturating
 overflow           1      out  sticky, a pair has been dropped
+pair_dropped       1      out  one cycle for each pair dropped, a cycle after
+                               the decision
 tone_clk           1      in   75 MHz tone clock
 tone_rst           1      in   tone domain reset, synchronous, active high
 =================  =====  ===  ==================================================
 
-``pair_drops`` and ``overflow`` are sample_clk signals and are cleared by
-``sample_rst`` only.
+``pair_drops``, ``overflow`` and ``pair_dropped`` are sample_clk signals.
+The first two are cleared by ``sample_rst`` only, and ``pair_dropped`` is
+the event that the top level carries to ERROR.buffer_overflow.
 
 3.4.2 Split Arithmetic
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1466,13 +1469,17 @@ Three pairs held, one freed close to  25 rounds a sample cycle apart, a free
 the next frame end                    seen in the last cycle of a full frame
                                       and in the cycle before at least once
 Frame broken off after 100 words      frame dropped, the next frames read
+Three pairs held, a drop decision     ``overflow`` set before the reset clears
+with ``sample_rst`` in the next       it
+cycle
 ====================================  ============================================
 
 Monitors in the testbench also check that a held slot is never written,
 that no more than three pairs are held, and that ``room`` at every frame
 end equals the room of the present allocation count and of the freed
-counts one cycle old. The testbench uses the simulator's
-default seed. A sweep of 1,000 further seeds was run once by hand.
+counts one cycle old. A further monitor checks that ``overflow`` is set
+within two cycles of every drop decision. The testbench uses the simulator's
+default seed. A sweep of 1,000 further seeds was run once outside CI.
 
 The simulation has no delay on the asynchronous reset paths, so the
 eight-cycle wait in HOLD is never needed there, and removing it does not
@@ -3216,7 +3223,7 @@ reports one refused completion for everything it held.
 Live levels (ADC clock good, alignment, symbol lock, table in use) cross
 through ``cdc_bit``. The lock and clock loss flags are set on the falling
 edge of the synchronized level. Single-cycle events of other domains
-(split overflow, frame FIFO drop, table not ready) cross through
+(split drop, frame FIFO drop, table not ready) cross through
 ``cdc_pulse``, whose source toggle is never reset, so a reset of the source
 domain cannot produce a false event. Counters cross through ``cdc_gray``,
 one instance per counter. The control words cross the other way through
@@ -3656,7 +3663,7 @@ No.  From, to               Signal                                 Kind         
      host_clk
 13   link, sample, tone,    ADC clock good, aligned, symbol lock,  two-flop         20 ns
      host_clk               table in use
-14   sample, tone,          split overflow, frame drop, table not  toggle, 2-flop   20 ns
+14   sample, tone,          split drop, frame drop, table not      toggle, 2-flop   20 ns
      host_clk               ready
 15   sample, tone, link,    counters, one per instance             Gray, two-flop   10 ns skew
      host_clk

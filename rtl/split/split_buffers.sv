@@ -22,6 +22,7 @@ module split_buffers
 
   output logic [15:0]                  pair_drops,
   output logic                         overflow,
+  output logic                         pair_dropped,
 
   input  logic                         tone_clk,
   input  logic                         tone_rst,
@@ -211,18 +212,23 @@ module split_buffers
     end
   end
 
-  // overflow status, a cycle after the drop
+  // Drop status. The count takes the registered drop, to keep the reset copy
+  // and the drop decision off its carry chain. overflow takes the drop at
+  // once, so a reset in the next cycle cannot hide it, and pair_dropped
+  // carries each drop to the host as an event.
   always_ff @(posedge sample_clk) begin
     drop_seen <= split_drop;
 
     if (sample_rst) begin
       pair_drops <= '0;
       overflow   <= 1'b0;
-    end else if (drop_seen) begin
-      overflow <= 1'b1;
-      if (pair_drops != '1) pair_drops <= pair_drops + 16'd1;
+    end else begin
+      if (split_drop) overflow <= 1'b1;
+      if (drop_seen && pair_drops != '1) pair_drops <= pair_drops + 16'd1;
     end
   end
+
+  assign pair_dropped = drop_seen;
 
   // ==========================================================================
   // Split schedule

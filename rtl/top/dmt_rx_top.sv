@@ -422,7 +422,7 @@ module dmt_rx_top
   // Split and buffers, sample to tone
   // --------------------------------------------------------------------------
   logic [15:0]                 pair_drops;
-  logic                        overflow;
+  logic                        pair_dropped;
   logic                        pair_ready;
   tag_t                        pair_tag_a, pair_tag_b;
   logic                        rd_en, rd_sym;
@@ -447,7 +447,8 @@ module dmt_rx_top
     .bin_tag_a    (bin_tag_a),
     .bin_tag_b    (bin_tag_b),
     .pair_drops   (pair_drops),
-    .overflow     (overflow),
+    .overflow     (),
+    .pair_dropped (pair_dropped),
     .tone_clk     (tone_clk),
     .tone_rst     (tone_rsts[0]),
     .pair_ready   (pair_ready),
@@ -682,7 +683,7 @@ module dmt_rx_top
 
   cdc_pulse overflow_event (
     .src_clk   (sample_clk),
-    .src_pulse (overflow),
+    .src_pulse (pair_dropped),
     .dst_clk   (host_clk),
     .dst_rst   (host_rst),
     .dst_pulse (overflow_host)

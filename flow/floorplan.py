@@ -109,12 +109,17 @@ for name in cells:
         for clock in clock_of[find(name)]:
             store_clocks[clock] = store_clocks.get(clock, 0) + 1
 store_clock = max(store_clocks, key=store_clocks.get)
-for _ in range(4):
+# The clocks are carried back through the LUTs until nothing changes,
+# because the store's address compare is six LUT levels deep.
+changed = True
+while changed:
+    changed = False
     for name, users in feeds.items():
         if unit[name] == "monitor" and find(name) not in clock_of:
             reached = set().union(*(clock_of.get(find(user), set()) for user in users))
             if reached:
                 clock_of[find(name)] = reached
+                changed = True
 for name in cells:
     if unit[name] == "monitor" and clock_of.get(find(name)) == {store_clock}:
         unit[name] = "snapshot"

@@ -63,12 +63,17 @@ module cdc_word #(
     .q   (request_sync)
   );
 
-  // Every bit of the word changes in one destination cycle.
+  // Every bit of the word changes in one destination cycle. The word is
+  // taken a cycle after the acknowledge toggles, so its enable comes from a
+  // flip-flop and not from a LUT that must reach every bit. hold cannot
+  // change before the acknowledge has crossed back, two source cycles at
+  // least.
+  logic take = 1'b0;
+
   always_ff @(posedge dst_clk) begin
-    if (request_sync != acknowledge) begin
-      word        <= hold;
-      acknowledge <= request_sync;
-    end
+    take <= request_sync != acknowledge;
+    if (request_sync != acknowledge) acknowledge <= request_sync;
+    if (take) word <= hold;
   end
 
   assign dst_data = word;

@@ -137,6 +137,13 @@ module fft1024
       rotate    <= rotate_next;
     end
 
+    // The delay lines take their reset from a register of the pipeline's
+    // own, a cycle after rst. Their addresses keep a fixed distance, so
+    // the later release does not move the delay.
+    logic pipe_rst;
+
+    always_ff @(posedge clk) pipe_rst <= rst;
+
     logic signed [7:0]  x0_re, x0_im;
     logic signed [8:0]  x1_re, x1_im;
     logic signed [9:0]  x2_re, x2_im;
@@ -159,11 +166,11 @@ module fft1024
 
     // stage pair 1
     fft_bf2 #(.WIDTH(8), .DEPTH(128)) stage1 (
-      .clk (clk), .rst (rst), .butterfly (butterfly[1]), .rotate (rotate[1]),
+      .clk (clk), .rst (pipe_rst), .butterfly (butterfly[1]), .rotate (rotate[1]),
       .in_re (x0_re), .in_im (x0_im), .out_re (x1_re), .out_im (x1_im)
     );
     fft_bf2 #(.WIDTH(9), .DEPTH(64)) stage2 (
-      .clk (clk), .rst (rst), .butterfly (butterfly[2]), .rotate (rotate[2]),
+      .clk (clk), .rst (pipe_rst), .butterfly (butterfly[2]), .rotate (rotate[2]),
       .in_re (x1_re), .in_im (x1_im), .out_re (x2_re), .out_im (x2_im)
     );
     fft_cmult #(.IN_W(10), .OUT_W(16), .SHIFT(11)) twiddle1 (
@@ -174,11 +181,11 @@ module fft1024
 
     // stage pair 2
     fft_bf2 #(.WIDTH(16), .DEPTH(32)) stage3 (
-      .clk (clk), .rst (rst), .butterfly (butterfly[3]), .rotate (rotate[3]),
+      .clk (clk), .rst (pipe_rst), .butterfly (butterfly[3]), .rotate (rotate[3]),
       .in_re (y2_re), .in_im (y2_im), .out_re (x3_re), .out_im (x3_im)
     );
     fft_bf2 #(.WIDTH(17), .DEPTH(16)) stage4 (
-      .clk (clk), .rst (rst), .butterfly (butterfly[4]), .rotate (rotate[4]),
+      .clk (clk), .rst (pipe_rst), .butterfly (butterfly[4]), .rotate (rotate[4]),
       .in_re (x3_re), .in_im (x3_im), .out_re (x4_re), .out_im (x4_im)
     );
     fft_cmult #(.IN_W(18), .OUT_W(16), .SHIFT(18)) twiddle2 (
@@ -189,11 +196,11 @@ module fft1024
 
     // stage pair 3
     fft_bf2 #(.WIDTH(16), .DEPTH(8)) stage5 (
-      .clk (clk), .rst (rst), .butterfly (butterfly[5]), .rotate (rotate[5]),
+      .clk (clk), .rst (pipe_rst), .butterfly (butterfly[5]), .rotate (rotate[5]),
       .in_re (y4_re), .in_im (y4_im), .out_re (x5_re), .out_im (x5_im)
     );
     fft_bf2 #(.WIDTH(17), .DEPTH(4)) stage6 (
-      .clk (clk), .rst (rst), .butterfly (butterfly[6]), .rotate (rotate[6]),
+      .clk (clk), .rst (pipe_rst), .butterfly (butterfly[6]), .rotate (rotate[6]),
       .in_re (x5_re), .in_im (x5_im), .out_re (x6_re), .out_im (x6_im)
     );
     fft_cmult #(.IN_W(18), .OUT_W(16), .SHIFT(18)) twiddle3 (
@@ -204,11 +211,11 @@ module fft1024
 
     // stage pair 4
     fft_bf2 #(.WIDTH(16), .DEPTH(2)) stage7 (
-      .clk (clk), .rst (rst), .butterfly (butterfly[7]), .rotate (rotate[7]),
+      .clk (clk), .rst (pipe_rst), .butterfly (butterfly[7]), .rotate (rotate[7]),
       .in_re (y6_re), .in_im (y6_im), .out_re (x7_re), .out_im (x7_im)
     );
     fft_bf2 #(.WIDTH(17), .DEPTH(1)) stage8 (
-      .clk (clk), .rst (rst), .butterfly (butterfly[8]), .rotate (rotate[8]),
+      .clk (clk), .rst (pipe_rst), .butterfly (butterfly[8]), .rotate (rotate[8]),
       .in_re (x7_re), .in_im (x7_im), .out_re (x8_re), .out_im (x8_im)
     );
 

@@ -85,6 +85,18 @@ module clock_monitor #(
   assign short_bad  = filled >= 5'd2
                    && (short_step < WIDTH'(SHORT_MIN) || short_step > WIDTH'(SHORT_MAX));
 
+  // The checks are registered in the judge cycle and applied a cycle later,
+  // so the subtractions do not reach the verdict's enable in one cycle.
+  // filled moves only on an applied judgement, so the registered checks see
+  // the same count as the verdict.
+  logic window_ok_q, short_bad_q, judge_q;
+
+  always_ff @(posedge link_clk) begin
+    window_ok_q <= window_ok;
+    short_bad_q <= short_bad;
+    judge_q     <= judge && !link_rst;
+  end
+
   // The edge clock start-up sequence stops sample_clk for a few cycles on
   // purpose. pause holds the verdict and empties the history, and until the
   // history is full again only the short check can drop the clock. The
@@ -95,15 +107,15 @@ module clock_monitor #(
       filled         <= '0;
       streak         <= '0;
       adc_clock_good <= 1'b0;
-    end else if (judge && pause) begin
+    end else if (judge_q && pause) begin
       filled <= '0;
-    end else if (judge) begin
+    end else if (judge_q) begin
       if (filled <= 5'(LONG_WINDOWS))
         filled <= filled + 1'b1;
-      if (!window_ok && (filled > 5'(LONG_WINDOWS) || short_bad)) begin
+      if (!window_ok_q && (filled > 5'(LONG_WINDOWS) || short_bad_q)) begin
         streak         <= '0;
         adc_clock_good <= 1'b0;
-      end else if (!window_ok) begin
+      end else if (!window_ok_q) begin
         streak <= '0;
       end else if (streak == 5'(GOOD_WINDOWS - 1)) begin
         adc_clock_good <= 1'b1;

@@ -375,7 +375,6 @@ module host_port #(
   // one group's multiplexer.
   logic [31:0] control_word;
   logic [31:0] memory_word;
-  logic [31:0] setup_word;
   logic [31:0] count_word;
 
   // control and status
@@ -394,7 +393,8 @@ module host_port #(
     endcase
   end
 
-  // ADC setup and memory window
+  // ADC setup, memory window, sync controls and deskew, which share one
+  // word to keep the host port within a tenth of its flip-flops
   always_ff @(posedge host_clk) begin
     case (bus_addr)
       A_SPI_CONTROL: memory_word <= {4'd0, spi_divider, 3'd0, spi_turnaround, 3'd0, spi_last_bit,
@@ -411,13 +411,8 @@ module host_port #(
       A_MEM_SYMBOL:  memory_word <= mem_symbol;
       default:       memory_word <= '0;
     endcase
-  end
-
-  // sync controls and deskew
-  always_ff @(posedge host_clk) begin
-    setup_word <= '0;
-    if (in_sync)   setup_word <= sync_words[bus_addr[2:0]];
-    if (in_deskew) setup_word <= {25'd0, delay_words[bus_addr[3:0]]};
+    if (in_sync)   memory_word <= sync_words[bus_addr[2:0]];
+    if (in_deskew) memory_word <= {25'd0, delay_words[bus_addr[3:0]]};
   end
 
   // counters of the three domains
@@ -431,7 +426,7 @@ module host_port #(
     if (in_link_counters)   count_word <= link_counters[32*bus_addr[1:0] +: 32];
   end
 
-  assign bus_rdata = control_word | memory_word | setup_word |
+  assign bus_rdata = control_word | memory_word |
                      (counters_refused ? 32'd0 : count_word) |
                      (unit_hit ? unit_rdata : 32'd0);
 

@@ -1,0 +1,89 @@
+# pnr-grade7-merged  Grade 7 routes of the merged timing changes
+
+## Runs
+
+Two rounds of `make -j4 pnr-seeds` were run on speed grade 7, seeds 1 to 4,
+without allow-fail. Round 1 took the netlist of 3fd3e70, which holds the
+sync decision enables, the split room register, the framer CRC matrix, the
+registered host read words and the registered snapshot read address, with
+the floorplan of that commit (sync control in the middle rows of the sync
+band, equalizer lanes 0 to 2 sized for their share of the shared control,
+whose rows 47 to 93 were filled to 67.4 %). Round 2 took the netlist of
+bc891bd, which adds the three fixes below. Beside round 2, the same netlist
+was routed with a copy of the floorplan in which the sync unit holds its
+whole band again (variant B, two threads each, not committed).
+
+## Round 1
+
+No seed met sample_clk, and seed 4 also missed link_clk.
+
+| Clock      | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|------------|-------:|-------:|-------:|-------:|-------:|
+| tone_clk   |     75 |  88.13 |  87.36 |  89.97 |  85.62 |
+| sample_clk |    100 |  89.69 |  86.16 |  83.52 |  84.33 |
+| link_clk   |    100 | 106.28 | 115.94 | 111.64 |  97.48 |
+| host_clk   |     50 |  70.19 |  65.24 |  68.68 |  73.99 |
+| qspi_sclk  |     50 | 170.36 | 165.86 | 156.81 | 174.55 |
+
+Three causes were found in the routed paths, read with a short script that
+walks every register-to-register path of the routed netlist in nextpnr's
+route delays.
+
+- On seeds 2, 3 and 4 the worst sample_clk path is the snapshot store's
+  end-of-capture compare, from `write_addr` to the state register
+  (11.61 to 11.97 ns). One LUT of the six-level compare sat in the monitor
+  region at X 96 to 102, so the path made two hops of 3.5 to 4.1 ns across
+  the device and back. The floorplan carries the store's clock back through
+  the monitor's LUTs to find the cells that belong with the store, but only
+  four LUT levels deep.
+- On seed 1 the FFT's reset copy (`sample_rsts[2]`, 222 loads over every
+  pipeline) reached a delay-line address register through a route of
+  10.33 ns.
+- On seed 2 the sample control word took 4.96 + 4.36 ns from the
+  acknowledge register through the one LUT that enables all 368 word
+  registers. On seed 4 the clock monitor's range checks reached the
+  verdict's enable through two subtractions and four LUT levels in one
+  link_clk cycle (10.26 ns).
+
+## Fixes
+
+- `flow/floorplan.py` carries the clock back until nothing changes, so the
+  whole compare goes with the store (bc891bd).
+- Each FFT pipeline registers its own reset for its delay lines (bc891bd).
+- `cdc_word` takes the word a cycle after the acknowledge, so the word's
+  enable is a register (bc891bd).
+- The clock monitor registers its range checks in the judge cycle and
+  applies them a cycle later (43bc776, after round 2 had started).
+
+## Round 2
+
+Seeds 2, 3 and 4 met every clock, the 14 crossing bounds and the region
+check, and seed 1 missed sample_clk. The pnr-seeds verdict passed.
+
+| Clock      | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|------------|-------:|-------:|-------:|-------:|-------:|
+| tone_clk   |     75 |  89.48 |  96.22 |  90.29 |  96.38 |
+| sample_clk |    100 |  95.30 | 103.51 | 107.14 | 101.64 |
+| link_clk   |    100 | 120.99 | 107.81 | 113.68 | 119.02 |
+| host_clk   |     50 |  72.55 |  67.02 |  71.57 |  69.94 |
+| qspi_sclk  |     50 | 135.50 | 137.67 | 149.01 | 160.98 |
+| outside regions (490 allowed) | | 351 | 462 | 386 | 452 |
+
+Seed 1 fails in the sync search, from `max3` through the `have_best`
+compare chain to the enable of `best` (a hop of 3.25 ns into the chain and
+1.77 ns out of it).
+
+Variant B, with the sync unit over its whole band, met on seeds 1 and 3
+(sample_clk 113.42 and 106.17 MHz) and missed on seeds 2 and 4 (97.62 and
+93.70 MHz). Its seed 2 failed on the counters' reset copy, which reached a
+source register of the sample counter crossing at X 87 through 9.43 ns,
+and its seed 4 on the alignment shifter (a hop of 6.07 ns). The middle
+region for the sync control stays, because it met on three seeds against
+two.
+
+## Not checked
+
+Hold was not bounded on these routes, and the bitstream was not packed.
+The netlists of both rounds predate 43bc776 and 022fe85, so the seed to
+commit is chosen from the routes of the final netlist from a clean
+checkout (run release-2.0).

@@ -3295,6 +3295,18 @@ way and fails when a unit exceeds 1.10 times its baseline in any column.
 A unit with a zero baseline fails on any growth, and a unit that the
 table does not list fails as well.
 
+The count by name does not separate the host port from the monitor.
+In release 1.0 the host read multiplexer, with the Gray decode of the
+counters, formed one cone with the monitor's read word, and synthesis named
+its 1,198 LUTs after a monitor net (``observe.snap_refused``), so they count
+as ``snr``. With the read words registered per group, the same logic is
+named after the host port. On the netlist of 022fe85 the host port counts
+1,767 LUTs against its 626 and fails, while the monitor counts 3,002
+against 4,121. The two together hold 4,769 LUTs against 4,747 (0.5 %
+more). Synthesized alone, with its counters as ports, the host port has
+1,589 LUT4 and 39 carry cells against 2,081 and 39 in release 1.0, and
+1,296 flip-flops against 1,201 (7.9 % more).
+
 4 Symbol Tag
 ============
 

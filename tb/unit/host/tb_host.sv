@@ -415,6 +415,93 @@ module tb_host;
   endtask
 
   // --------------------------------------------------------------------------
+  // Control word with its receiving clock stopped after the acknowledge
+  // --------------------------------------------------------------------------
+  // A second write waits in the source while the receiving clock stops for
+  // stop_ns just after the edge that toggles the acknowledge. A load must
+  // take the hold word only once it has stood for the held-bus bound of the
+  // sample controls (20 ns), or some bits may be taken before the change.
+  localparam real HOLD_BOUND_NS = 20.0;
+
+  logic        stop_clk = 1'b0;
+  real         stop_ns = 0.0;
+  real         stop_length = 0.0;
+  logic        stop_armed = 1'b0;
+  logic        stop_load = 1'b0;
+  logic [15:0] stop_value = 16'h0000;
+  logic [15:0] stop_word;
+  realtime     stop_hold_at = 0.0;
+  int          stop_early = 0;
+
+  cdc_word #(.WIDTH(16)) stopped_controls (
+    .src_clk  (host_clk),
+    .src_rst  (host_rst),
+    .src_load (stop_load),
+    .src_data (stop_value),
+    .dst_clk  (stop_clk),
+    .dst_data (stop_word)
+  );
+
+  initial forever begin
+    #5.0 stop_clk = 1'b1;
+    #5.0 stop_clk = 1'b0;
+    if (stop_ns > 0.0) begin
+      #(stop_ns);
+      stop_ns = 0.0;
+    end
+  end
+
+  always @(stopped_controls.hold) stop_hold_at = $realtime;
+
+  always @(posedge stop_clk) begin
+    logic        acknowledge_before;
+    logic [15:0] word_before;
+    realtime     hold_age;
+    acknowledge_before = stopped_controls.acknowledge;
+    word_before        = stop_word;
+    hold_age           = $realtime - stop_hold_at;
+    #0.1;
+    if (stop_word !== word_before && hold_age < HOLD_BOUND_NS) begin
+      stop_early++;
+      if (stop_early <= 4)
+        $display("     word 0x%04x loaded %0.1f ns after the hold word changed",
+                 stop_word, hold_age);
+    end
+    if (stop_armed && stopped_controls.acknowledge !== acknowledge_before) begin
+      stop_armed = 1'b0;
+      stop_ns    = stop_length;
+    end
+  end
+
+  task automatic stop_write(input logic [15:0] value);
+    @(posedge host_clk);
+    stop_value <= value;
+    stop_load  <= 1'b1;
+    @(posedge host_clk);
+    stop_load  <= 1'b0;
+  endtask
+
+  initial begin
+    int wrong;
+    wrong = 0;
+    wait (!host_rst);
+    #1000;
+    for (int n = 0; n <= 100; n++) begin
+      stop_length = real'(n);
+      stop_armed  = 1'b1;
+      stop_write(16'(2 * n + 1));
+      repeat (2) @(posedge host_clk);
+      stop_write(16'(2 * n + 2));
+      #1000;
+      wrong += int'(stop_word !== 16'(2 * n + 2));
+    end
+    check("stopped receiving clock: last control word taken", wrong == 0);
+    check("stopped receiving clock: hold word stands 20 ns before each load", stop_early == 0);
+    $display("stopped receiving clock: %0d of 101 stops gave a load less than 20 ns after the hold change",
+             stop_early);
+  end
+
+  // --------------------------------------------------------------------------
   // Read at the earliest SCLK timing
   // --------------------------------------------------------------------------
   // The last address nibble is sampled phase ns after a host_clk edge and

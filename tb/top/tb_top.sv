@@ -696,8 +696,17 @@ module tb_top;
     check("domain shown in reset", data[4 + domain]);
     #1_000_000;
     reg_write(A_ERROR, 32'hFFFF_FFFF);
+
+    // The last nibble of the clear rises just after a host edge, where the
+    // write takes effect latest. The read frame head of the first access
+    // then ends before the release is too close to place its edge, whatever
+    // the phase of host_clk to the case.
     frame_head(8'h02, A_RESET);
-    write_data(32'd0);
+    for (int i = 7; i >= 1; i--) sclk_cycle(4'h0);
+    master_io = 4'h0;
+    @(posedge dut.host_clk);
+    #1000 qspi_sclk = 1'b1;
+    #SCLK_HALF qspi_sclk = 1'b0;
     frame_end();
     first_cycle_access(domain);
     if (domain == 1) tap_access(1'b0, 7, '0);

@@ -331,6 +331,123 @@ module tb_monitor;
   endtask
 
   // --------------------------------------------------------------------------
+  // Snapshot store reads at the edges of a capture, driven in sample cycles
+  // --------------------------------------------------------------------------
+  // A second snapshot is driven directly, so that a read can be placed in
+  // the cycle that fixes the first word, in the first cycle of the held
+  // state and in the first cycle after a reset.
+  logic        edge_rst = 1'b1;
+  logic        edge_start = 1'b0;
+  logic        edge_win = 1'b0;
+  logic        edge_read = 1'b0;
+  logic [14:0] edge_addr = '0;
+  logic [63:0] edge_word = '0;
+  logic        edge_done, edge_refused, edge_busy, edge_held;
+  logic [31:0] edge_data;
+  logic [63:0] edge_shadow [4096];
+
+  monitor_snapshot edge_snapshot (
+    .clk          (sample_clk),
+    .rst          (edge_rst),
+    .word         (edge_word),
+    .word_valid   (1'b1),
+    .win_start    (edge_win),
+    .win_lane     (3'd0),
+    .win_second   (1'b0),
+    .win_number   (32'd7),
+    .pair_first   (1'b0),
+    .pair_tag_a   ('0),
+    .pair_tag_b   ('0),
+    .start        (edge_start),
+    .read_en      (edge_read),
+    .read_addr    (edge_addr),
+    .read_done    (edge_done),
+    .read_refused (edge_refused),
+    .read_data    (edge_data),
+    .busy         (edge_busy),
+    .done         (edge_held)
+  );
+
+  always @(posedge sample_clk) begin
+    edge_word <= edge_word + 64'h0001_0000_0001;
+    if (edge_snapshot.writing) edge_shadow[edge_snapshot.write_addr] = edge_snapshot.word_q;
+  end
+
+  // cycles in which a read met each edge
+  int   edge_at_first = 0;
+  int   edge_at_held = 0;
+  int   edge_at_reset = 0;
+  logic edge_was_held = 1'b0;
+  logic edge_was_rst = 1'b0;
+
+  always @(posedge sample_clk) begin
+    if (edge_read && edge_snapshot.take_first) edge_at_first++;
+    if (edge_read && edge_held && !edge_was_held) edge_at_held++;
+    if (edge_read && !edge_rst && edge_was_rst) edge_at_reset++;
+    edge_was_held <= edge_held;
+    edge_was_rst  <= edge_rst;
+  end
+
+  // Inputs change on the falling edge, so each read sits in one known cycle.
+  task automatic edge_read_at(input logic [14:0] address);
+    edge_read = 1'b1;
+    edge_addr = address;
+    @(negedge sample_clk);
+    edge_read = 1'b0;
+  endtask
+
+  task automatic edge_result(output logic refused, output logic [31:0] data);
+    do @(negedge sample_clk); while (!edge_done);
+    refused = edge_refused;
+    data    = edge_data;
+  endtask
+
+  task automatic edge_test();
+    logic        refused;
+    logic [31:0] data, held_data;
+    logic [63:0] expected;
+    int          errors;
+    errors = 0;
+
+    repeat (4) @(negedge sample_clk);
+    edge_rst = 1'b0;
+    @(negedge sample_clk);
+    edge_start = 1'b1;
+    @(negedge sample_clk);
+    edge_start = 1'b0;
+    repeat (6) @(negedge sample_clk);
+
+    // read in the cycle that fixes the first word
+    edge_win = 1'b1;
+    edge_read_at(15'h0002);
+    edge_win = 1'b0;
+    edge_result(refused, data);
+    errors += int'(!refused || data != 0);
+
+    // read in the first held cycle
+    do @(negedge sample_clk); while (!edge_held);
+    edge_read_at(15'h0003);
+    edge_result(refused, held_data);
+    expected = edge_shadow[edge_snapshot.first_addr + 12'd1];
+    errors += int'(refused || held_data != expected[63:32]);
+    repeat (20) @(negedge sample_clk);
+    edge_read_at(15'h0003);
+    edge_result(refused, data);
+    errors += int'(refused || data != held_data);
+
+    // read in the first cycle after a reset
+    edge_rst = 1'b1;
+    repeat (3) @(negedge sample_clk);
+    edge_rst = 1'b0;
+    edge_read_at(15'h20C0);
+    edge_result(refused, data);
+    errors += int'(refused || data != 0);
+
+    errors += int'(edge_at_first != 1) + int'(edge_at_held != 1) + int'(edge_at_reset != 1);
+    check("snapshot reads at the first word, the first held cycle and after a reset", errors);
+  endtask
+
+  // --------------------------------------------------------------------------
   // PRBS counters
   // --------------------------------------------------------------------------
   task automatic prbs_sample(input logic [1:0] command, output longint bits, output int errors,
@@ -440,6 +557,7 @@ module tb_monitor;
     snr_reading = 1'b1;
 
     fork
+      edge_test();
       snapshot_test();
       begin
         wait (tone_index >= gap_line + 50);

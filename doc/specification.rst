@@ -2580,7 +2580,9 @@ sample clock four times too fast would alias in the 10-bit count, which no
 ADC setting can produce.
 
 adc_clock_good falls on the first window that fails and rises after 16
-passing windows in a row. The ADC start-up sequence (section 7.5) stops
+passing windows in a row. The range checks are registered in the cycle
+after the window's sample and applied in the next, so adc_clock_good
+changes two link_clk cycles (20 ns) after the sample that decides it. The ADC start-up sequence (section 7.5) stops
 sample_clk for about 120 ns on purpose, so it holds ``pause`` high from
 its first step until 200 ns after the edge clock restarts. A window
 judged during the pause leaves adc_clock_good as it is and empties the

@@ -258,9 +258,10 @@ targets not yet met.
     which has no check of its own. The EHXPLLL model stops its clocks while
     STDBY is high even with STDBY_ENABLE disabled, which the device may not
     do.
-25. The verdict of the clock monitor reaches the framer two link_clk
-    cycles later than before f345b3e, which moves the invalid mark after a
-    clock loss by 20 ns.
+25. The verdict of the clock monitor reaches the framer three link_clk
+    cycles later than before f345b3e, two for the registers in front of
+    the framer and one for the registered range checks of 43bc776, which
+    moves the invalid mark after a clock loss by 30 ns.
 26. Open: the release of the quad-SPI io lines after cs_n rises is not
     shown to close on grade 7. With the routing figures of grade 8 it
     takes 9.838 ns against the 10 ns that Table 3.2 of

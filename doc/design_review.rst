@@ -212,8 +212,11 @@ against the design as built.
 
 The third review read the changes made after release 1.0 to move the lane
 to speed grade 7 against the requirements, the specification and the
-interface document. Table 4.1 lists its findings (T1 to T3). T2 was
-present in release 1.0 and was found while T1 was worked.
+interface document. Table 4.1 lists its findings (T1 to T7). T2 was
+present in release 1.0 and was found while T1 was worked. T4 to T7 come
+from the registered snapshot read address (3fd3e70), the control word
+load register and the FFT pipeline resets (bc891bd) and the registered
+clock monitor checks (43bc776).
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +268,74 @@ present in release 1.0 and was found while T1 was worked.
        describes RTL that no longer exists.
      - minor
      - The entry is removed.
+     - none needed, document only
+   * - T4
+     - A host write to the sample controls is followed by a second one
+       while the first is in flight, and sample_clk stops just after the
+       edge at which ``cdc_word`` toggles the acknowledge, one cycle
+       before its load. The host end sees the acknowledge and reloads
+       the hold register 2 to 3 host cycles later, so a clock that
+       restarts less than the held-bus bound (20 ns) after that loads
+       the 368-bit word while it changes. Fields can then be taken half
+       changed for the three cycles until the next load. Before bc891bd
+       the load and the acknowledge were on one edge, and the hold
+       register could not change before the load for any clock ratio.
+     - minor
+     - Toggle the acknowledge on the load edge (take set while
+       request_sync differs from acknowledge and take is clear, and on
+       take load the word and invert acknowledge). The enable stays a
+       flip-flop. The write bound then becomes 5 Th + 10 Td (200 ns for
+       the sample controls, 233 ns for the tone controls and SNR period),
+       and the documents and word checks move with it. Not yet in the
+       RTL (README known issue 27)
+     - test-host, stopped receiving clock: stops of 0 to 100 ns in 1 ns
+       steps after the acknowledge edge with a second write waiting, each
+       load required to come 20 ns or more after the hold register
+       changed. It fails on the current RTL (18 of 101 stops, 43 to
+       64 ns) and passes on the ``cdc_word`` before bc891bd and on a
+       copy with the fix (287 of 287)
+   * - T5
+     - 43bc776 moves every event of test-top by one link_clk cycle. In
+       the reset case the read frame head of the first access after the
+       sample reset then ended with two edges of the domain's reset chain
+       left, too late to place the last request nibble 2.5 host periods
+       before the host view falls. The access came two host cycles late
+       (strobe 40 ns after the view fell) and the case failed, so the
+       first-cycle access of the requirements was not shown. The view
+       fell at the same time as with the monitor before 43bc776, so the
+       design was not at fault. The placement depended on the phase of
+       host_clk to the case.
+     - minor
+     - The last nibble of the RESET clear rises 1 ns after a host_clk
+       edge, where the write takes effect latest, which leaves the read
+       frame head time to end before the release
+     - test-top, cases reset, reset_host and reset_lock pass on the
+       current RTL and on a copy with the monitor before 43bc776. With
+       plant=first the reset case still fails both first-cycle checks
+   * - T6
+     - The load a cycle after the acknowledge adds one receiving period
+       to the control write bound of section 7.3 of the specification,
+       which stated 5 Th + 8 Td (180 ns to the sample domain, 207 ns to
+       the tone domain). A write queued behind one in flight can take
+       4 Th + 7 Td plus the late synchronizer allowance, 190 ns and
+       220 ns, and the word checks of test-host and test-top, at 18
+       sample_clk and 16 tone_clk cycles, were tighter than the design's
+       own bound.
+     - minor
+     - The bound is 5 Th + 9 Td (190 ns and 220 ns) in sections 3.8.7,
+       3.9.5 and 7.3 of the specification and sections 4.2, 4.3 and the
+       meeting-point table of the interface document. The word checks
+       allow 19 and 17 cycles
+     - test-host and test-top (word checks on every control write)
+   * - T7
+     - Known issue 25 of the README gave the verdict of the clock monitor
+       two link_clk cycles (20 ns) of added delay to the framer. The
+       registered range checks add a third, so the invalid mark after a
+       clock loss comes 30 ns later than before f345b3e.
+     - minor
+     - Known issue 25 gives three cycles and 30 ns, and section 3.7.8 of
+       the specification gives adc_clock_good two link_clk cycles after
+       the sample that decides it
      - none needed, document only
 
 The host read change was found correct. The cases worked were a toggle
@@ -321,3 +392,82 @@ register for both before the change (run flow-grade7, 52 loads). Section
 8.3 of the interface document and section 7.2 of the specification match
 it, and the README did not (T3). test-top passes its 20 cases and the
 divider phase run on the changed RTL.
+
+The registered snapshot read address was found correct. first_addr
+changes only at a sample reset and at take_first, so the address taken a
+cycle earlier differs from the old one only when read_en meets
+take_first. That read comes in the ARMED state, so it is refused with
+zero data and its store word is never used. A read in the first held
+cycle uses the first_addr fixed 4,096 words earlier and returns the same
+word as a read 20 cycles later. A read in the first cycle after a reset
+takes first_addr at its reset value of zero in both forms, and the
+records read zero. test-monitor now drives a second snapshot in sample
+cycles with a read in each of these three cycles. It passes 14 of 14 on
+the current RTL and on the RTL before 3fd3e70, and a copy that refuses
+reads only in CAPTURE fails it. The replay check passes 15 pairs.
+
+The control word load register was found correct while the receiving
+clock runs, apart from T4, and its figures give T6. All three instances
+(sample_controls of 368 bits to sample_clk, tone_controls and
+snr_control_sync to tone_clk) cross from host_clk, so the load comes at
+most 13.3 ns after the acknowledge edge, and the hold register can change
+40 ns after it at the earliest (synchronizer flops on two host edges and
+the reload on the third). A write that follows another as soon as the
+source allows waits as pending and is sent on that third edge. take
+powers up clear like the toggles, so the word keeps its reset value until
+the host reset sends the reset values again. The held-word bounds of
+rows 9 and 11 of Table 8.1 of the specification (two receiving periods) now hold with
+a receiving period to spare and were left as they are. The routed check
+of the flow holds every crossing to the shorter of its two periods in any
+case. The model does not depend on the delay, because the top-level
+comparison takes the controls of each pass from the probes and accepts
+any value that the host held within 1 us before the pass start. Only the
+word checks of test-host and test-top depended on it (T6). test-host
+passes 286 of 287 checks, the failing one being T4, and its top-level
+bench passes 9 of 9.
+
+The FFT pipeline resets were found correct. The delay line addresses keep
+a fixed distance (read two entries ahead of write), so releasing them a
+cycle after rst does not move the delay. When the first valid sample
+comes in the cycle right after rst falls, the input register passes it to
+stage 1 a cycle later, when pipe_rst is already low, so the first write of
+the frame and the read DEPTH - 2 cycles later use the same entry. A reset
+of one cycle raises pipe_rst for one cycle, a cycle late, with the same
+result. A reset in the middle of a frame clears the frame positions on rst
+itself, so the frame in flight is dropped and every later frame refills
+the delay lines before it reads them. The stages below depth 16 take no
+reset. The test-fft schedule already holds a 5-cycle reset at sample 100
+and a 1-cycle reset at sample 255, each followed by a frame in the first
+cycle out of reset, and a copy with pipe_rst two cycles late fails both
+of those frames (256 of 256 slots each). test-fft passes 48 of 48 frames
+in Verilator and in Icarus, and the FFT model tests pass 8 of 8.
+
+The registered clock monitor checks were found correct. filled changes
+only on an applied judgement or on link_rst, and judgements are 32 cycles
+apart, so window_ok_q and short_bad_q see the count of the judgement that
+applies them. The ADC start-up keeps pause high for 32 link_clk cycles,
+one window period, so exactly one applied judgement sees it at any phase.
+Sampling pause a cycle later only changes which window that is. A pause
+that rises in the judge_q cycle holds a window whose sample comes before
+the stop, which starts four cycles after pause. A pause that falls in the
+judge_q cycle lets that window be judged with filled at zero, so it can
+neither pass nor drop the clock. The short check needs filled of two and
+then spans samples taken 50 or more cycles after the restart. A link_rst
+between judge and judge_q clears judge_q, the asynchronous clear wins in
+the judge_q cycle, and the restarted timer gives the next judgement 33
+cycles after the release with freshly registered checks. adc_clock_good
+now changes two cycles after the deciding sample. A stopped clock is
+caught by the short check at the second sample, so the mark reaches the
+pins within about 0.8 us. A 2 % fast clock is always caught once 200
+link_clk cycles of the eight-window span run fast (256 + 0.02 x 200 - 2 =
+258). With the Gray lag of three cycles and up to 31 cycles to the next
+sample, the verdict comes at most 2.36 us after the step, and the mark
+at most 2.47 us, against the specification's 2.64 us. The link bench
+bounds the mark from the framer's input at 90 ns, and the two pipeline
+registers before it add 20 ns. test-link passes 15 cases (clock_lost
+337 ns after a stop, release 7.46 us after the return), the link start-up
+bench passes 5 of 5 in both divider phases, and its planted copy is
+caught. test-top passes 20 of 20 cases and the divider phase run once
+T5 is fixed (clock_loss mark 0.24 us, clock_fast 1.03 us,
+clock_marginal 1.04 us), and test-read-timing passes 6,075 checks. The
+planted-fault runs (``make faults``) were not run in this review.

@@ -270,7 +270,7 @@ targets not yet met.
     `doc/interface.rst`). The routed delays of the cs_n, enable and io
     nets have not been read from a grade 7 route.
 27. Open: test-host fails its stopped-clock check of the control words
-    (finding T4 of `doc/design_review.rst`). Since bc891bd the receiving
+    (finding T4 of the design review). Since bc891bd the receiving
     end of `cdc_word` loads the word a cycle after it toggles the
     acknowledge, so a receiving clock that stops in that cycle lets the
     host end reload the hold register before the load. 18 of 101 stops of

@@ -258,9 +258,10 @@ targets not yet met.
     which has no check of its own. The EHXPLLL model stops its clocks while
     STDBY is high even with STDBY_ENABLE disabled, which the device may not
     do.
-25. The verdict of the clock monitor reaches the framer two link_clk
-    cycles later than before f345b3e, which moves the invalid mark after a
-    clock loss by 20 ns.
+25. The verdict of the clock monitor reaches the framer three link_clk
+    cycles later than before f345b3e, two for the registers in front of
+    the framer and one for the registered range checks of 43bc776, which
+    moves the invalid mark after a clock loss by 30 ns.
 26. Open: the release of the quad-SPI io lines after cs_n rises is not
     shown to close on grade 7. With the routing figures of grade 8 it
     takes 9.838 ns against the 10 ns that Table 3.2 of
@@ -268,3 +269,13 @@ targets not yet met.
     and clear delay 22 % longer it would take 11.158 ns (section 2.5 of
     `doc/interface.rst`). The routed delays of the cs_n, enable and io
     nets have not been read from a grade 7 route.
+27. Open: test-host fails its stopped-clock check of the control words
+    (finding T4 of the design review). Since bc891bd the receiving
+    end of `cdc_word` loads the word a cycle after it toggles the
+    acknowledge, so a receiving clock that stops in that cycle lets the
+    host end reload the hold register before the load. 18 of 101 stops of
+    0 to 100 ns load it less than 20 ns after the change. Only sample_clk
+    can stop. The wrong word lasts until the next load, about three
+    sample cycles, and a stop of that length fails the monitor's short
+    check, which resets the sample domain within a window. The fix, an
+    acknowledge toggled on the load edge, is not yet in the RTL.

@@ -286,14 +286,14 @@ clock monitor checks (43bc776).
        take load the word and invert acknowledge). The enable stays a
        flip-flop. The write bound then becomes 5 Th + 10 Td (200 ns for
        the sample controls, 233 ns for the tone controls and SNR period),
-       and the documents and word checks move with it. Not yet in the
-       RTL (README known issue 27)
+       and the documents and word checks move with it. Applied, with the
+       bound and checks of T6 moved to 200 ns, 233 ns, 20 and 18 cycles
      - test-host, stopped receiving clock: stops of 0 to 100 ns in 1 ns
        steps after the acknowledge edge with a second write waiting, each
        load required to come 20 ns or more after the hold register
-       changed. It fails on the current RTL (18 of 101 stops, 43 to
-       64 ns) and passes on the ``cdc_word`` before bc891bd and on a
-       copy with the fix (287 of 287)
+       changed. It failed on bc891bd (18 of 101 stops, 43 to 64 ns) and
+       passes on the ``cdc_word`` before bc891bd and with the fix
+       (287 of 287)
    * - T5
      - 43bc776 moves every event of test-top by one link_clk cycle. In
        the reset case the read frame head of the first access after the
@@ -325,7 +325,8 @@ clock monitor checks (43bc776).
      - The bound is 5 Th + 9 Td (190 ns and 220 ns) in sections 3.8.7,
        3.9.5 and 7.3 of the specification and sections 4.2, 4.3 and the
        meeting-point table of the interface document. The word checks
-       allow 19 and 17 cycles
+       allow 19 and 17 cycles. With the fix of T4 these became
+       5 Th + 10 Td (200 ns and 233 ns), 20 and 18 cycles
      - test-host and test-top (word checks on every control write)
    * - T7
      - Known issue 25 of the README gave the verdict of the clock monitor

@@ -3040,7 +3040,7 @@ The start acknowledge is delayed three sample cycles after the state
 changes, so busy and done have crossed when the host sees it, and
 SNAP_STATUS never shows an idle gap after a start. period_log2 is taken
 only at the start of a period, and a new value applies from the first
-period that starts at most 220 ns after the write.
+period that starts at most 233 ns after the write.
 
 A reset of the tone domain clears the banks' state (the period count and
 pass count, not the memories), the checker and its counters. A reset of the
@@ -3241,8 +3241,8 @@ Path                                   Latency
 =====================================  ================================
 Last SCLK edge of a write to register  at most 90 ns
 Last address nibble to read data       at most 90 ns, 110 ns allowed
-Control register to tone domain        at most 220 ns (section 7.3)
-Control register to sample domain      at most 190 ns (section 7.3)
+Control register to tone domain        at most 233 ns (section 7.3)
+Control register to sample domain      at most 200 ns (section 7.3)
 Table request, queue to completion     about 220 ns
 Tap request, queue to completion       up to two symbol periods
 RESET clear to STATUS out of reset     about 220 ns (tone)
@@ -3526,11 +3526,11 @@ SNR period       4     host_clk to tone_clk    SNR_CONTROL.period_log2
 
 The host register feeds a hold register, which takes the host value only
 while no word is in flight and toggles a request bit as it does. The
-receiving end synchronizes the request in two flops, toggles an acknowledge
-bit and sets a load flag in the same cycle, and on the next edge loads
-every bit of the word from the hold register. The load flag is a flip-flop,
-so the enable of the 368-bit sample word does not pass through a LUT. The
-host end synchronizes the acknowledge in two flops. A write during a
+receiving end synchronizes the request in two flops and sets a load flag,
+and on the next edge loads every bit of the word from the hold register and
+toggles an acknowledge bit. The load flag is a flip-flop, so the enable of
+the 368-bit sample word does not pass through a LUT. The host end
+synchronizes the acknowledge in two flops. A write during a
 transfer marks the word pending, and it is sent when the acknowledge
 returns, so writes in quick succession merge and the receiving end sees
 the latest value.
@@ -3539,19 +3539,17 @@ Let Th be the host_clk period and Td the receiving clock period. The write
 takes effect in host_clk at edge 0. The write flag is registered, and with
 no word in flight the transfer starts at edge 2 and the word is loaded at
 most 4 Td later. If a transfer started at edge 1, its acknowledge returns
-within 3 Td + 2 Th and the next transfer starts one host cycle after that,
-so the worst case is 4 Th + 7 Td. One more cycle of each clock is allowed
+within 4 Td + 2 Th and the next transfer starts one host cycle after that,
+so the worst case is 4 Th + 8 Td. One more cycle of each clock is allowed
 for a synchronizer flop that resolves late, which gives the bound of
-5 Th + 9 Td: 190 ns for the sample controls and 220 ns for the tone
+5 Th + 10 Td: 200 ns for the sample controls and 233 ns for the tone
 controls and the SNR period. The receiving units take the controls at a
 symbol or pass boundary.
 
-The hold register can change again 2 Th after the acknowledge toggles at
-the earliest, and the load comes Td after the toggle, so the load is safe
-while the receiving clock runs (Td is at most 13.3 ns against 40 ns). A
-receiving clock that stops in that one cycle and restarts just after the
-hold register changes can load a word taken part by part (finding T4 of
-the design review).
+The hold register can change only after the acknowledge has crossed back,
+and the acknowledge toggles on the load edge, so the word never meets a
+change of the hold register, even when the receiving clock stops between
+the load flag and the load (finding T4 of the design review).
 
 Neither toggle is reset, so a reset of the receiving domain leaves the
 word in place and no transfer is lost. A host reset, which comes only with
@@ -3560,7 +3558,7 @@ While the receiving clock is stopped, the transfer waits and completes
 within the bound once the clock runs. The top-level testbench binds a
 check (``tb/top/cdc_checks.sv``) that fails when a word changes to a value
 its host register never held, or does not reach the host value within
-19 sample_clk or 17 tone_clk cycles of a write.
+20 sample_clk or 18 tone_clk cycles of a write.
 
 7.4 Interface Budgets
 ---------------------

@@ -64,16 +64,18 @@ module cdc_word #(
   );
 
   // Every bit of the word changes in one destination cycle. The word is
-  // taken a cycle after the acknowledge toggles, so its enable comes from a
-  // flip-flop and not from a LUT that must reach every bit. hold cannot
-  // change before the acknowledge has crossed back, two source cycles at
-  // least.
+  // taken a cycle after the request is seen, so its enable comes from a
+  // flip-flop and not from a LUT that must reach every bit. The acknowledge
+  // toggles on the load edge itself, so hold cannot change before the load
+  // even if the destination clock stops between the two edges.
   logic take = 1'b0;
 
   always_ff @(posedge dst_clk) begin
-    take <= request_sync != acknowledge;
-    if (request_sync != acknowledge) acknowledge <= request_sync;
-    if (take) word <= hold;
+    take <= request_sync != acknowledge && !take;
+    if (take) begin
+      word        <= hold;
+      acknowledge <= ~acknowledge;
+    end
   end
 
   assign dst_data = word;

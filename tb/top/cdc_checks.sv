@@ -72,7 +72,7 @@ module cdc_checks (
   input logic [8*32+16*7-1:0] sample_word
 );
 
-  cdc_word_check #(.NAME("tone controls"), .WIDTH(7), .BOUND(17)) tone_controls (
+  cdc_word_check #(.NAME("tone controls"), .WIDTH(7), .BOUND(18)) tone_controls (
     .src_clk   (host_clk),
     .src_rst   (host_rst),
     .src_value (tone_host),
@@ -80,7 +80,7 @@ module cdc_checks (
     .dst_value (tone_word)
   );
 
-  cdc_word_check #(.NAME("SNR period"), .WIDTH(4), .BOUND(17)) snr_period (
+  cdc_word_check #(.NAME("SNR period"), .WIDTH(4), .BOUND(18)) snr_period (
     .src_clk   (host_clk),
     .src_rst   (host_rst),
     .src_value (snr_host),
@@ -88,7 +88,7 @@ module cdc_checks (
     .dst_value (snr_word)
   );
 
-  cdc_word_check #(.NAME("sample controls"), .WIDTH(8*32 + 16*7), .BOUND(19)) sample_controls (
+  cdc_word_check #(.NAME("sample controls"), .WIDTH(8*32 + 16*7), .BOUND(20)) sample_controls (
     .src_clk   (host_clk),
     .src_rst   (host_rst),
     .src_value (sample_host),

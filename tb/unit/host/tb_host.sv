@@ -213,7 +213,7 @@ module tb_host;
     .dst_data (sample_word)
   );
 
-  cdc_word_check #(.NAME("tone controls"), .WIDTH(7), .BOUND(17)) tone_word_check (
+  cdc_word_check #(.NAME("tone controls"), .WIDTH(7), .BOUND(18)) tone_word_check (
     .src_clk   (host_clk),
     .src_rst   (host_rst),
     .src_value ({table_ready, freeze, mu_shift}),
@@ -221,7 +221,7 @@ module tb_host;
     .dst_value (tone_word)
   );
 
-  cdc_word_check #(.NAME("sample controls"), .WIDTH(8*32 + 16*7), .BOUND(19)) sample_word_check (
+  cdc_word_check #(.NAME("sample controls"), .WIDTH(8*32 + 16*7), .BOUND(20)) sample_word_check (
     .src_clk   (host_clk),
     .src_rst   (host_rst),
     .src_value ({sync_control, delay_set}),

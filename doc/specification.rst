@@ -3569,9 +3569,10 @@ the device database or assumed: the ADC capture and the output link in
 sections 2.3 and 2.4, the quad-SPI port in section 3.4 and the ADC setup
 SPI in section 6. The quad-SPI read closes at 50 MHz on both grades
 because each nibble is launched from an output register in the pin's I/O
-cell on the rising edge ahead of its sampling edge. The read service within the six dummy cycles
-leaves 19.992 ns on both grades with both crossings at their bounds. The ADC setup SPI
-closes at divider 1, and a divider write of 0 is stored as 1.
+cell on the rising edge ahead of its sampling edge. The read service
+within the six dummy cycles leaves 19.992 ns on both grades with both
+crossings at their bounds. The ADC setup SPI closes at divider 1, and a
+divider write of 0 is stored as 1.
 Section 2.5 of the interface document gives the grade 7 margins with the
 routing next to the pins 22 % longer, under which the release of the
 quad-SPI io lines after cs_n does not close.

@@ -121,10 +121,10 @@ module sync_search (
   logic [3:0][2:0]    lane1;
   logic [1:0][17:0]   max2;
   logic [1:0][2:0]    lane2;
-  logic signed [17:0] max3, best;
-  logic [2:0]         lane3;
-  logic [15:0]        index0, index1, index2, index3;
-  logic               have_best;
+  logic signed [17:0] max3, max4, best;
+  logic [2:0]         lane3, lane4;
+  logic [15:0]        index0, index1, index2, index3, index4;
+  logic               have_best, take, last4;
 
   always_ff @(posedge clk) begin
     done <= 1'b0;
@@ -170,16 +170,21 @@ module sync_search (
         lane3 <= lane2[1];
       end
 
-      if (valid3) begin
-        if (!have_best || max3 > best) begin
-          best <= max3;
-          peak <= {index3, lane3};
-        end
-        have_best <= !last3;
-        done      <= last3;
-      end else begin
-        have_best <= 1'b0;
+      // The compare with the best so far is registered, and the best takes
+      // the winner one step later, so the compare's result drives one
+      // flip-flop and not the enables of best and peak. A winner still in
+      // flight is compared in place of best. done waits for the last take.
+      max4   <= max3;
+      lane4  <= lane3;
+      index4 <= index3;
+      take   <= valid3 && (!have_best || max3 > (take ? max4 : best));
+      last4  <= valid3 && last3;
+      done   <= last4;
+      if (take) begin
+        best <= max4;
+        peak <= {index4, lane4};
       end
+      have_best <= valid3 && !last3;
     end
 
     if (rst) begin
@@ -187,6 +192,8 @@ module sync_search (
       valid1 <= 1'b0;
       valid2 <= 1'b0;
       valid3 <= 1'b0;
+      take   <= 1'b0;
+      last4  <= 1'b0;
       done   <= 1'b0;
     end
   end

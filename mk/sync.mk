@@ -17,7 +17,7 @@ SYNC_PRIM    := tb/prim/mult18x18d.v
 SYNC_CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SYNC_LINT    := -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM
 
-.PHONY: lint-sync test-sync test-sync-4state test-capture ooc-sync loads-sync depth-sync
+.PHONY: lint-sync test-sync test-sync-4state test-capture test-search ooc-sync loads-sync depth-sync
 
 test: test-sync
 
@@ -27,7 +27,7 @@ lint-sync:
 	  $(CAPTURE_RTL) $(CAPTURE_PRIM) --top-module adc_capture
 	yosys -q -p "read_slang -v $(SYNC_CELLS) $(SYNC_RTL) --top symbol_sync; hierarchy -check -top symbol_sync"
 
-test-sync: test-capture test-sync-4state
+test-sync: test-capture test-sync-4state test-search
 	mkdir -p $(SYNC_BUILD)
 	verilator --binary -O2 -Wno-fatal -j 4 --top-module tb_symbol_sync \
 	  -Mdir $(SYNC_BUILD)/sim -o tb_symbol_sync \
@@ -69,6 +69,29 @@ test-capture:
 	vvp -n $(CAPTURE_PLANT)/tb_adc_capture +divider_phase=1 >$(CAPTURE_PLANT)/phase1.log
 	grep -q '^words .*never sent\|^words .*words wrong' $(CAPTURE_PLANT)/phase1.log
 	@echo "caught  gearing resets tied low, divider phase 1: $$(tail -2 $(CAPTURE_PLANT)/phase1.log | head -1)"
+
+# The peak search runs alone against sums formed in the testbench. A copy
+# that takes a tie and one that compares a winner in flight with the older
+# best must each fail it.
+SEARCH_BUILD := $(SYNC_BUILD)/search
+SEARCH_TB    := rtl/sync/sync_ram.sv tb/unit/sync/tb_sync_search.sv
+SEARCH_TAKE  := max3 > (take ? max4 : best)
+
+test-search:
+	mkdir -p $(SEARCH_BUILD)
+	iverilog -g2012 -o $(SEARCH_BUILD)/tb_sync_search.vvp rtl/sync/sync_search.sv $(SEARCH_TB)
+	vvp -n $(SEARCH_BUILD)/tb_sync_search.vvp >$(SEARCH_BUILD)/search.log; \
+	  status=$$?; tail -6 $(SEARCH_BUILD)/search.log; exit $$status
+	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SEARCH_BUILD)/search.log
+	sed 's/$(SEARCH_TAKE)/max3 >= (take ? max4 : best)/' rtl/sync/sync_search.sv >$(SEARCH_BUILD)/plant_tie.sv
+	sed 's/$(SEARCH_TAKE)/max3 > best/' rtl/sync/sync_search.sv >$(SEARCH_BUILD)/plant_flight.sv
+	for plant in tie flight; do \
+	  ! cmp -s rtl/sync/sync_search.sv $(SEARCH_BUILD)/plant_$$plant.sv || exit 1; \
+	  iverilog -g2012 -o $(SEARCH_BUILD)/plant_$$plant.vvp $(SEARCH_BUILD)/plant_$$plant.sv $(SEARCH_TB) || exit 1; \
+	  vvp -n $(SEARCH_BUILD)/plant_$$plant.vvp +searches=60 >$(SEARCH_BUILD)/plant_$$plant.log; \
+	  grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SEARCH_BUILD)/plant_$$plant.log || exit 1; \
+	  echo "caught  search plant $$plant: $$(tail -2 $(SEARCH_BUILD)/plant_$$plant.log | head -1)"; \
+	done
 
 # The sync unit runs on sample_clk, 100 MHz, and is held a third above it.
 # The load and depth checks run even when timing misses, so all are reported.

@@ -778,7 +778,7 @@ LUT4, 187 carry cells and 366 flip-flops.
 3.2.12 Verification
 ~~~~~~~~~~~~~~~~~~~
 
-``make test-sync`` runs both benches. The symbol sync bench drives
+``make test-sync`` runs three benches. The symbol sync bench drives
 ``symbol_sync`` from a stimulus file that ``tb/unit/sync/check_sync.py``
 writes from random QPSK DMT symbols over a 4-tap low-pass channel at 22 dB,
 resampled by windowed sinc to the offset of each case. About 2 % of the
@@ -825,20 +825,33 @@ shifter wraps in both directions several times. The capture bench drives
 delay setting (20 to 95 steps). After the first reset and after a reset in
 traffic it checks the DELAYF settings at the first valid word and the next
 1,000 aligned words, and it checks the settings again after the host moves
-them up and down. Table 3.2.10 gives the
-results.
+them up and down.
+
+The search bench drives ``sync_search`` alone with 250 searches and forms
+the sums of section 3.2.2 itself from the words it presents. Each done
+must come within 16 words of the last word of its search and give the
+first largest total of the fourth symbol. The totals are shaped for ties,
+runs of new largest words, a winner in the last word and negative sums,
+with up to six cycles without a word between words. Searches follow each
+other back to back or are cut by a reset at any point, including a reset
+after each of 0 to 11 words that follow the last word, and the next search
+is armed in the first cycle after the reset. The bench runs in Icarus. Table 3.2.10
+gives the results.
 
 =======================  ======  ======  ===================================
 Bench                    Checks  Failed  Seen failing on
 =======================  ======  ======  ===================================
-symbol sync              709     0       early-late taken two samples late,
+symbol sync              710     0       early-late taken two samples late,
                                          search reads at a block start wrong,
                                          lock shown through the flywheel,
                                          probe counted one word late by the
                                          model (15 checks failed)
-symbol sync, four-state  149     0       frame start flag left out of reset,
+symbol sync, four-state  150     0       frame start flag left out of reset,
                                          win_lane one too high, win_start
                                          one cycle late
+search                   192     0       tie taken by the registered
+                                         compare, winner in flight compared
+                                         with the older best
 adc capture              6       0       delay targets forced to zero,
                                          DIRECTION inverted, words passed
                                          on while the lines move

@@ -212,11 +212,12 @@ against the design as built.
 
 The third review read the changes made after release 1.0 to move the lane
 to speed grade 7 against the requirements, the specification and the
-interface document. Table 4.1 lists its findings (T1 to T7). T2 was
+interface document. Table 4.1 lists its findings (T1 to T8). T2 was
 present in release 1.0 and was found while T1 was worked. T4 to T7 come
 from the registered snapshot read address (3fd3e70), the control word
 load register and the FFT pipeline resets (bc891bd) and the registered
-clock monitor checks (43bc776).
+clock monitor checks (43bc776). T8 was found while the registered search
+compare (f564208) was read.
 
 .. list-table::
    :header-rows: 1
@@ -337,6 +338,15 @@ clock monitor checks (43bc776).
      - Known issue 25 gives three cycles and 30 ns, and section 3.7.8 of
        the specification gives adc_clock_good two link_clk cycles after
        the sample that decides it
+     - none needed, document only
+   * - T8
+     - Table 3.2.10 of the specification gives 709 checks for the symbol
+       sync bench and 149 for its four-state run. Since the decision
+       enables have been checked in every cycle (af91a71), the benches
+       report 710 and 150 (make test-sync on f564208), so the table no
+       longer gives the result of the run it describes.
+     - minor
+     - The table gives 710 and 150, and a row for the search bench
      - none needed, document only
 
 The host read change was found correct. The cases worked were a toggle
@@ -472,3 +482,65 @@ caught. test-top passes 20 of 20 cases and the divider phase run once
 T5 is fixed (clock_loss mark 0.24 us, clock_fast 1.03 us,
 clock_marginal 1.04 us), and test-read-timing passes 6,075 checks. The
 planted-fault runs (``make faults``) were not run in this review.
+
+The registered search compare (f564208) was found correct. The compare of
+a fourth-symbol winner is registered in take, and best and peak take the
+winner one en[2] step later. While take is set the next winner is compared
+with max4, the winner still in flight, and otherwise with best, so every
+winner meets the largest earlier total and only a strictly larger one is
+taken. The cases worked were the following:
+
+* Equal totals in consecutive steps: the second equals max4 and is not
+  taken, so the first keeps the peak.
+* A new largest total in two consecutive steps: the second exceeds max4,
+  and both are written in order on the next two steps.
+* The largest total in the last step: take and last4 are set together, so
+  best and peak are written on the edge that raises done.
+* en[2] low between steps, and between a take and its write: every
+  register of the stage holds, so the write and done wait for the next
+  word and the in-flight compare still sees max4.
+* A search armed in the done cycle of the one before, and a search armed
+  during another and started on the earliest word it can take: the fourth
+  symbol of the new search starts 396 words after its first word, so no
+  take of the old search is pending then. have_best is rewritten to zero
+  at every step that carries no fourth-symbol word.
+* A reset between a take and its write: take and last4 are cleared, so
+  best and peak keep their old values and no done is given, as for a
+  reset before the last word. have_best is not reset, but valid3 is, so it
+  reads zero from the first step after the reset.
+
+done now comes six words after the last word of a search, not five.
+symbol_sync uses it only to enter PROBE and load probe_tail. The probe word
+lies 396 words after the peak, at least 265 words after the last word of
+the search, so the probe position, the lock time, the acquisitions count
+and sym_lock are unchanged. The model takes a search once its samples are
+complete and gives no cycle for it, and no document states the search
+latency. A reset in the six words before done drops a peak that the model
+still lists, as a reset in the five words before done did without the
+change, and no case of test-sync places a reset there. The specification's
+description of the search (the largest sum of the last of the 4 symbols,
+the first in time on a tie) holds and needs no change. Section 3.2.12 now
+describes the search bench, and T8 was corrected in the same table.
+
+Note that the search takes a start word only from the second word after a
+search ends, because active clears on the first. A start placed on the
+first is missed until the word index comes round 65,536 words later. A
+copy of test-search with that start and 40 searches reports the missed
+searches as a done that never comes, 5 of 31 checks on f564208 and 4 of
+31 on the search before it. symbol_sync arms a search only in IDLE, after a
+failed probe and after the flywheel, never while one runs, so the lane
+cannot meet this case.
+
+test-search drives sync_search alone and forms the sums in the testbench.
+It passes 192 of 192 on f564208 and 208 of 208 on the search before it,
+and a copy that takes a tie (>= in the registered compare) and one that
+compares the winner in flight with best fail 19 and 16 of 44 checks. A
+pending take met a reset in 4 cycles and a cycle without a word in 2,720.
+``make -j4 test-sync test-top`` passes: the symbol sync bench 710 of 710,
+its four-state run 150 of 150, the capture bench 12 of 12 in both divider
+phases with its planted copy caught, the search bench with both copies
+caught, and test-top 20 of 20 cases and the divider phase run. A yosys
+synthesis of symbol_sync gives 6,516 flip-flops and 2,168 LUT4 against
+6,477 and 2,149 before f564208, and no net but the clock has more than 289
+loads in either. ooc-sync was not run, so the timing gain on grade 7 was
+not measured in this review.

@@ -5203,6 +5203,11 @@ Hold              ``hold-seeds``         no hold violation line from nextpnr and
                                          document) on the committed seed and on at
                                          least one other seed that met every clock,
                                          all four reported
+Pin paths         ``pin-paths``          the quad-SPI io lines released within the
+                                         10 ns of Table 3.2 of the interface document
+                                         after cs_n rises, in the routed delays of
+                                         the committed seed and the cell figures of
+                                         its grade
 Bitstream         ``bit``                ``ecppack`` writes the bitstream of the
                                          committed seed after ``pnr`` passes
 ================  =====================  ==============================================

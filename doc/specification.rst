@@ -5276,6 +5276,12 @@ does in RTL. A new internal probe in the testbench must be added to the
 wrapper and to ``GATE_KEEP`` in ``mk/release.mk``, or the build stops on
 the missing name.
 
+The monitor unit test also runs on the monitor's own netlist, because no
+top-level case writes the snapshot store. Its reads at the edges of a
+capture drive a second snapshot store and probe the store's internal
+registers, so that run leaves them out (``GATE_NETLIST``) and runs the
+other 13 checks.
+
 14.4 Latest Results
 -------------------
 

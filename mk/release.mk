@@ -105,6 +105,7 @@ $(GATE_MONITOR)/monitor_gate.v: $(MONITOR_RTL) mk/release.mk
 $(GATE_MONITOR)/obj/tb_monitor: $(GATE_MONITOR)/monitor_gate.v $(GATE_LIB) $(GATE_PRIM)/dp16kd.v \
                                $(GATE_PRIM)/mult18x18d.v $(MONITOR_TB)
 	$(VERILATOR) --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+	  +define+GATE_NETLIST \
 	  -I$(YOSYS_DATDIR)/ecp5 --Mdir $(GATE_MONITOR)/obj --top-module tb_monitor -o tb_monitor \
 	  rtl/common/dmt_pkg.sv rtl/common/cdc_bit.sv $^ > $(GATE_MONITOR)/build.log 2>&1 \
 	  || (tail -30 $(GATE_MONITOR)/build.log; exit 1)

@@ -330,6 +330,9 @@ module tb_monitor;
     check("snapshot words, windows and tags", mismatches);
   endtask
 
+  // The edge reads probe the store's own registers, so the run on the
+  // monitor's netlist leaves them out.
+`ifndef GATE_NETLIST
   // --------------------------------------------------------------------------
   // Snapshot store reads at the edges of a capture, driven in sample cycles
   // --------------------------------------------------------------------------
@@ -446,6 +449,7 @@ module tb_monitor;
     errors += int'(edge_at_first != 1) + int'(edge_at_held != 1) + int'(edge_at_reset != 1);
     check("snapshot reads at the first word, the first held cycle and after a reset", errors);
   endtask
+`endif
 
   // --------------------------------------------------------------------------
   // PRBS counters
@@ -557,7 +561,9 @@ module tb_monitor;
     snr_reading = 1'b1;
 
     fork
+`ifndef GATE_NETLIST
       edge_test();
+`endif
       snapshot_test();
       begin
         wait (tone_index >= gap_line + 50);

@@ -81,9 +81,65 @@ and its seed 4 on the alignment shifter (a hop of 6.07 ns). The middle
 region for the sync control stays, because it met on three seeds against
 two.
 
+## Round 3
+
+Round 3 took the netlist of 022fe85 from a clean clone (the clock
+monitor's registered checks and the folded host read word added), three
+threads each. Seeds 2 and 1 met every clock, and seeds 3 and 4 missed
+sample_clk at 95.70 and 95.57 MHz, both in the sync search: from the
+`max3` and `best` registers through the 18-bit `have_best` compare chain
+and two LUTs to the enables of the 37 `best` and `peak` registers, with
+hops of 1.97 and 2.10 ns out to the enables. Seed 1 of round 2 had failed
+on the same path.
+
+| Clock      | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|------------|-------:|-------:|-------:|-------:|-------:|
+| tone_clk   |     75 |  90.07 |  97.49 |  92.91 |  91.95 |
+| sample_clk |    100 | 103.49 | 104.55 |  95.70 |  95.57 |
+| link_clk   |    100 | 132.28 | 115.04 | 129.30 | 123.53 |
+| host_clk   |     50 |  55.82 |  55.27 |  62.38 |  65.79 |
+
+## Round 4
+
+Round 4 took the netlist of 6b453a8, with the control word's acknowledge
+moved to the load edge (finding T4 of the design review), from a clean
+clone with two threads each, beside seeds 5 and 6 of the same netlist.
+Router2 did not converge on seeds 1, 4 and 6: their overuse fell to 500
+to 3,000 wires and then rose again, to 6,000 to 10,000 by iteration 30 to
+60, as in seed 1 of release-1.0. `flow/congestion.py` on seed 4 placed
+36 % of the overuse in sync.control and 17 % in the capture strip, where
+rows 47 to 66 of the control region leave it columns 8 to 17 beside the
+strip. Seed 5 routed and missed sample_clk at 98.66 MHz. The round was
+stopped once the search change below had been routed.
+
+## Fix
+
+The search compare is registered (`take`), and `best` and `peak` take the
+winner one step later, with a winner still in flight compared in place of
+`best` (f564208). The compare then drives one flip-flop, and `take` drives
+the enables.
+
+## Round 5
+
+Round 5 took the netlist of f564208 from a clean clone, two threads each.
+All four seeds met every clock, the 14 crossing bounds and the region
+check, and router2 converged on each (70 to 92 iterations). The run took
+21 min 20 s.
+
+| Clock      | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|------------|-------:|-------:|-------:|-------:|-------:|
+| tone_clk   |     75 |  95.68 |  82.75 | 100.31 |  89.09 |
+| sample_clk |    100 | 104.01 | 113.82 | 108.40 | 107.67 |
+| link_clk   |    100 | 133.80 | 138.97 | 122.61 | 137.46 |
+| host_clk   |     50 |  67.87 |  69.34 |  68.18 |  68.60 |
+| qspi_sclk  |     50 | 123.81 | 125.14 | 148.52 | 156.15 |
+| outside regions (490 allowed) | | 403 | 424 | 324 | 403 |
+
+Variant B was routed on the same netlist beside it and stopped unfinished
+once round 5 had met on all four seeds.
+
 ## Not checked
 
 Hold was not bounded on these routes, and the bitstream was not packed.
-The netlists of both rounds predate 43bc776 and 022fe85, so the seed to
-commit is chosen from the routes of the final netlist from a clean
-checkout (run release-2.0).
+The seed figures of the release come from its own routes of the final
+netlist from a clean checkout (run release-2.0).

@@ -3315,12 +3315,13 @@ In release 1.0 the host read multiplexer, with the Gray decode of the
 counters, formed one cone with the monitor's read word, and synthesis named
 its 1,198 LUTs after a monitor net (``observe.snap_refused``), so they count
 as ``snr``. With the read words registered per group, the same logic is
-named after the host port. On the netlist of 022fe85 the host port counts
-1,767 LUTs against its 626 and fails, while the monitor counts 3,002
-against 4,121. The two together hold 4,769 LUTs against 4,747 (0.5 %
-more). Synthesized alone, with its counters as ports, the host port has
-1,589 LUT4 and 39 carry cells against 2,081 and 39 in release 1.0, and
-1,296 flip-flops against 1,201 (7.9 % more).
+named after the host port. On the netlist of release 2.0 (d68b785) the
+host port counts 1,754 LUTs against its 626 and fails, while the monitor
+counts 3,031 against 4,121. The two together hold 4,785 LUTs against 4,747
+(0.8 % more). Synthesized alone, with its counters as ports, the host port
+has 1,589 LUT4 and 39 carry cells against 2,081 and 39 in release 1.0, and
+1,296 flip-flops against 1,201 (7.9 % more). The host port's LUT figure is
+therefore listed as not met (run release-2.0).
 
 4 Symbol Tag
 ============
@@ -3588,7 +3589,9 @@ crossings at their bounds. The ADC setup SPI closes at divider 1, and a
 divider write of 0 is stored as 1.
 Section 2.5 of the interface document gives the grade 7 margins with the
 routing next to the pins 22 % longer, under which the release of the
-quad-SPI io lines after cs_n does not close.
+quad-SPI io lines after cs_n would not close. In the routed delays of the
+grade 7 route of release 2.0 it takes 7.997 ns against 10 ns (section 3.4
+of the interface document).
 
 7.5 Edge Clock Start-Up
 -----------------------
@@ -5286,26 +5289,31 @@ other 13 checks.
 -------------------
 
 Table 14.3 gives the result of each check in the release run of commit
-4307922 from a clean checkout (run record release-1.0). The RTL and
-constraints of 4307922 are those of f345b3e, and its floorplan is that of
-section 8.5 of the interface document.
+d68b785 from a clean checkout on speed grade 7 (run record release-2.0).
+Its floorplan is that of section 8.5 of the interface document. The
+release run of 4307922 on grade 8 passed every check of its time (run
+record release-1.0).
 
 ================  ===========  =========================================================
 Check             Result       Figures
 ================  ===========  =========================================================
 Pins              pass         46 ports, 74 pins
-Full-length run   pass         2,996 of 2,996 frames equal, 757,652 symbols/s,
+Constraints       pass         equal to those of 4307922
+Growth            fail         host port 1,754 LUTs against 626 (section 3.10),
+                               every other unit and figure within 1.10
+Full-length run   pass         2,996 of 2,996 frames equal, 757,651 symbols/s,
                                worst latency 14.92 us (11.30 symbols), 0 bit errors
-Line coverage     pass         97.6 % (3,609 of 3,698 lines)
+Line coverage     pass         97.4 % (3,639 of 3,737 lines)
 Netlist smoke     pass         normal case, 60 of 60 frames equal, DP16KD model
 test                           check and monitor netlist 13 of 13
 Four-state run    pass         normal and reset, no unknown control output, every
                                frame equal
 Place and route   pass         seeds 1 to 4 met every clock and crossing bound,
-                               at most 420 constrained cells outside their regions
+                               at most 424 constrained cells outside their regions
 Hold              pass         seeds 1 to 4, no nextpnr hold line, bound met with
-                               worst slack 0.295 ns
-Bitstream         pass         1,354,735 bytes from the route of seed 2
+                               worst slack 0.290 ns
+Pin paths         pass         io released 7.997 ns after cs_n, against 10 ns
+Bitstream         pass         1,347,232 bytes from the route of seed 2
 ================  ===========  =========================================================
 
 14.5 Planted Faults

@@ -1,7 +1,7 @@
 # torugart-dmt
 
-Receive lane of an intensity-modulated DMT optical link for the LFE5U-85F-8
-in CABGA554. The lane takes 800 MS/s from a two-port 8-bit ADC on 16 LVDS
+Receive lane of an intensity-modulated DMT optical link for the LFE5U-85F
+in CABGA554, speed grade 7 since release 2.0 and grade 8 before. The lane takes 800 MS/s from a two-port 8-bit ADC on 16 LVDS
 pairs, finds symbol timing, runs two real 1,024-point symbols through one
 packed complex FFT, equalizes each of the 495 data tones with one adaptive
 tap, removes the common phase and timing slope measured on 16 pilots, and
@@ -77,6 +77,7 @@ above its own rate).
 | `check-constraints` | pins, banks, I/O standards and frequencies equal to release 1.0 |
 | `check-growth`    | no unit above 1.10 times its baseline (section 3.10 of the specification) |
 | `plant-grade7`    | one changed line each that the two checks above must catch     |
+| `pin-paths`       | io release after cs_n in the committed seed's routed delays    |
 | `bit`             | bitstream of the committed seed's route, after `pnr` passes    |
 | `release`         | every release check from a clean checkout (section 14 of the specification) |
 | `faults`          | the planted-fault check                                        |
@@ -99,14 +100,17 @@ and names where the overuse sits.
 The table gives each target of the requirements with its latest figure, the
 commit it was measured on and the run record that holds it. "RTL" figures
 come from the top-level testbench on the real top level, "model" figures
-from the bit-exact model. Release 1.0 is commit 4307922, whose RTL and
-constraints are those of f345b3e, with the unit-region floorplan. Its
-release run from a clean checkout (release-1.0) passed every part.
+from the bit-exact model. Release 2.0 is commit d68b785, on speed grade 7
+with the pins, clocks and rates of release 1.0. Its release run from a
+clean checkout (release-2.0) passed every part but the growth check, which
+fails the host port's LUT figure (known issue 2). Release 1.0 is commit
+4307922 on speed grade 8, whose release run (release-1.0) passed every
+part. Rows marked "grade 8" keep the figures of release 1.0.
 
 | Target | Figure | Status | Commit | Run |
 |--------|--------|--------|--------|-----|
-| 800 MS/s sustained at the clock limits | 757,652 symbols/s, 2,996 of 2,996 frames equal to the model, ADC clock +100 ppm, oscillator -100 ppm, RTL | met | 4307922 | release-1.0 |
-| Latency below 32 symbols (42.2 us), pin to pin | 14.92 us, 11.3 symbols, RTL, full load | met | 4307922 | release-1.0 |
+| 800 MS/s sustained at the clock limits | 757,651 symbols/s, 2,996 of 2,996 frames equal to the model, ADC clock +100 ppm, oscillator -100 ppm, RTL | met | d68b785 | release-2.0 |
+| Latency below 32 symbols (42.2 us), pin to pin | 14.92 us, 11.3 symbols, RTL, full load | met | d68b785 | release-2.0 |
 | Invalid mark within two symbols (2.64 us) | 0.10 to 1.65 us over the clock stop, signal loss, resets and fast-clock cases, RTL | met | f345b3e | top-ci |
 | Reacquire and reconverge within 2,000 symbols | 9, 8 and 7 symbols after a clock stop, a dark input and a noise-only input, model | met | 3192e65 | model-rerun, model-reconverge |
 | Bit-exact model, CI cases | 20 of 20 top-level cases, every data frame equal, RTL | met | f345b3e | top-ci |
@@ -114,21 +118,24 @@ release run from a clean checkout (release-1.0) passed every part.
 | Monitor at the top level | snapshot of 15 pairs read over quad-SPI and replayed (30 of 30 frames), 537 SNR reads equal to the model, PRBS counters equal at three copies | met | f345b3e | top-ci |
 | ADC setup port at the top level | 101 checks at the pins in 4- and 3-wire mode, divider 0 stored as 1, `adc_spi_master.sv` 97.5 % line coverage | met | f345b3e | top-ci, release-1.0 |
 | ADC clock at the wrong rate | 2 % and 1 % fast, frames invalid 1.03 and 1.04 us after the step | met | f345b3e | top-ci |
-| Zero PRBS errors at full load over 2,000 symbols | 7,003,260 bits, 0 errors (model); 7,009,200 bits, 0 errors (RTL) | met | 3192e65, f345b3e | model-rerun, release-1.0 |
+| Zero PRBS errors at full load over 2,000 symbols | 7,003,260 bits, 0 errors (model); 7,009,200 bits, 0 errors (RTL) | met | 3192e65, d68b785 | model-rerun, release-2.0 |
 | Hitless table swap both ways | four swaps, 0 errors, 157 not-ready symbols invalid (model); swap case equal (RTL) | met | 3192e65, f345b3e | model-rerun, top-ci |
 | Sampling offset of +-50 ppm | 33 word crossings each way, no loss of lock, 0 errors, model | met | 3192e65 | model-rerun, model-sfo |
-| Every unit a third faster than its clock, grade 8 and 7 | every unit on both grades, out of context; host_clk of the host port 168.41 and 138.45 MHz, the monitor's tone_clk 148.54 MHz on grade 7 | met | fft c0edd28, eq, link f345b3e, sync af91a71, pilot ebe4228, split 1cad53f, host and monitor 45160e7 | ooc-fft, ooc-units, ooc-pilot, ooc-split, ooc-decode-room, host-read |
-| Whole device meets every clock, grade 8, committed seed and one other | all four seeds met every clock; committed seed 2 at tone 106.8, sample 116.1, link 127.8, host 60.9, qspi 154.8 MHz; lowest over the seeds tone 102.8, sample 111.9, link 121.6, host 60.9 MHz | met | 4307922 | release-1.0, pnr-regions |
-| Hold on every clock | seeds 1 to 4: no nextpnr hold line, hold bound met, worst slack 0.295 ns | met | 4307922 | hold-check, release-1.0 |
-| Every crossing listed and bounded in routed delays | 14 clock pairs within bounds on seeds 1 to 4 | met | 4307922 | release-1.0 |
-| Line coverage of the RTL at least 90 % | 97.6 % (3,609 of 3,698 lines) over the 20 CI cases | met | 4307922 | release-1.0 |
-| Smoke test on the synthesized netlist | normal case, 60 of 60 frames equal to the model | met | 4307922 | release-1.0 |
-| Four-state run, no unknown control output after reset | normal and reset in Icarus, the testbench as it is, 60 and 43 frames equal | met | 4307922 | top-4state, release-1.0 |
-| Bitstream packs | from the route of committed seed 2, 1,354,735 bytes | met | 4307922 | release-1.0 |
-| Every port has its pin and I/O standard | 46 ports, 74 pins, check-pins and the pin table | met | 4307922 | release-1.0 |
-| Every external interface has a timing budget | grade 8 and grade 7: ADC capture 965 and 760 ps, link 590 and 532 ps a side, quad-SPI read 10.1 and 9.7 ns, quad-SPI input 4.95 and 4.90 ns, ADC setup SPI 19.4 and 19.1 ns at divider 1, io release after cs_n 0.49 and 0.16 ns, with database figures checked and assumed figures marked | met | ce683d3 | io-budgets, doc/interface.rst 2.2 to 2.5, 3.4 and 6 |
-| Resources | 25,736 LUT4, 10,363 CCU2C, 45,426 FF, 454 distributed RAMs, 80 EBR, 136 of 156 MULT18X18D | reported | f345b3e | release-1.0 |
-| Grade 7 whole device, every rate unchanged | seed 3 met every clock and hold; committed seed 2 at sample_clk 98.83 MHz against 100, every other clock met; characterization only, seeds 1 and 4 not run | not met | 4307922 | pnr-grade7 |
+| Every unit a third faster than its clock, grade 7 | every unit and clock out of context against its own constraint; the equalizer's tone loop 130.74 MHz against 100, the sync unit 133.92 MHz against 133.01, the least margin | met | f564208 | ooc-grade7 |
+| Every unit a third faster than its clock, grade 8 | every unit, out of context, before the grade 7 changes | met | fft c0edd28, eq, link, sync and monitor f345b3e, pilot ebe4228, split c740045, host 45160e7 | ooc-fft, ooc-units, ooc-pilot, ooc-split, host-read |
+| Whole device meets every clock, grade 7, committed seed and one other | all four seeds met every clock; committed seed 2 at tone 82.75, sample 113.82, link 138.97, host 69.34, qspi 125.14 MHz; lowest over the seeds tone 82.75, sample 104.01, link 122.61, host 67.87 MHz | met | d68b785 | release-2.0, pnr-grade7-merged |
+| Whole device meets every clock, grade 8 | all four seeds met every clock; committed seed 2 at tone 106.8, sample 116.1, link 127.8, host 60.9, qspi 154.8 MHz | met | 4307922 | release-1.0 |
+| Hold on every clock, grade 7 | seeds 1 to 4: no nextpnr hold line, hold bound met with the grade 7 figures, worst slack 0.290 ns | met | d68b785 | release-2.0 |
+| Every crossing listed and bounded in routed delays | 14 clock pairs within bounds on seeds 1 to 4, grade 7 | met | d68b785 | release-2.0 |
+| Units within a tenth of release 1.0 | every unit and figure within 1.10 but the host port's LUTs by name, 1,754 against 626; EBR and multipliers unchanged | not met | d68b785 | release-2.0 |
+| Constraints unchanged from release 1.0 | every pin, bank, I/O standard and FREQUENCY statement equal to 4307922 | met | d68b785 | release-2.0 |
+| Line coverage of the RTL at least 90 % | 97.4 % (3,639 of 3,737 lines) over the 20 CI cases | met | d68b785 | release-2.0 |
+| Smoke test on the synthesized netlist | normal case, 60 of 60 frames equal to the model; monitor netlist 13 of 13 | met | d68b785 | release-2.0 |
+| Four-state run, no unknown control output after reset | normal and reset in Icarus, the testbench as it is, 60 and 43 frames equal | met | d68b785 | release-2.0 |
+| Bitstream packs | from the grade 7 route of committed seed 2, 1,347,232 bytes | met | d68b785 | release-2.0 |
+| Every port has its pin and I/O standard | 46 ports, 74 pins, check-pins and the pin table | met | d68b785 | release-2.0 |
+| Every external interface has a timing budget | grade 8 and grade 7: ADC capture 965 and 760 ps, link 590 and 532 ps a side, quad-SPI read 10.1 and 9.7 ns, quad-SPI input 4.95 and 4.90 ns, ADC setup SPI 19.4 and 19.1 ns at divider 1, with database figures checked and assumed figures marked; io release after cs_n 7.997 ns against 10 ns in the routed delays of grade 7 seed 2 | met | ce683d3, d68b785 | io-budgets, release-2.0, doc/interface.rst 2.2 to 2.5, 3.4 and 6 |
+| Resources | 25,643 LUT4, 10,357 CCU2C, 45,616 FF, 454 distributed RAMs, 80 EBR, 136 of 156 MULT18X18D | reported | d68b785 | release-2.0 |
 | Planted faults caught by CI | 24 of 24 caught (22 in the RTL, 2 in the pin constraints), 3 equivalent and 2 that do not build kept with their reasons | met | 26f9b9f | faults-second, table tests/mutants/table.tsv |
 
 ## Known issues
@@ -136,44 +143,41 @@ release run from a clean checkout (release-1.0) passed every part.
 Each entry gives the issue and its reason. Entries marked "open" are
 targets not yet met.
 
-1. Open: grade 7 is not met on the whole device. With the unit regions,
-   seed 3 met every clock and hold on grade 7, but the committed seed 2
-   reached sample_clk 98.83 MHz against 100 MHz, on a hop of 4.23 ns
-   inside the sync unit, whose region spans the full height of the device.
-   Seeds 1 and 4 were not run on grade 7 (run pnr-grade7). With the
-   registered host read words the same seed reached only 93.27 MHz on
-   sample_clk, and 495 constrained cells ended outside their regions
-   against 490 allowed, as the changed netlist moved the placement (run
-   host-read). Every unit meets a third over its clock on grade 7 out of
-   context.
-2. host_clk had the least margin on the whole device, 53.5 MHz on grade 7
-   seed 2, on a register read through the read multiplexers of the host
-   port and the monitor in one cycle (run pnr-grade7). With a registered
-   read word for each unit, seed 2 reaches 76.69 MHz on grade 7 and
-   80.11 MHz on grade 8. Its worst path is now the sample domain's host
-   view, from the host reset registers to the monitor's snapshot result
-   register across the device (run host-read). Seeds 1, 3 and 4 were not
-   routed with the change.
-3. The floorplan leaves 2,027 of 99,956 packed cells to the placer (the
-   block RAMs, the top-level crossings, reset trees and start-up
-   sequencers, I/O and clock cells), and 339 to 420 constrained cells end
-   outside their region and margin, against the 489 (0.5 %) that
+1. Grade 8 was not routed or timed out of context on the RTL of release
+   2.0. `make release SPEED=8` rebuilds it, and the grade 7 changes only
+   add registers to paths, but no run shows it (runs release-1.0 and
+   release-2.0).
+2. Open: the growth check fails the host port's LUT figure, 1,754 LUTs
+   against 626 in release 1.0, while every other unit and every flip-flop,
+   block RAM and multiplier figure stays within a tenth. The count by name
+   moved the host read multiplexer from the monitor, after whose net
+   synthesis named it in release 1.0, to the host port, now that each
+   group registers its read word. Host port and monitor together hold
+   4,785 LUTs against 4,747, and the host port synthesized alone has
+   1,589 LUT4 against 2,081. Folding two read words into one brought the
+   host port's flip-flops within the limit, and a count by the registers
+   each LUT feeds gave the host port more than a tenth over its baseline
+   as well (section 3.10 of the specification, run release-2.0).
+3. The sync control region meets the capture strip in rows 47 to 66,
+   where the control keeps only ten columns, and the routing there is the
+   most congested of the device. On the netlist of 6b453a8 router2
+   diverged on three of five seeds (run pnr-grade7-merged). With the
+   registered search compare of release 2.0 all four seeds routed and met,
+   but a later change of the sync unit or the capture may bring the
+   divergence back. The floorplan leaves 1,963 of 100,039 packed cells
+   to the placer (the block RAMs, the top-level crossings, reset trees and
+   start-up sequencers, I/O and clock cells), and 324 to 424 constrained
+   cells end outside their region and margin, against the 490 (0.5 %) that
    `flow/check_regions.py` allows, because the annealing of nextpnr 0.11
    moves a displaced cell without testing its region. Pools that
    constrained the block RAMs as well held the static placer's strict
-   legalizer on all four seeds, for a cause not found. The annealing once
-   stalled with an earlier form of the regions, and the fill of each
-   region's bounding box that is meant to prevent it was not shown to
-   (run pnr-regions). The script fails when a unit does not fit its region
-   at 75 % of the LUT sites, and when the rows that hold the equalizer's
-   shared control cannot be grown to hold it at that figure (section 8.5
-   of `doc/interface.rst`, run pnr-floorplan7).
-4. `ooc-monitor` constrains every monitor clock to 133 MHz, and on grade 7
-   its tone_clk paths reached 132.80 MHz, which fails the target as
-   written (run ooc-units). After the host read change, which left the
-   tone logic as it was, they reach 148.54 MHz and the target passes (run
-   host-read). The gain comes from placement alone, so the target may
-   fail again after another change of the unit.
+   legalizer on all four seeds, for a cause not found (run pnr-regions).
+4. Out of context on grade 7 the sync unit meets its constraint by
+   0.9 MHz (133.92 against 133.01 MHz), on the registered search compare,
+   whose select of the compared value drives 18 loads (run ooc-grade7).
+   The committed seed 2 keeps the least tone_clk margin of the four seeds,
+   82.75 MHz against 75 MHz, on the equalizer's tap write-back in lane 4
+   (run release-2.0).
 5. host_rst drives 1,446 flip-flop resets, the only net above 500 loads.
    It is in the 50 MHz host domain, and no host_clk worst path starts at
    it in the release run, so it was left as it is (runs pnr-named-causes,
@@ -262,10 +266,14 @@ targets not yet met.
     cycles later than before f345b3e, two for the registers in front of
     the framer and one for the registered range checks of 43bc776, which
     moves the invalid mark after a clock loss by 30 ns.
-26. Open: the release of the quad-SPI io lines after cs_n rises is not
-    shown to close on grade 7. With the routing figures of grade 8 it
-    takes 9.838 ns against the 10 ns that Table 3.2 of
-    `doc/interface.rst` promises the host, and with the assumed routing
-    and clear delay 22 % longer it would take 11.158 ns (section 2.5 of
-    `doc/interface.rst`). The routed delays of the cs_n, enable and io
-    nets have not been read from a grade 7 route.
+26. The monitor test on the monitor's netlist (part of `gate-top`) leaves
+    out the snapshot reads at the edges of a capture, because they probe
+    the store's internal registers, which the netlist does not keep. They
+    run on the RTL in `test-monitor`.
+27. Since f564208 the symbol search raises done six words after the last
+    word of its block, one later than before. A sample reset in those six
+    words drops a peak that the model still lists, and no case resets
+    there. A search armed to start on the word right after the previous
+    one ended is missed until the word index wraps, before and after
+    f564208, but the sync unit never arms a search while one runs (section
+    4 of `doc/design_review.rst`).

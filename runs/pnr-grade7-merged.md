@@ -138,6 +138,20 @@ check, and router2 converged on each (70 to 92 iterations). The run took
 Variant B was routed on the same netlist beside it and stopped unfinished
 once round 5 had met on all four seeds.
 
+`flow/route_paths.py` read the named paths of seeds 2 and 3 in nextpnr's
+route delays, with each LUT taken at 0.22 ns and the launch at 0.46 ns:
+
+| Path | Seed 2, ns | Seed 3, ns |
+|------|-----------:|-----------:|
+| sync state to measuring (2 LUTs) | 3.38, hop 1.22 | 3.19, hop 1.12 |
+| split freed counts to room (5 LUTs) | 5.11 | 5.23 |
+| split room to slot tag enables (2 LUTs) | 5.35, hop 2.63 | 6.28, hop 3.14 |
+| split drop to drop count | 4.93 | 4.91 |
+| clock monitor verdict to clock_good_pipe | 2.18 | 1.46 |
+| clock_good_pipe to the framer | 0.44 | 0.37 |
+| host bus_addr to the read words (8 LUTs) | 13.94 | 13.31 |
+| read words and monitor word to read_hold | 6.54 | 6.36 |
+
 ## Not checked
 
 Hold was not bounded on these routes, and the bitstream was not packed.

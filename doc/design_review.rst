@@ -137,7 +137,7 @@ Table 2.1 lists the findings of the first review (R1 to R14).
      - minor
      - Every unit is timed out of context on both grades, and tone-loop EBR
        outputs are registered.
-     - make ooc with SPEED=8 and SPEED=7, the ooc runs of every unit. The whole device has not been routed on grade 7
+     - make ooc on grade 7 (run ooc-grade7) and on grade 8 before the grade 7 changes (runs ooc-units and earlier), and the release run of release 2.0, whose four grade 7 seeds met every clock and hold (run release-2.0)
 
 3 Findings of the Second Review
 ===============================

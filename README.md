@@ -25,7 +25,8 @@ every unit testbench, the twenty top-level cases against the model, the
 quad-SPI read timing bench, the pin check, synthesis of the whole design and packing for the device, the
 hold check's own cases and the planted-fault check. The targets run four
 at a time. Each target's log is kept in `build/ci/`, and the run ends with
-one line `ci: N passed, N failed, T s`. It took 554 s (about 9 minutes) on 15 cores at 86d45a6 (run top-ci).
+one line `ci: N passed, N failed, T s`. It took 247 s on 15 cores at
+dc5ccc5, alone on the machine (run top-ci).
 
 The tools are the open ECP5 flow as installed on the build machine: yosys
 0.69 with `read_slang` built in, nextpnr-ecp5 0.11, ecppack, Verilator
@@ -111,15 +112,15 @@ part. Rows marked "grade 8" keep the figures of release 1.0.
 |--------|--------|--------|--------|-----|
 | 800 MS/s sustained at the clock limits | 757,651 symbols/s, 2,996 of 2,996 frames equal to the model, ADC clock +100 ppm, oscillator -100 ppm, RTL | met | d68b785 | release-2.0 |
 | Latency below 32 symbols (42.2 us), pin to pin | 14.92 us, 11.3 symbols, RTL, full load | met | d68b785 | release-2.0 |
-| Invalid mark within two symbols (2.64 us) | 0.10 to 1.65 us over the clock stop, signal loss, resets and fast-clock cases, RTL | met | f345b3e | top-ci |
+| Invalid mark within two symbols (2.64 us) | 0.10 to 1.65 us over the clock stop, signal loss, resets and fast-clock cases, RTL | met | dc5ccc5 | top-ci |
 | Reacquire and reconverge within 2,000 symbols | 9, 8 and 7 symbols after a clock stop, a dark input and a noise-only input, model | met | 3192e65 | model-rerun, model-reconverge |
-| Bit-exact model, CI cases | 20 of 20 top-level cases, every data frame equal, RTL | met | f345b3e | top-ci |
-| Every reset alone in mid-traffic, access in the first cycle after it | sample, tone, link and board resets and quad-SPI frames cut by chip select, each against Table 7.3 of the specification | met | f345b3e | top-ci |
-| Monitor at the top level | snapshot of 15 pairs read over quad-SPI and replayed (30 of 30 frames), 537 SNR reads equal to the model, PRBS counters equal at three copies | met | f345b3e | top-ci |
-| ADC setup port at the top level | 101 checks at the pins in 4- and 3-wire mode, divider 0 stored as 1, `adc_spi_master.sv` 97.5 % line coverage | met | f345b3e | top-ci, release-1.0 |
-| ADC clock at the wrong rate | 2 % and 1 % fast, frames invalid 1.03 and 1.04 us after the step | met | f345b3e | top-ci |
+| Bit-exact model, CI cases | 20 of 20 top-level cases, every data frame equal, RTL | met | dc5ccc5 | top-ci |
+| Every reset alone in mid-traffic, access in the first cycle after it | sample, tone, link and board resets and quad-SPI frames cut by chip select, each against Table 7.3 of the specification | met | dc5ccc5 | top-ci |
+| Monitor at the top level | snapshot of 15 pairs read over quad-SPI and replayed (30 of 30 frames), 537 SNR reads equal to the model, PRBS counters equal at three copies | met | dc5ccc5 | top-ci |
+| ADC setup port at the top level | 101 checks at the pins in 4- and 3-wire mode, divider 0 stored as 1, `adc_spi_master.sv` 97.5 % line coverage (release 1.0) | met | dc5ccc5, 4307922 | top-ci, release-1.0 |
+| ADC clock at the wrong rate | 2 % and 1 % fast, frames invalid 1.03 and 1.04 us after the step | met | dc5ccc5 | top-ci |
 | Zero PRBS errors at full load over 2,000 symbols | 7,003,260 bits, 0 errors (model); 7,009,200 bits, 0 errors (RTL) | met | 3192e65, d68b785 | model-rerun, release-2.0 |
-| Hitless table swap both ways | four swaps, 0 errors, 157 not-ready symbols invalid (model); swap case equal (RTL) | met | 3192e65, f345b3e | model-rerun, top-ci |
+| Hitless table swap both ways | four swaps, 0 errors, 157 not-ready symbols invalid (model); swap case equal (RTL) | met | 3192e65, dc5ccc5 | model-rerun, top-ci |
 | Sampling offset of +-50 ppm | 33 word crossings each way, no loss of lock, 0 errors, model | met | 3192e65 | model-rerun, model-sfo |
 | Every unit a third faster than its clock, grade 7 | every unit and clock out of context against its own constraint; the equalizer's tone loop 130.74 MHz against 100, the sync unit 133.92 MHz against 133.01, the least margin | met | f564208 | ooc-grade7 |
 | Every unit a third faster than its clock, grade 8 | every unit, out of context, before the grade 7 changes | met | fft c0edd28, eq, link, sync and monitor f345b3e, pilot ebe4228, split c740045, host 45160e7 | ooc-fft, ooc-units, ooc-pilot, ooc-split, host-read |
@@ -136,7 +137,7 @@ part. Rows marked "grade 8" keep the figures of release 1.0.
 | Every port has its pin and I/O standard | 46 ports, 74 pins, check-pins and the pin table | met | d68b785 | release-2.0 |
 | Every external interface has a timing budget | grade 8 and grade 7: ADC capture 965 and 760 ps, link 590 and 532 ps a side, quad-SPI read 10.1 and 9.7 ns, quad-SPI input 4.95 and 4.90 ns, ADC setup SPI 19.4 and 19.1 ns at divider 1, with database figures checked and assumed figures marked; io release after cs_n 7.997 ns against 10 ns in the routed delays of grade 7 seed 2 | met | ce683d3, d68b785 | io-budgets, release-2.0, doc/interface.rst 2.2 to 2.5, 3.4 and 6 |
 | Resources | 25,643 LUT4, 10,357 CCU2C, 45,616 FF, 454 distributed RAMs, 80 EBR, 136 of 156 MULT18X18D | reported | d68b785 | release-2.0 |
-| Planted faults caught by CI | 24 of 24 caught (22 in the RTL, 2 in the pin constraints), 3 equivalent and 2 that do not build kept with their reasons | met | 26f9b9f | faults-second, table tests/mutants/table.tsv |
+| Planted faults caught by CI | 24 of 24 caught (22 in the RTL, 2 in the pin constraints), 3 equivalent, 2 that do not build and 1 whose line is gone kept with their reasons | met | dc5ccc5 | top-ci, faults-second, table tests/mutants/table.tsv |
 
 ## Known issues
 

@@ -164,6 +164,15 @@ feeds was tried, which also gave the host port more than a tenth over its
 baseline (1,838 against 1,029) and was not kept. The LUT figure stays a
 miss.
 
+## Model
+
+No change of release 2.0 is seen by the model: the search's later done,
+the control word's load flag, the clock monitor's registered checks and
+the split's drop pulse move no symbol, frame or tap, and the registered
+read words add no cycle to a quad-SPI read. `make cases` at b959f77 found
+the 60 committed case files equal to the generator, and every top-level
+case of the release and of CI is equal to the model.
+
 ## Not checked
 
 Grade 8 was not run on d68b785. The netlist smoke test runs the normal

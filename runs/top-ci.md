@@ -177,5 +177,6 @@ a time.
 | 5fdaaf4 | 17 passed, 0 failed  | 632 s | with the I/O-cell hold case, beside two seeds of another run |
 | 9869e85 | 17 passed, 0 failed  | 572 s | the unit-region floorplan merged, beside the hold bounds of the release run |
 | 86d45a6 | 17 passed, 0 failed  | 554 s | the release records, alone on the machine |
+| dc5ccc5 | 18 passed, 0 failed  | 247 s | the release 2.0 records, with test-read-timing and test-search, alone on the machine; `.ci/run` took 4 min 7 s in all |
 
 In the last run test-top took 554 s and faults 533 s, the longest two targets, which ran side by side.

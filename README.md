@@ -1,11 +1,12 @@
 # torugart-dmt
 
 Receive lane of an intensity-modulated DMT optical link for the LFE5U-85F
-in CABGA554, speed grade 7 since release 2.0 and grade 8 before. The lane takes 800 MS/s from a two-port 8-bit ADC on 16 LVDS
-pairs, finds symbol timing, runs two real 1,024-point symbols through one
-packed complex FFT, equalizes each of the 495 data tones with one adaptive
-tap, removes the common phase and timing slope measured on 16 pilots, and
-sends hard bits to the FEC device on an 8-pair 3.2 Gb/s link. It is written
+in CABGA554, speed grade 7 since release 2.0 and grade 8 before. The lane
+takes 800 MS/s from a two-port 8-bit ADC on 16 LVDS pairs, finds symbol
+timing, runs two real 1,024-point symbols through one packed complex FFT,
+equalizes each of the 495 data tones with one adaptive tap, removes the
+common phase and timing slope measured on 16 pilots, and sends hard bits
+to the FEC device on an 8-pair 3.2 Gb/s link. It is written
 in SystemVerilog, with a bit-exact Python model (package `dmt` in `model/`)
 that every testbench compares against.
 
@@ -22,8 +23,9 @@ bash .ci/run
 `.ci/run` checks the tools, installs the Python packages it uses (numpy,
 pytest) and runs `make ci`, which lints the design, runs the model tests,
 every unit testbench, the twenty top-level cases against the model, the
-quad-SPI read timing bench, the pin check, synthesis of the whole design and packing for the device, the
-hold check's own cases and the planted-fault check. The targets run four
+quad-SPI read timing bench, the pin check, synthesis of the whole design
+and packing for the device, the hold check's own cases and the
+planted-fault check. The targets run four
 at a time. Each target's log is kept in `build/ci/`, and the run ends with
 one line `ci: N passed, N failed, T s`. It took 247 s on 15 cores at
 dc5ccc5, alone on the machine (run top-ci).

@@ -125,9 +125,9 @@ part. Rows marked "grade 8" keep the figures of release 1.0.
 | Hitless table swap both ways | four swaps, 0 errors, 157 not-ready symbols invalid (model); swap case equal (RTL) | met | 3192e65, dc5ccc5 | model-rerun, top-ci |
 | Sampling offset of +-50 ppm | 33 word crossings each way, no loss of lock, 0 errors, model | met | 3192e65 | model-rerun, model-sfo |
 | Every unit a third faster than its clock, grade 7 | every unit and clock out of context against its own constraint; the equalizer's tone loop 130.74 MHz against 100, the sync unit 133.92 MHz against 133.01, the least margin | met | f564208 | ooc-grade7 |
-| Every unit a third faster than its clock, grade 8 | every unit, out of context, before the grade 7 changes | met | fft c0edd28, eq, link, sync and monitor f345b3e, pilot ebe4228, split c740045, host 45160e7 | ooc-fft, ooc-units, ooc-pilot, ooc-split, host-read |
+| Every unit a third faster than its clock, grade 8 | every unit and clock out of context on the RTL of release 2.0; the equalizer 143.93 MHz against 100, the sync unit 152.77 MHz against 133.01 | met | 6edcf66 | grade8-2.0 |
 | Whole device meets every clock, grade 7, committed seed and one other | all four seeds met every clock; committed seed 2 at tone 82.75, sample 113.82, link 138.97, host 69.34, qspi 125.14 MHz; lowest over the seeds tone 82.75, sample 104.01, link 122.61, host 67.87 MHz | met | d68b785 | release-2.0, pnr-grade7-merged |
-| Whole device meets every clock, grade 8 | all four seeds met every clock; committed seed 2 at tone 106.8, sample 116.1, link 127.8, host 60.9, qspi 154.8 MHz | met | 4307922 | release-1.0 |
+| Whole device meets every clock, grade 8 | release 1.0: all four seeds met every clock; committed seed 2 at tone 106.8, sample 116.1, link 127.8, host 60.9, qspi 154.8 MHz. RTL of release 2.0: all four seeds met every clock and hold, seed 2 failed the region check (known issue 1) | met | 4307922, 6edcf66 | release-1.0, grade8-2.0 |
 | Hold on every clock, grade 7 | seeds 1 to 4: no nextpnr hold line, hold bound met with the grade 7 figures, worst slack 0.290 ns | met | d68b785 | release-2.0 |
 | Every crossing listed and bounded in routed delays | 14 clock pairs within bounds on seeds 1 to 4, grade 7 | met | d68b785 | release-2.0 |
 | Units within a tenth of release 1.0 | every unit and figure within 1.10 but the host port's LUTs by name, 1,754 against 626; EBR and multipliers unchanged | not met | d68b785 | release-2.0 |
@@ -146,10 +146,12 @@ part. Rows marked "grade 8" keep the figures of release 1.0.
 Each entry gives the issue and its reason. Entries marked "open" are
 targets not yet met.
 
-1. Grade 8 was not routed or timed out of context on the RTL of release
-   2.0. `make release SPEED=8` rebuilds it, and the grade 7 changes only
-   add registers to paths, but no run shows it (runs release-1.0 and
-   release-2.0).
+1. Grade 8 on the RTL of release 2.0 (`SPEED=8`): every seed met every
+   clock, crossing bound and the hold bound, and every unit met out of
+   context, but the committed seed 2 left 538 constrained cells outside
+   their regions against the 490 allowed, so pnr-seeds and hold-seeds
+   fail on it at grade 8 (run grade8-2.0). The committed seed is shared
+   by both grades, and seeds 1, 3 and 4 pass.
 2. Open: the growth check fails the host port's LUT figure, 1,754 LUTs
    against 626 in release 1.0, while every other unit and every flip-flop,
    block RAM and multiplier figure stays within a tenth. The count by name

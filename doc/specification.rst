@@ -5155,7 +5155,9 @@ SPEED=8`` rebuilds the grade 8 flow of release 1.0. The grade is hashed
 with the constraints and the floorplan into the stamp of the place and
 route stage, and each seed folder records the grade that it was routed
 for. The seed verdict and the hold bound fail on a route of another grade
-instead of reading it.
+instead of reading it. ``flow/seed`` gives the committed seed of each
+grade (seed 2 for grade 7, seed 1 for grade 8), and the verdict fails on
+a grade that it does not list.
 
 Out of context, each unit is routed on the selected grade with every
 clock held a third above its own rate: tone_clk at 100 MHz, sample_clk

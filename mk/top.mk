@@ -3,7 +3,9 @@
 # ==========================================================================
 
 TOP_BUILD := $(BUILD)/top
-TOP_SEED  := $(shell cat flow/seed 2>/dev/null)
+# One committed seed per speed grade, each chosen after it met every check
+# from a clean checkout on that grade
+TOP_SEED  := $(shell awk '$$1 == "$(SPEED)" { print $$2 }' flow/seed 2>/dev/null)
 
 COMMON_RTL := rtl/common/dmt_pkg.sv rtl/common/cdc_bit.sv rtl/common/cdc_gray.sv \
               rtl/common/reset_sync.sv rtl/common/cdc_word.sv
@@ -140,7 +142,8 @@ PNR_CHECK  = ( status=0; \
 
 # Verdict over the seeds listed in $(1): the committed seed and at least
 # one other
-SEEDS_PASS = case " $(1) " in *" $(TOP_SEED) "*) ;; *) echo "FAIL the committed seed $(TOP_SEED)"; exit 1;; esac; \
+SEEDS_PASS = test -n "$(TOP_SEED)" || { echo "FAIL no committed seed for speed grade $(SPEED) in flow/seed"; exit 1; }; \
+             case " $(1) " in *" $(TOP_SEED) "*) ;; *) echo "FAIL the committed seed $(TOP_SEED)"; exit 1;; esac; \
              test $$(echo $(1) | wc -w) -ge 2 || { echo "FAIL no seed but the committed one"; exit 1; }
 
 $(TOP_BUILD)/seed%/report.json: $(TOP_BUILD)/dmt_rx_top.json $$(PNR_STAMP)

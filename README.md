@@ -87,9 +87,10 @@ above its own rate).
 
 The make variable `SPEED` selects the speed grade of every place and
 route, whole device and out of context, and of the hold bound. It is 7 by
-default, and `make release SPEED=8` rebuilds the grade 8 flow of release
-1.0. A seed routed for another grade fails its verdict instead of being
-read.
+default, and `make release SPEED=8` rebuilds the grade 8 flow. A seed
+routed for another grade fails its verdict instead of being read.
+`flow/seed` gives the committed seed of each grade, one line of grade and
+seed each, and the verdict fails on a grade that it does not list.
 
 Every whole-device place and route runs `flow/floorplan.py` before
 placement, which gives each unit a region along the data flow (section
@@ -127,7 +128,7 @@ part. Rows marked "grade 8" keep the figures of release 1.0.
 | Every unit a third faster than its clock, grade 7 | every unit and clock out of context against its own constraint; the equalizer's tone loop 130.74 MHz against 100, the sync unit 133.92 MHz against 133.01, the least margin | met | f564208 | ooc-grade7 |
 | Every unit a third faster than its clock, grade 8 | every unit and clock out of context on the RTL of release 2.0; the equalizer 143.93 MHz against 100, the sync unit 152.77 MHz against 133.01 | met | 6edcf66 | grade8-2.0 |
 | Whole device meets every clock, grade 7, committed seed and one other | all four seeds met every clock; committed seed 2 at tone 82.75, sample 113.82, link 138.97, host 69.34, qspi 125.14 MHz; lowest over the seeds tone 82.75, sample 104.01, link 122.61, host 67.87 MHz | met | d68b785 | release-2.0, pnr-grade7-merged |
-| Whole device meets every clock, grade 8 | release 1.0: all four seeds met every clock; committed seed 2 at tone 106.8, sample 116.1, link 127.8, host 60.9, qspi 154.8 MHz. RTL of release 2.0: all four seeds met every clock and hold, seed 2 failed the region check (known issue 1) | met | 4307922, 6edcf66 | release-1.0, grade8-2.0 |
+| Whole device meets every clock, grade 8 | release 1.0: all four seeds met every clock; committed seed 2 at tone 106.8, sample 116.1, link 127.8, host 60.9, qspi 154.8 MHz. RTL of release 2.0: all four seeds met every clock and hold, and seeds 1, 3 and 4 the region check; committed seed 1 at tone 107.35, sample 113.51, link 157.75, host 84.31, qspi 175.25 MHz | met | 4307922, 6edcf66 | release-1.0, grade8-2.0 |
 | Hold on every clock, grade 7 | seeds 1 to 4: no nextpnr hold line, hold bound met with the grade 7 figures, worst slack 0.290 ns | met | d68b785 | release-2.0 |
 | Every crossing listed and bounded in routed delays | 14 clock pairs within bounds on seeds 1 to 4, grade 7 | met | d68b785 | release-2.0 |
 | Units within a tenth of release 1.0 | every unit and figure within 1.10 but the host port's LUTs by name, 1,754 against 626; EBR and multipliers unchanged | not met | d68b785 | release-2.0 |
@@ -146,12 +147,12 @@ part. Rows marked "grade 8" keep the figures of release 1.0.
 Each entry gives the issue and its reason. Entries marked "open" are
 targets not yet met.
 
-1. Grade 8 on the RTL of release 2.0 (`SPEED=8`): every seed met every
-   clock, crossing bound and the hold bound, and every unit met out of
-   context, but the committed seed 2 left 538 constrained cells outside
-   their regions against the 490 allowed, so pnr-seeds and hold-seeds
-   fail on it at grade 8 (run grade8-2.0). The committed seed is shared
-   by both grades, and seeds 1, 3 and 4 pass.
+1. On grade 8 seed 2 leaves 538 constrained cells outside their regions
+   against the 490 allowed, though it meets every clock and hold, so
+   `flow/seed` commits seed 1 for grade 8 and seed 2 for grade 7. With
+   seed 1 committed, pnr-seeds, hold-seeds, pin-paths and bit pass on
+   grade 8 with the RTL of release 2.0, but the simulations of a grade 8
+   release were not run again (run grade8-2.0).
 2. Open: the growth check fails the host port's LUT figure, 1,754 LUTs
    against 626 in release 1.0, while every other unit and every flip-flop,
    block RAM and multiplier figure stays within a tenth. The count by name

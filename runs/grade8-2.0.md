@@ -51,6 +51,23 @@ Out of context every unit met each of its clocks a third over its own:
 | monitor   | sample_clk |        133 | 183.45 |
 | monitor   | tone_clk   |        100 | 167.00 |
 
+## Committed seed for grade 8
+
+Seed 1 met every check on grade 8, so `flow/seed` now gives seed 1 for
+grade 8 and keeps seed 2 for grade 7. The verdicts were run again on the
+same routes with that file:
+
+```
+seeds met: 1 3 4
+seeds with clocks and hold met: 1 3 4
+io release after cs_n: worst 7.660 ns against 10.0 ns, grade 8: pass
+ecppack --compress build/top/seed1/dmt_rx_top.config build/top/dmt_rx_top.bit
+```
+
+The bitstream of grade 8 seed 1 has 1,347,064 bytes. A copy of
+`flow/seed` without a grade 8 line failed hold-seeds with `FAIL no
+committed seed for speed grade 8 in flow/seed`.
+
 ## Cause and what follows
 
 The committed seed is shared by both grades. The region check counts the

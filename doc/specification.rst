@@ -3315,7 +3315,7 @@ In release 1.0 the host read multiplexer, with the Gray decode of the
 counters, formed one cone with the monitor's read word, and synthesis named
 its 1,198 LUTs after a monitor net (``observe.snap_refused``), so they count
 as ``snr``. With the read words registered per group, the same logic is
-named after the host port. On the netlist of release 2.0 (d68b785) the
+named after the host port. On the netlist of release 2.0 (f75db27) the
 host port counts 1,754 LUTs against its 626 and fails, while the monitor
 counts 3,031 against 4,121. The two together hold 4,785 LUTs against 4,747
 (0.8 % more). Synthesized alone, with its counters as ports, the host port
@@ -5291,7 +5291,7 @@ other 13 checks.
 -------------------
 
 Table 14.3 gives the result of each check in the release run of commit
-d68b785 from a clean checkout on speed grade 7 (run record release-2.0).
+f75db27 from a clean checkout on speed grade 7 (run record release-2.0).
 Its floorplan is that of section 8.5 of the interface document. The
 release run of 4307922 on grade 8 passed every check of its time (run
 record release-1.0).

@@ -104,7 +104,7 @@ and names where the overuse sits.
 The table gives each target of the requirements with its latest figure, the
 commit it was measured on and the run record that holds it. "RTL" figures
 come from the top-level testbench on the real top level, "model" figures
-from the bit-exact model. Release 2.0 is commit d68b785, on speed grade 7
+from the bit-exact model. Release 2.0 is commit f75db27, on speed grade 7
 with the pins, clocks and rates of release 1.0. Its release run from a
 clean checkout (release-2.0) passed every part but the growth check, which
 fails the host port's LUT figure (known issue 2). Release 1.0 is commit
@@ -113,8 +113,8 @@ part. Rows marked "grade 8" keep the figures of release 1.0.
 
 | Target | Figure | Status | Commit | Run |
 |--------|--------|--------|--------|-----|
-| 800 MS/s sustained at the clock limits | 757,651 symbols/s, 2,996 of 2,996 frames equal to the model, ADC clock +100 ppm, oscillator -100 ppm, RTL | met | d68b785 | release-2.0 |
-| Latency below 32 symbols (42.2 us), pin to pin | 14.92 us, 11.3 symbols, RTL, full load | met | d68b785 | release-2.0 |
+| 800 MS/s sustained at the clock limits | 757,651 symbols/s, 2,996 of 2,996 frames equal to the model, ADC clock +100 ppm, oscillator -100 ppm, RTL | met | f75db27 | release-2.0 |
+| Latency below 32 symbols (42.2 us), pin to pin | 14.92 us, 11.3 symbols, RTL, full load | met | f75db27 | release-2.0 |
 | Invalid mark within two symbols (2.64 us) | 0.10 to 1.65 us over the clock stop, signal loss, resets and fast-clock cases, RTL | met | dc5ccc5 | top-ci |
 | Reacquire and reconverge within 2,000 symbols | 9, 8 and 7 symbols after a clock stop, a dark input and a noise-only input, model | met | 3192e65 | model-rerun, model-reconverge |
 | Bit-exact model, CI cases | 20 of 20 top-level cases, every data frame equal, RTL | met | dc5ccc5 | top-ci |
@@ -122,24 +122,24 @@ part. Rows marked "grade 8" keep the figures of release 1.0.
 | Monitor at the top level | snapshot of 15 pairs read over quad-SPI and replayed (30 of 30 frames), 537 SNR reads equal to the model, PRBS counters equal at three copies | met | dc5ccc5 | top-ci |
 | ADC setup port at the top level | 101 checks at the pins in 4- and 3-wire mode, divider 0 stored as 1, `adc_spi_master.sv` 97.5 % line coverage (release 1.0) | met | dc5ccc5, 4307922 | top-ci, release-1.0 |
 | ADC clock at the wrong rate | 2 % and 1 % fast, frames invalid 1.03 and 1.04 us after the step | met | dc5ccc5 | top-ci |
-| Zero PRBS errors at full load over 2,000 symbols | 7,003,260 bits, 0 errors (model); 7,009,200 bits, 0 errors (RTL) | met | 3192e65, d68b785 | model-rerun, release-2.0 |
+| Zero PRBS errors at full load over 2,000 symbols | 7,003,260 bits, 0 errors (model); 7,009,200 bits, 0 errors (RTL) | met | 3192e65, f75db27 | model-rerun, release-2.0 |
 | Hitless table swap both ways | four swaps, 0 errors, 157 not-ready symbols invalid (model); swap case equal (RTL) | met | 3192e65, dc5ccc5 | model-rerun, top-ci |
 | Sampling offset of +-50 ppm | 33 word crossings each way, no loss of lock, 0 errors, model | met | 3192e65 | model-rerun, model-sfo |
 | Every unit a third faster than its clock, grade 7 | every unit and clock out of context against its own constraint; the equalizer's tone loop 130.74 MHz against 100, the sync unit 133.92 MHz against 133.01, the least margin | met | f564208 | ooc-grade7 |
 | Every unit a third faster than its clock, grade 8 | every unit and clock out of context on the RTL of release 2.0; the equalizer 143.93 MHz against 100, the sync unit 152.77 MHz against 133.01 | met | 6edcf66 | grade8-2.0 |
-| Whole device meets every clock, grade 7, committed seed and one other | all four seeds met every clock; committed seed 2 at tone 82.75, sample 113.82, link 138.97, host 69.34, qspi 125.14 MHz; lowest over the seeds tone 82.75, sample 104.01, link 122.61, host 67.87 MHz | met | d68b785 | release-2.0, pnr-grade7-merged |
+| Whole device meets every clock, grade 7, committed seed and one other | all four seeds met every clock; committed seed 2 at tone 82.75, sample 113.82, link 138.97, host 69.34, qspi 125.14 MHz; lowest over the seeds tone 82.75, sample 104.01, link 122.61, host 67.87 MHz | met | f75db27 | release-2.0, pnr-grade7-merged |
 | Whole device meets every clock, grade 8 | release 1.0: all four seeds met every clock; committed seed 2 at tone 106.8, sample 116.1, link 127.8, host 60.9, qspi 154.8 MHz. RTL of release 2.0: all four seeds met every clock and hold, and seeds 1, 3 and 4 the region check; committed seed 1 at tone 107.35, sample 113.51, link 157.75, host 84.31, qspi 175.25 MHz | met | 4307922, 6edcf66 | release-1.0, grade8-2.0 |
-| Hold on every clock, grade 7 | seeds 1 to 4: no nextpnr hold line, hold bound met with the grade 7 figures, worst slack 0.290 ns | met | d68b785 | release-2.0 |
-| Every crossing listed and bounded in routed delays | 14 clock pairs within bounds on seeds 1 to 4, grade 7 | met | d68b785 | release-2.0 |
-| Units within a tenth of release 1.0 | every unit and figure within 1.10 but the host port's LUTs by name, 1,754 against 626; EBR and multipliers unchanged | not met | d68b785 | release-2.0 |
-| Constraints unchanged from release 1.0 | every pin, bank, I/O standard and FREQUENCY statement equal to 4307922 | met | d68b785 | release-2.0 |
-| Line coverage of the RTL at least 90 % | 97.4 % (3,639 of 3,737 lines) over the 20 CI cases | met | d68b785 | release-2.0 |
-| Smoke test on the synthesized netlist | normal case, 60 of 60 frames equal to the model; monitor netlist 13 of 13 | met | d68b785 | release-2.0 |
-| Four-state run, no unknown control output after reset | normal and reset in Icarus, the testbench as it is, 60 and 43 frames equal | met | d68b785 | release-2.0 |
-| Bitstream packs | from the grade 7 route of committed seed 2, 1,347,232 bytes | met | d68b785 | release-2.0 |
-| Every port has its pin and I/O standard | 46 ports, 74 pins, check-pins and the pin table | met | d68b785 | release-2.0 |
-| Every external interface has a timing budget | grade 8 and grade 7: ADC capture 965 and 760 ps, link 590 and 532 ps a side, quad-SPI read 10.1 and 9.7 ns, quad-SPI input 4.95 and 4.90 ns, ADC setup SPI 19.4 and 19.1 ns at divider 1, with database figures checked and assumed figures marked; io release after cs_n 7.997 ns against 10 ns in the routed delays of grade 7 seed 2 | met | ce683d3, d68b785 | io-budgets, release-2.0, doc/interface.rst 2.2 to 2.5, 3.4 and 6 |
-| Resources | 25,643 LUT4, 10,357 CCU2C, 45,616 FF, 454 distributed RAMs, 80 EBR, 136 of 156 MULT18X18D | reported | d68b785 | release-2.0 |
+| Hold on every clock, grade 7 | seeds 1 to 4: no nextpnr hold line, hold bound met with the grade 7 figures, worst slack 0.290 ns | met | f75db27 | release-2.0 |
+| Every crossing listed and bounded in routed delays | 14 clock pairs within bounds on seeds 1 to 4, grade 7 | met | f75db27 | release-2.0 |
+| Units within a tenth of release 1.0 | every unit and figure within 1.10 but the host port's LUTs by name, 1,754 against 626; EBR and multipliers unchanged | not met | f75db27 | release-2.0 |
+| Constraints unchanged from release 1.0 | every pin, bank, I/O standard and FREQUENCY statement equal to 4307922 | met | f75db27 | release-2.0 |
+| Line coverage of the RTL at least 90 % | 97.4 % (3,639 of 3,737 lines) over the 20 CI cases | met | f75db27 | release-2.0 |
+| Smoke test on the synthesized netlist | normal case, 60 of 60 frames equal to the model; monitor netlist 13 of 13 | met | f75db27 | release-2.0 |
+| Four-state run, no unknown control output after reset | normal and reset in Icarus, the testbench as it is, 60 and 43 frames equal | met | f75db27 | release-2.0 |
+| Bitstream packs | from the grade 7 route of committed seed 2, 1,347,232 bytes | met | f75db27 | release-2.0 |
+| Every port has its pin and I/O standard | 46 ports, 74 pins, check-pins and the pin table | met | f75db27 | release-2.0 |
+| Every external interface has a timing budget | grade 8 and grade 7: ADC capture 965 and 760 ps, link 590 and 532 ps a side, quad-SPI read 10.1 and 9.7 ns, quad-SPI input 4.95 and 4.90 ns, ADC setup SPI 19.4 and 19.1 ns at divider 1, with database figures checked and assumed figures marked; io release after cs_n 7.997 ns against 10 ns in the routed delays of grade 7 seed 2 | met | ce683d3, f75db27 | io-budgets, release-2.0, doc/interface.rst 2.2 to 2.5, 3.4 and 6 |
+| Resources | 25,643 LUT4, 10,357 CCU2C, 45,616 FF, 454 distributed RAMs, 80 EBR, 136 of 156 MULT18X18D | reported | f75db27 | release-2.0 |
 | Planted faults caught by CI | 24 of 24 caught (22 in the RTL, 2 in the pin constraints), 3 equivalent, 2 that do not build and 1 whose line is gone kept with their reasons | met | dc5ccc5 | top-ci, faults-second, table tests/mutants/table.tsv |
 
 ## Known issues

@@ -4,7 +4,7 @@
 
 `make -j4 pnr-seeds SPEED=8`, then `make hold-seeds SPEED=8` and `make ooc
 SPEED=8 OOC_JOBS=3` were run on a clean clone of 6edcf66, whose RTL,
-constraints and flow are those of release 2.0 (d68b785), to show that
+constraints and flow are those of d68b785, the first release 2.0 run, to show that
 grade 8 still builds with one make variable. The seeds took 21 min.
 
 ## Results

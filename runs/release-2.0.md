@@ -2,13 +2,21 @@
 
 ## Run
 
-`make release` was run once on a clean clone of commit d68b785 with an
-empty build folder, on the 15-core build machine, with the default speed
-grade 7 and three threads a seed. d68b785 holds the grade 7 timing changes
-of runs pnr-grade7-merged, host-read and ooc-grade7 and the fixes of the
-third design review. It took 26 min 12 s of wall time. Every part passed
-but the growth check, which fails the host port's LUT figure (see Growth
-below).
+Release 2.0 is commit f75db27. `make release` was run on a clean clone of
+it with an empty build folder, on the 15-core build machine, alone, with
+the default speed grade 7 and three threads a seed. It took 16 min 31 s of
+wall time. f75db27 differs from d68b785, whose release run is recorded
+below, only in `flow/seed`, which gives a committed seed per speed grade
+(run grade8-2.0). Its RTL, constraints and netlist are those of d68b785,
+and every figure of the two runs is the same: the seed verdicts, the hold
+bounds, the pin paths, the growth table, the full-length run, coverage
+and the bitstream size were compared.
+
+The run on d68b785 was made from a clean clone in the same way, beside
+other work, and took 26 min 12 s. d68b785 holds the grade 7 timing
+changes of runs pnr-grade7-merged, host-read and ooc-grade7 and the fixes
+of the third design review. In both runs every part passed but the
+growth check, which fails the host port's LUT figure (see Growth below).
 
 ```
 check-pins        pass
@@ -175,6 +183,6 @@ case of the release and of CI is equal to the model.
 
 ## Not checked
 
-Grade 8 was not run on d68b785. The netlist smoke test runs the normal
-case only, at zero delay. The commits after d68b785 change documents and
-run records only.
+Grade 8 is recorded in run grade8-2.0. The netlist smoke test runs the
+normal case only, at zero delay. The commits after f75db27 change
+documents and run records only.

@@ -27,8 +27,8 @@ quad-SPI read timing bench, the pin check, synthesis of the whole design
 and packing for the device, the hold check's own cases and the
 planted-fault check. The targets run four
 at a time. Each target's log is kept in `build/ci/`, and the run ends with
-one line `ci: N passed, N failed, T s`. It took 247 s on 15 cores at
-dc5ccc5, alone on the machine (run top-ci).
+one line `ci: N passed, N failed, T s`. It took 279 s on 15 cores at
+a137d52, alone on the machine (run top-ci).
 
 The tools are the open ECP5 flow as installed on the build machine: yosys
 0.69 with `read_slang` built in, nextpnr-ecp5 0.11, ecppack, Verilator

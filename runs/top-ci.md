@@ -178,5 +178,6 @@ a time.
 | 9869e85 | 17 passed, 0 failed  | 572 s | the unit-region floorplan merged, beside the hold bounds of the release run |
 | 86d45a6 | 17 passed, 0 failed  | 554 s | the release records, alone on the machine |
 | dc5ccc5 | 18 passed, 0 failed  | 247 s | the release 2.0 records, with test-read-timing and test-search, alone on the machine; `.ci/run` took 4 min 7 s in all |
+| a137d52 | 18 passed, 0 failed  | 279 s | release 2.0 named as f75db27, with the committed seed per grade, alone on the machine |
 
 In the last run test-top took 554 s and faults 533 s, the longest two targets, which ran side by side.

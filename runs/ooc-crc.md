@@ -37,6 +37,12 @@ register that it cannot find and exits with an error, as it did for a
 misspelled `link.frame_out.word_shar`. Its count for the old netlist
 matches the nine LUT4 of the routed path above.
 
+The script was written beside `flow/logic_depth.py`, which counts the same
+levels between named registers for the depth checks of the sync unit and
+the split, and it was later removed in its favour. It stands at 53fad6a.
+`flow/logic_depth.py` counts a carry chain as one level, where this
+script counted none, so its figures for these paths can be higher.
+
 ## Results
 
 Table 1 gives the LUT4 levels into the two CRC registers, from

@@ -201,7 +201,7 @@ Port               Width  Dir  Meaning
 fft_valid          1      out  a cycle of a frame
 fft_first          1      out  first cycle of a frame
 fft_re, fft_im     4x8    out  element p holds a(4m+p) and b(4m+p) in cycle m
-fft_tag_a, _b      2x50   out  tags of the pair, valid with fft_first
+fft_tag_a, _b      2x55   out  tags of the pair, valid with fft_first
 sym_lock           1      out  live symbol lock
 =================  =====  ===  ==================================================
 
@@ -217,7 +217,7 @@ out_k1             8      out  k1 of this cycle, in bit-reversed order, valid
                                with out_valid
 out_re, out_im     4x16   out  element q holds Z(k1 + 256 q) / 2^S, S fixed in
                                section 3.3
-out_tag_a, _b      2x50   out  tags of the pair, valid with out_first
+out_tag_a, _b      2x55   out  tags of the pair, valid with out_first
 =================  =====  ===  ==================================================
 
 Table 3.4 gives the tone side of the tone buffer and pilot buffer
@@ -227,14 +227,14 @@ Table 3.4 gives the tone side of the tone buffer and pilot buffer
 Port               Width  Dir  Meaning
 =================  =====  ===  ==================================================
 pair_ready         1      out  a complete pair is held for the lanes
-pair_tag_a, _b     2x50   out  its tags
+pair_tag_a, _b     2x55   out  its tags
 rd_en              1      in   read request
 rd_sym             1      in   0 for symbol a, 1 for symbol b
 rd_col             7      in   column c, 0 to 85
 rd_re, rd_im       6x16   out  element i holds X(6c + i), two cycles after rd_en
 pair_free          1      in   pulse, the lanes are done with the pair
 pilot_ready        1      out  a complete pair is held for the pilot estimate
-pilot_tag_a, _b    2x50   out  its tags
+pilot_tag_a, _b    2x55   out  its tags
 pilot_rd_en        1      in   read request
 pilot_rd_sym       1      in   0 for symbol a, 1 for symbol b
 pilot_rd_idx       4      in   pilot i
@@ -255,7 +255,7 @@ Port               Width  Dir  Meaning
 est_valid          1      out  an estimate is available
 est                38     out  ``phase_est_t``: theta0 (2^-16 turn), slope
                                (2^-24 turn per tone, signed), table_sel, fit_ok
-est_tag            50     out  tag of the symbol
+est_tag            55     out  tag of the symbol
 est_ready          1      in   the lanes take the estimate
 =================  =====  ===  ==================================================
 
@@ -269,7 +269,7 @@ tone_clk). A symbol pass presents columns 0 to 85 in order, one per cycle.
 Port               Width  Dir  Meaning
 =================  =====  ===  ==================================================
 dec_start          1      out  first cycle of a symbol pass
-dec_tag            50     out  tag, valid with dec_start
+dec_tag            55     out  tag, valid with dec_start
 dec_table          1      out  table named by the pilots, valid with dec_start
 dec_table_ready    1      out  that table was marked ready and the pilot fit
                                was accepted
@@ -1193,7 +1193,7 @@ bin_valid          1      in   ``out_valid`` of the FFT
 bin_first          1      in   ``out_first`` of the FFT
 bin_k1             8      in   ``out_k1`` of the FFT
 bin_re, bin_im     4x16   in   ``out_re`` and ``out_im`` of the FFT
-bin_tag_a, _b      2x50   in   ``out_tag_a`` and ``out_tag_b``, valid with
+bin_tag_a, _b      2x55   in   ``out_tag_a`` and ``out_tag_b``, valid with
                                ``bin_first``
 pair_drops         16     out  pairs dropped for want of a slot, saturating
 overflow           1      out  sticky, a pair has been dropped
@@ -1546,7 +1546,7 @@ Port              Width  Dir  Meaning
 clk               1      in   tone_clk
 rst               1      in   tone-domain reset
 pilot_ready       1      in   a pair is held for the estimate
-pilot_tag_a, _b   2x50   in   tags of the pair, sampled when reading starts
+pilot_tag_a, _b   2x55   in   tags of the pair, sampled when reading starts
 pilot_rd_en       1      out  read request, 32 in consecutive cycles a pair
 pilot_rd_sym      1      out  symbol of the request
 pilot_rd_idx      4      out  pilot of the request
@@ -1554,7 +1554,7 @@ pilot_re, _im     2x16   in   X(k_i), two cycles after the request
 pilot_free        1      out  pulse after the last value of a pair arrives
 est_valid         1      out  the FIFO is not empty
 est               38     out  ``phase_est_t`` at the head of the FIFO
-est_tag           50     out  tag of that symbol
+est_tag           55     out  tag of that symbol
 est_ready         1      in   pops the FIFO when est_valid is asserted
 ================  =====  ===  ==============================================
 
@@ -2840,7 +2840,7 @@ win_lane         3      in   sample_clk  sample lane of the window's first sampl
 win_second       1      in   sample_clk  the window is the second of its pair
 win_number       32     in   sample_clk  tag number of the window's symbol
 pair_first       1      in   sample_clk  fft_first of the sync unit
-pair_tag_a, _b   2x50   in   sample_clk  fft_tag_a and fft_tag_b
+pair_tag_a, _b   2x55   in   sample_clk  fft_tag_a and fft_tag_b
 ===============  =====  ===  ==========  =========================================
 
 The win_* ports are outputs that the symbol sync must provide. win_start is
@@ -2985,7 +2985,8 @@ Address            Content
 0xA000 + 2j        tag number of window j, j = 0 to 31
 0xA001 + 2j        bit 31 recorded, 14:0 position of the first sample
 0xA080 + 2t        tag number of tag t, tag 2p and 2p + 1 of pair p
-0xA081 + 2t        bit 31 recorded, 17:0 tag bits 17:0 (Table 4.1)
+0xA081 + 2t        bit 31 recorded, 22:18 backoff, 17:0 tag bits 17:0
+                   (Table 4.1)
 0xA0C0             31:16 pairs recorded, 15:0 windows recorded
 other              zero
 =================  =========================================================
@@ -3332,6 +3333,7 @@ its fields, most significant first (``dmt_pkg::tag_t``).
 =========  =====  ===========================================================
 Field      Bits   Meaning
 =========  =====  ===========================================================
+backoff    5      backoff taken at the acquisition of the symbol's epoch
 number     32     symbol count of the sync unit since the sample domain
                   left reset
 window     10     window offset in samples since acquisition, modulo 1,024

@@ -191,8 +191,9 @@ def tag_records(words, pairs):
     tags = []
     for t in range(2 * pairs):
         number = int(words[2 * t]) & 0xFFFFFFFF
-        low = int(words[2 * t + 1]) & 0x3FFFF
-        tags.append(Tag.unpack(number << 18 | low))
+        low = int(words[2 * t + 1])
+        backoff = (low >> 18) & 0x1F
+        tags.append(Tag.unpack(backoff << 50 | number << 18 | (low & 0x3FFFF)))
     return list(zip(tags[0::2], tags[1::2]))
 
 

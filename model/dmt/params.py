@@ -91,6 +91,9 @@ class Prbs31:
 # --------------------------------------------------------------------------
 # Symbol tag
 # --------------------------------------------------------------------------
+TAG_W = 55
+
+
 @dataclass
 class Tag:
     number: int = 0
@@ -99,10 +102,12 @@ class Tag:
     slip: int = 0
     second: int = 0
     lock: int = 0
+    backoff: int = 0
 
     def pack(self):
         slip = self.slip & 3
-        return ((self.number & 0xFFFFFFFF) << 18 | (self.window & 0x3FF) << 8
+        return ((self.backoff & 0x1F) << 50 | (self.number & 0xFFFFFFFF) << 18
+                | (self.window & 0x3FF) << 8
                 | (self.epoch & 0xF) << 4 | slip << 2 | (self.second & 1) << 1
                 | (self.lock & 1))
 
@@ -111,4 +116,4 @@ class Tag:
         slip = (value >> 2) & 3
         return cls(number=(value >> 18) & 0xFFFFFFFF, window=(value >> 8) & 0x3FF,
                    epoch=(value >> 4) & 0xF, slip=-1 if slip == 3 else slip,
-                   second=(value >> 1) & 1, lock=value & 1)
+                   second=(value >> 1) & 1, lock=value & 1, backoff=(value >> 50) & 0x1F)

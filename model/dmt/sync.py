@@ -208,7 +208,7 @@ class SymbolSync:
     def _schedule(self, tail, slip):
         self.window = (self.window + slip) & 1023
         tag = Tag(number=self.number, window=self.window, epoch=self.epoch,
-                  slip=slip, second=self.second, lock=0)
+                  slip=slip, second=self.second, lock=0, backoff=self.backoff)
         self.number = (self.number + 1) & 0xFFFFFFFF
         self.second ^= 1
         return Scheduled(tail, captured=True, tag=tag)

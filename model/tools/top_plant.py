@@ -140,7 +140,7 @@ def empty_while_locked(lines):
 def stale_estimate(lines):
     for i, line in enumerate(lines):
         item = line.split()
-        if item[0] == "pass" and int(item[2], 16) >> 18 == 10:
+        if item[0] == "pass" and (int(item[2], 16) >> 18) & 0xFFFFFFFF == 10:
             item[7] = f"{int(item[7], 16) + (1 << 18):013x}"
             lines[i] = " ".join(item)
             return lines
@@ -150,7 +150,7 @@ def stale_estimate(lines):
 def wrong_control(lines):
     for i, line in enumerate(lines):
         item = line.split()
-        if item[0] == "pass" and int(item[2], 16) >> 18 == 20:
+        if item[0] == "pass" and (int(item[2], 16) >> 18) & 0xFFFFFFFF == 20:
             item[5] = str(int(item[5]) + 2)
             lines[i] = " ".join(item)
             return lines
@@ -170,7 +170,7 @@ def wrong_request(lines):
 def drop_estimate(lines):
     for i, line in enumerate(lines):
         item = line.split()
-        if item[0] == "est" and int(item[2], 16) >> 18 == 20:
+        if item[0] == "est" and (int(item[2], 16) >> 18) & 0xFFFFFFFF == 20:
             return lines[:i] + lines[i + 1:]
     raise ValueError("no estimate of symbol 20")
 
@@ -178,7 +178,7 @@ def drop_estimate(lines):
 def drop_pass(lines):
     for i, line in enumerate(lines):
         item = line.split()
-        if item[0] == "pass" and int(item[2], 16) >> 18 == 21:
+        if item[0] == "pass" and (int(item[2], 16) >> 18) & 0xFFFFFFFF == 21:
             return lines[:i] + lines[i + 1:]
     raise ValueError("no pass of symbol 21")
 

@@ -35,6 +35,7 @@ package dmt_pkg;
   // Symbol tag
   // --------------------------------------------------------------------------
   typedef struct packed {
+    logic [4:0]  backoff;
     logic [31:0] number;
     logic [9:0]  window;
     logic [3:0]  epoch;

@@ -64,7 +64,7 @@ module demap_pack
 
   always_ff @(posedge clk) begin
     if (dec_start)
-      info_start <= {dec_tag[TAG_W-1 -: 32], dec_tag[7:4], dec_table,
+      info_start <= {dec_tag[TAG_W-6 -: 32], dec_tag[7:4], dec_table,
                      dec_table_ready, dec_tag[0], 7'd0};
     if (dec_end)
       info_end <= info_start;
@@ -196,6 +196,6 @@ module demap_pack
   end
 
   logic unused;
-  assign unused = ^{dec_col, dec_tag[17:8], dec_tag[3:1], info_end[6:0]};
+  assign unused = ^{dec_col, dec_tag[TAG_W-1 -: 5], dec_tag[17:8], dec_tag[3:1], info_end[6:0]};
 
 endmodule

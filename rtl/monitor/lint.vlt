@@ -11,7 +11,7 @@ lint_off -rule PROCASSINIT -file "*/common/cdc_word.sv"
 lint_off -rule UNUSEDPARAM -file "*/common/dmt_pkg.sv"
 
 // Only the lock flag and number of a decision tag are used.
-lint_off -rule UNUSEDSIGNAL -file "*/monitor/monitor_prbs.sv" -match "*'tag'[17:1]*"
+lint_off -rule UNUSEDSIGNAL -file "*/monitor/monitor_prbs.sv" -match "*'tag'[54:50,17:1]*"
 
 // The self-check reads the stream 28 and 31 bits back, so its last 28 bits
 // are never used.

@@ -209,7 +209,7 @@ module monitor_snapshot
         else if (addr3[14:6] == 9'h080 && {1'b0, addr3[5:1]} < window_count)
           read_data <= addr3[0] ? {1'b1, 16'd0, position_q} : number_q;
         else if (addr3[14:6] == 9'h082 && {1'b0, addr3[5:2]} < pair_count)
-          read_data <= addr3[0] ? {1'b1, 13'd0, tag_q[17:0]} : tag_q.number;
+          read_data <= addr3[0] ? {1'b1, 8'd0, tag_q.backoff, tag_q[17:0]} : tag_q.number;
         else if (addr3 == 15'h20C0)
           read_data <= {11'd0, pair_count, 10'd0, window_count};
       end

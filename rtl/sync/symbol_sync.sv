@@ -382,6 +382,7 @@ module symbol_sync
   // The capture starts with the word after the first sample of the window,
   // so the offset is eight samples short of the prefix and backoff.
   logic [18:0] capture_offset;
+  logic [4:0]  acquired_backoff;
   logic        push_pending, push_bank, push_second;
   logic [18:0] capture_start;
 
@@ -421,6 +422,7 @@ module symbol_sync
         misses         <= '0;
         pending_a      <= 1'b0;
         capture_offset <= 19'(N_FFT - 1 - 8) + 19'(backoff);
+        acquired_backoff <= backoff;
         reference      <= lock_e;
         measuring      <= 1'b1;
 
@@ -430,6 +432,7 @@ module symbol_sync
         following.tail     <= probe_tail + 19'(2 * N_SYM);
         following.captured <= 1'b1;
         following.bank     <= bank;
+        following.tag.backoff <= backoff;
         following.tag.number <= number;
         following.tag.window <= 10'd0;
         following.tag.epoch  <= epoch + 4'd1;
@@ -501,6 +504,7 @@ module symbol_sync
         following.tail     <= tail;
         following.captured <= 1'b1;
         following.bank     <= bank;
+        following.tag.backoff <= acquired_backoff;
         following.tag.number <= number;
         following.tag.window <= window_next;
         following.tag.epoch  <= epoch;

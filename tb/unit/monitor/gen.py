@@ -12,7 +12,7 @@ import numpy as np
 
 from dmt import cases, channel, loading, monitor
 from dmt.lane import Lane
-from dmt.params import N_FFT, WORD_SAMPLES, Prbs31, Tag, is_pilot
+from dmt.params import N_FFT, TAG_W, WORD_SAMPLES, Prbs31, Tag, is_pilot
 
 COLUMNS     = 86
 SNR_LOG2    = (2, 3)       # before and after the idle gap
@@ -88,7 +88,7 @@ def tone_line(start, tag, ready, column, end, decisions):
         err_valid.append(int(inside and decisions.adapt[k]))
         err_re.append(int(decisions.err_re[k]) if inside else 0)
         err_im.append(int(decisions.err_im[k]) if inside else 0)
-    fields = [(start, 1), (tag, 50), (ready, 1), (column, 7), (pack_lanes(valid, 1), 6),
+    fields = [(start, 1), (tag, TAG_W), (ready, 1), (column, 7), (pack_lanes(valid, 1), 6),
               (pack_lanes(bits, 3), 18), (pack_lanes(li, 3), 18), (pack_lanes(lq, 3), 18),
               (end, 1), (pack_lanes(err_valid, 1), 6), (pack_lanes(err_re, 18), 108),
               (pack_lanes(err_im, 18), 108)]
@@ -98,7 +98,7 @@ def tone_line(start, tag, ready, column, end, decisions):
     return value
 
 
-TONE_W = 1 + 50 + 1 + 7 + 6 + 18 + 18 + 18 + 1 + 6 + 108 + 108
+TONE_W = 1 + TAG_W + 1 + 7 + 6 + 18 + 18 + 18 + 1 + 6 + 108 + 108
 
 
 def gray_index(gray):
@@ -201,7 +201,7 @@ def tone_stimulus(passes, rng, gap_after):
 # --------------------------------------------------------------------------
 # Sample stimulus
 # --------------------------------------------------------------------------
-SAMPLE_W = 1 + 64 + 1 + 3 + 1 + 32 + 1 + 50 + 50
+SAMPLE_W = 1 + 64 + 1 + 3 + 1 + 32 + 1 + 2 * TAG_W
 
 
 def sample_stimulus(stream, windows, pairs, rng):
@@ -251,7 +251,7 @@ def sample_stimulus(stream, windows, pairs, rng):
         pair = int("pair" in event)
         value = 0
         for field, width in [(valid, 1), (word, 64), (win, 1), (lane, 3), (second, 1),
-                             (number, 32), (pair, 1), (tag_a, 50), (tag_b, 50)]:
+                             (number, 32), (pair, 1), (tag_a, TAG_W), (tag_b, TAG_W)]:
             value = (value << width) | (int(field) & ((1 << width) - 1))
         lines.append(value)
     return lines, words, line_of, window_lines, pair_lines
@@ -289,7 +289,7 @@ def snapshot_expect(words, line_of, window_lines, pair_lines, pairs):
         pair = t // 2
         tag = None if pair >= len(tags) else tags[pair][t % 2]
         expect[0xA080 + 2 * t] = 0 if tag is None else tag.number
-        expect[0xA081 + 2 * t] = 0 if tag is None else (1 << 31) | (tag.pack() & 0x3FFFF)
+        expect[0xA081 + 2 * t] = 0 if tag is None else (1 << 31) | (tag.backoff << 18) | (tag.pack() & 0x3FFFF)
     expect[0xA0C0] = len(tags) << 16 | len(records)
     return start_line, expect, records, tags
 

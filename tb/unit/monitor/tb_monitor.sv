@@ -7,8 +7,8 @@
 module tb_monitor;
   import dmt_pkg::*;
 
-  localparam int TONE_W      = 342;
-  localparam int SAMPLE_W    = 203;
+  localparam int TONE_W      = 347;
+  localparam int SAMPLE_W    = 213;
   localparam int MAX_TONE    = 16384;
   localparam int MAX_SAMPLE  = 16384;
   localparam int MAX_PERIODS = 64;

@@ -36,6 +36,10 @@ test-sync: test-capture test-sync-4state test-search
 	  --work $(SYNC_BUILD)/run >$(SYNC_BUILD)/sim.log; \
 	  status=$$?; cat $(SYNC_BUILD)/sim.log; exit $$status
 	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SYNC_BUILD)/sim.log
+	$(PYTHON) tb/unit/sync/check_faint.py --sim $(SYNC_BUILD)/sim/tb_symbol_sync \
+	  --work $(SYNC_BUILD)/faint >$(SYNC_BUILD)/faint.log; \
+	  status=$$?; cat $(SYNC_BUILD)/faint.log; exit $$status
+	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SYNC_BUILD)/faint.log
 
 # Icarus keeps X, so this shorter run also shows no unknown output after reset.
 test-sync-4state:

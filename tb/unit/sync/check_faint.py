@@ -1,0 +1,356 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# check_faint.py  Faint hold bound of the symbol sync bench
+# ==========================================================================
+
+import argparse
+import os
+import subprocess
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_sync  # noqa: E402
+import stimulus  # noqa: E402
+from dmt.sync import SymbolSync  # noqa: E402
+
+N_FFT = stimulus.N_FFT
+N_SYM = stimulus.N_SYM
+
+# Controls of tb_symbol_sync.sv
+LOCK_FRAC  = 4
+MIN_ENERGY = 64
+BACKOFF    = 8
+FLYWHEEL   = 4
+
+# Lock test and faint hold, from the text of the specification
+LOCK_WINDOW = 24
+LOCK_GUARD  = 4
+FAINT_RATIO = 8
+FAINT_LIMIT = 16
+
+# Bench level, above that of the other cases so that a window 12 dB down
+# stays well above the energy floor
+RMS    = 32.0
+SNR_DB = 22.0
+
+
+# --------------------------------------------------------------------------
+# Cases
+# --------------------------------------------------------------------------
+# Every change of level falls within 4 samples of a symbol start, so the
+# windows of each symbol lie wholly on one side of it. A change inside a
+# symbol pairs a full window with a faint one, which fails without being
+# faint and enters the flywheel before the bound is reached.
+CASES = [
+    dict(name="ride", seed=21, symbols=80, fade=(40, 16), lead_words=300,
+         note="16 faint symbols, as many as the bound holds"),
+    dict(name="bound", seed=22, symbols=110, fade=(42, 24), lead_words=0,
+         note="24 faint symbols, lock ends on the 17th"),
+    dict(name="step", seed=23, symbols=96, step=(41, -12.0, 300), lead_words=0,
+         note="12 dB down with the timing 300 samples later"),
+]
+
+FADE_GAIN  = 0.07
+FADE_NOISE = 0.21
+
+
+def case_samples(case):
+    """Words of a case and the word that follows its last signal sample."""
+    rng = np.random.default_rng(case["seed"])
+    tx = stimulus.qpsk_symbols(rng, case["symbols"])
+    start = rng.uniform(0, 8)
+    clean = stimulus.channel(rng, tx, start=start, snr_db=300.0)
+    noise = rng.standard_normal(len(clean)) * 10 ** (-SNR_DB / 20)
+    lead = case["lead_words"] * 8
+
+    # Output n holds the input at start + 20 + n, and the channel delays it
+    # by about a sample.
+    def symbol_start(k):
+        return int(round(k * N_SYM - start - 20 + 1))
+
+    rx = clean + noise
+    if "fade" in case:
+        first, count = case["fade"]
+        span = slice(symbol_start(first), symbol_start(first + count))
+        length = span.stop - span.start
+        rx[span] = clean[span] * FADE_GAIN + FADE_NOISE * rng.standard_normal(length)
+    if "step" in case:
+        first, gain_db, jump = case["step"]
+        at = symbol_start(first)
+        later = np.concatenate([np.zeros(jump), clean])[:len(clean)]
+        rx[at:] = later[at:] * 10 ** (gain_db / 20) + noise[at:]
+    samples = stimulus.adc(rx, RMS)
+    tail = np.zeros(30 * N_SYM, dtype=np.int64)
+    words = stimulus.words(np.concatenate([np.zeros(lead, dtype=np.int64), samples, tail]))
+    end_word = (lead + len(samples)) // 8
+    return words, end_word
+
+
+# --------------------------------------------------------------------------
+# Reference judgement of each symbol
+# --------------------------------------------------------------------------
+def lock_test(samples, tail, reference):
+    """Pass, faint and 2E of the lock window at a tail position."""
+    last = tail - LOCK_GUARD
+    new = samples[last - LOCK_WINDOW + 1:last + 1]
+    old = samples[last - LOCK_WINDOW + 1 - N_FFT:last + 1 - N_FFT]
+    c4 = 4 * int(np.sum(new * old))
+    e2 = 2 * int(np.sum(new * new + old * old))
+    bright = e2 >= 32 * MIN_ENERGY
+    passed = bright and 8 * c4 >= LOCK_FRAC * e2
+    faint = bright and FAINT_RATIO * e2 < reference
+    return passed, faint, e2
+
+
+def judge_epoch(samples, tails, signal_end):
+    """Lock bit and kind of every captured symbol of one epoch, and how it ended.
+
+    The probe lies two periods before the first captured tail, and the
+    symbol between them is judged but not captured. Judging stops at the
+    zero symbols that end the case. Kinds are P (passed), f (faint in lock),
+    x (failed) and d (dark).
+    """
+    probe = tails[0] - 2 * N_SYM
+    _, _, reference = lock_test(samples, probe, 0)
+    state, run, misses = "lock", 0, 0
+    judged, kinds, end = [], [], None
+    for tail in [probe + N_SYM] + list(tails):
+        if tail >= signal_end:
+            break
+        passed, faint, energy = lock_test(samples, tail, reference)
+        if passed:
+            reference += (energy - reference) // 16
+            state, run, misses, bit, kind = "lock", 0, 0, 1, "P"
+        elif faint and state == "lock":
+            run += 1
+            bit, kind = int(run <= FAINT_LIMIT), "f"
+            end = None if bit else "bound"
+        else:
+            state, run, bit = "flywheel", 0, 0
+            misses += 1
+            kind = "x" if energy >= 32 * MIN_ENERGY else "d"
+            end = "flywheel" if misses >= FLYWHEEL else None
+        judged.append(bit)
+        kinds.append(kind)
+        if end:
+            break
+    return judged[1:], "".join(kinds[1:]), end
+
+
+def epochs_of(windows, segment):
+    """Window starts of one segment split into epochs at every break in the spacing."""
+    starts = [((word - 1) * 8 + lane, second, number)
+              for seg, word, lane, second, number in windows if seg == segment]
+    groups = []
+    for item in starts:
+        if groups and abs(item[0] - groups[-1][-1][0] - N_SYM) <= 1:
+            groups[-1].append(item)
+        else:
+            groups.append([item])
+    return groups
+
+
+# --------------------------------------------------------------------------
+# Checks of one case
+# --------------------------------------------------------------------------
+class Checks:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def __call__(self, ok, text):
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+            print(f"FAIL {text}")
+
+
+def case_checks(check, case, words, signal_end, frames, windows, peaks, status, segment):
+    name = case["name"]
+    samples = words.reshape(-1)
+    tags = {}
+    for tag_a, tag_b, _ in frames:
+        for value in (tag_a, tag_b):
+            tag = check_sync.Tag.unpack(value)
+            tags[tag.number] = tag
+    groups = epochs_of(windows, segment)
+    check(len(groups) >= 1, f"{name}: no window was captured")
+    if not groups:
+        return
+    first = groups[0]
+    tails = [start + N_FFT - 1 + BACKOFF for start, _, _ in first]
+    judged, kinds, end = judge_epoch(samples, tails, signal_end)
+    peaks = [p for p in peaks if p < signal_end]
+    numbers = [number for _, _, number in first]
+    print(f"{name}: {case['note']}")
+    print(f"{name}: first epoch judged {kinds} ({end or 'kept'}), {len(groups)} epochs captured")
+
+    # every captured tag of the first epoch against the reference lock bit
+    wrong = [(numbers[i], tags[numbers[i]].lock, bit) for i, bit in enumerate(judged)
+             if numbers[i] in tags and tags[numbers[i]].lock != bit]
+    check(not wrong, f"{name}: tag lock differs from the specification's rule "
+                     f"(number, tag, rule) {wrong[:4]}")
+    last = numbers[len(judged) - 1]
+    later = sorted(n for n in tags if last < n <= numbers[-1])
+    if end:
+        check(not later, f"{name}: symbols {later[:4]} framed after the end of the lock at {last}")
+
+    # acquisitions and losses before the zero tail
+    acquisitions, losses = status[3], status[2]
+    fade_first = kinds.find("f")
+    if name == "ride":
+        check(kinds.count("f") == FAINT_LIMIT and "x" not in kinds and "d" not in kinds and end is None,
+              f"ride: stimulus gives {kinds}, not one run of {FAINT_LIMIT} faint symbols")
+        check(len(groups) == 1 and acquisitions == 1, f"ride: {acquisitions} acquisitions")
+        check(losses == 0, f"ride: {losses} lock losses")
+        epochs = {tag.epoch for tag in tags.values()}
+        check(len(epochs) == 1, f"ride: epochs {sorted(epochs)}")
+        check(all(tags[n].lock for n in numbers[:len(judged)] if n in tags), "ride: a tag shows lock 0")
+        late = [p for p in peaks if p > tails[0]]
+        check(not late, f"ride: search after the fade, peaks {late}")
+        return
+
+    # the run reaches the bound, and the symbol after the 16th held one ends it
+    check(kinds[fade_first:fade_first + FAINT_LIMIT + 1] == "f" * (FAINT_LIMIT + 1)
+          and kinds[:fade_first] == "P" * fade_first,
+          f"{name}: stimulus gives {kinds}, not a clean run of {FAINT_LIMIT + 1} faint symbols")
+    check(end == "bound", f"{name}: reference rule ends the epoch by {end}")
+    bound_index = fade_first + FAINT_LIMIT
+    if end != "bound" or bound_index >= len(numbers):
+        return
+    bound_tail = tails[bound_index]
+    bound_number = numbers[bound_index]
+    second = first[bound_index][1]
+    if second:
+        check(bound_number in tags and tags[bound_number].lock == 0
+              and tags.get(bound_number - 1) is not None and tags[bound_number - 1].lock == 1,
+              f"{name}: pair of symbol {bound_number} not framed with lock 1 and lock 0")
+    else:
+        check(bound_number not in tags, f"{name}: pair of symbol {bound_number} framed")
+    print(f"{name}: lock ends on symbol {bound_number} ({'b' if second else 'a'}), "
+          f"tail {bound_tail}")
+
+    # a new search at once, no search while the faint symbols were held
+    held = [p for p in peaks if tails[fade_first] < p <= bound_tail]
+    following = [p for p in peaks if p > bound_tail]
+    check(not held, f"{name}: search during the held symbols, peaks {held}")
+    check(bool(following) and following[0] - bound_tail < 5 * N_SYM,
+          f"{name}: first peak after the end of the lock at "
+          f"{following[0] - bound_tail if following else None} samples, limit {5 * N_SYM}")
+    check(losses == 1, f"{name}: {losses} lock losses, 1 expected")
+    check(len(groups) == 2 and acquisitions == 2,
+          f"{name}: {acquisitions} acquisitions and {len(groups)} epochs, 2 expected")
+    if len(groups) < 2:
+        return
+    relocked = [tags[n] for _, _, n in groups[1] if n in tags]
+    check(len(relocked) >= 10 and all(t.lock for t in relocked[:10]),
+          f"{name}: {len(relocked)} symbols after the reacquisition, the first ten not all in lock")
+    check(len({t.epoch for t in relocked}) == 1
+          and relocked[0].epoch == (tags[numbers[0]].epoch + 1) & 15,
+          f"{name}: epoch after the reacquisition not one higher")
+    if "step" in case:
+        jump = case["step"][2]
+        moved = (groups[1][0][0] - first[0][0] - jump) % N_SYM
+        moved = moved - N_SYM if moved > N_SYM // 2 else moved
+        check(abs(moved) <= 3, f"{name}: new window {moved} samples from the old one moved by {jump}")
+        print(f"{name}: window after the reacquisition {moved:+d} samples from the jump of {jump}")
+
+
+# --------------------------------------------------------------------------
+# Bench
+# --------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--sim", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--timeout", type=int, default=200)
+    args = parser.parse_args()
+    os.makedirs(args.work, exist_ok=True)
+
+    built = [case_samples(case) for case in CASES]
+
+    # Each case ends its signal with a status dump, then zero symbols, then
+    # a reset before the next case.
+    rng = np.random.default_rng(9)
+    stim_path = os.path.join(args.work, "stim.txt")
+    with open(stim_path, "w") as handle:
+        for index, (words, end_word) in enumerate(built):
+            if index:
+                for _ in range(4):
+                    handle.write("2 0000000000000000\n")
+            check_sync.write_cycles(handle, rng, words[:end_word], 0.02)
+            handle.write("4 0000000000000000\n")
+            check_sync.write_cycles(handle, rng, words[end_word:], 0.02)
+
+    # model
+    sync = SymbolSync()
+    expected, scheduled, expected_status, expected_peaks, peak_counts = [], [], [], [], []
+    for index, (words, end_word) in enumerate(built):
+        if index:
+            sync.reset()
+        entries = []
+        check_sync.record_windows(sync, entries)
+        offset = check_sync.trigger_word(words)
+        pairs = sync.push_words(words[:end_word])
+        expected_status.append(check_sync.counters(sync))
+        pairs += sync.push_words(words[end_word:])
+        expected.append(check_sync.model_frames(pairs))
+        scheduled += [(index, offset + word, lane, second, number)
+                      for word, lane, second, number in entries if offset + word < len(words)]
+        expected_peaks += [peak & 0x7FFFF for peak in sync.peaks]
+        peak_counts.append(len(sync.peaks))
+    expected_status.append(check_sync.counters(sync))
+
+    # simulation
+    out_path = os.path.join(args.work, "frames.txt")
+    if os.path.exists(out_path):
+        os.remove(out_path)
+    run = subprocess.run(args.sim.split() + [f"+stim={stim_path}", f"+out={out_path}"],
+                         capture_output=True, text=True, timeout=args.timeout)
+    check = Checks()
+    if run.returncode != 0 or not os.path.exists(out_path):
+        print(f"simulator failed with code {run.returncode}")
+        print(run.stderr)
+        print("0 passed, 1 failed")
+        sys.exit(1)
+    frames, status, peaks, _, unknown, _, windows, decisions = check_sync.read_output(out_path)
+    check(unknown == [0], f"unknown outputs: {unknown} cycles")
+    check(decisions == [0], f"decision enables differ from the decision cycle: {decisions} cycles")
+
+    # model against the RTL, every window, peak, counter and frame
+    differ = next((i for i, (a, b) in enumerate(zip(windows + [None], scheduled + [None])) if a != b),
+                  None)
+    check(differ is None, f"{len(windows)} window starts, model {len(scheduled)}, first "
+                          f"difference at start {differ}")
+    check(peaks == expected_peaks, f"search peaks {peaks}, model {expected_peaks}")
+    check(status == expected_status, f"counters {status}, model {expected_status}")
+    flat = [frame for case_frames in expected for frame in case_frames]
+    same = sum(1 for got, want in zip(frames, flat) if got == want)
+    check(len(frames) == len(flat) and same == len(flat),
+          f"{same} of {len(flat)} model frames equal, {len(frames)} frames from the RTL")
+
+    # Each case against the specification's rule. Frames and peaks are
+    # split into cases by the model's counts, which they equal when the
+    # checks above pass. Peaks are counted from the trigger word.
+    frame_at = peak_at = 0
+    for index, (case, (words, end_word)) in enumerate(zip(CASES, built)):
+        case_frames = frames[frame_at:frame_at + len(expected[index])]
+        frame_at += len(expected[index])
+        offset = check_sync.trigger_word(words)
+        case_peaks = [p + offset * 8 for p in peaks[peak_at:peak_at + peak_counts[index]]]
+        peak_at += peak_counts[index]
+        if index < len(status):
+            case_checks(check, case, words, end_word * 8, case_frames, windows, case_peaks,
+                        status[index], index)
+        else:
+            check(False, f"{case['name']}: no status dump")
+
+    print(f"{check.passed} passed, {check.failed} failed")
+    sys.exit(1 if check.failed else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -40,7 +40,11 @@ class Scenario:
     is loaded when one is given. Host events name lane symbols. Clock rates
     are (ADC sample, ppm) steps of the ADC clock, which set both the
     sampling offset of the stream and the rate at which the testbench
-    drives the pins.
+    drives the pins. Level steps are (transmitted symbol, gain in dB, jump
+    in samples): from the start of that symbol at the ADC the received
+    signal is scaled and arrives later by the jump, while the receiver
+    noise stays. Sync writes are (word, address, value) host writes of
+    the sync controls, word 0 meaning before the first search.
     """
 
     name:         str
@@ -60,6 +64,8 @@ class Scenario:
     clock_losses: list = field(default_factory=list)
     resets:       list = field(default_factory=list)
     clock_rates:  list = field(default_factory=list)
+    level_steps:  list = field(default_factory=list)
+    sync_writes:  list = field(default_factory=list)
     corrupt:      int = 0
     note:         str = ""
 
@@ -111,6 +117,8 @@ def build(scenario):
     count = int(scenario.delay) + scenario.symbols * N_SYM
     count -= count % WORD_SAMPLES
     analog = ch.analog(signal, count, tx.tone_power(0))
+    if scenario.level_steps:
+        analog = level_steps(scenario, ch, signal, analog, tx.tone_power(0))
     for start, length, kind in scenario.dropouts:
         fill = ch.noise(length) if kind == "noise" else np.zeros(length)
         analog = channel.dropout(analog, start, length, fill)
@@ -134,9 +142,47 @@ def build(scenario):
         removed += length
     for word, length in scenario.resets:
         events.append(SampleEvent(word, word + length + RESTART_WORDS, "reset", length))
+    for word, address, value in scenario.sync_writes:
+        events.append(SampleEvent(word, word, "write", write=(address, value)))
     samples = samples[:len(samples) - len(samples) % WORD_SAMPLES]
     return Stream(scenario, samples, sorted(events, key=lambda e: e.word), payload,
                   numbers, tx.gain, clipped[:len(samples)], analog[:len(samples)])
+
+
+# --------------------------------------------------------------------------
+# Level steps
+# --------------------------------------------------------------------------
+def link_delay(link):
+    """Group delay of the link at low frequency, in samples."""
+    freq = np.array([1e6, 2e6])
+    phase = np.unwrap(np.angle(link.response(freq)))
+    return float(-(phase[1] - phase[0]) / (2 * np.pi * (freq[1] - freq[0])) * channel.SAMPLE_RATE)
+
+
+def level_step_samples(scenario):
+    """ADC sample at which each level step takes effect.
+
+    The step falls at the start of its symbol as the link delivers it, so
+    the prefix copy and the lock window of every symbol lie on one side of
+    it and the first symbol after it is wholly faint.
+    """
+    count = int(scenario.delay) + scenario.symbols * N_SYM
+    times = channel.sample_times(count, scenario.delay, scenario.clock_rates or scenario.sfo_ppm)
+    delay = link_delay(scenario.link)
+    return [int(np.searchsorted(times, first * N_SYM + delay)) for first, _, _ in scenario.level_steps]
+
+
+def level_steps(scenario, ch, signal, analog, tone_power):
+    """Analog input with each level step and timing jump applied."""
+    def clean(extra):
+        times = channel.sample_times(len(analog), ch.delay + extra, ch.sfo_ppm)
+        return ch.rx_gain(tone_power) * channel.resample(signal, times, ch.table)
+
+    noise = analog - clean(0.0)
+    out = analog.copy()
+    for at, (_, gain_db, jump) in zip(level_step_samples(scenario), scenario.level_steps):
+        out[at:] = 10.0 ** (gain_db / 20.0) * clean(float(jump))[at:] + noise[at:]
+    return out
 
 
 def run(scenario, lane=None, track=False):
@@ -410,7 +456,10 @@ def banner(name, what):
 def format_events(scenario, stream):
     lines = banner(f"{PREFIX}{scenario.name}.events", "Sample and host events")
     for event in stream.sample_events:
-        lines.append(f"word {event.word} {event.kind} {event.length} resume {event.resume}")
+        if event.kind == "write":
+            lines.append(f"word {event.word} write {event.write[0]:04x} {event.write[1]:08x}")
+        else:
+            lines.append(f"word {event.word} {event.kind} {event.length} resume {event.resume}")
     for sample, ppm in scenario.clock_rates:
         lines.append(f"word {sample // WORD_SAMPLES} rate {int(ppm)}")
     for event in sorted(scenario.host, key=HostEvent.key):

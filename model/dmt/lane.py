@@ -17,6 +17,11 @@ from .sync import Controls, SymbolSync
 # Decision power of an equal-power tone in half table units, 2 (2 A_p)^2
 DECISION_POWER = 2.0 * (2 * 1024) ** 2
 
+# Sync control registers of the host port
+SYNC_LOCK   = 0x0020
+SYNC_WINDOW = 0x0021
+SYNC_TRACK  = 0x0022
+
 
 # --------------------------------------------------------------------------
 # Events
@@ -43,13 +48,16 @@ class SampleEvent:
     """Sample-domain reset. Words from word to resume - 1 never reach the sync.
 
     length is the words held in reset, or for a clock loss the sample times
-    that the clock was stopped before word.
+    that the clock was stopped before word. An event of kind write is a
+    host write of a sync control register, (address, value), that the sync
+    sees from word on, and resume equals word.
     """
 
     word:   int
     resume: int
     kind:   str = "reset"
     length: int = 0
+    write:  tuple = ()
 
 
 @dataclass
@@ -143,6 +151,18 @@ class Lane:
         self.sync.reset()
         self.segment += 1
 
+    def sync_write(self, address, value):
+        """Sync control registers, taken by the sync as its controls."""
+        ctl = self.controls
+        if address == SYNC_LOCK:
+            ctl.lock_frac, ctl.min_energy = value & 0xF, (value >> 16) & 0xFFFF
+        elif address == SYNC_WINDOW:
+            ctl.backoff, ctl.flywheel = value & 0x1F, (value >> 8) & 0xF
+        elif address == SYNC_TRACK:
+            ctl.track_kp, ctl.track_ki = value & 0xFFFF, (value >> 16) & 0xFF
+        else:
+            raise ValueError(f"no sync control at {address:#06x}")
+
     def run(self, words, sample_events=(), host_events=()):
         """Whole stream of words with its events, returns the data frames."""
         words = np.asarray(words, dtype=np.int64).reshape(-1, WORD_SAMPLES)
@@ -150,7 +170,10 @@ class Lane:
         position = 0
         for event in sorted(sample_events, key=lambda e: e.word):
             self.push_words(words[position:event.word])
-            self.sample_reset()
+            if event.kind == "write":
+                self.sync_write(*event.write)
+            else:
+                self.sample_reset()
             position = event.resume
         self.push_words(words[position:])
         return self.frames

@@ -1,0 +1,173 @@
+# ==========================================================================
+# test_faint_hold.py  Level step down with a timing jump over the lane
+# ==========================================================================
+
+import numpy as np
+import pytest
+
+from dmt import cases, channel, lane
+from dmt.params import N_FFT, N_SYM
+
+import reconverge
+
+# Lock test of the symbol sync with the controls of the run
+LOCK_WINDOW = 24
+LOCK_GUARD  = 4
+FAINT_RATIO = 8
+FAINT_LIMIT = 16
+LOCK_FRAC   = 4
+MIN_ENERGY  = 4
+
+STEP_SYMBOL       = 160
+STEP_DB           = -12.0
+JUMP              = 300
+REFERENCE_SYMBOLS = 200
+SYMBOLS           = STEP_SYMBOL + reconverge.LIMIT_SYMBOLS + reconverge.CLEAN_SYMBOLS + 64
+
+
+def level_step_scenario():
+    """QPSK traffic, then the signal 12 dB down and 300 samples later.
+
+    The link is wide with an ideal DAC and the level is 20 ADC steps RMS,
+    so that QPSK stays free of bit errors 12 dB down. The energy floor is
+    lowered so that the weaker signal stays bright and can be acquired
+    again.
+    """
+    qpsk = cases.qpsk_table()
+    wide = channel.Link(dac_rolloff=0.0, tx_bandwidth=2e9, rx_bandwidth=2e9)
+    return cases.Scenario(
+        "level_step_long", SYMBOLS, link=wide, seed=3, adc_rms=20.0, snr_db=40.0,
+        tx_tables=(cases.loading.training_table(), qpsk), tx_steps=[(30, 1, None)],
+        host=cases.bring_up(qpsk, start=2, fast=3),
+        level_steps=[(STEP_SYMBOL, STEP_DB, JUMP)],
+        sync_writes=[(0, lane.SYNC_LOCK, MIN_ENERGY << 16 | LOCK_FRAC)])
+
+
+def lock_test(samples, tail, reference):
+    """Pass, faint and 2E of the lock window at a tail position (section 3.2.3)."""
+    last = tail - LOCK_GUARD
+    new = samples[last - LOCK_WINDOW + 1:last + 1]
+    old = samples[last - LOCK_WINDOW + 1 - N_FFT:last + 1 - N_FFT]
+    c4 = 4 * int(np.sum(new * old))
+    e2 = 2 * int(np.sum(new * new + old * old))
+    bright = e2 >= 32 * MIN_ENERGY
+    return bright and 8 * c4 >= LOCK_FRAC * e2, bright and FAINT_RATIO * e2 < reference, e2
+
+
+@pytest.fixture(scope="module")
+def run():
+    scenario = level_step_scenario()
+    stream, result = cases.run(scenario, lane.Lane(), track=True)
+    count = lane.BitChecker(stream.payload).count(result.frames)
+    return scenario, stream, result, count, cases.level_step_samples(scenario)[0]
+
+
+def transmitted(scenario, step, position):
+    """Transmitted symbol whose body a window at this ADC sample covers."""
+    shift = JUMP if position >= step else 0
+    return int(round((position - scenario.delay - shift - (N_SYM - N_FFT)) / N_SYM))
+
+
+# --------------------------------------------------------------------------
+# Stimulus
+# --------------------------------------------------------------------------
+def test_step_gives_faint_failing_symbols(run):
+    """The symbols judged at the old timing after the step are faint and fail.
+
+    The reference starts from the first captured symbol rather than from
+    the probe, which the faint margin of 3 dB covers.
+    """
+    scenario, stream, result, _, step = run
+    positions = result.pair_hook.positions
+    first_epoch = positions[0][1].epoch
+    tails = [p + N_FFT - 1 + tag.backoff for _, tag, p in positions
+             if tag.epoch == first_epoch and p is not None]
+    reference = None
+    kinds = []
+    for tail in tails:
+        passed, faint, energy = lock_test(stream.samples, tail, reference or 0)
+        if reference is None:
+            reference = energy
+        if tail - LOCK_GUARD >= step:
+            kinds.append("P" if passed else "f" if faint else "x")
+        elif passed:
+            reference += (energy - reference) // 16
+    assert kinds, "no symbol of the first epoch was captured after the step"
+    assert kinds[:FAINT_LIMIT + 1] == ["f"] * min(len(kinds), FAINT_LIMIT + 1), \
+        f"symbols after the step judged {''.join(kinds)}"
+
+
+# --------------------------------------------------------------------------
+# Bound, reacquisition and reconvergence
+# --------------------------------------------------------------------------
+def test_lock_ends_on_the_bound(run):
+    """Sixteen faint symbols after the step keep the lock, the 17th ends it."""
+    scenario, _, result, _, step = run
+    positions = result.pair_hook.positions
+    first_epoch = positions[0][1].epoch
+    held = [tag.lock for _, tag, p in positions
+            if tag.epoch == first_epoch and p is not None and p + N_FFT - 1 + tag.backoff > step]
+    assert held[:FAINT_LIMIT] == [1] * FAINT_LIMIT, f"lock after the step {held[:FAINT_LIMIT]}"
+    assert held[FAINT_LIMIT:] in ([], [0]), \
+        f"{len(held)} symbols of the old epoch after the step, lock {held[FAINT_LIMIT:FAINT_LIMIT + 8]}"
+
+
+def test_reacquired_at_the_new_timing(run):
+    scenario, _, result, _, step = run
+    epochs = [tag.epoch for _, tag, _ in result.pair_hook.positions]
+    assert len(set(epochs)) >= 2, "no reacquisition after the step"
+    new = next(i for i, e in enumerate(epochs) if e != epochs[0])
+    _, tag, position = result.pair_hook.positions[new]
+    number = transmitted(scenario, step, position)
+    assert number - STEP_SYMBOL <= reconverge.LIMIT_SYMBOLS, \
+        f"reacquired at transmitted symbol {number}, step at {STEP_SYMBOL}"
+    before = max(p for _, _, p in result.pair_hook.positions if p is not None and p < step)
+    offsets = [(before - scenario.delay) % N_SYM, (position - scenario.delay - JUMP) % N_SYM]
+    assert abs(offsets[1] - offsets[0]) <= 2, f"window against the symbol before and after {offsets}"
+
+
+def test_reconverged_within_limit(run):
+    """Section 10.2 criterion, with the error power taken against the level after the step.
+
+    The lane's SNR falls with the signal, because the receiver noise stays,
+    so the value before the event cannot be reached again. The reference is
+    the mean over the last 200 symbols of the run instead, as for the
+    training SNR of the converge run.
+    """
+    scenario, _, result, count, step = run
+    snr = lane.snr_db(result.records)
+    after = [i for i, (_, _, p) in enumerate(result.pair_hook.positions)
+             if p is not None and transmitted(scenario, step, p) >= STEP_SYMBOL]
+    assert after, "no symbol after the step"
+    reference = reconverge.mean_db(snr[-REFERENCE_SYMBOLS:])
+    assert not np.isnan(reference), "lane not adapting at the end of the run"
+    found = reconverge.first_reconverged(result, count, after[0], reference)
+    assert found is not None, "not reconverged within the run"
+    taken = transmitted(scenario, step, result.pair_hook.positions[found][2]) - STEP_SYMBOL
+    assert taken <= reconverge.LIMIT_SYMBOLS, \
+        f"reconverged {taken} symbols after the step, limit {reconverge.LIMIT_SYMBOLS}"
+
+
+# --------------------------------------------------------------------------
+# Invalid frames
+# --------------------------------------------------------------------------
+def test_frames_without_pass_or_fit_are_invalid(run):
+    """A symbol that neither passes the lock test nor has fit_ok leaves an invalid frame."""
+    _, stream, result, _, _ = run
+    wrong = []
+    for (_, tag, position), record, frame in zip(result.pair_hook.positions, result.records,
+                                                 result.frames):
+        if position is None:
+            continue
+        passed, _, _ = lock_test(stream.samples, position + N_FFT - 1 + tag.backoff, 0)
+        if not passed and not record.fit_ok and frame.valid:
+            wrong.append(tag.number)
+    assert not wrong, f"valid frames of symbols without a pass or fit_ok: {wrong[:8]}"
+
+
+def test_no_valid_frame_with_wrong_bits(run):
+    _, _, result, count, _ = run
+    wrong = [number for number, item in enumerate(count.per_frame) if item and item[1]]
+    assert count.bits > 0
+    assert not wrong and count.unmatched == 0, \
+        f"{len(wrong)} valid frames with bit errors, {count.unmatched} unmatched"

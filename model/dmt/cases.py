@@ -314,7 +314,7 @@ def short_cases():
     for name, ppm in (("clock_fast", 20000.0), ("clock_marginal", 10000.0)):
         cases.append(traffic(name, 72, f"ADC clock {ppm / 1e4:.0f} % fast for 12,800 samples in "
                              "mid-traffic", clock_rates=[(0, 0.0), (40000, ppm), (52800, 0.0)]))
-    return cases + monitor_cases()
+    return cases + monitor_cases() + hold_cases()
 
 
 # --------------------------------------------------------------------------
@@ -376,6 +376,43 @@ def monitor_cases():
         "adc_divider0", 32, link=fast_link, seed=5, tx_tables=(loading.training_table(), qpsk),
         tx_steps=[(24, 1, None)], host=bring_up(qpsk, start=2, fast=3),
         note="ADC setup frame started with divider 0"))
+    return cases
+
+
+# --------------------------------------------------------------------------
+# Faint hold and backoff cases for the top-level testbench
+# --------------------------------------------------------------------------
+SYNC_LOCK, SYNC_WINDOW = 0x0020, 0x0021
+
+
+def symbol_word(symbol, delay=1500.3):
+    """ADC word that holds the start of a transmitted symbol."""
+    return int((symbol * N_SYM + delay) // WORD_SAMPLES)
+
+
+def hold_cases():
+    """Both send the tones of the bring-up only, so that every payload bit is checked."""
+    sparse = sparse_table()
+    fast_link = channel.Link(tx_bandwidth=2e9, rx_bandwidth=2e9)
+    ideal_dac = channel.Link(dac_rolloff=0.0, tx_bandwidth=2e9, rx_bandwidth=2e9)
+    cases = []
+
+    # The level and the ideal DAC keep QPSK free of errors 12 dB down, and
+    # the energy floor is lowered so that the weaker signal can be acquired.
+    cases.append(Scenario(
+        "level_step", 100, link=ideal_dac, adc_rms=20.0, snr_db=40.0,
+        tx_tables=(loading.training_table(), sparse), tx_steps=[(30, 1, None)],
+        host=bring_up(sparse, start=2, fast=3), level_steps=[(44, -12.0, 300)],
+        sync_writes=[(0, SYNC_LOCK, 4 << 16 | 4)],
+        note="Signal 12 dB down and 300 samples later from the start of a symbol, so that "
+             "the faint hold ends the lock"))
+
+    cases.append(Scenario(
+        "backoff_relock", 80, link=fast_link, tx_tables=(loading.training_table(), sparse),
+        tx_steps=[(30, 1, None)], host=bring_up(sparse, start=2, fast=3), tx_pauses=[(48, 1)],
+        sync_writes=[(0, SYNC_WINDOW, 4 << 8 | 20), (symbol_word(40), SYNC_WINDOW, 4 << 8)],
+        note="Locked at backoff 20, backoff 0 written in lock, then a one-symbol dropout "
+             "that relocks in the same epoch"))
     return cases
 
 

@@ -423,6 +423,32 @@ def stale_estimates(log, rises):
     return found, missing
 
 
+# A sync control write reaches the sample domain at most 200 ns after the
+# host takes it (section 4.3 of the interface document).
+SYNC_CONTROLS = (0x0020, 0x0021, 0x0022)
+SYNC_REACH_PS = 200_000
+
+
+def sync_writes(log, result):
+    """Sample events that give the model each sync control write from the
+    first word seen after it has surely arrived. A write that lands near an
+    acquisition leaves the backoff and thresholds of the probe open, so the
+    case must keep them apart."""
+    events = []
+    rises = [time for time, level in log.lock if level]
+    for time, address, data in log.writes:
+        if address not in SYNC_CONTROLS:
+            continue
+        near = [rise for rise in rises if time - 100_000 <= rise <= time + SYNC_REACH_PS + 1_000_000]
+        if near:
+            result.fail(f"sync control write at {time // 1000} ns next to the acquisition at "
+                        f"{near[0] // 1000} ns")
+        index = next((i for i, (seen, _) in enumerate(log.seen) if seen > time + SYNC_REACH_PS),
+                     len(log.seen))
+        events.append(SampleEvent(index, index, "write", write=(address, data)))
+    return events
+
+
 def pass_segments(log, rises):
     """Segment of every data pass: sample resets before it, by start time."""
     result = []
@@ -527,6 +553,9 @@ def loss_windows(log, file_words, scenario, index_time):
         word = (pause * N_SYM + int(scenario.delay)) // WORD_SAMPLES
         if word in index_time:
             starts.append((index_time[word], "signal loss"))
+    for sample in cases.level_step_samples(scenario) if scenario.level_steps else []:
+        if sample // WORD_SAMPLES in index_time:
+            starts.append((index_time[sample // WORD_SAMPLES], "level step"))
     if scenario.corrupt:
         clean = cases.build(cases.Scenario(**{**scenario.__dict__, "corrupt": 0}))
         clean_words = [channel.pack_word(w) for w in clean.words]
@@ -601,7 +630,8 @@ def link_frames(log, result):
 
 
 # Events after which the output must mark frames invalid within two symbols
-MARKED = ("clock stop", "signal loss", "sample reset", "link reset", "host reset", "clock rate")
+MARKED = ("clock stop", "signal loss", "sample reset", "link reset", "host reset", "clock rate",
+          "level step")
 
 # Rate error beyond which the monitor's long check always fails (1.6 %)
 LONG_LIMIT_PPM = 16_000
@@ -667,6 +697,8 @@ def compare(case, log_path, case_dir, result):
         result.fail("no word reached the sync unit")
         return
     index_time = {i: t for i, t in log.drive.items()}
+
+    sample_events += sync_writes(log, result)
 
     # host events from the passes and requests
     passes = pass_segments(log, rises)
@@ -878,6 +910,33 @@ def compare(case, log_path, case_dir, result):
             marks.append(mark - start)
     if marks:
         result.figures["mark_us"] = max(marks) / 1e6
+
+    # after a level step the lock falls, returns and valid frames of a new epoch follow
+    for start, _, what in windows:
+        if what != "level step":
+            continue
+        fall = next((t for t, level in log.lock if not level and t > start), None)
+        rise = next((t for t, level in log.lock if level and fall is not None and t > fall), None)
+        held = [f["epoch"] for f in data if f.get("status_time") and f["status_time"] < start]
+        relocked = [f for f in data if rise is not None and f["valid"] and f["status_time"] > rise
+                    and held and f["epoch"] != held[-1]]
+        if fall is not None:
+            result.figures["step_lock_fall_symbols"] = (fall - start) / SYMBOL_PS
+        if not relocked:
+            result.fail(f"level step at {start // 1000} ns: lock "
+                        f"{'kept' if fall is None else 'not regained' if rise is None else 'regained'}"
+                        f", no valid frame of a new epoch after it")
+        else:
+            result.figures["step_relock_symbols"] = (relocked[0]["status_time"] - start) / SYMBOL_PS
+
+    # payload bit errors of every valid frame against the transmitter
+    if scenario.level_steps or scenario.sync_writes:
+        stream = cases.build(scenario)
+        count = BitChecker(stream.payload).count(lane.frames)
+        result.figures.update(bits=count.bits, bit_errors=count.errors, unmatched=count.unmatched)
+        if count.errors or count.unmatched or not count.bits:
+            result.fail(f"{count.errors} bit errors and {count.unmatched} valid frames without a "
+                        f"transmitted match in {count.bits} bits")
 
     # An empty frame between two consecutive data frames, with no loss
     # live, means the timeout fired in traffic.

@@ -161,6 +161,11 @@ module tb_top;
     $fdisplay(log_file, "start %0d", now_ps());
   endtask
 
+  // Sync control writes of the case, word 0 before the first search
+  longint      write_word [$];
+  logic [15:0] write_address [$];
+  logic [31:0] write_value [$];
+
   // Tables that the case's own host events write, the last one of each
   logic [15:0] case_table [2][512];
   bit          case_table_given [2] = '{1'b0, 1'b0};
@@ -208,6 +213,8 @@ module tb_top;
     string kind;
     longint word, length, resume;
     int    count;
+    logic [15:0] address;
+    logic [31:0] data;
 
     file = $fopen(hex_path, "r");
     if (file == 0) $fatal(1, "cannot open %s", hex_path);
@@ -235,6 +242,10 @@ module tb_top;
       end else if (count == 4 && kind == "reset") begin
         reset_word[reset_count] = word;
         reset_count++;
+      end else if ($sscanf(line, "word %d write %h %h", word, address, data) == 3) begin
+        write_word.push_back(word);
+        write_address.push_back(address);
+        write_value.push_back(data);
       end else if ($sscanf(line, "symbol %d %d %s %d", word, length, kind, resume) == 4
                    && kind == "table_write") begin
         read_table(line, int'(resume));
@@ -751,6 +762,8 @@ module tb_top;
     reg_read(A_CONTROL, value);
     check("CONTROL written", value == 32'd3);
     case_setup();
+    for (int i = 0; i < write_word.size(); i++)
+      if (write_word[i] == 0) reg_write(write_address[i], write_value[i]);
 
     // bring-up
     if (case_name != "not_ready" && case_name != "full_load") begin
@@ -826,6 +839,13 @@ module tb_top;
       (case_name == "adc_divider0"):     adc_divider0_case();
       default: ;
     endcase
+
+    // sync control writes in traffic, each once its word has been driven
+    for (int i = 0; i < write_word.size(); i++)
+      if (write_word[i] > 0) begin
+        wait_word(int'(write_word[i]));
+        reg_write(write_address[i], write_value[i]);
+      end
 
     wait (adc_done);
     repeat (tail_symbols) #1_320_000;

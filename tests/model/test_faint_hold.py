@@ -171,3 +171,24 @@ def test_no_valid_frame_with_wrong_bits(run):
     assert count.bits > 0
     assert not wrong and count.unmatched == 0, \
         f"{len(wrong)} valid frames with bit errors, {count.unmatched} unmatched"
+
+
+# --------------------------------------------------------------------------
+# Short jump
+# --------------------------------------------------------------------------
+SHORT_JUMP = 48
+
+
+def test_short_jump_frames_not_valid():
+    """A jump of 48 samples leaves the pilots a clean line, so fit_ok alone
+    does not mark the held symbols, whose data tones are wrong."""
+    scenario = level_step_scenario()
+    scenario.symbols = STEP_SYMBOL + 60
+    scenario.level_steps = [(STEP_SYMBOL, STEP_DB, SHORT_JUMP)]
+    stream, result = cases.run(scenario, lane.Lane())
+    count = lane.BitChecker(stream.payload).count(result.frames)
+    wrong = [(frame.number, item[1]) for frame, item in zip(result.frames, count.per_frame)
+             if item is not None and item[1]]
+    assert not wrong and count.unmatched == 0, \
+        f"{len(wrong)} valid frames with bit errors (number, errors) {wrong[:4]}, " \
+        f"{count.unmatched} unmatched"

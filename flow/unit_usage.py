@@ -31,33 +31,53 @@ UNIT = {
 LUT_WEIGHT = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 4}
 
 
-def count(path):
-    """LUT, FF, EBR and MULT of each unit of a synthesized netlist."""
-    modules = json.load(open(path))["modules"]
+def top_cells(path):
+    """Cells of the top module of a synthesized netlist."""
+    modules = json.load(open(path)).get("modules", {})
     top = next((name for name, module in modules.items()
                 if int(module.get("attributes", {}).get("top", "0"), 2)), None)
     if top is None:
-        sys.exit(f"{path}: no top module in netlist")
+        raise ValueError(f"{path}: no top module in netlist")
+    return modules[top]["cells"]
 
+
+def add_cell(figures, kind):
+    figures["LUT"] += LUT_WEIGHT.get(kind, 0)
+    figures["FF"] += kind == "TRELLIS_FF"
+    figures["EBR"] += kind == "DP16KD"
+    figures["MULT"] += kind == "MULT18X18D"
+
+
+def count(path):
+    """LUT, FF, EBR and MULT of each unit of a synthesized netlist."""
     # A flattened cell is named after the net it drives, which starts with
     # the instance path, so a few cells near a boundary land in the top.
     per_unit = collections.defaultdict(collections.Counter)
-    for name, cell in modules[top]["cells"].items():
-        path = name.lstrip("\\")
-        instance = path.split(".", 1)[0] if "." in path else ""
-        unit = UNIT.get(instance, "top")
-        kind = cell["type"]
-        per_unit[unit]["LUT"] += LUT_WEIGHT.get(kind, 0)
-        per_unit[unit]["FF"] += kind == "TRELLIS_FF"
-        per_unit[unit]["EBR"] += kind == "DP16KD"
-        per_unit[unit]["MULT"] += kind == "MULT18X18D"
+    for name, cell in top_cells(path).items():
+        name = name.lstrip("\\")
+        instance = name.split(".", 1)[0] if "." in name else ""
+        add_cell(per_unit[UNIT.get(instance, "top")], cell["type"])
     return per_unit
+
+
+def count_alone(path):
+    """LUT, FF, EBR and MULT of a netlist synthesized from one unit."""
+    cells = top_cells(path)
+    if not cells:
+        raise ValueError(f"{path}: no cells in netlist")
+    figures = collections.Counter()
+    for cell in cells.values():
+        add_cell(figures, cell["type"])
+    return figures
 
 
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: unit_usage.py NETLIST.json")
-    per_unit = count(sys.argv[1])
+    try:
+        per_unit = count(sys.argv[1])
+    except (OSError, ValueError) as error:
+        sys.exit(str(error))
 
     print(f"{'Unit':10s} {'LUT':>7s} {'est.':>7s} {'FF':>7s} {'EBR':>5s} {'est.':>5s} "
           f"{'MULT':>5s} {'est.':>5s}")

@@ -3283,13 +3283,45 @@ tone_clk   100 MHz     303.7 MHz  296.0 MHz
 ----------------------
 
 The move to speed grade 7 may grow each unit by at most a tenth over
-release 1.0 (commit 4307922). Table 3.10.1 gives the baseline, counted by
-``make usage`` on the netlist that ``make synth`` writes from a checkout
-of 4307922 (run baseline-1.0). The LUT column counts LUT4 sites, a carry
-cell as two and a 16 x 4 distributed RAM as four. A cell belongs to the
-unit whose top-level instance starts its name, and the cells of no unit
-(crossings, reset copies and start-up sequencers of the top level) are
-counted as ``top``.
+release 1.0 (commit 4307922). Every unit is measured in two ways, and the
+verdict is taken on the first.
+
+For the units alone, each unit is synthesized by itself, starting from its
+module with the parameters of its top-level instance and with the
+``synth_ecp5`` options of the whole lane. The lane is read with its
+hierarchy kept for this. The link unit is the sum of its two instances
+(``link`` and ``serializer``), and ``snr`` is the monitor (``observe``).
+The FFT pipes, equalizer lanes and split banks sit inside their unit's
+module and are synthesized with it. The top level is synthesized with every
+unit as a black box and counted as ``top``.
+
+For the count by name, the whole lane is synthesized flat (``make synth``),
+and a cell belongs to the unit whose top-level instance starts its name.
+The cells of no unit (crossings, reset copies and start-up sequencers of
+the top level) are counted as ``top``.
+
+In both, the LUT column counts LUT4 sites, a carry cell as two and a
+16 x 4 distributed RAM as four. Table 3.10.1 gives release 1.0 as units
+alone, synthesized from 4307922 by ``make check-growth`` (run
+growth-alone).
+
+=========  ======  ==========  ===  ====
+Unit       LUT     Flip-flops  EBR  MULT
+=========  ======  ==========  ===  ====
+capture    879     368         0    0
+sync       5,691   6,476       10   16
+fft        10,091  9,769       9    60
+split      1,862   2,267       17   0
+eq         18,991  17,858      18   48
+pilot      4,475   2,505       0    0
+link       2,360   1,289       2    0
+snr        3,649   2,546       22   12
+host       2,105   1,201       2    0
+top        1,024   1,379       0    0
+=========  ======  ==========  ===  ====
+
+Table 3.10.2 gives release 1.0 counted by name, on the netlist that
+``make synth`` writes from a checkout of 4307922 (run baseline-1.0).
 
 =========  ======  ==========  ===  ====
 Unit       LUT     Flip-flops  EBR  MULT
@@ -3306,23 +3338,31 @@ host       626     1,202       2    0
 top        471     1,352       0    0
 =========  ======  ==========  ===  ====
 
-``make check-growth`` counts the units of the current netlist in the same
-way and fails when a unit exceeds 1.10 times its baseline in any column.
-A unit with a zero baseline fails on any growth, and a unit that the
-table does not list fails as well.
+``make check-growth`` synthesizes every unit alone twice, from the sources
+of 4307922 taken from git and from the tree under test. It fails when a
+unit of the tree exceeds 1.10 times its figure of release 1.0 in any
+column, or grows from a zero figure. It also fails when the figures of
+4307922 differ from Table 3.10.1, because the tools then no longer give the
+table, and when a synthesis fails or a netlist is missing or cannot be
+read. The count by name is printed beside each unit against Table 3.10.2,
+with its own marks, and does not decide the check.
 
-The count by name does not separate the host port from the monitor.
-In release 1.0 the host read multiplexer, with the Gray decode of the
-counters, formed one cone with the monitor's read word, and synthesis named
-its 1,198 LUTs after a monitor net (``observe.snap_refused``), so they count
-as ``snr``. With the read words registered per group, the same logic is
-named after the host port. On the netlist of release 2.0 (f75db27) the
-host port counts 1,754 LUTs against its 626 and fails, while the monitor
-counts 3,031 against 4,121. The two together hold 4,785 LUTs against 4,747
-(0.8 % more). Synthesized alone, with its counters as ports, the host port
-has 1,589 LUT4 and 39 carry cells against 2,081 and 39 in release 1.0, and
-1,296 flip-flops against 1,201 (7.9 % more). The host port's LUT figure is
-therefore listed as not met (run release-2.0).
+The count by name shows where synthesis put a name rather than the size of
+a unit. A flattened cell is named after a net it drives, and logic between
+two units can take the name of either. In release 1.0 the host read
+multiplexer, with the Gray decode of the counters, formed one cone with the
+monitor's read word, and synthesis named its 1,198 LUTs after a monitor net
+(``observe.snap_refused``), so they count as ``snr``. With the read words
+registered per group the same logic is named after the host port. On the
+netlist of release 2.0 (f75db27) the host port then counts 1,754 LUTs
+against 626, although host port and monitor together hold 4,785 LUTs
+against 4,747. A unit alone holds exactly the logic of its own module, and
+moves only when that module changes.
+
+A unit alone also keeps the logic behind outputs that the top level leaves
+open and behind inputs that it ties, which the whole lane removes. Its
+figures are therefore not those of Table 3.10.2, and the units alone of
+release 1.0 add up to 51,127 LUTs against 48,278 in its whole netlist.
 
 4 Symbol Tag
 ============

@@ -8,7 +8,7 @@ RELEASE_GATE  := $(RELEASE_BUILD)/gate
 COVER_BAR     := 90
 
 .PHONY: release release-parts cover-top gate-model gate-monitor gate-top hold-seeds hold-cases plant-release \
-        check-constraints check-growth plant-grade7
+        check-constraints check-growth plant-grade7 release-netlist
 
 # This file is read before top.mk and toptb.mk, so their variables in
 # prerequisites are expanded a second time, after every file is read.
@@ -199,21 +199,77 @@ hold-cases: tests/cases/hold_skew.sv tests/cases/hold_skew.lpf rtl/common/dsp_mu
 # Grade 7 change against release 1.0
 # --------------------------------------------------------------------------
 # The pins, banks, I/O standards and clock frequencies stay those of the
-# release, and no unit grows by more than a tenth over its figures in the
-# specification's resource baseline.
+# release, and no unit grows by more than a tenth over release 1.0.
 RELEASE_BASE := 4307922
 
 check-constraints:
 	$(PYTHON) flow/check_constraints.py $(RELEASE_BASE)
 
-check-growth: $$(TOP_BUILD)/dmt_rx_top.json
-	$(PYTHON) flow/check_growth.py doc/specification.rst $<
+# Units alone
+GROWTH_BUILD   := $(BUILD)/growth
+GROWTH_RELEASE := $(GROWTH_BUILD)/release
+GROWTH_SOURCE  := $(GROWTH_RELEASE)/source
+GROWTH_CURRENT := $(GROWTH_BUILD)/current
 
-# Both checks must fail on a copy with one line changed: the tone_clk
-# frequency of the constraints, and the equalizer's LUT baseline cut to 0.
+# Top-level instance and module of each unit, two for the link unit
+GROWTH_PARTS := capture:adc_capture sync:symbol_sync fft:fft1024 split:split_buffers pilot:pilot_estimate \
+                eq:eq_engine observe:monitor link:link_unit serializer:link_tx host:host_port
+GROWTH_NAMES := $(foreach part,$(GROWTH_PARTS),$(firstword $(subst :, ,$(part))))
+GROWTH_FILES  = $(foreach name,$(GROWTH_NAMES) top,$(1)/$(name).json)
+
+# The lane is elaborated with its hierarchy kept, so that each unit module
+# carries the parameters of its top-level instance, and synthesis starts
+# from that module with the options of the whole lane. The top level is
+# synthesized with the units as black boxes. Module names hold a $, which
+# is escaped for the shell.
+GROWTH_MODULE = $(patsubst $(1):%,%,$(filter $(1):%,$(GROWTH_PARTS)))\$$dmt_rx_top.$(1)
+GROWTH_TOP    = $(if $(filter top,$(1)),dmt_rx_top,$(call GROWTH_MODULE,$(1)))
+GROWTH_SYNTH  = mkdir -p $(dir $(3)) && yosys -q -l $(patsubst %.json,%.log,$(3)) -p "read_slang -v $(ECP5_CELLS) \
+                  $(1) --top dmt_rx_top --keep-hierarchy; \
+                  $(if $(filter top,$(2)),blackbox $(foreach name,$(GROWTH_NAMES),$(call GROWTH_MODULE,$(name))), \
+                    hierarchy -top $(call GROWTH_TOP,$(2))); \
+                  synth_ecp5 -top $(call GROWTH_TOP,$(2)) -json $(3).part" > /dev/null && mv $(3).part $(3)
+
+# Release 1.0 is read from git, which a fresh clone holds, and its sources
+# are named by the hash of their tree.
+GROWTH_TREE   = $(shell git rev-parse -q --verify $(RELEASE_BASE):rtl)
+GROWTH_DESIGN = $(addprefix $(GROWTH_SOURCE)/,$(COMMON_RTL)) \
+                $(filter-out $(addprefix $(GROWTH_SOURCE)/,$(COMMON_RTL)),$(sort $(wildcard $(GROWTH_SOURCE)/rtl/*/*.sv)))
+
+$(GROWTH_SOURCE)/rtl/top/dmt_rx_top.sv: $$(call stamp,$(GROWTH_RELEASE)/source.sha1,/dev/null,$$(GROWTH_TREE))
+	rm -rf $(GROWTH_SOURCE); mkdir -p $(GROWTH_SOURCE)
+	git archive -o $(GROWTH_RELEASE)/source.tar $(RELEASE_BASE) rtl
+	tar -x -m -f $(GROWTH_RELEASE)/source.tar -C $(GROWTH_SOURCE)
+
+$(GROWTH_RELEASE)/%.json: $$(call stamp,$(GROWTH_RELEASE)/synth.sha1,$(ECP5_CELLS) mk/release.mk,$$(GROWTH_TREE)) \
+                          | $(GROWTH_SOURCE)/rtl/top/dmt_rx_top.sv
+	@echo "synth_ecp5 $* of release 1.0"
+	@$(call GROWTH_SYNTH,$(GROWTH_DESIGN),$*,$@)
+
+$(GROWTH_CURRENT)/%.json: $$(call stamp,$(GROWTH_CURRENT)/synth.sha1,$$(DESIGN) $(ECP5_CELLS) mk/release.mk)
+	@echo "synth_ecp5 $* under test"
+	@$(call GROWTH_SYNTH,$(DESIGN),$*,$@)
+
+# The verdict is taken on the units alone. The count by name in the whole
+# netlist is printed beside it.
+GROWTH_CHECK = $(PYTHON) flow/check_growth.py $(1) $(TOP_BUILD)/dmt_rx_top.json $(GROWTH_RELEASE) $(2)
+
+check-growth: $$(TOP_BUILD)/dmt_rx_top.json $(call GROWTH_FILES,$(GROWTH_RELEASE)) $(call GROWTH_FILES,$(GROWTH_CURRENT))
+	$(call GROWTH_CHECK,doc/specification.rst,$(GROWTH_CURRENT))
+
+# Each of these must be caught: the tone_clk frequency of the constraints,
+# the equalizer's LUT figure cut to 0 in either baseline table of a copy
+# of the specification, the frame FIFO of the link unit four times deeper
+# in a copy of the RTL, and a unit netlist missing. A table plant changes
+# only the eq row of table $(1) of the Resource Baseline section.
 GRADE7_PLANT := $(RELEASE_BUILD)/plant_grade7
+GRADE7_TABLE  = awk 'section && /^[0-9]+(\.[0-9]+)* [A-Z][a-z]/ { section = 0 } \
+                  /^[0-9.]+ Resource Baseline$$/ { section = 1 } \
+                  section && /^Unit +LUT/ { table++ } \
+                  section && table == $(1) && /^eq +[0-9,]+ +[0-9,]+ +[0-9]+ +[0-9]+ *$$/ { sub(/[0-9,]+/, "0") } \
+                  { print }' doc/specification.rst > $(GRADE7_PLANT)/specification$(1).rst
 
-plant-grade7: $$(TOP_BUILD)/dmt_rx_top.json
+plant-grade7: $$(TOP_BUILD)/dmt_rx_top.json $(call GROWTH_FILES,$(GROWTH_RELEASE)) $(call GROWTH_FILES,$(GROWTH_CURRENT))
 	@rm -rf $(GRADE7_PLANT); mkdir -p $(GRADE7_PLANT)/constraints
 	@status=0; \
 	sed 's/^FREQUENCY NET "tone_clk"    75 MHz;$$/FREQUENCY NET "tone_clk"    70 MHz;/' constraints/dmt_rx.lpf \
@@ -224,13 +280,42 @@ plant-grade7: $$(TOP_BUILD)/dmt_rx_top.json
 	  > $(GRADE7_PLANT)/constraints.out 2>&1; \
 	then echo "MISSED  tone_clk at 70 MHz"; status=1; \
 	else echo "caught  tone_clk at 70 MHz, $$(grep -m1 '^FAIL' $(GRADE7_PLANT)/constraints.out)"; fi; \
-	sed -E '/^[0-9.]+ Resource Baseline$$/,/^[0-9]+ Symbol Tag$$/ s/^eq( +)[0-9,]+/eq\10/' doc/specification.rst \
-	  > $(GRADE7_PLANT)/specification.rst; \
-	if cmp -s doc/specification.rst $(GRADE7_PLANT)/specification.rst; \
-	then echo "MISSED  equalizer LUT baseline 0, not applied"; status=1; \
-	elif $(PYTHON) flow/check_growth.py $(GRADE7_PLANT)/specification.rst $< > $(GRADE7_PLANT)/growth.out 2>&1; \
-	then echo "MISSED  equalizer LUT baseline 0"; status=1; \
-	else echo "caught  equalizer LUT baseline 0, $$(grep -m1 'FAIL' $(GRADE7_PLANT)/growth.out)"; fi; \
+	\
+	$(call GRADE7_TABLE,1); \
+	if cmp -s doc/specification.rst $(GRADE7_PLANT)/specification1.rst; \
+	then echo "MISSED  equalizer LUT alone 0, not applied"; status=1; \
+	elif $(call GROWTH_CHECK,$(GRADE7_PLANT)/specification1.rst,$(GROWTH_CURRENT)) > $(GRADE7_PLANT)/table1.out 2>&1 \
+	  || ! grep -q '^eq  *alone .*FAIL' $(GRADE7_PLANT)/table1.out; \
+	then echo "MISSED  equalizer LUT alone 0"; status=1; \
+	else echo "caught  equalizer LUT alone 0, $$(grep '^eq  *alone' $(GRADE7_PLANT)/table1.out | grep -o 'FAIL.*')"; fi; \
+	\
+	$(call GRADE7_TABLE,2); \
+	if cmp -s doc/specification.rst $(GRADE7_PLANT)/specification2.rst; \
+	then echo "MISSED  equalizer LUT by name 0, not applied"; status=1; \
+	elif $(call GROWTH_CHECK,$(GRADE7_PLANT)/specification2.rst,$(GROWTH_CURRENT)) > $(GRADE7_PLANT)/table2.out 2>&1; \
+	  ! grep -A1 '^eq  *alone' $(GRADE7_PLANT)/table2.out | grep -q 'by name .*FAIL'; \
+	then echo "MISSED  equalizer LUT by name 0"; status=1; \
+	else echo "caught  equalizer LUT by name 0, $$(grep -A1 '^eq  *alone' $(GRADE7_PLANT)/table2.out | grep -o 'FAIL.*')"; fi; \
+	\
+	mkdir -p $(GRADE7_PLANT)/source $(GRADE7_PLANT)/fifo; cp -r rtl $(GRADE7_PLANT)/source; \
+	cp $(call GROWTH_FILES,$(GROWTH_CURRENT)) $(GRADE7_PLANT)/fifo; \
+	sed -i 's/link_fifo #(.WIDTH(64), .ADDR_W(8)/link_fifo #(.WIDTH(64), .ADDR_W(10)/' \
+	  $(GRADE7_PLANT)/source/rtl/link/link_unit.sv; \
+	if ! grep -q 'ADDR_W(10)' $(GRADE7_PLANT)/source/rtl/link/link_unit.sv; \
+	then echo "MISSED  link frame FIFO 1,024 deep, not applied"; status=1; \
+	elif ! { $(call GROWTH_SYNTH,$(addprefix $(GRADE7_PLANT)/source/,$(DESIGN)),link,$(GRADE7_PLANT)/fifo/link.json); }; \
+	then echo "MISSED  link frame FIFO 1,024 deep, no netlist"; status=1; \
+	elif $(call GROWTH_CHECK,doc/specification.rst,$(GRADE7_PLANT)/fifo) > $(GRADE7_PLANT)/fifo.out 2>&1 \
+	  || ! grep -q '^link  *alone .*FAIL' $(GRADE7_PLANT)/fifo.out; \
+	then echo "MISSED  link frame FIFO 1,024 deep"; status=1; \
+	else echo "caught  link frame FIFO 1,024 deep, $$(grep '^link  *alone' $(GRADE7_PLANT)/fifo.out | grep -o 'FAIL.*')"; fi; \
+	\
+	mkdir -p $(GRADE7_PLANT)/missing; cp $(call GROWTH_FILES,$(GROWTH_CURRENT)) $(GRADE7_PLANT)/missing; \
+	rm $(GRADE7_PLANT)/missing/eq.json; \
+	if $(call GROWTH_CHECK,doc/specification.rst,$(GRADE7_PLANT)/missing) > $(GRADE7_PLANT)/missing.out 2>&1 \
+	  || ! grep -q '^eq  *alone .*FAIL' $(GRADE7_PLANT)/missing.out; \
+	then echo "MISSED  equalizer netlist missing"; status=1; \
+	else echo "caught  equalizer netlist missing, $$(grep '^eq  *alone' $(GRADE7_PLANT)/missing.out | grep -o 'FAIL.*')"; fi; \
 	exit $$status
 
 # --------------------------------------------------------------------------
@@ -278,9 +363,14 @@ release-part-%:
 
 release-part-hold-seeds release-part-pin-paths release-part-bit: release-part-pnr-seeds
 
-# The growth check synthesizes the netlist that the seeds read, so the
-# seeds wait for it to avoid a second synthesis into the same file.
-release-part-pnr-seeds: release-part-check-growth
+# The growth check and the seeds read one netlist, which is written once
+# before either starts. The units alone are then synthesized beside the
+# seeds.
+release-netlist:
+	@mkdir -p $(RELEASE_BUILD)
+	@-$(MAKE) --no-print-directory synth > $(RELEASE_BUILD)/synth.out 2>&1
+
+release-part-check-growth release-part-pnr-seeds: release-netlist
 
 release-parts: $(foreach part,$(RELEASE_PARTS),release-part-$(part))
 

@@ -5,6 +5,7 @@
 
 import argparse
 import collections
+import os
 import re
 import sys
 
@@ -77,6 +78,13 @@ def read_alone(folder):
             per_unit[unit].update(count_alone(f"{folder}/{part}.json"))
         except (OSError, ValueError, KeyError, AttributeError) as error:
             faults[unit].append(f"{part}: {error}")
+
+    # A part synthesized for no unit would be a black box in the top level
+    # and counted nowhere.
+    if os.path.isdir(folder):
+        for name in sorted(os.listdir(folder)):
+            if name.endswith(".json") and name[:-5] not in PARTS:
+                faults["top"].append(f"{name[:-5]}: of no unit")
     return per_unit, faults
 
 

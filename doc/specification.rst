@@ -3343,9 +3343,9 @@ of 4307922 taken from git and from the tree under test. It fails when a
 unit of the tree exceeds 1.10 times its figure of release 1.0 in any
 column, or grows from a zero figure. It also fails when the figures of
 4307922 differ from Table 3.10.1, because the tools then no longer give the
-table, and when a synthesis fails or a netlist is missing or cannot be
-read. The count by name is printed beside each unit against Table 3.10.2,
-with its own marks, and does not decide the check.
+table, and when a synthesis fails or a netlist is missing, cannot be read
+or belongs to no unit. The count by name is printed beside each unit
+against Table 3.10.2, with its own marks, and does not decide the check.
 
 The count by name shows where synthesis put a name rather than the size of
 a unit. A flattened cell is named after a net it drives, and logic between
@@ -3356,8 +3356,8 @@ monitor's read word, and synthesis named its 1,198 LUTs after a monitor net
 registered per group the same logic is named after the host port. On the
 netlist of release 2.0 (f75db27) the host port then counts 1,754 LUTs
 against 626, although host port and monitor together hold 4,785 LUTs
-against 4,747. A unit alone holds exactly the logic of its own module, and
-moves only when that module changes.
+against 4,747. A unit alone holds exactly the logic of its own module and
+the modules below it, wherever synthesis puts the names.
 
 A unit alone also keeps the logic behind outputs that the top level leaves
 open and behind inputs that it ties, which the whole lane removes. Its

@@ -133,7 +133,7 @@ def main():
                 marks.append(f"release 1.0 differs from its table ({', '.join(differ)})")
         if marks:
             alone_failed.append(unit)
-        print(f"{unit:8s} {'alone':8s} {row:67s}  {'FAIL ' + '; '.join(marks) if marks else 'ok'}")
+        print(f"{unit:8s} {'alone':8s} {row:71s}  {'FAIL ' + '; '.join(marks) if marks else 'ok'}")
 
         # Count by name, against its own table, printed only
         if name_fault:
@@ -145,7 +145,7 @@ def main():
             marks = [f"{', '.join(over)} above {args.limit:.2f} x baseline"] if over else []
         if marks:
             name_failed.append(unit)
-        print(f"{'':8s} {'by name':8s} {row:67s}  {'FAIL ' + '; '.join(marks) if marks else 'ok'}")
+        print(f"{'':8s} {'by name':8s} {row:71s}  {'FAIL ' + '; '.join(marks) if marks else 'ok'}")
 
     if name_fault:
         print(f"count by name: {name_fault}")

@@ -5183,8 +5183,8 @@ the CI machine with rows 12 to 29 (run faults-second).
 A release is made by ``make release`` from a clean checkout. The target
 runs every part below, the simulations side by side with the four place
 and route seeds and the hold check and bitstream after the seeds. The
-seeds start after the growth check, which synthesizes the netlist that
-they read. It keeps
+seeds start after ``release-netlist`` has synthesized the netlist that
+they read, and the unit syntheses of the growth check run beside them. It keeps
 going after a part fails so that each is reported, writes one line per
 part to ``build/release/summary.txt`` and fails if any part failed. Each
 part is also a make target of its own.
@@ -5223,9 +5223,10 @@ Constraints       ``check-constraints``  every pin, bank, I/O standard and FREQU
                                          statement of ``constraints/`` equal to those
                                          of release 1.0 (commit 4307922), which git
                                          must be able to show
-Growth            ``check-growth``       no unit above 1.10 times its LUT, flip-flop,
-                                         EBR or multiplier figure of section 3.10,
-                                         and no growth from a zero figure
+Growth            ``check-growth``       no unit, synthesized alone, above 1.10 times
+                                         its LUT, flip-flop, EBR or multiplier figure
+                                         of release 1.0 synthesized alone (section
+                                         3.10), and no growth from a zero figure
 Full-length run   ``test-top-long``      every frame of the 3,000-symbol full-load run
                                          equal to the model, with the ADC clock
                                          100 ppm fast and the oscillator 100 ppm slow
@@ -5376,13 +5377,18 @@ in a copy of the MULT18X18D model      model
 =====================================  ==========================================
 
 ``make plant-grade7`` runs the two checks of the grade 7 change on copies
-with one line changed, and each must fail. Table 14.5 lists them.
+with one change each, and each must fail. Table 14.5 lists them.
 
 =====================================  ==========================================
 Fault                                  Caught by
 =====================================  ==========================================
 tone_clk FREQUENCY line set to 70 MHz  ``check_constraints.py``, line differs
 in a copy of the constraints           from release 1.0
-equalizer LUT baseline set to 0 in a   ``check_growth.py``, growth from a zero
-copy of the specification              figure
+equalizer LUT set to 0 in Table        ``check_growth.py``, release 1.0 figures
+3.10.1 of a copy of the specification  differ from the table
+equalizer LUT set to 0 in Table        ``check_growth.py``, the count by name
+3.10.2 of a copy of the specification  marks growth from a zero figure
+link frame FIFO four times deeper in   ``check_growth.py``, link EBR 4 against 2
+a copy of the RTL
+equalizer netlist missing              ``check_growth.py``, missing netlist
 =====================================  ==========================================

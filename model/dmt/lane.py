@@ -143,17 +143,29 @@ class Lane:
         self.sync.reset()
         self.segment += 1
 
-    def run(self, words, sample_events=(), host_events=()):
-        """Whole stream of words with its events, returns the data frames."""
+    def run(self, words, sample_events=(), host_events=(), train=()):
+        """Whole stream of words with its events, returns the data frames.
+
+        train lists (first, last) spans of words, indices into words, that
+        reach the sync with its train input high.
+        """
         words = np.asarray(words, dtype=np.int64).reshape(-1, WORD_SAMPLES)
         self.schedule(host_events)
         position = 0
         for event in sorted(sample_events, key=lambda e: e.word):
+            self._train_segment(train, position, event.word)
             self.push_words(words[position:event.word])
             self.sample_reset()
             position = event.resume
+        self._train_segment(train, position, len(words))
         self.push_words(words[position:])
         return self.frames
+
+    def _train_segment(self, train, start, end):
+        spans = [(max(first, start) - start, min(last, end - 1) - start)
+                 for first, last in train if first < end and last >= start]
+        if spans:
+            self.sync.set_train(spans)
 
     # ----------------------------------------------------------------------
     # Tone domain, one pair

@@ -21,12 +21,13 @@ SEARCH_SHIFT    = 7           # search value is 4C >> 7
 PROBE_AHEAD     = 3 * N_SYM   # probe tail after the search peak
 RESTART_WORDS   = 16          # words from a failing decision to a new search
 PROBE_WORDS     = 9           # words from the tail word until a probe counts
+FAINT_LIMIT     = 16          # faint failing symbols held in lock
 PHASE_ONE       = 1 << 16     # one sample of loop phase
 FREQ_LIMIT      = (1 << 15) - 1
 FAINT_RATIO     = 8           # faint below 1/8 of the reference energy
 REFERENCE_SHIFT = 4           # reference filter, 1/16 per symbol
 
-IDLE, SEARCH, PROBE, LOCK, FLYWHEEL = range(5)
+IDLE, SEARCH, PROBE, LOCK, FLYWHEEL, HOLD = range(6)
 
 
 @dataclass
@@ -54,6 +55,16 @@ class SymbolSync:
         self.probe_word = None
         self.reset()
 
+    def set_train(self, spans):
+        """Words first to last of each (first, last) span, counted from the reset, have train high."""
+        merged = []
+        for first, last in sorted((int(a), int(b)) for a, b in spans if b >= a):
+            if merged and first <= merged[-1][1] + 1:
+                merged[-1][1] = max(merged[-1][1], last)
+            else:
+                merged.append([first, last])
+        self.train = merged
+
     # ----------------------------------------------------------------------
     # Sample domain reset
     # ----------------------------------------------------------------------
@@ -64,6 +75,11 @@ class SymbolSync:
             self.epoch = (self.epoch - 1) & 15
         self.probe_word = None
         self.state = IDLE
+        self.train = []
+        self.presented = 0
+        self.lead = 0
+        self.hold_from = 0
+        self.hold_word = 0
         self.x = np.zeros(0, dtype=np.int64)
         self.base = 0
         self.search_start = FILL_WORDS
@@ -76,6 +92,7 @@ class SymbolSync:
         self.misses = 0
         self.backoff = 0
         self.reference = 0
+        self.faint_run = 0
         self.current = None
         self.following = None
         self.pending_a = None
@@ -120,11 +137,14 @@ class SymbolSync:
     # ----------------------------------------------------------------------
     def push_words(self, words):
         words = np.asarray(words, dtype=np.int64).reshape(-1, WORD_SAMPLES)
+        presented = self.presented
+        self.presented += len(words)
         if self.state == IDLE:
             active = np.flatnonzero(np.any(words != 0, axis=1))
             if len(active) == 0:
                 return []
             words = words[active[0]:]
+            self.lead = presented + int(active[0])
             self.state = SEARCH
         self.x = np.concatenate([self.x, words.reshape(-1)])
         pairs = []
@@ -133,11 +153,64 @@ class SymbolSync:
         return pairs
 
     def _step(self, pairs):
+        if self.state == HOLD:
+            return self._resume()
+
+        # A decision completes with the eighth word after its tail word. One
+        # that would complete at or after the first word with train high is
+        # dropped, and so is a search that reaches that word.
+        rise = self._next_rise(self.hold_from)
+        if rise is not None:
+            if self.state == SEARCH:
+                last = self.search_start + (SEARCH_BLOCKS * N_SYM - 1) // WORD_SAMPLES
+            else:
+                tail = self.probe_tail if self.state == PROBE else self.current.tail
+                last = (tail >> 3) + PROBE_WORDS - 1
+            if rise <= last:
+                if self._end() <= rise * WORD_SAMPLES:
+                    return False
+                self._hold(rise)
+                return True
+
         if self.state == SEARCH:
             return self._search()
         if self.state == PROBE:
             return self._probe()
         return self._decide(pairs)
+
+    # ----------------------------------------------------------------------
+    # Training hold, words counted from the trigger
+    # ----------------------------------------------------------------------
+    def _next_rise(self, word):
+        for first, last in self.train:
+            if last - self.lead >= word:
+                return max(first - self.lead, word)
+        return None
+
+    def _fall(self, word):
+        for first, last in self.train:
+            if first - self.lead <= word <= last - self.lead:
+                return last - self.lead + 1
+        return word
+
+    def _hold(self, rise):
+        if self.state == LOCK:
+            self.losses += 1
+        self.state = HOLD
+        self.hold_word = rise
+        self.current = None
+        self.following = None
+        self.pending_a = None
+
+    def _resume(self):
+        fall = self._fall(self.hold_word)
+        if self._end() <= fall * WORD_SAMPLES:
+            return False
+        self.state = SEARCH
+        self.search_start = fall + FILL_WORDS
+        self.hold_from = fall
+        self._trim(fall * WORD_SAMPLES)
+        return True
 
     # ----------------------------------------------------------------------
     # Search over four symbols of correlation
@@ -199,6 +272,7 @@ class SymbolSync:
         self.window = 0
         self.second = 0
         self.misses = 0
+        self.faint_run = 0
         self.backoff = self.controls.backoff
         self.pending_a = None
         self.current = Scheduled(tail + N_SYM, captured=False)
@@ -223,8 +297,12 @@ class SymbolSync:
         ctl = self.controls
         passed, faint, energy, early_late = self._measure(symbol.tail)
 
-        # A faint window in lock proves nothing either way and keeps the lock.
-        held = passed or (faint and self.state == LOCK)
+        # A faint window in lock proves nothing either way and keeps the lock,
+        # for FAINT_LIMIT symbols in a row at most.
+        faint_hold = faint and not passed and self.state == LOCK
+        bound = faint_hold and self.faint_run >= FAINT_LIMIT
+        held = passed or (faint_hold and not bound)
+        self.faint_run = self.faint_run + 1 if held and not passed else 0
         if passed:
             self.reference += (energy - self.reference) >> REFERENCE_SHIFT
 
@@ -263,7 +341,7 @@ class SymbolSync:
                 self.losses += 1
             self.state = FLYWHEEL
             self.misses += 1
-            if self.misses >= ctl.flywheel:
+            if self.misses >= ctl.flywheel or bound:
                 self._restart(symbol.tail)
                 self._trim(symbol.tail - 2 * N_SYM)
                 return True

@@ -10,6 +10,7 @@ module symbol_sync
 
   input  logic [63:0]      word,
   input  logic             word_valid,
+  input  logic             train,
 
   input  logic [3:0]       lock_frac,
   input  logic [15:0]      min_energy,
@@ -43,7 +44,7 @@ module symbol_sync
   localparam logic signed [19:0] PHASE_ONE = 20'sd65536;
   localparam logic signed [16:0] FREQ_LIMIT = 17'sd32767;
 
-  typedef enum logic [2:0] {IDLE, SEARCH, PROBE, LOCK, FLYWHEEL} state_t;
+  typedef enum logic [2:0] {IDLE, SEARCH, PROBE, LOCK, FLYWHEEL, HOLD} state_t;
 
   typedef struct packed {
     logic [18:0] tail;
@@ -59,7 +60,7 @@ module symbol_sync
   // Input register and trigger
   // --------------------------------------------------------------------------
   logic [7:0][7:0] word_q, previous;
-  logic            valid_q, triggered, en, en_next;
+  logic            valid_q, train_q, triggered, en, en_next;
   logic [15:0]     next_index, index_ahead, index;
 
   // Nothing advances before the first word with a nonzero sample, so a
@@ -70,6 +71,7 @@ module symbol_sync
   always_ff @(posedge clk) begin
     word_q  <= word;
     valid_q <= !rst && word_valid;
+    train_q <= train;
   end
 
   // The word enable reaches about 4,000 clock enables. It is registered
@@ -114,6 +116,36 @@ module symbol_sync
   end
 
   assign starved = idle_cycles[4];
+
+  // --------------------------------------------------------------------------
+  // Training hold
+  // --------------------------------------------------------------------------
+  // train is taken with each word. The first word with train high stops
+  // new measurements and capture starts at once, and the hold itself waits
+  // for a decision already under way. The first word with train low again
+  // sets the start of the next search, 132 words on.
+  logic        hold_word, resume, holding, in_hold;
+  logic [15:0] resume_start;
+
+  always_ff @(posedge clk) begin
+    if (en && train_q) begin
+      hold_word <= 1'b1;
+      resume    <= 1'b0;
+    end else if (en && hold_word) begin
+      hold_word    <= 1'b0;
+      resume       <= 1'b1;
+      resume_start <= index + 16'(FILL_WORDS);
+    end else if (resume && in_hold) begin
+      resume <= 1'b0;
+    end
+
+    if (rst) begin
+      hold_word <= 1'b0;
+      resume    <= 1'b0;
+    end
+  end
+
+  assign holding = hold_word || resume;
 
   // --------------------------------------------------------------------------
   // One FFT length of delay
@@ -176,7 +208,7 @@ module symbol_sync
 
   sync_search search (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (rst || in_hold),
     .en         (cor_copy),
     .c32        (c32),
     .index      (cor_index),
@@ -236,7 +268,8 @@ module symbol_sync
   logic signed [26:0] lock_lhs, lock_lhs_q;
   logic [26:0]        lock_rhs, lock_rhs_high, lock_rhs_q;
   logic               energy_ok, energy_ok_q, passed;
-  logic               faint_energy, faint;
+  logic               faint_energy, faint, faint_lock;
+  logic [4:0]         faint_run;   // never above 16, so bit 4 marks the limit
   logic [22:0]        reference;
 
   // Each measurement walks through seven steps to its decision.
@@ -248,9 +281,11 @@ module symbol_sync
 
   // The decision step is split by state as it is registered, which keeps
   // the state decode out of the wide enable logic of the schedule. The
-  // state moves only at a decision, at search_done or at the trigger, and no
-  // measurement runs in IDLE or SEARCH, so the state seen here is the state
-  // of the decision cycle. The unit testbench checks this in every cycle.
+  // state moves only at a decision, at search_done, at the trigger and at
+  // the training hold, which waits for the steps to drain, and no
+  // measurement runs in IDLE, SEARCH or HOLD, so the state seen here is the
+  // state of the decision cycle. The unit testbench checks this in every
+  // cycle.
   logic probe_step, track_step;
 
   always_ff @(posedge clk) begin
@@ -294,9 +329,10 @@ module symbol_sync
   logic [1:0]         slip_q;
   logic               held_q, keep_q;
 
-  assign step      = passed ? early_late : 2'sd0;
-  assign freq_next = (freq_sum > 18'(FREQ_LIMIT))  ? FREQ_LIMIT
-                   : (freq_sum < -18'(FREQ_LIMIT)) ? -FREQ_LIMIT : 17'(freq_sum);
+  assign step       = passed ? early_late : 2'sd0;
+  assign faint_lock = faint && state == LOCK;
+  assign freq_next  = (freq_sum > 18'(FREQ_LIMIT))  ? FREQ_LIMIT
+                    : (freq_sum < -18'(FREQ_LIMIT)) ? -FREQ_LIMIT : 17'(freq_sum);
 
   // The update is spread over four cycles, which the next symbol leaves
   // plenty of room for.
@@ -314,8 +350,8 @@ module symbol_sync
     if (step6) phase_next <= phase_kp + 20'(freq);
 
     if (step7) begin
-      held_q <= passed || (faint && state == LOCK);
-      keep_q <= passed || (faint && state == LOCK) || misses + 4'd1 < flywheel;
+      held_q <= passed || (faint_lock && !faint_run[4]);
+      keep_q <= passed || (faint_lock ? !faint_run[4] : misses + 4'd1 < flywheel);
       if (phase_next >= PHASE_ONE) begin
         slip_q         <= 2'b01;
         phase_adjusted <= phase_next - PHASE_ONE;
@@ -347,7 +383,8 @@ module symbol_sync
 
   always_ff @(posedge clk) begin
     probe_last  <= measure_word + 16'd8;
-    probe_steps <= {probe_steps[7:0], en && state == PROBE && measuring && index == probe_last};
+    probe_steps <= {probe_steps[7:0], en && state == PROBE && measuring && index == probe_last
+                                      && !train_q && !holding};
     if (probe_steps[8] && passed) epoch <= epoch + 4'd1;
   end
 
@@ -403,6 +440,11 @@ module symbol_sync
     end
   end
 
+  logic chain_idle;
+
+  assign chain_idle = !(step1 || step2 || step3 || step4 || step5 || step6 || step7
+                        || probe_step || track_step);
+
   always_ff @(posedge clk) begin
     search_arm   <= 1'b0;
     pair_push    <= 1'b0;
@@ -420,6 +462,7 @@ module symbol_sync
         phase          <= '0;
         window         <= '0;
         misses         <= '0;
+        faint_run      <= '0;
         pending_a      <= 1'b0;
         capture_offset <= 19'(N_FFT - 1 - 8) + 19'(backoff);
         acquired_backoff <= backoff;
@@ -457,10 +500,12 @@ module symbol_sync
       logic        held;
       logic signed [23:0] change;
 
-      // A faint window in lock proves nothing either way and keeps the lock.
+      // A faint window in lock proves nothing either way and keeps the lock,
+      // for 16 symbols in a row at most.
       held   = held_q;
       change = $signed({1'b0, lock_e}) - $signed({1'b0, reference});
       if (passed) reference <= reference + 23'(change >>> 4);
+      faint_run <= (held && !passed) ? faint_run + 5'd1 : 5'd0;
 
       // pairing
       if (current.captured) begin
@@ -539,10 +584,25 @@ module symbol_sync
           measuring  <= 1'b1;
         end
 
-        PROBE, LOCK, FLYWHEEL: ;
+        PROBE, LOCK, FLYWHEEL, HOLD: ;
 
         default: state <= IDLE;
       endcase
+    end
+
+    // training hold, once no decision is under way
+    if (holding && !in_hold && chain_idle) begin
+      if (state == LOCK) lock_losses <= lock_losses + 16'd1;
+      state      <= HOLD;
+      in_hold    <= 1'b1;
+      measuring  <= 1'b0;
+      pending_a  <= 1'b0;
+      flush      <= 1'b1;
+    end else if (resume && in_hold) begin
+      state        <= SEARCH;
+      in_hold      <= 1'b0;
+      search_arm   <= 1'b1;
+      search_start <= resume_start;
     end
 
     if (rst) begin
@@ -555,6 +615,8 @@ module symbol_sync
       second       <= 1'b0;
       bank         <= 1'b0;
       misses       <= '0;
+      faint_run    <= '0;
+      in_hold      <= 1'b0;
       pending_a    <= 1'b0;
       pair_push    <= 1'b0;
       push_pending <= 1'b0;
@@ -594,7 +656,7 @@ module symbol_sync
       end
       if (pop) read_slot <= !read_slot;
       queued <= queued + {1'b0, push} - {1'b0, pop};
-      if (en) due <= queued != 2'd0 && !pop && head.start == index_ahead;
+      if (en) due <= queued != 2'd0 && !pop && head.start == index_ahead && !train_q && !holding;
     end
 
     if (starting) begin

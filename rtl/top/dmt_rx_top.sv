@@ -377,6 +377,7 @@ module dmt_rx_top
     .rst          (sample_rsts[1]),
     .word         (word),
     .word_valid   (word_valid),
+    .train        (sync_control[96]),
     .lock_frac    (sync_control[3:0]),
     .min_energy   (sync_control[31:16]),
     .backoff      (sync_control[36:32]),

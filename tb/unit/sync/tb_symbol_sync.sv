@@ -9,6 +9,7 @@ module tb_symbol_sync;
   logic        rst = 1'b1;
   logic [63:0] word = '0;
   logic        word_valid = 1'b0;
+  logic        train = 1'b0;
 
   logic            fft_valid, fft_first, sym_lock;
   logic            win_start, win_second;
@@ -23,6 +24,7 @@ module tb_symbol_sync;
     .rst          (rst),
     .word         (word),
     .word_valid   (word_valid),
+    .train        (train),
     .lock_frac    (4'd4),
     .min_energy   (16'd64),
     .backoff      (5'd8),
@@ -138,7 +140,8 @@ module tb_symbol_sync;
   end
 
   // --------------------------------------------------------------------------
-  // Stimulus player, one line per cycle: control bits and word
+  // Stimulus player, one line per cycle: control bits and word. Bit 0 is
+  // word_valid, bit 1 the reset, bit 2 a counter dump and bit 3 train.
   // --------------------------------------------------------------------------
   initial begin
     string stim_path, out_path;
@@ -158,6 +161,7 @@ module tb_symbol_sync;
       @(negedge clk);
       rst        = control[1];
       word_valid = control[0];
+      train      = control[3];
       word       = value;
       if (control[2]) $fdisplay(out, "S %0d %0d %0d %0d", slips_late, slips_early,
                                 lock_losses, acquisitions);

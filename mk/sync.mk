@@ -71,11 +71,12 @@ test-capture:
 	@echo "caught  gearing resets tied low, divider phase 1: $$(tail -2 $(CAPTURE_PLANT)/phase1.log | head -1)"
 
 # The peak search runs alone against sums formed in the testbench. A copy
-# that takes a tie and one that compares a winner in flight with the older
-# best must each fail it.
+# that takes a later tie within the even words and one that takes the later
+# word on a tie of the even and odd bests must each fail it.
 SEARCH_BUILD := $(SYNC_BUILD)/search
 SEARCH_TB    := rtl/sync/sync_ram.sv tb/unit/sync/tb_sync_search.sv
-SEARCH_TAKE  := max3 > (take ? max4 : best)
+SEARCH_TAKE  := max3 > best_even
+SEARCH_TIE   := (equal \&\& odd_earlier)
 
 test-search:
 	mkdir -p $(SEARCH_BUILD)
@@ -83,9 +84,9 @@ test-search:
 	vvp -n $(SEARCH_BUILD)/tb_sync_search.vvp >$(SEARCH_BUILD)/search.log; \
 	  status=$$?; tail -6 $(SEARCH_BUILD)/search.log; exit $$status
 	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SEARCH_BUILD)/search.log
-	sed 's/$(SEARCH_TAKE)/max3 >= (take ? max4 : best)/' rtl/sync/sync_search.sv >$(SEARCH_BUILD)/plant_tie.sv
-	sed 's/$(SEARCH_TAKE)/max3 > best/' rtl/sync/sync_search.sv >$(SEARCH_BUILD)/plant_flight.sv
-	for plant in tie flight; do \
+	sed 's/$(SEARCH_TAKE)/max3 >= best_even/' rtl/sync/sync_search.sv >$(SEARCH_BUILD)/plant_tie.sv
+	sed 's/$(SEARCH_TIE)/(equal \&\& !odd_earlier)/' rtl/sync/sync_search.sv >$(SEARCH_BUILD)/plant_parity.sv
+	for plant in tie parity; do \
 	  ! cmp -s rtl/sync/sync_search.sv $(SEARCH_BUILD)/plant_$$plant.sv || exit 1; \
 	  iverilog -g2012 -o $(SEARCH_BUILD)/plant_$$plant.vvp $(SEARCH_BUILD)/plant_$$plant.sv $(SEARCH_TB) || exit 1; \
 	  vvp -n $(SEARCH_BUILD)/plant_$$plant.vvp +searches=60 >$(SEARCH_BUILD)/plant_$$plant.log; \

@@ -121,10 +121,13 @@ module sync_search (
   logic [3:0][2:0]    lane1;
   logic [1:0][17:0]   max2;
   logic [1:0][2:0]    lane2;
-  logic signed [17:0] max3, max4, best;
+  logic signed [17:0] max3, max4, best_even, best_odd;
   logic [2:0]         lane3, lane4;
   logic [15:0]        index0, index1, index2, index3, index4;
-  logic               have_best, take, last4;
+  logic [18:0]        peak_even, peak_odd;
+  logic               have_even, have_odd, take_even, take_odd;
+  logic               odd_greater, equal, odd_earlier;
+  logic               last4, last5, last6;
 
   always_ff @(posedge clk) begin
     done <= 1'b0;
@@ -170,31 +173,50 @@ module sync_search (
         lane3 <= lane2[1];
       end
 
-      // The compare with the best so far is registered, and the best takes
-      // the winner one step later, so the compare's result drives one
-      // flip-flop and not the enables of best and peak. A winner still in
-      // flight is compared in place of best. done waits for the last take.
+      // Even and odd words keep their own best. A best then changes at most
+      // every second word, so each compare has a word's time to reach its
+      // take flip-flop and no winner is ever in flight. The compare is
+      // registered, and the best takes the winner one step later.
       max4   <= max3;
       lane4  <= lane3;
       index4 <= index3;
-      take   <= valid3 && (!have_best || max3 > (take ? max4 : best));
-      last4  <= valid3 && last3;
-      done   <= last4;
-      if (take) begin
-        best <= max4;
-        peak <= {index4, lane4};
+      take_even <= valid3 && !index3[0] && (!have_even || max3 > best_even);
+      take_odd  <= valid3 &&  index3[0] && (!have_odd  || max3 > best_odd);
+      have_even <= valid3 && !last3 && (have_even || !index3[0]);
+      have_odd  <= valid3 && !last3 && (have_odd  ||  index3[0]);
+      last4     <= valid3 && last3;
+
+      if (take_even) begin
+        best_even <= max4;
+        peak_even <= {index4, lane4};
       end
-      have_best <= valid3 && !last3;
+      if (take_odd) begin
+        best_odd <= max4;
+        peak_odd <= {index4, lane4};
+      end
+      last5 <= last4;
+
+      // the two bests, the earlier word on a tie
+      odd_greater <= best_odd > best_even;
+      equal       <= best_odd == best_even;
+      odd_earlier <= $signed(peak_odd[18:3] - peak_even[18:3]) < 0;
+      last6       <= last5;
+
+      if (last6) peak <= (odd_greater || (equal && odd_earlier)) ? peak_odd : peak_even;
+      done <= last6;
     end
 
     if (rst) begin
-      valid0 <= 1'b0;
-      valid1 <= 1'b0;
-      valid2 <= 1'b0;
-      valid3 <= 1'b0;
-      take   <= 1'b0;
-      last4  <= 1'b0;
-      done   <= 1'b0;
+      valid0    <= 1'b0;
+      valid1    <= 1'b0;
+      valid2    <= 1'b0;
+      valid3    <= 1'b0;
+      take_even <= 1'b0;
+      take_odd  <= 1'b0;
+      last4     <= 1'b0;
+      last5     <= 1'b0;
+      last6     <= 1'b0;
+      done      <= 1'b0;
     end
   end
 

@@ -84,8 +84,8 @@ module tb_sync_search;
   int gaps_in_take = 0;
 
   always @(posedge clk) begin
-    if (rst && dut.take) resets_in_take++;
-    if (!rst && !en[2] && dut.take) gaps_in_take++;
+    if (rst && (dut.take_even || dut.take_odd)) resets_in_take++;
+    if (!rst && !en[2] && (dut.take_even || dut.take_odd)) gaps_in_take++;
   end
 
   task automatic report(input string text);

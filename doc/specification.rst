@@ -191,13 +191,16 @@ word_valid         1      out  word is aligned and valid
 aligned            1      out  FCO alignment found
 =================  =====  ===  ==================================================
 
-Table 3.2 gives the symbol sync output (``symbol_sync``, sample_clk). A
-frame is 256 consecutive valid cycles that carry z(n) = a(n) + j b(n) for
-the two symbols a and b of a pair. Frames start at least one cycle apart.
+Table 3.2 gives the symbol sync output and its training input
+(``symbol_sync``, sample_clk). A frame is 256 consecutive valid cycles that
+carry z(n) = a(n) + j b(n) for the two symbols a and b of a pair. Frames
+start at least one cycle apart.
 
 =================  =====  ===  ==================================================
 Port               Width  Dir  Meaning
 =================  =====  ===  ==================================================
+train              1      in   TRAIN_CONTROL.enable, quasi-static. Holds the unit
+                               in search with no search running (section 3.2.7)
 fft_valid          1      out  a cycle of a frame
 fft_first          1      out  first cycle of a frame
 fft_re, fft_im     4x8    out  element p holds a(4m+p) and b(4m+p) in cycle m
@@ -315,6 +318,8 @@ Call                                       Result
 =========================================  ==========================================
 sync.SymbolSync.push_words                 pairs (tag_a, tag_b, a, b) from words of
                                            shape (n, 8), 1,024 samples a symbol
+sync.SymbolSync.set_train                  none. Marks (first, last) spans of words
+                                           as taken with train high (section 3.2.7)
 fft.fft1024                                (Z_re, Z_im) in natural bin order, scaled
 split.split                                (xa_re, xa_im, xb_re, xb_im), k = 0 to 511
 pilot.PilotEstimator.estimate              PhaseEst(theta0, slope, table_sel, fit_ok)
@@ -448,7 +453,8 @@ counts samples from that first word.
 ~~~~~~~~~~~~~~~~~
 
 The search starts 132 words after the first nonzero word, when the delay
-line is full. It sums floor(4C / 128) of the 32-sample window at each of the
+line is full, and 132 words after the end of a training hold (section
+3.2.7). It sums floor(4C / 128) of the 32-sample window at each of the
 1,056 positions of a symbol over 4 consecutive symbols, in 18-bit
 accumulators that cannot overflow. The largest sum of the last of the 4
 symbols gives the peak, the first one in time on a tie. The symbol three
@@ -479,6 +485,19 @@ fails while in lock keeps the lock and its tag shows lock, because a window
 with little signal energy cannot tell lock from noise. It does not feed the
 timing loop or the reference. In the flywheel a faint symbol counts as a
 miss.
+
+The faint hold is bounded at 16 symbols. The faint run counts the faint
+symbols that fail in lock one after another, and a passing symbol, a
+failing symbol that is not faint and every acquisition clear it. The 17th
+faint failing symbol in a row ends the lock as section 3.2.7 describes.
+Without the bound a signal that returns more than 9 dB weaker at a new
+timing, with its first window at the old timing already faint, is never
+searched for again, because the reference follows only passing symbols and
+every window at the old timing is then faint. A locked
+window is faint with a probability of 1.3e-4 or less (Table 3.2.2), so a run
+of 17 from noise alone has a probability of about 9e-67 a symbol, or 2e-53 a
+year, while a fade whose faint windows span 16 symbols (21 us) or fewer
+still keeps the lock.
 
 The 32-sample window is not used for the test. Over a low-pass channel its
 first samples carry the tail of the previous symbol, and one mismatched
@@ -640,17 +659,69 @@ at the input of the unit, and 148 to 155 cycles were measured in the bench.
 sym_lock also falls when no word has arrived for 16 cycles, because the
 decisions wait for words.
 
+The 17th faint failing symbol in a row in lock (section 3.2.3) ends the lock
+at once, without the flywheel. Its decision clears sym_lock, counts one lock
+loss and starts a new search at the 16th word after its tail word, as after
+the last flywheel step, and the capture stops. A window whose write has
+begun is still written, but its symbol is not paired. If the 17th symbol is
+the b symbol of a pair, the pair is sent and the b tag shows lock 0. If it
+is an a symbol, it is dropped with its pair and no frame carries its tag.
+The 16 symbols before it were tagged lock 1 and counted no loss. slips_late
+and slips_early go on counting during the run, because the learned
+frequency still moves the phase although faint symbols do not feed the
+detector, and acquisitions counts one when the next probe passes. The
+search covers the 4 symbols after the 17th and the probe falls 3 symbol
+periods after the peak, so with the signal present at its new timing the
+lock returns 6.2 to 7.2 symbols (8.2 to 9.5 us) after the tail of the 17th
+symbol.
+
+The train input holds the unit in search while the host trains the
+capture delays. It acts only through the words that the unit takes: train
+is taken with each word presented outside reset with word_valid, from the
+trigger word on (section 3.2.1), and words before the trigger are ignored
+with their train value. The first word taken with train high, word w,
+starts the hold as follows.
+
+- No window write starts after w. A window whose write would start with
+  word w + 1 or later is dropped and gives no win_start, and a write that
+  has begun continues.
+- A decision whose last word, the eighth word after its tail word, is w or
+  later is not made. Its symbol gets no tag, no counter moves and a probe
+  counts no epoch (section 3.2.8). A decision whose last word comes before w
+  is made in full, with its pair and its counters.
+- After that decision the unit enters the hold. If it is in lock,
+  lock_losses counts one, so a probe decided just before the hold counts an
+  acquisition, an epoch and a lock loss. A pending a symbol is dropped with
+  its pair, queued windows are dropped and an armed or running search is
+  cancelled. sym_lock is low from the 12th clock edge after the edge that
+  takes w at ``word``.
+
+During the hold the unit still takes words into its delay line and
+correlator, but it searches, measures and captures nothing. Frames already
+paired are sent. The first word taken with train low after the hold, word
+f, ends it, and the next search starts with word f + 132, the first word
+whose windows and their copies 1,024 samples earlier lie wholly in word f
+and later. Acquisition then proceeds as in section 3.2.2, with the learned
+frequency kept. A later rise of train starts a new hold in any state, and a
+reset of the sample domain ends the hold.
+
+The model takes the words with train high through
+``SymbolSync.set_train`` as (first, last) spans of word indices, counted
+from 0 at the last reset over every word presented outside reset with
+word_valid, the zero words before the trigger included. ``Lane.run`` takes
+the same spans as indices into its word stream.
+
 3.2.8 Reset
 ~~~~~~~~~~~
 
 A reset of the sample domain clears every control state of ``symbol_sync``,
-including the learned frequency, tag.number and the status counters, and
-drops every symbol and pair not yet sent. A frame in flight ends at the
-reset with ``fft_valid`` low, which the FFT sees in the same domain and the
-same reset. A word presented while reset is asserted is ignored, and a word
-in the first cycle after it is taken. ``adc_capture`` reloads its delay
-lines as in section 3.1.2, and ``aligned`` and ``word_valid`` stay low
-until the FCO pattern is found again.
+including the learned frequency, tag.number, the status counters, the faint
+run and the training hold, and drops every symbol and pair not yet sent. A
+frame in flight ends at the reset with ``fft_valid`` low, which the FFT sees
+in the same domain and the same reset. A word presented while reset is
+asserted is ignored, and a word in the first cycle after it is taken.
+``adc_capture`` reloads its delay lines as in section 3.1.2, and ``aligned``
+and ``word_valid`` stay low until the FCO pattern is found again.
 
 Only control registers are reset. Data registers, the correlator pipeline
 and the RAM contents are not cleared, because each is qualified by a reset
@@ -680,6 +751,7 @@ backoff         5      8        window start ahead of the prefix end
 track_kp        16     4096     proportional step, 2^-16 sample
 track_ki        8      16       frequency step, 2^-16 sample per symbol
 flywheel        4      4        failing symbols before a new search
+train           1      0        hold in search, no capture (section 3.2.7)
 ==============  =====  =======  ==========================================
 
 Table 3.2.6 gives the status outputs. The counters wrap at 16 bits.
@@ -690,7 +762,8 @@ Status          Width  Meaning
 sym_lock        1      in lock, and a word within the last 16 cycles
 slips_late      16     windows moved one sample later
 slips_early     16     windows moved one sample earlier
-lock_losses     16     symbols that left lock
+lock_losses     16     exits from lock, by a failing symbol or a
+                       training hold (section 3.2.7)
 acquisitions    16     probes that passed
 ==============  =====  ==================================================
 
@@ -709,33 +782,49 @@ arrived, and the last sample of the pair 2.56 us later.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Table 3.2.7 gives the out-of-context figures of ``symbol_sync`` from yosys
-and nextpnr against the customer's estimate, on commit 89df886 and on commit
+and nextpnr against the customer's estimate, on commit 89df886, on commit
 d64e70f, which added the enable copies, the distributed RAM history and the
-kept epoch. Seed 1 is the run of ``make ooc-sync``, and seeds 2 to 4 were
-placed and routed from the same netlists. The LUT figure counts each carry
-cell as two LUTs and each 16x4 distributed RAM as the six LUT sites of its
-three slices. Synthesis does not depend on the grade.
+kept epoch, and on commit 836fc9e, which added the training hold and the
+faint hold bound and split the running maximum of the search. Seed 1 is the
+run of ``make ooc-sync``, and seeds 2 to 4 were placed and routed from the
+same netlists. The LUT figure counts each carry cell as two LUTs and each
+16x4 distributed RAM as the six LUT sites of its three slices. Synthesis
+does not depend on the grade.
 
-==========================  ========  ================  ================
-Figure                      Estimate  89df886           d64e70f
-==========================  ========  ================  ================
-LUT4                        4,000     5,202             5,910
-EBR (DP16KD)                12        10                10
-MULT18X18D                  8         16                16
-DPR16X4                               14                109
-Flip-flops                            7,528             6,476
-Fmax grade 8, seed 1                  159.8 MHz         164.0 MHz
-Fmax grade 8, seeds 1 to 4            G8B               G8N
-Fmax grade 7, seed 1                  139.8 MHz         139.8 MHz
-Fmax grade 7, seeds 1 to 4            G7B               G7N
-==========================  ========  ================  ================
+==========================  ========  ==========  ==========  ==================
+Figure                      Estimate  89df886     d64e70f     836fc9e
+==========================  ========  ==========  ==========  ==================
+LUT4                        4,000     5,202       5,910       6,118
+EBR (DP16KD)                12        10          10          10
+MULT18X18D                  8         16          16          16
+DPR16X4                               14          109         109
+Flip-flops                            7,528       6,476       6,654
+Fmax grade 8, seed 1                  159.8 MHz   164.0 MHz   170.8 MHz
+Fmax grade 8, seeds 1 to 4            G8B         G8N         165.8 to 171.8 MHz
+Fmax grade 7, seed 1                  139.8 MHz   139.8 MHz   149.9 MHz
+Fmax grade 7, seeds 1 to 4            G7B         G7N         142.5 to 153.1 MHz
+==========================  ========  ==========  ==========  ==================
 
-On both commits and both grades the critical path of seed 1 is the read of
-an EBR without its output register into a fabric flip-flop: 4.26 ns of
-clock to output and 1.5 to 1.8 ns of routing on grade 8, and 5.05 ns and
-1.8 to 1.9 ns on grade 7. It runs from the search accumulators on 89df886
-and from the pairing buffer on d64e70f. The output registers of the EBRs
-are not used, because yosys does not map a fabric register into them.
+On the first two commits and both grades the critical path of seed 1 is
+the read of an EBR without its output register into a fabric flip-flop:
+4.26 ns of clock to output and 1.5 to 1.8 ns of routing on grade 8, and
+5.05 ns and 1.8 to 1.9 ns on grade 7. It runs from the search accumulators
+on 89df886 and from the pairing buffer on d64e70f. The output registers of
+the EBRs are not used, because yosys does not map a fabric register into
+them. On 836fc9e the grade 7 path of seed 1 is the same read of the pairing
+buffer with 1.42 ns of routing, and on grade 8 it runs from the early-late
+sign into the timing loop.
+
+The search first kept one running maximum, and its registered compare was a
+loop of one cycle. The take flip-flop selected the compared value (the best
+so far or a winner still in flight, 18 loads) ahead of the carry chain, and
+on commit 66511b5 this loop limited grade 7 to 123.98 MHz on seed 1 and to
+132.73 to 137.84 MHz on seeds 2 to 4, under the constraint on seeds 1 and 2.
+The search now keeps one best for the even and one for the odd words. A
+best then changes at most every second word, so each compare runs from
+registers into its take flip-flop and no winner is ever in flight. The two
+bests meet after the last word, the earlier word on a tie, which gives the
+peak of one running maximum two words later.
 
 The word enable was one register with 4,222 loads and the correlator word
 flag one with 914. Each is now registered once for every group of at most
@@ -791,8 +880,11 @@ data. Every win_start is logged with the index of the word presented two
 cycles before it and compared with the windows that the model schedules, in
 word, lane, pair half and number (1,409 starts in the full cases). It
 measures the fall of sym_lock after each of the 6 dark spans against the
-bound of section 3.2.7 with 5 % added for the cycles without a word.
-Verilator runs the full cases. Icarus, which keeps unknown values, runs
+bound of section 3.2.7 with 5 % added for the cycles without a word. The
+stimulus lines carry train in bit 3, which is low in every case, and the
+longest faint run of the cases is 3 symbols, so this bench exercises
+neither the training hold nor the faint hold bound. Verilator runs the full
+cases. Icarus, which keeps unknown values, runs
 cases 1 and 2 shortened to 140 symbols each, with the events at the same
 fractions of their length, and case 3 unchanged. Table 3.2.9 lists the
 cases, which run back to back.
@@ -835,8 +927,14 @@ runs of new largest words, a winner in the last word and negative sums,
 with up to six cycles without a word between words. Searches follow each
 other back to back or are cut by a reset at any point, including a reset
 after each of 0 to 11 words that follow the last word, and the next search
-is armed in the first cycle after the reset. The bench runs in Icarus. Table 3.2.10
-gives the results.
+is armed in the first cycle after the reset. The bench runs in Icarus.
+
+The model tests of ``make test-model`` (``model/tests/test_sync_own.py``)
+check the model alone: a signal that returns 14 dB weaker at a new timing
+holds the lock for a faint run of 16 and the 17th symbol starts a search
+that acquires again, and a training hold in lock counts one loss and
+starts the next search 132 words after the fall. Table 3.2.10 gives the
+results of the benches.
 
 =======================  ======  ======  ===================================
 Bench                    Checks  Failed  Seen failing on
@@ -849,9 +947,9 @@ symbol sync              710     0       early-late taken two samples late,
 symbol sync, four-state  150     0       frame start flag left out of reset,
                                          win_lane one too high, win_start
                                          one cycle late
-search                   192     0       tie taken by the registered
-                                         compare, winner in flight compared
-                                         with the older best
+search                   198     0       later tie taken within the even
+                                         words, later word taken on a tie of
+                                         the even and odd bests
 adc capture              6       0       delay targets forced to zero,
                                          DIRECTION inverted, words passed
                                          on while the lines move

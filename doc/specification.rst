@@ -800,9 +800,9 @@ MULT18X18D                  8         16          16          16
 DPR16X4                               14          109         109
 Flip-flops                            7,528       6,476       6,654
 Fmax grade 8, seed 1                  159.8 MHz   164.0 MHz   170.8 MHz
-Fmax grade 8, seeds 1 to 4            G8B         G8N         165.8 to 171.8 MHz
+Fmax grade 8, seeds 1 to 4            not kept    not kept    165.8 to 171.8 MHz
 Fmax grade 7, seed 1                  139.8 MHz   139.8 MHz   149.9 MHz
-Fmax grade 7, seeds 1 to 4            G7B         G7N         142.5 to 153.1 MHz
+Fmax grade 7, seeds 1 to 4            not kept    not kept    142.5 to 153.1 MHz
 ==========================  ========  ==========  ==========  ==================
 
 On the first two commits and both grades the critical path of seed 1 is

@@ -787,7 +787,7 @@ d64e70f, which added the enable copies, the distributed RAM history and the
 kept epoch, and on commit 836fc9e, which added the training hold and the
 faint hold bound and split the running maximum of the search. Seed 1 is the
 run of ``make ooc-sync``, and seeds 2 to 4 were placed and routed from the
-same netlists. The LUT figure counts each carry cell as two LUTs and each
+same netlists, and the seed ranges of the first two commits were not kept. The LUT figure counts each carry cell as two LUTs and each
 16x4 distributed RAM as the six LUT sites of its three slices. Synthesis
 does not depend on the grade.
 

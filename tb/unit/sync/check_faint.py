@@ -233,13 +233,17 @@ def case_checks(check, case, words, signal_end, frames, windows, peaks, status, 
     print(f"{name}: lock ends on symbol {bound_number} ({'b' if second else 'a'}), "
           f"tail {bound_tail}")
 
-    # a new search at once, no search while the faint symbols were held
+    # No search while the faint symbols are held, and a new one from the
+    # 16th word after the tail word of the 17th, whose peak lies in the last
+    # of its 4 symbols.
     held = [p for p in peaks if tails[fade_first] < p <= bound_tail]
     following = [p for p in peaks if p > bound_tail]
+    search = ((bound_tail >> 3) + 16) * 8
     check(not held, f"{name}: search during the held symbols, peaks {held}")
-    check(bool(following) and following[0] - bound_tail < 5 * N_SYM,
+    check(bool(following) and search + 3 * N_SYM <= following[0] < search + 4 * N_SYM,
           f"{name}: first peak after the end of the lock at "
-          f"{following[0] - bound_tail if following else None} samples, limit {5 * N_SYM}")
+          f"{following[0] - search if following else None} samples from the search start, "
+          f"{3 * N_SYM} to {4 * N_SYM - 1} expected")
     check(losses == 1, f"{name}: {losses} lock losses, 1 expected")
     check(len(groups) == 2 and acquisitions == 2,
           f"{name}: {acquisitions} acquisitions and {len(groups)} epochs, 2 expected")
@@ -248,15 +252,29 @@ def case_checks(check, case, words, signal_end, frames, windows, peaks, status, 
     relocked = [tags[n] for _, _, n in groups[1] if n in tags]
     check(len(relocked) >= 10 and all(t.lock for t in relocked[:10]),
           f"{name}: {len(relocked)} symbols after the reacquisition, the first ten not all in lock")
-    check(len({t.epoch for t in relocked}) == 1
-          and relocked[0].epoch == (tags[numbers[0]].epoch + 1) & 15,
+    held_epoch = next((tags[n].epoch for n in numbers if n in tags), None)
+    check(bool(relocked) and len({t.epoch for t in relocked}) == 1 and held_epoch is not None
+          and relocked[0].epoch == (held_epoch + 1) & 15,
           f"{name}: epoch after the reacquisition not one higher")
     if "step" in case:
+        # The probe lies two periods ahead of the first capture.
+        relock = (groups[1][0][0] + N_FFT - 1 + BACKOFF - 2 * N_SYM - bound_tail) / N_SYM
+        check(6.2 <= relock <= 7.2, f"{name}: lock returns {relock:.2f} symbols after the 17th tail")
+        print(f"{name}: lock returns {relock:.2f} symbols after the tail of the 17th symbol")
         jump = case["step"][2]
         moved = (groups[1][0][0] - first[0][0] - jump) % N_SYM
         moved = moved - N_SYM if moved > N_SYM // 2 else moved
         check(abs(moved) <= 3, f"{name}: new window {moved} samples from the old one moved by {jump}")
         print(f"{name}: window after the reacquisition {moved:+d} samples from the jump of {jump}")
+
+
+def split_at_falls(items, key):
+    groups = []
+    for item in items:
+        if not groups or key(item) <= key(groups[-1][-1]):
+            groups.append([])
+        groups[-1].append(item)
+    return groups
 
 
 # --------------------------------------------------------------------------
@@ -287,7 +305,7 @@ def main():
 
     # model
     sync = SymbolSync()
-    expected, scheduled, expected_status, expected_peaks, peak_counts = [], [], [], [], []
+    expected, scheduled, expected_status, expected_peaks = [], [], [], []
     for index, (words, end_word) in enumerate(built):
         if index:
             sync.reset()
@@ -301,7 +319,6 @@ def main():
         scheduled += [(index, offset + word, lane, second, number)
                       for word, lane, second, number in entries if offset + word < len(words)]
         expected_peaks += [peak & 0x7FFFF for peak in sync.peaks]
-        peak_counts.append(len(sync.peaks))
     expected_status.append(check_sync.counters(sync))
 
     # simulation
@@ -332,21 +349,19 @@ def main():
     check(len(frames) == len(flat) and same == len(flat),
           f"{same} of {len(flat)} model frames equal, {len(frames)} frames from the RTL")
 
-    # Each case against the specification's rule. Frames and peaks are
-    # split into cases by the model's counts, which they equal when the
-    # checks above pass. Peaks are counted from the trigger word.
-    frame_at = peak_at = 0
+    # Each case against the specification's rule. Tag numbers and peak
+    # positions restart at every reset, so a fall of either starts the
+    # next case.
+    frame_cases = split_at_falls(frames, lambda f: check_sync.Tag.unpack(f[0]).number)
+    peak_cases = split_at_falls(peaks, lambda p: p)
     for index, (case, (words, end_word)) in enumerate(zip(CASES, built)):
-        case_frames = frames[frame_at:frame_at + len(expected[index])]
-        frame_at += len(expected[index])
+        if index >= len(status) or index >= len(frame_cases) or index >= len(peak_cases):
+            check(False, f"{case['name']}: no status dump, frames or search")
+            continue
         offset = check_sync.trigger_word(words)
-        case_peaks = [p + offset * 8 for p in peaks[peak_at:peak_at + peak_counts[index]]]
-        peak_at += peak_counts[index]
-        if index < len(status):
-            case_checks(check, case, words, end_word * 8, case_frames, windows, case_peaks,
-                        status[index], index)
-        else:
-            check(False, f"{case['name']}: no status dump")
+        case_peaks = [p + offset * 8 for p in peak_cases[index]]
+        case_checks(check, case, words, end_word * 8, frame_cases[index], windows, case_peaks,
+                    status[index], index)
 
     print(f"{check.passed} passed, {check.failed} failed")
     sys.exit(1 if check.failed else 0)

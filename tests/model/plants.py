@@ -6,7 +6,7 @@ import dataclasses
 
 import numpy as np
 
-from dmt import demap, equalizer, fft, framer, params, pilot, split
+from dmt import demap, equalizer, fft, framer, params, pilot, split, sync
 
 import spec_ref
 
@@ -474,6 +474,17 @@ def tag_slip_swapped(patch):
 # --------------------------------------------------------------------------
 # Table of plants
 # --------------------------------------------------------------------------
+# --------------------------------------------------------------------------
+# Symbol sync
+# --------------------------------------------------------------------------
+def sync_faint_bound_late(patch):
+    patch.setattr(sync, "FAINT_LIMIT", sync.FAINT_LIMIT + 1)
+
+
+def sync_faint_unbounded(patch):
+    patch.setattr(sync, "FAINT_LIMIT", 1 << 30)
+
+
 PLANTS = {
     "fft_scale_one":          ("output scaled by 2^-1 instead of 2^-2", fft_scale_one),
     "fft_output_low":         ("every output component one LSB low", fft_output_low),
@@ -524,4 +535,6 @@ PLANTS = {
     "reference_conjugate":    ("reference sequence conjugated", reference_conjugate),
     "last_pilot_as_data":     ("tone 496 counted as a data tone", last_pilot_as_data),
     "tag_slip_swapped":       ("slip codes 01 and 11 swapped", tag_slip_swapped),
+    "sync_faint_bound_late":  ("faint hold ends on the 18th symbol", sync_faint_bound_late),
+    "sync_faint_unbounded":   ("faint hold without a bound", sync_faint_unbounded),
 }

@@ -113,15 +113,21 @@ def test_lock_ends_on_the_bound(run):
 
 
 def test_reacquired_at_the_new_timing(run):
+    """The probe that passes lies 6.2 to 7.2 symbols after the tail of the
+    17th held symbol (section 3.2.7), and the new window sits against the
+    symbol where the old one did."""
     scenario, _, result, _, step = run
-    epochs = [tag.epoch for _, tag, _ in result.pair_hook.positions]
-    assert len(set(epochs)) >= 2, "no reacquisition after the step"
-    new = next(i for i, e in enumerate(epochs) if e != epochs[0])
-    _, tag, position = result.pair_hook.positions[new]
-    number = transmitted(scenario, step, position)
-    assert number - STEP_SYMBOL <= reconverge.LIMIT_SYMBOLS, \
-        f"reacquired at transmitted symbol {number}, step at {STEP_SYMBOL}"
-    before = max(p for _, _, p in result.pair_hook.positions if p is not None and p < step)
+    positions = [(tag, p) for _, tag, p in result.pair_hook.positions if p is not None]
+    first_epoch = positions[0][0].epoch
+    held = [p + N_FFT - 1 + tag.backoff for tag, p in positions
+            if tag.epoch == first_epoch and p + N_FFT - 1 + tag.backoff > step]
+    new = [(tag, p) for tag, p in positions if tag.epoch != first_epoch]
+    assert held and new, "no reacquisition after the step"
+    tag, position = new[0]
+    probe = position + N_FFT - 1 + tag.backoff - 2 * N_SYM
+    relock = (probe - (held[0] + FAINT_LIMIT * N_SYM)) / N_SYM
+    assert 6.2 <= relock <= 7.2, f"probe {relock:.2f} symbols after the tail of the 17th"
+    before = max(p for _, p in positions if p < step)
     offsets = [(before - scenario.delay) % N_SYM, (position - scenario.delay - JUMP) % N_SYM]
     assert abs(offsets[1] - offsets[0]) <= 2, f"window against the symbol before and after {offsets}"
 

@@ -58,4 +58,4 @@ def test_no_bit_error_after_relock(run):
     relocked = [item for item in count.per_frame[lost + 1:] if item is not None]
     assert len(relocked) >= 40, f"{len(relocked)} valid frames with payload after the relock"
     assert count.errors == 0 and count.unmatched == 0, \
-        f"{count.errors} bit errors, {count.unmatched} valid frames with wrong bits"
+        f"{count.errors} bit errors, {count.unmatched} valid frames without a transmitted match"

@@ -12,7 +12,8 @@ module cdc_word #(
   input  logic [WIDTH-1:0] src_data,
 
   input  logic             dst_clk,
-  output logic [WIDTH-1:0] dst_data
+  output logic [WIDTH-1:0] dst_data,
+  output logic             dst_load
 );
 
   // The request and acknowledge toggles are set only at configuration. A
@@ -78,6 +79,9 @@ module cdc_word #(
     end
   end
 
+  // dst_load is high in the cycle before a new word appears, once for
+  // every word taken, even when the word is unchanged.
   assign dst_data = word;
+  assign dst_load = take;
 
 endmodule

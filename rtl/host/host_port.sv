@@ -49,6 +49,8 @@ module host_port #(
   input  logic        aligned,
   input  logic        sym_lock,
   input  logic        table_in_use,
+  input  logic        train_done,
+  input  logic [31:0] train_status,
 
   // events, one host_clk cycle each
   input  logic        buffer_overflow,
@@ -84,28 +86,34 @@ module host_port #(
   // --------------------------------------------------------------------------
   // Address map
   // --------------------------------------------------------------------------
-  localparam logic [15:0] A_ID          = 16'h0000;
-  localparam logic [15:0] A_CONTROL     = 16'h0001;
-  localparam logic [15:0] A_TABLE_READY = 16'h0002;
-  localparam logic [15:0] A_RESET       = 16'h0003;
-  localparam logic [15:0] A_STATUS      = 16'h0004;
-  localparam logic [15:0] A_ERROR       = 16'h0005;
-  localparam logic [15:0] A_IRQ_ENABLE  = 16'h0006;
-  localparam logic [15:0] A_SCRATCH     = 16'h0007;
-  localparam logic [15:0] A_SPI_CONTROL = 16'h0040;
-  localparam logic [15:0] A_SPI_WDATA   = 16'h0041;
-  localparam logic [15:0] A_SPI_RDATA   = 16'h0042;
-  localparam logic [15:0] A_MEM_ADDR    = 16'h0050;
-  localparam logic [15:0] A_MEM_WLO     = 16'h0051;
-  localparam logic [15:0] A_MEM_WHI     = 16'h0052;
-  localparam logic [15:0] A_MEM_CMD     = 16'h0053;
-  localparam logic [15:0] A_MEM_RLO     = 16'h0054;
-  localparam logic [15:0] A_MEM_RHI     = 16'h0055;
-  localparam logic [15:0] A_MEM_STATUS  = 16'h0056;
-  localparam logic [15:0] A_MEM_SYMBOL  = 16'h0057;
+  localparam logic [15:0] A_ID           = 16'h0000;
+  localparam logic [15:0] A_CONTROL      = 16'h0001;
+  localparam logic [15:0] A_TABLE_READY  = 16'h0002;
+  localparam logic [15:0] A_RESET        = 16'h0003;
+  localparam logic [15:0] A_STATUS       = 16'h0004;
+  localparam logic [15:0] A_ERROR        = 16'h0005;
+  localparam logic [15:0] A_IRQ_ENABLE   = 16'h0006;
+  localparam logic [15:0] A_SCRATCH      = 16'h0007;
+  localparam logic [15:0] A_TRAIN_STATUS = 16'h0025;
+  localparam logic [15:0] A_SPI_CONTROL  = 16'h0040;
+  localparam logic [15:0] A_SPI_WDATA    = 16'h0041;
+  localparam logic [15:0] A_SPI_RDATA    = 16'h0042;
+  localparam logic [15:0] A_MEM_ADDR     = 16'h0050;
+  localparam logic [15:0] A_MEM_WLO      = 16'h0051;
+  localparam logic [15:0] A_MEM_WHI      = 16'h0052;
+  localparam logic [15:0] A_MEM_CMD      = 16'h0053;
+  localparam logic [15:0] A_MEM_RLO      = 16'h0054;
+  localparam logic [15:0] A_MEM_RHI      = 16'h0055;
+  localparam logic [15:0] A_MEM_STATUS   = 16'h0056;
+  localparam logic [15:0] A_MEM_SYMBOL   = 16'h0057;
 
-  localparam logic [15:0] WINDOW_BASE   = 16'h1000;
-  localparam logic [15:0] WINDOW_END    = 16'h1BFF;
+  localparam logic [15:0] WINDOW_BASE    = 16'h1000;
+  localparam logic [15:0] WINDOW_END     = 16'h1BFF;
+
+  // Stored bits of the sync words. TRAIN_CONTROL keeps enable and length,
+  // TRAIN_PATTERN the two port words, and TRAIN_STATUS is read only.
+  localparam logic [8*32-1:0] SYNC_STORED = {{2{32'hFFFF_FFFF}}, 32'h0000_0000, 32'h0000_FFFF,
+                                             32'h0000_1F01, {3{32'hFFFF_FFFF}}};
 
   // --------------------------------------------------------------------------
   // Quad-SPI bus
@@ -181,7 +189,7 @@ module host_port #(
   always_ff @(posedge host_clk) begin
     spi_start               <= 1'b0;
     tone_controls_written   <= write_strobe && (bus_addr == A_CONTROL || bus_addr == A_TABLE_READY);
-    sample_controls_written <= write_strobe && (in_sync || in_deskew);
+    sample_controls_written <= write_strobe && ((in_sync && bus_addr != A_TRAIN_STATUS) || in_deskew);
 
     if (host_rst) begin
       mu_shift       <= MU_SHIFT_RESET;
@@ -201,7 +209,7 @@ module host_port #(
       mem_addr       <= '0;
       mem_wdata_lo   <= '0;
       mem_wdata_hi   <= '0;
-      for (int i = 0; i < 8; i++)  sync_words[i]  <= SYNC_RESET[32*i +: 32];
+      for (int i = 0; i < 8; i++)  sync_words[i]  <= SYNC_RESET[32*i +: 32] & SYNC_STORED[32*i +: 32];
       for (int i = 0; i < 16; i++) delay_words[i] <= '0;
     end else if (write_strobe) begin
       if (bus_addr == A_CONTROL) begin
@@ -228,7 +236,7 @@ module host_port #(
       if (bus_addr == A_MEM_ADDR)  mem_addr     <= bus_wdata[15:0];
       if (bus_addr == A_MEM_WLO)   mem_wdata_lo <= bus_wdata;
       if (bus_addr == A_MEM_WHI)   mem_wdata_hi <= bus_wdata[15:0];
-      if (in_sync)   sync_words[bus_addr[2:0]]  <= bus_wdata;
+      if (in_sync)   sync_words[bus_addr[2:0]]  <= bus_wdata & SYNC_STORED[32*bus_addr[2:0] +: 32];
       if (in_deskew) delay_words[bus_addr[3:0]] <= bus_wdata[6:0];
     end
   end
@@ -384,8 +392,8 @@ module host_port #(
       A_CONTROL:     control_word <= {27'd0, freeze, mu_shift};
       A_TABLE_READY: control_word <= {30'd0, table_ready};
       A_RESET:       control_word <= {29'd0, reset_link, reset_tone, reset_sample};
-      A_STATUS:      control_word <= {25'd0, link_down, tone_down, sample_down, table_in_use,
-                                      sym_lock, aligned, adc_clock_good};
+      A_STATUS:      control_word <= {24'd0, train_done, link_down, tone_down, sample_down,
+                                      table_in_use, sym_lock, aligned, adc_clock_good};
       A_ERROR:       control_word <= {26'd0, error_flags};
       A_IRQ_ENABLE:  control_word <= {26'd0, irq_enable};
       A_SCRATCH:     control_word <= scratch;
@@ -393,8 +401,9 @@ module host_port #(
     endcase
   end
 
-  // ADC setup, memory window, sync controls and deskew, which share one
-  // word to keep the host port within a tenth of its flip-flops
+  // ADC setup, memory window, sync controls, training result and deskew,
+  // which share one word to keep the host port within a tenth of its
+  // flip-flops
   always_ff @(posedge host_clk) begin
     case (bus_addr)
       A_SPI_CONTROL: memory_word <= {4'd0, spi_divider, 3'd0, spi_turnaround, 3'd0, spi_last_bit,
@@ -411,7 +420,7 @@ module host_port #(
       A_MEM_SYMBOL:  memory_word <= mem_symbol;
       default:       memory_word <= '0;
     endcase
-    if (in_sync)   memory_word <= sync_words[bus_addr[2:0]];
+    if (in_sync)   memory_word <= bus_addr == A_TRAIN_STATUS ? train_status : sync_words[bus_addr[2:0]];
     if (in_deskew) memory_word <= {25'd0, delay_words[bus_addr[3:0]]};
   end
 

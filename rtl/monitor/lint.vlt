@@ -23,3 +23,6 @@ lint_off -rule UNUSEDSIGNAL -file "*/monitor/monitor_snr.sv" -match "*'tone_171'
 // Registers use the low bits of a write, and the SNR window ten address bits.
 lint_off -rule UNUSEDSIGNAL -file "*/monitor/monitor.sv" -match "*'bus_wdata'[31:4]*"
 lint_off -rule UNUSEDSIGNAL -file "*/monitor/monitor.sv" -match "*'snr_req_addr'[15:10]*"
+
+// The SNR period needs no flag for each load of its word.
+lint_off -rule PINMISSING -file "*/monitor/monitor.sv" -match "*'dst_load'*"

@@ -220,7 +220,8 @@ module dmt_rx_top
   // --------------------------------------------------------------------------
   // Host port
   // --------------------------------------------------------------------------
-  localparam logic [8*32-1:0] SYNC_RESET = {160'd0, 32'h0010_1000, 32'h0000_0408, 32'h0040_0004};
+  localparam logic [8*32-1:0] SYNC_RESET = {128'd0, 32'h0000_1000, 32'h0010_1000, 32'h0000_0408,
+                                            32'h0040_0004};
 
   logic [3:0]      qspi_io_out;
   logic            qspi_io_oe;
@@ -234,6 +235,7 @@ module dmt_rx_top
   logic            tone_controls_written, sample_controls_written;
   logic            aligned_host, sym_lock_host, adc_clock_host, table_in_use_host;
   logic            overflow_host, dropped_host, not_ready_host;
+  logic [32:0]     train_host;
   logic [4*32-1:0] sample_counters, tone_counters, link_counters;
 
   logic            hreq_valid, hreq_ready, hreq_write;
@@ -287,6 +289,8 @@ module dmt_rx_top
     .aligned                 (aligned_host),
     .sym_lock                (sym_lock_host),
     .table_in_use            (table_in_use_host),
+    .train_done              (train_host[32]),
+    .train_status            (train_host[31:0]),
     .buffer_overflow         (overflow_host || dropped_host),
     .table_not_ready         (not_ready_host),
     .bus_valid               (bus_valid),
@@ -319,6 +323,7 @@ module dmt_rx_top
   logic [1:0]      table_ready;
   logic [8*32-1:0] sync_control;
   logic [16*7-1:0] delay_set;
+  logic            sample_controls_load;
 
   // Each group is taken as one word, so no receiving unit sees a field half
   // changed. A reset of the receiving domain leaves the word in place.
@@ -328,7 +333,8 @@ module dmt_rx_top
     .src_load (tone_controls_written),
     .src_data ({table_ready_host, freeze_host, mu_shift_host}),
     .dst_clk  (tone_clk),
-    .dst_data ({table_ready, freeze, mu_shift})
+    .dst_data ({table_ready, freeze, mu_shift}),
+    .dst_load ()
   );
 
   cdc_word #(.WIDTH(8*32 + 16*7), .RESET_VALUE({SYNC_RESET, 112'd0})) sample_controls (
@@ -337,7 +343,8 @@ module dmt_rx_top
     .src_load (sample_controls_written),
     .src_data ({sync_control_host, delay_set_host}),
     .dst_clk  (sample_clk),
-    .dst_data ({sync_control, delay_set})
+    .dst_data ({sync_control, delay_set}),
+    .dst_load (sample_controls_load)
   );
 
   // --------------------------------------------------------------------------
@@ -346,6 +353,8 @@ module dmt_rx_top
   logic [63:0]          word;
   logic                 word_valid;
   logic                 aligned;
+  logic [15:0]          train_error, train_toggled;
+  logic                 train_done;
   logic                 fft_valid, fft_first;
   logic [3:0][ADC_W-1:0] fft_re, fft_im;
   tag_t                 fft_tag_a, fft_tag_b;
@@ -360,16 +369,23 @@ module dmt_rx_top
   tag_t                 bin_tag_a, bin_tag_b;
 
   adc_capture capture (
-    .adc_eclk   (adc_eclk),
-    .sample_clk (sample_clk),
-    .rst        (sample_rsts[0]),
-    .gear_rst   (adc_gear_rst),
-    .adc_data   (adc_data),
-    .adc_fco    (adc_fco),
-    .delay_set  (delay_set),
-    .word       (word),
-    .word_valid (word_valid),
-    .aligned    (aligned)
+    .adc_eclk      (adc_eclk),
+    .sample_clk    (sample_clk),
+    .rst           (sample_rsts[0]),
+    .gear_rst      (adc_gear_rst),
+    .adc_data      (adc_data),
+    .adc_fco       (adc_fco),
+    .delay_set     (delay_set),
+    .control_load  (sample_controls_load),
+    .train_enable  (sync_control[96]),
+    .train_length  (sync_control[108:104]),
+    .train_pattern (sync_control[143:128]),
+    .word          (word),
+    .word_valid    (word_valid),
+    .aligned       (aligned),
+    .train_error   (train_error),
+    .train_toggled (train_toggled),
+    .train_done    (train_done)
   );
 
   symbol_sync sync (
@@ -679,6 +695,19 @@ module dmt_rx_top
     .rst (host_rst),
     .d   ({table_in_use, sym_lock, aligned, adc_clock_good}),
     .q   ({table_in_use_host, sym_lock_host, aligned_host, adc_clock_host})
+  );
+
+  // The checker's result crosses as one word, so done and the sticky bits
+  // that it froze are read together. The word is sent again as soon as the
+  // last one is taken.
+  cdc_word #(.WIDTH(33)) train_sync (
+    .src_clk  (sample_clk),
+    .src_rst  (sample_rsts[0]),
+    .src_load (1'b1),
+    .src_data ({train_done, train_toggled, train_error}),
+    .dst_clk  (host_clk),
+    .dst_data (train_host),
+    .dst_load ()
   );
 
   cdc_pulse overflow_event (

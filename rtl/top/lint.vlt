@@ -25,3 +25,6 @@ lint_off -rule PINMISSING -file "*rtl/common/dsp_mult.sv"
 // The event toggle is set only by configuration, on purpose.
 lint_off -rule PROCASSINIT -file "*rtl/host/cdc_pulse.sv"
 lint_off -rule PROCASSINIT -file "*rtl/common/cdc_word.sv"
+
+// The SNR period needs no flag for each load of its word.
+lint_off -rule PINMISSING -file "*rtl/monitor/monitor.sv" -match "*'dst_load'*"

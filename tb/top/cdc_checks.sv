@@ -4,13 +4,15 @@
 
 `timescale 1ps/1fs
 
-// A control word at its receiving end may only ever hold a value that the
-// host register held, and must reach the host value within BOUND receiving
-// cycles once the host stops writing.
+// A word at its receiving end may only ever hold a value that the source
+// held among its last HISTORY values, and must reach the source value within
+// BOUND receiving cycles once the source stops changing.
 module cdc_word_check #(
-  parameter string NAME  = "",
-  parameter int    WIDTH = 8,
-  parameter int    BOUND = 16
+  parameter string NAME    = "",
+  parameter int    WIDTH   = 8,
+  parameter int    BOUND   = 16,
+  parameter int    HISTORY = 8,
+  parameter bit    SOURCE_STOPS = 1'b0
 ) (
   input logic             src_clk,
   input logic             src_rst,
@@ -19,15 +21,16 @@ module cdc_word_check #(
   input logic [WIDTH-1:0] dst_value
 );
 
-  localparam int HISTORY = 8;
-
   logic [WIDTH-1:0] history [$];
   logic [WIDTH-1:0] dst_last;
   logic             dst_started = 1'b0;
   int               waits = 0;
+  int               src_edges = 0;
+  int               src_edges_seen = 0;
 
   // host values, newest last
   always @(posedge src_clk) begin
+    src_edges++;
     if (history.size() == 0 || src_value !== history[history.size() - 1]) begin
       history.push_back(src_value);
       if (history.size() > HISTORY) void'(history.pop_front());
@@ -42,7 +45,7 @@ module cdc_word_check #(
       known = 1'b0;
       foreach (history[i]) if (history[i] === dst_value) known = 1'b1;
       if (!known)
-        $fatal(1, "FAIL cdc %s: %0d-bit word changed to a value the host never held at %0t fs",
+        $fatal(1, "FAIL cdc %s: %0d-bit word changed to a value the source never held at %0t fs",
                NAME, WIDTH, $time);
     end
     dst_started = 1'b1;
@@ -50,10 +53,15 @@ module cdc_word_check #(
 
     // Only receiving cycles outside the host reset are counted, so a
     // stopped clock is not taken for a slow crossing.
-    if (dst_value === src_value || src_rst) waits = 0;
-    else                                    waits++;
+    // With SOURCE_STOPS, a receiving cycle without a source edge since the
+    // one before is not counted either, since a stopped source cannot finish
+    // the handshake.
+    if (dst_value === src_value || src_rst)              waits = 0;
+    else if (SOURCE_STOPS && src_edges == src_edges_seen) waits = 0;
+    else                                                 waits++;
+    src_edges_seen = src_edges;
     if (waits > BOUND)
-      $fatal(1, "FAIL cdc %s: host value not taken within %0d receiving cycles at %0t fs",
+      $fatal(1, "FAIL cdc %s: source value not taken within %0d receiving cycles at %0t fs",
              NAME, BOUND, $time);
   end
 
@@ -69,7 +77,10 @@ module cdc_checks (
   input logic [3:0]           snr_host,
   input logic [3:0]           snr_word,
   input logic [8*32+16*7-1:0] sample_host,
-  input logic [8*32+16*7-1:0] sample_word
+  input logic [8*32+16*7-1:0] sample_word,
+  input logic                 sample_rst,
+  input logic [32:0]          train_sample,
+  input logic [32:0]          train_host
 );
 
   cdc_word_check #(.NAME("tone controls"), .WIDTH(7), .BOUND(18)) tone_controls (
@@ -96,20 +107,34 @@ module cdc_checks (
     .dst_value (sample_word)
   );
 
+  // The checker's sticky bits and done can each change once between two
+  // clears, so the history covers a whole measurement.
+  cdc_word_check #(.NAME("training result"), .WIDTH(33), .BOUND(16), .HISTORY(40),
+                   .SOURCE_STOPS(1'b1)) train_result (
+    .src_clk   (sample_clk),
+    .src_rst   (sample_rst),
+    .src_value (train_sample),
+    .dst_clk   (host_clk),
+    .dst_value (train_host)
+  );
+
 endmodule
 
 // Icarus 13 has no bind, so the four-state run goes without these checks.
 `ifndef __ICARUS__
 bind dmt_rx_top cdc_checks cdc_check (
-  .host_clk    (host_clk),
-  .host_rst    (host_rst),
-  .tone_clk    (tone_clk),
-  .sample_clk  (sample_clk),
-  .tone_host   ({table_ready_host, freeze_host, mu_shift_host}),
-  .tone_word   ({table_ready, freeze, mu_shift}),
-  .snr_host    (observe.snr_log2_host),
-  .snr_word    (observe.snr_log2),
-  .sample_host ({sync_control_host, delay_set_host}),
-  .sample_word ({sync_control, delay_set})
+  .host_clk     (host_clk),
+  .host_rst     (host_rst),
+  .tone_clk     (tone_clk),
+  .sample_clk   (sample_clk),
+  .tone_host    ({table_ready_host, freeze_host, mu_shift_host}),
+  .tone_word    ({table_ready, freeze, mu_shift}),
+  .snr_host     (observe.snr_log2_host),
+  .snr_word     (observe.snr_log2),
+  .sample_host  ({sync_control_host, delay_set_host}),
+  .sample_word  ({sync_control, delay_set}),
+  .sample_rst   (sample_rsts[0]),
+  .train_sample ({train_done, train_toggled, train_error}),
+  .train_host   (train_host)
 );
 `endif

@@ -124,7 +124,7 @@
   // Host accesses
   // ==========================================================================
   localparam logic [15:0] A_SCRATCH  = 16'h0007;
-  localparam logic [15:0] A_SPARE    = 16'h0023;
+  localparam logic [15:0] A_SPARE    = 16'h0026;
   localparam logic [15:0] A_SNAPSHOT = 16'h8000;
 
   // Counters read zero while in reset anyway, so the flag is what shows the

@@ -59,6 +59,8 @@ module tb_host;
   logic        aligned = 1'b1;
   logic        sym_lock = 1'b1;
   logic        table_in_use = 1'b0;
+  logic        train_done = 1'b0;
+  logic [31:0] train_status = '0;
   logic        buffer_overflow;
   logic        table_not_ready;
   logic [31:0] host_counter = '0;
@@ -136,6 +138,8 @@ module tb_host;
     .aligned                 (aligned),
     .sym_lock                (sym_lock),
     .table_in_use            (table_in_use),
+    .train_done              (train_done),
+    .train_status            (train_status),
     .buffer_overflow         (buffer_overflow),
     .table_not_ready         (table_not_ready),
     .bus_valid               (),
@@ -184,7 +188,10 @@ module tb_host;
     .dst_pulse (table_not_ready)
   );
 
+  int sample_loads = 0;
+
   always @(posedge host_clk) begin
+    if (sample_written)  sample_loads++;
     if (buffer_overflow) overflow_pulses++;
     if (table_not_ready) not_ready_pulses++;
   end
@@ -201,7 +208,8 @@ module tb_host;
     .src_load (tone_written),
     .src_data ({table_ready, freeze, mu_shift}),
     .dst_clk  (tone_clk),
-    .dst_data (tone_word)
+    .dst_data (tone_word),
+    .dst_load ()
   );
 
   cdc_word #(.WIDTH(8*32 + 16*7)) sample_controls (
@@ -210,7 +218,8 @@ module tb_host;
     .src_load (sample_written),
     .src_data ({sync_control, delay_set}),
     .dst_clk  (sample_clk),
-    .dst_data (sample_word)
+    .dst_data (sample_word),
+    .dst_load ()
   );
 
   cdc_word_check #(.NAME("tone controls"), .WIDTH(7), .BOUND(18)) tone_word_check (
@@ -439,7 +448,8 @@ module tb_host;
     .src_load (stop_load),
     .src_data (stop_value),
     .dst_clk  (stop_clk),
-    .dst_data (stop_word)
+    .dst_data (stop_word),
+    .dst_load ()
   );
 
   initial forever begin
@@ -632,7 +642,7 @@ module tb_host;
     expect_read("control",     CONTROL,     '1, 32'h0000_0006);
     expect_read("table ready", TABLE_READY, '1, 32'h0000_0001);
     expect_read("reset",       RESET,       '1, 32'h0000_0000);
-    expect_read("status",      STATUS,      32'h70, 32'h00);
+    expect_read("status",      STATUS,      32'hF0, 32'h00);
     expect_read("errors",      ERROR,       '1, 32'h0);
 
     // register writes and reads at both SCLK rates, random phase
@@ -644,12 +654,18 @@ module tb_host;
     end
     sclk_half = 10.0;
 
-    // burst into the sync controls and deskew delays
+    // burst into the sync controls and deskew delays, where TRAIN_CONTROL
+    // and TRAIN_PATTERN keep their fields and TRAIN_STATUS is read only
+    train_status = $urandom;
     for (int i = 0; i < 24; i++) words[i] = $urandom;
     qspi_burst(16'h0020, 8);
-    for (int i = 0; i < 8; i++) expect_read("sync burst", 16'h0020 + i, '1, words[i]);
+    for (int i = 0; i < 8; i++)
+      expect_read("sync burst", 16'h0020 + i, '1, i == 3 ? words[i] & 32'h0000_1F01 :
+                                                 i == 4 ? words[i] & 32'h0000_FFFF :
+                                                 i == 5 ? train_status : words[i]);
     #200;
-    check("sync port", sync_control[32*3 +: 32] === words[3]);
+    check("sync port", sync_control[32*3 +: 32] === (words[3] & 32'h0000_1F01) &&
+                       sync_control[32*5 +: 32] === 32'd0);
     qspi_burst(16'h0030, 16);
     for (int i = 0; i < 16; i++) expect_read("deskew burst", 16'h0030 + i, 32'h7F, words[i]);
     #200;
@@ -863,7 +879,7 @@ module tb_host;
     low  = $urandom;
     high = $urandom;
     qspi_write(SCRATCH, low);
-    qspi_write(16'h0023, high);
+    qspi_write(16'h0026, high);
     qspi_write(16'h0031, 32'h55);
     qspi_write(MEM_ADDR, 32'h0000_0ACE);
     qspi_write(SPI_WDATA, ~low);
@@ -871,7 +887,7 @@ module tb_host;
     foreach (phases[n]) begin
       early_read("early id",       ID,        phases[n], 32'h444D_5401);
       early_read("early scratch",  SCRATCH,   phases[n], low);
-      early_read("early sync",     16'h0023,  phases[n], high);
+      early_read("early sync",     16'h0026,  phases[n], high);
       early_read("early deskew",   16'h0031,  phases[n], 32'h55);
       early_read("early mem addr", MEM_ADDR,  phases[n], 32'h0000_0ACE);
       early_read("early spi",      SPI_WDATA, phases[n], ~low);
@@ -897,6 +913,15 @@ module tb_host;
     check("read word in read_hold within four host_clk periods", service_errors == 0);
 
     check("read nibbles launched on the rising edge", launch_errors == 0);
+
+    // a write of TRAIN_STATUS changes nothing and loads no control word
+    start_count = sample_loads;
+    qspi_write(16'h0025, ~train_status);
+    expect_read("train status kept", 16'h0025, '1, train_status);
+    check("train status write loads nothing", sample_loads == start_count);
+    train_done = 1'b1;
+    expect_read("train done", STATUS, 32'h80, 32'h80);
+    train_done = 1'b0;
 
     $display("pushes in the first cycle after a tone reset: %0d, within 8 cycles: %0d",
              first_cycle_pushes, close_pushes);

@@ -150,6 +150,16 @@ module tb_top_host;
     check("ERROR.buffer_overflow stays clear after its clear", data[4] === 1'b0);
     release dut.split.overflow;
 
+    // training registers at their reset values, nothing measured
+    qspi_read(16'h0023, data);
+    check("TRAIN_CONTROL reset value", data === 32'h0000_1000);
+    qspi_read(16'h0024, data);
+    check("TRAIN_PATTERN reset value", data === 32'h0000_0000);
+    qspi_read(16'h0025, data);
+    check("TRAIN_STATUS clear while training is off", data === 32'h0000_0000);
+    qspi_read(16'h0004, data);
+    check("STATUS.train_done clear while training is off", data[7] === 1'b0);
+
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "top-level host testbench failed");
     $finish;

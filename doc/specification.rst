@@ -184,11 +184,20 @@ adc_data           16     in   pair j from its LVDS input buffer. Pairs 0 to 7
 adc_fco            1      in   frame pair, high for the first two bit times of a
                                word
 delay_set          16x7   in   DELAYF setting per pair, quasi-static
+control_load       1      in   high in the cycle before each new sample control
+                               word (section 3.1.5)
+train_enable       1      in   TRAIN_CONTROL.enable, quasi-static
+train_length       5      in   TRAIN_CONTROL.length, quasi-static
+train_pattern      16     in   TRAIN_PATTERN, port A word in bits 7:0 and port B
+                               word in bits 15:8, quasi-static
 word               64     out  samples 0 to 7 of a word, sample s in bits
                                8s+7:8s, sample 0 first in time, two's complement.
                                Port A gives samples 0, 2, 4, 6, port B 1, 3, 5, 7
 word_valid         1      out  word is aligned and valid
 aligned            1      out  FCO alignment found
+train_error        16     out  pair n differed from the training pattern, sticky
+train_toggled      16     out  pair n showed both levels in one word, sticky
+train_done         1      out  the measurement has counted its 2^length words
 =================  =====  ===  ==================================================
 
 Table 3.2 gives the symbol sync output (``symbol_sync``, sample_clk). A
@@ -347,16 +356,20 @@ consecutive cycles, and falls at once if the FCO pattern is lost or moves.
 every delay line is at its setting, so no word is passed on while the lines
 move. The IDDRX2F reset is the sample domain reset or gear_rst, the
 gearing reset of the edge clock start-up sequence (section 7.5), which
-runs at the top level.
+runs at the top level. The pattern checker of section 3.1.5 measures each
+pair against a training pattern, from which the host finds the DELAYF
+settings.
 
 3.1.2 Delay Control
 ~~~~~~~~~~~~~~~~~~~
 
 The DELAYF settings come from ``delay_set`` (7 bits a pair). The FCO pair
 uses the setting of pair 0 because the ADC launches it with the data and the
-board routes it beside pair 0. Table 3.1.1 gives the control sequence, which
-runs after every reset of the sample domain, so a clock loss restores the
-trained settings without host action.
+board routes it beside pair 0. Its line takes the MOVE and DIRECTION of pair
+0 and has no setting counter of its own, since both lines start from the
+same load and follow the same target. Table 3.1.1 gives the control
+sequence, which runs after every reset of the sample domain, so a clock
+loss restores the trained settings without host action.
 
 =====  ===============================================================
 Cycle  Action
@@ -416,6 +429,162 @@ refused at either end.
 The timing budget of the ADC pairs, with the DELAYF range and the
 data-valid window on grade 8 and grade 7, is given in section 2.3 (ADC
 Capture Budget) of the interface document.
+
+3.1.5 Pattern Checker
+~~~~~~~~~~~~~~~~~~~~~
+
+The pattern checker measures every data pair at its present DELAYF setting
+while the converter sends a training pattern. The host sweeps the settings
+and reads the result of each measurement, by the procedure of section 4.6
+of the interface document. The checker takes the words and ``word_valid``
+of the capture output, after the gearing and the word alignment, in
+sample_clk.
+
+In training the converter sends on each port its pattern word and the
+complement on alternate samples, the word on the first sample of each
+frame. Table 3.1.2 gives the value expected in each sample of a captured
+word, with W_A = TRAIN_PATTERN[7:0] and W_B = TRAIN_PATTERN[15:8]. Bit b of a
+port travels on pair b (port A) or pair 8 + b (port B), so the level of every
+pair changes at every bit time, and a pair sampled one bit early or late
+reads the complement in all four of its bits.
+
+=======  ====  =====
+Samples  Port  Value
+=======  ====  =====
+0, 4     A     W_A
+1, 5     B     W_B
+2, 6     A     ~W_A
+3, 7     B     ~W_B
+=======  ====  =====
+
+The checker holds a sticky error bit and a sticky toggle bit for each of the
+16 data pairs, one word count and ``train_done``. Table 3.1.3 gives its
+rules, in which L is ``train_length``, taken as 16 when it is 0 or above 16.
+
+==============  ==============================================================
+Event           Action
+==============  ==============================================================
+clear           error, toggled and done are cleared and the skip starts
+                again, in every cycle with train_enable low, in the cycle of
+                control_load and by the sample domain reset
+skip            the first seven words with word_valid after a clear, and
+                after every cycle without word_valid, are not counted
+counted word    every later word with word_valid while done is clear.
+                error[n] is set when a bit of pair n differs from Table
+                3.1.2, and toggled[n] when the four bits of pair n are not
+                all equal
+done            set with the 2^L-th counted word. error, toggled and done
+                then hold until the next clear
+alignment lost  word_valid falls after the first counted word and before
+                done. Every error bit is set, the count returns to zero and
+                the skip starts again
+==============  ==============================================================
+
+control_load is the load flag of the sample control word (section 7.3),
+high in the cycle before a new word appears. Every host write to 0x0020 to
+0x003F except TRAIN_STATUS loads the word once, whether or not it changes a
+value, so each write clears the checker when it reaches the sample domain
+and the measurement starts again with the new values. A line that moves
+drops ``word_valid`` from the second cycle after the load until it has
+arrived (section 3.1.1), and the words that were shaped while it moved are
+still in the gearbox and alignment stages when ``word_valid`` returns. The
+skip keeps all of them out of the count.
+
+Within a measurement ``word_valid`` can only fall when the FCO rotation
+moves, because the lines move only after a load. The capture sees the move
+one cycle before ``word_valid`` falls, and the word of that cycle is not
+counted. After the loss, done comes only 2^L words after the alignment has
+returned, with every error bit set, and never if it does not return, so the
+host bounds each measurement by a time-out.
+
+With train_enable high, done rises 2^L + 8 sample_clk cycles after the cycle
+of control_load when no line moves. When the lines move by at most N steps
+and the FCO rotation holds, it rises 2^L + 4N + 7 to 2^L + 4N + 10 cycles
+after it, depending on the step phase. A move of the rotation adds the
+settling of the alignment, 11 cycles in the capture bench. At L = 16 a
+measurement with a move of one step and no move of the rotation takes at
+most 65,550 cycles (655.5 us).
+
+The result crosses to host_clk at the top level as one 33-bit word
+{done, toggled, error} through ``cdc_word``, whose source end takes the
+present value again as soon as the previous transfer has been acknowledged.
+A host that sees STATUS.train_done
+therefore reads the final result in TRAIN_STATUS. With the two clocks in
+the roles of section 7.3 exchanged, a change in sample_clk reaches host_clk
+within 5 x 10 + 10 x 20 = 250 ns. Rows 25 to 27 of Table 8.1 list the
+crossing.
+
+The word count is also the settle count of the alignment. Until ``aligned``
+rises it counts the cycles for which the rotation has held, and while
+``aligned`` is high it counts the skipped and counted words, so the two uses
+never meet. It is 17 bits wide, and the skip and settle counts run through
+negative values, so its top bit tells them from the count of words.
+
+3.1.6 Resources and Verification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Table 3.1.4 gives the resources of the unit before the checker (commit
+66511b5) and with it, synthesized alone with the options of ``make synth``
+and counted by name in the whole design by ``make usage``, with a carry cell
+counted as two LUTs. The whole-design count includes three flip-flops of the
+top level that synthesis names after the unit's ports (its reset copy, the
+gearbox reset and the enable bit of the control word). The growth limit of
+Table 3.10.1 is 955 LUTs and 407 flip-flops.
+
+==============================  ======  ==========
+Count                           LUT     Flip-flops
+==============================  ======  ==========
+alone, before the checker       886     368
+alone, with the checker         791     403
+whole design, before            864     370
+whole design, with the checker  740     406
+==============================  ======  ==========
+
+The checker adds 33 flip-flops of its own and a word count 13 bits wider
+than the settle count that it absorbs. The delay control gives back 11: the
+FCO line has no setting counter, MOVE or DIRECTION of its own (9), and the
+count of the load cycles runs on as the step phase (2). Each setting counter
+steps through one 7-bit adder in either direction, which alone saves 239
+LUTs against the separate incrementer and decrementer that synthesis built
+before. None of these changes alters ``word``, ``word_valid`` or
+``aligned``. In a simulation of the whole capture bench in both divider
+phases, the outputs of the unit before and after the change were equal in
+every cycle. That comparison was run once and is not part of a target. The
+unit does not build out of context (section 3.2.11), so its timing is that
+of the whole-design route.
+
+``tb_adc_capture`` (``make test-capture``) checks the checker in every cycle
+against a reference of Table 3.1.3 in the bench, which takes each word once
+``word_valid`` of the next cycle is known, and ``aligned`` against a
+reference of the 9-cycle rule of section 3.1.1. The converter of the bench
+sends the pattern of Table 3.1.2 from the FCO frame. Table 3.1.5 gives the
+measurements and their results in both divider phases.
+
+======================================  ======================================
+Case                                    Result
+======================================  ======================================
+converter still sending data, L = 6     every pair in error and toggled
+pattern at the true settings, L = 10    no error, every pair toggled
+pair 1 late by 100 steps (one bit)      error on pair 1 only
+pair 9 held at zero                     error on pair 9, pair 9 not toggled
+pair 9 swept over 128 settings, L = 5   no error from setting 15 to 114,
+                                        centre 64 against a true 65
+load in the middle of a measurement     done 4,104 cycles after the second
+(L = 12)                                load
+FCO broken for 16 bit times (L = 12)    every error bit set, done after the
+                                        alignment returns
+host pattern not that of the converter  every pair in error
+lengths 0 and 17                        no done within 1,200 words
+train_enable low                        error, toggled and done zero
+sample reset in a measurement           lines back at their settings, the
+                                        measurement restarts, no error
+======================================  ======================================
+
+Copies of the unit with one fault each failed the bench when run by hand:
+six skipped words instead of seven, loss of alignment taken from
+``word_valid`` alone, toggled taken from the first two bits of a pair, the
+length used without its limit to 16, and an alignment that rises one cycle
+early. No copy is run in CI.
 
 3.2 Symbol Sync, Prefix Strip and Pairing
 -----------------------------------------
@@ -3538,6 +3707,8 @@ tone controls    7     host_clk to tone_clk    table ready, freeze, mu_shift
 sample controls  368   host_clk to sample_clk  SYNC_LOCK to SYNC_SPARE4,
                                                DESKEW0 to DESKEW15
 SNR period       4     host_clk to tone_clk    SNR_CONTROL.period_log2
+training result  33    sample_clk to host_clk  STATUS.train_done and
+                                               TRAIN_STATUS (section 3.1.5)
 ===============  ====  ======================  ==============================
 
 The host register feeds a hold register, which takes the host value only
@@ -3716,6 +3887,9 @@ No.  From, to               Signal                                 Kind         
 22   host_clk, link_clk     link start-up finished (ready)         reset_sync       async assert
 23   host_clk, link_eclk    link STOP, CLKDIVF RST, ODDRX2F RST    step order       4 cycles a step
 24   link_clk, adc_eclk     ADC STOP, CLKDIVF RST, IDDRX2F RST     step order       4 cycles a step
+25   sample_clk, host_clk   training result request toggle         two-flop         20 ns
+26   sample_clk, host_clk   training result hold word (33 bits)    held, timed      40 ns
+27   host_clk, sample_clk   training result acknowledge toggle     two-flop         10 ns
 ===  =====================  =====================================  ===============  ===================
 
 For the two-flop crossings the bound is one destination period, so a change
@@ -3733,10 +3907,10 @@ routed delay below one step is enough. The gearbox reset is released on
 SCLK inside the gearbox, and any SCLK edge gives the same phase.
 
 Every value of more than one bit that crosses a clock does so as a held
-bus behind a toggle (rows 2, 3, 5, 7, 9 and 11, the slot tags of section
+bus behind a toggle (rows 2, 3, 5, 7, 9, 11 and 26, the slot tags of section
 3.4.8 and the PRBS and snapshot results of section 3.8.7), as a Gray count (row 15 and the pointers of
-sections 3.4.8 and 3.7.10) or as a control word (rows 8 to 12 and the SNR
-period of section 3.8.7). The other ``cdc_bit`` instances of more than one
+sections 3.4.8 and 3.7.10) or as a control word (rows 8 to 12, 25 to 27 and
+the SNR period of section 3.8.7). The other ``cdc_bit`` instances of more than one
 bit (row 13, the far-side state of the split reset and the snapshot and
 PRBS state of the monitor) carry independent flags, each of which has a
 meaning of its own. A reset of the source domain moves a Gray count to

@@ -164,9 +164,10 @@ module adc_capture (
       aligned  <= 1'b0;
       count    <= SETTLE_START;
       rotation <= candidate;
+    end else if (!aligned && count != SETTLE_END) begin
+      count <= count_next;
     end else if (!aligned) begin
-      if (count == SETTLE_END) aligned <= 1'b1;
-      else                     count   <= count_next;
+      aligned <= 1'b1;
     end else if (clear || !word_valid) begin
       count <= SKIP_START;
     end else if (!train_done) begin

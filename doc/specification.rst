@@ -535,9 +535,9 @@ Table 3.10.1 is 955 LUTs and 407 flip-flops.
 Count                           LUT     Flip-flops
 ==============================  ======  ==========
 alone, before the checker       886     368
-alone, with the checker         791     403
+alone, with the checker         783     403
 whole design, before            864     370
-whole design, with the checker  740     406
+whole design, with the checker  713     406
 ==============================  ======  ==========
 
 The checker adds 33 flip-flops of its own and a word count 13 bits wider
@@ -549,9 +549,15 @@ LUTs against the separate incrementer and decrementer that synthesis built
 before. None of these changes alters ``word``, ``word_valid`` or
 ``aligned``. In a simulation of the whole capture bench in both divider
 phases, the outputs of the unit before and after the change were equal in
-every cycle. That comparison was run once and is not part of a target. The
-unit does not build out of context (section 3.2.11), so its timing is that
-of the whole-design route.
+every cycle. That comparison was run once and is not part of a target.
+
+The unit does not build out of context (section 3.2.11). In the grade 7
+route of the whole design on seed 2, sample_clk reached 109.99 MHz with its
+critical path in the sync unit. A route of the unit alone with its ADC pins
+and a shift register for its controls, with sample_clk constrained to 133
+MHz, reached 164.2 and 163.7 MHz on grade 7 seeds 1 and 2, the longest paths
+ending at train_done and train_error (run capture-checker). That route was
+made by hand and no target repeats it.
 
 ``tb_adc_capture`` (``make test-capture``) checks the checker in every cycle
 against a reference of Table 3.1.3 in the bench, which takes each word once

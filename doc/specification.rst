@@ -586,6 +586,11 @@ sample reset in a measurement           lines back at their settings, the
                                         measurement restarts, no error
 ======================================  ======================================
 
+The top-level testbench binds a check (``tb/top/cdc_checks.sv``) that fails
+when the result word in host_clk changes to a value that the checker did
+not hold among its last 40, or does not follow the checker within 16
+host_clk cycles while sample_clk runs.
+
 Copies of the unit with one fault each failed the bench when run by hand:
 six skipped words instead of seven, loss of alignment taken from
 ``word_valid`` alone, toggled taken from the first two bits of a pair, the

@@ -172,7 +172,7 @@ for name in carry:
 
 pipes = sorted(name for name in demand if name.startswith("fft.pipe"))
 lanes = sorted(name for name in demand if name.startswith("eq.lane"))
-for needed in ("capture", "sync", "sync.control", "snapshot", "fft", "split", "pilot", "eq", "monitor", "link", "host"):
+for needed in ("capture", "capture.check", "sync", "sync.control", "snapshot", "fft", "split", "pilot", "eq", "monitor", "link", "host"):
     if needed not in demand:
         raise SystemExit(f"floorplan.py: no cell of unit {needed} in the netlist")
 if len(pipes) != 4 or len(lanes) != 6:
@@ -184,6 +184,7 @@ if len(pipes) != 4 or len(lanes) != 6:
 KEYS = ("lut", "mult", "ebr")
 sites = {}
 bels_at = {}
+block_starts = set()
 for bel in ctx.getBels():
     kind = ctx.getBelType(bel)
     if kind not in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "MULT18X18D", "ALU54B", "DP16KD"):
@@ -195,6 +196,8 @@ for bel in ctx.getBels():
     count["lut"] += kind == "TRELLIS_COMB"
     count["mult"] += kind == "MULT18X18D"
     count["ebr"] += kind == "DP16KD"
+    if kind == "MULT18X18D" and location.z == 0:
+        block_starts.add(location.x)
 columns = sorted({x for x, _ in sites})
 rows = sorted({y for _, y in sites})
 x_low, x_high, y_low, y_high = columns[0], columns[-1], rows[0], rows[-1]
@@ -384,7 +387,7 @@ def plan(density):
     # tiles only, so that every block RAM and multiplier site stays with
     # the bands.
     top, bottom = min(adc_rows), max(adc_rows)
-    want = need(["capture"], density)
+    want = need(["capture", "capture.check"], density)
     edge = grow(lambda x1: fits(capacity(x_low, x1, top, bottom), want), x_low, x_high)
     if edge is None:
         return None
@@ -465,6 +468,15 @@ for tile, name in owner.items():
     tiles.setdefault(name, []).append(tile)
 tiles["fft"] = [tile for name in pipes for tile in tiles[name]]
 
+# The pattern checker takes the capture rows below the sync control. Where
+# the two meet, the routing is the most congested of the device.
+control_bottom = max(y for _, y in tiles["sync.control"])
+tiles["capture.check"] = [(x, y) for x, y in tiles["capture"] if y > control_bottom]
+check_sites = sum(sites[tile]["lut"] for tile in tiles["capture.check"])
+if check_sites < need(["capture.check"], density)["lut"]:
+    raise SystemExit(f"floorplan.py: {check_sites} LUT sites of the capture below row {control_bottom} "
+                     f"do not hold the pattern checker")
+
 
 def control_fill(top):
     """Cells and LUT sites of the rows of lanes 0 to 2 from top down.
@@ -521,7 +533,14 @@ if used != len(multipliers):
     raise SystemExit("floorplan.py: multipliers outside the banded units")
 
 # The spare sites are shared in proportion to each band's count, and a band
-# ends at a column boundary.
+# ends at the last column of a DSP block. The four multipliers of a block
+# share its clock, clock enable and reset selection, and with a block split
+# between two bands an equalizer multiplier was timed on the sample_clk of
+# an FFT multiplier beside it.
+def block_of(x):
+    return max(start for start in block_starts if start <= x)
+
+
 spare = len(mult_sites) - used
 mult_bands = {}
 start = 0
@@ -529,7 +548,7 @@ first_column = 0
 for index, (band, _) in enumerate(BANDS):
     count = len(band_members[band])
     end = len(mult_sites) if index == len(BANDS) - 1 else min(len(mult_sites), start + count + spare * count // used)
-    while 0 < end < len(mult_sites) and mult_sites[end] == mult_sites[end - 1]:
+    while 0 < end < len(mult_sites) and block_of(mult_sites[end]) == block_of(mult_sites[end - 1]):
         end += 1
     last_column = x_high if index == len(BANDS) - 1 else mult_sites[end - 1]
     if end - start < count:

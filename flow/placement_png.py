@@ -15,6 +15,7 @@ from unit_names import unit_of
 
 COLOURS = {
     "capture":      (230, 25, 75),
+    "capture.check": (250, 110, 150),
     "sync":         (245, 130, 48),
     "sync.control": (200, 90, 20),
     "snapshot":     (170, 110, 40),

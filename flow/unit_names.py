@@ -6,7 +6,8 @@ import re
 
 
 # The top level of the sync unit holds its state machine and symbol
-# schedule, which together with the search form the unit's control.
+# schedule, which together with the search form the unit's control. The
+# capture's pattern checker is named after its train_ registers.
 def unit_of(name):
     path = name.lstrip("\\").split(".")
     if len(path) < 2:
@@ -20,6 +21,8 @@ def unit_of(name):
         return f"fft.pipe{pipe.group(1)}" if pipe else "fft"
     if first == "observe":
         return "snapshot" if second == "snapshot" else "monitor"
+    if first == "capture":
+        return "capture.check" if path[1].startswith("train_") else "capture"
     if first == "sync":
         return "sync.control" if second in ("", "search") else "sync"
     if first in ("link", "serializer"):

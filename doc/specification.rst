@@ -1041,8 +1041,9 @@ The multiplier count is twice the estimate because the lock test needs the
 energy of both windows at every position, and the squares of the sum and the
 difference of the two samples give the correlation and the energy together.
 ``adc_capture`` does not build out of context, because nextpnr places a
-DELAYF only next to a top-level pad. Its fabric logic synthesizes to 503
-LUT4, 187 carry cells and 366 flip-flops.
+DELAYF only next to a top-level pad. Synthesized alone on 8f5f3cb, with
+the pattern checker, it holds 783 LUTs (carry cells counted as two) and 403
+flip-flops (run capture-checker).
 
 3.2.12 Verification
 ~~~~~~~~~~~~~~~~~~~
@@ -1130,9 +1131,10 @@ symbol sync, four-state  150     0       frame start flag left out of reset,
 search                   198     0       later tie taken within the even
                                          words, later word taken on a tie of
                                          the even and odd bests
-adc capture              6       0       delay targets forced to zero,
+adc capture              28      0       delay targets forced to zero,
                                          DIRECTION inverted, words passed
-                                         on while the lines move
+                                         on while the lines move, checker
+                                         copies of section 3.1.5
 =======================  ======  ======  ===================================
 
 3.3 Packed Complex FFT
@@ -3979,7 +3981,7 @@ in phase 0.
 =======================  =================================  =====================
 Bench                    Checks                             Planted copy, phase 1
 =======================  =================================  =====================
-``tb_adc_capture``       words after start-up, a sample     3 of 12 checks fail,
+``tb_adc_capture``       words after start-up, a sample     3 of 28 checks fail,
                          reset in traffic and a clock       every first word
                          return, first cycle after each     never sent
                          reset, deskew, order

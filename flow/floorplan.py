@@ -532,31 +532,43 @@ used = sum(len(names) for names in band_members.values())
 if used != len(multipliers):
     raise SystemExit("floorplan.py: multipliers outside the banded units")
 
-# The spare sites are shared in proportion to each band's count, and a band
-# ends at the last column of a DSP block. The four multipliers of a block
-# share its clock, clock enable and reset selection, and with a block split
+# A band holds whole DSP blocks, because the four multipliers of a block
+# share its clock, clock enable and reset selection. With a block split
 # between two bands an equalizer multiplier was timed on the sample_clk of
-# an FFT multiplier beside it.
-def block_of(x):
-    return max(start for start in block_starts if start <= x)
+# an FFT multiplier beside it. Each band takes the fewest blocks that hold
+# its multipliers, and the blocks left over go to the bands with the
+# largest remainders of a share in proportion to their counts.
+blocks = sorted(block_starts)
+block_sites = [sum(1 for x in mult_sites if max(b for b in blocks if b <= x) == start) for start in blocks]
+taken = []
+for band, _ in BANDS:
+    count, held, number = len(band_members[band]), 0, 0
+    while held < count:
+        held += block_sites[sum(taken) + number]
+        number += 1
+    taken.append(number)
+spare_blocks = len(blocks) - sum(taken)
+if spare_blocks < 0:
+    raise SystemExit("floorplan.py: the DSP blocks do not hold every band")
+shares = [spare_blocks * len(band_members[band]) / used for band, _ in BANDS]
+for index in sorted(range(len(BANDS)), key=lambda i: shares[i] - int(shares[i]), reverse=True):
+    taken[index] += int(shares[index])
+for index in sorted(range(len(BANDS)), key=lambda i: shares[i] - int(shares[i]), reverse=True):
+    if sum(taken) < len(blocks):
+        taken[index] += 1
 
-
-spare = len(mult_sites) - used
 mult_bands = {}
-start = 0
+first_block = 0
 first_column = 0
 for index, (band, _) in enumerate(BANDS):
+    last_block = first_block + taken[index] - 1
+    last_column = x_high if index == len(BANDS) - 1 else blocks[last_block + 1] - 1
+    held = sum(block_sites[first_block:last_block + 1])
     count = len(band_members[band])
-    end = len(mult_sites) if index == len(BANDS) - 1 else min(len(mult_sites), start + count + spare * count // used)
-    while 0 < end < len(mult_sites) and block_of(mult_sites[end]) == block_of(mult_sites[end - 1]):
-        end += 1
-    last_column = x_high if index == len(BANDS) - 1 else mult_sites[end - 1]
-    if end - start < count:
-        raise SystemExit(f"floorplan.py: band {band} holds {end - start} sites for {count} multipliers")
-    mult_bands[band] = (first_column, last_column, end - start, count)
+    mult_bands[band] = (first_column, last_column, held, count)
     tiles["band." + band] = [(x, y) for x in range(first_column, last_column + 1) for y in rows
                              if (x, y) in sites and sites[(x, y)]["mult"]]
-    start = end
+    first_block = last_block + 1
     first_column = last_column + 1
 
 # Each region also takes the logic sites within MARGIN tiles of its edge,

@@ -253,7 +253,7 @@ entries.
 Port               Width  Dir  Meaning
 =================  =====  ===  ==================================================
 est_valid          1      out  an estimate is available
-est                38     out  ``phase_est_t``: theta0 (2^-16 turn), slope
+est                39     out  ``phase_est_t``: theta0 (2^-16 turn), slope
                                (2^-24 turn per tone, signed), table_sel, fit_ok
 est_tag            55     out  tag of the symbol
 est_ready          1      in   the lanes take the estimate
@@ -1553,7 +1553,7 @@ pilot_rd_idx      4      out  pilot of the request
 pilot_re, _im     2x16   in   X(k_i), two cycles after the request
 pilot_free        1      out  pulse after the last value of a pair arrives
 est_valid         1      out  the FIFO is not empty
-est               38     out  ``phase_est_t`` at the head of the FIFO
+est               39     out  ``phase_est_t`` at the head of the FIFO
 est_tag           55     out  tag of that symbol
 est_ready         1      in   pops the FIFO when est_valid is asserted
 ================  =====  ===  ==============================================
@@ -1708,11 +1708,9 @@ at the same place relative to the symbol after every slip, and the pilots
 show no phase that grows with the field. The field stays in the tag for
 status and snapshot replay.
 
-The fitted slope is bounded by 2^18 (section 3.5.3), so the 20-bit slope
+The fitted slope is bounded by 2^18 (section 3.5.3), so the 21-bit slope
 field of ``phase_est_t`` always holds it and no saturation is needed. The
-largest value of the field, 2^19 in 2^-24 turn per tone, is a timing of 32
-samples and lies beyond the unwrap range of 16 samples. The lanes form
-their angle modulo 2^24.
+lanes form their angle modulo 2^24 from the sign-extended field.
 
 3.5.8 Reference Adaptation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2246,7 +2244,8 @@ make ooc-eq        143.8 MHz on grade 8, 123.9 MHz on grade 7, target 100,
 
 The case in tests/cases/eq_unit.json drives 140 pairs through a
 behavioural tone buffer and estimate source, with a channel of gain,
-phase, delay and noise per tone and a phase slope that drifts per symbol.
+phase, delay and noise per tone and a phase slope that drifts per symbol
+about a sweep from -58 to +58 samples, across the 21-bit slope field.
 It trains on table 0, loads table 1 through the host and swaps to it, marks
 table 0 not ready and sends two symbols that name it, reloads table 0 and
 swaps back. It holds the taps by freeze, by tags without lock and by two

@@ -34,7 +34,7 @@ XR_W    = 18
 SL_W    = 18
 AMP_W   = 12
 THETA_W = 16
-SLOPE_W = 20
+SLOPE_W = 21
 
 
 def is_pilot(k):

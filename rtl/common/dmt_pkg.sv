@@ -29,7 +29,7 @@ package dmt_pkg;
   localparam int SL_W     = 18;   // slicer domain: Y, D, e
   localparam int AMP_W    = 12;   // slicer amplitude a(k)
   localparam int THETA_W  = 16;   // common phase, 2^-16 turn
-  localparam int SLOPE_W  = 20;   // phase slope, 2^-24 turn per tone, signed
+  localparam int SLOPE_W  = 21;   // phase slope, 2^-24 turn per tone, signed
 
   // --------------------------------------------------------------------------
   // Symbol tag

@@ -113,8 +113,9 @@ def main():
 
         theta = (theta + rng.normal(0, 0.02)) % 1.0
         delay += rng.normal(0, 0.05)
+        sweep = case["delay_start"] + (case["delay_end"] - case["delay_start"]) * s / (symbols - 1)
         theta0 = int(round(theta * 65536)) % 65536
-        slope = int(round(delay * (1 << 14)))
+        slope = int(round((sweep + delay) * (1 << 14)))
         angle = ((theta0 << 8) + slope * k) % (1 << 24)
 
         values, li, lq = symbol_values(rng, table, table_sel)
@@ -160,7 +161,8 @@ def main():
         for s, rec in enumerate(records):
             when = arrival[s // 2] - 60 + (400 if s in case["late_estimates"] else 0)
             est = rec["est"]
-            handle.write(f"{when} {est.theta0:04x} {est.slope & 0xFFFFF:05x} {est.table_sel} "
+            slope = est.slope & ((1 << params.SLOPE_W) - 1)
+            handle.write(f"{when} {est.theta0:04x} {slope:06x} {est.table_sel} "
                          f"{est.fit_ok} {rec['tag'].pack():013x} {rec['mu']} {rec['freeze']} "
                          f"{rec['ready']}\n")
 

@@ -91,7 +91,7 @@ module tb_eq;
   initial begin
     int fd, code, when, fit, sel, frz, rdy, mu, mode, gap, wr;
     logic [15:0] theta;
-    logic [19:0] slope;
+    logic [SLOPE_W-1:0] slope;
     logic [TAG_W-1:0] ta, tb;
     logic [15:0] addr;
     logic [47:0] data;

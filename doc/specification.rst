@@ -1513,25 +1513,33 @@ and the table that the pilots name.
 
 For each symbol the unit performs these steps:
 
-1. A vectoring CORDIC measures the phase phi(i) of X(k_i) conj(R(k_i)) for
+1. The prediction P of the symbol's phase slope is taken from the earlier
+   estimates, or from the backoff in the symbol's tag when the prediction
+   restarts (section 3.5.7).
+2. A vectoring CORDIC measures the phase phi(i) of X(k_i) conj(R(k_i)) for
    pilot i on tone k_i = 16 + 32 i.
-2. The residual r(i) = phi(i) - ref(i) is formed, where ref(i) is the
-   reference phase of pilot i.
-3. For each table hypothesis h = 0, 1, half a turn is added to r(i) on the
+3. The residual r(i) = phi(i) - ref(i) - P (1 + 2 i) is formed, where
+   ref(i) is the reference phase of pilot i and P (1 + 2 i) is the
+   predicted line at tone k_i.
+4. For each table hypothesis h = 0, 1, half a turn is added to r(i) on the
    mark set when h = 1, and the residuals are unwrapped across the pilots.
-4. A line a + b (i - 7.5) is fitted to the unwrapped residuals u(i) by
+5. A line a + b (i - 7.5) is fitted to the unwrapped residuals u(i) by
    least squares, and the sum of the squared fit errors is formed.
-5. The hypothesis with the smaller sum is chosen, and fit_ok is set when
+6. The hypothesis with the smaller sum is chosen, and fit_ok is set when
    that sum is small and the other is clearly larger (section 3.5.6).
-6. The fitted line, moved to tone 0, is written to the FIFO with
-   table_sel = h.
-7. When the tag shows lock and fit_ok is set, each reference moves by 2^-6
-   of its own fit error.
+7. The fitted line plus the predicted line, moved to tone 0, is written to
+   the FIFO with table_sel = h.
+8. When the tag shows lock and fit_ok is set, each reference moves by 2^-6
+   of its own fit error, and the prediction follows the slope of the
+   estimate.
 
-The estimate of a symbol depends only on its own pilots and the
-references. Step 7 removes from the pilots the part of the channel phase
-that is not a line in k, so the fit sees only the common phase and the
-timing error. The taps of the lanes hold the rest of the channel.
+The unwrap sees only the linear phase that the prediction does not hold,
+while the lanes rotate the data tones by the whole line. The range of the
+unwrap (section 3.5.6) therefore limits how far the timing may move from
+one estimate to the next, not the timing itself. Step 8 removes from the
+pilots the part of the channel phase that is not a line in k, so the fit
+sees only the common phase and the timing error that the prediction
+leaves. The taps of the lanes hold the rest of the channel.
 
 3.5.2 Ports
 ~~~~~~~~~~~
@@ -1574,23 +1582,29 @@ CORDIC x, y            23      input LSB / 16   bound 2.33 x 2^20
 CORDIC angle           20      2^-20 turn       modulo one turn
 phi, r                 16      2^-16 turn       modulo one turn
 ref                    22      2^-22 turn       modulo one turn
+P, F                   17      2^-20 turn/tone  signed, -39,936 to 8,192
 u                      20      2^-16 turn       signed, bound 2^19
 sum0                   24      2^-16 turn       signed, bound 2^23
 sum1                   28      2^-16 turn       signed, bound 2^25
 T = 17 sum0 - 2 sum1   29      2^-16 turn       signed, bound 2^25
 fitted slope s         20      2^-24 turn/tone  signed, bound 2^18
+estimate slope         21      2^-24 turn/tone  signed, -901,120 to 393,216
 fit error e            30      2^-24 turn       signed, bound 2^28.3
 coarse error           14      2^-8 turn        signed
 squared error          16      2^-16 turn^2     255^2 at most
 residual sum RSS       20      2^-16 turn^2     16 x 255^2 at most
+clear count R          3       symbols          0 to 4
 =====================  ======  ===============  ============================
 
 Each unwrap step lies in [-1/2, 1/2) turn, so \|u(i)\| <= (i + 1) / 2 turn
 and the bounds of u, sum0 and sum1 follow. The least-squares slope is a
 weighted mean of the unwrap steps with positive weights, so \|b\| <= 1/2 turn
 per pilot and \|s\| <= 2^18 in 2^-24 turn per tone. The fit error is at most
-\|u\| + \|line\| < 2^27 + 2^27 + 2^26. The model checks every signed word of
-the table against its width on each symbol.
+\|u\| + \|line\| < 2^27 + 2^27 + 2^26. The prediction lies within 8,192 of
+a backoff slope of 0 to -31 x 1,024 (section 3.5.7), which gives the range
+of P. The estimate slope is s + 16 P, so it lies between
+-(31 + 8 + 16) 2^14 = -901,120 and (8 + 16) 2^14 = 393,216. The model
+checks every signed word of the table against its width on each symbol.
 
 3.5.4 Pilot Phase
 ~~~~~~~~~~~~~~~~~
@@ -1632,6 +1646,22 @@ output:
 
 Both shifts are arithmetic and round half up.
 
+The prediction moves the fitted line by a whole slope and changes nothing
+else. Left in u(i), the predicted line P (1 + 2 i) would add 256 P to sum0,
+(1 + 4 + ... + 256) P = 1,496 P to sum1 and T_L = 17 x 256 P - 2 x 1,496 P
+= 1,360 P to T, which is exactly 16 P per tone after the division by 85.
+Through the constant it adds 197,379 x 1,360 P / 2^24 = 16 P - P / 2^20,
+because 197,379 x 1,360 = 2^28 - 16. Where both unwraps take the same
+steps, the estimate therefore equals that of the same fit without
+prediction, except when 197,379 T / 2^24 lies within \|P\| / 2^20 (below
+0.04) of a rounding threshold. The estimate slope is then one LSB further
+towards the sign of P, and theta0 one LSB the other way. A model test found
+this in 220 of 32,578 random lines.
+
+The unit forms the predicted line in steps. Pilot 0 is taken against P,
+and each unwrap step against 2 P, which is the residual of section 3.5.1
+modulo one turn and needs no multiplier.
+
 3.5.6 Residual and Table Decision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1666,20 +1696,70 @@ slip or a wrong table clears fit_ok. The chi-square figure alone puts the
 chance that the right table exceeds FIT_MAX at 1e-14, but the phase noise
 at 10 dB has heavier tails. Table 3.5.4 gives the figures of
 ``make pilot-figures``, which runs the model with pilots of 290 LSB. A slip
-is counted when the right table leaves more than 20 rad^2.
+is counted when the right table leaves more than 20 rad^2. The first three
+rows estimate every symbol alone, from P = 0, at the timing tau given. The
+others run the estimator over the consecutive symbols of a stream, at a
+backoff B and a channel delay d, as described below.
 
-==========================  =======  ==========  =========  ====  ==========
-Case                        Symbols  Right mean  fit_ok     Slip  Wrong min
-                                     (rad^2)     clear            (rad^2)
-==========================  =======  ==========  =========  ====  ==========
-10 dB, tau uniform +-8      400,000  0.74        12         8     18.65
-10 dB, tau = +-9            20,000   0.78        19         19    21.15
-20 dB, tau = +-14           20,000   0.10        16         16    26.50
-==========================  =======  ==========  =========  ====  ==========
+==============================  =======  ==========  =========  ====  ==========
+Case                            Symbols  Right mean  fit_ok     Slip  Wrong min
+                                         (rad^2)     clear            (rad^2)
+==============================  =======  ==========  =========  ====  ==========
+10 dB, tau uniform +-8          400,000  0.74        12         8     18.65
+10 dB, tau = +-9                20,000   0.78        19         19    21.15
+20 dB, tau = +-14               20,000   0.10        16         16    26.50
+10 dB, tau = 0, no prediction   400,000  0.75        3          0     19.69
+10 dB, B 0, d -4, +50 ppm       400,000  0.75        3          0     19.65
+10 dB, B 0, d -4, -50 ppm       400,000  0.75        3          0     19.65
+10 dB, B 0, d 0, +50 ppm        400,000  0.75        3          0     19.65
+10 dB, B 0, d 0, -50 ppm        400,000  0.75        3          0     19.69
+10 dB, B 0, d +4, +50 ppm       400,000  0.75        3          0     19.71
+10 dB, B 0, d +4, -50 ppm       400,000  0.75        3          0     19.65
+10 dB, B 8, d -4, +50 ppm       400,000  0.75        3          0     19.71
+10 dB, B 8, d -4, -50 ppm       400,000  0.75        3          0     19.65
+10 dB, B 8, d 0, +50 ppm        400,000  0.75        3          0     19.72
+10 dB, B 8, d 0, -50 ppm        400,000  0.75        3          0     19.69
+10 dB, B 8, d +4, +50 ppm       400,000  0.75        3          0     19.65
+10 dB, B 8, d +4, -50 ppm       400,000  0.75        3          0     19.65
+10 dB, B 16, d -4, +50 ppm      400,000  0.75        3          0     19.65
+10 dB, B 16, d -4, -50 ppm      400,000  0.75        3          0     19.65
+10 dB, B 16, d 0, +50 ppm       400,000  0.75        3          0     19.65
+10 dB, B 16, d 0, -50 ppm       400,000  0.75        3          0     19.69
+10 dB, B 16, d +4, +50 ppm      400,000  0.75        3          0     19.71
+10 dB, B 16, d +4, -50 ppm      400,000  0.75        3          0     19.65
+10 dB, B 24, d -4, +50 ppm      400,000  0.75        3          0     19.71
+10 dB, B 24, d -4, -50 ppm      400,000  0.75        3          0     19.65
+10 dB, B 24, d 0, +50 ppm       400,000  0.75        3          0     19.72
+10 dB, B 24, d 0, -50 ppm       400,000  0.75        3          0     19.69
+10 dB, B 24, d +4, +50 ppm      400,000  0.75        3          0     19.65
+10 dB, B 24, d +4, -50 ppm      400,000  0.75        3          0     19.65
+==============================  =======  ==========  =========  ====  ==========
 
-No symbol of these runs had fit_ok set with the wrong table. Without a slip
-the right table stayed below 11.7 rad^2, and it exceeded FIT_MAX in 4 of
-400,000 symbols at 10 dB.
+No symbol of these runs had fit_ok set with the wrong table, and no
+symbol of the consecutive runs had fit_ok set with a line more than 1/8
+turn off at tone 0 or 511. Without a slip the right table stayed below
+11.7 rad^2, and it exceeded FIT_MAX in 4 of 400,000 symbols at 10 dB. Every
+consecutive run with prediction cleared fit_ok in 3 symbols and slipped in
+none, as many as the run at zero timing without prediction.
+
+The consecutive runs take their windows from the sync model. It runs over
+400,000 symbols of QPSK on every tone through the four-tap channel of the
+sync benches at 10 dB, with the ADC clock 50 ppm fast or slow, and the
+distance e of each captured window from the transmitted prefix end, less
+its mean over the stream, gives the timing d - B - e of its symbol. e
+spans -1.4 to +3.9 samples at +50 ppm and -2.1 to +1.5 at -50 ppm, its
+largest values while the loop learns the frequency after the acquisition.
+The pilots of the symbol are then formed as in the other rows, and the tag
+carries the sync's own lock, epoch, slip and window with the backoff B.
+The sync lost lock on 38 and 36 single symbols, each of which restarted
+the prediction. Every run draws the same pilot noise, turned with the
+pilot, so a symbol has the same phase noise in every run. The row without
+prediction starts a new epoch at backoff 0 on every symbol, so every
+symbol takes P = 0, which is the fit without prediction. The runs do not
+model the FFT and the split, the interference between tones from the
+sampling offset within a symbol, a bend of the channel phase, or the
+correlation between the noise on the pilots and the noise that the sync
+saw. The set took 21 minutes on four processes.
 
 The unwrap compares neighbouring pilots, which are 32 tones apart. A
 timing error of tau samples turns the step by tau / 32 turn, so the unwrap
@@ -1690,27 +1770,97 @@ over 15 steps keeps the slip rate per symbol near 1e-6, which leaves
 \|tau\| up to 8 samples and a rate of 1e-3 at 9 samples. At 20 dB the same
 margin reaches 13.4 samples.
 
-The timing error here is the whole linear phase that the pilots show. The
-references hold no slope, so it contains the fixed offset between the
-window start and the linear phase of the channel as well as the drift
-since the last slip, which the sync loop keeps within about one sample.
-Both must stay within the range together. After a reacquisition it also
-contains the distance between the new window and the one that the taps
-were trained at.
+The timing error that the unwrap sees is tau - P, the part of the linear
+phase that the prediction does not hold. After a restart it is the
+distance of the timing from the backoff slope, that is the offset between
+the window start and the linear phase of the channel plus the tracking
+error of the sync loop. While the prediction follows, it is the change
+since the last followed estimate: the drift of 0.053 samples a symbol at
+50 ppm, one sample at a window slip, and the noise of the previous slope,
+0.06 samples RMS at the design SNR. In the consecutive runs \|tau - P\|
+reached 5.4 samples, at a restart after a lock loss with d = +4 samples.
 
-3.5.7 Output
-~~~~~~~~~~~~
+3.5.7 Prediction and Output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slope of the estimate is the fitted slope s, and theta0 is the line at
-tone 0. The window field of the tag does not enter the estimate. A slip
-moves the window with the transmitter's symbol boundary, so the window sits
-at the same place relative to the symbol after every slip, and the pilots
-show no phase that grows with the field. The field stays in the tag for
-status and snapshot replay.
+The prediction P and the followed slope F are kept in 2^-20 turn per tone,
+in which one sample of timing is 1,024 (2^14 in the 2^-24 turn per tone of
+the estimate). The predicted residual at pilot i is then P (1 + 2 i) in
+2^-16 turn, exact, and the predicted line is zero at tone 0. A window that
+starts B samples ahead of the prefix end shows a slope of -B samples, so the
+backoff slope of a tag is b = -1,024 tag.backoff. At the default backoff of
+8 the lane model fits a slope of -7.56 samples.
 
-The fitted slope is bounded by 2^18 (section 3.5.3), so the 21-bit slope
-field of ``phase_est_t`` always holds it and no saturation is needed. The
-lanes form their angle modulo 2^24 from the sign-extended field.
+The unit holds F, a count R of consecutive estimates with fit_ok clear, and
+the epoch and backoff of the tag of the previous symbol. Before the fit of
+a symbol, F is set to b and R to 0 (a restart) when any of these holds:
+
+- R is 4;
+- the symbol's tag shows lock 0;
+- the epoch or the backoff of its tag differs from that of the previous
+  symbol.
+
+The symbol then takes P = F, and its estimate slope is s + 16 P. After the
+decision the unit updates F and R as follows:
+
+- with lock and fit_ok, F = min(max((slope + 8) >> 4, b - 8,192),
+  b + 8,192) with the estimate slope, and R = 0;
+- with fit_ok clear, R = R + 1;
+- with fit_ok set and lock 0, F and R are kept.
+
+The tone-domain reset sets R to 4, so the first symbol after it restarts. A
+symbol without lock is estimated from b, and the next locked symbol of the
+same epoch starts from b as well. The rounding of the estimate slope to F
+equals ((s + 8) >> 4) + P, because 16 P is a multiple of 16.
+
+The prediction restarts after four estimates with fit_ok clear in a row.
+With a right prediction such a run needs four independent noise events,
+and the consecutive runs of Table 3.5.4 clear fit_ok in 3 of 400,000
+symbols, so a needless restart comes less than once in 10^20 symbols, and
+even then it only starts again from b. A prediction that has lost the
+timing is given up after four symbols, as many as the default flywheel of
+the sync unit waits before a new search.
+
+Pilots 32 tones apart cannot tell a slope of tau samples from one of
+tau + 32 m samples. At pilot i the two lines differ by m (1/2 + i) turn,
+whole turns and m half turns, which theta0 takes up, so the fit is equally
+good and the unwrap takes the line nearest the prediction. The timing of a
+symbol lies within 5 samples of b: the linear phase of the channel may sit
+up to 4 samples from the boundary that the sync unit finds (an assumed
+figure of the link), and the timing loop holds the window within about one
+sample of that boundary (section 3.2.5). Every alias then lies at least
+32 - 5 = 27 samples from b, 19 samples outside the bound of 8, while the
+true timing lies within 8 + 5 = 13 samples of any prediction the bound
+allows. A fit on an alias can move the prediction no further than the
+bound, from where the true timing is nearer than every alias. While the
+loop learns a 50 ppm offset after an acquisition it lags by up to 3 more
+samples (Table 3.5.4), and the margin is then 16 samples. A timing up to
+8 + 7.6 samples from b is still followed at the design point, with F held
+at the bound.
+
+The backoff of the tag is the one taken at the acquisition of its epoch,
+so the prediction never starts from a register value that the window does
+not yet use. For example, a lane locked at a backoff of 20 shows a slope
+of about -20 samples. When the host then writes a backoff of 0 and a
+dropout of one symbol returns to lock in the same epoch, the window stays
+where it was and the tags keep a backoff of 20. The symbol without lock
+restarts the prediction at -20 samples, and the fits that follow are
+right. A restart from the register value of 0 would have left a residual
+of -0.625 turn a pilot step, which unwraps to +0.375 turn (+12 samples)
+and fits cleanly, so fit_ok would be set with theta0 half a turn off and
+frames would leave valid with wrong bits.
+
+The slope of the estimate is s + 16 P, and theta0 is the line at tone 0,
+where the predicted line is zero. The window field of the tag does not
+enter the estimate. A slip moves the window with the transmitter's symbol
+boundary, so the window sits at the same place relative to the symbol
+after every slip, and the pilots show no phase that grows with the field.
+The field stays in the tag for status and snapshot replay.
+
+The estimate slope lies between -901,120 and 393,216 (section 3.5.3), so
+the 21-bit slope field of ``phase_est_t`` always holds it and no
+saturation is needed. The lanes form their angle modulo 2^24 from the
+sign-extended field.
 
 3.5.8 Reference Adaptation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1735,11 +1885,11 @@ design point this allows a bend of about 0.5 rad RMS across the pilots.
 In the model at 10 dB, references started from zero learned a random bend
 of 0.5 rad RMS in 40 of 40 starts and one of 0.6 rad RMS in 15 of 40.
 
-Nothing in the estimate depends on the phase history across symbols. The
-estimate uses no earlier symbol, and the references hold no common phase or
-slope. A sample-domain reset, which restarts the number of the tags,
-therefore changes nothing in the estimate, and neither does a break in the
-number or epoch.
+Earlier symbols enter the estimate only through the references and the
+prediction, and the references hold no common phase or slope. A break in
+the number of the tags changes nothing. A sample-domain reset restarts the
+number, and every symbol after it belongs to a new epoch (section 4), so
+its first symbol restarts the prediction.
 
 3.5.9 Schedule and Throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1754,10 +1904,12 @@ with a pass over the pilots issue one pilot a cycle.
 ====================  ======  =============================================
 Step                  Cycles  Work
 ====================  ======  =============================================
-Sums                  20      residuals, unwrap, sum0 and sum1
-Fit                   5       T, s, theta0 and the line of each table
+Sums                  20      prediction, residuals, unwrap, sum0 and sum1
+Fit                   5       T, s, theta0, estimate slope and the line of
+                              each table
 Errors                25      fit errors, squares and RSS of each table
-Decision              2       choice, fit_ok, FIFO write
+Decision              2       choice, fit_ok, FIFO write, prediction
+                              update
 Update                21      references, only with lock and fit_ok
 ====================  ======  =============================================
 
@@ -1765,13 +1917,16 @@ A pair takes 147 cycles with updates, against 198 cycles of a pair at the
 tone clock (26 % in hand). The first estimate of a pair is written 103
 cycles after the first request, and the second 155 cycles after it. An
 update of the first symbol adds 21 cycles to the second. The unit waits in
-the decision step while the FIFO is full.
+the decision step while the FIFO is full. The prediction of a symbol is
+chosen in the first two cycles of its sums step, before the unwrap of
+pilot 0 needs it, and the next followed slope of each table is formed
+during the errors step, so the prediction adds no cycle.
 
 3.5.10 Reset
 ~~~~~~~~~~~~
 
 The reset clears the references, the FIFO, the slot flags and the
-sequencers. No request, free or estimate is asserted from the first clock
+sequencers, and sets the clear count R to 4. No request, free or estimate is asserted from the first clock
 edge of the reset, and a pair in progress is abandoned. ``pilot_ready`` is
 sampled from the first cycle after the reset ends.
 
@@ -1779,23 +1934,28 @@ sampled from the first cycle after the reset ends.
 ~~~~~~~~~~~~~~~~~~~
 
 The model ``dmt.pilot.PilotEstimator`` performs the same integer
-arithmetic and updates the references in the same way. Table 3.5.6 lists
+arithmetic and updates the references and the prediction in the same way. Table 3.5.6 lists
 the checks and their results.
 
 =======================  =================================================
 Check                    Result
 =======================  =================================================
-make test-pilot          318 estimates and the 16 final references equal
+make test-pilot          450 estimates and the 16 final references equal
                          to the model, no transfer during reset, a pair
-                         every 147 cycles back to back. 335 checks pass
+                         every 147 cycles back to back. 467 checks pass
 make test-pilot-4state   the same bench in Icarus, with no unknown control
-                         output after reset. 335 checks pass
+                         output after reset. 467 checks pass
 make test-pilot-model    table and fit_ok right at 10 dB for \|tau\| <= 8
                          and at 40 dB for \|tau\| <= 15.5, table 0 ten
                          samples late decoded as table 0, window field
-                         ignored, every fit within the slope field.
-                         12 tests pass
-make cover-pilot         233 of 247 RTL lines hit. The other 14 are the
+                         ignored, every estimate within the slope field,
+                         restarts at a new epoch, at lock 0, at a new
+                         backoff, after four clears and at the reset, none
+                         after three, no follow without lock, the bound on
+                         both sides, 28 samples early at 10 dB, the
+                         backoff from acquisition after a dropout, and the
+                         rounding of section 3.5.5. 23 tests pass
+make cover-pilot         247 of 261 RTL lines hit. The other 14 are the
                          reference sign function, which runs at
                          elaboration, and the unreachable default state
 make lint-pilot          Verilator lint and yosys elaboration clean
@@ -1813,6 +1973,17 @@ drift between slips, breaks in epoch and number, symbols without lock,
 full-scale and zero inputs, a phase far off any line that drives the fit
 errors to their limit, and three resets in mid-traffic, each followed by a
 pair in the first cycle after the reset.
+
+For backoffs of 0, 12 and 31 the vectors then take the prediction to both
+bounds, and restart it at a new epoch, at a symbol without lock, after
+four estimates with fit_ok clear and at a reset. Each restart is shown by
+a symbol 11 samples from b, which decodes only from b, and three clears
+are followed by such a symbol that takes the alias. They change the
+backoff between epochs and within one, relock after a dropout of one
+symbol at a backoff of 20, run 6 pairs each at 10 dB near timings of -28,
+-37 and +7 samples, and give the steepest estimates, -54.5 and +23.5
+samples, from a prediction at the bound. The generator checks on the model
+that each of these symbols decodes as intended.
 
 3.6 Rotation and Equalizer Lanes
 --------------------------------

@@ -42,9 +42,10 @@ cover-pilot: test-pilot
 test-pilot-model:
 	$(PYTHON) -m pytest -q model/tests/test_pilot_own.py
 
-# Decision and unwrap figures of section 3.5, about a minute on eight cores
+# Decision, unwrap and prediction figures of section 3.5, outside CI, about
+# 25 minutes on four processes
 pilot-figures:
-	$(PYTHON) tb/unit/pilot/pilot_figures.py 8
+	$(PYTHON) tb/unit/pilot/pilot_figures.py 4
 
 # --------------------------------------------------------------------------
 # Lint

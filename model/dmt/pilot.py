@@ -22,12 +22,16 @@ SUM1_W         = 28
 FIT_W          = 29
 SLOPE_FIT_W    = 20
 LINE_W         = 30
+PREDICTION_W   = 17      # prediction, 2^-20 turn per tone
 REF_W          = 22      # pilot reference, 2^-22 turn
 REF_SHIFT      = REF_W - PHASE_W
 RECIP_85       = 197379  # round(2^24 / 85)
 ERROR_SAT      = 255     # fit residual limit, 2^-8 turn
 FIT_MAX        = 8192    # largest residual of the chosen table, (2^-8 turn)^2
 GAP_MIN        = 16384   # least residual gap between the tables
+SAMPLE_SLOPE   = 1024    # one sample of timing, 2^-20 turn per tone
+FOLLOW_BOUND   = 8 * SAMPLE_SLOPE
+CLEAR_LIMIT    = 4       # estimates with fit_ok clear before a restart
 
 ATAN = [round(math.atan(2.0 ** -i) / (2 * math.pi) * (1 << ANGLE_W))
         for i in range(CORDIC_STAGES)]
@@ -84,20 +88,52 @@ def pilot_phase(index, re, im):
 # --------------------------------------------------------------------------
 # Estimator
 # --------------------------------------------------------------------------
+def backoff_slope(backoff):
+    """Slope of a window that starts backoff samples ahead, 2^-20 turn per tone."""
+    return -SAMPLE_SLOPE * backoff
+
+
 class PilotEstimator:
     def __init__(self):
-        self.ref = [0] * params.PILOTS
+        self.followed = 0
+        self.epoch = 0
+        self.backoff = 0
+        self.residual_sums = [0, 0]
+        self.reset()
 
     def reset(self):
+        # The followed slope and the last tag are kept, as in the RTL, and
+        # the clear count forces a restart at the next symbol.
         self.ref = [0] * params.PILOTS
+        self.clear_run = CLEAR_LIMIT
 
-    def unwrapped(self, phases, table):
-        """Residual phases of one table hypothesis, unwrapped across the pilots."""
+    def prediction(self, tag):
+        """Prediction of a symbol, restarted at the backoff slope of its tag where needed."""
+        restart = (self.clear_run >= CLEAR_LIMIT or not tag.lock
+                   or tag.epoch != self.epoch or tag.backoff != self.backoff)
+        self.epoch, self.backoff = tag.epoch, tag.backoff
+        if restart:
+            self.followed = backoff_slope(tag.backoff)
+            self.clear_run = 0
+        return in_word(self.followed, PREDICTION_W, "prediction")
+
+    def follow(self, tag, est):
+        if est.fit_ok and tag.lock:
+            base = backoff_slope(tag.backoff)
+            rounded = (est.slope + 8) >> 4
+            self.followed = min(max(rounded, base - FOLLOW_BOUND), base + FOLLOW_BOUND)
+            self.clear_run = 0
+        elif not est.fit_ok:
+            self.clear_run += 1
+
+    def unwrapped(self, phases, table, prediction=0):
+        """Residual phases against the predicted line, unwrapped across the pilots."""
         result = []
         previous = 0
         total = 0
         for index in range(params.PILOTS):
-            residual = (phases[index] - (self.ref[index] >> REF_SHIFT)) % (1 << PHASE_W)
+            line = prediction * (1 + 2 * index)
+            residual = (phases[index] - (self.ref[index] >> REF_SHIFT) - line) % (1 << PHASE_W)
             residual ^= (table & MARK[index]) << (PHASE_W - 1)
             if index == 0:
                 total = wrap(residual, PHASE_W)
@@ -147,11 +183,12 @@ class PilotEstimator:
         if isinstance(tag, int):
             tag = Tag.unpack(tag)
         phases = [pilot_phase(i, int(p_re[i]), int(p_im[i])) for i in range(params.PILOTS)]
+        prediction = self.prediction(tag)
 
         # both table hypotheses
         hypotheses = []
         for table in (0, 1):
-            unwrapped = self.unwrapped(phases, table)
+            unwrapped = self.unwrapped(phases, table, prediction)
             sum0, slope, theta0 = self.fit(unwrapped)
             errors = self.errors(unwrapped, sum0, slope)
             hypotheses.append((self.residual_sum(errors), slope, theta0, errors))
@@ -160,6 +197,7 @@ class PilotEstimator:
         table_sel = 1 if hypotheses[1][0] < hypotheses[0][0] else 0
         chosen, other = hypotheses[table_sel][0], hypotheses[1 - table_sel][0]
         fit_ok = int(chosen <= FIT_MAX and other - chosen >= GAP_MIN)
+        self.residual_sums = [hypotheses[0][0], hypotheses[1][0]]
 
         # reference update
         if tag.lock and fit_ok:
@@ -167,5 +205,10 @@ class PilotEstimator:
                 step = wrap((error + 128) >> 8, PHASE_W)
                 self.ref[index] = (self.ref[index] + step) % (1 << REF_W)
 
-        return PhaseEst(theta0=hypotheses[table_sel][2], slope=hypotheses[table_sel][1],
-                        table_sel=table_sel, fit_ok=fit_ok)
+        # The predicted line is zero at tone 0, so only the slope takes it.
+        slope = in_word(hypotheses[table_sel][1] + 16 * prediction, params.SLOPE_W,
+                        "estimate slope")
+        est = PhaseEst(theta0=hypotheses[table_sel][2], slope=slope, table_sel=table_sel,
+                       fit_ok=fit_ok)
+        self.follow(tag, est)
+        return est

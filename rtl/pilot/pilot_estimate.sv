@@ -36,9 +36,16 @@ module pilot_estimate
   localparam int SLOPE_FIT_W = 20;
   localparam int LINE_W      = 30;
   localparam int RSS_W       = 20;
+  localparam int PREDICT_W   = 17;
+  localparam int FOLLOW_W    = 15;
+  localparam int ROUNDED_W   = 16;
 
   localparam logic [RSS_W-1:0] FIT_MAX = 20'd8192;
   localparam logic [RSS_W-1:0] GAP_MIN = 20'd16384;
+
+  localparam logic [2:0]                  CLEAR_LIMIT = 3'd4;
+  localparam logic signed [ROUNDED_W-1:0] BOUND_HIGH  = 16'sd8192;
+  localparam logic signed [ROUNDED_W-1:0] BOUND_LOW   = -16'sd8192;
 
   localparam int SUM_LEN    = 20;
   localparam int FIT_LEN    = 5;
@@ -291,6 +298,59 @@ module pilot_estimate
   end
 
   // --------------------------------------------------------------------------
+  // Prediction
+  // --------------------------------------------------------------------------
+  // The followed slope is held as its offset from the backoff slope
+  // -1,024 backoff, so the bound of 8 samples is a compare with constants.
+  logic                        sum_start;
+  logic                        restart;
+  logic                        restart_valid;
+  logic signed [FOLLOW_W-1:0]  followed;
+  logic signed [FOLLOW_W-1:0]  follow_chosen;
+  logic [2:0]                  clear_run;
+  logic [3:0]                  last_epoch;
+  logic [4:0]                  last_backoff;
+  logic signed [FOLLOW_W-1:0]  pass_offset;
+  logic signed [PREDICT_W-1:0] prediction;
+  phase_est_t                  decision;
+
+  assign sum_start = state == P_SUM && pass_count == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      restart_valid <= 1'b0;
+      clear_run     <= CLEAR_LIMIT;
+    end else begin
+      restart_valid <= sum_start;
+      if (restart_valid && restart)
+        clear_run <= '0;
+      if (fifo_push && decision.fit_ok && symbol_tag.lock)
+        clear_run <= '0;
+      else if (fifo_push && !decision.fit_ok)
+        clear_run <= clear_run + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic signed [FOLLOW_W-1:0] offset;
+    if (sum_start) begin
+      restart      <= clear_run == CLEAR_LIMIT || !symbol_tag.lock
+                      || symbol_tag.epoch != last_epoch || symbol_tag.backoff != last_backoff;
+      last_epoch   <= symbol_tag.epoch;
+      last_backoff <= symbol_tag.backoff;
+    end
+
+    offset = restart ? '0 : followed;
+    if (restart_valid) begin
+      followed    <= offset;
+      pass_offset <= offset;
+      prediction  <= PREDICT_W'(offset) - PREDICT_W'({symbol_tag.backoff, 10'd0});
+    end
+    if (fifo_push && decision.fit_ok && symbol_tag.lock)
+      followed <= follow_chosen;
+  end
+
+  // --------------------------------------------------------------------------
   // Residual phase and unwrap, both tables
   // --------------------------------------------------------------------------
   logic [REF_W-1:0]           ref_phase [PILOTS];
@@ -301,7 +361,7 @@ module pilot_estimate
   logic [15:0]                s1_ref;
   logic                       s1_mark;
   logic [15:0]                s2_residual [2];
-  logic [15:0]                s3_previous [2];
+  logic [15:0]                s3_expected [2];
   logic signed [UNWRAP_W-1:0] s3_unwrap [2];
 
   always_ff @(posedge clk) begin
@@ -325,16 +385,20 @@ module pilot_estimate
     s2_residual[1] <= residual ^ {s1_mark, 15'b0};
   end
 
+  // The predicted line is P at pilot 0 and grows by 2 P a pilot, so each
+  // residual is compared with the last one moved on by 2 P.
   always_ff @(posedge clk) begin
+    logic [15:0] first;
     logic [15:0] step;
     for (int h = 0; h < 2; h++) begin
-      step = s2_residual[h] - s3_previous[h];
+      first = s2_residual[h] - prediction[15:0];
+      step  = s2_residual[h] - s3_expected[h];
       if (stage_valid[2]) begin
         if (stage_idx[2] == '0)
-          s3_unwrap[h] <= UNWRAP_W'(signed'(s2_residual[h]));
+          s3_unwrap[h] <= UNWRAP_W'(signed'(first));
         else
           s3_unwrap[h] <= s3_unwrap[h] + UNWRAP_W'(signed'(step));
-        s3_previous[h] <= s2_residual[h];
+        s3_expected[h] <= s2_residual[h] + {prediction[14:0], 1'b0};
       end
     end
   end
@@ -366,6 +430,10 @@ module pilot_estimate
   logic [THETA_W-1:0]            fit_theta [2];
   logic signed [LINE_W-1:0]      line_start [2];
   logic signed [LINE_W-1:0]      line_step [2];
+  logic signed [SLOPE_W-1:0]     est_slope [2];
+  logic signed [ROUNDED_W-1:0]   rounded [2];
+  logic signed [ROUNDED_W-1:0]   candidate [2];
+  logic signed [FOLLOW_W-1:0]    limited [2];
 
   always_ff @(posedge clk) begin
     if (state == P_FIT) begin
@@ -380,7 +448,22 @@ module pilot_estimate
         line_start[h] <= (LINE_W'(sum0[h]) <<< 4) - (LINE_W'(fit_slope[h]) <<< 8)
                          + (LINE_W'(fit_slope[h]) <<< 4);
         line_step[h]  <= LINE_W'(fit_slope[h]) <<< 5;
+        est_slope[h]  <= SLOPE_W'(fit_slope[h]) + (SLOPE_W'(prediction) <<< 4);
+        rounded[h]    <= ROUNDED_W'((fit_slope[h] + SLOPE_FIT_W'(8)) >>> 4);
       end
+    end
+  end
+
+  // Next followed slope of each table, settled long before the decision
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      candidate[h] <= rounded[h] + ROUNDED_W'(pass_offset);
+      if (candidate[h] > BOUND_HIGH)
+        limited[h] <= FOLLOW_W'(BOUND_HIGH);
+      else if (candidate[h] < BOUND_LOW)
+        limited[h] <= FOLLOW_W'(BOUND_LOW);
+      else
+        limited[h] <= FOLLOW_W'(candidate[h]);
     end
   end
 
@@ -443,15 +526,15 @@ module pilot_estimate
   logic [RSS_W-1:0]          rss_gap;
   logic signed [SLOPE_W-1:0] slope_chosen;
   logic [THETA_W-1:0]        theta_chosen;
-  phase_est_t                decision;
 
   always_ff @(posedge clk) begin
     if (state == P_DECIDE && pass_count == '0) begin
-      chosen_table <= rss[1] < rss[0];
-      rss_chosen   <= rss[1] < rss[0] ? rss[1] : rss[0];
-      rss_gap      <= rss[1] < rss[0] ? rss[0] - rss[1] : rss[1] - rss[0];
-      theta_chosen <= rss[1] < rss[0] ? fit_theta[1] : fit_theta[0];
-      slope_chosen <= rss[1] < rss[0] ? fit_slope[1] : fit_slope[0];
+      chosen_table  <= rss[1] < rss[0];
+      rss_chosen    <= rss[1] < rss[0] ? rss[1] : rss[0];
+      rss_gap       <= rss[1] < rss[0] ? rss[0] - rss[1] : rss[1] - rss[0];
+      theta_chosen  <= rss[1] < rss[0] ? fit_theta[1] : fit_theta[0];
+      slope_chosen  <= rss[1] < rss[0] ? est_slope[1] : est_slope[0];
+      follow_chosen <= rss[1] < rss[0] ? limited[1] : limited[0];
     end
   end
 

@@ -41,9 +41,9 @@ class Scenario:
         self.number = 0
         self.epoch = 0
 
-    def tag(self, window, lock, second, slip=0):
+    def tag(self, window, lock, second, slip=0, backoff=0):
         tag = Tag(number=self.number, window=window % 1024, epoch=self.epoch, slip=slip,
-                  second=second, lock=lock)
+                  second=second, lock=lock, backoff=backoff)
         self.number = (self.number + 1) % (1 << 32)
         return tag
 
@@ -154,6 +154,8 @@ def build(case):
             flags = FLAG_RESET if index == 1 else 0
             sc.add(symbols, gap=delay if flags else 0, ready=100, flags=flags)
 
+    checks = prediction(sc, case, channel=tent)
+
     # back to back at full rate
     for pair in range(case["rate_pairs"]):
         symbols = []
@@ -163,7 +165,105 @@ def build(case):
                                           rng.random(), snr_db=20, channel=channel)))
         sc.add(symbols, gap=0, ready=100, flags=FLAG_RATE)
 
-    return sc.pairs
+    return sc.pairs, checks
+
+
+# --------------------------------------------------------------------------
+# Prediction: restarts, bound and timing beyond the unwrap range
+# --------------------------------------------------------------------------
+# Each symbol is (timing, table, lock, backoff, snr_db), and a timing of
+# None is a phase far off any line, so fit_ok is clear. b stands for the
+# backoff slope in samples. A symbol marked with an outcome is checked
+# against the model when the vectors are written.
+def prediction(sc, case, channel):
+    rng = sc.rng
+    checks = []
+    steps = []
+
+    def pair(*symbols, gap=10, flags=0):
+        steps.append((symbols, gap, flags))
+
+    def epoch():
+        steps.append("epoch")
+
+    for backoff in case["prediction_backoffs"]:
+        b = -backoff
+        epoch()
+        # bound above and below: from b + 8, b - 7.5 is 15.5 away
+        pair((b + 10, 0, 1, backoff, None), (b - 7.5, 1, 1, backoff, None, "right"))
+        pair((b - 10, 0, 1, backoff, None), (b + 7.5, 1, 1, backoff, None, "right"))
+
+        # new epoch, and lock 0 in the same epoch, restart from b + 6
+        pair((b + 6, 0, 1, backoff, None), (b + 6, 1, 1, backoff, None))
+        epoch()
+        pair((b - 11, 0, 1, backoff, None, "right"), (b - 11, 1, 1, backoff, None, "right"))
+        pair((b + 6, 0, 1, backoff, None), (b - 11, 1, 0, backoff, None, "right"))
+        pair((b - 11, 0, 1, backoff, None, "right"), (b - 10, 1, 1, backoff, 20))
+
+        # three clears keep the prediction, four restart it
+        pair((b + 6, 0, 1, backoff, None), (None, 0, 1, backoff, None))
+        pair((None, 1, 1, backoff, None), (None, 0, 1, backoff, None))
+        pair((b - 11, 1, 1, backoff, None, "alias"), (b + 2, 0, 1, backoff, None))
+        pair((b + 6, 0, 1, backoff, None), (None, 0, 1, backoff, None))
+        pair((None, 1, 1, backoff, None), (None, 0, 1, backoff, None))
+        pair((None, 1, 1, backoff, None), (b - 11, 1, 1, backoff, None, "right"))
+
+        # reset, then a symbol that decodes only from b
+        pair((b + 6, 0, 1, backoff, None), (b + 6, 1, 1, backoff, None))
+        pair((b + 6, 0, 1, backoff, None), (b + 6, 1, 1, backoff, None), gap=30, flags=FLAG_RESET)
+        pair((b - 11, 1, 1, backoff, None, "right"), (b - 11, 0, 1, backoff, None, "right"), gap=0)
+
+    # Backoff change between epochs and within one, then a dropout of one
+    # symbol that relocks in the same epoch with the backoff it was acquired at
+    first, second = case["backoff_change"]
+    epoch()
+    pair((-first - 0.3, 0, 1, first, 20), (-first - 0.3, 1, 1, first, 20))
+    epoch()
+    pair((-second + 11, 1, 1, second, None, "right"), (-second + 6, 0, 1, second, None))
+    pair((-first - 11, 0, 1, first, None, "right"), (-first - 0.3, 1, 1, first, 20))
+    pair((-first - 0.3, 0, 0, first, 20), (-first - 0.3, 1, 1, first, None, "right"))
+
+    # beyond the range of the fit without prediction, at the design SNR
+    for backoff, delay in case["beyond_range"]:
+        epoch()
+        for index in range(case["beyond_pairs"]):
+            timing = delay - backoff + 0.4 * np.sin(index / 3)
+            pair((timing, 0, 1, backoff, 10, "right"), (timing, 1, 1, backoff, 10, "right"))
+
+    # the steepest estimates, prediction held at the bound
+    epoch()
+    pair((-41.0, 0, 1, 31, None), (-54.5, 1, 1, 31, None, "right"))
+    epoch()
+    pair((10.0, 0, 1, 0, None), (23.5, 1, 1, 0, None, "right"))
+
+    window = case["locked_window"]
+    for step in steps:
+        if step == "epoch":
+            sc.epoch = (sc.epoch + 1) % 16
+            continue
+        symbols, gap, flags = step
+        values = []
+        for second, (timing, table, lock, backoff, snr_db, *outcome) in enumerate(symbols):
+            tag = sc.tag(window, lock, second, backoff=backoff)
+            if timing is None:
+                re, im = pilots(rng, table, 0.0, rng.random(), channel=channel)
+            else:
+                re, im = pilots(rng, table, timing, rng.random(), snr_db=snr_db)
+            values.append((tag, re, im))
+            if outcome and not flags & FLAG_RESET:
+                checks.append((tag.number, timing, table, outcome[0]))
+        sc.add(values, gap=gap, ready=100, flags=flags)
+    return checks
+
+
+def check_outcomes(checks, estimates):
+    """Symbols that must decode right, or show the alias of a stale prediction."""
+    for number, timing, table, outcome in checks:
+        est = estimates[number]
+        right = (est.fit_ok == 1 and est.table_sel == table
+                 and abs(est.slope - timing * (1 << 14)) < (1 << 13))
+        if right != (outcome == "right"):
+            raise SystemExit(f"gen_vectors: symbol {number} at {timing} is not {outcome}: {est}")
 
 
 # --------------------------------------------------------------------------
@@ -179,10 +279,11 @@ def main():
     case = json.loads(Path(sys.argv[1]).read_text())
     out = Path(sys.argv[2])
     out.mkdir(parents=True, exist_ok=True)
-    pairs = build(case)
+    pairs, checks = build(case)
 
     model = PilotEstimator()
     expected = []
+    estimates = {}
     with open(out / "pairs.txt", "w") as handle:
         handle.write(f"{len(pairs)}\n")
         for pair in pairs:
@@ -200,7 +301,9 @@ def main():
                 continue
             for tag, re, im in pair["symbols"]:
                 est = model.estimate(tag, re, im)
+                estimates[tag.number] = est
                 expected.append((pack_est(est), tag.pack()))
+    check_outcomes(checks, estimates)
 
     with open(out / "expect.txt", "w") as handle:
         handle.write(f"{len(expected)}\n")

@@ -1759,7 +1759,7 @@ symbol takes P = 0, which is the fit without prediction. The runs do not
 model the FFT and the split, the interference between tones from the
 sampling offset within a symbol, a bend of the channel phase, or the
 correlation between the noise on the pilots and the noise that the sync
-saw. The set took 21 minutes on four processes.
+saw. ``make pilot-figures`` takes about 23 minutes on four processes.
 
 The unwrap compares neighbouring pilots, which are 32 tones apart. A
 timing error of tau samples turns the step by tau / 32 turn, so the unwrap
@@ -1808,8 +1808,8 @@ decision the unit updates F and R as follows:
 - with fit_ok clear, R = R + 1;
 - with fit_ok set and lock 0, F and R are kept.
 
-The tone-domain reset sets R to 4, so the first symbol after it restarts. A
-symbol without lock is estimated from b, and the next locked symbol of the
+The tone-domain reset sets R to 4, so the first symbol after it restarts
+whatever F and the stored epoch and backoff hold. A symbol without lock is estimated from b, and the next locked symbol of the
 same epoch starts from b as well. The rounding of the estimate slope to F
 equals ((s + 8) >> 4) + P, because 16 P is a multiple of 16.
 

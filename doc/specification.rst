@@ -1653,10 +1653,11 @@ else. Left in u(i), the predicted line P (1 + 2 i) would add 256 P to sum0,
 Through the constant it adds 197,379 x 1,360 P / 2^24 = 16 P - P / 2^20,
 because 197,379 x 1,360 = 2^28 - 16. Where both unwraps take the same
 steps, the estimate therefore equals that of the same fit without
-prediction, except when 197,379 T / 2^24 lies within \|P\| / 2^20 (below
-0.04) of a rounding threshold. The estimate slope is then one LSB further
-towards the sign of P, and theta0 one LSB the other way. A model test found
-this in 220 of 32,578 random lines.
+prediction, except when 197,379 T / 2^24, with T taken against the
+prediction, lies within \|P\| / 2^20 (below 0.04) of a rounding threshold. The estimate slope is then one LSB further
+towards the sign of P, and theta0 one LSB the other way. The model test of
+this rule (``make test-pilot-model``) finds it in 18 of 1,967 random lines
+whose unwraps take the same steps.
 
 The unit forms the predicted line in steps. Pilot 0 is taken against P,
 and each unwrap step against 2 P, which is the residual of section 3.5.1

@@ -180,17 +180,16 @@ def test_no_valid_frame_with_wrong_bits(run):
 
 
 # --------------------------------------------------------------------------
-# Short jump
+# Short jumps
 # --------------------------------------------------------------------------
-SHORT_JUMP = 48
-
-
-def test_short_jump_frames_not_valid():
-    """A jump of 48 samples leaves the pilots a clean line, so fit_ok alone
-    does not mark the held symbols, whose data tones are wrong."""
+@pytest.mark.parametrize("jump", [32, 48, 64, 100])
+def test_short_jump_frames_not_valid(jump):
+    """After a jump of tens of samples the pilots can still fit a line 32
+    samples from the true one, so fit_ok alone does not mark the held
+    symbols, whose data tones are wrong."""
     scenario = level_step_scenario()
     scenario.symbols = STEP_SYMBOL + 60
-    scenario.level_steps = [(STEP_SYMBOL, STEP_DB, SHORT_JUMP)]
+    scenario.level_steps = [(STEP_SYMBOL, STEP_DB, jump)]
     stream, result = cases.run(scenario, lane.Lane())
     count = lane.BitChecker(stream.payload).count(result.frames)
     wrong = [(frame.number, item[1]) for frame, item in zip(result.frames, count.per_frame)

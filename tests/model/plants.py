@@ -6,7 +6,7 @@ import dataclasses
 
 import numpy as np
 
-from dmt import demap, equalizer, fft, framer, params, pilot, split, sync
+from dmt import demap, equalizer, fft, framer, lane, params, pilot, split, sync
 
 import spec_ref
 
@@ -485,6 +485,32 @@ def sync_faint_unbounded(patch):
     patch.setattr(sync, "FAINT_LIMIT", 1 << 30)
 
 
+def sync_backoff_live(patch):
+    def make(original):
+        def planted(self, pairs):
+            self.backoff = self.controls.backoff
+            return original(self, pairs)
+        return planted
+    wrap(patch, sync.SymbolSync, "_decide", make)
+
+
+# --------------------------------------------------------------------------
+# Pilot prediction
+# --------------------------------------------------------------------------
+def pilot_no_prediction(patch):
+    patch.setattr(pilot.PilotEstimator, "prediction", lambda self, tag: 0)
+
+
+def pilot_backoff_from_register(patch):
+    def make(original):
+        def planted(self, tag_a, tag_b, a, b):
+            register = self.controls.backoff
+            return original(self, dataclasses.replace(tag_a, backoff=register),
+                            dataclasses.replace(tag_b, backoff=register), a, b)
+        return planted
+    wrap(patch, lane.Lane, "_pair", make)
+
+
 PLANTS = {
     "fft_scale_one":          ("output scaled by 2^-1 instead of 2^-2", fft_scale_one),
     "fft_output_low":         ("every output component one LSB low", fft_output_low),
@@ -537,4 +563,8 @@ PLANTS = {
     "tag_slip_swapped":       ("slip codes 01 and 11 swapped", tag_slip_swapped),
     "sync_faint_bound_late":  ("faint hold ends on the 18th symbol", sync_faint_bound_late),
     "sync_faint_unbounded":   ("faint hold without a bound", sync_faint_unbounded),
+    "sync_backoff_live":      ("backoff written in lock moves the window", sync_backoff_live),
+    "pilot_no_prediction":    ("residuals against no predicted line", pilot_no_prediction),
+    "pilot_backoff_from_register": ("prediction from the register backoff",
+                                    pilot_backoff_from_register),
 }

@@ -73,7 +73,9 @@ def main():
 
     lines.append("")
     for test in tests:
-        if test in baseline_failed and test not in baseline_passed:
+        # A parametrized test counts as failing on the model when any of
+        # its cases does.
+        if test in baseline_failed:
             lines.append(f"{test:55s} fails on the model itself")
         elif caught_by[test]:
             lines.append(f"{test:55s} {', '.join(caught_by[test])}")

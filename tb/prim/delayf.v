@@ -41,6 +41,16 @@ module DELAYF #(
     end
   end
 
-  always @(A) Z <= #(setting * STEP_PS) A;
+  // Transport delay. Verilator 5.046 holds the process of an intra-assignment
+  // delay until the assignment is made, so an edge that arrives while an
+  // older one is in the line would be lost. Each edge therefore runs in a
+  // process of its own.
+  task automatic carry(input reg level, input integer delay);
+    #(delay) Z <= level;
+  endtask
+
+  always @(A)
+    if (setting == 0) Z <= A;
+    else fork carry(A, setting * STEP_PS); join_none
 
 endmodule

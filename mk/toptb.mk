@@ -10,7 +10,7 @@ TOPTB_CASES := normal idle_gap corrupt reset clock_loss sfo_late sfo_early swap 
 TOPTB_PKG   := rtl/common/dmt_pkg.sv
 TOPTB_SRC   := $(TOPTB_PKG) $(filter-out $(TOPTB_PKG),$(sort $(wildcard rtl/*/*.sv))) \
                $(sort $(wildcard tb/prim/*.v)) tb/top/cdc_checks.sv tb/top/tb_top.sv
-TOPTB_INC   := tb/top/tb_top_resets.svh tb/top/tb_top_monitor.svh
+TOPTB_INC   := tb/top/tb_top_resets.svh tb/top/tb_top_monitor.svh tb/top/tb_top_train.svh
 TOPTB_FILES := $(foreach case,$(TOPTB_CASES),tests/cases/lane_$(case).hex tests/cases/lane_$(case).events)
 
 .PHONY: test-top test-top-quick test-top-long sim-top-4state

@@ -268,7 +268,7 @@ def short_cases():
     for name, ppm in (("clock_fast", 20000.0), ("clock_marginal", 10000.0)):
         cases.append(traffic(name, 72, f"ADC clock {ppm / 1e4:.0f} % fast for 12,800 samples in "
                              "mid-traffic", clock_rates=[(0, 0.0), (40000, ppm), (52800, 0.0)]))
-    return cases + monitor_cases()
+    return cases + monitor_cases() + training_cases()
 
 
 # --------------------------------------------------------------------------
@@ -331,6 +331,19 @@ def monitor_cases():
         tx_steps=[(24, 1, None)], host=bring_up(qpsk, start=2, fast=3),
         note="ADC setup frame started with divider 0"))
     return cases
+
+
+# --------------------------------------------------------------------------
+# Deskew training cases for the top-level testbench
+# --------------------------------------------------------------------------
+def training_cases():
+    sparse = sparse_table()
+    fast_link = channel.Link(tx_bandwidth=2e9, rx_bandwidth=2e9)
+    return [Scenario(
+        "train", 56, link=fast_link, seed=6, tx_tables=(loading.training_table(), sparse),
+        tx_steps=[(24, 1, None)], host=bring_up(sparse, start=2, fast=3),
+        note="Traffic at the nominal level after deskew training, with PRBS payload on "
+             "the loaded tones")]
 
 
 # --------------------------------------------------------------------------

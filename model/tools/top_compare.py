@@ -68,6 +68,11 @@ class Log:
     dump:       int = None
     done:       tuple = None
     monitor:    list = field(default_factory=list)
+    converter:  list = field(default_factory=list)
+    training:   list = field(default_factory=list)
+    train:      list = field(default_factory=list)
+    sweeps:     list = field(default_factory=list)
+    centres:    list = field(default_factory=list)
 
 
 def signed_word(value):
@@ -96,7 +101,7 @@ def read_log(path):
             elif kind == "start":
                 log.starts.append(int(rest[0]))
             elif kind in ("srst", "trst", "lrst", "hrst", "lock", "clock", "hpush", "hdone",
-                          "rxlost"):
+                          "rxlost", "converter", "training", "train"):
                 getattr(log, kind).append((int(rest[0]), int(rest[1])))
             elif kind == "pass":
                 time, tag, table, ready, mu, freeze, est = rest
@@ -133,6 +138,12 @@ def read_log(path):
                 log.high = {rest[i]: int(rest[i + 1]) for i in range(0, len(rest), 2)}
             elif kind == "done":
                 log.done = tuple(int(v) for v in rest)
+            elif kind == "sweep":
+                time, group, setting, done, error, toggled = rest
+                log.sweeps.append((int(time), int(group), int(setting), int(done),
+                                   int(error, 16), int(toggled, 16)))
+            elif kind == "centre":
+                log.centres.append(tuple(int(v) for v in rest))
             elif kind == "hwrite":
                 log.writes.append((int(rest[0]), int(rest[1], 16), int(rest[2], 16)))
             elif kind == "dump":
@@ -188,13 +199,18 @@ def segments_of(log):
     return segments, rises
 
 
-def locate_segments(segments, file_words, result):
-    """File index of every seen word, checking that capture passed the pins through."""
+def locate_segments(segments, file_words, result, data_from=0):
+    """File index of every seen word, checking that capture passed the pins through.
+
+    Words seen before data_from, the time at which the first word of the
+    case file was driven, are training patterns or lead-in and belong to no
+    file word.
+    """
     index_of = []
     position = 0
     for number, segment in enumerate(segments):
         indices = [None] * len(segment)
-        start = next((i for i, (_, w) in enumerate(segment) if w != 0), None)
+        start = next((i for i, (t, w) in enumerate(segment) if w != 0 and t > data_from), None)
         if start is None:
             index_of.append(indices)
             continue
@@ -315,6 +331,26 @@ class TopLane(Lane):
         flags = (link[-2][1] >> 16) & 0xFF
         self.frames.append(Frame(self.segment, tag.number, tag.epoch, decisions.table,
                                  flags, words, link, bits))
+
+
+def train_spans(log):
+    """(first, last) seen-word indices of every span with the sync's train
+    input high. The probe is logged at the edge of the first word that
+    takes the new level."""
+    times = [time for time, _ in log.seen]
+    spans = []
+    first = None
+    for time, level in log.train:
+        word = int(np.searchsorted(times, time, side="left"))
+        if level and first is None:
+            first = word
+        elif not level and first is not None:
+            if word > first:
+                spans.append((first, word - 1))
+            first = None
+    if first is not None and first < len(times):
+        spans.append((first, len(times) - 1))
+    return spans
 
 
 class Locator:
@@ -600,6 +636,9 @@ def link_frames(log, result):
     return frames
 
 
+# Cases whose PRBS copies must show payload and no bit error
+CLEAN_PRBS = ("train",)
+
 # Events after which the output must mark frames invalid within two symbols
 MARKED = ("clock stop", "signal loss", "sample reset", "link reset", "host reset", "clock rate")
 
@@ -656,13 +695,14 @@ def compare(case, log_path, case_dir, result):
 
     # words the sync saw, as the model's input
     segments, rises = segments_of(log)
-    index_of = locate_segments(segments, file_words, result)
+    index_of = locate_segments(segments, file_words, result, log.drive.get(0, 0))
     words, seen_index, sample_events = [], [], []
     for number, segment in enumerate(segments):
         if number > 0:
             sample_events.append(SampleEvent(len(words), len(words), "reset"))
         words += [signed_word(w) for _, w in segment]
         seen_index += index_of[number]
+    train = train_spans(log)
     if not words:
         result.fail("no word reached the sync unit")
         return
@@ -702,8 +742,11 @@ def compare(case, log_path, case_dir, result):
     lane = TopLane(passed, estimated, tone_resets, adapted)
     locator = Locator(np.concatenate(words))
     lane.pair_hook = locator
-    observer = top_monitor.Observer(log, lane, result)
-    lane.run(np.array(words), sample_events, events)
+    observer = top_monitor.Observer(log, lane, result, prbs_errors=case not in CLEAN_PRBS)
+    if train:
+        lane.run(np.array(words), sample_events, events, train=train)
+    else:
+        lane.run(np.array(words), sample_events, events)
 
     taken_stale, unqueued = stale_estimates(log, rises)
     for number, time in unqueued:

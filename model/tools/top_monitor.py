@@ -47,9 +47,10 @@ class Observer:
     snapshot recorded, so that the replayed pairs can be run from there.
     """
 
-    def __init__(self, log, lane, result):
+    def __init__(self, log, lane, result, prbs_errors=True):
         self.items = log.monitor
         self.result = result
+        self.prbs_errors = prbs_errors
         self.snaps = {}
         self.snr_reads = []
         self.snr_periods = None
@@ -183,8 +184,13 @@ class Observer:
                             f"model {model[0]} {model[1]} {model[2]}")
         last = self.copies[-1]
         result.figures.update(prbs_copies=len(self.copies), prbs_bits=last[4], prbs_errors=last[5])
-        if not any(values[5] for values in self.copies):
+        if self.prbs_errors and not any(values[5] for values in self.copies):
             result.fail("no PRBS copy shows a bit error")
+        if not self.prbs_errors:
+            errors = max(values[5] for values in self.copies)
+            if errors or not last[4]:
+                result.fail(f"PRBS copy shows {errors} bit errors in {last[4]} bits, "
+                            "where the case needs bits and no error")
 
     def _snapshot(self, rtl, problems):
         result = self.result

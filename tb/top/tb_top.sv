@@ -128,21 +128,100 @@ module tb_top;
   bit          adc_done = 1'b0;
   int          word_now = -1;
   longint      mark_wait_ps = -1;
+  bit          data_held = 1'b0;
+  bit          data_skipped = 1'b0;
+
+  // ==========================================================================
+  // Converter timing and training pattern
+  // ==========================================================================
+  // With converter_timed set, every pin is driven through its own delay.
+  // Pair j leads the DCO by pair_skew_ps[j] and the frame pair by the skew
+  // of pair 0, each data and frame edge moves by a uniform +-jitter_ps, and
+  // the DCO is delayed by insertion_ps, which stands for the edge clock
+  // insertion delay of the device. The DELAYF setting that centres pair j
+  // is then (insertion_ps + pair_skew_ps[j]) / 25 ps. PIN_LEAD_PS moves
+  // every pin alike and keeps each delay positive.
+  localparam real PIN_LEAD_PS = 2500.0;
+  localparam int  DCO_PIN     = 17;
+
+  bit          converter_timed = 1'b0;
+  real         pair_skew_ps [16];
+  real         insertion_ps = 0.0;
+  int          jitter_ps = 0;
+  int unsigned jitter_state = 32'h2545_F491;
+  int          stuck_pair = -1;
+  logic [16:0] pin_level = '0;
+  logic        dco_level = 1'b0;
+
+  // Register 0x14 of the converter holds 0x01 for the pattern, registers
+  // 0x15 and 0x16 the words of port A and port B.
+  bit          converter_pattern = 1'b0;
+  logic [7:0]  pattern_word [2] = '{8'h00, 8'h00};
+
+  function automatic int jitter();
+    if (jitter_ps == 0) return 0;
+    jitter_state ^= jitter_state << 13;
+    jitter_state ^= jitter_state >> 17;
+    jitter_state ^= jitter_state << 5;
+    return int'(jitter_state % (2 * jitter_ps + 1)) - jitter_ps;
+  endfunction
+
+  task automatic pin_edge(input int pin, input logic level, input real delay);
+    #(delay);
+    if (pin < 16)            adc_data[pin] = level;
+    else if (pin == DCO_PIN) adc_dco = level;
+    else                     adc_fco = level;
+  endtask
+
+  // Each edge runs in a process of its own, because an edge can still be
+  // on its way when the next bit starts.
+  task automatic launch_edge(input int pin, input logic level, input real delay);
+    fork pin_edge(pin, level, delay); join_none
+  endtask
+
+  task automatic converter_bit(input logic [15:0] bits, input logic frame);
+    logic [16:0] level;
+    level = {frame, bits};
+    for (int j = 0; j < 17; j++) begin
+      if (j != stuck_pair && level[j] != pin_level[j]) begin
+        pin_level[j] = level[j];
+        launch_edge(j, level[j], PIN_LEAD_PS - pair_skew_ps[j % 16] + real'(jitter()));
+      end
+    end
+  endtask
+
+  // Sample s of a pattern word carries the word of port s % 2, inverted in
+  // bit times 1 and 3.
+  function automatic logic [63:0] pattern_samples();
+    logic [63:0] word;
+    for (int s = 0; s < 8; s++)
+      word[8 * s +: 8] = (s / 2) % 2 == 0 ? pattern_word[s % 2] : ~pattern_word[s % 2];
+    return word;
+  endfunction
 
   task automatic adc_bit(input logic [15:0] bits, input logic frame);
     real half_bit;
     half_bit = SAMPLE_PS * (1.0 - drift(adc_drift_us, adc_phase) - 1.0e-6 * adc_ppm);
     adc_next += half_bit;
     #(adc_next - $realtime) begin
-      adc_data = bits;
-      adc_fco  = frame;
+      if (converter_timed) converter_bit(bits, frame);
+      else begin
+        adc_data = bits;
+        adc_fco  = frame;
+      end
     end
     adc_next += half_bit;
-    #(adc_next - $realtime) adc_dco = ~adc_dco;
+    #(adc_next - $realtime) begin
+      if (converter_timed) begin
+        dco_level = ~dco_level;
+        launch_edge(DCO_PIN, dco_level, PIN_LEAD_PS + insertion_ps);
+      end else adc_dco = ~adc_dco;
+    end
   endtask
 
   task automatic adc_word(input logic [63:0] word);
     logic [15:0] bits;
+    if (converter_pattern) word = pattern_samples();
     for (int t = 0; t < 4; t++) begin
       for (int j = 0; j < 8; j++) begin
         bits[j]     = word[8 * (2 * t) + j];
@@ -248,10 +327,10 @@ module tb_top;
     zero_word = '0;
     #1000;
 
-    // lead-in until capture delivers words
-    while (!adc_started) adc_word(zero_word);
+    // lead-in until capture delivers words, and through a training
+    while (!adc_started || data_held) adc_word(zero_word);
 
-    for (int i = 0; i < word_count; i++) begin
+    for (int i = 0; i < (data_skipped ? 0 : word_count); i++) begin
       for (int s = 0; s < stop_count; s++)
         if (stop_word[s] == i) adc_stop(stop_length[s]);
       word_now = i;
@@ -713,6 +792,7 @@ module tb_top;
   endtask
 
 `include "tb/top/tb_top_monitor.svh"
+`include "tb/top/tb_top_train.svh"
 
   // ==========================================================================
   // Case sequence
@@ -731,6 +811,7 @@ module tb_top;
     void'($value$plusargs("osc_ppm=%d", osc_ppm));
     log_file = $fopen(log_path, "w");
     if (log_file == 0) $fatal(1, "cannot write %s", log_path);
+    converter_setup();
     read_case();
     $fdisplay(log_file, "case %s words %0d", case_name, word_count);
 
@@ -751,9 +832,10 @@ module tb_top;
     reg_read(A_CONTROL, value);
     check("CONTROL written", value == 32'd3);
     case_setup();
+    train_setup();
 
     // bring-up
-    if (case_name != "not_ready" && case_name != "full_load") begin
+    if (case_name != "not_ready" && case_name != "full_load" && case_name != "train_stuck") begin
       wait_pass(2);
       load_sparse(1);
     end
@@ -824,6 +906,8 @@ module tb_top;
       (case_name == "monitor_prbs"):     prbs_case();
       (case_name == "adc_setup"):        adc_setup_case();
       (case_name == "adc_divider0"):     adc_divider0_case();
+      (case_name == "train"):            train_data_case();
+      (case_name == "train_offset"):     train_data_case();
       default: ;
     endcase
 

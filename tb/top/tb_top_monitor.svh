@@ -36,6 +36,7 @@
   function automatic longint default_limit_us();
     string name;
     if ($value$plusargs("case=%s", name) && name == "monitor_snapshot") return 8000;
+    if (name == "train" || name == "train_stuck") return 4000;
     return 2000;
   endfunction
 
@@ -222,7 +223,20 @@
   bit          adc_read_frame = 1'b0;
   logic [7:0]  adc_read_value;
 
-  initial for (int i = 0; i < 256; i++) adc_registers[i] = 8'(i * 37 + 11);
+  initial begin
+    for (int i = 0; i < 256; i++) adc_registers[i] = 8'(i * 37 + 11);
+    adc_registers[8'h14] = 8'h00;
+    converter_registers();
+  end
+
+  // The converter sends its pattern while register 0x14 holds 0x01.
+  task automatic converter_registers();
+    if (converter_pattern != (adc_registers[8'h14] == 8'h01))
+      $fdisplay(log_file, "converter %0d %0d", now_ps(), adc_registers[8'h14] == 8'h01);
+    converter_pattern = adc_registers[8'h14] == 8'h01;
+    pattern_word[0]   = adc_registers[8'h15];
+    pattern_word[1]   = adc_registers[8'h16];
+  endtask
 
   task automatic adc_clock_phase(input real length);
     if (length < adc_phase_min) adc_phase_min = length;
@@ -292,8 +306,10 @@
     if (adc_edges > 0) begin
       adc_clock_phase($realtime - adc_fall);
       if (adc_spi_sclk !== 1'b0) adc_mode_fault = 1'b1;
-      if (adc_edges == adc_frame_bits && !adc_received[adc_frame_bits - 1])
+      if (adc_edges == adc_frame_bits && !adc_received[adc_frame_bits - 1]) begin
         adc_registers[adc_register(adc_received >> 8)] = adc_received[7:0];
+        converter_registers();
+      end
     end
     adc_frames++;
   end

@@ -139,11 +139,13 @@ def read_log(path):
             elif kind == "done":
                 log.done = tuple(int(v) for v in rest)
             elif kind == "sweep":
-                time, group, setting, done, error, toggled = rest
+                time, group, setting, done, error, toggled, repeated = rest
                 log.sweeps.append((int(time), int(group), int(setting), int(done),
-                                   int(error, 16), int(toggled, 16)))
+                                   int(error, 16), int(toggled, 16), int(repeated)))
             elif kind == "centre":
                 log.centres.append(tuple(int(v) for v in rest))
+            elif kind in ("run", "width"):
+                pass
             elif kind == "hwrite":
                 log.writes.append((int(rest[0]), int(rest[1], 16), int(rest[2], 16)))
             elif kind == "dump":
@@ -955,6 +957,11 @@ def compare(case, log_path, case_dir, result):
         clipped = [i for i in hit if stream.clipped[start + i * N_SYM:start + (i + 1) * N_SYM].any()]
         result.figures.update(bits=count.bits, bit_errors=count.errors, unmatched=count.unmatched,
                               error_symbols=len(hit), clipped_error_symbols=len(clipped))
+
+    # trained centres against the ones that the pair skews give, in steps
+    trained = [found - truth / 1000 for _, refused, found, truth in log.centres if not refused]
+    if trained:
+        result.figures["centre_error_steps"] = max(trained, key=abs)
 
     later, earlier = word_crossings(locator.positions)
     result.figures["crossings"] = f"{later}/{earlier}"

@@ -745,10 +745,7 @@ def compare(case, log_path, case_dir, result):
     locator = Locator(np.concatenate(words))
     lane.pair_hook = locator
     observer = top_monitor.Observer(log, lane, result, prbs_errors=case not in CLEAN_PRBS)
-    if train:
-        lane.run(np.array(words), sample_events, events, train=train)
-    else:
-        lane.run(np.array(words), sample_events, events)
+    lane.run(np.array(words), sample_events, events, train=train)
 
     taken_stale, unqueued = stale_estimates(log, rises)
     for number, time in unqueued:

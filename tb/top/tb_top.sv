@@ -393,7 +393,15 @@ module tb_top;
   // ==========================================================================
   // Every word that the sync unit takes is logged, so the model is run on
   // exactly the words that the RTL saw, segment by segment.
+  // The train input of the sync is logged at the edge of the first word
+  // that takes its new level.
+  logic train_seen = 1'b0;
+
   always @(posedge dut.sample_clk) begin
+    if (dut.sync.train !== train_seen && (dut.sync.train === 1'b0 || dut.sync.train === 1'b1)) begin
+      train_seen = dut.sync.train;
+      $fdisplay(log_file, "train %0d %0d", now_ps(), train_seen);
+    end
     if (dut.word_valid && !dut.sample_rst) $fdisplay(log_file, "seen %0d %016x", now_ps(), dut.word);
     if (dut.word_valid && !adc_started) adc_started = 1'b1;
   end

@@ -45,13 +45,53 @@ test-top-phase: $(TOPTB_BUILD)/obj/tb_top $(TOPTB_FILES)
 	  tail -1 $(TOPTB_BUILD)/phase1.out | sed "s/^/normal, divider phase 1: /"
 	$(PYTHON) model/tools/top_compare.py --cases tests/cases normal=$(TOPTB_BUILD)/phase1.log
 
+# --------------------------------------------------------------------------
+# Deskew training
+# --------------------------------------------------------------------------
+# Three runs share the traffic of lane_train, each with the pair skews,
+# insertion delay and jitter of the testbench's training cases. train
+# trains every pair through the pins and compares the traffic after it
+# with the model. train_stuck holds pair 9 still and passes only when that
+# pair is refused. train_offset sets the centres from the skews, with pair
+# 4 half a unit interval off its own, and passes only when the comparison
+# fails on PRBS errors or a frame.
+TOPTB_TRAIN_DIR := $(TOPTB_BUILD)/train
+TOPTB_TRAIN      = timeout 600 $(TOPTB_BUILD)/obj/tb_top +case=$(1) +hex=tests/cases/lane_train.hex \
+                   +events=tests/cases/lane_train.events +log=$(TOPTB_TRAIN_DIR)/$(1).log.txt \
+                   > $(TOPTB_TRAIN_DIR)/$(1).out 2>&1
+
+.PHONY: test-train
+
+# The training runs take several minutes, so the quick set of the planted
+# faults leaves them out.
+TOPTB_TRAINING ?= test-train
+
+test-top: $(TOPTB_TRAINING)
+test-train: $(TOPTB_BUILD)/obj/tb_top tests/cases/lane_train.hex tests/cases/lane_train.events
+	@rm -rf $(TOPTB_TRAIN_DIR); mkdir -p $(TOPTB_TRAIN_DIR); status=0; \
+	for case in train train_stuck train_offset; do \
+	  start=$$(date +%s); \
+	  $(call TOPTB_TRAIN,$$case) || status=1; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "$$(grep -h ': testbench\|^FAIL' $(TOPTB_TRAIN_DIR)/$$case.out || echo "$$case: no result"), $$seconds s"; \
+	done; \
+	$(PYTHON) model/tools/top_compare.py --cases tests/cases train=$(TOPTB_TRAIN_DIR)/train.log.txt \
+	  || status=1; \
+	$(PYTHON) model/tools/top_compare.py --cases tests/cases train=$(TOPTB_TRAIN_DIR)/train_offset.log.txt \
+	  > $(TOPTB_TRAIN_DIR)/train_offset.compare 2>&1; \
+	if grep -q "FAIL train: PRBS copy shows [1-9]\|FAIL train: frame (" $(TOPTB_TRAIN_DIR)/train_offset.compare; \
+	then echo "caught  pair 4 half a unit interval off its centre:"; \
+	  grep -m1 'FAIL train: PRBS copy\|FAIL train: frame (' $(TOPTB_TRAIN_DIR)/train_offset.compare; \
+	else echo "MISSED  pair 4 half a unit interval off its centre"; status=1; fi; \
+	exit $$status
+
 # Planted faults in the top level are judged on a bring-up with traffic and
 # a reset of each domain, which keeps the four builds of a fault run within
 # the CI time. Both cases pass on the design.
 TOPTB_QUICK := normal reset
 
 test-top-quick:
-	$(MAKE) --no-print-directory test-top TOPTB_CASES="$(TOPTB_QUICK)"
+	$(MAKE) --no-print-directory test-top TOPTB_CASES="$(TOPTB_QUICK)" TOPTB_TRAINING=
 
 # --------------------------------------------------------------------------
 # Full-length run, outside CI

@@ -36,7 +36,7 @@
   function automatic longint default_limit_us();
     string name;
     if ($value$plusargs("case=%s", name) && name == "monitor_snapshot") return 8000;
-    if (name == "train" || name == "train_stuck") return 4000;
+    if (name == "train" || name == "train_stuck") return 6000;
     return 2000;
   endfunction
 

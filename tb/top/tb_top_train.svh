@@ -16,8 +16,8 @@
   // ==========================================================================
   // Case settings
   // ==========================================================================
-  // Pair skews in ps against the DCO. With the insertion delay below, pair 0
-  // needs setting 66 and the others 3 to 123, in both directions from it.
+  // Lead of each pair over the DCO in ps. With the insertion delay below,
+  // pair 0 needs setting 66 and the others 3 to 123, on both sides of it.
   function automatic real case_skew(input int j);
     case (j)
       0:  return     0.0;
@@ -68,7 +68,9 @@
     return case_name == "train" || case_name == "train_stuck" || case_name == "train_offset";
   endfunction
 
-  // Called at time 0, before the converter drives a word
+  // Called at time 0, before the converter drives a word. +insertion_ps and
+  // +stuck_pair change the converter but not the centres that the checks
+  // expect, so a run with either shows the checks fail.
   task automatic converter_setup();
     if (!train_case()) return;
     converter_timed = 1'b1;
@@ -76,13 +78,15 @@
     jitter_ps       = CASE_JITTER_PS;
     for (int j = 0; j < 16; j++) pair_skew_ps[j] = case_skew(j);
     if (case_name == "train_stuck") stuck_pair = STUCK_PAIR;
+    void'($value$plusargs("insertion_ps=%f", insertion_ps));
+    void'($value$plusargs("stuck_pair=%d", stuck_pair));
     data_held    = 1'b1;
     data_skipped = case_name == "train_stuck";
   endtask
 
   // Setting that centres pair j, in steps
   function automatic real true_centre(input int j);
-    return (insertion_ps + pair_skew_ps[j]) / real'(STEP_PS);
+    return (CASE_INSERTION_PS + case_skew(j)) / real'(STEP_PS);
   endfunction
 
   // ==========================================================================
@@ -269,7 +273,7 @@
     while (real'(found_centre[0]) - truth[0] > real'(UI_STEPS / 2)) truth[0] += real'(UI_STEPS);
     stuck = case_name == "train_stuck" ? STUCK_PAIR : -1;
     for (int j = 0; j < 16; j++) begin
-      if (j > 0) truth[j] = truth[0] + (pair_skew_ps[j] - pair_skew_ps[0]) / real'(STEP_PS);
+      if (j > 0) truth[j] = truth[0] + (case_skew(j) - case_skew(0)) / real'(STEP_PS);
       error = real'(found_centre[j]) - truth[j];
       $fdisplay(log_file, "centre %0d %0d %0d %0d", j, refused[j], found_centre[j],
                 $rtoi(truth[j] * 1000.0 + 0.5));

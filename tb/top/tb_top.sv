@@ -392,9 +392,9 @@ module tb_top;
   // Probes
   // ==========================================================================
   // Every word that the sync unit takes is logged, so the model is run on
-  // exactly the words that the RTL saw, segment by segment.
-  // The train input of the sync is logged at the edge of the first word
-  // that takes its new level.
+  // exactly the words that the RTL saw, segment by segment. The sync's
+  // train input is logged at the edge of the first word that takes each
+  // level.
   logic train_seen = 1'b0;
 
   always @(posedge dut.sample_clk) begin

@@ -142,7 +142,12 @@ def draw(args):
             path = rng.choice(files)
             operators = LPF_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
             lines = (ROOT / path).read_text().splitlines()
-            number = rng.randrange(len(lines))
+            first, last = 1, len(lines)
+            if args.lines:
+                first, last = (int(value) for value in args.lines.split("-"))
+                if not 1 <= first <= last <= len(lines):
+                    sys.exit(f"draw: lines {args.lines} outside {path}")
+            number = rng.randrange(first - 1, last)
             line = lines[number]
             if not is_code(line):
                 continue
@@ -292,6 +297,7 @@ def main():
     draw_parser = commands.add_parser("draw")
     draw_parser.add_argument("--count", type=int, default=1)
     draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("--lines", help="FIRST-LAST, the line range of the files to draw from")
     draw_parser.add_argument("files", nargs="+")
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--timeout", type=int, default=1800)

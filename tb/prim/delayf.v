@@ -45,8 +45,8 @@ module DELAYF #(
   // delay until the assignment is made, so an edge that arrives while an
   // older one is in the line would be lost. Each edge therefore runs in a
   // process of its own.
-  task automatic carry(input reg level, input integer delay);
-    #(delay) Z <= level;
+  task automatic carry(input reg level, input integer length);
+    #(length) Z <= level;
   endtask
 
   always @(A)

@@ -12,6 +12,7 @@ import re
 # --------------------------------------------------------------------------
 DENSITY_LIMIT = float(os.environ.get("FLOORPLAN_DENSITY", "0.75"))
 DENSITY_FLOOR = 0.55
+HOST_DENSITY  = 0.55
 MARGIN = int(os.environ.get("FLOORPLAN_MARGIN", "6"))
 CONTROL_RISE = 12
 out_path = os.environ.get("FLOORPLAN_OUT", "")
@@ -402,7 +403,10 @@ def plan(density):
 
     host_bottom = max(y for y in rows if y < mult_rows[0])
     centre = round(sum(host_columns) / len(host_columns))
-    want = need(["host"], density)
+    # Every unit's read words and status meet in the host strip. At the
+    # density of the other regions its tiles carried the most overuse per
+    # tile of the device on the netlist of 084a70b, and router2 diverged.
+    want = need(["host"], min(density, HOST_DENSITY))
     half = grow(lambda half: fits(capacity(centre - half, centre + half, y_low, host_bottom), want), 0, x_high)
     if half is None:
         return None

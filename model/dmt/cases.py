@@ -40,7 +40,11 @@ class Scenario:
     is loaded when one is given. Host events name lane symbols. Clock rates
     are (ADC sample, ppm) steps of the ADC clock, which set both the
     sampling offset of the stream and the rate at which the testbench
-    drives the pins.
+    drives the pins. Level steps are (transmitted symbol, gain in dB, jump
+    in samples): from the start of that symbol at the ADC the received
+    signal is scaled and arrives later by the jump, while the receiver
+    noise stays. Sync writes are (word, address, value) host writes of
+    the sync controls, word 0 meaning before the first search.
     """
 
     name:         str
@@ -60,6 +64,8 @@ class Scenario:
     clock_losses: list = field(default_factory=list)
     resets:       list = field(default_factory=list)
     clock_rates:  list = field(default_factory=list)
+    level_steps:  list = field(default_factory=list)
+    sync_writes:  list = field(default_factory=list)
     corrupt:      int = 0
     note:         str = ""
 
@@ -111,6 +117,8 @@ def build(scenario):
     count = int(scenario.delay) + scenario.symbols * N_SYM
     count -= count % WORD_SAMPLES
     analog = ch.analog(signal, count, tx.tone_power(0))
+    if scenario.level_steps:
+        analog = level_steps(scenario, ch, signal, analog, tx.tone_power(0))
     for start, length, kind in scenario.dropouts:
         fill = ch.noise(length) if kind == "noise" else np.zeros(length)
         analog = channel.dropout(analog, start, length, fill)
@@ -134,9 +142,47 @@ def build(scenario):
         removed += length
     for word, length in scenario.resets:
         events.append(SampleEvent(word, word + length + RESTART_WORDS, "reset", length))
+    for word, address, value in scenario.sync_writes:
+        events.append(SampleEvent(word, word, "write", write=(address, value)))
     samples = samples[:len(samples) - len(samples) % WORD_SAMPLES]
     return Stream(scenario, samples, sorted(events, key=lambda e: e.word), payload,
                   numbers, tx.gain, clipped[:len(samples)], analog[:len(samples)])
+
+
+# --------------------------------------------------------------------------
+# Level steps
+# --------------------------------------------------------------------------
+def link_delay(link):
+    """Group delay of the link at low frequency, in samples."""
+    freq = np.array([1e6, 2e6])
+    phase = np.unwrap(np.angle(link.response(freq)))
+    return float(-(phase[1] - phase[0]) / (2 * np.pi * (freq[1] - freq[0])) * channel.SAMPLE_RATE)
+
+
+def level_step_samples(scenario):
+    """ADC sample at which each level step takes effect.
+
+    The step falls at the start of its symbol as the link delivers it, so
+    the prefix copy and the lock window of every symbol lie on one side of
+    it and the first symbol after it is wholly faint.
+    """
+    count = int(scenario.delay) + scenario.symbols * N_SYM
+    times = channel.sample_times(count, scenario.delay, scenario.clock_rates or scenario.sfo_ppm)
+    delay = link_delay(scenario.link)
+    return [int(np.searchsorted(times, first * N_SYM + delay)) for first, _, _ in scenario.level_steps]
+
+
+def level_steps(scenario, ch, signal, analog, tone_power):
+    """Analog input with each level step and timing jump applied."""
+    def clean(extra):
+        times = channel.sample_times(len(analog), ch.delay + extra, ch.sfo_ppm)
+        return ch.rx_gain(tone_power) * channel.resample(signal, times, ch.table)
+
+    noise = analog - clean(0.0)
+    out = analog.copy()
+    for at, (_, gain_db, jump) in zip(level_step_samples(scenario), scenario.level_steps):
+        out[at:] = 10.0 ** (gain_db / 20.0) * clean(float(jump))[at:] + noise[at:]
+    return out
 
 
 def run(scenario, lane=None, track=False):
@@ -268,7 +314,7 @@ def short_cases():
     for name, ppm in (("clock_fast", 20000.0), ("clock_marginal", 10000.0)):
         cases.append(traffic(name, 72, f"ADC clock {ppm / 1e4:.0f} % fast for 12,800 samples in "
                              "mid-traffic", clock_rates=[(0, 0.0), (40000, ppm), (52800, 0.0)]))
-    return cases + monitor_cases() + training_cases()
+    return cases + monitor_cases() + training_cases() + hold_cases()
 
 
 # --------------------------------------------------------------------------
@@ -344,6 +390,43 @@ def training_cases():
         tx_steps=[(24, 1, None)], host=bring_up(sparse, start=2, fast=3),
         note="Traffic at the nominal level after deskew training, with PRBS payload on "
              "the loaded tones")]
+
+
+# --------------------------------------------------------------------------
+# Faint hold and backoff cases for the top-level testbench
+# --------------------------------------------------------------------------
+SYNC_LOCK, SYNC_WINDOW = 0x0020, 0x0021
+
+
+def symbol_word(symbol, delay=1500.3):
+    """ADC word that holds the start of a transmitted symbol."""
+    return int((symbol * N_SYM + delay) // WORD_SAMPLES)
+
+
+def hold_cases():
+    """Both send the tones of the bring-up only, so that every payload bit is checked."""
+    sparse = sparse_table()
+    fast_link = channel.Link(tx_bandwidth=2e9, rx_bandwidth=2e9)
+    ideal_dac = channel.Link(dac_rolloff=0.0, tx_bandwidth=2e9, rx_bandwidth=2e9)
+    cases = []
+
+    # The level and the ideal DAC keep QPSK free of errors 12 dB down, and
+    # the energy floor is lowered so that the weaker signal can be acquired.
+    cases.append(Scenario(
+        "level_step", 100, link=ideal_dac, adc_rms=20.0, snr_db=40.0,
+        tx_tables=(loading.training_table(), sparse), tx_steps=[(30, 1, None)],
+        host=bring_up(sparse, start=2, fast=3), level_steps=[(44, -12.0, 300)],
+        sync_writes=[(0, SYNC_LOCK, 4 << 16 | 4)],
+        note="Signal 12 dB down and 300 samples later from the start of a symbol, so that "
+             "the faint hold ends the lock"))
+
+    cases.append(Scenario(
+        "backoff_relock", 80, link=fast_link, tx_tables=(loading.training_table(), sparse),
+        tx_steps=[(30, 1, None)], host=bring_up(sparse, start=2, fast=3), tx_pauses=[(48, 1)],
+        sync_writes=[(0, SYNC_WINDOW, 4 << 8 | 20), (symbol_word(40), SYNC_WINDOW, 4 << 8)],
+        note="Locked at backoff 20, backoff 0 written in lock, then a one-symbol dropout "
+             "that relocks in the same epoch"))
+    return cases
 
 
 # --------------------------------------------------------------------------
@@ -423,7 +506,10 @@ def banner(name, what):
 def format_events(scenario, stream):
     lines = banner(f"{PREFIX}{scenario.name}.events", "Sample and host events")
     for event in stream.sample_events:
-        lines.append(f"word {event.word} {event.kind} {event.length} resume {event.resume}")
+        if event.kind == "write":
+            lines.append(f"word {event.word} write {event.write[0]:04x} {event.write[1]:08x}")
+        else:
+            lines.append(f"word {event.word} {event.kind} {event.length} resume {event.resume}")
     for sample, ppm in scenario.clock_rates:
         lines.append(f"word {sample // WORD_SAMPLES} rate {int(ppm)}")
     for event in sorted(scenario.host, key=HostEvent.key):

@@ -6,7 +6,7 @@ import dataclasses
 
 import numpy as np
 
-from dmt import demap, equalizer, fft, framer, params, pilot, split
+from dmt import demap, equalizer, fft, framer, lane, params, pilot, split, sync
 
 import spec_ref
 
@@ -474,6 +474,43 @@ def tag_slip_swapped(patch):
 # --------------------------------------------------------------------------
 # Table of plants
 # --------------------------------------------------------------------------
+# --------------------------------------------------------------------------
+# Symbol sync
+# --------------------------------------------------------------------------
+def sync_faint_bound_late(patch):
+    patch.setattr(sync, "FAINT_LIMIT", sync.FAINT_LIMIT + 1)
+
+
+def sync_faint_unbounded(patch):
+    patch.setattr(sync, "FAINT_LIMIT", 1 << 30)
+
+
+def sync_backoff_live(patch):
+    def make(original):
+        def planted(self, pairs):
+            self.backoff = self.controls.backoff
+            return original(self, pairs)
+        return planted
+    wrap(patch, sync.SymbolSync, "_decide", make)
+
+
+# --------------------------------------------------------------------------
+# Pilot prediction
+# --------------------------------------------------------------------------
+def pilot_no_prediction(patch):
+    patch.setattr(pilot.PilotEstimator, "prediction", lambda self, tag: 0)
+
+
+def pilot_backoff_from_register(patch):
+    def make(original):
+        def planted(self, tag_a, tag_b, a, b):
+            register = self.controls.backoff
+            return original(self, dataclasses.replace(tag_a, backoff=register),
+                            dataclasses.replace(tag_b, backoff=register), a, b)
+        return planted
+    wrap(patch, lane.Lane, "_pair", make)
+
+
 PLANTS = {
     "fft_scale_one":          ("output scaled by 2^-1 instead of 2^-2", fft_scale_one),
     "fft_output_low":         ("every output component one LSB low", fft_output_low),
@@ -524,4 +561,10 @@ PLANTS = {
     "reference_conjugate":    ("reference sequence conjugated", reference_conjugate),
     "last_pilot_as_data":     ("tone 496 counted as a data tone", last_pilot_as_data),
     "tag_slip_swapped":       ("slip codes 01 and 11 swapped", tag_slip_swapped),
+    "sync_faint_bound_late":  ("faint hold ends on the 18th symbol", sync_faint_bound_late),
+    "sync_faint_unbounded":   ("faint hold without a bound", sync_faint_unbounded),
+    "sync_backoff_live":      ("backoff written in lock moves the window", sync_backoff_live),
+    "pilot_no_prediction":    ("residuals against no predicted line", pilot_no_prediction),
+    "pilot_backoff_from_register": ("prediction from the register backoff",
+                                    pilot_backoff_from_register),
 }

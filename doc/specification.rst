@@ -661,10 +661,14 @@ that is C >= (lock_frac / 16) E. A dark input therefore never locks.
 A bright symbol whose 2E is below one eighth of a reference energy is faint.
 The reference is set to 2E of the probe at acquisition and then follows every
 passing symbol as ref = ref + floor((2E - ref) / 16). A faint symbol that
-fails while in lock keeps the lock and its tag shows lock, because a window
-with little signal energy cannot tell lock from noise. It does not feed the
-timing loop or the reference. In the flywheel a faint symbol counts as a
-miss.
+fails while in lock keeps the lock state, because a window with little
+signal energy cannot tell lock from noise, so a fade costs no acquisition.
+It does not feed the timing loop or the reference, its tag shows lock 0,
+and sym_lock is low from its decision until the decision of the next
+passing symbol. The window of a faint symbol may hold a new timing, and
+pilots 32 tones apart fit a window 32 or 64 samples off as well as the right
+one, so its frame must not leave valid. In the flywheel a faint symbol
+counts as a miss.
 
 The faint hold is bounded at 16 symbols. The faint run counts the faint
 symbols that fail in lock one after another, and a passing symbol, a
@@ -846,7 +850,8 @@ the last flywheel step, and the capture stops. A window whose write has
 begun is still written, but its symbol is not paired. If the 17th symbol is
 the b symbol of a pair, the pair is sent and the b tag shows lock 0. If it
 is an a symbol, it is dropped with its pair and no frame carries its tag.
-The 16 symbols before it were tagged lock 1 and counted no loss. slips_late
+The 16 symbols before it were tagged lock 0 with sym_lock low, and counted
+no loss. slips_late
 and slips_early go on counting during the run, because the learned
 frequency still moves the phase although faint symbols do not feed the
 detector, and acquisitions counts one when the next probe passes. The
@@ -939,7 +944,8 @@ Table 3.2.6 gives the status outputs. The counters wrap at 16 bits.
 ==============  =====  ==================================================
 Status          Width  Meaning
 ==============  =====  ==================================================
-sym_lock        1      in lock, and a word within the last 16 cycles
+sym_lock        1      in lock, the last symbol not faint, and a word
+                       within the last 16 cycles
 slips_late      16     windows moved one sample later
 slips_early     16     windows moved one sample earlier
 lock_losses     16     exits from lock, by a failing symbol or a
@@ -1112,7 +1118,7 @@ is armed in the first cycle after the reset. The bench runs in Icarus.
 
 The model tests of ``make test-model`` (``model/tests/test_sync_own.py``)
 check the model alone: a signal that returns 14 dB weaker at a new timing
-holds the lock for a faint run of 16 and the 17th symbol starts a search
+holds the lock state for a faint run of 16 and the 17th symbol starts a search
 that acquires again, and a training hold in lock counts one loss and
 starts the next search 132 words after the fall. Table 3.2.10 gives the
 results of the benches.

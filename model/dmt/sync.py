@@ -105,7 +105,7 @@ class SymbolSync:
 
     @property
     def sym_lock(self):
-        return int(self.state == LOCK)
+        return int(self.state == LOCK and self.faint_run == 0)
 
     # ----------------------------------------------------------------------
     # Sample access, positions counted from the trigger
@@ -297,8 +297,9 @@ class SymbolSync:
         ctl = self.controls
         passed, faint, energy, early_late = self._measure(symbol.tail)
 
-        # A faint window in lock proves nothing either way and keeps the lock,
-        # for FAINT_LIMIT symbols in a row at most.
+        # A faint window in lock proves nothing either way and keeps the lock
+        # state, for FAINT_LIMIT symbols in a row at most, with its tag and
+        # sym_lock showing no lock.
         faint_hold = faint and not passed and self.state == LOCK
         bound = faint_hold and self.faint_run >= FAINT_LIMIT
         held = passed or (faint_hold and not bound)
@@ -310,7 +311,7 @@ class SymbolSync:
         if symbol.captured:
             start = symbol.tail - (N_FFT - 1) - self.backoff
             symbol.samples = self._samples(start, start + N_FFT).copy()
-            symbol.tag.lock = int(held)
+            symbol.tag.lock = int(passed)
             if symbol.tag.second == 0:
                 self.pending_a = symbol
             elif self.pending_a is not None:

@@ -450,7 +450,7 @@ module symbol_sync
     pair_push    <= 1'b0;
     push_pending <= 1'b0;
     flush        <= 1'b0;
-    sym_lock     <= (state == LOCK) && !starved;
+    sym_lock     <= (state == LOCK) && faint_run == 5'd0 && !starved;
 
     if (measure_hit) measuring <= 1'b0;
 
@@ -500,8 +500,10 @@ module symbol_sync
       logic        held;
       logic signed [23:0] change;
 
-      // A faint window in lock proves nothing either way and keeps the lock,
-      // for 16 symbols in a row at most.
+      // A faint window in lock proves nothing either way and keeps the lock
+      // state, for 16 symbols in a row at most. Its tag and sym_lock show no
+      // lock, since the window may hold a new timing that the pilots cannot
+      // tell from the old one.
       held   = held_q;
       change = $signed({1'b0, lock_e}) - $signed({1'b0, reference});
       if (passed) reference <= reference + 23'(change >>> 4);
@@ -512,14 +514,14 @@ module symbol_sync
         if (!current.tag.second) begin
           pending_a  <= 1'b1;
           tag_a      <= current.tag;
-          tag_a.lock <= held;
+          tag_a.lock <= passed;
         end else if (pending_a) begin
           pending_a       <= 1'b0;
           pair_push       <= 1'b1;
           pair_bank       <= current.bank;
           pair_tag_a      <= tag_a;
           pair_tag_b      <= current.tag;
-          pair_tag_b.lock <= held;
+          pair_tag_b.lock <= passed;
         end
       end
 

@@ -349,19 +349,18 @@ def band(tiers, x0, density):
     return None
 
 
-def split_band(name, control, x0, density):
-    """Narrowest band from x0 with control in its middle rows and name around it.
+def split_band(name, control, x0, density, bottom_limit):
+    """Narrowest band from x0 with control in the rows just above bottom_limit.
 
     The control rows are as few as hold the control at the density, and
     the unit's other cells take the rows above and below.
     """
-    middle = (y_low + y_high) // 2
     width = max(min_width.get(name, 1), min_width.get(control, 1))
     for x1 in range(x0 + width - 1, x_high + 1):
         want = need([control], density)
 
         def rows_from(height):
-            top = min(max(y_low, middle - height // 2), y_high - height + 1)
+            top = max(y_low, bottom_limit - height + 1)
             return top, top + height - 1
 
         height = grow(lambda height: fits(capacity(x0, x1, *rows_from(height)), want), 1, y_high - y_low + 1)
@@ -424,9 +423,12 @@ def plan(density):
     control_parts = {name: (y_high - host_bottom) / control_rows / 3 for name in lanes[:3]}
 
     # The sync unit's state machine, schedule and search are held to the
-    # middle rows of its band. Over the full height the placer spread them
-    # along the correlator, and one decode of the state took a 4.2 ns hop
-    # over 25 rows on grade 7.
+    # rows of its band just above the capture strip. Over the full height
+    # the placer spread them along the correlator, and one decode of the
+    # state took a 4.2 ns hop over 25 rows on grade 7. Centred on the
+    # device, the rows wrapped round the capture strip, the routing there
+    # was the most congested of the device, and on the netlist of 3569dd9
+    # the control spilled below the strip's top with hops of 40 rows.
     layout = [
         ("sync", None),
         ("fft", [(pipes, "fft", mult_rows[-1], None), (["snapshot", "split", "pilot"], None, y_high, None)]),
@@ -435,7 +437,8 @@ def plan(density):
     bands = []
     x0 = x_low
     for name, tiers in layout:
-        found = split_band("sync", "sync.control", x0, density) if tiers is None else band(tiers, x0, density)
+        found = (split_band("sync", "sync.control", x0, density, min(adc_rows) - 1) if tiers is None
+                 else band(tiers, x0, density))
         if found is None:
             return None
         x1, boxes = found
@@ -472,8 +475,9 @@ for tile, name in owner.items():
     tiles.setdefault(name, []).append(tile)
 tiles["fft"] = [tile for name in pipes for tile in tiles[name]]
 
-# The pattern checker takes the capture rows below the sync control. Where
-# the two meet, the routing is the most congested of the device.
+# The pattern checker takes the capture rows below the sync control, which
+# ends above the capture strip, so that no checker cell lies in a row of
+# the control.
 control_bottom = max(y for _, y in tiles["sync.control"])
 tiles["capture.check"] = [(x, y) for x, y in tiles["capture"] if y > control_bottom]
 check_sites = sum(sites[tile]["lut"] for tile in tiles["capture.check"])

@@ -544,3 +544,105 @@ synthesis of symbol_sync gives 6,516 flip-flops and 2,168 LUT4 against
 6,477 and 2,149 before f564208, and no net but the clock has more than 289
 loads in either. ooc-sync was not run, so the timing gain on grade 7 was
 not measured in this review.
+
+5 Findings of the Review of the Release 2.1 Plan
+================================================
+
+The plan for release 2.1 added deskew training, a pilot timing
+prediction and a bound on the faint hold. It was read against the
+requirements and the design as built by one reader who had no part in it,
+and the independent tests of the new functions added R20. Table 5.1 lists
+the findings. The covers were written from the specification by authors
+who did not write the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R15
+     - Every training pattern repeats within 4 samples, so C equals E at
+       every position and the lock test passes, and the reference energy is
+       set from the pattern (2E of about 701,760 for 0x55/0xAA over the
+       24-sample window). Data at nominal level gives 2E of about 62,880,
+       below one eighth of that, so every symbol is faint, fails and keeps
+       the lock, and no search follows until a reset.
+     - serious
+     - The sync unit is held in search while the checker is enabled and
+       starts a fresh search 132 words after it is disabled (section 3.2.7
+       of the specification). The faint hold is bounded at 16 symbols
+       (section 3.2.3), which also frees a lane whose signal returns more
+       than 9 dB weaker at a new timing.
+     - test-train case train (trained, then 54 of 54 frames equal to the
+       model and 0 PRBS errors); test-sync faint bench (ride, bound and
+       step); test-top case level_step; tests/model/test_faint_hold.py
+   * - R16
+     - A pair whose bit never toggles gives no edge. With a fixed word, or a
+       pattern that alternates across the two ports so that each port
+       carries one fixed word, all 128 settings pass and every centre lands
+       at 63 or 64. On grade 7 a pair needing 106 steps is then set 42
+       steps (1,050 ps) early, outside its half eye of about 38 steps.
+     - serious
+     - Each port sends its word and the complement on alternate samples,
+       and the checker keeps a toggle flag per pair. Training refuses a
+       pair that never toggled (section 4.6 of the interface document).
+     - test-train cases train (16 skews across the grade 7 range, every
+       centre within 0.92 steps of the true one) and train_stuck (pair 9
+       refused); capture bench (pair 9 held at zero)
+   * - R17
+     - Locked at backoff 20, the host writes backoff 0 and a one-symbol
+       dropout relocks in the same epoch. A prediction restarted from the
+       register leaves a residual of -0.625 turn a pilot step, which unwraps
+       to +0.375 turn (+12 samples), fits, and sets fit_ok with theta0 half
+       a turn off, so frames leave valid with wrong bits.
+     - serious
+     - The tag carries the backoff taken at acquisition. The prediction
+       restarts at every change of epoch or of that backoff, after lock is
+       lost and after four fit_ok clears, and is bounded to 8 samples either
+       side of the backoff slope, which keeps every alias 19 samples outside
+       (section 3.5 of the specification).
+     - test-top case backoff_relock (0 bit errors);
+       tests/model/test_backoff_relock.py; test-pilot (restarts and bounds
+       in the unit vectors); run pilot-range
+   * - R18
+     - Capture held 851 LUTs and 370 flip-flops against limits of 955 and
+       407, so 16 counters and a word counter take it more than a fifth
+       over, and a new registered read word takes the host port (1,297
+       flip-flops against 1,322) over too.
+     - serious
+     - The checker keeps a sticky error bit and a toggle flag per pair and
+       one word counter, which is also the alignment's settle counter, and
+       is read through the existing read words. The growth check judges
+       each unit synthesized alone (section 3.10).
+     - check-growth (capture 783 LUTs and 403 flip-flops alone against 879
+       and 368, run capture-checker)
+   * - R19
+     - A run cut off at the end of the delay range gives a biased centre,
+       and an eye one bit off can win. A pair needing 106 steps on grade 7
+       passes from 68 to 127 and is centred 8.5 steps (212 ps) early, and
+       at 114 steps the run one bit early (0 to 52) is wider than the right
+       one (76 to 127).
+     - minor
+     - The checker expects the word of each sample position, so the early
+       eye shows errors, and a run that reaches 0 or 127 is centred half a
+       measured eye width in from its inner edge.
+     - test-train case train (pairs centred at 2 and 124 within 0.92
+       steps); capture bench (pair 1 late by one bit shows errors)
+   * - R20
+     - A signal that returns 12 dB weaker with a timing jump of 32, 64 or
+       100 samples is faint at the old timing, and its pilots fit a line 32
+       samples from the true one. The 16 held symbols, tagged lock 1, left
+       valid frames with 501 to 518 of 990 bits wrong, and sym_lock stayed
+       high, so the first invalid mark came 12.67 us after the step against
+       the 2.64 us of the requirement.
+     - serious
+     - A faint symbol that fails in lock keeps the lock state up to the
+       bound but is tagged lock 0, and sym_lock is low until the next
+       passing symbol (section 3.2.3).
+     - test-top case level_step; tests/model/test_faint_hold.py (jumps of
+       32, 48, 64 and 100 samples, no frame valid with wrong bits);
+       test-sync faint bench

@@ -30,6 +30,12 @@ LOCK_GUARD  = 4
 FAINT_RATIO = 8
 FAINT_LIMIT = 16
 
+# A decision completes with the eighth word after its tail word, and
+# sym_lock follows 21 cycles after the word that ends the lock window, which
+# is the tail word or the one before it. Changes are logged with the count
+# of words taken, so they fall 9 to 22 words after the tail word.
+DECISION_WORDS = (9, 22)
+
 # Bench level, above that of the other cases so that a window 12 dB down
 # stays well above the energy floor
 RMS    = 32.0
@@ -105,38 +111,63 @@ def lock_test(samples, tail, reference):
 
 
 def judge_epoch(samples, tails, signal_end):
-    """Lock bit and kind of every captured symbol of one epoch, and how it ended.
+    """Lock bit and kind of every captured symbol of one epoch, how it ended,
+    and sym_lock after each decision from the probe on.
 
     The probe lies two periods before the first captured tail, and the
     symbol between them is judged but not captured. Judging stops at the
     zero symbols that end the case. Kinds are P (passed), f (faint in lock),
-    x (failed) and d (dark).
+    x (failed) and d (dark). Only a passing symbol shows lock, in its tag
+    and in sym_lock, while a faint one keeps the lock state for the bound.
     """
     probe = tails[0] - 2 * N_SYM
     _, _, reference = lock_test(samples, probe, 0)
     state, run, misses = "lock", 0, 0
     judged, kinds, end = [], [], None
+    decisions = [(probe, 1)]
     for tail in [probe + N_SYM] + list(tails):
         if tail >= signal_end:
             break
         passed, faint, energy = lock_test(samples, tail, reference)
         if passed:
             reference += (energy - reference) // 16
-            state, run, misses, bit, kind = "lock", 0, 0, 1, "P"
+            state, run, misses, kind = "lock", 0, 0, "P"
         elif faint and state == "lock":
             run += 1
-            bit, kind = int(run <= FAINT_LIMIT), "f"
-            end = None if bit else "bound"
+            kind = "f"
+            end = "bound" if run > FAINT_LIMIT else None
         else:
-            state, run, bit = "flywheel", 0, 0
+            state, run = "flywheel", 0
             misses += 1
             kind = "x" if energy >= 32 * MIN_ENERGY else "d"
             end = "flywheel" if misses >= FLYWHEEL else None
-        judged.append(bit)
+        judged.append(int(passed))
         kinds.append(kind)
+        decisions.append((tail, int(passed)))
         if end:
             break
-    return judged[1:], "".join(kinds[1:]), end
+    return judged[1:], "".join(kinds[1:]), end, decisions
+
+
+def record_decisions(sync, decisions):
+    """Log sym_lock after every probe and tracking decision of the model as
+    (tail, sym_lock), tails counted from the trigger."""
+    def probed():
+        tail = sync.probe_tail
+        done = SymbolSync._probe(sync)
+        if done:
+            decisions.append((tail, sync.sym_lock))
+        return done
+
+    def decided(pairs):
+        tail = sync.current.tail
+        done = SymbolSync._decide(sync, pairs)
+        if done:
+            decisions.append((tail, sync.sym_lock))
+        return done
+
+    sync._probe = probed
+    sync._decide = decided
 
 
 def epochs_of(windows, segment):
@@ -168,7 +199,31 @@ class Checks:
             print(f"FAIL {text}")
 
 
-def case_checks(check, case, words, signal_end, frames, windows, peaks, status, segment):
+def lock_checks(check, name, decisions, changes, model):
+    """sym_lock of the model and the RTL against the rule over every epoch."""
+    wrong = [(tail, model.get(tail), level) for tail, level in decisions if model.get(tail) != level]
+    check(not wrong, f"{name}: model sym_lock after a decision differs from the specification's "
+                     f"rule (tail, model, rule) {wrong[:4]}")
+
+    expected, level = [], 0
+    for tail, value in decisions:
+        if value != level:
+            expected.append((tail, value))
+            level = value
+    cutoff = (decisions[-1][0] + N_SYM - 1) // 8 + DECISION_WORDS[0]
+    seen = [(count, value) for count, value in changes if count < cutoff]
+    delays = [count - (tail >> 3) for (tail, _), (count, _) in zip(expected, seen)]
+    first, last = DECISION_WORDS
+    check([v for _, v in seen] == [v for _, v in expected] and all(first <= d <= last for d in delays),
+          f"{name}: sym_lock changes (word, level) {seen[:6]}, rule {len(expected)} changes at "
+          f"tail words {[(t >> 3, v) for t, v in expected[:6]]}, {first} to {last} words later")
+    low = [(start, stop) for (start, value), (stop, _) in zip(seen, seen[1:]) if not value]
+    print(f"{name}: sym_lock {len(seen)} changes {delays} words after their tail words, "
+          f"low over words {low}")
+
+
+def case_checks(check, case, words, signal_end, frames, windows, peaks, status, segment,
+                changes, model):
     name = case["name"]
     samples = words.reshape(-1)
     tags = {}
@@ -182,11 +237,17 @@ def case_checks(check, case, words, signal_end, frames, windows, peaks, status, 
         return
     first = groups[0]
     tails = [start + N_FFT - 1 + BACKOFF for start, _, _ in first]
-    judged, kinds, end = judge_epoch(samples, tails, signal_end)
+    judged, kinds, end, decisions = judge_epoch(samples, tails, signal_end)
     peaks = [p for p in peaks if p < signal_end]
     numbers = [number for _, _, number in first]
     print(f"{name}: {case['note']}")
     print(f"{name}: first epoch judged {kinds} ({end or 'kept'}), {len(groups)} epochs captured")
+
+    # sym_lock over every epoch of the case
+    for group in groups[1:]:
+        decisions += judge_epoch(samples, [start + N_FFT - 1 + BACKOFF for start, _, _ in group],
+                                 signal_end)[3]
+    lock_checks(check, name, decisions, changes, model)
 
     # every captured tag of the first epoch against the reference lock bit
     wrong = [(numbers[i], tags[numbers[i]].lock, bit) for i, bit in enumerate(judged)
@@ -208,7 +269,11 @@ def case_checks(check, case, words, signal_end, frames, windows, peaks, status, 
         check(losses == 0, f"ride: {losses} lock losses")
         epochs = {tag.epoch for tag in tags.values()}
         check(len(epochs) == 1, f"ride: epochs {sorted(epochs)}")
-        check(all(tags[n].lock for n in numbers[:len(judged)] if n in tags), "ride: a tag shows lock 0")
+        faint = [numbers[i] for i, kind in enumerate(kinds) if kind == "f"]
+        shown = [tags[n].lock for n in faint if n in tags]
+        check(shown == [0] * FAINT_LIMIT,
+              f"ride: faint symbols {faint[:1] + faint[-1:]} framed with lock {shown}, "
+              f"{FAINT_LIMIT} of lock 0 expected")
         late = [p for p in peaks if p > tails[0]]
         check(not late, f"ride: search after the fade, peaks {late}")
         return
@@ -226,8 +291,8 @@ def case_checks(check, case, words, signal_end, frames, windows, peaks, status, 
     second = first[bound_index][1]
     if second:
         check(bound_number in tags and tags[bound_number].lock == 0
-              and tags.get(bound_number - 1) is not None and tags[bound_number - 1].lock == 1,
-              f"{name}: pair of symbol {bound_number} not framed with lock 1 and lock 0")
+              and tags.get(bound_number - 1) is not None and tags[bound_number - 1].lock == 0,
+              f"{name}: pair of symbol {bound_number} not framed with lock 0 in both tags")
     else:
         check(bound_number not in tags, f"{name}: pair of symbol {bound_number} framed")
     print(f"{name}: lock ends on symbol {bound_number} ({'b' if second else 'a'}), "
@@ -305,12 +370,13 @@ def main():
 
     # model
     sync = SymbolSync()
-    expected, scheduled, expected_status, expected_peaks = [], [], [], []
+    expected, scheduled, expected_status, expected_peaks, model_locks = [], [], [], [], []
     for index, (words, end_word) in enumerate(built):
         if index:
             sync.reset()
-        entries = []
+        entries, decided = [], []
         check_sync.record_windows(sync, entries)
+        record_decisions(sync, decided)
         offset = check_sync.trigger_word(words)
         pairs = sync.push_words(words[:end_word])
         expected_status.append(check_sync.counters(sync))
@@ -319,6 +385,7 @@ def main():
         scheduled += [(index, offset + word, lane, second, number)
                       for word, lane, second, number in entries if offset + word < len(words)]
         expected_peaks += [peak & 0x7FFFF for peak in sync.peaks]
+        model_locks.append({offset * 8 + tail: lock for tail, lock in decided})
     expected_status.append(check_sync.counters(sync))
 
     # simulation
@@ -333,7 +400,7 @@ def main():
         print(run.stderr)
         print("0 passed, 1 failed")
         sys.exit(1)
-    frames, status, peaks, _, unknown, _, windows, decisions = check_sync.read_output(out_path)
+    frames, status, peaks, _, unknown, _, windows, decisions, lock = check_sync.read_output(out_path)
     check(unknown == [0], f"unknown outputs: {unknown} cycles")
     check(decisions == [0], f"decision enables differ from the decision cycle: {decisions} cycles")
 
@@ -360,8 +427,9 @@ def main():
             continue
         offset = check_sync.trigger_word(words)
         case_peaks = [p + offset * 8 for p in peak_cases[index]]
+        changes = [(count, value) for segment, count, value in lock if segment == index]
         case_checks(check, case, words, end_word * 8, frame_cases[index], windows, case_peaks,
-                    status[index], index)
+                    status[index], index, changes, model_locks[index])
 
     print(f"{check.passed} passed, {check.failed} failed")
     sys.exit(1 if check.failed else 0)

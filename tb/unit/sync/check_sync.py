@@ -99,7 +99,7 @@ def counters(sync):
 # --------------------------------------------------------------------------
 def read_output(path):
     frames, status, peaks, totals, unknown, dark, current = [], [], [], [], [], [], None
-    windows, decisions = [], []
+    windows, decisions, lock = [], [], []
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -122,11 +122,13 @@ def read_output(path):
                 decisions.append(int(fields[1]))
             elif fields[0] == "W":
                 windows.append(tuple(int(value) for value in fields[1:]))
+            elif fields[0] == "K":
+                lock.append(tuple(int(value) for value in fields[1:]))
             elif current is not None:
                 current[2].append((int(fields[0], 16), int(fields[1], 16)))
             else:
                 raise ValueError(f"unparsed line: {line.strip()}")
-    return frames, status, peaks, totals, unknown, dark, windows, decisions
+    return frames, status, peaks, totals, unknown, dark, windows, decisions, lock
 
 
 def describe(tag_value):
@@ -204,7 +206,7 @@ def main():
         print(run.stderr)
         print("0 passed, 1 failed")
         sys.exit(1)
-    frames, status, peaks, totals, unknown, dark, windows, decisions = read_output(out_path)
+    frames, status, peaks, totals, unknown, dark, windows, decisions, _ = read_output(out_path)
 
     # loss marking after each dropout, bound with the gaps of the stimulus
     limit = int((DARK_WORDS + DECISION_CYCLES) * 1.05)

@@ -123,11 +123,17 @@ module tb_symbol_sync;
   longint presented [2] = '{-1, -1};
   int     resets = 0;
   logic   rst_before = 1'b1;
+  logic   lock_seen = 1'b0;
 
+  // A change of sym_lock is logged with the count of words taken up to the
+  // edge that made it, so before the word of this edge is counted.
   always @(posedge clk) begin
     if (win_start === 1'b1)
       $fdisplay(out, "W %0d %0d %0d %0d %0d", resets, presented[1], win_lane, win_second,
                 win_number);
+    if (!rst && sym_lock !== lock_seen)
+      $fdisplay(out, "K %0d %0d %0d", resets, word_count, sym_lock);
+    lock_seen = sym_lock;
     presented[1] = presented[0];
     presented[0] = (word_valid && !rst) ? word_count : -1;
     if (rst) begin

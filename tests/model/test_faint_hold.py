@@ -62,6 +62,32 @@ def run():
     return scenario, stream, result, count, cases.level_step_samples(scenario)[0]
 
 
+def faint_failures(samples, positions):
+    """Indices of the captured symbols that are faint and fail while in lock.
+
+    The reference of each epoch starts from its first captured symbol and
+    follows the passing ones, and a failure that is not faint leaves lock.
+    """
+    found = []
+    epoch, reference, locked = None, None, False
+    for index, (_, tag, position) in enumerate(positions):
+        if position is None:
+            continue
+        if tag.epoch != epoch:
+            epoch, reference, locked = tag.epoch, None, True
+        passed, faint, energy = lock_test(samples, position + N_FFT - 1 + tag.backoff, reference or 0)
+        if reference is None:
+            reference = energy
+        if passed:
+            reference += (energy - reference) // 16
+            locked = True
+        elif faint and locked:
+            found.append(index)
+        else:
+            locked = False
+    return found
+
+
 def transmitted(scenario, step, position):
     """Transmitted symbol whose body a window at this ADC sample covers."""
     shift = JUMP if position >= step else 0
@@ -101,15 +127,43 @@ def test_step_gives_faint_failing_symbols(run):
 # Bound, reacquisition and reconvergence
 # --------------------------------------------------------------------------
 def test_lock_ends_on_the_bound(run):
-    """Sixteen faint symbols after the step keep the lock, the 17th ends it."""
+    """Sixteen faint symbols after the step keep the lock state, so they are
+    still captured in the old epoch, where the flywheel would have stopped
+    after four. Their tags show lock 0, and the 17th ends the lock."""
     scenario, _, result, _, step = run
     positions = result.pair_hook.positions
     first_epoch = positions[0][1].epoch
-    held = [tag.lock for _, tag, p in positions
-            if tag.epoch == first_epoch and p is not None and p + N_FFT - 1 + tag.backoff > step]
-    assert held[:FAINT_LIMIT] == [1] * FAINT_LIMIT, f"lock after the step {held[:FAINT_LIMIT]}"
+    old = [(tag.lock, p + N_FFT - 1 + tag.backoff > step) for _, tag, p in positions
+           if tag.epoch == first_epoch and p is not None]
+    before = [lock for lock, after in old if not after]
+    held = [lock for lock, after in old if after]
+    assert before[-8:] == [1] * 8, f"lock before the step {before[-8:]}"
+    assert len(held) >= FAINT_LIMIT, f"{len(held)} symbols of the old epoch after the step"
+    assert held[:FAINT_LIMIT] == [0] * FAINT_LIMIT, f"lock after the step {held[:FAINT_LIMIT]}"
     assert held[FAINT_LIMIT:] in ([], [0]), \
         f"{len(held)} symbols of the old epoch after the step, lock {held[FAINT_LIMIT:FAINT_LIMIT + 8]}"
+
+
+def test_sym_lock_low_through_the_faint_run(run):
+    """sym_lock is high before the step and low from the first faint decision
+    to the relock, sampled once a symbol in a sync of its own."""
+    _, stream, _, _, step = run
+    assert all(event.kind == "write" and event.word == 0 for event in stream.sample_events), \
+        "scenario has sample events other than writes at word 0"
+    replay = lane.Lane()
+    for event in stream.sample_events:
+        replay.sync_write(*event.write)
+    words = np.asarray(stream.words, dtype=np.int64).reshape(-1, 8)
+    chunk = N_SYM // 8
+    levels = []
+    for start in range(0, len(words), chunk):
+        replay.sync.push_words(words[start:start + chunk])
+        levels.append(((start + chunk) * 8, replay.sync.sym_lock))
+    before = [level for end, level in levels if step - 20 * N_SYM <= end < step]
+    faint = [level for end, level in levels if step + 2 * N_SYM <= end <= step + 22 * N_SYM]
+    assert before == [1] * 20, f"sym_lock before the step {before}"
+    assert faint == [0] * len(faint) and len(faint) >= 20, f"sym_lock after the step {faint}"
+    assert levels[-1][1] == 1, "sym_lock low at the end of the run"
 
 
 def test_reacquired_at_the_new_timing(run):
@@ -186,14 +240,18 @@ def test_no_valid_frame_with_wrong_bits(run):
 def test_short_jump_frames_not_valid(jump):
     """After a jump of tens of samples the pilots can still fit a line 32
     samples from the true one, so fit_ok alone does not mark the held
-    symbols, whose data tones are wrong."""
+    symbols, whose data tones are wrong. The frames of the faint symbols
+    that fail must leave invalid (section 3.2.3)."""
     scenario = level_step_scenario()
     scenario.symbols = STEP_SYMBOL + 60
     scenario.level_steps = [(STEP_SYMBOL, STEP_DB, jump)]
-    stream, result = cases.run(scenario, lane.Lane())
+    stream, result = cases.run(scenario, lane.Lane(), track=True)
+    faint = faint_failures(stream.samples, result.pair_hook.positions)
+    valid = [result.frames[i].number for i in faint if result.frames[i].valid]
     count = lane.BitChecker(stream.payload).count(result.frames)
     wrong = [(frame.number, item[1]) for frame, item in zip(result.frames, count.per_frame)
              if item is not None and item[1]]
-    assert not wrong and count.unmatched == 0, \
+    assert len(faint) >= FAINT_LIMIT and not valid and not wrong and count.unmatched == 0, \
+        f"{len(valid)} of {len(faint)} faint failing symbols left valid frames {valid[:4]}, " \
         f"{len(wrong)} valid frames with bit errors (number, errors) {wrong[:4]}, " \
         f"{count.unmatched} unmatched"

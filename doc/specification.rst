@@ -1068,9 +1068,10 @@ cycles before it and compared with the windows that the model schedules, in
 word, lane, pair half and number (1,409 starts in the full cases). It
 measures the fall of sym_lock after each of the 6 dark spans against the
 bound of section 3.2.7 with 5 % added for the cycles without a word. The
-stimulus lines carry train in bit 3, which is low in every case, and the
-longest faint run of the cases is 3 symbols, so this bench exercises
-neither the training hold nor the faint hold bound. Verilator runs the full
+stimulus lines carry train in bit 3, which is low in every case, so these
+cases do not exercise the training hold. Their longest faint run is 3
+symbols, and the faint hold is exercised by the faint cases described
+below. Verilator runs the full
 cases. Icarus, which keeps unknown values, runs
 cases 1 and 2 shortened to 140 symbols each, with the events at the same
 fractions of their length, and case 3 unchanged. Table 3.2.9 lists the
@@ -1116,6 +1117,22 @@ other back to back or are cut by a reset at any point, including a reset
 after each of 0 to 11 words that follow the last word, and the next search
 is armed in the first cycle after the reset. The bench runs in Icarus.
 
+``tb/unit/sync/check_faint.py`` runs the symbol sync bench in Verilator
+with three faint cases at 22 dB, each after a reset. In the ride case the signal
+fades for 16 symbols, as many as the bound holds. In the bound case it fades
+for 24 symbols, and in the step case it returns 12 dB weaker with the timing
+300 samples later. Frames, window starts, peaks and counters are compared
+with the model as above. The bench also takes the lock test of every
+symbol from the samples and applies the rule of section 3.2.3 to it. Every
+tag must show the lock that the rule gives, and sym_lock must change only
+at the decisions where the rule changes it, 9 to 22 words after their tail
+words, while the model's sym_lock after each decision must agree with the
+rule. The ride case must keep one epoch with no search and no lock loss.
+The other two must count one loss, start a search at the 16th word after
+the tail word of the 17th faint symbol and lock again in the next epoch,
+and in the step case this lock must return 6.2 to 7.2 symbols after that
+tail.
+
 The model tests of ``make test-model`` (``model/tests/test_sync_own.py``)
 check the model alone: a signal that returns 14 dB weaker at a new timing
 holds the lock state for a faint run of 16 and the 17th symbol starts a search
@@ -1134,6 +1151,11 @@ symbol sync              710     0       early-late taken two samples late,
 symbol sync, four-state  150     0       frame start flag left out of reset,
                                          win_lane one too high, win_start
                                          one cycle late
+symbol sync, faint       46      0       tag lock kept through the faint
+                                         hold (6 checks failed in the RTL,
+                                         1 in the model), sym_lock high
+                                         through it (3 in the RTL, 3 in
+                                         the model)
 search                   198     0       later tie taken within the even
                                          words, later word taken on a tie of
                                          the even and odd bests

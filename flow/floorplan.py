@@ -405,11 +405,20 @@ def plan(density):
     # Every unit's read words and status meet in the host strip. At the
     # density of the other regions its tiles carried the most overuse per
     # tile of the device on the netlist of 084a70b, and router2 diverged.
-    want = need(["host"], min(density, HOST_DENSITY))
-    half = grow(lambda half: fits(capacity(centre - half, centre + half, y_low, host_bottom), want), 0, x_high)
+    # The strip is centred on the pins as wide as the other regions'
+    # density needs, and the columns that the lower density adds go to
+    # its left, over the FFT pipelines. Widened to both sides it took the
+    # top rows of equalizer lanes 3 and 4, and on the netlist of 1ae2feb
+    # those lanes and the strip over them held 56 % of the overuse.
+    half = grow(lambda half: fits(capacity(centre - half, centre + half, y_low, host_bottom),
+                                  need(["host"], density)), 0, x_high)
     if half is None:
         return None
-    claim("host", centre - half, centre + half, y_low, host_bottom, logic_only=True)
+    want = need(["host"], min(density, HOST_DENSITY))
+    left = grow(lambda left: fits(capacity(centre - left, centre + half, y_low, host_bottom), want), half, x_high)
+    if left is None:
+        return None
+    claim("host", centre - left, centre + half, y_low, host_bottom, logic_only=True)
 
     # Bands along the data flow. The FFT pipelines take the rows down to the
     # last multiplier row, with the snapshot store, the split and the pilot

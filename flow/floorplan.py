@@ -13,6 +13,7 @@ import re
 DENSITY_LIMIT = float(os.environ.get("FLOORPLAN_DENSITY", "0.75"))
 DENSITY_FLOOR = 0.55
 HOST_DENSITY  = 0.55
+HOST_ROWS     = 16
 MARGIN = int(os.environ.get("FLOORPLAN_MARGIN", "6"))
 CONTROL_RISE = 12
 out_path = os.environ.get("FLOORPLAN_OUT", "")
@@ -400,7 +401,11 @@ def plan(density):
         return None
     claim("link", x_high - edge, x_high, top, bottom, logic_only=True)
 
-    host_bottom = max(y for y in rows if y < mult_rows[0])
+    # The strip is HOST_ROWS deep, across the first multiplier row. Eight
+    # rows deep, above that row, it ran over 46 columns, and its right end
+    # held the overuse that router2 could not clear on the netlist of
+    # 1ae2feb (the link counter read decode and the bus into the monitor).
+    host_bottom = y_low + HOST_ROWS - 1
     centre = round(sum(host_columns) / len(host_columns))
     # Every unit's read words and status meet in the host strip. At the
     # density of the other regions its tiles carried the most overuse per

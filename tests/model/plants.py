@@ -204,9 +204,9 @@ def pilot_window_used(patch):
             est = original(self, tag, np.round(value.real).astype(np.int64),
                            np.round(value.imag).astype(np.int64))
             slope = signed(est.slope + (tag.window << 14), 24)
-            if abs(slope) < (1 << 19):
+            if abs(slope) < (1 << 20):
                 return dataclasses.replace(est, slope=slope)
-            return dataclasses.replace(est, slope=max(-(1 << 19), min((1 << 19) - 1, slope)),
+            return dataclasses.replace(est, slope=max(-(1 << 20), min((1 << 20) - 1, slope)),
                                        fit_ok=0)
         return planted
     wrap(patch, pilot.PilotEstimator, "estimate", make)

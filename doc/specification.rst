@@ -2715,7 +2715,7 @@ Check              Result
 =================  ==========================================================
 make test-eq       268 data passes and 54 idle passes equal to the model in
                    every decision, error, host response, final tap, table
-                   and counter, loop depth 15. 2,602 checks pass
+                   and counter, loop depth 16. 2,602 checks pass
 make lint-eq       Verilator lint with -Wall and yosys elaboration clean.
                    Icarus elaborates the unit
 make ooc-eq        143.8 MHz on grade 8, 123.9 MHz on grade 7, target 100,
@@ -4756,7 +4756,7 @@ FFT input of the pair, 256 cycles             5.45 us     section 3.3.5
 FFT pipeline, 300 cycles, and output          8.45 us     section 3.3.5
 Split and pair_ready in the tone domain       11.12 us    Table 3.4.2
 Two passes and the host slot, 177 cycles      13.48 us    section 3.6.8
-Tap loop, 15 cycles                           13.68 us    section 3.6.8
+Tap loop, 16 cycles                           13.69 us    section 3.6.8
 Packer, FIFO and frame of symbol b, 1,157 ns  14.84 us    section 3.7.12
 Measured, full load, clocks at their limits   14.91 us    run top-long
 ============================================  ==========  ==============================

@@ -4757,7 +4757,7 @@ FFT pipeline, 300 cycles, and output          8.45 us     section 3.3.5
 Split and pair_ready in the tone domain       11.12 us    Table 3.4.2
 Two passes and the host slot, 177 cycles      13.48 us    section 3.6.8
 Tap loop, 16 cycles                           13.69 us    section 3.6.8
-Packer, FIFO and frame of symbol b, 1,157 ns  14.84 us    section 3.7.12
+Packer, FIFO and frame of symbol b, 1,157 ns  14.85 us    section 3.7.12
 Measured, full load, clocks at their limits   14.91 us    run top-long
 ============================================  ==========  ==============================
 

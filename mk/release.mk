@@ -63,7 +63,8 @@ GATE_KEEP    := w:word w:word_valid w:sample_rst w:tone_rst w:sample_down w:tone
                 w:pilot.fifo_push w:pilot.symbol_tag w:split.count_rst_s w:split.data_held \
                 w:link.frame_fifo.rd_count w:sample_reset.sync.chain w:tone_reset.sync.chain \
                 w:host.qspi.bus_valid w:link_rst w:host_rst w:link_down w:link_reset.sync.chain \
-                w:host.push w:host.bridge.accept w:host.bridge.done w:host.bridge.done_refused
+                w:host.push w:host.bridge.accept w:host.bridge.done w:host.bridge.done_refused \
+                w:sync.train
 
 $(RELEASE_GATE)/dmt_rx_top_gate.v: $$(DESIGN) mk/release.mk
 	@mkdir -p $(RELEASE_GATE)

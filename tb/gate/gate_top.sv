@@ -118,11 +118,11 @@ module dmt_rx_top
   // Unit probes
   // --------------------------------------------------------------------------
   wire             start_data, start_idle, last_col, b_issuing, count_rst_s, bus_valid;
-  wire             push, accept, done, done_refused;
+  wire             push, accept, done, done_refused, train;
   wire             active, pass_sym, withdraw, fifo_push;
   wire [6:0]       col;
   wire [TAG_W-1:0] start_tag, symbol_tag;
-  wire [37:0]      estimate;
+  wire [$bits(phase_est_t)-1:0] estimate;
   wire [2:0]       data_held;
   wire [8:0]       rd_count;
   wire [11:0]      sample_chain, tone_chain, link_chain;
@@ -150,6 +150,7 @@ module dmt_rx_top
   assign #1 accept       = gate.\host.bridge.accept ;
   assign #1 done         = gate.\host.bridge.done ;
   assign #1 done_refused = gate.\host.bridge.done_refused ;
+  assign #1 train        = gate.\sync.train ;
 
   gate_eq_probe eq (
     .start_data (start_data),
@@ -175,6 +176,8 @@ module dmt_rx_top
   );
 
   gate_link_probe link (.rd_count (rd_count));
+
+  gate_sync_probe sync (.train (train));
 
   gate_reset_probe sample_reset (.chain (sample_chain));
   gate_reset_probe tone_reset   (.chain (tone_chain));
@@ -214,6 +217,11 @@ module gate_pilot_probe
 (
   input logic fifo_push,
   input tag_t symbol_tag
+);
+endmodule
+
+module gate_sync_probe (
+  input logic train
 );
 endmodule
 

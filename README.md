@@ -29,8 +29,9 @@ timing bench, the pin check, synthesis of the whole design
 and packing for the device, the hold check's own cases and the
 planted-fault check. The targets run four
 at a time. Each target's log is kept in `build/ci/`, and the run ends with
-one line `ci: N passed, N failed, T s`. It took 279 s on 15 cores at
-a137d52, alone on the machine (run top-ci).
+one line `ci: N passed, N failed, T s`. It took 472 s on 15 cores at
+95dd50a, alone on the machine, and `.ci/run` 7 min 53 s in all (run
+top-ci).
 
 The tools are the open ECP5 flow as installed on the build machine: yosys
 0.69 with `read_slang` built in, nextpnr-ecp5 0.11, ecppack, Verilator
@@ -120,7 +121,7 @@ figures of releases 1.0 and 2.0.
 |--------|--------|--------|--------|-----|
 | 800 MS/s sustained at the clock limits | 757,651 symbols/s, 2,996 of 2,996 frames equal to the model, ADC clock +100 ppm, oscillator -100 ppm, RTL | met | 1990cba | release-2.1 |
 | Latency below 32 symbols (42.2 us), pin to pin | 14.92 us, 11.3 symbols, RTL, full load | met | 1990cba | release-2.1 |
-| Invalid mark within two symbols (2.64 us) | 0.24 to 1.66 us over the clock stop, signal loss, resets, fast-clock cases, the 12 dB level step and the backoff relock, RTL | met | 95dd50a | top-ci |
+| Invalid mark within two symbols (2.64 us) | 0.10 to 1.66 us over the clock stop, signal loss, resets, fast-clock cases, the 12 dB level step and the backoff relock, RTL | met | 95dd50a | top-ci |
 | Reacquire and reconverge within 2,000 symbols | 9, 8 and 7 symbols after a clock stop, a dark input and a noise-only input (model-rerun, model-reconverge); within the 2,000 that the model tests assert after a 12 dB level step with a 300-sample jump and after a timing jump at backoff 24 | met | 3192e65, 95dd50a | model-rerun, model-reconverge, top-ci |
 | Deskew training, pairs across the capture budget | 16 pairs at settings 2 to 124, every centre within 0.92 steps of the true one against 2, then 54 of 54 frames equal and 0 PRBS errors; a stuck pair refused; a pair 50 steps off fails the comparison, RTL | met | 95dd50a | top-train, top-ci |
 | Pilot timing range | backoffs 0, 8, 16 and 24 with channel delays of -4, 0 and +4 samples and +-50 ppm at 10 dB: 3 fit_ok clears and 0 slips in 400,000 symbols each, as at zero timing error, no fit_ok on a wrong table, model | met | 80a403a | pilot-range |
@@ -148,50 +149,53 @@ figures of releases 1.0 and 2.0.
 | Every port has its pin and I/O standard | 46 ports, 74 pins, check-pins and the pin table | met | 1990cba | release-2.1 |
 | Every external interface has a timing budget | ADC capture 1,290 and 1,067 ps on grades 8 and 7 with the trained centre's error of 2 steps (top-train, doc/interface.rst 2.3); link 590 and 532 ps a side, quad-SPI read 10.1 and 9.7 ns, quad-SPI input 4.95 and 4.90 ns, ADC setup SPI 19.4 and 19.1 ns at divider 1 (io-budgets); io release after cs_n 8.491 ns against 10 ns in the routed delays of grade 7 seed 2; assumed figures marked | met | 1990cba, ce683d3 | release-2.1, top-train, io-budgets |
 | Resources | 26,043 LUT4, 10,416 CCU2C, 46,160 FF, 460 distributed RAMs, 80 EBR, 136 of 156 MULT18X18D | reported | 1990cba | release-2.1 |
-| Planted faults caught by CI | see the CI run: every listed fault caught, 4 equivalent, 2 that do not build and 2 whose line is gone kept with their reasons | met | 95dd50a | top-ci, table tests/mutants/table.tsv |
+| Planted faults caught by CI | 26 of 26 caught (24 in the RTL, 2 in the pin constraints), 3 equivalent, 2 that do not build and 2 whose line is gone kept with their reasons | met | 95dd50a | top-ci, table tests/mutants/table.tsv |
 
 ## Known issues
 
 Each entry gives the issue and its reason. Entries marked "open" are
 targets not yet met.
 
-1. On grade 8 seed 2 leaves 538 constrained cells outside their regions
-   against the 490 allowed, though it meets every clock and hold, so
-   `flow/seed` commits seed 1 for grade 8 and seed 2 for grade 7. With
-   seed 1 committed, pnr-seeds, hold-seeds, pin-paths and bit pass on
-   grade 8 with the RTL of release 2.0, but the simulations of a grade 8
-   release were not run again (run grade8-2.0).
-2. Open: the growth check fails the host port's LUT figure, 1,754 LUTs
-   against 626 in release 1.0, while every other unit and every flip-flop,
-   block RAM and multiplier figure stays within a tenth. The count by name
-   moved the host read multiplexer from the monitor, after whose net
-   synthesis named it in release 1.0, to the host port, now that each
-   group registers its read word. Host port and monitor together hold
-   4,785 LUTs against 4,747, and the host port synthesized alone has
-   1,589 LUT4 against 2,081. Folding two read words into one brought the
-   host port's flip-flops within the limit, and a count by the registers
-   each LUT feeds gave the host port more than a tenth over its baseline
-   as well (section 3.10 of the specification, run release-2.0).
-3. The sync control region meets the capture strip in rows 47 to 66,
-   where the control keeps only ten columns, and the routing there is the
-   most congested of the device. On the netlist of 6b453a8 router2
-   diverged on three of five seeds (run pnr-grade7-merged). With the
-   registered search compare of release 2.0 all four seeds routed and met,
-   but a later change of the sync unit or the capture may bring the
-   divergence back. The floorplan leaves 1,963 of 100,039 packed cells
-   to the placer (the block RAMs, the top-level crossings, reset trees and
-   start-up sequencers, I/O and clock cells), and 324 to 424 constrained
-   cells end outside their region and margin, against the 490 (0.5 %) that
+1. Grade 8 was not closed again for release 2.1. Its latest figures are
+   those of the RTL of release 2.0 (run grade8-2.0), on which seed 2 left
+   538 constrained cells outside their regions against the 490 then
+   allowed, though it met every clock and hold, so `flow/seed` names seed
+   1 for grade 8 and seed 2 for grade 7. The simulations of a grade 8
+   release were not run again.
+2. The growth check takes its verdict on each unit synthesized alone, and
+   every unit is within 1.10 of release 1.0. The count by name is printed
+   beside it and still marks the host port at 1,559 LUTs against 626,
+   because synthesis named the host read multiplexer after the monitor in
+   release 1.0 and after the host port once each group registered its read
+   word (section 3.10 of the specification, run release-2.1). The
+   capture's flip-flops stand at 403 of the 404 that a tenth allows (1.095,
+   with the pattern checker) and the pilot's at 1.083, so a later change of
+   either has almost no room.
+3. The grade 7 closure of release 2.1 is thin on sample_clk. Committed
+   seed 2 meets it at 105.76 MHz and seed 1 at 100.17 MHz, and seeds 3
+   and 4 miss it at 99.61 and 99.73 MHz, by 0.4 % and 0.3 %. The worst path
+   of seeds 1 and 2 is the pick of the measurement words by `measure_lane`
+   in the sync unit, with 8.2 to 8.9 ns of its 9.5 to 10 ns in routing
+   (run release-2.1). Five floorplan rounds were needed (run
+   pnr-grade7-2.1). router2 diverged on three or four seeds in three of
+   them, at the top of equalizer lanes 2 to 5 under the right end of the
+   host strip, until the strip was made 16 rows deep, and why round 2
+   routed every seed with the same strip as round 3 was not found. A later
+   change of the host port, the sync unit or the capture may bring the
+   divergence or the sample_clk miss back. The floorplan leaves 2,081 of
+   101,133 packed cells to the placer, and 421 to 462 constrained cells
+   end outside their region and margin against the 495 (0.5 %) that
    `flow/check_regions.py` allows, because the annealing of nextpnr 0.11
-   moves a displaced cell without testing its region. Pools that
-   constrained the block RAMs as well held the static placer's strict
-   legalizer on all four seeds, for a cause not found (run pnr-regions).
-4. Out of context on grade 7 the sync unit meets its constraint by
-   0.9 MHz (133.92 against 133.01 MHz), on the registered search compare,
-   whose select of the compared value drives 18 loads (run ooc-grade7).
-   The committed seed 2 keeps the least tone_clk margin of the four seeds,
-   82.75 MHz against 75 MHz, on the equalizer's tap write-back in lane 4
-   (run release-2.0).
+   moves a displaced cell without testing its region.
+4. The capture has no out-of-context target, because nextpnr places a
+   DELAYF only next to a top-level pad, so its timing is judged in the
+   whole-device routes only. A route of the capture alone with its pins,
+   made by hand on 3c30d6c, reached 164.2 and 163.7 MHz against 133 MHz
+   (run capture-checker), and no target repeats it. On seed 4 of round 3
+   of run pnr-grade7-2.1 the capture's settle compare was the worst
+   sample_clk path (10.01 ns). Out of context the least margin of the
+   other units is the split's sample_clk, 141.14 MHz against 133.01
+   (run release-2.1).
 5. host_rst drives 1,446 flip-flop resets, the only net above 500 loads.
    It is in the 50 MHz host domain, and no host_clk worst path starts at
    it in the release run, so it was left as it is (runs pnr-named-causes,
@@ -217,11 +221,14 @@ targets not yet met.
     1.004 and 1.016 of nominal, and marks a clock just outside 1.6 % only
     after up to 2.88 us. The 1 % case was caught by the monitor in the run,
     so no case shows a rate that it passes.
-9. The pilot references learn only the bend of the channel phase, so a
-    static window offset stays in the fitted slope. The lane model's normal
-    case sits 7.6 samples from the centre, inside the unwrap range of about
-    13 samples at 20 dB but close to the 8 samples at the 10 dB the fit
-    thresholds were derived for (section 3.5.6).
+9. The pilot prediction keeps every alias of the slope 19 samples outside
+   its bound only while the timing stays within 5 samples of the backoff
+   slope. The 4-sample channel offset behind that figure is an assumed
+   link figure, and while the loop learns 50 ppm after an acquisition the
+   window lags up to 3.9 samples, which leaves 16. The figure runs of
+   Table 3.5.4 draw the pilot noise apart from the sync unit's and leave
+   out the FFT, the split, interference between tones and the bend of the
+   channel phase (run pilot-range).
 10. The sync loop slips about once every 100 symbols at 0 ppm from noise.
     Every slip is tagged and harmless downstream. A timing jump with the
     signal present is caught on its first symbol with probability 0.966 and
@@ -234,15 +241,16 @@ targets not yet met.
     to 1,795 bits a symbol at that level, and full load (6 bits on 495 tones)
     is shown back to back only, because tones 505 to 511 meet their own DAC
     image on the assumed optics.
-13. The model does not model tone-domain resets, idle passes, empty frames
-    or the live flags. The top-level comparison takes them from the RTL's
-    probes.
+13. The model does not model tone-domain resets, idle passes, empty frames,
+    the live flags or the training hold's timing. The top-level comparison
+    takes them, and the spans of words taken with train high, from the
+    RTL's probes.
 14. The top-level SFO cases (+-100 ppm, a test-only offset) show one word
     crossing each. Full wraps of the alignment shifter in both directions
     are shown in the sync unit bench and the model run sfo.
 15. The four-state run covers normal and reset only, and the control word
     checker of `tb/top/cdc_checks.sv` is left out of it, because Icarus has
-    no bind.
+    no bind. The training runs are not run in Icarus or on the netlist.
 16. The netlist smoke test runs the normal case at zero delay on a netlist
     synthesized with the probed nets kept, about 170 LUTs and 150 flip-flops
     more than the placed netlist.
@@ -251,7 +259,11 @@ targets not yet met.
     are assumed, because nextpnr does not time paths to pins. No grade 7
     figure of the data sheet was found, so the grade 7 pin figures are the
     grade 8 ones times 1.22 (section 2.2 of `doc/interface.rst`, run
-    io-budgets).
+    io-budgets). The capture budget takes the trained centre's error of 2
+    steps, measured in simulation at 0.92 steps at most, on behavioural
+    models: the IDDRX2F model has no setup or hold window, the DCO no
+    jitter, and one jitter seed and one set of skews were run (run
+    top-train).
 18. The edge clock start-up sequence is shown on behavioural models only.
     Their gearboxes realign on any reset released on SCLK, so the stop and
     divider reset steps are checked for their order but have no effect of
@@ -291,3 +303,26 @@ targets not yet met.
     one ended is missed until the word index wraps, before and after
     f564208, but the sync unit never arms a search while one runs (section
     4 of `doc/design_review.rst`).
+28. A faint symbol that fails in lock is tagged lock 0 and holds sym_lock
+    low, so the frames of a fade are marked invalid although the lock
+    state and the phase history are kept. Without that rule a signal back
+    12 dB weaker with a timing jump of 32, 64 or 100 samples left the 16
+    held symbols' frames valid with about half their bits wrong, because
+    pilots 32 tones apart fit a window 32 samples off, and the first
+    invalid mark came 12.67 us after the step (finding R20 of
+    `doc/design_review.rst`). The faint hold bound itself is reached only
+    when the signal returns at a symbol start; a step inside a symbol
+    gives a failing symbol that is not faint, and the flywheel ends the
+    lock as before.
+29. Each training run of `make test-train` takes over two minutes in
+    Verilator, most of it in time-outs of settings that lose the word
+    alignment. The procedure of section 4.6 of `doc/interface.rst` turns
+    the converter to its pattern before it enables the checker, so about
+    150 pattern words reach the symbol sync before it is held. RTL and
+    model agree on this, and enabling the checker first would avoid it. A
+    repeat of a setting after a sample-domain reset was not exercised.
+30. The level-step cases use an ideal DAC, 20 ADC steps RMS, 40 dB SNR
+    and a minimum energy of 4, so that QPSK still decodes 12 dB down and
+    the weaker signal can be acquired again. The top-level comparison does
+    not compare a frame's sym_lock flag with the model, and the sync bench
+    checks sym_lock against the rule.

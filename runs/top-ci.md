@@ -179,5 +179,26 @@ a time.
 | 86d45a6 | 17 passed, 0 failed  | 554 s | the release records, alone on the machine |
 | dc5ccc5 | 18 passed, 0 failed  | 247 s | the release 2.0 records, with test-read-timing and test-search, alone on the machine; `.ci/run` took 4 min 7 s in all |
 | a137d52 | 18 passed, 0 failed  | 279 s | release 2.0 named as f75db27, with the committed seed per grade, alone on the machine |
+| 7de9dcf | did not start        |   1 s | run with /usr/bin ahead of the Python of the build machine in PATH; that Python is managed by its distribution and pip refused numpy, so `.ci/run` stopped. 95dd50a retries with --break-system-packages |
+| 95dd50a | 18 passed, 0 failed  | 472 s | release 2.1 (1990cba) with its records, 22 top-level cases and the three training runs in test-top (472 s), 26 of 26 planted faults caught, alone on the machine; `.ci/run` took 7 min 53 s in all |
 
 In the last run test-top took 554 s and faults 533 s, the longest two targets, which ran side by side.
+
+## 7 Cases of Release 2.1
+
+At 95dd50a test-top ran 22 cases and the training runs. Table 7 gives the
+invalid marks of the cases that have one, from the event at the pins to
+the end of the first status word with valid clear.
+
+| Case           | Invalid mark | Case           | Invalid mark |
+|----------------|--------------|----------------|--------------|
+| idle_gap       | 1.65 us      | reset_lock     | 0.45 us      |
+| reset          | 0.45 us      | clock_fast     | 1.03 us      |
+| clock_loss     | 0.24 us      | clock_marginal | 1.04 us      |
+| reset_link     | 0.10 us      | level_step     | 1.66 us      |
+| reset_host     | 0.10 us      | backoff_relock | 1.66 us      |
+
+level_step steps the signal 12 dB down and 300 samples later at a symbol
+start, and backoff_relock writes backoff 0 while locked at backoff 20 and
+drops one symbol. backoff_relock carried 4,606 payload bits with 0
+errors. The training runs are those of run top-train.

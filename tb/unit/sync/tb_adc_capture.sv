@@ -143,6 +143,14 @@ module tb_adc_capture;
   // --------------------------------------------------------------------------
   int passed = 0, failed = 0;
 
+  task automatic check(bit ok, string message);
+    if (ok) passed++;
+    else begin
+      failed++;
+      $display("%s", message);
+    end
+  endtask
+
   function automatic logic [63:0] sent_word(int k);
     logic [63:0] value;
     for (int i = 0; i < 4; i++)
@@ -161,11 +169,7 @@ module tb_adc_capture;
     for (int j = 0; j < 16; j++)
       if (line_setting[j] != delay_set[j]) wrong++;
     if (line_setting[16] != delay_set[0]) wrong++;
-    if (wrong == 0) passed++;
-    else begin
-      failed++;
-      $display("delays %s: %0d of 17 lines off their setting", when, wrong);
-    end
+    check(wrong == 0, $sformatf("delays %s: %0d of 17 lines off their setting", when, wrong));
   endtask
 
   task automatic check_words(string when, int count);
@@ -193,11 +197,7 @@ module tb_adc_capture;
       if (!word_valid || word != sent_word(k + c)) errors++;
       @(posedge sample_clk);
     end
-    if (errors == 0) passed++;
-    else begin
-      failed++;
-      $display("words %s: %0d of %0d words wrong", when, errors, count);
-    end
+    check(errors == 0, $sformatf("words %s: %0d of %0d words wrong", when, errors, count));
   endtask
 
   // Sequence order, checked at every step: the divider leaves reset only
@@ -353,12 +353,9 @@ module tb_adc_capture;
   task automatic measure(string name, int limit, logic [15:0] error, logic [15:0] toggled);
     int cycles;
     for (cycles = 0; !train_done && cycles < limit; cycles++) @(posedge sample_clk);
-    if (train_done && train_error === error && train_toggled === toggled) passed++;
-    else begin
-      failed++;
-      $display("training %s: done %b after %0d cycles, error %h toggled %h, expected %h %h",
-               name, train_done, cycles, train_error, train_toggled, error, toggled);
-    end
+    check(train_done && train_error === error && train_toggled === toggled,
+          $sformatf("training %s: done %b after %0d cycles, error %h toggled %h, expected %h %h",
+                    name, train_done, cycles, train_error, train_toggled, error, toggled));
   endtask
 
   task automatic first_cycle(string when);
@@ -468,11 +465,8 @@ module tb_adc_capture;
     begin
       int cycles;
       for (cycles = 0; !train_done && cycles < 6000; cycles++) @(posedge sample_clk);
-      if (train_done && cycles >= 4096 + 7) passed++;
-      else begin
-        failed++;
-        $display("training restarted by a load: done %b after %0d cycles", train_done, cycles);
-      end
+      check(train_done && cycles >= 4096 + 7,
+            $sformatf("training restarted by a load: done %b after %0d cycles", train_done, cycles));
     end
 
     // alignment lost in the middle of a measurement fails every pair
@@ -491,20 +485,12 @@ module tb_adc_capture;
     repeat (1200) @(posedge sample_clk);
     load_controls(1'b1, 5'd17, 16'h3CA5);
     repeat (1200) @(posedge sample_clk);
-    if (!train_done) passed++;
-    else begin
-      failed++;
-      $display("training length 0 or 17 ended within 1,200 words");
-    end
+    check(!train_done, "training length 0 or 17 ended within 1,200 words");
 
     // disabled, the checker reads zero
     load_controls(1'b0, 5'd4, 16'h3CA5);
     repeat (3) @(posedge sample_clk);
-    if ({train_done, train_toggled, train_error} === '0) passed++;
-    else begin
-      failed++;
-      $display("checker not clear while disabled");
-    end
+    check({train_done, train_toggled, train_error} === '0, "checker not clear while disabled");
 
     // a sample domain reset in a measurement: the lines return to their
     // settings and the measurement starts again
@@ -517,17 +503,8 @@ module tb_adc_capture;
     measure("after a reset in training", 3000, 16'h0000, 16'hFFFF);
     check_delays("after a reset in training");
 
-    if (fco_misses == 0) passed++;
-    else begin
-      failed++;
-      $display("alignment: %0d cycles differ from the reference", fco_misses);
-    end
-
-    if (model_misses == 0) passed++;
-    else begin
-      failed++;
-      $display("checker: %0d cycles differ from the reference", model_misses);
-    end
+    check(fco_misses == 0, $sformatf("alignment: %0d cycles differ from the reference", fco_misses));
+    check(model_misses == 0, $sformatf("checker: %0d cycles differ from the reference", model_misses));
 
     $display("divider phase %0d", divider.phase);
     $display("%0d passed, %0d failed", passed, failed);

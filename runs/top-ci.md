@@ -182,6 +182,7 @@ a time.
 | 7de9dcf | did not start        |   1 s | run with /usr/bin ahead of the Python of the build machine in PATH; that Python is managed by its distribution and pip refused numpy, so `.ci/run` stopped. 95dd50a retries with --break-system-packages |
 | 95dd50a | 18 passed, 0 failed  | 472 s | release 2.1 (1990cba) with its records, 22 top-level cases and the three training runs in test-top (472 s), 26 of 26 planted faults caught, alone on the machine; `.ci/run` took 7 min 53 s in all |
 | 8017fbf | 18 passed, 0 failed  | 418 s | the README and records of release 2.1, alone on the machine; `.ci/run` took 6 min 59 s in all |
+| 3672930 | 18 passed, 0 failed  | 479 s | the capture bench's pass and fail counts through one check task, alone on the machine; `.ci/run` took 8 min 0 s in all |
 
 In the last run test-top took 554 s and faults 533 s, the longest two targets, which ran side by side.
 

@@ -2631,11 +2631,11 @@ held rather than trusted. The frame of such a pass carries the pair's tag,
 and it is marked invalid only by the live flags of the framer.
 
 A stale estimate whose number, epoch and second all equal those of the
-next symbol cannot be told from its own. Because the number and the epoch
-restart with the sample domain, this can happen when a sample reset comes
-within a few symbols after lock. The unit then uses the old estimates for
-as many symbols as were queued, and discards the new ones once the tags
-part.
+next symbol cannot be told from its own. Only the number restarts with the
+sample domain, and the epoch is kept (section 3.2.8), so this can happen
+only when 16 further probes pass before the first pair after the reset
+reaches the unit (section 4). The unit then uses the old estimates for as
+many symbols as were queued, and discards the new ones once the tags part.
 
 At power-up every tap is 0, every entry of table 0 is b = 0, a = 1,024
 (training on every tone) and every entry of table 1 is 0. The host
@@ -4420,9 +4420,7 @@ pilot estimate follows the drift between slips from the pilots alone
 symbol. The data SNR lies 4.1 dB below that of the run without offset
 (24.34 dB), because the DAC image of the tones above 480 folds back with a
 phase that turns with the offset and acts as noise. The loading of section
-11.4 counts that image as noise, so those tones carry at most 1 bit. Note
-that a symbol with a refused fit would still leave a valid frame, because
-the valid flag of Table 5.2 does not include fit_ok.
+11.4 counts that image as noise, so those tones carry at most 1 bit.
 
 A step of the offset from +50 to -50 ppm within one stream lost lock for
 about 25 symbols in an earlier run, because the loop integrator needs about

@@ -3490,7 +3490,11 @@ Address  Name           Access  Bits         Field
 =======  =============  ======  ===========  ===================================
 0x0060   SNR_CONTROL    RW      3:0          period_log2 m, reset 8
 0x0061   SNR_STATUS     RO      15:0         complete periods
-0x0070   PRBS_CONTROL   WO      0, 1         copy the counters, then clear them
+0x0070   PRBS_CONTROL   WO      0            copy the counters
+                                1            clear the counters. Alone it
+                                             takes no copy, and with bit 0
+                                             the copy is taken in the cycle
+                                             of the clear
 0x0071   PRBS_STATUS    RO      0            checker locked, live
                                 1            copy present since the last copy
                                              command

@@ -2980,12 +2980,15 @@ as follows.
 * A fall at any other time, including during a status or CRC word with
   valid set, starts an empty frame at the next boundary.
 
-Either way the first status word after a fall carries the invalid mark.
-Empty frames are also sent when no descriptor has been present for 264
-link cycles, and then every 132 cycles until one arrives. An empty frame
-carries type 01, table 0, count 0, the number and epoch of the last data
-frame (0 after reset) and the two live flags. The counters advance when a
-status word is formed.
+Either way the first status word after a fall carries the invalid mark. Out
+of a link reset a low live condition counts as a fall, so an empty invalid
+frame starts at once. Empty frames are also sent when no descriptor has
+been present for 264 link cycles, and then every 132 cycles until one
+arrives. The 264 cycles count from the last descriptor or from the end of
+the reset, and an empty frame sent for a fall does not restart them. An
+empty frame carries type 01, table 0, count 0, the number and epoch of the
+last data frame (0 after reset) and the two live flags. The counters
+advance when a status word is formed.
 
 The framer has four stages. The first chooses the word and reads the FIFO
 two cycles ahead of the word, the second forms the word from the FIFO
@@ -3118,12 +3121,12 @@ link_rst   the packer drops the pass in progress  the framer sends idle words, a
            tone cycles after link_rst falls       status or CRC word
 =========  =====================================  ================================
 
-After a link reset the framer counts a low live condition as a fall, so an
-empty frame marks the output invalid in the first cycles after the reset.
-The clock monitor is not reset by RESET.link (section 7.2), so
-adc_clock_good keeps its value and frames are valid again as soon as the
-lock flag has crossed. The receiver must discard a frame that ends without
-its CRC word. The sample-side counter of the monitor is never reset.
+The lock flag leaves its synchronizer low after a link reset, so the first
+frame is the empty invalid frame of section 3.7.5. The clock monitor is not
+reset by RESET.link (section 7.2), so adc_clock_good keeps its value and
+frames are valid again as soon as the lock flag has crossed. The receiver
+must discard a frame that ends without its CRC word. The sample-side
+counter of the monitor is never reset.
 
 3.7.10 Clock Crossings
 ~~~~~~~~~~~~~~~~~~~~~~

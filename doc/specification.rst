@@ -658,6 +658,13 @@ and
 
 that is C >= (lock_frac / 16) E. A dark input therefore never locks.
 
+A loss of light is seen as dark only while the converter's output then
+stays below sqrt(min_energy / 3) steps in magnitude, that is at most 4 steps
+at the default of 64. A constant output of c steps gives 2E = 96 c^2 and
+passes the test like any periodic input once it is bright. The converter
+must therefore settle within that bound when the light is lost, or
+min_energy must be set above 3 c^2 for its settled output c.
+
 A bright symbol whose 2E is below one eighth of a reference energy is faint.
 The reference is set to 2E of the probe at acquisition and then follows every
 passing symbol as ref = ref + floor((2E - ref) / 16). A faint symbol that

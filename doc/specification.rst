@@ -939,7 +939,13 @@ Control         Width  Default  Meaning
 ==============  =====  =======  ==========================================
 lock_frac       4      4        lock when C >= lock_frac / 16 of E
 min_energy      16     64       lock only when E >= 16 min_energy
-backoff         5      8        window start ahead of the prefix end
+backoff         5      8        window start ahead of the prefix end,
+                                usable from 2 to 31 - D for a channel
+                                memory of D samples. The loop moves the
+                                window in one-sample steps either way,
+                                so a smaller backoff takes in samples of
+                                the next symbol and a larger one the
+                                tail of the previous symbol
 track_kp        16     4096     proportional step, 2^-16 sample
 track_ki        8      16       frequency step, 2^-16 sample per symbol
 flywheel        4      4        failing symbols before a new search

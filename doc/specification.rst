@@ -4369,7 +4369,8 @@ invalid frames. The taps, the loading tables and the references are never
 cleared by a loss. Once the clock or the signal returns, the sync unit
 searches again, and the first locked symbols are decoded with the held taps.
 The pilot fit absorbs the new window position, so the lane returns to its
-former error level without host action.
+former error level without host action, provided the received level has
+not moved beyond the limits of section 10.4.
 
 10.2 Reconvergence Criterion
 ----------------------------
@@ -4447,6 +4448,41 @@ about 25 symbols in an earlier run, because the loop integrator needs about
 430 symbols to reverse. A real oscillator drifts far more slowly, so this
 case is not covered by the figures and was not repeated after the change of
 the pilot estimate.
+
+10.4 Received Level Steps
+-------------------------
+
+The taps are decision-directed and have no gain reference, so they follow a
+sudden step of the received level only while the decisions stay right. A
+step down takes the outer level of an axis with M levels onto its decision
+threshold at 20 log10(1 - 1/(M - 1)) dB, and noise brings the limit closer
+to 0 dB. Beyond it the taps settle at a wrong gain with lock held and the
+pilot fit accepted, so frames leave valid with wrong bits and no flag. A
+larger step, in lock or across a loss, is outside the lane's limits and
+needs a retrain with a training table (section 2.4). At 1 and 2 bits the
+slicer sets no limit, and the lock test of section 3.2.3 bounds the step
+instead.
+
+Table 10.3 gives the limit for each number of bits a tone, with M the
+levels of the in-phase axis, and the largest step down that the model
+followed and the smallest that it did not.
+
+==========  ==========  ==========  ==========  ===========
+Bits        Levels M    Threshold   Followed    Not followed
+==========  ==========  ==========  ==========  ===========
+1, 2        2           none        -6.0 dB
+3, 4        4           -3.52 dB    -3.3 dB     -3.5 dB
+5, 6        8           -1.34 dB    -1.3 dB     -1.4 dB
+==========  ==========  ==========  ==========  ===========
+
+The runs take the full-load stream of section 11.6 for 2,200 symbols with
+every data tone at 2, 4 or 6 bits, a data SNR of 30.3 dB and mu_shift = 4,
+and step the level in lock at transmitted symbol 1,200. A step counts as
+followed when the last 398 symbols of the run, from the 600th after the
+step, carry no bit error. At -1.4 dB and 6 bits 317 of them had errors, and
+from -1.5 dB every one did, all in valid frames. Steps up of 3 dB at 6
+bits, 6.5 dB at 4 bits and 6 dB at 2 bits were followed. No run was made at
+1, 3 or 5 bits, and the runs are not among the figures of section 11.6.
 
 11 Reference Model
 ==================

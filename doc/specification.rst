@@ -3134,12 +3134,12 @@ link_rst   the packer drops the pass in progress  the framer sends idle words, a
            tone cycles after link_rst falls       status or CRC word
 =========  =====================================  ================================
 
-The lock flag leaves its synchronizer low after a link reset, so the first
-frame is the empty invalid frame of section 3.7.5. The clock monitor is not
-reset by RESET.link (section 7.2), so adc_clock_good keeps its value and
-frames are valid again as soon as the lock flag has crossed. The receiver
-must discard a frame that ends without its CRC word. The sample-side
-counter of the monitor is never reset.
+The synchronizer of the lock flag is reset low with the link side, so the
+first frame after a link reset is the empty invalid frame of section 3.7.5.
+The clock monitor is not reset by RESET.link (section 7.2), so
+adc_clock_good keeps its value and frames are valid again as soon as the
+lock flag has crossed. The receiver must discard a frame that ends without
+its CRC word. The sample-side counter of the monitor is never reset.
 
 3.7.10 Clock Crossings
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -13,7 +13,8 @@ HOST_RTL   := rtl/host/cdc_pulse.sv rtl/host/qspi_slave.sv rtl/host/mem_bridge.s
               rtl/host/adc_spi_master.sv rtl/host/host_port.sv rtl/top/domain_reset.sv
 HOST_TB    := tb/top/cdc_checks.sv tb/unit/host/tb_host.sv
 
-.PHONY: test-host lint-top check-pins synth pack pnr pnr-try pnr-seeds pin-paths bit usage loads ooc-host
+.PHONY: test-host lint-top check-pins synth pack pnr pnr-try pnr-seeds pin-paths bit usage loads ooc-host \
+        plant-pnr-checks
 
 TOP_LPF  := constraints/dmt_rx.lpf
 TOP_PRIM := tb/prim/ehxplll.v tb/prim/eclksyncb.v tb/prim/clkdivf.v
@@ -97,6 +98,13 @@ PNR_THREADS ?= 3
 PNR_FLAGS   := --85k --package CABGA554 --speed $(SPEED) --lpf $(TOP_LPF) --pre-place flow/floorplan.py \
                --placer static --router router2 --threads $(PNR_THREADS)
 
+# Clocks of every whole-device verdict, each judged at the frequency of its
+# FREQUENCY statement in the constraints. The edge clocks drive only the
+# I/O gearboxes and osc_25m only the PLL, so nextpnr reports no figure for
+# them.
+TOP_CLOCKS     := sample_clk tone_clk link_clk host_clk qspi_sclk
+CROSSING_TABLE := doc/specification.rst
+
 # Characterization only: timing may fail, and the result is never a sign-off.
 # Router2 writes its congestion maps each iteration for flow/congestion.py.
 PNR_TRY := $(TOP_BUILD)/try
@@ -108,8 +116,12 @@ pnr-try: $(TOP_BUILD)/dmt_rx_top.json check-pins
 	  --placer static --router router2 --seed $(or $(SEED),$(TOP_SEED)) --threads $(PNR_THREADS) \
 	  --timing-allow-fail --router2-heatmap $(PNR_TRY)/heat --report $(PNR_TRY)/report.json \
 	  --write $(PNR_TRY)/routed.json -l $(PNR_TRY)/pnr.log -q
-	-$(PYTHON) flow/fmax.py $(PNR_TRY)/report.json
-	-$(PYTHON) flow/check_crossings.py $(PNR_TRY)/report.json
+	-$(PYTHON) flow/fmax.py $(PNR_TRY)/report.json --lpf $(TOP_LPF) $(TOP_CLOCKS)
+	-CROSS_SPEED=$(SPEED) CROSS_PATHS=$(PNR_TRY)/crossings.json CROSS_NETLIST=$< nextpnr-ecp5 --85k \
+	  --package CABGA554 --speed $(SPEED) --json $(PNR_TRY)/routed.json --lpf $(TOP_LPF) \
+	  --run flow/crossing_paths.py -l $(PNR_TRY)/crossing_paths.log -q > /dev/null
+	-$(PYTHON) flow/check_crossings.py $(PNR_TRY)/report.json $(PNR_TRY)/crossings.json --lpf $(TOP_LPF) \
+	  --table $(CROSSING_TABLE)
 	-$(PYTHON) flow/congestion.py $(PNR_TRY)/pnr.log $(PNR_TRY)/heat --regions $(PNR_TRY)/regions.json \
 	  --netlist $(PNR_TRY)/routed.json
 	$(PYTHON) flow/check_regions.py $(PNR_TRY)/routed.json $(PNR_TRY)/regions.json
@@ -130,12 +142,18 @@ PNR_TIMEOUT ?= 3000
 
 # One seed's verdict. Each part runs, so that every figure is reported. A
 # route of another speed grade, or one that does not name its grade, fails.
+# Every clock of TOP_CLOCKS must be in the report at the frequency of its
+# FREQUENCY statement, and no other clock may be, because nextpnr times a
+# clock whose FREQUENCY line names no net at its default target.
 PNR_CHECK  = ( status=0; \
                test "$$(cat $(TOP_BUILD)/seed$(1)/speed 2>/dev/null)" = $(SPEED) \
                  || { echo "seed $(1): not routed for speed grade $(SPEED)"; status=1; }; \
                test "$$(cat $(TOP_BUILD)/seed$(1)/status)" = 0 || status=1; \
-               $(PYTHON) flow/fmax.py $(TOP_BUILD)/seed$(1)/report.json || status=1; \
-               $(PYTHON) flow/check_crossings.py $(TOP_BUILD)/seed$(1)/report.json || status=1; \
+               $(PYTHON) flow/fmax.py $(TOP_BUILD)/seed$(1)/report.json --lpf $(TOP_LPF) $(TOP_CLOCKS) \
+                 || status=1; \
+               $(MAKE) --no-print-directory $(TOP_BUILD)/seed$(1)/crossings.json || status=1; \
+               $(PYTHON) flow/check_crossings.py $(TOP_BUILD)/seed$(1)/report.json \
+                 $(TOP_BUILD)/seed$(1)/crossings.json --lpf $(TOP_LPF) --table $(CROSSING_TABLE) || status=1; \
                $(PYTHON) flow/check_regions.py $(TOP_BUILD)/seed$(1)/routed.json \
                  $(TOP_BUILD)/seed$(1)/regions.json || status=1; \
                exit $$status )
@@ -155,6 +173,16 @@ $(TOP_BUILD)/seed%/report.json: $(TOP_BUILD)/dmt_rx_top.json $$(PNR_STAMP)
 	  --write $(@D)/routed.json -l $(@D)/pnr.log -q; echo $$? > $(@D)/status
 	test -f $@.part || { echo "seed $*: no report, nextpnr exit $$(cat $(@D)/status)"; echo '{}' > $@.part; }
 	mv $@.part $@
+
+# Paths between clocks of a routed seed, in its routed delays and the cell
+# figures of its speed grade. As for the hold bound, a seed that was not
+# routed, or was routed for another grade, fails here.
+$(TOP_BUILD)/seed%/crossings.json: $(TOP_BUILD)/seed%/routed.json flow/crossing_paths.py $$(PNR_STAMP)
+	rm -f $@
+	test "$$(cat $(@D)/speed 2>/dev/null)" = $(SPEED) || { echo "seed $*: not routed for speed grade $(SPEED)"; exit 1; }
+	CROSS_SPEED=$(SPEED) CROSS_PATHS=$@ CROSS_NETLIST=$(TOP_BUILD)/dmt_rx_top.json nextpnr-ecp5 --85k \
+	  --package CABGA554 --speed $(SPEED) --json $< --lpf $(TOP_LPF) --run flow/crossing_paths.py \
+	  -l $(@D)/crossing_paths.log -q > /dev/null
 
 # Hold bound of a routed seed, with the cell figures of its speed grade. It
 # has no rule for the routed netlist, so a seed that was not routed fails
@@ -179,6 +207,14 @@ pnr-seeds: $(foreach seed,$(PNR_SEEDS),$(TOP_BUILD)/seed$(seed)/report.json)
 # The committed seed alone, judged as in pnr-seeds
 pnr: $(TOP_BUILD)/seed$(TOP_SEED)/report.json check-pins
 	$(call PNR_CHECK,$(TOP_SEED))
+
+# The clock and crossing verdicts must fail on planted copies of the
+# committed seed's report and paths: sample_clk timed at 12 MHz with no
+# link_clk, a read data path of 25 ns behind a reset path, a tighter row
+# bound, a row missing and the path file missing. No route is started.
+plant-pnr-checks:
+	$(PYTHON) flow/plant_pnr_checks.py $(TOP_BUILD)/seed$(TOP_SEED) $(TOP_BUILD)/plant \
+	  --lpf $(TOP_LPF) --table $(CROSSING_TABLE) $(TOP_CLOCKS)
 
 # The io release after cs_n of the committed seed's route, in routed delays
 # and the cell figures of its speed grade, against Table 3.2 of the

@@ -4203,8 +4203,9 @@ in CI. In phase 0 the same copy passes the normal case.
 Table 8.1 lists the crossings of the top level and the host port. The
 crossings inside units are listed in their own sections. The bound is the
 largest routed delay from the source flop to the first destination flop
-that the design tolerates. nextpnr does not take false paths, so these are
-checked on the routed design and not by its timing report.
+that the design tolerates. nextpnr does not take false paths and reports
+only the worst path of each pair of clocks, so these are checked on the
+routed design and not by its timing report (section 14.1).
 
 ===  =====================  =====================================  ===============  ===================
 No.  From, to               Signal                                 Kind             Bound
@@ -5695,6 +5696,24 @@ and a clock that is missing from the report, not named or constrained to
 another frequency fails. ``make ooc`` runs the targets of all eight units
 and fails if any fails.
 
+The verdict of a whole-device seed names the five clocks of
+``TOP_CLOCKS`` in ``mk/top.mk``, each at the frequency of its FREQUENCY
+statement in the constraints, and fails in the same way. The edge clocks
+drive only the I/O gearboxes and osc_25m only the PLL, so nextpnr reports
+no figure for them. ``flow/crossing_paths.py`` runs inside nextpnr on the
+routed netlist of each seed and gives the worst path from every other
+clock to every capture pin, in nextpnr's route delays and the greatest
+cell figures of the grade. ``flow/check_crossings.py`` holds each data,
+enable, address and select path to one period of the faster clock (10 ns
+between host_clk and qspi_sclk) and to the bound of its row of Table 8.1
+where that is tighter. Paths into the asynchronous reset of a flip-flop
+and the reads of a distributed RAM written on another clock are listed
+apart with their routed delay. The check fails on a row of Table 8.1 with
+no path, on a clock without a FREQUENCY statement, and on a worst path of
+nextpnr's report that the path file does not hold at nextpnr's delay or
+more. ``make plant-pnr-checks`` shows both checks failing on planted
+copies of the committed seed's report and paths.
+
 Table 14.1 lists the parts, their targets and their bars.
 
 ================  =====================  ==============================================
@@ -5723,13 +5742,15 @@ test                                     every frame equal to the model, after t
 Four-state run    ``sim-top-4state``     Icarus run of normal and reset, no unknown on
                                          a control output after reset, both compared
                                          with the model
-Place and route   ``pnr-seeds``          every clock met, every crossing within its
-                                         bound and at most 0.5 % of the constrained
-                                         cells outside their floorplan regions, on
-                                         the committed seed and on at least one of
-                                         the three other seeds of 1 to 4, on the
-                                         grade of ``SPEED``, all four reported, a
-                                         seed stopped after 50 minutes
+Place and route   ``pnr-seeds``          every named clock at its own frequency and
+                                         met, every row of Table 8.1 found, every
+                                         crossing path within its bound and at most
+                                         0.5 % of the constrained cells outside
+                                         their floorplan regions, on the committed
+                                         seed and on at least one of the three
+                                         other seeds of 1 to 4, on the grade of
+                                         ``SPEED``, all four reported, a seed
+                                         stopped after 50 minutes
 Hold              ``hold-seeds``         no hold violation line from nextpnr and the
                                          hold bound met (section 8.4 of the interface
                                          document) on the committed seed and on at

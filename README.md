@@ -79,6 +79,7 @@ above its own rate).
 | `pnr`             | place and route of the committed seed, no allow-fail           |
 | `pnr-seeds`       | the committed seed and three others side by side (`make -j4`)  |
 | `hold-seeds`      | hold verdict and hold bound of every routed seed               |
+| `plant-pnr-checks` | planted copies of the committed seed's report that the clock and crossing verdicts must fail |
 | `hold-cases`      | small designs that the hold check must fail or pass            |
 | `ooc`             | every unit's `ooc-<unit>`, fails if any fails                  |
 | `check-constraints` | pins, banks, I/O standards and frequencies equal to release 1.0 |
@@ -95,6 +96,14 @@ default, and `make release SPEED=8` rebuilds the grade 8 flow. A seed
 routed for another grade fails its verdict instead of being read.
 `flow/seed` gives the committed seed of each grade, one line of grade and
 seed each, and the verdict fails on a grade that it does not list.
+
+The verdict of every seed names each clock of `TOP_CLOCKS` at the
+frequency of its FREQUENCY statement (`flow/fmax.py`), so a clock that
+nextpnr timed at another target or not at all fails. It bounds every
+routed path between two clocks, found inside nextpnr by
+`flow/crossing_paths.py`, against its pair and its row of the crossing
+table (`flow/check_crossings.py`, sections 8 and 14.1 of the
+specification).
 
 Every whole-device place and route runs `flow/floorplan.py` before
 placement, which gives each unit a region along the data flow (section
@@ -136,10 +145,10 @@ figures of releases 1.0 and 2.0.
 | Sampling offset of +-50 ppm | 33 word crossings each way, no loss of lock, 0 errors, model | met | 3192e65 | model-rerun |
 | Every unit a third faster than its clock, grade 7 | every unit and clock out of context against its own constraint; least margin the split's sample_clk at 141.14 MHz against 133.01, the equalizer 131.16 MHz against 100; the capture has no out-of-context target (known issue 4) | met | ac3a844, 89850b6 | release-2.1 |
 | Every unit a third faster than its clock, grade 8 | every unit and clock out of context on the RTL of release 2.0 | met | 6edcf66 | grade8-2.0 |
-| Whole device meets every clock, grade 7, committed seed and one other | committed seed 2 at tone 90.03, sample 105.76, link 122.01, host 67.46, qspi 148.92 MHz; seed 1 at 89.32, 100.17, 140.11, 66.12 and 148.41 MHz; seeds 3 and 4 missed sample_clk at 99.61 and 99.73 MHz | met | 1990cba | release-2.1, pnr-grade7-2.1 |
+| Whole device meets every clock, grade 7, committed seed and one other | committed seed 2 at tone 90.03, sample 105.76, link 122.01, host 67.46, qspi 148.92 MHz; seed 1 at 89.32, 100.17, 140.11, 66.12 and 148.41 MHz; seeds 3 and 4 missed sample_clk at 99.61 and 99.73 MHz; seed 2 judged again with every clock named at its own frequency | met | 1990cba | release-2.1, pnr-grade7-2.1, pnr-checks |
 | Whole device meets every clock, grade 8 | release 1.0: all four seeds met every clock. RTL of release 2.0: all four seeds met every clock and hold, committed seed 1 at tone 107.35, sample 113.51, link 157.75, host 84.31, qspi 175.25 MHz; not run on the RTL of release 2.1 | met (release 2.0) | 4307922, 6edcf66 | release-1.0, grade8-2.0 |
 | Hold on every clock, grade 7 | seeds 1 to 4: no nextpnr hold line, hold bound met with the grade 7 figures, worst slack 0.329 ns | met | 1990cba | release-2.1 |
-| Every crossing listed and bounded in routed delays | 14 clock pairs within bounds on seeds 1 to 4, grade 7, the training result word among them | met | 1990cba | release-2.1 |
+| Every crossing listed and bounded in routed delays | committed seed 2, grade 7: all 27 rows of Table 8.1 found, 1,478 data paths of 25 clock pairs within their bounds, worst 9.312 ns against 13.333 (host_clk to tone_clk); seeds 1, 3 and 4 not checked again since the check bounds every path (known issue 31) | met | 1990cba | pnr-checks |
 | Units within a tenth of release 1.0 | every unit synthesized alone within 1.10 of release 1.0 in LUTs, flip-flops, EBR and multipliers; the capture's flip-flops at 1.095 and the pilot's at 1.083 | met | 1990cba | release-2.1, growth-alone |
 | Constraints unchanged from release 1.0 | every pin, bank, I/O standard and FREQUENCY statement equal to 4307922 | met | 1990cba | release-2.1 |
 | Line coverage of the RTL at least 90 % | 96.7 % (3,714 of 3,839 lines) over the 22 CI cases | met | 1990cba | release-2.1 |
@@ -328,3 +337,13 @@ up.
     the weaker signal can be acquired again. The top-level comparison does
     not compare a frame's sym_lock flag with the model, and the sync bench
     checks sym_lock against the rule.
+31. The crossing check bounds every routed path between two clocks only
+    since run pnr-checks, which checked committed seed 2 alone. Seeds 1,
+    3 and 4 of release 2.1 were judged by the worst path of each pair,
+    which skipped a pair whose worst path ends at a reset pin, and were
+    not routed again. The path file keeps the worst path of each clock
+    into each capture pin, so a second register of the same clock into
+    that pin is bounded by it but not named. One crossing is in no table:
+    host_rst asserts the reset of the quad-SPI request toggle on
+    qspi_sclk (2.095 ns on seed 2), which the check prints and does not
+    fail.

@@ -13,7 +13,6 @@ from dmt.params import N_FFT, N_SYM, WORD_SAMPLES, Tag
 # --------------------------------------------------------------------------
 WINDOW          = 32          # correlation window, samples
 LOCK_WINDOW     = 24          # lock test window, samples
-LOCK_GUARD      = 4           # lock window end ahead of the tail
 DELAY           = N_FFT       # prefix to tail distance
 FILL_WORDS      = 132         # words after the trigger before the first search
 SEARCH_BLOCKS   = 4           # symbols summed by the search
@@ -26,8 +25,15 @@ PHASE_ONE       = 1 << 16     # one sample of loop phase
 FREQ_LIMIT      = (1 << 15) - 1
 FAINT_RATIO     = 8           # faint below 1/8 of the reference energy
 REFERENCE_SHIFT = 4           # reference filter, 1/16 per symbol
+COPY_SHIFT      = 4           # copy test, 2 P- within 1/16 of max(2E, reference)
+NOISE_SHIFT     = 7           # plus 8 times the mismatch reference
 
 IDLE, SEARCH, PROBE, LOCK, FLYWHEEL, HOLD = range(6)
+
+
+def lock_guard(backoff):
+    """Samples from the lock window end to the tail at a backoff (Table 3.2.1)."""
+    return min(7, max(1, min(backoff - 5, 3), backoff - 21))
 
 
 @dataclass
@@ -92,6 +98,7 @@ class SymbolSync:
         self.misses = 0
         self.backoff = 0
         self.reference = 0
+        self.noise = 0
         self.faint_run = 0
         self.current = None
         self.following = None
@@ -233,14 +240,20 @@ class SymbolSync:
     # ----------------------------------------------------------------------
     # Lock test and early-late detector at one tail position
     # ----------------------------------------------------------------------
-    def _measure(self, tail):
+    def _measure(self, tail, backoff, probe=False):
         c4, _ = self._c4_e2(tail - 1, tail + 1)
-        end = tail - LOCK_GUARD
+        end = tail - lock_guard(backoff)
         lock_c4, lock_e2 = self._c4_e2(end, end, LOCK_WINDOW)
         ctl = self.controls
         energy = int(lock_e2[0])
         bright = energy >= ctl.min_energy << 5
         passed = bright and 8 * int(lock_c4[0]) >= ctl.lock_frac * energy
+        # The probe sets both references, so the copy test starts with the
+        # first tracked symbol.
+        self.mismatch = energy - int(lock_c4[0])
+        if not probe:
+            limit = max(energy, self.reference) + (self.noise << NOISE_SHIFT)
+            passed = passed and self.mismatch << COPY_SHIFT <= limit
         faint = bright and FAINT_RATIO * energy < self.reference
         early_late = int(np.sign(c4[2] - c4[0]))
         return passed, faint, energy, early_late
@@ -259,11 +272,12 @@ class SymbolSync:
         tail = self.probe_tail
         if not self._available(tail):
             return False
-        passed, _, energy, _ = self._measure(tail)
+        passed, _, energy, _ = self._measure(tail, self.controls.backoff, probe=True)
         if not passed:
             self._restart(tail)
             return True
         self.reference = energy
+        self.noise = self.mismatch
         self.acquisitions += 1
         self.epoch = (self.epoch + 1) & 15
         self.probe_word = tail >> 3
@@ -295,7 +309,7 @@ class SymbolSync:
         if not self._available(symbol.tail):
             return False
         ctl = self.controls
-        passed, faint, energy, early_late = self._measure(symbol.tail)
+        passed, faint, energy, early_late = self._measure(symbol.tail, self.backoff)
 
         # A faint window in lock proves nothing either way and keeps the lock
         # state, for FAINT_LIMIT symbols in a row at most, with its tag and
@@ -306,6 +320,7 @@ class SymbolSync:
         self.faint_run = self.faint_run + 1 if held and not passed else 0
         if passed:
             self.reference += (energy - self.reference) >> REFERENCE_SHIFT
+            self.noise += (self.mismatch - self.noise) >> REFERENCE_SHIFT
 
         # capture and pairing
         if symbol.captured:

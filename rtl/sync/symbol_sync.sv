@@ -242,22 +242,43 @@ module symbol_sync
   assign measure_hit  = hit_next && cor_new;
   assign measure_load = load_next && cor_measure;
 
+  // The lock window ends guard samples before the tail, in the tail word or
+  // the word before it. The guard follows the backoff (specification Table
+  // 3.2.1), so that the window sits against the edge of the prefix copy
+  // that the FFT window can least afford to lose.
+  logic [4:0] guard_backoff, acquired_backoff;
+  logic [2:0] guard, lock_lane;
+  logic       lock_previous;
+
+  assign guard_backoff = (state == PROBE) ? backoff : acquired_backoff;
+
+  always_ff @(posedge clk) begin
+    if (guard_backoff >= 5'd28)      guard <= 3'd7;
+    else if (guard_backoff >= 5'd25) guard <= 3'(guard_backoff - 5'd21);
+    else if (guard_backoff >= 5'd8)  guard <= 3'd3;
+    else if (guard_backoff >= 5'd7)  guard <= 3'd2;
+    else                             guard <= 3'd1;
+
+    lock_lane     <= target[2:0] - guard;
+    lock_previous <= target[2:0] < guard;
+  end
+
   // The values that the measurement needs from the tail word and the word
-  // before it are picked as those words pass, using the lane of the tail,
-  // which is set symbols ahead and holds until the measurement.
+  // before it are picked as those words pass, using lanes that are set
+  // symbols ahead and hold until the measurement.
   logic signed [22:0] last32, last24, early_word, late_word, lock_c_word;
   logic        [22:0] last_e24, lock_e_word;
 
   always_ff @(posedge clk) begin
     if (cor_measure) begin
       last32   <= c32[7];
-      last24   <= c24[{1'b1, measure_lane[1:0]}];
-      last_e24 <= e24[{1'b1, measure_lane[1:0]}];
+      last24   <= c24[lock_lane];
+      last_e24 <= e24[lock_lane];
 
       early_word  <= (measure_lane == 3'd0) ? last32 : c32[measure_lane - 3'd1];
       late_word   <= c32[measure_lane + 3'd1];
-      lock_c_word <= measure_lane[2] ? c24[{1'b0, measure_lane[1:0]}] : last24;
-      lock_e_word <= measure_lane[2] ? e24[{1'b0, measure_lane[1:0]}] : last_e24;
+      lock_c_word <= lock_previous ? last24 : c24[lock_lane];
+      lock_e_word <= lock_previous ? last_e24 : e24[lock_lane];
     end
   end
 
@@ -268,6 +289,9 @@ module symbol_sync
   logic signed [26:0] lock_lhs, lock_lhs_q;
   logic [26:0]        lock_rhs, lock_rhs_high, lock_rhs_q;
   logic               energy_ok, energy_ok_q, passed;
+  logic [23:0]        mismatch, noise;
+  logic [31:0]        noise_limit, reference_limit, energy_limit;
+  logic               energy_larger, copy_ok, probing;
   logic               faint_energy, faint, faint_lock;
   logic [4:0]         faint_run;   // never above 16, so bit 4 marks the limit
   logic [22:0]        reference;
@@ -311,11 +335,21 @@ module symbol_sync
     faint_energy  <= {lock_e, 3'b0} < {3'b0, reference};
     early_late    <= (late > early) ? 2'sd1 : (late < early) ? -2'sd1 : 2'sd0;
 
+    // copy test limit, the larger of 2E and the reference plus 128 times
+    // the mismatch reference, which move only at decisions
+    noise_limit     <= {1'b0, noise, 7'b0};
+    reference_limit <= 32'(reference) + noise_limit;
+    mismatch        <= {1'b0, lock_e} - {lock_c[22], lock_c};
+    energy_limit    <= 32'(lock_e) + noise_limit;
+    energy_larger   <= lock_e > reference;
+    probing         <= state == PROBE;
+
     // lock test, the sum and the compare in separate cycles
     lock_lhs_q  <= lock_lhs;
     lock_rhs_q  <= lock_rhs + lock_rhs_high;
     energy_ok_q <= energy_ok;
-    passed      <= energy_ok_q && lock_lhs_q >= $signed(lock_rhs_q);
+    copy_ok     <= {4'b0, mismatch, 4'b0} <= (energy_larger ? energy_limit : reference_limit);
+    passed      <= energy_ok_q && lock_lhs_q >= $signed(lock_rhs_q) && (copy_ok || probing);
     faint       <= energy_ok && faint_energy;
   end
 
@@ -419,7 +453,6 @@ module symbol_sync
   // The capture starts with the word after the first sample of the window,
   // so the offset is eight samples short of the prefix and backoff.
   logic [18:0] capture_offset;
-  logic [4:0]  acquired_backoff;
   logic        push_pending, push_bank, push_second;
   logic [18:0] capture_start;
 
@@ -467,6 +500,7 @@ module symbol_sync
         capture_offset <= 19'(N_FFT - 1 - 8) + 19'(backoff);
         acquired_backoff <= backoff;
         reference      <= lock_e;
+        noise          <= mismatch;
         measuring      <= 1'b1;
 
         current.tail     <= probe_tail + 19'(N_SYM);
@@ -499,6 +533,7 @@ module symbol_sync
       logic [9:0]  window_next;
       logic        held;
       logic signed [23:0] change;
+      logic signed [24:0] noise_change;
 
       // A faint window in lock proves nothing either way and keeps the lock
       // state, for 16 symbols in a row at most. Its tag and sym_lock show no
@@ -506,7 +541,11 @@ module symbol_sync
       // tell from the old one.
       held   = held_q;
       change = $signed({1'b0, lock_e}) - $signed({1'b0, reference});
-      if (passed) reference <= reference + 23'(change >>> 4);
+      noise_change = $signed({1'b0, mismatch}) - $signed({1'b0, noise});
+      if (passed) begin
+        reference <= reference + 23'(change >>> 4);
+        noise     <= noise + 24'(noise_change >>> 4);
+      end
       faint_run <= (held && !passed) ? faint_run + 5'd1 : 5'd0;
 
       // pairing

@@ -12,7 +12,9 @@ import reconverge
 
 # Lock test of the symbol sync with the controls of the run
 LOCK_WINDOW = 24
-LOCK_GUARD  = 4
+LOCK_GUARD  = 3             # at backoff 8
+COPY_SHIFT  = 4
+NOISE_SHIFT = 7
 FAINT_RATIO = 8
 FAINT_LIMIT = 16
 LOCK_FRAC   = 4
@@ -43,15 +45,21 @@ def level_step_scenario():
         sync_writes=[(0, lane.SYNC_LOCK, MIN_ENERGY << 16 | LOCK_FRAC)])
 
 
-def lock_test(samples, tail, reference):
-    """Pass, faint and 2E of the lock window at a tail position (section 3.2.3)."""
+def lock_test(samples, tail, reference, noise=None):
+    """Pass, faint, 2E and 2 P- of the lock window at a tail position (section 3.2.3).
+
+    With noise None the copy test is left out, as at a probe.
+    """
     last = tail - LOCK_GUARD
     new = samples[last - LOCK_WINDOW + 1:last + 1]
     old = samples[last - LOCK_WINDOW + 1 - N_FFT:last + 1 - N_FFT]
     c4 = 4 * int(np.sum(new * old))
     e2 = 2 * int(np.sum(new * new + old * old))
     bright = e2 >= 32 * MIN_ENERGY
-    return bright and 8 * c4 >= LOCK_FRAC * e2, bright and FAINT_RATIO * e2 < reference, e2
+    passed = bright and 8 * c4 >= LOCK_FRAC * e2
+    if noise is not None:
+        passed = passed and (e2 - c4) << COPY_SHIFT <= max(e2, reference) + (noise << NOISE_SHIFT)
+    return passed, bright and FAINT_RATIO * e2 < reference, e2, e2 - c4
 
 
 @pytest.fixture(scope="module")
@@ -69,17 +77,19 @@ def faint_failures(samples, positions):
     follows the passing ones, and a failure that is not faint leaves lock.
     """
     found = []
-    epoch, reference, locked = None, None, False
+    epoch, reference, noise, locked = None, None, None, False
     for index, (_, tag, position) in enumerate(positions):
         if position is None:
             continue
         if tag.epoch != epoch:
-            epoch, reference, locked = tag.epoch, None, True
-        passed, faint, energy = lock_test(samples, position + N_FFT - 1 + tag.backoff, reference or 0)
+            epoch, reference, noise, locked = tag.epoch, None, None, True
+        passed, faint, energy, mismatch = lock_test(samples, position + N_FFT - 1 + tag.backoff,
+                                                    reference or 0, noise)
         if reference is None:
-            reference = energy
+            reference, noise = energy, mismatch
         if passed:
             reference += (energy - reference) // 16
+            noise += (mismatch - noise) // 16
             locked = True
         elif faint and locked:
             found.append(index)
@@ -108,16 +118,17 @@ def test_step_gives_faint_failing_symbols(run):
     first_epoch = positions[0][1].epoch
     tails = [p + N_FFT - 1 + tag.backoff for _, tag, p in positions
              if tag.epoch == first_epoch and p is not None]
-    reference = None
+    reference = noise = None
     kinds = []
     for tail in tails:
-        passed, faint, energy = lock_test(stream.samples, tail, reference or 0)
+        passed, faint, energy, mismatch = lock_test(stream.samples, tail, reference or 0, noise)
         if reference is None:
-            reference = energy
+            reference, noise = energy, mismatch
         if tail - LOCK_GUARD >= step:
             kinds.append("P" if passed else "f" if faint else "x")
         elif passed:
             reference += (energy - reference) // 16
+            noise += (mismatch - noise) // 16
     assert kinds, "no symbol of the first epoch was captured after the step"
     assert kinds[:FAINT_LIMIT + 1] == ["f"] * min(len(kinds), FAINT_LIMIT + 1), \
         f"symbols after the step judged {''.join(kinds)}"
@@ -219,7 +230,7 @@ def test_frames_without_pass_or_fit_are_invalid(run):
                                                  result.frames):
         if position is None:
             continue
-        passed, _, _ = lock_test(stream.samples, position + N_FFT - 1 + tag.backoff, 0)
+        passed, _, _, _ = lock_test(stream.samples, position + N_FFT - 1 + tag.backoff, 0)
         if not passed and not record.fit_ok and frame.valid:
             wrong.append(tag.number)
     assert not wrong, f"valid frames of symbols without a pass or fit_ok: {wrong[:8]}"

@@ -26,7 +26,9 @@ FLYWHEEL   = 4
 
 # Lock test and faint hold, from the text of the specification
 LOCK_WINDOW = 24
-LOCK_GUARD  = 4
+LOCK_GUARD  = 3             # at backoff 8
+COPY_SHIFT  = 4
+NOISE_SHIFT = 7
 FAINT_RATIO = 8
 FAINT_LIMIT = 16
 
@@ -52,7 +54,7 @@ SNR_DB = 22.0
 CASES = [
     dict(name="ride", seed=21, symbols=80, fade=(40, 16), lead_words=300,
          note="16 faint symbols, as many as the bound holds"),
-    dict(name="bound", seed=22, symbols=110, fade=(42, 24), lead_words=0,
+    dict(name="bound", seed=23, symbols=110, fade=(42, 24), lead_words=0,
          note="24 faint symbols, lock ends on the 17th"),
     dict(name="step", seed=23, symbols=96, step=(41, -12.0, 300), lead_words=0,
          note="12 dB down with the timing 300 samples later"),
@@ -97,17 +99,23 @@ def case_samples(case):
 # --------------------------------------------------------------------------
 # Reference judgement of each symbol
 # --------------------------------------------------------------------------
-def lock_test(samples, tail, reference):
-    """Pass, faint and 2E of the lock window at a tail position."""
+def lock_test(samples, tail, reference, noise=None):
+    """Pass, faint, 2E and 2 P- of the lock window at a tail position.
+
+    The probe has no copy test and is judged with noise None.
+    """
     last = tail - LOCK_GUARD
     new = samples[last - LOCK_WINDOW + 1:last + 1]
     old = samples[last - LOCK_WINDOW + 1 - N_FFT:last + 1 - N_FFT]
     c4 = 4 * int(np.sum(new * old))
     e2 = 2 * int(np.sum(new * new + old * old))
     bright = e2 >= 32 * MIN_ENERGY
+    mismatch = e2 - c4
     passed = bright and 8 * c4 >= LOCK_FRAC * e2
+    if noise is not None:
+        passed = passed and mismatch << COPY_SHIFT <= max(e2, reference) + (noise << NOISE_SHIFT)
     faint = bright and FAINT_RATIO * e2 < reference
-    return passed, faint, e2
+    return passed, faint, e2, mismatch
 
 
 def judge_epoch(samples, tails, signal_end):
@@ -121,16 +129,17 @@ def judge_epoch(samples, tails, signal_end):
     and in sym_lock, while a faint one keeps the lock state for the bound.
     """
     probe = tails[0] - 2 * N_SYM
-    _, _, reference = lock_test(samples, probe, 0)
+    _, _, reference, noise = lock_test(samples, probe, 0)
     state, run, misses = "lock", 0, 0
     judged, kinds, end = [], [], None
     decisions = [(probe, 1)]
     for tail in [probe + N_SYM] + list(tails):
         if tail >= signal_end:
             break
-        passed, faint, energy = lock_test(samples, tail, reference)
+        passed, faint, energy, mismatch = lock_test(samples, tail, reference, noise)
         if passed:
             reference += (energy - reference) // 16
+            noise += (mismatch - noise) // 16
             state, run, misses, kind = "lock", 0, 0, "P"
         elif faint and state == "lock":
             run += 1

@@ -647,16 +647,43 @@ probe position.
 3.2.3 Lock Test
 ~~~~~~~~~~~~~~~
 
-Every symbol is judged on its own metric, with no averaging. The lock window
-is the 24 samples that end 4 samples before the tail position. A timing
-error of up to 4 samples either way keeps it inside the prefix and its copy,
-less the channel memory on the early side. With 4C and 2E taken over the lock window, a
-symbol is bright when 2E >= 32 min_energy, and it passes when it is bright
-and
+The lock window is the 24 samples that end g samples before the tail
+position. The guard g follows the backoff B taken at acquisition (the
+control's value at the probe): g is 3 for B from 8 to 24, B - 5 below that
+but at least 1, and B - 21 above it but at most 7. With 4C and 2E taken over
+the lock window, a symbol is bright when 2E >= 32 min_energy, and it passes
+the correlation test when it is bright and
 
    8 (4C) >= lock_frac (2E),
 
 that is C >= (lock_frac / 16) E. A dark input therefore never locks.
+
+Every symbol after the probe must also pass the copy test, which bounds the
+mismatch 2E - 4C = 2 P- of the lock window:
+
+   16 (2E - 4C) <= max(2E, ref) + 128 mis
+
+Here ref is the energy reference of the faint rule below, and the mismatch
+reference mis is set to 2E - 4C of the probe at acquisition and then follows
+every passing symbol as mis = mis + floor((2E - 4C - mis) / 16). The probe
+is judged on the correlation test alone.
+
+In lock the samples of the window differ from their copies only by noise,
+by the sampling offset and by the tails of neighbouring symbols that the
+link spreads across the ends of the prefix, so 2 P- stays near mis. A
+sample that no longer matches its copy adds about 4P, against a ref near
+96P, so at high SNR two to three of them fail the test. A timing move of d
+samples, the symbol arriving earlier, unmatches d - g samples at the end of
+the window, and a move the other way unmatches its first samples once d
+exceeds 8 - g less the channel memory D. The FFT window holds the symbol for
+moves of up to B samples earlier and 32 - B - D later, so the guard puts
+the window against the edge that the FFT window can least afford to lose.
+For backoffs from 4 to 28 the test then fails at high SNR before the FFT
+window takes in a sample of a neighbouring symbol. Below and above that range
+the window has less room than the guard of the lock window, and the test
+fails one to three samples after it. The correlation test alone passes a
+symbol while 12 of its 24 samples still match, that is for moves of up to
+about 16 samples either way.
 
 A loss of light is seen as dark only while the converter's output then
 stays below sqrt(min_energy / 3) steps in magnitude, that is at most 4 steps

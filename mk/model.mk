@@ -4,7 +4,7 @@
 
 MODEL_BUILD := $(BUILD)/model
 
-.PHONY: cases cases-write long-cases model-figures test-model
+.PHONY: cases cases-write long-cases lock-runs model-figures test-model
 
 test: test-model
 
@@ -24,6 +24,12 @@ LONG_RUNS ?= converge full_load swap reconverge sfo_plus sfo_minus snapshot
 
 long-cases:
 	$(PYTHON) -m dmt.cases --long $(LONG_RUNS) --out $(MODEL_BUILD)/cases
+
+# Copy test margins over three links and timing jumps at four backoffs
+lock-runs:
+	mkdir -p $(MODEL_BUILD)
+	$(PYTHON) model/tools/lock_runs.py > $(MODEL_BUILD)/lock_runs.txt; \
+	  status=$$?; cat $(MODEL_BUILD)/lock_runs.txt; exit $$status
 
 model-figures:
 	mkdir -p $(MODEL_BUILD)

@@ -32,7 +32,7 @@ IDLE, SEARCH, PROBE, LOCK, FLYWHEEL, HOLD = range(6)
 
 
 def lock_guard(backoff):
-    """Samples from the lock window end to the tail at a backoff (Table 3.2.1)."""
+    """Samples from the lock window end to the tail at a backoff."""
     return min(7, max(1, min(backoff - 5, 3), backoff - 21))
 
 

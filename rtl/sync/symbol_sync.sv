@@ -243,9 +243,9 @@ module symbol_sync
   assign measure_load = load_next && cor_measure;
 
   // The lock window ends guard samples before the tail, in the tail word or
-  // the word before it. The guard follows the backoff (specification Table
-  // 3.2.1), so that the window sits against the edge of the prefix copy
-  // that the FFT window can least afford to lose.
+  // the word before it. The guard follows the backoff, so that the window
+  // sits against the edge of the prefix copy that the FFT window can least
+  // afford to lose.
   logic [4:0] guard_backoff, acquired_backoff;
   logic [2:0] guard, lock_lane;
   logic       lock_previous;

@@ -679,9 +679,9 @@ exceeds 8 - g less the channel memory D. The FFT window holds the symbol for
 moves of up to B samples earlier and 32 - B - D later, so the guard puts
 the window against the edge that the FFT window can least afford to lose.
 For backoffs from 4 to 28 the test then fails at high SNR before the FFT
-window takes in a sample of a neighbouring symbol. Below and above that range
-the window has less room than the guard of the lock window, and the test
-fails one to three samples after it. The correlation test alone passes a
+window takes in a sample of a neighbouring symbol, and below 4 one or two
+samples after it. Above 28 the lock window cannot reach the start of the
+copy, and a move of a few samples later can pass (section 3.2.4). The correlation test alone passes a
 symbol while 12 of its 24 samples still match, that is for moves of up to
 about 16 samples either way.
 
@@ -758,6 +758,19 @@ is itself correlated so that X has only 12 degrees of freedom, the rate at
 (2.5e-6 a year). A false loss costs one symbol marked out of lock and one
 flywheel step, not a reacquisition.
 
+The copy test adds no false loss from noise. With noise alone in the
+window, 2 P- = 4 (P / SNR) X and mis settles near its mean 96 P / SNR, so
+a symbol fails only for X > 1.5 SNR + 192, with a probability below 4e-28
+a symbol (1e-14 a year) at any SNR. Its losses in lock come instead from
+the mismatch that the link and the sampling offset leave in the window,
+which follows the data. In run model-lock-test, 6,000 symbols at each
+setting, the left side of the copy test reached at most 0.076 of the
+right side on the 25 km link of section 11.3 at 50 ppm and 60 dB, and 0.20
+at 20 dB, with a tail that falls off like that of noise. With 2 GHz optics
+it reached 0.50, and 0.68 with an ideal DAC as well, on a heavy tail from
+the ringing of the sharp band edge, so one false loss a year is not shown
+for such links.
+
 Out of lock the two windows are independent. With U and V the energies of
 (a + b) and (a - b), a false pass needs U > ((1 + 2f) / (1 - 2f)) V, an
 F(nu, nu) tail, where nu is the number of independent samples in the window.
@@ -775,8 +788,13 @@ nu     False pass / symbol  Faint window / symbol
 A real loss with signal present, such as a jump of the transmitter timing,
 is therefore marked on the first symbol after the event with probability
 0.966 or more, and on the first or second with probability 0.998 or more,
-for nu of 12 and up. A dropout to darkness fails the energy test on the first
-symbol whose lock window falls in it, with certainty.
+for nu of 12 and up. A move of the timing too small to leave the windows
+independent fails the copy test instead. In run model-lock-test, jumps of 5
+to 31 samples either way at backoffs 2, 8 and 24 each ended the lock or
+were followed with no valid frame carrying a wrong bit, while at backoff 31
+jumps of 5 and 7 samples later left 8 and 30 such frames (section 3.2.3). A
+dropout to darkness fails the energy test on the first symbol whose lock
+window falls in it, with certainty.
 
 3.2.5 Timing Loop
 ~~~~~~~~~~~~~~~~~

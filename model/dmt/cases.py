@@ -45,6 +45,14 @@ class Scenario:
     signal is scaled and arrives later by the jump, while the receiver
     noise stays. Sync writes are (word, address, value) host writes of
     the sync controls, word 0 meaning before the first search.
+
+    Clock skips are (ADC sample, samples) stops of the converter clock
+    short enough for the clock monitor to pass, so the samples of the stop
+    are never taken and no reset follows. Deskew moves are (word, pair,
+    setting) DESKEW writes in traffic, and the lane model leaves out the
+    words that the capture holds back while the line moves, 4 a step unless
+    a fourth item gives the count. Pilot scrambles name transmitted symbols
+    whose pilots are sent with random phases.
     """
 
     name:         str
@@ -66,6 +74,9 @@ class Scenario:
     clock_rates:  list = field(default_factory=list)
     level_steps:  list = field(default_factory=list)
     sync_writes:  list = field(default_factory=list)
+    clock_skips:  list = field(default_factory=list)
+    deskew_moves: list = field(default_factory=list)
+    pilot_scrambles: list = field(default_factory=list)
     corrupt:      int = 0
     note:         str = ""
 
@@ -80,6 +91,7 @@ class Stream:
     gain:          float
     clipped:       np.ndarray = None
     analog:        np.ndarray = None
+    pin_events:    list = field(default_factory=list)
 
     @property
     def words(self):
@@ -109,6 +121,10 @@ def build(scenario):
         payload.append(bits)
     for start, count in scenario.tx_pauses:
         signal[start * N_SYM:(start + count) * N_SYM] = 0.0
+    scramble = np.random.default_rng(scenario.seed + 2)
+    for i in sorted(scenario.pilot_scrambles):
+        signal[i * N_SYM:(i + 1) * N_SYM] = channel.scramble_pilots(signal[i * N_SYM:(i + 1) * N_SYM],
+                                                                    scramble)
 
     # link and ADC
     ch = channel.Channel(link=scenario.link, delay=scenario.delay, snr_db=scenario.snr_db,
@@ -131,22 +147,30 @@ def build(scenario):
 
     # sample-domain events, latest first so earlier positions hold
     events = []
-    for start, length in sorted(scenario.clock_losses, reverse=True):
+    pins = []
+    for start, length in sorted(scenario.clock_losses + scenario.clock_skips, reverse=True):
         samples = channel.clock_loss(samples, start, length)
         clipped = channel.clock_loss(clipped, start, length)
         analog = channel.clock_loss(analog, start, length)
     removed = 0
-    for start, length in sorted(scenario.clock_losses):
+    for start, length in sorted(scenario.clock_losses + scenario.clock_skips):
         word = (start - removed) // WORD_SAMPLES
-        events.append(SampleEvent(word, word + RESTART_WORDS, "clock_loss", length))
+        if (start, length) in scenario.clock_skips:
+            pins.append((word, f"skip {length}"))
+        else:
+            events.append(SampleEvent(word, word + RESTART_WORDS, "clock_loss", length))
         removed += length
+    for word, pair, setting, *_ in scenario.deskew_moves:
+        pins.append((word, f"write {DESKEW + pair:04x} {setting:08x}"))
+    for i in scenario.pilot_scrambles:
+        pins.append((symbol_word(i, scenario.delay), f"scramble {i}"))
     for word, length in scenario.resets:
         events.append(SampleEvent(word, word + length + RESTART_WORDS, "reset", length))
     for word, address, value in scenario.sync_writes:
         events.append(SampleEvent(word, word, "write", write=(address, value)))
     samples = samples[:len(samples) - len(samples) % WORD_SAMPLES]
     return Stream(scenario, samples, sorted(events, key=lambda e: e.word), payload,
-                  numbers, tx.gain, clipped[:len(samples)], analog[:len(samples)])
+                  numbers, tx.gain, clipped[:len(samples)], analog[:len(samples)], sorted(pins))
 
 
 # --------------------------------------------------------------------------
@@ -185,12 +209,62 @@ def level_steps(scenario, ch, signal, analog, tone_power):
     return out
 
 
+def signal_time(scenario):
+    """Transmitted sample that each ADC sample of the stream holds.
+
+    The time is counted from the first transmitted sample with the link
+    delay taken off, so symbol i spans i N_SYM to i N_SYM + 1,055 and its
+    prefix the first 32 of those. Level steps, clock losses and clock
+    skips are applied as the stream has them.
+    """
+    count = int(scenario.delay) + scenario.symbols * N_SYM
+    count -= count % WORD_SAMPLES
+    rates = scenario.clock_rates or scenario.sfo_ppm
+    base = channel.sample_times(count, scenario.delay, rates) - link_delay(scenario.link)
+    times = base.copy()
+    for at, (_, _, jump) in zip(level_step_samples(scenario), scenario.level_steps):
+        times[at:] = base[at:] - jump
+    for start, length in sorted(scenario.clock_losses + scenario.clock_skips, reverse=True):
+        times = channel.clock_loss(times, start, length)
+    return times[:len(times) - len(times) % WORD_SAMPLES]
+
+
+# --------------------------------------------------------------------------
+# Deskew moves
+# --------------------------------------------------------------------------
+DESKEW = 0x0030
+
+# Words from the one at which the testbench starts a DESKEW write to the
+# first word that the capture holds back, read from the seen words of the
+# top-level case deskew_move. A move of s steps holds back up to 4 s words
+# (section 3.1.2), fewer by the phase of the step loop at which the write
+# arrives, and that case held back 68 and 66 for its two moves of 17. The
+# top-level comparison runs the model on the seen words, so only the model
+# runs depend on these counts.
+DESKEW_LATE = 40
+
+
+def taken_words(scenario, count):
+    """Indices of the words that reach the sync, every deskew move left out."""
+    keep = np.ones(count, dtype=bool)
+    setting = {}
+    for word, pair, value, *held in sorted(scenario.deskew_moves):
+        steps = abs(value - setting.get(pair, 0))
+        setting[pair] = value
+        first = word + DESKEW_LATE
+        keep[first:first + (held[0] if held else 4 * steps)] = False
+    return np.flatnonzero(keep)
+
+
 def run(scenario, lane=None, track=False):
     stream = build(scenario)
     lane = lane or Lane()
     if track:
         lane.pair_hook = WindowTracker(stream.samples)
-    lane.run(stream.words, stream.sample_events, scenario.host)
+    taken = taken_words(scenario, len(stream.words))
+    events = [SampleEvent(*(int(np.searchsorted(taken, w)) for w in (e.word, e.resume)),
+                          e.kind, e.length, e.write) for e in stream.sample_events]
+    lane.run(stream.words[taken], events, scenario.host)
     return stream, lane
 
 
@@ -314,7 +388,7 @@ def short_cases():
     for name, ppm in (("clock_fast", 20000.0), ("clock_marginal", 10000.0)):
         cases.append(traffic(name, 72, f"ADC clock {ppm / 1e4:.0f} % fast for 12,800 samples in "
                              "mid-traffic", clock_rates=[(0, 0.0), (40000, ppm), (52800, 0.0)]))
-    return cases + monitor_cases() + training_cases() + hold_cases()
+    return cases + monitor_cases() + training_cases() + hold_cases() + jump_cases() + status_cases()
 
 
 # --------------------------------------------------------------------------
@@ -430,6 +504,95 @@ def hold_cases():
 
 
 # --------------------------------------------------------------------------
+# Timing jump cases for the top-level testbench
+# --------------------------------------------------------------------------
+# An ideal channel with a whole-sample delay has no memory, so a window
+# holds its symbol exactly when it starts within the 32 prefix samples.
+# The converter's own noise, 45 dB down, keeps the training symbols apart
+# at the ADC, since the window search takes the first of equal windows.
+IDEAL_LINK = channel.Link(dac_rolloff=0.0, tx_bandwidth=np.inf, rx_bandwidth=np.inf, fiber_length=0.0)
+JUMP_RMS   = 16.0
+JUMP_SNR   = 45.0
+JUMP_AT    = 80
+
+
+def mixed_bits(k):
+    """1 to 6 bits in turn along the tones."""
+    return 1 + k % 6
+
+
+def mixed_table(tones=None):
+    """Training table with 1 to 6 bits on the given tones, every data tone by default."""
+    load = np.zeros(loading.TABLE_SIZE, dtype=np.int64)
+    chosen = list(range(1, loading.TABLE_SIZE)) if tones is None else list(tones)
+    load[chosen] = [mixed_bits(k) for k in chosen]
+    table = loading.training_table()
+    data = loading.build(load, loading.equal_power_amp(load))
+    table[chosen] = data[chosen]
+    return table
+
+
+def jump_scenario(name, symbols, note, table=None, backoff=8, **settings):
+    """Traffic at 1 to 6 bits a tone over the ideal channel.
+
+    The six-bit tones need the 60 training symbols at mu_shift 3 before the
+    step is set to 4, or they see a few bit errors before any event.
+    """
+    table = mixed_table(SPARSE_TONES) if table is None else table
+    return Scenario(name, symbols, link=IDEAL_LINK, delay=1500.0, snr_db=JUMP_SNR, adc_rms=JUMP_RMS,
+                    tx_tables=(loading.training_table(), table), tx_steps=[(60, 1, None)],
+                    host=bring_up(table, start=2, fast=3) + [HostEvent(0, 50, "mu_shift", (4,))],
+                    sync_writes=[(0, SYNC_WINDOW, 4 << 8 | backoff)], note=note, **settings)
+
+
+def jump_cases():
+    start = JUMP_AT * N_SYM + 1500
+    cases = [
+        jump_scenario("jump_early", JUMP_AT + 64, "Transmitter timing 12 samples earlier in traffic at "
+                      "backoff 8", level_steps=[(JUMP_AT, 0.0, -12)]),
+        jump_scenario("jump_late", JUMP_AT + 64, "Transmitter timing 12 samples later in traffic at "
+                      "backoff 24", backoff=24, level_steps=[(JUMP_AT, 0.0, 12)]),
+        jump_scenario("clock_skip", JUMP_AT + 64, "Converter clock stopped for 11 samples (13.75 ns) in "
+                      "traffic, which the clock monitor passes", clock_skips=[(start + 200, 11)]),
+        jump_scenario("deskew_move", JUMP_AT + 64, "DESKEW6 set to 17 in traffic and back to 0 2.3 us later",
+                      deskew_moves=[(symbol_word(JUMP_AT, 1500.0), 6, 17, 68),
+                                    (symbol_word(JUMP_AT, 1500.0) + 230, 6, 0, 66)]),
+    ]
+
+    # Five jumps 40 symbols apart, each given from the timing before it
+    steps, total = [], 0
+    for i, jump in enumerate((9, 12, 14, 16, 10)):
+        total -= jump
+        steps.append((JUMP_AT + 40 * i, 0.0, total))
+    cases.append(jump_scenario("jump_repeat", JUMP_AT + 160 + 640, "Five forward jumps of 9 to 16 "
+                               "samples 40 symbols apart, then 600 symbols of traffic",
+                               level_steps=steps))
+    return cases
+
+
+# --------------------------------------------------------------------------
+# Status, error and register cases for the top-level testbench
+# --------------------------------------------------------------------------
+def status_cases():
+    sparse = sparse_table()
+    fast_link = channel.Link(tx_bandwidth=2e9, rx_bandwidth=2e9)
+
+    def traffic(name, symbols, note, **settings):
+        return Scenario(name, symbols, link=fast_link, tx_tables=(loading.training_table(), sparse),
+                        tx_steps=[(30, 1, None)], host=bring_up(sparse, start=2, fast=3), note=note,
+                        **settings)
+
+    return [
+        traffic("stop_status", 72, "ADC clock stopped for 20 us in traffic, status read during "
+                "the stop", clock_losses=[(symbol_word(44) * WORD_SAMPLES, 16000)]),
+        traffic("fit_refused", 64, "Two symbols in traffic whose pilots carry random phases",
+                pilot_scrambles=[44, 45]),
+        traffic("reset_registers", 80, "Board reset in traffic after reads of SCRATCH and "
+                "SPI_RDATA, a read while rst_n is low", resets=[(symbol_word(50), 1000)]),
+    ]
+
+
+# --------------------------------------------------------------------------
 # Long runs, generated on demand and never committed
 # --------------------------------------------------------------------------
 DESIGN_SNR  = 30.0
@@ -512,6 +675,8 @@ def format_events(scenario, stream):
             lines.append(f"word {event.word} {event.kind} {event.length} resume {event.resume}")
     for sample, ppm in scenario.clock_rates:
         lines.append(f"word {sample // WORD_SAMPLES} rate {int(ppm)}")
+    for word, text in stream.pin_events:
+        lines.append(f"word {word} {text}")
     for event in sorted(scenario.host, key=HostEvent.key):
         args = event.args
         if event.kind == "table_write":

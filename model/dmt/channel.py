@@ -6,7 +6,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from .params import N_FFT, WORD_SAMPLES
+from .params import N_CP, N_FFT, PILOT_TONES, WORD_SAMPLES
 
 SAMPLE_RATE = 800e6
 LIGHT_SPEED = 299792458.0
@@ -203,6 +203,18 @@ def corrupt(samples, positions, rng):
     out = samples.copy()
     out[positions] = rng.integers(-128, 128, len(positions))
     return out
+
+
+def scramble_pilots(symbol, rng):
+    """Transmitted symbol with each pilot turned by its own random phase.
+
+    The prefix is formed again from the new body, so the symbol stays
+    cyclic and only the pilot fit can see the change.
+    """
+    body = np.fft.rfft(np.asarray(symbol[N_CP:], dtype=float))
+    body[PILOT_TONES] *= np.exp(2j * np.pi * rng.random(len(PILOT_TONES)))
+    body = np.fft.irfft(body, N_FFT)
+    return np.concatenate((body[-N_CP:], body))
 
 
 # --------------------------------------------------------------------------

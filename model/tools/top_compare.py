@@ -17,6 +17,7 @@ from dmt.params import N_SYM, PILOT_TONES, WORD_SAMPLES, Tag
 from dmt.split import split
 
 import top_monitor
+import window_check
 
 SYMBOL_PS    = 1_320_000
 WORD_PS      = 10_000
@@ -40,6 +41,7 @@ class Log:
     drive:      dict = field(default_factory=dict)
     end:        int = None
     stops:      list = field(default_factory=list)
+    skips:      list = field(default_factory=list)
     starts:     list = field(default_factory=list)
     srst:       list = field(default_factory=list)
     trst:       list = field(default_factory=list)
@@ -98,6 +100,8 @@ def read_log(path):
                 log.end = int(rest[0])
             elif kind == "stop":
                 log.stops.append((int(rest[0]), int(rest[1])))
+            elif kind == "skip":
+                log.skips.append((int(rest[0]), int(rest[1])))
             elif kind == "start":
                 log.starts.append(int(rest[0]))
             elif kind in ("srst", "trst", "lrst", "hrst", "lock", "clock", "hpush", "hdone",
@@ -150,7 +154,7 @@ def read_log(path):
                 log.writes.append((int(rest[0]), int(rest[1], 16), int(rest[2], 16)))
             elif kind == "dump":
                 log.dump = int(rest[0])
-            elif kind in ("table", "mark", "first", "strobe"):
+            elif kind in ("table", "mark", "first", "strobe", "status"):
                 pass
             elif kind in top_monitor.KINDS:
                 log.monitor.append(top_monitor.parse(item))
@@ -201,12 +205,15 @@ def segments_of(log):
     return segments, rises
 
 
-def locate_segments(segments, file_words, result, data_from=0):
+def locate_segments(segments, file_words, result, data_from=0, holds=()):
     """File index of every seen word, checking that capture passed the pins through.
 
     Words seen before data_from, the time at which the first word of the
     case file was driven, are training patterns or lead-in and belong to no
-    file word.
+    file word. Within a span of holds, (first, last) times in ps, the
+    capture may hold words back while a delay line moves, and a seen word
+    that follows a pause of its word stream is then found again up to
+    HELD_LIMIT words further on in the file.
     """
     index_of = []
     position = 0
@@ -227,9 +234,19 @@ def locate_segments(segments, file_words, result, data_from=0):
             index_of.append(indices)
             continue
         bad = 0
+        held = 0
         for i in range(start, len(segment)):
-            expected = found + i - start
+            expected = found + i - start + held
             word = segment[i][1]
+            if expected < len(file_words) and file_words[expected] != word and i > start \
+                    and paused(segment[i - 1][0], segment[i][0], holds):
+                skip = held_words(file_words, expected, [w for _, w in segment[i:i + HELD_MATCH]])
+                if skip:
+                    held += skip
+                    expected += skip
+                    result.note(f"segment {number}: {skip} words at file word {expected - skip} "
+                                f"held back by the capture")
+                    result.figures["held_words"] = result.figures.get("held_words", 0) + skip
             if expected < len(file_words):
                 indices[i] = expected
                 if file_words[expected] != word:
@@ -238,9 +255,41 @@ def locate_segments(segments, file_words, result, data_from=0):
                 bad += 1
         if bad:
             result.fail(f"segment {number}: {bad} captured words differ from the pins")
-        position = found + len(segment) - start
+        position = found + len(segment) - start + held
         index_of.append(indices)
     return index_of
+
+
+# Words that the capture may hold back at once, and the seen words that
+# must match the file from the word found again
+HELD_LIMIT = 600
+HELD_MATCH = 8
+
+
+def paused(before, after, holds):
+    """The seen word stream paused between two words within a hold span."""
+    return after - before > 1.5 * WORD_PS and any(first <= after <= last for first, last in holds)
+
+
+def held_words(file_words, expected, seen):
+    """Words held back before the seen words, or 0 if they are not found."""
+    for skip in range(1, HELD_LIMIT + 1):
+        piece = file_words[expected + skip:expected + skip + len(seen)]
+        if len(piece) == len(seen) and piece == seen:
+            return skip
+    return 0
+
+
+# A DESKEW write reaches the capture at most 200 ns after the host takes
+# it (section 4.3 of the interface document), and a move of 127 steps
+# takes 5.08 us.
+DESKEW_FIRST, DESKEW_LAST = 0x0030, 0x003F
+DESKEW_SPAN_PS = 6_000_000
+
+
+def deskew_holds(log):
+    return [(time - 1_000_000, time + DESKEW_SPAN_PS) for time, address, _ in log.writes
+            if DESKEW_FIRST <= address <= DESKEW_LAST]
 
 
 class TopLane(Lane):
@@ -580,6 +629,8 @@ def loss_windows(log, file_words, scenario, index_time):
     starts = []
     for time, _ in log.stops:
         starts.append((time, "clock stop"))
+    for time, _ in log.skips:
+        starts.append((time, "clock skip"))
     for time, kind in log.resets:
         starts.append((time, f"{kind} reset"))
     for time, ppm in log.rates:
@@ -591,9 +642,13 @@ def loss_windows(log, file_words, scenario, index_time):
         word = (pause * N_SYM + int(scenario.delay)) // WORD_SAMPLES
         if word in index_time:
             starts.append((index_time[word], "signal loss"))
-    for sample in cases.level_step_samples(scenario) if scenario.level_steps else []:
+    for sample, (_, gain, _) in zip(cases.level_step_samples(scenario), scenario.level_steps) \
+            if scenario.level_steps else []:
         if sample // WORD_SAMPLES in index_time:
-            starts.append((index_time[sample // WORD_SAMPLES], "level step"))
+            starts.append((index_time[sample // WORD_SAMPLES], "level step" if gain else "timing jump"))
+    for word, *_ in scenario.deskew_moves:
+        if word in index_time:
+            starts.append((index_time[word], "deskew move"))
     if scenario.corrupt:
         clean = cases.build(cases.Scenario(**{**scenario.__dict__, "corrupt": 0}))
         clean_words = [channel.pack_word(w) for w in clean.words]
@@ -620,8 +675,15 @@ def loss_windows(log, file_words, scenario, index_time):
                 break
         if not low_seen:
             end = start + 2 * SYMBOL_PS
+        # After a change of timing the lock test can fail now and then for
+        # the rest of the case, and the model takes the live flags as good.
+        if what in TIMING_EVENTS:
+            end = None
         windows.append((start, (end if end is not None else 1 << 62) + AFTERMATH_PS, what))
     return windows
+
+
+TIMING_EVENTS = ("timing jump", "clock skip", "deskew move")
 
 
 def link_frames(log, result):
@@ -727,7 +789,7 @@ def compare(case, log_path, case_dir, result):
 
     # words the sync saw, as the model's input
     segments, rises = segments_of(log)
-    index_of = locate_segments(segments, file_words, result, log.drive.get(0, 0))
+    index_of = locate_segments(segments, file_words, result, log.drive.get(0, 0), deskew_holds(log))
     words, seen_index, sample_events = [], [], []
     for number, segment in enumerate(segments):
         if number > 0:
@@ -971,8 +1033,21 @@ def compare(case, log_path, case_dir, result):
         else:
             result.figures["step_relock_symbols"] = (relocked[0]["status_time"] - start) / SYMBOL_PS
 
+    # frames against their windows wherever the timing of the case changes
+    timed = any(jump for _, _, jump in scenario.level_steps) or scenario.clock_skips \
+        or scenario.deskew_moves
+    if timed:
+        verdict = window_verdict(scenario, lane, rtl, locator, seen_index)
+        for text in verdict.failures[:10]:
+            result.fail(text)
+        if len(verdict.failures) > 10:
+            result.fail(f"{len(verdict.failures) - 10} more frames against their windows")
+        for text in verdict.notes:
+            result.note(text)
+        result.figures.update(verdict.figures)
+
     # payload bit errors of every valid frame against the transmitter
-    if scenario.level_steps or scenario.sync_writes:
+    elif scenario.level_steps or scenario.sync_writes:
         stream = cases.build(scenario)
         count = BitChecker(stream.payload).count(lane.frames)
         result.figures.update(bits=count.bits, bit_errors=count.errors, unmatched=count.unmatched)
@@ -1042,6 +1117,49 @@ def compare(case, log_path, case_dir, result):
                           passes=len(passes), **{f"high_{k}": v for k, v in log.high.items()})
     if compared == 0:
         result.fail("no data frame compared")
+
+
+def window_verdict(scenario, lane, rtl, locator, seen_index):
+    """Every RTL frame against where its window lies in the case file.
+
+    Windows are found in the seen words and placed in the file through the
+    file index of each word, so a window across words that the capture
+    held back is not in one piece. Wrong bits are counted on the model's
+    frame, which the comparison above holds equal to the RTL's.
+    """
+    times = cases.signal_time(scenario)
+
+    def in_file(position):
+        if position is None or position // WORD_SAMPLES >= len(seen_index):
+            return None
+        index = seen_index[position // WORD_SAMPLES]
+        return None if index is None else index * WORD_SAMPLES + position % WORD_SAMPLES
+
+    windows = []
+    for segment, tag, position in locator.positions:
+        end = None if position is None else in_file(position + params.N_FFT - 1)
+        windows.append(window_check.place((segment, tag.number), in_file(position), end, times))
+
+    stream = cases.build(scenario)
+    count = BitChecker(stream.payload).count(lane.frames)
+    model_errors = {}
+    for frame, item in zip(lane.frames, count.per_frame):
+        model_errors[(frame.segment, frame.number)] = None if item is None else item[1]
+    frames = {}
+    for key, frame in rtl.items():
+        if frame["valid"] and frame["count"]:
+            frames[key] = (True, model_errors.get(key))
+        else:
+            frames[key] = (frame["valid"], 0)
+
+    # words held back by the capture within one segment
+    events = window_check.event_samples(scenario)
+    for previous, index in zip(seen_index, seen_index[1:]):
+        if previous is not None and index is not None and index > previous + 1:
+            events.append(index * WORD_SAMPLES)
+    verdict = window_check.judge(windows, frames, sorted(events))
+    verdict.figures.update(bits=count.bits, bit_errors=count.errors, unmatched=count.unmatched)
+    return verdict
 
 
 # Host registers, reset values and the tone-domain window

@@ -123,6 +123,9 @@ module tb_top;
   int          stop_count = 0;
   longint      reset_word [8];
   int          reset_count = 0;
+  longint      skip_word [8];
+  longint      skip_length [8];
+  int          skip_count = 0;
   real         adc_next = 0.0;
   bit          adc_started = 1'b0;
   bit          adc_done = 1'b0;
@@ -344,6 +347,8 @@ module tb_top;
     for (int i = 0; i < (data_skipped ? 0 : word_count); i++) begin
       for (int s = 0; s < stop_count; s++)
         if (stop_word[s] == i) adc_stop(stop_length[s]);
+      for (int s = 0; s < skip_count; s++)
+        if (skip_word[s] == i) adc_skip(skip_length[s]);
       word_now = i;
       $fdisplay(log_file, "drive %0d %0d", i, now_ps());
       adc_word(case_words[i]);
@@ -391,6 +396,7 @@ module tb_top;
       $fdisplay(log_file, "link %0d %x %08x", now_ps() + 1250, code, word);
     if (code == 4'b1001) begin
       mark_seen(word);
+      status_word_seen(word);
       rx_frames++;
     end
   endtask
@@ -832,6 +838,7 @@ module tb_top;
     if (log_file == 0) $fatal(1, "cannot write %s", log_path);
     converter_setup();
     read_case();
+    read_status_events();
     $fdisplay(log_file, "case %s words %0d", case_name, word_count);
 
     // power-up
@@ -929,6 +936,10 @@ module tb_top;
       (case_name == "adc_divider0"):     adc_divider0_case();
       (case_name == "train"):            train_data_case();
       (case_name == "train_offset"):     train_data_case();
+      (jump_case()):                     jump_case_setup();
+      (case_name == "stop_status"):      stop_status_case();
+      (case_name == "fit_refused"):      fit_refused_case();
+      (case_name == "reset_registers"):  reset_registers_case();
       default: ;
     endcase
 
@@ -979,5 +990,6 @@ module tb_top;
   end
 
 `include "tb_top_resets.svh"
+`include "tb_top_status.svh"
 
 endmodule

@@ -13,7 +13,7 @@ HOST_RTL   := rtl/host/cdc_pulse.sv rtl/host/qspi_slave.sv rtl/host/mem_bridge.s
               rtl/host/adc_spi_master.sv rtl/host/host_port.sv rtl/top/domain_reset.sv
 HOST_TB    := tb/top/cdc_checks.sv tb/unit/host/tb_host.sv
 
-.PHONY: test-host lint-top check-pins synth pack pnr pnr-try pnr-seeds pin-paths bit usage loads ooc-host
+.PHONY: test-host lint-top check-pins check-sync synth pack pnr pnr-try pnr-seeds pin-paths bit usage loads ooc-host
 
 TOP_LPF  := constraints/dmt_rx.lpf
 TOP_PRIM := tb/prim/ehxplll.v tb/prim/eclksyncb.v tb/prim/clkdivf.v
@@ -68,6 +68,22 @@ check-pins:
 # --------------------------------------------------------------------------
 # The ECP5 cells are read as a library so that their parameters elaborate.
 ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+# --------------------------------------------------------------------------
+# Synchronizer inputs
+# --------------------------------------------------------------------------
+# Every cdc_bit must take its input straight from a flip-flop of another
+# clock, so that no decode glitch reaches its first stage. The check reads
+# the RTL as yosys elaborates it, where opt_dff folds the synchronizer's
+# own reset into its flip-flop and leaves the data input bare.
+SYNC_SOURCES := $(TOP_BUILD)/sync_sources
+
+check-sync:
+	@mkdir -p $(SYNC_SOURCES); rm -f $(SYNC_SOURCES)/rtl.json
+	yosys -q -l $(SYNC_SOURCES)/yosys.log -p "read_slang -v $(ECP5_CELLS) $(DESIGN) --top dmt_rx_top; \
+	  hierarchy -top dmt_rx_top; proc; flatten; opt_expr; opt_clean; opt_dff; opt_clean; \
+	  write_json $(SYNC_SOURCES)/rtl.json" > /dev/null
+	$(PYTHON) flow/check_sync_sources.py $(SYNC_SOURCES)/rtl.json
 
 SYNTH_STAMP = $(call stamp,$(TOP_BUILD)/synth.sha1,$(DESIGN) $(ECP5_CELLS))
 PNR_STAMP   = $(call stamp,$(TOP_BUILD)/pnr.sha1,$(TOP_LPF) $(wildcard flow/floorplan.py flow/unit_names.py),speed $(SPEED))

@@ -12,7 +12,7 @@ JUMPS_JOBS  ?= 2
 # --------------------------------------------------------------------------
 # Eight model runs: jumps out of the window both ways, a jump that keeps the
 # window but not the pilot slope, two that must pass, a clock skip, the
-# deskew move and the five jumps. About 40 s on two workers.
+# deskew move and the five jumps. About 30 s on two workers.
 test-jumps:
 	@mkdir -p $(JUMPS_BUILD)
 	timeout 300 $(PYTHON) model/tools/timing_jumps.py ci --jobs $(JUMPS_JOBS) > $(JUMPS_BUILD)/ci.txt 2>&1; \

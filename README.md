@@ -23,15 +23,17 @@ bash .ci/run
 
 `.ci/run` checks the tools, installs the Python packages it uses (numpy,
 pytest) and runs `make ci`, which lints the design, runs the model tests,
-every unit testbench, the 22 top-level cases against the model, the
-three runs of the deskew training through the pins, the quad-SPI read
-timing bench, the pin check, synthesis of the whole design
-and packing for the device, the hold check's own cases and the
-planted-fault check. The targets run four
-at a time. Each target's log is kept in `build/ci/`, and the run ends with
-one line `ci: N passed, N failed, T s`. It took 472 s on 15 cores at
-95dd50a, alone on the machine, and `.ci/run` 7 min 53 s in all (run
-top-ci).
+the eight model runs across timing jumps, every unit testbench, the 22
+top-level cases against the model, the three runs of the deskew training
+through the pins, the quad-SPI read timing bench, the pin check, the check
+of every synchronizer's input, synthesis of the whole design and packing for
+the device, the hold check's own cases and the planted-fault check. The
+targets run four at a time. Each target's log is kept in `build/ci/`, and
+the run ends with one line `ci: N passed, N failed, T s`. It took 472 s on
+15 cores at 95dd50a, alone on the machine, and `.ci/run` 7 min 53 s in all
+(run top-ci). The timing-jump runs and the synchronizer check were added
+later and take about 30 s and 8 s alone (run fault-tests). CI fails on this
+checkout until the faults of known issues 31, 32 and 36 are mended.
 
 The tools are the open ECP5 flow as installed on the build machine: yosys
 0.69 with `read_slang` built in, nextpnr-ecp5 0.11, ecppack, Verilator
@@ -68,6 +70,10 @@ above its own rate).
 | `test-top`        | 22 short top-level cases, every frame compared with the model, and `test-train` |
 | `test-train`      | deskew training through the pins: all pairs trained then data decoded, a stuck pair refused, a pair half a bit off failing |
 | `test-top-quick`  | normal and reset only, the check of top-level planted faults   |
+| `test-top-pending` | eight top-level cases of faults still open (known issues 31 and 33 to 35), outside CI until they pass |
+| `test-jumps`      | eight lane model runs across timing jumps, a clock skip and a deskew move, every frame against where its window lies |
+| `sweep-jumps`     | outside CI, 269 such runs: jumps of 5 to 31 samples both ways at backoffs 2, 8, 24 and 31, clock stops of 8 to 16 samples, the deskew move with 65 to 68 words held back by each of its two moves, and five jumps in a row (about 4.5 min on four workers) |
+| `check-sync`      | every two-flop synchronizer takes its input straight from a flip-flop of another clock, judged on the RTL as yosys elaborates it |
 | `test-top-long`   | 3,000-symbol full-load run at the clock limits                 |
 | `sim-top-4state`  | normal and reset in Icarus, no unknown control output          |
 | `test-read-timing` | quad-SPI reads at the protocol's limits over every host_clk phase |
@@ -127,6 +133,7 @@ figures of releases 1.0 and 2.0.
 | Pilot timing range | backoffs 0, 8, 16 and 24 with channel delays of -4, 0 and +4 samples and +-50 ppm at 10 dB: 3 fit_ok clears and 0 slips in 400,000 symbols each, as at zero timing error, no fit_ok on a wrong table, model | met | 80a403a | pilot-range |
 | Backoff written in lock, one-symbol dropout | 0 bit errors and no frame valid with wrong bits (RTL case backoff_relock, model test) | met | 95dd50a | top-ci |
 | Bit-exact model, CI cases | 22 of 22 top-level cases and the train run, every data frame equal, RTL | met | 95dd50a | top-ci |
+| Invalid mark within two symbols where the window no longer holds the symbol | 138 of 269 model runs fail, among them every jump of 10 to 23 samples earlier at backoff 8, and the 5 top-level cases of known issue 31 fail with every frame equal to the model | not met | 3793a7b | fault-tests |
 | Every reset alone in mid-traffic, access in the first cycle after it | sample, tone, link and board resets and quad-SPI frames cut by chip select, each against Table 7.3 of the specification | met | 95dd50a | top-ci |
 | Monitor at the top level | snapshot of 15 pairs read over quad-SPI and replayed, SNR reads equal to the model, PRBS counters equal at three copies | met | 95dd50a | top-ci |
 | ADC setup port at the top level | 101 checks at the pins in 4- and 3-wire mode, divider 0 stored as 1, `adc_spi_master.sv` 97.5 % line coverage (release 1.0) | met | 95dd50a, 4307922 | top-ci, release-1.0 |
@@ -140,6 +147,7 @@ figures of releases 1.0 and 2.0.
 | Whole device meets every clock, grade 8 | release 1.0: all four seeds met every clock. RTL of release 2.0: all four seeds met every clock and hold, committed seed 1 at tone 107.35, sample 113.51, link 157.75, host 84.31, qspi 175.25 MHz; not run on the RTL of release 2.1 | met (release 2.0) | 4307922, 6edcf66 | release-1.0, grade8-2.0 |
 | Hold on every clock, grade 7 | seeds 1 to 4: no nextpnr hold line, hold bound met with the grade 7 figures, worst slack 0.329 ns | met | 1990cba | release-2.1 |
 | Every crossing listed and bounded in routed delays | 14 clock pairs within bounds on seeds 1 to 4, grade 7, the training result word among them | met | 1990cba | release-2.1 |
+| Every synchronizer fed by a flip-flop of its source clock | 52 of 53 synchronizers, the snapshot busy and done levels decoded from the state (known issue 36) | not met | 63e4ac6 | fault-tests |
 | Units within a tenth of release 1.0 | every unit synthesized alone within 1.10 of release 1.0 in LUTs, flip-flops, EBR and multipliers; the capture's flip-flops at 1.095 and the pilot's at 1.083 | met | 1990cba | release-2.1, growth-alone |
 | Constraints unchanged from release 1.0 | every pin, bank, I/O standard and FREQUENCY statement equal to 4307922 | met | 1990cba | release-2.1 |
 | Line coverage of the RTL at least 90 % | 96.7 % (3,714 of 3,839 lines) over the 22 CI cases | met | 1990cba | release-2.1 |
@@ -153,8 +161,9 @@ figures of releases 1.0 and 2.0.
 
 ## Known issues
 
-Each entry gives the issue and its reason. Release 2.1 meets every target
-of the table above, so no entry is an open target. The entries are
+Each entry gives the issue and its reason. Release 2.1 met every target of
+the table above that it lists. Entries 31 to 36 are faults found after it,
+each with a test that fails on the design as it stands. The entries are
 weaknesses, limits of the checks and margins that a later change may use
 up.
 
@@ -328,3 +337,65 @@ up.
     the weaker signal can be acquired again. The top-level comparison does
     not compare a frame's sym_lock flag with the model, and the sync bench
     checks sym_lock against the rule.
+31. The lock test passes symbols whose timing has moved beyond what the FFT
+    window can take, so frames whose window starts past the prefix or in the
+    tail of the symbol before leave valid. A window holds its symbol when it
+    starts 0 to 32 samples from the start of the prefix, less the channel's
+    memory, and at backoff B a jump of J samples moves that start from
+    32 - B to 32 - B + J for symbols that arrive earlier and 32 - B - J for
+    later ones. In `make sweep-jumps` jumps of 10 to 23 samples earlier at
+    backoff 8, 5 to 23 earlier at backoff 2, 8 to 22 later at backoff 24 and
+    5 to 22 later at backoff 31 keep the lock with such frames valid, and so
+    do clock stops of 10 to 16 samples at backoff 8. A deskew move of 17
+    steps and back holds back 130 to 136 words, a symbol and -16 to +32
+    samples, and in 15 of the 16 counts swept the lane either keeps the
+    window past the prefix or keeps the lock with its later frames one
+    transmitted symbol off, which the bit count shows as about half the bits
+    wrong, until it reacquires. The top-level cases `jump_early`,
+    `jump_late`, `clock_skip`, `deskew_move` and `jump_repeat` show it on
+    the RTL. After the five jumps of `jump_repeat` the window stays 12
+    samples past the prefix for the remaining 640 symbols, and 27 valid
+    frames carry wrong bits (run fault-tests).
+32. A jump of 16 to 23 samples that leaves the window within the prefix can
+    still leave valid frames with about half their bits wrong, at every
+    backoff swept, until the lock test fails and the lane reacquires. The
+    pilots, 32 tones apart, fit the slope of the jump less 32 samples as
+    well as the true one. A jump of 13 to 15 samples that keeps the window,
+    later at backoffs 2 and 8 and earlier at 24 and 31, fails the lock test
+    every few symbols for the 100 symbols swept after it, which costs frames
+    but no wrong bit.
+33. While the ADC clock is stopped the sample domain is in reset, yet
+    STATUS.sym_lock, STATUS.aligned, the status pins and the frames'
+    sym_lock flag stay high, and ERROR.lock_lost is set only when the clock
+    returns, because the sample domain's state is reported as its stopped
+    registers hold it. The top-level case `stop_status` fails on it.
+34. ERROR.table_not_ready is set by every symbol whose pilot fit is refused,
+    because the event is taken from the table-ready input of the link unit,
+    which is also low when the fit fails. The top-level case `fit_refused`
+    fails on it.
+35. The quad-SPI read word and SPI_RDATA keep their values through a board
+    reset, so a read while rst_n is low returns the last word read and
+    SPI_RDATA is not zero after it. The top-level case `reset_registers`
+    fails on it.
+36. The snapshot busy and done levels cross to host_clk from a decode of the
+    2-bit capture state, so a glitch of the decode can reach the
+    synchronizer. Zero-delay simulation cannot show it, and `make
+    check-sync` fails on it. The check accepts the reset views of the memory
+    bridge and the monitor by name, whose input is an OR of host_clk
+    flip-flops, so a glitch when two of them move in opposite directions on
+    one edge is not judged.
+37. The timing-jump checks judge a frame from where its window lies in the
+    case file, over an ideal channel without memory, so the bound of entry
+    31 is exact there and was not checked over a channel with memory. The
+    first window that reaches past an event may leave valid with wrong bits,
+    as the two-symbol limit allows, and a lane that never leaves a valid
+    frame again is caught only when none of the last 20 frames of a run is
+    valid. Reconvergence within 2,000 symbols is not asserted. The 269 swept
+    runs use the model only. The RTL runs one case of each kind, and the
+    deskew move was run on behavioural delay models only, at one phase of
+    the write. `check-sync` judges the synchronizers built from `cdc_bit` on
+    the elaborated RTL, not on the synthesized netlist, and a two-flop
+    synchronizer written by hand would not be found. A window one sample
+    past the prefix is judged outside, so a lock test must resolve one
+    sample to pass `jump_repeat`, whose first jump leaves the window 33
+    samples into the prefix.

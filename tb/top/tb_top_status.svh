@@ -8,7 +8,9 @@
   // A line "word W skip N" stops the converter clock for N sample times
   // before word W. The case file leaves those samples out, and the stop is
   // short enough for the clock monitor to pass, so no reset follows and
-  // no invalid mark is due for the stop itself.
+  // no invalid mark is due for the stop itself. The skips are kept in
+  // tb_top.sv, whose word loop reads them.
+  //
   // A line "word W scramble S" gives the first word of transmitted symbol
   // S, whose pilots carry random phases.
   longint scramble_word [8];

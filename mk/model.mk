@@ -4,7 +4,7 @@
 
 MODEL_BUILD := $(BUILD)/model
 
-.PHONY: cases cases-write long-cases lock-runs model-figures test-model
+.PHONY: cases cases-write level-runs long-cases lock-runs model-figures test-model
 
 test: test-model
 
@@ -30,6 +30,12 @@ lock-runs:
 	mkdir -p $(MODEL_BUILD)
 	$(PYTHON) model/tools/lock_runs.py > $(MODEL_BUILD)/lock_runs.txt; \
 	  status=$$?; cat $(MODEL_BUILD)/lock_runs.txt; exit $$status
+
+# Steps of the received level at 2, 4 and 6 bits a tone
+level-runs:
+	mkdir -p $(MODEL_BUILD)
+	$(PYTHON) model/tools/level_runs.py > $(MODEL_BUILD)/level_runs.txt; \
+	  status=$$?; cat $(MODEL_BUILD)/level_runs.txt; exit $$status
 
 model-figures:
 	mkdir -p $(MODEL_BUILD)

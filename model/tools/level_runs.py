@@ -55,45 +55,51 @@ def step_run(args):
     bits, tenths = args
     setting = scenario(bits, tenths)
     stream, result = cases.run(setting, lane.Lane(), track=True)
-    count = lane.BitChecker(stream.payload).count(result.frames)
+    frames, records = result.frames, result.records
     positions = result.pair_hook.positions
     problems = []
-    if len(positions) != len(result.frames) or len(result.records) != len(result.frames):
+    if len(positions) != len(frames) or len(records) != len(frames):
         problems.append("frames, records and window positions differ in number")
 
-    # The transmitted symbol of a frame is taken from where its window lies,
-    # so that invalid frames, which the bit checker cannot match, are placed
-    # too. A matched frame must agree with it.
+    # Each frame is placed by where its window lies in the stream and compared
+    # with the payload sent there. The bit checker of the lane model follows
+    # an acquisition by its epoch, which wraps after 16 acquisitions, and it
+    # cannot place a frame with many wrong bits.
     body = setting.delay + cases.link_delay(setting.link) + N_SYM - N_FFT
     sent = [None if position is None else round((position - body) / N_SYM)
             for _, _, position in positions]
-    if any(place is None for place in sent):
+    if any(place is None or not 0 <= place < setting.symbols for place in sent):
         problems.append("a window was not found in the stream")
-    for place, item in zip(sent, count.per_frame):
-        if item is not None and item[0] != place:
-            problems.append(f"frame matched to symbol {item[0]} lies at symbol {place}")
-            break
+    errors = []
+    for frame, place in zip(frames, sent):
+        if place is None or not frame.valid or len(frame.bits) == 0:
+            errors.append(None)
+        elif len(frame.bits) != len(stream.payload[place]):
+            errors.append(len(frame.bits))
+        else:
+            errors.append(int(np.count_nonzero(frame.bits != stream.payload[place])))
 
-    first = STEP_SYMBOL + JUDGE_AFTER
-    judged = [i for i, place in enumerate(sent) if place is not None and place >= first]
-    after = [i for i, place in enumerate(sent) if place is not None and place >= STEP_SYMBOL]
-    valid = sum(1 for i in judged if result.frames[i].valid and count.per_frame[i] is not None)
-    wrong = [count.per_frame[i][1] for i in judged
-             if count.per_frame[i] is not None and count.per_frame[i][1]]
-    unlocked = sum(1 for i in after if not result.records[i].tag.lock)
-    refused = sum(1 for i in after if not result.records[i].fit_ok)
-    epochs = len({(frame.segment, frame.epoch) for frame in result.frames})
-    snr = lane.snr_db(result.records)
-    before = [i for i, place in enumerate(sent)
-              if place is not None and STEP_SYMBOL - BEFORE <= place < STEP_SYMBOL]
-    followed = len(judged) == JUDGED and valid == JUDGED and not wrong
-    if followed and problems:
-        followed = False
-    return dict(bits=bits, tenths=tenths, followed=followed, judged=len(judged), valid=valid,
-                wrong_symbols=len(wrong), wrong_bits=int(sum(wrong)), unlocked=unlocked,
-                refused=refused, epochs=epochs, clipped=int(np.count_nonzero(stream.clipped)),
-                snr_before=mean_db(snr[before]), snr_after=mean_db(snr[judged]),
-                problems=problems)
+    def placed(low, high=None):
+        return [i for i, place in enumerate(sent)
+                if place is not None and low <= place and (high is None or place < high)]
+
+    judged = placed(STEP_SYMBOL + JUDGE_AFTER)
+    after = placed(STEP_SYMBOL)
+    valid = sum(1 for i in judged if errors[i] is not None)
+    wrong = [errors[i] for i in judged if errors[i]]
+    unlocked = sum(1 for i in after if not records[i].tag.lock)
+    refused = sum(1 for i in after if not records[i].fit_ok)
+    epochs = 1 + sum(1 for a, b in zip(records, records[1:]) if a.tag.epoch != b.tag.epoch)
+    snr = lane.snr_db(records)
+    step_sample = cases.level_step_samples(setting)[0]
+    followed = len(judged) == JUDGED and valid == JUDGED and not wrong and not problems
+    return dict(bits=bits, tenths=tenths, followed=followed, clean=not wrong,
+                judged=len(judged), valid=valid, wrong_symbols=len(wrong),
+                wrong_bits=int(sum(wrong)), unlocked=unlocked, refused=refused, epochs=epochs,
+                clipped=(int(np.count_nonzero(stream.clipped[:step_sample])),
+                         int(np.count_nonzero(stream.clipped[step_sample:]))),
+                snr_before=mean_db(snr[placed(STEP_SYMBOL - BEFORE, STEP_SYMBOL)]),
+                snr_after=mean_db(snr[judged]), problems=problems)
 
 
 def mean_db(snr):
@@ -109,11 +115,11 @@ def line(run):
     return (f"{run['bits']:4d}  {run['tenths'] / 10:+6.1f}  {run['snr_before']:9.2f}  "
             f"{run['snr_after']:9.2f}  {run['judged']:6d}  {run['valid']:5d}  "
             f"{run['wrong_symbols']:13d}  {run['wrong_bits']:10d}  {run['unlocked']:8d}  "
-            f"{run['refused']:11d}  {run['epochs']:6d}  {run['clipped']:7d}  {verdict}")
+            f"{run['refused']:11d}  {run['epochs']:12d}  {run['clipped'][0]:4d} {run['clipped'][1]:4d}  {verdict}")
 
 
 HEADER = ("bits    step  SNR before  SNR after  judged  valid  "
-          "wrong symbols  wrong bits  unlocked  fit refused  epochs  clipped  outcome")
+          "wrong symbols  wrong bits  unlocked  fit refused  acquisitions    clipped  outcome")
 
 
 # --------------------------------------------------------------------------
@@ -128,11 +134,24 @@ def sweep(pool, steps):
     return runs
 
 
-def first_miss(runs, bits):
-    """Smallest step down that was not followed, in tenths."""
+def first_miss(runs, bits, key="followed"):
+    """Smallest step down that failed the test named by key, in tenths."""
     misses = [run["tenths"] for run in runs
-              if run["bits"] == bits and run["tenths"] < 0 and not run["followed"]]
+              if run["bits"] == bits and run["tenths"] < 0 and not run[key]]
     return max(misses) if misses else None
+
+
+def pair(runs, bits, key="followed"):
+    """Largest step down that passed above the first that failed, and that one."""
+    miss = first_miss(runs, bits, key)
+    kept = [run["tenths"] for run in runs
+            if run["bits"] == bits and run["tenths"] < 0 and run[key]]
+    above = [tenths for tenths in kept if miss is None or tenths > miss]
+    return (min(above) if above else None), miss, kept
+
+
+def decibels(tenths):
+    return "-" if tenths is None else f"{tenths / 10:+.1f} dB"
 
 
 def commit():
@@ -173,22 +192,21 @@ def main():
             runs += sweep(pool, fine)
 
     # pairs and checks
-    print("bits  levels  threshold  followed  not followed")
+    print("bits  levels  threshold  followed  not followed  no wrong bit  wrong bits")
     for bits in args.bits:
         own = sorted((run for run in runs if run["bits"] == bits), key=lambda run: -run["tenths"])
         for run in own:
             failures += [f"{bits} bits, {run['tenths'] / 10:+.1f} dB: {text}" for text in run["problems"]]
-        miss = first_miss(own, bits)
-        kept = [run["tenths"] for run in own if run["tenths"] < 0 and run["followed"]]
-        above = [tenths for tenths in kept if miss is None or tenths > miss]
+        followed, miss, kept = pair(own, bits)
+        clean, dirty, _ = pair(own, bits, "clean")
         threshold = threshold_db(bits)
         print(f"{bits:4d}  {2 ** (bits // 2):6d}  "
               f"{'none' if threshold is None else f'{threshold:.2f} dB':>9s}  "
-              f"{f'{min(above) / 10:+.1f} dB' if above else '-':>8s}  "
-              f"{f'{miss / 10:+.1f} dB' if miss is not None else '-':>12s}")
+              f"{decibels(followed):>8s}  {decibels(miss):>12s}  {decibels(clean):>12s}  "
+              f"{decibels(dirty):>10s}")
         if miss is None:
             failures.append(f"{bits} bits: every step down was followed")
-        elif miss + 1 not in kept and miss + 1 < 0:
+        elif miss + 1 < 0 and followed != miss + 1:
             failures.append(f"{bits} bits: the step 0.1 dB above {miss / 10:+.1f} dB was not followed")
         if miss is not None and any(tenths < miss for tenths in kept):
             failures.append(f"{bits} bits: a step beyond {miss / 10:+.1f} dB was followed")

@@ -164,7 +164,7 @@ def commit():
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--bits", type=int, nargs="+", default=list(BITS))
+    parser.add_argument("--bits", type=int, nargs="+", choices=BITS, default=list(BITS))
     parser.add_argument("--deepest", type=float, default=DEEPEST / 10.0,
                         help="last step down of the coarse pass in dB")
     parser.add_argument("--jobs", type=int, default=4)

@@ -4505,30 +4505,52 @@ threshold at 20 log10(1 - 1/(M - 1)) dB, and noise brings the limit closer
 to 0 dB. Beyond it the taps settle at a wrong gain with lock held and the
 pilot fit accepted, so frames leave valid with wrong bits and no flag. A
 larger step, in lock or across a loss, is outside the lane's limits and
-needs a retrain with a training table (section 2.4). At 1 and 2 bits the
-slicer sets no limit, and the lock test of section 3.2.3 bounds the step
-instead.
+needs a retrain with a training table (section 2.4).
 
-Table 10.3 gives the limit for each number of bits a tone, with M the
-levels of the in-phase axis, and the largest step down that the model
-followed and the smallest that it did not.
+The bright test of section 3.2.3 bounds a step down at every loading. With
+min_energy at its default of 64 a lock window is dark below 2E = 2,048,
+while the level of section 11.7 gives a mean 2E of 96 x 10.5^2 = 10,584,
+which is 7.1 dB above it. From a step of about 3 dB single windows fall
+dark on the tail of their energy, fail the test and leave invalid frames.
+These symbols are flagged, and the faint hold does not cover them because
+a dark window is not bright. Steps of 7 dB and more lose the lock again and
+again, and from 11 dB on the input stays dark and is not acquired again. At
+1 and 2 bits the slicer sets no limit, so the bright test alone bounds the
+step.
 
-==========  ==========  ==========  ==========  ===========
-Bits        Levels M    Threshold   Followed    Not followed
-==========  ==========  ==========  ==========  ===========
-1, 2        2           none        -6.0 dB
-3, 4        4           -3.52 dB    -3.3 dB     -3.5 dB
-5, 6        8           -1.34 dB    -1.3 dB     -1.4 dB
-==========  ==========  ==========  ==========  ===========
+Table 10.3 gives the slicer threshold for each number of bits a tone, with
+M the levels of the in-phase axis, together with the largest step down that
+the model followed, the smallest that it did not, and the smallest that
+left a valid frame with a wrong bit. The figures are those of run
+model-level-steps.
+
+==========  ==========  ==========  ==========  ============  ===============
+Bits        Levels M    Threshold   Followed    Not followed  Wrong bits from
+==========  ==========  ==========  ==========  ============  ===============
+1, 2        2           none        -3.5 dB     -3.6 dB       none
+3, 4        4           -3.52 dB    -3.0 dB     -3.1 dB       -3.4 dB
+5, 6        8           -1.34 dB    -1.3 dB     -1.4 dB       -1.4 dB
+==========  ==========  ==========  ==========  ============  ===============
 
 The runs take the full-load stream of section 11.6 for 2,200 symbols with
 every data tone at 2, 4 or 6 bits, a data SNR of 30.3 dB and mu_shift = 4,
 and step the level in lock at transmitted symbol 1,200. A step counts as
-followed when the last 398 symbols of the run, from the 600th after the
-step, carry no bit error. At -1.4 dB and 6 bits 317 of them had errors, and
-from -1.5 dB every one did, all in valid frames. Steps up of 3 dB at 6
-bits, 6.5 dB at 4 bits and 6 dB at 2 bits were followed. No run was made at
-1, 3 or 5 bits, and the runs are not among the figures of section 11.6.
+followed when each of the last 398 symbols of the run, from the 600th after
+the step, leaves a valid frame without a bit error. A pass from -1 to
+-12 dB in 1 dB steps is refined in steps of 0.1 dB above the first step not
+followed (``make level-runs``).
+
+At 2 bits, and at 4 bits from -3.1 to -3.3 dB, the symbols not followed
+were dark windows that left invalid frames, and no valid frame of any 2-bit
+run carried a wrong bit. At -3.4 dB and 4 bits 394 symbols had errors, and
+at -1.4 dB and 6 bits 317 had, all in valid frames. Every valid frame had
+errors from those steps at 4 bits and from -1.5 dB at 6 bits. The pairs
+that dark windows set mark the first step with a dark window among the 398
+symbols judged, which is a rate and not a sharp limit, so another seed or a
+longer run can move them by a few tenths of a dB. Steps up of 3 dB at 6
+bits, 6.5 dB at 4 bits and 6 dB at 2 bits were followed, although the last
+two clipped 4 and 2 ADC samples after the step. No run was made at 1, 3 or
+5 bits, and the runs are not among the figures of section 11.6.
 
 11 Reference Model
 ==================

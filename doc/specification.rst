@@ -663,10 +663,13 @@ mismatch 2E - 4C = 2 P- of the lock window:
 
    16 (2E - 4C) <= max(2E, ref) + 128 mis
 
-Here ref is the energy reference of the faint rule below, and the mismatch
-reference mis is set to 2E - 4C of the probe at acquisition and then follows
-every passing symbol as mis = mis + floor((2E - 4C - mis) / 16). The probe
-is judged on the correlation test alone.
+Here ref is the energy reference of the faint rule below, and mis is the
+smaller of a mismatch reference and floor(ref / 32). The mismatch reference
+is set to 2E - 4C of the probe at acquisition. It then follows a passing
+symbol as mis = mis + floor((2E - 4C - mis) / 16), but only a quiet one,
+whose 64 (2E - 4C) <= max(2E, ref), so a window that has moved cannot raise
+it, and the bound by ref keeps a probe at a moved window from opening the
+test. The probe is judged on the correlation test alone.
 
 In lock the samples of the window differ from their copies only by noise,
 by the sampling offset and by the tails of neighbouring symbols that the
@@ -758,10 +761,13 @@ is itself correlated so that X has only 12 degrees of freedom, the rate at
 (2.5e-6 a year). A false loss costs one symbol marked out of lock and one
 flywheel step, not a reacquisition.
 
-The copy test adds no false loss from noise. With noise alone in the
-window, 2 P- = 4 (P / SNR) X and mis settles near its mean 96 P / SNR, so
-a symbol fails only for X > 1.5 SNR + 192, with a probability below 4e-28
-a symbol (1e-14 a year) at any SNR. Its losses in lock come instead from
+With noise alone in the window, 2 P- = 4 (P / SNR) X. From 18 dB mis
+settles near its mean 96 P / SNR, so the copy test fails a symbol only for
+X > 1.5 SNR + 192, with a probability below 4e-28 a symbol (1e-14 a year).
+Below 18 dB few symbols are quiet, mis is held at ref / 32, and with
+ref near its mean 96 (P + P / SNR) a symbol fails for X > 7.5 (SNR + 1):
+2e-8 of symbols at 10 dB, 6e-6 at 9 dB and 4e-2 at 6 dB, for white
+noise over the window. Its losses in lock come instead from
 the mismatch that the link and the sampling offset leave in the window,
 which follows the data. In run model-lock-test, 6,000 symbols at each
 setting, the left side of the copy test reached at most 0.076 of the

@@ -10,7 +10,11 @@ import re
 # --------------------------------------------------------------------------
 # Settings
 # --------------------------------------------------------------------------
-DENSITY_LIMIT = float(os.environ.get("FLOORPLAN_DENSITY", "0.75"))
+# The copy test of the lock test added about 330 LUTs to the sync unit's
+# control, and with the multipliers held in whole DSP blocks its band then
+# pushed the monitor off the last multiplier columns at every density up to
+# 0.75. The bands fit again at 0.76.
+DENSITY_LIMIT = float(os.environ.get("FLOORPLAN_DENSITY", "0.80"))
 DENSITY_FLOOR = 0.55
 HOST_DENSITY  = 0.55
 HOST_ROWS     = 16

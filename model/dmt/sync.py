@@ -26,7 +26,9 @@ FREQ_LIMIT      = (1 << 15) - 1
 FAINT_RATIO     = 8           # faint below 1/8 of the reference energy
 REFERENCE_SHIFT = 4           # reference filter, 1/16 per symbol
 COPY_SHIFT      = 4           # copy test, 2 P- within 1/16 of max(2E, reference)
-NOISE_SHIFT     = 7           # plus 8 times the mismatch reference
+NOISE_SHIFT     = 7           # plus 8 times the mismatch reference,
+NOISE_CAP       = 5           # at most 1/32 of the reference,
+QUIET_SHIFT     = 6           # which follows only 2 P- within 1/64 of max(2E, reference)
 
 IDLE, SEARCH, PROBE, LOCK, FLYWHEEL, HOLD = range(6)
 
@@ -251,8 +253,10 @@ class SymbolSync:
         # The probe sets both references, so the copy test starts with the
         # first tracked symbol.
         self.mismatch = energy - int(lock_c4[0])
+        self.quiet = self.mismatch << QUIET_SHIFT <= max(energy, self.reference)
         if not probe:
-            limit = max(energy, self.reference) + (self.noise << NOISE_SHIFT)
+            noise = min(self.noise, self.reference >> NOISE_CAP)
+            limit = max(energy, self.reference) + (noise << NOISE_SHIFT)
             passed = passed and self.mismatch << COPY_SHIFT <= limit
         faint = bright and FAINT_RATIO * energy < self.reference
         early_late = int(np.sign(c4[2] - c4[0]))
@@ -320,7 +324,8 @@ class SymbolSync:
         self.faint_run = self.faint_run + 1 if held and not passed else 0
         if passed:
             self.reference += (energy - self.reference) >> REFERENCE_SHIFT
-            self.noise += (self.mismatch - self.noise) >> REFERENCE_SHIFT
+            if self.quiet:
+                self.noise += (self.mismatch - self.noise) >> REFERENCE_SHIFT
 
         # capture and pairing
         if symbol.captured:

@@ -291,7 +291,7 @@ module symbol_sync
   logic               energy_ok, energy_ok_q, passed;
   logic [23:0]        mismatch, noise;
   logic [31:0]        noise_limit, reference_limit, energy_limit;
-  logic               energy_larger, copy_ok, probing;
+  logic               energy_larger, copy_ok, quiet, probing;
   logic               faint_energy, faint, faint_lock;
   logic [4:0]         faint_run;   // never above 16, so bit 4 marks the limit
   logic [22:0]        reference;
@@ -336,8 +336,9 @@ module symbol_sync
     early_late    <= (late > early) ? 2'sd1 : (late < early) ? -2'sd1 : 2'sd0;
 
     // copy test limit, the larger of 2E and the reference plus 128 times
-    // the mismatch reference, which move only at decisions
-    noise_limit     <= {1'b0, noise, 7'b0};
+    // the mismatch reference, at most 1/32 of the reference, which move
+    // only at decisions
+    noise_limit     <= {1'b0, (noise < 24'(reference[22:5])) ? noise : 24'(reference[22:5]), 7'b0};
     reference_limit <= 32'(reference) + noise_limit;
     mismatch        <= {1'b0, lock_e} - {lock_c[22], lock_c};
     energy_limit    <= 32'(lock_e) + noise_limit;
@@ -349,6 +350,7 @@ module symbol_sync
     lock_rhs_q  <= lock_rhs + lock_rhs_high;
     energy_ok_q <= energy_ok;
     copy_ok     <= {4'b0, mismatch, 4'b0} <= (energy_larger ? energy_limit : reference_limit);
+    quiet       <= {mismatch, 6'b0} <= 30'(energy_larger ? lock_e : reference);
     passed      <= energy_ok_q && lock_lhs_q >= $signed(lock_rhs_q) && (copy_ok || probing);
     faint       <= energy_ok && faint_energy;
   end
@@ -542,10 +544,10 @@ module symbol_sync
       held   = held_q;
       change = $signed({1'b0, lock_e}) - $signed({1'b0, reference});
       noise_change = $signed({1'b0, mismatch}) - $signed({1'b0, noise});
-      if (passed) begin
-        reference <= reference + 23'(change >>> 4);
-        noise     <= noise + 24'(noise_change >>> 4);
-      end
+      // A window that has moved cannot raise the mismatch reference, which
+      // follows only symbols whose mismatch is small against the signal.
+      if (passed) reference <= reference + 23'(change >>> 4);
+      if (passed && quiet) noise <= noise + 24'(noise_change >>> 4);
       faint_run <= (held && !passed) ? faint_run + 5'd1 : 5'd0;
 
       // pairing

@@ -58,7 +58,8 @@ def lock_test(samples, tail, reference, noise=None):
     bright = e2 >= 32 * MIN_ENERGY
     passed = bright and 8 * c4 >= LOCK_FRAC * e2
     if noise is not None:
-        passed = passed and (e2 - c4) << COPY_SHIFT <= max(e2, reference) + (noise << NOISE_SHIFT)
+        limit = max(e2, reference) + (min(noise, reference >> 5) << NOISE_SHIFT)
+        passed = passed and (e2 - c4) << COPY_SHIFT <= limit
     return passed, bright and FAINT_RATIO * e2 < reference, e2, e2 - c4
 
 
@@ -88,8 +89,9 @@ def faint_failures(samples, positions):
         if reference is None:
             reference, noise = energy, mismatch
         if passed:
+            if mismatch << 6 <= max(energy, reference):
+                noise += (mismatch - noise) // 16
             reference += (energy - reference) // 16
-            noise += (mismatch - noise) // 16
             locked = True
         elif faint and locked:
             found.append(index)
@@ -127,8 +129,9 @@ def test_step_gives_faint_failing_symbols(run):
         if tail - LOCK_GUARD >= step:
             kinds.append("P" if passed else "f" if faint else "x")
         elif passed:
+            if mismatch << 6 <= max(energy, reference):
+                noise += (mismatch - noise) // 16
             reference += (energy - reference) // 16
-            noise += (mismatch - noise) // 16
     assert kinds, "no symbol of the first epoch was captured after the step"
     assert kinds[:FAINT_LIMIT + 1] == ["f"] * min(len(kinds), FAINT_LIMIT + 1), \
         f"symbols after the step judged {''.join(kinds)}"

@@ -113,7 +113,8 @@ def lock_test(samples, tail, reference, noise=None):
     mismatch = e2 - c4
     passed = bright and 8 * c4 >= LOCK_FRAC * e2
     if noise is not None:
-        passed = passed and mismatch << COPY_SHIFT <= max(e2, reference) + (noise << NOISE_SHIFT)
+        limit = max(e2, reference) + (min(noise, reference >> 5) << NOISE_SHIFT)
+        passed = passed and mismatch << COPY_SHIFT <= limit
     faint = bright and FAINT_RATIO * e2 < reference
     return passed, faint, e2, mismatch
 
@@ -129,7 +130,8 @@ def judge_epoch(samples, tails, signal_end):
     and in sym_lock, while a faint one keeps the lock state for the bound.
     """
     probe = tails[0] - 2 * N_SYM
-    _, _, reference, noise = lock_test(samples, probe, 0)
+    _, _, reference, mismatch = lock_test(samples, probe, 0)
+    noise = mismatch
     state, run, misses = "lock", 0, 0
     judged, kinds, end = [], [], None
     decisions = [(probe, 1)]
@@ -138,8 +140,9 @@ def judge_epoch(samples, tails, signal_end):
             break
         passed, faint, energy, mismatch = lock_test(samples, tail, reference, noise)
         if passed:
+            if mismatch << 6 <= max(energy, reference):
+                noise += (mismatch - noise) // 16
             reference += (energy - reference) // 16
-            noise += (mismatch - noise) // 16
             state, run, misses, kind = "lock", 0, 0, "P"
         elif faint and state == "lock":
             run += 1

@@ -2968,8 +2968,10 @@ Its valid flag is set when the tag shows lock, the table is ready, both
 live flags are high and the frame is complete. The live flags are symbol
 lock through ``cdc_bit`` and adc_clock_good of the monitor, delayed by two
 registers because the monitor is placed by the ADC bank and the framer by
-the link bank. Their AND is the live condition, and a fall of it is handled
-as follows.
+the link bank. Symbol lock is taken as 0 while adc_clock_good is low,
+because a stopped ADC clock leaves the sync unit's lock flag frozen. The
+AND of the two is the live condition, and a fall of it is handled as
+follows.
 
 * A fall while a data or empty frame is in flight, from its header to its
   last payload word, ends it at once. The number word is always sent, the
@@ -3716,13 +3718,15 @@ reports one refused completion for everything it held.
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Live levels (ADC clock good, alignment, symbol lock, table in use) cross
-through ``cdc_bit``. The lock and clock loss flags are set on the falling
-edge of the synchronized level. Single-cycle events of other domains
-(split drop, frame FIFO drop, table not ready) cross through
-``cdc_pulse``, whose source toggle is never reset, so a reset of the source
-domain cannot produce a false event. Counters cross through ``cdc_gray``,
-one instance per counter. The control words cross the other way through
-``cdc_word`` (section 7.3).
+through ``cdc_bit``. Alignment and symbol lock are then masked by the
+sample domain's host view (``sample_down``), because their registers keep
+their values while sample_clk is stopped. The lock and clock loss flags are
+set on the falling edge of the level that STATUS shows. Single-cycle events
+of other domains (split drop, frame FIFO drop, table not ready) cross
+through ``cdc_pulse``, whose source toggle is never reset, so a reset of the
+source domain cannot produce a false event. Counters cross through
+``cdc_gray``, one instance per counter. The control words cross the other
+way through ``cdc_word`` (section 7.3).
 
 3.9.5 Resources and Latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -168,6 +168,11 @@ module link_unit
     if (monitor_rst) clock_good_pipe <= '0;
     else             clock_good_pipe <= {clock_good_pipe[0], adc_clock_good};
 
+  // Lock is taken only while the clock is judged good, because a stopped
+  // ADC clock leaves sym_lock frozen in the sample domain. Once the clock
+  // runs again, the sample reset clears it long before the monitor passes
+  // the clock.
+  //
   // The framer is flushed by the tone reset alone, because its own reset
   // already clears every register that the flush acts on. Taking link_rst
   // out of the flush keeps the reset net off the frame sequence logic.
@@ -181,7 +186,7 @@ module link_unit
     .entry_count      (entry_count),
     .entry_data       (entry_rdata),
     .entry_read       (entry_read),
-    .sym_lock         (sym_lock_live),
+    .sym_lock         (sym_lock_live && clock_good_pipe[1]),
     .adc_clock_good   (clock_good_pipe[1]),
     .link_word        (link_word),
     .link_code        (link_code),

@@ -691,12 +691,20 @@ module dmt_rx_top
   // --------------------------------------------------------------------------
   // Status and counters into host_clk
   // --------------------------------------------------------------------------
+  logic sym_lock_sync, aligned_sync;
+
   cdc_bit #(.WIDTH(4)) status_sync (
     .clk (host_clk),
     .rst (host_rst),
     .d   ({table_in_use, sym_lock, aligned, adc_clock_good}),
-    .q   ({table_in_use_host, sym_lock_host, aligned_host, adc_clock_host})
+    .q   ({table_in_use_host, sym_lock_sync, aligned_sync, adc_clock_host})
   );
+
+  // A stopped ADC clock freezes lock and alignment in the sample domain,
+  // whose reset acts on them only at a clock edge. Both are therefore
+  // masked by the domain's reset view, here and at the pins.
+  assign sym_lock_host = sym_lock_sync && !sample_down;
+  assign aligned_host  = aligned_sync && !sample_down;
 
   // The checker's result crosses as one word, so done and the sticky bits
   // that it froze are read together. The word is sent again as soon as the
@@ -793,6 +801,6 @@ module dmt_rx_top
   assign tone_counters   = {tone_counts_host[63:32], 16'd0, tone_counts_host[31:16],
                             16'd0, tone_counts_host[15:0], symbols_host};
 
-  assign status = {pll_lock, sym_lock, aligned, adc_clock_good};
+  assign status = {pll_lock, sym_lock && !sample_rst, aligned && !sample_rst, adc_clock_good};
 
 endmodule

@@ -3721,12 +3721,14 @@ Live levels (ADC clock good, alignment, symbol lock, table in use) cross
 through ``cdc_bit``. Alignment and symbol lock are then masked by the
 sample domain's host view (``sample_down``), because their registers keep
 their values while sample_clk is stopped. The lock and clock loss flags are
-set on the falling edge of the level that STATUS shows. Single-cycle events
-of other domains (split drop, frame FIFO drop, table not ready) cross
-through ``cdc_pulse``, whose source toggle is never reset, so a reset of the
-source domain cannot produce a false event. Counters cross through
-``cdc_gray``, one instance per counter. The control words cross the other
-way through ``cdc_word`` (section 7.3).
+set on the falling edge of the level that STATUS shows. Single-cycle
+events of other domains cross through ``cdc_pulse``, whose source toggle is
+never reset, so a reset of the source domain cannot produce a false event.
+The events are a split drop, a frame FIFO drop and a step of
+stat_not_ready, which is the table not ready event, so a symbol held only
+because its pilot fit was refused does not raise it. Counters cross
+through ``cdc_gray``, one instance per counter. The control words cross the
+other way through ``cdc_word`` (section 7.3).
 
 3.9.5 Resources and Latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -735,9 +735,16 @@ module dmt_rx_top
     .dst_pulse (dropped_host)
   );
 
+  // The table-not-ready event is a step of its counter, so a symbol held
+  // for any other reason (a refused pilot fit) never raises it. The clear
+  // of the counter comes while the equalizer's reset is high and is masked.
+  logic not_ready_count_bit;
+
+  always_ff @(posedge tone_clk) not_ready_count_bit <= stat_not_ready[0];
+
   cdc_pulse not_ready_event (
     .src_clk   (tone_clk),
-    .src_pulse (dec_start && !dec_table_ready),
+    .src_pulse ((stat_not_ready[0] ^ not_ready_count_bit) && !tone_rsts[2]),
     .dst_clk   (host_clk),
     .dst_rst   (host_rst),
     .dst_pulse (not_ready_host)

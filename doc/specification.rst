@@ -3663,7 +3663,9 @@ strobe. Each register group registers its own read word and address match
 from that copy, and on the edge after the strobe the read data register
 takes the OR of the words. The groups are the control and status
 registers, the ADC setup and memory window registers, the sync and deskew
-words, the counters of the three domains and the monitor unit. The SCLK
+words, the counters of the three domains and the monitor unit. The read
+data register is cleared while host_rst is asserted, so a read during a
+board reset returns zero. The SCLK
 side loads its output shift register from the read data register on the
 rising edge that ends the sixth dummy cycle. Section 3.2 of the interface
 document gives the argument for the address copy and its Table 3.5 the

@@ -43,6 +43,7 @@ module adc_spi_master (
       spi_mosi_oe <= 1'b0;
       busy        <= 1'b0;
       wait_count  <= '0;
+      rdata       <= '0;
     end else begin
       wait_count <= half_done ? '0 : wait_count + 1'b1;
 

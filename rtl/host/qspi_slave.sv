@@ -127,7 +127,9 @@ module qspi_slave #(
   end
 
   // read_hold is written by host_clk at most four host cycles after the last
-  // address edge and taken here DUMMY_CYCLES SCLK periods after it.
+  // address edge and taken here DUMMY_CYCLES SCLK periods after it. The
+  // clear at the start of a board reset comes at any time, and a read whose
+  // load meets it can return a mix of the old word and zero.
   always_ff @(posedge qspi_sclk) begin
     if (read_load) out_shift <= read_hold[27:0];
     else           out_shift <= {out_shift[23:0], 4'h0};
@@ -173,9 +175,12 @@ module qspi_slave #(
     end
   end
 
-  // bus_rdata is the OR of the units' registered read words.
+  // bus_rdata is the OR of the units' registered read words. No strobe
+  // rises in host_rst, so the register is cleared then, or a read during a
+  // board reset would return the last word read before it.
   always_ff @(posedge host_clk) begin
-    if (bus_valid && !bus_write) read_hold <= bus_rdata;
+    if (host_rst)                     read_hold <= '0;
+    else if (bus_valid && !bus_write) read_hold <= bus_rdata;
   end
 
 endmodule

@@ -3531,11 +3531,13 @@ snapshot read and result       host to sample      toggle handshake, data held
 capture busy and done          sample to host      two-flop level
 =============================  ==================  ===========================
 
-The start acknowledge is delayed three sample cycles after the state
-changes, so busy and done have crossed when the host sees it, and
-SNAP_STATUS never shows an idle gap after a start. period_log2 is taken
-only at the start of a period, and a new value applies from the first
-period that starts at most 233 ns after the write.
+Busy and done are flip-flops set on the same edges as the capture state,
+so no decode of the state reaches their synchronizer. The start
+acknowledge is delayed three sample cycles after the state changes, so
+busy and done have crossed when the host sees it, and SNAP_STATUS never
+shows an idle gap after a start. period_log2 is taken only at the start of
+a period, and a new value applies from the first period that starts at
+most 233 ns after the write.
 
 A reset of the tone domain clears the banks' state (the period count and
 pass count, not the memories), the checker and its counters. A reset of the

@@ -52,7 +52,10 @@ module monitor_snapshot
   logic [11:0] store_raddr;
   logic [63:0] store_q;
 
-  wire recording = state == ARMED || state == CAPTURE;
+  // busy and done are flip-flops set with the state, because they cross to
+  // host_clk as levels. A decode of the state would glitch on the step from
+  // ARMED to CAPTURE, which changes both state bits.
+  wire recording = busy;
   wire writing   = recording && valid_q;
 
   always_ff @(posedge clk) begin
@@ -88,6 +91,8 @@ module monitor_snapshot
 
     if (rst) begin
       state        <= IDLE;
+      busy         <= 1'b0;
+      done         <= 1'b0;
       write_addr   <= '0;
       primed       <= '0;
       window_count <= '0;
@@ -102,6 +107,8 @@ module monitor_snapshot
       case (state)
         IDLE, HELD: if (start) begin
           state        <= ARMED;
+          busy         <= 1'b1;
+          done         <= 1'b0;
           primed       <= '0;
           window_count <= '0;
           pair_count   <= '0;
@@ -112,9 +119,17 @@ module monitor_snapshot
           first_addr <= window_addr;
         end
 
-        CAPTURE: if (writing && write_addr == last_addr) state <= HELD;
+        CAPTURE: if (writing && write_addr == last_addr) begin
+          state <= HELD;
+          busy  <= 1'b0;
+          done  <= 1'b1;
+        end
 
-        default: state <= IDLE;
+        default: begin
+          state <= IDLE;
+          busy  <= 1'b0;
+          done  <= 1'b0;
+        end
       endcase
 
       if (take_window) window_count <= window_count + 6'd1;
@@ -130,9 +145,6 @@ module monitor_snapshot
       first_number <= win_number;
     end
   end
-
-  assign busy = recording;
-  assign done = state == HELD;
 
   // --------------------------------------------------------------------------
   // Window and tag records

@@ -3032,8 +3032,10 @@ Its valid flag is set when the tag shows lock, the table is ready, both
 live flags are high and the frame is complete. The live flags are symbol
 lock through ``cdc_bit`` and adc_clock_good of the monitor, delayed by two
 registers because the monitor is placed by the ADC bank and the framer by
-the link bank. Their AND is the live condition, and a fall of it is handled
-as follows.
+the link bank. Symbol lock is taken as 0 while adc_clock_good is low,
+because a stopped ADC clock leaves the sync unit's lock flag frozen. The
+AND of the two is the live condition, and a fall of it is handled as
+follows.
 
 * A fall while a data or empty frame is in flight, from its header to its
   last payload word, ends it at once. The number word is always sent, the
@@ -3600,11 +3602,13 @@ snapshot read and result       host to sample      toggle handshake, data held
 capture busy and done          sample to host      two-flop level
 =============================  ==================  ===========================
 
-The start acknowledge is delayed three sample cycles after the state
-changes, so busy and done have crossed when the host sees it, and
-SNAP_STATUS never shows an idle gap after a start. period_log2 is taken
-only at the start of a period, and a new value applies from the first
-period that starts at most 233 ns after the write.
+Busy and done are flip-flops set on the same edges as the capture state,
+so no decode of the state reaches their synchronizer. The start
+acknowledge is delayed three sample cycles after the state changes, so
+busy and done have crossed when the host sees it, and SNAP_STATUS never
+shows an idle gap after a start. period_log2 is taken only at the start of
+a period, and a new value applies from the first period that starts at
+most 233 ns after the write.
 
 A reset of the tone domain clears the banks' state (the period count and
 pass count, not the memories), the checker and its counters. A reset of the
@@ -3732,7 +3736,9 @@ strobe. Each register group registers its own read word and address match
 from that copy, and on the edge after the strobe the read data register
 takes the OR of the words. The groups are the control and status
 registers, the ADC setup and memory window registers, the sync and deskew
-words, the counters of the three domains and the monitor unit. The SCLK
+words, the counters of the three domains and the monitor unit. The read
+data register is cleared while host_rst is asserted, so a read during a
+board reset returns zero. The SCLK
 side loads its output shift register from the read data register on the
 rising edge that ends the sixth dummy cycle. Section 3.2 of the interface
 document gives the argument for the address copy and its Table 3.5 the
@@ -3787,13 +3793,17 @@ reports one refused completion for everything it held.
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Live levels (ADC clock good, alignment, symbol lock, table in use) cross
-through ``cdc_bit``. The lock and clock loss flags are set on the falling
-edge of the synchronized level. Single-cycle events of other domains
-(split drop, frame FIFO drop, table not ready) cross through
-``cdc_pulse``, whose source toggle is never reset, so a reset of the source
-domain cannot produce a false event. Counters cross through ``cdc_gray``,
-one instance per counter. The control words cross the other way through
-``cdc_word`` (section 7.3).
+through ``cdc_bit``. Alignment and symbol lock are then masked by the
+sample domain's host view (``sample_down``), because their registers keep
+their values while sample_clk is stopped. The lock and clock loss flags are
+set on the falling edge of the level that STATUS shows. Single-cycle
+events of other domains cross through ``cdc_pulse``, whose source toggle is
+never reset, so a reset of the source domain cannot produce a false event.
+The events are a split drop, a frame FIFO drop and a step of
+stat_not_ready, which is the table not ready event, so a symbol held only
+because its pilot fit was refused does not raise it. Counters cross
+through ``cdc_gray``, one instance per counter. The control words cross the
+other way through ``cdc_word`` (section 7.3).
 
 3.9.5 Resources and Latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

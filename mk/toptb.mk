@@ -7,7 +7,8 @@ VERILATOR   ?= verilator
 TOPTB_CASES := normal idle_gap corrupt reset clock_loss sfo_late sfo_early swap not_ready \
                reset_link reset_tone reset_host reset_lock clock_fast clock_marginal \
                monitor_snapshot monitor_snr monitor_prbs adc_setup adc_divider0 \
-               level_step backoff_relock
+               level_step backoff_relock jump_early jump_late clock_skip deskew_move jump_repeat \
+               stop_status fit_refused reset_registers
 TOPTB_PKG   := rtl/common/dmt_pkg.sv
 TOPTB_SRC   := $(TOPTB_PKG) $(filter-out $(TOPTB_PKG),$(sort $(wildcard rtl/*/*.sv))) \
                $(sort $(wildcard tb/prim/*.v)) tb/top/cdc_checks.sv tb/top/tb_top.sv
@@ -15,16 +16,7 @@ TOPTB_INC   := tb/top/tb_top_resets.svh tb/top/tb_top_monitor.svh tb/top/tb_top_
                tb/top/tb_top_status.svh
 TOPTB_FILES := $(foreach case,$(TOPTB_CASES),tests/cases/lane_$(case).hex tests/cases/lane_$(case).events)
 
-# Cases that fail on the design as it stands, each for a fault whose mend
-# is under way. A case moves into TOPTB_CASES once its mend passes it.
-#   jump_early jump_late clock_skip deskew_move jump_repeat  lock test
-#   stop_status      sym_lock and aligned kept while the ADC clock is stopped
-#   fit_refused      table_not_ready set by a refused pilot fit
-#   reset_registers  read word and SPI_RDATA kept through a board reset
-TOPTB_PENDING := jump_early jump_late clock_skip deskew_move jump_repeat stop_status fit_refused \
-                 reset_registers
-
-.PHONY: test-top test-top-quick test-top-long test-top-pending sim-top-4state
+.PHONY: test-top test-top-quick test-top-long sim-top-4state
 
 # --------------------------------------------------------------------------
 # Verilator build, one binary for every case
@@ -47,22 +39,6 @@ test-top: $(TOPTB_BUILD)/obj/tb_top $(TOPTB_FILES)
 	done
 	$(PYTHON) model/tools/top_compare.py --cases tests/cases \
 	  $(foreach case,$(TOPTB_CASES),$(case)=$(TOPTB_BUILD)/$(case).log.txt)
-
-# --------------------------------------------------------------------------
-# Cases of faults being mended, outside CI until they pass
-# --------------------------------------------------------------------------
-test-top-pending: $(TOPTB_BUILD)/obj/tb_top \
-                  $(foreach case,$(TOPTB_PENDING),tests/cases/lane_$(case).hex tests/cases/lane_$(case).events)
-	@mkdir -p $(TOPTB_BUILD)/pending
-	@for case in $(TOPTB_PENDING); do \
-	  timeout 600 $(TOPTB_BUILD)/obj/tb_top +case=$$case +hex=tests/cases/lane_$$case.hex \
-	    +events=tests/cases/lane_$$case.events +log=$(TOPTB_BUILD)/pending/$$case.log.txt \
-	    > $(TOPTB_BUILD)/pending/$$case.out 2>&1; \
-	  grep -h '^FAIL' $(TOPTB_BUILD)/pending/$$case.out; \
-	  grep -h ': testbench' $(TOPTB_BUILD)/pending/$$case.out || echo "$$case: no result"; \
-	done
-	$(PYTHON) model/tools/top_compare.py --cases tests/cases \
-	  $(foreach case,$(TOPTB_PENDING),$(case)=$(TOPTB_BUILD)/pending/$(case).log.txt)
 
 # Both edge-clock dividers come up on their other edge.
 test-top: test-top-phase

@@ -67,10 +67,9 @@ above its own rate).
 | Target            | What it does                                                   |
 |-------------------|----------------------------------------------------------------|
 | `ci`              | the CI set above                                               |
-| `test-top`        | 22 short top-level cases, every frame compared with the model, and `test-train` |
+| `test-top`        | 30 short top-level cases, every frame compared with the model, and `test-train` |
 | `test-train`      | deskew training through the pins: all pairs trained then data decoded, a stuck pair refused, a pair half a bit off failing |
 | `test-top-quick`  | normal and reset only, the check of top-level planted faults   |
-| `test-top-pending` | eight top-level cases of faults still open (known issues 31 and 33 to 35), outside CI until they pass |
 | `test-jumps`      | eight lane model runs across timing jumps, a clock skip and a deskew move, every frame against where its window lies |
 | `sweep-jumps`     | outside CI, 269 such runs: jumps of 5 to 31 samples both ways at backoffs 2, 8, 24 and 31, clock stops of 8 to 16 samples, the deskew move with 65 to 68 words held back by each of its two moves, and five jumps in a row (about 4.5 min on four workers) |
 | `check-sync`      | every two-flop synchronizer takes its input straight from a flip-flop of another clock, judged on the RTL as yosys elaborates it |

@@ -646,3 +646,90 @@ who did not write the RTL.
      - test-top case level_step; tests/model/test_faint_hold.py (jumps of
        32, 48, 64 and 100 samples, no frame valid with wrong bits);
        test-sync faint bench
+
+6 Findings of the Check of Release 2.1 from Its Pins
+====================================================
+
+Release 2.1 was checked from its pins against the specification, the
+interface document and the requirements by a reader who had no part in it.
+Table 6.1 lists the findings. Every mend was laid out once for release
+2.2, and the covers were written from the specification by authors who did
+not write the mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R21
+     - A timing jump of 11 to 14 samples earlier at backoff 8, a backward
+       jump of 10 to 16 at backoff 24, a converter clock stop of 12 to
+       14 ns and a DESKEW move in traffic kept lock with the FFT window past
+       the prefix, and left up to 27 valid frames with wrong bits. After
+       five jumps of 9 to 16 samples the taps of three tones settled on
+       their wrong decisions. The lock test passed a window while 12 of its
+       24 samples still matched, a timing error of about 16 samples either
+       way.
+     - serious
+     - A copy test bounds the mismatch 2E - 4C of the lock window by
+       max(2E, ref) / 16 plus 8 times a mismatch reference that follows
+       only quiet symbols and is held to ref / 32, and the lock window's
+       guard follows the backoff (section 3.2.3 of the specification).
+     - test-top cases jump_early, jump_late, clock_skip, deskew_move and
+       jump_repeat; test-jumps (8 model runs); sweep-jumps (269 model
+       runs, outside CI); run model-lock-test
+   * - R22
+     - With the converter clock stopped for 3 to 30 us, STATUS read 0x1e
+       and every frame carried sym_lock, because the sample domain's reset
+       acts on its registers only at a clock edge. ERROR.lock_lost was set
+       only when the clock returned.
+     - serious
+     - STATUS.sym_lock and STATUS.aligned are masked by the host view of
+       the sample reset, the pins by the reset itself, and the framer takes
+       sym_lock only while the clock monitor passes the clock.
+     - test-top case stop_status
+   * - R23
+     - Two symbols whose pilot fits were refused set ERROR.table_not_ready,
+       and so did every dropout and timing jump, because the event was
+       taken from the table-ready input of the link unit, which also falls
+       with fit_ok.
+     - minor
+     - The event is a step of the counter stat_not_ready.
+     - test-top case fit_refused
+   * - R24
+     - A quad-SPI read during a board reset returned the last word read
+       (0x5a327442 after SCRATCH), and SPI_RDATA kept its bits through the
+       reset, because neither register was cleared in it.
+     - minor
+     - Both registers are cleared in host_rst.
+     - test-top case reset_registers
+   * - R25
+     - Snapshot busy and done crossed to host_clk from a decode of the
+       2-bit capture state, and the step from ARMED to CAPTURE changes both
+       bits, so the synchronizer could take done while a capture runs.
+       Zero-delay simulation cannot show it.
+     - minor
+     - busy and done are flip-flops set with the state.
+     - check-sync (every cdc_bit synchronizer fed by a flip-flop of its
+       source clock, 53 of 53)
+   * - R26
+     - The whole-device clock verdict judged each clock against the target
+       that nextpnr applied, so a report with sample_clk at 60 MHz against
+       a 12 MHz target and no link clock passed.
+     - serious
+     - The verdict names every clock with the frequency of its FREQUENCY
+       statement and fails on a clock missing or constrained otherwise.
+     - plant-pnr-checks (run pnr-checks)
+   * - R27
+     - The crossing check skipped a clock pair whose worst reported path
+       ends at an LSR pin, so a read data path of 25 ns from host_clk to
+       qspi_sclk behind a reset path passed against its 10 ns bound.
+     - serious
+     - Every routed path between two clocks is found inside nextpnr and
+       bounded against its pair and its row of the crossing table, with
+       reset paths listed apart.
+     - plant-pnr-checks (run pnr-checks)

@@ -771,9 +771,9 @@ noise over the window. Its losses in lock come instead from
 the mismatch that the link and the sampling offset leave in the window,
 which follows the data. In run model-lock-test, 6,000 symbols at each
 setting, the left side of the copy test reached at most 0.076 of the
-right side on the 25 km link of section 11.3 at 50 ppm and 60 dB, and 0.20
+right side on the 25 km link of section 11.3 at 50 ppm and 60 dB, and 0.21
 at 20 dB, with a tail that falls off like that of noise. With 2 GHz optics
-it reached 0.50, and 0.68 with an ideal DAC as well, on a heavy tail from
+it reached 0.50, and 0.91 with an ideal DAC as well, on a heavy tail from
 the ringing of the sharp band edge, so one false loss a year is not shown
 for such links.
 
@@ -796,9 +796,8 @@ is therefore marked on the first symbol after the event with probability
 0.966 or more, and on the first or second with probability 0.998 or more,
 for nu of 12 and up. A move of the timing too small to leave the windows
 independent fails the copy test instead. In run model-lock-test, jumps of 5
-to 31 samples either way at backoffs 2, 8 and 24 each ended the lock or
-were followed with no valid frame carrying a wrong bit, while at backoff 31
-jumps of 5 and 7 samples later left 8 and 30 such frames (section 3.2.3). A
+to 31 samples either way at backoffs 2, 8, 24 and 31 each ended the lock or
+were followed with no valid frame carrying a wrong bit. A
 dropout to darkness fails the energy test on the first symbol whose lock
 window falls in it, with certainty.
 

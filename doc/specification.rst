@@ -674,19 +674,24 @@ test. The probe is judged on the correlation test alone.
 In lock the samples of the window differ from their copies only by noise,
 by the sampling offset and by the tails of neighbouring symbols that the
 link spreads across the ends of the prefix, so 2 P- stays near mis. A
-sample that no longer matches its copy adds about 4P, against a ref near
-96P, so at high SNR two to three of them fail the test. A timing move of d
-samples, the symbol arriving earlier, unmatches d - g samples at the end of
-the window, and a move the other way unmatches its first samples once d
-exceeds 8 - g less the channel memory D. The FFT window holds the symbol for
-moves of up to B samples earlier and 32 - B - D later, so the guard puts
-the window against the edge that the FFT window can least afford to lose.
-For backoffs from 4 to 28 the test then fails at high SNR before the FFT
-window takes in a sample of a neighbouring symbol, and below 4 one or two
-samples after it. Above 28 the lock window cannot reach the start of the
-copy, and a move of a few samples later can pass (section 3.2.4). The correlation test alone passes a
-symbol while 12 of its 24 samples still match, that is for moves of up to
-about 16 samples either way.
+sample that no longer matches its copy adds 4P on average, against a ref
+near 96P. At high SNR k such samples pass the test only while their sum
+stays below about 1.5 times that mean, for a white signal with a
+probability near that of a chi-square of k degrees of freedom below 1.5:
+0.17 for 4 samples, 0.04 for 6 and 0.01 for 8. A timing move of d samples,
+the symbol arriving earlier, unmatches d - g samples at the end of the
+window, and a move the other way unmatches its first samples once d
+exceeds 8 - g less the channel memory D. The FFT window holds the symbol
+for moves of up to B samples earlier and 32 - B - D later, and at the
+first move beyond either bound the lock window holds B + 1 - g unmatched
+samples for a move earlier and 25 - B + g for one later. That is 6 at the
+default backoff of 8, at least 4 from backoff 4 to 28, and fewer outside
+that range. A symbol that passes the correlation test, is not faint and
+fails the copy test ends the lock at once (section 3.2.7), so after a move
+the lane leaves a valid frame only while every symbol since the move
+passes. The correlation test
+alone passes a symbol while 12 of its 24 samples still match, that is for
+moves of up to about 16 samples either way.
 
 A loss of light is seen as dark only while the converter's output then
 stays below sqrt(min_energy / 3) steps in magnitude, that is at most 4 steps
@@ -885,7 +890,11 @@ unit back to search, although its pair is then dropped.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A symbol that fails the test in lock clears sym_lock, counts a lock loss and
-enters the flywheel. The window keeps moving at the learned frequency, and
+enters the flywheel, unless it passes the correlation test, is not faint
+and fails the copy test of section 3.2.3. Such a window has moved, and the
+flywheel would keep it where it is, so its decision ends the lock as the
+last flywheel step does. A window at the edge of a dropout fails the
+correlation test and enters the flywheel. The window keeps moving at the learned frequency, and
 symbols are still captured, paired and tagged with lock 0. The first symbol
 that passes returns to lock in the same epoch with no change of window, so a
 short dropout costs no phase history. After ``flywheel`` failing symbols in

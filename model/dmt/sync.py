@@ -249,7 +249,8 @@ class SymbolSync:
         ctl = self.controls
         energy = int(lock_e2[0])
         bright = energy >= ctl.min_energy << 5
-        passed = bright and 8 * int(lock_c4[0]) >= ctl.lock_frac * energy
+        correlated = bright and 8 * int(lock_c4[0]) >= ctl.lock_frac * energy
+        passed = correlated
         # The probe sets both references, so the copy test starts with the
         # first tracked symbol.
         self.mismatch = energy - int(lock_c4[0])
@@ -257,8 +258,10 @@ class SymbolSync:
         if not probe:
             noise = min(self.noise, self.reference >> NOISE_CAP)
             limit = max(energy, self.reference) + (noise << NOISE_SHIFT)
-            passed = passed and self.mismatch << COPY_SHIFT <= limit
+            copy = self.mismatch << COPY_SHIFT <= limit
+            passed = passed and copy
         faint = bright and FAINT_RATIO * energy < self.reference
+        self.moved = not probe and correlated and not faint and not copy
         early_late = int(np.sign(c4[2] - c4[0]))
         return passed, faint, energy, early_late
 
@@ -362,7 +365,10 @@ class SymbolSync:
                 self.losses += 1
             self.state = FLYWHEEL
             self.misses += 1
-            if self.misses >= ctl.flywheel or bound:
+            # A window that passes the correlation test and fails the copy
+            # test has moved, and the flywheel would keep it where it is, so
+            # the lock ends at once.
+            if self.misses >= ctl.flywheel or bound or self.moved:
                 self._restart(symbol.tail)
                 self._trim(symbol.tail - 2 * N_SYM)
                 return True

@@ -291,7 +291,9 @@ module symbol_sync
   logic               energy_ok, energy_ok_q, passed;
   logic [23:0]        mismatch, noise;
   logic [31:0]        noise_limit, reference_limit, energy_limit;
-  logic               energy_larger, copy_ok, quiet, probing;
+  logic               energy_larger, copy_ok, quiet, probing, moved, correlated;
+
+  assign correlated = energy_ok_q && lock_lhs_q >= $signed(lock_rhs_q);
   logic               faint_energy, faint, faint_lock;
   logic [4:0]         faint_run;   // never above 16, so bit 4 marks the limit
   logic [22:0]        reference;
@@ -351,8 +353,9 @@ module symbol_sync
     energy_ok_q <= energy_ok;
     copy_ok     <= {4'b0, mismatch, 4'b0} <= (energy_larger ? energy_limit : reference_limit);
     quiet       <= {mismatch, 6'b0} <= 30'(energy_larger ? lock_e : reference);
-    passed      <= energy_ok_q && lock_lhs_q >= $signed(lock_rhs_q) && (copy_ok || probing);
+    passed      <= correlated && (copy_ok || probing);
     faint       <= energy_ok && faint_energy;
+    moved       <= correlated && !faint && !copy_ok && !probing;
   end
 
   // --------------------------------------------------------------------------
@@ -387,7 +390,7 @@ module symbol_sync
 
     if (step7) begin
       held_q <= passed || (faint_lock && !faint_run[4]);
-      keep_q <= passed || (faint_lock ? !faint_run[4] : misses + 4'd1 < flywheel);
+      keep_q <= passed || (faint_lock ? !faint_run[4] : !moved && misses + 4'd1 < flywheel);
       if (phase_next >= PHASE_ONE) begin
         slip_q         <= 2'b01;
         phase_adjusted <= phase_next - PHASE_ONE;

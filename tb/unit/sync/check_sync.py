@@ -291,8 +291,10 @@ def main():
         print(f"{len(frames) - len(expected)} frames more than the model")
         failed += 1
 
-    # epoch kept through the resets, counting the second cut probe only
-    if epochs[2:4] == [[], []] and len(epochs[1]) == 1 and epochs[4] == [(epochs[1][0] + 2) & 15]:
+    # epoch kept through the resets, counting the second cut probe only. A
+    # moved window ends a lock at once, so the second case may reacquire
+    # while its loop learns the offset.
+    if epochs[2:4] == [[], []] and epochs[1] and epochs[4] == [(epochs[1][-1] + 2) & 15]:
         passed += 1
     else:
         print(f"model epochs per case: {epochs}")

@@ -249,12 +249,31 @@ up.
    out the FFT, the split, interference between tones and the bend of the
    channel phase (run pilot-range).
 10. The sync loop slips about once every 100 symbols at 0 ppm from noise.
-    Every slip is tagged and harmless downstream. A timing jump with the
-    signal present is caught on its first symbol with probability 0.966 and
-    within two with 0.998. A window with less than one eighth of a slowly
-    filtered reference energy does not drop lock.
-11. The false-loss rate of the lock test (below one a year from 20 dB) is
-    analytic. The model runs show no false loss in about 120,000 symbols.
+    Every slip is tagged and harmless downstream. A timing move beyond what
+    the FFT window can take is caught by the copy test of section 3.2.3 of
+    the specification, and a symbol that fails it while passing the
+    correlation test ends the lock at once. One symbol at the first
+    breaking move still passes with a probability of about 0.03 at the
+    default backoff of 8 and about 0.2 at backoffs 4 and 24 to 28 (a white
+    signal at high SNR, as the reviewer of the copy test measured), so the
+    two-symbol mark is met in probability, not with certainty. In `make
+    sweep-jumps` (269 model runs) 264 pass; jumps of 5 and 6 samples earlier
+    at backoff 2, below the range where the lock window can reach the edge,
+    left 3 valid frames each with their windows past the prefix and no
+    wrong bit (the DESKEW runs are entry 33). The same rule makes an
+    isolated corrupted sample in a lock window, or a lag of the window while
+    the loop learns a 50 ppm offset after acquisition, cost a reacquisition
+    of about 7 symbols instead of one flywheel step (lane_corrupt now holds
+    two epochs).
+11. The false-loss rate of the lock test is analytic for noise (section
+    3.2.4 of the specification). The mismatch that the link leaves in the
+    lock window is measured only: on the 25 km link the copy test reached
+    at most 0.21 of its limit in 6,000 symbols, on a link with 2 GHz optics
+    0.50 and with an ideal DAC as well 0.91, on a heavy tail, so one false
+    loss a year is not shown for such wide links (run model-lock-test). A
+    channel whose memory reaches into the lock window, the one-pole 0.7
+    channel of Table 3.2.3, loses lock at 20 dB and 50 ppm (see that
+    table).
 12. The test transmitter's level of 10.5 ADC steps RMS leaves 1.3 dB to
     clipping and depends on the loading table. The 25 km link carries 1,683
     to 1,795 bits a symbol at that level, and full load (6 bits on 495 tones)
@@ -355,65 +374,53 @@ up.
     host_rst asserts the reset of the quad-SPI request toggle on
     qspi_sclk (2.095 ns on seed 2), which the check prints and does not
     fail.
-32. The lock test passes symbols whose timing has moved beyond what the FFT
-    window can take, so frames whose window starts past the prefix or in the
-    tail of the symbol before leave valid. A window holds its symbol when it
-    starts 0 to 32 samples from the start of the prefix, less the channel's
-    memory, and at backoff B a jump of J samples moves that start from
-    32 - B to 32 - B + J for symbols that arrive earlier and 32 - B - J for
-    later ones. In `make sweep-jumps` jumps of 10 to 23 samples earlier at
-    backoff 8, 5 to 23 earlier at backoff 2, 8 to 22 later at backoff 24 and
-    5 to 22 later at backoff 31 keep the lock with such frames valid, and so
-    do clock stops of 10 to 16 samples at backoff 8. A deskew move of 17
-    steps and back holds back 130 to 136 words, a symbol and -16 to +32
-    samples, and in 15 of the 16 counts swept the lane either keeps the
-    window past the prefix or keeps the lock with its later frames one
-    transmitted symbol off, which the bit count shows as about half the bits
-    wrong, until it reacquires. The top-level cases `jump_early`,
-    `jump_late`, `clock_skip`, `deskew_move` and `jump_repeat` show it on
-    the RTL. After the five jumps of `jump_repeat` the window stays 12
-    samples past the prefix for the remaining 640 symbols, and 27 valid
-    frames carry wrong bits (run fault-tests).
-33. A jump of 16 to 23 samples that leaves the window within the prefix can
-    still leave valid frames with about half their bits wrong, at every
-    backoff swept, until the lock test fails and the lane reacquires. The
-    pilots, 32 tones apart, fit the slope of the jump less 32 samples as
-    well as the true one. A jump of 13 to 15 samples that keeps the window,
-    later at backoffs 2 and 8 and earlier at 24 and 31, fails the lock test
-    every few symbols for the 100 symbols swept after it, which costs frames
-    but no wrong bit.
-34. While the ADC clock is stopped the sample domain is in reset, yet
-    STATUS.sym_lock, STATUS.aligned, the status pins and the frames'
-    sym_lock flag stay high, and ERROR.lock_lost is set only when the clock
-    returns, because the sample domain's state is reported as its stopped
-    registers hold it. The top-level case `stop_status` fails on it.
-35. ERROR.table_not_ready is set by every symbol whose pilot fit is refused,
-    because the event is taken from the table-ready input of the link unit,
-    which is also low when the fit fails. The top-level case `fit_refused`
-    fails on it.
-36. The quad-SPI read word and SPI_RDATA keep their values through a board
-    reset, so a read while rst_n is low returns the last word read and
-    SPI_RDATA is not zero after it. The top-level case `reset_registers`
-    fails on it.
-37. The snapshot busy and done levels cross to host_clk from a decode of the
-    2-bit capture state, so a glitch of the decode can reach the
-    synchronizer. Zero-delay simulation cannot show it, and `make
-    check-sync` fails on it. The check accepts the reset views of the memory
-    bridge and the monitor by name, whose input is an OR of host_clk
-    flip-flops, so a glitch when two of them move in opposite directions on
-    one edge is not judged.
-38. The timing-jump checks judge a frame from where its window lies in the
-    case file, over an ideal channel without memory, so the bound of entry
-    31 is exact there and was not checked over a channel with memory. The
-    first window that reaches past an event may leave valid with wrong bits,
-    as the two-symbol limit allows, and a lane that never leaves a valid
-    frame again is caught only when none of the last 20 frames of a run is
-    valid. Reconvergence within 2,000 symbols is not asserted. The 269 swept
-    runs use the model only. The RTL runs one case of each kind, and the
-    deskew move was run on behavioural delay models only, at one phase of
-    the write. `check-sync` judges the synchronizers built from `cdc_bit` on
-    the elaborated RTL, not on the synthesized netlist, and a two-flop
-    synchronizer written by hand would not be found. A window one sample
-    past the prefix is judged outside, so a lock test must resolve one
-    sample to pass `jump_repeat`, whose first jump leaves the window 33
-    samples into the prefix.
+32. The copy test's mismatch reference follows only quiet symbols and is
+    held to ref / 32, so below about 18 dB it no longer follows the noise,
+    and noise alone fails 6e-6 of symbols at 9 dB and 4e-2 at 6 dB (section
+    3.2.4). The lane held lock in the 9 dB PRBS case with no invalid frame.
+33. A DESKEW move in traffic holds back words twice (section 3.1.1 of the
+    specification). When the two moves hold back exactly 132 words, one
+    whole symbol, the window keeps its timing, the lane stays in lock and
+    one transmitted symbol is lost without a mark; the frames after it are
+    counted one symbol off. Three of the 16 held-word pairs of `make
+    sweep-jumps` do this. The mend would hold the sync unit through a move
+    as the training hold does, which was not made.
+34. The frames' sym_lock flag is masked by the clock monitor's verdict, so
+    for up to 0.64 us after the ADC clock stops, before the monitor judges
+    it, the flag, STATUS and the pins can still show the frozen lock; the
+    two-symbol mark is met. TRAIN_STATUS and STATUS.train_done keep their
+    value from before a board reset until the sample domain's word crosses
+    again, as Table 7.2 of `doc/interface.rst` allows.
+35. Snapshot busy and done are flip-flops, but both change on the step from
+    CAPTURE to HELD, so for one host_clk cycle SNAP_STATUS can show neither
+    or both. `check-sync` accepts three reset-view synchronizers by name
+    (the memory bridge's and the monitor's), whose input is an OR of
+    host_clk flip-flops, and judges only synchronizers built from `cdc_bit`
+    on the elaborated RTL.
+36. The floorplan now fills its regions at 0.76 of their LUT sites against
+    0.72 in release 2.1, because the copy test added about 400 LUTs to the
+    sync unit's control and the multipliers are held in whole DSP blocks.
+37. The timing-jump checks judge a frame from where its window lies in the
+    case file, over an ideal channel without memory, so the bound that a
+    window holds its symbol when it starts 0 to 32 samples into the prefix,
+    less the channel memory, is exact there and was not checked over a
+    channel with memory. The first window that reaches past an event may
+    leave valid with wrong bits, as the two-symbol limit allows, and a lane
+    that never leaves a valid frame again is caught only when none of the
+    last 20 frames of a run is valid. Reconvergence within 2,000 symbols is
+    not asserted. The 269 swept runs use the model only. The RTL runs one
+    case of each kind, and the deskew move was run on behavioural delay
+    models only, at one phase of the write.38. At the test level of 10.5 ADC steps RMS the default min_energy sits
+    about 7.1 dB below the mean window energy, so after a step of the
+    received level of about 3 dB down single windows go dark, and at 2 and
+    4 bits a tone that bounds the steps of Table 10.3 before the slicer
+    does (run model-level-steps). The rate of dark windows with no step was
+    not measured.
+39. `BitChecker` of the lane model places a frame by search on the first
+    frame of each acquisition, so after 16 acquisitions its 4-bit epoch
+    wraps onto an older anchor, and a frame with more than a tenth of its
+    probe bits wrong stays unmatched. The level runs place their frames
+    themselves; the other figure runs were not checked for this.
+40. The crossing check holds every data path to its pair's bound as well as
+    its row's, which is tighter than Table 8.1 for rows 5, 7 and 26 (run
+    pnr-checks).

@@ -371,14 +371,32 @@ def split_band(name, control, x0, density, bottom_limit):
         height = grow(lambda height: fits(capacity(x0, x1, *rows_from(height)), want), 1, y_high - y_low + 1)
         if height is None:
             continue
-        top, bottom = rows_from(height)
         # The correlator's multipliers sit in all three multiplier rows, so
         # they are counted against the whole band.
-        whole, inner = capacity(x0, x1, y_low, y_high), capacity(x0, x1, top, bottom)
-        outer = {key: whole[key] - inner[key] for key in KEYS}
-        outer["mult"] = whole["mult"]
-        if fits(outer, need([name], density)):
-            return x1, [(control, x0, x1, top, bottom), (name, x0, x1, y_low, top - 1), (name, x0, x1, bottom + 1, y_high)]
+        def outer_of(height):
+            top, bottom = rows_from(height)
+            whole, inner = capacity(x0, x1, y_low, y_high), capacity(x0, x1, top, bottom)
+            outer = {key: whole[key] - inner[key] for key in KEYS}
+            outer["mult"] = whole["mult"]
+            return outer, inner
+
+        outer, inner = outer_of(height)
+        if not fits(outer, need([name], density)):
+            continue
+
+        # The control holds the unit's decisions, whose fan-out to the
+        # schedule registers is the sample clock's critical path, so it
+        # takes rows from the rest of the unit while its fill is the
+        # higher of the two and the rest still fits.
+        while height < bottom_limit - y_low + 1:
+            wider_outer, wider_inner = outer_of(height + 1)
+            control_fill = want["lut"] / max(inner["lut"], 1)
+            rest_fill = need([name], density)["lut"] / max(outer["lut"], 1)
+            if control_fill <= rest_fill or not fits(wider_outer, need([name], density)):
+                break
+            height, outer, inner = height + 1, wider_outer, wider_inner
+        top, bottom = rows_from(height)
+        return x1, [(control, x0, x1, top, bottom), (name, x0, x1, y_low, top - 1), (name, x0, x1, bottom + 1, y_high)]
     return None
 
 

@@ -831,7 +831,9 @@ start crosses a word boundary, and a three-stage shifter (4, 2 and 1
 samples, registered after each stage) puts the first window sample in lane 0.
 
 Table 3.2.3 gives model runs of 10,000 symbols over three low-pass channels
-(``tb/unit/sync/loop_runs.py``). No run had a symbol out of lock. At 0 ppm the sign detector slips about once
+(``tb/unit/sync/loop_runs.py``, run again on the lock test of section
+3.2.3 with its copy test). Two runs at 50 ppm lost lock once, ended by the
+copy test, and reacquired, and no other run had a symbol out of lock. At 0 ppm the sign detector slips about once
 in 100 symbols when the true timing sits near half a sample, and at 50 ppm
 every one of the 528 slips goes the one way.
 
@@ -841,9 +843,9 @@ Channel                SNR    Offset  Lock losses  Slips
 bench, 4 taps          20 dB  0       0            47 / 47
 bench, 4 taps          20 dB  50 ppm  0            0 / 528
 one pole 0.5, 8 taps   20 dB  0       0            56 / 56
-one pole 0.5, 8 taps   20 dB  50 ppm  0            0 / 528
+one pole 0.5, 8 taps   20 dB  50 ppm  1            0 / 524
 one pole 0.7, 12 taps  20 dB  0       0            59 / 58
-one pole 0.7, 12 taps  20 dB  50 ppm  0            0 / 528
+one pole 0.7, 12 taps  20 dB  50 ppm  1            0 / 525
 one pole 0.7, 12 taps  25 dB  0       0            58 / 57
 =====================  =====  ======  ===========  ===========
 

@@ -270,10 +270,10 @@ up.
     lock window is measured only: on the 25 km link the copy test reached
     at most 0.21 of its limit in 6,000 symbols, on a link with 2 GHz optics
     0.50 and with an ideal DAC as well 0.91, on a heavy tail, so one false
-    loss a year is not shown for such wide links (run model-lock-test). A
-    channel whose memory reaches into the lock window, the one-pole 0.7
-    channel of Table 3.2.3, loses lock at 20 dB and 50 ppm (see that
-    table).
+    loss a year is not shown for such wide links (run model-lock-test). Over
+    the low-pass channels of Table 3.2.3, 10,000 symbols each, the one-pole
+    0.5 and 0.7 channels lost lock once at 20 dB and 50 ppm and reacquired,
+    and the 0.7 channel once at 25 dB and 50 ppm.
 12. The test transmitter's level of 10.5 ADC steps RMS leaves 1.3 dB to
     clipping and depends on the loading table. The 25 km link carries 1,683
     to 1,795 bits a symbol at that level, and full load (6 bits on 495 tones)

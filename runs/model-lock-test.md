@@ -33,9 +33,19 @@ ringing of a sharp band edge in the ends of the prefix, and with an ideal
 DAC the largest figure reached 0.91 in 6,000 symbols, so their false-loss
 rate is not shown to meet one a year. Table 3.2.3 of the specification,
 10,000 symbols over three low-pass channels at 20 and 25 dB
-(`tb/unit/sync/loop_runs.py`), was run again at 9d02a72 on 3,000 symbols
-and showed 5 lock losses on the one-pole 0.7 channel at 20 dB and 50 ppm,
-where the channel memory reaches into the lock window, and none elsewhere.
+(`tb/unit/sync/loop_runs.py`), was run again on the lock test of e0b4b10,
+where a window that fails the copy test ends the lock at once:
+
+```
+bench, 4 taps          20 dB  50 ppm  pairs 4995  unlocked 0  losses 0  slips 0 / 528
+one pole 0.5, 8 taps   20 dB  50 ppm  pairs 4991  unlocked 1  losses 1  slips 0 / 524
+one pole 0.7, 12 taps  20 dB  50 ppm  pairs 4990  unlocked 0  losses 1  slips 0 / 525
+one pole 0.7, 12 taps  25 dB  50 ppm  pairs 4990  unlocked 0  losses 1  slips 0 / 526
+```
+
+The other eight runs of the table lost no lock. Before that rule, with the
+flywheel taking every failing symbol, the one-pole 0.7 channel at 20 dB and
+50 ppm lost lock 5 times in 3,000 symbols and stayed in one epoch.
 
 ## 3 Timing jumps
 

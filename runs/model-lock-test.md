@@ -43,7 +43,7 @@ one pole 0.7, 12 taps  20 dB  50 ppm  pairs 4990  unlocked 0  losses 1  slips 0 
 one pole 0.7, 12 taps  25 dB  50 ppm  pairs 4990  unlocked 0  losses 1  slips 0 / 526
 ```
 
-The other eight runs of the table lost no lock. Before that rule, with the
+The other nine runs lost no lock. Before that rule, with the
 flywheel taking every failing symbol, the one-pole 0.7 channel at 20 dB and
 50 ppm lost lock 5 times in 3,000 symbols and stayed in one epoch.
 

@@ -78,6 +78,8 @@ above its own rate).
 | `test-read-timing` | quad-SPI reads at the protocol's limits over every host_clk phase |
 | `plant-top`       | planted faults that the top-level checks must catch            |
 | `model-figures`   | the model's long runs recorded in `runs/model-*.md`            |
+| `lock-runs`       | outside CI, the copy test's margins over three links and jumps of 5 to 31 samples at four backoffs (run model-lock-test) |
+| `level-runs`      | outside CI, steps of the received level at 2, 4 and 6 bits a tone (run model-level-steps) |
 | `cases`           | regenerates `tests/cases` and fails on any difference          |
 | `synth`, `pack`   | whole-design synthesis and packing                             |
 | `usage`, `loads`  | resources by unit, nets above 500 loads                        |

@@ -141,3 +141,17 @@ adapt on bad windows and then stay wrong on a few tones were not seen.
 `jump_repeat` loads tones 96 to 143 only, and in the model run with every
 tone loaded the wrong bits after the five jumps came only with windows
 outside their symbols.
+
+## 6 After the Mends
+
+On main at e8506dd, with the copy test of section 3.2.3 of the
+specification and the mends of the stop status, the refused fit, the reset
+registers and the snapshot levels, the eight top-level cases passed with
+every frame equal to the model (`make test-top-pending`, 8 of 8), and they
+joined the CI set. `check-sync` gave 53 synchronizers and none failed, and
+`test-jumps` passed 8 of 8. At e0b4b10, after a window that fails the copy
+test was made to end the lock at once, `make sweep-jumps` passed 264 of 269
+runs: jumps of 5 and 6 samples earlier at backoff 2 left 3 valid frames
+each past the prefix with no wrong bit, and the three deskew runs that hold
+back exactly 132 words stay in lock one transmitted symbol off (README
+known issues 10 and 33).

@@ -262,7 +262,13 @@ up.
     sweep-jumps` (269 model runs) 264 pass; jumps of 5 and 6 samples earlier
     at backoff 2, below the range where the lock window can reach the edge,
     left 3 valid frames each with their windows past the prefix and no
-    wrong bit (the DESKEW runs are entry 33). The same rule makes an
+    wrong bit (the DESKEW runs are entry 33). A jump between a search and
+    its probe is not judged by the copy test at the probe, whose own
+    mismatch then sets the reference, held to ref / 32, so about 7
+    unmatched samples pass and the lane can leave a few valid frames at the
+    moved window until the first symbol that fails ends the lock (review of
+    the copy test, backoff 24, a jump of 12 samples later at the probe). The
+    same rule makes an
     isolated corrupted sample in a lock window, or a lag of the window while
     the loop learns a 50 ppm offset after acquisition, cost a reacquisition
     of about 7 symbols instead of one flywheel step (lane_corrupt now holds

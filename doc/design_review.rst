@@ -680,7 +680,7 @@ not write the mends.
        only quiet symbols and is held to ref / 32, and the lock window's
        guard follows the backoff (section 3.2.3 of the specification).
      - test-top cases jump_early, jump_late, clock_skip, deskew_move and
-       jump_repeat; test-jumps (8 model runs); sweep-jumps (269 model
+       jump_repeat; test-jumps (10 model runs); sweep-jumps (269 model
        runs, outside CI); run model-lock-test
    * - R22
      - With the converter clock stopped for 3 to 30 us, STATUS read 0x1e
@@ -733,3 +733,54 @@ not write the mends.
        bounded against its pair and its row of the crossing table, with
        reset paths listed apart.
      - plant-pnr-checks (run pnr-checks)
+
+7 Findings of the Review of the Copy Test
+=========================================
+
+The copy test of R21 changes the lock test, so it was reviewed in the same
+way by one reader who had no part in it, with the requirements, the
+specification, the RTL and the model. Table 7.1 lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R28
+     - At the first move that breaks the FFT window the lock window holds
+       only 4 to 6 unmatched samples at backoffs 4, 8 and 24 to 28, and a
+       symbol passes with a probability of about 0.03 at backoff 8 and 0.2
+       at the others. Every pass in the flywheel returned the lane to lock
+       at the moved window, and 17 of the 269 runs of sweep-jumps left
+       valid frames outside their symbols, among them a jump of 9 samples
+       later at backoff 24 and clock stops of 10 samples at backoff 8.
+     - serious
+     - A symbol that passes the correlation test, is not faint and fails
+       the copy test ends the lock at once (section 3.2.7), and section
+       3.2.3 gives the pass probabilities in place of the claim of
+       certain detection. Jumps of 5 and 6 samples earlier at backoff 2
+       and the DESKEW moves that hold back exactly one symbol still fail
+       (README known issues 10 and 33).
+     - sweep-jumps (264 of 269); test-jumps (backoff 8, 10 samples
+       earlier, and backoff 24, 9 samples later, added)
+   * - R29
+     - A jump between a search and its probe: the probe is judged on the
+       correlation test alone and sets the mismatch reference from its own
+       window, held to ref / 32, which lets about 7 unmatched samples pass.
+       At backoff 24 with a jump of 12 samples later at the probe, 35 of
+       52 decisions passed at the moved window.
+     - serious
+     - Partly mended: the first symbol that fails the copy test now ends
+       the lock, so the lane searches again, but the symbols before it can
+       leave valid frames. No further fix was made (README known issue 10).
+     - not covered by a test
+   * - R30
+     - The README and run fault-tests gave the sweep figures of the design
+       before the mend.
+     - minor
+     - Both give the figures of the mended design.
+     - README known issues 10 and 33; run fault-tests

@@ -10,9 +10,11 @@ JUMPS_JOBS  ?= 2
 # --------------------------------------------------------------------------
 # CI set
 # --------------------------------------------------------------------------
-# Eight model runs: jumps out of the window both ways, a jump that keeps the
+# Ten model runs: jumps out of the window both ways, a jump that keeps the
 # window but not the pilot slope, two that must pass, a clock skip, the
-# deskew move and the five jumps. About 30 s on two workers.
+# deskew move, the five jumps, and the first breaking moves at backoffs 8
+# and 24, where a moved window is likeliest to pass. About 40 s on two
+# workers.
 test-jumps:
 	@mkdir -p $(JUMPS_BUILD)
 	timeout 300 $(PYTHON) model/tools/timing_jumps.py ci --jobs $(JUMPS_JOBS) > $(JUMPS_BUILD)/ci.txt 2>&1; \

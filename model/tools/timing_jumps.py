@@ -81,7 +81,7 @@ def repeat():
 def scenarios(name):
     if name == "ci":
         return [jump(8, -12), jump(24, 12), jump(8, 18), jump(8, -6), jump(2, 31), skip(11, 300),
-                deskew(68, 66), repeat()]
+                deskew(68, 66), repeat(), jump(8, -10), jump(24, 9)]
     runs = [jump(backoff, sign * samples) for backoff in BACKOFFS for sign in (-1, 1)
             for samples in JUMPS]
     runs += [skip(samples, phase) for samples in SKIPS for phase in SKIP_PHASE]

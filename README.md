@@ -23,7 +23,7 @@ bash .ci/run
 
 `.ci/run` checks the tools, installs the Python packages it uses (numpy,
 pytest) and runs `make ci`, which lints the design, runs the model tests,
-the eight model runs across timing jumps, every unit testbench, the 22
+the ten model runs across timing jumps, every unit testbench, the 22
 top-level cases against the model, the three runs of the deskew training
 through the pins, the quad-SPI read timing bench, the pin check, the check
 of every synchronizer's input, synthesis of the whole design and packing for
@@ -70,7 +70,7 @@ above its own rate).
 | `test-top`        | 30 short top-level cases, every frame compared with the model, and `test-train` |
 | `test-train`      | deskew training through the pins: all pairs trained then data decoded, a stuck pair refused, a pair half a bit off failing |
 | `test-top-quick`  | normal and reset only, the check of top-level planted faults   |
-| `test-jumps`      | eight lane model runs across timing jumps, a clock skip and a deskew move, every frame against where its window lies |
+| `test-jumps`      | ten lane model runs across timing jumps, a clock skip and a deskew move, every frame against where its window lies |
 | `sweep-jumps`     | outside CI, 269 such runs: jumps of 5 to 31 samples both ways at backoffs 2, 8, 24 and 31, clock stops of 8 to 16 samples, the deskew move with 65 to 68 words held back by each of its two moves, and five jumps in a row (about 4.5 min on four workers) |
 | `check-sync`      | every two-flop synchronizer takes its input straight from a flip-flop of another clock, judged on the RTL as yosys elaborates it |
 | `test-top-long`   | 3,000-symbol full-load run at the clock limits                 |

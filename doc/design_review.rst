@@ -676,7 +676,7 @@ not write the mends.
        way.
      - serious
      - A copy test bounds the mismatch 2E - 4C of the lock window by
-       max(2E, ref) / 16 plus 8 times a mismatch reference that follows
+       ref / 16 plus 8 times a mismatch reference that follows
        only quiet symbols and is held to ref / 32, and the lock window's
        guard follows the backoff (section 3.2.3 of the specification).
      - test-top cases jump_early, jump_late, clock_skip, deskew_move and

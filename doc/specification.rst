@@ -661,13 +661,13 @@ that is C >= (lock_frac / 16) E. A dark input therefore never locks.
 Every symbol after the probe must also pass the copy test, which bounds the
 mismatch 2E - 4C = 2 P- of the lock window:
 
-   16 (2E - 4C) <= max(2E, ref) + 128 mis
+   16 (2E - 4C) <= ref + 128 mis
 
 Here ref is the energy reference of the faint rule below, and mis is the
 smaller of a mismatch reference and floor(ref / 32). The mismatch reference
 is set to 2E - 4C of the probe at acquisition. It then follows a passing
 symbol as mis = mis + floor((2E - 4C - mis) / 16), but only a quiet one,
-whose 64 (2E - 4C) <= max(2E, ref), so a window that has moved cannot raise
+whose 64 (2E - 4C) <= ref, so a window that has moved cannot raise
 it, and the bound by ref keeps a probe at a moved window from opening the
 test. The probe is judged on the correlation test alone.
 

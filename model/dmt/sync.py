@@ -25,10 +25,10 @@ PHASE_ONE       = 1 << 16     # one sample of loop phase
 FREQ_LIMIT      = (1 << 15) - 1
 FAINT_RATIO     = 8           # faint below 1/8 of the reference energy
 REFERENCE_SHIFT = 4           # reference filter, 1/16 per symbol
-COPY_SHIFT      = 4           # copy test, 2 P- within 1/16 of max(2E, reference)
+COPY_SHIFT      = 4           # copy test, 2 P- within 1/16 of the reference
 NOISE_SHIFT     = 7           # plus 8 times the mismatch reference,
 NOISE_CAP       = 5           # at most 1/32 of the reference,
-QUIET_SHIFT     = 6           # which follows only 2 P- within 1/64 of max(2E, reference)
+QUIET_SHIFT     = 6           # which follows only 2 P- within 1/64 of the reference
 
 IDLE, SEARCH, PROBE, LOCK, FLYWHEEL, HOLD = range(6)
 
@@ -254,10 +254,10 @@ class SymbolSync:
         # The probe sets both references, so the copy test starts with the
         # first tracked symbol.
         self.mismatch = energy - int(lock_c4[0])
-        self.quiet = self.mismatch << QUIET_SHIFT <= max(energy, self.reference)
+        self.quiet = self.mismatch << QUIET_SHIFT <= self.reference
         if not probe:
             noise = min(self.noise, self.reference >> NOISE_CAP)
-            limit = max(energy, self.reference) + (noise << NOISE_SHIFT)
+            limit = self.reference + (noise << NOISE_SHIFT)
             copy = self.mismatch << COPY_SHIFT <= limit
             passed = passed and copy
         faint = bright and FAINT_RATIO * energy < self.reference

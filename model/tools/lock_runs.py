@@ -49,7 +49,7 @@ def margin_run(args):
         reference, noise = unit.reference, unit.noise
         result = measure(tail, backoff, probe)
         if not probe:
-            limit = max(result[2], reference) + (noise << sync.NOISE_SHIFT)
+            limit = reference + (min(noise, reference >> sync.NOISE_CAP) << sync.NOISE_SHIFT)
             ratios.append((unit.mismatch << sync.COPY_SHIFT) / limit)
         return result
 

@@ -895,6 +895,7 @@ def compare(case, log_path, case_dir, result):
     link_rises = [t for t, level in log.lrst if level == 1][1:]
     link_cut = [(rise - 3 * SYMBOL_PS, fall + 4 * TONE_PS) for rise, fall in zip(link_rises, link_falls)]
     pass_time = {(segment, tag.number): time for time, segment, tag, *_ in passes}
+    failing = {key for key, expected in model.items() if not expected.flags & framer.FLAG_TAG_LOCK}
     compared = matched = 0
     for key, expected in model.items():
         frame = rtl.get(key)
@@ -908,7 +909,7 @@ def compare(case, log_path, case_dir, result):
                 result.fail(f"missing data frame {key}")
             continue
         compared += 1
-        problems = frame_problems(expected, frame, windows, overlap_passes, unspecified)
+        problems = frame_problems(expected, frame, windows, overlap_passes, unspecified, failing)
         if problems:
             for text in problems:
                 result.fail(f"frame {key}: {text}")
@@ -1259,9 +1260,18 @@ def registers_against_log(log, frames, passes, lane, result):
                     f"{len(lane.discarded)} estimates discarded by the model")
 
 
-def frame_problems(expected, frame, windows, overlap_passes, unspecified):
+# A symbol that fails its lock test drops the live lock at its decision,
+# about 11 symbols after it entered the lane, and the frame then in flight
+# leaves with the live flags low and may be cut short, which the model,
+# taking the live flags as good, does not show.
+FAIL_REACH = 16
+
+
+def frame_problems(expected, frame, windows, overlap_passes, unspecified, failing=frozenset()):
     problems = []
-    live = in_window(frame["status_time"], windows)
+    segment, number = frame["key"]
+    live = in_window(frame["status_time"], windows) \
+        or any((segment, number + k) in failing for k in range(1, FAIL_REACH + 1))
     flags = frame["flags"]
     model_flags = expected.flags
     header = expected.link[0][1]

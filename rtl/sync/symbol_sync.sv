@@ -246,9 +246,10 @@ module symbol_sync
   // the word before it. The guard follows the backoff, so that the window
   // sits against the edge of the prefix copy that the FFT window can least
   // afford to lose.
-  logic [4:0] guard_backoff, acquired_backoff;
-  logic [2:0] guard, lock_lane;
-  logic       lock_previous;
+  logic [4:0]  guard_backoff, acquired_backoff;
+  logic [2:0]  guard, lock_lane;
+  logic [18:0] lock_end;
+  logic [15:0] lock_word;
 
   assign guard_backoff = (state == PROBE) ? backoff : acquired_backoff;
 
@@ -259,26 +260,29 @@ module symbol_sync
     else if (guard_backoff >= 5'd7)  guard <= 3'd2;
     else                             guard <= 3'd1;
 
-    lock_lane     <= target[2:0] - guard;
-    lock_previous <= target[2:0] < guard;
+    lock_end  <= target - 19'(guard);
+    lock_lane <= lock_end[2:0];
+    lock_word <= lock_end[18:3];
   end
 
   // The values that the measurement needs from the tail word and the word
   // before it are picked as those words pass, using lanes that are set
-  // symbols ahead and hold until the measurement.
-  logic signed [22:0] last32, last24, early_word, late_word, lock_c_word;
-  logic        [22:0] last_e24, lock_e_word;
+  // symbols ahead and hold until the measurement. The lock window ends in
+  // the tail word or the word before it, and its values are held from that
+  // word to the measurement.
+  logic signed [22:0] last32, early_word, late_word, lock_c_word;
+  logic        [22:0] lock_e_word;
 
   always_ff @(posedge clk) begin
     if (cor_measure) begin
-      last32   <= c32[7];
-      last24   <= c24[lock_lane];
-      last_e24 <= e24[lock_lane];
+      last32 <= c32[7];
 
-      early_word  <= (measure_lane == 3'd0) ? last32 : c32[measure_lane - 3'd1];
-      late_word   <= c32[measure_lane + 3'd1];
-      lock_c_word <= lock_previous ? last24 : c24[lock_lane];
-      lock_e_word <= lock_previous ? last_e24 : e24[lock_lane];
+      early_word <= (measure_lane == 3'd0) ? last32 : c32[measure_lane - 3'd1];
+      late_word  <= c32[measure_lane + 3'd1];
+      if (cor_index == lock_word) begin
+        lock_c_word <= c24[lock_lane];
+        lock_e_word <= e24[lock_lane];
+      end
     end
   end
 
@@ -290,8 +294,10 @@ module symbol_sync
   logic [26:0]        lock_rhs, lock_rhs_high, lock_rhs_q;
   logic               energy_ok, energy_ok_q, passed;
   logic [23:0]        mismatch, noise;
-  logic [31:0]        noise_limit, reference_limit, energy_limit;
-  logic               energy_larger, copy_ok, quiet, probing, moved, correlated;
+  logic [17:0]        noise_bound;
+  logic [20:0]        noise_limit;
+  logic [21:0]        reference_limit;
+  logic               copy_ok, quiet, probing, moved, correlated;
 
   assign correlated = energy_ok_q && lock_lhs_q >= $signed(lock_rhs_q);
   logic               faint_energy, faint, faint_lock;
@@ -337,22 +343,20 @@ module symbol_sync
     faint_energy  <= {lock_e, 3'b0} < {3'b0, reference};
     early_late    <= (late > early) ? 2'sd1 : (late < early) ? -2'sd1 : 2'sd0;
 
-    // copy test limit, the larger of 2E and the reference plus 128 times
-    // the mismatch reference, at most 1/32 of the reference, which move
-    // only at decisions
-    noise_limit     <= {1'b0, (noise < 24'(reference[22:5])) ? noise : 24'(reference[22:5]), 7'b0};
-    reference_limit <= 32'(reference) + noise_limit;
+    // copy test limit over 16, floor(ref / 16) plus 8 times the mismatch
+    // reference held to ref / 32, which moves only at decisions
+    noise_bound     <= reference[22:5];
+    noise_limit     <= {(noise[23:18] == '0 && noise[17:0] < noise_bound) ? noise[17:0] : noise_bound, 3'b0};
+    reference_limit <= 22'(reference[22:4]) + 22'(noise_limit);
     mismatch        <= {1'b0, lock_e} - {lock_c[22], lock_c};
-    energy_limit    <= 32'(lock_e) + noise_limit;
-    energy_larger   <= lock_e > reference;
     probing         <= state == PROBE;
 
     // lock test, the sum and the compare in separate cycles
     lock_lhs_q  <= lock_lhs;
     lock_rhs_q  <= lock_rhs + lock_rhs_high;
     energy_ok_q <= energy_ok;
-    copy_ok     <= {4'b0, mismatch, 4'b0} <= (energy_larger ? energy_limit : reference_limit);
-    quiet       <= {mismatch, 6'b0} <= 30'(energy_larger ? lock_e : reference);
+    copy_ok     <= mismatch[23:22] == '0 && mismatch[21:0] <= reference_limit;
+    quiet       <= mismatch[23:17] == '0 && mismatch[16:0] <= reference[22:6];
     passed      <= correlated && (copy_ok || probing);
     faint       <= energy_ok && faint_energy;
     moved       <= correlated && !faint && !copy_ok && !probing;

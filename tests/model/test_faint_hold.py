@@ -58,7 +58,7 @@ def lock_test(samples, tail, reference, noise=None):
     bright = e2 >= 32 * MIN_ENERGY
     passed = bright and 8 * c4 >= LOCK_FRAC * e2
     if noise is not None:
-        limit = max(e2, reference) + (min(noise, reference >> 5) << NOISE_SHIFT)
+        limit = reference + (min(noise, reference >> 5) << NOISE_SHIFT)
         passed = passed and (e2 - c4) << COPY_SHIFT <= limit
     return passed, bright and FAINT_RATIO * e2 < reference, e2, e2 - c4
 
@@ -89,7 +89,7 @@ def faint_failures(samples, positions):
         if reference is None:
             reference, noise = energy, mismatch
         if passed:
-            if mismatch << 6 <= max(energy, reference):
+            if mismatch << 6 <= reference:
                 noise += (mismatch - noise) // 16
             reference += (energy - reference) // 16
             locked = True
@@ -129,7 +129,7 @@ def test_step_gives_faint_failing_symbols(run):
         if tail - LOCK_GUARD >= step:
             kinds.append("P" if passed else "f" if faint else "x")
         elif passed:
-            if mismatch << 6 <= max(energy, reference):
+            if mismatch << 6 <= reference:
                 noise += (mismatch - noise) // 16
             reference += (energy - reference) // 16
     assert kinds, "no symbol of the first epoch was captured after the step"

@@ -113,7 +113,7 @@ def lock_test(samples, tail, reference, noise=None):
     mismatch = e2 - c4
     passed = bright and 8 * c4 >= LOCK_FRAC * e2
     if noise is not None:
-        limit = max(e2, reference) + (min(noise, reference >> 5) << NOISE_SHIFT)
+        limit = reference + (min(noise, reference >> 5) << NOISE_SHIFT)
         passed = passed and mismatch << COPY_SHIFT <= limit
     faint = bright and FAINT_RATIO * e2 < reference
     return passed, faint, e2, mismatch
@@ -140,7 +140,7 @@ def judge_epoch(samples, tails, signal_end):
             break
         passed, faint, energy, mismatch = lock_test(samples, tail, reference, noise)
         if passed:
-            if mismatch << 6 <= max(energy, reference):
+            if mismatch << 6 <= reference:
                 noise += (mismatch - noise) // 16
             reference += (energy - reference) // 16
             state, run, misses, kind = "lock", 0, 0, "P"

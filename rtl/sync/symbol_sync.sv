@@ -249,7 +249,8 @@ module symbol_sync
   logic [4:0]  guard_backoff, acquired_backoff;
   logic [2:0]  guard, lock_lane;
   logic [18:0] lock_end;
-  logic [15:0] lock_word;
+  logic [15:0] lock_word_before;
+  logic        lock_hit;
 
   assign guard_backoff = (state == PROBE) ? backoff : acquired_backoff;
 
@@ -260,26 +261,28 @@ module symbol_sync
     else if (guard_backoff >= 5'd7)  guard <= 3'd2;
     else                             guard <= 3'd1;
 
-    lock_end  <= target - 19'(guard);
-    lock_lane <= lock_end[2:0];
-    lock_word <= lock_end[18:3];
+    lock_end         <= target - 19'(guard);
+    lock_lane        <= lock_end[2:0];
+    lock_word_before <= lock_end[18:3] - 16'd1;
   end
 
   // The values that the measurement needs from the tail word and the word
   // before it are picked as those words pass, using lanes that are set
   // symbols ahead and hold until the measurement. The lock window ends in
   // the tail word or the word before it, and its values are held from that
-  // word to the measurement.
+  // word to the measurement. The word is matched one word ahead, so that a
+  // flip-flop drives the enables of the held values.
   logic signed [22:0] last32, early_word, late_word, lock_c_word;
   logic        [22:0] lock_e_word;
 
   always_ff @(posedge clk) begin
     if (cor_measure) begin
-      last32 <= c32[7];
+      last32   <= c32[7];
+      lock_hit <= cor_index == lock_word_before;
 
       early_word <= (measure_lane == 3'd0) ? last32 : c32[measure_lane - 3'd1];
       late_word  <= c32[measure_lane + 3'd1];
-      if (cor_index == lock_word) begin
+      if (lock_hit) begin
         lock_c_word <= c24[lock_lane];
         lock_e_word <= e24[lock_lane];
       end

@@ -31,9 +31,9 @@ the device, the hold check's own cases and the planted-fault check. The
 targets run four at a time. Each target's log is kept in `build/ci/`, and
 the run ends with one line `ci: N passed, N failed, T s`. It took 472 s on
 15 cores at 95dd50a, alone on the machine, and `.ci/run` 7 min 53 s in all
-(run top-ci). The timing-jump runs and the synchronizer check were added
-later and take about 30 s and 8 s alone (run fault-tests). CI fails on this
-checkout until the faults of known issues 31, 32 and 36 are mended.
+(run top-ci). The timing-jump runs, the synchronizer check and eight more
+top-level cases were added since; `.ci/run` was started on a clean clone of
+a0c058a at the end of this work and its result is not recorded here.
 
 The tools are the open ECP5 flow as installed on the build machine: yosys
 0.69 with `read_slang` built in, nextpnr-ecp5 0.11, ecppack, Verilator
@@ -121,17 +121,23 @@ and names where the overuse sits.
 
 ## Status
 
-The table gives each target of the requirements with its latest figure, the
-commit it was measured on and the run record that holds it. "RTL" figures
-come from the top-level testbench on the real top level, "model" figures
-from the bit-exact model. Release 2.1 is commit 1990cba, on speed grade 7
-with the pins, clocks and rates of release 1.0. It adds the deskew
-training, the pilot timing prediction and the bound on the faint hold to
-release 2.0, and its release run from a clean checkout (release-2.1)
-passed every part. Release 2.0 is commit f75db27 on grade 7 (release-2.0),
-and release 1.0 is commit 4307922 on grade 8 (release-1.0). Grade 8 was
-not closed again for release 2.1, and rows marked "grade 8" keep the
-figures of releases 1.0 and 2.0.
+Release 2.1 is commit 1990cba, on speed grade 7 with the pins, clocks and
+rates of release 1.0 (release-2.1). Release 2.0 is commit f75db27 on grade
+7 (release-2.0), and release 1.0 is commit 4307922 on grade 8
+(release-1.0). The rows of the table below keep the figures of release 2.1
+unless they name a later commit.
+
+Main now holds the mends of release 2.2: the copy test of the lock test
+and its guard (findings R21 and R28 to R30 of `doc/design_review.rst`), the
+masked status in a clock stop (R22), the refused-fit error (R23), the reset
+registers (R24), the snapshot status flip-flops (R25) and the restored clock
+and crossing verdicts (R26, R27), with eight more top-level cases. Release
+2.2 is not closed: its release runs did not meet sample_clk (known issue
+41). On 5d34087 a release run from a clean clone passed the pin, constraint
+and growth checks (sync unit alone 6,187 LUTs against 6,260), the
+full-length run (2,996 of 2,996 frames equal, 757,652 symbols/s, latency
+14.92 us, 0 bit errors), line coverage (96.8 %), the netlist smoke test and
+the four-state run, and missed sample_clk on seed 2 (run release-2.2).
 
 | Target | Figure | Status | Commit | Run |
 |--------|--------|--------|--------|-----|
@@ -432,3 +438,16 @@ up.
 40. The crossing check holds every data path to its pair's bound as well as
     its row's, which is tighter than Table 8.1 for rows 5, 7 and 26 (run
     pnr-checks).
+41. Release 2.2 does not close timing on grade 7. With the copy test the
+    floorplan fills its regions at 0.76 of their LUT sites against 0.72 in
+    release 2.1. On e8506dd all four seeds missed sample_clk (81.71 to
+    99.29 MHz), two of them on the fan-out of the sync decisions; the sync
+    control was then given rows from the rest of its band. On 5d34087 seed
+    2 missed sample_clk at 79.27 MHz on the compare of the lock window's
+    word, which a0c058a registers, and seeds 1, 3 and 4 were still routing
+    with about 9,000 overused wires after router2's 71st to 131st
+    iteration when the run was stopped (run release-2.2). a0c058a was not
+    placed and routed, so no seed of it is known to meet every clock, and
+    the hold bound, crossing bounds, pin paths and bitstream of release
+    2.2 were not produced.
+

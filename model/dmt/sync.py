@@ -28,14 +28,15 @@ REFERENCE_SHIFT = 4           # reference filter, 1/16 per symbol
 COPY_SHIFT      = 4           # copy test, 2 P- within 1/16 of the reference
 NOISE_SHIFT     = 7           # plus 8 times the mismatch reference,
 NOISE_CAP       = 5           # at most 1/32 of the reference,
-QUIET_SHIFT     = 6           # which follows only 2 P- within 1/64 of the reference
+STRICT_SHIFT    = 6           # a quarter of the limit, after a symbol that did not pass
+PROBE_SHIFT     = 4           # probe, 2 P- within 1/16 of its own 2E
 
 IDLE, SEARCH, PROBE, LOCK, FLYWHEEL, HOLD = range(6)
 
 
 def lock_guard(backoff):
     """Samples from the lock window end to the tail at a backoff."""
-    return min(7, max(1, min(backoff - 5, 3), backoff - 21))
+    return min(7, max(1, min(backoff - 4, 4), backoff - 20))
 
 
 @dataclass
@@ -43,7 +44,7 @@ class Controls:
     lock_frac:   int = 4        # lock when C >= lock_frac / 16 of E
     min_energy:  int = 64       # E >= 16 min_energy
     backoff:     int = 8        # window start ahead of the prefix end
-    track_kp:    int = 4096     # proportional step, 2^-16 sample
+    track_kp:    int = 8192     # proportional step, 2^-16 sample
     track_ki:    int = 16       # frequency step, 2^-16 sample per symbol
     flywheel:    int = 4        # missed symbols before a new search
 
@@ -101,6 +102,7 @@ class SymbolSync:
         self.backoff = 0
         self.reference = 0
         self.noise = 0
+        self.strict = False
         self.faint_run = 0
         self.current = None
         self.following = None
@@ -250,18 +252,16 @@ class SymbolSync:
         energy = int(lock_e2[0])
         bright = energy >= ctl.min_energy << 5
         correlated = bright and 8 * int(lock_c4[0]) >= ctl.lock_frac * energy
-        passed = correlated
-        # The probe sets both references, so the copy test starts with the
-        # first tracked symbol.
         self.mismatch = energy - int(lock_c4[0])
-        self.quiet = self.mismatch << QUIET_SHIFT <= self.reference
-        if not probe:
+        if probe:
+            copy = self.mismatch << PROBE_SHIFT <= energy
+        else:
             noise = min(self.noise, self.reference >> NOISE_CAP)
             limit = self.reference + (noise << NOISE_SHIFT)
-            copy = self.mismatch << COPY_SHIFT <= limit
-            passed = passed and copy
+            self.quiet = self.mismatch << STRICT_SHIFT <= limit
+            copy = self.quiet if self.strict else self.mismatch << COPY_SHIFT <= limit
+        passed = correlated and copy
         faint = bright and FAINT_RATIO * energy < self.reference
-        self.moved = not probe and correlated and not faint and not copy
         early_late = int(np.sign(c4[2] - c4[0]))
         return passed, faint, energy, early_late
 
@@ -285,6 +285,7 @@ class SymbolSync:
             return True
         self.reference = energy
         self.noise = self.mismatch
+        self.strict = True
         self.acquisitions += 1
         self.epoch = (self.epoch + 1) & 15
         self.probe_word = tail >> 3
@@ -325,6 +326,7 @@ class SymbolSync:
         bound = faint_hold and self.faint_run >= FAINT_LIMIT
         held = passed or (faint_hold and not bound)
         self.faint_run = self.faint_run + 1 if held and not passed else 0
+        self.strict = not passed
         if passed:
             self.reference += (energy - self.reference) >> REFERENCE_SHIFT
             if self.quiet:
@@ -365,10 +367,7 @@ class SymbolSync:
                 self.losses += 1
             self.state = FLYWHEEL
             self.misses += 1
-            # A window that passes the correlation test and fails the copy
-            # test has moved, and the flywheel would keep it where it is, so
-            # the lock ends at once.
-            if self.misses >= ctl.flywheel or bound or self.moved:
+            if self.misses >= ctl.flywheel or bound:
                 self._restart(symbol.tail)
                 self._trim(symbol.tail - 2 * N_SYM)
                 return True

@@ -255,10 +255,10 @@ module symbol_sync
   assign guard_backoff = (state == PROBE) ? backoff : acquired_backoff;
 
   always_ff @(posedge clk) begin
-    if (guard_backoff >= 5'd28)      guard <= 3'd7;
-    else if (guard_backoff >= 5'd25) guard <= 3'(guard_backoff - 5'd21);
-    else if (guard_backoff >= 5'd8)  guard <= 3'd3;
-    else if (guard_backoff >= 5'd7)  guard <= 3'd2;
+    if (guard_backoff >= 5'd27)      guard <= 3'd7;
+    else if (guard_backoff >= 5'd25) guard <= 3'(guard_backoff - 5'd20);
+    else if (guard_backoff >= 5'd8)  guard <= 3'd4;
+    else if (guard_backoff >= 5'd6)  guard <= 3'(guard_backoff - 5'd4);
     else                             guard <= 3'd1;
 
     lock_end         <= target - 19'(guard);
@@ -300,7 +300,7 @@ module symbol_sync
   logic [17:0]        noise_bound;
   logic [20:0]        noise_limit;
   logic [21:0]        reference_limit;
-  logic               copy_ok, quiet, probing, moved, correlated;
+  logic               copy_ok, strict_ok, probe_ok, probing, strict, correlated;
 
   assign correlated = energy_ok_q && lock_lhs_q >= $signed(lock_rhs_q);
   logic               faint_energy, faint, faint_lock;
@@ -359,10 +359,10 @@ module symbol_sync
     lock_rhs_q  <= lock_rhs + lock_rhs_high;
     energy_ok_q <= energy_ok;
     copy_ok     <= mismatch[23:22] == '0 && mismatch[21:0] <= reference_limit;
-    quiet       <= mismatch[23:17] == '0 && mismatch[16:0] <= reference[22:6];
-    passed      <= correlated && (copy_ok || probing);
+    strict_ok   <= mismatch[23:20] == '0 && mismatch[19:0] <= reference_limit[21:2];
+    probe_ok    <= mismatch[23:19] == '0 && mismatch[18:0] <= lock_e[22:4];
+    passed      <= correlated && (probing ? probe_ok : strict ? strict_ok : copy_ok);
     faint       <= energy_ok && faint_energy;
-    moved       <= correlated && !faint && !copy_ok && !probing;
   end
 
   // --------------------------------------------------------------------------
@@ -397,7 +397,7 @@ module symbol_sync
 
     if (step7) begin
       held_q <= passed || (faint_lock && !faint_run[4]);
-      keep_q <= passed || (faint_lock ? !faint_run[4] : !moved && misses + 4'd1 < flywheel);
+      keep_q <= passed || (faint_lock ? !faint_run[4] : misses + 4'd1 < flywheel);
       if (phase_next >= PHASE_ONE) begin
         slip_q         <= 2'b01;
         phase_adjusted <= phase_next - PHASE_ONE;
@@ -513,6 +513,7 @@ module symbol_sync
         acquired_backoff <= backoff;
         reference      <= lock_e;
         noise          <= mismatch;
+        strict         <= 1'b1;
         measuring      <= 1'b1;
 
         current.tail     <= probe_tail + 19'(N_SYM);
@@ -554,11 +555,12 @@ module symbol_sync
       held   = held_q;
       change = $signed({1'b0, lock_e}) - $signed({1'b0, reference});
       noise_change = $signed({1'b0, mismatch}) - $signed({1'b0, noise});
-      // A window that has moved cannot raise the mismatch reference, which
-      // follows only symbols whose mismatch is small against the signal.
+      // The mismatch reference follows only symbols within the strict limit,
+      // so a window that has moved seldom raises it.
       if (passed) reference <= reference + 23'(change >>> 4);
-      if (passed && quiet) noise <= noise + 24'(noise_change >>> 4);
+      if (passed && strict_ok) noise <= noise + 24'(noise_change >>> 4);
       faint_run <= (held && !passed) ? faint_run + 5'd1 : 5'd0;
+      strict    <= !passed;
 
       // pairing
       if (current.captured) begin
@@ -669,6 +671,7 @@ module symbol_sync
       bank         <= 1'b0;
       misses       <= '0;
       faint_run    <= '0;
+      strict       <= 1'b0;
       in_hold      <= 1'b0;
       pending_a    <= 1'b0;
       pair_push    <= 1'b0;

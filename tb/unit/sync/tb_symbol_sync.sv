@@ -28,7 +28,7 @@ module tb_symbol_sync;
     .lock_frac    (4'd4),
     .min_energy   (16'd64),
     .backoff      (5'd8),
-    .track_kp     (16'd4096),
+    .track_kp     (16'd8192),
     .track_ki     (8'd16),
     .flywheel     (4'd4),
     .fft_valid    (fft_valid),

@@ -638,8 +638,8 @@ line is full, and 132 words after the end of a training hold (section
 1,056 positions of a symbol over 4 consecutive symbols, in 18-bit
 accumulators that cannot overflow. The largest sum of the last of the 4
 symbols gives the peak, the first one in time on a tie. The symbol three
-periods after the peak is then probed with the lock test of section 3.2.3.
-If it passes, lock is declared, epoch is incremented, tag.window restarts at
+periods after the peak is then probed with the correlation test and the
+probe's copy test of section 3.2.3. If it passes, lock is declared, epoch is incremented, tag.window restarts at
 0 and capture starts with the second symbol after the probe, which is the
 first symbol of a pair. If it fails, a new search starts 16 words after the
 probe position.
@@ -649,8 +649,8 @@ probe position.
 
 The lock window is the 24 samples that end g samples before the tail
 position. The guard g follows the backoff B taken at acquisition (the
-control's value at the probe): g is 3 for B from 8 to 24, B - 5 below that
-but at least 1, and B - 21 above it but at most 7. With 4C and 2E taken over
+control's value at the probe): g is 4 for B from 8 to 24, B - 4 below that
+but at least 1, and B - 20 above it but at most 7. With 4C and 2E taken over
 the lock window, a symbol is bright when 2E >= 32 min_energy, and it passes
 the correlation test when it is bright and
 
@@ -658,40 +658,58 @@ the correlation test when it is bright and
 
 that is C >= (lock_frac / 16) E. A dark input therefore never locks.
 
-Every symbol after the probe must also pass the copy test, which bounds the
-mismatch 2E - 4C = 2 P- of the lock window:
+A symbol must also pass the copy test, which bounds the mismatch
+2E - 4C = 2 P- of the lock window. The probe is judged against its own
+energy,
+
+   16 (2E - 4C) <= 2E,
+
+and every later symbol against the references of the lock,
 
    16 (2E - 4C) <= ref + 128 mis
 
 Here ref is the energy reference of the faint rule below, and mis is the
-smaller of a mismatch reference and floor(ref / 32). The mismatch reference
-is set to 2E - 4C of the probe at acquisition. It then follows a passing
-symbol as mis = mis + floor((2E - 4C - mis) / 16), but only a quiet one,
-whose 64 (2E - 4C) <= ref, so a window that has moved cannot raise
-it, and the bound by ref keeps a probe at a moved window from opening the
-test. The probe is judged on the correlation test alone.
+smaller of a mismatch reference and floor(ref / 32). The first symbol after
+the probe, and every symbol after one that did not pass (a flywheel step or
+a faint hold), is held to a quarter of that limit, the strict limit
+
+   64 (2E - 4C) <= ref + 128 mis
+
+The mismatch reference is set to 2E - 4C of the probe at acquisition. It
+then follows every passing symbol that is also within the strict limit, as
+mis = mis + floor((2E - 4C - mis) / 16).
 
 In lock the samples of the window differ from their copies only by noise,
 by the sampling offset and by the tails of neighbouring symbols that the
 link spreads across the ends of the prefix, so 2 P- stays near mis. A
 sample that no longer matches its copy adds 4P on average, against a ref
-near 96P. At high SNR k such samples pass the test only while their sum
-stays below about 1.5 times that mean, for a white signal with a
+near 96P. At high SNR k such samples pass the copy test while their sum
+stays below 6P, 1.5 times that mean, for a white signal with a
 probability near that of a chi-square of k degrees of freedom below 1.5:
-0.17 for 4 samples, 0.04 for 6 and 0.01 for 8. A timing move of d samples,
-the symbol arriving earlier, unmatches d - g samples at the end of the
-window, and a move the other way unmatches its first samples once d
-exceeds 8 - g less the channel memory D. The FFT window holds the symbol
-for moves of up to B samples earlier and 32 - B - D later, and at the
-first move beyond either bound the lock window holds B + 1 - g unmatched
-samples for a move earlier and 25 - B + g for one later. That is 6 at the
-default backoff of 8, at least 4 from backoff 4 to 28, and fewer outside
-that range. A symbol that passes the correlation test, is not faint and
-fails the copy test ends the lock at once (section 3.2.7), so after a move
-the lane leaves a valid frame only while every symbol since the move
-passes. The correlation test
-alone passes a symbol while 12 of its 24 samples still match, that is for
-moves of up to about 16 samples either way.
+0.17 for 4 samples, 0.04 for 6 and 0.01 for 8. The probe test has the same
+bound. Within the strict limit, 1.5P, the probabilities are 0.016, 9e-4
+and 4e-5. A timing move of d samples, the symbol arriving earlier,
+unmatches d - g samples at the end of the window, and a move the other way
+unmatches its first samples once d exceeds 8 - g less the channel memory D.
+The FFT window holds the symbol for moves of up to B samples earlier and
+32 - B - D later, and at the first move beyond either bound the lock window
+holds B + 1 - g unmatched samples for a move earlier and 25 - B + g for one
+later. That is 5 at the default backoff of 8, at least 4 from backoff 4 to
+28, and fewer outside that range.
+
+A symbol that fails the copy test enters the flywheel as one that fails the
+correlation test does (section 3.2.7). At a moved window the following
+symbols fail again, and one returns to lock only within the strict limit,
+so after a move the lane takes a valid frame only while every symbol since
+the move passes, or when one passes the strict limit. A dropout edge, an
+isolated corrupted sample or a burst of channel mismatch costs one flywheel
+step and no acquisition, since the next symbol passes the strict limit. A
+probe at a moved window, as after a timing jump between the search and its
+probe, passes its own test with the probability above and the first
+tracked symbol the strict limit again, so a lock at such a window needs two
+unlikely passes in a row. The correlation test alone passes a symbol while
+12 of its 24 samples still match, that is for moves of up to about 16
+samples either way.
 
 A loss of light is seen as dark only while the converter's output then
 stays below sqrt(min_energy / 3) steps in magnitude, that is at most 4 steps
@@ -768,19 +786,22 @@ flywheel step, not a reacquisition.
 
 With noise alone in the window, 2 P- = 4 (P / SNR) X. From 18 dB mis
 settles near its mean 96 P / SNR, so the copy test fails a symbol only for
-X > 1.5 SNR + 192, with a probability below 4e-28 a symbol (1e-14 a year).
-Below 18 dB few symbols are quiet, mis is held at ref / 32, and with
-ref near its mean 96 (P + P / SNR) a symbol fails for X > 7.5 (SNR + 1):
-2e-8 of symbols at 10 dB, 6e-6 at 9 dB and 4e-2 at 6 dB, for white
-noise over the window. Its losses in lock come instead from
-the mismatch that the link and the sampling offset leave in the window,
-which follows the data. In run model-lock-test, 6,000 symbols at each
-setting, the left side of the copy test reached at most 0.076 of the
-right side on the 25 km link of section 11.3 at 50 ppm and 60 dB, and 0.21
-at 20 dB, with a tail that falls off like that of noise. With 2 GHz optics
-it reached 0.50, and 0.91 with an ideal DAC as well, on a heavy tail from
-the ringing of the sharp band edge, so one false loss a year is not shown
-for such links.
+X > 1.5 SNR + 192, with a probability below 4e-28 a symbol (1e-14 a year),
+and the strict limit only for X > 0.375 SNR + 48, with a probability below
+7e-9 at 20 dB. The strict limit is met only after a symbol that did not
+pass, so it adds no false loss of its own. Below 18 dB mis is held at
+ref / 32, and with ref near its mean 96 (P + P / SNR) the copy test fails a
+symbol for X > 7.5 (SNR + 1): 2e-8 of symbols at 10 dB, 6e-6 at 9 dB and
+4e-2 at 6 dB, for white noise over the window. The probe passes for
+X < 1.5 (SNR + 1), with a probability of 0.86 at 13 dB, 0.61 at 12 dB and
+0.13 at 10 dB, so below 13 dB the search is repeated more often, and at
+10 dB a symbol after a failure meets the strict limit with a probability
+of 0.34. Losses in lock come instead from the mismatch that the link and
+the sampling offset leave in the window, which follows the data. Run
+model-lock-test gives the left side of the copy test against the right
+side over the links of section 11.3 and the low-pass channels of
+Table 3.2.3, and Table 3.2.3 gives the lock losses at both signs of the
+offset.
 
 Out of lock the two windows are independent. With U and V the energies of
 (a + b) and (a - b), a false pass needs U > ((1 + 2f) / (1 - 2f)) V, an
@@ -800,11 +821,11 @@ A real loss with signal present, such as a jump of the transmitter timing,
 is therefore marked on the first symbol after the event with probability
 0.966 or more, and on the first or second with probability 0.998 or more,
 for nu of 12 and up. A move of the timing too small to leave the windows
-independent fails the copy test instead. In run model-lock-test, jumps of 5
-to 31 samples either way at backoffs 2, 8, 24 and 31 each ended the lock or
-were followed with no valid frame carrying a wrong bit. A
-dropout to darkness fails the energy test on the first symbol whose lock
-window falls in it, with certainty.
+independent fails the copy test instead. Run model-lock-test gives the
+valid frames after jumps of 5 to 31 samples either way at backoffs 2, 8, 24
+and 31, and after jumps between a search and its probe. A dropout to
+darkness fails the energy test on the first symbol whose lock window falls
+in it, with certainty.
 
 3.2.5 Timing Loop
 ~~~~~~~~~~~~~~~~~
@@ -892,16 +913,15 @@ unit back to search, although its pair is then dropped.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A symbol that fails the test in lock clears sym_lock, counts a lock loss and
-enters the flywheel, unless it passes the correlation test, is not faint
-and fails the copy test of section 3.2.3. Such a window has moved, and the
-flywheel would keep it where it is, so its decision ends the lock as the
-last flywheel step does. A window at the edge of a dropout fails the
-correlation test and enters the flywheel. The window keeps moving at the learned frequency, and
+enters the flywheel, whether it fails the correlation test or the copy
+test. A window at the edge of a dropout fails one of the two and enters the
+flywheel as well. The window keeps moving at the learned frequency, and
 symbols are still captured, paired and tagged with lock 0. The first symbol
-that passes returns to lock in the same epoch with no change of window, so a
-short dropout costs no phase history. After ``flywheel`` failing symbols in
-a row a new search starts and the capture stops. A pair whose second symbol
-is not judged is dropped whole.
+that passes within the strict limit of section 3.2.3 returns to lock in the
+same epoch with no change of window, so a short dropout costs no phase
+history. After ``flywheel`` failing symbols in a row a new search starts and
+the capture stops. A pair whose second symbol is not judged is dropped
+whole.
 
 A dropout to darkness fails the first symbol whose tail lock window lies
 wholly in it, which ends at most 1,083 samples after the start of the

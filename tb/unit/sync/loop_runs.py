@@ -3,6 +3,7 @@
 # loop_runs.py  Lock and slip counts of the sync model
 # ==========================================================================
 
+import concurrent.futures
 import os
 import sys
 
@@ -18,22 +19,60 @@ CHANNELS = [
     ("one pole 0.7, 12 taps", 0.7 ** np.arange(12)),
 ]
 
+# Offsets in the sign of the link model, positive for a converter clock
+# faster than the transmitter's. The stimulus takes the other sign.
+OFFSETS = (0, 50, -50)
+
+# Rounds from a reset, each with a new random sampling phase
+ROUNDS        = 20
+ROUND_SYMBOLS = 320
+LEVEL         = 15.4
+
+
+def long_run(name, taps, snr_db, ppm, symbols):
+    rng = np.random.default_rng(7)
+    tx = stimulus.qpsk_symbols(rng, symbols)
+    rx = stimulus.channel(rng, tx, ppm=-ppm, snr_db=snr_db, taps=taps)
+    sync = SymbolSync()
+    pairs = sync.push_words(stimulus.words(stimulus.adc(rx, LEVEL)))
+    unlocked = sum(2 - tag_a.lock - tag_b.lock for tag_a, tag_b, _, _ in pairs)
+    return (f"{name:22s} {snr_db} dB {ppm:+4d} ppm  one run   pairs {len(pairs):5d}  unlocked {unlocked:3d}"
+            f"  losses {sync.losses}  acquisitions {sync.acquisitions}"
+            f"  slips {sync.slips_late} / {sync.slips_early}"), sync.losses
+
+
+def reset_rounds(name, taps, snr_db, ppm):
+    losses = acquisitions = pairs = 0
+    for round_ in range(ROUNDS):
+        rng = np.random.default_rng(100 + round_)
+        tx = stimulus.qpsk_symbols(rng, ROUND_SYMBOLS)
+        rx = stimulus.channel(rng, tx, ppm=-ppm, snr_db=snr_db, taps=taps, start=rng.uniform(0, 1))
+        sync = SymbolSync()
+        pairs += len(sync.push_words(stimulus.words(stimulus.adc(rx, LEVEL))))
+        losses += sync.losses
+        acquisitions += sync.acquisitions
+    return (f"{name:22s} {snr_db} dB {ppm:+4d} ppm  {ROUNDS} resets pairs {pairs:5d}"
+            f"  losses {losses}  acquisitions {acquisitions}"), losses
+
 
 def main():
     symbols = int(sys.argv[1]) if len(sys.argv) > 1 else 10000
-    for name, taps in CHANNELS:
-        for snr_db in (20, 25):
-            for ppm in (0, 50):
-                rng = np.random.default_rng(7)
-                tx = stimulus.qpsk_symbols(rng, symbols)
-                rx = stimulus.channel(rng, tx, ppm=ppm, snr_db=snr_db, taps=taps)
-                sync = SymbolSync()
-                pairs = sync.push_words(stimulus.words(stimulus.adc(rx)))
-                unlocked = sum(2 - tag_a.lock - tag_b.lock for tag_a, tag_b, _, _ in pairs)
-                print(f"{name:22s} {snr_db} dB {ppm:3d} ppm  pairs {len(pairs)}"
-                      f"  unlocked {unlocked}  losses {sync.losses}"
-                      f"  slips {sync.slips_late} / {sync.slips_early}")
+    jobs = []
+    with concurrent.futures.ProcessPoolExecutor(max_workers=6) as pool:
+        for name, taps in CHANNELS:
+            for snr_db in (20, 25):
+                for ppm in OFFSETS:
+                    jobs.append(pool.submit(long_run, name, taps, snr_db, ppm, symbols))
+                    if ppm:
+                        jobs.append(pool.submit(reset_rounds, name, taps, snr_db, ppm))
+        total = 0
+        for job in jobs:
+            text, losses = job.result()
+            total += losses
+            print(text, flush=True)
+    print(f"lock losses in every run: {total}")
+    return 1 if total else 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -784,3 +784,74 @@ specification, the RTL and the model. Table 7.1 lists the findings.
      - minor
      - Both give the figures of the mended design.
      - README known issues 10 and 33; run fault-tests
+
+8 Findings of the Check of Release 2.2 from Its Pins
+====================================================
+
+Release 2.2 as first written was checked again from its pins against the
+specification, the interface document and the requirements. Table 8.1
+lists the findings. The mends change the lock test, and the covers were
+written from the specification by authors who did not write the mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R31
+     - A timing jump between a search and its probe, at backoff 26, 10
+       samples later, 4 beyond the FFT window. The probe passed the
+       correlation test at the moved window and set the mismatch reference
+       from it, so the copy test took about 7 unmatched samples, and four
+       valid frames carried 1 to 46 wrong bits. The same steps at
+       backoffs 24 and 28 left one or two such frames (R29).
+     - serious
+     - The probe must also pass a copy test against its own energy,
+       16 (2E - 4C) <= 2E, and the first symbol after it the strict limit
+       of section 3.2.3, a quarter of the copy test's limit. A lock at a
+       window with 6 unmatched samples then needs two passes whose joint
+       probability is about 3e-3 at high SNR, and 1e-4 with 8. Below
+       13 dB at the converter the probe fails more often and the search is
+       repeated (section 3.2.4).
+     - COVER_R31
+   * - R32
+     - The one-pole 0.7 channel of Table 3.2.3 at 20 dB and -50 ppm,
+       backoff 8, RESET.sample pulsed every 260 to 320 symbols: about one
+       symbol in 85 ended the lock, each with a search and a new epoch. The
+       window lagged up to 6 samples while the loop learned the offset,
+       because a proportional step of 1/16 sample cannot follow 0.053
+       samples a symbol with a sign detector that is right about four
+       times in five, and the lock window, 3 samples from the tail, then
+       held samples of the next symbol. A window that failed the copy test
+       ended the lock at once.
+     - serious
+     - The default track_kp is 8,192, and the lock window's guard is 4 from
+       backoff 8 to 24, so the window keeps 4 samples from each end of the
+       prefix. A symbol that fails the copy test enters the flywheel, and
+       a symbol after one that did not pass returns to lock only within
+       the strict limit (sections 3.2.3, 3.2.5 and 3.2.7). Table 3.2.3
+       now gives both signs of the offset and 20 runs from a reset each.
+     - COVER_R32
+   * - R33
+     - Dark dropouts of 1.1 to 2 symbols at random phases, backoff 8,
+       flywheel 4: 2 of 48 ended the lock, because a window at the end of
+       the dropout, its prefix part still partly dark, passed the
+       correlation test and failed the copy test, which ended the lock at
+       once.
+     - serious
+     - Mended by the flywheel step of R32. A dropout of up to two symbols
+       touches at most three lock windows, so the flywheel of 4 keeps the
+       epoch.
+     - COVER_R33
+   * - R34
+     - host_rst asserts the asynchronous reset of the quad-SPI request
+       toggle, a flip-flop on qspi_sclk. The crossing was in no row of
+       Table 8.1 of the specification, and the crossing check printed
+       crossings in no table without failing.
+     - minor
+     - COVER_R34_FIX
+     - COVER_R34

@@ -705,9 +705,11 @@ the move passes, or when one passes the strict limit. A dropout edge, an
 isolated corrupted sample or a burst of channel mismatch costs one flywheel
 step and no acquisition, since the next symbol passes the strict limit. A
 probe at a moved window, as after a timing jump between the search and its
-probe, passes its own test with the probability above and the first
-tracked symbol the strict limit again, so a lock at such a window needs two
-unlikely passes in a row. The correlation test alone passes a symbol while
+probe, passes its own test with the probability above, and the first
+tracked symbol must then meet the strict limit, which the probe's mismatch
+raises to at most 7.5P. Both pass with a probability of about 0.037 for 4
+unmatched samples, 3e-3 for 6 and 1e-4 for 8, for a white signal at high
+SNR. The correlation test alone passes a symbol while
 12 of its 24 samples still match, that is for moves of up to about 16
 samples either way.
 
@@ -851,28 +853,38 @@ samples apart, so the strip drops 3, 4 or 5 words between symbols when the
 start crosses a word boundary, and a three-stage shifter (4, 2 and 1
 samples, registered after each stage) puts the first window sample in lane 0.
 
-Table 3.2.3 gives model runs of 10,000 symbols over three low-pass channels
-(``tb/unit/sync/loop_runs.py``, run again on the lock test of section
-3.2.3 with its copy test). Two runs at 50 ppm lost lock once, ended by the
-copy test, and reacquired, and no other run had a symbol out of lock. At 0 ppm the sign detector slips about once
-in 100 symbols when the true timing sits near half a sample, and at 50 ppm
-every one of the 528 slips goes the one way.
+Table 3.2.3 gives model runs over three low-pass channels
+(``tb/unit/sync/loop_runs.py``): one run of 9,990 symbols at each offset,
+and 20 runs of 320 symbols at each sign of the offset, each from a reset
+with the frequency still to learn and its own sampling phase. No run lost
+lock, and the same runs at 25 dB lost none either. At 0 ppm the sign
+detector slips about once in 40 symbols when the true timing sits near half
+a sample, and at 50 ppm all but at most three of about 530 slips go the one
+way.
 
-=====================  =====  ======  ===========  ===========
-Channel                SNR    Offset  Lock losses  Slips
-=====================  =====  ======  ===========  ===========
-bench, 4 taps          20 dB  0       0            47 / 47
-bench, 4 taps          20 dB  50 ppm  0            0 / 528
-one pole 0.5, 8 taps   20 dB  0       0            56 / 56
-one pole 0.5, 8 taps   20 dB  50 ppm  1            0 / 524
-one pole 0.7, 12 taps  20 dB  0       0            59 / 58
-one pole 0.7, 12 taps  20 dB  50 ppm  1            0 / 525
-one pole 0.7, 12 taps  25 dB  0       0            58 / 57
-=====================  =====  ======  ===========  ===========
+=====================  =====  =======  ===========  =========  ===========
+Channel                SNR    Offset   Lock losses  Slips      Losses in
+                                       in one run              20 resets
+=====================  =====  =======  ===========  =========  ===========
+bench, 4 taps          20 dB  0        0            120 / 119  -
+bench, 4 taps          20 dB  +50 ppm  0            531 / 3    0
+bench, 4 taps          20 dB  -50 ppm  0            1 / 529    0
+one pole 0.5, 8 taps   20 dB  0        0            141 / 141  -
+one pole 0.5, 8 taps   20 dB  +50 ppm  0            529 / 2    0
+one pole 0.5, 8 taps   20 dB  -50 ppm  0            0 / 528    0
+one pole 0.7, 12 taps  20 dB  0        0            125 / 124  -
+one pole 0.7, 12 taps  20 dB  +50 ppm  0            529 / 1    0
+one pole 0.7, 12 taps  20 dB  -50 ppm  0            1 / 529    0
+=====================  =====  =======  ===========  =========  ===========
 
-The slips are given late / early. With track_kp at 2,048 the loop lost lock
-on 5 symbols in the first 430 at -50 ppm over the bench channel while it
-learned the frequency, so the default is 4,096.
+The slips are given late / early, and the offset has the sign of section
+11.3. With track_kp at 4,096 the loop could not follow 50 ppm while it
+learned the frequency after a reset, since the sign detector gives the
+right sign only about four times in five near the true timing, and the
+window fell up to 6 samples behind. The lock window then held samples of
+the next symbol, and 20 runs from a reset over the one-pole 0.7 channel lost
+lock 10 times. The default is therefore 8,192, with which the window stays
+within 4 samples.
 
 3.2.6 Pairing and Output
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -946,7 +958,8 @@ detector, and acquisitions counts one when the next probe passes. The
 search covers the 4 symbols after the 17th and the probe falls 3 symbol
 periods after the peak, so with the signal present at its new timing the
 lock returns 6.2 to 7.2 symbols (8.2 to 9.5 us) after the tail of the 17th
-symbol.
+symbol when the probe passes. A probe that fails its copy test starts a new
+search, and the next probe falls 6.1 to 7.2 periods after it.
 
 The train input holds the unit in search while the host trains the
 capture delays. It acts only through the words that the unit takes: train
@@ -1027,7 +1040,7 @@ backoff         5      8        window start ahead of the prefix end,
                                 so a smaller backoff takes in samples of
                                 the next symbol and a larger one the
                                 tail of the previous symbol
-track_kp        16     4096     proportional step, 2^-16 sample
+track_kp        16     8192     proportional step, 2^-16 sample
 track_ki        8      16       frequency step, 2^-16 sample per symbol
 flywheel        4      4        failing symbols before a new search
 train           1      0        hold in search, no capture (section 3.2.7)

@@ -17,7 +17,8 @@ SYNC_PRIM    := tb/prim/mult18x18d.v
 SYNC_CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SYNC_LINT    := -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM
 
-.PHONY: lint-sync test-sync test-sync-4state test-capture test-search ooc-sync loads-sync depth-sync
+.PHONY: lint-sync test-sync test-sync-4state test-capture test-search ooc-sync loads-sync depth-sync \
+        loop-runs
 
 test: test-sync
 
@@ -118,3 +119,11 @@ loads-sync:
 depth-sync:
 	$(PYTHON) flow/logic_depth.py $(SYNC_BUILD)/ooc$(SPEED)/symbol_sync.json --top symbol_sync \
 	  --from state --to measuring --limit 3
+
+# Lock losses and slips over three low-pass channels at both signs of the
+# offset, one long run and 20 runs from a reset each, outside CI. About
+# 4 minutes on six workers.
+loop-runs:
+	@mkdir -p $(SYNC_BUILD)
+	timeout 3000 $(PYTHON) tb/unit/sync/loop_runs.py > $(SYNC_BUILD)/loop_runs.txt 2>&1; \
+	  status=$$?; cat $(SYNC_BUILD)/loop_runs.txt; exit $$status

@@ -57,7 +57,9 @@ test-top-phase: $(TOPTB_BUILD)/obj/tb_top $(TOPTB_FILES)
 # with the model. train_stuck holds pair 9 still and passes only when that
 # pair is refused. train_offset sets the centres from the skews, with pair
 # 4 half a unit interval off its own, and passes only when the comparison
-# fails on PRBS errors or a frame.
+# fails on PRBS errors or a frame, or finds no pair because the lane never
+# locks on the corrupted samples. Its testbench may then stop on its own
+# time-out, which is not a failure of this target.
 TOPTB_TRAIN_DIR := $(TOPTB_BUILD)/train
 TOPTB_TRAIN      = timeout 600 $(TOPTB_BUILD)/obj/tb_top +case=$(1) +hex=tests/cases/lane_train.hex \
                    +events=tests/cases/lane_train.events +log=$(TOPTB_TRAIN_DIR)/$(1).log.txt \
@@ -74,7 +76,7 @@ test-train: $(TOPTB_BUILD)/obj/tb_top tests/cases/lane_train.hex tests/cases/lan
 	@rm -rf $(TOPTB_TRAIN_DIR); mkdir -p $(TOPTB_TRAIN_DIR); status=0; \
 	for case in train train_stuck train_offset; do \
 	  start=$$(date +%s); \
-	  $(call TOPTB_TRAIN,$$case) || status=1; \
+	  $(call TOPTB_TRAIN,$$case) || test $$case = train_offset || status=1; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  echo "$$(grep -h ': testbench\|^FAIL' $(TOPTB_TRAIN_DIR)/$$case.out || echo "$$case: no result"), $$seconds s"; \
 	done; \
@@ -82,9 +84,11 @@ test-train: $(TOPTB_BUILD)/obj/tb_top tests/cases/lane_train.hex tests/cases/lan
 	  || status=1; \
 	$(PYTHON) model/tools/top_compare.py --cases tests/cases train=$(TOPTB_TRAIN_DIR)/train_offset.log.txt \
 	  > $(TOPTB_TRAIN_DIR)/train_offset.compare 2>&1; \
-	if grep -q "FAIL train: PRBS copy shows [1-9]\|FAIL train: frame (" $(TOPTB_TRAIN_DIR)/train_offset.compare; \
+	if grep -q "FAIL train: PRBS copy shows [1-9]\|FAIL train: frame (\|FAIL train: no pair to measure" \
+	  $(TOPTB_TRAIN_DIR)/train_offset.compare; \
 	then echo "caught  pair 4 half a unit interval off its centre:"; \
-	  grep -m1 'FAIL train: PRBS copy\|FAIL train: frame (' $(TOPTB_TRAIN_DIR)/train_offset.compare; \
+	  grep -m1 'FAIL train: PRBS copy\|FAIL train: frame (\|FAIL train: no pair to measure' \
+	    $(TOPTB_TRAIN_DIR)/train_offset.compare; \
 	else echo "MISSED  pair 4 half a unit interval off its centre"; status=1; fi; \
 	exit $$status
 

@@ -37,7 +37,7 @@ def margin_run(args):
     """Left over right side of the copy test for every tracked symbol."""
     name, ppm, snr_db, symbols = args
     scenario = cases.Scenario("margin", symbols, link=LINKS[name], adc_rms=ADC_RMS, snr_db=snr_db,
-                              sfo_ppm=ppm, seed=int(ppm) + 5,
+                              sfo_ppm=ppm, seed=abs(int(ppm)) + 5,
                               tx_tables=(cases.design_table(DESIGN_DB),) * 2)
     samples = cases.build(scenario).samples
     ratios = []
@@ -46,11 +46,12 @@ def margin_run(args):
 
     # The references are those of the decision, so they are read before it.
     def logged(tail, backoff, probe=False):
-        reference, noise = unit.reference, unit.noise
+        reference, noise, strict = unit.reference, unit.noise, unit.strict
         result = measure(tail, backoff, probe)
         if not probe:
             limit = reference + (min(noise, reference >> sync.NOISE_CAP) << sync.NOISE_SHIFT)
-            ratios.append((unit.mismatch << sync.COPY_SHIFT) / limit)
+            shift = sync.STRICT_SHIFT if strict else sync.COPY_SHIFT
+            ratios.append((unit.mismatch << shift) / limit)
         return result
 
     unit._measure = logged
@@ -98,7 +99,8 @@ def main():
     print(f"== lock runs  commit {commit()}")
 
     margins = [(name, ppm, snr_db, args.symbols)
-               for name in LINKS for ppm, snr_db in ((50.0, 60.0), (0.0, 60.0), (50.0, 20.0))]
+               for name in LINKS
+               for ppm, snr_db in ((50.0, 60.0), (-50.0, 60.0), (0.0, 60.0), (50.0, 20.0), (-50.0, 20.0))]
     jumps = [(backoff, sign * jump) for backoff in BACKOFFS for sign in (-1, 1) for jump in JUMPS]
     with Pool(args.jobs) as pool:
         print("copy test, left side over right side in lock (a loss above 1)")

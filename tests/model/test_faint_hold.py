@@ -12,8 +12,9 @@ import reconverge
 
 # Lock test of the symbol sync with the controls of the run
 LOCK_WINDOW = 24
-LOCK_GUARD  = 3             # at backoff 8
+LOCK_GUARD  = 4             # at backoff 8
 COPY_SHIFT  = 4
+STRICT_SHIFT = 6
 NOISE_SHIFT = 7
 FAINT_RATIO = 8
 FAINT_LIMIT = 16
@@ -45,10 +46,12 @@ def level_step_scenario():
         sync_writes=[(0, lane.SYNC_LOCK, MIN_ENERGY << 16 | LOCK_FRAC)])
 
 
-def lock_test(samples, tail, reference, noise=None):
-    """Pass, faint, 2E and 2 P- of the lock window at a tail position (section 3.2.3).
+def lock_test(samples, tail, reference, noise=None, strict=False):
+    """Pass, faint, 2E, 2 P- and the strict verdict of the lock window at a
+    tail position (section 3.2.3).
 
-    With noise None the copy test is left out, as at a probe.
+    With noise None the copy test is left out. After a symbol that did not
+    pass, the strict limit applies.
     """
     last = tail - LOCK_GUARD
     new = samples[last - LOCK_WINDOW + 1:last + 1]
@@ -57,10 +60,12 @@ def lock_test(samples, tail, reference, noise=None):
     e2 = 2 * int(np.sum(new * new + old * old))
     bright = e2 >= 32 * MIN_ENERGY
     passed = bright and 8 * c4 >= LOCK_FRAC * e2
+    within = False
     if noise is not None:
         limit = reference + (min(noise, reference >> 5) << NOISE_SHIFT)
-        passed = passed and (e2 - c4) << COPY_SHIFT <= limit
-    return passed, bright and FAINT_RATIO * e2 < reference, e2, e2 - c4
+        within = (e2 - c4) << STRICT_SHIFT <= limit
+        passed = passed and (within if strict else (e2 - c4) << COPY_SHIFT <= limit)
+    return passed, bright and FAINT_RATIO * e2 < reference, e2, e2 - c4, within
 
 
 @pytest.fixture(scope="module")
@@ -78,18 +83,19 @@ def faint_failures(samples, positions):
     follows the passing ones, and a failure that is not faint leaves lock.
     """
     found = []
-    epoch, reference, noise, locked = None, None, None, False
+    epoch, reference, noise, locked, strict = None, None, None, False, False
     for index, (_, tag, position) in enumerate(positions):
         if position is None:
             continue
         if tag.epoch != epoch:
             epoch, reference, noise, locked = tag.epoch, None, None, True
-        passed, faint, energy, mismatch = lock_test(samples, position + N_FFT - 1 + tag.backoff,
-                                                    reference or 0, noise)
+        passed, faint, energy, mismatch, within = lock_test(
+            samples, position + N_FFT - 1 + tag.backoff, reference or 0, noise, strict)
+        strict = not passed
         if reference is None:
             reference, noise = energy, mismatch
         if passed:
-            if mismatch << 6 <= reference:
+            if within:
                 noise += (mismatch - noise) // 16
             reference += (energy - reference) // 16
             locked = True
@@ -121,15 +127,18 @@ def test_step_gives_faint_failing_symbols(run):
     tails = [p + N_FFT - 1 + tag.backoff for _, tag, p in positions
              if tag.epoch == first_epoch and p is not None]
     reference = noise = None
+    strict = False
     kinds = []
     for tail in tails:
-        passed, faint, energy, mismatch = lock_test(stream.samples, tail, reference or 0, noise)
+        passed, faint, energy, mismatch, within = lock_test(stream.samples, tail, reference or 0,
+                                                            noise, strict)
+        strict = not passed
         if reference is None:
             reference, noise = energy, mismatch
         if tail - LOCK_GUARD >= step:
             kinds.append("P" if passed else "f" if faint else "x")
         elif passed:
-            if mismatch << 6 <= reference:
+            if within:
                 noise += (mismatch - noise) // 16
             reference += (energy - reference) // 16
     assert kinds, "no symbol of the first epoch was captured after the step"
@@ -233,7 +242,7 @@ def test_frames_without_pass_or_fit_are_invalid(run):
                                                  result.frames):
         if position is None:
             continue
-        passed, _, _, _ = lock_test(stream.samples, position + N_FFT - 1 + tag.backoff, 0)
+        passed = lock_test(stream.samples, position + N_FFT - 1 + tag.backoff, 0)[0]
         if not passed and not record.fit_ok and frame.valid:
             wrong.append(tag.number)
     assert not wrong, f"valid frames of symbols without a pass or fit_ok: {wrong[:8]}"

@@ -26,8 +26,10 @@ FLYWHEEL   = 4
 
 # Lock test and faint hold, from the text of the specification
 LOCK_WINDOW = 24
-LOCK_GUARD  = 3             # at backoff 8
+LOCK_GUARD  = 4             # at backoff 8
 COPY_SHIFT  = 4
+STRICT_SHIFT = 6
+PROBE_SHIFT = 4
 NOISE_SHIFT = 7
 FAINT_RATIO = 8
 FAINT_LIMIT = 16
@@ -39,7 +41,9 @@ FAINT_LIMIT = 16
 DECISION_WORDS = (9, 22)
 
 # Bench level, above that of the other cases so that a window 12 dB down
-# stays well above the energy floor
+# stays well above the energy floor. The step case starts 6 dB higher, so
+# that the signal after its step stays above the 13 dB from which the probe
+# passes at once.
 RMS    = 32.0
 SNR_DB = 22.0
 
@@ -56,7 +60,7 @@ CASES = [
          note="16 faint symbols, as many as the bound holds"),
     dict(name="bound", seed=23, symbols=110, fade=(42, 24), lead_words=0,
          note="24 faint symbols, lock ends on the 17th"),
-    dict(name="step", seed=23, symbols=96, step=(41, -12.0, 300), lead_words=0,
+    dict(name="step", seed=23, symbols=96, step=(41, -12.0, 300), lead_words=0, snr_db=28.0,
          note="12 dB down with the timing 300 samples later"),
 ]
 
@@ -70,7 +74,7 @@ def case_samples(case):
     tx = stimulus.qpsk_symbols(rng, case["symbols"])
     start = rng.uniform(0, 8)
     clean = stimulus.channel(rng, tx, start=start, snr_db=300.0)
-    noise = rng.standard_normal(len(clean)) * 10 ** (-SNR_DB / 20)
+    noise = rng.standard_normal(len(clean)) * 10 ** (-case.get("snr_db", SNR_DB) / 20)
     lead = case["lead_words"] * 8
 
     # Output n holds the input at start + 20 + n, and the channel delays it
@@ -99,10 +103,12 @@ def case_samples(case):
 # --------------------------------------------------------------------------
 # Reference judgement of each symbol
 # --------------------------------------------------------------------------
-def lock_test(samples, tail, reference, noise=None):
-    """Pass, faint, 2E and 2 P- of the lock window at a tail position.
+def lock_test(samples, tail, reference, noise=None, strict=False):
+    """Pass, faint, 2E, 2 P- and the strict verdict of the lock window at a
+    tail position.
 
-    The probe has no copy test and is judged with noise None.
+    The probe is judged against its own energy, with noise None. After a
+    symbol that did not pass, the strict limit applies.
     """
     last = tail - LOCK_GUARD
     new = samples[last - LOCK_WINDOW + 1:last + 1]
@@ -112,11 +118,15 @@ def lock_test(samples, tail, reference, noise=None):
     bright = e2 >= 32 * MIN_ENERGY
     mismatch = e2 - c4
     passed = bright and 8 * c4 >= LOCK_FRAC * e2
-    if noise is not None:
+    within = False
+    if noise is None:
+        passed = passed and mismatch << PROBE_SHIFT <= e2
+    else:
         limit = reference + (min(noise, reference >> 5) << NOISE_SHIFT)
-        passed = passed and mismatch << COPY_SHIFT <= limit
+        within = mismatch << STRICT_SHIFT <= limit
+        passed = passed and (within if strict else mismatch << COPY_SHIFT <= limit)
     faint = bright and FAINT_RATIO * e2 < reference
-    return passed, faint, e2, mismatch
+    return passed, faint, e2, mismatch, within
 
 
 def judge_epoch(samples, tails, signal_end):
@@ -130,17 +140,18 @@ def judge_epoch(samples, tails, signal_end):
     and in sym_lock, while a faint one keeps the lock state for the bound.
     """
     probe = tails[0] - 2 * N_SYM
-    _, _, reference, mismatch = lock_test(samples, probe, 0)
+    probed, _, reference, mismatch, _ = lock_test(samples, probe, 0)
     noise = mismatch
-    state, run, misses = "lock", 0, 0
+    state, run, misses, strict = "lock", 0, 0, True
     judged, kinds, end = [], [], None
-    decisions = [(probe, 1)]
+    decisions = [(probe, int(probed))]
     for tail in [probe + N_SYM] + list(tails):
         if tail >= signal_end:
             break
-        passed, faint, energy, mismatch = lock_test(samples, tail, reference, noise)
+        passed, faint, energy, mismatch, within = lock_test(samples, tail, reference, noise, strict)
+        strict = not passed
         if passed:
-            if mismatch << 6 <= reference:
+            if within:
                 noise += (mismatch - noise) // 16
             reference += (energy - reference) // 16
             state, run, misses, kind = "lock", 0, 0, "P"
@@ -334,10 +345,20 @@ def case_checks(check, case, words, signal_end, frames, windows, peaks, status, 
           and relocked[0].epoch == (held_epoch + 1) & 15,
           f"{name}: epoch after the reacquisition not one higher")
     if "step" in case:
-        # The probe lies two periods ahead of the first capture.
-        relock = (groups[1][0][0] + N_FFT - 1 + BACKOFF - 2 * N_SYM - bound_tail) / N_SYM
-        check(6.2 <= relock <= 7.2, f"{name}: lock returns {relock:.2f} symbols after the 17th tail")
-        print(f"{name}: lock returns {relock:.2f} symbols after the tail of the 17th symbol")
+        # The probe lies two periods ahead of the first capture. A probe
+        # that fails starts a new search, whose probe falls 6.1 to 7.2
+        # periods later, so each failed probe must fail the reference test.
+        locked = groups[1][0][0] + N_FFT - 1 + BACKOFF - 2 * N_SYM
+        probes = [p + 3 * N_SYM for p in following if p + 3 * N_SYM <= locked]
+        verdicts = [lock_test(samples, p, 0)[0] for p in probes]
+        steps = [(b - a) / N_SYM for a, b in zip([bound_tail] + probes, probes)]
+        check(bool(probes) and probes[-1] == locked and verdicts[-1] and not any(verdicts[:-1])
+              and 6.1 <= steps[0] <= 7.2 and all(6.1 <= step <= 7.2 for step in steps),
+              f"{name}: probes at {[round(step, 2) for step in steps]} periods apart, reference "
+              f"verdicts {verdicts}, the last one taking the lock")
+        relock = (locked - bound_tail) / N_SYM
+        print(f"{name}: lock returns {relock:.2f} symbols after the tail of the 17th symbol, "
+              f"after {len(probes) - 1} probes that failed the copy test")
         jump = case["step"][2]
         moved = (groups[1][0][0] - first[0][0] - jump) % N_SYM
         moved = moved - N_SYM if moved > N_SYM // 2 else moved

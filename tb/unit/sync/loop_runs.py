@@ -3,6 +3,7 @@
 # loop_runs.py  Lock and slip counts of the sync model
 # ==========================================================================
 
+import argparse
 import concurrent.futures
 import os
 import sys
@@ -11,7 +12,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import stimulus  # noqa: E402
-from dmt.sync import SymbolSync  # noqa: E402
+from dmt.sync import Controls, SymbolSync  # noqa: E402
 
 CHANNELS = [
     ("bench, 4 taps", stimulus.LOWPASS),
@@ -29,11 +30,11 @@ ROUND_SYMBOLS = 320
 LEVEL         = 15.4
 
 
-def long_run(name, taps, snr_db, ppm, symbols):
+def long_run(name, taps, snr_db, ppm, symbols, track_kp):
     rng = np.random.default_rng(7)
     tx = stimulus.qpsk_symbols(rng, symbols)
     rx = stimulus.channel(rng, tx, ppm=-ppm, snr_db=snr_db, taps=taps)
-    sync = SymbolSync()
+    sync = SymbolSync(Controls(track_kp=track_kp))
     pairs = sync.push_words(stimulus.words(stimulus.adc(rx, LEVEL)))
     unlocked = sum(2 - tag_a.lock - tag_b.lock for tag_a, tag_b, _, _ in pairs)
     return (f"{name:22s} {snr_db} dB {ppm:+4d} ppm  one run   pairs {len(pairs):5d}  unlocked {unlocked:3d}"
@@ -41,13 +42,13 @@ def long_run(name, taps, snr_db, ppm, symbols):
             f"  slips {sync.slips_late} / {sync.slips_early}"), sync.losses
 
 
-def reset_rounds(name, taps, snr_db, ppm):
+def reset_rounds(name, taps, snr_db, ppm, track_kp):
     losses = acquisitions = pairs = 0
     for round_ in range(ROUNDS):
         rng = np.random.default_rng(100 + round_)
         tx = stimulus.qpsk_symbols(rng, ROUND_SYMBOLS)
         rx = stimulus.channel(rng, tx, ppm=-ppm, snr_db=snr_db, taps=taps, start=rng.uniform(0, 1))
-        sync = SymbolSync()
+        sync = SymbolSync(Controls(track_kp=track_kp))
         pairs += len(sync.push_words(stimulus.words(stimulus.adc(rx, LEVEL))))
         losses += sync.losses
         acquisitions += sync.acquisitions
@@ -56,15 +57,19 @@ def reset_rounds(name, taps, snr_db, ppm):
 
 
 def main():
-    symbols = int(sys.argv[1]) if len(sys.argv) > 1 else 10000
+    parser = argparse.ArgumentParser(prog="loop_runs.py")
+    parser.add_argument("--symbols", type=int, default=10000)
+    parser.add_argument("--track-kp", type=int, default=Controls().track_kp)
+    args = parser.parse_args()
+    print(f"track_kp {args.track_kp}")
     jobs = []
     with concurrent.futures.ProcessPoolExecutor(max_workers=6) as pool:
         for name, taps in CHANNELS:
             for snr_db in (20, 25):
                 for ppm in OFFSETS:
-                    jobs.append(pool.submit(long_run, name, taps, snr_db, ppm, symbols))
+                    jobs.append(pool.submit(long_run, name, taps, snr_db, ppm, args.symbols, args.track_kp))
                     if ppm:
-                        jobs.append(pool.submit(reset_rounds, name, taps, snr_db, ppm))
+                        jobs.append(pool.submit(reset_rounds, name, taps, snr_db, ppm, args.track_kp))
         total = 0
         for job in jobs:
             text, losses = job.result()

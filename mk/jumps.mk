@@ -5,7 +5,7 @@
 JUMPS_BUILD := $(BUILD)/jumps
 JUMPS_JOBS  ?= 2
 
-.PHONY: test-jumps sweep-jumps
+.PHONY: test-jumps sweep-jumps test-probe-jumps sweep-probe-jumps
 
 # --------------------------------------------------------------------------
 # CI set
@@ -31,3 +31,25 @@ sweep-jumps:
 	@mkdir -p $(JUMPS_BUILD)
 	timeout 3600 $(PYTHON) model/tools/timing_jumps.py full --jobs 4 > $(JUMPS_BUILD)/full.txt 2>&1; \
 	  status=$$?; cat $(JUMPS_BUILD)/full.txt; exit $$status
+
+# --------------------------------------------------------------------------
+# Jumps between a search and its probe
+# --------------------------------------------------------------------------
+# Six bits on every data tone, a sample-domain reset in traffic and a jump
+# of 1 to 4 samples past the FFT window after the search that follows it.
+# The CI set takes backoffs 26 and 8 at two points of the gap each and
+# backoffs 24, 28, 6 and 7 at a third, 24 runs in about a minute on two
+# workers.
+test-jumps: test-probe-jumps
+test-probe-jumps:
+	@mkdir -p $(JUMPS_BUILD)
+	timeout 300 $(PYTHON) model/tools/probe_jumps.py ci --jobs $(JUMPS_JOBS) > $(JUMPS_BUILD)/probe_ci.txt 2>&1; \
+	  status=$$?; cat $(JUMPS_BUILD)/probe_ci.txt; exit $$status
+
+# Later jumps at backoffs 24 to 28 and earlier ones at 6 to 8, each 1 to 4
+# samples past the window at five points of the gap, 160 runs. About 3
+# minutes on four workers.
+sweep-probe-jumps:
+	@mkdir -p $(JUMPS_BUILD)
+	timeout 1800 $(PYTHON) model/tools/probe_jumps.py full --jobs 4 > $(JUMPS_BUILD)/probe_full.txt 2>&1; \
+	  status=$$?; cat $(JUMPS_BUILD)/probe_full.txt; exit $$status

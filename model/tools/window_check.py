@@ -80,7 +80,7 @@ def event_samples(scenario):
     return sorted(samples)
 
 
-def judge(windows, frames, events):
+def judge(windows, frames, events, grace_span=None):
     """Checks the frames of a case against their windows.
 
     windows lists every captured symbol in stream order. frames maps a
@@ -89,16 +89,17 @@ def judge(windows, frames, events):
     matched no transmitted symbol and 0 for a frame without payload. The
     first window that reaches past an event is allowed a valid frame with
     wrong bits, since the lock test may pass one symbol at the new timing.
-    From the next window on, a frame whose window does not hold its symbol
-    must be invalid and a valid frame must carry exactly the transmitted
-    bits.
+    With grace_span given, that window is allowed it only when it starts
+    fewer than grace_span samples after the event. From the next window
+    on, a frame whose window does not hold its symbol must be invalid and a
+    valid frame must carry exactly the transmitted bits.
     """
     verdict = Verdict()
     ordered = sorted((w for w in windows if w.start is not None), key=lambda w: w.start)
     grace = {}
     for sample in events:
         first = next((w for w in ordered if w.end >= sample), None)
-        if first is not None:
+        if first is not None and (grace_span is None or first.start < sample + grace_span):
             grace[first.key] = sample
 
     outside = wrong = allowed = 0

@@ -515,6 +515,10 @@ JUMP_RMS   = 16.0
 JUMP_SNR   = 45.0
 JUMP_AT    = 80
 
+# Words from the start of the sample-domain reset of probe_jump to the word
+# that holds its jump
+PROBE_JUMP_LEAD = 866
+
 
 def mixed_bits(k):
     """1 to 6 bits in turn along the tones."""
@@ -567,6 +571,13 @@ def jump_cases():
     cases.append(jump_scenario("jump_repeat", JUMP_AT + 160 + 640, "Five forward jumps of 9 to 16 "
                                "samples 40 symbols apart, then 600 symbols of traffic",
                                level_steps=steps))
+
+    # The reset ends 6.3 symbols ahead of the jump, which puts the jump
+    # about midway between the first search after the reset and its probe.
+    cases.append(jump_scenario("probe_jump", JUMP_AT + 64, "Sample-domain reset in traffic at "
+                               "backoff 26, then the timing 7 samples later between the search "
+                               "and its probe", backoff=26, level_steps=[(JUMP_AT, 0.0, 7)],
+                               resets=[(symbol_word(JUMP_AT, 1500.0) - PROBE_JUMP_LEAD, 40)]))
     return cases
 
 

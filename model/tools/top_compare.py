@@ -16,6 +16,7 @@ from dmt.lane import BitChecker, Frame, HostEvent, Lane, SampleEvent
 from dmt.params import N_SYM, PILOT_TONES, WORD_SAMPLES, Tag
 from dmt.split import split
 
+import probe_jumps
 import top_monitor
 import window_check
 
@@ -790,8 +791,9 @@ def compare(case, log_path, case_dir, result):
     # words the sync saw, as the model's input
     segments, rises = segments_of(log)
     index_of = locate_segments(segments, file_words, result, log.drive.get(0, 0), deskew_holds(log))
-    words, seen_index, sample_events = [], [], []
+    words, seen_index, sample_events, segment_words = [], [], [], []
     for number, segment in enumerate(segments):
+        segment_words.append(len(words))
         if number > 0:
             sample_events.append(SampleEvent(len(words), len(words), "reset"))
         words += [signed_word(w) for _, w in segment]
@@ -1038,6 +1040,8 @@ def compare(case, log_path, case_dir, result):
     timed = any(jump for _, _, jump in scenario.level_steps) or scenario.clock_skips \
         or scenario.deskew_moves
     if timed:
+        if scenario.resets:
+            jump_placement(scenario, lane, segment_words[-1], seen_index, result)
         verdict = window_verdict(scenario, lane, rtl, locator, seen_index)
         for text in verdict.failures[:10]:
             result.fail(text)
@@ -1158,9 +1162,33 @@ def window_verdict(scenario, lane, rtl, locator, seen_index):
     for previous, index in zip(seen_index, seen_index[1:]):
         if previous is not None and index is not None and index > previous + 1:
             events.append(index * WORD_SAMPLES)
-    verdict = window_check.judge(windows, frames, sorted(events))
+    # After a reset the capture starts two symbols after the probe, so the
+    # first window after a jump in the acquisition has no grace.
+    span = params.N_SYM if scenario.resets else None
+    verdict = window_check.judge(windows, frames, sorted(events), grace_span=span)
     verdict.figures.update(bits=count.bits, bit_errors=count.errors, unmatched=count.unmatched)
     return verdict
+
+
+def jump_placement(scenario, lane, segment_word, seen_index, result):
+    """A jump after the last reset must fall between the first search and its probe."""
+    sync = lane.sync
+    if not sync.peaks:
+        result.fail("no search after the sample-domain reset")
+        return
+
+    def in_file(position):
+        word = position // WORD_SAMPLES
+        index = seen_index[word] if 0 <= word < len(seen_index) else None
+        return None if index is None else index * WORD_SAMPLES + position % WORD_SAMPLES
+
+    at = window_check.event_samples(scenario)[0]
+    origin = (segment_word + sync.lead) * WORD_SAMPLES
+    where, misplaced = probe_jumps.between(at, origin, sync.peaks[0], in_file)
+    if misplaced:
+        result.fail(misplaced)
+    if where:
+        result.figures.update(jump_after_search=where[0], jump_before_probe=where[1])
 
 
 # Host registers, reset values and the tone-domain window

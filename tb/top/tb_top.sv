@@ -937,6 +937,7 @@ module tb_top;
       (case_name == "train"):            train_data_case();
       (case_name == "train_offset"):     train_data_case();
       (jump_case()):                     jump_case_setup();
+      (case_name == "probe_jump"):       probe_jump_setup();
       (case_name == "stop_status"):      stop_status_case();
       (case_name == "fit_refused"):      fit_refused_case();
       (case_name == "reset_registers"):  reset_registers_case();

@@ -61,6 +61,17 @@
     reg_write(A_CONTROL, 32'd4);
   endtask
 
+  // RESET.sample is set and cleared in two frames back to back, some 0.4 us
+  // apart, so that the jump of the case falls between the first search after
+  // the reset and its probe.
+  task automatic probe_jump_setup();
+    jump_case_setup();
+    wait_word(int'(reset_word[0]));
+    $fdisplay(log_file, "reset %0d sample", now_ps());
+    reg_write(A_RESET, 32'd1);
+    reg_write(A_RESET, 32'd0);
+  endtask
+
   // ==========================================================================
   // Status words at the link receiver
   // ==========================================================================

@@ -817,7 +817,10 @@ written from the specification by authors who did not write the mends.
        probability is about 3e-3 at high SNR, and 1e-4 with 8. Below
        13 dB at the converter the probe fails more often and the search is
        repeated (section 3.2.4).
-     - COVER_R31
+     - test-top case probe_jump; test-probe-jumps (24 model runs, in
+       test-jumps); sweep-probe-jumps (160 model runs at backoffs 6 to 8
+       and 24 to 28, outside CI), 160 of 160 passing against 100 on the
+       design before the mend
    * - R32
      - The one-pole 0.7 channel of Table 3.2.3 at 20 dB and -50 ppm,
        backoff 8, RESET.sample pulsed every 260 to 320 symbols: about one

@@ -882,9 +882,9 @@ The slips are given late / early, and the offset has the sign of section
 learned the frequency after a reset, since the sign detector gives the
 right sign only about four times in five near the true timing, and the
 window fell up to 6 samples behind. The lock window then held samples of
-the next symbol, and 20 runs from a reset over the one-pole 0.7 channel lost
-lock 10 times. The default is therefore 8,192, with which the window stays
-within 4 samples.
+the next symbol, and the same runs lost lock 24 times, 6 of them in the 20
+runs from a reset over the one-pole 0.7 channel at 20 dB and -50 ppm. The
+default is therefore 8,192, with which none of them lost lock.
 
 3.2.6 Pairing and Output
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -4332,6 +4332,7 @@ No.  From, to               Signal                                 Kind         
 25   sample_clk, host_clk   training result request toggle         two-flop         20 ns
 26   sample_clk, host_clk   training result hold word (33 bits)    held, timed      40 ns
 27   host_clk, sample_clk   training result acknowledge toggle     two-flop         10 ns
+28   host_clk, qspi_sclk    host_rst to quad-SPI request toggle    async clear      10 ns
 ===  =====================  =====================================  ===============  ===================
 
 For the two-flop crossings the bound is one destination period, so a change
@@ -4347,6 +4348,25 @@ most once every four cycles of their own clock (80 ns and 40 ns), and each
 step only needs the one before it to have reached its primitive, so a
 routed delay below one step is enough. The gearbox reset is released on
 SCLK inside the gearbox, and any SCLK edge gives the same phase.
+
+The request toggle of row 1 is the only qspi_sclk flip-flop that host_rst
+clears (row 28). qspi_sclk runs only during a frame, and the host can send
+a frame during a board reset, so the clear is asynchronous. While host_rst
+is asserted the toggle stays at zero, so a frame in a board reset raises no
+request and a read in it returns zero. host_rst reaches the synchronizer
+and edge detector of row 1 as a timed host_clk path, so they are cleared
+no later than one host_clk edge after the falling toggle enters the
+synchronizer, and that fall raises no strobe. The release meets an
+SCLK edge that flips the toggle only when that edge samples the last nibble
+of an address or a word. The toggle then flips or keeps its value, with the
+hold registers of row 2 loaded on the same edge, so the access is carried
+out or lost whole, and the synchronizer of row 1 takes any metastability.
+The bound of 10 ns, half a host_clk period, frees the toggle for a request
+toggled half a host period after the edge at which host_rst falls, which
+is the first-cycle access after a board reset of section 13.3. host_rst
+stays asserted for three host_clk edges after rst_n rises or the PLL
+locks, so the clear then also reaches the toggle more than two host_clk
+periods before the synchronizer leaves reset and samples it.
 
 Every value of more than one bit that crosses a clock does so as a held
 bus behind a toggle (rows 2, 3, 5, 7, 9, 11 and 26, the slot tags of section

@@ -61,6 +61,7 @@ ROWS = {
     25: (r"^train_sync\.request\b", r"^train_sync\.request_synchronizer\.meta"),
     26: (r"^train_sync\.hold", r"^train_sync\.word"),
     27: (r"^train_sync\.acknowledge", r"^train_sync\.ack_synchronizer\.meta"),
+    28: (r"^host_reset\.chain|^host_rst$", r"^host\.qspi\.request_toggle"),
 }
 
 # Units whose own sections list their crossings, by instance name

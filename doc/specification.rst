@@ -4292,7 +4292,8 @@ in CI. In phase 0 the same copy passes the normal case.
 =================
 
 Table 8.1 lists the crossings of the top level and the host port. The
-crossings inside units are listed in their own sections. The bound is the
+crossings inside units are listed in their own sections, and a routed path
+between two clocks that is in neither fails the release. The bound is the
 largest routed delay from the source flop to the first destination flop
 that the design tolerates. nextpnr does not take false paths and reports
 only the worst path of each pair of clocks, so these are checked on the
@@ -5875,11 +5876,14 @@ enable, address and select path to one period of the faster clock (10 ns
 between host_clk and qspi_sclk) and to the bound of its row of Table 8.1
 where that is tighter. Paths into the asynchronous reset of a flip-flop
 and the reads of a distributed RAM written on another clock are listed
-apart with their routed delay. The check fails on a row of Table 8.1 with
-no path, on a clock without a FREQUENCY statement, and on a worst path of
-nextpnr's report that the path file does not hold at nextpnr's delay or
-more. ``make plant-pnr-checks`` shows both checks failing on planted
-copies of the committed seed's report and paths.
+apart with their routed delay, and a reset path is also held to the bound
+of its row. The check fails on a row of Table 8.1 with no path, on a path
+that matches no row of Table 8.1 and no clock pair of a unit whose own
+section lists its crossings (sections 3.4.8, 3.7.10 and 3.8.7), on a clock
+without a FREQUENCY statement, and on a worst path of nextpnr's report
+that the path file does not hold at nextpnr's delay or more.
+``make plant-pnr-checks`` shows both checks failing on planted copies of
+the committed seed's report and paths.
 
 Table 14.1 lists the parts, their targets and their bars.
 
@@ -5911,7 +5915,8 @@ Four-state run    ``sim-top-4state``     Icarus run of normal and reset, no unkn
                                          with the model
 Place and route   ``pnr-seeds``          every named clock at its own frequency and
                                          met, every row of Table 8.1 found, every
-                                         crossing path within its bound and at most
+                                         crossing path in a crossing table and
+                                         within its bound, and at most
                                          0.5 % of the constrained cells outside
                                          their floorplan regions, on the committed
                                          seed and on at least one of the three

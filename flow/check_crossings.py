@@ -64,8 +64,14 @@ ROWS = {
     28: (r"^host_reset\.chain|^host_rst$", r"^host\.qspi\.request_toggle"),
 }
 
-# Units whose own sections list their crossings, by instance name
-UNIT_SECTIONS = {"split": "3.4.8", "link": "3.7.10", "observe": "3.8.7"}
+# Units whose own sections list their crossings, by instance name, with
+# the clock pairs that each section's table gives
+UNIT_SECTIONS = {
+    "split":   ("3.4.8", {("sample_clk", "tone_clk"), ("tone_clk", "sample_clk")}),
+    "link":    ("3.7.10", {("tone_clk", "link_clk"), ("link_clk", "tone_clk"), ("sample_clk", "link_clk")}),
+    "observe": ("3.8.7", {("host_clk", "tone_clk"), ("tone_clk", "host_clk"),
+                          ("host_clk", "sample_clk"), ("sample_clk", "host_clk")}),
+}
 
 
 def fail(message):
@@ -247,8 +253,10 @@ def main():
         entry["row"] = found[0] if found else None
         if entry["row"]:
             rows[entry["row"]]["paths"].append(entry)
-        units = {name.split(".")[0] for name in [entry["sink"], entry["source"]]} & set(UNIT_SECTIONS)
-        entry["unit"] = UNIT_SECTIONS[sorted(units)[0]] if units and not entry["row"] else ""
+        units = [UNIT_SECTIONS[name.split(".")[0]] for name in [entry["sink"], entry["source"]]
+                 if name.split(".")[0] in UNIT_SECTIONS]
+        sections = sorted(section for section, unit_pairs in units if (source, destination) in unit_pairs)
+        entry["unit"] = sections[0] if sections and not entry["row"] else ""
         pairs.setdefault((source, destination), []).append(entry)
     for clock in sorted(unknown):
         errors.append(f"clock {clock} has no FREQUENCY statement in {args.lpf}")
@@ -316,7 +324,7 @@ def main():
         in_unit = [entry for entry in group if entry["unit"]]
         unlisted = [entry for entry in group if entry["row"] is None and not entry["unit"]]
         elsewhere.extend(unlisted)
-        verdict = "ok"
+        verdict = "UNLISTED" if unlisted else "ok"
         for entry in data:
             bound, origin = bound_of(entry)
             if entry["delay"] > bound:
@@ -336,8 +344,8 @@ def main():
               f"{pair_bound if pair_bound is not None else 0:7.3f} {len(resets):5d} "
               f"{worst_reset['delay'] if worst_reset else 0:9.3f} {len(in_unit):5d} {len(unlisted):7d}  {verdict}")
 
-    # Crossings in no table are printed, not failed. Their data paths are
-    # held to the bound of their pair above like every other.
+    # A path in no table fails whatever its delay, because nothing says
+    # how its far end is synchronized.
     print()
     print("Crossings in neither the crossing table nor a unit section")
     for entry in sorted(elsewhere, key=lambda entry: (entry["from_clock"], entry["to_clock"], entry["sink"])):
@@ -345,6 +353,11 @@ def main():
         bound_text = f"{bound:7.3f}" if bound is not None else f"{'-':>7s}"
         print(f"{entry['from_clock'][:14]:14s} {entry['to_clock']:12s} {entry['kind']:7s} {entry['delay']:7.3f} "
               f"{bound_text}  {entry['source']} -> {entry['sink']}.{entry['pin']}")
+        errors.append(f"{entry['from_clock']} -> {entry['to_clock']}: {entry['source']} -> "
+                      f"{entry['sink']}.{entry['pin']} ({entry['kind']}, {entry['delay']:.3f} ns) is in no row of "
+                      f"the crossing table and in no unit's crossing section")
+    if not elsewhere:
+        print("none")
 
     # ----------------------------------------------------------------------
     # Agreement with nextpnr's worst path of each pair

@@ -5883,7 +5883,9 @@ section lists its crossings (sections 3.4.8, 3.7.10 and 3.8.7), on a clock
 without a FREQUENCY statement, and on a worst path of nextpnr's report
 that the path file does not hold at nextpnr's delay or more.
 ``make plant-pnr-checks`` shows both checks failing on planted copies of
-the committed seed's report and paths.
+the committed seed's report and paths, among them a path in no table, and
+the crossing check failing on the real paths against a copy of Table 8.1
+without row 28.
 
 Table 14.1 lists the parts, their targets and their bars.
 

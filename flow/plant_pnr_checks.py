@@ -7,6 +7,7 @@ import argparse
 import copy
 import json
 import os
+import re
 import subprocess
 import sys
 
@@ -105,6 +106,53 @@ def main():
     bound = round(worst - 0.5, 3)
     cases.append((f"row 3 bound at {bound} ns", "check_crossings.py",
                   [real_report, real_paths, "--bound", f"3={bound}"] + crossing_check, 1, "ERROR row 3:"))
+
+    # A host_clk register read straight by a tone_clk flip-flop, a crossing
+    # in no table whose delay is within the bound of its pair
+    planted_paths = copy.deepcopy(paths)
+    launch = [entry for entry in planted_paths["paths"]
+              if (entry["from_clock"], entry["to_clock"], entry["kind"]) == ("host_clk", "tone_clk", "data")]
+    if not launch:
+        sys.exit("plant_pnr_checks.py: no host_clk to tone_clk data path")
+    unlisted = dict(launch[0], source="host.planted_TRELLIS_FF_Q", source_net="host.planted",
+                    sink="eq.planted_TRELLIS_FF_Q", sink_type="TRELLIS_FF", pin="DI", delay=2.0, through=[])
+    planted_paths["paths"].append(unlisted)
+    unlisted_paths = write(os.path.join(args.out, "crossings_unlisted.json"), planted_paths)
+    cases.append(("host_clk register into tone_clk with no synchronizer", "check_crossings.py",
+                  [real_report, unlisted_paths] + crossing_check, 1,
+                  "ERROR host_clk -> tone_clk: host.planted_TRELLIS_FF_Q -> eq.planted_TRELLIS_FF_Q.DI"))
+
+    # A split register read by a host_clk flip-flop, a pair that the
+    # split's own crossing section does not list
+    planted_paths = copy.deepcopy(paths)
+    launch = [entry for entry in planted_paths["paths"]
+              if (entry["from_clock"], entry["to_clock"], entry["kind"]) == ("sample_clk", "host_clk", "data")]
+    if not launch:
+        sys.exit("plant_pnr_checks.py: no sample_clk to host_clk data path")
+    planted_paths["paths"].append(dict(launch[0], source="split.planted_TRELLIS_FF_Q", source_net="split.planted",
+                                       sink="host.planted_TRELLIS_FF_Q", sink_type="TRELLIS_FF", pin="DI",
+                                       delay=2.0, through=[]))
+    unit_paths = write(os.path.join(args.out, "crossings_unit_pair.json"), planted_paths)
+    cases.append(("split register into host_clk", "check_crossings.py",
+                  [real_report, unit_paths] + crossing_check, 1,
+                  "ERROR sample_clk -> host_clk: split.planted_TRELLIS_FF_Q -> host.planted_TRELLIS_FF_Q.DI"))
+
+    # the real route against a table without row 28, where host_rst
+    # reaches the request toggle through no listed crossing
+    try:
+        with open(args.table) as handle:
+            specification = handle.read()
+    except OSError as error:
+        sys.exit(f"plant_pnr_checks.py: {error}")
+    shortened = re.sub(r"^28 +host_clk, qspi_sclk .*\n", "", specification, count=1, flags=re.MULTILINE)
+    if shortened == specification:
+        sys.exit(f"plant_pnr_checks.py: {args.table}: no row 28 in the crossing table")
+    table_copy = os.path.join(args.out, "specification_no_row28.rst")
+    with open(table_copy, "w") as handle:
+        handle.write(shortened)
+    cases.append(("row 28 taken out of the table", "check_crossings.py",
+                  [real_report, real_paths, "--lpf", args.lpf, "--table", table_copy], 1,
+                  f"ERROR host_clk -> qspi_sclk: {reset[0]['source']} -> {reset[0]['sink']}.LSR"))
 
     # row 3 gone from the path file, and the path file missing
     planted_paths = copy.deepcopy(paths)

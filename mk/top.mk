@@ -227,7 +227,11 @@ pnr: $(TOP_BUILD)/seed$(TOP_SEED)/report.json check-pins
 # The clock and crossing verdicts must fail on planted copies of the
 # committed seed's report and paths: sample_clk timed at 12 MHz with no
 # link_clk, a read data path of 25 ns behind a reset path, a tighter row
-# bound, a row missing and the path file missing. No route is started.
+# bound, a host_clk register read by a tone_clk flip-flop in no table, a
+# split register read on host_clk, row 28 taken out of a copy of the
+# crossing table, a row missing and the path file missing. No route is
+# started, so the target fails until pnr has routed the committed seed and
+# written its path file.
 plant-pnr-checks:
 	$(PYTHON) flow/plant_pnr_checks.py $(TOP_BUILD)/seed$(TOP_SEED) $(TOP_BUILD)/plant \
 	  --lpf $(TOP_LPF) --table $(CROSSING_TABLE) $(TOP_CLOCKS)

@@ -4325,7 +4325,8 @@ in CI. In phase 0 the same copy passes the normal case.
 =================
 
 Table 8.1 lists the crossings of the top level and the host port. The
-crossings inside units are listed in their own sections. The bound is the
+crossings inside units are listed in their own sections, and a routed path
+between two clocks that is in neither fails the release. The bound is the
 largest routed delay from the source flop to the first destination flop
 that the design tolerates. nextpnr does not take false paths and reports
 only the worst path of each pair of clocks, so these are checked on the
@@ -4365,6 +4366,7 @@ No.  From, to               Signal                                 Kind         
 25   sample_clk, host_clk   training result request toggle         two-flop         20 ns
 26   sample_clk, host_clk   training result hold word (33 bits)    held, timed      40 ns
 27   host_clk, sample_clk   training result acknowledge toggle     two-flop         10 ns
+28   host_clk, qspi_sclk    host_rst to quad-SPI request toggle    async clear      10 ns
 ===  =====================  =====================================  ===============  ===================
 
 For the two-flop crossings the bound is one destination period, so a change
@@ -4380,6 +4382,25 @@ most once every four cycles of their own clock (80 ns and 40 ns), and each
 step only needs the one before it to have reached its primitive, so a
 routed delay below one step is enough. The gearbox reset is released on
 SCLK inside the gearbox, and any SCLK edge gives the same phase.
+
+The request toggle of row 1 is the only qspi_sclk flip-flop that host_rst
+clears (row 28). qspi_sclk runs only during a frame, and the host can send
+a frame during a board reset, so the clear is asynchronous. While host_rst
+is asserted the toggle stays at zero, so a frame in a board reset raises no
+request and a read in it returns zero. host_rst reaches the synchronizer
+and edge detector of row 1 as a timed host_clk path, so they are cleared
+no later than one host_clk edge after the falling toggle enters the
+synchronizer, and that fall raises no strobe. The release meets an
+SCLK edge that flips the toggle only when that edge samples the last nibble
+of an address or a word. The toggle then flips or keeps its value, with the
+hold registers of row 2 loaded on the same edge, so the access is carried
+out or lost whole, and the synchronizer of row 1 takes any metastability.
+The bound of 10 ns, half a host_clk period, frees the toggle for a request
+toggled half a host period after the edge at which host_rst falls, which
+is the first-cycle access after a board reset of section 13.3. host_rst
+stays asserted for three host_clk edges after rst_n rises or the PLL
+locks, so the clear then also reaches the toggle more than two host_clk
+periods before the synchronizer leaves reset and samples it.
 
 Every value of more than one bit that crosses a clock does so as a held
 bus behind a toggle (rows 2, 3, 5, 7, 9, 11 and 26, the slot tags of section
@@ -5888,11 +5909,16 @@ enable, address and select path to one period of the faster clock (10 ns
 between host_clk and qspi_sclk) and to the bound of its row of Table 8.1
 where that is tighter. Paths into the asynchronous reset of a flip-flop
 and the reads of a distributed RAM written on another clock are listed
-apart with their routed delay. The check fails on a row of Table 8.1 with
-no path, on a clock without a FREQUENCY statement, and on a worst path of
-nextpnr's report that the path file does not hold at nextpnr's delay or
-more. ``make plant-pnr-checks`` shows both checks failing on planted
-copies of the committed seed's report and paths.
+apart with their routed delay, and a reset path is also held to the bound
+of its row. The check fails on a row of Table 8.1 with no path, on a path
+that matches no row of Table 8.1 and no clock pair of a unit whose own
+section lists its crossings (sections 3.4.8, 3.7.10 and 3.8.7), on a clock
+without a FREQUENCY statement, and on a worst path of nextpnr's report
+that the path file does not hold at nextpnr's delay or more.
+``make plant-pnr-checks`` shows both checks failing on planted copies of
+the committed seed's report and paths, among them a path in no table, and
+the crossing check failing on the real paths against a copy of Table 8.1
+without row 28.
 
 Table 14.1 lists the parts, their targets and their bars.
 
@@ -5924,7 +5950,8 @@ Four-state run    ``sim-top-4state``     Icarus run of normal and reset, no unkn
                                          with the model
 Place and route   ``pnr-seeds``          every named clock at its own frequency and
                                          met, every row of Table 8.1 found, every
-                                         crossing path within its bound and at most
+                                         crossing path in a crossing table and
+                                         within its bound, and at most
                                          0.5 % of the constrained cells outside
                                          their floorplan regions, on the committed
                                          seed and on at least one of the three

@@ -856,5 +856,10 @@ written from the specification by authors who did not write the mends.
        Table 8.1 of the specification, and the crossing check printed
        crossings in no table without failing.
      - minor
-     - COVER_R34_FIX
-     - COVER_R34
+     - Row 28 of Table 8.1 lists the crossing, bounded at 10 ns, half a
+       host_clk period, with the reason why its asynchronous assertion and
+       its release are safe (section 8 of the specification). The crossing
+       check fails on any routed path between two clocks in no row of the
+       table and in no unit's own crossing section.
+     - plant-pnr-checks, three new plants; run crossing-reset (the route of
+       release 2.1, seed 2, row 28 at 2.095 ns against 10 ns)

@@ -67,18 +67,21 @@ above its own rate).
 | Target            | What it does                                                   |
 |-------------------|----------------------------------------------------------------|
 | `ci`              | the CI set above                                               |
-| `test-top`        | 30 short top-level cases, every frame compared with the model, and `test-train` |
+| `test-top`        | TOPCOUNT short top-level cases, every frame compared with the model, and `test-train` |
 | `test-train`      | deskew training through the pins: all pairs trained then data decoded, a stuck pair refused, a pair half a bit off failing |
 | `test-top-quick`  | normal and reset only, the check of top-level planted faults   |
 | `test-jumps`      | ten lane model runs across timing jumps, a clock skip and a deskew move, every frame against where its window lies |
 | `sweep-jumps`     | outside CI, 269 such runs: jumps of 5 to 31 samples both ways at backoffs 2, 8, 24 and 31, clock stops of 8 to 16 samples, the deskew move with 65 to 68 words held back by each of its two moves, and five jumps in a row (about 4.5 min on four workers) |
+| `test-probe-jumps` | part of `test-jumps`, 24 lane model runs at full load with a jump of 1 to 4 samples past the FFT window between a search and its probe, later at backoffs 24 to 28 and earlier at 6 to 8 |
+| `sweep-probe-jumps` | outside CI, 160 such runs at five points of the gap between the search and the probe |
+| `loop-runs`       | outside CI, lock losses and slips over three low-pass channels at both signs of the offset, one long run and 20 runs from a reset each (Table 3.2.3 of the specification) |
 | `check-sync`      | every two-flop synchronizer takes its input straight from a flip-flop of another clock, judged on the RTL as yosys elaborates it |
 | `test-top-long`   | 3,000-symbol full-load run at the clock limits                 |
 | `sim-top-4state`  | normal and reset in Icarus, no unknown control output          |
 | `test-read-timing` | quad-SPI reads at the protocol's limits over every host_clk phase |
 | `plant-top`       | planted faults that the top-level checks must catch            |
 | `model-figures`   | the model's long runs recorded in `runs/model-*.md`            |
-| `lock-runs`       | outside CI, the copy test's margins over three links and jumps of 5 to 31 samples at four backoffs (run model-lock-test) |
+| `lock-runs`       | outside CI, the copy test's margins over three links at both signs of the offset and jumps of 5 to 31 samples at four backoffs (run model-lock-test) |
 | `level-runs`      | outside CI, steps of the received level at 2, 4 and 6 bits a tone (run model-level-steps) |
 | `cases`           | regenerates `tests/cases` and fails on any difference          |
 | `synth`, `pack`   | whole-design synthesis and packing                             |
@@ -256,38 +259,37 @@ up.
    Table 3.5.4 draw the pilot noise apart from the sync unit's and leave
    out the FFT, the split, interference between tones and the bend of the
    channel phase (run pilot-range).
-10. The sync loop slips about once every 100 symbols at 0 ppm from noise.
-    Every slip is tagged and harmless downstream. A timing move beyond what
-    the FFT window can take is caught by the copy test of section 3.2.3 of
-    the specification, and a symbol that fails it while passing the
-    correlation test ends the lock at once. One symbol at the first
-    breaking move still passes with a probability of about 0.03 at the
-    default backoff of 8 and about 0.2 at backoffs 4 and 24 to 28 (a white
-    signal at high SNR, as the reviewer of the copy test measured), so the
-    two-symbol mark is met in probability, not with certainty. In `make
-    sweep-jumps` (269 model runs) 264 pass; jumps of 5 and 6 samples earlier
-    at backoff 2, below the range where the lock window can reach the edge,
-    left 3 valid frames each with their windows past the prefix and no
-    wrong bit (the DESKEW runs are entry 33). A jump between a search and
-    its probe is not judged by the copy test at the probe, whose own
-    mismatch then sets the reference, held to ref / 32, so about 7
-    unmatched samples pass and the lane can leave a few valid frames at the
-    moved window until the first symbol that fails ends the lock (review of
-    the copy test, backoff 24, a jump of 12 samples later at the probe). The
-    same rule makes an
-    isolated corrupted sample in a lock window, or a lag of the window while
-    the loop learns a 50 ppm offset after acquisition, cost a reacquisition
-    of about 7 symbols instead of one flywheel step (lane_corrupt now holds
-    two epochs).
+10. The sync loop slips about once in 40 symbols at 0 ppm from noise with
+    track_kp at 8,192. Every slip is tagged and harmless downstream. A
+    timing move beyond what the FFT window can take is caught by the copy
+    test of section 3.2.3 of the specification in probability, not with
+    certainty. At the first breaking move a symbol passes it with a
+    probability of about 0.17 when the lock window holds 4 unmatched
+    samples (backoffs 4 and 28), and a symbol after one that did not pass
+    returns to lock only within the strict limit, with a probability of
+    about 0.016, for a white signal at high SNR. In `make sweep-jumps`
+    (269 model runs, at 2ca7d53) 264 pass. A jump of 5 samples earlier at
+    backoff 2 and one of 5 later at backoff 31, 3 and 4 samples past the
+    FFT window with 4 unmatched samples in the lock window, left 3 and 1
+    valid frames with their
+    windows past the prefix and no wrong bit, and the DESKEW runs are entry
+    33. A jump between a search and its probe locks at the moved window
+    only if the probe passes its own copy test and the next symbol the
+    strict limit, about 0.037 for 4 unmatched samples and 3e-3 for 6.
+    `make sweep-probe-jumps` passed 160 of 160 runs (100 of 160 before the
+    probe's copy test).
 11. The false-loss rate of the lock test is analytic for noise (section
     3.2.4 of the specification). The mismatch that the link leaves in the
-    lock window is measured only: on the 25 km link the copy test reached
-    at most 0.21 of its limit in 6,000 symbols, on a link with 2 GHz optics
-    0.50 and with an ideal DAC as well 0.91, on a heavy tail, so one false
-    loss a year is not shown for such wide links (run model-lock-test). Over
-    the low-pass channels of Table 3.2.3, 10,000 symbols each, the one-pole
-    0.5 and 0.7 channels lost lock once at 20 dB and 50 ppm and reacquired,
-    and the 0.7 channel once at 25 dB and 50 ppm.
+    lock window is measured only (run model-lock-test, 2ca7d53). On the
+    25 km link the copy test reached at most 0.21 of its limit in 6,000
+    symbols at either sign of the offset, on a link with 2 GHz optics 0.65,
+    and with an ideal DAC as well one symbol failed at 1.66 at 0 ppm and
+    cost one flywheel step, so one false loss a year is not shown for such
+    wide links. At backoffs 2 and 31 the lock window ends 1 sample from an
+    end of the prefix, and on the 2 GHz link the lane lost lock 3 to 5
+    times after the reacquisition that follows a jump. Over the low-pass
+    channels of Table 3.2.3 no run lost lock, at either sign of 50 ppm and
+    in 20 runs from a reset each (`make loop-runs`).
 12. The test transmitter's level of 10.5 ADC steps RMS leaves 1.3 dB to
     clipping and depends on the loading table. The 25 km link carries 1,683
     to 1,795 bits a symbol at that level, and full load (6 bits on 495 tones)
@@ -379,19 +381,26 @@ up.
     not compare a frame's sym_lock flag with the model, and the sync bench
     checks sym_lock against the rule.
 31. The crossing check bounds every routed path between two clocks only
-    since run pnr-checks, which checked committed seed 2 alone. Seeds 1,
-    3 and 4 of release 2.1 were judged by the worst path of each pair,
-    which skipped a pair whose worst path ends at a reset pin, and were
-    not routed again. The path file keeps the worst path of each clock
-    into each capture pin, so a second register of the same clock into
-    that pin is bounded by it but not named. One crossing is in no table:
-    host_rst asserts the reset of the quad-SPI request toggle on
-    qspi_sclk (2.095 ns on seed 2), which the check prints and does not
-    fail.
-32. The copy test's mismatch reference follows only quiet symbols and is
-    held to ref / 32, so below about 18 dB it no longer follows the noise,
-    and noise alone fails 6e-6 of symbols at 9 dB and 4e-2 at 6 dB (section
-    3.2.4). The lane held lock in the 9 dB PRBS case with no invalid frame.
+    since run pnr-checks, and fails on a path in no crossing table since
+    run crossing-reset. Both judged committed seed 2 of the release 2.1
+    tree, and the release run of this tree is recorded in run
+    release-2.2. The path file keeps the worst path of each clock into
+    each capture pin, so a second register of the same clock into that
+    pin is bounded by it but not named. The crossings of the split, link
+    and monitor units are matched by instance and clock pair, not by
+    register. `plant-pnr-checks` needs a routed committed seed and is
+    not part of CI.
+32. The probe's copy test compares the mismatch with the probe's own
+    energy, so a prompt acquisition needs about 13 dB at the converter.
+    A probe passes with a probability of 0.86 at 13 dB and 0.13 at 10 dB
+    for a window of mean energy, and less on a low-pass channel, whose
+    window energy varies from symbol to symbol (section 3.2.4). Below
+    13 dB a symbol after a failure also seldom meets the strict limit, so
+    one failure then often costs a reacquisition. In the faint-bound bench
+    a signal that returned 12 dB down at 10 dB reacquired after 20 symbols
+    with a second lock loss, and that case now runs from 28 dB. The PRBS
+    case runs at 10.5 dB instead of 9 dB, where the lane did not lock
+    within its 64 symbols.
 33. A DESKEW move in traffic holds back words twice (section 3.1.1 of the
     specification). When the two moves hold back exactly 132 words, one
     whole symbol, the window keeps its timing, the lane stays in lock and

@@ -31,6 +31,10 @@ class Link:
     for the photodiode, the TIA and the ADC front end. The fiber adds the
     power fading of chromatic dispersion, whose first null is near 12 GHz
     for 25 km at 1550 nm, so it is almost flat across the 400 MHz band.
+
+    taps, when given, adds a channel of taps one sample apart, such as the
+    low-pass channels of the lock test's loop runs. It is applied in the
+    response, so the resampler and the sampling offset act on it as well.
     """
 
     dac_rolloff:   float = 0.06
@@ -41,6 +45,7 @@ class Link:
     fiber_length:  float = 25e3
     dispersion:    float = 17e-6       # s/m^2, 17 ps/(nm km)
     wavelength:    float = 1550e-9
+    taps:          tuple = None
 
     def response(self, freq):
         """Analog response to one transmitter sample."""
@@ -48,6 +53,8 @@ class Link:
         h = raised_cosine(freq, self.dac_rolloff).astype(complex)
         h *= butterworth(freq, self.tx_bandwidth, self.tx_order)
         h *= butterworth(freq, self.rx_bandwidth, self.rx_order)
+        if self.taps is not None:
+            h *= fir_response(freq, self.taps)
         beta = np.pi * self.wavelength ** 2 * self.dispersion * self.fiber_length / LIGHT_SPEED
         return h * np.cos(beta * freq ** 2)
 
@@ -55,6 +62,16 @@ class Link:
         """Response at each tone with the images folded back, as a synchronous ADC sees it."""
         freq = np.arange(N_FFT // 2) * SAMPLE_RATE / N_FFT
         return sum(self.response(freq + m * SAMPLE_RATE) for m in (-1, 0, 1))
+
+
+def fir_response(freq, taps):
+    """Channel of taps one sample apart, scaled to unit energy."""
+    taps = np.asarray(taps, dtype=float)
+    taps = taps / np.sqrt(np.sum(taps ** 2))
+    h = np.zeros(np.shape(freq), dtype=complex)
+    for k, tap in enumerate(taps):
+        h += tap * np.exp(-2j * np.pi * freq * k / SAMPLE_RATE)
+    return h
 
 
 def raised_cosine(freq, rolloff):

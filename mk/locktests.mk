@@ -1,0 +1,31 @@
+# ==========================================================================
+# locktests.mk  Lane model lock losses and dropout edges
+# ==========================================================================
+
+LOCK_BUILD := $(BUILD)/lock
+LOCK_JOBS  ?= 2
+
+.PHONY: test-lock sweep-lock
+
+# --------------------------------------------------------------------------
+# CI set
+# --------------------------------------------------------------------------
+# Eight rounds from a sample-domain reset on each of the one-pole 0.5 and
+# 0.7 channels at -50 and +50 ppm and 20 dB, with no lock loss allowed,
+# and eight runs of twelve dark dropouts of one to two symbols, each of
+# which must keep the epoch and every valid bit. About a minute on two
+# workers.
+test-lock:
+	@mkdir -p $(LOCK_BUILD)
+	timeout 600 $(PYTHON) model/tools/lock_tests.py ci --jobs $(LOCK_JOBS) > $(LOCK_BUILD)/ci.txt 2>&1; \
+	  status=$$?; cat $(LOCK_BUILD)/ci.txt; exit $$status
+
+# --------------------------------------------------------------------------
+# Full set, outside CI
+# --------------------------------------------------------------------------
+# 20 rounds on each channel and offset and 40 dropout runs (480 dropouts),
+# on other seeds than the CI set.
+sweep-lock:
+	@mkdir -p $(LOCK_BUILD)
+	timeout 3600 $(PYTHON) model/tools/lock_tests.py full --jobs 4 > $(LOCK_BUILD)/full.txt 2>&1; \
+	  status=$$?; cat $(LOCK_BUILD)/full.txt; exit $$status

@@ -388,7 +388,8 @@ def short_cases():
     for name, ppm in (("clock_fast", 20000.0), ("clock_marginal", 10000.0)):
         cases.append(traffic(name, 72, f"ADC clock {ppm / 1e4:.0f} % fast for 12,800 samples in "
                              "mid-traffic", clock_rates=[(0, 0.0), (40000, ppm), (52800, 0.0)]))
-    return cases + monitor_cases() + training_cases() + hold_cases() + jump_cases() + status_cases()
+    return (cases + monitor_cases() + training_cases() + hold_cases() + jump_cases() + status_cases()
+            + lock_cases())
 
 
 # --------------------------------------------------------------------------
@@ -602,6 +603,41 @@ def status_cases():
                 pilot_scrambles=[44, 45]),
         traffic("reset_registers", 80, "Board reset in traffic after reads of SCRATCH and "
                 "SPI_RDATA, a read while rst_n is low", resets=[(symbol_word(50), 1000)]),
+    ]
+
+
+# --------------------------------------------------------------------------
+# Lock test cases for the top-level testbench
+# --------------------------------------------------------------------------
+# The one-pole 0.7 channel of the timing loop's runs, 20 dB below a signal
+# of 15.4 steps RMS at -50 ppm, one bit on the loaded tones. The testbench
+# pulses RESET.sample from each reset word, and with its timing the seed
+# gave a lock loss in the third segment before the probe copy test.
+LOWPASS_RESETS = [(14972, 40), (25900, 40)]
+
+# Dark dropouts of 1.4 to 1.9 symbols as (transmitted symbol, samples into
+# it, length). These phases ended the lock before the probe copy test.
+DROPOUT_EDGES = [(40, 158, 1934), (50, 689, 1437), (60, 93, 1798), (70, 367, 1965)]
+
+
+def lock_cases():
+    sparse = sparse_table()
+    single = sparse_table(1)
+    fast_link = channel.Link(tx_bandwidth=2e9, rx_bandwidth=2e9)
+    lowpass = channel.Link(tx_bandwidth=2e9, rx_bandwidth=2e9, taps=tuple(0.7 ** np.arange(12)))
+    return [
+        Scenario("lowpass_resets", 279, link=lowpass, delay=1500.1, seed=34, snr_db=20.0, adc_rms=15.4,
+                 sfo_ppm=-50.0, tx_tables=(loading.training_table(), single), tx_steps=[(30, 1, None)],
+                 host=bring_up(single, start=2, fast=3), resets=LOWPASS_RESETS,
+                 note="One-pole 0.7 channel at 20 dB and -50 ppm, two sample-domain resets in "
+                      "traffic, no lock loss allowed"),
+        Scenario("dropout_edges", 92, link=fast_link, seed=14,
+                 tx_tables=(loading.training_table(), sparse), tx_steps=[(30, 1, None)],
+                 host=bring_up(sparse, start=2, fast=3),
+                 dropouts=[(int(1500.3) + symbol * N_SYM + phase, length, "zeros")
+                           for symbol, phase, length in DROPOUT_EDGES],
+                 note="Four dark dropouts of one to two symbols at different phases in traffic, "
+                      "each to be held in the same epoch"),
     ]
 
 

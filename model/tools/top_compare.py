@@ -643,6 +643,9 @@ def loss_windows(log, file_words, scenario, index_time):
         word = (pause * N_SYM + int(scenario.delay)) // WORD_SAMPLES
         if word in index_time:
             starts.append((index_time[word], "signal loss"))
+    for start, _, _ in scenario.dropouts:
+        if start // WORD_SAMPLES in index_time:
+            starts.append((index_time[start // WORD_SAMPLES], "signal loss"))
     for sample, (_, gain, _) in zip(cases.level_step_samples(scenario), scenario.level_steps) \
             if scenario.level_steps else []:
         if sample // WORD_SAMPLES in index_time:
@@ -732,6 +735,12 @@ def link_frames(log, result):
 
 # Cases whose PRBS copies must show payload and no bit error
 CLEAN_PRBS = ("train",)
+
+# Cases that must hold lock and epoch from the first lock of each
+# sample-domain segment to its end, and cases whose valid frames must keep
+# the epoch of their segment's first lock through every dropout
+LOCK_KEPT  = ("lowpass_resets",)
+EPOCH_KEPT = ("dropout_edges",)
 
 # Events after which the output must mark frames invalid within two symbols
 MARKED = ("clock stop", "signal loss", "sample reset", "link reset", "host reset", "clock rate",
@@ -992,12 +1001,24 @@ def compare(case, log_path, case_dir, result):
         last = ((pause + count) * N_SYM + int(scenario.delay)) // WORD_SAMPLES
         if first in index_time and last in index_time:
             losses.append((index_time[first], index_time[last]))
+    for start, length, _ in scenario.dropouts:
+        first, last = start // WORD_SAMPLES, (start + length) // WORD_SAMPLES
+        if first in index_time and last in index_time:
+            losses.append((index_time[first], index_time[last]))
     losses += invalid_spans(log)
     for start, end in losses:
         late = [f for f in frames if f.get("valid") and start + MARK_PS < f["status_time"] < end]
         if late:
             result.fail(f"frame {late[0].get('key', late[0]['number'])} valid during the loss "
                         f"from {start // 1000} ns")
+
+    # lock and epoch held through the case
+    if case in LOCK_KEPT:
+        for text in lock_losses(log, data, locator, seen_index) + epoch_changes(data):
+            result.fail(text)
+    elif case in EPOCH_KEPT:
+        for text in epoch_changes(data):
+            result.fail(text)
 
     # first invalid mark after a loss of the clock, the signal or lock
     # The link sends nothing in a link or board reset, so the mark is timed
@@ -1122,6 +1143,71 @@ def compare(case, log_path, case_dir, result):
                           passes=len(passes), **{f"high_{k}": v for k, v in log.high.items()})
     if compared == 0:
         result.fail("no data frame compared")
+
+
+def lock_losses(log, data, locator, seen_index):
+    """Falls of sym_lock, and frames tagged out of lock, with no sample reset before them.
+
+    The testbench drives zero words after the case file, so sym_lock falls
+    from the end of the case on and the windows taken there fail. Those
+    falls and frames are left out, and only there may a window lie outside
+    the case file.
+    """
+    problems = []
+    resets = [t for t, level in log.srst if level]
+    end = log.end if log.end is not None else 1 << 62
+    rise = None
+    for time, level in log.lock:
+        if time >= end:
+            break
+        if level:
+            rise = time
+        elif rise is not None:
+            if not any(rise < reset <= time for reset in resets):
+                problems.append(f"lock lost at {time // 1000} ns, held from {rise // 1000} ns")
+            rise = None
+
+    where = {(segment, tag.number): position for segment, tag, position in locator.positions}
+
+    def in_file(key):
+        position = where.get(key)
+        if position is None:
+            return False
+        last = (position + params.N_FFT + params.N_CP) // WORD_SAMPLES
+        return last < len(seen_index) and seen_index[last] is not None
+
+    inside = [in_file(frame["key"]) for frame in data]
+    last_inside = max((i for i, flag in enumerate(inside) if flag), default=-1)
+    locked = set()
+    for frame, flag in zip(data[:last_inside + 1], inside):
+        segment = frame["key"][0]
+        if not flag:
+            problems.append(f"frame {frame['key']}: window not found in the case file")
+        elif frame["tag_lock"]:
+            locked.add(segment)
+        elif segment in locked:
+            problems.append(f"frame {frame['key']} tagged out of lock after the lock of its segment")
+    if not locked:
+        problems.append("no frame tagged in lock")
+    return problems
+
+
+def epoch_changes(data):
+    """Valid frames of one sample-domain segment in more than one epoch."""
+    epochs = {}
+    for frame in data:
+        if frame["valid"]:
+            epochs.setdefault(frame["key"][0], []).append((frame["epoch"], frame["key"]))
+    problems = []
+    for segment, seen in epochs.items():
+        first = seen[0][0]
+        moved = [(epoch, key) for epoch, key in seen if epoch != first]
+        if moved:
+            problems.append(f"{len(moved)} valid frames of segment {segment} left epoch {first}, "
+                            f"first {moved[0][1]} in epoch {moved[0][0]}")
+    if not epochs:
+        problems.append("no valid frame")
+    return problems
 
 
 def window_verdict(scenario, lane, rtl, locator, seen_index):

@@ -929,6 +929,11 @@ module tb_top;
         sample_reset_alone();
         stale_estimate_reset();
       end
+      (case_name == "lowpass_resets"):
+        for (int i = 0; i < reset_count; i++) begin
+          wait_word(int'(reset_word[i]));
+          domain_reset(0);
+        end
       (case_name == "monitor_snapshot"): snapshot_case();
       (case_name == "monitor_snr"):      snr_case();
       (case_name == "monitor_prbs"):     prbs_case();

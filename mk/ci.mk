@@ -29,5 +29,5 @@ FAULT_JOBS ?= 6
 
 ci:
 	@$(PYTHON) tools/ci_summary.py --jobs $(CI_JOBS) $(MAKE) BUILD=$(BUILD) -- \
-	  faults test-top synth+pack lint+test-model+test-spectests test-jumps $(UNIT_TESTS) test-read-timing \
+	  faults test-top synth+pack lint+test-model+test-spectests test-jumps test-lock $(UNIT_TESTS) test-read-timing \
 	  check-pins check-sync hold-cases

@@ -10,10 +10,10 @@ LOCK_JOBS  ?= 2
 # --------------------------------------------------------------------------
 # CI set
 # --------------------------------------------------------------------------
-# Eight rounds from a sample-domain reset on each of the one-pole 0.5 and
+# Twelve rounds from a sample-domain reset on each of the one-pole 0.5 and
 # 0.7 channels at -50 and +50 ppm and 20 dB, with no lock loss allowed,
-# and eight runs of twelve dark dropouts of one to two symbols, each of
-# which must keep the epoch and every valid bit. About a minute on two
+# and twelve runs of twelve dark dropouts of one to two symbols, each of
+# which must keep the epoch and every valid bit. About 50 s on two
 # workers.
 test-lock:
 	@mkdir -p $(LOCK_BUILD)
@@ -23,8 +23,8 @@ test-lock:
 # --------------------------------------------------------------------------
 # Full set, outside CI
 # --------------------------------------------------------------------------
-# 20 rounds on each channel and offset and 40 dropout runs (480 dropouts),
-# on other seeds than the CI set.
+# 40 rounds on each channel and offset and 40 dropout runs (480 dropouts),
+# on other seeds than the CI set. About 1.5 minutes on four workers.
 sweep-lock:
 	@mkdir -p $(LOCK_BUILD)
 	timeout 3600 $(PYTHON) model/tools/lock_tests.py full --jobs 4 > $(LOCK_BUILD)/full.txt 2>&1; \

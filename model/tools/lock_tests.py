@@ -94,12 +94,12 @@ def dropouts(seed):
 
 
 def scenarios(name):
-    """Eight rounds per channel and offset and 96 dropouts in CI, 20 and 480 in full."""
-    blocks, seeds = (2, 100) if name == "ci" else (5, 1000)
+    """Twelve rounds per channel and offset and 144 dropouts in CI, 40 and 480 in full."""
+    blocks, holes, seeds = (3, 12, 100) if name == "ci" else (10, 40, 1000)
     combinations = [(c, p) for c in CHANNELS for p in OFFSETS]
-    runs = [("lowpass", lowpass(channel_name, ppm, 4, seeds + 10 * i + block))
+    runs = [("lowpass", lowpass(channel_name, ppm, 4, seeds + 20 * i + block))
             for i, (channel_name, ppm) in enumerate(combinations) for block in range(blocks)]
-    return runs + [("dropouts", dropouts(seeds + seed)) for seed in range(4 * blocks)]
+    return runs + [("dropouts", dropouts(seeds + seed)) for seed in range(holes)]
 
 
 # --------------------------------------------------------------------------

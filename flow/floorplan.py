@@ -237,16 +237,10 @@ host_columns = [column for column, _ in pin_span(r"qspi_")]
 # --------------------------------------------------------------------------
 # Region arithmetic
 # --------------------------------------------------------------------------
-# Block RAMs and multipliers that the placer may put at any free site. The
-# strips at the pins hold none, and the split and the snapshot store need
-# far more block RAM rows than their logic would span.
-FREE = {
-    "capture":  ("mult", "ebr"),
-    "link":     ("mult", "ebr"),
-    "host":     ("mult", "ebr"),
-    "split":    ("ebr",),
-    "snapshot": ("ebr",),
-}
+# Block RAMs that the placer may put at any free site. The strips at the
+# pins hold none, and the split and the snapshot store need far more block
+# RAM rows than their logic would span.
+FREE_EBR = ("capture", "link", "host", "split", "snapshot")
 
 owner = {}
 prefix = {}
@@ -274,14 +268,18 @@ def capacity(x0, x1, y0, y1):
 
 def need(names, density, share=None):
     """Sites that names need. share adds a part of a unit spread over them."""
+    # Multipliers are not counted. They are held to the DSP bands below,
+    # whose columns do not follow the regions, and counting them against a
+    # region's own columns raised the density of every region from 0.71 to
+    # 0.76 on the netlist of 703612b, only because the monitor's last eight
+    # columns hold six multiplier sites and not twelve.
     total = {"lut": 0.0, "mult": 0.0, "ebr": 0.0}
     parts = [(name, 1.0) for name in names] + ([share] if share else [])
     for name, part in parts:
         figures = demand[name]
         total["lut"] += part * max(figures["lut"], figures["ff"]) / density
-        for key in ("mult", "ebr"):
-            if key not in FREE.get(name, ()):
-                total[key] += part * figures[key]
+        if name not in FREE_EBR:
+            total["ebr"] += part * figures["ebr"]
     return total
 
 
@@ -371,13 +369,10 @@ def split_band(name, control, x0, density, bottom_limit):
         height = grow(lambda height: fits(capacity(x0, x1, *rows_from(height)), want), 1, y_high - y_low + 1)
         if height is None:
             continue
-        # The correlator's multipliers sit in all three multiplier rows, so
-        # they are counted against the whole band.
         def outer_of(height):
             top, bottom = rows_from(height)
             whole, inner = capacity(x0, x1, y_low, y_high), capacity(x0, x1, top, bottom)
             outer = {key: whole[key] - inner[key] for key in KEYS}
-            outer["mult"] = whole["mult"]
             return outer, inner
 
         outer, inner = outer_of(height)

@@ -353,42 +353,45 @@ def band(tiers, x0, density):
 
 
 def split_band(name, control, x0, density, bottom_limit):
-    """Narrowest band from x0 with control in its top rows and the rest below.
+    """Narrowest band from x0 with control in the rows just above bottom_limit.
 
-    The control ends at bottom_limit or above, and it gives rows to the
-    rest of the unit while its fill stays no higher than the rest's.
+    The control rows are as few as hold the control at the density, and
+    the unit's other cells take the rows above and below.
     """
-    # The rest of the unit is not given rows above the control. Its region
-    # is widened to its bounding box, which then covered the control rows,
-    # and on the netlist of 703612b the placer put 2,484 of its 3,851 LUT
-    # cells in those rows, with the control pushed above and below them.
-    # The tiles there were 92 to 98 % full, and they held 45 % of router2's
-    # overuse when it diverged on seed 2.
     width = max(min_width.get(name, 1), min_width.get(control, 1))
-    want_control, want_rest = need([control], density), need([name], density)
-
-    def fills(top):
-        control_have, rest_have = capacity(x0, x1, y_low, top - 1), capacity(x0, x1, top, y_high)
-        return (fits(control_have, want_control), fits(rest_have, want_rest),
-                want_control["lut"] / max(control_have["lut"], 1), want_rest["lut"] / max(rest_have["lut"], 1))
-
     for x1 in range(x0 + width - 1, x_high + 1):
-        top = bottom_limit + 1
-        while top > y_low and not fills(top)[1]:
-            top -= 1
-        control_fits, rest_fits, _, _ = fills(top)
-        if not (control_fits and rest_fits):
+        want = need([control], density)
+
+        def rows_from(height):
+            top = max(y_low, bottom_limit - height + 1)
+            return top, top + height - 1
+
+        height = grow(lambda height: fits(capacity(x0, x1, *rows_from(height)), want), 1, y_high - y_low + 1)
+        if height is None:
+            continue
+        def outer_of(height):
+            top, bottom = rows_from(height)
+            whole, inner = capacity(x0, x1, y_low, y_high), capacity(x0, x1, top, bottom)
+            outer = {key: whole[key] - inner[key] for key in KEYS}
+            return outer, inner
+
+        outer, inner = outer_of(height)
+        if not fits(outer, need([name], density)):
             continue
 
         # The control holds the unit's decisions, whose fan-out to the
-        # schedule registers is the sample clock's critical path, so its
-        # fill is kept at or below the rest's.
-        while top - 1 > y_low:
-            control_fits, _, control_fill, rest_fill = fills(top - 1)
-            if not control_fits or control_fill > rest_fill:
+        # schedule registers is the sample clock's critical path, so it
+        # takes rows from the rest of the unit while its fill is the
+        # higher of the two and the rest still fits.
+        while height < bottom_limit - y_low + 1:
+            wider_outer, wider_inner = outer_of(height + 1)
+            control_fill = want["lut"] / max(inner["lut"], 1)
+            rest_fill = need([name], density)["lut"] / max(outer["lut"], 1)
+            if control_fill <= rest_fill or not fits(wider_outer, need([name], density)):
                 break
-            top -= 1
-        return x1, [(control, x0, x1, y_low, top - 1), (name, x0, x1, top, y_high)]
+            height, outer, inner = height + 1, wider_outer, wider_inner
+        top, bottom = rows_from(height)
+        return x1, [(control, x0, x1, top, bottom), (name, x0, x1, y_low, top - 1), (name, x0, x1, bottom + 1, y_high)]
     return None
 
 

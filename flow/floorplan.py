@@ -17,6 +17,11 @@ import re
 DENSITY_LIMIT = float(os.environ.get("FLOORPLAN_DENSITY", "0.80"))
 DENSITY_FLOOR = 0.55
 HOST_DENSITY  = 0.55
+# The sync band carried the most overuse per tile of the device on every
+# diverging route of 703612b (0.43 a tile in its control rows, at most 0.17
+# elsewhere), so it is sized at a lower density. 0.67 is the lowest that
+# leaves every other region fitting at 0.72.
+SYNC_DENSITY  = float(os.environ.get("FLOORPLAN_SYNC_DENSITY", "0.67"))
 HOST_ROWS     = 16
 MARGIN = int(os.environ.get("FLOORPLAN_MARGIN", "6"))
 CONTROL_RISE = 12
@@ -468,7 +473,7 @@ def plan(density):
     bands = []
     x0 = x_low
     for name, tiers in layout:
-        found = (split_band("sync", "sync.control", x0, density, min(adc_rows) - 1) if tiers is None
+        found = (split_band("sync", "sync.control", x0, min(density, SYNC_DENSITY), min(adc_rows) - 1) if tiers is None
                  else band(tiers, x0, density))
         if found is None:
             return None

@@ -10,11 +10,10 @@ import re
 # --------------------------------------------------------------------------
 # Settings
 # --------------------------------------------------------------------------
-# The copy test of the lock test added about 330 LUTs to the sync unit's
-# control, and with the multipliers held in whole DSP blocks its band then
-# pushed the monitor off the last multiplier columns at every density up to
-# 0.75. The bands fit again at 0.76.
-DENSITY_LIMIT = float(os.environ.get("FLOORPLAN_DENSITY", "0.80"))
+# Router2 diverged on all four seeds of a1a9d3b with the regions at 0.75
+# and on seeds 1 and 2 of 703612b at 0.76, so the script fails above 0.75
+# instead of handing a fuller floorplan to the router.
+DENSITY_LIMIT = float(os.environ.get("FLOORPLAN_DENSITY", "0.75"))
 DENSITY_FLOOR = 0.55
 HOST_DENSITY  = 0.55
 # The sync band carried the most overuse per tile of the device on every

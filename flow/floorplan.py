@@ -10,13 +10,17 @@ import re
 # --------------------------------------------------------------------------
 # Settings
 # --------------------------------------------------------------------------
-# The copy test of the lock test added about 330 LUTs to the sync unit's
-# control, and with the multipliers held in whole DSP blocks its band then
-# pushed the monitor off the last multiplier columns at every density up to
-# 0.75. The bands fit again at 0.76.
-DENSITY_LIMIT = float(os.environ.get("FLOORPLAN_DENSITY", "0.80"))
+# Router2 diverged on all four seeds of a1a9d3b with the regions at 0.75
+# and on seeds 1 and 2 of 703612b at 0.76, so the script fails above 0.75
+# instead of handing a fuller floorplan to the router.
+DENSITY_LIMIT = float(os.environ.get("FLOORPLAN_DENSITY", "0.75"))
 DENSITY_FLOOR = 0.55
 HOST_DENSITY  = 0.55
+# The sync band carried the most overuse per tile of the device on every
+# diverging route of 703612b (0.43 a tile in its control rows, at most 0.17
+# elsewhere), so it is sized at a lower density. 0.67 is the lowest that
+# leaves every other region fitting at 0.72.
+SYNC_DENSITY  = float(os.environ.get("FLOORPLAN_SYNC_DENSITY", "0.67"))
 HOST_ROWS     = 16
 MARGIN = int(os.environ.get("FLOORPLAN_MARGIN", "6"))
 CONTROL_RISE = 12
@@ -237,16 +241,10 @@ host_columns = [column for column, _ in pin_span(r"qspi_")]
 # --------------------------------------------------------------------------
 # Region arithmetic
 # --------------------------------------------------------------------------
-# Block RAMs and multipliers that the placer may put at any free site. The
-# strips at the pins hold none, and the split and the snapshot store need
-# far more block RAM rows than their logic would span.
-FREE = {
-    "capture":  ("mult", "ebr"),
-    "link":     ("mult", "ebr"),
-    "host":     ("mult", "ebr"),
-    "split":    ("ebr",),
-    "snapshot": ("ebr",),
-}
+# Block RAMs that the placer may put at any free site. The strips at the
+# pins hold none, and the split and the snapshot store need far more block
+# RAM rows than their logic would span.
+FREE_EBR = ("capture", "link", "host", "split", "snapshot")
 
 owner = {}
 prefix = {}
@@ -274,14 +272,18 @@ def capacity(x0, x1, y0, y1):
 
 def need(names, density, share=None):
     """Sites that names need. share adds a part of a unit spread over them."""
+    # Multipliers are not counted. They are held to the DSP bands below,
+    # whose columns do not follow the regions, and counting them against a
+    # region's own columns raised the density of every region from 0.71 to
+    # 0.76 on the netlist of 703612b, only because the monitor's last eight
+    # columns hold six multiplier sites and not twelve.
     total = {"lut": 0.0, "mult": 0.0, "ebr": 0.0}
     parts = [(name, 1.0) for name in names] + ([share] if share else [])
     for name, part in parts:
         figures = demand[name]
         total["lut"] += part * max(figures["lut"], figures["ff"]) / density
-        for key in ("mult", "ebr"):
-            if key not in FREE.get(name, ()):
-                total[key] += part * figures[key]
+        if name not in FREE_EBR:
+            total["ebr"] += part * figures["ebr"]
     return total
 
 
@@ -371,13 +373,10 @@ def split_band(name, control, x0, density, bottom_limit):
         height = grow(lambda height: fits(capacity(x0, x1, *rows_from(height)), want), 1, y_high - y_low + 1)
         if height is None:
             continue
-        # The correlator's multipliers sit in all three multiplier rows, so
-        # they are counted against the whole band.
         def outer_of(height):
             top, bottom = rows_from(height)
             whole, inner = capacity(x0, x1, y_low, y_high), capacity(x0, x1, top, bottom)
             outer = {key: whole[key] - inner[key] for key in KEYS}
-            outer["mult"] = whole["mult"]
             return outer, inner
 
         outer, inner = outer_of(height)
@@ -473,7 +472,7 @@ def plan(density):
     bands = []
     x0 = x_low
     for name, tiers in layout:
-        found = (split_band("sync", "sync.control", x0, density, min(adc_rows) - 1) if tiers is None
+        found = (split_band("sync", "sync.control", x0, min(density, SYNC_DENSITY), min(adc_rows) - 1) if tiers is None
                  else band(tiers, x0, density))
         if found is None:
             return None

@@ -811,12 +811,12 @@ written from the specification by authors who did not write the mends.
        backoffs 24 and 28 left one or two such frames (R29).
      - serious
      - The probe must also pass a copy test against its own energy,
-       16 (2E - 4C) <= 2E, and the first symbol after it half the copy
-       test's limit (section 3.2.3). A lock at a window with 6 unmatched
-       samples then needs two passes whose joint probability is about
-       0.011 at high SNR, and 8e-4 with 8. Below 13 dB at the converter
-       the probe fails more often and the search is repeated (section
-       3.2.4).
+       16 (2E - 4C) <= 2E, and the first symbol after it the strict limit
+       of section 3.2.3, a quarter of the copy test's limit. A lock at a
+       window with 6 unmatched samples then needs two passes whose joint
+       probability is about 3e-3 at high SNR, and 1e-4 with 8. Below
+       13 dB at the converter the probe fails more often and the search is
+       repeated (section 3.2.4).
      - test-top case probe_jump; test-probe-jumps (24 model runs, in
        test-jumps); sweep-probe-jumps (160 model runs at backoffs 6 to 8
        and 24 to 28, outside CI), 160 of 160 passing against 100 on the

@@ -670,9 +670,8 @@ and every later symbol against the references of the lock,
 
 Here ref is the energy reference of the faint rule below, and mis is the
 smaller of a mismatch reference and floor(ref / 32). The first symbol after
-the probe is held to half that limit, 32 (2E - 4C) <= ref + 128 mis, and
-every symbol after one that did not pass (a flywheel step or a faint hold)
-to a quarter of it, the strict limit
+the probe, and every symbol after one that did not pass (a flywheel step or
+a faint hold), is held to a quarter of that limit, the strict limit
 
    64 (2E - 4C) <= ref + 128 mis
 
@@ -707,13 +706,10 @@ isolated corrupted sample or a burst of channel mismatch costs one flywheel
 step and no acquisition, since the next symbol passes the strict limit. A
 probe at a moved window, as after a timing jump between the search and its
 probe, passes its own test with the probability above, and the first
-tracked symbol must then meet half the limit, which the probe's mismatch
-raises to at most 15P. Both pass with a probability of about 0.09 for 4
-unmatched samples, 0.011 for 6 and 8e-4 for 8, for a white signal at high
-SNR. Half the limit rather than a quarter is taken there because over the
-one-pole 0.7 channel of Table 3.2.3 the first symbol after a probe reached
-0.37 of the limit, since one probe window sets mis and the mismatch that
-the channel leaves varies with the data. The correlation test alone passes a symbol while
+tracked symbol must then meet the strict limit, which the probe's mismatch
+raises to at most 7.5P. Both pass with a probability of about 0.037 for 4
+unmatched samples, 3e-3 for 6 and 1e-4 for 8, for a white signal at high
+SNR. The correlation test alone passes a symbol while
 12 of its 24 samples still match, that is for moves of up to about 16
 samples either way.
 
@@ -793,10 +789,9 @@ flywheel step, not a reacquisition.
 With noise alone in the window, 2 P- = 4 (P / SNR) X. From 18 dB mis
 settles near its mean 96 P / SNR, so the copy test fails a symbol only for
 X > 1.5 SNR + 192, with a probability below 4e-28 a symbol (1e-14 a year),
-the first symbol after a probe only for X > 0.75 SNR + 96, and the strict
-limit only for X > 0.375 SNR + 48, with a probability below 7e-9 at 20 dB.
-The strict limit applies only after a symbol that did not pass, so it adds
-no false loss of its own. Below 18 dB mis is held at
+and the strict limit only for X > 0.375 SNR + 48, with a probability below
+7e-9 at 20 dB. The strict limit is met only after a symbol that did not
+pass, so it adds no false loss of its own. Below 18 dB mis is held at
 ref / 32, and with ref near its mean 96 (P + P / SNR) the copy test fails a
 symbol for X > 7.5 (SNR + 1): 2e-8 of symbols at 10 dB, 6e-6 at 9 dB and
 4e-2 at 6 dB, for white noise over the window. The probe passes for

@@ -29,7 +29,6 @@ COPY_SHIFT      = 4           # copy test, 2 P- within 1/16 of the reference
 NOISE_SHIFT     = 7           # plus 8 times the mismatch reference,
 NOISE_CAP       = 5           # at most 1/32 of the reference,
 STRICT_SHIFT    = 6           # a quarter of the limit, after a symbol that did not pass
-CONFIRM_SHIFT   = 5           # half the limit, the first symbol after the probe
 PROBE_SHIFT     = 4           # probe, 2 P- within 1/16 of its own 2E
 
 IDLE, SEARCH, PROBE, LOCK, FLYWHEEL, HOLD = range(6)
@@ -104,7 +103,6 @@ class SymbolSync:
         self.reference = 0
         self.noise = 0
         self.strict = False
-        self.confirm = False
         self.faint_run = 0
         self.current = None
         self.following = None
@@ -261,10 +259,7 @@ class SymbolSync:
             noise = min(self.noise, self.reference >> NOISE_CAP)
             limit = self.reference + (noise << NOISE_SHIFT)
             self.quiet = self.mismatch << STRICT_SHIFT <= limit
-            if self.confirm:
-                copy = self.mismatch << CONFIRM_SHIFT <= limit
-            else:
-                copy = self.quiet if self.strict else self.mismatch << COPY_SHIFT <= limit
+            copy = self.quiet if self.strict else self.mismatch << COPY_SHIFT <= limit
         passed = correlated and copy
         faint = bright and FAINT_RATIO * energy < self.reference
         early_late = int(np.sign(c4[2] - c4[0]))
@@ -291,7 +286,6 @@ class SymbolSync:
         self.reference = energy
         self.noise = self.mismatch
         self.strict = True
-        self.confirm = True
         self.acquisitions += 1
         self.epoch = (self.epoch + 1) & 15
         self.probe_word = tail >> 3
@@ -333,7 +327,6 @@ class SymbolSync:
         held = passed or (faint_hold and not bound)
         self.faint_run = self.faint_run + 1 if held and not passed else 0
         self.strict = not passed
-        self.confirm = False
         if passed:
             self.reference += (energy - self.reference) >> REFERENCE_SHIFT
             if self.quiet:

@@ -296,15 +296,11 @@ module symbol_sync
   logic signed [26:0] lock_lhs, lock_lhs_q;
   logic [26:0]        lock_rhs, lock_rhs_high, lock_rhs_q;
   logic               energy_ok, energy_ok_q, passed;
-  // 2E and 2 P- of 24 samples of 8 bits stay below 2^21, and the mismatch
-  // reference, set from a probe within 2E / 16 and moved only toward
-  // symbols within a quarter of the limit, below 2^17.
-  logic [20:0]        mismatch;
-  logic [17:0]        noise;
+  logic [23:0]        mismatch, noise;
   logic [17:0]        noise_bound;
   logic [20:0]        noise_limit;
   logic [21:0]        reference_limit;
-  logic               copy_ok, confirm_ok, strict_ok, confirm, strict, measure_probe, correlated;
+  logic               copy_ok, strict_ok, probe_ok, probing, strict, correlated;
 
   assign correlated = energy_ok_q && lock_lhs_q >= $signed(lock_rhs_q);
   logic               faint_energy, faint, faint_lock;
@@ -353,18 +349,19 @@ module symbol_sync
     // copy test limit over 16, floor(ref / 16) plus 8 times the mismatch
     // reference held to ref / 32, which moves only at decisions
     noise_bound     <= reference[22:5];
-    noise_limit     <= {(noise < noise_bound) ? noise : noise_bound, 3'b0};
+    noise_limit     <= {(noise[23:18] == '0 && noise[17:0] < noise_bound) ? noise[17:0] : noise_bound, 3'b0};
     reference_limit <= 22'(reference[22:4]) + 22'(noise_limit);
-    mismatch        <= 21'({1'b0, lock_e} - {lock_c[22], lock_c});
+    mismatch        <= {1'b0, lock_e} - {lock_c[22], lock_c};
+    probing         <= state == PROBE;
 
     // lock test, the sum and the compare in separate cycles
     lock_lhs_q  <= lock_lhs;
     lock_rhs_q  <= lock_rhs + lock_rhs_high;
     energy_ok_q <= energy_ok;
-    copy_ok     <= {1'b0, mismatch} <= reference_limit;
-    confirm_ok  <= mismatch <= reference_limit[21:1];
-    strict_ok   <= !mismatch[20] && mismatch[19:0] <= reference_limit[21:2];
-    passed      <= correlated && (confirm ? confirm_ok : strict ? strict_ok : copy_ok);
+    copy_ok     <= mismatch[23:22] == '0 && mismatch[21:0] <= reference_limit;
+    strict_ok   <= mismatch[23:20] == '0 && mismatch[19:0] <= reference_limit[21:2];
+    probe_ok    <= mismatch[23:19] == '0 && mismatch[18:0] <= lock_e[22:4];
+    passed      <= correlated && (probing ? probe_ok : strict ? strict_ok : copy_ok);
     faint       <= energy_ok && faint_energy;
   end
 
@@ -502,15 +499,8 @@ module symbol_sync
 
     if (measure_hit) measuring <= 1'b0;
 
-    // The probe goes through the copy test against its own energy, so its
-    // 2E is the reference while it is measured, with no mismatch reference.
-    // The flag is not cleared by a reset, since a probe cut by a reset
-    // after its eighth word still counts.
-    if (measure_load && measure_probe) reference <= lock_e_word;
-
     // decisions, otherwise the state's own transitions
     if (probe_step) begin
-      measure_probe <= 1'b0;
       if (passed) begin
         state          <= LOCK;
         acquisitions   <= acquisitions + 16'd1;
@@ -521,8 +511,8 @@ module symbol_sync
         pending_a      <= 1'b0;
         capture_offset <= 19'(N_FFT - 1 - 8) + 19'(backoff);
         acquired_backoff <= backoff;
-        noise          <= mismatch[17:0];
-        confirm        <= 1'b1;
+        reference      <= lock_e;
+        noise          <= mismatch;
         strict         <= 1'b1;
         measuring      <= 1'b1;
 
@@ -556,7 +546,7 @@ module symbol_sync
       logic [9:0]  window_next;
       logic        held;
       logic signed [23:0] change;
-      logic signed [21:0] noise_change;
+      logic signed [24:0] noise_change;
 
       // A faint window in lock proves nothing either way and keeps the lock
       // state, for 16 symbols in a row at most. Its tag and sym_lock show no
@@ -564,14 +554,13 @@ module symbol_sync
       // tell from the old one.
       held   = held_q;
       change = $signed({1'b0, lock_e}) - $signed({1'b0, reference});
-      noise_change = $signed({1'b0, mismatch}) - $signed({4'b0, noise});
+      noise_change = $signed({1'b0, mismatch}) - $signed({1'b0, noise});
       // The mismatch reference follows only symbols within the strict limit,
       // so a window that has moved seldom raises it.
       if (passed) reference <= reference + 23'(change >>> 4);
-      if (passed && strict_ok) noise <= noise + 18'(noise_change >>> 4);
+      if (passed && strict_ok) noise <= noise + 24'(noise_change >>> 4);
       faint_run <= (held && !passed) ? faint_run + 5'd1 : 5'd0;
       strict    <= !passed;
-      confirm   <= 1'b0;
 
       // pairing
       if (current.captured) begin
@@ -648,10 +637,6 @@ module symbol_sync
           state      <= PROBE;
           probe_tail <= search_peak + PROBE_AHEAD;
           measuring  <= 1'b1;
-          noise      <= '0;
-          strict     <= 1'b0;
-          confirm    <= 1'b0;
-          measure_probe <= 1'b1;
         end
 
         PROBE, LOCK, FLYWHEEL, HOLD: ;
@@ -687,7 +672,6 @@ module symbol_sync
       misses       <= '0;
       faint_run    <= '0;
       strict       <= 1'b0;
-      confirm      <= 1'b0;
       in_hold      <= 1'b0;
       pending_a    <= 1'b0;
       pair_push    <= 1'b0;

@@ -15,7 +15,6 @@ LOCK_WINDOW = 24
 LOCK_GUARD  = 4             # at backoff 8
 COPY_SHIFT  = 4
 STRICT_SHIFT = 6
-CONFIRM_SHIFT = 5
 NOISE_SHIFT = 7
 FAINT_RATIO = 8
 FAINT_LIMIT = 16
@@ -47,7 +46,7 @@ def level_step_scenario():
         sync_writes=[(0, lane.SYNC_LOCK, MIN_ENERGY << 16 | LOCK_FRAC)])
 
 
-def lock_test(samples, tail, reference, noise=None, strict=False, confirm=False):
+def lock_test(samples, tail, reference, noise=None, strict=False):
     """Pass, faint, 2E, 2 P- and the strict verdict of the lock window at a
     tail position (section 3.2.3).
 
@@ -65,8 +64,7 @@ def lock_test(samples, tail, reference, noise=None, strict=False, confirm=False)
     if noise is not None:
         limit = reference + (min(noise, reference >> 5) << NOISE_SHIFT)
         within = (e2 - c4) << STRICT_SHIFT <= limit
-        shift = CONFIRM_SHIFT if confirm else STRICT_SHIFT if strict else COPY_SHIFT
-        passed = passed and (e2 - c4) << shift <= limit
+        passed = passed and (within if strict else (e2 - c4) << COPY_SHIFT <= limit)
     return passed, bright and FAINT_RATIO * e2 < reference, e2, e2 - c4, within
 
 

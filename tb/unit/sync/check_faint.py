@@ -29,7 +29,6 @@ LOCK_WINDOW = 24
 LOCK_GUARD  = 4             # at backoff 8
 COPY_SHIFT  = 4
 STRICT_SHIFT = 6
-CONFIRM_SHIFT = 5
 PROBE_SHIFT = 4
 NOISE_SHIFT = 7
 FAINT_RATIO = 8
@@ -104,13 +103,12 @@ def case_samples(case):
 # --------------------------------------------------------------------------
 # Reference judgement of each symbol
 # --------------------------------------------------------------------------
-def lock_test(samples, tail, reference, noise=None, strict=False, confirm=False):
+def lock_test(samples, tail, reference, noise=None, strict=False):
     """Pass, faint, 2E, 2 P- and the strict verdict of the lock window at a
     tail position.
 
-    The probe is judged against its own energy, with noise None. The first
-    symbol after it is held to half the limit, and a symbol after one that
-    did not pass to a quarter.
+    The probe is judged against its own energy, with noise None. After a
+    symbol that did not pass, the strict limit applies.
     """
     last = tail - LOCK_GUARD
     new = samples[last - LOCK_WINDOW + 1:last + 1]
@@ -126,8 +124,7 @@ def lock_test(samples, tail, reference, noise=None, strict=False, confirm=False)
     else:
         limit = reference + (min(noise, reference >> 5) << NOISE_SHIFT)
         within = mismatch << STRICT_SHIFT <= limit
-        shift = CONFIRM_SHIFT if confirm else STRICT_SHIFT if strict else COPY_SHIFT
-        passed = passed and mismatch << shift <= limit
+        passed = passed and (within if strict else mismatch << COPY_SHIFT <= limit)
     faint = bright and FAINT_RATIO * e2 < reference
     return passed, faint, e2, mismatch, within
 
@@ -145,15 +142,14 @@ def judge_epoch(samples, tails, signal_end):
     probe = tails[0] - 2 * N_SYM
     probed, _, reference, mismatch, _ = lock_test(samples, probe, 0)
     noise = mismatch
-    state, run, misses, strict, confirm = "lock", 0, 0, True, True
+    state, run, misses, strict = "lock", 0, 0, True
     judged, kinds, end = [], [], None
     decisions = [(probe, int(probed))]
     for tail in [probe + N_SYM] + list(tails):
         if tail >= signal_end:
             break
-        passed, faint, energy, mismatch, within = lock_test(samples, tail, reference, noise, strict,
-                                                            confirm)
-        strict, confirm = not passed, False
+        passed, faint, energy, mismatch, within = lock_test(samples, tail, reference, noise, strict)
+        strict = not passed
         if passed:
             if within:
                 noise += (mismatch - noise) // 16

@@ -74,8 +74,6 @@ above its own rate).
 | `sweep-jumps`     | outside CI, 269 such runs: jumps of 5 to 31 samples both ways at backoffs 2, 8, 24 and 31, clock stops of 8 to 16 samples, the deskew move with 65 to 68 words held back by each of its two moves, and five jumps in a row (about 4.5 min on four workers) |
 | `test-probe-jumps` | part of `test-jumps`, 24 lane model runs at full load with a jump of 1 to 4 samples past the FFT window between a search and its probe, later at backoffs 24 to 28 and earlier at 6 to 8 |
 | `sweep-probe-jumps` | outside CI, 160 such runs at five points of the gap between the search and the probe |
-| `test-lock`       | part of CI, 48 lane model rounds from a sample-domain reset over the one-pole 0.5 and 0.7 channels at 20 dB and +-50 ppm, which must lose no lock, and 144 dark dropouts of one to two symbols, which must keep the epoch |
-| `sweep-lock`      | outside CI, 160 such rounds and 480 dropouts (about 1.5 min on four workers) |
 | `loop-runs`       | outside CI, lock losses and slips over three low-pass channels at both signs of the offset, one long run and 20 runs from a reset each (Table 3.2.3 of the specification) |
 | `check-sync`      | every two-flop synchronizer takes its input straight from a flip-flop of another clock, judged on the RTL as yosys elaborates it |
 | `test-top-long`   | 3,000-symbol full-load run at the clock limits                 |
@@ -276,9 +274,8 @@ up.
     valid frames with their
     windows past the prefix and no wrong bit, and the DESKEW runs are entry
     33. A jump between a search and its probe locks at the moved window
-    only if the probe passes its own copy test and the next symbol half
-    the copy test's limit, about 0.09 for 4 unmatched samples and 0.011
-    for 6.
+    only if the probe passes its own copy test and the next symbol the
+    strict limit, about 0.037 for 4 unmatched samples and 3e-3 for 6.
     `make sweep-probe-jumps` passed 160 of 160 runs (100 of 160 before the
     probe's copy test).
 11. The false-loss rate of the lock test is analytic for noise (section

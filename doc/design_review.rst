@@ -838,7 +838,14 @@ written from the specification by authors who did not write the mends.
        a symbol after one that did not pass returns to lock only within
        the strict limit (sections 3.2.3, 3.2.5 and 3.2.7). Table 3.2.3
        now gives both signs of the offset and 20 runs from a reset each.
-     - COVER_R32
+       The first symbol after a probe also meets the strict limit, and
+       over the one-pole 0.7 channel of the lane model it missed at 3 of
+       80 acquisitions, each a flywheel step (README known issue 11).
+     - test-top case lowpass_resets; test-lock (48 rounds from a reset over
+       the one-pole 0.5 and 0.7 channels at +-50 ppm, in CI, no loss);
+       sweep-lock (160 rounds, outside CI), 3 lock losses against 18 on
+       the design before the mend, a listed miss; loop-runs (Table
+       3.2.3); run lock-rules
    * - R33
      - Dark dropouts of 1.1 to 2 symbols at random phases, backoff 8,
        flywheel 4: 2 of 48 ended the lock, because a window at the end of
@@ -849,7 +856,9 @@ written from the specification by authors who did not write the mends.
      - Mended by the flywheel step of R32. A dropout of up to two symbols
        touches at most three lock windows, so the flywheel of 4 keeps the
        epoch.
-     - COVER_R33
+     - test-top case dropout_edges; test-lock (144 dropouts, in CI);
+       sweep-lock (480 dropouts), every epoch kept against 8 new epochs
+       on the design before the mend
    * - R34
      - host_rst asserts the asynchronous reset of the quad-SPI request
        toggle, a flip-flop on qspi_sclk. The crossing was in no row of

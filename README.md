@@ -74,6 +74,8 @@ above its own rate).
 | `sweep-jumps`     | outside CI, 269 such runs: jumps of 5 to 31 samples both ways at backoffs 2, 8, 24 and 31, clock stops of 8 to 16 samples, the deskew move with 65 to 68 words held back by each of its two moves, and five jumps in a row (about 4.5 min on four workers) |
 | `test-probe-jumps` | part of `test-jumps`, 24 lane model runs at full load with a jump of 1 to 4 samples past the FFT window between a search and its probe, later at backoffs 24 to 28 and earlier at 6 to 8 |
 | `sweep-probe-jumps` | outside CI, 160 such runs at five points of the gap between the search and the probe |
+| `test-lock`       | part of CI, 48 lane model rounds from a sample-domain reset over the one-pole 0.5 and 0.7 channels at 20 dB and +-50 ppm, which must lose no lock, and 144 dark dropouts of one to two symbols, which must keep the epoch |
+| `sweep-lock`      | outside CI, 160 such rounds and 480 dropouts (about 1.5 min on four workers); fails, known issue 11 |
 | `loop-runs`       | outside CI, lock losses and slips over three low-pass channels at both signs of the offset, one long run and 20 runs from a reset each (Table 3.2.3 of the specification) |
 | `check-sync`      | every two-flop synchronizer takes its input straight from a flip-flop of another clock, judged on the RTL as yosys elaborates it |
 | `test-top-long`   | 3,000-symbol full-load run at the clock limits                 |
@@ -124,35 +126,35 @@ and names where the overuse sits.
 
 ## Status
 
-Release 2.1 is commit 1990cba, on speed grade 7 with the pins, clocks and
-rates of release 1.0 (release-2.1). Release 2.0 is commit f75db27 on grade
-7 (release-2.0), and release 1.0 is commit 4307922 on grade 8
-(release-1.0). The rows of the table below keep the figures of release 2.1
-unless they name a later commit.
+Release 2.2 is commit e6e820b, on speed grade 7 with the pins, clocks and
+rates of release 1.0. Its release run from a clean clone passed every part
+(run release-2.2): seeds 2, 1 and 4 met every clock and hold, seed 3 missed
+sample_clk at 90.53 MHz, every crossing was bounded, and the bitstream
+packed. Release 2.1 is commit 1990cba (release-2.1), release 2.0 is f75db27
+(release-2.0), and release 1.0 is 4307922 on grade 8 (release-1.0). Later
+commits change documents, records and checks only, and the RTL and the
+model are those of e6e820b.
 
-Main now holds the mends of release 2.2: the copy test of the lock test
-and its guard (findings R21 and R28 to R30 of `doc/design_review.rst`), the
-masked status in a clock stop (R22), the refused-fit error (R23), the reset
-registers (R24), the snapshot status flip-flops (R25) and the restored clock
-and crossing verdicts (R26, R27), with eight more top-level cases. Release
-2.2 is not closed: its release runs did not meet sample_clk (known issue
-41). On 5d34087 a release run from a clean clone passed the pin, constraint
-and growth checks (sync unit alone 6,187 LUTs against 6,260), the
-full-length run (2,996 of 2,996 frames equal, 757,652 symbols/s, latency
-14.92 us, 0 bit errors), line coverage (96.8 %), the netlist smoke test and
-the four-state run, and missed sample_clk on seed 2 (run release-2.2).
+Release 2.2 holds the mends of the lock test (findings R21, R28 to R33 of
+`doc/design_review.rst`: the copy test, the probe's copy test, the strict
+limit after a failure, the flywheel step on a failed copy test, the guard
+of 4 and track_kp at 8,192), the masked status in a clock stop (R22), the
+refused-fit error (R23), the reset registers (R24), the snapshot status
+flip-flops (R25), the clock and crossing verdicts (R26, R27, R34) and a
+floorplan that sizes its regions without the multiplier sites. The rows
+below give release 2.2 figures unless they name an earlier commit.
 
 | Target | Figure | Status | Commit | Run |
 |--------|--------|--------|--------|-----|
-| 800 MS/s sustained at the clock limits | 757,651 symbols/s, 2,996 of 2,996 frames equal to the model, ADC clock +100 ppm, oscillator -100 ppm, RTL | met | 1990cba | release-2.1 |
-| Latency below 32 symbols (42.2 us), pin to pin | 14.92 us, 11.3 symbols, RTL, full load | met | 1990cba | release-2.1 |
+| 800 MS/s sustained at the clock limits | 757,651 symbols/s, 2,996 of 2,996 frames equal to the model, ADC clock +100 ppm, oscillator -100 ppm, RTL | met | e6e820b | release-2.2 |
+| Latency below 32 symbols (42.2 us), pin to pin | 14.92 us, 11.3 symbols, RTL, full load | met | e6e820b | release-2.2 |
 | Invalid mark within two symbols (2.64 us) | 0.10 to 1.66 us over the clock stop, signal loss, resets, fast-clock cases, the 12 dB level step and the backoff relock, RTL | met | 95dd50a | top-ci |
 | Reacquire and reconverge within 2,000 symbols | 9, 8 and 7 symbols after a clock stop, a dark input and a noise-only input (model-rerun, model-reconverge); within the 2,000 that the model tests assert after a 12 dB level step with a 300-sample jump and after a timing jump at backoff 24 | met | 3192e65, 95dd50a | model-rerun, model-reconverge, top-ci |
 | Deskew training, pairs across the capture budget | 16 pairs at settings 2 to 124, every centre within 0.92 steps of the true one against 2, then 54 of 54 frames equal and 0 PRBS errors; a stuck pair refused; a pair 50 steps off fails the comparison, RTL | met | 95dd50a | top-train, top-ci |
 | Pilot timing range | backoffs 0, 8, 16 and 24 with channel delays of -4, 0 and +4 samples and +-50 ppm at 10 dB: 3 fit_ok clears and 0 slips in 400,000 symbols each, as at zero timing error, no fit_ok on a wrong table, model | met | 80a403a | pilot-range |
 | Backoff written in lock, one-symbol dropout | 0 bit errors and no frame valid with wrong bits (RTL case backoff_relock, model test) | met | 95dd50a | top-ci |
-| Bit-exact model, CI cases | 22 of 22 top-level cases and the train run, every data frame equal, RTL | met | 95dd50a | top-ci |
-| Invalid mark within two symbols where the window no longer holds the symbol | 138 of 269 model runs fail, among them every jump of 10 to 23 samples earlier at backoff 8, and the 5 top-level cases of known issue 31 fail with every frame equal to the model | not met | 3793a7b | fault-tests |
+| Bit-exact model, CI cases | 33 of 33 top-level cases and the train run, every data frame equal, RTL; `make ci` 20 of 20 targets | met | b21e2ef, e6e820b | lock-rules, release-2.2 |
+| Invalid mark within two symbols where the window no longer holds the symbol | top-level cases jump_early, jump_late, clock_skip, deskew_move, jump_repeat and probe_jump pass; 264 of 269 sweep-jumps runs and 160 of 160 sweep-probe-jumps runs pass, model (known issues 10 and 33) | met in probability | e6e820b | lock-rules, model-lock-test |
 | Every reset alone in mid-traffic, access in the first cycle after it | sample, tone, link and board resets and quad-SPI frames cut by chip select, each against Table 7.3 of the specification | met | 95dd50a | top-ci |
 | Monitor at the top level | snapshot of 15 pairs read over quad-SPI and replayed, SNR reads equal to the model, PRBS counters equal at three copies | met | 95dd50a | top-ci |
 | ADC setup port at the top level | 101 checks at the pins in 4- and 3-wire mode, divider 0 stored as 1, `adc_spi_master.sv` 97.5 % line coverage (release 1.0) | met | 95dd50a, 4307922 | top-ci, release-1.0 |
@@ -162,20 +164,20 @@ the four-state run, and missed sample_clk on seed 2 (run release-2.2).
 | Sampling offset of +-50 ppm | 33 word crossings each way, no loss of lock, 0 errors, model | met | 3192e65 | model-rerun |
 | Every unit a third faster than its clock, grade 7 | every unit and clock out of context against its own constraint; least margin the split's sample_clk at 141.14 MHz against 133.01, the equalizer 131.16 MHz against 100; the capture has no out-of-context target (known issue 4) | met | ac3a844, 89850b6 | release-2.1 |
 | Every unit a third faster than its clock, grade 8 | every unit and clock out of context on the RTL of release 2.0 | met | 6edcf66 | grade8-2.0 |
-| Whole device meets every clock, grade 7, committed seed and one other | committed seed 2 at tone 90.03, sample 105.76, link 122.01, host 67.46, qspi 148.92 MHz; seed 1 at 89.32, 100.17, 140.11, 66.12 and 148.41 MHz; seeds 3 and 4 missed sample_clk at 99.61 and 99.73 MHz; seed 2 judged again with every clock named at its own frequency | met | 1990cba | release-2.1, pnr-grade7-2.1, pnr-checks |
+| Whole device meets every clock, grade 7, committed seed and one other | committed seed 2 at tone 92.92, sample 102.88, link 115.04, host 62.72, qspi 137.16 MHz; seed 1 at 88.63, 108.86, 131.22, 72.50 and 153.75 MHz; seed 4 at 86.38, 107.85, 128.11, 61.44 and 117.65 MHz; seed 3 missed sample_clk at 90.53 MHz | met | e6e820b | release-2.2, pnr-grade7-2.2 |
 | Whole device meets every clock, grade 8 | release 1.0: all four seeds met every clock. RTL of release 2.0: all four seeds met every clock and hold, committed seed 1 at tone 107.35, sample 113.51, link 157.75, host 84.31, qspi 175.25 MHz; not run on the RTL of release 2.1 | met (release 2.0) | 4307922, 6edcf66 | release-1.0, grade8-2.0 |
-| Hold on every clock, grade 7 | seeds 1 to 4: no nextpnr hold line, hold bound met with the grade 7 figures, worst slack 0.329 ns | met | 1990cba | release-2.1 |
-| Every crossing listed and bounded in routed delays | committed seed 2, grade 7: all 27 rows of Table 8.1 found, 1,478 data paths of 25 clock pairs within their bounds, worst 9.312 ns against 13.333 (host_clk to tone_clk); seeds 1, 3 and 4 not checked again since the check bounds every path (known issue 31) | met | 1990cba | pnr-checks |
-| Every synchronizer fed by a flip-flop of its source clock | 52 of 53 synchronizers, the snapshot busy and done levels decoded from the state (known issue 36) | not met | 63e4ac6 | fault-tests |
-| Units within a tenth of release 1.0 | every unit synthesized alone within 1.10 of release 1.0 in LUTs, flip-flops, EBR and multipliers; the capture's flip-flops at 1.095 and the pilot's at 1.083 | met | 1990cba | release-2.1, growth-alone |
-| Constraints unchanged from release 1.0 | every pin, bank, I/O standard and FREQUENCY statement equal to 4307922 | met | 1990cba | release-2.1 |
-| Line coverage of the RTL at least 90 % | 96.7 % (3,714 of 3,839 lines) over the 22 CI cases | met | 1990cba | release-2.1 |
-| Smoke test on the synthesized netlist | normal case, 60 of 60 frames equal to the model; monitor netlist 13 of 13 | met | 1990cba | release-2.1 |
-| Four-state run, no unknown control output after reset | normal and reset in Icarus, 60 and 43 frames equal | met | 1990cba | release-2.1 |
-| Bitstream packs | from the grade 7 route of committed seed 2, 1,365,239 bytes | met | 1990cba | release-2.1 |
+| Hold on every clock, grade 7 | seeds 1 to 4: no nextpnr hold line, hold bound met with the grade 7 figures, worst slack 0.329 ns | met | e6e820b | release-2.2 |
+| Every crossing listed and bounded in routed delays | seeds 1 to 4, grade 7: all 28 rows of Table 8.1 found, no path in no table, 1,478 data paths of 25 clock pairs within their bounds, worst 9.656 ns against 13.333 (host_clk to tone_clk, seed 2); host_rst to the quad-SPI request toggle 1.116 to 2.170 ns against 10 ns | met | e6e820b | release-2.2, crossing-reset |
+| Every synchronizer fed by a flip-flop of its source clock | 53 of 53 synchronizers (`check-sync`, three reset views accepted by name, known issue 35) | met | b21e2ef | lock-rules |
+| Units within a tenth of release 1.0 | every unit synthesized alone within 1.10 of release 1.0 in LUTs, flip-flops, EBR and multipliers; the sync unit at 6,256 LUTs against 6,260 | met | e6e820b | release-2.2 |
+| Constraints unchanged from release 1.0 | every pin, bank, I/O standard and FREQUENCY statement equal to 4307922 | met | e6e820b | release-2.2 |
+| Line coverage of the RTL at least 90 % | 96.8 % (3,753 of 3,877 lines) over the CI cases | met | e6e820b | release-2.2 |
+| Smoke test on the synthesized netlist | normal case, 60 of 60 frames equal to the model; monitor netlist passes | met | e6e820b | release-2.2 |
+| Four-state run, no unknown control output after reset | normal and reset in Icarus, 60 and 43 frames equal | met | e6e820b | release-2.2 |
+| Bitstream packs | from the grade 7 route of committed seed 2, 1,366,914 bytes | met | e6e820b | release-2.2 |
 | Every port has its pin and I/O standard | 46 ports, 74 pins, check-pins and the pin table | met | 1990cba | release-2.1 |
-| Every external interface has a timing budget | ADC capture 1,290 and 1,067 ps on grades 8 and 7 with the trained centre's error of 2 steps (top-train, doc/interface.rst 2.3); link 590 and 532 ps a side, quad-SPI read 10.1 and 9.7 ns, quad-SPI input 4.95 and 4.90 ns, ADC setup SPI 19.4 and 19.1 ns at divider 1 (io-budgets); io release after cs_n 8.491 ns against 10 ns in the routed delays of grade 7 seed 2; assumed figures marked | met | 1990cba, ce683d3 | release-2.1, top-train, io-budgets |
-| Resources | 26,043 LUT4, 10,416 CCU2C, 46,160 FF, 460 distributed RAMs, 80 EBR, 136 of 156 MULT18X18D | reported | 1990cba | release-2.1 |
+| Every external interface has a timing budget | ADC capture 1,290 and 1,067 ps on grades 8 and 7 with the trained centre's error of 2 steps (top-train, doc/interface.rst 2.3); link 590 and 532 ps a side, quad-SPI read 10.1 and 9.7 ns, quad-SPI input 4.95 and 4.90 ns, ADC setup SPI 19.4 and 19.1 ns at divider 1 (io-budgets); io release after cs_n 8.141 ns against 10 ns in the routed delays of grade 7 seed 2; assumed figures marked | met | e6e820b, ce683d3 | release-2.2, top-train, io-budgets |
+| Resources | 26,124 LUT4, 10,522 CCU2C, 46,268 FF, 460 distributed RAMs, 80 EBR, 136 of 156 MULT18X18D | reported | e6e820b | release-2.2 |
 | Planted faults caught by CI | 26 of 26 caught (24 in the RTL, 2 in the pin constraints), 3 equivalent, 2 that do not build and 2 whose line is gone kept with their reasons | met | 95dd50a | top-ci, table tests/mutants/table.tsv |
 
 ## Known issues
@@ -186,7 +188,7 @@ each with a test that fails on the design as it stands. The entries are
 weaknesses, limits of the checks and margins that a later change may use
 up.
 
-1. Grade 8 was not closed again for release 2.1. Its latest figures are
+1. Grade 8 was not closed again for releases 2.1 and 2.2. Its latest figures are
    those of the RTL of release 2.0 (run grade8-2.0), on which seed 2 left
    538 constrained cells outside their regions against the 490 then
    allowed, though it met every clock and hold, so `flow/seed` names seed
@@ -194,26 +196,30 @@ up.
    release were not run again.
 2. The growth check takes its verdict on each unit synthesized alone, and
    every unit is within 1.10 of release 1.0. The count by name is printed
-   beside it and still marks the host port at 1,559 LUTs against 626,
+   beside it and still marks the host port (1,825 LUTs against 626 on
+   e6e820b),
    because synthesis named the host read multiplexer after the monitor in
    release 1.0 and after the host port once each group registered its read
    word (section 3.10 of the specification, run release-2.1). The
    capture's flip-flops stand at 403 of the 404 that a tenth allows (1.095,
-   with the pattern checker) and the pilot's at 1.083, so a later change of
-   either has almost no room.
+   with the pattern checker) and the pilot's at 1.083, and the sync unit's
+   LUTs at 6,256 of the 6,260 allowed, so a later change of any of them
+   has almost no room.
 3. The grade 7 closure of release 2.1 is thin on sample_clk. Committed
    seed 2 meets it at 105.76 MHz and seed 1 at 100.17 MHz, and seeds 3
    and 4 miss it at 99.61 and 99.73 MHz, by 0.4 % and 0.3 %. The worst path
    of seeds 1 and 2 is the pick of the measurement words by `measure_lane`
    in the sync unit, with 8.2 to 8.9 ns of its 9.5 to 10 ns in routing
-   (run release-2.1). Five floorplan rounds were needed (run
-   pnr-grade7-2.1). router2 diverged on three or four seeds in three of
+   (run release-2.1), and the same pick is the worst sample_clk path of
+   a0ef11a's seed 2 (93.41 MHz, run lock-rules). Five floorplan rounds
+   were needed (run pnr-grade7-2.1) and four more for release 2.2 (run
+   pnr-grade7-2.2). router2 diverged on three or four seeds in three of
    them, at the top of equalizer lanes 2 to 5 under the right end of the
    host strip, until the strip was made 16 rows deep, and why round 2
    routed every seed with the same strip as round 3 was not found. A later
    change of the host port, the sync unit or the capture may bring the
-   divergence or the sample_clk miss back. The floorplan leaves 2,081 of
-   101,133 packed cells to the placer, and 421 to 462 constrained cells
+   divergence or the sample_clk miss back. The floorplan leaves about
+   2,100 of 101,580 packed cells to the placer, and 382 to 462 constrained cells
    end outside their region and margin against the 495 (0.5 %) that
    `flow/check_regions.py` allows, because the annealing of nextpnr 0.11
    moves a displaced cell without testing its region.
@@ -288,8 +294,16 @@ up.
     wide links. At backoffs 2 and 31 the lock window ends 1 sample from an
     end of the prefix, and on the 2 GHz link the lane lost lock 3 to 5
     times after the reacquisition that follows a jump. Over the low-pass
-    channels of Table 3.2.3 no run lost lock, at either sign of 50 ppm and
-    in 20 runs from a reset each (`make loop-runs`).
+    channels of Table 3.2.3 no run of the sync model lost lock, at either
+    sign of 50 ppm and in 20 runs from a reset each (`make loop-runs`).
+    Over the same channels in the lane model with a 2 GHz link, `make
+    sweep-lock` fails: 3 of 160 rounds from a reset over the one-pole 0.7
+    channel lost lock once, each when the first symbol after the probe
+    missed the strict limit (2 P- at 0.30 to 0.37 of the copy test's limit
+    against 0.25), at a cost of one flywheel step and no acquisition. Half
+    the limit for that symbol lost none in the same runs and kept every
+    other figure, but its netlist did not close grade 7 (a0ef11a, run
+    lock-rules), so it was taken back. `make test-lock` in CI passes.
 12. The test transmitter's level of 10.5 ADC steps RMS leaves 1.3 dB to
     clipping and depends on the loading table. The 25 km link carries 1,683
     to 1,795 bits a symbol at that level, and full load (6 bits on 495 tones)
@@ -420,9 +434,14 @@ up.
     (the memory bridge's and the monitor's), whose input is an OR of
     host_clk flip-flops, and judges only synchronizers built from `cdc_bit`
     on the elaborated RTL.
-36. The floorplan now fills its regions at 0.76 of their LUT sites against
-    0.72 in release 2.1, because the copy test added about 400 LUTs to the
-    sync unit's control and the multipliers are held in whole DSP blocks.
+36. The floorplan sizes the sync band at a density of 0.67 and every other
+    region at the lowest density from 0.55 at which all fit, 0.72 on
+    e6e820b, and fails above 0.75 (run pnr-grade7-2.2). The grade 7 margin
+    then rests on the synthesis of the whole design: on a0ef11a, whose
+    only change was in the sync control, the regions needed 0.74, seeds 2
+    and 4 missed sample_clk at 93.41 and 99.95 MHz and seeds 1 and 3
+    diverged (run lock-rules). The region tables of section 8.5 of
+    `doc/interface.rst` give the floorplan of release 2.1.
 37. The timing-jump checks judge a frame from where its window lies in the
     case file, over an ideal channel without memory, so the bound that a
     window holds its symbol when it starts 0 to 32 samples into the prefix,
@@ -433,7 +452,8 @@ up.
     last 20 frames of a run is valid. Reconvergence within 2,000 symbols is
     not asserted. The 269 swept runs use the model only. The RTL runs one
     case of each kind, and the deskew move was run on behavioural delay
-    models only, at one phase of the write.38. At the test level of 10.5 ADC steps RMS the default min_energy sits
+    models only, at one phase of the write.
+38. At the test level of 10.5 ADC steps RMS the default min_energy sits
     about 7.1 dB below the mean window energy, so after a step of the
     received level of about 3 dB down single windows go dark, and at 2 and
     4 bits a tone that bounds the steps of Table 10.3 before the slicer
@@ -447,16 +467,9 @@ up.
 40. The crossing check holds every data path to its pair's bound as well as
     its row's, which is tighter than Table 8.1 for rows 5, 7 and 26 (run
     pnr-checks).
-41. Release 2.2 does not close timing on grade 7. With the copy test the
-    floorplan fills its regions at 0.76 of their LUT sites against 0.72 in
-    release 2.1. On e8506dd all four seeds missed sample_clk (81.71 to
-    99.29 MHz), two of them on the fan-out of the sync decisions; the sync
-    control was then given rows from the rest of its band. On 5d34087 seed
-    2 missed sample_clk at 79.27 MHz on the compare of the lock window's
-    word, which a0c058a registers, and seeds 1, 3 and 4 were still routing
-    with about 9,000 overused wires after router2's 71st to 131st
-    iteration when the run was stopped (run release-2.2). a0c058a was not
-    placed and routed, so no seed of it is known to meet every clock, and
-    the hold bound, crossing bounds, pin paths and bitstream of release
-    2.2 were not produced.
-
+41. Release 2.2 closes grade 7 with thin margins. On the committed seed 2
+    sample_clk meets 102.88 MHz, 2.9 % above its clock, and seed 3 misses
+    at 90.53 MHz on a reset path inside the split (`split.sample_rst` to
+    `split.slot_tag_b`, 9.96 ns of routing with a hop of 34 rows), which
+    also missed on a seed of release 2.1. Registering the split's start
+    would shorten it and was not made. Grade 8 was not run again.

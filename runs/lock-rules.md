@@ -47,6 +47,37 @@ full load) passed 160 of 160, against 100 on a1a9d3b. `make sweep-jumps`
 gave 264 of 269 as before, with other misses at the ends of the backoff
 range (README known issue 10).
 
+The first version held the first symbol after the probe to the strict
+limit as well. `make sweep-lock`, written from the specification by an
+author who had not written the change, then lost lock at 3 of 80
+acquisitions over the one-pole 0.7 channel of the lane model: the probe
+set mis at 276 to 414 and the next symbol's 2 P- was 1,228 to 1,678, 0.30
+to 0.37 of the copy test's limit against 0.25. The worst, at 2E = 23,774
+after a probe of 21,090, failed half the limit only by a strict limit with
+mis raised to its bound. Three variants of the first symbol's test were run
+on the lane model before the RTL was changed:
+
+| First symbol after the probe | sweep-lock losses | sweep-probe-jumps | sweep-jumps |
+|------------------------------|------------------:|------------------:|------------:|
+| a quarter of the limit       | 3                 | 160 of 160        | 264 of 269  |
+| the probe's own test again   | 2                 | not run           | not run     |
+| either of the two            | 1                 | 160 of 160        | not run     |
+| half the limit (a0ef11a)     | 0                 | 160 of 160        | 264 of 269  |
+| half the limit, also for every return from the flywheel | 0 | 160 of 160 | 257 of 269 |
+
+Half the limit for the first symbol alone was made in the RTL at a0ef11a
+and passed the sync bench (705 checks, 46 faint checks, the four-state
+run) and the 33 top-level cases. Its release run then failed: the
+floorplan needed a density of 0.74 instead of 0.72, seeds 2 and 4 missed
+sample_clk at 93.41 and 99.95 MHz, seed 2 on the pick of the measurement
+words by `measure_lane` with a hop of 42 rows (4.76 ns), and router2 held
+5,695 and 4,397 overused wires on seeds 1 and 3 at iterations 75 and 77
+when the run was stopped. A higher sync band density did not lower the
+0.74, so the limit is set elsewhere by the synthesis of the whole design.
+The change was taken back (a0ba05e), and the lane keeps the strict limit
+for the first symbol with the sweep-lock miss listed (README known issue
+11).
+
 ## Costs
 
 The probe's test needs about 13 dB at the converter for a prompt
@@ -63,8 +94,12 @@ leaves the lane without lock instead of with PRBS errors, and its check
 accepts that.
 
 The sync unit synthesized alone takes 6,256 LUTs against its limit of
-6,260 (703612b), and out of context on grade 7 it meets 145.33 MHz against
-133.01.
+6,260 (e6e820b), and out of context on grade 7 it meets 145.33 MHz
+against 133.01 (703612b, the same RTL). On a0ef11a the second comparator
+fitted, at 6,260 LUTs and 150.49 MHz, because the probe went through the
+copy test's comparator with its own 2E loaded as the reference, and the
+mismatch reference was held in 18 bits, which the bounds of 2E and of the
+strict limit allow.
 
 ## Not run
 

@@ -440,8 +440,7 @@ up.
     then rests on the synthesis of the whole design: on a0ef11a, whose
     only change was in the sync control, the regions needed 0.74, seeds 2
     and 4 missed sample_clk at 93.41 and 99.95 MHz and seeds 1 and 3
-    diverged (run lock-rules). The region tables of section 8.5 of
-    `doc/interface.rst` give the floorplan of release 2.1.
+    diverged (run lock-rules).
 37. The timing-jump checks judge a frame from where its window lies in the
     case file, over an ideal channel without memory, so the bound that a
     window holds its symbol when it starts 0 to 32 samples into the prefix,

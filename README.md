@@ -23,17 +23,18 @@ bash .ci/run
 
 `.ci/run` checks the tools, installs the Python packages it uses (numpy,
 pytest) and runs `make ci`, which lints the design, runs the model tests,
-the ten model runs across timing jumps, every unit testbench, the 22
-top-level cases against the model, the three runs of the deskew training
-through the pins, the quad-SPI read timing bench, the pin check, the check
-of every synchronizer's input, synthesis of the whole design and packing for
-the device, the hold check's own cases and the planted-fault check. The
-targets run four at a time. Each target's log is kept in `build/ci/`, and
-the run ends with one line `ci: N passed, N failed, T s`. It took 472 s on
-15 cores at 95dd50a, alone on the machine, and `.ci/run` 7 min 53 s in all
-(run top-ci). The timing-jump runs, the synchronizer check and eight more
-top-level cases were added since; `.ci/run` was started on a clean clone of
-a0c058a at the end of this work and its result is not recorded here.
+the ten model runs across timing jumps and the 24 jumps between a search
+and its probe, the 48 rounds and 144 dropouts of `test-lock`, every unit
+testbench, the 33 top-level cases against the model, the three runs of the
+deskew training through the pins, the quad-SPI read timing bench, the pin
+check, the check of every synchronizer's input, synthesis of the whole
+design and packing for the device, the hold check's own cases and the
+planted-fault check. The targets run four at a time. Each target's log is
+kept in `build/ci/`, and the run ends with one line `ci: N passed, N
+failed, T s`. On a clean clone of c733776 with an empty HOME, `make ci`
+gave 21 of 21 targets in 716 s and `.ci/run` took 11 min 58 s in all, on
+15 cores shared with no other run. The commits after it change documents
+only.
 
 The tools are the open ECP5 flow as installed on the build machine: yosys
 0.69 with `read_slang` built in, nextpnr-ecp5 0.11, ecppack, Verilator
@@ -67,7 +68,7 @@ above its own rate).
 | Target            | What it does                                                   |
 |-------------------|----------------------------------------------------------------|
 | `ci`              | the CI set above                                               |
-| `test-top`        | TOPCOUNT short top-level cases, every frame compared with the model, and `test-train` |
+| `test-top`        | 33 short top-level cases, every frame compared with the model, and `test-train` |
 | `test-train`      | deskew training through the pins: all pairs trained then data decoded, a stuck pair refused, a pair half a bit off failing |
 | `test-top-quick`  | normal and reset only, the check of top-level planted faults   |
 | `test-jumps`      | ten lane model runs across timing jumps, a clock skip and a deskew move, every frame against where its window lies |

@@ -4,7 +4,6 @@
 # ==========================================================================
 
 import argparse
-import concurrent.futures
 import sys
 import time
 from pathlib import Path
@@ -15,6 +14,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from dmt import cases, channel, framer, lane, loading   # noqa: E402
 from dmt.params import N_SYM, WORD_SAMPLES     # noqa: E402
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import model_runs                               # noqa: E402
 
 # --------------------------------------------------------------------------
 # Low-pass channels
@@ -180,26 +182,20 @@ def main(argv=None):
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args(argv)
 
-    runs = scenarios(args.set)
-    failed = 0
     totals = {}
-    with concurrent.futures.ProcessPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [(kind, pool.submit(judge, kind, scenario)) for kind, scenario in runs]
-        for kind, future in futures:
-            try:
-                name, failures, figures, seconds = future.result()
-            except Exception as error:
-                failed += 1
-                print(f"FAIL  run crashed: {type(error).__name__}: {error}")
-                continue
-            failed += bool(failures)
-            total = totals.setdefault(kind, dict.fromkeys(figures, 0))
-            for key, value in figures.items():
-                total[key] = total.get(key, 0) + value
-            text = "  ".join(f"{key} {value}" for key, value in figures.items())
-            print(f"{'FAIL' if failures else 'pass'}  {name:36s} {text}  {seconds:4.1f} s", flush=True)
-            for line in failures:
-                print(f"      {line}")
+
+    def report(call, result):
+        name, failures, figures, seconds = result
+        total = totals.setdefault(call[0], dict.fromkeys(figures, 0))
+        for key, value in figures.items():
+            total[key] = total.get(key, 0) + value
+        text = "  ".join(f"{key} {value}" for key, value in figures.items())
+        print(f"{'FAIL' if failures else 'pass'}  {name:36s} {text}  {seconds:4.1f} s", flush=True)
+        model_runs.show_failures(failures)
+        return failures
+
+    runs = scenarios(args.set)
+    failed = model_runs.run_all(args.jobs, [(judge, run) for run in runs], report)
     for kind, total in totals.items():
         print(f"{kind:8s} in all: " + "  ".join(f"{key} {value}" for key, value in total.items()))
     print(f"lock tests: {len(runs) - failed} passed, {failed} failed")

@@ -4,7 +4,6 @@
 # ==========================================================================
 
 import argparse
-import concurrent.futures
 import sys
 import time
 from pathlib import Path
@@ -18,6 +17,7 @@ import dmt
 from dmt import cases, lane, loading
 from dmt.params import N_FFT, N_SYM, WORD_SAMPLES
 
+import model_runs
 import window_check
 
 # --------------------------------------------------------------------------
@@ -166,30 +166,20 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     print(f"model {Path(dmt.__file__).resolve().parent}")
+    def report(_, result):
+        name, failures, figures, seconds = result
+        mark = "FAIL" if failures else "pass"
+        after, before = figures["where"] or ("-", "-")
+        print(f"{mark}  {name}  after search {after:>4}  before probe {before:>4}  "
+              f"acquisitions {figures['acquisitions']}  losses {figures['losses']}  "
+              f"windows out {figures['windows_out']:3d}  valid out {figures['outside_valid']:2d}  "
+              f"valid wrong {figures['wrong_valid']:2d}  wrong bits {figures['wrong_bits']:4d}  "
+              f"back after {figures['back_after']}  {seconds:4.1f} s", flush=True)
+        model_runs.show_failures(failures, args.verbose)
+        return failures
+
     runs = scenarios(args.set)
-    failed = 0
-    with concurrent.futures.ProcessPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(judge, scenario) for scenario in runs]
-        for future in futures:
-            try:
-                name, failures, figures, seconds = future.result()
-            except Exception as error:
-                failed += 1
-                print(f"FAIL  run crashed: {type(error).__name__}: {error}")
-                continue
-            mark = "FAIL" if failures else "pass"
-            failed += bool(failures)
-            after, before = figures["where"] or ("-", "-")
-            print(f"{mark}  {name}  after search {after:>4}  before probe {before:>4}  "
-                  f"acquisitions {figures['acquisitions']}  losses {figures['losses']}  "
-                  f"windows out {figures['windows_out']:3d}  valid out {figures['outside_valid']:2d}  "
-                  f"valid wrong {figures['wrong_valid']:2d}  wrong bits {figures['wrong_bits']:4d}  "
-                  f"back after {figures['back_after']}  {seconds:4.1f} s", flush=True)
-            shown = failures if args.verbose else failures[:3]
-            for text in shown:
-                print(f"      {text}")
-            if len(failures) > len(shown):
-                print(f"      {len(failures) - len(shown)} more")
+    failed = model_runs.run_all(args.jobs, [(judge, (scenario,)) for scenario in runs], report)
     print(f"probe jumps: {len(runs) - failed} passed, {failed} failed")
     return 1 if failed else 0
 

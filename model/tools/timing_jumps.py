@@ -4,7 +4,6 @@
 # ==========================================================================
 
 import argparse
-import concurrent.futures
 import sys
 import time
 from pathlib import Path
@@ -17,6 +16,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 from dmt import cases, lane
 from dmt.params import N_FFT, N_SYM, WORD_SAMPLES
 
+import model_runs
 import window_check
 
 JUMP_AT  = 100
@@ -123,29 +123,19 @@ def main(argv=None):
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args(argv)
 
+    def report(_, result):
+        name, verdict, epochs, seconds = result
+        figures = verdict.figures
+        mark = "FAIL" if verdict.failures else "pass"
+        print(f"{mark}  {name:40s} epochs {epochs}  windows out {figures['windows_out']:3d}  "
+              f"valid out {figures['outside_valid']:3d}  valid wrong {figures['wrong_valid']:3d}  "
+              f"first window {figures['first_window_valid']}  back after {figures['back_after']}  "
+              f"{seconds:4.1f} s")
+        model_runs.show_failures(verdict.failures, args.verbose)
+        return verdict.failures
+
     runs = scenarios(args.set)
-    failed = 0
-    with concurrent.futures.ProcessPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(judge, scenario) for scenario in runs]
-        for future in futures:
-            try:
-                name, verdict, epochs, seconds = future.result()
-            except Exception as error:
-                failed += 1
-                print(f"FAIL  run crashed: {type(error).__name__}: {error}")
-                continue
-            figures = verdict.figures
-            mark = "FAIL" if verdict.failures else "pass"
-            failed += bool(verdict.failures)
-            print(f"{mark}  {name:40s} epochs {epochs}  windows out {figures['windows_out']:3d}  "
-                  f"valid out {figures['outside_valid']:3d}  valid wrong {figures['wrong_valid']:3d}  "
-                  f"first window {figures['first_window_valid']}  back after {figures['back_after']}  "
-                  f"{seconds:4.1f} s")
-            shown = verdict.failures if args.verbose else verdict.failures[:3]
-            for text in shown:
-                print(f"      {text}")
-            if len(verdict.failures) > len(shown):
-                print(f"      {len(verdict.failures) - len(shown)} more")
+    failed = model_runs.run_all(args.jobs, [(judge, (scenario,)) for scenario in runs], report)
     print(f"timing jumps: {len(runs) - failed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -31,10 +31,9 @@ check, the check of every synchronizer's input, synthesis of the whole
 design and packing for the device, the hold check's own cases and the
 planted-fault check. The targets run four at a time. Each target's log is
 kept in `build/ci/`, and the run ends with one line `ci: N passed, N
-failed, T s`. On a clean clone of c733776 with an empty HOME, `make ci`
-gave 21 of 21 targets in 716 s and `.ci/run` took 11 min 58 s in all, on
-15 cores shared with no other run. The commits after it change documents
-only.
+failed, T s`. On a clean clone of ae4fd6f with an empty HOME, `make ci`
+gave 21 of 21 targets in 802 s and `.ci/run` took 13 min 25 s in all, on
+15 cores shared with no other run.
 
 The tools are the open ECP5 flow as installed on the build machine: yosys
 0.69 with `read_slang` built in, nextpnr-ecp5 0.11, ecppack, Verilator

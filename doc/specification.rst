@@ -1225,7 +1225,8 @@ after each of 0 to 11 words that follow the last word, and the next search
 is armed in the first cycle after the reset. The bench runs in Icarus.
 
 ``tb/unit/sync/check_faint.py`` runs the symbol sync bench in Verilator
-with three faint cases at 22 dB, each after a reset. In the ride case the signal
+with three faint cases, each after a reset: the ride and bound cases at
+22 dB and the step case at 28 dB. In the ride case the signal
 fades for 16 symbols, as many as the bound holds. In the bound case it fades
 for 24 symbols, and in the step case it returns 12 dB weaker with the timing
 300 samples later. Frames, window starts, peaks and counters are compared
@@ -1237,8 +1238,9 @@ words, while the model's sym_lock after each decision must agree with the
 rule. The ride case must keep one epoch with no search and no lock loss.
 The other two must count one loss, start a search at the 16th word after
 the tail word of the 17th faint symbol and lock again in the next epoch,
-and in the step case this lock must return 6.2 to 7.2 symbols after that
-tail.
+and in the step case each probe must fall 6.1 to 7.2 periods after the one
+before, the first after the tail of the 17th faint symbol, every probe but
+the last must fail the reference judgement, and the last takes the lock.
 
 The model tests of ``make test-model`` (``model/tests/test_sync_own.py``)
 check the model alone: a signal that returns 14 dB weaker at a new timing
@@ -5484,8 +5486,8 @@ monitor_snr the transmitter returns to the training table at symbol 44,
 so every data tone carries error power in the last period. In
 monitor_prbs table 1 of the transmitter carries QPSK only on tones 96 to
 143, the tones that the bring-up loads, and training elsewhere. The
-payload at the lane is then one unbroken PRBS-31 stream, and the design
-SNR of 9 dB gives a few bit errors.
+payload at the lane is then one unbroken PRBS-31 stream, and the SNR of
+10.5 dB gives a few bit errors.
 
 Every case passes. reset_link failed while the clock monitor took the
 link reset and so restarted the sample domain, against Table 7.3. The

@@ -610,19 +610,19 @@ early. No copy is run in CI.
 
 ``symbol_sync`` finds the symbol timing in the sample stream, strips the
 prefix and delivers each pair of symbols as one FFT frame of 256 cycles
-(section 3.0, Table 3.2). The correlator forms, for every sample position m
-and both window lengths L of 24 and 32 samples, the sums
+(section 3.0, Table 3.2). The correlator forms, for every sample position m,
+the sums
 
    P+(m) = sum (x(n) + x(n - 1024))^2,   P-(m) = sum (x(n) - x(n - 1024))^2
 
-over n = m - L + 1 to m, with 16 multipliers for the 8 samples of a cycle.
-The correlation is 4C = P+ - P- and the energy of both windows is
-2E = P+ + P-, so the lock test needs no division. The multipliers are
-instantiated with their own input and output registers, because yosys
-leaves those registers in the fabric and the routing to and from them
-missed grade 7. A tail position m marks a
-symbol whose 32-sample prefix copy ends at m - 1024, and its FFT window
-starts at m - 1023 - B, where B is the backoff into the prefix.
+over the 24 samples n = m - 23 to m, with 16 multipliers for the 8 samples
+of a cycle. The correlation is 4C = P+ - P- and the energy of both windows
+is 2E = P+ + P-, so the lock test needs no division, and 2E - 4C = 2 P- is
+the mismatch of the window. The multipliers are instantiated with their own
+input and output registers, because yosys leaves those registers in the
+fabric and the routing to and from them missed grade 7. A tail position m
+marks a symbol whose 32-sample prefix copy ends at m - 1024, and its FFT
+window starts at m - 1023 - B, where B is the backoff into the prefix.
 
 Everything in the input path advances only on a valid word, and nothing
 advances before the first word that holds a nonzero sample. A leading run
@@ -634,33 +634,43 @@ counts samples from that first word.
 
 The search starts 132 words after the first nonzero word, when the delay
 line is full, and 132 words after the end of a training hold (section
-3.2.7). It sums floor(4C / 128) of the 32-sample window at each of the
-1,056 positions of a symbol over 4 consecutive symbols, in 18-bit
-accumulators that cannot overflow. The largest sum of the last of the 4
-symbols gives the peak, the first one in time on a tie. The symbol three
-periods after the peak is then probed with the correlation test and the
-probe's copy test of section 3.2.3. If it passes, lock is declared, epoch is incremented, tag.window restarts at
-0 and capture starts with the second symbol after the probe, which is the
-first symbol of a pair. If it fails, a new search starts 16 words after the
-probe position.
+3.2.7). It sums floor(4C / 128) at each of the 1,056 positions of a symbol
+over 4 consecutive symbols, in 18-bit accumulators that cannot overflow.
+The largest sum of the last of the 4 symbols gives the peak, the first one
+in time on a tie. The peak marks a 24-sample window that matches its copy.
+The probe takes the same window three periods later as its lock window
+(section 3.2.3), so the probe tail lies 3 periods and the guard g after the
+peak. The probe is judged with the correlation test and the probe's copy
+test of section 3.2.3.
+If it fails, a new search starts 16 words after the probe position. If it
+passes, epoch and acquisitions are incremented, tag.window restarts at 0
+and capture starts with the second symbol after the probe, which is the
+first symbol of a pair.
+
+The symbol between them confirms the acquisition. It must pass the
+correlation test and the same copy test against its own energy. If it
+fails, a new search starts 16 words after its tail position and no lock
+loss is counted. If it passes, the unit is in lock and sym_lock rises with
+its decision. The two tests judge independent data, so a window that the
+probe passed by chance must pass twice.
 
 3.2.3 Lock Test
 ~~~~~~~~~~~~~~~
 
 The lock window is the 24 samples that end g samples before the tail
 position. The guard g follows the backoff B taken at acquisition (the
-control's value at the probe): g is 4 for B from 8 to 24, B - 4 below that
-but at least 1, and B - 20 above it but at most 7. With 4C and 2E taken over
-the lock window, a symbol is bright when 2E >= 32 min_energy, and it passes
-the correlation test when it is bright and
+control's value at the search and the probe). With 4C
+and 2E taken over the lock window, a symbol is bright when
+2E >= 32 min_energy, and it passes the correlation test when it is bright
+and
 
    8 (4C) >= lock_frac (2E),
 
 that is C >= (lock_frac / 16) E. A dark input therefore never locks.
 
 A symbol must also pass the copy test, which bounds the mismatch
-2E - 4C = 2 P- of the lock window. The probe is judged against its own
-energy,
+2E - 4C = 2 P- of the lock window. The probe and the confirmation are each
+judged against their own energy,
 
    16 (2E - 4C) <= 2E,
 
@@ -669,15 +679,28 @@ and every later symbol against the references of the lock,
    16 (2E - 4C) <= ref + 128 mis
 
 Here ref is the energy reference of the faint rule below, and mis is the
-smaller of a mismatch reference and floor(ref / 32). The first symbol after
-the probe, and every symbol after one that did not pass (a flywheel step or
-a faint hold), is held to a quarter of that limit, the strict limit
+smaller of a mismatch reference and floor(ref / 32). Every symbol after one
+that did not pass (a flywheel step or a faint hold) is held to a quarter of
+that limit, the strict limit
 
    64 (2E - 4C) <= ref + 128 mis
 
-The mismatch reference is set to 2E - 4C of the probe at acquisition. It
-then follows every passing symbol that is also within the strict limit, as
-mis = mis + floor((2E - 4C - mis) / 16).
+Both references are set by the confirmation to the smaller of its own value
+and the probe's, 2E for ref and 2E - 4C for the mismatch reference, so a
+window of high energy or one that passed with a large mismatch does not
+widen the limit. The mismatch reference then follows every passing symbol
+that is also within the strict limit, as mis = mis + floor((2E - 4C - mis) /
+16).
+
+The guard is 2 for B from 2 to 6, 3 at 7, 4 from 8 to 24, 5 at 25, 6 from
+26 to 30 and 7 at 31, and equals B at 0 and 1. It keeps the lock window at
+least 2 samples inside the prefix copy on both sides on a channel without
+memory, because the loop of section 3.2.5 holds the window within about a
+sample of the timing and a fractional sampling phase spreads the symbol
+edge over about another sample. Within those bounds the window sits toward
+the side that the FFT window can least afford to lose. At backoff 31 the
+FFT window holds only one sample more of a later move, so the guard is 7
+there.
 
 In lock the samples of the window differ from their copies only by noise,
 by the sampling offset and by the tails of neighbouring symbols that the
@@ -694,24 +717,35 @@ unmatches its first samples once d exceeds 8 - g less the channel memory D.
 The FFT window holds the symbol for moves of up to B samples earlier and
 32 - B - D later, and at the first move beyond either bound the lock window
 holds B + 1 - g unmatched samples for a move earlier and 25 - B + g for one
-later. That is 5 at the default backoff of 8, at least 4 from backoff 4 to
-28, and fewer outside that range.
+later. That is 5 at the default backoff of 8, at least 5 from backoff 6 to
+26, 4 at backoffs 5 and 27, and fewer outside that range.
 
 A symbol that fails the copy test enters the flywheel as one that fails the
 correlation test does (section 3.2.7). At a moved window the following
 symbols fail again, and one returns to lock only within the strict limit,
 so after a move the lane takes a valid frame only while every symbol since
-the move passes, or when one passes the strict limit. A dropout edge, an
-isolated corrupted sample or a burst of channel mismatch costs one flywheel
-step and no acquisition, since the next symbol passes the strict limit. A
-probe at a moved window, as after a timing jump between the search and its
-probe, passes its own test with the probability above, and the first
-tracked symbol must then meet the strict limit, which the probe's mismatch
-raises to at most 7.5P. Both pass with a probability of about 0.037 for 4
-unmatched samples, 3e-3 for 6 and 1e-4 for 8, for a white signal at high
-SNR. The correlation test alone passes a symbol while
-12 of its 24 samples still match, that is for moves of up to about 16
-samples either way.
+the move passes, or when one passes the strict limit. Each flywheel step
+gives the moved window one such chance, so with the default flywheel of 4
+the probability of a return is up to four times the one above. A dropout
+edge, an isolated corrupted sample or a burst of channel mismatch costs one
+flywheel step and no acquisition, since the next symbol passes the strict
+limit.
+
+A probe at a moved window, as after a timing jump between the search and
+its probe, passes its own test with the probability above, and the
+confirmation must pass the same test on other data. Both pass with a
+probability of about 0.03 for 4 unmatched samples, 8e-3 for 5 and 2e-3 for
+6, for a white signal at high SNR. The unmatched samples then lie at one
+end of the 32-sample span of section 3.2.5, so the edge windows differ by
+them and move the window back toward the timing: a probe whose edges
+differ by more than 2E / 32 moves the first captured symbol by 2 samples,
+and each passing symbol after it moves the window by one more sample. A
+move 1 or 2 samples past the FFT window therefore leaves the first captured
+window held in most cases, and the references, taken from the smaller
+values of the probe and the confirmation, are not widened by the moved
+probe. The correlation test alone passes a symbol while 12 of its 24
+samples still match, that is for moves of up to about 16 samples either
+way.
 
 A loss of light is seen as dark only while the converter's output then
 stays below sqrt(min_energy / 3) steps in magnitude, that is at most 4 steps
@@ -721,8 +755,8 @@ must therefore settle within that bound when the light is lost, or
 min_energy must be set above 3 c^2 for its settled output c.
 
 A bright symbol whose 2E is below one eighth of a reference energy is faint.
-The reference is set to 2E of the probe at acquisition and then follows every
-passing symbol as ref = ref + floor((2E - ref) / 16). A faint symbol that
+The reference is set at acquisition as above and then follows every passing
+symbol as ref = ref + floor((2E - ref) / 16). A faint symbol that
 fails while in lock keeps the lock state, because a window with little
 signal energy cannot tell lock from noise, so a fade costs no acquisition.
 It does not feed the timing loop or the reference, its tag shows lock 0,
@@ -745,11 +779,11 @@ of 17 from noise alone has a probability of about 9e-67 a symbol, or 2e-53 a
 year, while a fade whose faint windows span 16 symbols (21 us) or fewer
 still keeps the lock.
 
-The 32-sample window is not used for the test. Over a low-pass channel its
+A 32-sample window is not used for the test. Over a low-pass channel its
 first samples carry the tail of the previous symbol, and one mismatched
 sample pair of about 2P against 64P of energy puts the in-lock statistic on a
 heavy tail. With the bench channel the model gave a smallest C/E of 0.24 in
-6,000 locked symbols with the 32-sample window and 0.477 with the 24-sample
+6,000 locked symbols with a 32-sample window and 0.477 with the 24-sample
 window.
 
 3.2.4 Lock Statistics
@@ -796,7 +830,10 @@ ref / 32, and with ref near its mean 96 (P + P / SNR) the copy test fails a
 symbol for X > 7.5 (SNR + 1): 2e-8 of symbols at 10 dB, 6e-6 at 9 dB and
 4e-2 at 6 dB, for white noise over the window. The probe passes for
 X < 1.5 (SNR + 1), with a probability of 0.86 at 13 dB, 0.61 at 12 dB and
-0.13 at 10 dB, so below 13 dB the search is repeated more often, and at
+0.13 at 10 dB, and the confirmation passes with the same probability, so an
+acquisition attempt of about 7 symbols succeeds with 0.74 at 13 dB, 0.37 at
+12 dB and 0.02 at 10 dB. Below 13 dB the search is therefore repeated more
+often, and at
 10 dB a symbol after a failure meets the strict limit with a probability
 of 0.34. Losses in lock come instead from the mismatch that the link and
 the sampling offset leave in the window, which follows the data. Run
@@ -832,10 +869,20 @@ in it, with certainty.
 3.2.5 Timing Loop
 ~~~~~~~~~~~~~~~~~
 
-The early-late detector is the sign of C(m + 1) - C(m - 1) over the 32-sample
-window at the tail position, and only a symbol that passes the lock test
-feeds it. A second-order loop integrates the signs, with a phase in units of
-2^-16 sample and a frequency in 2^-16 sample per symbol:
+The early-late detector compares the mismatch 2E - 4C of two 24-sample
+windows, the early window that ends 8 samples before the tail position and
+the late window that ends at it, which together span the 32 samples of the
+prefix copy. Its sign s is +1, to move the window later, when the early
+window holds more mismatch, -1 when the late window does, and 0 on a tie,
+and only a symbol that passes the lock test feeds it. Samples that have
+left the copy add mismatch at one end of the span whatever the waveform, so
+the loop settles where the lock window matches its copy. A waveform that
+repeats from symbol to symbol, as the bring-up table sends, does not bias
+it as it biased a detector on the correlation, which took the window up to
+8 samples off the data timing during training. At the probe the same
+windows decide the move of the first captured symbol (section 3.2.3). A
+second-order loop integrates the signs, with a phase in units of 2^-16
+sample and a frequency in 2^-16 sample per symbol:
 
    freq  = clamp(freq + s track_ki, +-32767)
    phase = phase + s track_kp + freq

@@ -11,13 +11,13 @@ from dmt.params import N_FFT, N_SYM, WORD_SAMPLES, Tag
 # --------------------------------------------------------------------------
 # Fixed values shared with rtl/sync
 # --------------------------------------------------------------------------
-WINDOW          = 32          # correlation window, samples
-LOCK_WINDOW     = 24          # lock test window, samples
+WINDOW          = 24          # correlation and lock test window, samples
+EDGE            = 8           # early edge window ends this far before the tail
 DELAY           = N_FFT       # prefix to tail distance
 FILL_WORDS      = 132         # words after the trigger before the first search
 SEARCH_BLOCKS   = 4           # symbols summed by the search
 SEARCH_SHIFT    = 7           # search value is 4C >> 7
-PROBE_AHEAD     = 3 * N_SYM   # probe tail after the search peak
+PROBE_AHEAD     = 3 * N_SYM   # probe tail after the search peak, plus the guard
 RESTART_WORDS   = 16          # words from a failing decision to a new search
 PROBE_WORDS     = 9           # words from the tail word until a probe counts
 FAINT_LIMIT     = 16          # faint failing symbols held in lock
@@ -29,14 +29,16 @@ COPY_SHIFT      = 4           # copy test, 2 P- within 1/16 of the reference
 NOISE_SHIFT     = 7           # plus 8 times the mismatch reference,
 NOISE_CAP       = 5           # at most 1/32 of the reference,
 STRICT_SHIFT    = 6           # a quarter of the limit, after a symbol that did not pass
-PROBE_SHIFT     = 4           # probe, 2 P- within 1/16 of its own 2E
+PROBE_SHIFT     = 4           # probe and confirmation, 2 P- within 1/16 of own 2E
+FAST_SHIFT      = 5           # probe edges apart by 1/32 of its 2E move at once
+PROBE_MOVE      = 2           # samples that such a probe moves the first capture
 
 IDLE, SEARCH, PROBE, LOCK, FLYWHEEL, HOLD = range(6)
 
 
 def lock_guard(backoff):
     """Samples from the lock window end to the tail at a backoff."""
-    return min(7, max(1, min(backoff - 4, 4), backoff - 20))
+    return min(backoff, max(backoff - 24, min(6, max(2, min(backoff - 4, 4), backoff - 20))))
 
 
 @dataclass
@@ -103,6 +105,7 @@ class SymbolSync:
         self.reference = 0
         self.noise = 0
         self.strict = False
+        self.confirm = False
         self.faint_run = 0
         self.current = None
         self.following = None
@@ -116,7 +119,7 @@ class SymbolSync:
 
     @property
     def sym_lock(self):
-        return int(self.state == LOCK and self.faint_run == 0)
+        return int(self.state == LOCK and self.faint_run == 0 and not self.confirm)
 
     # ----------------------------------------------------------------------
     # Sample access, positions counted from the trigger
@@ -236,7 +239,7 @@ class SymbolSync:
         self.search_totals.append(total)
         peak = first + (SEARCH_BLOCKS - 1) * N_SYM + int(np.argmax(total))
         self.peaks.append(peak)
-        self.probe_tail = peak + PROBE_AHEAD
+        self.probe_tail = peak + PROBE_AHEAD + lock_guard(self.controls.backoff)
         self.state = PROBE
         self._trim(first)
         return True
@@ -245,15 +248,22 @@ class SymbolSync:
     # Lock test and early-late detector at one tail position
     # ----------------------------------------------------------------------
     def _measure(self, tail, backoff, probe=False):
-        c4, _ = self._c4_e2(tail - 1, tail + 1)
         end = tail - lock_guard(backoff)
-        lock_c4, lock_e2 = self._c4_e2(end, end, LOCK_WINDOW)
+        lock_c4, lock_e2 = self._c4_e2(end, end)
         ctl = self.controls
         energy = int(lock_e2[0])
         bright = energy >= ctl.min_energy << 5
         correlated = bright and 8 * int(lock_c4[0]) >= ctl.lock_frac * energy
         self.mismatch = energy - int(lock_c4[0])
-        if probe:
+
+        # edge windows of the prefix span
+        early_c4, early_e2 = self._c4_e2(tail - EDGE, tail - EDGE)
+        late_c4, late_e2 = self._c4_e2(tail, tail)
+        edges = (int(early_e2[0]) - int(early_c4[0])) - (int(late_e2[0]) - int(late_c4[0]))
+        early_late = int(np.sign(edges))
+        self.fast = abs(edges) << FAST_SHIFT > energy
+
+        if probe or self.confirm:
             copy = self.mismatch << PROBE_SHIFT <= energy
         else:
             noise = min(self.noise, self.reference >> NOISE_CAP)
@@ -262,7 +272,6 @@ class SymbolSync:
             copy = self.quiet if self.strict else self.mismatch << COPY_SHIFT <= limit
         passed = correlated and copy
         faint = bright and FAINT_RATIO * energy < self.reference
-        early_late = int(np.sign(c4[2] - c4[0]))
         return passed, faint, energy, early_late
 
     def _available(self, tail):
@@ -279,13 +288,14 @@ class SymbolSync:
         tail = self.probe_tail
         if not self._available(tail):
             return False
-        passed, _, energy, _ = self._measure(tail, self.controls.backoff, probe=True)
+        passed, _, energy, early_late = self._measure(tail, self.controls.backoff, probe=True)
         if not passed:
             self._restart(tail)
             return True
         self.reference = energy
         self.noise = self.mismatch
-        self.strict = True
+        self.strict = False
+        self.confirm = True
         self.acquisitions += 1
         self.epoch = (self.epoch + 1) & 15
         self.probe_word = tail >> 3
@@ -298,7 +308,8 @@ class SymbolSync:
         self.backoff = self.controls.backoff
         self.pending_a = None
         self.current = Scheduled(tail + N_SYM, captured=False)
-        self.following = self._schedule(tail + 2 * N_SYM, 0)
+        move = early_late * PROBE_MOVE if self.fast else 0
+        self.following = self._schedule(tail + 2 * N_SYM + move, 0)
         return True
 
     def _schedule(self, tail, slip):
@@ -319,15 +330,24 @@ class SymbolSync:
         ctl = self.controls
         passed, faint, energy, early_late = self._measure(symbol.tail, self.backoff)
 
+        # The symbol after the probe confirms the acquisition. A failure
+        # returns to search, and a pass sets the references to the smaller
+        # of the two windows' values.
+        confirming = self.confirm
+        self.confirm = False
+
         # A faint window in lock proves nothing either way and keeps the lock
         # state, for FAINT_LIMIT symbols in a row at most, with its tag and
         # sym_lock showing no lock.
-        faint_hold = faint and not passed and self.state == LOCK
+        faint_hold = faint and not passed and self.state == LOCK and not confirming
         bound = faint_hold and self.faint_run >= FAINT_LIMIT
         held = passed or (faint_hold and not bound)
         self.faint_run = self.faint_run + 1 if held and not passed else 0
         self.strict = not passed
-        if passed:
+        if confirming:
+            self.reference = min(self.reference, energy)
+            self.noise = min(self.noise, self.mismatch)
+        elif passed:
             self.reference += (energy - self.reference) >> REFERENCE_SHIFT
             if self.quiet:
                 self.noise += (self.mismatch - self.noise) >> REFERENCE_SHIFT
@@ -362,6 +382,10 @@ class SymbolSync:
         if held:
             self.state = LOCK
             self.misses = 0
+        elif confirming:
+            self._restart(symbol.tail)
+            self._trim(symbol.tail - 2 * N_SYM)
+            return True
         else:
             if self.state == LOCK:
                 self.losses += 1

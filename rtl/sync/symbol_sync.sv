@@ -41,6 +41,7 @@ module symbol_sync
   localparam int FILL_WORDS    = 132;
   localparam int RESTART_WORDS = 16;
   localparam logic [18:0] PROBE_AHEAD = 19'(3 * N_SYM);
+  localparam logic [18:0] PROBE_MOVE  = 19'd2;
   localparam logic signed [19:0] PHASE_ONE = 20'sd65536;
   localparam logic signed [16:0] FREQ_LIMIT = 17'sd32767;
 
@@ -169,7 +170,7 @@ module symbol_sync
   // --------------------------------------------------------------------------
   // Correlator and search
   // --------------------------------------------------------------------------
-  logic signed [7:0][22:0] c32, c24;
+  logic signed [7:0][22:0] c24;
   logic        [7:0][22:0] e24;
   logic [15:0]             cor_index;
   logic                    cor_new;
@@ -181,7 +182,6 @@ module symbol_sync
     .word      (word_q),
     .delayed   (delayed),
     .index_in  (index),
-    .c32       (c32),
     .c24       (c24),
     .e24       (e24),
     .index_out (cor_index)
@@ -210,7 +210,7 @@ module symbol_sync
     .clk        (clk),
     .rst        (rst || in_hold),
     .en         (cor_copy),
-    .c32        (c32),
+    .cor        (c24),
     .index      (cor_index),
     .arm        (search_arm),
     .start_word (search_start),
@@ -244,22 +244,25 @@ module symbol_sync
 
   // The lock window ends guard samples before the tail, in the tail word or
   // the word before it. The guard follows the backoff, so that the window
-  // sits against the edge of the prefix copy that the FFT window can least
-  // afford to lose.
+  // sits toward the edge of the prefix copy that the FFT window can least
+  // afford to lose. A search already takes the guard of the control's
+  // backoff, since its probe tail includes the guard.
   logic [4:0]  guard_backoff, acquired_backoff;
   logic [2:0]  guard, lock_lane;
   logic [18:0] lock_end;
   logic [15:0] lock_word_before;
   logic        lock_hit;
 
-  assign guard_backoff = (state == PROBE) ? backoff : acquired_backoff;
+  assign guard_backoff = (state == PROBE || state == SEARCH) ? backoff : acquired_backoff;
 
   always_ff @(posedge clk) begin
-    if (guard_backoff >= 5'd27)      guard <= 3'd7;
-    else if (guard_backoff >= 5'd25) guard <= 3'(guard_backoff - 5'd20);
+    if (guard_backoff == 5'd31)      guard <= 3'd7;
+    else if (guard_backoff >= 5'd26) guard <= 3'd6;
+    else if (guard_backoff == 5'd25) guard <= 3'd5;
     else if (guard_backoff >= 5'd8)  guard <= 3'd4;
-    else if (guard_backoff >= 5'd6)  guard <= 3'(guard_backoff - 5'd4);
-    else                             guard <= 3'd1;
+    else if (guard_backoff == 5'd7)  guard <= 3'd3;
+    else if (guard_backoff >= 5'd2)  guard <= 3'd2;
+    else                             guard <= 3'(guard_backoff);
 
     lock_end         <= target - 19'(guard);
     lock_lane        <= lock_end[2:0];
@@ -268,20 +271,22 @@ module symbol_sync
 
   // The values that the measurement needs from the tail word and the word
   // before it are picked as those words pass, using lanes that are set
-  // symbols ahead and hold until the measurement. The lock window ends in
+  // symbols ahead and hold until the measurement. The edge windows end at
+  // the tail and one word earlier in the same lane. The lock window ends in
   // the tail word or the word before it, and its values are held from that
   // word to the measurement. The word is matched one word ahead, so that a
   // flip-flop drives the enables of the held values.
-  logic signed [22:0] last32, early_word, late_word, lock_c_word;
-  logic        [22:0] lock_e_word;
+  logic signed [22:0] late_c_word, early_c_word, lock_c_word;
+  logic        [22:0] late_e_word, early_e_word, lock_e_word;
 
   always_ff @(posedge clk) begin
     if (cor_measure) begin
-      last32   <= c32[7];
       lock_hit <= cor_index == lock_word_before;
 
-      early_word <= (measure_lane == 3'd0) ? last32 : c32[measure_lane - 3'd1];
-      late_word  <= c32[measure_lane + 3'd1];
+      late_c_word  <= c24[measure_lane];
+      late_e_word  <= e24[measure_lane];
+      early_c_word <= late_c_word;
+      early_e_word <= late_e_word;
       if (lock_hit) begin
         lock_c_word <= c24[lock_lane];
         lock_e_word <= e24[lock_lane];
@@ -290,9 +295,12 @@ module symbol_sync
   end
 
   logic               step1, step2, step3, step4, step5, step6, step7;
-  logic signed [22:0] early, late, lock_c;
-  logic [22:0]        lock_e;
+  logic signed [22:0] early_c, late_c, lock_c;
+  logic [22:0]        early_e, late_e, lock_e;
+  logic [23:0]        early_mismatch, late_mismatch;
+  logic signed [24:0] edges_late, edges_early;
   logic signed [1:0]  early_late;
+  logic               fast;
   logic signed [26:0] lock_lhs, lock_lhs_q;
   logic [26:0]        lock_rhs, lock_rhs_high, lock_rhs_q;
   logic               energy_ok, energy_ok_q, passed;
@@ -300,7 +308,7 @@ module symbol_sync
   logic [17:0]        noise_bound;
   logic [20:0]        noise_limit;
   logic [21:0]        reference_limit;
-  logic               copy_ok, strict_ok, probe_ok, probing, strict, correlated;
+  logic               copy_ok, strict_ok, probe_ok, probing, strict, confirm, correlated;
 
   assign correlated = energy_ok_q && lock_lhs_q >= $signed(lock_rhs_q);
   logic               faint_energy, faint, faint_lock;
@@ -330,10 +338,12 @@ module symbol_sync
 
   always_ff @(posedge clk) begin
     if (measure_load) begin
-      early  <= early_word;
-      late   <= (measure_lane == 3'd7) ? c32[0] : late_word;
-      lock_c <= lock_c_word;
-      lock_e <= lock_e_word;
+      early_c <= early_c_word;
+      early_e <= early_e_word;
+      late_c  <= late_c_word;
+      late_e  <= late_e_word;
+      lock_c  <= lock_c_word;
+      lock_e  <= lock_e_word;
     end
 
     // lock test operands
@@ -344,7 +354,16 @@ module symbol_sync
                    + (lock_frac[3] ? 27'(lock_e) << 3 : 27'd0);
     energy_ok     <= lock_e >= {2'b0, min_energy, 5'b0};
     faint_energy  <= {lock_e, 3'b0} < {3'b0, reference};
-    early_late    <= (late > early) ? 2'sd1 : (late < early) ? -2'sd1 : 2'sd0;
+
+    // edge windows, the move toward the smaller mismatch and whether the
+    // edges differ by more than 1/32 of the window's energy
+    early_mismatch <= {1'b0, early_e} - {early_c[22], early_c};
+    late_mismatch  <= {1'b0, late_e} - {late_c[22], late_c};
+    edges_early    <= $signed({1'b0, late_mismatch}) - $signed({1'b0, early_mismatch});
+    edges_late     <= $signed({1'b0, early_mismatch}) - $signed({1'b0, late_mismatch});
+    early_late     <= edges_late[24] ? -2'sd1 : (edges_late == '0) ? 2'sd0 : 2'sd1;
+    fast           <= edges_late > $signed({7'b0, lock_e[22:5]})
+                   || edges_early > $signed({7'b0, lock_e[22:5]});
 
     // copy test limit over 16, floor(ref / 16) plus 8 times the mismatch
     // reference held to ref / 32, which moves only at decisions
@@ -361,7 +380,7 @@ module symbol_sync
     copy_ok     <= mismatch[23:22] == '0 && mismatch[21:0] <= reference_limit;
     strict_ok   <= mismatch[23:20] == '0 && mismatch[19:0] <= reference_limit[21:2];
     probe_ok    <= mismatch[23:19] == '0 && mismatch[18:0] <= lock_e[22:4];
-    passed      <= correlated && (probing ? probe_ok : strict ? strict_ok : copy_ok);
+    passed      <= correlated && (probing || confirm ? probe_ok : strict ? strict_ok : copy_ok);
     faint       <= energy_ok && faint_energy;
   end
 
@@ -396,8 +415,8 @@ module symbol_sync
     if (step6) phase_next <= phase_kp + 20'(freq);
 
     if (step7) begin
-      held_q <= passed || (faint_lock && !faint_run[4]);
-      keep_q <= passed || (faint_lock ? !faint_run[4] : misses + 4'd1 < flywheel);
+      held_q <= passed || (faint_lock && !faint_run[4] && !confirm);
+      keep_q <= passed || (!confirm && (faint_lock ? !faint_run[4] : misses + 4'd1 < flywheel));
       if (phase_next >= PHASE_ONE) begin
         slip_q         <= 2'b01;
         phase_adjusted <= phase_next - PHASE_ONE;
@@ -495,7 +514,7 @@ module symbol_sync
     pair_push    <= 1'b0;
     push_pending <= 1'b0;
     flush        <= 1'b0;
-    sym_lock     <= (state == LOCK) && faint_run == 5'd0 && !starved;
+    sym_lock     <= (state == LOCK) && faint_run == 5'd0 && !starved && !confirm;
 
     if (measure_hit) measuring <= 1'b0;
 
@@ -513,13 +532,15 @@ module symbol_sync
         acquired_backoff <= backoff;
         reference      <= lock_e;
         noise          <= mismatch;
-        strict         <= 1'b1;
+        strict         <= 1'b0;
+        confirm        <= 1'b1;
         measuring      <= 1'b1;
 
         current.tail     <= probe_tail + 19'(N_SYM);
         current.captured <= 1'b0;
 
-        following.tail     <= probe_tail + 19'(2 * N_SYM);
+        following.tail     <= probe_tail + 19'(2 * N_SYM)
+                              + (!fast ? 19'd0 : (early_late == 2'sd1) ? PROBE_MOVE : -PROBE_MOVE);
         following.captured <= 1'b1;
         following.bank     <= bank;
         following.tag.backoff <= backoff;
@@ -555,12 +576,19 @@ module symbol_sync
       held   = held_q;
       change = $signed({1'b0, lock_e}) - $signed({1'b0, reference});
       noise_change = $signed({1'b0, mismatch}) - $signed({1'b0, noise});
-      // The mismatch reference follows only symbols within the strict limit,
-      // so a window that has moved seldom raises it.
-      if (passed) reference <= reference + 23'(change >>> 4);
-      if (passed && strict_ok) noise <= noise + 24'(noise_change >>> 4);
+      // The confirmation takes the smaller of its own and the probe's values.
+      // Later the mismatch reference follows only symbols within the strict
+      // limit, so a window that has moved seldom raises it.
+      if (confirm) begin
+        if (change < 0)       reference <= lock_e;
+        if (noise_change < 0) noise     <= mismatch;
+      end else begin
+        if (passed) reference <= reference + 23'(change >>> 4);
+        if (passed && strict_ok) noise <= noise + 24'(noise_change >>> 4);
+      end
       faint_run <= (held && !passed) ? faint_run + 5'd1 : 5'd0;
       strict    <= !passed;
+      confirm   <= 1'b0;
 
       // pairing
       if (current.captured) begin
@@ -618,7 +646,7 @@ module symbol_sync
         push_bank    <= bank;
         push_second  <= second;
       end else begin
-        if (state == LOCK) lock_losses <= lock_losses + 16'd1;
+        if (state == LOCK && !confirm) lock_losses <= lock_losses + 16'd1;
         state        <= SEARCH;
         pending_a    <= 1'b0;
         flush        <= 1'b1;
@@ -635,7 +663,7 @@ module symbol_sync
 
         SEARCH: if (search_done) begin
           state      <= PROBE;
-          probe_tail <= search_peak + PROBE_AHEAD;
+          probe_tail <= search_peak + PROBE_AHEAD + 19'(guard);
           measuring  <= 1'b1;
         end
 
@@ -672,6 +700,7 @@ module symbol_sync
       misses       <= '0;
       faint_run    <= '0;
       strict       <= 1'b0;
+      confirm      <= 1'b0;
       in_hold      <= 1'b0;
       pending_a    <= 1'b0;
       pair_push    <= 1'b0;

@@ -9,7 +9,6 @@ module sync_correlator (
   input  logic [7:0][7:0]         word,
   input  logic [7:0][7:0]         delayed,
   input  logic [15:0]             index_in,
-  output logic signed [7:0][22:0] c32,
   output logic signed [7:0][22:0] c24,
   output logic        [7:0][22:0] e24,
   output logic [15:0]             index_out
@@ -92,10 +91,10 @@ module sync_correlator (
   // register, which then holds the sums of three words back. The slots
   // advance with every word and are never reset, so the RAM behaves as the
   // shift register it replaces, also across a reset.
-  logic [7:0][22:0] cor3, pow3, cor4;
+  logic [7:0][22:0] cor3, pow3;
   logic [2:1][22:0] cor_last, pow_last;
-  logic [7:0][22:0] d32_cor, d24_cor, d24_pow;
-  logic [22:0]      base32_cor, base24_cor, base24_pow;
+  logic [7:0][22:0] d24_cor, d24_pow;
+  logic [22:0]      base24_cor, base24_pow;
 
   for (genvar l = 0; l < 8; l++) begin : stage_window
     logic [45:0] history [16];
@@ -111,15 +110,13 @@ module sync_correlator (
       if (en_late[l]) begin
         history[write_slot]  <= {pre_pow[l], pre_cor[l]};
         {pow3[l], cor3[l]}   <= history[read_slot];
-        cor4[l]    <= cor3[l];
-        d32_cor[l] <= pre_cor[l] - cor4[l];
         d24_cor[l] <= pre_cor[l] - cor3[l];
         d24_pow[l] <= pre_pow[l] - pow3[l];
       end
     end
   end
 
-  // word totals of the last four words
+  // word totals of the last three words
   always_ff @(posedge clk) begin
     if (en_early[6]) begin
       cor_last <= {cor_last[1], pre_cor[7]};
@@ -127,7 +124,6 @@ module sync_correlator (
     end
     if (en_early[0]) base24_cor <= cor_last[1] + cor_last[2] + cor3[7];
     if (en_early[1]) base24_pow <= pow_last[1] + pow_last[2] + pow3[7];
-    if (en_early[2]) base32_cor <= cor_last[1] + cor_last[2] + cor3[7] + cor4[7];
     if (en_early[7]) index7 <= index6;
   end
 
@@ -137,7 +133,6 @@ module sync_correlator (
   for (genvar l = 0; l < 8; l++) begin : stage_output
     always_ff @(posedge clk) begin
       if (en_late[l]) begin
-        c32[l] <= base32_cor + d32_cor[l];
         c24[l] <= base24_cor + d24_cor[l];
         e24[l] <= base24_pow + d24_pow[l];
       end

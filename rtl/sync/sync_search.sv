@@ -6,7 +6,7 @@ module sync_search (
   input  logic                    clk,
   input  logic                    rst,
   input  logic [2:0]              en,
-  input  logic signed [7:0][22:0] c32,
+  input  logic signed [7:0][22:0] cor,
   input  logic [15:0]             index,
   input  logic                    arm,
   input  logic [15:0]             start_word,
@@ -23,14 +23,14 @@ module sync_search (
   // --------------------------------------------------------------------------
   // Input register and start match
   // --------------------------------------------------------------------------
-  logic signed [7:0][22:0] c32_q;
+  logic signed [7:0][22:0] cor_q;
   logic [15:0]             index_q;
   logic                    start_hit;
   logic                    armed, active;
 
   always_ff @(posedge clk) begin
     if (en[0]) begin
-      c32_q     <= c32;
+      cor_q     <= cor;
       index_q   <= index;
       start_hit <= armed && !active && !start_hit && index == start_word;
     end
@@ -91,7 +91,7 @@ module sync_search (
 
   always_comb begin
     for (int l = 0; l < 8; l++)
-      total[l] = (first_block ? 18'd0 : stored[l]) + 18'($signed(c32_q[l]) >>> 7);
+      total[l] = (first_block ? 18'd0 : stored[l]) + 18'($signed(cor_q[l]) >>> 7);
   end
 
   // The RAM output is registered once more, and both registers advance only

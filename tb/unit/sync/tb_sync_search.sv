@@ -13,7 +13,7 @@ module tb_sync_search;
   logic                    clk = 1'b0;
   logic                    rst = 1'b1;
   logic [2:0]              en = '0;
-  logic signed [7:0][22:0] c32 = '0;
+  logic signed [7:0][22:0] cor = '0;
   logic [15:0]             index = '0;
   logic                    arm = 1'b0;
   logic [15:0]             start_word = '0;
@@ -24,7 +24,7 @@ module tb_sync_search;
     .clk        (clk),
     .rst        (rst),
     .en         (en),
-    .c32        (c32),
+    .cor        (cor),
     .index      (index),
     .arm        (arm),
     .start_word (start_word),
@@ -45,7 +45,7 @@ module tb_sync_search;
   // --------------------------------------------------------------------------
   // Reference search
   // --------------------------------------------------------------------------
-  // Every word taken after the start word adds floor(c32 / 128) of each lane
+  // Every word taken after the start word adds floor(cor / 128) of each lane
   // to its position of the symbol. The peak is the first largest total of the
   // fourth symbol, as word index and lane.
   int          sums [POSITIONS];
@@ -168,7 +168,7 @@ module tb_sync_search;
           for (int l = 0; l < LANES; l++) begin
             logic signed [22:0] value;
             int                 wide;
-            value = c32[l];
+            value = cor[l];
             wide  = value;
             wide  = wide >>> 7;
             sums[(taken % BLOCK_WORDS) * LANES + l] += wide;
@@ -287,11 +287,11 @@ module tb_sync_search;
     arm = 1'b0;
     en  = {3{valid}};
     if (valid) begin
-      c32        = values;
+      cor        = values;
       index      = next_index;
       next_index = next_index + 16'd1;
     end else begin
-      for (int l = 0; l < LANES; l++) c32[l] = 23'($random(seed));
+      for (int l = 0; l < LANES; l++) cor[l] = 23'($random(seed));
       index = 16'($random(seed));
     end
   endtask

@@ -980,7 +980,10 @@ that passes within the strict limit of section 3.2.3 returns to lock in the
 same epoch with no change of window, so a short dropout costs no phase
 history. After ``flywheel`` failing symbols in a row a new search starts and
 the capture stops. A pair whose second symbol is not judged is dropped
-whole.
+whole. A confirmation that fails (section 3.2.2) ends the acquisition in the
+same way without the flywheel and without a lock loss, and the window of
+the first captured symbol, whose write has begun, is written but not
+paired.
 
 A dropout to darkness fails the first symbol whose tail lock window lies
 wholly in it, which ends at most 1,083 samples after the start of the
@@ -1003,10 +1006,11 @@ and slips_early go on counting during the run, because the learned
 frequency still moves the phase although faint symbols do not feed the
 detector, and acquisitions counts one when the next probe passes. The
 search covers the 4 symbols after the 17th and the probe falls 3 symbol
-periods after the peak, so with the signal present at its new timing the
-lock returns 6.2 to 7.2 symbols (8.2 to 9.5 us) after the tail of the 17th
-symbol when the probe passes. A probe that fails its copy test starts a new
-search, and the next probe falls 6.1 to 7.2 periods after it.
+periods and the guard after the peak, so with the signal present at its new
+timing the probe falls 6.2 to 7.2 symbols (8.2 to 9.5 us) after the tail of
+the 17th symbol, and sym_lock returns with the confirmation one period
+later when both pass. A probe that fails its copy test starts a new search,
+and the next probe falls 6.1 to 7.2 periods after it.
 
 The train input holds the unit in search while the host trains the
 capture delays. It acts only through the words that the unit takes: train

@@ -18,7 +18,7 @@ SYNC_CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SYNC_LINT    := -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM
 
 .PHONY: lint-sync test-sync test-sync-4state test-capture test-search ooc-sync loads-sync depth-sync \
-        loop-runs
+        loop-runs forced-probes
 
 test: test-sync
 
@@ -127,3 +127,12 @@ loop-runs:
 	@mkdir -p $(SYNC_BUILD)
 	timeout 3000 $(PYTHON) tb/unit/sync/loop_runs.py > $(SYNC_BUILD)/loop_runs.txt 2>&1; \
 	  status=$$?; cat $(SYNC_BUILD)/loop_runs.txt; exit $$status
+
+# Probes forced 1 or 2 samples past the FFT window at backoffs 6 to 8 and
+# 24 to 28, 8,640 trials of the symbol sync alone, with the probes that
+# passed and the trials that sent a valid pair outside its symbol. Outside
+# CI, about half a minute on six workers.
+forced-probes:
+	@mkdir -p $(SYNC_BUILD)
+	timeout 1200 $(PYTHON) model/tools/forced_probes.py --jobs 6 > $(SYNC_BUILD)/forced_probes.txt 2>&1; \
+	  status=$$?; cat $(SYNC_BUILD)/forced_probes.txt; exit $$status

@@ -30,8 +30,9 @@ NOISE_SHIFT     = 7           # plus 8 times the mismatch reference,
 NOISE_CAP       = 5           # at most 1/32 of the reference,
 STRICT_SHIFT    = 6           # a quarter of the limit, after a symbol that did not pass
 PROBE_SHIFT     = 4           # probe and confirmation, 2 P- within 1/16 of own 2E
-FAST_SHIFT      = 5           # probe edges apart by 1/32 of its 2E move at once
-PROBE_MOVE      = 2           # samples that such a probe moves the first capture
+FAST_SHIFT      = 5           # probe edges apart by 1/32 of its 2E move at once,
+PROBE_MOVE      = 2           # by 2 samples
+TRACK_SHIFT     = 3           # later edges apart by 1/8 of the reference, by 1
 
 IDLE, SEARCH, PROBE, LOCK, FLYWHEEL, HOLD = range(6)
 
@@ -261,7 +262,10 @@ class SymbolSync:
         late_c4, late_e2 = self._c4_e2(tail, tail)
         edges = (int(early_e2[0]) - int(early_c4[0])) - (int(late_e2[0]) - int(late_c4[0]))
         early_late = int(np.sign(edges))
-        self.fast = abs(edges) << FAST_SHIFT > energy
+        if probe:
+            self.fast = abs(edges) << FAST_SHIFT > energy
+        else:
+            self.fast = abs(edges) << TRACK_SHIFT > self.reference
 
         if probe or self.confirm:
             copy = self.mismatch << PROBE_SHIFT <= energy
@@ -307,8 +311,8 @@ class SymbolSync:
         self.faint_run = 0
         self.backoff = self.controls.backoff
         self.pending_a = None
-        self.current = Scheduled(tail + N_SYM, captured=False)
         move = early_late * PROBE_MOVE if self.fast else 0
+        self.current = Scheduled(tail + N_SYM + move, captured=False)
         self.following = self._schedule(tail + 2 * N_SYM + move, 0)
         return True
 
@@ -367,7 +371,7 @@ class SymbolSync:
         # timing loop
         step = early_late if passed else 0
         self.freq = max(-FREQ_LIMIT, min(FREQ_LIMIT, self.freq + step * ctl.track_ki))
-        self.phase += step * ctl.track_kp + self.freq
+        self.phase += step * (ctl.track_kp + (PHASE_ONE if self.fast else 0)) + self.freq
         slip = 0
         if self.phase >= PHASE_ONE:
             slip = 1

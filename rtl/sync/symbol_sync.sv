@@ -222,7 +222,7 @@ module symbol_sync
   // Measurement at a tail position
   // --------------------------------------------------------------------------
   symbol_t           current, following;
-  logic [18:0]       probe_tail, target;
+  logic [18:0]       probe_tail, probe_move, target;
   logic [15:0]       measure_word;
   logic [2:0]        measure_lane;
   logic              measuring, hit_next, measure_hit, load_next, measure_load;
@@ -299,6 +299,7 @@ module symbol_sync
   logic [22:0]        early_e, late_e, lock_e;
   logic [23:0]        early_mismatch, late_mismatch;
   logic signed [24:0] edges_late, edges_early;
+  logic [19:0]        fast_bound;
   logic signed [1:0]  early_late;
   logic               fast;
   logic signed [26:0] lock_lhs, lock_lhs_q;
@@ -314,6 +315,9 @@ module symbol_sync
   logic               faint_energy, faint, faint_lock;
   logic [4:0]         faint_run;   // never above 16, so bit 4 marks the limit
   logic [22:0]        reference;
+
+  // A probe whose edge windows differ widely moves the symbols after it
+  assign probe_move = !fast ? 19'd0 : (early_late == 2'sd1) ? PROBE_MOVE : -PROBE_MOVE;
 
   // Each measurement walks through seven steps to its decision.
   always_ff @(posedge clk) begin
@@ -356,14 +360,15 @@ module symbol_sync
     faint_energy  <= {lock_e, 3'b0} < {3'b0, reference};
 
     // edge windows, the move toward the smaller mismatch and whether the
-    // edges differ by more than 1/32 of the window's energy
+    // edges differ by more than 1/32 of the probe's energy or 1/8 of the
+    // reference
     early_mismatch <= {1'b0, early_e} - {early_c[22], early_c};
     late_mismatch  <= {1'b0, late_e} - {late_c[22], late_c};
     edges_early    <= $signed({1'b0, late_mismatch}) - $signed({1'b0, early_mismatch});
     edges_late     <= $signed({1'b0, early_mismatch}) - $signed({1'b0, late_mismatch});
+    fast_bound     <= probing ? {2'b0, lock_e[22:5]} : reference[22:3];
     early_late     <= edges_late[24] ? -2'sd1 : (edges_late == '0) ? 2'sd0 : 2'sd1;
-    fast           <= edges_late > $signed({7'b0, lock_e[22:5]})
-                   || edges_early > $signed({7'b0, lock_e[22:5]});
+    fast           <= edges_late > $signed({5'b0, fast_bound}) || edges_early > $signed({5'b0, fast_bound});
 
     // copy test limit over 16, floor(ref / 16) plus 8 times the mismatch
     // reference held to ref / 32, which moves only at decisions
@@ -408,8 +413,8 @@ module symbol_sync
     if (step4) begin
       freq_sum <= 18'(freq) + ((step == 2'sd1)  ? 18'(track_ki)
                             : (step == -2'sd1) ? -18'(track_ki) : 18'sd0);
-      phase_kp <= phase + ((step == 2'sd1)  ? 20'(track_kp)
-                         : (step == -2'sd1) ? -20'(track_kp) : 20'sd0);
+      phase_kp <= phase + ((step == 2'sd1)  ? 20'({fast, track_kp})
+                         : (step == -2'sd1) ? -20'({fast, track_kp}) : 20'sd0);
     end
 
     if (step6) phase_next <= phase_kp + 20'(freq);
@@ -536,11 +541,10 @@ module symbol_sync
         confirm        <= 1'b1;
         measuring      <= 1'b1;
 
-        current.tail     <= probe_tail + 19'(N_SYM);
+        current.tail     <= probe_tail + 19'(N_SYM) + probe_move;
         current.captured <= 1'b0;
 
-        following.tail     <= probe_tail + 19'(2 * N_SYM)
-                              + (!fast ? 19'd0 : (early_late == 2'sd1) ? PROBE_MOVE : -PROBE_MOVE);
+        following.tail     <= probe_tail + 19'(2 * N_SYM) + probe_move;
         following.captured <= 1'b1;
         following.bank     <= bank;
         following.tag.backoff <= backoff;

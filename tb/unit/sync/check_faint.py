@@ -25,14 +25,21 @@ BACKOFF    = 8
 FLYWHEEL   = 4
 
 # Lock test and faint hold, from the text of the specification
-LOCK_WINDOW = 24
-LOCK_GUARD  = 4             # at backoff 8
-COPY_SHIFT  = 4
+LOCK_WINDOW  = 24
+GUARDS       = [0, 1] + [2] * 5 + [3] + [4] * 17 + [5] + [6] * 5 + [7]
+LOCK_GUARD   = GUARDS[BACKOFF]
+COPY_SHIFT   = 4
 STRICT_SHIFT = 6
-PROBE_SHIFT = 4
-NOISE_SHIFT = 7
-FAINT_RATIO = 8
-FAINT_LIMIT = 16
+PROBE_SHIFT  = 4
+NOISE_SHIFT  = 7
+FAINT_RATIO  = 8
+FAINT_LIMIT  = 16
+
+# Probe position and the move of the first captured symbol
+PROBE_AHEAD  = 3 * N_SYM
+EDGE_LAG     = 8
+EDGE_SHIFT   = 5
+EDGE_MOVE    = 2
 
 # A decision completes with the eighth word after its tail word, and
 # sym_lock follows 21 cycles after the word that ends the lock window, which
@@ -103,18 +110,22 @@ def case_samples(case):
 # --------------------------------------------------------------------------
 # Reference judgement of each symbol
 # --------------------------------------------------------------------------
+def window(samples, last):
+    """4C and 2E of the 24-sample window that ends at a sample position."""
+    new = samples[last - LOCK_WINDOW + 1:last + 1]
+    old = samples[last - LOCK_WINDOW + 1 - N_FFT:last + 1 - N_FFT]
+    return 4 * int(np.sum(new * old)), 2 * int(np.sum(new * new + old * old))
+
+
 def lock_test(samples, tail, reference, noise=None, strict=False):
     """Pass, faint, 2E, 2 P- and the strict verdict of the lock window at a
     tail position.
 
-    The probe is judged against its own energy, with noise None. After a
-    symbol that did not pass, the strict limit applies.
+    The probe and the confirmation are judged against their own energy,
+    with noise None. After a symbol that did not pass, the strict limit
+    applies.
     """
-    last = tail - LOCK_GUARD
-    new = samples[last - LOCK_WINDOW + 1:last + 1]
-    old = samples[last - LOCK_WINDOW + 1 - N_FFT:last + 1 - N_FFT]
-    c4 = 4 * int(np.sum(new * old))
-    e2 = 2 * int(np.sum(new * new + old * old))
+    c4, e2 = window(samples, tail - LOCK_GUARD)
     bright = e2 >= 32 * MIN_ENERGY
     mismatch = e2 - c4
     passed = bright and 8 * c4 >= LOCK_FRAC * e2
@@ -129,23 +140,62 @@ def lock_test(samples, tail, reference, noise=None, strict=False):
     return passed, faint, e2, mismatch, within
 
 
-def judge_epoch(samples, tails, signal_end):
+def edge_move(samples, probe):
+    """Move of the confirmation and the first captured symbol that the edge
+    windows of a probe give."""
+    _, energy = window(samples, probe - LOCK_GUARD)
+    c4, e2 = window(samples, probe - EDGE_LAG)
+    early = e2 - c4
+    c4, e2 = window(samples, probe)
+    late = e2 - c4
+    if (early - late) << EDGE_SHIFT > energy:
+        return EDGE_MOVE
+    if (late - early) << EDGE_SHIFT > energy:
+        return -EDGE_MOVE
+    return 0
+
+
+def probe_of(peaks, first_tail):
+    """Probe tail of the last search whose probe lies a period or more ahead
+    of a first captured tail."""
+    probes = [peak + PROBE_AHEAD + LOCK_GUARD for peak in peaks]
+    probes = [probe for probe in probes if probe <= first_tail - N_SYM]
+    return probes[-1] if probes else None
+
+
+def judge_epoch(samples, probe, tails, signal_end):
     """Lock bit and kind of every captured symbol of one epoch, how it ended,
     and sym_lock after each decision from the probe on.
 
-    The probe lies two periods before the first captured tail, and the
-    symbol between them is judged but not captured. Judging stops at the
-    zero symbols that end the case. Kinds are P (passed), f (faint in lock),
-    x (failed) and d (dark). Only a passing symbol shows lock, in its tag
-    and in sym_lock, while a faint one keeps the lock state for the bound.
+    The symbol after the probe confirms it and is not captured. The probe's
+    move places the confirmation and the first captured symbol by the rule,
+    so a model decision anywhere else
+    shows up as a missing decision. The later tails are those captured.
+    Judging stops at the zero symbols that end the case. Kinds are P
+    (passed), f (faint in lock), x (failed) and d (dark). Only a passing
+    symbol shows lock, in its tag and in sym_lock, while a faint one keeps
+    the lock state for the bound.
     """
-    probe = tails[0] - 2 * N_SYM
-    probed, _, reference, mismatch, _ = lock_test(samples, probe, 0)
-    noise = mismatch
-    state, run, misses, strict = "lock", 0, 0, True
+    probed, _, probe_energy, probe_mismatch, _ = lock_test(samples, probe, 0)
+    decisions = [(probe, 0)]
+    if not probed:
+        return [], "", "probe", decisions
+    move = edge_move(samples, probe)
+    confirmation = probe + N_SYM + move
+    if confirmation >= signal_end:
+        return [], "", None, decisions
+    confirmed, _, energy, mismatch, _ = lock_test(samples, confirmation, 0)
+    decisions.append((confirmation, int(confirmed)))
+    if not confirmed:
+        return [], "", "confirmation", decisions
+
+    # The confirmation sets both references and updates neither.
+    reference = min(probe_energy, energy)
+    noise = min(probe_mismatch, mismatch)
+    first = confirmation + N_SYM
+    state, run, misses, strict = "lock", 0, 0, False
     judged, kinds, end = [], [], None
-    decisions = [(probe, int(probed))]
-    for tail in [probe + N_SYM] + list(tails):
+    for tail in [first] + list(tails[1:]):
         if tail >= signal_end:
             break
         passed, faint, energy, mismatch, within = lock_test(samples, tail, reference, noise, strict)
@@ -169,7 +219,7 @@ def judge_epoch(samples, tails, signal_end):
         decisions.append((tail, int(passed)))
         if end:
             break
-    return judged[1:], "".join(kinds[1:]), end, decisions
+    return judged, "".join(kinds), end, decisions
 
 
 def record_decisions(sync, decisions):
@@ -255,20 +305,24 @@ def case_checks(check, case, words, signal_end, frames, windows, peaks, status, 
             tag = check_sync.Tag.unpack(value)
             tags[tag.number] = tag
     groups = epochs_of(windows, segment)
-    check(len(groups) >= 1, f"{name}: no window was captured")
-    if not groups:
+    peaks = [p for p in peaks if p < signal_end]
+    probes = [probe_of(peaks, group[0][0] + N_FFT - 1 + BACKOFF) for group in groups]
+    check(groups and None not in probes,
+          f"{name}: {len(groups)} epochs captured, probes from the search peaks {probes}")
+    if not groups or None in probes:
         return
     first = groups[0]
     tails = [start + N_FFT - 1 + BACKOFF for start, _, _ in first]
-    judged, kinds, end, decisions = judge_epoch(samples, tails, signal_end)
-    peaks = [p for p in peaks if p < signal_end]
+    judged, kinds, end, decisions = judge_epoch(samples, probes[0], tails, signal_end)
     numbers = [number for _, _, number in first]
     print(f"{name}: {case['note']}")
-    print(f"{name}: first epoch judged {kinds} ({end or 'kept'}), {len(groups)} epochs captured")
+    print(f"{name}: first epoch judged {kinds} ({end or 'kept'}), {len(groups)} epochs captured, "
+          f"first capture {tails[0] - probes[0] - 2 * N_SYM:+d} samples from 2 periods after "
+          f"the probe, rule {edge_move(samples, probes[0]):+d}")
 
     # sym_lock over every epoch of the case
-    for group in groups[1:]:
-        decisions += judge_epoch(samples, [start + N_FFT - 1 + BACKOFF for start, _, _ in group],
+    for probe, group in zip(probes[1:], groups[1:]):
+        decisions += judge_epoch(samples, probe, [start + N_FFT - 1 + BACKOFF for start, _, _ in group],
                                  signal_end)[3]
     lock_checks(check, name, decisions, changes, model)
 
@@ -277,7 +331,7 @@ def case_checks(check, case, words, signal_end, frames, windows, peaks, status, 
              if numbers[i] in tags and tags[numbers[i]].lock != bit]
     check(not wrong, f"{name}: tag lock differs from the specification's rule "
                      f"(number, tag, rule) {wrong[:4]}")
-    last = numbers[len(judged) - 1]
+    last = numbers[len(judged) - 1] if judged else numbers[0] - 1
     later = sorted(n for n in tags if last < n <= numbers[-1])
     if end:
         check(not later, f"{name}: symbols {later[:4]} framed after the end of the lock at {last}")
@@ -345,20 +399,27 @@ def case_checks(check, case, words, signal_end, frames, windows, peaks, status, 
           and relocked[0].epoch == (held_epoch + 1) & 15,
           f"{name}: epoch after the reacquisition not one higher")
     if "step" in case:
-        # The probe lies two periods ahead of the first capture. A probe
-        # that fails starts a new search, whose probe falls 6.1 to 7.2
-        # periods later, so each failed probe must fail the reference test.
-        locked = groups[1][0][0] + N_FFT - 1 + BACKOFF - 2 * N_SYM
-        probes = [p + 3 * N_SYM for p in following if p + 3 * N_SYM <= locked]
-        verdicts = [lock_test(samples, p, 0)[0] for p in probes]
-        steps = [(b - a) / N_SYM for a, b in zip([bound_tail] + probes, probes)]
-        check(bool(probes) and probes[-1] == locked and verdicts[-1] and not any(verdicts[:-1])
-              and 6.1 <= steps[0] <= 7.2 and all(6.1 <= step <= 7.2 for step in steps),
+        # A probe that fails starts a new search, whose probe falls 6.1 to
+        # 7.2 periods later, so every probe ahead of the last must fail the
+        # reference test. The last one and its confirmation must pass, and
+        # the rule must place the first capture of the new epoch.
+        captured = groups[1][0][0] + N_FFT - 1 + BACKOFF
+        attempts = [p + PROBE_AHEAD + LOCK_GUARD for p in following]
+        attempts = [p for p in attempts if p <= captured - N_SYM]
+        verdicts = [lock_test(samples, p, 0)[0] for p in attempts]
+        confirmed = bool(attempts) and lock_test(
+            samples, attempts[-1] + N_SYM + edge_move(samples, attempts[-1]), 0)[0]
+        placed = attempts[-1] + 2 * N_SYM + edge_move(samples, attempts[-1]) if attempts else None
+        steps = [(b - a) / N_SYM for a, b in zip([bound_tail] + attempts, attempts)]
+        check(bool(attempts) and placed == captured and verdicts[-1] and confirmed
+              and not any(verdicts[:-1]) and all(6.1 <= step <= 7.2 for step in steps),
               f"{name}: probes at {[round(step, 2) for step in steps]} periods apart, reference "
-              f"verdicts {verdicts}, the last one taking the lock")
-        relock = (locked - bound_tail) / N_SYM
-        print(f"{name}: lock returns {relock:.2f} symbols after the tail of the 17th symbol, "
-              f"after {len(probes) - 1} probes that failed the copy test")
+              f"verdicts {verdicts}, confirmation {confirmed}, first capture at {captured}, rule "
+              f"{placed}, the last probe taking the lock")
+        if attempts:
+            print(f"{name}: probe {(attempts[-1] - bound_tail) / N_SYM:.2f} symbols after the tail "
+                  f"of the 17th symbol, confirmed one period later, after {len(attempts) - 1} "
+                  f"probes that failed")
         jump = case["step"][2]
         moved = (groups[1][0][0] - first[0][0] - jump) % N_SYM
         moved = moved - N_SYM if moved > N_SYM // 2 else moved

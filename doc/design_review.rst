@@ -872,3 +872,70 @@ written from the specification by authors who did not write the mends.
        table and in no unit's own crossing section.
      - plant-pnr-checks, three new plants; run crossing-reset (the route of
        release 2.1, seed 2, row 28 at 2.095 ns against 10 ns)
+
+9 Findings of the Second Check of Release 2.2
+=============================================
+
+Release 2.2 was checked again from its pins against the specification,
+the interface document and the requirements. Table 9.1 lists the two
+findings of the lock test that remained. Both are mended in one change of
+the lock test for release 2.3, and the covers were written from the
+specification by authors who did not write the mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R35
+     - Backoff 6, every data tone at 6 bits, ideal channel: a sample reset
+       and, 6.67 symbol periods after it, a timing jump of 7 samples
+       earlier, between the search and its probe. The probe at the moved
+       window passed its own copy test (2E - 4C of 466 against 871), set
+       the mismatch reference from its window and so widened the copy test
+       of the lock to about 30P. The first symbol after it failed the
+       strict limit, the fourth flywheel symbol passed it, and windows
+       with 2E - 4C of up to 3,438 then passed, so a valid frame carried a
+       wrong bit. Each flywheel step gave the moved window another chance.
+     - serious
+     - The symbol after the probe confirms the acquisition with the
+       probe's own test, or the unit searches again, and both references
+       take the smaller of the two windows' values. A probe whose edge
+       windows differ by more than 2E / 32 moves the confirmation and the
+       first captured symbol 2 samples toward the smaller mismatch
+       (sections 3.2.2 and 3.2.3 of the specification).
+     - test-top case probe_jump_early; test-probe-jumps (24 model runs, in
+       test-jumps); sweep-probe-jumps (384 model runs, outside CI), 384
+       of 384 passing against 380 on the design before the mend;
+       forced-probes (8,640 probes forced 1 or 2 samples past the FFT
+       window, outside CI), no valid pair outside its symbol against 264
+   * - R36
+     - The copy test failed windows that the FFT window holds. After
+       sample resets over the one-pole 0.5 and 0.7 channels of Table 3.2.3
+       at 20 dB and +-50 ppm, 19 symbols failed in lock in 384
+       acquisitions, the first symbol after the probe failing the strict
+       limit or the window lying off centre while the loop learned the
+       frequency. At the change from the bring-up table to data, 4 of 5
+       runs at backoff 8 over the one-pole 0.7 channel and about 5 % of
+       bring-ups at backoffs 26 to 31 over an ideal channel lost lock,
+       because the repeated training waveform biased the early-late
+       detector on the correlation and held the window 1 to 8 samples off
+       the data timing while every symbol passed.
+     - serious
+     - The timing detector weighs the mismatch of two 24-sample windows
+       that span the 32-sample prefix copy, the search sums the 24-sample
+       correlation that the probe judges, the guard leaves the lock
+       window 2 samples of play on both sides from backoff 2 to 30, the
+       strict limit applies only after a symbol that did not pass, and a
+       wide edge difference in lock moves the window a whole sample
+       (sections 3.2.2, 3.2.3 and 3.2.5).
+     - test-top cases lowpass_acquire and bringup_switch; test-lock (4 runs
+       of 16 acquisitions and 6 switches to data, in CI); sweep-lock
+       (1,280 acquisitions and 176 switches, outside CI), 332 of 336 runs
+       passing against 286 on the design before the mend, the 4 misses
+       acquisitions over the one-pole 0.7 channel (README known issue
+       11); loop-runs (Table 3.2.3)

@@ -737,11 +737,12 @@ confirmation must pass the same test on other data. Both pass with a
 probability of about 0.03 for 4 unmatched samples, 8e-3 for 5 and 2e-3 for
 6, for a white signal at high SNR. The unmatched samples then lie at one
 end of the 32-sample span of section 3.2.5, so the edge windows differ by
-them and move the window back toward the timing: a probe whose edges
-differ by more than 2E / 32 moves the first captured symbol by 2 samples,
-and each passing symbol after it moves the window by one more sample. A
-move 1 or 2 samples past the FFT window therefore leaves the first captured
-window held in most cases, and the references, taken from the smaller
+them and move the window back toward the timing. A probe whose edges
+differ by more than 2E / 32 moves the confirmation and the first captured
+symbol 2 samples toward the smaller mismatch, and in lock a passing symbol
+whose edges differ by more than ref / 8 moves the window one more sample
+(section 3.2.5). A move 1 or 2 samples past the FFT window therefore leaves
+the first captured window held in most cases, and the references, taken from the smaller
 values of the probe and the confirmation, are not widened by the moved
 probe. The correlation test alone passes a symbol while 12 of its 24
 samples still match, that is for moves of up to about 16 samples either
@@ -880,15 +881,24 @@ the loop settles where the lock window matches its copy. A waveform that
 repeats from symbol to symbol, as the bring-up table sends, does not bias
 it as it biased a detector on the correlation, which took the window up to
 8 samples off the data timing during training. At the probe the same
-windows decide the move of the first captured symbol (section 3.2.3). A
-second-order loop integrates the signs, with a phase in units of 2^-16
-sample and a frequency in 2^-16 sample per symbol:
+windows decide the move of the confirmation and the first captured symbol
+(section 3.2.3). A second-order loop integrates the signs, with a phase in
+units of 2^-16 sample and a frequency in 2^-16 sample per symbol:
 
    freq  = clamp(freq + s track_ki, +-32767)
-   phase = phase + s track_kp + freq
+   phase = phase + s (track_kp + 65,536 w) + freq
+
+w is 1 when the mismatches of the two windows differ by more than ref / 8
+and 0 otherwise, so a window that has drifted toward one end of the copy
+moves a whole sample at once. After an acquisition the frequency is still
+to be learned, and a window that the probe left near that end was pulled
+back too slowly at track_kp alone. The model's loop runs then lost lock 5
+times just after an acquisition. A bound of ref / 32 moved the window back
+and forth on the data.
 
 A phase of +1 sample or more moves the window one sample later and subtracts
-one sample, and -1 sample or less moves it earlier. The slip decided at
+one sample, and -1 sample or less moves it earlier. A phase that is still
+beyond one sample after that can slip again at the next decision. The slip decided at
 symbol n applies to symbol n + 2, whose prefix has not yet arrived. The
 learned frequency is kept through a loss and a reacquisition and is cleared
 only by a reset. The specification's sampling-frequency offset range is
@@ -903,25 +913,28 @@ samples, registered after each stage) puts the first window sample in lane 0.
 Table 3.2.3 gives model runs over three low-pass channels
 (``tb/unit/sync/loop_runs.py``): one run of 9,990 symbols at each offset,
 and 20 runs of 320 symbols at each sign of the offset, each from a reset
-with the frequency still to learn and its own sampling phase. No run lost
-lock, and the same runs at 25 dB lost none either. At 0 ppm the sign
-detector slips about once in 40 symbols when the true timing sits near half
-a sample, and at 50 ppm all but at most three of about 530 slips go the one
-way.
+with the frequency still to learn and its own sampling phase (run
+lock-2.3). No run lost lock, and the same runs at 25 dB lost none either.
+At 0 ppm the window slips once in 13 to 17 symbols, either way, because the
+sign detector and the whole-sample move dither the window about the timing.
+At 50 ppm the net count is 526 to 530, close to the 528 that the offset
+needs, with 60 to 143 slips the other way. Each reset took one acquisition,
+except one at 25 dB over the one-pole 0.7 channel at -50 ppm, where a
+confirmation failed and the next probe locked.
 
 =====================  =====  =======  ===========  =========  ===========
 Channel                SNR    Offset   Lock losses  Slips      Losses in
                                        in one run              20 resets
 =====================  =====  =======  ===========  =========  ===========
-bench, 4 taps          20 dB  0        0            120 / 119  -
-bench, 4 taps          20 dB  +50 ppm  0            531 / 3    0
-bench, 4 taps          20 dB  -50 ppm  0            1 / 529    0
-one pole 0.5, 8 taps   20 dB  0        0            141 / 141  -
-one pole 0.5, 8 taps   20 dB  +50 ppm  0            529 / 2    0
-one pole 0.5, 8 taps   20 dB  -50 ppm  0            0 / 528    0
-one pole 0.7, 12 taps  20 dB  0        0            125 / 124  -
-one pole 0.7, 12 taps  20 dB  +50 ppm  0            529 / 1    0
-one pole 0.7, 12 taps  20 dB  -50 ppm  0            1 / 529    0
+bench, 4 taps          20 dB  0        0            362 / 363  -
+bench, 4 taps          20 dB  +50 ppm  0            586 / 60   0
+bench, 4 taps          20 dB  -50 ppm  0            74 / 604   0
+one pole 0.5, 8 taps   20 dB  0        0            381 / 383  -
+one pole 0.5, 8 taps   20 dB  +50 ppm  0            608 / 81   0
+one pole 0.5, 8 taps   20 dB  -50 ppm  0            73 / 602   0
+one pole 0.7, 12 taps  20 dB  0        0            296 / 297  -
+one pole 0.7, 12 taps  20 dB  +50 ppm  0            670 / 143  0
+one pole 0.7, 12 taps  20 dB  -50 ppm  0            143 / 672  0
 =====================  =====  =======  ===========  =========  ===========
 
 The slips are given late / early, and the offset has the sign of section
@@ -1292,6 +1305,9 @@ the tail word of the 17th faint symbol and lock again in the next epoch,
 and in the step case each probe must fall 6.1 to 7.2 periods after the one
 before, the first after the tail of the 17th faint symbol, every probe but
 the last must fail the reference judgement, and the last takes the lock.
+The faint cases run at backoff 8 and hold no failing confirmation. A model
+that takes both references from the probe alone, or that holds the first
+symbol after the confirmation to the strict limit, still passes them.
 
 The model tests of ``make test-model`` (``model/tests/test_sync_own.py``)
 check the model alone: a signal that returns 14 dB weaker at a new timing
@@ -1303,19 +1319,18 @@ results of the benches.
 =======================  ======  ======  ===================================
 Bench                    Checks  Failed  Seen failing on
 =======================  ======  ======  ===================================
-symbol sync              710     0       early-late taken two samples late,
+symbol sync              705     0       early-late taken two samples late,
                                          search reads at a block start wrong,
                                          lock shown through the flywheel,
                                          probe counted one word late by the
                                          model (15 checks failed)
-symbol sync, four-state  150     0       frame start flag left out of reset,
+symbol sync, four-state  145     0       frame start flag left out of reset,
                                          win_lane one too high, win_start
                                          one cycle late
 symbol sync, faint       46      0       tag lock kept through the faint
-                                         hold (6 checks failed in the RTL,
-                                         1 in the model), sym_lock high
-                                         through it (3 in the RTL, 3 in
-                                         the model)
+                                         hold by the model (1 check
+                                         failed), faint bound of 17 in the
+                                         model (6 checks failed)
 search                   198     0       later tie taken within the even
                                          words, later word taken on a tie of
                                          the even and odd bests
@@ -5517,13 +5532,49 @@ monitor_snr       64       SNR memory read over the host port in traffic while t
                            banks swap and after it, every tone against the model's
                            period sums
 monitor_prbs      64       PRBS counters copied twice in traffic with channel bit
-                           errors and once after it, the checker's lock lost and
-                           regained, counts equal to the model's
+                           errors at 10.5 dB and once after it, the checker's lock
+                           lost and regained, counts equal to the model's
 adc_setup         40       ADC register writes and read-backs, 4-wire and 3-wire,
                            16-, 24- and 32-bit frames, dividers 1, 2, 3, 4, 6 and
                            15, every frame judged at the pins
 adc_divider0      32       frame started with divider 0, SCLK no faster than at
                            divider 1
+level_step        100      signal 12 dB down and 300 samples later from the start
+                           of a symbol, so that the faint hold ends the lock
+backoff_relock    80       locked at backoff 20, backoff 0 written in lock, then a
+                           one-symbol dropout that relocks in the same epoch
+jump_early        144      transmitter timing 12 samples earlier in traffic at
+                           backoff 8
+jump_late         144      transmitter timing 12 samples later in traffic at
+                           backoff 24
+clock_skip        144      converter clock stopped for 11 samples (13.75 ns) in
+                           traffic, which the clock monitor passes
+deskew_move       144      DESKEW6 set to 17 in traffic and back to 0 2.3 us later
+jump_repeat       880      five forward jumps of 9 to 16 samples 40 symbols apart,
+                           then 600 symbols of traffic
+probe_jump        144      sample reset in traffic at backoff 26, then the timing
+                           7 samples later between the search and its probe
+probe_jump_early  170      six bits on every data tone at backoff 6, a sample
+                           reset, then the timing 7 samples earlier at the start
+                           of the first probed symbol, no valid frame from a
+                           window outside its symbol or with a wrong bit from the
+                           second symbol after the jump
+stop_status       72       ADC clock stopped for 20 us in traffic, status read
+                           during the stop
+fit_refused       64       two symbols in traffic whose pilots carry random phases
+reset_registers   80       board reset in traffic after reads of SCRATCH and
+                           SPI_RDATA, a read while rst_n is low
+lowpass_resets    279      one-pole 0.7 channel at 20 dB and -50 ppm, two sample
+                           resets in traffic, no lock loss
+lowpass_acquire   160      one-pole 0.7 channel at 20 dB and +50 ppm, one bit on
+                           every data tone, two sample resets, every symbol in
+                           lock for 24 symbols after each lock
+bringup_switch    70       one-pole 0.7 channel at +50 ppm without noise, bring-up
+                           table until the change to one bit on every data tone,
+                           every symbol in lock from 8 symbols before the first
+                           data symbol to 15 after it
+dropout_edges     92       four dark dropouts of one to two symbols at different
+                           phases in traffic, each held in the same epoch
 ================  =======  ========================================================
 
 The offset cases use the generator's test-only offsets of ±100 ppm, twice
@@ -5537,8 +5588,12 @@ monitor_snr the transmitter returns to the training table at symbol 44,
 so every data tone carries error power in the last period. In
 monitor_prbs table 1 of the transmitter carries QPSK only on tones 96 to
 143, the tones that the bring-up loads, and training elsewhere. The
-payload at the lane is then one unbroken PRBS-31 stream, and the SNR of
-10.5 dB gives a few bit errors.
+payload at the lane is then one unbroken PRBS-31 stream. The lane
+acquires at 12.5 dB, because at 10.5 dB the probe and the confirmation
+both pass in only about 2 % of attempts (section 3.2.4), and the signal
+steps 2 dB down at transmitted symbol 20, ahead of the payload, so the
+SNR of 10.5 dB gives a few bit errors. The comparison takes only a step
+to 1/8 of the energy or less as a signal loss.
 
 Every case passes. reset_link failed while the clock monitor took the
 link reset and so restarted the sample domain, against Table 7.3. The
@@ -5554,7 +5609,9 @@ this run the monitor also caught the rate that section 3.7.8 says it may
 pass.
 
 Table 13.6 gives the figures of the monitor and ADC setup cases in
-``make test-top`` at commit 37bc4d6, where all 20 cases passed.
+``make test-top`` at commit 37bc4d6, where all 20 cases passed, and those
+of monitor_prbs in the run of release 2.3 (run lock-2.3), where all 36
+cases passed.
 Verilator took 64 s of CPU time for monitor_snapshot, 27 s for
 monitor_snr and 2 to 4 s for each of the others.
 
@@ -5570,13 +5627,13 @@ monitor_snr and 2 to 4 s for each of the others.
 |                  +-----------------------------------+-----------------------------+
 |                  | periods in SNR_STATUS             | 15                          |
 +------------------+-----------------------------------+-----------------------------+
-| monitor_prbs     | copy after pass 35                | 1,344 bits, 4 errors,       |
-|                  |                                   | 2 lock acquisitions         |
+| monitor_prbs     | copy after pass 35                | 1,600 bits, 1 error,        |
+|                  |                                   | 1 lock acquisition          |
 |                  +-----------------------------------+-----------------------------+
-|                  | copy and clear after pass 47      | 2,496 bits, 10 errors,      |
-|                  |                                   | 2 lock acquisitions         |
+|                  | copy and clear after pass 47      | 2,752 bits, 2 errors,       |
+|                  |                                   | 1 lock acquisition          |
 |                  +-----------------------------------+-----------------------------+
-|                  | copy after the traffic            | 832 bits, 4 errors,         |
+|                  | copy after the traffic            | 832 bits, 1 error,          |
 |                  |                                   | 0 lock acquisitions         |
 +------------------+-----------------------------------+-----------------------------+
 | adc_setup        | testbench checks                  | 101 passed, 0 failed        |

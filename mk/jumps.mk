@@ -36,10 +36,11 @@ sweep-jumps:
 # Jumps between a search and its probe
 # --------------------------------------------------------------------------
 # Six bits on every data tone, a sample-domain reset in traffic and a jump
-# of 1 to 4 samples past the FFT window after the search that follows it.
-# The CI set takes backoffs 26 and 8 at two points of the gap each and
-# backoffs 24, 28, 6 and 7 at a third, 24 runs in about a minute on two
-# workers.
+# of 1 to 4 samples past the FFT window after the search that follows it,
+# in the symbol before the one that the probe judges. Each run jumps at its
+# own symbol with its own seed. The CI set repeats 24 runs of the full set,
+# later jumps at backoffs 24, 26 and 28 and earlier ones at 6, 7 and 8.
+# About 2 minutes on two workers.
 test-jumps: test-probe-jumps
 test-probe-jumps:
 	@mkdir -p $(JUMPS_BUILD)
@@ -47,9 +48,9 @@ test-probe-jumps:
 	  status=$$?; cat $(JUMPS_BUILD)/probe_ci.txt; exit $$status
 
 # Later jumps at backoffs 24 to 28 and earlier ones at 6 to 8, each 1 to 4
-# samples past the window at five points of the gap, 160 runs. About 3
-# minutes on four workers.
+# samples past the window at twelve points from 8 to 1,042 samples after
+# the search, 384 runs. About 15 minutes on four workers.
 sweep-probe-jumps:
 	@mkdir -p $(JUMPS_BUILD)
-	timeout 1800 $(PYTHON) model/tools/probe_jumps.py full --jobs 4 > $(JUMPS_BUILD)/probe_full.txt 2>&1; \
+	timeout 3600 $(PYTHON) model/tools/probe_jumps.py full --jobs 4 > $(JUMPS_BUILD)/probe_full.txt 2>&1; \
 	  status=$$?; cat $(JUMPS_BUILD)/probe_full.txt; exit $$status

@@ -13,8 +13,14 @@ LOCK_JOBS  ?= 2
 # Twelve rounds from a sample-domain reset on each of the one-pole 0.5 and
 # 0.7 channels at -50 and +50 ppm and 20 dB, with no lock loss allowed,
 # and twelve runs of twelve dark dropouts of one to two symbols, each of
-# which must keep the epoch and every valid bit. About 50 s on two
-# workers.
+# which must keep the epoch and every valid bit. Four runs of 16
+# acquisitions from resets over the same channels and offsets, with one bit
+# on every data tone, in which no symbol of the first 24 after a lock may
+# fail the lock test. Six switches from the bring-up table to data at
+# backoff 8 over the one-pole channels and at backoffs 27, 29 and 31 over
+# the ideal channel, with no symbol failing after the first lock. The
+# acquisitions and switches are runs of the full set. 34 runs in about 1.8
+# minutes on two workers.
 test-lock:
 	@mkdir -p $(LOCK_BUILD)
 	timeout 600 $(PYTHON) model/tools/lock_tests.py ci --jobs $(LOCK_JOBS) > $(LOCK_BUILD)/ci.txt 2>&1; \
@@ -24,7 +30,10 @@ test-lock:
 # Full set, outside CI
 # --------------------------------------------------------------------------
 # 40 rounds on each channel and offset and 40 dropout runs (480 dropouts),
-# on other seeds than the CI set. About 1.5 minutes on four workers.
+# on other seeds than the CI set. 1,280 acquisitions in 80 runs. 176
+# switches, four delays of each data table and offset at backoff 8 over
+# the one-pole channels and at backoffs 26 to 31 over the ideal channel at
+# -50, 0 and +50 ppm. 336 runs, about 7 minutes on four workers.
 sweep-lock:
 	@mkdir -p $(LOCK_BUILD)
 	timeout 3600 $(PYTHON) model/tools/lock_tests.py full --jobs 4 > $(LOCK_BUILD)/full.txt 2>&1; \

@@ -398,11 +398,14 @@ def short_cases():
 # Tones that the testbench loads into table 1 during bring-up
 SPARSE_TONES = range(96, 144)
 
-# Design SNR of the PRBS case, low enough that QPSK sees a few bit errors
-# and the checker loses and regains its lock once. Below 13 dB the probe's
-# copy test passes only part of the time, and at 10.5 dB the first probe
-# of this stimulus passes.
-PRBS_SNR_DB = 10.5
+# SNR at which the PRBS case counts its bit errors, low enough that QPSK
+# sees a few. At 10.5 dB the probe and the confirmation both pass in only
+# about 2 % of acquisitions, so the case acquires PRBS_STEP_DB higher and the
+# signal steps down by as much at transmitted symbol PRBS_STEP_AT, after the
+# lock and ahead of the payload.
+PRBS_SNR_DB  = 10.5
+PRBS_STEP_DB = 2.0
+PRBS_STEP_AT = 20
 
 
 def sparse_table(bits=2):
@@ -439,10 +442,11 @@ def monitor_cases():
              "table so that every tone adds error power"))
 
     cases.append(Scenario(
-        "monitor_prbs", 64, snr_db=PRBS_SNR_DB, link=fast_link,
+        "monitor_prbs", 64, snr_db=PRBS_SNR_DB + PRBS_STEP_DB, link=fast_link,
         tx_tables=(loading.training_table(), sparse), tx_steps=[(24, 1, None)],
-        host=bring_up(sparse, start=2, fast=3),
-        note="PRBS counters read in traffic with bit errors from channel noise"))
+        host=bring_up(sparse, start=2, fast=3), level_steps=[(PRBS_STEP_AT, -PRBS_STEP_DB, 0)],
+        note="PRBS counters read in traffic with bit errors from channel noise, acquired 2 dB "
+             "above the SNR of the count"))
 
     cases.append(Scenario(
         "adc_setup", 40, link=fast_link, seed=4, tx_tables=(loading.training_table(), qpsk),
@@ -522,6 +526,21 @@ JUMP_AT    = 80
 # that holds its jump
 PROBE_JUMP_LEAD = 866
 
+# probe_jump_early sends six bits on every data tone at 12 steps RMS from
+# transmitted symbol EARLY_DATA. The testbench loads table 1 whole, which
+# ends near symbol 108, so the first symbols on table 1 leave invalid, and
+# then sets mu_shift 4. RESET.sample is set at the reset word and cleared
+# 64 words later, and the jump follows 880 words (8.8 us) after that, at
+# the start of the symbol that the first probe after the reset judges. The
+# sync takes words again 90 words after the reset word, which the model's
+# reset of EARLY_PULSE words and the capture's restart give. On release
+# 2.2 that probe passed at the moved window.
+EARLY_RMS   = 12.0
+EARLY_DATA  = 100
+EARLY_AT    = 144
+EARLY_LEAD  = 944
+EARLY_PULSE = 26
+
 
 def mixed_bits(k):
     """1 to 6 bits in turn along the tones."""
@@ -581,6 +600,16 @@ def jump_cases():
                                "backoff 26, then the timing 7 samples later between the search "
                                "and its probe", backoff=26, level_steps=[(JUMP_AT, 0.0, 7)],
                                resets=[(symbol_word(JUMP_AT, 1500.0) - PROBE_JUMP_LEAD, 40)]))
+
+    full = loading.full_table()
+    cases.append(Scenario(
+        "probe_jump_early", EARLY_AT + 26, link=IDEAL_LINK, delay=1500.0, snr_db=JUMP_SNR,
+        adc_rms=EARLY_RMS, tx_tables=(loading.training_table(), full), tx_steps=[(EARLY_DATA, 1, None)],
+        host=bring_up(full, start=2, fast=3) + [HostEvent(0, EARLY_DATA, "mu_shift", (4,))],
+        sync_writes=[(0, SYNC_WINDOW, 4 << 8 | 6)], level_steps=[(EARLY_AT, 0.0, -7)],
+        resets=[(symbol_word(EARLY_AT, 1500.0) - EARLY_LEAD, EARLY_PULSE)],
+        note="Six bits on every data tone at backoff 6, sample-domain reset pulsed in traffic, "
+             "then the timing 7 samples earlier at the start of the first probed symbol"))
     return cases
 
 
@@ -619,12 +648,24 @@ LOWPASS_RESETS = [(14972, 40), (25900, 40)]
 # it, length). These phases ended the lock before the probe copy test.
 DROPOUT_EDGES = [(40, 158, 1934), (50, 689, 1437), (60, 93, 1798), (70, 367, 1965)]
 
+# lowpass_acquire sends one bit on every data tone over the same channel at
+# +50 ppm. The testbench resets the sample domain from each word below, and
+# the sync takes words again 267 words later. On release 2.2 the symbols of
+# both acquisitions that follow failed the lock test within 24 symbols of
+# the lock.
+ACQUIRE_RESETS = [(7693, 203), (16009, 203)]
+
+# bringup_switch trains on the bring-up table until transmitted symbol
+# SWITCH_AT, without noise, and then sends one bit on every data tone.
+SWITCH_AT = 50
+
 
 def lock_cases():
     sparse = sparse_table()
     single = sparse_table(1)
     fast_link = channel.Link(tx_bandwidth=2e9, rx_bandwidth=2e9)
     lowpass = channel.Link(tx_bandwidth=2e9, rx_bandwidth=2e9, taps=tuple(0.7 ** np.arange(12)))
+    one_bit = loading.full_table(1)
     return [
         Scenario("lowpass_resets", 279, link=lowpass, delay=1500.1, seed=34, snr_db=20.0, adc_rms=15.4,
                  sfo_ppm=-50.0, tx_tables=(loading.training_table(), single), tx_steps=[(30, 1, None)],
@@ -638,6 +679,16 @@ def lock_cases():
                            for symbol, phase, length in DROPOUT_EDGES],
                  note="Four dark dropouts of one to two symbols at different phases in traffic, "
                       "each to be held in the same epoch"),
+        Scenario("lowpass_acquire", 160, link=lowpass, delay=1900.7, seed=40, snr_db=20.0, adc_rms=15.4,
+                 sfo_ppm=50.0, tx_tables=(loading.training_table(), one_bit), tx_steps=[(30, 1, None)],
+                 host=bring_up(one_bit, start=2, fast=3), resets=ACQUIRE_RESETS,
+                 note="One-pole 0.7 channel at 20 dB and +50 ppm, two sample-domain resets, every "
+                      "symbol in lock for 24 symbols after each acquisition"),
+        Scenario("bringup_switch", 70, link=lowpass, snr_db=np.inf, sfo_ppm=50.0, adc_rms=12.0,
+                 tx_tables=(loading.training_table(), one_bit), tx_steps=[(SWITCH_AT, 1, None)],
+                 host=bring_up(one_bit, start=2, fast=3),
+                 note="One-pole 0.7 channel at +50 ppm without noise, bring-up table until the "
+                      "change to one bit on every data tone, every symbol in lock through it"),
     ]
 
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# lock_tests.py  Lock losses over low-pass channels and dropout edges
+# lock_tests.py  Lock tests over low-pass channels, dropouts and switches
 # ==========================================================================
 
 import argparse
@@ -10,8 +10,10 @@ from pathlib import Path
 
 import numpy as np
 
-sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+# Appended, so that PYTHONPATH can point the runs at another model
+sys.path.append(str(Path(__file__).resolve().parents[1]))
 
+import dmt                                      # noqa: E402
 from dmt import cases, channel, framer, lane, loading   # noqa: E402
 from dmt.params import N_SYM, WORD_SAMPLES     # noqa: E402
 
@@ -50,8 +52,60 @@ DROPOUT_SPAN  = (N_SYM, 2 * N_SYM)
 AFTER_LAST    = 30
 
 
+# --------------------------------------------------------------------------
+# Acquisitions from a reset
+# --------------------------------------------------------------------------
+# Every data tone at one bit. A round ends with a reset once AFTER_LOCK
+# symbols of its lock have been decided, and the reset is held for a
+# random part of a symbol more than RESET_WORDS, so that every search
+# starts at its own phase. A round without AFTER_LOCK symbols ROUND_LIMIT
+# symbols after its reset fails. The stream allows ROUND_SPAN symbols a
+# round, room for a few repeated searches.
+ACQUIRE_ROUNDS  = 16
+AFTER_LOCK      = 24
+ROUND_LIMIT     = 72
+ROUND_SPAN      = 48
+ACQUIRE_BACKOFF = 8
+PUSH_WORDS      = 16
+
+# --------------------------------------------------------------------------
+# Change from the bring-up table to data
+# --------------------------------------------------------------------------
+# The transmitter names table 1 from symbol SWITCH_AT on, about 40 symbols
+# after the lock. No noise is added, so only the converter's rounding is
+# left. TRAINED_LEAST and SWITCH_LEAST frames on either side of the switch
+# show that the lane held its lock across it.
+SWITCH_AT      = 50
+SWITCH_LOAD    = 20
+SWITCH_AFTER   = 64
+TRAINED_LEAST  = 24
+SWITCH_LEAST   = 40
+SWITCH_RMS     = 12.0
+SWITCH_BACKOFF = 8
+HIGH_BACKOFFS  = (26, 27, 28, 29, 30, 31)
+HIGH_OFFSETS   = (-50.0, 0.0, 50.0)
+
+# --------------------------------------------------------------------------
+# Runs of the full set that CI repeats
+# --------------------------------------------------------------------------
+# Release 2.2 failed every one of these but the acquisitions of seed 1320.
+CI_ACQUISITIONS = (1306, 1320, 1357, 1375)
+CI_SWITCHES = (
+    "one pole 0.5, 8 taps, full load, backoff 8, +50 ppm, delay 1604.13",
+    "one pole 0.7, 12 taps, full load, backoff 8, -50 ppm, delay 1083.65",
+    "one pole 0.7, 12 taps, full load, backoff 8, +50 ppm, delay 1106.89",
+    "ideal, full load, backoff 27, -50 ppm, delay 1637.25",
+    "ideal, full load, backoff 29, +50 ppm, delay 1911.75",
+    "ideal, full load, backoff 31, +50 ppm, delay 1774.50",
+)
+
+
 def wide_link(taps=None):
     return channel.Link(tx_bandwidth=2e9, rx_bandwidth=2e9, taps=taps)
+
+
+def switch_tables():
+    return {"full load": loading.full_table(), "sparse 1 bit": cases.sparse_table(1)}
 
 
 # --------------------------------------------------------------------------
@@ -95,13 +149,79 @@ def dropouts(seed):
         dropouts=holes)
 
 
+def acquisitions(name, ppm, seed):
+    """Acquisitions from sample-domain resets over one low-pass channel."""
+    rng = np.random.default_rng(seed)
+    table = loading.full_table(1)
+    symbols = ACQUIRE_ROUNDS * ROUND_SPAN + TRAIN_UNTIL
+    return cases.Scenario(
+        f"{name} {ppm:+3.0f} ppm seed {seed}", symbols, snr_db=LOWPASS_SNR, sfo_ppm=ppm,
+        delay=1000.0 + rng.uniform(0.0, N_SYM), adc_rms=LOWPASS_RMS, seed=seed,
+        link=wide_link(CHANNELS[name]), tx_tables=(loading.training_table(), table),
+        tx_steps=[(TRAIN_UNTIL, 1, None)], host=cases.bring_up(table, start=2, fast=3),
+        sync_writes=[(0, lane.SYNC_WINDOW, 4 << 8 | ACQUIRE_BACKOFF)])
+
+
+def switch(link_name, link, table_name, backoff, ppm, delay, seed):
+    """Bring-up table, then table 1 named by the pilots."""
+    table = switch_tables()[table_name]
+    return cases.Scenario(
+        f"{link_name}, {table_name}, backoff {backoff}, {ppm:+3.0f} ppm, delay {delay:.2f}",
+        SWITCH_AT + SWITCH_AFTER, snr_db=np.inf, sfo_ppm=ppm, delay=delay, adc_rms=SWITCH_RMS,
+        seed=seed, link=link, tx_tables=(loading.training_table(), table),
+        tx_steps=[(SWITCH_AT, 1, None)], host=cases.bring_up(table, start=SWITCH_LOAD, fast=3),
+        sync_writes=[(0, lane.SYNC_WINDOW, 4 << 8 | backoff)])
+
+
+def switches():
+    """Backoff 8 over the low-pass channels and 26 to 31 over the ideal channel.
+
+    Every setting runs at four delays.
+    """
+    runs = []
+    for channel_name in CHANNELS:
+        for ppm in OFFSETS:
+            for table_name in switch_tables():
+                for index in range(4):
+                    seed = 500 + len(runs)
+                    delay = 1000.0 + np.random.default_rng(seed).uniform(0.0, N_SYM)
+                    runs.append(switch(channel_name, wide_link(CHANNELS[channel_name]), table_name,
+                                       SWITCH_BACKOFF, ppm, delay, seed))
+    for backoff in HIGH_BACKOFFS:
+        for ppm in HIGH_OFFSETS:
+            for table_name in switch_tables():
+                for index in range(4):
+                    # Whole-sample delays keep the channel free of memory at
+                    # 0 ppm. With an offset each delay starts the sampling at
+                    # its own quarter of a sample, so the switch finds the
+                    # window at another point of the drift.
+                    delay = 1500.0 + 137 * index + (0.25 * index if ppm else 0.0)
+                    runs.append(switch("ideal", cases.IDEAL_LINK, table_name, backoff, ppm, delay,
+                                       500 + len(runs)))
+    return runs
+
+
 def scenarios(name):
-    """Twelve rounds per channel and offset and 144 dropouts in CI, 40 and 480 in full."""
+    """Rounds, dropouts, acquisitions and switches.
+
+    Per channel and offset CI runs 12 rounds and full runs 40, and CI runs
+    144 dropouts and full 480, on seeds of their own. The full set has 320
+    acquisitions per channel and offset and 176 switches, and CI repeats
+    CI_ACQUISITIONS and CI_SWITCHES.
+    """
     blocks, holes, seeds = (3, 12, 100) if name == "ci" else (10, 40, 1000)
     combinations = [(c, p) for c in CHANNELS for p in OFFSETS]
     runs = [("lowpass", lowpass(channel_name, ppm, 4, seeds + 20 * i + block))
             for i, (channel_name, ppm) in enumerate(combinations) for block in range(blocks)]
-    return runs + [("dropouts", dropouts(seeds + seed)) for seed in range(holes)]
+    runs += [("dropouts", dropouts(seeds + seed)) for seed in range(holes)]
+
+    chosen = [1300 + 20 * i + repeat for i in range(len(combinations)) for repeat in range(20)]
+    if name == "ci":
+        chosen = [seed for seed in chosen if seed in CI_ACQUISITIONS]
+    runs += [("acquire", acquisitions(*combinations[(seed - 1300) // 20], seed)) for seed in chosen]
+    runs += [("switch", scenario) for scenario in switches()
+             if name == "full" or scenario.name in CI_SWITCHES]
+    return runs
 
 
 # --------------------------------------------------------------------------
@@ -142,6 +262,12 @@ def tracked(frames):
 
 def judge(kind, scenario):
     start = time.time()
+    if kind == "acquire":
+        failures, figures = judge_acquisitions(scenario)
+        return scenario.name, failures, figures, time.time() - start
+    if kind == "switch":
+        failures, figures = judge_switch(scenario)
+        return scenario.name, failures, figures, time.time() - start
     result = CountingLane()
     stream, _ = cases.run(scenario, result)
     result.finish()
@@ -176,12 +302,90 @@ def judge(kind, scenario):
     return scenario.name, failures, figures, time.time() - start
 
 
+def unlocked(frames):
+    return [frame.number for frame in frames if not frame.flags & framer.FLAG_TAG_LOCK]
+
+
+def judge_acquisitions(scenario):
+    """Rounds of a reset, an acquisition and AFTER_LOCK symbols.
+
+    The lane takes PUSH_WORDS words at a time, so that the reset follows
+    the decision of the last symbol of each round. A confirmation is not
+    captured, so one that fails shows only as an acquisition without
+    frames. That is counted as unconfirmed and is no failure.
+    """
+    stream = cases.build(scenario)
+    words = stream.words
+    unit = lane.Lane()
+    unit.schedule(scenario.host)
+    for _, address, value in scenario.sync_writes:
+        unit.sync_write(address, value)
+    rng = np.random.default_rng(scenario.seed + 7)
+
+    failures = []
+    figures = dict(rounds=0, symbols=0, failing=0, losses=0, acquisitions=0, unconfirmed=0)
+    position = 0
+    for number in range(ACQUIRE_ROUNDS):
+        first = len(unit.frames)
+        limit = min(len(words), position + ROUND_LIMIT * N_SYM // WORD_SAMPLES)
+        while len(unit.frames) - first < AFTER_LOCK and position < limit:
+            unit.push_words(words[position:position + PUSH_WORDS])
+            position += PUSH_WORDS
+        frames = unit.frames[first:first + AFTER_LOCK]
+        sync = unit.sync
+        failing = unlocked(frames)
+        figures["rounds"] += 1
+        figures["symbols"] += len(frames)
+        figures["failing"] += len(failing)
+        figures["losses"] += sync.losses
+        figures["acquisitions"] += sync.acquisitions
+        figures["unconfirmed"] += max(0, sync.acquisitions - len({f.epoch for f in frames}))
+        if len(frames) < AFTER_LOCK:
+            span = "the rest of the stream" if limit == len(words) else f"the {ROUND_LIMIT} symbols"
+            failures.append(f"round {number}: {len(frames)} symbols after the lock in {span} "
+                            f"after the reset")
+        if failing:
+            failures.append(f"round {number}: symbols {failing} of epoch {frames[0].epoch} failed "
+                            f"the lock test")
+        if sync.losses:
+            failures.append(f"round {number}: {sync.losses} lock losses")
+
+        hold = RESET_WORDS + int(rng.integers(0, N_SYM // WORD_SAMPLES))
+        unit.sample_reset()
+        position += hold + cases.RESTART_WORDS
+    return failures, figures
+
+
+def judge_switch(scenario):
+    """Every symbol from the first lock on passes, through the change of table."""
+    _, result = cases.run(scenario, lane.Lane())
+    sync = result.sync
+    frames = result.frames
+    failing = unlocked(frames)
+    trained = sum(frame.table == 0 for frame in frames)
+    data = sum(frame.table == 1 for frame in frames)
+    figures = dict(trained=trained, data=data, failing=len(failing), losses=sync.losses,
+                   acquisitions=sync.acquisitions, late=sync.slips_late, early=sync.slips_early)
+    failures = []
+    if failing:
+        failures.append(f"symbols {failing[:8]}{' ...' if len(failing) > 8 else ''} "
+                        f"({len(failing)} in all) failed the lock test")
+    if sync.losses:
+        failures.append(f"{sync.losses} lock losses")
+    if trained < TRAINED_LEAST:
+        failures.append(f"{trained} symbols on table 0, fewer than {TRAINED_LEAST}")
+    if data < SWITCH_LEAST:
+        failures.append(f"{data} symbols on table 1, fewer than {SWITCH_LEAST}")
+    return failures, figures
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="lock_tests.py")
     parser.add_argument("set", choices=("ci", "full"))
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args(argv)
 
+    print(f"model {Path(dmt.__file__).resolve().parent}")
     totals = {}
 
     def report(call, result):
@@ -190,7 +394,8 @@ def main(argv=None):
         for key, value in figures.items():
             total[key] = total.get(key, 0) + value
         text = "  ".join(f"{key} {value}" for key, value in figures.items())
-        print(f"{'FAIL' if failures else 'pass'}  {name:36s} {text}  {seconds:4.1f} s", flush=True)
+        print(f"{'FAIL' if failures else 'pass'}  {call[0]:8s} {name:36s} {text}  {seconds:4.1f} s",
+              flush=True)
         model_runs.show_failures(failures)
         return failures
 
@@ -198,6 +403,8 @@ def main(argv=None):
     failed = model_runs.run_all(args.jobs, [(judge, run) for run in runs], report)
     for kind, total in totals.items():
         print(f"{kind:8s} in all: " + "  ".join(f"{key} {value}" for key, value in total.items()))
+        if kind == "acquire" and total.get("rounds"):
+            print(f"acquire  acquisitions per round {total['acquisitions'] / total['rounds']:.3f}")
     print(f"lock tests: {len(runs) - failed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -25,8 +25,8 @@ import window_check
 # --------------------------------------------------------------------------
 # Six bits on every data tone over the ideal channel, trained as the long
 # run full_load is, then a sample-domain reset in traffic and a jump after
-# the search that follows it. Each point of the gap jumps at its own
-# transmitted symbol, so that every point probes other data.
+# the search that follows it. Every run jumps at its own transmitted
+# symbol, so that every run probes other data.
 ADC_RMS     = 12.0
 DELAY       = 1500.0
 JUMP_SYMBOL = 700
@@ -34,18 +34,40 @@ AFTER       = 100
 RESET_WORDS = 40
 
 # Acquisition after a reset: the search starts FILL_WORDS after the first
-# word, sums SEARCH_SPAN samples and the probe tail lies PROBE_AHEAD after
-# the peak. The copy of the probe's lock window starts PROBE_READS before
-# the tail at the largest guard of 7.
+# word and sums SEARCH_SPAN samples. The probe tail lies PROBE_AHEAD and the
+# guard after the peak. The probe reads the lock window, which ends the
+# guard before the tail, the early edge window, which ends EDGE before it,
+# and the copies of both N_FFT earlier.
 FILL_WORDS  = 132
 SEARCH_SPAN = 4 * N_SYM
 PROBE_AHEAD = 3 * N_SYM
-PROBE_READS = 7 + 24 - 1 + N_FFT
+WINDOW      = 24
+EDGE        = 8
 
-# Jump positions, samples after the last one that the search reads. Up to
-# 1,057 the jump falls one symbol ahead of the probed one, beyond that at
-# the start of the probed symbol itself.
-POINTS = (24, 536, 1048, 1592, 2104)
+
+def guard(backoff):
+    if backoff < 2:
+        return backoff
+    for last, samples in ((6, 2), (7, 3), (24, 4), (25, 5), (30, 6)):
+        if backoff <= last:
+            return samples
+    return 7
+
+
+def probe_reads(guard_samples):
+    """Samples from the first one that the probe reads to its tail."""
+    return max(guard_samples, EDGE) + WINDOW - 1 + N_FFT
+
+
+# Jump positions, samples after the last one that the search reads. The
+# reset is placed a whole word early, so a jump falls up to 7 samples
+# further on. The probe takes the symbol after the one that holds the
+# jump, or at the first point sometimes the one after that, and its edge
+# window's copy starts about 1,050 samples after the jump or later. A jump
+# at the start of the probed symbol itself is not used, because the edge
+# window's copy starts up to 8 - g samples before that symbol when the peak
+# lies early in the plateau of the search.
+POINTS = tuple(range(8, 1049, 94))
 PAST   = (1, 2, 3, 4)
 
 # The FFT window holds moves of up to B samples earlier and 32 - B later
@@ -58,58 +80,69 @@ def held_move(backoff, sign):
     return 32 - backoff if sign > 0 else backoff
 
 
+# Runs of the full set that CI repeats, as (backoff, sign, past, point).
+# Release 2.2 failed the first four.
+CI_RUNS = ((28, 1, 1, 478), (28, 1, 2, 478), (28, 1, 2, 572), (6, -1, 2, 760)) \
+    + tuple((26, 1, past, point) for past in PAST for point in (8, 1042)) \
+    + tuple((8, -1, past, point) for past in PAST for point in (384, 666)) \
+    + tuple((backoff, sign, past, 572) for backoff, sign in ((24, 1), (7, -1)) for past in (1, 4))
+
+
 # --------------------------------------------------------------------------
 # Scenarios
 # --------------------------------------------------------------------------
-def stream(name, backoff, samples, symbol, reset=None):
+def stream(name, backoff, samples, symbol, reset=None, seed=1):
     full = loading.full_table()
     training = loading.training_table()
     settle = lane.HostEvent(0, 300, "mu_shift", (cases.SETTLE_SHIFT,))
     return cases.Scenario(
         name, symbol + AFTER, link=cases.IDEAL_LINK, delay=DELAY, snr_db=cases.JUMP_SNR,
-        adc_rms=ADC_RMS, tx_tables=(training, full), tx_steps=[(cases.TRAIN_UNTIL, 1, None)],
+        adc_rms=ADC_RMS, seed=seed, tx_tables=(training, full),
+        tx_steps=[(cases.TRAIN_UNTIL, 1, None)],
         host=cases.bring_up(full, start=10, fast=cases.FAST_SHIFT) + [settle],
         resets=[] if reset is None else [(reset, RESET_WORDS)],
         level_steps=[(symbol, 0.0, samples)],
         sync_writes=[(0, lane.SYNC_WINDOW, 4 << 8 | backoff)])
 
 
-def jump(backoff, sign, past, point):
+def jump(backoff, sign, past, point, symbol):
     """Reset placed so that the search ends point samples before the jump."""
     samples = sign * (held_move(backoff, sign) + past)
-    symbol = JUMP_SYMBOL + POINTS.index(point)
+    seed = symbol - JUMP_SYMBOL + 1
     at = cases.level_step_samples(stream("", backoff, samples, symbol))[0]
     resume = (at - point + 1 - SEARCH_SPAN) // WORD_SAMPLES - FILL_WORDS
     reset = resume - cases.RESTART_WORDS - RESET_WORDS
-    name = f"backoff {backoff:2d} jump {samples:+3d} ({past} past) at symbol {symbol}"
-    return stream(name, backoff, samples, symbol, reset)
+    name = f"backoff {backoff:2d} jump {samples:+3d} ({past} past) point {point:4d} at symbol {symbol}"
+    return stream(name, backoff, samples, symbol, reset, seed)
 
 
 def scenarios(name):
+    """Every run of the full set jumps at its own symbol, and CI repeats a few."""
     later = [(backoff, 1) for backoff in LATER_BACKOFFS]
     earlier = [(backoff, -1) for backoff in EARLIER_BACKOFFS]
-    if name == "ci":
-        return [jump(26, 1, past, point) for past in PAST for point in (24, 1592)] \
-            + [jump(8, -1, past, point) for past in PAST for point in (536, 2104)] \
-            + [jump(backoff, sign, past, 1048) for backoff, sign in ((24, 1), (28, 1), (6, -1), (7, -1))
-               for past in (1, 4)]
-    return [jump(backoff, sign, past, point) for backoff, sign in later + earlier
+    full = [(backoff, sign, past, point) for backoff, sign in later + earlier
             for past in PAST for point in POINTS]
+    return [jump(*run, JUMP_SYMBOL + index) for index, run in enumerate(full)
+            if name == "full" or run in CI_RUNS]
 
 
 # --------------------------------------------------------------------------
 # One run
 # --------------------------------------------------------------------------
-def between(at, origin, peak, in_stream=lambda position: position):
+def between(at, origin, peak, in_stream=lambda position: position, backoff=None):
     """Jump sample at against the first search and probe of a sync run.
 
     origin is the sample of the sync's first word and peak the first search
     peak counted from it. in_stream maps a sample of the sync's input to the
-    stream of the case. Returns the samples from the search to the jump and
-    from the jump to the probe, and a failure text or None.
+    stream of the case. Without a backoff the guard is taken as 0, which
+    gives the earliest sample that a probe can read. Returns the samples
+    from the search to the jump and from the jump to the probe, and a
+    failure text or None.
     """
+    guard_samples = 0 if backoff is None else guard(backoff)
+    tail = origin + peak + PROBE_AHEAD + guard_samples
     searched = in_stream(origin + FILL_WORDS * WORD_SAMPLES + SEARCH_SPAN - 1)
-    probed = in_stream(origin + peak + PROBE_AHEAD - PROBE_READS)
+    probed = in_stream(tail - probe_reads(guard_samples))
     if searched is None or probed is None:
         return None, "search or probe not found in the stream"
     if not searched < at <= probed:
@@ -126,7 +159,7 @@ def placed(scenario, result):
     if not sync.peaks:
         return None, "no search after the reset"
     origin = (reset + length + cases.RESTART_WORDS + sync.lead) * WORD_SAMPLES
-    return between(at, origin, sync.peaks[0])
+    return between(at, origin, sync.peaks[0], backoff=sync.controls.backoff)
 
 
 def judge(scenario):

@@ -646,10 +646,11 @@ def loss_windows(log, file_words, scenario, index_time):
     for start, _, _ in scenario.dropouts:
         if start // WORD_SAMPLES in index_time:
             starts.append((index_time[start // WORD_SAMPLES], "signal loss"))
-    for sample, (_, gain, _) in zip(cases.level_step_samples(scenario), scenario.level_steps) \
+    for sample, (_, gain, jump) in zip(cases.level_step_samples(scenario), scenario.level_steps) \
             if scenario.level_steps else []:
-        if sample // WORD_SAMPLES in index_time:
-            starts.append((index_time[sample // WORD_SAMPLES], "level step" if gain else "timing jump"))
+        what = "level step" if gain <= FAINT_DB else "timing jump" if jump else None
+        if what and sample // WORD_SAMPLES in index_time:
+            starts.append((index_time[sample // WORD_SAMPLES], what))
     for word, *_ in scenario.deskew_moves:
         if word in index_time:
             starts.append((index_time[word], "deskew move"))
@@ -688,6 +689,11 @@ def loss_windows(log, file_words, scenario, index_time):
 
 
 TIMING_EVENTS = ("timing jump", "clock skip", "deskew move")
+
+# A step down to an eighth of the energy or less makes the windows after it
+# faint, and the faint hold ends the lock. A smaller step without a jump
+# changes only the SNR and is no loss.
+FAINT_DB = 10.0 * np.log10(1.0 / 8.0)
 
 
 def link_frames(log, result):
@@ -741,6 +747,18 @@ CLEAN_PRBS = ("train",)
 # the epoch of their segment's first lock through every dropout
 LOCK_KEPT  = ("lowpass_resets",)
 EPOCH_KEPT = ("dropout_edges",)
+
+# Cases held to one rule of the lock test each. From the second symbol after
+# a timing jump no valid frame may carry a wrong bit or come from a window
+# outside its symbol. Every symbol must stay in lock for ACQUIRED_SYMBOLS
+# after each acquisition, and from SWITCH_BEFORE ahead of the first symbol
+# on table 1 to SWITCH_AFTER from it.
+JUMP_FRAMES = ("probe_jump_early",)
+ACQUIRED    = ("lowpass_acquire",)
+SWITCHED    = ("bringup_switch",)
+ACQUIRED_SYMBOLS = 24
+SWITCH_BEFORE    = 8
+SWITCH_AFTER     = 16
 
 # Events after which the output must mark frames invalid within two symbols
 MARKED = ("clock stop", "signal loss", "sample reset", "link reset", "host reset", "clock rate",
@@ -1020,6 +1038,14 @@ def compare(case, log_path, case_dir, result):
         for text in epoch_changes(data):
             result.fail(text)
 
+    # the lock test against what the FFT window holds
+    if case in ACQUIRED:
+        for text in acquired_failures(data, result):
+            result.fail(text)
+    if case in SWITCHED:
+        for text in switch_failures(data, result):
+            result.fail(text)
+
     # first invalid mark after a loss of the clock, the signal or lock
     # The link sends nothing in a link or board reset, so the mark is timed
     # from the end of the link reset (section 3.7.9).
@@ -1063,7 +1089,12 @@ def compare(case, log_path, case_dir, result):
     if timed:
         if scenario.resets:
             jump_placement(scenario, lane, segment_words[-1], seen_index, result)
-        verdict = window_verdict(scenario, lane, rtl, locator, seen_index)
+        stream = cases.build(scenario)
+        placements, placed, count = placed_frames(scenario, stream, lane, rtl, locator, seen_index)
+        verdict = window_verdict(scenario, placements, placed, seen_index, count)
+        if case in JUMP_FRAMES:
+            for text in wrong_after_jump(scenario, stream, rtl, placements, placed, result):
+                result.fail(text)
         for text in verdict.failures[:10]:
             result.fail(text)
         if len(verdict.failures) > 10:
@@ -1073,7 +1104,7 @@ def compare(case, log_path, case_dir, result):
         result.figures.update(verdict.figures)
 
     # payload bit errors of every valid frame against the transmitter
-    elif scenario.level_steps or scenario.sync_writes:
+    elif scenario.sync_writes or any(gain <= FAINT_DB for _, gain, _ in scenario.level_steps):
         stream = cases.build(scenario)
         count = BitChecker(stream.payload).count(lane.frames)
         result.figures.update(bits=count.bits, bit_errors=count.errors, unmatched=count.unmatched)
@@ -1210,8 +1241,9 @@ def epoch_changes(data):
     return problems
 
 
-def window_verdict(scenario, lane, rtl, locator, seen_index):
-    """Every RTL frame against where its window lies in the case file.
+def placed_frames(scenario, stream, lane, rtl, locator, seen_index):
+    """Window of every captured symbol in the case file, and (valid, wrong
+    bits) of every RTL frame.
 
     Windows are found in the seen words and placed in the file through the
     file index of each word, so a window across words that the capture
@@ -1231,7 +1263,6 @@ def window_verdict(scenario, lane, rtl, locator, seen_index):
         end = None if position is None else in_file(position + params.N_FFT - 1)
         windows.append(window_check.place((segment, tag.number), in_file(position), end, times))
 
-    stream = cases.build(scenario)
     count = BitChecker(stream.payload).count(lane.frames)
     model_errors = {}
     for frame, item in zip(lane.frames, count.per_frame):
@@ -1242,7 +1273,11 @@ def window_verdict(scenario, lane, rtl, locator, seen_index):
             frames[key] = (True, model_errors.get(key))
         else:
             frames[key] = (frame["valid"], 0)
+    return windows, frames, count
 
+
+def window_verdict(scenario, windows, frames, seen_index, count):
+    """Every RTL frame against where its window lies in the case file."""
     # words held back by the capture within one segment
     events = window_check.event_samples(scenario)
     for previous, index in zip(seen_index, seen_index[1:]):
@@ -1254,6 +1289,138 @@ def window_verdict(scenario, lane, rtl, locator, seen_index):
     verdict = window_check.judge(windows, frames, sorted(events), grace_span=span)
     verdict.figures.update(bits=count.bits, bit_errors=count.errors, unmatched=count.unmatched)
     return verdict
+
+
+def wrong_after_jump(scenario, stream, rtl, windows, frames, result):
+    """Valid frames from the second transmitted symbol after a timing jump.
+
+    The payload of every valid RTL frame is matched with the transmitted
+    symbols, so its wrong bits are counted without the model. A frame that
+    matches a symbol from the second after the jump on, or matches none in
+    the segment of the jump, must carry the transmitted bits exactly. Its
+    window, placed from the model's pairs, must also hold its symbol.
+    """
+    first = min(symbol for symbol, _, jump in scenario.level_steps if jump) + 1
+    sent = [demap.pack(bits) for bits in stream.payload]
+    last_segment = max(key[0] for key in rtl if key[0] is not None)
+    problems = []
+    judged = wrong = 0
+    for key, frame in sorted(rtl.items(), key=lambda item: (item[0][0] is None, item[0])):
+        words = frame["payload"]
+        if not frame["valid"] or not frame["count"] or len(words) != frame["count"]:
+            continue
+        symbol, errors = nearest_symbol(words, sent)
+        if symbol is None and key[0] != last_segment or symbol is not None and symbol < first:
+            continue
+        judged += 1
+        if errors != 0:
+            wrong += 1
+            bits = "no transmitted match" if symbol is None else f"{errors} wrong bits in symbol {symbol}"
+            problems.append(f"frame {key} valid after the jump at symbol {first - 1} with {bits}")
+
+    outside = 0
+    for window in windows:
+        valid, _ = frames.get(window.key, (False, 0))
+        if not valid:
+            continue
+        if window.symbol is None:
+            problems.append(f"frame {window.key} valid, its window not found in the stream")
+        elif window.symbol >= first and not window.holds:
+            outside += 1
+            problems.append(f"frame {window.key} valid after the jump at symbol {first - 1}, its window "
+                            f"{window.offset:+.1f} into symbol {window.symbol}")
+    result.figures.update(valid_after_jump=judged, wrong_after_jump=wrong, outside_after_jump=outside)
+    if not judged:
+        problems.append(f"no valid frame with payload from symbol {first} on")
+    return problems
+
+
+def nearest_symbol(words, sent):
+    """Transmitted symbol whose packed payload differs least from words, and
+    the differing bits, or (None, None) when over a tenth of the bits differ."""
+    best, fewest = None, None
+    for index, expected in enumerate(sent):
+        if len(expected) != len(words):
+            continue
+        errors = sum(bin(a ^ b).count("1") for a, b in zip(words, expected))
+        if fewest is None or errors < fewest:
+            best, fewest = index, errors
+    if best is None or fewest > 3.2 * len(words):
+        return None, None
+    return best, fewest
+
+
+def acquired_failures(data, result):
+    """Symbols that failed the lock test within ACQUIRED_SYMBOLS of an acquisition.
+
+    Each epoch of a sample-domain segment is one acquisition, counted from
+    its first frame tagged in lock. A symbol without a frame fails when a
+    later frame of its segment arrived, and a symbol sent in a later epoch
+    ends the count with one failure. Without a later frame, a sample-domain
+    reset cut the count short, and in the last segment the case is too
+    short.
+    """
+    data = [frame for frame in data if frame["key"][0] is not None]
+    segments = sorted({frame["key"][0] for frame in data})
+    groups = {}
+    for frame in data:
+        groups.setdefault((frame["key"][0], frame["epoch"]), {})[frame["key"][1]] = frame
+    sent = {frame["key"]: frame for frame in data}
+    problems = []
+    locks = judged = failing = 0
+    for segment in segments:
+        last = max(number for (seg, _), frames in groups.items() if seg == segment for number in frames)
+        locked = False
+        for (seg, epoch), frames in groups.items():
+            first = min((n for n, f in frames.items() if f["tag_lock"]), default=None)
+            if seg != segment or first is None:
+                continue
+            locked = True
+            locks += 1
+            for number in range(first, first + ACQUIRED_SYMBOLS):
+                frame = frames.get(number)
+                if frame is None and number > last:
+                    if segment == segments[-1]:
+                        problems.append(f"acquisition in epoch {epoch} of segment {segment}: the case "
+                                        f"ends {number - first} symbols after the lock")
+                    else:
+                        result.note(f"acquisition in epoch {epoch} of segment {segment}: reset "
+                                    f"{number - first} symbols after the lock")
+                    break
+                other = sent.get((segment, number))
+                if frame is None and other is not None:
+                    failing += 1
+                    problems.append(f"acquisition in epoch {epoch} of segment {segment}: symbol {number}, "
+                                    f"{number - first} after the lock, in epoch {other['epoch']}")
+                    break
+                judged += 1
+                if frame is None or not frame["tag_lock"]:
+                    failing += 1
+                    problems.append(f"symbol {number} of segment {segment}, {number - first} after the "
+                                    f"lock in epoch {epoch}, "
+                                    f"{'never sent' if frame is None else 'tagged out of lock'}")
+        if not locked:
+            problems.append(f"segment {segment} never locked")
+    result.figures.update(acquisitions=locks, acquired_symbols=judged, acquired_failing=failing)
+    return problems
+
+
+def switch_failures(data, result):
+    """Symbols out of lock around the first symbol on table 1."""
+    first = next((frame for frame in data if frame["table"] == 1), None)
+    if first is None:
+        return ["no frame on table 1"]
+    segment, number = first["key"]
+    frames = {frame["key"][1]: frame for frame in data if frame["key"][0] == segment}
+    problems = []
+    for symbol in range(number - SWITCH_BEFORE, number + SWITCH_AFTER):
+        frame = frames.get(symbol)
+        if frame is None or not frame["tag_lock"] or frame["epoch"] != first["epoch"]:
+            state = "never sent" if frame is None else "tagged out of lock" if not frame["tag_lock"] \
+                else f"in epoch {frame['epoch']}"
+            problems.append(f"symbol {symbol}, {symbol - number:+d} from the first on table 1, {state}")
+    result.figures.update(switch_symbol=number, switch_failing=len(problems))
+    return problems
 
 
 def jump_placement(scenario, lane, segment_word, seen_index, result):
@@ -1268,9 +1435,10 @@ def jump_placement(scenario, lane, segment_word, seen_index, result):
         index = seen_index[word] if 0 <= word < len(seen_index) else None
         return None if index is None else index * WORD_SAMPLES + position % WORD_SAMPLES
 
+    # The probe reads no earlier than the guard of its own backoff allows.
     at = window_check.event_samples(scenario)[0]
     origin = (segment_word + sync.lead) * WORD_SAMPLES
-    where, misplaced = probe_jumps.between(at, origin, sync.peaks[0], in_file)
+    where, misplaced = probe_jumps.between(at, origin, sync.peaks[0], in_file, backoff=sync.controls.backoff)
     if misplaced:
         result.fail(misplaced)
     if where:

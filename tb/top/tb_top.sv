@@ -863,7 +863,8 @@ module tb_top;
     train_setup();
 
     // bring-up
-    if (case_name != "not_ready" && case_name != "full_load" && case_name != "train_stuck") begin
+    if (case_name != "not_ready" && case_name != "full_load" && case_name != "train_stuck"
+        && case_name != "probe_jump_early") begin
       wait_pass(2);
       load_sparse(1);
     end
@@ -929,7 +930,7 @@ module tb_top;
         sample_reset_alone();
         stale_estimate_reset();
       end
-      (case_name == "lowpass_resets"):
+      (case_name == "lowpass_resets" || case_name == "lowpass_acquire"):
         for (int i = 0; i < reset_count; i++) begin
           wait_word(int'(reset_word[i]));
           domain_reset(0);
@@ -943,6 +944,7 @@ module tb_top;
       (case_name == "train_offset"):     train_data_case();
       (jump_case()):                     jump_case_setup();
       (case_name == "probe_jump"):       probe_jump_setup();
+      (case_name == "probe_jump_early"): probe_jump_early_setup();
       (case_name == "stop_status"):      stop_status_case();
       (case_name == "fit_refused"):      fit_refused_case();
       (case_name == "reset_registers"):  reset_registers_case();

@@ -64,12 +64,29 @@
   // RESET.sample is set and cleared in two frames back to back, some 0.4 us
   // apart, so that the jump of the case falls between the first search after
   // the reset and its probe.
-  task automatic probe_jump_setup();
-    jump_case_setup();
+  task automatic sample_pulse();
     wait_word(int'(reset_word[0]));
     $fdisplay(log_file, "reset %0d sample", now_ps());
     reg_write(A_RESET, 32'd1);
     reg_write(A_RESET, 32'd0);
+  endtask
+
+  task automatic probe_jump_setup();
+    jump_case_setup();
+    sample_pulse();
+  endtask
+
+  // Every data tone carries six bits, so table 1 goes in whole in place of
+  // the bring-up's tones 96 to 143. The burst takes about 82 us, and the
+  // step is set to 4 once it is in.
+  task automatic probe_jump_early_setup();
+    if (!case_table_given[1]) $fatal(1, "the case writes no table 1");
+    wait_pass(2);
+    table_entries.delete();
+    for (int k = 0; k < 512; k++) table_entries.push_back(case_table[1][k]);
+    load_table(1, 0);
+    reg_write(A_CONTROL, 32'd4);
+    sample_pulse();
   endtask
 
   // ==========================================================================

@@ -843,6 +843,19 @@ side over the links of section 11.3 and the low-pass channels of
 Table 3.2.3, and Table 3.2.3 gives the lock losses at both signs of the
 offset.
 
+Over a channel with a long memory the edges of the prefix copy are soft,
+because the samples just past either end still hold mostly matched
+signal, so the edge windows differ little while the window lies a few
+samples off. An acquisition can then leave the window up to about 5
+samples from the centre of the copy, where the probe and the confirmation
+pass but symbols of higher energy fail, until the loop has moved it back
+at track_kp a symbol. In the lane model (``make sweep-lock``, run
+lock-2.3) 1,280 acquisitions from a sample reset at 20 dB and +-50 ppm
+gave no failing symbol over the one-pole 0.5 channel, and over the
+one-pole 0.7 channel 14 symbols failed in the first 24 after the lock,
+with 6 lock losses, in 4 of its 640 acquisitions. One of them ran out of
+flywheel and acquired again, and the others cost one flywheel step each.
+
 Out of lock the two windows are independent. With U and V the energies of
 (a + b) and (a - b), a false pass needs U > ((1 + 2f) / (1 - 2f)) V, an
 F(nu, nu) tail, where nu is the number of independent samples in the window.

@@ -24,16 +24,17 @@ bash .ci/run
 `.ci/run` checks the tools, installs the Python packages it uses (numpy,
 pytest) and runs `make ci`, which lints the design, runs the model tests,
 the ten model runs across timing jumps and the 24 jumps between a search
-and its probe, the 48 rounds and 144 dropouts of `test-lock`, every unit
-testbench, the 33 top-level cases against the model, the three runs of the
+and its probe, the 48 rounds, 144 dropouts, 64 acquisitions and 6
+switches to data of `test-lock`, every unit testbench, the 36 top-level
+cases against the model, the three runs of the
 deskew training through the pins, the quad-SPI read timing bench, the pin
 check, the check of every synchronizer's input, synthesis of the whole
 design and packing for the device, the hold check's own cases and the
 planted-fault check. The targets run four at a time. Each target's log is
 kept in `build/ci/`, and the run ends with one line `ci: N passed, N
-failed, T s`. On a clean clone of ae4fd6f with an empty HOME, `make ci`
-gave 21 of 21 targets in 802 s and `.ci/run` took 13 min 25 s in all, on
-15 cores shared with no other run.
+failed, T s`. On a clean clone of d1e9ee0 with an empty HOME, `make ci`
+gave 21 of 21 targets in 1,371 s and `.ci/run` took 22 min 53 s in all,
+on 15 cores that the release run of d1e9ee0 shared.
 
 The tools are the open ECP5 flow as installed on the build machine: yosys
 0.69 with `read_slang` built in, nextpnr-ecp5 0.11, ecppack, Verilator
@@ -67,15 +68,16 @@ above its own rate).
 | Target            | What it does                                                   |
 |-------------------|----------------------------------------------------------------|
 | `ci`              | the CI set above                                               |
-| `test-top`        | 33 short top-level cases, every frame compared with the model, and `test-train` |
+| `test-top`        | 36 short top-level cases, every frame compared with the model, and `test-train` |
 | `test-train`      | deskew training through the pins: all pairs trained then data decoded, a stuck pair refused, a pair half a bit off failing |
 | `test-top-quick`  | normal and reset only, the check of top-level planted faults   |
 | `test-jumps`      | ten lane model runs across timing jumps, a clock skip and a deskew move, every frame against where its window lies |
 | `sweep-jumps`     | outside CI, 269 such runs: jumps of 5 to 31 samples both ways at backoffs 2, 8, 24 and 31, clock stops of 8 to 16 samples, the deskew move with 65 to 68 words held back by each of its two moves, and five jumps in a row (about 4.5 min on four workers) |
 | `test-probe-jumps` | part of `test-jumps`, 24 lane model runs at full load with a jump of 1 to 4 samples past the FFT window between a search and its probe, later at backoffs 24 to 28 and earlier at 6 to 8 |
-| `sweep-probe-jumps` | outside CI, 160 such runs at five points of the gap between the search and the probe |
-| `test-lock`       | part of CI, 48 lane model rounds from a sample-domain reset over the one-pole 0.5 and 0.7 channels at 20 dB and +-50 ppm, which must lose no lock, and 144 dark dropouts of one to two symbols, which must keep the epoch |
-| `sweep-lock`      | outside CI, 160 such rounds and 480 dropouts (about 1.5 min on four workers); fails, known issue 11 |
+| `sweep-probe-jumps` | outside CI, 384 such runs at twelve points of the gap between the search and the probe (about 15 min on four workers) |
+| `forced-probes`   | outside CI, 8,640 probes of the sync model forced 1 or 2 samples past the FFT window at backoffs 6 to 8 and 24 to 28, none of which may leave a valid pair outside its symbol |
+| `test-lock`       | part of CI, 48 lane model rounds from a sample-domain reset over the one-pole 0.5 and 0.7 channels at 20 dB and +-50 ppm, which must lose no lock, 144 dark dropouts of one to two symbols, which must keep the epoch, 64 acquisitions from a reset with no failing symbol in the first 24 after each lock, and 6 switches from the bring-up table to data with no failing symbol |
+| `sweep-lock`      | outside CI, 160 such rounds, 480 dropouts, 1,280 acquisitions and 176 switches (about 7 min on four workers); fails, known issue 11 |
 | `loop-runs`       | outside CI, lock losses and slips over three low-pass channels at both signs of the offset, one long run and 20 runs from a reset each (Table 3.2.3 of the specification) |
 | `check-sync`      | every two-flop synchronizer takes its input straight from a flip-flop of another clock, judged on the RTL as yosys elaborates it |
 | `test-top-long`   | 3,000-symbol full-load run at the clock limits                 |
@@ -126,35 +128,40 @@ and names where the overuse sits.
 
 ## Status
 
-Release 2.2 is commit e6e820b, on speed grade 7 with the pins, clocks and
-rates of release 1.0. Its release run from a clean clone passed every part
-(run release-2.2): seeds 2, 1 and 4 met every clock and hold, seed 3 missed
-sample_clk at 90.53 MHz, every crossing was bounded, and the bitstream
-packed. Release 2.1 is commit 1990cba (release-2.1), release 2.0 is f75db27
-(release-2.0), and release 1.0 is 4307922 on grade 8 (release-1.0). Later
-commits change documents, records and checks only, and the RTL and the
-model are those of e6e820b.
+Release 2.3 is commit d1e9ee0, on speed grade 7 with the pins, clocks and
+rates of release 1.0, and its RTL and model are those of 7d7914e. Its
+release run from a clean clone passed every part (run release-2.3): all
+four seeds met every clock and hold, every crossing was bounded, and the
+bitstream packed. Release 2.2 is e6e820b (release-2.2), release 2.1 is
+1990cba (release-2.1), release 2.0 is f75db27 (release-2.0), and release
+1.0 is 4307922 on grade 8 (release-1.0). Later commits change documents,
+records and checks only.
 
-Release 2.2 holds the mends of the lock test (findings R21, R28 to R33 of
-`doc/design_review.rst`: the copy test, the probe's copy test, the strict
-limit after a failure, the flywheel step on a failed copy test, the guard
-of 4 and track_kp at 8,192), the masked status in a clock stop (R22), the
-refused-fit error (R23), the reset registers (R24), the snapshot status
-flip-flops (R25), the clock and crossing verdicts (R26, R27, R34) and a
-floorplan that sizes its regions without the multiplier sites. The rows
-below give release 2.2 figures unless they name an earlier commit.
+Release 2.3 holds the mends of the lock test of findings R35 and R36 of
+`doc/design_review.rst`: the confirmed acquisition with references from
+the smaller of the probe's and the confirmation's values, the edge-window
+timing detector, the search on the 24-sample window, the guards with two
+samples of play, the strict limit only after a symbol that did not pass,
+and the probe's and the loop's whole-sample moves (run lock-2.3). Release
+2.2 holds the earlier mends of the lock test (R21, R28 to R33), the
+masked status in a clock stop (R22), the refused-fit error (R23), the
+reset registers (R24), the snapshot status flip-flops (R25), the clock
+and crossing verdicts (R26, R27, R34) and a floorplan that sizes its
+regions without the multiplier sites. The rows below give release 2.3
+figures unless they name an earlier commit.
 
 | Target | Figure | Status | Commit | Run |
 |--------|--------|--------|--------|-----|
-| 800 MS/s sustained at the clock limits | 757,651 symbols/s, 2,996 of 2,996 frames equal to the model, ADC clock +100 ppm, oscillator -100 ppm, RTL | met | e6e820b | release-2.2 |
-| Latency below 32 symbols (42.2 us), pin to pin | 14.92 us, 11.3 symbols, RTL, full load | met | e6e820b | release-2.2 |
+| 800 MS/s sustained at the clock limits | 757,651 symbols/s, 2,994 of 2,994 frames equal to the model, ADC clock +100 ppm, oscillator -100 ppm, RTL | met | d1e9ee0 | release-2.3 |
+| Latency below 32 symbols (42.2 us), pin to pin | 14.92 us, 11.3 symbols, RTL, full load | met | d1e9ee0 | release-2.3 |
 | Invalid mark within two symbols (2.64 us) | 0.10 to 1.66 us over the clock stop, signal loss, resets, fast-clock cases, the 12 dB level step and the backoff relock, RTL | met | 95dd50a | top-ci |
 | Reacquire and reconverge within 2,000 symbols | 9, 8 and 7 symbols after a clock stop, a dark input and a noise-only input (model-rerun, model-reconverge); within the 2,000 that the model tests assert after a 12 dB level step with a 300-sample jump and after a timing jump at backoff 24 | met | 3192e65, 95dd50a | model-rerun, model-reconverge, top-ci |
 | Deskew training, pairs across the capture budget | 16 pairs at settings 2 to 124, every centre within 0.92 steps of the true one against 2, then 54 of 54 frames equal and 0 PRBS errors; a stuck pair refused; a pair 50 steps off fails the comparison, RTL | met | 95dd50a | top-train, top-ci |
 | Pilot timing range | backoffs 0, 8, 16 and 24 with channel delays of -4, 0 and +4 samples and +-50 ppm at 10 dB: 3 fit_ok clears and 0 slips in 400,000 symbols each, as at zero timing error, no fit_ok on a wrong table, model | met | 80a403a | pilot-range |
 | Backoff written in lock, one-symbol dropout | 0 bit errors and no frame valid with wrong bits (RTL case backoff_relock, model test) | met | 95dd50a | top-ci |
-| Bit-exact model, CI cases | 33 of 33 top-level cases and the train run, every data frame equal, RTL; `make ci` 20 of 20 targets | met | b21e2ef, e6e820b | lock-rules, release-2.2 |
-| Invalid mark within two symbols where the window no longer holds the symbol | top-level cases jump_early, jump_late, clock_skip, deskew_move, jump_repeat and probe_jump pass; 264 of 269 sweep-jumps runs and 160 of 160 sweep-probe-jumps runs pass, model (known issues 10 and 33) | met in probability | e6e820b | lock-rules, model-lock-test |
+| Bit-exact model, CI cases | 36 of 36 top-level cases and the train run, every data frame equal, RTL; `make ci` 21 of 21 targets | met | d1e9ee0 | release-2.3 |
+| Invalid mark within two symbols where the window no longer holds the symbol | top-level cases jump_early, jump_late, clock_skip, deskew_move, jump_repeat, probe_jump and probe_jump_early pass; 264 of 269 sweep-jumps runs and 384 of 384 sweep-probe-jumps runs pass, and no probe forced past the FFT window leaves a valid pair outside its symbol in 8,640, model (known issues 10 and 33) | met in probability | d1e9ee0 | lock-2.3 |
+| No symbol failing in lock while the FFT window holds it, after a reset over the one-pole channels and at the switch from the bring-up table to data | top-level cases lowpass_acquire, bringup_switch and lowpass_resets pass, RTL; 176 of 176 switches at backoffs 8 and 26 to 31 pass; 76 of 80 runs of 16 acquisitions pass, 14 failing symbols and 6 losses in 1,280 acquisitions, all over the one-pole 0.7 channel, model (known issue 11) | not met | d1e9ee0 | lock-2.3 |
 | Every reset alone in mid-traffic, access in the first cycle after it | sample, tone, link and board resets and quad-SPI frames cut by chip select, each against Table 7.3 of the specification | met | 95dd50a | top-ci |
 | Monitor at the top level | snapshot of 15 pairs read over quad-SPI and replayed, SNR reads equal to the model, PRBS counters equal at three copies | met | 95dd50a | top-ci |
 | ADC setup port at the top level | 101 checks at the pins in 4- and 3-wire mode, divider 0 stored as 1, `adc_spi_master.sv` 97.5 % line coverage (release 1.0) | met | 95dd50a, 4307922 | top-ci, release-1.0 |
@@ -162,33 +169,31 @@ below give release 2.2 figures unless they name an earlier commit.
 | Zero PRBS errors at full load over 2,000 symbols | 7,003,260 bits, 0 errors (model); 7,009,200 bits, 0 errors (RTL) | met | 3192e65, 1990cba | model-rerun, release-2.1 |
 | Hitless table swap both ways | four swaps, 0 errors, 157 not-ready symbols invalid (model); swap case equal (RTL) | met | 3192e65, 95dd50a | model-rerun, top-ci |
 | Sampling offset of +-50 ppm | 33 word crossings each way, no loss of lock, 0 errors, model | met | 3192e65 | model-rerun |
-| Every unit a third faster than its clock, grade 7 | every unit and clock out of context against its own constraint; least margin the split's sample_clk at 141.14 MHz against 133.01, the equalizer 131.16 MHz against 100; the capture has no out-of-context target (known issue 4) | met | ac3a844, 89850b6 | release-2.1 |
+| Every unit a third faster than its clock, grade 7 | every unit and clock out of context against its own constraint; least margin the split's sample_clk at 141.14 MHz against 133.01, the equalizer 131.16 MHz against 100; the sync unit of 7d7914e at 142.98 MHz against 133.01; the capture has no out-of-context target (known issue 4) | met | ac3a844, 89850b6, 7d7914e | release-2.1, lock-2.3 |
 | Every unit a third faster than its clock, grade 8 | every unit and clock out of context on the RTL of release 2.0 | met | 6edcf66 | grade8-2.0 |
-| Whole device meets every clock, grade 7, committed seed and one other | committed seed 2 at tone 92.92, sample 102.88, link 115.04, host 62.72, qspi 137.16 MHz; seed 1 at 88.63, 108.86, 131.22, 72.50 and 153.75 MHz; seed 4 at 86.38, 107.85, 128.11, 61.44 and 117.65 MHz; seed 3 missed sample_clk at 90.53 MHz | met | e6e820b | release-2.2, pnr-grade7-2.2 |
+| Whole device meets every clock, grade 7, committed seed and one other | committed seed 2 at tone 77.37, sample 103.36, link 124.27, host 76.72, qspi 148.96 MHz; seeds 1, 3 and 4 meet every clock, least margin seed 3's sample_clk at 101.75 MHz (known issue 41) | met | d1e9ee0 | release-2.3 |
 | Whole device meets every clock, grade 8 | release 1.0: all four seeds met every clock. RTL of release 2.0: all four seeds met every clock and hold, committed seed 1 at tone 107.35, sample 113.51, link 157.75, host 84.31, qspi 175.25 MHz; not run on the RTL of release 2.1 | met (release 2.0) | 4307922, 6edcf66 | release-1.0, grade8-2.0 |
-| Hold on every clock, grade 7 | seeds 1 to 4: no nextpnr hold line, hold bound met with the grade 7 figures, worst slack 0.329 ns | met | e6e820b | release-2.2 |
-| Every crossing listed and bounded in routed delays | seeds 1 to 4, grade 7: all 28 rows of Table 8.1 found, no path in no table, 1,478 data paths of 25 clock pairs within their bounds, worst 9.656 ns against 13.333 (host_clk to tone_clk, seed 2); host_rst to the quad-SPI request toggle 1.116 to 2.170 ns against 10 ns | met | e6e820b | release-2.2, crossing-reset |
+| Hold on every clock, grade 7 | seeds 1 to 4: no nextpnr hold line, hold bound met with the grade 7 figures, worst slack 0.290 ns | met | d1e9ee0 | release-2.3 |
+| Every crossing listed and bounded in routed delays | seeds 1 to 4, grade 7: all 28 rows of Table 8.1 found, no path in no table, 1,478 data paths of 25 clock pairs within their bounds, worst 10.556 ns against 13.333 (host_clk to tone_clk, seed 2); host_rst to the quad-SPI request toggle 1.345 to 1.591 ns against 10 ns | met | d1e9ee0 | release-2.3, crossing-reset |
 | Every synchronizer fed by a flip-flop of its source clock | 53 of 53 synchronizers (`check-sync`, three reset views accepted by name, known issue 35) | met | b21e2ef | lock-rules |
-| Units within a tenth of release 1.0 | every unit synthesized alone within 1.10 of release 1.0 in LUTs, flip-flops, EBR and multipliers; the sync unit at 6,256 LUTs against 6,260 | met | e6e820b | release-2.2 |
-| Constraints unchanged from release 1.0 | every pin, bank, I/O standard and FREQUENCY statement equal to 4307922 | met | e6e820b | release-2.2 |
-| Line coverage of the RTL at least 90 % | 96.8 % (3,753 of 3,877 lines) over the CI cases | met | e6e820b | release-2.2 |
-| Smoke test on the synthesized netlist | normal case, 60 of 60 frames equal to the model; monitor netlist passes | met | e6e820b | release-2.2 |
-| Four-state run, no unknown control output after reset | normal and reset in Icarus, 60 and 43 frames equal | met | e6e820b | release-2.2 |
-| Bitstream packs | from the grade 7 route of committed seed 2, 1,366,914 bytes | met | e6e820b | release-2.2 |
+| Units within a tenth of release 1.0 | every unit synthesized alone within 1.10 of release 1.0 in LUTs, flip-flops, EBR and multipliers; the sync unit at 6,135 LUTs against 6,260 | met | d1e9ee0 | release-2.3 |
+| Constraints unchanged from release 1.0 | every pin, bank, I/O standard and FREQUENCY statement equal to 4307922 | met | d1e9ee0 | release-2.3 |
+| Line coverage of the RTL at least 90 % | 96.8 % (3,766 of 3,892 lines) over the CI cases | met | d1e9ee0 | release-2.3 |
+| Smoke test on the synthesized netlist | normal case, 60 of 60 frames equal to the model; monitor netlist passes | met | d1e9ee0 | release-2.3 |
+| Four-state run, no unknown control output after reset | normal and reset in Icarus, 60 and 43 frames equal | met | d1e9ee0 | release-2.3 |
+| Bitstream packs | from the grade 7 route of committed seed 2, 1,362,142 bytes | met | d1e9ee0 | release-2.3 |
 | Every port has its pin and I/O standard | 46 ports, 74 pins, check-pins and the pin table | met | 1990cba | release-2.1 |
-| Every external interface has a timing budget | ADC capture 1,290 and 1,067 ps on grades 8 and 7 with the trained centre's error of 2 steps (top-train, doc/interface.rst 2.3); link 590 and 532 ps a side, quad-SPI read 10.1 and 9.7 ns, quad-SPI input 4.95 and 4.90 ns, ADC setup SPI 19.4 and 19.1 ns at divider 1 (io-budgets); io release after cs_n 8.141 ns against 10 ns in the routed delays of grade 7 seed 2; assumed figures marked | met | e6e820b, ce683d3 | release-2.2, top-train, io-budgets |
-| Resources | 26,124 LUT4, 10,522 CCU2C, 46,268 FF, 460 distributed RAMs, 80 EBR, 136 of 156 MULT18X18D | reported | e6e820b | release-2.2 |
+| Every external interface has a timing budget | ADC capture 1,290 and 1,067 ps on grades 8 and 7 with the trained centre's error of 2 steps (top-train, doc/interface.rst 2.3); link 590 and 532 ps a side, quad-SPI read 10.1 and 9.7 ns, quad-SPI input 4.95 and 4.90 ns, ADC setup SPI 19.4 and 19.1 ns at divider 1 (io-budgets); io release after cs_n 8.423 ns against 10 ns in the routed delays of grade 7 seed 2; assumed figures marked | met | d1e9ee0, ce683d3 | release-2.3, top-train, io-budgets |
+| Resources | 26,347 LUT4, 10,381 CCU2C, 45,882 FF, 460 distributed RAMs, 80 EBR, 136 of 156 MULT18X18D | reported | d1e9ee0 | release-2.3 |
 | Planted faults caught by CI | 26 of 26 caught (24 in the RTL, 2 in the pin constraints), 3 equivalent, 2 that do not build and 2 whose line is gone kept with their reasons | met | 95dd50a | top-ci, table tests/mutants/table.tsv |
 
 ## Known issues
 
-Each entry gives the issue and its reason. Release 2.1 met every target of
-the table above that it lists. Entries 31 to 36 are faults found after it,
-each with a test that fails on the design as it stands. The entries are
+Each entry gives the issue and its reason. The entries are
 weaknesses, limits of the checks and margins that a later change may use
 up.
 
-1. Grade 8 was not closed again for releases 2.1 and 2.2. Its latest figures are
+1. Grade 8 was not closed again for releases 2.1, 2.2 and 2.3. Its latest figures are
    those of the RTL of release 2.0 (run grade8-2.0), on which seed 2 left
    538 constrained cells outside their regions against the 490 then
    allowed, though it met every clock and hold, so `flow/seed` names seed
@@ -196,15 +201,15 @@ up.
    release were not run again.
 2. The growth check takes its verdict on each unit synthesized alone, and
    every unit is within 1.10 of release 1.0. The count by name is printed
-   beside it and still marks the host port (1,825 LUTs against 626 on
-   e6e820b),
+   beside it and still marks the host port (1,864 LUTs against 626 on
+   d1e9ee0),
    because synthesis named the host read multiplexer after the monitor in
    release 1.0 and after the host port once each group registered its read
    word (section 3.10 of the specification, run release-2.1). The
    capture's flip-flops stand at 403 of the 404 that a tenth allows (1.095,
    with the pattern checker) and the pilot's at 1.083, and the sync unit's
-   LUTs at 6,256 of the 6,260 allowed, so a later change of any of them
-   has almost no room.
+   LUTs at 6,135 of the 6,260 allowed (run release-2.3), so a later change
+   of any of them has little room.
 3. The grade 7 closure of release 2.1 is thin on sample_clk. Committed
    seed 2 meets it at 105.76 MHz and seed 1 at 100.17 MHz, and seeds 3
    and 4 miss it at 99.61 and 99.73 MHz, by 0.4 % and 0.3 %. The worst path
@@ -219,8 +224,9 @@ up.
    routed every seed with the same strip as round 3 was not found. A later
    change of the host port, the sync unit or the capture may bring the
    divergence or the sample_clk miss back. The floorplan leaves about
-   2,100 of 101,580 packed cells to the placer, and 382 to 462 constrained cells
-   end outside their region and margin against the 495 (0.5 %) that
+   2,100 of 101,081 packed cells to the placer, and 292 to 452 constrained
+   cells (run release-2.3) end outside their region and margin against the
+   494 (0.5 %) that
    `flow/check_regions.py` allows, because the annealing of nextpnr 0.11
    moves a displaced cell without testing its region.
 4. The capture has no out-of-context target, because nextpnr places a
@@ -265,8 +271,10 @@ up.
    Table 3.5.4 draw the pilot noise apart from the sync unit's and leave
    out the FFT, the split, interference between tones and the bend of the
    channel phase (run pilot-range).
-10. The sync loop slips about once in 40 symbols at 0 ppm from noise with
-    track_kp at 8,192. Every slip is tagged and harmless downstream. A
+10. The sync loop slips once in 13 to 17 symbols either way at 0 ppm,
+    with track_kp at 8,192 and the whole-sample move of section 3.2.5 of
+    the specification (Table 3.2.3, run lock-2.3). Every slip is tagged
+    and followed by the pilot prediction. A
     timing move beyond what the FFT window can take is caught by the copy
     test of section 3.2.3 of the specification in probability, not with
     certainty. At the first breaking move a symbol passes it with a
@@ -274,16 +282,19 @@ up.
     samples (backoffs 4 and 28), and a symbol after one that did not pass
     returns to lock only within the strict limit, with a probability of
     about 0.016, for a white signal at high SNR. In `make sweep-jumps`
-    (269 model runs, at 2ca7d53) 264 pass. A jump of 5 samples earlier at
+    (269 model runs, at 7d7914e) 264 pass. A jump of 5 samples earlier at
     backoff 2 and one of 5 later at backoff 31, 3 and 4 samples past the
     FFT window with 4 unmatched samples in the lock window, left 3 and 1
     valid frames with their
     windows past the prefix and no wrong bit, and the DESKEW runs are entry
     33. A jump between a search and its probe locks at the moved window
-    only if the probe passes its own copy test and the next symbol the
-    strict limit, about 0.037 for 4 unmatched samples and 3e-3 for 6.
-    `make sweep-probe-jumps` passed 160 of 160 runs (100 of 160 before the
-    probe's copy test).
+    only if the probe and the confirmation both pass the probe's copy
+    test, about 0.03 for 4 unmatched samples, 8e-3 for 5 and 2e-3 for 6,
+    and the references then take the smaller values of the two windows.
+    `make sweep-probe-jumps` passed 384 of 384 runs on 7d7914e (380 on
+    4564c2c), and in `make forced-probes` no probe forced 1 or 2 samples
+    past the FFT window left a valid pair outside its symbol in 8,640
+    (264 on 4564c2c).
 11. The false-loss rate of the lock test is analytic for noise (section
     3.2.4 of the specification). The mismatch that the link leaves in the
     lock window is measured only (run model-lock-test, 2ca7d53). On the
@@ -291,19 +302,26 @@ up.
     symbols at either sign of the offset, on a link with 2 GHz optics 0.65,
     and with an ideal DAC as well one symbol failed at 1.66 at 0 ppm and
     cost one flywheel step, so one false loss a year is not shown for such
-    wide links. At backoffs 2 and 31 the lock window ends 1 sample from an
-    end of the prefix, and on the 2 GHz link the lane lost lock 3 to 5
-    times after the reacquisition that follows a jump. Over the low-pass
-    channels of Table 3.2.3 no run of the sync model lost lock, at either
-    sign of 50 ppm and in 20 runs from a reset each (`make loop-runs`).
-    Over the same channels in the lane model with a 2 GHz link, `make
-    sweep-lock` fails: 3 of 160 rounds from a reset over the one-pole 0.7
-    channel lost lock once, each when the first symbol after the probe
-    missed the strict limit (2 P- at 0.30 to 0.37 of the copy test's limit
-    against 0.25), at a cost of one flywheel step and no acquisition. Half
-    the limit for that symbol lost none in the same runs and kept every
-    other figure, but its netlist did not close grade 7 (a0ef11a, run
-    lock-rules), so it was taken back. `make test-lock` in CI passes.
+    wide links. On the 2 GHz link the lane lost lock 3 to 5 times after
+    the reacquisition that follows a jump at backoffs 2 and 31. That run
+    used the guards and the detector of release 2.2 and was not made
+    again. At backoff 31 the lock window still starts 1 sample inside the
+    prefix copy. Over the low-pass channels of Table 3.2.3 no run of the
+    sync model lost lock, at either sign of 50 ppm and in 20 runs from a
+    reset each (`make loop-runs`). In the lane model `make sweep-lock`
+    fails 4 of its 336 runs on 7d7914e, each one round of 16
+    acquisitions from a reset over the one-pole 0.7 channel at 20 dB: 14
+    symbols failed in the first 24 after the lock and the lane lost lock
+    6 times in 640 acquisitions over that channel, one of them ending in
+    a new acquisition (286 of 336 passed on 4564c2c). Over 12 taps of
+    memory the ends of the prefix copy are soft, so the edge windows
+    differ by only 2 to 10 % of 2E while the window lies 4 to 6 samples
+    off, and an acquisition can leave it there for several symbols
+    (section 3.2.4). Four variants of the probe's move and of the loop
+    after the lock brought the misses down to 1 run but not to none, and
+    none was carried into the RTL (run lock-2.3). Every switch from the
+    bring-up table to data in the same set passes, and `make test-lock`
+    in CI passes.
 12. The test transmitter's level of 10.5 ADC steps RMS leaves 1.3 dB to
     clipping and depends on the loading table. The 25 km link carries 1,683
     to 1,795 bits a symbol at that level, and full load (6 bits on 495 tones)
@@ -405,16 +423,18 @@ up.
     register. `plant-pnr-checks` needs a routed committed seed and is
     not part of CI.
 32. The probe's copy test compares the mismatch with the probe's own
-    energy, so a prompt acquisition needs about 13 dB at the converter.
-    A probe passes with a probability of 0.86 at 13 dB and 0.13 at 10 dB
-    for a window of mean energy, and less on a low-pass channel, whose
+    energy, and the confirmation must pass it too, so a prompt
+    acquisition needs about 13 dB at the converter. An attempt succeeds
+    with a probability of 0.74 at 13 dB, 0.37 at 12 dB and 0.02 at 10 dB
+    for windows of mean energy, and less on a low-pass channel, whose
     window energy varies from symbol to symbol (section 3.2.4). Below
     13 dB a symbol after a failure also seldom meets the strict limit, so
     one failure then often costs a reacquisition. In the faint-bound bench
     a signal that returned 12 dB down at 10 dB reacquired after 20 symbols
     with a second lock loss, and that case now runs from 28 dB. The PRBS
-    case runs at 10.5 dB instead of 9 dB, where the lane did not lock
-    within its 64 symbols.
+    case counts its errors at 10.5 dB instead of 9 dB, and it acquires at
+    12.5 dB and steps 2 dB down before its payload, because at a flat
+    10.5 dB the model needed 7 searches.
 33. A DESKEW move in traffic holds back words twice (section 3.1.1 of the
     specification). When the two moves hold back exactly 132 words, one
     whole symbol, the window keeps its timing, the lane stays in lock and
@@ -436,7 +456,7 @@ up.
     on the elaborated RTL.
 36. The floorplan sizes the sync band at a density of 0.67 and every other
     region at the lowest density from 0.55 at which all fit, 0.72 on
-    e6e820b, and fails above 0.75 (run pnr-grade7-2.2). The grade 7 margin
+    d1e9ee0, and fails above 0.75 (run pnr-grade7-2.2). The grade 7 margin
     then rests on the synthesis of the whole design: on a0ef11a, whose
     only change was in the sync control, the regions needed 0.74, seeds 2
     and 4 missed sample_clk at 93.41 and 99.95 MHz and seeds 1 and 3
@@ -466,9 +486,36 @@ up.
 40. The crossing check holds every data path to its pair's bound as well as
     its row's, which is tighter than Table 8.1 for rows 5, 7 and 26 (run
     pnr-checks).
-41. Release 2.2 closes grade 7 with thin margins. On the committed seed 2
-    sample_clk meets 102.88 MHz, 2.9 % above its clock, and seed 3 misses
-    at 90.53 MHz on a reset path inside the split (`split.sample_rst` to
-    `split.slot_tag_b`, 9.96 ns of routing with a hop of 34 rows), which
-    also missed on a seed of release 2.1. Registering the split's start
-    would shorten it and was not made. Grade 8 was not run again.
+41. Release 2.3 closes grade 7 with thin margins. On the committed seed 2
+    tone_clk meets 77.37 MHz, 3.2 % above its clock, on a path inside the
+    monitor's PRBS checker (`observe.prbs.entry5` to the reset of
+    `observe.prbs.have_previous`, 10.30 ns of its 12.93 ns in routing),
+    which release 2.2 met at 92.92 MHz on the same RTL of that unit.
+    sample_clk meets 103.36 MHz on seed 2 and 101.75 MHz on seed 3 (run
+    release-2.3). In release 2.2 seed 3 missed sample_clk at 90.53 MHz on
+    a reset path inside the split (`split.sample_rst` to
+    `split.slot_tag_b`), which also missed on a seed of release 2.1.
+    Registering the split's start would shorten it and was not made.
+42. The faint bench of `make test-sync` runs at backoff 8 and holds no
+    failing confirmation. A model that takes both references from the
+    probe alone, or that holds the first symbol after the confirmation to
+    the strict limit, still passes it. The lane model runs of `make
+    test-lock` fail 9 of 34 on the model of 4564c2c, which does both, but
+    no check plants either rule alone.
+43. On the RTL of 4564c2c the top-level case probe_jump_early fails only
+    its frame compare against the present model. With the model of
+    4564c2c its valid frames come from windows 1 sample past the prefix
+    and carry the transmitted bits, and in about 460 jump positions of
+    that model only 4 gave a valid frame with a wrong bit, none of them in
+    a short case. The case therefore judges both the bits and where each
+    valid window lies, the latter from the model.
+44. lowpass_acquire sends one bit on every data tone over the one-pole 0.7
+    channel at 20 dB, where the upper tones lie about 15 dB below the
+    lower ones, and its valid frames carry 23 bit errors in 51,975 in the
+    model and the RTL alike. bringup_switch carries 1 in 8,910 on the
+    first data symbols. Both cases judge lock only.
+45. The model figure runs recorded in `runs/model-*.md`, run pilot-range
+    and the figures of the specification taken from them (among them the
+    window lag of up to 3.9 samples after an acquisition at 50 ppm and the
+    sampling-offset runs of section 11) were made with the sync unit of
+    release 2.2 or earlier and were not run again on 7d7914e.

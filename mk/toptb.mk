@@ -73,13 +73,18 @@ TOPTB_TRAIN      = timeout 600 $(TOPTB_BUILD)/obj/tb_top +case=$(1) +hex=tests/c
 TOPTB_TRAINING ?= test-train
 
 test-top: $(TOPTB_TRAINING)
+# The three runs go side by side, because they set the length of CI.
 test-train: $(TOPTB_BUILD)/obj/tb_top tests/cases/lane_train.hex tests/cases/lane_train.events
 	@rm -rf $(TOPTB_TRAIN_DIR); mkdir -p $(TOPTB_TRAIN_DIR); status=0; \
 	for case in train train_stuck train_offset; do \
-	  start=$$(date +%s); \
-	  $(call TOPTB_TRAIN,$$case) || test $$case = train_offset || status=1; \
-	  seconds=$$(( $$(date +%s) - start )); \
-	  echo "$$(grep -h ': testbench\|^FAIL' $(TOPTB_TRAIN_DIR)/$$case.out || echo "$$case: no result"), $$seconds s"; \
+	  ( start=$$(date +%s); \
+	    $(call TOPTB_TRAIN,$$case); echo $$? > $(TOPTB_TRAIN_DIR)/$$case.status; \
+	    echo $$(( $$(date +%s) - start )) > $(TOPTB_TRAIN_DIR)/$$case.seconds ) & \
+	done; \
+	wait; \
+	for case in train train_stuck train_offset; do \
+	  test "$$(cat $(TOPTB_TRAIN_DIR)/$$case.status 2>/dev/null)" = 0 || test $$case = train_offset || status=1; \
+	  echo "$$(grep -h ': testbench\|^FAIL' $(TOPTB_TRAIN_DIR)/$$case.out || echo "$$case: no result"), $$(cat $(TOPTB_TRAIN_DIR)/$$case.seconds 2>/dev/null) s"; \
 	done; \
 	$(PYTHON) model/tools/top_compare.py --cases tests/cases train=$(TOPTB_TRAIN_DIR)/train.log.txt \
 	  || status=1; \

@@ -32,9 +32,9 @@ check, the check of every synchronizer's input, synthesis of the whole
 design and packing for the device, the hold check's own cases and the
 planted-fault check. The targets run four at a time. Each target's log is
 kept in `build/ci/`, and the run ends with one line `ci: N passed, N
-failed, T s`. On a clean clone of d1e9ee0 with an empty HOME, `make ci`
-gave 21 of 21 targets in 1,371 s and `.ci/run` took 22 min 53 s in all,
-on 15 cores that the release run of d1e9ee0 shared.
+failed, T s`. On a clean clone of 77f6288 with an empty HOME, `make ci`
+gave 21 of 21 targets in 1,179 s and `.ci/run` took 19 min 41 s in all,
+on 15 cores shared with no other run. test-top sets that length.
 
 The tools are the open ECP5 flow as installed on the build machine: yosys
 0.69 with `read_slang` built in, nextpnr-ecp5 0.11, ecppack, Verilator
@@ -400,9 +400,9 @@ up.
     when the signal returns at a symbol start; a step inside a symbol
     gives a failing symbol that is not faint, and the flywheel ends the
     lock as before.
-29. Each training run of `make test-train` takes over two minutes in
-    Verilator, most of it in time-outs of settings that lose the word
-    alignment. The procedure of section 4.6 of `doc/interface.rst` turns
+29. The training runs of `make test-train` take 292 and 279 s in
+    Verilator (run side by side, on 77f6288), most of it in time-outs of
+    settings that lose the word alignment. The procedure of section 4.6 of `doc/interface.rst` turns
     the converter to its pattern before it enables the checker, so about
     150 pattern words reach the symbol sync before it is held. RTL and
     model agree on this, and enabling the checker first would avoid it. A

@@ -4,6 +4,7 @@
 # ==========================================================================
 
 import argparse
+import functools
 import sys
 import time
 from pathlib import Path
@@ -42,6 +43,8 @@ AFTER    = 9
 MOVES = ((6, 7), (7, 8), (8, 9), (8, 10), (24, -9), (26, -7), (27, -6), (28, -5), (28, -6))
 
 
+# Every trial of a worker reads the same stream, so it is built once.
+@functools.lru_cache(maxsize=1)
 def stream():
     full = loading.full_table()
     scenario = cases.Scenario("forced", SYMBOLS, link=cases.IDEAL_LINK, delay=float(DELAY),

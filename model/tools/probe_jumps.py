@@ -14,7 +14,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 sys.path.append(str(Path(__file__).resolve().parents[1]))
 
 import dmt
-from dmt import cases, lane, loading
+from dmt import cases, lane, loading, sync
 from dmt.params import N_FFT, N_SYM, WORD_SAMPLES
 
 import model_runs
@@ -43,15 +43,6 @@ SEARCH_SPAN = 4 * N_SYM
 PROBE_AHEAD = 3 * N_SYM
 WINDOW      = 24
 EDGE        = 8
-
-
-def guard(backoff):
-    if backoff < 2:
-        return backoff
-    for last, samples in ((6, 2), (7, 3), (24, 4), (25, 5), (30, 6)):
-        if backoff <= last:
-            return samples
-    return 7
 
 
 def probe_reads(guard_samples):
@@ -139,7 +130,7 @@ def between(at, origin, peak, in_stream=lambda position: position, backoff=None)
     from the search to the jump and from the jump to the probe, and a
     failure text or None.
     """
-    guard_samples = 0 if backoff is None else guard(backoff)
+    guard_samples = 0 if backoff is None else sync.lock_guard(backoff)
     tail = origin + peak + PROBE_AHEAD + guard_samples
     searched = in_stream(origin + FILL_WORDS * WORD_SAMPLES + SEARCH_SPAN - 1)
     probed = in_stream(tail - probe_reads(guard_samples))

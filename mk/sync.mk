@@ -131,7 +131,7 @@ loop-runs:
 # Probes forced 1 or 2 samples past the FFT window at backoffs 6 to 8 and
 # 24 to 28, 8,640 trials of the symbol sync alone, with the probes that
 # passed and the trials that sent a valid pair outside its symbol. Outside
-# CI, about half a minute on six workers.
+# CI, a few seconds on six workers.
 forced-probes:
 	@mkdir -p $(SYNC_BUILD)
 	timeout 1200 $(PYTHON) model/tools/forced_probes.py --jobs 6 > $(SYNC_BUILD)/forced_probes.txt 2>&1; \

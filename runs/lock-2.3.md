@@ -68,6 +68,16 @@ lay 1 sample outside their symbols, all with the transmitted bits. The
 five sweep-jumps misses of 7d7914e are those of release 2.2 (README known
 issues 10 and 33).
 
+The commit message of 3da3b25 gives no failing symbol in 768
+acquisitions. That figure came from a script outside the tree, with its
+own seeds and reset placement, and sweep-lock, written afterwards from the
+specification, found 43 failing symbols on the same model.
+
+`make ooc-sync` on 7d7914e, grade 7, reached 142.98 MHz against its 133.01
+MHz constraint (135.21 MHz on an uncommitted version with the
+whole-sample move at ref / 32), and `make check-growth` gave the sync unit 6,135 LUTs against
+the 6,260 allowed.
+
 The loop runs of 3da3b25 lost lock 5 times just after an acquisition,
 because the loop at 1/8 sample a symbol pulled a window that the probe
 had left near an end of the copy back too slowly. A whole-sample move at

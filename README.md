@@ -32,8 +32,8 @@ check, the check of every synchronizer's input, synthesis of the whole
 design and packing for the device, the hold check's own cases and the
 planted-fault check. The targets run four at a time. Each target's log is
 kept in `build/ci/`, and the run ends with one line `ci: N passed, N
-failed, T s`. On a clean clone of 77f6288 with an empty HOME, `make ci`
-gave 21 of 21 targets in 1,179 s and `.ci/run` took 19 min 41 s in all,
+failed, T s`. On a clean clone of e822979 with an empty HOME, `make ci`
+gave 21 of 21 targets in 1,125 s and `.ci/run` took 18 min 47 s in all,
 on 15 cores shared with no other run. test-top sets that length.
 
 The tools are the open ECP5 flow as installed on the build machine: yosys

@@ -55,6 +55,7 @@ first hop of 3.72 ns. The other three seeds meet it by 8.5 to 27.3 %.
 | d1e9ee0 | shared with this release run   | 1,371 s | 22 min 53 s | 21 of 21 |
 | 03e6966 | otherwise idle                 | 1,347 s | 22 min 30 s | 21 of 21 |
 | 77f6288 | otherwise idle                 | 1,179 s | 19 min 41 s | 21 of 21 |
+| e822979 | otherwise idle                 | 1,125 s | 18 min 47 s | 21 of 21 |
 
 test-top sets the length, and in it the three training runs took 328, 249
 and 52 s one after another. 77f6288 runs them side by side (292, 279 and

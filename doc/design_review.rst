@@ -880,7 +880,10 @@ Release 2.2 was checked again from its pins against the specification,
 the interface document and the requirements. Table 9.1 lists the two
 findings of the lock test that remained. Both are mended in one change of
 the lock test for release 2.3, and the covers were written from the
-specification by authors who did not write the mends.
+specification by authors who did not write the mends. Release 2.3 left 4
+of 80 runs of acquisitions over the one-pole 0.7 channel failing, and
+release 2.4 completes the mend of R36 with the search on the mismatch of
+the 32-sample span.
 
 .. list-table::
    :header-rows: 1
@@ -905,7 +908,7 @@ specification by authors who did not write the mends.
      - The symbol after the probe confirms the acquisition with the
        probe's own test, or the unit searches again, and both references
        take the smaller of the two windows' values. A probe whose edge
-       windows differ by more than 2E / 32 moves the confirmation and the
+       windows differ by more than 2E / 64 moves the confirmation and the
        first captured symbol 2 samples toward the smaller mismatch
        (sections 3.2.2 and 3.2.3 of the specification).
      - test-top case probe_jump_early; test-probe-jumps (24 model runs, in
@@ -927,15 +930,16 @@ specification by authors who did not write the mends.
        the data timing while every symbol passed.
      - serious
      - The timing detector weighs the mismatch of two 24-sample windows
-       that span the 32-sample prefix copy, the search sums the 24-sample
-       correlation that the probe judges, the guard leaves the lock
+       that span the 32-sample prefix copy, the guard leaves the lock
        window 2 samples of play on both sides from backoff 2 to 30, the
        strict limit applies only after a symbol that did not pass, and a
        wide edge difference in lock moves the window a whole sample
-       (sections 3.2.2, 3.2.3 and 3.2.5).
-     - test-top cases lowpass_acquire and bringup_switch; test-lock (4 runs
-       of 16 acquisitions and 6 switches to data, in CI); sweep-lock
-       (1,280 acquisitions and 176 switches, outside CI), 332 of 336 runs
-       passing against 286 on the design before the mend, the 4 misses
-       acquisitions over the one-pole 0.7 channel (README known issue
-       11); loop-runs (Table 3.2.3)
+       (release 2.3). The search sums the mismatch of the two edge windows
+       and places the probe tail at the smallest sum, where the whole span
+       fits the copy (release 2.4, sections 3.2.2, 3.2.3 and 3.2.5).
+     - test-top cases lowpass_acquire, lowpass_early_window and
+       bringup_switch; test-lock (4 runs of 16 acquisitions and 6
+       switches to data, in CI); sweep-lock (1,280 acquisitions and 176
+       switches, outside CI), 336 of 336 runs passing against 332 on
+       release 2.3 and 286 on the design before the mend; loop-runs
+       (Table 3.2.3)

@@ -618,7 +618,9 @@ the sums
 over the 24 samples n = m - 23 to m, with 16 multipliers for the 8 samples
 of a cycle. The correlation is 4C = P+ - P- and the energy of both windows
 is 2E = P+ + P-, so the lock test needs no division, and 2E - 4C = 2 P- is
-the mismatch of the window. The multipliers are instantiated with their own
+the mismatch of the window. The correlator carries 2E and the mismatch 2 P-
+of every window, and the lock test forms 4C = 2E - 2 P- where it needs the
+correlation. The multipliers are instantiated with their own
 input and output registers, because yosys leaves those registers in the
 fabric and the routing to and from them missed grade 7. A tail position m
 marks a symbol whose 32-sample prefix copy ends at m - 1024, and its FFT
@@ -634,18 +636,22 @@ counts samples from that first word.
 
 The search starts 132 words after the first nonzero word, when the delay
 line is full, and 132 words after the end of a training hold (section
-3.2.7). It sums floor(4C / 128) at each of the 1,056 positions of a symbol
-over 4 consecutive symbols, in 18-bit accumulators that cannot overflow.
-The largest sum of the last of the 4 symbols gives the peak, the first one
-in time on a tie. The peak marks a 24-sample window that matches its copy.
-The probe takes the same window three periods later as its lock window
-(section 3.2.3), so the probe tail lies 3 periods and the guard g after the
-peak. The probe is judged with the correlation test and the probe's copy
-test of section 3.2.3.
-If it fails, a new search starts 16 words after the probe position. If it
-passes, epoch and acquisitions are incremented, tag.window restarts at 0
-and capture starts with the second symbol after the probe, which is the
-first symbol of a pair.
+3.2.7). At each of the 1,056 positions m of a symbol it sums, over 4
+consecutive symbols, floor(M(m) / 128) + floor(M(m - 8) / 128), where M is
+the mismatch 2E - 4C of the 24-sample window that ends at m. The two
+windows are the edge windows of section 3.2.5 for a tail at m, so the sum
+is the mismatch of the 32-sample span that a prefix copy ending at m
+would fill, with its middle 16 samples counted twice. The accumulators are
+unsigned and 18 bits wide, and they cannot overflow, since a window's
+mismatch is below 2^22. The smallest sum of the last of the 4 symbols gives
+the peak, the first one in time on a tie. The peak is the tail position at
+which the whole span best matches its copy, and the probe tail lies 3
+periods after it. The probe is judged with the correlation test and the
+probe's copy test of section 3.2.3 on the lock window g samples before its
+tail. If it fails, a new search starts 16 words after the probe position.
+If it passes, epoch and acquisitions are incremented, tag.window restarts
+at 0 and capture starts with the second symbol after the probe, which is
+the first symbol of a pair.
 
 The symbol between them confirms the acquisition. It must pass the
 correlation test and the same copy test against its own energy. If it
@@ -653,6 +659,25 @@ fails, a new search starts 16 words after its tail position and no lock
 loss is counted. If it passes, the unit is in lock and sym_lock rises with
 its decision. The two tests judge independent data, so a window that the
 probe passed by chance must pass twice.
+
+The search takes the mismatch of the span and not the correlation of one
+window, because the correlation of a window inside the prefix copy follows
+the energy of its samples. Over a channel with memory the samples just
+inside the start of the copy still carry the tail of the previous symbol,
+and that costs the correlation less than the data's energy moves it from
+one position to the next. The largest correlation therefore fell anywhere
+in a span of about 15 positions, up to about 8 samples before the point
+where the timing loop of section 3.2.5 settles, and a window of least
+mismatch still fell anywhere in the 9 positions at which a 24-sample window
+fits the copy. Inside the copy the mismatch holds only noise, every sample
+of a neighbouring symbol adds to it at either end of the span, and the
+span fits the copy at one position only, which is where the loop's two
+edge windows balance. In the lane model over the one-pole 0.5 and 0.7
+channels at 20 dB and +-50 ppm (run lock-2.4) the probe tails of 1,280
+acquisitions from a sample reset had a standard deviation of 0.79 samples
+and lay from 3.8 samples before to 1.5 after the end of the symbol as the
+link's low-frequency delay places it, against 2.85 samples and 9.3 before
+to 6.5 after with the correlation peak.
 
 3.2.3 Lock Test
 ~~~~~~~~~~~~~~~
@@ -738,13 +763,18 @@ probability of about 0.03 for 4 unmatched samples, 8e-3 for 5 and 2e-3 for
 6, for a white signal at high SNR. The unmatched samples then lie at one
 end of the 32-sample span of section 3.2.5, so the edge windows differ by
 them and move the window back toward the timing. A probe whose edges
-differ by more than 2E / 32 moves the confirmation and the first captured
+differ by more than 2E / 64 moves the confirmation and the first captured
 symbol 2 samples toward the smaller mismatch, and in lock a passing symbol
 whose edges differ by more than ref / 8 moves the window one more sample
-(section 3.2.5). A move 1 or 2 samples past the FFT window therefore leaves
-the first captured window held in most cases, and the references, taken from the smaller
-values of the probe and the confirmation, are not widened by the moved
-probe. The correlation test alone passes a symbol while 12 of its 24
+(section 3.2.5). The search of section 3.2.2 leaves a probe without a jump
+where the edge windows balance on average, so a moved probe shows a
+one-sided difference, and the bound of 2E / 64 catches it also when its
+unmatched samples carry little energy. Over the one-pole channels of Table
+3.2.3 a third to a half of the probes without a jump still move, and the
+loop takes the window back. A move 1 or 2 samples past the FFT window therefore
+leaves the first captured window held in most cases, and the references,
+taken from the smaller values of the probe and the confirmation, are not
+widened by the moved probe. The correlation test alone passes a symbol while 12 of its 24
 samples still match, that is for moves of up to about 16 samples either
 way.
 
@@ -843,18 +873,18 @@ side over the links of section 11.3 and the low-pass channels of
 Table 3.2.3, and Table 3.2.3 gives the lock losses at both signs of the
 offset.
 
-Over a channel with a long memory the edges of the prefix copy are soft,
-because the samples just past either end still hold mostly matched
-signal, so the edge windows differ little while the window lies a few
-samples off. An acquisition can then leave the window up to about 5
-samples from the centre of the copy, where the probe and the confirmation
-pass but symbols of higher energy fail, until the loop has moved it back
-at track_kp a symbol. In the lane model (``make sweep-lock``, run
-lock-2.3) 1,280 acquisitions from a sample reset at 20 dB and +-50 ppm
-gave no failing symbol over the one-pole 0.5 channel, and over the
-one-pole 0.7 channel 14 symbols failed in the first 24 after the lock,
-with 6 lock losses, in 4 of its 640 acquisitions. One of them ran out of
-flywheel and acquired again, and the others cost one flywheel step each.
+Over a channel with a long memory the start of the prefix copy is soft,
+because its first samples still carry the tail of the previous symbol,
+while its end is sharp. A window that an acquisition leaves a few samples
+early can then pass the probe and the confirmation and fail on symbols
+whose energy lies near that start. The search of section 3.2.2 places the
+probe where the whole 32-sample span fits the copy. In the lane model
+(``make sweep-lock``, run lock-2.4) 1,280 acquisitions from a sample reset
+at 20 dB and +-50 ppm over the one-pole 0.5 and 0.7 channels gave no
+failing symbol in the first 24 after each lock and no lock loss. With the
+correlation peak of release 2.3, 14 symbols failed with 6 lock losses,
+all over the one-pole 0.7 channel, after probes that lay up to about 8
+samples before the point where the loop settles.
 
 Out of lock the two windows are independent. With U and V the energies of
 (a + b) and (a - b), a false pass needs U > ((1 + 2f) / (1 - 2f)) V, an
@@ -927,26 +957,25 @@ Table 3.2.3 gives model runs over three low-pass channels
 (``tb/unit/sync/loop_runs.py``): one run of 9,990 symbols at each offset,
 and 20 runs of 320 symbols at each sign of the offset, each from a reset
 with the frequency still to learn and its own sampling phase (run
-lock-2.3). No run lost lock, and the same runs at 25 dB lost none either.
+lock-2.4). No run lost lock, and the same runs at 25 dB lost none either.
 At 0 ppm the window slips once in 13 to 17 symbols, either way, because the
 sign detector and the whole-sample move dither the window about the timing.
-At 50 ppm the net count is 526 to 530, close to the 528 that the offset
-needs, with 60 to 143 slips the other way. Each reset took one acquisition,
-except one at 25 dB over the one-pole 0.7 channel at -50 ppm, where a
-confirmation failed and the next probe locked.
+At 50 ppm the net count is 526 to 529, close to the 528 that the offset
+needs, with 60 to 149 slips the other way. Each reset took one
+acquisition.
 
 =====================  =====  =======  ===========  =========  ===========
 Channel                SNR    Offset   Lock losses  Slips      Losses in
                                        in one run              20 resets
 =====================  =====  =======  ===========  =========  ===========
-bench, 4 taps          20 dB  0        0            362 / 363  -
+bench, 4 taps          20 dB  0        0            348 / 347  -
 bench, 4 taps          20 dB  +50 ppm  0            586 / 60   0
-bench, 4 taps          20 dB  -50 ppm  0            74 / 604   0
+bench, 4 taps          20 dB  -50 ppm  0            68 / 596   0
 one pole 0.5, 8 taps   20 dB  0        0            381 / 383  -
-one pole 0.5, 8 taps   20 dB  +50 ppm  0            608 / 81   0
-one pole 0.5, 8 taps   20 dB  -50 ppm  0            73 / 602   0
-one pole 0.7, 12 taps  20 dB  0        0            296 / 297  -
-one pole 0.7, 12 taps  20 dB  +50 ppm  0            670 / 143  0
+one pole 0.5, 8 taps   20 dB  +50 ppm  0            620 / 92   0
+one pole 0.5, 8 taps   20 dB  -50 ppm  0            83 / 610   0
+one pole 0.7, 12 taps  20 dB  0        0            302 / 303  -
+one pole 0.7, 12 taps  20 dB  +50 ppm  0            675 / 149  0
 one pole 0.7, 12 taps  20 dB  -50 ppm  0            143 / 672  0
 =====================  =====  =======  ===========  =========  ===========
 
@@ -1032,7 +1061,7 @@ and slips_early go on counting during the run, because the learned
 frequency still moves the phase although faint symbols do not feed the
 detector, and acquisitions counts one when the next probe passes. The
 search covers the 4 symbols after the 17th and the probe falls 3 symbol
-periods and the guard after the peak, so with the signal present at its new
+periods after the peak, so with the signal present at its new
 timing the probe falls 6.2 to 7.2 symbols (8.2 to 9.5 us) after the tail of
 the 17th symbol, and sym_lock returns with the confirmation one period
 later when both pass. A probe that fails its copy test starts a new search,
@@ -1216,8 +1245,9 @@ reset (rst), gated enables  498      none
 ==========================  =======  ================================
 
 The measurement no longer keeps two whole correlator words (759
-flip-flops). It picks the three values it needs by lane as the tail word
-and the word before it pass. The 1- to 4-word history of the prefix sums
+flip-flops). It picks the values it needs by lane as the tail word and the
+word before it pass: the mismatch of both edge windows and the mismatch and
+energy of the lock window. The 1- to 4-word history of the prefix sums
 (1,288 flip-flops) is one 16x46 distributed RAM per lane, read two words
 back into a register, plus the two newest word totals of lane 7, which
 leaves 644 flip-flops. The flip-flops that remain in delay lines are the
@@ -1229,7 +1259,7 @@ start word.
 
 The multiplier count is twice the estimate because the lock test needs the
 energy of both windows at every position, and the squares of the sum and the
-difference of the two samples give the correlation and the energy together.
+difference of the two samples give the mismatch and the energy together.
 ``adc_capture`` does not build out of context, because nextpnr places a
 DELAYF only next to a top-level pad. Synthesized alone on 8f5f3cb, with
 the pattern checker, it holds 783 LUTs (carry cells counted as two) and 403
@@ -1292,14 +1322,20 @@ traffic it checks the DELAYF settings at the first valid word and the next
 them up and down.
 
 The search bench drives ``sync_search`` alone with 250 searches and forms
-the sums of section 3.2.2 itself from the words it presents. Each done
+the sums of section 3.2.2 itself from the words it presents. Each position
+adds its lane of its own word and of the word presented before it, also
+where that word came ahead of the search or during a reset. Each done
 must come within 16 words of the last word of its search and give the
-first largest total of the fourth symbol. The totals are shaped for ties,
-runs of new largest words, a winner in the last word and negative sums,
-with up to six cycles without a word between words. Searches follow each
-other back to back or are cut by a reset at any point, including a reset
-after each of 0 to 11 words that follow the last word, and the next search
-is armed in the first cycle after the reset. The bench runs in Icarus.
+first smallest total of the fourth symbol. The totals are shaped for ties,
+runs of new smallest words, a winner in the last word and window values
+up to the largest mismatch, with up to six cycles without a word between
+words. Because a total holds two words, the words of each search are
+planned from the word before it to give the shaped totals. Searches follow
+each other back to back or are cut by a reset at any point, including a
+reset after each of 0 to 11 words that follow the last word, and the next
+search is armed in the first cycle after the reset. Four copies of the
+unit with a planted fault, one of them without the previous word's term,
+must each fail a run of 60 searches. The bench runs in Icarus.
 
 ``tb/unit/sync/check_faint.py`` runs the symbol sync bench in Verilator
 with three faint cases, each after a reset: the ride and bound cases at
@@ -1343,10 +1379,16 @@ symbol sync, four-state  145     0       frame start flag left out of reset,
 symbol sync, faint       46      0       tag lock kept through the faint
                                          hold by the model (1 check
                                          failed), faint bound of 17 in the
-                                         model (6 checks failed)
-search                   198     0       later tie taken within the even
-                                         words, later word taken on a tie of
-                                         the even and odd bests
+                                         model (6 checks failed), probe
+                                         placed the guard after 3 periods
+                                         in the bench (4 checks failed)
+search                   195     0       later tie taken within the even
+                                         words (6 of 45 checks failed),
+                                         later word taken on a tie of the
+                                         even and odd bests (17 of 45),
+                                         larger total kept in each lane
+                                         pair (39 of 45), previous word's
+                                         term dropped (44 of 45)
 adc capture              28      0       delay targets forced to zero,
                                          DIRECTION inverted, words passed
                                          on while the lines move, checker
@@ -5502,93 +5544,97 @@ clock is not taken for a slow crossing.
 The CI set uses the committed lane cases of section 11.5 with the host
 sequence of section 13.3. Table 13.5 lists what each case shows.
 
-================  =======  ========================================================
-Case              Symbols  Shows
-================  =======  ========================================================
-normal            64       training, swap to table 1 by the pilots, tap reads and
-                           writes at several points of a pair
-idle_gap          72       noise lead-in, transmitter silent for 6 symbols, invalid
-                           mark after the signal loss, relock
-corrupt           56       40 corrupted samples, frames bit-exact through them
-reset             72       sample and tone resets in mid-traffic, accesses in the
-                           first host cycle after each
-clock_loss        64       ADC clock stopped for 5 us, invalid mark, restart and
-                           reacquisition without host action
-sfo_late          64       +100 ppm, window moves into the next word (shifter wraps
-                           from lane 7 to 0)
-sfo_early         64       -100 ppm, window moves into the previous word
-swap              80       swap to table 1, reload of table 0, swap back
-not_ready         64       symbols that name table 1 before it is ready are invalid
-reset_link        64       link reset alone cutting a data frame, outputs low in
-                           reset, invalid mark after it, counter read refused in
-                           reset, access in the first host cycle after it
-reset_tone        64       tone reset alone with tap reads queued and one at the
-                           tone port, each left refused, refused accesses and an
-                           accepted control write in reset, a tap read served by an
-                           idle pass after it
-reset_host        80       quad-SPI frames cut by cs_n with a frame at once after
-                           each, then rst_n in mid-traffic, a write in reset not
-                           taken, registers at reset values, access in the first
-                           host cycle, reacquisition and a second bring-up
-reset_lock        80       sample reset alone with refused counter and snapshot
-                           reads, then a sample reset between the pilot estimate
-                           and the pass of the first symbol after lock
-clock_fast        72       ADC clock 2 % fast for 12,800 samples, invalid mark,
-                           monitor holds the sample domain in reset, relock
-clock_marginal    72       ADC clock 1 % fast for 12,800 samples, inside the range
-                           that the monitor may pass
-monitor_snapshot  64       snapshot taken in traffic at +100 ppm with a word
-                           crossing inside it, window read refused during the
-                           capture, all 32,768 samples read over quad-SPI and
-                           replayed through the model
-monitor_snr       64       SNR memory read over the host port in traffic while the
-                           banks swap and after it, every tone against the model's
-                           period sums
-monitor_prbs      64       PRBS counters copied twice in traffic with channel bit
-                           errors at 10.5 dB and once after it, the checker's lock
-                           lost and regained, counts equal to the model's
-adc_setup         40       ADC register writes and read-backs, 4-wire and 3-wire,
-                           16-, 24- and 32-bit frames, dividers 1, 2, 3, 4, 6 and
-                           15, every frame judged at the pins
-adc_divider0      32       frame started with divider 0, SCLK no faster than at
-                           divider 1
-level_step        100      signal 12 dB down and 300 samples later from the start
-                           of a symbol, so that the faint hold ends the lock
-backoff_relock    80       locked at backoff 20, backoff 0 written in lock, then a
-                           one-symbol dropout that relocks in the same epoch
-jump_early        144      transmitter timing 12 samples earlier in traffic at
-                           backoff 8
-jump_late         144      transmitter timing 12 samples later in traffic at
-                           backoff 24
-clock_skip        144      converter clock stopped for 11 samples (13.75 ns) in
-                           traffic, which the clock monitor passes
-deskew_move       144      DESKEW6 set to 17 in traffic and back to 0 2.3 us later
-jump_repeat       880      five forward jumps of 9 to 16 samples 40 symbols apart,
-                           then 600 symbols of traffic
-probe_jump        144      sample reset in traffic at backoff 26, then the timing
-                           7 samples later between the search and its probe
-probe_jump_early  170      six bits on every data tone at backoff 6, a sample
-                           reset, then the timing 7 samples earlier at the start
-                           of the first probed symbol, no valid frame from a
-                           window outside its symbol or with a wrong bit from the
-                           second symbol after the jump
-stop_status       72       ADC clock stopped for 20 us in traffic, status read
-                           during the stop
-fit_refused       64       two symbols in traffic whose pilots carry random phases
-reset_registers   80       board reset in traffic after reads of SCRATCH and
-                           SPI_RDATA, a read while rst_n is low
-lowpass_resets    279      one-pole 0.7 channel at 20 dB and -50 ppm, two sample
-                           resets in traffic, no lock loss
-lowpass_acquire   160      one-pole 0.7 channel at 20 dB and +50 ppm, one bit on
-                           every data tone, two sample resets, every symbol in
-                           lock for 24 symbols after each lock
-bringup_switch    70       one-pole 0.7 channel at +50 ppm without noise, bring-up
-                           table until the change to one bit on every data tone,
-                           every symbol in lock from 8 symbols before the first
-                           data symbol to 15 after it
-dropout_edges     92       four dark dropouts of one to two symbols at different
-                           phases in traffic, each held in the same epoch
-================  =======  ========================================================
+====================  =======  ========================================================
+Case                  Symbols  Shows
+====================  =======  ========================================================
+normal                64       training, swap to table 1 by the pilots, tap reads and
+                               writes at several points of a pair
+idle_gap              72       noise lead-in, transmitter silent for 6 symbols, invalid
+                               mark after the signal loss, relock
+corrupt               56       40 corrupted samples, frames bit-exact through them
+reset                 72       sample and tone resets in mid-traffic, accesses in the
+                               first host cycle after each
+clock_loss            64       ADC clock stopped for 5 us, invalid mark, restart and
+                               reacquisition without host action
+sfo_late              64       +100 ppm, window moves into the next word (shifter wraps
+                               from lane 7 to 0)
+sfo_early             64       -100 ppm, window moves into the previous word
+swap                  80       swap to table 1, reload of table 0, swap back
+not_ready             64       symbols that name table 1 before it is ready are invalid
+reset_link            64       link reset alone cutting a data frame, outputs low in
+                               reset, invalid mark after it, counter read refused in
+                               reset, access in the first host cycle after it
+reset_tone            64       tone reset alone with tap reads queued and one at the
+                               tone port, each left refused, refused accesses and an
+                               accepted control write in reset, a tap read served by an
+                               idle pass after it
+reset_host            80       quad-SPI frames cut by cs_n with a frame at once after
+                               each, then rst_n in mid-traffic, a write in reset not
+                               taken, registers at reset values, access in the first
+                               host cycle, reacquisition and a second bring-up
+reset_lock            80       sample reset alone with refused counter and snapshot
+                               reads, then a sample reset between the pilot estimate
+                               and the pass of the first symbol after lock
+clock_fast            72       ADC clock 2 % fast for 12,800 samples, invalid mark,
+                               monitor holds the sample domain in reset, relock
+clock_marginal        72       ADC clock 1 % fast for 12,800 samples, inside the range
+                               that the monitor may pass
+monitor_snapshot      64       snapshot taken in traffic at +100 ppm with a word
+                               crossing inside it, window read refused during the
+                               capture, all 32,768 samples read over quad-SPI and
+                               replayed through the model
+monitor_snr           64       SNR memory read over the host port in traffic while the
+                               banks swap and after it, every tone against the model's
+                               period sums
+monitor_prbs          64       PRBS counters copied twice in traffic with channel bit
+                               errors at 10.5 dB and once after it, the checker's lock
+                               lost and regained, counts equal to the model's
+adc_setup             40       ADC register writes and read-backs, 4-wire and 3-wire,
+                               16-, 24- and 32-bit frames, dividers 1, 2, 3, 4, 6 and
+                               15, every frame judged at the pins
+adc_divider0          32       frame started with divider 0, SCLK no faster than at
+                               divider 1
+level_step            100      signal 12 dB down and 300 samples later from the start
+                               of a symbol, so that the faint hold ends the lock
+backoff_relock        80       locked at backoff 20, backoff 0 written in lock, then a
+                               one-symbol dropout that relocks in the same epoch
+jump_early            144      transmitter timing 12 samples earlier in traffic at
+                               backoff 8
+jump_late             144      transmitter timing 12 samples later in traffic at
+                               backoff 24
+clock_skip            144      converter clock stopped for 11 samples (13.75 ns) in
+                               traffic, which the clock monitor passes
+deskew_move           144      DESKEW6 set to 17 in traffic and back to 0 2.3 us later
+jump_repeat           880      five forward jumps of 9 to 16 samples 40 symbols apart,
+                               then 600 symbols of traffic
+probe_jump            144      sample reset in traffic at backoff 26, then the timing
+                               7 samples later between the search and its probe
+probe_jump_early      170      six bits on every data tone at backoff 6, a sample
+                               reset, then the timing 7 samples earlier at the start
+                               of the first probed symbol, no valid frame from a
+                               window outside its symbol or with a wrong bit from the
+                               second symbol after the jump
+stop_status           72       ADC clock stopped for 20 us in traffic, status read
+                               during the stop
+fit_refused           64       two symbols in traffic whose pilots carry random phases
+reset_registers       80       board reset in traffic after reads of SCRATCH and
+                               SPI_RDATA, a read while rst_n is low
+lowpass_resets        279      one-pole 0.7 channel at 20 dB and -50 ppm, two sample
+                               resets in traffic, no lock loss
+lowpass_acquire       160      one-pole 0.7 channel at 20 dB and +50 ppm, one bit on
+                               every data tone, two sample resets, every symbol in
+                               lock for 24 symbols after each lock
+lowpass_early_window  96       one-pole 0.7 channel at 20 dB and +50 ppm, one bit on
+                               every data tone, one sample reset after which a
+                               correlation peak put the probe 6 samples early, every
+                               symbol in lock for 24 symbols after each lock
+bringup_switch        70       one-pole 0.7 channel at +50 ppm without noise, bring-up
+                               table until the change to one bit on every data tone,
+                               every symbol in lock from 8 symbols before the first
+                               data symbol to 15 after it
+dropout_edges         92       four dark dropouts of one to two symbols at different
+                               phases in traffic, each held in the same epoch
+====================  =======  ========================================================
 
 The offset cases use the generator's test-only offsets of ±100 ppm, twice
 the specification's range, so that a word crossing falls within 64

@@ -76,27 +76,33 @@ test-capture:
 	@echo "caught  gearing resets tied low, divider phase 1: $$(tail -2 $(CAPTURE_PLANT)/phase1.log | head -1)"
 
 # The peak search runs alone against sums formed in the testbench. A copy
-# that takes a later tie within the even words and one that takes the later
-# word on a tie of the even and odd bests must each fail it.
-SEARCH_BUILD := $(SYNC_BUILD)/search
-SEARCH_TB    := rtl/sync/sync_ram.sv tb/unit/sync/tb_sync_search.sv
-SEARCH_TAKE  := max3 > best_even
-SEARCH_TIE   := (equal \&\& odd_earlier)
+# that takes a later tie within the even words, one that takes the later
+# word on a tie of the even and odd bests, one that keeps the larger total
+# of each lane pair and one that drops the previous word's term must each
+# fail it.
+SEARCH_BUILD    := $(SYNC_BUILD)/search
+SEARCH_TB       := rtl/sync/sync_ram.sv tb/unit/sync/tb_sync_search.sv
+SEARCH_TAKE     := least3 < best_even
+SEARCH_TIE      := (equal \&\& odd_earlier)
+SEARCH_LARGEST  := total_q\[2\*i\] <= total_q\[2\*i+1\]
+SEARCH_PREVIOUS := >> 7) + mis_q\[l\];
 
 test-search:
 	mkdir -p $(SEARCH_BUILD)
 	iverilog -g2012 -o $(SEARCH_BUILD)/tb_sync_search.vvp rtl/sync/sync_search.sv $(SEARCH_TB)
 	vvp -n $(SEARCH_BUILD)/tb_sync_search.vvp >$(SEARCH_BUILD)/search.log; \
-	  status=$$?; tail -6 $(SEARCH_BUILD)/search.log; exit $$status
+	  status=$$?; tail -10 $(SEARCH_BUILD)/search.log; exit $$status
 	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SEARCH_BUILD)/search.log
-	sed 's/$(SEARCH_TAKE)/max3 >= best_even/' rtl/sync/sync_search.sv >$(SEARCH_BUILD)/plant_tie.sv
+	sed 's/$(SEARCH_TAKE)/least3 <= best_even/' rtl/sync/sync_search.sv >$(SEARCH_BUILD)/plant_tie.sv
 	sed 's/$(SEARCH_TIE)/(equal \&\& !odd_earlier)/' rtl/sync/sync_search.sv >$(SEARCH_BUILD)/plant_parity.sv
-	for plant in tie parity; do \
+	sed 's/$(SEARCH_LARGEST)/total_q[2*i] >= total_q[2*i+1]/' rtl/sync/sync_search.sv >$(SEARCH_BUILD)/plant_largest.sv
+	sed 's/$(SEARCH_PREVIOUS)/>> 7);/' rtl/sync/sync_search.sv >$(SEARCH_BUILD)/plant_previous.sv
+	for plant in tie parity largest previous; do \
 	  ! cmp -s rtl/sync/sync_search.sv $(SEARCH_BUILD)/plant_$$plant.sv || exit 1; \
 	  iverilog -g2012 -o $(SEARCH_BUILD)/plant_$$plant.vvp $(SEARCH_BUILD)/plant_$$plant.sv $(SEARCH_TB) || exit 1; \
 	  vvp -n $(SEARCH_BUILD)/plant_$$plant.vvp +searches=60 >$(SEARCH_BUILD)/plant_$$plant.log; \
 	  grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SEARCH_BUILD)/plant_$$plant.log || exit 1; \
-	  echo "caught  search plant $$plant: $$(tail -2 $(SEARCH_BUILD)/plant_$$plant.log | head -1)"; \
+	  echo "caught  search plant $$plant: $$(grep -E '^[0-9]+ passed, ' $(SEARCH_BUILD)/plant_$$plant.log)"; \
 	done
 
 # The sync unit runs on sample_clk, 100 MHz, and is held a third above it.

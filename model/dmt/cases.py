@@ -655,6 +655,14 @@ DROPOUT_EDGES = [(40, 158, 1934), (50, 689, 1437), (60, 93, 1798), (70, 367, 196
 # the lock.
 ACQUIRE_RESETS = [(7693, 203), (16009, 203)]
 
+# lowpass_early_window runs the same channel, level and table at +50 ppm
+# with one reset. After it the search of release 2.3, on the largest
+# correlation, put the probe about 6 samples before the end of the
+# transmitted symbol, 8 samples earlier than the smallest mismatch does,
+# and symbols 1 to 3 after the lock failed the lock test. Every reset word
+# within about 65 words of this one gives the same window.
+EARLY_RESETS = [(7617, 203)]
+
 # bringup_switch trains on the bring-up table until transmitted symbol
 # SWITCH_AT, without noise, and then sends one bit on every data tone.
 SWITCH_AT = 50
@@ -684,6 +692,12 @@ def lock_cases():
                  host=bring_up(one_bit, start=2, fast=3), resets=ACQUIRE_RESETS,
                  note="One-pole 0.7 channel at 20 dB and +50 ppm, two sample-domain resets, every "
                       "symbol in lock for 24 symbols after each acquisition"),
+        Scenario("lowpass_early_window", 96, link=lowpass, delay=1308.1, seed=137, snr_db=20.0,
+                 adc_rms=15.4, sfo_ppm=50.0, tx_tables=(loading.training_table(), one_bit),
+                 tx_steps=[(30, 1, None)], host=bring_up(one_bit, start=2, fast=3), resets=EARLY_RESETS,
+                 note="One-pole 0.7 channel at 20 dB and +50 ppm, one sample-domain reset ahead of "
+                      "data that drew the largest correlation early, every symbol in lock for 24 "
+                      "symbols after each acquisition"),
         Scenario("bringup_switch", 70, link=lowpass, snr_db=np.inf, sfo_ppm=50.0, adc_rms=12.0,
                  tx_tables=(loading.training_table(), one_bit), tx_steps=[(SWITCH_AT, 1, None)],
                  host=bring_up(one_bit, start=2, fast=3),

@@ -16,8 +16,8 @@ EDGE            = 8           # early edge window ends this far before the tail
 DELAY           = N_FFT       # prefix to tail distance
 FILL_WORDS      = 132         # words after the trigger before the first search
 SEARCH_BLOCKS   = 4           # symbols summed by the search
-SEARCH_SHIFT    = 7           # search value is 4C >> 7
-PROBE_AHEAD     = 3 * N_SYM   # probe tail after the search peak, plus the guard
+SEARCH_SHIFT    = 7           # search value is (2E - 4C) >> 7 of both edge windows
+PROBE_AHEAD     = 3 * N_SYM   # probe tail after the search peak
 RESTART_WORDS   = 16          # words from a failing decision to a new search
 PROBE_WORDS     = 9           # words from the tail word until a probe counts
 FAINT_LIMIT     = 16          # faint failing symbols held in lock
@@ -30,7 +30,7 @@ NOISE_SHIFT     = 7           # plus 8 times the mismatch reference,
 NOISE_CAP       = 5           # at most 1/32 of the reference,
 STRICT_SHIFT    = 6           # a quarter of the limit, after a symbol that did not pass
 PROBE_SHIFT     = 4           # probe and confirmation, 2 P- within 1/16 of own 2E
-FAST_SHIFT      = 5           # probe edges apart by 1/32 of its 2E move at once,
+FAST_SHIFT      = 6           # probe edges apart by 1/64 of its 2E move at once,
 PROBE_MOVE      = 2           # by 2 samples
 TRACK_SHIFT     = 3           # later edges apart by 1/8 of the reference, by 1
 
@@ -117,6 +117,7 @@ class SymbolSync:
         self.acquisitions = 0
         self.peaks = []
         self.search_totals = []
+        self.probes = []
 
     @property
     def sym_lock(self):
@@ -228,19 +229,21 @@ class SymbolSync:
         return True
 
     # ----------------------------------------------------------------------
-    # Search over four symbols of correlation
+    # Search over four symbols of edge window mismatch
     # ----------------------------------------------------------------------
     def _search(self):
         first = self.search_start * WORD_SAMPLES
         span = SEARCH_BLOCKS * N_SYM
         if self._end() < first + span:
             return False
-        c4, _ = self._c4_e2(first, first + span - 1)
-        total = np.sum((c4 >> SEARCH_SHIFT).reshape(SEARCH_BLOCKS, N_SYM), axis=0)
+        c4, e2 = self._c4_e2(first - EDGE, first + span - 1)
+        mismatch = (e2 - c4) >> SEARCH_SHIFT
+        edges = mismatch[EDGE:] + mismatch[:-EDGE]
+        total = np.sum(edges.reshape(SEARCH_BLOCKS, N_SYM), axis=0)
         self.search_totals.append(total)
-        peak = first + (SEARCH_BLOCKS - 1) * N_SYM + int(np.argmax(total))
+        peak = first + (SEARCH_BLOCKS - 1) * N_SYM + int(np.argmin(total))
         self.peaks.append(peak)
-        self.probe_tail = peak + PROBE_AHEAD + lock_guard(self.controls.backoff)
+        self.probe_tail = peak + PROBE_AHEAD
         self.state = PROBE
         self._trim(first)
         return True
@@ -312,6 +315,7 @@ class SymbolSync:
         self.backoff = self.controls.backoff
         self.pending_a = None
         move = early_late * PROBE_MOVE if self.fast else 0
+        self.probes.append((tail, move))
         self.current = Scheduled(tail + N_SYM + move, captured=False)
         self.following = self._schedule(tail + 2 * N_SYM + move, 0)
         return True

@@ -306,6 +306,15 @@ def unlocked(frames):
     return [frame.number for frame in frames if not frame.flags & framer.FLAG_TAG_LOCK]
 
 
+def probe_offset(times, sample):
+    """Samples from the end of the transmitted symbol to a probe's tail.
+
+    The transmitted time has the link's group delay at low frequency taken
+    off (cases.signal_time).
+    """
+    return float((times[sample] - (N_SYM - 1) + N_SYM / 2) % N_SYM - N_SYM / 2)
+
+
 def judge_acquisitions(scenario):
     """Rounds of a reset, an acquisition and AFTER_LOCK symbols.
 
@@ -316,6 +325,7 @@ def judge_acquisitions(scenario):
     """
     stream = cases.build(scenario)
     words = stream.words
+    times = cases.signal_time(scenario)
     unit = lane.Lane()
     unit.schedule(scenario.host)
     for _, address, value in scenario.sync_writes:
@@ -323,9 +333,11 @@ def judge_acquisitions(scenario):
     rng = np.random.default_rng(scenario.seed + 7)
 
     failures = []
-    figures = dict(rounds=0, symbols=0, failing=0, losses=0, acquisitions=0, unconfirmed=0)
+    figures = dict(rounds=0, symbols=0, failing=0, losses=0, acquisitions=0, unconfirmed=0,
+                   probes_moved=0, probe_offsets=[])
     position = 0
     for number in range(ACQUIRE_ROUNDS):
+        start = position
         first = len(unit.frames)
         limit = min(len(words), position + ROUND_LIMIT * N_SYM // WORD_SAMPLES)
         while len(unit.frames) - first < AFTER_LOCK and position < limit:
@@ -340,6 +352,9 @@ def judge_acquisitions(scenario):
         figures["losses"] += sync.losses
         figures["acquisitions"] += sync.acquisitions
         figures["unconfirmed"] += max(0, sync.acquisitions - len({f.epoch for f in frames}))
+        figures["probe_offsets"] += [probe_offset(times, (start + sync.lead) * WORD_SAMPLES + tail)
+                                     for tail, _ in sync.probes]
+        figures["probes_moved"] += sum(move != 0 for _, move in sync.probes)
         if len(frames) < AFTER_LOCK:
             span = "the rest of the stream" if limit == len(words) else f"the {ROUND_LIMIT} symbols"
             failures.append(f"round {number}: {len(frames)} symbols after the lock in {span} "
@@ -390,10 +405,11 @@ def main(argv=None):
 
     def report(call, result):
         name, failures, figures, seconds = result
-        total = totals.setdefault(call[0], dict.fromkeys(figures, 0))
+        total = totals.setdefault(call[0], {key: [] if isinstance(value, list) else 0
+                                            for key, value in figures.items()})
         for key, value in figures.items():
             total[key] = total.get(key, 0) + value
-        text = "  ".join(f"{key} {value}" for key, value in figures.items())
+        text = "  ".join(f"{key} {value}" for key, value in figures.items() if not isinstance(value, list))
         print(f"{'FAIL' if failures else 'pass'}  {call[0]:8s} {name:36s} {text}  {seconds:4.1f} s",
               flush=True)
         model_runs.show_failures(failures)
@@ -402,9 +418,13 @@ def main(argv=None):
     runs = scenarios(args.set)
     failed = model_runs.run_all(args.jobs, [(judge, run) for run in runs], report)
     for kind, total in totals.items():
-        print(f"{kind:8s} in all: " + "  ".join(f"{key} {value}" for key, value in total.items()))
+        print(f"{kind:8s} in all: " + "  ".join(f"{key} {value}" for key, value in total.items()
+                                               if not isinstance(value, list)))
         if kind == "acquire" and total.get("rounds"):
             print(f"acquire  acquisitions per round {total['acquisitions'] / total['rounds']:.3f}")
+            offsets = np.array(total["probe_offsets"])
+            print(f"acquire  passing probes {len(offsets)}, tail from the symbol end: mean {offsets.mean():.2f}, "
+                  f"standard deviation {offsets.std():.2f}, {offsets.min():.2f} to {offsets.max():.2f} samples")
     print(f"lock tests: {len(runs) - failed} passed, {failed} failed")
     return 1 if failed else 0
 

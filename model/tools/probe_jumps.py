@@ -34,10 +34,10 @@ AFTER       = 100
 RESET_WORDS = 40
 
 # Acquisition after a reset: the search starts FILL_WORDS after the first
-# word and sums SEARCH_SPAN samples. The probe tail lies PROBE_AHEAD and the
-# guard after the peak. The probe reads the lock window, which ends the
-# guard before the tail, the early edge window, which ends EDGE before it,
-# and the copies of both N_FFT earlier.
+# word and sums SEARCH_SPAN samples. The probe tail lies PROBE_AHEAD after
+# the peak. The probe reads the lock window, which ends the guard before the
+# tail, the early edge window, which ends EDGE before it, and the copies of
+# both N_FFT earlier.
 FILL_WORDS  = 132
 SEARCH_SPAN = 4 * N_SYM
 PROBE_AHEAD = 3 * N_SYM
@@ -56,8 +56,8 @@ def probe_reads(guard_samples):
 # jump, or at the first point sometimes the one after that, and its edge
 # window's copy starts about 1,050 samples after the jump or later. A jump
 # at the start of the probed symbol itself is not used, because the edge
-# window's copy starts up to 8 - g samples before that symbol when the peak
-# lies early in the plateau of the search.
+# window's copy starts at the first sample of that symbol only when the
+# peak is exact, and earlier by as much as the peak lies early.
 POINTS = tuple(range(8, 1049, 94))
 PAST   = (1, 2, 3, 4)
 
@@ -125,13 +125,13 @@ def between(at, origin, peak, in_stream=lambda position: position, backoff=None)
 
     origin is the sample of the sync's first word and peak the first search
     peak counted from it. in_stream maps a sample of the sync's input to the
-    stream of the case. Without a backoff the guard is taken as 0, which
-    gives the earliest sample that a probe can read. Returns the samples
-    from the search to the jump and from the jump to the probe, and a
-    failure text or None.
+    stream of the case. Without a backoff the guard is taken as 0, and the
+    early edge window sets the first sample read, as it does for every
+    guard up to EDGE. Returns the samples from the search to the jump and
+    from the jump to the probe, and a failure text or None.
     """
     guard_samples = 0 if backoff is None else sync.lock_guard(backoff)
-    tail = origin + peak + PROBE_AHEAD + guard_samples
+    tail = origin + peak + PROBE_AHEAD
     searched = in_stream(origin + FILL_WORDS * WORD_SAMPLES + SEARCH_SPAN - 1)
     probed = in_stream(tail - probe_reads(guard_samples))
     if searched is None or probed is None:

@@ -754,7 +754,7 @@ EPOCH_KEPT = ("dropout_edges",)
 # after each acquisition, and from SWITCH_BEFORE ahead of the first symbol
 # on table 1 to SWITCH_AFTER from it.
 JUMP_FRAMES = ("probe_jump_early",)
-ACQUIRED    = ("lowpass_acquire",)
+ACQUIRED    = ("lowpass_acquire", "lowpass_early_window")
 SWITCHED    = ("bringup_switch",)
 ACQUIRED_SYMBOLS = 24
 SWITCH_BEFORE    = 8

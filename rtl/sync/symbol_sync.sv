@@ -170,7 +170,7 @@ module symbol_sync
   // --------------------------------------------------------------------------
   // Correlator and search
   // --------------------------------------------------------------------------
-  logic signed [7:0][22:0] c24;
+  logic        [7:0][22:0] m24;
   logic        [7:0][22:0] e24;
   logic [15:0]             cor_index;
   logic                    cor_new;
@@ -182,7 +182,7 @@ module symbol_sync
     .word      (word_q),
     .delayed   (delayed),
     .index_in  (index),
-    .c24       (c24),
+    .m24       (m24),
     .e24       (e24),
     .index_out (cor_index)
   );
@@ -210,7 +210,7 @@ module symbol_sync
     .clk        (clk),
     .rst        (rst || in_hold),
     .en         (cor_copy),
-    .cor        (c24),
+    .mis        (m24),
     .index      (cor_index),
     .arm        (search_arm),
     .start_word (search_start),
@@ -245,8 +245,7 @@ module symbol_sync
   // The lock window ends guard samples before the tail, in the tail word or
   // the word before it. The guard follows the backoff, so that the window
   // sits toward the edge of the prefix copy that the FFT window can least
-  // afford to lose. A search already takes the guard of the control's
-  // backoff, since its probe tail includes the guard.
+  // afford to lose. A probe takes the guard of the control's backoff.
   logic [4:0]  guard_backoff, acquired_backoff;
   logic [2:0]  guard, lock_lane;
   logic [18:0] lock_end;
@@ -276,27 +275,23 @@ module symbol_sync
   // the tail word or the word before it, and its values are held from that
   // word to the measurement. The word is matched one word ahead, so that a
   // flip-flop drives the enables of the held values.
-  logic signed [22:0] late_c_word, early_c_word, lock_c_word;
-  logic        [22:0] late_e_word, early_e_word, lock_e_word;
+  logic        [22:0] late_m_word, early_m_word, lock_m_word, lock_e_word;
 
   always_ff @(posedge clk) begin
     if (cor_measure) begin
       lock_hit <= cor_index == lock_word_before;
 
-      late_c_word  <= c24[measure_lane];
-      late_e_word  <= e24[measure_lane];
-      early_c_word <= late_c_word;
-      early_e_word <= late_e_word;
+      late_m_word  <= m24[measure_lane];
+      early_m_word <= late_m_word;
       if (lock_hit) begin
-        lock_c_word <= c24[lock_lane];
+        lock_m_word <= m24[lock_lane];
         lock_e_word <= e24[lock_lane];
       end
     end
   end
 
   logic               step1, step2, step3, step4, step5, step6, step7;
-  logic signed [22:0] early_c, late_c, lock_c;
-  logic [22:0]        early_e, late_e, lock_e;
+  logic [22:0]        early_m, late_m, lock_m, lock_e;
   logic [23:0]        early_mismatch, late_mismatch;
   logic signed [24:0] edges_late, edges_early;
   logic [19:0]        fast_bound;
@@ -342,16 +337,14 @@ module symbol_sync
 
   always_ff @(posedge clk) begin
     if (measure_load) begin
-      early_c <= early_c_word;
-      early_e <= early_e_word;
-      late_c  <= late_c_word;
-      late_e  <= late_e_word;
-      lock_c  <= lock_c_word;
+      early_m <= early_m_word;
+      late_m  <= late_m_word;
+      lock_m  <= lock_m_word;
       lock_e  <= lock_e_word;
     end
 
-    // lock test operands
-    lock_lhs      <= 27'(lock_c) <<< 3;
+    // lock test operands, 8 (4C) with 4C = 2E - mismatch
+    lock_lhs      <= (27'(lock_e) - 27'(lock_m)) <<< 3;
     lock_rhs      <= (lock_frac[0] ? 27'(lock_e)      : 27'd0)
                    + (lock_frac[1] ? 27'(lock_e) << 1 : 27'd0);
     lock_rhs_high <= (lock_frac[2] ? 27'(lock_e) << 2 : 27'd0)
@@ -360,13 +353,13 @@ module symbol_sync
     faint_energy  <= {lock_e, 3'b0} < {3'b0, reference};
 
     // edge windows, the move toward the smaller mismatch and whether the
-    // edges differ by more than 1/32 of the probe's energy or 1/8 of the
+    // edges differ by more than 1/64 of the probe's energy or 1/8 of the
     // reference
-    early_mismatch <= {1'b0, early_e} - {early_c[22], early_c};
-    late_mismatch  <= {1'b0, late_e} - {late_c[22], late_c};
+    early_mismatch <= {1'b0, early_m};
+    late_mismatch  <= {1'b0, late_m};
     edges_early    <= $signed({1'b0, late_mismatch}) - $signed({1'b0, early_mismatch});
     edges_late     <= $signed({1'b0, early_mismatch}) - $signed({1'b0, late_mismatch});
-    fast_bound     <= probing ? {2'b0, lock_e[22:5]} : reference[22:3];
+    fast_bound     <= probing ? {3'b0, lock_e[22:6]} : reference[22:3];
     early_late     <= edges_late[24] ? -2'sd1 : (edges_late == '0) ? 2'sd0 : 2'sd1;
     fast           <= edges_late > $signed({5'b0, fast_bound}) || edges_early > $signed({5'b0, fast_bound});
 
@@ -375,7 +368,7 @@ module symbol_sync
     noise_bound     <= reference[22:5];
     noise_limit     <= {(noise[23:18] == '0 && noise[17:0] < noise_bound) ? noise[17:0] : noise_bound, 3'b0};
     reference_limit <= 22'(reference[22:4]) + 22'(noise_limit);
-    mismatch        <= {1'b0, lock_e} - {lock_c[22], lock_c};
+    mismatch        <= {1'b0, lock_m};
     probing         <= state == PROBE;
 
     // lock test, the sum and the compare in separate cycles
@@ -667,7 +660,7 @@ module symbol_sync
 
         SEARCH: if (search_done) begin
           state      <= PROBE;
-          probe_tail <= search_peak + PROBE_AHEAD + 19'(guard);
+          probe_tail <= search_peak + PROBE_AHEAD;
           measuring  <= 1'b1;
         end
 

@@ -1,5 +1,5 @@
 // ==========================================================================
-// sync_correlator.sv  Sliding prefix correlation and energy, 8 lanes
+// sync_correlator.sv  Sliding prefix mismatch and energy, 8 lanes
 // ==========================================================================
 
 module sync_correlator (
@@ -9,15 +9,16 @@ module sync_correlator (
   input  logic [7:0][7:0]         word,
   input  logic [7:0][7:0]         delayed,
   input  logic [15:0]             index_in,
-  output logic signed [7:0][22:0] c24,
+  output logic        [7:0][22:0] m24,
   output logic        [7:0][22:0] e24,
   output logic [15:0]             index_out
 );
 
   // Every copy of the word enable carries the same value. Lane l takes its
-  // squares, products and prefix sums on en_early[l] and its window sums on
-  // en_late[l], so that no copy loads more than about 300 flip-flops. The
-  // index pipeline and the word totals ride on the early copies.
+  // squares, per-sample sums and prefix sums on en_early[l] and its window
+  // sums on en_late[l], so that no copy loads more than about 300
+  // flip-flops. The index pipeline and the word totals ride on the early
+  // copies.
 
   // --------------------------------------------------------------------------
   // Sum and difference with the sample one FFT length earlier, squared
@@ -40,17 +41,19 @@ module sync_correlator (
   end
 
   // --------------------------------------------------------------------------
-  // Product and energy per sample
+  // Mismatch and energy per sample
   // --------------------------------------------------------------------------
-  // All later sums are kept in 23 bits, which holds every window value, so
-  // the wrap of the two's complement arithmetic never shows.
-  logic [7:0][22:0] product, energy;
+  // The mismatch of a sample is twice its squared difference, so that a
+  // window sums to 2 P-, and its energy is the sum of both squares. All
+  // later sums are kept in 23 bits, which holds every window value, so the
+  // wrap of the prefix and window arithmetic never shows.
+  logic [7:0][22:0] mismatch, energy;
 
-  for (genvar l = 0; l < 8; l++) begin : stage_product
+  for (genvar l = 0; l < 8; l++) begin : stage_mismatch
     always_ff @(posedge clk) begin
       if (en_early[l]) begin
-        product[l] <= 23'(sq_sum[l]) - 23'(sq_dif[l]);
-        energy[l]  <= 23'(sq_sum[l]) + 23'(sq_dif[l]);
+        mismatch[l] <= {5'b0, sq_dif[l], 1'b0};
+        energy[l]   <= 23'(sq_sum[l]) + 23'(sq_dif[l]);
       end
     end
   end
@@ -60,18 +63,18 @@ module sync_correlator (
   // --------------------------------------------------------------------------
   // Prefix sums across the word
   // --------------------------------------------------------------------------
-  logic [7:0][22:0] p1_cor, p1_pow, p2_cor, p2_pow, pre_cor, pre_pow;
+  logic [7:0][22:0] p1_mis, p1_pow, p2_mis, p2_pow, pre_mis, pre_pow;
 
   for (genvar l = 0; l < 8; l++) begin : stage_prefix
     always_ff @(posedge clk) begin
       if (en_early[l]) begin
-        p1_cor[l] <= (l % 2 == 1) ? product[l] + product[(l+7)%8] : product[l];
+        p1_mis[l] <= (l % 2 == 1) ? mismatch[l] + mismatch[(l+7)%8] : mismatch[l];
         p1_pow[l] <= (l % 2 == 1) ? energy[l] + energy[(l+7)%8] : energy[l];
 
-        p2_cor[l] <= (l % 4 >= 2) ? p1_cor[l] + p1_cor[((l & ~1) + 7) % 8] : p1_cor[l];
+        p2_mis[l] <= (l % 4 >= 2) ? p1_mis[l] + p1_mis[((l & ~1) + 7) % 8] : p1_mis[l];
         p2_pow[l] <= (l % 4 >= 2) ? p1_pow[l] + p1_pow[((l & ~1) + 7) % 8] : p1_pow[l];
 
-        pre_cor[l] <= (l >= 4) ? p2_cor[l] + p2_cor[3] : p2_cor[l];
+        pre_mis[l] <= (l >= 4) ? p2_mis[l] + p2_mis[3] : p2_mis[l];
         pre_pow[l] <= (l >= 4) ? p2_pow[l] + p2_pow[3] : p2_pow[l];
       end
     end
@@ -91,10 +94,10 @@ module sync_correlator (
   // register, which then holds the sums of three words back. The slots
   // advance with every word and are never reset, so the RAM behaves as the
   // shift register it replaces, also across a reset.
-  logic [7:0][22:0] cor3, pow3;
-  logic [2:1][22:0] cor_last, pow_last;
-  logic [7:0][22:0] d24_cor, d24_pow;
-  logic [22:0]      base24_cor, base24_pow;
+  logic [7:0][22:0] mis3, pow3;
+  logic [2:1][22:0] mis_last, pow_last;
+  logic [7:0][22:0] d24_mis, d24_pow;
+  logic [22:0]      base24_mis, base24_pow;
 
   for (genvar l = 0; l < 8; l++) begin : stage_window
     logic [45:0] history [16];
@@ -108,9 +111,9 @@ module sync_correlator (
 
     always_ff @(posedge clk) begin
       if (en_late[l]) begin
-        history[write_slot]  <= {pre_pow[l], pre_cor[l]};
-        {pow3[l], cor3[l]}   <= history[read_slot];
-        d24_cor[l] <= pre_cor[l] - cor3[l];
+        history[write_slot]  <= {pre_pow[l], pre_mis[l]};
+        {pow3[l], mis3[l]}   <= history[read_slot];
+        d24_mis[l] <= pre_mis[l] - mis3[l];
         d24_pow[l] <= pre_pow[l] - pow3[l];
       end
     end
@@ -119,21 +122,21 @@ module sync_correlator (
   // word totals of the last three words
   always_ff @(posedge clk) begin
     if (en_early[6]) begin
-      cor_last <= {cor_last[1], pre_cor[7]};
+      mis_last <= {mis_last[1], pre_mis[7]};
       pow_last <= {pow_last[1], pre_pow[7]};
     end
-    if (en_early[0]) base24_cor <= cor_last[1] + cor_last[2] + cor3[7];
+    if (en_early[0]) base24_mis <= mis_last[1] + mis_last[2] + mis3[7];
     if (en_early[1]) base24_pow <= pow_last[1] + pow_last[2] + pow3[7];
     if (en_early[7]) index7 <= index6;
   end
 
   // --------------------------------------------------------------------------
-  // Correlation and energy
+  // Mismatch and energy
   // --------------------------------------------------------------------------
   for (genvar l = 0; l < 8; l++) begin : stage_output
     always_ff @(posedge clk) begin
       if (en_late[l]) begin
-        c24[l] <= base24_cor + d24_cor[l];
+        m24[l] <= base24_mis + d24_mis[l];
         e24[l] <= base24_pow + d24_pow[l];
       end
     end

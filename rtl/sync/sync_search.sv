@@ -1,12 +1,12 @@
 // ==========================================================================
-// sync_search.sv  Correlation peak over four symbols
+// sync_search.sv  Least edge window mismatch over four symbols
 // ==========================================================================
 
 module sync_search (
   input  logic                    clk,
   input  logic                    rst,
   input  logic [2:0]              en,
-  input  logic signed [7:0][22:0] cor,
+  input  logic        [7:0][22:0] mis,
   input  logic [15:0]             index,
   input  logic                    arm,
   input  logic [15:0]             start_word,
@@ -23,14 +23,19 @@ module sync_search (
   // --------------------------------------------------------------------------
   // Input register and start match
   // --------------------------------------------------------------------------
-  logic signed [7:0][22:0] cor_q;
+  logic        [7:0][15:0] mis_q, edges_q;
   logic [15:0]             index_q;
   logic                    start_hit;
   logic                    armed, active;
 
+  // Each position sums the mismatch of its late edge window and of the
+  // early one, which ends 8 samples and so one word earlier in its lane.
   always_ff @(posedge clk) begin
     if (en[0]) begin
-      cor_q     <= cor;
+      for (int l = 0; l < 8; l++) begin
+        mis_q[l]   <= 16'(mis[l] >> 7);
+        edges_q[l] <= 16'(mis[l] >> 7) + mis_q[l];
+      end
       index_q   <= index;
       start_hit <= armed && !active && !start_hit && index == start_word;
     end
@@ -80,6 +85,8 @@ module sync_search (
   // --------------------------------------------------------------------------
   // Accumulators, one per position of a symbol
   // --------------------------------------------------------------------------
+  // A window's mismatch is below 2^22, so four symbols of both edge
+  // windows' mismatch / 128 stay below 2^18 and the sums never wrap.
   logic              accumulating;
   logic [7:0][17:0]  read_data, stored;
   logic [7:0][17:0]  total, total_q;
@@ -91,7 +98,7 @@ module sync_search (
 
   always_comb begin
     for (int l = 0; l < 8; l++)
-      total[l] = (first_block ? 18'd0 : stored[l]) + 18'($signed(cor_q[l]) >>> 7);
+      total[l] = (first_block ? 18'd0 : stored[l]) + 18'(edges_q[l]);
   end
 
   // The RAM output is registered once more, and both registers advance only
@@ -114,19 +121,19 @@ module sync_search (
   end
 
   // --------------------------------------------------------------------------
-  // Largest total of the final block, first one on a tie
+  // Smallest total of the final block, first one on a tie
   // --------------------------------------------------------------------------
   logic               valid0, valid1, valid2, valid3, last0, last1, last2, last3;
-  logic [3:0][17:0]   max1;
+  logic [3:0][17:0]   least1;
   logic [3:0][2:0]    lane1;
-  logic [1:0][17:0]   max2;
+  logic [1:0][17:0]   least2;
   logic [1:0][2:0]    lane2;
-  logic signed [17:0] max3, max4, best_even, best_odd;
+  logic [17:0]        least3, least4, best_even, best_odd;
   logic [2:0]         lane3, lane4;
   logic [15:0]        index0, index1, index2, index3, index4;
   logic [18:0]        peak_even, peak_odd;
   logic               have_even, have_odd, take_even, take_odd;
-  logic               odd_greater, equal, odd_earlier;
+  logic               odd_less, equal, odd_earlier;
   logic               last4, last5, last6;
 
   always_ff @(posedge clk) begin
@@ -140,12 +147,12 @@ module sync_search (
       last1  <= last0;
       index1 <= index0;
       for (int i = 0; i < 4; i++) begin
-        if ($signed(total_q[2*i]) >= $signed(total_q[2*i+1])) begin
-          max1[i]  <= total_q[2*i];
-          lane1[i] <= 3'(2 * i);
+        if (total_q[2*i] <= total_q[2*i+1]) begin
+          least1[i] <= total_q[2*i];
+          lane1[i]  <= 3'(2 * i);
         end else begin
-          max1[i]  <= total_q[2*i+1];
-          lane1[i] <= 3'(2 * i + 1);
+          least1[i] <= total_q[2*i+1];
+          lane1[i]  <= 3'(2 * i + 1);
         end
       end
 
@@ -153,56 +160,56 @@ module sync_search (
       last2  <= last1;
       index2 <= index1;
       for (int i = 0; i < 2; i++) begin
-        if ($signed(max1[2*i]) >= $signed(max1[2*i+1])) begin
-          max2[i]  <= max1[2*i];
-          lane2[i] <= lane1[2*i];
+        if (least1[2*i] <= least1[2*i+1]) begin
+          least2[i] <= least1[2*i];
+          lane2[i]  <= lane1[2*i];
         end else begin
-          max2[i]  <= max1[2*i+1];
-          lane2[i] <= lane1[2*i+1];
+          least2[i] <= least1[2*i+1];
+          lane2[i]  <= lane1[2*i+1];
         end
       end
 
       valid3 <= valid2;
       last3  <= last2;
       index3 <= index2;
-      if ($signed(max2[0]) >= $signed(max2[1])) begin
-        max3  <= max2[0];
-        lane3 <= lane2[0];
+      if (least2[0] <= least2[1]) begin
+        least3 <= least2[0];
+        lane3  <= lane2[0];
       end else begin
-        max3  <= max2[1];
-        lane3 <= lane2[1];
+        least3 <= least2[1];
+        lane3  <= lane2[1];
       end
 
       // Even and odd words keep their own best. A best then changes at most
       // every second word, so each compare has a word's time to reach its
       // take flip-flop and no winner is ever in flight. The compare is
       // registered, and the best takes the winner one step later.
-      max4   <= max3;
+      least4 <= least3;
       lane4  <= lane3;
       index4 <= index3;
-      take_even <= valid3 && !index3[0] && (!have_even || max3 > best_even);
-      take_odd  <= valid3 &&  index3[0] && (!have_odd  || max3 > best_odd);
+      take_even <= valid3 && !index3[0] && (!have_even || least3 < best_even);
+      take_odd  <= valid3 &&  index3[0] && (!have_odd  || least3 < best_odd);
       have_even <= valid3 && !last3 && (have_even || !index3[0]);
       have_odd  <= valid3 && !last3 && (have_odd  ||  index3[0]);
       last4     <= valid3 && last3;
 
       if (take_even) begin
-        best_even <= max4;
+        best_even <= least4;
         peak_even <= {index4, lane4};
       end
       if (take_odd) begin
-        best_odd <= max4;
+        best_odd <= least4;
         peak_odd <= {index4, lane4};
       end
       last5 <= last4;
 
       // the two bests, the earlier word on a tie
-      odd_greater <= best_odd > best_even;
+      odd_less    <= best_odd < best_even;
       equal       <= best_odd == best_even;
       odd_earlier <= $signed(peak_odd[18:3] - peak_even[18:3]) < 0;
       last6       <= last5;
 
-      if (last6) peak <= (odd_greater || (equal && odd_earlier)) ? peak_odd : peak_even;
+      if (last6) peak <= (odd_less || (equal && odd_earlier)) ? peak_odd : peak_even;
       done <= last6;
     end
 

@@ -930,7 +930,8 @@ module tb_top;
         sample_reset_alone();
         stale_estimate_reset();
       end
-      (case_name == "lowpass_resets" || case_name == "lowpass_acquire"):
+      (case_name == "lowpass_resets" || case_name == "lowpass_acquire"
+       || case_name == "lowpass_early_window"):
         for (int i = 0; i < reset_count; i++) begin
           wait_word(int'(reset_word[i]));
           domain_reset(0);

@@ -38,7 +38,7 @@ FAINT_LIMIT  = 16
 # Probe position and the move of the first captured symbol
 PROBE_AHEAD  = 3 * N_SYM
 EDGE_LAG     = 8
-EDGE_SHIFT   = 5
+EDGE_SHIFT   = 6
 EDGE_MOVE    = 2
 
 # A decision completes with the eighth word after its tail word, and
@@ -158,7 +158,7 @@ def edge_move(samples, probe):
 def probe_of(peaks, first_tail):
     """Probe tail of the last search whose probe lies a period or more ahead
     of a first captured tail."""
-    probes = [peak + PROBE_AHEAD + LOCK_GUARD for peak in peaks]
+    probes = [peak + PROBE_AHEAD for peak in peaks]
     probes = [probe for probe in probes if probe <= first_tail - N_SYM]
     return probes[-1] if probes else None
 
@@ -404,7 +404,7 @@ def case_checks(check, case, words, signal_end, frames, windows, peaks, status, 
         # reference test. The last one and its confirmation must pass, and
         # the rule must place the first capture of the new epoch.
         captured = groups[1][0][0] + N_FFT - 1 + BACKOFF
-        attempts = [p + PROBE_AHEAD + LOCK_GUARD for p in following]
+        attempts = [p + PROBE_AHEAD for p in following]
         attempts = [p for p in attempts if p <= captured - N_SYM]
         verdicts = [lock_test(samples, p, 0)[0] for p in attempts]
         confirmed = bool(attempts) and lock_test(

@@ -93,10 +93,10 @@ module tb_symbol_sync;
     if (dut.search_done) $fdisplay(out, "P %0d", dut.search_peak);
     if (dut.search.en && dut.search.final_block)
       $fdisplay(out, "T %0d %0d %0d %0d %0d %0d %0d %0d",
-                $signed(dut.search.total[0]), $signed(dut.search.total[1]),
-                $signed(dut.search.total[2]), $signed(dut.search.total[3]),
-                $signed(dut.search.total[4]), $signed(dut.search.total[5]),
-                $signed(dut.search.total[6]), $signed(dut.search.total[7]));
+                dut.search.total[0], dut.search.total[1],
+                dut.search.total[2], dut.search.total[3],
+                dut.search.total[4], dut.search.total[5],
+                dut.search.total[6], dut.search.total[7]);
   end
 
   // --------------------------------------------------------------------------

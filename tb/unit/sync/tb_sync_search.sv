@@ -9,11 +9,15 @@ module tb_sync_search;
   localparam int SEARCH_WORDS = 4 * BLOCK_WORDS;
   localparam int POSITIONS    = BLOCK_WORDS * LANES;
   localparam int DONE_WORDS   = 16;
+  localparam int MISMATCH_MAX = 3121200;
+  localparam int PART_MAX     = MISMATCH_MAX / 128;
+  localparam int COLUMN_MAX   = 4 * PART_MAX;
+  localparam int TOTAL_MAX    = 2 * COLUMN_MAX;
 
   logic                    clk = 1'b0;
   logic                    rst = 1'b1;
   logic [2:0]              en = '0;
-  logic signed [7:0][22:0] cor = '0;
+  logic        [7:0][22:0] mis = '0;
   logic [15:0]             index = '0;
   logic                    arm = 1'b0;
   logic [15:0]             start_word = '0;
@@ -24,7 +28,7 @@ module tb_sync_search;
     .clk        (clk),
     .rst        (rst),
     .en         (en),
-    .cor        (cor),
+    .mis        (mis),
     .index      (index),
     .arm        (arm),
     .start_word (start_word),
@@ -45,10 +49,13 @@ module tb_sync_search;
   // --------------------------------------------------------------------------
   // Reference search
   // --------------------------------------------------------------------------
-  // Every word taken after the start word adds floor(cor / 128) of each lane
-  // to its position of the symbol. The peak is the first largest total of the
-  // fourth symbol, as word index and lane.
+  // Every word from the start word on adds, in each lane, floor(mis / 128)
+  // of itself and of the word presented before it to its position of the
+  // symbol. The peak is the first smallest total of the fourth symbol, as
+  // word index and lane.
   int          sums [POSITIONS];
+  logic [7:0][22:0] presented = '0;
+  bit          presented_in_reset = 1'b0;
   logic [15:0] final_index [BLOCK_WORDS];
   int          taken = 0;
   bit          searching = 1'b0;
@@ -69,14 +76,19 @@ module tb_sync_search;
 
   // properties of the finished searches
   int ties_next = 0;
-  int ties_any = 0;
-  int rise_twice = 0;
-  int in_flight_lower = 0;
+  int ties_same = 0;
+  int ties_other = 0;
+  int fall_twice = 0;
+  int in_flight_higher = 0;
   int peak_last = 0;
   int peak_first = 0;
   int gaps_final = 0;
   int gaps_tail = 0;
   int back_to_back = 0;
+  int values_largest = 0;
+  int values_floor_zero = 0;
+  int first_after_reset = 0;
+  int first_after_other = 0;
 
   // The last two read the search's own registers, only to show that the
   // random resets and gaps reach the cycles between a take and its write.
@@ -95,29 +107,38 @@ module tb_sync_search;
 
   task automatic finish_search();
     int best_position, winner, earlier;
-    int word_max [BLOCK_WORDS];
+    bit same, other;
+    int word_min [BLOCK_WORDS];
 
     best_position = 0;
     for (int p = 1; p < POSITIONS; p++)
-      if (sums[p] > sums[best_position]) best_position = p;
+      if (sums[p] < sums[best_position]) best_position = p;
     winner   = best_position / LANES;
     expected = {final_index[winner], 3'(best_position % LANES)};
 
+    // winner against the other words
     for (int w = 0; w < BLOCK_WORDS; w++) begin
-      word_max[w] = sums[w * LANES];
+      word_min[w] = sums[w * LANES];
       for (int l = 1; l < LANES; l++)
-        if (sums[w * LANES + l] > word_max[w]) word_max[w] = sums[w * LANES + l];
+        if (sums[w * LANES + l] < word_min[w]) word_min[w] = sums[w * LANES + l];
     end
-    earlier = -(1 << 30);
+    earlier = 1 << 30;
     for (int w = 0; w < winner - 1; w++)
-      if (word_max[w] > earlier) earlier = word_max[w];
+      if (word_min[w] < earlier) earlier = word_min[w];
+    same  = 1'b0;
+    other = 1'b0;
     for (int w = winner + 1; w < BLOCK_WORDS; w++)
-      if (word_max[w] == word_max[winner]) ties_any++;
-    if (winner < BLOCK_WORDS - 1 && word_max[winner + 1] == word_max[winner]) ties_next++;
-    if (winner < BLOCK_WORDS - 1 && word_max[winner + 1] < word_max[winner]
-        && winner > 0 && word_max[winner + 1] > earlier && word_max[winner + 1] > word_max[winner - 1])
-      in_flight_lower++;
-    if (winner > 0 && word_max[winner - 1] > earlier) rise_twice++;
+      if (word_min[w] == word_min[winner]) begin
+        if (final_index[w][0] == final_index[winner][0]) same = 1'b1;
+        else                                             other = 1'b1;
+      end
+    ties_same  += same;
+    ties_other += other;
+    if (winner < BLOCK_WORDS - 1 && word_min[winner + 1] == word_min[winner]) ties_next++;
+    if (winner < BLOCK_WORDS - 1 && word_min[winner + 1] > word_min[winner]
+        && winner > 0 && word_min[winner + 1] < earlier && word_min[winner + 1] < word_min[winner - 1])
+      in_flight_higher++;
+    if (winner > 0 && word_min[winner - 1] < earlier) fall_twice++;
     if (winner == BLOCK_WORDS - 1) peak_last++;
     if (best_position == 0) peak_first++;
 
@@ -162,16 +183,18 @@ module tb_sync_search;
           armed     = 1'b0;
           taken     = 0;
           started++;
+          if (presented_in_reset) first_after_reset++;
+          else                    first_after_other++;
           for (int p = 0; p < POSITIONS; p++) sums[p] = 0;
         end
         if (searching) begin
           for (int l = 0; l < LANES; l++) begin
-            logic signed [22:0] value;
-            int                 wide;
-            value = cor[l];
-            wide  = value;
-            wide  = wide >>> 7;
-            sums[(taken % BLOCK_WORDS) * LANES + l] += wide;
+            int value;
+            value = mis[l];
+            if (value > MISMATCH_MAX) report($sformatf("stimulus value %0d above the largest mismatch", value));
+            if (value == MISMATCH_MAX) values_largest++;
+            if (value < 128) values_floor_zero++;
+            sums[(taken % BLOCK_WORDS) * LANES + l] += (value >> 7) + int'(presented[l] >> 7);
           end
           if (taken >= 3 * BLOCK_WORDS) final_index[taken - 3 * BLOCK_WORDS] = index;
           taken++;
@@ -183,27 +206,92 @@ module tb_sync_search;
         armed_word = start_word;
       end
     end
+
+    // Words taken in reset count too, because the positions are
+    // consecutive samples in time.
+    if (en[0] === 1'b1) begin
+      presented          = mis;
+      presented_in_reset = rst;
+    end
   end
 
   // --------------------------------------------------------------------------
   // Stimulus
   // --------------------------------------------------------------------------
+  localparam int SPREAD = 900;
+
   int          parts [4][POSITIONS];
   logic [15:0] next_index = 16'd1000;
+  int          preceding [LANES];
 
-  // Totals of the fourth symbol, spread over the four symbols so that every
-  // accumulator step carries a value.
+  // Target totals of the fourth symbol
   int totals [POSITIONS];
 
-  task automatic spread(input int range);
-    for (int p = 0; p < POSITIONS; p++) begin
-      int rest;
-      rest = totals[p];
-      for (int b = 0; b < 3; b++) begin
-        parts[b][p] = pick(-range, range);
-        rest -= parts[b][p];
+  function automatic int clamp(input int value, input int low, input int high);
+    return value < low ? low : (value > high ? high : value);
+  endfunction
+
+  // Each part lies near an even share of what is left and within what one
+  // window can carry, so a column near COLUMN_MAX gives parts at PART_MAX.
+  task automatic split(input int value, input int count, input int position);
+    int rest, share, low, high;
+    rest = value;
+    for (int b = 0; b < count - 1; b++) begin
+      share = rest / (count - b);
+      low   = rest - (count - 1 - b) * PART_MAX;
+      high  = rest < PART_MAX ? rest : PART_MAX;
+      if (low < share - SPREAD) low = share - SPREAD;
+      if (low < 0) low = 0;
+      if (high > share + SPREAD) high = share + SPREAD;
+      parts[b][position] = pick(low, high);
+      rest -= parts[b][position];
+    end
+    parts[count - 1][position] = rest;
+  endtask
+
+  // The total of word w is C(w) + C(w - 1), where the column C(w) sums the
+  // parts of word w over the four symbols. Before word 0 the column holds
+  // the word presented ahead of the search and word 131 of the first three
+  // symbols. C(0) fixes every later column, so it is drawn where all of
+  // them fit and the first column holds at least that earlier word. Targets
+  // that the pair rule cannot meet, near zero, near TOTAL_MAX or at random,
+  // are followed as closely as the clamps allow.
+  task automatic plan();
+    int chain [BLOCK_WORDS];
+    int low, high, fit_low, fit_high, column, carried, last;
+
+    for (int l = 0; l < LANES; l++) begin
+      // column w is chain[w] + C(0) for even w and chain[w] - C(0) for odd w
+      chain[0] = 0;
+      low      = 0;
+      high     = COLUMN_MAX;
+      for (int w = 1; w < BLOCK_WORDS; w++) begin
+        chain[w] = totals[w * LANES + l] - chain[w - 1];
+        if (w % 2 == 0) begin
+          if (low < -chain[w]) low = -chain[w];
+          if (high > COLUMN_MAX - chain[w]) high = COLUMN_MAX - chain[w];
+        end else begin
+          if (low < chain[w] - COLUMN_MAX) low = chain[w] - COLUMN_MAX;
+          if (high > chain[w]) high = chain[w];
+        end
       end
-      parts[3][p] = rest;
+      fit_low  = totals[l] - preceding[l] - 3 * PART_MAX;
+      fit_high = totals[l] - preceding[l];
+      if (fit_low < low) fit_low = low;
+      if (fit_high > high) fit_high = high;
+      column  = fit_low <= fit_high ? pick(fit_low, fit_high) : clamp((low + high) / 2, 0, COLUMN_MAX);
+      carried = clamp(totals[l] - column, preceding[l], preceding[l] + 3 * PART_MAX) - preceding[l];
+
+      // word 131 of the fourth symbol is all that remains of the last column
+      split(column, 4, l);
+      for (int w = 1; w < BLOCK_WORDS - 1; w++) begin
+        column = clamp(totals[w * LANES + l] - column, 0, COLUMN_MAX);
+        split(column, 4, w * LANES + l);
+      end
+      last = (BLOCK_WORDS - 1) * LANES + l;
+      column = clamp(totals[last] - column, carried, carried + PART_MAX);
+      split(carried, 3, last);
+      parts[3][last] = column - carried;
     end
   endtask
 
@@ -219,91 +307,112 @@ module tb_sync_search;
   bit full_random;
 
   task automatic make_pattern(input int pattern);
-    int base, word, top;
+    int base, word, low;
 
+    // The first column holds the word presented ahead of the search, so a
+    // base above PART_MAX still meets word 0, and one below 7 PART_MAX
+    // leaves the first three symbols room for it.
     full_random = 1'b0;
-    base = pick(-20000, 20000);
+    base = pick(PART_MAX + 2000, 7 * PART_MAX - 2000);
     case (pattern)
-      0: fill(base, base + 3);
-      1: fill(base, base);
+      0: begin
+        low = pick(0, 1) ? base : 0;
+        fill(low, low + 3);
+      end
+      1: begin
+        low = pick(0, 1) ? base : 0;
+        fill(low, low);
+      end
       2: begin
         for (int w = 0; w < BLOCK_WORDS; w++)
-          for (int l = 0; l < LANES; l++) set_word(w, l, base + w - pick(0, 1) * l);
+          for (int l = 0; l < LANES; l++) set_word(w, l, base - w + pick(0, 1) * l);
       end
       3: begin
-        // winner, then a tie, a smaller total above the rest, or a rise
-        fill(base - 50, base);
+        // winner, then a tie, a larger total below the rest, or a fall
+        fill(base, base + 50);
         word = pick(1, BLOCK_WORDS - 3);
-        top  = base + 10;
-        set_word(word - 1, pick(0, 7), base + pick(1, 5));
-        set_word(word, pick(0, 7), top);
+        low  = base - 10;
+        set_word(word - 1, pick(0, 7), base - pick(1, 5));
+        set_word(word, pick(0, 7), low);
         case (pick(0, 2))
-          0: set_word(word + 1, pick(0, 7), top);
-          1: set_word(word + 1, pick(0, 7), top - pick(1, 4));
-          2: set_word(word + 1, pick(0, 7), top + 1);
+          0: set_word(word + 1, pick(0, 7), low);
+          1: set_word(word + 1, pick(0, 7), low + pick(1, 4));
+          2: set_word(word + 1, pick(0, 7), low - 1);
         endcase
-        if (pick(0, 1)) set_word(word + 2, pick(0, 7), top + pick(0, 1));
+        if (pick(0, 1)) set_word(word + 2, pick(0, 7), low - pick(0, 1));
       end
       4: begin
-        fill(base - 50, base);
-        set_word(BLOCK_WORDS - 1, pick(0, 7), base + 7);
+        fill(base, base + 50);
+        set_word(BLOCK_WORDS - 1, pick(0, 7), base - 7);
         case (pick(0, 2))
-          0: set_word(BLOCK_WORDS - 2, pick(0, 7), base + 6);
-          1: set_word(BLOCK_WORDS - 2, pick(0, 7), base + 7);
+          0: set_word(BLOCK_WORDS - 2, pick(0, 7), base - 6);
+          1: set_word(BLOCK_WORDS - 2, pick(0, 7), base - 7);
           2: ;
         endcase
       end
-      5: fill(-30000, -29995);
+      5: fill(TOTAL_MAX - 5, TOTAL_MAX);
       6: begin
         fill(base, base);
-        set_word(0, pick(0, 7), base + 1);
+        set_word(0, pick(0, 7), base - 1);
       end
       7: begin
-        // a new largest total in every word of a run, then a plateau
-        fill(base - 100, base - 50);
+        // a new smallest total in every word of a run, then a plateau
+        fill(base + 50, base + 100);
         word = pick(0, BLOCK_WORDS - 20);
-        for (int w = word; w < word + 10; w++) set_word(w, pick(0, 7), base + w - word);
-        for (int w = word + 10; w < word + 14; w++) set_word(w, pick(0, 7), base + 9);
+        for (int w = word; w < word + 10; w++) set_word(w, pick(0, 7), base - (w - word));
+        for (int w = word + 10; w < word + 14; w++) set_word(w, pick(0, 7), base - 9);
       end
-      8: for (int p = 0; p < POSITIONS; p++) totals[p] = pick(-30000, 30000);
+      8: fill(0, TOTAL_MAX);
       default: full_random = 1'b1;
     endcase
-    spread(900);
+    plan();
   endtask
 
-  function automatic logic signed [7:0][22:0] word_values(input int block, input int word);
-    logic signed [7:0][22:0] values;
-    for (int l = 0; l < LANES; l++)
-      if (full_random) values[l] = 23'($random(seed));
-      else             values[l] = 23'(parts[block][word * LANES + l] * 128 + pick(0, 127));
+  // A part of PART_MAX leaves only 48 for the low bits, and half of those
+  // values take exactly the largest mismatch.
+  function automatic logic [7:0][22:0] word_values(input int block, input int word);
+    logic [7:0][22:0] values;
+    int part, room, low;
+    for (int l = 0; l < LANES; l++) begin
+      if (full_random) begin
+        values[l] = 23'(pick(0, MISMATCH_MAX));
+      end else begin
+        part = parts[block][word * LANES + l];
+        room = MISMATCH_MAX - part * 128;
+        if (room > 127) room = 127;
+        low = (room < 127 && pick(0, 1)) ? room : pick(0, room);
+        values[l] = 23'(part * 128 + low);
+      end
+    end
     return values;
   endfunction
 
   // One cycle of input, set just after the falling edge. A cycle without a
   // word carries garbage. arm is cleared, and a caller that arms sets it
   // after the call.
-  task automatic drive(input bit valid, input logic signed [7:0][22:0] values);
+  task automatic drive(input bit valid, input logic [7:0][22:0] values);
     rst = 1'b0;
     arm = 1'b0;
     en  = {3{valid}};
     if (valid) begin
-      cor        = values;
+      mis        = values;
       index      = next_index;
       next_index = next_index + 16'd1;
+      for (int l = 0; l < LANES; l++) preceding[l] = int'(values[l] >> 7);
     end else begin
-      for (int l = 0; l < LANES; l++) cor[l] = 23'($random(seed));
+      for (int l = 0; l < LANES; l++) mis[l] = 23'($random(seed));
       index = 16'($random(seed));
     end
   endtask
 
-  task automatic cycle(input bit valid, input logic signed [7:0][22:0] values);
+  task automatic cycle(input bit valid, input logic [7:0][22:0] values);
     @(negedge clk);
     drive(valid, values);
   endtask
 
-  function automatic logic signed [7:0][22:0] noise();
-    logic signed [7:0][22:0] values;
-    for (int l = 0; l < LANES; l++) values[l] = 23'($random(seed));
+  function automatic logic [7:0][22:0] noise();
+    logic [7:0][22:0] values;
+    for (int l = 0; l < LANES; l++) values[l] = 23'(pick(0, MISMATCH_MAX));
     return values;
   endfunction
 
@@ -438,10 +547,14 @@ module tb_sync_search;
     if (unknown > 0) report($sformatf("done unknown in %0d cycles", unknown));
     $display("searches %0d started, %0d finished, %0d cut by a reset, %0d back to back",
              started, finished, cut, back_to_back);
-    $display("winners  %0d tied with the next word, %0d tied later, %0d after a new largest word,",
-             ties_next, ties_any, rise_twice);
-    $display("         %0d followed by a smaller new second, %0d in the last word, %0d at the first position",
-             in_flight_lower, peak_last, peak_first);
+    $display("winners  %0d tied with the next word, %0d tied by a later word of their parity, %0d of the other,",
+             ties_next, ties_same, ties_other);
+    $display("         %0d after a new smallest word, %0d followed by a larger new second,",
+             fall_twice, in_flight_higher);
+    $display("         %0d in the last word, %0d at the first position", peak_last, peak_first);
+    $display("values   %0d at the largest mismatch, %0d below 128", values_largest, values_floor_zero);
+    $display("previous %0d first words after a word taken in reset, %0d after one taken outside",
+             first_after_reset, first_after_other);
     $display("gaps     %0d in fourth symbols, %0d after the last word", gaps_final, gaps_tail);
     $display("take     %0d reset cycles before a write, %0d cycles without a word before a write",
              resets_in_take, gaps_in_take);

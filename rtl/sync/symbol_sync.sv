@@ -301,6 +301,8 @@ module symbol_sync
   logic [26:0]        lock_rhs, lock_rhs_high, lock_rhs_q;
   logic               energy_ok, energy_ok_q, passed;
   logic [23:0]        mismatch, noise;
+  logic signed [23:0] reference_change;
+  logic signed [24:0] noise_change;
   logic [17:0]        noise_bound;
   logic [20:0]        noise_limit;
   logic [21:0]        reference_limit;
@@ -370,6 +372,11 @@ module symbol_sync
     reference_limit <= 22'(reference[22:4]) + 22'(noise_limit);
     mismatch        <= {1'b0, lock_m};
     probing         <= state == PROBE;
+
+    // Both references move only at decisions, so their differences are
+    // formed ahead of the decision step and keep the carry chains out of it.
+    reference_change <= $signed({1'b0, lock_e}) - $signed({1'b0, reference});
+    noise_change     <= $signed({1'b0, mismatch}) - $signed({1'b0, noise});
 
     // lock test, the sum and the compare in separate cycles
     lock_lhs_q  <= lock_lhs;
@@ -563,24 +570,20 @@ module symbol_sync
       logic [18:0] tail;
       logic [9:0]  window_next;
       logic        held;
-      logic signed [23:0] change;
-      logic signed [24:0] noise_change;
 
       // A faint window in lock proves nothing either way and keeps the lock
       // state, for 16 symbols in a row at most. Its tag and sym_lock show no
       // lock, since the window may hold a new timing that the pilots cannot
       // tell from the old one.
       held   = held_q;
-      change = $signed({1'b0, lock_e}) - $signed({1'b0, reference});
-      noise_change = $signed({1'b0, mismatch}) - $signed({1'b0, noise});
       // The confirmation takes the smaller of its own and the probe's values.
       // Later the mismatch reference follows only symbols within the strict
       // limit, so a window that has moved seldom raises it.
       if (confirm) begin
-        if (change < 0)       reference <= lock_e;
-        if (noise_change < 0) noise     <= mismatch;
+        if (reference_change < 0) reference <= lock_e;
+        if (noise_change < 0)     noise     <= mismatch;
       end else begin
-        if (passed) reference <= reference + 23'(change >>> 4);
+        if (passed) reference <= reference + 23'(reference_change >>> 4);
         if (passed && strict_ok) noise <= noise + 24'(noise_change >>> 4);
       end
       faint_run <= (held && !passed) ? faint_run + 5'd1 : 5'd0;

@@ -79,12 +79,27 @@ module monitor_snapshot
   logic [31:0] first_number;
   logic [11:0] window_addr;
   logic        take_first, take_window, take_pair;
+  logic        pair_first_q, pair_capture_q, pair_after_first;
+  tag_t        pair_tag_a_q, pair_tag_b_q;
 
   assign window_addr = write_addr_d - 12'd1;
   assign take_first  = state == ARMED && win_start && !win_second && primed == 2'd2;
   assign take_window = (take_first || (state == CAPTURE && win_start)) && !window_count[5];
-  assign take_pair   = state == CAPTURE && pair_first && !pair_count[4] &&
-                       !(pair_tag_a.number - first_number >= 32'h8000_0000);
+
+  // A pair is taken one cycle after its first cycle, from registered tags
+  // and a registered number compare, so that the carry chain of the compare
+  // is off the route from the sync unit, which missed sample_clk on a
+  // grade 7 seed. pair_count moves only here, so it is the same in both
+  // cycles.
+  always_ff @(posedge clk) begin
+    pair_first_q     <= pair_first && !rst;
+    pair_capture_q   <= state == CAPTURE;
+    pair_after_first <= !(pair_tag_a.number - first_number >= 32'h8000_0000);
+    pair_tag_a_q     <= pair_tag_a;
+    pair_tag_b_q     <= pair_tag_b;
+  end
+
+  assign take_pair = pair_capture_q && pair_first_q && !pair_count[4] && pair_after_first;
 
   always_ff @(posedge clk) begin
     write_addr_d <= write_addr;
@@ -163,8 +178,8 @@ module monitor_snapshot
       window_position[window_count[4:0]] <= {position_word, win_lane};
     end
     if (take_pair) begin
-      tag_a_record[pair_count[3:0]] <= pair_tag_a;
-      tag_b_record[pair_count[3:0]] <= pair_tag_b;
+      tag_a_record[pair_count[3:0]] <= pair_tag_a_q;
+      tag_b_record[pair_count[3:0]] <= pair_tag_b_q;
     end
   end
 

@@ -3679,7 +3679,10 @@ is 32,768 samples. A window starts every 1,056 samples, so the store holds
 While the capture runs, each win_start records the window's tag number and
 its position (8 x word offset + win_lane), up to 32 windows. Each
 pair_first records the pair's two tags when the tag number of the first is
-not below that of the first window, up to 16 pairs. Pairs formed from
+not below that of the first window, up to 16 pairs, in the cycle after
+pair_first from registered tags and a registered compare, because the
+compare on the route from the sync unit missed sample_clk on a grade 7
+seed (run release-2.4). Pairs formed from
 earlier windows are left out this way. A pair comes out of the sync about
 30 cycles after its second window ends, so every pair of the 30 windows
 before the last is recorded before the capture ends.

@@ -31,13 +31,16 @@ $(TOPTB_BUILD)/obj/tb_top: $$(call stamp,$(TOPTB_BUILD)/obj.sha1,$(TOPTB_SRC) $(
 # --------------------------------------------------------------------------
 # CI set
 # --------------------------------------------------------------------------
+# The cases run four at a time, because test-top sets the length of CI.
+# Their verdict is the comparison, which fails on a missing or cut log.
+TOPTB_JOBS ?= 4
+
 test-top: $(TOPTB_BUILD)/obj/tb_top $(TOPTB_FILES)
-	@rm -f $(TOPTB_BUILD)/*.log.txt
-	@for case in $(TOPTB_CASES); do \
-	  timeout 600 $(TOPTB_BUILD)/obj/tb_top +case=$$case +hex=tests/cases/lane_$$case.hex \
-	    +events=tests/cases/lane_$$case.events +log=$(TOPTB_BUILD)/$$case.log.txt > $(TOPTB_BUILD)/$$case.out 2>&1; \
-	  tail -1 $(TOPTB_BUILD)/$$case.out | sed "s/^/$$case: /"; \
-	done
+	@rm -f $(TOPTB_BUILD)/*.log.txt $(foreach case,$(TOPTB_CASES),$(TOPTB_BUILD)/$(case).out)
+	@printf '%s\n' $(TOPTB_CASES) | xargs -P $(TOPTB_JOBS) -I{} sh -c \
+	  'timeout 600 $(TOPTB_BUILD)/obj/tb_top +case={} +hex=tests/cases/lane_{}.hex \
+	     +events=tests/cases/lane_{}.events +log=$(TOPTB_BUILD)/{}.log.txt > $(TOPTB_BUILD)/{}.out 2>&1; true'
+	@for case in $(TOPTB_CASES); do tail -1 $(TOPTB_BUILD)/$$case.out | sed "s/^/$$case: /"; done
 	$(PYTHON) model/tools/top_compare.py --cases tests/cases \
 	  $(foreach case,$(TOPTB_CASES),$(case)=$(TOPTB_BUILD)/$(case).log.txt)
 

@@ -1274,12 +1274,12 @@ writes from random QPSK DMT symbols over a 4-tap low-pass channel at 22 dB,
 resampled by windowed sinc to the offset of each case. About 2 % of the
 cycles carry no valid word and hold garbage. Every frame is compared bit for
 bit, tags included, with ``dmt.sync.SymbolSync``. The bench also compares
-every summed value of the last symbol of each search (15,840 values), the
+every summed value of the last symbol of each search (16,896 values), the
 search peaks and the status counters before the reset and at the end, and
 counts cycles out of reset with an unknown control output or unknown frame
 data. Every win_start is logged with the index of the word presented two
 cycles before it and compared with the windows that the model schedules, in
-word, lane, pair half and number (1,409 starts in the full cases). It
+word, lane, pair half and number (1,402 starts in the full cases). It
 measures the fall of sym_lock after each of the 6 dark spans against the
 bound of section 3.2.7 with 5 % added for the cycles without a word. The
 stimulus lines carry train in bit 3, which is low in every case, so these
@@ -1310,8 +1310,13 @@ reset   none       4 cycles of reset, then a valid word in the first cycle
 
 Each of cases 3a and 3b is cut by a reset in the cycle after its last word.
 Only the probe of case 3b counts (section 3.2.8), so the bench also checks
-that the model's frames carry epochs 1 and 2 in case 1, 3 in case 2 and 5
-in case 3, and the RTL's frames must equal them.
+that the model's frames of case 3 carry the epoch two above the last of
+case 2, and the RTL's frames must equal them. On 146d784 the epochs are 1
+and 2 in case 1, 3 and 4 in case 2 and 6 in case 3. In case 2 the first
+window of the fade to 0.2 keeps 2E 1.5 % above ref / 8, so it fails
+instead of being faint, the symbol after the fade fails the strict limit
+on a copy that lies in the fade, and the flywheel runs out. On 7d7914e
+case 2 kept one epoch.
 
 The window moves by 36 and 37 samples in the two cases, so the alignment
 shifter wraps in both directions several times. The capture bench drives

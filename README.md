@@ -32,9 +32,10 @@ check, the check of every synchronizer's input, synthesis of the whole
 design and packing for the device, the hold check's own cases and the
 planted-fault check. The targets run four at a time. Each target's log is
 kept in `build/ci/`, and the run ends with one line `ci: N passed, N
-failed, T s`. On a clean clone of e822979 with an empty HOME, `make ci`
-gave 21 of 21 targets in 1,125 s and `.ci/run` took 18 min 47 s in all,
-on 15 cores shared with no other run. test-top sets that length.
+failed, T s`. On a clean clone of 880ea42 with an empty HOME, `make ci`
+gave 21 of 21 targets in 931 s and `.ci/run` took 15 min 35 s in all, on
+15 cores shared with no other run (run release-2.4). test-top sets that
+length.
 
 The tools are the open ECP5 flow as installed on the build machine: yosys
 0.69 with `read_slang` built in, nextpnr-ecp5 0.11, ecppack, Verilator
@@ -164,7 +165,7 @@ an earlier commit.
 | Deskew training, pairs across the capture budget | 16 pairs at settings 2 to 124, every centre within 0.92 steps of the true one against 2, then 54 of 54 frames equal and 0 PRBS errors; a stuck pair refused; a pair 50 steps off fails the comparison, RTL | met | 95dd50a | top-train, top-ci |
 | Pilot timing range | backoffs 0, 8, 16 and 24 with channel delays of -4, 0 and +4 samples and +-50 ppm at 10 dB: 3 fit_ok clears and 0 slips in 400,000 symbols each, as at zero timing error, no fit_ok on a wrong table, model | met | 80a403a | pilot-range |
 | Backoff written in lock, one-symbol dropout | 0 bit errors and no frame valid with wrong bits (RTL case backoff_relock, model test) | met | 95dd50a | top-ci |
-| Bit-exact model, CI cases | 36 of 36 top-level cases and the train run, every data frame equal, RTL; `make ci` 21 of 21 targets | met | d1e9ee0 | release-2.3 |
+| Bit-exact model, CI cases | 37 of 37 top-level cases and the train run, every data frame equal, RTL; `make ci` 21 of 21 targets | met | 880ea42 | release-2.4 |
 | Invalid mark within two symbols where the window no longer holds the symbol | top-level cases jump_early, jump_late, clock_skip, deskew_move, jump_repeat, probe_jump and probe_jump_early pass, RTL; 263 of 269 sweep-jumps runs and 384 of 384 sweep-probe-jumps runs pass, and no probe forced past the FFT window leaves a valid pair outside its symbol in 8,640, model (known issues 10 and 33) | met in probability | 146d784 | lock-2.4 |
 | No symbol failing in lock while the FFT window holds it, after a reset over the one-pole channels and at the switch from the bring-up table to data | top-level cases lowpass_acquire, lowpass_early_window, bringup_switch and lowpass_resets pass, RTL; 80 of 80 runs of 16 acquisitions pass with no failing symbol and no lock loss in 1,280 acquisitions, and 176 of 176 switches at backoffs 8 and 26 to 31 pass, model (known issue 11) | met | 146d784 | lock-2.4 |
 | Every reset alone in mid-traffic, access in the first cycle after it | sample, tone, link and board resets and quad-SPI frames cut by chip select, each against Table 7.3 of the specification | met | 95dd50a | top-ci |
@@ -524,3 +525,12 @@ up.
     release 2.2 or earlier and were not run again on 7d7914e or 146d784.
     The search of 146d784 places the probe differently, so the lag figure
     in particular may have changed.
+46. A fade costs no acquisition only while its windows are faint, below
+    ref / 8. In case 2 of the symbol sync bench, a fade to 0.2 with added
+    noise, the first faded window on 146d784 keeps 2E 1.5 % above ref / 8
+    and fails, the symbol after the fade fails the strict limit on a copy
+    that lies in the fade, and the flywheel of 4 runs out, so the lane
+    acquires again (section 3.2.12 of the specification). On 7d7914e the
+    same case kept its lock. A fade whose first window lies near the bound
+    can therefore cost a reacquisition, here 12 symbols from the start of
+    the fade to the new lock.

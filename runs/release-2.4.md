@@ -77,6 +77,19 @@ ns. The floorplan took a density of 0.71, and the region check left 391 to
 
 ![placement of seed 2](release-2.4.png)
 
+## CI
+
+| Commit  | Machine       | make ci | .ci/run     | Targets  |
+|---------|---------------|--------:|------------:|----------|
+| c6c9c7b | otherwise idle | 1,391 s | 23 min 13 s | 21 of 21 |
+| 880ea42 | otherwise idle | 931 s   | 15 min 35 s | 21 of 21 |
+
+Both ran `.ci/run` on a clean clone with an empty HOME. On c6c9c7b
+test-top took 1,391 s: its Verilator build ended about 10 min after the
+start, the three training runs took 361, 326 and 78 s side by side, and
+the 37 cases then ran one after another. 880ea42 runs the cases four at a
+time, and test-top took 931 s.
+
 ## Not run
 
 Grade 8 was not run. The crossing plants of `make plant-pnr-checks` were

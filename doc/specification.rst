@@ -5935,6 +5935,7 @@ add-to-sub    RTL    binary ``+`` to ``-``
 sub-to-add    RTL    binary ``-`` to ``+``
 and-to-or     RTL    ``&&`` to ``||``
 or-to-and     RTL    ``||`` to ``&&``
+bor-to-band   RTL    binary ``|`` to ``&``
 one-to-zero   RTL    ``1'b1`` to ``1'b0``
 zero-to-one   RTL    ``1'b0`` to ``1'b1``
 drop-not      RTL    ``!`` removed
@@ -5995,6 +5996,19 @@ rows that replace an equivalent fault and one that does not build. Each of
 these five units has about one row per 80 lines to which an operator
 applies, and at least three. The equalizer, with 337 such lines, has four
 rows and the others three each.
+
+Row 34 was entered for one line rather than drawn: the update of the ERROR
+flags in ``host_port``, where a binary ``|`` to ``&`` clears every flag
+that a write leaves at 0 and every event of the write's cycle. test-host
+catches it with three checks of the write-1-to-clear rule of section 4.5
+of the interface document. The unit bench writes 0 to ERROR with four flags
+set and then 1 to one of them, and reads the others back. It also sweeps
+the fall of sym_lock across a clearing write of ERROR.lock_lost in 3 ns
+steps and requires the flag set after the write when the fall reached the
+flag register in the write's host_clk cycle or later, and that the sweep
+met that cycle and the cycles on both sides of it. The top-level bench
+writes 1 to every bit of ERROR but buffer_overflow through the pins and
+reads that flag back set.
 
 Table 13.9 gives the result for each unit in the run of ``make faults`` at
 commit af678ec.

@@ -41,6 +41,7 @@ RTL_OPERATORS = [
     ("sub-to-add", r"(?<=[\w)\]]) - (?=[\w(])",           " + "),
     ("and-to-or",  r"&&",                                 "||"),
     ("or-to-and",  r"\|\|",                               "&&"),
+    ("bor-to-band", r"(?<=[\w)\]]) \| (?=[\w(~{!])",      " & "),
     ("one-to-zero", r"1'b1",                              "1'b0"),
     ("zero-to-one", r"1'b0",                              "1'b1"),
     ("drop-not",   r"!(?!=)",                             ""),

@@ -565,6 +565,73 @@ module tb_host;
 
   always @(posedge host_clk) if (!host_rst && dut.error_set[0]) refusals++;
 
+  // An event in the host_clk cycle of a clearing write keeps its flag set
+  // (interface section 4.5). sym_lock falls at a swept delay after the chip
+  // select of a write of 1 to ERROR.lock_lost. The flag must read set after
+  // the write when the fall reached the flag register in the write's cycle
+  // or later, and clear when it came earlier. The cycles are taken from the
+  // bus strobe and the event input of the flag register, and the sweep must
+  // meet the write's own cycle at least once.
+  int host_cycle = 0;
+  int clear_cycle = -1;
+  int lock_event_cycle = -1;
+
+  always @(posedge host_clk) begin
+    host_cycle <= host_cycle + 1;
+    if (!host_rst && dut.write_strobe && dut.bus_addr == 16'h0005 && dut.bus_wdata[2])
+      clear_cycle <= host_cycle;
+    if (!host_rst && dut.error_set[2]) lock_event_cycle <= host_cycle;
+  end
+
+  task automatic error_clear_against_event;
+    logic [31:0] data;
+    real         fall_delay, strobe_delay, start;
+    int          n_early = 0, n_within = 0, n_late = 0, wrong = 0;
+    // Where the write's strobe comes after the chip select
+    fork
+      qspi_write(16'h0005, 32'h4);
+      begin
+        @(negedge qspi_cs_n) start = $realtime;
+        do @(posedge host_clk); while (!(dut.write_strobe && dut.bus_addr == 16'h0005));
+        strobe_delay = $realtime - start;
+      end
+    join
+    for (fall_delay = strobe_delay - 70.5; fall_delay <= strobe_delay + 30.0; fall_delay += 3.0) begin
+      lock_event_cycle = -1;
+      fork
+        qspi_write(16'h0005, 32'h4);
+        begin
+          @(negedge qspi_cs_n);
+          #(fall_delay) sym_lock = 1'b0;
+        end
+      join
+      #100;
+      sym_lock = 1'b1;
+      qspi_read(16'h0005, data);
+      if (lock_event_cycle < 0) wrong++;
+      else if (lock_event_cycle < clear_cycle) begin
+        n_early++;
+        if (data[2] !== 1'b0) wrong++;
+      end else begin
+        if (lock_event_cycle == clear_cycle) n_within++;
+        else n_late++;
+        if (data[2] !== 1'b1) begin
+          wrong++;
+          $display("     lock_lost clear at cycle %0d, event at cycle %0d: flag reads clear",
+                   clear_cycle, lock_event_cycle);
+        end
+      end
+      qspi_write(16'h0005, 32'h4);
+    end
+    $display("error clear against lock_lost: %0d events before the write's cycle, %0d in it, %0d after",
+             n_early, n_within, n_late);
+    check("error clear against an event: flag set iff the event is not earlier than the write",
+          wrong == 0);
+    check("error clear against an event: sweep meets the write's cycle, and both sides of it",
+          n_within > 0 && n_early > 0 && n_late > 0);
+    expect_read("error clear against an event: flags clear after the sweep", 16'h0005, '1, 32'h0);
+  endtask
+
   task automatic wait_mem_idle(output logic [31:0] status);
     do qspi_read(16'h0056, status); while (status[0]);
   endtask
@@ -843,11 +910,19 @@ module tb_host;
     #200;
     check("one host pulse per event", overflow_pulses == 1 && not_ready_pulses == 1);
     expect_read("error set", ERROR, '1, 32'h3C);
-    qspi_write(ERROR, 32'h3C);
+    // ERROR is cleared by writing 1 (interface section 4.5): a bit written 0
+    // keeps its flag.
+    qspi_write(ERROR, 32'h0);
+    expect_read("error write of 0 keeps every flag", ERROR, '1, 32'h3C);
+    qspi_write(ERROR, 32'h4);
+    expect_read("error write of 1 clears its flag only", ERROR, '1, 32'h38);
+    check("irq held by the flags not cleared", irq === 1'b1);
+    qspi_write(ERROR, 32'h38);
     #100;
     check("irq cleared", irq === 1'b0);
     sym_lock = 1'b1;
     adc_clock_good = 1'b1;
+    error_clear_against_event();
 
     // ADC setup SPI, 4-wire then 3-wire with turnaround after 16 bits
     qspi_write(SPI_WDATA, 32'hA5C3_3C00);

@@ -137,13 +137,17 @@ module tb_top_host;
     // A dropped pair pulses pair_dropped once and leaves the split's
     // overflow set until the next sample reset. It is one event, so
     // ERROR.buffer_overflow must be set once and then stay clear after a
-    // write of 1.
+    // write of 1, and only that.
     force dut.split.overflow = 1'b1;
     @(posedge dut.sample_clk) force dut.pair_dropped = 1'b1;
     @(posedge dut.sample_clk) release dut.pair_dropped;
     #60_000_000;
     qspi_read(16'h0005, data);
     check("dropped pair sets ERROR.buffer_overflow", data[4] === 1'b1);
+    // A write of 1 to every other bit leaves the flag set
+    qspi_write(16'h0005, 32'hFFFF_FFEF);
+    qspi_read(16'h0005, data);
+    check("ERROR.buffer_overflow kept by a write of 0 to its bit", data[4] === 1'b1);
     qspi_write(16'h0005, 32'h0000_0010);
     #60_000_000;
     qspi_read(16'h0005, data);

@@ -32,10 +32,10 @@ check, the check of every synchronizer's input, synthesis of the whole
 design and packing for the device, the hold check's own cases and the
 planted-fault check. The targets run four at a time. Each target's log is
 kept in `build/ci/`, and the run ends with one line `ci: N passed, N
-failed, T s`. On a clean clone of 880ea42 with an empty HOME, `make ci`
-gave 21 of 21 targets in 931 s and `.ci/run` took 15 min 35 s in all, on
-15 cores shared with no other run (run release-2.4). test-top sets that
-length.
+failed, T s`. On a clean clone of 33e1d03 with an empty HOME, `make ci`
+gave 21 of 21 targets in 528 s and `.ci/run` took 8 min 51 s in all, on
+15 cores shared with no other run (run top-ci); on 880ea42 the same took
+931 s and 15 min 35 s (run release-2.4). test-top sets that length.
 
 The tools are the open ECP5 flow as installed on the build machine: yosys
 0.69 with `read_slang` built in, nextpnr-ecp5 0.11, ecppack, Verilator
@@ -191,7 +191,7 @@ an earlier commit.
 | Every port has its pin and I/O standard | 46 ports, 74 pins, check-pins and the pin table | met | 1990cba | release-2.1 |
 | Every external interface has a timing budget | ADC capture 1,290 and 1,067 ps on grades 8 and 7 with the trained centre's error of 2 steps (top-train, doc/interface.rst 2.3); link 590 and 532 ps a side, quad-SPI read 10.1 and 9.7 ns, quad-SPI input 4.95 and 4.90 ns, ADC setup SPI 19.4 and 19.1 ns at divider 1 (io-budgets); io release after cs_n 8.403 ns against 10 ns in the routed delays of grade 7 seed 2; assumed figures marked | met | 82a6073, ce683d3 | release-2.4, top-train, io-budgets |
 | Resources | 26,253 LUT4, 10,331 CCU2C, 45,964 FF, 457 distributed RAMs, 80 EBR, 136 of 156 MULT18X18D | reported | 82a6073 | release-2.4 |
-| Planted faults caught by CI | 26 of 26 caught (24 in the RTL, 2 in the pin constraints), 3 equivalent, 2 that do not build and 2 whose line is gone kept with their reasons | met | 95dd50a | top-ci, table tests/mutants/table.tsv |
+| Planted faults caught by CI | 27 of 27 caught (25 in the RTL, 2 in the pin constraints), 3 equivalent, 2 that do not build and 2 whose line is gone kept with their reasons | met | 33e1d03 | top-ci, table tests/mutants/table.tsv |
 
 ## Known issues
 

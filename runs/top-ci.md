@@ -183,6 +183,7 @@ a time.
 | 95dd50a | 18 passed, 0 failed  | 472 s | release 2.1 (1990cba) with its records, 22 top-level cases and the three training runs in test-top (472 s), 26 of 26 planted faults caught, alone on the machine; `.ci/run` took 7 min 53 s in all |
 | 8017fbf | 18 passed, 0 failed  | 418 s | the README and records of release 2.1, alone on the machine; `.ci/run` took 6 min 59 s in all |
 | 3672930 | 18 passed, 0 failed  | 479 s | the capture bench's pass and fail counts through one check task, alone on the machine; `.ci/run` took 8 min 0 s in all |
+| 33e1d03 | 21 passed, 0 failed  | 528 s | the ERROR write-1-to-clear checks of test-host (296 unit and 14 top-level checks) and planted fault 34: 27 of 27 planted faults caught (25 in the RTL, 2 in the pin constraints), fault 34 by test-host in 54 s; test-top 528 s; alone on the machine, `.ci/run` took 8 min 51 s in all |
 
 In the last run test-top took 554 s and faults 533 s, the longest two targets, which ran side by side.
 

@@ -565,73 +565,6 @@ module tb_host;
 
   always @(posedge host_clk) if (!host_rst && dut.error_set[0]) refusals++;
 
-  // An event in the host_clk cycle of a clearing write keeps its flag set
-  // (interface section 4.5). sym_lock falls at a swept delay after the chip
-  // select of a write of 1 to ERROR.lock_lost. The flag must read set after
-  // the write when the fall reached the flag register in the write's cycle
-  // or later, and clear when it came earlier. The cycles are taken from the
-  // bus strobe and the event input of the flag register, and the sweep must
-  // meet the write's own cycle at least once.
-  int host_cycle = 0;
-  int clear_cycle = -1;
-  int lock_event_cycle = -1;
-
-  always @(posedge host_clk) begin
-    host_cycle <= host_cycle + 1;
-    if (!host_rst && dut.write_strobe && dut.bus_addr == 16'h0005 && dut.bus_wdata[2])
-      clear_cycle <= host_cycle;
-    if (!host_rst && dut.error_set[2]) lock_event_cycle <= host_cycle;
-  end
-
-  task automatic error_clear_against_event;
-    logic [31:0] data;
-    real         fall_delay, strobe_delay, start;
-    int          n_early = 0, n_within = 0, n_late = 0, wrong = 0;
-    // Where the write's strobe comes after the chip select
-    fork
-      qspi_write(16'h0005, 32'h4);
-      begin
-        @(negedge qspi_cs_n) start = $realtime;
-        do @(posedge host_clk); while (!(dut.write_strobe && dut.bus_addr == 16'h0005));
-        strobe_delay = $realtime - start;
-      end
-    join
-    for (fall_delay = strobe_delay - 70.5; fall_delay <= strobe_delay + 30.0; fall_delay += 3.0) begin
-      lock_event_cycle = -1;
-      fork
-        qspi_write(16'h0005, 32'h4);
-        begin
-          @(negedge qspi_cs_n);
-          #(fall_delay) sym_lock = 1'b0;
-        end
-      join
-      #100;
-      sym_lock = 1'b1;
-      qspi_read(16'h0005, data);
-      if (lock_event_cycle < 0) wrong++;
-      else if (lock_event_cycle < clear_cycle) begin
-        n_early++;
-        if (data[2] !== 1'b0) wrong++;
-      end else begin
-        if (lock_event_cycle == clear_cycle) n_within++;
-        else n_late++;
-        if (data[2] !== 1'b1) begin
-          wrong++;
-          $display("     lock_lost clear at cycle %0d, event at cycle %0d: flag reads clear",
-                   clear_cycle, lock_event_cycle);
-        end
-      end
-      qspi_write(16'h0005, 32'h4);
-    end
-    $display("error clear against lock_lost: %0d events before the write's cycle, %0d in it, %0d after",
-             n_early, n_within, n_late);
-    check("error clear against an event: flag set iff the event is not earlier than the write",
-          wrong == 0);
-    check("error clear against an event: sweep meets the write's cycle, and both sides of it",
-          n_within > 0 && n_early > 0 && n_late > 0);
-    expect_read("error clear against an event: flags clear after the sweep", 16'h0005, '1, 32'h0);
-  endtask
-
   task automatic wait_mem_idle(output logic [31:0] status);
     do qspi_read(16'h0056, status); while (status[0]);
   endtask
@@ -681,6 +614,75 @@ module tb_host;
                           MEM_ADDR = 16'h0050, MEM_WLO = 16'h0051, MEM_WHI = 16'h0052,
                           MEM_CMD = 16'h0053, MEM_RLO = 16'h0054, MEM_RHI = 16'h0055,
                           MEM_STATUS = 16'h0056, MEM_SYMBOL = 16'h0057, WINDOW = 16'h1000;
+
+  // An event in the host_clk cycle of a clearing write keeps its flag set
+  // (interface section 4.5). sym_lock falls at a swept delay after the chip
+  // select of a write of 1 to ERROR.lock_lost. The flag must read set after
+  // the write when the fall reached the flag register in the write's cycle
+  // or later, and clear when it came earlier. The cycles are taken from the
+  // bus strobe and the event input of the flag register, and the sweep must
+  // meet the write's own cycle and the cycles on both sides of it.
+  int host_cycle = 0;
+  int clear_cycle = -1;
+  int lock_event_cycle = -1;
+
+  always @(posedge host_clk) begin
+    host_cycle <= host_cycle + 1;
+    if (!host_rst && dut.write_strobe && dut.bus_addr == ERROR && dut.bus_wdata[2])
+      clear_cycle <= host_cycle;
+    if (!host_rst && dut.error_set[2]) lock_event_cycle <= host_cycle;
+  end
+
+  task automatic error_clear_against_event;
+    logic [31:0] data;
+    real         fall_delay, strobe_delay, start;
+    int          n_early = 0, n_within = 0, n_late = 0, wrong = 0;
+    // Where the write's strobe comes after the chip select
+    fork
+      qspi_write(ERROR, 32'h4);
+      begin
+        @(negedge qspi_cs_n) start = $realtime;
+        do @(posedge host_clk); while (!(dut.write_strobe && dut.bus_addr == ERROR));
+        strobe_delay = $realtime - start;
+      end
+    join
+    for (fall_delay = strobe_delay - 70.5; fall_delay <= strobe_delay + 30.0; fall_delay += 3.0) begin
+      lock_event_cycle = -1;
+      fork
+        qspi_write(ERROR, 32'h4);
+        begin
+          @(negedge qspi_cs_n);
+          #(fall_delay) sym_lock = 1'b0;
+        end
+      join
+      #100;
+      sym_lock = 1'b1;
+      qspi_read(ERROR, data);
+      if (lock_event_cycle < 0) begin
+        wrong++;
+        $display("     lock_lost event not seen at the flag register");
+      end else if (lock_event_cycle < clear_cycle) begin
+        n_early++;
+        if (data[2] !== 1'b0) wrong++;
+      end else begin
+        if (lock_event_cycle == clear_cycle) n_within++;
+        else n_late++;
+        if (data[2] !== 1'b1) begin
+          wrong++;
+          $display("     lock_lost clear at cycle %0d, event at cycle %0d: flag reads clear",
+                   clear_cycle, lock_event_cycle);
+        end
+      end
+      qspi_write(ERROR, 32'h4);
+    end
+    $display("error clear against lock_lost: %0d events before the write's cycle, %0d in it, %0d after",
+             n_early, n_within, n_late);
+    check("error clear against an event: flag set iff the event is not earlier than the write",
+          wrong == 0);
+    check("error clear against an event: sweep meets the write's cycle, and both sides of it",
+          n_within > 0 && n_early > 0 && n_late > 0);
+    expect_read("error clear against an event: flags clear after the sweep", ERROR, '1, 32'h0);
+  endtask
 
   logic [31:0] data;
   logic [31:0] status;

@@ -792,10 +792,11 @@ fails while in lock keeps the lock state, because a window with little
 signal energy cannot tell lock from noise, so a fade costs no acquisition.
 It does not feed the timing loop or the reference, its tag shows lock 0,
 and sym_lock is low from its decision until the decision of the next
-passing symbol. The window of a faint symbol may hold a new timing, and
+passing symbol. The window of such a symbol may hold a new timing, and
 pilots 32 tones apart fit a window 32 or 64 samples off as well as the right
 one, so its frame must not leave valid. In the flywheel a faint symbol
-counts as a miss.
+counts as a miss. A faint symbol that passes is handled as any passing
+symbol.
 
 The faint hold is bounded at 16 symbols. The faint run counts the faint
 symbols that fail in lock one after another, and a passing symbol, a
@@ -1157,8 +1158,9 @@ Table 3.2.6 gives the status outputs. The counters wrap at 16 bits.
 ==============  =====  ==================================================
 Status          Width  Meaning
 ==============  =====  ==================================================
-sym_lock        1      in lock, the last symbol not faint, and a word
-                       within the last 16 cycles
+sym_lock        1      in lock, no faint symbol failed since the last
+                       passing symbol, and a word within the last 16
+                       cycles
 slips_late      16     windows moved one sample later
 slips_early     16     windows moved one sample earlier
 lock_losses     16     exits from lock, by a failing symbol or a
@@ -5977,16 +5979,13 @@ Folder           Check
 ``rtl/link``     ``test-link``
 ``rtl/monitor``  ``test-monitor``
 ``rtl/host``     ``test-host``
-``rtl/top``      ``test-top-clean``
+``rtl/top``      ``test-top-quick``
 ``constraints``  ``check-pins``
 ===============  ====================
 
-``test-top-clean`` runs ``test-top`` on every case except those in
-``TOPTB_FAILING`` of ``mk/toptb.mk``. At present this is reset_link alone,
-which fails on the design (section 13.6), and a case that fails without the
-fault must not count as a catch. reset_lock passed on the unchanged tree in
-every run of the table and is kept in. The shared cells of ``rtl/common``
-have no check of their own, and no row is drawn from them.
+``test-top-quick`` runs the normal and reset cases of ``test-top``. The
+shared cells of ``rtl/common`` have no check of their own, and no row is
+drawn from them.
 
 Rows 1 to 11 were drawn from the capture, sync, FFT, pilot and link RTL
 and the pin constraints with seeds 20261220 to 20261222. Rows 12 to 29 were

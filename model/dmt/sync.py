@@ -32,6 +32,8 @@ STRICT_SHIFT    = 6           # a quarter of the limit, after a symbol that did 
 PROBE_SHIFT     = 4           # probe and confirmation, 2 P- within 1/16 of own 2E
 FAST_SHIFT      = 6           # probe edges apart by 1/64 of its 2E move at once,
 PROBE_MOVE      = 2           # by 2 samples
+PROBE_FLOOR     = 5           # and by more than 32 times the search's least sum,
+CONFIRM_SHIFT   = 8           # confirmation, own 2E plus 256 times the least sum
 TRACK_SHIFT     = 3           # later edges apart by 1/8 of the reference, by 1
 
 IDLE, SEARCH, PROBE, LOCK, FLYWHEEL, HOLD = range(6)
@@ -118,6 +120,8 @@ class SymbolSync:
         self.peaks = []
         self.search_totals = []
         self.probes = []
+        self.least = 0
+        self.slipped = False
 
     @property
     def sym_lock(self):
@@ -242,6 +246,7 @@ class SymbolSync:
         total = np.sum(edges.reshape(SEARCH_BLOCKS, N_SYM), axis=0)
         self.search_totals.append(total)
         peak = first + (SEARCH_BLOCKS - 1) * N_SYM + int(np.argmin(total))
+        self.least = int(total.min())
         self.peaks.append(peak)
         self.probe_tail = peak + PROBE_AHEAD
         self.state = PROBE
@@ -266,12 +271,14 @@ class SymbolSync:
         edges = (int(early_e2[0]) - int(early_c4[0])) - (int(late_e2[0]) - int(late_c4[0]))
         early_late = int(np.sign(edges))
         if probe:
-            self.fast = abs(edges) << FAST_SHIFT > energy
+            self.fast = abs(edges) << FAST_SHIFT > energy and abs(edges) > self.least << PROBE_FLOOR
         else:
-            self.fast = abs(edges) << TRACK_SHIFT > self.reference
+            self.fast = abs(edges) << TRACK_SHIFT > self.reference and not self.slipped
 
-        if probe or self.confirm:
+        if probe:
             copy = self.mismatch << PROBE_SHIFT <= energy
+        elif self.confirm:
+            copy = self.mismatch << PROBE_SHIFT <= energy + (self.least << CONFIRM_SHIFT)
         else:
             noise = min(self.noise, self.reference >> NOISE_CAP)
             limit = self.reference + (noise << NOISE_SHIFT)
@@ -312,6 +319,7 @@ class SymbolSync:
         self.second = 0
         self.misses = 0
         self.faint_run = 0
+        self.slipped = False
         self.backoff = self.controls.backoff
         self.pending_a = None
         move = early_late * PROBE_MOVE if self.fast else 0
@@ -385,6 +393,7 @@ class SymbolSync:
             slip = -1
             self.phase += PHASE_ONE
             self.slips_early += 1
+        self.slipped = slip != 0
 
         # lock state
         if held:

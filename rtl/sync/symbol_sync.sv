@@ -205,6 +205,7 @@ module symbol_sync
   logic        search_arm, search_done;
   logic [15:0] search_start;
   logic [18:0] search_peak;
+  logic [17:0] search_least, least;
 
   sync_search search (
     .clk        (clk),
@@ -215,7 +216,8 @@ module symbol_sync
     .arm        (search_arm),
     .start_word (search_start),
     .done       (search_done),
-    .peak       (search_peak)
+    .peak       (search_peak),
+    .least      (search_least)
   );
 
   // --------------------------------------------------------------------------
@@ -294,7 +296,7 @@ module symbol_sync
   logic [22:0]        early_m, late_m, lock_m, lock_e;
   logic [23:0]        early_mismatch, late_mismatch;
   logic signed [24:0] edges_late, edges_early;
-  logic [19:0]        fast_bound;
+  logic [22:0]        fast_bound;
   logic signed [1:0]  early_late;
   logic               fast;
   logic signed [26:0] lock_lhs, lock_lhs_q;
@@ -306,7 +308,9 @@ module symbol_sync
   logic [17:0]        noise_bound;
   logic [20:0]        noise_limit;
   logic [21:0]        reference_limit;
-  logic               copy_ok, strict_ok, probe_ok, probing, strict, confirm, correlated;
+  logic [22:0]        confirm_limit;
+  logic               copy_ok, strict_ok, probe_ok, confirm_ok, probing, strict, confirm, correlated;
+  logic               slipped;
 
   assign correlated = energy_ok_q && lock_lhs_q >= $signed(lock_rhs_q);
   logic               faint_energy, faint, faint_lock;
@@ -355,21 +359,28 @@ module symbol_sync
     faint_energy  <= {lock_e, 3'b0} < {3'b0, reference};
 
     // edge windows, the move toward the smaller mismatch and whether the
-    // edges differ by more than 1/64 of the probe's energy or 1/8 of the
-    // reference
+    // edges differ by more than the larger of 1/64 of the probe's energy
+    // and 32 times the search's least sum, or in lock by more than 1/8 of
+    // the reference. In lock a symbol whose window does not yet hold the
+    // slip decided one symbol before takes no whole-sample move.
     early_mismatch <= {1'b0, early_m};
     late_mismatch  <= {1'b0, late_m};
     edges_early    <= $signed({1'b0, late_mismatch}) - $signed({1'b0, early_mismatch});
     edges_late     <= $signed({1'b0, early_mismatch}) - $signed({1'b0, late_mismatch});
-    fast_bound     <= probing ? {3'b0, lock_e[22:6]} : reference[22:3];
+    // A bound of all ones holds back the move, since a mismatch is below
+    // 2^23.
+    fast_bound     <= probing ? (({6'b0, lock_e[22:6]} > {least, 5'b0}) ? {6'b0, lock_e[22:6]} : {least, 5'b0})
+                    : slipped ? '1 : {3'b0, reference[22:3]};
     early_late     <= edges_late[24] ? -2'sd1 : (edges_late == '0) ? 2'sd0 : 2'sd1;
-    fast           <= edges_late > $signed({5'b0, fast_bound}) || edges_early > $signed({5'b0, fast_bound});
+    fast           <= edges_late > $signed({2'b0, fast_bound}) || edges_early > $signed({2'b0, fast_bound});
 
     // copy test limit over 16, floor(ref / 16) plus 8 times the mismatch
     // reference held to ref / 32, which moves only at decisions
     noise_bound     <= reference[22:5];
     noise_limit     <= {(noise[23:18] == '0 && noise[17:0] < noise_bound) ? noise[17:0] : noise_bound, 3'b0};
     reference_limit <= 22'(reference[22:4]) + 22'(noise_limit);
+    // confirmation limit over 16, floor(2E / 16) plus 16 times the least sum
+    confirm_limit   <= 23'(lock_e[22:4]) + {1'b0, least, 4'b0};
     mismatch        <= {1'b0, lock_m};
     probing         <= state == PROBE;
 
@@ -385,7 +396,8 @@ module symbol_sync
     copy_ok     <= mismatch[23:22] == '0 && mismatch[21:0] <= reference_limit;
     strict_ok   <= mismatch[23:20] == '0 && mismatch[19:0] <= reference_limit[21:2];
     probe_ok    <= mismatch[23:19] == '0 && mismatch[18:0] <= lock_e[22:4];
-    passed      <= correlated && (probing || confirm ? probe_ok : strict ? strict_ok : copy_ok);
+    confirm_ok  <= !mismatch[23] && mismatch[22:0] <= confirm_limit;
+    passed      <= correlated && (probing ? probe_ok : confirm ? confirm_ok : strict ? strict_ok : copy_ok);
     faint       <= energy_ok && faint_energy;
   end
 
@@ -539,6 +551,7 @@ module symbol_sync
         noise          <= mismatch;
         strict         <= 1'b0;
         confirm        <= 1'b1;
+        slipped        <= 1'b0;
         measuring      <= 1'b1;
 
         current.tail     <= probe_tail + 19'(N_SYM) + probe_move;
@@ -607,8 +620,9 @@ module symbol_sync
       end
 
       // loop
-      slip  = slip_q;
-      phase <= phase_adjusted;
+      slip    = slip_q;
+      phase   <= phase_adjusted;
+      slipped <= slip != 2'b00;
       if (slip == 2'b01) slips_late  <= slips_late + 16'd1;
       if (slip == 2'b11) slips_early <= slips_early + 16'd1;
 
@@ -664,6 +678,7 @@ module symbol_sync
         SEARCH: if (search_done) begin
           state      <= PROBE;
           probe_tail <= search_peak + PROBE_AHEAD;
+          least      <= search_least;
           measuring  <= 1'b1;
         end
 
@@ -701,6 +716,7 @@ module symbol_sync
       faint_run    <= '0;
       strict       <= 1'b0;
       confirm      <= 1'b0;
+      slipped      <= 1'b0;
       in_hold      <= 1'b0;
       pending_a    <= 1'b0;
       pair_push    <= 1'b0;

@@ -11,7 +11,8 @@ module sync_search (
   input  logic                    arm,
   input  logic [15:0]             start_word,
   output logic                    done,
-  output logic [18:0]             peak
+  output logic [18:0]             peak,
+  output logic [17:0]             least
 );
 
   localparam logic [1:0] LAST_BLOCK = 2'd3;
@@ -209,7 +210,12 @@ module sync_search (
       odd_earlier <= $signed(peak_odd[18:3] - peak_even[18:3]) < 0;
       last6       <= last5;
 
-      if (last6) peak <= (odd_less || (equal && odd_earlier)) ? peak_odd : peak_even;
+      // the peak and its sum, which the probe and the confirmation take as
+      // the mismatch that the span holds without a timing error
+      if (last6) begin
+        peak  <= (odd_less || (equal && odd_earlier)) ? peak_odd  : peak_even;
+        least <= (odd_less || (equal && odd_earlier)) ? best_odd  : best_even;
+      end
       done <= last6;
     end
 

@@ -40,6 +40,10 @@ PROBE_AHEAD  = 3 * N_SYM
 EDGE_LAG     = 8
 EDGE_SHIFT   = 6
 EDGE_MOVE    = 2
+SEARCH_SHIFT = 7
+SEARCH_SPAN  = 4
+EDGE_FLOOR   = 5
+CONFIRM_TERM = 8
 
 # A decision completes with the eighth word after its tail word, and
 # sym_lock follows 21 cycles after the word that ends the lock window, which
@@ -117,13 +121,25 @@ def window(samples, last):
     return 4 * int(np.sum(new * old)), 2 * int(np.sum(new * new + old * old))
 
 
-def lock_test(samples, tail, reference, noise=None, strict=False):
+def search_least(samples, probe):
+    """Sum of the search at the peak of a probe: the mismatch of both edge
+    windows, each over 128, over the four symbols that end at the peak."""
+    peak = probe - PROBE_AHEAD
+    total = 0
+    for k in range(SEARCH_SPAN):
+        for end in (peak - k * N_SYM, peak - EDGE_LAG - k * N_SYM):
+            c4, e2 = window(samples, end)
+            total += (e2 - c4) >> SEARCH_SHIFT
+    return total
+
+
+def lock_test(samples, tail, reference, noise=None, strict=False, least=None):
     """Pass, faint, 2E, 2 P- and the strict verdict of the lock window at a
     tail position.
 
-    The probe and the confirmation are judged against their own energy,
-    with noise None. After a symbol that did not pass, the strict limit
-    applies.
+    The probe is judged against its own energy, with noise None, and the
+    confirmation against its own energy plus 256 times the search's least
+    sum. After a symbol that did not pass, the strict limit applies.
     """
     c4, e2 = window(samples, tail - LOCK_GUARD)
     bright = e2 >= 32 * MIN_ENERGY
@@ -131,7 +147,8 @@ def lock_test(samples, tail, reference, noise=None, strict=False):
     passed = bright and 8 * c4 >= LOCK_FRAC * e2
     within = False
     if noise is None:
-        passed = passed and mismatch << PROBE_SHIFT <= e2
+        extra = 0 if least is None else least << CONFIRM_TERM
+        passed = passed and mismatch << PROBE_SHIFT <= e2 + extra
     else:
         limit = reference + (min(noise, reference >> 5) << NOISE_SHIFT)
         within = mismatch << STRICT_SHIFT <= limit
@@ -142,15 +159,17 @@ def lock_test(samples, tail, reference, noise=None, strict=False):
 
 def edge_move(samples, probe):
     """Move of the confirmation and the first captured symbol that the edge
-    windows of a probe give."""
+    windows of a probe give. The edges must differ by more than 1/64 of the
+    probe's energy and by more than 32 times the search's least sum."""
     _, energy = window(samples, probe - LOCK_GUARD)
     c4, e2 = window(samples, probe - EDGE_LAG)
     early = e2 - c4
     c4, e2 = window(samples, probe)
     late = e2 - c4
-    if (early - late) << EDGE_SHIFT > energy:
+    floor = search_least(samples, probe) << EDGE_FLOOR
+    if (early - late) << EDGE_SHIFT > energy and early - late > floor:
         return EDGE_MOVE
-    if (late - early) << EDGE_SHIFT > energy:
+    if (late - early) << EDGE_SHIFT > energy and late - early > floor:
         return -EDGE_MOVE
     return 0
 
@@ -184,7 +203,8 @@ def judge_epoch(samples, probe, tails, signal_end):
     confirmation = probe + N_SYM + move
     if confirmation >= signal_end:
         return [], "", None, decisions
-    confirmed, _, energy, mismatch, _ = lock_test(samples, confirmation, 0)
+    confirmed, _, energy, mismatch, _ = lock_test(samples, confirmation, 0,
+                                                  least=search_least(samples, probe))
     decisions.append((confirmation, int(confirmed)))
     if not confirmed:
         return [], "", "confirmation", decisions

@@ -18,9 +18,11 @@ DENSITY_FLOOR = 0.55
 HOST_DENSITY  = 0.55
 # The sync band carried the most overuse per tile of the device on every
 # diverging route of 703612b (0.43 a tile in its control rows, at most 0.17
-# elsewhere), so it is sized at a lower density. 0.67 is the lowest that
-# leaves every other region fitting at 0.72.
-SYNC_DENSITY  = float(os.environ.get("FLOORPLAN_SYNC_DENSITY", "0.67"))
+# elsewhere), so it is sized at a lower density. At 0.67 the control of
+# 2be4048 needed one more column, every other region rose from 0.71 to
+# 0.74, and router2 diverged on three seeds. At 0.69 the control rows hold
+# it at the fill of release 2.4 (66 %) and the rest stays at 0.71.
+SYNC_DENSITY  = float(os.environ.get("FLOORPLAN_SYNC_DENSITY", "0.69"))
 HOST_ROWS     = 16
 MARGIN = int(os.environ.get("FLOORPLAN_MARGIN", "6"))
 CONTROL_RISE = 12

@@ -20,9 +20,11 @@ HOST_DENSITY  = 0.55
 # diverging route of 703612b (0.43 a tile in its control rows, at most 0.17
 # elsewhere), so it is sized at a lower density. At 0.67 the control of
 # 2be4048 needed one more column, every other region rose from 0.71 to
-# 0.74, and router2 diverged on three seeds. At 0.69 the control rows hold
-# it at the fill of release 2.4 (66 %) and the rest stays at 0.71.
-SYNC_DENSITY  = float(os.environ.get("FLOORPLAN_SYNC_DENSITY", "0.69"))
+# 0.74, and router2 diverged on three seeds. At 0.69 the rest of the unit
+# filled 69 % of its rows and router2 diverged there. At 0.68 the control
+# of the present netlist fits the rows above the capture strip of release
+# 2.4 and the rest keeps its fill.
+SYNC_DENSITY  = float(os.environ.get("FLOORPLAN_SYNC_DENSITY", "0.68"))
 HOST_ROWS     = 16
 MARGIN = int(os.environ.get("FLOORPLAN_MARGIN", "6"))
 CONTROL_RISE = 12

@@ -30,9 +30,9 @@ NOISE_SHIFT     = 7           # plus 8 times the mismatch reference,
 NOISE_CAP       = 5           # at most 1/32 of the reference,
 STRICT_SHIFT    = 6           # a quarter of the limit, after a symbol that did not pass
 PROBE_SHIFT     = 4           # probe and confirmation, 2 P- within 1/16 of own 2E
-FAST_SHIFT      = 6           # probe edges apart by 1/64 of its 2E move at once,
-PROBE_MOVE      = 2           # by 2 samples
-PROBE_FLOOR     = 5           # and by more than 32 times the search's least sum,
+FAST_SHIFT      = 6           # probe edges apart by 1/64 of its 2E
+PROBE_FLOOR     = 5           # plus 32 times the search's least sum
+PROBE_MOVE      = 2           # move at once, by 2 samples
 CONFIRM_SHIFT   = 8           # confirmation, own 2E plus 256 times the least sum
 TRACK_SHIFT     = 3           # later edges apart by 1/8 of the reference, by 1
 
@@ -271,7 +271,7 @@ class SymbolSync:
         edges = (int(early_e2[0]) - int(early_c4[0])) - (int(late_e2[0]) - int(late_c4[0]))
         early_late = int(np.sign(edges))
         if probe:
-            self.fast = abs(edges) << FAST_SHIFT > energy and abs(edges) > self.least << PROBE_FLOOR
+            self.fast = abs(edges) > (energy >> FAST_SHIFT) + (self.least << PROBE_FLOOR)
         else:
             self.fast = abs(edges) << TRACK_SHIFT > self.reference and not self.slipped
 

@@ -308,8 +308,8 @@ module symbol_sync
   logic [17:0]        noise_bound;
   logic [20:0]        noise_limit;
   logic [21:0]        reference_limit;
-  logic [22:0]        confirm_limit;
-  logic               copy_ok, strict_ok, probe_ok, confirm_ok, probing, strict, confirm, correlated;
+  logic [22:0]        probe_limit;
+  logic               copy_ok, strict_ok, probe_ok, probing, strict, confirm, correlated;
   logic               slipped;
 
   assign correlated = energy_ok_q && lock_lhs_q >= $signed(lock_rhs_q);
@@ -341,6 +341,13 @@ module symbol_sync
     track_step <= !rst && step7 && (state == LOCK || state == FLYWHEEL);
   end
 
+  // The least sum reaches the copy limit from the probe's pass to the next
+  // search, so the probe is judged on its own energy alone.
+  always_ff @(posedge clk) begin
+    if (rst || (state == SEARCH && search_done)) least <= '0;
+    else if (probe_step && passed)             least <= search_least;
+  end
+
   always_ff @(posedge clk) begin
     if (measure_load) begin
       early_m <= early_m_word;
@@ -359,17 +366,17 @@ module symbol_sync
     faint_energy  <= {lock_e, 3'b0} < {3'b0, reference};
 
     // edge windows, the move toward the smaller mismatch and whether the
-    // edges differ by more than the larger of 1/64 of the probe's energy
-    // and 32 times the search's least sum, or in lock by more than 1/8 of
-    // the reference. In lock a symbol whose window does not yet hold the
-    // slip decided one symbol before takes no whole-sample move.
+    // edges differ by more than 1/64 of the probe's energy plus 32 times
+    // the search's least sum, or in lock by more than 1/8 of the
+    // reference. In lock a symbol whose window does not yet hold the slip
+    // decided one symbol before takes no whole-sample move.
     early_mismatch <= {1'b0, early_m};
     late_mismatch  <= {1'b0, late_m};
     edges_early    <= $signed({1'b0, late_mismatch}) - $signed({1'b0, early_mismatch});
     edges_late     <= $signed({1'b0, early_mismatch}) - $signed({1'b0, late_mismatch});
     // A bound of all ones holds back the move, since a mismatch is below
     // 2^23.
-    fast_bound     <= probing ? (({6'b0, lock_e[22:6]} > {least, 5'b0}) ? {6'b0, lock_e[22:6]} : {least, 5'b0})
+    fast_bound     <= probing ? {6'b0, lock_e[22:6]} + {search_least, 5'b0}
                     : slipped ? '1 : {3'b0, reference[22:3]};
     early_late     <= edges_late[24] ? -2'sd1 : (edges_late == '0) ? 2'sd0 : 2'sd1;
     fast           <= edges_late > $signed({2'b0, fast_bound}) || edges_early > $signed({2'b0, fast_bound});
@@ -379,8 +386,9 @@ module symbol_sync
     noise_bound     <= reference[22:5];
     noise_limit     <= {(noise[23:18] == '0 && noise[17:0] < noise_bound) ? noise[17:0] : noise_bound, 3'b0};
     reference_limit <= 22'(reference[22:4]) + 22'(noise_limit);
-    // confirmation limit over 16, floor(2E / 16) plus 16 times the least sum
-    confirm_limit   <= 23'(lock_e[22:4]) + {1'b0, least, 4'b0};
+    // probe and confirmation limit over 16, floor(2E / 16), plus 16 times
+    // the least sum for the confirmation
+    probe_limit     <= 23'(lock_e[22:4]) + {1'b0, least, 4'b0};
     mismatch        <= {1'b0, lock_m};
     probing         <= state == PROBE;
 
@@ -395,9 +403,8 @@ module symbol_sync
     energy_ok_q <= energy_ok;
     copy_ok     <= mismatch[23:22] == '0 && mismatch[21:0] <= reference_limit;
     strict_ok   <= mismatch[23:20] == '0 && mismatch[19:0] <= reference_limit[21:2];
-    probe_ok    <= mismatch[23:19] == '0 && mismatch[18:0] <= lock_e[22:4];
-    confirm_ok  <= !mismatch[23] && mismatch[22:0] <= confirm_limit;
-    passed      <= correlated && (probing ? probe_ok : confirm ? confirm_ok : strict ? strict_ok : copy_ok);
+    probe_ok    <= !mismatch[23] && mismatch[22:0] <= probe_limit;
+    passed      <= correlated && (probing || confirm ? probe_ok : strict ? strict_ok : copy_ok);
     faint       <= energy_ok && faint_energy;
   end
 
@@ -678,7 +685,6 @@ module symbol_sync
         SEARCH: if (search_done) begin
           state      <= PROBE;
           probe_tail <= search_peak + PROBE_AHEAD;
-          least      <= search_least;
           measuring  <= 1'b1;
         end
 

@@ -160,16 +160,16 @@ def lock_test(samples, tail, reference, noise=None, strict=False, least=None):
 def edge_move(samples, probe):
     """Move of the confirmation and the first captured symbol that the edge
     windows of a probe give. The edges must differ by more than 1/64 of the
-    probe's energy and by more than 32 times the search's least sum."""
+    probe's energy plus 32 times the search's least sum."""
     _, energy = window(samples, probe - LOCK_GUARD)
     c4, e2 = window(samples, probe - EDGE_LAG)
     early = e2 - c4
     c4, e2 = window(samples, probe)
     late = e2 - c4
-    floor = search_least(samples, probe) << EDGE_FLOOR
-    if (early - late) << EDGE_SHIFT > energy and early - late > floor:
+    bound = (energy >> EDGE_SHIFT) + (search_least(samples, probe) << EDGE_FLOOR)
+    if early - late > bound:
         return EDGE_MOVE
-    if (late - early) << EDGE_SHIFT > energy and late - early > floor:
+    if late - early > bound:
         return -EDGE_MOVE
     return 0
 

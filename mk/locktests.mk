@@ -18,9 +18,13 @@ LOCK_JOBS  ?= 2
 # on every data tone, in which no symbol of the first 24 after a lock may
 # fail the lock test. Six switches from the bring-up table to data at
 # backoff 8 over the one-pole channels and at backoffs 27, 29 and 31 over
-# the ideal channel, with no symbol failing after the first lock. The
-# acquisitions and switches are runs of the full set. 34 runs in about 1.8
-# minutes on two workers.
+# the ideal channel, with no symbol failing after the first lock. One run
+# over the one-pole 0.7 channel at +50 ppm, one bit on the lower 70 % of the
+# data tones, with three resets around the ordered stretch of the PRBS, in
+# which no symbol may fail after each lock. Two runs of twelve sample-domain
+# resets of 0.1 to 0.6 us at 10 dB, seven of which must lock within 120 us.
+# The acquisitions, switches, stretch run and short resets are runs of the
+# full set. 37 runs in about 1.2 minutes on two workers.
 test-lock:
 	@mkdir -p $(LOCK_BUILD)
 	timeout 600 $(PYTHON) model/tools/lock_tests.py ci --jobs $(LOCK_JOBS) > $(LOCK_BUILD)/ci.txt 2>&1; \
@@ -33,7 +37,10 @@ test-lock:
 # on other seeds than the CI set. 1,280 acquisitions in 80 runs. 176
 # switches, four delays of each data table and offset at backoff 8 over
 # the one-pole channels and at backoffs 26 to 31 over the ideal channel at
-# -50, 0 and +50 ppm. 336 runs, about 7 minutes on four workers.
+# -50, 0 and +50 ppm. 37 stretch runs over the one-pole 0.7 and bench
+# channels at both offsets, eight seeds each and the failing reset of
+# release 2.4 at five phases, and eight runs of short resets. 381 runs,
+# about 8 minutes on four workers.
 sweep-lock:
 	@mkdir -p $(LOCK_BUILD)
 	timeout 3600 $(PYTHON) model/tools/lock_tests.py full --jobs 4 > $(LOCK_BUILD)/full.txt 2>&1; \

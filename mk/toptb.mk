@@ -9,7 +9,8 @@ TOPTB_CASES := normal idle_gap corrupt reset clock_loss sfo_late sfo_early swap 
                monitor_snapshot monitor_snr monitor_prbs adc_setup adc_divider0 \
                level_step backoff_relock jump_early jump_late clock_skip deskew_move jump_repeat probe_jump \
                stop_status fit_refused reset_registers lowpass_resets dropout_edges \
-               probe_jump_early lowpass_acquire lowpass_early_window bringup_switch
+               probe_jump_early lowpass_acquire lowpass_early_window bringup_switch lowpass_stretch \
+               acquire_10db
 TOPTB_PKG   := rtl/common/dmt_pkg.sv
 TOPTB_SRC   := $(TOPTB_PKG) $(filter-out $(TOPTB_PKG),$(sort $(wildcard rtl/*/*.sv))) \
                $(sort $(wildcard tb/prim/*.v)) tb/top/cdc_checks.sv tb/top/tb_top.sv

@@ -11,7 +11,7 @@ import numpy as np
 
 from . import channel, loading
 from .lane import BitChecker, HostEvent, Lane, SampleEvent, WindowTracker, word_crossings
-from .params import N_SYM, WORD_SAMPLES
+from .params import N_SYM, WORD_SAMPLES, is_pilot
 from .tx import Transmitter
 
 GENERATOR = "python3 -m dmt.cases"
@@ -399,8 +399,8 @@ def short_cases():
 SPARSE_TONES = range(96, 144)
 
 # SNR at which the PRBS case counts its bit errors, low enough that QPSK
-# sees a few. At 10.5 dB the probe and the confirmation both pass in only
-# about 2 % of acquisitions, so the case acquires PRBS_STEP_DB higher and the
+# sees a few. At 10.5 dB only about one acquisition attempt in five
+# succeeds, so the case acquires PRBS_STEP_DB higher and the
 # signal steps down by as much at transmitted symbol PRBS_STEP_AT, after the
 # lock and ahead of the payload.
 PRBS_SNR_DB  = 10.5
@@ -420,6 +420,20 @@ def sparse_table(bits=2):
     data = loading.build(load, loading.equal_power_amp(load))
     table[list(SPARSE_TONES)] = data[list(SPARSE_TONES)]
     return table
+
+
+# Bit load of a table entry that sends nothing on its tone
+TONE_OFF = 7
+
+
+def lower_tones_table(fraction=0.7, bits=1):
+    """Data tones from the lowest up to the given fraction at one load, the rest off."""
+    data = [k for k in range(1, loading.TABLE_SIZE) if not is_pilot(k)]
+    load = np.zeros(loading.TABLE_SIZE, dtype=np.int64)
+    count = int(fraction * len(data))
+    load[data[:count]] = bits
+    load[data[count:]] = TONE_OFF
+    return loading.build(load, loading.equal_power_amp(np.where(load == TONE_OFF, 0, load)))
 
 
 def monitor_cases():
@@ -667,6 +681,27 @@ EARLY_RESETS = [(7617, 203)]
 # SWITCH_AT, without noise, and then sends one bit on every data tone.
 SWITCH_AT = 50
 
+# lowpass_stretch sends one bit on the lower 70 % of the data tones over
+# the same channel at 10.5 steps RMS and +50 ppm, with min_energy 16. Its
+# payload reaches the ordered stretch of the PRBS near bit 262,000 in
+# transmitted symbol 787, and the sync starts 267 words after each reset
+# word. After the second reset a probe window of low energy moved the
+# confirmation of release 2.4 two samples on noise, and symbols 2 to 4
+# after the lock failed the copy test with two lock losses.
+STRETCH_DELAY  = 1995.87
+STRETCH_RESETS = [(33250, 203), (74094, 203)]
+
+# acquire_10db sends 1 to 6 bits a tone over the ideal channel at 10 dB,
+# 16 steps RMS and the sync's reset settings. The testbench sets and
+# clears RESET.sample from each of SHORT_RESETS words, 126 us apart, so a
+# lock within 120 us of a clear shows at the link pins before the next
+# reset. The first follows the testbench's load of table 1. Release 2.4
+# confirmed a lock there in about one attempt of fifty.
+SHORT_RESETS  = 12
+SHORT_FIRST   = 64
+SHORT_SPACING = 12_600
+SHORT_HOLD    = 30
+
 
 def lock_cases():
     sparse = sparse_table()
@@ -674,6 +709,8 @@ def lock_cases():
     fast_link = channel.Link(tx_bandwidth=2e9, rx_bandwidth=2e9)
     lowpass = channel.Link(tx_bandwidth=2e9, rx_bandwidth=2e9, taps=tuple(0.7 ** np.arange(12)))
     one_bit = loading.full_table(1)
+    lower = lower_tones_table()
+    mixed = mixed_table()
     return [
         Scenario("lowpass_resets", 279, link=lowpass, delay=1500.1, seed=34, snr_db=20.0, adc_rms=15.4,
                  sfo_ppm=-50.0, tx_tables=(loading.training_table(), single), tx_steps=[(30, 1, None)],
@@ -703,6 +740,21 @@ def lock_cases():
                  host=bring_up(one_bit, start=2, fast=3),
                  note="One-pole 0.7 channel at +50 ppm without noise, bring-up table until the "
                       "change to one bit on every data tone, every symbol in lock through it"),
+        Scenario("lowpass_stretch", 827, link=lowpass, delay=STRETCH_DELAY, seed=4, snr_db=20.0,
+                 sfo_ppm=50.0, tx_tables=(loading.training_table(), lower), tx_steps=[(30, 1, None)],
+                 host=bring_up(lower, start=2, fast=3), resets=STRETCH_RESETS,
+                 sync_writes=[(0, SYNC_LOCK, 16 << 16 | 4), (0, SYNC_WINDOW, 4 << 8 | 8)],
+                 note="One-pole 0.7 channel at 20 dB and +50 ppm, one bit on the lower 70 % of the "
+                      "data tones, two sample-domain resets, the second ahead of the ordered PRBS "
+                      "stretch, no symbol failing in lock"),
+        Scenario("acquire_10db", 1220, link=IDEAL_LINK, delay=1500.3, seed=61, snr_db=10.0,
+                 adc_rms=16.0, tx_tables=(loading.training_table(), mixed), tx_steps=[(30, 1, None)],
+                 host=bring_up(mixed, start=2, fast=3),
+                 resets=[(symbol_word(SHORT_FIRST) + i * SHORT_SPACING, SHORT_HOLD)
+                         for i in range(SHORT_RESETS)],
+                 note="Ideal channel at 10 dB, twelve sample-domain resets held about 0.3 us, "
+                      "each 126 us after the last, seven or more locked at the link pins within "
+                      "120 us"),
     ]
 
 

@@ -86,6 +86,48 @@ HIGH_BACKOFFS  = (26, 27, 28, 29, 30, 31)
 HIGH_OFFSETS   = (-50.0, 0.0, 50.0)
 
 # --------------------------------------------------------------------------
+# Ordered PRBS stretch over the low-pass channels
+# --------------------------------------------------------------------------
+# One bit on the lower 70 % of the data tones at 10.5 steps RMS and min_energy
+# 16. The payload reaches the ordered stretch of the PRBS near bit
+# STRETCH_BIT. Three resets each start the sync at a phase of STRETCH_PHASE
+# words past a symbol start: the second STRETCH_LEAD symbols ahead of the
+# stretch, the first STRETCH_GAP symbols before that and the last
+# STRETCH_AFTER symbols past the stretch, and STRETCH_TAIL symbols follow
+# the last.
+STRETCH_CHANNELS = {
+    "one pole 0.7, 12 taps": tuple(0.7 ** np.arange(12)),
+    "bench, 4 taps":         (0.15, 0.5, 0.25, 0.1),
+}
+STRETCH_RMS    = 10.5
+STRETCH_ENERGY = 16
+STRETCH_BIT    = 262_000
+STRETCH_LEAD   = (150, 240)
+STRETCH_GAP    = (270, 300)
+STRETCH_AFTER  = (40, 80)
+STRETCH_PHASE  = (12, 120)
+STRETCH_TAIL   = 260
+STRETCH_SEEDS  = range(2000, 2008)
+
+# Release 2.4 failed symbols 2 to 4 after the lock of the second reset of
+# seed 4 at every phase from 12 to 120 words, with two lock losses.
+STRETCH_KNOWN  = [("one pole 0.7, 12 taps", 50.0, 4, 226, phase) for phase in (12, 36, 60, 84, 108)]
+
+# --------------------------------------------------------------------------
+# Acquisition from short resets at 10 dB
+# --------------------------------------------------------------------------
+# 1 to 6 bits a tone over the ideal channel at 16 steps RMS, the sync's
+# reset settings. SHORT_RESETS resets of the sample domain, SHORT_SPACING
+# words apart, are each held for 10 to 60 words (0.1 to 0.6 us), and
+# SHORT_LEAST of them must lock within SHORT_LIMIT words of the clear.
+SHORT_SNR     = 10.0
+SHORT_RMS     = 16.0
+SHORT_HOLD    = (10, 60)
+SHORT_LIMIT   = 12_000
+SHORT_LEAST   = 7
+SHORT_SEEDS   = range(2100, 2108)
+
+# --------------------------------------------------------------------------
 # Runs of the full set that CI repeats
 # --------------------------------------------------------------------------
 # Release 2.2 failed every one of these but the acquisitions of seed 1320.
@@ -98,6 +140,9 @@ CI_SWITCHES = (
     "ideal, full load, backoff 29, +50 ppm, delay 1911.75",
     "ideal, full load, backoff 31, +50 ppm, delay 1774.50",
 )
+# Release 2.4 failed the stretch run of seed 4 and both short-reset runs.
+CI_STRETCHES = ("one pole 0.7, 12 taps +50 ppm seed 4, lead 226, phase 60",)
+CI_SHORT     = (2100, 2101)
 
 
 def wide_link(taps=None):
@@ -201,13 +246,60 @@ def switches():
     return runs
 
 
+def stretch(name, ppm, seed, lead=None, phase=None):
+    """Bring-up, data and three resets over one low-pass channel."""
+    rng = np.random.default_rng(seed)
+    table = cases.lower_tones_table()
+    bits = int(np.count_nonzero(loading.unpack(table)[0]))
+    delay = 1000.0 + rng.uniform(0.0, N_SYM)
+    ordered = TRAIN_UNTIL + STRETCH_BIT // bits
+    lead = lead or int(rng.integers(*STRETCH_LEAD, endpoint=True))
+    middle = ordered - lead
+    starts = [(middle - int(rng.integers(*STRETCH_GAP, endpoint=True)), None), (middle, phase),
+              (ordered + int(rng.integers(*STRETCH_AFTER, endpoint=True)), None)]
+    resets = []
+    for symbol, at in starts:
+        at = at if at is not None else int(rng.integers(*STRETCH_PHASE, endpoint=True))
+        start = int((delay + symbol * N_SYM) // WORD_SAMPLES) + at
+        resets.append((start - RESET_WORDS - cases.RESTART_WORDS, RESET_WORDS))
+    label = "" if phase is None else f", lead {lead}, phase {phase}"
+    return cases.Scenario(
+        f"{name} {ppm:+3.0f} ppm seed {seed}{label}", starts[-1][0] + STRETCH_TAIL, snr_db=LOWPASS_SNR,
+        sfo_ppm=ppm, delay=delay, adc_rms=STRETCH_RMS, seed=seed, link=wide_link(STRETCH_CHANNELS[name]),
+        tx_tables=(loading.training_table(), table), tx_steps=[(TRAIN_UNTIL, 1, None)],
+        host=cases.bring_up(table, start=2, fast=3), resets=resets,
+        sync_writes=[(0, lane.SYNC_LOCK, STRETCH_ENERGY << 16 | 4),
+                     (0, lane.SYNC_WINDOW, 4 << 8 | ACQUIRE_BACKOFF)])
+
+
+def stretches():
+    runs = [stretch(name, ppm, seed) for name in STRETCH_CHANNELS for ppm in OFFSETS
+            for seed in STRETCH_SEEDS]
+    return runs + [stretch(*known) for known in STRETCH_KNOWN]
+
+
+def short_resets(seed):
+    """Sample-domain resets of 0.1 to 0.6 us in a row over the ideal channel."""
+    rng = np.random.default_rng(seed)
+    table = cases.mixed_table()
+    first = cases.symbol_word(cases.SHORT_FIRST)
+    resets = [(first + i * cases.SHORT_SPACING, int(rng.integers(*SHORT_HOLD, endpoint=True)))
+              for i in range(cases.SHORT_RESETS)]
+    symbols = (resets[-1][0] + cases.SHORT_SPACING) * WORD_SAMPLES // N_SYM
+    return cases.Scenario(
+        f"short resets seed {seed}", symbols, snr_db=SHORT_SNR, delay=1000.0 + rng.uniform(0.0, N_SYM),
+        adc_rms=SHORT_RMS, seed=seed, link=cases.IDEAL_LINK, tx_tables=(loading.training_table(), table),
+        tx_steps=[(TRAIN_UNTIL, 1, None)], host=cases.bring_up(table, start=2, fast=3), resets=resets)
+
+
 def scenarios(name):
-    """Rounds, dropouts, acquisitions and switches.
+    """Rounds, dropouts, acquisitions, switches, stretches and short resets.
 
     Per channel and offset CI runs 12 rounds and full runs 40, and CI runs
     144 dropouts and full 480, on seeds of their own. The full set has 320
-    acquisitions per channel and offset and 176 switches, and CI repeats
-    CI_ACQUISITIONS and CI_SWITCHES.
+    acquisitions per channel and offset, 176 switches, 37 stretch runs and
+    8 runs of short resets, and CI repeats CI_ACQUISITIONS, CI_SWITCHES,
+    CI_STRETCHES and CI_SHORT.
     """
     blocks, holes, seeds = (3, 12, 100) if name == "ci" else (10, 40, 1000)
     combinations = [(c, p) for c in CHANNELS for p in OFFSETS]
@@ -221,6 +313,10 @@ def scenarios(name):
     runs += [("acquire", acquisitions(*combinations[(seed - 1300) // 20], seed)) for seed in chosen]
     runs += [("switch", scenario) for scenario in switches()
              if name == "full" or scenario.name in CI_SWITCHES]
+    runs += [("stretch", scenario) for scenario in stretches()
+             if name == "full" or scenario.name in CI_STRETCHES]
+    runs += [("short", short_resets(seed)) for seed in SHORT_SEEDS
+             if name == "full" or seed in CI_SHORT]
     return runs
 
 
@@ -267,6 +363,12 @@ def judge(kind, scenario):
         return scenario.name, failures, figures, time.time() - start
     if kind == "switch":
         failures, figures = judge_switch(scenario)
+        return scenario.name, failures, figures, time.time() - start
+    if kind == "stretch":
+        failures, figures = judge_stretch(scenario)
+        return scenario.name, failures, figures, time.time() - start
+    if kind == "short":
+        failures, figures = judge_short(scenario)
         return scenario.name, failures, figures, time.time() - start
     result = CountingLane()
     stream, _ = cases.run(scenario, result)
@@ -394,6 +496,76 @@ def judge_switch(scenario):
     return failures, figures
 
 
+def judge_stretch(scenario):
+    """No symbol fails and no lock is lost from the first lock of each segment on."""
+    result = CountingLane()
+    cases.run(scenario, result)
+    result.finish()
+    figures = dict(segments=0, symbols=0, failing=0, losses=sum(result.losses),
+                   acquisitions=sum(result.acquisitions))
+    failures = []
+    for segment in range(len(scenario.resets) + 1):
+        frames = [f for f in result.frames if f.segment == segment]
+        first = next((i for i, f in enumerate(frames) if f.flags & framer.FLAG_TAG_LOCK), None)
+        if first is None:
+            failures.append(f"segment {segment}: no symbol in lock")
+            continue
+        failing = [i - first for i, f in enumerate(frames[first:], first)
+                   if not f.flags & framer.FLAG_TAG_LOCK]
+        figures["segments"] += 1
+        figures["symbols"] += len(frames) - first
+        figures["failing"] += len(failing)
+        if failing:
+            failures.append(f"segment {segment}: symbols {failing[:8]} after the lock failed the lock "
+                            f"test ({len(failing)} in all)")
+    for segment, losses in enumerate(result.losses):
+        if losses:
+            failures.append(f"segment {segment}: {losses} lock losses")
+    return failures, figures
+
+
+def judge_short(scenario):
+    """Words from the clear of each reset to the first word with sym_lock set.
+
+    The lane takes PUSH_WORDS words at a time, and the capture leaves out
+    RESTART_WORDS after every clear, which count towards the delay.
+    """
+    words = cases.build(scenario).words
+    unit = lane.Lane()
+    unit.schedule(scenario.host)
+    for _, address, value in scenario.sync_writes:
+        unit.sync_write(address, value)
+    delays = []
+    position = 0
+    resets = sorted(scenario.resets) + [(len(words), 0)]
+    clear = None
+    for word, hold in resets:
+        locked = None
+        while position < word:
+            step = min(PUSH_WORDS, word - position)
+            unit.push_words(words[position:position + step])
+            position += step
+            if clear is not None and locked is None and unit.sync.sym_lock:
+                locked = position - clear
+        if clear is not None:
+            delays.append(locked)
+        if word < len(words):
+            unit.sample_reset()
+            clear = word + hold
+            position = clear + cases.RESTART_WORDS
+    within = [d for d in delays if d is not None and d <= SHORT_LIMIT]
+    figures = dict(resets=len(delays), within=len(within),
+                   lock_us=[np.inf if d is None else d / 100.0 for d in delays])
+    failures = []
+    if len(delays) != len(scenario.resets):
+        failures.append(f"{len(delays)} resets timed of {len(scenario.resets)}")
+    if len(within) < SHORT_LEAST:
+        shown = " ".join("none" if d is None else f"{d / 100:.0f}" for d in delays)
+        failures.append(f"{len(within)} of {len(delays)} resets locked within {SHORT_LIMIT / 100:.0f} us, "
+                        f"fewer than {SHORT_LEAST} (us after each clear: {shown})")
+    return failures, figures
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="lock_tests.py")
     parser.add_argument("set", choices=("ci", "full"))
@@ -425,6 +597,10 @@ def main(argv=None):
             offsets = np.array(total["probe_offsets"])
             print(f"acquire  passing probes {len(offsets)}, tail from the symbol end: mean {offsets.mean():.2f}, "
                   f"standard deviation {offsets.std():.2f}, {offsets.min():.2f} to {offsets.max():.2f} samples")
+        if kind == "short" and total.get("resets"):
+            times = np.array(total["lock_us"])
+            print(f"short    locked within {SHORT_LIMIT / 100:.0f} us {np.mean(times <= SHORT_LIMIT / 100):.2f}, "
+                  f"median {np.median(times):.0f} us, none before the next reset {np.mean(np.isinf(times)):.2f}")
     print(f"lock tests: {len(runs) - failed} passed, {failed} failed")
     return 1 if failed else 0
 

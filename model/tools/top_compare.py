@@ -455,17 +455,22 @@ def word_crossings(positions):
     return later, earlier
 
 
-def estimate_segments(log):
+def estimate_segments(log, rises):
     """(time, (segment, number)) of every estimate, the segment counted from
     the drops of the tag number that follow each sample-domain reset. The
     number rises by one from each estimate to the next within a segment, so
-    a repeat also starts a new one."""
+    a repeat also starts a new one.
+
+    A reset after which the sync never locked leaves a segment without an
+    estimate, so a drop takes the segment of the last reset before it
+    wherever that is later.
+    """
     result = []
     segment = 0
     previous = None
     for time, tag in log.produced:
         if previous is not None and tag.number <= previous:
-            segment += 1
+            segment = max(segment + 1, sum(1 for rise in rises if rise < time))
         previous = tag.number
         result.append((time, (segment, tag.number - tag.second)))
     return result
@@ -484,7 +489,7 @@ def stale_estimates(log, rises):
     symbol period before it, since one that starts just after a reset may
     still be of a pair captured before it.
     """
-    segments = [segment for _, (segment, _) in estimate_segments(log)]
+    segments = [segment for _, (segment, _) in estimate_segments(log, rises)]
     events = sorted([(time, 0, (tag, segment)) for (time, tag), segment in zip(log.produced, segments)]
                     + [(time, 1, (est, None)) for time, _, est in log.estimates]
                     + [(time, 2, (None, None)) for time, level in log.trst if level],
@@ -745,7 +750,7 @@ CLEAN_PRBS = ("train",)
 # Cases that must hold lock and epoch from the first lock of each
 # sample-domain segment to its end, and cases whose valid frames must keep
 # the epoch of their segment's first lock through every dropout
-LOCK_KEPT  = ("lowpass_resets",)
+LOCK_KEPT  = ("lowpass_resets", "lowpass_stretch")
 EPOCH_KEPT = ("dropout_edges",)
 
 # Cases held to one rule of the lock test each. From the second symbol after
@@ -759,6 +764,17 @@ SWITCHED    = ("bringup_switch",)
 ACQUIRED_SYMBOLS = 24
 SWITCH_BEFORE    = 8
 SWITCH_AFTER     = 16
+
+# Cases whose sample-domain resets are each timed from the write that
+# clears RESET.sample to the first status word at the link pins with
+# sym_lock set. The write that sets it comes SHORT_HOLD_PS before, and
+# SHORT_LEAST of the SHORT_COUNT resets must lock within SHORT_LIMIT_PS.
+SHORT_LOCKED   = ("acquire_10db",)
+SHORT_COUNT    = 12
+SHORT_LEAST    = 7
+SHORT_LIMIT_PS = 120_000_000
+SHORT_HOLD_PS  = (100_000, 600_000)
+A_RESET        = 0x0003
 
 # Events after which the output must mark frames invalid within two symbols
 MARKED = ("clock stop", "signal loss", "sample reset", "link reset", "host reset", "clock rate",
@@ -838,7 +854,7 @@ def compare(case, log_path, case_dir, result):
     pairs = request_pairs(log, result)
     events, overlap = host_events(log, passes, pairs)
     passed = {(segment, tag.number) for _, segment, tag, *_ in passes}
-    produced = estimate_segments(log)
+    produced = estimate_segments(log, rises)
     estimated = {(segment, number + second) for (_, (segment, number)), (_, tag) in
                  zip(produced, log.produced) for second in (tag.second,)}
 
@@ -1044,6 +1060,9 @@ def compare(case, log_path, case_dir, result):
             result.fail(text)
     if case in SWITCHED:
         for text in switch_failures(data, result):
+            result.fail(text)
+    if case in SHORT_LOCKED:
+        for text in short_locks(log, frames, result):
             result.fail(text)
 
     # first invalid mark after a loss of the clock, the signal or lock
@@ -1420,6 +1439,40 @@ def switch_failures(data, result):
                 else f"in epoch {frame['epoch']}"
             problems.append(f"symbol {symbol}, {symbol - number:+d} from the first on table 1, {state}")
     result.figures.update(switch_symbol=number, switch_failing=len(problems))
+    return problems
+
+
+def short_locks(log, frames, result):
+    """Delay from each clear of RESET.sample to the first status word with sym_lock.
+
+    A status word formed before the reset reached the link can still show
+    sym_lock after the clear, so a lock counts only after a status word
+    without it. A lock that comes after the next reset does not count.
+    """
+    writes = [(time, data & 1) for time, address, data in log.writes if address == A_RESET]
+    pairs = [(set_at, clear_at) for (set_at, high), (clear_at, low) in zip(writes, writes[1:])
+             if high and not low]
+    status = [(frame["status_time"], frame["sym_lock"]) for frame in frames if frame.get("status_time")]
+    problems = []
+    if len(pairs) != SHORT_COUNT:
+        problems.append(f"{len(pairs)} resets set and cleared by RESET.sample writes, {SHORT_COUNT} expected")
+    delays = []
+    for number, (set_at, clear_at) in enumerate(pairs):
+        if not SHORT_HOLD_PS[0] <= clear_at - set_at <= SHORT_HOLD_PS[1]:
+            problems.append(f"reset {number} at {set_at // 1000} ns held {(clear_at - set_at) // 1000} ns")
+        following = pairs[number + 1][0] if number + 1 < len(pairs) else (log.end or 1 << 62)
+        low = next((time for time, lock in status if time > set_at and not lock), None)
+        rise = next((time for time, lock in status if low is not None and time > low and lock), None)
+        delays.append(rise - clear_at if rise is not None and rise < following else None)
+    within = sum(delay is not None and delay <= SHORT_LIMIT_PS for delay in delays)
+    times = [np.inf if delay is None else delay / 1e6 for delay in delays]
+    result.figures.update(short_resets=len(delays), short_within=within,
+                          short_median_us=float(np.median(times)) if times else np.inf)
+    if within < SHORT_LEAST:
+        shown = " ".join("none" if delay is None else f"{delay / 1e6:.1f}" for delay in delays)
+        problems.append(f"{within} of {len(delays)} resets locked at the pins within "
+                        f"{SHORT_LIMIT_PS / 1e6:.0f} us, fewer than {SHORT_LEAST} (us after each "
+                        f"clear: {shown})")
     return problems
 
 

@@ -121,7 +121,7 @@ module tb_top;
   longint      stop_word [8];
   longint      stop_length [8];
   int          stop_count = 0;
-  longint      reset_word [8];
+  longint      reset_word [16];
   int          reset_count = 0;
   longint      skip_word [8];
   longint      skip_length [8];
@@ -322,6 +322,8 @@ module tb_top;
         stop_length[stop_count] = length;
         stop_count++;
       end else if (count == 4 && kind == "reset") begin
+        if (reset_count == $size(reset_word))
+          $fatal(1, "more than %0d resets in %s", reset_count, events_path);
         reset_word[reset_count] = word;
         reset_count++;
       end else if ($sscanf(line, "word %d write %h %h", word, address, data) == 3) begin
@@ -618,6 +620,15 @@ module tb_top;
     load_table(table_number, SPARSE_FIRST);
   endtask
 
+  // Every entry of the case's table, for a case whose bits are checked
+  // against the transmitter
+  task automatic load_whole(input int table_number);
+    if (!case_table_given[table_number]) $fatal(1, "the case writes no table %0d", table_number);
+    table_entries.delete();
+    for (int k = 0; k < 512; k++) table_entries.push_back(case_table[table_number][k]);
+    load_table(table_number, 0);
+  endtask
+
   // Tones of the tap sweep: columns 2 to 83, data tones among them
   function automatic int sweep_tone(input int i);
     case (i)
@@ -866,7 +877,8 @@ module tb_top;
     if (case_name != "not_ready" && case_name != "full_load" && case_name != "train_stuck"
         && case_name != "probe_jump_early") begin
       wait_pass(2);
-      load_sparse(1);
+      if (case_name == "lowpass_stretch") load_whole(1);
+      else load_sparse(1);
     end
 
     // Icarus 13 takes the first item of a case on a string whatever its
@@ -931,10 +943,16 @@ module tb_top;
         stale_estimate_reset();
       end
       (case_name == "lowpass_resets" || case_name == "lowpass_acquire"
-       || case_name == "lowpass_early_window"):
+       || case_name == "lowpass_early_window" || case_name == "lowpass_stretch"):
         for (int i = 0; i < reset_count; i++) begin
           wait_word(int'(reset_word[i]));
           domain_reset(0);
+        end
+      (case_name == "acquire_10db"):
+        for (int i = 0; i < reset_count; i++) begin
+          wait_word(int'(reset_word[i]));
+          check("short reset from its case word", word_now <= int'(reset_word[i]) + 1);
+          short_sample_reset();
         end
       (case_name == "monitor_snapshot"): snapshot_case();
       (case_name == "monitor_snr"):      snr_case();

@@ -353,6 +353,19 @@
     watch_end();
   endtask
 
+  // RESET.sample set and cleared by two writes back to back, a hold of
+  // about 0.3 us, with no other access around it
+  task automatic short_sample_reset();
+    real set_at;
+
+    $fdisplay(log_file, "reset %0d sample", now_ps());
+    reg_write(A_RESET, 32'd1);
+    set_at = $realtime;
+    reg_write(A_RESET, 32'd0);
+    check("RESET.sample held 100 to 600 ns",
+          $realtime - set_at >= 100_000.0 && $realtime - set_at <= 600_000.0);
+  endtask
+
   // A sample reset that reaches the tone buffer after the pilot unit has
   // queued the estimate of the first symbol of a new lock, but before the
   // pass of that symbol. The estimate is stale once the reset ends, and its

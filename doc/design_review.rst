@@ -943,3 +943,55 @@ the 32-sample span.
        switches, outside CI), 336 of 336 runs passing against 332 on
        release 2.3 and 286 on the design before the mend; loop-runs
        (Table 3.2.3)
+
+10 Findings of the Check of Release 2.4
+=======================================
+
+Release 2.4 was checked again from its pins against the specification,
+the interface document and the requirements. Table 10.1 lists the two
+findings of the lock test. Both are mended in one change of the sync unit
+and its model for release 2.5, and the covers were written from the
+specification apart from the mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R37
+     - One-pole 0.7 channel, 10.5 steps RMS, 20 dB, +-50 ppm, backoff 8,
+       min_energy 16, 1 bit on about 70 % of the tones: after a sample
+       reset a probe window with a fifth of the mean energy moved the
+       confirmation 2 samples on an edge difference of noise, and in lock
+       one peaky symbol took two whole-sample moves in a row, because a
+       slip applies two symbols after its decision. Over that channel the
+       lock window fits the copy only within about 2 samples of where the
+       loop settles, so symbols that the FFT window held failed the copy
+       test and the lock was lost.
+     - serious
+     - The probe moves only when its edges differ by more than 2E / 64
+       and by more than 32 S, twice the mean window mismatch of the
+       search, and a decision after one that slipped takes no
+       whole-sample move (sections 3.2.3 and 3.2.5 of the
+       specification).
+     - test-top case lowpass_stretch; test-lock runs over the one-pole
+       0.7 and bench channels at both signs through the payload's ordered
+       stretch (in CI), and the full set in sweep-lock
+   * - R38
+     - Ideal channel, 16 steps RMS, 10 dB, default controls, twelve
+       sample resets: the confirmation had to pass the probe's copy test
+       against its own energy, so an attempt succeeded with about 0.02 and
+       the lane model locked a median of 346 us after a reset, 24 % of
+       resets within 120 us, against a median near 48 us that one probe
+       test gives.
+     - serious
+     - The confirmation passes 16 (2E - 4C) <= 2E + 256 S, its own copy
+       test widened by the mean window mismatch that the search measured
+       before the probe (sections 3.2.2 and 3.2.4).
+     - test-top case acquire_10db (7 or more of 12 resets locked within
+       120 us at the pins); test-lock runs of 12 resets at 10 dB (in CI),
+       and the full set in sweep-lock

@@ -646,7 +646,9 @@ unsigned and 18 bits wide, and they cannot overflow, since a window's
 mismatch is below 2^22. The smallest sum of the last of the 4 symbols gives
 the peak, the first one in time on a tie. The peak is the tail position at
 which the whole span best matches its copy, and the probe tail lies 3
-periods after it. The probe is judged with the correlation test and the
+periods after it. Its sum, the least sum S, is the mismatch that noise and
+the channel leave in the span, and 16 S is the mean mismatch of one
+24-sample window there. The probe is judged with the correlation test and the
 probe's copy test of section 3.2.3 on the lock window g samples before its
 tail. If it fails, a new search starts 16 words after the probe position.
 If it passes, epoch and acquisitions are incremented, tag.window restarts
@@ -654,11 +656,15 @@ at 0 and capture starts with the second symbol after the probe, which is
 the first symbol of a pair.
 
 The symbol between them confirms the acquisition. It must pass the
-correlation test and the same copy test against its own energy. If it
-fails, a new search starts 16 words after its tail position and no lock
-loss is counted. If it passes, the unit is in lock and sym_lock rises with
-its decision. The two tests judge independent data, so a window that the
-probe passed by chance must pass twice.
+correlation test and the copy test against its own energy widened by the
+mean window mismatch 16 S of the search (section 3.2.3). If it fails, a new
+search starts 16 words after its tail position and no lock loss is counted.
+If it passes, the unit is in lock and sym_lock rises with its decision. The
+two tests judge independent data, so a window that the probe passed by
+chance must pass twice. The search measured its mismatch before the probe,
+so a timing jump between them does not widen the confirmation's limit,
+while at low SNR the limit takes in the noise that the probe's own test
+leaves out.
 
 The search takes the mismatch of the span and not the correlation of one
 window, because the correlation of a window inside the prefix copy follows
@@ -673,7 +679,7 @@ fits the copy. Inside the copy the mismatch holds only noise, every sample
 of a neighbouring symbol adds to it at either end of the span, and the
 span fits the copy at one position only, which is where the loop's two
 edge windows balance. In the lane model over the one-pole 0.5 and 0.7
-channels at 20 dB and +-50 ppm (run lock-2.4) the probe tails of 1,280
+channels at 20 dB and +-50 ppm (run lock-2.5) the probe tails of 1,280
 acquisitions from a sample reset had a standard deviation of 0.79 samples
 and lay from 3.8 samples before to 1.5 after the end of the symbol as the
 link's low-frequency delay places it, against 2.85 samples and 9.3 before
@@ -694,10 +700,14 @@ and
 that is C >= (lock_frac / 16) E. A dark input therefore never locks.
 
 A symbol must also pass the copy test, which bounds the mismatch
-2E - 4C = 2 P- of the lock window. The probe and the confirmation are each
-judged against their own energy,
+2E - 4C = 2 P- of the lock window. The probe is judged against its own
+energy,
 
    16 (2E - 4C) <= 2E,
+
+the confirmation against its own energy and the least sum S of the search,
+
+   16 (2E - 4C) <= 2E + 256 S,
 
 and every later symbol against the references of the lock,
 
@@ -758,25 +768,37 @@ limit.
 
 A probe at a moved window, as after a timing jump between the search and
 its probe, passes its own test with the probability above, and the
-confirmation must pass the same test on other data. Both pass with a
+confirmation must pass its test on other data. Both pass with a
 probability of about 0.03 for 4 unmatched samples, 8e-3 for 5 and 2e-3 for
-6, for a white signal at high SNR. The unmatched samples then lie at one
-end of the 32-sample span of section 3.2.5, so the edge windows differ by
-them and move the window back toward the timing. A probe whose edges
-differ by more than 2E / 64 moves the confirmation and the first captured
-symbol 2 samples toward the smaller mismatch, and in lock a passing symbol
-whose edges differ by more than ref / 8 moves the window one more sample
-(section 3.2.5). The search of section 3.2.2 leaves a probe without a jump
-where the edge windows balance on average, so a moved probe shows a
-one-sided difference, and the bound of 2E / 64 catches it also when its
-unmatched samples carry little energy. Over the one-pole channels of Table
-3.2.3 a third to a half of the probes without a jump still move, and the
-loop takes the window back. A move 1 or 2 samples past the FFT window therefore
-leaves the first captured window held in most cases, and the references,
-taken from the smaller values of the probe and the confirmation, are not
-widened by the moved probe. The correlation test alone passes a symbol while 12 of its 24
-samples still match, that is for moves of up to about 16 samples either
+6, for a white signal at high SNR, where 256 S is small against 2E. At 20
+dB the noise in both windows makes them 0.024, 6e-3 and 1e-3. The
+unmatched samples then lie at one end of the 32-sample span of section
+3.2.5, so the edge windows differ by them and move the window back toward
+the timing. A probe whose edges differ by more than 2E / 64 + 32 S, where
+32 S is twice the mean window mismatch of the search, moves the
+confirmation and the first captured symbol 2 samples toward the smaller
+mismatch, and in lock a passing symbol whose edges differ by more than
+ref / 8 moves the window one more sample (section 3.2.5). The search of
+section 3.2.2 leaves a probe without a jump where the edge windows balance
+on average, so a moved probe shows a one-sided difference, and the bound
+of 2E / 64 catches it also when its unmatched samples carry little energy.
+A move 1 or 2 samples past the FFT window therefore leaves the first
+captured window held in most cases, and the references, taken from the
+smaller values of the probe and the confirmation, are not widened by the
+moved probe. The correlation test alone passes a symbol while 12 of its
+24 samples still match, that is for moves of up to about 16 samples either
 way.
+
+The term 32 S keeps a probe window of little energy from moving on an
+edge difference of noise. Over the one-pole 0.7 channel at 10.5 steps RMS
+such a window, with a fifth of the mean energy, moved the window 2 samples
+into the soft start of the copy, and the symbols after it failed the copy
+test. Over that channel the lock window fits the copy only within about 2
+samples of where the loop settles, although the FFT window holds the
+symbol much further off, so neither the probe nor the loop may move the
+window further on noise or on one peaky symbol. Over the one-pole channels
+of Table 3.2.3, 11 % of the probes without a jump still move (44 %
+with the bound of 2E / 64 alone), and the loop takes the window back.
 
 A loss of light is seen as dark only while the converter's output then
 stays below sqrt(min_energy / 3) steps in magnitude, that is at most 4 steps
@@ -862,12 +884,15 @@ ref / 32, and with ref near its mean 96 (P + P / SNR) the copy test fails a
 symbol for X > 7.5 (SNR + 1): 2e-8 of symbols at 10 dB, 6e-6 at 9 dB and
 4e-2 at 6 dB, for white noise over the window. The probe passes for
 X < 1.5 (SNR + 1), with a probability of 0.86 at 13 dB, 0.61 at 12 dB and
-0.13 at 10 dB, and the confirmation passes with the same probability, so an
-acquisition attempt of about 7 symbols succeeds with 0.74 at 13 dB, 0.37 at
-12 dB and 0.02 at 10 dB. Below 13 dB the search is therefore repeated more
-often, and at
-10 dB a symbol after a failure meets the strict limit with a probability
-of 0.34. Losses in lock come instead from the mismatch that the link and
+0.13 at 10 dB. With the mean window mismatch 16 S of the search near
+96 P / SNR, the confirmation passes for X < 1.5 (SNR + 1) + 24, with a
+probability of 0.98 at 10 dB and above 0.99 from 12 dB, so an acquisition
+attempt of about 7 symbols succeeds with 0.86 at 13 dB, 0.61 at 12 dB and
+0.13 at 10 dB. Below 13 dB the search is therefore repeated more often. In
+the lane model 72 sample resets at 10 dB over an ideal channel, with the
+default controls, locked a median of 39 us after the reset and 88 % of
+them within 120 us (run lock-2.5). At 10 dB a symbol after a failure
+meets the strict limit with a probability of 0.34. Losses in lock come instead from the mismatch that the link and
 the sampling offset leave in the window, which follows the data. Run
 model-lock-test gives the left side of the copy test against the right
 side over the links of section 11.3 and the low-pass channels of
@@ -880,12 +905,17 @@ while its end is sharp. A window that an acquisition leaves a few samples
 early can then pass the probe and the confirmation and fail on symbols
 whose energy lies near that start. The search of section 3.2.2 places the
 probe where the whole 32-sample span fits the copy. In the lane model
-(``make sweep-lock``, run lock-2.4) 1,280 acquisitions from a sample reset
+(``make sweep-lock``, run lock-2.5) 1,280 acquisitions from a sample reset
 at 20 dB and +-50 ppm over the one-pole 0.5 and 0.7 channels gave no
 failing symbol in the first 24 after each lock and no lock loss. With the
 correlation peak of release 2.3, 14 symbols failed with 6 lock losses,
 all over the one-pole 0.7 channel, after probes that lay up to about 8
-samples before the point where the loop settles.
+samples before the point where the loop settles. At the level of section
+11.7 with min_energy 16 and 1 bit on the lower 70 % of the data tones, 37
+runs over the one-pole 0.7 and bench channels at +-50 ppm, through the
+ordered stretch of the payload, gave no failing symbol in 39,560 after
+148 acquisitions. The probe move of release 2.4 failed 5 of them, each
+with 2 lock losses.
 
 Out of lock the two windows are independent. With U and V the energies of
 (a + b) and (a - b), a false pass needs U > ((1 + 2f) / (1 - 2f)) V, an
@@ -938,7 +968,12 @@ moves a whole sample at once. After an acquisition the frequency is still
 to be learned, and a window that the probe left near that end was pulled
 back too slowly at track_kp alone. The model's loop runs then lost lock 5
 times just after an acquisition. A bound of ref / 32 moved the window back
-and forth on the data.
+and forth on the data. w is also 0 when the decision before slipped,
+because its slip applies two symbols after it and the window of this
+symbol does not yet hold it. Without that rule one peaky symbol, whose
+edges differed by more than ref / 8 in two decisions in a row, moved the
+window 2 samples past where the loop settles over the one-pole 0.7
+channel, and the next symbols failed the copy test there.
 
 A phase of +1 sample or more moves the window one sample later and subtracts
 one sample, and -1 sample or less moves it earlier. A phase that is still
@@ -958,26 +993,26 @@ Table 3.2.3 gives model runs over three low-pass channels
 (``tb/unit/sync/loop_runs.py``): one run of 9,990 symbols at each offset,
 and 20 runs of 320 symbols at each sign of the offset, each from a reset
 with the frequency still to learn and its own sampling phase (run
-lock-2.4). No run lost lock, and the same runs at 25 dB lost none either.
-At 0 ppm the window slips once in 13 to 17 symbols, either way, because the
+lock-2.5). No run lost lock, and the same runs at 25 dB lost none either.
+At 0 ppm the window slips once in 13 to 20 symbols, either way, because the
 sign detector and the whole-sample move dither the window about the timing.
-At 50 ppm the net count is 526 to 529, close to the 528 that the offset
-needs, with 60 to 149 slips the other way. Each reset took one
+At 50 ppm the net count is 527 to 528, close to the 528 that the offset
+needs, with 51 to 138 slips the other way. Each reset took one
 acquisition.
 
 =====================  =====  =======  ===========  =========  ===========
 Channel                SNR    Offset   Lock losses  Slips      Losses in
                                        in one run              20 resets
 =====================  =====  =======  ===========  =========  ===========
-bench, 4 taps          20 dB  0        0            348 / 347  -
-bench, 4 taps          20 dB  +50 ppm  0            586 / 60   0
+bench, 4 taps          20 dB  0        0            317 / 316  -
+bench, 4 taps          20 dB  +50 ppm  0            579 / 51   0
 bench, 4 taps          20 dB  -50 ppm  0            68 / 596   0
-one pole 0.5, 8 taps   20 dB  0        0            381 / 383  -
-one pole 0.5, 8 taps   20 dB  +50 ppm  0            620 / 92   0
-one pole 0.5, 8 taps   20 dB  -50 ppm  0            83 / 610   0
-one pole 0.7, 12 taps  20 dB  0        0            302 / 303  -
-one pole 0.7, 12 taps  20 dB  +50 ppm  0            675 / 149  0
-one pole 0.7, 12 taps  20 dB  -50 ppm  0            143 / 672  0
+one pole 0.5, 8 taps   20 dB  0        0            371 / 371  -
+one pole 0.5, 8 taps   20 dB  +50 ppm  0            606 / 78   0
+one pole 0.5, 8 taps   20 dB  -50 ppm  0            56 / 583   0
+one pole 0.7, 12 taps  20 dB  0        0            257 / 256  -
+one pole 0.7, 12 taps  20 dB  +50 ppm  0            658 / 130  0
+one pole 0.7, 12 taps  20 dB  -50 ppm  0            138 / 665  0
 =====================  =====  =======  ===========  =========  ===========
 
 The slips are given late / early, and the offset has the sign of section
@@ -5642,6 +5677,13 @@ bringup_switch        70       one-pole 0.7 channel at +50 ppm without noise, br
                                table until the change to one bit on every data tone,
                                every symbol in lock from 8 symbols before the first
                                data symbol to 15 after it
+lowpass_stretch       827      one-pole 0.7 channel at 20 dB and +50 ppm, 10.5 steps
+                               RMS, min_energy 16, one bit on the lower 70 % of the
+                               data tones, two sample resets, the second ahead of the
+                               payload's ordered stretch, no symbol failing in lock
+acquire_10db          1,220    ideal channel at 10 dB, twelve sample resets held 0.32
+                               us, 126 us apart, 7 or more locked at the link pins
+                               within 120 us of the clear
 dropout_edges         92       four dark dropouts of one to two symbols at different
                                phases in traffic, each held in the same epoch
 ====================  =======  ========================================================
@@ -5658,8 +5700,8 @@ so every data tone carries error power in the last period. In
 monitor_prbs table 1 of the transmitter carries QPSK only on tones 96 to
 143, the tones that the bring-up loads, and training elsewhere. The
 payload at the lane is then one unbroken PRBS-31 stream. The lane
-acquires at 12.5 dB, because at 10.5 dB the probe and the confirmation
-both pass in only about 2 % of attempts (section 3.2.4), and the signal
+acquires at 12.5 dB, because at 10.5 dB only about one acquisition
+attempt in five succeeds (section 3.2.4), and the signal
 steps 2 dB down at transmitted symbol 20, ahead of the payload, so the
 SNR of 10.5 dB gives a few bit errors. The comparison takes only a step
 to 1/8 of the energy or less as a signal loss.

@@ -25,8 +25,9 @@ bash .ci/run
 pytest) and runs `make ci`, which lints the design, runs the model tests,
 the ten model runs across timing jumps and the 24 jumps between a search
 and its probe, the 48 rounds, 144 dropouts, 64 acquisitions and 6
-switches to data of `test-lock`, every unit testbench, the 37 top-level
-cases against the model, the three runs of the
+switches to data, the stretch run and the two 10 dB reset runs of
+`test-lock`, every unit testbench, the 39 top-level cases against the
+model, the three runs of the
 deskew training through the pins, the quad-SPI read timing bench, the pin
 check, the check of every synchronizer's input, synthesis of the whole
 design and packing for the device, the hold check's own cases and the
@@ -77,8 +78,8 @@ above its own rate).
 | `test-probe-jumps` | part of `test-jumps`, 24 lane model runs at full load with a jump of 1 to 4 samples past the FFT window between a search and its probe, later at backoffs 24 to 28 and earlier at 6 to 8 |
 | `sweep-probe-jumps` | outside CI, 384 such runs at twelve points of the gap between the search and the probe (about 15 min on four workers) |
 | `forced-probes`   | outside CI, 8,640 probes of the sync model forced 1 or 2 samples past the FFT window at backoffs 6 to 8 and 24 to 28, none of which may leave a valid pair outside its symbol |
-| `test-lock`       | part of CI, 48 lane model rounds from a sample-domain reset over the one-pole 0.5 and 0.7 channels at 20 dB and +-50 ppm, which must lose no lock, 144 dark dropouts of one to two symbols, which must keep the epoch, 64 acquisitions from a reset with no failing symbol in the first 24 after each lock, and 6 switches from the bring-up table to data with no failing symbol |
-| `sweep-lock`      | outside CI, 160 such rounds, 480 dropouts, 1,280 acquisitions and 176 switches (about 7 min on four workers) |
+| `test-lock`       | part of CI, 48 lane model rounds from a sample-domain reset over the one-pole 0.5 and 0.7 channels at 20 dB and +-50 ppm, which must lose no lock, 144 dark dropouts of one to two symbols, which must keep the epoch, 64 acquisitions from a reset with no failing symbol in the first 24 after each lock, 6 switches from the bring-up table to data with no failing symbol, one run through the payload's ordered stretch at 10.5 steps RMS with no failing symbol after each lock, and two streams of 12 sample resets at 10 dB, of which 7 or more must lock within 120 us |
+| `sweep-lock`      | outside CI, 160 such rounds, 480 dropouts, 1,280 acquisitions, 176 switches, 37 runs through the ordered stretch and 8 streams of 12 resets at 10 dB (381 runs, about 8 min on four workers) |
 | `loop-runs`       | outside CI, lock losses and slips over three low-pass channels at both signs of the offset, one long run and 20 runs from a reset each (Table 3.2.3 of the specification) |
 | `check-sync`      | every two-flop synchronizer takes its input straight from a flip-flop of another clock, judged on the RTL as yosys elaborates it |
 | `test-top-long`   | 3,000-symbol full-load run at the clock limits                 |
@@ -129,19 +130,26 @@ and names where the overuse sits.
 
 ## Status
 
-Release 2.4 is commit 82a6073, on speed grade 7 with the pins, clocks and
+Release 2.5 is commit 9c7a859, on speed grade 7 with the pins, clocks and
 rates of release 1.0. Its release run from a clean clone passed every part
-(run release-2.4): the committed seed and one other met every clock, all
+(run release-2.5): the committed seed and two others met every clock, all
 four seeds met hold, every crossing was bounded, and the bitstream
-packed. Release 2.3 is d1e9ee0 (release-2.3), release 2.2 is e6e820b
+packed. Release 2.4 is 82a6073 (release-2.4), release 2.3 is d1e9ee0
+(release-2.3), release 2.2 is e6e820b
 (release-2.2), release 2.1 is 1990cba (release-2.1), release 2.0 is
 f75db27 (release-2.0), and release 1.0 is 4307922 on grade 8
 (release-1.0). Later commits change documents, records and checks only.
 
-Release 2.4 completes the mend of finding R36 of `doc/design_review.rst`:
-the acquisition search takes the least mismatch of the span of both edge
-windows in place of the largest correlation, and the probe moves above
-2E / 64 (run lock-2.4). Its snapshot takes a pair one cycle after the
+Release 2.5 mends findings R37 and R38 of `doc/design_review.rst`: the
+search gives the least sum of its span with the peak, the probe moves only
+above 2E / 64 plus twice the search's mean window mismatch, the
+confirmation's copy limit adds that mismatch, and a decision after a slip
+takes no whole-sample move (run lock-2.5). Its floorplan sizes the sync
+band at 0.68, which the larger sync control needed (run release-2.5).
+Release 2.4 completes the mend of finding R36: the acquisition search
+takes the least mismatch of the span of both edge windows in place of the
+largest correlation, and the probe moves above 2E / 64 (run lock-2.4).
+Its snapshot takes a pair one cycle after the
 pair's first cycle from registered tags, which the layout needed (run
 release-2.4). Release 2.3 holds the earlier mends of the lock test of
 findings R35 and R36: the confirmed acquisition with references
@@ -153,21 +161,22 @@ earlier mends of the lock test (R21, R28 to R33), the masked status in a
 clock stop (R22), the refused-fit error (R23), the reset registers (R24),
 the snapshot status flip-flops (R25), the clock and crossing verdicts
 (R26, R27, R34) and a floorplan that sizes its regions without the
-multiplier sites. The rows below give release 2.4 figures unless they name
+multiplier sites. The rows below give release 2.5 figures unless they name
 an earlier commit.
 
 | Target | Figure | Status | Commit | Run |
 |--------|--------|--------|--------|-----|
-| 800 MS/s sustained at the clock limits | 757,651 symbols/s, 2,996 of 2,996 frames equal to the model, ADC clock +100 ppm, oscillator -100 ppm, RTL | met | 82a6073 | release-2.4 |
-| Latency below 32 symbols (42.2 us), pin to pin | 14.92 us, 11.3 symbols, RTL, full load | met | 82a6073 | release-2.4 |
+| 800 MS/s sustained at the clock limits | 757,651 symbols/s, 2,996 of 2,996 frames equal to the model, ADC clock +100 ppm, oscillator -100 ppm, RTL | met | 9c7a859 | release-2.5 |
+| Latency below 32 symbols (42.2 us), pin to pin | 14.92 us, 11.3 symbols, RTL, full load | met | 9c7a859 | release-2.5 |
 | Invalid mark within two symbols (2.64 us) | 0.10 to 1.66 us over the clock stop, signal loss, resets, fast-clock cases, the 12 dB level step and the backoff relock, RTL | met | 95dd50a | top-ci |
 | Reacquire and reconverge within 2,000 symbols | 9, 8 and 7 symbols after a clock stop, a dark input and a noise-only input (model-rerun, model-reconverge); within the 2,000 that the model tests assert after a 12 dB level step with a 300-sample jump and after a timing jump at backoff 24 | met | 3192e65, 95dd50a | model-rerun, model-reconverge, top-ci |
 | Deskew training, pairs across the capture budget | 16 pairs at settings 2 to 124, every centre within 0.92 steps of the true one against 2, then 54 of 54 frames equal and 0 PRBS errors; a stuck pair refused; a pair 50 steps off fails the comparison, RTL | met | 95dd50a | top-train, top-ci |
 | Pilot timing range | backoffs 0, 8, 16 and 24 with channel delays of -4, 0 and +4 samples and +-50 ppm at 10 dB: 3 fit_ok clears and 0 slips in 400,000 symbols each, as at zero timing error, no fit_ok on a wrong table, model | met | 80a403a | pilot-range |
 | Backoff written in lock, one-symbol dropout | 0 bit errors and no frame valid with wrong bits (RTL case backoff_relock, model test) | met | 95dd50a | top-ci |
-| Bit-exact model, CI cases | 37 of 37 top-level cases and the train run, every data frame equal, RTL; `make ci` 21 of 21 targets | met | 880ea42 | release-2.4 |
-| Invalid mark within two symbols where the window no longer holds the symbol | top-level cases jump_early, jump_late, clock_skip, deskew_move, jump_repeat, probe_jump and probe_jump_early pass, RTL; 263 of 269 sweep-jumps runs and 384 of 384 sweep-probe-jumps runs pass, and no probe forced past the FFT window leaves a valid pair outside its symbol in 8,640, model (known issues 10 and 33) | met in probability | 146d784 | lock-2.4 |
-| No symbol failing in lock while the FFT window holds it, after a reset over the one-pole channels and at the switch from the bring-up table to data | top-level cases lowpass_acquire, lowpass_early_window, bringup_switch and lowpass_resets pass, RTL; 80 of 80 runs of 16 acquisitions pass with no failing symbol and no lock loss in 1,280 acquisitions, and 176 of 176 switches at backoffs 8 and 26 to 31 pass, model (known issue 11) | met | 146d784 | lock-2.4 |
+| Bit-exact model, CI cases | 39 of 39 top-level cases and the train run, every data frame equal, RTL; `make ci` 21 of 21 targets | met | CIHEAD | top-ci |
+| Invalid mark within two symbols where the window no longer holds the symbol | top-level cases jump_early, jump_late, clock_skip, deskew_move, jump_repeat, probe_jump and probe_jump_early pass, RTL; 263 of 269 sweep-jumps runs and 384 of 384 sweep-probe-jumps runs pass, and no probe forced past the FFT window leaves a valid pair outside its symbol in 8,640, model (known issues 10 and 33) | met in probability | 9c7a859 | lock-2.5 |
+| No symbol failing in lock while the FFT window holds it, after a reset over the one-pole channels and at the switch from the bring-up table to data | top-level cases lowpass_acquire, lowpass_early_window, bringup_switch, lowpass_resets and lowpass_stretch pass, RTL; 80 of 80 runs of 16 acquisitions pass with no failing symbol and no lock loss in 1,280 acquisitions, 176 of 176 switches at backoffs 8 and 26 to 31 pass, and 37 of 37 runs over the one-pole 0.7 and bench channels at 10.5 steps RMS and +-50 ppm through the payload's ordered stretch leave no failing symbol in 39,560, model (known issue 11) | met | 9c7a859 | lock-2.5 |
+| Acquisition after a sample reset at 10 dB no slower than a single probe test gives | top-level case acquire_10db: 9 of 12 resets show sym_lock at the link pins within 120 us, median 49.4 us, RTL; 87 of 96 such resets in 8 model streams, median 39 us (known issue 32) | met | 9c7a859 | lock-2.5 |
 | Every reset alone in mid-traffic, access in the first cycle after it | sample, tone, link and board resets and quad-SPI frames cut by chip select, each against Table 7.3 of the specification | met | 95dd50a | top-ci |
 | Monitor at the top level | snapshot of 15 pairs read over quad-SPI and replayed, SNR reads equal to the model, PRBS counters equal at three copies | met | 95dd50a | top-ci |
 | ADC setup port at the top level | 101 checks at the pins in 4- and 3-wire mode, divider 0 stored as 1, `adc_spi_master.sv` 97.5 % line coverage (release 1.0) | met | 95dd50a, 4307922 | top-ci, release-1.0 |
@@ -175,22 +184,22 @@ an earlier commit.
 | Zero PRBS errors at full load over 2,000 symbols | 7,003,260 bits, 0 errors (model); 7,009,200 bits, 0 errors (RTL) | met | 3192e65, 1990cba | model-rerun, release-2.1 |
 | Hitless table swap both ways | four swaps, 0 errors, 157 not-ready symbols invalid (model); swap case equal (RTL) | met | 3192e65, 95dd50a | model-rerun, top-ci |
 | Sampling offset of +-50 ppm | 33 word crossings each way, no loss of lock, 0 errors, model | met | 3192e65 | model-rerun |
-| Every unit a third faster than its clock, grade 7 | every unit and clock out of context against its own constraint; least margin the sync unit of 53d372c at 139.37 MHz against 133.01 on sample_clk, the split 141.14 MHz, the equalizer 131.16 MHz against 100; the monitor of 82a6073 at 163.13, 144.51 and 199.24 MHz on sample_clk, tone_clk and host_clk; the capture has no out-of-context target (known issue 4) | met | ac3a844, 89850b6, 53d372c, 82a6073 | release-2.1, lock-2.4, release-2.4 |
+| Every unit a third faster than its clock, grade 7 | every unit and clock out of context against its own constraint; least margin the equalizer at 131.16 MHz against 100, the split 141.14 MHz and the sync unit of 9c7a859 at 145.82 MHz against 133.01 on sample_clk; the monitor of 82a6073 at 163.13, 144.51 and 199.24 MHz on sample_clk, tone_clk and host_clk; the capture has no out-of-context target (known issue 4) | met | ac3a844, 89850b6, 9c7a859, 82a6073 | release-2.1, lock-2.5, release-2.4 |
 | Every unit a third faster than its clock, grade 8 | every unit and clock out of context on the RTL of release 2.0 | met | 6edcf66 | grade8-2.0 |
-| Whole device meets every clock, grade 7, committed seed and one other | committed seed 2 at tone 87.93, sample 105.31, link 114.52, host 69.22, qspi 158.20 MHz; seed 1 meets every clock, seeds 3 and 4 miss sample_clk at 98.17 and 94.06 MHz (known issue 41) | met | 82a6073 | release-2.4 |
+| Whole device meets every clock, grade 7, committed seed and one other | committed seed 2 at tone 94.80, sample 107.52, link 111.73, host 70.54, qspi 160.31 MHz; seeds 3 and 4 meet every clock, seed 1 misses sample_clk at 96.35 MHz (known issue 41) | met | 9c7a859 | release-2.5 |
 | Whole device meets every clock, grade 8 | release 1.0: all four seeds met every clock. RTL of release 2.0: all four seeds met every clock and hold, committed seed 1 at tone 107.35, sample 113.51, link 157.75, host 84.31, qspi 175.25 MHz; not run on the RTL of release 2.1 | met (release 2.0) | 4307922, 6edcf66 | release-1.0, grade8-2.0 |
-| Hold on every clock, grade 7 | seeds 1 to 4: no nextpnr hold line, hold bound met with the grade 7 figures, worst slack 0.329 ns | met | 82a6073 | release-2.4 |
-| Every crossing listed and bounded in routed delays | seeds 1 to 4, grade 7: all 28 rows of Table 8.1 found, no path in no table, 1,478 data paths of 25 clock pairs within their bounds, worst 10.605 ns against 13.333 (host_clk to tone_clk, seed 3); host_rst to the quad-SPI request toggle 4.167 to 4.711 ns against 10 ns | met | 82a6073 | release-2.4, crossing-reset |
+| Hold on every clock, grade 7 | seeds 1 to 4: no nextpnr hold line, hold bound met with the grade 7 figures, worst slack 0.329 ns | met | 9c7a859 | release-2.5 |
+| Every crossing listed and bounded in routed delays | seeds 1 to 4, grade 7: all 28 rows of Table 8.1 found, no path in no table, 1,478 data paths of 25 clock pairs within their bounds, worst 10.516 ns against 13.333 (host_clk to tone_clk, seed 2); host_rst to the quad-SPI request toggle 2.628 to 3.904 ns against 10 ns | met | 9c7a859 | release-2.5, crossing-reset |
 | Every synchronizer fed by a flip-flop of its source clock | 53 of 53 synchronizers (`check-sync`, three reset views accepted by name, known issue 35) | met | b21e2ef | lock-rules |
-| Units within a tenth of release 1.0 | every unit synthesized alone within 1.10 of release 1.0 in LUTs, flip-flops, EBR and multipliers; the sync unit at 5,943 LUTs against 6,260 | met | 82a6073 | release-2.4 |
-| Constraints unchanged from release 1.0 | every pin, bank, I/O standard and FREQUENCY statement equal to 4307922 | met | 82a6073 | release-2.4 |
-| Line coverage of the RTL at least 90 % | 96.8 % (3,768 of 3,894 lines) over the CI cases | met | 82a6073 | release-2.4 |
-| Smoke test on the synthesized netlist | normal case, 60 of 60 frames equal to the model; monitor netlist passes | met | 82a6073 | release-2.4 |
-| Four-state run, no unknown control output after reset | normal and reset in Icarus, 60 and 43 frames equal | met | 82a6073 | release-2.4 |
-| Bitstream packs | from the grade 7 route of committed seed 2, 1,363,690 bytes | met | 82a6073 | release-2.4 |
+| Units within a tenth of release 1.0 | every unit synthesized alone within 1.10 of release 1.0 in LUTs, flip-flops, EBR and multipliers; the sync unit at 6,040 LUTs against 6,260 | met | 9c7a859 | release-2.5 |
+| Constraints unchanged from release 1.0 | every pin, bank, I/O standard and FREQUENCY statement equal to 4307922 | met | 9c7a859 | release-2.5 |
+| Line coverage of the RTL at least 90 % | 96.8 % over the CI cases of 9c7a859 | met | 9c7a859 | release-2.5 |
+| Smoke test on the synthesized netlist | normal case, 60 of 60 frames equal to the model; monitor netlist passes | met | 9c7a859 | release-2.5 |
+| Four-state run, no unknown control output after reset | normal and reset in Icarus, 60 and 43 frames equal | met | 9c7a859 | release-2.5 |
+| Bitstream packs | from the grade 7 route of committed seed 2, 1,361,154 bytes | met | 9c7a859 | release-2.5 |
 | Every port has its pin and I/O standard | 46 ports, 74 pins, check-pins and the pin table | met | 1990cba | release-2.1 |
-| Every external interface has a timing budget | ADC capture 1,290 and 1,067 ps on grades 8 and 7 with the trained centre's error of 2 steps (top-train, doc/interface.rst 2.3); link 590 and 532 ps a side, quad-SPI read 10.1 and 9.7 ns, quad-SPI input 4.95 and 4.90 ns, ADC setup SPI 19.4 and 19.1 ns at divider 1 (io-budgets); io release after cs_n 8.403 ns against 10 ns in the routed delays of grade 7 seed 2; assumed figures marked | met | 82a6073, ce683d3 | release-2.4, top-train, io-budgets |
-| Resources | 26,253 LUT4, 10,331 CCU2C, 45,964 FF, 457 distributed RAMs, 80 EBR, 136 of 156 MULT18X18D | reported | 82a6073 | release-2.4 |
+| Every external interface has a timing budget | ADC capture 1,290 and 1,067 ps on grades 8 and 7 with the trained centre's error of 2 steps (top-train, doc/interface.rst 2.3); link 590 and 532 ps a side, quad-SPI read 10.1 and 9.7 ns, quad-SPI input 4.95 and 4.90 ns, ADC setup SPI 19.4 and 19.1 ns at divider 1 (io-budgets); io release after cs_n 7.421 ns against 10 ns in the routed delays of grade 7 seed 2; assumed figures marked | met | 9c7a859, ce683d3 | release-2.5, top-train, io-budgets |
+| Resources | 26,261 LUT4, 10,353 CCU2C, 46,027 FF, 457 distributed RAMs, 80 EBR, 136 of 156 MULT18X18D | reported | 9c7a859 | release-2.5 |
 | Planted faults caught by CI | 27 of 27 caught (25 in the RTL, 2 in the pin constraints), 3 equivalent, 2 that do not build and 2 whose line is gone kept with their reasons | met | 33e1d03 | top-ci, table tests/mutants/table.tsv |
 
 ## Known issues
@@ -199,7 +208,7 @@ Each entry gives the issue and its reason. The entries are
 weaknesses, limits of the checks and margins that a later change may use
 up.
 
-1. Grade 8 was not closed again for releases 2.1 to 2.4. Its latest figures are
+1. Grade 8 was not closed again for releases 2.1 to 2.5. Its latest figures are
    those of the RTL of release 2.0 (run grade8-2.0), on which seed 2 left
    538 constrained cells outside their regions against the 490 then
    allowed, though it met every clock and hold, so `flow/seed` names seed
@@ -214,8 +223,8 @@ up.
    word (section 3.10 of the specification, run release-2.1). The
    capture's flip-flops stand at 403 of the 404 that a tenth allows (1.095,
    with the pattern checker) and the pilot's at 1.083, so a later change of
-   either has little room. The sync unit's LUTs stand at 5,943 of the
-   6,260 allowed (run release-2.4).
+   either has little room. The sync unit's LUTs stand at 6,040 of the
+   6,260 allowed (run release-2.5).
 3. The grade 7 closure of release 2.1 is thin on sample_clk. Committed
    seed 2 meets it at 105.76 MHz and seed 1 at 100.17 MHz, and seeds 3
    and 4 miss it at 99.61 and 99.73 MHz, by 0.4 % and 0.3 %. The worst path
@@ -230,9 +239,9 @@ up.
    routed every seed with the same strip as round 3 was not found. A later
    change of the host port, the sync unit or the capture may bring the
    divergence or the sample_clk miss back. The floorplan leaves about
-   2,100 of 100,938 packed cells to the placer, and 391 to 411 constrained
-   cells (run release-2.4) end outside their region and margin against the
-   493 (0.5 %) that
+   2,000 of 101,061 packed cells to the placer, and 370 to 419 constrained
+   cells (run release-2.5) end outside their region and margin against the
+   495 (0.5 %) that
    `flow/check_regions.py` allows, because the annealing of nextpnr 0.11
    moves a displaced cell without testing its region.
 4. The capture has no out-of-context target, because nextpnr places a
@@ -288,17 +297,18 @@ up.
     samples (backoffs 4 and 28), and a symbol after one that did not pass
     returns to lock only within the strict limit, with a probability of
     about 0.016, for a white signal at high SNR. In `make sweep-jumps`
-    (269 model runs, at 146d784) 263 pass. Jumps of 5 and 6 samples
+    (269 model runs, at 9c7a859 as at 146d784) 263 pass. Jumps of 5 and 6 samples
     earlier at backoff 2 and one of 5 later at backoff 31, 3, 4 and 4
     samples past the FFT window with 3, 4 and 4 unmatched samples in the
     lock window, left 3, 3 and 4 valid frames with their windows past the prefix and no
     wrong bit, and the DESKEW runs are entry 33. On 7d7914e 264 passed, the
     jump of 6 at backoff 2 among them. A jump between a search and its probe locks at the moved window
-    only if the probe and the confirmation both pass the probe's copy
-    test, about 0.03 for 4 unmatched samples, 8e-3 for 5 and 2e-3 for 6,
-    and the references then take the smaller values of the two windows.
-    `make sweep-probe-jumps` passed 384 of 384 runs on 146d784 and on
-    7d7914e (380 on 4564c2c), and in `make forced-probes` no probe forced 1
+    only if the probe passes its copy test and the confirmation passes its
+    own, widened by the search's mean window mismatch, about 0.03 for 4
+    unmatched samples, 8e-3 for 5 and 2e-3 for 6 at high SNR and 0.024,
+    6e-3 and 1e-3 at 20 dB, and the references then take the smaller
+    values of the two windows. `make sweep-probe-jumps` passed 384 of 384
+    runs on 9c7a859, 146d784 and 7d7914e (380 on 4564c2c), and in `make forced-probes` no probe forced 1
     or 2 samples past the FFT window left a valid pair outside its symbol
     in 8,640 (264 on 4564c2c).
 11. The false-loss rate of the lock test is analytic for noise (section
@@ -315,10 +325,14 @@ up.
     prefix copy. Over the low-pass channels of Table 3.2.3 no run of the
     sync model lost lock, at either sign of 50 ppm and in 20 runs from a
     reset each (`make loop-runs`). In the lane model `make sweep-lock`
-    passes 336 of 336 runs on 146d784, with no failing symbol in the
+    passes 381 of 381 runs on 9c7a859, with no failing symbol in the
     first 24 after each of 1,280 acquisitions from a reset over the
-    one-pole channels and none at 176 switches from the bring-up table to
-    data (run lock-2.4). These are model runs of finite length, so they
+    one-pole channels, none at 176 switches from the bring-up table to
+    data, and none in 39,560 symbols of 37 runs at 10.5 steps RMS through
+    the payload's ordered stretch (run lock-2.5). Over the one-pole 0.7
+    channel the lock window fits the copy only within about 2 samples of
+    where the loop settles, so a window moved further by noise or one
+    peaky symbol can still fail there although the FFT window holds it. These are model runs of finite length, so they
     bound the rate of such failures and do not show one false loss a year
     for them. On 7d7914e, whose search took the largest correlation,
     14 symbols failed there with 6 lock losses (332 of 336 runs).
@@ -423,11 +437,14 @@ up.
     register. `plant-pnr-checks` needs a routed committed seed and is
     not part of CI.
 32. The probe's copy test compares the mismatch with the probe's own
-    energy, and the confirmation must pass it too, so a prompt
-    acquisition needs about 13 dB at the converter. An attempt succeeds
-    with a probability of 0.74 at 13 dB, 0.37 at 12 dB and 0.02 at 10 dB
-    for windows of mean energy, and less on a low-pass channel, whose
-    window energy varies from symbol to symbol (section 3.2.4). Below
+    energy, so a prompt acquisition needs about 13 dB at the converter.
+    An attempt succeeds with a probability of 0.86 at 13 dB, 0.61 at 12 dB
+    and 0.13 at 10 dB for windows of mean energy, and less on a low-pass
+    channel, whose window energy varies from symbol to symbol (section
+    3.2.4). The confirmation's limit adds the search's mean window
+    mismatch and passes with 0.98 or more from 10 dB. At 10 dB the
+    top-level case acquire_10db locks 9 of 12 resets within 120 us
+    (median 49.4 us), 2 above the 7 that its check asks. Below
     13 dB a symbol after a failure also seldom meets the strict limit, so
     one failure then often costs a reacquisition. In the faint-bound bench
     a signal that returned 12 dB down at 10 dB reacquired after 20 symbols
@@ -454,13 +471,17 @@ up.
     (the memory bridge's and the monitor's), whose input is an OR of
     host_clk flip-flops, and judges only synchronizers built from `cdc_bit`
     on the elaborated RTL.
-36. The floorplan sizes the sync band at a density of 0.67 and every other
+36. The floorplan sizes the sync band at a density of 0.68 and every other
     region at the lowest density from 0.55 at which all fit, 0.71 on
-    82a6073, and fails above 0.75 (run pnr-grade7-2.2). The grade 7 margin
-    then rests on the synthesis of the whole design: on a0ef11a, whose
-    only change was in the sync control, the regions needed 0.74, seeds 2
-    and 4 missed sample_clk at 93.41 and 99.95 MHz and seeds 1 and 3
-    diverged (run lock-rules).
+    9c7a859, and fails above 0.75 (run pnr-grade7-2.2). The grade 7 margin
+    then rests on the synthesis of the whole design. The sync control of
+    9c7a859 fills its rows to 68 % (66 % in release 2.4). On 2be4048 the
+    control needed another column at 0.67, every other region rose to
+    0.74, and three seeds diverged; with the band at 0.69 the rest of the
+    unit filled 69 % of its rows and every seed diverged there (run
+    release-2.5). On a0ef11a the regions needed 0.74 as well (run
+    lock-rules). A change that adds about 25 LUTs to the sync control
+    needs another column of the band again.
 37. The timing-jump checks judge a frame from where its window lies in the
     case file, over an ideal channel without memory, so the bound that a
     window holds its symbol when it starts 0 to 32 samples into the prefix,
@@ -486,19 +507,16 @@ up.
 40. The crossing check holds every data path to its pair's bound as well as
     its row's, which is tighter than Table 8.1 for rows 5, 7 and 26 (run
     pnr-checks).
-41. Release 2.4 closes grade 7 on two of four seeds. The committed seed 2
-    and seed 1 meet every clock, seed 2's sample_clk at 105.31 MHz, and
-    seeds 3 and 4 miss sample_clk at 98.17 and 94.06 MHz (run
-    release-2.4). The worst sample_clk path of seeds 2 and 4 is the reset
-    path inside the split (`split.sample_rst` to the clock enable of
-    `split.slot_tag_a`, up to 9.55 ns of routing), which missed on seed 3
-    of release 2.2 and on a seed of release 2.1. Registering the split's
-    start would shorten it and was not made. Seed 3's runs from the
-    snapshot's `window_count` through the host read multiplexer. The
-    first release run of 2.4, on 53d372c, missed sample_clk on seed 2 at
-    94.36 MHz on the snapshot's tag compare, which 82a6073 registers. Each
-    change of the whole design moves these paths, because the floorplan
-    sizes every region anew from the netlist.
+41. Release 2.5 closes grade 7 on three of four seeds. The committed seed
+    2 and seeds 3 and 4 meet every clock, seed 2's sample_clk at 107.52
+    MHz, and seed 1 misses sample_clk at 96.35 MHz on a path from the
+    sync's `probe_step` through `passed` and `resume` into
+    `search_start`, 9.07 ns of its 10.38 ns in routing (run release-2.5).
+    Release 2.4 met two of four, its seeds 2 and 4 worst on the reset path
+    inside the split (`split.sample_rst` to the clock enable of
+    `split.slot_tag_a`), which registering the split's start would shorten
+    and was not made. Each change of the whole design moves these paths,
+    because the floorplan sizes every region anew from the netlist.
 42. The faint bench of `make test-sync` runs at backoff 8 and holds no
     failing confirmation. A model that takes both references from the
     probe alone, or that holds the first symbol after the confirmation to
@@ -522,9 +540,10 @@ up.
     and the figures of the specification taken from them (among them the
     window lag of up to 3.9 samples after an acquisition at 50 ppm and the
     sampling-offset runs of section 11) were made with the sync unit of
-    release 2.2 or earlier and were not run again on 7d7914e or 146d784.
-    The search of 146d784 places the probe differently, so the lag figure
-    in particular may have changed.
+    release 2.2 or earlier and were not run again on 7d7914e, 146d784 or
+    9c7a859. The search of 146d784 places the probe differently and
+    9c7a859 moves the probe and the loop less often, so the lag figure in
+    particular may have changed.
 46. A fade costs no acquisition only while its windows are faint, below
     ref / 8. In case 2 of the symbol sync bench, a fade to 0.2 with added
     noise, the first faded window on 146d784 keeps 2E 1.5 % above ref / 8

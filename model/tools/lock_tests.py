@@ -358,17 +358,10 @@ def tracked(frames):
 
 def judge(kind, scenario):
     start = time.time()
-    if kind == "acquire":
-        failures, figures = judge_acquisitions(scenario)
-        return scenario.name, failures, figures, time.time() - start
-    if kind == "switch":
-        failures, figures = judge_switch(scenario)
-        return scenario.name, failures, figures, time.time() - start
-    if kind == "stretch":
-        failures, figures = judge_stretch(scenario)
-        return scenario.name, failures, figures, time.time() - start
-    if kind == "short":
-        failures, figures = judge_short(scenario)
+    own = {"acquire": judge_acquisitions, "switch": judge_switch, "stretch": judge_stretch,
+           "short": judge_short}.get(kind)
+    if own:
+        failures, figures = own(scenario)
         return scenario.name, failures, figures, time.time() - start
     result = CountingLane()
     stream, _ = cases.run(scenario, result)

@@ -33,10 +33,10 @@ check, the check of every synchronizer's input, synthesis of the whole
 design and packing for the device, the hold check's own cases and the
 planted-fault check. The targets run four at a time. Each target's log is
 kept in `build/ci/`, and the run ends with one line `ci: N passed, N
-failed, T s`. On a clean clone of 33e1d03 with an empty HOME, `make ci`
-gave 21 of 21 targets in 528 s and `.ci/run` took 8 min 51 s in all, on
-15 cores shared with no other run (run top-ci); on 880ea42 the same took
-931 s and 15 min 35 s (run release-2.4). test-top sets that length.
+failed, T s`. On a clean clone of 2448b82 with an empty HOME, `make ci`
+gave 21 of 21 targets in 648 s and `.ci/run` took 10 min 50 s in all, on
+15 cores shared with a release run (run top-ci); on 33e1d03, alone on the
+machine, the same took 528 s and 8 min 51 s. test-top sets that length.
 
 The tools are the open ECP5 flow as installed on the build machine: yosys
 0.69 with `read_slang` built in, nextpnr-ecp5 0.11, ecppack, Verilator
@@ -134,7 +134,9 @@ Release 2.5 is commit 9c7a859, on speed grade 7 with the pins, clocks and
 rates of release 1.0. Its release run from a clean clone passed every part
 (run release-2.5): the committed seed and two others met every clock, all
 four seeds met hold, every crossing was bounded, and the bitstream
-packed. Release 2.4 is 82a6073 (release-2.4), release 2.3 is d1e9ee0
+packed. The same run on a clean clone of 2448b82, which adds the tests and
+documents of the release, gave the same figures. Release 2.4 is 82a6073
+(release-2.4), release 2.3 is d1e9ee0
 (release-2.3), release 2.2 is e6e820b
 (release-2.2), release 2.1 is 1990cba (release-2.1), release 2.0 is
 f75db27 (release-2.0), and release 1.0 is 4307922 on grade 8
@@ -173,7 +175,7 @@ an earlier commit.
 | Deskew training, pairs across the capture budget | 16 pairs at settings 2 to 124, every centre within 0.92 steps of the true one against 2, then 54 of 54 frames equal and 0 PRBS errors; a stuck pair refused; a pair 50 steps off fails the comparison, RTL | met | 95dd50a | top-train, top-ci |
 | Pilot timing range | backoffs 0, 8, 16 and 24 with channel delays of -4, 0 and +4 samples and +-50 ppm at 10 dB: 3 fit_ok clears and 0 slips in 400,000 symbols each, as at zero timing error, no fit_ok on a wrong table, model | met | 80a403a | pilot-range |
 | Backoff written in lock, one-symbol dropout | 0 bit errors and no frame valid with wrong bits (RTL case backoff_relock, model test) | met | 95dd50a | top-ci |
-| Bit-exact model, CI cases | 39 of 39 top-level cases and the train run, every data frame equal, RTL; `make ci` 21 of 21 targets | met | CIHEAD | top-ci |
+| Bit-exact model, CI cases | 39 of 39 top-level cases and the train run, every data frame equal, RTL; `make ci` 21 of 21 targets | met | 2448b82 | top-ci |
 | Invalid mark within two symbols where the window no longer holds the symbol | top-level cases jump_early, jump_late, clock_skip, deskew_move, jump_repeat, probe_jump and probe_jump_early pass, RTL; 263 of 269 sweep-jumps runs and 384 of 384 sweep-probe-jumps runs pass, and no probe forced past the FFT window leaves a valid pair outside its symbol in 8,640, model (known issues 10 and 33) | met in probability | 9c7a859 | lock-2.5 |
 | No symbol failing in lock while the FFT window holds it, after a reset over the one-pole channels and at the switch from the bring-up table to data | top-level cases lowpass_acquire, lowpass_early_window, bringup_switch, lowpass_resets and lowpass_stretch pass, RTL; 80 of 80 runs of 16 acquisitions pass with no failing symbol and no lock loss in 1,280 acquisitions, 176 of 176 switches at backoffs 8 and 26 to 31 pass, and 37 of 37 runs over the one-pole 0.7 and bench channels at 10.5 steps RMS and +-50 ppm through the payload's ordered stretch leave no failing symbol in 39,560, model (known issue 11) | met | 9c7a859 | lock-2.5 |
 | Acquisition after a sample reset at 10 dB no slower than a single probe test gives | top-level case acquire_10db: 9 of 12 resets show sym_lock at the link pins within 120 us, median 49.4 us, RTL; 87 of 96 such resets in 8 model streams, median 39 us (known issue 32) | met | 9c7a859 | lock-2.5 |
@@ -200,7 +202,7 @@ an earlier commit.
 | Every port has its pin and I/O standard | 46 ports, 74 pins, check-pins and the pin table | met | 1990cba | release-2.1 |
 | Every external interface has a timing budget | ADC capture 1,290 and 1,067 ps on grades 8 and 7 with the trained centre's error of 2 steps (top-train, doc/interface.rst 2.3); link 590 and 532 ps a side, quad-SPI read 10.1 and 9.7 ns, quad-SPI input 4.95 and 4.90 ns, ADC setup SPI 19.4 and 19.1 ns at divider 1 (io-budgets); io release after cs_n 7.421 ns against 10 ns in the routed delays of grade 7 seed 2; assumed figures marked | met | 9c7a859, ce683d3 | release-2.5, top-train, io-budgets |
 | Resources | 26,261 LUT4, 10,353 CCU2C, 46,027 FF, 457 distributed RAMs, 80 EBR, 136 of 156 MULT18X18D | reported | 9c7a859 | release-2.5 |
-| Planted faults caught by CI | 27 of 27 caught (25 in the RTL, 2 in the pin constraints), 3 equivalent, 2 that do not build and 2 whose line is gone kept with their reasons | met | 33e1d03 | top-ci, table tests/mutants/table.tsv |
+| Planted faults caught by CI | 27 of 27 caught (25 in the RTL, 2 in the pin constraints), 3 equivalent, 2 that do not build and 2 whose line is gone kept with their reasons | met | 2448b82 | top-ci, table tests/mutants/table.tsv |
 
 ## Known issues
 

@@ -94,3 +94,13 @@ ns. The region check left 370 to 419 cells outside their region against
 46,027 FF, 457 distributed RAMs, 80 EBR, 136 MULT18X18D.
 
 ![placement of seed 2](release-2.5.png)
+
+## Repeat on 2448b82
+
+2448b82 adds the top-level cases lowpass_stretch and acquire_10db, the
+test-lock runs and the documents to 9c7a859, with the same RTL,
+constraints and flow. `make release` on a clean clone of it passed every
+part in 42 min, beside a CI run, with the same figures: seeds 2, 3 and 4
+met every clock (seed 2's sample_clk at 107.52 MHz, seed 1's 96.35 MHz),
+hold was met on all four, coverage was 96.8 % over the 39 cases, and the
+bitstream was 1,361,154 bytes.

@@ -889,11 +889,11 @@ X < 1.5 (SNR + 1), with a probability of 0.86 at 13 dB, 0.61 at 12 dB and
 probability of 0.98 at 10 dB and above 0.99 from 12 dB, so an acquisition
 attempt of about 7 symbols succeeds with 0.86 at 13 dB, 0.61 at 12 dB and
 0.13 at 10 dB. Below 13 dB the search is therefore repeated more often. In
-the lane model 72 sample resets at 10 dB over an ideal channel, with the
-default controls, locked a median of 39 us after the reset and 88 % of
-them within 120 us (run lock-2.5). At 10 dB a symbol after a failure
-meets the strict limit with a probability of 0.34. Losses in lock come instead from the mismatch that the link and
-the sampling offset leave in the window, which follows the data. Run
+``make sweep-lock`` 96 sample resets at 10 dB over an ideal channel, with
+the default controls, locked a median of 39 us after the reset and 87 of
+them within 120 us (run lock-2.5). At 10 dB a symbol after a failure meets
+the strict limit with a probability of 0.34. Losses in lock come instead
+from the mismatch that the link and the sampling offset leave in the window, which follows the data. Run
 model-lock-test gives the left side of the copy test against the right
 side over the links of section 11.3 and the low-pass channels of
 Table 3.2.3, and Table 3.2.3 gives the lock losses at both signs of the
@@ -914,8 +914,9 @@ samples before the point where the loop settles. At the level of section
 11.7 with min_energy 16 and 1 bit on the lower 70 % of the data tones, 37
 runs over the one-pole 0.7 and bench channels at +-50 ppm, through the
 ordered stretch of the payload, gave no failing symbol in 39,560 after
-148 acquisitions. The probe move of release 2.4 failed 5 of them, each
-with 2 lock losses.
+148 acquisitions. With the probe move of release 2.4 the 5 runs at the
+reset that had shown the fault failed, each with 2 lock losses, and the
+other 32 passed.
 
 Out of lock the two windows are independent. With U and V the energies of
 (a + b) and (a - b), a false pass needs U > ((1 + 2f) / (1 - 2f)) V, an

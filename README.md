@@ -177,8 +177,8 @@ an earlier commit.
 | Backoff written in lock, one-symbol dropout | 0 bit errors and no frame valid with wrong bits (RTL case backoff_relock, model test) | met | 95dd50a | top-ci |
 | Bit-exact model, CI cases | 39 of 39 top-level cases and the train run, every data frame equal, RTL; `make ci` 21 of 21 targets | met | 2448b82 | top-ci |
 | Invalid mark within two symbols where the window no longer holds the symbol | top-level cases jump_early, jump_late, clock_skip, deskew_move, jump_repeat, probe_jump and probe_jump_early pass, RTL; 263 of 269 sweep-jumps runs and 384 of 384 sweep-probe-jumps runs pass, and no probe forced past the FFT window leaves a valid pair outside its symbol in 8,640, model (known issues 10 and 33) | met in probability | 9c7a859 | lock-2.5 |
-| No symbol failing in lock while the FFT window holds it, after a reset over the one-pole channels and at the switch from the bring-up table to data | top-level cases lowpass_acquire, lowpass_early_window, bringup_switch, lowpass_resets and lowpass_stretch pass, RTL; 80 of 80 runs of 16 acquisitions pass with no failing symbol and no lock loss in 1,280 acquisitions, 176 of 176 switches at backoffs 8 and 26 to 31 pass, and 37 of 37 runs over the one-pole 0.7 and bench channels at 10.5 steps RMS and +-50 ppm through the payload's ordered stretch leave no failing symbol in 39,560, model (known issue 11) | met | 9c7a859 | lock-2.5 |
-| Acquisition after a sample reset at 10 dB no slower than a single probe test gives | top-level case acquire_10db: 9 of 12 resets show sym_lock at the link pins within 120 us, median 49.4 us, RTL; 87 of 96 such resets in 8 model streams, median 39 us (known issue 32) | met | 9c7a859 | lock-2.5 |
+| No symbol failing in lock while the FFT window holds it, after a reset over the one-pole channels and at the switch from the bring-up table to data | top-level cases lowpass_acquire, lowpass_early_window, bringup_switch, lowpass_resets and lowpass_stretch pass, RTL; 80 of 80 runs of 16 acquisitions pass with no failing symbol and no lock loss in 1,280 acquisitions, 176 of 176 switches at backoffs 8 and 26 to 31 pass, and 37 of 37 runs over the one-pole 0.7 and bench channels at 10.5 steps RMS and +-50 ppm through the payload's ordered stretch leave no failing symbol in 39,560, model (known issue 11) | met | 9c7a859, 2448b82 | lock-2.5, top-ci |
+| Acquisition after a sample reset at 10 dB no slower than a single probe test gives | top-level case acquire_10db: 9 of 12 resets show sym_lock at the link pins within 120 us, median 49.4 us, RTL; 87 of 96 such resets in 8 model streams, median 39 us (known issue 32) | met | 9c7a859, 2448b82 | lock-2.5, top-ci |
 | Every reset alone in mid-traffic, access in the first cycle after it | sample, tone, link and board resets and quad-SPI frames cut by chip select, each against Table 7.3 of the specification | met | 95dd50a | top-ci |
 | Monitor at the top level | snapshot of 15 pairs read over quad-SPI and replayed, SNR reads equal to the model, PRBS counters equal at three copies | met | 95dd50a | top-ci |
 | ADC setup port at the top level | 101 checks at the pins in 4- and 3-wire mode, divider 0 stored as 1, `adc_spi_master.sv` 97.5 % line coverage (release 1.0) | met | 95dd50a, 4307922 | top-ci, release-1.0 |

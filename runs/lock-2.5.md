@@ -59,7 +59,11 @@ sweep-probe-jumps`, `make forced-probes`, `make sweep-jumps`, `make
 loop-runs`, each at 14 workers). The first column of sweep-lock,
 sweep-probe-jumps, forced-probes and loop-runs is that of run lock-2.4 on
 146d784, whose model 6661fc2 holds unchanged. The other rows of that column
-were run on 6661fc2.
+were run on 6661fc2. The rows "10 dB resets", "locked windows 2 samples
+early" and the share above the limit in the table under Cause come from
+scripts outside the tree (the sync model alone over 12 resets on each of 6
+streams, and lane-model rounds with a window-offset trace); the sweep-lock
+rows repeat the 10 dB measure with the tree's own runs.
 
 | Run                                           | 6661fc2           | 9c7a859           |
 |-----------------------------------------------|-------------------|-------------------|

@@ -23,8 +23,11 @@ LOCK_JOBS  ?= 2
 # data tones, with three resets around the ordered stretch of the PRBS, in
 # which no symbol may fail after each lock. Two runs of twelve sample-domain
 # resets of 0.1 to 0.6 us at 10 dB, seven of which must lock within 120 us.
-# The acquisitions, switches, stretch run and short resets are runs of the
-# full set. 37 runs in about 1.2 minutes on two workers.
+# Three runs over the one-pole 0.7 channel at 20 dB with a drawn table, the
+# two top-level peaky cases and one of three short resets, in which every
+# reset must give one acquisition and no symbol may fail after each lock.
+# The acquisitions, switches, stretch run, short resets and peaky runs are
+# runs of the full set. 40 runs in about 1.7 minutes on two workers.
 test-lock:
 	@mkdir -p $(LOCK_BUILD)
 	timeout 600 $(PYTHON) model/tools/lock_tests.py ci --jobs $(LOCK_JOBS) > $(LOCK_BUILD)/ci.txt 2>&1; \
@@ -39,8 +42,12 @@ test-lock:
 # the one-pole channels and at backoffs 26 to 31 over the ideal channel at
 # -50, 0 and +50 ppm. 37 stretch runs over the one-pole 0.7 and bench
 # channels at both offsets, eight seeds each and the failing reset of
-# release 2.4 at five phases, and eight runs of short resets. 381 runs,
-# about 8 minutes on four workers.
+# release 2.4 at five phases, and eight runs of short resets. 452 peaky
+# runs at both offsets: 100 seeds each of three short resets with 260
+# symbols after each lock and of 16 with 24 over the one-pole 0.7
+# channel, 6 seeds of each form over the one-pole 0.5 and bench channels,
+# the known run of seed 4010 and the two top-level peaky cases. 833 runs,
+# about 12 minutes on four workers.
 sweep-lock:
 	@mkdir -p $(LOCK_BUILD)
 	timeout 3600 $(PYTHON) model/tools/lock_tests.py full --jobs 4 > $(LOCK_BUILD)/full.txt 2>&1; \

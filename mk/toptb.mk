@@ -10,7 +10,7 @@ TOPTB_CASES := normal idle_gap corrupt reset clock_loss sfo_late sfo_early swap 
                level_step backoff_relock jump_early jump_late clock_skip deskew_move jump_repeat probe_jump \
                stop_status fit_refused reset_registers lowpass_resets dropout_edges \
                probe_jump_early lowpass_acquire lowpass_early_window bringup_switch lowpass_stretch \
-               acquire_10db
+               acquire_10db lowpass_peaky_late lowpass_peaky_early
 TOPTB_PKG   := rtl/common/dmt_pkg.sv
 TOPTB_SRC   := $(TOPTB_PKG) $(filter-out $(TOPTB_PKG),$(sort $(wildcard rtl/*/*.sv))) \
                $(sort $(wildcard tb/prim/*.v)) tb/top/cdc_checks.sv tb/top/tb_top.sv
@@ -131,9 +131,10 @@ test-top-long: $(TOPTB_BUILD)/obj/tb_top $(TOPTB_LONG)/lane_full_load.hex
 TOPTB_PLANT   := $(TOPTB_BUILD)/plant
 TOPTB_MONITOR := monitor_snapshot monitor_snr monitor_prbs
 # The RTL fault runs only on cases that pass on the clean design, or a case
-# that fails for a fault of the design itself would hide a miss. Every case
-# passes at present.
-TOPTB_FAILING :=
+# that fails for a fault of the design itself would hide a miss. The two
+# peaky cases fail on the sync unit of release 2.5, each on its counters
+# of the last segment.
+TOPTB_FAILING := lowpass_peaky_late lowpass_peaky_early
 TOPTB_CLEAN   := $(filter-out $(TOPTB_FAILING),$(TOPTB_CASES))
 TOPTB_RUN      = $(TOPTB_BUILD)/obj/tb_top +hex=tests/cases/lane_$(1).hex \
                  +events=tests/cases/lane_$(1).events +log=$(TOPTB_PLANT)/$(1)$(2).log.txt

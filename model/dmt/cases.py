@@ -4,7 +4,7 @@
 
 import argparse
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 import numpy as np
@@ -53,6 +53,14 @@ class Scenario:
     words that the capture holds back while the line moves, 4 a step unless
     a fourth item gives the count. Pilot scrambles name transmitted symbols
     whose pilots are sent with random phases.
+
+    With data_from given, the level and the noise follow the data signal
+    instead of the bring-up table. The signal is scaled so that its power
+    over LEVEL_SYMBOLS transmitted symbols from data_from is adc_rms^2, and
+    white noise snr_db below that power is added from transmitted symbol
+    noise_from on. The channel taps of the link apply from transmitted
+    symbol link_from, and the link without them, scaled over the same
+    symbols, before it.
     """
 
     name:         str
@@ -77,6 +85,9 @@ class Scenario:
     clock_skips:  list = field(default_factory=list)
     deskew_moves: list = field(default_factory=list)
     pilot_scrambles: list = field(default_factory=list)
+    data_from:    int = None
+    noise_from:   int = 0
+    link_from:    int = 0
     corrupt:      int = 0
     note:         str = ""
 
@@ -132,7 +143,10 @@ def build(scenario):
                          seed=scenario.seed)
     count = int(scenario.delay) + scenario.symbols * N_SYM
     count -= count % WORD_SAMPLES
-    analog = ch.analog(signal, count, tx.tone_power(0))
+    if scenario.data_from is None:
+        analog = ch.analog(signal, count, tx.tone_power(0))
+    else:
+        analog = data_level(scenario, ch, signal, count)
     if scenario.level_steps:
         analog = level_steps(scenario, ch, signal, analog, tx.tone_power(0))
     for start, length, kind in scenario.dropouts:
@@ -183,6 +197,14 @@ def link_delay(link):
     return float(-(phase[1] - phase[0]) / (2 * np.pi * (freq[1] - freq[0])) * channel.SAMPLE_RATE)
 
 
+def symbol_samples(scenario, symbols):
+    """ADC sample at which each transmitted symbol starts, as the link delivers it."""
+    count = int(scenario.delay) + scenario.symbols * N_SYM
+    times = channel.sample_times(count, scenario.delay, scenario.clock_rates or scenario.sfo_ppm)
+    delay = link_delay(scenario.link)
+    return [int(np.searchsorted(times, symbol * N_SYM + delay)) for symbol in symbols]
+
+
 def level_step_samples(scenario):
     """ADC sample at which each level step takes effect.
 
@@ -190,10 +212,7 @@ def level_step_samples(scenario):
     the prefix copy and the lock window of every symbol lie on one side of
     it and the first symbol after it is wholly faint.
     """
-    count = int(scenario.delay) + scenario.symbols * N_SYM
-    times = channel.sample_times(count, scenario.delay, scenario.clock_rates or scenario.sfo_ppm)
-    delay = link_delay(scenario.link)
-    return [int(np.searchsorted(times, first * N_SYM + delay)) for first, _, _ in scenario.level_steps]
+    return symbol_samples(scenario, [first for first, _, _ in scenario.level_steps])
 
 
 def level_steps(scenario, ch, signal, analog, tone_power):
@@ -207,6 +226,26 @@ def level_steps(scenario, ch, signal, analog, tone_power):
     for at, (_, gain_db, jump) in zip(level_step_samples(scenario), scenario.level_steps):
         out[at:] = 10.0 ** (gain_db / 20.0) * clean(float(jump))[at:] + noise[at:]
     return out
+
+
+# Transmitted symbols over which a level given against the data signal is
+# measured
+LEVEL_SYMBOLS = 40
+
+
+def data_level(scenario, ch, signal, count):
+    """Analog input whose level and noise are set against the data signal."""
+    first, stop, noise_at, link_at = symbol_samples(
+        scenario, (scenario.data_from, scenario.data_from + LEVEL_SYMBOLS, scenario.noise_from,
+                   scenario.link_from))
+    clean = ch.leveled(signal, count, (first, stop))
+    if scenario.link_from:
+        plain = channel.Channel(link=replace(scenario.link, taps=None), delay=ch.delay, adc_rms=ch.adc_rms,
+                                sfo_ppm=ch.sfo_ppm)
+        clean[:link_at] = plain.leveled(signal, count, (first, stop))[:link_at]
+    noise = ch.noise(count)
+    noise[:noise_at] = 0.0
+    return clean + noise
 
 
 def signal_time(scenario):
@@ -434,6 +473,23 @@ def lower_tones_table(fraction=0.7, bits=1):
     load[data[:count]] = bits
     load[data[count:]] = TONE_OFF
     return loading.build(load, loading.equal_power_amp(np.where(load == TONE_OFF, 0, load)))
+
+
+# Chances of a data tone of a drawn table: one bit, training, unused and
+# code 7, the last two sending nothing
+DRAWN_CHANCES = (0.70, 0.15, 0.10, 0.05)
+
+
+def drawn_table(seed):
+    """Table whose data tones are each drawn on their own from DRAWN_CHANCES."""
+    rng = np.random.default_rng(seed)
+    data = [k for k in range(1, loading.TABLE_SIZE) if not is_pilot(k)]
+    one_bit = int(loading.equal_power_amp(1))
+    entries = np.array([loading.entry(1, one_bit), loading.entry(0, loading.TRAIN_AMP), loading.entry(0, 0),
+                        loading.entry(TONE_OFF, loading.TRAIN_AMP)])
+    table = np.zeros(loading.TABLE_SIZE, dtype=np.int64)
+    table[data] = entries[rng.choice(len(entries), size=len(data), p=DRAWN_CHANCES)]
+    return table
 
 
 def monitor_cases():
@@ -702,6 +758,38 @@ SHORT_FIRST   = 64
 SHORT_SPACING = 12_600
 SHORT_HOLD    = 30
 
+# The peaky cases send a drawn table (drawn_table) from transmitted symbol
+# PEAKY_DATA over the one-pole 0.7 channel, with the level and the noise
+# 20 dB below it taken from the data signal and the noise switched on
+# after LEVEL_SYMBOLS data symbols. The default sync controls. Through the
+# ordered stretch of the payload most one-bit tones take the same point,
+# so a symbol carries much of its energy next to the start of its body.
+PEAKY_DATA = 30
+PEAKY_SNR  = 20.0
+
+
+# lowpass_peaky_late (+50 ppm) and lowpass_peaky_early (-50 ppm) take the
+# table, delay and level that the lane model's peaky runs draw for their
+# seeds. The testbench pulses RESET.sample from three words PEAKY_GAP apart,
+# so the lane runs 260 symbols or more after each lock, the last ahead of
+# the ordered stretch, and the case ends PEAKY_TAIL symbols after it. On
+# release 2.5 symbols 1 to 3 after the last lock of the late case failed
+# the copy test and the lane acquired again, and symbols 4, 7 and 8 of the
+# early case failed with two lock losses, at every hold of 10 to 60 words.
+PEAKY_LATE  = (3011, 1894.44, 14.74, 100_400)
+PEAKY_EARLY = (3003, 1065.76, 14.93, 107_677)
+PEAKY_GAP   = 272 * N_SYM // WORD_SAMPLES
+PEAKY_TAIL  = 32
+
+
+def peaky_scenario(name, symbols, link, ppm, seed, delay, level, resets=(), link_from=0, note=""):
+    """Bring-up, a drawn data table and the sample resets of a peaky run."""
+    table = drawn_table(seed)
+    return Scenario(name, symbols, snr_db=PEAKY_SNR, sfo_ppm=ppm, delay=delay, adc_rms=level, seed=seed,
+                    link=link, tx_tables=(loading.training_table(), table), tx_steps=[(PEAKY_DATA, 1, None)],
+                    host=bring_up(table, start=2, fast=3), resets=list(resets), data_from=PEAKY_DATA,
+                    noise_from=link_from or PEAKY_DATA + LEVEL_SYMBOLS, link_from=link_from, note=note)
+
 
 def lock_cases():
     sparse = sparse_table()
@@ -711,6 +799,15 @@ def lock_cases():
     one_bit = loading.full_table(1)
     lower = lower_tones_table()
     mixed = mixed_table()
+
+    def peaky(name, ppm, seed, delay, level, last):
+        symbols = int((last * WORD_SAMPLES - delay) // N_SYM) + PEAKY_TAIL
+        resets = [(last - i * PEAKY_GAP, SHORT_HOLD) for i in (2, 1, 0)]
+        return peaky_scenario(name, symbols, lowpass, ppm, seed, delay, level, resets,
+                              note=f"One-pole 0.7 channel at 20 dB and {ppm:+.0f} ppm, a drawn table, three "
+                                   "short sample-domain resets, the last ahead of the ordered PRBS stretch, "
+                                   "one acquisition per reset and no lock loss")
+
     return [
         Scenario("lowpass_resets", 279, link=lowpass, delay=1500.1, seed=34, snr_db=20.0, adc_rms=15.4,
                  sfo_ppm=-50.0, tx_tables=(loading.training_table(), single), tx_steps=[(30, 1, None)],
@@ -755,6 +852,8 @@ def lock_cases():
                  note="Ideal channel at 10 dB, twelve sample-domain resets held about 0.3 us, "
                       "each 126 us after the last, seven or more locked at the link pins within "
                       "120 us"),
+        peaky("lowpass_peaky_late", 50.0, *PEAKY_LATE),
+        peaky("lowpass_peaky_early", -50.0, *PEAKY_EARLY),
     ]
 
 

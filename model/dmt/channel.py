@@ -150,6 +150,18 @@ def resample(signal, times, table):
 # --------------------------------------------------------------------------
 # Receiver front end
 # --------------------------------------------------------------------------
+# Pulse tables by link. A table takes several seconds to form, and the
+# figure runs build many streams over the same few links in one process.
+PULSE_TABLES = {}
+
+
+def pulse_table(link):
+    key = repr(link)
+    if key not in PULSE_TABLES:
+        PULSE_TABLES[key] = impulse_table(link)
+    return PULSE_TABLES[key]
+
+
 @dataclass
 class Channel:
     link:      Link  = field(default_factory=Link)
@@ -160,7 +172,7 @@ class Channel:
     seed:      int   = 1
 
     def __post_init__(self):
-        self.table = impulse_table(self.link)
+        self.table = pulse_table(self.link)
         self.rng = np.random.default_rng(self.seed)
 
     def rx_gain(self, tone_power):
@@ -189,6 +201,16 @@ class Channel:
         times = sample_times(count, self.delay, self.sfo_ppm)
         clean = self.rx_gain(tone_power) * resample(signal, times, self.table)
         return clean + self.noise(count)
+
+    def leveled(self, signal, count, span):
+        """Signal without noise, scaled so that its power over span is adc_rms^2.
+
+        span is (first, stop) in ADC samples, so the level follows the
+        table sent there rather than the bring-up table.
+        """
+        clean = resample(signal, sample_times(count, self.delay, self.sfo_ppm), self.table)
+        first, stop = span
+        return clean * (self.adc_rms / np.sqrt(np.mean(clean[first:stop] ** 2)))
 
     def receive(self, signal, count, tone_power):
         return quantize(self.analog(signal, count, tone_power))

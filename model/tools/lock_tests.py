@@ -6,6 +6,7 @@
 import argparse
 import sys
 import time
+from dataclasses import dataclass
 from pathlib import Path
 
 import numpy as np
@@ -14,7 +15,7 @@ import numpy as np
 sys.path.append(str(Path(__file__).resolve().parents[1]))
 
 import dmt                                      # noqa: E402
-from dmt import cases, channel, framer, lane, loading   # noqa: E402
+from dmt import cases, channel, framer, lane, loading, sync   # noqa: E402
 from dmt.params import N_SYM, WORD_SAMPLES     # noqa: E402
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -128,6 +129,47 @@ SHORT_LEAST   = 7
 SHORT_SEEDS   = range(2100, 2108)
 
 # --------------------------------------------------------------------------
+# Peaky symbols of the ordered stretch
+# --------------------------------------------------------------------------
+# The streams of cases.peaky_scenario, at a level drawn from PEAKY_LEVEL.
+# RESET.sample is pulsed for 10 to 60 words, and the lane runs a fixed
+# count of symbols after each lock before the next pulse. The first pulse
+# comes PEAKY_LEAD symbols ahead of the stretch, so the runs after the
+# later pulses pass through it. The stream allows PEAKY_SPAN symbols a
+# segment beyond that count, room for the acquisition and one repeated
+# search.
+#
+# The long form keeps the channel throughout and pulses 3 times with 260
+# symbols after each lock. The short form brings the lane up over the same
+# link without the channel taps, switches the taps and the noise on at its
+# first pulse and pulses 16 times with 24 symbols after each lock.
+PEAKY_CHANNELS = {
+    "one pole 0.7, 12 taps": tuple(0.7 ** np.arange(12)),
+    "one pole 0.5, 8 taps":  tuple(0.5 ** np.arange(8)),
+    "bench, 4 taps":         (0.15, 0.5, 0.25, 0.1),
+}
+PEAKY_LEVEL = (14.4, 15.0)
+PEAKY_HOLD  = (10, 60)
+PEAKY_PHASE = (12, 120)
+PEAKY_FORMS = {"long": (3, 260), "short": (16, 24)}
+PEAKY_LEAD  = {"long": (520, 700), "short": (140, 530)}
+PEAKY_SPAN  = 16
+
+# Seeds of each channel and form in the full set, each run at both offsets
+PEAKY_SEEDS = {
+    ("one pole 0.7, 12 taps", "long"):  range(3000, 3100),
+    ("one pole 0.7, 12 taps", "short"): range(3100, 3200),
+    ("one pole 0.5, 8 taps", "long"):   range(3200, 3206),
+    ("one pole 0.5, 8 taps", "short"):  range(3300, 3306),
+    ("bench, 4 taps", "long"):          range(3400, 3406),
+    ("bench, 4 taps", "short"):         range(3500, 3506),
+}
+
+# Release 2.5 failed the confirmation after the third reset of seed 4010 at
+# a lead of 545 symbols at both offsets, at every hold of 10 to 60 words.
+PEAKY_KNOWN = [("one pole 0.7, 12 taps", ppm, "long", 4010, 545) for ppm in OFFSETS]
+
+# --------------------------------------------------------------------------
 # Runs of the full set that CI repeats
 # --------------------------------------------------------------------------
 # Release 2.2 failed every one of these but the acquisitions of seed 1320.
@@ -143,6 +185,9 @@ CI_SWITCHES = (
 # Release 2.4 failed the stretch run of seed 4 and both short-reset runs.
 CI_STRETCHES = ("one pole 0.7, 12 taps +50 ppm seed 4, lead 226, phase 60",)
 CI_SHORT     = (2100, 2101)
+# Release 2.5 failed both top-level peaky cases and the known run at +50 ppm.
+CI_PEAKY     = ("lowpass_peaky_late", "lowpass_peaky_early",
+                "one pole 0.7, 12 taps +50 ppm long seed 4010, lead 545")
 
 
 def wide_link(taps=None):
@@ -278,6 +323,58 @@ def stretches():
     return runs + [stretch(*known) for known in STRETCH_KNOWN]
 
 
+@dataclass
+class PeakyRun:
+    """Stream of a peaky run.
+
+    first is the word of the first reset, after the symbols decided after
+    each lock before the next, and ordered the transmitted symbol that
+    carries payload bit STRETCH_BIT.
+    """
+
+    scenario: cases.Scenario
+    first:    int
+    resets:   int
+    after:    int
+    ordered:  int
+
+    @property
+    def name(self):
+        return self.scenario.name
+
+
+def peaky(name, ppm, form, seed, lead=None):
+    """Bring-up, data and a row of short resets through the ordered stretch."""
+    rng = np.random.default_rng(seed)
+    bits = loading.payload_bits(cases.drawn_table(seed))
+    delay = 1000.0 + round(rng.uniform(0.0, N_SYM), 2)
+    level = round(rng.uniform(*PEAKY_LEVEL), 2)
+    resets, after = PEAKY_FORMS[form]
+    ordered = cases.PEAKY_DATA + STRETCH_BIT // bits
+    drawn = int(rng.integers(*PEAKY_LEAD[form], endpoint=True))
+    start = ordered - (lead or drawn)
+    first = cases.symbol_word(start, delay) + int(rng.integers(*PEAKY_PHASE, endpoint=True))
+    scenario = cases.peaky_scenario(
+        f"{name} {ppm:+3.0f} ppm {form} seed {seed}{'' if lead is None else f', lead {lead}'}",
+        start + resets * (after + PEAKY_SPAN) + PEAKY_SPAN, wide_link(PEAKY_CHANNELS[name]), ppm, seed,
+        delay, level, link_from=start if form == "short" else 0)
+    return PeakyRun(scenario, first, resets, after, ordered)
+
+
+def peaky_case(scenario):
+    """A top-level peaky case as a run with the resets of its case file."""
+    bits = loading.payload_bits(scenario.tx_tables[1])
+    return PeakyRun(scenario, None, len(scenario.resets), 0, cases.PEAKY_DATA + STRETCH_BIT // bits)
+
+
+def peaky_runs():
+    runs = [peaky(name, ppm, form, seed) for (name, form), seeds in PEAKY_SEEDS.items()
+            for ppm in OFFSETS for seed in seeds]
+    runs += [peaky(*known) for known in PEAKY_KNOWN]
+    return runs + [peaky_case(scenario) for scenario in cases.lock_cases()
+                   if scenario.name.startswith("lowpass_peaky")]
+
+
 def short_resets(seed):
     """Sample-domain resets of 0.1 to 0.6 us in a row over the ideal channel."""
     rng = np.random.default_rng(seed)
@@ -293,13 +390,13 @@ def short_resets(seed):
 
 
 def scenarios(name):
-    """Rounds, dropouts, acquisitions, switches, stretches and short resets.
+    """Rounds, dropouts, acquisitions, switches, stretches, short resets and peaky runs.
 
     Per channel and offset CI runs 12 rounds and full runs 40, and CI runs
     144 dropouts and full 480, on seeds of their own. The full set has 320
-    acquisitions per channel and offset, 176 switches, 37 stretch runs and
-    8 runs of short resets, and CI repeats CI_ACQUISITIONS, CI_SWITCHES,
-    CI_STRETCHES and CI_SHORT.
+    acquisitions per channel and offset, 176 switches, 37 stretch runs, 8
+    runs of short resets and 452 peaky runs, and CI repeats
+    CI_ACQUISITIONS, CI_SWITCHES, CI_STRETCHES, CI_SHORT and CI_PEAKY.
     """
     blocks, holes, seeds = (3, 12, 100) if name == "ci" else (10, 40, 1000)
     combinations = [(c, p) for c in CHANNELS for p in OFFSETS]
@@ -317,6 +414,7 @@ def scenarios(name):
              if name == "full" or scenario.name in CI_STRETCHES]
     runs += [("short", short_resets(seed)) for seed in SHORT_SEEDS
              if name == "full" or seed in CI_SHORT]
+    runs += [("peaky", run) for run in peaky_runs() if name == "full" or run.name in CI_PEAKY]
     return runs
 
 
@@ -343,6 +441,23 @@ class CountingLane(lane.Lane):
         self._keep()
 
 
+class TagLane(CountingLane):
+    """Tags of the captured symbols, each with the word at which its pair left the sync.
+
+    Nothing of the tone domain reaches the sync, so the lock decisions are
+    those of the whole lane, and the run leaves out the FFT, the pilot and
+    the equalizer, which take most of its time.
+    """
+
+    def __init__(self):
+        super().__init__()
+        self.tags = []
+        self.position = 0
+
+    def _pair(self, tag_a, tag_b, a, b):
+        self.tags += [(self.segment, tag_a, self.position), (self.segment, tag_b, self.position)]
+
+
 # --------------------------------------------------------------------------
 # Runs
 # --------------------------------------------------------------------------
@@ -359,7 +474,7 @@ def tracked(frames):
 def judge(kind, scenario):
     start = time.time()
     own = {"acquire": judge_acquisitions, "switch": judge_switch, "stretch": judge_stretch,
-           "short": judge_short}.get(kind)
+           "short": judge_short, "peaky": judge_peaky}.get(kind)
     if own:
         failures, figures = own(scenario)
         return scenario.name, failures, figures, time.time() - start
@@ -517,6 +632,86 @@ def judge_stretch(scenario):
     return failures, figures
 
 
+def judge_peaky(run):
+    """One acquisition per segment, no lock loss and no symbol failing after each lock.
+
+    A run of a top-level case takes its resets from the case. Otherwise
+    the first segment runs to the first reset word, every later reset
+    follows the decision of the run's count of symbols after the lock of
+    its segment, and a segment stops ROUND_LIMIT symbols past that count.
+    The stretch figure gives the segment and the symbol after its lock at
+    which the stretch was decided.
+    """
+    scenario = run.scenario
+    stream = cases.build(scenario)
+    words = stream.words
+    times = cases.signal_time(scenario)
+    starts = np.concatenate(([0], np.cumsum([len(bits) for bits in stream.payload])))
+    unit = TagLane()
+    rng = np.random.default_rng(scenario.seed + 7)
+
+    def locked(segment):
+        tags = [tag for number, tag, _ in unit.tags if number == segment]
+        first = next((i for i, tag in enumerate(tags) if tag.lock), None)
+        return 0 if first is None else len(tags) - first
+
+    def push(stop, segment=None):
+        while unit.position < stop and (segment is None or locked(segment) < run.after):
+            start = unit.position
+            unit.position = min(stop, start + PUSH_WORDS)
+            unit.push_words(words[start:unit.position])
+
+    if scenario.resets:
+        for word, hold in scenario.resets:
+            push(word)
+            unit.sample_reset()
+            unit.position = word + hold + cases.RESTART_WORDS
+        push(len(words))
+    else:
+        push(run.first)
+        for segment in range(1, run.resets + 1):
+            hold = int(rng.integers(*PEAKY_HOLD, endpoint=True))
+            unit.sample_reset()
+            unit.position += hold + cases.RESTART_WORDS
+            push(min(len(words), unit.position + (ROUND_LIMIT + run.after) * N_SYM // WORD_SAMPLES), segment)
+    unit.finish()
+
+    def sent(position):
+        """Transmitted symbol of the b symbol of a pair that left at position."""
+        sample = (position - sync.PROBE_WORDS - 1) * WORD_SAMPLES - N_SYM // 2
+        return int(times[max(0, min(sample, len(times) - 1))] // N_SYM)
+
+    failures = []
+    figures = dict(segments=0, symbols=0, failing=0, losses=sum(unit.losses),
+                   acquisitions=sum(unit.acquisitions), stretch="-")
+    for segment in range(run.resets + 1):
+        tags = [(tag, position) for number, tag, position in unit.tags if number == segment]
+        first = next((i for i, (tag, _) in enumerate(tags) if tag.lock), None)
+        acquisitions, losses = unit.acquisitions[segment], unit.losses[segment]
+        if acquisitions != 1:
+            failures.append(f"segment {segment}: {acquisitions} acquisitions")
+        if losses:
+            failures.append(f"segment {segment}: {losses} lock losses")
+        if first is None:
+            failures.append(f"segment {segment}: no symbol in lock")
+            continue
+        figures["segments"] += 1
+        figures["symbols"] += len(tags) - first
+        if segment and not scenario.resets and len(tags) - first < run.after:
+            failures.append(f"segment {segment}: {len(tags) - first} symbols after the lock, "
+                            f"{run.after} expected")
+        symbols = [sent(position) - 1 + tag.second for tag, position in tags]
+        if run.ordered in symbols[first:]:
+            figures["stretch"] = f"{segment}/{symbols.index(run.ordered) - first}"
+        failing = [i - first for i, (tag, _) in enumerate(tags[first:], first) if not tag.lock]
+        figures["failing"] += len(failing)
+        if failing:
+            bit = starts[min(symbols[first + failing[0]], len(starts) - 1)]
+            failures.append(f"segment {segment}: symbols {failing[:8]} after the lock failed the lock "
+                            f"test ({len(failing)} in all), the first near payload bit {bit:,}")
+    return failures, figures
+
+
 def judge_short(scenario):
     """Words from the clear of each reset to the first word with sym_lock set.
 
@@ -571,9 +766,10 @@ def main(argv=None):
     def report(call, result):
         name, failures, figures, seconds = result
         total = totals.setdefault(call[0], {key: [] if isinstance(value, list) else 0
-                                            for key, value in figures.items()})
+                                            for key, value in figures.items() if not isinstance(value, str)})
         for key, value in figures.items():
-            total[key] = total.get(key, 0) + value
+            if not isinstance(value, str):
+                total[key] = total.get(key, 0) + value
         text = "  ".join(f"{key} {value}" for key, value in figures.items() if not isinstance(value, list))
         print(f"{'FAIL' if failures else 'pass'}  {call[0]:8s} {name:36s} {text}  {seconds:4.1f} s",
               flush=True)

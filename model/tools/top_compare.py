@@ -66,6 +66,7 @@ class Log:
     checks:     list = field(default_factory=list)
     writes:     list = field(default_factory=list)
     regs:       dict = field(default_factory=dict)
+    counts:     list = field(default_factory=list)
     read_at:    dict = field(default_factory=dict)
     high:       dict = field(default_factory=dict)
     dump:       int = None
@@ -139,6 +140,8 @@ def read_log(path):
                 log.regs[rest[0]] = int(rest[1], 16)
                 if len(rest) > 2:
                     log.read_at[rest[0]] = int(rest[2])
+            elif kind == "counts":
+                log.counts.append((int(rest[0]), int(rest[1], 16), int(rest[2], 16)))
             elif kind == "high":
                 log.high = {rest[i]: int(rest[i + 1]) for i in range(0, len(rest), 2)}
             elif kind == "done":
@@ -776,6 +779,11 @@ SHORT_LIMIT_PS = 120_000_000
 SHORT_HOLD_PS  = (100_000, 600_000)
 A_RESET        = 0x0003
 
+# Cases whose SAMPLE_COUNT0 and SAMPLE_COUNT1, read through the pins ahead
+# of every sample-domain reset and of the end of the case file, must show
+# exactly one acquisition and no lock loss in each segment.
+COUNTED = ("lowpass_peaky_late", "lowpass_peaky_early")
+
 # Events after which the output must mark frames invalid within two symbols
 MARKED = ("clock stop", "signal loss", "sample reset", "link reset", "host reset", "clock rate",
           "level step")
@@ -1063,6 +1071,9 @@ def compare(case, log_path, case_dir, result):
             result.fail(text)
     if case in SHORT_LOCKED:
         for text in short_locks(log, frames, result):
+            result.fail(text)
+    if case in COUNTED:
+        for text in segment_counts(log, result):
             result.fail(text)
 
     # first invalid mark after a loss of the clock, the signal or lock
@@ -1473,6 +1484,32 @@ def short_locks(log, frames, result):
         problems.append(f"{within} of {len(delays)} resets locked at the pins within "
                         f"{SHORT_LIMIT_PS / 1e6:.0f} us, fewer than {SHORT_LEAST} (us after each "
                         f"clear: {shown})")
+    return problems
+
+
+def segment_counts(log, result):
+    """One acquisition and no lock loss in every sample-domain segment.
+
+    The counters reset with the sample domain, so each segment is judged
+    on the read that comes after its own reset and before the next.
+    """
+    resets = [time for time, kind in log.resets if kind == "sample"]
+    bounds = [0] + resets + [log.end if log.end is not None else 1 << 62]
+    problems = []
+    if len(log.counts) != len(resets) + 1:
+        problems.append(f"{len(log.counts)} reads of SAMPLE_COUNT0 and SAMPLE_COUNT1, {len(resets) + 1} "
+                        f"expected for {len(resets)} sample resets")
+    shown = []
+    for number, (time, acquisitions, losses) in enumerate(log.counts):
+        acquisitions &= 0xFFFF
+        losses &= 0xFFFF
+        shown.append(f"{acquisitions}/{losses}")
+        if number + 1 < len(bounds) and not bounds[number] < time < bounds[number + 1]:
+            problems.append(f"counters of segment {number} read at {time // 1000} ns, outside it")
+        if acquisitions != 1 or losses != 0:
+            problems.append(f"segment {number}: SAMPLE_COUNT0 {acquisitions} acquisitions and SAMPLE_COUNT1 "
+                            f"{losses} lock losses at {time // 1000} ns, 1 and 0 expected")
+    result.figures["acquisitions_losses"] = " ".join(shown)
     return problems
 
 

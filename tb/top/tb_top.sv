@@ -835,6 +835,11 @@ module tb_top;
   // ==========================================================================
   logic [31:0] value;
 
+  // Words ahead of a reset word at which the two counter reads start, about
+  // 0.9 us of frames. The last reads come as far ahead of the end of the
+  // case file, because the zero words after it end the lock.
+  localparam int COUNT_LEAD = 120;
+
   initial begin
     if (!$value$plusargs("case=%s", case_name)) case_name = "normal";
     if (!$value$plusargs("hex=%s", hex_path)) $fatal(1, "no +hex");
@@ -954,6 +959,17 @@ module tb_top;
           check("short reset from its case word", word_now <= int'(reset_word[i]) + 1);
           short_sample_reset();
         end
+      (case_name == "lowpass_peaky_late" || case_name == "lowpass_peaky_early"): begin
+        for (int i = 0; i < reset_count; i++) begin
+          wait_word(int'(reset_word[i]) - COUNT_LEAD);
+          read_sample_counts();
+          wait_word(int'(reset_word[i]));
+          check("short reset from its case word", word_now <= int'(reset_word[i]) + 1);
+          short_sample_reset();
+        end
+        wait_word(word_count - COUNT_LEAD);
+        read_sample_counts();
+      end
       (case_name == "monitor_snapshot"): snapshot_case();
       (case_name == "monitor_snr"):      snr_case();
       (case_name == "monitor_prbs"):     prbs_case();

@@ -366,6 +366,15 @@
           $realtime - set_at >= 100_000.0 && $realtime - set_at <= 600_000.0);
   endtask
 
+  // Acquisitions and lock losses of the segment so far. The counters reset
+  // with the sample domain, so a case reads them ahead of every reset.
+  task automatic read_sample_counts();
+    logic [31:0] acquisitions, losses;
+    reg_read(A_SAMPLE, acquisitions);
+    reg_read(A_SAMPLE + 16'd1, losses);
+    $fdisplay(log_file, "counts %0d %08x %08x", now_ps(), acquisitions, losses);
+  endtask
+
   // A sample reset that reaches the tone buffer after the pilot unit has
   // queued the estimate of the first symbol of a new lock, but before the
   // pass of that symbol. The estimate is stale once the reset ends, and its

@@ -6,7 +6,7 @@ SYNC_BUILD   := $(BUILD)/sync
 SYNC_RTL     := rtl/common/dmt_pkg.sv rtl/common/dsp_mult.sv rtl/sync/sync_ram.sv \
                 rtl/sync/sync_square.sv \
                 rtl/sync/sync_correlator.sv rtl/sync/sync_search.sv \
-                rtl/sync/sync_align.sv rtl/sync/symbol_sync.sv
+                rtl/sync/sync_align.sv rtl/sync/sync_near.sv rtl/sync/symbol_sync.sv
 CAPTURE_RTL  := rtl/capture/adc_capture.sv
 CAPTURE_PRIM := tb/prim/delayf.v tb/prim/iddrx2f.v
 CAPTURE_TB   := rtl/common/gear_start.sv tb/prim/eclksyncb.v tb/prim/clkdivf.v tb/unit/link/gear_order.sv \

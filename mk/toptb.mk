@@ -131,10 +131,9 @@ test-top-long: $(TOPTB_BUILD)/obj/tb_top $(TOPTB_LONG)/lane_full_load.hex
 TOPTB_PLANT   := $(TOPTB_BUILD)/plant
 TOPTB_MONITOR := monitor_snapshot monitor_snr monitor_prbs
 # The RTL fault runs only on cases that pass on the clean design, or a case
-# that fails for a fault of the design itself would hide a miss. The two
-# peaky cases fail on the sync unit of release 2.5, each on its counters
-# of the last segment.
-TOPTB_FAILING := lowpass_peaky_late lowpass_peaky_early
+# that fails for a fault of the design itself would hide a miss. Every case
+# passes at present.
+TOPTB_FAILING :=
 TOPTB_CLEAN   := $(filter-out $(TOPTB_FAILING),$(TOPTB_CASES))
 TOPTB_RUN      = $(TOPTB_BUILD)/obj/tb_top +hex=tests/cases/lane_$(1).hex \
                  +events=tests/cases/lane_$(1).events +log=$(TOPTB_PLANT)/$(1)$(2).log.txt

@@ -35,6 +35,8 @@ PROBE_FLOOR     = 5           # plus 32 times the search's least sum
 PROBE_MOVE      = 2           # move at once, by 2 samples
 CONFIRM_SHIFT   = 8           # confirmation, own 2E plus 256 times the least sum
 TRACK_SHIFT     = 3           # later edges apart by 1/8 of the reference, by 1
+NEAR_GUARD      = 2           # the copy test may take the window this far before the tail
+NEAR_BACKOFFS   = range(7, 23)  # in place of the lock window at these backoffs
 
 IDLE, SEARCH, PROBE, LOCK, FLYWHEEL, HOLD = range(6)
 
@@ -275,15 +277,19 @@ class SymbolSync:
         else:
             self.fast = abs(edges) << TRACK_SHIFT > self.reference and not self.slipped
 
+        tested = self.mismatch
+        if backoff in NEAR_BACKOFFS:
+            near_c4, near_e2 = self._c4_e2(tail - NEAR_GUARD, tail - NEAR_GUARD)
+            tested = min(tested, int(near_e2[0]) - int(near_c4[0]))
         if probe:
-            copy = self.mismatch << PROBE_SHIFT <= energy
+            copy = tested << PROBE_SHIFT <= energy
         elif self.confirm:
-            copy = self.mismatch << PROBE_SHIFT <= energy + (self.least << CONFIRM_SHIFT)
+            copy = tested << PROBE_SHIFT <= energy + (self.least << CONFIRM_SHIFT)
         else:
             noise = min(self.noise, self.reference >> NOISE_CAP)
             limit = self.reference + (noise << NOISE_SHIFT)
-            self.quiet = self.mismatch << STRICT_SHIFT <= limit
-            copy = self.quiet if self.strict else self.mismatch << COPY_SHIFT <= limit
+            self.quiet = tested << STRICT_SHIFT <= limit
+            copy = self.quiet if self.strict else tested << COPY_SHIFT <= limit
         passed = correlated and copy
         faint = bright and FAINT_RATIO * energy < self.reference
         return passed, faint, energy, early_late
@@ -347,8 +353,9 @@ class SymbolSync:
         passed, faint, energy, early_late = self._measure(symbol.tail, self.backoff)
 
         # The symbol after the probe confirms the acquisition. A failure
-        # returns to search, and a pass sets the references to the smaller
-        # of the two windows' values.
+        # returns to search. A pass sets the energy reference to the larger
+        # of the two windows' energies and the mismatch reference to the
+        # smaller of their mismatches.
         confirming = self.confirm
         self.confirm = False
 
@@ -361,7 +368,7 @@ class SymbolSync:
         self.faint_run = self.faint_run + 1 if held and not passed else 0
         self.strict = not passed
         if confirming:
-            self.reference = min(self.reference, energy)
+            self.reference = max(self.reference, energy)
             self.noise = min(self.noise, self.mismatch)
         elif passed:
             self.reference += (energy - self.reference) >> REFERENCE_SHIFT

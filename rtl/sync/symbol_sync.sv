@@ -303,6 +303,7 @@ module symbol_sync
   logic [26:0]        lock_rhs, lock_rhs_high, lock_rhs_q;
   logic               energy_ok, energy_ok_q, passed;
   logic [23:0]        mismatch, noise;
+  logic               quiet;
   logic signed [23:0] reference_change;
   logic signed [24:0] noise_change;
   logic [17:0]        noise_bound;
@@ -316,6 +317,26 @@ module symbol_sync
   logic               faint_energy, faint, faint_lock;
   logic [4:0]         faint_run;   // never above 16, so bit 4 marks the limit
   logic [22:0]        reference;
+
+  // The copy test takes the window that ends 2 samples before the tail in
+  // place of the lock window when its mismatch is smaller, at backoffs 7 to
+  // 22. Over a channel with a long memory the first samples of the lock
+  // window carry the tail of the symbol before, and a peaky symbol drove
+  // them past the limit where the FFT window still held the symbol. The
+  // pick sits beside the correlator, outside the unit's control.
+  logic [23:0]        tested;
+  logic               near_tested;
+
+  sync_near near (
+    .clk       (clk),
+    .en        (cor_measure),
+    .load      (measure_load),
+    .mis       (m24),
+    .tail_lane (measure_lane),
+    .lock_m    (lock_m_word),
+    .near_on   (near_tested),
+    .tested    (tested)
+  );
 
   // A probe whose edge windows differ widely moves the symbols after it
   assign probe_move = !fast ? 19'd0 : (early_late == 2'sd1) ? PROBE_MOVE : -PROBE_MOVE;
@@ -390,6 +411,8 @@ module symbol_sync
     // the least sum for the confirmation
     probe_limit     <= 23'(lock_e[22:4]) + {1'b0, least, 4'b0};
     mismatch        <= {1'b0, lock_m};
+
+    near_tested     <= guard_backoff >= 5'd7 && guard_backoff <= 5'd22;
     probing         <= state == PROBE;
 
     // Both references move only at decisions, so their differences are
@@ -401,10 +424,11 @@ module symbol_sync
     lock_lhs_q  <= lock_lhs;
     lock_rhs_q  <= lock_rhs + lock_rhs_high;
     energy_ok_q <= energy_ok;
-    copy_ok     <= mismatch[23:22] == '0 && mismatch[21:0] <= reference_limit;
-    strict_ok   <= mismatch[23:20] == '0 && mismatch[19:0] <= reference_limit[21:2];
-    probe_ok    <= !mismatch[23] && mismatch[22:0] <= probe_limit;
+    copy_ok     <= tested[23:22] == '0 && tested[21:0] <= reference_limit;
+    strict_ok   <= tested[23:20] == '0 && tested[19:0] <= reference_limit[21:2];
+    probe_ok    <= !tested[23] && tested[22:0] <= probe_limit;
     passed      <= correlated && (probing || confirm ? probe_ok : strict ? strict_ok : copy_ok);
+    quiet       <= passed && strict_ok;
     faint       <= energy_ok && faint_energy;
   end
 
@@ -596,15 +620,16 @@ module symbol_sync
       // lock, since the window may hold a new timing that the pilots cannot
       // tell from the old one.
       held   = held_q;
-      // The confirmation takes the smaller of its own and the probe's values.
-      // Later the mismatch reference follows only symbols within the strict
-      // limit, so a window that has moved seldom raises it.
+      // The confirmation takes the larger of its own and the probe's energy,
+      // since either window of a peaky symbol can be quiet, and the smaller
+      // mismatch. Later the mismatch reference follows only symbols within
+      // the strict limit, so a window that has moved seldom raises it.
       if (confirm) begin
-        if (reference_change < 0) reference <= lock_e;
+        if (!reference_change[23]) reference <= lock_e;
         if (noise_change < 0)     noise     <= mismatch;
       end else begin
         if (passed) reference <= reference + 23'(reference_change >>> 4);
-        if (passed && strict_ok) noise <= noise + 24'(noise_change >>> 4);
+        if (quiet) noise <= noise + 24'(noise_change >>> 4);
       end
       faint_run <= (held && !passed) ? faint_run + 5'd1 : 5'd0;
       strict    <= !passed;

@@ -28,6 +28,8 @@ FLYWHEEL   = 4
 LOCK_WINDOW  = 24
 GUARDS       = [0, 1] + [2] * 5 + [3] + [4] * 17 + [5] + [6] * 5 + [7]
 LOCK_GUARD   = GUARDS[BACKOFF]
+NEAR_GUARD   = 2
+NEAR_TESTED  = 7 <= BACKOFF <= 22
 COPY_SHIFT   = 4
 STRICT_SHIFT = 6
 PROBE_SHIFT  = 4
@@ -139,20 +141,27 @@ def lock_test(samples, tail, reference, noise=None, strict=False, least=None):
 
     The probe is judged against its own energy, with noise None, and the
     confirmation against its own energy plus 256 times the search's least
-    sum. After a symbol that did not pass, the strict limit applies.
+    sum. After a symbol that did not pass, the strict limit applies. The
+    window 2 samples before the tail stands in for the lock window in the
+    copy test when its mismatch is smaller, and the mismatch reference
+    follows the lock window.
     """
     c4, e2 = window(samples, tail - LOCK_GUARD)
     bright = e2 >= 32 * MIN_ENERGY
     mismatch = e2 - c4
     passed = bright and 8 * c4 >= LOCK_FRAC * e2
     within = False
+    tested = mismatch
+    if NEAR_TESTED:
+        near_c4, near_e2 = window(samples, tail - NEAR_GUARD)
+        tested = min(tested, near_e2 - near_c4)
     if noise is None:
         extra = 0 if least is None else least << CONFIRM_TERM
-        passed = passed and mismatch << PROBE_SHIFT <= e2 + extra
+        passed = passed and tested << PROBE_SHIFT <= e2 + extra
     else:
         limit = reference + (min(noise, reference >> 5) << NOISE_SHIFT)
-        within = mismatch << STRICT_SHIFT <= limit
-        passed = passed and (within if strict else mismatch << COPY_SHIFT <= limit)
+        within = tested << STRICT_SHIFT <= limit
+        passed = passed and (within if strict else tested << COPY_SHIFT <= limit)
     faint = bright and FAINT_RATIO * e2 < reference
     return passed, faint, e2, mismatch, within
 
@@ -210,7 +219,7 @@ def judge_epoch(samples, probe, tails, signal_end):
         return [], "", "confirmation", decisions
 
     # The confirmation sets both references and updates neither.
-    reference = min(probe_energy, energy)
+    reference = max(probe_energy, energy)
     noise = min(probe_mismatch, mismatch)
     first = confirmation + N_SYM
     state, run, misses, strict = "lock", 0, 0, False

@@ -23,6 +23,11 @@ DARK_WORDS      = (N_SYM + 27 + 7) // 8
 DECISION_CYCLES = 21
 DROPOUTS        = 6           # five dropouts and the end of the third case
 
+# A spike 26 samples before the tail lies in the lock window at guard 4 and
+# ahead of the late window, and fails the copy test of the lock window
+SPIKE_BEFORE    = 26
+SPIKE_HEIGHT    = 72
+
 
 # --------------------------------------------------------------------------
 # Cases
@@ -89,6 +94,35 @@ def trigger_word(words):
     return int(active[0])
 
 
+def spiked(words, decisions, height):
+    """Words with one sample of each chosen decision moved by height.
+
+    The sample lies in the first samples of the lock window, ahead of the
+    late window, so only the lock window mismatches. Each spike moves the
+    loop, so the model is run again for the next one.
+    """
+    words = np.array(words)
+    offset = trigger_word(words) * 8
+    for decision in sorted(decisions):
+        tails = []
+        measure = SymbolSync._measure
+
+        def logged(self, tail, backoff, probe=False):
+            if not probe and not self.confirm:
+                tails.append(tail)
+            return measure(self, tail, backoff, probe)
+
+        SymbolSync._measure = logged
+        try:
+            SymbolSync().push_words(words)
+        finally:
+            SymbolSync._measure = measure
+        at = offset + tails[decision] - SPIKE_BEFORE
+        sample = words.reshape(-1)[at]
+        words.reshape(-1)[at] = np.clip(sample - np.sign(sample + 0.5) * height, -128, 127)
+    return words
+
+
 def counters(sync):
     return (sync.slips_late & 0xFFFF, sync.slips_early & 0xFFFF,
             sync.losses & 0xFFFF, sync.acquisitions & 0xFFFF)
@@ -151,6 +185,8 @@ def main():
         return args.symbols * sevenths // 7
 
     first = case_words(11, +50.0, args.symbols, [(at(3), 2), (at(5), 8)], lead_words=1500)
+    spikes = [at(1) + (at(2) - at(1)) * i // 5 for i in range(5)]
+    first = spiked(first, spikes + [spikes[-1] + 1], SPIKE_HEIGHT)
     second = case_words(12, -50.0, args.symbols, [(at(4), 1)], lead_words=0,
                         fades=[(at(2), 3, 0.2, 0.25), (at(3), 2, 0.1, 0.0)])
 

@@ -995,3 +995,47 @@ specification apart from the mends.
      - test-top case acquire_10db (7 or more of 12 resets locked within
        120 us at the pins); test-lock runs of 12 resets at 10 dB (in CI),
        and the full set in sweep-lock
+
+11 Findings of the Check of Release 2.5
+=======================================
+
+Release 2.5 was checked again from its pins against the specification,
+the interface document and the requirements. Table 11.1 lists the one
+finding, a fault of the lock test that release 2.5 left open. It is
+mended in the sync unit and its model for release 2.6, and the covers
+were written from the specification apart from the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R39
+     - One-pole 0.7 channel, 14.4 to 15.0 steps RMS, 20 dB against the
+       data signal, +-50 ppm, default controls, a table that mixes 1-bit,
+       training and unused tones, sample resets ahead of the payload's
+       ordered stretch: a peaky symbol failed the copy test one sample
+       before where the loop had held the window, with the FFT window
+       still holding the symbol, because the first samples of the lock
+       window carry the channel's tail of the symbol before. The strict
+       limit and the rule that a failing symbol does not feed the loop
+       kept the window there, and the lock was lost. Such a symbol also
+       failed a confirmation, and a quiet probe or confirmation window
+       set the energy reference several times too low, so that the next
+       symbols failed.
+     - moderate
+     - At backoffs 7 to 22 the copy test of the probe, the confirmation
+       and every later symbol takes the smaller mismatch of the lock
+       window and of the near window, which ends 2 samples before the
+       tail, and the confirmation sets the energy reference to the larger
+       of its own and the probe's energy (section 3.2.3 of the
+       specification).
+     - test-top cases lowpass_peaky_late and lowpass_peaky_early (one
+       acquisition a reset and no lock loss in SAMPLE_COUNT0 and
+       SAMPLE_COUNT1); test-lock peaky runs (in CI) and the 452 peaky runs
+       of sweep-lock; symbol sync bench case 1 with samples moved into the
+       first samples of the lock window

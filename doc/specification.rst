@@ -679,7 +679,7 @@ fits the copy. Inside the copy the mismatch holds only noise, every sample
 of a neighbouring symbol adds to it at either end of the span, and the
 span fits the copy at one position only, which is where the loop's two
 edge windows balance. In the lane model over the one-pole 0.5 and 0.7
-channels at 20 dB and +-50 ppm (run lock-2.5) the probe tails of 1,280
+channels at 20 dB and +-50 ppm (run lock-2.6) the probe tails of 1,280
 acquisitions from a sample reset had a standard deviation of 0.79 samples
 and lay from 3.8 samples before to 1.5 after the end of the symbol as the
 link's low-frequency delay places it, against 2.85 samples and 9.3 before
@@ -700,32 +700,37 @@ and
 that is C >= (lock_frac / 16) E. A dark input therefore never locks.
 
 A symbol must also pass the copy test, which bounds the mismatch
-2E - 4C = 2 P- of the lock window. The probe is judged against its own
-energy,
+2E - 4C = 2 P- of the lock window. At backoffs 7 to 22 the test takes M,
+the smaller of that mismatch and the mismatch of the near window, the 24
+samples that end 2 samples before the tail position, and elsewhere M is
+the lock window's own. The near window enters the copy test only. The
+probe is judged against its own energy,
 
-   16 (2E - 4C) <= 2E,
+   16 M <= 2E,
 
 the confirmation against its own energy and the least sum S of the search,
 
-   16 (2E - 4C) <= 2E + 256 S,
+   16 M <= 2E + 256 S,
 
 and every later symbol against the references of the lock,
 
-   16 (2E - 4C) <= ref + 128 mis
+   16 M <= ref + 128 mis
 
 Here ref is the energy reference of the faint rule below, and mis is the
 smaller of a mismatch reference and floor(ref / 32). Every symbol after one
 that did not pass (a flywheel step or a faint hold) is held to a quarter of
 that limit, the strict limit
 
-   64 (2E - 4C) <= ref + 128 mis
+   64 M <= ref + 128 mis
 
-Both references are set by the confirmation to the smaller of its own value
-and the probe's, 2E for ref and 2E - 4C for the mismatch reference, so a
-window of high energy or one that passed with a large mismatch does not
-widen the limit. The mismatch reference then follows every passing symbol
-that is also within the strict limit, as mis = mis + floor((2E - 4C - mis) /
-16).
+The confirmation sets ref to the larger of its own 2E and the probe's, and
+the mismatch reference to the smaller of the two windows' 2E - 4C. Either
+window of a peaky symbol can hold little of its energy, and a reference
+taken from such a window held the next symbols to a limit several times
+too tight. A window that passed with a large mismatch does not widen the
+limit. The mismatch reference then follows the lock window of every
+passing symbol that is also within the strict limit, as
+mis = mis + floor((2E - 4C - mis) / 16).
 
 The guard is 2 for B from 2 to 6, 3 at 7, 4 from 8 to 24, 5 at 25, 6 from
 26 to 30 and 7 at 31, and equals B at 0 and 1. It keeps the lock window at
@@ -755,6 +760,29 @@ holds B + 1 - g unmatched samples for a move earlier and 25 - B + g for one
 later. That is 5 at the default backoff of 8, at least 5 from backoff 6 to
 26, 4 at backoffs 5 and 27, and fewer outside that range.
 
+Over a channel with a long memory the first samples of the prefix copy
+still carry the tail of the symbol before, so the mismatch of the first
+samples of the lock window follows how the end of the previous symbol
+differs from the samples ahead of the copy. That term follows the data,
+while the limit follows the mean energy and the noise. In the payload's
+ordered stretch most 1-bit tones take the same point, and over the
+one-pole 0.7 channel such a peaky symbol drove the lock window past the
+limit one sample before where the loop had held it, with the FFT window
+still holding the symbol. After the failure the strict limit and the
+rule that a failing symbol does not feed the loop kept the window there,
+and the next peaky symbols ended the lock. The near window starts 2
+samples later, where the channel's tail leaves about a quarter of that
+mismatch, and its end keeps 2 samples of guard, the least of the rule
+above. A move earlier unmatches the near window's last samples before
+any of the lock window's, so the smaller mismatch remains the lock
+window's and such a move is caught as before. A move later unmatches
+27 - B of the near window's samples at the first move beyond the FFT
+window, at least 5 up to backoff 22, and above backoff 22 the lock
+window is tested alone. At backoffs 2 to 6 the guard is already 2. The
+probe and the confirmation take the near window as well, because a
+peaky symbol failed the confirmation in the same way and cost a second
+acquisition.
+
 A symbol that fails the copy test enters the flywheel as one that fails the
 correlation test does (section 3.2.7). At a moved window the following
 symbols fail again, and one returns to lock only within the strict limit,
@@ -783,9 +811,10 @@ section 3.2.2 leaves a probe without a jump where the edge windows balance
 on average, so a moved probe shows a one-sided difference, and the bound
 of 2E / 64 catches it also when its unmatched samples carry little energy.
 A move 1 or 2 samples past the FFT window therefore leaves the first
-captured window held in most cases, and the references, taken from the
-smaller values of the probe and the confirmation, are not widened by the
-moved probe. The correlation test alone passes a symbol while 12 of its
+captured window held in most cases. The mismatch reference, the smaller
+of the probe's and the confirmation's, is not widened by the moved probe,
+and ref, the larger of their energies, lies about a fifth above the mean
+window energy on average for a white signal. The correlation test alone passes a symbol while 12 of its
 24 samples still match, that is for moves of up to about 16 samples either
 way.
 
@@ -888,10 +917,12 @@ X < 1.5 (SNR + 1), with a probability of 0.86 at 13 dB, 0.61 at 12 dB and
 96 P / SNR, the confirmation passes for X < 1.5 (SNR + 1) + 24, with a
 probability of 0.98 at 10 dB and above 0.99 from 12 dB, so an acquisition
 attempt of about 7 symbols succeeds with 0.86 at 13 dB, 0.61 at 12 dB and
-0.13 at 10 dB. Below 13 dB the search is therefore repeated more often. In
+0.13 at 10 dB. These figures are for the lock window alone, and the near
+window, which shares 22 of its samples, raises them a little. Below 13 dB
+the search is therefore repeated more often. In
 ``make sweep-lock`` 96 sample resets at 10 dB over an ideal channel, with
-the default controls, locked a median of 39 us after the reset and 87 of
-them within 120 us (run lock-2.5). At 10 dB a symbol after a failure meets
+the default controls, locked a median of 31 us after the reset and 90 of
+them within 120 us (run lock-2.6). At 10 dB a symbol after a failure meets
 the strict limit with a probability of 0.34. Losses in lock come instead
 from the mismatch that the link and the sampling offset leave in the window, which follows the data. Run
 model-lock-test gives the left side of the copy test against the right
@@ -905,7 +936,7 @@ while its end is sharp. A window that an acquisition leaves a few samples
 early can then pass the probe and the confirmation and fail on symbols
 whose energy lies near that start. The search of section 3.2.2 places the
 probe where the whole 32-sample span fits the copy. In the lane model
-(``make sweep-lock``, run lock-2.5) 1,280 acquisitions from a sample reset
+(``make sweep-lock``, run lock-2.6) 1,280 acquisitions from a sample reset
 at 20 dB and +-50 ppm over the one-pole 0.5 and 0.7 channels gave no
 failing symbol in the first 24 after each lock and no lock loss. With the
 correlation peak of release 2.3, 14 symbols failed with 6 lock losses,
@@ -918,6 +949,19 @@ ordered stretch of the payload, gave no failing symbol in 39,560 after
 reset that had shown the fault failed, each with 2 lock losses, and the
 other 32 passed.
 
+The peaky runs of ``make sweep-lock`` send a drawn table of 1-bit,
+training and unused tones at 14.4 to 15.0 steps RMS with white noise
+20 dB below the data signal, at +-50 ppm and the default controls, and
+pulse RESET.sample so that the lane runs through the payload's ordered
+stretch: 400 runs over the one-pole 0.7 channel, half with 3 resets and
+260 symbols after each lock and half with 16 resets and 24 symbols after
+each, 48 over the one-pole 0.5 and bench channels, a run pinned at a
+failing reset at both signs and the two top-level peaky cases. The 452
+runs gave no failing symbol in 404,708, no lock loss and one acquisition
+for each of 4,720 resets (run lock-2.6). With the lock window alone in the
+copy test and the references of release 2.5, 5 of them failed, with 6
+failing symbols, 3 lock losses and 4 second acquisitions, 1 of the 448
+drawn runs among them.
 Out of lock the two windows are independent. With U and V the energies of
 (a + b) and (a - b), a false pass needs U > ((1 + 2f) / (1 - 2f)) V, an
 F(nu, nu) tail, where nu is the number of independent samples in the window.
@@ -994,7 +1038,7 @@ Table 3.2.3 gives model runs over three low-pass channels
 (``tb/unit/sync/loop_runs.py``): one run of 9,990 symbols at each offset,
 and 20 runs of 320 symbols at each sign of the offset, each from a reset
 with the frequency still to learn and its own sampling phase (run
-lock-2.5). No run lost lock, and the same runs at 25 dB lost none either.
+lock-2.6). No run lost lock, and the same runs at 25 dB lost none either.
 At 0 ppm the window slips once in 13 to 20 symbols, either way, because the
 sign detector and the whole-sample move dither the window about the timing.
 At 50 ppm the net count is 527 to 528, close to the 528 that the offset
@@ -1011,7 +1055,7 @@ bench, 4 taps          20 dB  -50 ppm  0            68 / 596   0
 one pole 0.5, 8 taps   20 dB  0        0            371 / 371  -
 one pole 0.5, 8 taps   20 dB  +50 ppm  0            606 / 78   0
 one pole 0.5, 8 taps   20 dB  -50 ppm  0            56 / 583   0
-one pole 0.7, 12 taps  20 dB  0        0            257 / 256  -
+one pole 0.7, 12 taps  20 dB  0        0            264 / 263  -
 one pole 0.7, 12 taps  20 dB  +50 ppm  0            658 / 130  0
 one pole 0.7, 12 taps  20 dB  -50 ppm  0            138 / 665  0
 =====================  =====  =======  ===========  =========  ===========
@@ -1284,8 +1328,9 @@ reset (rst), gated enables  498      none
 
 The measurement no longer keeps two whole correlator words (759
 flip-flops). It picks the values it needs by lane as the tail word and the
-word before it pass: the mismatch of both edge windows and the mismatch and
-energy of the lock window. The 1- to 4-word history of the prefix sums
+word before it pass: the mismatch of both edge windows, the mismatch and
+energy of the lock window and, in ``sync_near`` beside the correlator, the
+mismatch of the near window of section 3.2.3. The 1- to 4-word history of the prefix sums
 (1,288 flip-flops) is one 16x46 distributed RAM per lane, read two words
 back into a register, plus the two newest word totals of lane 7, which
 leaves 644 flip-flops. The flip-flops that remain in delay lines are the
@@ -1332,9 +1377,11 @@ cases, which run back to back.
 ======  =========  ==========================================================
 Case    Offset     Content
 ======  =========  ==========================================================
-1       +50 ppm    1,500 zero words, 700 symbols, a dropout of 2 symbols
-                   (flywheel relock) and one of 8 (reacquisition), 30 zero
-                   symbols
+1       +50 ppm    1,500 zero words, 700 symbols, a sample moved by 72
+                   steps 26 samples before the tail of 6 decisions from
+                   the 100th to the 181st (the last two in a row), a
+                   dropout of 2 symbols (flywheel relock) and one of 8
+                   (reacquisition), 30 zero symbols
 reset   none       4 cycles of reset, then a valid word in the first cycle
 2       -50 ppm    700 symbols, a dropout of 1 symbol, a fade to 0.2 with
                    added noise for 3 symbols (faint windows), a fade to 0.1
@@ -1345,6 +1392,11 @@ reset   none       4 cycles of reset, then a valid word in the first cycle
                    completes its first probe
 3       0 ppm      after 4 cycles of reset, 40 symbols and 16 zero words
 ======  =========  ==========================================================
+
+The moved samples of case 1 lie in the lock window and ahead of the near
+window of section 3.2.3, so each such symbol passes only through the near
+window. The bench places each after running the model with the ones
+before it, because each moves the loop.
 
 Each of cases 3a and 3b is cut by a reset in the cycle after its last word.
 Only the probe of case 3b counts (section 3.2.8), so the bench also checks
@@ -1411,14 +1463,18 @@ results of the benches.
 =======================  ======  ======  ===================================
 Bench                    Checks  Failed  Seen failing on
 =======================  ======  ======  ===================================
-symbol sync              705     0       early-late taken two samples late,
+symbol sync              710     0       early-late taken two samples late,
                                          search reads at a block start wrong,
                                          lock shown through the flywheel,
                                          probe counted one word late by the
-                                         model (15 checks failed)
+                                         model (15 checks failed), copy test
+                                         on the lock window alone (367
+                                         checks failed)
 symbol sync, four-state  145     0       frame start flag left out of reset,
                                          win_lane one too high, win_start
-                                         one cycle late
+                                         one cycle late, copy test on the
+                                         lock window alone (25 checks
+                                         failed)
 symbol sync, faint       46      0       tag lock kept through the faint
                                          hold by the model (1 check
                                          failed), faint bound of 17 in the
@@ -5685,6 +5741,13 @@ lowpass_stretch       827      one-pole 0.7 channel at 20 dB and +50 ppm, 10.5 s
 acquire_10db          1,220    ideal channel at 10 dB, twelve sample resets held 0.32
                                us, 126 us apart, 7 or more locked at the link pins
                                within 120 us of the clear
+lowpass_peaky_late    790      one-pole 0.7 channel at +50 ppm, 20 dB below a data
+                               signal of 14.4 to 15.0 steps RMS, a drawn table of
+                               1-bit, training and unused tones, three RESET.sample
+                               pulses, the last ahead of the payload's ordered
+                               stretch, one acquisition a reset and no lock loss in
+                               SAMPLE_COUNT0 and SAMPLE_COUNT1
+lowpass_peaky_early   846      the same at -50 ppm with another drawn table
 dropout_edges         92       four dark dropouts of one to two symbols at different
                                phases in traffic, each held in the same epoch
 ====================  =======  ========================================================

@@ -25,18 +25,20 @@ bash .ci/run
 pytest) and runs `make ci`, which lints the design, runs the model tests,
 the ten model runs across timing jumps and the 24 jumps between a search
 and its probe, the 48 rounds, 144 dropouts, 64 acquisitions and 6
-switches to data, the stretch run and the two 10 dB reset runs of
-`test-lock`, every unit testbench, the 39 top-level cases against the
+switches to data, the stretch run, the two 10 dB reset runs and the
+three peaky runs of `test-lock`, every unit testbench, the 41 top-level
+cases against the
 model, the three runs of the
 deskew training through the pins, the quad-SPI read timing bench, the pin
 check, the check of every synchronizer's input, synthesis of the whole
 design and packing for the device, the hold check's own cases and the
 planted-fault check. The targets run four at a time. Each target's log is
 kept in `build/ci/`, and the run ends with one line `ci: N passed, N
-failed, T s`. On a clean clone of 2448b82 with an empty HOME, `make ci`
-gave 21 of 21 targets in 648 s and `.ci/run` took 10 min 50 s in all, on
-15 cores shared with a release run (run top-ci); on 33e1d03, alone on the
-machine, the same took 528 s and 8 min 51 s. test-top sets that length.
+failed, T s`. On a clean clone of b82a41c with an empty HOME, `make ci`
+gave 21 of 21 targets in 893 s and `.ci/run` took 14 min 56 s in all, on
+15 cores shared with the end of a release run (run top-ci); on 33e1d03,
+alone on the machine, the same took 528 s and 8 min 51 s. test-top, with
+41 cases, sets that length.
 
 The tools are the open ECP5 flow as installed on the build machine: yosys
 0.69 with `read_slang` built in, nextpnr-ecp5 0.11, ecppack, Verilator
@@ -70,7 +72,7 @@ above its own rate).
 | Target            | What it does                                                   |
 |-------------------|----------------------------------------------------------------|
 | `ci`              | the CI set above                                               |
-| `test-top`        | 37 short top-level cases, every frame compared with the model, and `test-train` |
+| `test-top`        | 39 short top-level cases, every frame compared with the model, and `test-train` |
 | `test-train`      | deskew training through the pins: all pairs trained then data decoded, a stuck pair refused, a pair half a bit off failing |
 | `test-top-quick`  | normal and reset only, the check of top-level planted faults   |
 | `test-jumps`      | ten lane model runs across timing jumps, a clock skip and a deskew move, every frame against where its window lies |
@@ -78,8 +80,8 @@ above its own rate).
 | `test-probe-jumps` | part of `test-jumps`, 24 lane model runs at full load with a jump of 1 to 4 samples past the FFT window between a search and its probe, later at backoffs 24 to 28 and earlier at 6 to 8 |
 | `sweep-probe-jumps` | outside CI, 384 such runs at twelve points of the gap between the search and the probe (about 15 min on four workers) |
 | `forced-probes`   | outside CI, 8,640 probes of the sync model forced 1 or 2 samples past the FFT window at backoffs 6 to 8 and 24 to 28, none of which may leave a valid pair outside its symbol |
-| `test-lock`       | part of CI, 48 lane model rounds from a sample-domain reset over the one-pole 0.5 and 0.7 channels at 20 dB and +-50 ppm, which must lose no lock, 144 dark dropouts of one to two symbols, which must keep the epoch, 64 acquisitions from a reset with no failing symbol in the first 24 after each lock, 6 switches from the bring-up table to data with no failing symbol, one run through the payload's ordered stretch at 10.5 steps RMS with no failing symbol after each lock, and two streams of 12 sample resets at 10 dB, of which 7 or more must lock within 120 us |
-| `sweep-lock`      | outside CI, 160 such rounds, 480 dropouts, 1,280 acquisitions, 176 switches, 37 runs through the ordered stretch and 8 streams of 12 resets at 10 dB (381 runs, about 8 min on four workers) |
+| `test-lock`       | part of CI, 48 lane model rounds from a sample-domain reset over the one-pole 0.5 and 0.7 channels at 20 dB and +-50 ppm, which must lose no lock, 144 dark dropouts of one to two symbols, which must keep the epoch, 64 acquisitions from a reset with no failing symbol in the first 24 after each lock, 6 switches from the bring-up table to data with no failing symbol, one run through the payload's ordered stretch at 10.5 steps RMS with no failing symbol after each lock, two streams of 12 sample resets at 10 dB, of which 7 or more must lock within 120 us, and one run and the two top-level peaky cases with a drawn table at 20 dB against the data signal through the stretch, with one acquisition a reset and no failing symbol |
+| `sweep-lock`      | outside CI, 160 such rounds, 480 dropouts, 1,280 acquisitions, 176 switches, 37 runs through the ordered stretch, 8 streams of 12 resets at 10 dB and 452 peaky runs over the one-pole 0.7, one-pole 0.5 and bench channels (833 runs, about 12 min on four workers) |
 | `loop-runs`       | outside CI, lock losses and slips over three low-pass channels at both signs of the offset, one long run and 20 runs from a reset each (Table 3.2.3 of the specification) |
 | `check-sync`      | every two-flop synchronizer takes its input straight from a flip-flop of another clock, judged on the RTL as yosys elaborates it |
 | `test-top-long`   | 3,000-symbol full-load run at the clock limits                 |
@@ -130,19 +132,28 @@ and names where the overuse sits.
 
 ## Status
 
-Release 2.5 is commit 9c7a859, on speed grade 7 with the pins, clocks and
+The RTL, model and tests of b82a41c mend finding R39 of
+`doc/design_review.rst`, but their layout did not finish. The release run
+of b82a41c from a clean clone passed its simulation, coverage, growth and
+constraint parts, and no seed met every clock: seeds 2 and 4 routed with
+sample_clk at 89.38 and 98.15 MHz, and seeds 1 and 3 diverged in the sync
+band (run release-2.6, known issue 47). The last finished layout is
+release 2.5, commit 9c7a859, on speed grade 7 with the pins, clocks and
 rates of release 1.0. Its release run from a clean clone passed every part
 (run release-2.5): the committed seed and two others met every clock, all
 four seeds met hold, every crossing was bounded, and the bitstream
-packed. The same run on a clean clone of 2448b82, which adds the tests and
-documents of the release, gave the same figures. Release 2.4 is 82a6073
+packed. Each row below names the commit of its figure. Release 2.4 is 82a6073
 (release-2.4), release 2.3 is d1e9ee0
 (release-2.3), release 2.2 is e6e820b
 (release-2.2), release 2.1 is 1990cba (release-2.1), release 2.0 is
 f75db27 (release-2.0), and release 1.0 is 4307922 on grade 8
-(release-1.0). Later commits change documents, records and checks only.
+(release-1.0). Commits after b82a41c change documents and records only.
 
-Release 2.5 mends findings R37 and R38 of `doc/design_review.rst`: the
+b82a41c mends finding R39: at backoffs 7 to 22 the copy test takes the
+smaller mismatch of the lock window and of the near window, which ends 2
+samples before the tail, for the probe, the confirmation and every later
+symbol, and the confirmation takes the larger of the probe's and its own
+energy as the reference (run lock-2.6). Release 2.5 mends findings R37 and R38 of `doc/design_review.rst`: the
 search gives the least sum of its span with the peak, the probe moves only
 above 2E / 64 plus twice the search's mean window mismatch, the
 confirmation's copy limit adds that mismatch, and a decision after a slip
@@ -168,17 +179,17 @@ an earlier commit.
 
 | Target | Figure | Status | Commit | Run |
 |--------|--------|--------|--------|-----|
-| 800 MS/s sustained at the clock limits | 757,651 symbols/s, 2,996 of 2,996 frames equal to the model, ADC clock +100 ppm, oscillator -100 ppm, RTL | met | 9c7a859 | release-2.5 |
-| Latency below 32 symbols (42.2 us), pin to pin | 14.92 us, 11.3 symbols, RTL, full load | met | 9c7a859 | release-2.5 |
+| 800 MS/s sustained at the clock limits | 757,651 symbols/s, 2,996 of 2,996 frames equal to the model, ADC clock +100 ppm, oscillator -100 ppm, RTL | met | b82a41c, 9c7a859 | release-2.6, release-2.5 |
+| Latency below 32 symbols (42.2 us), pin to pin | 14.92 us, 11.3 symbols, RTL, full load | met | b82a41c, 9c7a859 | release-2.6, release-2.5 |
 | Invalid mark within two symbols (2.64 us) | 0.10 to 1.66 us over the clock stop, signal loss, resets, fast-clock cases, the 12 dB level step and the backoff relock, RTL | met | 95dd50a | top-ci |
 | Reacquire and reconverge within 2,000 symbols | 9, 8 and 7 symbols after a clock stop, a dark input and a noise-only input (model-rerun, model-reconverge); within the 2,000 that the model tests assert after a 12 dB level step with a 300-sample jump and after a timing jump at backoff 24 | met | 3192e65, 95dd50a | model-rerun, model-reconverge, top-ci |
 | Deskew training, pairs across the capture budget | 16 pairs at settings 2 to 124, every centre within 0.92 steps of the true one against 2, then 54 of 54 frames equal and 0 PRBS errors; a stuck pair refused; a pair 50 steps off fails the comparison, RTL | met | 95dd50a | top-train, top-ci |
 | Pilot timing range | backoffs 0, 8, 16 and 24 with channel delays of -4, 0 and +4 samples and +-50 ppm at 10 dB: 3 fit_ok clears and 0 slips in 400,000 symbols each, as at zero timing error, no fit_ok on a wrong table, model | met | 80a403a | pilot-range |
 | Backoff written in lock, one-symbol dropout | 0 bit errors and no frame valid with wrong bits (RTL case backoff_relock, model test) | met | 95dd50a | top-ci |
-| Bit-exact model, CI cases | 39 of 39 top-level cases and the train run, every data frame equal, RTL; `make ci` 21 of 21 targets | met | 2448b82 | top-ci |
-| Invalid mark within two symbols where the window no longer holds the symbol | top-level cases jump_early, jump_late, clock_skip, deskew_move, jump_repeat, probe_jump and probe_jump_early pass, RTL; 263 of 269 sweep-jumps runs and 384 of 384 sweep-probe-jumps runs pass, and no probe forced past the FFT window leaves a valid pair outside its symbol in 8,640, model (known issues 10 and 33) | met in probability | 9c7a859 | lock-2.5 |
-| No symbol failing in lock while the FFT window holds it, after a reset over the one-pole channels and at the switch from the bring-up table to data | top-level cases lowpass_acquire, lowpass_early_window, bringup_switch, lowpass_resets and lowpass_stretch pass, RTL; 80 of 80 runs of 16 acquisitions pass with no failing symbol and no lock loss in 1,280 acquisitions, 176 of 176 switches at backoffs 8 and 26 to 31 pass, and 37 of 37 runs over the one-pole 0.7 and bench channels at 10.5 steps RMS and +-50 ppm through the payload's ordered stretch leave no failing symbol in 39,560, model (known issue 11) | met | 9c7a859, 2448b82 | lock-2.5, top-ci |
-| Acquisition after a sample reset at 10 dB no slower than a single probe test gives | top-level case acquire_10db: 9 of 12 resets show sym_lock at the link pins within 120 us, median 49.4 us, RTL; 87 of 96 such resets in 8 model streams, median 39 us (known issue 32) | met | 9c7a859, 2448b82 | lock-2.5, top-ci |
+| Bit-exact model, CI cases | 41 of 41 top-level cases and the train run, every data frame equal, RTL; `make ci` 21 of 21 targets | met | b82a41c | top-ci |
+| Invalid mark within two symbols where the window no longer holds the symbol | top-level cases jump_early, jump_late, clock_skip, deskew_move, jump_repeat, probe_jump and probe_jump_early pass, RTL; 263 of 269 sweep-jumps runs and 384 of 384 sweep-probe-jumps runs pass, and no probe forced past the FFT window leaves a valid pair outside its symbol in 8,640, model (known issues 10 and 33) | met in probability | b82a41c | lock-2.6 |
+| No symbol failing in lock while the FFT window holds it, after a reset over the one-pole channels and at the switch from the bring-up table to data | top-level cases lowpass_acquire, lowpass_early_window, bringup_switch, lowpass_resets, lowpass_stretch, lowpass_peaky_late and lowpass_peaky_early pass, the last two with one acquisition and no lock loss in each segment, RTL; 80 of 80 runs of 16 acquisitions pass with no failing symbol and no lock loss in 1,280 acquisitions, 176 of 176 switches at backoffs 8 and 26 to 31 pass, 37 of 37 runs at 10.5 steps RMS through the payload's ordered stretch leave no failing symbol in 39,560, and 452 of 452 runs of a drawn table at 20 dB against the data signal through the stretch leave no failing symbol in 404,708 with one acquisition for each of 4,720 resets, model (known issue 11) | met | b82a41c | lock-2.6, top-ci |
+| Acquisition after a sample reset at 10 dB no slower than a single probe test gives | top-level case acquire_10db: 9 of 12 resets show sym_lock at the link pins within 120 us, median 49.3 us, RTL; 90 of 96 such resets in 8 model streams, median 31 us (known issue 32) | met | b82a41c | lock-2.6, top-ci |
 | Every reset alone in mid-traffic, access in the first cycle after it | sample, tone, link and board resets and quad-SPI frames cut by chip select, each against Table 7.3 of the specification | met | 95dd50a | top-ci |
 | Monitor at the top level | snapshot of 15 pairs read over quad-SPI and replayed, SNR reads equal to the model, PRBS counters equal at three copies | met | 95dd50a | top-ci |
 | ADC setup port at the top level | 101 checks at the pins in 4- and 3-wire mode, divider 0 stored as 1, `adc_spi_master.sv` 97.5 % line coverage (release 1.0) | met | 95dd50a, 4307922 | top-ci, release-1.0 |
@@ -186,23 +197,23 @@ an earlier commit.
 | Zero PRBS errors at full load over 2,000 symbols | 7,003,260 bits, 0 errors (model); 7,009,200 bits, 0 errors (RTL) | met | 3192e65, 1990cba | model-rerun, release-2.1 |
 | Hitless table swap both ways | four swaps, 0 errors, 157 not-ready symbols invalid (model); swap case equal (RTL) | met | 3192e65, 95dd50a | model-rerun, top-ci |
 | Sampling offset of +-50 ppm | 33 word crossings each way, no loss of lock, 0 errors, model | met | 3192e65 | model-rerun |
-| Every unit a third faster than its clock, grade 7 | every unit and clock out of context against its own constraint; least margin the equalizer at 131.16 MHz against 100, the split 141.14 MHz and the sync unit of 9c7a859 at 145.82 MHz against 133.01 on sample_clk; the monitor of 82a6073 at 163.13, 144.51 and 199.24 MHz on sample_clk, tone_clk and host_clk; the capture has no out-of-context target (known issue 4) | met | ac3a844, 89850b6, 9c7a859, 82a6073 | release-2.1, lock-2.5, release-2.4 |
+| Every unit a third faster than its clock, grade 7 | every unit and clock out of context against its own constraint; least margin the equalizer at 131.16 MHz against 100, the split 141.14 MHz and the sync unit of 9c7a859 at 145.82 MHz against 133.01 on sample_clk; the monitor of 82a6073 at 163.13, 144.51 and 199.24 MHz on sample_clk, tone_clk and host_clk; the capture has no out-of-context target (known issue 4). The sync unit of b82a41c reaches 130.89 MHz against 133.01 (known issue 48) | met (9c7a859), not met (b82a41c) | ac3a844, 89850b6, 9c7a859, 82a6073, b82a41c | release-2.1, lock-2.5, release-2.4, lock-2.6 |
 | Every unit a third faster than its clock, grade 8 | every unit and clock out of context on the RTL of release 2.0 | met | 6edcf66 | grade8-2.0 |
-| Whole device meets every clock, grade 7, committed seed and one other | committed seed 2 at tone 94.80, sample 107.52, link 111.73, host 70.54, qspi 160.31 MHz; seeds 3 and 4 meet every clock, seed 1 misses sample_clk at 96.35 MHz (known issue 41) | met | 9c7a859 | release-2.5 |
+| Whole device meets every clock, grade 7, committed seed and one other | 9c7a859: committed seed 2 at tone 94.80, sample 107.52, link 111.73, host 70.54, qspi 160.31 MHz; seeds 3 and 4 meet every clock, seed 1 misses sample_clk at 96.35 MHz (known issue 41). b82a41c: seeds 2 and 4 miss sample_clk at 89.38 and 98.15 MHz, seeds 1 and 3 diverged (known issue 47) | met (9c7a859), not met (b82a41c) | 9c7a859, b82a41c | release-2.5, release-2.6 |
 | Whole device meets every clock, grade 8 | release 1.0: all four seeds met every clock. RTL of release 2.0: all four seeds met every clock and hold, committed seed 1 at tone 107.35, sample 113.51, link 157.75, host 84.31, qspi 175.25 MHz; not run on the RTL of release 2.1 | met (release 2.0) | 4307922, 6edcf66 | release-1.0, grade8-2.0 |
-| Hold on every clock, grade 7 | seeds 1 to 4: no nextpnr hold line, hold bound met with the grade 7 figures, worst slack 0.329 ns | met | 9c7a859 | release-2.5 |
-| Every crossing listed and bounded in routed delays | seeds 1 to 4, grade 7: all 28 rows of Table 8.1 found, no path in no table, 1,478 data paths of 25 clock pairs within their bounds, worst 10.516 ns against 13.333 (host_clk to tone_clk, seed 2); host_rst to the quad-SPI request toggle 2.628 to 3.904 ns against 10 ns | met | 9c7a859 | release-2.5, crossing-reset |
+| Hold on every clock, grade 7 | seeds 1 to 4: no nextpnr hold line, hold bound met with the grade 7 figures, worst slack 0.329 ns; not taken on b82a41c | met (9c7a859) | 9c7a859 | release-2.5 |
+| Every crossing listed and bounded in routed delays | seeds 1 to 4, grade 7: all 28 rows of Table 8.1 found, no path in no table, 1,478 data paths of 25 clock pairs within their bounds, worst 10.516 ns against 13.333 (host_clk to tone_clk, seed 2); host_rst to the quad-SPI request toggle 2.628 to 3.904 ns against 10 ns; not taken on b82a41c | met (9c7a859) | 9c7a859 | release-2.5, crossing-reset |
 | Every synchronizer fed by a flip-flop of its source clock | 53 of 53 synchronizers (`check-sync`, three reset views accepted by name, known issue 35) | met | b21e2ef | lock-rules |
-| Units within a tenth of release 1.0 | every unit synthesized alone within 1.10 of release 1.0 in LUTs, flip-flops, EBR and multipliers; the sync unit at 6,040 LUTs against 6,260 | met | 9c7a859 | release-2.5 |
-| Constraints unchanged from release 1.0 | every pin, bank, I/O standard and FREQUENCY statement equal to 4307922 | met | 9c7a859 | release-2.5 |
-| Line coverage of the RTL at least 90 % | 96.8 % over the CI cases of 9c7a859 | met | 9c7a859 | release-2.5 |
-| Smoke test on the synthesized netlist | normal case, 60 of 60 frames equal to the model; monitor netlist passes | met | 9c7a859 | release-2.5 |
-| Four-state run, no unknown control output after reset | normal and reset in Icarus, 60 and 43 frames equal | met | 9c7a859 | release-2.5 |
-| Bitstream packs | from the grade 7 route of committed seed 2, 1,361,154 bytes | met | 9c7a859 | release-2.5 |
+| Units within a tenth of release 1.0 | every unit synthesized alone within 1.10 of release 1.0 in LUTs, flip-flops, EBR and multipliers; the sync unit at 6,166 LUTs against 6,260 | met | b82a41c | release-2.6 |
+| Constraints unchanged from release 1.0 | every pin, bank, I/O standard and FREQUENCY statement equal to 4307922 | met | b82a41c | release-2.6 |
+| Line coverage of the RTL at least 90 % | 96.8 % over the CI cases of b82a41c | met | b82a41c | release-2.6 |
+| Smoke test on the synthesized netlist | normal case, 60 of 60 frames equal to the model; monitor netlist passes; not run to the end on b82a41c | met (9c7a859) | 9c7a859 | release-2.5 |
+| Four-state run, no unknown control output after reset | normal and reset in Icarus, 60 and 43 frames equal | met | b82a41c, 9c7a859 | release-2.6, release-2.5 |
+| Bitstream packs | from the grade 7 route of committed seed 2, 1,361,154 bytes; not taken on b82a41c, which has no seed that meets every clock | met (9c7a859) | 9c7a859 | release-2.5 |
 | Every port has its pin and I/O standard | 46 ports, 74 pins, check-pins and the pin table | met | 1990cba | release-2.1 |
 | Every external interface has a timing budget | ADC capture 1,290 and 1,067 ps on grades 8 and 7 with the trained centre's error of 2 steps (top-train, doc/interface.rst 2.3); link 590 and 532 ps a side, quad-SPI read 10.1 and 9.7 ns, quad-SPI input 4.95 and 4.90 ns, ADC setup SPI 19.4 and 19.1 ns at divider 1 (io-budgets); io release after cs_n 7.421 ns against 10 ns in the routed delays of grade 7 seed 2; assumed figures marked | met | 9c7a859, ce683d3 | release-2.5, top-train, io-budgets |
-| Resources | 26,261 LUT4, 10,353 CCU2C, 46,027 FF, 457 distributed RAMs, 80 EBR, 136 of 156 MULT18X18D | reported | 9c7a859 | release-2.5 |
-| Planted faults caught by CI | 27 of 27 caught (25 in the RTL, 2 in the pin constraints), 3 equivalent, 2 that do not build and 2 whose line is gone kept with their reasons | met | 2448b82 | top-ci, table tests/mutants/table.tsv |
+| Resources | 26,454 LUT4, 10,366 CCU2C, 46,098 FF, 457 distributed RAMs, 80 EBR, 136 of 156 MULT18X18D | reported | b82a41c | release-2.6 |
+| Planted faults caught by CI | 27 of 27 caught (25 in the RTL, 2 in the pin constraints), 3 equivalent, 2 that do not build and 2 whose line is gone kept with their reasons | met | b82a41c | top-ci, table tests/mutants/table.tsv |
 
 ## Known issues
 
@@ -299,7 +310,7 @@ up.
     samples (backoffs 4 and 28), and a symbol after one that did not pass
     returns to lock only within the strict limit, with a probability of
     about 0.016, for a white signal at high SNR. In `make sweep-jumps`
-    (269 model runs, at 9c7a859 as at 146d784) 263 pass. Jumps of 5 and 6 samples
+    (269 model runs, at b82a41c as at 9c7a859 and 146d784) 263 pass. Jumps of 5 and 6 samples
     earlier at backoff 2 and one of 5 later at backoff 31, 3, 4 and 4
     samples past the FFT window with 3, 4 and 4 unmatched samples in the
     lock window, left 3, 3 and 4 valid frames with their windows past the prefix and no
@@ -310,7 +321,7 @@ up.
     unmatched samples, 8e-3 for 5 and 2e-3 for 6 at high SNR and 0.024,
     6e-3 and 1e-3 at 20 dB, and the references then take the smaller
     values of the two windows. `make sweep-probe-jumps` passed 384 of 384
-    runs on 9c7a859, 146d784 and 7d7914e (380 on 4564c2c), and in `make forced-probes` no probe forced 1
+    runs on b82a41c, 9c7a859, 146d784 and 7d7914e (380 on 4564c2c), and in `make forced-probes` no probe forced 1
     or 2 samples past the FFT window left a valid pair outside its symbol
     in 8,640 (264 on 4564c2c).
 11. The false-loss rate of the lock test is analytic for noise (section
@@ -327,17 +338,23 @@ up.
     prefix copy. Over the low-pass channels of Table 3.2.3 no run of the
     sync model lost lock, at either sign of 50 ppm and in 20 runs from a
     reset each (`make loop-runs`). In the lane model `make sweep-lock`
-    passes 381 of 381 runs on 9c7a859, with no failing symbol in the
+    passes 833 of 833 runs on b82a41c, with no failing symbol in the
     first 24 after each of 1,280 acquisitions from a reset over the
     one-pole channels, none at 176 switches from the bring-up table to
-    data, and none in 39,560 symbols of 37 runs at 10.5 steps RMS through
-    the payload's ordered stretch (run lock-2.5). Over the one-pole 0.7
-    channel the lock window fits the copy only within about 2 samples of
-    where the loop settles, so a window moved further by noise or one
-    peaky symbol can still fail there although the FFT window holds it. These are model runs of finite length, so they
-    bound the rate of such failures and do not show one false loss a year
-    for them. On 7d7914e, whose search took the largest correlation,
-    14 symbols failed there with 6 lock losses (332 of 336 runs).
+    data, none in 39,560 symbols of 37 runs at 10.5 steps RMS through
+    the payload's ordered stretch, and none in 404,708 symbols of 452
+    peaky runs with a drawn table at 20 dB (run lock-2.6). Over the
+    one-pole 0.7 channel the lock window fits the copy only within about
+    2 samples of where the loop settles. In 50 streams of the model of
+    9c7a859 the smaller mismatch of the lock and near windows reached at
+    most 0.61 of the limit at windows up to 2 samples before the loop's
+    position and 0.42 one sample after it, and it was above the limit on
+    9 of 53,161 symbols 2 samples after it, where the end of the window
+    leaves the copy (run lock-2.6, measured outside the tree). These are model runs
+    of finite length, so they bound the rate of such failures and do not
+    show one false loss a year for them. On 9c7a859, 5 of the 452 peaky
+    runs failed, with 6 failing symbols, 3 lock losses and 4 second
+    acquisitions.
 12. The test transmitter's level of 10.5 ADC steps RMS leaves 1.3 dB to
     clipping and depends on the loading table. The 25 km link carries 1,683
     to 1,795 bits a symbol at that level, and full load (6 bits on 495 tones)
@@ -446,7 +463,7 @@ up.
     3.2.4). The confirmation's limit adds the search's mean window
     mismatch and passes with 0.98 or more from 10 dB. At 10 dB the
     top-level case acquire_10db locks 9 of 12 resets within 120 us
-    (median 49.4 us), 2 above the 7 that its check asks. Below
+    (median 49.3 us on b82a41c), 2 above the 7 that its check asks. Below
     13 dB a symbol after a failure also seldom meets the strict limit, so
     one failure then often costs a reacquisition. In the faint-bound bench
     a signal that returned 12 dB down at 10 dB reacquired after 20 symbols
@@ -482,8 +499,12 @@ up.
     0.74, and three seeds diverged; with the band at 0.69 the rest of the
     unit filled 69 % of its rows and every seed diverged there (run
     release-2.5). On a0ef11a the regions needed 0.74 as well (run
-    lock-rules). A change that adds about 25 LUTs to the sync control
-    needs another column of the band again.
+    lock-rules). The floorplan also depends on the names that yosys gives
+    merged cells: four syntheses of the logic of b82a41c took 0.72 to
+    0.74, because about 750 LUTs of the monitor's read multiplexer and
+    about 400 of the equalizer's host tap access changed unit with their
+    names (run release-2.6). No rule tried on those names brought them to
+    0.71.
 37. The timing-jump checks judge a frame from where its window lies in the
     case file, over an ideal channel without memory, so the bound that a
     window holds its symbol when it starts 0 to 32 samples into the prefix,
@@ -555,3 +576,20 @@ up.
     same case kept its lock. A fade whose first window lies near the bound
     can therefore cost a reacquisition, here 12 symbols from the start of
     the fade to the new lock.
+47. The layout of b82a41c did not finish. Its floorplan took 0.72, seeds
+    2 and 4 routed with sample_clk at 89.38 and 98.15 MHz on paths that
+    were 9.6 and 9.1 ns of routing (the snapshot's window-position write
+    enable and the sync's word enable from the capture), and seeds 1 and
+    3 diverged in the sync band beside the capture strip, where the
+    diverging routes of release 2.5 were too (run release-2.6). The near
+    window adds a second lane pick of the correlator's mismatch in that
+    band. The last finished layout, with its hold, crossing, pin-path
+    and bitstream figures, is that of release 2.5 (9c7a859), whose RTL
+    still has the fault of finding R39. No other seed and no grade 8
+    flow were run on b82a41c.
+48. The sync unit of b82a41c reaches 130.89 MHz out of context on seed 1
+    against its constraint of 133.01 MHz, a third above sample_clk, on a
+    path from `measure_lane` over 2.36 ns of routing into the select of
+    the near value ahead of its compare. Seeds 2 to 4 gave 129.18, 133.62
+    and 145.20 MHz. A form that registers that select gave 127.71 MHz on
+    seed 1 on another path and was not kept (run lock-2.6).

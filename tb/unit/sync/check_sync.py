@@ -24,7 +24,8 @@ DECISION_CYCLES = 21
 DROPOUTS        = 6           # five dropouts and the end of the third case
 
 # A spike 26 samples before the tail lies in the lock window at guard 4 and
-# ahead of the late window, and fails the copy test of the lock window
+# ahead of the near window, which ends 2 samples before the tail, so only
+# the lock window's copy test fails on it
 SPIKE_BEFORE    = 26
 SPIKE_HEIGHT    = 72
 
@@ -98,7 +99,7 @@ def spiked(words, decisions, height):
     """Words with one sample of each chosen decision moved by height.
 
     The sample lies in the first samples of the lock window, ahead of the
-    late window, so only the lock window mismatches. Each spike moves the
+    near window, so only the lock window mismatches. Each spike moves the
     loop, so the model is run again for the next one.
     """
     words = np.array(words)

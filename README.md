@@ -354,7 +354,10 @@ up.
     of finite length, so they bound the rate of such failures and do not
     show one false loss a year for them. On 9c7a859, 5 of the 452 peaky
     runs failed, with 6 failing symbols, 3 lock losses and 4 second
-    acquisitions.
+    acquisitions, and only 1 of them was a drawn run (1 of 448). The lane
+    model did not show the rate of about one run in five that was seen
+    with three resets of 260 symbols, so the peaky checks rest on the
+    pinned run and the two top-level cases.
 12. The test transmitter's level of 10.5 ADC steps RMS leaves 1.3 dB to
     clipping and depends on the loading table. The 25 km link carries 1,683
     to 1,795 bits a symbol at that level, and full load (6 bits on 495 tones)
@@ -583,9 +586,9 @@ up.
     3 diverged in the sync band beside the capture strip, where the
     diverging routes of release 2.5 were too (run release-2.6). The near
     window adds a second lane pick of the correlator's mismatch in that
-    band. The last finished layout, with its hold, crossing, pin-path
-    and bitstream figures, is that of release 2.5 (9c7a859), whose RTL
-    still has the fault of finding R39. No other seed and no grade 8
+    band. The last finished layout, with its hold, crossing, pin-path,
+    netlist smoke test and bitstream figures, is that of release 2.5
+    (9c7a859), whose RTL still has the fault of finding R39. No other seed and no grade 8
     flow were run on b82a41c.
 48. The sync unit of b82a41c reaches 130.89 MHz out of context on seed 1
     against its constraint of 133.01 MHz, a third above sample_clk, on a

@@ -186,6 +186,7 @@ a time.
 | 33e1d03 | 21 passed, 0 failed  | 528 s | the ERROR write-1-to-clear checks of test-host (296 unit and 14 top-level checks) and planted fault 34: 27 of 27 planted faults caught (25 in the RTL, 2 in the pin constraints), fault 34 by test-host in 54 s; test-top 528 s; alone on the machine, `.ci/run` took 8 min 51 s in all |
 | 2448b82 | 21 passed, 0 failed  | 648 s | 39 top-level cases with lowpass_stretch (239,086 bits, 0 errors, no symbol failing in lock) and acquire_10db (9 of 12 resets locked within 120 us, median 49.37 us); test-lock 37 of 37 in 117 s; 27 of 27 planted faults caught; test-top 648 s; `.ci/run` took 10 min 50 s with a release run on the same machine |
 | b82a41c | 21 passed, 0 failed  | 893 s | 41 top-level cases with lowpass_peaky_late and lowpass_peaky_early (one acquisition and no lock loss in each of their four segments, every frame equal) and acquire_10db (9 of 12 resets locked within 120 us, median 49.25 us); test-lock 40 of 40 in 123 s; 27 of 27 planted faults caught; test-top 893 s; `.ci/run` took 14 min 56 s, the first minutes beside the routing of a release run |
+| 6509eab | 21 passed, 0 failed  | 1037 s | the documents and records of b82a41c; test-top 1037 s with a synthesis of the whole design beside it; `.ci/run` took 17 min 20 s |
 
 In the last run test-top took 554 s and faults 533 s, the longest two targets, which ran side by side.
 
